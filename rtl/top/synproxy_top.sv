@@ -1,0 +1,280 @@
+// erhu-synproxy top level
+module synproxy_top
+  import synproxy_pkg::*;
+#(
+  parameter bit IPV6_ENABLE = 1'b0
+) (
+  // Reference clocks, one per PLL
+  input  logic        clk25_left,
+  input  logic        clk25_right,
+  input  logic        clk25_top,
+
+  // RGMII, ports 0 to 3 client side, 4 to 7 server side
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+
+  // PHY management, one bus a side
+  output logic [1:0]  phy_mdc,
+  inout  wire  [1:0]  phy_mdio,
+  output logic [7:0]  phy_reset_n,
+  input  logic [7:0]  phy_interrupt_n,
+
+  // Splice SRAM pair
+  output logic [20:0] splice_sram_address,
+  inout  wire  [71:0] splice_sram_dq,
+  output logic        splice_sram_ce_n,
+  output logic        splice_sram_we_n,
+  output logic        splice_sram_adv_ld,
+  output logic [1:0]  splice_sram_clk,
+
+  // Hold SRAM
+  output logic [20:0] hold_sram_address,
+  inout  wire  [35:0] hold_sram_dq,
+  output logic [3:0]  hold_sram_bw_n,
+  output logic        hold_sram_ce_n,
+  output logic        hold_sram_we_n,
+  output logic        hold_sram_oe_n,
+  output logic        hold_sram_adv_ld,
+  output logic        hold_sram_clk,
+
+  // Host
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        host_irq_n,
+  input  logic        system_reset_n,
+  output logic [7:0]  led_n
+);
+
+  // Clocks and resets
+  logic tx_clk, tx_clk_90, tx_reset;
+  logic core_clk, core_reset;
+  logic sram_clk, sram_capture_clk, sram_reset;
+  logic [2:0] pll_locked;
+
+  clock_reset clocks (
+    .clk25_left, .clk25_right, .clk25_top, .system_reset_n,
+    .tx_clk, .tx_clk_90, .tx_reset,
+    .core_clk, .core_reset,
+    .sram_clk, .sram_capture_clk, .sram_reset,
+    .pll_locked
+  );
+
+  // Configuration and timebase
+  link_config_t [LINKS-1:0] link_config;
+  logic [31:0]  tick_cycles;
+  logic         time_load, slot_load;
+  logic [31:0]  time_load_value, slot_load_value;
+  logic         tick;
+  logic [31:0]  time_ticks, slot_counter;
+  logic [127:0] key_current, key_previous;
+  logic         key_id_current;
+  logic [COUNTERS-1:0] counter_events;
+  logic [31:0]  status;
+
+  timebase time_source (
+    .clk(core_clk), .reset(core_reset),
+    .tick_cycles, .time_load, .time_load_value, .slot_load, .slot_load_value,
+    .tick, .time_ticks, .slot_counter
+  );
+
+  // Ports
+  logic [PORTS-1:0] rx_valid, rx_ready;
+  lane_t [PORTS-1:0] rx_word;
+  logic [PORTS-1:0] tx_valid, tx_ready;
+  lane_t [PORTS-1:0] tx_word;
+  logic [PORTS-1:0] tx_backlog_high;
+  logic [PORTS-1:0] rx_clock_ok;
+  logic [PORTS-1:0][5:0] mac_events;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    rgmii_port #(.PORT(p)) mac (
+      .rgmii_rxc(rgmii_rxc[p]), .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[4*p +: 4]),
+      .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[4*p +: 4]),
+      .tx_clk, .tx_clk_90, .tx_reset,
+      .core_clk, .core_reset,
+      .rx_valid(rx_valid[p]), .rx_ready(rx_ready[p]), .rx_word(rx_word[p]),
+      .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_word(tx_word[p]),
+      .tx_backlog_high(tx_backlog_high[p]),
+      .rx_clock_ok(rx_clock_ok[p]),
+      .events(mac_events[p])
+    );
+  end
+
+  // Splice SRAM
+  logic            splice_request_valid, splice_request_ready;
+  sram_request_t   splice_request;
+  logic            splice_response_valid;
+  sram_response_t  splice_response;
+  logic            splice_sram_in_reset;
+  logic [3:0]      splice_unused_bw_n;
+  logic            splice_unused_oe_n;
+  logic            splice_clock_out;
+
+  zbt_controller #(.DATA_W(72)) splice_memory (
+    .sram_clk, .sram_capture_clk, .sram_reset,
+    .core_clk, .core_reset,
+    .request_valid(splice_request_valid), .request_ready(splice_request_ready), .request(splice_request),
+    .response_valid(splice_response_valid), .response(splice_response),
+    .sram_in_reset(splice_sram_in_reset),
+    .sram_address(splice_sram_address), .sram_dq(splice_sram_dq),
+    .sram_bw_n(splice_unused_bw_n), .sram_ce_n(splice_sram_ce_n), .sram_we_n(splice_sram_we_n),
+    .sram_oe_n(splice_unused_oe_n), .sram_adv_ld(splice_sram_adv_ld), .sram_clk_out(splice_clock_out)
+  );
+
+  // Both devices of the pair get their own forwarded clock from one source.
+  assign splice_sram_clk = {2{splice_clock_out}};
+
+  // Hold SRAM
+  logic            hold_request_valid, hold_request_ready;
+  sram_request_t   hold_request;
+  logic            hold_response_valid;
+  sram_response_t  hold_response;
+  logic            hold_sram_in_reset;
+
+  zbt_controller #(.DATA_W(36)) hold_memory (
+    .sram_clk, .sram_capture_clk, .sram_reset,
+    .core_clk, .core_reset,
+    .request_valid(hold_request_valid), .request_ready(hold_request_ready), .request(hold_request),
+    .response_valid(hold_response_valid), .response(hold_response),
+    .sram_in_reset(hold_sram_in_reset),
+    .sram_address(hold_sram_address), .sram_dq(hold_sram_dq),
+    .sram_bw_n(hold_sram_bw_n), .sram_ce_n(hold_sram_ce_n), .sram_we_n(hold_sram_we_n),
+    .sram_oe_n(hold_sram_oe_n), .sram_adv_ld(hold_sram_adv_ld), .sram_clk_out(hold_sram_clk)
+  );
+
+  // The hold manager is not built yet, so the hold bank stays idle.
+  assign hold_request_valid = 1'b0;
+  assign hold_request = '0;
+
+  // Splice table requesters
+  logic [REQUESTERS-1:0] lookup_request_valid, lookup_request_ready;
+  splice_request_t [REQUESTERS-1:0] lookup_request;
+  logic [REQUESTERS-1:0] lookup_response_valid;
+  splice_response_t lookup_response;
+  logic [LOOKUP_COUNTERS-1:0] lookup_events;
+
+  splice_lookup #(.IPV6_ENABLE(IPV6_ENABLE)) lookup (
+    .clk(core_clk), .reset(core_reset),
+    .request_valid(lookup_request_valid), .request_ready(lookup_request_ready), .request(lookup_request),
+    .response_valid(lookup_response_valid), .response(lookup_response),
+    .sram_request_valid(splice_request_valid), .sram_request_ready(splice_request_ready),
+    .sram_request(splice_request),
+    .sram_response_valid(splice_response_valid), .sram_response(splice_response),
+    .sram_in_reset(splice_sram_in_reset),
+    .events(lookup_events)
+  );
+
+  // Port parsers and egress arbiters
+  logic [PORTS-1:0] forward_valid, forward_ready;
+  lane_t [PORTS-1:0] forward_word;
+  logic [PORTS-1:0] segment_valid, segment_ready;
+  segment_t [PORTS-1:0] segment;
+  logic [PORTS-1:0] verdict_valid, verdict_forward;
+  logic [PORTS-1:0] local_valid, local_ready;
+  lane_t [PORTS-1:0] local_word;
+  logic [PORTS-1:0][7:0] parser_events;
+  logic [PORTS-1:0][1:0] egress_events;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_path
+    port_parser #(.PORT(p), .IPV6_ENABLE(IPV6_ENABLE)) parser (
+      .clk(core_clk), .reset(core_reset),
+      .proxy_enable(link_config[p % LINKS].proxy_enable),
+      .rx_valid(rx_valid[p]), .rx_ready(rx_ready[p]), .rx_word(rx_word[p]),
+      .forward_valid(forward_valid[p]), .forward_ready(forward_ready[p]), .forward_word(forward_word[p]),
+      .splice_request_valid(lookup_request_valid[p]), .splice_request_ready(lookup_request_ready[p]),
+      .splice_request(lookup_request[p]),
+      .splice_response_valid(lookup_response_valid[p]), .splice_response(lookup_response),
+      .segment_valid(segment_valid[p]), .segment_ready(segment_ready[p]), .segment(segment[p]),
+      .verdict_valid(verdict_valid[p]), .verdict_forward(verdict_forward[p]),
+      .events(parser_events[p])
+    );
+
+    egress_arbiter arbiter (
+      .clk(core_clk), .reset(core_reset),
+      .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
+      .forward_word(forward_word[p ^ 4]),
+      .local_valid(local_valid[p]), .local_ready(local_ready[p]), .local_word(local_word[p]),
+      .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_word(tx_word[p]),
+      .tx_backlog_high(tx_backlog_high[p]),
+      .events(egress_events[p])
+    );
+  end
+
+  // Link controllers
+  logic [LINKS-1:0][LINK_COUNTERS-1:0] link_events;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_link
+    link_controller #(.LINK(l), .IPV6_ENABLE(IPV6_ENABLE)) control (
+      .clk(core_clk), .reset(core_reset),
+      .link_config(link_config[l]),
+      .tick, .time_ticks, .slot_counter,
+      .key_current, .key_previous, .key_id_current,
+      .client_segment_valid(segment_valid[l]), .client_segment_ready(segment_ready[l]),
+      .client_segment(segment[l]),
+      .server_segment_valid(segment_valid[l + 4]), .server_segment_ready(segment_ready[l + 4]),
+      .server_segment(segment[l + 4]),
+      .verdict_valid(verdict_valid[l]), .verdict_forward(verdict_forward[l]),
+      .splice_request_valid(lookup_request_valid[PORTS + l]),
+      .splice_request_ready(lookup_request_ready[PORTS + l]),
+      .splice_request(lookup_request[PORTS + l]),
+      .splice_response_valid(lookup_response_valid[PORTS + l]), .splice_response(lookup_response),
+      .client_local_valid(local_valid[l]), .client_local_ready(local_ready[l]),
+      .client_local_word(local_word[l]),
+      .server_local_valid(local_valid[l + 4]), .server_local_ready(local_ready[l + 4]),
+      .server_local_word(local_word[l + 4]),
+      .events(link_events[l])
+    );
+
+    // Server ports take no verdicts.
+    assign verdict_valid[l + 4] = 1'b0;
+    assign verdict_forward[l + 4] = 1'b0;
+  end
+
+  // Counter events
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_events
+    always_comb begin
+      counter_events[p * PORT_COUNTERS +: PORT_COUNTERS] = '0;
+      counter_events[p * PORT_COUNTERS + PC_RX_FRAMES +: 6] = mac_events[p];
+      counter_events[p * PORT_COUNTERS + PC_BRIDGED +: 6] = parser_events[p][5:0];
+      counter_events[p * PORT_COUNTERS + PC_RUNT_DROPS] = parser_events[p][6];
+      counter_events[p * PORT_COUNTERS + PC_EGRESS_DROPS +: 2] = egress_events[p];
+    end
+  end
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_link_events
+    assign counter_events[PORTS * PORT_COUNTERS + l * LINK_COUNTERS +: LINK_COUNTERS] = link_events[l];
+  end
+
+  assign counter_events[PORTS * PORT_COUNTERS + LINKS * LINK_COUNTERS +: LOOKUP_COUNTERS] = lookup_events;
+
+  // Host interface
+  assign status = {13'd0, hold_sram_in_reset, splice_sram_in_reset, 1'b0, rx_clock_ok, 5'd0, pll_locked};
+
+  host_interface #(.IPV6_ENABLE(IPV6_ENABLE)) host (
+    .clk(core_clk), .reset(core_reset),
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n(host_irq_n),
+    .tick, .time_ticks, .slot_counter,
+    .link_config, .tick_cycles,
+    .time_load, .time_load_value, .slot_load, .slot_load_value,
+    .key_current, .key_previous, .key_id_current,
+    .counter_events, .status
+  );
+
+  // PHY management
+  link_monitor monitor (
+    .clk(core_clk), .reset(core_reset),
+    .tick, .rx_clock_ok,
+    .phy_mdc, .phy_mdio, .phy_reset_n, .phy_interrupt_n
+  );
+
+  // Status LEDs, active low
+  assign led_n = ~{rx_clock_ok[7:4] != 4'd0, rx_clock_ok[3:0] != 4'd0, splice_sram_in_reset, hold_sram_in_reset,
+                   1'b0, pll_locked};
+
+endmodule
