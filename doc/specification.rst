@@ -276,3 +276,52 @@ Timebase
 
 A tick is TICK_CYCLES core cycles, 90,000 (1 ms) after reset. The tick counter and the slot
 counter start at zero on a core reset.
+
+Host interface
+--------------
+
+The host reaches the registers over SPI mode 0 at up to 10 MHz. SCK, CS_N and MOSI are
+oversampled in ``core``. A transaction starts with CS_N falling and carries, most significant bit
+first, a command byte (0x02 write, 0x03 read), a 16-bit register address and then either four
+data bytes to write, or one dummy byte followed by four data bytes read on MISO. MISO changes
+after the slave has detected a rising edge of SCK, so the master samples it on the next rising
+edge. Each transaction reaches one 32-bit register, and CS_N rising before the last bit abandons
+it.
+
+=================  =======  ==========  ===================================================
+Register           Address  Access      Contents
+=================  =======  ==========  ===================================================
+ID                 0x0000   read        0x45524855
+VERSION            0x0001   read        [16] dual-stack variant, [15:0] 1
+CONTROL            0x0002   read/write  reserved, reads 0
+STATUS             0x0003   read        [2:0] PLL locked (tx, core, sram), [15:8] RX clock
+                                        present by port, [17] splice SRAM in reset, [18]
+                                        hold SRAM in reset
+TICK_CYCLES        0x0004   read/write  core cycles a tick, 90,000 after reset, at least 16
+SCRATCH            0x0005   read/write  no effect
+IRQ_STATUS         0x0006   read/w1c    [0] PLL lost lock, [1] key commit refused
+IRQ_ENABLE         0x0007   read/write  mask of IRQ_STATUS bits that drive IRQ_N low
+KEY_0 to KEY_3     0x0010   read/write  staged key, KEY_0 holds key bits [31:0]
+KEY_COMMIT         0x0014   write       any value commits the staged key
+KEY_STATUS         0x0015   read        [0] current key id, [1] last commit refused,
+                                        [2] a commit is allowed now
+TIME_TICKS         0x0016   read/write  tick counter; a write loads it (test use)
+SLOT_COUNTER       0x0017   read/write  cookie slot counter; a write loads it and restarts
+                                        the slot (test use)
+link L registers   0x0100   read/write  at 0x0100 + 0x10 L, below
+counter n          0x1000   read        low 32 bits at 0x1000 + 2n, high 16 at 0x1001 + 2n
+=================  =======  ==========  ===================================================
+
+Reading the low word of a counter copies all 48 bits to a snapshot, and the high word returns the
+snapshot's upper bits, so a counter read as low then high is consistent. Counters run freely and
+wrap.
+
+==============  ======  ==========================================  ======================
+Link register   Offset  Contents                                    After reset
+==============  ======  ==========================================  ======================
+MSS_01          0x0     MSS table entries 0 in [15:0], 1 in [31:16]  536, 1,220
+MSS_23          0x1     entries 2 and 3                              1,440, 1,460
+WINDOW          0x2     [15:0] SYN-ACK window, [31:16] SYN window    16,384, 65,535
+POLICY          0x3     [0] proxy enable                             0 (bridge everything)
+HOLD_LIMITS     0x4     [13:0] link cell quota, [19:16] flow limit   4,096, 3
+==============  ======  ==========================================  ======================

@@ -191,6 +191,7 @@ package synproxy_pkg;
   localparam logic [15:0] REG_KEY_COMMIT    = 16'h0014;
   localparam logic [15:0] REG_KEY_STATUS    = 16'h0015;
   localparam logic [15:0] REG_TIME_TICKS    = 16'h0016;
+  localparam logic [15:0] REG_SLOT_COUNTER  = 16'h0017;
   localparam logic [15:0] REG_LINK_BASE     = 16'h0100;  // link L at 0x0100 + 0x10 * L
   localparam logic [15:0] REG_COUNTER_BASE  = 16'h1000;  // counter n at 0x1000 + 2n (low), + 1 (high)
 
