@@ -1,0 +1,90 @@
+# erhu-synproxy build and test
+BUILD ?= build
+export BUILD
+IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+VARIANT ?= ipv4
+SEED ?= 1
+
+ifeq ($(VARIANT),ipv4)
+IPV6_ENABLE := 0
+else
+IPV6_ENABLE := 1
+endif
+
+RTL := rtl/common/synproxy_pkg.sv $(filter-out rtl/common/synproxy_pkg.sv,$(wildcard rtl/common/*.sv)) \
+       $(wildcard rtl/shell/*.sv) $(wildcard rtl/core/*.sv) rtl/top/synproxy_top.sv
+LPF := constraints/synproxy_pins.lpf
+SYNTH_DIR := $(BUILD)/synth-$(VARIANT)
+NETLIST := $(SYNTH_DIR)/synproxy.json
+PNR_DIR := $(BUILD)/pnr-$(VARIANT)-seed$(SEED)
+
+.PHONY: ci lint test model-test unit-test testbench pins-test mutation synth pack pnr pnr-seeds ooc model clean
+
+# Everything CI runs
+ci: lint model-test pins-test unit-test testbench synth pack mutation
+
+# Lint
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-MULTITOP -Irtl/common --top-module synproxy_top $(RTL)
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS $(RTL) --top synproxy_top -G IPV6_ENABLE=$(IPV6_ENABLE); hierarchy -check -top synproxy_top; write_json $(BUILD)/lint/ports.json"
+
+# Flow model unit tests
+model-test:
+	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+
+# Unit testbenches
+unit-test:
+	flow/run_unit_tests.sh
+
+# Top-level testbench against the flow model
+testbench:
+	$(MAKE) -C tb/top run BUILD=$(abspath $(BUILD))/testbench
+
+# Pin plan check, with its planted faults
+pins-test: lint
+	flow/test_check_pins.sh $(IODB) $(BUILD)/lint/ports.json $(BUILD)/lint
+
+# Planted-bug check of the testbench, lint and flow
+mutation:
+	python3 flow/mutation.py run --build $(BUILD)/mutation
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL)
+	mkdir -p $(SYNTH_DIR)
+	flow/stage.py synth-$(VARIANT) --inputs $(RTL) flow/synth.tcl --outputs $(NETLIST) -- \
+	  env RTL="$(RTL)" IPV6_ENABLE=$(IPV6_ENABLE) OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+# Packing only, with the pin plan
+pack: $(NETLIST)
+	mkdir -p $(BUILD)/pack-$(VARIANT)
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
+	  --pre-pack flow/regions.py --pack-only --log $(BUILD)/pack-$(VARIANT)/pack.log
+	python3 flow/check_pack.py $(BUILD)/pack-$(VARIANT)/pack.log
+
+# Full place and route, outside CI
+pnr: $(NETLIST)
+	mkdir -p $(PNR_DIR)
+	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py --outputs $(PNR_DIR)/routed.config -- \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
+	    --pre-pack flow/regions.py --placer static --seed $(SEED) \
+	    --report $(PNR_DIR)/report.json --detailed-timing-report \
+	    --placed-svg $(PNR_DIR)/placement.svg \
+	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log
+	python3 flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log --crossings doc/clocks.rst
+	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/synproxy.bit
+
+pnr-seeds:
+	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-$(VARIANT)-seed$$seed.out 2>&1 & done; wait
+
+# Unit timing out of context
+ooc:
+	flow/ooc.sh splice_lookup 90 && flow/ooc.sh link_controller 90 && flow/ooc.sh port_parser 90
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C formal/murphi model BUILD=$(abspath $(BUILD))/murphi
+
+clean:
+	rm -rf $(BUILD)/*
