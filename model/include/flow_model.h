@@ -1,0 +1,47 @@
+// Bit-exact flow model of the proxy
+#pragma once
+
+#include <cstddef>
+#include <cstdint>
+#include <memory>
+#include <vector>
+
+namespace erhu {
+
+struct Frame {
+  std::vector<uint8_t> bytes;  // destination MAC to last byte before the FCS, no padding added
+  bool good = true;            // false: the frame is forwarded with an inverted FCS
+};
+
+enum class FrameClass { Forwarded, Local };
+
+struct OutputFrame {
+  Frame frame;
+  FrameClass cls;
+};
+
+class FlowModel {
+ public:
+  explicit FlowModel(bool ipv6_enable);
+  ~FlowModel();
+  FlowModel(const FlowModel&) = delete;
+  FlowModel& operator=(const FlowModel&) = delete;
+
+  void write_register(uint16_t address, uint32_t value);
+  uint32_t read_register(uint16_t address);
+  void advance_ticks(uint64_t ticks);
+  uint64_t time_ticks() const;
+  void receive(int port, const Frame& frame);
+  std::vector<OutputFrame> take_output(int port);
+  uint64_t counter(int index) const;
+
+ private:
+  friend struct FlowModelAccess;
+  struct State;
+  std::unique_ptr<State> state_;
+};
+
+uint64_t siphash24(const uint8_t key[16], const uint8_t* data, size_t length);
+uint32_t crc32c(const uint8_t* data, size_t length);
+
+}  // namespace erhu

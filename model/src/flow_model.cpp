@@ -1,0 +1,898 @@
+// Flow model: parser, classification, splicing, link controllers, registers and counters
+#include "flow_model.h"
+
+#include <algorithm>
+#include <array>
+
+#include "checksum.h"
+#include "cookie.h"
+#include "frames.h"
+#include "model_access.h"
+#include "splice_table.h"
+
+namespace erhu {
+
+using detail::CookieFields;
+using detail::KeyStore;
+using detail::load16;
+using detail::load32;
+using detail::SpliceOp;
+using detail::SpliceStatus;
+using detail::SpliceTable;
+using detail::store16;
+using detail::store32;
+using detail::Tuple;
+
+namespace {
+
+constexpr int kPorts = 8;
+constexpr int kLinks = 4;
+constexpr int kPortCounters = 16;
+constexpr int kLinkCounters = 16;
+constexpr int kLookupCounters = 8;
+constexpr int kCounters = kPorts * kPortCounters + kLinks * kLinkCounters + kLookupCounters;
+constexpr uint64_t kCounterMask = (uint64_t(1) << 48) - 1;
+
+// Port counters
+constexpr int PC_RX_FRAMES = 0;
+constexpr int PC_RX_FCS_ERRORS = 1;
+constexpr int PC_TX_FRAMES = 3;
+constexpr int PC_BRIDGED = 6;
+constexpr int PC_SPLICED = 7;
+constexpr int PC_CONSUMED = 8;
+constexpr int PC_BAD_FORWARDED = 9;
+constexpr int PC_SEGMENT_DROPS = 10;
+constexpr int PC_LOCAL_SENT = 13;
+constexpr int PC_RUNT_DROPS = 14;
+
+// Link counters
+constexpr int LC_SYN_RECEIVED = 0;
+constexpr int LC_SYNACK_SENT = 1;
+constexpr int LC_ACK_VALID = 3;
+constexpr int LC_ACK_INVALID = 4;
+constexpr int LC_CONTEXT_OPENED = 5;
+constexpr int LC_CONTEXT_BUSY = 6;
+constexpr int LC_SERVER_SYNACK = 7;
+constexpr int LC_SERVER_RST = 8;
+constexpr int LC_SYN_RETRIES = 9;
+constexpr int LC_GIVE_UPS = 10;
+constexpr int LC_INSERT_REFUSED = 11;
+constexpr int LC_CLIENT_RST = 12;
+constexpr int LC_DATA_REFUSED = 13;
+constexpr int LC_SEGMENT_DROPS = 14;
+constexpr int LC_REOPENED = 15;
+
+// Lookup engine counters
+constexpr int KC_LOOKUPS = 0;
+constexpr int KC_HITS = 1;
+constexpr int KC_INSERTS = 2;
+constexpr int KC_INSERT_REFUSED = 3;
+constexpr int KC_RELOCATIONS = 4;
+constexpr int KC_STASH_INSERTS = 5;
+
+// Registers
+constexpr uint16_t REG_ID = 0x0000;
+constexpr uint16_t REG_VERSION = 0x0001;
+constexpr uint16_t REG_CONTROL = 0x0002;
+constexpr uint16_t REG_STATUS = 0x0003;
+constexpr uint16_t REG_TICK_CYCLES = 0x0004;
+constexpr uint16_t REG_SCRATCH = 0x0005;
+constexpr uint16_t REG_IRQ_STATUS = 0x0006;
+constexpr uint16_t REG_IRQ_ENABLE = 0x0007;
+constexpr uint16_t REG_KEY_0 = 0x0010;
+constexpr uint16_t REG_KEY_COMMIT = 0x0014;
+constexpr uint16_t REG_KEY_STATUS = 0x0015;
+constexpr uint16_t REG_TIME_TICKS = 0x0016;
+constexpr uint16_t REG_SLOT_COUNTER = 0x0017;
+constexpr uint16_t REG_LINK_BASE = 0x0100;
+constexpr uint16_t REG_COUNTER_BASE = 0x1000;
+
+constexpr uint32_t kIdValue = 0x45524855;
+constexpr uint32_t kStatusValue = 0x0000FF07;  // PLLs locked, RX clocks present, SRAMs running
+constexpr uint32_t kIrqCommitRefused = 2;
+constexpr uint32_t kIrqMask = 3;
+
+// Timer values in ticks
+constexpr uint32_t kSynRetryTicks[3] = {1000, 2000, 4000};
+constexpr uint32_t kGiveUpTicks = 8000;
+constexpr uint32_t kTimerUnitTicks = 125;
+constexpr uint32_t kSlotTicks = 64000;
+constexpr uint64_t kKeyHoldOffTicks = 150000;
+
+constexpr size_t kMinimumFrame = 60;
+constexpr size_t kBuiltFrameLength = 60;
+constexpr int kNeighbours = 512;
+
+struct LinkConfig {
+  std::array<uint16_t, 4> mss_table{536, 1220, 1440, 1460};
+  uint16_t synack_window = 16384;
+  uint16_t syn_window = 65535;
+  bool proxy_enable = false;
+  uint16_t cell_quota = 4096;
+  uint8_t flow_cell_limit = 3;
+};
+
+struct Neighbour {
+  MacAddress destination{};
+  MacAddress source{};
+  bool vlan_valid = false;
+  uint16_t vlan_tci = 0;
+};
+
+// Pending context in SYN-SENT
+struct Context {
+  bool valid = false;
+  Tuple tuple;
+  uint32_t client_isn = 0;
+  CookieFields fields;
+  uint16_t neighbour = 0;
+  int retries = 0;
+  uint32_t deadline = 0;
+};
+
+// Parsed TCP segment with the positions the rewrite needs
+struct Segment {
+  MacAddress destination_mac{};
+  MacAddress source_mac{};
+  bool vlan_valid = false;
+  uint16_t vlan_tci = 0;
+  bool ipv6 = false;
+  IpAddress source_address{};
+  IpAddress destination_address{};
+  uint16_t source_port = 0;
+  uint16_t destination_port = 0;
+  uint32_t sequence_number = 0;
+  uint32_t acknowledgment_number = 0;
+  uint8_t flags = 0;
+  bool mss_valid = false;
+  uint16_t mss = 0;
+  uint32_t payload_length = 0;
+  size_t tcp_start = 0;
+  bool checksum_ok = false;
+  Tuple tuple;
+  uint32_t hash = 0;
+};
+
+bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from_server, Segment& segment) {
+  const size_t size = bytes.size();
+  if (size < 14) return false;
+  std::copy(bytes.begin(), bytes.begin() + 6, segment.destination_mac.begin());
+  std::copy(bytes.begin() + 6, bytes.begin() + 12, segment.source_mac.begin());
+  size_t offset = 12;
+  uint16_t ether_type = load16(&bytes[offset]);
+  if (ether_type == kEtherTypeVlan) {
+    if (size < 18) return false;
+    segment.vlan_valid = true;
+    segment.vlan_tci = load16(&bytes[14]);
+    offset = 16;
+    ether_type = load16(&bytes[offset]);
+    if (ether_type == kEtherTypeVlan) return false;
+  }
+  offset += 2;
+
+  // IP header
+  size_t datagram_end;
+  uint64_t pseudo_sum = 0;
+  if (ether_type == kEtherTypeIpv4) {
+    if (offset + 20 > size || bytes[offset] >> 4 != 4) return false;
+    const size_t header_length = size_t(bytes[offset] & 0x0F) * 4;
+    if (header_length < 20 || offset + header_length > size) return false;
+    if (bytes[offset + 9] != 6) return false;
+    if ((load16(&bytes[offset + 6]) & 0x3FFF) != 0) return false;
+    const size_t total_length = load16(&bytes[offset + 2]);
+    if (total_length < header_length || offset + total_length > size) return false;
+    std::copy(&bytes[offset + 12], &bytes[offset + 16], &segment.source_address[12]);
+    std::copy(&bytes[offset + 16], &bytes[offset + 20], &segment.destination_address[12]);
+    segment.tcp_start = offset + header_length;
+    datagram_end = offset + total_length;
+    pseudo_sum = detail::add_words(0, &bytes[offset + 12], 8) + 6 + (datagram_end - segment.tcp_start);
+  } else if (ether_type == kEtherTypeIpv6 && dual_stack) {
+    if (offset + 40 > size || bytes[offset] >> 4 != 6 || bytes[offset + 6] != 6) return false;
+    segment.ipv6 = true;
+    std::copy(&bytes[offset + 8], &bytes[offset + 24], segment.source_address.begin());
+    std::copy(&bytes[offset + 24], &bytes[offset + 40], segment.destination_address.begin());
+    segment.tcp_start = offset + 40;
+    datagram_end = segment.tcp_start + load16(&bytes[offset + 4]);
+    if (datagram_end > size) return false;
+    const size_t tcp_length = datagram_end - segment.tcp_start;
+    pseudo_sum = detail::add_words(0, &bytes[offset + 8], 32) + 6 + (tcp_length >> 16) + (tcp_length & 0xFFFF);
+  } else {
+    return false;
+  }
+
+  // TCP header
+  const size_t tcp = segment.tcp_start;
+  if (tcp + 20 > datagram_end) return false;
+  const size_t tcp_header_length = size_t(bytes[tcp + 12] >> 4) * 4;
+  if (tcp_header_length < 20 || tcp + tcp_header_length > datagram_end) return false;
+  segment.source_port = load16(&bytes[tcp]);
+  segment.destination_port = load16(&bytes[tcp + 2]);
+  segment.sequence_number = load32(&bytes[tcp + 4]);
+  segment.acknowledgment_number = load32(&bytes[tcp + 8]);
+  segment.flags = bytes[tcp + 13];
+  segment.payload_length = uint32_t(datagram_end - tcp - tcp_header_length);
+  segment.checksum_ok =
+      detail::fold(detail::add_words(pseudo_sum, &bytes[tcp], datagram_end - tcp)) == 0xFFFF;
+
+  // MSS option, SYN segments only
+  if (segment.flags & kTcpSyn) {
+    size_t option = tcp + 20;
+    const size_t options_end = tcp + tcp_header_length;
+    while (option < options_end) {
+      const uint8_t kind = bytes[option];
+      if (kind == 0) break;
+      if (kind == 1) {
+        ++option;
+        continue;
+      }
+      if (option + 1 >= options_end) break;
+      const uint8_t length = bytes[option + 1];
+      if (length < 2 || option + length > options_end) break;
+      if (kind == 2 && length == 4) {
+        segment.mss_valid = true;
+        segment.mss = load16(&bytes[option + 2]);
+        break;
+      }
+      option += length;
+    }
+  }
+
+  // Canonical tuple, client first
+  Tuple& tuple = segment.tuple;
+  tuple.ipv6 = segment.ipv6;
+  tuple.client_address = from_server ? segment.destination_address : segment.source_address;
+  tuple.server_address = from_server ? segment.source_address : segment.destination_address;
+  tuple.client_port = from_server ? segment.destination_port : segment.source_port;
+  tuple.server_port = from_server ? segment.source_port : segment.destination_port;
+  segment.hash = detail::tuple_hash(tuple);
+  return true;
+}
+
+uint16_t neighbour_index(const Segment& segment) {
+  uint8_t bytes[14];
+  std::copy(segment.destination_mac.begin(), segment.destination_mac.end(), bytes);
+  std::copy(segment.source_mac.begin(), segment.source_mac.end(), bytes + 6);
+  store16(bytes + 12, segment.vlan_valid ? segment.vlan_tci : 0);
+  return uint16_t(crc32c(bytes, 14) & 0x1FF);
+}
+
+}  // namespace
+
+struct FlowModel::State {
+  explicit State(bool dual) : dual_stack(dual), table(dual) {
+    for (auto& link_contexts : contexts) link_contexts.resize(dual ? 512 : 2048);
+  }
+
+  bool dual_stack;
+
+  // Host registers
+  uint32_t tick_cycles = 90000;
+  uint32_t scratch = 0;
+  uint32_t irq_status = 0;
+  uint32_t irq_enable = 0;
+  std::array<uint32_t, 4> staged_key{};
+  KeyStore keys;
+  bool commit_refused = false;
+  bool committed_once = false;
+  uint64_t ticks_since_commit = 0;
+  std::array<LinkConfig, kLinks> links{};
+  std::array<uint64_t, kCounters> counters{};
+  uint64_t counter_snapshot = 0;
+
+  // Timebase
+  uint32_t time = 0;
+  uint32_t slot_counter = 0;
+  uint32_t slot_ticks = 0;
+
+  SpliceTable table;
+  std::array<std::vector<Context>, kLinks> contexts;
+  std::array<std::array<Neighbour, kNeighbours>, kLinks> neighbours{};
+  size_t open_contexts = 0;
+  std::array<std::vector<OutputFrame>, kPorts> outputs;
+
+  // Counters
+  void count(int index) { counters[index] = (counters[index] + 1) & kCounterMask; }
+  void port_count(int port, int index) { count(port * kPortCounters + index); }
+  void link_count(int link, int index) { count(kPorts * kPortCounters + link * kLinkCounters + index); }
+  uint64_t lookup_counter(int index) const;
+
+  // Output
+  void emit_forward(int port, Frame frame) {
+    port_count(port, PC_TX_FRAMES);
+    outputs[port].push_back(OutputFrame{std::move(frame), FrameClass::Forwarded});
+  }
+  void emit_local(int port, Frame frame) {
+    port_count(port, PC_TX_FRAMES);
+    port_count(port, PC_LOCAL_SENT);
+    outputs[port].push_back(OutputFrame{std::move(frame), FrameClass::Local});
+  }
+
+  // Data path
+  void receive(int port, const Frame& frame);
+  Frame splice(const Frame& frame, const Segment& segment, bool from_server, uint32_t offset) const;
+  detail::SpliceResponse splice_request(SpliceOp op, bool from_server, const Segment& segment, uint32_t offset);
+
+  // Link controller
+  void client_syn(int link, const Segment& segment);
+  void client_miss(int link, const Segment& segment);
+  bool client_reopen(int link, const Segment& segment);
+  void server_synack(int link, const Segment& segment);
+  void server_rst(int link, const Segment& segment);
+  void open_context(int link, const Segment& segment);
+  void expire(int link, uint32_t index);
+  void sweep();
+
+  // Built frames
+  Frame build_syn(int link, const Context& context) const;
+  Frame build_ack(int link, const Context& context, uint32_t server_isn) const;
+  Frame build_rst_to_server(int link, const Context& context) const;
+  Frame build_rst_to_client(int link, const Context& context) const;
+  TcpFields server_bound(int link, const Context& context) const;
+  void free_context(Context& context) {
+    context.valid = false;
+    --open_contexts;
+  }
+  Context& context_of(int link, const Segment& segment) {
+    return contexts[link][detail::context_index(segment.hash, dual_stack)];
+  }
+
+  // Timebase and keys
+  void tick();
+  void commit_key();
+  bool commit_allowed() const { return !committed_once || ticks_since_commit >= kKeyHoldOffTicks; }
+};
+
+uint64_t FlowModel::State::lookup_counter(int index) const {
+  const detail::SpliceStatistics& statistics = table.statistics();
+  switch (index) {
+    case KC_LOOKUPS:
+      return statistics.lookups & kCounterMask;
+    case KC_HITS:
+      return statistics.hits & kCounterMask;
+    case KC_INSERTS:
+      return statistics.inserts & kCounterMask;
+    case KC_INSERT_REFUSED:
+      return statistics.insert_refused & kCounterMask;
+    case KC_RELOCATIONS:
+      return statistics.relocations & kCounterMask;
+    case KC_STASH_INSERTS:
+      return statistics.stash_inserts & kCounterMask;
+    default:
+      return 0;
+  }
+}
+
+// Data path
+
+detail::SpliceResponse FlowModel::State::splice_request(SpliceOp op, bool from_server, const Segment& segment,
+                                                        uint32_t offset) {
+  return table.request(op, from_server, detail::first_bucket(segment.hash, dual_stack),
+                       detail::bucket_tag(segment.hash, dual_stack), segment.tuple, offset);
+}
+
+// Server-to-client segments get seq - offset, client-to-server segments with ACK
+// set get ack + offset, each with the RFC 1624 update even when the offset is zero.
+Frame FlowModel::State::splice(const Frame& frame, const Segment& segment, bool from_server, uint32_t offset) const {
+  Frame spliced = frame;
+  uint8_t* tcp = &spliced.bytes[segment.tcp_start];
+  const size_t field = from_server ? 4 : 8;
+  if (!from_server && !(segment.flags & kTcpAck)) return spliced;
+  const uint32_t old_value = load32(tcp + field);
+  const uint32_t new_value = from_server ? old_value - offset : old_value + offset;
+  store32(tcp + field, new_value);
+  store16(tcp + 16, detail::update_checksum(load16(tcp + 16), old_value, new_value));
+  return spliced;
+}
+
+void FlowModel::State::receive(int port, const Frame& frame) {
+  port_count(port, PC_RX_FRAMES);
+  if (!frame.good) port_count(port, PC_RX_FCS_ERRORS);
+  if (frame.bytes.size() < kMinimumFrame) {
+    port_count(port, PC_RUNT_DROPS);
+    return;
+  }
+  const int link = port % kLinks;
+  const bool from_server = port >= kLinks;
+  const int twin = port ^ 4;
+
+  auto forward_unchanged = [&]() {
+    port_count(port, frame.good ? PC_BRIDGED : PC_BAD_FORWARDED);
+    emit_forward(twin, frame);
+  };
+
+  Segment segment;
+  if (!links[link].proxy_enable || !parse_segment(frame.bytes, dual_stack, from_server, segment)) {
+    forward_unchanged();
+    return;
+  }
+
+  // A bad end or TCP checksum never changes state.
+  const bool state_ok = frame.good && segment.checksum_ok;
+  const uint8_t flags = segment.flags;
+  const bool syn_only = (flags & kTcpSyn) && !(flags & kTcpAck);
+  auto forward_spliced = [&](uint32_t offset) {
+    port_count(port, frame.good ? PC_SPLICED : PC_BAD_FORWARDED);
+    emit_forward(twin, splice(frame, segment, from_server, offset));
+  };
+  auto consume = [&]() { port_count(port, state_ok ? PC_CONSUMED : PC_SEGMENT_DROPS); };
+  const SpliceOp op = !state_ok            ? SpliceOp::Lookup
+                      : (flags & kTcpRst)  ? SpliceOp::LookupRst
+                      : (flags & kTcpFin)  ? SpliceOp::LookupFin
+                                           : SpliceOp::Lookup;
+
+  if (!from_server) {
+    // Client port
+    if (syn_only) {
+      consume();
+      if (state_ok) client_syn(link, segment);
+      return;
+    }
+    const detail::SpliceResponse response = splice_request(op, false, segment, 0);
+    if (response.status == SpliceStatus::Hit) {
+      const bool pure_ack = (flags & (kTcpAck | kTcpSyn | kTcpFin | kTcpRst)) == kTcpAck && segment.payload_length == 0;
+      if (state_ok && pure_ack && response.close == (detail::kCloseClient | detail::kCloseServer)) {
+        if (!client_reopen(link, segment)) {
+          port_count(port, PC_CONSUMED);
+          return;
+        }
+      }
+      forward_spliced(response.offset);
+      return;
+    }
+    consume();
+    if (state_ok) client_miss(link, segment);
+    return;
+  }
+
+  // Server port
+  if (syn_only) {
+    if (state_ok) splice_request(SpliceOp::Insert, true, segment, 0);
+    forward_unchanged();
+    return;
+  }
+  const detail::SpliceResponse response = splice_request(op, true, segment, 0);
+  if (response.status == SpliceStatus::Hit) {
+    forward_spliced(response.offset);
+  } else if ((flags & kTcpSyn) && (flags & kTcpAck)) {
+    consume();
+    if (state_ok) server_synack(link, segment);
+  } else if (flags & kTcpRst) {
+    consume();
+    if (state_ok) server_rst(link, segment);
+  } else {
+    forward_unchanged();
+  }
+}
+
+// Link controller
+
+void FlowModel::State::client_syn(int link, const Segment& segment) {
+  link_count(link, LC_SYN_RECEIVED);
+  const LinkConfig& config = links[link];
+  uint8_t mss_index = 0;
+  if (segment.mss_valid) {
+    for (int i = 3; i >= 0; --i) {
+      if (config.mss_table[i] <= segment.mss) {
+        mss_index = uint8_t(i);
+        break;
+      }
+    }
+  }
+  const uint32_t cookie = detail::issue_cookie(keys, segment.tuple, segment.sequence_number, slot_counter, mss_index);
+
+  TcpFields fields;
+  fields.destination_mac = segment.source_mac;
+  fields.source_mac = segment.destination_mac;
+  fields.vlan_valid = segment.vlan_valid;
+  fields.vlan_tci = segment.vlan_tci;
+  fields.ipv6 = segment.ipv6;
+  fields.source_address = segment.tuple.server_address;
+  fields.destination_address = segment.tuple.client_address;
+  fields.source_port = segment.tuple.server_port;
+  fields.destination_port = segment.tuple.client_port;
+  fields.sequence_number = cookie;
+  fields.acknowledgment_number = segment.sequence_number + 1;
+  fields.flags = kTcpSyn | kTcpAck;
+  fields.window = config.synack_window;
+  fields.mss_valid = true;
+  fields.mss = config.mss_table[mss_index];
+  emit_local(link, build_tcp_frame(fields, kBuiltFrameLength));
+  link_count(link, LC_SYNACK_SENT);
+}
+
+void FlowModel::State::client_miss(int link, const Segment& segment) {
+  Context& context = context_of(link, segment);
+  const uint8_t flags = segment.flags;
+
+  // Context holds the tuple
+  if (context.valid && context.tuple == segment.tuple) {
+    if (flags & kTcpRst) {
+      emit_local(link + kLinks, build_rst_to_server(link, context));
+      free_context(context);
+      link_count(link, LC_CLIENT_RST);
+    } else if (segment.payload_length > 0 || (flags & kTcpFin)) {
+      link_count(link, LC_DATA_REFUSED);
+    } else {
+      link_count(link, LC_SEGMENT_DROPS);
+    }
+    return;
+  }
+
+  // Cookie ACK
+  const bool ack_only = (flags & kTcpAck) && !(flags & (kTcpSyn | kTcpRst));
+  if (ack_only && detail::cookie_valid(keys, segment.tuple, segment.sequence_number - 1,
+                                       segment.acknowledgment_number - 1, slot_counter)) {
+    link_count(link, LC_ACK_VALID);
+    open_context(link, segment);
+    return;
+  }
+  link_count(link, LC_ACK_INVALID);
+}
+
+void FlowModel::State::open_context(int link, const Segment& segment) {
+  Context& context = context_of(link, segment);
+  if (context.valid) {
+    link_count(link, LC_CONTEXT_BUSY);
+    return;
+  }
+  context.valid = true;
+  context.tuple = segment.tuple;
+  context.client_isn = segment.sequence_number - 1;
+  context.fields = detail::cookie_fields(segment.acknowledgment_number - 1);
+  context.neighbour = neighbour_index(segment);
+  context.retries = 0;
+  const uint32_t first_deadline = time + kSynRetryTicks[0];
+  context.deadline = first_deadline + (kTimerUnitTicks - first_deadline % kTimerUnitTicks) % kTimerUnitTicks;
+  ++open_contexts;
+
+  Neighbour& neighbour = neighbours[link][context.neighbour];
+  neighbour.destination = segment.destination_mac;
+  neighbour.source = segment.source_mac;
+  neighbour.vlan_valid = segment.vlan_valid;
+  neighbour.vlan_tci = segment.vlan_tci;
+
+  emit_local(link + kLinks, build_syn(link, context));
+  link_count(link, LC_CONTEXT_OPENED);
+  if (segment.payload_length > 0 || (segment.flags & kTcpFin)) link_count(link, LC_DATA_REFUSED);
+}
+
+bool FlowModel::State::client_reopen(int link, const Segment& segment) {
+  if (!detail::cookie_valid(keys, segment.tuple, segment.sequence_number - 1, segment.acknowledgment_number - 1,
+                            slot_counter)) {
+    return true;
+  }
+  link_count(link, LC_REOPENED);
+  splice_request(SpliceOp::Delete, false, segment, 0);
+  client_miss(link, segment);
+  return false;
+}
+
+void FlowModel::State::server_synack(int link, const Segment& segment) {
+  Context& context = context_of(link, segment);
+  if (!context.valid || context.tuple != segment.tuple ||
+      segment.acknowledgment_number != context.client_isn + 1) {
+    link_count(link, LC_SEGMENT_DROPS);
+    return;
+  }
+  link_count(link, LC_SERVER_SYNACK);
+  const uint32_t cookie =
+      detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  const uint32_t offset = segment.sequence_number - cookie;
+  const detail::SpliceResponse response = splice_request(SpliceOp::Insert, false, segment, offset);
+  if (response.status == SpliceStatus::Refused) {
+    link_count(link, LC_INSERT_REFUSED);
+    emit_local(link + kLinks, build_rst_to_server(link, context));
+    emit_local(link, build_rst_to_client(link, context));
+  } else {
+    emit_local(link + kLinks, build_ack(link, context, segment.sequence_number));
+  }
+  free_context(context);
+}
+
+void FlowModel::State::server_rst(int link, const Segment& segment) {
+  Context& context = context_of(link, segment);
+  if (!context.valid || context.tuple != segment.tuple) {
+    link_count(link, LC_SEGMENT_DROPS);
+    return;
+  }
+  link_count(link, LC_SERVER_RST);
+  emit_local(link, build_rst_to_client(link, context));
+  free_context(context);
+}
+
+// Server handshake timers
+
+void FlowModel::State::expire(int link, uint32_t index) {
+  Context& context = contexts[link][index];
+  if (context.retries < 3) {
+    emit_local(link + kLinks, build_syn(link, context));
+    link_count(link, LC_SYN_RETRIES);
+    ++context.retries;
+    context.deadline += context.retries < 3 ? kSynRetryTicks[context.retries] : kGiveUpTicks;
+    return;
+  }
+  emit_local(link, build_rst_to_client(link, context));
+  link_count(link, LC_GIVE_UPS);
+  free_context(context);
+}
+
+void FlowModel::State::sweep() {
+  for (int link = 0; link < kLinks; ++link) {
+    std::vector<Context>& link_contexts = contexts[link];
+    for (uint32_t index = 0; index < link_contexts.size(); ++index) {
+      const Context& context = link_contexts[index];
+      if (context.valid && int32_t(time - context.deadline) >= 0) expire(link, index);
+    }
+  }
+}
+
+// Built frames
+
+TcpFields FlowModel::State::server_bound(int link, const Context& context) const {
+  const Neighbour& neighbour = neighbours[link][context.neighbour];
+  TcpFields fields;
+  fields.destination_mac = neighbour.destination;
+  fields.source_mac = neighbour.source;
+  fields.vlan_valid = neighbour.vlan_valid;
+  fields.vlan_tci = neighbour.vlan_tci;
+  fields.ipv6 = context.tuple.ipv6;
+  fields.source_address = context.tuple.client_address;
+  fields.destination_address = context.tuple.server_address;
+  fields.source_port = context.tuple.client_port;
+  fields.destination_port = context.tuple.server_port;
+  return fields;
+}
+
+Frame FlowModel::State::build_syn(int link, const Context& context) const {
+  TcpFields fields = server_bound(link, context);
+  fields.sequence_number = context.client_isn;
+  fields.acknowledgment_number = 0;
+  fields.flags = kTcpSyn;
+  fields.window = links[link].syn_window;
+  fields.mss_valid = true;
+  fields.mss = links[link].mss_table[context.fields.mss_index];
+  return build_tcp_frame(fields, kBuiltFrameLength);
+}
+
+Frame FlowModel::State::build_ack(int link, const Context& context, uint32_t server_isn) const {
+  TcpFields fields = server_bound(link, context);
+  fields.sequence_number = context.client_isn + 1;
+  fields.acknowledgment_number = server_isn + 1;
+  fields.flags = kTcpAck;
+  fields.window = links[link].syn_window;
+  return build_tcp_frame(fields, kBuiltFrameLength);
+}
+
+Frame FlowModel::State::build_rst_to_server(int link, const Context& context) const {
+  TcpFields fields = server_bound(link, context);
+  fields.sequence_number = context.client_isn + 1;
+  fields.acknowledgment_number = 0;
+  fields.flags = kTcpRst;
+  fields.window = 0;
+  return build_tcp_frame(fields, kBuiltFrameLength);
+}
+
+Frame FlowModel::State::build_rst_to_client(int link, const Context& context) const {
+  const Neighbour& neighbour = neighbours[link][context.neighbour];
+  const uint32_t cookie =
+      detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  TcpFields fields;
+  fields.destination_mac = neighbour.source;
+  fields.source_mac = neighbour.destination;
+  fields.vlan_valid = neighbour.vlan_valid;
+  fields.vlan_tci = neighbour.vlan_tci;
+  fields.ipv6 = context.tuple.ipv6;
+  fields.source_address = context.tuple.server_address;
+  fields.destination_address = context.tuple.client_address;
+  fields.source_port = context.tuple.server_port;
+  fields.destination_port = context.tuple.client_port;
+  fields.sequence_number = cookie + 1;
+  fields.acknowledgment_number = context.client_isn + 1;
+  fields.flags = kTcpRst | kTcpAck;
+  fields.window = 0;
+  return build_tcp_frame(fields, kBuiltFrameLength);
+}
+
+// Timebase and keys
+
+void FlowModel::State::tick() {
+  ++time;
+  if (ticks_since_commit < kKeyHoldOffTicks) ++ticks_since_commit;
+  if (++slot_ticks == kSlotTicks) {
+    slot_ticks = 0;
+    ++slot_counter;
+  }
+  if (open_contexts > 0 && time % kTimerUnitTicks == 0) sweep();
+}
+
+void FlowModel::State::commit_key() {
+  if (!commit_allowed()) {
+    commit_refused = true;
+    irq_status |= kIrqCommitRefused;
+    return;
+  }
+  keys.previous = keys.current;
+  keys.current = staged_key;
+  keys.current_id = !keys.current_id;
+  committed_once = true;
+  ticks_since_commit = 0;
+  commit_refused = false;
+}
+
+// Public interface
+
+FlowModel::FlowModel(bool ipv6_enable) : state_(std::make_unique<State>(ipv6_enable)) {}
+
+FlowModel::~FlowModel() = default;
+
+void FlowModel::write_register(uint16_t address, uint32_t value) {
+  State& s = *state_;
+  if (address >= REG_LINK_BASE && address < REG_LINK_BASE + 0x10 * kLinks) {
+    LinkConfig& config = s.links[(address - REG_LINK_BASE) / 0x10];
+    switch (address & 0xF) {
+      case 0x0:
+        config.mss_table[0] = uint16_t(value);
+        config.mss_table[1] = uint16_t(value >> 16);
+        break;
+      case 0x1:
+        config.mss_table[2] = uint16_t(value);
+        config.mss_table[3] = uint16_t(value >> 16);
+        break;
+      case 0x2:
+        config.synack_window = uint16_t(value);
+        config.syn_window = uint16_t(value >> 16);
+        break;
+      case 0x3:
+        config.proxy_enable = value & 1;
+        break;
+      case 0x4:
+        config.cell_quota = uint16_t(value & 0x3FFF);
+        config.flow_cell_limit = uint8_t((value >> 16) & 0xF);
+        break;
+      default:
+        break;
+    }
+    return;
+  }
+  switch (address) {
+    case REG_TICK_CYCLES:
+      s.tick_cycles = value < 16 ? 16 : value;
+      break;
+    case REG_SCRATCH:
+      s.scratch = value;
+      break;
+    case REG_IRQ_STATUS:
+      s.irq_status &= ~value;
+      break;
+    case REG_IRQ_ENABLE:
+      s.irq_enable = value & kIrqMask;
+      break;
+    case REG_KEY_0:
+    case REG_KEY_0 + 1:
+    case REG_KEY_0 + 2:
+    case REG_KEY_0 + 3:
+      s.staged_key[address - REG_KEY_0] = value;
+      break;
+    case REG_KEY_COMMIT:
+      s.commit_key();
+      break;
+    case REG_TIME_TICKS:
+      s.time = value;
+      break;
+    case REG_SLOT_COUNTER:
+      s.slot_counter = value;
+      s.slot_ticks = 0;
+      break;
+    default:
+      break;
+  }
+}
+
+uint32_t FlowModel::read_register(uint16_t address) {
+  State& s = *state_;
+  if (address >= REG_COUNTER_BASE && address < REG_COUNTER_BASE + 2 * kCounters) {
+    const int index = (address - REG_COUNTER_BASE) / 2;
+    if ((address & 1) == 0) {
+      s.counter_snapshot = counter(index);
+      return uint32_t(s.counter_snapshot);
+    }
+    return uint32_t(s.counter_snapshot >> 32) & 0xFFFF;
+  }
+  if (address >= REG_LINK_BASE && address < REG_LINK_BASE + 0x10 * kLinks) {
+    const LinkConfig& config = s.links[(address - REG_LINK_BASE) / 0x10];
+    switch (address & 0xF) {
+      case 0x0:
+        return uint32_t(config.mss_table[1]) << 16 | config.mss_table[0];
+      case 0x1:
+        return uint32_t(config.mss_table[3]) << 16 | config.mss_table[2];
+      case 0x2:
+        return uint32_t(config.syn_window) << 16 | config.synack_window;
+      case 0x3:
+        return config.proxy_enable;
+      case 0x4:
+        return uint32_t(config.flow_cell_limit) << 16 | config.cell_quota;
+      default:
+        return 0;
+    }
+  }
+  switch (address) {
+    case REG_ID:
+      return kIdValue;
+    case REG_VERSION:
+      return (s.dual_stack ? 1u << 16 : 0u) | 1u;
+    case REG_STATUS:
+      return kStatusValue;
+    case REG_TICK_CYCLES:
+      return s.tick_cycles;
+    case REG_SCRATCH:
+      return s.scratch;
+    case REG_IRQ_STATUS:
+      return s.irq_status;
+    case REG_IRQ_ENABLE:
+      return s.irq_enable;
+    case REG_KEY_0:
+    case REG_KEY_0 + 1:
+    case REG_KEY_0 + 2:
+    case REG_KEY_0 + 3:
+      return s.staged_key[address - REG_KEY_0];
+    case REG_KEY_STATUS:
+      return uint32_t(s.keys.current_id) | uint32_t(s.commit_refused) << 1 | uint32_t(s.commit_allowed()) << 2;
+    case REG_TIME_TICKS:
+      return s.time;
+    case REG_SLOT_COUNTER:
+      return s.slot_counter;
+    case REG_CONTROL:
+    default:
+      return 0;
+  }
+}
+
+void FlowModel::advance_ticks(uint64_t ticks) {
+  State& s = *state_;
+  while (ticks > 0) {
+    // Without open contexts no timer can fire, so ticks up to the next slot boundary are taken at once.
+    if (s.open_contexts == 0) {
+      const uint64_t step = std::min<uint64_t>(ticks, kSlotTicks - 1 - s.slot_ticks);
+      if (step > 0) {
+        s.time += uint32_t(step);
+        s.slot_ticks += uint32_t(step);
+        s.ticks_since_commit = std::min<uint64_t>(s.ticks_since_commit + step, kKeyHoldOffTicks);
+        ticks -= step;
+        continue;
+      }
+    }
+    s.tick();
+    --ticks;
+  }
+}
+
+uint64_t FlowModel::time_ticks() const { return state_->time; }
+
+void FlowModel::receive(int port, const Frame& frame) {
+  if (port < 0 || port >= kPorts) return;
+  state_->receive(port, frame);
+}
+
+std::vector<OutputFrame> FlowModel::take_output(int port) {
+  std::vector<OutputFrame> frames;
+  if (port < 0 || port >= kPorts) return frames;
+  frames.swap(state_->outputs[port]);
+  return frames;
+}
+
+uint64_t FlowModel::counter(int index) const {
+  if (index < 0 || index >= kCounters) return 0;
+  const int lookup_base = kPorts * kPortCounters + kLinks * kLinkCounters;
+  if (index >= lookup_base) return state_->lookup_counter(index - lookup_base);
+  return state_->counters[index];
+}
+
+detail::SpliceTable& FlowModelAccess::splice_table(FlowModel& model) { return model.state_->table; }
+
+size_t FlowModelAccess::open_contexts(const FlowModel& model, int link) {
+  size_t open = 0;
+  for (const Context& context : model.state_->contexts[link]) open += context.valid;
+  return open;
+}
+
+}  // namespace erhu

@@ -1,0 +1,14 @@
+// Access to the model's internal state for unit tests and load studies
+#pragma once
+
+#include "flow_model.h"
+#include "splice_table.h"
+
+namespace erhu {
+
+struct FlowModelAccess {
+  static detail::SpliceTable& splice_table(FlowModel& model);
+  static size_t open_contexts(const FlowModel& model, int link);
+};
+
+}  // namespace erhu

@@ -1,0 +1,376 @@
+// Splice table
+#include "splice_table.h"
+
+#include "checksum.h"
+
+namespace erhu::detail {
+
+uint32_t tuple_hash(const Tuple& tuple) {
+  uint8_t bytes[36];
+  size_t length = 0;
+  const size_t address_bytes = tuple.ipv6 ? 16 : 4;
+  const size_t first = 16 - address_bytes;
+  for (size_t i = first; i < 16; ++i) bytes[length++] = tuple.client_address[i];
+  for (size_t i = first; i < 16; ++i) bytes[length++] = tuple.server_address[i];
+  store16(&bytes[length], tuple.client_port);
+  store16(&bytes[length + 2], tuple.server_port);
+  length += 4;
+  return crc32c(bytes, length);
+}
+
+uint32_t first_bucket(uint32_t hash, bool dual_stack) { return dual_stack ? hash & 0xFFFF : hash & 0x1FFFF; }
+
+uint8_t bucket_tag(uint32_t hash, bool dual_stack) { return uint8_t((hash >> (dual_stack ? 16 : 17)) & 0x7F); }
+
+uint32_t alternate_bucket(uint32_t bucket, uint8_t tag, bool dual_stack) {
+  const uint32_t mix = uint32_t(tag) << 10 | uint32_t(~tag & 0x7F) << 3 | uint32_t(tag >> 4);
+  return (bucket ^ mix) & (dual_stack ? 0xFFFFu : 0x1FFFFu);
+}
+
+uint32_t context_index(uint32_t hash, bool dual_stack) { return dual_stack ? hash >> 23 : hash >> 21; }
+
+SpliceTable::SpliceTable(bool dual_stack) : dual_stack_(dual_stack), words_(kWords, 0) {}
+
+void SpliceTable::clear_counts() {
+  accesses_ = SpliceAccesses{};
+  statistics_ = SpliceStatistics{};
+}
+
+size_t SpliceTable::stash_used() const {
+  size_t used = 0;
+  for (const StashEntry& entry : stash_) used += entry.valid;
+  return used;
+}
+
+// Header word
+
+uint64_t SpliceTable::read_header(uint32_t bucket) {
+  ++accesses_.header_reads;
+  return words_[header_address(bucket)];
+}
+
+void SpliceTable::write_header(uint32_t bucket, uint64_t header) {
+  ++accesses_.header_writes;
+  words_[header_address(bucket)] = header;
+}
+
+SpliceTable::Way SpliceTable::way_of(uint64_t header, int way) {
+  const uint32_t field = uint32_t(header >> (12 * way)) & 0xFFF;
+  return Way{bool(field >> 11), uint8_t((field >> 4) & 0x7F), uint8_t((field >> 2) & 3), uint8_t(field & 3)};
+}
+
+uint64_t SpliceTable::with_way(uint64_t header, int way, const Way& value) {
+  const uint64_t field = uint64_t(value.valid) << 11 | uint64_t(value.tag & 0x7F) << 4 |
+                         uint64_t(value.age & 3) << 2 | uint64_t(value.close & 3);
+  return (header & ~(uint64_t(0xFFF) << (12 * way))) | field << (12 * way);
+}
+
+int SpliceTable::free_way(uint64_t header) {
+  for (int way = 0; way < kWays; ++way) {
+    if (!way_of(header, way).valid) return way;
+  }
+  return -1;
+}
+
+// Entry words
+
+void SpliceTable::decode_entry(uint32_t bucket, int way, Tuple& tuple, uint32_t& offset) const {
+  const uint32_t address = entry_address(bucket, way);
+  tuple = Tuple{};
+  uint64_t ports_word;
+  if (dual_stack_) {
+    for (int half = 0; half < 2; ++half) {
+      for (int i = 0; i < 8; ++i) {
+        tuple.client_address[8 * half + i] = uint8_t(words_[address + half] >> (56 - 8 * i));
+        tuple.server_address[8 * half + i] = uint8_t(words_[address + 2 + half] >> (56 - 8 * i));
+      }
+    }
+    ports_word = words_[address + 4];
+  } else {
+    store32(&tuple.client_address[12], uint32_t(words_[address] >> 32));
+    store32(&tuple.server_address[12], uint32_t(words_[address]));
+    ports_word = words_[address + 1];
+  }
+  tuple.client_port = uint16_t(ports_word >> 48);
+  tuple.server_port = uint16_t(ports_word >> 32);
+  offset = uint32_t(ports_word);
+}
+
+void SpliceTable::read_entry(uint32_t bucket, int way, Tuple& tuple, uint32_t& offset) {
+  accesses_.entry_reads += entry_words();
+  decode_entry(bucket, way, tuple, offset);
+}
+
+void SpliceTable::write_entry(uint32_t bucket, int way, const Tuple& tuple, uint32_t offset) {
+  accesses_.entry_writes += entry_words();
+  const uint32_t address = entry_address(bucket, way);
+  const uint64_t ports_word = uint64_t(tuple.client_port) << 48 | uint64_t(tuple.server_port) << 32 | offset;
+  if (dual_stack_) {
+    for (int half = 0; half < 2; ++half) {
+      uint64_t client = 0;
+      uint64_t server = 0;
+      for (int i = 0; i < 8; ++i) {
+        client = client << 8 | tuple.client_address[8 * half + i];
+        server = server << 8 | tuple.server_address[8 * half + i];
+      }
+      words_[address + half] = client;
+      words_[address + 2 + half] = server;
+    }
+    words_[address + 4] = ports_word;
+  } else {
+    words_[address] = uint64_t(load32(&tuple.client_address[12])) << 32 | load32(&tuple.server_address[12]);
+    words_[address + 1] = ports_word;
+  }
+}
+
+void SpliceTable::write_offset(uint32_t bucket, int way, uint32_t offset) {
+  ++accesses_.entry_writes;
+  uint64_t& ports_word = words_[entry_address(bucket, way) + entry_words() - 1];
+  ports_word = (ports_word & ~uint64_t(0xFFFFFFFF)) | offset;
+}
+
+// Search
+
+int SpliceTable::search_bucket(uint32_t bucket, uint64_t header, uint8_t tag, const Tuple& tuple,
+                               bool& tag_matched) {
+  tag_matched = false;
+  for (int way = 0; way < kWays; ++way) {
+    const Way field = way_of(header, way);
+    if (!field.valid || field.tag != tag) continue;
+    tag_matched = true;
+    Tuple stored;
+    uint32_t offset;
+    read_entry(bucket, way, stored, offset);
+    if (stored == tuple) return way;
+    ++statistics_.false_tag_matches;
+  }
+  return -1;
+}
+
+int SpliceTable::stash_find(const Tuple& tuple) const {
+  for (int i = 0; i < kStashEntries; ++i) {
+    if (stash_[i].valid && stash_[i].tuple == tuple) return i;
+  }
+  return -1;
+}
+
+SpliceLocation SpliceTable::locate(uint32_t bucket, uint8_t tag, const Tuple& tuple) const {
+  SpliceLocation location;
+  const int entry = stash_find(tuple);
+  if (entry >= 0) {
+    location.place = SpliceLocation::Place::Stash;
+    location.way = entry;
+    return location;
+  }
+  for (const uint32_t candidate : {bucket, alternate_bucket(bucket, tag, dual_stack_)}) {
+    const uint64_t header = words_[header_address(candidate)];
+    for (int way = 0; way < kWays; ++way) {
+      const Way field = way_of(header, way);
+      if (!field.valid || field.tag != tag) continue;
+      Tuple stored;
+      uint32_t offset;
+      decode_entry(candidate, way, stored, offset);
+      if (stored == tuple) {
+        location.place = SpliceLocation::Place::Bucket;
+        location.bucket = candidate;
+        location.way = way;
+        return location;
+      }
+    }
+  }
+  return location;
+}
+
+// Operations
+
+SpliceResponse SpliceTable::request(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag,
+                                    const Tuple& tuple, uint32_t offset) {
+  switch (op) {
+    case SpliceOp::Insert:
+      return insert(bucket, tag, tuple, offset);
+    case SpliceOp::Delete:
+      return erase(bucket, tag, tuple);
+    default:
+      return lookup(op, from_server, bucket, tag, tuple);
+  }
+}
+
+SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag,
+                                   const Tuple& tuple) {
+  ++statistics_.lookups;
+  SpliceResponse response;
+  const uint8_t close_set = op == SpliceOp::LookupRst   ? uint8_t(kCloseClient | kCloseServer)
+                            : op == SpliceOp::LookupFin ? (from_server ? kCloseServer : kCloseClient)
+                                                        : uint8_t(0);
+
+  // Stash, searched alongside the first header read
+  const int entry = stash_find(tuple);
+  if (entry >= 0) {
+    read_header(bucket);
+    StashEntry& stashed = stash_[entry];
+    stashed.close |= close_set;
+    ++statistics_.hits;
+    response.status = SpliceStatus::Hit;
+    response.offset = stashed.offset;
+    response.close = stashed.close;
+    return response;
+  }
+
+  // First bucket, then the second only when no tag matched
+  for (int pass = 0; pass < 2; ++pass) {
+    const uint32_t candidate = pass == 0 ? bucket : alternate_bucket(bucket, tag, dual_stack_);
+    if (pass == 1) ++statistics_.second_header_reads;
+    const uint64_t header = read_header(candidate);
+    bool tag_matched = false;
+    const int way = search_bucket(candidate, header, tag, tuple, tag_matched);
+    if (way >= 0) {
+      Tuple stored;
+      uint32_t offset;
+      decode_entry(candidate, way, stored, offset);
+      Way field = way_of(header, way);
+      const uint8_t close = uint8_t(field.close | close_set);
+      if (close != field.close || field.age != 0) {
+        field.close = close;
+        field.age = 0;
+        write_header(candidate, with_way(header, way, field));
+      }
+      ++statistics_.hits;
+      response.status = SpliceStatus::Hit;
+      response.offset = offset;
+      response.close = close;
+      return response;
+    }
+    if (tag_matched && !second_header_on_false_match) break;
+  }
+  return response;
+}
+
+SpliceResponse SpliceTable::insert(uint32_t bucket, uint8_t tag, const Tuple& tuple, uint32_t offset) {
+  SpliceResponse response;
+  const uint32_t second = alternate_bucket(bucket, tag, dual_stack_);
+
+  // Presence: both buckets and the stash
+  uint64_t first_header = read_header(bucket);
+  bool tag_matched = false;
+  int way = search_bucket(bucket, first_header, tag, tuple, tag_matched);
+  uint64_t second_header = read_header(second);
+  uint32_t present_bucket = bucket;
+  uint64_t present_header = first_header;
+  if (way < 0) {
+    way = search_bucket(second, second_header, tag, tuple, tag_matched);
+    present_bucket = second;
+    present_header = second_header;
+  }
+  const int stashed = stash_find(tuple);
+  if (way >= 0 || stashed >= 0) {
+    if (way >= 0) {
+      write_offset(present_bucket, way, offset);
+      Way field = way_of(present_header, way);
+      if (field.close != 0 || field.age != 0) {
+        field.close = 0;
+        field.age = 0;
+        write_header(present_bucket, with_way(present_header, way, field));
+      }
+    } else {
+      stash_[stashed].offset = offset;
+      stash_[stashed].close = 0;
+    }
+    ++statistics_.inserts;
+    ++statistics_.overwrites;
+    response.status = SpliceStatus::Hit;
+    response.offset = offset;
+    return response;
+  }
+
+  const Way new_field{true, tag, 0, 0};
+  auto place = [&](uint32_t target, uint64_t header, int target_way, int rule) {
+    write_entry(target, target_way, tuple, offset);
+    write_header(target, with_way(header, target_way, new_field));
+    ++flows_;
+    ++statistics_.inserts;
+    ++statistics_.placed_by_rule[rule];
+    response.status = SpliceStatus::Hit;
+    response.offset = offset;
+  };
+
+  // Rules 1 and 2: a free way in either bucket
+  int target_way = free_way(first_header);
+  if (target_way >= 0) {
+    place(bucket, first_header, target_way, 0);
+    return response;
+  }
+  target_way = free_way(second_header);
+  if (target_way >= 0) {
+    place(second, second_header, target_way, 1);
+    return response;
+  }
+
+  // Rule 3: move one resident to its own alternate bucket
+  for (int pass = 0; pass < 2; ++pass) {
+    const uint32_t source = pass == 0 ? bucket : second;
+    uint64_t& source_header = pass == 0 ? first_header : second_header;
+    for (int resident = 0; resident < kWays; ++resident) {
+      const Way field = way_of(source_header, resident);
+      const uint32_t destination = alternate_bucket(source, field.tag, dual_stack_);
+      if (destination == bucket || destination == second) continue;
+      const uint64_t destination_header = read_header(destination);
+      const int destination_way = free_way(destination_header);
+      if (destination_way < 0) continue;
+
+      Tuple moved;
+      uint32_t moved_offset;
+      read_entry(source, resident, moved, moved_offset);
+      write_entry(destination, destination_way, moved, moved_offset);
+      write_header(destination, with_way(destination_header, destination_way, field));
+      ++statistics_.relocations;
+      place(source, source_header, resident, 2);
+      return response;
+    }
+  }
+
+  // Rule 4: the stash
+  for (int i = 0; i < kStashEntries; ++i) {
+    if (stash_[i].valid) continue;
+    stash_[i] = StashEntry{true, tuple, offset, 0};
+    ++flows_;
+    ++statistics_.inserts;
+    ++statistics_.stash_inserts;
+    ++statistics_.placed_by_rule[3];
+    response.status = SpliceStatus::Hit;
+    response.offset = offset;
+    return response;
+  }
+
+  // Rule 5: refused
+  ++statistics_.insert_refused;
+  ++statistics_.placed_by_rule[4];
+  response.status = SpliceStatus::Refused;
+  return response;
+}
+
+SpliceResponse SpliceTable::erase(uint32_t bucket, uint8_t tag, const Tuple& tuple) {
+  SpliceResponse response;
+  const int stashed = stash_find(tuple);
+  if (stashed >= 0) {
+    stash_[stashed].valid = false;
+    --flows_;
+    ++statistics_.deletes;
+    response.status = SpliceStatus::Hit;
+    return response;
+  }
+  for (const uint32_t candidate : {bucket, alternate_bucket(bucket, tag, dual_stack_)}) {
+    const uint64_t header = read_header(candidate);
+    bool tag_matched = false;
+    const int way = search_bucket(candidate, header, tag, tuple, tag_matched);
+    if (way < 0) continue;
+    write_header(candidate, with_way(header, way, Way{false, 0, 0, 0}));
+    --flows_;
+    ++statistics_.deletes;
+    response.status = SpliceStatus::Hit;
+    return response;
+  }
+  ++statistics_.delete_misses;
+  return response;
+}
+
+}  // namespace erhu::detail

@@ -1,0 +1,149 @@
+// Splice table: partial-key cuckoo buckets in the splice SRAM pair and the on-chip stash
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <vector>
+
+#include "frames.h"
+
+namespace erhu::detail {
+
+// Canonical tuple, client first. Equality compares addresses and ports only,
+// as the table's entries do.
+struct Tuple {
+  IpAddress client_address{};
+  IpAddress server_address{};
+  uint16_t client_port = 0;
+  uint16_t server_port = 0;
+  bool ipv6 = false;
+
+  bool operator==(const Tuple& other) const {
+    return client_address == other.client_address && server_address == other.server_address &&
+           client_port == other.client_port && server_port == other.server_port;
+  }
+  bool operator!=(const Tuple& other) const { return !(*this == other); }
+};
+
+// Hash H and the indices taken from it
+uint32_t tuple_hash(const Tuple& tuple);
+uint32_t first_bucket(uint32_t hash, bool dual_stack);
+uint8_t bucket_tag(uint32_t hash, bool dual_stack);
+uint32_t alternate_bucket(uint32_t bucket, uint8_t tag, bool dual_stack);
+uint32_t context_index(uint32_t hash, bool dual_stack);
+
+enum class SpliceOp { Lookup, LookupFin, LookupRst, Insert, Delete };
+enum class SpliceStatus { Miss, Hit, Refused, Error };
+
+constexpr uint8_t kCloseClient = 1;
+constexpr uint8_t kCloseServer = 2;
+
+struct SpliceResponse {
+  SpliceStatus status = SpliceStatus::Miss;
+  uint32_t offset = 0;
+  uint8_t close = 0;
+};
+
+// SRAM words, each a 64-bit data word of the pair
+struct SpliceAccesses {
+  uint64_t header_reads = 0;
+  uint64_t header_writes = 0;
+  uint64_t entry_reads = 0;
+  uint64_t entry_writes = 0;
+  uint64_t total() const { return header_reads + header_writes + entry_reads + entry_writes; }
+};
+
+struct SpliceStatistics {
+  uint64_t lookups = 0;              // OP_LOOKUP, OP_LOOKUP_FIN and OP_LOOKUP_RST
+  uint64_t hits = 0;
+  uint64_t inserts = 0;              // placed or overwritten
+  uint64_t insert_refused = 0;
+  uint64_t overwrites = 0;
+  uint64_t relocations = 0;
+  uint64_t stash_inserts = 0;
+  uint64_t deletes = 0;
+  uint64_t delete_misses = 0;
+  uint64_t false_tag_matches = 0;    // entries read whose tuple differed
+  uint64_t second_header_reads = 0;  // second bucket headers read by lookups
+  std::array<uint64_t, 5> placed_by_rule{};
+};
+
+struct SpliceLocation {
+  enum class Place { None, Bucket, Stash } place = Place::None;
+  uint32_t bucket = 0;
+  int way = 0;  // way of the bucket or stash entry
+};
+
+class SpliceTable {
+ public:
+  static constexpr int kWays = 5;
+  static constexpr int kStashEntries = 16;
+  static constexpr uint32_t kWords = 1u << 21;
+
+  explicit SpliceTable(bool dual_stack);
+
+  SpliceResponse request(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag, const Tuple& tuple,
+                         uint32_t offset);
+
+  // Study option: read the second header whenever the first bucket did not
+  // hold the tuple, rather than only when no tag matched.
+  bool second_header_on_false_match = false;
+
+  bool dual_stack() const { return dual_stack_; }
+  uint32_t buckets() const { return dual_stack_ ? (1u << 16) : (1u << 17); }
+  uint32_t words_per_bucket() const { return dual_stack_ ? 32 : 16; }
+  uint32_t entry_words() const { return dual_stack_ ? 5 : 2; }
+  uint64_t word(uint32_t address) const { return words_[address]; }
+  size_t flows() const { return flows_; }
+  size_t stash_used() const;
+  const SpliceAccesses& accesses() const { return accesses_; }
+  const SpliceStatistics& statistics() const { return statistics_; }
+  void clear_counts();
+
+  // Where the tuple is, searching both buckets and the stash without counting accesses.
+  SpliceLocation locate(uint32_t bucket, uint8_t tag, const Tuple& tuple) const;
+
+ private:
+  struct StashEntry {
+    bool valid = false;
+    Tuple tuple;
+    uint32_t offset = 0;
+    uint8_t close = 0;
+  };
+
+  struct Way {
+    bool valid;
+    uint8_t tag;
+    uint8_t age;
+    uint8_t close;
+  };
+
+  uint32_t header_address(uint32_t bucket) const { return bucket * words_per_bucket(); }
+  uint32_t entry_address(uint32_t bucket, int way) const {
+    return bucket * words_per_bucket() + 1 + uint32_t(way) * entry_words();
+  }
+  uint64_t read_header(uint32_t bucket);
+  void write_header(uint32_t bucket, uint64_t header);
+  static Way way_of(uint64_t header, int way);
+  static uint64_t with_way(uint64_t header, int way, const Way& value);
+  static int free_way(uint64_t header);
+  void read_entry(uint32_t bucket, int way, Tuple& tuple, uint32_t& offset);
+  void write_entry(uint32_t bucket, int way, const Tuple& tuple, uint32_t offset);
+  void write_offset(uint32_t bucket, int way, uint32_t offset);
+  void decode_entry(uint32_t bucket, int way, Tuple& tuple, uint32_t& offset) const;
+  int search_bucket(uint32_t bucket, uint64_t header, uint8_t tag, const Tuple& tuple, bool& tag_matched);
+  int stash_find(const Tuple& tuple) const;
+
+  SpliceResponse lookup(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag, const Tuple& tuple);
+  SpliceResponse insert(uint32_t bucket, uint8_t tag, const Tuple& tuple, uint32_t offset);
+  SpliceResponse erase(uint32_t bucket, uint8_t tag, const Tuple& tuple);
+
+  bool dual_stack_;
+  std::vector<uint64_t> words_;
+  std::array<StashEntry, kStashEntries> stash_{};
+  size_t flows_ = 0;
+  SpliceAccesses accesses_;
+  SpliceStatistics statistics_;
+};
+
+}  // namespace erhu::detail
