@@ -1,8 +1,22 @@
-// Stub: RGMII MAC with its FIFOs
+// RGMII MAC with its FIFOs
+//
+// The RX MAC runs on the port's own RXC and writes lane words into the RX FIFO
+// as they arrive. The TX MAC runs on the shared tx clock and reads the TX FIFO.
+// Core checks RXC and holds the RX domain and both sides of the RX FIFO in
+// reset while it is absent or off frequency. Events cross into core through
+// toggle synchronizers.
 module rgmii_port
   import synproxy_pkg::*;
 #(
-  parameter int PORT = 0
+  /* verilator lint_off UNUSEDPARAM */  // PORT names the instance, the MAC is the same on every port
+  parameter int PORT = 0,
+  /* verilator lint_on UNUSEDPARAM */
+  parameter int FIFO_DEPTH_LOG2 = 10,
+  parameter int BACKLOG_THRESHOLD = 128,
+  parameter int RXC_KHZ = 125_000,
+  parameter int CORE_KHZ = 90_000,
+  parameter int RXC_TOLERANCE_PERMILLE = 10,
+  parameter int CHECK_WINDOW_LOG2 = 14
 ) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
@@ -14,7 +28,9 @@ module rgmii_port
   input  logic       tx_clk_90,
   input  logic       tx_reset,
   input  logic       core_clk,
+  /* verilator lint_off SYNCASYNCNET */  // also the asynchronous source of the RX and TX reset synchronizers
   input  logic       core_reset,
+  /* verilator lint_on SYNCASYNCNET */
   output logic       rx_valid,
   input  logic       rx_ready,
   output lane_t      rx_word,
@@ -25,13 +41,173 @@ module rgmii_port
   output logic       rx_clock_ok,
   output logic [5:0] events
 );
-  assign rgmii_txc = tx_clk_90;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd = '0;
-  assign rx_valid = 1'b0;
-  assign rx_word = '0;
-  assign tx_ready = 1'b0;
-  assign tx_backlog_high = 1'b0;
-  assign rx_clock_ok = 1'b0;
-  assign events = '0;
+
+  // Limits on the edges of RXC / 8 in a window of core cycles. Each edge is
+  // four RXC cycles, so at 125 and 90 MHz a window of 16,384 holds 5,689 and
+  // the limits at 1 % are 5,632 and 5,745.
+  localparam longint WINDOW_SCALED = longint'(2) ** CHECK_WINDOW_LOG2 * RXC_KHZ;
+  localparam longint EDGE_SCALE = longint'(CORE_KHZ) * 4 * 1000;
+  localparam int LOW_EDGES = int'(WINDOW_SCALED * (longint'(1000) - longint'(RXC_TOLERANCE_PERMILLE)) / EDGE_SCALE);
+  localparam int HIGH_EDGES = int'(WINDOW_SCALED * (longint'(1000) + longint'(RXC_TOLERANCE_PERMILLE)) / EDGE_SCALE);
+
+  // RX clock check and RX domain reset
+  logic rx_monitor_reset, rx_reset_request, rx_reset;
+
+  mac_reset_sync rx_monitor_reset_sync (.clk(rgmii_rxc), .async_reset(core_reset), .reset(rx_monitor_reset));
+
+  mac_clock_check #(
+    .WINDOW_LOG2(CHECK_WINDOW_LOG2), .LOW_EDGES(LOW_EDGES), .HIGH_EDGES(HIGH_EDGES)
+  ) rx_clock_check (
+    .rx_clk(rgmii_rxc), .rx_monitor_reset,
+    .core_clk, .core_reset, .clock_ok(rx_clock_ok)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      rx_reset_request <= 1'b1;
+    else
+      rx_reset_request <= !rx_clock_ok;
+  end
+
+  mac_reset_sync rx_reset_sync (.clk(rgmii_rxc), .async_reset(rx_reset_request), .reset(rx_reset));
+
+  // RGMII receive: rising edge carries RXD[3:0] and RX_DV, falling edge
+  // RXD[7:4] and RX_DV XOR RX_ER
+  logic [3:0] rxd_rise, rxd_fall;
+  logic       rx_ctl_rise, rx_ctl_fall;
+
+  IDDRX1F rx_ctl_ddr (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F rxd_ddr (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  end
+
+  // RX MAC
+  logic  rx_write_valid, rx_write_ready;
+  lane_t rx_write_word;
+  logic  rx_frame_event, rx_fcs_error_event, rx_overflow_event;
+
+  mac_rx receiver (
+    .clk(rgmii_rxc), .reset(rx_reset),
+    .rx_dv(rx_ctl_rise), .rx_er(rx_ctl_rise ^ rx_ctl_fall), .rx_byte({rxd_fall, rxd_rise}),
+    .write_valid(rx_write_valid), .write_ready(rx_write_ready), .write_word(rx_write_word),
+    .frame_event(rx_frame_event), .fcs_error_event(rx_fcs_error_event),
+    .overflow_event(rx_overflow_event)
+  );
+
+  // RX FIFO
+  logic  rx_core_hold, fifo_rx_valid, fifo_rx_ready;
+  lane_t fifo_rx_word;
+
+  assign rx_core_hold = core_reset || rx_reset_request;
+
+  /* verilator lint_off PINCONNECTEMPTY */  // the writer of the RX FIFO has no use for its level
+  async_fifo #(.WIDTH(LANE_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) rx_fifo (
+    .write_clk(rgmii_rxc), .write_reset(rx_reset),
+    .write_valid(rx_write_valid), .write_ready(rx_write_ready), .write_data(rx_write_word),
+    .write_level(),
+    .read_clk(core_clk), .read_reset(rx_core_hold),
+    .read_valid(fifo_rx_valid), .read_ready(fifo_rx_ready), .read_data(fifo_rx_word)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // A frame cut by an RX domain reset is closed with a bad end, so the lane
+  // never shows a frame without its end.
+  logic rx_in_frame, rx_terminate;
+
+  assign rx_terminate = rx_reset_request && rx_in_frame && !core_reset;
+  assign rx_valid = fifo_rx_valid || rx_terminate;
+  assign rx_word = rx_terminate ? '{sof: 1'b0, eof: 1'b1, odd: 1'b1, good: 1'b0, data: 16'h0000} : fifo_rx_word;
+  assign fifo_rx_ready = rx_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      rx_in_frame <= 1'b0;
+    else if (rx_valid && rx_ready)
+      rx_in_frame <= !rx_word.eof;
+  end
+
+  // TX FIFO and backlog
+  logic [FIFO_DEPTH_LOG2:0] tx_level;
+  logic  tx_read_valid, tx_read_ready;
+  lane_t tx_read_word;
+
+  async_fifo #(.WIDTH(LANE_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) tx_fifo (
+    .write_clk(core_clk), .write_reset(core_reset),
+    .write_valid(tx_valid), .write_ready(tx_ready), .write_data(tx_word),
+    .write_level(tx_level),
+    .read_clk(tx_clk), .read_reset(tx_reset),
+    .read_valid(tx_read_valid), .read_ready(tx_read_ready), .read_data(tx_read_word)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      tx_backlog_high <= 1'b0;
+    else
+      tx_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(BACKLOG_THRESHOLD);
+  end
+
+  logic tx_backlog_sync;
+
+  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_reset), .d(tx_backlog_high), .q(tx_backlog_sync));
+
+  // TX MAC
+  logic       tx_en;
+  logic [7:0] tx_byte;
+  logic       tx_frame_event, tx_underrun_event, tx_gap_event;
+
+  mac_tx transmitter (
+    .clk(tx_clk), .reset(tx_reset),
+    .read_valid(tx_read_valid), .read_ready(tx_read_ready), .read_word(tx_read_word),
+    .backlog_high(tx_backlog_sync),
+    .tx_en, .tx_byte,
+    .frame_event(tx_frame_event), .underrun_event(tx_underrun_event),
+    .gap_shortened_event(tx_gap_event)
+  );
+
+  // RGMII transmit: TXC from the 90 degree clock, so its edges sit in the
+  // middle of the data eye
+  ODDRX1F tx_ctl_ddr (.SCLK(tx_clk), .RST(1'b0), .D0(tx_en), .D1(tx_en), .Q(rgmii_tx_ctl));
+
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ODDRX1F txd_ddr (.SCLK(tx_clk), .RST(1'b0), .D0(tx_byte[i]), .D1(tx_byte[i + 4]), .Q(rgmii_txd[i]));
+  end
+
+  ODDRX1F txc_ddr (.SCLK(tx_clk_90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
+  // Events into core. The RX toggles are reset with the RX domain, while core
+  // already holds their far side. The TX toggles are reset only with core,
+  // because a tx reset alone must not flip them.
+  logic tx_event_reset, tx_in_reset, tx_event_hold;
+
+  mac_reset_sync tx_event_reset_sync (.clk(tx_clk), .async_reset(core_reset), .reset(tx_event_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_crossing (.clk(core_clk), .reset(core_reset), .d(tx_reset), .q(tx_in_reset));
+
+  assign tx_event_hold = core_reset || tx_in_reset;
+
+  pulse_sync rx_frame_crossing (
+    .source_clk(rgmii_rxc), .source_reset(rx_reset), .pulse(rx_frame_event),
+    .destination_clk(core_clk), .destination_reset(rx_core_hold), .pulse_out(events[PC_RX_FRAMES])
+  );
+  pulse_sync rx_fcs_crossing (
+    .source_clk(rgmii_rxc), .source_reset(rx_reset), .pulse(rx_fcs_error_event),
+    .destination_clk(core_clk), .destination_reset(rx_core_hold), .pulse_out(events[PC_RX_FCS_ERRORS])
+  );
+  pulse_sync rx_overflow_crossing (
+    .source_clk(rgmii_rxc), .source_reset(rx_reset), .pulse(rx_overflow_event),
+    .destination_clk(core_clk), .destination_reset(rx_core_hold), .pulse_out(events[PC_RX_OVERFLOWS])
+  );
+  pulse_sync tx_frame_crossing (
+    .source_clk(tx_clk), .source_reset(tx_event_reset), .pulse(tx_frame_event),
+    .destination_clk(core_clk), .destination_reset(tx_event_hold), .pulse_out(events[PC_TX_FRAMES])
+  );
+  pulse_sync tx_underrun_crossing (
+    .source_clk(tx_clk), .source_reset(tx_event_reset), .pulse(tx_underrun_event),
+    .destination_clk(core_clk), .destination_reset(tx_event_hold), .pulse_out(events[PC_TX_UNDERRUNS])
+  );
+  pulse_sync tx_gap_crossing (
+    .source_clk(tx_clk), .source_reset(tx_event_reset), .pulse(tx_gap_event),
+    .destination_clk(core_clk), .destination_reset(tx_event_hold), .pulse_out(events[PC_TX_GAP_SHORTENED])
+  );
+
 endmodule

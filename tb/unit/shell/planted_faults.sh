@@ -1,31 +1,40 @@
 #!/bin/sh
-# Plants each fault in a copy of async_fifo and expects the FIFO test to fail.
+# Plants each fault of the table in a copy of its source and expects its test to fail.
+# Table columns, tab separated: test target, source under the repository root, name,
+# original line, replacement line.
 set -eu
-source_file=$1
-testbench=$(realpath "$2")
-build=$3
+table=$1
+build=$2
+root=$(realpath ../../..)
 mkdir -p "$build"
+status=0
 
-plant() {
-  name=$1
-  original=$2
-  replacement=$3
-  mutant="$build/$name.sv"
-  if ! grep -qF -- "$original" "$source_file"; then
-    echo "FAIL fault $name: line not found in $source_file"
-    exit 1
+while IFS="$(printf '\t')" read -r target source name original replacement; do
+  case "$target" in ''|'#'*) continue ;; esac
+  mutant="$build/$name/$(basename "$source")"
+  mkdir -p "$build/$name"
+  if ! python3 - "$root/$source" "$original" "$replacement" "$mutant" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+if text.count(sys.argv[2]) != 1:
+    sys.exit(1)
+open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))
+PY
+  then
+    echo "FAIL fault $name: the original line is not found exactly once in $source"
+    status=1
+    continue
   fi
-  python3 -c 'import sys; s=open(sys.argv[1]).read(); open(sys.argv[4],"w").write(s.replace(sys.argv[2], sys.argv[3], 1))' \
-    "$source_file" "$original" "$replacement" "$mutant"
-  verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1ps -j 3 -Wno-lint -Wno-style -Wno-INITIALDLY \
-    --top-module async_fifo_tb -Mdir "$build/$name.obj" -o tb "$mutant" "$testbench" > "$build/$name.build.log" 2>&1
-  if "$build/$name.obj/tb" > "$build/$name.log" 2>&1; then
-    echo "FAIL fault $name: the test passed"
-    exit 1
+  if make -s "$target" BUILD="$build/$name" OVERRIDE_FILE="$root/$source" OVERRIDE_WITH="$mutant" \
+       > "$build/$name/make.log" 2>&1; then
+    echo "FAIL fault $name: test $target passed"
+    status=1
+  elif [ ! -s "$build/$name/$target/run.log" ]; then
+    echo "FAIL fault $name: test $target did not run (see $build/$name/make.log)"
+    status=1
+  else
+    echo "caught $name: $(grep -m1 "ERROR\|FAIL\|Fatal" "$build/$name/$target/run.log")"
   fi
-  echo "caught fault $name: $(grep -m1 ERROR "$build/$name.log" || tail -1 "$build/$name.log")"
-}
+done < "$table"
 
-plant gray_to_binary "      result[i] = result[i + 1] ^ value[i];" "      result[i] = value[i];"
-plant binary_to_gray "    return value ^ (value >> 1);" "    return (value >> 1) ^ (value >> 2);"
-plant responder_hold "  assign hold = local_reset || state != IDLE || acknowledge;" "  assign hold = local_reset || state != IDLE;"
+exit $status
