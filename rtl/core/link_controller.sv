@@ -1,6 +1,13 @@
-// Stub: cookie engine, pending table and server handshake of one link
+// Link controller: cookie engine, pending table and server handshake of one link
+//
+// Client segments are handled one at a time: a SYN is hashed and answered with a SYN-ACK, and an
+// ACK is validated and then matched against its pending context. Server SYN-ACKs and RSTs, insert
+// responses and a sweep of the timers are the other users of the pending table, whose pipeline
+// takes one op a cycle. An op that must send frames pushes an action, and the action engine
+// reads the neighbour entry, recomputes the cookie where needed and hands the frames to the
+// builders of the two ports.
 module link_controller
-  import synproxy_pkg::*;
+  import synproxy_pkg::*, cookie_common_pkg::*;
 #(
   parameter int LINK = 0,
   parameter bit IPV6_ENABLE = 1'b0
@@ -26,7 +33,9 @@ module link_controller
   input  logic                     splice_request_ready,
   output splice_request_t          splice_request,
   input  logic                     splice_response_valid,
-  input  splice_response_t         splice_response,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  splice_response_t         splice_response,  // only the status of an insert is used
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                     client_local_valid,
   input  logic                     client_local_ready,
   output lane_t                    client_local_word,
@@ -35,15 +44,968 @@ module link_controller
   output lane_t                    server_local_word,
   output logic [LINK_COUNTERS-1:0] events
 );
-  assign client_segment_ready = 1'b0;
-  assign server_segment_ready = 1'b0;
-  assign verdict_valid = 1'b0;
-  assign verdict_forward = 1'b0;
-  assign splice_request_valid = 1'b0;
-  assign splice_request = '0;
-  assign client_local_valid = 1'b0;
-  assign client_local_word = '0;
-  assign server_local_valid = 1'b0;
-  assign server_local_word = '0;
-  assign events = '0;
+  localparam int ADDR_W = IPV6_ENABLE ? 128 : 32;
+  localparam int INDEX_W = IPV6_ENABLE ? 9 : 11;
+  localparam int CONTEXTS = 1 << INDEX_W;
+  localparam int NEIGHBOUR_W = 9;
+  localparam int ACTION_DEPTH_LOG2 = 4;
+  localparam int ACTION_DEPTH = 1 << ACTION_DEPTH_LOG2;
+
+  // Timer units of 125 ticks
+  localparam int TIMER_UNIT_TICKS = 125;
+  localparam logic [11:0] FIRST_RETRY_UNITS = 12'(SYN_RETRY_1_TICKS / TIMER_UNIT_TICKS);
+
+  typedef struct packed {
+    logic [ADDR_W-1:0] client_addr;
+    logic [ADDR_W-1:0] server_addr;
+    logic [15:0]       client_port;
+    logic [15:0]       server_port;
+  } flow_t;
+
+  typedef struct packed {
+    flow_t          flow;
+    logic [31:0]    isn;            // client ISN, or Δ once the server has answered
+    context_state_t state;
+    logic [4:0]     cookie_fields;  // slot, key id, MSS index
+  } context_t;
+
+  typedef struct packed {
+    logic [11:0]            deadline;
+    logic [1:0]             retries;
+    logic [13:0]            hold_tail;
+    logic [4:0]             hold_count;
+    logic [1:0]             options;
+    logic [NEIGHBOUR_W-1:0] neighbour;
+  } side_t;
+
+  typedef enum logic [2:0] {
+    TABLE_CLEAR,
+    TABLE_TIMER,
+    TABLE_CLIENT,
+    TABLE_SYNACK_CHECK,
+    TABLE_SYNACK_COMMIT,
+    TABLE_SERVER_RST,
+    TABLE_INSERT_DONE
+  } table_op_t;
+
+  typedef enum logic [2:0] {
+    ACTION_SYN,
+    ACTION_ACK,
+    ACTION_RST_SERVER,
+    ACTION_RST_CLIENT,
+    ACTION_RST_BOTH
+  } action_kind_t;
+
+  typedef struct packed {
+    action_kind_t           kind;
+    logic                   need_hash;      // client RST: recompute the cookie from the fields
+    flow_t                  flow;
+    logic [31:0]            isn;            // client ISN
+    logic [31:0]            other;          // server ISN for an ACK, cookie ISN for a client RST
+    logic [4:0]             cookie_fields;
+    logic [NEIGHBOUR_W-1:0] neighbour;
+  } action_t;
+
+  function automatic flow_t flow_of(input tuple_t tuple);
+    return '{client_addr: tuple.client_addr[ADDR_W-1:0], server_addr: tuple.server_addr[ADDR_W-1:0],
+             client_port: tuple.client_port, server_port: tuple.server_port};
+  endfunction
+
+  function automatic tuple_t tuple_of(input flow_t flow);
+    return '{client_addr: 128'(flow.client_addr), server_addr: 128'(flow.server_addr),
+             client_port: flow.client_port, server_port: flow.server_port};
+  endfunction
+
+  // CRC-32C over destination MAC, source MAC and TCI, low nine bits
+  function automatic logic [NEIGHBOUR_W-1:0] neighbour_index_of(input logic [111:0] bytes);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    for (int position = 13; position >= 0; position--)
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = (crc >> 1) ^ (32'h82F6_3B78 & {32{crc[0] ^ bytes[8 * position + bit_index]}});
+    return ~crc[NEIGHBOUR_W-1:0];
+  endfunction
+
+  // Cookie fields of a client ACK, whose acknowledgment number is the cookie plus one
+  function automatic logic [4:0] cookie_fields_of(input logic [31:0] acknowledgment);
+    return 5'((acknowledgment - 32'd1) >> 27);
+  endfunction
+
+  // Coarse time for the handshake timers
+  logic [6:0]  unit_ticks;
+  logic [11:0] now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_ticks <= '0;
+      now <= '0;
+    end else if (tick) begin
+      if (unit_ticks == 7'(TIMER_UNIT_TICKS - 1)) begin
+        unit_ticks <= '0;
+        now <= now + 1'b1;
+      end else begin
+        unit_ticks <= unit_ticks + 1'b1;
+      end
+    end
+  end
+
+  // Shared resources, declared ahead of their users
+  logic clearing;
+  logic [INDEX_W-1:0] clear_index;
+
+  logic cookie_ready, cookie_result_valid, cookie_result_match;
+  logic [31:0] cookie_result;
+  logic [1:0] cookie_owner;
+  localparam logic [1:0] COOKIE_OWNER_CLIENT = 2'd0;
+  localparam logic [1:0] COOKIE_OWNER_SERVER = 2'd1;
+  localparam logic [1:0] COOKIE_OWNER_ACTION = 2'd2;
+  logic cookie_grant_client, cookie_grant_server, cookie_grant_action;
+
+  logic issue_valid, issue_allowed;
+  logic [INDEX_W-1:0] issue_index;
+  table_op_t issue_op;
+  logic grant_tracker, grant_server, grant_client, grant_sweep;
+
+  logic result_valid, result_ok;
+  table_op_t result_op;
+  logic [4:0] result_fields;
+
+  logic splice_owner_client, splice_outstanding;
+  logic splice_load_tracker, splice_load_client;
+
+  logic client_builder_ready, client_builder_slot_free;
+  logic server_builder_ready;
+  logic client_frame_from_action;
+  frame_request_t client_frame, server_frame;
+  logic server_frame_valid;
+
+  logic [LINK_COUNTERS-1:0] client_events, server_events, update_events, builder_events;
+
+  // Client segments
+  typedef enum logic [3:0] {
+    CLIENT_IDLE,
+    CLIENT_DERIVE,
+    CLIENT_HASH,
+    CLIENT_HASH_WAIT,
+    CLIENT_SYNACK,
+    CLIENT_DELETE,
+    CLIENT_DELETE_WAIT,
+    CLIENT_TABLE,
+    CLIENT_TABLE_WAIT
+  } client_state_t;
+
+  client_state_t client_state;
+  /* verilator lint_off UNUSEDSIGNAL */
+  segment_t client;  // held whole, the window is not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] client_isn;
+  logic [1:0] client_mss_index;
+  logic [NEIGHBOUR_W-1:0] client_neighbour;
+  logic [31:0] client_cookie;
+  logic client_cookie_valid;
+  logic client_reopen;
+  logic client_is_syn, client_wants_cookie;
+
+  assign client_segment_ready = client_state == CLIENT_IDLE && !clearing && !reset;
+  assign client_is_syn = client.kind == SEGMENT_CLIENT_SYN;
+  assign client_wants_cookie = (client.flags & (TCP_ACK | TCP_SYN | TCP_RST)) == TCP_ACK;
+
+  always_ff @(posedge clk) begin
+    client_events <= '0;
+    verdict_valid <= 1'b0;
+    if (reset) begin
+      client_state <= CLIENT_IDLE;
+      verdict_forward <= 1'b0;
+    end else begin
+      case (client_state)
+        CLIENT_IDLE: begin
+          if (client_segment_valid && client_segment_ready) begin
+            client <= client_segment;
+            client_state <= CLIENT_DERIVE;
+          end
+        end
+
+        CLIENT_DERIVE: begin
+          client_isn <= client_is_syn ? client.sequence_number : client.sequence_number - 32'd1;
+          client_neighbour <= neighbour_index_of({client.destination_mac, client.source_mac,
+                                                  client.vlan_valid ? client.vlan_tci : 16'd0});
+          client_mss_index <= 2'd0;
+          for (int i = 1; i < 4; i++)
+            if (client.mss_valid && client.mss >= link_config.mss_table[i]) client_mss_index <= 2'(i);
+          client_reopen <= client.kind == SEGMENT_CLIENT_REOPEN;
+          client_cookie_valid <= 1'b0;
+
+          if (client.ipv6) begin
+            client_events[LC_SEGMENT_DROPS] <= 1'b1;
+            client_state <= CLIENT_IDLE;
+          end else begin
+            case (client.kind)
+              SEGMENT_CLIENT_SYN: begin
+                client_events[LC_SYN_RECEIVED] <= 1'b1;
+                client_state <= CLIENT_HASH;
+              end
+              SEGMENT_CLIENT_MISS: client_state <= client_wants_cookie ? CLIENT_HASH : CLIENT_TABLE;
+              SEGMENT_CLIENT_REOPEN: client_state <= CLIENT_HASH;
+              default: begin
+                client_events[LC_SEGMENT_DROPS] <= 1'b1;
+                client_state <= CLIENT_IDLE;
+              end
+            endcase
+          end
+        end
+
+        CLIENT_HASH: if (cookie_grant_client) client_state <= CLIENT_HASH_WAIT;
+
+        CLIENT_HASH_WAIT: begin
+          if (cookie_result_valid && cookie_owner == COOKIE_OWNER_CLIENT) begin
+            client_cookie <= cookie_result;
+            client_cookie_valid <= cookie_result_match;
+            case (client.kind)
+              SEGMENT_CLIENT_SYN: client_state <= CLIENT_SYNACK;
+              SEGMENT_CLIENT_REOPEN: begin
+                verdict_valid <= 1'b1;
+                verdict_forward <= !cookie_result_match;
+                if (cookie_result_match) begin
+                  client_events[LC_ACK_VALID] <= 1'b1;
+                  client_events[LC_REOPENED] <= 1'b1;
+                  client_state <= CLIENT_DELETE;
+                end else begin
+                  client_state <= CLIENT_IDLE;
+                end
+              end
+              default: client_state <= CLIENT_TABLE;
+            endcase
+          end
+        end
+
+        // A SYN-ACK waits for a builder that is busy, and is dropped when every slot is taken.
+        CLIENT_SYNACK: begin
+          if (!client_builder_slot_free) begin
+            client_events[LC_SYNACK_DROPS] <= 1'b1;
+            client_state <= CLIENT_IDLE;
+          end else if (client_builder_ready) begin
+            client_state <= CLIENT_IDLE;
+          end
+        end
+
+        CLIENT_DELETE: if (splice_load_client) client_state <= CLIENT_DELETE_WAIT;
+
+        CLIENT_DELETE_WAIT: if (splice_response_valid && splice_owner_client) client_state <= CLIENT_TABLE;
+
+        CLIENT_TABLE: if (grant_client) client_state <= CLIENT_TABLE_WAIT;
+
+        default: if (result_valid && result_op == TABLE_CLIENT) client_state <= CLIENT_IDLE;
+      endcase
+    end
+  end
+
+  // Server segments
+  typedef enum logic [3:0] {
+    SERVER_IDLE,
+    SERVER_DISPATCH,
+    SERVER_CHECK,
+    SERVER_CHECK_WAIT,
+    SERVER_HASH,
+    SERVER_HASH_WAIT,
+    SERVER_COMMIT,
+    SERVER_COMMIT_WAIT,
+    SERVER_RST,
+    SERVER_RST_WAIT
+  } server_state_t;
+
+  server_state_t server_state;
+  /* verilator lint_off UNUSEDSIGNAL */
+  segment_t server;  // held whole, the MAC addresses and options are not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] server_client_isn;
+  logic [4:0] server_fields;
+  logic [31:0] server_cookie;
+  logic [31:0] server_delta;
+  logic tracker_idle;
+
+  assign server_segment_ready = server_state == SERVER_IDLE && !clearing && !reset;
+
+  always_ff @(posedge clk) begin
+    server_events <= '0;
+    if (reset) begin
+      server_state <= SERVER_IDLE;
+    end else begin
+      case (server_state)
+        SERVER_IDLE: begin
+          if (server_segment_valid && server_segment_ready) begin
+            server <= server_segment;
+            server_state <= SERVER_DISPATCH;
+          end
+        end
+
+        SERVER_DISPATCH: begin
+          server_client_isn <= server.acknowledgment_number - 32'd1;
+          if (server.ipv6) begin
+            server_events[LC_SEGMENT_DROPS] <= 1'b1;
+            server_state <= SERVER_IDLE;
+          end else if (server.kind == SEGMENT_SERVER_SYNACK) begin
+            server_state <= SERVER_CHECK;
+          end else if (server.kind == SEGMENT_SERVER_RST) begin
+            server_state <= SERVER_RST;
+          end else begin
+            server_events[LC_SEGMENT_DROPS] <= 1'b1;
+            server_state <= SERVER_IDLE;
+          end
+        end
+
+        SERVER_CHECK: if (grant_server) server_state <= SERVER_CHECK_WAIT;
+
+        SERVER_CHECK_WAIT: begin
+          if (result_valid && result_op == TABLE_SYNACK_CHECK) begin
+            server_fields <= result_fields;
+            server_state <= result_ok ? SERVER_HASH : SERVER_IDLE;
+          end
+        end
+
+        SERVER_HASH: if (cookie_grant_server) server_state <= SERVER_HASH_WAIT;
+
+        SERVER_HASH_WAIT: begin
+          if (cookie_result_valid && cookie_owner == COOKIE_OWNER_SERVER) begin
+            server_cookie <= cookie_result;
+            server_delta <= server.sequence_number - cookie_result;
+            server_state <= SERVER_COMMIT;
+          end
+        end
+
+        SERVER_COMMIT: if (grant_server) server_state <= SERVER_COMMIT_WAIT;
+
+        SERVER_COMMIT_WAIT: if (result_valid && result_op == TABLE_SYNACK_COMMIT) server_state <= SERVER_IDLE;
+
+        SERVER_RST: if (grant_server) server_state <= SERVER_RST_WAIT;
+
+        default: if (result_valid && result_op == TABLE_SERVER_RST) server_state <= SERVER_IDLE;
+      endcase
+    end
+  end
+
+  // Insert tracker: the one flow whose insert is outstanding, in state ESTABLISHING
+  typedef enum logic [2:0] {
+    TRACKER_IDLE,
+    TRACKER_INSERT,
+    TRACKER_WAIT,
+    TRACKER_DONE,
+    TRACKER_DONE_WAIT
+  } tracker_state_t;
+
+  tracker_state_t tracker_state;
+  logic [INDEX_W-1:0] tracker_index;
+  flow_t tracker_flow;
+  logic [BUCKET_W-1:0] tracker_bucket;
+  logic [TAG_W-1:0] tracker_tag;
+  logic [31:0] tracker_delta;
+  logic [31:0] tracker_isn;
+  logic [31:0] tracker_cookie;
+  logic tracker_refused;
+  logic tracker_load, tracker_release;
+
+  assign tracker_idle = tracker_state == TRACKER_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tracker_state <= TRACKER_IDLE;
+    end else begin
+      case (tracker_state)
+        TRACKER_IDLE: if (tracker_load) tracker_state <= TRACKER_INSERT;
+        TRACKER_INSERT: if (splice_load_tracker) tracker_state <= TRACKER_WAIT;
+        TRACKER_WAIT: begin
+          if (splice_response_valid && !splice_owner_client) begin
+            tracker_refused <= splice_response.status == STATUS_REFUSED || splice_response.status == STATUS_ERROR;
+            tracker_state <= TRACKER_DONE;
+          end
+        end
+        TRACKER_DONE: if (grant_tracker) tracker_state <= TRACKER_DONE_WAIT;
+        default: if (tracker_release) tracker_state <= TRACKER_IDLE;
+      endcase
+    end
+
+    if (tracker_load) begin
+      tracker_index <= server.tuple_hash[31 -: INDEX_W];
+      tracker_flow <= flow_of(server.tuple);
+      tracker_bucket <= server.bucket;
+      tracker_tag <= server.tag;
+      tracker_delta <= server_delta;
+      tracker_isn <= server_client_isn;
+      tracker_cookie <= server_cookie;
+    end
+  end
+
+  // Splice port, one request outstanding
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      splice_request_valid <= 1'b0;
+      splice_outstanding <= 1'b0;
+      splice_owner_client <= 1'b0;
+    end else begin
+      if (splice_load_tracker) begin
+        splice_request_valid <= 1'b1;
+        splice_owner_client <= 1'b0;
+        splice_request <= '{op: OP_INSERT, from_server: 1'b0, bucket: tracker_bucket, tag: tracker_tag,
+                            tuple: tuple_of(tracker_flow), offset: tracker_delta};
+      end else if (splice_load_client) begin
+        splice_request_valid <= 1'b1;
+        splice_owner_client <= 1'b1;
+        splice_request <= '{op: OP_DELETE, from_server: 1'b0, bucket: client.bucket, tag: client.tag,
+                            tuple: client.tuple, offset: 32'd0};
+      end
+      if (splice_request_valid && splice_request_ready) begin
+        splice_request_valid <= 1'b0;
+        splice_outstanding <= 1'b1;
+      end
+      if (splice_response_valid) splice_outstanding <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    splice_load_tracker = 1'b0;
+    splice_load_client = 1'b0;
+    if (!splice_request_valid && !splice_outstanding && !reset) begin
+      if (tracker_state == TRACKER_INSERT) splice_load_tracker = 1'b1;
+      else if (client_state == CLIENT_DELETE) splice_load_client = 1'b1;
+    end
+  end
+
+  // Action queue and engine
+  typedef enum logic [2:0] {
+    ACTION_IDLE,
+    ACTION_READ,
+    ACTION_HASH,
+    ACTION_HASH_WAIT,
+    ACTION_SEND,
+    ACTION_SEND_CLIENT
+  } action_state_t;
+
+  action_t action_memory [ACTION_DEPTH];
+  logic [ACTION_DEPTH_LOG2-1:0] action_write_pointer, action_read_pointer;
+  logic [ACTION_DEPTH_LOG2:0] action_count;
+  logic action_push_valid;
+  action_t action_push;
+  logic action_pop;
+
+  action_state_t action_state;
+  action_t action;
+  logic [31:0] action_cookie;
+  neighbour_t action_neighbour;
+
+  always_ff @(posedge clk) begin
+    if (action_push_valid) action_memory[action_write_pointer] <= action_push;
+  end
+
+  assign action_pop = action_state == ACTION_IDLE && action_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      action_write_pointer <= '0;
+      action_read_pointer <= '0;
+      action_count <= '0;
+    end else begin
+      if (action_push_valid) action_write_pointer <= action_write_pointer + 1'b1;
+      if (action_pop) action_read_pointer <= action_read_pointer + 1'b1;
+      action_count <= action_count + (ACTION_DEPTH_LOG2 + 1)'(action_push_valid) - (ACTION_DEPTH_LOG2 + 1)'(action_pop);
+    end
+  end
+
+  logic action_to_server_done, action_to_client_done;
+
+  assign action_to_server_done = server_frame_valid && server_builder_ready;
+  assign action_to_client_done = client_frame_from_action;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      action_state <= ACTION_IDLE;
+    end else begin
+      case (action_state)
+        ACTION_IDLE: begin
+          if (action_pop) begin
+            action <= action_memory[action_read_pointer];
+            action_cookie <= action_memory[action_read_pointer].other;
+            action_state <= ACTION_READ;
+          end
+        end
+        ACTION_READ: action_state <= action.need_hash ? ACTION_HASH : ACTION_SEND;
+        ACTION_HASH: if (cookie_grant_action) action_state <= ACTION_HASH_WAIT;
+        ACTION_HASH_WAIT: begin
+          if (cookie_result_valid && cookie_owner == COOKIE_OWNER_ACTION) begin
+            action_cookie <= cookie_result;
+            action_state <= ACTION_SEND;
+          end
+        end
+        ACTION_SEND: begin
+          if (action.kind == ACTION_RST_CLIENT) begin
+            if (action_to_client_done) action_state <= ACTION_IDLE;
+          end else if (action_to_server_done) begin
+            action_state <= action.kind == ACTION_RST_BOTH ? ACTION_SEND_CLIENT : ACTION_IDLE;
+          end
+        end
+        default: if (action_to_client_done) action_state <= ACTION_IDLE;
+      endcase
+    end
+  end
+
+  // Neighbour table, learnt when a context opens
+  logic neighbour_write_valid;
+  logic [NEIGHBOUR_W-1:0] neighbour_write_index;
+
+  neighbour_table #(.INDEX_W(NEIGHBOUR_W)) neighbours (
+    .clk,
+    .write_valid(neighbour_write_valid),
+    .write_index(neighbour_write_index),
+    .write_entry('{destination_mac: client.destination_mac, source_mac: client.source_mac,
+                   vlan_valid: client.vlan_valid, vlan_tci: client.vlan_valid ? client.vlan_tci : 16'd0}),
+    .read_index(action.neighbour),
+    .read_entry(action_neighbour)
+  );
+
+  // Frames from actions
+  logic action_sends_client, client_fsm_frame, client_frame_valid;
+
+  always_comb begin
+    action_sends_client = action_state == ACTION_SEND_CLIENT ||
+                          (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT);
+    server_frame_valid = action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT;
+
+    server_frame = '{kind: FRAME_RST_SERVER,
+                     destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
+                     vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
+                     client_addr: action.flow.client_addr[31:0], server_addr: action.flow.server_addr[31:0],
+                     client_port: action.flow.client_port, server_port: action.flow.server_port,
+                     sequence_number: action.isn + 32'd1, acknowledgment_number: 32'd0,
+                     mss_index: action.cookie_fields[1:0]};
+    case (action.kind)
+      ACTION_SYN: begin
+        server_frame.kind = FRAME_SYN;
+        server_frame.sequence_number = action.isn;
+      end
+      ACTION_ACK: begin
+        server_frame.kind = FRAME_ACK;
+        server_frame.acknowledgment_number = action.other + 32'd1;
+      end
+      default: ;
+    endcase
+
+    client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
+    if (client_fsm_frame) begin
+      client_frame = '{kind: FRAME_SYNACK,
+                       destination_mac: client.destination_mac, source_mac: client.source_mac,
+                       vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci,
+                       client_addr: client.tuple.client_addr[31:0], server_addr: client.tuple.server_addr[31:0],
+                       client_port: client.tuple.client_port, server_port: client.tuple.server_port,
+                       sequence_number: client_cookie, acknowledgment_number: client.sequence_number + 32'd1,
+                       mss_index: client_mss_index};
+    end else begin
+      client_frame = '{kind: FRAME_RST_CLIENT,
+                       destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
+                       vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
+                       client_addr: action.flow.client_addr[31:0], server_addr: action.flow.server_addr[31:0],
+                       client_port: action.flow.client_port, server_port: action.flow.server_port,
+                       sequence_number: action_cookie + 32'd1, acknowledgment_number: action.isn + 32'd1,
+                       mss_index: 2'd0};
+    end
+
+    client_frame_valid = client_fsm_frame || action_sends_client;
+    client_frame_from_action = !client_fsm_frame && action_sends_client && client_builder_ready;
+  end
+
+  logic client_frame_sent;
+  frame_kind_t client_frame_sent_kind;
+
+  frame_builder client_builder (
+    .clk, .reset, .link_config,
+    .request_valid(client_frame_valid),
+    .request_ready(client_builder_ready), .slot_free(client_builder_slot_free),
+    .request(client_frame),
+    .frame_valid(client_local_valid), .frame_ready(client_local_ready), .frame_word(client_local_word),
+    .frame_sent(client_frame_sent), .frame_sent_kind(client_frame_sent_kind)
+  );
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic server_frame_sent;       // server frames are not counted by the link
+  frame_kind_t server_frame_sent_kind;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic server_builder_slot_free;
+
+  frame_builder server_builder (
+    .clk, .reset, .link_config,
+    .request_valid(server_frame_valid), .request_ready(server_builder_ready),
+    .slot_free(server_builder_slot_free), .request(server_frame),
+    .frame_valid(server_local_valid), .frame_ready(server_local_ready), .frame_word(server_local_word),
+    .frame_sent(server_frame_sent), .frame_sent_kind(server_frame_sent_kind)
+  );
+
+  always_comb begin
+    builder_events = '0;
+    builder_events[LC_SYNACK_SENT] = client_frame_sent && client_frame_sent_kind == FRAME_SYNACK;
+  end
+
+  // Cookie engine, shared by the client segments, the server SYN-ACKs and the actions
+  logic cookie_request_valid;
+  cookie_op_t cookie_request_op;
+  tuple_t cookie_request_tuple;
+  logic [31:0] cookie_request_isn, cookie_request_cookie;
+
+  always_comb begin
+    cookie_request_valid = client_state == CLIENT_HASH || server_state == SERVER_HASH || action_state == ACTION_HASH;
+    cookie_grant_client = client_state == CLIENT_HASH && cookie_ready;
+    cookie_grant_server = server_state == SERVER_HASH && cookie_ready && client_state != CLIENT_HASH;
+    cookie_grant_action = action_state == ACTION_HASH && cookie_ready && client_state != CLIENT_HASH &&
+                          server_state != SERVER_HASH;
+
+    if (client_state == CLIENT_HASH) begin
+      cookie_request_op = client_is_syn ? COOKIE_ISSUE : COOKIE_VALIDATE;
+      cookie_request_tuple = client.tuple;
+      cookie_request_isn = client_isn;
+      cookie_request_cookie = client_is_syn ? {3'd0, client_mss_index, 27'd0} : client.acknowledgment_number - 32'd1;
+    end else if (server_state == SERVER_HASH) begin
+      cookie_request_op = COOKIE_RECOMPUTE;
+      cookie_request_tuple = server.tuple;
+      cookie_request_isn = server_client_isn;
+      cookie_request_cookie = {server_fields, 27'd0};
+    end else begin
+      cookie_request_op = COOKIE_RECOMPUTE;
+      cookie_request_tuple = tuple_of(action.flow);
+      cookie_request_isn = action.isn;
+      cookie_request_cookie = {action.cookie_fields, 27'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cookie_grant_client) cookie_owner <= COOKIE_OWNER_CLIENT;
+    else if (cookie_grant_server) cookie_owner <= COOKIE_OWNER_SERVER;
+    else if (cookie_grant_action) cookie_owner <= COOKIE_OWNER_ACTION;
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  cookie_engine #(.IPV6_ENABLE(IPV6_ENABLE)) cookies (
+    .clk, .reset, .slot_counter, .key_current, .key_previous, .key_id_current,
+    .request_valid(cookie_request_valid), .request_ready(cookie_ready),
+    .request_op(cookie_request_op), .request_ipv6(1'b0), .request_tuple(cookie_request_tuple),
+    .request_isn(cookie_request_isn), .request_cookie(cookie_request_cookie),
+    .result_valid(cookie_result_valid), .result_cookie(cookie_result), .result_match(cookie_result_match)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Pending table issue: clear after reset, then insert responses, server, client, and the sweep
+  logic [INDEX_W-1:0] sweep_index;
+  logic [2:0] table_occupancy;
+
+  always_comb begin
+    issue_allowed = 32'(action_count) + 32'(table_occupancy) < ACTION_DEPTH;
+    grant_tracker = 1'b0;
+    grant_server = 1'b0;
+    grant_client = 1'b0;
+    grant_sweep = 1'b0;
+    issue_valid = 1'b0;
+    issue_op = TABLE_CLEAR;
+    issue_index = clear_index;
+    if (reset) begin
+      issue_valid = 1'b0;
+    end else if (clearing) begin
+      issue_valid = 1'b1;
+    end else if (issue_allowed) begin
+      issue_valid = 1'b1;
+      if (tracker_state == TRACKER_DONE) begin
+        grant_tracker = 1'b1;
+        issue_op = TABLE_INSERT_DONE;
+        issue_index = tracker_index;
+      end else if (server_state == SERVER_CHECK || server_state == SERVER_RST ||
+                   (server_state == SERVER_COMMIT && tracker_idle)) begin
+        grant_server = 1'b1;
+        issue_op = server_state == SERVER_CHECK ? TABLE_SYNACK_CHECK :
+                   server_state == SERVER_RST ? TABLE_SERVER_RST : TABLE_SYNACK_COMMIT;
+        issue_index = server.tuple_hash[31 -: INDEX_W];
+      end else if (client_state == CLIENT_TABLE) begin
+        grant_client = 1'b1;
+        issue_op = TABLE_CLIENT;
+        issue_index = client.tuple_hash[31 -: INDEX_W];
+      end else begin
+        grant_sweep = 1'b1;
+        issue_op = TABLE_TIMER;
+        issue_index = sweep_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      clear_index <= '0;
+      sweep_index <= '0;
+    end else begin
+      if (clearing) begin
+        clear_index <= clear_index + 1'b1;
+        if (clear_index == INDEX_W'(CONTEXTS - 1)) clearing <= 1'b0;
+      end
+      if (grant_sweep) sweep_index <= sweep_index + 1'b1;
+    end
+  end
+
+  logic update_valid, update_error;
+  logic [INDEX_W-1:0] update_index;
+  logic [2:0] update_tag, select_tag;
+  context_t update_context, next_context;
+  side_t update_side, next_side;
+
+  pending_table #(
+    .INDEX_W(INDEX_W), .CONTEXT_W($bits(context_t)), .SIDE_W($bits(side_t)), .TAG_W(3)
+  ) table_pipeline (
+    .clk, .reset,
+    .issue_valid, .issue_index, .issue_tag(issue_op),
+    .select_tag,
+    .update_valid, .update_index, .update_tag, .update_context, .update_side, .update_error,
+    .next_context, .next_side,
+    .occupancy(table_occupancy)
+  );
+
+  // Operands of the op entering the update stage
+  typedef struct packed {
+    flow_t                  flow;
+    logic [31:0]            isn;
+    logic [4:0]             cookie_fields;
+    logic [31:0]            delta;
+    logic [31:0]            server_isn;
+    logic                   rst;
+    logic                   fin;
+    logic                   data;
+    logic                   cookie_valid;
+    logic                   reopen;
+    logic                   refused;
+    logic [NEIGHBOUR_W-1:0] neighbour;
+  } operand_t;
+
+  operand_t operand;
+  table_op_t select_op;
+
+  assign select_op = table_op_t'(select_tag);
+
+  always_ff @(posedge clk) begin
+    operand <= '0;
+    case (select_op)
+      TABLE_CLIENT: begin
+        operand.flow <= flow_of(client.tuple);
+        operand.isn <= client_isn;
+        operand.cookie_fields <= cookie_fields_of(client.acknowledgment_number);
+        operand.rst <= (client.flags & TCP_RST) != 0;
+        operand.fin <= (client.flags & TCP_FIN) != 0;
+        operand.data <= client.payload_length != 16'd0;
+        operand.cookie_valid <= client_cookie_valid && client_wants_cookie;
+        operand.reopen <= client_reopen;
+        operand.neighbour <= client_neighbour;
+      end
+      TABLE_SYNACK_CHECK, TABLE_SYNACK_COMMIT, TABLE_SERVER_RST: begin
+        operand.flow <= flow_of(server.tuple);
+        operand.isn <= server_client_isn;
+        operand.delta <= server_delta;
+        operand.server_isn <= server.sequence_number;
+      end
+      TABLE_INSERT_DONE: begin
+        operand.flow <= tracker_flow;
+        operand.refused <= tracker_refused;
+      end
+      default: ;
+    endcase
+  end
+
+  // Update stage
+  context_state_t state;
+  logic match, fired;
+  table_op_t update_op;
+  logic update_action_valid;
+  action_t update_action;
+  logic update_result_ok;
+  logic update_neighbour_write;
+  logic [LINK_COUNTERS-1:0] update_event_bits;
+  logic hold_offer_valid, hold_offer_accepted;
+
+  assign update_op = table_op_t'(update_tag);
+
+  // The hold manager is not built yet, so every offer of held data is refused and counted.
+  assign hold_offer_accepted = 1'b0;
+
+  always_comb begin
+    state = update_error ? CONTEXT_FREE : update_context.state;
+    match = state != CONTEXT_FREE && update_context.flow == operand.flow;
+    fired = !(now - update_side.deadline >= 12'd2048);
+
+    next_context = update_error ? '0 : update_context;
+    next_side = update_error ? '0 : update_side;
+    update_action_valid = 1'b0;
+    update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: update_context.flow,
+                      isn: update_context.isn, other: tracker_cookie,
+                      cookie_fields: update_context.cookie_fields, neighbour: update_side.neighbour};
+    update_result_ok = 1'b0;
+    update_neighbour_write = 1'b0;
+    update_event_bits = '0;
+    hold_offer_valid = 1'b0;
+    tracker_load = 1'b0;
+    tracker_release = 1'b0;
+
+    case (update_op)
+      TABLE_CLEAR: begin
+        next_context = '0;
+        next_side = '0;
+      end
+
+      TABLE_TIMER: begin
+        if (state == CONTEXT_SYN_SENT && fired) begin
+          update_action_valid = 1'b1;
+          if (update_side.retries != 2'd3) begin
+            update_action.kind = ACTION_SYN;
+            next_side.retries = update_side.retries + 2'd1;
+            next_side.deadline = now + ((FIRST_RETRY_UNITS << 1) << update_side.retries) + 12'd1;
+            update_event_bits[LC_SYN_RETRIES] = 1'b1;
+          end else begin
+            update_action.need_hash = 1'b1;
+            next_context.state = CONTEXT_FREE;
+            update_event_bits[LC_GIVE_UPS] = 1'b1;
+          end
+        end
+      end
+
+      TABLE_CLIENT: begin
+        if (match) begin
+          if (operand.rst) begin
+            update_action_valid = 1'b1;
+            update_action.kind = ACTION_RST_SERVER;
+            if (state == CONTEXT_ESTABLISHING) update_action.isn = tracker_isn;
+            next_context.state = CONTEXT_FREE;
+            update_event_bits[LC_CLIENT_RST] = 1'b1;
+          end else if (operand.data || operand.fin) begin
+            hold_offer_valid = 1'b1;
+          end
+        end else if (operand.cookie_valid) begin
+          if (!operand.reopen) update_event_bits[LC_ACK_VALID] = 1'b1;
+          if (state == CONTEXT_FREE) begin
+            next_context = '{flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
+                             cookie_fields: operand.cookie_fields};
+            next_side = '{deadline: now + FIRST_RETRY_UNITS + 12'd1, retries: 2'd0, hold_tail: '0,
+                          hold_count: '0, options: '0, neighbour: operand.neighbour};
+            update_action_valid = 1'b1;
+            update_action = '{kind: ACTION_SYN, need_hash: 1'b0, flow: operand.flow, isn: operand.isn,
+                              other: 32'd0, cookie_fields: operand.cookie_fields, neighbour: operand.neighbour};
+            update_neighbour_write = 1'b1;
+            update_event_bits[LC_CONTEXT_OPENED] = 1'b1;
+            hold_offer_valid = operand.data;
+          end else begin
+            update_event_bits[LC_CONTEXT_BUSY] = 1'b1;
+          end
+        end else begin
+          update_event_bits[LC_ACK_INVALID] = 1'b1;
+        end
+      end
+
+      TABLE_SYNACK_CHECK: begin
+        update_result_ok = match && state == CONTEXT_SYN_SENT && update_context.isn == operand.isn;
+        if (!update_result_ok) update_event_bits[LC_SEGMENT_DROPS] = 1'b1;
+      end
+
+      TABLE_SYNACK_COMMIT: begin
+        update_result_ok = match && state == CONTEXT_SYN_SENT && update_context.isn == operand.isn;
+        if (update_result_ok) begin
+          next_context.isn = operand.delta;
+          next_context.state = CONTEXT_ESTABLISHING;
+          update_action_valid = 1'b1;
+          update_action.kind = ACTION_ACK;
+          update_action.isn = operand.isn;
+          update_action.other = operand.server_isn;
+          tracker_load = 1'b1;
+          update_event_bits[LC_SERVER_SYNACK] = 1'b1;
+        end else begin
+          update_event_bits[LC_SEGMENT_DROPS] = 1'b1;
+        end
+      end
+
+      TABLE_SERVER_RST: begin
+        if (match && (state == CONTEXT_SYN_SENT || state == CONTEXT_ESTABLISHING)) begin
+          update_action_valid = 1'b1;
+          update_action.kind = ACTION_RST_CLIENT;
+          if (state == CONTEXT_SYN_SENT) begin
+            update_action.need_hash = 1'b1;
+          end else begin
+            update_action.isn = tracker_isn;
+          end
+          next_context.state = CONTEXT_FREE;
+          update_event_bits[LC_SERVER_RST] = 1'b1;
+        end else begin
+          update_event_bits[LC_SEGMENT_DROPS] = 1'b1;
+        end
+      end
+
+      TABLE_INSERT_DONE: begin
+        tracker_release = 1'b1;
+        if (operand.refused) update_event_bits[LC_INSERT_REFUSED] = 1'b1;
+        if (match && state == CONTEXT_ESTABLISHING) begin
+          next_context.state = CONTEXT_FREE;
+          if (operand.refused) begin
+            update_action_valid = 1'b1;
+            update_action.kind = ACTION_RST_BOTH;
+            update_action.isn = tracker_isn;
+          end
+        end
+      end
+
+      default: ;
+    endcase
+
+    if (!update_valid) begin
+      update_action_valid = 1'b0;
+      update_event_bits = '0;
+      update_neighbour_write = 1'b0;
+      hold_offer_valid = 1'b0;
+      tracker_load = 1'b0;
+      tracker_release = 1'b0;
+    end
+    update_event_bits[LC_DATA_REFUSED] = hold_offer_valid && !hold_offer_accepted;
+  end
+
+  always_ff @(posedge clk) begin
+    action_push_valid <= update_action_valid && !reset;
+    action_push <= update_action;
+    result_valid <= update_valid && !reset;
+    result_op <= update_op;
+    result_ok <= update_result_ok;
+    result_fields <= update_context.cookie_fields;
+    neighbour_write_valid <= update_neighbour_write && !reset;
+    neighbour_write_index <= operand.neighbour;
+    update_events <= update_event_bits;
+  end
+
+  // Counter events; two units may raise the same event in one cycle, so counts are merged.
+  localparam int EVENT_SOURCES = 4;
+  logic [EVENT_SOURCES-1:0][LINK_COUNTERS-1:0] event_sources;
+  logic [LINK_COUNTERS-1:0][2:0] event_pending;
+
+  assign event_sources = {client_events, server_events, update_events, builder_events};
+
+  always_ff @(posedge clk) begin
+    for (int counter = 0; counter < LINK_COUNTERS; counter++) begin
+      automatic logic [2:0] total = event_pending[counter];
+      for (int source = 0; source < EVENT_SOURCES; source++)
+        total = total + 3'(event_sources[source][counter]);
+      events[counter] <= total != 3'd0;
+      event_pending[counter] <= total == 3'd0 ? 3'd0 : total - 3'd1;
+    end
+    if (reset) begin
+      events <= '0;
+      event_pending <= '0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The one context in ESTABLISHING belongs to the insert tracker.
+  always_ff @(posedge clk) begin
+    if (!reset && update_valid && !update_error && update_context.state == CONTEXT_ESTABLISHING)
+      assert (!tracker_idle && tracker_index == update_index)
+        else $error("link_controller: context %0d establishing without its insert", update_index);
+  end
+`endif
+
+  // The timers keep their own coarse time, and server frames are never dropped for want of a slot.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{time_ticks, server_builder_slot_free, 32'(LINK)};
+  /* verilator lint_on UNUSEDSIGNAL */
+
 endmodule

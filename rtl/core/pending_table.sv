@@ -1,0 +1,227 @@
+// Pending context table: read, update and write back with forwarding
+//
+// An op passes five stages: address (A), RAM output (R), correction (C), update (U) and write
+// (W). In U the owner sees the newest value of the op's index and drives the next value, which
+// W writes to both RAMs. Contexts are stored under SECDED and side words under even parity. The
+// RAM read of an op misses the writes of the four ops ahead of it, so the newest of them with
+// the same index is forwarded: the op in W at U, otherwise the newest of the op in W and the two
+// previous writes, captured in C. Every op writes its next value back, unchanged or not.
+module pending_table #(
+  parameter int INDEX_W = 11,
+  parameter int CONTEXT_W = 135,
+  parameter int SIDE_W = 44,
+  parameter int TAG_W = 3
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 issue_valid,
+  input  logic [INDEX_W-1:0]   issue_index,
+  input  logic [TAG_W-1:0]     issue_tag,
+  output logic [TAG_W-1:0]     select_tag,       // op that enters U in the next cycle
+  output logic                 update_valid,
+  output logic [INDEX_W-1:0]   update_index,
+  output logic [TAG_W-1:0]     update_tag,
+  output logic [CONTEXT_W-1:0] update_context,
+  output logic [SIDE_W-1:0]    update_side,
+  output logic                 update_error,     // RAM value uncorrectable or of bad parity
+  input  logic [CONTEXT_W-1:0] next_context,
+  input  logic [SIDE_W-1:0]    next_side,
+  output logic [2:0]           occupancy         // ops in stages A to W
+);
+  localparam int ENTRIES = 1 << INDEX_W;
+
+  function automatic int check_width(input int data_width);
+    for (int width = 4; width < 16; width++) begin
+      int columns = 0;
+      for (int value = 0; value < (1 << width); value++)
+        if ($countones(value) >= 3 && $countones(value) % 2 == 1) columns++;
+      if (columns >= data_width) return width;
+    end
+    return 16;
+  endfunction
+
+  localparam int CHECK_W = check_width(CONTEXT_W);
+  localparam int CODE_W = CONTEXT_W + CHECK_W;
+
+  typedef struct packed {
+    logic               valid;
+    logic [INDEX_W-1:0] index;
+    logic [TAG_W-1:0]   tag;
+  } op_t;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [INDEX_W-1:0]   index;
+    logic [CONTEXT_W-1:0] context_value;
+    logic [SIDE_W-1:0]    side_value;
+  } write_t;
+
+  op_t a_op, r_op, c_op, u_op;
+  write_t w_write, h1_write, h2_write;
+
+  // Memories
+  logic [CODE_W-1:0] context_memory [ENTRIES];
+  logic [SIDE_W:0]   side_memory [ENTRIES];
+  logic [CODE_W-1:0] context_read;
+  logic [SIDE_W:0]   side_read;
+  logic [CODE_W-1:0] context_encoded;
+
+  always_ff @(posedge clk) begin
+    if (w_write.valid) begin
+      context_memory[w_write.index] <= context_encoded;
+      side_memory[w_write.index] <= {^w_write.side_value, w_write.side_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    context_read <= context_memory[a_op.index];
+    side_read <= side_memory[a_op.index];
+  end
+
+  // Stage registers
+  logic [CODE_W-1:0] c_context_raw;
+  logic [SIDE_W:0]   c_side_raw;
+
+  always_ff @(posedge clk) begin
+    a_op <= '{valid: issue_valid, index: issue_index, tag: issue_tag};
+    r_op <= a_op;
+    c_op <= r_op;
+    u_op <= c_op;
+    c_context_raw <= context_read;
+    c_side_raw <= side_read;
+    if (reset) begin
+      a_op.valid <= 1'b0;
+      r_op.valid <= 1'b0;
+      c_op.valid <= 1'b0;
+      u_op.valid <= 1'b0;
+    end
+  end
+
+  // Correction
+  logic [CONTEXT_W-1:0] c_context;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic c_corrected;  // corrected values are written back by the op itself, and no counter is kept
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic c_uncorrectable;
+  logic c_parity_error;
+
+  context_ecc #(.DATA_W(CONTEXT_W), .CHECK_W(CHECK_W)) ecc (
+    .encode_data(w_write.context_value), .encode_word(context_encoded),
+    .decode_word(c_context_raw), .decode_data(c_context),
+    .decode_corrected(c_corrected), .decode_uncorrectable(c_uncorrectable)
+  );
+
+  assign c_parity_error = ^c_side_raw;
+
+  // Forwarding into C: the newest of the last three writes with the op's index
+  logic c_forward_valid;
+  write_t c_forward;
+
+  always_comb begin
+    c_forward_valid = 1'b0;
+    c_forward = h2_write;
+    if (h2_write.valid && h2_write.index == c_op.index) begin
+      c_forward_valid = 1'b1;
+      c_forward = h2_write;
+    end
+    if (h1_write.valid && h1_write.index == c_op.index) begin
+      c_forward_valid = 1'b1;
+      c_forward = h1_write;
+    end
+    if (w_write.valid && w_write.index == c_op.index) begin
+      c_forward_valid = 1'b1;
+      c_forward = w_write;
+    end
+  end
+
+  // U stage inputs
+  logic                 u_from_write;     // the op now in W has the same index
+  logic                 u_forward_valid;
+  logic [CONTEXT_W-1:0] u_forward_context;
+  logic [SIDE_W-1:0]    u_forward_side;
+  logic [CONTEXT_W-1:0] u_ram_context;
+  logic [SIDE_W-1:0]    u_ram_side;
+  logic                 u_ram_error;
+
+  always_ff @(posedge clk) begin
+    u_from_write <= u_op.valid && u_op.index == c_op.index;
+    u_forward_valid <= c_forward_valid;
+    u_forward_context <= c_forward.context_value;
+    u_forward_side <= c_forward.side_value;
+    u_ram_context <= c_context;
+    u_ram_side <= c_side_raw[SIDE_W-1:0];
+    u_ram_error <= c_uncorrectable || c_parity_error;
+  end
+
+  always_comb begin
+    update_valid = u_op.valid;
+    update_index = u_op.index;
+    update_tag = u_op.tag;
+    if (u_from_write) begin
+      update_context = w_write.context_value;
+      update_side = w_write.side_value;
+      update_error = 1'b0;
+    end else if (u_forward_valid) begin
+      update_context = u_forward_context;
+      update_side = u_forward_side;
+      update_error = 1'b0;
+    end else begin
+      update_context = u_ram_context;
+      update_side = u_ram_side;
+      update_error = u_ram_error;
+    end
+  end
+
+  // Write stage and history
+  always_ff @(posedge clk) begin
+    w_write <= '{valid: u_op.valid, index: u_op.index, context_value: next_context, side_value: next_side};
+    h1_write <= w_write;
+    h2_write <= h1_write;
+    if (reset) begin
+      w_write.valid <= 1'b0;
+      h1_write.valid <= 1'b0;
+      h2_write.valid <= 1'b0;
+    end
+  end
+
+  assign select_tag = c_op.tag;
+  assign occupancy = 3'(a_op.valid) + 3'(r_op.valid) + 3'(c_op.valid) + 3'(u_op.valid) + 3'(w_write.valid);
+
+`ifndef SYNTHESIS
+  // Bypass checks: whenever a write that the RAM read missed has the op's index, the newest such
+  // value is used, and the value used always equals the last one committed to the index.
+  logic [CONTEXT_W-1:0] shadow_context [ENTRIES];
+  logic [SIDE_W-1:0]    shadow_side [ENTRIES];
+  logic [ENTRIES-1:0]   shadow_known;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shadow_known <= '0;
+    end else if (w_write.valid) begin
+      shadow_context[w_write.index] <= w_write.context_value;
+      shadow_side[w_write.index] <= w_write.side_value;
+      shadow_known[w_write.index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && c_op.valid) begin
+      if (w_write.valid && w_write.index == c_op.index)
+        assert (c_forward_valid && c_forward == w_write) else $error("pending_table: write stage bypass not taken");
+      else if (h1_write.valid && h1_write.index == c_op.index)
+        assert (c_forward_valid && c_forward == h1_write) else $error("pending_table: first history bypass not taken");
+      else if (h2_write.valid && h2_write.index == c_op.index)
+        assert (c_forward_valid && c_forward == h2_write) else $error("pending_table: second history bypass not taken");
+    end
+    if (!reset && u_op.valid) begin
+      if (w_write.valid && w_write.index == u_op.index)
+        assert (update_context == w_write.context_value && update_side == w_write.side_value)
+          else $error("pending_table: update stage bypass not taken for index %0d", u_op.index);
+      else if (shadow_known[u_op.index])
+        assert (update_context == shadow_context[u_op.index] && update_side == shadow_side[u_op.index])
+          else $error("pending_table: stale value used for index %0d", u_op.index);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,1152 @@
+// Link controller unit tests: SipHash core, cookie engine, handshakes, timers and pipeline hazards
+#include <verilated.h>
+
+#include <cinttypes>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <functional>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vlink_unit_top.h"
+#include "reference.h"
+
+using reference::Flow;
+using reference::FrameFields;
+using reference::Key;
+
+namespace {
+
+// Encodings of the shared package
+constexpr int SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2,
+              SEGMENT_SERVER_RST = 3, SEGMENT_CLIENT_REOPEN = 4;
+constexpr int OP_INSERT = 3, OP_DELETE = 4;
+constexpr int STATUS_HIT = 1, STATUS_REFUSED = 2;
+constexpr uint8_t TCP_FIN = 0x01, TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08, TCP_ACK = 0x10;
+enum LinkEvent {
+  LC_SYN_RECEIVED, LC_SYNACK_SENT, LC_SYNACK_DROPS, LC_ACK_VALID, LC_ACK_INVALID, LC_CONTEXT_OPENED,
+  LC_CONTEXT_BUSY, LC_SERVER_SYNACK, LC_SERVER_RST, LC_SYN_RETRIES, LC_GIVE_UPS, LC_INSERT_REFUSED,
+  LC_CLIENT_RST, LC_DATA_REFUSED, LC_SEGMENT_DROPS, LC_REOPENED
+};
+const char *EVENT_NAMES[16] = {"SYN_RECEIVED", "SYNACK_SENT", "SYNACK_DROPS", "ACK_VALID", "ACK_INVALID",
+                               "CONTEXT_OPENED", "CONTEXT_BUSY", "SERVER_SYNACK", "SERVER_RST", "SYN_RETRIES",
+                               "GIVE_UPS", "INSERT_REFUSED", "CLIENT_RST", "DATA_REFUSED", "SEGMENT_DROPS",
+                               "REOPENED"};
+// Pending table ops as the update-stage probe shows them
+constexpr int TABLE_TIMER = 1, TABLE_SYNACK_COMMIT = 4;
+constexpr int TIMER_UNIT = 125;
+
+struct ClientSegment {
+  int kind = SEGMENT_CLIENT_MISS;
+  uint64_t destination_mac = 0, source_mac = 0;
+  bool vlan_valid = false;
+  uint16_t vlan_tci = 0;
+  bool ipv6 = false;
+  Flow flow{};
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = 0;
+  bool mss_valid = false;
+  uint16_t mss = 0;
+  uint16_t payload_length = 0;
+  uint32_t hash = 0;
+};
+
+struct ServerSegment {
+  int kind = SEGMENT_SERVER_SYNACK;
+  Flow flow{};
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = 0;
+  uint32_t hash = 0;
+};
+
+struct Frame {
+  std::vector<uint8_t> bytes;
+  uint64_t cycle, ticks;
+};
+
+struct SpliceRequest {
+  int op;
+  uint32_t bucket, tag;
+  Flow flow;
+  uint32_t offset;
+};
+
+struct UpdateRecord {
+  uint64_t cycle;
+  int op, index;
+  uint32_t units;
+};
+
+VerilatedContext *context;
+Vlink_unit_top *top;
+
+std::string hex(const std::vector<uint8_t> &bytes) {
+  std::string out;
+  char text[4];
+  for (size_t i = 0; i < bytes.size(); i++) {
+    snprintf(text, sizeof text, "%02x", bytes[i]);
+    out += text;
+    if (i % 2 == 1) out += ' ';
+  }
+  return out;
+}
+
+// Test bench state around the model
+class Bench {
+ public:
+  uint16_t mss_table[4] = {536, 1220, 1440, 1460};
+  uint16_t synack_window = 16384, syn_window = 65535;
+  Key key_current{{0x03020100, 0x07060504, 0x0b0a0908, 0x0f0e0d0c}};
+  Key key_previous{{0, 0, 0, 0}};
+  int key_id = 0;
+  uint32_t slot_counter = 0;
+  int tick_period = 0;
+  int splice_latency = 24;
+  int splice_status = STATUS_HIT;
+  bool client_sink_ready = true, server_sink_ready = true;
+  bool reset_level = false;
+
+  uint64_t cycle = 0, ticks = 0;
+  uint64_t pending_ticks = 0;
+  std::deque<ClientSegment> client_queue;
+  std::deque<ServerSegment> server_queue;
+  std::vector<Frame> client_frames, server_frames;
+  std::vector<uint8_t> client_partial, server_partial;
+  std::vector<SpliceRequest> splice_requests;
+  std::deque<std::pair<uint64_t, int>> splice_responses;
+  std::vector<bool> verdicts;
+  uint64_t event_counts[16] = {};
+  std::vector<UpdateRecord> updates;
+  uint64_t client_wait = 0, client_wait_max = 0;
+  std::vector<uint64_t> client_accept_cycles, server_accept_cycles;
+  bool record_updates = true;
+
+  uint32_t units() const { return uint32_t(ticks / TIMER_UNIT) & 0xfff; }
+
+  void apply_inputs() {
+    top->reset = reset_level;
+    for (int i = 0; i < 4; i++) {
+      top->key_current[i] = key_current.words[i];
+      top->key_previous[i] = key_previous.words[i];
+    }
+    top->key_id_current = key_id;
+    top->slot_counter = slot_counter;
+    top->mss_table = (uint64_t(mss_table[3]) << 48) | (uint64_t(mss_table[2]) << 32) |
+                     (uint64_t(mss_table[1]) << 16) | mss_table[0];
+    top->synack_window = synack_window;
+    top->syn_window = syn_window;
+    top->time_ticks = uint32_t(ticks);
+
+    bool tick = false;
+    if (!reset_level) {
+      if (pending_ticks > 0) tick = true;
+      else if (tick_period > 0 && cycle % tick_period == 0) tick = true;
+    }
+    top->tick = tick;
+
+    top->client_valid = !client_queue.empty();
+    if (!client_queue.empty()) {
+      const ClientSegment &s = client_queue.front();
+      top->client_kind = s.kind;
+      top->client_destination_mac = s.destination_mac;
+      top->client_source_mac = s.source_mac;
+      top->client_vlan_valid = s.vlan_valid;
+      top->client_vlan_tci = s.vlan_tci;
+      top->client_ipv6 = s.ipv6;
+      top->client_client_addr = s.flow.client_addr;
+      top->client_server_addr = s.flow.server_addr;
+      top->client_client_port = s.flow.client_port;
+      top->client_server_port = s.flow.server_port;
+      top->client_sequence = s.sequence;
+      top->client_acknowledgment = s.acknowledgment;
+      top->client_flags = s.flags;
+      top->client_window = 64240;
+      top->client_mss_valid = s.mss_valid;
+      top->client_mss = s.mss;
+      top->client_payload_length = s.payload_length;
+      top->client_tuple_hash = s.hash;
+    }
+
+    top->server_valid = !server_queue.empty();
+    if (!server_queue.empty()) {
+      const ServerSegment &s = server_queue.front();
+      top->server_kind = s.kind;
+      top->server_client_addr = s.flow.client_addr;
+      top->server_server_addr = s.flow.server_addr;
+      top->server_client_port = s.flow.client_port;
+      top->server_server_port = s.flow.server_port;
+      top->server_sequence = s.sequence;
+      top->server_acknowledgment = s.acknowledgment;
+      top->server_flags = s.flags;
+      top->server_tuple_hash = s.hash;
+    }
+
+    top->splice_request_ready = 1;
+    top->splice_response_valid = 0;
+    top->splice_status = 0;
+    if (!splice_responses.empty() && splice_responses.front().first == cycle) {
+      top->splice_response_valid = 1;
+      top->splice_status = splice_responses.front().second;
+    }
+    top->client_local_ready = client_sink_ready;
+    top->server_local_ready = server_sink_ready;
+  }
+
+  static void collect(uint32_t word, std::vector<uint8_t> &partial, std::vector<Frame> &frames, uint64_t at,
+                      uint64_t at_ticks, const char *port) {
+    bool sof = (word >> 19) & 1, eof = (word >> 18) & 1, odd = (word >> 17) & 1;
+    if (sof && !partial.empty()) {
+      printf("  note: %s lane frame restarted without eof\n", port);
+      partial.clear();
+    }
+    partial.push_back(uint8_t(word >> 8));
+    if (!(eof && odd)) partial.push_back(uint8_t(word));
+    if (eof) {
+      frames.push_back({partial, at, at_ticks});
+      partial.clear();
+    }
+  }
+
+  void step() {
+    top->clk = 0;
+    apply_inputs();
+    top->eval();
+    context->timeInc(1);
+
+    bool client_take = top->client_valid && top->client_ready;
+    bool server_take = top->server_valid && top->server_ready;
+    bool splice_take = top->splice_request_valid && top->splice_request_ready;
+    bool tick = top->tick;
+    if (top->client_local_valid && top->client_local_ready)
+      collect(top->client_local_word, client_partial, client_frames, cycle, ticks, "client");
+    if (top->server_local_valid && top->server_local_ready)
+      collect(top->server_local_word, server_partial, server_frames, cycle, ticks, "server");
+    for (int i = 0; i < 16; i++)
+      if ((top->events >> i) & 1) event_counts[i]++;
+    if (top->verdict_valid) verdicts.push_back(top->verdict_forward);
+    if (top->probe_update_valid && record_updates)
+      updates.push_back({cycle, int(top->probe_update_op), int(top->probe_update_index), units()});
+    if (splice_take) {
+      splice_requests.push_back({int(top->splice_op), top->splice_bucket, top->splice_tag,
+                                 {top->splice_client_addr, top->splice_server_addr,
+                                  uint16_t(top->splice_client_port), uint16_t(top->splice_server_port)},
+                                 top->splice_offset});
+      splice_responses.push_back({cycle + splice_latency, splice_status});
+    }
+    if (!client_queue.empty() && !client_take) {
+      client_wait++;
+      if (client_wait > client_wait_max) client_wait_max = client_wait;
+    }
+
+    top->clk = 1;
+    top->eval();
+    context->timeInc(1);
+
+    if (client_take) {
+      client_queue.pop_front();
+      client_accept_cycles.push_back(cycle);
+      client_wait = 0;
+    }
+    if (server_take) {
+      server_queue.pop_front();
+      server_accept_cycles.push_back(cycle);
+    }
+    if (!splice_responses.empty() && splice_responses.front().first == cycle) splice_responses.pop_front();
+    if (tick) {
+      ticks++;
+      if (pending_ticks > 0) pending_ticks--;
+    }
+    cycle++;
+  }
+
+  void run(uint64_t cycles) {
+    for (uint64_t i = 0; i < cycles; i++) step();
+  }
+
+  bool run_until(const std::function<bool()> &condition, uint64_t limit) {
+    for (uint64_t i = 0; i < limit; i++) {
+      if (condition()) return true;
+      step();
+    }
+    return condition();
+  }
+
+  // Apply ticks one a cycle until the coarse time reaches the given unit count
+  void advance_to_units(uint32_t target) {
+    uint64_t target_ticks = uint64_t(target) * TIMER_UNIT;
+    if (target_ticks > ticks) pending_ticks = target_ticks - ticks;
+    run_until([&] { return pending_ticks == 0; }, 10000000);
+  }
+
+  void reset() {
+    client_queue.clear();
+    server_queue.clear();
+    client_frames.clear();
+    server_frames.clear();
+    client_partial.clear();
+    server_partial.clear();
+    splice_requests.clear();
+    splice_responses.clear();
+    verdicts.clear();
+    updates.clear();
+    client_accept_cycles.clear();
+    server_accept_cycles.clear();
+    for (auto &count : event_counts) count = 0;
+    pending_ticks = 0;
+    client_wait = client_wait_max = 0;
+    client_sink_ready = server_sink_ready = true;
+    splice_status = STATUS_HIT;
+    reset_level = true;
+    run(4);
+    reset_level = false;
+    ticks = 0;
+    run_until([] { return !top->probe_clearing; }, 10000);
+    for (auto &count : event_counts) count = 0;
+    updates.clear();
+  }
+};
+
+Bench bench;
+
+// Test bookkeeping
+int checks_failed_in_test = 0;
+
+void check(bool condition, const char *format, ...) __attribute__((format(printf, 2, 3)));
+void check(bool condition, const char *format, ...) {
+  if (condition) return;
+  checks_failed_in_test++;
+  va_list arguments;
+  va_start(arguments, format);
+  printf("  FAIL: ");
+  vprintf(format, arguments);
+  printf("\n");
+  va_end(arguments);
+}
+
+void check_frame(const std::vector<uint8_t> &got, const std::vector<uint8_t> &expected, const char *what) {
+  if (got == expected) return;
+  checks_failed_in_test++;
+  printf("  FAIL: %s differs\n    got      %s\n    expected %s\n", what, hex(got).c_str(), hex(expected).c_str());
+}
+
+void check_events(const std::vector<std::pair<int, uint64_t>> &expected) {
+  uint64_t want[16] = {};
+  for (auto &entry : expected) want[entry.first] = entry.second;
+  for (int i = 0; i < 16; i++)
+    check(bench.event_counts[i] == want[i], "counter %s is %" PRIu64 ", expected %" PRIu64, EVENT_NAMES[i],
+          bench.event_counts[i], want[i]);
+}
+
+// Protocol helpers
+struct Peer {
+  Flow flow;
+  uint64_t destination_mac, source_mac;
+  bool vlan_valid;
+  uint16_t vlan_tci;
+  uint32_t client_isn;
+  bool mss_valid;
+  uint16_t mss;
+  uint32_t cookie = 0;
+
+  uint32_t hash() const { return reference::tuple_hash(flow); }
+  int index() const { return int(hash() >> 21); }
+  int mss_index(const uint16_t table[4]) const {
+    int index = 0;
+    for (int i = 1; i < 4; i++)
+      if (mss_valid && mss >= table[i]) index = i;
+    return index;
+  }
+};
+
+Peer make_peer(uint32_t seed, bool vlan = false) {
+  Peer peer;
+  peer.flow = {0x0a000000u | (seed & 0xffff), 0xc0a80a05u, uint16_t(40000 + seed % 20000), 443};
+  peer.destination_mac = 0x02005e0000a1ULL;
+  peer.source_mac = 0x0200c1000000ULL | (seed & 0xff);
+  peer.vlan_valid = vlan;
+  peer.vlan_tci = vlan ? 0x2064 : 0;
+  peer.client_isn = 0x1000 + seed * 7919u;
+  peer.mss_valid = true;
+  peer.mss = 1460;
+  return peer;
+}
+
+ClientSegment client_segment(const Peer &peer, int kind, uint8_t flags, uint32_t sequence, uint32_t acknowledgment,
+                             uint16_t payload = 0) {
+  ClientSegment s;
+  s.kind = kind;
+  s.destination_mac = peer.destination_mac;
+  s.source_mac = peer.source_mac;
+  s.vlan_valid = peer.vlan_valid;
+  s.vlan_tci = peer.vlan_tci;
+  s.flow = peer.flow;
+  s.sequence = sequence;
+  s.acknowledgment = acknowledgment;
+  s.flags = flags;
+  s.mss_valid = kind == SEGMENT_CLIENT_SYN && peer.mss_valid;
+  s.mss = peer.mss;
+  s.payload_length = payload;
+  s.hash = peer.hash();
+  return s;
+}
+
+ServerSegment server_segment(const Peer &peer, int kind, uint8_t flags, uint32_t sequence, uint32_t acknowledgment) {
+  ServerSegment s;
+  s.kind = kind;
+  s.flow = peer.flow;
+  s.sequence = sequence;
+  s.acknowledgment = acknowledgment;
+  s.flags = flags;
+  s.hash = peer.hash();
+  return s;
+}
+
+std::vector<uint8_t> expected_synack(const Peer &peer, uint32_t cookie) {
+  return reference::frame({peer.source_mac, peer.destination_mac, peer.vlan_valid, peer.vlan_tci,
+                           peer.flow.server_addr, peer.flow.client_addr, peer.flow.server_port,
+                           peer.flow.client_port, cookie, peer.client_isn + 1, TCP_SYN | TCP_ACK,
+                           bench.synack_window, bench.mss_table[peer.mss_index(bench.mss_table)]});
+}
+
+std::vector<uint8_t> expected_to_server(const Peer &peer, uint8_t flags, uint32_t sequence, uint32_t acknowledgment,
+                                        uint16_t window, int mss) {
+  return reference::frame({peer.destination_mac, peer.source_mac, peer.vlan_valid, peer.vlan_tci,
+                           peer.flow.client_addr, peer.flow.server_addr, peer.flow.client_port,
+                           peer.flow.server_port, sequence, acknowledgment, flags, window, mss});
+}
+
+std::vector<uint8_t> expected_syn(const Peer &peer) {
+  return expected_to_server(peer, TCP_SYN, peer.client_isn, 0, bench.syn_window,
+                            bench.mss_table[peer.mss_index(bench.mss_table)]);
+}
+
+std::vector<uint8_t> expected_rst_to_client(const Peer &peer) {
+  return reference::frame({peer.source_mac, peer.destination_mac, peer.vlan_valid, peer.vlan_tci,
+                           peer.flow.server_addr, peer.flow.client_addr, peer.flow.server_port,
+                           peer.flow.client_port, peer.cookie + 1, peer.client_isn + 1, TCP_RST | TCP_ACK, 0, -1});
+}
+
+std::vector<uint8_t> expected_rst_to_server(const Peer &peer) {
+  return expected_to_server(peer, TCP_RST, peer.client_isn + 1, 0, 0, -1);
+}
+
+bool wait_client_frames(size_t count, uint64_t limit = 400) {
+  return bench.run_until([&] { return bench.client_frames.size() >= count; }, limit);
+}
+
+bool wait_server_frames(size_t count, uint64_t limit = 400) {
+  return bench.run_until([&] { return bench.server_frames.size() >= count; }, limit);
+}
+
+// SYN in, cookie SYN-ACK out
+bool do_syn(Peer &peer) {
+  size_t before = bench.client_frames.size();
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_SYN, TCP_SYN, peer.client_isn, 0));
+  if (!wait_client_frames(before + 1)) {
+    check(false, "no SYN-ACK");
+    return false;
+  }
+  int mss_index = peer.mss_index(bench.mss_table);
+  peer.cookie = reference::cookie(bench.key_current, bench.key_id, peer.flow,
+                                   peer.client_isn, bench.slot_counter, mss_index);
+  check_frame(bench.client_frames.back().bytes, expected_synack(peer, peer.cookie), "SYN-ACK");
+  return true;
+}
+
+// Valid ACK in, SYN to the server out
+bool do_ack(const Peer &peer) {
+  size_t before = bench.server_frames.size();
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
+                                              peer.cookie + 1));
+  if (!wait_server_frames(before + 1)) {
+    check(false, "no SYN to the server");
+    return false;
+  }
+  check_frame(bench.server_frames.back().bytes, expected_syn(peer), "SYN to the server");
+  return true;
+}
+
+bool open_flow(Peer &peer) { return do_syn(peer) && do_ack(peer); }
+
+// Server SYN-ACK in, ACK to the server and insert out
+bool do_server_synack(const Peer &peer, uint32_t server_isn) {
+  size_t before = bench.server_frames.size();
+  size_t requests = bench.splice_requests.size();
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, server_isn,
+                                              peer.client_isn + 1));
+  if (!wait_server_frames(before + 1)) {
+    check(false, "no ACK to the server");
+    return false;
+  }
+  check_frame(bench.server_frames.back().bytes,
+              expected_to_server(peer, TCP_ACK, peer.client_isn + 1, server_isn + 1, bench.syn_window, -1),
+              "ACK to the server");
+  bench.run_until([&] { return bench.splice_requests.size() > requests; }, 200);
+  if (bench.splice_requests.size() <= requests) {
+    check(false, "no insert request");
+    return false;
+  }
+  const SpliceRequest &r = bench.splice_requests.back();
+  uint32_t hash = peer.hash();
+  check(r.op == OP_INSERT, "splice op %d, expected OP_INSERT", r.op);
+  check(r.offset == server_isn - peer.cookie, "insert offset %08x, expected %08x", r.offset, server_isn - peer.cookie);
+  check(r.bucket == (hash & 0x1ffff) && r.tag == ((hash >> 17) & 0x7f), "insert bucket or tag");
+  check(r.flow.client_addr == peer.flow.client_addr && r.flow.server_addr == peer.flow.server_addr &&
+            r.flow.client_port == peer.flow.client_port && r.flow.server_port == peer.flow.server_port,
+        "insert tuple");
+  return true;
+}
+
+// Tests
+void test_siphash_published_vector() {
+  bench.reset();
+  // Key 00..0f, message 00..0e: one full word and the final word with the length byte 15
+  uint8_t key[16], message[15];
+  for (int i = 0; i < 16; i++) key[i] = uint8_t(i);
+  for (int i = 0; i < 15; i++) message[i] = uint8_t(i);
+  uint64_t software = reference::siphash24(key, message, 15);
+  check(software == 0xa129ca6149be45e5ULL, "reference SipHash gives %016" PRIx64, software);
+
+  for (int i = 0; i < 4; i++)
+    top->hash_key[i] = uint32_t(key[4 * i]) | uint32_t(key[4 * i + 1]) << 8 | uint32_t(key[4 * i + 2]) << 16 |
+                       uint32_t(key[4 * i + 3]) << 24;
+  uint64_t blocks[4] = {reference::load_le64(message), 0x0f0e0d0c0b0a0908ULL, 0, 0};
+  for (int i = 0; i < 8; i++) top->hash_blocks[i] = uint32_t(blocks[i / 2] >> (32 * (i % 2)));
+  top->hash_block_count = 2;
+  top->hash_start = 1;
+  bench.step();
+  top->hash_start = 0;
+  uint64_t start = bench.cycle;
+  bool done = bench.run_until([] { return top->hash_done != 0; }, 100);
+  check(done, "SipHash core never finished");
+  check(top->hash_result == 0xa129ca6149be45e5ULL, "SipHash core gives %016" PRIx64, uint64_t(top->hash_result));
+  check(bench.cycle - start == 4 * 2 + 8, "two words took %" PRIu64 " cycles after the start",
+        bench.cycle - start);
+}
+
+void test_siphash_random_messages() {
+  bench.reset();
+  std::mt19937_64 random(12345);
+  for (int trial = 0; trial < 40; trial++) {
+    uint8_t key[16], message[31];
+    for (auto &b : key) b = uint8_t(random());
+    size_t length = trial % 2 ? 24 : random() % 32;
+    for (size_t i = 0; i < length; i++) message[i] = uint8_t(random());
+    size_t words = length / 8 + 1;
+    uint64_t blocks[4] = {};
+    for (size_t w = 0; w < words; w++) {
+      for (size_t b = 0; b < 8; b++) {
+        size_t position = 8 * w + b;
+        if (position < length) blocks[w] |= uint64_t(message[position]) << (8 * b);
+      }
+    }
+    blocks[words - 1] |= uint64_t(length) << 56;
+    for (int i = 0; i < 4; i++)
+      top->hash_key[i] = uint32_t(key[4 * i]) | uint32_t(key[4 * i + 1]) << 8 | uint32_t(key[4 * i + 2]) << 16 |
+                         uint32_t(key[4 * i + 3]) << 24;
+    for (int i = 0; i < 8; i++) top->hash_blocks[i] = uint32_t(blocks[i / 2] >> (32 * (i % 2)));
+    top->hash_block_count = uint8_t(words);
+    bench.run_until([] { return top->hash_ready != 0; }, 100);
+    top->hash_start = 1;
+    bench.step();
+    top->hash_start = 0;
+    bench.run_until([] { return top->hash_done != 0; }, 100);
+    uint64_t expected = reference::siphash24(key, message, length);
+    check(top->hash_result == expected, "length %zu: core %016" PRIx64 ", reference %016" PRIx64, length,
+          uint64_t(top->hash_result), expected);
+  }
+}
+
+struct CookieResult {
+  uint32_t cookie;
+  bool match;
+  uint64_t latency;
+};
+
+CookieResult cookie_operation(int op, const Flow &flow, uint32_t isn, uint32_t cookie_in) {
+  top->cookie_request_op = op;
+  top->cookie_client_addr = flow.client_addr;
+  top->cookie_server_addr = flow.server_addr;
+  top->cookie_client_port = flow.client_port;
+  top->cookie_server_port = flow.server_port;
+  top->cookie_request_isn = isn;
+  top->cookie_request_cookie = cookie_in;
+  bench.run_until([] { return top->cookie_request_ready != 0; }, 100);
+  top->cookie_request_valid = 1;
+  bench.step();
+  top->cookie_request_valid = 0;
+  uint64_t start = bench.cycle;
+  bench.run_until([] { return top->cookie_result_valid != 0; }, 100);
+  return {top->cookie_result, top->cookie_result_match != 0, bench.cycle - start + 1};
+}
+
+constexpr int COOKIE_ISSUE = 0, COOKIE_VALIDATE = 1, COOKIE_RECOMPUTE = 2;
+
+void test_cookie_issue_and_validate() {
+  bench.reset();
+  Flow flow{0x0a010203, 0xc0a80a05, 51515, 443};
+  Key key_a{{0x11111111, 0x22222222, 0x33333333, 0x44444444}};
+  Key key_b{{0x55555555, 0x66666666, 0x77777777, 0x88888888}};
+  bench.key_current = key_a;
+  bench.key_id = 0;
+  bench.slot_counter = 5;
+  uint32_t isn = 0xdeadbeef;
+
+  CookieResult issued = cookie_operation(COOKIE_ISSUE, flow, isn, 2u << 27);
+  uint32_t expected = reference::cookie(key_a, 0, flow, isn, 5, 2);
+  check(issued.cookie == expected, "issued cookie %08x, expected %08x", issued.cookie, expected);
+  check(issued.latency <= 30, "cookie took %" PRIu64 " cycles", issued.latency);
+  printf("  cookie engine latency %" PRIu64 " cycles\n", issued.latency);
+
+  check(cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie).match, "valid in its own slot");
+  bench.slot_counter = 6;
+  check(cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie).match, "valid in the next slot");
+  bench.slot_counter = 7;
+  check(!cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie).match, "invalid two slots later");
+  bench.slot_counter = 4;
+  check(!cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie).match, "invalid before its slot");
+
+  bench.slot_counter = 5;
+  check(!cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie ^ (1u << 29)).match, "wrong key id");
+  check(!cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie ^ 1u).match, "wrong hash bit");
+  check(!cookie_operation(COOKIE_VALIDATE, flow, isn + 1, issued.cookie).match, "wrong client ISN");
+  check(!cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie ^ (1u << 27)).match, "wrong MSS index");
+  Flow other = flow;
+  other.client_port++;
+  check(!cookie_operation(COOKIE_VALIDATE, other, isn, issued.cookie).match, "wrong tuple");
+
+  // Rotation: the old cookie names the previous key by its id
+  bench.key_previous = key_a;
+  bench.key_current = key_b;
+  bench.key_id = 1;
+  check(cookie_operation(COOKIE_VALIDATE, flow, isn, issued.cookie).match, "valid under the previous key");
+  CookieResult issued_b = cookie_operation(COOKIE_ISSUE, flow, isn, 0);
+  check(issued_b.cookie == reference::cookie(key_b, 1, flow, isn, 5, 0), "issue under the new key");
+  check(cookie_operation(COOKIE_VALIDATE, flow, isn, issued_b.cookie).match, "new key valid");
+
+  // Recomputation from the fields in a later slot
+  bench.slot_counter = 6;
+  CookieResult again = cookie_operation(COOKIE_RECOMPUTE, flow, isn, issued.cookie & 0xf8000000u);
+  check(again.cookie == issued.cookie, "recomputed %08x, issued %08x", again.cookie, issued.cookie);
+  bench.key_current = key_a;
+  bench.key_previous = {{0, 0, 0, 0}};
+  bench.key_id = 0;
+}
+
+void test_cookie_slot_wrap() {
+  bench.reset();
+  Flow flow{0x0a000009, 0xc0a80a05, 60000, 80};
+  bench.key_id = 0;
+  bench.slot_counter = 0;
+  CookieResult issued = cookie_operation(COOKIE_ISSUE, flow, 77, 0);
+  bench.slot_counter = 1;
+  check(cookie_operation(COOKIE_VALIDATE, flow, 77, issued.cookie).match, "valid one slot later");
+  bench.slot_counter = 4;
+  check(!cookie_operation(COOKIE_VALIDATE, flow, 77, issued.cookie).match,
+        "a cookie of counter 0 must fail at counter 4 although the slot bits match");
+  bench.slot_counter = 5;
+  check(!cookie_operation(COOKIE_VALIDATE, flow, 77, issued.cookie).match, "invalid at counter 5");
+  // Counter 0 has no previous slot
+  bench.slot_counter = 0;
+  uint32_t forged = (issued.cookie & 0x3fffffffu) | (3u << 30);
+  check(!cookie_operation(COOKIE_VALIDATE, flow, 77, forged).match, "no slot before counter 0");
+}
+
+void test_full_handshake() {
+  bench.reset();
+  bench.slot_counter = 0x1235;
+  Peer peer = make_peer(1, true);
+  check(open_flow(peer), "flow opened");
+  check(do_server_synack(peer, 0x7000a000), "server handshake");
+  bench.run(200);
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}});
+  // The context is free again: a repeated server SYN-ACK finds nothing
+  size_t frames = bench.server_frames.size();
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 0x7000a000,
+                                              peer.client_isn + 1));
+  bench.run(200);
+  check(bench.server_frames.size() == frames, "no ACK for a freed context");
+  check(bench.event_counts[LC_SEGMENT_DROPS] == 1, "repeated SYN-ACK dropped and counted");
+  check(bench.splice_requests.size() == 1, "one insert");
+}
+
+void test_mss_and_untagged() {
+  bench.reset();
+  bench.slot_counter = 3;
+  Peer peer = make_peer(2, false);
+  peer.mss = 1300;  // between entries 1 and 2
+  check(open_flow(peer), "flow with MSS 1300");
+  check(peer.mss_index(bench.mss_table) == 1, "reference MSS index");
+  Peer small = make_peer(3, false);
+  small.mss = 500;  // below entry 0
+  check(open_flow(small), "flow with MSS 500");
+  Peer none = make_peer(4, true);
+  none.mss_valid = false;
+  check(open_flow(none), "flow without the MSS option");
+  bench.mss_table[1] = 1000;
+  Peer changed = make_peer(5, false);
+  changed.mss = 1100;
+  check(open_flow(changed), "flow after an MSS table change");
+  bench.mss_table[1] = 1220;
+  check_events({{LC_SYN_RECEIVED, 4}, {LC_SYNACK_SENT, 4}, {LC_ACK_VALID, 4}, {LC_CONTEXT_OPENED, 4}});
+}
+
+void test_retransmit_and_give_up() {
+  bench.reset();
+  bench.tick_period = 16;
+  bench.slot_counter = 9;
+  Peer peer = make_peer(6, true);
+  check(open_flow(peer), "flow opened");
+  // Four SYNs at 1,000, 2,000 and 4,000 ticks, then the client RST 8,000 ticks later
+  bool done = wait_client_frames(2, 16ull * 16000);
+  check(done, "no RST to the client");
+  bench.tick_period = 0;
+  check(bench.server_frames.size() == 4, "%zu SYNs to the server, expected 4", bench.server_frames.size());
+  uint64_t sweep_ticks = 2048 / 16 + 1;
+  const uint64_t delays[4] = {1000, 2000, 4000, 8000};
+  std::vector<uint64_t> times;
+  for (auto &frame : bench.server_frames) times.push_back(frame.ticks);
+  if (done) times.push_back(bench.client_frames[1].ticks);
+  for (size_t i = 1; i < times.size() && i <= 4; i++) {
+    uint64_t gap = times[i] - times[i - 1];
+    printf("  interval %zu: %" PRIu64 " ticks\n", i, gap);
+    check(gap >= delays[i - 1] && gap <= delays[i - 1] + TIMER_UNIT + sweep_ticks + 4,
+          "interval %zu is %" PRIu64 " ticks, expected %" PRIu64 " to %" PRIu64, i, gap, delays[i - 1],
+          delays[i - 1] + TIMER_UNIT + sweep_ticks + 4);
+  }
+  for (size_t i = 1; i < bench.server_frames.size(); i++)
+    check_frame(bench.server_frames[i].bytes, expected_syn(peer), "retransmitted SYN");
+  if (done) check_frame(bench.client_frames[1].bytes, expected_rst_to_client(peer), "give-up RST to the client");
+  bench.run(3000);
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SYN_RETRIES, 3}, {LC_GIVE_UPS, 1}});
+}
+
+void test_server_rst() {
+  bench.reset();
+  bench.slot_counter = 100;
+  Peer peer = make_peer(7, false);
+  check(open_flow(peer), "flow opened");
+  bench.slot_counter = 101;  // the cookie is recomputed in the next slot
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_RST, TCP_RST | TCP_ACK, 0, peer.client_isn + 1));
+  check(wait_client_frames(2), "RST to the client");
+  if (bench.client_frames.size() >= 2)
+    check_frame(bench.client_frames[1].bytes, expected_rst_to_client(peer), "RST to the client");
+  // A second RST finds no context
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_RST, TCP_RST, 0, 0));
+  bench.run(300);
+  check(bench.client_frames.size() == 2, "one RST to the client");
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_RST, 1}, {LC_SEGMENT_DROPS, 1}});
+}
+
+void test_client_rst() {
+  bench.reset();
+  Peer peer = make_peer(8, true);
+  check(open_flow(peer), "flow opened");
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_RST, peer.client_isn + 1, 0));
+  check(wait_server_frames(2), "RST to the server");
+  if (bench.server_frames.size() >= 2)
+    check_frame(bench.server_frames[1].bytes, expected_rst_to_server(peer), "RST to the server");
+  // The server's late SYN-ACK finds no context
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 5555,
+                                              peer.client_isn + 1));
+  bench.run(300);
+  check(bench.server_frames.size() == 2, "no ACK after the client RST");
+  check(bench.splice_requests.empty(), "no insert after the client RST");
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_CLIENT_RST, 1}, {LC_SEGMENT_DROPS, 1}});
+}
+
+Peer colliding_peer(const Peer &base, uint32_t first_seed) {
+  for (uint32_t seed = first_seed;; seed++) {
+    Peer candidate = make_peer(seed, false);
+    if (candidate.index() == base.index() && candidate.hash() != base.hash()) return candidate;
+  }
+}
+
+void test_context_busy_and_data() {
+  bench.reset();
+  Peer peer = make_peer(9, false);
+  check(open_flow(peer), "first flow opened");
+  Peer other = colliding_peer(peer, 1000);
+  check(do_syn(other), "second SYN-ACK");
+  size_t frames = bench.server_frames.size();
+  bench.client_queue.push_back(client_segment(other, SEGMENT_CLIENT_MISS, TCP_ACK, other.client_isn + 1,
+                                              other.cookie + 1));
+  bench.run(200);
+  check(bench.server_frames.size() == frames, "no SYN for a busy index");
+  // Data for the pending flow is refused; a pure duplicate ACK is dropped silently
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_PSH, peer.client_isn + 1,
+                                              peer.cookie + 1, 100));
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
+                                              peer.cookie + 1));
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_FIN, peer.client_isn + 1,
+                                              peer.cookie + 1));
+  bench.run(300);
+  check(bench.server_frames.size() == frames, "no frame for a pending flow's segments");
+  // An opening ACK that carries data opens the context and refuses the data
+  Peer loaded = make_peer(10, false);
+  check(do_syn(loaded), "third SYN-ACK");
+  bench.client_queue.push_back(client_segment(loaded, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_PSH,
+                                              loaded.client_isn + 1, loaded.cookie + 1, 200));
+  check(wait_server_frames(frames + 1), "SYN for the flow with data");
+  if (bench.server_frames.size() > frames)
+    check_frame(bench.server_frames.back().bytes, expected_syn(loaded), "SYN for the flow with data");
+  bench.run(100);
+  check_events({{LC_SYN_RECEIVED, 3}, {LC_SYNACK_SENT, 3}, {LC_ACK_VALID, 3}, {LC_CONTEXT_OPENED, 2},
+                {LC_CONTEXT_BUSY, 1}, {LC_DATA_REFUSED, 3}});
+}
+
+void test_invalid_acks() {
+  bench.reset();
+  bench.slot_counter = 50;
+  Peer peer = make_peer(11, false);
+  check(do_syn(peer), "SYN-ACK");
+  // Wrong cookie, old slot, plain data without a cookie, SYN-ACK from the client side, IPv6
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
+                                              peer.cookie + 2));
+  bench.slot_counter = 52;
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
+                                              peer.cookie + 1));
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_PSH, peer.client_isn + 1, 0, 10));
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_SYN | TCP_ACK, peer.client_isn,
+                                              peer.cookie + 1));
+  ClientSegment ipv6 = client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1, peer.cookie + 1);
+  ipv6.ipv6 = true;
+  bench.client_queue.push_back(ipv6);
+  bench.run(600);
+  check(bench.server_frames.empty(), "no SYN to the server");
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_INVALID, 4}, {LC_SEGMENT_DROPS, 1}});
+}
+
+void test_reopen() {
+  bench.reset();
+  bench.slot_counter = 20;
+  Peer peer = make_peer(12, true);
+  check(do_syn(peer), "SYN-ACK");
+  // A valid cookie on a closed entry: consumed, the old entry deleted, a new context opened
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_REOPEN, TCP_ACK, peer.client_isn + 1,
+                                              peer.cookie + 1));
+  check(bench.run_until([] { return !bench.verdicts.empty(); }, 200), "verdict");
+  check(bench.verdicts.size() == 1 && !bench.verdicts[0], "verdict forward must be 0 for a valid cookie");
+  check(wait_server_frames(1), "SYN after the reopen");
+  check(bench.splice_requests.size() == 1 && bench.splice_requests[0].op == OP_DELETE, "one OP_DELETE");
+  if (!bench.splice_requests.empty()) {
+    const SpliceRequest &r = bench.splice_requests[0];
+    check(r.bucket == (peer.hash() & 0x1ffff) && r.flow.client_port == peer.flow.client_port, "delete tuple");
+  }
+  if (!bench.server_frames.empty()) check_frame(bench.server_frames[0].bytes, expected_syn(peer), "SYN after reopen");
+  // An invalid cookie: forwarded
+  Peer stale = make_peer(13, false);
+  bench.client_queue.push_back(client_segment(stale, SEGMENT_CLIENT_REOPEN, TCP_ACK, 1234, 0x55555555));
+  bench.run_until([] { return bench.verdicts.size() >= 2; }, 200);
+  check(bench.verdicts.size() == 2 && bench.verdicts[1], "verdict forward must be 1 for an invalid cookie");
+  bench.run(200);
+  check(bench.splice_requests.size() == 1, "no delete for an invalid cookie");
+  check(bench.server_frames.size() == 1, "no SYN for an invalid cookie");
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_REOPENED, 1},
+                {LC_CONTEXT_OPENED, 1}});
+}
+
+void test_insert_refused() {
+  bench.reset();
+  bench.slot_counter = 7;
+  Peer peer = make_peer(14, true);
+  check(open_flow(peer), "flow opened");
+  bench.splice_status = STATUS_REFUSED;
+  check(do_server_synack(peer, 0x12345678), "server handshake");
+  check(wait_server_frames(3), "RST to the server");
+  check(wait_client_frames(2), "RST to the client");
+  if (bench.server_frames.size() >= 3)
+    check_frame(bench.server_frames[2].bytes, expected_rst_to_server(peer), "RST to the server");
+  if (bench.client_frames.size() >= 2)
+    check_frame(bench.client_frames[1].bytes, expected_rst_to_client(peer), "RST to the client");
+  bench.run(100);
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_INSERT_REFUSED, 1}});
+}
+
+void test_synack_wrong_ack() {
+  bench.reset();
+  Peer peer = make_peer(15, false);
+  check(open_flow(peer), "flow opened");
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 999,
+                                              peer.client_isn + 2));
+  Peer stranger = make_peer(16, false);
+  bench.server_queue.push_back(server_segment(stranger, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 999, 1));
+  bench.run(400);
+  check(bench.server_frames.size() == 1, "no ACK for a wrong acknowledgment");
+  check(do_server_synack(peer, 1000), "the right SYN-ACK still works");
+  bench.run(100);
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SEGMENT_DROPS, 2}, {LC_SERVER_SYNACK, 1}});
+}
+
+// Sum of 16-bit words without folding
+uint32_t raw_sum(const std::vector<uint8_t> &bytes, size_t first, size_t last) {
+  uint32_t sum = 0;
+  for (size_t i = first; i < last; i += 2) sum += (uint32_t(bytes[i]) << 8) | (i + 1 < last ? bytes[i + 1] : 0);
+  return sum;
+}
+
+bool needs_second_fold(uint32_t sum) { return (sum & 0xffff) + (sum >> 16) > 0xffff; }
+
+// Checksums whose first fold carries again: the IP header of the SYN and SYN-ACK, the TCP sum of the SYN
+void test_checksum_end_around_carry() {
+  bench.reset();
+  Peer peer = make_peer(17, false);
+  bool found_ip = false, found_tcp = false;
+  for (uint32_t low = 0; low < 0x10000 && !found_ip; low++) {
+    peer.flow.client_addr = 0x0a000000u | low;
+    std::vector<uint8_t> syn = expected_syn(peer);
+    std::vector<uint8_t> header(syn.begin() + 14, syn.begin() + 34);
+    header[10] = header[11] = 0;
+    found_ip = needs_second_fold(raw_sum(header, 0, header.size()));
+  }
+  for (uint32_t isn = 0; isn < 0x1000000 && !found_tcp; isn += 7) {
+    peer.client_isn = isn;
+    std::vector<uint8_t> syn = expected_syn(peer);
+    std::vector<uint8_t> pseudo(syn.begin() + 26, syn.begin() + 34);
+    pseudo.push_back(0);
+    pseudo.push_back(6);
+    reference::put16(pseudo, uint32_t(syn.size() - 34));
+    std::vector<uint8_t> segment(syn.begin() + 34, syn.end());
+    segment[16] = segment[17] = 0;
+    pseudo.insert(pseudo.end(), segment.begin(), segment.end());
+    found_tcp = needs_second_fold(raw_sum(pseudo, 0, pseudo.size()));
+  }
+  check(found_ip && found_tcp, "no flow found whose checksums carry twice");
+  printf("  client address %08x, ISN %08x\n", peer.flow.client_addr, peer.client_isn);
+  check(open_flow(peer), "flow opened");
+}
+
+// SYNs at the minimum-frame rate of one port: 84 bytes a frame at 1 Gb/s is 60.5 core cycles
+void test_syn_flood() {
+  bench.reset();
+  const int floods = 400;
+  for (int phase = 0; phase < 2; phase++) {
+    bool stalled = phase == 1;
+    bench.client_sink_ready = !stalled;
+    size_t before_frames = bench.client_frames.size();
+    uint64_t before_sent = bench.event_counts[LC_SYNACK_SENT];
+    uint64_t before_drops = bench.event_counts[LC_SYNACK_DROPS];
+    bench.client_wait_max = 0;
+    double next = double(bench.cycle);
+    for (int i = 0; i < floods; i++) {
+      Peer peer = make_peer(100 + i + phase * 1000, i % 3 == 0);
+      while (double(bench.cycle) < next) bench.step();
+      bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_SYN, TCP_SYN, peer.client_isn, 0));
+      next += 60.48;
+    }
+    bench.run(400);
+    printf("  %s client port: longest wait of a SYN %" PRIu64 " cycles\n", stalled ? "stalled" : "free",
+           bench.client_wait_max);
+    if (!stalled) {
+      check(bench.client_frames.size() - before_frames == size_t(floods), "%zu SYN-ACKs for %d SYNs",
+            bench.client_frames.size() - before_frames, floods);
+      check(bench.event_counts[LC_SYNACK_DROPS] == before_drops, "no SYN-ACK dropped at line rate");
+      check(bench.client_wait_max <= 2, "a SYN waited %" PRIu64 " cycles", bench.client_wait_max);
+    } else {
+      uint64_t drops = bench.event_counts[LC_SYNACK_DROPS] - before_drops;
+      check(drops == uint64_t(floods - 8), "%" PRIu64 " SYN-ACKs dropped with the port stalled, expected %d", drops,
+            floods - 8);
+      check(bench.client_wait_max <= 40, "a SYN waited %" PRIu64 " cycles", bench.client_wait_max);
+      bench.client_sink_ready = true;
+      bench.run(600);
+      check(bench.client_frames.size() - before_frames == 8, "the eight buffered SYN-ACKs leave");
+    }
+    (void)before_sent;
+  }
+  check(bench.event_counts[LC_SYN_RECEIVED] == 2 * floods, "every SYN counted");
+  check(bench.event_counts[LC_SYNACK_SENT] == floods + 8, "SYN-ACKs counted as sent");
+}
+
+// Pipeline hazards of the design review: a timer op and a server SYN-ACK commit on the same index
+// a few cycles apart, in both orders. Each run moves the SYN-ACK by one cycle against the sweep.
+struct HazardOutcome {
+  int distance;  // commit cycle minus timer cycle at the update stage, 0 when no commit
+  bool timer_fired;
+};
+
+// Cycles from a server SYN-ACK's arrival to its commit in the update stage, with nothing in the way
+int commit_latency() {
+  bench.reset();
+  bench.slot_counter = 12;
+  Peer peer = make_peer(41, false);
+  if (!open_flow(peer)) return 0;
+  bench.run(50);
+  uint64_t start = bench.cycle;
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 1, peer.client_isn + 1));
+  bench.run(200);
+  for (auto &u : bench.updates)
+    if (u.cycle >= start && u.op == TABLE_SYNACK_COMMIT) return int(u.cycle - start);
+  check(false, "no commit in the calibration run");
+  return 0;
+}
+
+void run_hazard_scan(bool give_up) {
+  std::vector<int> covered;
+  int latency = commit_latency();
+  printf("  SYN-ACK arrival to commit: %d cycles\n", latency);
+  for (int offset = -12; offset <= 12; offset++) {
+    bench.reset();
+    bench.slot_counter = 12;
+    Peer peer = make_peer(40, true);
+    if (!open_flow(peer)) return;
+    int index = peer.index();
+
+    // Bring the context to the timer deadline that the scan aims at
+    uint32_t deadline = 9;
+    if (give_up) {
+      const uint32_t steps[3] = {17, 33, 65};
+      for (int retry = 0; retry < 3; retry++) {
+        size_t frames = bench.server_frames.size();
+        bench.advance_to_units(deadline);
+        if (!wait_server_frames(frames + 1, 5000)) {
+          check(false, "retransmission %d missing", retry + 1);
+          return;
+        }
+        deadline += steps[retry];
+      }
+    }
+    bench.advance_to_units(deadline - 1);
+    bench.run_until([&] { return int(top->probe_sweep_index) == ((index + 1) & 2047); }, 5000);
+    bench.advance_to_units(deadline);
+
+    // Predicted update-stage cycle of the sweep's op on this index
+    uint64_t sweep_gap = uint64_t((index - int(top->probe_sweep_index)) & 2047);
+    uint64_t timer_cycle = bench.cycle + sweep_gap + 4;
+    int64_t inject = int64_t(timer_cycle) - latency + offset;
+    bench.run_until([&] { return int64_t(bench.cycle) >= inject; }, 5000);
+    size_t server_before = bench.server_frames.size();
+    size_t client_before = bench.client_frames.size();
+    uint64_t start = bench.cycle;
+    uint32_t server_isn = 0x40000000u + uint32_t(offset + 100);
+    bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, server_isn,
+                                                peer.client_isn + 1));
+    bench.run(4000);
+
+    uint64_t timer_at = 0, commit_at = 0;
+    for (auto &u : bench.updates) {
+      if (u.cycle < start || u.index != index) continue;
+      if (u.op == TABLE_TIMER && u.units == deadline && timer_at == 0) timer_at = u.cycle;
+      if (u.op == TABLE_SYNACK_COMMIT && commit_at == 0) commit_at = u.cycle;
+    }
+    int distance = commit_at ? int(int64_t(commit_at) - int64_t(timer_at)) : 0;
+    if (!timer_at) check(false, "offset %d: no timer op found", offset);
+    covered.push_back(distance);
+
+    std::vector<Frame> to_server(bench.server_frames.begin() + long(server_before), bench.server_frames.end());
+    std::vector<Frame> to_client(bench.client_frames.begin() + long(client_before), bench.client_frames.end());
+    bool timer_first = commit_at == 0 || distance > 0;
+    std::vector<uint8_t> ack = expected_to_server(peer, TCP_ACK, peer.client_isn + 1, server_isn + 1,
+                                                  bench.syn_window, -1);
+    if (give_up) {
+      if (timer_first) {
+        // The give-up frees the context, so the SYN-ACK is dropped
+        check(to_server.empty(), "offset %d (distance %d): %zu frames to the server after the give-up", offset,
+              distance, to_server.size());
+        check(to_client.size() == 1, "offset %d (distance %d): %zu RSTs to the client", offset, distance,
+              to_client.size());
+        if (to_client.size() == 1) check_frame(to_client[0].bytes, expected_rst_to_client(peer), "give-up RST");
+        check(bench.splice_requests.empty(), "offset %d (distance %d): insert after the give-up", offset, distance);
+      } else {
+        check(to_server.size() == 1, "offset %d (distance %d): %zu frames to the server", offset, distance,
+              to_server.size());
+        if (to_server.size() == 1) check_frame(to_server[0].bytes, ack, "ACK to the server");
+        check(to_client.empty(), "offset %d (distance %d): RST to the client after the commit", offset, distance);
+        check(bench.splice_requests.size() == 1, "offset %d: one insert", offset);
+      }
+    } else {
+      // A retransmission ahead of the commit is followed by the ACK; after the commit no timer fires
+      size_t expected_frames = timer_first ? 2 : 1;
+      check(to_server.size() == expected_frames, "offset %d (distance %d): %zu frames to the server, expected %zu",
+            offset, distance, to_server.size(), expected_frames);
+      if (to_server.size() == expected_frames) {
+        if (timer_first) check_frame(to_server[0].bytes, expected_syn(peer), "retransmitted SYN");
+        check_frame(to_server.back().bytes, ack, "ACK to the server");
+      }
+      check(bench.splice_requests.size() == 1, "offset %d: one insert", offset);
+      check(to_client.empty(), "offset %d: no RST to the client", offset);
+      // The insert frees the context: no timer may fire later
+      bench.advance_to_units(deadline + 200);
+      bench.run(3000);
+      check(bench.server_frames.size() == server_before + expected_frames, "offset %d: frames after the insert",
+            offset);
+    }
+  }
+  std::string list;
+  for (int d = -6; d <= 6; d++) {
+    bool seen = false;
+    for (int c : covered) seen |= c == d && d != 0;
+    if (seen) list += " " + std::to_string(d);
+  }
+  printf("  distances covered (commit minus timer, cycles):%s\n", list.c_str());
+  for (int d : {-4, -3, -2, -1, 1, 2, 3, 4}) {
+    bool seen = false;
+    for (int c : covered) seen |= c == d;
+    check(seen, "distance %d not covered by the scan", d);
+  }
+}
+
+void test_hazard_give_up_then_synack() { run_hazard_scan(true); }
+void test_hazard_retransmit_then_synack() { run_hazard_scan(false); }
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  context = new VerilatedContext;
+  context->commandArgs(argc, argv);
+  context->errorLimit(1000000);
+  top = new Vlink_unit_top{context};
+
+  struct Test {
+    const char *name;
+    void (*function)();
+  };
+  const Test tests[] = {
+      {"siphash_published_vector", test_siphash_published_vector},
+      {"siphash_random_messages", test_siphash_random_messages},
+      {"cookie_issue_and_validate", test_cookie_issue_and_validate},
+      {"cookie_slot_wrap", test_cookie_slot_wrap},
+      {"full_handshake", test_full_handshake},
+      {"mss_and_untagged", test_mss_and_untagged},
+      {"retransmit_and_give_up", test_retransmit_and_give_up},
+      {"server_rst", test_server_rst},
+      {"client_rst", test_client_rst},
+      {"context_busy_and_data", test_context_busy_and_data},
+      {"invalid_acks", test_invalid_acks},
+      {"reopen", test_reopen},
+      {"insert_refused", test_insert_refused},
+      {"synack_wrong_ack", test_synack_wrong_ack},
+      {"checksum_end_around_carry", test_checksum_end_around_carry},
+      {"syn_flood", test_syn_flood},
+      {"hazard_give_up_then_synack", test_hazard_give_up_then_synack},
+      {"hazard_retransmit_then_synack", test_hazard_retransmit_then_synack},
+  };
+
+  int passed = 0, failed = 0;
+  const char *only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : nullptr;
+  for (const Test &test : tests) {
+    if (only && std::string(only) != test.name) continue;
+    checks_failed_in_test = 0;
+    int errors_before = context->errorCount();
+    printf("test %s\n", test.name);
+    test.function();
+    int assertion_errors = context->errorCount() - errors_before;
+    if (assertion_errors) printf("  FAIL: %d assertion errors\n", assertion_errors);
+    bool ok = checks_failed_in_test == 0 && assertion_errors == 0;
+    printf("%s %s\n", ok ? "PASS" : "FAIL", test.name);
+    (ok ? passed : failed)++;
+  }
+  printf("%d passed, %d failed\n", passed, failed);
+  top->final();
+  delete top;
+  delete context;
+  return failed == 0 && passed > 0 ? 0 : 1;
+}

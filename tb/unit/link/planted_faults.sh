@@ -1,0 +1,61 @@
+#!/bin/sh
+# Plants each fault in a copy of the link controller RTL and expects the unit tests to fail.
+set -eu
+build=$1
+shift
+here=$(cd "$(dirname "$0")" && pwd)
+mkdir -p "$build"
+
+plant() {
+  name=$1
+  file=$2
+  original=$3
+  replacement=$4
+  copy="$build/$name"
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  sources=""
+  found=0
+  for source in $RTL_FILES; do
+    target="$copy/rtl/$(basename "$source")"
+    if [ "$(basename "$source")" = "$file" ]; then
+      if ! grep -qF -- "$original" "$source"; then
+        echo "FAIL fault $name: line not found in $file"
+        exit 1
+      fi
+      python3 -c 'import sys; s=open(sys.argv[1]).read(); open(sys.argv[4],"w").write(s.replace(sys.argv[2], sys.argv[3], 1))' \
+        "$source" "$original" "$replacement" "$target"
+      found=1
+    else
+      cp "$source" "$target"
+    fi
+    sources="$sources $target"
+  done
+  [ "$found" -eq 1 ] || { echo "FAIL fault $name: no file $file"; exit 1; }
+  verilator --cc --exe --build --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "-O1 -I$here" \
+    --top-module link_unit_top -Mdir "$copy/obj" -o link_tb $sources "$here/link_unit_top.sv" "$here/link_tb.cpp" \
+    > "$copy/build.log" 2>&1 || { echo "FAIL fault $name: build failed"; exit 1; }
+  if "$copy/obj/link_tb" > "$copy/run.log" 2>&1; then
+    echo "FAIL fault $name: the unit tests passed"
+    exit 1
+  fi
+  echo "caught fault $name: $(grep -E '^[0-9]+ passed' "$copy/run.log"), first miss: $(grep -m1 'FAIL:' "$copy/run.log" | sed 's/^ *//')"
+}
+
+RTL_FILES="$*"
+
+plant update_bypass pending_table.sv \
+  "    u_from_write <= u_op.valid && u_op.index == c_op.index;" \
+  "    u_from_write <= 1'b0;"
+plant history_bypass pending_table.sv \
+  "    if (h2_write.valid && h2_write.index == c_op.index) begin" \
+  "    if (1'b0) begin"
+plant slot_counter_low_bits cookie_engine.sv \
+  "    counter = slot_counter - 32'(slot_distance);" \
+  "    counter = 32'(slot_bits);"
+plant checksum_carry frame_builder.sv \
+  "    return partial[15:0] + 16'(partial[16]);" \
+  "    return partial[15:0];"
+plant retry_delay link_controller.sv \
+  "            next_side.deadline = now + ((FIRST_RETRY_UNITS << 1) << update_side.retries) + 12'd1;" \
+  "            next_side.deadline = now + (FIRST_RETRY_UNITS << update_side.retries) + 12'd1;"
