@@ -328,6 +328,15 @@ SpliceResponse SpliceTable::insert(uint32_t bucket, uint8_t tag, const Tuple& tu
     }
   }
 
+  if (relocation_depth >= 2) {
+    uint32_t vacated_bucket;
+    int vacated_way;
+    if (relocate_two_steps(bucket, second, first_header, second_header, vacated_bucket, vacated_way)) {
+      place(vacated_bucket, vacated_bucket == bucket ? first_header : second_header, vacated_way, 2);
+      return response;
+    }
+  }
+
   // Rule 4: the stash
   for (int i = 0; i < kStashEntries; ++i) {
     if (stash_[i].valid) continue;
@@ -346,6 +355,42 @@ SpliceResponse SpliceTable::insert(uint32_t bucket, uint8_t tag, const Tuple& tu
   ++statistics_.placed_by_rule[4];
   response.status = SpliceStatus::Refused;
   return response;
+}
+
+bool SpliceTable::relocate_two_steps(uint32_t bucket, uint32_t second, uint64_t& first_header,
+                                     uint64_t& second_header, uint32_t& vacated_bucket, int& vacated_way) {
+  for (int pass = 0; pass < 2; ++pass) {
+    const uint32_t source = pass == 0 ? bucket : second;
+    uint64_t& source_header = pass == 0 ? first_header : second_header;
+    for (int resident = 0; resident < kWays; ++resident) {
+      const Way field = way_of(source_header, resident);
+      const uint32_t middle = alternate_bucket(source, field.tag, dual_stack_);
+      if (middle == bucket || middle == second) continue;
+      const uint64_t middle_header = read_header(middle);
+      for (int onward = 0; onward < kWays; ++onward) {
+        const Way onward_field = way_of(middle_header, onward);
+        const uint32_t destination = alternate_bucket(middle, onward_field.tag, dual_stack_);
+        if (destination == bucket || destination == second) continue;
+        const uint64_t destination_header = read_header(destination);
+        const int destination_way = free_way(destination_header);
+        if (destination_way < 0) continue;
+
+        Tuple moved;
+        uint32_t moved_offset;
+        read_entry(middle, onward, moved, moved_offset);
+        write_entry(destination, destination_way, moved, moved_offset);
+        write_header(destination, with_way(destination_header, destination_way, onward_field));
+        read_entry(source, resident, moved, moved_offset);
+        write_entry(middle, onward, moved, moved_offset);
+        write_header(middle, with_way(middle_header, onward, field));
+        statistics_.relocations += 2;
+        vacated_bucket = source;
+        vacated_way = resident;
+        return true;
+      }
+    }
+  }
+  return false;
 }
 
 SpliceResponse SpliceTable::erase(uint32_t bucket, uint8_t tag, const Tuple& tuple) {

@@ -89,6 +89,10 @@ class SpliceTable {
   // hold the tuple, rather than only when no tag matched.
   bool second_header_on_false_match = false;
 
+  // Study option: with 2, an insert that rule 3 cannot place also tries moving
+  // a resident of a resident's alternate bucket on to its own alternate.
+  int relocation_depth = 1;
+
   bool dual_stack() const { return dual_stack_; }
   uint32_t buckets() const { return dual_stack_ ? (1u << 16) : (1u << 17); }
   uint32_t words_per_bucket() const { return dual_stack_ ? 32 : 16; }
@@ -137,6 +141,8 @@ class SpliceTable {
   SpliceResponse lookup(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag, const Tuple& tuple);
   SpliceResponse insert(uint32_t bucket, uint8_t tag, const Tuple& tuple, uint32_t offset);
   SpliceResponse erase(uint32_t bucket, uint8_t tag, const Tuple& tuple);
+  bool relocate_two_steps(uint32_t bucket, uint32_t second, uint64_t& first_header, uint64_t& second_header,
+                          uint32_t& vacated_bucket, int& vacated_way);
 
   bool dual_stack_;
   std::vector<uint64_t> words_;

@@ -62,6 +62,8 @@ TEST_CASE(rfc1624_equation_3) {
 // A 32-bit update equals two 16-bit updates and agrees with a full recomputation.
 TEST_CASE(incremental_update_matches_recomputation) {
   std::mt19937 random(7);
+  int split_mismatches = 0;
+  int invalid_results = 0;
   for (int trial = 0; trial < 2000; ++trial) {
     std::vector<uint8_t> data(40);
     for (uint8_t& byte : data) byte = uint8_t(random());
@@ -71,12 +73,14 @@ TEST_CASE(incremental_update_matches_recomputation) {
     const uint32_t old_value = load32(&data[8]);
     const uint32_t new_value = old_value + uint32_t(random());
     const uint16_t updated = update_checksum(checksum, old_value, new_value);
-    CHECK_EQ(updated, update_checksum16(update_checksum16(checksum, uint16_t(old_value >> 16), uint16_t(new_value >> 16)),
-                                        uint16_t(old_value), uint16_t(new_value)));
+    const uint16_t high_first = update_checksum16(checksum, uint16_t(old_value >> 16), uint16_t(new_value >> 16));
+    split_mismatches += updated != update_checksum16(high_first, uint16_t(old_value), uint16_t(new_value));
     store32(&data[8], new_value);
     store16(&data[16], updated);
-    CHECK_EQ(fold(add_words(0, data.data(), data.size())), 0xFFFF);
+    invalid_results += fold(add_words(0, data.data(), data.size())) != 0xFFFF;
   }
+  CHECK_EQ(split_mismatches, 0);
+  CHECK_EQ(invalid_results, 0);
 }
 
 // Hand-computed: H = CRC-32C(c0 00 02 0a c6 33 64 14 9c 40 00 50) = 0x32ca409d.

@@ -1,0 +1,58 @@
+# SYN floods and valid-ACK floods on one link
+
+This study puts one link's client port under a flood of 64-byte frames at line rate,
+1.488 M frames a second, and measures what the cookie engine, the pending table and the two
+built-frame lanes do with it. The engine takes 30 cycles at 90 MHz for a hash (333 ns), one for
+each client SYN, each client ACK that misses, and each server SYN-ACK that matches a context. The
+pending table has 2,048 contexts, indexed by the tuple hash, each held until the server's SYN-ACK
+is answered or until the give-up 15 s after the first SYN. Every valid ACK in the flood carries a
+valid cookie for a new tuple.
+
+    build/model/loadstudy flood                    (also --contexts 512)
+
+The link is simulated event by event for 20 s and measured over the last 4 s (the SYN floods over
+0.5 s of 1 s), 60 s of run time. A built frame is handed to its port whole on a valid/ready
+channel, so the engine stalls while the lane it needs holds four frames, and the client parser
+then stalls too. Frames that arrive while 32 segments wait are counted as lost; that depth stands
+for the parser's buffer and the RX FIFO. The ports carry no forwarded traffic.
+
+| Flood (IPv4, 2,048 contexts) | Engine busy | Client frames lost | Valid ACKs refused, context busy | Contexts in use | Flows inserted | Server-port built frames |
+|---|---|---|---|---|---|---|
+| SYN, untagged | 49.6 % | 0 | - | 0 | 0 | 0 |
+| SYN, VLAN-tagged | 48.4 % | 2.33 % | - | 0 | 0 | 0 |
+| valid ACK, silent server | 49.6 % | 0 | 100 % | 100 % | 0 | 0 |
+| valid ACK, server replies in 100 µs | 50.6 % | 48.1 % | 3.7 % | 3.8 % | 0.744 M/s | 1.488 M/s |
+| valid ACK, server replies in 1 ms | 63.8 % | 21.3 % | 36.4 % | 36.5 % | 0.744 M/s | 1.488 M/s |
+| half SYN, half valid ACK, 1 ms | 67.8 % | 0 | 26.7 % | 26.7 % | 0.546 M/s | 1.091 M/s |
+
+The cookie engine is never the bottleneck. A SYN flood uses half of it, and the untagged SYN-ACK
+(60 bytes padded, 64 on the wire) leaves the client port exactly as fast as SYNs arrive, so no
+SYN-ACK is refused. A tagged SYN of 64 bytes gives a 66-byte SYN-ACK, which the port cannot carry
+at the SYN rate, and 2.3 % of the flood is lost behind it.
+
+A valid-ACK flood against a silent server takes every context within about 10 ms (some 16,000 ACKs, as random indices cover all 2,048),
+and from then on
+every valid ACK, the legitimate ones included, is refused as context busy. The contexts all give
+up together 15 s later and are taken again at once, so new connections on the link fail for as
+long as the flood lasts. With a server that answers, each new flow puts two built frames (SYN and
+ACK) on the server port, so the port's line rate caps new flows at 0.744 M a second a link. The
+engine then stalls on the full lane and the excess is lost at the client parser, together with any
+forwarded frames that share it. The contexts fill by Little's law: at a 1 ms reply 2,048 contexts
+hold 0.744 M/s × 1 ms ≈ 750 flows and a third of the valid ACKs find their index taken.
+
+| Same floods, 512 contexts (dual-stack size) | Valid ACKs refused, context busy | Client frames lost | Flows inserted |
+|---|---|---|---|
+| valid ACK, silent server | 100 % | 0 | 0 |
+| valid ACK, server replies in 100 µs | 15 % | 41 % | 0.744 M/s |
+| valid ACK, server replies in 1 ms | 74 % | 0 | 0.381 M/s |
+| half SYN, half valid ACK, 1 ms | 59 % | 0 | 0.303 M/s |
+
+Three consequences reach beyond this study. Four links each inserting 0.744 M flows a second
+would need about 32 M splice SRAM words a second (10.75 an IPv4 flow), six times the update cap.
+A valid-ACK flood towards unanswering addresses denies every new connection on its link, a case
+the design review does not list. And the loss at a stalled parser falls on whatever
+the client port receives, not only on the flood.
+
+Not modelled: the dual-stack engine's longer hash (the 512-context rows use the IPv4 timing),
+forwarded traffic on either port, the 125-tick rounding of the timers, hash collisions between
+contexts of the same tuple, and the cost to an attacker of completing valid cookies.
