@@ -1,0 +1,74 @@
+// Runs one top-level case, or lists them
+#include <chrono>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+
+#include "cases.h"
+#include "verilated.h"
+
+namespace tb {
+std::vector<CaseInfo>& case_registry() {
+  static std::vector<CaseInfo> registry;
+  return registry;
+}
+}  // namespace tb
+
+int main(int argc, char** argv) {
+  tb::Options options;
+  bool list = false;
+  for (int i = 1; i < argc; ++i) {
+    std::string argument = argv[i];
+    if (argument == "--list") {
+      list = true;
+    } else if (argument == "--case" && i + 1 < argc) {
+      options.case_name = argv[++i];
+    } else if (argument == "--seed" && i + 1 < argc) {
+      options.seed = std::strtoull(argv[++i], nullptr, 0);
+    } else if (argument == "--plant") {
+      options.plant_corruption = true;
+    } else if (argument == "--without-host") {
+      options.without_host = true;
+    } else if (argument == "--verbose") {
+      options.verbose = true;
+    } else {
+      fprintf(stderr, "usage: %s --list | --case NAME [--seed N] [--plant]\n", argv[0]);
+      return 2;
+    }
+  }
+
+  auto& registry = tb::case_registry();
+  if (list) {
+    for (auto& info : registry) printf("%s\t%s\n", info.name.c_str(), info.summary.c_str());
+    return 0;
+  }
+  const tb::CaseInfo* chosen = nullptr;
+  for (auto& info : registry)
+    if (info.name == options.case_name) chosen = &info;
+  if (!chosen) {
+    fprintf(stderr, "no case named '%s'\n", options.case_name.c_str());
+    return 2;
+  }
+  options.time_limit = tb::Time(chosen->time_limit_ms * double(tb::MS));
+
+  printf("case %s: %s\n", chosen->name.c_str(), chosen->summary.c_str());
+  auto start = std::chrono::steady_clock::now();
+  bool aborted = false;
+  tb::Bench bench(options);
+  try {
+    chosen->run(bench);
+    bench.finish();
+  } catch (const tb::CaseAbort& abort) {
+    aborted = true;
+    printf("case stopped: %s\n", abort.what());
+  } catch (const std::exception& error) {
+    aborted = true;
+    bench.fail("harness", std::string("exception: ") + error.what());
+  }
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  bench.report();
+  bool pass = bench.passed() && !aborted;
+  printf("RESULT %s %s simulated %.1f us in %.1f s\n", chosen->name.c_str(), pass ? "PASS" : "FAIL",
+         tb::to_us(bench.now()), wall);
+  return pass ? 0 : 1;
+}

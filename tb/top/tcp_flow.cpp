@@ -1,0 +1,147 @@
+// A client and a server talking TCP through one link of the proxy
+#include "tcp_flow.h"
+
+namespace tb {
+
+size_t payload_for_wire(size_t wire_bytes, bool vlan) { return wire_bytes - 4 - 54 - (vlan ? 4 : 0); }
+
+TcpFlow::TcpFlow(Bench& bench, int link, int index, bool vlan_tag, uint16_t tag)
+    : vlan(vlan_tag), tci(tag), bench_(bench), link_(link), index_(index) {
+  client_mac = mac(uint8_t(0x10 + link), 0x02);
+  server_mac = mac(uint8_t(0x20 + link), 0x02);
+  client_ip = ipv4(198, 51, uint8_t(link), uint8_t(1 + index % 250));
+  server_ip = ipv4(203, 0, 113, uint8_t(10 + link));
+  client_tcp = uint16_t(40000 + index);
+  server_tcp = 80;
+  auto& random = bench.random();
+  client_isn = uint32_t(random());
+  server_isn = uint32_t(random());
+}
+
+Segment TcpFlow::from_client(uint8_t flags, size_t payload) const {
+  Segment s;
+  s.destination = server_mac;
+  s.source = client_mac;
+  s.vlan = vlan;
+  s.tci = tci;
+  s.source_ip = client_ip;
+  s.destination_ip = server_ip;
+  s.source_port = client_tcp;
+  s.destination_port = server_tcp;
+  s.sequence = client_next;
+  s.acknowledgment = (flags & FLAG_ACK) ? server_next - delta() : 0;
+  s.flags = flags;
+  s.window = 29200;
+  s.identification = uint16_t(index_ * 7 + client_next);
+  for (size_t i = 0; i < payload; ++i) s.payload.push_back(uint8_t(client_next + i * 13 + index_));
+  return s;
+}
+
+Segment TcpFlow::from_server(uint8_t flags, size_t payload) const {
+  Segment s;
+  s.destination = client_mac;
+  s.source = server_mac;
+  s.vlan = vlan;
+  s.tci = tci;
+  s.source_ip = server_ip;
+  s.destination_ip = client_ip;
+  s.source_port = server_tcp;
+  s.destination_port = client_tcp;
+  s.sequence = server_next;
+  s.acknowledgment = (flags & FLAG_ACK) ? client_next : 0;
+  s.flags = flags;
+  s.window = 65160;
+  s.identification = uint16_t(index_ * 11 + server_next);
+  for (size_t i = 0; i < payload; ++i) s.payload.push_back(uint8_t(server_next + i * 7 + index_));
+  return s;
+}
+
+int TcpFlow::send_client(const Segment& segment, const SendOptions& options) {
+  return bench_.send(client_port(), build_segment(segment), options);
+}
+
+int TcpFlow::send_server(const Segment& segment, const SendOptions& options) {
+  return bench_.send(server_port(), build_segment(segment), options);
+}
+
+bool TcpFlow::is_to_client(const TransmitRecord& record, uint8_t flags) const {
+  Segment s;
+  return parse_segment(record.data, s) && s.protocol == 6 && s.destination_ip == client_ip &&
+         s.destination_port == client_tcp && s.source_port == server_tcp && s.flags == flags;
+}
+
+bool TcpFlow::is_to_server(const TransmitRecord& record, uint8_t flags) const {
+  Segment s;
+  return parse_segment(record.data, s) && s.protocol == 6 && s.source_ip == client_ip &&
+         s.source_port == client_tcp && s.destination_port == server_tcp && s.flags == flags;
+}
+
+const TransmitRecord& TcpFlow::syn() {
+  size_t mark = bench_.transmit_mark(client_port());
+  client_next = client_isn;
+  Segment s = from_client(FLAG_SYN);
+  s.mss = mss;
+  send_client(s);
+  const TransmitRecord& answer = bench_.wait_transmit(
+      client_port(), mark, [this](const TransmitRecord& r) { return is_to_client(r, FLAG_SYN | FLAG_ACK); },
+      answer_timeout, "SYN-ACK of flow " + std::to_string(index_));
+  Segment synack;
+  parse_segment(answer.data, synack);
+  cookie = synack.sequence;
+  client_next = client_isn + 1;
+  return answer;
+}
+
+const TransmitRecord& TcpFlow::ack() {
+  size_t mark = bench_.transmit_mark(server_port());
+  Segment s = from_client(FLAG_ACK);
+  s.acknowledgment = cookie + 1;
+  send_client(s);
+  return bench_.wait_transmit(
+      server_port(), mark, [this](const TransmitRecord& r) { return is_to_server(r, FLAG_SYN); }, answer_timeout,
+      "SYN to the server of flow " + std::to_string(index_));
+}
+
+const TransmitRecord& TcpFlow::server_synack() {
+  size_t mark = bench_.transmit_mark(server_port());
+  server_next = server_isn;
+  Segment s = from_server(FLAG_SYN | FLAG_ACK);
+  s.mss = 1460;
+  send_server(s);
+  server_next = server_isn + 1;
+  return bench_.wait_transmit(
+      server_port(), mark, [this](const TransmitRecord& r) { return is_to_server(r, FLAG_ACK); }, answer_timeout,
+      "ACK to the server of flow " + std::to_string(index_));
+}
+
+void TcpFlow::open() {
+  syn();
+  ack();
+  server_synack();
+}
+
+int TcpFlow::client_data(size_t payload, const SendOptions& options) {
+  int id = send_client(from_client(FLAG_ACK | FLAG_PSH, payload), options);
+  client_next += uint32_t(payload);
+  return id;
+}
+
+int TcpFlow::server_data(size_t payload, const SendOptions& options) {
+  int id = send_server(from_server(FLAG_ACK | FLAG_PSH, payload), options);
+  server_next += uint32_t(payload);
+  return id;
+}
+
+int TcpFlow::client_flags(uint8_t flags) {
+  int id = send_client(from_client(flags));
+  if (flags & FLAG_FIN) client_next += 1;
+  return id;
+}
+
+int TcpFlow::server_flags(uint8_t flags) {
+  int id = send_server(from_server(flags));
+  if (flags & FLAG_FIN) server_next += 1;
+  return id;
+}
+
+}  // namespace tb

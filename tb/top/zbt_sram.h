@@ -1,0 +1,97 @@
+// Pin-level model of a pipelined ZBT SRAM bank
+#pragma once
+
+#include <cstdint>
+#include <functional>
+#include <string>
+#include <unordered_map>
+
+#include "timebase.h"
+
+namespace tb {
+
+// Up to 72 data bits: low holds bits 63:0, high bits 71:64
+struct Word {
+  uint64_t low = 0;
+  uint64_t high = 0;
+  bool operator==(const Word& other) const { return low == other.low && high == other.high; }
+  bool operator!=(const Word& other) const { return !(*this == other); }
+};
+
+struct SramPins {
+  bool clock = false;
+  uint32_t address = 0;
+  bool ce_n = true;
+  bool we_n = true;
+  bool adv_ld = false;
+  bool oe_n = false;
+  uint8_t bw_n = 0;
+  Word dq_out;   // driven by the controller
+  Word dq_en;
+};
+
+class ZbtSram {
+ public:
+  struct Timing {
+    Time clock_to_output = 3400 * PS;  // data valid after the clock
+    Time output_hold = 1500 * PS;      // previous data held after the clock
+  };
+
+  ZbtSram(const std::string& name, int width, bool byte_writes, bool output_enable);
+
+  // Called after every evaluation with the pins now and as they were before it
+  void observe(Time now, const SramPins& pins, const SramPins& before);
+
+  // Data the device drives, and the time of its next change
+  Time next_time() const { return next_change_; }
+  void fire(Time now);
+  bool driving() const { return driving_ && !oe_n_; }
+  Word drive() const { return drive_; }
+
+  // What the controller reads on DQ when the device and the controller are both quiet
+  Word floating() const;
+
+  std::function<void(const std::string&)> on_error;
+  bool in_reset_window = false;  // controller reset: protocol errors are counted, not failed
+
+  uint64_t reads = 0;
+  uint64_t writes = 0;
+  uint64_t contentions = 0;
+  uint64_t undriven_writes = 0;
+  size_t words_stored() const { return memory_.size(); }
+  Word peek(uint32_t address) const;
+
+ private:
+  enum class Operation { None, Read, Write };
+  struct Slot {
+    Operation operation = Operation::None;
+    uint32_t address = 0;
+    uint8_t bw_n = 0;
+  };
+
+  Word mask() const;
+  void error(const std::string& text);
+
+  std::string name_;
+  int width_;
+  bool byte_writes_;
+  bool output_enable_;
+  Timing timing_;
+  std::unordered_map<uint32_t, Word> memory_;
+
+  Slot pipeline_[3];  // taken at the last, second-last and third-last edge
+  uint32_t burst_base_ = 0;
+  uint32_t burst_count_ = 0;
+  Operation burst_operation_ = Operation::None;
+
+  bool driving_ = false;
+  bool oe_n_ = false;
+  Word drive_;
+  Word pending_data_;
+  bool pending_read_ = false;
+  Time next_change_ = NEVER;
+  Time invalid_at_ = NEVER;
+  Time valid_at_ = NEVER;
+};
+
+}  // namespace tb

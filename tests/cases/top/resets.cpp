@@ -1,0 +1,189 @@
+// A reset of one clock domain alone in mid-traffic, and traffic from the first cycles after it
+#include "cases.h"
+
+using namespace tb;
+
+namespace {
+
+Bytes udp_frame(int link, bool from_client, int sequence, size_t payload) {
+  Segment s;
+  Mac client = mac(uint8_t(0x30 + link)), server = mac(uint8_t(0x40 + link));
+  s.destination = from_client ? server : client;
+  s.source = from_client ? client : server;
+  s.source_ip = from_client ? ipv4(10, 1, uint8_t(link), 2) : ipv4(10, 2, uint8_t(link), 2);
+  s.destination_ip = from_client ? ipv4(10, 2, uint8_t(link), 2) : ipv4(10, 1, uint8_t(link), 2);
+  s.protocol = 17;
+  s.source_port = uint16_t(sequence);
+  s.destination_port = 4000;
+  s.identification = uint16_t(sequence);
+  for (size_t i = 0; i < payload; ++i) s.payload.push_back(uint8_t(i + sequence));
+  return build_segment(s);
+}
+
+// Bridged frames on every port, a few microseconds apart
+void background(Bench& bench, int count, int& sequence, uint8_t skip = 0) {
+  for (int i = 0; i < count; ++i) {
+    for (int p = 0; p < PORTS; ++p) {
+      if (skip >> p & 1) continue;
+      bench.send(p, udp_frame(p % 4, p < 4, sequence++, 100 + size_t((sequence * 37) % 900)));
+    }
+  }
+}
+
+}  // namespace
+
+TB_CASE(reset_rx_domain, 6.0, "RX clock stopped on one port in mid-traffic, then frames from the first cycles after") {
+  bench.power_up();
+  bench.configure();
+  TcpFlow flow(bench, 1, 1);
+  flow.open();
+  int sequence = 1;
+
+  for (int port : {0, 5}) {
+    int twin = port ^ 4;
+    background(bench, 3, sequence);
+    bench.run_for(5 * US);
+    flow.client_data(payload_for_wire(64));
+    flow.server_data(payload_for_wire(1518));
+
+    // Stop the clock between frames; the other ports keep running and stay strictly checked.
+    bench.run_until([&] { return bench.all_sent(); }, 500 * US, "port idle before the clock stop");
+    bench.tolerate(uint8_t(1u << port | 1u << twin), true, "RX clock of port " + std::to_string(port) + " stopped");
+    bench.allow_phy_resets(uint8_t(1u << twin));
+    Time stopped = 20 * US;
+    Time restart = bench.now() + stopped;
+    bench.stop_rx_clock(port, stopped);
+    background(bench, 2, sequence, uint8_t(1u << port));
+
+    // Back-to-back frames from the first byte times after the clock returns
+    std::vector<int> first;
+    for (int i = 0; i < 12; ++i) {
+      SendOptions options;
+      options.not_before = restart;
+      options.gap = 12;
+      first.push_back(bench.send(port, udp_frame(port % 4, port < 4, sequence++, 46), options));
+    }
+    bench.wait_sent();
+    bench.run_for(60 * US);
+
+    // What the pins show: which of the first frames crossed, and when the port took traffic again
+    int crossed = 0;
+    Time earliest = NEVER;
+    for (int id : first) {
+      for (auto& record : bench.transmitted(twin)) {
+        if (record.origin == id || (record.data.size() == 60 && record.data == [&] {
+              Bytes b = bench.input(id).frame;
+              b.resize(60, 0);
+              return b;
+            }())) {
+          ++crossed;
+          earliest = std::min(earliest, bench.input(id).first_bit);
+        }
+      }
+    }
+    char text[160];
+    snprintf(text, sizeof text, "port %d: %d of the first 12 frames crossed; the first one accepted began %.3f us after "
+             "the clock returned", port, crossed, earliest == NEVER ? -1.0 : to_us(earliest - restart));
+    bench.note(text);
+    bench.check(crossed > 0, "recovery", "no frame crossed from port " + std::to_string(port) + " after its reset");
+
+    bench.run_for(20 * US);
+    bench.tolerate(uint8_t(1u << port | 1u << twin), false, "");
+    background(bench, 2, sequence);
+    flow.client_data(payload_for_wire(64));
+    flow.server_data(payload_for_wire(64));
+    bench.wait_sent();
+  }
+}
+
+TB_CASE(reset_tx_domain, 6.0, "tx PLL loses lock in mid-traffic: no port transmits in reset, traffic resumes after") {
+  bench.power_up();
+  bench.configure();
+  TcpFlow flow(bench, 2, 1);
+  flow.open();
+  int sequence = 1;
+  background(bench, 4, sequence);
+  for (int i = 0; i < 4; ++i) flow.server_data(payload_for_wire(1518));
+  bench.run_for(15 * US);
+
+  bench.tolerate(0xFF, true, "tx PLL unlocked");
+  bench.hold_pll_unlocked("tx", 6 * US);
+  Time lost = bench.now();
+  background(bench, 3, sequence);
+
+  // TX_EN stays low on every port from shortly after the lock is lost until the PLL locks again.
+  uint8_t seen = 0;
+  bench.run_for(200 * NS);
+  while (!bench.pll_locked("tx")) {
+    seen |= bench.tx_enable_pins();
+    bench.run_for(8 * NS);
+    if (bench.now() > lost + 50 * US) break;
+  }
+  bench.check(seen == 0, "reset", "a port drove TX_EN while the tx domain was in reset, mask " + std::to_string(seen));
+  bench.note("tx PLL locked again " + std::to_string(to_us(bench.now() - lost)) + " us after the lock was lost");
+  uint32_t interrupts = bench.read_register(reg::IRQ_STATUS);
+  bench.check(interrupts & 1, "reset", "IRQ_STATUS does not show the lost PLL lock");
+  bench.write_register(reg::IRQ_STATUS, 1);
+
+  background(bench, 3, sequence);
+  bench.wait_sent();
+  bench.run_for(40 * US);
+  bench.tolerate(0xFF, false, "");
+
+  // Core state survived: the spliced flow still splices and a new handshake opens.
+  flow.client_data(payload_for_wire(64));
+  flow.server_data(payload_for_wire(1518));
+  TcpFlow fresh(bench, 3, 2);
+  fresh.open();
+  background(bench, 2, sequence);
+}
+
+TB_CASE(reset_sram_domain, 6.0, "sram PLL loses lock in mid-traffic: bridging goes on, the splice table survives") {
+  bench.power_up();
+  bench.configure();
+  TcpFlow first(bench, 0, 1), second(bench, 1, 2);
+  first.open();
+  second.open();
+  int sequence = 1;
+
+  bench.tolerate(0x33, true, "sram PLL unlocked");
+  for (int i = 0; i < 3; ++i) {
+    first.client_data(payload_for_wire(64));
+    second.server_data(payload_for_wire(1518));
+  }
+  bench.run_for(3 * US);
+  bench.hold_pll_unlocked("sram", 20 * US);
+  Time lost = bench.now();
+
+  // Links 2 and 3 carry no TCP and stay strictly checked throughout.
+  background(bench, 2, sequence, 0x33);
+  for (int i = 0; i < 6; ++i) {
+    first.client_data(payload_for_wire(64));
+    second.server_data(payload_for_wire(64));
+  }
+  bench.run_for(8 * US);
+  uint32_t status = bench.read_register(reg::STATUS);
+  bench.check(status >> 17 & 1, "reset", "STATUS does not show the splice SRAM in reset");
+  bench.check(!(bench.led_pins() >> 5 & 1), "reset", "the splice SRAM reset LED is off during the reset");
+
+  bench.run_until([&] { return bench.pll_locked("sram"); }, 100 * US, "sram PLL lock");
+  bench.note("sram PLL locked again " + std::to_string(to_us(bench.now() - lost)) + " us after the lock was lost");
+  // Lookups from the first cycles after the reset
+  for (int i = 0; i < 6; ++i) {
+    first.client_data(payload_for_wire(64));
+    second.server_data(payload_for_wire(64));
+  }
+  bench.wait_sent();
+  bench.run_for(40 * US);
+  bench.tolerate(0x33, false, "");
+  status = bench.read_register(reg::STATUS);
+  bench.check(!(status >> 17 & 1), "reset", "STATUS still shows the splice SRAM in reset");
+
+  first.client_data(payload_for_wire(1518));
+  first.server_data(payload_for_wire(64));
+  second.client_data(payload_for_wire(64));
+  TcpFlow fresh(bench, 0, 3);
+  fresh.open();
+  fresh.client_data(payload_for_wire(64));
+  background(bench, 1, sequence);
+}
