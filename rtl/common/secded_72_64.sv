@@ -1,0 +1,74 @@
+// SECDED(72,64) Hsiao code for the splice SRAM words, with an optional register inside the decoder
+//
+// The code word is {check[7:0], data[63:0]}. Data bit i owns the i-th 8-bit column of odd weight
+// three or more in ascending numeric order, and check[j] is the XOR of every data bit whose column
+// has bit j set. A zero syndrome is clean, the syndrome of one column is corrected, any other
+// non-zero syndrome is uncorrectable. The all-zero word is a valid code word (an empty header).
+module secded_72_64 #(
+  parameter bit REGISTERED = 1'b0
+) (
+  input  logic        clk,                    // only used when REGISTERED
+  input  logic [63:0] encode_data,
+  output logic [71:0] encode_word,
+  input  logic [71:0] decode_word,
+  output logic        decode_clean,           // same cycle as decode_word
+  output logic [63:0] decode_data,            // one cycle later when REGISTERED
+  output logic        decode_corrected,
+  output logic        decode_uncorrectable
+);
+
+  function automatic logic [64*8-1:0] column_table();
+    logic [64*8-1:0] columns = '0;
+    int count = 0;
+    for (int value = 0; value < 256 && count < 64; value++) begin
+      if ($countones(value) >= 3 && $countones(value) % 2 == 1) begin
+        columns[8 * count +: 8] = 8'(value);
+        count++;
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [64*8-1:0] COLUMNS = column_table();
+
+  function automatic logic [7:0] check_bits(input logic [63:0] data);
+    logic [7:0] check = '0;
+    for (int i = 0; i < 64; i++)
+      if (data[i]) check ^= COLUMNS[8 * i +: 8];
+    return check;
+  endfunction
+
+  // Encoder
+  assign encode_word = {check_bits(encode_data), encode_data};
+
+  // Syndrome
+  logic [7:0] syndrome;
+  assign syndrome = decode_word[71:64] ^ check_bits(decode_word[63:0]);
+  assign decode_clean = syndrome == '0;
+
+  // Correction stage, after the optional register
+  logic [7:0] stage_syndrome;
+  logic [63:0] stage_data;
+
+  if (REGISTERED) begin : g_registered
+    always_ff @(posedge clk) begin
+      stage_syndrome <= syndrome;
+      stage_data <= decode_word[63:0];
+    end
+  end else begin : g_direct
+    assign stage_syndrome = syndrome;
+    assign stage_data = decode_word[63:0];
+  end
+
+  logic [63:0] flip;
+  logic single;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) flip[i] = stage_syndrome == COLUMNS[8 * i +: 8];
+    single = |flip || $countones(stage_syndrome) == 1;
+    decode_data = stage_data ^ flip;
+    decode_corrected = stage_syndrome != '0 && single;
+    decode_uncorrectable = stage_syndrome != '0 && !single;
+  end
+
+endmodule

@@ -1,0 +1,172 @@
+// On-chip stash of the splice table: sixteen flows that found no way in either bucket
+//
+// Each entry keeps the first bucket and tag that the flow's requests carry as a signature, so the
+// admission stage can tell in one cycle whether a request may be stashed. A probe then walks the
+// sixteen entries comparing signature and tuple, and applies the request's operation to the entry
+// that holds the tuple. Entries are only changed by an operation that holds both of the flow's
+// buckets, so a probe and the bucket search of the same flow never race.
+module splice_stash
+  import synproxy_pkg::*;
+#(
+  parameter int BUCKET_BITS = 17,
+  parameter int KEY_W = 96
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    flush,
+
+  // Signature query
+  input  logic [BUCKET_BITS-1:0]  query_bucket,
+  input  logic [TAG_W-1:0]        query_tag,
+  output logic                    query_match,
+
+  // Probe of one request
+  input  logic                    probe_start,
+  input  splice_op_t              probe_op,
+  input  logic                    probe_from_server,
+  input  logic [BUCKET_BITS-1:0]  probe_bucket,
+  input  logic [TAG_W-1:0]        probe_tag,
+  input  logic [KEY_W-1:0]        probe_key,
+  input  logic [31:0]             probe_offset,
+  output logic                    probe_busy,
+  output logic                    probe_done,
+  output logic                    probe_hit,
+  output logic [31:0]             probe_answer_offset,
+  output logic [1:0]              probe_answer_close,
+
+  // New entry
+  input  logic                    insert_valid,
+  input  logic [BUCKET_BITS-1:0]  insert_bucket,
+  input  logic [TAG_W-1:0]        insert_tag,
+  input  logic [KEY_W-1:0]        insert_key,
+  input  logic [31:0]             insert_offset,
+  output logic                    insert_done,
+  output logic                    insert_placed
+);
+
+  logic [STASH_ENTRIES-1:0] valid;
+  logic [BUCKET_BITS-1:0] signature_bucket [STASH_ENTRIES];
+  logic [TAG_W-1:0] signature_tag [STASH_ENTRIES];
+  logic [1:0] close [STASH_ENTRIES];
+  logic [31:0] offset [STASH_ENTRIES];
+  logic [KEY_W-1:0] key [STASH_ENTRIES];
+
+  // Signature query
+  logic [STASH_ENTRIES-1:0] signature_match;
+
+  always_comb begin
+    for (int e = 0; e < STASH_ENTRIES; e++)
+      signature_match[e] = valid[e] && signature_bucket[e] == query_bucket && signature_tag[e] == query_tag;
+  end
+
+  assign query_match = signature_match != '0;
+
+  // Probe walk
+  logic probing;
+  logic [3:0] index;
+  splice_op_t op;
+  logic from_server;
+  logic [BUCKET_BITS-1:0] bucket;
+  logic [TAG_W-1:0] tag;
+  logic [KEY_W-1:0] probe_key_q;
+  logic [31:0] new_offset;
+  logic entry_hit;
+  logic [1:0] close_set;
+  logic [1:0] key_close;
+
+  assign entry_hit = probing && valid[index] && signature_bucket[index] == bucket &&
+                     signature_tag[index] == tag && key[index] == probe_key_q;
+  assign close_set = op == OP_LOOKUP_RST ? 2'b11 :
+                     op == OP_LOOKUP_FIN ? (from_server ? 2'b10 : 2'b01) : 2'b00;
+  assign key_close = close[index] | close_set;
+  assign probe_busy = probing;
+
+  // Lowest free entry
+  logic [3:0] free_index;
+  logic free_found;
+
+  always_comb begin
+    free_index = '0;
+    free_found = 1'b0;
+    for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        free_index = 4'(e);
+        free_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_done <= 1'b0;
+    insert_done <= 1'b0;
+    if (reset) begin
+      valid <= '0;
+      probing <= 1'b0;
+      probe_hit <= 1'b0;
+      probe_answer_offset <= '0;
+      probe_answer_close <= '0;
+      insert_placed <= 1'b0;
+    end else begin
+      // Probe: start, walk, apply the operation to the entry that holds the tuple
+      if (flush) begin
+        probing <= 1'b0;
+      end else if (probe_start && !probing) begin
+        probing <= 1'b1;
+        index <= '0;
+        op <= probe_op;
+        from_server <= probe_from_server;
+        bucket <= probe_bucket;
+        tag <= probe_tag;
+        probe_key_q <= probe_key;
+        new_offset <= probe_offset;
+      end else if (probing) begin
+        if (entry_hit) begin
+          probing <= 1'b0;
+          probe_done <= 1'b1;
+          probe_hit <= 1'b1;
+          unique case (op)
+            OP_INSERT: begin
+              offset[index] <= new_offset;
+              close[index] <= 2'b00;
+              probe_answer_offset <= new_offset;
+              probe_answer_close <= 2'b00;
+            end
+            OP_DELETE: begin
+              valid[index] <= 1'b0;
+              probe_answer_offset <= '0;
+              probe_answer_close <= 2'b00;
+            end
+            default: begin
+              close[index] <= key_close;
+              probe_answer_offset <= offset[index];
+              probe_answer_close <= key_close;
+            end
+          endcase
+        end else if (index == 4'(STASH_ENTRIES - 1)) begin
+          probing <= 1'b0;
+          probe_done <= 1'b1;
+          probe_hit <= 1'b0;
+          probe_answer_offset <= '0;
+          probe_answer_close <= 2'b00;
+        end else begin
+          index <= index + 4'd1;
+        end
+      end
+
+      // New entry in the lowest free slot
+      if (insert_valid && !insert_done) begin
+        insert_done <= 1'b1;
+        insert_placed <= free_found;
+        if (free_found) begin
+          valid[free_index] <= 1'b1;
+          signature_bucket[free_index] <= insert_bucket;
+          signature_tag[free_index] <= insert_tag;
+          close[free_index] <= 2'b00;
+          offset[free_index] <= insert_offset;
+          key[free_index] <= insert_key;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+# Lookup engine unit testbench: Verilator with a C++ harness and the flow model's splice table
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit/lookup
+RTL_DIR ?= $(ROOT)/rtl
+SEED ?= 1
+
+RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/secded_72_64.sv \
+       $(RTL_DIR)/core/splice_round_robin.sv $(RTL_DIR)/core/splice_stash.sv \
+       $(RTL_DIR)/core/splice_insert.sv $(RTL_DIR)/core/splice_lookup.sv
+SOURCES := lookup_tb.cpp bench.cpp
+MODEL_LIBRARY := $(BUILD)/model/libflowmodel.a
+BINARY := $(BUILD)/obj/Vsplice_lookup
+
+.PHONY: test build planted clean
+
+test: $(BINARY)
+	$(BINARY) --seed $(SEED)
+
+build: $(BINARY)
+
+$(MODEL_LIBRARY):
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
+
+$(BINARY): $(RTL) $(SOURCES) bench.h sram_model.h $(MODEL_LIBRARY)
+	verilator --cc --exe --build -j 3 -O3 --assert -DASSERTIONS -Wno-fatal --top-module splice_lookup \
+	  -Mdir $(BUILD)/obj -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/src" \
+	  -LDFLAGS "$(MODEL_LIBRARY)" $(RTL) $(abspath $(SOURCES))
+
+# The same test on a copy of the RTL with a planted bug; it must fail.
+planted:
+	./planted_bug.sh $(BUILD)/planted
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,149 @@
+// Cycle harness around the lookup engine: twelve requesters, the SRAM model and the checks
+#pragma once
+
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <unordered_map>
+#include <unordered_set>
+#include <vector>
+
+#include "Vsplice_lookup.h"
+#include "sram_model.h"
+#include "verilated.h"
+
+namespace lookup_tb {
+
+constexpr int kRequesters = 12;
+constexpr int kBucketBits = 17;
+constexpr uint32_t kBuckets = 1u << kBucketBits;
+constexpr uint32_t kWordsPerBucket = 16;
+constexpr int kWays = 5;
+constexpr int kEvents = 8;
+
+enum Op { kLookup = 0, kLookupFin = 1, kLookupRst = 2, kInsert = 3, kDelete = 4 };
+enum Status { kMiss = 0, kHit = 1, kRefused = 2, kError = 3 };
+enum Event { kLookups, kHits, kInserts, kInsertRefused, kRelocations, kStashInserts, kEccCorrected, kErrors };
+
+inline uint32_t tag_mix(uint8_t tag) {
+  return uint32_t(tag) << 10 | uint32_t(~tag & 0x7F) << 3 | uint32_t(tag >> 4);
+}
+inline uint32_t alternate(uint32_t bucket, uint8_t tag) { return (bucket ^ tag_mix(tag)) & (kBuckets - 1); }
+inline uint8_t close_bits(int op, bool from_server) {
+  return op == kLookupRst ? 3 : op == kLookupFin ? (from_server ? 2 : 1) : 0;
+}
+
+struct Flow {
+  uint32_t client = 0;
+  uint32_t server = 0;
+  uint16_t client_port = 0;
+  uint16_t server_port = 0;
+  uint32_t bucket = 0;
+  uint8_t tag = 0;
+  bool present = false;
+  uint32_t offset = 0;
+  uint8_t close = 0;
+  bool busy = false;
+  bool unknown = false;  // lost track after an error answer or an sram reset
+
+  uint64_t key_high() const { return uint64_t(client) << 32 | server; }
+  uint32_t key_low() const { return uint32_t(client_port) << 16 | server_port; }
+};
+
+struct Answer {
+  int status = kMiss;
+  uint32_t offset = 0;
+  uint8_t close = 0;
+};
+
+struct Slot {
+  bool valid = false;
+  bool accepted = false;
+  int op = kLookup;
+  int flow = -1;
+  uint32_t offset = 0;
+  bool from_server = false;
+  uint64_t issued = 0;
+};
+
+class Bench {
+ public:
+  explicit Bench(uint64_t seed);
+  ~Bench();
+
+  std::unique_ptr<VerilatedContext> context;
+  std::unique_ptr<Vsplice_lookup> top;
+  SramModel sram;
+  Secded ecc;
+  std::mt19937_64 rng;
+  uint64_t cycle = 0;
+  bool sram_in_reset = false;
+  Slot slots[kRequesters];
+  uint64_t events[kEvents]{};
+  uint64_t answers = 0;
+
+  // Called for every answer, with the slot as it was issued
+  std::function<void(int, const Slot&, const Answer&)> on_answer;
+
+  // Checks
+  uint64_t passed = 0;
+  uint64_t failed = 0;
+  void check(bool ok, const char* format, ...) __attribute__((format(printf, 3, 4)));
+
+  void tick();
+  void reset_engine();
+  bool wait_ready(uint64_t limit);
+  void issue(int requester, int op, const Flow& flow, int flow_index, uint32_t offset, bool from_server);
+  bool idle() const;
+  bool drain(uint64_t limit);
+
+  // Backdoor helpers
+  uint32_t header_address(uint32_t bucket) const { return bucket * kWordsPerBucket; }
+  uint32_t entry_address(uint32_t bucket, int way) const { return bucket * kWordsPerBucket + 1 + 2 * way; }
+  void store(uint32_t address, uint64_t data) { sram.store(address, data, ecc.check(data)); }
+  uint64_t load(uint32_t address) const {
+    uint64_t data = sram.data(address);
+    ecc.decode(data, sram.check(address));
+    return data;
+  }
+
+ private:
+  void set_request(int requester, int op, const Flow& flow, uint32_t offset, bool from_server);
+};
+
+// Flows keyed by their tuple
+struct TupleKey {
+  uint64_t high;
+  uint32_t low;
+  bool operator==(const TupleKey& other) const { return high == other.high && low == other.low; }
+};
+struct TupleKeyHash {
+  size_t operator()(const TupleKey& key) const { return std::hash<uint64_t>()(key.high * 0x9E3779B97F4A7C15ull ^ key.low); }
+};
+
+class FlowSet {
+ public:
+  std::vector<Flow> flows;
+  std::unordered_map<TupleKey, int, TupleKeyHash> by_tuple;
+
+  // A pair of buckets and a tag may be used by one flow only, unless twins are allowed.
+  int add(std::mt19937_64& rng, uint32_t bucket, uint8_t tag, bool allow_twins = false);
+  int find(uint64_t high, uint32_t low) const {
+    auto it = by_tuple.find(TupleKey{high, low});
+    return it == by_tuple.end() ? -1 : it->second;
+  }
+  void clear() {
+    flows.clear();
+    by_tuple.clear();
+    pairs_.clear();
+  }
+
+ private:
+  std::unordered_set<uint64_t> pairs_;
+};
+
+}  // namespace lookup_tb

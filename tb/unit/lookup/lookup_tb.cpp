@@ -1,0 +1,864 @@
+// Unit testbench of the splice-table lookup engine
+//
+// Phases: table clear after a core reset, single requests against the flow model bit for bit,
+// twelve requesters against a scoreboard, ECC errors, sram resets in mid-traffic, the race of a
+// lookup between its two buckets while an insert moves the flow, a near-full table with
+// relocations and the stash, and the lookup rate with eight busy requesters.
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <set>
+#include <string>
+#include <unordered_set>
+#include <vector>
+
+#include "bench.h"
+#include "splice_table.h"
+
+using namespace lookup_tb;
+using erhu::detail::SpliceOp;
+using erhu::detail::SpliceResponse;
+using erhu::detail::SpliceTable;
+using erhu::detail::Tuple;
+
+namespace {
+
+constexpr double kCoreHz = 90e6;
+constexpr double kTargetLookupsPerSecond = 11.9e6;
+
+Tuple model_tuple(const Flow& flow) {
+  Tuple tuple;
+  for (int i = 0; i < 4; ++i) {
+    tuple.client_address[12 + i] = uint8_t(flow.client >> (24 - 8 * i));
+    tuple.server_address[12 + i] = uint8_t(flow.server >> (24 - 8 * i));
+  }
+  tuple.client_port = flow.client_port;
+  tuple.server_port = flow.server_port;
+  return tuple;
+}
+
+SpliceOp model_op(int op) {
+  switch (op) {
+    case kLookupFin: return SpliceOp::LookupFin;
+    case kLookupRst: return SpliceOp::LookupRst;
+    case kInsert: return SpliceOp::Insert;
+    case kDelete: return SpliceOp::Delete;
+    default: return SpliceOp::Lookup;
+  }
+}
+
+const char* op_name(int op) {
+  static const char* names[] = {"lookup", "lookup-fin", "lookup-rst", "insert", "delete"};
+  return names[op];
+}
+
+// Lets registered events of earlier answers arrive before counters are sampled
+void settle(Bench& bench) {
+  for (int i = 0; i < 4; ++i) bench.tick();
+}
+
+// One request on its own: issue it and wait for its answer
+Answer request_now(Bench& bench, int requester, int op, FlowSet& set, int index, uint32_t offset,
+                   bool from_server, uint64_t limit = 20000) {
+  Answer result;
+  bool answered = false;
+  auto saved = bench.on_answer;
+  bench.on_answer = [&](int, const Slot&, const Answer& answer) {
+    result = answer;
+    answered = true;
+  };
+  bench.issue(requester, op, set.flows[index], index, offset, from_server);
+  const uint64_t end = bench.cycle + limit;
+  while (!answered && bench.cycle < end) bench.tick();
+  bench.on_answer = saved;
+  bench.check(answered, "%s on requester %d was never answered", op_name(op), requester);
+  return result;
+}
+
+// Flow state kept against the answers of concurrent requests. Requests of one flow never overlap.
+struct Scoreboard {
+  Bench& bench;
+  FlowSet& set;
+  bool errors_allowed = false;
+  std::set<int> retired;
+  uint64_t lookups = 0, hits = 0, inserts = 0, refused = 0, errors = 0, misses_present = 0;
+
+  Scoreboard(Bench& b, FlowSet& s) : bench(b), set(s) {}
+
+  void answer(int requester, const Slot& slot, const Answer& answer) {
+    Flow& flow = set.flows[slot.flow];
+    flow.busy = false;
+    const bool lookup_kind = slot.op <= kLookupRst;
+    if (lookup_kind) ++lookups;
+    if (answer.status == kError) {
+      ++errors;
+      bench.check(errors_allowed || retired.count(requester), "%s of flow %d answered an error",
+                  op_name(slot.op), slot.flow);
+      retired.erase(requester);
+      flow.unknown = true;
+      return;
+    }
+    bench.check(!retired.count(requester), "requester %d retired by an sram reset answered %d", requester,
+                answer.status);
+    retired.erase(requester);
+    if (lookup_kind && answer.status == kHit) ++hits;
+    if (slot.op == kInsert && answer.status == kHit) ++inserts;
+    if (slot.op == kInsert && answer.status == kRefused) ++refused;
+
+    if (flow.unknown) {
+      flow.unknown = false;
+      if (lookup_kind) {
+        flow.present = answer.status == kHit;
+        flow.offset = answer.offset;
+        flow.close = answer.close;
+      } else if (slot.op == kInsert) {
+        flow.present = answer.status == kHit;
+        flow.offset = slot.offset;
+        flow.close = 0;
+      } else {
+        flow.present = false;
+      }
+      return;
+    }
+
+    switch (slot.op) {
+      case kLookup:
+      case kLookupFin:
+      case kLookupRst:
+        if (flow.present) {
+          const uint8_t close = uint8_t(flow.close | close_bits(slot.op, slot.from_server));
+          if (answer.status != kHit) ++misses_present;
+          bench.check(answer.status == kHit && answer.offset == flow.offset && answer.close == close,
+                      "%s of present flow %d: status %d offset %08x close %d, expected hit %08x %d",
+                      op_name(slot.op), slot.flow, answer.status, answer.offset, answer.close, flow.offset, close);
+          flow.close = close;
+        } else {
+          bench.check(answer.status == kMiss && answer.offset == 0 && answer.close == 0,
+                      "%s of absent flow %d: status %d", op_name(slot.op), slot.flow, answer.status);
+        }
+        break;
+      case kInsert:
+        if (answer.status == kHit) {
+          bench.check(answer.offset == slot.offset && answer.close == 0, "insert of flow %d answered %08x %d",
+                      slot.flow, answer.offset, answer.close);
+          flow.present = true;
+          flow.offset = slot.offset;
+          flow.close = 0;
+        } else {
+          bench.check(answer.status == kRefused && !flow.present && answer.offset == 0,
+                      "insert of flow %d (present %d) answered status %d", slot.flow, flow.present, answer.status);
+        }
+        break;
+      default:
+        bench.check(answer.status == (flow.present ? kHit : kMiss) && answer.offset == 0 && answer.close == 0,
+                    "delete of flow %d (present %d) answered status %d", slot.flow, flow.present, answer.status);
+        flow.present = false;
+        break;
+    }
+  }
+};
+
+// Random requests from the requesters in mask, one per flow at a time
+struct Traffic {
+  double rate = 0.5;
+  int present_lookup = 50, present_fin = 8, present_rst = 4, present_insert = 8, present_delete = 30;
+  int absent_insert = 70, absent_lookup = 20, absent_delete = 10;
+  uint16_t mask = 0xFFF;
+};
+
+void issue_random(Bench& bench, FlowSet& set, const Traffic& traffic, int requester) {
+  std::uniform_int_distribution<size_t> pick(0, set.flows.size() - 1);
+  for (int attempt = 0; attempt < 8; ++attempt) {
+    const int index = int(pick(bench.rng));
+    Flow& flow = set.flows[index];
+    if (flow.busy) continue;
+    int op;
+    const int roll = int(bench.rng() % 100);
+    if (flow.present || flow.unknown) {
+      op = roll < traffic.present_lookup ? kLookup
+           : roll < traffic.present_lookup + traffic.present_fin ? kLookupFin
+           : roll < traffic.present_lookup + traffic.present_fin + traffic.present_rst ? kLookupRst
+           : roll < 100 - traffic.present_delete ? kInsert
+                                                 : kDelete;
+    } else {
+      op = roll < traffic.absent_insert ? kInsert : roll < traffic.absent_insert + traffic.absent_lookup ? kLookup : kDelete;
+    }
+    flow.busy = true;
+    bench.issue(requester, op, flow, index, uint32_t(bench.rng()), bench.rng() & 1);
+    return;
+  }
+}
+
+void run_traffic(Bench& bench, FlowSet& set, const Traffic& traffic, uint64_t cycles,
+                 const std::function<void()>& each_cycle = nullptr) {
+  std::uniform_real_distribution<double> chance(0.0, 1.0);
+  const uint64_t end = bench.cycle + cycles;
+  while (bench.cycle < end) {
+    for (int r = 0; r < kRequesters; ++r)
+      if (((traffic.mask >> r) & 1) && !bench.slots[r].valid && chance(bench.rng) < traffic.rate)
+        issue_random(bench, set, traffic, r);
+    if (each_cycle) each_cycle();
+    bench.tick();
+  }
+}
+
+// Where a flow sits in the table, by the backdoor
+struct Location {
+  bool found = false;
+  uint32_t bucket = 0;
+  int way = 0;
+};
+
+Location locate(Bench& bench, const Flow& flow) {
+  for (uint32_t bucket : {flow.bucket, alternate(flow.bucket, flow.tag)}) {
+    const uint64_t header = bench.load(bench.header_address(bucket));
+    for (int way = 0; way < kWays; ++way) {
+      const uint32_t field = uint32_t(header >> (12 * way)) & 0xFFF;
+      if (!(field >> 11) || ((field >> 4) & 0x7F) != flow.tag) continue;
+      const uint64_t word0 = bench.load(bench.entry_address(bucket, way));
+      const uint64_t word1 = bench.load(bench.entry_address(bucket, way) + 1);
+      if (word0 == flow.key_high() && uint32_t(word1 >> 32) == flow.key_low()) return Location{true, bucket, way};
+    }
+  }
+  return Location{};
+}
+
+// Table against the scoreboard: every valid way holds a known flow in one of its buckets, with its
+// offset and close bits, once. Flows not in the table are looked up through the engine, which
+// finds them in the stash. Flows that may have sat in a bucket invalidated after an sram reset
+// are dropped.
+void audit(Bench& bench, FlowSet& set, const std::unordered_set<uint32_t>& invalidated, const char* phase) {
+  std::vector<int> seen(set.flows.size(), 0);
+  uint64_t ways = 0;
+  int bad_headers = 0;
+  for (uint32_t bucket = 0; bucket < kBuckets; ++bucket) {
+    uint64_t header = bench.sram.data(bench.header_address(bucket));
+    if (bench.ecc.decode(header, bench.sram.check(bench.header_address(bucket))) != Secded::Result::Clean) {
+      ++bad_headers;
+      continue;
+    }
+    if (header >> 60) bench.check(false, "%s: header of bucket %05x has bits 63:60 set", phase, bucket);
+    for (int way = 0; way < kWays; ++way) {
+      const uint32_t field = uint32_t(header >> (12 * way)) & 0xFFF;
+      if (!(field >> 11)) continue;
+      ++ways;
+      const uint64_t word0 = bench.load(bench.entry_address(bucket, way));
+      const uint64_t word1 = bench.load(bench.entry_address(bucket, way) + 1);
+      const int index = set.find(word0, uint32_t(word1 >> 32));
+      if (index < 0) {
+        bench.check(false, "%s: bucket %05x way %d holds an unknown tuple", phase, bucket, way);
+        continue;
+      }
+      Flow& flow = set.flows[index];
+      ++seen[index];
+      bool placed = ((field >> 4) & 0x7F) == flow.tag &&
+                    (bucket == flow.bucket || bucket == alternate(flow.bucket, flow.tag));
+      if (!placed) bench.check(false, "%s: flow %d in bucket %05x way %d with tag %02x", phase, index, bucket, way,
+                               (field >> 4) & 0x7F);
+      if (flow.unknown) {
+        flow.unknown = false;
+        flow.present = true;
+        flow.offset = uint32_t(word1);
+        flow.close = uint8_t(field & 3);
+      } else if (!flow.present || flow.offset != uint32_t(word1) || flow.close != (field & 3)) {
+        bench.check(false, "%s: flow %d in bucket %05x way %d: present %d offset %08x close %d, table %08x %d", phase,
+                    index, bucket, way, flow.present, flow.offset, flow.close, uint32_t(word1), field & 3);
+      }
+    }
+  }
+  bench.check(bad_headers == 0, "%s: %d headers with check-bit errors", phase, bad_headers);
+
+  // Flows the table does not hold
+  int stashed = 0;
+  for (size_t i = 0; i < set.flows.size(); ++i) {
+    Flow& flow = set.flows[i];
+    if (seen[i] > 1) bench.check(false, "%s: flow %zu held %d times", phase, i, seen[i]);
+    if (seen[i] || (!flow.present && !flow.unknown)) continue;
+    const Answer answer = request_now(bench, 0, kLookup, set, int(i), 0, false);
+    const bool lost = invalidated.count(flow.bucket) || invalidated.count(alternate(flow.bucket, flow.tag));
+    if (answer.status == kHit) {
+      ++stashed;
+      bench.check(flow.unknown || (answer.offset == flow.offset && answer.close == flow.close),
+                  "%s: stashed flow %zu answered %08x %d, expected %08x %d", phase, i, answer.offset, answer.close,
+                  flow.offset, flow.close);
+      flow.present = true;
+      flow.offset = answer.offset;
+      flow.close = answer.close;
+    } else {
+      bench.check(flow.unknown || lost, "%s: present flow %zu is neither in the table nor in the stash", phase, i);
+      flow.present = false;
+    }
+    flow.unknown = false;
+  }
+  bench.check(stashed <= 16, "%s: %d flows answered from a 16-entry stash", phase, stashed);
+  bench.check(true, "");
+  std::printf("  %s audit: %llu ways in use, %d flows in the stash\n", phase, (unsigned long long)ways, stashed);
+}
+
+// ------------------------------------------------------------------------------------------------
+// Table clear after a core reset, with an sram reset in the middle of it
+
+void phase_clear(Bench& bench) {
+  std::printf("clear after core reset\n");
+  for (uint32_t address = 0; address < SramModel::kWords; ++address)
+    bench.sram.store(address, bench.rng(), uint8_t(bench.rng()));
+  bench.reset_engine();
+  for (int i = 0; i < 60000; ++i) bench.tick();
+  bench.check(bench.top->request_ready == 0, "requests accepted during the clear");
+  bench.sram_in_reset = true;
+  for (int i = 0; i < 200; ++i) bench.tick();
+  bench.sram_in_reset = false;
+  const uint64_t start = bench.cycle;
+  const bool ready = bench.wait_ready(400000);
+  bench.check(ready, "engine not ready after the clear");
+  int dirty = 0;
+  for (uint32_t bucket = 0; bucket < kBuckets; ++bucket) {
+    const uint32_t address = bench.header_address(bucket);
+    if (bench.sram.data(address) != 0 || bench.sram.check(address) != 0) ++dirty;
+  }
+  bench.check(dirty == 0, "%d headers not cleared", dirty);
+  std::printf("  clear took %llu cycles after the sram reset\n", (unsigned long long)(bench.cycle - start));
+}
+
+// ------------------------------------------------------------------------------------------------
+// One request at a time against the flow model: responses and the table image bit for bit
+
+void compare_image(Bench& bench, const SpliceTable& model, const char* phase) {
+  int differences = 0;
+  for (uint32_t bucket = 0; bucket < kBuckets; ++bucket) {
+    const uint32_t header_address = bench.header_address(bucket);
+    uint64_t header = bench.sram.data(header_address);
+    const bool clean = bench.ecc.decode(header, bench.sram.check(header_address)) == Secded::Result::Clean;
+    if (!clean || header != model.word(header_address)) {
+      if (++differences <= 5)
+        bench.check(false, "%s: header %05x is %016llx, model %016llx", phase, bucket, (unsigned long long)header,
+                    (unsigned long long)model.word(header_address));
+      continue;
+    }
+    for (int way = 0; way < kWays; ++way) {
+      if (!((header >> (12 * way + 11)) & 1)) continue;
+      for (int word = 0; word < 2; ++word) {
+        const uint32_t address = bench.entry_address(bucket, way) + word;
+        if (bench.sram.data(address) != model.word(address) ||
+            bench.sram.check(address) != bench.ecc.check(bench.sram.data(address))) {
+          if (++differences <= 5)
+            bench.check(false, "%s: entry word %06x differs from the model", phase, address);
+        }
+      }
+    }
+  }
+  bench.check(differences == 0, "%s: %d words differ from the model", phase, differences);
+}
+
+void phase_model(Bench& bench) {
+  std::printf("single requests against the flow model\n");
+  SpliceTable model(false);
+  FlowSet set;
+  settle(bench);
+  uint64_t events_before[kEvents];
+  std::memcpy(events_before, bench.events, sizeof(events_before));
+
+  // A closed group of eight buckets with three tags, so buckets fill, residents find no free
+  // alternate, the stash fills and inserts are refused. Tags repeat, which gives false tag
+  // matches and flows hidden behind a twin in their first bucket.
+  const uint32_t base = uint32_t(bench.rng()) & (kBuckets - 1);
+  uint8_t tags[3];
+  for (int i = 0; i < 3; ++i) tags[i] = uint8_t((bench.rng() % 127) + 1);
+  while (tags[1] == tags[0]) tags[1] = uint8_t((tags[1] + 1) & 0x7F);
+  while (tags[2] == tags[0] || tags[2] == tags[1]) tags[2] = uint8_t((tags[2] + 1) & 0x7F);
+  std::vector<uint32_t> group;
+  for (int bits = 0; bits < 8; ++bits) {
+    uint32_t bucket = base;
+    for (int i = 0; i < 3; ++i)
+      if ((bits >> i) & 1) bucket ^= tag_mix(tags[i]);
+    group.push_back(bucket & (kBuckets - 1));
+  }
+  for (int i = 0; i < 90; ++i) set.add(bench.rng, group[bench.rng() % 8], tags[bench.rng() % 3], true);
+  const size_t dense = set.flows.size();
+  for (int i = 0; i < 300; ++i) set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
+
+  int mismatches = 0;
+  for (int n = 0; n < 8000; ++n) {
+    const int index = n % 3 == 2 ? int(dense + bench.rng() % (set.flows.size() - dense)) : int(bench.rng() % dense);
+    const int roll = int(bench.rng() % 100);
+    const int op = roll < 40 ? kInsert : roll < 62 ? kLookup : roll < 70 ? kLookupFin : roll < 75 ? kLookupRst : kDelete;
+    const uint32_t offset = uint32_t(bench.rng());
+    const bool from_server = bench.rng() & 1;
+    const Flow& flow = set.flows[index];
+    const SpliceResponse expected =
+        model.request(model_op(op), from_server, flow.bucket, flow.tag, model_tuple(flow), offset);
+    const Answer answer = request_now(bench, n % kRequesters, op, set, index, offset, from_server);
+    const bool same = answer.status == int(expected.status) && answer.offset == expected.offset &&
+                      answer.close == expected.close;
+    if (!same) ++mismatches;
+    bench.check(same, "request %d: %s of flow %d answered %d %08x %d, model %d %08x %d", n, op_name(op), index,
+                answer.status, answer.offset, answer.close, int(expected.status), expected.offset, expected.close);
+    if (n % 1000 == 999) compare_image(bench, model, "model phase");
+  }
+  compare_image(bench, model, "model phase");
+  for (int i = 0; i < 4; ++i) bench.tick();
+
+  // Counters against the model's statistics
+  const auto& statistics = model.statistics();
+  auto delta = [&](int event) { return bench.events[event] - events_before[event]; };
+  bench.check(delta(kLookups) == statistics.lookups, "KC_LOOKUPS %llu, model %llu",
+              (unsigned long long)delta(kLookups), (unsigned long long)statistics.lookups);
+  bench.check(delta(kHits) == statistics.hits, "KC_HITS %llu, model %llu", (unsigned long long)delta(kHits),
+              (unsigned long long)statistics.hits);
+  bench.check(delta(kInserts) == statistics.inserts, "KC_INSERTS %llu, model %llu",
+              (unsigned long long)delta(kInserts), (unsigned long long)statistics.inserts);
+  bench.check(delta(kInsertRefused) == statistics.insert_refused, "KC_INSERT_REFUSED %llu, model %llu",
+              (unsigned long long)delta(kInsertRefused), (unsigned long long)statistics.insert_refused);
+  bench.check(delta(kRelocations) == statistics.relocations, "KC_RELOCATIONS %llu, model %llu",
+              (unsigned long long)delta(kRelocations), (unsigned long long)statistics.relocations);
+  bench.check(delta(kStashInserts) == statistics.stash_inserts, "KC_STASH_INSERTS %llu, model %llu",
+              (unsigned long long)delta(kStashInserts), (unsigned long long)statistics.stash_inserts);
+  bench.check(statistics.relocations > 0 && statistics.stash_inserts > 0 && statistics.insert_refused > 0 &&
+                  statistics.false_tag_matches > 0,
+              "model phase did not reach relocations, the stash, refusals and false tag matches");
+  std::printf("  %d mismatches; relocations %llu, stash inserts %llu, refused %llu, false tag matches %llu\n",
+              mismatches, (unsigned long long)statistics.relocations, (unsigned long long)statistics.stash_inserts,
+              (unsigned long long)statistics.insert_refused, (unsigned long long)statistics.false_tag_matches);
+}
+
+// ------------------------------------------------------------------------------------------------
+// Twelve requesters against the scoreboard
+
+void check_events(Bench& bench, const Scoreboard& board, const uint64_t* before, const char* phase) {
+  auto delta = [&](int event) { return bench.events[event] - before[event]; };
+  bench.check(delta(kLookups) == board.lookups, "%s: KC_LOOKUPS %llu, answers %llu", phase,
+              (unsigned long long)delta(kLookups), (unsigned long long)board.lookups);
+  bench.check(delta(kHits) == board.hits, "%s: KC_HITS %llu, answers %llu", phase, (unsigned long long)delta(kHits),
+              (unsigned long long)board.hits);
+  bench.check(delta(kInserts) == board.inserts, "%s: KC_INSERTS %llu, answers %llu", phase,
+              (unsigned long long)delta(kInserts), (unsigned long long)board.inserts);
+  bench.check(delta(kInsertRefused) == board.refused, "%s: KC_INSERT_REFUSED %llu, answers %llu", phase,
+              (unsigned long long)delta(kInsertRefused), (unsigned long long)board.refused);
+  bench.check(delta(kErrors) == board.errors, "%s: KC_ERRORS %llu, answers %llu", phase,
+              (unsigned long long)delta(kErrors), (unsigned long long)board.errors);
+}
+
+void phase_concurrent(Bench& bench, FlowSet& set) {
+  std::printf("twelve requesters against the scoreboard\n");
+  // Flows spread over the table, and a crowd sharing 64 buckets so requests collide
+  for (int i = 0; i < 20000; ++i) set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
+  const uint32_t base = uint32_t(bench.rng()) & (kBuckets - 1);
+  for (int i = 0; i < 400; ++i) set.add(bench.rng, (base + uint32_t(bench.rng() % 64)) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
+
+  Scoreboard board(bench, set);
+  settle(bench);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  bench.on_answer = [&](int r, const Slot& slot, const Answer& answer) { board.answer(r, slot, answer); };
+  Traffic traffic;
+  traffic.rate = 0.3;
+  run_traffic(bench, set, traffic, 400000);
+  bench.check(bench.drain(100000), "concurrent phase did not drain");
+  check_events(bench, board, before, "concurrent phase");
+  bench.check(board.misses_present == 0, "%llu lookups missed a present flow", (unsigned long long)board.misses_present);
+  std::printf("  %llu answers, %llu lookups, %llu hits, %llu inserts, %llu refused\n",
+              (unsigned long long)bench.answers, (unsigned long long)board.lookups, (unsigned long long)board.hits,
+              (unsigned long long)board.inserts, (unsigned long long)board.refused);
+  bench.on_answer = nullptr;
+  audit(bench, set, {}, "concurrent phase");
+}
+
+// ------------------------------------------------------------------------------------------------
+// Check-bit errors on the path of a lookup
+
+void phase_ecc(Bench& bench, FlowSet& set) {
+  std::printf("check-bit errors\n");
+  settle(bench);
+  const uint64_t corrected_before = bench.events[kEccCorrected];
+  const uint64_t errors_before = bench.events[kErrors];
+  int injected = 0, doubles = 0, fin_rewrites = 0;
+  for (size_t i = 0; i < set.flows.size() && (injected < 300 || doubles < 60 || fin_rewrites < 30); ++i) {
+    Flow& flow = set.flows[(i * 7919) % set.flows.size()];
+    const int index = int((i * 7919) % set.flows.size());
+    if (!flow.present) continue;
+    const Location location = locate(bench, flow);
+    if (!location.found) continue;
+    std::vector<uint32_t> path{bench.header_address(flow.bucket)};
+    if (location.bucket != flow.bucket) path.push_back(bench.header_address(location.bucket));
+    path.push_back(bench.entry_address(location.bucket, location.way));
+    path.push_back(bench.entry_address(location.bucket, location.way) + 1);
+
+    if (injected < 300) {
+      // One flipped bit anywhere on the path is corrected.
+      const uint32_t address = path[bench.rng() % path.size()];
+      const int bit = int(bench.rng() % 72);
+      bench.sram.flip(address, bit);
+      const Answer answer = request_now(bench, int(i % kRequesters), kLookup, set, index, 0, false);
+      bench.check(answer.status == kHit && answer.offset == flow.offset && answer.close == flow.close,
+                  "lookup with bit %d of word %06x flipped answered %d", bit, address, answer.status);
+      bench.sram.flip(address, bit);
+      ++injected;
+    } else if (doubles < 60) {
+      // Two flipped bits in one word are an error.
+      const uint32_t address = path[bench.rng() % path.size()];
+      const int first = int(bench.rng() % 72);
+      const int second = (first + 1 + int(bench.rng() % 71)) % 72;
+      bench.sram.flip(address, first);
+      bench.sram.flip(address, second);
+      const Answer answer = request_now(bench, int(i % kRequesters), kLookup, set, index, 0, false);
+      bench.check(answer.status == kError && answer.offset == 0, "lookup with bits %d and %d of word %06x flipped "
+                  "answered %d", first, second, address, answer.status);
+      bench.sram.flip(address, first);
+      bench.sram.flip(address, second);
+      ++doubles;
+    } else if (flow.close != 3) {
+      // A close-bit write stores the corrected header.
+      const uint32_t address = bench.header_address(location.bucket);
+      const int bit = int(bench.rng() % 72);
+      bench.sram.flip(address, bit);
+      const bool from_server = flow.close & 1;
+      const Answer answer = request_now(bench, int(i % kRequesters), kLookupFin, set, index, 0, from_server);
+      flow.close = uint8_t(flow.close | (from_server ? 2 : 1));
+      bench.check(answer.status == kHit && answer.close == flow.close, "FIN with header bit %d flipped answered %d",
+                  bit, answer.status);
+      uint64_t header = bench.sram.data(address);
+      bench.check(bench.ecc.decode(header, bench.sram.check(address)) == Secded::Result::Clean &&
+                      ((header >> (12 * location.way)) & 3) == flow.close,
+                  "header %06x not rewritten clean by the FIN", address);
+      ++fin_rewrites;
+      ++injected;
+    }
+  }
+  settle(bench);
+  const uint64_t corrected = bench.events[kEccCorrected] - corrected_before;
+  bench.check(corrected == uint64_t(injected), "KC_ECC_CORRECTED %llu after %d single-bit errors",
+              (unsigned long long)corrected, injected);
+  bench.check(bench.events[kErrors] - errors_before == uint64_t(doubles), "KC_ERRORS %llu after %d double errors",
+              (unsigned long long)(bench.events[kErrors] - errors_before), doubles);
+  std::printf("  %d single-bit errors (%d rewritten by a FIN), %d double errors\n", injected, fin_rewrites, doubles);
+}
+
+// ------------------------------------------------------------------------------------------------
+// sram resets in mid-traffic, with a request in the first cycle after each
+
+void phase_sram_reset(Bench& bench, FlowSet& set) {
+  std::printf("sram resets in mid-traffic\n");
+  Scoreboard board(bench, set);
+  settle(bench);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  bench.on_answer = [&](int r, const Slot& slot, const Answer& answer) { board.answer(r, slot, answer); };
+  std::unordered_set<uint32_t> invalidated;
+  bool cleaning = false;
+  bench.sram.on_write = [&](const SramModel::Request& request) {
+    if (cleaning && request.address % kWordsPerBucket == 0 && request.data[0] == 0 && request.check[0] == 0)
+      invalidated.insert(request.address / kWordsPerBucket);
+  };
+  Traffic traffic;
+  traffic.rate = 0.4;
+  for (int round = 0; round < 6; ++round) {
+    // Traffic, then the reset at a moment when a write waits in the controller
+    run_traffic(bench, set, traffic, 10000 + bench.rng() % 5000);
+    for (int wait = 0; wait < 20000 && !bench.sram.write_queued(); ++wait) run_traffic(bench, set, traffic, 1);
+    const bool write_queued = bench.sram.write_queued();
+    bench.sram_in_reset = true;
+    for (int r = 0; r < kRequesters; ++r)
+      if (bench.slots[r].valid && bench.slots[r].accepted) board.retired.insert(r);
+    const uint64_t hold = 20 + bench.rng() % 400;
+    Traffic held = traffic;
+    held.mask = 0x7FF;   // requester 11 stays free for the first cycle after the reset
+    run_traffic(bench, set, held, hold);
+    bench.check(board.retired.empty(), "round %d: %zu requests not retired during the sram reset", round,
+                board.retired.size());
+
+    // A request in the first cycle after the reset ends
+    bench.sram_in_reset = false;
+    const int first = 11;
+    bench.check(!bench.slots[first].valid, "round %d: requester %d busy at the end of the reset", round, first);
+    if (!bench.slots[first].valid) issue_random(bench, set, traffic, first);
+    const uint64_t fall = bench.cycle;
+    const size_t invalidated_before = invalidated.size();
+    cleaning = true;
+    while (bench.top->request_ready == 0 && bench.cycle < fall + 2000) run_traffic(bench, set, held, 1);
+    cleaning = false;
+    bench.check(bench.top->request_ready != 0, "round %d: engine not ready after the sram reset", round);
+    bench.check(bench.slots[first].valid, "round %d: first request after the reset answered before the engine "
+                "was ready", round);
+    bench.check(invalidated.size() - invalidated_before <= 8, "round %d: %zu buckets invalidated", round,
+                invalidated.size() - invalidated_before);
+    std::printf("  round %d: held %llu cycles%s, ready %llu cycles after, %zu buckets invalidated\n", round,
+                (unsigned long long)hold, write_queued ? " with a write queued" : "",
+                (unsigned long long)(bench.cycle - fall), invalidated.size() - invalidated_before);
+  }
+  run_traffic(bench, set, traffic, 20000);
+  bench.check(bench.drain(100000), "sram reset phase did not drain");
+  check_events(bench, board, before, "sram reset phase");
+  bench.on_answer = nullptr;
+  bench.sram.on_write = nullptr;
+  audit(bench, set, invalidated, "sram reset phase");
+}
+
+// ------------------------------------------------------------------------------------------------
+// A lookup between its two bucket reads while an insert relocates the flow
+
+bool bucket_empty(Bench& bench, uint32_t bucket) { return bench.load(bench.header_address(bucket)) == 0; }
+
+uint8_t other_tag(Bench& bench, std::initializer_list<uint8_t> avoid) {
+  for (;;) {
+    const uint8_t tag = uint8_t(bench.rng() & 0x7F);
+    if (std::find(avoid.begin(), avoid.end(), tag) == avoid.end()) return tag;
+  }
+}
+
+void phase_race(Bench& bench, bool from_second) {
+  std::printf("lookup racing a relocation of its flow from its %s bucket\n", from_second ? "second" : "first");
+  FlowSet set;
+  uint32_t first, second, other;
+  uint8_t flow_tag, insert_tag;
+  for (;;) {
+    first = uint32_t(bench.rng()) & (kBuckets - 1);
+    flow_tag = uint8_t(bench.rng() & 0x7F);
+    insert_tag = other_tag(bench, {flow_tag});
+    second = alternate(first, flow_tag);
+    // The insert's buckets: the bucket the flow leaves, and a full partner
+    other = alternate(from_second ? second : first, insert_tag);
+    if (bucket_empty(bench, first) && bucket_empty(bench, second) && bucket_empty(bench, other) &&
+        other != first && other != second)
+      break;
+  }
+  auto insert = [&](int index) {
+    const Answer answer = request_now(bench, 9, kInsert, set, index, set.flows[index].offset, false);
+    bench.check(answer.status == kHit, "race setup: insert answered %d", answer.status);
+    set.flows[index].present = true;
+  };
+  const int flow = set.add(bench.rng, first, flow_tag);
+  set.flows[flow].offset = 0xF10F0000u | uint32_t(bench.rng() & 0xFFFF);
+  std::vector<int> fillers;
+  auto filler = [&](uint32_t bucket) {
+    int index = -1;
+    while (index < 0) index = set.add(bench.rng, bucket, other_tag(bench, {flow_tag, insert_tag}));
+    set.flows[index].offset = uint32_t(bench.rng());
+    fillers.push_back(index);
+    return index;
+  };
+  const uint32_t leave = from_second ? second : first;
+  int freed = -1;
+  if (from_second) {
+    for (int i = 0; i < 5; ++i) insert(filler(first));
+    insert(flow);                                        // first bucket full: way 0 of the second
+    for (int i = 0; i < 4; ++i) insert(filler(second));
+    freed = fillers[4];
+  } else {
+    insert(flow);                                        // way 0 of the first bucket
+    for (int i = 0; i < 4; ++i) insert(filler(first));
+  }
+  for (int i = 0; i < 5; ++i) insert(filler(other));
+  if (freed >= 0) {
+    const Answer answer = request_now(bench, 9, kDelete, set, freed, 0, false);
+    bench.check(answer.status == kHit, "race setup: delete answered %d", answer.status);
+    set.flows[freed].present = false;
+  }
+  const Location start = locate(bench, set.flows[flow]);
+  bench.check(start.found && start.bucket == leave && start.way == 0, "race setup: flow not in way 0 of %05x", leave);
+  const int mover = set.add(bench.rng, leave, insert_tag);
+  set.flows[mover].offset = 0xABCD0000u;
+
+  // Snapshot of the three buckets
+  std::vector<std::pair<uint32_t, uint64_t>> snapshot;
+  for (uint32_t bucket : {first, second, other})
+    for (uint32_t word = 0; word < kWordsPerBucket; ++word)
+      snapshot.push_back({bucket * kWordsPerBucket + word, bench.load(bucket * kWordsPerBucket + word)});
+
+  int overlapped = 0;
+  for (int delay = -40; delay <= 200; ++delay) {
+    for (const auto& [address, data] : snapshot) bench.store(address, data);
+    Answer lookup_answer, insert_answer;
+    int answered = 0;
+    uint64_t insert_done = 0, lookup_done = 0, lookup_start = 0, insert_start = 0;
+    bench.on_answer = [&](int r, const Slot&, const Answer& answer) {
+      ++answered;
+      if (r == 0) {
+        lookup_answer = answer;
+        lookup_done = bench.cycle;
+      } else {
+        insert_answer = answer;
+        insert_done = bench.cycle;
+      }
+    };
+    const uint64_t origin = bench.cycle + 50;
+    while (answered < 2 && bench.cycle < origin + 3000) {
+      if (bench.cycle == origin) {
+        bench.issue(8, kInsert, set.flows[mover], mover, set.flows[mover].offset, false);
+        insert_start = bench.cycle;
+      }
+      if (bench.cycle == uint64_t(int64_t(origin) + delay)) {
+        bench.issue(0, kLookup, set.flows[flow], flow, 0, false);
+        lookup_start = bench.cycle;
+      }
+      bench.tick();
+    }
+    bench.on_answer = nullptr;
+    bench.check(answered == 2, "race delay %d: %d answers", delay, answered);
+    bench.check(lookup_answer.status == kHit && lookup_answer.offset == set.flows[flow].offset,
+                "race delay %d: lookup of the moving flow answered %d", delay, lookup_answer.status);
+    bench.check(insert_answer.status == kHit, "race delay %d: insert answered %d", delay, insert_answer.status);
+    const Location moved = locate(bench, set.flows[flow]);
+    bench.check(moved.found && moved.bucket == (from_second ? first : second), "race delay %d: flow not moved",
+                delay);
+    if (lookup_start < insert_done && insert_start < lookup_done) ++overlapped;
+  }
+  for (const auto& [address, data] : snapshot) bench.store(address, data);
+  for (uint32_t bucket : {first, second, other}) bench.store(bench.header_address(bucket), 0);
+  std::printf("  241 timings, %d with the lookup and the insert in flight together\n", overlapped);
+}
+
+// ------------------------------------------------------------------------------------------------
+// Near-full table: churn with relocations and the stash, then the lookup rate
+
+void preload(Bench& bench, FlowSet& set, double fill, SpliceTable& model) {
+  const size_t target = size_t(fill * kBuckets * kWays);
+  while (model.flows() < target) {
+    const int index = set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
+    if (index < 0) continue;
+    Flow& flow = set.flows[index];
+    flow.offset = uint32_t(bench.rng());
+    const SpliceResponse response =
+        model.request(SpliceOp::Insert, false, flow.bucket, flow.tag, model_tuple(flow), flow.offset);
+    flow.present = response.status == erhu::detail::SpliceStatus::Hit;
+  }
+  // The stash lives in the engine, so flows the model stashed are taken out again.
+  for (Flow& flow : set.flows) {
+    if (!flow.present) continue;
+    const auto location = model.locate(flow.bucket, flow.tag, model_tuple(flow));
+    if (location.place == erhu::detail::SpliceLocation::Place::Stash) {
+      model.request(SpliceOp::Delete, false, flow.bucket, flow.tag, model_tuple(flow), 0);
+      flow.present = false;
+    }
+  }
+  for (uint32_t address = 0; address < SramModel::kWords; ++address) bench.store(address, model.word(address));
+}
+
+void phase_near_full(Bench& bench) {
+  std::printf("near-full table churn\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  FlowSet set;
+  SpliceTable model(false);
+  preload(bench, set, 0.92, model);
+  for (int i = 0; i < 60000; ++i) set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
+  Scoreboard board(bench, set);
+  settle(bench);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  bench.on_answer = [&](int r, const Slot& slot, const Answer& answer) { board.answer(r, slot, answer); };
+  Traffic traffic;
+  traffic.rate = 0.3;
+  traffic.present_lookup = 40;
+  traffic.present_delete = 25;
+  traffic.absent_insert = 85;
+  traffic.absent_lookup = 10;
+  traffic.absent_delete = 5;
+  run_traffic(bench, set, traffic, 300000);
+  bench.check(bench.drain(100000), "near-full phase did not drain");
+  check_events(bench, board, before, "near-full phase");
+  const uint64_t relocations = bench.events[kRelocations] - before[kRelocations];
+  const uint64_t stashed = bench.events[kStashInserts] - before[kStashInserts];
+  bench.check(relocations > 0 && stashed > 0, "near-full phase: %llu relocations, %llu stash inserts",
+              (unsigned long long)relocations, (unsigned long long)stashed);
+  bench.check(board.misses_present == 0, "%llu lookups missed a present flow", (unsigned long long)board.misses_present);
+  std::printf("  %llu inserts, %llu relocations, %llu stash inserts, %llu refused\n",
+              (unsigned long long)board.inserts, (unsigned long long)relocations, (unsigned long long)stashed,
+              (unsigned long long)board.refused);
+  bench.on_answer = nullptr;
+  audit(bench, set, {}, "near-full phase");
+}
+
+void phase_rate(Bench& bench, int max_latency, bool judge) {
+  std::printf("lookup rate, eight busy requesters, SRAM latency 15 to %d cycles\n", max_latency);
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  FlowSet set;
+  SpliceTable model(false);
+  preload(bench, set, 0.80, model);
+  std::vector<int> present;
+  size_t second = 0;
+  for (size_t i = 0; i < set.flows.size(); ++i) {
+    if (!set.flows[i].present) continue;
+    present.push_back(int(i));
+    const auto location = model.locate(set.flows[i].bucket, set.flows[i].tag, model_tuple(set.flows[i]));
+    if (location.bucket != set.flows[i].bucket) ++second;
+  }
+  bench.sram.max_latency = max_latency;
+  uint64_t wrong = 0;
+  bench.on_answer = [&](int, const Slot& slot, const Answer& answer) {
+    const Flow& flow = set.flows[slot.flow];
+    if (answer.status != kHit || answer.offset != flow.offset) ++wrong;
+  };
+  const uint64_t warm = 5000, measure = 200000;
+  uint64_t answers_start = 0, reads_start = 0;
+  const uint64_t end = bench.cycle + warm + measure;
+  while (bench.cycle < end) {
+    if (bench.cycle == end - measure) {
+      answers_start = bench.answers;
+      reads_start = bench.sram.read_words + bench.sram.write_words;
+    }
+    for (int r = 0; r < 8; ++r) {
+      if (bench.slots[r].valid) continue;
+      const int index = present[bench.rng() % present.size()];
+      bench.issue(r, kLookup, set.flows[index], index, 0, false);
+    }
+    bench.tick();
+  }
+  bench.on_answer = nullptr;
+  bench.drain(20000);
+  bench.sram.max_latency = 30;
+  const double lookups = double(bench.answers - answers_start);
+  const double rate = lookups / double(measure) * kCoreHz;
+  const double words = double(bench.sram.read_words + bench.sram.write_words - reads_start) / double(measure);
+  std::printf("  %.0f lookups in %llu cycles: %.2f M lookups/s, %.1f cycles each, SRAM %.1f %% busy; "
+              "%.1f %% of flows in their second bucket\n",
+              lookups, (unsigned long long)measure, rate / 1e6, 8.0 * double(measure) / lookups,
+              100.0 * words * 81.0 / 80.0, 100.0 * double(second) / double(present.size()));
+  bench.check(wrong == 0, "%llu lookups of present flows answered wrongly", (unsigned long long)wrong);
+  if (judge)
+    bench.check(rate >= kTargetLookupsPerSecond, "lookup rate %.2f M/s below the target of %.1f M/s", rate / 1e6,
+                kTargetLookupsPerSecond / 1e6);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  uint64_t seed = 1;
+  std::string only;
+  for (int i = 1; i < argc; ++i) {
+    if (!std::strcmp(argv[i], "--seed") && i + 1 < argc) seed = std::strtoull(argv[++i], nullptr, 0);
+    else if (!std::strcmp(argv[i], "--only") && i + 1 < argc) only = argv[++i];
+  }
+  Bench bench(seed);
+  auto want = [&](const char* name) { return only.empty() || only == name; };
+
+  phase_clear(bench);
+  if (want("model")) phase_model(bench);
+  FlowSet set;
+  if (want("concurrent") || want("ecc") || want("reset") || want("race")) {
+    bench.reset_engine();
+    bench.check(bench.wait_ready(400000), "engine not ready after reset");
+    phase_concurrent(bench, set);
+  }
+  if (want("ecc")) phase_ecc(bench, set);
+  if (want("race")) {
+    phase_race(bench, true);
+    phase_race(bench, false);
+  }
+  if (want("reset")) phase_sram_reset(bench, set);
+  if (want("nearfull")) phase_near_full(bench);
+  if (want("rate")) {
+    phase_rate(bench, 30, true);
+    phase_rate(bench, 25, false);
+  }
+
+  const int assertion_errors = bench.context->errorCount();
+  if (assertion_errors) {
+    std::printf("%d assertion errors in the RTL\n", assertion_errors);
+    bench.failed += uint64_t(assertion_errors);
+  }
+  std::printf("%llu passed, %llu failed\n", (unsigned long long)bench.passed, (unsigned long long)bench.failed);
+  return bench.failed ? 1 : 0;
+}
