@@ -41,7 +41,6 @@ constexpr int PC_BRIDGED = 6;
 constexpr int PC_SPLICED = 7;
 constexpr int PC_CONSUMED = 8;
 constexpr int PC_BAD_FORWARDED = 9;
-constexpr int PC_SEGMENT_DROPS = 10;
 constexpr int PC_LOCAL_SENT = 13;
 constexpr int PC_RUNT_DROPS = 14;
 
@@ -99,8 +98,10 @@ constexpr uint32_t kTimerUnitTicks = 125;
 constexpr uint32_t kSlotTicks = 64000;
 constexpr uint64_t kKeyHoldOffTicks = 150000;
 
-constexpr size_t kMinimumFrame = 60;
-constexpr size_t kBuiltFrameLength = 60;
+// A frame without a whole Ethernet header is a runt. Built frames leave unpadded,
+// since the TX MAC pads every frame to 60 bytes.
+constexpr size_t kMinimumFrame = 14;
+constexpr size_t kBuiltFrameLength = 0;
 constexpr int kNeighbours = 512;
 
 struct LinkConfig {
@@ -127,7 +128,7 @@ struct Context {
   CookieFields fields;
   uint16_t neighbour = 0;
   int retries = 0;
-  uint32_t deadline = 0;
+  uint64_t deadline = 0;  // ticks since reset
 };
 
 // Parsed TCP segment with the positions the rewrite needs
@@ -180,7 +181,7 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
     if (bytes[offset + 9] != 6) return false;
     if ((load16(&bytes[offset + 6]) & 0x3FFF) != 0) return false;
     const size_t total_length = load16(&bytes[offset + 2]);
-    if (total_length < header_length || offset + total_length > size) return false;
+    if (total_length < header_length) return false;
     std::copy(&bytes[offset + 12], &bytes[offset + 16], &segment.source_address[12]);
     std::copy(&bytes[offset + 16], &bytes[offset + 20], &segment.destination_address[12]);
     segment.tcp_start = offset + header_length;
@@ -193,26 +194,28 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
     std::copy(&bytes[offset + 24], &bytes[offset + 40], segment.destination_address.begin());
     segment.tcp_start = offset + 40;
     datagram_end = segment.tcp_start + load16(&bytes[offset + 4]);
-    if (datagram_end > size) return false;
     const size_t tcp_length = datagram_end - segment.tcp_start;
     pseudo_sum = detail::add_words(0, &bytes[offset + 8], 32) + 6 + (tcp_length >> 16) + (tcp_length & 0xFFFF);
   } else {
     return false;
   }
 
-  // TCP header
+  // TCP header, whole within the frame and the datagram. A datagram that runs
+  // past the frame fails its checksum.
   const size_t tcp = segment.tcp_start;
-  if (tcp + 20 > datagram_end) return false;
+  if (tcp + 20 > size) return false;
   const size_t tcp_header_length = size_t(bytes[tcp + 12] >> 4) * 4;
-  if (tcp_header_length < 20 || tcp + tcp_header_length > datagram_end) return false;
+  if (tcp_header_length < 20 || tcp + tcp_header_length > size || tcp + tcp_header_length > datagram_end) {
+    return false;
+  }
   segment.source_port = load16(&bytes[tcp]);
   segment.destination_port = load16(&bytes[tcp + 2]);
   segment.sequence_number = load32(&bytes[tcp + 4]);
   segment.acknowledgment_number = load32(&bytes[tcp + 8]);
   segment.flags = bytes[tcp + 13];
   segment.payload_length = uint32_t(datagram_end - tcp - tcp_header_length);
-  segment.checksum_ok =
-      detail::fold(detail::add_words(pseudo_sum, &bytes[tcp], datagram_end - tcp)) == 0xFFFF;
+  segment.checksum_ok = datagram_end <= size &&
+                        detail::fold(detail::add_words(pseudo_sum, &bytes[tcp], datagram_end - tcp)) == 0xFFFF;
 
   // MSS option, SYN segments only
   if (segment.flags & kTcpSyn) {
@@ -279,7 +282,8 @@ struct FlowModel::State {
   std::array<uint64_t, kCounters> counters{};
   uint64_t counter_snapshot = 0;
 
-  // Timebase
+  // Timebase. The handshake timers count ticks since reset, which a TIME_TICKS write leaves alone.
+  uint64_t elapsed = 0;
   uint32_t time = 0;
   uint32_t slot_counter = 0;
   uint32_t slot_ticks = 0;
@@ -396,7 +400,8 @@ void FlowModel::State::receive(int port, const Frame& frame) {
   const int twin = port ^ 4;
 
   auto forward_unchanged = [&]() {
-    port_count(port, frame.good ? PC_BRIDGED : PC_BAD_FORWARDED);
+    port_count(port, PC_BRIDGED);
+    if (!frame.good) port_count(port, PC_BAD_FORWARDED);
     emit_forward(twin, frame);
   };
 
@@ -411,10 +416,11 @@ void FlowModel::State::receive(int port, const Frame& frame) {
   const uint8_t flags = segment.flags;
   const bool syn_only = (flags & kTcpSyn) && !(flags & kTcpAck);
   auto forward_spliced = [&](uint32_t offset) {
-    port_count(port, frame.good ? PC_SPLICED : PC_BAD_FORWARDED);
+    port_count(port, PC_SPLICED);
+    if (!frame.good) port_count(port, PC_BAD_FORWARDED);
     emit_forward(twin, splice(frame, segment, from_server, offset));
   };
-  auto consume = [&]() { port_count(port, state_ok ? PC_CONSUMED : PC_SEGMENT_DROPS); };
+  auto consume = [&]() { port_count(port, PC_CONSUMED); };
   const SpliceOp op = !state_ok            ? SpliceOp::Lookup
                       : (flags & kTcpRst)  ? SpliceOp::LookupRst
                       : (flags & kTcpFin)  ? SpliceOp::LookupFin
@@ -512,8 +518,6 @@ void FlowModel::State::client_miss(int link, const Segment& segment) {
       link_count(link, LC_CLIENT_RST);
     } else if (segment.payload_length > 0 || (flags & kTcpFin)) {
       link_count(link, LC_DATA_REFUSED);
-    } else {
-      link_count(link, LC_SEGMENT_DROPS);
     }
     return;
   }
@@ -541,8 +545,7 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
   context.fields = detail::cookie_fields(segment.acknowledgment_number - 1);
   context.neighbour = neighbour_index(segment);
   context.retries = 0;
-  const uint32_t first_deadline = time + kSynRetryTicks[0];
-  context.deadline = first_deadline + (kTimerUnitTicks - first_deadline % kTimerUnitTicks) % kTimerUnitTicks;
+  context.deadline = (elapsed / kTimerUnitTicks + kSynRetryTicks[0] / kTimerUnitTicks + 1) * kTimerUnitTicks;
   ++open_contexts;
 
   Neighbour& neighbour = neighbours[link][context.neighbour];
@@ -553,7 +556,7 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
 
   emit_local(link + kLinks, build_syn(link, context));
   link_count(link, LC_CONTEXT_OPENED);
-  if (segment.payload_length > 0 || (segment.flags & kTcpFin)) link_count(link, LC_DATA_REFUSED);
+  if (segment.payload_length > 0) link_count(link, LC_DATA_REFUSED);
 }
 
 bool FlowModel::State::client_reopen(int link, const Segment& segment) {
@@ -621,7 +624,7 @@ void FlowModel::State::sweep() {
     std::vector<Context>& link_contexts = contexts[link];
     for (uint32_t index = 0; index < link_contexts.size(); ++index) {
       const Context& context = link_contexts[index];
-      if (context.valid && int32_t(time - context.deadline) >= 0) expire(link, index);
+      if (context.valid && elapsed >= context.deadline) expire(link, index);
     }
   }
 }
@@ -696,13 +699,14 @@ Frame FlowModel::State::build_rst_to_client(int link, const Context& context) co
 // Timebase and keys
 
 void FlowModel::State::tick() {
+  ++elapsed;
   ++time;
   if (ticks_since_commit < kKeyHoldOffTicks) ++ticks_since_commit;
   if (++slot_ticks == kSlotTicks) {
     slot_ticks = 0;
     ++slot_counter;
   }
-  if (open_contexts > 0 && time % kTimerUnitTicks == 0) sweep();
+  if (open_contexts > 0 && elapsed % kTimerUnitTicks == 0) sweep();
 }
 
 void FlowModel::State::commit_key() {
@@ -854,6 +858,7 @@ void FlowModel::advance_ticks(uint64_t ticks) {
     if (s.open_contexts == 0) {
       const uint64_t step = std::min<uint64_t>(ticks, kSlotTicks - 1 - s.slot_ticks);
       if (step > 0) {
+        s.elapsed += step;
         s.time += uint32_t(step);
         s.slot_ticks += uint32_t(step);
         s.ticks_since_commit = std::min<uint64_t>(s.ticks_since_commit + step, kKeyHoldOffTicks);

@@ -1,4 +1,5 @@
 // Whole-model cases: handshake, timers, resets, reopen, bridging, registers
+#include "checksum.h"
 #include "cookie.h"
 #include "flow_model.h"
 #include "frames.h"
@@ -123,29 +124,29 @@ struct Harness {
     fields.window = 16384;
     fields.mss_valid = true;
     fields.mss = mss;
-    return build_tcp_frame(fields, 60);
+    return build_tcp_frame(fields);
   }
   Frame expected_syn(uint32_t client_isn, uint16_t mss) const {
     TcpFields fields = client_fields(kTcpSyn, client_isn, 0);
     fields.window = 65535;
     fields.mss_valid = true;
     fields.mss = mss;
-    return build_tcp_frame(fields, 60);
+    return build_tcp_frame(fields);
   }
   Frame expected_ack(uint32_t client_isn, uint32_t server_isn) const {
     TcpFields fields = client_fields(kTcpAck, client_isn + 1, server_isn + 1);
     fields.window = 65535;
-    return build_tcp_frame(fields, 60);
+    return build_tcp_frame(fields);
   }
   Frame expected_rst_to_server(uint32_t client_isn) const {
     TcpFields fields = client_fields(kTcpRst, client_isn + 1, 0);
     fields.window = 0;
-    return build_tcp_frame(fields, 60);
+    return build_tcp_frame(fields);
   }
   Frame expected_rst_to_client(uint32_t cookie, uint32_t client_isn) const {
     TcpFields fields = server_fields(kTcpRst | kTcpAck, cookie + 1, client_isn + 1);
     fields.window = 0;
-    return build_tcp_frame(fields, 60);
+    return build_tcp_frame(fields);
   }
 
   uint32_t cookie(uint32_t client_isn, uint8_t mss_index) const {
@@ -184,7 +185,7 @@ TEST_CASE(handshake_end_to_end) {
   std::vector<OutputFrame> out = h.model.take_output(kClientPort);
   CHECK_EQ(out.size(), 1u);
   CHECK(same(out, 0, h.expected_synack(cookie, client_isn, 1460), FrameClass::Local));
-  CHECK_EQ(out[0].frame.bytes.size(), 60u);
+  CHECK_EQ(out[0].frame.bytes.size(), 58u);  // unpadded, the TX MAC pads
   CHECK(h.model.take_output(kServerPort).empty());
 
   // Cookie ACK: SYN to the server with the client's ISN
@@ -248,7 +249,7 @@ TEST_CASE(data_before_server_synack_is_refused) {
   h.model.receive(kClientPort, h.client(kTcpAck, 501, cookie + 1));
   CHECK(h.model.take_output(kServerPort).empty());
   CHECK_EQ(h.model.counter(link_counter(0, LC_DATA_REFUSED)), 1u);
-  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 0u);  // a bare ACK is dropped silently
 }
 
 // Retransmissions 1,000, 2,000 and 4,000 ticks apart, then the RST to the client 8,000 later.
@@ -461,9 +462,13 @@ TEST_CASE(bridging_and_bad_frames) {
   CHECK(same(h.model.take_output(kServerPort), 0, arp, FrameClass::Forwarded));
   CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), 1u);
 
-  // Runt
+  // A short frame is bridged as it is, and one without a whole Ethernet header is a runt
+  Frame short_frame = arp;
+  short_frame.bytes.resize(14);
+  h.model.receive(kClientPort, short_frame);
+  CHECK(same(h.model.take_output(kServerPort), 0, short_frame, FrameClass::Forwarded));
   Frame runt = arp;
-  runt.bytes.resize(59);
+  runt.bytes.resize(13);
   h.model.receive(kClientPort, runt);
   CHECK(h.model.take_output(kServerPort).empty());
   CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_RUNT_DROPS)), 1u);
@@ -476,7 +481,8 @@ TEST_CASE(bridging_and_bad_frames) {
   corrupt.bytes[14 + 20 + 4] ^= 0x01;
   h.model.receive(kClientPort, corrupt);
   CHECK(h.model.take_output(kClientPort).empty());
-  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_SEGMENT_DROPS)), 2u);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_CONSUMED)), 2u);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_SEGMENT_DROPS)), 0u);
   CHECK_EQ(h.model.counter(link_counter(0, LC_SYN_RECEIVED)), 0u);
 
   // Server SYN with a bad end: forwarded with the bad end, nothing inserted
@@ -486,6 +492,7 @@ TEST_CASE(bridging_and_bad_frames) {
   std::vector<OutputFrame> out = h.model.take_output(kClientPort);
   CHECK(same(out, 0, server_syn, FrameClass::Forwarded));
   CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_BAD_FORWARDED)), 1u);
+  CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_BRIDGED)), 1u);
   CHECK_EQ(h.model.counter(lookup_counter(KC_INSERTS)), 0u);
 
   // Spliced frame with a bad end keeps it, and a bad-end FIN sets no close bit
@@ -587,4 +594,53 @@ TEST_CASE(registers_and_counter_snapshot) {
   CHECK_EQ(ipv4.read_register(uint16_t(0x1001 + 2 * port_counter(2, PC_BRIDGED))), 0u);
   CHECK_EQ(ipv4.read_register(uint16_t(0x1000 + 2 * port_counter(6, PC_TX_FRAMES))), 3u);
   CHECK_EQ(ipv4.take_output(6).size(), 3u);
+}
+
+// The first deadline is the 125-tick unit of the ACK plus nine units; a TIME_TICKS write
+// does not move the timers, which count ticks since reset.
+TEST_CASE(timer_units_and_time_loads) {
+  Harness h;
+  h.model.advance_ticks(250);
+  h.model.write_register(0x0016, 77);
+  const uint32_t client_isn = 5;
+  h.open(client_isn);
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+  h.model.advance_ticks(1124);
+  CHECK(h.model.take_output(kServerPort).empty());
+  h.model.advance_ticks(1);
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+  h.model.advance_ticks(1999);
+  CHECK(h.model.take_output(kServerPort).empty());
+  h.model.advance_ticks(1);
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+  CHECK_EQ(h.model.time_ticks(), 77u + 3125);
+}
+
+// An IPv4 total length beyond the frame fails the TCP checksum but is still classified.
+TEST_CASE(truncated_datagram) {
+  Harness h;
+  const uint32_t cookie = h.open(40);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 400, 41));
+  h.model.take_output(kServerPort);
+
+  Frame data = h.client(kTcpAck, 41, cookie + 1, std::vector<uint8_t>(100, 1));
+  data.bytes.resize(data.bytes.size() - 10);
+  h.model.receive(kClientPort, data);
+  std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK_EQ(out[0].frame.bytes.size(), data.bytes.size());
+  CHECK_EQ(load32(&out[0].frame.bytes[14 + 20 + 8]), 401u);
+
+  Frame syn = h.client(kTcpSyn, 9, 0, std::vector<uint8_t>(30, 2));
+  syn.bytes.resize(syn.bytes.size() - 4);
+  h.model.receive(kClientPort, syn);
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYN_RECEIVED)), 1u);
+
+  // A TCP header cut short is bridged
+  Frame stub = h.client(kTcpAck, 41, cookie + 1);
+  stub.bytes.resize(14 + 20 + 19);
+  h.model.receive(kClientPort, stub);
+  CHECK(same(h.model.take_output(kServerPort), 0, stub, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), 1u);
 }
