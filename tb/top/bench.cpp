@@ -352,7 +352,9 @@ void Bench::power_up() {
   powered_ = true;
   if (options_.without_host) {
     note("bring-up run without the host interface: registers keep their reset values");
-    run_for(20 * US);
+    run_until([this] { return top_->rootp->synproxy_top__DOT__rx_clock_ok == 0xFF; }, 1 * MS,
+              "every RX clock reported present");
+    note("RX clocks present at " + std::to_string(to_us(now_)) + " us");
     return;
   }
 
@@ -786,8 +788,8 @@ void Bench::on_transmit(const TransmitFrame& frame) {
         }
       }
     }
-    std::string detail = where + ": unexpected " + std::string(record.good ? "" : "bad-FCS ") + "frame " +
-                         describe(record.data);
+    std::string detail = where + ": " + std::string(record.good ? "" : "bad-FCS ") + "frame " +
+                         describe(record.data) + " matches neither queue head";
     for (auto* q : {&forwarded_[p], &local_[p]}) {
       const char* label = q == &forwarded_[p] ? "forwarded" : "local";
       if (q->empty()) {
@@ -802,6 +804,33 @@ void Bench::on_transmit(const TransmitFrame& frame) {
                 ", expected " + hex(head, differ, 4) + ")";
     }
     fail("mismatch", detail);
+
+    // Resynchronize so one bad frame is reported once: a frame found deeper in a queue ends the
+    // entries before it as missing, and a head of the same length with few differing bytes is
+    // taken as the frame that was corrupted.
+    for (auto* q : {&forwarded_[p], &local_[p]}) {
+      for (size_t i = 1; i < q->size(); ++i) {
+        std::string reason;
+        if (matches((*q)[i], record.data, record.good, reason)) {
+          for (size_t k = 0; k < i; ++k)
+            fail("missing", "port " + std::to_string(p) + ": frame skipped on the wire: " + describe((*q)[k].frame.bytes));
+          q->erase(q->begin(), q->begin() + long(i) + 1);
+          transmitted_[p].push_back(record);
+          return;
+        }
+      }
+    }
+    for (auto* q : {&forwarded_[p], &local_[p]}) {
+      if (q->empty()) continue;
+      const Bytes& head = q->front().frame.bytes;
+      if (std::max(head.size(), MINIMUM_FRAME) != record.data.size()) continue;
+      size_t differing = 0;
+      for (size_t i = 0; i < head.size(); ++i) differing += head[i] != record.data[i];
+      if (differing <= 16) {
+        q->pop_front();
+        break;
+      }
+    }
     transmitted_[p].push_back(record);
     return;
   }
@@ -977,7 +1006,7 @@ void Bench::report() const {
            (unsigned long long)egress_skips_[p], (unsigned long long)lost_in_reset_[p],
            (unsigned long long)fragments_[p]);
     if (unspliced_in_reset_[p]) printf(", unchanged in reset %llu", (unsigned long long)unspliced_in_reset_[p]);
-    if (tx.minimum_setup != NEVER)
+    if (tx.frames && tx.minimum_setup != NEVER && tx.minimum_hold != NEVER)
       printf(", TX setup %.2f ns hold %.2f ns, TXC period %.4f to %.4f ns", to_ns(tx.minimum_setup),
              to_ns(tx.minimum_hold), to_ns(tx.minimum_period), to_ns(tx.maximum_period));
     printf("\n");

@@ -25,3 +25,4 @@ public_flat_rd -module "synproxy_top" -var "splice_request_valid"
 public_flat_rd -module "synproxy_top" -var "splice_request_ready"
 public_flat_rd -module "synproxy_top" -var "hold_request_valid"
 public_flat_rd -module "synproxy_top" -var "hold_request_ready"
+public_flat_rd -module "synproxy_top" -var "rx_clock_ok"
