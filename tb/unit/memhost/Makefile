@@ -1,0 +1,38 @@
+# Unit tests of the SRAM controller, host interface and link monitor
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/memhost/unit
+COMMON := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/async_fifo.sv
+MODELS := $(ROOT)/tb/models
+VERILATOR_TB := verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1ps -j 3 \
+                -Wno-lint -Wno-style -Wno-INITIALDLY
+
+ZBT_CONTROLLER_RTL ?= $(ROOT)/rtl/shell/zbt_controller.sv
+ZBT := $(COMMON) $(ZBT_CONTROLLER_RTL) $(MODELS)/ODDRX1F.sv transport_delay.sv zbt_sram_model.sv zbt_controller_tb.sv
+
+.PHONY: test lint zbt zbt72 zbt36 zbt-faults
+
+test: lint zbt zbt-faults
+
+# Each unit alone: Verilator lint, and elaboration by read_slang with the ECP5 cell library
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall --top-module zbt_controller lint.vlt $(COMMON) \
+	  $(ROOT)/rtl/shell/zbt_controller.sv $(MODELS)/ODDRX1F.sv
+	yosys -q -l $(BUILD)/lint/zbt_controller.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang -D SYNTHESIS $(COMMON) $(ROOT)/rtl/shell/zbt_controller.sv --top zbt_controller; \
+	  hierarchy -check -top zbt_controller"
+
+zbt: zbt72 zbt36
+
+# Splice pair and hold device widths
+zbt72 zbt36: zbt%:
+	mkdir -p $(BUILD)/$@
+	$(VERILATOR_TB) --top-module zbt_controller_tb -GDATA_W=$* -Mdir $(BUILD)/$@/obj -o tb $(ZBT) \
+	  > $(BUILD)/$@/build.log 2>&1 || (tail -20 $(BUILD)/$@/build.log; exit 1)
+	$(BUILD)/$@/obj/tb > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
+	grep "^zbt_controller_tb\|ERROR\|PASS\|FAIL" $(BUILD)/$@/run.log | head -40
+	grep -q "^PASS zbt_controller" $(BUILD)/$@/run.log
+
+# Each planted fault must make its test fail
+zbt-faults:
+	./planted_faults.sh zbt_faults.tsv $(BUILD)/zbt-faults
