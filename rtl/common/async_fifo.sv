@@ -4,8 +4,8 @@
 // side runs a four-phase request and acknowledge exchange with the other side.
 // Both sides stop transfers at once and clear their pointers only when both are
 // known to be held, and a side leaves reset only after the other has cleared,
-// so neither keeps a stale pointer. The read side prefetches one entry into
-// read_data.
+// so neither keeps a stale pointer. The read side prefetches into the block
+// RAM output and a fabric register behind it, so read_data leaves a flop.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 4
@@ -65,8 +65,11 @@ module async_fifo #(
   pointer_t write_pointer, write_gray, write_gray_meta, write_gray_sync;
   pointer_t read_pointer, read_gray, read_gray_meta, read_gray_sync;
 
-  // Write side
-  logic full, write_enable;
+  // Write side. Full is registered, from the pointer after this cycle's write
+  // and the synchronized read pointer, which can only make it early. Both
+  // outcomes are compared ahead of write_enable, which then only selects.
+  pointer_t write_gray_plus;
+  logic     full, write_enable, full_if_write, full_if_idle;
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
@@ -78,18 +81,25 @@ module async_fifo #(
     end
   end
 
-  assign full = (write_gray ^ read_gray_sync) == FULL_MASK;
   assign write_ready = !write_hold && !full;
   assign write_enable = write_valid && write_ready;
   assign write_level = write_hold ? '0 : write_pointer - gray_to_binary(read_gray_sync);
+  assign full_if_write = (write_gray_plus ^ read_gray_sync) == FULL_MASK;
+  assign full_if_idle = (write_gray ^ read_gray_sync) == FULL_MASK;
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
-    end else if (write_enable) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray    <= binary_to_gray(write_pointer + 1'b1);
+      write_pointer   <= '0;
+      write_gray      <= '0;
+      write_gray_plus <= binary_to_gray(pointer_t'(1));
+      full            <= 1'b0;
+    end else begin
+      if (write_enable) begin
+        write_pointer   <= write_pointer + 1'b1;
+        write_gray      <= write_gray_plus;
+        write_gray_plus <= binary_to_gray(write_pointer + pointer_t'(2));
+      end
+      full <= write_enable ? full_if_write : full_if_idle;
     end
   end
 
@@ -98,8 +108,9 @@ module async_fifo #(
       memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
   end
 
-  // Read side
-  logic output_valid, fetch;
+  // Read side: memory output stage, then the read_data register
+  logic [WIDTH-1:0] memory_data;
+  logic memory_valid, output_valid, fetch, advance;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
@@ -111,7 +122,8 @@ module async_fifo #(
     end
   end
 
-  assign fetch = !read_hold && (read_gray != write_gray_sync) && (!output_valid || read_ready);
+  assign advance = memory_valid && (!output_valid || read_ready);
+  assign fetch = !read_hold && (read_gray != write_gray_sync) && (!memory_valid || advance);
   assign read_valid = output_valid && !read_hold;
 
   always_ff @(posedge read_clk) begin
@@ -125,17 +137,26 @@ module async_fifo #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_hold)
+    if (read_hold) begin
+      memory_valid <= 1'b0;
       output_valid <= 1'b0;
-    else if (fetch)
-      output_valid <= 1'b1;
-    else if (read_ready)
-      output_valid <= 1'b0;
+    end else begin
+      if (fetch)
+        memory_valid <= 1'b1;
+      else if (advance)
+        memory_valid <= 1'b0;
+      if (advance)
+        output_valid <= 1'b1;
+      else if (read_ready)
+        output_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge read_clk) begin
     if (fetch)
-      read_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+      memory_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+    if (advance)
+      read_data <= memory_data;
   end
 
 endmodule

@@ -3,9 +3,10 @@
 // After the SFD every byte enters the CRC and a four-byte delay line, so the
 // FCS never reaches the lane. Bytes leaving the delay line are paired into lane
 // words, and a finished word is written when the next byte arrives or the
-// frame ends, so the last word can carry eof, odd and good. A word that finds
-// the output slot still occupied ends the frame with good clear as soon as the
-// FIFO takes a word again, and the rest of the frame is discarded.
+// frame ends, so the last word can carry eof, odd and good. Words leave through
+// a two-entry output queue. A word that finds no room there ends the frame
+// with good clear as soon as there is room again, and the rest of the frame is
+// discarded.
 module mac_rx
   import synproxy_pkg::*;
 (
@@ -114,6 +115,24 @@ module mac_rx
       delay <= {delay[2:0], data};
   end
 
+  // Decoded byte stream, registered ahead of the word assembly
+  logic       next_start, next_byte, next_end, next_good;
+  logic [7:0] next_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_start <= 1'b0;
+      next_byte <= 1'b0;
+      next_end <= 1'b0;
+    end else begin
+      next_start <= frame_start;
+      next_byte <= byte_out;
+      next_end <= frame_end;
+    end
+    next_data <= delay[3];
+    next_good <= crc == CRC_RESIDUE && !receive_error;
+  end
+
   // Word assembly
   typedef enum logic [1:0] {
     WORD_EMPTY = 2'd0,
@@ -124,52 +143,53 @@ module mac_rx
   word_state_t word_state;
   logic [15:0] word_data;
   logic        started, dropping;
-  logic        frame_good;
 
-  // Output slot and the pending end of an overflowed frame
-  logic  slot_free, place, place_possible, overflow_now;
-  lane_t place_word;
+  // Output queue and the pending end of an overflowed frame. Room is judged on
+  // the queue alone, so no decision waits for write_ready.
+  logic  room, place, place_possible, overflow_now, enqueue, dequeue;
+  lane_t place_word, enqueue_word;
   logic  terminate_pending;
   lane_t terminate_word;
+  logic  queued_valid;
+  lane_t queued_word;
 
-  assign slot_free = !write_valid || write_ready;
-  assign place_possible = slot_free && !terminate_pending;
-  assign frame_good = crc == CRC_RESIDUE && !receive_error;
+  assign room = !queued_valid;
+  assign place_possible = room && !terminate_pending;
 
   always_comb begin
     place = 1'b0;
     overflow_now = 1'b0;
     place_word = '{sof: !started, eof: 1'b0, odd: 1'b0, good: 1'b0, data: word_data};
-    if (!dropping && byte_out && word_state == WORD_FULL) begin
+    if (!dropping && next_byte && word_state == WORD_FULL) begin
       place = place_possible;
       overflow_now = !place_possible;
-    end else if (!dropping && frame_end && word_state != WORD_EMPTY) begin
+    end else if (!dropping && next_end && word_state != WORD_EMPTY) begin
       place = place_possible;
       overflow_now = !place_possible;
       place_word.eof = 1'b1;
       place_word.odd = word_state == WORD_HALF;
-      place_word.good = frame_good;
+      place_word.good = next_good;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame_start) begin
+    if (next_start) begin
       word_state <= WORD_EMPTY;
       started <= 1'b0;
       dropping <= 1'b0;
     end else begin
-      if (byte_out) begin
+      if (next_byte) begin
         case (word_state)
           WORD_EMPTY: begin
-            word_data[15:8] <= delay[3];
+            word_data[15:8] <= next_data;
             word_state <= WORD_HALF;
           end
           WORD_HALF: begin
-            word_data[7:0] <= delay[3];
+            word_data[7:0] <= next_data;
             word_state <= WORD_FULL;
           end
           default: begin
-            word_data[15:8] <= delay[3];
+            word_data[15:8] <= next_data;
             word_state <= WORD_HALF;
           end
         endcase
@@ -181,24 +201,37 @@ module mac_rx
     end
   end
 
+  assign enqueue = place || (terminate_pending && room);
+  assign enqueue_word = place ? place_word : terminate_word;
+  assign dequeue = write_valid && write_ready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
+      queued_valid <= 1'b0;
       terminate_pending <= 1'b0;
     end else begin
-      if (place) begin
-        write_valid <= 1'b1;
-        write_word <= place_word;
-      end else if (terminate_pending && slot_free) begin
-        write_valid <= 1'b1;
-        write_word <= terminate_word;
-        terminate_pending <= 1'b0;
-      end else if (write_ready) begin
+      if (queued_valid) begin
+        if (dequeue) begin
+          write_word <= queued_word;
+          queued_valid <= 1'b0;
+        end
+      end else if (enqueue) begin
+        if (!write_valid || dequeue) begin
+          write_valid <= 1'b1;
+          write_word <= enqueue_word;
+        end else begin
+          queued_valid <= 1'b1;
+          queued_word <= enqueue_word;
+        end
+      end else if (dequeue) begin
         write_valid <= 1'b0;
       end
+      if (terminate_pending && room && !place)
+        terminate_pending <= 1'b0;
       if (overflow_now && started) begin
         terminate_pending <= 1'b1;
-        terminate_word <= '{sof: 1'b0, eof: 1'b1, odd: word_state == WORD_HALF && frame_end,
+        terminate_word <= '{sof: 1'b0, eof: 1'b1, odd: word_state == WORD_HALF && next_end,
                             good: 1'b0, data: word_data};
       end
     end
@@ -211,9 +244,9 @@ module mac_rx
       fcs_error_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      frame_event <= frame_end && word_state != WORD_EMPTY;
-      fcs_error_event <= frame_end && word_state != WORD_EMPTY && !frame_good;
-      overflow_event <= frame_end && word_state != WORD_EMPTY && (dropping || overflow_now);
+      frame_event <= next_end && word_state != WORD_EMPTY;
+      fcs_error_event <= next_end && word_state != WORD_EMPTY && !next_good;
+      overflow_event <= next_end && word_state != WORD_EMPTY && (dropping || overflow_now);
     end
   end
 

@@ -36,38 +36,46 @@ module mac_tx
   localparam int MINIMUM_BYTES = 60;
   localparam int GAP_BYTES = 12;
 
-  // Start buffer
+  // Start buffer: LUT RAM and a register holding its oldest word
   typedef logic [START_WORDS_LOG2:0] count_t;
 
   lane_t  buffer [START_WORDS];
-  logic [START_WORDS_LOG2-1:0] buffer_write, buffer_read;
-  count_t buffer_count, buffer_ends;
-  lane_t  head;
-  logic   head_valid, push, pop;
+  count_t buffer_write, buffer_read, held, held_ends;
+  lane_t  next_word;
+  logic   next_valid, push, refill, consume;
 
-  assign read_ready = buffer_count != count_t'(START_WORDS);
   assign push = read_valid && read_ready;
-  assign head = buffer[buffer_read];
-  assign head_valid = buffer_count != '0;
+  assign refill = buffer_write != buffer_read && (!next_valid || consume);
 
   always_ff @(posedge clk) begin
     if (push)
-      buffer[buffer_write] <= read_word;
+      buffer[buffer_write[START_WORDS_LOG2-1:0]] <= read_word;
+    if (refill)
+      next_word <= buffer[buffer_read[START_WORDS_LOG2-1:0]];
   end
 
+  // held counts the words in the LUT RAM and the register together.
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_write <= '0;
       buffer_read <= '0;
-      buffer_count <= '0;
-      buffer_ends <= '0;
+      next_valid <= 1'b0;
+      held <= '0;
+      held_ends <= '0;
+      read_ready <= 1'b0;
     end else begin
       if (push)
         buffer_write <= buffer_write + 1'b1;
-      if (pop)
+      if (refill)
         buffer_read <= buffer_read + 1'b1;
-      buffer_count <= buffer_count + count_t'(push) - count_t'(pop);
-      buffer_ends <= buffer_ends + count_t'(push && read_word.eof) - count_t'(pop && head.eof);
+      if (refill)
+        next_valid <= 1'b1;
+      else if (consume)
+        next_valid <= 1'b0;
+      held <= held + count_t'(push) - count_t'(consume);
+      held_ends <= held_ends + count_t'(push && read_word.eof) - count_t'(consume && next_word.eof);
+      // Room is judged before this cycle's consume, which can only make it late.
+      read_ready <= held + count_t'(push) < count_t'(START_WORDS);
     end
   end
 
@@ -95,18 +103,27 @@ module mac_tx
   logic [7:0]  data_byte, out_byte;
   logic        out_enable;
 
-  assign start = state == IDLE && head_valid && head.sof
-                 && (buffer_count == count_t'(START_WORDS) || buffer_ends != '0);
+  // The start condition is registered. It is judged on the counts of the
+  // previous cycle, which only grow unless a word was consumed, so a start is
+  // blocked for one cycle after any consume.
+  logic start_allowed, consumed;
+
+  always_ff @(posedge clk) begin
+    start_allowed <= held == count_t'(START_WORDS) || held_ends != '0;
+    consumed <= consume;
+  end
+
+  assign start = state == IDLE && next_valid && next_word.sof && start_allowed && !consumed;
   assign last_byte = low_next || (word.eof && word.odd);
   assign enough = byte_count >= 6'(MINIMUM_BYTES - 1);
   assign data_byte = !word_valid ? 8'h00 : low_next ? word.data[7:0] : word.data[15:8];
 
   always_comb begin
-    pop = 1'b0;
-    if (state == IDLE && head_valid && (!head.sof || start))
-      pop = 1'b1;
-    if (state == DATA && word_valid && last_byte && !word.eof && head_valid && !head.sof)
-      pop = 1'b1;
+    consume = 1'b0;
+    if (state == IDLE && next_valid && (!next_word.sof || start))
+      consume = 1'b1;
+    if (state == DATA && word_valid && last_byte && !word.eof && next_valid && !next_word.sof)
+      consume = 1'b1;
   end
 
   assign fcs = frame_bad ? crc : ~crc;
@@ -123,7 +140,7 @@ module mac_tx
     endcase
   end
 
-  mac_crc32 crc_update (.crc, .data(out_byte), .next_crc(crc_next));
+  mac_crc32 crc_update (.crc, .data(state == DATA ? data_byte : 8'h00), .next_crc(crc_next));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,7 +150,7 @@ module mac_tx
       case (state)
         IDLE:
           if (start) begin
-            word <= head;
+            word <= next_word;
             word_valid <= 1'b1;
             state <= PREAMBLE;
           end
@@ -147,8 +164,8 @@ module mac_tx
             if (word.eof) begin
               word_valid <= 1'b0;
               state <= enough ? FCS : PAD;
-            end else if (head_valid && !head.sof) begin
-              word <= head;
+            end else if (next_valid && !next_word.sof) begin
+              word <= next_word;
             end else begin
               word_valid <= 1'b0;
             end

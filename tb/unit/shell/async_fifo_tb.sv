@@ -135,6 +135,7 @@ module async_fifo_harness #(
   // Handshake checks while either side is in reset. The far side may take one
   // edge of the resetting side and SYNC_EDGES of its own to stop.
   time read_reset_rise = 0, write_reset_rise = 0;
+  int  level_after_write = 0;
   time writer_allowance, reader_allowance;
 
   initial begin
@@ -152,12 +153,14 @@ module async_fifo_harness #(
     if (write_level > DEPTH) begin
       fail($sformatf("write_level %0d above depth", write_level));
     end
-    if (level_check && (int'(write_level) + 1 < int'(writes - reads) || int'(write_level) > int'(writes - reads) + 8)) begin
+    if (level_check && (int'(write_level) + 2 < int'(writes - reads) || int'(write_level) > int'(writes - reads) + 8)) begin
       fail($sformatf("write_level %0d with %0d entries in use", write_level, writes - reads));
     end
-    if (!write_ready && !dut.write_hold && write_level != DEPTH) begin
+    // Full is registered from the previous synchronized read pointer, so it may
+    // lag a level that has just dropped by one cycle.
+    if (!write_ready && !dut.write_hold && write_level != DEPTH && level_after_write != DEPTH)
       fail($sformatf("not ready at level %0d", write_level));
-    end
+    level_after_write <= int'(write_level) + int'(write_valid && write_ready);
   end
 
   always @(posedge read_clk) begin
