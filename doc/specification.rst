@@ -10,50 +10,150 @@ in the splice table with the offset Δ = server ISN − cookie ISN (modulo 2^32)
 every server-to-client sequence number is reduced by Δ and every client-to-server acknowledgment
 number is increased by Δ, with the TCP checksum patched incrementally.
 
-The shared types and the register map are defined once in ``rtl/common/synproxy_pkg.sv``. The C++
-flow model in ``model/`` follows this document bit for bit, and the testbench judges the RTL
-against it.
+Both variants, IPv4 and dual-stack, are built from one source with the top-level parameter
+``IPV6_ENABLE``. The shell (MACs, SRAM controllers, clocking, host bus, pinout) is the same in
+both, and only the proxy core differs. The shared types and the register map are defined once in
+``rtl/common/synproxy_pkg.sv``. The C++ flow model in ``model/`` follows this document bit for
+bit, and the testbench judges the RTL against it. Where a unit is not built yet, the rule below is
+the intended one and the section says so. The last section lists every part that is not built and
+every place where the RTL still differs from these rules.
+
+Units and clocks
+----------------
+
+Eleven clock domains are used: the eight receive clocks ``rx0`` to ``rx7`` (125 MHz ±100 ppm from
+each PHY's RXC), ``tx`` (125 MHz with a 90° copy for TXC), ``core`` (90 MHz) and ``sram``
+(133.33 MHz with a capture copy). The PLL settings, the resets and every clock-domain crossing are
+given in the clock and reset plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 20 32
+
+   * - Unit
+     - Count
+     - Domain
+     - Memories
+   * - RGMII MAC with RX and TX FIFOs
+     - 8
+     - ``rxN``, ``tx``, ``core``
+     - RX FIFO and TX FIFO, 1,024 lane words each
+   * - Port parser, classification and rewrite
+     - 8
+     - ``core``
+     - frame buffer, 1,024 × 18
+   * - Egress arbiter
+     - 8
+     - ``core``
+     - none
+   * - Link controller: cookie engine, pending table, server handshake, frame builders
+     - 4
+     - ``core``
+     - contexts, side RAM, neighbour table, two frame builders of eight slots
+   * - Splice lookup engine with stash
+     - 1
+     - ``core``
+     - LUT RAM only
+   * - Hold-buffer manager (not built)
+     - 1
+     - ``core``
+     - cell link RAM, 16K × 14
+   * - SRAM controller
+     - 2
+     - ``sram``, ``core``
+     - request and response FIFOs, 16 deep
+   * - Host interface and counters
+     - 1
+     - ``core``
+     - counter RAM
+   * - Link monitor and PHY management (not built)
+     - 1
+     - ``core``
+     - none
 
 Lane words
 ----------
 
-Inside the ``core`` domain every port carries one 16-bit lane word a cycle (``lane_t``). The
-earlier byte on the wire is ``data[15:8]``. A frame runs from the destination MAC address to the
-last byte before the FCS; the preamble, SFD and FCS are not carried. The first word has ``sof``
-set and the last has ``eof`` set. On the last word ``odd`` means that only ``data[15:8]`` is
-valid, and ``good`` means that the FCS matched and RX_ER was never asserted. ``good`` is ignored
-on other words. Lanes use a valid/ready handshake.
+Inside the ``core`` domain every port carries one 16-bit lane word a cycle (``lane_t``,
+{sof, eof, odd, good, data[15:0]}, 20 bits). The earlier byte on the wire is ``data[15:8]``. A
+frame runs from the destination MAC address to the last byte before the FCS. The preamble, SFD and
+FCS are not carried. The first word has ``sof`` set and the last has ``eof`` set. On the last word
+``odd`` means that only ``data[15:8]`` is valid, and ``good`` means that the FCS matched and
+RX_ER was never asserted. ``good`` is ignored on other words. Lanes use a valid/ready handshake.
 
-The TX MAC appends the FCS. A frame whose last word has ``good`` clear is sent with the bitwise
-complement of its correct FCS, so the far end discards it.
+The TX MAC appends the FCS. A frame whose last word has ``good`` clear, or whose words ran dry in
+the middle of the frame, is sent with the bitwise complement of its correct FCS, so the far end
+discards it. Frames shorter than 60 bytes are padded with zero bytes to 60 bytes by the TX MAC.
+The proxy's own frames leave their builders unpadded and are padded there too.
 
-Frames shorter than 60 bytes are padded with zero bytes to 60 bytes by the TX MAC.
+The RX MAC passes every byte through a four-byte delay line, so the FCS never reaches the lane,
+and writes each word into the RX FIFO as it arrives (cut through). When the RX FIFO has no room
+for a word, the frame is ended with ``good`` clear as soon as there is room again, and the rest of
+it is discarded and counted as an RX overflow. When the RX domain is reset in the middle of a frame, the core side
+closes the frame with a word that has ``eof`` set and ``good`` clear, so a lane never shows a
+frame without its end.
 
 Parsing
 -------
 
-The parser accepts an Ethernet II frame with at most one 802.1Q tag (TPID 0x8100). The frame is
-IPv4 when its EtherType is 0x0800, the version is 4 and the IHL is at least 5. IPv4 options are
-skipped. A segment is TCP when the protocol is 6, the fragment offset is zero and MF is clear.
-The TCP header length comes from the data offset, and TCP options are scanned for the MSS option
-(kind 2, length 4) only in SYN segments. The payload length is the IPv4 total length minus both
-header lengths. Bytes after the IPv4 total length (Ethernet padding) are forwarded unchanged and
-are not part of the segment.
+A frame shorter than 14 bytes (a runt) is dropped and counted, even when the link's proxy is
+disabled. Any other frame is parsed. The parser accepts an Ethernet II frame with at most one
+802.1Q tag (TPID 0x8100). A frame is a TCP segment when all of the following hold:
 
-In the IPv4 variant an IPv6 frame is bridged unchanged. A frame with a second VLAN tag, an
-IPv4 fragment, a non-TCP protocol or a header that ends beyond the frame is bridged unchanged.
+* the EtherType is 0x0800, the IPv4 version is 4 and the IHL is at least 5 (IPv4 options are
+  skipped);
+* MF is clear and the fragment offset is zero (DF is ignored);
+* the protocol is 6;
+* the TCP data offset is at least 5 and the TCP header lies wholly inside the frame and inside
+  the IPv4 total length.
+
+Any other frame is bridged unchanged. That covers a second VLAN tag, an IPv4 fragment (first or
+later), another protocol, and a header that ends beyond the frame. The IPv4 header checksum is
+not checked. An IPv4 total length that runs past the end of the frame is not a reason to bridge:
+the segment is TCP and its TCP checksum fails. The payload length is the IPv4 total length minus
+both header lengths. Bytes after the IPv4 total length (Ethernet padding) are forwarded unchanged
+and are not part of the segment.
+
+In the IPv4 variant an IPv6 frame is bridged unchanged. In the dual-stack variant an IPv6 frame
+(EtherType 0x86DD, version 6) is a TCP segment only when its next header is 6. A frame with any
+extension header is bridged unchanged. The dual-stack parser's IPv6 header walk is not built yet,
+so the dual-stack RTL bridges every IPv6 frame today.
+
+A segment whose IP datagram is fragmented is never spliced, because the fragments are bridged.
+A spliced flow therefore relies on DF and path-MTU discovery, and R9's ICMP rule below keeps
+path-MTU discovery working through the proxy.
+
+TCP options
+~~~~~~~~~~~
+
+Options are scanned only in segments with SYN set, and only for MSS. The first option of kind 2
+and length 4 gives the client's MSS. EOL, an option length below 2, or an option that runs past
+the TCP header ends the scan. NOP is skipped.
+
+The proxy's SYN-ACK offers MSS and nothing else. Window scaling, SACK permission and timestamps
+are not offered in the first release, and the proxy's SYN to the server carries the same single
+option, so neither end uses them on a spliced flow. Window scaling and SACK permission cannot be
+recovered at the ACK, because the cookie has no room for them yet (release 2 below). Timestamps
+would need a per-flow timestamp offset in both directions, and the splice entry has no room for
+one. SACK blocks need no rewrite while SACK is not negotiated: RFC 2018 forbids a SACK option on a
+connection whose SYN exchange did not carry SACK permission, so no spliced segment carries one.
+When SACK is negotiated in release 2, only client-to-server blocks need shifting, because they
+acknowledge server sequence numbers, which the client sees in cookie space. Server-to-client
+blocks acknowledge client sequence numbers, which the proxy never shifts.
 
 Canonical tuple and hashes
 --------------------------
 
 Every TCP segment is keyed by its canonical tuple (``tuple_t``): client address, server address,
-client port, server port. For a segment from a client port the client is the IP source; for a
-segment from a server port the client is the IP destination.
+client port, server port. For a segment from a client port the client is the IP source, and for
+a segment from a server port the client is the IP destination. Two tuples are equal when their
+addresses and ports are equal.
 
 The tuple hash *H* is CRC-32C (Castagnoli, reflected, initial value 0xFFFFFFFF, final XOR
 0xFFFFFFFF) over the tuple bytes in network order: client address, server address, client port,
 server port. For IPv4 that is 12 bytes and for IPv6 36 bytes. The CRC-32C of the nine ASCII bytes
-"123456789" is 0xE3069283.
+"123456789" is 0xE3069283. The parser computes it one 16-bit word a cycle once the ports are
+known, eight cycles for IPv4.
 
 ======================  ===========================  =========================
 Use                     IPv4                         Dual-stack
@@ -64,7 +164,8 @@ Pending context index   H[31:21]                     H[31:23]
 ======================  ===========================  =========================
 
 The second bucket is the first bucket XOR {tag, ~tag, tag[6:4]}, truncated to the bucket width
-(``alternate_bucket`` in the package). The mix is never zero and is its own inverse.
+(``alternate_bucket`` in the package). The mix is never zero and is its own inverse, so the
+alternate of a resident's bucket, taken with the resident's tag, is the resident's other bucket.
 
 The neighbour index of a client frame is bits [8:0] of the CRC-32C over 14 bytes: destination
 MAC, source MAC, and the VLAN TCI (zero without a tag), each in network order.
@@ -72,11 +173,16 @@ MAC, source MAC, and the VLAN TCI (zero without a tag), each in network order.
 Splice table
 ------------
 
-The splice table lives in the 72-bit SRAM pair. Every word carries 64 data bits under SECDED.
+The splice table lives in the 72-bit SRAM pair, 2M words. Every word carries 64 data bits under
+SECDED(72,64) as {check[7:0], data[63:0]}, a Hsiao code in which data bit *i* owns the *i*-th
+8-bit column of odd weight three or more in ascending order. The all-zero word is a valid code
+word, so a cleared header is an empty bucket.
 
 IPv4 bucket *b* occupies words 16b to 16b + 15. Word 0 is the header, and way *w* (0 to 4) is
-held in words 1 + 2w and 2 + 2w. Words 11 to 15 are unused. Dual-stack bucket *b* occupies
-words 32b to 32b + 31, with way *w* in words 1 + 5w to 5 + 5w.
+held in words 1 + 2w and 2 + 2w. Words 11 to 15 are unused. That gives 128K buckets and 640K
+ways, so 512K flows fill 80 % of them. Dual-stack bucket *b* occupies words 32b to 32b + 31, with
+way *w* in words 1 + 5w to 5 + 5w, which gives 64K buckets and 320K ways for 256K flows, again
+80 %.
 
 Header word, way *w* at bits [12w + 11 : 12w]:
 
@@ -85,7 +191,7 @@ Bits       Field   Meaning
 =========  ======  ===================================================
 11         valid   way holds a flow
 10:4       tag     tag of the flow
-3:2        age     cleared on every hit (aging is not built yet)
+3:2        age     cleared on every hit, advanced by aging (not built)
 1          server  the server has sent FIN or RST
 0          client  the client has sent FIN or RST
 =========  ======  ===================================================
@@ -93,99 +199,230 @@ Bits       Field   Meaning
 Bits [63:60] are zero. IPv4 entry words are {client address, server address} and
 {client port, server port, Δ}, most significant field first. Dual-stack entry words are client
 address bits [127:64], [63:0], server address bits [127:64], [63:0], and {client port,
-server port, Δ}.
+server port, Δ}. Δ is always the last 32 bits of the last entry word.
+
+A word with a single-bit error is corrected and counted (``KC_ECC_CORRECTED``), and the corrected
+value is not written back. A word with an uncorrectable error ends the request with
+``STATUS_ERROR``.
+
+The on-chip stash holds up to 16 flows that found no way in either bucket. Each entry keeps the
+tuple, Δ, the close bits, and the flow's first bucket and tag, which serve as its signature. A
+flow is never moved from the stash back into a bucket.
 
 Lookup
 ~~~~~~
 
-The 16-entry stash is searched on chip at the same time. The first bucket's header is read, and
-every valid way whose tag matches is read in ascending way order until one holds the tuple.
-Only when no way of the first bucket matched by tag is the second bucket's header read and
-searched the same way. A lookup that finds the tuple in a bucket or in the stash is a hit.
+A lookup (``OP_LOOKUP``, ``OP_LOOKUP_FIN``, ``OP_LOOKUP_RST``) searches the stash and the two
+buckets of its tuple:
 
-OP_LOOKUP_FIN sets the close bit of the sending side, OP_LOOKUP_RST sets both, and both write
-the header back only when it changes. Every response carries the close state after the
-operation.
+1. The stash is searched on chip at the same time as the first header is read. A stash entry
+   that holds the tuple answers the lookup.
+2. The first bucket's header is read, and every valid way whose tag matches is read in ascending
+   way order until one holds the tuple.
+3. When the first bucket did not hold the tuple, because no way matched by tag or because every
+   tag match was false, the second bucket's header is read and searched the same way.
 
-Insert
-~~~~~~
+A lookup that finds the tuple in a bucket or in the stash is a hit. ``OP_LOOKUP_FIN`` sets the
+close bit of the sending side and ``OP_LOOKUP_RST`` sets both. A hit clears the way's age. The
+header is written back only when the close bits or the age change. A plain ``OP_LOOKUP`` that
+would only clear the age, and finds its bucket held by another request at that moment, answers
+without writing, and a later hit clears the age. Every response carries the close state after the
+operation, and Δ on a hit.
 
-An insert of a tuple that is present overwrites its Δ and clears its close bits. Otherwise the
-first rule that applies places it:
+Step 3 replaced an earlier rule that read the second header only when no way of the first bucket
+matched by tag. That rule misses a flow that was placed in its second bucket whenever its first
+bucket holds another flow with the same 7-bit tag, and placement puts flows into second buckets
+all the time under churn: 0.40 % of established flows after filling and 0.99 % after churn, in
+the run record *Splice table placement under churn*. The cost is small: with this rule and two
+relocation steps, the run record *Splice SRAM accesses at line rate* counts 43.67 M accesses a
+second (IPv4) and 82.04 M (dual-stack), against 43.40 M and 81.43 M under the earlier rule, about
+0.6 M/s more.
+
+Insert and delete
+~~~~~~~~~~~~~~~~~
+
+An insert (``OP_INSERT``) and a delete (``OP_DELETE``) search both buckets in full and the stash.
+An insert of a tuple that is present overwrites its Δ (only the last entry word is written) and
+clears its close bits and age (the header is written only when they were not zero), and answers
+``STATUS_HIT``. Otherwise the first rule that applies places it, and the new way gets valid set,
+its tag, age 0 and close 0:
 
 1. the lowest free way of the first bucket;
 2. the lowest free way of the second bucket;
-3. for the ways of the first bucket, then of the second, in ascending order, the first resident
-   whose own alternate bucket has a free way is moved to the lowest free way there, and the new
-   flow takes the way it left;
-4. the lowest free stash entry;
-5. otherwise the insert is refused (``STATUS_REFUSED``) and counted.
+3. one relocation step: the residents of the first bucket in ascending way order, then those of
+   the second bucket, are taken in turn. For resident *r* in bucket *s*, let *m* be
+   ``alternate_bucket(s, tag of r)``. If *m* is the first or the second bucket, *r* is skipped.
+   Otherwise *m*'s header is read, and if *m* has a free way, *r* is moved to the lowest free way
+   of *m* (its entry words, then *m*'s header), and the new flow takes the way that *r* left
+   (its entry words, then *s*'s header). The first resident that can move ends the search;
+4. two relocation steps, tried only when rule 3 has found no resident that can move. The
+   residents are taken in the same order. For resident *r* in bucket *s* with *m* as in rule 3,
+   not one of the two buckets (so *m* is full), the ways of *m* are taken in ascending order. For
+   way *k* of *m*, holding resident *q*, let *d* be ``alternate_bucket(m, tag of q)``. If *d* is
+   the first or the second bucket, *k* is skipped. Otherwise *d*'s header is read, and if *d* has
+   a free way, *q* is moved to the lowest free way of *d* (entry words, then *d*'s header), *r* is
+   moved into way *k* of *m* (entry words, then *m*'s header), and the new flow takes the way that
+   *r* left (entry words, then *s*'s header). The first pair (*r*, *k*) that can move ends the
+   search;
+5. the lowest free stash entry;
+6. otherwise the insert is refused (``STATUS_REFUSED``) and counted.
 
-A lookup that has read a header of bucket *b* and not yet answered holds *b*. A relocation,
-insert or delete that would write a bucket held by a lookup waits until that lookup answers, and
-a new lookup of a bucket with a write outstanding waits until the write is done. So a lookup
-never misses a flow that moves while it is between its two buckets.
+A moved resident keeps its tag, age and close bits. Rule 3 reads at most ten headers besides the
+two buckets, and rule 4 at most sixty. An insert that placed the flow answers ``STATUS_HIT``.
+``KC_RELOCATIONS`` counts an insert that moved residents once, whether it took one step or two.
+
+One relocation step alone left 5.2 to 6.0 refusals in 10,000 churn inserts at 512K IPv4 flows
+(4.9 to 5.4 at 256K dual-stack), against the target of fewer than 1 in 10,000, because the stash
+fills before the table does and is never emptied. With the second step no insert was refused in
+1,000,000 churn steps of either variant and the stash stayed empty (run record *Splice table
+placement under churn*, seeds 1 to 3).
+
+A delete clears the way's 12 header bits and leaves its entry words, or clears the stash entry.
+It answers ``STATUS_HIT`` when it found the tuple and ``STATUS_MISS`` otherwise.
+
+Ordering of requests
+~~~~~~~~~~~~~~~~~~~~
+
+A request holds both of its buckets from the cycle it is admitted until it answers. A request
+that writes (an insert, a delete, or a lookup with FIN or RST) is admitted only when no admitted
+request holds either of its buckets, and any request waits while an admitted writer holds one of
+its buckets. Requests that conflict are admitted in arrival order. A relocation reserves each
+further bucket that it reads (*m*, and *d* in rule 4) before reading its header, and the
+reservation waits for every request that holds that bucket. So a lookup never misses a flow that
+an insert moves while the lookup is between its two buckets, and no header changes between its
+read and its write. Only one insert runs at a time. All accesses leave through one output
+register in admission order, and the SRAM answers reads in order.
+
+Update cap
+~~~~~~~~~~
+
+Inserts and deletes are charged against a token bucket of 18 core cycles for every SRAM word they
+read or write, 5 M words a second, with a burst of 32 words. An insert or delete waits at
+admission while the bucket is empty. Lookups, FIN and RST updates and age writes are not charged.
+
+Aging (not built)
+~~~~~~~~~~~~~~~~~
+
+Aging is not built. Nothing sets the age bits today, and entries are deleted only by the link
+controller's reopen. The intended rule is a sweep that visits every bucket header once every
+2,000 ticks (2 s), one header read and at most one header write a bucket, 131K accesses a second
+in the IPv4 variant:
+
+* a way with both close bits set has its age advanced at every visit, and is deleted at the visit
+  that finds age 3, so a closed entry lingers 6 to 8 s after its last segment (the close linger);
+* any other valid way has its age advanced only at every 2,048th visit (every 4,096 s), and is
+  deleted at the visit that finds age 3, so an open entry is deleted after 3.4 to 4.6 hours
+  without a segment (the idle timeout).
+
+The close linger covers the client's last ACK and two or three of the server's FIN
+retransmissions (R10), and a retransmitted FIN that hits restarts it. Closed entries take
+close rate × 8 s ways, so the 128K ways above 512K flows hold the closed entries of 16,000 closes
+a second. The idle timeout is longer than the 2-hour keepalive time that hosts use, so a kept-alive
+idle connection is refreshed before it ages out. Slow aging of open entries also keeps hits from
+writing headers: at most one hit an entry in 4,096 s finds a non-zero age. These values have not
+been checked by a model study.
+
+Reset of the table
+~~~~~~~~~~~~~~~~~~
+
+After a ``core`` reset the engine writes a zero header into every bucket (128K or 64K writes,
+about 1.5 ms) and empties the stash before it takes its first request. The parsers' lookups wait
+meanwhile. What an ``sram`` reset does to the table is given under Resets.
 
 Cookies
 -------
 
-The ISN of the proxy's SYN-ACK is ``cookie_t``: {slot[1:0], key id, MSS index[1:0], hash[26:0]}.
-The hash is bits [26:0] of SipHash-2-4 under the 128-bit key K over a 24-byte message (IPv4) or
-48-byte message (IPv6):
+The ISN of the proxy's SYN-ACK is ``cookie_t``:
 
-==========  ========================  ==================================
-Bytes       IPv4                      IPv6
-==========  ========================  ==================================
-address     client, server (4 + 4)    client, server (16 + 16)
-ports       client, server (2 + 2)    client, server (2 + 2)
-ISN         client ISN (4)            client ISN (4)
-slot        slot counter (4)          slot counter (4)
-fields      {00000, key id, MSS index}, then three zero bytes
-==========  ========================  ==================================
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+31:30    slot        low two bits of the slot counter at issue
+29       key id      id of the key that made the hash
+28:27    MSS index   index into the link's MSS table
+26:0     hash        bits [26:0] of SipHash-2-4 over the message below
+=======  ==========  ===================================================
+
+The hash is taken under the 128-bit key K over a 24-byte message (IPv4) or 48-byte message
+(IPv6):
+
+==========  ============================  ==================================
+Bytes       IPv4                          IPv6
+==========  ============================  ==================================
+address     client, server (4 + 4)        client, server (16 + 16)
+ports       client, server (2 + 2)        client, server (2 + 2)
+ISN         client ISN (4)                client ISN (4)
+slot        slot counter (4)              slot counter (4)
+fields      {00000, key id, MSS index},   the same (4)
+            three zero bytes (4)
+==========  ============================  ==================================
 
 All fields are in network byte order. The key K is {KEY_3, KEY_2, KEY_1, KEY_0} as written to
 the key registers, and SipHash key byte *i* is K[8i + 7 : 8i]. So k0 is K[63:0] and k1 is
 K[127:64] read as little-endian words, as the SipHash paper defines them.
 
 The slot counter counts up by one every 64,000 ticks from zero at core reset, so a slot is 64 s
-at the default tick. The full 32-bit counter is hashed, so a cookie never becomes valid again
-when the two slot bits wrap.
+at the default tick. The full 32-bit counter is hashed and rebuilt from the two slot bits, so a
+cookie never becomes valid again when the two slot bits wrap (S4).
 
 A cookie is valid when its slot bits equal the low two bits of the current counter *S* or of
 S − 1 (for S ≥ 1), and its hash matches the one recomputed with that counter value, the key that
-its key id names, and client ISN = sequence number − 1. Wherever the cookie is recomputed later,
-the counter value is the most recent one not above *S* whose low two bits are the slot bits.
+its key id names, and client ISN = sequence number − 1. Wherever a cookie is recomputed later
+(for the server's SYN-ACK and for an RST to the client), the counter value is
+S − ((S − slot) mod 4), the most recent value not above *S* whose low two bits are the slot
+bits, and the key is the one that the key id names at that moment.
 
 The MSS index is the largest *i* for which MSS table entry *i* is not above the client's MSS
-option. A SYN without the option, or with an MSS below entry 0, gets index 0. The table is
+option. A SYN without the option, or with an MSS below entry 1, gets index 0. The table is
 ascending, and its default is 536, 1,220, 1,440 and 1,460.
+
+The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit
+or a slot step later in the hash cannot change a hash in flight. A hash takes 25 cycles of the
+engine (24 half SipRounds and the start), and its result is ready 26 cycles after acceptance.
 
 Keys and rotation
 ~~~~~~~~~~~~~~~~~
 
 Two keys are kept, current and previous, each with its id bit. New cookies use the current key.
 A write to KEY_COMMIT moves the current key to previous, loads the staged KEY_0 to KEY_3 as the
-new current key and flips the current key id. A commit within 150,000 ticks of the previous one
-is refused, which the key status register shows. Both keys are zero after reset.
+new current key and flips the current key id. Both keys are zero and the current key id is 0
+after reset. The first commit after reset is allowed at once. Any later commit within 150,000
+ticks of the previous accepted one is refused, which the key status register and IRQ_STATUS
+show. The hold-off counts ticks since the last accepted commit and ignores writes to TIME_TICKS.
+
+The hold-off covers the longest life of a handshake. A cookie is accepted for up to two slots,
+128 s. The ACK then opens a context, which lives up to 15 s plus one timer unit, 15.125 s. The
+server's SYN-ACK or the give-up needs the cookie's key until then, 143.1 s after issue, and two
+commits within that time would make the key id name a different key. 150 s leaves 6.9 s of
+margin (R16).
 
 Classification
 --------------
 
 When a link's proxy enable bit is clear, both its ports bridge everything. Otherwise each TCP
-segment is handled by its port and flags as below. A frame whose end is bad, or whose TCP
-checksum fails, never changes state or reaches a link controller. It is dropped where the table
-says "consumed", and otherwise forwarded as the table says.
+segment is handled by its port and flags as below. A SYN means SYN set and ACK clear. A pure ACK
+means ACK set, SYN, FIN and RST clear, and no payload.
+
+A segment changes state only with a good end and a good TCP checksum. When either fails:
+
+* FIN and RST lookups become plain ``OP_LOOKUP``, so no close bit moves;
+* a server SYN is bridged without an insert;
+* a segment that would be consumed is dropped, counted as consumed, and never reaches the link
+  controller;
+* a hit is still spliced and forwarded (with the bad end, its FCS is complemented);
+* a reopen candidate is spliced and forwarded.
 
 Client port:
 
 =========================================  ==================================================
 Segment                                    Action
 =========================================  ==================================================
-SYN without ACK                            consumed, answered with a cookie SYN-ACK
-other, splice hit, entry open              spliced (ack + Δ when ACK is set), forwarded
-pure ACK without payload, hit, both        handed to the link controller, which checks the
-close bits set                             cookie: valid reopens (below), invalid is spliced
-other, splice hit, entry closed            spliced and forwarded
+SYN                                        consumed, answered with a cookie SYN-ACK; never
+                                           looked up
+pure ACK, splice hit, both close bits set  reopen candidate: handed to the link controller,
+                                           which checks the cookie. Valid reopens (below) and
+                                           the frame is consumed, invalid is spliced
+other, splice hit                          spliced (ack + Δ when ACK is set) and forwarded
 other, splice miss                         consumed by the link controller (below)
 =========================================  ==================================================
 
@@ -194,18 +431,103 @@ Server port:
 =========================================  ==================================================
 Segment                                    Action
 =========================================  ==================================================
-SYN without ACK                            zero-offset insert, forwarded unchanged
-any, splice hit                            spliced (seq − Δ), forwarded
+SYN                                        ``OP_INSERT`` with Δ = 0, then forwarded
+                                           unchanged, so server-initiated connections pass.
+                                           The insert overwrites a flow already present
+any other, splice hit                      spliced (seq − Δ) and forwarded
 SYN-ACK, splice miss                       consumed by the link controller
 RST, splice miss                           consumed by the link controller
 other, splice miss                         forwarded unchanged
 =========================================  ==================================================
 
-FIN from either side uses OP_LOOKUP_FIN, RST uses OP_LOOKUP_RST, and every other segment
-OP_LOOKUP. A server SYN uses OP_INSERT with Δ = 0, so server-initiated connections pass.
+A segment with RST set uses ``OP_LOOKUP_RST``, one with FIN set ``OP_LOOKUP_FIN``, and every
+other segment ``OP_LOOKUP``. A lookup answered with ``STATUS_ERROR`` forwards the frame unchanged
+and is counted. A lookup and its decision need only the header up to the TCP flags, so a hit is
+forwarded while the frame is still arriving. A segment with FIN or RST, a server SYN, a reopen
+candidate and every segment that may be consumed wait for their good end first.
+
+The parser hands a consumed segment to its link controller as a ``segment_t`` summary. The
+channel holds one summary, and a summary that finds the previous one not yet taken is dropped
+and counted (``PC_SEGMENT_DROPS``). A frame still undecided after 960 lane words (1,920 bytes) is
+forwarded unchanged, so a frame that waits for its own end cannot fill the 2 KB frame buffer.
+
+Splice rewrite
+~~~~~~~~~~~~~~
+
+A server-to-client segment gets seq − Δ, and a client-to-server segment with ACK set gets
+ack + Δ. The TCP checksum is updated by RFC 1624 equation 3, HC' = ~(~HC + ~m + m'), over both
+16-bit halves of the field in one end-around-carry sum, so a checksum of 0xFFFF with an unchanged
+field becomes 0x0000. The update is applied even when Δ is zero. Both fields lie ahead of the
+checksum in the header, so nothing is buffered for the rewrite.
+
+ICMP errors (R9, not built)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ICMP "fragmentation needed" (type 3, code 4) or ICMPv6 "packet too big" (type 2) error that
+arrives on a client port and quotes a server-to-client segment of a spliced flow has the quoted
+sequence number increased by Δ and the ICMP checksum patched by the same RFC 1624 update, and is
+forwarded to the server. The quoted tuple, read with its source as the server, is looked up with
+``OP_LOOKUP``. Any other ICMP message is bridged. This is not built: ICMP is bridged unchanged
+today.
 
 Link controller
 ---------------
+
+Each link has one link controller with its cookie engine, its pending table of contexts, a side
+RAM, a neighbour table and two frame builders, one for each port of the link.
+
+Pending contexts
+~~~~~~~~~~~~~~~~
+
+A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
+SECDED(144,135) in the IPv4 variant and 512 of SECDED(337,327) in the dual-stack variant. The
+side RAM word has even parity over its 44 data bits. A context or side word that fails its check
+reads as all zero, a free context.
+
+=========  =============  ==============  ===================================================
+IPv4 bits  Dual bits      Field           Meaning
+=========  =============  ==============  ===================================================
+134:103    326:199        client address
+102:71     198:71         server address
+70:55      70:55          client port
+54:39      54:39          server port
+38:7       38:7           ISN or Δ        client ISN, replaced by Δ at the server's SYN-ACK
+6:5        6:5            state           0 free, 1 SYN-SENT, 2 ESTABLISHING (insert
+                                          outstanding)
+4:0        4:0            cookie fields   {slot, key id, MSS index} of the cookie
+143:135    336:327        check bits
+=========  =============  ==============  ===================================================
+
+Side RAM word, 2,048 × 45 (IPv4) or 512 × 45:
+
+=======  ===========  ===========================================================
+Bits     Field        Meaning
+=======  ===========  ===========================================================
+44       parity       even parity over bits [43:0]
+43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
+31:30    retries      SYNs retransmitted so far
+29:16    hold tail    last cell of the held chain (hold not built, zero)
+15:11    hold count   cells held (hold not built, zero)
+10:9     options      release 2 option bits (zero)
+8:0      neighbour    index into the link's neighbour table
+=======  ===========  ===========================================================
+
+Neighbour table entry, 512 × 113: {destination MAC, source MAC, VLAN valid, VLAN TCI} as received
+on the client port, written when a context opens and read when each frame of that context is
+built. So a retransmitted SYN or a timeout RST can be built long after the frame that opened the
+flow (R8). Two flows whose MAC pairs hash to one index share the entry, and the later writer wins.
+
+The pending table is read, updated and written back in a pipeline that takes one operation a
+cycle: address, RAM output, correction, update and write. The update stage always sees the
+newest value of its index: the value of the operation in the write stage when that has the same
+index, otherwise the newest of the write stage and the two writes before it, captured in the
+correction stage, otherwise the RAM. Every operation writes its next value back, changed or not
+(R6). The operations are, in order of priority at issue: the clear after reset, the end of an
+insert, a server SYN-ACK or RST, a client segment, and the timer sweep. A context is matched by
+its tuple (addresses and ports) only.
+
+Client segments
+~~~~~~~~~~~~~~~
 
 A client segment that missed the splice table is matched against the pending context at its
 index.
@@ -222,60 +544,174 @@ no match, valid cookie, index taken             dropped, counted as context busy
 no match, otherwise                             dropped, counted as invalid ACK
 ==============================================  ============================================
 
-A server SYN-ACK that matches a context in SYN-SENT with ack = client ISN + 1 gives
-Δ = server ISN − cookie ISN, where the cookie is recomputed from the context. Δ replaces the
-client ISN in the context, the flow is inserted, and an ACK is sent to the server. The context is
-freed when the insert is answered. A refused insert sends an RST to the server and one to the
-client instead. A SYN-ACK with another ack, or without a context, is dropped and counted.
+A reopen candidate whose cookie is valid deletes the old entry (``OP_DELETE``), is counted as a
+reopen and a valid ACK, and then proceeds as a miss with a valid cookie (S2). Its payload is
+refused, since a late copy of the old connection's first segment looks the same. A reopen
+candidate whose cookie is not valid is spliced and forwarded, so the last ACK of a closed flow
+still reaches the server (R10). The parser holds the frame until the link controller's verdict,
+and verdicts come in order, one outstanding a port.
 
-A server RST that matches a context sends an RST to the client and frees the context.
+Server segments
+~~~~~~~~~~~~~~~
 
-A reopen that finds a valid cookie deletes the old entry (OP_DELETE) and then proceeds as for a
-miss with a valid cookie.
+A server SYN-ACK that matches a context in SYN-SENT with ack = client ISN + 1 is checked in the
+pipeline, the cookie is recomputed from the context, and the pipeline then commits
+Δ = server ISN − cookie ISN in place of the client ISN and moves the context to ESTABLISHING. The
+flow is inserted with Δ, and an ACK is sent to the server. The context is freed when the insert
+is answered. A refused insert, or one answered with an error, sends an RST to the server and one
+to the client instead. A link has one insert outstanding at a time, and a further SYN-ACK waits.
+A SYN-ACK with another ack, without a context, or whose context changed between check and commit
+is dropped and counted.
+
+A server RST that matches a context in SYN-SENT or ESTABLISHING sends an RST to the client and
+frees the context. A server RST without a context is dropped and counted.
 
 Server handshake timers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SYN is sent again 1,000, 2,000 and 4,000 ticks after the previous one, and 8,000 ticks after
-the third retransmission the client is sent an RST and the context is freed. Deadlines are kept
-in units of 125 ticks and a context is examined by a sweep, so a timer fires up to one sweep
-(2,048 cycles) after its deadline.
+Timer deadlines are kept in units of 125 ticks. The unit count is ticks since core reset divided
+by 125, and a TIME_TICKS write leaves it alone. When a context opens at unit *u*, its first
+deadline is *u* + 9: the first SYN retransmission goes 1,001 to 1,125 ticks after the SYN,
+1,000 ticks rounded up to the next unit boundary plus one unit. Each later deadline is the
+previous deadline plus the interval: 16 units (2,000 ticks) to the second retransmission,
+32 units (4,000 ticks) to the third, and 64 units (8,000 ticks) to the give-up. At the give-up
+the client is sent an RST and the context is freed. So the SYN goes out at about 0, 1, 3 and 7 s
+and the give-up comes at about 15 s after the first SYN, 125 ticks later at most.
+
+Timers are examined at every multiple of 125 ticks, and the contexts of a link due in the same
+unit fire in index order. Timers keep running while the link's proxy is disabled.
 
 Frames built by the proxy
 -------------------------
 
-Every built frame has IPv4 header 0x45, TOS 0, identification 0, flags DF (0x4000), TTL 64,
+Every built IPv4 frame has IPv4 header 0x45, TOS 0, identification 0, flags DF (0x4000), TTL 64,
 protocol 6 and a correct header checksum, a TCP urgent pointer of 0 and a correct TCP checksum.
-It is padded with zero bytes to 60 bytes before the FCS.
+Every built IPv6 frame has version 6, traffic class 0, flow label 0, next header 6 and hop limit
+64. Built frames leave unpadded, and the TX MAC pads them.
 
-=============  =================  ===================  ============  ==========  ========  ===========
-Frame          Sent on            MAC dst, src; VLAN   IP src, dst   seq         ack       Flags, window, options
-=============  =================  ===================  ============  ==========  ========  ===========
-SYN-ACK        client port        SYN's src, dst; SYN  server, client  cookie ISN  ISN + 1   SYN ACK, SYN-ACK window, MSS
-SYN            server port        neighbour dst, src   client, server  client ISN  0         SYN, SYN window, MSS
-ACK            server port        neighbour dst, src   client, server  ISN + 1     S + 1     ACK, SYN window
-RST to server  server port        neighbour dst, src   client, server  ISN + 1     0         RST, 0
-RST to client  client port        neighbour src, dst   server, client  cookie + 1  ISN + 1   RST ACK, 0
-=============  =================  ===================  ============  ==========  ========  ===========
+=============  ===========  ===================  ===============  ==========  ========  ================================
+Frame          Sent on      MAC dst, src; VLAN   IP src, dst      seq         ack       Flags, window, options
+=============  ===========  ===================  ===============  ==========  ========  ================================
+SYN-ACK        client port  SYN's src, dst; SYN  server, client   cookie ISN  ISN + 1   SYN ACK, SYN-ACK window, MSS
+SYN            server port  neighbour dst, src   client, server   client ISN  0         SYN, SYN window, MSS
+ACK            server port  neighbour dst, src   client, server   ISN + 1     S + 1     ACK, SYN window
+RST to server  server port  neighbour dst, src   client, server   ISN + 1     0         RST, 0
+RST to client  client port  neighbour src, dst   server, client   cookie + 1  ISN + 1   RST ACK, 0
+=============  ===========  ===================  ===============  ==========  ========  ================================
 
 ISN is the client ISN, S the server ISN and cookie the cookie ISN. The neighbour entry is the one
 learnt from the validated ACK, {destination MAC, source MAC, VLAN} as received on the client
 port. The MSS option carries MSS table entry *i* of the cookie's MSS index, and the TCP data
-offset is 6 with it and 5 without.
+offset is 6 with it and 5 without. A link's client builder has eight frame slots. A SYN-ACK that
+finds them all taken is dropped and counted, and server-bound frames wait for a slot.
+
+Hold buffer (not built)
+-----------------------
+
+The hold-buffer manager is not built. Client data that reaches a context before the server's
+SYN-ACK is refused and counted today (``LC_DATA_REFUSED``). The rules below are the planned ones.
+
+The hold SRAM is one 2M × 36 device, 16K cells of 128 words, 512 bytes of frame data a cell. A
+word carries four frame bytes in bits [31:0], the earliest in [31:24], and one spare bit a byte
+lane in bits [35:32]. A held frame is stored whole, from the destination MAC to the last payload
+byte, in one to three cells of the flow's chain, because the parser has verified its end and
+checksum before the frame is written. Word 0 of its first cell holds the frame length in bytes in
+[10:0], the offset of the TCP payload in [18:11] and the number of payload chunks in [22:19].
+The frame follows from word 1 and runs on into the next cell of the chain. Payload chunk *k*
+covers payload bytes 128k to 128k + 127 (the last chunk may be shorter). Its 16-bit partial
+checksum, the one's-complement sum of its bytes with an odd last byte padded by zero, is kept in
+the spare bits of words 4k + 1 to 4k + 4 of the first cell, most significant nibble first. A
+1,514-byte frame takes 380 words, three cells, and its twelve partial checksums take the spare
+bits of words 1 to 48. A 572-byte frame takes two cells and a 60-byte frame one.
+
+Free cells and the chains share one link RAM of 16K × 14 bits, and a chain is circular, so a
+context keeps only its tail and count in the side RAM. Held data is admitted by a 1.2 Gb/s token
+bucket across all links, by the link's cell quota (HOLD_LIMITS) and by the per-flow cell limit,
+and each refusal is counted by its cause. A flow's cells are freed when its replay has drained or
+when its context is freed.
+
+When the server's SYN-ACK has been answered, the held frames are replayed to the server in
+segments of at most 128 payload bytes, each built from one chunk with its partial checksum,
+through the link's splice rewrite, so each carries ack + Δ. A replayed segment starts only when
+it is whole in the TX FIFO. Until the replay has drained, new client data for the flow is
+appended to its chain rather than spliced, so the server sees the bytes in order, and client
+ACKs without payload are spliced and forwarded.
 
 Egress
 ------
 
 Each port's egress arbiter serves forwarded frames from its twin's parser and frames built by its
-link controller, whole frames at a time. A built frame that is waiting is sent after at most
-eight forwarded frames. A forwarded frame and a built frame that wait at the same time may leave
-in either order, and the testbench compares each class in its own order.
+link controller, whole frames at a time, into the port's TX FIFO. Forwarded frames go first, but a
+built frame that is waiting is taken at the next frame boundary once eight forwarded frames have
+started ahead of it (R2). A forwarded frame that would start while the TX FIFO holds more than
+128 lane words is read from the parser and dropped whole, and counted. Built frames are never
+dropped there.
 
-Timebase
---------
+The TX MAC gathers 32 lane words (64 bytes) of a frame, or its end, before it starts the frame,
+so a frame never underruns on a TX FIFO that is being filled at the core rate. It follows every
+frame with a gap of 12 bytes, or 11 while the TX FIFO holds more than 128 lane words. The shorter
+gap absorbs up to 650 ppm of clock drift at 1,518-byte frames (1 byte in 1,538), against the
+200 ppm that two ±100 ppm clocks can differ by (R3). An 11-byte gap is below the 96-bit transmit
+gap of IEEE 802.3 and above the 64 bits that a receiver must accept. This is a known deviation.
+
+A forwarded frame and a built frame that wait at the same time may leave in either order, and the
+testbench compares each class in its own order. Frames of one class leave a port in the order
+they were decided.
+
+Timebase and timers
+-------------------
 
 A tick is TICK_CYCLES core cycles, 90,000 (1 ms) after reset. The tick counter and the slot
-counter start at zero on a core reset.
+counter start at zero on a core reset. Every timer of the design counts ticks:
+
+======================================  =================  ============================================
+Timer                                   Value              Status
+======================================  =================  ============================================
+Cookie slot                             64,000 ticks       built; a cookie is accepted for up to two
+                                                           slots, 128 s
+Key commit hold-off                     150,000 ticks      intended in the host interface, which is
+                                                           being built
+First SYN retransmission                1,000 ticks        built, deadline as above
+Second SYN retransmission               2,000 ticks        built (the RTL takes 2,125, see the last
+                                                           section)
+Third SYN retransmission                4,000 ticks        built (RTL 4,125)
+Give-up after the third retransmission  8,000 ticks        built (RTL 8,125), 15 s in all
+Timer unit                              125 ticks          built
+Close linger                            6 to 8 s           not built
+Idle timeout                            3.4 to 4.6 h       not built
+Aging sweep of all buckets              2,000 ticks        not built
+RX clock check window                   16,384 cycles      built: bad after one window outside ±1 %,
+                                                           good after two inside (182 and 364 µs)
+Twin port down after a cause            10 ms              not built (link monitor)
+Twin bring-up time (S1)                 5,000 ticks        not built (link monitor)
+======================================  =================  ============================================
+
+Counters
+--------
+
+Every event counter is 48 bits wide, runs freely and wraps. The counters are listed with their
+addresses and meanings in the register map of the ports and registers document. The rules that
+decide them are these:
+
+* every frame received with 14 bytes or more counts exactly one of ``PC_BRIDGED``,
+  ``PC_SPLICED`` and ``PC_CONSUMED`` on its port, and ``PC_BAD_FORWARDED`` in addition when it is
+  forwarded with a bad end. A reopen candidate counts ``PC_SPLICED`` or ``PC_CONSUMED`` by its
+  verdict. ``PC_RX_FRAMES`` counts every frame received and ``PC_TX_FRAMES`` every frame sent;
+* ``LC_ACK_VALID`` counts every valid cookie, including those that find the context busy and
+  reopens. ``LC_ACK_INVALID`` counts every unmatched client segment that is not a valid cookie
+  ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs without a context or with a
+  wrong ack, and server RSTs without a context. A segment without payload or FIN that matches a
+  context counts nothing. ``LC_DATA_REFUSED`` counts payload or FIN on a pending context, and
+  payload on an opening ACK. ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that
+  match a context;
+* ``KC_LOOKUPS`` counts ``OP_LOOKUP``, ``OP_LOOKUP_FIN`` and ``OP_LOOKUP_RST`` requests,
+  ``KC_INSERTS`` inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating
+  insert.
+
+The MAC, egress, ECC and error counters (``PC_RX_OVERFLOWS``, ``PC_TX_UNDERRUNS``,
+``PC_TX_GAP_SHORTENED``, ``PC_SEGMENT_DROPS``, ``PC_LOOKUP_ERRORS``, ``PC_EGRESS_DROPS``,
+``LC_SYNACK_DROPS``, ``KC_ECC_CORRECTED``, ``KC_ERRORS``) depend on timing, and the flow model
+keeps them at zero.
 
 Host interface
 --------------
@@ -286,42 +722,291 @@ first, a command byte (0x02 write, 0x03 read), a 16-bit register address and the
 data bytes to write, or one dummy byte followed by four data bytes read on MISO. MISO changes
 after the slave has detected a rising edge of SCK, so the master samples it on the next rising
 edge. Each transaction reaches one 32-bit register, and CS_N rising before the last bit abandons
-it.
+it. The register map, the reset values and the order of requests that meet on one register are
+given in the ports and registers document.
 
-=================  =======  ==========  ===================================================
-Register           Address  Access      Contents
-=================  =======  ==========  ===================================================
-ID                 0x0000   read        0x45524855
-VERSION            0x0001   read        [16] dual-stack variant, [15:0] 1
-CONTROL            0x0002   read/write  reserved, reads 0
-STATUS             0x0003   read        [2:0] PLL locked (tx, core, sram), [15:8] RX clock
-                                        present by port, [17] splice SRAM in reset, [18]
-                                        hold SRAM in reset
-TICK_CYCLES        0x0004   read/write  core cycles a tick, 90,000 after reset, at least 16
-SCRATCH            0x0005   read/write  no effect
-IRQ_STATUS         0x0006   read/w1c    [0] PLL lost lock, [1] key commit refused
-IRQ_ENABLE         0x0007   read/write  mask of IRQ_STATUS bits that drive IRQ_N low
-KEY_0 to KEY_3     0x0010   read/write  staged key, KEY_0 holds key bits [31:0]
-KEY_COMMIT         0x0014   write       any value commits the staged key
-KEY_STATUS         0x0015   read        [0] current key id, [1] last commit refused,
-                                        [2] a commit is allowed now
-TIME_TICKS         0x0016   read/write  tick counter; a write loads it (test use)
-SLOT_COUNTER       0x0017   read/write  cookie slot counter; a write loads it and restarts
-                                        the slot (test use)
-link L registers   0x0100   read/write  at 0x0100 + 0x10 L, below
-counter n          0x1000   read        low 32 bits at 0x1000 + 2n, high 16 at 0x1001 + 2n
-=================  =======  ==========  ===================================================
+A counter is read as two words. Reading the low word copies all 48 bits to a snapshot, and the
+high word returns the snapshot's upper bits, so a counter read as low then high is consistent.
+One snapshot is shared by all counters.
 
-Reading the low word of a counter copies all 48 bits to a snapshot, and the high word returns the
-snapshot's upper bits, so a counter read as low then high is consistent. Counters run freely and
-wrap.
+The design has no register that reads the splice table, the stash or the pending contexts.
 
-==============  ======  ==========================================  ======================
-Link register   Offset  Contents                                    After reset
-==============  ======  ==========================================  ======================
-MSS_01          0x0     MSS table entries 0 in [15:0], 1 in [31:16]  536, 1,220
-MSS_23          0x1     entries 2 and 3                              1,440, 1,460
-WINDOW          0x2     [15:0] SYN-ACK window, [31:16] SYN window    16,384, 65,535
-POLICY          0x3     [0] proxy enable                             0 (bridge everything)
-HOLD_LIMITS     0x4     [13:0] link cell quota, [19:16] flow limit   4,096, 3
-==============  ======  ==========================================  ======================
+Link monitor (not built)
+------------------------
+
+The link monitor and MDIO master are not built, so every PHY is held in reset only with
+``core``. The intended rules follow. The PHYs are set up over MDIO for fast link-down, their
+interrupts are watched, and each RX clock is checked for activity and frequency (the RX clock
+check above is built). A port is a cause when its PHY reports link down or its RX clock is bad,
+and its twin's PHY is then held in reset within 10 ms, while the other links keep forwarding.
+A port that the proxy holds in reset is never a cause. When the causing port links again, its
+twin is released.
+
+After a port is released, its down state is ignored for a bring-up time of 5,000 ticks, longer
+than 1000BASE-T auto-negotiation with its master-slave training, which takes about 3 s. If it has still
+not linked at the end of that time, its twin is held down until it does. The same holds at
+power-up for both ports of every link. So a released port that is still negotiating never counts
+as a cause, and two ports of one link cannot hold each other down for ever after one cable pull
+(S1).
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released synchronously. A domain
+reset also resets the far side of every FIFO it crosses, and both sides leave reset together
+after a request and acknowledge exchange. While either side is in reset, the FIFO reports full to
+its writer and empty to its reader, so no port accepts a transfer while the logic behind it is
+in reset. The clock and reset plan gives the sources and timing. What a reset of one domain alone
+does to traffic and state follows, as built unless marked.
+
+``rxN`` alone (RXC of port N absent or off frequency for one check window, 182 to 364 µs to
+detect):
+
+* the RX MAC of port N and both sides of its RX FIFO are held in reset until RXC has been good
+  for two windows, and the words in the RX FIFO are lost;
+* a frame cut in the middle is closed on the lane with a bad end, so a forwarded frame leaves the
+  twin with a complemented FCS and a consumed frame is dropped;
+* the link's pending contexts, the splice table, the other ports and the other links are
+  untouched. Port N's TX side keeps sending;
+* the twin port's PHY is held in reset by the link monitor (not built).
+
+``tx`` alone (tx PLL unlocked):
+
+* the eight TX MACs stop at once, so a frame on the wire is cut short and the partner discards
+  it. The TX FIFOs are emptied on both sides;
+* meanwhile the egress arbiters cannot write, forwarded traffic backs up through the parsers into
+  the RX FIFOs, and frames that find an RX FIFO full are cut and counted as RX overflows. Built
+  SYN-ACKs that find their builder's eight slots full are dropped and counted;
+* after the reset the TX MAC discards lane words up to the next start of frame, so the tail of a
+  frame whose head was lost is never sent. Lookups, contexts and timers run on.
+
+``core`` alone (core PLL unlocked):
+
+* every core unit restarts: counters, keys, link configuration (proxy disabled, so every link
+  bridges), tick and slot counters, pending contexts (cleared in 2,048 cycles) and the stash;
+* the splice table is cleared by writing every bucket header, about 1.5 ms, so every spliced flow
+  breaks;
+* every RX FIFO, TX FIFO and SRAM FIFO is reset on both sides. The RX domains are held in reset
+  until their clock check has passed two windows again, 364 µs, so no frame is taken before then.
+  A frame being sent underruns and leaves with a complemented FCS.
+
+``sram`` alone (sram PLL unlocked):
+
+* the SRAM controllers stop issuing, with CE high, so a pair write can be cut after its first
+  word. Their request and response FIFOs are emptied on both sides, and ``sram_in_reset`` is high
+  in ``core`` from the reset until both FIFOs are released;
+* the lookup engine takes no request meanwhile and answers every request it holds with
+  ``STATUS_ERROR``, counted. A parser forwards an errored frame unchanged and counts it. A link
+  controller treats an errored insert as refused and resets both ends. New lookups wait, so TCP
+  frames on proxied links back up into the RX FIFOs, and the frames behind them on those ports
+  wait too;
+* after the reset the engine writes a zero header into every bucket that had a write in flight
+  (at most eight, logged as they are issued), reads once to fence those writes, and then takes
+  requests again. The flows of those buckets are lost, and every other flow survives, because the
+  SRAM keeps its contents. An ``sram`` reset during the clearing after a core reset starts the
+  clearing again;
+* the hold SRAM is idle, because the hold manager is not built. The planned rule is the same: its
+  outstanding requests are retired as counted errors, and the chains with a write in flight are
+  freed.
+
+Sizes and margins
+-----------------
+
+Line rate and lanes
+~~~~~~~~~~~~~~~~~~~
+
+A 64-byte frame takes 84 bytes on the wire with its preamble and gap, 672 ns at 1 Gb/s, so a
+port receives at most 1.488 M frames a second and the eight ports 11.9 M. A 672 ns frame time
+is 60.5 cycles at 90 MHz. The frame without its FCS is 60 bytes, 30 lane words, so the lane is
+busy for 30 of the 60.5 cycles and carries minimum frames 2.02 times as fast as they arrive. A
+1,518-byte frame is 757 lane words, 8.4 µs of the lane against 12.3 µs on the wire.
+
+Hashing
+~~~~~~~
+
+The parser's CRC-32C takes eight cycles of a 60.5-cycle frame time. The cookie engine of a link
+serves one hash for each SYN or missed ACK on the client port and one for each server SYN-ACK
+that matches a context, at most 2 × 1.488 M = 2.98 M hashes a second. At 25 cycles a hash that is
+74.4 M cycles a second, 83 % of the engine. The engine is also shared with the recomputation for
+RSTs to the client, which comes only with a give-up or a server RST. A SYN flood at line rate uses
+half of it. In the dual-stack variant the 48-byte message takes seven blocks, 37 cycles a hash,
+and minimum IPv6 frames (78 bytes, 784 ns) give 2.55 M hashes a second, 94.4 M cycles, more than
+one engine has. The dual-stack link controller therefore needs two hash cores, which are not
+built.
+
+Splice SRAM accesses
+~~~~~~~~~~~~~~~~~~~~
+
+The splice pair takes one word an access at 133.33 MHz, 133.3 M accesses a second, and the
+requirement allows two thirds of them, 88.9 M. The run record *Splice SRAM accesses at line rate*
+drives the flow model's table, filled to 80 %, with 11.9 M requests a second, including half a
+million new flows a second, each closed by two FINs and deleted later.
+
+=====================================================  ============  ============
+Figure                                                 IPv4          Dual-stack
+=====================================================  ============  ============
+words a lookup of an established flow                  3.25          6.33
+words a FIN update                                     3.97          6.96
+words a lookup that misses                             2.09          2.27
+words an insert                                        6.5           10.7
+words a delete                                         4.27          7.38
+false tag matches a lookup                             0.027         0.028
+second headers a lookup                                0.25          0.29
+accesses a second, earlier lookup rule                 43.40 M       81.43 M
+accesses a second, lookup and insert rules above       43.67 M       82.04 M
+share of the bank (limit 66.7 %)                       32.7 %        61.5 %
+=====================================================  ============  ============
+
+Both variants stay under two thirds, the dual-stack one with 6.9 M accesses a second to spare.
+An IPv4 flow costs 10.75 words of inserts and deletes and a dual-stack flow 18.1, so the 5 M/s
+update cap allows about 465,000 new IPv4 flows a second and 276,000 dual-stack flows, not the
+half million the plan gave. The table's read path into ``core`` carries two words a cycle, so an
+IPv4 entry is one pair read.
+
+Hold buffer
+~~~~~~~~~~~
+
+The hold SRAM moves 32 bits of data an access at 133.33 MHz, 4.27 Gb/s, about 3.0 Gb/s at 70 %
+efficiency. Admitted data is written once and read once, so 1.2 Gb/s of held data uses 2.4 Gb/s,
+80 % of it. The 16K cells are 8 MB. At 1.2 Gb/s spread over four links, the cells hold 55 ms of
+1,518-byte frames (three cells a frame) and 7.0 ms of 64-byte frames (one cell a frame) before
+the first refusal (run record *Hold cells with silent servers and small segments*). A server that
+answers within that time never sees held data refused at the full rate. With the default quota of
+4,096 cells a link, 1,366 silent flows of three 64-byte frames exhaust one link's quota, and 91
+new silent flows a second keep it exhausted (R13), while the other links are untouched.
+
+Latency at the pins
+~~~~~~~~~~~~~~~~~~~
+
+Forwarded frames are cut through. A spliced client segment is decided once its TCP flags are in,
+48 bytes after the start of the frame (448 ns with the preamble), and its lookup has answered.
+The lookup reads a header and then an entry pair, and each read crosses to ``sram`` and back.
+The TX MAC starts once it holds 64 bytes of the frame or its end. So a 1,518-byte frame leaves
+after its lookup and 64 bytes, and a 64-byte frame after its whole arrival (576 ns with the
+preamble) and its lookup. The plan estimates about 2 µs of pipeline for both. Three waits can
+come on top:
+
+* one built frame ahead of it in the TX FIFO. The largest built frame of release 1 is a
+  tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
+  replayed chunk of 128 payload bytes: 226 bytes on the wire untagged in IPv6 (14 + 40 + 20 + 128
+  + 4 FCS + 8 preamble + 12 gap), 1.81 µs, or 230 bytes (1.84 µs) with a VLAN tag;
+* the TX FIFO backlog that clock drift builds up, which stays below the drop threshold of
+  128 lane words. In wire time that is 2.1 µs of 1,518-byte frames and 2.9 µs of minimum frames;
+* a segment with FIN or RST ahead of it on the same port, which waits for its own end before it
+  is forwarded.
+
+================================  ===========  ===============================================
+Frame                             Budget       Worst case as built
+================================  ===========  ===============================================
+1,518-byte spliced frame          20 µs        about 2 µs + 2.1 µs backlog + 1.8 µs built
+                                               frame = 5.9 µs; about 13 µs behind a
+                                               1,518-byte FIN segment
+64-byte spliced frame             4 µs         about 2 µs + 1.8 µs behind one built frame =
+                                               3.8 µs with an empty TX FIFO; up to 4.9 µs with
+                                               a drift backlog, and about 13 µs behind a
+                                               1,518-byte FIN segment
+================================  ===========  ===============================================
+
+The 64-byte budget is met only with an empty TX FIFO and no FIN or RST segment ahead. The plan's
+latency slack of 1.8 µs, one largest built frame, would need the drop threshold at the slack in
+wire time instead of 128 words, and a FIN or RST segment forwarded cut through with its close
+update applied after its good end. Neither is built (see the last section). None of these figures
+is measured yet: the testbench case ``latency_64_behind_1518`` measures them at the pins.
+
+Egress share
+~~~~~~~~~~~~
+
+Under a line-rate download of 1,518-byte frames, a built frame waits at most eight forwarded
+frames, 98 µs, so the client port can send 10,090 SYN-ACKs a second by the rule alone. The run
+record *Built frames on a port carrying a line-rate download* measures a mean wait of 105 µs and
+a maximum of 306 µs, and shows the price: each built frame pushes the back-to-back forwarded
+stream back by its own length, and once the backlog passes the slack a whole forwarded frame is
+dropped. The download loses 0.14 % of its frames at 1,000 SYN-ACKs a second and 2.4 % at 10,000.
+
+Block RAMs
+~~~~~~~~~~
+
+The LFE5U-85F has 208 EBR of 18 Kb. The counts below come from out-of-context synthesis of each
+unit with ``synth_ecp5 -nowidelut`` on the IPv4 variant, except where marked planned.
+
+=====================================  =====  ==========  ===========  =================================
+Unit                                   Count  Each, plan  Each, built  Contents
+=====================================  =====  ==========  ===========  =================================
+RGMII MAC with FIFOs                   8      4           4            RX FIFO 2, TX FIFO 2
+Port parser                            8      1           1            frame buffer 1,024 × 18
+Link controller                        4      26          27           contexts 16, side RAM 5,
+                                                                       neighbour table 4, frame
+                                                                       builders 2
+Splice lookup engine                   1      8           0            queues, stash and logs in LUT
+                                                                       RAM and flip-flops
+Hold-buffer manager                    1      16          planned 16   cell link RAM 16K × 14
+SRAM controller                        2      4           0            FIFOs in LUT RAM
+Host interface and counters            1      2           planned 2    counter RAM
+Total                                         178         166
+=====================================  =====  ==========  ===========  =================================
+
+The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
+512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
+RAM 5, neighbour table 3 and splice engine 1. The built total of 166 counts the two planned units
+at their planned figures. The requirements estimated 146. In the dual-stack variant a context is
+327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
+16 of the IPv4 contexts.
+
+Figures that differ
+~~~~~~~~~~~~~~~~~~~
+
+Where a figure of the plan and an external figure disagree, the external one is kept and the
+arithmetic recorded:
+
+* the lane carries 2.02 times the minimum-frame rate, not 1.89. The plan counted 32 lane words a
+  frame, with the FCS, which the lane does not carry;
+* the update cap allows 465,000 IPv4 and 276,000 dual-stack flows a second, not half a million,
+  from the measured 10.75 and 18.1 words a flow;
+* a lookup of an established flow costs 3.25 and 6.33 words, not 3.8 and 6.8, because only a
+  quarter of the lookups read the second header;
+* the largest built frame of the plan, 226 bytes, is an untagged IPv6 replay chunk. With a tag
+  it is 230 bytes, 1.84 µs;
+* the cookie engine takes 25 cycles a hash in the IPv4 variant, not the plan's 30.
+
+Release 2
+---------
+
+After the first release, the cookie will also carry window scaling and SACK permission, so that
+the server handshake can offer them. The rules below are marked for release 2 and none is built.
+
+* Cookie: the window-scale shift (4 bits) and SACK permission (1 bit) are taken from the hash
+  field, which keeps at least 22 bits. The proxy's SYN-ACK then offers window scaling and SACK
+  permission when the client's SYN did, and the SYN to the server carries the client's values.
+* Splice entry (S6): one SECDED code over a whole entry instead of one a word frees 7 bits in the
+  IPv4 entry (135 data bits under SECDED(144,135) in the two words) and 30 in the dual-stack entry
+  (350 data bits under a 10-bit code in the five words). They hold the difference between the
+  server's window scale and the one the proxy offered, and the splice engine rescales the window
+  field of every server-to-client segment by it, with the checksum update folded in.
+* SACK blocks (S5): the parser captures the SACK edges of a client-to-server segment before its
+  header leaves the frame buffer, the splice rewrite adds Δ to each edge, and the changes are
+  folded into the same checksum update as the acknowledgment number.
+
+Not built, and where the RTL differs
+------------------------------------
+
+These parts are not built: the hold-buffer manager and replay, aging, the link monitor and MDIO,
+the host interface registers (being built), the ICMP rule, the IPv6 parser walk, the dual-stack
+five-word entries in the lookup engine, the IPv6 frames and second hash core of the dual-stack
+link controller, and everything marked for release 2. The RTL differs from the rules above in
+these places:
+
+* the lookup engine reads the second header only when no tag matched (``analyse`` in
+  ``splice_lookup``), and ``splice_insert`` has no second relocation step;
+* ``link_controller`` sets each later SYN deadline at the current unit + interval + 1 instead of
+  the previous deadline + interval, so the retransmissions come 2,125, 4,125 and 8,125 ticks
+  apart;
+* ``link_controller`` sweeps its contexts continuously from wherever its sweep stands, so contexts
+  due in one unit fire in index order from that position, not from index 0;
+* ``link_controller`` sends the ACK to the server at the commit, before the insert is answered,
+  and sends the two RSTs after it when the insert is refused, while the flow model sends only the
+  two RSTs;
+* ``port_parser`` splices a reopen candidate when the segment channel is busy;
+* ``splice_rewrite`` leaves a segment untouched when Δ is zero, so a checksum field of 0xFFFF is
+  not turned into 0x0000;
+* the egress drop threshold and the shortened-gap threshold are one 128-word level, above the
+  1.8 µs latency slack, and FIN and RST segments wait for their end before they are forwarded.
