@@ -217,7 +217,10 @@ module async_fifo_reset_side (
       WITHDRAW: begin
         if (!acknowledge_sync) begin
           again <= 1'b0;
-          state <= (again || local_reset) ? REQUEST : IDLE;
+          if (again || local_reset)
+            state <= REQUEST;
+          else
+            state <= IDLE;
         end else if (local_reset) begin
           again <= 1'b1;
         end

@@ -60,8 +60,12 @@ module mac_rx
     end else begin
       case (state)
         IDLE:
-          if (dv)
-            state <= (data == SFD_BYTE) ? FRAME : (data == PREAMBLE_BYTE) ? PREAMBLE : SKIP;
+          if (dv && data == SFD_BYTE)
+            state <= FRAME;
+          else if (dv && data == PREAMBLE_BYTE)
+            state <= PREAMBLE;
+          else if (dv)
+            state <= SKIP;
         PREAMBLE:
           if (!dv)
             state <= IDLE;
@@ -159,7 +163,11 @@ module mac_rx
   always_comb begin
     place = 1'b0;
     overflow_now = 1'b0;
-    place_word = '{sof: !started, eof: 1'b0, odd: 1'b0, good: 1'b0, data: word_data};
+    place_word.sof = !started;
+    place_word.eof = 1'b0;
+    place_word.odd = 1'b0;
+    place_word.good = 1'b0;
+    place_word.data = word_data;
     if (!dropping && next_byte && word_state == WORD_FULL) begin
       place = place_possible;
       overflow_now = !place_possible;
@@ -231,8 +239,11 @@ module mac_rx
         terminate_pending <= 1'b0;
       if (overflow_now && started) begin
         terminate_pending <= 1'b1;
-        terminate_word <= '{sof: 1'b0, eof: 1'b1, odd: word_state == WORD_HALF && next_end,
-                            good: 1'b0, data: word_data};
+        terminate_word.sof <= 1'b0;
+        terminate_word.eof <= 1'b1;
+        terminate_word.odd <= word_state == WORD_HALF && next_end;
+        terminate_word.good <= 1'b0;
+        terminate_word.data <= word_data;
       end
     end
   end

@@ -158,17 +158,17 @@ module mac_tx
           if (step == 4'd7)
             state <= DATA;
         DATA:
-          if (!word_valid)
-            state <= enough ? FCS : PAD;
-          else if (last_byte) begin
-            if (word.eof) begin
-              word_valid <= 1'b0;
-              state <= enough ? FCS : PAD;
-            end else if (next_valid && !next_word.sof) begin
+          if (!word_valid || (last_byte && word.eof)) begin
+            word_valid <= 1'b0;
+            if (enough)
+              state <= FCS;
+            else
+              state <= PAD;
+          end else if (last_byte) begin
+            if (next_valid && !next_word.sof)
               word <= next_word;
-            end else begin
+            else
               word_valid <= 1'b0;
-            end
           end
         PAD:
           if (enough)

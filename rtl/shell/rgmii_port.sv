@@ -113,11 +113,15 @@ module rgmii_port
 
   // A frame cut by an RX domain reset is closed with a bad end, so the lane
   // never shows a frame without its end.
-  logic rx_in_frame, rx_terminate;
+  logic  rx_in_frame, rx_terminate;
+  lane_t closing_word;
+
+  // sof, eof, odd, good, data
+  assign closing_word = {1'b0, 1'b1, 1'b1, 1'b0, 16'h0000};
 
   assign rx_terminate = rx_reset_request && rx_in_frame && !core_reset;
   assign rx_valid = fifo_rx_valid || rx_terminate;
-  assign rx_word = rx_terminate ? '{sof: 1'b0, eof: 1'b1, odd: 1'b1, good: 1'b0, data: 16'h0000} : fifo_rx_word;
+  assign rx_word = rx_terminate ? closing_word : fifo_rx_word;
   assign fifo_rx_ready = rx_ready;
 
   always_ff @(posedge core_clk) begin

@@ -18,9 +18,9 @@ PORT_SOURCES := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/async_fifo
                 $(ROOT)/rtl/shell/mac_tx.sv $(ROOT)/rtl/shell/rgmii_port.sv
 LINT := verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: test lint fifo clock port faults
+.PHONY: test lint fifo clock port xcheck faults
 
-test: lint fifo clock port faults
+test: lint fifo clock port xcheck faults
 
 # Lint of the shell units, with the primitive models standing in for the device
 lint:
@@ -53,6 +53,14 @@ port:
 	  $(call sources,$(PORT_SOURCES)) ecp5_models.sv rgmii_port_tb.sv > $(BUILD)/port/build.log 2>&1
 	$(BUILD)/port/obj/tb > $(BUILD)/port/run.log 2>&1 || (grep -m5 "ERROR\|FAIL" $(BUILD)/port/run.log; exit 1)
 	grep "^PASS\|^rgmii_port_tb:" $(BUILD)/port/run.log
+
+# Four-state run (Icarus): no unknown control output after reset
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -o $(BUILD)/xcheck/tb.vvp -s rgmii_port_xcheck_tb \
+	  $(call sources,$(PORT_SOURCES)) ecp5_models.sv rgmii_port_xcheck_tb.sv > $(BUILD)/xcheck/build.log 2>&1
+	vvp -n $(BUILD)/xcheck/tb.vvp > $(BUILD)/xcheck/run.log 2>&1 || (grep -m5 "ERROR\|FAIL" $(BUILD)/xcheck/run.log; exit 1)
+	grep "^PASS" $(BUILD)/xcheck/run.log
 
 # Every planted fault must make its test fail
 faults:
