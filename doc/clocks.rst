@@ -1,0 +1,231 @@
+Clock and reset plan
+====================
+
+The design has eleven clock domains: eight receive domains, one for each PHY's RXC, and the
+``tx``, ``core`` and ``sram`` domains made by three PLLs. The ``tx`` PLL also makes a 90° copy
+that only clocks the RGMII TXC outputs, and the ``sram`` PLL a capture copy that only clocks the
+SRAM read data registers. Each domain has its own reset, and every signal that passes from one
+domain to another goes through one of four mechanisms: an asynchronous FIFO with Gray-coded
+pointers, a two-flop level synchronizer, a toggle synchronizer for pulses, or a reset
+synchronizer. This document gives the PLL settings, the domains and their resets, and every
+crossing with its routed-delay bound.
+
+PLLs
+----
+
+A 25 MHz oscillator is fanned out on the board to three reference pins, each the true input of
+the PLL it drives (the pin and bank plan gives the sites). With feedback from CLKOP, the output
+frequency is 25 MHz × CLKFB_DIV / CLKI_DIV, and the VCO runs at the output frequency times
+CLKOP_DIV. A phase step of CPHASE is one VCO period and one of FPHASE an eighth of it.
+
+=============================  ==================  ==================  ==================
+Setting                        ``tx`` PLL          ``core`` PLL        ``sram`` PLL
+=============================  ==================  ==================  ==================
+Position                       LLC                 LRC                 URC
+Reference pin                  ``clk25_left``      ``clk25_right``     ``clk25_top``
+CLKI_DIV                       1                   5                   3
+Phase detector                 25 MHz              5 MHz               8.33 MHz
+CLKFB_DIV                      5                   18                  16
+CLKOP_DIV                      5                   7                   5
+VCO                            625 MHz             630 MHz             666.67 MHz
+CLKOP                          125 MHz             90 MHz              133.33 MHz
+CLKOP_CPHASE, CLKOP_FPHASE     2, 0                3, 0                2, 0
+CLKOS                          125 MHz             unused              133.33 MHz
+CLKOS_CPHASE, CLKOS_FPHASE     3, 2                                    3, 2
+CLKOS after CLKOP              2.0 ns (90°)                            1.875 ns (90°)
+=============================  ==================  ==================  ==================
+
+CLKOS lags CLKOP by one coarse step and two fine steps, 1.25 VCO periods: 1.25 × 1.6 ns = 2.0 ns
+at 625 MHz and 1.25 × 1.5 ns = 1.875 ns at 666.67 MHz, a quarter of the output period in both.
+Every VCO lies inside the device's 400 to 800 MHz range. The PLLs' reset inputs are tied
+inactive, so a PLL that loses lock relocks by itself once its reference is clean.
+
+The ``tx`` 90° copy clocks only the TXC output register of each port, which drives a one on the
+rising and a zero on the falling edge. TXC therefore leaves 2 ns after TXD and TX_CTL, which leave
+from ``tx``, so the PHY sees the clock in the middle of the data eye. The splice and hold SRAM
+clocks leave inverted through an output register on ``sram``, so their rising edge reaches the
+devices half a period after address, control and write data change. The capture copy's phase of
+90° is an assumed value until the SRAM read timing budget sets it.
+
+Domains
+-------
+
+==========================  ===========  =========  =========================  ==========================================
+Domain                      Frequency    Period     Source                     Contents
+==========================  ===========  =========  =========================  ==========================================
+``rx0`` to ``rx7``          125 MHz      8.000 ns   PHY RXC on a PCLKT or      RGMII input registers (IDDRX1F), RX MAC,
+                            ±100 ppm                GR_PCLK pin                RX FIFO write side, RX clock divider
+``tx``                      125 MHz      8.000 ns   ``tx`` PLL CLKOP           eight TX MACs, TX FIFO read sides, RGMII
+                                                                               output registers (ODDRX1F)
+``tx`` 90° copy             125 MHz      8.000 ns   ``tx`` PLL CLKOS           TXC output registers only
+``core``                    90 MHz       11.111 ns  ``core`` PLL CLKOP         parsers, egress arbiters, link
+                                                                               controllers, lookup engine, host
+                                                                               interface, link monitor, FIFO core sides
+``sram``                    133.33 MHz   7.500 ns   ``sram`` PLL CLKOP         both SRAM controllers, their FIFO sides
+``sram`` capture copy       133.33 MHz   7.500 ns   ``sram`` PLL CLKOS         SRAM read data registers only
+==========================  ===========  =========  =========================  ==========================================
+
+The timing script names the domains ``rx0`` to ``rx7``, ``tx``, ``tx90``, ``core``, ``sram`` and
+``sram_capture`` after their clock nets. nextpnr takes no false-path or maximum-delay constraint,
+so it reports the worst path between each pair of domains with its routed delay, and
+``flow/timing_report.py`` judges that delay against the bound of its crossing below.
+
+Resets
+------
+
+Every domain reset is asserted asynchronously and released synchronously, after three edges of
+the domain's own clock. A reset of one domain also resets the far side of every FIFO it crosses.
+
+============  ===========================================================  ===========================
+Domain        Reset asserted while                                         Released
+============  ===========================================================  ===========================
+``tx``        the ``tx`` PLL is unlocked or ``system_reset_n`` is low      3 ``tx`` edges later
+``core``      the ``core`` PLL is unlocked or ``system_reset_n`` is low    3 ``core`` edges later
+``sram``      the ``sram`` PLL is unlocked or ``system_reset_n`` is low    3 ``sram`` edges later
+``rxN``       ``core`` is in reset, or port N's RX clock check in          3 RXC edges later
+              ``core`` finds RXC absent or off frequency
+============  ===========================================================  ===========================
+
+The RX clock check divides RXC by eight in its own domain and counts the changes of the divided
+clock in ``core`` over windows of 16,384 core cycles (182 µs). At 125 MHz a window holds 5,689
+changes, and the limits are 5,632 and 5,745 (±1 %). The clock is bad after one window outside the
+limits and good after two consecutive windows inside them. So an RX domain enters reset 182 to
+364 µs after RXC stops or drifts, and leaves it no sooner than 364 µs after RXC returns. The
+request to reset ``rxN`` is a ``core`` flip-flop that drives the asynchronous reset of the RX
+domain's reset synchronizer, so the RX domain is held in reset even while it has no clock at all.
+
+Both sides of an asynchronous FIFO leave reset together. Each side runs a four-phase request and
+acknowledge exchange with the other through two-flop synchronizers whenever its own reset is
+asserted. Both sides stop transfers at once, clear their pointers only when both are known to be
+held, and leave reset only after the other side has cleared. While either side is held, the FIFO
+reports full to its writer (``write_ready`` low) and empty to its reader (``read_valid`` low),
+so no port accepts a transfer while the logic behind it is in reset. An exchange cannot finish
+while one side has no clock, so the other side stays held until that clock returns.
+
+============================  ===================================  ===================================
+FIFO                          Write side reset                     Read side reset
+============================  ===================================  ===================================
+RX FIFO of port N             ``rxN`` reset                        ``core`` reset, or the request to
+                                                                   reset ``rxN``
+TX FIFO of port N             ``core`` reset                       ``tx`` reset
+SRAM request FIFO (two)       ``core`` reset                       ``sram`` reset
+SRAM response FIFO (two)      ``sram`` reset                       ``core`` reset
+============================  ===================================  ===================================
+
+The ``sram`` reset reaches ``core`` through a two-flop synchronizer that starts at one. Each SRAM
+controller holds ``sram_in_reset`` high in ``core`` from then until its request FIFO has been
+released, and its SRAM pipeline is flushed while its response FIFO is held. The toggle
+synchronizers of the TX event counters are reset only with ``core``, and their ``core`` side is
+held while the ``tx`` reset, seen through a synchronizer that starts at one, is asserted, so a
+``tx`` reset alone never turns into a false event. The RX event toggles are reset with the RX
+domain while their ``core`` side is held. The specification gives what a reset of each domain
+alone does to traffic and state.
+
+Clock-domain crossings
+----------------------
+
+Every crossing is bounded by the routed delay of its paths, which nextpnr reports in its timing
+report and ``flow/timing_report.py`` checks against the table below. The table has one row for
+each directed pair of domains that has a crossing: source, destination, mechanism, and the bound
+in nanoseconds. ``rx*`` stands for each of ``rx0`` to ``rx7``.
+
+::
+
+    rx*            core           gray-pointer FIFO, two-flop level and toggle synchronizers   8.0
+    core           rx*            gray-pointer FIFO, reset exchange, reset synchronizer        8.0
+    core           tx             gray-pointer FIFO, two-flop level and reset synchronizers    8.0
+    tx             core           gray-pointer FIFO, two-flop level and toggle synchronizers   8.0
+    core           sram           gray-pointer FIFO                                            7.5
+    sram           core           gray-pointer FIFO, two-flop level synchronizer               7.5
+    sram_capture   sram           fixed-phase register transfer in one PLL                     5.6
+
+The bounds are derived as follows.
+
+* A Gray-coded pointer changes one bit a write. Two successive changes are one source period
+  apart, and the destination must never see a later bit change before an earlier one, so the skew
+  between the pointer bits must stay under one source period. The pointer must also settle within
+  one destination period to keep the synchronizer's latency. The bound is therefore the smaller of
+  the two periods: 8.0 ns between an RX domain or ``tx`` and ``core``, and 7.5 ns between
+  ``sram`` and ``core``. The FIFO's storage is written on the source clock and read on the
+  destination clock, and the same bound keeps a word's data ahead of the pointer that announces
+  it, which takes at least two destination edges to cross.
+* A two-flop level synchronizer (``sync_bit``, the reset exchange of a FIFO, the toggle of
+  ``pulse_sync``) needs its input to arrive within one destination period, so its bound is the
+  destination period: 11.1 ns into ``core``, 8.0 ns into ``rxN`` and ``tx``. A reset
+  synchronizer's asynchronous input has the same bound for its release. Where a pair of domains
+  has both a FIFO and a synchronizer, the row takes the smaller bound.
+* The capture copy of ``sram`` is 1.875 ns later than ``sram``, so a path from a capture register
+  to an ``sram`` register has 7.5 − 1.875 = 5.625 ns until the next ``sram`` edge, rounded down to
+  5.6 ns.
+
+A toggle synchronizer passes one pulse for each source pulse only when pulses are at least two
+destination and two source cycles apart. The MAC events that use it come at most once a frame, 84
+byte times or more apart, far beyond that. The divided RX clock changes every four RXC cycles,
+32 ns, so ``core`` samples each level at least twice.
+
+Crossing instances
+~~~~~~~~~~~~~~~~~~
+
+=============================  ======================================  ===================  ======================================
+Module (instances)             Instance                                Crossing             Carries
+=============================  ======================================  ===================  ======================================
+``rgmii_port`` (8)             ``rx_fifo`` (``async_fifo``)            ``rxN`` to ``core``  lane words, write pointer; read
+                                                                       and back             pointer and reset exchange back
+``rgmii_port`` (8)             ``tx_fifo`` (``async_fifo``)            ``core`` to ``tx``   lane words, write pointer; read
+                                                                       and back             pointer and reset exchange back
+``rgmii_port`` (8)             ``rx_clock_check.divided_crossing``     ``rxN`` to ``core``  RXC divided by eight
+                               (``sync_bit``)
+``rgmii_port`` (8)             ``rx_reset_sync`` (``mac_reset_sync``)  ``core`` to ``rxN``  request to reset the RX domain
+``rgmii_port`` (8)             ``rx_monitor_reset_sync``               ``core`` to ``rxN``  ``core`` reset to the RXC divider
+                               (``mac_reset_sync``)
+``rgmii_port`` (8)             ``backlog_crossing`` (``sync_bit``)     ``core`` to ``tx``   TX FIFO backlog above threshold
+``rgmii_port`` (8)             ``tx_event_reset_sync``                 ``core`` to ``tx``   ``core`` reset to the TX event toggles
+                               (``mac_reset_sync``)
+``rgmii_port`` (8)             ``tx_reset_crossing`` (``sync_bit``)    ``tx`` to ``core``   ``tx`` reset
+``rgmii_port`` (8)             ``rx_frame_crossing``,                  ``rxN`` to ``core``  RX frame, FCS error and overflow
+                               ``rx_fcs_crossing``,                                         events
+                               ``rx_overflow_crossing``
+                               (``pulse_sync``)
+``rgmii_port`` (8)             ``tx_frame_crossing``,                  ``tx`` to ``core``   TX frame, underrun and shortened
+                               ``tx_underrun_crossing``,                                    gap events
+                               ``tx_gap_crossing`` (``pulse_sync``)
+``zbt_controller`` (2)         ``request_fifo`` (``async_fifo``)       ``core`` to          requests; read pointer and reset
+                                                                       ``sram`` and back    exchange back
+``zbt_controller`` (2)         ``response_fifo`` (``async_fifo``)      ``sram`` to          read data; read pointer and reset
+                                                                       ``core`` and back    exchange back
+``zbt_controller`` (2)         ``sram_reset_sync`` (``sync_bit``)      ``sram`` to          ``sram`` reset
+                                                                       ``core``
+``zbt_controller`` (2)         ``dq_captured`` to ``dq_read``          ``sram_capture``     SRAM read data
+                                                                       to ``sram``
+``async_fifo`` (every FIFO)    ``write_side_reset``,                   both ways            reset request and acknowledge,
+                               ``read_side_reset``                                          two flip-flops each
+                               (``async_fifo_reset_side``)
+=============================  ======================================  ===================  ======================================
+
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+Some inputs come from no clock of the design and enter ``core`` through a two-flop synchronizer.
+They have no crossing bound. nextpnr reports their paths with an ``<async>`` start point, and the
+timing script has no row for them.
+
+============================  =========================================  ======================================
+Module                        Instance                                   Input
+============================  =========================================  ======================================
+``clock_reset``               ``tx_locked_sync``, ``core_locked_sync``,  PLL lock outputs, for STATUS and
+                              ``sram_locked_sync`` (``sync_bit``)        IRQ_STATUS
+``clock_reset``               reset release chains                       PLL lock and ``system_reset_n``,
+                                                                         asserting each reset asynchronously
+``spi_slave``                 ``sck_sync``, ``cs_sync``, ``mosi_sync``   SPI pins, oversampled in ``core``
+                              (``sync_bit``)
+``link_monitor`` (not built)  planned synchronizers                      ``phy_interrupt_n`` and MDIO input
+============================  =========================================  ======================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+The crossing table above was read by ``crossing_bounds`` of ``flow/timing_report.py``, which
+returned exactly its seven rows. The crossing instances were found by searching the RTL for
+``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``mac_reset_sync`` instances and for registers
+clocked by ``sram_capture_clk``. No full-design place and route has been run against this table
+yet, so no routed delay has been judged.
