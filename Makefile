@@ -2,6 +2,8 @@
 BUILD ?= build
 export BUILD
 IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+ECP5_CELLS ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
+export ECP5_CELLS
 VARIANT ?= ipv4
 SEED ?= 1
 
@@ -26,8 +28,8 @@ ci: lint model-test pins-test unit-test testbench synth pack mutation
 # Lint
 lint:
 	mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-MULTITOP -Irtl/common --top-module synproxy_top $(RTL)
-	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS $(RTL) --top synproxy_top -G IPV6_ENABLE=$(IPV6_ENABLE); hierarchy -check -top synproxy_top; write_json $(BUILD)/lint/ports.json"
+	verilator --lint-only --timing --timescale 1ps/1fs -Wall -Wno-MULTITOP -Irtl/common flow/lint.vlt --top-module synproxy_top $(RTL) $(wildcard tb/models/*.sv)
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL) --top synproxy_top -G IPV6_ENABLE=$(IPV6_ENABLE); hierarchy -check -top synproxy_top; write_json $(BUILD)/lint/ports.json"
 
 # Flow model unit tests
 model-test:
@@ -53,7 +55,7 @@ mutation:
 synth: $(NETLIST)
 $(NETLIST): $(RTL)
 	mkdir -p $(SYNTH_DIR)
-	flow/stage.py synth-$(VARIANT) --inputs $(RTL) flow/synth.tcl --outputs $(NETLIST) -- \
+	flow/stage.py synth-$(VARIANT) --inputs $(RTL) flow/synth.tcl $(ECP5_CELLS) --outputs $(NETLIST) -- \
 	  env RTL="$(RTL)" IPV6_ENABLE=$(IPV6_ENABLE) OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
 # Packing only, with the pin plan

@@ -8,7 +8,7 @@ out=${BUILD:-build}/ooc/$unit
 mkdir -p "$out"
 rtl="rtl/common/synproxy_pkg.sv $(ls rtl/common/*.sv | grep -v synproxy_pkg) $(ls rtl/shell/*.sv rtl/core/*.sv)"
 
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $rtl --top $unit; synth_ecp5 -nowidelut -top $unit; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v $rtl --top $unit; synth_ecp5 -nowidelut -top $unit; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/$unit.json" --out-of-context \
   --placer static --seed "${SEED:-1}" --freq "$target_mhz" --report "$out/report.json" --log "$out/pnr.log"

@@ -131,10 +131,14 @@ module synproxy_top
   assign splice_sram_clk = {2{splice_clock_out}};
 
   // Hold SRAM
-  logic            hold_request_valid, hold_request_ready;
+  // The hold manager is not built yet, so the hold bank stays idle.
+  logic            hold_request_valid;
   sram_request_t   hold_request;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic            hold_request_ready;
   logic            hold_response_valid;
   sram_response_t  hold_response;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic            hold_sram_in_reset;
 
   zbt_controller #(.DATA_W(36)) hold_memory (
@@ -148,7 +152,6 @@ module synproxy_top
     .sram_oe_n(hold_sram_oe_n), .sram_adv_ld(hold_sram_adv_ld), .sram_clk_out(hold_sram_clk)
   );
 
-  // The hold manager is not built yet, so the hold bank stays idle.
   assign hold_request_valid = 1'b0;
   assign hold_request = '0;
 
