@@ -2,19 +2,25 @@
 //
 // Data bit i owns the i-th odd-weight check column of weight three or more, taken in ascending
 // order, so 135 data bits need nine check bits (SECDED(144,135)). A single flipped bit gives the
-// odd-weight syndrome of its column and is corrected; any other non-zero syndrome is reported as
-// uncorrectable. An all-zero word is a valid code word.
+// odd-weight syndrome of its column and is corrected, and two flipped bits give an even non-zero
+// syndrome, reported as uncorrectable. An all-zero word is a valid code word. The decoder takes
+// two cycles: the first level of the syndrome trees is formed on the word as it leaves the RAM,
+// in groups of four bits, and is registered with it.
 module context_ecc #(
   parameter int DATA_W = 135,
   parameter int CHECK_W = 9,
-  localparam int CODE_W = DATA_W + CHECK_W
+  localparam int CODE_W = DATA_W + CHECK_W,
+  localparam int GROUPS = DATA_W / 4 + 2
 ) (
-  input  logic [DATA_W-1:0] encode_data,
-  output logic [CODE_W-1:0] encode_word,    // {check bits, data}
-  input  logic [CODE_W-1:0] decode_word,
-  output logic [DATA_W-1:0] decode_data,
-  output logic              decode_corrected,
-  output logic              decode_uncorrectable
+  input  logic [DATA_W-1:0]                 encode_data,
+  output logic [CODE_W-1:0]                 encode_word,     // {check bits, data}
+  input  logic [CODE_W-1:0]                 read_word,
+  output logic [CHECK_W-1:0][GROUPS-1:0]    read_partial,
+  input  logic [CODE_W-1:0]                 decode_word,     // read_word a cycle later
+  input  logic [CHECK_W-1:0][GROUPS-1:0]    decode_partial,  // read_partial a cycle later
+  output logic [DATA_W-1:0]                 decode_data,
+  output logic                              decode_corrected,
+  output logic                              decode_uncorrectable
 );
 
   function automatic int column_count();
@@ -52,18 +58,51 @@ module context_ecc #(
   // Encoder
   assign encode_word = {check_bits(encode_data), encode_data};
 
-  // Decoder
-  logic [CHECK_W-1:0] syndrome;
-  logic [DATA_W-1:0] flip;
-  logic single;
+  // Syndrome groups: for each check bit, the code word bits it covers, four to a group
+  typedef logic [CHECK_W-1:0][GROUPS-1:0][CODE_W-1:0] group_masks_t;
+
+  function automatic group_masks_t group_masks();
+    group_masks_t masks;
+    for (int k = 0; k < CHECK_W; k++) begin
+      int count = 0;
+      for (int g = 0; g < GROUPS; g++) masks[k][g] = '0;
+      for (int i = 0; i < CODE_W; i++) begin
+        logic covered = i < DATA_W ? COLUMNS[CHECK_W * i + k] : i - DATA_W == k;
+        if (covered) begin
+          masks[k][count / 4][i] = 1'b1;
+          count++;
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam group_masks_t GROUP_MASKS = group_masks();
 
   always_comb begin
-    syndrome = decode_word[CODE_W-1:DATA_W] ^ check_bits(decode_word[DATA_W-1:0]);
-    for (int i = 0; i < DATA_W; i++) flip[i] = syndrome == COLUMNS[CHECK_W * i +: CHECK_W];
-    single = |flip || $countones(syndrome) == 1;
-    decode_data = decode_word[DATA_W-1:0] ^ flip;
-    decode_corrected = syndrome != '0 && single;
-    decode_uncorrectable = syndrome != '0 && !single;
+    for (int k = 0; k < CHECK_W; k++)
+      for (int g = 0; g < GROUPS; g++) read_partial[k][g] = ^(read_word & GROUP_MASKS[k][g]);
+  end
+
+  // Decoder: the syndrome is split in two halves, each decoded once and shared by every column
+  localparam int LOW_W = CHECK_W / 2 + CHECK_W % 2;
+  localparam int HIGH_W = CHECK_W - LOW_W;
+
+  logic [CHECK_W-1:0] syndrome;
+  logic [(1 << LOW_W)-1:0] low_hit;
+  logic [(1 << HIGH_W)-1:0] high_hit;
+
+  always_comb begin
+    for (int k = 0; k < CHECK_W; k++) syndrome[k] = ^decode_partial[k];
+    for (int value = 0; value < (1 << LOW_W); value++) low_hit[value] = syndrome[LOW_W-1:0] == LOW_W'(value);
+    for (int value = 0; value < (1 << HIGH_W); value++) high_hit[value] = syndrome[CHECK_W-1:LOW_W] == HIGH_W'(value);
+    for (int i = 0; i < DATA_W; i++)
+      decode_data[i] = decode_word[i] ^ (low_hit[COLUMNS[CHECK_W * i +: LOW_W]] &&
+                                         high_hit[COLUMNS[CHECK_W * i + LOW_W +: HIGH_W]]);
+
+    // Every column has odd weight, so an even non-zero syndrome is a double error.
+    decode_corrected = ^syndrome;
+    decode_uncorrectable = syndrome != '0 && !(^syndrome);
   end
 
 endmodule

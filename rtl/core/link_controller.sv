@@ -116,13 +116,41 @@ module link_controller
              client_port: flow.client_port, server_port: flow.server_port};
   endfunction
 
-  // CRC-32C over destination MAC, source MAC and TCI, low nine bits
+  // CRC-32C over destination MAC, source MAC and TCI, low nine bits. The CRC is affine in its
+  // input, so each output bit is written as the parity of a constant mask of the input bits,
+  // which synthesis turns into a shallow XOR tree.
+  localparam logic [31:0] CRC32C_POLYNOMIAL = 32'h82F6_3B78;
+
+  typedef struct packed {
+    logic [NEIGHBOUR_W-1:0][111:0] masks;
+    logic [NEIGHBOUR_W-1:0]        constant;
+  } crc_map_t;
+
+  function automatic crc_map_t neighbour_crc_map();
+    logic [31:0][112:0] state;  // per CRC bit: input bits [111:0] and the constant in [112]
+    logic [112:0] feedback;
+    crc_map_t map;
+    for (int b = 0; b < 32; b++) state[b] = 113'(1) << 112;
+    for (int position = 13; position >= 0; position--) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        feedback = state[0] ^ (113'(1) << (8 * position + bit_index));
+        for (int b = 0; b < 31; b++) state[b] = state[b + 1] ^ (CRC32C_POLYNOMIAL[b] ? feedback : '0);
+        state[31] = CRC32C_POLYNOMIAL[31] ? feedback : '0;
+      end
+    end
+    for (int b = 0; b < NEIGHBOUR_W; b++) begin
+      map.masks[b] = state[b][111:0];
+      map.constant[b] = !state[b][112];
+    end
+    return map;
+  endfunction
+
+  localparam crc_map_t NEIGHBOUR_CRC = neighbour_crc_map();
+
   function automatic logic [NEIGHBOUR_W-1:0] neighbour_index_of(input logic [111:0] bytes);
-    logic [31:0] crc = 32'hFFFF_FFFF;
-    for (int position = 13; position >= 0; position--)
-      for (int bit_index = 0; bit_index < 8; bit_index++)
-        crc = (crc >> 1) ^ (32'h82F6_3B78 & {32{crc[0] ^ bytes[8 * position + bit_index]}});
-    return ~crc[NEIGHBOUR_W-1:0];
+    logic [NEIGHBOUR_W-1:0] index;
+    for (int b = 0; b < NEIGHBOUR_W; b++) index[b] = NEIGHBOUR_CRC.constant[b] ^ ^(bytes & NEIGHBOUR_CRC.masks[b]);
+    return index;
   endfunction
 
   // Cookie fields of a client ACK, whose acknowledgment number is the cookie plus one
@@ -165,7 +193,7 @@ module link_controller
   table_op_t issue_op;
   logic grant_tracker, grant_server, grant_client, grant_sweep;
 
-  logic result_valid, result_ok;
+  logic result_valid, result_ok, result_retry;
   table_op_t result_op;
   logic [4:0] result_fields;
 
@@ -293,7 +321,9 @@ module link_controller
 
         CLIENT_TABLE: if (grant_client) client_state <= CLIENT_TABLE_WAIT;
 
-        default: if (result_valid && result_op == TABLE_CLIENT) client_state <= CLIENT_IDLE;
+        default: begin
+          if (result_valid && result_op == TABLE_CLIENT) client_state <= result_retry ? CLIENT_TABLE : CLIENT_IDLE;
+        end
       endcase
     end
   end
@@ -357,7 +387,7 @@ module link_controller
         SERVER_CHECK_WAIT: begin
           if (result_valid && result_op == TABLE_SYNACK_CHECK) begin
             server_fields <= result_fields;
-            server_state <= result_ok ? SERVER_HASH : SERVER_IDLE;
+            server_state <= result_retry ? SERVER_CHECK : result_ok ? SERVER_HASH : SERVER_IDLE;
           end
         end
 
@@ -373,11 +403,16 @@ module link_controller
 
         SERVER_COMMIT: if (grant_server) server_state <= SERVER_COMMIT_WAIT;
 
-        SERVER_COMMIT_WAIT: if (result_valid && result_op == TABLE_SYNACK_COMMIT) server_state <= SERVER_IDLE;
+        SERVER_COMMIT_WAIT: begin
+          if (result_valid && result_op == TABLE_SYNACK_COMMIT)
+            server_state <= result_retry ? SERVER_COMMIT : SERVER_IDLE;
+        end
 
         SERVER_RST: if (grant_server) server_state <= SERVER_RST_WAIT;
 
-        default: if (result_valid && result_op == TABLE_SERVER_RST) server_state <= SERVER_IDLE;
+        default: begin
+          if (result_valid && result_op == TABLE_SERVER_RST) server_state <= result_retry ? SERVER_RST : SERVER_IDLE;
+        end
       endcase
     end
   end
@@ -418,7 +453,10 @@ module link_controller
           end
         end
         TRACKER_DONE: if (grant_tracker) tracker_state <= TRACKER_DONE_WAIT;
-        default: if (tracker_release) tracker_state <= TRACKER_IDLE;
+        default: begin
+          if (tracker_release) tracker_state <= TRACKER_IDLE;
+          else if (result_valid && result_op == TABLE_INSERT_DONE && result_retry) tracker_state <= TRACKER_DONE;
+        end
       endcase
     end
 
@@ -742,10 +780,14 @@ module link_controller
     end
   end
 
-  logic update_valid, update_error;
+  logic update_valid, update_from_write, correct_valid;
   logic [INDEX_W-1:0] update_index;
-  logic [2:0] update_tag, select_tag;
+  logic [2:0] update_tag, read_tag, correct_tag;
   context_t update_context, next_context;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t correct_candidate;  // compared by flow and ISN only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic update_scrub;
   side_t update_side, next_side;
 
   pending_table #(
@@ -753,8 +795,9 @@ module link_controller
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag(issue_op),
-    .select_tag,
-    .update_valid, .update_index, .update_tag, .update_context, .update_side, .update_error,
+    .read_tag, .correct_valid, .correct_tag,
+    .update_valid, .update_index, .update_tag, .update_context, .update_side,
+    .update_from_write, .update_scrub, .correct_candidate,
     .next_context, .next_side,
     .occupancy(table_occupancy)
   );
@@ -775,197 +818,195 @@ module link_controller
     logic [NEIGHBOUR_W-1:0] neighbour;
   } operand_t;
 
-  operand_t operand;
-  table_op_t select_op;
+  // Operands are taken from their owner as the op enters C, and move to U with it.
+  operand_t operand, correct_operand, select_operand;
+  table_op_t read_op, correct_op, update_op;
 
-  assign select_op = table_op_t'(select_tag);
+  assign read_op = table_op_t'(read_tag);
+  assign correct_op = table_op_t'(correct_tag);
+  assign update_op = table_op_t'(update_tag);
 
-  always_ff @(posedge clk) begin
-    operand <= '0;
-    case (select_op)
+  always_comb begin
+    select_operand = '0;
+    case (read_op)
       TABLE_CLIENT: begin
-        operand.flow <= flow_of(client.tuple);
-        operand.isn <= client_isn;
-        operand.cookie_fields <= cookie_fields_of(client.acknowledgment_number);
-        operand.rst <= (client.flags & TCP_RST) != 0;
-        operand.fin <= (client.flags & TCP_FIN) != 0;
-        operand.data <= client.payload_length != 16'd0;
-        operand.cookie_valid <= client_cookie_valid && client_wants_cookie;
-        operand.reopen <= client_reopen;
-        operand.neighbour <= client_neighbour;
+        select_operand.flow = flow_of(client.tuple);
+        select_operand.isn = client_isn;
+        select_operand.cookie_fields = cookie_fields_of(client.acknowledgment_number);
+        select_operand.rst = (client.flags & TCP_RST) != 0;
+        select_operand.fin = (client.flags & TCP_FIN) != 0;
+        select_operand.data = client.payload_length != 16'd0;
+        select_operand.cookie_valid = client_cookie_valid && client_wants_cookie;
+        select_operand.reopen = client_reopen;
+        select_operand.neighbour = client_neighbour;
       end
       TABLE_SYNACK_CHECK, TABLE_SYNACK_COMMIT, TABLE_SERVER_RST: begin
-        operand.flow <= flow_of(server.tuple);
-        operand.isn <= server_client_isn;
-        operand.delta <= server_delta;
-        operand.server_isn <= server.sequence_number;
+        select_operand.flow = flow_of(server.tuple);
+        select_operand.isn = server_client_isn;
+        select_operand.delta = server_delta;
+        select_operand.server_isn = server.sequence_number;
       end
       TABLE_INSERT_DONE: begin
-        operand.flow <= tracker_flow;
-        operand.refused <= tracker_refused;
+        select_operand.flow = tracker_flow;
+        select_operand.refused = tracker_refused;
       end
       default: ;
     endcase
   end
 
+  // Flow and ISN are compared in C, a cycle early. Against the value of the op ahead, which the
+  // write stage holds in U, the fields are that op's own when it opened a context and otherwise
+  // the ones it read. A commit writes Δ over the ISN, but it also leaves the context out of
+  // SYN-SENT, the only state in which the ISN is compared. Against the value read in C, the
+  // uncorrected RAM fields are good enough, since a corrected value only gets written back.
+  logic write_opened;
+  logic flow_as_opened, flow_as_read, flow_as_candidate;
+  logic isn_as_opened, isn_as_read, isn_as_candidate;
+
+  always_ff @(posedge clk) begin
+    correct_operand <= select_operand;
+    operand <= correct_operand;
+    flow_as_opened <= correct_operand.flow == operand.flow;
+    flow_as_read <= correct_operand.flow == update_context.flow;
+    flow_as_candidate <= correct_operand.flow == correct_candidate.flow;
+    isn_as_opened <= correct_operand.isn == operand.isn;
+    isn_as_read <= correct_operand.isn == update_context.isn;
+    isn_as_candidate <= correct_operand.isn == correct_candidate.isn;
+  end
+
   // Update stage
-  context_state_t state;
-  logic match, fired;
-  table_op_t update_op;
+  logic live, syn_sent, establishing, fired;
+  logic flow_equal, isn_equal, match;
+  logic is_clear, is_timer, is_client, is_check, is_commit, is_server_rst, is_insert_done;
+  logic timer_due, timer_retry, timer_give_up;
+  logic client_close, client_data, client_open, client_busy, client_invalid;
+  logic commit_ok, server_rst_hit, insert_done_own;
+  logic [11:0] retry_deadline;
   logic update_action_valid;
   action_t update_action;
-  logic update_result_ok;
   logic update_neighbour_write;
   logic [LINK_COUNTERS-1:0] update_event_bits;
   logic hold_offer_valid, hold_offer_accepted;
 
-  assign update_op = table_op_t'(update_tag);
-
   // The hold manager is not built yet, so every offer of held data is refused and counted.
   assign hold_offer_accepted = 1'b0;
 
-  always_comb begin
-    state = update_error ? CONTEXT_FREE : update_context.state;
-    match = state != CONTEXT_FREE && update_context.flow == operand.flow;
-    fired = !(now - update_side.deadline >= 12'd2048);
+  logic [6:0] update_kinds;
 
-    next_context = update_error ? '0 : update_context;
-    next_side = update_error ? '0 : update_side;
-    update_action_valid = 1'b0;
+  always_ff @(posedge clk) begin
+    update_kinds <= '0;
+    if (!reset) update_kinds[correct_op] <= correct_valid;
+  end
+
+  // A scrubbing op only writes its corrected value back, and its owner issues it again.
+  always_comb begin
+    {is_insert_done, is_server_rst, is_commit, is_check, is_client, is_timer, is_clear} =
+      update_kinds & ~{{6{update_scrub}}, 1'b0};
+
+    live = update_context.state != CONTEXT_FREE;
+    syn_sent = update_context.state == CONTEXT_SYN_SENT;
+    establishing = update_context.state == CONTEXT_ESTABLISHING;
+    fired = !(now - update_side.deadline >= 12'd2048);
+    if (update_from_write) begin
+      flow_equal = write_opened ? flow_as_opened : flow_as_read;
+      isn_equal = write_opened ? isn_as_opened : isn_as_read;
+    end else begin
+      flow_equal = flow_as_candidate;
+      isn_equal = isn_as_candidate;
+    end
+    match = live && flow_equal;
+
+    // Decisions
+    timer_due = is_timer && syn_sent && fired;
+    timer_retry = timer_due && update_side.retries != 2'd3;
+    timer_give_up = timer_due && update_side.retries == 2'd3;
+    client_close = is_client && match && operand.rst;
+    client_data = is_client && match && !operand.rst && (operand.data || operand.fin);
+    client_open = is_client && !live && operand.cookie_valid;
+    client_busy = is_client && !match && live && operand.cookie_valid;
+    client_invalid = is_client && !match && !operand.cookie_valid;
+    commit_ok = is_commit && match && syn_sent && isn_equal;
+    server_rst_hit = is_server_rst && match && (syn_sent || establishing);
+    insert_done_own = is_insert_done && match && establishing;
+
+    case (update_side.retries)
+      2'd0: retry_deadline = now + FIRST_RETRY_UNITS * 12'd2 + 12'd1;
+      2'd1: retry_deadline = now + FIRST_RETRY_UNITS * 12'd4 + 12'd1;
+      default: retry_deadline = now + FIRST_RETRY_UNITS * 12'd8 + 12'd1;
+    endcase
+
+    // Next value
+    next_context = update_context;
+    next_side = update_side;
+    if (client_open) begin
+      next_context = '{flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
+                       cookie_fields: operand.cookie_fields};
+      next_side = '{deadline: now + FIRST_RETRY_UNITS + 12'd1, retries: 2'd0, hold_tail: '0,
+                    hold_count: '0, options: '0, neighbour: operand.neighbour};
+    end
+    if (timer_retry) begin
+      next_side.deadline = retry_deadline;
+      next_side.retries = update_side.retries + 2'd1;
+    end
+    if (commit_ok) begin
+      next_context.isn = operand.delta;
+      next_context.state = CONTEXT_ESTABLISHING;
+    end
+    if (timer_give_up || client_close || server_rst_hit || insert_done_own) next_context.state = CONTEXT_FREE;
+    if (is_clear) begin
+      next_context = '0;
+      next_side = '0;
+    end
+
+    // Actions
+    update_action_valid = timer_due || client_close || client_open || commit_ok || server_rst_hit ||
+                          (insert_done_own && operand.refused);
     update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: update_context.flow,
                       isn: update_context.isn, other: tracker_cookie,
                       cookie_fields: update_context.cookie_fields, neighbour: update_side.neighbour};
-    update_result_ok = 1'b0;
-    update_neighbour_write = 1'b0;
-    update_event_bits = '0;
-    hold_offer_valid = 1'b0;
-    tracker_load = 1'b0;
-    tracker_release = 1'b0;
-
-    case (update_op)
-      TABLE_CLEAR: begin
-        next_context = '0;
-        next_side = '0;
-      end
-
-      TABLE_TIMER: begin
-        if (state == CONTEXT_SYN_SENT && fired) begin
-          update_action_valid = 1'b1;
-          if (update_side.retries != 2'd3) begin
-            update_action.kind = ACTION_SYN;
-            next_side.retries = update_side.retries + 2'd1;
-            next_side.deadline = now + ((FIRST_RETRY_UNITS << 1) << update_side.retries) + 12'd1;
-            update_event_bits[LC_SYN_RETRIES] = 1'b1;
-          end else begin
-            update_action.need_hash = 1'b1;
-            next_context.state = CONTEXT_FREE;
-            update_event_bits[LC_GIVE_UPS] = 1'b1;
-          end
-        end
-      end
-
-      TABLE_CLIENT: begin
-        if (match) begin
-          if (operand.rst) begin
-            update_action_valid = 1'b1;
-            update_action.kind = ACTION_RST_SERVER;
-            if (state == CONTEXT_ESTABLISHING) update_action.isn = tracker_isn;
-            next_context.state = CONTEXT_FREE;
-            update_event_bits[LC_CLIENT_RST] = 1'b1;
-          end else if (operand.data || operand.fin) begin
-            hold_offer_valid = 1'b1;
-          end
-        end else if (operand.cookie_valid) begin
-          if (!operand.reopen) update_event_bits[LC_ACK_VALID] = 1'b1;
-          if (state == CONTEXT_FREE) begin
-            next_context = '{flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
-                             cookie_fields: operand.cookie_fields};
-            next_side = '{deadline: now + FIRST_RETRY_UNITS + 12'd1, retries: 2'd0, hold_tail: '0,
-                          hold_count: '0, options: '0, neighbour: operand.neighbour};
-            update_action_valid = 1'b1;
-            update_action = '{kind: ACTION_SYN, need_hash: 1'b0, flow: operand.flow, isn: operand.isn,
-                              other: 32'd0, cookie_fields: operand.cookie_fields, neighbour: operand.neighbour};
-            update_neighbour_write = 1'b1;
-            update_event_bits[LC_CONTEXT_OPENED] = 1'b1;
-            hold_offer_valid = operand.data;
-          end else begin
-            update_event_bits[LC_CONTEXT_BUSY] = 1'b1;
-          end
-        end else begin
-          update_event_bits[LC_ACK_INVALID] = 1'b1;
-        end
-      end
-
-      TABLE_SYNACK_CHECK: begin
-        update_result_ok = match && state == CONTEXT_SYN_SENT && update_context.isn == operand.isn;
-        if (!update_result_ok) update_event_bits[LC_SEGMENT_DROPS] = 1'b1;
-      end
-
-      TABLE_SYNACK_COMMIT: begin
-        update_result_ok = match && state == CONTEXT_SYN_SENT && update_context.isn == operand.isn;
-        if (update_result_ok) begin
-          next_context.isn = operand.delta;
-          next_context.state = CONTEXT_ESTABLISHING;
-          update_action_valid = 1'b1;
-          update_action.kind = ACTION_ACK;
-          update_action.isn = operand.isn;
-          update_action.other = operand.server_isn;
-          tracker_load = 1'b1;
-          update_event_bits[LC_SERVER_SYNACK] = 1'b1;
-        end else begin
-          update_event_bits[LC_SEGMENT_DROPS] = 1'b1;
-        end
-      end
-
-      TABLE_SERVER_RST: begin
-        if (match && (state == CONTEXT_SYN_SENT || state == CONTEXT_ESTABLISHING)) begin
-          update_action_valid = 1'b1;
-          update_action.kind = ACTION_RST_CLIENT;
-          if (state == CONTEXT_SYN_SENT) begin
-            update_action.need_hash = 1'b1;
-          end else begin
-            update_action.isn = tracker_isn;
-          end
-          next_context.state = CONTEXT_FREE;
-          update_event_bits[LC_SERVER_RST] = 1'b1;
-        end else begin
-          update_event_bits[LC_SEGMENT_DROPS] = 1'b1;
-        end
-      end
-
-      TABLE_INSERT_DONE: begin
-        tracker_release = 1'b1;
-        if (operand.refused) update_event_bits[LC_INSERT_REFUSED] = 1'b1;
-        if (match && state == CONTEXT_ESTABLISHING) begin
-          next_context.state = CONTEXT_FREE;
-          if (operand.refused) begin
-            update_action_valid = 1'b1;
-            update_action.kind = ACTION_RST_BOTH;
-            update_action.isn = tracker_isn;
-          end
-        end
-      end
-
-      default: ;
-    endcase
-
-    if (!update_valid) begin
-      update_action_valid = 1'b0;
-      update_event_bits = '0;
-      update_neighbour_write = 1'b0;
-      hold_offer_valid = 1'b0;
-      tracker_load = 1'b0;
-      tracker_release = 1'b0;
+    if (timer_retry) update_action.kind = ACTION_SYN;
+    if (timer_give_up || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
+    if (client_close) update_action.kind = ACTION_RST_SERVER;
+    if (insert_done_own) update_action.kind = ACTION_RST_BOTH;
+    if (establishing) update_action.isn = tracker_isn;
+    if (commit_ok) begin
+      update_action.kind = ACTION_ACK;
+      update_action.isn = operand.isn;
+      update_action.other = operand.server_isn;
     end
+    if (client_open) begin
+      update_action = '{kind: ACTION_SYN, need_hash: 1'b0, flow: operand.flow, isn: operand.isn,
+                        other: 32'd0, cookie_fields: operand.cookie_fields, neighbour: operand.neighbour};
+    end
+    update_neighbour_write = client_open;
+    tracker_load = commit_ok;
+    tracker_release = is_insert_done;
+    hold_offer_valid = client_data || (client_open && operand.data);
+
+    update_event_bits = '0;
+    update_event_bits[LC_SYN_RETRIES] = timer_retry;
+    update_event_bits[LC_GIVE_UPS] = timer_give_up;
+    update_event_bits[LC_CLIENT_RST] = client_close;
+    update_event_bits[LC_ACK_VALID] = (client_open || client_busy) && !operand.reopen;
+    update_event_bits[LC_CONTEXT_OPENED] = client_open;
+    update_event_bits[LC_CONTEXT_BUSY] = client_busy;
+    update_event_bits[LC_ACK_INVALID] = client_invalid;
+    update_event_bits[LC_SERVER_SYNACK] = commit_ok;
+    update_event_bits[LC_SERVER_RST] = server_rst_hit;
+    update_event_bits[LC_INSERT_REFUSED] = is_insert_done && operand.refused;
+    update_event_bits[LC_SEGMENT_DROPS] = (is_check && !(match && syn_sent && isn_equal)) ||
+                                          (is_commit && !commit_ok) || (is_server_rst && !server_rst_hit);
     update_event_bits[LC_DATA_REFUSED] = hold_offer_valid && !hold_offer_accepted;
   end
 
   always_ff @(posedge clk) begin
+    write_opened <= client_open;
     action_push_valid <= update_action_valid && !reset;
     action_push <= update_action;
     result_valid <= update_valid && !reset;
     result_op <= update_op;
-    result_ok <= update_result_ok;
+    result_ok <= match && syn_sent && isn_equal;
+    result_retry <= update_scrub;
     result_fields <= update_context.cookie_fields;
     neighbour_write_valid <= update_neighbour_write && !reset;
     neighbour_write_index <= operand.neighbour;
@@ -996,7 +1037,7 @@ module link_controller
 `ifndef SYNTHESIS
   // The one context in ESTABLISHING belongs to the insert tracker.
   always_ff @(posedge clk) begin
-    if (!reset && update_valid && !update_error && update_context.state == CONTEXT_ESTABLISHING)
+    if (!reset && update_valid && update_context.state == CONTEXT_ESTABLISHING)
       assert (!tracker_idle && tracker_index == update_index)
         else $error("link_controller: context %0d establishing without its insert", update_index);
   end

@@ -2,10 +2,13 @@
 //
 // An op passes five stages: address (A), RAM output (R), correction (C), update (U) and write
 // (W). In U the owner sees the newest value of the op's index and drives the next value, which
-// W writes to both RAMs. Contexts are stored under SECDED and side words under even parity. The
-// RAM read of an op misses the writes of the four ops ahead of it, so the newest of them with
-// the same index is forwarded: the op in W at U, otherwise the newest of the op in W and the two
-// previous writes, captured in C. Every op writes its next value back, unchanged or not.
+// W writes to both RAMs. Contexts are stored under SECDED and side words under even parity, and a
+// value that fails its check is read as all zero, a free context. The RAM read of an op misses
+// the writes of the four ops ahead of it, so the newest of them with the same index is
+// forwarded: the op in W at U, otherwise the newest of the op in W and the two previous writes,
+// captured in C. Every op writes its next value back, unchanged or not. An op that reads a
+// corrected RAM value is marked for scrubbing: its owner writes the value back and issues the op
+// again, which lets the owner compare fields with the uncorrected value in C.
 module pending_table #(
   parameter int INDEX_W = 11,
   parameter int CONTEXT_W = 135,
@@ -17,13 +20,17 @@ module pending_table #(
   input  logic                 issue_valid,
   input  logic [INDEX_W-1:0]   issue_index,
   input  logic [TAG_W-1:0]     issue_tag,
-  output logic [TAG_W-1:0]     select_tag,       // op that enters U in the next cycle
+  output logic [TAG_W-1:0]     read_tag,         // op in R, which enters C in the next cycle
+  output logic                 correct_valid,
+  output logic [TAG_W-1:0]     correct_tag,      // op in C, which enters U in the next cycle
   output logic                 update_valid,
   output logic [INDEX_W-1:0]   update_index,
   output logic [TAG_W-1:0]     update_tag,
   output logic [CONTEXT_W-1:0] update_context,
   output logic [SIDE_W-1:0]    update_side,
-  output logic                 update_error,     // RAM value uncorrectable or of bad parity
+  output logic                 update_from_write,  // update value is the write stage's
+  output logic                 update_scrub,       // a corrected RAM value, to be written back only
+  output logic [CONTEXT_W-1:0] correct_candidate,  // the value C forwards, or the uncorrected RAM value
   input  logic [CONTEXT_W-1:0] next_context,
   input  logic [SIDE_W-1:0]    next_side,
   output logic [2:0]           occupancy         // ops in stages A to W
@@ -42,6 +49,7 @@ module pending_table #(
 
   localparam int CHECK_W = check_width(CONTEXT_W);
   localparam int CODE_W = CONTEXT_W + CHECK_W;
+  localparam int GROUPS = CONTEXT_W / 4 + 2;
 
   typedef struct packed {
     logic               valid;
@@ -81,6 +89,7 @@ module pending_table #(
   // Stage registers
   logic [CODE_W-1:0] c_context_raw;
   logic [SIDE_W:0]   c_side_raw;
+  logic [CHECK_W-1:0][GROUPS-1:0] r_partial, c_partial;
 
   always_ff @(posedge clk) begin
     a_op <= '{valid: issue_valid, index: issue_index, tag: issue_tag};
@@ -88,6 +97,7 @@ module pending_table #(
     c_op <= r_op;
     u_op <= c_op;
     c_context_raw <= context_read;
+    c_partial <= r_partial;
     c_side_raw <= side_read;
     if (reset) begin
       a_op.valid <= 1'b0;
@@ -99,15 +109,13 @@ module pending_table #(
 
   // Correction
   logic [CONTEXT_W-1:0] c_context;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic c_corrected;  // corrected values are written back by the op itself, and no counter is kept
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic c_uncorrectable;
+  logic c_corrected, c_uncorrectable;
   logic c_parity_error;
 
   context_ecc #(.DATA_W(CONTEXT_W), .CHECK_W(CHECK_W)) ecc (
     .encode_data(w_write.context_value), .encode_word(context_encoded),
-    .decode_word(c_context_raw), .decode_data(c_context),
+    .read_word(context_read), .read_partial(r_partial),
+    .decode_word(c_context_raw), .decode_partial(c_partial), .decode_data(c_context),
     .decode_corrected(c_corrected), .decode_uncorrectable(c_uncorrectable)
   );
 
@@ -136,40 +144,32 @@ module pending_table #(
 
   // U stage inputs
   logic                 u_from_write;     // the op now in W has the same index
-  logic                 u_forward_valid;
-  logic [CONTEXT_W-1:0] u_forward_context;
-  logic [SIDE_W-1:0]    u_forward_side;
-  logic [CONTEXT_W-1:0] u_ram_context;
-  logic [SIDE_W-1:0]    u_ram_side;
-  logic                 u_ram_error;
+  logic [CONTEXT_W-1:0] u_context;
+  logic [SIDE_W-1:0]    u_side;
+  logic                 c_discard;
+  logic                 u_discarded;
+  logic                 u_scrub;
+
+  assign c_discard = c_uncorrectable || c_parity_error;
 
   always_ff @(posedge clk) begin
     u_from_write <= u_op.valid && u_op.index == c_op.index;
-    u_forward_valid <= c_forward_valid;
-    u_forward_context <= c_forward.context_value;
-    u_forward_side <= c_forward.side_value;
-    u_ram_context <= c_context;
-    u_ram_side <= c_side_raw[SIDE_W-1:0];
-    u_ram_error <= c_uncorrectable || c_parity_error;
+    u_context <= c_forward_valid ? c_forward.context_value : c_discard ? '0 : c_context;
+    u_side <= c_forward_valid ? c_forward.side_value : c_discard ? '0 : c_side_raw[SIDE_W-1:0];
+    u_discarded <= !c_forward_valid && c_discard;
+    u_scrub <= !c_forward_valid && c_corrected;
   end
+
+  assign correct_candidate = c_forward_valid ? c_forward.context_value : c_context_raw[CONTEXT_W-1:0];
 
   always_comb begin
     update_valid = u_op.valid;
     update_index = u_op.index;
     update_tag = u_op.tag;
-    if (u_from_write) begin
-      update_context = w_write.context_value;
-      update_side = w_write.side_value;
-      update_error = 1'b0;
-    end else if (u_forward_valid) begin
-      update_context = u_forward_context;
-      update_side = u_forward_side;
-      update_error = 1'b0;
-    end else begin
-      update_context = u_ram_context;
-      update_side = u_ram_side;
-      update_error = u_ram_error;
-    end
+    update_from_write = u_from_write;
+    update_scrub = u_scrub && !u_from_write;
+    update_context = u_from_write ? w_write.context_value : u_context;
+    update_side = u_from_write ? w_write.side_value : u_side;
   end
 
   // Write stage and history
@@ -184,7 +184,9 @@ module pending_table #(
     end
   end
 
-  assign select_tag = c_op.tag;
+  assign read_tag = r_op.tag;
+  assign correct_valid = c_op.valid;
+  assign correct_tag = c_op.tag;
   assign occupancy = 3'(a_op.valid) + 3'(r_op.valid) + 3'(c_op.valid) + 3'(u_op.valid) + 3'(w_write.valid);
 
 `ifndef SYNTHESIS
@@ -217,7 +219,7 @@ module pending_table #(
       if (w_write.valid && w_write.index == u_op.index)
         assert (update_context == w_write.context_value && update_side == w_write.side_value)
           else $error("pending_table: update stage bypass not taken for index %0d", u_op.index);
-      else if (shadow_known[u_op.index])
+      else if (shadow_known[u_op.index] && !u_discarded)
         assert (update_context == shadow_context[u_op.index] && update_side == shadow_side[u_op.index])
           else $error("pending_table: stale value used for index %0d", u_op.index);
     end

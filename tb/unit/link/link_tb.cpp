@@ -120,6 +120,8 @@ class Bench {
   std::vector<bool> verdicts;
   uint64_t event_counts[16] = {};
   std::vector<UpdateRecord> updates;
+  std::vector<int> neighbour_writes;
+  std::vector<int> scrubbed_ops;
   uint64_t client_wait = 0, client_wait_max = 0;
   std::vector<uint64_t> client_accept_cycles, server_accept_cycles;
   bool record_updates = true;
@@ -229,6 +231,8 @@ class Bench {
     if (top->verdict_valid) verdicts.push_back(top->verdict_forward);
     if (top->probe_update_valid && record_updates)
       updates.push_back({cycle, int(top->probe_update_op), int(top->probe_update_index), units()});
+    if (top->probe_scrub) scrubbed_ops.push_back(int(top->probe_update_op));
+    if (top->probe_neighbour_write) neighbour_writes.push_back(int(top->probe_neighbour_index));
     if (splice_take) {
       splice_requests.push_back({int(top->splice_op), top->splice_bucket, top->splice_tag,
                                  {top->splice_client_addr, top->splice_server_addr,
@@ -292,6 +296,8 @@ class Bench {
     splice_responses.clear();
     verdicts.clear();
     updates.clear();
+    neighbour_writes.clear();
+    scrubbed_ops.clear();
     client_accept_cycles.clear();
     server_accept_cycles.clear();
     for (auto &count : event_counts) count = 0;
@@ -466,6 +472,9 @@ bool do_ack(const Peer &peer) {
     return false;
   }
   check_frame(bench.server_frames.back().bytes, expected_syn(peer), "SYN to the server");
+  int learnt = bench.neighbour_writes.empty() ? -1 : bench.neighbour_writes.back();
+  int expected = reference::neighbour_index(peer.destination_mac, peer.source_mac, peer.vlan_valid, peer.vlan_tci);
+  check(learnt == expected, "neighbour index %d learnt, expected %d", learnt, expected);
   return true;
 }
 
@@ -925,6 +934,76 @@ void test_checksum_end_around_carry() {
   check(open_flow(peer), "flow opened");
 }
 
+void set_wide(uint32_t *words, int count, const std::vector<int> &bits) {
+  for (int i = 0; i < count; i++) words[i] = 0;
+  for (int b : bits) words[b / 32] |= 1u << (b % 32);
+}
+
+// SECDED(144,135): clean, every single flipped bit, and random double flips
+void test_ecc_code() {
+  bench.reset();
+  std::mt19937 random(777);
+  int wrong = 0;
+  for (int trial = 0; trial < 300; trial++) {
+    uint32_t data[5];
+    for (int i = 0; i < 5; i++) data[i] = random();
+    data[4] &= 0x7f;
+    for (int i = 0; i < 5; i++) top->ecc_data[i] = data[i];
+    std::vector<int> flips;
+    int kind = trial < 144 ? 1 : trial < 280 ? 2 : 0;
+    if (kind == 1) flips = {trial};
+    if (kind == 2) {
+      int a = int(random() % 144), b = int(random() % 143);
+      flips = {a, b >= a ? b + 1 : b};
+    }
+    uint32_t flip_words[5];
+    set_wide(flip_words, 5, flips);
+    for (int i = 0; i < 5; i++) top->ecc_flip[i] = flip_words[i];
+    bench.step();
+    bench.step();
+    bool data_ok = true;
+    for (int i = 0; i < 5; i++) data_ok &= top->ecc_decoded[i] == data[i];
+    bool ok = kind == 2 ? (top->ecc_uncorrectable && !top->ecc_corrected)
+                        : (data_ok && !top->ecc_uncorrectable && top->ecc_corrected == (kind == 1));
+    if (!ok && wrong++ < 5) printf("  trial %d, %zu flips: data %s, corrected %d, uncorrectable %d\n", trial,
+                                   flips.size(), data_ok ? "right" : "wrong", top->ecc_corrected,
+                                   top->ecc_uncorrectable);
+  }
+  check(wrong == 0, "%d ECC trials wrong", wrong);
+  for (int i = 0; i < 5; i++) top->ecc_flip[i] = 0;
+}
+
+// Errors planted in a pending context: one flipped bit is corrected, two free the context
+void test_context_bit_errors() {
+  for (int flips = 1; flips <= 2; flips++) {
+    bench.reset();
+    bench.slot_counter = 40;
+    Peer peer = make_peer(60 + flips, false);
+    if (!open_flow(peer)) return;
+    std::vector<int> bits = flips == 1 ? std::vector<int>{100} : std::vector<int>{100, 7};
+    uint32_t mask[5];
+    set_wide(mask, 5, bits);
+    for (int i = 0; i < 5; i++) top->inject_mask[i] = mask[i];
+    top->inject_index = peer.index();
+    top->inject_valid = 1;
+    bench.step();
+    top->inject_valid = 0;
+    bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 4242,
+                                                peer.client_isn + 1));
+    bench.run(400);
+    if (flips == 1) {
+      printf("  one flipped bit: %zu ops scrubbed, the first of kind %d\n", bench.scrubbed_ops.size(),
+             bench.scrubbed_ops.empty() ? -1 : bench.scrubbed_ops[0]);
+      check(bench.scrubbed_ops.size() == 1, "one scrub for one flipped bit");
+      check(bench.server_frames.size() == 2, "one flipped bit: ACK to the server");
+      check(bench.splice_requests.size() == 1, "one flipped bit: insert");
+    } else {
+      check(bench.server_frames.size() == 1, "two flipped bits: the context reads as free, no ACK");
+      check(bench.event_counts[LC_SEGMENT_DROPS] == 1, "two flipped bits: SYN-ACK dropped");
+    }
+  }
+}
+
 // SYNs at the minimum-frame rate of one port: 84 bytes a frame at 1 Gb/s is 60.5 core cycles
 void test_syn_flood() {
   bench.reset();
@@ -1094,6 +1173,71 @@ void run_hazard_scan(bool give_up) {
   }
 }
 
+// A client ACK that opens a context and a server RST for the same flow a few cycles apart: the
+// RST compares its flow with the one the open has just written.
+constexpr int TABLE_CLIENT = 2, TABLE_SERVER_RST = 5;
+
+uint64_t update_cycle(uint64_t after, int op, int index) {
+  for (auto &u : bench.updates)
+    if (u.cycle >= after && u.op == op && u.index == index) return u.cycle;
+  return 0;
+}
+
+void test_hazard_open_then_server_rst() {
+  bench.reset();
+  bench.slot_counter = 30;
+  Peer peer = make_peer(50, false);
+  if (!do_syn(peer)) return;
+  bench.run(50);
+  uint64_t start = bench.cycle;
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1, peer.cookie + 1));
+  bench.run(300);
+  int client_latency = int(update_cycle(start, TABLE_CLIENT, peer.index()) - start);
+  start = bench.cycle;
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_RST, TCP_RST, 0, 0));
+  bench.run(300);
+  int rst_latency = int(update_cycle(start, TABLE_SERVER_RST, peer.index()) - start);
+  printf("  ACK to update stage %d cycles, server RST %d cycles\n", client_latency, rst_latency);
+
+  std::vector<int> covered;
+  for (int offset = -8; offset <= 8; offset++) {
+    bench.reset();
+    bench.slot_counter = 30;
+    if (!do_syn(peer)) return;
+    bench.run(50);
+    size_t server_before = bench.server_frames.size(), client_before = bench.client_frames.size();
+    start = bench.cycle;
+    bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
+                                                peer.cookie + 1));
+    int64_t inject = int64_t(start) + client_latency - rst_latency + offset;
+    bench.run_until([&] { return int64_t(bench.cycle) >= inject; }, 1000);
+    bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_RST, TCP_RST, 0, 0));
+    bench.run(600);
+    uint64_t open_at = update_cycle(start, TABLE_CLIENT, peer.index());
+    uint64_t rst_at = update_cycle(start, TABLE_SERVER_RST, peer.index());
+    int distance = int(int64_t(rst_at) - int64_t(open_at));
+    covered.push_back(distance);
+    check(bench.server_frames.size() == server_before + 1, "offset %d: SYN to the server", offset);
+    if (distance > 0) {
+      check(bench.client_frames.size() == client_before + 1, "offset %d (distance %d): RST to the client", offset,
+            distance);
+      if (bench.client_frames.size() == client_before + 1)
+        check_frame(bench.client_frames.back().bytes, expected_rst_to_client(peer), "RST to the client");
+      check(bench.event_counts[LC_SERVER_RST] == 1, "offset %d (distance %d): server RST counted", offset, distance);
+    } else {
+      check(bench.client_frames.size() == client_before, "offset %d (distance %d): RST before the open", offset,
+            distance);
+      check(bench.event_counts[LC_SEGMENT_DROPS] == 1, "offset %d (distance %d): early RST dropped", offset,
+            distance);
+    }
+  }
+  for (int d : {-4, -3, -2, -1, 1, 2, 3, 4}) {
+    bool seen = false;
+    for (int c : covered) seen |= c == d;
+    check(seen, "distance %d not covered by the scan", d);
+  }
+}
+
 void test_hazard_give_up_then_synack() { run_hazard_scan(true); }
 void test_hazard_retransmit_then_synack() { run_hazard_scan(false); }
 
@@ -1125,9 +1269,12 @@ int main(int argc, char **argv) {
       {"insert_refused", test_insert_refused},
       {"synack_wrong_ack", test_synack_wrong_ack},
       {"checksum_end_around_carry", test_checksum_end_around_carry},
+      {"ecc_code", test_ecc_code},
+      {"context_bit_errors", test_context_bit_errors},
       {"syn_flood", test_syn_flood},
       {"hazard_give_up_then_synack", test_hazard_give_up_then_synack},
       {"hazard_retransmit_then_synack", test_hazard_retransmit_then_synack},
+      {"hazard_open_then_server_rst", test_hazard_open_then_server_rst},
   };
 
   int passed = 0, failed = 0;

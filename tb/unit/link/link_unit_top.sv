@@ -101,7 +101,23 @@ module link_unit_top
   output logic [2:0]   probe_update_op,
   output logic [10:0]  probe_update_index,
   output logic [10:0]  probe_sweep_index,
-  output logic         probe_clearing
+  output logic         probe_clearing,
+  output logic         probe_neighbour_write,
+  output logic [8:0]   probe_neighbour_index,
+  output logic         probe_scrub,
+
+  // Bit errors planted in the context RAM
+  input  logic         inject_valid,
+  input  logic [10:0]  inject_index,
+  input  logic [143:0] inject_mask,
+
+  // Context ECC on its own
+  input  logic [134:0] ecc_data,
+  output logic [143:0] ecc_word,
+  input  logic [143:0] ecc_flip,
+  output logic [134:0] ecc_decoded,
+  output logic         ecc_corrected,
+  output logic         ecc_uncorrectable
 );
 
   siphash_core #(.MAX_BLOCKS(4)) hash (
@@ -192,10 +208,35 @@ module link_unit_top
   assign client_local_word = client_lane;
   assign server_local_word = server_lane;
 
+  always_ff @(posedge clk) begin
+    if (inject_valid)
+      control.table_pipeline.context_memory[inject_index] <= control.table_pipeline.context_memory[inject_index] ^ inject_mask;
+  end
+
+  logic [143:0] ecc_read_word, ecc_decode_word;
+  logic [8:0][34:0] ecc_read_partial, ecc_decode_partial;
+
+  assign ecc_read_word = ecc_word ^ ecc_flip;
+
+  always_ff @(posedge clk) begin
+    ecc_decode_word <= ecc_read_word;
+    ecc_decode_partial <= ecc_read_partial;
+  end
+
+  context_ecc #(.DATA_W(135), .CHECK_W(9)) ecc (
+    .encode_data(ecc_data), .encode_word(ecc_word),
+    .read_word(ecc_read_word), .read_partial(ecc_read_partial),
+    .decode_word(ecc_decode_word), .decode_partial(ecc_decode_partial),
+    .decode_data(ecc_decoded), .decode_corrected(ecc_corrected), .decode_uncorrectable(ecc_uncorrectable)
+  );
+
   assign probe_update_valid = control.update_valid;
   assign probe_update_op = control.update_tag;
   assign probe_update_index = control.update_index;
   assign probe_sweep_index = control.sweep_index;
   assign probe_clearing = control.clearing;
+  assign probe_neighbour_write = control.neighbour_write_valid;
+  assign probe_scrub = control.update_valid && control.update_scrub;
+  assign probe_neighbour_index = control.neighbour_write_index;
 
 endmodule

@@ -57,5 +57,11 @@ plant checksum_carry frame_builder.sv \
   "    return partial[15:0] + 16'(partial[16]);" \
   "    return partial[15:0];"
 plant retry_delay link_controller.sv \
-  "            next_side.deadline = now + ((FIRST_RETRY_UNITS << 1) << update_side.retries) + 12'd1;" \
-  "            next_side.deadline = now + (FIRST_RETRY_UNITS << update_side.retries) + 12'd1;"
+  "      2'd1: retry_deadline = now + FIRST_RETRY_UNITS * 12'd4 + 12'd1;" \
+  "      2'd1: retry_deadline = now + FIRST_RETRY_UNITS * 12'd2 + 12'd1;"
+plant opened_flow_forward link_controller.sv \
+  "      flow_equal = write_opened ? flow_as_opened : flow_as_read;" \
+  "      flow_equal = flow_as_read;"
+plant ecc_double_detect context_ecc.sv \
+  "    decode_uncorrectable = syndrome != '0 && !(^syndrome);" \
+  "    decode_uncorrectable = 1'b0;"
