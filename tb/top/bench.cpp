@@ -349,6 +349,7 @@ void Bench::power_up() {
   run_until([this] { return pll_locked("tx") && pll_locked("core") && pll_locked("sram") && !core_in_reset(); },
             200 * US, "PLL lock and core reset release");
   note("core out of reset at " + std::to_string(to_us(now_)) + " us");
+  splice_writes_at_reset_ = sram_[0]->writes;
   powered_ = true;
   if (options_.without_host) {
     note("bring-up run without the host interface: registers keep their reset values");
@@ -398,12 +399,27 @@ void Bench::configure(const Setup& setup) {
       write_register(reg::link(l, reg::LINK_WINDOW), uint32_t(link.syn_window) << 16 | link.synack_window);
     if (link.proxy) write_register(reg::link(l, reg::LINK_POLICY), 1);
   }
+  if (setup.wait_table_clear) wait_table_clear();
   uint32_t ticks = read_register(reg::TICK_CYCLES);
   check(ticks == setup.tick_cycles, "host interface", "TICK_CYCLES reads back " + std::to_string(ticks));
   uint32_t key_status = read_register(reg::KEY_STATUS);
   uint32_t expected = model_register(reg::KEY_STATUS);
   check((key_status & 3) == (expected & 3), "host interface",
         "KEY_STATUS reads " + std::to_string(key_status) + ", the model has " + std::to_string(expected));
+}
+
+// After a core reset the lookup engine writes a zero header into each of the 128K buckets
+// before it takes a lookup, about 1.5 ms, so TCP traffic waits for the last of those writes.
+void Bench::wait_table_clear() {
+  const uint64_t buckets = 1u << 17;
+  Time limit = now_ + 3 * MS;
+  while (sram_[0]->writes - splice_writes_at_reset_ < buckets && now_ < limit) run_for(10 * US);
+  uint64_t seen = sram_[0]->writes - splice_writes_at_reset_;
+  if (seen < buckets)
+    note("splice table clearing not seen: " + std::to_string(seen) + " header writes after 3 ms");
+  else
+    note("splice table cleared at " + std::to_string(to_us(now_)) + " us");
+  run_for(2 * US);
 }
 
 // Host interface

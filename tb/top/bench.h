@@ -135,6 +135,7 @@ struct LinkSetup {
 
 struct Setup {
   uint32_t tick_cycles = 32;
+  bool wait_table_clear = true;  // TCP cases wait for the clearing of the splice table
   std::array<uint32_t, 4> key = {0x03020100, 0x07060504, 0x0B0A0908, 0x0F0E0D0C};
   bool commit_key = true;
   std::array<LinkSetup, LINKS> links;
@@ -163,6 +164,7 @@ class Bench {
   void power_up();
   void configure(const Setup& setup);
   void configure() { configure(Setup{}); }
+  void wait_table_clear();
 
   // Host interface
   void write_register(uint16_t address, uint32_t value);
@@ -187,6 +189,7 @@ class Bench {
   void stop_rx_clock(int port, Time duration);
   void hold_pll_unlocked(const std::string& domain, Time duration);
   bool pll_locked(const std::string& domain) const;
+  uint64_t fragments(int port) const { return fragments_[port]; }
   void tolerate(uint8_t ports, bool on, const std::string& reason);
   void allow_egress_drops(bool allow) { allow_egress_drops_ = allow; }
   void allow_phy_resets(uint8_t ports) { phy_reset_allowed_ = ports; }
@@ -303,6 +306,7 @@ class Bench {
   Time latency_short_ = 0;
   Time latency_long_ = 0;
   uint64_t frames_checked_ = 0;
+  uint64_t splice_writes_at_reset_ = 0;
 
   int failures_ = 0;
   std::map<std::string, int> failure_counts_;

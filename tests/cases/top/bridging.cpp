@@ -25,6 +25,7 @@ TB_CASE(bridge_non_tcp, 3.0, "ARP, UDP, IPv6, other EtherTypes, fragments and un
   bench.power_up();
   Setup setup;
   setup.links[3].proxy = false;
+  setup.wait_table_clear = false;
   bench.configure(setup);
 
   for (int link = 0; link < LINKS; ++link) {

@@ -168,7 +168,7 @@ TB_CASE(server_rst, 4.0, "Server RST during the server handshake and on a splice
   open.server_data(payload_for_wire(64));
 }
 
-TB_CASE(silent_server, 6.0, "Silent server: SYN retransmitted at 1, 2 and 4 s, then an RST to the client (R8)") {
+TB_CASE(silent_server, 9.0, "Silent server: SYN retransmitted at 1, 2 and 4 s, then an RST to the client (R8)") {
   bench.power_up();
   Setup setup;
   setup.tick_cycles = 16;
@@ -189,13 +189,13 @@ TB_CASE(silent_server, 6.0, "Silent server: SYN retransmitted at 1, 2 and 4 s, t
     for (int retry = 0; retry < 3; ++retry) {
       const TransmitRecord& syn = bench.wait_transmit(
           flow->server_port(), mark, [&](const TransmitRecord& r) { return flow->is_to_server(r, FLAG_SYN); },
-          6 * MS, "retransmitted SYN " + std::to_string(retry + 1));
+          5 * MS, "retransmitted SYN " + std::to_string(retry + 1));
       mark = size_t(&syn - bench.transmitted(flow->server_port()).data()) + 1;
     }
   }
   for (auto* flow : {&tagged, &plain}) {
     bench.wait_transmit(flow->client_port(), 0,
-                        [&](const TransmitRecord& r) { return flow->is_to_client(r, FLAG_RST | FLAG_ACK); }, 6 * MS,
+                        [&](const TransmitRecord& r) { return flow->is_to_client(r, FLAG_RST | FLAG_ACK); }, 5 * MS,
                         "RST toward the client after the last retry");
   }
 }

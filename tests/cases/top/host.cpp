@@ -5,7 +5,9 @@ using namespace tb;
 
 TB_CASE(host_registers, 2.0, "Registers over SPI: identification, read-back, abandoned write, counter snapshot") {
   bench.power_up();
-  bench.configure();
+  Setup setup;
+  setup.wait_table_clear = false;
+  bench.configure(setup);
 
   bench.write_register(reg::SCRATCH, 0xA5C3E1F0);
   bench.check(bench.read_register(reg::SCRATCH) == 0xA5C3E1F0, "host interface", "SCRATCH read-back");

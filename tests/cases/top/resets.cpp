@@ -32,68 +32,72 @@ void background(Bench& bench, int count, int& sequence, uint8_t skip = 0) {
 
 }  // namespace
 
-TB_CASE(reset_rx_domain, 6.0, "RX clock stopped on one port in mid-traffic, then frames from the first cycles after") {
+TB_CASE(reset_rx_domain, 6.0, "RX clock of one port stopped in mid-frame: its RX side resets alone, then takes traffic again") {
   bench.power_up();
   bench.configure();
   TcpFlow flow(bench, 1, 1);
   flow.open();
   int sequence = 1;
+  const int port = 6, twin = 2;
 
-  for (int port : {0, 5}) {
-    int twin = port ^ 4;
-    background(bench, 3, sequence);
-    bench.run_for(5 * US);
+  background(bench, 2, sequence);
+  flow.client_data(payload_for_wire(64));
+  flow.server_data(payload_for_wire(1518));
+  bench.wait_sent();
+
+  // Stop the clock in the middle of a long frame, longer than one clock-check window, so the
+  // port's RX domain goes into reset. Only what the port received is in doubt: its own TX side,
+  // the other ports and the spliced flow stay strictly checked.
+  bench.tolerate(uint8_t(1u << twin), true, "RX clock of port 6 stopped");
+  bench.allow_phy_resets(uint8_t(1u << twin));
+  int cut = bench.send(port, udp_frame(port % 4, false, sequence++, 1400));
+  bench.run_until([&] { return bench.input(cut).first_bit != 0; }, 100 * US, "start of the frame to cut");
+  bench.run_for(5 * US);
+  const Time stopped = 400 * US;
+  Time restart = bench.now() + stopped;
+  bench.stop_rx_clock(port, stopped);
+
+  for (int i = 0; i < 8; ++i) {
+    bench.run_for(40 * US);
+    bench.send(twin, udp_frame(twin, true, sequence++, 300));
     flow.client_data(payload_for_wire(64));
-    flow.server_data(payload_for_wire(1518));
-
-    // Stop the clock between frames; the other ports keep running and stay strictly checked.
-    bench.run_until([&] { return bench.all_sent(); }, 500 * US, "port idle before the clock stop");
-    bench.tolerate(uint8_t(1u << port | 1u << twin), true, "RX clock of port " + std::to_string(port) + " stopped");
-    bench.allow_phy_resets(uint8_t(1u << twin));
-    Time stopped = 20 * US;
-    Time restart = bench.now() + stopped;
-    bench.stop_rx_clock(port, stopped);
-    background(bench, 2, sequence, uint8_t(1u << port));
-
-    // Back-to-back frames from the first byte times after the clock returns
-    std::vector<int> first;
-    for (int i = 0; i < 12; ++i) {
-      SendOptions options;
-      options.not_before = restart;
-      options.gap = 12;
-      first.push_back(bench.send(port, udp_frame(port % 4, port < 4, sequence++, 46), options));
-    }
-    bench.wait_sent();
-    bench.run_for(60 * US);
-
-    // What the pins show: which of the first frames crossed, and when the port took traffic again
-    int crossed = 0;
-    Time earliest = NEVER;
-    for (int id : first) {
-      for (auto& record : bench.transmitted(twin)) {
-        if (record.origin == id || (record.data.size() == 60 && record.data == [&] {
-              Bytes b = bench.input(id).frame;
-              b.resize(60, 0);
-              return b;
-            }())) {
-          ++crossed;
-          earliest = std::min(earliest, bench.input(id).first_bit);
-        }
-      }
-    }
-    char text[160];
-    snprintf(text, sizeof text, "port %d: %d of the first 12 frames crossed; the first one accepted began %.3f us after "
-             "the clock returned", port, crossed, earliest == NEVER ? -1.0 : to_us(earliest - restart));
-    bench.note(text);
-    bench.check(crossed > 0, "recovery", "no frame crossed from port " + std::to_string(port) + " after its reset");
-
-    bench.run_for(20 * US);
-    bench.tolerate(uint8_t(1u << port | 1u << twin), false, "");
-    background(bench, 2, sequence);
-    flow.client_data(payload_for_wire(64));
-    flow.server_data(payload_for_wire(64));
-    bench.wait_sent();
+    background(bench, 1, sequence, uint8_t(1u << port));
   }
+
+  // Frames every 4 us from the first byte times after the clock returns: the port drops them
+  // whole until its reset ends, and takes every one after that.
+  std::vector<int> after;
+  for (int i = 0; i < 180; ++i) {
+    SendOptions options;
+    options.not_before = restart + Time(i) * 4 * US;
+    after.push_back(bench.send(port, udp_frame(port % 4, false, sequence++, 200), options));
+  }
+  bench.wait_sent(2 * MS);
+  bench.run_for(30 * US);
+
+  std::vector<bool> crossed(after.size(), false);
+  for (auto& record : bench.transmitted(twin))
+    for (size_t i = 0; i < after.size(); ++i)
+      if (record.origin == after[i]) crossed[i] = true;
+  size_t first = 0;
+  while (first < after.size() && !crossed[first]) ++first;
+  size_t missing_later = 0;
+  for (size_t i = first; i < after.size(); ++i) missing_later += !crossed[i];
+  char text[200];
+  snprintf(text, sizeof text, "port %d took traffic again %.1f us after its clock returned; %zu of %zu frames sent "
+           "after that were lost; %llu cut frame(s) left port %d with a complemented FCS", port,
+           first < after.size() ? to_us(bench.input(after[first]).first_bit - restart) : -1.0, missing_later,
+           after.size() - first, (unsigned long long)bench.fragments(twin), twin);
+  bench.note(text);
+  bench.check(first < after.size(), "recovery", "port 6 took no frame after its clock returned");
+  bench.check(missing_later == 0, "recovery", "frames were lost after port 6 had taken traffic again");
+  bench.check(bench.fragments(twin) == 1, "reset", "the frame cut by the stopped clock did not leave exactly once "
+              "with a complemented FCS");
+
+  bench.tolerate(uint8_t(1u << twin), false, "");
+  background(bench, 2, sequence);
+  flow.client_data(payload_for_wire(64));
+  flow.server_data(payload_for_wire(64));
 }
 
 TB_CASE(reset_tx_domain, 6.0, "tx PLL loses lock in mid-traffic: no port transmits in reset, traffic resumes after") {
