@@ -56,8 +56,8 @@ void RgmiiReceive::load_next_byte(Time now) {
     current_ = frames_.front();
     frames_.pop_front();
     in_frame_ = true;
+    starting_ = true;
     position_ = 0;
-    if (on_first_bit) on_first_bit(current_, now);
   }
   if (in_frame_) {
     byte_ = current_.bytes[position_];
@@ -89,15 +89,18 @@ void RgmiiReceive::fire(Time now) {
     restart(now);
   }
 
-  // Each byte time: rising edge, falling-edge data, falling edge, next rising-edge data
+  // Each byte time: rising edge, falling-edge data, falling edge, next rising-edge data. A data
+  // step that would change no pin is skipped, which saves evaluations while the port is idle.
+  int next_step = (step_ + 1) & 3;
   switch (step_) {
     case 0:
       set_pins(true, valid_, byte_ & 0xF);
+      if ((valid_ != error_) == valid_ && (byte_ >> 4) == (byte_ & 0xF)) next_step = 2;
       break;
     case 1:
       set_pins(true, valid_ != error_, byte_ >> 4);
       break;
-    case 2:
+    case 2: {
       set_pins(false, valid_ != error_, byte_ >> 4);
       if (in_frame_ && position_ + 1 == current_.bytes.size()) {
         in_frame_ = false;
@@ -105,14 +108,22 @@ void RgmiiReceive::fire(Time now) {
       } else if (in_frame_) {
         ++position_;
       }
-      break;
-    case 3:
+      bool control = valid_ != error_;
+      uint8_t nibble = byte_ >> 4;
       load_next_byte(now);
+      if (valid_ == control && (byte_ & 0xF) == nibble && !starting_) next_step = 0;
+      break;
+    }
+    case 3:
       set_pins(false, valid_, byte_ & 0xF);
+      if (starting_) {
+        starting_ = false;
+        if (on_first_bit) on_first_bit(current_, now);
+      }
       break;
   }
-  step_ = (step_ + 1) & 3;
-  if (step_ == 0) ++cycle_;
+  if (next_step <= step_) ++cycle_;
+  step_ = next_step;
   next_ = Time(std::llround(origin_ + period_ * (double(cycle_) + 0.25 * step_)));
 }
 

@@ -65,6 +65,7 @@ class RgmiiReceive {
   uint8_t byte_ = 0;
   bool valid_ = false;
   bool error_ = false;
+  bool starting_ = false;
 
   bool stopped_ = false;
   bool held_ = false;
