@@ -24,18 +24,17 @@ package cookie_common_pkg;
     FRAME_RST_SERVER = 3'd4
   } frame_kind_t;
 
-  // MAC addresses and tag are as received on the client port; the builder swaps them for
-  // frames sent back to the client.
+  // Fields in the order of the frame on the wire
   typedef struct packed {
     frame_kind_t kind;
     logic [47:0] destination_mac;
     logic [47:0] source_mac;
     logic        vlan_valid;
     logic [15:0] vlan_tci;
-    logic [31:0] client_addr;
-    logic [31:0] server_addr;
-    logic [15:0] client_port;
-    logic [15:0] server_port;
+    logic [31:0] source_addr;
+    logic [31:0] destination_addr;
+    logic [15:0] source_port;
+    logic [15:0] destination_port;
     logic [31:0] sequence_number;
     logic [31:0] acknowledgment_number;
     logic [1:0]  mss_index;

@@ -43,9 +43,10 @@ module frame_builder
   logic        with_mss;
   logic [15:0] mss;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     BUILD_IDLE,
     BUILD_WORDS,
+    BUILD_DRAIN,
     BUILD_IP_CHECKSUM,
     BUILD_TCP_CHECKSUM
   } build_state_t;
@@ -53,7 +54,7 @@ module frame_builder
   build_state_t build_state;
   logic [WORD_W-1:0] word_index, last_index;
   logic [SLOTS_LOG2-1:0] build_slot;
-  logic [19:0] ip_sum, tcp_sum;
+  logic [19:0] ip_sum, tcp_sum;  // the TCP sum moves to ip_sum for its fold
 
   logic [SLOTS_LOG2:0] slots_used, slots_ready;
   logic [SLOTS_LOG2-1:0] head_slot;
@@ -117,17 +118,19 @@ module frame_builder
     return partial[15:0] + 16'(partial[16]);
   endfunction
 
-  // Build
+  // Build: a word is formed in one cycle, and written and summed in the next
+  logic generated_valid, generated_ip, generated_tcp;
+  logic [WORD_W-1:0] generated_index;
+  logic [15:0] generated_word;
   logic write_enable;
   logic [ADDRESS_W-1:0] write_address;
   logic [15:0] write_word;
 
   always_comb begin
-    write_enable = 1'b0;
-    write_address = {build_slot, word_index};
-    write_word = word;
+    write_enable = generated_valid;
+    write_address = {build_slot, generated_index};
+    write_word = generated_word;
     case (build_state)
-      BUILD_WORDS: write_enable = 1'b1;
       BUILD_IP_CHECKSUM: begin
         write_enable = 1'b1;
         write_address = {build_slot, vlan_valid ? 5'd14 : 5'd12};
@@ -136,7 +139,7 @@ module frame_builder
       BUILD_TCP_CHECKSUM: begin
         write_enable = 1'b1;
         write_address = {build_slot, vlan_valid ? 5'd27 : 5'd25};
-        write_word = ~fold(tcp_sum);
+        write_word = ~fold(ip_sum);
       end
       default: ;
     endcase
@@ -149,13 +152,20 @@ module frame_builder
   assign commit = build_state == BUILD_TCP_CHECKSUM;
 
   always_ff @(posedge clk) begin
+    generated_valid <= build_state == BUILD_WORDS && !reset;
+    generated_index <= word_index;
+    generated_word <= word;
+    generated_ip <= in_ip_header;
+    generated_tcp <= in_tcp_sum;
+
     if (reset) begin
       build_state <= BUILD_IDLE;
       build_slot <= '0;
     end else begin
       case (build_state)
         BUILD_IDLE: if (accept) build_state <= BUILD_WORDS;
-        BUILD_WORDS: if (word_index == last_index) build_state <= BUILD_IP_CHECKSUM;
+        BUILD_WORDS: if (word_index == last_index) build_state <= BUILD_DRAIN;
+        BUILD_DRAIN: build_state <= BUILD_IP_CHECKSUM;
         BUILD_IP_CHECKSUM: build_state <= BUILD_TCP_CHECKSUM;
         default: begin
           build_state <= BUILD_IDLE;
@@ -165,17 +175,16 @@ module frame_builder
     end
 
     if (accept) begin
-      automatic logic to_client = request.kind == FRAME_SYNACK || request.kind == FRAME_RST_CLIENT;
       automatic logic mss_option = request.kind == FRAME_SYNACK || request.kind == FRAME_SYN;
       kind <= request.kind;
-      destination_mac <= to_client ? request.source_mac : request.destination_mac;
-      source_mac <= to_client ? request.destination_mac : request.source_mac;
+      destination_mac <= request.destination_mac;
+      source_mac <= request.source_mac;
       vlan_valid <= request.vlan_valid;
       vlan_tci <= request.vlan_tci;
-      source_addr <= to_client ? request.server_addr : request.client_addr;
-      destination_addr <= to_client ? request.client_addr : request.server_addr;
-      source_port <= to_client ? request.server_port : request.client_port;
-      destination_port <= to_client ? request.client_port : request.server_port;
+      source_addr <= request.source_addr;
+      destination_addr <= request.destination_addr;
+      source_port <= request.source_port;
+      destination_port <= request.destination_port;
       sequence_number <= request.sequence_number;
       acknowledgment_number <= request.acknowledgment_number;
       case (request.kind)
@@ -191,10 +200,11 @@ module frame_builder
       last_index <= 5'd26 + (mss_option ? 5'd2 : 5'd0) + (request.vlan_valid ? 5'd2 : 5'd0);
       ip_sum <= '0;
       tcp_sum <= mss_option ? 20'd30 : 20'd26;
-    end else if (build_state == BUILD_WORDS) begin
-      word_index <= word_index + 1'b1;
-      if (in_ip_header) ip_sum <= ip_sum + 20'(word);
-      if (in_tcp_sum) tcp_sum <= tcp_sum + 20'(word);
+    end else begin
+      if (build_state == BUILD_WORDS) word_index <= word_index + 1'b1;
+      if (generated_valid && generated_ip) ip_sum <= ip_sum + 20'(generated_word);
+      if (generated_valid && generated_tcp) tcp_sum <= tcp_sum + 20'(generated_word);
+      if (build_state == BUILD_IP_CHECKSUM) ip_sum <= tcp_sum;
     end
 
     if (commit) begin

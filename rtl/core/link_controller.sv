@@ -434,6 +434,7 @@ module link_controller
   logic [31:0] tracker_delta;
   logic [31:0] tracker_isn;
   logic [31:0] tracker_cookie;
+  logic [31:0] tracker_server_isn;
   logic tracker_refused;
   logic tracker_load, tracker_release;
 
@@ -468,6 +469,7 @@ module link_controller
       tracker_delta <= server_delta;
       tracker_isn <= server_client_isn;
       tracker_cookie <= server_cookie;
+      tracker_server_isn <= server.sequence_number;
     end
   end
 
@@ -608,8 +610,8 @@ module link_controller
     server_frame = '{kind: FRAME_RST_SERVER,
                      destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
                      vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
-                     client_addr: action.flow.client_addr[31:0], server_addr: action.flow.server_addr[31:0],
-                     client_port: action.flow.client_port, server_port: action.flow.server_port,
+                     source_addr: action.flow.client_addr[31:0], destination_addr: action.flow.server_addr[31:0],
+                     source_port: action.flow.client_port, destination_port: action.flow.server_port,
                      sequence_number: action.isn + 32'd1, acknowledgment_number: 32'd0,
                      mss_index: action.cookie_fields[1:0]};
     case (action.kind)
@@ -624,21 +626,22 @@ module link_controller
       default: ;
     endcase
 
+    // Frames to the client go back the way the client's frames came.
     client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
     if (client_fsm_frame) begin
       client_frame = '{kind: FRAME_SYNACK,
-                       destination_mac: client.destination_mac, source_mac: client.source_mac,
+                       destination_mac: client.source_mac, source_mac: client.destination_mac,
                        vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci,
-                       client_addr: client.tuple.client_addr[31:0], server_addr: client.tuple.server_addr[31:0],
-                       client_port: client.tuple.client_port, server_port: client.tuple.server_port,
+                       source_addr: client.tuple.server_addr[31:0], destination_addr: client.tuple.client_addr[31:0],
+                       source_port: client.tuple.server_port, destination_port: client.tuple.client_port,
                        sequence_number: client_cookie, acknowledgment_number: client.sequence_number + 32'd1,
                        mss_index: client_mss_index};
     end else begin
       client_frame = '{kind: FRAME_RST_CLIENT,
-                       destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
+                       destination_mac: action_neighbour.source_mac, source_mac: action_neighbour.destination_mac,
                        vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
-                       client_addr: action.flow.client_addr[31:0], server_addr: action.flow.server_addr[31:0],
-                       client_port: action.flow.client_port, server_port: action.flow.server_port,
+                       source_addr: action.flow.server_addr[31:0], destination_addr: action.flow.client_addr[31:0],
+                       source_port: action.flow.server_port, destination_port: action.flow.client_port,
                        sequence_number: action_cookie + 32'd1, acknowledgment_number: action.isn + 32'd1,
                        mss_index: 2'd0};
     end
@@ -808,7 +811,6 @@ module link_controller
     logic [31:0]            isn;
     logic [4:0]             cookie_fields;
     logic [31:0]            delta;
-    logic [31:0]            server_isn;
     logic                   rst;
     logic                   fin;
     logic                   data;
@@ -844,7 +846,6 @@ module link_controller
         select_operand.flow = flow_of(server.tuple);
         select_operand.isn = server_client_isn;
         select_operand.delta = server_delta;
-        select_operand.server_isn = server.sequence_number;
       end
       TABLE_INSERT_DONE: begin
         select_operand.flow = tracker_flow;
@@ -929,10 +930,11 @@ module link_controller
     server_rst_hit = is_server_rst && match && (syn_sent || establishing);
     insert_done_own = is_insert_done && match && establishing;
 
+    // Each later deadline follows the previous deadline, not the sweep that found it due.
     case (update_side.retries)
-      2'd0: retry_deadline = now + FIRST_RETRY_UNITS * 12'd2 + 12'd1;
-      2'd1: retry_deadline = now + FIRST_RETRY_UNITS * 12'd4 + 12'd1;
-      default: retry_deadline = now + FIRST_RETRY_UNITS * 12'd8 + 12'd1;
+      2'd0: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd2;
+      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd4;
+      default: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd8;
     endcase
 
     // Next value
@@ -959,20 +961,19 @@ module link_controller
     end
 
     // Actions
-    update_action_valid = timer_due || client_close || client_open || commit_ok || server_rst_hit ||
-                          (insert_done_own && operand.refused);
+    // The server's ACK waits for the insert, and a refused insert resets both ends instead.
+    update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own;
     update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: update_context.flow,
                       isn: update_context.isn, other: tracker_cookie,
                       cookie_fields: update_context.cookie_fields, neighbour: update_side.neighbour};
     if (timer_retry) update_action.kind = ACTION_SYN;
     if (timer_give_up || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
     if (client_close) update_action.kind = ACTION_RST_SERVER;
-    if (insert_done_own) update_action.kind = ACTION_RST_BOTH;
     if (establishing) update_action.isn = tracker_isn;
-    if (commit_ok) begin
+    if (insert_done_own && operand.refused) update_action.kind = ACTION_RST_BOTH;
+    if (insert_done_own && !operand.refused) begin
       update_action.kind = ACTION_ACK;
-      update_action.isn = operand.isn;
-      update_action.other = operand.server_isn;
+      update_action.other = tracker_server_isn;
     end
     if (client_open) begin
       update_action = '{kind: ACTION_SYN, need_hash: 1'b0, flow: operand.flow, isn: operand.isn,

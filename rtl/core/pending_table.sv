@@ -121,25 +121,21 @@ module pending_table #(
 
   assign c_parity_error = ^c_side_raw;
 
-  // Forwarding into C: the newest of the last three writes with the op's index
+  // Forwarding into C: the newest of the last three writes with the op's index. The index
+  // comparisons are made in R against the ops that will hold those writes one cycle later.
+  logic c_match_write, c_match_first, c_match_second;
   logic c_forward_valid;
   write_t c_forward;
 
+  always_ff @(posedge clk) begin
+    c_match_write <= u_op.valid && u_op.index == r_op.index;
+    c_match_first <= w_write.valid && w_write.index == r_op.index;
+    c_match_second <= h1_write.valid && h1_write.index == r_op.index;
+  end
+
   always_comb begin
-    c_forward_valid = 1'b0;
-    c_forward = h2_write;
-    if (h2_write.valid && h2_write.index == c_op.index) begin
-      c_forward_valid = 1'b1;
-      c_forward = h2_write;
-    end
-    if (h1_write.valid && h1_write.index == c_op.index) begin
-      c_forward_valid = 1'b1;
-      c_forward = h1_write;
-    end
-    if (w_write.valid && w_write.index == c_op.index) begin
-      c_forward_valid = 1'b1;
-      c_forward = w_write;
-    end
+    c_forward_valid = c_match_write || c_match_first || c_match_second;
+    c_forward = c_match_write ? w_write : c_match_first ? h1_write : h2_write;
   end
 
   // U stage inputs

@@ -1,10 +1,11 @@
 // SipHash-2-4, one half SipRound a cycle
 //
-// A start loads the initial state from the key and latches the message words. Each block takes
-// two compression rounds and the last block is followed by four finalization rounds, so a
-// message of n words takes 4n + 8 cycles and done pulses one cycle after the last half round.
-// The message injections are applied through mask registers at the input of a first half, which
-// keeps them off the adder path.
+// Both halves of a SipRound add two pairs of words, rotate and mix, and differ only in which
+// words they take and in the rotation amounts. The state is therefore held as (a, b, c, d),
+// which is (v0, v1, v2, v3) before a first half and (v2, v1, v0, v3) before a second half, so
+// one datapath with two adders serves both. Message words enter through mask registers as the
+// state is stored for a first half. A start loads the state from the key and latches the
+// message; a message of n words takes 4n + 8 cycles and done pulses after the last half round.
 module siphash_core #(
   parameter int MAX_BLOCKS = 4,
   localparam int COUNT_W = $clog2(MAX_BLOCKS + 1)
@@ -21,8 +22,9 @@ module siphash_core #(
 );
   localparam int ROUND_W = $clog2(2 * MAX_BLOCKS + 5);
 
-  logic [63:0] v0, v1, v2, v3;
-  logic [63:0] mask0, mask2, mask3;
+  logic [63:0] a, b, c, d;
+  logic [63:0] mask_a, mask_d;
+  logic [7:0]  mask_c;
   logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
   logic [COUNT_W-1:0] block_total;
   logic [ROUND_W-1:0] round;
@@ -33,45 +35,26 @@ module siphash_core #(
     return (value << amount) | (value >> (64 - amount));
   endfunction
 
-  // First half round, masks applied
-  logic [63:0] first_in0, first_in2, first_in3;
-  logic [63:0] first_sum0, first_sum2;
-  logic [63:0] first_v0, first_v1, first_v2, first_v3;
+  // Half round
+  logic [63:0] sum_ab, sum_cd, mixed_b, mixed_d;
 
   always_comb begin
-    first_in0 = v0 ^ mask0;
-    first_in2 = v2 ^ mask2;
-    first_in3 = v3 ^ mask3;
-    first_sum0 = first_in0 + v1;
-    first_sum2 = first_in2 + first_in3;
-    first_v0 = rotate(first_sum0, 32);
-    first_v1 = rotate(v1, 13) ^ first_sum0;
-    first_v2 = first_sum2;
-    first_v3 = rotate(first_in3, 16) ^ first_sum2;
+    sum_ab = a + b;
+    sum_cd = c + d;
+    mixed_b = (second_half ? rotate(b, 17) : rotate(b, 13)) ^ sum_ab;
+    mixed_d = (second_half ? rotate(d, 21) : rotate(d, 16)) ^ sum_cd;
   end
 
-  // Second half round
-  logic [63:0] second_sum0, second_sum2;
-  logic [63:0] second_v0, second_v1, second_v2, second_v3;
-
-  always_comb begin
-    second_sum0 = v0 + v3;
-    second_sum2 = v2 + v1;
-    second_v0 = second_sum0;
-    second_v3 = rotate(v3, 21) ^ second_sum0;
-    second_v1 = rotate(v1, 17) ^ second_sum2;
-    second_v2 = rotate(second_sum2, 32);
-  end
-
-  // Round that the next first half belongs to
-  logic [ROUND_W-1:0] next_round;
-  logic [ROUND_W-1:0] final_round;
-  logic block_boundary;
+  // Injection after the round now in progress: the finished block into v0, the next block into
+  // v3, and 0xff into v2 ahead of the finalization rounds
+  logic [ROUND_W-1:0] next_round, final_round;
+  logic block_boundary, last_half;
 
   always_comb begin
     next_round = round + ROUND_W'(1);
     final_round = ROUND_W'(2 * block_total);
     block_boundary = !next_round[0] && next_round <= final_round;
+    last_half = second_half && next_round == final_round + ROUND_W'(4);
   end
 
   always_ff @(posedge clk) begin
@@ -80,51 +63,44 @@ module siphash_core #(
       busy <= 1'b0;
       second_half <= 1'b0;
       round <= '0;
-      mask0 <= '0;
-      mask2 <= '0;
-      mask3 <= '0;
+      mask_a <= '0;
+      mask_c <= '0;
+      mask_d <= '0;
     end else if (start && !busy) begin
-      v0 <= key[63:0] ^ 64'h736f6d6570736575;
-      v1 <= key[127:64] ^ 64'h646f72616e646f6d;
-      v2 <= key[63:0] ^ 64'h6c7967656e657261;
-      v3 <= key[127:64] ^ 64'h7465646279746573;
+      a <= key[63:0] ^ 64'h736f6d6570736575;
+      b <= key[127:64] ^ 64'h646f72616e646f6d;
+      c <= key[63:0] ^ 64'h6c7967656e657261;
+      d <= key[127:64] ^ 64'h7465646279746573 ^ blocks[0];
       pending_blocks <= blocks;
       block_total <= block_count;
-      mask0 <= '0;
-      mask2 <= '0;
-      mask3 <= blocks[0];
       round <= '0;
       second_half <= 1'b0;
       busy <= 1'b1;
-    end else if (busy && !second_half) begin
-      v0 <= first_v0;
-      v1 <= first_v1;
-      v2 <= first_v2;
-      v3 <= first_v3;
-      second_half <= 1'b1;
     end else if (busy) begin
-      v0 <= second_v0;
-      v1 <= second_v1;
-      v2 <= second_v2;
-      v3 <= second_v3;
-      second_half <= 1'b0;
-      round <= next_round;
+      a <= sum_cd ^ mask_a;
+      b <= mixed_b;
+      c <= rotate(sum_ab, 32) ^ {56'd0, mask_c};
+      d <= mixed_d ^ mask_d;
+      second_half <= !second_half;
 
-      // Masks for the next round: the finished block into v0, the next one into v3
-      mask0 <= '0;
-      mask2 <= '0;
-      mask3 <= '0;
-      if (block_boundary) begin
-        mask0 <= pending_blocks[0];
-        pending_blocks <= pending_blocks >> 64;
-        if (next_round == final_round) mask2 <= 64'h00000000000000ff;
-        else mask3 <= pending_blocks[1 % MAX_BLOCKS];
+      // Masks are loaded during a first half and used, then cleared, as it ends its round.
+      mask_a <= '0;
+      mask_c <= '0;
+      mask_d <= '0;
+      if (!second_half && block_boundary) begin
+        mask_a <= pending_blocks[0];
+        if (next_round == final_round) mask_c <= 8'hff;
+        else mask_d <= pending_blocks[1 % MAX_BLOCKS];
+      end
+      if (second_half) begin
+        round <= next_round;
+        if (block_boundary) pending_blocks <= pending_blocks >> 64;
       end
 
-      if (next_round == final_round + ROUND_W'(4)) begin
+      if (last_half) begin
         busy <= 1'b0;
         done <= 1'b1;
-        result <= second_v0 ^ second_v1 ^ second_v2 ^ second_v3;
+        result <= sum_cd ^ mixed_b ^ rotate(sum_ab, 32) ^ mixed_d;
       end
     end
   end

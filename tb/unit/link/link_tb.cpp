@@ -36,7 +36,7 @@ const char *EVENT_NAMES[16] = {"SYN_RECEIVED", "SYNACK_SENT", "SYNACK_DROPS", "A
                                "GIVE_UPS", "INSERT_REFUSED", "CLIENT_RST", "DATA_REFUSED", "SEGMENT_DROPS",
                                "REOPENED"};
 // Pending table ops as the update-stage probe shows them
-constexpr int TABLE_TIMER = 1, TABLE_SYNACK_COMMIT = 4;
+constexpr int TABLE_TIMER = 1, TABLE_CLIENT = 2, TABLE_SYNACK_COMMIT = 4, TABLE_SERVER_RST = 5;
 constexpr int TIMER_UNIT = 125;
 
 struct ClientSegment {
@@ -480,19 +480,12 @@ bool do_ack(const Peer &peer) {
 
 bool open_flow(Peer &peer) { return do_syn(peer) && do_ack(peer); }
 
-// Server SYN-ACK in, ACK to the server and insert out
+// Server SYN-ACK in, insert out, and the ACK to the server once the insert is answered
 bool do_server_synack(const Peer &peer, uint32_t server_isn) {
   size_t before = bench.server_frames.size();
   size_t requests = bench.splice_requests.size();
   bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, server_isn,
                                               peer.client_isn + 1));
-  if (!wait_server_frames(before + 1)) {
-    check(false, "no ACK to the server");
-    return false;
-  }
-  check_frame(bench.server_frames.back().bytes,
-              expected_to_server(peer, TCP_ACK, peer.client_isn + 1, server_isn + 1, bench.syn_window, -1),
-              "ACK to the server");
   bench.run_until([&] { return bench.splice_requests.size() > requests; }, 200);
   if (bench.splice_requests.size() <= requests) {
     check(false, "no insert request");
@@ -506,6 +499,15 @@ bool do_server_synack(const Peer &peer, uint32_t server_isn) {
   check(r.flow.client_addr == peer.flow.client_addr && r.flow.server_addr == peer.flow.server_addr &&
             r.flow.client_port == peer.flow.client_port && r.flow.server_port == peer.flow.server_port,
         "insert tuple");
+  if (bench.splice_status != STATUS_HIT) return true;
+  check(bench.server_frames.size() == before, "ACK sent before the insert was answered");
+  if (!wait_server_frames(before + 1)) {
+    check(false, "no ACK to the server");
+    return false;
+  }
+  check_frame(bench.server_frames.back().bytes,
+              expected_to_server(peer, TCP_ACK, peer.client_isn + 1, server_isn + 1, bench.syn_window, -1),
+              "ACK to the server");
   return true;
 }
 
@@ -710,22 +712,26 @@ void test_retransmit_and_give_up() {
   bench.slot_counter = 9;
   Peer peer = make_peer(6, true);
   check(open_flow(peer), "flow opened");
-  // Four SYNs at 1,000, 2,000 and 4,000 ticks, then the client RST 8,000 ticks later
+  uint32_t opened_units = 0;
+  for (auto &u : bench.updates)
+    if (u.op == TABLE_CLIENT && u.index == peer.index()) opened_units = u.units;
+  // SYNs again 1,000, 2,000 and 4,000 ticks after the previous deadline, the client RST 8,000 later
   bool done = wait_client_frames(2, 16ull * 16000);
   check(done, "no RST to the client");
   bench.tick_period = 0;
   check(bench.server_frames.size() == 4, "%zu SYNs to the server, expected 4", bench.server_frames.size());
   uint64_t sweep_ticks = 2048 / 16 + 1;
-  const uint64_t delays[4] = {1000, 2000, 4000, 8000};
+  uint64_t deadline = (uint64_t(opened_units) + 9) * TIMER_UNIT;
+  const uint64_t delays[4] = {0, 2000, 4000, 8000};
   std::vector<uint64_t> times;
-  for (auto &frame : bench.server_frames) times.push_back(frame.ticks);
+  for (size_t i = 1; i < bench.server_frames.size(); i++) times.push_back(bench.server_frames[i].ticks);
   if (done) times.push_back(bench.client_frames[1].ticks);
-  for (size_t i = 1; i < times.size() && i <= 4; i++) {
-    uint64_t gap = times[i] - times[i - 1];
-    printf("  interval %zu: %" PRIu64 " ticks\n", i, gap);
-    check(gap >= delays[i - 1] && gap <= delays[i - 1] + TIMER_UNIT + sweep_ticks + 4,
-          "interval %zu is %" PRIu64 " ticks, expected %" PRIu64 " to %" PRIu64, i, gap, delays[i - 1],
-          delays[i - 1] + TIMER_UNIT + sweep_ticks + 4);
+  for (size_t i = 0; i < times.size() && i < 4; i++) {
+    deadline += delays[i];
+    printf("  %s at tick %" PRIu64 ", deadline %" PRIu64 "\n", i < 3 ? "SYN" : "RST", times[i], deadline);
+    check(times[i] >= deadline && times[i] <= deadline + sweep_ticks + 4,
+          "frame %zu at tick %" PRIu64 ", expected %" PRIu64 " to %" PRIu64, i, times[i], deadline,
+          deadline + sweep_ticks + 4);
   }
   for (size_t i = 1; i < bench.server_frames.size(); i++)
     check_frame(bench.server_frames[i].bytes, expected_syn(peer), "retransmitted SYN");
@@ -869,10 +875,12 @@ void test_insert_refused() {
   check(open_flow(peer), "flow opened");
   bench.splice_status = STATUS_REFUSED;
   check(do_server_synack(peer, 0x12345678), "server handshake");
-  check(wait_server_frames(3), "RST to the server");
+  check(wait_server_frames(2), "RST to the server");
   check(wait_client_frames(2), "RST to the client");
-  if (bench.server_frames.size() >= 3)
-    check_frame(bench.server_frames[2].bytes, expected_rst_to_server(peer), "RST to the server");
+  bench.run(200);
+  check(bench.server_frames.size() == 2, "no ACK to the server for a refused insert");
+  if (bench.server_frames.size() >= 2)
+    check_frame(bench.server_frames[1].bytes, expected_rst_to_server(peer), "RST to the server");
   if (bench.client_frames.size() >= 2)
     check_frame(bench.client_frames[1].bytes, expected_rst_to_client(peer), "RST to the client");
   bench.run(100);
@@ -1082,7 +1090,7 @@ void run_hazard_scan(bool give_up) {
     // Bring the context to the timer deadline that the scan aims at
     uint32_t deadline = 9;
     if (give_up) {
-      const uint32_t steps[3] = {17, 33, 65};
+      const uint32_t steps[3] = {16, 32, 64};
       for (int retry = 0; retry < 3; retry++) {
         size_t frames = bench.server_frames.size();
         bench.advance_to_units(deadline);
@@ -1175,7 +1183,6 @@ void run_hazard_scan(bool give_up) {
 
 // A client ACK that opens a context and a server RST for the same flow a few cycles apart: the
 // RST compares its flow with the one the open has just written.
-constexpr int TABLE_CLIENT = 2, TABLE_SERVER_RST = 5;
 
 uint64_t update_cycle(uint64_t after, int op, int index) {
   for (auto &u : bench.updates)

@@ -48,8 +48,8 @@ plant update_bypass pending_table.sv \
   "    u_from_write <= u_op.valid && u_op.index == c_op.index;" \
   "    u_from_write <= 1'b0;"
 plant history_bypass pending_table.sv \
-  "    if (h2_write.valid && h2_write.index == c_op.index) begin" \
-  "    if (1'b0) begin"
+  "    c_match_second <= h1_write.valid && h1_write.index == r_op.index;" \
+  "    c_match_second <= 1'b0;"
 plant slot_counter_low_bits cookie_engine.sv \
   "    counter = slot_counter - 32'(slot_distance);" \
   "    counter = 32'(slot_bits);"
@@ -57,8 +57,8 @@ plant checksum_carry frame_builder.sv \
   "    return partial[15:0] + 16'(partial[16]);" \
   "    return partial[15:0];"
 plant retry_delay link_controller.sv \
-  "      2'd1: retry_deadline = now + FIRST_RETRY_UNITS * 12'd4 + 12'd1;" \
-  "      2'd1: retry_deadline = now + FIRST_RETRY_UNITS * 12'd2 + 12'd1;"
+  "      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd4;" \
+  "      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd2;"
 plant opened_flow_forward link_controller.sv \
   "      flow_equal = write_opened ? flow_as_opened : flow_as_read;" \
   "      flow_equal = flow_as_read;"
