@@ -1,4 +1,10 @@
-// Stub: SPI host bus, registers, counters and keys
+// Host registers, counters and key rotation behind the SPI slave
+//
+// The SPI slave turns each transaction into one register write or read. Plain registers answer
+// a read in the next cycle; the low word of a counter is answered when the counter bank has taken
+// its snapshot, a few cycles later and well within the dummy byte. A key commit is refused within
+// the hold-off after the previous commit, counted in ticks, so that cookies of both keys stay
+// checkable for their whole life.
 module host_interface
   import synproxy_pkg::*;
 #(
@@ -26,15 +32,218 @@ module host_interface
   input  logic [COUNTERS-1:0]      counter_events,
   input  logic [31:0]              status
 );
-  assign spi_miso = 1'b0;
-  assign irq_n = 1'b1;
-  assign link_config = '0;
-  assign tick_cycles = 32'(DEFAULT_TICK_CYCLES);
-  assign time_load = 1'b0;
-  assign time_load_value = '0;
-  assign slot_load = 1'b0;
-  assign slot_load_value = '0;
-  assign key_current = '0;
-  assign key_previous = '0;
-  assign key_id_current = 1'b0;
+
+  localparam int COUNTER_INDEX_W = $clog2(COUNTERS);
+  localparam int MINIMUM_TICK_CYCLES = 16;
+  localparam int HOLD_OFF_W = $clog2(KEY_HOLD_OFF_TICKS + 1);
+
+  localparam int IRQ_PLL_LOST = 0;
+  localparam int IRQ_COMMIT_REFUSED = 1;
+  localparam int IRQ_BITS = 2;
+
+  // Register bus from SPI
+  logic        write_valid, read_valid, read_done;
+  logic [15:0] address;
+  logic [31:0] write_data, read_data;
+
+  spi_slave spi (
+    .clk, .reset, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+    .write_valid, .read_valid, .address, .write_data, .read_done, .read_data
+  );
+
+  // Address decode
+  // Links sit at 0x0100 + 0x10 L, counters at 0x1000 + 2n (low word) and 0x1001 + 2n (high word).
+  logic                       link_hit, counter_hit;
+  logic [1:0]                 link;
+  logic [3:0]                 link_offset;
+  logic [COUNTER_INDEX_W-1:0] counter_index;
+
+  assign link_hit = address[15:6] == REG_LINK_BASE[15:6];
+  assign link = address[5:4];
+  assign link_offset = address[3:0];
+  assign counter_hit = address[15:12] == REG_COUNTER_BASE[15:12] && int'(address[11:1]) < COUNTERS;
+  assign counter_index = COUNTER_INDEX_W'(address[11:1]);
+
+  function automatic logic writes(input logic [15:0] register);
+    return write_valid && address == register;
+  endfunction
+
+  // General registers
+  logic [31:0]         scratch;
+  logic [IRQ_BITS-1:0] irq_status, irq_enable, irq_set;
+  logic [2:0]          pll_locked_previous;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scratch <= '0;
+      tick_cycles <= 32'(DEFAULT_TICK_CYCLES);
+      irq_enable <= '0;
+      time_load <= 1'b0;
+      slot_load <= 1'b0;
+    end else begin
+      if (writes(REG_SCRATCH))
+        scratch <= write_data;
+      if (writes(REG_TICK_CYCLES))
+        tick_cycles <= write_data < 32'(MINIMUM_TICK_CYCLES) ? 32'(MINIMUM_TICK_CYCLES) : write_data;
+      if (writes(REG_IRQ_ENABLE))
+        irq_enable <= write_data[IRQ_BITS-1:0];
+      time_load <= writes(REG_TIME_TICKS);
+      slot_load <= writes(REG_SLOT_COUNTER);
+    end
+    if (writes(REG_TIME_TICKS))
+      time_load_value <= write_data;
+    if (writes(REG_SLOT_COUNTER))
+      slot_load_value <= write_data;
+  end
+
+  // Interrupts
+  // A new event wins over a write that clears its bit in the same cycle.
+  logic commit_refused;
+
+  always_comb begin
+    irq_set = '0;
+    irq_set[IRQ_PLL_LOST] = (pll_locked_previous & ~status[2:0]) != '0;
+    irq_set[IRQ_COMMIT_REFUSED] = commit_refused;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      irq_status <= '0;
+      pll_locked_previous <= '0;
+      irq_n <= 1'b1;
+    end else begin
+      irq_status <= (irq_status & ~(writes(REG_IRQ_STATUS) ? write_data[IRQ_BITS-1:0] : '0)) | irq_set;
+      pll_locked_previous <= status[2:0];
+      irq_n <= (irq_status & irq_enable) == '0;
+    end
+  end
+
+  // Keys
+  logic [3:0][31:0]      key_staged;
+  logic                  committed, commit_allowed, last_commit_refused;
+  logic [HOLD_OFF_W-1:0] hold_off_ticks;
+
+  assign commit_allowed = !committed || hold_off_ticks == HOLD_OFF_W'(KEY_HOLD_OFF_TICKS);
+  assign commit_refused = writes(REG_KEY_COMMIT) && !commit_allowed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      key_staged <= '0;
+      key_current <= '0;
+      key_previous <= '0;
+      key_id_current <= 1'b0;
+      committed <= 1'b0;
+      last_commit_refused <= 1'b0;
+      hold_off_ticks <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++)
+        if (writes(REG_KEY_0 + 16'(k)))
+          key_staged[k] <= write_data;
+
+      if (tick && hold_off_ticks != HOLD_OFF_W'(KEY_HOLD_OFF_TICKS))
+        hold_off_ticks <= hold_off_ticks + 1'b1;
+
+      if (writes(REG_KEY_COMMIT)) begin
+        last_commit_refused <= !commit_allowed;
+        if (commit_allowed) begin
+          key_previous <= key_current;
+          key_current <= key_staged;
+          key_id_current <= !key_id_current;
+          committed <= 1'b1;
+          hold_off_ticks <= '0;
+        end
+      end
+    end
+  end
+
+  // Link configuration
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINKS; l++) begin
+      if (reset) begin
+        link_config[l].mss_table <= {16'd1460, 16'd1440, 16'd1220, 16'd536};
+        link_config[l].synack_window <= 16'd16384;
+        link_config[l].syn_window <= 16'd65535;
+        link_config[l].proxy_enable <= 1'b0;
+        link_config[l].cell_quota <= 14'd4096;
+        link_config[l].flow_cell_limit <= 4'd3;
+      end else if (write_valid && link_hit && link == 2'(l)) begin
+        case (link_offset)
+          LINK_MSS_01: link_config[l].mss_table[1:0] <= write_data;
+          LINK_MSS_23: link_config[l].mss_table[3:2] <= write_data;
+          LINK_WINDOW: {link_config[l].syn_window, link_config[l].synack_window} <= write_data;
+          LINK_POLICY: link_config[l].proxy_enable <= write_data[0];
+          LINK_HOLD_LIMITS: begin
+            link_config[l].cell_quota <= write_data[13:0];
+            link_config[l].flow_cell_limit <= write_data[19:16];
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  function automatic logic [31:0] link_register(input link_config_t config_word, input logic [3:0] offset);
+    case (offset)
+      LINK_MSS_01:      return config_word.mss_table[1:0];
+      LINK_MSS_23:      return config_word.mss_table[3:2];
+      LINK_WINDOW:      return {config_word.syn_window, config_word.synack_window};
+      LINK_POLICY:      return {31'd0, config_word.proxy_enable};
+      LINK_HOLD_LIMITS: return {12'd0, config_word.flow_cell_limit, 2'd0, config_word.cell_quota};
+      default:          return '0;
+    endcase
+  endfunction
+
+  // Counters
+  // The high word returns the upper bits of the last snapshot, whichever counter it came from.
+  logic        snapshot_valid;
+  logic [47:0] snapshot;
+  logic [15:0] snapshot_high;
+
+  counter_bank #(.COUNT(COUNTERS), .WIDTH(48)) counters (
+    .clk, .reset, .events(counter_events),
+    .read_valid(read_valid && counter_hit && !address[0]), .read_index(counter_index),
+    .snapshot_valid, .snapshot
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      snapshot_high <= '0;
+    else if (snapshot_valid)
+      snapshot_high <= snapshot[47:32];
+  end
+
+  // Read data
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_done <= 1'b0;
+    else
+      read_done <= (read_valid && !(counter_hit && !address[0])) || snapshot_valid;
+
+    if (snapshot_valid)
+      read_data <= snapshot[31:0];
+    else if (counter_hit)
+      read_data <= {16'd0, snapshot_high};
+    else if (link_hit)
+      read_data <= link_register(link_config[link], link_offset);
+    else begin
+      case (address)
+        REG_ID:           read_data <= ID_VALUE;
+        REG_VERSION:      read_data <= {15'd0, IPV6_ENABLE, 16'd1};
+        REG_STATUS:       read_data <= status;
+        REG_TICK_CYCLES:  read_data <= tick_cycles;
+        REG_SCRATCH:      read_data <= scratch;
+        REG_IRQ_STATUS:   read_data <= 32'(irq_status);
+        REG_IRQ_ENABLE:   read_data <= 32'(irq_enable);
+        REG_KEY_0:        read_data <= key_staged[0];
+        REG_KEY_0 + 16'd1: read_data <= key_staged[1];
+        REG_KEY_0 + 16'd2: read_data <= key_staged[2];
+        REG_KEY_0 + 16'd3: read_data <= key_staged[3];
+        REG_KEY_STATUS:   read_data <= {29'd0, commit_allowed, last_commit_refused, key_id_current};
+        REG_TIME_TICKS:   read_data <= time_ticks;
+        REG_SLOT_COUNTER: read_data <= slot_counter;
+        default:          read_data <= '0;
+      endcase
+    end
+  end
+
 endmodule
