@@ -481,8 +481,10 @@ Pending contexts
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(337,327) in the dual-stack variant. The
-side RAM word has even parity over its 44 data bits. A context or side word that fails its check
-reads as all zero, a free context.
+side RAM word has even parity over its 44 data bits. A context read with a single-bit error is
+corrected and written back, and its operation is issued again on the corrected value. A context
+with an uncorrectable error, or a side word with a parity error, reads as all zero, a free
+context.
 
 =========  =============  ==============  ===================================================
 IPv4 bits  Dual bits      Field           Meaning
@@ -557,9 +559,10 @@ Server segments
 A server SYN-ACK that matches a context in SYN-SENT with ack = client ISN + 1 is checked in the
 pipeline, the cookie is recomputed from the context, and the pipeline then commits
 Δ = server ISN − cookie ISN in place of the client ISN and moves the context to ESTABLISHING. The
-flow is inserted with Δ, and an ACK is sent to the server. The context is freed when the insert
-is answered. A refused insert, or one answered with an error, sends an RST to the server and one
-to the client instead. A link has one insert outstanding at a time, and a further SYN-ACK waits.
+flow is inserted with Δ. When the insert is answered, the context is freed and an ACK is sent to
+the server. A refused insert, or one answered with an error, sends an RST to the server and one
+to the client instead of the ACK. A link has one insert outstanding at a time, and a further
+SYN-ACK waits.
 A SYN-ACK with another ack, without a context, or whose context changed between check and commit
 is dropped and counted.
 
@@ -829,7 +832,8 @@ serves one hash for each SYN or missed ACK on the client port and one for each s
 that matches a context, at most 2 × 1.488 M = 2.98 M hashes a second. At 25 cycles a hash that is
 74.4 M cycles a second, 83 % of the engine. The engine is also shared with the recomputation for
 RSTs to the client, which comes only with a give-up or a server RST. A SYN flood at line rate uses
-half of it. In the dual-stack variant the 48-byte message takes seven blocks, 37 cycles a hash,
+41 % of it, or 49.6 % at the plan's 30 cycles a hash, which the run record *SYN floods and
+valid-ACK floods on one link* assumes. In the dual-stack variant the 48-byte message takes seven blocks, 37 cycles a hash,
 and minimum IPv6 frames (78 bytes, 784 ns) give 2.55 M hashes a second, 94.4 M cycles, more than
 one engine has. The dual-stack link controller therefore needs two hash cores, which are not
 built.
@@ -950,7 +954,9 @@ The plan counted three EBR for the neighbour table, but its 113-bit entry needs 
 RAM 5, neighbour table 3 and splice engine 1. The built total of 166 counts the two planned units
 at their planned figures. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
-16 of the IPv4 contexts.
+16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
+RAM 2, neighbour table 4 and frame builders 2. The lookup engine also maps the multiplication in
+its update cap to two MULT18X18D blocks, where the requirements expect no multipliers.
 
 Figures that differ
 ~~~~~~~~~~~~~~~~~~~
@@ -1009,4 +1015,6 @@ these places:
 * ``splice_rewrite`` leaves a segment untouched when Δ is zero, so a checksum field of 0xFFFF is
   not turned into 0x0000;
 * the egress drop threshold and the shortened-gap threshold are one 128-word level, above the
-  1.8 µs latency slack, and FIN and RST segments wait for their end before they are forwarded.
+  1.8 µs latency slack, and FIN and RST segments wait for their end before they are forwarded;
+* ``splice_lookup`` multiplies the charge of its update cap, which synthesis maps to two
+  MULT18X18D blocks.
