@@ -155,7 +155,7 @@ Review of the plan
      - A 2,048 × 36 side RAM needs 4 EBR, not 2, so the plan's block RAM count was low.
      - medium
      - Recounted at 178 of 208 with the 2,048 × 45 side RAM and the neighbour table. Synthesis
-       gives 166 with the two unbuilt units at their planned counts, and shows that the
+       gives 167 with the hold-buffer manager at its planned count, and shows that the
        neighbour table needs 4 EBR, not 3.
      - checked
      - out-of-context synthesis of each unit, in the specification's block RAM table
@@ -166,15 +166,16 @@ Review of the plan
      - SCK at most 10 MHz, MISO launched from the detected rising edge, and one dummy byte before
        read data.
      - built
-     - testbench case ``host_registers``; planned: SPI host model at 10 MHz with the worst
-       sampling phase
+     - host interface unit test, with the SPI host at 10 MHz and SCK edges just after and just
+       before core edges; testbench case ``host_registers``
    * - R16
      - A key hold-off of 136 s is shorter than 128 s of cookie validity plus the 15 s pending
        life, so a late server SYN-ACK is checked against a key that has gone.
      - medium
      - Hold-off of 150 s.
      - built
-     - testbench case ``key_rotation``
+     - host interface unit test, a refused and an accepted commit at the hold-off boundary;
+       testbench case ``key_rotation``
 
 Second reading of the plan
 --------------------------

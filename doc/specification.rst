@@ -65,7 +65,7 @@ given in the clock and reset plan.
    * - Host interface and counters
      - 1
      - ``core``
-     - counter RAM
+     - counter RAM, 200 × 56, and an LFSR position table
    * - Link monitor and PHY management (not built)
      - 1
      - ``core``
@@ -672,8 +672,7 @@ Timer                                   Value              Status
 ======================================  =================  ============================================
 Cookie slot                             64,000 ticks       built; a cookie is accepted for up to two
                                                            slots, 128 s
-Key commit hold-off                     150,000 ticks      intended in the host interface, which is
-                                                           being built
+Key commit hold-off                     150,000 ticks      built
 First SYN retransmission                1,000 ticks        built, deadline as above
 Second SYN retransmission               2,000 ticks        built (the RTL takes 2,125, see the last
                                                            section)
@@ -945,14 +944,15 @@ Splice lookup engine                   1      8           0            queues, s
                                                                        RAM and flip-flops
 Hold-buffer manager                    1      16          planned 16   cell link RAM 16K × 14
 SRAM controller                        2      4           0            FIFOs in LUT RAM
-Host interface and counters            1      2           planned 2    counter RAM
-Total                                         178         166
+Host interface and counters            1      2           3            counter RAM 2, LFSR
+                                                                       position table 1
+Total                                         178         167
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
-RAM 5, neighbour table 3 and splice engine 1. The built total of 166 counts the two planned units
-at their planned figures. The requirements estimated 146. In the dual-stack variant a context is
+RAM 5, neighbour table 3 and splice engine 1. The built total of 167 counts the hold-buffer
+manager at its planned figure. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
 RAM 2, neighbour table 4 and frame builders 2. The lookup engine also maps the multiplication in
@@ -995,8 +995,7 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the hold-buffer manager and replay, aging, the link monitor and MDIO,
-the host interface registers (being built), the ICMP rule, the IPv6 parser walk, the dual-stack
+These parts are not built: the hold-buffer manager and replay, aging, the link monitor and MDIO, the ICMP rule, the IPv6 parser walk, the dual-stack
 five-word entries in the lookup engine, the IPv6 frames and second hash core of the dual-stack
 link controller, and everything marked for release 2. The RTL differs from the rules above in
 these places:
