@@ -81,7 +81,14 @@ Bench::Bench(const Options& options) : options_(options) {
   }
   sram_[0] = std::make_unique<ZbtSram>("splice SRAM", 72, false, false);
   sram_[1] = std::make_unique<ZbtSram>("hold SRAM", 36, true, true);
-  for (auto& bank : sram_) bank->on_error = [this](const std::string& text) { fail("SRAM pins", text); };
+  for (auto& bank : sram_) {
+    bank->on_error = [this](const std::string& text) { fail("SRAM pins", text); };
+    bank->trace = options.trace_sram;
+    ZbtSram::Timing timing;
+    if (options.sram_clock_to_output) timing.clock_to_output = options.sram_clock_to_output;
+    if (options.sram_output_hold) timing.output_hold = options.sram_output_hold;
+    bank->set_timing(timing);
+  }
 
   top_->clk25_left = top_->clk25_right = top_->clk25_top = 0;
   top_->system_reset_n = 0;
@@ -370,7 +377,8 @@ void Bench::power_up() {
   check(version == 1, "host interface", "VERSION reads " + std::to_string(version) + " in the IPv4 variant");
 
   // Every PHY's receive clock is reported present before traffic starts.
-  Time limit = now_ + 500 * US;
+  // The clock checks need two windows of 16,384 core cycles after the RX clocks start.
+  Time limit = now_ + 1 * MS;
   uint32_t status = 0;
   while (((status = read_register(reg::STATUS)) >> 8 & 0xFF) != 0xFF || (status & 7) != 7) {
     if (now_ > limit) {
@@ -496,6 +504,8 @@ uint8_t Bench::phy_reset_n() const { return top_->phy_reset_n; }
 uint8_t Bench::tx_enable_pins() const { return top_->rgmii_tx_ctl; }
 
 uint8_t Bench::led_pins() const { return top_->led_n; }
+
+bool Bench::irq_pin() const { return top_->host_irq_n; }
 
 // Model
 
@@ -998,7 +1008,7 @@ void Bench::finish() {
 void Bench::fail(const std::string& category, const std::string& detail) {
   ++failures_;
   int seen = ++failure_counts_[category];
-  if (seen <= 6 && !detail.empty())
+  if ((seen <= 6 || category == "counter") && !detail.empty())
     printf("[%10.3f us] FAIL %s: %s\n", to_us(now_), category.c_str(), detail.c_str());
   else if (seen == 7)
     printf("[%10.3f us] FAIL %s: further failures of this kind are counted only\n", to_us(now_), category.c_str());

@@ -86,7 +86,10 @@ struct Options {
   Time time_limit = 20 * MS;
   std::string trace_file;
   bool verbose = false;
-  bool without_host = false;  // bring-up only: no SPI, reset defaults, no counter comparison
+  bool without_host = false;
+  bool trace_sram = false;    // print every SRAM access
+  Time sram_clock_to_output = 0;  // SRAM output timing, the model's defaults when zero
+  Time sram_output_hold = 0;  // bring-up only: no SPI, reset defaults, no counter comparison
 };
 
 struct SendOptions {
@@ -202,6 +205,7 @@ class Bench {
   uint8_t phy_reset_n() const;
   uint8_t tx_enable_pins() const;
   uint8_t led_pins() const;
+  bool irq_pin() const;
 
   // Checks
   void fail(const std::string& category, const std::string& detail);

@@ -29,6 +29,11 @@ int main(int argc, char** argv) {
       options.plant_corruption = true;
     } else if (argument == "--without-host") {
       options.without_host = true;
+    } else if (argument == "--sram-timing-ps" && i + 2 < argc) {
+      options.sram_clock_to_output = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
+      options.sram_output_hold = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
+    } else if (argument == "--trace-sram") {
+      options.trace_sram = true;
     } else if (argument == "--verbose") {
       options.verbose = true;
     } else {

@@ -59,6 +59,9 @@ void ZbtSram::observe(Time now, const SramPins& pins, const SramPins& before) {
     }
     memory_[data_slot.address] = value;
     ++writes;
+    if (trace && writes > 131072)
+      printf("[%10.3f us] %s write %06x = %02llx%016llx\n", to_us(now), name_.c_str(), data_slot.address,
+             (unsigned long long)value.high, (unsigned long long)value.low);
   } else if (data_slot.operation == Operation::Read) {
     if (controller_driving) {
       ++contentions;
@@ -98,6 +101,9 @@ void ZbtSram::observe(Time now, const SramPins& pins, const SramPins& before) {
   if (out_slot.operation == Operation::Read) {
     ++reads;
     pending_data_ = peek(out_slot.address);
+    if (trace)
+      printf("[%10.3f us] %s read %06x = %02llx%016llx\n", to_us(now), name_.c_str(), out_slot.address,
+             (unsigned long long)pending_data_.high, (unsigned long long)pending_data_.low);
     pending_read_ = true;
     invalid_at_ = now + timing_.output_hold;
     valid_at_ = now + timing_.clock_to_output;

@@ -38,6 +38,7 @@ class ZbtSram {
   };
 
   ZbtSram(const std::string& name, int width, bool byte_writes, bool output_enable);
+  void set_timing(const Timing& timing) { timing_ = timing; }
 
   // Called after every evaluation with the pins now and as they were before it
   void observe(Time now, const SramPins& pins, const SramPins& before);
@@ -52,6 +53,7 @@ class ZbtSram {
   Word floating() const;
 
   std::function<void(const std::string&)> on_error;
+  bool trace = false;  // print every access
   bool in_reset_window = false;  // controller reset: protocol errors are counted, not failed
 
   uint64_t reads = 0;

@@ -45,4 +45,36 @@ TB_CASE(host_registers, 2.0, "Registers over SPI: identification, read-back, aba
 
   bench.write_register(reg::SLOT_COUNTER, 7);
   bench.check(bench.read_register(reg::SLOT_COUNTER) == 7, "host interface", "SLOT_COUNTER load");
+
+  // Unused addresses read 0 and ignore writes; read-only registers ignore writes
+  for (uint16_t address : {uint16_t(0x0008), uint16_t(0x00FF), reg::link(2, 0x5), uint16_t(0x1000 + 2 * 200)}) {
+    bench.write_register(address, 0xFFFFFFFF);
+    bench.check(bench.read_register(address) == 0, "host interface",
+                "unused address " + std::to_string(address) + " does not read 0");
+  }
+  bench.write_register(reg::ID, 0);
+  bench.check(bench.read_register(reg::ID) == reg::ID_VALUE, "host interface", "a write changed ID");
+
+  // The staged key reads back; TICK_CYCLES stores at least 16
+  bench.write_register(uint16_t(reg::KEY_0 + 2), 0x600DF00D);
+  bench.check(bench.read_register(uint16_t(reg::KEY_0 + 2)) == 0x600DF00D, "host interface", "KEY_2 read-back");
+  bench.write_register(reg::TICK_CYCLES, 5);
+  bench.check(bench.read_register(reg::TICK_CYCLES) == 16, "host interface", "TICK_CYCLES below 16 not stored as 16");
+  bench.write_register(reg::TICK_CYCLES, 32);
+
+  // A refused commit sets IRQ_STATUS bit 1, which drives host_irq_n low only when enabled
+  bench.check(bench.irq_pin(), "host interface", "host_irq_n low before any interrupt");
+  bench.write_register(reg::KEY_COMMIT, 1);
+  uint32_t key_status = bench.read_register(reg::KEY_STATUS);
+  bench.check(key_status == bench.model_register(reg::KEY_STATUS), "host interface",
+              "KEY_STATUS after a refused commit reads " + std::to_string(key_status));
+  bench.check(bench.read_register(reg::IRQ_STATUS) == 2, "host interface", "IRQ_STATUS after a refused commit");
+  bench.check(bench.irq_pin(), "host interface", "host_irq_n low with the interrupt masked");
+  bench.write_register(reg::IRQ_ENABLE, 2);
+  bench.run_for(1 * US);
+  bench.check(!bench.irq_pin(), "host interface", "host_irq_n high with the interrupt enabled");
+  bench.write_register(reg::IRQ_STATUS, 2);
+  bench.run_for(1 * US);
+  bench.check(bench.irq_pin(), "host interface", "host_irq_n still low after IRQ_STATUS was cleared");
+  bench.check(bench.read_register(reg::IRQ_STATUS) == 0, "host interface", "IRQ_STATUS not cleared by a one");
 }
