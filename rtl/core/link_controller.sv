@@ -599,7 +599,7 @@ module link_controller
     .read_entry(action_neighbour)
   );
 
-  // Frames from actions
+  // Frame requests
   logic action_sends_client, client_fsm_frame, client_frame_valid;
 
   always_comb begin
