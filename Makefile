@@ -77,7 +77,7 @@ pnr: $(NETLIST)
 	python3 flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log --crossings doc/clocks.rst
 	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/synproxy.bit
 
-pnr-seeds:
+pnr-seeds: $(NETLIST)
 	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-$(VARIANT)-seed$$seed.out 2>&1 & done; wait
 
 # Unit timing out of context

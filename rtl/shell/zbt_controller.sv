@@ -11,7 +11,8 @@ module zbt_controller
 #(
   parameter int DATA_W = 72,
   parameter int REQUEST_DEPTH_LOG2 = 4,
-  parameter int RESPONSE_DEPTH_LOG2 = 4
+  parameter int RESPONSE_DEPTH_LOG2 = 4,
+  parameter int CLOCK_OUTPUTS = 1
 ) (
   input  logic                     sram_clk,
   input  logic                     sram_capture_clk,
@@ -31,7 +32,7 @@ module zbt_controller
   output logic                     sram_we_n,
   output logic                     sram_oe_n,
   output logic                     sram_adv_ld,
-  output logic                     sram_clk_out
+  output logic [CLOCK_OUTPUTS-1:0] sram_clk_out
 );
 
   localparam int REQUEST_W = 2 + SPLICE_ADDR_W + 2 * DATA_W;
@@ -288,8 +289,11 @@ module zbt_controller
   // The clock leaves inverted through an output DDR register, which gives it the same I/O path as
   // the registered outputs. Its rising edge reaches the SRAM half a cycle after the outputs change,
   // in the middle of the address, control and write data eye.
-  ODDRX1F clock_output (
-    .D0(1'b0), .D1(1'b1), .SCLK(sram_clk), .RST(1'b0), .Q(sram_clk_out)
-  );
+  // One output register a device, since an ODDRX1F drives a single pad.
+  for (genvar i = 0; i < CLOCK_OUTPUTS; i++) begin : g_clock_output
+    ODDRX1F clock_output (
+      .D0(1'b0), .D1(1'b1), .SCLK(sram_clk), .RST(1'b0), .Q(sram_clk_out[i])
+    );
+  end
 
 endmodule

@@ -114,9 +114,8 @@ module synproxy_top
   logic            splice_sram_in_reset;
   logic [3:0]      splice_unused_bw_n;
   logic            splice_unused_oe_n;
-  logic            splice_clock_out;
 
-  zbt_controller #(.DATA_W(72)) splice_memory (
+  zbt_controller #(.DATA_W(72), .CLOCK_OUTPUTS(2)) splice_memory (
     .sram_clk, .sram_capture_clk, .sram_reset,
     .core_clk, .core_reset,
     .request_valid(splice_request_valid), .request_ready(splice_request_ready), .request(splice_request),
@@ -124,11 +123,8 @@ module synproxy_top
     .sram_in_reset(splice_sram_in_reset),
     .sram_address(splice_sram_address), .sram_dq(splice_sram_dq),
     .sram_bw_n(splice_unused_bw_n), .sram_ce_n(splice_sram_ce_n), .sram_we_n(splice_sram_we_n),
-    .sram_oe_n(splice_unused_oe_n), .sram_adv_ld(splice_sram_adv_ld), .sram_clk_out(splice_clock_out)
+    .sram_oe_n(splice_unused_oe_n), .sram_adv_ld(splice_sram_adv_ld), .sram_clk_out(splice_sram_clk)
   );
-
-  // Both devices of the pair get their own forwarded clock from one source.
-  assign splice_sram_clk = {2{splice_clock_out}};
 
   // Hold SRAM
   // The hold manager is not built yet, so the hold bank stays idle.
