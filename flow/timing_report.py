@@ -68,6 +68,10 @@ def main():
             source, destination = domain(path["from"]), domain(path["to"])
             if source == destination:
                 continue
+            # Paths from or to a pin or an asynchronous reset are not crossings.
+            if "<async>" in (source, destination):
+                print(f"asynchronous path {source} -> {destination}, not a clock crossing")
+                continue
             delay = sum(step["delay"] for step in path["path"])
             key = next((k for k in bounds if re.fullmatch(k[0].replace("*", r"\d"), source)
                         and re.fullmatch(k[1].replace("*", r"\d"), destination)), None)
