@@ -60,14 +60,24 @@ module secded_72_64 #(
     assign stage_data = decode_word[63:0];
   end
 
+  // Syndromes of one flipped bit: a data column or a single check bit
+  function automatic logic [255:0] single_table();
+    logic [255:0] table_bits = '0;
+    for (int i = 0; i < 64; i++) table_bits[COLUMNS[8 * i +: 8]] = 1'b1;
+    for (int j = 0; j < 8; j++) table_bits[1 << j] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [255:0] SINGLE = single_table();
+
   logic [63:0] flip;
   logic single;
 
   always_comb begin
     for (int i = 0; i < 64; i++) flip[i] = stage_syndrome == COLUMNS[8 * i +: 8];
-    single = |flip || $countones(stage_syndrome) == 1;
+    single = SINGLE[stage_syndrome];
     decode_data = stage_data ^ flip;
-    decode_corrected = stage_syndrome != '0 && single;
+    decode_corrected = single;
     decode_uncorrectable = stage_syndrome != '0 && !single;
   end
 

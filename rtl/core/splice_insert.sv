@@ -3,9 +3,10 @@
 // The engine searches for the tuple first and hands over either the way that already holds it
 // (its offset is overwritten and its close and age bits cleared) or a miss. A miss is placed by
 // the specification's rules in order: a free way of the first bucket, of the second, one
-// relocation of a resident to its own alternate bucket, the stash, or refusal. A relocation target
-// is reserved through the engine's admission stage before its header is read, so the header
-// cannot change before it is written.
+// relocation step, two relocation steps, the stash, or refusal. Every further bucket that a
+// relocation reads (the middle bucket m, and the destination d of the second step) is reserved
+// through the engine's admission stage before its header is read, so it cannot change before it
+// is written.
 module splice_insert
   import synproxy_pkg::*;
 #(
@@ -41,13 +42,16 @@ module splice_insert
   input  logic [KEY_W-1:0]          key,
   input  logic [31:0]               offset,
 
-  // Relocation target
+  // Reservations: A holds the middle bucket, B the destination of a second step
   output logic                      reserve_request,
-  output logic                      reserve_active,
   output logic [BUCKET_BITS-1:0]    reserve_bucket,
   input  logic                      reserve_granted,
+  output logic                      reserve_a_active,
+  output logic [BUCKET_BITS-1:0]    reserve_a_bucket,
+  output logic                      reserve_b_active,
+  output logic [BUCKET_BITS-1:0]    reserve_b_bucket,
 
-  // SRAM requests
+  // SRAM requests; a first write names every bucket the insert will write
   output logic                      issue_valid,
   output logic                      issue_write,
   output logic                      issue_pair,
@@ -55,9 +59,10 @@ module splice_insert
   output logic [127:0]              issue_data,
   output logic                      issue_first,
   output logic                      issue_last,
-  output logic                      issue_other_valid,
-  output logic [BUCKET_BITS-1:0]    issue_bucket,
-  output logic [BUCKET_BITS-1:0]    issue_other_bucket,
+  output logic [2:0]                issue_buckets,
+  output logic [BUCKET_BITS-1:0]    issue_bucket_0,
+  output logic [BUCKET_BITS-1:0]    issue_bucket_1,
+  output logic [BUCKET_BITS-1:0]    issue_bucket_2,
   input  logic                      issue_taken,
   input  logic                      written,
 
@@ -78,6 +83,7 @@ module splice_insert
   // Result
   output logic                      done,
   output splice_status_t            done_status,
+  output logic [31:0]               done_offset,
   output logic                      relocated,
   output logic                      stashed
 );
@@ -85,19 +91,29 @@ module splice_insert
   typedef enum logic [4:0] {
     INSERT_IDLE,
     INSERT_KEY,
+    INSERT_OVERWRITE,
+    INSERT_OVERWRITE_HEADER,
     INSERT_SECOND_HEADER,
     INSERT_SECOND_WAIT,
     INSERT_DECIDE,
-    INSERT_OVERWRITE,
-    INSERT_OVERWRITE_HEADER,
     INSERT_CANDIDATE,
-    INSERT_RESERVE,
-    INSERT_TARGET_HEADER,
-    INSERT_TARGET_WAIT,
-    INSERT_MOVED_READ,
-    INSERT_MOVED_WAIT,
-    INSERT_MOVE_ENTRY,
-    INSERT_MOVE_HEADER,
+    INSERT_CANDIDATE_CHECK,
+    INSERT_RESERVE_MIDDLE,
+    INSERT_MIDDLE_HEADER,
+    INSERT_MIDDLE_WAIT,
+    INSERT_ONWARD,
+    INSERT_ONWARD_CHECK,
+    INSERT_RESERVE_DESTINATION,
+    INSERT_DESTINATION_HEADER,
+    INSERT_DESTINATION_WAIT,
+    INSERT_ONWARD_READ,
+    INSERT_ONWARD_READ_WAIT,
+    INSERT_RESIDENT_READ,
+    INSERT_RESIDENT_READ_WAIT,
+    INSERT_MOVE_ONWARD_ENTRY,
+    INSERT_MOVE_ONWARD_HEADER,
+    INSERT_MOVE_RESIDENT_ENTRY,
+    INSERT_MOVE_RESIDENT_HEADER,
     INSERT_PLACE_ENTRY,
     INSERT_PLACE_HEADER,
     INSERT_WRITTEN,
@@ -116,8 +132,11 @@ module splice_insert
 
   function automatic logic [2:0] lowest_free(input logic [63:0] word);
     logic [2:0] way = 3'd0;
-    for (int w = WAYS - 1; w >= 0; w--)
-      if (!word[12 * w + 11]) way = 3'(w);
+    logic below = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      way |= !word[12 * w + 11] && !below ? 3'(w) : 3'd0;
+      below = below || !word[12 * w + 11];
+    end
     return way;
   endfunction
 
@@ -131,150 +150,190 @@ module splice_insert
   function automatic logic [63:0] with_field(input logic [63:0] word, input logic [2:0] way,
                                              input logic [11:0] field);
     logic [63:0] result = word;
-    result[12 * way +: 12] = field;
+    for (int w = 0; w < WAYS; w++)
+      if (way == 3'(w)) result[12 * w +: 12] = field;
     return result;
   endfunction
 
-  function automatic logic [SPLICE_ADDR_W-1:0] word_address(input logic [BUCKET_BITS-1:0] bucket,
-                                                            input logic [WORD_BITS-1:0] word);
-    return {bucket, word};
+  function automatic logic [11:0] field_of(input logic [63:0] word, input logic [2:0] way);
+    logic [11:0] field = '0;
+    for (int w = 0; w < WAYS; w++)
+      field |= way == 3'(w) ? word[12 * w +: 12] : '0;
+    return field;
   endfunction
 
-  // Headers of both buckets
-  logic [63:0] first_header, second_header;
-  logic second_header_valid;
+  // Address of beat b of the entry in a way, or of the last entry word
+  function automatic logic [SPLICE_ADDR_W-1:0] entry_address(input logic [BUCKET_BITS-1:0] bucket,
+                                                             input logic [2:0] way, input int word);
+    logic [WORD_BITS-1:0] position = '0;
+    for (int w = 0; w < WAYS; w++)
+      position |= way == 3'(w) ? WORD_BITS'(1 + ENTRY_WORDS * w + word) : '0;
+    return {bucket, position};
+  endfunction
+
+  function automatic logic [SPLICE_ADDR_W-1:0] header_address(input logic [BUCKET_BITS-1:0] bucket);
+    return {bucket, WORD_BITS'(0)};
+  endfunction
 
   // Request
   logic [BUCKET_BITS-1:0] first, second;
   logic [TAG_W-1:0] new_tag;
   logic [ENTRY_W-1:0] new_entry;
-  logic found;
-  logic found_second;
+  logic found, found_second;
   logic [2:0] found_way;
 
-  // Placement
-  logic target_second;           // bucket of the new flow's way
+  // Headers of both buckets
+  logic [63:0] first_header, second_header;
+  logic second_header_valid;
+
+  // Placement: the new flow takes way target_way of bucket target (the way that resident r
+  // leaves when it moves). The middle bucket m takes r, and in a second step the resident q of
+  // its way onward moves on to the destination d.
+  logic target_second;
   logic [2:0] target_way;
-  logic [3:0] candidate;         // residents of the first bucket, then of the second
-  logic [BUCKET_BITS-1:0] destination;
-  logic [63:0] destination_header;
-  logic [2:0] destination_way;
-  logic [ENTRY_W-1:0] moved_entry;
+  logic [3:0] candidate;
+  logic deep;
+  logic [BUCKET_BITS-1:0] middle, destination;
+  logic [63:0] middle_header, destination_header;
+  logic [2:0] middle_way, onward, destination_way;
+  logic [ENTRY_W-1:0] resident_entry, onward_entry;
   logic [$clog2(ENTRY_BEATS + 1)-1:0] beat;
-  logic moving;
   logic relocated_pending;
 
   logic [BUCKET_BITS-1:0] target_bucket;
   logic [63:0] target_header;
+  logic [11:0] resident_field, onward_field;
   logic [BUCKET_BITS-1:0] candidate_bucket;
   logic [63:0] candidate_header;
   logic [2:0] candidate_way;
-  logic [TAG_W-1:0] candidate_tag;
-  logic [BUCKET_BITS-1:0] candidate_destination;
 
   assign target_bucket = target_second ? second : first;
   assign target_header = target_second ? second_header : first_header;
+  assign resident_field = field_of(target_header, target_way);
+  assign onward_field = field_of(middle_header, onward);
   assign candidate_bucket = candidate < 4'd5 ? first : second;
   assign candidate_header = candidate < 4'd5 ? first_header : second_header;
   assign candidate_way = candidate < 4'd5 ? candidate[2:0] : 3'(candidate - 4'd5);
-  assign candidate_tag = candidate_header[12 * candidate_way + 4 +: TAG_W];
-  assign candidate_destination = alternate(candidate_bucket, candidate_tag);
 
-  // Entry words, most significant first
-  function automatic logic [63:0] entry_word(input logic [ENTRY_W-1:0] entry, input int word);
-    return entry[ENTRY_W - 64 * word - 1 -: 64];
-  endfunction
-
+  // Entry beats: a beat carries words 2b and 2b + 1, most significant word first
   logic [ENTRY_W-1:0] beat_source;
   logic [63:0] beat_word0, beat_word1;
-  assign beat_source = moving ? moved_entry : new_entry;
-  assign beat_word0 = entry_word(beat_source, 2 * int'(beat));
-  assign beat_word1 = 2 * int'(beat) + 1 < ENTRY_WORDS ? entry_word(beat_source, 2 * int'(beat) + 1) : 64'd0;
+  logic beat_pair;
+  logic last_beat;
+
+  always_comb begin
+    unique case (state)
+      INSERT_MOVE_ONWARD_ENTRY: beat_source = onward_entry;
+      INSERT_MOVE_RESIDENT_ENTRY: beat_source = resident_entry;
+      default: beat_source = new_entry;
+    endcase
+    beat_word0 = '0;
+    beat_word1 = '0;
+    beat_pair = 1'b0;
+    for (int b = 0; b < ENTRY_BEATS; b++) begin
+      if (int'(beat) == b) begin
+        beat_word0 = beat_source[ENTRY_W - 128 * b - 1 -: 64];
+        if (2 * b + 1 < ENTRY_WORDS) begin
+          beat_word1 = beat_source[ENTRY_W - 128 * b - 65 -: 64];
+          beat_pair = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign last_beat = int'(beat) == ENTRY_BEATS - 1;
 
   // Requests
   always_comb begin
-    issue_valid = 1'b0;
-    issue_write = 1'b0;
-    issue_pair = 1'b0;
+    issue_valid = 1'b1;
+    issue_write = 1'b1;
+    issue_pair = beat_pair;
     issue_address = '0;
-    issue_data = '0;
+    issue_data = {beat_word1, beat_word0};
     issue_first = 1'b0;
     issue_last = 1'b0;
-    issue_other_valid = 1'b0;
-    issue_bucket = target_bucket;
-    issue_other_bucket = target_bucket;
+    issue_buckets = 3'b001;
+    issue_bucket_0 = target_bucket;
+    issue_bucket_1 = middle;
+    issue_bucket_2 = destination;
     unique case (state)
       INSERT_SECOND_HEADER: begin
-        issue_valid = 1'b1;
-        issue_address = word_address(second, WORD_BITS'(0));
-        issue_bucket = second;
+        issue_write = 1'b0;
+        issue_pair = 1'b0;
+        issue_address = header_address(second);
       end
       INSERT_OVERWRITE: begin
-        issue_valid = 1'b1;
-        issue_write = 1'b1;
-        issue_address = word_address(target_bucket, WORD_BITS'(1 + ENTRY_WORDS * int'(target_way) + ENTRY_WORDS - 1));
-        issue_data = {64'd0, entry_word(new_entry, ENTRY_WORDS - 1)};
+        issue_pair = 1'b0;
+        issue_address = entry_address(target_bucket, target_way, ENTRY_WORDS - 1);
+        issue_data = {64'd0, new_entry[63:0]};
         issue_first = 1'b1;
-        issue_last = target_header[12 * target_way +: 4] == 4'd0;
+        issue_last = resident_field[3:0] == 4'd0;
       end
       INSERT_OVERWRITE_HEADER: begin
-        issue_valid = 1'b1;
-        issue_write = 1'b1;
-        issue_address = word_address(target_bucket, WORD_BITS'(0));
+        issue_pair = 1'b0;
+        issue_address = header_address(target_bucket);
         issue_data = {64'd0, with_field(target_header, target_way, {1'b1, new_tag, 4'd0})};
         issue_last = 1'b1;
       end
-      INSERT_TARGET_HEADER: begin
-        issue_valid = 1'b1;
-        issue_address = word_address(destination, WORD_BITS'(0));
-        issue_bucket = destination;
+      INSERT_MIDDLE_HEADER: begin
+        issue_write = 1'b0;
+        issue_pair = 1'b0;
+        issue_address = header_address(middle);
       end
-      INSERT_MOVED_READ: begin
-        issue_valid = 1'b1;
-        issue_pair = 2 * int'(beat) + 1 < ENTRY_WORDS;
-        issue_address = word_address(target_bucket, WORD_BITS'(1 + ENTRY_WORDS * int'(target_way) + 2 * int'(beat)));
+      INSERT_DESTINATION_HEADER: begin
+        issue_write = 1'b0;
+        issue_pair = 1'b0;
+        issue_address = header_address(destination);
       end
-      INSERT_MOVE_ENTRY: begin
-        issue_valid = 1'b1;
-        issue_write = 1'b1;
-        issue_pair = 2 * int'(beat) + 1 < ENTRY_WORDS;
-        issue_address = word_address(destination, WORD_BITS'(1 + ENTRY_WORDS * int'(destination_way) + 2 * int'(beat)));
-        issue_data = {beat_word1, beat_word0};
+      INSERT_ONWARD_READ: begin
+        issue_write = 1'b0;
+        issue_address = entry_address(middle, onward, 2 * int'(beat));
+      end
+      INSERT_RESIDENT_READ: begin
+        issue_write = 1'b0;
+        issue_address = entry_address(target_bucket, target_way, 2 * int'(beat));
+      end
+      INSERT_MOVE_ONWARD_ENTRY: begin
+        issue_address = entry_address(destination, destination_way, 2 * int'(beat));
         issue_first = beat == '0;
-        issue_bucket = destination;
-        issue_other_valid = 1'b1;
+        issue_buckets = 3'b111;
       end
-      INSERT_MOVE_HEADER: begin
-        issue_valid = 1'b1;
-        issue_write = 1'b1;
-        issue_address = word_address(destination, WORD_BITS'(0));
-        issue_data = {64'd0, with_field(destination_header, destination_way,
-                                        target_header[12 * target_way +: 12])};
-        issue_bucket = destination;
+      INSERT_MOVE_ONWARD_HEADER: begin
+        issue_pair = 1'b0;
+        issue_address = header_address(destination);
+        issue_data = {64'd0, with_field(destination_header, destination_way, onward_field)};
+      end
+      INSERT_MOVE_RESIDENT_ENTRY: begin
+        issue_address = entry_address(middle, deep ? onward : middle_way, 2 * int'(beat));
+        issue_first = beat == '0 && !deep;
+        issue_buckets = 3'b011;
+      end
+      INSERT_MOVE_RESIDENT_HEADER: begin
+        issue_pair = 1'b0;
+        issue_address = header_address(middle);
+        issue_data = {64'd0, with_field(middle_header, deep ? onward : middle_way, resident_field)};
       end
       INSERT_PLACE_ENTRY: begin
-        issue_valid = 1'b1;
-        issue_write = 1'b1;
-        issue_pair = 2 * int'(beat) + 1 < ENTRY_WORDS;
-        issue_address = word_address(target_bucket, WORD_BITS'(1 + ENTRY_WORDS * int'(target_way) + 2 * int'(beat)));
-        issue_data = {beat_word1, beat_word0};
+        issue_address = entry_address(target_bucket, target_way, 2 * int'(beat));
         issue_first = beat == '0 && !relocated_pending;
       end
       INSERT_PLACE_HEADER: begin
-        issue_valid = 1'b1;
-        issue_write = 1'b1;
-        issue_address = word_address(target_bucket, WORD_BITS'(0));
+        issue_pair = 1'b0;
+        issue_address = header_address(target_bucket);
         issue_data = {64'd0, with_field(target_header, target_way, {1'b1, new_tag, 4'd0})};
         issue_last = 1'b1;
       end
-      default: ;
+      default: issue_valid = 1'b0;
     endcase
   end
 
   assign key_request = state == INSERT_KEY;
-  assign reserve_request = state == INSERT_RESERVE;
-  assign reserve_bucket = destination;
+  assign reserve_request = state == INSERT_RESERVE_MIDDLE || state == INSERT_RESERVE_DESTINATION;
+  assign reserve_bucket = state == INSERT_RESERVE_DESTINATION ? destination : middle;
+  assign reserve_a_bucket = middle;
+  assign reserve_b_bucket = destination;
   assign stash_valid = state == INSERT_STASH;
+  assign done_offset = new_entry[31:0];
   assign stash_bucket = first;
   assign stash_tag = new_tag;
   assign stash_key = new_entry[ENTRY_W-1 -: KEY_W];
@@ -286,14 +345,14 @@ module splice_insert
     stashed <= 1'b0;
     if (reset || flush) begin
       state <= INSERT_IDLE;
-      reserve_active <= 1'b0;
+      reserve_a_active <= 1'b0;
+      reserve_b_active <= 1'b0;
       second_header_valid <= 1'b0;
       relocated_pending <= 1'b0;
-      moving <= 1'b0;
       done_status <= STATUS_MISS;
     end else begin
       if (claim) begin
-          second_header_valid <= 1'b0;
+        second_header_valid <= 1'b0;
       end else if (header_valid) begin
         if (header_second) begin
           second_header <= header;
@@ -314,7 +373,6 @@ module splice_insert
             found_second <= start_second;
             found_way <= start_way;
             relocated_pending <= 1'b0;
-            moving <= 1'b0;
             beat <= '0;
           end
         end
@@ -360,6 +418,8 @@ module splice_insert
 
         // Rules 1 and 2
         INSERT_DECIDE: begin
+          candidate <= '0;
+          deep <= 1'b0;
           if (has_free(first_header)) begin
             target_second <= 1'b0;
             target_way <= lowest_free(first_header);
@@ -369,35 +429,98 @@ module splice_insert
             target_way <= lowest_free(second_header);
             state <= INSERT_PLACE_ENTRY;
           end else begin
-            candidate <= '0;
             state <= INSERT_CANDIDATE;
           end
         end
 
-        // Rule 3: the first resident whose own alternate bucket has a free way
+        // Rules 3 and 4: residents of the first bucket, then of the second, with m the
+        // resident's own alternate bucket
         INSERT_CANDIDATE: begin
           if (candidate == 4'd10) begin
-            state <= INSERT_STASH;
-          end else if (candidate_destination == first || candidate_destination == second) begin
-            candidate <= candidate + 4'd1;
+            candidate <= '0;
+            deep <= 1'b1;
+            if (deep) state <= INSERT_STASH;
           end else begin
-            destination <= candidate_destination;
+            middle <= alternate(candidate_bucket, field_of(candidate_header, candidate_way)[10:4]);
             target_second <= candidate >= 4'd5;
             target_way <= candidate_way;
-            reserve_active <= 1'b1;
-            state <= INSERT_RESERVE;
+            state <= INSERT_CANDIDATE_CHECK;
           end
         end
 
-        INSERT_RESERVE: begin
-          if (reserve_granted) state <= INSERT_TARGET_HEADER;
+        INSERT_CANDIDATE_CHECK: begin
+          if (middle == first || middle == second) begin
+            candidate <= candidate + 4'd1;
+            state <= INSERT_CANDIDATE;
+          end else begin
+            reserve_a_active <= 1'b1;
+            state <= INSERT_RESERVE_MIDDLE;
+          end
         end
 
-        INSERT_TARGET_HEADER: begin
-          if (issue_taken) state <= INSERT_TARGET_WAIT;
+        INSERT_RESERVE_MIDDLE: begin
+          if (reserve_granted) state <= INSERT_MIDDLE_HEADER;
         end
 
-        INSERT_TARGET_WAIT: begin
+        INSERT_MIDDLE_HEADER: begin
+          if (issue_taken) state <= INSERT_MIDDLE_WAIT;
+        end
+
+        INSERT_MIDDLE_WAIT: begin
+          if (response_valid) begin
+            middle_header <= response_data[63:0];
+            middle_way <= lowest_free(response_data[63:0]);
+            onward <= '0;
+            if (response_uncorrectable) begin
+              done_status <= STATUS_ERROR;
+              state <= INSERT_FINISH;
+            end else if (deep) begin
+              state <= INSERT_ONWARD;
+            end else if (has_free(response_data[63:0])) begin
+              beat <= '0;
+              state <= INSERT_RESIDENT_READ;
+            end else begin
+              reserve_a_active <= 1'b0;
+              candidate <= candidate + 4'd1;
+              state <= INSERT_CANDIDATE;
+            end
+          end
+        end
+
+        // Rule 4: the residents q of m in ascending way order, with d q's own alternate bucket.
+        // m is full here, since rule 3 found it so and it has been reserved again.
+        INSERT_ONWARD: begin
+          if (onward == 3'(WAYS)) begin
+            reserve_a_active <= 1'b0;
+            candidate <= candidate + 4'd1;
+            state <= INSERT_CANDIDATE;
+          end else if (!onward_field[11]) begin
+            onward <= onward + 3'd1;
+          end else begin
+            destination <= alternate(middle, onward_field[10:4]);
+            state <= INSERT_ONWARD_CHECK;
+          end
+        end
+
+        INSERT_ONWARD_CHECK: begin
+          if (destination == first || destination == second) begin
+            onward <= onward + 3'd1;
+            state <= INSERT_ONWARD;
+          end else begin
+            reserve_b_active <= 1'b1;
+            state <= INSERT_RESERVE_DESTINATION;
+          end
+        end
+
+        INSERT_RESERVE_DESTINATION: begin
+          if (reserve_granted) state <= INSERT_DESTINATION_HEADER;
+        end
+
+        INSERT_DESTINATION_HEADER: begin
+          if (issue_taken) state <= INSERT_DESTINATION_WAIT;
+        end
+
+        INSERT_DESTINATION_WAIT: begin
           if (response_valid) begin
             destination_header <= response_data[63:0];
             destination_way <= lowest_free(response_data[63:0]);
@@ -406,55 +529,87 @@ module splice_insert
               state <= INSERT_FINISH;
             end else if (has_free(response_data[63:0])) begin
               beat <= '0;
-              state <= INSERT_MOVED_READ;
+              state <= INSERT_ONWARD_READ;
             end else begin
-              reserve_active <= 1'b0;
-              candidate <= candidate + 4'd1;
-              state <= INSERT_CANDIDATE;
+              reserve_b_active <= 1'b0;
+              onward <= onward + 3'd1;
+              state <= INSERT_ONWARD;
             end
           end
         end
 
-        INSERT_MOVED_READ: begin
+        // Entries that move: q (second step only), then r
+        INSERT_ONWARD_READ: begin
           if (issue_taken) begin
-            beat <= beat + 1'b1;
-            if (int'(beat) == ENTRY_BEATS - 1) begin
-              beat <= '0;
-              state <= INSERT_MOVED_WAIT;
-            end
+            beat <= last_beat ? '0 : beat + 1'b1;
+            if (last_beat) state <= INSERT_ONWARD_READ_WAIT;
           end
         end
 
-        INSERT_MOVED_WAIT: begin
+        INSERT_ONWARD_READ_WAIT: begin
           if (response_valid) begin
-            moved_entry[ENTRY_W - 128 * int'(beat) - 1 -: 64] <= response_data[63:0];
-            if (2 * int'(beat) + 1 < ENTRY_WORDS)
-              moved_entry[ENTRY_W - 128 * int'(beat) - 65 -: 64] <= response_data[127:64];
-            beat <= beat + 1'b1;
+            for (int b = 0; b < ENTRY_BEATS; b++) begin
+              if (int'(beat) == b) begin
+                onward_entry[ENTRY_W - 128 * b - 1 -: 64] <= response_data[63:0];
+                if (2 * b + 1 < ENTRY_WORDS) onward_entry[ENTRY_W - 128 * b - 65 -: 64] <= response_data[127:64];
+              end
+            end
+            beat <= last_beat ? '0 : beat + 1'b1;
             if (response_uncorrectable) begin
               done_status <= STATUS_ERROR;
               state <= INSERT_FINISH;
-            end else if (int'(beat) == ENTRY_BEATS - 1) begin
-              beat <= '0;
-              moving <= 1'b1;
-              state <= INSERT_MOVE_ENTRY;
+            end else if (last_beat) begin
+              state <= INSERT_RESIDENT_READ;
             end
           end
         end
 
-        INSERT_MOVE_ENTRY: begin
+        INSERT_RESIDENT_READ: begin
           if (issue_taken) begin
-            beat <= beat + 1'b1;
-            if (int'(beat) == ENTRY_BEATS - 1) begin
-              beat <= '0;
-              state <= INSERT_MOVE_HEADER;
+            beat <= last_beat ? '0 : beat + 1'b1;
+            if (last_beat) state <= INSERT_RESIDENT_READ_WAIT;
+          end
+        end
+
+        INSERT_RESIDENT_READ_WAIT: begin
+          if (response_valid) begin
+            for (int b = 0; b < ENTRY_BEATS; b++) begin
+              if (int'(beat) == b) begin
+                resident_entry[ENTRY_W - 128 * b - 1 -: 64] <= response_data[63:0];
+                if (2 * b + 1 < ENTRY_WORDS) resident_entry[ENTRY_W - 128 * b - 65 -: 64] <= response_data[127:64];
+              end
+            end
+            beat <= last_beat ? '0 : beat + 1'b1;
+            if (response_uncorrectable) begin
+              done_status <= STATUS_ERROR;
+              state <= INSERT_FINISH;
+            end else if (last_beat) begin
+              state <= deep ? INSERT_MOVE_ONWARD_ENTRY : INSERT_MOVE_RESIDENT_ENTRY;
             end
           end
         end
 
-        INSERT_MOVE_HEADER: begin
+        // Writes: q to d, r to m, then the new flow into r's way
+        INSERT_MOVE_ONWARD_ENTRY: begin
           if (issue_taken) begin
-            moving <= 1'b0;
+            beat <= last_beat ? '0 : beat + 1'b1;
+            if (last_beat) state <= INSERT_MOVE_ONWARD_HEADER;
+          end
+        end
+
+        INSERT_MOVE_ONWARD_HEADER: begin
+          if (issue_taken) state <= INSERT_MOVE_RESIDENT_ENTRY;
+        end
+
+        INSERT_MOVE_RESIDENT_ENTRY: begin
+          if (issue_taken) begin
+            beat <= last_beat ? '0 : beat + 1'b1;
+            if (last_beat) state <= INSERT_MOVE_RESIDENT_HEADER;
+          end
+        end
+
+        INSERT_MOVE_RESIDENT_HEADER: begin
+          if (issue_taken) begin
             relocated_pending <= 1'b1;
             state <= INSERT_PLACE_ENTRY;
           end
@@ -462,11 +617,8 @@ module splice_insert
 
         INSERT_PLACE_ENTRY: begin
           if (issue_taken) begin
-            beat <= beat + 1'b1;
-            if (int'(beat) == ENTRY_BEATS - 1) begin
-              beat <= '0;
-              state <= INSERT_PLACE_HEADER;
-            end
+            beat <= last_beat ? '0 : beat + 1'b1;
+            if (last_beat) state <= INSERT_PLACE_HEADER;
           end
         end
 
@@ -482,7 +634,7 @@ module splice_insert
           end
         end
 
-        // Rules 4 and 5
+        // Rules 5 and 6
         INSERT_STASH: begin
           if (stash_done) begin
             done_status <= stash_placed ? STATUS_HIT : STATUS_REFUSED;
@@ -493,7 +645,8 @@ module splice_insert
 
         INSERT_FINISH: begin
           done <= 1'b1;
-          reserve_active <= 1'b0;
+          reserve_a_active <= 1'b0;
+          reserve_b_active <= 1'b0;
           state <= INSERT_IDLE;
         end
 

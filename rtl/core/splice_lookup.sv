@@ -4,7 +4,7 @@
 // through a bucket hazard check, then search the table: the first bucket's header, the entries of
 // its tag-matching ways, and the second bucket only where the specification allows, with the
 // stash probed on chip. Reads return in order and carry their continuation in a tag queue, so the
-// next read of a search leaves one cycle after its header arrives; every write goes through one
+// next read of a search leaves in the cycle its header arrives; writes go through a registered
 // slow issue stage, and inserts through a separate placement unit.
 module splice_lookup
   import synproxy_pkg::*;
@@ -59,7 +59,7 @@ module splice_lookup
     logic [CONTEXT_W-1:0] source;
     logic                 entry;      // entry pair, else a header
     logic                 second;     // second bucket
-    logic                 full;       // insert or delete: second bucket whenever the first misses
+    logic                 update;     // insert or delete, charged to the update cap
     logic                 plain;      // OP_LOOKUP, answered by the fast path
     bucket_t              bucket;
     logic [TAG_W-1:0]     tag;
@@ -83,6 +83,14 @@ module splice_lookup
     logic [11:0]      field;
     logic [31:0]      offset;
   } result_t;
+
+  // What a context is told: a search step, or the result of the stash or the insert unit
+  typedef enum logic [2:0] {
+    POST_SEARCH,
+    POST_STASH_HIT,
+    POST_STASH_MISS,
+    POST_INSERTED
+  } post_kind_t;
 
   typedef enum logic [3:0] {
     CONTEXT_IDLE,
@@ -138,14 +146,65 @@ module splice_lookup
   endfunction
 
   function automatic address_t entry_address(input bucket_t bucket, input logic [2:0] way);
-    return {bucket, WORD_BITS'(1 + ENTRY_WORDS * int'(way))};
+    logic [WORD_BITS-1:0] word = '0;
+    for (int w = 0; w < WAYS; w++)
+      word |= way == 3'(w) ? WORD_BITS'(1 + ENTRY_WORDS * w) : '0;
+    return {bucket, word};
   endfunction
 
   function automatic logic [2:0] lowest_way(input logic [WAYS-1:0] mask);
     logic [2:0] way = 3'd0;
-    for (int w = WAYS - 1; w >= 0; w--)
-      if (mask[w]) way = 3'(w);
+    logic below = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      way |= mask[w] && !below ? 3'(w) : 3'd0;
+      below = below || mask[w];
+    end
     return way;
+  endfunction
+
+  function automatic logic [WAYS-1:0] lowest_bit(input logic [WAYS-1:0] mask);
+    logic [WAYS-1:0] bit_mask = '0;
+    logic below = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      bit_mask[w] = mask[w] && !below;
+      below = below || mask[w];
+    end
+    return bit_mask;
+  endfunction
+
+  function automatic logic [11:0] field_of(input logic [63:0] header, input logic [2:0] way);
+    logic [11:0] field = '0;
+    for (int w = 0; w < WAYS; w++)
+      field |= way == 3'(w) ? header[12 * w +: 12] : '0;
+    return field;
+  endfunction
+
+  function automatic logic [63:0] with_field(input logic [63:0] header, input logic [2:0] way,
+                                             input logic [11:0] field);
+    logic [63:0] result = header;
+    for (int w = 0; w < WAYS; w++)
+      if (way == 3'(w)) result[12 * w +: 12] = field;
+    return result;
+  endfunction
+
+  function automatic logic [CONTEXTS:0] lowest_one(input logic [CONTEXTS:0] vector);
+    logic [CONTEXTS:0] result = '0;
+    logic below = 1'b0;
+    for (int i = 0; i <= CONTEXTS; i++) begin
+      result[i] = vector[i] && !below;
+      below = below || vector[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [CONTEXTS+1:0] lowest_one_wide(input logic [CONTEXTS+1:0] vector);
+    logic [CONTEXTS+1:0] result = '0;
+    logic below = 1'b0;
+    for (int i = 0; i <= CONTEXTS + 1; i++) begin
+      result[i] = vector[i] && !below;
+      below = below || vector[i];
+    end
+    return result;
   endfunction
 
   function automatic logic [KEY_W-1:0] request_key(input tuple_t tuple);
@@ -160,7 +219,7 @@ module splice_lookup
   endfunction
 
   // One search step on a header or an entry pair
-  function automatic result_t analyse(input logic entry, input logic second, input logic full,
+  function automatic result_t analyse(input logic entry, input logic second,
                                       input logic [TAG_W-1:0] tag, input logic [WAYS-1:0] mask,
                                       input logic [2:0] way, input logic [63:0] word0, input logic [63:0] word1,
                                       input logic [KEY_W-1:0] key, input logic [63:0] header);
@@ -169,7 +228,7 @@ module splice_lookup
     result = '0;
     result.second = second;
     result.way = way;
-    result.field = header[12 * way +: 12];
+    result.field = field_of(header, way);
     result.offset = word1[31:0];
     if (!entry) begin
       for (int w = 0; w < WAYS; w++)
@@ -177,7 +236,7 @@ module splice_lookup
       if (match != '0) begin
         result.kind = RESULT_NEXT_ENTRY;
         result.way = lowest_way(match);
-        result.mask = match & ~(WAYS'(1) << lowest_way(match));
+        result.mask = match & ~lowest_bit(match);
       end else if (!second) begin
         result.kind = RESULT_NEXT_HEADER;
         result.second = 1'b1;
@@ -190,8 +249,8 @@ module splice_lookup
       end else if (mask != '0) begin
         result.kind = RESULT_NEXT_ENTRY;
         result.way = lowest_way(mask);
-        result.mask = mask & ~(WAYS'(1) << lowest_way(mask));
-      end else if (!second && full) begin
+        result.mask = mask & ~lowest_bit(mask);
+      end else if (!second) begin
         result.kind = RESULT_NEXT_HEADER;
         result.second = 1'b1;
       end else begin
@@ -210,8 +269,7 @@ module splice_lookup
   bucket_t first_bucket [CONTEXTS];
   bucket_t second_bucket [CONTEXTS];
   logic [TAG_W-1:0] context_tag [CONTEXTS];
-  logic [31:0] context_offset [CONTEXTS];
-  logic [KEY_W-1:0] context_key [CONTEXTS];
+  logic [KEY_W+31:0] context_entry [CONTEXTS];   // {tuple key, offset of the request}
   descriptor_t descriptor [CONTEXTS];
   splice_status_t answer_status [CONTEXTS];
   logic [1:0] answer_close [CONTEXTS];
@@ -224,6 +282,7 @@ module splice_lookup
 
   logic engine_ready;
   logic [CONTEXTS-1:0] idle, waiting, is_writer_op, is_insert_op, is_update_op, accept;
+  logic [CONTEXTS-1:0] fast_answered;      // answered by the fast path in the previous cycle
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -235,7 +294,19 @@ module splice_lookup
     end
   end
 
-  assign request_ready = engine_ready && !sram_in_reset && !reset ? idle : '0;
+  // A context is free from the edge its answer leaves. One answered by the fast path takes its
+  // requester's next request in the same edge as it returns to idle, so the requester loses no
+  // cycle.
+  logic [CONTEXTS-1:0] free;
+  logic [CONTEXTS-1:0] answer_emit;
+  logic [CONTEXTS-1:0] fast_answer_onehot;
+
+  always_ff @(posedge clk) begin
+    if (reset) free <= '1;
+    else free <= (free & ~accept) | answer_emit | fast_answer_onehot;
+  end
+
+  assign request_ready = engine_ready && !sram_in_reset && !reset ? free : '0;
   assign accept = request_valid & request_ready;
 
   always_ff @(posedge clk) begin
@@ -246,7 +317,7 @@ module splice_lookup
         first_bucket[k] <= request[k].bucket[BUCKET_BITS-1:0];
         second_bucket[k] <= alternate(request[k].bucket[BUCKET_BITS-1:0], request[k].tag);
         context_tag[k] <= request[k].tag;
-        context_key[k] <= request_key(request[k].tuple);
+        context_entry[k] <= {request_key(request[k].tuple), request[k].offset};
       end
     end
   end
@@ -255,7 +326,7 @@ module splice_lookup
   always_ff @(posedge clk) begin
     for (int j = 0; j < CONTEXTS; j++)
       for (int k = 0; k < CONTEXTS; k++)
-        if (accept[k]) older[j][k] <= !idle[j] && !accept[j];
+        if (accept[k]) older[j][k] <= !idle[j] && !fast_answered[j] && !accept[j];
         else if (accept[j]) older[j][k] <= 1'b0;
   end
 
@@ -285,22 +356,25 @@ module splice_lookup
   logic [CONTEXT_W-1:0] a3_source;
   logic a3_blocked;
 
-  logic unit_reserve_request, unit_reserve_active, reserve_checking;
+  logic unit_reserve_request, reserve_checking;
   bucket_t unit_reserve_bucket;
+  logic reserve_a_active, reserve_b_active;
+  bucket_t reserve_a_bucket, reserve_b_bucket;
   logic token_negative;
   logic p2_load;
   logic stash_query_match;
 
-  logic [CONTEXTS-1:0] pick_new_request, pick_other_request;
-  logic [CONTEXTS:0] pick_other_grant;
-  logic pick_allowed, pick_new, pick_other, pick_reserve;
+  logic [CONTEXTS-1:0] pick_new_request;
+  logic [CONTEXTS:0] pick_other_request;
+  logic pick_allowed, pick_new, pick_other, pick_reserve, pick_any, pick_new_any, pick_other_any;
   logic [CONTEXTS-1:0] pick_onehot;
-  logic [CONTEXTS-1:0] pick_new_q;
-  logic [CONTEXTS-1:0] new_pointer, new_candidates, new_masked, new_grant;
-  bucket_t pick_first, pick_second;
-  logic [TAG_W-1:0] pick_tag;
-  logic pick_writer, pick_insert, pick_update, pick_plain, pick_drop;
-  logic [CONTEXT_W-1:0] pick_source;
+  logic [CONTEXTS-1:0] pick_new_q, new_pointer, new_candidates, new_masked, new_grant;
+  logic [CONTEXTS:0] pick_other_q, other_pointer, other_masked, other_grant;
+  bucket_t pick_first, pick_second, spec_bucket;
+  logic [TAG_W-1:0] pick_tag, spec_tag;
+  logic pick_writer, pick_insert, pick_update, pick_upgrade;
+  logic spec_update, spec_plain, spec_drop;
+  logic [CONTEXT_W-1:0] pick_source, spec_source;
   logic p2_want;
 
   always_comb begin
@@ -308,88 +382,103 @@ module splice_lookup
       pick_new_request[k] = state[k] == CONTEXT_NEW;
       pick_other_request[k] = state[k] == CONTEXT_WAIT || (state[k] == CONTEXT_UPGRADE && !checking[k]);
     end
+    pick_other_request[CONTEXTS] = unit_reserve_request && !reserve_checking;
   end
 
+  // Candidates are arbitrated one edge ahead, so a pick is a register: new requests first, then
+  // retries, age-bit upgrades and the insert unit's relocation target. A pick is made at most
+  // every other cycle, and the cycle after a pick both registers are empty.
+  assign new_candidates = pick_new_request | accept;
+  assign new_masked = pick_new_request & new_pointer;
+  assign new_grant = new_masked != '0 ? lowest_one({1'b0, new_masked})[CONTEXTS-1:0]
+                   : pick_new_request != '0 ? lowest_one({1'b0, pick_new_request})[CONTEXTS-1:0]
+                                            : lowest_one({1'b0, accept})[CONTEXTS-1:0];
+  assign other_masked = pick_other_request & other_pointer;
+  assign other_grant = other_masked != '0 ? lowest_one(other_masked) : lowest_one(pick_other_request);
+
   assign pick_allowed = !a2_valid && !sram_in_reset && !reset;
+  assign pick_new = pick_allowed && pick_new_any;
+  assign pick_other = pick_allowed && pick_other_any;
+  assign pick_any = pick_allowed && (pick_new_any || pick_other_any);
+  assign pick_reserve = pick_other && pick_other_q[CONTEXTS];
+  assign pick_onehot = pick_new_q | pick_other_q[CONTEXTS-1:0];
 
-  // New requests are arbitrated one edge ahead, among those just accepted and those still new,
-  // so the header read of the request picked can leave in the pick cycle itself.
-  assign new_candidates = (pick_new_request & ~pick_onehot) | accept;
-  assign new_masked = new_candidates & new_pointer;
-  assign new_grant = new_masked != '0 ? new_masked & (~new_masked + 1'b1)
-                                      : new_candidates & (~new_candidates + 1'b1);
-
+  // New requests win; the two registers never hold a candidate at once.
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       pick_new_q <= '0;
+      pick_other_q <= '0;
+      pick_new_any <= 1'b0;
+      pick_other_any <= 1'b0;
       new_pointer <= '1;
+      other_pointer <= '1;
     end else begin
-      pick_new_q <= pick_new || pick_other ? '0 : new_grant;
-      if (pick_new) new_pointer <= ~((pick_onehot << 1) - 1'b1);
+      pick_new_q <= pick_any ? '0 : new_grant;
+      pick_other_q <= pick_any || new_candidates != '0 ? '0 : other_grant;
+      pick_new_any <= !pick_any && new_candidates != '0;
+      pick_other_any <= !pick_any && new_candidates == '0 && pick_other_request != '0;
+      if (pick_new) new_pointer <= ~((pick_new_q << 1) - 1'b1);
+      if (pick_other) other_pointer <= ~((pick_other_q << 1) - 1'b1);
     end
   end
 
-  splice_round_robin #(.N(CONTEXTS + 1)) other_arbiter (
-    .clk, .reset,
-    .request({unit_reserve_request && !reserve_checking, pick_other_request}),
-    .advance(pick_other),
-    .grant(pick_other_grant)
-  );
-
-  assign pick_new = pick_allowed && (pick_new_q & pick_new_request) != '0;
-  assign pick_other = pick_allowed && !pick_new && pick_other_grant != '0;
-  assign pick_reserve = pick_other && pick_other_grant[CONTEXTS];
-  assign pick_onehot = pick_new ? pick_new_q & pick_new_request : pick_other ? pick_other_grant[CONTEXTS-1:0] : '0;
-
+  // One-hot selections are written as an OR of masked terms, which maps to a balanced tree.
   always_comb begin
-    pick_first = pick_reserve ? unit_reserve_bucket : '0;
-    pick_second = pick_reserve ? unit_reserve_bucket : '0;
+    pick_first = pick_other_q[CONTEXTS] ? unit_reserve_bucket : '0;
+    pick_second = pick_other_q[CONTEXTS] ? unit_reserve_bucket : '0;
     pick_tag = '0;
-    pick_writer = pick_reserve;
+    pick_writer = pick_other_q[CONTEXTS];
     pick_insert = 1'b0;
     pick_update = 1'b0;
-    pick_plain = 1'b0;
-    pick_drop = 1'b0;
-    pick_source = SOURCE_INSERT;
+    pick_upgrade = 1'b0;
+    pick_source = pick_other_q[CONTEXTS] ? SOURCE_INSERT : '0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (pick_onehot[k]) begin
-        pick_first = first_bucket[k];
-        pick_second = second_bucket[k];
-        pick_tag = context_tag[k];
-        pick_writer = is_writer_op[k] || state[k] == CONTEXT_UPGRADE;
-        pick_insert = is_insert_op[k];
-        pick_update = is_update_op[k];
-        pick_plain = context_op[k] == OP_LOOKUP;
-        pick_drop = drop[k];
-        pick_source = CONTEXT_W'(k);
-      end
+      pick_first |= pick_onehot[k] ? first_bucket[k] : '0;
+      pick_second |= pick_onehot[k] ? second_bucket[k] : '0;
+      pick_tag |= pick_onehot[k] ? context_tag[k] : '0;
+      pick_writer |= pick_onehot[k] && (is_writer_op[k] || state[k] == CONTEXT_UPGRADE);
+      pick_insert |= pick_onehot[k] && is_insert_op[k];
+      pick_update |= pick_onehot[k] && is_update_op[k];
+      pick_upgrade |= pick_onehot[k] && state[k] == CONTEXT_UPGRADE;
+      pick_source |= pick_onehot[k] ? CONTEXT_W'(k) : '0;
     end
   end
 
   // The header read of a new request leaves before its admission is decided, and its response
   // is dropped if the admission refuses it. A context with a dropped read still out does not
   // speculate again, so a context never has two dropped reads outstanding.
-  assign p2_want = pick_new && !pick_drop;
+  always_comb begin
+    spec_bucket = '0;
+    spec_tag = '0;
+    spec_update = 1'b0;
+    spec_plain = 1'b0;
+    spec_drop = 1'b0;
+    spec_source = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      spec_bucket |= pick_new_q[k] ? first_bucket[k] : '0;
+      spec_tag |= pick_new_q[k] ? context_tag[k] : '0;
+      spec_update |= pick_new_q[k] && is_update_op[k];
+      spec_plain |= pick_new_q[k] && context_op[k] == OP_LOOKUP;
+      spec_drop |= pick_new_q[k] && drop[k];
+      spec_source |= pick_new_q[k] ? CONTEXT_W'(k) : '0;
+    end
+  end
+
+  assign p2_want = pick_new && !spec_drop;
 
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       a2_valid <= 1'b0;
       reserve_checking <= 1'b0;
     end else begin
-      a2_valid <= pick_new || pick_other;
+      a2_valid <= pick_any;
       if (pick_reserve) reserve_checking <= 1'b1;
       else if (a3_valid && a3_kind == CHECK_RESERVE) reserve_checking <= 1'b0;
     end
 
     a2_onehot <= pick_onehot;
     a2_spec <= p2_load;
-    a2_kind <= CHECK_ADMIT;
-    if (pick_reserve) begin
-      a2_kind <= CHECK_RESERVE;
-    end else begin
-      for (int k = 0; k < CONTEXTS; k++)
-        if (pick_onehot[k] && state[k] == CONTEXT_UPGRADE) a2_kind <= CHECK_UPGRADE;
-    end
+    a2_kind <= pick_other_q[CONTEXTS] ? CHECK_RESERVE : pick_upgrade ? CHECK_UPGRADE : CHECK_ADMIT;
     a2_first <= pick_first;
     a2_second <= pick_second;
     a2_tag <= pick_tag;
@@ -413,7 +502,8 @@ module splice_lookup
                      a2_second == first_bucket[j] || a2_second == second_bucket[j];
       a3_older[j] <= |(older[j] & a2_onehot);
     end
-    a3_reserve_share <= unit_reserve_active && (a2_first == unit_reserve_bucket || a2_second == unit_reserve_bucket);
+    a3_reserve_share <= (reserve_a_active && (a2_first == reserve_a_bucket || a2_second == reserve_a_bucket)) ||
+                        (reserve_b_active && (a2_first == reserve_b_bucket || a2_second == reserve_b_bucket));
     a3_stash <= stash_query_match;
     a3_spec <= a2_spec;
     a3_writer <= a2_writer;
@@ -452,35 +542,65 @@ module splice_lookup
   // Update cap: a token bucket in core cycles, charged for every access of an insert or delete
 
   logic signed [12:0] token_balance;
-  logic [1:0] token_charge_words;
+  logic [1:0] token_charge_words, token_charge_q;
 
-  assign token_negative = token_balance < 0;
-
-  logic signed [12:0] token_next;
-  assign token_next = token_balance + 13'sd1 - 13'(UPDATE_CYCLES_PER_ACCESS * int'(token_charge_words));
+  assign token_negative = token_balance[12];
 
   always_ff @(posedge clk) begin
-    if (reset) token_balance <= 13'(UPDATE_CAP);
-    else token_balance <= token_next > 13'(UPDATE_CAP) ? 13'(UPDATE_CAP) : token_next;
+    if (reset) begin
+      token_balance <= 13'(UPDATE_CAP);
+      token_charge_q <= '0;
+    end else begin
+      token_charge_q <= token_charge_words;
+      if (token_charge_q == 2'd2) token_balance <= token_balance - 13'sd35;
+      else if (token_charge_q == 2'd1) token_balance <= token_balance - 13'sd17;
+      else if (token_balance != 13'(UPDATE_CAP)) token_balance <= token_balance + 13'sd1;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Stash and port B, the shared read of a context's tuple
+  // Tuple read: refreshes the tuple of the tag queue's head every cycle, except when port B is
+  // served in a cycle without a response
 
-  logic stash_active;
-  logic [CONTEXT_W-1:0] stash_context;
-  logic stash_probe_start, stash_probe_busy, stash_probe_done, stash_probe_hit;
+  logic head_refresh;
+  read_tag_t tag_head;
+  logic [CONTEXT_W-1:0] head_next_source;
+  logic [CONTEXT_W-1:0] key_select;
+  logic [KEY_W+31:0] key_selected;
+  logic stash_key_request, unit_key_request;
+  logic key_grant_unit, key_grant_stash;
+  logic [CONTEXT_W-1:0] insert_context, stash_context;
+
+  assign head_refresh = sram_response_valid || !(unit_key_request || stash_key_request);
+  assign key_grant_unit = !head_refresh && unit_key_request;
+  assign key_grant_stash = !head_refresh && !unit_key_request && stash_key_request;
+  assign key_select = head_refresh ? head_next_source : unit_key_request ? insert_context : stash_context;
+
+  always_comb begin
+    key_selected = '0;
+    for (int k = 0; k < CONTEXTS; k++)
+      key_selected |= key_select == CONTEXT_W'(k) ? context_entry[k] : '0;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stash
+
+  logic stash_active, stash_probe_sent, stash_finishing;
+  logic stash_probe_start, stash_probe_done, stash_probe_hit;
   logic [31:0] stash_answer_offset;
   logic [1:0] stash_answer_close;
-  logic stash_key_request;
-  logic unit_key_request;
-  logic key_grant_unit, key_grant_stash;
-  logic [CONTEXT_W-1:0] insert_context;
-  logic [CONTEXT_W-1:0] key_select;
-  logic [KEY_W-1:0] key_selected;
-  read_tag_t tag_head;
-  logic head_update;
-  read_tag_t tag_head_next;
+  logic stash_result_valid, stash_result_hit, stash_result_zero;
+  logic [31:0] stash_result_offset;
+  logic [1:0] stash_result_close;
+  logic stash_result_taken;
+  logic [CONTEXT_W-1:0] stash_next;
+  logic [KEY_W-1:0] stash_probe_key;
+  splice_op_t stash_probe_op;
+  logic stash_probe_from_server;
+  bucket_t stash_probe_bucket;
+  logic [TAG_W-1:0] stash_probe_tag;
+  logic [31:0] stash_probe_offset;
+  logic stash_any_waiting;
 
   logic unit_stash_valid, unit_stash_done, unit_stash_placed;
   bucket_t unit_stash_bucket;
@@ -488,65 +608,56 @@ module splice_lookup
   logic [KEY_W-1:0] unit_stash_key;
   logic [31:0] unit_stash_offset;
 
-  // The tuple read serves the head of the tag queue whenever the head changes, port B otherwise.
-  assign key_grant_unit = !head_update && unit_key_request;
-  assign key_grant_stash = !head_update && !unit_key_request && stash_key_request;
-  assign key_select = head_update ? tag_head_next.source : unit_key_request ? insert_context : stash_context;
-
-  always_comb begin
-    key_selected = '0;
-    for (int k = 0; k < CONTEXTS; k++)
-      if (key_select == CONTEXT_W'(k)) key_selected = context_key[k];
-  end
-
-  logic [CONTEXTS-1:0] stash_waiting;
-  logic [CONTEXT_W-1:0] stash_next;
-
   always_comb begin
     stash_next = '0;
+    stash_any_waiting = 1'b0;
     for (int k = CONTEXTS - 1; k >= 0; k--) begin
-      stash_waiting[k] = state[k] == CONTEXT_STASH;
-      if (stash_waiting[k]) stash_next = CONTEXT_W'(k);
+      if (state[k] == CONTEXT_STASH) begin
+        stash_next = CONTEXT_W'(k);
+        stash_any_waiting = 1'b1;
+      end
     end
   end
 
-  logic stash_probe_start_sent;
-  assign stash_key_request = stash_active && !stash_probe_busy && !stash_probe_start_sent;
+  assign stash_key_request = stash_active && !stash_probe_sent;
 
+  // One probe at a time: fetch the tuple, walk the stash, hold the result until its context
+  // has taken it.
   always_ff @(posedge clk) begin
     stash_probe_start <= 1'b0;
     if (reset || sram_in_reset) begin
       stash_active <= 1'b0;
-      stash_probe_start_sent <= 1'b0;
+      stash_probe_sent <= 1'b0;
+      stash_result_valid <= 1'b0;
+      stash_finishing <= 1'b0;
     end else if (!stash_active) begin
-      if (stash_waiting != '0) begin
+      if (stash_any_waiting) begin
         stash_active <= 1'b1;
         stash_context <= stash_next;
-        stash_probe_start_sent <= 1'b0;
+        stash_probe_sent <= 1'b0;
       end
     end else if (key_grant_stash) begin
       stash_probe_start <= 1'b1;
-      stash_probe_start_sent <= 1'b1;
-    end else if (stash_probe_done) begin
-      stash_active <= 1'b0;
-    end
-  end
-
-  logic [KEY_W-1:0] stash_probe_key;
-  splice_op_t stash_probe_op;
-  logic stash_probe_from_server;
-  bucket_t stash_probe_bucket;
-  logic [TAG_W-1:0] stash_probe_tag;
-  logic [31:0] stash_probe_offset;
-
-  always_ff @(posedge clk) begin
-    if (key_grant_stash) begin
-      stash_probe_key <= key_selected;
+      stash_probe_sent <= 1'b1;
+      stash_probe_key <= key_selected[KEY_W+31:32];
+      stash_probe_offset <= key_selected[31:0];
       stash_probe_op <= context_op[stash_context];
       stash_probe_from_server <= from_server[stash_context];
       stash_probe_bucket <= first_bucket[stash_context];
       stash_probe_tag <= context_tag[stash_context];
-      stash_probe_offset <= context_offset[stash_context];
+    end else if (stash_probe_done) begin
+      stash_result_valid <= 1'b1;
+      stash_result_hit <= stash_probe_hit;
+      stash_result_zero <= stash_probe_op == OP_DELETE;
+      stash_result_offset <= stash_answer_offset;
+      stash_result_close <= stash_answer_close;
+    end else if (stash_result_taken) begin
+      stash_result_valid <= 1'b0;
+      stash_finishing <= 1'b1;
+    end else if (stash_finishing) begin
+      // The context leaves CONTEXT_STASH at this edge, when its post is applied.
+      stash_finishing <= 1'b0;
+      stash_active <= 1'b0;
     end
   end
 
@@ -556,7 +667,7 @@ module splice_lookup
     .probe_start(stash_probe_start), .probe_op(stash_probe_op), .probe_from_server(stash_probe_from_server),
     .probe_bucket(stash_probe_bucket), .probe_tag(stash_probe_tag), .probe_key(stash_probe_key),
     .probe_offset(stash_probe_offset),
-    .probe_busy(stash_probe_busy), .probe_done(stash_probe_done), .probe_hit(stash_probe_hit),
+    .probe_done(stash_probe_done), .probe_hit(stash_probe_hit),
     .probe_answer_offset(stash_answer_offset), .probe_answer_close(stash_answer_close),
     .insert_valid(unit_stash_valid), .insert_bucket(unit_stash_bucket), .insert_tag(unit_stash_tag),
     .insert_key(unit_stash_key), .insert_offset(unit_stash_offset),
@@ -576,13 +687,17 @@ module splice_lookup
   logic unit_response_valid, unit_response_uncorrectable;
   logic [127:0] unit_response_data;
   logic unit_issue_valid, unit_issue_write, unit_issue_pair, unit_issue_first, unit_issue_last;
-  logic unit_issue_other_valid, unit_issue_taken, unit_written;
+  logic unit_issue_taken, unit_written;
+  logic [2:0] unit_issue_buckets;
   address_t unit_issue_address;
   logic [127:0] unit_issue_data;
-  bucket_t unit_issue_bucket, unit_issue_other_bucket;
+  bucket_t unit_issue_bucket_0, unit_issue_bucket_1, unit_issue_bucket_2;
   logic unit_done, unit_relocated, unit_stashed;
   splice_status_t unit_done_status;
   logic reserve_granted;
+  logic unit_result_valid, unit_result_taken;
+  splice_status_t unit_result_status;
+  logic [31:0] unit_done_offset, unit_result_offset;
 
   assign insert_active = (admitted & is_insert_op) != '0;
   assign unit_claim = a3_valid && a3_kind == CHECK_ADMIT && !a3_blocked && a3_insert;
@@ -595,6 +710,15 @@ module splice_lookup
       insert_second <= a3_second;
       insert_tag <= a3_tag;
     end
+    if (reset || sram_in_reset) begin
+      unit_result_valid <= 1'b0;
+    end else if (unit_done) begin
+      unit_result_valid <= 1'b1;
+      unit_result_status <= unit_done_status;
+      unit_result_offset <= unit_done_offset;
+    end else if (unit_result_taken) begin
+      unit_result_valid <= 1'b0;
+    end
   end
 
   splice_insert #(
@@ -605,21 +729,25 @@ module splice_lookup
     .start_second(unit_start_second), .start_way(unit_start_way),
     .first_bucket(insert_first), .second_bucket(insert_second), .tag(insert_tag),
     .header_valid(unit_header_valid), .header_second(unit_header_second), .header(unit_header),
-    .key_request(unit_key_request), .key_grant(key_grant_unit), .key(key_selected),
-    .offset(context_offset[insert_context]),
-    .reserve_request(unit_reserve_request), .reserve_active(unit_reserve_active),
-    .reserve_bucket(unit_reserve_bucket), .reserve_granted(reserve_granted),
+    .key_request(unit_key_request), .key_grant(key_grant_unit), .key(key_selected[KEY_W+31:32]),
+    .offset(key_selected[31:0]),
+    .reserve_request(unit_reserve_request), .reserve_bucket(unit_reserve_bucket),
+    .reserve_granted(reserve_granted),
+    .reserve_a_active(reserve_a_active), .reserve_a_bucket(reserve_a_bucket),
+    .reserve_b_active(reserve_b_active), .reserve_b_bucket(reserve_b_bucket),
     .issue_valid(unit_issue_valid), .issue_write(unit_issue_write), .issue_pair(unit_issue_pair),
     .issue_address(unit_issue_address), .issue_data(unit_issue_data), .issue_first(unit_issue_first),
-    .issue_last(unit_issue_last), .issue_other_valid(unit_issue_other_valid),
-    .issue_bucket(unit_issue_bucket), .issue_other_bucket(unit_issue_other_bucket),
+    .issue_last(unit_issue_last), .issue_buckets(unit_issue_buckets),
+    .issue_bucket_0(unit_issue_bucket_0), .issue_bucket_1(unit_issue_bucket_1),
+    .issue_bucket_2(unit_issue_bucket_2),
     .issue_taken(unit_issue_taken), .written(unit_written),
     .response_valid(unit_response_valid), .response_data(unit_response_data),
     .response_uncorrectable(unit_response_uncorrectable),
     .stash_valid(unit_stash_valid), .stash_bucket(unit_stash_bucket), .stash_tag(unit_stash_tag),
     .stash_key(unit_stash_key), .stash_offset(unit_stash_offset),
     .stash_done(unit_stash_done), .stash_placed(unit_stash_placed),
-    .done(unit_done), .done_status(unit_done_status), .relocated(unit_relocated), .stashed(unit_stashed)
+    .done(unit_done), .done_status(unit_done_status), .done_offset(unit_done_offset),
+    .relocated(unit_relocated), .stashed(unit_stashed)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -629,30 +757,57 @@ module splice_lookup
   logic [CONTEXT_W-1:0] log_owner [LOG_ENTRIES];
   bucket_t log_bucket [LOG_ENTRIES];
   logic [6:0] log_sequence [LOG_ENTRIES];
+  logic [LOG_ENTRIES-1:0] log_confirmed;
   logic [6:0] reads_issued, reads_returned;
-  logic [6:0] reads_in_flight;
+  logic [5:0] reads_in_flight;
   logic log_room;
-  logic [2:0] log_free_first, log_free_second;
-  logic [3:0] log_free_count;
+  logic [2:0] log_free [3];
+  logic [2:0] free_next [3];
+  logic [3:0] free_count_next;
+  logic [LOG_ENTRIES-1:0] free_after;
+  logic log_allocate;
+  logic [2:0] log_allocate_mask;
 
-  assign reads_in_flight = reads_issued - reads_returned;
-
+  // Free entries after this cycle's allocation, registered for the next one. Entries confirmed in
+  // this cycle show up a cycle later. A first write allocates up to three entries (the buckets of
+  // a two-step relocation), one cycle after its grant, so room means three entries for a grant now
+  // and three for the grant of the cycle before.
   always_comb begin
-    log_free_first = '0;
-    log_free_second = '0;
-    log_free_count = '0;
+    free_after = ~log_valid;
+    for (int i = 0; i < 3; i++)
+      if (log_allocate && log_allocate_mask[i]) free_after[log_free[i]] = 1'b0;
+    free_count_next = '0;
+    for (int i = 0; i < 3; i++) free_next[i] = '0;
     for (int e = LOG_ENTRIES - 1; e >= 0; e--) begin
-      if (!log_valid[e]) begin
-        log_free_second = log_free_first;
-        log_free_first = 3'(e);
-        log_free_count = log_free_count + 4'd1;
+      if (free_after[e]) begin
+        free_next[2] = free_next[1];
+        free_next[1] = free_next[0];
+        free_next[0] = 3'(e);
+        free_count_next = free_count_next + 4'd1;
       end
     end
-    log_room = log_free_count >= 4'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) log_free[i] <= free_next[i];
+    log_room <= free_count_next >= 4'd6;
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Slow issue stage (I1): context descriptors, the insert unit and maintenance
+  // Slow issue: arbitration (S0), request build (I1). Context descriptors, the insert unit and
+  // maintenance share it.
+
+  logic s0_valid;
+  logic [CONTEXTS+1:0] s0_onehot;
+  logic s0_unit_write, s0_unit_pair, s0_unit_last;
+  address_t s0_unit_address;
+  logic [127:0] s0_unit_data;
+  logic s0_maintain_write;
+  bucket_t s0_maintain_bucket;
+  logic s0_load, s0_advance;
+  logic s0_fresh, s0_first;
+  logic [2:0] s0_unit_buckets;
+  bucket_t s0_unit_bucket_1, s0_unit_bucket_2;
 
   logic i1_valid;
   logic i1_write, i1_pair, i1_last, i1_update;
@@ -669,110 +824,176 @@ module splice_lookup
 
   logic [CONTEXTS-1:0] slow_request;
   logic [CONTEXTS+1:0] slow_grant;
-  logic slow_take;
   logic [CONTEXTS-1:0] slow_take_context;
-  logic [CONTEXT_W-1:0] slow_index;
-  logic [63:0] header_copy_b;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++)
-      slow_request[k] = descriptor[k].valid &&
-                        (descriptor[k].kind != DESCRIPTOR_WRITE_HEADER || log_room);
+      slow_request[k] = descriptor[k].valid && (descriptor[k].kind != DESCRIPTOR_WRITE_HEADER || log_room);
   end
 
   assign i1_ready = !i1_valid || p3_load;
+  assign s0_advance = s0_valid && i1_ready;
+  // The grant is a register, chosen one cycle ahead among the requesters other than the one it
+  // holds, and kept until S0 takes it.
+  logic [CONTEXTS+1:0] slow_requests, slow_pointer, slow_masked, slow_candidates, slow_next;
 
-  splice_round_robin #(.N(CONTEXTS + 2)) slow_arbiter (
-    .clk, .reset,
-    .request({maintain_request_valid, unit_issue_valid && (!unit_issue_first || log_room), slow_request}),
-    .advance(slow_take),
-    .grant(slow_grant)
-  );
+  logic slow_grant_valid;
 
-  assign slow_take = i1_ready && slow_grant != '0 && !sram_in_reset;
-  assign slow_take_context = slow_take ? slow_grant[CONTEXTS-1:0] : '0;
-  assign unit_issue_taken = slow_take && slow_grant[CONTEXTS];
-  assign maintain_taken = slow_take && slow_grant[CONTEXTS+1];
+  // A context's descriptor is gone once taken, so the context held is not a candidate for the
+  // next grant; the insert unit and maintenance request again at once.
+  assign slow_requests = {maintain_request_valid, unit_issue_valid && (!unit_issue_first || log_room), slow_request};
+  assign slow_candidates = slow_requests & ~{2'b00, slow_grant[CONTEXTS-1:0]};
+  assign slow_masked = slow_candidates & slow_pointer;
+  assign slow_next = slow_masked != '0 ? lowest_one_wide(slow_masked) : lowest_one_wide(slow_candidates);
+  assign slow_grant_valid = (slow_grant & slow_requests) != '0;
+  assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset) begin
+      slow_grant <= '0;
+      slow_pointer <= '1;
+    end else begin
+      if (!slow_grant_valid || s0_load) slow_grant <= slow_next;
+      if (s0_load) slow_pointer <= ~((slow_grant << 1) - 1'b1);
+    end
+  end
+
+  assign slow_take_context = s0_load ? slow_grant[CONTEXTS-1:0] : '0;
+  assign unit_issue_taken = s0_load && slow_grant[CONTEXTS];
+  assign maintain_taken = s0_load && slow_grant[CONTEXTS+1];
+
+  logic grant_write;
+  logic [CONTEXT_W-1:0] grant_index;
+  logic [CONTEXT_W-1:0] s0_index;
+
+  bucket_t grant_bucket, s0_allocate_bucket;
 
   always_comb begin
-    slow_index = '0;
-    for (int k = 0; k < CONTEXTS; k++)
-      if (slow_grant[k]) slow_index = CONTEXT_W'(k);
+    grant_write = 1'b0;
+    grant_index = '0;
+    grant_bucket = slow_grant[CONTEXTS] ? unit_issue_bucket_0 : '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      grant_write |= slow_grant[k] && descriptor[k].kind == DESCRIPTOR_WRITE_HEADER;
+      grant_index |= slow_grant[k] ? CONTEXT_W'(k) : '0;
+      grant_bucket |= slow_grant[k] ? (descriptor[k].second ? second_bucket[k] : first_bucket[k]) : '0;
+    end
+    grant_write |= slow_grant[CONTEXTS] && unit_issue_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset) begin
+      s0_valid <= 1'b0;
+      s0_fresh <= 1'b0;
+    end else begin
+      if (s0_load) s0_valid <= 1'b1;
+      else if (s0_advance) s0_valid <= 1'b0;
+      s0_fresh <= s0_load;
+    end
+    if (s0_load) begin
+      s0_onehot <= slow_grant;
+      s0_index <= grant_index;
+      s0_allocate_bucket <= grant_bucket;
+      s0_first <= grant_write;
+      s0_unit_buckets <= unit_issue_buckets;
+      s0_unit_bucket_1 <= unit_issue_bucket_1;
+      s0_unit_bucket_2 <= unit_issue_bucket_2;
+      s0_unit_write <= unit_issue_write;
+      s0_unit_pair <= unit_issue_pair;
+      s0_unit_last <= unit_issue_last;
+      s0_unit_address <= unit_issue_address;
+      s0_unit_data <= unit_issue_data;
+      s0_maintain_write <= maintain_request_write;
+      s0_maintain_bucket <= maintain_request_bucket;
+    end
   end
 
   // Header copies: A for the response path, B for the slow issue stage
   logic [63:0] header_copy_a [16];
-  logic [63:0] header_copy_b_ram [16];
+  logic [63:0] header_copy_b [16];
   logic header_write;
   logic [CONTEXT_W-1:0] header_write_index;
   logic [63:0] header_write_data;
+  logic [63:0] s0_header;
 
   always_ff @(posedge clk) begin
     if (header_write) begin
       header_copy_a[header_write_index] <= header_write_data;
-      header_copy_b_ram[header_write_index] <= header_write_data;
+      header_copy_b[header_write_index] <= header_write_data;
     end
   end
 
-  assign header_copy_b = header_copy_b_ram[slow_index];
+  assign s0_header = header_copy_b[s0_index];
+
+  // Build the request of the context granted in S0 from its registers, which hold still until
+  // the request has been issued.
+  descriptor_kind_t s0_kind;
+  logic s0_second;
+  logic [2:0] s0_way;
+  logic [WAYS-1:0] s0_mask;
+  logic [11:0] s0_field;
+  bucket_t s0_bucket;
+  logic [TAG_W-1:0] s0_tag;
+  logic s0_full, s0_plain;
+
+  always_comb begin
+    s0_kind = DESCRIPTOR_READ_HEADER;
+    s0_second = 1'b0;
+    s0_way = '0;
+    s0_mask = '0;
+    s0_field = '0;
+    s0_bucket = '0;
+    s0_tag = '0;
+    s0_full = 1'b0;
+    s0_plain = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      s0_kind = descriptor_kind_t'(s0_kind | (s0_onehot[k] ? descriptor[k].kind : DESCRIPTOR_READ_HEADER));
+      s0_second |= s0_onehot[k] && descriptor[k].second;
+      s0_way |= s0_onehot[k] ? descriptor[k].way : '0;
+      s0_mask |= s0_onehot[k] ? descriptor[k].mask : '0;
+      s0_field |= s0_onehot[k] ? descriptor[k].field : '0;
+      s0_bucket |= s0_onehot[k] ? (descriptor[k].second ? second_bucket[k] : first_bucket[k]) : '0;
+      s0_tag |= s0_onehot[k] ? context_tag[k] : '0;
+      s0_full |= s0_onehot[k] && is_update_op[k];
+      s0_plain |= s0_onehot[k] && context_op[k] == OP_LOOKUP;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       i1_valid <= 1'b0;
-    end else if (slow_take) begin
+    end else if (s0_advance) begin
       i1_valid <= 1'b1;
       i1_data <= '0;
       i1_pair <= 1'b0;
       i1_last <= 1'b0;
       i1_update <= 1'b0;
       i1_tag <= '0;
-      if (slow_grant[CONTEXTS+1]) begin
+      if (s0_onehot[CONTEXTS+1]) begin
         i1_source <= SOURCE_MAINTAIN;
-        i1_write <= maintain_request_write;
-        i1_address <= header_address(maintain_request_bucket);
+        i1_write <= s0_maintain_write;
+        i1_address <= header_address(s0_maintain_bucket);
         i1_tag.source <= SOURCE_MAINTAIN;
-      end else if (slow_grant[CONTEXTS]) begin
+      end else if (s0_onehot[CONTEXTS]) begin
         i1_source <= SOURCE_INSERT;
-        i1_write <= unit_issue_write;
-        i1_pair <= unit_issue_pair;
-        i1_address <= unit_issue_address;
-        i1_data <= unit_issue_data;
-        i1_last <= unit_issue_last;
+        i1_write <= s0_unit_write;
+        i1_pair <= s0_unit_pair;
+        i1_address <= s0_unit_address;
+        i1_data <= s0_unit_data;
+        i1_last <= s0_unit_last;
         i1_update <= 1'b1;
         i1_tag.source <= SOURCE_INSERT;
       end else begin
-        i1_source <= slow_index;
-        i1_update <= is_update_op[slow_index];
-        for (int k = 0; k < CONTEXTS; k++) begin
-          if (slow_grant[k]) begin
-            i1_tag.source <= CONTEXT_W'(k);
-            i1_tag.entry <= descriptor[k].kind == DESCRIPTOR_READ_ENTRY;
-            i1_tag.second <= descriptor[k].second;
-            i1_tag.full <= is_update_op[k];
-            i1_tag.plain <= context_op[k] == OP_LOOKUP;
-            i1_tag.bucket <= descriptor[k].second ? second_bucket[k] : first_bucket[k];
-            i1_tag.tag <= context_tag[k];
-            i1_tag.mask <= descriptor[k].mask;
-            i1_tag.way <= descriptor[k].way;
-            i1_write <= descriptor[k].kind == DESCRIPTOR_WRITE_HEADER;
-            i1_last <= descriptor[k].kind == DESCRIPTOR_WRITE_HEADER;
-            unique case (descriptor[k].kind)
-              DESCRIPTOR_READ_ENTRY: begin
-                i1_pair <= 1'b1;
-                i1_address <= entry_address(descriptor[k].second ? second_bucket[k] : first_bucket[k],
-                                            descriptor[k].way);
-              end
-              DESCRIPTOR_WRITE_HEADER: begin
-                i1_address <= header_address(descriptor[k].second ? second_bucket[k] : first_bucket[k]);
-                i1_data[63:0] <= header_copy_b;
-                i1_data[12 * descriptor[k].way +: 12] <= descriptor[k].field;
-              end
-              default: begin
-                i1_address <= header_address(descriptor[k].second ? second_bucket[k] : first_bucket[k]);
-              end
-            endcase
-          end
-        end
+        i1_source <= s0_index;
+        i1_update <= s0_full;
+        i1_tag <= '{source: s0_index, entry: s0_kind == DESCRIPTOR_READ_ENTRY,
+                    second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
+                    tag: s0_tag, mask: s0_mask, way: s0_way};
+        i1_write <= s0_kind == DESCRIPTOR_WRITE_HEADER;
+        i1_last <= s0_kind == DESCRIPTOR_WRITE_HEADER;
+        i1_pair <= s0_kind == DESCRIPTOR_READ_ENTRY;
+        i1_address <= s0_kind == DESCRIPTOR_READ_ENTRY ? entry_address(s0_bucket, s0_way)
+                                                                  : header_address(s0_bucket);
+        i1_data[63:0] <= with_field(s0_header, s0_way, s0_field);
       end
     end else if (p3_load) begin
       i1_valid <= 1'b0;
@@ -790,9 +1011,11 @@ module splice_lookup
   address_t p1_address;
   logic p1_pair;
   read_tag_t p1_tag;
-  logic push_read;
-  read_tag_t push_tag;
+  logic push_read, push_q;
+  read_tag_t push_tag, push_tag_q;
   logic [71:0] encoded_word0, encoded_word1;
+  sram_request_t slow_request_word;
+  read_tag_t spec_read_tag;
 
   // Priority: the next read of a search, the slow stage, then a new request's header read
   assign out_free = !out_valid || sram_request_ready;
@@ -803,57 +1026,61 @@ module splice_lookup
   assign sram_request_valid = out_valid;
   assign sram_request = out_request;
 
+  assign slow_request_word = i1_valid ? '{write: i1_write, pair: i1_pair, address: i1_address,
+                                          data: {encoded_word1, encoded_word0}}
+                                      : '{write: 1'b0, pair: 1'b0, address: header_address(spec_bucket), data: '0};
+  assign spec_read_tag = '{source: spec_source, entry: 1'b0, second: 1'b0, update: spec_update, plain: spec_plain,
+                           bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
+
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       out_valid <= 1'b0;
-    end else if (p1_load) begin
+    end else if (p1_load || p3_load || p2_load) begin
       out_valid <= 1'b1;
-      out_request <= '{write: 1'b0, pair: p1_pair, address: p1_address, data: '0};
-    end else if (p3_load) begin
-      out_valid <= 1'b1;
-      out_request <= '{write: i1_write, pair: i1_pair, address: i1_address,
-                       data: {encoded_word1, encoded_word0}};
-    end else if (p2_load) begin
-      out_valid <= 1'b1;
-      out_request <= '{write: 1'b0, pair: 1'b0, address: header_address(pick_first), data: '0};
     end else if (sram_request_ready) begin
       out_valid <= 1'b0;
     end
+    if (p1_load) out_request <= '{write: 1'b0, pair: p1_pair, address: p1_address, data: '0};
+    else if (p3_load || p2_load) out_request <= slow_request_word;
   end
+
+  // Reads enter the tag queue one cycle after they are loaded, and updates are charged then.
+  logic [1:0] p1_charge, slow_charge;
+
+  assign p1_charge = !p1_tag.update ? 2'd0 : p1_pair ? 2'd2 : 2'd1;
+  assign slow_charge = i1_valid ? (!i1_update ? 2'd0 : i1_pair ? 2'd2 : 2'd1) : {1'b0, spec_update};
 
   always_comb begin
-    push_read = 1'b0;
-    push_tag = p1_tag;
-    token_charge_words = 2'd0;
-    if (p1_load) begin
-      push_read = 1'b1;
-      if (p1_tag.full) token_charge_words = p1_pair ? 2'd2 : 2'd1;
-    end else if (p3_load) begin
-      push_read = !i1_write;
-      push_tag = i1_tag;
-      if (i1_update) token_charge_words = i1_pair ? 2'd2 : 2'd1;
-    end else if (p2_load) begin
-      push_read = 1'b1;
-      push_tag = '{source: pick_source, entry: 1'b0, second: 1'b0, full: pick_update, plain: pick_plain,
-                   bucket: pick_first, tag: pick_tag, mask: '0, way: '0};
-      if (pick_update) token_charge_words = 2'd1;
-    end
+    push_read = p1_load || (p3_load && !i1_write) || p2_load;
+    push_tag = p1_load ? p1_tag : i1_valid ? i1_tag : spec_read_tag;
+    token_charge_words = !(p1_load || p3_load || p2_load) ? 2'd0 : p1_load ? p1_charge : slow_charge;
   end
 
-  // Tag queue, with the head held in a register, and the tuple of the head's context fetched
-  // whenever the head changes
+  always_ff @(posedge clk) begin
+    push_q <= push_read && !reset && !sram_in_reset;
+    push_tag_q <= push_tag;
+  end
+
+  // Tag queue. The head and the source of the entry behind it are registers read from the queue
+  // every cycle, so the tuple of the next head is fetched through one multiplexer. A response comes at least a dozen cycles after its read was queued,
+  // long after both registers and the tuple have settled.
   read_tag_t tag_memory [2 ** TAG_DEPTH_LOG2];
-  logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer, tag_next_read;
+  logic [CONTEXT_W-1:0] source_memory [2 ** TAG_DEPTH_LOG2];   // sources again, for the entry behind the head
+  logic [CONTEXT_W-1:0] behind_source;
+  logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer, tag_next_read, tag_next_behind;
   logic tag_pop;
   logic [KEY_W-1:0] head_key;
 
-  assign tag_pop = sram_response_valid && reads_in_flight != '0 && !sram_in_reset;
+  assign tag_pop = sram_response_valid && !sram_in_reset;
   assign tag_next_read = tag_read_pointer + TAG_DEPTH_LOG2'(tag_pop);
-  assign tag_head_next = push_read && tag_write_pointer == tag_next_read ? push_tag : tag_memory[tag_next_read];
-  assign head_update = tag_pop || (push_read && reads_in_flight == '0);
+  assign tag_next_behind = tag_next_read + 1'b1;
+  assign head_next_source = tag_pop ? behind_source : tag_head.source;
 
   always_ff @(posedge clk) begin
-    if (push_read) tag_memory[tag_write_pointer] <= push_tag;
+    if (push_q) begin
+      tag_memory[tag_write_pointer] <= push_tag_q;
+      source_memory[tag_write_pointer] <= push_tag_q.source;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -862,8 +1089,9 @@ module splice_lookup
       tag_read_pointer <= '0;
       reads_issued <= '0;
       reads_returned <= '0;
+      reads_in_flight <= '0;
     end else begin
-      if (push_read) begin
+      if (push_q) begin
         tag_write_pointer <= tag_write_pointer + 1'b1;
         reads_issued <= reads_issued + 1'b1;
       end
@@ -871,9 +1099,11 @@ module splice_lookup
         tag_read_pointer <= tag_next_read;
         reads_returned <= reads_returned + 1'b1;
       end
+      reads_in_flight <= reads_in_flight + 6'(push_q) - 6'(tag_pop);
     end
-    tag_head <= tag_head_next;
-    if (head_update) head_key <= key_selected;
+    tag_head <= tag_memory[tag_next_read];
+    behind_source <= source_memory[tag_next_behind];
+    if (head_refresh) head_key <= key_selected[KEY_W+31:32];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -882,7 +1112,7 @@ module splice_lookup
   // The registered stages behind it correct single-bit errors (R1) and hand every result the
   // fast path did not finish to its context (R2).
 
-  logic [CONTEXTS-1:0] drop_clear_now;
+  logic [CONTEXTS-1:0] head_onehot;
   logic [CONTEXTS-1:0] searching;
   logic response_context, response_drop, response_live;
   logic [63:0] response_header;
@@ -894,14 +1124,15 @@ module splice_lookup
   splice_response_t fast_response;
 
   always_comb begin
-    drop_clear_now = '0;
-    if (tag_pop && tag_head.source < CONTEXT_W'(CONTEXTS)) drop_clear_now[tag_head.source] = 1'b1;
-    for (int k = 0; k < CONTEXTS; k++) searching[k] = state[k] == CONTEXT_SEARCH;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      head_onehot[k] = tag_head.source == CONTEXT_W'(k);
+      searching[k] = state[k] == CONTEXT_SEARCH;
+    end
   end
 
   assign response_context = tag_head.source < CONTEXT_W'(CONTEXTS);
-  assign response_drop = (drop & drop_clear_now) != '0;
-  assign response_live = tag_pop && response_context && !response_drop && (searching & drop_clear_now) != '0;
+  assign response_drop = (drop & head_onehot) != '0;
+  assign response_live = tag_pop && !response_drop && (searching & head_onehot) != '0;
   assign response_header = header_copy_a[tag_head.source];
 
   secded_72_64 #(.REGISTERED(1'b1)) code0 (
@@ -917,20 +1148,20 @@ module splice_lookup
   );
 
   assign response_clean = clean0 && (clean1 || !tag_head.entry) && !sram_response.error;
-  assign result_now = analyse(tag_head.entry, tag_head.second, tag_head.full, tag_head.tag, tag_head.mask,
+  assign result_now = analyse(tag_head.entry, tag_head.second, tag_head.tag, tag_head.mask,
                               tag_head.way, sram_response.data[63:0], sram_response.data[135:72], head_key,
                               response_header);
 
   // The next read leaves from a header before its check bits are known; it is dropped when they
   // were not clean.
-  assign p1_possible = sram_response_valid && !tag_head.entry && response_context;
+  assign p1_possible = tag_pop && !tag_head.entry && response_context;
   assign p1_want = response_live && !tag_head.entry &&
                    (result_now.kind == RESULT_NEXT_HEADER || result_now.kind == RESULT_NEXT_ENTRY);
   assign p1_address = result_now.kind == RESULT_NEXT_HEADER ? header_address(alternate(tag_head.bucket, tag_head.tag))
                                                             : entry_address(tag_head.bucket, result_now.way);
   assign p1_pair = result_now.kind == RESULT_NEXT_ENTRY;
   assign p1_tag = '{source: tag_head.source, entry: result_now.kind == RESULT_NEXT_ENTRY,
-                    second: result_now.second, full: tag_head.full, plain: tag_head.plain,
+                    second: result_now.second, update: tag_head.update, plain: tag_head.plain,
                     bucket: result_now.kind == RESULT_NEXT_HEADER ? alternate(tag_head.bucket, tag_head.tag)
                                                                   : tag_head.bucket,
                     tag: tag_head.tag, mask: result_now.mask, way: result_now.way};
@@ -939,11 +1170,12 @@ module splice_lookup
   assign fast_answer = response_live && response_clean && tag_head.plain &&
                        (result_now.kind == RESULT_NOT_FOUND ||
                         (result_now.kind == RESULT_FOUND && result_now.field[3:2] == 2'b00));
+  assign fast_answer_onehot = fast_answer ? head_onehot : '0;
   assign fast_response = result_now.kind == RESULT_FOUND ?
                          '{status: STATUS_HIT, offset: result_now.offset, close: result_now.field[1:0]} :
                          '{status: STATUS_MISS, offset: 32'd0, close: 2'b00};
 
-  // R1: corrected words
+  // R1: correction, registered into R2
   logic r1_valid, r1_context, r1_unit, r1_maintain, r1_clean, r1_handled, r1_p1_loaded, r1_error;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
@@ -951,8 +1183,6 @@ module splice_lookup
   result_t r1_result;
   logic [KEY_W-1:0] r1_key;
   logic [63:0] r1_header;
-  logic r1_uncorrectable;
-  logic [1:0] r1_corrected_words;
 
   always_ff @(posedge clk) begin
     r1_valid <= tag_pop && !response_drop;
@@ -967,27 +1197,18 @@ module splice_lookup
     r1_error <= sram_response.error;
     r1_key <= head_key;
     r1_header <= response_header;
+    if (reset || sram_in_reset) fast_answered <= '0;
+    else fast_answered <= fast_answer_onehot;
   end
 
-  assign r1_uncorrectable = r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1);
-  assign r1_corrected_words = r1_valid && !r1_maintain ?
-                              2'(corrected_flag0) + 2'(r1_tag.entry && corrected_flag1) : 2'd0;
-
-  assign header_write = r1_context && !r1_tag.entry;
-  assign header_write_index = r1_tag.source;
-  assign header_write_data = corrected0;
-
-  assign unit_response_valid = r1_unit;
-  assign unit_response_data = {corrected1, corrected0};
-  assign unit_response_uncorrectable = r1_uncorrectable;
-  assign unit_header_valid = r1_context && !r1_tag.entry && insert_active && r1_tag.source == insert_context;
-  assign unit_header_second = r1_tag.second;
-  assign unit_header = corrected0;
-
-  // R2: results that the fast path did not finish go to their context
-  logic r2_post;
-  logic [CONTEXTS-1:0] r2_onehot;
-  result_t r2_result;
+  logic r2_context, r2_unit, r2_post_wanted, r2_clean, r2_uncorrectable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  read_tag_t r2_tag;  // the bucket is no longer needed after the fast path
+  /* verilator lint_on UNUSEDSIGNAL */
+  result_t r2_result_clean;
+  logic [KEY_W-1:0] r2_key;
+  logic [63:0] r2_header, r2_word0, r2_word1;
+  logic [1:0] r2_corrected_words;
   logic [CONTEXTS-1:0] drop_set_r1;
 
   always_comb begin
@@ -996,46 +1217,204 @@ module splice_lookup
   end
 
   always_ff @(posedge clk) begin
-    r2_post <= r1_context && !r1_handled && !sram_in_reset;
-    for (int k = 0; k < CONTEXTS; k++) r2_onehot[k] <= r1_tag.source == CONTEXT_W'(k);
-    if (r1_uncorrectable) begin
-      r2_result <= '0;
-      r2_result.kind <= RESULT_ERROR;
-    end else if (r1_clean) begin
-      r2_result <= r1_result;
+    r2_context <= r1_context && !sram_in_reset;
+    r2_unit <= r1_unit && !sram_in_reset;
+    r2_post_wanted <= r1_context && !r1_handled && !sram_in_reset;
+    r2_clean <= r1_clean;
+    r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1);
+    r2_corrected_words <= r1_valid && !r1_maintain ?
+                          2'(corrected_flag0) + 2'(r1_tag.entry && corrected_flag1) : 2'd0;
+    r2_tag <= r1_tag;
+    r2_result_clean <= r1_result;
+    r2_key <= r1_key;
+    r2_header <= r1_header;
+    r2_word0 <= corrected0;
+    r2_word1 <= corrected1;
+  end
+
+  assign header_write = r2_context && !r2_tag.entry;
+  assign header_write_index = r2_tag.source;
+  assign header_write_data = r2_word0;
+
+  assign unit_response_valid = r2_unit;
+  assign unit_response_data = {r2_word1, r2_word0};
+  assign unit_response_uncorrectable = r2_uncorrectable;
+  assign unit_header_valid = r2_context && !r2_tag.entry && insert_active && r2_tag.source == insert_context;
+  assign unit_header_second = r2_tag.second;
+  assign unit_header = r2_word0;
+
+  // R3: results that the fast path did not finish, with the operation of their context
+  logic r3_post;
+  logic [CONTEXTS-1:0] r3_onehot;
+  logic [CONTEXT_W-1:0] r3_index;
+  result_t r3_result;
+  splice_op_t r3_op;
+  logic r3_from_server;
+
+  always_ff @(posedge clk) begin
+    r3_post <= r2_post_wanted && !sram_in_reset;
+    r3_index <= r2_tag.source;
+    for (int k = 0; k < CONTEXTS; k++) r3_onehot[k] <= r2_tag.source == CONTEXT_W'(k);
+    r3_op <= context_op[r2_tag.source];
+    r3_from_server <= from_server[r2_tag.source];
+    if (r2_uncorrectable) begin
+      r3_result <= '0;
+      r3_result.kind <= RESULT_ERROR;
+    end else if (r2_clean) begin
+      r3_result <= r2_result_clean;
     end else begin
-      r2_result <= analyse(r1_tag.entry, r1_tag.second, r1_tag.full, r1_tag.tag, r1_tag.mask, r1_tag.way,
-                           corrected0, corrected1, r1_key, r1_header);
+      r3_result <= analyse(r2_tag.entry, r2_tag.second, r2_tag.tag, r2_tag.mask, r2_tag.way,
+                           r2_word0, r2_word1, r2_key, r2_header);
     end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Posts: one context a cycle is told a search result (first), the insert unit's result or the
+  // stash's. The decision is made here once and applied to the context at the next edge.
+
+  typedef struct packed {
+    logic [CONTEXTS-1:0] onehot;
+    context_state_t      state;
+    logic                release_buckets;     // admitted and writer cleared
+    logic                set_descriptor;
+    descriptor_t         descriptor;
+    logic                set_answer;
+    splice_status_t      status;
+    logic [1:0]          close;
+    logic                zero;
+  } action_t;
+
+  action_t post_action, action;
+  logic action_valid;
+  logic post_valid;
+  logic [CONTEXT_W-1:0] post_index;
+  logic [31:0] post_offset;
+  logic [1:0] found_close;
+  logic [11:0] found_field;
+
+  assign found_close = r3_result.field[1:0] | close_bits(r3_op, r3_from_server);
+  assign found_field = {r3_result.field[11:4], 2'b00, found_close};
+
+  always_comb begin
+    post_valid = 1'b0;
+    post_index = r3_index;
+    post_offset = r3_result.offset;
+    unit_result_taken = 1'b0;
+    stash_result_taken = 1'b0;
+    unit_start = 1'b0;
+    unit_start_found = r3_result.kind == RESULT_FOUND;
+    unit_start_second = r3_result.second;
+    unit_start_way = r3_result.way;
+    post_action = '0;
+    post_action.state = CONTEXT_SEARCH;
+    if (r3_post) begin
+      post_valid = 1'b1;
+      post_action.onehot = r3_onehot;
+      unique case (r3_result.kind)
+        RESULT_NEXT_HEADER: begin
+          post_action.set_descriptor = 1'b1;
+          post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, second: 1'b1, default: '0};
+        end
+        RESULT_NEXT_ENTRY: begin
+          post_action.set_descriptor = 1'b1;
+          post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_READ_ENTRY, second: r3_result.second,
+                                     way: r3_result.way, mask: r3_result.mask, field: '0};
+        end
+        RESULT_FOUND, RESULT_NOT_FOUND: begin
+          post_action.set_answer = 1'b1;
+          post_action.status = r3_result.kind == RESULT_FOUND ? STATUS_HIT : STATUS_MISS;
+          post_action.zero = 1'b1;
+          if (r3_op == OP_INSERT) begin
+            post_action.state = CONTEXT_INSERT;
+            post_action.set_answer = 1'b0;
+            unit_start = 1'b1;
+          end else if (r3_result.kind == RESULT_NOT_FOUND) begin
+            post_action.state = CONTEXT_ANSWER;
+            post_action.release_buckets = 1'b1;
+          end else if (r3_op == OP_DELETE) begin
+            post_action.state = CONTEXT_WRITE;
+            post_action.set_descriptor = 1'b1;
+            post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_WRITE_HEADER, second: r3_result.second,
+                                       way: r3_result.way, mask: '0, field: '0};
+          end else begin
+            post_action.zero = 1'b0;
+            post_action.close = found_close;
+            post_action.set_descriptor = 1'b1;
+            post_action.descriptor = '{valid: r3_op != OP_LOOKUP && found_field != r3_result.field,
+                                       kind: DESCRIPTOR_WRITE_HEADER,
+                                       second: r3_result.second, way: r3_result.way, mask: '0,
+                                       field: found_field};
+            if (found_field == r3_result.field) begin
+              post_action.state = CONTEXT_ANSWER;
+              post_action.release_buckets = 1'b1;
+            end else begin
+              // Age bits of a plain lookup are cleared only if it can take the bucket alone.
+              post_action.state = r3_op == OP_LOOKUP ? CONTEXT_UPGRADE : CONTEXT_WRITE;
+            end
+          end
+        end
+        default: begin
+          post_action.state = CONTEXT_ANSWER;
+          post_action.release_buckets = 1'b1;
+          post_action.set_answer = 1'b1;
+          post_action.status = STATUS_ERROR;
+          post_action.zero = 1'b1;
+        end
+      endcase
+    end else if (unit_result_valid) begin
+      post_valid = 1'b1;
+      unit_result_taken = 1'b1;
+      post_index = insert_context;
+      post_offset = unit_result_offset;
+      for (int k = 0; k < CONTEXTS; k++) post_action.onehot[k] = insert_context == CONTEXT_W'(k);
+      post_action.state = CONTEXT_ANSWER;
+      post_action.release_buckets = 1'b1;
+      post_action.set_answer = 1'b1;
+      post_action.status = unit_result_status;
+      post_action.zero = unit_result_status != STATUS_HIT;
+    end else if (stash_result_valid) begin
+      post_valid = 1'b1;
+      stash_result_taken = 1'b1;
+      post_index = stash_context;
+      post_offset = stash_result_offset;
+      for (int k = 0; k < CONTEXTS; k++) post_action.onehot[k] = stash_context == CONTEXT_W'(k);
+      if (stash_result_hit) begin
+        post_action.state = CONTEXT_ANSWER;
+        post_action.release_buckets = 1'b1;
+        post_action.set_answer = 1'b1;
+        post_action.status = STATUS_HIT;
+        post_action.close = stash_result_close;
+        post_action.zero = stash_result_zero;
+      end else begin
+        post_action.set_descriptor = 1'b1;
+        post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    action_valid <= post_valid && !reset && !sram_in_reset;
+    action <= post_action;
+  end
+
+  // Answer offsets, written by the posts
+  logic [31:0] answer_offset [16];
+
+  always_ff @(posedge clk) begin
+    if (post_valid) answer_offset[post_index] <= post_offset;
   end
 
   // ---------------------------------------------------------------------------------------------
   // Contexts
 
-  logic [CONTEXTS-1:0] fast_answer_onehot;
-  logic [CONTEXTS-1:0] answer_grant;
   logic [CONTEXTS-1:0] written_context;
 
   always_comb begin
-    fast_answer_onehot = '0;
-    if (fast_answer) fast_answer_onehot[tag_head.source] = 1'b1;
     written_context = '0;
     if (p3_load && i1_write && i1_last && i1_source < CONTEXT_W'(CONTEXTS)) written_context[i1_source] = 1'b1;
   end
 
   assign unit_written = p3_load && i1_write && i1_last && i1_source == SOURCE_INSERT;
-
-  // Insert unit start: the search of the insert has ended
-  always_comb begin
-    unit_start = 1'b0;
-    unit_start_found = r2_result.kind == RESULT_FOUND;
-    unit_start_second = r2_result.second;
-    unit_start_way = r2_result.way;
-    for (int k = 0; k < CONTEXTS; k++)
-      if (r2_post && r2_onehot[k] && state[k] == CONTEXT_SEARCH && is_insert_op[k] &&
-          (r2_result.kind == RESULT_FOUND || r2_result.kind == RESULT_NOT_FOUND))
-        unit_start = 1'b1;
-  end
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     context_state_t state_q;
@@ -1043,7 +1422,6 @@ module splice_lookup
     splice_status_t answer_status_q;
     logic [1:0] answer_close_q;
     logic answer_zero_q, admitted_q, writer_q, checking_q, drop_q;
-    logic [31:0] offset_q;
 
     assign state[k] = state_q;
     assign descriptor[k] = descriptor_q;
@@ -1054,16 +1432,11 @@ module splice_lookup
     assign writer[k] = writer_q;
     assign checking[k] = checking_q;
     assign drop[k] = drop_q;
-    assign context_offset[k] = offset_q;
 
-    logic a3_here, post_here;
-    logic [1:0] found_close;
-    logic [11:0] found_field;
+    logic a3_here, action_here;
 
     assign a3_here = a3_valid && a3_onehot[k];
-    assign post_here = r2_post && r2_onehot[k];
-    assign found_close = r2_result.field[1:0] | close_bits(context_op[k], from_server[k]);
-    assign found_field = {r2_result.field[11:4], 2'b00, found_close};
+    assign action_here = action_valid && action.onehot[k];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -1077,12 +1450,12 @@ module splice_lookup
         answer_zero_q <= 1'b1;
       end else if (sram_in_reset) begin
         // Every request not yet answered is retired as an error.
-        if (state_q != CONTEXT_IDLE && !(state_q == CONTEXT_ANSWER && answer_grant[k])) begin
+        if (state_q != CONTEXT_IDLE && !answer_emit[k] && !fast_answered[k]) begin
           state_q <= CONTEXT_ANSWER;
           answer_status_q <= STATUS_ERROR;
           answer_close_q <= 2'b00;
           answer_zero_q <= 1'b1;
-        end else if (answer_grant[k]) begin
+        end else if (answer_emit[k] || fast_answered[k]) begin
           state_q <= CONTEXT_IDLE;
         end
         admitted_q <= 1'b0;
@@ -1092,153 +1465,82 @@ module splice_lookup
       end else begin
         if (slow_take_context[k]) descriptor_q.valid <= 1'b0;
 
-        unique case (state_q)
-          CONTEXT_IDLE: begin
-            if (accept[k]) begin
-              state_q <= CONTEXT_NEW;
-              offset_q <= request[k].offset;
+        if (action_here) begin
+          state_q <= action.state;
+          if (action.release_buckets) begin
+            admitted_q <= 1'b0;
+            writer_q <= 1'b0;
+          end
+          if (action.set_descriptor) descriptor_q <= action.descriptor;
+          if (action.set_answer) begin
+            answer_status_q <= action.status;
+            answer_close_q <= action.close;
+            answer_zero_q <= action.zero;
+          end
+        end else begin
+          unique case (state_q)
+            CONTEXT_IDLE: begin
+              if (accept[k]) state_q <= CONTEXT_NEW;
             end
-          end
 
-          CONTEXT_NEW, CONTEXT_WAIT: begin
-            if (pick_onehot[k]) state_q <= CONTEXT_CHECK;
-          end
+            CONTEXT_NEW, CONTEXT_WAIT: begin
+              if (pick_onehot[k]) state_q <= CONTEXT_CHECK;
+            end
 
-          CONTEXT_CHECK: begin
-            if (a3_here) begin
-              if (a3_blocked) begin
-                state_q <= CONTEXT_WAIT;
-              end else begin
-                admitted_q <= 1'b1;
-                writer_q <= is_writer_op[k];
-                if (a3_stash) begin
-                  state_q <= CONTEXT_STASH;
+            CONTEXT_CHECK: begin
+              if (a3_here) begin
+                if (a3_blocked) begin
+                  state_q <= CONTEXT_WAIT;
                 end else begin
-                  state_q <= CONTEXT_SEARCH;
-                  if (!a3_spec) descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
+                  admitted_q <= 1'b1;
+                  writer_q <= is_writer_op[k];
+                  if (a3_stash) begin
+                    state_q <= CONTEXT_STASH;
+                  end else begin
+                    state_q <= CONTEXT_SEARCH;
+                    if (!a3_spec) descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
+                  end
                 end
               end
             end
-          end
 
-          CONTEXT_SEARCH: begin
-            if (fast_answer_onehot[k]) begin
-              state_q <= CONTEXT_IDLE;
-              admitted_q <= 1'b0;
-            end else if (post_here) begin
-              unique case (r2_result.kind)
-                RESULT_NEXT_HEADER:
-                  descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, second: 1'b1, default: '0};
-                RESULT_NEXT_ENTRY:
-                  descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_ENTRY, second: r2_result.second,
-                                     way: r2_result.way, mask: r2_result.mask, field: '0};
-                RESULT_FOUND: begin
-                  answer_status_q <= STATUS_HIT;
-                  if (is_insert_op[k]) begin
-                    state_q <= CONTEXT_INSERT;
-                  end else if (context_op[k] == OP_DELETE) begin
-                    state_q <= CONTEXT_WRITE;
-                    answer_zero_q <= 1'b1;
-                    answer_close_q <= 2'b00;
-                    descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_WRITE_HEADER, second: r2_result.second,
-                                       way: r2_result.way, mask: '0, field: '0};
-                  end else begin
-                    offset_q <= r2_result.offset;
-                    answer_zero_q <= 1'b0;
-                    answer_close_q <= found_close;
-                    if (found_field == r2_result.field) begin
-                      state_q <= CONTEXT_ANSWER;
-                      admitted_q <= 1'b0;
-                    end else if (context_op[k] == OP_LOOKUP) begin
-                      // Age bits of a plain lookup are cleared only if it can take the bucket alone.
-                      state_q <= CONTEXT_UPGRADE;
-                      descriptor_q <= '{valid: 1'b0, kind: DESCRIPTOR_WRITE_HEADER, second: r2_result.second,
-                                         way: r2_result.way, mask: '0, field: found_field};
-                    end else begin
-                      state_q <= CONTEXT_WRITE;
-                      descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_WRITE_HEADER, second: r2_result.second,
-                                         way: r2_result.way, mask: '0, field: found_field};
-                    end
-                  end
-                end
-                RESULT_NOT_FOUND: begin
-                  if (is_insert_op[k]) begin
-                    state_q <= CONTEXT_INSERT;
-                  end else begin
-                    state_q <= CONTEXT_ANSWER;
-                    admitted_q <= 1'b0;
-                    answer_status_q <= STATUS_MISS;
-                    answer_zero_q <= 1'b1;
-                    answer_close_q <= 2'b00;
-                  end
-                end
-                default: begin
+            CONTEXT_SEARCH: begin
+              if (fast_answered[k]) begin
+                state_q <= accept[k] ? CONTEXT_NEW : CONTEXT_IDLE;
+                admitted_q <= 1'b0;
+              end
+            end
+
+            CONTEXT_UPGRADE: begin
+              if (pick_onehot[k]) checking_q <= 1'b1;
+              if (a3_here) begin
+                checking_q <= 1'b0;
+                if (a3_blocked) begin
                   state_q <= CONTEXT_ANSWER;
                   admitted_q <= 1'b0;
-                  answer_status_q <= STATUS_ERROR;
-                  answer_zero_q <= 1'b1;
-                  answer_close_q <= 2'b00;
+                end else begin
+                  state_q <= CONTEXT_WRITE;
+                  writer_q <= 1'b1;
+                  descriptor_q.valid <= 1'b1;
                 end
-              endcase
-            end
-          end
-
-          CONTEXT_STASH: begin
-            if (stash_probe_done && stash_context == CONTEXT_W'(k)) begin
-              if (stash_probe_hit) begin
-                state_q <= CONTEXT_ANSWER;
-                admitted_q <= 1'b0;
-                answer_status_q <= STATUS_HIT;
-                answer_close_q <= stash_answer_close;
-                answer_zero_q <= context_op[k] == OP_DELETE;
-                if (!is_insert_op[k]) offset_q <= stash_answer_offset;
-              end else begin
-                state_q <= CONTEXT_SEARCH;
-                descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
               end
             end
-          end
 
-          CONTEXT_UPGRADE: begin
-            if (pick_onehot[k]) checking_q <= 1'b1;
-            if (a3_here) begin
-              checking_q <= 1'b0;
-              if (a3_blocked) begin
+            CONTEXT_WRITE: begin
+              if (written_context[k]) begin
                 state_q <= CONTEXT_ANSWER;
                 admitted_q <= 1'b0;
-              end else begin
-                state_q <= CONTEXT_WRITE;
-                writer_q <= 1'b1;
-                descriptor_q.valid <= 1'b1;
+                writer_q <= 1'b0;
               end
             end
-          end
 
-          CONTEXT_WRITE: begin
-            if (written_context[k]) begin
-              state_q <= CONTEXT_ANSWER;
-              admitted_q <= 1'b0;
-              writer_q <= 1'b0;
+            CONTEXT_ANSWER: begin
+              if (answer_emit[k]) state_q <= CONTEXT_IDLE;
             end
-          end
 
-          CONTEXT_INSERT: begin
-            if (unit_done && insert_context == CONTEXT_W'(k)) begin
-              state_q <= CONTEXT_ANSWER;
-              admitted_q <= 1'b0;
-              writer_q <= 1'b0;
-              answer_status_q <= unit_done_status;
-              answer_zero_q <= unit_done_status != STATUS_HIT;
-              answer_close_q <= 2'b00;
-            end
-          end
-
-          CONTEXT_ANSWER: begin
-            if (answer_grant[k]) state_q <= CONTEXT_IDLE;
-          end
-
-          default: state_q <= CONTEXT_IDLE;
-        endcase
+            default: ;
+          endcase
+        end
       end
     end
 
@@ -1249,70 +1551,75 @@ module splice_lookup
         drop_q <= 1'b0;
       end else if ((a3_here && a3_kind == CHECK_ADMIT && a3_spec && (a3_blocked || a3_stash)) || drop_set_r1[k]) begin
         drop_q <= 1'b1;
-      end else if (drop_clear_now[k]) begin
+      end else if (tag_pop && head_onehot[k]) begin
         drop_q <= 1'b0;
       end
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Answers: the fast path has the response register in any cycle where it may answer.
+  // Answers. The fast path owns the response register in a cycle with an SRAM response; a slow
+  // answer is picked one cycle ahead and leaves in the next cycle without one.
 
   logic [CONTEXTS-1:0] answer_request;
   logic [CONTEXTS-1:0] answer_arbiter_grant;
-  logic answer_allowed;
+  logic [CONTEXTS-1:0] answer_selected;
   logic [CONTEXT_W-1:0] answer_index;
+  logic answer_load;
 
   always_comb begin
-    for (int k = 0; k < CONTEXTS; k++) answer_request[k] = state[k] == CONTEXT_ANSWER;
+    for (int k = 0; k < CONTEXTS; k++) answer_request[k] = state[k] == CONTEXT_ANSWER && !answer_selected[k];
   end
 
-  assign answer_allowed = !sram_response_valid;
+  assign answer_emit = sram_response_valid ? '0 : answer_selected;
+  assign answer_load = answer_selected == '0 || answer_emit != '0;
 
   splice_round_robin #(.N(CONTEXTS)) answer_arbiter (
-    .clk, .reset, .request(answer_request), .advance(answer_allowed), .grant(answer_arbiter_grant)
+    .clk, .reset, .request(answer_request), .advance(answer_load), .grant(answer_arbiter_grant)
   );
 
-  assign answer_grant = answer_allowed ? answer_arbiter_grant : '0;
+  always_ff @(posedge clk) begin
+    if (reset) answer_selected <= '0;
+    else if (answer_load) answer_selected <= answer_arbiter_grant;
+  end
 
   always_comb begin
     answer_index = '0;
     for (int k = 0; k < CONTEXTS; k++)
-      if (answer_arbiter_grant[k]) answer_index = CONTEXT_W'(k);
+      answer_index |= answer_selected[k] ? CONTEXT_W'(k) : '0;
   end
 
   logic event_lookup, event_hit, event_insert, event_refused, event_error;
   splice_op_t answer_op;
+  splice_status_t slow_status;
+  logic slow_lookup_op;
 
-  assign answer_op = fast_answer ? OP_LOOKUP : context_op[answer_index];
+  assign answer_op = context_op[answer_index];
+  assign slow_status = answer_status[answer_index];
+  assign slow_lookup_op = answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= '0;
-      response <= '0;
       event_lookup <= 1'b0;
       event_hit <= 1'b0;
       event_insert <= 1'b0;
       event_refused <= 1'b0;
       event_error <= 1'b0;
     end else begin
-      response_valid <= fast_answer_onehot | answer_grant;
-      if (fast_answer) begin
-        response <= fast_response;
-      end else begin
-        response <= '{status: answer_status[answer_index],
-                      offset: answer_zero[answer_index] ? 32'd0 : context_offset[answer_index],
-                      close: answer_close[answer_index]};
-      end
-      event_lookup <= (fast_answer || answer_grant != '0) &&
-                      (answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST);
-      event_hit <= (fast_answer && fast_response.status == STATUS_HIT) ||
-                   (answer_grant != '0 && answer_status[answer_index] == STATUS_HIT &&
-                    (answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST));
-      event_insert <= answer_grant != '0 && answer_op == OP_INSERT && answer_status[answer_index] == STATUS_HIT;
-      event_refused <= answer_grant != '0 && answer_op == OP_INSERT &&
-                       answer_status[answer_index] == STATUS_REFUSED;
-      event_error <= answer_grant != '0 && answer_status[answer_index] == STATUS_ERROR;
+      response_valid <= fast_answer_onehot | answer_emit;
+      event_lookup <= fast_answer || (answer_emit != '0 && slow_lookup_op);
+      event_hit <= (fast_answer && result_now.kind == RESULT_FOUND) ||
+                   (answer_emit != '0 && slow_lookup_op && slow_status == STATUS_HIT);
+      event_insert <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_HIT;
+      event_refused <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_REFUSED;
+      event_error <= answer_emit != '0 && slow_status == STATUS_ERROR;
+    end
+    if (sram_response_valid) begin
+      response <= fast_response;
+    end else begin
+      response <= '{status: slow_status, offset: answer_zero[answer_index] ? 32'd0 : answer_offset[answer_index],
+                    close: answer_close[answer_index]};
     end
   end
 
@@ -1327,20 +1634,27 @@ module splice_lookup
   logic clean_pending;
   logic fence_outstanding;
   logic progress_fence;
+  logic fence_returned;
 
-  always_comb begin
-    clean_index = '0;
-    clean_pending = 1'b0;
+  // The next log entry to clean, one cycle late: an entry taken is cleaned at most twice,
+  // which writes the same empty header again.
+  always_ff @(posedge clk) begin
+    clean_index <= '0;
+    clean_pending <= 1'b0;
     for (int e = LOG_ENTRIES - 1; e >= 0; e--) begin
       if (log_valid[e] && !log_cleaned[e]) begin
-        clean_index = 3'(e);
-        clean_pending = 1'b1;
+        clean_index <= 3'(e);
+        clean_pending <= 1'b1;
       end
     end
   end
 
-  assign progress_fence = maintain_state == MAINTAIN_READY && !log_room && reads_in_flight == '0 &&
-                          !fence_outstanding;
+  // A writer waiting for log room while no read is out would wait for ever, so a read is sent
+  // to prove the logged writes done.
+  always_ff @(posedge clk) begin
+    progress_fence <= maintain_state == MAINTAIN_READY && !log_room && reads_in_flight == '0 &&
+                      !fence_outstanding && !maintain_taken;
+  end
 
   always_comb begin
     maintain_request_valid = 1'b0;
@@ -1361,13 +1675,12 @@ module splice_lookup
         maintain_request_valid = !sram_in_reset;
       end
       MAINTAIN_READY: begin
-        maintain_request_valid = progress_fence;
+        maintain_request_valid = progress_fence && !fence_outstanding;
       end
       default: ;
     endcase
   end
 
-  logic fence_returned;
   assign fence_returned = r1_maintain;
 
   always_ff @(posedge clk) begin
@@ -1412,28 +1725,25 @@ module splice_lookup
     end
   end
 
-  // Log entries: allocated when a first write enters the slow stage, pinned until the owner's last
-  // write is loaded, confirmed once a read loaded after it has returned.
-  logic log_allocate, log_allocate_other;
-  bucket_t log_allocate_bucket, log_allocate_other_bucket;
+  // Log entries: allocated in the cycle after a first write is granted into the slow stage,
+  // pinned until the owner's last write is loaded, confirmed once a read loaded after that has
+  // returned.
+  bucket_t log_allocate_bucket [3];
   logic [CONTEXT_W-1:0] log_allocate_owner;
 
   always_comb begin
-    log_allocate = 1'b0;
-    log_allocate_other = 1'b0;
-    log_allocate_bucket = '0;
-    log_allocate_other_bucket = '0;
-    log_allocate_owner = slow_index;
-    if (slow_take && slow_grant[CONTEXTS] && unit_issue_first) begin
-      log_allocate = 1'b1;
-      log_allocate_other = unit_issue_other_valid;
-      log_allocate_bucket = unit_issue_bucket;
-      log_allocate_other_bucket = unit_issue_other_bucket;
-      log_allocate_owner = SOURCE_INSERT;
-    end else if (slow_take && slow_grant[CONTEXTS-1:0] != '0 &&
-                 descriptor[slow_index].kind == DESCRIPTOR_WRITE_HEADER) begin
-      log_allocate = 1'b1;
-      log_allocate_bucket = descriptor[slow_index].second ? second_bucket[slow_index] : first_bucket[slow_index];
+    log_allocate = s0_fresh && s0_first;
+    log_allocate_mask = s0_onehot[CONTEXTS] ? s0_unit_buckets : 3'b001;
+    log_allocate_bucket[0] = s0_allocate_bucket;
+    log_allocate_bucket[1] = s0_unit_bucket_1;
+    log_allocate_bucket[2] = s0_unit_bucket_2;
+    log_allocate_owner = s0_onehot[CONTEXTS] ? SOURCE_INSERT : s0_index;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LOG_ENTRIES; e++) begin
+      log_confirmed[e] <= log_valid[e] && !log_pinned[e] && reads_returned != log_sequence[e] &&
+                          !(reads_returned - log_sequence[e] >= 7'd64);
     end
   end
 
@@ -1454,24 +1764,20 @@ module splice_lookup
       end
     end else begin
       for (int e = 0; e < LOG_ENTRIES; e++) begin
-        if (log_valid[e] && !log_pinned[e] && reads_returned - log_sequence[e] != '0 &&
-            !(reads_returned - log_sequence[e] >= 7'd64))
-          log_valid[e] <= 1'b0;
+        if (log_confirmed[e] && !log_pinned[e]) log_valid[e] <= 1'b0;
         if (log_valid[e] && log_pinned[e] && p3_load && i1_write && i1_last && log_owner[e] == i1_source) begin
           log_pinned[e] <= 1'b0;
-          log_sequence[e] <= reads_issued;
+          log_sequence[e] <= reads_issued + 7'(push_q);
         end
       end
       if (log_allocate) begin
-        log_valid[log_free_first] <= 1'b1;
-        log_pinned[log_free_first] <= 1'b1;
-        log_owner[log_free_first] <= log_allocate_owner;
-        log_bucket[log_free_first] <= log_allocate_bucket;
-        if (log_allocate_other) begin
-          log_valid[log_free_second] <= 1'b1;
-          log_pinned[log_free_second] <= 1'b1;
-          log_owner[log_free_second] <= log_allocate_owner;
-          log_bucket[log_free_second] <= log_allocate_other_bucket;
+        for (int i = 0; i < 3; i++) begin
+          if (log_allocate_mask[i]) begin
+            log_valid[log_free[i]] <= 1'b1;
+            log_pinned[log_free[i]] <= 1'b1;
+            log_owner[log_free[i]] <= log_allocate_owner;
+            log_bucket[log_free[i]] <= log_allocate_bucket[i];
+          end
         end
       end
     end
@@ -1487,7 +1793,7 @@ module splice_lookup
       corrected_pending <= '0;
       events <= '0;
     end else begin
-      corrected_pending <= corrected_pending + 4'(r1_corrected_words) - 4'(corrected_pending != '0);
+      corrected_pending <= corrected_pending + 4'(r2_corrected_words) - 4'(corrected_pending != '0);
       events <= '0;
       events[KC_LOOKUPS] <= event_lookup;
       events[KC_HITS] <= event_hit;
@@ -1509,7 +1815,6 @@ module splice_lookup
   endfunction
 
   bucket_t write_bucket;
-  logic reserve_held;
   logic [CONTEXTS-1:0] outstanding;
   int busy_cycles [CONTEXTS];
 
@@ -1518,17 +1823,15 @@ module splice_lookup
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
-      reserve_held <= 1'b0;
       for (int k = 0; k < CONTEXTS; k++) busy_cycles[k] <= 0;
     end else begin
-      if (reserve_granted) reserve_held <= 1'b1;
-      else if (!unit_reserve_active) reserve_held <= 1'b0;
 
       // A write leaves only from the bucket's one owner, while no other request holds the bucket.
       if (p3_load && i1_write && i1_source != SOURCE_MAINTAIN) begin
         if (i1_source == SOURCE_INSERT) begin
           assert (insert_active && (write_bucket == insert_first || write_bucket == insert_second ||
-                                    (reserve_held && write_bucket == unit_reserve_bucket)))
+                                    (reserve_a_active && write_bucket == reserve_a_bucket) ||
+                                    (reserve_b_active && write_bucket == reserve_b_bucket)))
             else $error("splice_lookup: insert writes bucket %h that it does not own", write_bucket);
         end else begin
           assert (admitted[i1_source] && writer[i1_source] && holds(i1_source, write_bucket))
@@ -1560,12 +1863,12 @@ module splice_lookup
 
       // No request waits for ever outside an sram reset.
       for (int k = 0; k < CONTEXTS; k++) begin
-        busy_cycles[k] <= idle[k] || sram_in_reset ? 0 : busy_cycles[k] + 1;
+        busy_cycles[k] <= idle[k] || response_valid[k] || sram_in_reset ? 0 : busy_cycles[k] + 1;
         assert (busy_cycles[k] < 20000) else $error("splice_lookup: context %0d stuck in state %0d", k, state[k]);
       end
 
       // Tag queue bounds
-      assert (!(push_read && reads_in_flight >= 7'(2 ** TAG_DEPTH_LOG2)))
+      assert (!(push_read && reads_in_flight >= 6'(2 ** TAG_DEPTH_LOG2)))
         else $error("splice_lookup: read tag queue overflow");
       assert (!(sram_response_valid && reads_in_flight == '0 && !sram_in_reset))
         else $error("splice_lookup: response without a read");

@@ -28,7 +28,6 @@ module splice_stash
   input  logic [TAG_W-1:0]        probe_tag,
   input  logic [KEY_W-1:0]        probe_key,
   input  logic [31:0]             probe_offset,
-  output logic                    probe_busy,
   output logic                    probe_done,
   output logic                    probe_hit,
   output logic [31:0]             probe_answer_offset,
@@ -50,6 +49,7 @@ module splice_stash
   logic [1:0] close [STASH_ENTRIES];
   logic [31:0] offset [STASH_ENTRIES];
   logic [KEY_W-1:0] key [STASH_ENTRIES];
+  logic [BUCKET_BITS+TAG_W-1:0] probe_signature [STASH_ENTRIES];   // copy of the signature for the probe
 
   // Signature query
   logic [STASH_ENTRIES-1:0] signature_match;
@@ -61,7 +61,7 @@ module splice_stash
 
   assign query_match = signature_match != '0;
 
-  // Probe walk
+  // Probe walk: compare one entry a cycle, and act on a registered match in the next cycle
   logic probing;
   logic [3:0] index;
   splice_op_t op;
@@ -71,15 +71,18 @@ module splice_stash
   logic [KEY_W-1:0] probe_key_q;
   logic [31:0] new_offset;
   logic entry_hit;
+  logic matched;
+  logic [3:0] matched_index;
+  logic [1:0] matched_close;
+  logic [31:0] matched_offset;
+  logic walked;
   logic [1:0] close_set;
   logic [1:0] key_close;
 
-  assign entry_hit = probing && valid[index] && signature_bucket[index] == bucket &&
-                     signature_tag[index] == tag && key[index] == probe_key_q;
+  assign entry_hit = valid[index] && probe_signature[index] == {bucket, tag} && key[index] == probe_key_q;
   assign close_set = op == OP_LOOKUP_RST ? 2'b11 :
                      op == OP_LOOKUP_FIN ? (from_server ? 2'b10 : 2'b01) : 2'b00;
-  assign key_close = close[index] | close_set;
-  assign probe_busy = probing;
+  assign key_close = matched_close | close_set;
 
   // Lowest free entry
   logic [3:0] free_index;
@@ -94,6 +97,23 @@ module splice_stash
         free_found = 1'b1;
       end
     end
+  end
+
+  // Offsets: written by an insert, either over the entry that holds its tuple or into a new
+  // entry. Only one insert runs at a time, so the two never meet.
+  logic offset_write;
+  logic [3:0] offset_index;
+  logic [31:0] offset_data;
+
+  logic overwrite;
+
+  assign overwrite = probing && matched && op == OP_INSERT;
+  assign offset_write = overwrite || (insert_valid && !insert_done && free_found);
+  assign offset_index = overwrite ? matched_index : free_index;
+  assign offset_data = overwrite ? new_offset : insert_offset;
+
+  always_ff @(posedge clk) begin
+    if (offset_write) offset[offset_index] <= offset_data;
   end
 
   always_ff @(posedge clk) begin
@@ -113,6 +133,8 @@ module splice_stash
       end else if (probe_start && !probing) begin
         probing <= 1'b1;
         index <= '0;
+        matched <= 1'b0;
+        walked <= 1'b0;
         op <= probe_op;
         from_server <= probe_from_server;
         bucket <= probe_bucket;
@@ -120,36 +142,39 @@ module splice_stash
         probe_key_q <= probe_key;
         new_offset <= probe_offset;
       end else if (probing) begin
-        if (entry_hit) begin
+        matched <= entry_hit;
+        matched_index <= index;
+        matched_close <= close[index];
+        matched_offset <= offset[index];
+        walked <= index == 4'(STASH_ENTRIES - 1);
+        if (index != 4'(STASH_ENTRIES - 1)) index <= index + 4'd1;
+        if (matched) begin
           probing <= 1'b0;
           probe_done <= 1'b1;
           probe_hit <= 1'b1;
           unique case (op)
             OP_INSERT: begin
-              offset[index] <= new_offset;
-              close[index] <= 2'b00;
+              close[matched_index] <= 2'b00;
               probe_answer_offset <= new_offset;
               probe_answer_close <= 2'b00;
             end
             OP_DELETE: begin
-              valid[index] <= 1'b0;
+              valid[matched_index] <= 1'b0;
               probe_answer_offset <= '0;
               probe_answer_close <= 2'b00;
             end
             default: begin
-              close[index] <= key_close;
-              probe_answer_offset <= offset[index];
+              close[matched_index] <= key_close;
+              probe_answer_offset <= matched_offset;
               probe_answer_close <= key_close;
             end
           endcase
-        end else if (index == 4'(STASH_ENTRIES - 1)) begin
+        end else if (walked) begin
           probing <= 1'b0;
           probe_done <= 1'b1;
           probe_hit <= 1'b0;
           probe_answer_offset <= '0;
           probe_answer_close <= 2'b00;
-        end else begin
-          index <= index + 4'd1;
         end
       end
 
@@ -162,8 +187,8 @@ module splice_stash
           signature_bucket[free_index] <= insert_bucket;
           signature_tag[free_index] <= insert_tag;
           close[free_index] <= 2'b00;
-          offset[free_index] <= insert_offset;
           key[free_index] <= insert_key;
+          probe_signature[free_index] <= {insert_bucket, insert_tag};
         end
       end
     end

@@ -11,14 +11,16 @@ SOURCES := lookup_tb.cpp bench.cpp
 MODEL_LIBRARY := $(BUILD)/model/libflowmodel.a
 BINARY := $(BUILD)/obj/Vsplice_lookup
 
-.PHONY: test build planted clean
+.PHONY: test build planted clean model
 
 test: $(BINARY)
 	$(BINARY) --seed $(SEED)
 
 build: $(BINARY)
 
-$(MODEL_LIBRARY):
+# The model's own make decides whether the library is up to date.
+$(MODEL_LIBRARY): model
+model:
 	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
 
 $(BINARY): $(RTL) $(SOURCES) bench.h sram_model.h $(MODEL_LIBRARY)

@@ -415,11 +415,13 @@ void phase_model(Bench& bench) {
               (unsigned long long)delta(kRelocations), (unsigned long long)statistics.relocations);
   bench.check(delta(kStashInserts) == statistics.stash_inserts, "KC_STASH_INSERTS %llu, model %llu",
               (unsigned long long)delta(kStashInserts), (unsigned long long)statistics.stash_inserts);
-  bench.check(statistics.relocations > 0 && statistics.stash_inserts > 0 && statistics.insert_refused > 0 &&
-                  statistics.false_tag_matches > 0,
-              "model phase did not reach relocations, the stash, refusals and false tag matches");
-  std::printf("  %d mismatches; relocations %llu, stash inserts %llu, refused %llu, false tag matches %llu\n",
-              mismatches, (unsigned long long)statistics.relocations, (unsigned long long)statistics.stash_inserts,
+  bench.check(statistics.placed_by_rule[2] > 0 && statistics.placed_by_rule[3] > 0 && statistics.stash_inserts > 0 &&
+                  statistics.insert_refused > 0 && statistics.false_tag_matches > 0,
+              "model phase did not reach both relocation rules, the stash, refusals and false tag matches");
+  std::printf("  %d mismatches; relocations %llu (one step %llu, two steps %llu), stash inserts %llu, refused %llu, "
+              "false tag matches %llu\n",
+              mismatches, (unsigned long long)statistics.relocations, (unsigned long long)statistics.placed_by_rule[2],
+              (unsigned long long)statistics.placed_by_rule[3], (unsigned long long)statistics.stash_inserts,
               (unsigned long long)statistics.insert_refused, (unsigned long long)statistics.false_tag_matches);
 }
 
@@ -442,10 +444,12 @@ void check_events(Bench& bench, const Scoreboard& board, const uint64_t* before,
 
 void phase_concurrent(Bench& bench, FlowSet& set) {
   std::printf("twelve requesters against the scoreboard\n");
-  // Flows spread over the table, and a crowd sharing 64 buckets so requests collide
+  // Flows spread over the table, and a crowd sharing 64 buckets and 8 tags so requests collide
+  // and tags match falsely
   for (int i = 0; i < 20000; ++i) set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
   const uint32_t base = uint32_t(bench.rng()) & (kBuckets - 1);
-  for (int i = 0; i < 400; ++i) set.add(bench.rng, (base + uint32_t(bench.rng() % 64)) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
+  for (int i = 0; i < 400; ++i)
+    set.add(bench.rng, (base + uint32_t(bench.rng() % 64)) & (kBuckets - 1), uint8_t(bench.rng() % 8), true);
 
   Scoreboard board(bench, set);
   settle(bench);

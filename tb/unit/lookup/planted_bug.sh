@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Plants a bug in a copy of the lookup engine and checks that the unit test catches it.
+set -u
+out=$(realpath -m "${1:?usage: planted_bug.sh <build folder>}")
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+
+plant() {
+  local name=$1 file=$2 before=$3 after=$4
+  local copy=$out/$name
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  cp -r "$root/rtl/common" "$root/rtl/core" "$copy/rtl/"
+  if ! grep -qF "$before" "$copy/rtl/$file"; then
+    echo "planted bug $name: pattern not found in $file"
+    return 1
+  fi
+  python3 - "$copy/rtl/$file" "$before" "$after" <<'EOF'
+import sys
+path, before, after = sys.argv[1:4]
+text = open(path).read()
+open(path, "w").write(text.replace(before, after, 1))
+EOF
+  if make -C "$here" build BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1 &&
+     "$copy/build/obj/Vsplice_lookup" --only race > "$copy/test.log" 2>&1; then
+    echo "planted bug $name: not caught"
+    return 1
+  fi
+  echo "planted bug $name: caught ($(grep -c 'FAIL\|Assertion failed' "$copy/test.log") failures)"
+  grep -m 3 'FAIL\|Assertion failed' "$copy/test.log"
+}
+
+status=0
+# A relocation target no longer waits for the lookups that hold it.
+plant reserve-ignores-holders core/splice_lookup.sv \
+  "          blocked_by[j] = a3_share[j] && admitted[j];" \
+  "          blocked_by[j] = 1'b0;" || status=1
+exit $status
