@@ -51,8 +51,10 @@ namespace {
 void usage() {
   std::fprintf(stderr,
                "usage: loadstudy <study> [--option value ...]\n"
-               "  splice-churn   --variant ipv4|dual [--flows N] [--churn N] [--seed N] [--lookup spec|second] [--relocation-depth 1|2]\n"
-               "  splice-access  --variant ipv4|dual [--flows N] [--seed N] [--lookup spec|second] [--relocation-depth 1|2]\n"
+               "  splice-churn   --variant ipv4|dual [--flows N] [--churn N] [--seed N] [--lookup not-held|no-tag-match]\n"
+               "                 [--relocation-depth 2|1]\n"
+               "  splice-access  --variant ipv4|dual [--flows N] [--seed N] [--lookup not-held|no-tag-match]\n"
+               "                 [--relocation-depth 2|1]\n"
                "  hold           [--quota N] [--flow-limit N] [--bucket N]\n"
                "  flood          [--seconds N] [--seed N] [--contexts N] [--queue N] [--local-buffer N]\n"
                "  egress         [--seconds N] [--seed N] [--local-buffer N] [--slack-us N] [--ppm N]\n");

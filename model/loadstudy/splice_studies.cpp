@@ -62,10 +62,22 @@ bool parse_variant(const Options& options) {
   return variant == "dual";
 }
 
+// The second header is read when the first bucket did not hold the tuple (not-held),
+// or under the earlier rule only when no way of the first matched by tag (no-tag-match).
 bool parse_lookup(const Options& options) {
-  const std::string rule = options.text("lookup", "spec");
-  if (rule != "spec" && rule != "second") throw std::runtime_error("--lookup is spec or second");
-  return rule == "second";
+  const std::string rule = options.text("lookup", "not-held");
+  if (rule != "not-held" && rule != "no-tag-match") throw std::runtime_error("--lookup is not-held or no-tag-match");
+  return rule == "not-held";
+}
+
+int parse_depth(const Options& options) {
+  const double depth = options.number("relocation-depth", 2);
+  if (depth != 1 && depth != 2) throw std::runtime_error("--relocation-depth is 1 or 2");
+  return int(depth);
+}
+
+const char* lookup_name(const SpliceTable& table) {
+  return table.second_header_on_false_match ? "not-held" : "no-tag-match";
 }
 
 SpliceStatus request(SpliceTable& table, SpliceOp op, const Resident& resident, uint32_t offset = 0,
@@ -95,7 +107,7 @@ int splice_churn(const Options& options) {
   const uint64_t seed = uint64_t(options.number("seed", 1));
   SpliceTable table(dual_stack);
   table.second_header_on_false_match = parse_lookup(options);
-  table.relocation_depth = int(options.number("relocation-depth", 1));
+  table.relocation_depth = parse_depth(options);
   Population population(dual_stack, seed);
   std::vector<Resident> residents;
   residents.reserve(flows);
@@ -138,22 +150,20 @@ int splice_churn(const Options& options) {
   const double ways = double(table.buckets()) * SpliceTable::kWays;
 
   std::printf("splice-churn variant=%s flows=%zu churn=%zu seed=%llu lookup=%s relocation-depth=%d\n",
-              dual_stack ? "dual" : "ipv4", flows, churn, static_cast<unsigned long long>(seed),
-              table.second_header_on_false_match ? "second" : "spec", table.relocation_depth);
-  std::printf("| Phase | Inserts | Rule 1 | Rule 2 | Relocated | Stash | Refused | Refusal rate | First refusal |\n");
-  std::printf("|---|---|---|---|---|---|---|---|---|\n");
-  std::printf("| fill | %zu | %llu | %llu | %llu | %llu | %zu | %.2e | %zu |\n", flows,
-              static_cast<unsigned long long>(fill.placed_by_rule[0]),
-              static_cast<unsigned long long>(fill.placed_by_rule[1]),
-              static_cast<unsigned long long>(fill.placed_by_rule[2]),
-              static_cast<unsigned long long>(fill.placed_by_rule[3]), fill_refused, double(fill_refused) / double(flows),
-              first_fill_refusal);
-  std::printf("| churn | %zu | %llu | %llu | %llu | %llu | %zu | %.2e | %zu |\n", churn,
-              static_cast<unsigned long long>(churned.placed_by_rule[0]),
-              static_cast<unsigned long long>(churned.placed_by_rule[1]),
-              static_cast<unsigned long long>(churned.placed_by_rule[2]),
-              static_cast<unsigned long long>(churned.placed_by_rule[3]), churn_refused,
-              double(churn_refused) / double(churn), first_churn_refusal);
+              dual_stack ? "dual" : "ipv4", flows, churn, static_cast<unsigned long long>(seed), lookup_name(table),
+              table.relocation_depth);
+  std::printf("| Phase | Inserts | Rule 1 | Rule 2 | One step | Two steps | Stash | Refused | Refusal rate | First refusal |\n");
+  std::printf("|---|---|---|---|---|---|---|---|---|---|\n");
+  auto placement_row = [](const char* phase, size_t inserts, const SpliceStatistics& statistics, size_t refused,
+                          size_t first_refusal) {
+    std::printf("| %s | %zu |", phase, inserts);
+    for (int rule = 0; rule < 5; ++rule) {
+      std::printf(" %llu |", static_cast<unsigned long long>(statistics.placed_by_rule[rule]));
+    }
+    std::printf(" %zu | %.2e | %zu |\n", refused, double(refused) / double(inserts), first_refusal);
+  };
+  placement_row("fill", flows, fill, fill_refused, first_fill_refusal);
+  placement_row("churn", churn, churned, churn_refused, first_churn_refusal);
   std::printf("\n| Figure | After fill | After churn |\n|---|---|---|\n");
   std::printf("| resident flows | %zu | %zu |\n", flows - fill_refused, residents.size());
   std::printf("| occupancy of %0.f ways | %.4f | %.4f |\n", ways, double(flows - fill_refused) / ways,
@@ -162,8 +172,10 @@ int splice_churn(const Options& options) {
   std::printf("| residents missed by a lookup | %zu (%.2e) | %zu (%.2e) |\n", fill_hidden,
               double(fill_hidden) / double(flows - fill_refused), churn_hidden,
               double(churn_hidden) / double(residents.size()));
-  std::printf("| entries moved by relocation | %llu | %llu |\n", static_cast<unsigned long long>(fill.relocations),
-              static_cast<unsigned long long>(churned.relocations));
+  std::printf("| relocating inserts (KC_RELOCATIONS) | %llu | %llu |\n",
+              static_cast<unsigned long long>(fill.relocations), static_cast<unsigned long long>(churned.relocations));
+  std::printf("| entries moved by relocation | %llu | %llu |\n", static_cast<unsigned long long>(fill.moved_entries),
+              static_cast<unsigned long long>(churned.moved_entries));
   std::printf("| delete misses in churn | - | %zu |\n", delete_misses);
   std::printf("| SRAM words per churn step (delete and insert) | - | %.2f |\n",
               double(churn_accesses.total()) / double(churn));
@@ -177,7 +189,7 @@ int splice_access(const Options& options) {
   const size_t flows = size_t(options.number("flows", dual_stack ? 262144 : 524288));
   SpliceTable table(dual_stack);
   table.second_header_on_false_match = parse_lookup(options);
-  table.relocation_depth = int(options.number("relocation-depth", 1));
+  table.relocation_depth = parse_depth(options);
   Population population(dual_stack, seed);
   std::vector<Resident> residents;
   for (size_t i = 0; i < flows; ++i) {
@@ -246,9 +258,8 @@ int splice_access(const Options& options) {
   const SpliceStatistics& statistics = table.statistics();
   const SpliceAccesses& accesses = table.accesses();
   std::printf("splice-access variant=%s flows=%zu seed=%llu lookup=%s relocation-depth=%d requests=%llu\n",
-              dual_stack ? "dual" : "ipv4", flows, static_cast<unsigned long long>(seed),
-              table.second_header_on_false_match ? "second" : "spec", table.relocation_depth,
-              static_cast<unsigned long long>(requests));
+              dual_stack ? "dual" : "ipv4", flows, static_cast<unsigned long long>(seed), lookup_name(table),
+              table.relocation_depth, static_cast<unsigned long long>(requests));
   std::printf("| Request | Rate (M/s) | SRAM words each | Words (M/s) |\n|---|---|---|---|\n");
   double total_words = 0;
   double update_words = 0;

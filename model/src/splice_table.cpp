@@ -216,7 +216,7 @@ SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucke
     return response;
   }
 
-  // First bucket, then the second only when no tag matched
+  // First bucket, then the second when the first did not hold the tuple
   for (int pass = 0; pass < 2; ++pass) {
     const uint32_t candidate = pass == 0 ? bucket : alternate_bucket(bucket, tag, dual_stack_);
     if (pass == 1) ++statistics_.second_header_reads;
@@ -323,36 +323,38 @@ SpliceResponse SpliceTable::insert(uint32_t bucket, uint8_t tag, const Tuple& tu
       write_entry(destination, destination_way, moved, moved_offset);
       write_header(destination, with_way(destination_header, destination_way, field));
       ++statistics_.relocations;
+      ++statistics_.moved_entries;
       place(source, source_header, resident, 2);
       return response;
     }
   }
 
+  // Rule 4: move a resident of a resident's alternate bucket on to its own alternate
   if (relocation_depth >= 2) {
     uint32_t vacated_bucket;
     int vacated_way;
     if (relocate_two_steps(bucket, second, first_header, second_header, vacated_bucket, vacated_way)) {
-      place(vacated_bucket, vacated_bucket == bucket ? first_header : second_header, vacated_way, 2);
+      place(vacated_bucket, vacated_bucket == bucket ? first_header : second_header, vacated_way, 3);
       return response;
     }
   }
 
-  // Rule 4: the stash
+  // Rule 5: the stash
   for (int i = 0; i < kStashEntries; ++i) {
     if (stash_[i].valid) continue;
     stash_[i] = StashEntry{true, tuple, offset, 0};
     ++flows_;
     ++statistics_.inserts;
     ++statistics_.stash_inserts;
-    ++statistics_.placed_by_rule[3];
+    ++statistics_.placed_by_rule[4];
     response.status = SpliceStatus::Hit;
     response.offset = offset;
     return response;
   }
 
-  // Rule 5: refused
+  // Rule 6: refused
   ++statistics_.insert_refused;
-  ++statistics_.placed_by_rule[4];
+  ++statistics_.placed_by_rule[5];
   response.status = SpliceStatus::Refused;
   return response;
 }
@@ -383,7 +385,8 @@ bool SpliceTable::relocate_two_steps(uint32_t bucket, uint32_t second, uint64_t&
         read_entry(source, resident, moved, moved_offset);
         write_entry(middle, onward, moved, moved_offset);
         write_header(middle, with_way(middle_header, onward, field));
-        statistics_.relocations += 2;
+        ++statistics_.relocations;
+        statistics_.moved_entries += 2;
         vacated_bucket = source;
         vacated_way = resident;
         return true;

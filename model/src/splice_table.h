@@ -59,13 +59,14 @@ struct SpliceStatistics {
   uint64_t inserts = 0;              // placed or overwritten
   uint64_t insert_refused = 0;
   uint64_t overwrites = 0;
-  uint64_t relocations = 0;
+  uint64_t relocations = 0;          // inserts that moved residents, one or two (KC_RELOCATIONS)
+  uint64_t moved_entries = 0;        // residents moved by those inserts
   uint64_t stash_inserts = 0;
   uint64_t deletes = 0;
   uint64_t delete_misses = 0;
   uint64_t false_tag_matches = 0;    // entries read whose tuple differed
   uint64_t second_header_reads = 0;  // second bucket headers read by lookups
-  std::array<uint64_t, 5> placed_by_rule{};
+  std::array<uint64_t, 6> placed_by_rule{};  // insert rules 1 to 6, refusal last
 };
 
 struct SpliceLocation {
@@ -85,13 +86,14 @@ class SpliceTable {
   SpliceResponse request(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag, const Tuple& tuple,
                          uint32_t offset);
 
-  // Study option: read the second header whenever the first bucket did not
-  // hold the tuple, rather than only when no tag matched.
-  bool second_header_on_false_match = false;
+  // A lookup reads the second header whenever the first bucket did not hold the
+  // tuple. Clearing this restores the earlier rule for studies, which read it
+  // only when no way of the first bucket matched by tag.
+  bool second_header_on_false_match = true;
 
-  // Study option: with 2, an insert that rule 3 cannot place also tries moving
-  // a resident of a resident's alternate bucket on to its own alternate.
-  int relocation_depth = 1;
+  // Relocation steps an insert tries before the stash. Studies set 1 for the
+  // earlier rule without the second step.
+  int relocation_depth = 2;
 
   bool dual_stack() const { return dual_stack_; }
   uint32_t buckets() const { return dual_stack_ ? (1u << 16) : (1u << 17); }

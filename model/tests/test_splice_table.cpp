@@ -1,4 +1,4 @@
-// Splice table placement, relocation, stash, close bits and lookup rule
+// Splice table placement, relocation in one and two steps, stash, close bits and lookup rule
 #include <stdexcept>
 
 #include "splice_table.h"
@@ -15,8 +15,8 @@ constexpr uint32_t kBucketTagMask = 0xFFFFFF;
 
 struct Flow {
   Tuple tuple;
-  uint32_t bucket;
-  uint8_t tag;
+  uint32_t bucket = 0;
+  uint8_t tag = 0;
 };
 
 uint32_t next_variant = 1;
@@ -94,6 +94,8 @@ TEST_CASE(splice_relocation_by_construction) {
   CHECK(insert(table, incoming, 0xABCD).status == SpliceStatus::Hit);
   const SpliceAccesses after = table.accesses();
   CHECK_EQ(table.statistics().relocations, 1u);
+  CHECK_EQ(table.statistics().moved_entries, 1u);
+  CHECK_EQ(table.statistics().placed_by_rule[2], 1u);
   CHECK(in_bucket(table, incoming, bucket, 0));
   const uint32_t moved_to = alternate_bucket(bucket, first_residents[0].tag, false);
   CHECK(in_bucket(table, first_residents[0], moved_to, 0));
@@ -129,6 +131,7 @@ TEST_CASE(splice_stash_and_refusal_by_construction) {
   const Flow refused = flow_in(bucket, tag);
   CHECK(insert(table, refused, 1).status == SpliceStatus::Refused);
   CHECK_EQ(table.statistics().insert_refused, 1u);
+  CHECK_EQ(table.statistics().placed_by_rule[5], 1u);
   CHECK(lookup(table, refused).status == SpliceStatus::Miss);
 
   // Stash hits, close bits and delete
@@ -167,9 +170,10 @@ TEST_CASE(splice_close_bits_and_overwrite) {
   CHECK_EQ(table.statistics().overwrites, 1u);
 }
 
-// The lookup reads the second header only when no way of the first matched by tag,
-// so a flow in its second bucket is missed behind a same-tag resident of its first.
-TEST_CASE(splice_second_header_only_without_tag_match) {
+// A flow in its second bucket behind a same-tag resident of its first bucket is found,
+// because the second header is read whenever the first bucket did not hold the tuple.
+// The earlier rule, which read it only when no tag matched, missed it.
+TEST_CASE(splice_second_header_after_false_match) {
   SpliceTable table(false);
   const uint32_t bucket = 0x05555;
   const uint8_t tag = 0x33;
@@ -183,11 +187,141 @@ TEST_CASE(splice_second_header_only_without_tag_match) {
   CHECK(in_bucket(table, hidden, alternate_bucket(bucket, tag, false), 0));
 
   const uint64_t false_matches = table.statistics().false_tag_matches;
-  CHECK(lookup(table, hidden).status == SpliceStatus::Miss);
+  const uint64_t second_headers = table.statistics().second_header_reads;
+  const SpliceAccesses before = table.accesses();
+  const SpliceResponse response = lookup(table, hidden);
+  CHECK(response.status == SpliceStatus::Hit);
+  CHECK_EQ(response.offset, 77u);
   CHECK_EQ(table.statistics().false_tag_matches, false_matches + 1);
+  CHECK_EQ(table.statistics().second_header_reads, second_headers + 1);
 
-  table.second_header_on_false_match = true;
-  CHECK(lookup(table, hidden).status == SpliceStatus::Hit);
+  // Two headers and two entries, the false match and the flow
+  CHECK_EQ(table.accesses().header_reads - before.header_reads, 2u);
+  CHECK_EQ(table.accesses().entry_reads - before.entry_reads, 4u);
+
+  // A FIN found in the second bucket sets its close bit there
+  CHECK_EQ(lookup(table, hidden, SpliceOp::LookupFin, true).close, kCloseServer);
+  CHECK_EQ(table.word(16 * alternate_bucket(bucket, tag, false)) & 3, uint64_t(kCloseServer));
+
+  CHECK_EQ(table.statistics().second_header_reads, second_headers + 2);
+
+  // The earlier rule stops at the false match and never reads the second header
+  table.second_header_on_false_match = false;
+  CHECK(lookup(table, hidden).status == SpliceStatus::Miss);
+  CHECK_EQ(table.statistics().second_header_reads, second_headers + 2);
+}
+
+// A miss reads both headers, and a hit in the first bucket never reads the second.
+TEST_CASE(splice_lookup_header_reads) {
+  SpliceTable table(false);
+  const Flow present = flow_in(0x0ABCD, 0x12);
+  insert(table, present, 3);
+  SpliceAccesses before = table.accesses();
+  CHECK(lookup(table, present).status == SpliceStatus::Hit);
+  CHECK_EQ(table.accesses().header_reads - before.header_reads, 1u);
+  CHECK_EQ(table.statistics().second_header_reads, 0u);
+
+  const Flow absent = flow_in(0x0ABCD, 0x12);
+  before = table.accesses();
+  CHECK(lookup(table, absent).status == SpliceStatus::Miss);
+  CHECK_EQ(table.accesses().header_reads - before.header_reads, 2u);
+  CHECK_EQ(table.statistics().second_header_reads, 1u);
+}
+
+namespace {
+
+// Both buckets full. The second bucket's residents all have the incoming tag, so their
+// alternate is the first bucket, and every first-bucket resident's alternate is full.
+// The first resident of the first alternate bucket can move on to an empty bucket.
+struct TwoStepCase {
+  uint32_t bucket = 0x01234;
+  uint8_t tag = 0x2A;
+  uint32_t second = 0;
+  std::vector<Flow> first_residents;
+  std::vector<uint32_t> middles;
+  std::vector<Flow> middle_residents;
+  uint32_t onward = 0;
+  Flow incoming;
+
+  explicit TwoStepCase(SpliceTable& table) {
+    second = alternate_bucket(bucket, tag, false);
+    incoming = flow_in(bucket, tag);
+    for (int i = 0; i < 5; ++i) {
+      const uint8_t resident_tag = uint8_t(0x01 + i);
+      middles.push_back(alternate_bucket(bucket, resident_tag, false));
+      for (int j = 0; j < 5; ++j) {
+        const Flow flow = flow_in(middles.back(), 0x50 + j);
+        if (i == 0) middle_residents.push_back(flow);
+        insert(table, flow, 0x100 * i + j);
+      }
+    }
+    onward = alternate_bucket(middles[0], middle_residents[0].tag, false);
+    for (int i = 0; i < 5; ++i) {
+      first_residents.push_back(flow_in(bucket, 0x01 + i));
+      insert(table, first_residents.back(), 0x1000 + i);
+    }
+    for (int i = 0; i < 5; ++i) insert(table, flow_in(second, tag), 0x2000 + i);
+  }
+
+  bool distinct() const {
+    std::vector<uint32_t> all = middles;
+    all.push_back(bucket);
+    all.push_back(second);
+    all.push_back(onward);
+    for (size_t i = 0; i < all.size(); ++i) {
+      for (size_t j = i + 1; j < all.size(); ++j) {
+        if (all[i] == all[j]) return false;
+      }
+    }
+    return true;
+  }
+};
+
+}  // namespace
+
+// Rule 4: the first-bucket resident moves into its full alternate bucket, whose first
+// resident moves on to its own alternate. KC_RELOCATIONS counts the insert once.
+TEST_CASE(splice_two_step_relocation_by_construction) {
+  SpliceTable table(false);
+  TwoStepCase setup(table);
+  CHECK(setup.distinct());
+  CHECK_EQ(table.flows(), 35u);
+  CHECK_EQ(table.statistics().placed_by_rule[0], 35u);
+
+  const SpliceAccesses before = table.accesses();
+  CHECK(insert(table, setup.incoming, 0xBEEF).status == SpliceStatus::Hit);
+  const SpliceAccesses after = table.accesses();
+  CHECK_EQ(table.statistics().relocations, 1u);
+  CHECK_EQ(table.statistics().moved_entries, 2u);
+  CHECK_EQ(table.statistics().placed_by_rule[3], 1u);
+  CHECK_EQ(table.statistics().stash_inserts, 0u);
+  CHECK(in_bucket(table, setup.incoming, setup.bucket, 0));
+  CHECK(in_bucket(table, setup.first_residents[0], setup.middles[0], 0));
+  CHECK(in_bucket(table, setup.middle_residents[0], setup.onward, 0));
+  CHECK_EQ(lookup(table, setup.incoming).offset, 0xBEEFu);
+  CHECK_EQ(lookup(table, setup.first_residents[0]).offset, 0x1000u);
+  CHECK_EQ(lookup(table, setup.middle_residents[0]).offset, 0u);
+
+  // Headers: both buckets, five alternates for rule 3, then the first alternate and the
+  // empty bucket. Entries: the five false tag matches of the second bucket and the two
+  // moved residents read, two residents and the new flow written.
+  CHECK_EQ(after.header_reads - before.header_reads, 9u);
+  CHECK_EQ(after.entry_reads - before.entry_reads, 14u);
+  CHECK_EQ(after.entry_writes - before.entry_writes, 6u);
+  CHECK_EQ(after.header_writes - before.header_writes, 3u);
+}
+
+// With one relocation step the same insert goes to the stash.
+TEST_CASE(splice_one_step_rule_stashes) {
+  SpliceTable table(false);
+  table.relocation_depth = 1;
+  TwoStepCase setup(table);
+  CHECK(insert(table, setup.incoming, 0xBEEF).status == SpliceStatus::Hit);
+  CHECK_EQ(table.statistics().relocations, 0u);
+  CHECK_EQ(table.statistics().stash_inserts, 1u);
+  CHECK_EQ(table.statistics().placed_by_rule[4], 1u);
+  CHECK_EQ(table.stash_used(), 1u);
+  CHECK_EQ(lookup(table, setup.incoming).offset, 0xBEEFu);
 }
 
 TEST_CASE(splice_dual_stack_layout) {
