@@ -91,10 +91,12 @@ constexpr uint32_t kStatusValue = 0x0000FF07;  // PLLs locked, RX clocks present
 constexpr uint32_t kIrqCommitRefused = 2;
 constexpr uint32_t kIrqMask = 3;
 
-// Timer values in ticks
-constexpr uint32_t kSynRetryTicks[3] = {1000, 2000, 4000};
-constexpr uint32_t kGiveUpTicks = 8000;
+// Timer values. Handshake deadlines are kept in units of 125 ticks: the first is
+// nine units after the unit of the opening ACK, and each later one follows the
+// previous deadline by 2,000, 4,000 and then 8,000 ticks.
 constexpr uint32_t kTimerUnitTicks = 125;
+constexpr uint64_t kFirstDeadlineUnits = 1000 / kTimerUnitTicks + 1;
+constexpr uint64_t kRetryIntervalUnits[3] = {2000 / kTimerUnitTicks, 4000 / kTimerUnitTicks, 8000 / kTimerUnitTicks};
 constexpr uint32_t kSlotTicks = 64000;
 constexpr uint64_t kKeyHoldOffTicks = 150000;
 
@@ -128,7 +130,7 @@ struct Context {
   CookieFields fields;
   uint16_t neighbour = 0;
   int retries = 0;
-  uint64_t deadline = 0;  // ticks since reset
+  uint64_t deadline = 0;  // timer units since reset
 };
 
 // Parsed TCP segment with the positions the rewrite needs
@@ -282,8 +284,9 @@ struct FlowModel::State {
   std::array<uint64_t, kCounters> counters{};
   uint64_t counter_snapshot = 0;
 
-  // Timebase. The handshake timers count ticks since reset, which a TIME_TICKS write leaves alone.
+  // Timebase. The handshake timers count 125-tick units since reset, which a TIME_TICKS write leaves alone.
   uint64_t elapsed = 0;
+  uint64_t units() const { return elapsed / kTimerUnitTicks; }
   uint32_t time = 0;
   uint32_t slot_counter = 0;
   uint32_t slot_ticks = 0;
@@ -293,6 +296,10 @@ struct FlowModel::State {
   std::array<std::array<Neighbour, kNeighbours>, kLinks> neighbours{};
   size_t open_contexts = 0;
   std::array<std::vector<OutputFrame>, kPorts> outputs;
+
+  // The dual-stack link controller builds no IPv6 frames yet, so it drops every IPv6
+  // segment handed to it and counts it. Tests switch the planned IPv6 handshake on.
+  bool ipv6_handshake = false;
 
   // Counters
   void count(int index) { counters[index] = (counters[index] + 1) & kCounterMask; }
@@ -317,8 +324,9 @@ struct FlowModel::State {
   detail::SpliceResponse splice_request(SpliceOp op, bool from_server, const Segment& segment, uint32_t offset);
 
   // Link controller
+  bool link_takes(int link, const Segment& segment);
   void client_syn(int link, const Segment& segment);
-  void client_miss(int link, const Segment& segment);
+  void client_miss(int link, const Segment& segment, bool reopen = false);
   bool client_reopen(int link, const Segment& segment);
   void server_synack(int link, const Segment& segment);
   void server_rst(int link, const Segment& segment);
@@ -375,12 +383,13 @@ detail::SpliceResponse FlowModel::State::splice_request(SpliceOp op, bool from_s
 }
 
 // Server-to-client segments get seq - offset, client-to-server segments with ACK
-// set get ack + offset, each with the RFC 1624 update even when the offset is zero.
+// set get ack + offset, each with the RFC 1624 update. A zero offset leaves the
+// segment as received, so a checksum field of 0xFFFF is not turned into 0x0000.
 Frame FlowModel::State::splice(const Frame& frame, const Segment& segment, bool from_server, uint32_t offset) const {
   Frame spliced = frame;
+  if (offset == 0 || (!from_server && !(segment.flags & kTcpAck))) return spliced;
   uint8_t* tcp = &spliced.bytes[segment.tcp_start];
   const size_t field = from_server ? 4 : 8;
-  if (!from_server && !(segment.flags & kTcpAck)) return spliced;
   const uint32_t old_value = load32(tcp + field);
   const uint32_t new_value = from_server ? old_value - offset : old_value + offset;
   store32(tcp + field, new_value);
@@ -430,13 +439,14 @@ void FlowModel::State::receive(int port, const Frame& frame) {
     // Client port
     if (syn_only) {
       consume();
-      if (state_ok) client_syn(link, segment);
+      if (state_ok && link_takes(link, segment)) client_syn(link, segment);
       return;
     }
     const detail::SpliceResponse response = splice_request(op, false, segment, 0);
     if (response.status == SpliceStatus::Hit) {
       const bool pure_ack = (flags & (kTcpAck | kTcpSyn | kTcpFin | kTcpRst)) == kTcpAck && segment.payload_length == 0;
-      if (state_ok && pure_ack && response.close == (detail::kCloseClient | detail::kCloseServer)) {
+      if (state_ok && pure_ack && response.close == (detail::kCloseClient | detail::kCloseServer) &&
+          link_takes(link, segment)) {
         if (!client_reopen(link, segment)) {
           port_count(port, PC_CONSUMED);
           return;
@@ -446,7 +456,7 @@ void FlowModel::State::receive(int port, const Frame& frame) {
       return;
     }
     consume();
-    if (state_ok) client_miss(link, segment);
+    if (state_ok && link_takes(link, segment)) client_miss(link, segment);
     return;
   }
 
@@ -461,16 +471,24 @@ void FlowModel::State::receive(int port, const Frame& frame) {
     forward_spliced(response.offset);
   } else if ((flags & kTcpSyn) && (flags & kTcpAck)) {
     consume();
-    if (state_ok) server_synack(link, segment);
+    if (state_ok && link_takes(link, segment)) server_synack(link, segment);
   } else if (flags & kTcpRst) {
     consume();
-    if (state_ok) server_rst(link, segment);
+    if (state_ok && link_takes(link, segment)) server_rst(link, segment);
   } else {
     forward_unchanged();
   }
 }
 
 // Link controller
+
+// An IPv6 reopen candidate that is dropped here gets no cookie check, so the parser
+// splices and forwards it as it does one with an invalid cookie.
+bool FlowModel::State::link_takes(int link, const Segment& segment) {
+  if (!segment.ipv6 || ipv6_handshake) return true;
+  link_count(link, LC_SEGMENT_DROPS);
+  return false;
+}
 
 void FlowModel::State::client_syn(int link, const Segment& segment) {
   link_count(link, LC_SYN_RECEIVED);
@@ -506,7 +524,8 @@ void FlowModel::State::client_syn(int link, const Segment& segment) {
   link_count(link, LC_SYNACK_SENT);
 }
 
-void FlowModel::State::client_miss(int link, const Segment& segment) {
+// A reopen has counted its valid cookie already.
+void FlowModel::State::client_miss(int link, const Segment& segment, bool reopen) {
   Context& context = context_of(link, segment);
   const uint8_t flags = segment.flags;
 
@@ -524,9 +543,9 @@ void FlowModel::State::client_miss(int link, const Segment& segment) {
 
   // Cookie ACK
   const bool ack_only = (flags & kTcpAck) && !(flags & (kTcpSyn | kTcpRst));
-  if (ack_only && detail::cookie_valid(keys, segment.tuple, segment.sequence_number - 1,
-                                       segment.acknowledgment_number - 1, slot_counter)) {
-    link_count(link, LC_ACK_VALID);
+  if (reopen || (ack_only && detail::cookie_valid(keys, segment.tuple, segment.sequence_number - 1,
+                                                  segment.acknowledgment_number - 1, slot_counter))) {
+    if (!reopen) link_count(link, LC_ACK_VALID);
     open_context(link, segment);
     return;
   }
@@ -545,7 +564,7 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
   context.fields = detail::cookie_fields(segment.acknowledgment_number - 1);
   context.neighbour = neighbour_index(segment);
   context.retries = 0;
-  context.deadline = (elapsed / kTimerUnitTicks + kSynRetryTicks[0] / kTimerUnitTicks + 1) * kTimerUnitTicks;
+  context.deadline = units() + kFirstDeadlineUnits;
   ++open_contexts;
 
   Neighbour& neighbour = neighbours[link][context.neighbour];
@@ -564,9 +583,10 @@ bool FlowModel::State::client_reopen(int link, const Segment& segment) {
                             slot_counter)) {
     return true;
   }
+  link_count(link, LC_ACK_VALID);
   link_count(link, LC_REOPENED);
   splice_request(SpliceOp::Delete, false, segment, 0);
-  client_miss(link, segment);
+  client_miss(link, segment, true);
   return false;
 }
 
@@ -581,6 +601,9 @@ void FlowModel::State::server_synack(int link, const Segment& segment) {
   const uint32_t cookie =
       detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
   const uint32_t offset = segment.sequence_number - cookie;
+
+  // The insert is answered before the next frame is taken, so no segment of the flow
+  // can find it outstanding. The ACK goes out only once the insert has succeeded.
   const detail::SpliceResponse response = splice_request(SpliceOp::Insert, false, segment, offset);
   if (response.status == SpliceStatus::Refused) {
     link_count(link, LC_INSERT_REFUSED);
@@ -610,8 +633,8 @@ void FlowModel::State::expire(int link, uint32_t index) {
   if (context.retries < 3) {
     emit_local(link + kLinks, build_syn(link, context));
     link_count(link, LC_SYN_RETRIES);
+    context.deadline += kRetryIntervalUnits[context.retries];
     ++context.retries;
-    context.deadline += context.retries < 3 ? kSynRetryTicks[context.retries] : kGiveUpTicks;
     return;
   }
   emit_local(link, build_rst_to_client(link, context));
@@ -619,12 +642,13 @@ void FlowModel::State::expire(int link, uint32_t index) {
   free_context(context);
 }
 
+// Contexts due in the same unit fire in index order.
 void FlowModel::State::sweep() {
   for (int link = 0; link < kLinks; ++link) {
     std::vector<Context>& link_contexts = contexts[link];
     for (uint32_t index = 0; index < link_contexts.size(); ++index) {
       const Context& context = link_contexts[index];
-      if (context.valid && elapsed >= context.deadline) expire(link, index);
+      if (context.valid && units() >= context.deadline) expire(link, index);
     }
   }
 }
@@ -893,6 +917,8 @@ uint64_t FlowModel::counter(int index) const {
 }
 
 detail::SpliceTable& FlowModelAccess::splice_table(FlowModel& model) { return model.state_->table; }
+
+void FlowModelAccess::set_ipv6_handshake(FlowModel& model, bool enable) { model.state_->ipv6_handshake = enable; }
 
 size_t FlowModelAccess::open_contexts(const FlowModel& model, int link) {
   size_t open = 0;

@@ -9,6 +9,7 @@ namespace erhu {
 struct FlowModelAccess {
   static detail::SpliceTable& splice_table(FlowModel& model);
   static size_t open_contexts(const FlowModel& model, int link);
+  static void set_ipv6_handshake(FlowModel& model, bool enable);
 };
 
 }  // namespace erhu

@@ -40,11 +40,13 @@ constexpr int LC_SERVER_SYNACK = 7;
 constexpr int LC_SERVER_RST = 8;
 constexpr int LC_SYN_RETRIES = 9;
 constexpr int LC_GIVE_UPS = 10;
+constexpr int LC_INSERT_REFUSED = 11;
 constexpr int LC_CLIENT_RST = 12;
 constexpr int LC_DATA_REFUSED = 13;
 constexpr int LC_SEGMENT_DROPS = 14;
 constexpr int LC_REOPENED = 15;
 constexpr int KC_INSERTS = 2;
+constexpr int KC_INSERT_REFUSED = 3;
 
 Tuple default_tuple(bool ipv6) {
   Tuple tuple;
@@ -169,6 +171,32 @@ bool same(const std::vector<OutputFrame>& frames, size_t index, const Frame& exp
   if (index >= frames.size()) return false;
   return frames[index].frame.bytes == expected.bytes && frames[index].frame.good == expected.good &&
          frames[index].cls == cls;
+}
+
+// Rewrites the first payload word of an untagged IPv4 segment so that the segment's sum
+// without its checksum folds to 0xFFFF. The checksum is then zero, and the field is set to
+// 0xFFFF, the other form of zero, which a receiver accepts as well.
+Frame with_checksum_ffff(Frame frame) {
+  uint8_t* tcp = &frame.bytes[14 + 20];
+  uint8_t* payload = tcp + (tcp[12] >> 4) * 4;
+  store16(payload, fold(uint32_t(load16(tcp + 16)) + load16(payload)));
+  store16(tcp + 16, 0xFFFF);
+  return frame;
+}
+
+// Fills both buckets of the tuple with residents of its tag, whose alternates are each
+// other, and the stash after them, so no rule can place the tuple.
+void fill_buckets_of(FlowModel& model, const Tuple& tuple) {
+  SpliceTable& table = FlowModelAccess::splice_table(model);
+  const uint32_t hash = tuple_hash(tuple);
+  const uint32_t bucket = first_bucket(hash, false);
+  const uint8_t tag = bucket_tag(hash, false);
+  const uint32_t second = alternate_bucket(bucket, tag, false);
+  for (uint32_t i = 0; i < 26; ++i) {
+    const uint32_t target = i >= 5 && i < 10 ? second : bucket;
+    const std::optional<Tuple> resident = test::tuple_with_hash(0xFFFFFF, target | uint32_t(tag) << 17, 500 + i);
+    if (resident) table.request(SpliceOp::Insert, false, target, tag, *resident, i);
+  }
 }
 
 }  // namespace
@@ -549,6 +577,7 @@ TEST_CASE(vlan_and_neighbour_table) {
 
 TEST_CASE(dual_stack_handshake) {
   Harness h(true);
+  FlowModelAccess::set_ipv6_handshake(h.model, true);
   const uint32_t client_isn = 0xCAFEF00D;
   h.model.receive(kClientPort, h.client(kTcpSyn, client_isn, 0, {}, 1440));
   std::vector<OutputFrame> out = h.model.take_output(kClientPort);
@@ -643,4 +672,238 @@ TEST_CASE(truncated_datagram) {
   h.model.receive(kClientPort, stub);
   CHECK(same(h.model.take_output(kServerPort), 0, stub, FrameClass::Forwarded));
   CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), 1u);
+}
+
+// A zero offset leaves a spliced segment byte for byte as received in both directions, even
+// with a checksum field of 0xFFFF, which the RFC 1624 update would turn into 0x0000.
+TEST_CASE(zero_offset_leaves_segment_unchanged) {
+  Harness h;
+  h.model.receive(kServerPort, h.server(kTcpSyn, 0x3000, 0));
+  CHECK_EQ(h.model.take_output(kClientPort).size(), 1u);
+
+  const Frame client = with_checksum_ffff(h.client(kTcpAck | kTcpPsh, 0x500, 0x3001, {0, 0, 'h', 'i'}));
+  const std::optional<ParsedTcpFrame> parsed = parse_tcp_frame(client);
+  CHECK(parsed && parsed->tcp_checksum_ok);
+  CHECK(parsed && parsed->tcp_checksum == 0xFFFF);
+  h.model.receive(kClientPort, client);
+  CHECK(same(h.model.take_output(kServerPort), 0, client, FrameClass::Forwarded));
+
+  const Frame server = with_checksum_ffff(h.server(kTcpAck | kTcpPsh, 0x3001, 0x504, {0, 0, 'o', 'k'}));
+  CHECK(parse_tcp_frame(server)->tcp_checksum_ok);
+  h.model.receive(kServerPort, server);
+  CHECK(same(h.model.take_output(kClientPort), 0, server, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_SPLICED)), 1u);
+  CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_SPLICED)), 1u);
+}
+
+// A non-zero offset still applies the update to a checksum field of 0xFFFF.
+TEST_CASE(nonzero_offset_updates_checksum_ffff) {
+  Harness h;
+  const uint32_t client_isn = 0x700;
+  const uint32_t server_isn = 0x91000000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  h.model.take_output(kServerPort);
+
+  const Frame server = with_checksum_ffff(h.server(kTcpAck | kTcpPsh, server_isn + 1, client_isn + 1, {0, 0, 1}));
+  h.model.receive(kServerPort, server);
+  const std::vector<OutputFrame> out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  const std::optional<ParsedTcpFrame> parsed = parse_tcp_frame(out[0].frame);
+  CHECK(parsed && parsed->tcp_checksum_ok);
+  CHECK_EQ(parsed->fields.sequence_number, cookie + 1);
+  CHECK_EQ(parsed->tcp_checksum, update_checksum(0xFFFF, server_isn + 1, cookie + 1));
+}
+
+// A refused insert sends an RST to the server and one to the client, and no ACK.
+TEST_CASE(refused_insert_resets_both_ends) {
+  Harness h;
+  fill_buckets_of(h.model, h.tuple);
+  CHECK_EQ(FlowModelAccess::splice_table(h.model).stash_used(), 16u);
+  const uint32_t client_isn = 0x2222;
+  const uint32_t cookie = h.open(client_isn);
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x6000, client_isn + 1));
+  std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(same(out, 0, h.expected_rst_to_server(client_isn), FrameClass::Local));
+  out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(same(out, 0, h.expected_rst_to_client(cookie, client_isn), FrameClass::Local));
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SERVER_SYNACK)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_INSERT_REFUSED)), 1u);
+  CHECK_EQ(h.model.counter(lookup_counter(KC_INSERT_REFUSED)), 1u);
+  CHECK_EQ(FlowModelAccess::open_contexts(h.model, 0), 0u);
+
+  // Nothing was inserted, so the server's data misses and is bridged without a shift
+  const Frame data = h.server(kTcpAck | kTcpPsh, 0x6001, client_isn + 1, {5});
+  h.model.receive(kServerPort, data);
+  CHECK(same(h.model.take_output(kClientPort), 0, data, FrameClass::Forwarded));
+}
+
+// The model answers the insert before it takes the next frame, so an RST that follows the
+// server's SYN-ACK always hits the new entry: it is spliced and sets both close bits, and
+// the proxy builds no RST of its own.
+TEST_CASE(rst_after_insert_is_spliced) {
+  Harness h;
+  const uint32_t client_isn = 0x4444;
+  const uint32_t server_isn = 0x10000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.take_output(kServerPort);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, server_isn), FrameClass::Local));
+
+  h.model.receive(kServerPort, h.server(kTcpRst | kTcpAck, server_isn + 1, client_isn + 1));
+  std::vector<OutputFrame> out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  CHECK(out[0].cls == FrameClass::Forwarded);
+  CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.sequence_number, cookie + 1);
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SERVER_RST)), 0u);
+  const uint32_t hash = tuple_hash(h.tuple);
+  const SpliceResponse state = FlowModelAccess::splice_table(h.model).request(
+      SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0);
+  CHECK_EQ(state.close, kCloseClient | kCloseServer);
+}
+
+// Deadlines in units of 125 ticks: nine units after the unit of the opening ACK, then the
+// previous deadline plus 16, 32 and 64 units. An ACK in the last tick of unit 0 is first
+// retransmitted 1,001 ticks later, one in the first tick of unit 1 1,125 ticks later.
+TEST_CASE(timer_deadlines_at_unit_edges) {
+  for (const uint64_t opened : {uint64_t(124), uint64_t(125)}) {
+    Harness h;
+    h.model.advance_ticks(opened);
+    const uint32_t client_isn = 0x5151;
+    const uint32_t cookie = h.open(client_isn);
+    CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+    const uint64_t first = opened == 124 ? 1125 : 1250;
+    const uint64_t deadlines[4] = {first, first + 2000, first + 6000, first + 14000};
+    for (int step = 0; step < 4; ++step) {
+      h.model.advance_ticks(deadlines[step] - 1 - h.model.time_ticks());
+      CHECK(h.model.take_output(kServerPort).empty());
+      CHECK(h.model.take_output(kClientPort).empty());
+      h.model.advance_ticks(1);
+      const int port = step < 3 ? kServerPort : kClientPort;
+      const Frame expected =
+          step < 3 ? h.expected_syn(client_isn, 1460) : h.expected_rst_to_client(cookie, client_isn);
+      CHECK(same(h.model.take_output(port), 0, expected, FrameClass::Local));
+    }
+    CHECK_EQ(FlowModelAccess::open_contexts(h.model, 0), 0u);
+  }
+}
+
+// Contexts due in the same unit fire in index order, whatever order they opened in.
+TEST_CASE(timers_due_together_fire_in_index_order) {
+  Harness h;
+  const std::optional<Tuple> high = test::tuple_with_hash(0xFFE00000, 1500u << 21, 41);
+  const std::optional<Tuple> low = test::tuple_with_hash(0xFFE00000, 200u << 21, 42);
+  CHECK(high && low);
+  if (!high || !low) return;
+  h.tuple = *high;
+  h.open(0x100);
+  const Frame high_syn = h.expected_syn(0x100, 1460);
+  h.tuple = *low;
+  h.open(0x200);
+  const Frame low_syn = h.expected_syn(0x200, 1460);
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 2u);
+  h.model.advance_ticks(1125);
+  const std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 2u);
+  CHECK(same(out, 0, low_syn, FrameClass::Local));
+  CHECK(same(out, 1, high_syn, FrameClass::Local));
+}
+
+// A reopen counts one valid ACK and one reopen, whatever the table step then finds.
+TEST_CASE(reopen_counts_once) {
+  Harness h;
+  const uint32_t client_isn = 10;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x8000, client_isn + 1));
+  h.model.take_output(kServerPort);
+  SpliceTable& table = FlowModelAccess::splice_table(h.model);
+  const uint32_t hash = tuple_hash(h.tuple);
+  auto close_entry = [&]() {
+    table.request(SpliceOp::Insert, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0x55);
+    table.request(SpliceOp::LookupRst, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0);
+  };
+
+  // Reopen that opens a context
+  close_entry();
+  const Frame reopen = h.client(kTcpAck, client_isn + 1, cookie + 1);
+  h.model.receive(kClientPort, reopen);
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_syn(client_isn, 1460), FrameClass::Local));
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_VALID)), 2u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_REOPENED)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_CONTEXT_OPENED)), 2u);
+
+  // Reopen that finds the context holding the tuple: dropped silently after the delete
+  close_entry();
+  h.model.receive(kClientPort, reopen);
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_VALID)), 3u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_REOPENED)), 2u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_CONTEXT_OPENED)), 2u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_INVALID)), 0u);
+  CHECK_EQ(table.flows(), 0u);
+
+  // Reopen that finds the context index taken by another tuple
+  Harness other;
+  const uint32_t other_cookie = other.open(client_isn);
+  other.model.receive(kServerPort, other.server(kTcpSyn | kTcpAck, 0x8000, client_isn + 1));
+  const std::optional<Tuple> neighbour = test::tuple_with_hash(0xFFE00000, hash & 0xFFE00000, 43);
+  CHECK(bool(neighbour));
+  if (!neighbour) return;
+  const Tuple closed = other.tuple;
+  other.tuple = *neighbour;
+  other.open(0x999);
+  other.tuple = closed;
+  SpliceTable& other_table = FlowModelAccess::splice_table(other.model);
+  other_table.request(SpliceOp::LookupRst, false, first_bucket(hash, false), bucket_tag(hash, false), closed, 0);
+  other.model.take_output(kServerPort);
+  other.model.receive(kClientPort, other.client(kTcpAck, client_isn + 1, other_cookie + 1));
+  CHECK(other.model.take_output(kServerPort).empty());
+  CHECK_EQ(other.model.counter(link_counter(0, LC_ACK_VALID)), 3u);
+  CHECK_EQ(other.model.counter(link_counter(0, LC_REOPENED)), 1u);
+  CHECK_EQ(other.model.counter(link_counter(0, LC_CONTEXT_BUSY)), 1u);
+}
+
+// The dual-stack link controller drops every IPv6 segment handed to it and counts it. The
+// parser still consumes them, inserts for a server SYN and splices hits.
+TEST_CASE(ipv6_segments_dropped_by_link_controller) {
+  Harness h(true);
+  h.model.receive(kClientPort, h.client(kTcpSyn, 0x100, 0, {}, 1460));
+  CHECK(h.model.take_output(kClientPort).empty());
+  h.model.receive(kClientPort, h.client(kTcpAck, 0x101, 0x12345678));
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x900, 0x101));
+  h.model.receive(kServerPort, h.server(kTcpRst, 0x901, 0));
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 4u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYN_RECEIVED)), 0u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_INVALID)), 0u);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_CONSUMED)), 2u);
+  CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_CONSUMED)), 2u);
+
+  // Server-initiated flow, then a pure ACK on its closed entry: no cookie check, spliced
+  const Frame syn = h.server(kTcpSyn, 0x4000, 0);
+  h.model.receive(kServerPort, syn);
+  CHECK(same(h.model.take_output(kClientPort), 0, syn, FrameClass::Forwarded));
+  const uint32_t hash = tuple_hash(h.tuple);
+  FlowModelAccess::splice_table(h.model).request(SpliceOp::LookupRst, false, first_bucket(hash, true),
+                                                bucket_tag(hash, true), h.tuple, 0);
+  const Frame last_ack = h.client(kTcpAck, 0x101, 0x4001);
+  h.model.receive(kClientPort, last_ack);
+  CHECK(same(h.model.take_output(kServerPort), 0, last_ack, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 5u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_REOPENED)), 0u);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_SPLICED)), 1u);
+
+  // IPv4 segments still take the handshake in the dual-stack variant
+  h.tuple = default_tuple(false);
+  h.model.receive(kClientPort, h.client(kTcpSyn, 0x100, 0, {}, 1460));
+  CHECK_EQ(h.model.take_output(kClientPort).size(), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYN_RECEIVED)), 1u);
 }
