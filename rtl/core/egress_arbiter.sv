@@ -1,4 +1,8 @@
-// Stub: egress arbiter of one port
+// Egress arbiter of one port: forwarded and locally built frames into the TX FIFO
+//
+// Frames pass whole. Forwarded frames go first, but a waiting local frame is taken at the next
+// boundary once eight forwarded frames have started ahead of it. A forwarded frame that would
+// start while tx_backlog_high is set is read from the parser and dropped whole.
 module egress_arbiter
   import synproxy_pkg::*;
 (
@@ -16,9 +20,63 @@ module egress_arbiter
   input  logic       tx_backlog_high,
   output logic [1:0] events
 );
-  assign forward_ready = 1'b0;
-  assign local_ready = 1'b0;
-  assign tx_valid = 1'b0;
-  assign tx_word = '0;
-  assign events = '0;
+  localparam logic [3:0] FORWARD_SHARE = 4'd8;
+
+  typedef enum logic [1:0] {SOURCE_NONE, SOURCE_FORWARD, SOURCE_DROP, SOURCE_LOCAL} source_t;
+
+  source_t    source, choice;
+  logic [3:0] forwarded_ahead;
+
+  // Choice at a frame boundary
+  always_comb begin
+    choice = SOURCE_NONE;
+    if (local_valid && (forwarded_ahead >= FORWARD_SHARE || !forward_valid)) choice = SOURCE_LOCAL;
+    else if (forward_valid) choice = tx_backlog_high ? SOURCE_DROP : SOURCE_FORWARD;
+  end
+
+  source_t active;
+  assign active = source == SOURCE_NONE ? choice : source;
+
+  always_comb begin
+    tx_valid = 1'b0;
+    tx_word = forward_word;
+    forward_ready = 1'b0;
+    local_ready = 1'b0;
+    if (!reset) begin
+      unique case (active)
+        SOURCE_FORWARD: begin
+          tx_valid = forward_valid;
+          forward_ready = tx_ready;
+        end
+        SOURCE_DROP: forward_ready = 1'b1;
+        SOURCE_LOCAL: begin
+          tx_valid = local_valid;
+          tx_word = local_word;
+          local_ready = tx_ready;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  logic forward_taken, local_taken;
+  assign forward_taken = forward_valid && forward_ready;
+  assign local_taken = local_valid && local_ready;
+
+  always_ff @(posedge clk) begin
+    events <= 2'b00;
+    if (source == SOURCE_NONE && choice != SOURCE_NONE) begin
+      source <= choice;
+      if (choice == SOURCE_LOCAL) forwarded_ahead <= 4'd0;
+      else if (local_valid && forwarded_ahead != 4'hF) forwarded_ahead <= forwarded_ahead + 4'd1;
+      events[0] <= choice == SOURCE_DROP;
+    end
+    if ((forward_taken && forward_word.eof) || (local_taken && local_word.eof)) source <= SOURCE_NONE;
+    if (local_taken && local_word.eof) events[1] <= 1'b1;
+    if (reset) begin
+      source <= SOURCE_NONE;
+      forwarded_ahead <= 4'd0;
+      events <= 2'b00;
+    end
+  end
 endmodule

@@ -1,4 +1,11 @@
-// Stub: header parser, classification and splice rewrite of one port
+// Header parser, classification and splice rewrite of one port
+//
+// Lane words are written to the frame buffer as they arrive while the headers are parsed. A frame
+// is parsed into the front record up to its tuple, then handed to the back record, which issues
+// the splice lookup, waits for what its classification needs (response, good end and TCP
+// checksum, verdict) and decides: forward through the splice rewrite, or skip in the buffer. The
+// front record takes the next frame's headers while the back record waits for its lookup, so a
+// lookup overlaps the previous frame's forwarding.
 module port_parser
   import synproxy_pkg::*;
 #(
@@ -10,7 +17,9 @@ module port_parser
   input  logic             proxy_enable,
   input  logic             rx_valid,
   output logic             rx_ready,
+  /* verilator lint_off UNUSEDSIGNAL */  // sof is not needed: a frame starts on the word after an eof
   input  lane_t            rx_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             forward_valid,
   input  logic             forward_ready,
   output lane_t            forward_word,
@@ -26,12 +35,735 @@ module port_parser
   input  logic             verdict_forward,
   output logic [7:0]       events
 );
-  assign rx_ready = 1'b0;
-  assign forward_valid = 1'b0;
-  assign forward_word = '0;
-  assign splice_request_valid = 1'b0;
-  assign splice_request = '0;
-  assign segment_valid = 1'b0;
-  assign segment = '0;
-  assign events = '0;
+  localparam bit SERVER = PORT >= LINKS;
+  localparam int TUPLE_WORDS = 6;
+
+  // A frame still undecided at this many words is forwarded unchanged, so a frame that waits for
+  // its own end can never fill the buffer and stall the port.
+  localparam logic [10:0] HELD_WORDS_MAX = 11'd960;
+
+  // Words kept free in the buffer: one for the read the egress may issue beyond an eof, one for
+  // the word written while the registered room flag lags, and one for a read pointer rewind in
+  // that same cycle.
+  localparam logic [10:0] BUFFER_SLACK = 11'd3;
+
+  typedef enum logic [1:0] {KIND_BRIDGE, KIND_TCP, KIND_RUNT} frame_kind_t;
+
+  typedef enum logic [2:0] {
+    PARSE_ETHERNET, PARSE_VLAN, PARSE_IPV4, PARSE_TCP, PARSE_OPTIONS, PARSE_REST
+  } parse_state_t;
+
+  // Segment classes: client SYN (no lookup), server SYN (insert after a good end), FIN or RST
+  // (lookup after a good end, so a bad frame never moves a close bit), and all others (lookup as
+  // soon as the flags are known)
+  typedef enum logic [1:0] {CLASS_LOOKUP, CLASS_CLOSE, CLASS_CLIENT_SYN, CLASS_SERVER_SYN} segment_class_t;
+
+  logic take;
+  assign take = rx_valid && rx_ready;
+
+  // Frame buffer
+  logic [10:0] write_pointer, read_pointer;
+  logic [17:0] write_data;
+  logic        buffer_read_enable;
+  logic [9:0]  buffer_read_address;
+  logic [17:0] buffer_read_data;
+  logic        buffer_room;
+
+  always_ff @(posedge clk) buffer_room <= 11'(write_pointer - read_pointer) < 11'(11'd1024 - BUFFER_SLACK);
+
+  always_comb begin
+    write_data = {2'b00, rx_word.data};
+    if (rx_word.eof) begin
+      if (rx_word.odd) write_data = {2'b11, rx_word.data[15:8], 7'd0, rx_word.good};
+      else write_data[17:16] = rx_word.good ? 2'b01 : 2'b10;
+    end
+  end
+
+  parser_frame_buffer buffer (
+    .clk,
+    .write_enable(take), .write_address(write_pointer[9:0]), .write_data,
+    .read_enable(buffer_read_enable), .read_address(buffer_read_address), .read_data(buffer_read_data)
+  );
+
+  // Ingress position
+  logic [10:0]  word_index;
+  parse_state_t parse_state;
+  logic [4:0]   header_word;
+  logic         in_back;
+  logic         word_in_back;
+  logic         in_ip;
+  logic         in_segment;
+  logic [15:0]  ip_remaining;
+  logic [15:0]  tcp_length;
+  logic [25:0]  checksum_sum;
+  logic         checksum_pending;
+
+  // Front record: the current frame up to its tuple
+  logic              front_ready;
+  frame_kind_t       front_kind;
+  logic              front_ended;
+  logic [10:0]       front_end_pointer;
+  logic              front_proxy_enable;
+  logic [47:0]       front_destination_mac, front_source_mac;
+  logic              front_vlan_valid;
+  logic [15:0]       front_vlan_tci;
+  logic [3:0]        front_ihl;
+  logic [15:0]       front_total_length;
+  logic [31:0]       front_client_address, front_server_address;
+  logic [15:0]       front_client_port, front_server_port;
+
+  // Back record: the frame being decided
+  logic              back_valid;
+  frame_kind_t       back_kind;
+  logic [47:0]       back_destination_mac, back_source_mac;
+  logic              back_vlan_valid;
+  logic [15:0]       back_vlan_tci;
+  logic [3:0]        back_ihl;
+  logic [15:0]       back_total_length;
+  logic [31:0]       back_client_address, back_server_address;
+  logic [15:0]       back_client_port, back_server_port;
+  logic [31:0]       back_sequence, back_acknowledgment;
+  logic [3:0]        back_data_offset;
+  logic [7:0]        back_flags;
+  logic [15:0]       back_window;
+  logic [15:0]       back_tcp_checksum;
+  logic [15:0]       back_payload_length;
+  logic              back_flags_known;
+  logic              back_malformed;
+  logic              back_header_complete;
+  segment_class_t    back_class;
+  logic              back_ended;
+  logic              back_good;
+  logic              back_ip_complete;
+  logic [10:0]       back_end_pointer;
+  logic              back_checksum_done;
+  logic              back_checksum_ok;
+  logic              back_oversize;
+  logic [31:0]       back_crc;
+  logic [2:0]        back_crc_word;
+  logic [15:0]       back_crc_data;
+  logic              back_crc_data_valid;
+  logic              back_hash_done;
+  logic              back_lookup_issued;
+  logic              back_lookup_done;
+  splice_status_t    back_status;
+  logic [31:0]       back_offset;
+  logic [1:0]        back_close;
+  logic              back_waiting_verdict;
+  logic              back_verdict_received;
+  logic              back_verdict_forward;
+  logic              mss_valid;
+  logic [15:0]       mss;
+
+  logic handoff;
+  assign handoff = front_ready && !back_valid;
+
+  // The word taken in a handoff cycle already belongs to the back record, unless it starts a frame.
+  assign word_in_back = in_back || (handoff && !front_ended);
+
+  // The port stops at the end of a front record's span until the back record is free.
+  assign rx_ready = !reset && buffer_room && (!front_ready || !back_valid);
+
+  // Word positions
+  logic       frame_start;
+  logic       short_end;
+  logic [7:0] eof_bytes;
+  logic [15:0] segment_word;
+  logic        segment_word_used;
+
+  assign frame_start = word_index == 11'd0;
+  assign short_end = rx_word.eof && (word_index < 11'd6 || (word_index == 11'd6 && rx_word.odd));
+  assign eof_bytes = rx_word.odd ? 8'd1 : 8'd2;
+
+  // Checksum contribution: the pseudo-header addresses, then the segment up to the IPv4 total length
+  always_comb begin
+    segment_word = 16'd0;
+    segment_word_used = 1'b0;
+    if (parse_state == PARSE_IPV4 && header_word >= 5'd6 && header_word <= 5'd9) begin
+      segment_word = rx_word.data;
+      segment_word_used = 1'b1;
+    end else if (in_segment || parse_state == PARSE_TCP) begin
+      segment_word_used = ip_remaining != 16'd0;
+      if (ip_remaining >= 16'd2) segment_word = rx_word.data;
+      else if (ip_remaining == 16'd1) segment_word = {rx_word.data[15:8], 8'h00};
+    end
+  end
+
+  // Ingress parse
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      front_ready <= 1'b0;
+      if (!front_ended) in_back <= 1'b1;
+    end
+
+    if (take) begin
+      write_pointer <= write_pointer + 11'd1;
+      if (rx_word.eof) word_index <= 11'd0;
+      else if (word_index != 11'h7FF) word_index <= word_index + 11'd1;
+
+      if (frame_start) begin
+        checksum_sum <= 26'd0;
+        in_ip <= 1'b0;
+        in_segment <= 1'b0;
+        front_proxy_enable <= proxy_enable;
+        front_ended <= 1'b0;
+        front_vlan_valid <= 1'b0;
+        front_vlan_tci <= 16'd0;
+      end else if (segment_word_used) begin
+        checksum_sum <= checksum_sum + 26'(segment_word);
+      end
+      if (in_ip) ip_remaining <= ip_remaining > 16'd2 ? ip_remaining - 16'd2 : 16'd0;
+
+      unique case (parse_state)
+        PARSE_ETHERNET: begin
+          case (word_index)
+            11'd0: front_destination_mac[47:32] <= rx_word.data;
+            11'd1: front_destination_mac[31:16] <= rx_word.data;
+            11'd2: front_destination_mac[15:0] <= rx_word.data;
+            11'd3: front_source_mac[47:32] <= rx_word.data;
+            11'd4: front_source_mac[31:16] <= rx_word.data;
+            11'd5: front_source_mac[15:0] <= rx_word.data;
+            11'd6: begin
+              header_word <= 5'd0;
+              if (!front_proxy_enable) parse_state <= PARSE_REST;
+              else if (rx_word.data == 16'h8100) parse_state <= PARSE_VLAN;
+              else if (rx_word.data == 16'h0800) parse_state <= PARSE_IPV4;
+              else parse_state <= PARSE_REST;
+              if (!front_proxy_enable || (rx_word.data != 16'h8100 && rx_word.data != 16'h0800))
+                front_ready <= 1'b1;
+            end
+            default: ;
+          endcase
+        end
+
+        PARSE_VLAN: begin
+          if (word_index == 11'd7) begin
+            front_vlan_valid <= 1'b1;
+            front_vlan_tci <= rx_word.data;
+          end else begin
+            // A second tag, IPv6 while its header walk is not built, and every other EtherType
+            // are bridged.
+            parse_state <= rx_word.data == 16'h0800 ? PARSE_IPV4 : PARSE_REST;
+            if (rx_word.data != 16'h0800) front_ready <= 1'b1;
+          end
+        end
+
+        PARSE_IPV4: begin
+          header_word <= header_word + 5'd1;
+          case (header_word)
+            5'd0: begin
+              front_ihl <= rx_word.data[11:8];
+              if (rx_word.data[15:12] != 4'd4 || rx_word.data[11:8] < 4'd5) begin
+                parse_state <= PARSE_REST;
+                front_ready <= 1'b1;
+              end
+            end
+            5'd1: begin
+              front_total_length <= rx_word.data;
+              in_ip <= 1'b1;
+              ip_remaining <= rx_word.data > 16'd4 ? rx_word.data - 16'd4 : 16'd0;
+            end
+            5'd2: tcp_length <= front_total_length - {10'd0, front_ihl, 2'd0};
+            5'd3: begin
+              if (rx_word.data[13] || rx_word.data[12:0] != 13'd0) begin
+                parse_state <= PARSE_REST;
+                front_ready <= 1'b1;
+              end
+            end
+            5'd4: begin
+              if (rx_word.data[7:0] != 8'd6) begin
+                parse_state <= PARSE_REST;
+                front_ready <= 1'b1;
+              end
+            end
+            5'd6: if (SERVER) front_server_address[31:16] <= rx_word.data;
+                  else front_client_address[31:16] <= rx_word.data;
+            5'd7: if (SERVER) front_server_address[15:0] <= rx_word.data;
+                  else front_client_address[15:0] <= rx_word.data;
+            5'd8: if (SERVER) front_client_address[31:16] <= rx_word.data;
+                  else front_server_address[31:16] <= rx_word.data;
+            5'd9: if (SERVER) front_client_address[15:0] <= rx_word.data;
+                  else front_server_address[15:0] <= rx_word.data;
+            default: ;
+          endcase
+          if (header_word == 5'({front_ihl, 1'b0} - 5'd1) && header_word != 5'd0) begin
+            parse_state <= PARSE_TCP;
+            header_word <= 5'd0;
+          end
+        end
+
+        PARSE_TCP: begin
+          header_word <= header_word + 5'd1;
+          case (header_word)
+            5'd0: begin
+              in_segment <= 1'b1;
+              if (SERVER) front_server_port <= rx_word.data;
+              else front_client_port <= rx_word.data;
+            end
+            5'd1: begin
+              if (SERVER) front_client_port <= rx_word.data;
+              else front_server_port <= rx_word.data;
+              front_ready <= 1'b1;
+            end
+            5'd9: parse_state <= back_data_offset > 4'd5 ? PARSE_OPTIONS : PARSE_REST;
+            default: ;
+          endcase
+        end
+
+        PARSE_OPTIONS: begin
+          header_word <= header_word + 5'd1;
+          if (header_word == 5'({back_data_offset, 1'b0} - 5'd1)) parse_state <= PARSE_REST;
+        end
+
+        default: ;
+      endcase
+
+      // Frame end
+      if (rx_word.eof) begin
+        parse_state <= PARSE_ETHERNET;
+        in_back <= 1'b0;
+        if (!word_in_back) begin
+          front_ready <= 1'b1;
+          front_ended <= 1'b1;
+          front_end_pointer <= write_pointer + 11'd1;
+        end
+      end
+    end
+
+    // Kind of the front frame, settled by the word that ends its span
+    if (take && !word_in_back) begin
+      if (short_end) front_kind <= KIND_RUNT;
+      else if (parse_state == PARSE_TCP && header_word == 5'd1 && !rx_word.eof) front_kind <= KIND_TCP;
+      else front_kind <= KIND_BRIDGE;
+    end
+
+    // The folded checksum is ready four cycles after the end of a frame held in the back record.
+    checksum_pending <= take && rx_word.eof && word_in_back;
+
+    if (reset) begin
+      write_pointer <= 11'd0;
+      word_index <= 11'd0;
+      parse_state <= PARSE_ETHERNET;
+      in_back <= 1'b0;
+      front_ready <= 1'b0;
+      checksum_pending <= 1'b0;
+    end
+  end
+
+  // TCP checksum check
+  logic [25:0] checksum_total;
+  logic        checksum_total_valid;
+  logic        checksum_fold_valid;
+  logic [15:0] checksum_folded;
+
+  always_ff @(posedge clk) begin
+    checksum_total_valid <= checksum_pending;
+    checksum_total <= checksum_sum + 26'(tcp_length) + 26'd6;
+    if (reset) checksum_total_valid <= 1'b0;
+  end
+
+  checksum_fold #(.SUM_W(26)) checksum_check (
+    .clk, .reset,
+    .in_valid(checksum_total_valid), .in_sum(checksum_total),
+    .out_valid(checksum_fold_valid), .out_sum(checksum_folded)
+  );
+
+  // MSS option of the back frame
+  parser_option_scan options (
+    .clk, .reset,
+    .start(take && parse_state == PARSE_TCP && header_word == 5'd9),
+    .word_valid(take && parse_state == PARSE_OPTIONS),
+    .word(rx_word.data),
+    .mss_valid, .mss
+  );
+
+  // Tuple hash, a word a cycle over the canonical tuple
+  logic [31:0] crc_next;
+  logic [31:0] tuple_hash;
+  logic [BUCKET_W-1:0] tuple_bucket;
+  logic [TAG_W-1:0]    tuple_tag;
+
+  crc32c_update #(.DATA_W(16)) tuple_crc (.crc(back_crc), .data(back_crc_data), .crc_next);
+
+  assign tuple_hash = ~back_crc;
+  if (IPV6_ENABLE) begin : g_dual_stack_hash
+    assign tuple_bucket = {1'b0, tuple_hash[15:0]};
+    assign tuple_tag = tuple_hash[22:16];
+  end else begin : g_ipv4_hash
+    assign tuple_bucket = tuple_hash[16:0];
+    assign tuple_tag = tuple_hash[23:17];
+  end
+
+  // Decision
+  logic           lookup_pending;
+  logic           end_known;
+  logic           segment_good;
+  logic           reopen_candidate;
+  logic           deferred_good;
+  logic           issue_lookup;
+  splice_op_t     issue_op;
+  logic           decide;
+  logic           decide_forward;
+  logic           decide_splice;
+  logic           want_summary;
+  logic           send_summary;
+  logic           segment_free;
+  logic           await_verdict;
+  segment_kind_t  summary_kind;
+  logic           count_bridged, count_spliced, count_consumed, count_error, count_runt;
+  logic           descriptor_valid, descriptor_ready;
+  logic [5:0]     tcp_start;
+  logic           bad_forwarded;
+
+  assign lookup_pending = back_lookup_issued && !back_lookup_done;
+  assign end_known = back_ended && back_checksum_done;
+  assign segment_good = back_good && back_checksum_ok;
+  assign reopen_candidate = !SERVER && back_payload_length == 16'd0
+                            && (back_flags & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == TCP_ACK;
+  assign deferred_good = end_known && segment_good;
+  assign segment_free = !segment_valid || segment_ready;
+  assign send_summary = want_summary && segment_free;
+  assign tcp_start = (back_vlan_valid ? 6'd9 : 6'd7) + {1'b0, back_ihl, 1'b0};
+
+  // Lookup issue
+  always_comb begin
+    issue_lookup = 1'b0;
+    issue_op = OP_LOOKUP;
+    if (back_valid && back_kind == KIND_TCP && back_flags_known && !back_malformed && back_hash_done
+        && !back_lookup_issued && !back_oversize && !(back_ended && !back_header_complete)) begin
+      unique case (back_class)
+        CLASS_LOOKUP: issue_lookup = 1'b1;
+        CLASS_CLOSE: begin
+          issue_lookup = end_known && back_header_complete;
+          if (deferred_good) issue_op = (back_flags & TCP_RST) != 8'd0 ? OP_LOOKUP_RST : OP_LOOKUP_FIN;
+        end
+        CLASS_SERVER_SYN: begin
+          issue_lookup = deferred_good && back_header_complete;
+          issue_op = OP_INSERT;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Action of the back frame, per the classification tables
+  always_comb begin
+    decide = 1'b0;
+    decide_forward = 1'b0;
+    decide_splice = 1'b0;
+    want_summary = 1'b0;
+    await_verdict = 1'b0;
+    summary_kind = SEGMENT_CLIENT_MISS;
+    count_bridged = 1'b0;
+    count_spliced = 1'b0;
+    count_consumed = 1'b0;
+    count_error = 1'b0;
+    count_runt = 1'b0;
+
+    if (back_valid && !descriptor_valid && !lookup_pending) begin
+      if (back_kind == KIND_RUNT) begin
+        decide = 1'b1;
+        count_runt = 1'b1;
+      end else if (back_kind == KIND_BRIDGE || back_oversize) begin
+        decide = 1'b1;
+        decide_forward = 1'b1;
+        count_bridged = 1'b1;
+      end else if (back_waiting_verdict) begin
+        if (back_verdict_received) begin
+          decide = 1'b1;
+          decide_forward = back_verdict_forward;
+          decide_splice = back_verdict_forward;
+          count_spliced = back_verdict_forward;
+          count_consumed = !back_verdict_forward;
+        end
+      end else if (!back_flags_known) begin
+        if (back_ended) begin
+          decide = 1'b1;
+          decide_forward = 1'b1;
+          count_bridged = 1'b1;
+        end
+      end else if (back_malformed || (back_ended && !back_header_complete)) begin
+        decide = 1'b1;
+        decide_forward = 1'b1;
+        count_bridged = 1'b1;
+      end else if (back_header_complete && back_hash_done) begin
+        if (back_class == CLASS_CLIENT_SYN) begin
+          if (end_known) begin
+            decide = 1'b1;
+            count_consumed = 1'b1;
+            want_summary = segment_good;
+            summary_kind = SEGMENT_CLIENT_SYN;
+          end
+        end else if (back_class == CLASS_SERVER_SYN && end_known && !segment_good) begin
+          decide = 1'b1;
+          decide_forward = 1'b1;
+          count_bridged = 1'b1;
+        end else if (back_lookup_done) begin
+          if (back_status == STATUS_ERROR) begin
+            decide = 1'b1;
+            decide_forward = 1'b1;
+            count_bridged = 1'b1;
+            count_error = 1'b1;
+          end else if (back_class == CLASS_SERVER_SYN) begin
+            decide = 1'b1;
+            decide_forward = 1'b1;
+            count_bridged = 1'b1;
+          end else if (back_status == STATUS_HIT) begin
+            if (reopen_candidate && back_close == 2'b11) begin
+              if (end_known) begin
+                summary_kind = SEGMENT_CLIENT_REOPEN;
+                want_summary = segment_good;
+                if (segment_good && segment_free) begin
+                  await_verdict = 1'b1;
+                end else begin
+                  decide = 1'b1;
+                  decide_forward = 1'b1;
+                  decide_splice = 1'b1;
+                  count_spliced = 1'b1;
+                end
+              end
+            end else begin
+              decide = 1'b1;
+              decide_forward = 1'b1;
+              decide_splice = 1'b1;
+              count_spliced = 1'b1;
+            end
+          end else if (!SERVER) begin
+            if (end_known) begin
+              decide = 1'b1;
+              count_consumed = 1'b1;
+              want_summary = segment_good;
+              summary_kind = SEGMENT_CLIENT_MISS;
+            end
+          end else if ((back_flags & (TCP_SYN | TCP_ACK)) == (TCP_SYN | TCP_ACK)
+                       || (back_flags & TCP_RST) != 8'd0) begin
+            if (end_known) begin
+              decide = 1'b1;
+              count_consumed = 1'b1;
+              want_summary = segment_good;
+              summary_kind = (back_flags & TCP_SYN) != 8'd0 ? SEGMENT_SERVER_SYNACK : SEGMENT_SERVER_RST;
+            end
+          end else begin
+            decide = 1'b1;
+            decide_forward = 1'b1;
+            count_bridged = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Back record
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      back_valid <= 1'b1;
+      back_kind <= front_kind;
+      back_destination_mac <= front_destination_mac;
+      back_source_mac <= front_source_mac;
+      back_vlan_valid <= front_vlan_valid;
+      back_vlan_tci <= front_vlan_tci;
+      back_ihl <= front_ihl;
+      back_total_length <= front_total_length;
+      back_client_address <= front_client_address;
+      back_server_address <= front_server_address;
+      back_client_port <= front_client_port;
+      back_server_port <= front_server_port;
+      back_ended <= front_ended;
+      back_good <= 1'b0;
+      back_ip_complete <= 1'b0;
+      back_end_pointer <= front_end_pointer;
+      back_flags_known <= 1'b0;
+      back_malformed <= 1'b0;
+      back_header_complete <= 1'b0;
+      back_checksum_done <= 1'b0;
+      back_oversize <= 1'b0;
+      back_crc <= 32'hFFFF_FFFF;
+      back_crc_word <= 3'd0;
+      back_crc_data_valid <= 1'b0;
+      back_hash_done <= 1'b0;
+      back_lookup_issued <= 1'b0;
+      back_lookup_done <= 1'b0;
+      back_waiting_verdict <= 1'b0;
+      back_verdict_received <= 1'b0;
+    end
+
+    // Hash: word mux, then the CRC step
+    if (back_valid && !back_hash_done) begin
+      if (back_crc_word != 3'(TUPLE_WORDS)) back_crc_word <= back_crc_word + 3'd1;
+      back_crc_data_valid <= back_crc_word != 3'(TUPLE_WORDS);
+      unique case (back_crc_word)
+        3'd0: back_crc_data <= back_client_address[31:16];
+        3'd1: back_crc_data <= back_client_address[15:0];
+        3'd2: back_crc_data <= back_server_address[31:16];
+        3'd3: back_crc_data <= back_server_address[15:0];
+        3'd4: back_crc_data <= back_client_port;
+        default: back_crc_data <= back_server_port;
+      endcase
+      if (back_crc_data_valid) back_crc <= crc_next;
+      if (back_crc_word == 3'(TUPLE_WORDS) && back_crc_data_valid) back_hash_done <= 1'b1;
+    end
+
+    // Fields after the tuple, written while the frame streams in
+    if (take && word_in_back) begin
+      if (parse_state == PARSE_TCP) begin
+        case (header_word)
+          5'd2: back_sequence[31:16] <= rx_word.data;
+          5'd3: back_sequence[15:0] <= rx_word.data;
+          5'd4: back_acknowledgment[31:16] <= rx_word.data;
+          5'd5: back_acknowledgment[15:0] <= rx_word.data;
+          5'd6: begin
+            back_data_offset <= rx_word.data[15:12];
+            back_flags <= rx_word.data[7:0];
+            back_flags_known <= 1'b1;
+            back_payload_length <= tcp_length - {10'd0, rx_word.data[15:12], 2'd0};
+            back_malformed <= rx_word.data[15:12] < 4'd5
+                              || back_total_length < 16'({back_ihl, 2'd0}) + 16'({rx_word.data[15:12], 2'd0});
+            if ((rx_word.data[7:0] & (TCP_SYN | TCP_ACK)) == TCP_SYN)
+              back_class <= SERVER ? CLASS_SERVER_SYN : CLASS_CLIENT_SYN;
+            else if ((rx_word.data[7:0] & (TCP_FIN | TCP_RST)) != 8'd0) back_class <= CLASS_CLOSE;
+            else back_class <= CLASS_LOOKUP;
+          end
+          5'd7: back_window <= rx_word.data;
+          5'd8: back_tcp_checksum <= rx_word.data;
+          5'd9: back_header_complete <= back_data_offset == 4'd5 && !(rx_word.eof && rx_word.odd);
+          default: ;
+        endcase
+      end
+      if (parse_state == PARSE_OPTIONS && header_word == 5'({back_data_offset, 1'b0} - 5'd1))
+        back_header_complete <= !(rx_word.eof && rx_word.odd);
+      if (rx_word.eof) begin
+        back_ended <= 1'b1;
+        back_good <= rx_word.good;
+        back_end_pointer <= write_pointer + 11'd1;
+        back_ip_complete <= (in_segment || parse_state == PARSE_TCP) && ip_remaining <= 16'(eof_bytes);
+      end
+      if (back_valid && word_index == HELD_WORDS_MAX && !rx_word.eof) back_oversize <= 1'b1;
+    end
+
+    if (checksum_fold_valid) begin
+      back_checksum_done <= 1'b1;
+      back_checksum_ok <= checksum_folded == 16'hFFFF && back_ip_complete;
+    end
+
+    // Lookup
+    if (issue_lookup) back_lookup_issued <= 1'b1;
+    if (splice_response_valid && lookup_pending) begin
+      back_lookup_done <= 1'b1;
+      back_status <= splice_response.status;
+      back_offset <= splice_response.offset;
+      back_close <= splice_response.close;
+    end
+
+    // Verdict on a reopen
+    if (await_verdict) back_waiting_verdict <= 1'b1;
+    if (verdict_valid && back_waiting_verdict && !back_verdict_received) begin
+      back_verdict_received <= 1'b1;
+      back_verdict_forward <= verdict_forward;
+    end
+
+    if (decide) back_valid <= 1'b0;
+
+    if (reset) begin
+      back_valid <= 1'b0;
+      back_hash_done <= 1'b0;
+      back_lookup_issued <= 1'b0;
+      back_lookup_done <= 1'b0;
+      back_waiting_verdict <= 1'b0;
+      back_checksum_done <= 1'b0;
+    end
+  end
+
+  // Splice request, its fields held in the back record until the response
+  splice_op_t request_op;
+
+  always_ff @(posedge clk) begin
+    if (splice_request_valid && splice_request_ready) splice_request_valid <= 1'b0;
+    if (issue_lookup) begin
+      splice_request_valid <= 1'b1;
+      request_op <= issue_op;
+    end
+    if (reset) splice_request_valid <= 1'b0;
+  end
+
+  assign splice_request = '{op: request_op, from_server: SERVER, bucket: tuple_bucket, tag: tuple_tag,
+                            tuple: '{client_addr: 128'(back_client_address), server_addr: 128'(back_server_address),
+                                     client_port: back_client_port, server_port: back_server_port},
+                            offset: 32'd0};
+
+  // Segment summary
+  always_ff @(posedge clk) begin
+    if (segment_valid && segment_ready) segment_valid <= 1'b0;
+    if (send_summary) begin
+      segment_valid <= 1'b1;
+      segment.kind <= summary_kind;
+      segment.destination_mac <= back_destination_mac;
+      segment.source_mac <= back_source_mac;
+      segment.vlan_valid <= back_vlan_valid;
+      segment.vlan_tci <= back_vlan_tci;
+      segment.ipv6 <= 1'b0;
+      segment.tuple <= '{client_addr: 128'(back_client_address), server_addr: 128'(back_server_address),
+                         client_port: back_client_port, server_port: back_server_port};
+      segment.sequence_number <= back_sequence;
+      segment.acknowledgment_number <= back_acknowledgment;
+      segment.flags <= back_flags;
+      segment.window <= back_window;
+      segment.mss_valid <= mss_valid && (back_flags & TCP_SYN) != 8'd0;
+      segment.mss <= mss;
+      segment.payload_length <= back_payload_length;
+      segment.bucket <= tuple_bucket;
+      segment.tag <= tuple_tag;
+      segment.tuple_hash <= tuple_hash;
+    end
+    if (reset) segment_valid <= 1'b0;
+  end
+
+  // Egress descriptor
+  logic        descriptor_discard;
+  logic [10:0] descriptor_end_pointer;
+  logic        descriptor_rewrite;
+  logic [31:0] descriptor_offset;
+  logic [31:0] descriptor_field;
+  logic [15:0] descriptor_checksum;
+  logic [5:0]  descriptor_field_word;
+  logic [5:0]  descriptor_checksum_word;
+
+  always_ff @(posedge clk) begin
+    if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
+    if (decide) begin
+      descriptor_valid <= 1'b1;
+      descriptor_discard <= !decide_forward;
+      descriptor_end_pointer <= back_end_pointer;
+      descriptor_rewrite <= decide_splice && (SERVER || (back_flags & TCP_ACK) != 8'd0);
+      descriptor_offset <= back_offset;
+      descriptor_field <= SERVER ? back_sequence : back_acknowledgment;
+      descriptor_checksum <= back_tcp_checksum;
+      descriptor_field_word <= tcp_start + (SERVER ? 6'd2 : 6'd4);
+      descriptor_checksum_word <= tcp_start + 6'd8;
+    end
+    if (reset) descriptor_valid <= 1'b0;
+  end
+
+  parser_egress egress (
+    .clk, .reset,
+    .descriptor_valid, .descriptor_ready,
+    .descriptor_discard, .descriptor_end_pointer,
+    .descriptor_rewrite, .descriptor_subtract(SERVER), .descriptor_offset,
+    .descriptor_field, .descriptor_checksum,
+    .descriptor_field_word, .descriptor_checksum_word,
+    .write_pointer, .read_pointer,
+    .buffer_read_enable, .buffer_read_address, .buffer_read_data,
+    .forward_valid, .forward_ready, .forward_word,
+    .bad_forwarded
+  );
+
+  // Counter events
+  logic [5:0] decision_events;
+
+  always_ff @(posedge clk) begin
+    decision_events <= {decide && count_runt, decide && count_error, want_summary && !segment_free,
+                        decide && count_consumed, decide && count_spliced, decide && count_bridged};
+    if (reset) decision_events <= '0;
+  end
+
+  assign events = {1'b0, decision_events[5:3], bad_forwarded, decision_events[2:0]};
 endmodule

@@ -1,0 +1,128 @@
+// Egress side of the port parser: frame buffer reader, splice rewrite and output queue
+//
+// Frames leave in buffer order. A descriptor either skips a whole frame (consumed, runt) or
+// streams it to its eof flag, cut through behind the ingress write pointer. The eof flag is seen
+// two cycles after its read was issued, so one read beyond it may be in flight; that read is
+// discarded and the read pointer is wound back to the word after the eof.
+module parser_egress
+  import synproxy_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        descriptor_valid,
+  output logic        descriptor_ready,
+  input  logic        descriptor_discard,
+  input  logic [10:0] descriptor_end_pointer,
+  input  logic        descriptor_rewrite,
+  input  logic        descriptor_subtract,
+  input  logic [31:0] descriptor_offset,
+  input  logic [31:0] descriptor_field,
+  input  logic [15:0] descriptor_checksum,
+  input  logic [5:0]  descriptor_field_word,
+  input  logic [5:0]  descriptor_checksum_word,
+  input  logic [10:0] write_pointer,
+  output logic [10:0] read_pointer,
+  output logic        buffer_read_enable,
+  output logic [9:0]  buffer_read_address,
+  input  logic [17:0] buffer_read_data,
+  output logic        forward_valid,
+  input  logic        forward_ready,
+  output lane_t       forward_word,
+  output logic        bad_forwarded
+);
+  localparam int QUEUE_DEPTH = 4;
+
+  logic        streaming;
+  logic        first_word;
+  logic        read_valid;
+  logic [10:0] read_address_held;
+  logic [10:0] rewrite_address;
+  logic        rewrite_in_valid;
+  lane_t       rewrite_in_word;
+  logic        rewrite_out_valid;
+  lane_t       rewrite_out_word;
+  logic        frame_end;
+  logic        load;
+  logic [2:0]  queue_count;
+  logic [1:0]  queue_head, queue_tail;
+  lane_t       queue [QUEUE_DEPTH];
+  logic        queue_pop;
+
+  assign descriptor_ready = !reset && !streaming;
+  assign load = descriptor_valid && descriptor_ready && !descriptor_discard;
+  assign frame_end = rewrite_out_valid && rewrite_out_word.eof;
+
+  // Reads are issued while the frame has words in the buffer and the queue has room for them
+  // behind the two pipeline stages.
+  assign buffer_read_enable = streaming && !frame_end && read_pointer != write_pointer
+                              && 3'(queue_count) + 3'(read_valid) + 3'(rewrite_out_valid) < 3'(QUEUE_DEPTH);
+  assign buffer_read_address = read_pointer[9:0];
+
+  always_ff @(posedge clk) begin
+    if (descriptor_valid && descriptor_ready) begin
+      if (descriptor_discard) read_pointer <= descriptor_end_pointer;
+      else streaming <= 1'b1;
+    end
+    if (buffer_read_enable) read_pointer <= read_pointer + 11'd1;
+    if (frame_end) begin
+      streaming <= 1'b0;
+      read_pointer <= rewrite_address + 11'd1;
+    end
+
+    read_valid <= buffer_read_enable;
+    read_address_held <= read_pointer;
+    if (rewrite_in_valid) rewrite_address <= read_address_held;
+
+    if (load) first_word <= 1'b1;
+    else if (rewrite_in_valid) first_word <= 1'b0;
+
+    if (reset) begin
+      streaming <= 1'b0;
+      read_pointer <= 11'd0;
+      read_valid <= 1'b0;
+    end
+  end
+
+  // Buffer word: flags 00 mid-frame, 01 last and good, 10 last and bad, 11 last and odd with
+  // good in bit 0, where the invalid low byte has room for it. The data passes undecoded, because
+  // the block RAM output leaves little of the cycle.
+  always_comb begin
+    rewrite_in_valid = read_valid && !frame_end;
+    rewrite_in_word.sof = first_word;
+    rewrite_in_word.eof = buffer_read_data[17:16] != 2'b00;
+    rewrite_in_word.odd = buffer_read_data[17:16] == 2'b11;
+    rewrite_in_word.good = buffer_read_data[17:16] == 2'b11 ? buffer_read_data[0] : buffer_read_data[16];
+    rewrite_in_word.data = buffer_read_data[15:0];
+  end
+
+  splice_rewrite rewrite (
+    .clk, .reset,
+    .load,
+    .enable(descriptor_rewrite), .subtract(descriptor_subtract), .offset(descriptor_offset),
+    .field_old(descriptor_field), .checksum_old(descriptor_checksum),
+    .field_word(descriptor_field_word), .checksum_word(descriptor_checksum_word),
+    .in_valid(rewrite_in_valid), .in_word(rewrite_in_word),
+    .out_valid(rewrite_out_valid), .out_word(rewrite_out_word)
+  );
+
+  // Output queue
+  assign forward_valid = queue_count != 3'd0;
+  assign forward_word = queue[queue_head];
+  assign queue_pop = forward_valid && forward_ready;
+
+  always_ff @(posedge clk) begin
+    if (rewrite_out_valid) begin
+      queue[queue_tail] <= rewrite_out_word;
+      queue_tail <= queue_tail + 2'd1;
+    end
+    if (queue_pop) queue_head <= queue_head + 2'd1;
+    queue_count <= queue_count + 3'(rewrite_out_valid) - 3'(queue_pop);
+    bad_forwarded <= frame_end && !rewrite_out_word.good;
+    if (reset) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 3'd0;
+      bad_forwarded <= 1'b0;
+    end
+  end
+endmodule

@@ -1,0 +1,132 @@
+// Splice rewrite of one forwarded frame: sequence or acknowledgment field and TCP checksum
+//
+// The new field and the RFC 1624 checksum update are computed from the values the parser
+// captured, in the few cycles after load, and substituted as the frame streams through. Both
+// fields sit at least 19 words into the frame, well after the five-cycle computation. A zero
+// offset leaves the frame untouched.
+module splice_rewrite
+  import synproxy_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        load,
+  input  logic        enable,
+  input  logic        subtract,
+  input  logic [31:0] offset,
+  input  logic [31:0] field_old,
+  input  logic [15:0] checksum_old,
+  input  logic [5:0]  field_word,
+  input  logic [5:0]  checksum_word,
+  input  logic        in_valid,
+  input  lane_t       in_word,
+  output logic        out_valid,
+  output lane_t       out_word
+);
+  logic        active;
+  logic        field_subtract;
+  logic [31:0] field_offset;
+  logic [31:0] field_before;
+  logic [15:0] checksum_before;
+  logic [5:0]  field_position;
+  logic [5:0]  checksum_position;
+  logic [31:0] field_after;
+  logic [17:0] high_sum;
+  logic [16:0] low_sum;
+  logic        sum_valid;
+  logic [18:0] update_sum;
+  logic        fold_valid;
+  logic [15:0] folded;
+  logic [2:0]  stage;
+  logic [5:0]  word_index;
+
+  // Parameters of the frame
+  always_ff @(posedge clk) begin
+    if (load) begin
+      active <= enable && offset != 32'd0;
+      field_subtract <= subtract;
+      field_offset <= offset;
+      field_before <= field_old;
+      checksum_before <= checksum_old;
+      field_position <= field_word;
+      checksum_position <= checksum_word;
+    end
+    if (reset) active <= 1'b0;
+  end
+
+  // New field, then HC' = ~(~HC + ~m + m') over both halves of the field. The complements are
+  // taken at 16 bits before widening, or the widened upper bits would be set too.
+  logic [15:0] checksum_inverted, high_inverted, low_inverted;
+
+  assign checksum_inverted = ~checksum_before;
+  assign high_inverted = ~field_before[31:16];
+  assign low_inverted = ~field_before[15:0];
+
+  always_ff @(posedge clk) begin
+    field_after <= field_subtract ? field_before - field_offset : field_before + field_offset;
+    high_sum <= 18'(checksum_inverted) + 18'(high_inverted) + 18'(field_after[31:16]);
+    low_sum <= 17'(low_inverted) + 17'(field_after[15:0]);
+    update_sum <= 19'(high_sum) + 19'(low_sum);
+  end
+
+  // Stage count since load, so the substitution never uses a value still in flight
+  always_ff @(posedge clk) begin
+    if (load) stage <= 3'd0;
+    else if (stage != 3'd4) stage <= stage + 3'd1;
+    sum_valid <= stage == 3'd3;
+    if (reset) begin
+      stage <= 3'd4;
+      sum_valid <= 1'b0;
+    end
+  end
+
+  checksum_fold #(.SUM_W(19)) fold (
+    .clk, .reset,
+    .in_valid(sum_valid), .in_sum(update_sum),
+    .out_valid(fold_valid), .out_sum(folded)
+  );
+
+  logic checksum_ready;
+
+  always_ff @(posedge clk) begin
+    if (load) checksum_ready <= 1'b0;
+    else if (fold_valid) checksum_ready <= 1'b1;
+    if (reset) checksum_ready <= 1'b0;
+  end
+
+  // Substitution, one 4:1 select so the frame word goes through a single mux level
+  typedef enum logic [1:0] {PASS, FIELD_HIGH, FIELD_LOW, CHECKSUM} select_t;
+  select_t select;
+
+  always_comb begin
+    select = PASS;
+    if (active && word_index == field_position) select = FIELD_HIGH;
+    if (active && word_index == field_position + 6'd1) select = FIELD_LOW;
+    if (active && word_index == checksum_position) select = CHECKSUM;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) word_index <= 6'd0;
+    else if (in_valid && word_index != 6'd63) word_index <= word_index + 6'd1;
+
+    out_valid <= in_valid;
+    if (in_valid) begin
+      out_word <= in_word;
+      unique case (select)
+        FIELD_HIGH: out_word.data <= field_after[31:16];
+        FIELD_LOW: out_word.data <= field_after[15:0];
+        CHECKSUM: out_word.data <= ~folded;
+        default: ;
+      endcase
+    end
+    if (reset) out_valid <= 1'b0;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && in_valid && active && word_index == field_position && stage == 3'd0)
+      $error("splice_rewrite: field word reached before the new field was computed");
+    if (!reset && in_valid && active && word_index == checksum_position && !checksum_ready)
+      $error("splice_rewrite: checksum word reached before the update was computed");
+  end
+`endif
+endmodule

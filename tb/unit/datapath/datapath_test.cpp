@@ -1,0 +1,1100 @@
+// Unit testbench of the port parser, splice rewrite and egress arbiter
+#include <verilated.h>
+
+#include <cstdarg>
+#include <cstdlib>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Varbiter.h"
+#include "Vclient.h"
+#include "Vdual.h"
+#include "Vserver.h"
+#include "frames.h"
+
+struct Word {
+  bool sof, eof, odd, good;
+  uint16_t data;
+};
+
+static std::vector<Word> to_words(const Frame& f) {
+  std::vector<Word> words;
+  size_t n = f.bytes.size();
+  for (size_t i = 0; i < n; i += 2) {
+    Word w{};
+    w.sof = i == 0;
+    w.eof = i + 2 >= n;
+    w.odd = i + 1 == n;
+    w.good = w.eof && f.good;
+    w.data = uint16_t(f.bytes[i] << 8 | (i + 1 < n ? f.bytes[i + 1] : 0));
+    words.push_back(w);
+  }
+  return words;
+}
+
+static std::string hex(const Bytes& b) {
+  std::string s;
+  char t[4];
+  for (uint8_t v : b) { snprintf(t, sizeof t, "%02x", v); s += t; }
+  return s;
+}
+
+// Byte time of the wire in core cycles: 8 ns against 1/90 MHz
+static constexpr double CYCLES_PER_BYTE = 8.0 * 90.0 / 1000.0;
+
+template <class Model>
+struct ParserBench {
+  Model* m;
+  bool server, dual;
+  std::string name;
+  std::mt19937_64 rng{1};
+  uint64_t cycle = 0;
+
+  // Settings
+  bool proxy = true;
+  double rx_probability = 1.0, forward_probability = 1.0, segment_probability = 1.0, request_probability = 1.0;
+  int latency_min = 2, latency_max = 12;
+  int verdict_delay_min = 2, verdict_delay_max = 40;
+
+  // Receive side
+  struct Timed { uint64_t available; Word word; };
+  std::deque<Timed> rx;
+  bool rx_holding = false;
+  size_t rx_backlog_max = 0;
+  double wire_time = 0;  // byte time at which the wire is free
+
+  // Lookup engine stub
+  Table table, reference_table;
+  std::map<Key, bool> verdicts;
+  int64_t response_at = -1;
+  int response_status = 0;
+  uint32_t response_offset = 0;
+  uint8_t response_close = 0;
+  struct Request { int op; Key key; bool optional = false; int frame = -1; };
+  int frames_sent = 0;
+  int debug_from = getenv("DATAPATH_DEBUG") ? atoi(getenv("DATAPATH_DEBUG")) : 0;
+  std::vector<Request> requests;
+
+  // Link controller stub
+  std::vector<Segment> segments;
+  std::deque<std::pair<uint64_t, bool>> verdict_queue;
+
+  // Forwarded frames
+  std::vector<Frame> forwarded;
+  Frame current;
+  bool in_frame = false;
+  uint64_t events[8] = {};
+
+  // Expectations
+  std::vector<Frame> expected_frames;
+  std::vector<Segment> expected_segments;
+  std::vector<Request> expected_requests;
+  uint64_t expected_events[8] = {};
+  std::vector<std::string> errors;
+
+  ParserBench(Model* model, bool server_port, bool dual_stack, std::string label)
+      : m(model), server(server_port), dual(dual_stack), name(std::move(label)) {}
+
+  double uniform() { return std::uniform_real_distribution<double>(0, 1)(rng); }
+  int between(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
+
+  void error(const char* format, ...) {
+    char text[1024];
+    va_list args;
+    va_start(args, format);
+    vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    if (errors.size() < 12) errors.push_back(text);
+  }
+
+  void clear() {
+    frames_sent = 0;
+    rx.clear();
+    rx_holding = false;
+    rx_backlog_max = 0;
+    response_at = -1;
+    requests.clear();
+    segments.clear();
+    verdict_queue.clear();
+    forwarded.clear();
+    in_frame = false;
+    current = Frame{};
+    for (auto& e : events) e = 0;
+    expected_frames.clear();
+    expected_segments.clear();
+    expected_requests.clear();
+    for (auto& e : expected_events) e = 0;
+    errors.clear();
+    table = Table{};
+    reference_table = Table{};
+    verdicts.clear();
+    wire_time = double(cycle) / CYCLES_PER_BYTE;
+  }
+
+  // Reset, with the outputs checked idle while it lasts
+  void reset(int cycles = 4) {
+    for (int i = 0; i < cycles; i++) {
+      m->reset = 1;
+      m->rx_valid = 0;
+      m->response_valid = 0;
+      m->verdict_valid = 0;
+      m->clk = 0;
+      m->eval();
+      if (i > 0 && (m->rx_ready || m->forward_valid || m->request_valid || m->segment_valid))
+        error("%s: handshake active during reset", name.c_str());
+      m->clk = 1;
+      m->eval();
+      cycle++;
+    }
+    m->reset = 0;
+    m->clk = 0;
+    m->eval();
+    clear();
+  }
+
+  void add_flow(const Key& key, uint32_t offset, uint8_t close = 0) {
+    table.flows[key] = Entry{offset, close};
+    reference_table.flows[key] = Entry{offset, close};
+  }
+  void add_error(const Key& key) {
+    table.errors.insert(key);
+    reference_table.errors.insert(key);
+  }
+
+  // Queue a frame with its expected outcome; at_line_rate spaces it on the wire
+  void send(const Frame& f, bool at_line_rate = false) {
+    Outcome o = classify(f, server, proxy, dual, reference_table, verdicts);
+    if (o.forwarded) expected_frames.push_back(o.out);
+    if (o.summary) expected_segments.push_back(o.segment);
+    if (o.op >= 0) expected_requests.push_back(Request{o.op, o.key, o.optional_op, frames_sent});
+    if (getenv("DATAPATH_DEBUG") && frames_sent >= debug_from && frames_sent < debug_from + 20)
+      printf("  frame %d len %zu good %d: %s\n", frames_sent, f.bytes.size(), f.good, hex(f.bytes).substr(0, 140).c_str());
+    frames_sent++;
+    for (int i = 0; i < EVENT_COUNT; i++) expected_events[i] += o.events[i];
+    auto words = to_words(f);
+    double start = std::max(wire_time, double(cycle) / CYCLES_PER_BYTE);
+    for (size_t i = 0; i < words.size(); i++) {
+      uint64_t available = at_line_rate ? uint64_t((start + 2.0 * (i + 1)) * CYCLES_PER_BYTE + 0.999) : 0;
+      rx.push_back(Timed{available, words[i]});
+    }
+    if (at_line_rate) wire_time = start + f.bytes.size() + 4 + 20;
+  }
+
+  void tick() {
+    m->proxy_enable = proxy;
+    if (!rx.empty() && rx.front().available <= cycle && !rx_holding && uniform() < rx_probability) rx_holding = true;
+    m->rx_valid = rx_holding;
+    if (!rx.empty()) {
+      const Word& w = rx.front().word;
+      m->rx_sof = w.sof;
+      m->rx_eof = w.eof;
+      m->rx_odd = w.odd;
+      m->rx_good = w.good;
+      m->rx_data = w.data;
+    }
+    m->forward_ready = uniform() < forward_probability;
+    m->request_ready = uniform() < request_probability;
+    m->response_valid = int64_t(cycle) == response_at;
+    m->response_status = response_status;
+    m->response_offset = response_offset;
+    m->response_close = response_close;
+    m->segment_ready = uniform() < segment_probability;
+    m->verdict_valid = 0;
+    m->verdict_forward = 0;
+    if (!verdict_queue.empty() && verdict_queue.front().first <= cycle) {
+      m->verdict_valid = 1;
+      m->verdict_forward = verdict_queue.front().second;
+      verdict_queue.pop_front();
+    }
+    m->clk = 0;
+    m->eval();
+
+    bool rx_take = m->rx_valid && m->rx_ready;
+    bool forward_take = m->forward_valid && m->forward_ready;
+    bool request_take = m->request_valid && m->request_ready;
+    bool segment_take = m->segment_valid && m->segment_ready;
+    for (int i = 0; i < 8; i++) events[i] += (m->events >> i) & 1;
+
+    if (request_take) take_request();
+    if (segment_take) take_segment();
+    if (forward_take) take_forward();
+
+    m->clk = 1;
+    m->eval();
+
+    if (rx_take) {
+      rx.pop_front();
+      rx_holding = false;
+    }
+    size_t backlog = 0;
+    for (const Timed& t : rx) {
+      if (t.available > cycle) break;
+      backlog++;
+    }
+    rx_backlog_max = std::max(rx_backlog_max, backlog);
+    cycle++;
+  }
+
+  void take_request() {
+    Key key{m->request_client_address, m->request_server_address, uint16_t(m->request_client_port),
+            uint16_t(m->request_server_port)};
+    int op = m->request_op;
+    if (response_at >= int64_t(cycle)) error("%s: second lookup while one is outstanding", name.c_str());
+    if (m->request_from_server != server) error("%s: from_server %d", name.c_str(), m->request_from_server);
+    if (!m->request_address_high_zero) error("%s: request address upper bits not zero", name.c_str());
+    if (m->request_offset != 0) error("%s: request offset %08x", name.c_str(), m->request_offset);
+    uint32_t hash = key.hash();
+    uint32_t bucket = dual ? (hash & 0xFFFF) : (hash & 0x1FFFF);
+    uint32_t tag = dual ? ((hash >> 16) & 0x7F) : ((hash >> 17) & 0x7F);
+    if (m->request_bucket != bucket || m->request_tag != tag)
+      error("%s: bucket/tag %05x/%02x, expected %05x/%02x for %s", name.c_str(), m->request_bucket,
+            m->request_tag, bucket, tag, key.text().c_str());
+    requests.push_back(Request{op, key});
+    uint32_t offset;
+    uint8_t close;
+    response_status = table.apply(op, key, server, offset, close);
+    response_offset = offset;
+    response_close = close;
+    response_at = int64_t(cycle) + between(latency_min, latency_max);
+  }
+
+  void take_segment() {
+    Segment s;
+    s.kind = m->segment_kind;
+    s.destination_mac = m->segment_destination_mac;
+    s.source_mac = m->segment_source_mac;
+    s.vlan_valid = m->segment_vlan_valid;
+    s.vlan_tci = m->segment_vlan_tci;
+    s.tuple = Key{m->segment_client_address, m->segment_server_address, uint16_t(m->segment_client_port),
+                  uint16_t(m->segment_server_port)};
+    s.sequence = m->segment_sequence;
+    s.acknowledgment = m->segment_acknowledgment;
+    s.flags = m->segment_flags;
+    s.window = m->segment_window;
+    s.mss_valid = m->segment_mss_valid;
+    s.mss = m->segment_mss;
+    s.payload_length = m->segment_payload_length;
+    s.bucket = m->segment_bucket;
+    s.tag = m->segment_tag;
+    s.hash = m->segment_hash;
+    if (m->segment_ipv6 || !m->segment_address_high_zero) error("%s: segment IPv6 fields set", name.c_str());
+    segments.push_back(s);
+    if (s.kind == SEGMENT_CLIENT_REOPEN) {
+      auto it = verdicts.find(s.tuple);
+      bool verdict = it != verdicts.end() && it->second;
+      uint64_t at = cycle + uint64_t(between(verdict_delay_min, verdict_delay_max));
+      if (!verdict_queue.empty()) at = std::max(at, verdict_queue.back().first + 1);
+      verdict_queue.push_back({at, verdict});
+    }
+  }
+
+  void take_forward() {
+    if (m->forward_sof) {
+      if (in_frame) error("%s: sof inside a forwarded frame", name.c_str());
+      in_frame = true;
+      current = Frame{};
+    } else if (!in_frame) {
+      error("%s: forwarded word outside a frame", name.c_str());
+    }
+    current.bytes.push_back(uint8_t(m->forward_data >> 8));
+    if (!(m->forward_eof && m->forward_odd)) current.bytes.push_back(uint8_t(m->forward_data & 0xFF));
+    if (m->forward_eof) {
+      current.good = m->forward_good;
+      forwarded.push_back(current);
+      in_frame = false;
+    }
+  }
+
+  bool busy() const {
+    return !rx.empty() || response_at >= int64_t(cycle) || !verdict_queue.empty() || m->forward_valid ||
+           m->segment_valid || m->request_valid || in_frame;
+  }
+
+  void run(uint64_t limit = 2000000) {
+    uint64_t start = cycle, quiet = 0;
+    while (quiet < 200) {
+      tick();
+      quiet = busy() ? 0 : quiet + 1;
+      if (cycle - start > limit) {
+        error("%s: timed out with %zu words queued", name.c_str(), rx.size());
+        break;
+      }
+    }
+  }
+
+  // Compare everything collected with the expectations
+  bool check(const char* test, bool quiet_counts = false) {
+    if (forwarded.size() != expected_frames.size())
+      error("%s: %zu frames forwarded, %zu expected", name.c_str(), forwarded.size(), expected_frames.size());
+    for (size_t i = 0; i < std::min(forwarded.size(), expected_frames.size()); i++) {
+      const Frame& got = forwarded[i];
+      const Frame& want = expected_frames[i];
+      if (got.bytes != want.bytes || got.good != want.good) {
+        size_t at = 0;
+        while (at < got.bytes.size() && at < want.bytes.size() && got.bytes[at] == want.bytes[at]) at++;
+        size_t from = at > 16 ? at - 16 : 0;
+        auto window = [&](const Bytes& v) {
+          return hex(Bytes(v.begin() + std::min(from, v.size()), v.begin() + std::min(from + 40, v.size())));
+        };
+        error("%s: frame %zu differs at byte %zu, lengths %zu/%zu, good %d/%d\n    got  [%zu] %s\n    want [%zu] %s",
+              name.c_str(), i, at, got.bytes.size(), want.bytes.size(), got.good, want.good, from,
+              window(got.bytes).c_str(), from, window(want.bytes).c_str());
+        break;
+      }
+    }
+    if (segments.size() != expected_segments.size())
+      error("%s: %zu summaries, %zu expected", name.c_str(), segments.size(), expected_segments.size());
+    for (size_t i = 0; i < std::min(segments.size(), expected_segments.size()); i++) {
+      std::string d = segments[i].diff(expected_segments[i]);
+      if (!d.empty()) {
+        error("%s: summary %zu differs (got/want):%s", name.c_str(), i, d.c_str());
+        break;
+      }
+    }
+    // The lookups must equal the expected ones with some of those marked optional left out.
+    {
+      size_t expected_count = expected_requests.size(), actual_count = requests.size();
+      std::vector<std::vector<char>> reach(expected_count + 1, std::vector<char>(actual_count + 1, 0));
+      reach[0][0] = 1;
+      size_t furthest = 0;
+      for (size_t i = 0; i <= expected_count; i++)
+        for (size_t j = 0; j <= actual_count; j++) {
+          if (!reach[i][j]) continue;
+          furthest = std::max(furthest, j);
+          if (i == expected_count) continue;
+          const Request& want = expected_requests[i];
+          if (j < actual_count && requests[j].op == want.op && requests[j].key == want.key) reach[i + 1][j + 1] = 1;
+          if (want.optional) reach[i + 1][j] = 1;
+        }
+      if (!reach[expected_count][actual_count]) {
+        error("%s: lookups differ from lookup %zu on (%zu issued, %zu expected)", name.c_str(), furthest,
+              actual_count, expected_count);
+        if (getenv("DATAPATH_DEBUG")) {
+          for (size_t j = furthest > 4 ? furthest - 4 : 0; j < std::min(actual_count, furthest + 4); j++)
+            printf("  actual %zu op %d %s\n", j, requests[j].op, requests[j].key.text().c_str());
+        }
+      }
+    }
+    if (!quiet_counts) {
+      static const char* labels[] = {"bridged", "spliced", "consumed", "bad forwarded", "segment drops",
+                                     "lookup errors", "runt drops"};
+      for (int i = 0; i < EVENT_COUNT; i++)
+        if (events[i] != expected_events[i])
+          error("%s: %s counted %llu, expected %llu", name.c_str(), labels[i], (unsigned long long)events[i],
+                (unsigned long long)expected_events[i]);
+    }
+    if (events[7]) error("%s: event bit 7 pulsed", name.c_str());
+    bool pass = errors.empty();
+    printf("%-4s %s\n", pass ? "PASS" : "FAIL", test);
+    for (auto& e : errors) printf("       %s\n", e.c_str());
+    errors.clear();
+    return pass;
+  }
+};
+
+// Flows used by the tests
+static Key flow(int i) {
+  return Key{0x0A000001u + uint32_t(i) * 0x101, 0xC0A80001u + uint32_t(i), uint16_t(40000 + i), uint16_t(i % 3 ? 80 : 443)};
+}
+
+static TcpFrame segment_of(const Key& key, bool from_server, uint8_t flags, size_t payload = 0) {
+  TcpFrame t;
+  if (from_server) {
+    t.source_address = key.server_address;
+    t.destination_address = key.client_address;
+    t.source_port = key.server_port;
+    t.destination_port = key.client_port;
+    t.destination_mac = 0x02CC00000001ull;
+    t.source_mac = 0x02DD00000001ull;
+  } else {
+    t.source_address = key.client_address;
+    t.destination_address = key.server_address;
+    t.source_port = key.client_port;
+    t.destination_port = key.server_port;
+  }
+  t.sequence = 0x10000000u + key.client_port * 977u;
+  t.acknowledgment = 0x7FFFFFF0u + key.server_address;
+  t.flags = flags;
+  for (size_t i = 0; i < payload; i++) t.payload.push_back(uint8_t(i * 13 + 5));
+  return t;
+}
+
+static Frame frame_of(const TcpFrame& t, bool good = true) { return Frame{t.build(), good}; }
+
+struct Results {
+  int passed = 0, failed = 0;
+  void add(bool pass) { pass ? passed++ : failed++; }
+};
+
+// A second check on every forwarded TCP frame: the checksum verifies after the rewrite
+template <class B>
+static bool checksums_valid(B& bench, const char* test) {
+  int bad = 0;
+  for (const Frame& f : bench.forwarded) {
+    Parsed p = parse(f, bench.server, true);
+    if (p.tcp && f.good && get16(f.bytes, p.tcp_offset + 16) != 0xFFFF) {
+      size_t end = p.l3 + p.total_length;
+      if (end <= f.bytes.size() && tcp_sum(f.bytes, p.l3, p.tcp_offset, end) != 0xFFFF) bad++;
+    }
+  }
+  printf("%-4s %s (%zu frames)\n", bad ? "FAIL" : "PASS", test, bench.forwarded.size());
+  return bad == 0;
+}
+
+// Directed parser tests on one port
+template <class B>
+static void directed(B& b, Results& r, const char* port, std::mt19937_64& rng) {
+  bool server = b.server;
+  char label[160];
+  auto title = [&](const char* what) {
+    snprintf(label, sizeof label, "%s: %s", port, what);
+    return label;
+  };
+  b.latency_min = 2;
+  b.latency_max = 40;
+
+  // Bridged frame types
+  b.reset();
+  b.add_flow(flow(1), 0x01000000u);
+  b.send(Frame{arp_frame(), true});
+  b.send(Frame{ipv6_tcp_frame(), true});
+  b.send(Frame{udp_frame(0x0A000001, 0xC0A80001, 100), true});
+  {
+    TcpFrame t = segment_of(flow(1), server, TCP_ACK, 40);
+    t.fragment = 0x2000;  // MF
+    b.send(frame_of(t));
+    t.fragment = 0x0010;  // offset
+    b.send(frame_of(t));
+    TcpFrame v = segment_of(flow(1), server, TCP_ACK, 10);
+    v.vlan = v.second_vlan = true;
+    b.send(frame_of(v));
+  }
+  b.run();
+  r.add(b.check(title("ARP, IPv6, UDP, fragments and a second VLAN tag are bridged")));
+
+  // Splice hits, plain, VLAN and IPv4 options
+  b.reset();
+  b.add_flow(flow(2), 0x89ABCDEFu);
+  b.add_flow(flow(3), 0x00000001u);
+  b.send(frame_of(segment_of(flow(2), server, TCP_ACK)));
+  b.send(frame_of(segment_of(flow(2), server, TCP_ACK | TCP_PSH, 333)));
+  {
+    TcpFrame t = segment_of(flow(3), server, TCP_ACK | TCP_PSH, 17);
+    t.vlan = true;
+    t.tci = 0x2005;
+    b.send(frame_of(t));
+    t.ip_options = {0x94, 0x04, 0x00, 0x00, 0x01, 0x01, 0x01, 0x00};
+    b.send(frame_of(t));
+    t.tcp_options = {0x01, 0x01, 0x08, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8};
+    t.pad_byte = 0xA5;
+    b.send(frame_of(t));
+  }
+  b.run();
+  r.add(b.check(title("spliced hits, with VLAN, IPv4 options and TCP options")));
+  r.add(checksums_valid(b, title("TCP checksum valid after the rewrite")));
+
+  // Bad FCS, cut through with the rewrite
+  b.reset();
+  b.add_flow(flow(4), 0x00ABCDEFu);
+  b.send(frame_of(segment_of(flow(4), server, TCP_ACK | TCP_PSH, 200), false));
+  b.send(frame_of(segment_of(flow(4), server, TCP_ACK | TCP_PSH, 201), true));
+  b.run();
+  r.add(b.check(title("bad FCS frame forwarded spliced with good clear")));
+
+  // Zero offset and the checksum edge cases
+  b.reset();
+  b.add_flow(flow(5), 0);
+  b.add_flow(flow(6), 0x00010000u);
+  b.send(frame_of(segment_of(flow(5), server, TCP_ACK, 8)));
+  {
+    // Payload chosen so that the rewritten segment's checksum is exactly 0x0000
+    TcpFrame t = segment_of(flow(6), server, TCP_ACK, 2);
+    Frame f = frame_of(t);
+    Parsed p = parse(f, server, true);
+    Bytes rewritten = splice(f.bytes, p, server, 0x00010000u);
+    uint16_t c = get16(rewritten, p.tcp_offset + 16);
+    // Adding c to the payload word drives the rewritten sum to 0xFFFF
+    uint16_t word = get16(f.bytes, p.tcp_offset + 20);
+    uint32_t adjusted = uint32_t(word) + c;
+    t.payload[0] = uint8_t(fold16(adjusted) >> 8);
+    t.payload[1] = uint8_t(fold16(adjusted) & 0xFF);
+    Frame g = frame_of(t);
+    Bytes check = splice(g.bytes, parse(g, server, true), server, 0x00010000u);
+    if (get16(check, p.tcp_offset + 16) != 0x0000) printf("note: edge frame checksum %04x\n", get16(check, p.tcp_offset + 16));
+    b.send(g);
+    // Incoming checksum 0xFFFF standing for 0x0000
+    TcpFrame u = segment_of(flow(6), server, TCP_ACK, 2);
+    Frame h = frame_of(u);
+    Parsed q = parse(h, server, true);
+    uint16_t cz = get16(h.bytes, q.tcp_offset + 16);
+    uint16_t w2 = get16(h.bytes, q.tcp_offset + 20);
+    uint32_t adjusted2 = uint32_t(w2) + cz;
+    u.payload[0] = uint8_t(fold16(adjusted2) >> 8);
+    u.payload[1] = uint8_t(fold16(adjusted2) & 0xFF);
+    u.force_checksum = true;
+    u.forced_checksum = 0xFFFF;
+    b.send(frame_of(u));
+  }
+  b.run();
+  r.add(b.check(title("zero offset unchanged; rewrite to checksum 0x0000; incoming 0xFFFF")));
+  r.add(checksums_valid(b, title("checksum edge cases verify")));
+
+  // Lookup error and runts
+  b.reset();
+  b.add_error(flow(7));
+  b.send(frame_of(segment_of(flow(7), server, TCP_ACK, 5)));
+  b.send(Frame{Bytes{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13}, true});
+  b.send(Frame{Bytes{1, 2, 3}, true});
+  b.send(Frame{Bytes{0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 1, 2, 3, 4, 5, 6, 0x88, 0xB5}, true});
+  b.run();
+  r.add(b.check(title("lookup error forwarded unchanged; runts dropped; 14-byte frame bridged")));
+
+  // Truncated and malformed headers
+  b.reset();
+  b.add_flow(flow(8), 0x55555555u);
+  {
+    Bytes full = segment_of(flow(8), server, TCP_ACK, 0).build();
+    for (size_t cut : {20u, 33u, 37u, 38u, 41u, 47u, 53u}) {
+      Bytes part(full.begin(), full.begin() + cut);
+      b.send(Frame{part, true});
+    }
+    TcpFrame t = segment_of(flow(8), server, TCP_ACK, 30);
+    t.data_offset_override = 4;
+    b.send(frame_of(t));
+    TcpFrame u = segment_of(flow(8), server, TCP_ACK, 0);
+    u.total_length_adjust = -4;
+    b.send(frame_of(u));
+    TcpFrame w = segment_of(flow(8), server, TCP_ACK, 0);
+    w.tcp_options = {0x02, 0x04, 0x05, 0xB4, 0x01, 0x01, 0x01, 0x00};
+    Bytes opt = w.build();
+    opt.resize(14 + 20 + 27);
+    b.send(Frame{opt, true});
+  }
+  b.run();
+  r.add(b.check(title("truncated and malformed TCP headers bridged")));
+
+  // Proxy disabled
+  b.reset();
+  b.proxy = false;
+  b.add_flow(flow(9), 0x12345678u);
+  b.send(frame_of(segment_of(flow(9), server, TCP_SYN, 0)));
+  b.send(frame_of(segment_of(flow(9), server, TCP_ACK, 20)));
+  b.send(frame_of(segment_of(flow(10), server, TCP_ACK, 20)));
+  b.send(Frame{Bytes{1, 2, 3, 4, 5}, true});
+  b.run();
+  b.proxy = true;
+  r.add(b.check(title("proxy disabled bridges everything")));
+
+  // 1,518-byte frames
+  b.reset();
+  b.add_flow(flow(11), 0xFFFFFFFFu);
+  for (int i = 0; i < 4; i++) b.send(frame_of(segment_of(flow(11), server, TCP_ACK | TCP_PSH, 1460)), true);
+  for (int i = 0; i < 2; i++) b.send(frame_of(segment_of(flow(12), server, TCP_ACK | TCP_PSH, 1460)), true);
+  {
+    TcpFrame t = segment_of(flow(11), server, TCP_ACK, 1456);
+    t.vlan = true;
+    b.send(frame_of(t), true);
+  }
+  b.run();
+  r.add(b.check(title("1,518-byte frames at line rate")));
+
+  // Random latency, backpressure on every side
+  b.reset();
+  b.rx_probability = 0.7;
+  b.forward_probability = 0.6;
+  b.request_probability = 0.5;
+  b.segment_probability = 1.0;
+  b.latency_min = 1;
+  b.latency_max = 60;
+  for (int i = 0; i < 8; i++) b.add_flow(flow(20 + i), uint32_t(rng()));
+  for (int i = 0; i < 200; i++) {
+    Key k = flow(20 + int(rng() % 10));
+    uint8_t flags = (rng() % 4) ? TCP_ACK : TCP_ACK | TCP_PSH;
+    b.send(frame_of(segment_of(k, server, flags, rng() % 3 ? rng() % 64 : rng() % 1460), rng() % 9 != 0));
+  }
+  b.run();
+  b.rx_probability = b.forward_probability = b.request_probability = 1.0;
+  r.add(b.check(title("200 segments with random latency and backpressure")));
+}
+
+// Client port only: consumed segments, summaries and reopen verdicts
+template <class B>
+static void client_cases(B& b, Results& r) {
+  b.latency_min = 2;
+  b.latency_max = 40;
+
+  b.reset();
+  {
+    TcpFrame syn = segment_of(flow(30), false, TCP_SYN, 0);
+    syn.tcp_options = {0x02, 0x04, 0x05, 0xB4, 0x01, 0x03, 0x03, 0x07, 0x04, 0x02, 0x00, 0x00};
+    syn.vlan = true;
+    syn.tci = 0x0064;
+    b.send(frame_of(syn));
+    TcpFrame late = segment_of(flow(31), false, TCP_SYN, 0);
+    late.tcp_options = {0x01, 0x01, 0x08, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8, 0x01, 0x02, 0x04, 0x02, 0x18};
+    late.tcp_options.resize(20, 0);
+    b.send(frame_of(late));
+    TcpFrame twice = segment_of(flow(32), false, TCP_SYN, 0);
+    twice.tcp_options = {0x02, 0x04, 0x02, 0x18, 0x02, 0x04, 0x05, 0xB4};
+    b.send(frame_of(twice));
+    TcpFrame none = segment_of(flow(33), false, TCP_SYN, 0);
+    b.send(frame_of(none));
+    b.send(frame_of(syn, false));
+    TcpFrame bad = segment_of(flow(34), false, TCP_SYN, 0);
+    bad.bad_checksum = true;
+    b.send(frame_of(bad));
+  }
+  b.run();
+  r.add(b.check("client: SYN consumed with MSS option; bad FCS or checksum gives no summary"));
+
+  b.reset();
+  b.send(frame_of(segment_of(flow(35), false, TCP_ACK, 0)));
+  b.send(frame_of(segment_of(flow(36), false, TCP_ACK | TCP_PSH, 77)));
+  {
+    TcpFrame odd = segment_of(flow(37), false, TCP_ACK | TCP_PSH, 9);
+    odd.pad_byte = 0x5A;
+    b.send(frame_of(odd));
+    TcpFrame big = segment_of(flow(38), false, TCP_ACK | TCP_PSH, 1001);
+    b.send(frame_of(big));
+    TcpFrame fin = segment_of(flow(39), false, TCP_ACK | TCP_FIN, 0);
+    b.send(frame_of(fin));
+    TcpFrame rst = segment_of(flow(40), false, TCP_RST, 0);
+    b.send(frame_of(rst));
+    TcpFrame bad = segment_of(flow(41), false, TCP_ACK, 3);
+    bad.bad_checksum = true;
+    b.send(frame_of(bad));
+    TcpFrame shortened = segment_of(flow(42), false, TCP_ACK, 30);
+    shortened.total_length_adjust = 6;
+    b.send(frame_of(shortened));
+  }
+  b.run();
+  r.add(b.check("client: misses consumed with summaries, padding and odd lengths excluded"));
+
+  // FIN and RST on hits, then reopen verdicts
+  b.reset();
+  b.add_flow(flow(43), 0x31415926u);
+  b.add_flow(flow(44), 0x27182818u, 3);
+  b.add_flow(flow(45), 0x16180339u, 3);
+  b.add_flow(flow(46), 0x14142135u, 3);
+  b.verdicts[flow(44)] = true;
+  b.verdicts[flow(45)] = false;
+  b.send(frame_of(segment_of(flow(43), false, TCP_ACK | TCP_FIN, 10)));
+  b.send(frame_of(segment_of(flow(43), false, TCP_ACK, 0)));
+  b.send(frame_of(segment_of(flow(43), false, TCP_ACK | TCP_FIN, 0), false));
+  b.send(frame_of(segment_of(flow(43), false, TCP_RST | TCP_ACK, 0)));
+  b.send(frame_of(segment_of(flow(43), false, TCP_ACK, 0)));
+  b.send(frame_of(segment_of(flow(44), false, TCP_ACK, 0)));
+  b.send(frame_of(segment_of(flow(45), false, TCP_ACK, 0)));
+  b.send(frame_of(segment_of(flow(46), false, TCP_ACK, 4)));
+  b.send(frame_of(segment_of(flow(46), false, TCP_ACK, 0), false));
+  b.send(frame_of(segment_of(flow(46), false, TCP_ACK | TCP_PSH, 0)));
+  b.run();
+  r.add(b.check("client: FIN and RST close bits, reopen verdicts forward and drop"));
+
+  // Link controller not ready: summaries beyond the one held are dropped and counted
+  b.reset();
+  b.segment_probability = 0.0;
+  for (int i = 0; i < 5; i++) b.send(frame_of(segment_of(flow(50 + i), false, TCP_SYN, 0)));
+  b.run(20000);
+  b.segment_probability = 1.0;
+  for (int i = 0; i < 50; i++) b.tick();
+  {
+    bool pass = b.segments.size() == 1 && b.events[EVENT_SEGMENT_DROPS] == 4 && b.events[EVENT_CONSUMED] == 5 &&
+                b.rx.empty();
+    printf("%-4s client: link controller stalled, one summary kept, four dropped and counted "
+           "(%zu kept, %llu dropped)\n",
+           pass ? "PASS" : "FAIL", b.segments.size(), (unsigned long long)b.events[EVENT_SEGMENT_DROPS]);
+    r.add(pass);
+    b.errors.clear();
+  }
+}
+
+// Server port only: insert, SYN-ACK and RST handling
+template <class B>
+static void server_cases(B& b, Results& r) {
+  b.latency_min = 2;
+  b.latency_max = 40;
+  b.reset();
+  b.add_flow(flow(60), 0x00C0FFEEu);
+  {
+    TcpFrame syn = segment_of(flow(61), true, TCP_SYN, 0);
+    syn.tcp_options = {0x02, 0x04, 0x05, 0xB4};
+    b.send(frame_of(syn));
+    b.send(frame_of(segment_of(flow(61), true, TCP_ACK, 10)));
+    b.send(frame_of(segment_of(flow(62), true, TCP_SYN, 0), false));
+    b.send(frame_of(segment_of(flow(62), true, TCP_ACK, 10)));
+    b.send(frame_of(segment_of(flow(63), true, TCP_SYN | TCP_ACK, 0)));
+    b.send(frame_of(segment_of(flow(60), true, TCP_SYN | TCP_ACK, 0)));
+    b.send(frame_of(segment_of(flow(64), true, TCP_RST, 0)));
+    b.send(frame_of(segment_of(flow(64), true, TCP_RST, 0), false));
+    b.send(frame_of(segment_of(flow(60), true, TCP_RST | TCP_ACK, 0)));
+    b.send(frame_of(segment_of(flow(65), true, TCP_FIN | TCP_ACK, 0)));
+    b.send(frame_of(segment_of(flow(60), true, TCP_FIN | TCP_ACK, 12)));
+  }
+  b.run();
+  r.add(b.check("server: SYN inserts zero offset, SYN-ACK and RST misses consumed, hits spliced"));
+}
+
+// Back-to-back minimum frames at line rate with the slowest lookups
+template <class B>
+static void line_rate(B& b, Results& r, const char* port, uint8_t flags, bool hits, const char* what,
+                      int count = 2000) {
+  b.reset();
+  b.latency_min = b.latency_max = 40;
+  for (int i = 0; i < 16; i++)
+    if (hits) b.add_flow(flow(100 + i), 0x01000000u * uint32_t(i + 1));
+  for (int i = 0; i < count; i++) b.send(frame_of(segment_of(flow(100 + i % 16), b.server, flags, 0)), true);
+  uint64_t start = b.cycle;
+  b.run();
+  char label[200];
+  snprintf(label, sizeof label, "%s: %d back-to-back 64-byte %s at line rate, lookup latency 40", port, count, what);
+  bool pass = b.check(label);
+  bool bounded = b.rx_backlog_max <= 48;
+  printf("%-4s %s: receive backlog at most %zu words (bound 48), %llu cycles for %d frames\n", bounded ? "PASS" : "FAIL",
+         port, b.rx_backlog_max, (unsigned long long)(b.cycle - start), count);
+  r.add(pass);
+  r.add(bounded);
+}
+
+// Random traffic against the reference classification
+template <class B>
+static void random_mix(B& b, Results& r, const char* port, uint64_t seed, int count) {
+  std::mt19937_64 rng(seed);
+  b.reset();
+  b.rng.seed(seed + 1);
+  b.rx_probability = 0.8;
+  b.forward_probability = 0.7;
+  b.request_probability = 0.6;
+  b.segment_probability = 0.9;
+  b.latency_min = 1;
+  b.latency_max = 45;
+  for (int i = 0; i < 24; i++) {
+    int roll = int(rng() % 8);
+    if (roll < 4) b.add_flow(flow(200 + i), roll == 0 ? 0 : uint32_t(rng()), uint8_t(rng() % 4));
+    else if (roll == 4) b.add_error(flow(200 + i));
+    b.verdicts[flow(200 + i)] = rng() % 2;
+  }
+  for (int i = 0; i < count; i++) {
+    int kind = int(rng() % 100);
+    bool good = rng() % 12 != 0;
+    Key k = flow(200 + int(rng() % 30));
+    if (kind < 4) { b.send(Frame{arp_frame(), good}); continue; }
+    if (kind < 6) { b.send(Frame{ipv6_tcp_frame(), good}); continue; }
+    if (kind < 9) { b.send(Frame{udp_frame(k.client_address, k.server_address, rng() % 300), good}); continue; }
+    if (kind < 10) {
+      Bytes runt(1 + rng() % 13);
+      for (auto& v : runt) v = uint8_t(rng());
+      b.send(Frame{runt, good});
+      continue;
+    }
+    static const uint8_t flag_set[] = {TCP_ACK, TCP_ACK, TCP_ACK, TCP_ACK | TCP_PSH, TCP_ACK | TCP_PSH, TCP_SYN,
+                                       TCP_SYN | TCP_ACK, TCP_FIN | TCP_ACK, TCP_RST, TCP_RST | TCP_ACK, 0,
+                                       TCP_SYN | TCP_FIN};
+    uint8_t flags = flag_set[rng() % sizeof flag_set];
+    size_t payload = rng() % 4 == 0 ? 0 : (rng() % 5 == 0 ? rng() % 1461 : rng() % 90);
+    if ((flags & TCP_SYN) || ((flags & TCP_ACK) && rng() % 3 == 0)) payload = 0;
+    TcpFrame t = segment_of(k, b.server, flags, payload);
+    t.sequence = uint32_t(rng());
+    t.acknowledgment = uint32_t(rng());
+    t.window = uint16_t(rng());
+    t.vlan = rng() % 5 == 0;
+    t.tci = uint16_t(rng());
+    t.pad_byte = uint8_t(rng());
+    if (rng() % 6 == 0) t.ip_options.assign(4 * (1 + rng() % 3), 1);
+    if (rng() % 3 == 0) {
+      static const Bytes choices[] = {{0x02, 0x04, 0x05, 0xB4}, {0x01, 0x01, 0x04, 0x02},
+                                      {0x01, 0x03, 0x03, 0x07, 0x02, 0x04, 0x02, 0x18},
+                                      {0x08, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8, 0x00, 0x00},
+                                      {0x02, 0x03, 0x05, 0x01}, {0x00, 0x02, 0x04, 0x05}};
+      t.tcp_options = choices[rng() % 6];
+    }
+    if (rng() % 15 == 0) t.bad_checksum = true;
+    if (rng() % 40 == 0) t.fragment = 0x2000;
+    if (rng() % 50 == 0) t.total_length_adjust = int(rng() % 9) - 4;
+    Bytes bytes = t.build();
+    if (rng() % 40 == 0) bytes.resize(14 + rng() % (bytes.size() - 14));
+    b.send(Frame{bytes, good});
+  }
+  b.run();
+  char label[200];
+  snprintf(label, sizeof label, "%s: %d random frames against the classification tables", port, count);
+  r.add(b.check(label));
+  b.rx_probability = b.forward_probability = b.request_probability = b.segment_probability = 1.0;
+}
+
+// Reset in mid-traffic, then a frame in the first cycle after it ends
+template <class B>
+static void reset_cases(B& b, Results& r, const char* port) {
+  b.reset();
+  b.latency_min = b.latency_max = 20;
+  b.add_flow(flow(70), 0x0BADF00Du);
+  for (int i = 0; i < 6; i++) b.send(frame_of(segment_of(flow(70), b.server, TCP_ACK, 300)));
+  for (int i = 0; i < 500; i++) b.tick();
+  b.reset(3);
+  b.add_flow(flow(70), 0x0BADF00Du);
+  b.send(frame_of(segment_of(flow(70), b.server, TCP_ACK, 20)));
+  b.send(frame_of(segment_of(flow(71), b.server, TCP_ACK | TCP_PSH, 20)));
+  b.run();
+  char label[200];
+  snprintf(label, sizeof label, "%s: reset in mid-frame, then a frame offered in the first cycle after reset", port);
+  r.add(b.check(label));
+}
+
+// Egress arbiter
+struct ArbiterBench {
+  Varbiter* m;
+  std::mt19937_64 rng{7};
+  uint64_t cycle = 0;
+  struct Source {
+    std::deque<std::vector<Word>> frames;
+    size_t index = 0;
+    bool holding = false;
+  } forward, local;
+  double forward_probability = 1.0, tx_probability = 1.0;
+  bool backlog = false;
+  std::vector<std::pair<bool, std::vector<Word>>> sent;  // (local, words)
+  std::vector<Word> current;
+  int current_source = -1;
+  uint64_t events[2] = {};
+  // Per frame: backlog seen between first offer and first take, and ordering facts
+  struct Start { bool local; uint64_t offered, taken; bool saw_high, saw_low; };
+  std::vector<Start> forward_starts, local_starts;
+  bool forward_offering = false, local_offering = false;
+  uint64_t forward_offer_at = 0, local_offer_at = 0;
+  bool forward_high = false, forward_low = false;
+  std::vector<std::string> errors;
+  int forward_taken_frames = 0, local_taken_frames = 0, forward_dropped = 0;
+
+  static uint32_t pack(const Word& w) {
+    return uint32_t(w.sof) << 19 | uint32_t(w.eof) << 18 | uint32_t(w.odd) << 17 | uint32_t(w.good) << 16 | w.data;
+  }
+  double uniform() { return std::uniform_real_distribution<double>(0, 1)(rng); }
+
+  void reset() {
+    m->reset = 1;
+    for (int i = 0; i < 4; i++) {
+      m->clk = 0;
+      m->eval();
+      m->clk = 1;
+      m->eval();
+    }
+    m->reset = 0;
+  }
+
+  void tick() {
+    Source* sources[2] = {&forward, &local};
+    for (int s = 0; s < 2; s++) {
+      Source& src = *sources[s];
+      if (!src.frames.empty() && !src.holding) {
+        // A local frame is offered whole; forwarded words may gap
+        if (s == 1 || src.index == 0 || uniform() < forward_probability) src.holding = true;
+      }
+    }
+    m->forward_valid = forward.holding;
+    m->forward_word = forward.holding ? pack(forward.frames.front()[forward.index]) : 0;
+    m->local_valid = local.holding;
+    m->local_word = local.holding ? pack(local.frames.front()[local.index]) : 0;
+    m->tx_ready = uniform() < tx_probability;
+    m->tx_backlog_high = backlog;
+    m->clk = 0;
+    m->eval();
+
+    if (forward.holding && forward.index == 0) {
+      if (!forward_offering) { forward_offering = true; forward_offer_at = cycle; forward_high = forward_low = false; }
+      (backlog ? forward_high : forward_low) = true;
+    }
+    if (local.holding && local.index == 0 && !local_offering) { local_offering = true; local_offer_at = cycle; }
+
+    bool forward_take = m->forward_valid && m->forward_ready;
+    bool local_take = m->local_valid && m->local_ready;
+    bool tx_take = m->tx_valid && m->tx_ready;
+    if (forward_take && local_take) errors.push_back("both sources taken in one cycle");
+    for (int i = 0; i < 2; i++) events[i] += (m->events >> i) & 1;
+    if (tx_take) {
+      Word w{bool(m->tx_word >> 19 & 1), bool(m->tx_word >> 18 & 1), bool(m->tx_word >> 17 & 1),
+             bool(m->tx_word >> 16 & 1), uint16_t(m->tx_word & 0xFFFF)};
+      int source = forward_take ? 0 : local_take ? 1 : -1;
+      if (source < 0) errors.push_back("TX word without a source transfer");
+      if (current.empty()) current_source = source;
+      else if (source != current_source) errors.push_back("frames interleaved on TX");
+      current.push_back(w);
+      if (w.eof) { sent.push_back({current_source == 1, current}); current.clear(); }
+    }
+    if (forward_take && forward.index == 0) {
+      forward_starts.push_back(Start{false, forward_offer_at, cycle, forward_high, forward_low});
+      forward_offering = false;
+      bool dropped = !tx_take;
+      if (dropped) forward_dropped++;
+    }
+    if (local_take && local.index == 0) {
+      local_starts.push_back(Start{true, local_offer_at, cycle, false, false});
+      local_offering = false;
+    }
+    if (forward_take && !tx_take && forward.index > 0) {
+      // Words of a dropped frame
+    }
+    m->clk = 1;
+    m->eval();
+    for (Source* s : sources) {
+      bool take = (s == &forward) ? forward_take : local_take;
+      if (take) {
+        bool last = s->frames.front()[s->index].eof;
+        s->index++;
+        s->holding = false;
+        if (last) { s->frames.pop_front(); s->index = 0; }
+        if (!last && s == &local) s->holding = true;
+      }
+    }
+    cycle++;
+  }
+};
+
+static std::vector<Word> lane_frame(int length, int id, int tag = 0) {
+  Frame f;
+  for (int i = 0; i < length; i++) f.bytes.push_back(uint8_t(i == 0 ? id : i == 1 ? tag : (id * 31 + i)));
+  return to_words(f);
+}
+
+static void arbiter_cases(Results& r) {
+  auto model = std::make_unique<Varbiter>();
+  ArbiterBench a;
+  a.m = model.get();
+  a.reset();
+
+  // Continuous forwarded traffic; local frames still get their turn within eight
+  for (int i = 0; i < 400; i++) a.forward.frames.push_back(lane_frame(60 + (i % 7) * 50, i & 0x7F));
+  int local_count = 0;
+  for (int c = 0; c < 200000 && (!a.forward.frames.empty() || !a.local.frames.empty()); c++) {
+    if (c % 700 == 0 && local_count < 30) { a.local.frames.push_back(lane_frame(60, 0x80 | local_count)); local_count++; }
+    a.tx_probability = (c / 1000) % 2 ? 0.8 : 1.0;
+    a.tick();
+  }
+  for (int i = 0; i < 20; i++) a.tick();
+  int worst = 0;
+  bool order_ok = true;
+  for (const auto& l : a.local_starts) {
+    int ahead = 0;
+    for (const auto& f : a.forward_starts)
+      if (f.taken > l.offered && f.taken < l.taken) ahead++;
+    worst = std::max(worst, ahead);
+  }
+  int forward_sent = 0, local_sent = 0;
+  int next_forward = 0, next_local = 0;
+  for (auto& [is_local, words] : a.sent) {
+    int id = words[0].data >> 8;
+    if (is_local) { local_sent++; if (id != (0x80 | next_local++)) order_ok = false; }
+    else { forward_sent++; if (id != (next_forward++ & 0x7F)) order_ok = false; }
+  }
+  bool pass = a.errors.empty() && worst <= 8 && forward_sent == 400 && local_sent == 30 && order_ok &&
+              a.events[1] == 30 && a.events[0] == 0;
+  printf("%-4s arbiter: local frames wait behind at most 8 forwarded frames (worst %d), 400 + 30 frames whole and "
+         "in order, 30 local sent counted\n", pass ? "PASS" : "FAIL", worst);
+  for (auto& e : a.errors) printf("       %s\n", e.c_str());
+  r.add(pass);
+
+  // Backlog high drops forwarded frames whole at a boundary; local frames pass
+  a.errors.clear();
+  a.sent.clear();
+  a.forward_starts.clear();
+  a.local_starts.clear();
+  a.events[0] = a.events[1] = 0;
+  a.forward_dropped = 0;
+  a.forward_probability = 0.7;
+  for (int i = 0; i < 300; i++) a.forward.frames.push_back(lane_frame(60 + (i % 5) * 100, i & 0x7F, i % 5));
+  for (int i = 0; i < 10; i++) a.local.frames.push_back(lane_frame(90, 0x80 | i));
+  for (int c = 0; c < 400000 && !(a.forward.frames.empty() && a.local.frames.empty()); c++) {
+    a.backlog = (c / 1500) % 3 == 1;
+    a.tick();
+  }
+  for (int i = 0; i < 20; i++) a.tick();
+  int wrong = 0, dropped = 0, sent_forward = 0;
+  size_t sent_index = 0;
+  std::vector<int> sent_ids;
+  for (auto& [is_local, words] : a.sent)
+    if (!is_local) sent_ids.push_back(words[0].data >> 8);
+  // A forwarded frame is dropped only if the backlog was high while it was offered at a boundary, and sent
+  // only if it was low at some point of that window.
+  for (size_t i = 0; i < a.forward_starts.size(); i++) {
+    bool was_sent = sent_index < sent_ids.size() && sent_ids[sent_index] == int(i & 0x7F);
+    if (was_sent) { sent_index++; sent_forward++; if (!a.forward_starts[i].saw_low) wrong++; }
+    else { dropped++; if (!a.forward_starts[i].saw_high) wrong++; }
+  }
+  bool whole = true;
+  for (auto& [is_local, words] : a.sent) {
+    size_t expected = is_local ? 45 : 30 + (words[0].data & 0xFF) * 50;
+    if (words.size() != expected || !words.front().sof || !words.back().eof) whole = false;
+  }
+  bool pass2 = a.errors.empty() && wrong == 0 && dropped > 20 && sent_forward > 100 && dropped == int(a.events[0]) &&
+               a.events[1] == 10 && whole && sent_forward + dropped == 300;
+  printf("%-4s arbiter: backlog high drops forwarded frames whole at a boundary (%d dropped, %d sent, %llu counted), "
+         "local frames still sent\n", pass2 ? "PASS" : "FAIL", dropped, sent_forward, (unsigned long long)a.events[0]);
+  for (auto& e : a.errors) printf("       %s\n", e.c_str());
+  r.add(pass2);
+}
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Results r;
+
+  // Reference CRC check value of the specification
+  const char* check = "123456789";
+  bool crc_ok = crc32c(reinterpret_cast<const uint8_t*>(check), 9) == 0xE3069283u;
+  printf("%-4s CRC-32C check value 0xE3069283\n", crc_ok ? "PASS" : "FAIL");
+  r.add(crc_ok);
+
+  std::mt19937_64 rng(2026);
+  auto client_model = std::make_unique<Vclient>();
+  auto server_model = std::make_unique<Vserver>();
+  auto dual_model = std::make_unique<Vdual>();
+  ParserBench<Vclient> client(client_model.get(), false, false, "client");
+  ParserBench<Vserver> server(server_model.get(), true, false, "server");
+  ParserBench<Vdual> dual(dual_model.get(), false, true, "dual-stack client");
+
+  if (const char* only = getenv("DATAPATH_SEED")) {
+    uint64_t seed = strtoull(only, nullptr, 10);
+    if (seed % 2) random_mix(server, r, "server seed", seed, 3000);
+    else random_mix(client, r, "client seed", seed, 3000);
+    printf("%d passed, %d failed\n", r.passed, r.failed);
+    return r.failed ? 1 : 0;
+  }
+
+  directed(client, r, "client", rng);
+  directed(server, r, "server", rng);
+  client_cases(client, r);
+  server_cases(server, r);
+  line_rate(client, r, "client", TCP_ACK, true, "spliced ACKs");
+  line_rate(server, r, "server", TCP_ACK, true, "spliced segments");
+  line_rate(client, r, "client", TCP_ACK | TCP_FIN, true, "FIN segments (lookup after the end)");
+  line_rate(client, r, "client", TCP_SYN, false, "SYNs consumed");
+  line_rate(server, r, "server", TCP_ACK, false, "missed segments bridged");
+  reset_cases(client, r, "client");
+  reset_cases(server, r, "server");
+  random_mix(client, r, "client", 11, 3000);
+  random_mix(server, r, "server", 12, 3000);
+
+  dual.reset();
+  dual.add_flow(flow(80), 0x00001000u);
+  dual.send(frame_of(segment_of(flow(80), false, TCP_ACK, 10)));
+  dual.send(frame_of(segment_of(flow(81), false, TCP_ACK, 10)));
+  dual.send(Frame{ipv6_tcp_frame(), true});
+  dual.run();
+  r.add(dual.check("dual-stack client: IPv4 hashing with the dual-stack bucket and tag, IPv6 bridged"));
+
+  arbiter_cases(r);
+
+  // Optional soak: DATAPATH_SOAK=n adds n random runs per port with further seeds
+  if (const char* soak = getenv("DATAPATH_SOAK")) {
+    for (int i = 0; i < atoi(soak); i++) {
+      random_mix(client, r, "client soak", 1000 + 2 * uint64_t(i), 3000);
+      random_mix(server, r, "server soak", 1001 + 2 * uint64_t(i), 3000);
+    }
+  }
+
+  printf("%d passed, %d failed\n", r.passed, r.failed);
+  return r.failed ? 1 : 0;
+}

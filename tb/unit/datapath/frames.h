@@ -1,0 +1,482 @@
+// Frame building, checksums and the reference classification for the datapath unit tests
+#pragma once
+#include <cstdint>
+#include <cstdio>
+#include <map>
+#include <set>
+#include <string>
+#include <vector>
+
+using Bytes = std::vector<uint8_t>;
+
+struct Frame {
+  Bytes bytes;
+  bool good = true;
+};
+
+enum : uint8_t { TCP_FIN = 0x01, TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08, TCP_ACK = 0x10 };
+enum { OP_LOOKUP = 0, OP_LOOKUP_FIN = 1, OP_LOOKUP_RST = 2, OP_INSERT = 3, OP_DELETE = 4 };
+enum { STATUS_MISS = 0, STATUS_HIT = 1, STATUS_REFUSED = 2, STATUS_ERROR = 3 };
+enum {
+  SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2, SEGMENT_SERVER_RST = 3,
+  SEGMENT_CLIENT_REOPEN = 4
+};
+enum { EVENT_BRIDGED, EVENT_SPLICED, EVENT_CONSUMED, EVENT_BAD_FORWARDED, EVENT_SEGMENT_DROPS, EVENT_LOOKUP_ERRORS,
+       EVENT_RUNT_DROPS, EVENT_COUNT };
+
+inline uint32_t crc32c(const uint8_t* data, size_t length) {
+  uint32_t crc = 0xFFFFFFFFu;
+  for (size_t i = 0; i < length; i++) {
+    crc ^= data[i];
+    for (int bit = 0; bit < 8; bit++) crc = (crc >> 1) ^ (0x82F63B78u & (0u - (crc & 1u)));
+  }
+  return ~crc;
+}
+
+inline uint16_t get16(const Bytes& b, size_t at) { return uint16_t(b[at] << 8 | b[at + 1]); }
+inline uint32_t get32(const Bytes& b, size_t at) { return uint32_t(get16(b, at)) << 16 | get16(b, at + 2); }
+inline void put16(Bytes& b, size_t at, uint16_t v) { b[at] = v >> 8; b[at + 1] = v & 0xFF; }
+inline void put32(Bytes& b, size_t at, uint32_t v) { put16(b, at, v >> 16); put16(b, at + 2, v & 0xFFFF); }
+inline void push16(Bytes& b, uint16_t v) { b.push_back(v >> 8); b.push_back(v & 0xFF); }
+inline void push32(Bytes& b, uint32_t v) { push16(b, v >> 16); push16(b, v & 0xFFFF); }
+inline void push48(Bytes& b, uint64_t v) { for (int i = 5; i >= 0; i--) b.push_back((v >> (8 * i)) & 0xFF); }
+
+inline uint32_t sum16(const uint8_t* p, size_t n, uint32_t sum = 0) {
+  for (size_t i = 0; i + 1 < n; i += 2) sum += uint32_t(p[i] << 8 | p[i + 1]);
+  if (n & 1) sum += uint32_t(p[n - 1] << 8);
+  return sum;
+}
+inline uint16_t fold16(uint32_t sum) {
+  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+  return uint16_t(sum);
+}
+
+// Ones-complement sum of the pseudo-header and the TCP segment [tcp, end)
+inline uint16_t tcp_sum(const Bytes& b, size_t l3, size_t tcp, size_t end) {
+  uint32_t sum = sum16(&b[l3 + 12], 8);
+  sum += 6 + uint32_t(end - tcp);
+  sum = sum16(&b[tcp], end - tcp, sum);
+  return fold16(sum);
+}
+
+struct TcpFrame {
+  uint64_t destination_mac = 0x02AA00000002ull, source_mac = 0x02AA00000001ull;
+  bool vlan = false, second_vlan = false;
+  uint16_t tci = 0x0123;
+  uint32_t source_address = 0, destination_address = 0;
+  uint16_t source_port = 0, destination_port = 0;
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = TCP_ACK;
+  uint16_t window = 8192;
+  Bytes ip_options, tcp_options, payload;
+  uint16_t fragment = 0x4000;
+  uint8_t protocol = 6;
+  uint8_t pad_byte = 0;
+  int total_length_adjust = 0;
+  int data_offset_override = -1;
+  bool bad_checksum = false;
+  uint16_t forced_checksum = 0;
+  bool force_checksum = false;
+
+  Bytes build() const {
+    Bytes b;
+    push48(b, destination_mac);
+    push48(b, source_mac);
+    if (vlan) { push16(b, 0x8100); push16(b, tci); }
+    if (second_vlan) { push16(b, 0x8100); push16(b, 0x0456); }
+    push16(b, 0x0800);
+    size_t l3 = b.size();
+    size_t ihl = 5 + ip_options.size() / 4;
+    size_t tcp_header = 20 + tcp_options.size();
+    size_t total = ihl * 4 + tcp_header + payload.size();
+    b.push_back(uint8_t(0x40 | ihl));
+    b.push_back(0);
+    push16(b, uint16_t(int(total) + total_length_adjust));
+    push16(b, 0x1234);
+    push16(b, fragment);
+    b.push_back(64);
+    b.push_back(protocol);
+    push16(b, 0);
+    push32(b, source_address);
+    push32(b, destination_address);
+    b.insert(b.end(), ip_options.begin(), ip_options.end());
+    put16(b, l3 + 10, uint16_t(~fold16(sum16(&b[l3], ihl * 4))));
+    size_t tcp = b.size();
+    push16(b, source_port);
+    push16(b, destination_port);
+    push32(b, sequence);
+    push32(b, acknowledgment);
+    int data_offset = data_offset_override >= 0 ? data_offset_override : int(tcp_header / 4);
+    b.push_back(uint8_t(data_offset << 4));
+    b.push_back(flags);
+    push16(b, window);
+    push16(b, 0);
+    push16(b, 0);
+    b.insert(b.end(), tcp_options.begin(), tcp_options.end());
+    b.insert(b.end(), payload.begin(), payload.end());
+    size_t end = b.size();
+    uint16_t checksum = uint16_t(~tcp_sum(b, l3, tcp, end));
+    if (bad_checksum) checksum ^= 0x0100;
+    if (force_checksum) checksum = forced_checksum;
+    put16(b, tcp + 16, checksum);
+    while (b.size() < 60) b.push_back(pad_byte);
+    return b;
+  }
+};
+
+inline Bytes arp_frame() {
+  Bytes b;
+  push48(b, 0xFFFFFFFFFFFFull);
+  push48(b, 0x02AA00000009ull);
+  push16(b, 0x0806);
+  for (int i = 0; i < 28; i++) b.push_back(uint8_t(i * 7 + 1));
+  while (b.size() < 60) b.push_back(0);
+  return b;
+}
+
+inline Bytes ipv6_tcp_frame() {
+  Bytes b;
+  push48(b, 0x02AA00000002ull);
+  push48(b, 0x02AA00000001ull);
+  push16(b, 0x86DD);
+  push32(b, 0x60000000);
+  push16(b, 20);
+  b.push_back(6);
+  b.push_back(64);
+  for (int i = 0; i < 32; i++) b.push_back(uint8_t(0x20 + i));
+  push16(b, 40000); push16(b, 80); push32(b, 1000); push32(b, 2000);
+  b.push_back(0x50); b.push_back(TCP_ACK); push16(b, 1024); push16(b, 0xBEEF); push16(b, 0);
+  return b;
+}
+
+inline Bytes udp_frame(uint32_t source, uint32_t destination, size_t payload) {
+  TcpFrame t;
+  t.source_address = source;
+  t.destination_address = destination;
+  t.protocol = 17;
+  Bytes b = t.build();
+  // Replace the TCP-shaped transport with a UDP header and payload of the same total length
+  size_t l3 = 14;
+  b.resize(l3 + 20);
+  push16(b, 5353); push16(b, 53); push16(b, uint16_t(8 + payload)); push16(b, 0);
+  for (size_t i = 0; i < payload; i++) b.push_back(uint8_t(i));
+  put16(b, l3 + 2, uint16_t(20 + 8 + payload));
+  put16(b, l3 + 10, 0);
+  put16(b, l3 + 10, uint16_t(~fold16(sum16(&b[l3], 20))));
+  while (b.size() < 60) b.push_back(0);
+  return b;
+}
+
+// Canonical tuple
+struct Key {
+  uint32_t client_address = 0, server_address = 0;
+  uint16_t client_port = 0, server_port = 0;
+  bool operator<(const Key& o) const {
+    if (client_address != o.client_address) return client_address < o.client_address;
+    if (server_address != o.server_address) return server_address < o.server_address;
+    if (client_port != o.client_port) return client_port < o.client_port;
+    return server_port < o.server_port;
+  }
+  bool operator==(const Key& o) const { return !(*this < o) && !(o < *this); }
+  uint32_t hash() const {
+    Bytes b;
+    push32(b, client_address); push32(b, server_address); push16(b, client_port); push16(b, server_port);
+    return crc32c(b.data(), b.size());
+  }
+  std::string text() const {
+    char s[96];
+    snprintf(s, sizeof s, "%08x:%u-%08x:%u", client_address, client_port, server_address, server_port);
+    return s;
+  }
+};
+
+struct Entry {
+  uint32_t offset = 0;
+  uint8_t close = 0;
+};
+
+struct Table {
+  std::map<Key, Entry> flows;
+  std::set<Key> errors;
+
+  // Operation of the lookup engine, as the stub and the reference both apply it
+  int apply(int op, const Key& key, bool from_server, uint32_t& offset, uint8_t& close) {
+    offset = 0;
+    close = 0;
+    if (errors.count(key)) return STATUS_ERROR;
+    auto it = flows.find(key);
+    if (op == OP_INSERT) {
+      flows[key] = Entry{0, 0};
+      return STATUS_HIT;
+    }
+    if (it == flows.end()) return STATUS_MISS;
+    if (op == OP_LOOKUP_FIN) it->second.close |= from_server ? 2 : 1;
+    if (op == OP_LOOKUP_RST) it->second.close = 3;
+    offset = it->second.offset;
+    close = it->second.close;
+    return STATUS_HIT;
+  }
+};
+
+struct Segment {
+  int kind = 0;
+  uint64_t destination_mac = 0, source_mac = 0;
+  bool vlan_valid = false;
+  uint16_t vlan_tci = 0;
+  Key tuple;
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = 0;
+  uint16_t window = 0;
+  bool mss_valid = false;
+  uint16_t mss = 0;
+  uint16_t payload_length = 0;
+  uint32_t bucket = 0, tag = 0, hash = 0;
+
+  std::string diff(const Segment& o) const {
+    std::string s;
+    auto check = [&](const char* name, uint64_t a, uint64_t b) {
+      if (a != b) {
+        char t[128];
+        snprintf(t, sizeof t, " %s %llx/%llx", name, (unsigned long long)a, (unsigned long long)b);
+        s += t;
+      }
+    };
+    check("kind", kind, o.kind);
+    check("dmac", destination_mac, o.destination_mac);
+    check("smac", source_mac, o.source_mac);
+    check("vlan", vlan_valid, o.vlan_valid);
+    check("tci", vlan_tci, o.vlan_tci);
+    check("caddr", tuple.client_address, o.tuple.client_address);
+    check("saddr", tuple.server_address, o.tuple.server_address);
+    check("cport", tuple.client_port, o.tuple.client_port);
+    check("sport", tuple.server_port, o.tuple.server_port);
+    check("seq", sequence, o.sequence);
+    check("ack", acknowledgment, o.acknowledgment);
+    check("flags", flags, o.flags);
+    check("window", window, o.window);
+    check("mss_valid", mss_valid, o.mss_valid);
+    if (mss_valid) check("mss", mss, o.mss);
+    check("payload", payload_length, o.payload_length);
+    check("bucket", bucket, o.bucket);
+    check("tag", tag, o.tag);
+    check("hash", hash, o.hash);
+    return s;
+  }
+};
+
+// Header fields as the specification's parsing section defines them
+struct Parsed {
+  bool runt = false, tcp = false, partial = false;
+  size_t l3 = 0, tcp_offset = 0;
+  unsigned ihl = 0, data_offset = 0;
+  uint16_t total_length = 0;
+  uint64_t destination_mac = 0, source_mac = 0;
+  bool vlan = false;
+  uint16_t tci = 0;
+  Key key;
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = 0;
+  uint16_t window = 0;
+  bool mss_valid = false;
+  uint16_t mss = 0;
+  uint16_t payload_length = 0;
+  bool checksum_ok = false;
+};
+
+inline Parsed parse(const Frame& f, bool server, bool proxy) {
+  Parsed p;
+  const Bytes& b = f.bytes;
+  if (b.size() < 14) { p.runt = true; return p; }
+  if (!proxy) return p;
+  for (int i = 0; i < 6; i++) p.destination_mac = p.destination_mac << 8 | b[i];
+  for (int i = 6; i < 12; i++) p.source_mac = p.source_mac << 8 | b[i];
+  uint16_t type = get16(b, 12);
+  p.l3 = 14;
+  if (type == 0x8100) {
+    if (b.size() < 18) return p;
+    p.vlan = true;
+    p.tci = get16(b, 14);
+    type = get16(b, 16);
+    p.l3 = 18;
+  }
+  if (type != 0x0800 || b.size() < p.l3 + 20) return p;
+  size_t l3 = p.l3;
+  if ((b[l3] >> 4) != 4 || (b[l3] & 15) < 5) return p;
+  p.ihl = b[l3] & 15;
+  p.total_length = get16(b, l3 + 2);
+  if ((get16(b, l3 + 6) & 0x3FFF) != 0 || b[l3 + 9] != 6) return p;
+  p.tcp_offset = l3 + 4 * p.ihl;
+  size_t t = p.tcp_offset;
+  if (b.size() < t + 14) return p;
+  p.data_offset = b[t + 12] >> 4;
+  if (p.data_offset < 5 || p.total_length < 4 * (p.ihl + p.data_offset)) return p;
+  uint32_t source = get32(b, l3 + 12), destination = get32(b, l3 + 16);
+  uint16_t source_port = get16(b, t), destination_port = get16(b, t + 2);
+  p.key = server ? Key{destination, source, destination_port, source_port}
+                 : Key{source, destination, source_port, destination_port};
+  p.flags = b[t + 13];
+  if (b.size() < t + 4 * p.data_offset) {
+    // The flags are known before the header turns out short, so a plain lookup may already be out.
+    p.partial = (p.flags & (TCP_SYN | TCP_ACK)) != TCP_SYN && !(p.flags & (TCP_FIN | TCP_RST));
+    return p;
+  }
+  p.tcp = true;
+  p.sequence = get32(b, t + 4);
+  p.acknowledgment = get32(b, t + 8);
+  p.flags = b[t + 13];
+  p.window = get16(b, t + 14);
+  p.payload_length = uint16_t(p.total_length - 4 * (p.ihl + p.data_offset));
+  size_t end = l3 + p.total_length;
+  p.checksum_ok = f.good && end <= b.size() && tcp_sum(b, l3, t, end) == 0xFFFF;
+  // MSS option, the first of kind 2 and length 4
+  size_t i = t + 20, options_end = t + 4 * p.data_offset;
+  while (i < options_end) {
+    uint8_t kind = b[i];
+    if (kind == 0) break;
+    if (kind == 1) { i++; continue; }
+    if (i + 1 >= options_end) break;
+    uint8_t length = b[i + 1];
+    if (length < 2) break;
+    if (kind == 2 && length == 4) {
+      if (i + 3 < options_end && !p.mss_valid) {
+        p.mss_valid = true;
+        p.mss = get16(b, i + 2);
+      }
+    }
+    i += length;
+  }
+  if (!(p.flags & TCP_SYN)) p.mss_valid = false;
+  return p;
+}
+
+// RFC 1624 equation 3 over both halves of a 32-bit field
+inline uint16_t checksum_update(uint16_t checksum, uint32_t before, uint32_t after) {
+  uint32_t sum = uint16_t(~checksum);
+  sum += uint16_t(~(before >> 16)) + (after >> 16);
+  sum += uint16_t(~(before & 0xFFFF)) + (after & 0xFFFF);
+  return uint16_t(~fold16(sum));
+}
+
+inline Bytes splice(const Bytes& in, const Parsed& p, bool server, uint32_t offset) {
+  Bytes b = in;
+  if (offset == 0 || (!server && !(p.flags & TCP_ACK))) return b;
+  size_t at = p.tcp_offset + (server ? 4 : 8);
+  uint32_t before = get32(b, at);
+  uint32_t after = server ? before - offset : before + offset;
+  put32(b, at, after);
+  put16(b, p.tcp_offset + 16, checksum_update(get16(b, p.tcp_offset + 16), before, after));
+  return b;
+}
+
+struct Outcome {
+  bool forwarded = false;
+  Frame out;
+  bool summary = false;
+  Segment segment;
+  int op = -1;
+  bool optional_op = false;
+  Key key;
+  uint64_t events[EVENT_COUNT] = {};
+};
+
+// Classification tables of the specification, applied to one frame
+inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Table& table,
+                        const std::map<Key, bool>& verdicts) {
+  Outcome o;
+  Parsed p = parse(f, server, proxy);
+  auto forward = [&](const Bytes& b, int event) {
+    o.forwarded = true;
+    o.out = Frame{b, f.good};
+    o.events[event]++;
+    if (!f.good) o.events[EVENT_BAD_FORWARDED]++;
+  };
+  auto summary = [&](int kind) {
+    if (!p.checksum_ok) return;
+    o.summary = true;
+    Segment& s = o.segment;
+    s.kind = kind;
+    s.destination_mac = p.destination_mac;
+    s.source_mac = p.source_mac;
+    s.vlan_valid = p.vlan;
+    s.vlan_tci = p.tci;
+    s.tuple = p.key;
+    s.sequence = p.sequence;
+    s.acknowledgment = p.acknowledgment;
+    s.flags = p.flags;
+    s.window = p.window;
+    s.mss_valid = p.mss_valid;
+    s.mss = p.mss;
+    s.payload_length = p.payload_length;
+    s.hash = p.key.hash();
+    s.bucket = dual ? (s.hash & 0xFFFF) : (s.hash & 0x1FFFF);
+    s.tag = dual ? ((s.hash >> 16) & 0x7F) : ((s.hash >> 17) & 0x7F);
+  };
+  if (p.runt) { o.events[EVENT_RUNT_DROPS]++; return o; }
+  if (!p.tcp) {
+    if (p.partial) {
+      o.op = OP_LOOKUP;
+      o.optional_op = true;
+      o.key = p.key;
+    }
+    forward(f.bytes, EVENT_BRIDGED);
+    return o;
+  }
+  o.key = p.key;
+  bool syn_only = (p.flags & (TCP_SYN | TCP_ACK)) == TCP_SYN;
+  if (syn_only && !server) {
+    summary(SEGMENT_CLIENT_SYN);
+    o.events[EVENT_CONSUMED]++;
+    return o;
+  }
+  uint32_t offset;
+  uint8_t close;
+  int status;
+  if (syn_only) {
+    if (p.checksum_ok) {
+      o.op = OP_INSERT;
+      status = table.apply(OP_INSERT, p.key, server, offset, close);
+      if (status == STATUS_ERROR) o.events[EVENT_LOOKUP_ERRORS]++;
+    }
+    forward(f.bytes, EVENT_BRIDGED);
+    return o;
+  }
+  o.op = OP_LOOKUP;
+  if (p.checksum_ok && (p.flags & TCP_RST)) o.op = OP_LOOKUP_RST;
+  else if (p.checksum_ok && (p.flags & TCP_FIN)) o.op = OP_LOOKUP_FIN;
+  status = table.apply(o.op, p.key, server, offset, close);
+  if (status == STATUS_ERROR) {
+    o.events[EVENT_LOOKUP_ERRORS]++;
+    forward(f.bytes, EVENT_BRIDGED);
+    return o;
+  }
+  if (status == STATUS_HIT) {
+    bool pure_ack = (p.flags & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == TCP_ACK && p.payload_length == 0;
+    if (!server && pure_ack && close == 3 && p.checksum_ok) {
+      summary(SEGMENT_CLIENT_REOPEN);
+      auto it = verdicts.find(p.key);
+      bool verdict = it != verdicts.end() && it->second;
+      if (verdict) forward(splice(f.bytes, p, server, offset), EVENT_SPLICED);
+      else o.events[EVENT_CONSUMED]++;
+      return o;
+    }
+    forward(splice(f.bytes, p, server, offset), EVENT_SPLICED);
+    return o;
+  }
+  if (!server) {
+    summary(SEGMENT_CLIENT_MISS);
+    o.events[EVENT_CONSUMED]++;
+    return o;
+  }
+  if ((p.flags & (TCP_SYN | TCP_ACK)) == (TCP_SYN | TCP_ACK)) {
+    summary(SEGMENT_SERVER_SYNACK);
+    o.events[EVENT_CONSUMED]++;
+    return o;
+  }
+  if (p.flags & TCP_RST) {
+    summary(SEGMENT_SERVER_RST);
+    o.events[EVENT_CONSUMED]++;
+    return o;
+  }
+  forward(f.bytes, EVENT_BRIDGED);
+  return o;
+}
