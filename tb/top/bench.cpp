@@ -87,6 +87,10 @@ Bench::Bench(const Options& options) : options_(options) {
     ZbtSram::Timing timing;
     if (options.sram_clock_to_output) timing.clock_to_output = options.sram_clock_to_output;
     if (options.sram_output_hold) timing.output_hold = options.sram_output_hold;
+    if (options.sram_board_set) {
+      timing.output_delay = options.sram_output_delay;
+      timing.input_delay = options.sram_input_delay;
+    }
     bank->set_timing(timing);
   }
 
@@ -257,7 +261,11 @@ void Bench::after_evaluate() {
                               uint8_t((top_->rgmii_txd >> (4 * p)) & 0xF));
   }
 
-  // SRAM banks
+  // SRAM banks; the pair is modelled as one wide array, so its two forwarded clocks must agree
+  if (((top_->splice_sram_clk ^ (top_->splice_sram_clk >> 1)) & 1) && !splice_clocks_differ_) {
+    splice_clocks_differ_ = true;
+    fail("SRAM pins", "the two splice SRAM clocks differ");
+  }
   for (int bank = 0; bank < 2; ++bank) {
     SramPins pins;
     read_pins_sram(bank, pins);
@@ -375,6 +383,10 @@ void Bench::power_up() {
   }
   uint32_t version = read_register(reg::VERSION);
   check(version == 1, "host interface", "VERSION reads " + std::to_string(version) + " in the IPv4 variant");
+
+  // The link monitor holds the PHYs in reset for some ticks after a core reset, so the short
+  // simulation tick goes in before the RX clocks are awaited.
+  write_register(reg::TICK_CYCLES, Setup{}.tick_cycles);
 
   // Every PHY's receive clock is reported present before traffic starts.
   // The clock checks need two windows of 16,384 core cycles after the RX clocks start.
@@ -561,7 +573,10 @@ int Bench::send(int port, const Bytes& frame, const SendOptions& options) {
   wire.gap = options.gap;
   wire.error_byte = options.error_byte < 0 ? -1 : options.error_byte + 8;
   wire.not_before = options.not_before;
-  receivers_[port]->queue(wire);
+  if (options.front)
+    receivers_[port]->queue_front(wire);
+  else
+    receivers_[port]->queue(wire);
   ports_used_ |= uint8_t(1u << port | 1u << (port ^ 4));
   last_activity_ = now_;
   return id;
@@ -725,6 +740,7 @@ void Bench::on_transmit(const TransmitFrame& frame) {
   if (preamble != 7 || preamble >= frame.wire.size() || frame.wire[preamble] != 0xD5 || frame.wire.size() < 12 + 8) {
     if (tolerant) {
       ++fragments_[p];
+      ++cut_frames_[p];
       note("fragment on " + where + " accepted during a reset: " + hex(frame.wire, 0, 16));
       return;
     }
@@ -748,6 +764,7 @@ void Bench::on_transmit(const TransmitFrame& frame) {
   } else {
     if (tolerant) {
       ++fragments_[p];
+      ++cut_frames_[p];
       note("frame with a broken FCS on " + where + " accepted during a reset");
       return;
     }
@@ -908,7 +925,8 @@ void Bench::check_counters() {
       if ((ever_tolerant_ >> p & 1) && !harness_counted && !counter_ranges_.count(index)) continue;
       uint64_t value;
       switch (n) {
-        case counter::TX_FRAMES: value = transmitters_[p]->frames; break;
+        // A frame cut short by a tx reset is not counted as sent.
+        case counter::TX_FRAMES: value = transmitters_[p]->frames - cut_frames_[p]; break;
         case counter::TX_GAP_SHORTENED: value = transmitters_[p]->short_gaps; break;
         case counter::EGRESS_DROPS: value = egress_skips_[p]; break;
         case counter::RX_OVERFLOWS:

@@ -89,7 +89,10 @@ struct Options {
   bool without_host = false;
   bool trace_sram = false;    // print every SRAM access
   Time sram_clock_to_output = 0;  // SRAM output timing, the model's defaults when zero
-  Time sram_output_hold = 0;  // bring-up only: no SPI, reset defaults, no counter comparison
+  Time sram_output_hold = 0;
+  bool sram_board_set = false;    // board and I/O delays, the model's assumed figures unless set
+  Time sram_output_delay = 0;
+  Time sram_input_delay = 0;  // bring-up only: no SPI, reset defaults, no counter comparison
 };
 
 struct SendOptions {
@@ -97,6 +100,7 @@ struct SendOptions {
   size_t gap = 12;
   long error_byte = -1;      // byte of the frame (from the destination MAC) sent with RX_ER
   Time not_before = 0;
+  bool front = false;        // ahead of the frames already queued on the port
 };
 
 // A frame seen at a TX port, after checking
@@ -265,6 +269,7 @@ class Bench {
   std::array<std::unique_ptr<MdioBus>, 2> mdio_;
   std::array<std::unique_ptr<ZbtSram>, 2> sram_;
   std::array<SramPins, 2> sram_before_;
+  bool splice_clocks_differ_ = false;
   std::array<bool, 2> mdc_before_{};
   std::array<bool, 2> mdio_level_{};
   std::map<std::string, Pll> plls_;
@@ -296,6 +301,7 @@ class Bench {
   std::array<uint64_t, PORTS> egress_skips_{};
   std::array<uint64_t, PORTS> lost_in_reset_{};
   std::array<uint64_t, PORTS> fragments_{};
+  std::array<uint64_t, PORTS> cut_frames_{};
   uint8_t tolerant_ = 0;
   std::array<Time, PORTS> tolerant_until_{};
   std::array<Time, PORTS> tolerant_since_{};

@@ -32,6 +32,10 @@ int main(int argc, char** argv) {
     } else if (argument == "--sram-timing-ps" && i + 2 < argc) {
       options.sram_clock_to_output = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
       options.sram_output_hold = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
+    } else if (argument == "--sram-board-ps" && i + 2 < argc) {
+      options.sram_board_set = true;
+      options.sram_output_delay = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
+      options.sram_input_delay = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
     } else if (argument == "--trace-sram") {
       options.trace_sram = true;
     } else if (argument == "--verbose") {

@@ -29,6 +29,7 @@ class RgmiiReceive {
   void fire(Time now);
 
   void queue(const WireFrame& frame) { frames_.push_back(frame); }
+  void queue_front(const WireFrame& frame) { frames_.push_front(frame); }  // next after the one on the wire
   bool idle() const { return frames_.empty() && !in_frame_; }
   size_t pending() const { return frames_.size() + (in_frame_ ? 1 : 0); }
 

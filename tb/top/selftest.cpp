@@ -78,6 +78,9 @@ void rgmii_loop(bool corrupt) {
 // A controller writing then reading one bank through the pins
 void sram_bank() {
   ZbtSram sram("test", 36, true, true);
+  ZbtSram::Timing at_pins;
+  at_pins.output_delay = at_pins.input_delay = 0;
+  sram.set_timing(at_pins);
   sram.on_error = [](const std::string& text) { expect(false, text); };
   SramPins before, pins;
   Time now = 0;

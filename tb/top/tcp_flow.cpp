@@ -76,15 +76,24 @@ bool TcpFlow::is_to_server(const TransmitRecord& record, uint8_t flags) const {
          s.source_port == client_tcp && s.destination_port == server_tcp && s.flags == flags;
 }
 
-const TransmitRecord& TcpFlow::syn() {
+const TransmitRecord& TcpFlow::await_answer(int input, int port, size_t mark, uint8_t flags, bool to_client,
+                                            const std::string& what) {
+  bench_.run_until([&] { return bench_.input(input).sent; }, 5 * MS, what + ": its trigger entering the proxy");
+  return bench_.wait_transmit(
+      port, mark,
+      [&](const TransmitRecord& r) { return to_client ? is_to_client(r, flags) : is_to_server(r, flags); },
+      answer_timeout, what + " of flow " + std::to_string(index_));
+}
+
+const TransmitRecord& TcpFlow::syn(bool front) {
   size_t mark = bench_.transmit_mark(client_port());
   client_next = client_isn;
   Segment s = from_client(FLAG_SYN);
   s.mss = mss;
-  send_client(s);
-  const TransmitRecord& answer = bench_.wait_transmit(
-      client_port(), mark, [this](const TransmitRecord& r) { return is_to_client(r, FLAG_SYN | FLAG_ACK); },
-      answer_timeout, "SYN-ACK of flow " + std::to_string(index_));
+  SendOptions options;
+  options.front = front;
+  int id = send_client(s, options);
+  const TransmitRecord& answer = await_answer(id, client_port(), mark, FLAG_SYN | FLAG_ACK, true, "SYN-ACK");
   Segment synack;
   parse_segment(answer.data, synack);
   cookie = synack.sequence;
@@ -92,26 +101,26 @@ const TransmitRecord& TcpFlow::syn() {
   return answer;
 }
 
-const TransmitRecord& TcpFlow::ack() {
+const TransmitRecord& TcpFlow::ack(bool front) {
   size_t mark = bench_.transmit_mark(server_port());
   Segment s = from_client(FLAG_ACK);
   s.acknowledgment = cookie + 1;
-  send_client(s);
-  return bench_.wait_transmit(
-      server_port(), mark, [this](const TransmitRecord& r) { return is_to_server(r, FLAG_SYN); }, answer_timeout,
-      "SYN to the server of flow " + std::to_string(index_));
+  SendOptions options;
+  options.front = front;
+  int id = send_client(s, options);
+  return await_answer(id, server_port(), mark, FLAG_SYN, false, "SYN to the server");
 }
 
-const TransmitRecord& TcpFlow::server_synack() {
+const TransmitRecord& TcpFlow::server_synack(bool front) {
   size_t mark = bench_.transmit_mark(server_port());
   server_next = server_isn;
   Segment s = from_server(FLAG_SYN | FLAG_ACK);
   s.mss = 1460;
-  send_server(s);
+  SendOptions options;
+  options.front = front;
+  int id = send_server(s, options);
   server_next = server_isn + 1;
-  return bench_.wait_transmit(
-      server_port(), mark, [this](const TransmitRecord& r) { return is_to_server(r, FLAG_ACK); }, answer_timeout,
-      "ACK to the server of flow " + std::to_string(index_));
+  return await_answer(id, server_port(), mark, FLAG_ACK, false, "ACK to the server");
 }
 
 void TcpFlow::open() {

@@ -19,11 +19,14 @@ class TcpFlow {
   int send_client(const Segment& segment, const SendOptions& options = SendOptions{});
   int send_server(const Segment& segment, const SendOptions& options = SendOptions{});
 
-  // Handshake, each step waiting for the proxy's answer at the pins
-  const TransmitRecord& syn();
-  const TransmitRecord& ack();
-  const TransmitRecord& server_synack();
+  // Handshake, each step waiting for the proxy's answer at the pins. The wait starts once the
+  // frame has entered the proxy, so a frame queued behind others on its port is not hurried.
+  const TransmitRecord& syn(bool front = false);
+  const TransmitRecord& ack(bool front = false);
+  const TransmitRecord& server_synack(bool front = false);
   void open();
+  const TransmitRecord& await_answer(int input, int port, size_t mark, uint8_t flags, bool to_client,
+                                     const std::string& what);
 
   // Data in sequence, returning the input frame id
   int client_data(size_t payload, const SendOptions& options = SendOptions{});

@@ -2,6 +2,7 @@
 #include "zbt_sram.h"
 
 #include <cstdio>
+#include <iterator>
 
 namespace tb {
 
@@ -96,44 +97,35 @@ void ZbtSram::observe(Time now, const SramPins& pins, const SramPins& before) {
   }
   pipeline_[0] = slot;
 
-  // Data of the operation one edge back leaves after this edge.
+  // Data of the operation one edge back leaves after this edge. Between the old data's hold and
+  // the new data's valid time the bus carries neither, which the model shows as inverted data.
+  Time delays = timing_.output_delay + timing_.input_delay;
   const Slot& out_slot = pipeline_[1];
   if (out_slot.operation == Operation::Read) {
     ++reads;
-    pending_data_ = peek(out_slot.address);
+    Word data = peek(out_slot.address);
     if (trace)
       printf("[%10.3f us] %s read %06x = %02llx%016llx\n", to_us(now), name_.c_str(), out_slot.address,
-             (unsigned long long)pending_data_.high, (unsigned long long)pending_data_.low);
-    pending_read_ = true;
-    invalid_at_ = now + timing_.output_hold;
-    valid_at_ = now + timing_.clock_to_output;
+             (unsigned long long)data.high, (unsigned long long)data.low);
+    schedule(Change{now + delays + timing_.output_hold, true, Word{~data.low & m.low, ~data.high & m.high}});
+    schedule(Change{now + delays + timing_.clock_to_output, true, data});
   } else {
-    pending_read_ = false;
-    invalid_at_ = driving_ ? now + timing_.output_hold : NEVER;
-    valid_at_ = NEVER;
+    schedule(Change{now + delays + timing_.output_hold, false, Word{}});
   }
-  next_change_ = std::min(invalid_at_, valid_at_);
+}
+
+void ZbtSram::schedule(const Change& change) {
+  auto it = changes_.end();
+  while (it != changes_.begin() && std::prev(it)->at > change.at) --it;
+  changes_.insert(it, change);
 }
 
 void ZbtSram::fire(Time now) {
-  Word m = mask();
-  if (now >= invalid_at_) {
-    invalid_at_ = NEVER;
-    if (pending_read_) {
-      // Between the old data's hold and the new data's valid time the bus carries neither.
-      driving_ = true;
-      drive_ = Word{~pending_data_.low & m.low, ~pending_data_.high & m.high};
-    } else {
-      driving_ = false;
-    }
+  while (!changes_.empty() && changes_.front().at <= now) {
+    driving_ = changes_.front().drive;
+    drive_ = changes_.front().value;
+    changes_.pop_front();
   }
-  if (now >= valid_at_) {
-    valid_at_ = NEVER;
-    driving_ = true;
-    drive_ = pending_data_;
-    pending_read_ = false;
-  }
-  next_change_ = std::min(invalid_at_, valid_at_);
 }
 
 }  // namespace tb

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <deque>
 #include <functional>
 #include <string>
 #include <unordered_map>
@@ -32,10 +33,16 @@ struct SramPins {
 
 class ZbtSram {
  public:
+  // Output timing of the device, and the delays between the FPGA's registers and the device.
+  // The board and I/O figures are assumed values, the same as the SRAM controller's unit
+  // testbench uses, until the SRAM interface budget fixes them.
   struct Timing {
-    Time clock_to_output = 3400 * PS;  // data valid after the clock
-    Time output_hold = 1500 * PS;      // previous data held after the clock
+    Time clock_to_output = 3500 * PS;  // data valid after the device's clock
+    Time output_hold = 1500 * PS;      // previous data held after the device's clock
+    Time output_delay = 4500 * PS;     // FPGA output register to the device: I/O 4.0 ns, board 0.5 ns
+    Time input_delay = 1500 * PS;      // device to the FPGA capture register: board 0.5 ns, I/O 1.0 ns
   };
+
 
   ZbtSram(const std::string& name, int width, bool byte_writes, bool output_enable);
   void set_timing(const Timing& timing) { timing_ = timing; }
@@ -44,7 +51,7 @@ class ZbtSram {
   void observe(Time now, const SramPins& pins, const SramPins& before);
 
   // Data the device drives, and the time of its next change
-  Time next_time() const { return next_change_; }
+  Time next_time() const { return changes_.empty() ? NEVER : changes_.front().at; }
   void fire(Time now);
   bool driving() const { return driving_ && !oe_n_; }
   Word drive() const { return drive_; }
@@ -86,14 +93,18 @@ class ZbtSram {
   uint32_t burst_count_ = 0;
   Operation burst_operation_ = Operation::None;
 
+  // Changes of the device's drive as the FPGA's capture registers see them, in time order
+  struct Change {
+    Time at;
+    bool drive;
+    Word value;
+  };
+  void schedule(const Change& change);
+  std::deque<Change> changes_;
+
   bool driving_ = false;
   bool oe_n_ = false;
   Word drive_;
-  Word pending_data_;
-  bool pending_read_ = false;
-  Time next_change_ = NEVER;
-  Time invalid_at_ = NEVER;
-  Time valid_at_ = NEVER;
 };
 
 }  // namespace tb

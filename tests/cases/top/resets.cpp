@@ -32,7 +32,7 @@ void background(Bench& bench, int count, int& sequence, uint8_t skip = 0) {
 
 }  // namespace
 
-TB_CASE(reset_rx_domain, 6.0, "RX clock of one port stopped in mid-frame: its RX side resets alone, then takes traffic again") {
+TB_CASE(reset_rx_domain, 9.0, "RX clock of one port stopped in mid-frame: its RX side resets alone, then takes traffic again") {
   bench.power_up();
   bench.configure();
   TcpFlow flow(bench, 1, 1);
@@ -50,6 +50,7 @@ TB_CASE(reset_rx_domain, 6.0, "RX clock of one port stopped in mid-frame: its RX
   // the other ports and the spliced flow stay strictly checked.
   bench.tolerate(uint8_t(1u << twin), true, "RX clock of port 6 stopped");
   bench.allow_phy_resets(uint8_t(1u << twin));
+  bool twin_held = false;
   int cut = bench.send(port, udp_frame(port % 4, false, sequence++, 1400));
   bench.run_until([&] { return bench.input(cut).first_bit != 0; }, 100 * US, "start of the frame to cut");
   bench.run_for(5 * US);
@@ -59,10 +60,16 @@ TB_CASE(reset_rx_domain, 6.0, "RX clock of one port stopped in mid-frame: its RX
 
   for (int i = 0; i < 8; ++i) {
     bench.run_for(40 * US);
-    bench.send(twin, udp_frame(twin, true, sequence++, 300));
+    twin_held = twin_held || !(bench.phy_reset_n() >> twin & 1);
     flow.client_data(payload_for_wire(64));
-    background(bench, 1, sequence, uint8_t(1u << port));
+    background(bench, 1, sequence, uint8_t(1u << port | 1u << twin));
   }
+  twin_held = twin_held || !(bench.phy_reset_n() >> twin & 1);
+
+  // The link monitor holds the twin's PHY down while the port has no clock (R11), so the twin
+  // sends nothing and port 6's own TX side gets nothing to carry; it is tolerated too.
+  bench.check(twin_held, "link monitor", "the PHY of port 2 was not held in reset while port 6 had no RX clock");
+  bench.tolerate(uint8_t(1u << port), true, "the twin of port 6 held down");
 
   // Frames every 4 us from the first byte times after the clock returns: the port drops them
   // whole until its reset ends, and takes every one after that.
@@ -94,7 +101,14 @@ TB_CASE(reset_rx_domain, 6.0, "RX clock of one port stopped in mid-frame: its RX
   bench.check(bench.fragments(twin) == 1, "reset", "the frame cut by the stopped clock did not leave exactly once "
               "with a complemented FCS");
 
-  bench.tolerate(uint8_t(1u << twin), false, "");
+  // Strict again once every port reports its RX clock and no PHY is held
+  Time limit = bench.now() + 2 * MS;
+  while (((bench.read_register(reg::STATUS) >> 8 & 0xFF) != 0xFF || bench.phy_reset_n() != 0xFF) &&
+         bench.now() < limit)
+    bench.run_for(20 * US);
+  bench.check(bench.phy_reset_n() == 0xFF, "recovery", "a PHY is still held in reset 2 ms after the clock returned");
+  bench.note("every port up again " + std::to_string(to_us(bench.now() - restart)) + " us after the clock returned");
+  bench.tolerate(uint8_t(1u << twin | 1u << port), false, "");
   background(bench, 2, sequence);
   flow.client_data(payload_for_wire(64));
   flow.server_data(payload_for_wire(64));

@@ -83,15 +83,20 @@ void handshakes_under_load(Bench& bench, bool download) {
       bulk.client_data(payload_for_wire(1518));
   }
 
+  // New clients: in a download their SYN-ACKs must get onto the busy client port; in an upload
+  // their SYNs and ACKs cut into the client's stream and the SYNs must get onto the busy server port.
   std::vector<TcpFlow> clients;
-  for (int i = 0; i < 3; ++i) clients.emplace_back(bench, 0, 10 + i + (download ? 0 : 10));
+  for (int i = 0; i < 3; ++i) {
+    clients.emplace_back(bench, 0, 10 + i + (download ? 0 : 10));
+    clients.back().answer_timeout = 300 * US;
+  }
   for (auto& client : clients) {
     bench.run_for(40 * US);
     if (download) {
       client.syn();
     } else {
-      client.syn();
-      client.ack();
+      client.syn(true);
+      client.ack(true);
     }
   }
   bench.wait_sent();
