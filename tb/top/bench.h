@@ -197,11 +197,13 @@ class Bench {
   void hold_pll_unlocked(const std::string& domain, Time duration);
   bool pll_locked(const std::string& domain) const;
   uint64_t fragments(int port) const { return fragments_[port]; }
+  uint64_t short_gaps(int port) const { return transmitters_[port]->short_gaps; }
   void tolerate(uint8_t ports, bool on, const std::string& reason);
   void allow_egress_drops(bool allow) { allow_egress_drops_ = allow; }
   void allow_phy_resets(uint8_t ports) { phy_reset_allowed_ = ports; }
   void allow_counter(int index, uint64_t lowest, uint64_t highest);
   void mark_ports_used(uint8_t ports) { ports_used_ |= ports; }
+  void compare_all_counters() { all_counters_ = true; }
 
   // Observation of internal state, for waits and reports only
   uint32_t rtl_ticks() const;
@@ -310,6 +312,7 @@ class Bench {
   bool allow_egress_drops_ = false;
   uint8_t phy_reset_allowed_ = 0;
   uint8_t ports_used_ = 0;
+  bool all_counters_ = false;
   std::map<int, std::pair<uint64_t, uint64_t>> counter_ranges_;
   uint32_t model_ticks_ = 0;
   bool planted_ = false;

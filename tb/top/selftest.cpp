@@ -14,11 +14,12 @@ using namespace tb;
 namespace {
 
 int failures = 0;
+bool quiet = false;
 
 void expect(bool condition, const std::string& what) {
   if (!condition) {
     ++failures;
-    printf("selftest FAIL: %s\n", what.c_str());
+    if (!quiet) printf("selftest FAIL: %s\n", what.c_str());
   }
 }
 
@@ -174,9 +175,19 @@ void mdio_bus() {
 
 }  // namespace
 
-int main(int argc, char** argv) {
-  bool corrupt = argc > 1 && std::string(argv[1]) == "--plant";
-  rgmii_loop(corrupt);
+int main() {
+  rgmii_loop(false);
+
+  // The same loop with one byte of a returned frame flipped must be caught.
+  int before = failures;
+  quiet = true;
+  rgmii_loop(true);
+  quiet = false;
+  bool caught = failures > before;
+  failures = before;
+  printf("selftest: a planted one-byte corruption %s\n", caught ? "was caught" : "was missed");
+  expect(caught, "planted corruption not caught");
+
   sram_bank();
   mdio_bus();
   printf("selftest: %s\n", failures ? "FAIL" : "PASS");

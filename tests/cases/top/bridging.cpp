@@ -22,6 +22,7 @@ Segment udp(int link, bool from_client, size_t payload, int index) {
 }  // namespace
 
 TB_CASE(bridge_non_tcp, 3.0, "ARP, UDP, IPv6, other EtherTypes, fragments and unproxied TCP cross unchanged") {
+  bench.compare_all_counters();
   bench.power_up();
   Setup setup;
   setup.links[3].proxy = false;
@@ -81,6 +82,7 @@ TB_CASE(bridge_non_tcp, 3.0, "ARP, UDP, IPv6, other EtherTypes, fragments and un
 }
 
 TB_CASE(fcs_error_cut_through, 3.0, "Bad FCS and RX_ER in cut-through frames: forwarded with a complemented FCS") {
+  bench.compare_all_counters();
   bench.power_up();
   bench.configure();
   TcpFlow flow(bench, 0, 1);

@@ -4,6 +4,7 @@
 using namespace tb;
 
 TB_CASE(handshake_all_links, 4.0, "Legitimate handshakes on all four links, then data both ways") {
+  bench.compare_all_counters();
   bench.power_up();
   bench.configure();
   std::vector<TcpFlow> flows;
@@ -20,6 +21,7 @@ TB_CASE(handshake_all_links, 4.0, "Legitimate handshakes on all four links, then
 }
 
 TB_CASE(syn_flood, 4.0, "A burst of 256 SYNs at line rate on one link while handshakes open on another") {
+  bench.compare_all_counters();
   bench.power_up();
   bench.configure();
   auto& random = bench.random();
@@ -49,6 +51,7 @@ TB_CASE(syn_flood, 4.0, "A burst of 256 SYNs at line rate on one link while hand
 }
 
 TB_CASE(invalid_acks, 3.0, "ACKs with wrong cookies, key ids and slots are refused and counted") {
+  bench.compare_all_counters();
   bench.power_up();
   bench.configure();
   auto& random = bench.random();

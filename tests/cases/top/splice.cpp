@@ -154,8 +154,12 @@ TB_CASE(handshakes_during_upload, 6.0, "Server handshakes open while an upload f
   handshakes_under_load(bench, false);
 }
 
-TB_CASE(drift_600ppm, 6.0, "Back-to-back 1,518-byte frames with RX clocks 600 ppm fast and slow (R3)") {
-  bench.set_reference_ppm(0);
+// The server port's RXC runs 600 ppm fast against a reference 400 ppm slow, 1,000 ppm in all, more
+// than the 650 ppm that shortened gaps absorb, so the TX FIFO backlog reaches its threshold: gaps
+// shorten and whole frames may be dropped, each counted. Port 1 runs 600 ppm slow against the same
+// reference, so its twin's cut-through transmit must not run dry.
+TB_CASE(drift_600ppm, 8.0, "Back-to-back 1,518-byte frames with RX clocks 600 ppm fast and slow (R3)") {
+  bench.set_reference_ppm(-400);
   bench.set_rx_ppm(4, +600);
   bench.set_rx_ppm(1, -600);
   bench.power_up();
@@ -172,10 +176,13 @@ TB_CASE(drift_600ppm, 6.0, "Back-to-back 1,518-byte frames with RX clocks 600 pp
   up.protocol = 17;
   up.source_port = 9;
   up.destination_port = 9;
-  for (int i = 0; i < 120; ++i) {
+  for (int i = 0; i < 220; ++i) {
     down.server_data(payload_for_wire(1518));
     up.payload.assign(1472, uint8_t(i));
     bench.send(1, build_segment(up));
   }
   bench.wait_sent(5 * MS);
+  bench.run_for(30 * US);
+  bench.check(bench.short_gaps(down.client_port()) > 0, "drift",
+              "no shortened gap on port 0 with a 1,000 ppm faster input");
 }
