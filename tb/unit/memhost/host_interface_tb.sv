@@ -32,7 +32,7 @@ module host_interface_tb;
 
   // MISO reaches the host through the output pad and the board.
   logic miso_at_host;
-  transport_delay #(.WIDTH(1), .DELAY_PS(MISO_DELAY_PS)) miso_trace (.in(spi_miso), .out(miso_at_host));
+  transport_delay #(.WIDTH(1), .DELAY_PS(MISO_DELAY_PS), .STEP_PS(1000)) miso_trace (.in(spi_miso), .out(miso_at_host));
 
   int errors = 0;
 
@@ -389,6 +389,12 @@ module host_interface_tb;
     $display("host_interface_tb: %s done, %0d snapshots checked, %0d with an event in the sampling cycle",
              name, snapshots_checked, same_cycle_snapshots);
   endtask
+
+  initial begin
+    #(40.0e9);
+    $display("FAIL host_interface: time-out");
+    $finish;
+  end
 
   initial begin
     void'($urandom(SEED));
