@@ -70,7 +70,7 @@ pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
 	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py --outputs $(PNR_DIR)/routed.config -- \
 	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
-	    --pre-pack flow/regions.py --placer static --seed $(SEED) \
+	    --pre-pack flow/regions.py --placer static --router router2 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --placed-svg $(PNR_DIR)/placement.svg \
 	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log

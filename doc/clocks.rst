@@ -175,12 +175,12 @@ Module (instances)             Instance                                Crossing 
                                                                        and back             pointer and reset exchange back
 ``rgmii_port`` (8)             ``rx_clock_check.divided_crossing``     ``rxN`` to ``core``  RXC divided by eight
                                (``sync_bit``)
-``rgmii_port`` (8)             ``rx_reset_sync`` (``mac_reset_sync``)  ``core`` to ``rxN``  request to reset the RX domain
+``rgmii_port`` (8)             ``rx_reset_sync`` (``reset_sync``)  ``core`` to ``rxN``  request to reset the RX domain
 ``rgmii_port`` (8)             ``rx_monitor_reset_sync``               ``core`` to ``rxN``  ``core`` reset to the RXC divider
-                               (``mac_reset_sync``)
+                               (``reset_sync``)
 ``rgmii_port`` (8)             ``backlog_crossing`` (``sync_bit``)     ``core`` to ``tx``   TX FIFO backlog above threshold
 ``rgmii_port`` (8)             ``tx_event_reset_sync``                 ``core`` to ``tx``   ``core`` reset to the TX event toggles
-                               (``mac_reset_sync``)
+                               (``reset_sync``)
 ``rgmii_port`` (8)             ``tx_reset_crossing`` (``sync_bit``)    ``tx`` to ``core``   ``tx`` reset
 ``rgmii_port`` (8)             ``rx_frame_crossing``,                  ``rxN`` to ``core``  RX frame, FCS error and overflow
                                ``rx_fcs_crossing``,                                         events
@@ -226,6 +226,6 @@ What was checked
 
 The crossing table above was read by ``crossing_bounds`` of ``flow/timing_report.py``, which
 returned exactly its seven rows. The crossing instances were found by searching the RTL for
-``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``mac_reset_sync`` instances and for registers
+``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``reset_sync`` instances and for registers
 clocked by ``sram_capture_clk``. No full-design place and route has been run against this table
 yet, so no routed delay has been judged.

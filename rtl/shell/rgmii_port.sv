@@ -42,6 +42,13 @@ module rgmii_port
   output logic [5:0] events
 );
 
+  // Local reset bridges
+  // The domain resets come from one synchronizer for the whole device, so this
+  // unit releases its own copy and keeps the release paths inside its region.
+  logic core_local_reset, tx_local_reset;
+  reset_sync core_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(core_local_reset));
+  reset_sync tx_reset_bridge (.clk(tx_clk), .async_reset(tx_reset), .reset(tx_local_reset));
+
   // Limits on the edges of RXC / 8 in a window of core cycles. Each edge is
   // four RXC cycles, so at 125 and 90 MHz a window of 16,384 holds 5,689 and
   // the limits at 1 % are 5,632 and 5,745.
@@ -53,23 +60,23 @@ module rgmii_port
   // RX clock check and RX domain reset
   logic rx_monitor_reset, rx_reset_request, rx_reset;
 
-  mac_reset_sync rx_monitor_reset_sync (.clk(rgmii_rxc), .async_reset(core_reset), .reset(rx_monitor_reset));
+  reset_sync rx_monitor_reset_sync (.clk(rgmii_rxc), .async_reset(core_local_reset), .reset(rx_monitor_reset));
 
   mac_clock_check #(
     .WINDOW_LOG2(CHECK_WINDOW_LOG2), .LOW_EDGES(LOW_EDGES), .HIGH_EDGES(HIGH_EDGES)
   ) rx_clock_check (
     .rx_clk(rgmii_rxc), .rx_monitor_reset,
-    .core_clk, .core_reset, .clock_ok(rx_clock_ok)
+    .core_clk, .core_reset(core_local_reset), .clock_ok(rx_clock_ok)
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_local_reset)
       rx_reset_request <= 1'b1;
     else
       rx_reset_request <= !rx_clock_ok;
   end
 
-  mac_reset_sync rx_reset_sync (.clk(rgmii_rxc), .async_reset(rx_reset_request), .reset(rx_reset));
+  reset_sync rx_reset_sync (.clk(rgmii_rxc), .async_reset(rx_reset_request), .reset(rx_reset));
 
   // RGMII receive: rising edge carries RXD[3:0] and RX_DV, falling edge
   // RXD[7:4] and RX_DV XOR RX_ER
@@ -99,7 +106,7 @@ module rgmii_port
   logic  rx_core_hold, fifo_rx_valid, fifo_rx_ready;
   lane_t fifo_rx_word;
 
-  assign rx_core_hold = core_reset || rx_reset_request;
+  assign rx_core_hold = core_local_reset || rx_reset_request;
 
   /* verilator lint_off PINCONNECTEMPTY */  // the writer of the RX FIFO has no use for its level
   async_fifo #(.WIDTH(LANE_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) rx_fifo (
@@ -119,13 +126,13 @@ module rgmii_port
   // sof, eof, odd, good, data
   assign closing_word = {1'b0, 1'b1, 1'b1, 1'b0, 16'h0000};
 
-  assign rx_terminate = rx_reset_request && rx_in_frame && !core_reset;
+  assign rx_terminate = rx_reset_request && rx_in_frame && !core_local_reset;
   assign rx_valid = fifo_rx_valid || rx_terminate;
   assign rx_word = rx_terminate ? closing_word : fifo_rx_word;
   assign fifo_rx_ready = rx_ready;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_local_reset)
       rx_in_frame <= 1'b0;
     else if (rx_valid && rx_ready)
       rx_in_frame <= !rx_word.eof;
@@ -137,15 +144,15 @@ module rgmii_port
   lane_t tx_read_word;
 
   async_fifo #(.WIDTH(LANE_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) tx_fifo (
-    .write_clk(core_clk), .write_reset(core_reset),
+    .write_clk(core_clk), .write_reset(core_local_reset),
     .write_valid(tx_valid), .write_ready(tx_ready), .write_data(tx_word),
     .write_level(tx_level),
-    .read_clk(tx_clk), .read_reset(tx_reset),
+    .read_clk(tx_clk), .read_reset(tx_local_reset),
     .read_valid(tx_read_valid), .read_ready(tx_read_ready), .read_data(tx_read_word)
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_local_reset)
       tx_backlog_high <= 1'b0;
     else
       tx_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(BACKLOG_THRESHOLD);
@@ -153,7 +160,7 @@ module rgmii_port
 
   logic tx_backlog_sync;
 
-  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_reset), .d(tx_backlog_high), .q(tx_backlog_sync));
+  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_local_reset), .d(tx_backlog_high), .q(tx_backlog_sync));
 
   // TX MAC
   logic       tx_en;
@@ -161,7 +168,7 @@ module rgmii_port
   logic       tx_frame_event, tx_underrun_event, tx_gap_event;
 
   mac_tx transmitter (
-    .clk(tx_clk), .reset(tx_reset),
+    .clk(tx_clk), .reset(tx_local_reset),
     .read_valid(tx_read_valid), .read_ready(tx_read_ready), .read_word(tx_read_word),
     .backlog_high(tx_backlog_sync),
     .tx_en, .tx_byte,
@@ -184,10 +191,10 @@ module rgmii_port
   // because a tx reset alone must not flip them.
   logic tx_event_reset, tx_in_reset, tx_event_hold;
 
-  mac_reset_sync tx_event_reset_sync (.clk(tx_clk), .async_reset(core_reset), .reset(tx_event_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_crossing (.clk(core_clk), .reset(core_reset), .d(tx_reset), .q(tx_in_reset));
+  reset_sync tx_event_reset_sync (.clk(tx_clk), .async_reset(core_local_reset), .reset(tx_event_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_crossing (.clk(core_clk), .reset(core_local_reset), .d(tx_local_reset), .q(tx_in_reset));
 
-  assign tx_event_hold = core_reset || tx_in_reset;
+  assign tx_event_hold = core_local_reset || tx_in_reset;
 
   pulse_sync rx_frame_crossing (
     .source_clk(rgmii_rxc), .source_reset(rx_reset), .pulse(rx_frame_event),

@@ -35,6 +35,13 @@ module zbt_controller
   output logic [CLOCK_OUTPUTS-1:0] sram_clk_out
 );
 
+  // Local reset bridges
+  // The domain resets come from one synchronizer for the whole device, so this
+  // unit releases its own copy and keeps the release paths inside its region.
+  logic core_local_reset, sram_local_reset;
+  reset_sync core_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(core_local_reset));
+  reset_sync sram_reset_bridge (.clk(sram_clk), .async_reset(sram_reset), .reset(sram_local_reset));
+
   localparam int REQUEST_W = 2 + SPLICE_ADDR_W + 2 * DATA_W;
   localparam int RESPONSE_W = 2 * DATA_W;
   localparam int RESPONSE_DEPTH = 2 ** RESPONSE_DEPTH_LOG2;
@@ -65,10 +72,10 @@ module zbt_controller
   queued_request_t pending;
 
   async_fifo #(.WIDTH(REQUEST_W), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) request_fifo (
-    .write_clk(core_clk), .write_reset(core_reset),
+    .write_clk(core_clk), .write_reset(core_local_reset),
     .write_valid(request_valid && request_ready), .write_ready(request_write_ready),
     .write_data(request_entry), .write_level(request_level),
-    .read_clk(sram_clk), .read_reset(sram_reset),
+    .read_clk(sram_clk), .read_reset(sram_local_reset),
     .read_valid(pending_valid), .read_ready(pending_ready), .read_data(pending)
   );
 
@@ -80,10 +87,10 @@ module zbt_controller
   logic [RESPONSE_W-1:0]        response_read_data;
 
   async_fifo #(.WIDTH(RESPONSE_W), .DEPTH_LOG2(RESPONSE_DEPTH_LOG2)) response_fifo (
-    .write_clk(sram_clk), .write_reset(sram_reset),
+    .write_clk(sram_clk), .write_reset(sram_local_reset),
     .write_valid(response_write_valid), .write_ready(response_write_ready),
     .write_data(response_write_data), .write_level(response_level),
-    .read_clk(core_clk), .read_reset(core_reset),
+    .read_clk(core_clk), .read_reset(core_local_reset),
     .read_valid(response_read_valid), .read_ready(1'b1), .read_data(response_read_data)
   );
 
@@ -94,25 +101,25 @@ module zbt_controller
   logic sram_reset_seen, request_fifo_held, in_reset_next;
 
   sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
-    .clk(core_clk), .reset(core_reset), .d(sram_reset), .q(sram_reset_seen)
+    .clk(core_clk), .reset(core_local_reset), .d(sram_local_reset), .q(sram_reset_seen)
   );
 
   assign request_fifo_held = !request_write_ready && request_level == '0;
   assign in_reset_next = sram_reset_seen || request_fifo_held;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_local_reset)
       sram_in_reset <= 1'b1;
     else
       sram_in_reset <= in_reset_next;
   end
 
-  assign request_ready = request_write_ready && !sram_in_reset;
+  assign request_ready = request_write_ready && !sram_in_reset && !core_local_reset;
 
   // Responses to core
   // The FIFO is drained every cycle; beats that meet an sram reset are dropped here.
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_local_reset)
       response_valid <= 1'b0;
     else
       response_valid <= response_read_valid && !in_reset_next;
@@ -130,7 +137,7 @@ module zbt_controller
   always_ff @(posedge sram_clk)
     response_fifo_held <= !response_write_ready && response_level == '0;
 
-  assign pipeline_reset = sram_reset || response_fifo_held;
+  assign pipeline_reset = sram_local_reset || response_fifo_held;
 
   // Read credit
   logic [RESPONSE_DEPTH_LOG2:0] reads_in_flight, responses_queued;

@@ -77,8 +77,18 @@ module synproxy_top
   logic [COUNTERS-1:0] counter_events;
   logic [31:0]  status;
 
+  // Core reset bridges
+  // Each core unit releases its own copy of the core reset, so no release path
+  // crosses the device from the clock and reset block.
+  logic time_reset, lookup_reset, host_reset, monitor_reset;
+
+  reset_sync time_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(time_reset));
+  reset_sync lookup_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(lookup_reset));
+  reset_sync host_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(host_reset));
+  reset_sync monitor_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(monitor_reset));
+
   timebase time_source (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(time_reset),
     .tick_cycles, .time_load, .time_load_value, .slot_load, .slot_load_value,
     .tick, .time_ticks, .slot_counter
   );
@@ -159,7 +169,7 @@ module synproxy_top
   logic [LOOKUP_COUNTERS-1:0] lookup_events;
 
   splice_lookup #(.IPV6_ENABLE(IPV6_ENABLE)) lookup (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(lookup_reset),
     .request_valid(lookup_request_valid), .request_ready(lookup_request_ready), .request(lookup_request),
     .response_valid(lookup_response_valid), .response(lookup_response),
     .sram_request_valid(splice_request_valid), .sram_request_ready(splice_request_ready),
@@ -181,8 +191,12 @@ module synproxy_top
   logic [PORTS-1:0][1:0] egress_events;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_path
+    logic path_reset;
+
+    reset_sync path_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(path_reset));
+
     port_parser #(.PORT(p), .IPV6_ENABLE(IPV6_ENABLE)) parser (
-      .clk(core_clk), .reset(core_reset),
+      .clk(core_clk), .reset(path_reset),
       .proxy_enable(link_config[p % LINKS].proxy_enable),
       .rx_valid(rx_valid[p]), .rx_ready(rx_ready[p]), .rx_word(rx_word[p]),
       .forward_valid(forward_valid[p]), .forward_ready(forward_ready[p]), .forward_word(forward_word[p]),
@@ -195,7 +209,7 @@ module synproxy_top
     );
 
     egress_arbiter arbiter (
-      .clk(core_clk), .reset(core_reset),
+      .clk(core_clk), .reset(path_reset),
       .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
       .forward_word(forward_word[p ^ 4]),
       .local_valid(local_valid[p]), .local_ready(local_ready[p]), .local_word(local_word[p]),
@@ -209,8 +223,12 @@ module synproxy_top
   logic [LINKS-1:0][LINK_COUNTERS-1:0] link_events;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
+    logic link_reset;
+
+    reset_sync link_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(link_reset));
+
     link_controller #(.LINK(l), .IPV6_ENABLE(IPV6_ENABLE)) control (
-      .clk(core_clk), .reset(core_reset),
+      .clk(core_clk), .reset(link_reset),
       .link_config(link_config[l]),
       .tick, .time_ticks, .slot_counter,
       .key_current, .key_previous, .key_id_current,
@@ -256,7 +274,7 @@ module synproxy_top
   assign status = {13'd0, hold_sram_in_reset, splice_sram_in_reset, 1'b0, rx_clock_ok, 5'd0, pll_locked};
 
   host_interface #(.IPV6_ENABLE(IPV6_ENABLE)) host (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(host_reset),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n(host_irq_n),
     .tick, .time_ticks, .slot_counter,
     .link_config, .tick_cycles,
@@ -267,7 +285,7 @@ module synproxy_top
 
   // PHY management
   link_monitor monitor (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(monitor_reset),
     .tick, .rx_clock_ok,
     .phy_mdc, .phy_mdio, .phy_reset_n, .phy_interrupt_n
   );
