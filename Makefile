@@ -68,11 +68,11 @@ pack: $(NETLIST)
 # Full place and route, outside CI
 pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
-	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py --outputs $(PNR_DIR)/routed.config -- \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
-	    --pre-pack flow/regions.py --placer static --router router2 --seed $(SEED) \
+	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py --outputs $(PNR_DIR)/routed.config -- \
+	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	    --json $(NETLIST) --lpf $(LPF) --pre-pack flow/regions.py --post-route flow/placement_map.py \
+	    --placer static --router router2 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
-	    --placed-svg $(PNR_DIR)/placement.svg \
 	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log
 	python3 flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log --crossings doc/clocks.rst
 	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/synproxy.bit
