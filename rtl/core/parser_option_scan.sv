@@ -1,4 +1,9 @@
 // TCP option walk for the MSS option, two option bytes a word
+//
+// The walk keeps the byte count to the next kind byte, so each word is decoded from its own two
+// bytes and the mode at its start, with no byte step feeding the next. A length past the 40-byte
+// options area ends the walk, since no kind byte can follow inside it. The first MSS option of
+// length 4 counts.
 module parser_option_scan (
   input  logic        clk,
   input  logic        reset,
@@ -8,87 +13,94 @@ module parser_option_scan (
   output logic        mss_valid,
   output logic [15:0] mss
 );
-  typedef enum logic [2:0] {
-    OPTION_KIND, OPTION_LENGTH, OPTION_SKIP, OPTION_MSS_HIGH, OPTION_MSS_LOW, OPTION_END
-  } option_state_t;
+  typedef enum logic [2:0] {SCAN_SKIP, SCAN_LENGTH, SCAN_MSS_WORD, SCAN_MSS_LOW, SCAN_END} scan_mode_t;
 
+  scan_mode_t mode, mode_next;
+  logic [5:0] skip, skip_next;
+  logic       kind_mss, kind_mss_next;
+  logic       capture_word, capture_high, capture_low;
+  logic       second_is_kind;
+  logic [7:0] first, second;
+
+  assign first = word[15:8];
+  assign second = word[7:0];
+
+  // Second byte taken as a kind byte
   typedef struct packed {
-    option_state_t state;
-    logic [7:0]    remaining;
-    logic          kind_mss;
-    logic          capture_high;
-    logic          capture_low;
-  } option_step_t;
+    scan_mode_t mode;
+    logic       kind_mss;
+  } kind_step_t;
 
-  // One option byte
-  function automatic option_step_t step(input option_state_t state, input logic [7:0] remaining,
-                                        input logic kind_mss, input logic [7:0] value);
-    option_step_t result;
-    result = '{state: state, remaining: remaining, kind_mss: kind_mss, capture_high: 1'b0, capture_low: 1'b0};
-    unique case (state)
-      OPTION_KIND: begin
-        if (value == 8'd0) result.state = OPTION_END;
-        else if (value != 8'd1) begin
-          result.kind_mss = value == 8'd2;
-          result.state = OPTION_LENGTH;
-        end
-      end
-      OPTION_LENGTH: begin
-        if (value < 8'd2) result.state = OPTION_END;
-        else if (kind_mss && value == 8'd4) result.state = OPTION_MSS_HIGH;
-        else begin
-          result.remaining = value - 8'd2;
-          result.state = value == 8'd2 ? OPTION_KIND : OPTION_SKIP;
-        end
-      end
-      OPTION_SKIP: begin
-        result.remaining = remaining - 8'd1;
-        if (remaining == 8'd1) result.state = OPTION_KIND;
-      end
-      OPTION_MSS_HIGH: begin
-        result.capture_high = 1'b1;
-        result.state = OPTION_MSS_LOW;
-      end
-      OPTION_MSS_LOW: begin
-        result.capture_low = 1'b1;
-        result.state = OPTION_KIND;
-      end
-      default: result.state = OPTION_END;
-    endcase
-    return result;
-  endfunction
-
-  option_state_t state;
-  logic [7:0]    remaining;
-  logic          kind_mss;
-  option_step_t  first, second;
+  kind_step_t second_kind;
 
   always_comb begin
-    first = step(state, remaining, kind_mss, word[15:8]);
-    second = step(first.state, first.remaining, first.kind_mss, word[7:0]);
+    second_kind = '{mode: SCAN_SKIP, kind_mss: second == 8'd2};
+    if (second == 8'd0) second_kind.mode = SCAN_END;
+    else if (second != 8'd1) second_kind.mode = SCAN_LENGTH;
   end
 
-  // The first MSS option counts; a later one is walked over.
+  always_comb begin
+    mode_next = SCAN_SKIP;
+    skip_next = 6'd0;
+    kind_mss_next = kind_mss;
+    capture_word = 1'b0;
+    capture_high = 1'b0;
+    capture_low = 1'b0;
+    second_is_kind = 1'b0;
+    unique case (mode)
+      SCAN_SKIP: begin
+        if (skip == 6'd0) begin
+          if (first == 8'd0) mode_next = SCAN_END;
+          else if (first == 8'd1) second_is_kind = 1'b1;
+          else if (second < 8'd2 || second > 8'd40) mode_next = SCAN_END;
+          else if (first == 8'd2 && second == 8'd4) mode_next = SCAN_MSS_WORD;
+          else skip_next = second[5:0] - 6'd2;
+        end else if (skip == 6'd1) begin
+          second_is_kind = 1'b1;
+        end else begin
+          skip_next = skip - 6'd2;
+        end
+      end
+      SCAN_LENGTH: begin
+        if (first < 8'd2 || first > 8'd40) mode_next = SCAN_END;
+        else if (kind_mss && first == 8'd4) begin
+          capture_high = 1'b1;
+          mode_next = SCAN_MSS_LOW;
+        end else if (first == 8'd2) second_is_kind = 1'b1;
+        else skip_next = first[5:0] - 6'd3;
+      end
+      SCAN_MSS_WORD: capture_word = 1'b1;
+      SCAN_MSS_LOW: begin
+        capture_low = 1'b1;
+        second_is_kind = 1'b1;
+      end
+      default: mode_next = SCAN_END;
+    endcase
+    if (second_is_kind) begin
+      mode_next = second_kind.mode;
+      kind_mss_next = second_kind.kind_mss;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      state <= OPTION_KIND;
-      remaining <= 8'd0;
+      mode <= SCAN_SKIP;
+      skip <= 6'd0;
       kind_mss <= 1'b0;
       mss_valid <= 1'b0;
     end else if (word_valid) begin
-      state <= second.state;
-      remaining <= second.remaining;
-      kind_mss <= second.kind_mss;
+      mode <= mode_next;
+      skip <= skip_next;
+      kind_mss <= kind_mss_next;
       if (!mss_valid) begin
-        if (first.capture_high) mss[15:8] <= word[15:8];
-        if (first.capture_low) mss[7:0] <= word[15:8];
-        if (second.capture_high) mss[15:8] <= word[7:0];
-        if (second.capture_low) mss[7:0] <= word[7:0];
-        if (first.capture_low || second.capture_low) mss_valid <= 1'b1;
+        if (capture_word) mss <= word;
+        if (capture_high) mss[15:8] <= second;
+        if (capture_low) mss[7:0] <= first;
+        if (capture_word || capture_low) mss_valid <= 1'b1;
       end
     end
     if (reset) begin
-      state <= OPTION_END;
+      mode <= SCAN_END;
       mss_valid <= 1'b0;
     end
   end

@@ -94,7 +94,7 @@ module port_parser
   logic         in_ip;
   logic         in_segment;
   logic [15:0]  ip_remaining;
-  logic [15:0]  tcp_length;
+  logic [16:0]  tcp_length;
   logic [25:0]  checksum_sum;
   logic         checksum_pending;
 
@@ -119,7 +119,6 @@ module port_parser
   logic              back_vlan_valid;
   logic [15:0]       back_vlan_tci;
   logic [3:0]        back_ihl;
-  logic [15:0]       back_total_length;
   logic [31:0]       back_client_address, back_server_address;
   logic [15:0]       back_client_port, back_server_port;
   logic [31:0]       back_sequence, back_acknowledgment;
@@ -128,6 +127,7 @@ module port_parser
   logic [15:0]       back_window;
   logic [15:0]       back_tcp_checksum;
   logic [15:0]       back_payload_length;
+  logic [16:0]       payload_length;
   logic              back_flags_known;
   logic              back_malformed;
   logic              back_header_complete;
@@ -175,11 +175,15 @@ module port_parser
   assign short_end = rx_word.eof && (word_index < 11'd6 || (word_index == 11'd6 && rx_word.odd));
   assign eof_bytes = rx_word.odd ? 8'd1 : 8'd2;
 
-  // Checksum contribution: the pseudo-header addresses, then the segment up to the IPv4 total length
+  // Checksum contribution: the pseudo-header (protocol 6 preloaded, the TCP length added during the
+  // fragment word, which adds nothing itself), then the segment up to the IPv4 total length
   always_comb begin
     segment_word = 16'd0;
     segment_word_used = 1'b0;
-    if (parse_state == PARSE_IPV4 && header_word >= 5'd6 && header_word <= 5'd9) begin
+    if (parse_state == PARSE_IPV4 && header_word == 5'd3) begin
+      segment_word = tcp_length[15:0];
+      segment_word_used = 1'b1;
+    end else if (parse_state == PARSE_IPV4 && header_word >= 5'd6 && header_word <= 5'd9) begin
       segment_word = rx_word.data;
       segment_word_used = 1'b1;
     end else if (in_segment || parse_state == PARSE_TCP) begin
@@ -202,7 +206,7 @@ module port_parser
       else if (word_index != 11'h7FF) word_index <= word_index + 11'd1;
 
       if (frame_start) begin
-        checksum_sum <= 26'd0;
+        checksum_sum <= 26'd6;
         in_ip <= 1'b0;
         in_segment <= 1'b0;
         front_proxy_enable <= proxy_enable;
@@ -263,7 +267,7 @@ module port_parser
               in_ip <= 1'b1;
               ip_remaining <= rx_word.data > 16'd4 ? rx_word.data - 16'd4 : 16'd0;
             end
-            5'd2: tcp_length <= front_total_length - {10'd0, front_ihl, 2'd0};
+            5'd2: tcp_length <= {1'b0, front_total_length} - {11'd0, front_ihl, 2'd0};
             5'd3: begin
               if (rx_word.data[13] || rx_word.data[12:0] != 13'd0) begin
                 parse_state <= PARSE_REST;
@@ -337,7 +341,7 @@ module port_parser
       else front_kind <= KIND_BRIDGE;
     end
 
-    // The folded checksum is ready four cycles after the end of a frame held in the back record.
+    // The folded checksum is ready three cycles after the end of a frame held in the back record.
     checksum_pending <= take && rx_word.eof && word_in_back;
 
     if (reset) begin
@@ -351,20 +355,12 @@ module port_parser
   end
 
   // TCP checksum check
-  logic [25:0] checksum_total;
-  logic        checksum_total_valid;
   logic        checksum_fold_valid;
   logic [15:0] checksum_folded;
 
-  always_ff @(posedge clk) begin
-    checksum_total_valid <= checksum_pending;
-    checksum_total <= checksum_sum + 26'(tcp_length) + 26'd6;
-    if (reset) checksum_total_valid <= 1'b0;
-  end
-
   checksum_fold #(.SUM_W(26)) checksum_check (
     .clk, .reset,
-    .in_valid(checksum_total_valid), .in_sum(checksum_total),
+    .in_valid(checksum_pending), .in_sum(checksum_sum),
     .out_valid(checksum_fold_valid), .out_sum(checksum_folded)
   );
 
@@ -553,6 +549,9 @@ module port_parser
     end
   end
 
+  // The borrows of the two length subtractions flag a total length shorter than the headers.
+  assign payload_length = {1'b0, tcp_length[15:0]} - {11'd0, rx_word.data[15:12], 2'd0};
+
   // Back record
   always_ff @(posedge clk) begin
     if (handoff) begin
@@ -563,7 +562,6 @@ module port_parser
       back_vlan_valid <= front_vlan_valid;
       back_vlan_tci <= front_vlan_tci;
       back_ihl <= front_ihl;
-      back_total_length <= front_total_length;
       back_client_address <= front_client_address;
       back_server_address <= front_server_address;
       back_client_port <= front_client_port;
@@ -615,9 +613,8 @@ module port_parser
             back_data_offset <= rx_word.data[15:12];
             back_flags <= rx_word.data[7:0];
             back_flags_known <= 1'b1;
-            back_payload_length <= tcp_length - {10'd0, rx_word.data[15:12], 2'd0};
-            back_malformed <= rx_word.data[15:12] < 4'd5
-                              || back_total_length < 16'({back_ihl, 2'd0}) + 16'({rx_word.data[15:12], 2'd0});
+            back_payload_length <= payload_length[15:0];
+            back_malformed <= rx_word.data[15:12] < 4'd5 || tcp_length[16] || payload_length[16];
             if ((rx_word.data[7:0] & (TCP_SYN | TCP_ACK)) == TCP_SYN)
               back_class <= SERVER ? CLASS_SERVER_SYN : CLASS_CLIENT_SYN;
             else if ((rx_word.data[7:0] & (TCP_FIN | TCP_RST)) != 8'd0) back_class <= CLASS_CLOSE;

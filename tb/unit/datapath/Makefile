@@ -1,40 +1,48 @@
-# Unit testbench of the port parser, splice rewrite and egress arbiter (Verilator, C++ harness)
-BUILD ?= ../../../build/unit/datapath
+# Unit testbench of the port parser, splice rewrite and egress arbiter: Verilator with a C++ harness
 ROOT := $(abspath ../../..)
-RTL := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/crc32c_update.sv $(ROOT)/rtl/common/checksum_fold.sv \
-       $(ROOT)/rtl/core/parser_frame_buffer.sv $(ROOT)/rtl/core/parser_option_scan.sv \
-       $(ROOT)/rtl/core/splice_rewrite.sv $(ROOT)/rtl/core/parser_egress.sv $(ROOT)/rtl/core/port_parser.sv
-VERILATOR_FLAGS := --cc --build -O2 -Wno-fatal --assert -CFLAGS "-O1" -j 3
+BUILD ?= $(ROOT)/build/unit/datapath
+RTL_DIR ?= $(ROOT)/rtl
 HERE := $(abspath .)
+OUT := $(abspath $(BUILD))
 
-.PHONY: test clean
+RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/crc32c_update.sv $(RTL_DIR)/common/checksum_fold.sv \
+       $(RTL_DIR)/core/parser_frame_buffer.sv $(RTL_DIR)/core/parser_option_scan.sv \
+       $(RTL_DIR)/core/splice_rewrite.sv $(RTL_DIR)/core/parser_egress.sv $(RTL_DIR)/core/port_parser.sv
+FLAGS := --cc --build -O2 -Wno-fatal --assert -CFLAGS "-O1" -j 3
+BINARY := $(OUT)/client/Vclient
 
-test: $(BUILD)/client/Vclient
-	$(BUILD)/client/Vclient
+.PHONY: test build planted clean
 
-$(BUILD)/server/Vserver__ALL.a: $(RTL) parser_flat.sv
-	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) --prefix Vserver --top-module parser_flat -GPORT=4 -GIPV6_ENABLE=0 \
-	  -Mdir $(BUILD)/server $(RTL) parser_flat.sv
+test: $(BINARY)
+	$(BINARY)
 
-$(BUILD)/dual/Vdual__ALL.a: $(RTL) parser_flat.sv
-	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) --prefix Vdual --top-module parser_flat -GPORT=1 -GIPV6_ENABLE=1 \
-	  -Mdir $(BUILD)/dual $(RTL) parser_flat.sv
+build: $(BINARY)
 
-$(BUILD)/arbiter/Varbiter__ALL.a: $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/core/egress_arbiter.sv
-	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) --prefix Varbiter --top-module egress_arbiter \
-	  -Mdir $(BUILD)/arbiter $^
+# Each model is built on its own with a prefix, and the client model's build links them all.
+$(OUT)/server/Vserver__ALL.a: $(RTL) parser_flat.sv
+	mkdir -p $(OUT)
+	verilator $(FLAGS) --prefix Vserver --top-module parser_flat -GPORT=4 -GIPV6_ENABLE=0 \
+	  -Mdir $(OUT)/server $(RTL) $(HERE)/parser_flat.sv
 
-$(BUILD)/client/Vclient: $(RTL) parser_flat.sv datapath_test.cpp frames.h \
-                         $(BUILD)/server/Vserver__ALL.a $(BUILD)/dual/Vdual__ALL.a $(BUILD)/arbiter/Varbiter__ALL.a
-	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) --exe --prefix Vclient --top-module parser_flat -GPORT=0 -GIPV6_ENABLE=0 \
-	  -CFLAGS "-I$(abspath $(BUILD))/server -I$(abspath $(BUILD))/dual -I$(abspath $(BUILD))/arbiter -I$(HERE)" \
-	  -LDFLAGS "$(abspath $(BUILD))/server/Vserver__ALL.a $(abspath $(BUILD))/dual/Vdual__ALL.a \
-	            $(abspath $(BUILD))/arbiter/Varbiter__ALL.a" \
-	  -Mdir $(BUILD)/client $(RTL) parser_flat.sv $(HERE)/datapath_test.cpp
+$(OUT)/dual/Vdual__ALL.a: $(RTL) parser_flat.sv
+	mkdir -p $(OUT)
+	verilator $(FLAGS) --prefix Vdual --top-module parser_flat -GPORT=1 -GIPV6_ENABLE=1 \
+	  -Mdir $(OUT)/dual $(RTL) $(HERE)/parser_flat.sv
+
+$(OUT)/arbiter/Varbiter__ALL.a: $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/core/egress_arbiter.sv
+	mkdir -p $(OUT)
+	verilator $(FLAGS) --prefix Varbiter --top-module egress_arbiter -Mdir $(OUT)/arbiter $^
+
+$(BINARY): $(RTL) parser_flat.sv datapath_test.cpp frames.h \
+           $(OUT)/server/Vserver__ALL.a $(OUT)/dual/Vdual__ALL.a $(OUT)/arbiter/Varbiter__ALL.a
+	verilator $(FLAGS) --exe --prefix Vclient --top-module parser_flat -GPORT=0 -GIPV6_ENABLE=0 \
+	  -CFLAGS "-I$(OUT)/server -I$(OUT)/dual -I$(OUT)/arbiter -I$(HERE)" \
+	  -LDFLAGS "$(OUT)/server/Vserver__ALL.a $(OUT)/dual/Vdual__ALL.a $(OUT)/arbiter/Varbiter__ALL.a" \
+	  -Mdir $(OUT)/client $(RTL) $(HERE)/parser_flat.sv $(HERE)/datapath_test.cpp
+
+# Bugs planted in copies of the RTL; each must be caught
+planted:
+	./planted_bug.sh $(OUT)/planted
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(OUT)

@@ -798,6 +798,7 @@ static void random_mix(B& b, Results& r, const char* port, uint64_t seed, int co
     uint8_t flags = flag_set[rng() % sizeof flag_set];
     size_t payload = rng() % 4 == 0 ? 0 : (rng() % 5 == 0 ? rng() % 1461 : rng() % 90);
     if ((flags & TCP_SYN) || ((flags & TCP_ACK) && rng() % 3 == 0)) payload = 0;
+    if (rng() % 4 == 0) flags |= TCP_SYN;
     TcpFrame t = segment_of(k, b.server, flags, payload);
     t.sequence = uint32_t(rng());
     t.acknowledgment = uint32_t(rng());
@@ -810,8 +811,20 @@ static void random_mix(B& b, Results& r, const char* port, uint64_t seed, int co
       static const Bytes choices[] = {{0x02, 0x04, 0x05, 0xB4}, {0x01, 0x01, 0x04, 0x02},
                                       {0x01, 0x03, 0x03, 0x07, 0x02, 0x04, 0x02, 0x18},
                                       {0x08, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8, 0x00, 0x00},
-                                      {0x02, 0x03, 0x05, 0x01}, {0x00, 0x02, 0x04, 0x05}};
-      t.tcp_options = choices[rng() % 6];
+                                      {0x02, 0x03, 0x05, 0x01}, {0x00, 0x02, 0x04, 0x05},
+                                      {0x01, 0x02, 0x04, 0x05, 0xB4, 0x00, 0x00, 0x00},
+                                      {0x03, 0x03, 0x07, 0x02, 0x04, 0x05, 0xDC, 0x00},
+                                      {0x04, 0x02, 0x02, 0x04, 0x01, 0x02, 0x00, 0x00},
+                                      {0x01, 0x01, 0x01, 0x02}, {0x02, 0x05, 0x05, 0xB4, 0x00, 0x00, 0x00, 0x00},
+                                      {0x13, 0x30, 0x02, 0x04, 0x05, 0xB4, 0x00, 0x00},
+                                      {0x05, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8, 0x02, 0x04, 0x01, 0x02, 0x00, 0x00},
+                                      {0x01, 0x05, 0x02, 0x02, 0x04, 0x05, 0x78, 0x00}};
+      size_t choice = rng() % 15;
+      if (choice < 14) t.tcp_options = choices[choice];
+      else {
+        t.tcp_options.resize(4 * (1 + rng() % 10));
+        for (auto& v : t.tcp_options) v = uint8_t(rng() % 6 == 0 ? 2 : rng() % 5 == 0 ? 4 : rng());
+      }
     }
     if (rng() % 15 == 0) t.bad_checksum = true;
     if (rng() % 40 == 0) t.fragment = 0x2000;
@@ -822,7 +835,10 @@ static void random_mix(B& b, Results& r, const char* port, uint64_t seed, int co
   }
   b.run();
   char label[200];
-  snprintf(label, sizeof label, "%s: %d random frames against the classification tables", port, count);
+  size_t with_mss = 0;
+  for (const Segment& s : b.segments) with_mss += s.mss_valid;
+  snprintf(label, sizeof label, "%s: %d random frames against the classification tables (%zu forwarded, %zu summaries, "
+           "%zu with MSS)", port, count, b.forwarded.size(), b.segments.size(), with_mss);
   r.add(b.check(label));
   b.rx_probability = b.forward_probability = b.request_probability = b.segment_probability = 1.0;
 }
@@ -980,7 +996,7 @@ static void arbiter_cases(Results& r) {
   for (const auto& l : a.local_starts) {
     int ahead = 0;
     for (const auto& f : a.forward_starts)
-      if (f.taken > l.offered && f.taken < l.taken) ahead++;
+      if (f.taken >= l.offered && f.taken < l.taken) ahead++;
     worst = std::max(worst, ahead);
   }
   int forward_sent = 0, local_sent = 0;

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Plants bugs in copies of the datapath RTL and checks that the unit testbench catches each one.
+set -u
+out=$(realpath -m "${1:?usage: planted_bug.sh <build folder>}")
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+
+plant() {
+  local name=$1 file=$2 before=$3 after=$4
+  local copy=$out/$name
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  cp -r "$root/rtl/common" "$root/rtl/core" "$copy/rtl/"
+  if [ "$(grep -cF -- "$before" "$copy/rtl/$file")" != 1 ]; then
+    echo "planted bug $name: pattern not found once in $file"
+    return 1
+  fi
+  python3 - "$copy/rtl/$file" "$before" "$after" <<'PY'
+import sys
+path, before, after = sys.argv[1:4]
+text = open(path).read()
+open(path, "w").write(text.replace(before, after, 1))
+PY
+  if ! make -C "$here" build BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1; then
+    echo "planted bug $name: does not build (see $copy/build.log)"
+    return 1
+  fi
+  if "$copy/build/client/Vclient" > "$copy/test.log" 2>&1; then
+    echo "planted bug $name: not caught"
+    return 1
+  fi
+  echo "planted bug $name: caught, $(tail -1 "$copy/test.log")"
+  grep -m 2 -A1 '^FAIL' "$copy/test.log"
+}
+
+status=0
+# The acknowledgment is shifted the wrong way.
+plant rewrite-sign core/splice_rewrite.sv \
+  "field_subtract ? field_before - field_offset : field_before + field_offset" \
+  "field_subtract ? field_before - field_offset : field_before - field_offset" || status=1
+# The pseudo-header protocol is left out of the TCP checksum check.
+plant checksum-protocol core/port_parser.sv \
+  "checksum_sum <= 26'd6;" "checksum_sum <= 26'd0;" || status=1
+# A reopen is taken on the client close bit alone.
+plant reopen-close core/port_parser.sv \
+  "if (reopen_candidate && back_close == 2'b11) begin" \
+  "if (reopen_candidate && back_close[0]) begin" || status=1
+# The read pointer is wound back one word too far after an eof.
+plant rewind core/parser_egress.sv \
+  "read_pointer <= rewrite_address + 11'd1;" "read_pointer <= rewrite_address;" || status=1
+# Local frames wait behind nine forwarded frames.
+plant local-share core/egress_arbiter.sv \
+  "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1
+exit $status
