@@ -2,10 +2,10 @@
 //
 // Each requester owns a context that holds its one request. Contexts are admitted one at a time
 // through a bucket hazard check, then search the table: the first bucket's header, the entries of
-// its tag-matching ways, and the second bucket only where the specification allows, with the
-// stash probed on chip. Reads return in order and carry their continuation in a tag queue, so the
-// next read of a search leaves in the cycle its header arrives; writes go through a registered
-// slow issue stage, and inserts through a separate placement unit.
+// its tag-matching ways, and the second bucket the same way when the first did not hold the
+// tuple, with the stash probed on chip. Reads return in order and carry their continuation in a
+// tag queue, so the next read of a search leaves in the cycle its header arrives; writes go
+// through a registered slow issue stage, and inserts through a separate placement unit.
 module splice_lookup
   import synproxy_pkg::*;
 #(
@@ -92,18 +92,23 @@ module splice_lookup
     POST_INSERTED
   } post_kind_t;
 
-  typedef enum logic [3:0] {
-    CONTEXT_IDLE,
-    CONTEXT_NEW,
-    CONTEXT_CHECK,
-    CONTEXT_WAIT,
-    CONTEXT_SEARCH,
-    CONTEXT_STASH,
-    CONTEXT_UPGRADE,
-    CONTEXT_WRITE,
-    CONTEXT_INSERT,
-    CONTEXT_ANSWER
+  // One-hot, so a state test is one bit
+  typedef enum logic [9:0] {
+    CONTEXT_IDLE    = 10'b00_0000_0001,
+    CONTEXT_NEW     = 10'b00_0000_0010,
+    CONTEXT_CHECK   = 10'b00_0000_0100,
+    CONTEXT_WAIT    = 10'b00_0000_1000,
+    CONTEXT_SEARCH  = 10'b00_0001_0000,
+    CONTEXT_STASH   = 10'b00_0010_0000,
+    CONTEXT_UPGRADE = 10'b00_0100_0000,
+    CONTEXT_WRITE   = 10'b00_1000_0000,
+    CONTEXT_INSERT  = 10'b01_0000_0000,
+    CONTEXT_ANSWER  = 10'b10_0000_0000
   } context_state_t;
+
+  function automatic logic in_state(input context_state_t state, input context_state_t value);
+    return (state & value) != '0;
+  endfunction
 
   typedef enum logic [1:0] {
     DESCRIPTOR_READ_HEADER,
@@ -286,8 +291,8 @@ module splice_lookup
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      idle[k] = state[k] == CONTEXT_IDLE;
-      waiting[k] = state[k] == CONTEXT_NEW || state[k] == CONTEXT_WAIT;
+      idle[k] = in_state(state[k], CONTEXT_IDLE);
+      waiting[k] = in_state(state[k], CONTEXT_NEW) || in_state(state[k], CONTEXT_WAIT);
       is_writer_op[k] = context_op[k] != OP_LOOKUP;
       is_insert_op[k] = context_op[k] == OP_INSERT;
       is_update_op[k] = context_op[k] == OP_INSERT || context_op[k] == OP_DELETE;
@@ -346,23 +351,25 @@ module splice_lookup
   logic [CONTEXTS-1:0] a3_onehot;
   check_kind_t a3_kind;
   logic [CONTEXTS-1:0] a3_share;
-  logic [CONTEXTS-1:0] a3_older;
+  logic [CONTEXTS-1:0] a3_condition, a3_insert_conflict;
+  logic [CONTEXTS-1:0] contends, holds_against, blocked_by;
   logic a3_reserve_share;
   logic a3_stash;
+  logic [STASH_ENTRIES-1:0] a3_stash_match;
   logic a3_spec;
-  logic a3_writer, a3_insert, a3_update;
+  logic a3_insert, a3_update;
   bucket_t a3_first, a3_second;
   logic [TAG_W-1:0] a3_tag;
   logic [CONTEXT_W-1:0] a3_source;
   logic a3_blocked;
 
-  logic unit_reserve_request, reserve_checking;
+  logic unit_reserve_request, reserve_checking, reserve_granted_q;
   bucket_t unit_reserve_bucket;
   logic reserve_a_active, reserve_b_active;
   bucket_t reserve_a_bucket, reserve_b_bucket;
   logic token_negative;
   logic p2_load;
-  logic stash_query_match;
+  logic [STASH_ENTRIES-1:0] stash_query_match;
 
   logic [CONTEXTS-1:0] pick_new_request;
   logic [CONTEXTS:0] pick_other_request;
@@ -379,8 +386,8 @@ module splice_lookup
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      pick_new_request[k] = state[k] == CONTEXT_NEW;
-      pick_other_request[k] = state[k] == CONTEXT_WAIT || (state[k] == CONTEXT_UPGRADE && !checking[k]);
+      pick_new_request[k] = in_state(state[k], CONTEXT_NEW);
+      pick_other_request[k] = in_state(state[k], CONTEXT_WAIT) || (in_state(state[k], CONTEXT_UPGRADE) && !checking[k]);
     end
     pick_other_request[CONTEXTS] = unit_reserve_request && !reserve_checking;
   end
@@ -436,10 +443,10 @@ module splice_lookup
       pick_first |= pick_onehot[k] ? first_bucket[k] : '0;
       pick_second |= pick_onehot[k] ? second_bucket[k] : '0;
       pick_tag |= pick_onehot[k] ? context_tag[k] : '0;
-      pick_writer |= pick_onehot[k] && (is_writer_op[k] || state[k] == CONTEXT_UPGRADE);
+      pick_writer |= pick_onehot[k] && (is_writer_op[k] || in_state(state[k], CONTEXT_UPGRADE));
       pick_insert |= pick_onehot[k] && is_insert_op[k];
       pick_update |= pick_onehot[k] && is_update_op[k];
-      pick_upgrade |= pick_onehot[k] && state[k] == CONTEXT_UPGRADE;
+      pick_upgrade |= pick_onehot[k] && in_state(state[k], CONTEXT_UPGRADE);
       pick_source |= pick_onehot[k] ? CONTEXT_W'(k) : '0;
     end
   end
@@ -473,7 +480,7 @@ module splice_lookup
     end else begin
       a2_valid <= pick_any;
       if (pick_reserve) reserve_checking <= 1'b1;
-      else if (a3_valid && a3_kind == CHECK_RESERVE) reserve_checking <= 1'b0;
+      else if ((a3_valid && a3_kind == CHECK_RESERVE && a3_blocked) || reserve_granted_q) reserve_checking <= 1'b0;
     end
 
     a2_onehot <= pick_onehot;
@@ -500,13 +507,13 @@ module splice_lookup
     for (int j = 0; j < CONTEXTS; j++) begin
       a3_share[j] <= a2_first == first_bucket[j] || a2_first == second_bucket[j] ||
                      a2_second == first_bucket[j] || a2_second == second_bucket[j];
-      a3_older[j] <= |(older[j] & a2_onehot);
+      a3_condition[j] <= holds_against[j];
+      a3_insert_conflict[j] <= a2_kind == CHECK_ADMIT && a2_insert && is_insert_op[j] && contends[j];
     end
     a3_reserve_share <= (reserve_a_active && (a2_first == reserve_a_bucket || a2_second == reserve_a_bucket)) ||
                         (reserve_b_active && (a2_first == reserve_b_bucket || a2_second == reserve_b_bucket));
-    a3_stash <= stash_query_match;
+    a3_stash_match <= stash_query_match;
     a3_spec <= a2_spec;
-    a3_writer <= a2_writer;
     a3_insert <= a2_insert;
     a3_update <= a2_update;
     a3_first <= a2_first;
@@ -516,23 +523,30 @@ module splice_lookup
   end
 
   // A3: a writer excludes every holder of its buckets, and a request waits behind an older
-  // conflicting one. Only one insert runs at a time, and updates wait for the update cap.
-  logic [CONTEXTS-1:0] blocked_by;
+  // conflicting one. Only one insert runs at a time, and updates wait for the update cap. The
+  // conditions on each other context are taken in A2: between A2 and A3 a context can only
+  // release its buckets, so the decision errs on the side of waiting.
+  //
+  // No wait is circular. A request waits only here, before it holds anything, for admitted
+  // requests and older waiting ones, and arrival order has no cycle. An admitted request waits
+  // for nothing but the SRAM and the shared stages, except the one insert, whose reservations
+  // wait only for admitted requests, and those never wait. The assertions below also bound
+  // every request's time.
 
   always_comb begin
     for (int j = 0; j < CONTEXTS; j++) begin
-      unique case (a3_kind)
+      contends[j] = !a2_onehot[j] && (admitted[j] || (waiting[j] && (older[j] & a2_onehot) != '0));
+      unique case (a2_kind)
         CHECK_ADMIT:
-          blocked_by[j] = !a3_onehot[j] &&
-                          ((a3_share[j] && (a3_writer || (admitted[j] ? writer[j] : is_writer_op[j]))) ||
-                           (a3_insert && is_insert_op[j])) &&
-                          (admitted[j] || (waiting[j] && a3_older[j]));
+          holds_against[j] = contends[j] && (a2_writer || (admitted[j] ? writer[j] : is_writer_op[j]));
         CHECK_UPGRADE:
-          blocked_by[j] = !a3_onehot[j] && a3_share[j] && admitted[j];
+          holds_against[j] = !a2_onehot[j] && admitted[j];
         default:
-          blocked_by[j] = a3_share[j] && admitted[j];
+          holds_against[j] = admitted[j];
       endcase
     end
+    a3_stash = a3_stash_match != '0;
+    blocked_by = (a3_share & a3_condition) | a3_insert_conflict;
     a3_blocked = blocked_by != '0 ||
                  (a3_kind != CHECK_RESERVE && a3_reserve_share) ||
                  (a3_kind == CHECK_ADMIT && a3_update && token_negative);
@@ -542,20 +556,15 @@ module splice_lookup
   // Update cap: a token bucket in core cycles, charged for every access of an insert or delete
 
   logic signed [12:0] token_balance;
-  logic [1:0] token_charge_words, token_charge_q;
+  logic [1:0] token_charge_words;
 
   assign token_negative = token_balance[12];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      token_balance <= 13'(UPDATE_CAP);
-      token_charge_q <= '0;
-    end else begin
-      token_charge_q <= token_charge_words;
-      if (token_charge_q == 2'd2) token_balance <= token_balance - 13'sd35;
-      else if (token_charge_q == 2'd1) token_balance <= token_balance - 13'sd17;
-      else if (token_balance != 13'(UPDATE_CAP)) token_balance <= token_balance + 13'sd1;
-    end
+    if (reset) token_balance <= 13'(UPDATE_CAP);
+    else if (token_charge_words == 2'd2) token_balance <= token_balance - 13'sd35;
+    else if (token_charge_words == 2'd1) token_balance <= token_balance - 13'sd17;
+    else if (token_balance != 13'(UPDATE_CAP)) token_balance <= token_balance + 13'sd1;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -563,23 +572,36 @@ module splice_lookup
   // served in a cycle without a response
 
   logic head_refresh;
+  logic tag_pop;
   read_tag_t tag_head;
-  logic [CONTEXT_W-1:0] head_next_source;
-  logic [CONTEXT_W-1:0] key_select;
   logic [KEY_W+31:0] key_selected;
   logic stash_key_request, unit_key_request;
   logic key_grant_unit, key_grant_stash;
   logic [CONTEXT_W-1:0] insert_context, stash_context;
 
-  assign head_refresh = sram_response_valid || !(unit_key_request || stash_key_request);
-  assign key_grant_unit = !head_refresh && unit_key_request;
-  assign key_grant_stash = !head_refresh && !unit_key_request && stash_key_request;
-  assign key_select = head_refresh ? head_next_source : unit_key_request ? insert_context : stash_context;
+  // Port B's request and context are registered, so the select depends on the response strobe
+  // and registers only. A request is granted only while it is still raised.
+  logic port_b_pending, port_b_unit;
+
+  // The sources are kept one-hot in registers, so the select needs no decoder.
+  logic [CONTEXTS-1:0] port_b_onehot, head_source_onehot, behind_source_onehot, key_onehot;
+
+  always_ff @(posedge clk) begin
+    port_b_pending <= (unit_key_request || stash_key_request) && !reset && !sram_in_reset;
+    port_b_unit <= unit_key_request;
+    for (int k = 0; k < CONTEXTS; k++)
+      port_b_onehot[k] <= (unit_key_request ? insert_context : stash_context) == CONTEXT_W'(k);
+  end
+
+  assign head_refresh = sram_response_valid || !port_b_pending;
+  assign key_grant_unit = !head_refresh && port_b_unit && unit_key_request;
+  assign key_grant_stash = !head_refresh && !port_b_unit && stash_key_request;
+  assign key_onehot = !head_refresh ? port_b_onehot : tag_pop ? behind_source_onehot : head_source_onehot;
 
   always_comb begin
     key_selected = '0;
     for (int k = 0; k < CONTEXTS; k++)
-      key_selected |= key_select == CONTEXT_W'(k) ? context_entry[k] : '0;
+      key_selected |= key_onehot[k] ? context_entry[k] : '0;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -612,7 +634,7 @@ module splice_lookup
     stash_next = '0;
     stash_any_waiting = 1'b0;
     for (int k = CONTEXTS - 1; k >= 0; k--) begin
-      if (state[k] == CONTEXT_STASH) begin
+      if (in_state(state[k], CONTEXT_STASH)) begin
         stash_next = CONTEXT_W'(k);
         stash_any_waiting = 1'b1;
       end
@@ -699,9 +721,20 @@ module splice_lookup
   splice_status_t unit_result_status;
   logic [31:0] unit_done_offset, unit_result_offset;
 
-  assign insert_active = (admitted & is_insert_op) != '0;
+  always_ff @(posedge clk) begin
+    insert_active <= (admitted & is_insert_op) != '0;
+  end
   assign unit_claim = a3_valid && a3_kind == CHECK_ADMIT && !a3_blocked && a3_insert;
   assign reserve_granted = a3_valid && a3_kind == CHECK_RESERVE && !a3_blocked;
+
+  // The unit hears of its claim and of a granted reservation one cycle late, which keeps the
+  // admission decision off its wide registers. Its first header comes many cycles later.
+  logic unit_claim_q;
+
+  always_ff @(posedge clk) begin
+    unit_claim_q <= unit_claim && !reset && !sram_in_reset;
+    reserve_granted_q <= reserve_granted && !reset && !sram_in_reset;
+  end
 
   always_ff @(posedge clk) begin
     if (unit_claim) begin
@@ -725,14 +758,14 @@ module splice_lookup
     .BUCKET_BITS(BUCKET_BITS), .WORD_BITS(WORD_BITS), .ENTRY_WORDS(ENTRY_WORDS), .KEY_W(KEY_W)
   ) insert_unit (
     .clk, .reset, .flush(sram_in_reset),
-    .claim(unit_claim), .start(unit_start), .start_found(unit_start_found),
+    .claim(unit_claim_q), .start(unit_start), .start_found(unit_start_found),
     .start_second(unit_start_second), .start_way(unit_start_way),
     .first_bucket(insert_first), .second_bucket(insert_second), .tag(insert_tag),
     .header_valid(unit_header_valid), .header_second(unit_header_second), .header(unit_header),
     .key_request(unit_key_request), .key_grant(key_grant_unit), .key(key_selected[KEY_W+31:32]),
     .offset(key_selected[31:0]),
     .reserve_request(unit_reserve_request), .reserve_bucket(unit_reserve_bucket),
-    .reserve_granted(reserve_granted),
+    .reserve_granted(reserve_granted_q),
     .reserve_a_active(reserve_a_active), .reserve_a_bucket(reserve_a_bucket),
     .reserve_b_active(reserve_b_active), .reserve_b_bucket(reserve_b_bucket),
     .issue_valid(unit_issue_valid), .issue_write(unit_issue_write), .issue_pair(unit_issue_pair),
@@ -836,16 +869,37 @@ module splice_lookup
   // The grant is a register, chosen one cycle ahead among the requesters other than the one it
   // holds, and kept until S0 takes it.
   logic [CONTEXTS+1:0] slow_requests, slow_pointer, slow_masked, slow_candidates, slow_next;
+  maintain_state_t maintain_state;
 
   logic slow_grant_valid;
+  logic sweeping;
 
-  // A context's descriptor is gone once taken, so the context held is not a candidate for the
-  // next grant; the insert unit and maintenance request again at once.
-  assign slow_requests = {maintain_request_valid, unit_issue_valid && (!unit_issue_first || log_room), slow_request};
-  assign slow_candidates = slow_requests & ~{2'b00, slow_grant[CONTEXTS-1:0]};
+  // The requester just taken is not a candidate for the next grant, so its request has a cycle
+  // to move on; every request then stays until it is taken. Maintenance is the exception while
+  // it clears the table, where its request never changes.
+  assign sweeping = maintain_state == MAINTAIN_SWEEP;
+  // The insert unit's request is registered for the arbiter and dropped when it is taken; the
+  // unit holds a request until it is taken, so a grant made on the register is still good.
+  logic unit_request_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset) unit_request_q <= 1'b0;
+    else unit_request_q <= unit_issue_valid && (!unit_issue_first || log_room) && !unit_issue_taken;
+  end
+
+  // Maintenance likewise, except while it clears the table, where its request stays.
+  logic maintain_request_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset) maintain_request_q <= 1'b0;
+    else maintain_request_q <= maintain_request_valid && (!maintain_taken || sweeping);
+  end
+
+  assign slow_requests = {maintain_request_q, unit_request_q, slow_request};
+  assign slow_candidates = slow_requests & ~(slow_grant & {!sweeping, {(CONTEXTS + 1){1'b1}}});
   assign slow_masked = slow_candidates & slow_pointer;
   assign slow_next = slow_masked != '0 ? lowest_one_wide(slow_masked) : lowest_one_wide(slow_candidates);
-  assign slow_grant_valid = (slow_grant & slow_requests) != '0;
+  assign slow_grant_valid = slow_grant != '0;
   assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
 
   always_ff @(posedge clk) begin
@@ -1012,7 +1066,7 @@ module splice_lookup
   logic p1_pair;
   read_tag_t p1_tag;
   logic push_read, push_q;
-  read_tag_t push_tag, push_tag_q;
+  read_tag_t push_tag_q;
   logic [71:0] encoded_word0, encoded_word1;
   sram_request_t slow_request_word;
   read_tag_t spec_read_tag;
@@ -1032,6 +1086,7 @@ module splice_lookup
   assign spec_read_tag = '{source: spec_source, entry: 1'b0, second: 1'b0, update: spec_update, plain: spec_plain,
                            bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
 
+  // A read carries no data, so the data bits load only from the slow stage.
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       out_valid <= 1'b0;
@@ -1040,41 +1095,52 @@ module splice_lookup
     end else if (sram_request_ready) begin
       out_valid <= 1'b0;
     end
-    if (p1_load) out_request <= '{write: 1'b0, pair: p1_pair, address: p1_address, data: '0};
-    else if (p3_load || p2_load) out_request <= slow_request_word;
+    if (p1_load) begin
+      out_request.write <= 1'b0;
+      out_request.pair <= p1_pair;
+      out_request.address <= p1_address;
+    end else if (p3_load || p2_load) begin
+      out_request.write <= slow_request_word.write;
+      out_request.pair <= slow_request_word.pair;
+      out_request.address <= slow_request_word.address;
+    end
+    if (p3_load || p2_load) out_request.data <= slow_request_word.data;
   end
 
-  // Reads enter the tag queue one cycle after they are loaded, and updates are charged then.
-  logic [1:0] p1_charge, slow_charge;
+  // Reads enter the tag queue one cycle after they are loaded, and updates are charged then. The
+  // choice between the fast and the slow source is made after the register.
+  logic [1:0] p1_charge, slow_charge, p1_charge_q, slow_charge_q;
+  logic push_fast_q, loaded_q;
+  read_tag_t p1_tag_q, slow_tag_q;
 
   assign p1_charge = !p1_tag.update ? 2'd0 : p1_pair ? 2'd2 : 2'd1;
   assign slow_charge = i1_valid ? (!i1_update ? 2'd0 : i1_pair ? 2'd2 : 2'd1) : {1'b0, spec_update};
-
-  always_comb begin
-    push_read = p1_load || (p3_load && !i1_write) || p2_load;
-    push_tag = p1_load ? p1_tag : i1_valid ? i1_tag : spec_read_tag;
-    token_charge_words = !(p1_load || p3_load || p2_load) ? 2'd0 : p1_load ? p1_charge : slow_charge;
-  end
+  assign push_read = p1_load || (p3_load && !i1_write) || p2_load;
 
   always_ff @(posedge clk) begin
     push_q <= push_read && !reset && !sram_in_reset;
-    push_tag_q <= push_tag;
+    loaded_q <= (p1_load || p3_load || p2_load) && !reset && !sram_in_reset;
+    push_fast_q <= p1_load;
+    p1_tag_q <= p1_tag;
+    slow_tag_q <= i1_valid ? i1_tag : spec_read_tag;
+    p1_charge_q <= p1_charge;
+    slow_charge_q <= slow_charge;
   end
+
+  assign push_tag_q = push_fast_q ? p1_tag_q : slow_tag_q;
+  assign token_charge_words = !loaded_q ? 2'd0 : push_fast_q ? p1_charge_q : slow_charge_q;
 
   // Tag queue. The head and the source of the entry behind it are registers read from the queue
   // every cycle, so the tuple of the next head is fetched through one multiplexer. A response comes at least a dozen cycles after its read was queued,
   // long after both registers and the tuple have settled.
   read_tag_t tag_memory [2 ** TAG_DEPTH_LOG2];
   logic [CONTEXT_W-1:0] source_memory [2 ** TAG_DEPTH_LOG2];   // sources again, for the entry behind the head
-  logic [CONTEXT_W-1:0] behind_source;
   logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer, tag_next_read, tag_next_behind;
-  logic tag_pop;
   logic [KEY_W-1:0] head_key;
 
   assign tag_pop = sram_response_valid && !sram_in_reset;
   assign tag_next_read = tag_read_pointer + TAG_DEPTH_LOG2'(tag_pop);
   assign tag_next_behind = tag_next_read + 1'b1;
-  assign head_next_source = tag_pop ? behind_source : tag_head.source;
 
   always_ff @(posedge clk) begin
     if (push_q) begin
@@ -1102,7 +1168,10 @@ module splice_lookup
       reads_in_flight <= reads_in_flight + 6'(push_q) - 6'(tag_pop);
     end
     tag_head <= tag_memory[tag_next_read];
-    behind_source <= source_memory[tag_next_behind];
+    for (int k = 0; k < CONTEXTS; k++) begin
+      head_source_onehot[k] <= tag_memory[tag_next_read].source == CONTEXT_W'(k);
+      behind_source_onehot[k] <= source_memory[tag_next_behind] == CONTEXT_W'(k);
+    end
     if (head_refresh) head_key <= key_selected[KEY_W+31:32];
   end
 
@@ -1126,13 +1195,27 @@ module splice_lookup
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
       head_onehot[k] = tag_head.source == CONTEXT_W'(k);
-      searching[k] = state[k] == CONTEXT_SEARCH;
+      searching[k] = in_state(state[k], CONTEXT_SEARCH);
     end
   end
 
-  assign response_context = tag_head.source < CONTEXT_W'(CONTEXTS);
-  assign response_drop = (drop & head_onehot) != '0;
-  assign response_live = tag_pop && !response_drop && (searching & head_onehot) != '0;
+  // Whether the head's response is dropped, and whether its context is searching, are registered
+  // for the head of the next cycle. Both settle within a few cycles of the read, and a response
+  // comes a dozen or more cycles later. A pop clears the drop of its own context.
+  logic head_drop, head_searching, head_context;
+  logic [CONTEXTS-1:0] next_head_onehot;
+
+  assign next_head_onehot = tag_pop ? behind_source_onehot : head_source_onehot;
+
+  always_ff @(posedge clk) begin
+    head_drop <= (drop & next_head_onehot & ~(tag_pop ? head_source_onehot : '0)) != '0;
+    head_searching <= (searching & next_head_onehot) != '0;
+    head_context <= next_head_onehot != '0;
+  end
+
+  assign response_context = head_context;
+  assign response_drop = head_drop;
+  assign response_live = tag_pop && !head_drop && head_searching;
   assign response_header = header_copy_a[tag_head.source];
 
   secded_72_64 #(.REGISTERED(1'b1)) code0 (
@@ -1152,27 +1235,43 @@ module splice_lookup
                               tag_head.way, sram_response.data[63:0], sram_response.data[135:72], head_key,
                               response_header);
 
+  // Fast-path decisions, written apart from the general search step to keep them shallow
+  logic [WAYS-1:0] head_match;
+  logic head_any_match, entry_equal;
+  logic [3:0] entry_field;   // age and close bits of the way read
+  bucket_t head_alternate;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++)
+      head_match[w] = sram_response.data[12 * w + 11] && sram_response.data[12 * w + 4 +: TAG_W] == tag_head.tag;
+  end
+
+  assign head_any_match = head_match != '0;
+  assign entry_equal = KEY_W'({sram_response.data[63:0], sram_response.data[135:104]}) == head_key;
+  assign entry_field = field_of(response_header, tag_head.way)[3:0];
+  assign head_alternate = alternate(tag_head.bucket, tag_head.tag);
+
   // The next read leaves from a header before its check bits are known; it is dropped when they
   // were not clean.
   assign p1_possible = tag_pop && !tag_head.entry && response_context;
-  assign p1_want = response_live && !tag_head.entry &&
-                   (result_now.kind == RESULT_NEXT_HEADER || result_now.kind == RESULT_NEXT_ENTRY);
-  assign p1_address = result_now.kind == RESULT_NEXT_HEADER ? header_address(alternate(tag_head.bucket, tag_head.tag))
-                                                            : entry_address(tag_head.bucket, result_now.way);
-  assign p1_pair = result_now.kind == RESULT_NEXT_ENTRY;
-  assign p1_tag = '{source: tag_head.source, entry: result_now.kind == RESULT_NEXT_ENTRY,
-                    second: result_now.second, update: tag_head.update, plain: tag_head.plain,
-                    bucket: result_now.kind == RESULT_NEXT_HEADER ? alternate(tag_head.bucket, tag_head.tag)
-                                                                  : tag_head.bucket,
-                    tag: tag_head.tag, mask: result_now.mask, way: result_now.way};
+  assign p1_want = response_live && !tag_head.entry && (head_any_match || !tag_head.second);
+  assign p1_address = head_any_match ? entry_address(tag_head.bucket, lowest_way(head_match))
+                                     : header_address(head_alternate);
+  assign p1_pair = head_any_match;
+  assign p1_tag = '{source: tag_head.source, entry: head_any_match, second: head_any_match ? tag_head.second : 1'b1,
+                    update: tag_head.update, plain: tag_head.plain,
+                    bucket: head_any_match ? tag_head.bucket : head_alternate, tag: tag_head.tag,
+                    mask: head_match & ~lowest_bit(head_match), way: lowest_way(head_match)};
 
-  // A plain lookup that ends without a write is answered here.
+  // A plain lookup that ends without a write is answered here: a hit whose age is clear, or a
+  // miss after the second bucket.
   assign fast_answer = response_live && response_clean && tag_head.plain &&
-                       (result_now.kind == RESULT_NOT_FOUND ||
-                        (result_now.kind == RESULT_FOUND && result_now.field[3:2] == 2'b00));
+                       (tag_head.entry ? (entry_equal ? entry_field[3:2] == 2'b00
+                                                      : tag_head.mask == '0 && tag_head.second)
+                                       : !head_any_match && tag_head.second);
   assign fast_answer_onehot = fast_answer ? head_onehot : '0;
-  assign fast_response = result_now.kind == RESULT_FOUND ?
-                         '{status: STATUS_HIT, offset: result_now.offset, close: result_now.field[1:0]} :
+  assign fast_response = tag_head.entry && entry_equal ?
+                         '{status: STATUS_HIT, offset: sram_response.data[103:72], close: entry_field[1:0]} :
                          '{status: STATUS_MISS, offset: 32'd0, close: 2'b00};
 
   // R1: correction, registered into R2
@@ -1239,32 +1338,96 @@ module splice_lookup
   assign unit_response_valid = r2_unit;
   assign unit_response_data = {r2_word1, r2_word0};
   assign unit_response_uncorrectable = r2_uncorrectable;
-  assign unit_header_valid = r2_context && !r2_tag.entry && insert_active && r2_tag.source == insert_context;
-  assign unit_header_second = r2_tag.second;
-  assign unit_header = r2_word0;
+  // Headers of the insert's search, one cycle behind R2; the insert unit starts two cycles later.
+  always_ff @(posedge clk) begin
+    unit_header_valid <= r2_context && !r2_tag.entry && insert_active && r2_tag.source == insert_context;
+    unit_header_second <= r2_tag.second;
+    unit_header <= r2_word0;
+  end
 
-  // R3: results that the fast path did not finish, with the operation of their context
-  logic r3_post;
+  // R3: results that the fast path did not finish, with the operation of their context. A
+  // response that was not clean is searched again on its corrected words, over two stages.
+  logic r3_post, r3_clean, r3_uncorrectable;
   logic [CONTEXTS-1:0] r3_onehot;
   logic [CONTEXT_W-1:0] r3_index;
-  result_t r3_result;
+  /* verilator lint_off UNUSEDSIGNAL */
+  read_tag_t r3_tag;  // the bucket is no longer needed after the fast path
+  /* verilator lint_on UNUSEDSIGNAL */
+  result_t r3_result_clean;
   splice_op_t r3_op;
   logic r3_from_server;
+  logic [WAYS-1:0] r3_match;
+  logic r3_equal;
+  logic [63:0] r3_header;
+  logic [31:0] r3_offset;
 
   always_ff @(posedge clk) begin
     r3_post <= r2_post_wanted && !sram_in_reset;
+    r3_clean <= r2_clean;
+    r3_uncorrectable <= r2_uncorrectable;
     r3_index <= r2_tag.source;
     for (int k = 0; k < CONTEXTS; k++) r3_onehot[k] <= r2_tag.source == CONTEXT_W'(k);
+    r3_tag <= r2_tag;
+    r3_result_clean <= r2_result_clean;
     r3_op <= context_op[r2_tag.source];
     r3_from_server <= from_server[r2_tag.source];
-    if (r2_uncorrectable) begin
-      r3_result <= '0;
-      r3_result.kind <= RESULT_ERROR;
-    end else if (r2_clean) begin
-      r3_result <= r2_result_clean;
+    for (int w = 0; w < WAYS; w++)
+      r3_match[w] <= r2_word0[12 * w + 11] && r2_word0[12 * w + 4 +: TAG_W] == r2_tag.tag;
+    r3_equal <= KEY_W'({r2_word0, r2_word1[63:32]}) == r2_key;
+    r3_header <= r2_header;
+    r3_offset <= r2_word1[31:0];
+  end
+
+  // R4
+  logic r4_post;
+  logic [CONTEXTS-1:0] r4_onehot;
+  logic [CONTEXT_W-1:0] r4_index;
+  result_t r4_result, r3_decided;
+  splice_op_t r4_op;
+  logic r4_from_server;
+
+  always_comb begin
+    r3_decided = '0;
+    r3_decided.second = r3_tag.second;
+    r3_decided.way = r3_tag.way;
+    r3_decided.field = field_of(r3_header, r3_tag.way);
+    r3_decided.offset = r3_offset;
+    if (!r3_tag.entry) begin
+      if (r3_match != '0) begin
+        r3_decided.kind = RESULT_NEXT_ENTRY;
+        r3_decided.way = lowest_way(r3_match);
+        r3_decided.mask = r3_match & ~lowest_bit(r3_match);
+      end else if (!r3_tag.second) begin
+        r3_decided.kind = RESULT_NEXT_HEADER;
+        r3_decided.second = 1'b1;
+      end else begin
+        r3_decided.kind = RESULT_NOT_FOUND;
+      end
+    end else if (r3_equal) begin
+      r3_decided.kind = RESULT_FOUND;
+    end else if (r3_tag.mask != '0) begin
+      r3_decided.kind = RESULT_NEXT_ENTRY;
+      r3_decided.way = lowest_way(r3_tag.mask);
+      r3_decided.mask = r3_tag.mask & ~lowest_bit(r3_tag.mask);
+    end else if (!r3_tag.second) begin
+      r3_decided.kind = RESULT_NEXT_HEADER;
+      r3_decided.second = 1'b1;
     end else begin
-      r3_result <= analyse(r2_tag.entry, r2_tag.second, r2_tag.tag, r2_tag.mask, r2_tag.way,
-                           r2_word0, r2_word1, r2_key, r2_header);
+      r3_decided.kind = RESULT_NOT_FOUND;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r4_post <= r3_post && !sram_in_reset;
+    r4_onehot <= r3_onehot;
+    r4_index <= r3_index;
+    r4_op <= r3_op;
+    r4_from_server <= r3_from_server;
+    if (r3_uncorrectable) begin
+      r4_result <= '0;
+      r4_result.kind <= RESULT_ERROR;
+    end else begin
+      r4_result <= r3_clean ? r3_result_clean : r3_decided;
     end
   end
 
@@ -1292,64 +1455,64 @@ module splice_lookup
   logic [1:0] found_close;
   logic [11:0] found_field;
 
-  assign found_close = r3_result.field[1:0] | close_bits(r3_op, r3_from_server);
-  assign found_field = {r3_result.field[11:4], 2'b00, found_close};
+  assign found_close = r4_result.field[1:0] | close_bits(r4_op, r4_from_server);
+  assign found_field = {r4_result.field[11:4], 2'b00, found_close};
 
   always_comb begin
     post_valid = 1'b0;
-    post_index = r3_index;
-    post_offset = r3_result.offset;
+    post_index = r4_index;
+    post_offset = r4_result.offset;
     unit_result_taken = 1'b0;
     stash_result_taken = 1'b0;
     unit_start = 1'b0;
-    unit_start_found = r3_result.kind == RESULT_FOUND;
-    unit_start_second = r3_result.second;
-    unit_start_way = r3_result.way;
+    unit_start_found = r4_result.kind == RESULT_FOUND;
+    unit_start_second = r4_result.second;
+    unit_start_way = r4_result.way;
     post_action = '0;
     post_action.state = CONTEXT_SEARCH;
-    if (r3_post) begin
+    if (r4_post) begin
       post_valid = 1'b1;
-      post_action.onehot = r3_onehot;
-      unique case (r3_result.kind)
+      post_action.onehot = r4_onehot;
+      unique case (r4_result.kind)
         RESULT_NEXT_HEADER: begin
           post_action.set_descriptor = 1'b1;
           post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, second: 1'b1, default: '0};
         end
         RESULT_NEXT_ENTRY: begin
           post_action.set_descriptor = 1'b1;
-          post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_READ_ENTRY, second: r3_result.second,
-                                     way: r3_result.way, mask: r3_result.mask, field: '0};
+          post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_READ_ENTRY, second: r4_result.second,
+                                     way: r4_result.way, mask: r4_result.mask, field: '0};
         end
         RESULT_FOUND, RESULT_NOT_FOUND: begin
           post_action.set_answer = 1'b1;
-          post_action.status = r3_result.kind == RESULT_FOUND ? STATUS_HIT : STATUS_MISS;
+          post_action.status = r4_result.kind == RESULT_FOUND ? STATUS_HIT : STATUS_MISS;
           post_action.zero = 1'b1;
-          if (r3_op == OP_INSERT) begin
+          if (r4_op == OP_INSERT) begin
             post_action.state = CONTEXT_INSERT;
             post_action.set_answer = 1'b0;
             unit_start = 1'b1;
-          end else if (r3_result.kind == RESULT_NOT_FOUND) begin
+          end else if (r4_result.kind == RESULT_NOT_FOUND) begin
             post_action.state = CONTEXT_ANSWER;
             post_action.release_buckets = 1'b1;
-          end else if (r3_op == OP_DELETE) begin
+          end else if (r4_op == OP_DELETE) begin
             post_action.state = CONTEXT_WRITE;
             post_action.set_descriptor = 1'b1;
-            post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_WRITE_HEADER, second: r3_result.second,
-                                       way: r3_result.way, mask: '0, field: '0};
+            post_action.descriptor = '{valid: 1'b1, kind: DESCRIPTOR_WRITE_HEADER, second: r4_result.second,
+                                       way: r4_result.way, mask: '0, field: '0};
           end else begin
             post_action.zero = 1'b0;
             post_action.close = found_close;
             post_action.set_descriptor = 1'b1;
-            post_action.descriptor = '{valid: r3_op != OP_LOOKUP && found_field != r3_result.field,
+            post_action.descriptor = '{valid: r4_op != OP_LOOKUP && found_field != r4_result.field,
                                        kind: DESCRIPTOR_WRITE_HEADER,
-                                       second: r3_result.second, way: r3_result.way, mask: '0,
+                                       second: r4_result.second, way: r4_result.way, mask: '0,
                                        field: found_field};
-            if (found_field == r3_result.field) begin
+            if (found_field == r4_result.field) begin
               post_action.state = CONTEXT_ANSWER;
               post_action.release_buckets = 1'b1;
             end else begin
               // Age bits of a plain lookup are cleared only if it can take the bucket alone.
-              post_action.state = r3_op == OP_LOOKUP ? CONTEXT_UPGRADE : CONTEXT_WRITE;
+              post_action.state = r4_op == OP_LOOKUP ? CONTEXT_UPGRADE : CONTEXT_WRITE;
             end
           end
         end
@@ -1409,12 +1572,17 @@ module splice_lookup
 
   logic [CONTEXTS-1:0] written_context;
 
-  always_comb begin
-    written_context = '0;
-    if (p3_load && i1_write && i1_last && i1_source < CONTEXT_W'(CONTEXTS)) written_context[i1_source] = 1'b1;
+  // A writer releases its buckets in the cycle after its last write was loaded into the output
+  // register, which only holds them a cycle longer.
+  always_ff @(posedge clk) begin
+    written_context <= '0;
+    if (p3_load && i1_write && i1_last && i1_source < CONTEXT_W'(CONTEXTS)) written_context[i1_source] <= 1'b1;
+    unit_written <= p3_load && i1_write && i1_last && i1_source == SOURCE_INSERT;
+    if (reset || sram_in_reset) begin
+      written_context <= '0;
+      unit_written <= 1'b0;
+    end
   end
-
-  assign unit_written = p3_load && i1_write && i1_last && i1_source == SOURCE_INSERT;
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     context_state_t state_q;
@@ -1450,7 +1618,7 @@ module splice_lookup
         answer_zero_q <= 1'b1;
       end else if (sram_in_reset) begin
         // Every request not yet answered is retired as an error.
-        if (state_q != CONTEXT_IDLE && !answer_emit[k] && !fast_answered[k]) begin
+        if (!in_state(state_q, CONTEXT_IDLE) && !answer_emit[k] && !fast_answered[k]) begin
           state_q <= CONTEXT_ANSWER;
           answer_status_q <= STATUS_ERROR;
           answer_close_q <= 2'b00;
@@ -1478,16 +1646,16 @@ module splice_lookup
             answer_zero_q <= action.zero;
           end
         end else begin
-          unique case (state_q)
-            CONTEXT_IDLE: begin
+          unique case (1'b1)
+            in_state(state_q, CONTEXT_IDLE): begin
               if (accept[k]) state_q <= CONTEXT_NEW;
             end
 
-            CONTEXT_NEW, CONTEXT_WAIT: begin
+            in_state(state_q, CONTEXT_NEW), in_state(state_q, CONTEXT_WAIT): begin
               if (pick_onehot[k]) state_q <= CONTEXT_CHECK;
             end
 
-            CONTEXT_CHECK: begin
+            in_state(state_q, CONTEXT_CHECK): begin
               if (a3_here) begin
                 if (a3_blocked) begin
                   state_q <= CONTEXT_WAIT;
@@ -1504,14 +1672,14 @@ module splice_lookup
               end
             end
 
-            CONTEXT_SEARCH: begin
+            in_state(state_q, CONTEXT_SEARCH): begin
               if (fast_answered[k]) begin
                 state_q <= accept[k] ? CONTEXT_NEW : CONTEXT_IDLE;
                 admitted_q <= 1'b0;
               end
             end
 
-            CONTEXT_UPGRADE: begin
+            in_state(state_q, CONTEXT_UPGRADE): begin
               if (pick_onehot[k]) checking_q <= 1'b1;
               if (a3_here) begin
                 checking_q <= 1'b0;
@@ -1526,7 +1694,7 @@ module splice_lookup
               end
             end
 
-            CONTEXT_WRITE: begin
+            in_state(state_q, CONTEXT_WRITE): begin
               if (written_context[k]) begin
                 state_q <= CONTEXT_ANSWER;
                 admitted_q <= 1'b0;
@@ -1534,7 +1702,7 @@ module splice_lookup
               end
             end
 
-            CONTEXT_ANSWER: begin
+            in_state(state_q, CONTEXT_ANSWER): begin
               if (answer_emit[k]) state_q <= CONTEXT_IDLE;
             end
 
@@ -1568,7 +1736,7 @@ module splice_lookup
   logic answer_load;
 
   always_comb begin
-    for (int k = 0; k < CONTEXTS; k++) answer_request[k] = state[k] == CONTEXT_ANSWER && !answer_selected[k];
+    for (int k = 0; k < CONTEXTS; k++) answer_request[k] = in_state(state[k], CONTEXT_ANSWER) && !answer_selected[k];
   end
 
   assign answer_emit = sram_response_valid ? '0 : answer_selected;
@@ -1609,7 +1777,7 @@ module splice_lookup
     end else begin
       response_valid <= fast_answer_onehot | answer_emit;
       event_lookup <= fast_answer || (answer_emit != '0 && slow_lookup_op);
-      event_hit <= (fast_answer && result_now.kind == RESULT_FOUND) ||
+      event_hit <= (fast_answer && tag_head.entry && entry_equal) ||
                    (answer_emit != '0 && slow_lookup_op && slow_status == STATUS_HIT);
       event_insert <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_HIT;
       event_refused <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_REFUSED;
@@ -1627,7 +1795,6 @@ module splice_lookup
   // Maintenance: clear the table after a core reset, invalidate the logged buckets after an sram
   // reset, and fence reads that prove earlier writes done.
 
-  maintain_state_t maintain_state;
   bucket_t sweep_bucket;
   logic sweep_done;
   logic [2:0] clean_index;

@@ -18,7 +18,7 @@ module splice_stash
   // Signature query
   input  logic [BUCKET_BITS-1:0]  query_bucket,
   input  logic [TAG_W-1:0]        query_tag,
-  output logic                    query_match,
+  output logic [STASH_ENTRIES-1:0] query_match,
 
   // Probe of one request
   input  logic                    probe_start,
@@ -59,7 +59,7 @@ module splice_stash
       signature_match[e] = valid[e] && signature_bucket[e] == query_bucket && signature_tag[e] == query_tag;
   end
 
-  assign query_match = signature_match != '0;
+  assign query_match = signature_match;
 
   // Probe walk: compare one entry a cycle, and act on a registered match in the next cycle
   logic probing;
@@ -88,13 +88,14 @@ module splice_stash
   logic [3:0] free_index;
   logic free_found;
 
-  always_comb begin
-    free_index = '0;
-    free_found = 1'b0;
+  // The lowest free entry, one cycle late: stash inserts come many cycles apart.
+  always_ff @(posedge clk) begin
+    free_index <= '0;
+    free_found <= 1'b0;
     for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
       if (!valid[e]) begin
-        free_index = 4'(e);
-        free_found = 1'b1;
+        free_index <= 4'(e);
+        free_found <= 1'b1;
       end
     end
   end

@@ -166,10 +166,11 @@ struct Traffic {
   int present_lookup = 50, present_fin = 8, present_rst = 4, present_insert = 8, present_delete = 30;
   int absent_insert = 70, absent_lookup = 20, absent_delete = 10;
   uint16_t mask = 0xFFF;
+  size_t first_flow = 0;   // flows drawn from [first_flow, set size)
 };
 
 void issue_random(Bench& bench, FlowSet& set, const Traffic& traffic, int requester) {
-  std::uniform_int_distribution<size_t> pick(0, set.flows.size() - 1);
+  std::uniform_int_distribution<size_t> pick(traffic.first_flow, set.flows.size() - 1);
   for (int attempt = 0; attempt < 8; ++attempt) {
     const int index = int(pick(bench.rng));
     Flow& flow = set.flows[index];
@@ -448,6 +449,7 @@ void phase_concurrent(Bench& bench, FlowSet& set) {
   // and tags match falsely
   for (int i = 0; i < 20000; ++i) set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
   const uint32_t base = uint32_t(bench.rng()) & (kBuckets - 1);
+  const size_t crowd = set.flows.size();
   for (int i = 0; i < 400; ++i)
     set.add(bench.rng, (base + uint32_t(bench.rng() % 64)) & (kBuckets - 1), uint8_t(bench.rng() % 8), true);
 
@@ -458,7 +460,11 @@ void phase_concurrent(Bench& bench, FlowSet& set) {
   bench.on_answer = [&](int r, const Slot& slot, const Answer& answer) { board.answer(r, slot, answer); };
   Traffic traffic;
   traffic.rate = 0.3;
-  run_traffic(bench, set, traffic, 400000);
+  run_traffic(bench, set, traffic, 300000);
+  // Then every request on the crowd, so writers and lookups meet on one bucket all the time
+  traffic.first_flow = crowd;
+  traffic.rate = 0.5;
+  run_traffic(bench, set, traffic, 200000);
   bench.check(bench.drain(100000), "concurrent phase did not drain");
   check_events(bench, board, before, "concurrent phase");
   bench.check(board.misses_present == 0, "%llu lookups missed a present flow", (unsigned long long)board.misses_present);
@@ -713,6 +719,101 @@ void phase_race(Bench& bench, bool from_second) {
   std::printf("  241 timings, %d with the lookup and the insert in flight together\n", overlapped);
 }
 
+
+// A FIN of a flow in the bucket that a relocation moves a resident into. The relocation reserves
+// that bucket before reading its header, so the FIN's close bit and the moved resident both end
+// up in the header whatever the timing.
+void phase_race_target(Bench& bench) {
+  std::printf("FIN racing a relocation into its flow's bucket\n");
+  FlowSet set;
+  uint32_t first, second, target;
+  uint8_t resident_tag, insert_tag;
+  for (;;) {
+    first = uint32_t(bench.rng()) & (kBuckets - 1);
+    resident_tag = uint8_t(bench.rng() & 0x7F);
+    insert_tag = other_tag(bench, {resident_tag});
+    second = alternate(first, insert_tag);
+    target = alternate(first, resident_tag);
+    if (bucket_empty(bench, first) && bucket_empty(bench, second) && bucket_empty(bench, target) &&
+        target != second)
+      break;
+  }
+  auto request = [&](int op, int index, bool from_server = false) {
+    const Answer answer = request_now(bench, 9, op, set, index, set.flows[index].offset, from_server);
+    bench.check(answer.status == kHit, "target race setup: %s answered %d", op_name(op), answer.status);
+    if (op == kInsert) set.flows[index].present = true;
+  };
+  // The first bucket holds the resident that moves in way 0, then four more; the second is full.
+  const int resident = set.add(bench.rng, first, resident_tag);
+  request(kInsert, resident);
+  auto filler = [&](uint32_t bucket) {
+    int index = -1;
+    while (index < 0) index = set.add(bench.rng, bucket, other_tag(bench, {resident_tag, insert_tag}));
+    set.flows[index].offset = uint32_t(bench.rng());
+    request(kInsert, index);
+  };
+  for (int i = 0; i < 4; ++i) filler(first);
+  for (int i = 0; i < 5; ++i) filler(second);
+  int held = -1;
+  while (held < 0) held = set.add(bench.rng, target, other_tag(bench, {resident_tag, insert_tag}));
+  set.flows[held].offset = 0x5EED0000u;
+  request(kInsert, held);
+  const int mover = set.add(bench.rng, first, insert_tag);
+  set.flows[mover].offset = 0xABCD0000u;
+
+  std::vector<std::pair<uint32_t, uint64_t>> snapshot;
+  for (uint32_t bucket : {first, second, target})
+    for (uint32_t word = 0; word < kWordsPerBucket; ++word)
+      snapshot.push_back({bucket * kWordsPerBucket + word, bench.load(bucket * kWordsPerBucket + word)});
+
+  int overlapped = 0;
+  for (int delay = -40; delay <= 200; ++delay) {
+    for (const auto& [address, data] : snapshot) bench.store(address, data);
+    Answer fin_answer, insert_answer;
+    int answered = 0;
+    uint64_t insert_done = 0, fin_done = 0, fin_start = 0, insert_start = 0;
+    bench.on_answer = [&](int r, const Slot&, const Answer& answer) {
+      ++answered;
+      if (r == 0) {
+        fin_answer = answer;
+        fin_done = bench.cycle;
+      } else {
+        insert_answer = answer;
+        insert_done = bench.cycle;
+      }
+    };
+    const uint64_t origin = bench.cycle + 50;
+    while (answered < 2 && bench.cycle < origin + 3000) {
+      if (bench.cycle == origin) {
+        bench.issue(8, kInsert, set.flows[mover], mover, set.flows[mover].offset, false);
+        insert_start = bench.cycle;
+      }
+      if (bench.cycle == uint64_t(int64_t(origin) + delay)) {
+        bench.issue(0, kLookupFin, set.flows[held], held, 0, false);
+        fin_start = bench.cycle;
+      }
+      bench.tick();
+    }
+    bench.on_answer = nullptr;
+    bench.check(answered == 2, "target race delay %d: %d answers", delay, answered);
+    bench.check(fin_answer.status == kHit && fin_answer.close == 1, "target race delay %d: FIN answered %d %d",
+                delay, fin_answer.status, fin_answer.close);
+    bench.check(insert_answer.status == kHit, "target race delay %d: insert answered %d", delay,
+                insert_answer.status);
+    const Location moved = locate(bench, set.flows[resident]);
+    const Location kept = locate(bench, set.flows[held]);
+    const uint64_t header = bench.load(bench.header_address(target));
+    bench.check(moved.found && moved.bucket == target, "target race delay %d: resident not moved", delay);
+    bench.check(kept.found && ((header >> (12 * kept.way)) & 3) == 1,
+                "target race delay %d: the FIN's close bit is lost from header %016llx", delay,
+                (unsigned long long)header);
+    if (fin_start < insert_done && insert_start < fin_done) ++overlapped;
+  }
+  for (const auto& [address, data] : snapshot) bench.store(address, data);
+  for (uint32_t bucket : {first, second, target}) bench.store(bench.header_address(bucket), 0);
+  std::printf("  241 timings, %d with the FIN and the insert in flight together\n", overlapped);
+}
+
 // ------------------------------------------------------------------------------------------------
 // Near-full table: churn with relocations and the stash, then the lookup rate
 
@@ -745,7 +846,7 @@ void phase_near_full(Bench& bench) {
   bench.check(bench.wait_ready(400000), "engine not ready after reset");
   FlowSet set;
   SpliceTable model(false);
-  preload(bench, set, 0.92, model);
+  preload(bench, set, 0.96, model);
   for (int i = 0; i < 60000; ++i) set.add(bench.rng, uint32_t(bench.rng()) & (kBuckets - 1), uint8_t(bench.rng() & 0x7F));
   Scoreboard board(bench, set);
   settle(bench);
@@ -850,6 +951,7 @@ int main(int argc, char** argv) {
   if (want("race")) {
     phase_race(bench, true);
     phase_race(bench, false);
+    phase_race_target(bench);
   }
   if (want("reset")) phase_sram_reset(bench, set);
   if (want("nearfull")) phase_near_full(bench);
