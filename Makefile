@@ -56,7 +56,7 @@ synth: $(NETLIST)
 $(NETLIST): $(RTL)
 	mkdir -p $(SYNTH_DIR)
 	flow/stage.py synth-$(VARIANT) --inputs $(RTL) flow/synth.tcl $(ECP5_CELLS) --outputs $(NETLIST) -- \
-	  env RTL="$(RTL)" IPV6_ENABLE=$(IPV6_ENABLE) OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	  env RTL="$(RTL)" IPV6_ENABLE=$(IPV6_ENABLE) OUT=$(SYNTH_DIR) flow/retry_on_crash.sh yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
 # Packing only, with the pin plan
 pack: $(NETLIST)
