@@ -879,10 +879,12 @@ void Bench::on_transmit(const TransmitFrame& frame) {
   }
 
   for (long i = 0; i < at; ++i) {
-    if ((*queue)[i].may_be_lost)
+    if ((*queue)[i].may_be_lost) {
       ++lost_in_reset_[p];
-    else
+      note("port " + std::to_string(p) + ": frame lost in a reset window: " + describe((*queue)[i].frame.bytes));
+    } else {
       ++egress_skips_[p];
+    }
   }
   Expected expected = (*queue)[at];
   queue->erase(queue->begin(), queue->begin() + at + 1);
@@ -992,6 +994,7 @@ void Bench::finish() {
       for (auto& e : *queue) {
         if (e.may_be_lost) {
           ++lost_in_reset_[p];
+          note("port " + std::to_string(p) + ": frame lost in a reset window: " + describe(e.frame.bytes));
           continue;
         }
         if (++missing <= 4)
