@@ -51,7 +51,7 @@ zbt72 zbt36: zbt%:
 	mkdir -p $(BUILD)/$@
 	$(VERILATOR_TB) --top-module zbt_controller_tb -GDATA_W=$* -Mdir $(BUILD)/$@/obj -o tb $(ZBT) \
 	  > $(BUILD)/$@/build.log 2>&1 || (tail -20 $(BUILD)/$@/build.log; exit 1)
-	$(BUILD)/$@/obj/tb > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
+	$(BUILD)/$@/obj/tb $(PLUSARGS) > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
 	grep "^zbt_controller_tb\|ERROR\|PASS\|FAIL" $(BUILD)/$@/run.log | head -40
 	grep -q "^PASS zbt_controller" $(BUILD)/$@/run.log
 
@@ -60,7 +60,7 @@ host:
 	mkdir -p $(BUILD)/$@
 	$(VERILATOR_TB) --top-module host_interface_tb -Mdir $(BUILD)/$@/obj -o tb $(HOST) \
 	  > $(BUILD)/$@/build.log 2>&1 || (tail -20 $(BUILD)/$@/build.log; exit 1)
-	$(BUILD)/$@/obj/tb > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
+	$(BUILD)/$@/obj/tb $(PLUSARGS) > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
 	grep "^host_interface_tb\|ERROR\|PASS\|FAIL\|Error" $(BUILD)/$@/run.log | head -40
 	grep -q "^PASS host_interface" $(BUILD)/$@/run.log
 
@@ -69,7 +69,7 @@ link:
 	mkdir -p $(BUILD)/$@
 	$(VERILATOR_TB) --top-module link_monitor_tb -Mdir $(BUILD)/$@/obj -o tb $(LINK) \
 	  > $(BUILD)/$@/build.log 2>&1 || (tail -20 $(BUILD)/$@/build.log; exit 1)
-	$(BUILD)/$@/obj/tb > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
+	$(BUILD)/$@/obj/tb $(PLUSARGS) > $(BUILD)/$@/run.log 2>&1 || (tail -20 $(BUILD)/$@/run.log; exit 1)
 	grep "^link_monitor_tb\|ERROR\|PASS\|FAIL\|Error" $(BUILD)/$@/run.log | head -60
 	grep -q "^PASS link_monitor" $(BUILD)/$@/run.log
 

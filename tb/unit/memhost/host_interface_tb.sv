@@ -40,6 +40,10 @@ module host_interface_tb;
     if (errors < 30)
       $display("ERROR host_interface_tb at %t: %s", $realtime, message);
     errors++;
+    if ($test$plusargs("stop_on_first_error")) begin
+      $display("FAIL host_interface: stopped at the first error");
+      $finish;
+    end
   endfunction
 
   // SPI host
@@ -400,7 +404,7 @@ module host_interface_tb;
     void'($urandom(SEED));
     $timeformat(-9, 3, " ns", 12);
     foreach (event_percent[i]) event_percent[i] = 0;
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     reset = 1'b0;
     @(posedge clk);
 
@@ -440,9 +444,9 @@ module host_interface_tb;
         spi_transaction(8'h02, REG_SCRATCH, 32'hDEAD_BEEF, ignored);
       end
       begin
-        repeat (200) @(posedge clk);
+        repeat (200) @(negedge clk);
         reset = 1'b1;
-        repeat (3) @(posedge clk);
+        repeat (3) @(negedge clk);
         reset = 1'b0;
       end
     join

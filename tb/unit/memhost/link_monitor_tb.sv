@@ -62,6 +62,10 @@ module link_monitor_tb;
     if (errors < 30)
       $display("ERROR link_monitor_tb at %t: %s", $realtime, message);
     errors++;
+    if ($test$plusargs("stop_on_first_error")) begin
+      $display("FAIL link_monitor: stopped at the first error");
+      $finish;
+    end
   endfunction
 
   // MDIO buses with their pull-ups
@@ -241,7 +245,7 @@ module link_monitor_tb;
 
     // Power-up with port 2's cable out
     cable[2] = 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     reset = 1'b0;
     $display("link_monitor_tb: power-up with port 2 unplugged");
     wait_ticks(RESET_TICKS + 2);

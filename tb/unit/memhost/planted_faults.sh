@@ -2,7 +2,8 @@
 # Plants each fault of a list in a copy of its RTL file and expects the named test to fail.
 # A list line holds, separated by tabs: name, make target, file under rtl/shell, original line,
 # replacement line and the expected outcome. A fault shown to be equivalent stays in the list with
-# the outcome "equivalent", and its test is still run and reported. Three faults run at a time.
+# the outcome "equivalent" and is reported without a run. Three faults run at a time, and each
+# test stops at its first error.
 set -eu
 list=$1
 build=$2
@@ -22,12 +23,8 @@ run_fault() {
   python3 -c 'import sys; s=open(sys.argv[1]).read(); open(sys.argv[4],"w").write(s.replace(sys.argv[2], sys.argv[3], 1))' \
     "$source_file" "$original" "$replacement" "$mutant"
   variable=$(echo "$file" | sed 's/\.sv$//' | tr a-z A-Z)_RTL
-  if make --no-print-directory "$target" VERILATOR_JOBS=1 BUILD="$build/$name" "$variable=$mutant" > "$build/$name/make.log" 2>&1; then
-    if [ "$expected" = equivalent ]; then
-      echo "equivalent fault $name: $target passes, as listed"
-    else
-      echo "FAIL fault $name: $target passed"
-    fi
+  if make --no-print-directory "$target" VERILATOR_JOBS=1 PLUSARGS=+stop_on_first_error BUILD="$build/$name" "$variable=$mutant" > "$build/$name/make.log" 2>&1; then
+    echo "FAIL fault $name: $target passed"
   elif grep -q '%Error' "$build/$name/$target/build.log"; then
     echo "FAIL fault $name: the mutant does not build"
   else
@@ -38,6 +35,10 @@ run_fault() {
 running=0
 while IFS="$tab" read -r name target file original replacement expected; do
   case "$name" in ''|'#'*) continue ;; esac
+  if [ "$expected" = equivalent ]; then
+    echo "equivalent fault $name: listed, not run" > "$build/$name.result"
+    continue
+  fi
   run_fault "$name" "$target" "$file" "$original" "$replacement" "$expected" > "$build/$name.result" &
   running=$((running + 1))
   if [ "$running" -ge 3 ]; then

@@ -119,6 +119,10 @@ module zbt_controller_tb;
     if (errors < 20)
       $display("ERROR zbt_controller_tb at %t: %s", $realtime, message);
     errors++;
+    if ($test$plusargs("stop_on_first_error")) begin
+      $display("FAIL zbt_controller: stopped at the first error");
+      $finish;
+    end
   endfunction
 
   function automatic int stored_index(input logic [SPLICE_ADDR_W-1:0] address);
@@ -326,24 +330,25 @@ module zbt_controller_tb;
       @(posedge core_clk);
   endtask
 
+  // Resets change at falling edges, so that the design and the scoreboard take them at one edge.
   task automatic sram_reset_pulse(input int sram_cycles);
     // The write then read of one pair waits across the reset and must go in the first cycle after.
     forced_address = random_address();
     forced_kind = 1;
-    @(posedge sram_clk);
+    @(negedge sram_clk);
     reset_window = 1'b1;
     sram_reset = 1'b1;
-    repeat (sram_cycles) @(posedge sram_clk);
+    repeat (sram_cycles) @(negedge sram_clk);
     sram_reset = 1'b0;
     repeat (4) @(posedge sram_clk);
     reset_window = 1'b0;
   endtask
 
   task automatic core_reset_pulse(input int core_cycles);
-    @(posedge core_clk);
+    @(negedge core_clk);
     reset_window = 1'b1;
     core_reset = 1'b1;
-    repeat (core_cycles) @(posedge core_clk);
+    repeat (core_cycles) @(negedge core_clk);
     core_reset = 1'b0;
     repeat (8) @(posedge sram_clk);
     reset_window = 1'b0;
