@@ -1,0 +1,52 @@
+# Murphi models, checked with rumur
+
+BUILD ?= ../../build/murphi
+export MURPHI_BUILD := $(BUILD)
+
+RUN := ./run_model.sh
+RUN_ONE := MURPHI_THREADS=1 ./run_model.sh
+
+.PHONY: model design demonstrations
+
+model:
+	@status=0; \
+	$(MAKE) --no-print-directory design || status=1; \
+	$(MAKE) --no-print-directory demonstrations || status=1; \
+	exit $$status
+
+# design configuration: must pass
+design:
+	@status=0; \
+	$(RUN) flow_protocol flow_protocol pass || status=1; \
+	$(RUN) pending_pipeline pending_pipeline pass || status=1; \
+	exit $$status
+
+# one design rule broken each: must report the named error (one thread, so the
+# trace is the shortest and the same on every run)
+demonstrations:
+	@status=0; \
+	$(RUN_ONE) flow_protocol flow_drain_at_dequeue "server received client data out of order" \
+	  DRAIN_AT_EGRESS=false || status=1; \
+	$(RUN_ONE) flow_protocol flow_ack_before_insert "client received a sequence number outside the cookie space" \
+	  ACK_AFTER_INSERT=false || status=1; \
+	$(RUN_ONE) flow_protocol flow_splice_during_replay "server received client data out of order" \
+	  DIVERT_DURING_REPLAY=false || status=1; \
+	$(RUN_ONE) flow_protocol flow_replay_unshifted "server received an acknowledgment in the cookie space" \
+	  REPLAY_SHIFTED=false || status=1; \
+	$(RUN_ONE) flow_protocol flow_synack_hit_forwarded "client received a sequence number outside the cookie space" \
+	  SYN_ACK_HIT_REDERIVES=false || status=1; \
+	$(RUN_ONE) flow_protocol flow_server_reset_closes_both "client received a sequence number outside the cookie space" \
+	  SERVER_RESET_CLOSES_BOTH=true || status=1; \
+	$(RUN_ONE) flow_protocol flow_reopen_on_data "client received a sequence number outside the cookie space" \
+	  REOPEN_ANY_SEGMENT=true || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_write_bypass_only 'invariant "no cell is lost" failed' \
+	  BYPASS_UPDATE=false || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_timeout_then_synack 'invariant "no cell has two owners" failed' \
+	  BYPASS_UPDATE=false ADJACENT_PAIR=1 || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_append_then_synack 'invariant "no cell is lost" failed' \
+	  BYPASS_UPDATE=false ADJACENT_PAIR=2 || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_append_then_synack_order "replay delivered a frame out of order" \
+	  BYPASS_UPDATE=false ADJACENT_PAIR=2 CHECK_OWNERSHIP=false || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_update_bypass_only 'invariant "no cell is lost" failed' \
+	  BYPASS_WRITE=false || status=1; \
+	exit $$status
