@@ -89,6 +89,9 @@ struct ParserBench {
   Frame current;
   bool in_frame = false;
   uint64_t events[8] = {};
+  uint64_t last_output_cycle = 0;
+  std::deque<uint64_t> frame_starts;
+  uint64_t cut_through_max = 0;
 
   // Expectations
   std::vector<Frame> expected_frames;
@@ -122,6 +125,8 @@ struct ParserBench {
     segments.clear();
     verdict_queue.clear();
     forwarded.clear();
+    frame_starts.clear();
+    cut_through_max = 0;
     in_frame = false;
     current = Frame{};
     for (auto& e : events) e = 0;
@@ -228,6 +233,7 @@ struct ParserBench {
     m->eval();
 
     if (rx_take) {
+      if (rx.front().word.sof) frame_starts.push_back(cycle);
       rx.pop_front();
       rx_holding = false;
     }
@@ -264,6 +270,7 @@ struct ParserBench {
   }
 
   void take_segment() {
+    last_output_cycle = cycle;
     Segment s;
     s.kind = m->segment_kind;
     s.destination_mac = m->segment_destination_mac;
@@ -294,6 +301,11 @@ struct ParserBench {
   }
 
   void take_forward() {
+    last_output_cycle = cycle;
+    if (m->forward_sof && !frame_starts.empty()) {
+      cut_through_max = std::max(cut_through_max, cycle - frame_starts.front());
+      frame_starts.pop_front();
+    }
     if (m->forward_sof) {
       if (in_frame) error("%s: sof inside a forwarded frame", name.c_str());
       in_frame = true;
@@ -755,10 +767,36 @@ static void line_rate(B& b, Results& r, const char* port, uint8_t flags, bool hi
   snprintf(label, sizeof label, "%s: %d back-to-back 64-byte %s at line rate, lookup latency 40", port, count, what);
   bool pass = b.check(label);
   bool bounded = b.rx_backlog_max <= 48;
-  printf("%-4s %s: receive backlog at most %zu words (bound 48), %llu cycles for %d frames\n", bounded ? "PASS" : "FAIL",
+  printf("%-4s %s: receive backlog at most %zu words (bound 48), %llu cycles for %d frames", bounded ? "PASS" : "FAIL",
          port, b.rx_backlog_max, (unsigned long long)(b.cycle - start), count);
+  if (b.forwarded.size() == size_t(count))
+    printf(", first word in to first word out at most %llu cycles", (unsigned long long)b.cut_through_max);
+  printf("\n");
   r.add(pass);
   r.add(bounded);
+}
+
+// A backlog of minimum frames drained with the slowest lookups: cycles a frame against the 60.5
+// that a minimum frame takes on the wire
+template <class B>
+static void drain_rate(B& b, Results& r, const char* port, uint8_t flags, bool hits, const char* what) {
+  const int count = 400;
+  b.reset();
+  b.latency_min = b.latency_max = 40;
+  for (int i = 0; i < 16; i++)
+    if (hits) b.add_flow(flow(100 + i), 0x01000000u * uint32_t(i + 1));
+  for (int i = 0; i < count; i++) b.send(frame_of(segment_of(flow(100 + i % 16), b.server, flags, 0)));
+  uint64_t start = b.cycle;
+  b.run();
+  double per_frame = double(b.last_output_cycle + 1 - start) / count;
+  char label[200];
+  snprintf(label, sizeof label, "%s: backlog of %d 64-byte %s, lookup latency 40", port, count, what);
+  bool pass = b.check(label);
+  bool fast = per_frame < 60.5;
+  printf("%-4s %s: %.1f cycles a frame from a backlog (line rate needs under 60.5)\n", fast ? "PASS" : "FAIL", port,
+         per_frame);
+  r.add(pass);
+  r.add(fast);
 }
 
 // Random traffic against the reference classification
@@ -1088,6 +1126,11 @@ int main(int argc, char** argv) {
   line_rate(client, r, "client", TCP_ACK | TCP_FIN, true, "FIN segments (lookup after the end)");
   line_rate(client, r, "client", TCP_SYN, false, "SYNs consumed");
   line_rate(server, r, "server", TCP_ACK, false, "missed segments bridged");
+  drain_rate(client, r, "client", TCP_ACK, true, "spliced ACKs");
+  drain_rate(server, r, "server", TCP_ACK, true, "spliced segments");
+  drain_rate(client, r, "client", TCP_ACK | TCP_FIN, true, "FIN segments");
+  drain_rate(client, r, "client", TCP_ACK, false, "missed ACKs consumed");
+  drain_rate(server, r, "server", TCP_SYN, false, "server SYNs inserted");
   reset_cases(client, r, "client");
   reset_cases(server, r, "server");
   random_mix(client, r, "client", 11, 3000);
