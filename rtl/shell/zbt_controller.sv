@@ -262,8 +262,11 @@ module zbt_controller
   end
 
   // Read capture
-  // DQ is registered on the capture clock, whose phase is set for the board's round trip, and
-  // then moved to sram_clk a cycle later.
+  // DQ is registered on the capture clock and moved to sram_clk at the next edge. The capture
+  // clock is assumed to lag sram_clk by a quarter cycle (1.875 ns), which puts its edge inside the
+  // read data eye for an assumed round trip of 4.5 ns out and 1.5 ns back with a 3.5 ns SRAM
+  // clock-to-output; a board with other delays needs another phase. The transfer to sram_clk
+  // then has three quarters of a cycle.
   logic [DATA_W-1:0] dq_input, dq_captured, dq_read, word_0_held;
 
   assign dq_input = sram_dq;
