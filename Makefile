@@ -40,8 +40,9 @@ unit-test:
 	flow/run_unit_tests.sh
 
 # Top-level testbench against the flow model
+TESTBENCH_JOBS ?= 4
 testbench:
-	$(MAKE) -C tb/top run BUILD=$(abspath $(BUILD))/testbench
+	$(MAKE) -C tb/top run BUILD=$(abspath $(BUILD))/testbench JOBS=$(TESTBENCH_JOBS)
 
 # Pin plan check, with its planted faults
 pins-test: lint

@@ -41,9 +41,9 @@ FLOW_FILES = ("constraints/synproxy_pins.lpf", "flow/synth.tcl", "Makefile")
 CHECKS = [
     ("lint", ["make", "lint"], True),
     ("pins", ["make", "pins-test"], False),
-    ("synth-pack", ["make", "synth", "pack"], False),
     ("unit", ["make", "unit-test"], False),
     ("testbench", ["make", "testbench"], False),
+    ("synth-pack", ["make", "synth", "pack"], False),
 ]
 
 
