@@ -110,9 +110,17 @@ module parser_egress
   assign forward_word = queue[queue_head];
   assign queue_pop = forward_valid && forward_ready;
 
+  // The invalid low byte of an odd last word still holds the good bit, so it is cleared here.
+  lane_t queue_in;
+
+  always_comb begin
+    queue_in = rewrite_out_word;
+    if (rewrite_out_word.odd) queue_in.data[7:0] = 8'h00;
+  end
+
   always_ff @(posedge clk) begin
     if (rewrite_out_valid) begin
-      queue[queue_tail] <= rewrite_out_word;
+      queue[queue_tail] <= queue_in;
       queue_tail <= queue_tail + 2'd1;
     end
     if (queue_pop) queue_head <= queue_head + 2'd1;

@@ -313,6 +313,8 @@ struct ParserBench {
     } else if (!in_frame) {
       error("%s: forwarded word outside a frame", name.c_str());
     }
+    if (m->forward_odd && (!m->forward_eof || (m->forward_data & 0xFF)))
+      error("%s: odd word not last or its low byte not zero", name.c_str());
     current.bytes.push_back(uint8_t(m->forward_data >> 8));
     if (!(m->forward_eof && m->forward_odd)) current.bytes.push_back(uint8_t(m->forward_data & 0xFF));
     if (m->forward_eof) {
