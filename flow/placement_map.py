@@ -1,4 +1,4 @@
-# Placement picture, run by nextpnr after routing: one pixel block a tile, coloured by the unit
+# Placement picture, run by nextpnr before routing: one pixel block a tile, coloured by the unit
 # that owns most of the tile's cells. The PNG goes beside the routed output.
 import os
 import re
