@@ -68,7 +68,11 @@ def candidate_lines(path, flow):
     result = []
     for number, line in enumerate(open(path), 1):
         text = line.strip()
-        if not text or text.startswith(("//", "#")) or (not flow and ("localparam" in text or "import" in text)):
+        if not text or text.startswith(("//", "#")):
+            continue
+        # A literal in a declaration only changes a width, which lint rejects as not building.
+        if not flow and re.match(r"^(logic|wire|reg|input|output|inout|function|typedef|parameter|"
+                                 r"localparam|import|module|genvar|int|bit|\w+_t\b)", text):
             continue
         for operator, (pattern, _) in OPERATORS.items():
             count = len(re.findall(pattern, text))
