@@ -1,0 +1,295 @@
+Protocol models
+===============
+
+The per-flow protocol of the proxy and the pending-table pipeline are model-checked with
+two Murphi models in ``formal/murphi``. rumur turns each model into a C verifier that
+visits every reachable state of a small configuration. ``make model`` runs both in their
+design configuration, where they must pass, and then runs twelve demonstrations, each of
+which breaks one rule of the design and must report the error that the rule prevents. The
+traces of the demonstrations are the testbench cases in ``tests/cases/murphi``. The
+rules that the models had to decide are listed at the end, in a form for the
+specification.
+
+Flow protocol
+-------------
+
+The first model follows one flow through one link at message level. The client sends a
+SYN, answers the cookie SYN-ACK, sends two data segments and a FIN, and later reuses the
+tuple for a second connection with one data segment and a FIN. The server answers the
+proxy's SYN, sends one data segment and closes with a FIN once the client's FIN has
+arrived. In between, the proxy holds early data, inserts the flow when the server's
+SYN-ACK arrives, sends the server its ACK, replays the chain, splices, closes and lets
+the closed entry linger until aging deletes it or a new valid cookie ACK reopens it.
+
+On top of that the model lets things go wrong. The client may send its SYN again at any
+time, retransmit any segment, abort with an RST and send its first data segment ahead of
+its handshake ACK. The server may refuse with an RST, stay silent, repeat its SYN-ACK,
+drop a half-open connection and answer a later SYN with a new ISN, abort, or give up in
+LAST-ACK. The proxy runs the SYN timer with its three retransmissions and the give-up,
+and an insert may be refused. At most two faults (a lost frame, an abort, a refused
+insert, a server that gives up or drops a half-open connection the proxy waits on)
+happen in one run.
+
+Channels
+~~~~~~~~
+
+Each direction between an end and the proxy is an in-order channel that may lose a
+frame. The ports are point-to-point Ethernet links, so frames of one direction arrive in
+the order they were sent, and loss covers bad frames, egress drops and the wider network.
+Reordering beyond the client port is left out. The proxy decides each segment from its
+own fields, and a stream that arrives reordered reaches the server reordered, as it would
+without the proxy. The one reordering that the proxy adds itself is modelled: each egress
+port has a queue of forwarded frames and a queue of built frames, and either may go
+first, as the egress arbiter allows. Each queue holds two frames.
+
+Sequence numbers are abstract. A segment carries the offset of its data in the sender's
+stream and, for the field the proxy shifts (the client's acknowledgment, the server's
+sequence number), the space it belongs to: the cookie space of one client connection or
+the server space of one server connection. The splice rewrite moves a value from one
+space to the other when the entry's Δ belongs to the same pair of connections, and
+otherwise into a wrong space.
+
+Checks
+~~~~~~
+
+* A message that its receiver does not expect in its state stops the run with an error.
+* The server receives the client's bytes once and in order. A segment seen twice must be a
+  retransmission, and a gap is allowed only after a segment was lost or refused.
+* The client receives the server's bytes in order.
+* Every shifted field lands in the receiver's own space. Data, FIN and ACK of the present
+  connections never arrive unshifted or shifted by another connection's Δ. A reset from a
+  server connection that the entry has not learnt, and segments of a past connection,
+  may arrive shifted by a wrong Δ and are dropped by the receiver's window check.
+* No state is stuck (rumur's deadlock check in its ``stuck`` mode), and from every state
+  both connections can still finish with all queues empty and the context free.
+
+Rumur's cover statements confirm that the interesting cases are reached: a FIN refused
+while the flow is pending, client data appended during a replay, a closed entry reopened
+by a new connection, a repeated server handshake that renews Δ, a server reset that meets
+an outstanding insert, the give-up on a silent server, and the hand-over from replay to
+splicing.
+
+Left out
+~~~~~~~~
+
+* A second flow on the same pending index or bucket, and every lookup latency except the
+  insert's. A lookup, its close-bit update and a reopen's delete act at once.
+* Reordering on the wires, and so a late duplicate of a handshake ACK that arrives after
+  the close.
+* Admission limits other than the per-flow cell limit, key rotation, cookie slots, MSS,
+  windows, ICMP, server-initiated connections and a server that closes first.
+* Data ACKs. An end acknowledges only the handshake, a FIN, a repeated SYN-ACK and a SYN
+  in an open connection. Receivers drop out-of-order segments. A server without a
+  connection answers with an RST; in a connection it drops a segment shifted by a wrong Δ.
+* Retransmission timers fire only when nothing is in flight, because they run far longer
+  than a round trip. The client's SYN timer and the proxy's give-up are the exceptions.
+* The second connection's server always answers. The client reuses the tuple only after
+  the first connection has gone quiet and its entry has closed or aged out, and aging
+  deletes an entry only after both ends have finished with it.
+
+Pending-table pipeline
+----------------------
+
+The second model is the pending table of one link, cycle by cycle, as the architecture
+plan describes it: a read, update and write-back pipeline over the context word (context
+RAM and side RAM), with the hold link RAM keeping circular per-flow chains and the free
+list. The context keeps only a chain's tail and count. One event enters the read stage in
+a cycle, for any index:
+
+=========  ======================================================================
+Event      Effect when the context allows it
+=========  ======================================================================
+OPEN       a valid cookie ACK opens a free context (SYN-SENT); otherwise busy
+APPEND     a held segment takes a cell from the free list and joins the chain
+SYN_ACK    a SYN-SENT context starts its replay, or is freed when it holds no cells
+TIMEOUT    a SYN-SENT context is freed and its chain joins the free list
+DEQUEUE    one replay step delivers the chain's head cell and frees it
+=========  ======================================================================
+
+The read stage takes the context word from the update stage, else from the write-back
+stage, else from the RAM, for the same index, so the newer value wins. The update stage
+decides and takes a cell from the cells that were free when the cycle began. The
+write-back stage links or unlinks cells, puts freed cells at the tail of the free list and
+writes the word back. Every event writes its word back, changed or not. A chain joins the
+free list with one link write, because its tail points at its head.
+
+The model checks that every cell is on the free list, on one chain, or just taken by the
+append in write-back, never two of these and never none; that the replay delivers each
+held frame once, in order and only to its own flow; and that every state can return to
+all contexts free with all cells on the free list. Cover statements confirm that the
+update and write-back stages both hold the index being read, that a timeout then a
+SYN-ACK and an append then a SYN-ACK meet in consecutive cycles, that a replay runs over a
+two-cell chain, that an append joins a replaying chain and that an append takes the last
+free cell.
+
+The size is two indices, three cells and a flow limit of two, with at most two frames held
+over a flow's life. Left out are the link RAM's own latency (its reads and writes take
+effect in the stage that owns them), the hold SRAM's payload reads, the timer and retry
+fields, ECC, parity and resets.
+
+The specification now describes the pipeline in five steps (address, RAM output,
+correction, update and write) with the write stage and the two writes before it
+forwarded to the update stage. The model checks the plan's three stages and not that
+form. Its result carries over as a condition on the five steps: every write to an index
+that has not reached the RAM when a later operation of that index reads it must be
+forwarded to that operation, the newest one winning.
+
+Results
+-------
+
+The figures are from the ``make model`` run of 21 December 2026 at 16:28 UTC on the
+shared build machine, which took 9 min 23 s in all, with a load average of 9 to 13 at its
+start. The design runs use three threads and the demonstrations one. Times are wall-clock
+seconds and vary with the load.
+
+===================================  ==========  ========  ==================================================
+Run                                  States      Time, s   Result
+===================================  ==========  ========  ==================================================
+flow_protocol                        7,747,196   183       no error
+pending_pipeline                     3,505,128   206       no error
+flow_drain_at_dequeue                19,156      0         server received client data out of order
+flow_ack_before_insert               6,010       1         client received a sequence number outside the
+                                                           cookie space
+flow_splice_during_replay            5,492       0         server received client data out of order
+flow_replay_unshifted                5,771       0         server received an acknowledgment in the cookie
+                                                           space
+flow_synack_hit_forwarded            155,243     2         client received a sequence number outside the
+                                                           cookie space
+flow_server_reset_closes_both        2,473,370   27        client received a sequence number outside the
+                                                           cookie space
+flow_reopen_on_data                  1,948,828   21        client received a sequence number outside the
+                                                           cookie space
+pipeline_write_bypass_only           38,236      1         invariant "no cell is lost" failed
+pipeline_timeout_then_synack         20,390      1         invariant "no cell has two owners" failed
+pipeline_append_then_synack          5,047       0         invariant "no cell is lost" failed
+pipeline_append_then_synack_order    101,777     1         replay delivered a frame out of order
+pipeline_update_bypass_only          63,008      1         invariant "no cell is lost" failed
+===================================  ==========  ========  ==================================================
+
+The flow model's state is 322 bits and the pipeline model's 98 bits. Most of a design
+run goes to proving the liveness property after the states have been visited: in this run
+the flow model visited its states in 39 s and the pipeline model in 84 s.
+
+What the models found
+---------------------
+
+Each rule below is one that the models needed, and breaking it gives the case shown. The
+rules on the repeated SYN-ACK, the server reset and the reopen, and the open point on a
+stale open entry, came from errors that the checker reported while the flow model was
+being written. The others were written into the models from the plan and the
+specification, and the demonstrations show what they prevent.
+
+**The replay must drain past the egress queue.** When the flow went back to splicing as
+soon as its chain was empty, a client segment that arrived while the last replay chunk
+still waited in the server port's built-frame queue was forwarded at once and left ahead
+of the chunk (``flow_drain_at_dequeue``).
+
+**The ACK to the server must wait for the insert.** An ACK sent at the SYN-ACK lets the
+server send data before the entry exists, and that data misses the splice table and
+reaches the client unshifted (``flow_ack_before_insert``). The link controller in the RTL
+sends the ACK at the commit today, which is this case.
+
+**Segments of a replaying flow must not be spliced.** Once the insert has been answered,
+the flow's client segments hit the splice table, and without a rule that sends them to
+the chain they overtake the replay (``flow_splice_during_replay``). A hit alone cannot
+tell a replaying flow, so the client port has to learn it from the link controller.
+
+**Replayed chunks need the splice rewrite** (R7). Without it the server gets the held
+request with an acknowledgment in cookie space (``flow_replay_unshifted``).
+
+**A repeated server SYN-ACK must renew Δ.** A server that drops its half-open connection
+and answers a later SYN picks a new ISN. Its second SYN-ACK then hits the entry inserted
+with the old Δ, and forwarding it spliced hands the client a garbled SYN-ACK and leaves
+every later server segment shifted by the wrong Δ (``flow_synack_hit_forwarded``). The
+model reached it through a refused insert and a late copy of the first SYN-ACK.
+
+**A server reset must not make an entry reopenable.** A reset that the server had sent
+for an earlier, aborted connection arrived after the new entry had been inserted and set
+both close bits. A client with more than one handshake ACK in flight (it had sent its SYN three
+times) then reopened the live entry, the server's data missed the splice table and reached
+the client unshifted (``flow_server_reset_closes_both``).
+
+**Only a pure ACK may reopen.** When a data segment with a valid cookie could reopen a
+closed entry, the client's retransmission of its first data segment, arriving after both
+FINs, deleted the lingering entry and sent a new SYN; the server, still in LAST-ACK,
+answered with an ACK that missed the splice table (``flow_reopen_on_data``).
+
+**Forwarding from both later stages** (R6). With the write-back stage forwarded alone,
+the shortest failure is an OPEN refused as busy one cycle after an append: it reads the
+word from before the append and writes it back, and the cell is lost
+(``pipeline_write_bypass_only``). The two pairs named in the design review fail as
+described there: a timeout followed one cycle later by a SYN-ACK puts the freed cell on
+both the free list and the chain (``pipeline_timeout_then_synack``), and an append
+followed by a SYN-ACK loses the cell (``pipeline_append_then_synack``) or, with a second
+cell held, replays the newer frame first (``pipeline_append_then_synack_order``). With the
+update stage forwarded alone, the same OPEN two cycles after an append loses the cell
+(``pipeline_update_bypass_only``). So both bypasses are needed, even for events that
+change nothing, because every event writes its word back.
+
+Rules for the specification
+---------------------------
+
+These are the rules the models check, written for the specification. Rules 1 to 10 come
+from the flow model and 11 to 14 from the pipeline model.
+
+1. The ACK to the server is sent only when the insert has been answered, so any server
+   segment that follows it hits the splice table.
+2. The segment that opens a context on a miss keeps its payload: it becomes the first held
+   frame (the first data segment after the handshake always carries a valid cookie).
+3. While a context waits for the server (SYN-SENT, or its insert outstanding), a client
+   segment of the flow is handled so: data is held, or refused and counted by the
+   admission limits; a FIN, with or without data, is refused and counted; a pure ACK is
+   dropped; an RST sends an RST to the server and frees the context and its chain.
+4. A context with held frames stays allocated after its insert has been answered, in a
+   replay state. Until its replay has drained, every client segment of the flow goes to
+   the link controller even when its lookup hits: data joins the chain, a FIN is refused
+   and counted, a pure ACK is spliced and forwarded, and an RST frees the chain and the
+   context and is spliced and forwarded.
+5. A replay has drained when its chain is empty and its last chunk has been taken from the
+   built-frame queue into the TX FIFO. Only then is the context freed and the flow spliced.
+6. Replayed chunks pass through the splice rewrite (ack + Δ), as design review R7 has it.
+7. A server SYN-ACK that hits the splice table is consumed by the link controller. It
+   derives Δ from the SYN-ACK (the cookie recomputed from ack − 1), overwrites the entry
+   (``OP_INSERT``) when Δ has changed, and sends the server an ACK with the SYN-ACK's
+   sequence number + 1. It is never forwarded to the client.
+8. A server RST that hits sets only the server close bit. A client RST sets both.
+9. Only a pure ACK with a valid cookie reopens an entry with both close bits set. A data
+   segment or FIN with a valid cookie on such an entry is spliced.
+10. A server RST that meets a context whose insert is outstanding is dropped and counted;
+    the ACK sent when the insert is answered draws a fresh reset from a server that has
+    gone. The specification frees the context and resets the client instead, and does
+    not say what the insert's answer then does. Either rule has to state that.
+11. The pending pipeline forwards to the read of an operation every earlier write of the
+    same index that has not reached the RAM, the newest winning. In the three-stage form
+    that is the update stage, then the write-back stage (R6). Every operation writes its
+    word back, changed or not.
+12. An operation allocates a cell in the update stage, from the cells that were free when
+    the cycle began. A cell freed in the write-back stage goes to the tail of the free
+    list and can be taken from the next cycle on.
+13. A freed chain joins the free list with one link write: the free list's tail is linked
+    to the chain's head (the tail's successor), and the chain's tail becomes the free
+    list's tail.
+14. A replayed cell is freed only after its payload has been read from the hold SRAM. The
+    model assumes this and does not check it.
+
+Open points
+-----------
+
+* Rule 8 changes aging. The specification's close linger applies to entries with both
+  close bits set, so an entry closed by a server reset would wait for the idle timeout
+  (hours). The linger has to start at the server bit as well, which deletes a half-closed
+  flow that stays silent longer than the linger. The other way out keeps the server reset
+  setting both bits and allows a reopen only on an entry that an aging visit found idle,
+  since the lookup of the reopen candidate clears the age. The models check neither.
+* An open entry that outlives both ends (the client's RST lost, the server's half-open
+  connection dropped) takes the tuple's next connection: its handshake ACK is spliced
+  with the old Δ, and the connection stalls until the idle timeout deletes the entry. An
+  exploratory run of an earlier revision of the flow model found this. The committed model
+  leaves it out by letting the client reuse a tuple only once its entry has closed or
+  aged out.
+* Timers that fire while frames are in flight are not checked in full. A run of the flow
+  model with ``SLOW_TIMERS=false`` and one fault (``flow_fast_timers``, 21 December 2026,
+  three threads) visited 132.9 million states without an error and stopped at its 600 s
+  limit with 13.7 million states still queued.
+* The pipeline model checks the plan's three-stage pipeline, not the specification's
+  five-step form.
