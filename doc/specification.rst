@@ -16,7 +16,7 @@ both, and only the proxy core differs. The shared types and the register map are
 ``rtl/common/synproxy_pkg.sv``. The C++ flow model in ``model/`` follows this document bit for
 bit, and the testbench judges the RTL against it. Where a unit is not built yet, the rule below is
 the intended one and the section says so. The last section lists every part that is not built and
-every place where the RTL still differs from these rules.
+every place where the RTL still falls short of the plan or of the protocol models.
 
 Units and clocks
 ----------------
@@ -61,12 +61,12 @@ given in the clock and reset plan.
    * - SRAM controller
      - 2
      - ``sram``, ``core``
-     - request and response FIFOs, 16 deep
+     - request and response FIFOs, 16 deep, in LUT RAM
    * - Host interface and counters
      - 1
      - ``core``
      - counter RAM, 200 × 56, and an LFSR position table
-   * - Link monitor and PHY management (not built)
+   * - Link monitor with two MDIO masters
      - 1
      - ``core``
      - none
@@ -441,24 +441,43 @@ other, splice miss                         forwarded unchanged
 =========================================  ==================================================
 
 A segment with RST set uses ``OP_LOOKUP_RST``, one with FIN set ``OP_LOOKUP_FIN``, and every
-other segment ``OP_LOOKUP``. A lookup answered with ``STATUS_ERROR`` forwards the frame unchanged
-and is counted. A lookup and its decision need only the header up to the TCP flags, so a hit is
-forwarded while the frame is still arriving. A segment with FIN or RST, a server SYN, a reopen
-candidate and every segment that may be consumed wait for their good end first.
+other segment ``OP_LOOKUP``. The parser issues the lookup once the TCP flags are in and the tuple
+hash is done, eight cycles after the header's hand-over, because the operation depends on the
+flags. A lookup and its decision need only the header up to the TCP flags, so a hit is forwarded
+while the frame is still arriving. A segment with FIN or RST and a server SYN issue their lookup
+or insert only after a good end and a good TCP checksum, so a bad frame never moves a close bit
+or inserts a flow. These segments, a reopen candidate and every segment that may be consumed
+therefore wait for their end before they leave the parser, and a 1,518-byte FIN segment takes
+about 12.7 µs through it (an estimate from the lane rate, not measured).
+
+A FIN or RST segment is planned to be cut through (R20). Its plain ``OP_LOOKUP`` is issued as
+soon as the flags are in, and a hit is spliced and forwarded at once. After a good end and a good
+TCP checksum a separate ``OP_LOOKUP_FIN`` or ``OP_LOOKUP_RST`` moves the close bits. This costs a
+second header access a close and is not built.
+
+A lookup answered with ``STATUS_ERROR`` forwards the frame unchanged and counts it as bridged and
+in ``PC_LOOKUP_ERRORS``.
 
 The parser hands a consumed segment to its link controller as a ``segment_t`` summary. The
-channel holds one summary, and a summary that finds the previous one not yet taken is dropped
-and counted (``PC_SEGMENT_DROPS``). A frame still undecided after 960 lane words (1,920 bytes) is
-forwarded unchanged, so a frame that waits for its own end cannot fill the 2 KB frame buffer.
+channel holds one summary. A consumed segment whose summary finds the previous one not yet taken
+is dropped, counted as consumed and in ``PC_SEGMENT_DROPS``. A reopen candidate that finds the
+channel full in the same way is spliced and forwarded, and also counts ``PC_SEGMENT_DROPS``. The
+parser waits for a verdict without a time limit.
+
+A frame still undecided after 960 lane words (1,920 bytes) is forwarded unchanged and counted as
+bridged, without its lookup's state change, so a frame that waits for its own end cannot fill the
+2 KB frame buffer. Frames of the Ethernet maximum are 759 lane words at most, so only frames
+longer than the Ethernet maximum meet this rule.
 
 Splice rewrite
 ~~~~~~~~~~~~~~
 
 A server-to-client segment gets seq − Δ, and a client-to-server segment with ACK set gets
 ack + Δ. The TCP checksum is updated by RFC 1624 equation 3, HC' = ~(~HC + ~m + m'), over both
-16-bit halves of the field in one end-around-carry sum, so a checksum of 0xFFFF with an unchanged
-field becomes 0x0000. The update is applied even when Δ is zero. Both fields lie ahead of the
-checksum in the header, so nothing is buffered for the rewrite.
+16-bit halves of the field in one end-around-carry sum. A zero Δ leaves the segment exactly as
+received, so a server-initiated flow (inserted with Δ = 0) passes untouched and a checksum field
+of 0xFFFF is never turned into 0x0000. Both fields lie ahead of the checksum in the header, so
+nothing is buffered for the rewrite.
 
 ICMP errors (R9, not built)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,14 +538,22 @@ on the client port, written when a context opens and read when each frame of tha
 built. So a retransmitted SYN or a timeout RST can be built long after the frame that opened the
 flow (R8). Two flows whose MAC pairs hash to one index share the entry, and the later writer wins.
 
-The pending table is read, updated and written back in a pipeline that takes one operation a
-cycle: address, RAM output, correction, update and write. The update stage always sees the
-newest value of its index: the value of the operation in the write stage when that has the same
-index, otherwise the newest of the write stage and the two writes before it, captured in the
-correction stage, otherwise the RAM. Every operation writes its next value back, changed or not
-(R6). The operations are, in order of priority at issue: the clear after reset, the end of an
-insert, a server SYN-ACK or RST, a client segment, and the timer sweep. A context is matched by
-its tuple (addresses and ports) only.
+The pending table is read, updated and written back in a five-stage pipeline that takes one
+operation a cycle: address, RAM output, correction, update and write. The RAM read of an
+operation misses the writes of the four operations ahead of it, so a write to the same index is
+forwarded at every hazard distance from 1 to 4. The update stage takes the value of the operation
+in the write stage when that has the same index (distance 1). Otherwise it takes the newest of
+the write stage and the two writes before it that has the same index (distances 2 to 4), captured
+in the correction stage, and otherwise the RAM value. Every operation writes its next value back,
+changed or not (R6). Simulation assertions check that every one of these bypasses is taken
+whenever its hazard occurs. The operations are, in order of priority at issue: the clear after
+reset, the end of an insert, a server SYN-ACK or RST, a client segment, and the timer sweep. A
+context is matched by its tuple (addresses and ports) only.
+
+The Murphi model of the pending table checks the plan's three-stage form with forwarding from
+both later stages. Its result carries over as a condition that the five stages meet: every write
+to an index that has not reached the RAM when a later operation of that index reads it is
+forwarded to that operation, the newest one winning.
 
 Client segments
 ~~~~~~~~~~~~~~~
@@ -546,8 +573,9 @@ no match, valid cookie, index taken             dropped, counted as context busy
 no match, otherwise                             dropped, counted as invalid ACK
 ==============================================  ============================================
 
-A reopen candidate whose cookie is valid deletes the old entry (``OP_DELETE``), is counted as a
-reopen and a valid ACK, and then proceeds as a miss with a valid cookie (S2). Its payload is
+A reopen candidate whose cookie is valid deletes the old entry (``OP_DELETE``), counts one
+``LC_ACK_VALID`` and one ``LC_REOPENED``, and then proceeds as a miss with a valid cookie (S2), so
+it also counts ``LC_CONTEXT_OPENED`` or ``LC_CONTEXT_BUSY``. Its payload is
 refused, since a late copy of the old connection's first segment looks the same. A reopen
 candidate whose cookie is not valid is spliced and forwarded, so the last ACK of a closed flow
 still reaches the server (R10). The parser holds the frame until the link controller's verdict,
@@ -559,15 +587,26 @@ Server segments
 A server SYN-ACK that matches a context in SYN-SENT with ack = client ISN + 1 is checked in the
 pipeline, the cookie is recomputed from the context, and the pipeline then commits
 Δ = server ISN − cookie ISN in place of the client ISN and moves the context to ESTABLISHING. The
-flow is inserted with Δ. When the insert is answered, the context is freed and an ACK is sent to
-the server. A refused insert, or one answered with an error, sends an RST to the server and one
-to the client instead of the ACK. A link has one insert outstanding at a time, and a further
-SYN-ACK waits.
-A SYN-ACK with another ack, without a context, or whose context changed between check and commit
-is dropped and counted.
+flow is inserted with Δ. Only when the insert is answered with success is the context freed and
+an ACK sent to the server, so every server segment that follows the ACK hits the splice table.
+A refused insert, or one answered with an error, sends an RST to the server and one to the client
+instead of the ACK and counts ``LC_INSERT_REFUSED``. A link has one insert outstanding at a time,
+and a further SYN-ACK waits. While the insert is outstanding, the client ISN and the cookie ISN
+of the flow are kept in the link's insert tracker, because the context holds Δ. A SYN-ACK with
+another ack, without a context, or whose context changed between check and commit is dropped and
+counted.
 
 A server RST that matches a context in SYN-SENT or ESTABLISHING sends an RST to the client and
 frees the context. A server RST without a context is dropped and counted.
+
+A client RST or a server RST can meet a context whose insert is outstanding. It is handled as
+above, with the client ISN and the cookie taken from the insert tracker, and the context is
+freed. The insert still completes, and its answer then sends nothing. An entry that it placed
+stays open in the splice table until aging deletes it, because no delete is sent. Whether a
+server RST meets the context or, once the insert has placed the entry, hits the splice table and
+is spliced to the client depends on the order in which the lookup engine admits the two. That
+order is free. The C++ flow model answers every insert before it takes the next frame, so it
+never shows this case.
 
 Server handshake timers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,8 +620,14 @@ previous deadline plus the interval: 16 units (2,000 ticks) to the second retran
 the client is sent an RST and the context is freed. So the SYN goes out at about 0, 1, 3 and 7 s
 and the give-up comes at about 15 s after the first SYN, 125 ticks later at most.
 
-Timers are examined at every multiple of 125 ticks, and the contexts of a link due in the same
-unit fire in index order. Timers keep running while the link's proxy is disabled.
+A context is due when the unit count has reached its deadline, compared modulo 4,096 (a deadline
+up to 2,047 units in the past is due). A sweep visits the link's contexts continuously, one a
+cycle whenever the pipeline has no other operation, and fires a due context at its first visit,
+within one pass of the sweep (2,048 cycles, 23 µs, longer while other operations take the
+pipeline). The frames of contexts due in the same unit therefore leave in the sweep's order from
+wherever it stands. The C++ flow model fires them at the unit boundary in index order. The order
+is free, and the testbench does not depend on it. Timers keep running while the link's proxy is
+disabled.
 
 Frames built by the proxy
 -------------------------
@@ -605,8 +650,11 @@ RST to client  client port  neighbour src, dst   server, client   cookie + 1  IS
 ISN is the client ISN, S the server ISN and cookie the cookie ISN. The neighbour entry is the one
 learnt from the validated ACK, {destination MAC, source MAC, VLAN} as received on the client
 port. The MSS option carries MSS table entry *i* of the cookie's MSS index, and the TCP data
-offset is 6 with it and 5 without. A link's client builder has eight frame slots. A SYN-ACK that
-finds them all taken is dropped and counted, and server-bound frames wait for a slot.
+offset is 6 with it and 5 without. A link's client builder has eight frame slots. A SYN-ACK
+whose hash completes while all eight are taken is dropped and counted (``LC_SYNACK_DROPS``), and
+server-bound frames wait for a slot. ``LC_SYNACK_SENT`` counts a SYN-ACK when its last word leaves
+the builder. The neighbour entry is read when each frame is built, so a later flow that overwrites
+the entry changes the MAC addresses of frames built after it.
 
 Hold buffer (not built)
 -----------------------
@@ -636,9 +684,27 @@ when its context is freed.
 When the server's SYN-ACK has been answered, the held frames are replayed to the server in
 segments of at most 128 payload bytes, each built from one chunk with its partial checksum,
 through the link's splice rewrite, so each carries ack + Δ. A replayed segment starts only when
-it is whole in the TX FIFO. Until the replay has drained, new client data for the flow is
-appended to its chain rather than spliced, so the server sees the bytes in order, and client
-ACKs without payload are spliced and forwarded.
+it is whole in the TX FIFO.
+
+The rules below were settled with the flow protocol model and the pending-table model of the
+document *Protocol models*, each against a demonstration that breaks it:
+
+* the segment that opens a context keeps its payload, which becomes the first held frame;
+* while a context waits for the server (SYN-SENT, or its insert outstanding), client data of the
+  flow is held or refused by the admission limits, a FIN is refused and counted, a pure ACK is
+  dropped, and an RST sends an RST to the server and frees the context and its chain;
+* a context with held frames stays allocated after its insert has been answered, in a replay
+  state. Until its replay has drained, every client segment of the flow goes to the link
+  controller even when its lookup hits, so the client port must learn the replay state from the
+  link controller. Data joins the chain, a FIN is refused and counted, a pure ACK is spliced and
+  forwarded, and an RST frees the chain and the context and is spliced and forwarded;
+* a replay has drained when its chain is empty and its last chunk has been taken from the
+  built-frame queue into the TX FIFO. Only then is the context freed and the flow spliced;
+* an operation takes a cell in the update stage from the cells that were free when the cycle
+  began. A freed cell goes to the tail of the free list and can be taken from the next cycle on.
+  A freed chain joins the free list with one link write, because its tail points at its head;
+* a replayed cell is freed only after its payload has been read from the hold SRAM. The model
+  assumes this and does not check it.
 
 Egress
 ------
@@ -646,9 +712,10 @@ Egress
 Each port's egress arbiter serves forwarded frames from its twin's parser and frames built by its
 link controller, whole frames at a time, into the port's TX FIFO. Forwarded frames go first, but a
 built frame that is waiting is taken at the next frame boundary once eight forwarded frames have
-started ahead of it (R2). A forwarded frame that would start while the TX FIFO holds more than
-128 lane words is read from the parser and dropped whole, and counted. Built frames are never
-dropped there.
+started ahead of it (R2). A forwarded frame that is chosen at a boundary while the TX FIFO holds
+more than 128 lane words (a registered level, one cycle old) is read from the parser at the core
+rate and dropped whole, and counted (``PC_EGRESS_DROPS``). A dropped frame counts among the eight
+that a waiting built frame lets go first. Built frames are never dropped there.
 
 The TX MAC gathers 32 lane words (64 bytes) of a frame, or its end, before it starts the frame,
 so a frame never underruns on a TX FIFO that is being filled at the core rate. It follows every
@@ -660,6 +727,57 @@ gap of IEEE 802.3 and above the 64 bits that a receiver must accept. This is a k
 A forwarded frame and a built frame that wait at the same time may leave in either order, and the
 testbench compares each class in its own order. Frames of one class leave a port in the order
 they were decided.
+
+SRAM interface
+--------------
+
+Each SRAM controller takes requests from ``core`` through an asynchronous FIFO and issues one
+address cycle a word, so a pair takes two consecutive cycles. ADV/LD stays low, and every access
+loads its own address. Write data follows its address by two cycles, in the cycle in which the
+device takes it. Read data is registered on the ``sram`` capture clock, which lags ``sram`` by a
+quarter cycle (1.875 ns), moved to ``sram`` at the next edge and returned to ``core`` through a
+second FIFO, both words of a pair in one beat. The ``core`` side takes every response at once, so
+a read is issued only while the response FIFO has room for it and for every read already in
+flight (12 of 16 entries). The hold device's OE# goes low one cycle ahead of its read data. The
+forwarded clock leaves inverted through an output DDR register, the same I/O path as the other
+outputs, so its rising edge reaches the device half a cycle after address, control and write
+data change.
+
+No SRAM part or board is named, so the figures below are assumed. The testbench and the SRAM
+controller's unit test use them.
+
+=====================================  ========  =====================================================
+Figure                                 Value     Note
+=====================================  ========  =====================================================
+FPGA clock to output pad               4.0 ns    assumed, outputs and forwarded clock alike
+Board trace, each way                  0.5 ns    assumed
+FPGA input buffer to capture register  1.0 ns    assumed
+Output delay *O*, FPGA to device       4.5 ns    4.0 + 0.5
+Input delay *I*, device to FPGA        1.5 ns    0.5 + 1.0
+SRAM clock to output                   3.5 ns    assumed
+SRAM output hold                       1.5 ns    assumed
+SRAM output turn-on after its edge     1.0 ns    assumed
+SRAM output turn-off after its edge    3.0 ns    assumed
+=====================================  ========  =====================================================
+
+Take the ``sram`` edge whose forwarded clock edge makes the device drive a read word. That clock
+edge reaches the device at T/2 + *O*, where T is 7.5 ns, and the word is valid at the FPGA pins
+from T/2 + *O* + 3.5 ns + *I* to T/2 + *O* + T + 1.5 ns + *I*. The controller captures it at
+2T + 1.875 ns, so the capture sees valid data while 4.125 ns ≤ *O* + *I* ≤ 9.625 ns, before the
+setup and hold of the capture register are taken off. The assumed figures give *O* + *I* = 6.0 ns, 1.9 ns above the lower edge and 3.6 ns
+below the upper one. The testbench case ``splice_data_64_1518``, run with ``--sram-board-ps`` at
+other delays, passed at *O* + *I* = 4.2, 6.0 and 9.5 ns and failed at 4.0, 4.1 and 9.7 ns, which
+agrees with the window. A board whose delays fall outside it needs another capture phase (CLKOS
+phase of the ``sram`` PLL). The transfer from the capture register to ``sram`` has three quarters
+of a cycle, 5.6 ns, and routed out of context in 1.15 ns.
+
+At a write followed by a read, both sides drive DQ for a short time. The controller releases the
+bus at the ``sram`` edge after the write data cycle, which reaches the device 3.75 ns after the
+device's edge, while the device turns its read data on 1.0 ns after that edge. With the assumed
+figures both drive for up to 2.75 ns, which the SRAM controller's unit test measures. The fix
+would be an earlier release (a falling-edge or DDR tristate register) or a forwarded clock that
+leads the outputs by about a quarter cycle. Neither is built, and the design review lists the
+case.
 
 Timebase and timers
 -------------------
@@ -674,36 +792,41 @@ Cookie slot                             64,000 ticks       built; a cookie is ac
                                                            slots, 128 s
 Key commit hold-off                     150,000 ticks      built
 First SYN retransmission                1,000 ticks        built, deadline as above
-Second SYN retransmission               2,000 ticks        built (the RTL takes 2,125, see the last
-                                                           section)
-Third SYN retransmission                4,000 ticks        built (RTL 4,125)
-Give-up after the third retransmission  8,000 ticks        built (RTL 8,125), 15 s in all
+Second SYN retransmission               2,000 ticks        built
+Third SYN retransmission                4,000 ticks        built
+Give-up after the third retransmission  8,000 ticks        built, 15 s in all
 Timer unit                              125 ticks          built
 Close linger                            6 to 8 s           not built
 Idle timeout                            3.4 to 4.6 h       not built
 Aging sweep of all buckets              2,000 ticks        not built
 RX clock check window                   16,384 cycles      built: bad after one window outside ±1 %,
-                                                           good after two inside (182 and 364 µs)
-Twin port down after a cause            10 ms              not built (link monitor)
-Twin bring-up time (S1)                 5,000 ticks        not built (link monitor)
+                                                           good after two inside (182 µs a window)
+Twin port down after a cause            10 ms              built (link monitor)
+PHY reset pulse                         10 ticks           built (link monitor)
+First MDIO access after a PHY reset     5 ticks            built (link monitor)
+PHY status poll                         100 ticks          built (link monitor)
+Twin bring-up time (S1)                 5,000 ticks        built (link monitor)
 ======================================  =================  ============================================
 
 Counters
 --------
 
-Every event counter is 48 bits wide, runs freely and wraps. The counters are listed with their
-addresses and meanings in the register map of the ports and registers document. The rules that
-decide them are these:
+Every event counter is 48 bits wide, is zero after a ``core`` reset, runs freely and wraps. The
+counters are listed with their addresses and meanings in the register map of the ports and
+registers document. The rules that decide them are these:
 
 * every frame received with 14 bytes or more counts exactly one of ``PC_BRIDGED``,
   ``PC_SPLICED`` and ``PC_CONSUMED`` on its port, and ``PC_BAD_FORWARDED`` in addition when it is
   forwarded with a bad end. A reopen candidate counts ``PC_SPLICED`` or ``PC_CONSUMED`` by its
-  verdict. ``PC_RX_FRAMES`` counts every frame received and ``PC_TX_FRAMES`` every frame sent;
+  verdict. A frame forwarded after a lookup error counts ``PC_BRIDGED``. ``PC_RX_FRAMES`` counts
+  every frame received and ``PC_TX_FRAMES`` every frame sent;
 * ``LC_ACK_VALID`` counts every valid cookie, including those that find the context busy and
-  reopens. ``LC_ACK_INVALID`` counts every unmatched client segment that is not a valid cookie
-  ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs without a context or with a
-  wrong ack, and server RSTs without a context. A segment without payload or FIN that matches a
-  context counts nothing. ``LC_DATA_REFUSED`` counts payload or FIN on a pending context, and
+  reopens, and a reopen counts it once. ``LC_ACK_INVALID`` counts every unmatched client segment
+  that is not a valid cookie ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs
+  without a context, with a wrong ack or whose context changed between check and commit, server
+  RSTs without a context, and IPv6 segments, which the link controller does not handle yet. It
+  would also count a summary of a kind that its port never sends, which the parser does not
+  produce. A segment without payload or FIN that matches a context counts nothing. ``LC_DATA_REFUSED`` counts payload or FIN on a pending context, and
   payload on an opening ACK. ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that
   match a context;
 * ``KC_LOOKUPS`` counts ``OP_LOOKUP``, ``OP_LOOKUP_FIN`` and ``OP_LOOKUP_RST`` requests,
@@ -729,48 +852,84 @@ given in the ports and registers document.
 
 A counter is read as two words. Reading the low word copies all 48 bits to a snapshot, and the
 high word returns the snapshot's upper bits, so a counter read as low then high is consistent.
-One snapshot is shared by all counters.
+One snapshot is shared by all counters. The counters live in ``core``, in block RAM. Each
+counter's events step an 8-bit LFSR in flip-flops, and a scan folds one counter a cycle into the
+RAM, so no event is lost at any rate. A read of a low word takes the scan's next slot for its
+counter. The snapshot and ordering rules are given in the ports and registers document.
 
 The design has no register that reads the splice table, the stash or the pending contexts.
 
-Link monitor (not built)
-------------------------
+Link monitor
+------------
 
-The link monitor and MDIO master are not built, so every PHY is held in reset only with
-``core``. The intended rules follow. The PHYs are set up over MDIO for fast link-down, their
-interrupts are watched, and each RX clock is checked for activity and frequency (the RX clock
-check above is built). A port is a cause when its PHY reports link down or its RX clock is bad,
-and its twin's PHY is then held in reset within 10 ms, while the other links keep forwarding.
-A port that the proxy holds in reset is never a cause. When the causing port links again, its
-twin is released.
+The link monitor watches every port and holds a twin port's PHY in reset when its partner port
+goes down, so that the far ends of a link see the loss together, while the other links keep
+forwarding. A port is up when its RX clock check is good and its PHY reports link. A running port
+that is not up is a cause, and its twin's PHY is held in reset (``phy_reset_n`` low). A port that
+the proxy holds in reset is never a cause. The twin is released once the causing port is up again
+and the twin's reset has lasted at least 10 ticks. Only one port of a link is ever held. When both
+ports of a link become causes in the same cycle, the client port counts as the cause and the
+server port is held.
 
-After a port is released, its down state is ignored for a bring-up time of 5,000 ticks, longer
-than 1000BASE-T auto-negotiation with its master-slave training, which takes about 3 s. If it has still
-not linked at the end of that time, its twin is held down until it does. The same holds at
-power-up for both ports of every link. So a released port that is still negotiating never counts
-as a cause, and two ports of one link cannot hold each other down for ever after one cable pull
-(S1).
+A released port is in bring-up. Its down state is ignored for 5,000 ticks, longer than
+1000BASE-T auto-negotiation with its master-slave training, which takes about 3 s. It runs as
+soon as it is up, and at the end of the bring-up time it runs whether it is up or not, so a port
+that has still not linked then becomes a cause and holds its twin down until it links. Every PHY
+is held for 10 ticks at power-up and after a ``core`` reset and then brought up by the same rule,
+so two ports of one link can never hold each other down after one cable pull (S1).
+
+The PHYs are managed over two MDIO buses, bus 0 for ports 0 to 3 and bus 1 for ports 4 to 7, at
+PHY addresses 0 to 3. MDC runs at 2.25 MHz (20 core cycles a half period). Five ticks after a
+PHY's reset is released, its MDIO master configures it with two writes and then reads its status.
+A status read reads the interrupt status register, which clears the PHY's interrupt, and the basic
+status register twice, because its link bit latches low and only the second read gives the
+present state. Status is read after configuration, whenever the PHY's interrupt is asserted and
+every 100 ticks. The PHYs of a bus are served in turn. No PHY part is named, so the two vendor
+registers below are assumed figures, set as parameters of the link monitor.
+
+==============================  ========  ===========  ==================================================
+PHY register                    Address   Value        Use
+==============================  ========  ===========  ==================================================
+fast link-down control          0x1C      0x0001       written at configuration (assumed)
+interrupt enable                0x12      0x0400       written at configuration, link change (assumed)
+interrupt status                0x13      read         read and cleared at every status read (assumed)
+basic status                    0x01      read         bit 2, link status, read twice (IEEE 802.3)
+==============================  ========  ===========  ==================================================
+
+The time from a cable pull to the twin's reset is the PHY's fast link-down time, an assumed
+figure, plus the status read that its interrupt starts. The link monitor's unit test held the
+twin 2.04 to 2.11 ms after a cable pull with a fast link-down time of 1.95 ms, and 0.1 µs after
+the RX clock check reported a lost clock. The top-level testbench case ``reset_rx_domain`` held
+the twin 126 µs after the RX clock stopped. Both are far inside the 10 ms of the requirements,
+provided the PHY's fast link-down time is below about 9.8 ms.
 
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released synchronously. A domain
-reset also resets the far side of every FIFO it crosses, and both sides leave reset together
+Every domain has its own reset, asserted asynchronously and released synchronously. Every unit
+releases its own copy of each of its domain resets through a local reset bridge, three edges of
+its own clock after the domain reset, so that no release path crosses the device (run record
+*Full place and route, first attempt*). The units of one domain may leave reset up to one cycle
+apart, and each keeps its ports not ready until it has left reset. A
+domain reset also resets the far side of every FIFO it crosses, and both sides leave reset together
 after a request and acknowledge exchange. While either side is in reset, the FIFO reports full to
 its writer and empty to its reader, so no port accepts a transfer while the logic behind it is
 in reset. The clock and reset plan gives the sources and timing. What a reset of one domain alone
 does to traffic and state follows, as built unless marked.
 
-``rxN`` alone (RXC of port N absent or off frequency for one check window, 182 to 364 µs to
-detect):
+``rxN`` alone (RXC of port N absent or off frequency, detected at the end of the check window in
+which it happens, at most about 184 µs later):
 
 * the RX MAC of port N and both sides of its RX FIFO are held in reset until RXC has been good
-  for two windows, and the words in the RX FIFO are lost;
+  for two whole windows, 364 to 546 µs after it returns, and the words in the RX FIFO are lost.
+  The testbench case ``reset_rx_domain`` saw the port take traffic again 456 µs after its clock
+  returned;
 * a frame cut in the middle is closed on the lane with a bad end, so a forwarded frame leaves the
   twin with a complemented FCS and a consumed frame is dropped;
 * the link's pending contexts, the splice table, the other ports and the other links are
   untouched. Port N's TX side keeps sending;
-* the twin port's PHY is held in reset by the link monitor (not built).
+* the twin port's PHY is held in reset by the link monitor, and released by the link monitor's
+  rules once port N is up again.
 
 ``tx`` alone (tx PLL unlocked):
 
@@ -790,7 +949,9 @@ detect):
   breaks;
 * every RX FIFO, TX FIFO and SRAM FIFO is reset on both sides. The RX domains are held in reset
   until their clock check has passed two windows again, 364 µs, so no frame is taken before then.
-  A frame being sent underruns and leaves with a complemented FCS.
+  A frame being sent underruns and leaves with a complemented FCS;
+* every PHY is held in reset while ``core`` is in reset and for 10 ticks after, and is then
+  brought up under the link monitor's bring-up rule, so every link partner sees its link drop.
 
 ``sram`` alone (sram PLL unlocked):
 
@@ -807,6 +968,10 @@ detect):
   requests again. The flows of those buckets are lost, and every other flow survives, because the
   SRAM keeps its contents. An ``sram`` reset during the clearing after a core reset starts the
   clearing again;
+* when the lookups resume, the frames that waited behind them leave back to back, and the TX FIFO
+  backlog of a port can pass 128 lane words. Forwarded frames chosen meanwhile are dropped whole
+  and counted (``PC_EGRESS_DROPS``). The testbench case ``reset_sram_domain`` saw one 1,518-byte
+  frame dropped this way, a weakness that the design review lists;
 * the hold SRAM is idle, because the hold manager is not built. The planned rule is the same: its
   outstanding requests are retired as counted errors, and the chains with a write in flight are
   freed.
@@ -886,8 +1051,12 @@ Forwarded frames are cut through. A spliced client segment is decided once its T
 The lookup reads a header and then an entry pair, and each read crosses to ``sram`` and back.
 The TX MAC starts once it holds 64 bytes of the frame or its end. So a 1,518-byte frame leaves
 after its lookup and 64 bytes, and a 64-byte frame after its whole arrival (576 ns with the
-preamble) and its lookup. The plan estimates about 2 µs of pipeline for both. Three waits can
-come on top:
+preamble) and its lookup. The plan estimated about 2 µs of pipeline for both. The testbench case
+``latency_64_behind_1518`` measured, first bit in to first bit out, 1.42 to 1.45 µs for a 64-byte
+spliced frame right behind a 1,518-byte frame, 1.44 µs for the 1,518-byte frames and 2.07 µs for
+a 64-byte frame behind a SYN-ACK. The datapath unit test measured 82 cycles (0.91 µs) from the
+first word of a spliced 64-byte frame into the parser to its first word out. Three waits can come
+on top:
 
 * one built frame ahead of it in the TX FIFO. The largest built frame of release 1 is a
   tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
@@ -901,20 +1070,21 @@ come on top:
 ================================  ===========  ===============================================
 Frame                             Budget       Worst case as built
 ================================  ===========  ===============================================
-1,518-byte spliced frame          20 µs        about 2 µs + 2.1 µs backlog + 1.8 µs built
-                                               frame = 5.9 µs; about 13 µs behind a
+1,518-byte spliced frame          20 µs        1.45 µs + 2.1 µs backlog + 1.8 µs built
+                                               frame = 5.4 µs; about 13 µs behind a
                                                1,518-byte FIN segment
-64-byte spliced frame             4 µs         about 2 µs + 1.8 µs behind one built frame =
-                                               3.8 µs with an empty TX FIFO; up to 4.9 µs with
+64-byte spliced frame             4 µs         1.45 µs + 1.8 µs behind one built frame =
+                                               3.3 µs with an empty TX FIFO; up to 4.4 µs with
                                                a drift backlog, and about 13 µs behind a
                                                1,518-byte FIN segment
 ================================  ===========  ===============================================
 
-The 64-byte budget is met only with an empty TX FIFO and no FIN or RST segment ahead. The plan's
-latency slack of 1.8 µs, one largest built frame, would need the drop threshold at the slack in
-wire time instead of 128 words, and a FIN or RST segment forwarded cut through with its close
-update applied after its good end. Neither is built (see the last section). None of these figures
-is measured yet: the testbench case ``latency_64_behind_1518`` measures them at the pins.
+The 64-byte budget is met only with less than 2.5 µs of wire time ahead of the frame in the TX
+FIFO and no FIN or RST segment ahead. The plan's latency slack of 1.8 µs, one largest built
+frame, would need the drop threshold at the slack in wire time instead of 128 words, and a FIN or
+RST segment forwarded cut through with its close update applied after its good end (the planned
+rule under Classification). Neither is built (see the last section). The drift backlog and the
+wait behind a FIN segment are derived and have not been measured at the pins.
 
 Egress share
 ~~~~~~~~~~~~
@@ -955,8 +1125,8 @@ RAM 5, neighbour table 3 and splice engine 1. The built total of 167 counts the 
 manager at its planned figure. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
-RAM 2, neighbour table 4 and frame builders 2. The lookup engine also maps the multiplication in
-its update cap to two MULT18X18D blocks, where the requirements expect no multipliers.
+RAM 2, neighbour table 4 and frame builders 2. The lookup engine charges its update cap by
+constants and maps to no MULT18X18D block, as the requirements expect.
 
 Figures that differ
 ~~~~~~~~~~~~~~~~~~~
@@ -995,25 +1165,23 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the hold-buffer manager and replay, aging, the link monitor and MDIO, the ICMP rule, the IPv6 parser walk, the dual-stack
-five-word entries in the lookup engine, the IPv6 frames and second hash core of the dual-stack
-link controller, and everything marked for release 2. The RTL differs from the rules above in
+These parts are not built: the hold-buffer manager and replay, aging, the ICMP rule, the IPv6
+parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
+hash core of the dual-stack link controller, the cut-through of FIN and RST segments (R20), and
+everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
-* the lookup engine reads the second header only when no tag matched (``analyse`` in
-  ``splice_lookup``), and ``splice_insert`` has no second relocation step;
-* ``link_controller`` sets each later SYN deadline at the current unit + interval + 1 instead of
-  the previous deadline + interval, so the retransmissions come 2,125, 4,125 and 8,125 ticks
-  apart;
-* ``link_controller`` sweeps its contexts continuously from wherever its sweep stands, so contexts
-  due in one unit fire in index order from that position, not from index 0;
-* ``link_controller`` sends the ACK to the server at the commit, before the insert is answered,
-  and sends the two RSTs after it when the insert is refused, while the flow model sends only the
-  two RSTs;
-* ``port_parser`` splices a reopen candidate when the segment channel is busy;
-* ``splice_rewrite`` leaves a segment untouched when Δ is zero, so a checksum field of 0xFFFF is
-  not turned into 0x0000;
 * the egress drop threshold and the shortened-gap threshold are one 128-word level, above the
-  1.8 µs latency slack, and FIN and RST segments wait for their end before they are forwarded;
-* ``splice_lookup`` multiplies the charge of its update cap, which synthesis maps to two
-  MULT18X18D blocks.
+  1.8 µs latency slack (R21), and FIN and RST segments wait for their end before they are
+  forwarded (R20);
+* a server SYN-ACK that hits the splice table is spliced and forwarded to the client. The flow
+  protocol model requires it to be consumed by the link controller, which derives Δ from it,
+  overwrites the entry when Δ has changed and answers the server with an ACK, because a server
+  that dropped its half-open connection answers a later SYN with a new ISN;
+* ``OP_LOOKUP_RST`` sets both close bits for an RST from either side. The flow protocol model
+  requires a server RST to set only the server bit, because a stale server RST could otherwise
+  make a live entry reopenable. The model also notes that the close linger would then have to
+  start at the server bit alone;
+* a client or server RST that meets an outstanding insert frees the context, and an entry that
+  the insert places stays open until aging, which is not built. The next connection on that
+  tuple is then spliced with the old Δ.
