@@ -20,7 +20,7 @@ SYNTH_DIR := $(BUILD)/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/synproxy.json
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-seed$(SEED)
 
-.PHONY: ci lint test model-test unit-test testbench pins-test mutation synth pack pnr pnr-seeds ooc model clean
+.PHONY: ci lint test model-test unit-test unit-planted testbench pins-test mutation synth pack pnr pnr-seeds ooc model clean
 
 # Everything CI runs
 ci: lint model-test pins-test unit-test testbench synth pack mutation
@@ -35,9 +35,12 @@ lint:
 model-test:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
 
-# Unit testbenches
+# Unit testbenches, and their planted-fault checks outside CI
 unit-test:
 	flow/run_unit_tests.sh
+
+unit-planted:
+	TARGET=planted flow/run_unit_tests.sh
 
 # Top-level testbench against the flow model
 TESTBENCH_JOBS ?= 4

@@ -8,9 +8,11 @@ RTL := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/context_ecc.sv \
 VERILATOR := verilator --cc --exe --build --assert -j 3 -Wno-fatal -Wno-lint -Wno-style \
              -CFLAGS "-O1 -I$(CURDIR)" --top-module link_unit_top
 
-.PHONY: test unit faults
+.PHONY: test planted unit faults
 
-test: unit faults
+test: unit
+
+planted: faults
 
 unit:
 	mkdir -p $(BUILD)

@@ -21,9 +21,11 @@ LINK := $(COMMON) $(MDIO_MASTER_RTL) $(MDIO_SEQUENCER_RTL) $(LINK_MONITOR_RTL) p
 
 ZBT := $(COMMON) $(ZBT_CONTROLLER_RTL) $(MODELS)/ODDRX1F.sv transport_delay.sv zbt_sram_model.sv zbt_controller_tb.sv
 
-.PHONY: test lint zbt zbt72 zbt36 zbt-faults host host-faults link link-faults
+.PHONY: test planted lint zbt zbt72 zbt36 zbt-faults host host-faults link link-faults
 
-test: lint zbt host link zbt-faults host-faults link-faults
+test: lint zbt host link
+
+planted: zbt-faults host-faults link-faults
 
 # Each unit alone: Verilator lint, and elaboration by read_slang with the ECP5 cell library
 lint:

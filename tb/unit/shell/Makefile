@@ -18,9 +18,11 @@ PORT_SOURCES := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/async_fifo
                 $(ROOT)/rtl/shell/mac_tx.sv $(ROOT)/rtl/shell/rgmii_port.sv
 LINT := verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: test lint fifo clock port xcheck faults
+.PHONY: test planted lint fifo clock port xcheck faults
 
-test: lint fifo clock port xcheck faults
+test: lint fifo clock port xcheck
+
+planted: faults
 
 # Lint of the shell units, with the primitive models standing in for the device
 lint:
