@@ -44,8 +44,13 @@ The ``tx`` 90° copy clocks only the TXC output register of each port, which dri
 rising and a zero on the falling edge. TXC therefore leaves 2 ns after TXD and TX_CTL, which leave
 from ``tx``, so the PHY sees the clock in the middle of the data eye. The splice and hold SRAM
 clocks leave inverted through an output register on ``sram``, so their rising edge reaches the
-devices half a period after address, control and write data change. The capture copy's phase of
-90° is an assumed value until the SRAM read timing budget sets it.
+devices half a period after address, control and write data change.
+
+The ``sram`` capture copy lags ``sram`` by 90°, 1.875 ns, and clocks only the registers that take
+SRAM read data from the DQ pins. The phase rests on assumed board and device figures. With them
+the round trip of output and input delay is 6.0 ns, and the specification's SRAM interface
+section derives that the 90° capture edge sees valid read data for a round trip from 4.125 to
+9.625 ns. A board outside that window needs another CLKOS phase.
 
 Domains
 -------
@@ -89,10 +94,12 @@ Domain        Reset asserted while                                         Relea
 The RX clock check divides RXC by eight in its own domain and counts the changes of the divided
 clock in ``core`` over windows of 16,384 core cycles (182 µs). At 125 MHz a window holds 5,689
 changes, and the limits are 5,632 and 5,745 (±1 %). The clock is bad after one window outside the
-limits and good after two consecutive windows inside them. So an RX domain enters reset 182 to
-364 µs after RXC stops or drifts, and leaves it no sooner than 364 µs after RXC returns. The
-request to reset ``rxN`` is a ``core`` flip-flop that drives the asynchronous reset of the RX
-domain's reset synchronizer, so the RX domain is held in reset even while it has no clock at all.
+limits and good after two consecutive windows inside them. So an RX domain enters reset at the
+end of the window in which RXC stops or leaves its limits, at most about 184 µs later, since a
+clock that stops in the last 1 % of a window still passes that window. It leaves reset 364 to
+546 µs after RXC returns, once two whole windows have passed. The request to reset ``rxN`` is a
+``core`` flip-flop that drives the asynchronous reset of the RX domain's reset synchronizer, so
+the RX domain is held in reset even while it has no clock at all.
 
 Both sides of an asynchronous FIFO leave reset together. Each side runs a four-phase request and
 acknowledge exchange with the other through two-flop synchronizers whenever its own reset is
@@ -120,6 +127,42 @@ held while the ``tx`` reset, seen through a synchronizer that starts at one, is 
 ``tx`` reset alone never turns into a false event. The RX event toggles are reset with the RX
 domain while their ``core`` side is held. The specification gives what a reset of each domain
 alone does to traffic and state.
+
+Local reset bridges
+~~~~~~~~~~~~~~~~~~~
+
+The three domain resets of ``clock_reset`` do not drive the units' flip-flops directly. Every
+unit releases its own copy of each domain reset that it uses through a local reset bridge
+(``reset_sync``, three flip-flops). A bridge is asserted asynchronously by the domain reset and
+released after three edges of the unit's own clock, so a unit leaves reset about six edges after
+its PLL locks or ``system_reset_n`` rises. The assertion path from ``clock_reset`` to a bridge is
+not a timed path, and the release leaves the bridge's last flip-flop and stays inside the unit's
+region. In the first full placement one synchronizer a domain drove units on both sides of the
+device, and those release paths missed their clocks (run record *Full place and route, first
+attempt*). Because the bridge re-times the release, the units of one domain may leave
+reset up to one cycle apart. Each unit keeps its ports not ready until it has left reset, and
+every FIFO between two units completes its reset exchange before either side takes a transfer.
+A bridge starts in reset, so the first cycles after configuration are covered before any edge
+of its clock.
+
+=============================  =======================================  ==========
+Module (instances)             Bridges                                  Domain
+=============================  =======================================  ==========
+``rgmii_port`` (8)             ``core_reset_bridge``                    ``core``
+``rgmii_port`` (8)             ``tx_reset_bridge``                      ``tx``
+``zbt_controller`` (2)         ``core_reset_bridge``                    ``core``
+``zbt_controller`` (2)         ``sram_reset_bridge``                    ``sram``
+``synproxy_top``               ``time_reset_bridge``,                   ``core``
+                               ``lookup_reset_bridge``,
+                               ``host_reset_bridge``,
+                               ``monitor_reset_bridge``
+``synproxy_top``               ``g_path[P].path_reset_bridge`` (8),     ``core``
+                               ``g_link[L].link_reset_bridge`` (4)
+=============================  =======================================  ==========
+
+The reset synchronizers that cross domains (``rx_reset_sync``, ``rx_monitor_reset_sync`` and
+``tx_event_reset_sync`` of ``rgmii_port``) take the ``core`` bridge's output as their
+asynchronous input and are listed with the crossings below.
 
 Clock-domain crossings
 ----------------------
@@ -175,7 +218,7 @@ Module (instances)             Instance                                Crossing 
                                                                        and back             pointer and reset exchange back
 ``rgmii_port`` (8)             ``rx_clock_check.divided_crossing``     ``rxN`` to ``core``  RXC divided by eight
                                (``sync_bit``)
-``rgmii_port`` (8)             ``rx_reset_sync`` (``reset_sync``)  ``core`` to ``rxN``  request to reset the RX domain
+``rgmii_port`` (8)             ``rx_reset_sync`` (``reset_sync``)      ``core`` to ``rxN``  request to reset the RX domain
 ``rgmii_port`` (8)             ``rx_monitor_reset_sync``               ``core`` to ``rxN``  ``core`` reset to the RXC divider
                                (``reset_sync``)
 ``rgmii_port`` (8)             ``backlog_crossing`` (``sync_bit``)     ``core`` to ``tx``   TX FIFO backlog above threshold
@@ -205,27 +248,39 @@ Module (instances)             Instance                                Crossing 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
 
-Some inputs come from no clock of the design and enter ``core`` through a two-flop synchronizer.
-They have no crossing bound. nextpnr reports their paths with an ``<async>`` start point, and the
-timing script has no row for them.
+Some inputs come from no clock of the design and enter ``core`` through a two-flop synchronizer
+(``sync_bit``). They have no crossing bound. nextpnr reports their paths with an ``<async>`` start
+point, and the timing script lists them apart and has no row for them.
 
-============================  =========================================  ======================================
-Module                        Instance                                   Input
-============================  =========================================  ======================================
-``clock_reset``               ``tx_locked_sync``, ``core_locked_sync``,  PLL lock outputs, for STATUS and
-                              ``sram_locked_sync`` (``sync_bit``)        IRQ_STATUS
-``clock_reset``               reset release chains                       PLL lock and ``system_reset_n``,
-                                                                         asserting each reset asynchronously
-``spi_slave``                 ``sck_sync``, ``cs_sync``, ``mosi_sync``   SPI pins, oversampled in ``core``
-                              (``sync_bit``)
-``link_monitor`` (not built)  planned synchronizers                      ``phy_interrupt_n`` and MDIO input
-============================  =========================================  ======================================
+============================  ==============================================  ======================================
+Module                        Instance                                        Input
+============================  ==============================================  ======================================
+``clock_reset``               ``tx_locked_sync``, ``core_locked_sync``,       PLL lock outputs, for STATUS and
+                              ``sram_locked_sync``                            IRQ_STATUS
+``clock_reset``               reset release chains                            PLL lock and ``system_reset_n``,
+                                                                              asserting each reset asynchronously
+``spi_slave``                 ``sck_sync``, ``cs_sync``, ``mosi_sync``        SPI pins, oversampled in ``core``
+``link_monitor``              ``g_input[P].interrupt_sync`` (8)               ``phy_interrupt_n``, one a port
+``mdio_master`` (2)           ``mdio_sync``                                   MDIO input of each bus, as seen at
+                                                                              the end of the MDC low half, about
+                                                                              420 ns after the previous rising
+                                                                              edge and past the PHY's 300 ns
+                                                                              output delay
+============================  ==============================================  ======================================
+
+The link monitor also passes each port's RX clock status through a two-flop synchronizer
+(``g_input[P].rx_ok_sync``). That status is already a ``core`` signal, made by the RX clock check
+from the synchronized divided clock, so the synchronizer only adds two cycles and its paths are
+ordinary ``core`` paths. The ``sram`` reset reaches ``core`` through ``sram_reset_sync`` in each
+SRAM controller, listed with the crossings above.
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
 The crossing table above was read by ``crossing_bounds`` of ``flow/timing_report.py``, which
-returned exactly its seven rows. The crossing instances were found by searching the RTL for
-``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``reset_sync`` instances and for registers
-clocked by ``sram_capture_clk``. No full-design place and route has been run against this table
-yet, so no routed delay has been judged.
+returned exactly its seven rows. The crossing instances and the reset bridges were found by
+searching the RTL for ``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``reset_sync`` instances
+and for registers clocked by ``sram_capture_clk``. The transfer from the capture registers to
+``sram`` routed in 1.15 ns against its 5.6 ns bound in the SRAM controller's out-of-context run.
+The first full-design run was stopped before routing (run record *Full place and route, first
+attempt*), so no routed delay of the full design has been judged against this table yet.
