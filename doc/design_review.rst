@@ -5,13 +5,23 @@ The plan was reviewed against the requirements before design work started, by wo
 cases through it and recomputing its budgets. Each finding below has its failing case, its
 severity, the fix or the reason for none, its status in the design, and the test or run that
 covers it. R1 to R16 come from that review. S1 to S6 come from a second reading of the plan.
-R17 to R19 come from the flow model's load studies, and R20 and R21 from the latency derivation
-in the specification.
+R17 to R19 come from the flow model's load studies, R20 and R21 from the latency derivation in
+the specification, R22 to R24 from the SRAM controller's unit test and the top-level testbench,
+and M1 to M6 from the Murphi models of the document *Protocol models*.
 
-Tests are named as they are found: a testbench case of the top-level testbench, a unit test with
-its bench, a run record by its title, or a Murphi model. A test that does not exist yet is marked
-planned. This table was written from the tests' sources and the run records, and the testbench
-was not run for it.
+The status is one of four:
+
+* fixed and tested: the fix is in the RTL and a test named in the last column exercises it;
+* fixed, test planned: the fix is in the RTL, and the test that would show it at the level the
+  finding asks for does not exist yet;
+* not built yet: the fix is decided, and the RTL that carries it is not written;
+* open: no fix is decided, or the case still stands as built.
+
+Tests are named as they are found: a case of the top-level testbench, a unit test with its bench
+(``tb/unit``), a Murphi model or one of its demonstrations, or a run record by its title. A test
+that does not exist yet is marked planned. This table was written from the tests' sources, their
+logs and the run records. The figures quoted from the testbench come from its logs of the cases
+named, and the SRAM read window from runs of ``splice_data_64_1518`` with ``--sram-board-ps``.
 
 Review of the plan
 ------------------
@@ -34,18 +44,21 @@ Review of the plan
      - Forwarded frames are cut through, with the FCS complemented on a bad end. State changes
        wait for a good end. Built frames are at most 226 bytes on the wire, and replay goes in
        chunks of 128 payload bytes.
-     - cut through built; replay not built
-     - testbench cases ``latency_64_behind_1518`` (behind a 1,518-byte frame and behind a
-       SYN-ACK) and ``fcs_error_cut_through``; planned: ``latency_64_behind_replay``
+     - fixed and tested for cut-through; replay not built yet
+     - testbench cases ``latency_64_behind_1518`` (1.40 to 1.45 µs behind a 1,518-byte frame,
+       2.07 µs behind a SYN-ACK, seeds 1 and 2) and ``fcs_error_cut_through``; datapath unit test, 82 cycles
+       parser in to out for a spliced 64-byte frame; planned: testbench case
+       ``latency_64_behind_replay``
    * - R2
      - A line-rate download leaves no free frame boundary on the client port, so every cookie
        SYN-ACK is dropped while it lasts. An upload starves the SYNs to the server the same way.
      - high
      - The egress arbiter takes a waiting built frame after at most eight forwarded frames.
        Forwarded frames are dropped whole and counted past the latency slack.
-     - built
-     - testbench cases ``handshakes_during_download`` and ``handshakes_during_upload``; run
-       record *Built frames on a port carrying a line-rate download*
+     - fixed and tested
+     - testbench cases ``handshakes_during_download`` and ``handshakes_during_upload``; datapath
+       unit test, arbiter phases; run record *Built frames on a port carrying a line-rate
+       download*
    * - R3
      - Ingress at +100 ppm against ``tx`` at −100 ppm fills a 4 KB TX FIFO in 0.16 s of
        back-to-back 1,518-byte frames, and the backlog runs back into the RX FIFO.
@@ -53,18 +66,19 @@ Review of the plan
      - The TX MAC shortens its gap from 12 to 11 bytes while the TX FIFO backlog is above
        threshold, absorbing 650 ppm. Otherwise forwarded frames are dropped whole and counted.
        The short gap is a known deviation from IEEE 802.3.
-     - built
-     - testbench case ``drift_600ppm``; ``rgmii_port`` unit test, phase ``backlog``; planned:
-       full-length run at ±100 ppm
+     - fixed and tested
+     - testbench case ``drift_600ppm`` (95 shortened gaps, no drop); ``rgmii_port`` unit test,
+       phase ``backlog``; planned: full-length run at ±100 ppm
    * - R4
      - Greedy two-choice placement in five-way buckets first fails at about 372K IPv4 flows (194K
        dual-stack), and in churn at 512K about 6 % of inserts fail.
      - high
      - Partial-key cuckoo placement with relocation and a 16-entry stash, with the target of
        fewer than 1 in 10,000 inserts refused at full capacity. One relocation step did not meet
-       it (R18), and the specification now takes two.
-     - one step built; second step specified, not built
-     - run record *Splice table placement under churn*; lookup unit test, phases ``model`` and
+       it (R18), so inserts take up to two.
+     - fixed and tested
+     - run record *Splice table placement under churn*; lookup unit test, phase ``model``
+       (both relocation rules, the stash and refusals against the flow model) and phase
        ``nearfull``
    * - R5
      - Dual-stack hits cost 7 accesses plus 0.27 for false tag matches, 65 % of the bank, and a
@@ -74,7 +88,7 @@ Review of the plan
        words a cycle. The plan's rule of reading the second header only without a tag match was
        replaced by R17's rule at 0.6 M accesses a second more. The model counts 61.5 % of the
        bank in the dual-stack variant.
-     - cap and read path built
+     - fixed and tested
      - run record *Splice SRAM accesses at line rate*; lookup unit test, phase ``rate``; planned:
        SRAM access count in the full-length run
    * - R6
@@ -82,10 +96,14 @@ Review of the plan
        hazard distance. A timeout free followed one cycle later by a SYN-ACK frees the chain
        twice, and an append followed by a SYN-ACK loses a cell and reorders the replay.
      - high
-     - Forward from both later stages, the newer value winning.
-     - built, with simulation assertions on every bypass
-     - link unit tests ``hazard_give_up_then_synack``, ``hazard_retransmit_then_synack`` and
-       ``hazard_open_then_server_rst``; planned: Murphi model of the pending-table pipeline
+     - Forward from both later stages, the newer value winning. The five-stage RTL forwards at
+       every hazard distance from 1 to 4, with a simulation assertion on each bypass.
+     - fixed and tested
+     - Murphi pending-table model and its demonstrations ``pipeline_write_bypass_only``,
+       ``pipeline_update_bypass_only``, ``pipeline_timeout_then_synack``,
+       ``pipeline_append_then_synack`` and ``pipeline_append_then_synack_order``; link unit
+       tests ``hazard_give_up_then_synack``, ``hazard_retransmit_then_synack`` and
+       ``hazard_open_then_server_rst``; planned: the demonstrations' case files run on the RTL
    * - R7
      - Held and appended frames carry the ACK in cookie space and the replay skips the splice
        engine, so the server drops the held request and the client waits out a retransmission
@@ -93,15 +111,16 @@ Review of the plan
      - high
      - Δ is written over the client ISN at the SYN-ACK, and replay passes through the splice
        rewrite. A replayed frame starts only when it is whole in the TX FIFO.
-     - Δ in the context built; hold and replay not built
-     - planned: testbench case ``held_data_replay``
+     - not built yet (Δ in the context is built, hold and replay are not)
+     - Murphi flow model, demonstration ``flow_replay_unshifted``; planned: testbench case
+       ``held_data_replay``
    * - R8
      - A retransmitted SYN at 1 s, or the timeout RST to the client, has no MAC addresses or VLAN
        tag to be built from.
      - high
      - A 512-entry neighbour table a link, learnt from validated ACKs and indexed from the side
        RAM, now 2,048 × 45.
-     - built
+     - fixed and tested
      - testbench case ``silent_server``; link unit test ``retransmit_and_give_up``
    * - R9
      - An ICMP "fragmentation needed" or ICMPv6 "packet too big" for a spliced flow quotes the
@@ -109,27 +128,31 @@ Review of the plan
      - high (dual-stack), medium (IPv4)
      - Client-port ICMP and ICMPv6 errors that quote a spliced segment get the quoted sequence
        number shifted back by Δ and their checksum patched.
-     - specified, not built
+     - not built yet
      - planned: testbench case ``icmp_errors_spliced``
    * - R10
      - Deleting an entry at the second FIN strands the client's last ACK and the server's
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.
      - medium
-     - A closed entry lingers until aging deletes it after the close linger of 6 to 8 s.
-     - aging not built, so a closed entry stays until a reopen deletes it
-     - testbench case ``reopen_closed_tuple`` (last ACK spliced); planned: testbench case
-       ``fin_close_retransmitted``
+     - A closed entry lingers until aging deletes it after the close linger of 6 to 8 s. Aging is
+       not built, so a closed entry stays until a reopen deletes it.
+     - not built yet
+     - testbench case ``reopen_closed_tuple`` (last ACK spliced); Murphi flow model (closed
+       entry lingers until aging); planned: testbench case ``fin_close_retransmitted``
    * - R11
      - A standard PHY reports a pulled cable only after about 750 ms. A PHY held in reset stops
        its RXC, so the rule latches both ports of a link down.
      - high
      - PHYs are set for fast link-down and their interrupts watched, and RX clocks are checked
        for frequency. A port held down by the proxy is never a cause, and the twin is released
-       when the causing port links again. The PHY's link-down time is an assumed figure.
-       S1 adds the bring-up time.
-     - RX clock check built; link monitor not built
-     - testbench case ``reset_rx_domain``; ``rgmii_port`` unit test, phases ``clock loss`` and
-       ``frequency``; planned: testbench case ``partner_loss_twin_down``
+       when the causing port links again. The PHY's link-down time and registers are assumed
+       figures. S1 adds the bring-up time.
+     - fixed and tested
+     - link monitor unit test (twin held 2.04 to 2.11 ms after a cable pull with a 1.95 ms fast
+       link-down, 0.1 µs after an RX clock loss); testbench case ``reset_rx_domain`` (twin held
+       within 320 µs of a stopped RX clock, both ports up 1.02 ms after it returned); ``rgmii_port`` unit test, phases ``clock loss`` and
+       ``frequency``; planned: testbench case ``partner_loss_twin_down`` through the PHY
+       interrupt
    * - R12
      - A reset of ``sram`` alone leaves the ``core`` side of its FIFOs with stale pointers and the
        in-flight table with entries that never clear, so the lookup engine and every lane
@@ -138,10 +161,11 @@ Review of the plan
      - A domain reset resets both sides of its crossings, released together by handshake.
        Outstanding requests are retired as counted errors, and buckets with a write in flight
        are invalidated.
-     - built
+     - fixed and tested
      - testbench cases ``reset_rx_domain``, ``reset_tx_domain`` and ``reset_sram_domain``;
-       ``async_fifo`` unit test; lookup unit test, phase ``reset``; planned: testbench case
-       ``reset_core_domain``
+       ``async_fifo`` unit test; SRAM controller unit test (``sram`` and ``core`` resets in
+       mid-traffic, requests in the first cycle after a reset); lookup unit test, phase
+       ``reset``; planned: testbench case ``reset_core_domain``
    * - R13
      - A 64-byte held frame takes a 512-byte cell, so a few silent servers with small segments
        exhaust all 16K cells while admission runs at 0.1 % of its rate.
@@ -149,7 +173,7 @@ Review of the plan
      - Per-link cell quotas. The specification states the hold time for which 1.2 Gb/s holds,
        and refusals are counted by cause. The quota confines the case to one link, where it
        still stands: 91 silent flows a second keep that link's quota exhausted.
-     - hold not built; quota register built
+     - not built yet (the quota register is built, the hold manager is not)
      - run record *Hold cells with silent servers and small segments*
    * - R14
      - A 2,048 × 36 side RAM needs 4 EBR, not 2, so the plan's block RAM count was low.
@@ -157,7 +181,7 @@ Review of the plan
      - Recounted at 178 of 208 with the 2,048 × 45 side RAM and the neighbour table. Synthesis
        gives 167 with the hold-buffer manager at its planned count, and shows that the
        neighbour table needs 4 EBR, not 3.
-     - checked
+     - fixed and tested
      - out-of-context synthesis of each unit, in the specification's block RAM table
    * - R15
      - SPI mode 0 at 15 MHz with oversampling puts MISO 60 to 82 ns after the rising edge, past the
@@ -165,7 +189,7 @@ Review of the plan
      - medium
      - SCK at most 10 MHz, MISO launched from the detected rising edge, and one dummy byte before
        read data.
-     - built
+     - fixed and tested
      - host interface unit test, with the SPI host at 10 MHz and SCK edges just after and just
        before core edges; testbench case ``host_registers``
    * - R16
@@ -173,7 +197,7 @@ Review of the plan
        life, so a late server SYN-ACK is checked against a key that has gone.
      - medium
      - Hold-off of 150 s.
-     - built
+     - fixed and tested
      - host interface unit test, a refused and an accepted commit at the hold-off boundary;
        testbench case ``key_rotation``
 
@@ -197,8 +221,10 @@ Second reading of the plan
      - After a port is released, its down state is ignored for a bring-up time longer than
        auto-negotiation. If it has still not linked by then, its twin is held down until it does.
        The same holds at power-up.
-     - not built yet (link monitor)
-     - planned: testbench case ``cable_pull_both_recover``
+     - fixed and tested
+     - link monitor unit test (power-up with a port unplugged, a cable pulled on a held twin, a
+       twin that fails its bring-up, random faults ending with every port up); planned:
+       testbench case ``cable_pull_both_recover``
    * - S2
      - A new connection that reuses a closed flow's tuple is spliced with the old offset and
        reset.
@@ -206,21 +232,22 @@ Second reading of the plan
      - A pure ACK that hits an entry with both close bits set is checked as a cookie. A valid one
        deletes the entry and reopens the flow (``SEGMENT_CLIENT_REOPEN``), and an invalid one is
        spliced.
-     - fixed, built
-     - testbench case ``reopen_closed_tuple``; link unit test ``reopen``
+     - fixed and tested
+     - testbench case ``reopen_closed_tuple``; link unit test ``reopen``; datapath unit test,
+       reopen verdicts
    * - S3
      - A lookup can miss a live flow while a cuckoo insert moves it between the lookup's two
        bucket reads.
      - high
      - A lookup holds the buckets it reads until it answers, and writes to a held bucket wait.
        The engine holds both buckets of every request from its admission.
-     - fixed, built
+     - fixed and tested
      - lookup unit test, phase ``race``, 241 timings of a lookup against a relocation of its flow
    * - S4
      - Expired cookies become valid again every 256 s when only the 2-bit slot is hashed.
      - high
      - The full 32-bit slot counter is hashed and rebuilt from the two slot bits.
-     - already handled, built
+     - fixed and tested
      - testbench case ``cookie_replay_slots``; link unit test ``cookie_slot_wrap``
    * - S5
      - SACK blocks are not shifted and would follow the checksum already sent.
@@ -228,7 +255,7 @@ Second reading of the plan
      - Release 2: the parser captures the SACK edges before the header leaves the frame buffer,
        shifts each edge of client-to-server segments by Δ and folds the changes into the checksum
        update. Release 1 does not negotiate SACK, so no block is seen.
-     - not built, release 2
+     - not built yet (release 2)
      - planned for release 2: testbench case ``sack_blocks_shifted``
    * - S6
      - The splice entry has no room for the window-scale correction that release 2 needs.
@@ -236,11 +263,11 @@ Second reading of the plan
      - Release 2: one SECDED code an entry instead of one a word frees 7 bits (IPv4) and 30
        (dual-stack) for the scale difference, and the splice engine rescales the server's window
        field.
-     - not built, release 2
+     - not built yet (release 2)
      - planned for release 2: testbench case ``window_scale_rescaled``
 
-Findings of our own studies
----------------------------
+Findings of our own studies and tests
+-------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +288,9 @@ Findings of our own studies
      - high
      - The second header is read whenever the first bucket did not hold the tuple. With R18's
        fix no flow was missed, for 0.6 M accesses a second more.
-     - specified; RTL and model default not changed yet
-     - run record *Splice table placement under churn*; planned: lookup unit test against the
-       model with the new rule
+     - fixed and tested
+     - run record *Splice table placement under churn*; lookup unit test, phase ``model``, which
+       reaches false tag matches against the flow model with the same rule
    * - R18
      - One relocation step leaves 5.2 to 6.0 refused inserts in 10,000 at 512K IPv4 flows and
        4.9 to 5.4 at 256K dual-stack, against the target of 1 in 10,000. The stash fills before
@@ -272,9 +299,9 @@ Findings of our own studies
      - A second relocation step, tried only after the first fails, moves a resident of a
        resident's alternate bucket on to its own alternate bucket. No insert was refused in
        1,000,000 churn steps of either variant.
-     - specified; RTL not changed yet
-     - run record *Splice table placement under churn*; planned: lookup unit test of two-step
-       relocation against the model
+     - fixed and tested
+     - run record *Splice table placement under churn*; lookup unit test, phase ``model``, which
+       reaches both relocation rules against the flow model
    * - R19
      - A flood of valid cookie ACKs toward servers that never answer takes every context of the
        link within about 10 ms. From then on every valid ACK, the legitimate ones included, is
@@ -283,23 +310,134 @@ Findings of our own studies
      - high
      - No fix yet. The case stands, and new connections on the link fail for as long as the
        flood lasts.
-     - still open
+     - open
      - run record *SYN floods and valid-ACK floods on one link*
    * - R20
      - A spliced segment with FIN or RST is held until its good end before it is forwarded, so
        that a bad frame never moves a close bit. A 64-byte frame right behind a 1,518-byte FIN
        segment on the same port gains about 13 µs against 4 µs.
      - high
-     - None yet. Forwarding the segment on a plain lookup and applying the close update after
-       its good end would meet the budget at the cost of a second header access a close.
-     - still open
+     - Forward the segment on a plain lookup as soon as its flags are in, and apply the close
+       update as a second request after its good end and good TCP checksum, at the cost of a
+       second header access a close.
+     - not built yet
      - planned: testbench case ``latency_64_behind_fin_1518``
    * - R21
      - The egress drops forwarded frames only above a TX FIFO backlog of 128 lane words, 2.1 to
        2.9 µs of wire time, which is above the 1.8 µs latency slack. With a drift backlog just
-       below it, a 64-byte frame gains up to about 4.9 µs.
+       below it, a 64-byte frame gains up to about 4.4 µs.
      - medium
      - None yet. The drop threshold would have to be the slack in wire time, apart from the
        threshold of the shortened gap.
-     - still open
+     - open
      - planned: testbench case ``latency_64_with_drift_backlog``
+   * - R22
+     - At a write followed by a read on one SRAM bank, the controller releases DQ 3.75 ns after
+       the device's clock edge while the device turns its read data on 1.0 ns after it, so both
+       drive DQ for up to 2.75 ns with the assumed figures.
+     - medium
+     - None yet. An earlier release of the drive (a falling-edge or DDR tristate register) or a
+       forwarded clock that leads the outputs by about a quarter cycle would remove it.
+     - open
+     - SRAM controller unit test, which measures the overlap (2,750 ps at both widths)
+   * - R23
+     - The 90° capture phase reads SRAM data only while the sum of output and input delay lies
+       between 4.125 and 9.625 ns. The figures it rests on are assumed, and a board outside that
+       window reads wrong data.
+     - medium
+     - The window is derived in the specification's SRAM interface section, and the capture
+       phase is a PLL setting that a board with other delays must change. No adaptive capture
+       is built.
+     - open
+     - testbench case ``splice_data_64_1518`` with ``--sram-board-ps``: passes at 4.2, 6.0 and
+       9.5 ns, fails at 4.0, 4.1 and 9.7 ns
+   * - R24
+     - After an ``sram`` reset the frames that waited behind stalled lookups leave back to back,
+       the TX FIFO backlog passes 128 lane words, and a forwarded frame is dropped at the egress.
+     - low
+     - None. The loss is bounded by the frames that waited during the reset and is counted
+       (``PC_EGRESS_DROPS``). The specification states it as part of the ``sram`` reset.
+     - open
+     - testbench case ``reset_sram_domain``: one 1,518-byte frame lost on port 1, 18 µs after
+       the PLL locked again, at the egress threshold by the testbench's analysis. The counters
+       of a port behind a reset are not compared, so the count was not checked
+
+Findings of the protocol models
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 10 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - M1
+     - The ACK to the server leaves at the SYN-ACK, before the insert. The server's first data
+       then misses the splice table and reaches the client unshifted.
+     - high
+     - The ACK is sent only when the insert has been answered with success, and a refused
+       insert sends the two RSTs instead.
+     - fixed and tested
+     - Murphi demonstration ``flow_ack_before_insert``; link unit tests ``full_handshake`` (no
+       ACK before the answer) and ``insert_refused``
+   * - M2
+     - A server that drops its half-open connection answers a later SYN with a new ISN. Its
+       SYN-ACK hits the entry inserted with the old Δ and is forwarded spliced, so the client
+       gets a garbled SYN-ACK and every later server segment is shifted by the wrong Δ.
+     - high
+     - A server SYN-ACK that hits is consumed by the link controller, which derives Δ from it,
+       overwrites the entry when Δ has changed and answers the server with an ACK. The RTL
+       still forwards it spliced.
+     - open
+     - Murphi demonstration ``flow_synack_hit_forwarded`` and its case file; planned: the case
+       file run on the top-level testbench
+   * - M3
+     - A stale server RST for an aborted connection arrives after the new entry is inserted and
+       sets both close bits. A client with a handshake ACK still in flight then reopens the live
+       entry, and the server's data reaches the client unshifted.
+     - high
+     - A server RST that hits sets only the server close bit. The close linger must then start
+       at the server bit alone, which the models do not check. The RTL sets both bits.
+     - open
+     - Murphi demonstration ``flow_server_reset_closes_both`` and its case file
+   * - M4
+     - A data segment with a valid cookie reopens a closed entry. The client's retransmitted
+       first data segment, arriving after both FINs, deletes the lingering entry, and the server,
+       still in LAST-ACK, answers with an ACK that misses the splice table.
+     - high
+     - Only a pure ACK with a valid cookie reopens. A data segment or FIN with a valid cookie on
+       a closed entry is spliced.
+     - fixed and tested
+     - Murphi demonstration ``flow_reopen_on_data``; testbench case ``reopen_closed_tuple``;
+       datapath unit test, reopen verdicts
+   * - M5
+     - During a replay, a client segment that arrives while the last chunk still waits in the
+       built-frame queue is forwarded at once and overtakes it, and a segment that hits once the
+       insert is answered is spliced ahead of the replay.
+     - high
+     - A replay has drained only when its chain is empty and its last chunk has left the
+       built-frame queue. Until then every client segment of the flow goes to the link
+       controller even when it hits.
+     - not built yet (hold and replay)
+     - Murphi demonstrations ``flow_drain_at_dequeue`` and ``flow_splice_during_replay``;
+       planned: their case files on the top-level testbench
+   * - M6
+     - A client or server RST that meets an outstanding insert frees the context, and the entry
+       that the insert places stays open. An open entry that outlives both ends takes the
+       tuple's next connection, whose handshake ACK is spliced with the old Δ, so that
+       connection stalls until aging deletes the entry, which is never while aging is not built.
+     - medium
+     - None yet. A delete sent when the insert of a freed context is answered would close the
+       first case, and aging's idle timeout bounds the second to hours.
+     - open
+     - Murphi flow model open point, found by an exploratory run of an earlier model revision
+       and left out of the committed model; no test
+
+The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
+when nothing is in flight, because without that assumption it did not finish in 900 s. The
+pending-table model checks the plan's three-stage pipeline, and its result carries over to the
+five-stage RTL only as the condition the specification states.

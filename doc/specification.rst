@@ -899,8 +899,9 @@ basic status                    0x01      read         bit 2, link status, read 
 The time from a cable pull to the twin's reset is the PHY's fast link-down time, an assumed
 figure, plus the status read that its interrupt starts. The link monitor's unit test held the
 twin 2.04 to 2.11 ms after a cable pull with a fast link-down time of 1.95 ms, and 0.1 µs after
-the RX clock check reported a lost clock. The top-level testbench case ``reset_rx_domain`` held
-the twin 126 µs after the RX clock stopped. Both are far inside the 10 ms of the requirements,
+the RX clock check reported a lost clock. The top-level testbench case ``reset_rx_domain`` checks
+that the twin is held within 320 µs of a stopped RX clock, and it saw both ports of the link up
+again 1.02 ms after the clock returned. These are far inside the 10 ms of the requirements,
 provided the PHY's fast link-down time is below about 9.8 ms.
 
 Resets
@@ -970,8 +971,9 @@ which it happens, at most about 184 µs later):
   clearing again;
 * when the lookups resume, the frames that waited behind them leave back to back, and the TX FIFO
   backlog of a port can pass 128 lane words. Forwarded frames chosen meanwhile are dropped whole
-  and counted (``PC_EGRESS_DROPS``). The testbench case ``reset_sram_domain`` saw one 1,518-byte
-  frame dropped this way, a weakness that the design review lists;
+  and counted (``PC_EGRESS_DROPS``). In the testbench case ``reset_sram_domain`` one 1,518-byte
+  frame was lost this way 18 µs after the PLL locked again, a weakness that the design review
+  lists;
 * the hold SRAM is idle, because the hold manager is not built. The planned rule is the same: its
   outstanding requests are retired as counted errors, and the chains with a write in flight are
   freed.
@@ -1052,9 +1054,9 @@ The lookup reads a header and then an entry pair, and each read crosses to ``sra
 The TX MAC starts once it holds 64 bytes of the frame or its end. So a 1,518-byte frame leaves
 after its lookup and 64 bytes, and a 64-byte frame after its whole arrival (576 ns with the
 preamble) and its lookup. The plan estimated about 2 µs of pipeline for both. The testbench case
-``latency_64_behind_1518`` measured, first bit in to first bit out, 1.42 to 1.45 µs for a 64-byte
-spliced frame right behind a 1,518-byte frame, 1.44 µs for the 1,518-byte frames and 2.07 µs for
-a 64-byte frame behind a SYN-ACK. The datapath unit test measured 82 cycles (0.91 µs) from the
+``latency_64_behind_1518`` measured, first bit in to first bit out with seeds 1 and 2, 1.40 to
+1.45 µs for a 64-byte spliced frame right behind a 1,518-byte frame, at most 1.45 µs for the
+1,518-byte frames and at most 2.07 µs for a 64-byte frame behind a SYN-ACK. The datapath unit test measured 82 cycles (0.91 µs) from the
 first word of a spliced 64-byte frame into the parser to its first word out. Three waits can come
 on top:
 
