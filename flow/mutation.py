@@ -66,9 +66,10 @@ def apply(operator, line, occurrence):
 
 def candidate_lines(path, flow):
     result = []
-    for number, line in enumerate(open(path), 1):
-        text = line.strip()
-        if not text or text.startswith(("//", "#")):
+    lines = [line.strip() for line in open(path)]
+    for text in lines:
+        # The anchor must name one line of its file.
+        if not text or text.startswith(("//", "#")) or lines.count(text) != 1:
             continue
         # A literal in a declaration only changes a width, which lint rejects as not building.
         if not flow and re.match(r"^(logic|wire|reg|input|output|inout|function|typedef|parameter|"
