@@ -31,10 +31,23 @@ module secded_72_64 #(
 
   localparam logic [64*8-1:0] COLUMNS = column_table();
 
+  if (COLUMNS[8 * 63 +: 8] != 8'd143) begin : g_column_check
+    $error("secded_72_64: the last column is not 143");
+  end
+
+  // Data bits of each check bit, so that a check bit is one reduction XOR, a balanced tree
+  function automatic logic [8*64-1:0] row_table();
+    logic [8*64-1:0] rows = '0;
+    for (int j = 0; j < 8; j++)
+      for (int i = 0; i < 64; i++) rows[64 * j + i] = COLUMNS[8 * i + j];
+    return rows;
+  endfunction
+
+  localparam logic [8*64-1:0] ROWS = row_table();
+
   function automatic logic [7:0] check_bits(input logic [63:0] data);
-    logic [7:0] check = '0;
-    for (int i = 0; i < 64; i++)
-      if (data[i]) check ^= COLUMNS[8 * i +: 8];
+    logic [7:0] check;
+    for (int j = 0; j < 8; j++) check[j] = ^(data & ROWS[64 * j +: 64]);
     return check;
   endfunction
 
@@ -60,22 +73,15 @@ module secded_72_64 #(
     assign stage_data = decode_word[63:0];
   end
 
-  // Syndromes of one flipped bit: a data column or a single check bit
-  function automatic logic [255:0] single_table();
-    logic [255:0] table_bits = '0;
-    for (int i = 0; i < 64; i++) table_bits[COLUMNS[8 * i +: 8]] = 1'b1;
-    for (int j = 0; j < 8; j++) table_bits[1 << j] = 1'b1;
-    return table_bits;
-  endfunction
-
-  localparam logic [255:0] SINGLE = single_table();
-
+  // A flipped bit gives an odd syndrome: a single check bit, or a data column. The columns are
+  // exactly the odd values of weight three or more up to 143, so an odd syndrome above 143 is
+  // uncorrectable.
   logic [63:0] flip;
   logic single;
 
   always_comb begin
     for (int i = 0; i < 64; i++) flip[i] = stage_syndrome == COLUMNS[8 * i +: 8];
-    single = SINGLE[stage_syndrome];
+    single = ^stage_syndrome && (!stage_syndrome[7] || stage_syndrome[6:4] == 3'b000);
     decode_data = stage_data ^ flip;
     decode_corrected = single;
     decode_uncorrectable = stage_syndrome != '0 && !single;

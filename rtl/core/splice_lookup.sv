@@ -192,26 +192,6 @@ module splice_lookup
     return result;
   endfunction
 
-  function automatic logic [CONTEXTS:0] lowest_one(input logic [CONTEXTS:0] vector);
-    logic [CONTEXTS:0] result = '0;
-    logic below = 1'b0;
-    for (int i = 0; i <= CONTEXTS; i++) begin
-      result[i] = vector[i] && !below;
-      below = below || vector[i];
-    end
-    return result;
-  endfunction
-
-  function automatic logic [CONTEXTS+1:0] lowest_one_wide(input logic [CONTEXTS+1:0] vector);
-    logic [CONTEXTS+1:0] result = '0;
-    logic below = 1'b0;
-    for (int i = 0; i <= CONTEXTS + 1; i++) begin
-      result[i] = vector[i] && !below;
-      below = below || vector[i];
-    end
-    return result;
-  endfunction
-
   function automatic logic [KEY_W-1:0] request_key(input tuple_t tuple);
     if (IPV6_ENABLE) return KEY_W'(tuple);
     return KEY_W'({tuple.client_addr[31:0], tuple.server_addr[31:0], tuple.client_port, tuple.server_port});
@@ -221,48 +201,6 @@ module splice_lookup
     if (op == OP_LOOKUP_RST) return 2'b11;
     if (op == OP_LOOKUP_FIN) return server ? 2'b10 : 2'b01;
     return 2'b00;
-  endfunction
-
-  // One search step on a header or an entry pair
-  function automatic result_t analyse(input logic entry, input logic second,
-                                      input logic [TAG_W-1:0] tag, input logic [WAYS-1:0] mask,
-                                      input logic [2:0] way, input logic [63:0] word0, input logic [63:0] word1,
-                                      input logic [KEY_W-1:0] key, input logic [63:0] header);
-    result_t result;
-    logic [WAYS-1:0] match;
-    result = '0;
-    result.second = second;
-    result.way = way;
-    result.field = field_of(header, way);
-    result.offset = word1[31:0];
-    if (!entry) begin
-      for (int w = 0; w < WAYS; w++)
-        match[w] = word0[12 * w + 11] && word0[12 * w + 4 +: TAG_W] == tag;
-      if (match != '0) begin
-        result.kind = RESULT_NEXT_ENTRY;
-        result.way = lowest_way(match);
-        result.mask = match & ~lowest_bit(match);
-      end else if (!second) begin
-        result.kind = RESULT_NEXT_HEADER;
-        result.second = 1'b1;
-      end else begin
-        result.kind = RESULT_NOT_FOUND;
-      end
-    end else begin
-      if (KEY_W'({word0, word1[63:32]}) == key) begin
-        result.kind = RESULT_FOUND;
-      end else if (mask != '0) begin
-        result.kind = RESULT_NEXT_ENTRY;
-        result.way = lowest_way(mask);
-        result.mask = mask & ~lowest_bit(mask);
-      end else if (!second) begin
-        result.kind = RESULT_NEXT_HEADER;
-        result.second = 1'b1;
-      end else begin
-        result.kind = RESULT_NOT_FOUND;
-      end
-    end
-    return result;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -285,7 +223,6 @@ module splice_lookup
   logic [CONTEXTS-1:0] checking;
   logic [CONTEXTS-1:0] older [CONTEXTS];   // older[j][k]: request j arrived before request k
 
-  logic engine_ready;
   logic [CONTEXTS-1:0] idle, waiting, is_writer_op, is_insert_op, is_update_op, accept;
   logic [CONTEXTS-1:0] fast_answered;      // answered by the fast path in the previous cycle
 
@@ -301,17 +238,29 @@ module splice_lookup
 
   // A context is free from the edge its answer leaves. One answered by the fast path takes its
   // requester's next request in the same edge as it returns to idle, so the requester loses no
-  // cycle.
-  logic [CONTEXTS-1:0] free;
+  // cycle. That readiness comes from the response register itself, which keeps the fast path's
+  // decision off the free and ready registers. The ready mask folds in the engine's readiness
+  // of the next cycle.
+  logic [CONTEXTS-1:0] free, free_next, ready_mask;
   logic [CONTEXTS-1:0] answer_emit;
   logic [CONTEXTS-1:0] fast_answer_onehot;
+  logic engine_ready_next, engine_ready, slow_emitted;
+
+  assign free_next = ((free | fast_answered) & ~accept) | answer_emit;
 
   always_ff @(posedge clk) begin
-    if (reset) free <= '1;
-    else free <= (free & ~accept) | answer_emit | fast_answer_onehot;
+    if (reset) begin
+      free <= '1;
+      ready_mask <= '0;
+      engine_ready <= 1'b0;
+    end else begin
+      free <= free_next;
+      ready_mask <= engine_ready_next ? free_next : '0;
+      engine_ready <= engine_ready_next;
+    end
   end
 
-  assign request_ready = engine_ready && !sram_in_reset && !reset ? free : '0;
+  assign request_ready = !sram_in_reset && !reset ? ready_mask | (engine_ready ? fast_answered : '0) : '0;
   assign accept = request_valid & request_ready;
 
   always_ff @(posedge clk) begin
@@ -336,7 +285,7 @@ module splice_lookup
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Admission: pick (A1), compare against every context (A2), decide (A3)
+  // Admission: pick (A1), compare against every context (A2), decide (A3), apply (A4)
 
   logic a2_valid;
   logic [CONTEXTS-1:0] a2_onehot;
@@ -363,6 +312,14 @@ module splice_lookup
   logic [CONTEXT_W-1:0] a3_source;
   logic a3_blocked;
 
+  logic a4_valid;
+  logic [CONTEXTS-1:0] a4_onehot, a4_entering, a4_upgrading;
+  check_kind_t a4_kind;
+  logic a4_blocked, a4_stash, a4_spec, a4_insert;
+  bucket_t a4_first, a4_second;
+  logic [TAG_W-1:0] a4_tag;
+  logic [CONTEXT_W-1:0] a4_source;
+
   logic unit_reserve_request, reserve_checking, reserve_granted_q;
   bucket_t unit_reserve_bucket;
   logic reserve_a_active, reserve_b_active;
@@ -380,9 +337,8 @@ module splice_lookup
   bucket_t pick_first, pick_second, spec_bucket;
   logic [TAG_W-1:0] pick_tag, spec_tag;
   logic pick_writer, pick_insert, pick_update, pick_upgrade;
-  logic spec_update, spec_plain, spec_drop;
+  logic spec_update, spec_plain;
   logic [CONTEXT_W-1:0] pick_source, spec_source;
-  logic p2_want;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -394,14 +350,30 @@ module splice_lookup
 
   // Candidates are arbitrated one edge ahead, so a pick is a register: new requests first, then
   // retries, age-bit upgrades and the insert unit's relocation target. A pick is made at most
-  // every other cycle, and the cycle after a pick both registers are empty.
-  assign new_candidates = pick_new_request | accept;
-  assign new_masked = pick_new_request & new_pointer;
-  assign new_grant = new_masked != '0 ? lowest_one({1'b0, new_masked})[CONTEXTS-1:0]
-                   : pick_new_request != '0 ? lowest_one({1'b0, pick_new_request})[CONTEXTS-1:0]
-                                            : lowest_one({1'b0, accept})[CONTEXTS-1:0];
+  // every other cycle, and the cycle after a pick both registers are empty. A new request whose
+  // context still has a dropped read out waits for that read, so the header read of a new
+  // request can always leave at the pick.
+  logic [CONTEXTS-1:0] new_requests, new_arrivals, new_waiting_grant, new_arrival_grant;
+  logic [2*CONTEXTS-1:0] new_first;
+
+  assign new_requests = pick_new_request & ~drop;
+  assign new_arrivals = accept & ~drop;
+  assign new_candidates = new_requests | new_arrivals;
+  assign new_masked = new_requests & new_pointer;
+
+  // Round-robin over the requests above the pointer, then all requests; arrivals of this cycle
+  // are searched apart and come last.
+  splice_first_one #(.N(2 * CONTEXTS)) new_search (.vector({new_requests, new_masked}), .first(new_first));
+  splice_first_one #(.N(CONTEXTS)) arrival_search (.vector(new_arrivals), .first(new_arrival_grant));
+
+  assign new_waiting_grant = new_first[CONTEXTS-1:0] | new_first[2*CONTEXTS-1:CONTEXTS];
+  assign new_grant = new_requests != '0 ? new_waiting_grant : new_arrival_grant;
   assign other_masked = pick_other_request & other_pointer;
-  assign other_grant = other_masked != '0 ? lowest_one(other_masked) : lowest_one(pick_other_request);
+  logic [2*CONTEXTS+1:0] other_first;
+
+  splice_first_one #(.N(2 * CONTEXTS + 2)) other_search (.vector({pick_other_request, other_masked}), .first(other_first));
+
+  assign other_grant = other_first[CONTEXTS:0] | other_first[2*CONTEXTS+1:CONTEXTS+1];
 
   assign pick_allowed = !a2_valid && !sram_in_reset && !reset;
   assign pick_new = pick_allowed && pick_new_any;
@@ -452,26 +424,22 @@ module splice_lookup
   end
 
   // The header read of a new request leaves before its admission is decided, and its response
-  // is dropped if the admission refuses it. A context with a dropped read still out does not
-  // speculate again, so a context never has two dropped reads outstanding.
+  // is dropped if the admission refuses it. A context never has two dropped reads outstanding,
+  // since it is not picked as new while one is out.
   always_comb begin
     spec_bucket = '0;
     spec_tag = '0;
     spec_update = 1'b0;
     spec_plain = 1'b0;
-    spec_drop = 1'b0;
     spec_source = '0;
     for (int k = 0; k < CONTEXTS; k++) begin
       spec_bucket |= pick_new_q[k] ? first_bucket[k] : '0;
       spec_tag |= pick_new_q[k] ? context_tag[k] : '0;
       spec_update |= pick_new_q[k] && is_update_op[k];
       spec_plain |= pick_new_q[k] && context_op[k] == OP_LOOKUP;
-      spec_drop |= pick_new_q[k] && drop[k];
       spec_source |= pick_new_q[k] ? CONTEXT_W'(k) : '0;
     end
   end
-
-  assign p2_want = pick_new && !spec_drop;
 
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
@@ -480,7 +448,7 @@ module splice_lookup
     end else begin
       a2_valid <= pick_any;
       if (pick_reserve) reserve_checking <= 1'b1;
-      else if ((a3_valid && a3_kind == CHECK_RESERVE && a3_blocked) || reserve_granted_q) reserve_checking <= 1'b0;
+      else if ((a4_valid && a4_kind == CHECK_RESERVE && a4_blocked) || reserve_granted_q) reserve_checking <= 1'b0;
     end
 
     a2_onehot <= pick_onehot;
@@ -495,7 +463,16 @@ module splice_lookup
     a2_source <= pick_source;
   end
 
-  // A2: shared buckets with every context, the relocation target and the stash
+  // A2: shared buckets with every context, the relocation target and the stash. The compares are
+  // kept apart, which holds each to a balanced tree.
+  (* keep *) logic [3:0] bucket_equal [CONTEXTS];
+
+  always_comb begin
+    for (int j = 0; j < CONTEXTS; j++)
+      bucket_equal[j] = {a2_first == first_bucket[j], a2_first == second_bucket[j],
+                         a2_second == first_bucket[j], a2_second == second_bucket[j]};
+  end
+
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       a3_valid <= 1'b0;
@@ -505,8 +482,7 @@ module splice_lookup
     a3_onehot <= a2_onehot;
     a3_kind <= a2_kind;
     for (int j = 0; j < CONTEXTS; j++) begin
-      a3_share[j] <= a2_first == first_bucket[j] || a2_first == second_bucket[j] ||
-                     a2_second == first_bucket[j] || a2_second == second_bucket[j];
+      a3_share[j] <= bucket_equal[j] != '0;
       a3_condition[j] <= holds_against[j];
       a3_insert_conflict[j] <= a2_kind == CHECK_ADMIT && a2_insert && is_insert_op[j] && contends[j];
     end
@@ -524,8 +500,10 @@ module splice_lookup
 
   // A3: a writer excludes every holder of its buckets, and a request waits behind an older
   // conflicting one. Only one insert runs at a time, and updates wait for the update cap. The
-  // conditions on each other context are taken in A2: between A2 and A3 a context can only
-  // release its buckets, so the decision errs on the side of waiting.
+  // conditions on each other context are taken in A2, where the request in A4 counts as already
+  // admitted if A3 let it in. Between A2 and A4 a context can otherwise only release its
+  // buckets, so the decision errs on the side of waiting. A4 registers the decision and applies
+  // it to the context.
   //
   // No wait is circular. A request waits only here, before it holds anything, for admitted
   // requests and older waiting ones, and arrival order has no cycle. An admitted request waits
@@ -533,16 +511,20 @@ module splice_lookup
   // wait only for admitted requests, and those never wait. The assertions below also bound
   // every request's time.
 
+  logic [CONTEXTS-1:0] admitted_seen, writer_seen;
+
   always_comb begin
     for (int j = 0; j < CONTEXTS; j++) begin
-      contends[j] = !a2_onehot[j] && (admitted[j] || (waiting[j] && (older[j] & a2_onehot) != '0));
+      admitted_seen[j] = admitted[j] || a4_entering[j];
+      writer_seen[j] = admitted[j] ? writer[j] || a4_upgrading[j] : is_writer_op[j];
+      contends[j] = !a2_onehot[j] && (admitted_seen[j] || (waiting[j] && (older[j] & a2_onehot) != '0));
       unique case (a2_kind)
         CHECK_ADMIT:
-          holds_against[j] = contends[j] && (a2_writer || (admitted[j] ? writer[j] : is_writer_op[j]));
+          holds_against[j] = contends[j] && (a2_writer || writer_seen[j]);
         CHECK_UPGRADE:
-          holds_against[j] = !a2_onehot[j] && admitted[j];
+          holds_against[j] = !a2_onehot[j] && admitted_seen[j];
         default:
-          holds_against[j] = admitted[j];
+          holds_against[j] = admitted_seen[j];
       endcase
     end
     a3_stash = a3_stash_match != '0;
@@ -550,6 +532,28 @@ module splice_lookup
     a3_blocked = blocked_by != '0 ||
                  (a3_kind != CHECK_RESERVE && a3_reserve_share) ||
                  (a3_kind == CHECK_ADMIT && a3_update && token_negative);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset) begin
+      a4_valid <= 1'b0;
+      a4_entering <= '0;
+      a4_upgrading <= '0;
+    end else begin
+      a4_valid <= a3_valid;
+      a4_entering <= a3_valid && !a3_blocked && a3_kind == CHECK_ADMIT ? a3_onehot : '0;
+      a4_upgrading <= a3_valid && !a3_blocked && a3_kind == CHECK_UPGRADE ? a3_onehot : '0;
+    end
+    a4_onehot <= a3_onehot;
+    a4_kind <= a3_kind;
+    a4_blocked <= a3_blocked;
+    a4_stash <= a3_stash;
+    a4_spec <= a3_spec;
+    a4_insert <= a3_insert;
+    a4_first <= a3_first;
+    a4_second <= a3_second;
+    a4_tag <= a3_tag;
+    a4_source <= a3_source;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -703,6 +707,8 @@ module splice_lookup
   bucket_t insert_first, insert_second;
   logic [TAG_W-1:0] insert_tag;
   logic unit_claim, unit_start, unit_start_found, unit_start_second;
+  logic unit_start_q, unit_start_found_q, unit_start_second_q;
+  logic [2:0] unit_start_way_q;
   logic [2:0] unit_start_way;
   logic unit_header_valid, unit_header_second;
   logic [63:0] unit_header;
@@ -724,8 +730,8 @@ module splice_lookup
   always_ff @(posedge clk) begin
     insert_active <= (admitted & is_insert_op) != '0;
   end
-  assign unit_claim = a3_valid && a3_kind == CHECK_ADMIT && !a3_blocked && a3_insert;
-  assign reserve_granted = a3_valid && a3_kind == CHECK_RESERVE && !a3_blocked;
+  assign unit_claim = a4_valid && a4_kind == CHECK_ADMIT && !a4_blocked && a4_insert;
+  assign reserve_granted = a4_valid && a4_kind == CHECK_RESERVE && !a4_blocked;
 
   // The unit hears of its claim and of a granted reservation one cycle late, which keeps the
   // admission decision off its wide registers. Its first header comes many cycles later.
@@ -738,10 +744,10 @@ module splice_lookup
 
   always_ff @(posedge clk) begin
     if (unit_claim) begin
-      insert_context <= a3_source;
-      insert_first <= a3_first;
-      insert_second <= a3_second;
-      insert_tag <= a3_tag;
+      insert_context <= a4_source;
+      insert_first <= a4_first;
+      insert_second <= a4_second;
+      insert_tag <= a4_tag;
     end
     if (reset || sram_in_reset) begin
       unit_result_valid <= 1'b0;
@@ -758,8 +764,8 @@ module splice_lookup
     .BUCKET_BITS(BUCKET_BITS), .WORD_BITS(WORD_BITS), .ENTRY_WORDS(ENTRY_WORDS), .KEY_W(KEY_W)
   ) insert_unit (
     .clk, .reset, .flush(sram_in_reset),
-    .claim(unit_claim_q), .start(unit_start), .start_found(unit_start_found),
-    .start_second(unit_start_second), .start_way(unit_start_way),
+    .claim(unit_claim_q), .start(unit_start_q), .start_found(unit_start_found_q),
+    .start_second(unit_start_second_q), .start_way(unit_start_way_q),
     .first_bucket(insert_first), .second_bucket(insert_second), .tag(insert_tag),
     .header_valid(unit_header_valid), .header_second(unit_header_second), .header(unit_header),
     .key_request(unit_key_request), .key_grant(key_grant_unit), .key(key_selected[KEY_W+31:32]),
@@ -794,36 +800,34 @@ module splice_lookup
   logic [6:0] reads_issued, reads_returned;
   logic [5:0] reads_in_flight;
   logic log_room;
-  logic [2:0] log_free [3];
-  logic [2:0] free_next [3];
-  logic [3:0] free_count_next;
+  logic [LOG_ENTRIES-1:0] log_free [3];     // one-hot: the three lowest free entries
   logic [LOG_ENTRIES-1:0] free_after;
+  logic [LOG_ENTRIES-1:0] free_pick [3];
+  logic [2:0] free_below, used_below;
   logic log_allocate;
   logic [2:0] log_allocate_mask;
 
-  // Free entries after this cycle's allocation, registered for the next one. Entries confirmed in
-  // this cycle show up a cycle later. A first write allocates up to three entries (the buckets of
-  // a two-step relocation), one cycle after its grant, so room means three entries for a grant now
-  // and three for the grant of the cycle before.
+  // Free entries after this cycle's allocation, picked and registered for the next one. Entries
+  // confirmed in this cycle show up a cycle later. A first write allocates up to three entries
+  // (the buckets of a two-step relocation), one cycle after its grant, so room means three
+  // entries for a grant now and three for the grant of the cycle before.
   always_comb begin
     free_after = ~log_valid;
     for (int i = 0; i < 3; i++)
-      if (log_allocate && log_allocate_mask[i]) free_after[log_free[i]] = 1'b0;
-    free_count_next = '0;
-    for (int i = 0; i < 3; i++) free_next[i] = '0;
-    for (int e = LOG_ENTRIES - 1; e >= 0; e--) begin
-      if (free_after[e]) begin
-        free_next[2] = free_next[1];
-        free_next[1] = free_next[0];
-        free_next[0] = 3'(e);
-        free_count_next = free_count_next + 4'd1;
-      end
+      if (log_allocate && log_allocate_mask[i]) free_after &= ~log_free[i];
+    // Counted with saturating flags rather than adders, so the logic maps as a shallow tree
+    free_below = 3'b001;
+    used_below = 3'b001;
+    for (int e = 0; e < LOG_ENTRIES; e++) begin
+      for (int i = 0; i < 3; i++) free_pick[i][e] = free_after[e] && free_below[i];
+      if (free_after[e]) free_below = {free_below[1:0], 1'b0};
+      else used_below = {used_below[1:0], 1'b0};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) log_free[i] <= free_next[i];
-    log_room <= free_count_next >= 4'd6;
+    for (int i = 0; i < 3; i++) log_free[i] <= free_pick[i];
+    log_room <= used_below != '0;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -843,7 +847,7 @@ module splice_lookup
   bucket_t s0_unit_bucket_1, s0_unit_bucket_2;
 
   logic i1_valid;
-  logic i1_write, i1_pair, i1_last, i1_update;
+  logic i1_write, i1_pair, i1_last, i1_update, i1_zero;
   address_t i1_address;
   logic [127:0] i1_data;
   read_tag_t i1_tag;
@@ -898,7 +902,11 @@ module splice_lookup
   assign slow_requests = {maintain_request_q, unit_request_q, slow_request};
   assign slow_candidates = slow_requests & ~(slow_grant & {!sweeping, {(CONTEXTS + 1){1'b1}}});
   assign slow_masked = slow_candidates & slow_pointer;
-  assign slow_next = slow_masked != '0 ? lowest_one_wide(slow_masked) : lowest_one_wide(slow_candidates);
+  logic [2*CONTEXTS+3:0] slow_first;
+
+  splice_first_one #(.N(2 * CONTEXTS + 4)) slow_search (.vector({slow_candidates, slow_masked}), .first(slow_first));
+
+  assign slow_next = slow_first[CONTEXTS+1:0] | slow_first[2*CONTEXTS+3:CONTEXTS+2];
   assign slow_grant_valid = slow_grant != '0;
   assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
 
@@ -1017,40 +1025,46 @@ module splice_lookup
       i1_valid <= 1'b0;
     end else if (s0_advance) begin
       i1_valid <= 1'b1;
-      i1_data <= '0;
-      i1_pair <= 1'b0;
-      i1_last <= 1'b0;
-      i1_update <= 1'b0;
-      i1_tag <= '0;
+    end else if (p3_load) begin
+      i1_valid <= 1'b0;
+    end
+  end
+
+  // Fields a source does not use are left as S0 gives them, so the stage needs no clear.
+  always_ff @(posedge clk) begin
+    if (s0_advance) begin
+      i1_tag <= '{source: s0_index, entry: s0_kind == DESCRIPTOR_READ_ENTRY,
+                  second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
+                  tag: s0_tag, mask: s0_mask, way: s0_way};
+      i1_zero <= s0_onehot[CONTEXTS+1];
       if (s0_onehot[CONTEXTS+1]) begin
         i1_source <= SOURCE_MAINTAIN;
         i1_write <= s0_maintain_write;
+        i1_pair <= 1'b0;
+        i1_last <= 1'b0;
+        i1_update <= 1'b0;
         i1_address <= header_address(s0_maintain_bucket);
         i1_tag.source <= SOURCE_MAINTAIN;
+        i1_tag.entry <= 1'b0;
       end else if (s0_onehot[CONTEXTS]) begin
         i1_source <= SOURCE_INSERT;
         i1_write <= s0_unit_write;
         i1_pair <= s0_unit_pair;
-        i1_address <= s0_unit_address;
-        i1_data <= s0_unit_data;
         i1_last <= s0_unit_last;
         i1_update <= 1'b1;
+        i1_address <= s0_unit_address;
         i1_tag.source <= SOURCE_INSERT;
+        i1_tag.entry <= s0_unit_pair;
       end else begin
         i1_source <= s0_index;
-        i1_update <= s0_full;
-        i1_tag <= '{source: s0_index, entry: s0_kind == DESCRIPTOR_READ_ENTRY,
-                    second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
-                    tag: s0_tag, mask: s0_mask, way: s0_way};
         i1_write <= s0_kind == DESCRIPTOR_WRITE_HEADER;
-        i1_last <= s0_kind == DESCRIPTOR_WRITE_HEADER;
         i1_pair <= s0_kind == DESCRIPTOR_READ_ENTRY;
+        i1_last <= s0_kind == DESCRIPTOR_WRITE_HEADER;
+        i1_update <= s0_full;
         i1_address <= s0_kind == DESCRIPTOR_READ_ENTRY ? entry_address(s0_bucket, s0_way)
-                                                                  : header_address(s0_bucket);
-        i1_data[63:0] <= with_field(s0_header, s0_way, s0_field);
+                                                      : header_address(s0_bucket);
       end
-    end else if (p3_load) begin
-      i1_valid <= 1'b0;
+      i1_data <= s0_onehot[CONTEXTS] ? s0_unit_data : {64'd0, with_field(s0_header, s0_way, s0_field)};
     end
   end
 
@@ -1075,18 +1089,19 @@ module splice_lookup
   assign out_free = !out_valid || sram_request_ready;
   assign p1_load = p1_want && out_free;
   assign p3_load = i1_valid && out_free && !p1_possible && !sram_in_reset;
-  assign p2_load = p2_want && out_free && !p1_possible && !i1_valid && !sram_in_reset;
+  assign p2_load = pick_new && out_free && !p1_possible && !i1_valid && !sram_in_reset;
 
   assign sram_request_valid = out_valid;
   assign sram_request = out_request;
 
+  // A read's data bits are left as they come.
   assign slow_request_word = i1_valid ? '{write: i1_write, pair: i1_pair, address: i1_address,
                                           data: {encoded_word1, encoded_word0}}
-                                      : '{write: 1'b0, pair: 1'b0, address: header_address(spec_bucket), data: '0};
+                                      : '{write: 1'b0, pair: 1'b0, address: header_address(spec_bucket),
+                                          data: {encoded_word1, encoded_word0}};
   assign spec_read_tag = '{source: spec_source, entry: 1'b0, second: 1'b0, update: spec_update, plain: spec_plain,
                            bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
 
-  // A read carries no data, so the data bits load only from the slow stage.
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       out_valid <= 1'b0;
@@ -1178,8 +1193,8 @@ module splice_lookup
   // ---------------------------------------------------------------------------------------------
   // Response path. The fast path works on the controller's response register directly: the next
   // read of a search and the answer of a plain lookup leave in the cycle the response arrives.
-  // The registered stages behind it correct single-bit errors (R1) and hand every result the
-  // fast path did not finish to its context (R2).
+  // The registered stages behind it correct single-bit errors (R1, R2), search again the
+  // responses the fast path did not finish (R3, R4) and hand the result to its context.
 
   logic [CONTEXTS-1:0] head_onehot;
   logic [CONTEXTS-1:0] searching;
@@ -1188,8 +1203,7 @@ module splice_lookup
   logic clean0, clean1, response_clean;
   logic [63:0] corrected0, corrected1;
   logic corrected_flag0, corrected_flag1, uncorrectable0, uncorrectable1;
-  result_t result_now;
-  logic fast_answer;
+  (* keep *) logic fast_answer;
   splice_response_t fast_response;
 
   always_comb begin
@@ -1218,8 +1232,9 @@ module splice_lookup
   assign response_live = tag_pop && !head_drop && head_searching;
   assign response_header = header_copy_a[tag_head.source];
 
+  // Maintenance writes an empty header
   secded_72_64 #(.REGISTERED(1'b1)) code0 (
-    .clk, .encode_data(i1_data[63:0]), .encode_word(encoded_word0),
+    .clk, .encode_data(i1_data[63:0] & {64{!i1_zero}}), .encode_word(encoded_word0),
     .decode_word(sram_response.data[71:0]), .decode_clean(clean0), .decode_data(corrected0),
     .decode_corrected(corrected_flag0), .decode_uncorrectable(uncorrectable0)
   );
@@ -1231,13 +1246,15 @@ module splice_lookup
   );
 
   assign response_clean = clean0 && (clean1 || !tag_head.entry) && !sram_response.error;
-  assign result_now = analyse(tag_head.entry, tag_head.second, tag_head.tag, tag_head.mask,
-                              tag_head.way, sram_response.data[63:0], sram_response.data[135:72], head_key,
-                              response_header);
 
-  // Fast-path decisions, written apart from the general search step to keep them shallow
-  logic [WAYS-1:0] head_match;
-  logic head_any_match, entry_equal;
+  // Fast-path decisions. The compares and the decision's parts are kept as separate nets, which
+  // holds LUT mapping to a balanced tree instead of one long chain.
+  (* keep *) logic [WAYS-1:0] head_match;
+  (* keep *) logic [KEY_W/2-1:0] entry_equal_pair;
+  (* keep *) logic [KEY_W/8-1:0] entry_equal_part;
+  logic head_any_match;
+  (* keep *) logic entry_equal;
+  logic [KEY_W-1:0] entry_key;
   logic [3:0] entry_field;   // age and close bits of the way read
   bucket_t head_alternate;
 
@@ -1247,7 +1264,14 @@ module splice_lookup
   end
 
   assign head_any_match = head_match != '0;
-  assign entry_equal = KEY_W'({sram_response.data[63:0], sram_response.data[135:104]}) == head_key;
+  assign entry_key = KEY_W'({sram_response.data[63:0], sram_response.data[135:104]});
+
+  always_comb begin
+    for (int i = 0; i < KEY_W / 2; i++) entry_equal_pair[i] = entry_key[2 * i +: 2] == head_key[2 * i +: 2];
+    for (int i = 0; i < KEY_W / 8; i++) entry_equal_part[i] = &entry_equal_pair[4 * i +: 4];
+  end
+
+  assign entry_equal = &entry_equal_part;
   assign entry_field = field_of(response_header, tag_head.way)[3:0];
   assign head_alternate = alternate(tag_head.bucket, tag_head.tag);
 
@@ -1264,11 +1288,20 @@ module splice_lookup
                     mask: head_match & ~lowest_bit(head_match), way: lowest_way(head_match)};
 
   // A plain lookup that ends without a write is answered here: a hit whose age is clear, or a
-  // miss after the second bucket.
-  assign fast_answer = response_live && response_clean && tag_head.plain &&
-                       (tag_head.entry ? (entry_equal ? entry_field[3:2] == 2'b00
-                                                      : tag_head.mask == '0 && tag_head.second)
-                                       : !head_any_match && tag_head.second);
+  // miss after the second bucket. The parts that need only registers are prepared beside the
+  // compares, and the check bits come last.
+  logic fast_hit_ready, fast_miss_ready, fast_header_ready;
+  (* keep *) logic fast_found;
+  (* keep *) logic clean_first, clean_second;
+
+  assign fast_hit_ready = !head_drop && head_searching && tag_head.plain && tag_head.entry && entry_field[3:2] == 2'b00;
+  assign fast_miss_ready = !head_drop && head_searching && tag_head.plain && tag_head.entry &&
+                           tag_head.mask == '0 && tag_head.second;
+  assign fast_header_ready = !head_drop && head_searching && tag_head.plain && !tag_head.entry && tag_head.second;
+  assign fast_found = (entry_equal ? fast_hit_ready : fast_miss_ready) || (fast_header_ready && !head_any_match);
+  assign clean_first = clean0;
+  assign clean_second = clean1 || !tag_head.entry;
+  assign fast_answer = fast_found && clean_first && clean_second && tag_pop && !sram_response.error;
   assign fast_answer_onehot = fast_answer ? head_onehot : '0;
   assign fast_response = tag_head.entry && entry_equal ?
                          '{status: STATUS_HIT, offset: sram_response.data[103:72], close: entry_field[1:0]} :
@@ -1279,7 +1312,6 @@ module splice_lookup
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
-  result_t r1_result;
   logic [KEY_W-1:0] r1_key;
   logic [63:0] r1_header;
 
@@ -1289,22 +1321,18 @@ module splice_lookup
     r1_unit <= tag_pop && tag_head.source == SOURCE_INSERT;
     r1_maintain <= tag_pop && tag_head.source == SOURCE_MAINTAIN;
     r1_tag <= tag_head;
-    r1_result <= result_now;
     r1_clean <= response_clean;
     r1_handled <= response_clean && (fast_answer || p1_load);
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
     r1_header <= response_header;
-    if (reset || sram_in_reset) fast_answered <= '0;
-    else fast_answered <= fast_answer_onehot;
   end
 
-  logic r2_context, r2_unit, r2_post_wanted, r2_clean, r2_uncorrectable;
+  logic r2_context, r2_unit, r2_post_wanted, r2_uncorrectable;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r2_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
-  result_t r2_result_clean;
   logic [KEY_W-1:0] r2_key;
   logic [63:0] r2_header, r2_word0, r2_word1;
   logic [1:0] r2_corrected_words;
@@ -1319,12 +1347,10 @@ module splice_lookup
     r2_context <= r1_context && !sram_in_reset;
     r2_unit <= r1_unit && !sram_in_reset;
     r2_post_wanted <= r1_context && !r1_handled && !sram_in_reset;
-    r2_clean <= r1_clean;
     r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1);
     r2_corrected_words <= r1_valid && !r1_maintain ?
                           2'(corrected_flag0) + 2'(r1_tag.entry && corrected_flag1) : 2'd0;
     r2_tag <= r1_tag;
-    r2_result_clean <= r1_result;
     r2_key <= r1_key;
     r2_header <= r1_header;
     r2_word0 <= corrected0;
@@ -1345,15 +1371,14 @@ module splice_lookup
     unit_header <= r2_word0;
   end
 
-  // R3: results that the fast path did not finish, with the operation of their context. A
-  // response that was not clean is searched again on its corrected words, over two stages.
-  logic r3_post, r3_clean, r3_uncorrectable;
+  // R3: results that the fast path did not finish, with the operation of their context, searched
+  // on the corrected words over two stages.
+  logic r3_post, r3_uncorrectable;
   logic [CONTEXTS-1:0] r3_onehot;
   logic [CONTEXT_W-1:0] r3_index;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r3_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
-  result_t r3_result_clean;
   splice_op_t r3_op;
   logic r3_from_server;
   logic [WAYS-1:0] r3_match;
@@ -1363,12 +1388,10 @@ module splice_lookup
 
   always_ff @(posedge clk) begin
     r3_post <= r2_post_wanted && !sram_in_reset;
-    r3_clean <= r2_clean;
     r3_uncorrectable <= r2_uncorrectable;
     r3_index <= r2_tag.source;
     for (int k = 0; k < CONTEXTS; k++) r3_onehot[k] <= r2_tag.source == CONTEXT_W'(k);
     r3_tag <= r2_tag;
-    r3_result_clean <= r2_result_clean;
     r3_op <= context_op[r2_tag.source];
     r3_from_server <= from_server[r2_tag.source];
     for (int w = 0; w < WAYS; w++)
@@ -1427,7 +1450,7 @@ module splice_lookup
       r4_result <= '0;
       r4_result.kind <= RESULT_ERROR;
     end else begin
-      r4_result <= r3_clean ? r3_result_clean : r3_decided;
+      r4_result <= r3_decided;
     end
   end
 
@@ -1558,6 +1581,10 @@ module splice_lookup
   always_ff @(posedge clk) begin
     action_valid <= post_valid && !reset && !sram_in_reset;
     action <= post_action;
+    unit_start_q <= unit_start && !reset && !sram_in_reset;
+    unit_start_found_q <= unit_start_found;
+    unit_start_second_q <= unit_start_second;
+    unit_start_way_q <= unit_start_way;
   end
 
   // Answer offsets, written by the posts
@@ -1601,9 +1628,9 @@ module splice_lookup
     assign checking[k] = checking_q;
     assign drop[k] = drop_q;
 
-    logic a3_here, action_here;
+    logic a4_here, action_here;
 
-    assign a3_here = a3_valid && a3_onehot[k];
+    assign a4_here = a4_valid && a4_onehot[k];
     assign action_here = action_valid && action.onehot[k];
 
     always_ff @(posedge clk) begin
@@ -1656,17 +1683,17 @@ module splice_lookup
             end
 
             in_state(state_q, CONTEXT_CHECK): begin
-              if (a3_here) begin
-                if (a3_blocked) begin
+              if (a4_here) begin
+                if (a4_blocked) begin
                   state_q <= CONTEXT_WAIT;
                 end else begin
                   admitted_q <= 1'b1;
                   writer_q <= is_writer_op[k];
-                  if (a3_stash) begin
+                  if (a4_stash) begin
                     state_q <= CONTEXT_STASH;
                   end else begin
                     state_q <= CONTEXT_SEARCH;
-                    if (!a3_spec) descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
+                    if (!a4_spec) descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
                   end
                 end
               end
@@ -1681,9 +1708,9 @@ module splice_lookup
 
             in_state(state_q, CONTEXT_UPGRADE): begin
               if (pick_onehot[k]) checking_q <= 1'b1;
-              if (a3_here) begin
+              if (a4_here) begin
                 checking_q <= 1'b0;
-                if (a3_blocked) begin
+                if (a4_blocked) begin
                   state_q <= CONTEXT_ANSWER;
                   admitted_q <= 1'b0;
                 end else begin
@@ -1717,7 +1744,7 @@ module splice_lookup
     always_ff @(posedge clk) begin
       if (reset || sram_in_reset) begin
         drop_q <= 1'b0;
-      end else if ((a3_here && a3_kind == CHECK_ADMIT && a3_spec && (a3_blocked || a3_stash)) || drop_set_r1[k]) begin
+      end else if ((a4_here && a4_kind == CHECK_ADMIT && a4_spec && (a4_blocked || a4_stash)) || drop_set_r1[k]) begin
         drop_q <= 1'b1;
       end else if (tag_pop && head_onehot[k]) begin
         drop_q <= 1'b0;
@@ -1766,9 +1793,13 @@ module splice_lookup
   assign slow_status = answer_status[answer_index];
   assign slow_lookup_op = answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST;
 
+  // A fast answer and a slow one never leave in the same cycle.
+  assign fast_answered = slow_emitted ? '0 : response_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= '0;
+      slow_emitted <= 1'b0;
       event_lookup <= 1'b0;
       event_hit <= 1'b0;
       event_insert <= 1'b0;
@@ -1776,6 +1807,7 @@ module splice_lookup
       event_error <= 1'b0;
     end else begin
       response_valid <= fast_answer_onehot | answer_emit;
+      slow_emitted <= answer_emit != '0;
       event_lookup <= fast_answer || (answer_emit != '0 && slow_lookup_op);
       event_hit <= (fast_answer && tag_head.entry && entry_equal) ||
                    (answer_emit != '0 && slow_lookup_op && slow_status == STATUS_HIT);
@@ -1850,20 +1882,19 @@ module splice_lookup
 
   assign fence_returned = r1_maintain;
 
+  assign engine_ready_next = !reset && !sram_in_reset && maintain_state == MAINTAIN_READY;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       maintain_state <= MAINTAIN_SWEEP;
       sweep_bucket <= '0;
       sweep_done <= 1'b0;
       fence_outstanding <= 1'b0;
-      engine_ready <= 1'b0;
     end else if (sram_in_reset) begin
-      engine_ready <= 1'b0;
       fence_outstanding <= 1'b0;
       sweep_bucket <= '0;
       maintain_state <= sweep_done ? MAINTAIN_LOG : MAINTAIN_SWEEP;
     end else begin
-      engine_ready <= maintain_state == MAINTAIN_READY;
       unique case (maintain_state)
         MAINTAIN_SWEEP: begin
           if (maintain_taken) begin
@@ -1939,11 +1970,13 @@ module splice_lookup
       end
       if (log_allocate) begin
         for (int i = 0; i < 3; i++) begin
-          if (log_allocate_mask[i]) begin
-            log_valid[log_free[i]] <= 1'b1;
-            log_pinned[log_free[i]] <= 1'b1;
-            log_owner[log_free[i]] <= log_allocate_owner;
-            log_bucket[log_free[i]] <= log_allocate_bucket[i];
+          for (int e = 0; e < LOG_ENTRIES; e++) begin
+            if (log_allocate_mask[i] && log_free[i][e]) begin
+              log_valid[e] <= 1'b1;
+              log_pinned[e] <= 1'b1;
+              log_owner[e] <= log_allocate_owner;
+              log_bucket[e] <= log_allocate_bucket[i];
+            end
           end
         end
       end
@@ -2010,6 +2043,11 @@ module splice_lookup
               else $error("splice_lookup: bucket %h written while context %0d holds it", write_bucket, j);
         end
       end
+
+      // A context never has two dropped reads out.
+      if (p2_load)
+        assert ((pick_new_q & drop) == '0)
+          else $error("splice_lookup: speculative read for a context with a dropped read out");
 
       // Two writers never share a bucket.
       for (int j = 0; j < CONTEXTS; j++)

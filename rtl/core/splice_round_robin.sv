@@ -9,26 +9,14 @@ module splice_round_robin #(
   output logic [N-1:0] grant
 );
 
-  // Requests at or above the pointer win first, then the rest from the bottom.
+  // Requests at or above the pointer win first, then the rest from the bottom, searched as one
+  // vector.
   logic [N-1:0] pointer_mask;
-  logic [N-1:0] masked;
-  logic [N-1:0] masked_grant;
-  logic [N-1:0] plain_grant;
+  logic [2*N-1:0] lowest;
 
-  function automatic logic [N-1:0] lowest_one(input logic [N-1:0] vector);
-    logic [N-1:0] result = '0;
-    logic below = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      result[i] = vector[i] && !below;
-      below = below || vector[i];
-    end
-    return result;
-  endfunction
+  splice_first_one #(.N(2 * N)) search (.vector({request, request & pointer_mask}), .first(lowest));
 
-  assign masked = request & pointer_mask;
-  assign masked_grant = lowest_one(masked);
-  assign plain_grant = lowest_one(request);
-  assign grant = masked != '0 ? masked_grant : plain_grant;
+  assign grant = lowest[N-1:0] | lowest[2*N-1:N];
 
   // The pointer follows the last winner one cycle late, which keeps the grant path short.
   logic [N-1:0] last_grant;

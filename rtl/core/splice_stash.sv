@@ -79,7 +79,17 @@ module splice_stash
   logic [1:0] close_set;
   logic [1:0] key_close;
 
-  assign entry_hit = valid[index] && probe_signature[index] == {bucket, tag} && key[index] == probe_key_q;
+  // The tuple compare is kept in parts, which holds it to a balanced tree.
+  (* keep *) logic [KEY_W/8-1:0] key_equal_part;
+  logic [KEY_W-1:0] entry_key;
+
+  assign entry_key = key[index];
+
+  always_comb begin
+    for (int i = 0; i < KEY_W / 8; i++) key_equal_part[i] = entry_key[8 * i +: 8] == probe_key_q[8 * i +: 8];
+  end
+
+  assign entry_hit = valid[index] && probe_signature[index] == {bucket, tag} && &key_equal_part;
   assign close_set = op == OP_LOOKUP_RST ? 2'b11 :
                      op == OP_LOOKUP_FIN ? (from_server ? 2'b10 : 2'b01) : 2'b00;
   assign key_close = matched_close | close_set;
