@@ -244,23 +244,25 @@ module splice_lookup
   logic [CONTEXTS-1:0] free, free_next, ready_mask;
   logic [CONTEXTS-1:0] answer_emit;
   logic [CONTEXTS-1:0] fast_answer_onehot;
-  logic engine_ready_next, engine_ready, slow_emitted;
+  logic engine_ready_next, fast_ready, slow_emitted;
 
   assign free_next = ((free | fast_answered) & ~accept) | answer_emit;
 
+  // A fast answer and a slow one never leave in the same cycle, so a response valid with no slow
+  // answer behind it is a fast one.
   always_ff @(posedge clk) begin
     if (reset) begin
       free <= '1;
       ready_mask <= '0;
-      engine_ready <= 1'b0;
+      fast_ready <= 1'b0;
     end else begin
       free <= free_next;
       ready_mask <= engine_ready_next ? free_next : '0;
-      engine_ready <= engine_ready_next;
+      fast_ready <= engine_ready_next && answer_emit == '0;
     end
   end
 
-  assign request_ready = !sram_in_reset && !reset ? ready_mask | (engine_ready ? fast_answered : '0) : '0;
+  assign request_ready = !sram_in_reset && !reset ? ready_mask | (fast_ready ? response_valid : '0) : '0;
   assign accept = request_valid & request_ready;
 
   always_ff @(posedge clk) begin
@@ -332,8 +334,8 @@ module splice_lookup
   logic [CONTEXTS:0] pick_other_request;
   logic pick_allowed, pick_new, pick_other, pick_reserve, pick_any, pick_new_any, pick_other_any;
   logic [CONTEXTS-1:0] pick_onehot;
-  logic [CONTEXTS-1:0] pick_new_q, new_pointer, new_candidates, new_masked, new_grant;
-  logic [CONTEXTS:0] pick_other_q, other_pointer, other_masked, other_grant;
+  logic [CONTEXTS-1:0] pick_new_q, new_pointer, new_candidates, new_grant;
+  logic [CONTEXTS:0] pick_other_q, other_pointer, other_grant;
   bucket_t pick_first, pick_second, spec_bucket;
   logic [TAG_W-1:0] pick_tag, spec_tag;
   logic pick_writer, pick_insert, pick_update, pick_upgrade;
@@ -354,35 +356,31 @@ module splice_lookup
   // context still has a dropped read out waits for that read, so the header read of a new
   // request can always leave at the pick.
   logic [CONTEXTS-1:0] new_requests, new_arrivals, new_waiting_grant, new_arrival_grant;
-  logic [2*CONTEXTS-1:0] new_first;
 
   assign new_requests = pick_new_request & ~drop;
   assign new_arrivals = accept & ~drop;
   assign new_candidates = new_requests | new_arrivals;
-  assign new_masked = new_requests & new_pointer;
 
-  // Round-robin over the requests above the pointer, then all requests; arrivals of this cycle
-  // are searched apart and come last.
-  splice_first_one #(.N(2 * CONTEXTS)) new_search (.vector({new_requests, new_masked}), .first(new_first));
+  // Round-robin over the waiting requests; arrivals of this cycle are searched apart and come last.
+  splice_pointer_pick #(.N(CONTEXTS)) new_search (.request(new_requests), .above(new_pointer), .grant(new_waiting_grant));
   splice_first_one #(.N(CONTEXTS)) arrival_search (.vector(new_arrivals), .first(new_arrival_grant));
 
-  assign new_waiting_grant = new_first[CONTEXTS-1:0] | new_first[2*CONTEXTS-1:CONTEXTS];
   assign new_grant = new_requests != '0 ? new_waiting_grant : new_arrival_grant;
-  assign other_masked = pick_other_request & other_pointer;
-  logic [2*CONTEXTS+1:0] other_first;
+  splice_pointer_pick #(.N(CONTEXTS + 1)) other_search (.request(pick_other_request), .above(other_pointer), .grant(other_grant));
 
-  splice_first_one #(.N(2 * CONTEXTS + 2)) other_search (.vector({pick_other_request, other_masked}), .first(other_first));
+  // New requests win. A request that arrives in the cycle the other register is loaded is
+  // picked over it, and the other candidate is dropped, to be picked again later; this keeps the
+  // arrivals out of the other register's logic.
+  logic [CONTEXTS:0] pick_other_held;
 
-  assign other_grant = other_first[CONTEXTS:0] | other_first[2*CONTEXTS+1:CONTEXTS+1];
-
+  assign pick_other_held = pick_new_any ? '0 : pick_other_q;
   assign pick_allowed = !a2_valid && !sram_in_reset && !reset;
   assign pick_new = pick_allowed && pick_new_any;
-  assign pick_other = pick_allowed && pick_other_any;
+  assign pick_other = pick_allowed && pick_other_any && !pick_new_any;
   assign pick_any = pick_allowed && (pick_new_any || pick_other_any);
   assign pick_reserve = pick_other && pick_other_q[CONTEXTS];
-  assign pick_onehot = pick_new_q | pick_other_q[CONTEXTS-1:0];
+  assign pick_onehot = pick_new_q | pick_other_held[CONTEXTS-1:0];
 
-  // New requests win; the two registers never hold a candidate at once.
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       pick_new_q <= '0;
@@ -393,9 +391,9 @@ module splice_lookup
       other_pointer <= '1;
     end else begin
       pick_new_q <= pick_any ? '0 : new_grant;
-      pick_other_q <= pick_any || new_candidates != '0 ? '0 : other_grant;
+      pick_other_q <= pick_any || new_requests != '0 ? '0 : other_grant;
       pick_new_any <= !pick_any && new_candidates != '0;
-      pick_other_any <= !pick_any && new_candidates == '0 && pick_other_request != '0;
+      pick_other_any <= !pick_any && new_requests == '0 && pick_other_request != '0;
       if (pick_new) new_pointer <= ~((pick_new_q << 1) - 1'b1);
       if (pick_other) other_pointer <= ~((pick_other_q << 1) - 1'b1);
     end
@@ -403,14 +401,14 @@ module splice_lookup
 
   // One-hot selections are written as an OR of masked terms, which maps to a balanced tree.
   always_comb begin
-    pick_first = pick_other_q[CONTEXTS] ? unit_reserve_bucket : '0;
-    pick_second = pick_other_q[CONTEXTS] ? unit_reserve_bucket : '0;
+    pick_first = pick_other_held[CONTEXTS] ? unit_reserve_bucket : '0;
+    pick_second = pick_other_held[CONTEXTS] ? unit_reserve_bucket : '0;
     pick_tag = '0;
-    pick_writer = pick_other_q[CONTEXTS];
+    pick_writer = pick_other_held[CONTEXTS];
     pick_insert = 1'b0;
     pick_update = 1'b0;
     pick_upgrade = 1'b0;
-    pick_source = pick_other_q[CONTEXTS] ? SOURCE_INSERT : '0;
+    pick_source = pick_other_held[CONTEXTS] ? SOURCE_INSERT : '0;
     for (int k = 0; k < CONTEXTS; k++) begin
       pick_first |= pick_onehot[k] ? first_bucket[k] : '0;
       pick_second |= pick_onehot[k] ? second_bucket[k] : '0;
@@ -453,7 +451,7 @@ module splice_lookup
 
     a2_onehot <= pick_onehot;
     a2_spec <= p2_load;
-    a2_kind <= pick_other_q[CONTEXTS] ? CHECK_RESERVE : pick_upgrade ? CHECK_UPGRADE : CHECK_ADMIT;
+    a2_kind <= pick_other_held[CONTEXTS] ? CHECK_RESERVE : pick_upgrade ? CHECK_UPGRADE : CHECK_ADMIT;
     a2_first <= pick_first;
     a2_second <= pick_second;
     a2_tag <= pick_tag;
@@ -872,7 +870,7 @@ module splice_lookup
   assign s0_advance = s0_valid && i1_ready;
   // The grant is a register, chosen one cycle ahead among the requesters other than the one it
   // holds, and kept until S0 takes it.
-  logic [CONTEXTS+1:0] slow_requests, slow_pointer, slow_masked, slow_candidates, slow_next;
+  logic [CONTEXTS+1:0] slow_requests, slow_pointer, slow_candidates, slow_next;
   maintain_state_t maintain_state;
 
   logic slow_grant_valid;
@@ -901,12 +899,7 @@ module splice_lookup
 
   assign slow_requests = {maintain_request_q, unit_request_q, slow_request};
   assign slow_candidates = slow_requests & ~(slow_grant & {!sweeping, {(CONTEXTS + 1){1'b1}}});
-  assign slow_masked = slow_candidates & slow_pointer;
-  logic [2*CONTEXTS+3:0] slow_first;
-
-  splice_first_one #(.N(2 * CONTEXTS + 4)) slow_search (.vector({slow_candidates, slow_masked}), .first(slow_first));
-
-  assign slow_next = slow_first[CONTEXTS+1:0] | slow_first[2*CONTEXTS+3:CONTEXTS+2];
+  splice_pointer_pick #(.N(CONTEXTS + 2)) slow_search (.request(slow_candidates), .above(slow_pointer), .grant(slow_next));
   assign slow_grant_valid = slow_grant != '0;
   assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
 
@@ -1793,7 +1786,6 @@ module splice_lookup
   assign slow_status = answer_status[answer_index];
   assign slow_lookup_op = answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST;
 
-  // A fast answer and a slow one never leave in the same cycle.
   assign fast_answered = slow_emitted ? '0 : response_valid;
 
   always_ff @(posedge clk) begin

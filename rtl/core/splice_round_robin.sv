@@ -9,14 +9,9 @@ module splice_round_robin #(
   output logic [N-1:0] grant
 );
 
-  // Requests at or above the pointer win first, then the rest from the bottom, searched as one
-  // vector.
   logic [N-1:0] pointer_mask;
-  logic [2*N-1:0] lowest;
 
-  splice_first_one #(.N(2 * N)) search (.vector({request, request & pointer_mask}), .first(lowest));
-
-  assign grant = lowest[N-1:0] | lowest[2*N-1:N];
+  splice_pointer_pick #(.N(N)) pick (.request, .above(pointer_mask), .grant);
 
   // The pointer follows the last winner one cycle late, which keeps the grant path short.
   logic [N-1:0] last_grant;

@@ -5,7 +5,8 @@ RTL_DIR ?= $(ROOT)/rtl
 SEED ?= 1
 
 RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/secded_72_64.sv \
-       $(RTL_DIR)/core/splice_first_one.sv $(RTL_DIR)/core/splice_round_robin.sv $(RTL_DIR)/core/splice_stash.sv \
+       $(RTL_DIR)/core/splice_first_one.sv $(RTL_DIR)/core/splice_pointer_pick.sv \
+       $(RTL_DIR)/core/splice_round_robin.sv $(RTL_DIR)/core/splice_stash.sv \
        $(RTL_DIR)/core/splice_insert.sv $(RTL_DIR)/core/splice_lookup.sv
 SOURCES := lookup_tb.cpp bench.cpp
 MODEL_LIBRARY := $(BUILD)/model/libflowmodel.a
