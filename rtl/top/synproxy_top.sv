@@ -180,6 +180,9 @@ module synproxy_top
   );
 
   // Port parsers and egress arbiters
+  // A register slice sits on every lane and segment channel between units, since those
+  // channels cross the device (a parser forwards to its twin's arbiter on the far side)
+  // and a ready signal must not travel there and back in one cycle.
   logic [PORTS-1:0] forward_valid, forward_ready;
   lane_t [PORTS-1:0] forward_word;
   logic [PORTS-1:0] segment_valid, segment_ready;
@@ -187,25 +190,61 @@ module synproxy_top
   logic [PORTS-1:0] verdict_valid, verdict_forward;
   logic [PORTS-1:0] local_valid, local_ready;
   lane_t [PORTS-1:0] local_word;
+  logic [PORTS-1:0] link_local_valid, link_local_ready;
+  lane_t [PORTS-1:0] link_local_word;
   logic [PORTS-1:0][7:0] parser_events;
   logic [PORTS-1:0][1:0] egress_events;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_path
     logic path_reset;
+    logic parser_rx_valid, parser_rx_ready;
+    lane_t parser_rx_word;
+    logic parser_forward_valid, parser_forward_ready;
+    lane_t parser_forward_word;
+    logic parser_segment_valid, parser_segment_ready;
+    segment_t parser_segment;
+    logic arbiter_tx_valid, arbiter_tx_ready;
+    lane_t arbiter_tx_word;
 
     reset_sync path_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(path_reset));
+
+    register_slice #(.WIDTH($bits(lane_t))) rx_slice (
+      .clk(core_clk), .reset(path_reset),
+      .in_valid(rx_valid[p]), .in_ready(rx_ready[p]), .in_data(rx_word[p]),
+      .out_valid(parser_rx_valid), .out_ready(parser_rx_ready), .out_data(parser_rx_word)
+    );
 
     port_parser #(.PORT(p), .IPV6_ENABLE(IPV6_ENABLE)) parser (
       .clk(core_clk), .reset(path_reset),
       .proxy_enable(link_config[p % LINKS].proxy_enable),
-      .rx_valid(rx_valid[p]), .rx_ready(rx_ready[p]), .rx_word(rx_word[p]),
-      .forward_valid(forward_valid[p]), .forward_ready(forward_ready[p]), .forward_word(forward_word[p]),
+      .rx_valid(parser_rx_valid), .rx_ready(parser_rx_ready), .rx_word(parser_rx_word),
+      .forward_valid(parser_forward_valid), .forward_ready(parser_forward_ready),
+      .forward_word(parser_forward_word),
       .splice_request_valid(lookup_request_valid[p]), .splice_request_ready(lookup_request_ready[p]),
       .splice_request(lookup_request[p]),
       .splice_response_valid(lookup_response_valid[p]), .splice_response(lookup_response),
-      .segment_valid(segment_valid[p]), .segment_ready(segment_ready[p]), .segment(segment[p]),
+      .segment_valid(parser_segment_valid), .segment_ready(parser_segment_ready),
+      .segment(parser_segment),
       .verdict_valid(verdict_valid[p]), .verdict_forward(verdict_forward[p]),
       .events(parser_events[p])
+    );
+
+    register_slice #(.WIDTH($bits(lane_t))) forward_slice (
+      .clk(core_clk), .reset(path_reset),
+      .in_valid(parser_forward_valid), .in_ready(parser_forward_ready), .in_data(parser_forward_word),
+      .out_valid(forward_valid[p]), .out_ready(forward_ready[p]), .out_data(forward_word[p])
+    );
+
+    register_slice #(.WIDTH($bits(segment_t))) segment_slice (
+      .clk(core_clk), .reset(path_reset),
+      .in_valid(parser_segment_valid), .in_ready(parser_segment_ready), .in_data(parser_segment),
+      .out_valid(segment_valid[p]), .out_ready(segment_ready[p]), .out_data(segment[p])
+    );
+
+    register_slice #(.WIDTH($bits(lane_t))) local_slice (
+      .clk(core_clk), .reset(path_reset),
+      .in_valid(link_local_valid[p]), .in_ready(link_local_ready[p]), .in_data(link_local_word[p]),
+      .out_valid(local_valid[p]), .out_ready(local_ready[p]), .out_data(local_word[p])
     );
 
     egress_arbiter arbiter (
@@ -213,9 +252,15 @@ module synproxy_top
       .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
       .forward_word(forward_word[p ^ 4]),
       .local_valid(local_valid[p]), .local_ready(local_ready[p]), .local_word(local_word[p]),
-      .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_word(tx_word[p]),
+      .tx_valid(arbiter_tx_valid), .tx_ready(arbiter_tx_ready), .tx_word(arbiter_tx_word),
       .tx_backlog_high(tx_backlog_high[p]),
       .events(egress_events[p])
+    );
+
+    register_slice #(.WIDTH($bits(lane_t))) tx_slice (
+      .clk(core_clk), .reset(path_reset),
+      .in_valid(arbiter_tx_valid), .in_ready(arbiter_tx_ready), .in_data(arbiter_tx_word),
+      .out_valid(tx_valid[p]), .out_ready(tx_ready[p]), .out_data(tx_word[p])
     );
   end
 
@@ -241,10 +286,10 @@ module synproxy_top
       .splice_request_ready(lookup_request_ready[PORTS + l]),
       .splice_request(lookup_request[PORTS + l]),
       .splice_response_valid(lookup_response_valid[PORTS + l]), .splice_response(lookup_response),
-      .client_local_valid(local_valid[l]), .client_local_ready(local_ready[l]),
-      .client_local_word(local_word[l]),
-      .server_local_valid(local_valid[l + 4]), .server_local_ready(local_ready[l + 4]),
-      .server_local_word(local_word[l + 4]),
+      .client_local_valid(link_local_valid[l]), .client_local_ready(link_local_ready[l]),
+      .client_local_word(link_local_word[l]),
+      .server_local_valid(link_local_valid[l + 4]), .server_local_ready(link_local_ready[l + 4]),
+      .server_local_word(link_local_word[l + 4]),
       .events(link_events[l])
     );
 
