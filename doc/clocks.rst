@@ -143,7 +143,9 @@ attempt*). Because the bridge re-times the release, the units of one domain may 
 reset up to one cycle apart. Each unit keeps its ports not ready until it has left reset, and
 every FIFO between two units completes its reset exchange before either side takes a transfer.
 A bridge starts in reset, so the first cycles after configuration are covered before any edge
-of its clock.
+of its clock. The bridges of one domain are alike and share their input, so synthesis would merge
+them into one register for the whole domain. Their registers therefore carry the ``keep``
+attribute, set in the synthesis script.
 
 =============================  =======================================  ==========
 Module (instances)             Bridges                                  Domain

@@ -93,6 +93,11 @@ it is discarded and counted as an RX overflow. When the RX domain is reset in th
 closes the frame with a word that has ``eof`` set and ``good`` clear, so a lane never shows a
 frame without its end.
 
+Every lane and every segment channel between two ``core`` units passes a register slice of two
+registers, whose ready comes from a flip-flop, because these channels cross the device (a parser
+forwards to its twin's arbiter on the far side). A slice moves one word a cycle and adds one
+cycle of latency.
+
 Parsing
 -------
 
@@ -459,10 +464,11 @@ A lookup answered with ``STATUS_ERROR`` forwards the frame unchanged and counts 
 in ``PC_LOOKUP_ERRORS``.
 
 The parser hands a consumed segment to its link controller as a ``segment_t`` summary. The
-channel holds one summary. A consumed segment whose summary finds the previous one not yet taken
-is dropped, counted as consumed and in ``PC_SEGMENT_DROPS``. A reopen candidate that finds the
-channel full in the same way is spliced and forwarded, and also counts ``PC_SEGMENT_DROPS``. The
-parser waits for a verdict without a time limit.
+channel holds three summaries: the parser's output register and the two registers of the
+register slice between the units. A consumed segment whose summary finds the parser's output
+register still full is dropped, counted as consumed and in ``PC_SEGMENT_DROPS``. A reopen
+candidate that finds the channel full in the same way is spliced and forwarded, and also counts
+``PC_SEGMENT_DROPS``. The parser waits for a verdict without a time limit.
 
 A frame still undecided after 960 lane words (1,920 bytes) is forwarded unchanged and counted as
 bridged, without its lookup's state change, so a frame that waits for its own end cannot fill the
@@ -1057,8 +1063,10 @@ preamble) and its lookup. The plan estimated about 2 µs of pipeline for both. T
 ``latency_64_behind_1518`` measured, first bit in to first bit out with seeds 1 and 2, 1.40 to
 1.45 µs for a 64-byte spliced frame right behind a 1,518-byte frame, at most 1.45 µs for the
 1,518-byte frames and at most 2.07 µs for a 64-byte frame behind a SYN-ACK. The datapath unit test measured 82 cycles (0.91 µs) from the
-first word of a spliced 64-byte frame into the parser to its first word out. Three waits can come
-on top:
+first word of a spliced 64-byte frame into the parser to its first word out. Both were measured
+before the register slices between the units were added, which add three core cycles (33 ns) to
+a forwarded frame's path, one on its RX lane, one between parser and arbiter and one into the TX
+FIFO. Three waits can come on top:
 
 * one built frame ahead of it in the TX FIFO. The largest built frame of release 1 is a
   tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
