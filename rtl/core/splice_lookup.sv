@@ -238,18 +238,15 @@ module splice_lookup
 
   // A context is free from the edge its answer leaves. One answered by the fast path takes its
   // requester's next request in the same edge as it returns to idle, so the requester loses no
-  // cycle. That readiness comes from the response register itself, which keeps the fast path's
+  // cycle. That readiness comes from the response strobe itself, which keeps the fast path's
   // decision off the free and ready registers. The ready mask folds in the engine's readiness
   // of the next cycle.
   logic [CONTEXTS-1:0] free, free_next, ready_mask;
   logic [CONTEXTS-1:0] answer_emit;
-  logic [CONTEXTS-1:0] fast_answer_onehot;
-  logic engine_ready_next, fast_ready, slow_emitted;
+  logic engine_ready_next, fast_ready;
 
   assign free_next = ((free | fast_answered) & ~accept) | answer_emit;
 
-  // A fast answer and a slow one never leave in the same cycle, so a response valid with no slow
-  // answer behind it is a fast one.
   always_ff @(posedge clk) begin
     if (reset) begin
       free <= '1;
@@ -258,11 +255,11 @@ module splice_lookup
     end else begin
       free <= free_next;
       ready_mask <= engine_ready_next ? free_next : '0;
-      fast_ready <= engine_ready_next && answer_emit == '0;
+      fast_ready <= engine_ready_next;
     end
   end
 
-  assign request_ready = !sram_in_reset && !reset ? ready_mask | (fast_ready ? response_valid : '0) : '0;
+  assign request_ready = !sram_in_reset && !reset ? ready_mask | (fast_ready ? fast_answered : '0) : '0;
   assign accept = request_valid & request_ready;
 
   always_ff @(posedge clk) begin
@@ -357,13 +354,21 @@ module splice_lookup
   // request can always leave at the pick.
   logic [CONTEXTS-1:0] new_requests, new_arrivals, new_waiting_grant, new_arrival_grant;
 
+  // An arrival at a context answered by the fast path in the previous cycle is taken first: the
+  // fast answer is a late signal, and at most one context has one.
+  logic [CONTEXTS-1:0] ready_arrivals, fast_arrivals, ready_arrival_grant;
+
   assign new_requests = pick_new_request & ~drop;
-  assign new_arrivals = accept & ~drop;
+  assign ready_arrivals = !sram_in_reset && !reset ? request_valid & ready_mask & ~drop : '0;
+  assign fast_arrivals = !sram_in_reset && !reset && fast_ready ? request_valid & fast_answered & ~drop : '0;
+  assign new_arrivals = ready_arrivals | fast_arrivals;
   assign new_candidates = new_requests | new_arrivals;
 
   // Round-robin over the waiting requests; arrivals of this cycle are searched apart and come last.
   splice_pointer_pick #(.N(CONTEXTS)) new_search (.request(new_requests), .above(new_pointer), .grant(new_waiting_grant));
-  splice_first_one #(.N(CONTEXTS)) arrival_search (.vector(new_arrivals), .first(new_arrival_grant));
+  splice_first_one #(.N(CONTEXTS)) arrival_search (.vector(ready_arrivals), .first(ready_arrival_grant));
+
+  assign new_arrival_grant = fast_arrivals != '0 ? fast_arrivals : ready_arrival_grant;
 
   assign new_grant = new_requests != '0 ? new_waiting_grant : new_arrival_grant;
   splice_pointer_pick #(.N(CONTEXTS + 1)) other_search (.request(pick_other_request), .above(other_pointer), .grant(other_grant));
@@ -1139,21 +1144,27 @@ module splice_lookup
   assign token_charge_words = !loaded_q ? 2'd0 : push_fast_q ? p1_charge_q : slow_charge_q;
 
   // Tag queue. The head and the source of the entry behind it are registers read from the queue
-  // every cycle, so the tuple of the next head is fetched through one multiplexer. A response comes at least a dozen cycles after its read was queued,
-  // long after both registers and the tuple have settled.
+  // every cycle, so the tuple of the next head is fetched through one multiplexer. A response
+  // comes at least a dozen cycles after its read was queued, long after both registers and the
+  // tuple have settled. The read pointer is kept with its next two values, and the sources are
+  // read at both, so no adder lies before a read.
   read_tag_t tag_memory [2 ** TAG_DEPTH_LOG2];
   logic [CONTEXT_W-1:0] source_memory [2 ** TAG_DEPTH_LOG2];   // sources again, for the entry behind the head
-  logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer, tag_next_read, tag_next_behind;
+  logic [CONTEXT_W-1:0] source_memory_ahead [2 ** TAG_DEPTH_LOG2];
+  logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer, tag_read_plus1, tag_read_plus2, tag_next_read;
+  logic [CONTEXT_W-1:0] source_at_plus1, source_at_plus2;
   logic [KEY_W-1:0] head_key;
 
   assign tag_pop = sram_response_valid && !sram_in_reset;
-  assign tag_next_read = tag_read_pointer + TAG_DEPTH_LOG2'(tag_pop);
-  assign tag_next_behind = tag_next_read + 1'b1;
+  assign tag_next_read = tag_pop ? tag_read_plus1 : tag_read_pointer;
+  assign source_at_plus1 = source_memory[tag_read_plus1];
+  assign source_at_plus2 = source_memory_ahead[tag_read_plus2];
 
   always_ff @(posedge clk) begin
     if (push_q) begin
       tag_memory[tag_write_pointer] <= push_tag_q;
       source_memory[tag_write_pointer] <= push_tag_q.source;
+      source_memory_ahead[tag_write_pointer] <= push_tag_q.source;
     end
   end
 
@@ -1161,6 +1172,8 @@ module splice_lookup
     if (reset || sram_in_reset) begin
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
+      tag_read_plus1 <= TAG_DEPTH_LOG2'(1);
+      tag_read_plus2 <= TAG_DEPTH_LOG2'(2);
       reads_issued <= '0;
       reads_returned <= '0;
       reads_in_flight <= '0;
@@ -1170,7 +1183,9 @@ module splice_lookup
         reads_issued <= reads_issued + 1'b1;
       end
       if (tag_pop) begin
-        tag_read_pointer <= tag_next_read;
+        tag_read_pointer <= tag_read_plus1;
+        tag_read_plus1 <= tag_read_plus2;
+        tag_read_plus2 <= tag_read_plus2 + 1'b1;
         reads_returned <= reads_returned + 1'b1;
       end
       reads_in_flight <= reads_in_flight + 6'(push_q) - 6'(tag_pop);
@@ -1178,7 +1193,7 @@ module splice_lookup
     tag_head <= tag_memory[tag_next_read];
     for (int k = 0; k < CONTEXTS; k++) begin
       head_source_onehot[k] <= tag_memory[tag_next_read].source == CONTEXT_W'(k);
-      behind_source_onehot[k] <= source_memory[tag_next_behind] == CONTEXT_W'(k);
+      behind_source_onehot[k] <= (tag_pop ? source_at_plus2 : source_at_plus1) == CONTEXT_W'(k);
     end
     if (head_refresh) head_key <= key_selected[KEY_W+31:32];
   end
@@ -1295,13 +1310,12 @@ module splice_lookup
   assign clean_first = clean0;
   assign clean_second = clean1 || !tag_head.entry;
   assign fast_answer = fast_found && clean_first && clean_second && tag_pop && !sram_response.error;
-  assign fast_answer_onehot = fast_answer ? head_onehot : '0;
   assign fast_response = tag_head.entry && entry_equal ?
                          '{status: STATUS_HIT, offset: sram_response.data[103:72], close: entry_field[1:0]} :
                          '{status: STATUS_MISS, offset: 32'd0, close: 2'b00};
 
   // R1: correction, registered into R2
-  logic r1_valid, r1_context, r1_unit, r1_maintain, r1_clean, r1_handled, r1_p1_loaded, r1_error;
+  logic r1_valid, r1_context, r1_unit, r1_maintain, r1_clean, r1_fast, r1_equal, r1_p1_loaded, r1_error;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1315,7 +1329,8 @@ module splice_lookup
     r1_maintain <= tag_pop && tag_head.source == SOURCE_MAINTAIN;
     r1_tag <= tag_head;
     r1_clean <= response_clean;
-    r1_handled <= response_clean && (fast_answer || p1_load);
+    r1_fast <= fast_answer && !reset;
+    r1_equal <= entry_equal;
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
@@ -1339,7 +1354,7 @@ module splice_lookup
   always_ff @(posedge clk) begin
     r2_context <= r1_context && !sram_in_reset;
     r2_unit <= r1_unit && !sram_in_reset;
-    r2_post_wanted <= r1_context && !r1_handled && !sram_in_reset;
+    r2_post_wanted <= r1_context && !(r1_clean && (r1_fast || r1_p1_loaded)) && !sram_in_reset;
     r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1);
     r2_corrected_words <= r1_valid && !r1_maintain ?
                           2'(corrected_flag0) + 2'(r1_tag.entry && corrected_flag1) : 2'd0;
@@ -1746,38 +1761,50 @@ module splice_lookup
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Answers. The fast path owns the response register in a cycle with an SRAM response; a slow
-  // answer is picked one cycle ahead and leaves in the next cycle without one.
+  // Answers. The fast path owns the response register in a cycle with an SRAM response, and a
+  // slow answer leaves in a cycle without one.
 
   logic [CONTEXTS-1:0] answer_request;
   logic [CONTEXTS-1:0] answer_arbiter_grant;
-  logic [CONTEXTS-1:0] answer_selected;
+  logic [CONTEXTS-1:0] answer_selected, answer_current;
   logic [CONTEXT_W-1:0] answer_index;
-  logic answer_load;
+  logic answer_select_load, answer_current_load;
 
+  // An answer is picked by the arbiter into the selection register, moves on to the current
+  // register with its context's number, and leaves from there in a cycle without an SRAM
+  // response, so the answer's fields are read through a registered address.
   always_comb begin
-    for (int k = 0; k < CONTEXTS; k++) answer_request[k] = in_state(state[k], CONTEXT_ANSWER) && !answer_selected[k];
+    for (int k = 0; k < CONTEXTS; k++)
+      answer_request[k] = in_state(state[k], CONTEXT_ANSWER) && !answer_selected[k] && !answer_current[k];
   end
 
-  assign answer_emit = sram_response_valid ? '0 : answer_selected;
-  assign answer_load = answer_selected == '0 || answer_emit != '0;
+  assign answer_emit = sram_response_valid ? '0 : answer_current;
+  assign answer_current_load = answer_current == '0 || !sram_response_valid;
+  assign answer_select_load = answer_selected == '0 || answer_current_load;
 
   splice_round_robin #(.N(CONTEXTS)) answer_arbiter (
-    .clk, .reset, .request(answer_request), .advance(answer_load), .grant(answer_arbiter_grant)
+    .clk, .reset, .request(answer_request), .advance(answer_select_load), .grant(answer_arbiter_grant)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) answer_selected <= '0;
-    else if (answer_load) answer_selected <= answer_arbiter_grant;
+    if (reset) begin
+      answer_selected <= '0;
+      answer_current <= '0;
+    end else begin
+      if (answer_select_load) answer_selected <= answer_arbiter_grant;
+      if (answer_current_load) answer_current <= answer_selected;
+    end
+    if (answer_current_load) begin
+      answer_index <= '0;
+      for (int k = 0; k < CONTEXTS; k++)
+        if (answer_selected[k]) answer_index <= CONTEXT_W'(k);
+    end
   end
 
-  always_comb begin
-    answer_index = '0;
-    for (int k = 0; k < CONTEXTS; k++)
-      answer_index |= answer_selected[k] ? CONTEXT_W'(k) : '0;
-  end
-
+  // Lookups and hits of both paths are counted a cycle after the answer, from registers, so
+  // that the counts stay off the fast path.
   logic event_lookup, event_hit, event_insert, event_refused, event_error;
+  logic slow_lookup_event, slow_hit_event;
   splice_op_t answer_op;
   splice_status_t slow_status;
   logic slow_lookup_op;
@@ -1786,23 +1813,40 @@ module splice_lookup
   assign slow_status = answer_status[answer_index];
   assign slow_lookup_op = answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST;
 
-  assign fast_answered = slow_emitted ? '0 : response_valid;
+  // The response strobes are built from registers: the fast path's decision is one flip-flop,
+  // and the requester it answers is the head's, registered beside it. A fast answer and a slow
+  // one never leave in the same cycle.
+  // The decision is registered once more for each group of four contexts, kept apart, so that
+  // no single flip-flop drives every context.
+  logic [CONTEXTS-1:0] fast_onehot_q, slow_onehot_q;
+  (* keep *) logic [CONTEXTS/4-1:0] fast_group;
+
+  always_ff @(posedge clk) begin
+    fast_onehot_q <= head_source_onehot;
+    fast_group <= {(CONTEXTS / 4){fast_answer && !reset}};
+    if (reset) slow_onehot_q <= '0;
+    else slow_onehot_q <= answer_emit;
+  end
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) fast_answered[k] = fast_group[k / 4] && fast_onehot_q[k];
+  end
+  assign response_valid = fast_answered | slow_onehot_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      response_valid <= '0;
-      slow_emitted <= 1'b0;
+      slow_lookup_event <= 1'b0;
+      slow_hit_event <= 1'b0;
       event_lookup <= 1'b0;
       event_hit <= 1'b0;
       event_insert <= 1'b0;
       event_refused <= 1'b0;
       event_error <= 1'b0;
     end else begin
-      response_valid <= fast_answer_onehot | answer_emit;
-      slow_emitted <= answer_emit != '0;
-      event_lookup <= fast_answer || (answer_emit != '0 && slow_lookup_op);
-      event_hit <= (fast_answer && tag_head.entry && entry_equal) ||
-                   (answer_emit != '0 && slow_lookup_op && slow_status == STATUS_HIT);
+      slow_lookup_event <= answer_emit != '0 && slow_lookup_op;
+      slow_hit_event <= answer_emit != '0 && slow_lookup_op && slow_status == STATUS_HIT;
+      event_lookup <= r1_fast || slow_lookup_event;
+      event_hit <= (r1_fast && r1_tag.entry && r1_equal) || slow_hit_event;
       event_insert <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_HIT;
       event_refused <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_REFUSED;
       event_error <= answer_emit != '0 && slow_status == STATUS_ERROR;
@@ -2035,6 +2079,10 @@ module splice_lookup
               else $error("splice_lookup: bucket %h written while context %0d holds it", write_bucket, j);
         end
       end
+
+      // A context answered by the fast path was not free before, and only one is answered a cycle.
+      assert ((ready_mask & fast_answered) == '0 && $onehot0(fast_answered))
+        else $error("splice_lookup: fast answer to a free context or to two contexts");
 
       // A context never has two dropped reads out.
       if (p2_load)

@@ -61,15 +61,21 @@ module splice_stash
 
   assign query_match = signature_match;
 
-  // Probe walk: compare one entry a cycle, and act on a registered match in the next cycle
+  // Probe walk: read one entry a cycle, compare it in the next, and act on a registered match in
+  // the cycle after
   logic probing;
   logic [3:0] index;
+  logic index_done;
   splice_op_t op;
   logic from_server;
   logic [BUCKET_BITS-1:0] bucket;
   logic [TAG_W-1:0] tag;
   logic [KEY_W-1:0] probe_key_q;
   logic [31:0] new_offset;
+  logic read_valid, read_last, read_entry_valid;
+  logic [3:0] read_index;
+  logic [KEY_W-1:0] read_key;
+  logic [BUCKET_BITS+TAG_W-1:0] read_signature;
   logic entry_hit;
   logic matched;
   logic [3:0] matched_index;
@@ -81,33 +87,28 @@ module splice_stash
 
   // The tuple compare is kept in parts, which holds it to a balanced tree.
   (* keep *) logic [KEY_W/8-1:0] key_equal_part;
-  logic [KEY_W-1:0] entry_key;
-
-  assign entry_key = key[index];
 
   always_comb begin
-    for (int i = 0; i < KEY_W / 8; i++) key_equal_part[i] = entry_key[8 * i +: 8] == probe_key_q[8 * i +: 8];
+    for (int i = 0; i < KEY_W / 8; i++) key_equal_part[i] = read_key[8 * i +: 8] == probe_key_q[8 * i +: 8];
   end
 
-  assign entry_hit = valid[index] && probe_signature[index] == {bucket, tag} && &key_equal_part;
+  assign entry_hit = read_valid && read_entry_valid && read_signature == {bucket, tag} && &key_equal_part;
   assign close_set = op == OP_LOOKUP_RST ? 2'b11 :
                      op == OP_LOOKUP_FIN ? (from_server ? 2'b10 : 2'b01) : 2'b00;
   assign key_close = matched_close | close_set;
 
-  // Lowest free entry
+  // Lowest free entry, one cycle late: stash inserts come many cycles apart.
+  logic [STASH_ENTRIES-1:0] free_onehot;
   logic [3:0] free_index;
   logic free_found;
 
-  // The lowest free entry, one cycle late: stash inserts come many cycles apart.
+  splice_first_one #(.N(STASH_ENTRIES)) free_search (.vector(~valid), .first(free_onehot));
+
   always_ff @(posedge clk) begin
     free_index <= '0;
-    free_found <= 1'b0;
-    for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
-        free_index <= 4'(e);
-        free_found <= 1'b1;
-      end
-    end
+    for (int e = 0; e < STASH_ENTRIES; e++)
+      if (free_onehot[e]) free_index <= 4'(e);
+    free_found <= valid != '1;
   end
 
   // Offsets: written by an insert, either over the entry that holds its tuple or into a new
@@ -144,6 +145,8 @@ module splice_stash
       end else if (probe_start && !probing) begin
         probing <= 1'b1;
         index <= '0;
+        index_done <= 1'b0;
+        read_valid <= 1'b0;
         matched <= 1'b0;
         walked <= 1'b0;
         op <= probe_op;
@@ -153,12 +156,19 @@ module splice_stash
         probe_key_q <= probe_key;
         new_offset <= probe_offset;
       end else if (probing) begin
+        read_valid <= !index_done;
+        read_last <= index == 4'(STASH_ENTRIES - 1);
+        read_index <= index;
+        read_entry_valid <= valid[index];
+        read_key <= key[index];
+        read_signature <= probe_signature[index];
+        if (index == 4'(STASH_ENTRIES - 1)) index_done <= 1'b1;
+        else index <= index + 4'd1;
         matched <= entry_hit;
-        matched_index <= index;
-        matched_close <= close[index];
-        matched_offset <= offset[index];
-        walked <= index == 4'(STASH_ENTRIES - 1);
-        if (index != 4'(STASH_ENTRIES - 1)) index <= index + 4'd1;
+        matched_index <= read_index;
+        matched_close <= close[read_index];
+        matched_offset <= offset[read_index];
+        walked <= read_valid && read_last;
         if (matched) begin
           probing <= 1'b0;
           probe_done <= 1'b1;
