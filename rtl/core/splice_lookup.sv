@@ -225,6 +225,8 @@ module splice_lookup
 
   logic [CONTEXTS-1:0] idle, waiting, is_writer_op, is_insert_op, is_update_op, accept;
   logic [CONTEXTS-1:0] fast_answered;      // answered by the fast path in the previous cycle
+  logic r1_fast;                           // the fast path answered in the previous cycle
+  logic [CONTEXTS-1:0] head_source_onehot; // source of the tag queue's head
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -243,7 +245,8 @@ module splice_lookup
   // of the next cycle.
   logic [CONTEXTS-1:0] free, free_next, ready_mask;
   logic [CONTEXTS-1:0] answer_emit;
-  logic engine_ready_next, fast_ready;
+  logic engine_ready_next;
+  logic [CONTEXTS-1:0] fast_ready;   // the head's context, if the engine takes requests
 
   assign free_next = ((free | fast_answered) & ~accept) | answer_emit;
 
@@ -251,15 +254,15 @@ module splice_lookup
     if (reset) begin
       free <= '1;
       ready_mask <= '0;
-      fast_ready <= 1'b0;
+      fast_ready <= '0;
     end else begin
       free <= free_next;
       ready_mask <= engine_ready_next ? free_next : '0;
-      fast_ready <= engine_ready_next;
+      fast_ready <= engine_ready_next ? head_source_onehot : '0;
     end
   end
 
-  assign request_ready = !sram_in_reset && !reset ? ready_mask | (fast_ready ? fast_answered : '0) : '0;
+  assign request_ready = !sram_in_reset && !reset ? ready_mask | (r1_fast ? fast_ready : '0) : '0;
   assign accept = request_valid & request_ready;
 
   always_ff @(posedge clk) begin
@@ -360,7 +363,7 @@ module splice_lookup
 
   assign new_requests = pick_new_request & ~drop;
   assign ready_arrivals = !sram_in_reset && !reset ? request_valid & ready_mask & ~drop : '0;
-  assign fast_arrivals = !sram_in_reset && !reset && fast_ready ? request_valid & fast_answered & ~drop : '0;
+  assign fast_arrivals = !sram_in_reset && !reset && r1_fast ? request_valid & fast_ready & ~drop : '0;
   assign new_arrivals = ready_arrivals | fast_arrivals;
   assign new_candidates = new_requests | new_arrivals;
 
@@ -590,20 +593,32 @@ module splice_lookup
   // and registers only. A request is granted only while it is still raised.
   logic port_b_pending, port_b_unit;
 
-  // The sources are kept one-hot in registers, so the select needs no decoder.
-  logic [CONTEXTS-1:0] port_b_onehot, head_source_onehot, behind_source_onehot, key_onehot;
+  // The sources are kept one-hot in registers, so the select needs no decoder. The choice
+  // between port B and the head, made in a cycle without a response, is a register as well, so
+  // the select is one level behind the response strobe. (During an sram reset the choice may
+  // name port B in a cycle with a response; the queue is being emptied then, and nothing is
+  // granted.)
+  logic [CONTEXTS-1:0] behind_source_onehot, key_onehot, head_or_port_b;
+  logic port_b_pending_next;
+  logic [CONTEXTS-1:0] port_b_onehot_next, head_source_next;
+
+  assign port_b_pending_next = (unit_key_request || stash_key_request) && !reset && !sram_in_reset;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++)
+      port_b_onehot_next[k] = (unit_key_request ? insert_context : stash_context) == CONTEXT_W'(k);
+  end
 
   always_ff @(posedge clk) begin
-    port_b_pending <= (unit_key_request || stash_key_request) && !reset && !sram_in_reset;
+    port_b_pending <= port_b_pending_next;
     port_b_unit <= unit_key_request;
-    for (int k = 0; k < CONTEXTS; k++)
-      port_b_onehot[k] <= (unit_key_request ? insert_context : stash_context) == CONTEXT_W'(k);
+    head_or_port_b <= port_b_pending_next ? port_b_onehot_next : head_source_next;
   end
 
   assign head_refresh = sram_response_valid || !port_b_pending;
   assign key_grant_unit = !head_refresh && port_b_unit && unit_key_request;
   assign key_grant_stash = !head_refresh && !port_b_unit && stash_key_request;
-  assign key_onehot = !head_refresh ? port_b_onehot : tag_pop ? behind_source_onehot : head_source_onehot;
+  assign key_onehot = tag_pop ? behind_source_onehot : head_or_port_b;
 
   always_comb begin
     key_selected = '0;
@@ -1156,6 +1171,10 @@ module splice_lookup
   logic [KEY_W-1:0] head_key;
 
   assign tag_pop = sram_response_valid && !sram_in_reset;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) head_source_next[k] = tag_memory[tag_next_read].source == CONTEXT_W'(k);
+  end
   assign tag_next_read = tag_pop ? tag_read_plus1 : tag_read_pointer;
   assign source_at_plus1 = source_memory[tag_read_plus1];
   assign source_at_plus2 = source_memory_ahead[tag_read_plus2];
@@ -1191,8 +1210,8 @@ module splice_lookup
       reads_in_flight <= reads_in_flight + 6'(push_q) - 6'(tag_pop);
     end
     tag_head <= tag_memory[tag_next_read];
+    head_source_onehot <= head_source_next;
     for (int k = 0; k < CONTEXTS; k++) begin
-      head_source_onehot[k] <= tag_memory[tag_next_read].source == CONTEXT_W'(k);
       behind_source_onehot[k] <= (tag_pop ? source_at_plus2 : source_at_plus1) == CONTEXT_W'(k);
     end
     if (head_refresh) head_key <= key_selected[KEY_W+31:32];
@@ -1212,7 +1231,6 @@ module splice_lookup
   logic [63:0] corrected0, corrected1;
   logic corrected_flag0, corrected_flag1, uncorrectable0, uncorrectable1;
   (* keep *) logic fast_answer;
-  splice_response_t fast_response;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -1310,12 +1328,9 @@ module splice_lookup
   assign clean_first = clean0;
   assign clean_second = clean1 || !tag_head.entry;
   assign fast_answer = fast_found && clean_first && clean_second && tag_pop && !sram_response.error;
-  assign fast_response = tag_head.entry && entry_equal ?
-                         '{status: STATUS_HIT, offset: sram_response.data[103:72], close: entry_field[1:0]} :
-                         '{status: STATUS_MISS, offset: 32'd0, close: 2'b00};
 
   // R1: correction, registered into R2
-  logic r1_valid, r1_context, r1_unit, r1_maintain, r1_clean, r1_fast, r1_equal, r1_p1_loaded, r1_error;
+  logic r1_valid, r1_context, r1_unit, r1_maintain, r1_clean, r1_p1_loaded, r1_error;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1330,7 +1345,6 @@ module splice_lookup
     r1_tag <= tag_head;
     r1_clean <= response_clean;
     r1_fast <= fast_answer && !reset;
-    r1_equal <= entry_equal;
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
@@ -1805,6 +1819,10 @@ module splice_lookup
   // that the counts stay off the fast path.
   logic event_lookup, event_hit, event_insert, event_refused, event_error;
   logic slow_lookup_event, slow_hit_event;
+  logic fast_selected, fast_hit;
+  logic [31:0] fast_offset;
+  logic [1:0] fast_close;
+  splice_response_t slow_response;
   splice_op_t answer_op;
   splice_status_t slow_status;
   logic slow_lookup_op;
@@ -1816,21 +1834,15 @@ module splice_lookup
   // The response strobes are built from registers: the fast path's decision is one flip-flop,
   // and the requester it answers is the head's, registered beside it. A fast answer and a slow
   // one never leave in the same cycle.
-  // The decision is registered once more for each group of four contexts, kept apart, so that
-  // no single flip-flop drives every context.
   logic [CONTEXTS-1:0] fast_onehot_q, slow_onehot_q;
-  (* keep *) logic [CONTEXTS/4-1:0] fast_group;
 
   always_ff @(posedge clk) begin
     fast_onehot_q <= head_source_onehot;
-    fast_group <= {(CONTEXTS / 4){fast_answer && !reset}};
     if (reset) slow_onehot_q <= '0;
     else slow_onehot_q <= answer_emit;
   end
 
-  always_comb begin
-    for (int k = 0; k < CONTEXTS; k++) fast_answered[k] = fast_group[k / 4] && fast_onehot_q[k];
-  end
+  assign fast_answered = r1_fast ? fast_onehot_q : '0;
   assign response_valid = fast_answered | slow_onehot_q;
 
   always_ff @(posedge clk) begin
@@ -1846,18 +1858,27 @@ module splice_lookup
       slow_lookup_event <= answer_emit != '0 && slow_lookup_op;
       slow_hit_event <= answer_emit != '0 && slow_lookup_op && slow_status == STATUS_HIT;
       event_lookup <= r1_fast || slow_lookup_event;
-      event_hit <= (r1_fast && r1_tag.entry && r1_equal) || slow_hit_event;
+      event_hit <= (r1_fast && fast_hit) || slow_hit_event;
       event_insert <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_HIT;
       event_refused <= answer_emit != '0 && answer_op == OP_INSERT && slow_status == STATUS_REFUSED;
       event_error <= answer_emit != '0 && slow_status == STATUS_ERROR;
     end
-    if (sram_response_valid) begin
-      response <= fast_response;
-    end else begin
-      response <= '{status: slow_status, offset: answer_zero[answer_index] ? 32'd0 : answer_offset[answer_index],
-                    close: answer_close[answer_index]};
-    end
   end
+
+  // The response bus, like the strobes, is chosen from registers: a fast answer's fields are
+  // taken raw and the key compare's outcome beside them, so the compare drives few flip-flops.
+  always_ff @(posedge clk) begin
+    fast_selected <= sram_response_valid;
+    fast_hit <= tag_head.entry && entry_equal;
+    fast_offset <= sram_response.data[103:72];
+    fast_close <= entry_field[1:0];
+    slow_response <= '{status: slow_status, offset: answer_zero[answer_index] ? 32'd0 : answer_offset[answer_index],
+                       close: answer_close[answer_index]};
+  end
+
+  assign response = !fast_selected ? slow_response :
+                    fast_hit ? '{status: STATUS_HIT, offset: fast_offset, close: fast_close} :
+                               '{status: STATUS_MISS, offset: 32'd0, close: 2'b00};
 
   // ---------------------------------------------------------------------------------------------
   // Maintenance: clear the table after a core reset, invalidate the logged buckets after an sram
