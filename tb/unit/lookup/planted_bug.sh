@@ -33,10 +33,10 @@ EOF
 status=0
 # A writer is admitted while a lookup holds one of its buckets.
 plant writer-ignores-lookups core/splice_lookup.sv \
-  "((a3_share[j] && (a3_writer || (admitted[j] ? writer[j] : is_writer_op[j]))) ||" \
-  "((a3_share[j] && (admitted[j] ? writer[j] : is_writer_op[j])) ||" || status=1
+  "holds_against[j] = contends[j] && (a2_writer || writer_seen[j]);" \
+  "holds_against[j] = contends[j] && writer_seen[j];" || status=1
 # A relocation target no longer waits for the requests that hold it.
 plant reserve-ignores-holders core/splice_lookup.sv \
-  "          blocked_by[j] = a3_share[j] && admitted[j];" \
-  "          blocked_by[j] = 1'b0;" || status=1
+  "          holds_against[j] = admitted_seen[j];" \
+  "          holds_against[j] = 1'b0;" || status=1
 exit $status
