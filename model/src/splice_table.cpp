@@ -198,6 +198,8 @@ SpliceResponse SpliceTable::request(SpliceOp op, bool from_server, uint32_t buck
 SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucket, uint8_t tag,
                                    const Tuple& tuple) {
   ++statistics_.lookups;
+  const bool close_update = op != SpliceOp::Lookup;
+  if (close_update) ++statistics_.close_updates;
   SpliceResponse response;
   const uint8_t close_set = op == SpliceOp::LookupRst   ? uint8_t(kCloseClient | kCloseServer)
                             : op == SpliceOp::LookupFin ? (from_server ? kCloseServer : kCloseClient)
@@ -210,6 +212,7 @@ SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucke
     StashEntry& stashed = stash_[entry];
     stashed.close |= close_set;
     ++statistics_.hits;
+    if (close_update) ++statistics_.close_update_hits;
     response.status = SpliceStatus::Hit;
     response.offset = stashed.offset;
     response.close = stashed.close;
@@ -235,6 +238,7 @@ SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucke
         write_header(candidate, with_way(header, way, field));
       }
       ++statistics_.hits;
+      if (close_update) ++statistics_.close_update_hits;
       response.status = SpliceStatus::Hit;
       response.offset = offset;
       response.close = close;

@@ -56,6 +56,8 @@ struct SpliceAccesses {
 struct SpliceStatistics {
   uint64_t lookups = 0;              // OP_LOOKUP, OP_LOOKUP_FIN and OP_LOOKUP_RST
   uint64_t hits = 0;
+  uint64_t close_updates = 0;        // OP_LOOKUP_FIN and OP_LOOKUP_RST, counted in lookups too
+  uint64_t close_update_hits = 0;
   uint64_t inserts = 0;              // placed or overwritten
   uint64_t insert_refused = 0;
   uint64_t overwrites = 0;

@@ -5,7 +5,9 @@
 // the splice lookup, waits for what its classification needs (response, good end and TCP
 // checksum, verdict) and decides: forward through the splice rewrite, or skip in the buffer. The
 // front record takes the next frame's headers while the back record waits for its lookup, so a
-// lookup overlaps the previous frame's forwarding.
+// lookup overlaps the previous frame's forwarding. A FIN or RST segment is looked up and forwarded
+// like any other, and its close update (OP_LOOKUP_FIN, OP_LOOKUP_RST) is a second request that the
+// close record sends after the segment's good end and TCP checksum.
 module port_parser
   import synproxy_pkg::*;
 #(
@@ -54,8 +56,7 @@ module port_parser
   } parse_state_t;
 
   // Segment classes: client SYN (no lookup), server SYN (insert after a good end), FIN or RST
-  // (lookup after a good end, so a bad frame never moves a close bit), and all others (lookup as
-  // soon as the flags are known)
+  // (plain lookup as soon as the flags are known, close update after a good end), and all others
   typedef enum logic [1:0] {CLASS_LOOKUP, CLASS_CLOSE, CLASS_CLIENT_SYN, CLASS_SERVER_SYN} segment_class_t;
 
   logic take;
@@ -155,14 +156,20 @@ module port_parser
   logic              mss_valid;
   logic [15:0]       mss;
 
+  // A segment that may want a close update keeps the back record until its end and checksum are
+  // known, about four cycles after its last word. A short frame behind it would otherwise take
+  // over the back record, and with it the segment's flags and tuple, before the checksum is in.
+  logic close_armed;
+  logic back_free;
   logic handoff;
-  assign handoff = front_ready && !back_valid;
+  assign back_free = !back_valid && !close_armed;
+  assign handoff = front_ready && back_free;
 
   // The word taken in a handoff cycle already belongs to the back record, unless it starts a frame.
   assign word_in_back = in_back || (handoff && !front_ended);
 
   // The port stops at the end of a front record's span until the back record is free.
-  assign rx_ready = !reset && buffer_room && (!front_ready || !back_valid);
+  assign rx_ready = !reset && buffer_room && (!front_ready || back_free);
 
   // Word positions
   logic       frame_start;
@@ -411,6 +418,23 @@ module port_parser
   logic [5:0]     tcp_start;
   logic           bad_forwarded;
 
+  // Close record: the close update of one FIN or RST hit, from its decision to its response
+  logic                close_pending;
+  logic                close_outstanding;
+  logic                close_decided;
+  logic                close_wanted;
+  logic                close_drop;
+  logic                close_first;
+  logic                close_issue;
+  logic                close_error;
+  logic                close_error_late;
+  logic                frame_waiting;
+  splice_op_t          close_op;
+  logic [BUCKET_W-1:0] close_bucket;
+  logic [TAG_W-1:0]    close_tag;
+  logic [31:0]         close_client_address, close_server_address;
+  logic [15:0]         close_client_port, close_server_port;
+
   assign lookup_pending = back_lookup_issued && !back_lookup_done;
   assign end_known = back_ended && back_checksum_done;
   assign segment_good = back_good && back_checksum_ok;
@@ -421,18 +445,31 @@ module port_parser
   assign send_summary = want_summary && segment_free;
   assign tcp_start = (back_vlan_valid ? 6'd9 : 6'd7) + {1'b0, back_ihl, 1'b0};
 
+  // A waiting close update gives way to the lookups of later frames, so it costs them no lookup
+  // time while the port has a backlog. It goes first only when no frame waits for a lookup, or
+  // when the next lookup has the same bucket and tag, so a later segment of the same flow sees
+  // the close bits of the update that waits.
+  assign frame_waiting = front_ready || (back_valid && !back_lookup_issued);
+  assign close_first = close_pending && back_valid && back_hash_done && !back_lookup_issued
+                       && tuple_bucket == close_bucket && tuple_tag == close_tag;
+  assign close_issue = close_pending && !close_outstanding && !lookup_pending && (!frame_waiting || close_first);
+
+  // A FIN or RST hit wants its close update once its end is good. Only one close update waits,
+  // so one wanted while another waits or is outstanding is lost and counted as a segment drop.
+  assign close_decided = decide && decide_splice && back_class == CLASS_CLOSE;
+  assign close_wanted = (close_decided || close_armed) && end_known && segment_good;
+  assign close_drop = close_wanted && (close_pending || close_outstanding);
+  assign close_error = splice_response_valid && close_outstanding && splice_response.status == STATUS_ERROR;
+
   // Lookup issue
   always_comb begin
     issue_lookup = 1'b0;
     issue_op = OP_LOOKUP;
     if (back_valid && back_kind == KIND_TCP && back_flags_known && !back_malformed && back_hash_done
-        && !back_lookup_issued && !back_oversize && !(back_ended && !back_header_complete)) begin
+        && !back_lookup_issued && !back_oversize && !(back_ended && !back_header_complete)
+        && !close_first && !close_outstanding) begin
       unique case (back_class)
-        CLASS_LOOKUP: issue_lookup = 1'b1;
-        CLASS_CLOSE: begin
-          issue_lookup = end_known && back_header_complete;
-          if (deferred_good) issue_op = (back_flags & TCP_RST) != 8'd0 ? OP_LOOKUP_RST : OP_LOOKUP_FIN;
-        end
+        CLASS_LOOKUP, CLASS_CLOSE: issue_lookup = 1'b1;
         CLASS_SERVER_SYN: begin
           issue_lookup = deferred_good && back_header_complete;
           issue_op = OP_INSERT;
@@ -644,7 +681,7 @@ module port_parser
 
     // Lookup
     if (issue_lookup) back_lookup_issued <= 1'b1;
-    if (splice_response_valid && lookup_pending) begin
+    if (splice_response_valid && lookup_pending && !close_outstanding) begin
       back_lookup_done <= 1'b1;
       back_status <= splice_response.status;
       back_offset <= splice_response.offset;
@@ -670,22 +707,62 @@ module port_parser
     end
   end
 
-  // Splice request, its fields held in the back record until the response
+  // Close record, its fields taken from the back record, which holds an armed segment until its
+  // end is known
+  always_ff @(posedge clk) begin
+    if (close_decided && !end_known) close_armed <= 1'b1;
+    if (close_armed && end_known) close_armed <= 1'b0;
+
+    if (close_wanted && !close_drop) begin
+      close_pending <= 1'b1;
+      close_op <= (back_flags & TCP_RST) != 8'd0 ? OP_LOOKUP_RST : OP_LOOKUP_FIN;
+      close_bucket <= tuple_bucket;
+      close_tag <= tuple_tag;
+      close_client_address <= back_client_address;
+      close_server_address <= back_server_address;
+      close_client_port <= back_client_port;
+      close_server_port <= back_server_port;
+    end
+
+    if (close_issue) begin
+      close_pending <= 1'b0;
+      close_outstanding <= 1'b1;
+    end
+    if (splice_response_valid && close_outstanding) close_outstanding <= 1'b0;
+
+    if (reset) begin
+      close_armed <= 1'b0;
+      close_pending <= 1'b0;
+      close_outstanding <= 1'b0;
+    end
+  end
+
+  // Splice request, its fields held in the back or close record until the response
   splice_op_t request_op;
+  logic       request_close;
 
   always_ff @(posedge clk) begin
     if (splice_request_valid && splice_request_ready) splice_request_valid <= 1'b0;
-    if (issue_lookup) begin
+    if (issue_lookup || close_issue) begin
       splice_request_valid <= 1'b1;
-      request_op <= issue_op;
+      request_op <= close_issue ? close_op : issue_op;
+      request_close <= close_issue;
     end
     if (reset) splice_request_valid <= 1'b0;
   end
 
-  assign splice_request = '{op: request_op, from_server: SERVER, bucket: tuple_bucket, tag: tuple_tag,
-                            tuple: '{client_addr: 128'(back_client_address), server_addr: 128'(back_server_address),
-                                     client_port: back_client_port, server_port: back_server_port},
-                            offset: 32'd0};
+  always_comb begin
+    splice_request = '{op: request_op, from_server: SERVER, bucket: tuple_bucket, tag: tuple_tag,
+                       tuple: '{client_addr: 128'(back_client_address), server_addr: 128'(back_server_address),
+                                client_port: back_client_port, server_port: back_server_port},
+                       offset: 32'd0};
+    if (request_close) begin
+      splice_request.bucket = close_bucket;
+      splice_request.tag = close_tag;
+      splice_request.tuple = '{client_addr: 128'(close_client_address), server_addr: 128'(close_server_address),
+                               client_port: close_client_port, server_port: close_server_port};
+    end
+  end
 
   // Segment summary
   always_ff @(posedge clk) begin
@@ -756,10 +833,17 @@ module port_parser
   // Counter events
   logic [5:0] decision_events;
 
+  // A close update error that meets a decision's error in one cycle is counted a cycle later.
   always_ff @(posedge clk) begin
-    decision_events <= {decide && count_runt, decide && count_error, want_summary && !segment_free,
+    decision_events <= {decide && count_runt,
+                        (decide && count_error) || close_error || close_error_late,
+                        (want_summary && !segment_free) || close_drop,
                         decide && count_consumed, decide && count_spliced, decide && count_bridged};
-    if (reset) decision_events <= '0;
+    close_error_late <= close_error && decide && count_error;
+    if (reset) begin
+      decision_events <= '0;
+      close_error_late <= 1'b0;
+    end
   end
 
   assign events = {1'b0, decision_events[5:3], bad_forwarded, decision_events[2:0]};

@@ -1829,7 +1829,9 @@ module splice_lookup
 
   assign answer_op = context_op[answer_index];
   assign slow_status = answer_status[answer_index];
-  assign slow_lookup_op = answer_op == OP_LOOKUP || answer_op == OP_LOOKUP_FIN || answer_op == OP_LOOKUP_RST;
+  // Close updates (OP_LOOKUP_FIN, OP_LOOKUP_RST) follow a plain lookup of the same segment,
+  // so only the plain lookup counts as one.
+  assign slow_lookup_op = answer_op == OP_LOOKUP;
 
   // The response strobes are built from registers: the fast path's decision is one flip-flop,
   // and the requester it answers is the head's, registered beside it. A fast answer and a slow

@@ -75,7 +75,8 @@ struct ParserBench {
   int response_status = 0;
   uint32_t response_offset = 0;
   uint8_t response_close = 0;
-  struct Request { int op; Key key; bool optional = false; int frame = -1; };
+  struct Request { int op; Key key; bool optional = false; int frame = -1; uint64_t at = 0; };
+  static bool is_close(int op) { return op == OP_LOOKUP_FIN || op == OP_LOOKUP_RST; }
   int frames_sent = 0;
   int debug_from = getenv("DATAPATH_DEBUG") ? atoi(getenv("DATAPATH_DEBUG")) : 0;
   std::vector<Request> requests;
@@ -97,8 +98,14 @@ struct ParserBench {
   std::vector<Frame> expected_frames;
   std::vector<Segment> expected_segments;
   std::vector<Request> expected_requests;
+  // Close updates may be dropped (and counted) only where a test allows it
+  bool closes_may_drop = false;
+  std::vector<Request> expected_closes;
+  // Per frame: first and last word in, first word out
+  std::vector<uint64_t> in_start, in_end, out_start;
   uint64_t expected_events[8] = {};
   std::vector<std::string> errors;
+  size_t closes_sent = 0, closes_dropped = 0;
 
   ParserBench(Model* model, bool server_port, bool dual_stack, std::string label)
       : m(model), server(server_port), dual(dual_stack), name(std::move(label)) {}
@@ -133,6 +140,10 @@ struct ParserBench {
     expected_frames.clear();
     expected_segments.clear();
     expected_requests.clear();
+    expected_closes.clear();
+    in_start.clear();
+    in_end.clear();
+    out_start.clear();
     for (auto& e : expected_events) e = 0;
     errors.clear();
     table = Table{};
@@ -177,6 +188,7 @@ struct ParserBench {
     if (o.forwarded) expected_frames.push_back(o.out);
     if (o.summary) expected_segments.push_back(o.segment);
     if (o.op >= 0) expected_requests.push_back(Request{o.op, o.key, o.optional_op, frames_sent});
+    if (o.close_op >= 0) expected_closes.push_back(Request{o.close_op, o.key, closes_may_drop, frames_sent});
     if (getenv("DATAPATH_DEBUG") && frames_sent >= debug_from && frames_sent < debug_from + 20)
       printf("  frame %d len %zu good %d: %s\n", frames_sent, f.bytes.size(), f.good, hex(f.bytes).substr(0, 140).c_str());
     frames_sent++;
@@ -233,7 +245,11 @@ struct ParserBench {
     m->eval();
 
     if (rx_take) {
-      if (rx.front().word.sof) frame_starts.push_back(cycle);
+      if (rx.front().word.sof) {
+        frame_starts.push_back(cycle);
+        in_start.push_back(cycle);
+      }
+      if (rx.front().word.eof) in_end.push_back(cycle);
       rx.pop_front();
       rx_holding = false;
     }
@@ -260,7 +276,7 @@ struct ParserBench {
     if (m->request_bucket != bucket || m->request_tag != tag)
       error("%s: bucket/tag %05x/%02x, expected %05x/%02x for %s", name.c_str(), m->request_bucket,
             m->request_tag, bucket, tag, key.text().c_str());
-    requests.push_back(Request{op, key});
+    requests.push_back(Request{op, key, false, -1, cycle});
     uint32_t offset;
     uint8_t close;
     response_status = table.apply(op, key, server, offset, close);
@@ -306,6 +322,7 @@ struct ParserBench {
       cut_through_max = std::max(cut_through_max, cycle - frame_starts.front());
       frame_starts.pop_front();
     }
+    if (m->forward_sof) out_start.push_back(cycle);
     if (m->forward_sof) {
       if (in_frame) error("%s: sof inside a forwarded frame", name.c_str());
       in_frame = true;
@@ -370,9 +387,12 @@ struct ParserBench {
         break;
       }
     }
-    // The lookups must equal the expected ones with some of those marked optional left out.
-    {
-      size_t expected_count = expected_requests.size(), actual_count = requests.size();
+    // The lookups, and separately the close updates, must equal the expected ones with some of
+    // those marked optional left out. A close update may follow later frames' lookups.
+    std::vector<Request> lookups, closes;
+    for (const Request& q : requests) (is_close(q.op) ? closes : lookups).push_back(q);
+    auto match = [&](const std::vector<Request>& expected, const std::vector<Request>& actual, const char* what) {
+      size_t expected_count = expected.size(), actual_count = actual.size();
       std::vector<std::vector<char>> reach(expected_count + 1, std::vector<char>(actual_count + 1, 0));
       reach[0][0] = 1;
       size_t furthest = 0;
@@ -381,19 +401,28 @@ struct ParserBench {
           if (!reach[i][j]) continue;
           furthest = std::max(furthest, j);
           if (i == expected_count) continue;
-          const Request& want = expected_requests[i];
-          if (j < actual_count && requests[j].op == want.op && requests[j].key == want.key) reach[i + 1][j + 1] = 1;
+          const Request& want = expected[i];
+          if (j < actual_count && actual[j].op == want.op && actual[j].key == want.key) reach[i + 1][j + 1] = 1;
           if (want.optional) reach[i + 1][j] = 1;
         }
       if (!reach[expected_count][actual_count]) {
-        error("%s: lookups differ from lookup %zu on (%zu issued, %zu expected)", name.c_str(), furthest,
-              actual_count, expected_count);
+        error("%s: %s differ from %zu on (%zu issued, %zu expected)", name.c_str(), what, furthest, actual_count,
+              expected_count);
         if (getenv("DATAPATH_DEBUG")) {
           for (size_t j = furthest > 4 ? furthest - 4 : 0; j < std::min(actual_count, furthest + 4); j++)
-            printf("  actual %zu op %d %s\n", j, requests[j].op, requests[j].key.text().c_str());
+            printf("  actual %zu op %d %s at %llu\n", j, actual[j].op, actual[j].key.text().c_str(),
+                   (unsigned long long)actual[j].at);
+          for (size_t i = furthest > 4 ? furthest - 4 : 0; i < std::min(expected_count, furthest + 8); i++)
+            printf("  expected %zu op %d %s frame %d%s\n", i, expected[i].op, expected[i].key.text().c_str(),
+                   expected[i].frame, expected[i].optional ? " optional" : "");
         }
       }
-    }
+    };
+    match(expected_requests, lookups, "lookups");
+    match(expected_closes, closes, "close updates");
+    closes_sent = closes.size();
+    closes_dropped = expected_closes.size() > closes.size() ? expected_closes.size() - closes.size() : 0;
+    expected_events[EVENT_SEGMENT_DROPS] += closes_dropped;
     if (!quiet_counts) {
       static const char* labels[] = {"bridged", "spliced", "consumed", "bad forwarded", "segment drops",
                                      "lookup errors", "runt drops"};
@@ -760,6 +789,7 @@ static void line_rate(B& b, Results& r, const char* port, uint8_t flags, bool hi
                       int count = 2000) {
   b.reset();
   b.latency_min = b.latency_max = 40;
+  b.closes_may_drop = (flags & (TCP_FIN | TCP_RST)) != 0;
   for (int i = 0; i < 16; i++)
     if (hits) b.add_flow(flow(100 + i), 0x01000000u * uint32_t(i + 1));
   for (int i = 0; i < count; i++) b.send(frame_of(segment_of(flow(100 + i % 16), b.server, flags, 0)), true);
@@ -768,6 +798,9 @@ static void line_rate(B& b, Results& r, const char* port, uint8_t flags, bool hi
   char label[200];
   snprintf(label, sizeof label, "%s: %d back-to-back 64-byte %s at line rate, lookup latency 40", port, count, what);
   bool pass = b.check(label);
+  if (b.closes_may_drop)
+    printf("     %s: %zu close updates sent, %zu dropped and counted\n", port, b.closes_sent, b.closes_dropped);
+  b.closes_may_drop = false;
   bool bounded = b.rx_backlog_max <= 48;
   printf("%-4s %s: receive backlog at most %zu words (bound 48), %llu cycles for %d frames", bounded ? "PASS" : "FAIL",
          port, b.rx_backlog_max, (unsigned long long)(b.cycle - start), count);
@@ -785,6 +818,7 @@ static void drain_rate(B& b, Results& r, const char* port, uint8_t flags, bool h
   const int count = 400;
   b.reset();
   b.latency_min = b.latency_max = 40;
+  b.closes_may_drop = (flags & (TCP_FIN | TCP_RST)) != 0;
   for (int i = 0; i < 16; i++)
     if (hits) b.add_flow(flow(100 + i), 0x01000000u * uint32_t(i + 1));
   for (int i = 0; i < count; i++) b.send(frame_of(segment_of(flow(100 + i % 16), b.server, flags, 0)));
@@ -794,6 +828,9 @@ static void drain_rate(B& b, Results& r, const char* port, uint8_t flags, bool h
   char label[200];
   snprintf(label, sizeof label, "%s: backlog of %d 64-byte %s, lookup latency 40", port, count, what);
   bool pass = b.check(label);
+  if (b.closes_may_drop)
+    printf("     %s: %zu close updates sent, %zu dropped and counted\n", port, b.closes_sent, b.closes_dropped);
+  b.closes_may_drop = false;
   bool fast = per_frame < 60.5;
   printf("%-4s %s: %.1f cycles a frame from a backlog (line rate needs under 60.5)\n", fast ? "PASS" : "FAIL", port,
          per_frame);
@@ -806,6 +843,7 @@ template <class B>
 static void random_mix(B& b, Results& r, const char* port, uint64_t seed, int count) {
   std::mt19937_64 rng(seed);
   b.reset();
+  b.closes_may_drop = true;
   b.rng.seed(seed + 1);
   b.rx_probability = 0.8;
   b.forward_probability = 0.7;
@@ -880,7 +918,61 @@ static void random_mix(B& b, Results& r, const char* port, uint64_t seed, int co
   snprintf(label, sizeof label, "%s: %d random frames against the classification tables (%zu forwarded, %zu summaries, "
            "%zu with MSS)", port, count, b.forwarded.size(), b.segments.size(), with_mss);
   r.add(b.check(label));
+  printf("     %s: %zu close updates sent, %zu dropped and counted\n", port, b.closes_sent, b.closes_dropped);
+  b.closes_may_drop = false;
   b.rx_probability = b.forward_probability = b.request_probability = b.segment_probability = 1.0;
+}
+
+// A 1,518-byte FIN segment that hits is forwarded cut through and its close update follows its
+// end; bad FIN segments send no close update. Then the latency of a 64-byte frame behind it.
+template <class B>
+static void fin_cut_through(B& b, Results& r, const char* port) {
+  char label[240];
+  bool server = b.server;
+  b.reset();
+  b.latency_min = b.latency_max = 40;
+  b.add_flow(flow(90), 0x0CAFE000u);
+  b.add_flow(flow(91), 0x00F00D00u);
+  b.send(frame_of(segment_of(flow(90), server, TCP_ACK | TCP_FIN | TCP_PSH, 1460)), true);
+  b.send(frame_of(segment_of(flow(91), server, TCP_ACK, 0)), true);
+  b.send(frame_of(segment_of(flow(90), server, TCP_ACK | TCP_FIN, 1460), false), true);
+  {
+    TcpFrame bad = segment_of(flow(90), server, TCP_RST | TCP_ACK, 1460);
+    bad.bad_checksum = true;
+    b.send(frame_of(bad), true);
+  }
+  b.send(frame_of(segment_of(flow(91), server, TCP_ACK, 0)), true);
+  b.run();
+  snprintf(label, sizeof label, "%s: 1,518-byte FIN hit spliced; bad-FCS FIN and bad-checksum RST send no close update",
+           port);
+  bool pass = b.check(label);
+  r.add(pass);
+
+  // Cut through, and the close update after the end
+  bool timing = b.out_start.size() == 5 && b.in_end.size() == 5;
+  uint64_t close_at = 0;
+  int close_count = 0;
+  for (const auto& q : b.requests)
+    if (B::is_close(q.op)) { close_at = q.at; close_count++; }
+  timing = timing && close_count == 1 && b.out_start[0] < b.in_end[0] && close_at > b.in_end[0] &&
+           b.out_start[2] < b.in_end[2] && b.out_start[3] < b.in_end[3];
+  uint64_t lone = 0, behind = 0;
+  if (b.out_start.size() == 5) {
+    behind = b.out_start[1] - b.in_start[1];
+    lone = b.out_start[4] - b.in_start[4];
+  }
+  printf("%-4s %s: FIN segment out %lld cycles before its end, close update %lld cycles after it, bad ones cut "
+         "through\n", timing ? "PASS" : "FAIL", port,
+         b.out_start.size() == 5 ? (long long)(b.in_end[0] - b.out_start[0]) : -1LL,
+         (long long)close_at - (long long)(b.in_end.empty() ? 0 : b.in_end[0]));
+  r.add(timing);
+
+  // A 64-byte frame right behind the FIN segment may wait at most for the close update's lookup.
+  bool fast = b.out_start.size() == 5 && behind <= lone + 40;
+  printf("%-4s %s: 64-byte frame behind a 1,518-byte FIN segment, parser in to out %llu cycles (%.2f us), "
+         "behind one without a close update %llu cycles (bound that + 40)\n", fast ? "PASS" : "FAIL", port,
+         (unsigned long long)behind, behind / 90.0, (unsigned long long)lone);
+  r.add(fast);
 }
 
 // Reset in mid-traffic, then a frame in the first cycle after it ends
@@ -1125,7 +1217,10 @@ int main(int argc, char** argv) {
   server_cases(server, r);
   line_rate(client, r, "client", TCP_ACK, true, "spliced ACKs");
   line_rate(server, r, "server", TCP_ACK, true, "spliced segments");
-  line_rate(client, r, "client", TCP_ACK | TCP_FIN, true, "FIN segments (lookup after the end)");
+  line_rate(client, r, "client", TCP_ACK | TCP_FIN, true, "FIN segments (close update after the end)");
+  line_rate(server, r, "server", TCP_ACK | TCP_RST, true, "RST segments (close update after the end)");
+  fin_cut_through(client, r, "client");
+  fin_cut_through(server, r, "server");
   line_rate(client, r, "client", TCP_SYN, false, "SYNs consumed");
   line_rate(server, r, "server", TCP_ACK, false, "missed segments bridged");
   drain_rate(client, r, "client", TCP_ACK, true, "spliced ACKs");

@@ -317,7 +317,7 @@ inline Parsed parse(const Frame& f, bool server, bool proxy) {
   p.flags = b[t + 13];
   if (b.size() < t + 4 * p.data_offset) {
     // The flags are known before the header turns out short, so a plain lookup may already be out.
-    p.partial = (p.flags & (TCP_SYN | TCP_ACK)) != TCP_SYN && !(p.flags & (TCP_FIN | TCP_RST));
+    p.partial = (p.flags & (TCP_SYN | TCP_ACK)) != TCP_SYN;
     return p;
   }
   p.tcp = true;
@@ -375,6 +375,7 @@ struct Outcome {
   Segment segment;
   int op = -1;
   bool optional_op = false;
+  int close_op = -1;  // close update after a good end, for a FIN or RST hit
   Key key;
   uint64_t events[EVENT_COUNT] = {};
 };
@@ -441,9 +442,13 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
     return o;
   }
   o.op = OP_LOOKUP;
-  if (p.checksum_ok && (p.flags & TCP_RST)) o.op = OP_LOOKUP_RST;
-  else if (p.checksum_ok && (p.flags & TCP_FIN)) o.op = OP_LOOKUP_FIN;
   status = table.apply(o.op, p.key, server, offset, close);
+  if (status == STATUS_HIT && p.checksum_ok && (p.flags & (TCP_RST | TCP_FIN))) {
+    o.close_op = (p.flags & TCP_RST) ? OP_LOOKUP_RST : OP_LOOKUP_FIN;
+    uint32_t close_offset;
+    uint8_t close_bits;
+    table.apply(o.close_op, p.key, server, close_offset, close_bits);
+  }
   if (status == STATUS_ERROR) {
     o.events[EVENT_LOOKUP_ERRORS]++;
     forward(f.bytes, EVENT_BRIDGED);

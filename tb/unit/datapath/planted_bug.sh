@@ -48,6 +48,10 @@ plant reopen-close core/port_parser.sv \
 # The read pointer is wound back one word too far after an eof.
 plant rewind core/parser_egress.sv \
   "read_pointer <= rewrite_address + 11'd1;" "read_pointer <= rewrite_address;" || status=1
+# A FIN or RST hit sends its close update after a bad end or checksum too.
+plant close-bad-end core/port_parser.sv \
+  "(close_decided || close_armed) && end_known && segment_good;" \
+  "(close_decided || close_armed) && end_known;" || status=1
 # Local frames wait behind nine forwarded frames.
 plant local-share core/egress_arbiter.sv \
   "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1

@@ -90,7 +90,8 @@ struct Scoreboard {
   void answer(int requester, const Slot& slot, const Answer& answer) {
     Flow& flow = set.flows[slot.flow];
     flow.busy = false;
-    const bool lookup_kind = slot.op <= kLookupRst;
+    // KC_LOOKUPS and KC_HITS count plain lookups; a close update follows one in the parser.
+    const bool lookup_kind = slot.op == kLookup;
     if (lookup_kind) ++lookups;
     if (answer.status == kError) {
       ++errors;
@@ -404,10 +405,13 @@ void phase_model(Bench& bench) {
   // Counters against the model's statistics
   const auto& statistics = model.statistics();
   auto delta = [&](int event) { return bench.events[event] - events_before[event]; };
-  bench.check(delta(kLookups) == statistics.lookups, "KC_LOOKUPS %llu, model %llu",
-              (unsigned long long)delta(kLookups), (unsigned long long)statistics.lookups);
-  bench.check(delta(kHits) == statistics.hits, "KC_HITS %llu, model %llu", (unsigned long long)delta(kHits),
-              (unsigned long long)statistics.hits);
+  // The engine counts plain lookups only; in the parser a close update follows one.
+  const uint64_t plain_lookups = statistics.lookups - statistics.close_updates;
+  const uint64_t plain_hits = statistics.hits - statistics.close_update_hits;
+  bench.check(delta(kLookups) == plain_lookups, "KC_LOOKUPS %llu, model %llu",
+              (unsigned long long)delta(kLookups), (unsigned long long)plain_lookups);
+  bench.check(delta(kHits) == plain_hits, "KC_HITS %llu, model %llu", (unsigned long long)delta(kHits),
+              (unsigned long long)plain_hits);
   bench.check(delta(kInserts) == statistics.inserts, "KC_INSERTS %llu, model %llu",
               (unsigned long long)delta(kInserts), (unsigned long long)statistics.inserts);
   bench.check(delta(kInsertRefused) == statistics.insert_refused, "KC_INSERT_REFUSED %llu, model %llu",
