@@ -317,11 +317,13 @@ Findings of our own studies and tests
        that a bad frame never moves a close bit. A 64-byte frame right behind a 1,518-byte FIN
        segment on the same port gains about 13 µs against 4 µs.
      - high
-     - Forward the segment on a plain lookup as soon as its flags are in, and apply the close
-       update as a second request after its good end and good TCP checksum, at the cost of a
+     - The segment is forwarded on a plain lookup as soon as its flags are in, and its close
+       update is a second request after its good end and good TCP checksum, at the cost of a
        second header access a close.
-     - not built yet
-     - planned: testbench case ``latency_64_behind_fin_1518``
+     - fixed and tested
+     - datapath unit test (close updates checked against the expected ones, and a 64-byte
+       frame behind a 1,518-byte FIN segment leaves the parser 82 cycles after it arrives);
+       planned: testbench case ``latency_64_behind_fin_1518``
    * - R21
      - The egress drops forwarded frames only above a TX FIFO backlog of 128 lane words, 2.1 to
        2.9 µs of wire time, which is above the 1.8 µs latency slack. With a drift backlog just

@@ -449,16 +449,23 @@ A segment with RST set uses ``OP_LOOKUP_RST``, one with FIN set ``OP_LOOKUP_FIN`
 other segment ``OP_LOOKUP``. The parser issues the lookup once the TCP flags are in and the tuple
 hash is done, eight cycles after the header's hand-over, because the operation depends on the
 flags. A lookup and its decision need only the header up to the TCP flags, so a hit is forwarded
-while the frame is still arriving. A segment with FIN or RST and a server SYN issue their lookup
-or insert only after a good end and a good TCP checksum, so a bad frame never moves a close bit
-or inserts a flow. These segments, a reopen candidate and every segment that may be consumed
-therefore wait for their end before they leave the parser, and a 1,518-byte FIN segment takes
-about 12.7 µs through it (an estimate from the lane rate, not measured).
+while the frame is still arriving. A server SYN issues its insert only after a good end and a good
+TCP checksum, so a bad frame never inserts a flow. A server SYN, a reopen candidate and every
+segment that may be consumed therefore wait for their end before they leave the parser.
 
-A FIN or RST segment is planned to be cut through (R20). Its plain ``OP_LOOKUP`` is issued as
-soon as the flags are in, and a hit is spliced and forwarded at once. After a good end and a good
-TCP checksum a separate ``OP_LOOKUP_FIN`` or ``OP_LOOKUP_RST`` moves the close bits. This costs a
-second header access a close and is not built.
+A FIN or RST segment is cut through (R20). Its plain ``OP_LOOKUP`` is issued as soon as the flags
+are in, like any other segment's, and a hit is spliced and forwarded at once. After a good end and
+a good TCP checksum the parser sends a close update for the same tuple as a second request,
+``OP_LOOKUP_RST`` for a segment with RST and ``OP_LOOKUP_FIN`` otherwise, so a bad frame never
+moves a close bit. The segment keeps the parser's back record until its end and checksum are
+known, about four cycles after its last word. One close update can wait on a port. A close update
+needed while another waits or is outstanding is dropped and counted (``PC_SEGMENT_DROPS``), and
+one answered with ``STATUS_ERROR`` counts ``PC_LOOKUP_ERRORS``. A waiting close update gives way
+to the lookups of later frames. It goes first only when no frame waits for a lookup, or when the
+next lookup has the same bucket and tag, so a later segment of the same flow sees the close bits.
+A FIN or RST that misses is handled by the tables below. The cut-through costs a second header
+access a close. In the datapath unit test a 64-byte frame behind a 1,518-byte FIN segment leaves
+the parser 82 cycles after it arrives, as behind any frame.
 
 A lookup answered with ``STATUS_ERROR`` forwards the frame unchanged and counts it as bridged and
 in ``PC_LOOKUP_ERRORS``.
@@ -835,9 +842,9 @@ registers document. The rules that decide them are these:
   produce. A segment without payload or FIN that matches a context counts nothing. ``LC_DATA_REFUSED`` counts payload or FIN on a pending context, and
   payload on an opening ACK. ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that
   match a context;
-* ``KC_LOOKUPS`` counts ``OP_LOOKUP``, ``OP_LOOKUP_FIN`` and ``OP_LOOKUP_RST`` requests,
-  ``KC_INSERTS`` inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating
-  insert.
+* ``KC_LOOKUPS`` and ``KC_HITS`` count plain ``OP_LOOKUP`` requests only, so a FIN or RST
+  segment counts once although its close update is a second request. ``KC_INSERTS`` counts
+  inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating insert.
 
 The MAC, egress, ECC and error counters (``PC_RX_OVERFLOWS``, ``PC_TX_UNDERRUNS``,
 ``PC_TX_GAP_SHORTENED``, ``PC_SEGMENT_DROPS``, ``PC_LOOKUP_ERRORS``, ``PC_EGRESS_DROPS``,
@@ -1074,27 +1081,23 @@ FIFO. Three waits can come on top:
   + 4 FCS + 8 preamble + 12 gap), 1.81 µs, or 230 bytes (1.84 µs) with a VLAN tag;
 * the TX FIFO backlog that clock drift builds up, which stays below the drop threshold of
   128 lane words. In wire time that is 2.1 µs of 1,518-byte frames and 2.9 µs of minimum frames;
-* a segment with FIN or RST ahead of it on the same port, which waits for its own end before it
-  is forwarded.
+* a segment with FIN or RST ahead of it on the same port. It is cut through, so it costs no more
+  than any frame of its length.
 
 ================================  ===========  ===============================================
 Frame                             Budget       Worst case as built
 ================================  ===========  ===============================================
 1,518-byte spliced frame          20 µs        1.45 µs + 2.1 µs backlog + 1.8 µs built
-                                               frame = 5.4 µs; about 13 µs behind a
-                                               1,518-byte FIN segment
+                                               frame = 5.4 µs
 64-byte spliced frame             4 µs         1.45 µs + 1.8 µs behind one built frame =
                                                3.3 µs with an empty TX FIFO; up to 4.4 µs with
-                                               a drift backlog, and about 13 µs behind a
-                                               1,518-byte FIN segment
+                                               a drift backlog
 ================================  ===========  ===============================================
 
 The 64-byte budget is met only with less than 2.5 µs of wire time ahead of the frame in the TX
-FIFO and no FIN or RST segment ahead. The plan's latency slack of 1.8 µs, one largest built
-frame, would need the drop threshold at the slack in wire time instead of 128 words, and a FIN or
-RST segment forwarded cut through with its close update applied after its good end (the planned
-rule under Classification). Neither is built (see the last section). The drift backlog and the
-wait behind a FIN segment are derived and have not been measured at the pins.
+FIFO. The plan's latency slack of 1.8 µs, one largest built frame, would need the drop threshold
+at the slack in wire time instead of 128 words, which is not built (see the last section). The
+drift backlog is derived and has not been measured at the pins.
 
 Egress share
 ~~~~~~~~~~~~
@@ -1177,13 +1180,11 @@ Not built, and where the RTL differs
 
 These parts are not built: the hold-buffer manager and replay, aging, the ICMP rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
-hash core of the dual-stack link controller, the cut-through of FIN and RST segments (R20), and
-everything marked for release 2. The RTL falls short of the plan or of the protocol models in
+hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
 * the egress drop threshold and the shortened-gap threshold are one 128-word level, above the
-  1.8 µs latency slack (R21), and FIN and RST segments wait for their end before they are
-  forwarded (R20);
+  1.8 µs latency slack (R21);
 * a server SYN-ACK that hits the splice table is spliced and forwarded to the client. The flow
   protocol model requires it to be consumed by the link controller, which derives Δ from it,
   overwrites the entry when Δ has changed and answers the server with an ACK, because a server
