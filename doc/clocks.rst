@@ -144,8 +144,10 @@ reset up to one cycle apart. Each unit keeps its ports not ready until it has le
 every FIFO between two units completes its reset exchange before either side takes a transfer.
 A bridge starts in reset, so the first cycles after configuration are covered before any edge
 of its clock. The bridges of one domain are alike and share their input, so synthesis would merge
-them into one register for the whole domain. Their registers therefore carry the ``keep``
-attribute, set in the synthesis script.
+them into one register for the whole domain, as it did in the second full placement (run record
+*Full place and route with local reset bridges, second attempt*). Their registers therefore carry
+the ``keep`` attribute, set in the synthesis script, and the third attempt's netlist holds all 64
+bridges (run record *Full place and route with the reset bridges kept apart, third attempt*).
 
 =============================  =======================================  ==========
 Module (instances)             Bridges                                  Domain
@@ -284,5 +286,7 @@ returned exactly its seven rows. The crossing instances and the reset bridges we
 searching the RTL for ``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``reset_sync`` instances
 and for registers clocked by ``sram_capture_clk``. The transfer from the capture registers to
 ``sram`` routed in 1.15 ns against its 5.6 ns bound in the SRAM controller's out-of-context run.
-The first full-design run was stopped before routing (run record *Full place and route, first
-attempt*), so no routed delay of the full design has been judged against this table yet.
+None of the three full-design runs routed (run records *Full place and route, first attempt*,
+*Full place and route with local reset bridges, second attempt* and *Full place and route with
+the reset bridges kept apart, third attempt*), so no routed delay of the full design has been
+judged against this table yet.
