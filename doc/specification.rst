@@ -1073,16 +1073,17 @@ preamble) and its lookup. The plan estimated about 2 µs of pipeline for both. T
 first word of a spliced 64-byte frame into the parser to its first word out. Both were measured
 before the register slices between the units were added, which add three core cycles (33 ns) to
 a forwarded frame's path, one on its RX lane, one between parser and arbiter and one into the TX
-FIFO. Three waits can come on top:
+FIFO. Two waits can come on top:
 
 * one built frame ahead of it in the TX FIFO. The largest built frame of release 1 is a
   tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
   replayed chunk of 128 payload bytes: 226 bytes on the wire untagged in IPv6 (14 + 40 + 20 + 128
   + 4 FCS + 8 preamble + 12 gap), 1.81 µs, or 230 bytes (1.84 µs) with a VLAN tag;
 * the TX FIFO backlog that clock drift builds up, which stays below the drop threshold of
-  128 lane words. In wire time that is 2.1 µs of 1,518-byte frames and 2.9 µs of minimum frames;
-* a segment with FIN or RST ahead of it on the same port. It is cut through, so it costs no more
-  than any frame of its length.
+  128 lane words. In wire time that is 2.1 µs of 1,518-byte frames and 2.9 µs of minimum frames.
+
+A segment with FIN or RST ahead of the frame is cut through and costs no more than any frame of
+its length.
 
 ================================  ===========  ===============================================
 Frame                             Budget       Worst case as built
