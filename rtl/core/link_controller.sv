@@ -1042,6 +1042,18 @@ module link_controller
       assert (!tracker_idle && tracker_index == update_index)
         else $error("link_controller: context %0d establishing without its insert", update_index);
   end
+
+  // The server side leaves its commit wait only on the result of its own commit; another op's
+  // result in that window must neither release it nor start the commit again.
+  logic server_commit_held;
+
+  always_ff @(posedge clk) begin
+    server_commit_held <= !reset && server_state == SERVER_COMMIT_WAIT
+                          && !(result_valid && result_op == TABLE_SYNACK_COMMIT);
+    if (!reset && server_commit_held)
+      assert (server_state == SERVER_COMMIT_WAIT)
+        else $error("link_controller: commit wait left without the commit's result");
+  end
 `endif
 
   // The timers keep their own coarse time, and server frames are never dropped for want of a slot.
