@@ -114,7 +114,7 @@ module zbt_controller
       sram_in_reset <= in_reset_next;
   end
 
-  assign request_ready = request_write_ready && !sram_in_reset && !core_local_reset;
+  assign request_ready = request_write_ready && !sram_in_reset;
 
   // Responses to core
   // The FIFO is drained every cycle; beats that meet an sram reset are dropped here.
