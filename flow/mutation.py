@@ -2,6 +2,7 @@
 """Planted-bug check. `draw` adds rows to the fault table, `run` plants each active row's fault in a
 copy of the tree and fails unless one of the project's checks catches it."""
 import argparse
+import collections
 import concurrent.futures
 import csv
 import os
@@ -67,9 +68,10 @@ def apply(operator, line, occurrence):
 def candidate_lines(path, flow):
     result = []
     lines = [line.strip() for line in open(path)]
+    occurrences = collections.Counter(lines)
     for text in lines:
         # The anchor must name one line of its file.
-        if not text or text.startswith(("//", "#")) or lines.count(text) != 1:
+        if not text or text.startswith(("//", "#")) or occurrences[text] != 1:
             continue
         # A literal in a declaration only changes a width, which lint rejects as not building.
         if not flow and re.match(r"^(logic|wire|reg|input|output|inout|function|typedef|parameter|"
