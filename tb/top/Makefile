@@ -9,6 +9,8 @@ MODEL_INCLUDE ?= $(MODEL)/include
 JOBS ?= 1
 CASE ?=
 SEED ?= 1
+TRACES ?= $(REPO)/tests/cases/murphi
+RUN_SKIPPED ?=
 
 RTL := $(RTL_ROOT)/common/synproxy_pkg.sv \
        $(filter-out $(RTL_ROOT)/common/synproxy_pkg.sv,$(wildcard $(RTL_ROOT)/common/*.sv)) \
@@ -46,13 +48,15 @@ $(BINARY): $(RTL) $(MODELS) $(HARNESS) $(HEADERS) synproxy_tb.vlt $(MODEL_LIB)
 	  synproxy_tb.vlt $(RTL) $(MODELS) $(HARNESS) > $(BUILD)/verilator.log 2>&1 || \
 	  { tail -40 $(BUILD)/verilator.log; exit 1; }
 
-# All cases, or one with CASE=name; the run fails on any failing or unfinished case.
+# All cases, or one with CASE=name; the run fails on any failing or unfinished case. A trace
+# marked as not run is reported as skipped, or run anyway with RUN_SKIPPED=1.
 run: $(BINARY) $(SELFTEST)
 	python3 $(REPO)/tb/top/run_cases.py --binary $(BINARY) --selftest $(SELFTEST) --log-dir $(BUILD)/logs \
-	  --jobs $(JOBS) --seed $(SEED) $(if $(CASE),--case $(CASE))
+	  --traces $(TRACES) --jobs $(JOBS) --seed $(SEED) $(if $(CASE),--case $(CASE)) \
+	  $(if $(RUN_SKIPPED),--run-skipped)
 
 list: $(BINARY)
-	$(BINARY) --list
+	$(BINARY) --traces $(TRACES) --list
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/logs

@@ -1,6 +1,7 @@
 // Registry of the top-level test cases
 #pragma once
 
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -13,16 +14,21 @@ struct CaseInfo {
   std::string name;
   std::string summary;
   double time_limit_ms;
-  void (*run)(Bench&);
+  std::function<void(Bench&)> run;
+  std::string not_run;  // reason the case is reported as skipped instead of run
 };
 
 std::vector<CaseInfo>& case_registry();
 
 struct CaseRegistration {
   CaseRegistration(const char* name, const char* summary, double time_limit_ms, void (*run)(Bench&)) {
-    case_registry().push_back(CaseInfo{name, summary, time_limit_ms, run});
+    case_registry().push_back(CaseInfo{name, summary, time_limit_ms, run, ""});
   }
 };
+
+// Protocol-model traces of a directory, one case a trace of level top
+void register_trace_cases(const std::string& directory);
+CaseInfo trace_case(const std::string& path);
 
 }  // namespace tb
 

@@ -17,6 +17,8 @@ std::vector<CaseInfo>& case_registry() {
 int main(int argc, char** argv) {
   tb::Options options;
   bool list = false;
+  bool run_skipped = false;
+  std::string traces, trace_file;
   for (int i = 1; i < argc; ++i) {
     std::string argument = argv[i];
     if (argument == "--list") {
@@ -40,20 +42,33 @@ int main(int argc, char** argv) {
       options.trace_sram = true;
     } else if (argument == "--verbose") {
       options.verbose = true;
+    } else if (argument == "--traces" && i + 1 < argc) {
+      traces = argv[++i];
+    } else if (argument == "--trace-file" && i + 1 < argc) {
+      trace_file = argv[++i];
+    } else if (argument == "--run-skipped") {
+      run_skipped = true;
     } else {
-      fprintf(stderr, "usage: %s --list | --case NAME [--seed N] [--plant]\n", argv[0]);
+      fprintf(stderr, "usage: %s [--traces DIR] --list | --case NAME | --trace-file FILE [--seed N] [--plant] "
+              "[--run-skipped]\n", argv[0]);
       return 2;
     }
   }
 
   auto& registry = tb::case_registry();
+  if (!traces.empty()) tb::register_trace_cases(traces);
+  tb::CaseInfo from_file;
+  if (!trace_file.empty()) {
+    from_file = tb::trace_case(trace_file);
+    options.case_name = from_file.name;
+  }
   if (list) {
     for (auto& info : registry) printf("%s\t%s\n", info.name.c_str(), info.summary.c_str());
     return 0;
   }
-  const tb::CaseInfo* chosen = nullptr;
+  const tb::CaseInfo* chosen = trace_file.empty() ? nullptr : &from_file;
   for (auto& info : registry)
-    if (info.name == options.case_name) chosen = &info;
+    if (!chosen && info.name == options.case_name) chosen = &info;
   if (!chosen) {
     fprintf(stderr, "no case named '%s'\n", options.case_name.c_str());
     return 2;
@@ -61,6 +76,13 @@ int main(int argc, char** argv) {
   options.time_limit = tb::Time(chosen->time_limit_ms * double(tb::MS));
 
   printf("case %s: %s\n", chosen->name.c_str(), chosen->summary.c_str());
+  if (!chosen->not_run.empty()) {
+    if (!run_skipped) {
+      printf("RESULT %s SKIP not run: %s\n", chosen->name.c_str(), chosen->not_run.c_str());
+      return 0;
+    }
+    printf("run although marked as not run: %s\n", chosen->not_run.c_str());
+  }
   auto start = std::chrono::steady_clock::now();
   bool aborted = false;
   tb::Bench bench(options);

@@ -9,9 +9,9 @@ import sys
 import time
 
 
-def run_case(binary, name, log_dir, seed, timeout, plant):
+def run_case(binary, name, log_dir, seed, timeout, plant, extra):
     log = os.path.join(log_dir, f"{name}.log")
-    command = [binary, "--case", name, "--seed", str(seed)] + (["--plant"] if plant else [])
+    command = [binary, "--case", name, "--seed", str(seed)] + (["--plant"] if plant else []) + extra
     start = time.monotonic()
     with open(log, "w") as f:
         try:
@@ -22,6 +22,9 @@ def run_case(binary, name, log_dir, seed, timeout, plant):
     wall = time.monotonic() - start
     text = open(log).read()
     match = re.search(rf"^RESULT {re.escape(name)} (PASS|FAIL) simulated ([\d.]+) us", text, re.M)
+    skipped = re.search(rf"^RESULT {re.escape(name)} SKIP (not run: .+)$", text, re.M)
+    if skipped and code == 0:
+        return name, "SKIP", skipped.group(1), wall, 0.0
     if code is None:
         verdict, reason = "FAIL", f"no result within {timeout} s"
     elif match is None:
@@ -45,9 +48,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--plant", action="store_true")
     parser.add_argument("--selftest", help="the harness's pin-model checks, run first and counted as a case")
+    parser.add_argument("--traces", help="directory of protocol-model traces, each trace of level top a case")
+    parser.add_argument("--run-skipped", action="store_true", help="run the traces that are marked as not run")
     arguments = parser.parse_args()
+    extra = (["--traces", arguments.traces] if arguments.traces else []) + \
+            (["--run-skipped"] if arguments.run_skipped else [])
 
-    listing = subprocess.run([arguments.binary, "--list"], capture_output=True, text=True, check=True).stdout
+    listing = subprocess.run([arguments.binary, "--list"] + extra, capture_output=True, text=True,
+                             check=True).stdout
     names = [line.split("\t")[0] for line in listing.splitlines() if line.strip()]
     if arguments.case:
         unknown = [c for c in arguments.case if c not in names]
@@ -71,15 +79,20 @@ def main():
         print(f"{verdict} {'harness_selftest':32s}" + ("" if code == 0 else f"  see {log}"), flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(run_case, arguments.binary, n, arguments.log_dir, arguments.seed, arguments.timeout,
-                               arguments.plant) for n in names]
+                               arguments.plant, extra) for n in names]
         for future in futures:
             name, verdict, reason, wall, simulated = future.result()
             results.append((name, verdict))
+            if verdict == "SKIP":
+                print(f"{verdict} {name:32s} {reason}", flush=True)
+                continue
             print(f"{verdict} {name:32s} {simulated:9.1f} us simulated {wall:7.1f} s" +
                   (f"  {reason}" if reason else ""), flush=True)
     passed = sum(1 for _, v in results if v == "PASS")
-    failed = len(results) - passed
-    print(f"{passed} passed, {failed} failed ({time.monotonic() - start:.0f} s; logs in {arguments.log_dir})")
+    skipped = sum(1 for _, v in results if v == "SKIP")
+    failed = len(results) - passed - skipped
+    print(f"{passed} passed, {failed} failed, {skipped} skipped ({time.monotonic() - start:.0f} s; "
+          f"logs in {arguments.log_dir})")
     sys.exit(1 if failed else 0)
 
 
