@@ -24,6 +24,8 @@ constexpr Time TX_SETUP_HOLD = 1200 * PS;    // RGMII transmitter with internal 
 constexpr Time FRAGMENT_GRACE = 20 * US;
 // Core cycles for tx_reset to reach the TX FIFO's write side through its synchronizer
 constexpr uint64_t TX_RESET_SETTLE = 8;
+// Core edges after core_reset falls during which every core unit's own reset bridge still holds it
+constexpr uint64_t CORE_RESET_BRIDGE = 3;
 
 uint8_t bit_of(uint32_t value, int index) { return uint8_t((value >> index) & 1); }
 
@@ -320,7 +322,15 @@ void Bench::after_evaluate() {
     const Handshakes& was = handshakes_before_;
     ++core_edges_;
     std::string problem;
-    if (was.core_reset && (was.core || was.transmit || was.splice || was.hold)) problem = "a core transfer in core reset";
+    if (was.core_reset)
+      core_release_edges_ = 0;
+    else if (core_release_edges_ <= CORE_RESET_BRIDGE)
+      ++core_release_edges_;
+    bool core_bridges_in_reset = was.core_reset || core_release_edges_ <= CORE_RESET_BRIDGE;
+    if (core_bridges_in_reset && (was.core || was.transmit || was.splice || was.hold))
+      problem = was.core_reset ? "a core transfer in core reset"
+                               : "a core transfer " + std::to_string(core_release_edges_) +
+                                     " edge(s) after core reset, before the units' reset bridges release";
     if (tx_reset_edges_ > TX_RESET_SETTLE && was.transmit) problem = "a TX FIFO write while tx is in reset";
     if (was.splice_in_reset && was.splice) problem = "a splice SRAM request while sram is in reset";
     if (was.hold_in_reset && was.hold) problem = "a hold SRAM request while sram is in reset";
@@ -707,6 +717,26 @@ void Bench::tolerate(uint8_t ports, bool on, const std::string& reason) {
   }
 }
 
+// The flow model has no reset of its own. A core reset clears everything the model keeps (registers,
+// keys, ticks, contexts, splice table and counters), so a new instance takes over from the cycle the
+// reset ends. Frames it expected before then stay in the queues, marked as may be lost if the case
+// tolerates their ports. The harness's own tallies restart with the design's counters, which are
+// compared again from here, so a case that sends frames into a port still in its RX reset allows
+// for the ones that the port refused.
+void Bench::restart_model(const std::string& reason) {
+  sync_model();
+  collect_model_output(-1);
+  model_ = std::make_unique<erhu::FlowModel>(false);
+  for (int p = 0; p < PORTS; ++p) {
+    sent_before_restart_[p] = transmitters_[p]->frames - cut_frames_[p];
+    short_gaps_before_restart_[p] = transmitters_[p]->short_gaps;
+    egress_skips_before_restart_[p] = egress_skips_[p];
+  }
+  splice_writes_at_reset_ = sram_[0]->writes;
+  ever_tolerant_ = 0;
+  note("flow model restarted: " + reason);
+}
+
 void Bench::allow_counter(int index, uint64_t lowest, uint64_t highest) {
   counter_ranges_[index] = {lowest, highest};
 }
@@ -933,9 +963,9 @@ void Bench::check_counters() {
       uint64_t value;
       switch (n) {
         // A frame cut short by a tx reset is not counted as sent.
-        case counter::TX_FRAMES: value = transmitters_[p]->frames - cut_frames_[p]; break;
-        case counter::TX_GAP_SHORTENED: value = transmitters_[p]->short_gaps; break;
-        case counter::EGRESS_DROPS: value = egress_skips_[p]; break;
+        case counter::TX_FRAMES: value = transmitters_[p]->frames - cut_frames_[p] - sent_before_restart_[p]; break;
+        case counter::TX_GAP_SHORTENED: value = transmitters_[p]->short_gaps - short_gaps_before_restart_[p]; break;
+        case counter::EGRESS_DROPS: value = egress_skips_[p] - egress_skips_before_restart_[p]; break;
         case counter::RX_OVERFLOWS:
         case counter::TX_UNDERRUNS: value = 0; break;
         default: value = model_->counter(index);

@@ -197,6 +197,7 @@ class Bench {
   void hold_pll_unlocked(const std::string& domain, Time duration);
   bool pll_locked(const std::string& domain) const;
   uint64_t fragments(int port) const { return fragments_[port]; }
+  uint64_t cut_frames(int port) const { return cut_frames_[port]; }
   uint64_t short_gaps(int port) const { return transmitters_[port]->short_gaps; }
   void tolerate(uint8_t ports, bool on, const std::string& reason);
   void allow_egress_drops(bool allow) { allow_egress_drops_ = allow; }
@@ -204,6 +205,7 @@ class Bench {
   void allow_counter(int index, uint64_t lowest, uint64_t highest);
   void mark_ports_used(uint8_t ports) { ports_used_ |= ports; }
   void compare_all_counters() { all_counters_ = true; }
+  void restart_model(const std::string& reason);
 
   // Observation of internal state, for waits and reports only
   uint32_t rtl_ticks() const;
@@ -293,6 +295,7 @@ class Bench {
   bool core_clock_before_ = false;
   uint64_t core_edges_ = 0;
   uint64_t tx_reset_edges_ = 0;
+  uint64_t core_release_edges_ = ~uint64_t(0);  // core edges since core_reset fell, counted up to the bridges' release
   uint64_t handshake_violations_ = 0;
 
   // Model and checker
@@ -309,6 +312,10 @@ class Bench {
   std::array<Time, PORTS> tolerant_since_{};
   uint8_t ever_tolerant_ = 0;
   std::array<uint64_t, PORTS> unspliced_in_reset_{};
+  // Harness tallies at the last flow model restart, which the design's counters restart from
+  std::array<uint64_t, PORTS> sent_before_restart_{};
+  std::array<uint64_t, PORTS> short_gaps_before_restart_{};
+  std::array<uint64_t, PORTS> egress_skips_before_restart_{};
   bool allow_egress_drops_ = false;
   uint8_t phy_reset_allowed_ = 0;
   uint8_t ports_used_ = 0;

@@ -1,4 +1,7 @@
 // A reset of one clock domain alone in mid-traffic, and traffic from the first cycles after it
+#include <algorithm>
+#include <array>
+
 #include "cases.h"
 
 using namespace tb;
@@ -25,7 +28,8 @@ void background(Bench& bench, int count, int& sequence, uint8_t skip = 0) {
   for (int i = 0; i < count; ++i) {
     for (int p = 0; p < PORTS; ++p) {
       if (skip >> p & 1) continue;
-      bench.send(p, udp_frame(p % 4, p < 4, sequence++, 100 + size_t((sequence * 37) % 900)));
+      size_t payload = 100 + size_t((sequence * 37) % 900);
+      bench.send(p, udp_frame(p % 4, p < 4, sequence++, payload));
     }
   }
 }
@@ -204,4 +208,199 @@ TB_CASE(reset_sram_domain, 6.0, "sram PLL loses lock in mid-traffic: bridging go
   fresh.open();
   fresh.client_data(payload_for_wire(64));
   background(bench, 1, sequence);
+}
+
+TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core state restarts, the ports stay quiet "
+        "meanwhile, and handshakes and bridging work after") {
+  bench.compare_all_counters();
+  bench.power_up();
+  bench.configure();
+  TcpFlow first(bench, 0, 1), second(bench, 1, 2), pending(bench, 2, 3);
+  first.open();
+  second.open();
+  pending.syn();
+  pending.ack();
+  int sequence = 1;
+  background(bench, 2, sequence);
+  first.client_data(payload_for_wire(64));
+  second.server_data(payload_for_wire(1518));
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  uint32_t received = bench.read_register(uint16_t(reg::COUNTER_BASE + 2 * counter::port(0, counter::RX_FRAMES)));
+  bench.check(received > 0, "harness", "port 0 counted no received frame before the reset");
+
+  // One long frame on the wire of every port, spliced ones on links 0 and 1, and their forwarded
+  // copies leaving the twins when the lock is lost
+  bench.tolerate(0xFF, true, "core PLL unlocked");
+  bench.allow_phy_resets(0xFF);
+  std::vector<int> cut;
+  for (int p = 0; p < PORTS; ++p) {
+    if (p == first.server_port()) cut.push_back(first.server_data(payload_for_wire(1518)));
+    else if (p == second.client_port()) cut.push_back(second.client_data(payload_for_wire(1518)));
+    else cut.push_back(bench.send(p, udp_frame(p % 4, p < 4, sequence++, 1400)));
+  }
+  bench.run_until([&] { return std::all_of(cut.begin(), cut.end(), [&](int id) { return bench.input(id).first_bit; }); },
+                  100 * US, "a long frame started on every port");
+  bench.run_for(6 * US);
+  std::array<uint64_t, PORTS> fragments_before{};
+  for (int p = 0; p < PORTS; ++p) fragments_before[p] = bench.fragments(p);
+  uint8_t sending = bench.tx_enable_pins();
+  bench.hold_pll_unlocked("core", 10 * US);
+  Time lost = bench.now();
+  while (!bench.core_in_reset() && bench.now() < lost + 1 * US) bench.run_for(4 * NS);
+  bench.check(bench.core_in_reset(), "reset", "core not in reset 1 us after its PLL lost lock");
+
+  // While core is in reset every PHY is held in reset and no port starts a frame. Frames on the
+  // wire when the lock was lost may run on until their TX FIFO empties.
+  uint8_t enable_before = bench.tx_enable_pins(), started = 0;
+  bool phys_held = true;
+  Time entered = bench.now();
+  while (bench.core_in_reset()) {
+    uint8_t enable = bench.tx_enable_pins();
+    started |= uint8_t(enable & ~enable_before);
+    enable_before = enable;
+    if (bench.now() > entered + 100 * NS) phys_held = phys_held && bench.phy_reset_n() == 0;
+    if (bench.now() > lost + 100 * US) break;
+    bench.run_for(4 * NS);
+  }
+  Time ended = bench.now();
+  char text[200];
+  snprintf(text, sizeof text, "core reset from %.3f to %.3f us; TX_EN was high on ports mask %02x when the lock "
+           "was lost", to_us(entered), to_us(ended), sending);
+  bench.note(text);
+  bench.check(!bench.core_in_reset(), "reset", "core still in reset 100 us after the lock was lost");
+  bench.check(started == 0, "reset", "a port started a frame while core was in reset, mask " + std::to_string(started));
+  bench.check(phys_held, "reset", "a PHY was out of reset while core was in reset");
+  bench.check(sending != 0, "harness", "no port was sending when the lock was lost");
+  for (int p = 0; p < PORTS; ++p)
+    if (sending >> p & 1)
+      bench.check(bench.fragments(p) > fragments_before[p], "reset",
+                  "the frame on port " + std::to_string(p) + " when the lock was lost did not end with a "
+                  "complemented FCS");
+
+  // Registers, keys, counters, ticks, contexts and the splice table all restart, so the flow
+  // model does too. The first host access starts in the first core cycle after the reset.
+  bench.restart_model("core reset");
+  std::array<uint64_t, PORTS> fragments_at_release{};
+  for (int p = 0; p < PORTS; ++p) fragments_at_release[p] = bench.fragments(p);
+  uint32_t count = bench.read_register(uint16_t(reg::COUNTER_BASE + 2 * counter::port(0, counter::RX_FRAMES)));
+  bench.check(count == 0, "reset", "port 0 RX_FRAMES reads " + std::to_string(count) + " in the first access after "
+              "the core reset");
+  for (uint16_t address : {reg::TICK_CYCLES, reg::KEY_STATUS, reg::link(0, reg::LINK_POLICY), reg::SLOT_COUNTER}) {
+    uint32_t value = bench.read_register(address), expected = bench.model_register(address);
+    snprintf(text, sizeof text, "register %04x reads %08x after the core reset, the model has %08x", address, value,
+             expected);
+    bench.check(value == expected, "reset", text);
+  }
+  bench.write_register(reg::TICK_CYCLES, Setup{}.tick_cycles);
+
+  // Every PHY comes out of reset after ten ticks, and its RX side only once its clock check has
+  // passed two windows again. Frames every 4 us on port 3 from its PHY's release show when the
+  // port takes traffic again.
+  const int port = 3, twin = 7;
+  bench.run_until([&] { return bench.phy_reset_n() == 0xFF; }, 200 * US, "every PHY released after the core reset");
+  Time released = bench.now();
+  bench.note("every PHY released " + std::to_string(to_us(released - ended)) + " us after the core reset ended");
+  Time clock_back = released + 2 * US;
+  std::vector<int> after;
+  for (int i = 0; i < 180; ++i) {
+    SendOptions options;
+    options.not_before = clock_back + Time(i) * 4 * US;
+    after.push_back(bench.send(port, udp_frame(port, true, sequence++, 200), options));
+  }
+  Time limit = bench.now() + 2 * MS;
+  while ((bench.read_register(reg::STATUS) >> 8 & 0xFF) != 0xFF && bench.now() < limit) bench.run_for(20 * US);
+  bench.check(bench.now() < limit, "recovery", "the RX clocks are not all reported good 2 ms after the core reset");
+  bench.wait_sent(2 * MS);
+  bench.run_for(30 * US);
+  Time resumed = bench.now();
+
+  std::vector<bool> crossed(after.size(), false);
+  for (auto& record : bench.transmitted(twin))
+    for (size_t i = 0; i < after.size(); ++i)
+      if (record.origin == after[i]) crossed[i] = true;
+  size_t first_taken = 0;
+  while (first_taken < after.size() && !crossed[first_taken]) ++first_taken;
+  size_t missing_later = 0;
+  for (size_t i = first_taken; i < after.size(); ++i) missing_later += !crossed[i];
+  Time taken_after = first_taken < after.size() ? bench.input(after[first_taken]).first_bit - clock_back : 0;
+  snprintf(text, sizeof text, "port %d took traffic again %.1f us after its RX clock returned; %zu of %zu frames "
+           "sent after that were lost", port, to_us(taken_after), missing_later, after.size() - first_taken);
+  bench.note(text);
+  bench.check(first_taken < after.size(), "recovery", "port 3 took no frame after the core reset");
+  // Two clock-check windows of 16,384 core cycles
+  bench.check(taken_after >= 364 * US, "reset", "port 3 took a frame before its clock check had passed two windows");
+  bench.check(missing_later == 0, "recovery", "frames were lost after port 3 had taken traffic again");
+  uint64_t refused = first_taken;
+
+  // Nothing else left a TX port between the reset and the traffic after it, and every frame at
+  // the pins had its preamble and a correct or complemented FCS.
+  uint64_t unexpected = 0, malformed = 0;
+  for (int p = 0; p < PORTS; ++p) {
+    malformed += bench.cut_frames(p);
+    unexpected += bench.fragments(p) - fragments_at_release[p];
+    for (auto& record : bench.transmitted(p))
+      unexpected += record.first_bit > ended && !(p == twin && record.origin >= after.front());
+  }
+  bench.check(unexpected == 0, "reset", std::to_string(unexpected) + " frame(s) left a TX port after the core reset "
+              "before any traffic");
+  bench.check(malformed == 0, "TX pins", std::to_string(malformed) + " frame(s) cut or malformed at the pins");
+  bench.tolerate(0xFF, false, "");
+  bench.allow_phy_resets(0);
+  snprintf(text, sizeof text, "strict checking again %.1f us after the core reset ended", to_us(resumed - ended));
+  bench.note(text);
+
+  // Every link bridges until the host enables the proxy again, so the open flows pass unchanged.
+  auto crossed_unchanged = [&](int id, int to, const std::string& what) {
+    const TransmitRecord& record = bench.wait_transmit(
+        to, 0, [&](const TransmitRecord& r) { return r.origin == id; }, 50 * US, what);
+    Bytes padded = bench.input(id).frame;
+    if (padded.size() < MINIMUM_FRAME) padded.resize(MINIMUM_FRAME, 0);
+    bench.check(record.data == padded, "reset", what + " was changed on its way: " + describe(record.data));
+  };
+  crossed_unchanged(first.server_data(payload_for_wire(64)), first.client_port(), "server data of a flow spliced "
+                    "before the reset, with the proxy disabled");
+  crossed_unchanged(second.client_data(payload_for_wire(64)), second.server_port(), "client data of a flow spliced "
+                    "before the reset, with the proxy disabled");
+  background(bench, 1, sequence);
+
+  // With the proxy enabled again the splice table and the pending contexts are empty: the old
+  // flow's client data is refused as an invalid ACK, its server data is forwarded unspliced, and
+  // the late SYN-ACK of the pending handshake finds no context.
+  bench.configure();
+  size_t server_mark = bench.transmit_mark(first.server_port());
+  size_t pending_mark = bench.transmit_mark(pending.server_port());
+  first.client_data(payload_for_wire(64));
+  crossed_unchanged(first.server_data(payload_for_wire(64)), first.client_port(), "server data of a flow spliced "
+                    "before the reset, with the proxy enabled");
+  pending.server_next = pending.server_isn;
+  Segment synack = pending.from_server(FLAG_SYN | FLAG_ACK);
+  synack.mss = 1460;
+  pending.send_server(synack);
+  bench.wait_sent();
+  bench.run_for(30 * US);
+  for (size_t i = server_mark; i < bench.transmitted(first.server_port()).size(); ++i)
+    bench.check(!first.is_to_server(bench.transmitted(first.server_port())[i], FLAG_ACK | FLAG_PSH), "reset",
+                "client data of a flow spliced before the reset reached the server");
+  for (size_t i = pending_mark; i < bench.transmitted(pending.server_port()).size(); ++i)
+    bench.check(!pending.is_to_server(bench.transmitted(pending.server_port())[i], FLAG_ACK), "reset",
+                "the server's SYN-ACK to a handshake pending before the reset was answered");
+
+  // New handshakes, one on the old flow's tuple, and spliced data right after
+  TcpFlow again(bench, 0, 1), fresh(bench, 3, 4);
+  again.open();
+  fresh.open();
+  again.client_data(payload_for_wire(64));
+  again.server_data(payload_for_wire(1518));
+  fresh.client_data(payload_for_wire(1518));
+  fresh.server_data(payload_for_wire(64));
+  background(bench, 1, sequence);
+
+  // The model took the frames that port 3 refused in its RX reset, so its counts are that much high.
+  bench.wait_quiet();
+  for (int n : {counter::RX_FRAMES, counter::BRIDGED}) {
+    int index = counter::port(port, n);
+    uint64_t expected = bench.model().counter(index) - refused;
+    bench.allow_counter(index, expected, expected);
+  }
 }
