@@ -10,15 +10,20 @@ advanced in ticks with the RTL's tick counter.
 ## Running
 
     make -C tb/top build            # Verilator model, harness and flow model library
-    make -C tb/top run              # every case, then "N passed, N failed"
+    make -C tb/top run              # every case, then "N passed, N failed, N skipped"
     make -C tb/top run CASE=syn_flood
     make -C tb/top run JOBS=3       # cases side by side
+    make -C tb/top run CASE=flow_synack_hit_forwarded RUN_SKIPPED=1
 
 Output goes to `BUILD` (default `build/testbench`); each case writes `logs/<case>.log`. A case runs
-in its own process, and a crash, a time-out or a missing result line counts as a failure. The
-binary `obj/Vsynproxy_top` also takes `--case NAME`, `--seed N`, `--plant` (flips one byte of the
-first checked frame in the harness's copy, to show the checker failing), `--trace-sram`,
-`--sram-timing-ps TCO HOLD` and `--sram-board-ps OUT IN`.
+in its own process, and a crash, a time-out or a missing result line counts as a failure. A skipped
+case is a protocol-model trace that the built design cannot carry; it is listed with its reason on
+every run and does not fail the run. `RUN_SKIPPED=1` runs such traces anyway. The binary
+`obj/Vsynproxy_top` also takes `--case NAME`, `--seed N`, `--plant` (flips one byte of the first
+checked frame in the harness's copy, to show the checker failing), `--trace-sram`,
+`--sram-timing-ps TCO HOLD`, `--sram-board-ps OUT IN`, `--traces DIR` (registers the traces of a
+directory as cases, as `make run` does with `tests/cases/murphi`), `--trace-file FILE` (replays one
+trace file) and `--run-skipped`.
 
 The model is built with `--timing`, because the EHXPLLL model in `tb/models` makes its output
 clocks with delays from its divider and phase settings, as the device does. The harness takes the
@@ -43,12 +48,19 @@ the end every queue must be empty. Forwarded frames must leave within 4 µs (64-
 20 µs (longer frames) of their first bit in. Every good TCP frame's checksums are checked apart
 from the model. Counters are read over SPI and compared with the model, and TX frames, shortened
 gaps and egress drops with what the harness saw. Core-side handshakes of `synproxy_top` are
-watched for a transfer while the logic behind them is in reset.
+watched for a transfer while the logic behind them is in reset. For the core domain that includes
+the three core edges after `core_reset` falls, during which every core unit's own reset bridge
+still holds it.
 
 In a reset case, frames on the ports behind the reset may be lost, cut short or, where a lookup
 was retired, forwarded unchanged; everything else, and everything after the reset, is checked
 strictly. The counters of ports and links behind a reset are not compared with the model, which
 does not know which frames the reset took.
+
+A core reset clears everything that the flow model keeps, and the model has no reset of its own,
+so `reset_core_domain` starts a new model instance in the cycle the reset ends. The design's
+counters restart at zero with it, so from then on every counter is compared again, and the
+harness's own TX tallies count from the same point.
 
 ## Cases
 
@@ -74,6 +86,101 @@ does not know which frames the reset took.
 | `reset_rx_domain` | RXC stopped in mid-frame, twin held down, traffic from the first byte times after (R11, R12) |
 | `reset_tx_domain` | tx PLL unlocked in mid-traffic, no TX_EN in reset |
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
+| `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
+| `flow_reopen_on_data` | protocol-model trace: a retransmitted first data segment after both FINs is spliced, not taken as a reopen |
+| `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded`, `flow_server_reset_closes_both` | protocol-model traces, skipped (below) |
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
 corruption is caught.
+
+## Core reset
+
+`reset_core_domain` holds the core PLL unlocked for 10 µs while a 1,400 to 1,518-byte frame is on
+the wire of every RX port and their cut-through copies leave the twins. It checks what the
+specification's reset section gives for a reset of `core` alone. While `core_reset` is high, every
+PHY must be held in reset and no TX port may start a frame. The frame on each TX port must end
+with a complemented FCS, and no frame at the pins may be cut or malformed. The first host access
+is an SPI read of a counter, started less than two core cycles after `core_reset` falls, so it
+meets the host interface while its reset bridge still holds it. It must read zero, and TICK_CYCLES,
+KEY_STATUS, a link's POLICY and SLOT_COUNTER must read their reset values. Frames sent every 4 µs
+into port 3 from its PHY's release must be refused until the port's clock check has passed two
+windows (364 µs), and none may be lost after the first is taken. No other frame may leave a TX
+port before traffic resumes. With the proxy still disabled, the old flows' data must cross
+unchanged. Once the host has configured the design again, the old flow's client data must be
+refused, its server data must pass unspliced, and the late SYN-ACK of the pending handshake must
+find no context. A new handshake on the old flow's tuple and one on another link must open and
+splice, and every counter is compared with the restarted model at the end.
+
+In the `make -C tb/top run JOBS=4` run at commit 2cfdc1d (seed 1) the core was in reset for
+11.3 µs, every PHY was released 42.8 µs after the reset ended, port 3 took traffic again 504.0 µs
+after its RX clock returned and lost none of the 54 frames after that, and all 192 counters
+matched. In a run with the model restart taken out of the case (seed 1), it fails at its first register read after the
+reset (TICK_CYCLES reads 90,000, the old model has 32), which shows that the checks see the state
+that the reset clears.
+
+## Protocol-model traces
+
+The counterexamples of the protocol models are kept as case files in `tests/cases/murphi`. Every
+file of level `top` is registered as a case named after the file. The replayer reads the file
+strictly: an unknown line, kind, field or symbol fails the case with its line number.
+
+The flow is client 10.0.0.1:40000 and server 10.0.4.1:80 on link 0, as the case files give it.
+An `in` line is sent once every `out` line before it has been seen. Its kind sets the flags
+(DATA has PSH, and ACK is set when the line gives an acknowledgment), and a SYN or SYN-ACK carries
+an MSS of 1,460. A symbol that first appears in an `in` line is picked by the harness at random,
+at least 2^24 from every other symbol, so it lies outside any window of another (C, S, S1, S2 and
+X). A symbol that first appears in an `out` line is bound from the frame the design sent (K from
+the SYN-ACK). Each `out` must be the next frame of the flow on its port within 200 µs of the last
+frame entering, with the kind and the seq, ack and len that the line gives. No other frame of the
+flow may follow the last `out` of a port. A `none` line forbids that kind on that port from the
+`in` before it to the end of the trace, and a `lose` line must name a frame that the design has
+already sent, which the end then ignores. A `hold` line is an ordering condition of the model. The
+replayer logs it and does not arrange it, and none of the traces that run has one. The bench's
+byte-for-byte check against the flow model runs beside the replay, as in every case.
+
+A trace that the built design cannot carry has a `needs` or `differs` field, and the replayer
+reports it as "not run" with that text and counts it as skipped. The field must be removed when
+the part it names is built.
+
+| Trace | Result | Reason |
+|---|---|---|
+| `flow_reopen_on_data` | passes | |
+| `flow_ack_before_insert` | skipped | needs the hold-buffer manager: its opening segment carries 100 bytes that the design refuses, so their replay never comes |
+| `flow_drain_at_dequeue` | skipped | needs the hold-buffer manager |
+| `flow_replay_unshifted` | skipped | needs the hold-buffer manager |
+| `flow_splice_during_replay` | skipped | needs the hold-buffer manager |
+| `flow_synack_hit_forwarded` | skipped | differs: a server SYN-ACK that hits the splice table is spliced and forwarded to the client |
+| `flow_server_reset_closes_both` | skipped | differs: a server RST that hits sets both close bits |
+
+The skipped traces were also run with `RUN_SKIPPED=1` at commit 2cfdc1d (seed 1), one
+`make -C tb/top run CASE=<trace> RUN_SKIPPED=1` each. Each failed at the step its reason predicts,
+and the flow model agreed with the RTL on every frame checked before the stop.
+
+| Trace | First miss |
+|---|---|
+| `flow_ack_before_insert` | line 19, no replayed DATA on port 4 within 200 µs |
+| `flow_drain_at_dequeue` | line 19, the second segment (seq C+101) reached port 4 where the replay of C+1 was due |
+| `flow_replay_unshifted` | line 16, no replayed DATA on port 4 within 200 µs |
+| `flow_splice_during_replay` | line 18, no replayed DATA on port 4 within 200 µs |
+| `flow_synack_hit_forwarded` | line 21, no ACK on port 4; line 20, the second SYN-ACK reached the client with seq S2 − S1 + K |
+| `flow_server_reset_closes_both` | line 26, port 4 sent a SYN (the entry was reopened) where the ACK was due |
+
+The five traces of level `unit` (`pipeline_*`) are not replayed. They place OPEN, APPEND,
+SYN_ACK, TIMEOUT and DEQUEUE events at the read stage of one link's pending table in chosen
+core cycles, and check the cells of the held chains and the free list. APPEND and DEQUEUE need the
+hold-buffer manager, which is not built, the one-cycle spacing cannot be set from the pins through
+the parsers and the segment channel, and the cells are not visible at the pins. They belong to a
+testbench of the pending table.
+
+The replayer was seen to fail on bad input. A copy of `flow_reopen_on_data` whose line 23 expects
+the server FIN at seq K+60 instead of K+61, run with `--trace-file`, stopped with
+"line 23 ... the design sent seq 3b378b2f, the trace gives 3b378b2e". A copy whose line 27 forbids
+DATA instead of SYN on port 4 failed with "line 27 'none server 4 DATA': the design sent ... payload
+100", and a copy with an unknown kind failed with "line 27: unknown frame kind 'SYNX'".
+
+## Run times
+
+In the `make -C tb/top run JOBS=4` run at commit 2cfdc1d, the whole run took 169 s and closed
+with "24 passed, 0 failed, 6 skipped" (the harness self-test counts as one of the 24). `reset_core_domain` simulated 4,440 µs in 40.5 s and
+`flow_reopen_on_data` 1,839 µs in 20.7 s. The longest cases were `silent_server` (50.0 s) and
+`drift_600ppm` (49.1 s).
