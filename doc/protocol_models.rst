@@ -187,7 +187,7 @@ of the chunk (``flow_drain_at_dequeue``).
 **The ACK to the server must wait for the insert.** An ACK sent at the SYN-ACK lets the
 server send data before the entry exists, and that data misses the splice table and
 reaches the client unshifted (``flow_ack_before_insert``). The link controller in the RTL
-sends the ACK at the commit today, which is this case.
+follows this rule and sends the ACK once the insert has been answered.
 
 **Segments of a replaying flow must not be spliced.** Once the insert has been answered,
 the flow's client segments hit the splice table, and without a rule that sends them to
