@@ -88,6 +88,7 @@ harness's own TX tallies count from the same point.
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
 | `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
 | `flow_reopen_on_data` | protocol-model trace: a retransmitted first data segment after both FINs is spliced, not taken as a reopen |
+| `flow_ack_before_insert_pure_ack` | protocol-model trace: after a pure cookie ACK, server data sent on the proxy's ACK reaches the client shifted to K+1 |
 | `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded`, `flow_server_reset_closes_both` | protocol-model traces, skipped (below) |
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
@@ -135,7 +136,8 @@ frame entering, with the kind and the seq, ack and len that the line gives. No o
 flow may follow the last `out` of a port. A `none` line forbids that kind on that port from the
 `in` before it to the end of the trace, and a `lose` line must name a frame that the design has
 already sent, which the end then ignores. A `hold` line is an ordering condition of the model. The
-replayer logs it and does not arrange it, and none of the traces that run has one. The bench's
+replayer logs it and does not arrange it. Of the traces that run, only
+`flow_ack_before_insert_pure_ack` has one, and the timing it gets is given below. The bench's
 byte-for-byte check against the flow model runs beside the replay, as in every case.
 
 A trace that the built design cannot carry has a `needs` or `differs` field, and the replayer
@@ -145,6 +147,7 @@ the part it names is built.
 | Trace | Result | Reason |
 |---|---|---|
 | `flow_reopen_on_data` | passes | |
+| `flow_ack_before_insert_pure_ack` | passes | |
 | `flow_ack_before_insert` | skipped | needs the hold-buffer manager: its opening segment carries 100 bytes that the design refuses, so their replay never comes |
 | `flow_drain_at_dequeue` | skipped | needs the hold-buffer manager |
 | `flow_replay_unshifted` | skipped | needs the hold-buffer manager |
@@ -165,6 +168,31 @@ and the flow model agreed with the RTL on every frame checked before the stop.
 | `flow_synack_hit_forwarded` | line 21, no ACK on port 4; line 20, the second SYN-ACK reached the client with seq S2 − S1 + K |
 | `flow_server_reset_closes_both` | line 26, port 4 sent a SYN (the entry was reopened) where the ACK was due |
 
+`flow_ack_before_insert_pure_ack` is `flow_ack_before_insert` with a pure cookie ACK in place of
+the opening data segment, so it runs without the hold-buffer manager. The server's data is queued
+in the step in which the replayer finds the proxy's ACK, and the replayer looks for sent frames
+once a microsecond. The data's first bit therefore enters port 4 between one RXC cycle and about
+1 µs after the ACK's last byte has left it. The case log shows only that step (1,488.500 µs in
+the seed 1 run, for both the ACK seen and the data sent). The pin times below come from a
+scratch build of the harness that also logs the first and last bit of both frames, run with
+`--trace-sram` at commit 418aa2b.
+
+| Seed | Insert's last SRAM write to ACK first bit | ACK last byte to data first bit | Insert's last write to the data's first lookup read | Same RTL, ACK queued at the commit: insert's last write to ACK first bit |
+|---|---|---|---|---|
+| 1 | 881 ns | 302 ns | 2,437 ns | 217 ns |
+| 2 | 883 ns | 303 ns | 2,445 ns | 203 ns |
+| 3 | 882 ns | 305 ns | 2,445 ns | 202 ns |
+| 4 | 884 ns | 302 ns | 2,452 ns | 220 ns |
+
+The case shows the shifted data, but it does not tell an early ACK from a correct one. A scratch
+copy of the RTL whose link controller queues the ACK at the SYN-ACK commit instead of at the
+insert's answer passes it on all four seeds (last column). Even then the insert is written before
+the ACK's first bit leaves, because the frame builder and the TX path take longer than the
+insert, and a lookup that arrives after the insert request waits behind it for the same bucket.
+An early ACK would show at the pins only if the insert request reached the lookup engine after
+the server's data, and nothing in this case delays it. The same copy fails the link controller's
+unit test `insert_refused` ("no ACK to the server for a refused insert").
+
 The five traces of level `unit` (`pipeline_*`) are not replayed. They place OPEN, APPEND,
 SYN_ACK, TIMEOUT and DEQUEUE events at the read stage of one link's pending table in chosen
 core cycles, and check the cells of the held chains and the free list. APPEND and DEQUEUE need the
@@ -176,7 +204,11 @@ The replayer was seen to fail on bad input. A copy of `flow_reopen_on_data` whos
 the server FIN at seq K+60 instead of K+61, run with `--trace-file`, stopped with
 "line 23 ... the design sent seq 3b378b2f, the trace gives 3b378b2e". A copy whose line 27 forbids
 DATA instead of SYN on port 4 failed with "line 27 'none server 4 DATA': the design sent ... payload
-100", and a copy with an unknown kind failed with "line 27: unknown frame kind 'SYNX'".
+100", and a copy with an unknown kind failed with "line 27: unknown frame kind 'SYNX'". A copy of
+`flow_ack_before_insert_pure_ack` whose line 18 expects the server's data at the client unshifted
+(seq S+1) stopped with "line 18 ... the design sent seq 39f6f053, the trace gives 933e6809"
+(seed 1, commit 55975b4). In the `make -C tb/top run JOBS=3` run at that commit (seed 1) the case
+passed in 10.1 s, and the run closed with "25 passed, 0 failed, 6 skipped" in 125 s.
 
 ## Run times
 
