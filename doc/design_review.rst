@@ -385,7 +385,9 @@ Findings of the protocol models
        insert sends the two RSTs instead.
      - fixed and tested
      - Murphi demonstration ``flow_ack_before_insert``; link unit tests ``full_handshake`` (no
-       ACK before the answer) and ``insert_refused``
+       ACK before an answer held back 600 cycles, failing on the planted fault ``ack_at_commit``)
+       and ``insert_refused``; the top-level trace ``flow_ack_before_insert_pure_ack`` passes, but
+       an ACK at the commit passes it too, since the insert is written before the ACK can leave
    * - M2
      - A server that drops its half-open connection answers a later SYN with a new ISN. Its
        SYN-ACK hits the entry inserted with the old Δ and is forwarded spliced, so the client

@@ -6,7 +6,8 @@ two Murphi models in ``formal/murphi``. rumur turns each model into a C verifier
 visits every reachable state of a small configuration. ``make model`` runs both in their
 design configuration, where they must pass, and then runs twelve demonstrations, each of
 which breaks one rule of the design and must report the error that the rule prevents. The
-traces of the demonstrations are the testbench cases in ``tests/cases/murphi``. The
+traces of the demonstrations are the testbench cases in ``tests/cases/murphi``, beside one
+variant written by hand (``flow_ack_before_insert_pure_ack``) that carries no held data. The
 rules that the models had to decide are listed at the end, in a form for the
 specification.
 

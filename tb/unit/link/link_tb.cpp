@@ -305,6 +305,7 @@ class Bench {
     client_wait = client_wait_max = 0;
     client_sink_ready = server_sink_ready = true;
     splice_status = STATUS_HIT;
+    splice_latency = 24;
     reset_level = true;
     run(4);
     reset_level = false;
@@ -500,6 +501,10 @@ bool do_server_synack(const Peer &peer, uint32_t server_isn) {
             r.flow.client_port == peer.flow.client_port && r.flow.server_port == peer.flow.server_port,
         "insert tuple");
   if (bench.splice_status != STATUS_HIT) return true;
+
+  // Hold the check until the answer is due, so that an ACK built at the commit has had time to leave.
+  uint64_t answer = bench.splice_responses.empty() ? bench.cycle : bench.splice_responses.back().first;
+  bench.run_until([&] { return bench.cycle >= answer || bench.server_frames.size() > before; }, answer - bench.cycle + 1);
   check(bench.server_frames.size() == before, "ACK sent before the insert was answered");
   if (!wait_server_frames(before + 1)) {
     check(false, "no ACK to the server");
@@ -671,6 +676,9 @@ void test_full_handshake() {
   bench.slot_counter = 0x1235;
   Peer peer = make_peer(1, true);
   check(open_flow(peer), "flow opened");
+
+  // A slow insert answer, well past the time an ACK takes to build
+  bench.splice_latency = 600;
   check(do_server_synack(peer, 0x7000a000), "server handshake");
   bench.run(200);
   check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},

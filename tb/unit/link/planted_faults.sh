@@ -6,11 +6,11 @@ shift
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$build"
 
+# plant NAME FILE ORIGINAL REPLACEMENT [ORIGINAL REPLACEMENT]...
 plant() {
   name=$1
   file=$2
-  original=$3
-  replacement=$4
+  shift 2
   copy="$build/$name"
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
@@ -19,12 +19,16 @@ plant() {
   for source in $RTL_FILES; do
     target="$copy/rtl/$(basename "$source")"
     if [ "$(basename "$source")" = "$file" ]; then
-      if ! grep -qF -- "$original" "$source"; then
-        echo "FAIL fault $name: line not found in $file"
-        exit 1
-      fi
-      python3 -c 'import sys; s=open(sys.argv[1]).read(); open(sys.argv[4],"w").write(s.replace(sys.argv[2], sys.argv[3], 1))' \
-        "$source" "$original" "$replacement" "$target"
+      python3 - "$source" "$target" "$@" <<'PLANT' || { echo "FAIL fault $name: line not found in $file"; exit 1; }
+import sys
+text = open(sys.argv[1]).read()
+pairs = sys.argv[3:]
+for original, replacement in zip(pairs[0::2], pairs[1::2]):
+    if original not in text:
+        sys.exit(1)
+    text = text.replace(original, replacement, 1)
+open(sys.argv[2], "w").write(text)
+PLANT
       found=1
     else
       cp "$source" "$target"
@@ -65,3 +69,8 @@ plant opened_flow_forward link_controller.sv \
 plant ecc_double_detect context_ecc.sv \
   "    decode_uncorrectable = syndrome != '0 && !(^syndrome);" \
   "    decode_uncorrectable = 1'b0;"
+plant ack_at_commit link_controller.sv \
+  "    update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own;" \
+  "    update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own || commit_ok;" \
+  "    if (insert_done_own && !operand.refused) begin" \
+  "    if (commit_ok) begin"
