@@ -75,7 +75,7 @@ pnr: $(NETLIST)
 	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py --outputs $(PNR_DIR)/routed.config -- \
 	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	    --json $(NETLIST) --lpf $(LPF) --pre-pack flow/regions.py --pre-route flow/placement_map.py \
-	    --placer static --router router2 --seed $(SEED) \
+	    --placer static --router router1 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log
 	python3 flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log --crossings doc/clocks.rst

@@ -235,7 +235,9 @@ module synproxy_top
       .out_valid(forward_valid[p]), .out_ready(forward_ready[p]), .out_data(forward_word[p])
     );
 
-    register_slice #(.WIDTH($bits(segment_t))) segment_slice (
+    // Segments come at most one a frame, so their slice runs at half rate and saves the spare
+    // register and its multiplexer on every bit.
+    register_slice #(.WIDTH($bits(segment_t)), .FULL_RATE(1'b0)) segment_slice (
       .clk(core_clk), .reset(path_reset),
       .in_valid(parser_segment_valid), .in_ready(parser_segment_ready), .in_data(parser_segment),
       .out_valid(segment_valid[p]), .out_ready(segment_ready[p]), .out_data(segment[p])
