@@ -93,10 +93,11 @@ it is discarded and counted as an RX overflow. When the RX domain is reset in th
 closes the frame with a word that has ``eof`` set and ``good`` clear, so a lane never shows a
 frame without its end.
 
-Every lane and every segment channel between two ``core`` units passes a register slice of two
-registers, whose ready comes from a flip-flop, because these channels cross the device (a parser
-forwards to its twin's arbiter on the far side). A slice moves one word a cycle and adds one
-cycle of latency.
+Every lane and every segment channel between two ``core`` units passes a register slice whose
+ready comes from a flip-flop, because these channels cross the device (a parser forwards to its
+twin's arbiter on the far side). A lane slice has two registers and moves one word a cycle. A
+segment carries one summary a frame, so its slice has one register and moves one summary every
+second cycle. Each slice adds one cycle of latency.
 
 Parsing
 -------
@@ -471,8 +472,8 @@ A lookup answered with ``STATUS_ERROR`` forwards the frame unchanged and counts 
 in ``PC_LOOKUP_ERRORS``.
 
 The parser hands a consumed segment to its link controller as a ``segment_t`` summary. The
-channel holds three summaries: the parser's output register and the two registers of the
-register slice between the units. A consumed segment whose summary finds the parser's output
+channel holds two summaries: the parser's output register and the register of the slice
+between the units. A consumed segment whose summary finds the parser's output
 register still full is dropped, counted as consumed and in ``PC_SEGMENT_DROPS``. A reopen
 candidate that finds the channel full in the same way is spliced and forwarded, and also counts
 ``PC_SEGMENT_DROPS``. The parser waits for a verdict without a time limit.
