@@ -3,8 +3,8 @@
 // Both halves of a SipRound add two pairs of words, rotate and mix, and differ only in which
 // words they take and in the rotation amounts. The state is therefore held as (a, b, c, d),
 // which is (v0, v1, v2, v3) before a first half and (v2, v1, v0, v3) before a second half, so
-// one datapath with two adders serves both. Message words enter through mask registers as the
-// state is stored for a first half. A start loads the state from the key and latches the
+// one datapath with two adders serves both. Message words enter, under one-bit inject flags, as
+// the state is stored for a first half. A start loads the state from the key and latches the
 // message; a message of n words takes 4n + 8 cycles and done pulses after the last half round.
 module siphash_core #(
   parameter int MAX_BLOCKS = 4,
@@ -23,8 +23,7 @@ module siphash_core #(
   localparam int ROUND_W = $clog2(2 * MAX_BLOCKS + 5);
 
   logic [63:0] a, b, c, d;
-  logic [63:0] mask_a, mask_d;
-  logic [7:0]  mask_c;
+  logic inject_a, inject_c, inject_d;
   logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
   logic [COUNT_W-1:0] block_total;
   logic [ROUND_W-1:0] round;
@@ -63,9 +62,9 @@ module siphash_core #(
       busy <= 1'b0;
       second_half <= 1'b0;
       round <= '0;
-      mask_a <= '0;
-      mask_c <= '0;
-      mask_d <= '0;
+      inject_a <= 1'b0;
+      inject_c <= 1'b0;
+      inject_d <= 1'b0;
     end else if (start && !busy) begin
       a <= key[63:0] ^ 64'h736f6d6570736575;
       b <= key[127:64] ^ 64'h646f72616e646f6d;
@@ -77,21 +76,17 @@ module siphash_core #(
       second_half <= 1'b0;
       busy <= 1'b1;
     end else if (busy) begin
-      a <= sum_cd ^ mask_a;
+      a <= sum_cd ^ (inject_a ? pending_blocks[0] : 64'd0);
       b <= mixed_b;
-      c <= rotate(sum_ab, 32) ^ {56'd0, mask_c};
-      d <= mixed_d ^ mask_d;
+      c <= rotate(sum_ab, 32) ^ {56'd0, {8{inject_c}}};
+      d <= mixed_d ^ (inject_d ? pending_blocks[1 % MAX_BLOCKS] : 64'd0);
       second_half <= !second_half;
 
-      // Masks are loaded during a first half and used, then cleared, as it ends its round.
-      mask_a <= '0;
-      mask_c <= '0;
-      mask_d <= '0;
-      if (!second_half && block_boundary) begin
-        mask_a <= pending_blocks[0];
-        if (next_round == final_round) mask_c <= 8'hff;
-        else mask_d <= pending_blocks[1 % MAX_BLOCKS];
-      end
+      // Flags are set during a first half and used as it ends its round. The blocks shift only
+      // at the end of that second half, so they still hold the words the flags name.
+      inject_a <= !second_half && block_boundary;
+      inject_c <= !second_half && block_boundary && next_round == final_round;
+      inject_d <= !second_half && block_boundary && next_round != final_round;
       if (second_half) begin
         round <= next_round;
         if (block_boundary) pending_blocks <= pending_blocks >> 64;
