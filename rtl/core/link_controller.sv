@@ -526,7 +526,9 @@ module link_controller
   logic action_pop;
 
   action_state_t action_state;
-  action_t action;
+  /* verilator lint_off UNUSEDSIGNAL */
+  action_t action;  // its other field is kept in action_cookie
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] action_cookie;
   neighbour_t action_neighbour;
 
@@ -601,6 +603,12 @@ module link_controller
 
   // Frame requests
   logic action_sends_client, client_fsm_frame, client_frame_valid;
+  logic [31:0] isn_next, cookie_next;
+
+  // An ACK action pushes no hash, so its action_cookie is the server ISN it carries.
+  assign client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
+  assign isn_next = action.isn + 32'd1;
+  assign cookie_next = action_cookie + 32'd1;
 
   always_comb begin
     action_sends_client = action_state == ACTION_SEND_CLIENT ||
@@ -612,7 +620,7 @@ module link_controller
                      vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
                      source_addr: action.flow.client_addr[31:0], destination_addr: action.flow.server_addr[31:0],
                      source_port: action.flow.client_port, destination_port: action.flow.server_port,
-                     sequence_number: action.isn + 32'd1, acknowledgment_number: 32'd0,
+                     sequence_number: isn_next, acknowledgment_number: 32'd0,
                      mss_index: action.cookie_fields[1:0]};
     case (action.kind)
       ACTION_SYN: begin
@@ -621,13 +629,12 @@ module link_controller
       end
       ACTION_ACK: begin
         server_frame.kind = FRAME_ACK;
-        server_frame.acknowledgment_number = action.other + 32'd1;
+        server_frame.acknowledgment_number = cookie_next;
       end
       default: ;
     endcase
 
     // Frames to the client go back the way the client's frames came.
-    client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
     if (client_fsm_frame) begin
       client_frame = '{kind: FRAME_SYNACK,
                        destination_mac: client.source_mac, source_mac: client.destination_mac,
@@ -642,7 +649,7 @@ module link_controller
                        vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
                        source_addr: action.flow.server_addr[31:0], destination_addr: action.flow.client_addr[31:0],
                        source_port: action.flow.server_port, destination_port: action.flow.client_port,
-                       sequence_number: action_cookie + 32'd1, acknowledgment_number: action.isn + 32'd1,
+                       sequence_number: cookie_next, acknowledgment_number: isn_next,
                        mss_index: 2'd0};
     end
 
@@ -960,24 +967,27 @@ module link_controller
       next_side = '0;
     end
 
+    // The hold manager and the release 2 options are not built, so their fields are written as
+    // zero. A side word cannot hold anything else, since a parity error reads as all zero.
+    next_side.hold_tail = '0;
+    next_side.hold_count = '0;
+    next_side.options = '0;
+
     // Actions
     // The server's ACK waits for the insert, and a refused insert resets both ends instead.
     update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own;
-    update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: update_context.flow,
-                      isn: update_context.isn, other: tracker_cookie,
-                      cookie_fields: update_context.cookie_fields, neighbour: update_side.neighbour};
-    if (timer_retry) update_action.kind = ACTION_SYN;
+    // An action's flow, fields and neighbour are those written back, an open's own included.
+    // A commit, the only op that writes the ISN, pushes no action, and a SYN ignores other.
+    update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: next_context.flow,
+                      isn: establishing ? tracker_isn : next_context.isn, other: tracker_cookie,
+                      cookie_fields: next_context.cookie_fields, neighbour: next_side.neighbour};
+    if (timer_retry || client_open) update_action.kind = ACTION_SYN;
     if (timer_give_up || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
     if (client_close) update_action.kind = ACTION_RST_SERVER;
-    if (establishing) update_action.isn = tracker_isn;
     if (insert_done_own && operand.refused) update_action.kind = ACTION_RST_BOTH;
     if (insert_done_own && !operand.refused) begin
       update_action.kind = ACTION_ACK;
       update_action.other = tracker_server_isn;
-    end
-    if (client_open) begin
-      update_action = '{kind: ACTION_SYN, need_hash: 1'b0, flow: operand.flow, isn: operand.isn,
-                        other: 32'd0, cookie_fields: operand.cookie_fields, neighbour: operand.neighbour};
     end
     update_neighbour_write = client_open;
     tracker_load = commit_ok;
