@@ -812,7 +812,8 @@ module link_controller
     .occupancy(table_occupancy)
   );
 
-  // Operands of the op entering the update stage
+  // Operands of the ops in C and U. Every owner holds its fields from issue until the result, and
+  // each field below is used only by ops of the owner it is read from.
   typedef struct packed {
     flow_t                  flow;
     logic [31:0]            isn;
@@ -827,39 +828,31 @@ module link_controller
     logic [NEIGHBOUR_W-1:0] neighbour;
   } operand_t;
 
-  // Operands are taken from their owner as the op enters C, and move to U with it.
-  operand_t operand, correct_operand, select_operand;
+  operand_t operand;
+  flow_t correct_flow;
+  logic [31:0] correct_isn;
   table_op_t read_op, correct_op, update_op;
 
   assign read_op = table_op_t'(read_tag);
   assign correct_op = table_op_t'(correct_tag);
   assign update_op = table_op_t'(update_tag);
 
-  always_comb begin
-    select_operand = '0;
-    case (read_op)
-      TABLE_CLIENT: begin
-        select_operand.flow = flow_of(client.tuple);
-        select_operand.isn = client_isn;
-        select_operand.cookie_fields = cookie_fields_of(client.acknowledgment_number);
-        select_operand.rst = (client.flags & TCP_RST) != 0;
-        select_operand.fin = (client.flags & TCP_FIN) != 0;
-        select_operand.data = client.payload_length != 16'd0;
-        select_operand.cookie_valid = client_cookie_valid && client_wants_cookie;
-        select_operand.reopen = client_reopen;
-        select_operand.neighbour = client_neighbour;
-      end
-      TABLE_SYNACK_CHECK, TABLE_SYNACK_COMMIT, TABLE_SERVER_RST: begin
-        select_operand.flow = flow_of(server.tuple);
-        select_operand.isn = server_client_isn;
-        select_operand.delta = server_delta;
-      end
-      TABLE_INSERT_DONE: begin
-        select_operand.flow = tracker_flow;
-        select_operand.refused = tracker_refused;
-      end
-      default: ;
-    endcase
+  assign operand = '{flow: flow_of(client.tuple), isn: client_isn,
+                     cookie_fields: cookie_fields_of(client.acknowledgment_number), delta: server_delta,
+                     rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
+                     data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
+                     reopen: client_reopen, refused: tracker_refused, neighbour: client_neighbour};
+
+  // Ops of the tracker and the sweep compare nothing, so the op entering C takes the client's or
+  // the server's fields.
+  always_ff @(posedge clk) begin
+    if (read_op == TABLE_CLIENT) begin
+      correct_flow <= operand.flow;
+      correct_isn <= client_isn;
+    end else begin
+      correct_flow <= flow_of(server.tuple);
+      correct_isn <= server_client_isn;
+    end
   end
 
   // Flow and ISN are compared in C, a cycle early. Against the value of the op ahead, which the
@@ -872,14 +865,12 @@ module link_controller
   logic isn_as_opened, isn_as_read, isn_as_candidate;
 
   always_ff @(posedge clk) begin
-    correct_operand <= select_operand;
-    operand <= correct_operand;
-    flow_as_opened <= correct_operand.flow == operand.flow;
-    flow_as_read <= correct_operand.flow == update_context.flow;
-    flow_as_candidate <= correct_operand.flow == correct_candidate.flow;
-    isn_as_opened <= correct_operand.isn == operand.isn;
-    isn_as_read <= correct_operand.isn == update_context.isn;
-    isn_as_candidate <= correct_operand.isn == correct_candidate.isn;
+    flow_as_opened <= correct_flow == operand.flow;
+    flow_as_read <= correct_flow == update_context.flow;
+    flow_as_candidate <= correct_flow == correct_candidate.flow;
+    isn_as_opened <= correct_isn == operand.isn;
+    isn_as_read <= correct_isn == update_context.isn;
+    isn_as_candidate <= correct_isn == correct_candidate.isn;
   end
 
   // Update stage
@@ -935,7 +926,8 @@ module link_controller
     client_invalid = is_client && !match && !operand.cookie_valid;
     commit_ok = is_commit && match && syn_sent && isn_equal;
     server_rst_hit = is_server_rst && match && (syn_sent || establishing);
-    insert_done_own = is_insert_done && match && establishing;
+    // The one context in ESTABLISHING is the tracker's (asserted below), so no flow is compared.
+    insert_done_own = is_insert_done && establishing;
 
     // Each later deadline follows the previous deadline, not the sweep that found it due.
     case (update_side.retries)
@@ -1049,7 +1041,7 @@ module link_controller
   // The one context in ESTABLISHING belongs to the insert tracker.
   always_ff @(posedge clk) begin
     if (!reset && update_valid && update_context.state == CONTEXT_ESTABLISHING)
-      assert (!tracker_idle && tracker_index == update_index)
+      assert (!tracker_idle && tracker_index == update_index && update_context.flow == tracker_flow)
         else $error("link_controller: context %0d establishing without its insert", update_index);
   end
 
