@@ -88,6 +88,26 @@ pnr-seeds: $(NETLIST)
 ooc:
 	flow/ooc.sh splice_lookup 90 && flow/ooc.sh link_controller 90 && flow/ooc.sh port_parser 90
 
+# RGMII pin timing of a probe with ports 0 and 4 on their pins, outside CI
+IO_TIMING_DIR := $(BUILD)/io-timing
+IO_TIMING_CELLS ?= $(dir $(IODB))../timing/speed_8/cells.json
+IO_PROBE_RTL := rtl/common/synproxy_pkg.sv $(filter-out rtl/common/synproxy_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                $(wildcard rtl/shell/*.sv) flow/io_probe.sv
+
+.PHONY: io-timing
+io-timing:
+	mkdir -p $(IO_TIMING_DIR)
+	grep -E '"(clk25_|rgmii_|system_reset_n|led_n)' $(LPF) > $(IO_TIMING_DIR)/io_probe.lpf
+	yosys -q -l $(IO_TIMING_DIR)/synth.log -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(IO_PROBE_RTL) --top io_probe; \
+	  synth_ecp5 -nowidelut -top io_probe; write_json $(IO_TIMING_DIR)/io_probe.json"
+	env IO_TIMING_PORTS="0 4" IO_TIMING_OUT=$(IO_TIMING_DIR)/io_timing.json \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(IO_TIMING_DIR)/io_probe.json \
+	    --lpf $(IO_TIMING_DIR)/io_probe.lpf --placer static --router router1 --seed $(SEED) --threads 3 \
+	    --post-route flow/io_timing.py --log $(IO_TIMING_DIR)/pnr.log
+	python3 flow/io_timing.py check $(IO_TIMING_DIR)/io_timing.json --log $(IO_TIMING_DIR)/pnr.log \
+	  --cells $(IO_TIMING_CELLS) --ports "0 4" > $(IO_TIMING_DIR)/io_timing.txt
+	cat $(IO_TIMING_DIR)/io_timing.txt
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C formal/murphi model BUILD=$(abspath $(BUILD))/murphi
