@@ -290,3 +290,122 @@ None of the three full-design runs routed (run records *Full place and route, fi
 *Full place and route with local reset bridges, second attempt* and *Full place and route with
 the reset bridges kept apart, third attempt*), so no routed delay of the full design has been
 judged against this table yet.
+
+RGMII timing
+------------
+
+Every RGMII port samples RX_CTL and RXD[3:0] in IDDRX1F registers clocked by the port's RXC. RXC
+enters on a PCLKT or GR_PCLK pin and nextpnr promotes it to the primary clock network, so it
+reaches the IOLOGIC through a DCC, the centre switch, a spine and a row tap. The data pads feed
+their IDDR directly, without an input delay (DELAYG). On transmit, TXD and TX_CTL leave from
+ODDRX1F registers on ``tx`` and TXC from an ODDRX1F on the ``tx`` 90° copy, which drives a one on
+the rising and a zero on the falling edge. The PHY must therefore run with its own RX clock delay
+on, so that it centres RXD on RXC, and with its TX clock delay off, because the FPGA already
+delays TXC by a quarter cycle.
+
+Routed delays
+~~~~~~~~~~~~~
+
+``make io-timing`` builds a probe top level (``flow/io_probe.sv``) with ``clock_reset`` and ports
+0 and 4 on their pins, bridged to each other in ``core`` so that nothing is trimmed. It is placed
+and routed with the pin plan's lines for its ports, and ``flow/io_timing.py`` reads the routed
+delays through nextpnr's Python API after routing. The script then checks its own delays against
+every routed hop of nextpnr's critical-path report, which fixes the unit as picoseconds, and adds
+the I/O cell figures from the device timing database of the Trellis installation (speed grade 8).
+nextpnr does not apply those cell figures. It times neither the pad to IDDR nor the ODDR to pad
+connection, and it counts a global net and its DCC as zero delay, so the script also sums the pip
+delays along each routed clock branch. The run fails when a pad, its IOLOGIC register or its
+clock source is not where the design puts it.
+
+The table gives what each figure includes. All delays are in picoseconds.
+
+====================================  =================================  ==========================
+Delay                                 Source                             In the budget
+====================================  =================================  ==========================
+Data pad to IDDR D                    routed pips                        yes
+RXC pad to DCC                        routed pips                        yes
+DCC to IDDR or ODDR clock             routed pips, 50 a pip, which       yes, as the pip sum
+                                      nextpnr's timer counts as zero
+DCC cell, true insertion delay of     not modelled by any tool here      no, left to the margin
+the primary clock tree
+LVCMOS25 input buffer (826 to 876)    device database                    cancels between RXC and
+                                                                         data
+LVCMOS25 output buffer (1736 to       device database                    cancels between TXC and
+1766), ODDRX1F clock to out (739                                         TXD
+to 743)
+IDDRX1F setup 305, hold 197           device database                    yes
+Package, board, PLL phase error,      none                               no
+jitter, duty cycle
+====================================  =================================  ==========================
+
+Ports 0 and 4 gave the same figures on every pin, with seeds 1 and 2 (run record *RGMII pin
+timing from routed delays*).
+
+===========================================  =======
+Path                                         Delay
+===========================================  =======
+RXD or RX_CTL pad to IDDR D                  50
+RXC pad to DCC                               250
+DCC to IDDR clock, six pips                  300
+RXC later than data at the IDDR (skew)       500
+tx PLL to ODDR clock, CLKOP and CLKOS alike  450
+ODDR to pad                                  100
+TXC later than TXD at the pins               2000
+===========================================  =======
+
+Receive budget
+~~~~~~~~~~~~~~
+
+A PHY with its RX clock delay on presents each data bit valid from 1.0 ns before to 1.0 ns after
+each RXC edge at the FPGA pins. These are the receiver setup and hold figures of the RGMII
+specification, version 2.0, and they are assumed figures: the requirements name no PHY. Since RXC
+arrives at the IDDR 500 ps after the data, the setup slack is 1000 + 500 − 305 = 1195 ps and the
+hold slack is 1000 − 500 − 197 = 303 ps.
+
+=================================================  ===========  =============================
+Figure                                             Value (ps)   Source
+=================================================  ===========  =============================
+Data valid before the RXC edge at the pins         1000         RGMII 2.0 receiver setup,
+                                                                assumed
+Data valid after the RXC edge at the pins          1000         RGMII 2.0 receiver hold,
+                                                                assumed
+IDDRX1F setup, hold                                305, 197     device database
+RXC later than data at the IDDR                    500          routed delays
+Setup slack                                        1195
+Hold slack                                         303
+=================================================  ===========  =============================
+
+The 303 ps of hold slack is all the room left for the clock delay that no tool here models: the
+DCC cell and whatever the primary tree adds beyond nextpnr's 50 ps a pip. Call that delay X.
+Without an input delay the receiver works only while X stays below 303 ps, which we cannot show,
+so the receive budget is not met as built and is counted as failing.
+
+We propose a user-defined DELAYG on RX_CTL and each RXD with ``DEL_VALUE`` 40, which is 1.0 ns at
+an assumed 25 ps a step. With n steps the receiver tolerates X from 25n − 1195 to 25n + 303 ps,
+so 40 steps cover any X from 0 to 1303 ps and keep 195 ps of setup slack for the element's own
+delay at zero steps, which is not known either. A scratch copy of ``rgmii_port`` with this
+setting placed, routed and packed, and the script gave 195 ps of setup and 1303 ps of hold
+slack. The factory-set modes of DELAYG, such as ``SCLK_CENTERED``, cannot be used: nextpnr and
+the Trellis database on this machine accept the parameter without a warning and configure a
+delay of zero. Other clocking is not needed. Eight RX clocks cannot each have a PLL, and the
+edge clocks serve the IDDRX2F registers, which this interface does not use.
+
+Transmit budget
+~~~~~~~~~~~~~~~
+
+TXC leaves 2.0 ns after TXD and TX_CTL, and the routed clock branches of ``tx`` and its 90°
+copy are equal, so at the pins each data bit is valid from 2.0 ns before to 2.0 ns after each TXC
+edge. An RGMII transmitter that delays its own clock must give at least 1.2 ns of setup and of
+hold (RGMII 2.0 transmitter figures, assumed), so each side keeps 800 ps. That margin must
+cover the phase error between CLKOS and CLKOP, the mismatch of their DCCs and trees, jitter,
+duty-cycle distortion of the output buffers and the board skew, none of which is modelled. The
+PHY then needs its receiver's 1.0 ns of setup and hold (RGMII 2.0, assumed), which leaves 200 ps
+a side for board skew between TXC and TXD.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Only ports 0 and 4 were probed, in a probe with five global clocks instead of the full design's
+thirteen. The full design has not routed, so its own RGMII delays are unmeasured. The DCC and
+primary tree insertion, the DELAYG step and intrinsic delay, the PLL phase error and every
+package and board delay are assumed or left to the margins above, and no PHY or board is named.

@@ -371,6 +371,8 @@ def check(arguments):
           "duty cycle, package and board.")
     summary = ", ".join(f"{name} {value} ps" for name, value in worst.items())
     print(f"io_timing: worst slack from modelled delays: {summary}")
+    print(f"io_timing: the receive hold slack of {worst['rx_hold']} ps is the most that the unmodelled DCC "
+          "and clock-tree delay may add; this run passes on modelled delays only")
     negative = [name for name, value in worst.items() if value < 0]
     if negative:
         fail(f"negative slack in {', '.join(negative)}")
