@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""RGMII pin timing from routed delays: a nextpnr post-route script, then a check against the log
-and the device timing database."""
+"""RGMII pin timing from routed delays, run after routing in nextpnr and then as a check."""
 import json
 import os
 import re
