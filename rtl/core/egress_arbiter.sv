@@ -2,7 +2,8 @@
 //
 // Frames pass whole. Forwarded frames go first, but a waiting local frame is taken at the next
 // boundary once eight forwarded frames have started ahead of it. A forwarded frame that would
-// start while tx_backlog_high is set is read from the parser and dropped whole.
+// start while tx_backlog_high is set, with the TX FIFO above its drop level, is read from the
+// parser and dropped whole.
 module egress_arbiter
   import synproxy_pkg::*;
 (

@@ -4,8 +4,8 @@
 // once the buffer holds 64 bytes of it or its end, so a minimum frame never
 // underruns. The frame goes out as preamble, SFD, data, zero padding to 60
 // bytes and the FCS, complemented when the last word's good is clear or the
-// frame ran dry. The gap after it is 12 bytes, or 11 while the TX FIFO backlog
-// is high, to absorb clock drift.
+// frame ran dry. The gap after it is 12 bytes, or 11 while the TX FIFO holds
+// more than its gap level, to absorb clock drift.
 module mac_tx
   import synproxy_pkg::*;
 #(
@@ -19,7 +19,7 @@ module mac_tx
   output logic       read_ready,
   input  lane_t      read_word,
 
-  // Backlog above threshold, synchronized to clk
+  // TX FIFO above its gap level, synchronized to clk
   input  logic       backlog_high,
 
   // RGMII byte stream

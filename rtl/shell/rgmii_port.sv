@@ -12,7 +12,8 @@ module rgmii_port
   parameter int PORT = 0,
   /* verilator lint_on UNUSEDPARAM */
   parameter int FIFO_DEPTH_LOG2 = 10,
-  parameter int BACKLOG_THRESHOLD = 128,
+  parameter int GAP_LEVEL = 28,
+  parameter int DROP_LEVEL = 58,
   parameter int RXC_KHZ = 125_000,
   parameter int CORE_KHZ = 90_000,
   parameter int RXC_TOLERANCE_PERMILLE = 10,
@@ -151,16 +152,30 @@ module rgmii_port
     .read_valid(tx_read_valid), .read_ready(tx_read_ready), .read_data(tx_read_word)
   );
 
+  // Backlog levels
+  // The gap level sits below the drop level, so drift is worked off by shortened gaps before a
+  // frame is dropped. Only the gap level crosses into tx, and the egress arbiter reads the drop
+  // level in core.
+  if (GAP_LEVEL >= DROP_LEVEL || DROP_LEVEL >= 2 ** FIFO_DEPTH_LOG2) begin : g_level_order
+    $error("rgmii_port: GAP_LEVEL %0d must lie below DROP_LEVEL %0d, and both inside the TX FIFO",
+           GAP_LEVEL, DROP_LEVEL);
+  end
+
+  logic gap_backlog_high;
+
   always_ff @(posedge core_clk) begin
-    if (core_local_reset)
+    if (core_local_reset) begin
+      gap_backlog_high <= 1'b0;
       tx_backlog_high <= 1'b0;
-    else
-      tx_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(BACKLOG_THRESHOLD);
+    end else begin
+      gap_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(GAP_LEVEL);
+      tx_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(DROP_LEVEL);
+    end
   end
 
   logic tx_backlog_sync;
 
-  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_local_reset), .d(tx_backlog_high), .q(tx_backlog_sync));
+  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_local_reset), .d(gap_backlog_high), .q(tx_backlog_sync));
 
   // TX MAC
   logic       tx_en;
