@@ -225,7 +225,7 @@ Module (instances)             Instance                                Crossing 
 ``rgmii_port`` (8)             ``rx_reset_sync`` (``reset_sync``)      ``core`` to ``rxN``  request to reset the RX domain
 ``rgmii_port`` (8)             ``rx_monitor_reset_sync``               ``core`` to ``rxN``  ``core`` reset to the RXC divider
                                (``reset_sync``)
-``rgmii_port`` (8)             ``backlog_crossing`` (``sync_bit``)     ``core`` to ``tx``   TX FIFO backlog above threshold
+``rgmii_port`` (8)             ``backlog_crossing`` (``sync_bit``)     ``core`` to ``tx``   TX FIFO above its gap level
 ``rgmii_port`` (8)             ``tx_event_reset_sync``                 ``core`` to ``tx``   ``core`` reset to the TX event toggles
                                (``reset_sync``)
 ``rgmii_port`` (8)             ``tx_reset_crossing`` (``sync_bit``)    ``tx`` to ``core``   ``tx`` reset

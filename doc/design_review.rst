@@ -329,10 +329,17 @@ Findings of our own studies and tests
        2.9 µs of wire time, which is above the 1.8 µs latency slack. With a drift backlog just
        below it, a 64-byte frame gains up to about 4.4 µs.
      - medium
-     - None yet. The drop threshold would have to be the slack in wire time, apart from the
-       threshold of the shortened gap.
-     - open
-     - planned: testbench case ``latency_64_with_drift_backlog``
+     - The two levels are split. Forwarded frames are dropped above a drop level that keeps the
+       wire time ahead of a frame, counted in words of the shortest frames, within what the
+       64-byte budget leaves after the pipeline. The gap shortens above a gap level one minimum
+       frame lower, so drift is worked off by shortened gaps first. The specification derives
+       both under *Latency at the pins*.
+     - fixed and tested
+     - testbench case ``latency_64_with_drift_backlog`` (seed 1): 64-byte frames behind a drift
+       backlog at most 3.16 µs, none over 4 µs, against 4.65 µs and 1,493 of 2,700 over 4 µs
+       with the single 128-word level of commit 1c34cb9; ``drift_600ppm``: 177 shortened gaps,
+       one drop and 1,518-byte frames within 2.60 µs, against 94, none and 3.39 µs. Levels of
+       commit 64c1073
    * - R22
      - At a write followed by a read on one SRAM bank, the controller releases DQ 3.75 ns after
        the device's clock edge while the device turns its read data on 1.0 ns after it, so both

@@ -727,16 +727,19 @@ Each port's egress arbiter serves forwarded frames from its twin's parser and fr
 link controller, whole frames at a time, into the port's TX FIFO. Forwarded frames go first, but a
 built frame that is waiting is taken at the next frame boundary once eight forwarded frames have
 started ahead of it (R2). A forwarded frame that is chosen at a boundary while the TX FIFO holds
-more than 128 lane words (a registered level, one cycle old) is read from the parser at the core
+more than its drop level (a registered level, one cycle old) is read from the parser at the core
 rate and dropped whole, and counted (``PC_EGRESS_DROPS``). A dropped frame counts among the eight
 that a waiting built frame lets go first. Built frames are never dropped there.
 
 The TX MAC gathers 32 lane words (64 bytes) of a frame, or its end, before it starts the frame,
 so a frame never underruns on a TX FIFO that is being filled at the core rate. It follows every
-frame with a gap of 12 bytes, or 11 while the TX FIFO holds more than 128 lane words. The shorter
-gap absorbs up to 650 ppm of clock drift at 1,518-byte frames (1 byte in 1,538), against the
-200 ppm that two ±100 ppm clocks can differ by (R3). An 11-byte gap is below the 96-bit transmit
-gap of IEEE 802.3 and above the 64 bits that a receiver must accept. This is a known deviation.
+frame with a gap of 12 bytes, or 11 while the TX FIFO holds more than its gap level, which lies
+below the drop level. Both levels are derived under *Latency at the pins*. Shortened gaps alone
+absorb 11,900 ppm of clock drift at minimum frames (1 byte in 84) and 650 ppm at 1,518-byte
+frames (1 byte in 1,538), against the 200 ppm that two ±100 ppm clocks can differ by (R3), so
+drift is worked off before a frame is dropped. A larger drift passes the drop level. An 11-byte
+gap is below the 96-bit transmit gap of IEEE 802.3 and above the 64 bits that a receiver must
+accept. This is a known deviation.
 
 A forwarded frame and a built frame that wait at the same time may leave in either order, and the
 testbench compares each class in its own order. Frames of one class leave a port in the order
@@ -984,10 +987,11 @@ which it happens, at most about 184 µs later):
   SRAM keeps its contents. An ``sram`` reset during the clearing after a core reset starts the
   clearing again;
 * when the lookups resume, the frames that waited behind them leave back to back, and the TX FIFO
-  backlog of a port can pass 128 lane words. Forwarded frames chosen meanwhile are dropped whole
-  and counted (``PC_EGRESS_DROPS``). In the testbench case ``reset_sram_domain`` one 1,518-byte
-  frame was lost this way 18 µs after the PLL locked again, a weakness that the design review
-  lists;
+  of a port can pass its drop level. Forwarded frames chosen meanwhile are dropped whole and
+  counted (``PC_EGRESS_DROPS``). In the testbench case ``reset_sram_domain`` (seed 1, with the
+  levels of commit 64c1073) four frames were lost after the PLL locked again, a 60-byte frame on
+  port 4 after 7 µs, and on port 1 a 1,518-byte frame after 18 µs and two 60-byte frames after 23
+  and 24 µs. This is a weakness that the design review lists;
 * the hold SRAM is idle, because the hold manager is not built. The planned rule is the same: its
   outstanding requests are retired as counted errors, and the chains with a write in flight are
   freed.
@@ -1076,12 +1080,28 @@ before the register slices between the units were added, which add three core cy
 a forwarded frame's path, one on its RX lane, one between parser and arbiter and one into the TX
 FIFO. Two waits can come on top:
 
-* one built frame ahead of it in the TX FIFO. The largest built frame of release 1 is a
+* built frames ahead of it in the TX FIFO. The largest built frame of release 1 is a
   tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
   replayed chunk of 128 payload bytes: 226 bytes on the wire untagged in IPv6 (14 + 40 + 20 + 128
   + 4 FCS + 8 preamble + 12 gap), 1.81 µs, or 230 bytes (1.84 µs) with a VLAN tag;
-* the TX FIFO backlog that clock drift builds up, which stays below the drop threshold of
-  128 lane words. In wire time that is 2.1 µs of 1,518-byte frames and 2.9 µs of minimum frames.
+* a backlog of forwarded frames in the TX FIFO, which clock drift builds up, or a burst of
+  frames that waited for their lookups.
+
+Every frame ahead of a forwarded frame is in the TX FIFO, or among the 33 words that the TX MAC
+holds, when the egress arbiter decides it, so the drop level bounds both waits together. It
+keeps their wire time within the 4 − 1.48 = 2.52 µs that the 64-byte budget leaves. A lane word
+costs at most 24.9 ns on the wire, in a 54-byte built frame padded to 60 bytes (27 words and 84
+bytes with preamble, FCS and gap), and the frame on the wire can add 22 bytes (176 ns) of
+padding, FCS and gap, so (2.52 − 0.18) µs holds 94 words. Less the 33 words in the TX MAC and 3
+that the registered level does not count yet (two in the register slice and one written in its
+cycle), the drop level is 58 lane words. The gap level is 28 lane words, one minimum frame
+(30 words) below it, because the level rises by a whole frame when a parser releases one at the
+lane rate, and the gaps must shorten before a decision sees the drop level.
+
+Frames shorter than 60 bytes from the wire, which no compliant sender makes, cost up to 96 ns a
+word (7 words padded to 84 bytes), and a backlog of them is not held to the budget. A replayed
+chunk is 101 words by itself, so once replay is built a forwarded frame decided right behind one
+will be dropped.
 
 A segment with FIN or RST ahead of the frame is cut through and costs no more than any frame of
 its length.
@@ -1089,17 +1109,17 @@ its length.
 ================================  ===========  ===============================================
 Frame                             Budget       Worst case as built
 ================================  ===========  ===============================================
-1,518-byte spliced frame          20 µs        1.45 µs + 2.1 µs backlog + 1.8 µs built
-                                               frame = 5.4 µs
-64-byte spliced frame             4 µs         1.45 µs + 1.8 µs behind one built frame =
-                                               3.3 µs with an empty TX FIFO; up to 4.4 µs with
-                                               a drift backlog
+1,518-byte spliced frame          20 µs        1.48 µs + at most 2.52 µs ahead = 4.0 µs
+64-byte spliced frame             4 µs         1.48 µs + at most 2.52 µs ahead = 4.0 µs;
+                                               2.3 µs behind one built frame of release 1 in
+                                               an otherwise empty TX FIFO
 ================================  ===========  ===============================================
 
-The 64-byte budget is met only with less than 2.5 µs of wire time ahead of the frame in the TX
-FIFO. The plan's latency slack of 1.8 µs, one largest built frame, would need the drop threshold
-at the slack in wire time instead of 128 words, which is not built (see the last section). The
-drift backlog is derived and has not been measured at the pins.
+Both worst cases are derived. The testbench case ``latency_64_with_drift_backlog`` (seed 1, with
+the levels of commit 64c1073) drives 1,000 ppm of drift under 1,518-byte frames, more than the
+shortened gaps absorb, and then minimum frames. Its 64-byte frames left at most 2.53 µs pin to pin
+behind the drift backlog alone and 3.16 µs right behind a SYN-ACK, against 1.43 µs with an empty
+TX FIFO. Its 1,518-byte frames left within 2.43 µs.
 
 Egress share
 ~~~~~~~~~~~~
@@ -1185,8 +1205,6 @@ parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 fra
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
-* the egress drop threshold and the shortened-gap threshold are one 128-word level, above the
-  1.8 µs latency slack (R21);
 * a server SYN-ACK that hits the splice table is spliced and forwarded to the client. The flow
   protocol model requires it to be consumed by the link controller, which derives Δ from it,
   overwrites the entry when Δ has changed and answers the server with an ACK, because a server
