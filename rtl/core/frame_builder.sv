@@ -1,37 +1,43 @@
-// Frame builder of one port: IPv4 TCP frames built into slots and sent whole
+// Frame builder of one link: IPv4 TCP frames built into slots of the two ports and sent whole
 //
-// A request is expanded one lane word a cycle into a free slot while the IPv4 header and TCP
-// checksums are summed, and the two checksum words are written last. Only then is the slot
-// queued, so a frame is whole in the buffer before its valid rises. Frames leave unpadded, since
-// the TX MAC pads them to 60 bytes.
+// One build engine serves both ports of the link. A request is expanded one lane word a cycle into
+// a free slot of the port that its kind names, while the IPv4 header and TCP checksums are summed,
+// and the two checksum words are written last. Only then is the slot queued, so a frame is whole
+// in its port's buffer before that port's valid rises. Each port has its own slots, buffer and
+// emitter, so a port that stalls holds up only its own frames. Frames leave unpadded, since the
+// TX MAC pads them to 60 bytes.
 module frame_builder
   import synproxy_pkg::*, cookie_common_pkg::*;
 #(
   parameter int SLOTS_LOG2 = 3
 ) (
-  input  logic           clk,
-  input  logic           reset,
+  input  logic                   clk,
+  input  logic                   reset,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  link_config_t   link_config,  // MSS table and windows only
+  input  link_config_t           link_config,  // MSS table and windows only
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic           request_valid,
-  output logic           request_ready,
-  output logic           slot_free,
-  input  frame_request_t request,
-  output logic           frame_valid,
-  input  logic           frame_ready,
-  output lane_t          frame_word,
-  output logic           frame_sent,
-  output frame_kind_t    frame_sent_kind
+  input  logic                   request_valid,
+  output logic                   request_ready,
+  output logic [1:0]             slot_free,      // index 0 is the client port, 1 the server port
+  input  frame_request_t         request,
+  output logic [1:0]             frame_valid,
+  input  logic [1:0]             frame_ready,
+  output lane_t [1:0]            frame_word,
+  output logic [1:0]             frame_sent,
+  output frame_kind_t [1:0]      frame_sent_kind
 );
   localparam int SLOTS = 1 << SLOTS_LOG2;
   localparam int WORD_W = 5;
   localparam int ADDRESS_W = SLOTS_LOG2 + WORD_W;
 
-  logic [15:0] buffer [1 << ADDRESS_W];
+  // Frames to the client port are given in the server port's direction and swapped here.
+  function automatic logic to_client(input frame_kind_t kind);
+    return kind == FRAME_SYNACK || kind == FRAME_RST_CLIENT;
+  endfunction
 
   // Header fields of the frame being built
   frame_kind_t kind;
+  logic        build_client;
   logic [47:0] destination_mac, source_mac;
   logic        vlan_valid;
   logic [15:0] vlan_tci;
@@ -53,22 +59,19 @@ module frame_builder
 
   build_state_t build_state;
   logic [WORD_W-1:0] word_index, last_index;
-  logic [SLOTS_LOG2-1:0] build_slot;
+  logic [1:0][SLOTS_LOG2-1:0] build_slot;
   logic [19:0] ip_sum, tcp_sum;  // the TCP sum moves to ip_sum for its fold
 
-  logic [SLOTS_LOG2:0] slots_used, slots_ready;
-  logic [SLOTS_LOG2-1:0] head_slot;
-  logic [WORD_W-1:0] slot_last [SLOTS];
-  frame_kind_t slot_kind [SLOTS];
+  logic [1:0] emit_done;
+  logic accept, commit, request_port;
 
-  logic accept, commit, emit_done;
-
-  assign slot_free = slots_used != (SLOTS_LOG2 + 1)'(SLOTS);
-  assign request_ready = build_state == BUILD_IDLE && slot_free && !reset;
+  assign request_port = to_client(request.kind) ? 1'b0 : 1'b1;
+  assign request_ready = build_state == BUILD_IDLE && slot_free[request_port] && !reset;
   assign accept = request_valid && request_ready;
 
-  // Word at the build position
-  logic [4:0]  position;
+  // Word at the build position. A client-port frame takes the MAC addresses, IP addresses and
+  // ports from the other half of the same field pair.
+  logic [4:0]  position, field;
   logic [15:0] word;
   logic        in_ip_header, in_tcp_sum;
 
@@ -76,8 +79,21 @@ module frame_builder
     position = word_index;
     if (vlan_valid && word_index >= 5'd8) position = word_index - 5'd2;
 
+    field = position;
+    if (build_client) begin
+      case (position)
+        5'd0, 5'd1, 5'd2:    field = position + 5'd3;
+        5'd3, 5'd4, 5'd5:    field = position - 5'd3;
+        5'd13, 5'd14:        field = position + 5'd2;
+        5'd15, 5'd16:        field = position - 5'd2;
+        5'd17:               field = 5'd18;
+        5'd18:               field = 5'd17;
+        default: ;
+      endcase
+    end
+
     word = 16'h0000;
-    case (position)
+    case (field)
       5'd0:  word = destination_mac[47:32];
       5'd1:  word = destination_mac[31:16];
       5'd2:  word = destination_mac[15:0];
@@ -128,25 +144,21 @@ module frame_builder
 
   always_comb begin
     write_enable = generated_valid;
-    write_address = {build_slot, generated_index};
+    write_address = {build_slot[build_client ? 0 : 1], generated_index};
     write_word = generated_word;
     case (build_state)
       BUILD_IP_CHECKSUM: begin
         write_enable = 1'b1;
-        write_address = {build_slot, vlan_valid ? 5'd14 : 5'd12};
+        write_address[WORD_W-1:0] = vlan_valid ? 5'd14 : 5'd12;
         write_word = ~fold(ip_sum);
       end
       BUILD_TCP_CHECKSUM: begin
         write_enable = 1'b1;
-        write_address = {build_slot, vlan_valid ? 5'd27 : 5'd25};
+        write_address[WORD_W-1:0] = vlan_valid ? 5'd27 : 5'd25;
         write_word = ~fold(ip_sum);
       end
       default: ;
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_enable) buffer[write_address] <= write_word;
   end
 
   assign commit = build_state == BUILD_TCP_CHECKSUM;
@@ -169,7 +181,7 @@ module frame_builder
         BUILD_IP_CHECKSUM: build_state <= BUILD_TCP_CHECKSUM;
         default: begin
           build_state <= BUILD_IDLE;
-          build_slot <= build_slot + 1'b1;
+          build_slot[build_client ? 0 : 1] <= build_slot[build_client ? 0 : 1] + 1'b1;
         end
       endcase
     end
@@ -177,6 +189,7 @@ module frame_builder
     if (accept) begin
       automatic logic mss_option = request.kind == FRAME_SYNACK || request.kind == FRAME_SYN;
       kind <= request.kind;
+      build_client <= !request_port;
       destination_mac <= request.destination_mac;
       source_mac <= request.source_mac;
       vlan_valid <= request.vlan_valid;
@@ -206,70 +219,89 @@ module frame_builder
       if (generated_valid && generated_tcp) tcp_sum <= tcp_sum + 20'(generated_word);
       if (build_state == BUILD_IP_CHECKSUM) ip_sum <= tcp_sum;
     end
-
-    if (commit) begin
-      slot_last[build_slot] <= last_index;
-      slot_kind[build_slot] <= kind;
-    end
   end
 
-  // Slot accounting
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slots_used <= '0;
-      slots_ready <= '0;
-    end else begin
-      slots_used <= slots_used + (SLOTS_LOG2 + 1)'(accept) - (SLOTS_LOG2 + 1)'(emit_done);
-      slots_ready <= slots_ready + (SLOTS_LOG2 + 1)'(commit) - (SLOTS_LOG2 + 1)'(emit_done);
-    end
-  end
-
-  // Emission
+  // Ports: slots, buffer and emission
   typedef enum logic [1:0] {
     EMIT_IDLE,
     EMIT_PRIME,
     EMIT_SEND
   } emit_state_t;
 
-  emit_state_t emit_state;
-  logic [WORD_W-1:0] emit_index, read_index;
-  logic [15:0] read_word;
-  logic last_word, transfer;
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic [15:0] buffer [1 << ADDRESS_W];
+    logic [WORD_W-1:0] slot_last [SLOTS];
+    frame_kind_t slot_kind [SLOTS];
+    logic building, port_accept, port_commit;
+    logic [SLOTS_LOG2:0] slots_used, slots_ready;
 
-  assign frame_valid = emit_state == EMIT_SEND;
-  assign last_word = emit_index == slot_last[head_slot];
-  assign transfer = frame_valid && frame_ready;
-  assign emit_done = transfer && last_word;
-  assign read_index = transfer && !last_word ? emit_index + 1'b1 : emit_index;
+    assign building = build_client == (p == 0);
+    assign port_accept = accept && request_port == 1'(p);
+    assign port_commit = commit && building;
+    assign slot_free[p] = slots_used != (SLOTS_LOG2 + 1)'(SLOTS);
 
-  // The read address follows the handshake, so the RAM output is always the current word.
-  always_ff @(posedge clk) begin
-    read_word <= buffer[{head_slot, read_index}];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      emit_state <= EMIT_IDLE;
-      emit_index <= '0;
-      head_slot <= '0;
-    end else begin
-      case (emit_state)
-        EMIT_IDLE: if (slots_ready != '0) emit_state <= EMIT_PRIME;
-        EMIT_PRIME: emit_state <= EMIT_SEND;
-        default: begin
-          if (transfer) emit_index <= read_index;
-          if (emit_done) begin
-            emit_index <= '0;
-            head_slot <= head_slot + 1'b1;
-            emit_state <= EMIT_IDLE;
-          end
-        end
-      endcase
+    always_ff @(posedge clk) begin
+      if (write_enable && building) buffer[write_address] <= write_word;
     end
-  end
 
-  assign frame_word = '{sof: emit_index == '0, eof: last_word, odd: 1'b0, good: 1'b1, data: read_word};
-  assign frame_sent = emit_done;
-  assign frame_sent_kind = slot_kind[head_slot];
+    always_ff @(posedge clk) begin
+      if (port_commit) begin
+        slot_last[build_slot[p]] <= last_index;
+        slot_kind[build_slot[p]] <= kind;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slots_used <= '0;
+        slots_ready <= '0;
+      end else begin
+        slots_used <= slots_used + (SLOTS_LOG2 + 1)'(port_accept) - (SLOTS_LOG2 + 1)'(emit_done[p]);
+        slots_ready <= slots_ready + (SLOTS_LOG2 + 1)'(port_commit) - (SLOTS_LOG2 + 1)'(emit_done[p]);
+      end
+    end
+
+    emit_state_t emit_state;
+    logic [SLOTS_LOG2-1:0] head_slot;
+    logic [WORD_W-1:0] emit_index, read_index;
+    logic [15:0] read_word;
+    logic last_word, transfer;
+
+    assign frame_valid[p] = emit_state == EMIT_SEND;
+    assign last_word = emit_index == slot_last[head_slot];
+    assign transfer = frame_valid[p] && frame_ready[p];
+    assign emit_done[p] = transfer && last_word;
+    assign read_index = transfer && !last_word ? emit_index + 1'b1 : emit_index;
+
+    // The read address follows the handshake, so the RAM output is always the current word.
+    always_ff @(posedge clk) begin
+      read_word <= buffer[{head_slot, read_index}];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        emit_state <= EMIT_IDLE;
+        emit_index <= '0;
+        head_slot <= '0;
+      end else begin
+        case (emit_state)
+          EMIT_IDLE: if (slots_ready != '0) emit_state <= EMIT_PRIME;
+          EMIT_PRIME: emit_state <= EMIT_SEND;
+          default: begin
+            if (transfer) emit_index <= read_index;
+            if (emit_done[p]) begin
+              emit_index <= '0;
+              head_slot <= head_slot + 1'b1;
+              emit_state <= EMIT_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+
+    assign frame_word[p] = '{sof: emit_index == '0, eof: last_word, odd: 1'b0, good: 1'b1, data: read_word};
+    assign frame_sent[p] = emit_done[p];
+    assign frame_sent_kind[p] = slot_kind[head_slot];
+  end
 
 endmodule

@@ -200,10 +200,8 @@ module link_controller
   logic splice_owner_client, splice_outstanding;
   logic splice_load_tracker, splice_load_client;
 
-  logic client_builder_ready, client_builder_slot_free;
-  logic server_builder_ready;
+  logic builder_ready, client_builder_slot_free;
   logic client_frame_from_action;
-  frame_request_t client_frame, server_frame;
   logic server_frame_valid;
 
   logic [LINK_COUNTERS-1:0] client_events, server_events, update_events, builder_events;
@@ -310,7 +308,7 @@ module link_controller
           if (!client_builder_slot_free) begin
             client_events[LC_SYNACK_DROPS] <= 1'b1;
             client_state <= CLIENT_IDLE;
-          end else if (client_builder_ready) begin
+          end else if (builder_ready) begin
             client_state <= CLIENT_IDLE;
           end
         end
@@ -552,7 +550,6 @@ module link_controller
 
   logic action_to_server_done, action_to_client_done;
 
-  assign action_to_server_done = server_frame_valid && server_builder_ready;
   assign action_to_client_done = client_frame_from_action;
 
   always_ff @(posedge clk) begin
@@ -602,10 +599,15 @@ module link_controller
   );
 
   // Frame requests
-  logic action_sends_client, client_fsm_frame, client_frame_valid;
+  // Every frame is given in the direction of the server port. The builder swaps the addresses of
+  // a frame to the client, which goes back the way the client's frames came.
+  logic action_sends_client, client_fsm_frame, frame_valid;
+  logic [1:0] builder_slot_free;
+  frame_request_t frame;
   logic [31:0] isn_next, cookie_next;
 
   // An ACK action pushes no hash, so its action_cookie is the server ISN it carries.
+  assign client_builder_slot_free = builder_slot_free[0];
   assign client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
   assign isn_next = action.isn + 32'd1;
   assign cookie_next = action_cookie + 32'd1;
@@ -615,77 +617,63 @@ module link_controller
                           (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT);
     server_frame_valid = action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT;
 
-    server_frame = '{kind: FRAME_RST_SERVER,
-                     destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
-                     vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
-                     source_addr: action.flow.client_addr[31:0], destination_addr: action.flow.server_addr[31:0],
-                     source_port: action.flow.client_port, destination_port: action.flow.server_port,
-                     sequence_number: isn_next, acknowledgment_number: 32'd0,
-                     mss_index: action.cookie_fields[1:0]};
-    case (action.kind)
-      ACTION_SYN: begin
-        server_frame.kind = FRAME_SYN;
-        server_frame.sequence_number = action.isn;
-      end
-      ACTION_ACK: begin
-        server_frame.kind = FRAME_ACK;
-        server_frame.acknowledgment_number = cookie_next;
-      end
-      default: ;
-    endcase
-
-    // Frames to the client go back the way the client's frames came.
     if (client_fsm_frame) begin
-      client_frame = '{kind: FRAME_SYNACK,
-                       destination_mac: client.source_mac, source_mac: client.destination_mac,
-                       vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci,
-                       source_addr: client.tuple.server_addr[31:0], destination_addr: client.tuple.client_addr[31:0],
-                       source_port: client.tuple.server_port, destination_port: client.tuple.client_port,
-                       sequence_number: client_cookie, acknowledgment_number: client.sequence_number + 32'd1,
-                       mss_index: client_mss_index};
+      frame = '{kind: FRAME_SYNACK,
+                destination_mac: client.destination_mac, source_mac: client.source_mac,
+                vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci,
+                source_addr: client.tuple.client_addr[31:0], destination_addr: client.tuple.server_addr[31:0],
+                source_port: client.tuple.client_port, destination_port: client.tuple.server_port,
+                sequence_number: client_cookie, acknowledgment_number: client.sequence_number + 32'd1,
+                mss_index: client_mss_index};
     end else begin
-      client_frame = '{kind: FRAME_RST_CLIENT,
-                       destination_mac: action_neighbour.source_mac, source_mac: action_neighbour.destination_mac,
-                       vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
-                       source_addr: action.flow.server_addr[31:0], destination_addr: action.flow.client_addr[31:0],
-                       source_port: action.flow.server_port, destination_port: action.flow.client_port,
-                       sequence_number: cookie_next, acknowledgment_number: isn_next,
-                       mss_index: 2'd0};
+      frame = '{kind: FRAME_RST_SERVER,
+                destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
+                vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
+                source_addr: action.flow.client_addr[31:0], destination_addr: action.flow.server_addr[31:0],
+                source_port: action.flow.client_port, destination_port: action.flow.server_port,
+                sequence_number: isn_next, acknowledgment_number: 32'd0,
+                mss_index: action.cookie_fields[1:0]};
+      if (action_sends_client) begin
+        frame.kind = FRAME_RST_CLIENT;
+        frame.sequence_number = cookie_next;
+        frame.acknowledgment_number = isn_next;
+      end else if (action.kind == ACTION_SYN) begin
+        frame.kind = FRAME_SYN;
+        frame.sequence_number = action.isn;
+      end else if (action.kind == ACTION_ACK) begin
+        frame.kind = FRAME_ACK;
+        frame.acknowledgment_number = cookie_next;
+      end
     end
 
-    client_frame_valid = client_fsm_frame || action_sends_client;
-    client_frame_from_action = !client_fsm_frame && action_sends_client && client_builder_ready;
+    // A SYN-ACK goes first, and an action's frame waits for the builder.
+    frame_valid = client_fsm_frame || action_sends_client || server_frame_valid;
+    client_frame_from_action = !client_fsm_frame && action_sends_client && builder_ready;
+    action_to_server_done = !client_fsm_frame && server_frame_valid && builder_ready;
   end
 
-  logic client_frame_sent;
-  frame_kind_t client_frame_sent_kind;
-
-  frame_builder client_builder (
-    .clk, .reset, .link_config,
-    .request_valid(client_frame_valid),
-    .request_ready(client_builder_ready), .slot_free(client_builder_slot_free),
-    .request(client_frame),
-    .frame_valid(client_local_valid), .frame_ready(client_local_ready), .frame_word(client_local_word),
-    .frame_sent(client_frame_sent), .frame_sent_kind(client_frame_sent_kind)
-  );
-
   /* verilator lint_off UNUSEDSIGNAL */
-  logic server_frame_sent;       // server frames are not counted by the link
-  frame_kind_t server_frame_sent_kind;
+  logic [1:0] frame_sent;               // server frames are not counted by the link
+  frame_kind_t [1:0] frame_sent_kind;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic server_builder_slot_free;
+  logic [1:0] local_valid, local_ready;
+  lane_t [1:0] local_word;
 
-  frame_builder server_builder (
+  frame_builder builder (
     .clk, .reset, .link_config,
-    .request_valid(server_frame_valid), .request_ready(server_builder_ready),
-    .slot_free(server_builder_slot_free), .request(server_frame),
-    .frame_valid(server_local_valid), .frame_ready(server_local_ready), .frame_word(server_local_word),
-    .frame_sent(server_frame_sent), .frame_sent_kind(server_frame_sent_kind)
+    .request_valid(frame_valid), .request_ready(builder_ready), .slot_free(builder_slot_free),
+    .request(frame),
+    .frame_valid(local_valid), .frame_ready(local_ready), .frame_word(local_word),
+    .frame_sent, .frame_sent_kind
   );
+
+  assign {server_local_valid, client_local_valid} = local_valid;
+  assign local_ready = {server_local_ready, client_local_ready};
+  assign {server_local_word, client_local_word} = local_word;
 
   always_comb begin
     builder_events = '0;
-    builder_events[LC_SYNACK_SENT] = client_frame_sent && client_frame_sent_kind == FRAME_SYNACK;
+    builder_events[LC_SYNACK_SENT] = frame_sent[0] && frame_sent_kind[0] == FRAME_SYNACK;
   end
 
   // Cookie engine, shared by the client segments, the server SYN-ACKs and the actions
@@ -1061,7 +1049,7 @@ module link_controller
   // The timers keep their own coarse time, and server frames are never dropped for want of a slot.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{time_ticks, server_builder_slot_free, 32'(LINK)};
+  assign unused = ^{time_ticks, builder_slot_free[1], 32'(LINK)};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
