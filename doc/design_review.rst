@@ -67,8 +67,9 @@ Review of the plan
        threshold, absorbing 650 ppm. Otherwise forwarded frames are dropped whole and counted.
        The short gap is a known deviation from IEEE 802.3.
      - fixed and tested
-     - testbench case ``drift_600ppm`` (95 shortened gaps, no drop); ``rgmii_port`` unit test,
-       phase ``backlog``; planned: full-length run at ±100 ppm
+     - testbench case ``drift_600ppm`` (177 shortened gaps and one drop since the gap and drop
+       levels were split for R21); ``rgmii_port`` unit test, phase ``backlog``; planned:
+       full-length run at ±100 ppm
    * - R4
      - Greedy two-choice placement in five-way buckets first fails at about 372K IPv4 flows (194K
        dual-stack), and in churn at 512K about 6 % of inserts fail.
@@ -362,14 +363,14 @@ Findings of our own studies and tests
        9.5 ns, fails at 4.0, 4.1 and 9.7 ns
    * - R24
      - After an ``sram`` reset the frames that waited behind stalled lookups leave back to back,
-       the TX FIFO backlog passes 128 lane words, and a forwarded frame is dropped at the egress.
+       the TX FIFO backlog passes the drop level, and forwarded frames are dropped at the egress.
      - low
      - None. The loss is bounded by the frames that waited during the reset and is counted
        (``PC_EGRESS_DROPS``). The specification states it as part of the ``sram`` reset.
      - open
-     - testbench case ``reset_sram_domain``: one 1,518-byte frame lost on port 1, 18 µs after
-       the PLL locked again, at the egress threshold by the testbench's analysis. The counters
-       of a port behind a reset are not compared, so the count was not checked
+     - testbench case ``reset_sram_domain``: four frames lost after the PLL locked again (three
+       on port 1, one on port 4) with the drop level of R21, one with the earlier 128-word level.
+       The counters of a port behind a reset are not compared, so the count was not checked
 
 Findings of the protocol models
 -------------------------------
