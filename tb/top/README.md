@@ -83,6 +83,7 @@ harness's own TX tallies count from the same point.
 | `latency_64_behind_1518` | pin-to-pin latency of a 64-byte frame behind a 1,518-byte frame (R1) |
 | `handshakes_during_download`, `handshakes_during_upload` | built frames on a port carrying back-to-back frames (R2) |
 | `drift_600ppm` | 1,000 ppm faster input than output and 600 ppm slower (R3) |
+| `latency_64_with_drift_backlog` | pin-to-pin latency of 64-byte spliced frames behind a TX FIFO backlog that 1,000 ppm of drift has raised to its threshold, first under 1,518-byte and then under 64-byte frames, with and without a SYN-ACK just ahead (R21) |
 | `reset_rx_domain` | RXC stopped in mid-frame, twin held down, traffic from the first byte times after (R11, R12) |
 | `reset_tx_domain` | tx PLL unlocked in mid-traffic, no TX_EN in reset |
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
