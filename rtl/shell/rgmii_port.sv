@@ -17,7 +17,8 @@ module rgmii_port
   parameter int RXC_KHZ = 125_000,
   parameter int CORE_KHZ = 90_000,
   parameter int RXC_TOLERANCE_PERMILLE = 10,
-  parameter int CHECK_WINDOW_LOG2 = 14
+  parameter int CHECK_WINDOW_LOG2 = 14,
+  parameter int RX_DELAY_STEPS = 40
 ) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
@@ -84,10 +85,18 @@ module rgmii_port
   logic [3:0] rxd_rise, rxd_fall;
   logic       rx_ctl_rise, rx_ctl_fall;
 
-  IDDRX1F rx_ctl_ddr (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+  // RXC reaches the IDDR through the primary clock tree, later than the data does. The data is
+  // delayed by RX_DELAY_STEPS to move the hold margin into the centred window (clock and reset
+  // plan, section "RGMII timing"). The factory-set delay modes configure no delay with these tools.
+  logic       rx_ctl_delayed;
+  logic [3:0] rxd_delayed;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rx_ctl_delay (.A(rgmii_rx_ctl), .Z(rx_ctl_delayed));
+  IDDRX1F rx_ctl_ddr (.D(rx_ctl_delayed), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F rxd_ddr (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rxd_delay (.A(rgmii_rxd[i]), .Z(rxd_delayed[i]));
+    IDDRX1F rxd_ddr (.D(rxd_delayed[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
   // RX MAC

@@ -15,7 +15,7 @@ PORT_SOURCES := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/async_fifo
                 $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/pulse_sync.sv \
                 $(ROOT)/rtl/shell/mac_crc32.sv $(ROOT)/rtl/common/reset_sync.sv \
                 $(ROOT)/rtl/shell/mac_clock_check.sv $(ROOT)/rtl/shell/mac_rx.sv \
-                $(ROOT)/rtl/shell/mac_tx.sv $(ROOT)/rtl/shell/rgmii_port.sv
+                $(ROOT)/rtl/shell/mac_tx.sv $(ROOT)/rtl/shell/rgmii_port.sv $(ROOT)/tb/models/DELAYG.sv
 LINT := verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-ZERODLY
 
 .PHONY: test planted lint fifo clock port xcheck faults
