@@ -296,8 +296,8 @@ RGMII timing
 
 Every RGMII port samples RX_CTL and RXD[3:0] in IDDRX1F registers clocked by the port's RXC. RXC
 enters on a PCLKT or GR_PCLK pin and nextpnr promotes it to the primary clock network, so it
-reaches the IOLOGIC through a DCC, the centre switch, a spine and a row tap. The data pads feed
-their IDDR directly, without an input delay (DELAYG). On transmit, TXD and TX_CTL leave from
+reaches the IOLOGIC through a DCC, the centre switch, a spine and a row tap. Each data pad feeds
+its IDDR through a user-defined input delay (DELAYG) of 40 steps, derived below. On transmit, TXD and TX_CTL leave from
 ODDRX1F registers on ``tx`` and TXC from an ODDRX1F on the ``tx`` 90° copy, which drives a one on
 the rising and a zero on the falling edge. The PHY must therefore run with its own RX clock delay
 on, so that it centres RXD on RXC, and with its TX clock delay off, because the FPGA already
@@ -338,8 +338,9 @@ Package, board, PLL phase error,      none                               no
 jitter, duty cycle
 ====================================  =================================  ==========================
 
-Ports 0 and 4 gave the same figures on every pin, with seeds 1 and 2 (run record *RGMII pin
-timing from routed delays*).
+Ports 0 and 4 gave the same figures on every pin, with seeds 1 and 2, before the input delay
+was added (run record *RGMII pin timing from routed delays*). The delay element adds no routed
+delay of its own to the table.
 
 ===========================================  =======
 Path                                         Delay
@@ -375,17 +376,18 @@ Setup slack                                        1195
 Hold slack                                         303
 =================================================  ===========  =============================
 
-The 303 ps of hold slack is all the room left for the clock delay that no tool here models: the
-DCC cell and whatever the primary tree adds beyond nextpnr's 50 ps a pip. Call that delay X.
-Without an input delay the receiver works only while X stays below 303 ps, which we cannot show,
-so the receive budget is not met as built and is counted as failing.
+Without an input delay, the 303 ps of hold slack would be all the room left for the clock delay
+that no tool here models: the DCC cell and whatever the primary tree adds beyond nextpnr's 50 ps
+a pip. Call that delay X. The receiver would work only while X stays below 303 ps, which we
+cannot show.
 
-We propose a user-defined DELAYG on RX_CTL and each RXD with ``DEL_VALUE`` 40, which is 1.0 ns at
-an assumed 25 ps a step. With n steps the receiver tolerates X from 25n − 1195 to 25n + 303 ps,
-so 40 steps cover any X from 0 to 1303 ps and keep 195 ps of setup slack for the element's own
-delay at zero steps, which is not known either. A scratch copy of ``rgmii_port`` with this
-setting placed, routed and packed, and the script gave 195 ps of setup and 1303 ps of hold
-slack. The factory-set modes of DELAYG, such as ``SCLK_CENTERED``, cannot be used: nextpnr and
+RX_CTL and each RXD therefore pass a user-defined DELAYG with ``DEL_VALUE`` 40
+(``RX_DELAY_STEPS`` of ``rgmii_port``), which is 1.0 ns at an assumed 25 ps a step. With n steps
+the receiver tolerates X from 25n − 1195 to 25n + 303 ps, so 40 steps cover any X from 0 to
+1303 ps and keep 195 ps of setup slack for the element's own delay at zero steps, which is not
+known either. ``make io-timing`` on the built port gives 195 ps of setup and 1303 ps of hold
+slack from the modelled delays. The budget is met only if the unmodelled clock delay lies in
+that range, which cannot be shown with the tools here. The factory-set modes of DELAYG, such as ``SCLK_CENTERED``, cannot be used: nextpnr and
 the Trellis database on this machine accept the parameter without a warning and configure a
 delay of zero. Other clocking is not needed. Eight RX clocks cannot each have a PLL, and the
 edge clocks serve the IDDRX2F registers, which this interface does not use.
