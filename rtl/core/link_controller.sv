@@ -1004,8 +1004,11 @@ module link_controller
     update_events <= update_event_bits;
   end
 
-  // Counter events; two units may raise the same event in one cycle, so counts are merged.
+  // Counter events. Only segment drops and valid ACKs are raised by more than one unit, and two
+  // of them may come in one cycle, so only those two keep a count of pulses still to pass on.
   localparam int EVENT_SOURCES = 4;
+  localparam logic [LINK_COUNTERS-1:0] MERGED_EVENTS = (LINK_COUNTERS'(1) << LC_SEGMENT_DROPS) |
+                                                       (LINK_COUNTERS'(1) << LC_ACK_VALID);
   logic [EVENT_SOURCES-1:0][LINK_COUNTERS-1:0] event_sources;
   logic [LINK_COUNTERS-1:0][2:0] event_pending;
 
@@ -1013,11 +1016,11 @@ module link_controller
 
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < LINK_COUNTERS; counter++) begin
-      automatic logic [2:0] total = event_pending[counter];
+      automatic logic [2:0] total = MERGED_EVENTS[counter] ? event_pending[counter] : 3'd0;
       for (int source = 0; source < EVENT_SOURCES; source++)
         total = total + 3'(event_sources[source][counter]);
       events[counter] <= total != 3'd0;
-      event_pending[counter] <= total == 3'd0 ? 3'd0 : total - 3'd1;
+      event_pending[counter] <= !MERGED_EVENTS[counter] || total == 3'd0 ? 3'd0 : total - 3'd1;
     end
     if (reset) begin
       events <= '0;
@@ -1026,6 +1029,16 @@ module link_controller
   end
 
 `ifndef SYNTHESIS
+  // Every other event has one source at most in a cycle.
+  always_ff @(posedge clk) begin
+    for (int counter = 0; counter < LINK_COUNTERS; counter++) begin
+      automatic int raised = 0;
+      for (int source = 0; source < EVENT_SOURCES; source++) raised += int'(event_sources[source][counter]);
+      if (!reset && !MERGED_EVENTS[counter])
+        assert (raised <= 1) else $error("link_controller: event %0d raised twice in a cycle", counter);
+    end
+  end
+
   // The one context in ESTABLISHING belongs to the insert tracker.
   always_ff @(posedge clk) begin
     if (!reset && update_valid && update_context.state == CONTEXT_ESTABLISHING)
