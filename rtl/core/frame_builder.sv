@@ -229,7 +229,9 @@ module frame_builder
   } emit_state_t;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [15:0] buffer [1 << ADDRESS_W];
+    // The emitter reads the slot being built only while it waits, and discards that word, so
+    // synthesis adds no collision bypass (asserted below).
+    (* no_rw_check *) logic [15:0] buffer [1 << ADDRESS_W];
     logic [WORD_W-1:0] slot_last [SLOTS];
     frame_kind_t slot_kind [SLOTS];
     logic building, port_accept, port_commit;
@@ -302,6 +304,14 @@ module frame_builder
     assign frame_word[p] = '{sof: emit_index == '0, eof: last_word, odd: 1'b0, good: 1'b1, data: read_word};
     assign frame_sent[p] = emit_done[p];
     assign frame_sent_kind[p] = slot_kind[head_slot];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!reset && emit_state != EMIT_IDLE && write_enable && building)
+        assert (write_address != {head_slot, read_index})
+          else $error("frame_builder: port %0d reads the word being written", p);
+    end
+`endif
   end
 
 endmodule

@@ -68,8 +68,11 @@ module pending_table #(
   write_t w_write, h1_write, h2_write;
 
   // Memories
-  logic [CODE_W-1:0] context_memory [ENTRIES];
-  logic [SIDE_W:0]   side_memory [ENTRIES];
+  // A read of the index being written in the same cycle is one of the four missed writes, so the
+  // forwarded value replaces it. The RAM's collision output is never used, and no_rw_check keeps
+  // synthesis from adding a bypass for it.
+  (* no_rw_check *) logic [CODE_W-1:0] context_memory [ENTRIES];
+  (* no_rw_check *) logic [SIDE_W:0]   side_memory [ENTRIES];
   logic [CODE_W-1:0] context_read;
   logic [SIDE_W:0]   side_read;
   logic [CODE_W-1:0] context_encoded;
