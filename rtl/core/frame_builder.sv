@@ -65,33 +65,38 @@ module frame_builder
   logic [1:0] emit_done;
   logic accept, commit, request_port;
 
+  // The requester offers a frame only when its port has a free slot, so readiness depends on the
+  // engine alone and stays off the path from the request to the field registers.
   assign request_port = to_client(request.kind) ? 1'b0 : 1'b1;
-  assign request_ready = build_state == BUILD_IDLE && slot_free[request_port] && !reset;
+  assign request_ready = build_state == BUILD_IDLE && !reset;
   assign accept = request_valid && request_ready;
 
-  // Word at the build position. A client-port frame takes the MAC addresses, IP addresses and
-  // ports from the other half of the same field pair.
-  logic [4:0]  position, field;
-  logic [15:0] word;
-  logic        in_ip_header, in_tcp_sum;
-
-  always_comb begin
-    position = word_index;
-    if (vlan_valid && word_index >= 5'd8) position = word_index - 5'd2;
-
-    field = position;
-    if (build_client) begin
-      case (position)
-        5'd0, 5'd1, 5'd2:    field = position + 5'd3;
-        5'd3, 5'd4, 5'd5:    field = position - 5'd3;
-        5'd13, 5'd14:        field = position + 5'd2;
-        5'd15, 5'd16:        field = position - 5'd2;
-        5'd17:               field = 5'd18;
-        5'd18:               field = 5'd17;
+  // Header position of the word, which skips the VLAN tag, and the field that fills it. A
+  // client-port frame takes the MAC addresses, IP addresses and ports from the other half of the
+  // same field pair. Both are kept a word ahead in registers, to keep the word mux short.
+  function automatic logic [4:0] field_of(input logic [4:0] at, input logic swap);
+    logic [4:0] chosen = at;
+    if (swap) begin
+      case (at)
+        5'd0, 5'd1, 5'd2:    chosen = at + 5'd3;
+        5'd3, 5'd4, 5'd5:    chosen = at - 5'd3;
+        5'd13, 5'd14:        chosen = at + 5'd2;
+        5'd15, 5'd16:        chosen = at - 5'd2;
+        5'd17:               chosen = 5'd18;
+        5'd18:               chosen = 5'd17;
         default: ;
       endcase
     end
+    return chosen;
+  endfunction
 
+  logic [4:0]  position, field, next_position;
+  logic [15:0] word;
+  logic        in_ip_header, in_tcp_sum;
+
+  assign next_position = vlan_valid && word_index == 5'd7 ? 5'd6 : position + 5'd1;
+
+  always_comb begin
     word = 16'h0000;
     case (field)
       5'd0:  word = destination_mac[47:32];
@@ -210,11 +215,17 @@ module frame_builder
       with_mss <= mss_option;
       mss <= link_config.mss_table[request.mss_index];
       word_index <= '0;
+      position <= '0;
+      field <= field_of(5'd0, !request_port);
       last_index <= 5'd26 + (mss_option ? 5'd2 : 5'd0) + (request.vlan_valid ? 5'd2 : 5'd0);
       ip_sum <= '0;
       tcp_sum <= mss_option ? 20'd30 : 20'd26;
     end else begin
-      if (build_state == BUILD_WORDS) word_index <= word_index + 1'b1;
+      if (build_state == BUILD_WORDS) begin
+        word_index <= word_index + 1'b1;
+        position <= next_position;
+        field <= field_of(next_position, build_client);
+      end
       if (generated_valid && generated_ip) ip_sum <= ip_sum + 20'(generated_word);
       if (generated_valid && generated_tcp) tcp_sum <= tcp_sum + 20'(generated_word);
       if (build_state == BUILD_IP_CHECKSUM) ip_sum <= tcp_sum;
@@ -307,6 +318,8 @@ module frame_builder
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
+      if (!reset && port_accept)
+        assert (slot_free[p]) else $error("frame_builder: port %0d offered a frame with every slot taken", p);
       if (!reset && emit_state != EMIT_IDLE && write_enable && building)
         assert (write_address != {head_slot, read_index})
           else $error("frame_builder: port %0d reads the word being written", p);

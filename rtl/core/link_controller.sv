@@ -646,10 +646,11 @@ module link_controller
       end
     end
 
-    // A SYN-ACK goes first, and an action's frame waits for the builder.
-    frame_valid = client_fsm_frame || action_sends_client || server_frame_valid;
-    client_frame_from_action = !client_fsm_frame && action_sends_client && builder_ready;
-    action_to_server_done = !client_fsm_frame && server_frame_valid && builder_ready;
+    // A SYN-ACK goes first, and an action's frame waits for the builder and a free slot of its port.
+    frame_valid = client_fsm_frame || (action_sends_client && builder_slot_free[0]) ||
+                  (server_frame_valid && builder_slot_free[1]);
+    client_frame_from_action = !client_fsm_frame && action_sends_client && builder_slot_free[0] && builder_ready;
+    action_to_server_done = !client_fsm_frame && server_frame_valid && builder_slot_free[1] && builder_ready;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1062,7 +1063,7 @@ module link_controller
   // The timers keep their own coarse time, and server frames are never dropped for want of a slot.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{time_ticks, builder_slot_free[1], 32'(LINK)};
+  assign unused = ^{time_ticks, 32'(LINK)};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
