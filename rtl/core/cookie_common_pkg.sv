@@ -24,7 +24,8 @@ package cookie_common_pkg;
     FRAME_RST_SERVER = 3'd4
   } frame_kind_t;
 
-  // Fields in the order of the frame on the wire
+  // Fields in the order of the frame on the wire, as sent to the server. A frame to the client
+  // (SYN-ACK, RST to the client) gives them the same way, and the builder swaps each pair.
   typedef struct packed {
     frame_kind_t kind;
     logic [47:0] destination_mac;
