@@ -49,7 +49,7 @@ given in the clock and reset plan.
    * - Link controller: cookie engine, pending table, server handshake, frame builders
      - 4
      - ``core``
-     - contexts, side RAM, neighbour table, two frame builders of eight slots
+     - contexts, side RAM, neighbour table, one frame builder with eight slots a port
    * - Splice lookup engine with stash
      - 1
      - ``core``
@@ -507,7 +507,9 @@ Link controller
 ---------------
 
 Each link has one link controller with its cookie engine, its pending table of contexts, a side
-RAM, a neighbour table and two frame builders, one for each port of the link.
+RAM, a neighbour table and one frame builder. The builder serves both ports of the link, each
+with its own slots, frame buffer and output, and builds one frame at a time, so a SYN-ACK can wait
+for one server-bound frame already being built (about 35 core cycles).
 
 Pending contexts
 ~~~~~~~~~~~~~~~~
@@ -1142,25 +1144,26 @@ Unit                                   Count  Each, plan  Each, built  Contents
 =====================================  =====  ==========  ===========  =================================
 RGMII MAC with FIFOs                   8      4           4            RX FIFO 2, TX FIFO 2
 Port parser                            8      1           1            frame buffer 1,024 × 18
-Link controller                        4      26          27           contexts 16, side RAM 5,
+Link controller                        4      26          25           contexts 16, side RAM 3,
                                                                        neighbour table 4, frame
-                                                                       builders 2
+                                                                       buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
                                                                        RAM and flip-flops
 Hold-buffer manager                    1      16          planned 16   cell link RAM 16K × 14
 SRAM controller                        2      4           0            FIFOs in LUT RAM
 Host interface and counters            1      2           3            counter RAM 2, LFSR
                                                                        position table 1
-Total                                         178         167
+Total                                         178         159
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
-RAM 5, neighbour table 3 and splice engine 1. The built total of 167 counts the hold-buffer
-manager at its planned figure. The requirements estimated 146. In the dual-stack variant a context is
+RAM 5, neighbour table 3 and splice engine 1. The built side RAM keeps no hold or option bits,
+which are written as zero until the hold manager is built, and takes 3. The built total of 159
+counts the hold-buffer manager at its planned figure. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
-RAM 2, neighbour table 4 and frame builders 2. The lookup engine charges its update cap by
+RAM 2, neighbour table 4 and frame buffers 2 (measured before the side RAM lost its hold bits). The lookup engine charges its update cap by
 constants and maps to no MULT18X18D block, as the requirements expect.
 
 Figures that differ
