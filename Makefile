@@ -66,15 +66,17 @@ $(NETLIST): $(RTL)
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack-$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
-	  --pre-pack flow/regions.py --pack-only --log $(BUILD)/pack-$(VARIANT)/pack.log
+	  --pack-only --log $(BUILD)/pack-$(VARIANT)/pack.log
 	python3 flow/check_pack.py $(BUILD)/pack-$(VARIANT)/pack.log
 
 # Full place and route, outside CI
 pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
-	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py --outputs $(PNR_DIR)/routed.config -- \
-	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-	    --json $(NETLIST) --lpf $(LPF) --pre-pack flow/regions.py --pre-route flow/placement_map.py \
+	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py flow/placement_paths.py --outputs $(PNR_DIR)/routed.config -- \
+	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png PLACEMENT_PATHS=$(PNR_DIR)/placement_paths.txt \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	    --json $(NETLIST) --lpf $(LPF) --pre-place flow/regions.py \
+	    --pre-route flow/placement_map.py --pre-route flow/placement_paths.py \
 	    --placer static --router router1 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log
