@@ -24,9 +24,11 @@ Targets run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions |
+| `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, about three hours |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make ooc` | out-of-context timing of the lookup engine, link controller and parser |
+| `make io-timing` | two RGMII ports placed on their pins, with their routed pad delays and budget |
+| `make unit-planted` | the unit testbenches' planted faults |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
 | `make -C model loadstudy` | the flow model's load studies |
 
@@ -48,7 +50,7 @@ Targets run outside CI:
 
 ## Status
 
-The figures below come from the tree of commit b79bd74 unless a run record names another. The
+The figures below come from the tree of commit 2762c2e unless a run record names another. The
 IPv4 variant is built; the dual-stack variant elaborates with its wider buckets and contexts, but
 its IPv6 parsing, IPv6 frames and second hash core are not written.
 
@@ -60,19 +62,24 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | ZBT SRAM controller, SPI host interface, counters, keys, link monitor | built | `tb/unit/memhost` |
 | Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds | built | `tb/unit/lookup` against the flow model |
 | Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
+| Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames | built | `tb/unit/link` |
 | Hold-buffer manager, aging, ICMP error rewrite | not built | early client data is refused and counted |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). Its 21 cases pass, among them handshakes
-and spliced data on all four links at full table sizes, a SYN flood, a silent server, key
-rotation, latency at the pins (a 64-byte frame right behind a 1,518-byte frame gains 1.45 to
-1.48 µs, and no 64-byte frame of that case more than 2.10 µs, against 4 µs)
-and a reset of each `rx`, `tx` and `sram` domain alone in mid-traffic. The flow model's 47 unit
-tests pass. CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks
-catch all four. The whole CI run took 10 minutes on a clean checkout of that commit.
+the TX pins with the bit-exact flow model (`model/`). It closes with 26 passed, 0 failed and
+6 skipped. The cases cover handshakes and spliced data on all four links at full table sizes, a
+SYN flood, a silent server, key rotation, a reset of each of the `rx`, `tx`, `sram` and `core`
+domains alone in mid-traffic, and latency at the pins: a 64-byte frame right behind a 1,518-byte
+frame gains 1.45 to 1.48 µs, and behind a clock-drift backlog with SYN-ACKs in the stream at most
+3.16 µs, against 4 µs. The protocol models' traces of level top are replayed as cases. Two run and
+pass (`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ack`); four need the
+hold-buffer manager and two describe rules where the built design differs, and these six are
+reported as not run with their reasons (`tb/top/README.md`). The flow model's 47 unit tests pass.
+CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
+four, and each unit bench catches its own planted faults outside CI (`make unit-planted`).
 
 ### Load studies (flow model)
 
@@ -89,62 +96,72 @@ catch all four. The whole CI run took 10 minutes on a clean checkout of that com
 
 `make model` runs the Murphi models of the per-flow protocol (7.7 M states, 183 s) and of the
 pending-table pipeline (3.5 M states, 206 s); both pass, and their twelve demonstration runs each
-break one rule and fail as expected (`doc/protocol_models.rst`). The traces are kept as cases in
-`tests/cases/murphi/`; the top-level testbench does not replay them yet, since most involve held
-data.
+break one rule and fail as expected (`doc/protocol_models.rst`).
 
 ### Timing
 
 Out of context, each core unit closes a third above its clock: the lookup engine at 125.6 to
-133.3 MHz over six seeds, the link controller at 122.7 to 126.3 MHz, its cookie engine at
-192.5 MHz, the port parser at 145.7 MHz and the host interface at 139 to 146 MHz, against
-120 MHz. These figures come from the units' own runs, recorded in the commits that landed them.
+133.3 MHz over six seeds, the link controller at 122.9 to 126.2 MHz over three seeds, its cookie
+engine at 192.5 MHz, the port parser at 145.7 MHz and the host interface at 139 to 146 MHz,
+against 120 MHz. These figures come from the units' own runs, recorded in the commits that
+landed them.
 
-The full IPv4 top level packs for the LFE5U-85F in CABGA756 with all 297 I/O placed, and has
-been placed three times (`runs/pnr-01-first-placement.md`, `runs/pnr-02-reset-bridges-merged.md`,
-`runs/pnr-03-bridges-kept.md`). None of the runs routed: router2 stalls with about 4 % of its
-wires overused, so no routed delays, hold figures, crossing bounds or bitstream exist yet. The
-placer's estimates of the third run:
+The full IPv4 top level has routed once (`runs/pnr-04-first-route.md`), from the netlist of
+commit b4966f2 with `--placer static`, router1 and no placement regions, in 3 hours. All eight
+`rx` clocks meet 125 MHz and every clock crossing is inside its bound, but three clocks miss:
 
-| Clock | Target MHz | Placer estimate MHz |
+| Clock | Target MHz | Routed MHz |
 |---|---|---|
-| `rx0` to `rx7` | 125.00 | 166 to 205 |
-| `tx` | 125.00 | 86.25 |
-| `core` | 90.00 | 42.29 |
-| `sram` | 133.33 | 127.63 |
+| `rx0` to `rx7` | 125.00 | 139.6 to 199.0 |
+| `tx` | 125.00 | 120.22 |
+| `sram` | 133.33 | 132.00 |
+| `core` | 90.00 | 59.20 |
 
-The netlist of the third run packed into 66,627 logic cells (79 %) and 55,855 flip-flops (66 %).
-The tree of this README synthesizes to 52,763 LUT4, 4,178 carry cells, 495 LUT-RAM blocks,
-56,023 flip-flops, 151 of 208 EBR and three PLLs, and packs into 66,713 logic cells (80 %).
+Each failing path runs between cells of one unit that the placer spread across the die. The
+regions are now set after packing, which the packer had defeated for LUT RAM and carry cells,
+and the design has been cut by 5,600 LUT4 and 6,700 flip-flops since that netlist. The netlist of
+2762c2e synthesizes to 47,015 LUT4, 4,048 carry cells, 499 LUT-RAM blocks, 49,339 flip-flops,
+143 of 208 EBR and three PLLs, and packs into 60,685 logic cells (73 %). It has not routed yet.
+The routed configuration of the first run packs into a bitstream with ecppack.
+
+`make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
+delays (clock and reset plan, section "RGMII timing"). With the 40-step input delay on the
+receive data it gives 195 ps of setup and 1,303 ps of hold slack from modelled delays, and
+800 ps a side on transmit, against assumed RGMII 2.0 figures.
 
 ### Known issues
 
 Each item has its reason. The specification's section "Not built, and where the RTL differs"
 gives the detail, and `doc/design_review.rst` the status of every review finding.
 
-1. Timing is not closed, and no full place and route has routed yet (see Timing above). The
-   `sram` clock now reaches the placer's estimate of 127.6 MHz against 133.33; `tx` stays near
-   86 MHz and `core` near 42 to 49 MHz, for reasons not yet found, and router2 has not converged
-   on any placement.
-2. The crossing bounds of `doc/clocks.rst`, hold, and the bitstream have not been checked on a
-   routed design, for the same reason.
+1. Timing is not closed. The one routed run (`runs/pnr-04-first-route.md`, no regions) reaches
+   `tx` 120.22 MHz against 125, `sram` 132.00 against 133.33 and `core` 59.20 against 90,
+   because the placer spread single units across the die. The regions are now set after
+   packing, but no design placed that way has routed, the parsers and core units have no
+   regions yet (a parser region stalled the legaliser), and the placement paths also show the
+   link controllers' reset driving their ready logic and the unsliced lookup request channels.
+2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
+   bitstream were checked on the routed run only, whose netlist predates the present tree.
 3. The hold-buffer manager and replay are not built, so client data that arrives before the
    server's SYN-ACK is refused and counted (design review R7, R13). Aging, the close linger and
    the ICMP rewrite (R9, R10) are not built either.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
-5. The design is larger than the requirements' estimate: about 52,800 LUT4 and 4,200 carry
-   cells against 46,200 LUTs, mainly because each link controller takes about 7,200 logic cells
-   against about 2,700 estimated. The estimate was not used to cut the design.
-6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is high, below the
-   12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3).
+5. The design is larger than the requirements' estimate: 47,015 LUT4 and 4,048 carry cells
+   against 46,200 LUTs, mainly because each link controller takes about 5,000 LUT4 against about
+   2,700 estimated.
+6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
+   below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
+   and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
+   `drift_600ppm`, and an `sram` reset loses four frames at the egress instead of one.
 7. A flood of valid cookie ACKs toward a silent server takes every pending context of its link,
    and legitimate handshakes are refused as context busy until the contexts time out (R19); no
    fix is decided. A SYN flood of VLAN-tagged frames at line rate loses 2.3 % of its SYN-ACKs.
-8. The egress drop threshold and the shortened-gap threshold share one 128-word level, above the
-   1.8 µs latency slack (R21). FIN and RST segments are now cut through (R20), but under dense
-   FIN or RST traffic their close updates are dropped and counted, and an entry that misses its
-   close bit would wait for the idle timeout instead of the close linger once aging is built.
+8. Under dense FIN or RST traffic the close updates of cut-through segments are dropped and
+   counted (R20), and an entry that misses its close bit would wait for the idle timeout instead
+   of the close linger once aging is built. The egress drop level holds a forwarded frame to the
+   latency budget only for frames of at least 60 bytes from the wire, and a planned replay chunk
+   would exceed it by itself.
 9. The protocol models disagree with the RTL in two rules: a server SYN-ACK that hits the
    splice table is forwarded instead of answered, and a server RST sets both close bits instead
    of the server bit. The pending-table model checks the three-stage pipeline of the plan, not
@@ -152,11 +169,17 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, and with the assumed figures both ends drive DQ for up to 2.75 ns at a write-to-read
     turnaround. Both rest on assumed SRAM and board figures.
-11. The RGMII receive timing at the pins is not analysed: no input delay is used, on the
-    assumption that the PHY centres RXD on RXC.
-12. Not yet run: a reset of the core domain alone, partner loss through the PHY's interrupt at
-    the top level, the Murphi traces as top-level cases, line coverage, a smoke test of the
-    synthesized netlist and the four-state run of the whole top level (only the RGMII port has
-    one).
-13. Yosys 0.69 now and then dies in opt_clean on this design; the synthesis step is run once
+11. The RGMII receive budget rests on the assumed RGMII 2.0 window, the assumed 25 ps step of
+    the input delay and a clock-tree insertion that no tool here models; it is met only while
+    that insertion lies between 0 and 1.3 ns. Only two ports were probed.
+12. The link's one frame builder serves both ports, so a SYN-ACK can wait for a server-bound
+    frame already being built: with SYNs and valid ACKs mixed at 20 to 80 cycles, the worst
+    SYN to SYN-ACK time rose from 110 to 116 core cycles.
+13. The top-level case `flow_ack_before_insert_pure_ack` passes, but would pass an ACK sent at
+    the commit too, because the insert is written before the ACK can leave; the rule is shown
+    only by the link unit test with a held-back answer.
+14. Not yet run: partner loss through the PHY's interrupt at the top level, line coverage, a
+    smoke test of the synthesized netlist and the four-state run of the whole top level (only the
+    RGMII port has one).
+15. Yosys 0.69 now and then dies in opt_clean on this design; the synthesis step is run once
     more when it dies on a signal, and an ordinary failure is not retried.
