@@ -87,6 +87,19 @@ register drives logic across the whole unit (7.1 ns estimated on that net), and 
 engine's request channels have no register slice, so a link controller's request crosses the die
 into the engine's admission logic in the same cycle.
 
+A placement of commit a8e21e4 by `make pnr SEED=1` (regions after packing, 72.6 % of the logic
+cells) estimated `tx` at 124.67 MHz, `sram` at 129.99 and `core` at 50.29, with a wire length of
+529,071 against 721,545 for the first run's netlist with the old regions. Its worst `core` paths
+start at the reset bridge of port 0's path, which gates ready logic in the parser, and run
+through the parser's `take` enable to some 100 flip-flop enables spread over the die:
+
+    17.53 ns  4 nets  to g_path[0].parser.front_source_mac_TRELLIS_FF_Q_33.CE
+       6.63  g_path[0].arbiter.reset_TRELLIS_FF_Q (110,44)
+       6.70  g_path[0].parser.take_LUT4_Z (34,59)
+       1.86  g_path[0].parser.in_back_..._LUT4_Z (102,35)
+
+That run and seed 2 were still routing when this record was written.
+
 ## Not checked
 
 Hold, the dual-stack variant and seeds other than 1 were not checked, and no design placed with
