@@ -93,11 +93,15 @@ it is discarded and counted as an RX overflow. When the RX domain is reset in th
 closes the frame with a word that has ``eof`` set and ``good`` clear, so a lane never shows a
 frame without its end.
 
-Every lane and every segment channel between two ``core`` units passes a register slice whose
+Every lane, segment and lookup channel between two ``core`` units passes a register slice whose
 ready comes from a flip-flop, because these channels cross the device (a parser forwards to its
-twin's arbiter on the far side). A lane slice has two registers and moves one word a cycle. A
-segment carries one summary a frame, so its slice has one register and moves one summary every
-second cycle. Each slice adds one cycle of latency.
+twin's arbiter on the far side, and all twelve requesters reach the one lookup engine). A lane
+slice has two registers and moves one word a cycle. A segment carries one summary a frame, so its
+slice has one register and moves one summary every second cycle. A requester holds one lookup
+request until it is answered, so its request slice has one register as well. The lookup response
+has no ready and is registered once at the engine's output, valid bits reset with the engine.
+Each slice and the response register add one cycle of latency, so a lookup takes two cycles more
+than the engine alone.
 
 Parsing
 -------
@@ -1080,7 +1084,7 @@ preamble) and its lookup. The plan estimated about 2 µs of pipeline for both. T
 first word of a spliced 64-byte frame into the parser to its first word out. Both were measured
 before the register slices between the units were added, which add three core cycles (33 ns) to
 a forwarded frame's path, one on its RX lane, one between parser and arbiter and one into the TX
-FIFO. Two waits can come on top:
+FIFO, and two more (22 ns) to the lookup of a spliced frame. Two waits can come on top:
 
 * built frames ahead of it in the TX FIFO. The largest built frame of release 1 is a
   tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
