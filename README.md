@@ -50,7 +50,7 @@ Targets run outside CI:
 
 ## Status
 
-The figures below come from the tree of commit 2762c2e unless a run record names another. The
+The figures below come from the tree of commit 4907c2b unless a run record names another. The
 IPv4 variant is built; the dual-stack variant elaborates with its wider buckets and contexts, but
 its IPv6 parsing, IPv6 frames and second hash core are not written.
 
@@ -73,8 +73,8 @@ the TX pins with the bit-exact flow model (`model/`). It closes with 26 passed, 
 6 skipped. The cases cover handshakes and spliced data on all four links at full table sizes, a
 SYN flood, a silent server, key rotation, a reset of each of the `rx`, `tx`, `sram` and `core`
 domains alone in mid-traffic, and latency at the pins: a 64-byte frame right behind a 1,518-byte
-frame gains 1.45 to 1.48 µs, and behind a clock-drift backlog with SYN-ACKs in the stream at most
-3.16 µs, against 4 µs. The protocol models' traces of level top are replayed as cases. Two run and
+frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with SYN-ACKs in the stream at most
+3.18 µs, against 4 µs. The protocol models' traces of level top are replayed as cases. Two run and
 pass (`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ack`); four need the
 hold-buffer manager and two describe rules where the built design differs, and these six are
 reported as not run with their reasons (`tb/top/README.md`). The flow model's 47 unit tests pass.
@@ -119,9 +119,10 @@ commit b4966f2 with `--placer static`, router1 and no placement regions, in 3 ho
 
 Each failing path runs between cells of one unit that the placer spread across the die. The
 regions are now set after packing, which the packer had defeated for LUT RAM and carry cells,
-and the design has been cut by 5,600 LUT4 and 6,700 flip-flops since that netlist. The netlist of
-2762c2e synthesizes to 47,015 LUT4, 4,048 carry cells, 499 LUT-RAM blocks, 49,339 flip-flops,
-143 of 208 EBR and three PLLs, and packs into 60,685 logic cells (73 %). It has not routed yet.
+the design has been cut by 5,700 LUT4 and 5,000 flip-flops since that netlist, and the lookup
+engine's request and response channels now pass register slices. The present tree synthesizes
+to 46,875 LUT4, 4,036 carry cells, 499 LUT-RAM blocks, 50,991 flip-flops, 143 of 208 EBR and
+three PLLs, and packs into 60,501 logic cells (72 %). It has not routed yet.
 The routed configuration of the first run packs into a bitstream with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
@@ -139,7 +140,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    because the placer spread single units across the die. The regions are now set after
    packing, but no design placed that way has routed, the parsers and core units have no
    regions yet (a parser region stalled the legaliser), and the placement paths also show the
-   link controllers' reset driving their ready logic and the unsliced lookup request channels.
+   units' reset bridges driving their ready logic and the parsers' wide `take` enable. The
+   lookup channels' new register slices have not been placed.
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
    bitstream were checked on the routed run only, whose netlist predates the present tree.
 3. The hold-buffer manager and replay are not built, so client data that arrives before the
@@ -147,7 +149,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    the ICMP rewrite (R9, R10) are not built either.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
-5. The design is larger than the requirements' estimate: 47,015 LUT4 and 4,048 carry cells
+5. The design is larger than the requirements' estimate: 46,875 LUT4 and 4,036 carry cells
    against 46,200 LUTs, mainly because each link controller takes about 5,000 LUT4 against about
    2,700 estimated.
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
