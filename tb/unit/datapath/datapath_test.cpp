@@ -346,13 +346,24 @@ struct ParserBench {
            m->segment_valid || m->request_valid || in_frame;
   }
 
-  void run(uint64_t limit = 2000000) {
+  static constexpr uint64_t FULL_RUN_CYCLES = 2000000;
+
+  void run(uint64_t limit = FULL_RUN_CYCLES) {
     uint64_t start = cycle, quiet = 0;
     while (quiet < 200) {
       tick();
       quiet = busy() ? 0 : quiet + 1;
       if (cycle - start > limit) {
         error("%s: timed out with %zu words queued", name.c_str(), rx.size());
+
+        // Only a stuck unit outlasts the full limit, and it would do so again in every later
+        // step for hours, so the bench stops there and fails.
+        if (limit >= FULL_RUN_CYCLES) {
+          printf("FAIL %s: timed out after %llu cycles, run stopped\n", name.c_str(),
+                 (unsigned long long)limit);
+          fflush(stdout);
+          std::exit(1);
+        }
         break;
       }
     }
