@@ -186,7 +186,8 @@ with open(report_path, "w") as report:
         report.write(f"\nclock {clock}: worst {worst:.2f} ns ({1000.0 / worst:.1f} MHz), {len(paths)} endpoints\n")
         units = collections.Counter()
         for endpoint in paths[:200]:
-            units[(unit(trace(endpoint[5])[0][0]) if trace(endpoint[5]) else "?", unit(endpoint[3]))] += 1
+            steps = trace(endpoint[5])
+            units[(unit(steps[0][0]) if steps else "?", unit(endpoint[3]))] += 1
         report.write("  units of the 200 worst endpoints, launch -> capture:\n")
         for (source, sink), count in units.most_common(8):
             report.write(f"    {count:4d}  {source} -> {sink}\n")

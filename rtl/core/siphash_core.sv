@@ -24,6 +24,9 @@ module siphash_core #(
 
   logic [63:0] a, b, c, d;
   logic inject_a, inject_c, inject_d;
+
+  // v0 takes the finished block whenever v2 or v3 takes its word.
+  assign inject_a = inject_c || inject_d;
   logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
   logic [COUNT_W-1:0] block_total;
   logic [ROUND_W-1:0] round;
@@ -62,7 +65,6 @@ module siphash_core #(
       busy <= 1'b0;
       second_half <= 1'b0;
       round <= '0;
-      inject_a <= 1'b0;
       inject_c <= 1'b0;
       inject_d <= 1'b0;
     end else if (start && !busy) begin
@@ -84,7 +86,6 @@ module siphash_core #(
 
       // Flags are set during a first half and used as it ends its round. The blocks shift only
       // at the end of that second half, so they still hold the words the flags name.
-      inject_a <= !second_half && block_boundary;
       inject_c <= !second_half && block_boundary && next_round == final_round;
       inject_d <= !second_half && block_boundary && next_round != final_round;
       if (second_half) begin
