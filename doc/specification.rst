@@ -65,7 +65,7 @@ given in the clock and reset plan.
    * - Host interface and counters
      - 1
      - ``core``
-     - counter RAM, 200 × 56, and an LFSR position table
+     - counter RAM, 288 × 56, and an LFSR position table
    * - Link monitor with two MDIO masters
      - 1
      - ``core``

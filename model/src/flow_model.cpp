@@ -28,9 +28,10 @@ namespace {
 constexpr int kPorts = 8;
 constexpr int kLinks = 4;
 constexpr int kPortCounters = 16;
-constexpr int kLinkCounters = 16;
-constexpr int kLookupCounters = 8;
-constexpr int kCounters = kPorts * kPortCounters + kLinks * kLinkCounters + kLookupCounters;
+constexpr int kLinkCounters = 32;
+constexpr int kLookupCounters = 16;
+constexpr int kHoldCounters = 16;
+constexpr int kCounters = kPorts * kPortCounters + kLinks * kLinkCounters + kLookupCounters + kHoldCounters;
 constexpr uint64_t kCounterMask = (uint64_t(1) << 48) - 1;
 
 // Port counters
@@ -912,7 +913,8 @@ std::vector<OutputFrame> FlowModel::take_output(int port) {
 uint64_t FlowModel::counter(int index) const {
   if (index < 0 || index >= kCounters) return 0;
   const int lookup_base = kPorts * kPortCounters + kLinks * kLinkCounters;
-  if (index >= lookup_base) return state_->lookup_counter(index - lookup_base);
+  if (index >= lookup_base && index < lookup_base + kLookupCounters)
+    return state_->lookup_counter(index - lookup_base);
   return state_->counters[index];
 }
 

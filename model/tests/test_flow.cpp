@@ -20,8 +20,8 @@ const CookieKey kKey = {0x03020100, 0x07060504, 0x0b0a0908, 0x0f0e0d0c};
 
 // Counter indices of the counter map
 int port_counter(int port, int index) { return 16 * port + index; }
-int link_counter(int link, int index) { return 128 + 16 * link + index; }
-int lookup_counter(int index) { return 192 + index; }
+int link_counter(int link, int index) { return 128 + 32 * link + index; }
+int lookup_counter(int index) { return 256 + index; }
 constexpr int PC_TX_FRAMES = 3;
 constexpr int PC_BRIDGED = 6;
 constexpr int PC_SPLICED = 7;

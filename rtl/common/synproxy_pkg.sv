@@ -192,6 +192,8 @@ package synproxy_pkg;
   localparam logic [15:0] REG_KEY_STATUS    = 16'h0015;
   localparam logic [15:0] REG_TIME_TICKS    = 16'h0016;
   localparam logic [15:0] REG_SLOT_COUNTER  = 16'h0017;
+  localparam logic [15:0] REG_AGE_BASE      = 16'h0020;  // aging registers, 0x0020 to 0x0027
+  localparam logic [15:0] REG_HOLD_BASE     = 16'h0028;  // hold-buffer registers, 0x0028 to 0x002F
   localparam logic [15:0] REG_LINK_BASE     = 16'h0100;  // link L at 0x0100 + 0x10 * L
   localparam logic [15:0] REG_COUNTER_BASE  = 16'h1000;  // counter n at 0x1000 + 2n (low), + 1 (high)
 
@@ -216,12 +218,17 @@ package synproxy_pkg;
 
   // Counter events
   // Units raise one-cycle pulses in core. Counter n is 48 bits wide; port P
-  // owns counters 16P to 16P + 15, link L owns 128 + 16L onward and the
-  // lookup engine owns 192 onward.
+  // owns counters 16P to 16P + 15, link L owns 128 + 32L onward, the lookup
+  // engine owns 256 onward and the hold-buffer manager 272 onward. A counter
+  // whose event is tied low reads zero and costs no logic.
   localparam int PORT_COUNTERS = 16;
-  localparam int LINK_COUNTERS = 16;
-  localparam int LOOKUP_COUNTERS = 8;
-  localparam int COUNTERS = PORTS * PORT_COUNTERS + LINKS * LINK_COUNTERS + LOOKUP_COUNTERS;
+  localparam int LINK_COUNTERS = 32;
+  localparam int LOOKUP_COUNTERS = 16;
+  localparam int HOLD_COUNTERS = 16;
+  localparam int LINK_COUNTER_BASE = PORTS * PORT_COUNTERS;
+  localparam int LOOKUP_COUNTER_BASE = LINK_COUNTER_BASE + LINKS * LINK_COUNTERS;
+  localparam int HOLD_COUNTER_BASE = LOOKUP_COUNTER_BASE + LOOKUP_COUNTERS;
+  localparam int COUNTERS = HOLD_COUNTER_BASE + HOLD_COUNTERS;
 
   // Port counters
   localparam int PC_RX_FRAMES        = 0;   // MAC
@@ -239,6 +246,7 @@ package synproxy_pkg;
   localparam int PC_EGRESS_DROPS     = 12;  // egress arbiter
   localparam int PC_LOCAL_SENT       = 13;
   localparam int PC_RUNT_DROPS       = 14;  // parser
+  localparam int PC_UNCHECKED_TCP    = 15;
 
   // Link counters
   localparam int LC_SYN_RECEIVED     = 0;
@@ -257,6 +265,16 @@ package synproxy_pkg;
   localparam int LC_DATA_REFUSED     = 13;
   localparam int LC_SEGMENT_DROPS    = 14;
   localparam int LC_REOPENED         = 15;
+  localparam int LC_CONTEXT_TAKEN    = 16;
+  localparam int LC_SYNACK_REPEATED  = 17;
+  localparam int LC_ICMP_REWRITTEN   = 18;
+  localparam int LC_DATA_HELD        = 19;
+  localparam int LC_REPLAY_SEGMENTS  = 20;
+  localparam int LC_HOLD_REFUSED_RATE  = 21;
+  localparam int LC_HOLD_REFUSED_QUOTA = 22;
+  localparam int LC_HOLD_REFUSED_FLOW  = 23;
+  localparam int LC_HOLD_REFUSED_CELLS = 24;
+  localparam int LC_HOLD_TIMEOUTS    = 25;
 
   // Lookup engine counters
   localparam int KC_LOOKUPS          = 0;
@@ -267,5 +285,8 @@ package synproxy_pkg;
   localparam int KC_STASH_INSERTS    = 5;
   localparam int KC_ECC_CORRECTED    = 6;
   localparam int KC_ERRORS           = 7;
+  localparam int KC_AGED_IDLE        = 8;
+  localparam int KC_AGED_CLOSED      = 9;
+  localparam int KC_SWEEPS           = 10;
 
 endpackage

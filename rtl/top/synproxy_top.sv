@@ -336,10 +336,11 @@ module synproxy_top
   end
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link_events
-    assign counter_events[PORTS * PORT_COUNTERS + l * LINK_COUNTERS +: LINK_COUNTERS] = link_events[l];
+    assign counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS +: LINK_COUNTERS] = link_events[l];
   end
 
-  assign counter_events[PORTS * PORT_COUNTERS + LINKS * LINK_COUNTERS +: LOOKUP_COUNTERS] = lookup_events;
+  assign counter_events[LOOKUP_COUNTER_BASE +: LOOKUP_COUNTERS] = lookup_events;
+  assign counter_events[HOLD_COUNTER_BASE +: HOLD_COUNTERS] = '0;
 
   // Host interface
   assign status = {13'd0, hold_sram_in_reset, splice_sram_in_reset, 1'b0, rx_clock_ok, 5'd0, pll_locked};

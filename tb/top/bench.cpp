@@ -36,17 +36,26 @@ std::string name(int index) {
   static const char* port_names[] = {"RX_FRAMES", "RX_FCS_ERRORS", "RX_OVERFLOWS", "TX_FRAMES", "TX_UNDERRUNS",
                                      "TX_GAP_SHORTENED", "BRIDGED", "SPLICED", "CONSUMED", "BAD_FORWARDED",
                                      "SEGMENT_DROPS", "LOOKUP_ERRORS", "EGRESS_DROPS", "LOCAL_SENT", "RUNT_DROPS",
-                                     "PORT_15"};
+                                     "UNCHECKED_TCP"};
   static const char* link_names[] = {"SYN_RECEIVED", "SYNACK_SENT", "SYNACK_DROPS", "ACK_VALID", "ACK_INVALID",
                                      "CONTEXT_OPENED", "CONTEXT_BUSY", "SERVER_SYNACK", "SERVER_RST", "SYN_RETRIES",
                                      "GIVE_UPS", "INSERT_REFUSED", "CLIENT_RST", "DATA_REFUSED", "SEGMENT_DROPS",
-                                     "REOPENED"};
+                                     "REOPENED", "CONTEXT_TAKEN", "SYNACK_REPEATED", "ICMP_REWRITTEN", "DATA_HELD",
+                                     "REPLAY_SEGMENTS", "HOLD_REFUSED_RATE", "HOLD_REFUSED_QUOTA",
+                                     "HOLD_REFUSED_FLOW", "HOLD_REFUSED_CELLS", "HOLD_TIMEOUTS"};
   static const char* lookup_names[] = {"LOOKUPS", "HITS", "INSERTS", "INSERT_REFUSED", "RELOCATIONS",
-                                       "STASH_INSERTS", "ECC_CORRECTED", "ERRORS"};
+                                       "STASH_INSERTS", "ECC_CORRECTED", "ERRORS", "AGED_IDLE", "AGED_CLOSED",
+                                       "SWEEPS"};
+  auto numbered = [](const char* const* names, size_t count, int k) {
+    return k < int(count) ? std::string(names[k]) : std::to_string(k);
+  };
   if (index < LINK_BASE) return "port " + std::to_string(index / 16) + " " + port_names[index % 16];
   if (index < LOOKUP_BASE)
-    return "link " + std::to_string((index - LINK_BASE) / 16) + " " + link_names[(index - LINK_BASE) % 16];
-  return std::string("lookup ") + lookup_names[(index - LOOKUP_BASE) % 8];
+    return "link " + std::to_string((index - LINK_BASE) / LINK_COUNTERS) + " " +
+           numbered(link_names, std::size(link_names), (index - LINK_BASE) % LINK_COUNTERS);
+  if (index < HOLD_BASE)
+    return "lookup " + numbered(lookup_names, std::size(lookup_names), index - LOOKUP_BASE);
+  return "hold " + std::to_string(index - HOLD_BASE);
 }
 }  // namespace counter
 

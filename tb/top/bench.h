@@ -58,19 +58,24 @@ inline uint16_t link(int l, uint16_t offset) { return uint16_t(LINK_BASE + 0x10 
 namespace counter {
 constexpr int PORT_COUNTERS = 16;
 constexpr int LINK_BASE = 128;
-constexpr int LOOKUP_BASE = 192;
+constexpr int LOOKUP_BASE = 256;
+constexpr int HOLD_BASE = 272;
+constexpr int LINK_COUNTERS = 32;
 constexpr int RX_FRAMES = 0, RX_FCS_ERRORS = 1, RX_OVERFLOWS = 2, TX_FRAMES = 3, TX_UNDERRUNS = 4,
               TX_GAP_SHORTENED = 5, BRIDGED = 6, SPLICED = 7, CONSUMED = 8, BAD_FORWARDED = 9, SEGMENT_DROPS = 10,
-              LOOKUP_ERRORS = 11, EGRESS_DROPS = 12, LOCAL_SENT = 13, RUNT_DROPS = 14;
+              LOOKUP_ERRORS = 11, EGRESS_DROPS = 12, LOCAL_SENT = 13, RUNT_DROPS = 14, UNCHECKED_TCP = 15;
 constexpr int SYN_RECEIVED = 0, SYNACK_SENT = 1, SYNACK_DROPS = 2, ACK_VALID = 3, ACK_INVALID = 4,
               CONTEXT_OPENED = 5, CONTEXT_BUSY = 6, SERVER_SYNACK = 7, SERVER_RST = 8, SYN_RETRIES = 9,
               GIVE_UPS = 10, INSERT_REFUSED = 11, CLIENT_RST = 12, DATA_REFUSED = 13, LINK_SEGMENT_DROPS = 14,
-              REOPENED = 15;
+              REOPENED = 15, CONTEXT_TAKEN = 16, SYNACK_REPEATED = 17, ICMP_REWRITTEN = 18, DATA_HELD = 19,
+              REPLAY_SEGMENTS = 20, HOLD_REFUSED_RATE = 21, HOLD_REFUSED_QUOTA = 22, HOLD_REFUSED_FLOW = 23,
+              HOLD_REFUSED_CELLS = 24, HOLD_TIMEOUTS = 25;
 constexpr int LOOKUPS = 0, HITS = 1, INSERTS = 2, INSERT_REFUSED_TABLE = 3, RELOCATIONS = 4, STASH_INSERTS = 5,
-              ECC_CORRECTED = 6, ERRORS = 7;
+              ECC_CORRECTED = 6, ERRORS = 7, AGED_IDLE = 8, AGED_CLOSED = 9, SWEEPS = 10;
 inline int port(int p, int n) { return PORT_COUNTERS * p + n; }
-inline int link(int l, int n) { return LINK_BASE + 16 * l + n; }
+inline int link(int l, int n) { return LINK_BASE + LINK_COUNTERS * l + n; }
 inline int lookup(int n) { return LOOKUP_BASE + n; }
+inline int hold(int n) { return HOLD_BASE + n; }
 std::string name(int index);
 }  // namespace counter
 
