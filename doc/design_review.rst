@@ -135,8 +135,9 @@ Review of the plan
      - Deleting an entry at the second FIN strands the client's last ACK and the server's
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.
      - medium
-     - A closed entry lingers until aging deletes it after the close linger of 6 to 8 s. Aging is
-       not built, so a closed entry stays until a reopen deletes it.
+     - A closed entry lingers until the aging sweep deletes it, 6 to 8 s after its last hit
+       (specification, section "Aging"). The sweep is not built, so a closed entry stays until
+       a reopen deletes it.
      - not built yet
      - testbench case ``reopen_closed_tuple`` (last ACK spliced); Murphi flow model (closed
        entry lingers until aging); planned: testbench case ``fin_close_retransmitted``
@@ -412,9 +413,12 @@ Findings of the protocol models
        sets both close bits. A client with a handshake ACK still in flight then reopens the live
        entry, and the server's data reaches the client unshifted.
      - high
-     - A server RST that hits sets only the server close bit. The close linger must then start
-       at the server bit alone, which the models do not check. The RTL sets both bits.
-     - open
+     - A server RST that hits sets only the server close bit. An entry with the server bit alone
+       ages in its own server close class, 96 to 128 s without a hit, so a flow that the server
+       resets still leaves the table and a live entry that a stale RST marked survives pauses
+       below 96 s (specification, section "Aging"). The models check neither. The RTL still sets
+       both bits.
+     - not built yet
      - Murphi demonstration ``flow_server_reset_closes_both`` and its case file
    * - M4
      - A data segment with a valid cookie reopens a closed entry. The client's retransmitted

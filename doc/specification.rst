@@ -201,7 +201,7 @@ Bits       Field   Meaning
 =========  ======  ===================================================
 11         valid   way holds a flow
 10:4       tag     tag of the flow
-3:2        age     cleared on every hit, advanced by aging (not built)
+3:2        age     cleared on every hit, stepped by the aging sweep
 1          server  the server has sent FIN or RST
 0          client  the client has sent FIN or RST
 =========  ======  ===================================================
@@ -233,7 +233,9 @@ buckets of its tuple:
    tag match was false, the second bucket's header is read and searched the same way.
 
 A lookup that finds the tuple in a bucket or in the stash is a hit. ``OP_LOOKUP_FIN`` sets the
-close bit of the sending side and ``OP_LOOKUP_RST`` sets both. A hit clears the way's age. The
+close bit of the sending side. ``OP_LOOKUP_RST`` sets both close bits when it comes from a
+client port and only the server bit when it comes from a server port (M3). A hit clears the
+way's age. The
 header is written back only when the close bits or the age change. A plain ``OP_LOOKUP`` that
 would only clear the age, and finds its bucket held by another request at that moment, answers
 without writing, and a later hit clears the age. Every response carries the close state after the
@@ -308,36 +310,119 @@ Update cap
 
 Inserts and deletes are charged against a token bucket of 18 core cycles for every SRAM word they
 read or write, 5 M words a second, with a burst of 32 words. An insert or delete waits at
-admission while the bucket is empty. Lookups, FIN and RST updates and age writes are not charged.
+admission while the bucket is empty. The aging sweep's header reads and writes are charged in
+the same way. Lookups, FIN and RST updates and the age clears of hits are not charged.
 
-Aging (not built)
-~~~~~~~~~~~~~~~~~
+Aging
+~~~~~
 
-Aging is not built. Nothing sets the age bits today, and entries are deleted only by the link
-controller's reopen. The intended rule is a sweep that visits every bucket header once every
-2,000 ticks (2 s), one header read and at most one header write a bucket, 131K accesses a second
-in the IPv4 variant:
+The aging sweep below is not built yet. A sweep visits the bucket headers in ascending order,
+from bucket 0 to the last bucket, and then starts again at bucket 0. One pass is a sweep. A visit reads the header, steps the age of every
+valid way that its class lets step in this sweep, deletes the ways that it finds at age 3, and
+writes the header back only when it changed. A way is in one of three classes by its close bits,
+and each class has its own step interval in sweeps:
 
-* a way with both close bits set has its age advanced at every visit, and is deleted at the visit
-  that finds age 3, so a closed entry lingers 6 to 8 s after its last segment (the close linger);
-* any other valid way has its age advanced only at every 2,048th visit (every 4,096 s), and is
-  deleted at the visit that finds age 3, so an open entry is deleted after 3.4 to 4.6 hours
-  without a segment (the idle timeout).
+=================  ============================  ===============  =============================
+Close bits         Class                         Step interval    Deleted after, at the default
+                                                 (default)        sweep of 2,000 ticks
+=================  ============================  ===============  =============================
+both               close linger                  1 sweep          6 to 8 s without a hit
+server alone       server close                  16 sweeps        96 to 128 s without a hit
+client alone,      idle timeout                  2,048 sweeps     3.4 to 4.6 h without a hit
+or none
+=================  ============================  ===============  =============================
+
+A way that a stepping visit finds at age 0, 1 or 2 gets age + 1, and one that it finds at age 3
+is deleted, so the way goes after its fourth stepping visit since its last hit. Every hit clears
+the age, a lookup as well as a FIN or RST update, so a close starts the linger afresh, and so
+does the last ACK or a retransmitted FIN that hits during it. A deletion clears the way's 12
+header bits, as a delete does, and counts ``KC_AGED_CLOSED`` for a way of the close linger or
+server close class and ``KC_AGED_IDLE`` for the idle timeout. ``KC_SWEEPS`` counts every sweep
+that has visited its last bucket.
 
 The close linger covers the client's last ACK and two or three of the server's FIN
-retransmissions (R10), and a retransmitted FIN that hits restarts it. Closed entries take
-close rate × 8 s ways, so the 128K ways above 512K flows hold the closed entries of 16,000 closes
-a second. The idle timeout is longer than the 2-hour keepalive time that hosts use, so a kept-alive
-idle connection is refreshed before it ages out. Slow aging of open entries also keeps hits from
-writing headers: at most one hit an entry in 4,096 s finds a non-zero age. These values have not
-been checked by a model study.
+retransmissions (R10). Closed entries take close rate × 8 s ways, so the 128K ways above 512K
+flows hold the closed entries of 16,000 closes a second. The idle timeout is longer than the
+2-hour keepalive time that hosts use, so a kept-alive idle connection is refreshed before it ages
+out. Slow aging of open entries also keeps hits from writing headers: at most one hit an entry in
+4,096 s finds a non-zero age. These values have not been checked by a model study.
+
+A server RST that hits sets only the server close bit (M3), and a client RST sets both. A stale
+server RST that arrives after a new entry of its tuple was inserted therefore cannot make the live
+entry reopenable, since a reopen needs both close bits. A flow that the server resets still goes
+from the table, after the server close time, because its client answers an RST with nothing and
+the entry then has no hits. The same class holds a flow that the server has half-closed with a FIN
+while the client still sends. It is kept far longer than the linger, so such a flow survives a
+pause of up to 96 s, and an entry that a stale server RST has marked is lost only when its flow is
+silent that long. The client bit alone ages as an open entry, because the server may still send
+for a long time after a client's FIN.
+
+Every sweep counts its stepping classes afresh. Each class keeps the number of sweeps since it
+last stepped, and a sweep steps the class when that number, with the sweep itself, reaches the
+class's interval. After a ``core`` reset the count is zero, so with the defaults the first
+sweep steps the close linger class only, the 16th sweep the server close class as well and the
+2,048th sweep the idle timeout class. An interval register written lower takes effect at the next
+sweep.
+
+The stash is aged with the buckets. A visit of bucket *b* also steps and deletes, by the same
+rule, every stash entry whose first bucket is *b*, and a stash hit clears its entry's age.
+
+Pacing
+^^^^^^
+
+Visits are paced by ticks. At every tick the sweep earns credit equal to the number of buckets
+it covers, *N* (131,072 in the IPv4 variant and 65,536 in the dual-stack variant), and a visit
+may start while the credit is at least SWEEP_TICKS, which it takes from the credit. At each tick,
+credit that is already at SWEEP_TICKS or above is cut to SWEEP_TICKS − 1 before the new credit is
+added, so a sweep that falls behind becomes late and never catches up in a burst. *N* visits then
+take SWEEP_TICKS ticks, 2 s at the default. A visit's header read and its header write are
+charged to the update cap as update accesses, and a visit starts only when the cap allows an
+update. At the default the sweep reads 65,536 headers a second in the IPv4 variant, and writes
+at most as many, 2.6 % of the cap at most. The 65 or 66 visits of one tick in the IPv4 variant
+follow each other at about 30 core cycles a visit, so the sweep is busy for about 2,000 of the
+90,000 cycles of a tick.
+
+The sweep counts tick pulses. A write of TIME_TICKS loads the tick counter and does not move the
+sweep. A short TICK_CYCLES speeds it up, up to the rate at which one visit follows another, about
+30 core cycles a visit, 44 ms a sweep of the IPv4 table, or slower while the update cap is
+shared with inserts. For tests, SWEEP_BUCKETS shortens a sweep to buckets 0 to SWEEP_BUCKETS − 1,
+and flows in the other buckets then never age.
+
+Ordering
+^^^^^^^^
+
+A visit is a writer of its one bucket. It reserves the bucket, as a relocation does, and the
+reservation waits for every admitted request that holds the bucket and for an insert's
+reservation of it. While the visit holds the bucket, a request that would hold it waits at
+admission, and an insert waits before it reserves it. The visit releases the bucket when its
+header write leaves the output register, or when its header read has been answered with no
+change. A lookup, an insert or a delete therefore sees the bucket wholly before or wholly after
+the visit, in admission order, and a hit's age clear and a visit's step never meet within one
+header. A plain lookup writes its age clear while it still holds its buckets, so no visit comes
+between its read and its write.
+
+The visit's header write joins the log of buckets with a write in flight, so an ``sram`` reset
+that cuts it clears the bucket as for any other write. The visit in progress at an ``sram`` reset
+is dropped, and the sweep goes on with the next bucket once the engine takes requests again, so
+the dropped bucket is stepped at the next sweep. A ``core`` reset clears the table, and the sweep
+starts at bucket 0 with zero credit and zero counts once the clearing has finished. A visit
+whose header read has an uncorrectable error leaves the header as it is, steps nothing and counts
+``KC_ERRORS``. One with a corrected error writes the corrected header when it writes.
+
+Registers
+^^^^^^^^^
+
+The aging registers are global, at 0x0020 to 0x0024, and are given in the ports and registers
+document. Their defaults are the values above: SWEEP_TICKS 2,000, the three step intervals 1, 16
+and 2,048, and SWEEP_BUCKETS the whole table.
 
 Reset of the table
 ~~~~~~~~~~~~~~~~~~
 
 After a ``core`` reset the engine writes a zero header into every bucket (128K or 64K writes,
-about 1.5 ms) and empties the stash before it takes its first request. The parsers' lookups wait
-meanwhile. What an ``sram`` reset does to the table is given under Resets.
+about 1.5 ms) and empties the stash before it takes its first request and before the aging
+sweep starts. The parsers' lookups wait meanwhile. What an ``sram`` reset does to the table is
+given under Resets.
 
 Cookies
 -------
@@ -622,7 +707,7 @@ frees the context. A server RST without a context is dropped and counted.
 A client RST or a server RST can meet a context whose insert is outstanding. It is handled as
 above, with the client ISN and the cookie taken from the insert tracker, and the context is
 freed. The insert still completes, and its answer then sends nothing. An entry that it placed
-stays open in the splice table until aging deletes it, because no delete is sent. Whether a
+stays open in the splice table until the idle timeout deletes it, because no delete is sent. Whether a
 server RST meets the context or, once the insert has placed the entry, hits the splice table and
 is spliced to the client depends on the order in which the lookup engine admits the two. That
 order is free. The C++ flow model answers every insert before it takes the next frame, so it
@@ -819,9 +904,10 @@ Second SYN retransmission               2,000 ticks        built
 Third SYN retransmission                4,000 ticks        built
 Give-up after the third retransmission  8,000 ticks        built, 15 s in all
 Timer unit                              125 ticks          built
-Close linger                            6 to 8 s           not built
-Idle timeout                            3.4 to 4.6 h       not built
-Aging sweep of all buckets              2,000 ticks        not built
+Aging sweep of all buckets              2,000 ticks        not built, SWEEP_TICKS
+Close linger                            6 to 8 s           not built, 3 to 4 sweeps without a hit
+Server close                            96 to 128 s        not built, 48 to 64 sweeps without a hit
+Idle timeout                            3.4 to 4.6 h       not built, 6,144 to 8,192 sweeps without a hit
 RX clock check window                   16,384 cycles      built: bad after one window outside ±1 %,
                                                            good after two inside (182 µs a window)
 Twin port down after a cause            10 ms              built (link monitor)
@@ -854,11 +940,14 @@ registers document. The rules that decide them are these:
   match a context;
 * ``KC_LOOKUPS`` and ``KC_HITS`` count plain ``OP_LOOKUP`` requests only, so a FIN or RST
   segment counts once although its close update is a second request. ``KC_INSERTS`` counts
-  inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating insert.
+  inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating insert;
+* ``KC_AGED_CLOSED`` and ``KC_AGED_IDLE`` count one for every way or stash entry that the aging
+  sweep deletes, and ``KC_SWEEPS`` one for every sweep that reaches its last bucket. The flow
+  model keeps ``KC_SWEEPS`` at zero, because its count depends on timing.
 
 The MAC, egress, ECC and error counters (``PC_RX_OVERFLOWS``, ``PC_TX_UNDERRUNS``,
 ``PC_TX_GAP_SHORTENED``, ``PC_SEGMENT_DROPS``, ``PC_LOOKUP_ERRORS``, ``PC_EGRESS_DROPS``,
-``LC_SYNACK_DROPS``, ``KC_ECC_CORRECTED``, ``KC_ERRORS``) depend on timing, and the flow model
+``LC_SYNACK_DROPS``, ``KC_ECC_CORRECTED``, ``KC_ERRORS``, ``KC_SWEEPS``) depend on timing, and the flow model
 keeps them at zero.
 
 Host interface
@@ -970,7 +1059,7 @@ which it happens, at most about 184 µs later):
 * every core unit restarts: counters, keys, link configuration (proxy disabled, so every link
   bridges), tick and slot counters, pending contexts (cleared in 2,048 cycles) and the stash;
 * the splice table is cleared by writing every bucket header, about 1.5 ms, so every spliced flow
-  breaks;
+  breaks. The aging sweep then starts again at bucket 0;
 * every RX FIFO, TX FIFO and SRAM FIFO is reset on both sides. The RX domains are held in reset
   until their clock check has passed two windows again, 364 µs, so no frame is taken before then.
   A frame being sent underruns and leaves with a complemented FCS;
@@ -990,7 +1079,8 @@ which it happens, at most about 184 µs later):
 * after the reset the engine writes a zero header into every bucket that had a write in flight
   (at most eight, logged as they are issued), reads once to fence those writes, and then takes
   requests again. The flows of those buckets are lost, and every other flow survives, because the
-  SRAM keeps its contents. An ``sram`` reset during the clearing after a core reset starts the
+  SRAM keeps its contents. An aging visit in progress is dropped, and the sweep goes on with the
+  next bucket. An ``sram`` reset during the clearing after a core reset starts the
   clearing again;
 * when the lookups resume, the frames that waited behind them leave back to back, and the TX FIFO
   of a port can pass its drop level. Forwarded frames chosen meanwhile are dropped whole and
@@ -1207,7 +1297,7 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the hold-buffer manager and replay, aging, the ICMP rule, the IPv6
+These parts are not built: the hold-buffer manager and replay, the aging sweep, the ICMP rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
@@ -1216,10 +1306,11 @@ these places:
   protocol model requires it to be consumed by the link controller, which derives Δ from it,
   overwrites the entry when Δ has changed and answers the server with an ACK, because a server
   that dropped its half-open connection answers a later SYN with a new ISN;
-* ``OP_LOOKUP_RST`` sets both close bits for an RST from either side. The flow protocol model
-  requires a server RST to set only the server bit, because a stale server RST could otherwise
-  make a live entry reopenable. The model also notes that the close linger would then have to
-  start at the server bit alone;
+* ``OP_LOOKUP_RST`` still sets both close bits for an RST from either side, against the rule
+  under Lookup;
+* the flow protocol model checks neither the aging sweep nor the server close class. A live
+  entry that a stale server RST has marked is deleted when its flow is silent for the server
+  close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;
 * a client or server RST that meets an outstanding insert frees the context, and an entry that
-  the insert places stays open until aging, which is not built. The next connection on that
+  the insert places stays open until the idle timeout, 3.4 to 4.6 h. The next connection on that
   tuple is then spliced with the old Δ.
