@@ -529,6 +529,8 @@ Segment                                    Action
 SYN                                        ``OP_INSERT`` with Δ = 0, then forwarded
                                            unchanged, so server-initiated connections pass.
                                            The insert overwrites a flow already present
+SYN-ACK, splice hit                        consumed by the link controller, which answers a
+                                           repeated handshake (below)
 any other, splice hit                      spliced (seq − Δ) and forwarded
 SYN-ACK, splice miss                       consumed by the link controller
 RST, splice miss                           consumed by the link controller
@@ -542,6 +544,11 @@ flags. A lookup and its decision need only the header up to the TCP flags, so a 
 while the frame is still arriving. A server SYN issues its insert only after a good end and a good
 TCP checksum, so a bad frame never inserts a flow. A server SYN, a reopen candidate and every
 segment that may be consumed therefore wait for their end before they leave the parser.
+
+A server SYN-ACK here has SYN and ACK set and RST and FIN clear. One that hits is handed to the
+link controller as ``SEGMENT_SERVER_SYNACK_HIT`` with the Δ of the hit in the summary's
+``offset`` field, and it is never forwarded to the client. With a bad end or checksum it is
+dropped and counted as consumed, like every segment that would be consumed.
 
 A FIN or RST segment is cut through (R20). Its plain ``OP_LOOKUP`` is issued as soon as the flags
 are in, like any other segment's, and a hit is spliced and forwarded at once. After a good end and
@@ -605,7 +612,7 @@ Pending contexts
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(337,327) in the dual-stack variant. The
-side RAM word has even parity over its 44 data bits. A context read with a single-bit error is
+side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, reads as all zero, a free
 context.
@@ -618,18 +625,20 @@ IPv4 bits  Dual bits      Field           Meaning
 70:55      70:55          client port
 54:39      54:39          server port
 38:7       38:7           ISN or Δ        client ISN, replaced by Δ at the server's SYN-ACK
+                                          and restored when the insert succeeds
 6:5        6:5            state           0 free, 1 SYN-SENT, 2 ESTABLISHING (insert
                                           outstanding)
 4:0        4:0            cookie fields   {slot, key id, MSS index} of the cookie
 143:135    336:327        check bits
 =========  =============  ==============  ===================================================
 
-Side RAM word, 2,048 × 45 (IPv4) or 512 × 45:
+Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
-44       parity       even parity over bits [43:0]
+52       parity       even parity over bits [51:0]
+51:44    opened       low eight bits of the link's tick count when the context opened
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
 31:30    retries      SYNs retransmitted so far
 29:16    hold tail    last cell of the held chain (hold not built, zero)
@@ -674,7 +683,9 @@ context holds the tuple, payload or FIN         data refused and counted (hold n
 context holds the tuple, other                  dropped silently
 no match, ACK set, no SYN or RST, valid cookie  context opened, SYN to the server, neighbour
                                                 learnt; payload refused and counted
-no match, valid cookie, index taken             dropped, counted as context busy
+no match, valid cookie, index held by a         the handshake there ends (RST to its client),
+handshake that can be taken (below)             then the context is opened as above
+no match, valid cookie, index taken otherwise   dropped, counted as context busy
 no match, otherwise                             dropped, counted as invalid ACK
 ==============================================  ============================================
 
@@ -685,6 +696,74 @@ refused, since a late copy of the old connection's first segment looks the same.
 candidate whose cookie is not valid is spliced and forwarded, so the last ACK of a closed flow
 still reaches the server (R10). The parser holds the frame until the link controller's verdict,
 and verdicts come in order, one outstanding a port.
+
+Context takeover (R19)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A flood of valid cookie ACKs toward a server that never answers would otherwise hold every
+context of its link for the 15 s of the give-up, and refuse every other handshake meanwhile. So a
+valid cookie ACK whose context is held by another flow's handshake may take that context once the
+handshake has waited longer than a server is given to answer.
+
+A flow can only be kept in the context at its own index, because the server's SYN-ACK finds it
+there by the tuple hash. The oldest handshake that a valid ACK can take is therefore the one at its
+index, and it is taken only when it is old enough. A context can be taken when it is in SYN-SENT
+(its SYN sent and no SYN-ACK committed) and either a SYN has been retransmitted (retries not zero)
+or the link's tick count has advanced by at least 2 since it opened, that is when
+(ticks − opened) modulo 256 ≥ 2. The tick count is the link's own count of ticks since core
+reset, which a TIME_TICKS write leaves alone, like the timer units. A context with no
+retransmission is at most 1,125 ticks old, so the retries term covers every age at which the
+eight-bit difference would wrap. A context in ESTABLISHING is never taken.
+
+Taking a context costs two operations of the pipeline. The first ends the old handshake as a
+give-up does: its client is sent an RST built from the context (cookie recomputed, neighbour
+entry), no RST goes to the server, the context is freed and ``LC_CONTEXT_TAKEN`` counts it. The
+ACK's operation is then issued again and opens the freed context as on a free one, with its SYN to
+the server, the neighbour learnt, ``LC_ACK_VALID`` and ``LC_CONTEXT_OPENED``. A reopen candidate
+with a valid cookie takes a context the same way after its delete.
+
+A handshake is protected for more than one tick after its context opens and for at most two.
+At the default tick of 1 ms, a server whose SYN-ACK reaches the link controller within 1 ms of
+the opening always completes, whatever arrives at that index meanwhile. The SYN waits for the
+builder in the action queue, at most 16 actions and 8 slots ahead of it, 24 frames or about
+16 µs at the server port's line rate, and a SYN-ACK takes about 2 µs through the parser and the
+check, so the bound is met by a server that answers within about 980 µs of receiving the SYN.
+A server that answers between 980 µs and 1 ms is covered only when no valid ACK of the flood
+reaches its index in the last 20 µs of the protection, which the flood at full rate does with
+probability 1.5 %.
+
+The flood's own handshakes are protected the same way, and this decides what a legitimate ACK
+finds. The arithmetic at the highest rate of one client port:
+
+==================================================  ====================================
+Figure                                              Value
+==================================================  ====================================
+valid ACKs of the flood, 64-byte frames             1.488 M a second
+contexts of the link, indexed by the tuple hash     2,048
+flood ACKs at one index                             λ = 727 a second
+mean gap between them                               τ = 1/λ = 1.376 ms
+protection of a handshake, mean                     1.5 ms (between 1 and 2 ticks)
+share of time an index is protected                 1.5 / (1.5 + 1.376) = 52 %
+legitimate ACK admitted, first try                  48 %
+admitted within three independent tries             1 − 0.52³ = 86 %
+==================================================  ====================================
+
+Under the flood every index holds a flood handshake. Each is protected for its 1 to 2 ticks, and
+the first flood ACK to its index after that takes it, on average 1.376 ms later. A legitimate ACK
+that arrives while the handshake at its index is protected is refused as context busy, with no
+RST, and the client's next segment that carries the cookie (its first data, or a retransmission
+of it) tries again. So the target holds for every legitimate handshake that gets its context, and
+only 48 % of legitimate ACKs get it at the first try while the flood runs at the full rate. No rule
+on hashed contexts does much better: any age that protects a legitimate handshake for 1 ms
+protects the flood's handshakes as long, and admits at most τ / (τ + 1 ms) = 58 %. Only a table in
+which any context could hold any flow would reach the target outright, since 2,048 contexts
+emptied oldest first last 2,048 / 1.488 M = 1.376 ms each, longer than the 1 ms a server is given.
+
+These figures assume that the link controller takes every ACK at the port's rate. A takeover
+recomputes a cookie and builds two frames, the RST to the old client and the SYN to the new
+server, so the link controller can fall behind the port. The segments that it cannot take are
+dropped at the parser as segment drops (``PC_SEGMENT_DROPS``), a legitimate ACK among them, and
+the run record *SYN floods and valid-ACK floods on one link* measures how often.
 
 Server segments
 ~~~~~~~~~~~~~~~
@@ -699,19 +778,73 @@ instead of the ACK and counts ``LC_INSERT_REFUSED``. A link has one insert outst
 and a further SYN-ACK waits. While the insert is outstanding, the client ISN and the cookie ISN
 of the flow are kept in the link's insert tracker, because the context holds Δ. A SYN-ACK with
 another ack, without a context, or whose context changed between check and commit is dropped and
-counted.
+counted. When the insert is answered with success, the context is freed with the client ISN
+written back over Δ from the insert tracker, so it keeps the flow, the client ISN and the cookie
+fields until another flow opens it. A repeated SYN-ACK uses them.
 
 A server RST that matches a context in SYN-SENT or ESTABLISHING sends an RST to the client and
 frees the context. A server RST without a context is dropped and counted.
 
+Repeated SYN-ACK (M2)
+~~~~~~~~~~~~~~~~~~~~~
+
+A server repeats its SYN-ACK when the proxy's ACK is lost, and a server that dropped its
+half-open connection answers a retransmitted SYN with a new ISN. Either SYN-ACK hits the entry
+that the first one inserted. Forwarded and spliced, it would give the client a SYN-ACK in a wrong
+space, and after a new ISN every later server segment would be shifted by the old Δ. So a server
+SYN-ACK that hits (``SEGMENT_SERVER_SYNACK_HIT``, with the hit's Δ) is consumed by the link
+controller and checked against the context at its index:
+
+======================================================  ========================================
+Context at the index                                    Action
+======================================================  ========================================
+SYN-SENT, holds the tuple, ack = client ISN + 1         committed and inserted as a SYN-ACK that
+                                                        missed (above), ``LC_SERVER_SYNACK``
+free, holds the tuple, ack = client ISN + 1, new Δ      ACK to the server at once, entry and
+equal to the hit's                                      context unchanged,
+                                                        ``LC_SYNACK_REPEATED``
+free, holds the tuple, ack = client ISN + 1, new Δ      Δ committed and the entry overwritten
+different from the hit's                                (``OP_INSERT``), then the ACK to the
+                                                        server, ``LC_SYNACK_REPEATED``
+any other                                               dropped, ``LC_SEGMENT_DROPS``
+======================================================  ========================================
+
+The new Δ is the SYN-ACK's sequence number minus the cookie ISN, which is recomputed from the
+tuple, the client ISN and the context's cookie fields as for a first SYN-ACK. A free context
+qualifies only with its flow, client ISN and cookie fields as the successful insert left them,
+so the ack must acknowledge the client ISN of the handshake that made the entry, and an ACK with
+another ack, or one to a SYN-ACK whose context was opened since by another flow, is never sent.
+The ACK is the one of the first handshake: sequence number client ISN + 1, acknowledgment
+number the SYN-ACK's sequence number + 1, built from the neighbour entry. When Δ is unchanged the
+ACK is sent at once and the entry, its close bits and its age are not touched. When Δ has changed
+the context goes to ESTABLISHING, the insert overwrites Δ and clears the close bits, and the ACK
+follows the insert's answer as for a first SYN-ACK, or a refusal resets both ends. The table's
+first row is a SYN-ACK that answers a pending handshake while an entry of the tuple is still in
+the table, and overwrites it.
+
+Both repeated rows wait, like a commit, for the link's one insert to be free. A free context that
+a give-up or an RST freed also keeps the tuple and the client ISN, so a SYN-ACK that acknowledges
+a handshake given up meanwhile would qualify when an entry of the tuple is in the table. A given-up
+handshake of a tuple and an entry of the same tuple exist together only when a server SYN
+inserted that entry or when an RST met an outstanding insert (below), so this is not guarded.
+
+Insert answers of freed contexts (M6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 A client RST or a server RST can meet a context whose insert is outstanding. It is handled as
 above, with the client ISN and the cookie taken from the insert tracker, and the context is
-freed. The insert still completes, and its answer then sends nothing. An entry that it placed
-stays open in the splice table until the idle timeout deletes it, because no delete is sent. Whether a
-server RST meets the context or, once the insert has placed the entry, hits the splice table and
-is spliced to the client depends on the order in which the lookup engine admits the two. That
-order is free. The C++ flow model answers every insert before it takes the next frame, so it
-never shows this case.
+freed. The insert still completes, and its answer then sends neither the ACK nor the RSTs of a
+refusal. When the answer says that the insert placed or overwrote the entry (``STATUS_HIT``), the
+insert tracker deletes the tuple (``OP_DELETE``) before it takes the next insert, so the next
+connection on that tuple is not spliced with the old Δ. A refused or errored insert placed
+nothing and sends no delete. The tracker knows that the context was freed because the context
+is no longer in ESTABLISHING when the insert's answer reaches the pipeline.
+
+Whether a server RST meets the context or, once the insert has placed the entry, hits the splice
+table and is spliced to the client depends on the order in which the lookup engine admits the
+two. That order is free. A server segment admitted between the insert and the delete is spliced
+with the Δ of the insert. The C++ flow model answers every insert before it takes the next frame,
+so it never shows this case.
 
 Server handshake timers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -915,6 +1048,8 @@ PHY reset pulse                         10 ticks           built (link monitor)
 First MDIO access after a PHY reset     5 ticks            built (link monitor)
 PHY status poll                         100 ticks          built (link monitor)
 Twin bring-up time (S1)                 5,000 ticks        built (link monitor)
+Takeover protection (R19)               2 ticks            not built yet; a handshake is protected
+                                                           for more than 1 and at most 2 ticks
 ======================================  =================  ============================================
 
 Counters
@@ -933,11 +1068,16 @@ registers document. The rules that decide them are these:
   reopens, and a reopen counts it once. ``LC_ACK_INVALID`` counts every unmatched client segment
   that is not a valid cookie ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs
   without a context, with a wrong ack or whose context changed between check and commit, server
-  RSTs without a context, and IPv6 segments, which the link controller does not handle yet. It
+  SYN-ACKs that hit and do not qualify as repeated, server RSTs without a context, and IPv6
+  segments, which the link controller does not handle yet. It
   would also count a summary of a kind that its port never sends, which the parser does not
   produce. A segment without payload or FIN that matches a context counts nothing. ``LC_DATA_REFUSED`` counts payload or FIN on a pending context, and
   payload on an opening ACK. ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that
-  match a context;
+  match a context. ``LC_CONTEXT_TAKEN`` counts the handshakes ended by a takeover, which count
+  neither ``LC_GIVE_UPS`` nor ``LC_CONTEXT_BUSY``, and the ACK that took the context counts
+  ``LC_ACK_VALID`` and ``LC_CONTEXT_OPENED`` once each. ``LC_SYNACK_REPEATED`` counts server
+  SYN-ACKs that hit and matched a free context as repeated, whether or not Δ changed, and
+  ``LC_SERVER_SYNACK`` counts only SYN-ACKs committed on a context in SYN-SENT;
 * ``KC_LOOKUPS`` and ``KC_HITS`` count plain ``OP_LOOKUP`` requests only, so a FIN or RST
   segment counts once although its close update is a second request. ``KC_INSERTS`` counts
   inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating insert;
@@ -1302,15 +1442,22 @@ parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 fra
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
-* a server SYN-ACK that hits the splice table is spliced and forwarded to the client. The flow
-  protocol model requires it to be consumed by the link controller, which derives Δ from it,
-  overwrites the entry when Δ has changed and answers the server with an ACK, because a server
-  that dropped its half-open connection answers a later SYN with a new ISN;
+* the context takeover (R19), the repeated SYN-ACK (M2) and the delete after the insert of a
+  freed context (M6) are specified above and not built yet. Until they are, a valid ACK whose
+  index is taken is refused as context busy, a server SYN-ACK that hits is spliced and
+  forwarded to the client, and an entry placed by the insert of a freed context stays open until
+  the idle timeout, 3.4 to 4.6 h, so the next connection on that tuple is spliced with the old Δ;
+* a repeated SYN-ACK can be answered only while its context still holds the flow. Once another
+  flow has opened that context, the SYN-ACK is dropped and counted, and a server with a new ISN
+  keeps its half-open connection while the client's segments reach it shifted by the old Δ;
+* under a valid-ACK flood at the full rate of the client port, a legitimate ACK finds the
+  context at its index protected and is refused as busy 52 % of the time, so the target that a
+  legitimate handshake completes holds only for handshakes that get their context (section
+  *Context takeover (R19)*);
 * ``OP_LOOKUP_RST`` still sets both close bits for an RST from either side, against the rule
   under Lookup;
 * the flow protocol model checks neither the aging sweep nor the server close class. A live
   entry that a stale server RST has marked is deleted when its flow is silent for the server
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;
-* a client or server RST that meets an outstanding insert frees the context, and an entry that
-  the insert places stays open until the idle timeout, 3.4 to 4.6 h. The next connection on that
-  tuple is then spliced with the old Δ.
+* an open entry that outlives both ends (the client's RST lost, the server's half-open
+  connection dropped) takes the tuple's next connection until the idle timeout deletes it.
