@@ -65,7 +65,7 @@ given in the clock and reset plan.
    * - Host interface and counters
      - 1
      - ``core``
-     - counter RAM, 288 × 56, and an LFSR position table
+     - two counter RAMs, 144 × 56, each with an LFSR position table
    * - Link monitor with two MDIO masters
      - 1
      - ``core``
@@ -1385,9 +1385,10 @@ Splice lookup engine                   1      8           0            queues, s
                                                                        RAM and flip-flops
 Hold-buffer manager                    1      16          planned 16   cell link RAM 16K × 14
 SRAM controller                        2      4           0            FIFOs in LUT RAM
-Host interface and counters            1      2           3            counter RAM 2, LFSR
-                                                                       position table 1
-Total                                         178         159
+Host interface and counters            1      2           6            two banks, each a counter
+                                                                       RAM 2 and an LFSR position
+                                                                       table 1
+Total                                         178         162
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the

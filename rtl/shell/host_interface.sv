@@ -199,11 +199,34 @@ module host_interface
   logic [47:0] snapshot;
   logic [15:0] snapshot_high;
 
-  counter_bank #(.COUNT(COUNTERS), .WIDTH(48)) counters (
-    .clk, .reset, .events(counter_events),
-    .read_valid(read_valid && counter_hit && !address[0]), .read_index(counter_index),
-    .snapshot_valid, .snapshot
+  // The counters are split over two banks of at most 144, so that a scan visits every counter
+  // within 144 cycles. That keeps a visit inside one LFSR period at any event rate and ends the
+  // first pass after a reset (1.6 us) before the first SPI read can ask for a count (2.4 us).
+  localparam int BANK_COUNT = (COUNTERS + 1) / 2;
+  localparam int BANK_INDEX_W = $clog2(BANK_COUNT);
+
+  logic [1:0]  bank_snapshot_valid;
+  logic [47:0] bank_snapshot [2];
+  logic        upper_bank;
+
+  assign upper_bank = int'(counter_index) >= BANK_COUNT;
+
+  counter_bank #(.COUNT(BANK_COUNT), .WIDTH(48)) lower_counters (
+    .clk, .reset, .events(counter_events[BANK_COUNT-1:0]),
+    .read_valid(read_valid && counter_hit && !address[0] && !upper_bank),
+    .read_index(BANK_INDEX_W'(counter_index)),
+    .snapshot_valid(bank_snapshot_valid[0]), .snapshot(bank_snapshot[0])
   );
+
+  counter_bank #(.COUNT(COUNTERS - BANK_COUNT), .WIDTH(48)) upper_counters (
+    .clk, .reset, .events(counter_events[COUNTERS-1:BANK_COUNT]),
+    .read_valid(read_valid && counter_hit && !address[0] && upper_bank),
+    .read_index(BANK_INDEX_W'(int'(counter_index) - BANK_COUNT)),
+    .snapshot_valid(bank_snapshot_valid[1]), .snapshot(bank_snapshot[1])
+  );
+
+  assign snapshot_valid = bank_snapshot_valid != '0;
+  assign snapshot = bank_snapshot_valid[1] ? bank_snapshot[1] : bank_snapshot[0];
 
   always_ff @(posedge clk) begin
     if (reset)

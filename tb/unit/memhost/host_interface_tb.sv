@@ -132,6 +132,8 @@ module host_interface_tb;
   // Counter reference
   // A counter takes an event at the edge that ends its pulse; a snapshot holds every event before
   // the edge at which the counter bank samples it, and not the event at that edge.
+  localparam int UPPER_BANK_FIRST = (COUNTERS + 1) / 2;
+
   longint counts [COUNTERS];
   longint expected_snapshot = -1;
   int     event_percent [COUNTERS];
@@ -143,9 +145,14 @@ module host_interface_tb;
     if (reset) begin
       foreach (counts[i]) counts[i] = 0;
     end else begin
-      if (dut.counters.visit_host) begin
-        expected_snapshot = counts[dut.counters.visit_index];
-        if (counter_events[dut.counters.visit_index])
+      if (dut.lower_counters.visit_host) begin
+        expected_snapshot = counts[dut.lower_counters.visit_index];
+        if (counter_events[dut.lower_counters.visit_index])
+          same_cycle_snapshots++;
+      end
+      if (dut.upper_counters.visit_host) begin
+        expected_snapshot = counts[UPPER_BANK_FIRST + int'(dut.upper_counters.visit_index)];
+        if (counter_events[UPPER_BANK_FIRST + int'(dut.upper_counters.visit_index)])
           same_cycle_snapshots++;
       end
       foreach (counts[i])
