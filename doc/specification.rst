@@ -57,7 +57,7 @@ given in the clock and reset plan.
    * - Hold-buffer manager (not built)
      - 1
      - ``core``
-     - cell link RAM, 16K × 14
+     - cell link RAM, 16K × 14, and a segment buffer
    * - SRAM controller
      - 2
      - ``sram``, ``core``
@@ -517,7 +517,9 @@ SYN                                        consumed, answered with a cookie SYN-
 pure ACK, splice hit, both close bits set  reopen candidate: handed to the link controller,
                                            which checks the cookie. Valid reopens (below) and
                                            the frame is consumed, invalid is spliced
-other, splice hit                          spliced (ack + Δ when ACK is set) and forwarded
+other, splice hit                          spliced (ack + Δ when ACK is set) and forwarded,
+                                           or handed to the link controller while the link
+                                           holds data (hold buffer)
 other, splice miss                         consumed by the link controller (below)
 =========================================  ==================================================
 
@@ -627,7 +629,7 @@ IPv4 bits  Dual bits      Field           Meaning
 38:7       38:7           ISN or Δ        client ISN, replaced by Δ at the server's SYN-ACK
                                           and restored when the insert succeeds
 6:5        6:5            state           0 free, 1 SYN-SENT, 2 ESTABLISHING (insert
-                                          outstanding)
+                                          outstanding), 3 REPLAY (held data being replayed)
 4:0        4:0            cookie fields   {slot, key id, MSS index} of the cookie
 143:135    336:327        check bits
 =========  =============  ==============  ===================================================
@@ -641,8 +643,8 @@ Bits     Field        Meaning
 51:44    opened       low eight bits of the link's tick count when the context opened
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
 31:30    retries      SYNs retransmitted so far
-29:16    hold tail    last cell of the held chain (hold not built, zero)
-15:11    hold count   cells held (hold not built, zero)
+29:16    hold tail    last cell of the held chain (zero until the hold manager is built)
+15:11    hold count   cells held, 0 for no chain (zero until the hold manager is built)
 10:9     options      release 2 option bits (zero)
 8:0      neighbour    index into the link's neighbour table
 =======  ===========  ===========================================================
@@ -678,16 +680,22 @@ index.
 ==============================================  ============================================
 Case                                            Action
 ==============================================  ============================================
-context holds the tuple, RST                    RST to the server, context freed
-context holds the tuple, payload or FIN         data refused and counted (hold not built)
+context holds the tuple, RST                    RST to the server, context and chain freed
+context holds the tuple, FIN                    refused and counted (``LC_DATA_REFUSED``)
+context holds the tuple, payload                held or refused by admission (hold buffer)
 context holds the tuple, other                  dropped silently
 no match, ACK set, no SYN or RST, valid cookie  context opened, SYN to the server, neighbour
-                                                learnt; payload refused and counted
-no match, valid cookie, index held by a         the handshake there ends (RST to its client),
-handshake that can be taken (below)             then the context is opened as above
+                                                learnt; payload held or refused as above
+no match, valid cookie, index held by a         the handshake there ends (RST to its client,
+handshake that can be taken (below)             chain freed), then the context is opened as
+                                                above
 no match, valid cookie, index taken otherwise   dropped, counted as context busy
 no match, otherwise                             dropped, counted as invalid ACK
 ==============================================  ============================================
+
+A context that holds the tuple is one in SYN-SENT or ESTABLISHING here. A context in REPLAY
+follows the rules of the hold buffer section. Until the hold manager is built, payload that would
+be held is refused and counted (``LC_DATA_REFUSED``).
 
 A reopen candidate whose cookie is valid deletes the old entry (``OP_DELETE``), counts one
 ``LC_ACK_VALID`` and one ``LC_REOPENED``, and then proceeds as a miss with a valid cookie (S2), so
@@ -771,8 +779,10 @@ Server segments
 A server SYN-ACK that matches a context in SYN-SENT with ack = client ISN + 1 is checked in the
 pipeline, the cookie is recomputed from the context, and the pipeline then commits
 Δ = server ISN − cookie ISN in place of the client ISN and moves the context to ESTABLISHING. The
-flow is inserted with Δ. Only when the insert is answered with success is the context freed and
-an ACK sent to the server, so every server segment that follows the ACK hits the splice table.
+flow is inserted with Δ. Only when the insert is answered with success is an ACK sent to the
+server, so every server segment that follows the ACK hits the splice table. The context is then
+freed, or moves to REPLAY when it holds data, and its held frames follow the ACK (hold buffer
+section).
 A refused insert, or one answered with an error, sends an RST to the server and one to the client
 instead of the ACK and counts ``LC_INSERT_REFUSED``. A link has one insert outstanding at a time,
 and a further SYN-ACK waits. While the insert is outstanding, the client ISN and the cookie ISN
@@ -897,50 +907,290 @@ the entry changes the MAC addresses of frames built after it.
 Hold buffer (not built)
 -----------------------
 
-The hold-buffer manager is not built. Client data that reaches a context before the server's
-SYN-ACK is refused and counted today (``LC_DATA_REFUSED``). The rules below are the planned ones.
+Client data that reaches a context before the server's SYN-ACK is held in the hold SRAM and
+replayed to the server once the flow is in the splice table. The rules below are the design of
+the hold-buffer manager. Until it is built, such data is refused and counted
+(``LC_DATA_REFUSED``).
 
-The hold SRAM is one 2M × 36 device, 16K cells of 128 words, 512 bytes of frame data a cell. A
+Cells and chains
+~~~~~~~~~~~~~~~~
+
+The hold SRAM is one 2M × 36 device, 16K cells of 128 words, 512 bytes of frame data a cell.
+Cell *c* occupies words 128c to 128c + 127, so a word address is {cell[13:0], word[6:0]}. A
 word carries four frame bytes in bits [31:0], the earliest in [31:24], and one spare bit a byte
-lane in bits [35:32]. A held frame is stored whole, from the destination MAC to the last payload
-byte, in one to three cells of the flow's chain, because the parser has verified its end and
-checksum before the frame is written. Word 0 of its first cell holds the frame length in bytes in
-[10:0], the offset of the TCP payload in [18:11] and the number of payload chunks in [22:19].
-The frame follows from word 1 and runs on into the next cell of the chain. Payload chunk *k*
-covers payload bytes 128k to 128k + 127 (the last chunk may be shorter). Its 16-bit partial
-checksum, the one's-complement sum of its bytes with an odd last byte padded by zero, is kept in
-the spare bits of words 4k + 1 to 4k + 4 of the first cell, most significant nibble first. A
-1,514-byte frame takes 380 words, three cells, and its twelve partial checksums take the spare
-bits of words 1 to 48. A 572-byte frame takes two cells and a 60-byte frame one.
+lane in bits [35:32]. The controller writes all four byte lanes of every word.
 
-Free cells and the chains share one link RAM of 16K × 14 bits, and a chain is circular, so a
-context keeps only its tail and count in the side RAM. Held data is admitted by a 1.2 Gb/s token
-bucket across all links, by the link's cell quota (HOLD_LIMITS) and by the per-flow cell limit,
-and each refusal is counted by its cause. A flow's cells are freed when its replay has drained or
-when its context is freed.
+A held frame is stored whole, from the destination MAC to the last byte inside the IPv4 total
+length, in one to three cells, because the parser has verified its end and checksum before the
+frame is written. Ethernet padding is not stored. The stored length *L* is the payload offset
+plus the payload length. Word 0 of the first cell is the frame's header word:
 
-When the server's SYN-ACK has been answered, the held frames are replayed to the server in
-segments of at most 128 payload bytes, each built from one chunk with its partial checksum,
-through the link's splice rewrite, so each carries ack + Δ. A replayed segment starts only when
-it is whole in the TX FIFO.
+=======  ===================  ============================================================
+Bits     Field                Meaning
+=======  ===================  ============================================================
+35:32    zero
+31:30    zero
+29:23    TCP offset           offset of the TCP header in the frame, in bytes
+22:19    chunks               number of payload chunks, ceil(payload length / 128)
+18:11    payload offset       offset of the TCP payload in the frame, in bytes
+10:0     length               *L* in bytes
+=======  ===================  ============================================================
+
+Frame byte *j* is in word 1 + ⌊*j* / 4⌋ of the frame, counted on through the frame's cells in
+chain order (word 128 of a frame is word 0 of its second cell), at bits [31 − 8(*j* mod 4) −:
+8]. Bytes of the last word beyond *L* are zero. A frame takes *n* = ⌈(1 + ⌈*L* / 4⌉) / 128⌉
+cells, one for *L* up to 508 bytes, two up to 1,020 and three up to 1,532. A frame with *L*
+above 1,532 is never held (it is refused as below and counts ``LC_DATA_REFUSED``). An untagged
+1,514-byte frame takes 380 words and a tagged 1,518-byte frame 381, so every frame of the
+Ethernet maximum fits in three cells.
+
+Payload chunk *k* covers payload bytes 128k to 128k + 127, the last chunk possibly shorter. Its
+partial checksum is the 16-bit one's-complement sum of its bytes taken as big-endian 16-bit
+words, an odd last byte padded with a zero byte, folded with end-around carry and not
+complemented (a chunk of zero bytes sums to 0x0000). It is kept in the spare bits of words
+4k + 1 to 4k + 4 of the first cell, most significant nibble first, so sum bits [15:12] are bits
+[35:32] of word 4k + 1. Spare bits that hold no sum are zero. A frame has at most 12 chunks, so
+the sums take the spare bits of words 1 to 48 at most. Because a byte lane's spare bit is written
+with its byte, the manager keeps the frame's words 1 to 48 on chip while the frame streams in,
+writes the rest as it arrives, and writes words 1 to 48 with their sums and then word 0 once the
+frame has ended.
+
+Free cells and per-flow chains share one link RAM of 16K × 14 bits, where entry *c* names the
+cell after *c*. A flow's chain is circular: the link of its last cell (its tail) names its first
+cell (its head). The flow's context keeps only the tail and the number of cells held, in the
+side RAM's hold tail and hold count fields, and a count of zero means no chain. The free list is
+a linear list of the same links with a head, a tail and a count kept in the manager. After a
+``core`` reset the manager writes entry *c* = *c* + 1 for every cell, 16,384 cycles (182 µs),
+and sets the free head to 0, the free tail to 16,383 and the free count to 16,384. The link RAM
+is changed only by these operations, each done whole before the next:
+
+================  ==================================================================
+Operation         Link RAM accesses
+================  ==================================================================
+take *n*          cells *c*\ :sub:`1` to *c*\ :sub:`n` are the first *n* cells of the free
+                  list, which are already linked in that order; the free head becomes the
+                  link of *c*\ :sub:`n`
+append            the taken cells join the chain with tail *t*: with an empty chain the
+                  link of *c*\ :sub:`n` becomes *c*\ :sub:`1`, otherwise the link of
+                  *c*\ :sub:`n` becomes the head (the link of *t*) and the link of *t*
+                  becomes *c*\ :sub:`1`. The tail becomes *c*\ :sub:`n`
+read head         the head is the link of the tail
+pop *n*           the first *n* cells of the chain, one frame, leave it: unless they were
+                  the whole chain the link of the tail becomes the link of the frame's last
+                  cell. They join the free list
+free              the whole chain joins the free list with one link write, because its tail
+                  names its head: the link of the free tail becomes the head and the free
+                  tail becomes the chain's tail
+================  ==================================================================
+
+A flow can hold at most 15 cells (the per-flow limit is four bits), and the hold count field
+has five bits.
+
+Admission
+~~~~~~~~~
+
+A client segment is a candidate for holding when it matches a context that waits for the server
+(below), carries payload and has none of SYN, FIN and RST set. Its frame needs *n* cells and
+*L* bytes as above. It is admitted only when every check below passes, and the first check that
+fails refuses it and counts its cause on the link:
+
+===  ======================================================  ==========================
+#    Check                                                   Refusal counted in
+===  ======================================================  ==========================
+1    *L* is at most 1,532 bytes                              ``LC_DATA_REFUSED``
+2    the flow's hold count plus *n* is at most the flow      ``LC_HOLD_REFUSED_FLOW``
+     cell limit (HOLD_LIMITS [19:16])
+3    the token bucket holds at least *L* bytes               ``LC_HOLD_REFUSED_RATE``
+4    the link's cells in use plus *n* are at most the link   ``LC_HOLD_REFUSED_QUOTA``
+     cell quota (HOLD_LIMITS [13:0])
+5    the free list holds at least *n* cells                  ``LC_HOLD_REFUSED_CELLS``
+===  ======================================================  ==========================
+
+An admitted frame takes *L* bytes from the bucket and *n* cells from the free list, is appended
+to the flow's chain and counts ``LC_DATA_HELD``. A refused segment is dropped. It still counts
+``PC_CONSUMED``, and the context, its chain and the flow are unchanged, so the client sends the
+data again after its retransmission timeout and a later copy may be held. Held frames that
+follow a refused one are replayed after the gap, which the server buffers as out-of-order data.
+
+The token bucket is shared by the four links and counts stored bytes, *L* a frame. It gains
+HOLD_RATE / 256 bytes every core cycle, up to HOLD_BURST bytes, and is full after a ``core``
+reset. The rate of 1.2 Gb/s is 1.2 × 10\ :sup:`9` / 8 / 90 MHz = 1.667 bytes a cycle, 426.7 in
+units of 1/256 byte, and the reset value 426 gives 1.198 Gb/s, the largest rate not above the
+requirement. The burst of 65,536 bytes holds about the first flight of four clients (an initial
+window of ten 1,460-byte segments each) and refills in 437 µs. Written and read once, 1.2 Gb/s of
+held data takes 2.4 Gb/s of the 3.0 Gb/s that the hold SRAM gives at 70 % efficiency.
+
+The link's cells in use are the cells taken for it and not yet returned. The default quota of
+4,096 cells a link gives each link a quarter of the cells, so one link cannot take another's.
+The default per-flow limit of 3 cells holds one frame of the Ethernet maximum or three smaller
+frames.
+
+The flow model does not model the token bucket, which depends on timing, and its testbench
+keeps held data below the burst.
+
+Waiting contexts
+~~~~~~~~~~~~~~~~
+
+A context waits for the server in SYN-SENT and while its insert is outstanding (ESTABLISHING).
+For a client segment that matches a waiting context:
+
+* data that passes admission is held, and data that fails it is dropped;
+* a FIN (with or without data) is refused and counted (``LC_DATA_REFUSED``) and dropped;
+* a pure ACK is dropped silently;
+* an RST sends an RST to the server and frees the context and its chain (``LC_CLIENT_RST``).
+
+The parser keeps every client segment that misses the splice table with payload and none of SYN,
+FIN and RST in its frame buffer until the link controller's verdict, hold or drop, as it does a
+reopen candidate. Such a segment waits for room in the segment channel rather than being dropped
+when the channel is full. The link controller decides in two operations of its pending table. The
+first matches the context and checks the frame length and the flow limit. The manager then
+checks the rate, the quota and the free cells and takes the cells, and the second operation
+appends them to the chain if the context still holds the flow. If a timer, an RST or a drain
+has freed it meanwhile, the cells are returned, and the segment is dropped and counted
+(``LC_DATA_REFUSED``), or forwarded spliced if it hit the splice table. After the append the
+verdict hold is given, and the parser streams the frame to the manager at one lane word a cycle,
+ahead of the frames behind it. The manager writes frames in the order of their appends.
+
+The segment that opens a context keeps its payload: the context is opened and the SYN sent first,
+and the payload is then a candidate against the new context. So an opening ACK with data counts
+``LC_CONTEXT_OPENED`` and then ``LC_DATA_HELD`` or one refusal. An opening ACK with FIN and data
+opens the context and counts ``LC_DATA_REFUSED``.
+
+Replay
+~~~~~~
+
+When the insert of a flow has been answered with success, the link controller sends the ACK to
+the server as before. A context with an empty chain is then freed. A context that holds cells
+moves to a fourth state, REPLAY (state 3), in which it stays allocated until its replay has
+drained, and no timer fires and no takeover takes it. It keeps the flow, the client ISN and the
+cookie fields as a successful insert leaves them, and Δ is kept with the link's replay. A server
+SYN-ACK that hits while its context is in REPLAY finds no free context and is dropped
+(``LC_SEGMENT_DROPS``). The held frames are replayed to the server in chain order, each as
+one segment a payload chunk, chunk 0 first. The flow's ACK leaves the server port ahead of the
+first replayed segment, because the replay of a flow starts only when its ACK has left the frame
+builder and the server port's egress takes a waiting frame of the builder ahead of a replayed
+segment. The link replays one flow at a time, in the order of their inserts' answers, and a
+flow's replayed segments may leave the server port before or after built frames of other flows
+of the link.
+
+Replayed segment *k* of a held frame with payload length *P* carries payload bytes 128k to
+min(128k + 128, *P*) − 1. Its bytes are the held frame's bytes up to the payload offset, that is
+the MAC addresses, the VLAN tag, the IPv4 header with its options and the TCP header with its
+options, followed by the chunk's payload, with these fields changed:
+
+==========================  ====================================================================
+Field                       Value in segment *k*
+==========================  ====================================================================
+IPv4 total length           IHL × 4 + TCP data offset × 4 + the chunk's payload length
+IPv4 identification         the held frame's identification + *k*, modulo 2\ :sup:`16`
+IPv4 header checksum        computed afresh over the segment's IPv4 header, options included
+TCP sequence number         the held frame's sequence number + 128k, modulo 2\ :sup:`32`
+TCP acknowledgment number   the held acknowledgment number + Δ, when ACK is set (the splice
+                            rewrite's rule); unchanged when it is clear
+TCP flags                   the held flags, with PSH cleared in every segment but the last
+TCP checksum                computed afresh: the one's complement of the one's-complement sum
+                            of the pseudo-header (source and destination address, zero,
+                            protocol 6, TCP length), the TCP header with the fields above and
+                            the checksum field taken as zero, and the chunk's partial sum
+==========================  ====================================================================
+
+Every other byte is copied, the window and urgent pointer included. The segment leaves unpadded,
+and the TX MAC pads it to 60 bytes. The manager builds each segment whole in a buffer before the
+egress takes it, so it enters the TX FIFO at one lane word a cycle and cannot underrun. The
+largest replayed segment is 266 bytes (138 bytes of headers with a tag and the largest options,
+and 128 of payload), and an untagged segment without options is 182 bytes. ``LC_REPLAY_SEGMENTS``
+counts a replayed segment when its last word is taken by the server port's egress arbiter, and
+``PC_LOCAL_SENT`` counts it with the built frames.
+
+The replay of a held frame reads its word 0, its header words and the words of its chunk sums
+once, and then the payload words of each chunk. The frame's cells are popped from the chain only
+after all its words have been read, so no cell is reused while it is being read.
+
+While a context is in REPLAY, every client segment of the flow goes to the link controller even
+when its lookup hits, and:
+
+* data joins the chain under the admission checks (a refused segment is dropped);
+* a FIN is refused and counted (``LC_DATA_REFUSED``) and dropped;
+* a pure ACK is spliced and forwarded;
+* an RST is spliced and forwarded and ends the replay: the frame being replayed at that moment is
+  still sent, and the rest of the chain and the context are then freed (``LC_CLIENT_RST``).
+
+A replay has drained when the chain is empty at the link controller's check and every replayed
+segment of the link has been taken by the server port's egress arbiter into the TX FIFO. Only
+then is the context freed, and the flow's later client segments are spliced and forwarded.
+The check and an append are operations of the context in the pending-table pipeline, so an
+append that comes before the check is replayed in the same replay, after the cells ahead of it.
+
+For the client port to send a flow's segments to the link controller, it learns from the link
+controller whether the link holds data. The link holds data while any of its cells is in use or
+a replay of the link has not drained. While it does, every client segment that hits the splice
+table with a good end and a good TCP checksum, except a reopen candidate, waits for its end and
+is handed to the link controller, which answers with a verdict: forward (spliced), hold or drop.
+A segment that matches no context in REPLAY, and no waiting context that holds cells, is forwarded
+spliced, as it would have been without the rule. A hit with a bad end or checksum is spliced and
+forwarded at once. The C++ flow model replays a flow's chain at once, after the ACK, when the
+insert is answered, so a test that sends client data while a replay drains must accept it in
+either class.
+
+Ways out
+~~~~~~~~
+
+Every way out returns the flow's cells to the free list and to its link's quota. With no other
+data held, the free count (HOLD_FREE_CELLS) reads 16,384 afterwards.
+
+=================================  ==========================================================
+Event                              Cells and context
+=================================  ==========================================================
+replay drained                     each frame's cells are popped as it is replayed; the
+                                   context is freed at the drain
+server RST, waiting context        RST to the client, context and chain freed
+client RST, waiting context        RST to the server, context and chain freed
+client RST, context in REPLAY      RST spliced and forwarded, chain and context freed after
+                                   the frame being replayed
+give-up after the third SYN        RST to the client, context and chain freed
+retransmission
+context taken by a valid ACK       RST to its client, context and chain freed, then opened
+(R19)                              for the new flow
+hold timeout                       the chain is freed at the SYN retransmission that
+                                   HOLD_TIMEOUT names, and counts ``LC_HOLD_TIMEOUTS``; the
+                                   context stays and later data may be held again
+insert refused or errored          RSTs to both ends, context and chain freed
+``sram`` reset                     chains with a write in flight are freed (below)
+``core`` reset                     every cell returns to the free list when it is rebuilt
+=================================  ==========================================================
+
+The hold timeout frees held data that the client has already sent again. A client's first
+retransmission timeout is 1 s (RFC 6298), so data held past the first SYN retransmission, 1,001 to
+1,125 ticks after the open, has a newer copy on its way, and the cells are better spent on other
+flows. With the default HOLD_TIMEOUT of 1, a link's 4,096 cells hold the data of 1,213 new
+silent flows a second at three cells a flow (4,096 / 3 cells / 1.125 s), against 91 a second if
+the cells stayed until the give-up at 15 s. HOLD_TIMEOUT 2 and 3 free the chain at the second
+and third retransmission (about 3 s and 7 s), and 0 keeps it until the give-up.
+
+IPv6 segments
+~~~~~~~~~~~~~
+
+The link controller drops IPv6 segments before its pending table and counts them
+(``LC_SEGMENT_DROPS``), so no IPv6 frame is held in either variant. The header word has room for
+the longer IPv6 headers (offsets up to 255 bytes), but the replay builds IPv4 segments only.
+
+Protocol rules
+~~~~~~~~~~~~~~
 
 The rules below were settled with the flow protocol model and the pending-table model of the
-document *Protocol models*, each against a demonstration that breaks it:
+document *Protocol models*, each against a demonstration that breaks it, and the design above
+follows them:
 
 * the segment that opens a context keeps its payload, which becomes the first held frame;
-* while a context waits for the server (SYN-SENT, or its insert outstanding), client data of the
-  flow is held or refused by the admission limits, a FIN is refused and counted, a pure ACK is
-  dropped, and an RST sends an RST to the server and frees the context and its chain;
 * a context with held frames stays allocated after its insert has been answered, in a replay
-  state. Until its replay has drained, every client segment of the flow goes to the link
-  controller even when its lookup hits, so the client port must learn the replay state from the
-  link controller. Data joins the chain, a FIN is refused and counted, a pure ACK is spliced and
-  forwarded, and an RST frees the chain and the context and is spliced and forwarded;
-* a replay has drained when its chain is empty and its last chunk has been taken from the
-  built-frame queue into the TX FIFO. Only then is the context freed and the flow spliced;
-* an operation takes a cell in the update stage from the cells that were free when the cycle
-  began. A freed cell goes to the tail of the free list and can be taken from the next cycle on.
-  A freed chain joins the free list with one link write, because its tail points at its head;
+  state, and the client port learns the replay state from the link controller;
+* a replay has drained only when its chain is empty and its last chunk has been taken from the
+  built-frame queue into the TX FIFO;
+* a cell has one owner at a time. The manager takes a frame's cells at its admission, before the
+  append, from the cells that were free when the admission began, and returns them when the
+  append finds the context gone. A freed cell goes to the tail of the free list and can be taken
+  by the next admission. A freed chain joins the free list with one link write, because its tail
+  points at its head;
 * a replayed cell is freed only after its payload has been read from the hold SRAM. The model
   assumes this and does not check it.
 
@@ -1037,6 +1287,9 @@ Second SYN retransmission               2,000 ticks        built
 Third SYN retransmission                4,000 ticks        built
 Give-up after the third retransmission  8,000 ticks        built, 15 s in all
 Timer unit                              125 ticks          built
+Hold timeout                            at the SYN         not built; HOLD_TIMEOUT names the
+                                        retransmission     retransmission, the first (1,001 to
+                                        HOLD_TIMEOUT       1,125 ticks after the open) by default
 Aging sweep of all buckets              2,000 ticks        not built, SWEEP_TICKS
 Close linger                            6 to 8 s           not built, 3 to 4 sweeps without a hit
 Server close                            96 to 128 s        not built, 48 to 64 sweeps without a hit
@@ -1071,13 +1324,18 @@ registers document. The rules that decide them are these:
   SYN-ACKs that hit and do not qualify as repeated, server RSTs without a context, and IPv6
   segments, which the link controller does not handle yet. It
   would also count a summary of a kind that its port never sends, which the parser does not
-  produce. A segment without payload or FIN that matches a context counts nothing. ``LC_DATA_REFUSED`` counts payload or FIN on a pending context, and
-  payload on an opening ACK. ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that
-  match a context. ``LC_CONTEXT_TAKEN`` counts the handshakes ended by a takeover, which count
-  neither ``LC_GIVE_UPS`` nor ``LC_CONTEXT_BUSY``, and the ACK that took the context counts
-  ``LC_ACK_VALID`` and ``LC_CONTEXT_OPENED`` once each. ``LC_SYNACK_REPEATED`` counts server
-  SYN-ACKs that hit and matched a free context as repeated, whether or not Δ changed, and
-  ``LC_SERVER_SYNACK`` counts only SYN-ACKs committed on a context in SYN-SENT;
+  produce. A segment without payload or FIN that matches a context counts nothing.
+  ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame above 1,532 bytes
+  that would be held, and a frame whose append found its context gone. Every other candidate for
+  holding counts exactly one of ``LC_DATA_HELD``, ``LC_HOLD_REFUSED_FLOW``,
+  ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``. Until the hold
+  manager is built, ``LC_DATA_REFUSED`` counts every candidate. ``LC_SERVER_RST`` and
+  ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
+  handshakes ended by a takeover, which count neither ``LC_GIVE_UPS`` nor ``LC_CONTEXT_BUSY``, and
+  the ACK that took the context counts ``LC_ACK_VALID`` and ``LC_CONTEXT_OPENED`` once each.
+  ``LC_SYNACK_REPEATED`` counts server SYN-ACKs that hit and matched a free context as repeated,
+  whether or not Δ changed, and ``LC_SERVER_SYNACK`` counts only SYN-ACKs committed on a context
+  in SYN-SENT;
 * ``KC_LOOKUPS`` and ``KC_HITS`` count plain ``OP_LOOKUP`` requests only, so a FIN or RST
   segment counts once although its close update is a second request. ``KC_INSERTS`` counts
   inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating insert;
@@ -1087,8 +1345,9 @@ registers document. The rules that decide them are these:
 
 The MAC, egress, ECC and error counters (``PC_RX_OVERFLOWS``, ``PC_TX_UNDERRUNS``,
 ``PC_TX_GAP_SHORTENED``, ``PC_SEGMENT_DROPS``, ``PC_LOOKUP_ERRORS``, ``PC_EGRESS_DROPS``,
-``LC_SYNACK_DROPS``, ``KC_ECC_CORRECTED``, ``KC_ERRORS``, ``KC_SWEEPS``) depend on timing, and the flow model
-keeps them at zero.
+``LC_SYNACK_DROPS``, ``KC_ECC_CORRECTED``, ``KC_ERRORS``, ``KC_SWEEPS``,
+``LC_HOLD_REFUSED_RATE``, ``HC_SRAM_ERRORS``, ``HC_CHAINS_LOST``) depend on timing, and the flow
+model keeps them at zero.
 
 Host interface
 --------------
@@ -1200,6 +1459,8 @@ which it happens, at most about 184 µs later):
   bridges), tick and slot counters, pending contexts (cleared in 2,048 cycles) and the stash;
 * the splice table is cleared by writing every bucket header, about 1.5 ms, so every spliced flow
   breaks. The aging sweep then starts again at bucket 0;
+* every held frame is lost with its context. The hold manager (not built) rebuilds the free list
+  in 16,384 cycles (182 µs), and HOLD_FREE_CELLS then reads 16,384;
 * every RX FIFO, TX FIFO and SRAM FIFO is reset on both sides. The RX domains are held in reset
   until their clock check has passed two windows again, 364 µs, so no frame is taken before then.
   A frame being sent underruns and leaves with a complemented FCS;
@@ -1228,9 +1489,16 @@ which it happens, at most about 184 µs later):
   levels of commit 64c1073) four frames were lost after the PLL locked again, a 60-byte frame on
   port 4 after 7 µs, and on port 1 a 1,518-byte frame after 18 µs and two 60-byte frames after 23
   and 24 µs. This is a weakness that the design review lists;
-* the hold SRAM is idle, because the hold manager is not built. The planned rule is the same: its
-  outstanding requests are retired as counted errors, and the chains with a write in flight are
-  freed.
+* the hold manager (not built) takes no admission and issues no hold SRAM request meanwhile. It
+  retires every hold SRAM request that has not been answered as an error, counted
+  (``HC_SRAM_ERRORS``). A frame counts as written only when a read issued after its last word
+  has been answered, so every frame still being written, or written without that answer, is
+  lost, and the chain that holds it is freed and counted (``HC_CHAINS_LOST``) with its context
+  kept, or ends its replay as a client RST does in REPLAY. A frame whose replay meets the reset
+  is replayed again from its first segment after it, so the server can receive some of its
+  segments twice, which TCP discards as duplicates. Every other held frame survives, because
+  the SRAM keeps its contents, and its replay goes on after the reset. Frames waiting for
+  admission wait for the reset's end.
 
 Sizes and margins
 -----------------
@@ -1296,8 +1564,21 @@ efficiency. Admitted data is written once and read once, so 1.2 Gb/s of held dat
 1,518-byte frames (three cells a frame) and 7.0 ms of 64-byte frames (one cell a frame) before
 the first refusal (run record *Hold cells with silent servers and small segments*). A server that
 answers within that time never sees held data refused at the full rate. With the default quota of
-4,096 cells a link, 1,366 silent flows of three 64-byte frames exhaust one link's quota, and 91
-new silent flows a second keep it exhausted (R13), while the other links are untouched.
+4,096 cells a link, 1,366 silent flows of three 64-byte frames exhaust one link's quota. Without
+the hold timeout 91 new silent flows a second would keep it exhausted until their give-up (R13).
+The hold timeout at the first SYN retransmission raises that to 1,213 a second, while the other
+links are untouched.
+
+A held frame of *L* bytes costs 1 + ⌈*L* / 4⌉ word writes and one read that confirms them, and
+its replay reads about as many words again, the header words once a frame and not once a
+segment. The manager issues word pairs, two words in a core cycle at most, so its requests are
+never the limit of the 133.33 MHz device.
+
+A held frame leaves the parser's frame buffer for the hold manager at one lane word a cycle, after
+its verdict. The frames behind it on the same client port wait meanwhile, up to 757 cycles
+(8.4 µs) behind a held 1,518-byte frame, which is more than the 4 µs budget of a 64-byte spliced
+frame. While its link holds data, a client segment that hits waits for its own end before it is
+forwarded, which adds its arrival time, at most 12.3 µs for a 1,518-byte frame, within its 20 µs.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
@@ -1383,7 +1664,8 @@ Link controller                        4      26          25           contexts 
                                                                        buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
                                                                        RAM and flip-flops
-Hold-buffer manager                    1      16          planned 16   cell link RAM 16K × 14
+Hold-buffer manager                    1      16          planned 15   cell link RAM 16K × 14 in
+                                                                       14, segment buffer 1
 SRAM controller                        2      4           0            FIFOs in LUT RAM
 Host interface and counters            1      2           6            two banks, each a counter
                                                                        RAM 2 and an LFSR position
@@ -1395,7 +1677,9 @@ The plan counted three EBR for the neighbour table, but its 113-bit entry needs 
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM keeps no hold or option bits,
 which are written as zero until the hold manager is built, and takes 3. The built total of 159
-counts the hold-buffer manager at its planned figure. The requirements estimated 146. In the dual-stack variant a context is
+counts the hold-buffer manager at the plan's figure. Built, the manager's 15 EBR and
+the side RAM's live hold fields, 2,048 × 45 in five EBR of the 2,048 × 9 mode in each link
+controller, are planned to make 166. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
 RAM 2, neighbour table 4 and frame buffers 2 (measured before the side RAM lost its hold bits). The lookup engine charges its update cap by
@@ -1438,7 +1722,8 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the hold-buffer manager and replay, the aging sweep, the ICMP rule, the IPv6
+These parts are not built: the hold-buffer manager and replay (the hold buffer section gives
+the design), the aging sweep, the ICMP rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:

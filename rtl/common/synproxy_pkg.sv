@@ -194,6 +194,11 @@ package synproxy_pkg;
   localparam logic [15:0] REG_SLOT_COUNTER  = 16'h0017;
   localparam logic [15:0] REG_AGE_BASE      = 16'h0020;  // aging registers, 0x0020 to 0x0027
   localparam logic [15:0] REG_HOLD_BASE     = 16'h0028;  // hold-buffer registers, 0x0028 to 0x002F
+  localparam logic [15:0] REG_HOLD_RATE     = 16'h0028;  // [15:0] bucket gain a cycle, 1/256 byte
+  localparam logic [15:0] REG_HOLD_BURST    = 16'h0029;  // [16:0] bucket size in bytes
+  localparam logic [15:0] REG_HOLD_TIMEOUT  = 16'h002A;  // [1:0] SYN retransmission that frees a chain
+  localparam logic [15:0] REG_HOLD_FREE_CELLS = 16'h002B;  // [14:0] cells on the free list
+  localparam logic [15:0] REG_HOLD_TOKENS   = 16'h002C;  // [16:0] whole bytes in the bucket
   localparam logic [15:0] REG_LINK_BASE     = 16'h0100;  // link L at 0x0100 + 0x10 * L
   localparam logic [15:0] REG_COUNTER_BASE  = 16'h1000;  // counter n at 0x1000 + 2n (low), + 1 (high)
 
@@ -203,6 +208,7 @@ package synproxy_pkg;
   localparam logic [3:0] LINK_WINDOW        = 4'h2;  // [15:0] SYN-ACK window, [31:16] server SYN window
   localparam logic [3:0] LINK_POLICY        = 4'h3;  // [0] proxy enable
   localparam logic [3:0] LINK_HOLD_LIMITS   = 4'h4;  // [13:0] link cell quota, [19:16] flow cell limit
+  localparam logic [3:0] LINK_HOLD_CELLS    = 4'h5;  // [14:0] cells in use, [16] the link holds data
 
   localparam int ID_VALUE = 32'h4552_4855;  // "ERHU"
 
@@ -288,5 +294,13 @@ package synproxy_pkg;
   localparam int KC_AGED_IDLE        = 8;
   localparam int KC_AGED_CLOSED      = 9;
   localparam int KC_SWEEPS           = 10;
+
+  // Hold manager counters
+  localparam int HC_FRAMES_WRITTEN   = 0;
+  localparam int HC_FRAMES_REPLAYED  = 1;
+  localparam int HC_CELLS_TAKEN      = 2;
+  localparam int HC_CELLS_FREED      = 3;
+  localparam int HC_SRAM_ERRORS      = 4;
+  localparam int HC_CHAINS_LOST      = 5;
 
 endpackage

@@ -46,6 +46,8 @@ std::string name(int index) {
   static const char* lookup_names[] = {"LOOKUPS", "HITS", "INSERTS", "INSERT_REFUSED", "RELOCATIONS",
                                        "STASH_INSERTS", "ECC_CORRECTED", "ERRORS", "AGED_IDLE", "AGED_CLOSED",
                                        "SWEEPS"};
+  static const char* hold_names[] = {"FRAMES_WRITTEN", "FRAMES_REPLAYED", "CELLS_TAKEN", "CELLS_FREED",
+                                     "SRAM_ERRORS", "CHAINS_LOST"};
   auto numbered = [](const char* const* names, size_t count, int k) {
     return k < int(count) ? std::string(names[k]) : std::to_string(k);
   };
@@ -55,7 +57,7 @@ std::string name(int index) {
            numbered(link_names, std::size(link_names), (index - LINK_BASE) % LINK_COUNTERS);
   if (index < HOLD_BASE)
     return "lookup " + numbered(lookup_names, std::size(lookup_names), index - LOOKUP_BASE);
-  return "hold " + std::to_string(index - HOLD_BASE);
+  return "hold " + numbered(hold_names, std::size(hold_names), index - HOLD_BASE);
 }
 }  // namespace counter
 

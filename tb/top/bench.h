@@ -50,6 +50,12 @@ constexpr uint16_t LINK_MSS_23 = 0x1;
 constexpr uint16_t LINK_WINDOW = 0x2;
 constexpr uint16_t LINK_POLICY = 0x3;
 constexpr uint16_t LINK_HOLD_LIMITS = 0x4;
+constexpr uint16_t LINK_HOLD_CELLS = 0x5;
+constexpr uint16_t HOLD_RATE = 0x0028;
+constexpr uint16_t HOLD_BURST = 0x0029;
+constexpr uint16_t HOLD_TIMEOUT = 0x002A;
+constexpr uint16_t HOLD_FREE_CELLS = 0x002B;
+constexpr uint16_t HOLD_TOKENS = 0x002C;
 constexpr uint32_t ID_VALUE = 0x45524855;
 inline uint16_t link(int l, uint16_t offset) { return uint16_t(LINK_BASE + 0x10 * l + offset); }
 }  // namespace reg
@@ -72,6 +78,8 @@ constexpr int SYN_RECEIVED = 0, SYNACK_SENT = 1, SYNACK_DROPS = 2, ACK_VALID = 3
               HOLD_REFUSED_CELLS = 24, HOLD_TIMEOUTS = 25;
 constexpr int LOOKUPS = 0, HITS = 1, INSERTS = 2, INSERT_REFUSED_TABLE = 3, RELOCATIONS = 4, STASH_INSERTS = 5,
               ECC_CORRECTED = 6, ERRORS = 7, AGED_IDLE = 8, AGED_CLOSED = 9, SWEEPS = 10;
+constexpr int FRAMES_WRITTEN = 0, FRAMES_REPLAYED = 1, CELLS_TAKEN = 2, CELLS_FREED = 3, SRAM_ERRORS = 4,
+              CHAINS_LOST = 5;
 inline int port(int p, int n) { return PORT_COUNTERS * p + n; }
 inline int link(int l, int n) { return LINK_BASE + LINK_COUNTERS * l + n; }
 inline int lookup(int n) { return LOOKUP_BASE + n; }
