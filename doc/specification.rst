@@ -717,11 +717,14 @@ A flow can only be kept in the context at its own index, because the server's SY
 there by the tuple hash. The oldest handshake that a valid ACK can take is therefore the one at its
 index, and it is taken only when it is old enough. A context can be taken when it is in SYN-SENT
 (its SYN sent and no SYN-ACK committed) and either a SYN has been retransmitted (retries not zero)
-or the link's tick count has advanced by at least 2 since it opened, that is when
-(ticks − opened) modulo 256 ≥ 2. The tick count is the link's own count of ticks since core
-reset, which a TIME_TICKS write leaves alone, like the timer units. A context with no
-retransmission is at most 1,125 ticks old, so the retries term covers every age at which the
-eight-bit difference would wrap. A context in ESTABLISHING is never taken.
+or the link's tick count has advanced by at least 2 since it opened. The tick count is the
+link's own count of ticks since core reset, which a TIME_TICKS write leaves alone, like the timer
+units, and the side word keeps its low eight bits at the open (opened). The age is read in two
+parts, because the eight bits wrap every 256 ticks. A context whose timer unit count has
+advanced by 2 or more since its open (the unit count less its first deadline plus 9, modulo
+4,096, while retries is zero) is more than 125 ticks old and can be taken. Any younger context
+is less than 250 ticks old, and (ticks − opened) modulo 256 ≥ 2 decides. A context in
+ESTABLISHING is never taken.
 
 Taking a context costs two operations of the pipeline. The first ends the old handshake as a
 give-up does: its client is sent an RST built from the context (cookie recomputed, neighbour

@@ -70,6 +70,7 @@ module link_controller
   } context_t;
 
   typedef struct packed {
+    logic [7:0]             opened;     // tick count at the open, for the takeover
     logic [11:0]            deadline;
     logic [1:0]             retries;
     logic [13:0]            hold_tail;
@@ -158,18 +159,28 @@ module link_controller
     return 5'((acknowledgment - 32'd1) >> 27);
   endfunction
 
-  // Coarse time for the handshake timers
+  // Coarse time for the handshake timers, and the tick count for the takeover
   logic [6:0]  unit_ticks;
   logic [11:0] now;
+  logic [7:0]  tick_count, tick_count_previous;
+  logic [11:0] open_deadline, open_deadline_previous;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       unit_ticks <= '0;
       now <= '0;
+      tick_count <= '0;
+      tick_count_previous <= 8'hFF;
+      open_deadline <= FIRST_RETRY_UNITS + 12'd1;
+      open_deadline_previous <= FIRST_RETRY_UNITS;
     end else if (tick) begin
+      tick_count <= tick_count + 1'b1;
+      tick_count_previous <= tick_count;
       if (unit_ticks == 7'(TIMER_UNIT_TICKS - 1)) begin
         unit_ticks <= '0;
         now <= now + 1'b1;
+        open_deadline <= open_deadline + 1'b1;
+        open_deadline_previous <= open_deadline;
       end else begin
         unit_ticks <= unit_ticks + 1'b1;
       end
@@ -421,7 +432,9 @@ module link_controller
     TRACKER_INSERT,
     TRACKER_WAIT,
     TRACKER_DONE,
-    TRACKER_DONE_WAIT
+    TRACKER_DONE_WAIT,
+    TRACKER_DELETE,
+    TRACKER_DELETE_WAIT
   } tracker_state_t;
 
   tracker_state_t tracker_state;
@@ -434,7 +447,7 @@ module link_controller
   logic [31:0] tracker_cookie;
   logic [31:0] tracker_server_isn;
   logic tracker_refused;
-  logic tracker_load, tracker_release;
+  logic tracker_load, tracker_release, tracker_orphaned;
 
   assign tracker_idle = tracker_state == TRACKER_IDLE;
 
@@ -445,6 +458,8 @@ module link_controller
       case (tracker_state)
         TRACKER_IDLE: if (tracker_load) tracker_state <= TRACKER_INSERT;
         TRACKER_INSERT: if (splice_load_tracker) tracker_state <= TRACKER_WAIT;
+        TRACKER_DELETE: if (splice_load_tracker) tracker_state <= TRACKER_DELETE_WAIT;
+        TRACKER_DELETE_WAIT: if (splice_response_valid && !splice_owner_client) tracker_state <= TRACKER_IDLE;
         TRACKER_WAIT: begin
           if (splice_response_valid && !splice_owner_client) begin
             tracker_refused <= splice_response.status == STATUS_REFUSED || splice_response.status == STATUS_ERROR;
@@ -453,7 +468,7 @@ module link_controller
         end
         TRACKER_DONE: if (grant_tracker) tracker_state <= TRACKER_DONE_WAIT;
         default: begin
-          if (tracker_release) tracker_state <= TRACKER_IDLE;
+          if (tracker_release) tracker_state <= tracker_orphaned ? TRACKER_DELETE : TRACKER_IDLE;
           else if (result_valid && result_op == TABLE_INSERT_DONE && result_retry) tracker_state <= TRACKER_DONE;
         end
       endcase
@@ -481,8 +496,9 @@ module link_controller
       if (splice_load_tracker) begin
         splice_request_valid <= 1'b1;
         splice_owner_client <= 1'b0;
-        splice_request <= '{op: OP_INSERT, from_server: 1'b0, bucket: tracker_bucket, tag: tracker_tag,
-                            tuple: tuple_of(tracker_flow), offset: tracker_delta};
+        splice_request <= '{op: tracker_state == TRACKER_DELETE ? OP_DELETE : OP_INSERT, from_server: 1'b0,
+                            bucket: tracker_bucket, tag: tracker_tag, tuple: tuple_of(tracker_flow),
+                            offset: tracker_delta};
       end else if (splice_load_client) begin
         splice_request_valid <= 1'b1;
         splice_owner_client <= 1'b1;
@@ -501,7 +517,7 @@ module link_controller
     splice_load_tracker = 1'b0;
     splice_load_client = 1'b0;
     if (!splice_request_valid && !splice_outstanding && !reset) begin
-      if (tracker_state == TRACKER_INSERT) splice_load_tracker = 1'b1;
+      if (tracker_state == TRACKER_INSERT || tracker_state == TRACKER_DELETE) splice_load_tracker = 1'b1;
       else if (client_state == CLIENT_DELETE) splice_load_client = 1'b1;
     end
   end
@@ -868,7 +884,9 @@ module link_controller
   logic is_clear, is_timer, is_client, is_check, is_commit, is_server_rst, is_insert_done;
   logic timer_due, timer_retry, timer_give_up;
   logic client_close, client_data, client_open, client_busy, client_invalid;
-  logic commit_ok, server_rst_hit, insert_done_own;
+  logic takeable, client_take;
+  logic recent_unit, recent_tick;
+  logic commit_ok, server_rst_hit, insert_done_own, insert_done_orphaned;
   logic [11:0] retry_deadline;
   logic update_action_valid;
   action_t update_action;
@@ -910,13 +928,25 @@ module link_controller
     timer_give_up = timer_due && update_side.retries == 2'd3;
     client_close = is_client && match && operand.rst;
     client_data = is_client && match && !operand.rst && (operand.data || operand.fin);
+    // A handshake of another flow is taken once it has waited two ticks or retransmitted its SYN.
+    // The tick bits wrap at 256, so a context opened before the last two timer units (its first
+    // deadline not one of the last two) is taken by its unit age, and the eight bits decide only
+    // below 250 ticks. Both ages are compared with registered values of the last two units and
+    // ticks, to keep carry chains out of the update stage. The take only frees the context; the
+    // client op is issued again and opens it.
+    recent_unit = update_side.deadline == open_deadline || update_side.deadline == open_deadline_previous;
+    recent_tick = update_side.opened == tick_count || update_side.opened == tick_count_previous;
+    takeable = syn_sent && (update_side.retries != 2'd0 || !recent_unit || !recent_tick);
     client_open = is_client && !live && operand.cookie_valid;
-    client_busy = is_client && !match && live && operand.cookie_valid;
+    client_take = is_client && !match && operand.cookie_valid && takeable;
+    client_busy = is_client && !match && live && operand.cookie_valid && !takeable;
     client_invalid = is_client && !match && !operand.cookie_valid;
     commit_ok = is_commit && match && syn_sent && isn_equal;
     server_rst_hit = is_server_rst && match && (syn_sent || establishing);
     // The one context in ESTABLISHING is the tracker's (asserted below), so no flow is compared.
+    // When an RST has freed it, an entry that the insert placed is deleted.
     insert_done_own = is_insert_done && establishing;
+    insert_done_orphaned = is_insert_done && !establishing && !operand.refused;
 
     // Each later deadline follows the previous deadline, not the sweep that found it due.
     case (update_side.retries)
@@ -931,8 +961,8 @@ module link_controller
     if (client_open) begin
       next_context = '{flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
                        cookie_fields: operand.cookie_fields};
-      next_side = '{deadline: now + FIRST_RETRY_UNITS + 12'd1, retries: 2'd0, hold_tail: '0,
-                    hold_count: '0, options: '0, neighbour: operand.neighbour};
+      next_side = '{opened: tick_count, deadline: open_deadline, retries: 2'd0,
+                    hold_tail: '0, hold_count: '0, options: '0, neighbour: operand.neighbour};
     end
     if (timer_retry) begin
       next_side.deadline = retry_deadline;
@@ -942,7 +972,8 @@ module link_controller
       next_context.isn = operand.delta;
       next_context.state = CONTEXT_ESTABLISHING;
     end
-    if (timer_give_up || client_close || server_rst_hit || insert_done_own) next_context.state = CONTEXT_FREE;
+    if (timer_give_up || client_take || client_close || server_rst_hit || insert_done_own)
+      next_context.state = CONTEXT_FREE;
     if (is_clear) begin
       next_context = '0;
       next_side = '0;
@@ -956,14 +987,15 @@ module link_controller
 
     // Actions
     // The server's ACK waits for the insert, and a refused insert resets both ends instead.
-    update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own;
+    update_action_valid = timer_due || client_take || client_close || client_open || server_rst_hit ||
+                          insert_done_own;
     // An action's flow, fields and neighbour are those written back, an open's own included.
     // A commit, the only op that writes the ISN, pushes no action, and a SYN ignores other.
     update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: next_context.flow,
                       isn: establishing ? tracker_isn : next_context.isn, other: tracker_cookie,
                       cookie_fields: next_context.cookie_fields, neighbour: next_side.neighbour};
     if (timer_retry || client_open) update_action.kind = ACTION_SYN;
-    if (timer_give_up || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
+    if (timer_give_up || client_take || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
     if (client_close) update_action.kind = ACTION_RST_SERVER;
     if (insert_done_own && operand.refused) update_action.kind = ACTION_RST_BOTH;
     if (insert_done_own && !operand.refused) begin
@@ -973,6 +1005,7 @@ module link_controller
     update_neighbour_write = client_open;
     tracker_load = commit_ok;
     tracker_release = is_insert_done;
+    tracker_orphaned = insert_done_orphaned;
     hold_offer_valid = client_data || (client_open && operand.data);
 
     update_event_bits = '0;
@@ -982,6 +1015,7 @@ module link_controller
     update_event_bits[LC_ACK_VALID] = (client_open || client_busy) && !operand.reopen;
     update_event_bits[LC_CONTEXT_OPENED] = client_open;
     update_event_bits[LC_CONTEXT_BUSY] = client_busy;
+    update_event_bits[LC_CONTEXT_TAKEN] = client_take;
     update_event_bits[LC_ACK_INVALID] = client_invalid;
     update_event_bits[LC_SERVER_SYNACK] = commit_ok;
     update_event_bits[LC_SERVER_RST] = server_rst_hit;
@@ -998,7 +1032,7 @@ module link_controller
     result_valid <= update_valid && !reset;
     result_op <= update_op;
     result_ok <= match && syn_sent && isn_equal;
-    result_retry <= update_scrub;
+    result_retry <= update_scrub || client_take;
     result_fields <= update_context.cookie_fields;
     neighbour_write_valid <= update_neighbour_write && !reset;
     neighbour_write_index <= operand.neighbour;

@@ -29,12 +29,13 @@ constexpr uint8_t TCP_FIN = 0x01, TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08
 enum LinkEvent {
   LC_SYN_RECEIVED, LC_SYNACK_SENT, LC_SYNACK_DROPS, LC_ACK_VALID, LC_ACK_INVALID, LC_CONTEXT_OPENED,
   LC_CONTEXT_BUSY, LC_SERVER_SYNACK, LC_SERVER_RST, LC_SYN_RETRIES, LC_GIVE_UPS, LC_INSERT_REFUSED,
-  LC_CLIENT_RST, LC_DATA_REFUSED, LC_SEGMENT_DROPS, LC_REOPENED
+  LC_CLIENT_RST, LC_DATA_REFUSED, LC_SEGMENT_DROPS, LC_REOPENED, LC_CONTEXT_TAKEN, LC_SYNACK_REPEATED
 };
-const char *EVENT_NAMES[16] = {"SYN_RECEIVED", "SYNACK_SENT", "SYNACK_DROPS", "ACK_VALID", "ACK_INVALID",
+constexpr int EVENTS = 18;
+const char *EVENT_NAMES[EVENTS] = {"SYN_RECEIVED", "SYNACK_SENT", "SYNACK_DROPS", "ACK_VALID", "ACK_INVALID",
                                "CONTEXT_OPENED", "CONTEXT_BUSY", "SERVER_SYNACK", "SERVER_RST", "SYN_RETRIES",
                                "GIVE_UPS", "INSERT_REFUSED", "CLIENT_RST", "DATA_REFUSED", "SEGMENT_DROPS",
-                               "REOPENED"};
+                               "REOPENED", "CONTEXT_TAKEN", "SYNACK_REPEATED"};
 // Pending table ops as the update-stage probe shows them
 constexpr int TABLE_TIMER = 1, TABLE_CLIENT = 2, TABLE_SYNACK_COMMIT = 4, TABLE_SERVER_RST = 5;
 constexpr int TIMER_UNIT = 125;
@@ -118,7 +119,7 @@ class Bench {
   std::vector<SpliceRequest> splice_requests;
   std::deque<std::pair<uint64_t, int>> splice_responses;
   std::vector<bool> verdicts;
-  uint64_t event_counts[16] = {};
+  uint64_t event_counts[EVENTS] = {};
   std::vector<UpdateRecord> updates;
   std::vector<int> neighbour_writes;
   std::vector<int> scrubbed_ops;
@@ -226,7 +227,7 @@ class Bench {
       collect(top->client_local_word, client_partial, client_frames, cycle, ticks, "client");
     if (top->server_local_valid && top->server_local_ready)
       collect(top->server_local_word, server_partial, server_frames, cycle, ticks, "server");
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < EVENTS; i++)
       if ((top->events >> i) & 1) event_counts[i]++;
     if (top->verdict_valid) verdicts.push_back(top->verdict_forward);
     if (top->probe_update_valid && record_updates)
@@ -340,9 +341,9 @@ void check_frame(const std::vector<uint8_t> &got, const std::vector<uint8_t> &ex
 }
 
 void check_events(const std::vector<std::pair<int, uint64_t>> &expected) {
-  uint64_t want[16] = {};
+  uint64_t want[EVENTS] = {};
   for (auto &entry : expected) want[entry.first] = entry.second;
-  for (int i = 0; i < 16; i++)
+  for (int i = 0; i < EVENTS; i++)
     check(bench.event_counts[i] == want[i], "counter %s is %" PRIu64 ", expected %" PRIu64, EVENT_NAMES[i],
           bench.event_counts[i], want[i]);
 }
@@ -912,6 +913,137 @@ void test_synack_wrong_ack() {
                 {LC_SEGMENT_DROPS, 2}, {LC_SERVER_SYNACK, 1}});
 }
 
+void advance_ticks(uint64_t count) {
+  bench.pending_ticks += count;
+  bench.run_until([] { return bench.pending_ticks == 0; }, 10000000);
+}
+
+// A valid ACK of another flow takes a handshake only after two ticks, or after a retransmission,
+// and never one whose insert is outstanding
+void test_context_takeover() {
+  bench.reset();
+  bench.slot_counter = 40;
+  Peer first = make_peer(30, true);
+  check(open_flow(first), "first flow opened");
+  Peer second = colliding_peer(first, 3000);
+  check(do_syn(second), "second SYN-ACK");
+  size_t server_before = bench.server_frames.size();
+  size_t client_before = bench.client_frames.size();
+  ClientSegment ack = client_segment(second, SEGMENT_CLIENT_MISS, TCP_ACK, second.client_isn + 1, second.cookie + 1);
+
+  // Protected in the tick of its open and the next
+  bench.client_queue.push_back(ack);
+  bench.run(200);
+  advance_ticks(1);
+  bench.client_queue.push_back(ack);
+  bench.run(200);
+  check(bench.server_frames.size() == server_before && bench.client_frames.size() == client_before,
+        "no frame while the first handshake is protected");
+  check(bench.event_counts[LC_CONTEXT_BUSY] == 2, "two refusals as busy, %" PRIu64, bench.event_counts[LC_CONTEXT_BUSY]);
+
+  // Two ticks after the open the first handshake ends with an RST to its client
+  advance_ticks(1);
+  bench.client_queue.push_back(ack);
+  check(wait_client_frames(client_before + 1), "RST to the first client");
+  check(wait_server_frames(server_before + 1), "SYN for the second flow");
+  if (bench.client_frames.size() > client_before)
+    check_frame(bench.client_frames[client_before].bytes, expected_rst_to_client(first), "RST to the first client");
+  if (bench.server_frames.size() > server_before)
+    check_frame(bench.server_frames[server_before].bytes, expected_syn(second), "SYN for the second flow");
+  bench.run(200);
+  check(bench.server_frames.size() == server_before + 1, "no RST to the first server");
+
+  // The first server's late SYN-ACK finds another flow
+  bench.server_queue.push_back(server_segment(first, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 0x100, first.client_isn + 1));
+  bench.run(300);
+  check(bench.splice_requests.empty(), "no insert for the taken handshake");
+
+  // The second handshake completes; while its insert is outstanding, it is never taken
+  bench.splice_latency = 3000;
+  bench.server_queue.push_back(server_segment(second, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 0x5000, second.client_isn + 1));
+  bench.run_until([] { return !bench.splice_requests.empty(); }, 400);
+  check(bench.splice_requests.size() == 1 && bench.splice_requests[0].op == OP_INSERT, "insert of the second flow");
+  advance_ticks(3);
+  Peer third = colliding_peer(second, 6000);
+  check(do_syn(third), "third SYN-ACK");
+  size_t frames = bench.server_frames.size();
+  bench.client_queue.push_back(client_segment(third, SEGMENT_CLIENT_MISS, TCP_ACK, third.client_isn + 1, third.cookie + 1));
+  bench.run(300);
+  check(bench.server_frames.size() == frames, "no SYN while the insert is outstanding");
+  check(wait_server_frames(frames + 1, 4000), "ACK to the second server");
+  if (bench.server_frames.size() > frames)
+    check_frame(bench.server_frames[frames].bytes,
+                expected_to_server(second, TCP_ACK, second.client_isn + 1, 0x5000 + 1, bench.syn_window, -1),
+                "ACK to the second server");
+  bench.run(200);
+  check_events({{LC_SYN_RECEIVED, 3}, {LC_SYNACK_SENT, 3}, {LC_ACK_VALID, 5}, {LC_CONTEXT_OPENED, 2},
+                {LC_CONTEXT_BUSY, 3}, {LC_CONTEXT_TAKEN, 1}, {LC_SEGMENT_DROPS, 1}, {LC_SERVER_SYNACK, 1}});
+}
+
+// The eight-bit tick difference wraps at 256; the unit age still lets the handshake be taken
+void test_takeover_tick_wrap() {
+  bench.reset();
+  bench.slot_counter = 41;
+  Peer first = make_peer(31, false);
+  check(open_flow(first), "first flow opened");
+  advance_ticks(256);
+  Peer second = colliding_peer(first, 4000);
+  check(do_syn(second), "second SYN-ACK");
+  size_t frames = bench.server_frames.size();
+  bench.client_queue.push_back(client_segment(second, SEGMENT_CLIENT_MISS, TCP_ACK, second.client_isn + 1,
+                                              second.cookie + 1));
+  check(wait_server_frames(frames + 1), "SYN for the second flow 256 ticks after the first opened");
+  check(wait_client_frames(3), "RST to the first client");
+  bench.run(200);
+  check_events({{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_CONTEXT_TAKEN, 1}});
+}
+
+// An RST that frees a context while its insert is outstanding: the placed entry is deleted,
+// and a refused insert sends nothing
+void test_rst_meets_insert() {
+  bench.reset();
+  bench.slot_counter = 60;
+  Peer peer = make_peer(32, false);
+  check(open_flow(peer), "flow opened");
+  bench.splice_latency = 600;
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 0x2222, peer.client_isn + 1));
+  bench.run_until([] { return !bench.splice_requests.empty(); }, 400);
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_RST, peer.client_isn + 1, 0));
+  check(wait_server_frames(2), "RST to the server");
+  if (bench.server_frames.size() >= 2)
+    check_frame(bench.server_frames[1].bytes, expected_rst_to_server(peer), "RST to the server");
+  bench.run_until([] { return bench.splice_requests.size() >= 2; }, 1500);
+  check(bench.splice_requests.size() == 2, "%zu splice requests, expected the insert and a delete",
+        bench.splice_requests.size());
+  if (bench.splice_requests.size() >= 2) {
+    const SpliceRequest &r = bench.splice_requests[1];
+    check(r.op == OP_DELETE, "second request op %d, expected OP_DELETE", r.op);
+    check(r.bucket == (peer.hash() & 0x1ffff) && r.tag == ((peer.hash() >> 17) & 0x7f) &&
+              r.flow.client_addr == peer.flow.client_addr && r.flow.client_port == peer.flow.client_port &&
+              r.flow.server_addr == peer.flow.server_addr && r.flow.server_port == peer.flow.server_port,
+          "delete tuple");
+  }
+  bench.run(800);
+  check(bench.server_frames.size() == 2 && bench.client_frames.size() == 1, "no ACK and no RSTs after the answer");
+
+  // The next flow's insert waits for the delete's answer, and a refused insert deletes nothing
+  Peer refused = make_peer(33, false);
+  check(open_flow(refused), "second flow opened");
+  bench.splice_status = STATUS_REFUSED;
+  size_t requests = bench.splice_requests.size();
+  bench.server_queue.push_back(server_segment(refused, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, 0x3333,
+                                              refused.client_isn + 1));
+  bench.run_until([&] { return bench.splice_requests.size() > requests; }, 400);
+  bench.server_queue.push_back(server_segment(refused, SEGMENT_SERVER_RST, TCP_RST, 0, 0));
+  check(wait_client_frames(3), "RST to the second client");
+  bench.run(1500);
+  check(bench.splice_requests.size() == requests + 1, "no delete after a refused insert");
+  check(bench.server_frames.size() == 3 && bench.client_frames.size() == 3, "no RSTs of the refusal");
+  check_events({{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 2}, {LC_CLIENT_RST, 1}, {LC_SERVER_RST, 1}, {LC_INSERT_REFUSED, 1}});
+}
+
 // Sum of 16-bit words without folding
 uint32_t raw_sum(const std::vector<uint8_t> &bytes, size_t first, size_t last) {
   uint32_t sum = 0;
@@ -1290,6 +1422,9 @@ int main(int argc, char **argv) {
       {"hazard_give_up_then_synack", test_hazard_give_up_then_synack},
       {"hazard_retransmit_then_synack", test_hazard_retransmit_then_synack},
       {"hazard_open_then_server_rst", test_hazard_open_then_server_rst},
+      {"context_takeover", test_context_takeover},
+      {"takeover_tick_wrap", test_takeover_tick_wrap},
+      {"rst_meets_insert", test_rst_meets_insert},
   };
 
   int passed = 0, failed = 0;

@@ -94,7 +94,7 @@ module link_unit_top
   output logic         server_local_valid,
   input  logic         server_local_ready,
   output logic [19:0]  server_local_word,
-  output logic [15:0]  events,
+  output logic [31:0]  events,
 
   // Probes of the pending table's update stage and sweep
   output logic         probe_update_valid,

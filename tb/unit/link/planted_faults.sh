@@ -70,7 +70,18 @@ plant ecc_double_detect context_ecc.sv \
   "    decode_uncorrectable = syndrome != '0 && !(^syndrome);" \
   "    decode_uncorrectable = 1'b0;"
 plant ack_at_commit link_controller.sv \
-  "    update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own;" \
-  "    update_action_valid = timer_due || client_close || client_open || server_rst_hit || insert_done_own || commit_ok;" \
+  "server_rst_hit ||
+                          insert_done_own;" \
+  "server_rst_hit ||
+                          insert_done_own || commit_ok;" \
   "    if (insert_done_own && !operand.refused) begin" \
   "    if (commit_ok) begin"
+plant takeover_one_tick link_controller.sv \
+  "    recent_tick = update_side.opened == tick_count || update_side.opened == tick_count_previous;" \
+  "    recent_tick = update_side.opened == tick_count;"
+plant takeover_without_unit_age link_controller.sv \
+  "update_side.retries != 2'd0 || !recent_unit ||" \
+  "update_side.retries != 2'd0 ||"
+plant no_delete_after_freed_insert link_controller.sv \
+  "    insert_done_orphaned = is_insert_done && !establishing && !operand.refused;" \
+  "    insert_done_orphaned = 1'b0;"
