@@ -16,6 +16,9 @@ constexpr double kHashSeconds = 30.0 / 90e6;
 constexpr double kByteSeconds = 8e-9;
 constexpr int kWireOverhead = 20;  // preamble, SFD and gap
 constexpr double kRetrySeconds[4] = {1.0, 2.0, 4.0, 8.0};
+constexpr double kTickSeconds = 1e-3;
+constexpr int64_t kTakeoverTicks = 2;  // specification, Context takeover (R19)
+constexpr double kLegitimateReply = 1e-3;
 
 double wire_seconds(int frame_bytes) { return (std::max(frame_bytes, 64) + kWireOverhead) * kByteSeconds; }
 
@@ -28,6 +31,7 @@ struct Scenario {
   double reply;  // server SYN-ACK delay after the SYN leaves, negative for a silent server
   double seconds;
   double warmup;
+  int legitimate_every;  // every Nth valid ACK is a legitimate handshake whose server replies in 1 ms, 0 for none
 };
 
 enum EventType { ClientArrival, EngineDone, ServerSynAck, Timer, ClientTxDone, ServerTxDone };
@@ -46,6 +50,7 @@ struct Job {
   JobKind kind;
   int index;
   uint32_t generation;
+  bool legitimate = false;
 };
 
 enum class LocalKind { SynAck, Syn, Ack, Rst };
@@ -68,6 +73,8 @@ struct Context {
   bool busy = false;
   uint32_t generation = 0;
   int retries = 0;
+  int64_t opened_tick = 0;
+  bool legitimate = false;
 };
 
 struct Result {
@@ -82,6 +89,13 @@ struct Result {
   uint64_t inserted = 0;
   uint64_t gave_up = 0;
   uint64_t server_sent = 0;
+  uint64_t taken = 0;
+  uint64_t legitimate = 0;
+  uint64_t legitimate_lost = 0;
+  uint64_t legitimate_busy = 0;
+  uint64_t legitimate_opened = 0;
+  uint64_t legitimate_taken = 0;
+  uint64_t legitimate_completed = 0;
   double occupancy = 0;
   double window = 0;
 };
@@ -113,7 +127,7 @@ class LinkSimulation {
           break;
         case ServerSynAck:
           if (contexts_[event.index].busy && contexts_[event.index].generation == event.generation) {
-            enqueue(server_queue_, Job{JobKind::SynAck, event.index, event.generation});
+            enqueue(server_queue_, Job{JobKind::SynAck, event.index, event.generation, false});
           }
           break;
         case Timer:
@@ -155,12 +169,16 @@ class LinkSimulation {
     }
     bool syn = scenario_.flood == Flood::Syn;
     if (scenario_.flood == Flood::Mixed) syn = (arrivals_++ & 1) == 0;
-    enqueue(client_queue_, Job{syn ? JobKind::Syn : JobKind::Ack, 0, 0});
+    bool legitimate = false;
+    if (!syn && scenario_.legitimate_every > 0) legitimate = ++valid_acks_ % uint64_t(scenario_.legitimate_every) == 0;
+    if (legitimate && measuring_) ++result_.legitimate;
+    enqueue(client_queue_, Job{syn ? JobKind::Syn : JobKind::Ack, 0, 0, legitimate});
   }
 
   void enqueue(std::deque<Job>& queue, const Job& job) {
     if (queue.size() >= queue_depth_) {
       if (measuring_) ++result_.segment_drops;
+      if (measuring_ && job.legitimate) ++result_.legitimate_lost;
       return;
     }
     queue.push_back(job);
@@ -184,7 +202,15 @@ class LinkSimulation {
     engine_busy_ = true;
     if (measuring_) engine_seconds_ += kHashSeconds;
     ack_decided_ = false;
+    take_hashed_ = false;
+    take_reset_sent_ = false;
     schedule(Event{now_ + kHashSeconds, EngineDone, 0, 0});
+  }
+
+  int64_t tick_now() const { return int64_t(now_ / kTickSeconds); }
+
+  bool takeable(const Context& context) const {
+    return context.retries > 0 || tick_now() - context.opened_tick >= kTakeoverTicks;
   }
 
   // The engine stalls while the lane its frame goes to is full, since a built
@@ -204,9 +230,27 @@ class LinkSimulation {
           ack_decided_ = true;
         }
         Context& context = contexts_[pending_index_];
-        if (context.busy) {
+        if (context.busy && !take_reset_sent_ && !takeable(context)) {
           if (measuring_) ++result_.busy;
+          if (measuring_ && job.legitimate) ++result_.legitimate_busy;
           break;
+        }
+        // A takeover recomputes the old flow's cookie, a second hash, and sends its client an RST.
+        if (context.busy && !take_reset_sent_) {
+          if (!take_hashed_) {
+            take_hashed_ = true;
+            if (measuring_) engine_seconds_ += kHashSeconds;
+            schedule(Event{now_ + kHashSeconds, EngineDone, 0, 0});
+            return;
+          }
+          if (!emit(client_tx_, ClientTxDone, LocalFrame{LocalKind::Rst, pending_index_, context.generation, wire_seconds(64)})) {
+            return;
+          }
+          take_reset_sent_ = true;
+          if (measuring_) ++result_.taken;
+          if (measuring_ && context.legitimate) ++result_.legitimate_taken;
+          free(context);
+          ++context.generation;
         }
         if (!emit(server_tx_, ServerTxDone,
                   LocalFrame{LocalKind::Syn, pending_index_, context.generation + 1, wire_seconds(scenario_.tagged ? 66 : 64)})) {
@@ -215,8 +259,11 @@ class LinkSimulation {
         context.busy = true;
         ++context.generation;
         context.retries = 0;
+        context.opened_tick = tick_now();
+        context.legitimate = job.legitimate;
         ++occupied_;
         if (measuring_) ++result_.opened;
+        if (measuring_ && job.legitimate) ++result_.legitimate_opened;
         schedule(Event{now_ + kRetrySeconds[0], Timer, pending_index_, context.generation});
         break;
       }
@@ -228,10 +275,13 @@ class LinkSimulation {
         }
         free(context);
         if (measuring_) ++result_.inserted;
+        if (measuring_ && context.legitimate) ++result_.legitimate_completed;
         break;
       }
     }
     ack_decided_ = false;
+    take_hashed_ = false;
+    take_reset_sent_ = false;
     blocked_ = false;
     engine_busy_ = false;
     start_engine();
@@ -279,8 +329,11 @@ class LinkSimulation {
     const LocalFrame frame = lane.queue.front();
     lane.queue.pop_front();
     ++lane.sent;
-    if (frame.kind == LocalKind::Syn && scenario_.reply >= 0) {
-      schedule(Event{now_ + scenario_.reply, ServerSynAck, frame.index, frame.generation});
+    if (frame.kind == LocalKind::Syn) {
+      const Context& context = contexts_[frame.index];
+      const bool legitimate = context.legitimate && context.generation == frame.generation;
+      const double reply = legitimate ? kLegitimateReply : scenario_.reply;
+      if (reply >= 0) schedule(Event{now_ + reply, ServerSynAck, frame.index, frame.generation});
     }
     lane.busy = !lane.queue.empty();
     if (lane.busy) schedule(Event{now_ + lane.queue.front().seconds, done, 0, 0});
@@ -298,6 +351,9 @@ class LinkSimulation {
   bool engine_busy_ = false;
   bool blocked_ = false;
   bool ack_decided_ = false;
+  bool take_hashed_ = false;
+  bool take_reset_sent_ = false;
+  uint64_t valid_acks_ = 0;
   int pending_index_ = 0;
   Job current_{JobKind::Syn, 0, 0};
   TransmitLane client_tx_;
@@ -326,12 +382,12 @@ int flood(const Options& options) {
   const size_t local_depth = size_t(options.number("local-buffer", 4));
   const double warmup = seconds - 4.0;
   const Scenario scenarios[] = {
-      {"SYN flood, untagged", Flood::Syn, false, -1, 1.0, 0.5},
-      {"SYN flood, VLAN-tagged", Flood::Syn, true, -1, 1.0, 0.5},
-      {"valid-ACK flood, silent server", Flood::ValidAck, false, -1, seconds, warmup},
-      {"valid-ACK flood, server replies in 100 us", Flood::ValidAck, false, 100e-6, seconds, warmup},
-      {"valid-ACK flood, server replies in 1 ms", Flood::ValidAck, false, 1e-3, seconds, warmup},
-      {"half SYN, half valid ACK, server replies in 1 ms", Flood::Mixed, false, 1e-3, seconds, warmup},
+      {"SYN flood, untagged", Flood::Syn, false, -1, 1.0, 0.5, 0},
+      {"SYN flood, VLAN-tagged", Flood::Syn, true, -1, 1.0, 0.5, 0},
+      {"valid-ACK flood, silent server, 1 in 1,000 legitimate", Flood::ValidAck, false, -1, seconds, warmup, 1000},
+      {"valid-ACK flood, server replies in 100 us", Flood::ValidAck, false, 100e-6, seconds, warmup, 0},
+      {"valid-ACK flood, server replies in 1 ms", Flood::ValidAck, false, 1e-3, seconds, warmup, 0},
+      {"half SYN, half valid ACK, server replies in 1 ms", Flood::Mixed, false, 1e-3, seconds, warmup, 0},
   };
 
   std::printf("flood contexts=%d seconds=%.0f (measured over the last 4 s, SYN floods over 0.5 s) engine=%.1f ns/hash "
@@ -339,17 +395,25 @@ int flood(const Options& options) {
               contexts, seconds, kHashSeconds * 1e9, queue_depth, local_depth, static_cast<unsigned long long>(seed));
   std::printf("| Scenario | Offered (Mpps) | Engine busy | Client frames lost, parser stalled | "
               "Client-port built frames (M/s) | Valid ACKs refused as context busy | Contexts in use | "
-              "Contexts opened (M/s) | Inserts (M/s) | Server-port built frames (M/s) | Engine stalls on a full lane (/s) |\n");
-  std::printf("|---|---|---|---|---|---|---|---|---|---|---|\n");
+              "Contexts opened (M/s) | Contexts taken (M/s) | Inserts (M/s) | Server-port built frames (M/s) | "
+              "Engine stalls on a full lane (/s) | Legitimate ACKs | lost in the parser | refused as busy | "
+              "opened | taken | completed |\n");
+  std::printf("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|\n");
   for (const Scenario& scenario : scenarios) {
     LinkSimulation simulation(scenario, contexts, queue_depth, local_depth, seed);
     const Result r = simulation.run();
     const double w = r.window;
-    std::printf("| %s | %.3f | %.1f %% | %.2f %% | %.3f | %.2f %% | %.1f %% | %.4f | %.4f | %.3f | %.0f |\n",
+    const double legitimate = double(r.legitimate);
+    auto share = [&](uint64_t count) { return legitimate > 0 ? 100.0 * double(count) / legitimate : 0.0; };
+    std::printf("| %s | %.3f | %.1f %% | %.2f %% | %.3f | %.2f %% | %.1f %% | %.4f | %.4f | %.4f | %.3f | %.0f | %llu | "
+                "%.1f %% | %.1f %% | %.1f %% | %.1f %% | %.1f %% |\n",
                 scenario.name, r.offered / w / 1e6, 100 * r.engine_busy,
                 r.offered ? 100.0 * double(r.segment_drops) / r.offered : 0.0, double(r.synacks_sent) / w / 1e6,
                 r.acks ? 100.0 * double(r.busy) / double(r.acks) : 0.0, 100 * r.occupancy, double(r.opened) / w / 1e6,
-                double(r.inserted) / w / 1e6, double(r.server_sent) / w / 1e6, double(r.engine_stalls) / w);
+                double(r.taken) / w / 1e6, double(r.inserted) / w / 1e6, double(r.server_sent) / w / 1e6,
+                double(r.engine_stalls) / w, static_cast<unsigned long long>(r.legitimate), share(r.legitimate_lost),
+                share(r.legitimate_busy), share(r.legitimate_opened), share(r.legitimate_taken),
+                share(r.legitimate_completed));
   }
   return 0;
 }
