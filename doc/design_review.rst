@@ -310,10 +310,17 @@ Findings of our own studies and tests
        refused as context busy, and the contexts all give up together 15 s later and are taken
        again at once.
      - high
-     - No fix yet. The case stands, and new connections on the link fail for as long as the
-       flood lasts.
-     - open
-     - run record *SYN floods and valid-ACK floods on one link*
+     - A valid cookie ACK whose index holds another flow's handshake in SYN-SENT takes that
+       context once the handshake has retransmitted or seen the tick count advance by 2 since it
+       opened. The old client gets the give-up's RST, and ``LC_CONTEXT_TAKEN`` counts it. A
+       handshake is protected for more than one tick, so one whose server answers within that
+       time always completes. A flow can only live at its own index, so at the full rate of a
+       client port a legitimate ACK still finds its index protected 52 % of the time and is
+       refused as busy, and the target holds only for the handshakes that get their context
+       (specification, *Context takeover (R19)*).
+     - fixed, test planned
+     - link unit tests ``context_takeover`` and ``takeover_tick_wrap``; run record *SYN floods
+       and valid-ACK floods on one link*; top-level case pending
    * - R20
      - A spliced segment with FIN or RST is held until its good end before it is forwarded, so
        that a bad frame never moves a close bit. A 64-byte frame right behind a 1,518-byte FIN
@@ -447,11 +454,13 @@ Findings of the protocol models
        tuple's next connection, whose handshake ACK is spliced with the old Δ, so that
        connection stalls until aging deletes the entry, which is never while aging is not built.
      - medium
-     - None yet. A delete sent when the insert of a freed context is answered would close the
-       first case, and aging's idle timeout bounds the second to hours.
-     - open
-     - Murphi flow model open point, found by an exploratory run of an earlier model revision
-       and left out of the committed model; no test
+     - The insert tracker deletes the entry that the insert of an RST-freed context placed, before
+       it takes the next insert, which closes the first case. The second, an entry that outlives
+       both ends, stands until aging's idle timeout deletes it.
+     - fixed, test planned (first case); open (second case)
+     - link unit test ``rst_meets_insert``; Murphi flow model open point, found by an
+       exploratory run of an earlier model revision and left out of the committed model;
+       top-level case pending
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The

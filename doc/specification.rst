@@ -770,6 +770,11 @@ protects the flood's handshakes as long, and admits at most τ / (τ + 1 ms) = 5
 which any context could hold any flow would reach the target outright, since 2,048 contexts
 emptied oldest first last 2,048 / 1.488 M = 1.376 ms each, longer than the 1 ms a server is given.
 
+The flow model's flood study (run record *SYN floods and valid-ACK floods on one link*) follows
+this rule and finds 46.7 % of legitimate handshakes completed and none taken, with no frame lost
+at the parser. With the 512 contexts of the dual-stack variant, λ is 2,906 a second and the
+arithmetic gives 0.344 / (0.344 + 1.5) = 19 %, and the study 17.0 %.
+
 These figures assume that the link controller takes every ACK at the port's rate. A takeover
 recomputes a cookie and builds two frames, the RST to the old client and the SYN to the new
 server, so the link controller can fall behind the port. The segments that it cannot take are
@@ -1304,8 +1309,8 @@ PHY reset pulse                         10 ticks           built (link monitor)
 First MDIO access after a PHY reset     5 ticks            built (link monitor)
 PHY status poll                         100 ticks          built (link monitor)
 Twin bring-up time (S1)                 5,000 ticks        built (link monitor)
-Takeover protection (R19)               2 ticks            not built yet; a handshake is protected
-                                                           for more than 1 and at most 2 ticks
+Takeover protection (R19)               2 ticks            built; a handshake is protected for
+                                                           more than 1 and at most 2 ticks
 ======================================  =================  ============================================
 
 Counters
@@ -1731,18 +1736,17 @@ parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 fra
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
-* the context takeover (R19), the repeated SYN-ACK (M2) and the delete after the insert of a
-  freed context (M6) are specified above and not built yet. Until they are, a valid ACK whose
-  index is taken is refused as context busy, a server SYN-ACK that hits is spliced and
-  forwarded to the client, and an entry placed by the insert of a freed context stays open until
-  the idle timeout, 3.4 to 4.6 h, so the next connection on that tuple is spliced with the old Δ;
+* the repeated SYN-ACK (M2) is specified above and not built yet. Until it is, a server SYN-ACK
+  that hits is spliced and forwarded to the client;
 * a repeated SYN-ACK can be answered only while its context still holds the flow. Once another
   flow has opened that context, the SYN-ACK is dropped and counted, and a server with a new ISN
   keeps its half-open connection while the client's segments reach it shifted by the old Δ;
 * under a valid-ACK flood at the full rate of the client port, a legitimate ACK finds the
-  context at its index protected and is refused as busy 52 % of the time, so the target that a
-  legitimate handshake completes holds only for handshakes that get their context (section
-  *Context takeover (R19)*);
+  context at its index protected and is refused as busy 52 % of the time (81 % with the 512
+  contexts of the dual-stack variant), so the target that a legitimate handshake completes
+  holds only for handshakes that get their context (section *Context takeover (R19)*). The
+  link controller's own rate under such a flood, where every takeover builds two frames through
+  the one frame builder, has not been measured;
 * ``OP_LOOKUP_RST`` still sets both close bits for an RST from either side, against the rule
   under Lookup;
 * the flow protocol model checks neither the aging sweep nor the server close class. A live

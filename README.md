@@ -63,7 +63,7 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds | built | `tb/unit/lookup` against the flow model |
 | Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
-| Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames | built | `tb/unit/link` |
+| Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover | built | `tb/unit/link` |
 | Hold-buffer manager, aging, ICMP error rewrite | not built | early client data is refused and counted |
 | IPv6 parsing and the dual-stack core | not built | |
 
@@ -89,7 +89,7 @@ four, and each unit bench catches its own planted faults outside CI (`make unit-
 | Splice SRAM accesses, minimum frames on all ports | 32.7 % (IPv4), 61.5 % (dual-stack) of the bank | under two thirds | `runs/model-splice-access.md` |
 | Hold cells at 1.2 Gb/s | 55 ms of 1,518-byte frames, 7 ms of 64-byte frames | | `runs/model-hold-cells.md` |
 | SYN flood at line rate | cookie engine 49.6 % busy, no SYN-ACK lost untagged, 2.3 % lost with a VLAN tag | | `runs/model-floods.md` |
-| Valid-ACK flood toward a silent server | every context of the link taken, legitimate handshakes refused | | `runs/model-floods.md` |
+| Valid-ACK flood toward a silent server, with the context takeover | 46.7 % of legitimate handshakes complete, none taken before its server's reply, 53.3 % refused as busy | | `runs/model-floods.md` |
 | SYN-ACK wait behind a line-rate download | 105 µs mean, 306 µs worst | | `runs/model-egress-local-share.md` |
 
 ### Protocol models
@@ -156,9 +156,16 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
    `drift_600ppm`, and an `sram` reset loses four frames at the egress instead of one.
-7. A flood of valid cookie ACKs toward a silent server takes every pending context of its link,
-   and legitimate handshakes are refused as context busy until the contexts time out (R19); no
-   fix is decided. A SYN flood of VLAN-tagged frames at line rate loses 2.3 % of its SYN-ACKs.
+7. Under a flood of valid cookie ACKs toward a silent server at the full rate of a client port,
+   a legitimate ACK finds the context at its index held by a flood handshake still inside its
+   protection and is refused as busy about half the time (52 % by the specification's
+   arithmetic, 53.3 % in the flood study; 81 % with the dual-stack variant's 512 contexts), so
+   the requirement that such a handshake completes is met only for the handshakes that get
+   their context (R19). A handshake that has its context is never taken before its second
+   tick. A flow can only live at its own hashed index, so no rule on these contexts admits more
+   than 58 %. The link controller's own rate under that flood, with two frames built for every
+   takeover, is not measured, and no top-level case covers the takeover yet. A SYN flood of
+   VLAN-tagged frames at line rate loses 2.3 % of its SYN-ACKs.
 8. Under dense FIN or RST traffic the close updates of cut-through segments are dropped and
    counted (R20), and an entry that misses its close bit would wait for the idle timeout instead
    of the close linger once aging is built. The egress drop level holds a forwarded frame to the
@@ -166,8 +173,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    would exceed it by itself.
 9. The protocol models disagree with the RTL in two rules: a server SYN-ACK that hits the
    splice table is forwarded instead of answered, and a server RST sets both close bits instead
-   of the server bit. The pending-table model checks the three-stage pipeline of the plan, not
-   the five-stage one that is built.
+   of the server bit. An entry placed by the insert of a context that an RST freed is now
+   deleted (M6), but an entry that outlives both ends still takes the tuple's next connection
+   until aging, which is not built. The pending-table model checks the three-stage pipeline of
+   the plan, not the five-stage one that is built.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, and with the assumed figures both ends drive DQ for up to 2.75 ns at a write-to-read
     turnaround. Both rest on assumed SRAM and board figures.
