@@ -149,13 +149,23 @@ them into one register for the whole domain, as it did in the second full placem
 the ``keep`` attribute, set in the synthesis script, and the third attempt's netlist holds all 64
 bridges (run record *Full place and route with the reset bridges kept apart, third attempt*).
 
+In the MACs and SRAM controllers a bridge (``reset_tree``) repeats its last flip-flop once for
+each group of registers that it resets: a FIFO side, the MAC or the SRAM access pipeline, and the
+monitors and crossings. The copies are asserted together and released at the same edge, so they
+act as one reset, but no one register has to reach the whole unit in one cycle. In the routed run
+of the first full placement, the ``tx`` reset of a MAC's TX FIFO crossed the die in one net, and
+in later placements a MAC's one ``tx`` bridge register drove its TX FIFO's hold logic, its TX MAC
+and its crossings from up to 30 tiles away (run record *Shell long paths*). The copies are
+registers named ``copies`` under a reset instance, which the synthesis script keeps apart as it
+does the bridges.
+
 =============================  =======================================  ==========
 Module (instances)             Bridges                                  Domain
 =============================  =======================================  ==========
-``rgmii_port`` (8)             ``core_reset_bridge``                    ``core``
-``rgmii_port`` (8)             ``tx_reset_bridge``                      ``tx``
-``zbt_controller`` (2)         ``core_reset_bridge``                    ``core``
-``zbt_controller`` (2)         ``sram_reset_bridge``                    ``sram``
+``rgmii_port`` (8)             ``core_reset_bridge`` (3 copies)         ``core``
+``rgmii_port`` (8)             ``tx_reset_bridge`` (3 copies)           ``tx``
+``zbt_controller`` (2)         ``core_reset_bridge`` (2 copies)         ``core``
+``zbt_controller`` (2)         ``sram_reset_bridge`` (3 copies)         ``sram``
 ``synproxy_top``               ``time_reset_bridge``,                   ``core``
                                ``lookup_reset_bridge``,
                                ``host_reset_bridge``,
@@ -165,8 +175,8 @@ Module (instances)             Bridges                                  Domain
 =============================  =======================================  ==========
 
 The reset synchronizers that cross domains (``rx_reset_sync``, ``rx_monitor_reset_sync`` and
-``tx_event_reset_sync`` of ``rgmii_port``) take the ``core`` bridge's output as their
-asynchronous input and are listed with the crossings below.
+``tx_event_reset_sync`` of ``rgmii_port``) take a ``core`` bridge copy as their asynchronous
+input and are listed with the crossings below.
 
 Clock-domain crossings
 ----------------------

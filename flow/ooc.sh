@@ -1,16 +1,43 @@
 #!/usr/bin/env bash
 # Out-of-context timing of one unit: it must close a third faster than its clock.
+# Usage: ooc.sh UNIT MHZ, or ooc.sh UNIT CLOCK_PORT=MHZ... for a unit with several clocks.
+# OOC_IO=standins reads fabric stand-ins for the I/O registers instead of the ECP5 cells, and turns
+# tristate pins into plain outputs, for a unit that has pins of its own.
 set -eu
 unit=$1
-clock_mhz=$2
-target_mhz=$(python3 -c "print(round($clock_mhz * 4 / 3, 2))")
+shift
 out=${BUILD:-build}/ooc/$unit
 mkdir -p "$out"
 rtl="rtl/common/synproxy_pkg.sv $(ls rtl/common/*.sv | grep -v synproxy_pkg | tr "\n" " ") $(ls rtl/shell/*.sv rtl/core/*.sv | tr "\n" " ")"
 
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v $rtl --top $unit; synth_ecp5 -nowidelut -top $unit; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
+# One target for every clock, or one a clock port, each a third above its clock
+clock_options=()
+report_options=()
+if [[ $1 == *=* ]]; then
+  : > "$out/clocks.py"
+  for clock in "$@"; do
+    echo "ctx.addClock(\"${clock%%=*}\", $(python3 -c "print(round(${clock#*=} * 4 / 3, 2))"))" >> "$out/clocks.py"
+  done
+  clock_options=(--pre-pack "$out/clocks.py")
+else
+  target_mhz=$(python3 -c "print(round($1 * 4 / 3, 2))")
+  clock_options=(--freq "$target_mhz")
+  report_options=(--target "$target_mhz")
+fi
+
+cells="-v $(yosys-config --datdir)/ecp5/cells_bb.v"
+tristate=""
+if [ "${OOC_IO:-}" = standins ]; then
+  cells=flow/ooc_io.sv
+  tristate="tribuf -formal;"
+fi
+
+# Reset bridges kept apart as in the full synthesis
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $rtl --top $unit; \
+  hierarchy -check -top $unit; proc; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies %u %ci1; \
+  $tristate synth_ecp5 -nowidelut -top $unit; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/$unit.json" --out-of-context \
-  --placer static --seed "${SEED:-1}" --freq "$target_mhz" --report "$out/report.json" --log "$out/pnr.log"
+  --placer static --seed "${SEED:-1}" "${clock_options[@]}" --report "$out/report.json" --log "$out/pnr.log"
 
-python3 flow/timing_report.py "$out/report.json" --log "$out/pnr.log" --target "$target_mhz"
+python3 flow/timing_report.py "$out/report.json" --log "$out/pnr.log" "${report_options[@]}"

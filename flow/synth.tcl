@@ -3,9 +3,10 @@ yosys read_slang -D SYNTHESIS -v $::env(ECP5_CELLS) {*}$::env(RTL) --top synprox
 yosys hierarchy -check -top synproxy_top
 yosys proc
 
-# Every unit has its own reset bridge so that reset release stays local. The bridges are alike and
-# share their input, so opt_merge would fold them into one register that drives the whole device.
-yosys setattr -set keep 1 */w:*reset*.chain %ci1
+# Every unit has its own reset bridge so that reset release stays local, and a bridge may repeat its
+# last stage for each group of registers. The bridges and copies are alike and share their input,
+# so opt_merge would fold them into one register that drives the whole device.
+yosys setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies %u %ci1
 
 yosys synth_ecp5 -nowidelut -top synproxy_top
 yosys tee -q -o $::env(OUT)/utilization.txt stat

@@ -2,7 +2,9 @@
 //
 // Words from the TX FIFO collect in a 32-word start buffer, and a frame starts
 // once the buffer holds 64 bytes of it or its end, so a minimum frame never
-// underruns. The frame goes out as preamble, SFD, data, zero padding to 60
+// underruns. The buffer is two LUT RAM halves, each read straight into a
+// register, and the half holding the oldest word is selected one cycle later,
+// so no logic sits between a LUT RAM output and its register. The frame goes out as preamble, SFD, data, zero padding to 60
 // bytes and the FCS, complemented when the last word's good is clear or the
 // frame ran dry. The gap after it is 12 bytes, or 11 while the TX FIFO holds
 // more than its gap level, to absorb clock drift.
@@ -36,29 +38,45 @@ module mac_tx
   localparam int MINIMUM_BYTES = 60;
   localparam int GAP_BYTES = 12;
 
-  // Start buffer: LUT RAM and a register holding its oldest word
+  // Start buffer: two LUT RAM halves with a register each, and a register holding the oldest word
   typedef logic [START_WORDS_LOG2:0] count_t;
+  typedef logic [START_WORDS_LOG2-2:0] row_t;
 
-  lane_t  buffer [START_WORDS];
+  localparam int HALF_WORDS = START_WORDS / 2;
+
+  lane_t  lower_half [HALF_WORDS];
+  lane_t  upper_half [HALF_WORDS];
   count_t buffer_write, buffer_read, held, held_ends;
-  lane_t  next_word;
-  logic   next_valid, push, refill, consume;
+  row_t   write_row, read_row;
+  lane_t  lower_word, upper_word, next_word;
+  logic   fetched_upper, fetched_valid, next_valid, push, fetch, refill, consume;
 
   assign push = read_valid && read_ready;
-  assign refill = buffer_write != buffer_read && (!next_valid || consume);
+  assign refill = fetched_valid && (!next_valid || consume);
+  assign fetch = buffer_write != buffer_read && (!fetched_valid || refill);
+  assign write_row = buffer_write[START_WORDS_LOG2-2:0];
+  assign read_row = buffer_read[START_WORDS_LOG2-2:0];
 
   always_ff @(posedge clk) begin
-    if (push)
-      buffer[buffer_write[START_WORDS_LOG2-1:0]] <= read_word;
+    if (push && !buffer_write[START_WORDS_LOG2-1])
+      lower_half[write_row] <= read_word;
+    if (push && buffer_write[START_WORDS_LOG2-1])
+      upper_half[write_row] <= read_word;
+    if (fetch) begin
+      lower_word <= lower_half[read_row];
+      upper_word <= upper_half[read_row];
+      fetched_upper <= buffer_read[START_WORDS_LOG2-1];
+    end
     if (refill)
-      next_word <= buffer[buffer_read[START_WORDS_LOG2-1:0]];
+      next_word <= fetched_upper ? upper_word : lower_word;
   end
 
-  // held counts the words in the LUT RAM and the register together.
+  // held counts the words in the LUT RAM and both registers together.
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_write <= '0;
       buffer_read <= '0;
+      fetched_valid <= 1'b0;
       next_valid <= 1'b0;
       held <= '0;
       held_ends <= '0;
@@ -66,16 +84,22 @@ module mac_tx
     end else begin
       if (push)
         buffer_write <= buffer_write + 1'b1;
-      if (refill)
+      if (fetch)
         buffer_read <= buffer_read + 1'b1;
+      if (fetch)
+        fetched_valid <= 1'b1;
+      else if (refill)
+        fetched_valid <= 1'b0;
       if (refill)
         next_valid <= 1'b1;
       else if (consume)
         next_valid <= 1'b0;
       held <= held + count_t'(push) - count_t'(consume);
       held_ends <= held_ends + count_t'(push && read_word.eof) - count_t'(consume && next_word.eof);
-      // Room is judged before this cycle's consume, which can only make it late.
-      read_ready <= held + count_t'(push) < count_t'(START_WORDS);
+      // Room is judged before this cycle's consume, which can only make it late. The sum
+      // held + push < START_WORDS is compared as two constant tests to keep the carry chain off
+      // the push path.
+      read_ready <= held < count_t'(START_WORDS - 1) || (held == count_t'(START_WORDS - 1) && !push);
     end
   end
 

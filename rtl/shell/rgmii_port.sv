@@ -46,10 +46,21 @@ module rgmii_port
 
   // Local reset bridges
   // The domain resets come from one synchronizer for the whole device, so this
-  // unit releases its own copy and keeps the release paths inside its region.
-  logic core_local_reset, tx_local_reset;
-  reset_sync core_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(core_local_reset));
-  reset_sync tx_reset_bridge (.clk(tx_clk), .async_reset(tx_reset), .reset(tx_local_reset));
+  // unit releases its own copies and keeps the release paths inside its region.
+  // The receive lane, the TX FIFO and the monitors each take their own copy,
+  // so that no one register drives the whole unit.
+  logic [2:0] core_copies, tx_copies;
+  logic       core_local_reset, core_tx_fifo_reset;
+  /* verilator lint_off SYNCASYNCNET */  // also the asynchronous source of the RX monitor and TX event synchronizers
+  logic       core_monitor_reset;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       tx_local_reset, tx_fifo_reset, tx_crossing_reset;
+
+  reset_tree #(.COPIES(3)) core_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(core_copies));
+  reset_tree #(.COPIES(3)) tx_reset_bridge (.clk(tx_clk), .async_reset(tx_reset), .reset(tx_copies));
+
+  assign {core_monitor_reset, core_tx_fifo_reset, core_local_reset} = core_copies;
+  assign {tx_crossing_reset, tx_fifo_reset, tx_local_reset} = tx_copies;
 
   // Limits on the edges of RXC / 8 in a window of core cycles. Each edge is
   // four RXC cycles, so at 125 and 90 MHz a window of 16,384 holds 5,689 and
@@ -62,17 +73,17 @@ module rgmii_port
   // RX clock check and RX domain reset
   logic rx_monitor_reset, rx_reset_request, rx_reset;
 
-  reset_sync rx_monitor_reset_sync (.clk(rgmii_rxc), .async_reset(core_local_reset), .reset(rx_monitor_reset));
+  reset_sync rx_monitor_reset_sync (.clk(rgmii_rxc), .async_reset(core_monitor_reset), .reset(rx_monitor_reset));
 
   mac_clock_check #(
     .WINDOW_LOG2(CHECK_WINDOW_LOG2), .LOW_EDGES(LOW_EDGES), .HIGH_EDGES(HIGH_EDGES)
   ) rx_clock_check (
     .rx_clk(rgmii_rxc), .rx_monitor_reset,
-    .core_clk, .core_reset(core_local_reset), .clock_ok(rx_clock_ok)
+    .core_clk, .core_reset(core_monitor_reset), .clock_ok(rx_clock_ok)
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_local_reset)
+    if (core_monitor_reset)
       rx_reset_request <= 1'b1;
     else
       rx_reset_request <= !rx_clock_ok;
@@ -154,10 +165,10 @@ module rgmii_port
   lane_t tx_read_word;
 
   async_fifo #(.WIDTH(LANE_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) tx_fifo (
-    .write_clk(core_clk), .write_reset(core_local_reset),
+    .write_clk(core_clk), .write_reset(core_tx_fifo_reset),
     .write_valid(tx_valid), .write_ready(tx_ready), .write_data(tx_word),
     .write_level(tx_level),
-    .read_clk(tx_clk), .read_reset(tx_local_reset),
+    .read_clk(tx_clk), .read_reset(tx_fifo_reset),
     .read_valid(tx_read_valid), .read_ready(tx_read_ready), .read_data(tx_read_word)
   );
 
@@ -173,7 +184,7 @@ module rgmii_port
   logic gap_backlog_high;
 
   always_ff @(posedge core_clk) begin
-    if (core_local_reset) begin
+    if (core_tx_fifo_reset) begin
       gap_backlog_high <= 1'b0;
       tx_backlog_high <= 1'b0;
     end else begin
@@ -184,7 +195,7 @@ module rgmii_port
 
   logic tx_backlog_sync;
 
-  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_local_reset), .d(gap_backlog_high), .q(tx_backlog_sync));
+  sync_bit backlog_crossing (.clk(tx_clk), .reset(tx_crossing_reset), .d(gap_backlog_high), .q(tx_backlog_sync));
 
   // TX MAC
   logic       tx_en;
@@ -215,10 +226,10 @@ module rgmii_port
   // because a tx reset alone must not flip them.
   logic tx_event_reset, tx_in_reset, tx_event_hold;
 
-  reset_sync tx_event_reset_sync (.clk(tx_clk), .async_reset(core_local_reset), .reset(tx_event_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_crossing (.clk(core_clk), .reset(core_local_reset), .d(tx_local_reset), .q(tx_in_reset));
+  reset_sync tx_event_reset_sync (.clk(tx_clk), .async_reset(core_monitor_reset), .reset(tx_event_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_crossing (.clk(core_clk), .reset(core_monitor_reset), .d(tx_crossing_reset), .q(tx_in_reset));
 
-  assign tx_event_hold = core_local_reset || tx_in_reset;
+  assign tx_event_hold = core_monitor_reset || tx_in_reset;
 
   pulse_sync rx_frame_crossing (
     .source_clk(rgmii_rxc), .source_reset(rx_reset), .pulse(rx_frame_event),

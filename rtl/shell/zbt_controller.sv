@@ -36,11 +36,22 @@ module zbt_controller
 );
 
   // Local reset bridges
-  // The domain resets come from one synchronizer for the whole device, so this
-  // unit releases its own copy and keeps the release paths inside its region.
-  logic core_local_reset, sram_local_reset;
-  reset_sync core_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(core_local_reset));
-  reset_sync sram_reset_bridge (.clk(sram_clk), .async_reset(sram_reset), .reset(sram_local_reset));
+  // The domain resets come from one synchronizer for the whole device, so this unit releases its
+  // own copies and keeps the release paths inside its region. Each FIFO side and the access
+  // pipeline take their own copy, so that no one register drives the whole unit.
+  logic [1:0] core_local_reset;
+  logic [2:0] sram_local_reset;
+  logic       core_fifo_reset, core_port_reset;
+  logic       sram_request_reset, sram_response_reset, sram_pipeline_reset;
+
+  reset_tree #(.COPIES(2)) core_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(core_local_reset));
+  reset_tree #(.COPIES(3)) sram_reset_bridge (.clk(sram_clk), .async_reset(sram_reset), .reset(sram_local_reset));
+
+  assign core_fifo_reset = core_local_reset[0];
+  assign core_port_reset = core_local_reset[1];
+  assign sram_request_reset = sram_local_reset[0];
+  assign sram_response_reset = sram_local_reset[1];
+  assign sram_pipeline_reset = sram_local_reset[2];
 
   localparam int REQUEST_W = 2 + SPLICE_ADDR_W + 2 * DATA_W;
   localparam int RESPONSE_W = 2 * DATA_W;
@@ -72,10 +83,10 @@ module zbt_controller
   queued_request_t pending;
 
   async_fifo #(.WIDTH(REQUEST_W), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) request_fifo (
-    .write_clk(core_clk), .write_reset(core_local_reset),
+    .write_clk(core_clk), .write_reset(core_fifo_reset),
     .write_valid(request_valid && request_ready), .write_ready(request_write_ready),
     .write_data(request_entry), .write_level(request_level),
-    .read_clk(sram_clk), .read_reset(sram_local_reset),
+    .read_clk(sram_clk), .read_reset(sram_request_reset),
     .read_valid(pending_valid), .read_ready(pending_ready), .read_data(pending)
   );
 
@@ -87,10 +98,10 @@ module zbt_controller
   logic [RESPONSE_W-1:0]        response_read_data;
 
   async_fifo #(.WIDTH(RESPONSE_W), .DEPTH_LOG2(RESPONSE_DEPTH_LOG2)) response_fifo (
-    .write_clk(sram_clk), .write_reset(sram_local_reset),
+    .write_clk(sram_clk), .write_reset(sram_response_reset),
     .write_valid(response_write_valid), .write_ready(response_write_ready),
     .write_data(response_write_data), .write_level(response_level),
-    .read_clk(core_clk), .read_reset(core_local_reset),
+    .read_clk(core_clk), .read_reset(core_fifo_reset),
     .read_valid(response_read_valid), .read_ready(1'b1), .read_data(response_read_data)
   );
 
@@ -101,14 +112,14 @@ module zbt_controller
   logic sram_reset_seen, request_fifo_held, in_reset_next;
 
   sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
-    .clk(core_clk), .reset(core_local_reset), .d(sram_local_reset), .q(sram_reset_seen)
+    .clk(core_clk), .reset(core_port_reset), .d(sram_response_reset), .q(sram_reset_seen)
   );
 
   assign request_fifo_held = !request_write_ready && request_level == '0;
   assign in_reset_next = sram_reset_seen || request_fifo_held;
 
   always_ff @(posedge core_clk) begin
-    if (core_local_reset)
+    if (core_port_reset)
       sram_in_reset <= 1'b1;
     else
       sram_in_reset <= in_reset_next;
@@ -119,7 +130,7 @@ module zbt_controller
   // Responses to core
   // The FIFO is drained every cycle; beats that meet an sram reset are dropped here.
   always_ff @(posedge core_clk) begin
-    if (core_local_reset)
+    if (core_port_reset)
       response_valid <= 1'b0;
     else
       response_valid <= response_read_valid && !in_reset_next;
@@ -137,7 +148,7 @@ module zbt_controller
   always_ff @(posedge sram_clk)
     response_fifo_held <= !response_write_ready && response_level == '0;
 
-  assign pipeline_reset = sram_local_reset || response_fifo_held;
+  assign pipeline_reset = sram_pipeline_reset || response_fifo_held;
 
   // Read credit
   logic [RESPONSE_DEPTH_LOG2:0] reads_in_flight, responses_queued;
@@ -241,19 +252,20 @@ module zbt_controller
   end
 
   // Data bus drive
-  // One enable flop per pin, so that each can be placed in its I/O tristate register. OE# of the
-  // hold device goes low a cycle ahead of read data so that its output enable time is hidden
-  // behind the clock-to-output time; a ZBT device keeps DQ off in a write data cycle whatever OE#.
+  // One enable flop per pin, so that each can be placed in its I/O tristate register. The enables
+  // take no reset of their own: the cleared access pipeline turns them off one cycle later, which
+  // only lets the data cycle of a write already in the SRAM finish, and keeps the pipeline reset
+  // off the pins. OE# of the hold device goes low a cycle ahead of read data so that its output
+  // enable time is hidden behind the clock-to-output time; a ZBT device keeps DQ off in a write
+  // data cycle whatever OE#.
   logic [DATA_W-1:0] dq_output, dq_output_enable;
 
   always_ff @(posedge sram_clk) begin
-    if (pipeline_reset) begin
-      dq_output_enable <= '0;
+    if (pipeline_reset)
       sram_oe_n <= 1'b1;
-    end else begin
-      dq_output_enable <= {DATA_W{stage_valid[1] && !stage_read[1]}};
+    else
       sram_oe_n <= !((issue_valid && issue_read_cycle) || (stage_valid[1] && stage_read[1]));
-    end
+    dq_output_enable <= {DATA_W{stage_valid[1] && !stage_read[1]}};
     dq_output <= stage_data;
   end
 

@@ -2,7 +2,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/memhost/unit
 COMMON := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/async_fifo.sv \
-          $(wildcard $(ROOT)/rtl/common/reset_sync.sv)
+          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_tree.sv
 MODELS := $(ROOT)/tb/models
 VERILATOR_JOBS ?= 3
 VERILATOR_TB := verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1ps -j $(VERILATOR_JOBS) \

@@ -13,7 +13,7 @@ FIFO_SOURCES := $(ROOT)/rtl/common/async_fifo.sv
 CLOCK_SOURCES := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/shell/clock_reset.sv
 PORT_SOURCES := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/async_fifo.sv \
                 $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/pulse_sync.sv \
-                $(ROOT)/rtl/shell/mac_crc32.sv $(ROOT)/rtl/common/reset_sync.sv \
+                $(ROOT)/rtl/shell/mac_crc32.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_tree.sv \
                 $(ROOT)/rtl/shell/mac_clock_check.sv $(ROOT)/rtl/shell/mac_rx.sv \
                 $(ROOT)/rtl/shell/mac_tx.sv $(ROOT)/rtl/shell/rgmii_port.sv $(ROOT)/tb/models/DELAYG.sv
 LINT := verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-ZERODLY

@@ -26,7 +26,7 @@ Targets run outside CI:
 |---|---|
 | `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, about three hours |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
-| `make ooc` | out-of-context timing of the lookup engine, link controller and parser |
+| `make ooc` | out-of-context timing of the lookup engine, link controller, parser, MAC and SRAM controller |
 | `make io-timing` | two RGMII ports placed on their pins, with their routed pad delays and budget |
 | `make unit-planted` | the unit testbenches' planted faults |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
@@ -104,7 +104,12 @@ Out of context, each core unit closes a third above its clock: the lookup engine
 133.3 MHz over six seeds, the link controller at 122.9 to 126.2 MHz over three seeds, its cookie
 engine at 192.5 MHz, the port parser at 145.7 MHz and the host interface at 139 to 146 MHz,
 against 120 MHz. These figures come from the units' own runs, recorded in the commits that
-landed them.
+landed them. The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and `core` 128.1 MHz, and the
+SRAM controller `sram` 195.7 and `core` 195.5 MHz, against 166.7, 166.7, 120 and 177.8 MHz, with
+fabric registers standing in for their I/O registers (`runs/shell-long-paths.md`, seed 1). Their
+reset bridges repeat their last flip-flop for each group of registers, and the TX start buffer's
+LUT RAM reads straight into registers, so the shell paths that the placements showed no longer
+depend on one register reaching a whole unit.
 
 The full IPv4 top level has routed once (`runs/pnr-04-first-route.md`), from the netlist of
 commit b4966f2 with `--placer static`, router1 and no placement regions, in 3 hours. All eight
