@@ -88,7 +88,8 @@ Review of the plan
      - Updates are capped at 5 M accesses a second and the read path into ``core`` carries two
        words a cycle. The plan's rule of reading the second header only without a tag match was
        replaced by R17's rule at 0.6 M accesses a second more. The model counts 61.5 % of the
-       bank in the dual-stack variant.
+       bank in the dual-stack variant, and 64.2 % with a turnaround cycle after every write
+       request (R22).
      - fixed and tested
      - run record *Splice SRAM accesses at line rate*; lookup unit test, phase ``rate``; planned:
        SRAM access count in the full-length run
@@ -354,10 +355,15 @@ Findings of our own studies and tests
        the device's clock edge while the device turns its read data on 1.0 ns after it, so both
        drive DQ for up to 2.75 ns with the assumed figures.
      - medium
-     - None yet. An earlier release of the drive (a falling-edge or DDR tristate register) or a
-       forwarded clock that leads the outputs by about a quarter cycle would remove it.
-     - open
-     - SRAM controller unit test, which measures the overlap (2,750 ps at both widths)
+     - The controller leaves one idle cycle between a write and a following read, so the read
+       data comes on 4.75 ns after the release. A falling-edge release would leave the write no
+       hold time, and the ECP5's tristate DDR registers need the DQS logic. The idle cycles cost
+       at most one cycle a write request, and the splice bank stays under two thirds with them
+       (64.2 % dual-stack, 34.6 % IPv4).
+     - fixed and tested
+     - SRAM controller unit test (``tb/unit/memhost``), which fails on any overlap: none at both
+       widths, 2,750 ps on the controller of commit f872ad0, and its planted fault
+       ``no_turnaround`` caught; run record *Splice SRAM accesses at line rate*
    * - R23
      - The 90° capture phase reads SRAM data only while the sum of output and input delay lies
        between 4.125 and 9.625 ns. The figures it rests on are assumed, and a board outside that

@@ -1231,8 +1231,9 @@ SRAM interface
 --------------
 
 Each SRAM controller takes requests from ``core`` through an asynchronous FIFO and issues one
-address cycle a word, so a pair takes two consecutive cycles. ADV/LD stays low, and every access
-loads its own address. Write data follows its address by two cycles, in the cycle in which the
+address cycle a word, so a pair takes two consecutive cycles. A read is never issued in the cycle
+right after a write, so that cycle stays idle as a bus turnaround (below). ADV/LD stays low, and
+every access loads its own address. Write data follows its address by two cycles, in the cycle in which the
 device takes it. Read data is registered on the ``sram`` capture clock, which lags ``sram`` by a
 quarter cycle (1.875 ns), moved to ``sram`` at the next edge and returned to ``core`` through a
 second FIFO, both words of a pair in one beat. The ``core`` side takes every response at once, so
@@ -1270,13 +1271,25 @@ agrees with the window. A board whose delays fall outside it needs another captu
 phase of the ``sram`` PLL). The transfer from the capture register to ``sram`` has three quarters
 of a cycle, 5.6 ns, and routed out of context in 1.15 ns.
 
-At a write followed by a read, both sides drive DQ for a short time. The controller releases the
-bus at the ``sram`` edge after the write data cycle, which reaches the device 3.75 ns after the
-device's edge, while the device turns its read data on 1.0 ns after that edge. With the assumed
-figures both drive for up to 2.75 ns, which the SRAM controller's unit test measures. The fix
-would be an earlier release (a falling-edge or DDR tristate register) or a forwarded clock that
-leads the outputs by about a quarter cycle. Neither is built, and the design review lists the
-case.
+The controller releases DQ at the ``sram`` edge after a write data cycle, and that release
+reaches the device 3.75 ns after the device's edge that takes the write data. A read issued right
+after the write would turn its data on 1.0 ns after that same edge, so both sides would drive DQ
+for up to 2.75 ns with the assumed figures. The controller therefore leaves one idle cycle between
+a write and a following read. The read data then comes on 1.0 ns after the next device edge,
+4.75 ns after the release. A write after a read needs no idle cycle, because the device turns its
+output off 3.0 ns after its edge and the write data arrives 3.75 ns after it, 0.75 ns later. An
+earlier release was not taken. A falling-edge tristate register would release DQ at the device
+edge that takes the write data, with no hold time left for the write. The only tristate DDR
+registers in the ECP5 cell library installed here (TSHX2DQA and TSHX2DQSA) need an edge clock and
+the DQS write clock, which this interface does not have.
+
+The SRAM controller's unit test measures the time in which both sides drive DQ, with the assumed
+figures at both widths, and fails on any overlap. It measures none with the idle cycle, and
+2,750 ps on the controller without it (and one of its planted faults removes the idle cycle). The
+idle cycles cost at most one cycle for each write request. The run record *Splice SRAM accesses at
+line rate* counts them, and both variants stay under two thirds of the bank with them. The hold
+bank's 70 % efficiency figure is assumed to cover its idle cycles, since a held chunk is written
+and read as runs of words.
 
 Timebase and timers
 -------------------
@@ -1554,10 +1567,13 @@ false tag matches a lookup                             0.027         0.028
 second headers a lookup                                0.25          0.29
 accesses a second, earlier lookup rule                 43.40 M       81.43 M
 accesses a second, lookup and insert rules above       43.67 M       82.04 M
-share of the bank (limit 66.7 %)                       32.7 %        61.5 %
+share of the bank, accesses alone                      32.7 %        61.5 %
+turnaround cycles a second, at most one a write        2.41 M        3.50 M
+share of the bank with turnarounds (limit 66.7 %)      34.6 %        64.2 %
 =====================================================  ============  ============
 
-Both variants stay under two thirds, the dual-stack one with 6.9 M accesses a second to spare.
+Both variants stay under two thirds, the dual-stack one with 3.4 M cycles a second to spare once
+every write request is charged a turnaround cycle (SRAM interface).
 An IPv4 flow costs 10.75 words of inserts and deletes and a dual-stack flow 18.1, so the 5 M/s
 update cap allows about 465,000 new IPv4 flows a second and 276,000 dual-stack flows, not the
 half million the plan gave. The table's read path into ``core`` carries two words a cycle, so an

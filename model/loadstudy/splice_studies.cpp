@@ -273,9 +273,17 @@ int splice_access(const Options& options) {
   const double hit_mean = double(words[Hit]) / double(count[Hit]);
   std::printf("| total | %.3f | | %.2f |\n", total_rate / 1e6, total_words / 1e6);
   std::printf("\n| Figure | Value |\n|---|---|\n");
+  // The run is one second of requests, so the turnaround counts are rates.
+  const double turnaround_bound = double(accesses.write_requests);
+  const double busy_cycles = total_words + turnaround_bound;
   std::printf("| accesses a second, mix | %.2f M/s |\n", total_words / 1e6);
   std::printf("| share of the 88.9 M/s budget | %.1f %% |\n", 100.0 * total_words / available);
   std::printf("| share of the bank (133.3 M/s), target under 66.7 %% | %.1f %% |\n", 100.0 * total_words / bank);
+  std::printf("| turnarounds a second, one after every write request (bound) | %.2f M/s |\n", turnaround_bound / 1e6);
+  std::printf("| turnarounds a second, reads after writes in request order | %.2f M/s |\n",
+              double(accesses.turnarounds) / 1e6);
+  std::printf("| cycles a second with the bound, accesses and turnarounds | %.2f M/s |\n", busy_cycles / 1e6);
+  std::printf("| share of the bank with the bound, target under 66.7 %% | %.1f %% |\n", 100.0 * busy_cycles / bank);
   std::printf("| lookups only, 11.905 M/s at %.3f words | %.2f M/s (%.1f %% of the bank) |\n", hit_mean,
               port_rate * hit_mean / 1e6, 100.0 * port_rate * hit_mean / bank);
   std::printf("| inserts and deletes (update cap 5 M/s) | %.2f M/s, %.2f words a flow |\n", update_words / 1e6,

@@ -34,6 +34,7 @@ SpliceTable::SpliceTable(bool dual_stack) : dual_stack_(dual_stack), words_(kWor
 void SpliceTable::clear_counts() {
   accesses_ = SpliceAccesses{};
   statistics_ = SpliceStatistics{};
+  last_access_write_ = false;
 }
 
 size_t SpliceTable::stash_used() const {
@@ -42,15 +43,29 @@ size_t SpliceTable::stash_used() const {
   return used;
 }
 
+// Bus turnarounds
+
+void SpliceTable::note_read() {
+  if (last_access_write_) ++accesses_.turnarounds;
+  last_access_write_ = false;
+}
+
+void SpliceTable::note_writes(uint64_t requests) {
+  accesses_.write_requests += requests;
+  last_access_write_ = true;
+}
+
 // Header word
 
 uint64_t SpliceTable::read_header(uint32_t bucket) {
   ++accesses_.header_reads;
+  note_read();
   return words_[header_address(bucket)];
 }
 
 void SpliceTable::write_header(uint32_t bucket, uint64_t header) {
   ++accesses_.header_writes;
+  note_writes(1);
   words_[header_address(bucket)] = header;
 }
 
@@ -98,11 +113,13 @@ void SpliceTable::decode_entry(uint32_t bucket, int way, Tuple& tuple, uint32_t&
 
 void SpliceTable::read_entry(uint32_t bucket, int way, Tuple& tuple, uint32_t& offset) {
   accesses_.entry_reads += entry_words();
+  note_read();
   decode_entry(bucket, way, tuple, offset);
 }
 
 void SpliceTable::write_entry(uint32_t bucket, int way, const Tuple& tuple, uint32_t offset) {
   accesses_.entry_writes += entry_words();
+  note_writes((entry_words() + 1) / 2);
   const uint32_t address = entry_address(bucket, way);
   const uint64_t ports_word = uint64_t(tuple.client_port) << 48 | uint64_t(tuple.server_port) << 32 | offset;
   if (dual_stack_) {
@@ -125,6 +142,7 @@ void SpliceTable::write_entry(uint32_t bucket, int way, const Tuple& tuple, uint
 
 void SpliceTable::write_offset(uint32_t bucket, int way, uint32_t offset) {
   ++accesses_.entry_writes;
+  note_writes(1);
   uint64_t& ports_word = words_[entry_address(bucket, way) + entry_words() - 1];
   ports_word = (ports_word & ~uint64_t(0xFFFFFFFF)) | offset;
 }

@@ -51,6 +51,12 @@ struct SpliceAccesses {
   uint64_t entry_reads = 0;
   uint64_t entry_writes = 0;
   uint64_t total() const { return header_reads + header_writes + entry_reads + entry_writes; }
+  // Turnaround cycles, which carry no word: the controller leaves one idle cycle between a write
+  // and a read. write_requests counts writes as the controller takes them (a pair is one), and
+  // bounds the turnarounds however requests interleave; turnarounds counts reads that follow a
+  // write in the model's own order.
+  uint64_t write_requests = 0;
+  uint64_t turnarounds = 0;
 };
 
 struct SpliceStatistics {
@@ -130,6 +136,8 @@ class SpliceTable {
   uint32_t entry_address(uint32_t bucket, int way) const {
     return bucket * words_per_bucket() + 1 + uint32_t(way) * entry_words();
   }
+  void note_read();
+  void note_writes(uint64_t requests);
   uint64_t read_header(uint32_t bucket);
   void write_header(uint32_t bucket, uint64_t header);
   static Way way_of(uint64_t header, int way);
@@ -153,6 +161,7 @@ class SpliceTable {
   std::array<StashEntry, kStashEntries> stash_{};
   size_t flows_ = 0;
   SpliceAccesses accesses_;
+  bool last_access_write_ = false;
   SpliceStatistics statistics_;
 };
 

@@ -178,7 +178,14 @@ module zbt_controller
   logic              issue_valid, issue_read_cycle, issue_last, issue_paired;
   logic [DATA_W-1:0] issue_data;
 
-  assign issue_first = pending_valid && !second_pending && (pending.write || read_credit);
+  // Turnaround
+  // A read never follows a write in the next cycle. Its data would come on while this side still
+  // drives the write data (for up to 2.75 ns with the assumed figures), so one cycle is left idle.
+  // A write after a read needs none, because the device turns off before the write data comes.
+  logic write_issued;
+
+  assign write_issued = issue_valid && !issue_read_cycle;
+  assign issue_first = pending_valid && !second_pending && (pending.write || (read_credit && !write_issued));
   assign issue_read = issue_first && !pending.write;
   assign pending_ready = issue_first && !pipeline_reset;
 

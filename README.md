@@ -86,7 +86,7 @@ four, and each unit bench catches its own planted faults outside CI (`make unit-
 | Study | Result | Target | Record |
 |---|---|---|---|
 | Splice table churn at 512K (IPv4) and 256K (dual-stack) flows | no insert refused in 1M churn steps | under 1 in 10,000 | `runs/model-splice-churn.md` |
-| Splice SRAM accesses, minimum frames on all ports | 32.7 % (IPv4), 61.5 % (dual-stack) of the bank | under two thirds | `runs/model-splice-access.md` |
+| Splice SRAM accesses and turnarounds, minimum frames on all ports | 34.6 % (IPv4), 64.2 % (dual-stack) of the bank | under two thirds | `runs/model-splice-access.md` |
 | Hold cells at 1.2 Gb/s | 55 ms of 1,518-byte frames, 7 ms of 64-byte frames | | `runs/model-hold-cells.md` |
 | SYN flood at line rate | cookie engine 49.6 % busy, no SYN-ACK lost untagged, 2.3 % lost with a VLAN tag | | `runs/model-floods.md` |
 | Valid-ACK flood toward a silent server, with the context takeover | 46.7 % of legitimate handshakes complete, none taken before its server's reply, 53.3 % refused as busy | | `runs/model-floods.md` |
@@ -183,8 +183,9 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    until aging, which is not built. The pending-table model checks the three-stage pipeline of
    the plan, not the five-stage one that is built.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
-    9.6 ns, and with the assumed figures both ends drive DQ for up to 2.75 ns at a write-to-read
-    turnaround. Both rest on assumed SRAM and board figures.
+    9.6 ns, which rests on assumed SRAM and board figures. The idle cycle between a write and a
+    read leaves 4.75 ns between the two drivers with the same assumed figures, and 0.75 ns
+    between a read and a following write.
 11. The RGMII receive budget rests on the assumed RGMII 2.0 window, the assumed 25 ps step of
     the input delay and a clock-tree insertion that no tool here models; it is met only while
     that insertion lies between 0 and 1.3 ns. Only two ports were probed.

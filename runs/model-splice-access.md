@@ -59,8 +59,32 @@ and a dual-stack flow 18.12, so the 5 M/s cap allows about 464,000 new IPv4 flow
 276,000 dual-stack flows, not the half million the architecture gives. The mix above exceeds the
 cap and is still inside the bank's two thirds.
 
-Not modelled: SRAM turnaround and the controller's real efficiency (the two-thirds line stands in
-for it), the in-flight table's waits, ECC scrubbing, aging sweeps of the headers, ICMP lookups, and
+## Bus turnarounds
+
+The SRAM controller now leaves one idle cycle between a write and a following read (design review
+R22), so the bank spends cycles that carry no word. The table counts write requests as the
+controller takes them (a header or offset write is one, an IPv4 entry one pair, a dual-stack entry
+two pairs and a single word), and a turnaround can follow each write request at most, however the
+lookup engine interleaves its requests. The study charges that bound:
+
+    build/model/loadstudy splice-access --variant ipv4
+    build/model/loadstudy splice-access --variant dual
+
+| Figure | IPv4 | Dual-stack |
+|---|---|---|
+| accesses a second, mix | 43.67 M/s | 82.04 M/s |
+| turnarounds a second, bound (one after every write request) | 2.41 M/s | 3.50 M/s |
+| turnarounds a second, reads after writes in request order | 1.72 M/s | 1.63 M/s |
+| cycles a second with the bound | 46.08 M/s | 85.54 M/s |
+| share of the bank with the bound (target under 66.7 %) | 34.6 % | 64.2 % |
+
+Both variants stay under two thirds with every turnaround charged, the dual-stack one with 3.4 M
+cycles a second to spare. The in-order count is lower, because the requests of one insert or delete
+run their writes together. The figures come from the tree of the commit that added the idle cycle,
+seed 1.
+
+Not modelled: the controller's real efficiency beyond the turnarounds (the two-thirds line stands
+in for it), the in-flight table's waits, ECC scrubbing, aging sweeps of the headers, ICMP lookups, and
 lookups for frames that are not TCP (none are made). The mix is assumed, not measured. The RTL
 lookup engine still runs the earlier rules, so its access counts follow the before columns until
 it is updated.
