@@ -1683,7 +1683,7 @@ Unit                                   Count  Each, plan  Each, built  Contents
 =====================================  =====  ==========  ===========  =================================
 RGMII MAC with FIFOs                   8      4           4            RX FIFO 2, TX FIFO 2
 Port parser                            8      1           1            frame buffer 1,024 × 18
-Link controller                        4      26          25           contexts 16, side RAM 3,
+Link controller                        4      26          26           contexts 16, side RAM 4,
                                                                        neighbour table 4, frame
                                                                        buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
@@ -1694,16 +1694,16 @@ SRAM controller                        2      4           0            FIFOs in 
 Host interface and counters            1      2           6            two banks, each a counter
                                                                        RAM 2 and an LFSR position
                                                                        table 1
-Total                                         178         162
+Total                                         178         166
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM keeps no hold or option bits,
-which are written as zero until the hold manager is built, and takes 3. The built total of 159
-counts the hold-buffer manager at the plan's figure. Built, the manager's 15 EBR and
-the side RAM's live hold fields, 2,048 × 45 in five EBR of the 2,048 × 9 mode in each link
-controller, are planned to make 166. The requirements estimated 146. In the dual-stack variant a context is
+which are written as zero until the hold manager is built, and takes 4, one more than before the
+takeover's eight tick bits (R19) joined its live fields. The built total counts the hold-buffer
+manager at its planned figure. Built, the side RAM's live hold fields, 2,048 × 53 in six EBR of
+the 2,048 × 9 mode in each link controller, are planned to make 174. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
 RAM 2, neighbour table 4 and frame buffers 2 (measured before the side RAM lost its hold bits). The lookup engine charges its update cap by
