@@ -20,7 +20,7 @@ SYNTH_DIR := $(BUILD)/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/synproxy.json
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-seed$(SEED)
 
-.PHONY: ci lint test model-test unit-test unit-planted testbench pins-test mutation synth pack pnr pnr-seeds ooc model clean
+.PHONY: ci lint test model-test unit-test unit-planted testbench pins-test mutation synth pack pnr pnr-seeds ooc area model clean
 
 # Everything CI runs
 ci: lint model-test pins-test unit-test testbench synth pack mutation
@@ -85,6 +85,15 @@ pnr: $(NETLIST)
 
 pnr-seeds: $(NETLIST)
 	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-$(VARIANT)-seed$$seed.out 2>&1 & done; wait
+
+# Per-unit area of both variants against the requirements' estimate, outside CI
+# A variant whose synthesis fails is reported as failed by the script, and the target fails.
+area:
+	$(MAKE) synth VARIANT=ipv4
+	rm -f $(BUILD)/synth-dual/synproxy.json
+	-$(MAKE) synth VARIANT=dual
+	python3 flow/area.py ipv4=$(BUILD)/synth-ipv4/synproxy.json dual=$(BUILD)/synth-dual/synproxy.json \
+	  > $(BUILD)/area.txt; status=$$?; cat $(BUILD)/area.txt; exit $$status
 
 # Unit timing out of context
 ooc:

@@ -1709,6 +1709,62 @@ the 2,048 × 9 mode in each link controller, are planned to make 174. The requir
 RAM 2, neighbour table 4 and frame buffers 2 (measured before the side RAM lost its hold bits). The lookup engine charges its update cap by
 constants and maps to no MULT18X18D block, as the requirements expect.
 
+Logic by unit
+~~~~~~~~~~~~~
+
+The table splits one synthesis of the whole IPv4 design (``make area``: ``synth_ecp5
+-nowidelut`` of the tree of f4541f4) by unit, beside the requirements' estimate rows.
+``flow/area.py`` gives every cell to the unit that its own name or a net that it drives places it
+in, so a cell that joins two units can fall on either side. The requirements count LUTs, which
+are compared with LUT4 alone. A carry cell (CCU2C) holds two more LUT4, and a LUT RAM block
+(TRELLIS_DPR16X4) holds 16 words of 4 bits. The link controller is split into its cookie engine
+and the rest, and the splice engine is built as the rewrite stage of each port's parser.
+
+============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
+Unit                                          Count  Estimate LUTs  LUT4    Over       Carry  LUT RAM  Flip-flops  EBR  Estimate EBR
+============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
+RGMII MAC with FIFOs and counters             8      16,000         4,648   -71 %      744    80       5,656       32   32
+Header parser, checksum and rewrite           8      7,200          7,796   +8 %       990    40       14,008      8    8
+Cookie engine                                 4      6,000          4,501   -25 %      336    0        2,100       0    4
+Pending-flow table and server handshake       4      4,800          15,623  +225 %     936    200      13,788      104  64
+Splice-table lookup, insert and aging         1      2,600          11,252  +333 %     108    101      8,655       0    8
+Splice engine                                 8      3,200          564     -82 %      536    0        1,892       0    4
+Hold-buffer manager                           1      2,400          0       not built  0      0        0           0    16
+Synchronous SRAM controller                   2      2,600          739     -72 %      41     78       1,707       0    8
+Host register bus and key rotation            1      1,400          2,041   +46 %      173    0        4,012       6    2
+Link monitor and MDIO                         1                     419                212    0        327         0
+Timebase, clocks and top-level reset bridges  1                     66                 41     0        136         0
+Total                                                46,200         47,649  +3 %       4,117  499      52,281      150  146
+============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
+
+The dual-stack design does not synthesize yet. Its elaboration stops in the lookup engine, whose
+five-word entries are not built, so ``make area`` reports that variant as failed and its table is
+missing.
+
+Three units are more than a quarter over their rows:
+
+* Pending-flow table and server handshake. The row holds the whole link controller apart from
+  its cookie engine, about 3,900 LUT4 a link against 1,200. It carries the frame builder, which
+  builds every SYN, ACK and RST with its checksums and which no estimate row names, the
+  five-stage pending-table pipeline with forwarding from both later stages (R6) and SECDED over
+  144-bit contexts, and the controller's own sequencing, timers and splice-table requests, which
+  hold about 3,400 flip-flops a link. Leaner structures, not tried: operands of the requests in
+  flight kept in LUT RAM instead of flip-flops, and frame headers taken from a template in block
+  RAM instead of built in registers. Each link controller takes about 5,000 LUT4 with its cookie
+  engine, against 2,700 in the two rows together.
+* Splice-table lookup, insert and aging. The twelve request contexts, the 16-entry stash with
+  whole-tuple compares and the insert unit with two relocation steps are all built in flip-flops
+  and LUTs, where the plan kept the request queues in 8 EBR. Leaner structure, not tried: the
+  queues and the stash tuples in block RAM, with the stash searched by tag first.
+* Host register bus and key rotation. All 288 counters, with an 8-bit LFSR in flip-flops for
+  each, sit in the host interface, while the requirements count the port counters in the MAC
+  row. The MAC and host interface together are far under their two rows.
+
+The shell units (MACs, SRAM controllers, link monitor) are all under their rows, so no leaner
+structure was put in this time. The link monitor has no row of its own. Its 212 carry cells are
+mostly the eight 13-bit bring-up timers, one a port, which a shared tick count and per-port
+deadlines would replace.
+
 Figures that differ
 ~~~~~~~~~~~~~~~~~~~
 

@@ -26,6 +26,7 @@ Targets run outside CI:
 |---|---|
 | `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, about three hours |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make area` | both variants synthesized, and each unit's LUT4, carry cells, LUT RAM, flip-flops and EBR against the requirements' estimate (fails while the dual-stack variant does not synthesize) |
 | `make ooc` | out-of-context timing of the lookup engine, link controller, parser, MAC and SRAM controller |
 | `make io-timing` | two RGMII ports placed on their pins, with their routed pad delays and budget |
 | `make unit-planted` | the unit testbenches' planted faults |
@@ -79,7 +80,8 @@ pass (`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ac
 hold-buffer manager and two describe rules where the built design differs, and these six are
 reported as not run with their reasons (`tb/top/README.md`). The flow model's 47 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
-four, and each unit bench catches its own planted faults outside CI (`make unit-planted`).
+four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
+one of the SRAM controller's (known issue 16).
 
 ### Load studies (flow model)
 
@@ -154,9 +156,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    the ICMP rewrite (R9, R10) are not built either.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
-5. The design is larger than the requirements' estimate: 46,875 LUT4 and 4,036 carry cells
-   against 46,200 LUTs, mainly because each link controller takes about 5,000 LUT4 against about
-   2,700 estimated.
+5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
+   against 46,200 LUTs in `make area` on commit f4541f4, mainly because each link controller
+   takes about 5,000 LUT4 against about 2,700 estimated and the lookup engine 11,252 against
+   2,600. The specification's section "Logic by unit" gives every unit against its row and the
+   cause for each one more than a quarter over. The dual-stack variant does not synthesize yet
+   (the lookup engine's five-word entries are not built), so its area table is missing and
+   `make area` fails.
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
@@ -200,3 +206,9 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     RGMII port has one).
 15. Yosys 0.69 now and then dies in opt_clean on this design; the synthesis step is run once
     more when it dies on a signal, and an ordinary failure is not retried.
+16. The SRAM controller's planted fault `flush_on_sram_reset_only` (no pipeline flush while the
+    response FIFO is held by a `core` reset exchange) is no longer caught since the bus
+    turnaround was added; on the controller before it, the same bench catches it with a wrong
+    read after a `core` reset. Sixteen `core` resets instead of four and seeds 2 to 4 did not
+    catch it either. Whether the flush is now redundant or the bench no longer reaches the case
+    is not known, and the fault stays listed as one to be caught.
