@@ -7,7 +7,8 @@ severity, the fix or the reason for none, its status in the design, and the test
 covers it. R1 to R16 come from that review. S1 to S6 come from a second reading of the plan.
 R17 to R19 come from the flow model's load studies, R20 and R21 from the latency derivation in
 the specification, R22 to R24 from the SRAM controller's unit test and the top-level testbench,
-and M1 to M6 from the Murphi models of the document *Protocol models*.
+R25 from a reading of the parser's bridging rules, and M1 to M6 from the Murphi models of the
+document *Protocol models*.
 
 The status is one of four:
 
@@ -128,10 +129,14 @@ Review of the plan
      - An ICMP "fragmentation needed" or ICMPv6 "packet too big" for a spliced flow quotes the
        sequence number in client space. The server discards it, so path-MTU discovery fails.
      - high (dual-stack), medium (IPv4)
-     - Client-port ICMP and ICMPv6 errors that quote a spliced segment get the quoted sequence
-       number shifted back by Δ and their checksum patched.
-     - not built yet
-     - planned: testbench case ``icmp_errors_spliced``
+     - ICMP destination-unreachable and time-exceeded errors that quote a spliced segment are
+       rewritten in both directions: on a client port the quoted sequence number gets + Δ, on a
+       server port the quoted acknowledgment number gets − Δ. The quoted TCP checksum gets the
+       RFC 1624 update when it is quoted, and the ICMP checksum otherwise. The specification
+       settles the types, the quoted tuple, short quotes, quoted options and the VLAN tag. ICMPv6
+       follows the same rule in the dual-stack variant.
+     - not built yet (ICMPv6 with the IPv6 walk)
+     - planned: datapath unit test of the rewrite; top-level case pending
    * - R10
      - Deleting an entry at the second FIN strands the client's last ACK and the server's
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.
@@ -385,6 +390,18 @@ Findings of our own studies and tests
      - testbench case ``reset_sram_domain``: four frames lost after the PLL locked again (three
        on port 1, one on port 4) with the drop level of R21, one with the earlier 128-word level.
        The counters of a port behind a reset are not compared, so the count was not checked
+
+   * - R25
+     - A client SYN inside an IPv4 fragment is bridged to the server, so a SYN flood sent as
+       fragments, behind stacked VLAN tags, as IPv6 through the IPv4 variant or in frames longer
+       than 1,920 bytes reaches the servers without a cookie check.
+     - high
+     - Such client frames are unchecked TCP. They are dropped and counted
+       (``PC_UNCHECKED_TCP``) unless LINK_POLICY bit 1 passes them, counted as well. The
+       dual-stack form covers IPv6 fragments and extension headers beyond the parser's walk.
+     - not built yet
+     - planned: datapath unit test of each form with the policy bit clear and set; top-level
+       case pending
 
 Findings of the protocol models
 -------------------------------

@@ -117,8 +117,9 @@ disabled. Any other frame is parsed. The parser accepts an Ethernet II frame wit
 * the TCP data offset is at least 5 and the TCP header lies wholly inside the frame and inside
   the IPv4 total length.
 
-Any other frame is bridged unchanged. That covers a second VLAN tag, an IPv4 fragment (first or
-later), another protocol, and a header that ends beyond the frame. The IPv4 header checksum is
+Any other frame is bridged unchanged, except where the rules for ICMP errors and for unchecked
+TCP below apply. That covers a second VLAN tag, an IPv4 fragment (first or later), another
+protocol, and a header that ends beyond the frame. The IPv4 header checksum is
 not checked. An IPv4 total length that runs past the end of the frame is not a reason to bridge:
 the segment is TCP and its TCP checksum fails. The payload length is the IPv4 total length minus
 both header lengths. Bytes after the IPv4 total length (Ethernet padding) are forwarded unchanged
@@ -129,9 +130,10 @@ In the IPv4 variant an IPv6 frame is bridged unchanged. In the dual-stack varian
 extension header is bridged unchanged. The dual-stack parser's IPv6 header walk is not built yet,
 so the dual-stack RTL bridges every IPv6 frame today.
 
-A segment whose IP datagram is fragmented is never spliced, because the fragments are bridged.
-A spliced flow therefore relies on DF and path-MTU discovery, and R9's ICMP rule below keeps
-path-MTU discovery working through the proxy.
+A segment whose IP datagram is fragmented is never spliced. Server-to-client fragments are
+bridged, and client-to-server fragments are unchecked TCP, dropped unless the link's policy
+passes them. A spliced flow therefore relies on DF and path-MTU discovery, and the ICMP rule
+below keeps path-MTU discovery working through the proxy (R9).
 
 TCP options
 ~~~~~~~~~~~
@@ -578,8 +580,9 @@ candidate that finds the channel full in the same way is spliced and forwarded, 
 
 A frame still undecided after 960 lane words (1,920 bytes) is forwarded unchanged and counted as
 bridged, without its lookup's state change, so a frame that waits for its own end cannot fill the
-2 KB frame buffer. Frames of the Ethernet maximum are 759 lane words at most, so only frames
-longer than the Ethernet maximum meet this rule.
+2 KB frame buffer. On a client port such a TCP segment is unchecked TCP instead (below). Frames of
+the Ethernet maximum are 759 lane words at most, so only frames longer than the Ethernet maximum
+meet this rule.
 
 Splice rewrite
 ~~~~~~~~~~~~~~
@@ -591,15 +594,123 @@ received, so a server-initiated flow (inserted with Δ = 0) passes untouched and
 of 0xFFFF is never turned into 0x0000. Both fields lie ahead of the checksum in the header, so
 nothing is buffered for the rewrite.
 
-ICMP errors (R9, not built)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ICMP errors (R9)
+~~~~~~~~~~~~~~~~
 
-An ICMP "fragmentation needed" (type 3, code 4) or ICMPv6 "packet too big" (type 2) error that
-arrives on a client port and quotes a server-to-client segment of a spliced flow has the quoted
-sequence number increased by Δ and the ICMP checksum patched by the same RFC 1624 update, and is
-forwarded to the server. The quoted tuple, read with its source as the server, is looked up with
-``OP_LOOKUP``. Any other ICMP message is bridged. This is not built: ICMP is bridged unchanged
-today.
+A router between the proxy and an end host reports a dropped segment with an ICMP error that
+quotes the segment's IP header and the start of its TCP header. For a spliced flow the quoted
+numbers are in the space of the side the segment was sent to, so the other end would discard the
+error, and path-MTU discovery through the proxy would fail. Such an error is therefore rewritten
+into the space of the end it is forwarded to:
+
+* an error arriving on a client port quotes a server-to-client segment. Its quoted sequence number
+  gets + Δ, and it is forwarded toward the server;
+* an error arriving on a server port quotes a client-to-server segment. Its quoted acknowledgment
+  number gets − Δ, and it is forwarded toward the client.
+
+A frame is an ICMP error for this rule when all of the following hold:
+
+* it is an Ethernet II frame with at most one 802.1Q tag and EtherType 0x0800, version 4, IHL at
+  least 5 (options are skipped), MF clear and a zero fragment offset, and protocol 1;
+* the ICMP type is 3 (destination unreachable, any code, "fragmentation needed" being code 4) or
+  11 (time exceeded, any code). Every other type is bridged;
+* the quoted IPv4 header, which follows the 8-byte ICMP header, has version 4, IHL at least 5
+  (its options are skipped), protocol 6 and a zero fragment offset. Its MF bit is ignored, since
+  a first fragment quotes the TCP header too;
+* the quoted TCP header is quoted at least as far as the rewrite needs: 8 bytes (ports and
+  sequence number) on a client port, and 14 bytes (through the flags) with ACK set on a server
+  port, because only a segment with ACK set had its acknowledgment number shifted.
+
+A quoted byte counts only when its whole 16-bit lane word lies inside the outer IPv4 total length
+and inside the frame. A frame that fails any condition is bridged unchanged without a lookup. That
+covers another ICMP type, a quoted fragment with a non-zero offset, a quoted protocol other than
+TCP, a quote cut short before the field (RFC 792 requires only 8 bytes of the quoted datagram),
+an ICMP error inside a fragment, and a second VLAN tag. The outer IPv4 addresses, the outer and
+quoted IPv4 header checksums and the ICMP checksum are not checked.
+
+The quoted tuple is made canonical from the quoted segment's direction. On a client port the
+client is the quoted destination (address and port) and the server the quoted source, and on a
+server port the client is the quoted source. The tuple is looked up with a plain ``OP_LOOKUP``,
+which counts in ``KC_LOOKUPS`` and clears the entry's age on a hit like any other lookup. A hit is
+rewritten and forwarded, and counts ``PC_SPLICED`` on the port and ``LC_ICMP_REWRITTEN`` on its
+link. A miss is forwarded unchanged and counts ``PC_BRIDGED``, and a lookup error counts
+``PC_BRIDGED`` and ``PC_LOOKUP_ERRORS``. The close bits of the entry have no effect, and an ICMP
+error never changes the splice table or a context, so it is cut through like a spliced segment and
+does not wait for its good end. With a bad end it leaves with its FCS complemented.
+
+Every checksum that covers the rewritten field is kept correct. When the quoted TCP checksum is
+quoted (18 bytes of the TCP header), it gets the RFC 1624 update of the field, which restores the
+value its sender computed, and the ICMP checksum is left as it is, because the ones'-complement
+sum of the bytes it covers does not change. When the quoted TCP checksum is cut off, the ICMP
+checksum gets the same RFC 1624 update instead. So exactly one checksum word changes, as in the
+splice rewrite, and a zero Δ leaves the frame exactly as received. The outer and the quoted IPv4
+headers, the VLAN tag and every byte outside the field and the one checksum pass unchanged.
+
+Example. A router on the client side cannot forward a 1,500-byte server segment with DF set and
+returns type 3, code 4 with next-hop MTU 1,400 to the server address. The quote holds the server's
+IPv4 header and the first 8 bytes of its TCP header, with seq = S − Δ as the client saw it. The
+client port rewrites the quoted sequence number to S, patches the ICMP checksum for the change,
+and forwards the error to the server, which matches it to its socket and lowers its MSS.
+
+In the dual-stack variant the same rule holds for ICMPv6 types 1 (destination unreachable),
+2 (packet too big) and 3 (time exceeded), any code, in an IPv6 frame whose next header is 58 and
+that quotes an IPv6 header whose next header is 6. A frame with an extension header in front of
+the ICMPv6 header or of the quoted TCP header is bridged. The quote is bounded by the outer
+payload length. The ICMPv6 checksum covers a pseudo-header, which the rewrite does not change,
+so the same single-word update applies. An ICMPv6 error quotes as much of the offending packet as
+fits in 1,280 bytes, so its TCP header is normally quoted whole. The ICMPv6 rule is specified
+only, since the dual-stack parser walk is not built, and the dual-stack variant bridges every
+ICMPv6 message today.
+
+Unchecked TCP toward the servers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proxy answers a client SYN only when it can read the SYN. A client frame that carries TCP in a
+form that the parser does not check would otherwise be bridged to the server, so a SYN flood
+packed that way would reach the servers untouched. Such a frame is unchecked TCP. On a client port
+whose link has the proxy enabled, these frames are unchecked TCP:
+
+* an IPv4 datagram with protocol 6 and MF set or a non-zero fragment offset. A first fragment
+  carries the TCP header but not the whole segment, and a later fragment has no TCP header and
+  is recognised by protocol 6 with a non-zero offset alone;
+* a frame with stacked tags, which the parser does not parse: a first tag with TPID 0x88A8 (an
+  802.1ad service tag), or a second tag with TPID 0x8100 or 0x88A8. It is unchecked TCP when the
+  EtherType behind its first two tags is IPv4 with protocol 6, IPv6 with one of the next headers
+  named in the next item, or a third tag;
+* in the IPv4 variant, an IPv6 frame whose next header is 6 (TCP) or an IPv6 extension header
+  that can stand in front of TCP: hop-by-hop options (0), routing (43), fragment (44), destination
+  options (60), mobility (135), HIP (139), shim6 (140) and the experimental values 253 and 254;
+* in the dual-stack variant, an IPv6 frame with a fragment header whose next header is 6, at any
+  fragment offset, and an IPv6 frame whose extension headers run past the parser's walk (below);
+* a TCP segment still undecided after 960 lane words.
+
+LINK_POLICY bit 1 ("pass unchecked TCP") decides what happens to them. Clear, which is its value
+after reset, drops the frame. Set forwards it unchanged to the server port. Either way the frame
+counts ``PC_UNCHECKED_TCP`` on its client port. A passed frame also counts ``PC_BRIDGED``, and a
+dropped frame counts nothing else. A drop does not wait for a good end, because it changes no
+state. Like the proxy enable bit, the policy bit is taken at the start of each frame.
+
+Only the client side is checked. Server ports bridge fragments, IPv6 and frames with stacked tags
+as before, toward the client. A client-to-server fragment of a spliced flow could not be spliced
+anyway, since its acknowledgment number would stay in cookie space, so the drop costs nothing
+that worked before. ESP (50) and AH (51) count as protocols other than TCP, because a forged
+segment inside them fails the server's integrity check. TCP inside a tunnel (IP in IP, GRE,
+IPv6 in IPv4) is bridged as another protocol and is not checked. A TCP header that is malformed
+or cut short (data offset below 5, a header that ends beyond the frame or the IPv4 total length,
+an IHL below 5) is bridged, because the receiving host discards it.
+
+In the dual-stack variant, once its IPv6 header walk is built, the parser follows the
+hop-by-hop options, routing, destination options and fragment headers as long as the next header
+starts within the first 128 bytes after the IPv6 header. A chain that ends in next header 6
+without a fragment header is a TCP segment. A chain that still has an extension header to
+follow at that limit, or that meets one of the other extension headers named above, may carry
+TCP and is unchecked TCP. The dual-stack RTL does not walk IPv6 yet, so it applies the IPv4
+variant's rule to IPv6 frames until the walk is built.
+
+The IPv4 variant, and the dual-stack variant until its walk is built, therefore drop IPv6 TCP
+from the client side by default. A link whose servers take IPv6 through the IPv4 variant must set
+the policy bit, and its IPv6 connections then pass unchecked. Multicast listener queries carry a
+hop-by-hop header and are dropped by default in the same way.
 
 Link controller
 ---------------
@@ -1335,9 +1446,13 @@ registers document. The rules that decide them are these:
 
 * every frame received with 14 bytes or more counts exactly one of ``PC_BRIDGED``,
   ``PC_SPLICED`` and ``PC_CONSUMED`` on its port, and ``PC_BAD_FORWARDED`` in addition when it is
-  forwarded with a bad end. A reopen candidate counts ``PC_SPLICED`` or ``PC_CONSUMED`` by its
-  verdict. A frame forwarded after a lookup error counts ``PC_BRIDGED``. ``PC_RX_FRAMES`` counts
-  every frame received and ``PC_TX_FRAMES`` every frame sent;
+  forwarded with a bad end. The one exception is unchecked TCP dropped by the link's policy, which
+  counts ``PC_UNCHECKED_TCP`` alone. Unchecked TCP that the policy passes counts
+  ``PC_UNCHECKED_TCP`` and ``PC_BRIDGED``. A reopen candidate counts ``PC_SPLICED`` or
+  ``PC_CONSUMED`` by its verdict. A frame forwarded after a lookup error counts ``PC_BRIDGED``.
+  A rewritten ICMP error counts ``PC_SPLICED`` on its port and ``LC_ICMP_REWRITTEN`` on its
+  link, so the two parsers of a link raise that link counter. ``PC_RX_FRAMES`` counts every frame
+  received and ``PC_TX_FRAMES`` every frame sent;
 * ``LC_ACK_VALID`` counts every valid cookie, including those that find the context busy and
   reopens, and a reopen counts it once. ``LC_ACK_INVALID`` counts every unmatched client segment
   that is not a valid cookie ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs
@@ -1803,7 +1918,8 @@ Not built, and where the RTL differs
 ------------------------------------
 
 These parts are not built: the hold-buffer manager and replay (the hold buffer section gives
-the design), the aging sweep, the ICMP rule, the IPv6
+the design), the aging sweep, the ICMP error rewrite and the unchecked TCP rule of the
+classification section, the ICMPv6 rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:

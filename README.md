@@ -212,3 +212,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     read after a `core` reset. Sixteen `core` resets instead of four and seeds 2 to 4 did not
     catch it either. Whether the flush is now redundant or the bench no longer reaches the case
     is not known, and the fault stays listed as one to be caught.
+17. Client TCP that the parser does not check (IPv4 fragments, stacked VLAN tags, IPv6 in the
+    IPv4 variant, frames over 1,920 bytes) is still bridged to the server, so a SYN flood sent
+    that way reaches the servers (R25). The drop rule and its policy bit are specified and not
+    built yet.
