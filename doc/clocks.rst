@@ -171,8 +171,18 @@ Module (instances)             Bridges                                  Domain
                                ``host_reset_bridge``,
                                ``monitor_reset_bridge``
 ``synproxy_top``               ``g_path[P].path_reset_bridge`` (8),     ``core``
+                               ``g_path[P].parser_reset_bridge`` (8,
+                               3 copies),
                                ``g_link[L].link_reset_bridge`` (4)
 =============================  =======================================  ==========
+
+Each port parser has a bridge of its own, because the path bridge also serves the port's slices
+and arbiter, and the placement of commit a8e21e4 put it 76 tiles from the parser, at the head of
+the worst ``core`` path. Its copies reset the parse and decision logic, the egress, and the
+parser's ready register, which the third copy clears asynchronously. So no reset net lies in the
+ready and take logic, and the port is still not ready in the first cycle of a reset. The ready
+register is released at the first edge after the copies, a full cycle after they change, on a net
+inside the parser.
 
 The reset synchronizers that cross domains (``rx_reset_sync``, ``rx_monitor_reset_sync`` and
 ``tx_event_reset_sync`` of ``rgmii_port``) take a ``core`` bridge copy as their asynchronous

@@ -48,7 +48,9 @@ module parser_egress
   lane_t       queue [QUEUE_DEPTH];
   logic        queue_pop;
 
-  assign descriptor_ready = !reset && !streaming;
+  // A descriptor loaded during reset is cleared with everything it sets, so reset stays out of the
+  // ready.
+  assign descriptor_ready = !streaming;
   assign load = descriptor_valid && descriptor_ready && !descriptor_discard;
   assign frame_end = rewrite_out_valid && rewrite_out_word.eof;
 

@@ -16,6 +16,8 @@ module port_parser
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             egress_reset,
+  input  logic             ready_reset,
   input  logic             proxy_enable,
   input  logic             rx_valid,
   output logic             rx_ready,
@@ -70,7 +72,10 @@ module port_parser
   logic [17:0] buffer_read_data;
   logic        buffer_room;
 
-  always_ff @(posedge clk) buffer_room <= 11'(write_pointer - read_pointer) < 11'(11'd1024 - BUFFER_SLACK);
+  always_ff @(posedge clk or posedge ready_reset) begin
+    if (ready_reset) buffer_room <= 1'b0;
+    else buffer_room <= 11'(write_pointer - read_pointer) < 11'(11'd1024 - BUFFER_SLACK);
+  end
 
   always_comb begin
     write_data = {2'b00, rx_word.data};
@@ -128,6 +133,7 @@ module port_parser
   logic [15:0]       back_window;
   logic [15:0]       back_tcp_checksum;
   logic [15:0]       back_payload_length;
+  logic              back_pure_ack;
   logic [16:0]       payload_length;
   logic              back_flags_known;
   logic              back_malformed;
@@ -168,8 +174,10 @@ module port_parser
   // The word taken in a handoff cycle already belongs to the back record, unless it starts a frame.
   assign word_in_back = in_back || (handoff && !front_ended);
 
-  // The port stops at the end of a front record's span until the back record is free.
-  assign rx_ready = !reset && buffer_room && (!front_ready || back_free);
+  // The port stops at the end of a front record's span until the back record is free. Reset
+  // reaches the ready only through buffer_room, which a copy of the reset of its own clears
+  // asynchronously, so no reset net sits in the path from the ready to the take enable.
+  assign rx_ready = buffer_room && (!front_ready || back_free);
 
   // Word positions
   logic       frame_start;
@@ -213,44 +221,30 @@ module port_parser
       else if (word_index != 11'h7FF) word_index <= word_index + 11'd1;
 
       if (frame_start) begin
-        checksum_sum <= 26'd6;
         in_ip <= 1'b0;
         in_segment <= 1'b0;
         front_proxy_enable <= proxy_enable;
         front_ended <= 1'b0;
         front_vlan_valid <= 1'b0;
-        front_vlan_tci <= 16'd0;
-      end else if (segment_word_used) begin
-        checksum_sum <= checksum_sum + 26'(segment_word);
       end
       if (in_ip) ip_remaining <= ip_remaining > 16'd2 ? ip_remaining - 16'd2 : 16'd0;
 
       unique case (parse_state)
         PARSE_ETHERNET: begin
-          case (word_index)
-            11'd0: front_destination_mac[47:32] <= rx_word.data;
-            11'd1: front_destination_mac[31:16] <= rx_word.data;
-            11'd2: front_destination_mac[15:0] <= rx_word.data;
-            11'd3: front_source_mac[47:32] <= rx_word.data;
-            11'd4: front_source_mac[31:16] <= rx_word.data;
-            11'd5: front_source_mac[15:0] <= rx_word.data;
-            11'd6: begin
-              header_word <= 5'd0;
-              if (!front_proxy_enable) parse_state <= PARSE_REST;
-              else if (rx_word.data == 16'h8100) parse_state <= PARSE_VLAN;
-              else if (rx_word.data == 16'h0800) parse_state <= PARSE_IPV4;
-              else parse_state <= PARSE_REST;
-              if (!front_proxy_enable || (rx_word.data != 16'h8100 && rx_word.data != 16'h0800))
-                front_ready <= 1'b1;
-            end
-            default: ;
-          endcase
+          if (word_index == 11'd6) begin
+            header_word <= 5'd0;
+            if (!front_proxy_enable) parse_state <= PARSE_REST;
+            else if (rx_word.data == 16'h8100) parse_state <= PARSE_VLAN;
+            else if (rx_word.data == 16'h0800) parse_state <= PARSE_IPV4;
+            else parse_state <= PARSE_REST;
+            if (!front_proxy_enable || (rx_word.data != 16'h8100 && rx_word.data != 16'h0800))
+              front_ready <= 1'b1;
+          end
         end
 
         PARSE_VLAN: begin
           if (word_index == 11'd7) begin
             front_vlan_valid <= 1'b1;
-            front_vlan_tci <= rx_word.data;
           end else begin
             // A second tag, IPv6 while its header walk is not built, and every other EtherType
             // are bridged.
@@ -263,18 +257,15 @@ module port_parser
           header_word <= header_word + 5'd1;
           case (header_word)
             5'd0: begin
-              front_ihl <= rx_word.data[11:8];
               if (rx_word.data[15:12] != 4'd4 || rx_word.data[11:8] < 4'd5) begin
                 parse_state <= PARSE_REST;
                 front_ready <= 1'b1;
               end
             end
             5'd1: begin
-              front_total_length <= rx_word.data;
               in_ip <= 1'b1;
               ip_remaining <= rx_word.data > 16'd4 ? rx_word.data - 16'd4 : 16'd0;
             end
-            5'd2: tcp_length <= {1'b0, front_total_length} - {11'd0, front_ihl, 2'd0};
             5'd3: begin
               if (rx_word.data[13] || rx_word.data[12:0] != 13'd0) begin
                 parse_state <= PARSE_REST;
@@ -287,14 +278,6 @@ module port_parser
                 front_ready <= 1'b1;
               end
             end
-            5'd6: if (SERVER) front_server_address[31:16] <= rx_word.data;
-                  else front_client_address[31:16] <= rx_word.data;
-            5'd7: if (SERVER) front_server_address[15:0] <= rx_word.data;
-                  else front_client_address[15:0] <= rx_word.data;
-            5'd8: if (SERVER) front_client_address[31:16] <= rx_word.data;
-                  else front_server_address[31:16] <= rx_word.data;
-            5'd9: if (SERVER) front_client_address[15:0] <= rx_word.data;
-                  else front_server_address[15:0] <= rx_word.data;
             default: ;
           endcase
           if (header_word == 5'({front_ihl, 1'b0} - 5'd1) && header_word != 5'd0) begin
@@ -306,16 +289,8 @@ module port_parser
         PARSE_TCP: begin
           header_word <= header_word + 5'd1;
           case (header_word)
-            5'd0: begin
-              in_segment <= 1'b1;
-              if (SERVER) front_server_port <= rx_word.data;
-              else front_client_port <= rx_word.data;
-            end
-            5'd1: begin
-              if (SERVER) front_client_port <= rx_word.data;
-              else front_server_port <= rx_word.data;
-              front_ready <= 1'b1;
-            end
+            5'd0: in_segment <= 1'b1;
+            5'd1: front_ready <= 1'b1;
             5'd9: parse_state <= back_data_offset > 4'd5 ? PARSE_OPTIONS : PARSE_REST;
             default: ;
           endcase
@@ -348,15 +323,125 @@ module port_parser
       else front_kind <= KIND_BRIDGE;
     end
 
-    // The folded checksum is ready three cycles after the end of a frame held in the back record.
-    checksum_pending <= take && rx_word.eof && word_in_back;
-
     if (reset) begin
       write_pointer <= 11'd0;
       word_index <= 11'd0;
       parse_state <= PARSE_ETHERNET;
       in_back <= 1'b0;
       front_ready <= 1'b0;
+    end
+  end
+
+  // Header fields, loaded by word position alone. A position moves only when its word is taken,
+  // so the last load at a position is the taken word, and a field is read only once its position
+  // has passed. This keeps some 300 field bits off the take enable, which the full placement
+  // showed reaching flip-flops across the die. The front record loads while it is the current
+  // frame's, and the back record only while the words belong to it.
+  always_ff @(posedge clk) begin
+    unique case (parse_state)
+      PARSE_ETHERNET: begin
+        case (word_index)
+          11'd0: begin
+            front_destination_mac[47:32] <= rx_word.data;
+            front_vlan_tci <= 16'd0;
+          end
+          11'd1: front_destination_mac[31:16] <= rx_word.data;
+          11'd2: front_destination_mac[15:0] <= rx_word.data;
+          11'd3: front_source_mac[47:32] <= rx_word.data;
+          11'd4: front_source_mac[31:16] <= rx_word.data;
+          11'd5: front_source_mac[15:0] <= rx_word.data;
+          default: ;
+        endcase
+      end
+
+      PARSE_VLAN: if (word_index == 11'd7) front_vlan_tci <= rx_word.data;
+
+      PARSE_IPV4: begin
+        case (header_word)
+          5'd0: front_ihl <= rx_word.data[11:8];
+          5'd1: front_total_length <= rx_word.data;
+          5'd2: tcp_length <= {1'b0, front_total_length} - {11'd0, front_ihl, 2'd0};
+          5'd6: if (SERVER) front_server_address[31:16] <= rx_word.data;
+                else front_client_address[31:16] <= rx_word.data;
+          5'd7: if (SERVER) front_server_address[15:0] <= rx_word.data;
+                else front_client_address[15:0] <= rx_word.data;
+          5'd8: if (SERVER) front_client_address[31:16] <= rx_word.data;
+                else front_server_address[31:16] <= rx_word.data;
+          5'd9: if (SERVER) front_client_address[15:0] <= rx_word.data;
+                else front_server_address[15:0] <= rx_word.data;
+          default: ;
+        endcase
+      end
+
+      PARSE_TCP: begin
+        if (!word_in_back) begin
+          if (header_word == 5'd0) begin
+            if (SERVER) front_server_port <= rx_word.data;
+            else front_client_port <= rx_word.data;
+          end
+          if (header_word == 5'd1) begin
+            if (SERVER) front_client_port <= rx_word.data;
+            else front_server_port <= rx_word.data;
+          end
+        end else begin
+          case (header_word)
+            5'd2: back_sequence[31:16] <= rx_word.data;
+            5'd3: back_sequence[15:0] <= rx_word.data;
+            5'd4: back_acknowledgment[31:16] <= rx_word.data;
+            5'd5: back_acknowledgment[15:0] <= rx_word.data;
+            5'd6: begin
+              back_data_offset <= rx_word.data[15:12];
+              back_flags <= rx_word.data[7:0];
+              back_payload_length <= payload_length[15:0];
+              back_pure_ack <= payload_length[15:0] == 16'd0
+                               && (rx_word.data[7:0] & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == TCP_ACK;
+              back_malformed <= rx_word.data[15:12] < 4'd5 || tcp_length[16] || payload_length[16];
+              if ((rx_word.data[7:0] & (TCP_SYN | TCP_ACK)) == TCP_SYN)
+                back_class <= SERVER ? CLASS_SERVER_SYN : CLASS_CLIENT_SYN;
+              else if ((rx_word.data[7:0] & (TCP_FIN | TCP_RST)) != 8'd0) back_class <= CLASS_CLOSE;
+              else back_class <= CLASS_LOOKUP;
+            end
+            5'd7: back_window <= rx_word.data;
+            5'd8: back_tcp_checksum <= rx_word.data;
+            default: ;
+          endcase
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+`ifndef SYNTHESIS
+  // The tuple loads by position, so a segment's front record must be handed over only once the
+  // position has left the front fields.
+  always_ff @(posedge clk) begin
+    if (!reset && handoff && front_kind == KIND_TCP && !(parse_state == PARSE_TCP && header_word >= 5'd2))
+      $error("port_parser: segment handed over while its front fields still load");
+  end
+`endif
+
+  // Checksum sum, one cycle behind the take, so that its 26-bit adder and enable do not hang on
+  // the take. The fold takes the sum with the last word added, so it still starts one cycle after
+  // the end of a frame held in the back record.
+  logic        checksum_clear, checksum_add;
+  logic [15:0] checksum_word;
+  logic [25:0] checksum_total;
+
+  assign checksum_total = checksum_sum + 26'(checksum_add ? checksum_word : 16'd0);
+
+  always_ff @(posedge clk) begin
+    checksum_clear <= take && frame_start;
+    checksum_add <= take && !frame_start && segment_word_used;
+    checksum_word <= segment_word;
+    checksum_pending <= take && rx_word.eof && word_in_back;
+
+    if (checksum_clear) checksum_sum <= 26'd6;
+    else if (checksum_add) checksum_sum <= checksum_total;
+
+    if (reset) begin
+      checksum_clear <= 1'b0;
+      checksum_add <= 1'b0;
       checksum_pending <= 1'b0;
     end
   end
@@ -367,16 +452,27 @@ module port_parser
 
   checksum_fold #(.SUM_W(26)) checksum_check (
     .clk, .reset,
-    .in_valid(checksum_pending), .in_sum(checksum_sum),
+    .in_valid(checksum_pending), .in_sum(checksum_total),
     .out_valid(checksum_fold_valid), .out_sum(checksum_folded)
   );
 
-  // MSS option of the back frame
+  // MSS option of the back frame, one cycle behind the take like the checksum
+  logic        option_start, option_word_valid;
+  logic [15:0] option_word;
+
+  always_ff @(posedge clk) begin
+    option_start <= take && parse_state == PARSE_TCP && header_word == 5'd9;
+    option_word_valid <= take && parse_state == PARSE_OPTIONS;
+    option_word <= rx_word.data;
+    if (reset) begin
+      option_start <= 1'b0;
+      option_word_valid <= 1'b0;
+    end
+  end
+
   parser_option_scan options (
     .clk, .reset,
-    .start(take && parse_state == PARSE_TCP && header_word == 5'd9),
-    .word_valid(take && parse_state == PARSE_OPTIONS),
-    .word(rx_word.data),
+    .start(option_start), .word_valid(option_word_valid), .word(option_word),
     .mss_valid, .mss
   );
 
@@ -438,8 +534,7 @@ module port_parser
   assign lookup_pending = back_lookup_issued && !back_lookup_done;
   assign end_known = back_ended && back_checksum_done;
   assign segment_good = back_good && back_checksum_ok;
-  assign reopen_candidate = !SERVER && back_payload_length == 16'd0
-                            && (back_flags & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == TCP_ACK;
+  assign reopen_candidate = !SERVER && back_pure_ack;
   assign deferred_good = end_known && segment_good;
   assign segment_free = !segment_valid || segment_ready;
   assign send_summary = want_summary && segment_free;
@@ -608,7 +703,6 @@ module port_parser
       back_ip_complete <= 1'b0;
       back_end_pointer <= front_end_pointer;
       back_flags_known <= 1'b0;
-      back_malformed <= 1'b0;
       back_header_complete <= 1'b0;
       back_checksum_done <= 1'b0;
       back_oversize <= 1'b0;
@@ -641,27 +735,8 @@ module port_parser
     // Fields after the tuple, written while the frame streams in
     if (take && word_in_back) begin
       if (parse_state == PARSE_TCP) begin
-        case (header_word)
-          5'd2: back_sequence[31:16] <= rx_word.data;
-          5'd3: back_sequence[15:0] <= rx_word.data;
-          5'd4: back_acknowledgment[31:16] <= rx_word.data;
-          5'd5: back_acknowledgment[15:0] <= rx_word.data;
-          5'd6: begin
-            back_data_offset <= rx_word.data[15:12];
-            back_flags <= rx_word.data[7:0];
-            back_flags_known <= 1'b1;
-            back_payload_length <= payload_length[15:0];
-            back_malformed <= rx_word.data[15:12] < 4'd5 || tcp_length[16] || payload_length[16];
-            if ((rx_word.data[7:0] & (TCP_SYN | TCP_ACK)) == TCP_SYN)
-              back_class <= SERVER ? CLASS_SERVER_SYN : CLASS_CLIENT_SYN;
-            else if ((rx_word.data[7:0] & (TCP_FIN | TCP_RST)) != 8'd0) back_class <= CLASS_CLOSE;
-            else back_class <= CLASS_LOOKUP;
-          end
-          5'd7: back_window <= rx_word.data;
-          5'd8: back_tcp_checksum <= rx_word.data;
-          5'd9: back_header_complete <= back_data_offset == 4'd5 && !(rx_word.eof && rx_word.odd);
-          default: ;
-        endcase
+        if (header_word == 5'd6) back_flags_known <= 1'b1;
+        if (header_word == 5'd9) back_header_complete <= back_data_offset == 4'd5 && !(rx_word.eof && rx_word.odd);
       end
       if (parse_state == PARSE_OPTIONS && header_word == 5'({back_data_offset, 1'b0} - 5'd1))
         back_header_complete <= !(rx_word.eof && rx_word.odd);
@@ -713,8 +788,12 @@ module port_parser
     if (close_decided && !end_known) close_armed <= 1'b1;
     if (close_armed && end_known) close_armed <= 1'b0;
 
-    if (close_wanted && !close_drop) begin
-      close_pending <= 1'b1;
+    if (close_wanted && !close_drop) close_pending <= 1'b1;
+
+    // The fields follow the back record while the close record is free, so their enable is two
+    // flip-flops rather than the decision. A close update wanted while the record is taken is
+    // dropped and needs no fields.
+    if (!close_pending && !close_outstanding) begin
       close_op <= (back_flags & TCP_RST) != 8'd0 ? OP_LOOKUP_RST : OP_LOOKUP_FIN;
       close_bucket <= tuple_bucket;
       close_tag <= tuple_tag;
@@ -818,7 +897,7 @@ module port_parser
   end
 
   parser_egress egress (
-    .clk, .reset,
+    .clk, .reset(egress_reset),
     .descriptor_valid, .descriptor_ready,
     .descriptor_discard, .descriptor_end_pointer,
     .descriptor_rewrite, .descriptor_subtract(SERVER), .descriptor_offset,

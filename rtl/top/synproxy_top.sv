@@ -228,7 +228,13 @@ module synproxy_top
     logic arbiter_tx_valid, arbiter_tx_ready;
     lane_t arbiter_tx_word;
 
+    // The parser has a bridge of its own, so that it can be placed with the parser. The path
+    // bridge also serves the slices and the arbiter, and one placement put it 76 tiles from the
+    // parser. Its three copies reset the parse and decision logic, the egress, and the ready.
+    logic [2:0] parser_reset;
+
     reset_sync path_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(path_reset));
+    reset_tree #(.COPIES(3)) parser_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(parser_reset));
     assign requester_reset[p] = path_reset;
 
     register_slice #(.WIDTH($bits(lane_t))) rx_slice (
@@ -238,7 +244,7 @@ module synproxy_top
     );
 
     port_parser #(.PORT(p), .IPV6_ENABLE(IPV6_ENABLE)) parser (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(parser_reset[0]), .egress_reset(parser_reset[1]), .ready_reset(parser_reset[2]),
       .proxy_enable(link_config[p % LINKS].proxy_enable),
       .rx_valid(parser_rx_valid), .rx_ready(parser_rx_ready), .rx_word(parser_rx_word),
       .forward_valid(parser_forward_valid), .forward_ready(parser_forward_ready),

@@ -75,7 +75,7 @@ module parser_flat
   assign response = '{status: splice_status_t'(response_status), offset: response_offset, close: response_close};
 
   port_parser #(.PORT(PORT), .IPV6_ENABLE(IPV6_ENABLE)) parser (
-    .clk, .reset, .proxy_enable,
+    .clk, .reset, .egress_reset(reset), .ready_reset(reset), .proxy_enable,
     .rx_valid, .rx_ready, .rx_word,
     .forward_valid, .forward_ready, .forward_word,
     .splice_request_valid(request_valid), .splice_request_ready(request_ready), .splice_request(request),
