@@ -104,11 +104,13 @@ break one rule and fail as expected (`doc/protocol_models.rst`).
 
 Out of context, each core unit closes a third above its clock: the lookup engine at 125.6 to
 133.3 MHz over six seeds, the link controller at 122.9 to 126.2 MHz over three seeds, its cookie
-engine at 192.5 MHz, the port parser at 145.7 MHz and the host interface at 139 to 146 MHz,
-against 120 MHz. These figures come from the units' own runs, recorded in the commits that
-landed them. The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and `core` 128.1 MHz, and the
-SRAM controller `sram` 195.7 and `core` 195.5 MHz, against 166.7, 166.7, 120 and 177.8 MHz, with
-fabric registers standing in for their I/O registers (`runs/shell-long-paths.md`, seed 1). Their
+engine at 192.5 MHz, the port parser at 141.4 to 156.3 MHz over three seeds and the host
+interface at 139 to 146 MHz, against 120 MHz. These figures come from the units' own runs,
+recorded in the commits that landed them, and for the parser in
+`runs/ooc-parser-long-paths.md`. The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and
+`core` 128.1 MHz, and the SRAM controller `sram` 195.7 and `core` 195.5 MHz, against 166.7,
+166.7, 120 and 177.8 MHz, with fabric registers standing in for their I/O registers
+(`runs/shell-long-paths.md`, seed 1). Their
 reset bridges repeat their last flip-flop for each group of registers, and the TX start buffer's
 LUT RAM reads straight into registers, so the shell paths that the placements showed no longer
 depend on one register reaching a whole unit.
@@ -147,8 +149,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    because the placer spread single units across the die. The regions are now set after
    packing, but no design placed that way has routed, the parsers and core units have no
    regions yet (a parser region stalled the legaliser), and the placement paths also show the
-   units' reset bridges driving their ready logic and the parsers' wide `take` enable. The
-   lookup channels' new register slices have not been placed.
+   units' reset bridges driving their ready logic. The parsers no longer have reset in their
+   ready and take logic, and their `take` enable reaches 61 flip-flop enables instead of 356
+   (`runs/ooc-parser-long-paths.md`), but that change and the lookup channels' new register
+   slices have not been placed.
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
    bitstream were checked on the routed run only, whose netlist predates the present tree.
 3. The hold-buffer manager and replay are not built, so client data that arrives before the

@@ -1,0 +1,67 @@
+# Port parser out of context, before and after the long-path fix
+
+The placement of commit a8e21e4 (run record *Full place and route, first attempt*) estimated its
+worst `core` paths from the reset bridge of port 0's path, placed with the arbiter, through the
+parser's ready logic and its `take` enable to some 100 flip-flop enables spread over the die. The
+parser was timed out of context with `flow/ooc.sh port_parser 90` (nextpnr-ecp5 `--placer static`,
+constraint 120 MHz), one run at a time, on the tree of commit a9e5075 and on the fixed tree.
+
+## Cause
+
+`rx_ready` was `!reset && buffer_room && (!front_ready || back_free)`, so the shared path reset
+fed `take` combinationally, and `take` enabled every header field: MAC addresses, VLAN tag,
+addresses, ports, sequence and acknowledgment numbers, window and checksum, as well as the 26-bit
+checksum sum and the option scan. Yosys also folded the synchronous reset into the enables of
+registers that have both. Counted in the synthesized netlist, within two LUT levels:
+
+| Net | Flip-flop enables before | after |
+|---|---|---|
+| `take` | 356 (47 direct, 105 and 204 behind one and two LUTs) | 61 (31 and 30) |
+| `reset` | 255 | 0 (its three copies reach 71 synchronous resets and one asynchronous clear directly, 6 behind one LUT) |
+
+## Fix
+
+- The parser has its own reset bridge in the top level, with three copies of its last stage
+  (`reset_tree`): one for the parse and decision logic, one for the egress and one that clears the
+  ready register (`buffer_room`) asynchronously. The ready register is released one edge after the
+  copies, so the ready and the take carry no reset and the port is still not ready in the first
+  cycle of a reset.
+- Header fields load by word position alone. A position moves only when its word is taken, so
+  the last load is the taken word; a simulation assertion checks that a segment's front record
+  is handed over only after its position has left the front fields (seen to fire in a scratch
+  copy that handed over at the first port word).
+- The checksum sum and the option scan run one cycle behind the take. The fold takes the sum
+  with the last word added, so the checksum is known as early as before.
+- The close record's fields follow the back record while the close record is free, so their
+  enable is two flip-flops instead of the decision logic, which had become the worst path.
+
+## Results
+
+| Seed | MHz before | MHz after |
+|---|---|---|
+| 1 | 145.65 | 155.11 |
+| 2 | 143.45 | 156.32 |
+| 3 | 139.47 | 141.36 |
+
+Both columns were run with the `flow/ooc.sh` of commit 66bc5a6, the before column on the tree of
+commit a9e5075.
+
+    before, seed 1: Info: Max frequency for clock 'clk': 145.65 MHz (PASS at 120.00 MHz)
+                    worst path back_payload_length -> close_server_address, 1.65 ns logic, 5.21 ns routing
+    after, seed 3:  Info: Max frequency for clock 'clk': 141.36 MHz (PASS at 120.00 MHz)
+                    worst path back_crc_data -> back_crc, the tuple hash's CRC step, six LUTs, 7.07 ns
+
+With one copy of the reset for the whole parser, an intermediate version reached 163.35, 160.33
+and 155.33 MHz on the same seeds; the spread between seeds is as large as the difference, so the
+copies cost nothing that these runs can show. The tuple hash's 16-bit CRC step is now the worst
+path on seed 3 and could be split over two cycles if the parser needs more margin.
+
+Synthesis: LUT4 1,111 to 1,110, flip-flops 1,795 to 1,824, carry cells 200 to 196, one EBR.
+The datapath unit test passes 63 checks before and after. A 64-byte frame still takes 82 cycles
+from parser in to out, and a close update still leaves 6 cycles after its segment's end.
+
+## Not checked
+
+Out of context the reset and `rx_valid` are free inputs, so the run cannot show the path from the
+path bridge that the full placement showed; the enable counts above stand for it. The fix has not
+been placed or routed in the full design.
