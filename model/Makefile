@@ -6,7 +6,7 @@ CXXFLAGS += -std=c++17 -Wall -Wextra -Iinclude -Isrc
 
 OBJECTS := $(BUILD)/obj
 LIBRARY := $(BUILD)/libflowmodel.a
-LIBRARY_SOURCES := src/hash.cpp src/frames.cpp src/splice_table.cpp src/cookie.cpp src/flow_model.cpp
+LIBRARY_SOURCES := src/hash.cpp src/frames.cpp src/splice_table.cpp src/cookie.cpp src/hold_buffer.cpp src/flow_model.cpp
 TEST_SOURCES := $(wildcard tests/*.cpp)
 STUDY_SOURCES := $(wildcard loadstudy/*.cpp)
 HEADERS := $(wildcard include/*.h src/*.h tests/*.h loadstudy/*.h)

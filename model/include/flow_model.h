@@ -20,9 +20,16 @@ struct OutputFrame {
   FrameClass cls;
 };
 
+// Rules of the specification that a model follows. All are on by default. A bench that checks a
+// design which does not carry a rule yet turns it off, and the model then follows the rule that
+// the specification gives for the design as built.
+struct ModelRules {
+  bool hold_buffer = true;  // else client data for a waiting context is refused (LC_DATA_REFUSED)
+};
+
 class FlowModel {
  public:
-  explicit FlowModel(bool ipv6_enable);
+  explicit FlowModel(bool ipv6_enable, const ModelRules& rules = ModelRules{});
   ~FlowModel();
   FlowModel(const FlowModel&) = delete;
   FlowModel& operator=(const FlowModel&) = delete;

@@ -7,12 +7,16 @@
 #include "checksum.h"
 #include "cookie.h"
 #include "frames.h"
+#include "hold_buffer.h"
 #include "model_access.h"
 #include "splice_table.h"
 
 namespace erhu {
 
+using detail::Admission;
 using detail::CookieFields;
+using detail::HeldFrame;
+using detail::HoldChain;
 using detail::KeyStore;
 using detail::load16;
 using detail::load32;
@@ -61,6 +65,19 @@ constexpr int LC_CLIENT_RST = 12;
 constexpr int LC_DATA_REFUSED = 13;
 constexpr int LC_SEGMENT_DROPS = 14;
 constexpr int LC_REOPENED = 15;
+constexpr int LC_DATA_HELD = 19;
+constexpr int LC_REPLAY_SEGMENTS = 20;
+constexpr int LC_HOLD_REFUSED_RATE = 21;
+constexpr int LC_HOLD_REFUSED_QUOTA = 22;
+constexpr int LC_HOLD_REFUSED_FLOW = 23;
+constexpr int LC_HOLD_REFUSED_CELLS = 24;
+constexpr int LC_HOLD_TIMEOUTS = 25;
+
+// Hold manager counters
+constexpr int HC_FRAMES_WRITTEN = 0;
+constexpr int HC_FRAMES_REPLAYED = 1;
+constexpr int HC_CELLS_TAKEN = 2;
+constexpr int HC_CELLS_FREED = 3;
 
 // Lookup engine counters
 constexpr int KC_LOOKUPS = 0;
@@ -84,6 +101,11 @@ constexpr uint16_t REG_KEY_COMMIT = 0x0014;
 constexpr uint16_t REG_KEY_STATUS = 0x0015;
 constexpr uint16_t REG_TIME_TICKS = 0x0016;
 constexpr uint16_t REG_SLOT_COUNTER = 0x0017;
+constexpr uint16_t REG_HOLD_RATE = 0x0028;
+constexpr uint16_t REG_HOLD_BURST = 0x0029;
+constexpr uint16_t REG_HOLD_TIMEOUT = 0x002A;
+constexpr uint16_t REG_HOLD_FREE_CELLS = 0x002B;
+constexpr uint16_t REG_HOLD_TOKENS = 0x002C;
 constexpr uint16_t REG_LINK_BASE = 0x0100;
 constexpr uint16_t REG_COUNTER_BASE = 0x1000;
 
@@ -123,7 +145,8 @@ struct Neighbour {
   uint16_t vlan_tci = 0;
 };
 
-// Pending context in SYN-SENT
+// Pending context in SYN-SENT, with its held chain. The model answers every insert at once and
+// replays the chain with it, so no context is seen in ESTABLISHING or REPLAY.
 struct Context {
   bool valid = false;
   Tuple tuple;
@@ -132,6 +155,7 @@ struct Context {
   uint16_t neighbour = 0;
   int retries = 0;
   uint64_t deadline = 0;  // timer units since reset
+  HoldChain chain;
 };
 
 // Parsed TCP segment with the positions the rewrite needs
@@ -152,6 +176,8 @@ struct Segment {
   uint16_t mss = 0;
   uint32_t payload_length = 0;
   size_t tcp_start = 0;
+  size_t payload_start = 0;
+  const std::vector<uint8_t>* bytes = nullptr;
   bool checksum_ok = false;
   Tuple tuple;
   uint32_t hash = 0;
@@ -217,6 +243,8 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
   segment.acknowledgment_number = load32(&bytes[tcp + 8]);
   segment.flags = bytes[tcp + 13];
   segment.payload_length = uint32_t(datagram_end - tcp - tcp_header_length);
+  segment.payload_start = tcp + tcp_header_length;
+  segment.bytes = &bytes;
   segment.checksum_ok = datagram_end <= size &&
                         detail::fold(detail::add_words(pseudo_sum, &bytes[tcp], datagram_end - tcp)) == 0xFFFF;
 
@@ -298,6 +326,15 @@ struct FlowModel::State {
   size_t open_contexts = 0;
   std::array<std::vector<OutputFrame>, kPorts> outputs;
 
+  // Hold buffer. The token bucket depends on timing and is not modelled, so the rate check
+  // always passes. Without the hold rule every candidate is refused as the design without a
+  // hold manager does.
+  bool hold_enabled = true;
+  detail::HoldStore hold;
+  uint32_t hold_rate = 426;
+  uint32_t hold_burst = 65536;
+  uint32_t hold_timeout = 1;
+
   // The dual-stack link controller builds no IPv6 frames yet, so it drops every IPv6
   // segment handed to it and counts it. Tests switch the planned IPv6 handshake on.
   bool ipv6_handshake = false;
@@ -332,6 +369,9 @@ struct FlowModel::State {
   void server_synack(int link, const Segment& segment);
   void server_rst(int link, const Segment& segment);
   void open_context(int link, const Segment& segment);
+  void hold_candidate(int link, Context& context, const Segment& segment);
+  void client_waiting(int link, Context& context, const Segment& segment);
+  void replay(int link, Context& context, uint32_t offset);
   void expire(int link, uint32_t index);
   void sweep();
 
@@ -341,7 +381,8 @@ struct FlowModel::State {
   Frame build_rst_to_server(int link, const Context& context) const;
   Frame build_rst_to_client(int link, const Context& context) const;
   TcpFields server_bound(int link, const Context& context) const;
-  void free_context(Context& context) {
+  void free_context(int link, Context& context) {
+    hold.free(link, context.chain);
     context.valid = false;
     --open_contexts;
   }
@@ -446,12 +487,22 @@ void FlowModel::State::receive(int port, const Frame& frame) {
     const detail::SpliceResponse response = splice_request(op, false, segment, 0);
     if (response.status == SpliceStatus::Hit) {
       const bool pure_ack = (flags & (kTcpAck | kTcpSyn | kTcpFin | kTcpRst)) == kTcpAck && segment.payload_length == 0;
-      if (state_ok && pure_ack && response.close == (detail::kCloseClient | detail::kCloseServer) &&
-          link_takes(link, segment)) {
+      const bool reopen_candidate = pure_ack && response.close == (detail::kCloseClient | detail::kCloseServer);
+      if (state_ok && reopen_candidate && link_takes(link, segment)) {
         if (!client_reopen(link, segment)) {
           port_count(port, PC_CONSUMED);
           return;
         }
+      }
+
+      // While the link holds data, a hit of a waiting context that holds cells follows the
+      // waiting context's rules.
+      Context& context = context_of(link, segment);
+      if (state_ok && !reopen_candidate && context.valid && context.tuple == segment.tuple &&
+          context.chain.count > 0) {
+        consume();
+        client_waiting(link, context, segment);
+        return;
       }
       forward_spliced(response.offset);
       return;
@@ -532,13 +583,7 @@ void FlowModel::State::client_miss(int link, const Segment& segment, bool reopen
 
   // Context holds the tuple
   if (context.valid && context.tuple == segment.tuple) {
-    if (flags & kTcpRst) {
-      emit_local(link + kLinks, build_rst_to_server(link, context));
-      free_context(context);
-      link_count(link, LC_CLIENT_RST);
-    } else if (segment.payload_length > 0 || (flags & kTcpFin)) {
-      link_count(link, LC_DATA_REFUSED);
-    }
+    client_waiting(link, context, segment);
     return;
   }
 
@@ -576,7 +621,62 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
 
   emit_local(link + kLinks, build_syn(link, context));
   link_count(link, LC_CONTEXT_OPENED);
-  if (segment.payload_length > 0) link_count(link, LC_DATA_REFUSED);
+
+  // The opening segment's payload is then a candidate against the new context.
+  if (segment.payload_length > 0) {
+    if (segment.flags & kTcpFin)
+      link_count(link, LC_DATA_REFUSED);
+    else
+      hold_candidate(link, context, segment);
+  }
+}
+
+// Client segment of a context that waits for the server
+void FlowModel::State::client_waiting(int link, Context& context, const Segment& segment) {
+  const uint8_t flags = segment.flags;
+  if (flags & kTcpRst) {
+    emit_local(link + kLinks, build_rst_to_server(link, context));
+    free_context(link, context);
+    link_count(link, LC_CLIENT_RST);
+  } else if (flags & kTcpFin) {
+    link_count(link, LC_DATA_REFUSED);
+  } else if (segment.payload_length > 0 && !(flags & kTcpSyn)) {
+    hold_candidate(link, context, segment);
+  }
+}
+
+void FlowModel::State::hold_candidate(int link, Context& context, const Segment& segment) {
+  if (!hold_enabled || segment.ipv6) {
+    link_count(link, LC_DATA_REFUSED);
+    return;
+  }
+  HeldFrame frame;
+  frame.bytes.assign(segment.bytes->begin(), segment.bytes->begin() + long(segment.payload_start + segment.payload_length));
+  frame.tcp_offset = uint32_t(segment.tcp_start);
+  frame.payload_offset = uint32_t(segment.payload_start);
+  const LinkConfig& config = links[link];
+  switch (hold.admit(link, context.chain, std::move(frame), config.flow_cell_limit, config.cell_quota, true)) {
+    case Admission::Held: link_count(link, LC_DATA_HELD); break;
+    case Admission::RefusedLength: link_count(link, LC_DATA_REFUSED); break;
+    case Admission::RefusedFlow: link_count(link, LC_HOLD_REFUSED_FLOW); break;
+    case Admission::RefusedRate: link_count(link, LC_HOLD_REFUSED_RATE); break;
+    case Admission::RefusedQuota: link_count(link, LC_HOLD_REFUSED_QUOTA); break;
+    case Admission::RefusedCells: link_count(link, LC_HOLD_REFUSED_CELLS); break;
+  }
+}
+
+// Held frames follow the flow's ACK in chain order, one segment a payload chunk, and each
+// frame's cells return to the free list once it has been replayed.
+void FlowModel::State::replay(int link, Context& context, uint32_t offset) {
+  while (!context.chain.frames.empty()) {
+    for (auto& bytes : detail::replay_segments(context.chain.frames.front(), offset)) {
+      Frame frame;
+      frame.bytes = std::move(bytes);
+      emit_local(link + kLinks, std::move(frame));
+      link_count(link, LC_REPLAY_SEGMENTS);
+    }
+    hold.pop(link, context.chain);
+  }
 }
 
 bool FlowModel::State::client_reopen(int link, const Segment& segment) {
@@ -612,8 +712,9 @@ void FlowModel::State::server_synack(int link, const Segment& segment) {
     emit_local(link, build_rst_to_client(link, context));
   } else {
     emit_local(link + kLinks, build_ack(link, context, segment.sequence_number));
+    replay(link, context, offset);
   }
-  free_context(context);
+  free_context(link, context);
 }
 
 void FlowModel::State::server_rst(int link, const Segment& segment) {
@@ -624,7 +725,7 @@ void FlowModel::State::server_rst(int link, const Segment& segment) {
   }
   link_count(link, LC_SERVER_RST);
   emit_local(link, build_rst_to_client(link, context));
-  free_context(context);
+  free_context(link, context);
 }
 
 // Server handshake timers
@@ -636,11 +737,15 @@ void FlowModel::State::expire(int link, uint32_t index) {
     link_count(link, LC_SYN_RETRIES);
     context.deadline += kRetryIntervalUnits[context.retries];
     ++context.retries;
+    if (uint32_t(context.retries) == hold_timeout && context.chain.count > 0) {
+      hold.free(link, context.chain);
+      link_count(link, LC_HOLD_TIMEOUTS);
+    }
     return;
   }
   emit_local(link, build_rst_to_client(link, context));
   link_count(link, LC_GIVE_UPS);
-  free_context(context);
+  free_context(link, context);
 }
 
 // Contexts due in the same unit fire in index order.
@@ -750,7 +855,9 @@ void FlowModel::State::commit_key() {
 
 // Public interface
 
-FlowModel::FlowModel(bool ipv6_enable) : state_(std::make_unique<State>(ipv6_enable)) {}
+FlowModel::FlowModel(bool ipv6_enable, const ModelRules& rules) : state_(std::make_unique<State>(ipv6_enable)) {
+  state_->hold_enabled = rules.hold_buffer;
+}
 
 FlowModel::~FlowModel() = default;
 
@@ -812,6 +919,15 @@ void FlowModel::write_register(uint16_t address, uint32_t value) {
       s.slot_counter = value;
       s.slot_ticks = 0;
       break;
+    case REG_HOLD_RATE:
+      s.hold_rate = value & 0xFFFF;
+      break;
+    case REG_HOLD_BURST:
+      s.hold_burst = value & 0x1FFFF;
+      break;
+    case REG_HOLD_TIMEOUT:
+      s.hold_timeout = value & 3;
+      break;
     default:
       break;
   }
@@ -840,6 +956,11 @@ uint32_t FlowModel::read_register(uint16_t address) {
         return config.proxy_enable;
       case 0x4:
         return uint32_t(config.flow_cell_limit) << 16 | config.cell_quota;
+      case 0x5: {
+        if (!s.hold_enabled) return 0;
+        const uint32_t in_use = s.hold.in_use((address - REG_LINK_BASE) / 0x10);
+        return uint32_t(in_use > 0) << 16 | in_use;
+      }
       default:
         return 0;
     }
@@ -870,6 +991,17 @@ uint32_t FlowModel::read_register(uint16_t address) {
       return s.time;
     case REG_SLOT_COUNTER:
       return s.slot_counter;
+    case REG_HOLD_RATE:
+      return s.hold_enabled ? s.hold_rate : 0;
+    case REG_HOLD_BURST:
+      return s.hold_enabled ? s.hold_burst : 0;
+    case REG_HOLD_TIMEOUT:
+      return s.hold_enabled ? s.hold_timeout : 0;
+    case REG_HOLD_FREE_CELLS:
+      return s.hold_enabled ? s.hold.free_count() : 0;
+    case REG_HOLD_TOKENS:
+      // The bucket is not modelled; it reads full, as it does once admissions pause.
+      return s.hold_enabled ? s.hold_burst : 0;
     case REG_CONTROL:
     default:
       return 0;
@@ -915,12 +1047,29 @@ uint64_t FlowModel::counter(int index) const {
   const int lookup_base = kPorts * kPortCounters + kLinks * kLinkCounters;
   if (index >= lookup_base && index < lookup_base + kLookupCounters)
     return state_->lookup_counter(index - lookup_base);
+  const int hold_base = lookup_base + kLookupCounters;
+  if (index >= hold_base) {
+    const detail::HoldStatistics& statistics = state_->hold.statistics();
+    switch (index - hold_base) {
+      case HC_FRAMES_WRITTEN: return statistics.frames_written & kCounterMask;
+      case HC_FRAMES_REPLAYED: return statistics.frames_replayed & kCounterMask;
+      case HC_CELLS_TAKEN: return statistics.cells_taken & kCounterMask;
+      case HC_CELLS_FREED: return statistics.cells_freed & kCounterMask;
+      default: return 0;
+    }
+  }
   return state_->counters[index];
 }
 
 detail::SpliceTable& FlowModelAccess::splice_table(FlowModel& model) { return model.state_->table; }
 
 void FlowModelAccess::set_ipv6_handshake(FlowModel& model, bool enable) { model.state_->ipv6_handshake = enable; }
+
+const detail::HoldStore& FlowModelAccess::hold_store(const FlowModel& model) { return model.state_->hold; }
+
+std::vector<uint16_t> FlowModelAccess::held_cells(const FlowModel& model, int link, uint32_t context) {
+  return model.state_->hold.chain_cells(model.state_->contexts[link][context].chain);
+}
 
 size_t FlowModelAccess::open_contexts(const FlowModel& model, int link) {
   size_t open = 0;

@@ -70,7 +70,8 @@ struct Harness {
   bool vlan_valid = false;
   uint16_t vlan_tci = 0;
 
-  explicit Harness(bool dual = false) : model(dual), tuple(default_tuple(dual)) {
+  explicit Harness(bool dual = false, const ModelRules& rules = ModelRules{})
+      : model(dual, rules), tuple(default_tuple(dual)) {
     model.write_register(0x0103, 1);  // proxy on link 0
     for (uint16_t i = 0; i < 4; ++i) model.write_register(uint16_t(0x0010 + i), kKey[i]);
     model.write_register(0x0014, 1);
@@ -269,8 +270,11 @@ TEST_CASE(handshake_end_to_end) {
   CHECK_EQ(h.model.counter(lookup_counter(KC_INSERTS)), 1u);
 }
 
+// The design without a hold manager refuses the data; test_hold.cpp has the hold buffer's rules.
 TEST_CASE(data_before_server_synack_is_refused) {
-  Harness h;
+  ModelRules rules;
+  rules.hold_buffer = false;
+  Harness h(false, rules);
   const uint32_t cookie = h.open(500);
   h.model.take_output(kServerPort);
   h.model.receive(kClientPort, h.client(kTcpAck | kTcpPsh, 501, cookie + 1, {1, 2, 3}));
