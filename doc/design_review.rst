@@ -48,8 +48,8 @@ Review of the plan
      - fixed and tested for cut-through; replay not built yet
      - testbench cases ``latency_64_behind_1518`` (1.40 to 1.45 µs behind a 1,518-byte frame,
        2.07 µs behind a SYN-ACK, seeds 1 and 2) and ``fcs_error_cut_through``; datapath unit test, 82 cycles
-       parser in to out for a spliced 64-byte frame; planned: testbench case
-       ``latency_64_behind_replay``
+       parser in to out for a spliced 64-byte frame; testbench case ``latency_64_behind_replay``
+       written and reported as not run until the hold manager is built
    * - R2
      - A line-rate download leaves no free frame boundary on the client port, so every cookie
        SYN-ACK is dropped while it lasts. An upload starves the SYNs to the server the same way.
@@ -115,8 +115,11 @@ Review of the plan
      - Δ is written over the client ISN at the SYN-ACK, and replay passes through the splice
        rewrite. A replayed frame starts only when it is whole in the TX FIFO.
      - not built yet (Δ in the context is built, hold and replay are not)
-     - Murphi flow model, demonstration ``flow_replay_unshifted``; planned: testbench case
-       ``held_data_replay``
+     - Murphi flow model, demonstration ``flow_replay_unshifted``; flow model unit tests
+       ``held_data_replayed_after_ack``, ``replay_in_chunks_of_128_bytes`` and
+       ``replay_with_ip_options_and_without_ack``; testbench cases ``hold_replay_all_links``,
+       ``flow_replay_unshifted`` and ``flow_ack_before_insert`` written and reported as not run
+       until the hold manager is built
    * - R8
      - A retransmitted SYN at 1 s, or the timeout RST to the client, has no MAC addresses or VLAN
        tag to be built from.
@@ -182,7 +185,10 @@ Review of the plan
        and refusals are counted by cause. The quota confines the case to one link, where it
        still stands: 91 silent flows a second keep that link's quota exhausted.
      - not built yet (the quota register is built, the hold manager is not)
-     - run record *Hold cells with silent servers and small segments*
+     - run record *Hold cells with silent servers and small segments*; flow model unit tests
+       ``admission_link_quota`` and ``admission_free_cells_exhausted``; testbench cases
+       ``hold_cells_exhausted`` and ``hold_timeout_silent_server`` written and reported as not
+       run until the hold manager is built
    * - R14
      - A 2,048 × 36 side RAM needs 4 EBR, not 2, so the plan's block RAM count was low.
      - medium
@@ -469,8 +475,10 @@ Findings of the protocol models
        built-frame queue. Until then every client segment of the flow goes to the link
        controller even when it hits.
      - not built yet (hold and replay)
-     - Murphi demonstrations ``flow_drain_at_dequeue`` and ``flow_splice_during_replay``;
-       planned: their case files on the top-level testbench
+     - Murphi demonstrations ``flow_drain_at_dequeue`` and ``flow_splice_during_replay``; their
+       case files on the top-level testbench, reported as not run until the hold manager is
+       built. The flow model replays at once, so it shows the drain only as data spliced after
+       the replay (unit test ``held_data_replayed_after_ack``)
    * - M6
      - A client or server RST that meets an outstanding insert frees the context, and the entry
        that the insert places stays open. An open entry that outlives both ends takes the

@@ -29,6 +29,20 @@ constexpr uint64_t CORE_RESET_BRIDGE = 3;
 
 uint8_t bit_of(uint32_t value, int index) { return uint8_t((value >> index) & 1); }
 
+// The flow model follows the rules that the design has built.
+erhu::ModelRules model_rules() {
+  erhu::ModelRules rules;
+  rules.hold_buffer = HOLD_BUFFER_BUILT;
+  return rules;
+}
+
+// A built frame on a server port that carries payload is a replayed segment.
+bool is_replayed_segment(int port, const erhu::OutputFrame& output) {
+  Segment s;
+  return port >= LINKS && output.cls == erhu::FrameClass::Local && parse_segment(output.frame.bytes, s) &&
+         s.protocol == 6 && !s.payload.empty();
+}
+
 }  // namespace
 
 namespace counter {
@@ -73,7 +87,7 @@ Bench::Bench(const Options& options) : options_(options) {
   context_->randReset(0);
   context_->debug(0);
   top_ = std::make_unique<Vsynproxy_top>(context_.get());
-  model_ = std::make_unique<erhu::FlowModel>(false);
+  model_ = std::make_unique<erhu::FlowModel>(false, model_rules());
 
   std::uniform_real_distribution<double> drift(-100.0, 100.0);
   for (int p = 0; p < PORTS; ++p) rx_ppm_[p] = drift(random_);
@@ -559,6 +573,7 @@ void Bench::collect_model_output(int origin) {
       expected.origin = origin;
       expected.produced = now_;
       expected.may_be_lost = origin_tolerant || (tolerant_ >> p & 1);
+      expected.optional = (absent_replay_ports_ >> p & 1) && is_replayed_segment(p, output);
       (expected.local ? local_[p] : forwarded_[p]).push_back(std::move(expected));
     }
   }
@@ -637,9 +652,9 @@ void Bench::wait_quiet(Time timeout) {
   auto outstanding = [this] {
     for (int p = 0; p < PORTS; ++p) {
       for (auto& e : forwarded_[p])
-        if (!e.may_be_lost) return true;
+        if (!e.may_be_lost && !e.optional) return true;
       for (auto& e : local_[p])
-        if (!e.may_be_lost) return true;
+        if (!e.may_be_lost && !e.optional) return true;
     }
     return false;
   };
@@ -737,7 +752,7 @@ void Bench::tolerate(uint8_t ports, bool on, const std::string& reason) {
 void Bench::restart_model(const std::string& reason) {
   sync_model();
   collect_model_output(-1);
-  model_ = std::make_unique<erhu::FlowModel>(false);
+  model_ = std::make_unique<erhu::FlowModel>(false, model_rules());
   for (int p = 0; p < PORTS; ++p) {
     sent_before_restart_[p] = transmitters_[p]->frames - cut_frames_[p];
     short_gaps_before_restart_[p] = transmitters_[p]->short_gaps;
@@ -835,7 +850,7 @@ void Bench::on_transmit(const TransmitFrame& frame) {
         why = reason;
         return long(i);
       }
-      if (!(queue[i].may_be_lost || may_skip_any)) return -1;
+      if (!(queue[i].may_be_lost || queue[i].optional || may_skip_any)) return -1;
     }
     return -1;
   };
@@ -920,7 +935,9 @@ void Bench::on_transmit(const TransmitFrame& frame) {
   }
 
   for (long i = 0; i < at; ++i) {
-    if ((*queue)[i].may_be_lost) {
+    if ((*queue)[i].optional) {
+      ++absent_replays_[p];
+    } else if ((*queue)[i].may_be_lost) {
       ++lost_in_reset_[p];
       note("port " + std::to_string(p) + ": frame lost in a reset window: " + describe((*queue)[i].frame.bytes));
     } else {
@@ -990,6 +1007,8 @@ void Bench::check_counters() {
     lookups = true;
     if ((ever_tolerant_ >> l | ever_tolerant_ >> (l + 4)) & 1) continue;
     for (int n = 0; n < 16; ++n) expected.push_back({counter::link(l, n), model_->counter(counter::link(l, n))});
+    for (int n = counter::DATA_HELD; n <= counter::HOLD_TIMEOUTS; ++n)
+      expected.push_back({counter::link(l, n), model_->counter(counter::link(l, n))});
   }
   if (ever_tolerant_)
     note("counters of ports and links that went through a reset window are not compared with the model, "
@@ -999,6 +1018,8 @@ void Bench::check_counters() {
       int index = counter::lookup(n);
       expected.push_back({index, n == counter::ECC_CORRECTED ? 0 : model_->counter(index)});
     }
+    for (int n = counter::FRAMES_WRITTEN; n <= counter::CELLS_FREED; ++n)
+      expected.push_back({counter::hold(n), model_->counter(counter::hold(n))});
   }
 
   int differences = 0;
@@ -1033,6 +1054,10 @@ void Bench::finish() {
     int missing = 0;
     for (auto* queue : {&forwarded_[p], &local_[p]}) {
       for (auto& e : *queue) {
+        if (e.optional) {
+          ++absent_replays_[p];
+          continue;
+        }
         if (e.may_be_lost) {
           ++lost_in_reset_[p];
           note("port " + std::to_string(p) + ": frame lost in a reset window: " + describe(e.frame.bytes));

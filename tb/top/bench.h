@@ -28,6 +28,11 @@ namespace tb {
 constexpr int PORTS = 8;
 constexpr int LINKS = 4;
 
+// The hold-buffer manager and replay are not built yet. Until they are, the flow model refuses
+// early client data as the design does, and the cases that need them are reported as not run.
+constexpr bool HOLD_BUFFER_BUILT = false;
+constexpr uint32_t HOLD_CELLS = 16384;
+
 // Register map of the specification
 namespace reg {
 constexpr uint16_t ID = 0x0000;
@@ -144,6 +149,7 @@ struct Expected {
   int origin = -1;
   Time produced = 0;
   bool may_be_lost = false;
+  bool optional = false;  // a replayed segment of data that the design may have refused by rate
 };
 
 struct LinkSetup {
@@ -214,6 +220,11 @@ class Bench {
   uint64_t short_gaps(int port) const { return transmitters_[port]->short_gaps; }
   void tolerate(uint8_t ports, bool on, const std::string& reason);
   void allow_egress_drops(bool allow) { allow_egress_drops_ = allow; }
+  // The flow model does not model the hold buffer's token bucket, so a case that offers held data
+  // above the rate lets the model's replayed segments on these ports be absent at the pins. Each
+  // segment that is sent must still match.
+  void allow_absent_replays(uint8_t ports) { absent_replay_ports_ = ports; }
+  uint64_t absent_replays(int port) const { return absent_replays_[port]; }
   void allow_phy_resets(uint8_t ports) { phy_reset_allowed_ = ports; }
   void allow_counter(int index, uint64_t lowest, uint64_t highest);
   void mark_ports_used(uint8_t ports) { ports_used_ |= ports; }
@@ -330,6 +341,8 @@ class Bench {
   std::array<uint64_t, PORTS> short_gaps_before_restart_{};
   std::array<uint64_t, PORTS> egress_skips_before_restart_{};
   bool allow_egress_drops_ = false;
+  uint8_t absent_replay_ports_ = 0;
+  std::array<uint64_t, PORTS> absent_replays_{};
   uint8_t phy_reset_allowed_ = 0;
   uint8_t ports_used_ = 0;
   bool all_counters_ = false;

@@ -305,6 +305,7 @@ class Replay {
                       "frame there: " + describe(records[i].data));
       }
     }
+    allow_either_class();
     std::string values;
     for (auto& [name, value] : bound_) {
       char text[32];
@@ -379,6 +380,39 @@ class Replay {
     snprintf(text, sizeof text, "symbol %s bound to %08x from the design", name.c_str(), bound_[name]);
     bench_.note(text);
     return true;
+  }
+
+  // Client data sent after the server's SYN-ACK of a flow that held data may meet the replay
+  // and join the chain, or find it drained and be spliced. The flow model replays at once and
+  // always splices it, so the counters that tell the two apart get a range for each such segment.
+  void allow_either_class() {
+    bool held = false, answered = false;
+    uint64_t either = 0;
+    for (const Step& step : trace_.steps) {
+      if (step.verb != "in") continue;
+      if (!step.client && step.kind == "SYN-ACK") answered = true;
+      if (step.client && step.kind == "DATA") {
+        if (!answered) held = true;
+        else if (held) ++either;
+      }
+    }
+    if (either == 0) return;
+    const int l = trace_.link;
+    auto allow = [&](int index, uint64_t below, uint64_t above) {
+      uint64_t value = bench_.model().counter(index);
+      bench_.allow_counter(index, value - std::min(value, below), value + above);
+    };
+    const uint64_t segments = 12 * either;  // a held frame of up to 1,532 bytes is at most 12 chunks
+    allow(counter::port(l, counter::SPLICED), either, 0);
+    allow(counter::port(l, counter::CONSUMED), 0, either);
+    allow(counter::port(l + LINKS, counter::LOCAL_SENT), 0, segments);
+    allow(counter::link(l, counter::DATA_HELD), 0, either);
+    allow(counter::link(l, counter::REPLAY_SEGMENTS), 0, segments);
+    allow(counter::hold(counter::FRAMES_WRITTEN), 0, either);
+    allow(counter::hold(counter::FRAMES_REPLAYED), 0, either);
+    allow(counter::hold(counter::CELLS_TAKEN), 0, 3 * either);
+    allow(counter::hold(counter::CELLS_FREED), 0, 3 * either);
+    bench_.note(std::to_string(either) + " client data segment(s) may have joined the replay: counters given a range");
   }
 
   bool of_flow(const TransmitRecord& record, Segment& s) const {

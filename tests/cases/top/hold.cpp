@@ -1,0 +1,471 @@
+// Early client data: held, replayed, refused, timed out and latency behind a replay
+#include <algorithm>
+#include <cmath>
+
+#include "cases.h"
+
+using namespace tb;
+
+namespace {
+
+const char* const HOLD_NOT_BUILT = "needs the hold-buffer manager and replay, which are not built";
+
+bool register_hold_case(const char* name, const char* summary, double time_limit_ms, void (*run)(Bench&)) {
+  case_registry().push_back(CaseInfo{name, summary, time_limit_ms, run, HOLD_BUFFER_BUILT ? "" : HOLD_NOT_BUILT});
+  return true;
+}
+
+#define HOLD_CASE(name, time_limit_ms, summary)                                                          \
+  static void case_##name(tb::Bench& bench);                                                             \
+  static const bool registered_##name = register_hold_case(#name, summary, time_limit_ms, case_##name); \
+  static void case_##name(tb::Bench& bench)
+
+constexpr uint32_t HOLD_BURST_BYTES = 65536;
+constexpr double HOLD_RATE_BYTES_PER_US = 426.0 / 256.0 * 90.0;  // HOLD_RATE after reset, at 90 MHz
+constexpr size_t UNTAGGED_HEADERS = 54;
+
+void set_hold_limits(Bench& bench, int link, uint32_t flow_cells, uint32_t quota) {
+  bench.write_register(reg::link(link, reg::LINK_HOLD_LIMITS), flow_cells << 16 | quota);
+}
+
+// Client data before the server's SYN-ACK acknowledges the cookie.
+void expect_cookie_space(TcpFlow& flow) { flow.server_next = flow.server_isn + 1; }
+
+// The cookie ACK carries data: the context opens, and the payload is the first held frame.
+void open_with_data(Bench& bench, TcpFlow& flow, size_t payload) {
+  flow.syn();
+  expect_cookie_space(flow);
+  size_t mark = bench.transmit_mark(flow.server_port());
+  int id = flow.client_data(payload);
+  flow.await_answer(id, flow.server_port(), mark, FLAG_SYN, false, "SYN to the server after data");
+}
+
+// The server's SYN-ACK acknowledges the client's ISN, whatever data the client has sent since.
+int send_synack(TcpFlow& flow, const SendOptions& options = SendOptions{}) {
+  flow.server_next = flow.server_isn;
+  Segment s = flow.from_server(FLAG_SYN | FLAG_ACK);
+  s.acknowledgment = flow.client_isn + 1;
+  s.mss = 1460;
+  flow.server_next = flow.server_isn + 1;
+  return flow.send_server(s, options);
+}
+
+// About 2 us between frames, so that built answers keep pace with a burst
+SendOptions paced() {
+  SendOptions options;
+  options.gap = 12 + 150;
+  return options;
+}
+
+void await_ack(Bench& bench, TcpFlow& flow, int synack, size_t mark) {
+  flow.await_answer(synack, flow.server_port(), mark, FLAG_ACK, false, "ACK to the server after held data");
+}
+
+// Client data of the flow that reached its server port after mark, in order
+std::vector<Segment> data_at_server(Bench& bench, const TcpFlow& flow, size_t mark) {
+  std::vector<Segment> found;
+  auto& records = bench.transmitted(flow.server_port());
+  for (size_t i = mark; i < records.size(); ++i) {
+    Segment s;
+    if (parse_segment(records[i].data, s) && s.protocol == 6 && s.source_ip == flow.client_ip &&
+        s.source_port == flow.client_tcp && !s.payload.empty())
+      found.push_back(s);
+  }
+  return found;
+}
+
+// Replayed segments carry the acknowledgment in server space and valid checksums (R7), at most
+// 128 bytes of payload each, in sequence from the client's first byte.
+void check_replay(Bench& bench, const TcpFlow& flow, size_t mark, uint32_t held_bytes) {
+  auto& records = bench.transmitted(flow.server_port());
+  uint32_t next = flow.client_isn + 1;
+  uint32_t bytes = 0;
+  for (size_t i = mark; i < records.size() && bytes < held_bytes; ++i) {
+    Segment s;
+    if (!parse_segment(records[i].data, s) || s.protocol != 6 || s.source_ip != flow.client_ip ||
+        s.source_port != flow.client_tcp || s.payload.empty())
+      continue;
+    std::string problem;
+    bench.check(verify_checksums(records[i].data, problem), "replay", "replayed segment " + problem + " wrong");
+    bench.check(s.acknowledgment == flow.server_isn + 1, "replay",
+                "replayed segment acknowledges " + std::to_string(s.acknowledgment - flow.server_isn) +
+                    " after the server ISN, not 1 (R7)");
+    bench.check(s.sequence == next, "replay", "replayed segment out of sequence");
+    bench.check(s.payload.size() <= 128, "replay", "replayed segment of " + std::to_string(s.payload.size()) + " bytes");
+    next = s.sequence + uint32_t(s.payload.size());
+    bytes += uint32_t(s.payload.size());
+  }
+  bench.check(bytes == held_bytes, "replay",
+              "link " + std::to_string(flow.client_port()) + ": " + std::to_string(bytes) + " of " +
+                  std::to_string(held_bytes) + " held bytes replayed");
+}
+
+// Every way out returns its cells: with nothing held, the free count is 16,384 and no link
+// holds data, as the flow model also has it.
+void check_cells_returned(Bench& bench) {
+  bench.wait_quiet(1 * MS);
+  uint32_t free_cells = bench.read_register(reg::HOLD_FREE_CELLS);
+  bench.check(free_cells == HOLD_CELLS, "hold cells",
+              "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " at the end, not 16,384");
+  bench.check(bench.model_register(reg::HOLD_FREE_CELLS) == HOLD_CELLS, "hold cells",
+              "the flow model keeps cells at the end");
+  for (int l = 0; l < LINKS; ++l) {
+    uint32_t cells = bench.read_register(reg::link(l, reg::LINK_HOLD_CELLS));
+    bench.check(cells == 0, "hold cells", "link " + std::to_string(l) + " HOLD_CELLS reads " + std::to_string(cells));
+  }
+  bench.note("HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " at the end");
+}
+
+}  // namespace
+
+// Each link holds a different mix: 12-chunk frames, a tagged frame, and small frames up to the
+// flow limit with one refused beyond it. All four SYN-ACKs arrive together.
+HOLD_CASE(hold_replay_all_links, 4.0, "Early data held on all four links at once and replayed byte-exact (R7)") {
+  bench.compare_all_counters();
+  bench.power_up();
+  bench.configure();
+  set_hold_limits(bench, 0, 15, 4096);
+  set_hold_limits(bench, 1, 15, 4096);
+
+  std::vector<TcpFlow> flows;
+  for (int link = 0; link < LINKS; ++link) flows.emplace_back(bench, link, 1 + link, link == 1, 0x0123);
+  const std::vector<std::vector<size_t>> early = {{100, 1460, 1460}, {1, 1456}, {200, 300, 400, 500}, {1460, 10}};
+  const uint32_t held_bytes[LINKS] = {100 + 1460 + 1460, 1 + 1456, 200 + 300 + 400, 1460};
+  for (int link = 0; link < LINKS; ++link) open_with_data(bench, flows[link], early[link][0]);
+  for (int link = 0; link < LINKS; ++link)
+    for (size_t i = 1; i < early[link].size(); ++i) flows[link].client_data(early[link][i]);
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  for (int link = 0; link < LINKS; ++link) {
+    uint32_t cells = bench.read_register(reg::link(link, reg::LINK_HOLD_CELLS));
+    uint32_t expected = bench.model_register(reg::link(link, reg::LINK_HOLD_CELLS));
+    bench.check(cells == expected, "hold cells",
+                "link " + std::to_string(link) + " HOLD_CELLS reads " + std::to_string(cells) + ", the model has " +
+                    std::to_string(expected));
+  }
+
+  std::array<size_t, LINKS> marks{};
+  std::array<int, LINKS> synacks{};
+  for (int link = 0; link < LINKS; ++link) {
+    marks[link] = bench.transmit_mark(flows[link].server_port());
+    synacks[link] = send_synack(flows[link]);
+  }
+  for (int link = 0; link < LINKS; ++link) await_ack(bench, flows[link], synacks[link], marks[link]);
+  bench.wait_quiet(1 * MS);
+  for (int link = 0; link < LINKS; ++link) check_replay(bench, flows[link], marks[link], held_bytes[link]);
+
+  // Drained: data both ways is spliced again
+  for (auto& flow : flows) {
+    flow.client_next = flow.client_isn + 1 + held_bytes[&flow - flows.data()];
+    flow.client_data(payload_for_wire(64, flow.vlan));
+    flow.server_data(payload_for_wire(1518, flow.vlan));
+  }
+  check_cells_returned(bench);
+}
+
+// Five 1,514-byte frames a flow, eight flows a link, back to back on all four client ports: 4 Gb/s
+// of early data against the 1.198 Gb/s bucket of 65,536 bytes. The flow model holds every frame,
+// since it does not model the bucket, so the replays of refused frames may be absent; every
+// segment that leaves must still match, and frames are replayed whole or not at all.
+HOLD_CASE(hold_rate_admission, 6.0, "Early data offered at 4 Gb/s: admitted at 1.2 Gb/s, the rest refused and counted") {
+  bench.power_up();
+  bench.configure();
+  const int flows_per_link = 8;
+  const int frames_per_flow = 5;
+  const size_t payload = 1460;
+  const uint32_t length = uint32_t(UNTAGGED_HEADERS + payload);
+  for (int l = 0; l < LINKS; ++l) set_hold_limits(bench, l, 15, 4096);
+
+  std::vector<TcpFlow> flows;
+  for (int l = 0; l < LINKS; ++l)
+    for (int f = 0; f < flows_per_link; ++f) flows.emplace_back(bench, l, 10 + f * LINKS + l);
+  for (auto& flow : flows) flow.syn();
+  for (auto& flow : flows) flow.ack();
+  bench.wait_sent();
+  bench.run_for(500 * US);  // the bucket refills in 437 us
+
+  std::vector<int> inputs;
+  for (int round = 0; round < frames_per_flow; ++round) {
+    for (auto& flow : flows) {
+      expect_cookie_space(flow);
+      inputs.push_back(flow.client_data(payload));
+    }
+  }
+  bench.wait_sent(3 * MS);
+  bench.run_for(20 * US);
+  Time first = bench.input(inputs.front()).last_byte;
+  Time last = first;
+  for (int id : inputs) {
+    first = std::min(first, bench.input(id).last_byte);
+    last = std::max(last, bench.input(id).last_byte);
+  }
+
+  uint64_t held = 0, refused = 0, other = 0;
+  for (int l = 0; l < LINKS; ++l) {
+    held += bench.read_counter(counter::link(l, counter::DATA_HELD));
+    refused += bench.read_counter(counter::link(l, counter::HOLD_REFUSED_RATE));
+    for (int n : {counter::DATA_REFUSED, counter::HOLD_REFUSED_QUOTA, counter::HOLD_REFUSED_FLOW,
+                  counter::HOLD_REFUSED_CELLS})
+      other += bench.read_counter(counter::link(l, n));
+  }
+  const uint64_t offered = inputs.size();
+  double window_us = to_us(last - first);
+  double allowed = HOLD_BURST_BYTES + HOLD_RATE_BYTES_PER_US * window_us;
+  double admitted = double(held) * length;
+  char text[256];
+  snprintf(text, sizeof text,
+           "%llu frames offered in %.1f us, %llu held (%.0f bytes), %llu refused by rate; the bucket allows %.0f bytes",
+           (unsigned long long)offered, window_us, (unsigned long long)held, admitted, (unsigned long long)refused,
+           allowed);
+  bench.note(text);
+  bench.check(held + refused == offered && other == 0, "admission",
+              "held and rate refusals do not add up to the offered frames, or another cause counted");
+  bench.check(refused > 0, "admission", "nothing was refused by rate");
+
+  // The admission decisions trail the frames' ends by the same pipeline, and the bucket holds
+  // less than one frame when the offer ends, so three frames either way cover the quantization.
+  bench.check(std::fabs(admitted - allowed) <= 3.0 * length, "admission",
+              "admitted bytes differ from the bucket's allowance by more than three frames");
+
+  // Replay: whole frames of twelve segments, one count each
+  bench.allow_absent_replays(0xF0);
+  std::vector<size_t> marks;
+  for (auto& flow : flows) {
+    marks.push_back(bench.transmit_mark(flow.server_port()));
+    await_ack(bench, flow, send_synack(flow), marks.back());
+  }
+  bench.wait_quiet(3 * MS);
+  uint64_t segments = 0;
+  for (size_t i = 0; i < flows.size(); ++i) {
+    std::vector<Segment> replayed = data_at_server(bench, flows[i], marks[i]);
+    segments += replayed.size();
+    size_t chunks = (payload + 127) / 128;
+    bench.check(replayed.size() % chunks == 0, "replay",
+                "flow " + std::to_string(i) + ": " + std::to_string(replayed.size()) + " segments, not whole frames");
+  }
+  uint64_t counted = 0, taken = bench.read_counter(counter::hold(counter::CELLS_TAKEN));
+  for (int l = 0; l < LINKS; ++l) counted += bench.read_counter(counter::link(l, counter::REPLAY_SEGMENTS));
+  bench.check(segments == held * ((payload + 127) / 128) && counted == segments, "replay",
+              std::to_string(segments) + " replayed segments seen, " + std::to_string(counted) + " counted, for " +
+                  std::to_string(held) + " held frames");
+  bench.check(taken == 3 * held, "hold cells", "HC_CELLS_TAKEN reads " + std::to_string(taken));
+  uint64_t absent = 0;
+  for (int p = LINKS; p < PORTS; ++p) absent += bench.absent_replays(p);
+  bench.note("model's replayed segments absent at the pins: " + std::to_string(absent));
+
+  // The counters that follow the bucket are checked above, the rest against the model.
+  for (int l = 0; l < LINKS; ++l) {
+    for (int n : {counter::DATA_HELD, counter::HOLD_REFUSED_RATE})
+      bench.allow_counter(counter::link(l, n), 0, frames_per_flow * flows_per_link);
+    bench.allow_counter(counter::link(l, counter::REPLAY_SEGMENTS), 0, 480);
+    uint64_t local = bench.model().counter(counter::port(l + LINKS, counter::LOCAL_SENT));
+    bench.allow_counter(counter::port(l + LINKS, counter::LOCAL_SENT), local - 480, local);
+  }
+  for (int n : {counter::FRAMES_WRITTEN, counter::FRAMES_REPLAYED}) bench.allow_counter(counter::hold(n), 0, offered);
+  for (int n : {counter::CELLS_TAKEN, counter::CELLS_FREED}) bench.allow_counter(counter::hold(n), 0, 3 * offered);
+  check_cells_returned(bench);
+}
+
+// The first SYN retransmission frees the chain (HOLD_TIMEOUT 1) and keeps the context, so the
+// client's own retransmission is held and replayed. With HOLD_TIMEOUT 0 the chain stays until
+// the give-up's RST. A 16-cycle tick brings the give-up to 2.7 ms.
+HOLD_CASE(hold_timeout_silent_server, 8.0, "Held data toward a silent server: hold timeout, data sent again, give-up") {
+  bench.compare_all_counters();
+  bench.power_up();
+  Setup setup;
+  setup.tick_cycles = 16;
+  bench.configure(setup);
+
+  TcpFlow flow(bench, 2, 1);
+  open_with_data(bench, flow, 300);
+  flow.client_data(200);
+  bench.wait_sent();
+  bench.run_for(10 * US);
+  uint32_t cells = bench.read_register(reg::link(2, reg::LINK_HOLD_CELLS));
+  bench.check(cells == (1u << 16 | 2), "hold cells", "HOLD_CELLS of link 2 reads " + std::to_string(cells) + " with two frames held");
+
+  size_t mark = bench.transmit_mark(flow.server_port());
+  bench.wait_transmit(flow.server_port(), mark, [&](const TransmitRecord& r) { return flow.is_to_server(r, FLAG_SYN); },
+                      600 * US, "first SYN retransmission");
+  bench.run_for(5 * US);
+  uint32_t free_cells = bench.read_register(reg::HOLD_FREE_CELLS);
+  bench.check(free_cells == HOLD_CELLS, "hold timeout",
+              "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " after the first SYN retransmission");
+  bench.check(bench.read_counter(counter::link(2, counter::HOLD_TIMEOUTS)) == 1, "hold timeout",
+              "LC_HOLD_TIMEOUTS is not 1");
+
+  // The client sends its data again, and the context takes it.
+  flow.client_next = flow.client_isn + 1;
+  flow.client_data(300);
+  flow.client_data(200);
+  bench.wait_sent();
+  mark = bench.transmit_mark(flow.server_port());
+  await_ack(bench, flow, send_synack(flow), mark);
+  bench.wait_quiet(1 * MS);
+  check_replay(bench, flow, mark, 500);
+
+  // Kept to the give-up
+  bench.write_register(reg::HOLD_TIMEOUT, 0);
+  TcpFlow silent(bench, 3, 2);
+  open_with_data(bench, silent, 100);
+  size_t client_mark = bench.transmit_mark(silent.client_port());
+  bench.run_for(1500 * US);
+  cells = bench.read_register(reg::link(3, reg::LINK_HOLD_CELLS));
+  bench.check(cells == (1u << 16 | 1), "hold timeout",
+              "HOLD_CELLS of link 3 reads " + std::to_string(cells) + " between the retransmissions with HOLD_TIMEOUT 0");
+  bench.wait_transmit(silent.client_port(), client_mark,
+                      [&](const TransmitRecord& r) { return silent.is_to_client(r, FLAG_RST | FLAG_ACK); }, 2 * MS,
+                      "RST to the client at the give-up");
+  check_cells_returned(bench);
+}
+
+// 16,384 cells of 60-byte frames, 4,096 on each link, so the order in which the links are admitted
+// does not matter. One more frame is refused for want of cells, every cell comes back through
+// RSTs and replays, and freed cells are taken again. The quotas are raised and the bucket opened
+// so that only the free list refuses; a 10 us tick keeps every timer quiet.
+HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free cells, then every cell returned") {
+  bench.power_up();
+  Setup setup;
+  setup.tick_cycles = 900;
+  bench.configure(setup);
+  bench.write_register(reg::HOLD_RATE, 0xFFFF);
+  for (int l = 0; l < LINKS; ++l) set_hold_limits(bench, l, 15, 16383);
+
+  const size_t payload = payload_for_wire(64);
+  const int wanted = int(HOLD_CELLS / LINKS / 15) + 1;  // 273 full flows and one more a link
+  std::array<std::vector<TcpFlow>, LINKS> flows;
+  for (int l = 0; l < LINKS; ++l)
+    for (int f = 0; f < wanted + 40; ++f) flows[l].emplace_back(bench, l, 1000 + f);
+
+  // SYNs in a burst, cookies from the SYN-ACKs, then the cookie ACKs in a burst
+  std::array<size_t, LINKS> client_marks{}, server_marks{};
+  for (int l = 0; l < LINKS; ++l) {
+    client_marks[l] = bench.transmit_mark(l);
+    for (auto& flow : flows[l]) {
+      flow.client_next = flow.client_isn;
+      Segment s = flow.from_client(FLAG_SYN);
+      s.mss = 1460;
+      flow.send_client(s);
+      flow.client_next = flow.client_isn + 1;
+    }
+  }
+  bench.wait_sent();
+  bench.run_for(50 * US);
+  for (int l = 0; l < LINKS; ++l) {
+    for (size_t i = client_marks[l]; i < bench.transmitted(l).size(); ++i) {
+      Segment s;
+      if (!parse_segment(bench.transmitted(l)[i].data, s) || s.flags != (FLAG_SYN | FLAG_ACK)) continue;
+      for (auto& flow : flows[l])
+        if (flow.client_tcp == s.destination_port && flow.client_ip == s.destination_ip) flow.cookie = s.sequence;
+    }
+    server_marks[l] = bench.transmit_mark(l + LINKS);
+    for (auto& flow : flows[l]) {
+      if (flow.cookie == 0) continue;
+      Segment s = flow.from_client(FLAG_ACK);
+      s.acknowledgment = flow.cookie + 1;
+      flow.send_client(s, paced());
+    }
+  }
+  bench.wait_sent();
+  bench.run_for(50 * US);
+
+  // The flows whose context opened
+  std::array<std::vector<TcpFlow*>, LINKS> open;
+  for (int l = 0; l < LINKS; ++l) {
+    for (auto& flow : flows[l]) {
+      bool syn = false;
+      for (size_t i = server_marks[l]; i < bench.transmitted(l + LINKS).size() && !syn; ++i)
+        syn = flow.is_to_server(bench.transmitted(l + LINKS)[i], FLAG_SYN);
+      if (syn) open[l].push_back(&flow);
+    }
+    if (int(open[l].size()) < wanted) {
+      bench.fail("setup", "link " + std::to_string(l) + ": only " + std::to_string(open[l].size()) + " contexts opened");
+      throw CaseAbort("too few contexts");
+    }
+  }
+
+  // 4,096 one-cell frames a link
+  for (int l = 0; l < LINKS; ++l) {
+    for (int f = 0; f < wanted; ++f) {
+      TcpFlow& flow = *open[l][f];
+      expect_cookie_space(flow);
+      for (int i = 0; i < (f + 1 < wanted ? 15 : 1); ++i) flow.client_data(payload);
+    }
+  }
+  bench.wait_sent(5 * MS);
+  bench.run_for(20 * US);
+  uint32_t free_cells = bench.read_register(reg::HOLD_FREE_CELLS);
+  bench.check(free_cells == 0, "exhaustion", "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " with every cell offered");
+  for (int l = 0; l < LINKS; ++l) {
+    uint32_t cells = bench.read_register(reg::link(l, reg::LINK_HOLD_CELLS));
+    bench.check(cells == (1u << 16 | HOLD_CELLS / LINKS), "exhaustion",
+                "link " + std::to_string(l) + " HOLD_CELLS reads " + std::to_string(cells));
+  }
+
+  // One more frame finds no cell.
+  TcpFlow& extra = *open[0][wanted - 1];
+  extra.client_data(payload);
+  bench.wait_sent();
+  bench.run_for(10 * US);
+  bench.check(bench.read_counter(counter::link(0, counter::HOLD_REFUSED_CELLS)) == 1, "exhaustion",
+              "LC_HOLD_REFUSED_CELLS of link 0 is not 1");
+
+  // Link 1's clients reset their flows, which frees 4,096 cells; link 0 takes one of them.
+  for (int f = 0; f < wanted; ++f) open[1][f]->send_client(open[1][f]->from_client(FLAG_RST), paced());
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  free_cells = bench.read_register(reg::HOLD_FREE_CELLS);
+  bench.check(free_cells == HOLD_CELLS / LINKS, "exhaustion", "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " after link 1's RSTs");
+  extra.client_data(payload);
+
+  // Link 0's flows are answered and replayed, the others reset.
+  for (int f = 0; f < wanted; ++f) send_synack(*open[0][f], paced());
+  for (int l = 2; l < LINKS; ++l)
+    for (int f = 0; f < wanted; ++f) open[l][f]->send_client(open[l][f]->from_client(FLAG_RST), paced());
+  bench.wait_sent(5 * MS);
+  check_cells_returned(bench);
+}
+
+// A spliced flow streams 64-byte frames to its server while another flow of the link replays 48
+// chunks of 128 bytes on the same server port, so frames are decided right behind replay chunks
+// (R1). Each must leave within 4 us of its first bit in, and none may be dropped.
+HOLD_CASE(latency_64_behind_replay, 4.0, "Pin-to-pin latency of 64-byte frames right behind replay chunks (R1)") {
+  bench.power_up();
+  bench.configure();
+  set_hold_limits(bench, 0, 15, 4096);
+  TcpFlow spliced(bench, 0, 1);
+  spliced.open();
+  TcpFlow held(bench, 0, 2);
+  open_with_data(bench, held, 1460);
+  for (int i = 0; i < 3; ++i) held.client_data(1460);
+  bench.wait_sent();
+  bench.run_for(10 * US);
+
+  size_t mark = bench.transmit_mark(held.server_port());
+  std::vector<int> shorts;
+  int synack = send_synack(held);
+  for (int i = 0; i < 60; ++i) shorts.push_back(spliced.client_data(payload_for_wire(64), paced()));
+  await_ack(bench, held, synack, mark);
+  bench.wait_quiet(1 * MS);
+  check_replay(bench, held, mark, 4 * 1460);
+
+  // Frames that left right behind a replayed segment
+  int behind = 0;
+  Time worst = 0;
+  auto& records = bench.transmitted(held.server_port());
+  for (size_t i = mark + 1; i < records.size(); ++i) {
+    const TransmitRecord& record = records[i];
+    if (std::find(shorts.begin(), shorts.end(), record.origin) == shorts.end()) continue;
+    Segment before;
+    if (!parse_segment(records[i - 1].data, before) || before.source_port != held.client_tcp || before.payload.empty())
+      continue;
+    ++behind;
+    worst = std::max(worst, record.first_bit - bench.input(record.origin).first_bit);
+  }
+  char text[160];
+  snprintf(text, sizeof text, "%d 64-byte frames right behind a replay chunk, worst %.3f us pin to pin; worst of all %.3f us",
+           behind, to_us(worst), to_us(bench.maximum_latency(true)));
+  bench.note(text);
+  bench.check(behind > 0, "latency", "no 64-byte frame left right behind a replay chunk");
+  check_cells_returned(bench);
+}

@@ -65,20 +65,22 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover | built | `tb/unit/link` |
-| Hold-buffer manager, aging, ICMP error rewrite | not built | early client data is refused and counted |
+| Hold-buffer manager and replay | not built | early client data is refused and counted; the flow model holds and replays it |
+| Aging, ICMP error rewrite | not built | |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
 the TX pins with the bit-exact flow model (`model/`). It closes with 26 passed, 0 failed and
-6 skipped. The cases cover handshakes and spliced data on all four links at full table sizes, a
+11 skipped. The cases cover handshakes and spliced data on all four links at full table sizes, a
 SYN flood, a silent server, key rotation, a reset of each of the `rx`, `tx`, `sram` and `core`
 domains alone in mid-traffic, and latency at the pins: a 64-byte frame right behind a 1,518-byte
 frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with SYN-ACKs in the stream at most
 3.18 µs, against 4 µs. The protocol models' traces of level top are replayed as cases. Two run and
 pass (`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ack`); four need the
 hold-buffer manager and two describe rules where the built design differs, and these six are
-reported as not run with their reasons (`tb/top/README.md`). The flow model's 47 unit tests pass.
+reported as not run with their reasons (`tb/top/README.md`), as are the five cases of the hold
+buffer. The flow model's 61 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
 one of the SRAM controller's (known issue 16).
@@ -156,8 +158,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
    bitstream were checked on the routed run only, whose netlist predates the present tree.
 3. The hold-buffer manager and replay are not built, so client data that arrives before the
-   server's SYN-ACK is refused and counted (design review R7, R13). Aging, the close linger and
-   the ICMP rewrite (R9, R10) are not built either.
+   server's SYN-ACK is refused and counted (design review R7, R13). The flow model carries the
+   hold buffer's rules, and the top-level cases `hold_replay_all_links`, `hold_rate_admission`,
+   `hold_timeout_silent_server`, `hold_cells_exhausted` and `latency_64_behind_replay` are
+   written against it, but they and the four protocol-model traces that need the hold manager
+   are reported as not run until its RTL is built. The flow model does not model the token
+   bucket, so the rate case judges admission from the design's counters. Aging, the close linger
+   and the ICMP rewrite (R9, R10) are not built either.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
 5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells

@@ -47,7 +47,8 @@ padding to 60 bytes of zeros, and a complemented FCS exactly where the model mar
 the end every queue must be empty. Forwarded frames must leave within 4 µs (64-byte frames) or
 20 µs (longer frames) of their first bit in. Every good TCP frame's checksums are checked apart
 from the model. Counters are read over SPI and compared with the model, and TX frames, shortened
-gaps and egress drops with what the harness saw. Core-side handshakes of `synproxy_top` are
+gaps and egress drops with what the harness saw. The counters compared are the port counters, link
+counters 0 to 15 and 19 to 25, the lookup engine's first eight and the hold manager's first four. Core-side handshakes of `synproxy_top` are
 watched for a transfer while the logic behind them is in reset. For the core domain that includes
 the three core edges after `core_reset` falls, during which every core unit's own reset bridge
 still holds it.
@@ -88,12 +89,25 @@ harness's own TX tallies count from the same point.
 | `reset_tx_domain` | tx PLL unlocked in mid-traffic, no TX_EN in reset |
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
 | `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
+| `hold_replay_all_links` | early data held on all four links at once (12-chunk frames, a tagged frame, small frames up to the flow limit and one refused past it), all four SYN-ACKs together, replay byte for byte with the acknowledgment in server space and valid checksums (R7), spliced data after the drain |
+| `hold_rate_admission` | 160 frames of 1,514 bytes offered at 4 Gb/s on all four links; held bytes against the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, rate refusals counted, replays whole frames only |
+| `hold_timeout_silent_server` | chain freed at the first SYN retransmission, the client's data sent again held and replayed; with HOLD_TIMEOUT 0 the chain kept until the give-up's RST |
+| `hold_cells_exhausted` | 4,096 one-cell frames a link take all 16,384 cells, one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
+| `latency_64_behind_replay` | 64-byte spliced frames decided right behind replay chunks on the same server port, each within 4 µs and none dropped (R1) |
 | `flow_reopen_on_data` | protocol-model trace: a retransmitted first data segment after both FINs is spliced, not taken as a reopen |
 | `flow_ack_before_insert_pure_ack` | protocol-model trace: after a pure cookie ACK, server data sent on the proxy's ACK reaches the client shifted to K+1 |
 | `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded`, `flow_server_reset_closes_both` | protocol-model traces, skipped (below) |
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
 corruption is caught.
+
+Every case that holds data reads HOLD_FREE_CELLS at its end and must find 16,384, with no link's
+HOLD_CELLS showing a cell in use. The five `hold_*` and `latency_64_behind_replay` cases are
+registered with a not-run reason while `HOLD_BUFFER_BUILT` in `bench.h` is false, and the flow
+model then refuses early data as the design without a hold manager does. The flow model does not
+model the token bucket, so `hold_rate_admission` lets the model's replayed segments be absent at
+the pins (`allow_absent_replays`) and checks the admitted bytes, the refusals and the whole-frame
+replays from the design's counters and the pins itself.
 
 ## Core reset
 
@@ -144,6 +158,14 @@ byte-for-byte check against the flow model runs beside the replay, as in every c
 A trace that the built design cannot carry has a `needs` or `differs` field, and the replayer
 reports it as "not run" with that text and counts it as skipped. The field must be removed when
 the part it names is built.
+
+Client data that a trace sends after the server's SYN-ACK of a flow that held data can meet the
+replay. The design then appends it to the chain and replays it, or splices it once the replay has
+drained, and the flow model always splices it. The bytes at the server pin are the same either
+way for segments of up to 128 bytes of payload, so the frame check holds, but the replayer gives
+the counters that tell the two apart (the client port's spliced and consumed frames, the server
+port's built frames, the link's held data and replayed segments, and the hold manager's frames
+and cells) a range of one segment each way for every such segment.
 
 | Trace | Result | Reason |
 |---|---|---|
