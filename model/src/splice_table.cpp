@@ -219,7 +219,7 @@ SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucke
   const bool close_update = op != SpliceOp::Lookup;
   if (close_update) ++statistics_.close_updates;
   SpliceResponse response;
-  const uint8_t close_set = op == SpliceOp::LookupRst   ? uint8_t(kCloseClient | kCloseServer)
+  const uint8_t close_set = op == SpliceOp::LookupRst   ? (from_server ? kCloseServer : uint8_t(kCloseClient | kCloseServer))
                             : op == SpliceOp::LookupFin ? (from_server ? kCloseServer : kCloseClient)
                                                         : uint8_t(0);
 

@@ -770,7 +770,7 @@ TEST_CASE(rst_after_insert_is_spliced) {
   const uint32_t hash = tuple_hash(h.tuple);
   const SpliceResponse state = FlowModelAccess::splice_table(h.model).request(
       SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0);
-  CHECK_EQ(state.close, kCloseClient | kCloseServer);
+  CHECK_EQ(state.close, kCloseServer);
 }
 
 // Deadlines in units of 125 ticks: nine units after the unit of the opening ACK, then the

@@ -81,14 +81,14 @@ package synproxy_pkg;
   typedef enum logic [2:0] {
     OP_LOOKUP        = 3'd0,  // read offset
     OP_LOOKUP_FIN    = 3'd1,  // read offset, set the FIN bit of the sending side
-    OP_LOOKUP_RST    = 3'd2,  // read offset, set both close bits
+    OP_LOOKUP_RST    = 3'd2,  // read offset, set the server close bit, and the client's too from a client
     OP_INSERT        = 3'd3,  // add a flow, or overwrite its offset if present
     OP_DELETE        = 3'd4
   } splice_op_t;
 
   typedef struct packed {
     splice_op_t          op;
-    logic                from_server;    // sending side, for OP_LOOKUP_FIN
+    logic                from_server;    // sending side, for OP_LOOKUP_FIN and OP_LOOKUP_RST
     logic [BUCKET_W-1:0] bucket;         // first bucket
     logic [TAG_W-1:0]    tag;
     tuple_t              tuple;
@@ -178,6 +178,20 @@ package synproxy_pkg;
   localparam int KEY_HOLD_OFF_TICKS = 150000;
   localparam int DEFAULT_TICK_CYCLES = 90000;
 
+  // Aging of the splice table, after reset
+  localparam int SWEEP_TICKS_DEFAULT     = 2000;
+  localparam int AGE_STEP_CLOSED_DEFAULT = 1;
+  localparam int AGE_STEP_SERVER_DEFAULT = 16;
+  localparam int AGE_STEP_OPEN_DEFAULT   = 2048;
+
+  typedef struct packed {
+    logic [15:0] sweep_ticks;     // at least 1
+    logic [17:0] sweep_buckets;   // 1 to the table's bucket count
+    logic [15:0] step_closed;     // sweeps an age step, each at least 1
+    logic [15:0] step_server;
+    logic [15:0] step_open;
+  } aging_config_t;
+
   // Host register map (32-bit registers at 16-bit word addresses)
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_VERSION       = 16'h0001;
@@ -192,7 +206,11 @@ package synproxy_pkg;
   localparam logic [15:0] REG_KEY_STATUS    = 16'h0015;
   localparam logic [15:0] REG_TIME_TICKS    = 16'h0016;
   localparam logic [15:0] REG_SLOT_COUNTER  = 16'h0017;
-  localparam logic [15:0] REG_AGE_BASE      = 16'h0020;  // aging registers, 0x0020 to 0x0027
+  localparam logic [15:0] REG_SWEEP_TICKS   = 16'h0020;  // aging registers, 0x0020 to 0x0027
+  localparam logic [15:0] REG_SWEEP_BUCKETS = 16'h0021;
+  localparam logic [15:0] REG_AGE_STEP_CLOSED = 16'h0022;
+  localparam logic [15:0] REG_AGE_STEP_SERVER = 16'h0023;
+  localparam logic [15:0] REG_AGE_STEP_OPEN = 16'h0024;
   localparam logic [15:0] REG_HOLD_BASE     = 16'h0028;  // hold-buffer registers, 0x0028 to 0x002F
   localparam logic [15:0] REG_HOLD_RATE     = 16'h0028;  // [15:0] bucket gain a cycle, 1/256 byte
   localparam logic [15:0] REG_HOLD_BURST    = 16'h0029;  // [16:0] bucket size in bytes

@@ -5,7 +5,8 @@
 // its tag-matching ways, and the second bucket the same way when the first did not hold the
 // tuple, with the stash probed on chip. Reads return in order and carry their continuation in a
 // tag queue, so the next read of a search leaves in the cycle its header arrives; writes go
-// through a registered slow issue stage, and inserts through a separate placement unit.
+// through a registered slow issue stage, and inserts through a separate placement unit. The aging
+// sweep visits one bucket header at a time, paced by ticks, under a reservation of its bucket.
 module splice_lookup
   import synproxy_pkg::*;
 #(
@@ -24,6 +25,8 @@ module splice_lookup
   input  logic                              sram_response_valid,
   input  sram_response_t                    sram_response,
   input  logic                              sram_in_reset,
+  input  logic                              tick,
+  input  aging_config_t                     aging_config,
   output logic [LOOKUP_COUNTERS-1:0]        events
 );
 
@@ -43,6 +46,7 @@ module splice_lookup
   // Read sources besides the contexts
   localparam logic [CONTEXT_W-1:0] SOURCE_INSERT = 4'd12;
   localparam logic [CONTEXT_W-1:0] SOURCE_MAINTAIN = 4'd13;
+  localparam logic [CONTEXT_W-1:0] SOURCE_VISIT = 4'd14;
 
   // Queues and limits
   localparam int TAG_DEPTH_LOG2 = 5;
@@ -128,7 +132,8 @@ module splice_lookup
   typedef enum logic [1:0] {
     CHECK_ADMIT,
     CHECK_UPGRADE,
-    CHECK_RESERVE
+    CHECK_RESERVE,
+    CHECK_VISIT
   } check_kind_t;
 
   typedef enum logic [2:0] {
@@ -197,8 +202,9 @@ module splice_lookup
     return KEY_W'({tuple.client_addr[31:0], tuple.server_addr[31:0], tuple.client_port, tuple.server_port});
   endfunction
 
+  // A server RST sets the server bit alone, so a stale one cannot make an entry reopenable.
   function automatic logic [1:0] close_bits(input splice_op_t op, input logic server);
-    if (op == OP_LOOKUP_RST) return 2'b11;
+    if (op == OP_LOOKUP_RST) return server ? 2'b10 : 2'b11;
     if (op == OP_LOOKUP_FIN) return server ? 2'b10 : 2'b01;
     return 2'b00;
   endfunction
@@ -304,7 +310,7 @@ module splice_lookup
   logic [CONTEXTS-1:0] a3_share;
   logic [CONTEXTS-1:0] a3_condition, a3_insert_conflict;
   logic [CONTEXTS-1:0] contends, holds_against, blocked_by;
-  logic a3_reserve_share;
+  logic a3_reserve_share, a3_visit_share;
   logic a3_stash;
   logic [STASH_ENTRIES-1:0] a3_stash_match;
   logic a3_spec;
@@ -331,11 +337,44 @@ module splice_lookup
   logic [STASH_ENTRIES-1:0] stash_query_match;
 
   logic [CONTEXTS-1:0] pick_new_request;
-  logic [CONTEXTS:0] pick_other_request;
-  logic pick_allowed, pick_new, pick_other, pick_reserve, pick_any, pick_new_any, pick_other_any;
+  logic [CONTEXTS+1:0] pick_other_request;
+  logic pick_allowed, pick_new, pick_other, pick_reserve, pick_visit, pick_any, pick_new_any, pick_other_any;
   logic [CONTEXTS-1:0] pick_onehot;
   logic [CONTEXTS-1:0] pick_new_q, new_pointer, new_candidates, new_grant;
-  logic [CONTEXTS:0] pick_other_q, other_pointer, other_grant;
+  logic [CONTEXTS+1:0] pick_other_q, other_pointer, other_grant;
+  logic visit_reserve_request, visit_checking, visit_active, visit_holding_seen;
+  bucket_t visit_bucket;
+
+  // Aging visit
+  typedef enum logic [2:0] {
+    VISIT_IDLE,
+    VISIT_RESERVE,
+    VISIT_READ,
+    VISIT_WAIT,
+    VISIT_DECIDE,
+    VISIT_STASH,
+    VISIT_WRITE,
+    VISIT_WRITTEN
+  } visit_state_t;
+
+  visit_state_t visit_state;
+  aging_config_t aging;
+  logic tick_q, tick_q2;
+  logic [18:0] credit;
+  logic credit_enough;
+  logic visit_start, visit_granted, visit_written;
+  bucket_t visit_position;
+  logic sweep_starting;
+  logic [15:0] since_closed, since_server, since_open;
+  logic [2:0] visit_step;               // {open, server close, close linger}
+  logic [63:0] visit_header, visit_header_next;
+  logic visit_uncorrectable, visit_changed;
+  logic [2:0] way_deleted_closed, way_deleted_idle;
+  logic [2:0] visit_deleted_closed, visit_deleted_idle;
+  logic visit_error, visit_sweep_done;
+  logic stash_age_valid, stash_aged_valid;
+  logic [4:0] stash_aged_closed, stash_aged_idle;
+
   bucket_t pick_first, pick_second, spec_bucket;
   logic [TAG_W-1:0] pick_tag, spec_tag;
   logic pick_writer, pick_insert, pick_update, pick_upgrade;
@@ -348,10 +387,11 @@ module splice_lookup
       pick_other_request[k] = in_state(state[k], CONTEXT_WAIT) || (in_state(state[k], CONTEXT_UPGRADE) && !checking[k]);
     end
     pick_other_request[CONTEXTS] = unit_reserve_request && !reserve_checking;
+    pick_other_request[CONTEXTS+1] = visit_reserve_request && !visit_checking;
   end
 
   // Candidates are arbitrated one edge ahead, so a pick is a register: new requests first, then
-  // retries, age-bit upgrades and the insert unit's relocation target. A pick is made at most
+  // retries, age-bit upgrades, the insert unit's relocation target and the aging visit. A pick is made at most
   // every other cycle, and the cycle after a pick both registers are empty. A new request whose
   // context still has a dropped read out waits for that read, so the header read of a new
   // request can always leave at the pick.
@@ -374,12 +414,12 @@ module splice_lookup
   assign new_arrival_grant = fast_arrivals != '0 ? fast_arrivals : ready_arrival_grant;
 
   assign new_grant = new_requests != '0 ? new_waiting_grant : new_arrival_grant;
-  splice_pointer_pick #(.N(CONTEXTS + 1)) other_search (.request(pick_other_request), .above(other_pointer), .grant(other_grant));
+  splice_pointer_pick #(.N(CONTEXTS + 2)) other_search (.request(pick_other_request), .above(other_pointer), .grant(other_grant));
 
   // New requests win. A request that arrives in the cycle the other register is loaded is
   // picked over it, and the other candidate is dropped, to be picked again later; this keeps the
   // arrivals out of the other register's logic.
-  logic [CONTEXTS:0] pick_other_held;
+  logic [CONTEXTS+1:0] pick_other_held;
 
   assign pick_other_held = pick_new_any ? '0 : pick_other_q;
   assign pick_allowed = !a2_valid && !sram_in_reset && !reset;
@@ -387,6 +427,7 @@ module splice_lookup
   assign pick_other = pick_allowed && pick_other_any && !pick_new_any;
   assign pick_any = pick_allowed && (pick_new_any || pick_other_any);
   assign pick_reserve = pick_other && pick_other_q[CONTEXTS];
+  assign pick_visit = pick_other && pick_other_q[CONTEXTS+1];
   assign pick_onehot = pick_new_q | pick_other_held[CONTEXTS-1:0];
 
   always_ff @(posedge clk) begin
@@ -409,14 +450,16 @@ module splice_lookup
 
   // One-hot selections are written as an OR of masked terms, which maps to a balanced tree.
   always_comb begin
-    pick_first = pick_other_held[CONTEXTS] ? unit_reserve_bucket : '0;
-    pick_second = pick_other_held[CONTEXTS] ? unit_reserve_bucket : '0;
+    pick_first = (pick_other_held[CONTEXTS] ? unit_reserve_bucket : '0) |
+                 (pick_other_held[CONTEXTS+1] ? visit_bucket : '0);
+    pick_second = pick_first;
     pick_tag = '0;
-    pick_writer = pick_other_held[CONTEXTS];
+    pick_writer = pick_other_held[CONTEXTS] || pick_other_held[CONTEXTS+1];
     pick_insert = 1'b0;
     pick_update = 1'b0;
     pick_upgrade = 1'b0;
-    pick_source = pick_other_held[CONTEXTS] ? SOURCE_INSERT : '0;
+    pick_source = (pick_other_held[CONTEXTS] ? SOURCE_INSERT : '0) |
+                  (pick_other_held[CONTEXTS+1] ? SOURCE_VISIT : '0);
     for (int k = 0; k < CONTEXTS; k++) begin
       pick_first |= pick_onehot[k] ? first_bucket[k] : '0;
       pick_second |= pick_onehot[k] ? second_bucket[k] : '0;
@@ -451,15 +494,19 @@ module splice_lookup
     if (reset || sram_in_reset) begin
       a2_valid <= 1'b0;
       reserve_checking <= 1'b0;
+      visit_checking <= 1'b0;
     end else begin
       a2_valid <= pick_any;
       if (pick_reserve) reserve_checking <= 1'b1;
       else if ((a4_valid && a4_kind == CHECK_RESERVE && a4_blocked) || reserve_granted_q) reserve_checking <= 1'b0;
+      if (pick_visit) visit_checking <= 1'b1;
+      else if (a4_valid && a4_kind == CHECK_VISIT) visit_checking <= 1'b0;
     end
 
     a2_onehot <= pick_onehot;
     a2_spec <= p2_load;
-    a2_kind <= pick_other_held[CONTEXTS] ? CHECK_RESERVE : pick_upgrade ? CHECK_UPGRADE : CHECK_ADMIT;
+    a2_kind <= pick_other_held[CONTEXTS] ? CHECK_RESERVE : pick_other_held[CONTEXTS+1] ? CHECK_VISIT :
+               pick_upgrade ? CHECK_UPGRADE : CHECK_ADMIT;
     a2_first <= pick_first;
     a2_second <= pick_second;
     a2_tag <= pick_tag;
@@ -494,6 +541,11 @@ module splice_lookup
     end
     a3_reserve_share <= (reserve_a_active && (a2_first == reserve_a_bucket || a2_second == reserve_a_bucket)) ||
                         (reserve_b_active && (a2_first == reserve_b_bucket || a2_second == reserve_b_bucket));
+    // A waiting visit keeps new requests off its bucket, but yields to an insert's reservation
+    // and to an age clear of a request that holds the bucket, which wait only for a visit that
+    // holds it; so nothing waits for a visit that waits for it in turn.
+    a3_visit_share <= (a2_first == visit_bucket || a2_second == visit_bucket) &&
+                      (a2_kind == CHECK_ADMIT ? visit_active : a2_kind != CHECK_VISIT && visit_holding_seen);
     a3_stash_match <= stash_query_match;
     a3_spec <= a2_spec;
     a3_insert <= a2_insert;
@@ -536,8 +588,8 @@ module splice_lookup
     a3_stash = a3_stash_match != '0;
     blocked_by = (a3_share & a3_condition) | a3_insert_conflict;
     a3_blocked = blocked_by != '0 ||
-                 (a3_kind != CHECK_RESERVE && a3_reserve_share) ||
-                 (a3_kind == CHECK_ADMIT && a3_update && token_negative);
+                 (a3_kind != CHECK_RESERVE && a3_reserve_share) || a3_visit_share ||
+                 (((a3_kind == CHECK_ADMIT && a3_update) || a3_kind == CHECK_VISIT) && token_negative);
   end
 
   always_ff @(posedge clk) begin
@@ -715,7 +767,9 @@ module splice_lookup
     .probe_answer_offset(stash_answer_offset), .probe_answer_close(stash_answer_close),
     .insert_valid(unit_stash_valid), .insert_bucket(unit_stash_bucket), .insert_tag(unit_stash_tag),
     .insert_key(unit_stash_key), .insert_offset(unit_stash_offset),
-    .insert_done(unit_stash_done), .insert_placed(unit_stash_placed)
+    .insert_done(unit_stash_done), .insert_placed(unit_stash_placed),
+    .age_valid(stash_age_valid), .age_bucket(visit_bucket), .age_step(visit_step),
+    .aged_valid(stash_aged_valid), .aged_closed(stash_aged_closed), .aged_idle(stash_aged_idle)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -849,11 +903,11 @@ module splice_lookup
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Slow issue: arbitration (S0), request build (I1). Context descriptors, the insert unit and
-  // maintenance share it.
+  // Slow issue: arbitration (S0), request build (I1). Context descriptors, the insert unit,
+  // maintenance and the aging visit share it.
 
   logic s0_valid;
-  logic [CONTEXTS+1:0] s0_onehot;
+  logic [CONTEXTS+2:0] s0_onehot;
   logic s0_unit_write, s0_unit_pair, s0_unit_last;
   address_t s0_unit_address;
   logic [127:0] s0_unit_data;
@@ -878,8 +932,10 @@ module splice_lookup
   logic maintain_taken;
 
   logic [CONTEXTS-1:0] slow_request;
-  logic [CONTEXTS+1:0] slow_grant;
+  logic [CONTEXTS+2:0] slow_grant;
   logic [CONTEXTS-1:0] slow_take_context;
+  logic visit_issue_valid, visit_issue_write, visit_taken, s0_visit_write;
+  logic [63:0] visit_write_header, s0_visit_header;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++)
@@ -890,7 +946,7 @@ module splice_lookup
   assign s0_advance = s0_valid && i1_ready;
   // The grant is a register, chosen one cycle ahead among the requesters other than the one it
   // holds, and kept until S0 takes it.
-  logic [CONTEXTS+1:0] slow_requests, slow_pointer, slow_candidates, slow_next;
+  logic [CONTEXTS+2:0] slow_requests, slow_pointer, slow_candidates, slow_next;
   maintain_state_t maintain_state;
 
   logic slow_grant_valid;
@@ -917,9 +973,17 @@ module splice_lookup
     else maintain_request_q <= maintain_request_valid && (!maintain_taken || sweeping);
   end
 
-  assign slow_requests = {maintain_request_q, unit_request_q, slow_request};
-  assign slow_candidates = slow_requests & ~(slow_grant & {!sweeping, {(CONTEXTS + 1){1'b1}}});
-  splice_pointer_pick #(.N(CONTEXTS + 2)) slow_search (.request(slow_candidates), .above(slow_pointer), .grant(slow_next));
+  // The aging visit likewise: it raises one read, then at most one write.
+  logic visit_request_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset) visit_request_q <= 1'b0;
+    else visit_request_q <= visit_issue_valid && !visit_taken;
+  end
+
+  assign slow_requests = {visit_request_q, maintain_request_q, unit_request_q, slow_request};
+  assign slow_candidates = slow_requests & ~(slow_grant & {1'b1, !sweeping, {(CONTEXTS + 1){1'b1}}});
+  splice_pointer_pick #(.N(CONTEXTS + 3)) slow_search (.request(slow_candidates), .above(slow_pointer), .grant(slow_next));
   assign slow_grant_valid = slow_grant != '0;
   assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
 
@@ -936,6 +1000,7 @@ module splice_lookup
   assign slow_take_context = s0_load ? slow_grant[CONTEXTS-1:0] : '0;
   assign unit_issue_taken = s0_load && slow_grant[CONTEXTS];
   assign maintain_taken = s0_load && slow_grant[CONTEXTS+1];
+  assign visit_taken = s0_load && slow_grant[CONTEXTS+2];
 
   logic grant_write;
   logic [CONTEXT_W-1:0] grant_index;
@@ -946,13 +1011,15 @@ module splice_lookup
   always_comb begin
     grant_write = 1'b0;
     grant_index = '0;
-    grant_bucket = slow_grant[CONTEXTS] ? unit_issue_bucket_0 : '0;
+    grant_bucket = (slow_grant[CONTEXTS] ? unit_issue_bucket_0 : '0) |
+                   (slow_grant[CONTEXTS+2] ? visit_bucket : '0);
     for (int k = 0; k < CONTEXTS; k++) begin
       grant_write |= slow_grant[k] && descriptor[k].kind == DESCRIPTOR_WRITE_HEADER;
       grant_index |= slow_grant[k] ? CONTEXT_W'(k) : '0;
       grant_bucket |= slow_grant[k] ? (descriptor[k].second ? second_bucket[k] : first_bucket[k]) : '0;
     end
     grant_write |= slow_grant[CONTEXTS] && unit_issue_first;
+    grant_write |= slow_grant[CONTEXTS+2] && visit_issue_write;
   end
 
   always_ff @(posedge clk) begin
@@ -979,6 +1046,8 @@ module splice_lookup
       s0_unit_data <= unit_issue_data;
       s0_maintain_write <= maintain_request_write;
       s0_maintain_bucket <= maintain_request_bucket;
+      s0_visit_write <= visit_issue_write;
+      s0_visit_header <= visit_write_header;
     end
   end
 
@@ -1050,7 +1119,16 @@ module splice_lookup
                   second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
                   tag: s0_tag, mask: s0_mask, way: s0_way};
       i1_zero <= s0_onehot[CONTEXTS+1];
-      if (s0_onehot[CONTEXTS+1]) begin
+      if (s0_onehot[CONTEXTS+2]) begin
+        i1_source <= SOURCE_VISIT;
+        i1_write <= s0_visit_write;
+        i1_pair <= 1'b0;
+        i1_last <= 1'b1;
+        i1_update <= 1'b1;
+        i1_address <= header_address(s0_allocate_bucket);
+        i1_tag.source <= SOURCE_VISIT;
+        i1_tag.entry <= 1'b0;
+      end else if (s0_onehot[CONTEXTS+1]) begin
         i1_source <= SOURCE_MAINTAIN;
         i1_write <= s0_maintain_write;
         i1_pair <= 1'b0;
@@ -1077,7 +1155,8 @@ module splice_lookup
         i1_address <= s0_kind == DESCRIPTOR_READ_ENTRY ? entry_address(s0_bucket, s0_way)
                                                       : header_address(s0_bucket);
       end
-      i1_data <= s0_onehot[CONTEXTS] ? s0_unit_data : {64'd0, with_field(s0_header, s0_way, s0_field)};
+      i1_data <= s0_onehot[CONTEXTS] ? s0_unit_data :
+                 s0_onehot[CONTEXTS+2] ? {64'd0, s0_visit_header} : {64'd0, with_field(s0_header, s0_way, s0_field)};
     end
   end
 
@@ -1330,7 +1409,7 @@ module splice_lookup
   assign fast_answer = fast_found && clean_first && clean_second && tag_pop && !sram_response.error;
 
   // R1: correction, registered into R2
-  logic r1_valid, r1_context, r1_unit, r1_maintain, r1_clean, r1_p1_loaded, r1_error;
+  logic r1_valid, r1_context, r1_unit, r1_maintain, r1_visit, r1_clean, r1_p1_loaded, r1_error;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1342,6 +1421,7 @@ module splice_lookup
     r1_context <= response_live;
     r1_unit <= tag_pop && tag_head.source == SOURCE_INSERT;
     r1_maintain <= tag_pop && tag_head.source == SOURCE_MAINTAIN;
+    r1_visit <= tag_pop && tag_head.source == SOURCE_VISIT;
     r1_tag <= tag_head;
     r1_clean <= response_clean;
     r1_fast <= fast_answer && !reset;
@@ -1351,7 +1431,7 @@ module splice_lookup
     r1_header <= response_header;
   end
 
-  logic r2_context, r2_unit, r2_post_wanted, r2_uncorrectable;
+  logic r2_context, r2_unit, r2_visit, r2_post_wanted, r2_uncorrectable;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r2_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1368,6 +1448,7 @@ module splice_lookup
   always_ff @(posedge clk) begin
     r2_context <= r1_context && !sram_in_reset;
     r2_unit <= r1_unit && !sram_in_reset;
+    r2_visit <= r1_visit && !sram_in_reset;
     r2_post_wanted <= r1_context && !(r1_clean && (r1_fast || r1_p1_loaded)) && !sram_in_reset;
     r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1);
     r2_corrected_words <= r1_valid && !r1_maintain ?
@@ -1994,7 +2075,7 @@ module splice_lookup
     log_allocate_bucket[0] = s0_allocate_bucket;
     log_allocate_bucket[1] = s0_unit_bucket_1;
     log_allocate_bucket[2] = s0_unit_bucket_2;
-    log_allocate_owner = s0_onehot[CONTEXTS] ? SOURCE_INSERT : s0_index;
+    log_allocate_owner = s0_onehot[CONTEXTS] ? SOURCE_INSERT : s0_onehot[CONTEXTS+2] ? SOURCE_VISIT : s0_index;
   end
 
   always_ff @(posedge clk) begin
@@ -2043,16 +2124,177 @@ module splice_lookup
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Aging sweep. Each tick earns credit for the buckets of one sweep, and a visit costs
+  // SWEEP_TICKS of it, so a sweep takes SWEEP_TICKS ticks. A visit reserves its bucket, reads the
+  // header, steps or deletes the ways of the classes that step in this sweep, ages the stash
+  // entries of the bucket, and writes the header back when it changed.
+
+  // The registers come from across the device and change only by host writes.
+  always_ff @(posedge clk) begin
+    aging <= aging_config;
+    tick_q <= tick && !reset;
+    tick_q2 <= tick_q;
+  end
+
+  // A visit does not start in the two cycles after a tick, so the credit test is a register.
+  assign visit_start = visit_state == VISIT_IDLE && credit_enough && !tick_q && !tick_q2 &&
+                       maintain_state == MAINTAIN_READY && !sram_in_reset && !reset;
+
+  always_ff @(posedge clk) begin
+    if (reset || !sweep_done) begin
+      credit <= '0;
+    end else if (tick_q) begin
+      credit <= (credit >= 19'(aging.sweep_ticks) ? 19'(aging.sweep_ticks) - 19'd1 : credit) +
+                19'(aging.sweep_buckets);
+    end else if (visit_start) begin
+      credit <= credit - 19'(aging.sweep_ticks);
+    end
+    credit_enough <= credit >= 19'(aging.sweep_ticks);
+  end
+
+  assign visit_active = visit_state != VISIT_IDLE;
+  assign visit_reserve_request = visit_state == VISIT_RESERVE;
+  assign visit_granted = a4_valid && a4_kind == CHECK_VISIT && !a4_blocked;
+  assign visit_holding_seen = (visit_active && visit_state != VISIT_RESERVE) || visit_granted;
+  assign visit_issue_valid = visit_state == VISIT_READ || (visit_state == VISIT_WRITE && log_room);
+  assign visit_issue_write = visit_state == VISIT_WRITE;
+  assign visit_write_header = visit_header_next;
+
+  always_ff @(posedge clk) begin
+    visit_written <= p3_load && i1_write && i1_source == SOURCE_VISIT && !reset && !sram_in_reset;
+  end
+
+  // Next bucket, and the classes that step in a sweep, chosen at its first visit
+  always_ff @(posedge clk) begin
+    visit_sweep_done <= 1'b0;
+    if (reset) begin
+      visit_position <= '0;
+      sweep_starting <= 1'b1;
+      since_closed <= '0;
+      since_server <= '0;
+      since_open <= '0;
+      visit_step <= '0;
+    end else if (visit_start) begin
+      visit_bucket <= visit_position;
+      if (18'(visit_position) + 18'd1 >= aging.sweep_buckets) begin
+        visit_position <= '0;
+        sweep_starting <= 1'b1;
+        visit_sweep_done <= 1'b1;
+      end else begin
+        visit_position <= visit_position + 1'b1;
+        sweep_starting <= 1'b0;
+      end
+      if (sweep_starting) begin
+        visit_step <= {since_open + 16'd1 >= aging.step_open, since_server + 16'd1 >= aging.step_server,
+                       since_closed + 16'd1 >= aging.step_closed};
+        since_open <= since_open + 16'd1 >= aging.step_open ? '0 : since_open + 16'd1;
+        since_server <= since_server + 16'd1 >= aging.step_server ? '0 : since_server + 16'd1;
+        since_closed <= since_closed + 16'd1 >= aging.step_closed ? '0 : since_closed + 16'd1;
+      end
+    end
+  end
+
+  // Ways of the header after the visit
+  always_comb begin
+    visit_header_next = visit_header;
+    way_deleted_closed = '0;
+    way_deleted_idle = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      logic valid, stepping;
+      logic [1:0] age, close;
+      {valid, age, close} = {visit_header[12 * w + 11], visit_header[12 * w +: 4]};
+      stepping = close == 2'b11 ? visit_step[0] : close == 2'b10 ? visit_step[1] : visit_step[2];
+      if (valid && stepping) begin
+        if (age == 2'd3) begin
+          visit_header_next[12 * w +: 12] = '0;
+          if (close[1]) way_deleted_closed = way_deleted_closed + 3'd1;
+          else way_deleted_idle = way_deleted_idle + 3'd1;
+        end else begin
+          visit_header_next[12 * w + 2 +: 2] = age + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stash_age_valid <= 1'b0;
+    visit_error <= 1'b0;
+    visit_deleted_closed <= '0;
+    visit_deleted_idle <= '0;
+    if (reset || sram_in_reset) begin
+      visit_state <= VISIT_IDLE;
+    end else begin
+      unique case (visit_state)
+        VISIT_IDLE: begin
+          if (visit_start) visit_state <= VISIT_RESERVE;
+        end
+        VISIT_RESERVE: begin
+          if (visit_granted) visit_state <= VISIT_READ;
+        end
+        VISIT_READ: begin
+          if (visit_taken) visit_state <= VISIT_WAIT;
+        end
+        VISIT_WAIT: begin
+          if (r2_visit) begin
+            visit_header <= r2_word0;
+            visit_uncorrectable <= r2_uncorrectable;
+            visit_state <= VISIT_DECIDE;
+          end
+        end
+        VISIT_DECIDE: begin
+          // An uncorrectable header is left alone, and so are the stash entries of its bucket.
+          visit_changed <= visit_header_next != visit_header;
+          if (visit_uncorrectable) begin
+            visit_error <= 1'b1;
+            visit_state <= VISIT_IDLE;
+          end else begin
+            visit_deleted_closed <= way_deleted_closed;
+            visit_deleted_idle <= way_deleted_idle;
+            stash_age_valid <= 1'b1;
+            visit_state <= VISIT_STASH;
+          end
+        end
+        VISIT_STASH: begin
+          if (stash_aged_valid) begin
+            visit_state <= visit_changed ? VISIT_WRITE : VISIT_IDLE;
+          end
+        end
+        VISIT_WRITE: begin
+          if (visit_taken) visit_state <= VISIT_WRITTEN;
+        end
+        VISIT_WRITTEN: begin
+          // The bucket is released in the cycle after the write is loaded, as for a context.
+          if (visit_written) visit_state <= VISIT_IDLE;
+        end
+        default: visit_state <= VISIT_IDLE;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Events
 
+  // Deletions of one visit come as counts and leave as one pulse a cycle. A visit takes longer
+  // than the 21 deletions it can make at most, so the counts never pile up.
   logic [3:0] corrected_pending;
+  logic [5:0] aged_closed_pending, aged_idle_pending;
+  logic error_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       corrected_pending <= '0;
+      aged_closed_pending <= '0;
+      aged_idle_pending <= '0;
+      error_pending <= 1'b0;
       events <= '0;
     end else begin
       corrected_pending <= corrected_pending + 4'(r2_corrected_words) - 4'(corrected_pending != '0);
+      aged_closed_pending <= aged_closed_pending + 6'(visit_deleted_closed) +
+                             (stash_aged_valid ? 6'(stash_aged_closed) : 6'd0) - 6'(aged_closed_pending != '0);
+      aged_idle_pending <= aged_idle_pending + 6'(visit_deleted_idle) +
+                           (stash_aged_valid ? 6'(stash_aged_idle) : 6'd0) - 6'(aged_idle_pending != '0);
+      // A visit's error waits for a cycle without a request's error.
+      error_pending <= (error_pending && event_error) || visit_error;
       events <= '0;
       events[KC_LOOKUPS] <= event_lookup;
       events[KC_HITS] <= event_hit;
@@ -2061,7 +2303,10 @@ module splice_lookup
       events[KC_RELOCATIONS] <= unit_relocated;
       events[KC_STASH_INSERTS] <= unit_stashed;
       events[KC_ECC_CORRECTED] <= corrected_pending != '0;
-      events[KC_ERRORS] <= event_error;
+      events[KC_ERRORS] <= event_error || error_pending;
+      events[KC_AGED_IDLE] <= aged_idle_pending != '0;
+      events[KC_AGED_CLOSED] <= aged_closed_pending != '0;
+      events[KC_SWEEPS] <= visit_sweep_done;
     end
   end
 
@@ -2076,12 +2321,14 @@ module splice_lookup
   bucket_t write_bucket;
   logic [CONTEXTS-1:0] outstanding;
   int busy_cycles [CONTEXTS];
+  int visit_cycles;
 
   assign write_bucket = i1_address[SPLICE_ADDR_W-1:WORD_BITS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
+      visit_cycles <= 0;
       for (int k = 0; k < CONTEXTS; k++) busy_cycles[k] <= 0;
     end else begin
 
@@ -2092,6 +2339,13 @@ module splice_lookup
                                     (reserve_a_active && write_bucket == reserve_a_bucket) ||
                                     (reserve_b_active && write_bucket == reserve_b_bucket)))
             else $error("splice_lookup: insert writes bucket %h that it does not own", write_bucket);
+          assert (!(visit_holding_seen && write_bucket == visit_bucket))
+            else $error("splice_lookup: insert writes bucket %h that an aging visit holds", write_bucket);
+        end else if (i1_source == SOURCE_VISIT) begin
+          assert (visit_state == VISIT_WRITTEN && write_bucket == visit_bucket)
+            else $error("splice_lookup: aging write of bucket %h outside its visit", write_bucket);
+          assert (!(insert_active && (write_bucket == insert_first || write_bucket == insert_second)))
+            else $error("splice_lookup: aging write of bucket %h that an insert holds", write_bucket);
         end else begin
           assert (admitted[i1_source] && writer[i1_source] && holds(i1_source, write_bucket))
             else $error("splice_lookup: context %0d writes bucket %h that it does not own", i1_source, write_bucket);
@@ -2128,6 +2382,14 @@ module splice_lookup
           else $error("splice_lookup: response to requester %0d without a request", k);
       end
       outstanding <= (outstanding & ~response_valid) | accept;
+
+      // An aging visit holds its bucket alone and ends in bounded time.
+      if (visit_holding_seen)
+        for (int j = 0; j < CONTEXTS; j++)
+          assert (!(admitted[j] && holds(CONTEXT_W'(j), visit_bucket)))
+            else $error("splice_lookup: aging visit of bucket %h while context %0d holds it", visit_bucket, j);
+      visit_cycles <= visit_state == VISIT_IDLE || sram_in_reset ? 0 : visit_cycles + 1;
+      assert (visit_cycles < 20000) else $error("splice_lookup: aging visit stuck in state %0d", visit_state);
 
       // No request waits for ever outside an sram reset.
       for (int k = 0; k < CONTEXTS; k++) begin

@@ -4,7 +4,8 @@
 // admission stage can tell in one cycle whether a request may be stashed. A probe then walks the
 // sixteen entries comparing signature and tuple, and applies the request's operation to the entry
 // that holds the tuple. Entries are only changed by an operation that holds both of the flow's
-// buckets, so a probe and the bucket search of the same flow never race.
+// buckets, or by the aging visit of their first bucket, so a probe, the bucket search and the
+// aging of the same flow never race.
 module splice_stash
   import synproxy_pkg::*;
 #(
@@ -40,13 +41,22 @@ module splice_stash
   input  logic [KEY_W-1:0]        insert_key,
   input  logic [31:0]             insert_offset,
   output logic                    insert_done,
-  output logic                    insert_placed
+  output logic                    insert_placed,
+
+  // Aging visit of one bucket: the classes that step are {open, server close, close linger}
+  input  logic                    age_valid,
+  input  logic [BUCKET_BITS-1:0]  age_bucket,
+  input  logic [2:0]              age_step,
+  output logic                    aged_valid,
+  output logic [4:0]              aged_closed,
+  output logic [4:0]              aged_idle
 );
 
   logic [STASH_ENTRIES-1:0] valid;
   logic [BUCKET_BITS-1:0] signature_bucket [STASH_ENTRIES];
   logic [TAG_W-1:0] signature_tag [STASH_ENTRIES];
   logic [1:0] close [STASH_ENTRIES];
+  logic [1:0] age [STASH_ENTRIES];
   logic [31:0] offset [STASH_ENTRIES];
   logic [KEY_W-1:0] key [STASH_ENTRIES];
   logic [BUCKET_BITS+TAG_W-1:0] probe_signature [STASH_ENTRIES];   // copy of the signature for the probe
@@ -93,7 +103,7 @@ module splice_stash
   end
 
   assign entry_hit = read_valid && read_entry_valid && read_signature == {bucket, tag} && &key_equal_part;
-  assign close_set = op == OP_LOOKUP_RST ? 2'b11 :
+  assign close_set = op == OP_LOOKUP_RST ? (from_server ? 2'b10 : 2'b11) :
                      op == OP_LOOKUP_FIN ? (from_server ? 2'b10 : 2'b01) : 2'b00;
   assign key_close = matched_close | close_set;
 
@@ -126,6 +136,34 @@ module splice_stash
 
   always_ff @(posedge clk) begin
     if (offset_write) offset[offset_index] <= offset_data;
+  end
+
+  // Aging: match the visited bucket, then step or delete the matching entries
+  logic age_apply;
+  logic [2:0] age_step_q;
+  logic [STASH_ENTRIES-1:0] age_match, age_delete, age_advance, age_delete_closed;
+
+  always_ff @(posedge clk) begin
+    age_apply <= age_valid && !reset && !flush;
+    age_step_q <= age_step;
+    for (int e = 0; e < STASH_ENTRIES; e++)
+      age_match[e] <= valid[e] && signature_bucket[e] == age_bucket;
+  end
+
+  always_comb begin
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      logic stepping;
+      stepping = close[e] == 2'b11 ? age_step_q[0] : close[e] == 2'b10 ? age_step_q[1] : age_step_q[2];
+      age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd3;
+      age_advance[e] = age_apply && age_match[e] && stepping && age[e] != 2'd3;
+      age_delete_closed[e] = age_delete[e] && close[e][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aged_valid <= age_apply;
+    aged_closed <= 5'($countones(age_delete_closed));
+    aged_idle <= 5'($countones(age_delete & ~age_delete_closed));
   end
 
   always_ff @(posedge clk) begin
@@ -176,6 +214,7 @@ module splice_stash
           unique case (op)
             OP_INSERT: begin
               close[matched_index] <= 2'b00;
+              age[matched_index] <= 2'd0;
               probe_answer_offset <= new_offset;
               probe_answer_close <= 2'b00;
             end
@@ -186,6 +225,7 @@ module splice_stash
             end
             default: begin
               close[matched_index] <= key_close;
+              age[matched_index] <= 2'd0;
               probe_answer_offset <= matched_offset;
               probe_answer_close <= key_close;
             end
@@ -208,9 +248,16 @@ module splice_stash
           signature_bucket[free_index] <= insert_bucket;
           signature_tag[free_index] <= insert_tag;
           close[free_index] <= 2'b00;
+          age[free_index] <= 2'd0;
           key[free_index] <= insert_key;
           probe_signature[free_index] <= {insert_bucket, insert_tag};
         end
+      end
+
+      // Aging, on entries that no probe or insert can touch meanwhile
+      for (int e = 0; e < STASH_ENTRIES; e++) begin
+        if (age_advance[e]) age[e] <= age[e] + 2'd1;
+        if (age_delete[e]) valid[e] <= 1'b0;
       end
     end
   end

@@ -21,6 +21,7 @@ module host_interface
   input  logic [31:0]              time_ticks,
   input  logic [31:0]              slot_counter,
   output link_config_t [LINKS-1:0] link_config,
+  output aging_config_t            aging_config,
   output logic [31:0]              tick_cycles,
   output logic                     time_load,
   output logic [31:0]              time_load_value,
@@ -36,6 +37,7 @@ module host_interface
   localparam int COUNTER_INDEX_W = $clog2(COUNTERS);
   localparam int MINIMUM_TICK_CYCLES = 16;
   localparam int HOLD_OFF_W = $clog2(KEY_HOLD_OFF_TICKS + 1);
+  localparam logic [17:0] TABLE_BUCKETS = IPV6_ENABLE ? 18'd65536 : 18'd131072;
 
   localparam int IRQ_PLL_LOST = 0;
   localparam int IRQ_COMMIT_REFUSED = 1;
@@ -156,6 +158,34 @@ module host_interface
     end
   end
 
+  // Aging registers
+  // Zero is stored as one, and a sweep longer than the table as the whole table.
+  function automatic logic [15:0] at_least_one(input logic [15:0] value);
+    return value == '0 ? 16'd1 : value;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aging_config.sweep_ticks <= 16'(SWEEP_TICKS_DEFAULT);
+      aging_config.sweep_buckets <= TABLE_BUCKETS;
+      aging_config.step_closed <= 16'(AGE_STEP_CLOSED_DEFAULT);
+      aging_config.step_server <= 16'(AGE_STEP_SERVER_DEFAULT);
+      aging_config.step_open <= 16'(AGE_STEP_OPEN_DEFAULT);
+    end else begin
+      if (writes(REG_SWEEP_TICKS))
+        aging_config.sweep_ticks <= at_least_one(write_data[15:0]);
+      if (writes(REG_SWEEP_BUCKETS))
+        aging_config.sweep_buckets <= write_data == '0 || write_data > 32'(TABLE_BUCKETS) ?
+                                      TABLE_BUCKETS : write_data[17:0];
+      if (writes(REG_AGE_STEP_CLOSED))
+        aging_config.step_closed <= at_least_one(write_data[15:0]);
+      if (writes(REG_AGE_STEP_SERVER))
+        aging_config.step_server <= at_least_one(write_data[15:0]);
+      if (writes(REG_AGE_STEP_OPEN))
+        aging_config.step_open <= at_least_one(write_data[15:0]);
+    end
+  end
+
   // Link configuration
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
@@ -264,6 +294,11 @@ module host_interface
         REG_KEY_STATUS:   read_data <= {29'd0, commit_allowed, last_commit_refused, key_id_current};
         REG_TIME_TICKS:   read_data <= time_ticks;
         REG_SLOT_COUNTER: read_data <= slot_counter;
+        REG_SWEEP_TICKS:  read_data <= 32'(aging_config.sweep_ticks);
+        REG_SWEEP_BUCKETS: read_data <= 32'(aging_config.sweep_buckets);
+        REG_AGE_STEP_CLOSED: read_data <= 32'(aging_config.step_closed);
+        REG_AGE_STEP_SERVER: read_data <= 32'(aging_config.step_server);
+        REG_AGE_STEP_OPEN: read_data <= 32'(aging_config.step_open);
         default:          read_data <= '0;
       endcase
     end

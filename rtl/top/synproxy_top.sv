@@ -67,6 +67,7 @@ module synproxy_top
 
   // Configuration and timebase
   link_config_t [LINKS-1:0] link_config;
+  aging_config_t            aging_config;
   logic [31:0]  tick_cycles;
   logic         time_load, slot_load;
   logic [31:0]  time_load_value, slot_load_value;
@@ -198,6 +199,7 @@ module synproxy_top
     .sram_request(splice_request),
     .sram_response_valid(splice_response_valid), .sram_response(splice_response),
     .sram_in_reset(splice_sram_in_reset),
+    .tick, .aging_config,
     .events(lookup_events)
   );
 
@@ -355,7 +357,7 @@ module synproxy_top
     .clk(core_clk), .reset(host_reset),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n(host_irq_n),
     .tick, .time_ticks, .slot_counter,
-    .link_config, .tick_cycles,
+    .link_config, .aging_config, .tick_cycles,
     .time_load, .time_load_value, .slot_load, .slot_load_value,
     .key_current, .key_previous, .key_id_current,
     .counter_events, .status

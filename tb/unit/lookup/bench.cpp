@@ -50,7 +50,17 @@ Bench::Bench(uint64_t seed) : context(new VerilatedContext), rng(seed) {
   top->sram_request_ready = 0;
   top->sram_response_valid = 0;
   top->sram_in_reset = 0;
+  top->tick = 0;
+  set_aging(AgingConfig{});
   top->eval();
+}
+
+void Bench::set_aging(const AgingConfig& aging) {
+  set_bits(top->aging_config, 66, 16, aging.sweep_ticks);
+  set_bits(top->aging_config, 48, 18, aging.sweep_buckets);
+  set_bits(top->aging_config, 32, 16, aging.step_closed);
+  set_bits(top->aging_config, 16, 16, aging.step_server);
+  set_bits(top->aging_config, 0, 16, aging.step_open);
 }
 
 Bench::~Bench() { top->final(); }
@@ -99,6 +109,7 @@ void Bench::issue(int requester, int op, const Flow& flow, int flow_index, uint3
 void Bench::tick() {
   // Inputs for this cycle
   top->sram_in_reset = sram_in_reset;
+  top->tick = aging_tick;
   top->sram_request_ready = !sram_in_reset && sram.ready();
   const bool respond = !sram_in_reset && sram.response_due(cycle);
   top->sram_response_valid = respond;

@@ -23,18 +23,30 @@ constexpr int kBucketBits = 17;
 constexpr uint32_t kBuckets = 1u << kBucketBits;
 constexpr uint32_t kWordsPerBucket = 16;
 constexpr int kWays = 5;
-constexpr int kEvents = 8;
+constexpr int kEvents = 11;
 
 enum Op { kLookup = 0, kLookupFin = 1, kLookupRst = 2, kInsert = 3, kDelete = 4 };
 enum Status { kMiss = 0, kHit = 1, kRefused = 2, kError = 3 };
-enum Event { kLookups, kHits, kInserts, kInsertRefused, kRelocations, kStashInserts, kEccCorrected, kErrors };
+enum Event {
+  kLookups, kHits, kInserts, kInsertRefused, kRelocations, kStashInserts, kEccCorrected, kErrors,
+  kAgedIdle, kAgedClosed, kSweeps
+};
+
+// Aging registers as the host interface holds them after reset
+struct AgingConfig {
+  uint16_t sweep_ticks = 2000;
+  uint32_t sweep_buckets = kBuckets;
+  uint16_t step_closed = 1;
+  uint16_t step_server = 16;
+  uint16_t step_open = 2048;
+};
 
 inline uint32_t tag_mix(uint8_t tag) {
   return uint32_t(tag) << 10 | uint32_t(~tag & 0x7F) << 3 | uint32_t(tag >> 4);
 }
 inline uint32_t alternate(uint32_t bucket, uint8_t tag) { return (bucket ^ tag_mix(tag)) & (kBuckets - 1); }
 inline uint8_t close_bits(int op, bool from_server) {
-  return op == kLookupRst ? 3 : op == kLookupFin ? (from_server ? 2 : 1) : 0;
+  return op == kLookupRst ? (from_server ? 2 : 3) : op == kLookupFin ? (from_server ? 2 : 1) : 0;
 }
 
 struct Flow {
@@ -82,6 +94,7 @@ class Bench {
   std::mt19937_64 rng;
   uint64_t cycle = 0;
   bool sram_in_reset = false;
+  bool aging_tick = false;
   Slot slots[kRequesters];
   uint64_t events[kEvents]{};
   uint64_t answers = 0;
@@ -96,6 +109,7 @@ class Bench {
 
   void tick();
   void reset_engine();
+  void set_aging(const AgingConfig& aging);
   bool wait_ready(uint64_t limit);
   void issue(int requester, int op, const Flow& flow, int flow_index, uint32_t offset, bool from_server);
   bool idle() const;

@@ -3,7 +3,7 @@
 // Phases: table clear after a core reset, single requests against the flow model bit for bit,
 // twelve requesters against a scoreboard, ECC errors, sram resets in mid-traffic, the race of a
 // lookup between its two buckets while an insert moves the flow, a near-full table with
-// relocations and the stash, and the lookup rate with eight busy requesters.
+// relocations and the stash, the aging sweep, and the lookup rate with eight busy requesters.
 #include <algorithm>
 #include <cinttypes>
 #include <cstdio>
@@ -931,6 +931,213 @@ void phase_rate(Bench& bench, int max_latency, bool judge) {
                 kTargetLookupsPerSecond / 1e6);
 }
 
+// ------------------------------------------------------------------------------------------------
+// Aging sweep: visits racing every kind of request, then the close linger, the server close time
+// and the idle timeout of each close state, and the pacing by ticks
+
+// Ticks of one cycle every period cycles, driven from the cycle hook
+struct TickSource {
+  Bench& bench;
+  uint64_t period;
+  void operator()() { bench.aging_tick = bench.cycle % period == 0; }
+};
+
+// Age field of a flow's way, or -1 when the flow is not in its first bucket
+int age_of(Bench& bench, const Flow& flow) {
+  const Location location = locate(bench, flow);
+  if (!location.found) return -1;
+  const uint64_t header = bench.load(bench.header_address(location.bucket));
+  return int(header >> (12 * location.way + 2)) & 3;
+}
+
+void phase_aging_race(Bench& bench) {
+  std::printf("aging visits racing requests\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  FlowSet set;
+  constexpr uint32_t kSwept = 256;
+  for (int i = 0; i < 600; ++i) set.add(bench.rng, uint32_t(bench.rng() % kSwept), uint8_t(bench.rng() & 0x7F), true);
+  AgingConfig aging;
+  aging.sweep_ticks = 1;
+  aging.sweep_buckets = kSwept;
+  aging.step_closed = 1;
+  aging.step_server = 1;
+  aging.step_open = 1;
+  bench.set_aging(aging);
+
+  // Three sweeps step every way at most three times, so nothing is deleted and the scoreboard holds.
+  Scoreboard board(bench, set);
+  settle(bench);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  bench.on_answer = [&](int r, const Slot& slot, const Answer& answer) { board.answer(r, slot, answer); };
+  Traffic traffic;
+  traffic.rate = 0.4;
+  TickSource ticks{bench, 200};
+  uint64_t traffic_cycles = 0;
+  while (bench.events[kSweeps] - before[kSweeps] < 3 && traffic_cycles < 2000000) {
+    run_traffic(bench, set, traffic, 100, ticks);
+    traffic_cycles += 100;
+  }
+  bench.aging_tick = false;
+  bench.check(bench.drain(100000), "aging race phase did not drain");
+  settle(bench);
+  check_events(bench, board, before, "aging race phase");
+  bench.check(board.misses_present == 0, "%llu lookups missed a present flow", (unsigned long long)board.misses_present);
+  const uint64_t sweeps = bench.events[kSweeps] - before[kSweeps];
+  const uint64_t deleted = bench.events[kAgedClosed] + bench.events[kAgedIdle] - before[kAgedClosed] - before[kAgedIdle];
+  bench.check(sweeps >= 3 && sweeps <= 4, "aging race phase: %llu sweeps", (unsigned long long)sweeps);
+  bench.check(deleted == 0, "aging race phase: %llu ways deleted within three sweeps", (unsigned long long)deleted);
+  int aged = 0;
+  for (const Flow& flow : set.flows)
+    if (flow.present && age_of(bench, flow) > 0) ++aged;
+  bench.check(aged > 0, "aging race phase: no present flow has a non-zero age");
+  std::printf("  %llu cycles, %llu answers, %llu sweeps, %d flows with a non-zero age\n",
+              (unsigned long long)traffic_cycles, (unsigned long long)bench.answers, (unsigned long long)sweeps, aged);
+  bench.on_answer = nullptr;
+  audit(bench, set, {}, "aging race phase");
+  bench.set_aging(AgingConfig{});
+}
+
+void phase_aging(Bench& bench) {
+  std::printf("aging sweep: close linger, server close and idle timeout\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+
+  // One flow in each of 60 first buckets below 512, in five groups of twelve
+  enum Group { kClosed, kServerReset, kClientFin, kOpen, kKept, kGroups };
+  const char* group_names[] = {"both FINs", "server RST", "client FIN", "open", "kept alive"};
+  FlowSet set;
+  for (int i = 0; i < 12 * kGroups; ++i) set.add(bench.rng, uint32_t(8 * i), uint8_t(bench.rng() & 0x7F));
+  auto group_of = [](size_t index) { return int(index) / 12; };
+  for (size_t i = 0; i < set.flows.size(); ++i) {
+    const Answer answer = request_now(bench, 8, kInsert, set, int(i), uint32_t(i), false);
+    bench.check(answer.status == kHit, "insert of flow %zu answered %d", i, answer.status);
+  }
+  for (size_t i = 0; i < set.flows.size(); ++i) {
+    const int group = group_of(i);
+    if (group == kClosed) {
+      request_now(bench, 0, kLookupFin, set, int(i), 0, false);
+      const Answer answer = request_now(bench, 4, kLookupFin, set, int(i), 0, true);
+      bench.check(answer.close == 3, "second FIN of flow %zu answered close %d", i, answer.close);
+    } else if (group == kServerReset) {
+      const Answer answer = request_now(bench, 4, kLookupRst, set, int(i), 0, true);
+      bench.check(answer.close == 2, "server RST of flow %zu answered close %d, not the server bit alone", i,
+                  answer.close);
+    } else if (group == kClientFin) {
+      const Answer answer = request_now(bench, 0, kLookupFin, set, int(i), 0, false);
+      bench.check(answer.close == 1, "client FIN of flow %zu answered close %d", i, answer.close);
+    }
+  }
+  settle(bench);
+
+  AgingConfig aging;
+  aging.sweep_ticks = 1;
+  aging.sweep_buckets = 512;
+  aging.step_closed = 1;
+  aging.step_server = 2;
+  aging.step_open = 4;
+  bench.set_aging(aging);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  TickSource ticks{bench, 200};
+  int kept_requester = 0;
+  auto sweeps = [&] { return bench.events[kSweeps] - before[kSweeps]; };
+  auto present = [&](int group) {
+    int count = 0;
+    for (size_t i = 0; i < set.flows.size(); ++i)
+      if (group_of(i) == group && locate(bench, set.flows[i]).found) ++count;
+    return count;
+  };
+
+  // Run until the given number of sweeps have started, looking up the kept-alive flows now and then
+  uint64_t visit_cycles = 0;
+  auto run_until = [&](uint64_t target) {
+    const uint64_t start = bench.cycle;
+    while (sweeps() < target && bench.cycle - start < 4000000) {
+      ticks();
+      if (bench.cycle % 5000 == 0) {
+        for (size_t i = 0; i < set.flows.size(); ++i) {
+          if (group_of(i) != kKept) continue;
+          request_now(bench, kept_requester, kLookup, set, int(i), 0, false);
+          kept_requester = (kept_requester + 1) % 4;
+        }
+      }
+      bench.tick();
+    }
+    visit_cycles += bench.cycle - start;
+    bench.check(sweeps() >= target, "aging phase: %llu sweeps, not %llu", (unsigned long long)sweeps(),
+                (unsigned long long)target);
+  };
+
+  // A way goes at its fourth stepping visit after its last hit. A sweep is counted when its last
+  // visit starts. The close linger steps in every sweep, the server close in sweeps 2, 4, 6 and 8,
+  // and the idle timeout in sweeps 4, 8, 12 and 16.
+  struct Point {
+    uint64_t sweeps;
+    int expected[kGroups];
+  };
+  const Point points[] = {
+      {3, {12, 12, 12, 12, 12}},
+      {5, {0, 12, 12, 12, 12}},
+      {7, {0, 12, 12, 12, 12}},
+      {9, {0, 0, 12, 12, 12}},
+      {15, {0, 0, 12, 12, 12}},
+      {17, {0, 0, 0, 0, 12}},
+  };
+  for (const Point& point : points) {
+    run_until(point.sweeps);
+    // Visits stop on the credit left while the table is read by the backdoor.
+    AgingConfig held = aging;
+    held.sweep_ticks = 65535;
+    bench.set_aging(held);
+    bench.aging_tick = false;
+    for (int i = 0; i < 200; ++i) bench.tick();
+    for (int group = 0; group < kGroups; ++group) {
+      const int count = present(group);
+      bench.check(count == point.expected[group], "aging phase after %llu sweeps: %d %s flows present, expected %d",
+                  (unsigned long long)sweeps(), count, group_names[group], point.expected[group]);
+    }
+    bench.set_aging(aging);
+  }
+  settle(bench);
+  const uint64_t aged_closed = bench.events[kAgedClosed] - before[kAgedClosed];
+  const uint64_t aged_idle = bench.events[kAgedIdle] - before[kAgedIdle];
+  bench.check(aged_closed == 24 && aged_idle == 24, "aging phase: KC_AGED_CLOSED %llu, KC_AGED_IDLE %llu, expected 24 each",
+              (unsigned long long)aged_closed, (unsigned long long)aged_idle);
+  const uint64_t visits = sweeps() * 512;
+  std::printf("  %llu sweeps of 512 buckets in %llu cycles, %.1f cycles a visit; aged closed %llu, idle %llu\n",
+              (unsigned long long)sweeps(), (unsigned long long)visit_cycles, double(visit_cycles) / double(visits),
+              (unsigned long long)aged_closed, (unsigned long long)aged_idle);
+
+  // An aged-out tuple is inserted again.
+  const int again = 12 * kOpen;
+  bench.check(request_now(bench, 8, kLookup, set, again, 0, false).status == kMiss, "aged-out flow still hits");
+  bench.check(request_now(bench, 8, kInsert, set, again, 77, false).status == kHit, "aged-out flow not inserted again");
+  bench.check(request_now(bench, 8, kLookup, set, again, 0, false).offset == 77, "flow inserted again has the wrong offset");
+
+  // Pacing: 256 buckets in 4 ticks of 4,000 cycles, 64 visits a tick, is ten sweeps in 40 ticks.
+  aging.sweep_ticks = 4;
+  aging.sweep_buckets = 256;
+  aging.step_closed = aging.step_server = aging.step_open = 60000;
+  bench.set_aging(aging);
+  TickSource slow{bench, 4000};
+  for (int i = 0; i < 8000; ++i) {
+    slow();
+    bench.tick();
+  }
+  const uint64_t paced_start = sweeps();
+  for (int i = 0; i < 160000; ++i) {
+    slow();
+    bench.tick();
+  }
+  const uint64_t paced = sweeps() - paced_start;
+  bench.check(paced >= 9 && paced <= 11, "pacing: %llu sweeps in 40 ticks, expected 10", (unsigned long long)paced);
+  std::printf("  paced: %llu sweeps of 256 buckets in 40 ticks of SWEEP_TICKS 4\n", (unsigned long long)paced);
+  bench.aging_tick = false;
+  bench.set_aging(AgingConfig{});
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -959,6 +1166,10 @@ int main(int argc, char** argv) {
   }
   if (want("reset")) phase_sram_reset(bench, set);
   if (want("nearfull")) phase_near_full(bench);
+  if (want("aging")) {
+    phase_aging_race(bench);
+    phase_aging(bench);
+  }
   if (want("rate")) {
     phase_rate(bench, 30, true);
     phase_rate(bench, 25, false);

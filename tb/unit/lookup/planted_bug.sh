@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
 plant() {
-  local name=$1 file=$2 before=$3 after=$4
+  local name=$1 file=$2 before=$3 after=$4 phase=${5:-race}
   local copy=$out/$name
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
@@ -22,7 +22,7 @@ text = open(path).read()
 open(path, "w").write(text.replace(before, after, 1))
 EOF
   if make -C "$here" build BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1 &&
-     "$copy/build/obj/Vsplice_lookup" --only race > "$copy/test.log" 2>&1; then
+     "$copy/build/obj/Vsplice_lookup" --only "$phase" > "$copy/test.log" 2>&1; then
     echo "planted bug $name: not caught"
     return 1
   fi
@@ -39,4 +39,16 @@ plant writer-ignores-lookups core/splice_lookup.sv \
 plant reserve-ignores-holders core/splice_lookup.sv \
   "          holds_against[j] = admitted_seen[j];" \
   "          holds_against[j] = 1'b0;" || status=1
+# A server RST sets both close bits.
+plant server-reset-closes-both core/splice_lookup.sv \
+  "if (op == OP_LOOKUP_RST) return server ? 2'b10 : 2'b11;" \
+  "if (op == OP_LOOKUP_RST) return 2'b11;" aging || status=1
+# Aging deletes a way at its third stepping visit.
+plant aging-one-visit-early core/splice_lookup.sv \
+  "        if (age == 2'd3) begin" \
+  "        if (age == 2'd2) begin" aging || status=1
+# An aging visit does not keep requests off its bucket.
+plant visit-ignored-at-admission core/splice_lookup.sv \
+  "(a3_kind != CHECK_RESERVE && a3_reserve_share) || a3_visit_share ||" \
+  "(a3_kind != CHECK_RESERVE && a3_reserve_share) ||" aging || status=1
 exit $status

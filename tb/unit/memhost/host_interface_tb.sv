@@ -21,6 +21,7 @@ module host_interface_tb;
   logic tick = 1'b0;
   logic [31:0] time_ticks = 32'h1234_5678, slot_counter = 32'h0000_0042;
   link_config_t [LINKS-1:0] link_config;
+  aging_config_t aging_config;
   logic [31:0] tick_cycles, time_load_value, slot_load_value;
   logic time_load, slot_load;
   logic [127:0] key_current, key_previous;
@@ -209,10 +210,18 @@ module host_interface_tb;
     expect_read(REG_TIME_TICKS, time_ticks, {when, " TIME_TICKS"});
     expect_read(REG_SLOT_COUNTER, slot_counter, {when, " SLOT_COUNTER"});
     expect_read(16'h0008, 32'd0, {when, " unmapped"});
+    expect_read(REG_SWEEP_TICKS, 32'd2000, {when, " SWEEP_TICKS"});
+    expect_read(REG_SWEEP_BUCKETS, 32'd131072, {when, " SWEEP_BUCKETS"});
+    expect_read(REG_AGE_STEP_CLOSED, 32'd1, {when, " AGE_STEP_CLOSED"});
+    expect_read(REG_AGE_STEP_SERVER, 32'd16, {when, " AGE_STEP_SERVER"});
+    expect_read(REG_AGE_STEP_OPEN, 32'd2048, {when, " AGE_STEP_OPEN"});
+    expect_read(16'h0025, 32'd0, {when, " unmapped aging address"});
     expect_read(REG_COUNTER_BASE + 16'(2 * COUNTERS), 32'd0, {when, " past the last counter"});
     link_defaults(when);
     if (tick_cycles != 32'(DEFAULT_TICK_CYCLES) || key_current != '0 || key_previous != '0 || key_id_current)
       fail({when, ": outputs are not at their reset values"});
+    if (aging_config != {16'd2000, 18'd131072, 16'd1, 16'd16, 16'd2048})
+      fail({when, ": aging configuration is not at its reset value"});
     foreach (link_config[l])
       if (link_config[l] != {{16'd1460, 16'd1440, 16'd1220, 16'd536}, 16'd16384, 16'd65535, 1'b0, 14'd4096, 4'd3})
         fail($sformatf("%s: link %0d configuration is not at its reset value", when, l));
@@ -250,6 +259,30 @@ module host_interface_tb;
     if (tick_cycles != 32'd12345)
       fail({when, ": tick_cycles output"});
     register_write(REG_TICK_CYCLES, 32'(DEFAULT_TICK_CYCLES));
+
+    // Aging registers: zero stores one, and a sweep past the table covers the whole table
+    register_write(REG_SWEEP_TICKS, 32'hFFFF_0000);
+    expect_read(REG_SWEEP_TICKS, 32'd1, {when, " SWEEP_TICKS written 0"});
+    register_write(REG_SWEEP_TICKS, 32'd37);
+    expect_read(REG_SWEEP_TICKS, 32'd37, {when, " SWEEP_TICKS"});
+    register_write(REG_SWEEP_BUCKETS, 32'd0);
+    expect_read(REG_SWEEP_BUCKETS, 32'd131072, {when, " SWEEP_BUCKETS written 0"});
+    register_write(REG_SWEEP_BUCKETS, 32'd131073);
+    expect_read(REG_SWEEP_BUCKETS, 32'd131072, {when, " SWEEP_BUCKETS past the table"});
+    register_write(REG_SWEEP_BUCKETS, 32'd300);
+    expect_read(REG_SWEEP_BUCKETS, 32'd300, {when, " SWEEP_BUCKETS"});
+    register_write(REG_AGE_STEP_CLOSED, 32'd0);
+    expect_read(REG_AGE_STEP_CLOSED, 32'd1, {when, " AGE_STEP_CLOSED written 0"});
+    register_write(REG_AGE_STEP_SERVER, 32'd5);
+    expect_read(REG_AGE_STEP_SERVER, 32'd5, {when, " AGE_STEP_SERVER"});
+    register_write(REG_AGE_STEP_OPEN, 32'h0001_FFFF);
+    expect_read(REG_AGE_STEP_OPEN, 32'h0000_FFFF, {when, " AGE_STEP_OPEN"});
+    if (aging_config != {16'd37, 18'd300, 16'd1, 16'd5, 16'hFFFF})
+      fail({when, ": aging configuration outputs"});
+    register_write(REG_SWEEP_TICKS, 32'd2000);
+    register_write(REG_SWEEP_BUCKETS, 32'd131072);
+    register_write(REG_AGE_STEP_SERVER, 32'd16);
+    register_write(REG_AGE_STEP_OPEN, 32'd2048);
 
     // Link registers, read back and seen on the outputs
     for (int l = 0; l < LINKS; l++) begin
