@@ -145,11 +145,13 @@ Review of the plan
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.
      - medium
      - A closed entry lingers until the aging sweep deletes it, 6 to 8 s after its last hit
-       (specification, section "Aging"). The sweep is not built, so a closed entry stays until
-       a reopen deletes it.
-     - not built yet
-     - testbench case ``reopen_closed_tuple`` (last ACK spliced); Murphi flow model (closed
-       entry lingers until aging); planned: testbench case ``fin_close_retransmitted``
+       (specification, section "Aging"), and a hit during the linger starts it again.
+     - fixed, test planned
+     - lookup unit test, phase ``aging`` (entries with both close bits deleted in the sweeps the
+       rule gives, and not before); testbench case ``reopen_closed_tuple`` (last ACK spliced);
+       Murphi flow model (closed entry lingers until aging); top-level case pending (the last ACK
+       after both FINs spliced during the linger and the entry gone after it), and planned:
+       testbench case ``fin_close_retransmitted``
    * - R11
      - A standard PHY reports a pulled cable only after about 750 ms. A PHY held in reset stops
        its RXC, so the rule latches both ports of a link down.
@@ -452,10 +454,13 @@ Findings of the protocol models
      - A server RST that hits sets only the server close bit. An entry with the server bit alone
        ages in its own server close class, 96 to 128 s without a hit, so a flow that the server
        resets still leaves the table and a live entry that a stale RST marked survives pauses
-       below 96 s (specification, section "Aging"). The models check neither. The RTL still sets
-       both bits.
-     - not built yet
-     - Murphi demonstration ``flow_server_reset_closes_both`` and its case file
+       below 96 s (specification, section "Aging"). The Murphi models check neither the rule
+       nor the class.
+     - fixed, test planned
+     - lookup unit test, phase ``aging`` (a server RST answers the server bit alone, and its
+       entry is deleted after the server close time); Murphi demonstration
+       ``flow_server_reset_closes_both``; top-level case pending (its case file on the
+       testbench)
    * - M4
      - A data segment with a valid cookie reopens a closed entry. The client's retransmitted
        first data segment, arriving after both FINs, deletes the lingering entry, and the server,
@@ -483,11 +488,12 @@ Findings of the protocol models
      - A client or server RST that meets an outstanding insert frees the context, and the entry
        that the insert places stays open. An open entry that outlives both ends takes the
        tuple's next connection, whose handshake ACK is spliced with the old Δ, so that
-       connection stalls until aging deletes the entry, which is never while aging is not built.
+       connection stalls until aging deletes the entry, which was never before aging was built.
      - medium
      - The insert tracker deletes the entry that the insert of an RST-freed context placed, before
        it takes the next insert, which closes the first case. The second, an entry that outlives
-       both ends, stands until aging's idle timeout deletes it.
+       both ends, stands until aging's idle timeout deletes it, 3.4 to 4.6 h after its last
+       segment.
      - fixed, test planned (first case); open (second case)
      - link unit test ``rst_meets_insert``; Murphi flow model open point, found by an
        exploratory run of an earlier model revision and left out of the committed model;

@@ -281,7 +281,10 @@ Open points
   (hours). The linger has to start at the server bit as well, which deletes a half-closed
   flow that stays silent longer than the linger. The other way out keeps the server reset
   setting both bits and allows a reopen only on an entry that an aging visit found idle,
-  since the lookup of the reopen candidate clears the age. The models check neither.
+  since the lookup of the reopen candidate clears the age. The models check neither. The
+  specification takes the first way with a longer time for the server bit alone: such an
+  entry is deleted after 96 to 128 s without a hit (its section "Aging"), which the models
+  do not check either.
 * An open entry that outlives both ends (the client's RST lost, the server's half-open
   connection dropped) takes the tuple's next connection: its handshake ACK is spliced
   with the old Δ, and the connection stalls until the idle timeout deletes the entry. An

@@ -318,8 +318,8 @@ the same way. Lookups, FIN and RST updates and the age clears of hits are not ch
 Aging
 ~~~~~
 
-The aging sweep below is not built yet. A sweep visits the bucket headers in ascending order,
-from bucket 0 to the last bucket, and then starts again at bucket 0. One pass is a sweep. A visit reads the header, steps the age of every
+A sweep visits the bucket headers in ascending order, from bucket 0 to the last bucket, and then
+starts again at bucket 0. One pass is a sweep. A visit reads the header, steps the age of every
 valid way that its class lets step in this sweep, deletes the ways that it finds at age 3, and
 writes the header back only when it changed. A way is in one of three classes by its close bits,
 and each class has its own step interval in sweeps:
@@ -340,7 +340,7 @@ the age, a lookup as well as a FIN or RST update, so a close starts the linger a
 does the last ACK or a retransmitted FIN that hits during it. A deletion clears the way's 12
 header bits, as a delete does, and counts ``KC_AGED_CLOSED`` for a way of the close linger or
 server close class and ``KC_AGED_IDLE`` for the idle timeout. ``KC_SWEEPS`` counts every sweep
-that has visited its last bucket.
+when the visit of its last bucket starts.
 
 The close linger covers the client's last ACK and two or three of the server's FIN
 retransmissions (R10). Closed entries take close rate × 8 s ways, so the 128K ways above 512K
@@ -381,12 +381,12 @@ take SWEEP_TICKS ticks, 2 s at the default. A visit's header read and its header
 charged to the update cap as update accesses, and a visit starts only when the cap allows an
 update. At the default the sweep reads 65,536 headers a second in the IPv4 variant, and writes
 at most as many, 2.6 % of the cap at most. The 65 or 66 visits of one tick in the IPv4 variant
-follow each other at about 30 core cycles a visit, so the sweep is busy for about 2,000 of the
-90,000 cycles of a tick.
+follow each other. A visit takes about 46 core cycles with the SRAM latency of the lookup unit
+test (15 to 30 cycles), so the sweep is busy for about 3,000 of the 90,000 cycles of a tick.
 
 The sweep counts tick pulses. A write of TIME_TICKS loads the tick counter and does not move the
 sweep. A short TICK_CYCLES speeds it up, up to the rate at which one visit follows another, about
-30 core cycles a visit, 44 ms a sweep of the IPv4 table, or slower while the update cap is
+46 core cycles a visit, 67 ms a sweep of the IPv4 table, or slower while the update cap is
 shared with inserts. For tests, SWEEP_BUCKETS shortens a sweep to buckets 0 to SWEEP_BUCKETS − 1,
 and flows in the other buckets then never age.
 
@@ -410,6 +410,15 @@ the dropped bucket is stepped at the next sweep. A ``core`` reset clears the tab
 starts at bucket 0 with zero credit and zero counts once the clearing has finished. A visit
 whose header read has an uncorrectable error leaves the header as it is, steps nothing and counts
 ``KC_ERRORS``. One with a corrected error writes the corrected header when it writes.
+
+The lookup unit test checks the sweep on its own. With a sweep of 512 buckets and step intervals
+of 1, 2 and 4, flows closed by both FINs, by a server RST, by a client FIN alone and left open
+were deleted in the sweeps that the rule gives and not before, flows looked up meanwhile stayed,
+and a server RST answered with the server bit alone. With a sweep of 256 buckets and SWEEP_TICKS
+of 4, 40 ticks gave 10 sweeps. Three sweeps of 256 buckets under random requests of twelve
+requesters deleted nothing and left the table as the scoreboard expected, while the engine's
+assertions checked that no write reached a bucket that a visit or a request held. The aging of
+stash entries has not been exercised by a test.
 
 Registers
 ^^^^^^^^^
@@ -1422,10 +1431,10 @@ Timer unit                              125 ticks          built
 Hold timeout                            at the SYN         not built; HOLD_TIMEOUT names the
                                         retransmission     retransmission, the first (1,001 to
                                         HOLD_TIMEOUT       1,125 ticks after the open) by default
-Aging sweep of all buckets              2,000 ticks        not built, SWEEP_TICKS
-Close linger                            6 to 8 s           not built, 3 to 4 sweeps without a hit
-Server close                            96 to 128 s        not built, 48 to 64 sweeps without a hit
-Idle timeout                            3.4 to 4.6 h       not built, 6,144 to 8,192 sweeps without a hit
+Aging sweep of all buckets              2,000 ticks        built, SWEEP_TICKS
+Close linger                            6 to 8 s           built, 3 to 4 sweeps without a hit
+Server close                            96 to 128 s        built, 48 to 64 sweeps without a hit
+Idle timeout                            3.4 to 4.6 h       built, 6,144 to 8,192 sweeps without a hit
 RX clock check window                   16,384 cycles      built: bad after one window outside ±1 %,
                                                            good after two inside (182 µs a window)
 Twin port down after a cause            10 ms              built (link monitor)
@@ -1476,7 +1485,7 @@ registers document. The rules that decide them are these:
   segment counts once although its close update is a second request. ``KC_INSERTS`` counts
   inserts that placed or overwrote, and ``KC_RELOCATIONS`` one per relocating insert;
 * ``KC_AGED_CLOSED`` and ``KC_AGED_IDLE`` count one for every way or stash entry that the aging
-  sweep deletes, and ``KC_SWEEPS`` one for every sweep that reaches its last bucket. The flow
+  sweep deletes, and ``KC_SWEEPS`` one for every sweep whose last visit starts. The flow
   model keeps ``KC_SWEEPS`` at zero, because its count depends on timing.
 
 The MAC, egress, ECC and error counters (``PC_RX_OVERFLOWS``, ``PC_TX_UNDERRUNS``,
@@ -1918,7 +1927,7 @@ Not built, and where the RTL differs
 ------------------------------------
 
 These parts are not built: the hold-buffer manager and replay (the hold buffer section gives
-the design), the aging sweep, the ICMP error rewrite and the unchecked TCP rule of the
+the design), the ICMP error rewrite and the unchecked TCP rule of the
 classification section, the ICMPv6 rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
@@ -1935,8 +1944,6 @@ these places:
   holds only for handshakes that get their context (section *Context takeover (R19)*). The
   link controller's own rate under such a flood, where every takeover builds two frames through
   the one frame builder, has not been measured;
-* ``OP_LOOKUP_RST`` still sets both close bits for an RST from either side, against the rule
-  under Lookup;
 * the flow protocol model checks neither the aging sweep nor the server close class. A live
   entry that a stale server RST has marked is deleted when its flow is silent for the server
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;

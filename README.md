@@ -62,11 +62,12 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | RGMII MAC with FIFOs and counters, clocks and resets | built | `tb/unit/shell` |
 | ZBT SRAM controller, SPI host interface, counters, keys, link monitor | built | `tb/unit/memhost` |
 | Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds | built | `tb/unit/lookup` against the flow model |
+| Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; top-level case pending |
 | Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover | built | `tb/unit/link` |
 | Hold-buffer manager and replay | not built | early client data is refused and counted; the flow model holds and replays it |
-| Aging, ICMP error rewrite | not built | |
+| ICMP error rewrite | not built | |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
@@ -163,8 +164,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    `hold_timeout_silent_server`, `hold_cells_exhausted` and `latency_64_behind_replay` are
    written against it, but they and the four protocol-model traces that need the hold manager
    are reported as not run until its RTL is built. The flow model does not model the token
-   bucket, so the rate case judges admission from the design's counters. Aging, the close linger
-   and the ICMP rewrite (R9, R10) are not built either.
+   bucket, so the rate case judges admission from the design's counters. The ICMP rewrite (R9)
+   is not built either.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
 5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
@@ -189,16 +190,16 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    takeover, is not measured, and no top-level case covers the takeover yet. A SYN flood of
    VLAN-tagged frames at line rate loses 2.3 % of its SYN-ACKs.
 8. Under dense FIN or RST traffic the close updates of cut-through segments are dropped and
-   counted (R20), and an entry that misses its close bit would wait for the idle timeout instead
-   of the close linger once aging is built. The egress drop level holds a forwarded frame to the
-   latency budget only for frames of at least 60 bytes from the wire, and a planned replay chunk
-   would exceed it by itself.
-9. The protocol models disagree with the RTL in two rules: a server SYN-ACK that hits the
-   splice table is forwarded instead of answered, and a server RST sets both close bits instead
-   of the server bit. An entry placed by the insert of a context that an RST freed is now
-   deleted (M6), but an entry that outlives both ends still takes the tuple's next connection
-   until aging, which is not built. The pending-table model checks the three-stage pipeline of
-   the plan, not the five-stage one that is built.
+   counted (R20), and an entry that misses its close bit waits for the idle timeout (3.4 to
+   4.6 h) or the server close time (96 to 128 s) instead of the close linger. The egress drop
+   level holds a forwarded frame to the latency budget only for frames of at least 60 bytes from
+   the wire, and a planned replay chunk would exceed it by itself.
+9. The protocol models disagree with the RTL in one rule: a server SYN-ACK that hits the
+   splice table is forwarded instead of answered. An entry placed by the insert of a context
+   that an RST freed is now deleted (M6), but an entry that outlives both ends still takes the
+   tuple's next connection until the idle timeout deletes it, 3.4 to 4.6 h after its last
+   segment. The pending-table model checks the three-stage pipeline of the plan, not the
+   five-stage one that is built.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, which rests on assumed SRAM and board figures. The idle cycle between a write and a
     read leaves 4.75 ns between the two drivers with the same assumed figures, and 0.75 ns
@@ -227,3 +228,14 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     IPv4 variant, frames over 1,920 bytes) is still bridged to the server, so a SYN flood sent
     that way reaches the servers (R25). The drop rule and its policy bit are specified and not
     built yet.
+18. A live splice entry that a stale server RST has marked, and a flow that the server has
+    half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
+    without a segment. The next segment then misses the table and is dropped as an invalid ACK,
+    and the connection stalls (specification, section "Aging").
+19. The aging sweep is checked only by the lookup unit test against its own scoreboard. The
+    aging of stash entries is built but no test reaches it, and the aging test over a full table
+    against the flow model and the top-level cases (an idle flow aged out and opened again, the
+    last ACK after both FINs during the linger, the server RST rule) are pending.
+20. The host interface unit test (`tb/unit/memhost`) fails its counter checks on the tree of
+    commit a9e5075 as on this one: counters read fewer events than were raised once every
+    counter takes events each cycle. The cause has not been analysed.
