@@ -417,8 +417,9 @@ were deleted in the sweeps that the rule gives and not before, flows looked up m
 and a server RST answered with the server bit alone. With a sweep of 256 buckets and SWEEP_TICKS
 of 4, 40 ticks gave 10 sweeps. Three sweeps of 256 buckets under random requests of twelve
 requesters deleted nothing and left the table as the scoreboard expected, while the engine's
-assertions checked that no write reached a bucket that a visit or a request held. The aging of
-stash entries has not been exercised by a test.
+assertions checked that no write reached a bucket that a visit or a request held. With every
+header filled by the backdoor, three flows went to the stash, and the two that were closed were
+deleted in the fifth sweep and not within three, while the open one stayed.
 
 Registers
 ^^^^^^^^^

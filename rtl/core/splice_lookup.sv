@@ -2366,6 +2366,15 @@ module splice_lookup
         assert ((pick_new_q & drop) == '0)
           else $error("splice_lookup: speculative read for a context with a dropped read out");
 
+      // A writer is admitted, or a lookup made a writer, only while no other request holds its
+      // buckets.
+      for (int k = 0; k < CONTEXTS; k++)
+        if ((a4_entering[k] && is_writer_op[k]) || a4_upgrading[k])
+          for (int j = 0; j < CONTEXTS; j++)
+            assert (j == k || !(admitted[j] && (holds(CONTEXT_W'(j), first_bucket[k]) ||
+                                                holds(CONTEXT_W'(j), second_bucket[k]))))
+              else $error("splice_lookup: writer %0d admitted while context %0d holds its bucket", k, j);
+
       // Two writers never share a bucket.
       for (int j = 0; j < CONTEXTS; j++)
         for (int k = j + 1; k < CONTEXTS; k++)

@@ -1138,6 +1138,69 @@ void phase_aging(Bench& bench) {
   bench.set_aging(AgingConfig{});
 }
 
+// Stash entries age with the visit of their first bucket. Every header of the table is filled by
+// the backdoor with five open ways, so inserts end in the stash, and only closed ways step.
+void phase_aging_stash(Bench& bench) {
+  std::printf("aging of stash entries\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  for (uint32_t bucket = 0; bucket < kBuckets; ++bucket) {
+    uint64_t header = 0;
+    for (int way = 0; way < kWays; ++way) header |= uint64_t(0x800 | ((bucket * 7 + way) & 0x7F) << 4) << (12 * way);
+    bench.store(bench.header_address(bucket), header);
+  }
+  FlowSet set;
+  const uint32_t buckets[3] = {5, 20, 40};
+  for (int i = 0; i < 3; ++i) {
+    set.add(bench.rng, buckets[i], uint8_t(0x7F - i));
+    bench.check(request_now(bench, 8, kInsert, set, i, 100 + i, false, 200000).status == kHit,
+                "stash insert %d not placed", i);
+  }
+  settle(bench);
+  bench.check(bench.events[kStashInserts] >= 3, "aging stash phase: %llu stash inserts, expected 3",
+              (unsigned long long)bench.events[kStashInserts]);
+  for (int i = 0; i < 2; ++i) {
+    request_now(bench, 0, kLookupFin, set, i, 0, false);
+    bench.check(request_now(bench, 4, kLookupFin, set, i, 0, true).close == 3, "stashed flow %d not closed", i);
+  }
+  settle(bench);
+
+  AgingConfig aging;
+  aging.sweep_ticks = 1;
+  aging.sweep_buckets = 64;
+  aging.step_closed = 1;
+  aging.step_server = 60000;
+  aging.step_open = 60000;
+  bench.set_aging(aging);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  TickSource ticks{bench, 200};
+  auto run_sweeps = [&](uint64_t target) {
+    const uint64_t start = bench.cycle;
+    while (bench.events[kSweeps] - before[kSweeps] < target && bench.cycle - start < 1000000) {
+      ticks();
+      bench.tick();
+    }
+  };
+  run_sweeps(3);
+  settle(bench);
+  bench.check(bench.events[kAgedClosed] == before[kAgedClosed], "stash entries deleted within three sweeps");
+  run_sweeps(5);
+  bench.aging_tick = false;
+  bench.set_aging(AgingConfig{});
+  settle(bench);
+  const uint64_t aged = bench.events[kAgedClosed] - before[kAgedClosed];
+  bench.check(aged == 2 && bench.events[kAgedIdle] == before[kAgedIdle],
+              "aging stash phase: KC_AGED_CLOSED %llu, KC_AGED_IDLE %llu, expected 2 and 0", (unsigned long long)aged,
+              (unsigned long long)(bench.events[kAgedIdle] - before[kAgedIdle]));
+  for (int i = 0; i < 3; ++i) {
+    const Answer answer = request_now(bench, 8, kLookup, set, i, 0, false);
+    bench.check(answer.status == (i < 2 ? kMiss : kHit), "stashed flow %d answered %d after five sweeps", i,
+                answer.status);
+  }
+  std::printf("  %llu closed stash entries aged out, the open one kept\n", (unsigned long long)aged);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1169,6 +1232,7 @@ int main(int argc, char** argv) {
   if (want("aging")) {
     phase_aging_race(bench);
     phase_aging(bench);
+    phase_aging_stash(bench);
   }
   if (want("rate")) {
     phase_rate(bench, 30, true);

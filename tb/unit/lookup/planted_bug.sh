@@ -51,4 +51,8 @@ plant aging-one-visit-early core/splice_lookup.sv \
 plant visit-ignored-at-admission core/splice_lookup.sv \
   "(a3_kind != CHECK_RESERVE && a3_reserve_share) || a3_visit_share ||" \
   "(a3_kind != CHECK_RESERVE && a3_reserve_share) ||" aging || status=1
+# Stash entries are deleted at their third stepping visit.
+plant stash-aging-one-visit-early core/splice_stash.sv \
+  "age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd3;" \
+  "age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd2;" aging || status=1
 exit $status

@@ -232,10 +232,12 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
     and the connection stalls (specification, section "Aging").
-19. The aging sweep is checked only by the lookup unit test against its own scoreboard. The
-    aging of stash entries is built but no test reaches it, and the aging test over a full table
-    against the flow model and the top-level cases (an idle flow aged out and opened again, the
-    last ACK after both FINs during the linger, the server RST rule) are pending.
-20. The host interface unit test (`tb/unit/memhost`) fails its counter checks on the tree of
-    commit a9e5075 as on this one: counters read fewer events than were raised once every
-    counter takes events each cycle. The cause has not been analysed.
+19. The aging sweep is checked only by the lookup unit test against its own scoreboard, on
+    sweeps of up to 512 buckets. The aging test over a full table against the flow model and the
+    top-level cases (an idle flow aged out and opened again, the last ACK after both FINs during
+    the linger, the server RST rule) are pending.
+20. On the tree of commit a9e5075, as on this one, the host interface unit test
+    (`tb/unit/memhost`) fails its counter checks (counters read fewer events than were raised
+    once every counter takes events each cycle), and the top-level case `reset_core_domain`
+    stops at the SPI slave's assertion that read data is ready at the end of the dummy byte. The
+    cause has not been analysed; both appeared after the counter map grew to 288 counters.
