@@ -236,8 +236,3 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     sweeps of up to 512 buckets. The aging test over a full table against the flow model and the
     top-level cases (an idle flow aged out and opened again, the last ACK after both FINs during
     the linger, the server RST rule) are pending.
-20. On the tree of commit a9e5075, as on this one, the host interface unit test
-    (`tb/unit/memhost`) fails its counter checks (counters read fewer events than were raised
-    once every counter takes events each cycle), and the top-level case `reset_core_domain`
-    stops at the SPI slave's assertion that read data is ready at the end of the dummy byte. The
-    cause has not been analysed; both appeared after the counter map grew to 288 counters.
