@@ -984,15 +984,19 @@ module splice_lookup
   assign slow_requests = {visit_request_q, maintain_request_q, unit_request_q, slow_request};
   assign slow_candidates = slow_requests & ~(slow_grant & {1'b1, !sweeping, {(CONTEXTS + 1){1'b1}}});
   splice_pointer_pick #(.N(CONTEXTS + 3)) slow_search (.request(slow_candidates), .above(slow_pointer), .grant(slow_next));
-  assign slow_grant_valid = slow_grant != '0;
   assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
 
+  // Whether a grant is held is kept in its own flip-flop, which keeps the wide OR off the load.
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       slow_grant <= '0;
+      slow_grant_valid <= 1'b0;
       slow_pointer <= '1;
     end else begin
-      if (!slow_grant_valid || s0_load) slow_grant <= slow_next;
+      if (!slow_grant_valid || s0_load) begin
+        slow_grant <= slow_next;
+        slow_grant_valid <= slow_next != '0;
+      end
       if (s0_load) slow_pointer <= ~((slow_grant << 1) - 1'b1);
     end
   end
@@ -2374,6 +2378,8 @@ module splice_lookup
             assert (j == k || !(admitted[j] && (holds(CONTEXT_W'(j), first_bucket[k]) ||
                                                 holds(CONTEXT_W'(j), second_bucket[k]))))
               else $error("splice_lookup: writer %0d admitted while context %0d holds its bucket", k, j);
+
+      assert (slow_grant_valid == (slow_grant != '0)) else $error("splice_lookup: grant flag out of step");
 
       // Two writers never share a bucket.
       for (int j = 0; j < CONTEXTS; j++)
