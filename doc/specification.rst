@@ -395,8 +395,9 @@ Ordering
 
 A visit is a writer of its one bucket. It reserves the bucket, as a relocation does, and the
 reservation waits for every admitted request that holds the bucket and for an insert's
-reservation of it. While the visit holds the bucket, a request that would hold it waits at
-admission, and an insert waits before it reserves it. The visit releases the bucket when its
+reservation of it. From the cycle the visit asks for its bucket, a new request that would hold
+it waits at admission, so a busy bucket cannot keep a visit waiting for ever. While the visit
+holds the bucket, an insert also waits before it reserves it. The visit releases the bucket when its
 header write leaves the output register, or when its header read has been answered with no
 change. A lookup, an insert or a delete therefore sees the bucket wholly before or wholly after
 the visit, in admission order, and a hit's age clear and a visit's step never meet within one
