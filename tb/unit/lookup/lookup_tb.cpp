@@ -1201,6 +1201,60 @@ void phase_aging_stash(Bench& bench) {
   std::printf("  %llu closed stash entries aged out, the open one kept\n", (unsigned long long)aged);
 }
 
+// One sweep of the whole IPv4 table at the default SWEEP_TICKS, on a table filled to 80 %, with
+// every class stepping once a sweep. Ticks come every 4,000 cycles instead of 90,000, which still
+// leaves room for the 66 visits of a tick. Run with --only fullsweep; it is not part of the
+// default run because it takes 8 M cycles.
+void phase_full_sweep(Bench& bench) {
+  std::printf("full sweep of the table at the default pace\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  FlowSet set;
+  SpliceTable model(false);
+  preload(bench, set, 0.8, model);
+  AgingConfig aging;
+  aging.step_closed = aging.step_server = aging.step_open = 1;
+  bench.set_aging(aging);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  constexpr uint64_t kTickCycles = 4000;
+  const uint64_t start = bench.cycle;
+  uint64_t ticks = 0;
+  while (bench.events[kSweeps] == before[kSweeps] && ticks < 2200) {
+    bench.aging_tick = (bench.cycle - start) % kTickCycles == 0;
+    if (bench.aging_tick) ++ticks;
+    bench.tick();
+  }
+  AgingConfig held = aging;
+  held.sweep_ticks = 65535;
+  bench.set_aging(held);
+  bench.aging_tick = false;
+  for (int i = 0; i < 400; ++i) bench.tick();
+  settle(bench);
+  // Visit 131,072 has its credit at tick 2,000 exactly, and the visits of a tick fit in it.
+  bench.check(ticks == 2000, "full sweep took %llu ticks, expected 2,000", (unsigned long long)ticks);
+  uint64_t ways = 0, stepped = 0, wrong = 0;
+  for (uint32_t bucket = 0; bucket < kBuckets; ++bucket) {
+    const uint64_t header = bench.load(bench.header_address(bucket));
+    for (int way = 0; way < kWays; ++way) {
+      const uint32_t field = uint32_t(header >> (12 * way)) & 0xFFF;
+      if (!(field >> 11)) continue;
+      ++ways;
+      const int age = int(field >> 2) & 3;
+      if (age == 1) ++stepped;
+      else if (!(age == 2 && bucket < 16)) ++wrong;
+    }
+  }
+  bench.check(wrong == 0 && ways == model.flows(), "full sweep: %llu ways of %zu flows, %llu stepped, %llu with a wrong age",
+              (unsigned long long)ways, model.flows(), (unsigned long long)stepped, (unsigned long long)wrong);
+  bench.check(bench.events[kAgedIdle] == before[kAgedIdle] && bench.events[kAgedClosed] == before[kAgedClosed],
+              "full sweep deleted ways");
+  std::printf("  %llu buckets in %llu ticks of %llu cycles, %llu ways stepped to age 1\n",
+              (unsigned long long)kBuckets, (unsigned long long)ticks, (unsigned long long)kTickCycles,
+              (unsigned long long)stepped);
+  bench.set_aging(AgingConfig{});
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1234,6 +1288,7 @@ int main(int argc, char** argv) {
     phase_aging(bench);
     phase_aging_stash(bench);
   }
+  if (only == "fullsweep") phase_full_sweep(bench);
   if (want("rate")) {
     phase_rate(bench, 30, true);
     phase_rate(bench, 25, false);

@@ -233,6 +233,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
     and the connection stalls (specification, section "Aging").
 19. The aging sweep is checked only by the lookup unit test against its own scoreboard, on
-    sweeps of up to 512 buckets. The aging test over a full table against the flow model and the
+    sweeps of up to 512 buckets, and by one sweep of the full table that CI leaves out
+    (`--only fullsweep`). The aging test over a full table against the flow model and the
     top-level cases (an idle flow aged out and opened again, the last ACK after both FINs during
     the linger, the server RST rule) are pending.
