@@ -27,7 +27,7 @@ PIN_MODELS := $(addprefix $(REPO)/tb/top/,packet.cpp rgmii.cpp zbt_sram.cpp mdio
 VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1fs --pins-inout-enables \
   --top-module synproxy_top -GIPV6_ENABLE=0 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   -I$(RTL_ROOT)/common -O3 --x-assign fast --x-initial fast \
-  -CFLAGS "-O2 -std=c++17 -I$(REPO)/tb/top -I$(MODEL_INCLUDE)" -LDFLAGS "$(MODEL_LIB)" \
+  -CFLAGS "-O2 -std=c++17 -I$(REPO)/tb/top -I$(MODEL_INCLUDE) -I$(MODEL)/src" -LDFLAGS "$(MODEL_LIB)" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 .PHONY: build run list clean

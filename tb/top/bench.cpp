@@ -5,6 +5,7 @@
 #include <cmath>
 #include <cstdio>
 
+#include "model_access.h"
 #include "Vsynproxy_top.h"
 #include "Vsynproxy_top___024root.h"
 #include "verilated.h"
@@ -41,6 +42,23 @@ bool is_replayed_segment(int port, const erhu::OutputFrame& output) {
   Segment s;
   return port >= LINKS && output.cls == erhu::FrameClass::Local && parse_segment(output.frame.bytes, s) &&
          s.protocol == 6 && !s.payload.empty();
+}
+
+// SECDED(72,64) check bits: data bit i owns the i-th 8-bit column of odd weight three or more
+uint8_t secded_check(uint64_t data) {
+  static const std::array<uint8_t, 64> columns = [] {
+    std::array<uint8_t, 64> table{};
+    int i = 0;
+    for (int value = 0; value < 256 && i < 64; ++value) {
+      int weight = __builtin_popcount(unsigned(value));
+      if (weight >= 3 && weight % 2 == 1) table[size_t(i++)] = uint8_t(value);
+    }
+    return table;
+  }();
+  uint8_t check = 0;
+  for (int i = 0; i < 64; ++i)
+    if (data >> i & 1) check ^= columns[size_t(i)];
+  return check;
 }
 
 }  // namespace
@@ -105,6 +123,17 @@ Bench::Bench(const Options& options) : options_(options) {
   for (int side = 0; side < 2; ++side) {
     mdio_[side] = std::make_unique<MdioBus>(side);
     mdio_[side]->on_error = [this](const std::string& text) { fail("MDIO", text); };
+    mdio_[side]->on_link_change = [this, side](int phy, bool up, Time t) {
+      int p = 4 * side + phy;
+      if (p < int(receivers_.size())) receivers_[p]->set_link_status(up);
+      phy_events_.push_back(PhyEvent{t, p, up ? PhyEvent::LinkUp : PhyEvent::LinkDown});
+      if (powered_)
+        note("PHY " + std::to_string(p) + " reports link " + (up ? "up" : "down") + " at " +
+             std::to_string(to_us(t)) + " us");
+    };
+    mdio_[side]->on_interrupt_read = [this, side](int phy, Time t) {
+      phy_events_.push_back(PhyEvent{t, 4 * side + phy, PhyEvent::InterruptRead});
+    };
   }
   sram_[0] = std::make_unique<ZbtSram>("splice SRAM", 72, false, false);
   sram_[1] = std::make_unique<ZbtSram>("hold SRAM", 36, true, true);
@@ -191,6 +220,7 @@ void Bench::advance_to(Time stop) {
     if (spi_->next_time() == t) spi_->fire(t, top_->spi_miso);
     for (auto& bus : mdio_)
       if (bus->next_time() == t) bus->fire(t);
+    update_phy_interrupts();
     for (auto& bank : sram_)
       if (bank->next_time() == t) bank->fire(t);
     for (int p = 0; p < PORTS; ++p) {
@@ -306,6 +336,7 @@ void Bench::after_evaluate() {
     mdio_[side]->observe(now_, mdc, mdio_level_[side]);
     mdio_level_[side] = (top_->phy_mdio >> side) & 1;
   }
+  update_phy_interrupts();
 
   // PHY resets stop the PHY's receive clock
   uint8_t resets = top_->phy_reset_n;
@@ -317,12 +348,17 @@ void Bench::after_evaluate() {
         if (p < int(receivers_.size())) receivers_[p]->hold(true, now_);
         mdio_[p / 4]->reset_phy(p % 4);
         phy_release_[p] = NEVER;
+        phy_events_.push_back(PhyEvent{now_, p, PhyEvent::ResetAsserted});
         if (powered_ && !(phy_reset_allowed_ >> p & 1))
           fail("PHY reset", "PHY " + std::to_string(p) + " put in reset at " + std::to_string(to_us(now_)) + " us");
         else if (powered_)
           note("PHY " + std::to_string(p) + " put in reset at " + std::to_string(to_us(now_)) + " us");
       }
-      if (released >> p & 1) phy_release_[p] = now_ + PHY_RESET_RECOVERY;
+      if (released >> p & 1) {
+        phy_release_[p] = now_ + PHY_RESET_RECOVERY;
+        phy_events_.push_back(PhyEvent{now_, p, PhyEvent::ResetReleased});
+        mdio_[p / 4]->release_phy(p % 4, now_);
+      }
     }
   }
   phy_reset_n_before_ = resets;
@@ -367,6 +403,43 @@ void Bench::after_evaluate() {
   }
   core_clock_before_ = core_clock;
   handshakes_before_ = now;
+}
+
+// The interrupt pins follow the PHYs' interrupt status. A new level is seen at the next evaluation.
+void Bench::update_phy_interrupts() {
+  uint8_t pins = 0xFF;
+  for (int p = 0; p < PORTS; ++p)
+    if (mdio_[p / 4]->interrupt(p % 4)) pins = uint8_t(pins & ~(1u << p));
+  uint8_t asserted = uint8_t(top_->phy_interrupt_n & ~pins);
+  for (int p = 0; p < PORTS; ++p)
+    if (asserted >> p & 1) phy_events_.push_back(PhyEvent{now_, p, PhyEvent::InterruptAsserted});
+  top_->phy_interrupt_n = pins;
+}
+
+void Bench::set_cable(int port, bool present) {
+  mdio_[port / 4]->set_cable(port % 4, present, now_);
+  note(std::string("cable of port ") + std::to_string(port) + (present ? " plugged in" : " pulled"));
+}
+
+void Bench::set_link_up_time(int port, Time duration) { mdio_[port / 4]->link_up_time[size_t(port % 4)] = duration; }
+
+size_t Bench::load_splice_image() {
+  auto& table = erhu::FlowModelAccess::splice_table(*model_);
+  if (table.stash_used() != 0) {
+    fail("harness", "the splice table image has " + std::to_string(table.stash_used()) + " flows in the stash");
+    throw CaseAbort("splice image");
+  }
+  size_t written = 0;
+  for (uint32_t address = 0; address < erhu::detail::SpliceTable::kWords; ++address) {
+    uint64_t data = table.word(address);
+    if (data == 0 && sram_[0]->peek(address) == Word{}) continue;
+    sram_[0]->poke(address, Word{data, secded_check(data)});
+    ++written;
+  }
+  table.clear_counts();
+  note("splice SRAM loaded from the flow model's table: " + std::to_string(table.flows()) + " flows, " +
+       std::to_string(written) + " words");
+  return written;
 }
 
 // Start-up

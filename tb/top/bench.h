@@ -152,6 +152,14 @@ struct Expected {
   bool optional = false;  // a replayed segment of data that the design may have refused by rate
 };
 
+// PHY reset pin, reported link and interrupt of one port, as the harness saw them
+struct PhyEvent {
+  enum Kind { ResetAsserted, ResetReleased, LinkDown, LinkUp, InterruptAsserted, InterruptRead };
+  Time at = 0;
+  int port = 0;
+  Kind kind = ResetAsserted;
+};
+
 struct LinkSetup {
   bool proxy = true;
   uint16_t mss[4] = {536, 1220, 1440, 1460};
@@ -239,6 +247,18 @@ class Bench {
   uint8_t led_pins() const;
   bool irq_pin() const;
 
+  // PHYs: cables, link timing and what the pins showed
+  void set_cable(int port, bool present);
+  void set_link_up_time(int port, Time duration);
+  Time fast_link_down_time() const { return mdio_[0]->fast_link_down; }
+  bool link_reported(int port) const { return mdio_[port / 4]->link_reported(port % 4); }
+  const std::vector<PhyEvent>& phy_events() const { return phy_events_; }
+
+  // Splice SRAM loaded from the flow model's splice table, each word under its check bits. The
+  // table must hold nothing in its stash, which lives on chip. Returns the words written.
+  size_t load_splice_image();
+  const ZbtSram& sram(int bank) const { return *sram_[bank]; }
+
   // Checks
   void fail(const std::string& category, const std::string& detail);
   void note(const std::string& text);
@@ -276,6 +296,7 @@ class Bench {
   bool matches(const Expected& expected, const Bytes& data, bool good, std::string& why) const;
   void check_counters();
   void read_pins_sram(int bank, SramPins& pins) const;
+  void update_phy_interrupts();
 
   Options options_;
   std::mt19937_64 random_;
@@ -303,6 +324,7 @@ class Bench {
   std::map<std::string, Pll> plls_;
   std::array<Time, PORTS> phy_release_{};
   uint8_t phy_reset_n_before_ = 0;
+  std::vector<PhyEvent> phy_events_;
 
   // Internal handshake watch
   struct Handshakes {

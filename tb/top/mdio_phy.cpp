@@ -1,6 +1,8 @@
 // Management interface of the four PHYs on one MDIO bus
 #include "mdio_phy.h"
 
+#include <algorithm>
+
 namespace tb {
 
 namespace {
@@ -10,8 +12,10 @@ constexpr Time PHY_OUTPUT_DELAY = 100 * NS;
 
 MdioBus::MdioBus(int side) : side_(side) {
   for (int phy = 0; phy < 4; ++phy) {
-    link_up_[phy] = true;
     reset_phy(phy);
+    in_reset_[phy] = false;
+    link_up_[phy] = true;
+    cable_[phy] = true;
   }
 }
 
@@ -28,11 +32,51 @@ void MdioBus::reset_phy(int phy) {
   r[10] = 0x3C00;  // link partner 1000BASE-T full and half duplex, receivers good
   r[15] = 0x3000;
   link_latched_low_[phy] = false;
+  link_up_[phy] = false;
+  in_reset_[phy] = true;
+  interrupt_status_[phy] = 0;
+  link_change_at_[phy] = NEVER;
+}
+
+void MdioBus::release_phy(int phy, Time now) {
+  in_reset_[phy] = false;
+  if (!cable_[phy]) return;
+  if (link_up_time[phy] == 0)
+    report_link(phy, true, now);
+  else
+    schedule_link(phy, true, now + link_up_time[phy]);
 }
 
 void MdioBus::set_link(int phy, bool up) {
   if (!up) link_latched_low_[phy] = true;
   link_up_[phy] = up;
+}
+
+void MdioBus::set_cable(int phy, bool present, Time now) {
+  cable_[phy] = present;
+  link_change_at_[phy] = NEVER;
+  if (in_reset_[phy] || present == link_up_[phy]) return;
+  bool fast = registers_[phy][FAST_LINK_DOWN_CONTROL] == FAST_LINK_DOWN_VALUE;
+  schedule_link(phy, present, now + (present ? link_up_time[phy] : fast ? fast_link_down : slow_link_down));
+}
+
+void MdioBus::schedule_link(int phy, bool up, Time at) {
+  link_change_at_[phy] = at;
+  link_change_to_[phy] = up;
+}
+
+void MdioBus::report_link(int phy, bool up, Time now) {
+  link_change_at_[phy] = NEVER;
+  if (up == link_up_[phy]) return;
+  set_link(phy, up);
+  interrupt_status_[phy] |= LINK_CHANGE;
+  if (on_link_change) on_link_change(phy, up, now);
+}
+
+Time MdioBus::next_time() const {
+  Time t = next_change_;
+  for (Time at : link_change_at_) t = std::min(t, at);
+  return t;
 }
 
 void MdioBus::drive_after(Time now, bool enable, bool level) {
@@ -42,6 +86,8 @@ void MdioBus::drive_after(Time now, bool enable, bool level) {
 }
 
 void MdioBus::fire(Time now) {
+  for (int phy = 0; phy < 4; ++phy)
+    if (now >= link_change_at_[phy]) report_link(phy, link_change_to_[phy], now);
   if (now >= next_change_) {
     driving_ = next_driving_;
     level_ = next_level_;
@@ -105,6 +151,11 @@ void MdioBus::observe(Time now, bool mdc, bool mdio) {
         bool link = link_up_[phy] && !link_latched_low_[phy];
         value = uint16_t((value & ~0x0024) | (link ? 0x0024 : 0x0020));
         link_latched_low_[phy] = false;
+      }
+      if (register_address_ == INTERRUPT_STATUS) {
+        value = interrupt_status_[phy];
+        interrupt_status_[phy] = 0;
+        if (on_interrupt_read) on_interrupt_read(phy, now);
       }
       data_ = value;
       ++reads;

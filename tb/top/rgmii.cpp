@@ -65,7 +65,7 @@ void RgmiiReceive::load_next_byte(Time now) {
     error_ = long(position_) == current_.error_byte;
     idle_bytes_ = 0;
   } else {
-    byte_ = 0xDD;  // in-band status: link up, 1000 Mb/s, full duplex
+    byte_ = link_status_ ? 0xDD : 0xCC;  // in-band status: 1000 Mb/s, full duplex, link up or down
     valid_ = false;
     error_ = false;
     ++idle_bytes_;

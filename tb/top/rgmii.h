@@ -37,6 +37,7 @@ class RgmiiReceive {
   void stop_clock(Time now, Time until);
   bool clock_stopped() const { return stopped_; }
   void hold(bool held, Time now);  // PHY in reset: clock stopped until released
+  void set_link_status(bool up) { link_status_ = up; }  // in-band status between frames
   double period_fs() const { return period_; }
 
   std::function<void(const WireFrame&, Time)> on_first_bit;
@@ -68,6 +69,7 @@ class RgmiiReceive {
   bool error_ = false;
   bool starting_ = false;
 
+  bool link_status_ = true;
   bool stopped_ = false;
   bool held_ = false;
   Time stop_until_ = 0;

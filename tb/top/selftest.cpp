@@ -171,6 +171,50 @@ void mdio_bus() {
   frame(1, 2, 16, 0xBEEF);
   uint16_t back = frame(2, 2, 16, 0);
   expect(back == 0xBEEF, "MDIO: written register reads back " + std::to_string(back));
+
+  // Cable pulls, link timing and the link-change interrupt
+  auto run_to = [&](Time t) {
+    while (bus.next_time() <= t) bus.fire(bus.next_time());
+    now = t;
+  };
+  frame(1, 3, MdioBus::FAST_LINK_DOWN_CONTROL, MdioBus::FAST_LINK_DOWN_VALUE);
+  frame(1, 3, MdioBus::INTERRUPT_ENABLE, MdioBus::LINK_CHANGE);
+  frame(1, 2, MdioBus::INTERRUPT_ENABLE, MdioBus::LINK_CHANGE);
+  frame(2, 3, MdioBus::INTERRUPT_STATUS, 0);
+  frame(2, 2, MdioBus::INTERRUPT_STATUS, 0);
+  expect(!bus.interrupt(3) && !bus.interrupt(2), "MDIO: interrupts idle after the status reads");
+  Time pulled = now;
+  bus.set_cable(3, false, now);
+  bus.set_cable(2, false, now);
+  run_to(pulled + bus.fast_link_down - 1 * US);
+  expect(bus.link_reported(3) && !bus.interrupt(3), "MDIO: link reported down before the fast link-down time");
+  run_to(pulled + bus.fast_link_down);
+  expect(!bus.link_reported(3) && bus.interrupt(3), "MDIO: link not down with its interrupt at the fast link-down time");
+  expect(bus.link_reported(2), "MDIO: fast link-down without its control written");
+  uint16_t cause = frame(2, 3, MdioBus::INTERRUPT_STATUS, 0);
+  expect(cause == MdioBus::LINK_CHANGE && !bus.interrupt(3), "MDIO: interrupt status reads " + std::to_string(cause));
+  expect(!(frame(2, 3, 1, 0) & 4), "MDIO: link bit set after a pulled cable");
+  run_to(pulled + bus.slow_link_down);
+  expect(!bus.link_reported(2) && bus.interrupt(2), "MDIO: link not down at the slow link-down time");
+
+  bus.link_up_time[3] = 300 * US;
+  Time plugged = now;
+  bus.set_cable(3, true, now);
+  run_to(plugged + 299 * US);
+  expect(!bus.link_reported(3), "MDIO: link up before the link-up time");
+  run_to(plugged + 300 * US);
+  expect(bus.link_reported(3) && bus.interrupt(3), "MDIO: link not up with its interrupt at the link-up time");
+  frame(2, 3, MdioBus::INTERRUPT_STATUS, 0);
+  frame(2, 3, 1, 0);
+  expect(frame(2, 3, 1, 0) & 4, "MDIO: link bit clear with the cable back");
+
+  // A PHY reset clears its configuration, and the link returns its link-up time after release
+  bus.reset_phy(3);
+  expect(!bus.link_reported(3) && !bus.interrupt(3), "MDIO: link or interrupt in reset");
+  Time released = now;
+  bus.release_phy(3, now);
+  run_to(released + 300 * US);
+  expect(bus.link_reported(3) && !bus.interrupt(3), "MDIO: link after release, or an interrupt not enabled");
 }
 
 }  // namespace

@@ -69,6 +69,7 @@ class ZbtSram {
   uint64_t undriven_writes = 0;
   size_t words_stored() const { return memory_.size(); }
   Word peek(uint32_t address) const;
+  void poke(uint32_t address, const Word& value) { memory_[address] = value; }
 
  private:
   enum class Operation { None, Read, Write };
