@@ -1562,8 +1562,11 @@ figure, plus the status read that its interrupt starts. The link monitor's unit 
 twin 2.04 to 2.11 ms after a cable pull with a fast link-down time of 1.95 ms, and 0.1 µs after
 the RX clock check reported a lost clock. The top-level testbench case ``reset_rx_domain`` checks
 that the twin is held within 320 µs of a stopped RX clock, and it saw both ports of the link up
-again 1.02 ms after the clock returned. These are far inside the 10 ms of the requirements,
-provided the PHY's fast link-down time is below about 9.8 ms.
+again 1.02 ms after the clock returned. The case ``partner_loss_twin_down`` pulls a cable with
+the same fast link-down time while TICK_CYCLES gives a 1 ms tick, so the status poll comes only
+every 100 ms and the interrupt alone can report the loss in time. It saw the twin held 2.04 ms
+after the pull. These are far inside the 10 ms of the requirements, provided the PHY's fast
+link-down time is below about 9.8 ms.
 
 Resets
 ------

@@ -72,13 +72,19 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). It closes with 26 passed, 0 failed and
-11 skipped. The cases cover handshakes and spliced data on all four links at full table sizes, a
-SYN flood, a silent server, key rotation, a reset of each of the `rx`, `tx`, `sram` and `core`
-domains alone in mid-traffic, and latency at the pins: a 64-byte frame right behind a 1,518-byte
-frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with SYN-ACKs in the stream at most
-3.18 µs, against 4 µs. The protocol models' traces of level top are replayed as cases. Two run and
-pass (`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ack`); four need the
+the TX pins with the bit-exact flow model (`model/`). At commit 894859b it closes with 28 passed, 0
+failed and 11 skipped. The cases cover handshakes and spliced data on all four links at full table
+sizes, a SYN flood, a silent server, key rotation, a reset of each of the `rx`, `tx`, `sram` and
+`core` domains alone in mid-traffic, and latency at the pins: a 64-byte frame right behind a
+1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with SYN-ACKs in the
+stream at most 3.18 µs, against 4 µs. A cable pull reported through the PHY's interrupt, with an
+assumed fast link-down of 1.95 ms, holds the twin 2.04 ms after the pull, against 10 ms, and both
+ports come back under the bring-up rule, also when the twin's own cable went meanwhile
+(`partner_loss_twin_down`). All eight ports at line rate, with back-to-back spliced 64-byte and
+then 1,518-byte frames for half a millisecond each over a splice table of 512K flows, lose no
+frame, every lookup hits, and the worst frame gains 2.29 µs (`line_rate_all_ports`, seeds 1 to 3).
+The protocol models' traces of level top are replayed as cases. Two run and pass
+(`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ack`); four need the
 hold-buffer manager and two describe rules where the built design differs, and these six are
 reported as not run with their reasons (`tb/top/README.md`), as are the five cases of the hold
 buffer. The flow model's 61 unit tests pass.
@@ -213,9 +219,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 13. The top-level case `flow_ack_before_insert_pure_ack` passes, but would pass an ACK sent at
     the commit too, because the insert is written before the ACK can leave; the rule is shown
     only by the link unit test with a held-back answer.
-14. Not yet run: partner loss through the PHY's interrupt at the top level, line coverage, a
-    smoke test of the synthesized netlist and the four-state run of the whole top level (only the
-    RGMII port has one).
+14. Not yet run: line coverage, a smoke test of the synthesized netlist and the four-state run
+    of the whole top level (only the RGMII port has one).
 15. Yosys 0.69 now and then dies in opt_clean on this design; the synthesis step is run once
     more when it dies on a signal, and an ordinary failure is not retried.
 16. The SRAM controller's planted fault `flush_on_sram_reset_only` (no pipeline flush while the
@@ -237,3 +242,11 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     (`--only fullsweep`). The aging test over a full table against the flow model and the
     top-level cases (an idle flow aged out and opened again, the last ACK after both FINs during
     the linger, the server RST rule) are pending.
+20. The top-level cases of partner loss and line rate rest on assumed figures and short runs. The
+    PHY model's fast link-down of 1.95 ms is the specification's assumed figure, and its link-up
+    times (200 µs after a plug, 1 ms after a reset) stand in for about 3 s of auto-negotiation,
+    scaled to the bring-up time of the 32-cycle simulation tick. The PHY model keeps RXC running
+    while a cable is out. At that tick the 100-tick status poll keeps both MDIO buses nearly always
+    busy, so only `partner_loss_twin_down`, which detects the loss under the 1 ms tick, shows the
+    interrupt path. `line_rate_all_ports` runs one millisecond of lookups of established flows,
+    placed by the flow model's insert rules, without inserts, closes or churn.

@@ -36,8 +36,8 @@ next event from its own sources and from Verilator's timing queue.
 | References | one 25 MHz oscillator on the three reference pins, a random offset within ±50 ppm |
 | RGMII receive | each port its own RXC within ±100 ppm (some cases ±600 ppm), data centre-aligned, in-band status between frames, RX_ER on request; RXC stops while the port's PHY is in reset and for 2 µs after |
 | RGMII transmit | TXD and TX_CTL taken at both TXC edges; preamble, SFD, FCS, padding and gap checked; setup and hold to TXC at least 1.2 ns |
-| ZBT SRAM | pipelined, read latency 2, sparse storage; the splice pair is one 72-bit array, the hold device has byte writes and OE#; clock-to-output 3.5 ns, output hold 1.5 ns, and assumed I/O and board delays of 4.5 ns out and 1.5 ns in, as in the SRAM controller's unit testbench; unwritten words read zero |
-| PHY management | clause 22 frames on each MDIO bus, PHY addresses 0 to 3, basic status with link up, other registers store what is written; interrupts idle |
+| ZBT SRAM | pipelined, read latency 2, sparse storage; the splice pair is one 72-bit array, the hold device has byte writes and OE#; clock-to-output 3.5 ns, output hold 1.5 ns, and assumed I/O and board delays of 4.5 ns out and 1.5 ns in, as in the SRAM controller's unit testbench; unwritten words read zero. A case can load the splice pair with the flow model's splice table, each word with its SECDED(72,64) check bits, once the design has cleared the table |
+| PHY management | clause 22 frames on each MDIO bus, PHY addresses 0 to 3, basic status with its latched-low link bit, other registers store what is written. A case can pull a cable: the PHY reports the loss after 1.95 ms once its fast link-down control holds the specification's assumed value (750 ms otherwise), and a cable back or a release from reset after a link-up time of the case's choice (zero unless set). Each reported change sets the link-change bit of the assumed interrupt status register, which drives `phy_interrupt_n` low while its enable bit is set and is cleared by a read. RXC keeps running while a cable is out, and the in-band status shows the link down |
 | SPI host | mode 0 at 10 MHz with a random start phase against the core clock, MISO taken at the rising edge after the one that launched it |
 
 ## What is checked
@@ -94,6 +94,8 @@ harness's own TX tallies count from the same point.
 | `hold_timeout_silent_server` | chain freed at the first SYN retransmission, the client's data sent again held and replayed; with HOLD_TIMEOUT 0 the chain kept until the give-up's RST |
 | `hold_cells_exhausted` | 4,096 one-cell frames a link take all 16,384 cells, one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
 | `latency_64_behind_replay` | 64-byte spliced frames decided right behind replay chunks on the same server port, each within 4 µs and none dropped (R1) |
+| `partner_loss_twin_down` | cable pulls reported through the PHY's interrupt under the 1 ms tick, twin held within 10 ms, bring-up after the partner returns, the twin's own cable pulled while it is held, links 0, 2 and 3 forwarding throughout (R11) |
+| `line_rate_all_ports` | back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports for half a millisecond each, over a splice table of 512K flows |
 | `flow_reopen_on_data` | protocol-model trace: a retransmitted first data segment after both FINs is spliced, not taken as a reopen |
 | `flow_ack_before_insert_pure_ack` | protocol-model trace: after a pure cookie ACK, server data sent on the proxy's ACK reaches the client shifted to K+1 |
 | `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded`, `flow_server_reset_closes_both` | protocol-model traces, skipped (below) |
@@ -133,6 +135,70 @@ after its RX clock returned and lost none of the 54 frames after that, and all 1
 matched. In a run with the model restart taken out of the case (seed 1), it fails at its first register read after the
 reset (TICK_CYCLES reads 90,000, the old model has 32), which shows that the checks see the state
 that the reset clears.
+
+## Partner loss
+
+`partner_loss_twin_down` pulls the cable of client port 1 twice while links 0, 2 and 3 carry
+spliced and bridged frames both ways, a few every 25 µs, each compared with the model. The loss
+is detected with TICK_CYCLES at 90,000 (a 1 ms tick), so the link monitor's status poll comes only
+every 100 ms and only the PHY's interrupt can report the loss within 10 ms. RXC keeps running, so
+the RX clock check sees nothing either. The short tick returns for the bring-up, whose 5,000 ticks
+are then 1,777.8 µs. The PHY model takes 200 µs to link after a cable is plugged in and 1 ms after
+a release from reset, which stays inside the bring-up time as auto-negotiation does in the field.
+
+The first time, port 5 must be held within 10 ms of the pull and not before PHY 1 reports the loss,
+port 1 must never be held, and port 5 must stay held until port 1 links again. Port 5 is then
+released and must not hold port 1 while it has no link in its bring-up time. The second time, port
+5's own cable is pulled while it is held. After port 1 links, port 5 is released, and port 1 must be
+held once port 5's bring-up time has run out, not before, and released only after port 5's cable is
+back and it has linked. Link 1 then carries spliced data both ways again, the two ports of a link
+are never held at once, and every counter is compared with the model at the end.
+
+In the `make testbench TESTBENCH_JOBS=3` run at commit 894859b (seed 1), PHY 1 reported each loss
+1,950 µs after the pull, its interrupt status was read 20.95 µs later, and port 5 was held 2,036.2
+µs after the pull. After the first return, port 5 was released 110.7 µs after PHY 1 linked and
+linked itself 1,000 µs later, with port 1 left running. After the second, port 1 was held 1,777.7 µs
+after port 5's release and released 48.5 µs after port 5 linked. Links 0, 2 and 3 forwarded 1,098
+and 1,794 frames during the two outages, 2,918 frames were checked in all and the 224 counters
+matched.
+
+The case was seen to fail on bad input, in a scratch run of seed 1 before the rebase onto commit
+6fb839e. With the harness's interrupt pins held high, port 5 was still not held 10.1 ms after the
+pull, and the case stopped there.
+
+## Line rate
+
+`line_rate_all_ports` fills the flow model's splice table with 512K flows (524,288, none in the
+stash) and loads its image into the splice SRAM model after the design has cleared the table. Every
+port then receives back-to-back data segments of random flows of its link, client to server on
+the client ports and server to client on the server ports: 745 frames of 64 bytes and then 41 of
+1,518 bytes, half a millisecond each at the fastest RX clock. The 64-byte frames offer 11.9 M
+lookups a second. Every frame must leave its twin spliced as the model gives it, inside 4 µs
+(64-byte) or 20 µs (1,518-byte) of its first bit in, and nothing may be dropped or overflow.
+KC_LOOKUPS and KC_HITS must equal the frames sent, and KC_ERRORS, KC_ECC_CORRECTED,
+PC_LOOKUP_ERRORS, PC_RX_OVERFLOWS and PC_EGRESS_DROPS must read zero.
+
+| Seed | Worst latency, 64-byte | Worst latency, 1,518-byte | Splice SRAM reads a frame | Wall time |
+|---|---|---|---|---|
+| 1 | 2.285 µs | 2.277 µs | 3.624 | 65.3 s |
+| 2 | 2.235 µs | 2.219 µs | 3.628 | 69.2 s |
+| 3 | 2.268 µs | 2.260 µs | 3.627 | 54.6 s |
+
+Seed 1 is from the `make testbench TESTBENCH_JOBS=3` run at commit 894859b, and seeds 2 and 3 are
+single runs of the same build, made while the machine was busy. All 6,288 frames of each run left
+spliced. The splice SRAM reads, counted by the harness while the frames ran, include the aging
+sweep's header reads, which at the 32-cycle tick run at the sweep's full pace beside the lookups;
+the case logs them as words a lookup. No splice SRAM word was written meanwhile, since a hit on an
+entry of age zero writes nothing and the sweep steps the age of an established flow only once in
+2,048 sweeps. The case runs in CI, since it takes about a minute. It covers one millisecond of
+established flows only, without inserts, closes or churn, and with the RX clocks at their random
+±100 ppm.
+
+The case was seen to fail on bad input, in runs of seed 1 before the rebase onto commit 6fb839e, the
+last two with a scratch copy of the harness. With `--plant` it failed on the first frame checked, at
+byte 20. With the image written without its check bits, 6,078 lookups ended in errors and 3,939
+words were corrected, so most frames left unspliced and failed their comparison. With no image
+loaded, no lookup hit and every frame left unspliced.
 
 ## Protocol-model traces
 
@@ -239,3 +305,8 @@ In the `make -C tb/top run JOBS=4` run at commit 2cfdc1d, the whole run took 169
 with "24 passed, 0 failed, 6 skipped" (the harness self-test counts as one of the 24). `reset_core_domain` simulated 4,440 µs in 40.5 s and
 `flow_reopen_on_data` 1,839 µs in 20.7 s. The longest cases were `silent_server` (50.0 s) and
 `drift_600ppm` (49.1 s).
+
+In the `make testbench TESTBENCH_JOBS=3` run at commit 894859b, on a machine shared with other
+runs, the whole run took 331 s and closed with "28 passed, 0 failed, 11 skipped". The longest cases
+were `partner_loss_twin_down` (12,719 µs simulated in 136.3 s) and `line_rate_all_ports` (4,506 µs
+in 65.3 s), so both run in CI.
