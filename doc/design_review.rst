@@ -7,8 +7,8 @@ severity, the fix or the reason for none, its status in the design, and the test
 covers it. R1 to R16 come from that review. S1 to S6 come from a second reading of the plan.
 R17 to R19 come from the flow model's load studies, R20 and R21 from the latency derivation in
 the specification, R22 to R24 from the SRAM controller's unit test and the top-level testbench,
-R25 from a reading of the parser's bridging rules, and M1 to M6 from the Murphi models of the
-document *Protocol models*.
+R25 from a reading of the parser's bridging rules, R26 from the link controller's unit test, and
+M1 to M6 from the Murphi models of the document *Protocol models*.
 
 The status is one of four:
 
@@ -414,6 +414,18 @@ Findings of our own studies and tests
      - not built yet
      - planned: datapath unit test of each form with the policy bit clear and set; top-level
        case pending
+   * - R26
+     - The link controller granted its cookie engine in the cycle in which the core became ready,
+       one cycle before the previous result left the engine. The owner moved with the grant, so
+       the result went to the new user and the one that had asked waited for ever, which stops
+       the link's client segments or SYN-ACKs. A server SYN-ACK that arrives during a SYN's hash
+       can do it, and valid ACKs that take contexts back to back did it within ten takeovers.
+     - high
+     - A new hash is granted only once the previous result has left the engine, so hashes start
+       27 cycles apart instead of 25, and 2.98 M hashes a second use 89 % of the engine.
+     - fixed and tested
+     - link unit test ``takeover_flood`` (200 takeovers back to back, stuck after nine without
+       the fix) and its planted fault
 
 Findings of the protocol models
 -------------------------------

@@ -490,6 +490,9 @@ ascending, and its default is 536, 1,220, 1,440 and 1,460.
 The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit
 or a slot step later in the hash cannot change a hash in flight. A hash takes 25 cycles of the
 engine (24 half SipRounds and the start), and its result is ready 26 cycles after acceptance.
+The link controller's three users of the engine (client segments, server SYN-ACKs and actions)
+take turns, and the next hash is accepted only once the previous result has left the engine,
+27 cycles after the previous acceptance, so every result reaches the user that asked for it.
 
 Keys and rotation
 ~~~~~~~~~~~~~~~~~
@@ -902,9 +905,14 @@ arithmetic gives 0.344 / (0.344 + 1.5) = 19 %, and the study 17.0 %.
 
 These figures assume that the link controller takes every ACK at the port's rate. A takeover
 recomputes a cookie and builds two frames, the RST to the old client and the SYN to the new
-server, so the link controller can fall behind the port. The segments that it cannot take are
-dropped at the parser as segment drops (``PC_SEGMENT_DROPS``), a legitimate ACK among them, and
-the run record *SYN floods and valid-ACK floods on one link* measures how often.
+server. The link unit test ``takeover_flood`` measures 66.1 core cycles a takeover, with 200
+valid ACKs back to back that each take a context and both ports always ready, against the
+60.5 cycles in which a minimum frame arrives. ACKs that all took contexts would therefore
+outrun the link controller by 8.5 %, and the segments that it cannot take are dropped at the
+parser as segment drops (``PC_SEGMENT_DROPS``), a legitimate ACK among them. In the flood above
+about half of the ACKs are refused as busy, which costs no frame, so the mean cost per ACK is
+lower. It has not been measured, and the flood study does not model the link controller's
+action queue and frame builder.
 
 Server segments
 ~~~~~~~~~~~~~~~
@@ -1670,11 +1678,15 @@ Hashing
 
 The parser's CRC-32C takes eight cycles of a 60.5-cycle frame time. The cookie engine of a link
 serves one hash for each SYN or missed ACK on the client port and one for each server SYN-ACK
-that matches a context, at most 2 × 1.488 M = 2.98 M hashes a second. At 25 cycles a hash that is
-74.4 M cycles a second, 83 % of the engine. The engine is also shared with the recomputation for
-RSTs to the client, which comes only with a give-up or a server RST. A SYN flood at line rate uses
-41 % of it, or 49.6 % at the plan's 30 cycles a hash, which the run record *SYN floods and
-valid-ACK floods on one link* assumes. In the dual-stack variant the 48-byte message takes seven blocks, 37 cycles a hash,
+that matches a context, at most 2 × 1.488 M = 2.98 M hashes a second. The link controller starts
+a hash only once the previous result has left the engine, so hashes start at most every 27 cycles,
+and 2.98 M hashes a second take 80.5 M cycles, 89 % of the engine. The engine is also shared with
+the recomputation for RSTs to the client, which comes with a give-up, a server RST and a context
+takeover. A SYN flood at line rate uses 45 % of it, or 49.6 % at the plan's 30 cycles a hash,
+which the run record *SYN floods and valid-ACK floods on one link* assumes. A flood of valid ACKs
+that each take a context needs two hashes an ACK, and the link unit test ``takeover_flood``
+measures 66.1 cycles a takeover with both ports always ready, against the 60.5 cycles in which
+a minimum frame arrives (section *Context takeover (R19)*). In the dual-stack variant the 48-byte message takes seven blocks, 37 cycles a hash,
 and minimum IPv6 frames (78 bytes, 784 ns) give 2.55 M hashes a second, 94.4 M cycles, more than
 one engine has. The dual-stack link controller therefore needs two hash cores, which are not
 built.
@@ -1949,9 +1961,9 @@ these places:
 * under a valid-ACK flood at the full rate of the client port, a legitimate ACK finds the
   context at its index protected and is refused as busy 52 % of the time (81 % with the 512
   contexts of the dual-stack variant), so the target that a legitimate handshake completes
-  holds only for handshakes that get their context (section *Context takeover (R19)*). The
-  link controller's own rate under such a flood, where every takeover builds two frames through
-  the one frame builder, has not been measured;
+  holds only for handshakes that get their context (section *Context takeover (R19)*). A
+  takeover costs the link controller 66.1 cycles, more than the 60.5 in which a minimum frame
+  arrives, and its mean rate under the mixed flood has not been measured;
 * the flow protocol model checks neither the aging sweep nor the server close class. A live
   entry that a stale server RST has marked is deleted when its flow is silent for the server
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;

@@ -699,12 +699,19 @@ module link_controller
   tuple_t cookie_request_tuple;
   logic [31:0] cookie_request_isn, cookie_request_cookie;
 
+  // The core is ready again one cycle before its result leaves the engine, so a new hash waits
+  // until the result is out. Granted in that cycle, it would move the owner before the result it
+  // names arrived, and two users would wait for one result.
+  logic cookie_outstanding;
+
   always_comb begin
-    cookie_request_valid = client_state == CLIENT_HASH || server_state == SERVER_HASH || action_state == ACTION_HASH;
-    cookie_grant_client = client_state == CLIENT_HASH && cookie_ready;
-    cookie_grant_server = server_state == SERVER_HASH && cookie_ready && client_state != CLIENT_HASH;
-    cookie_grant_action = action_state == ACTION_HASH && cookie_ready && client_state != CLIENT_HASH &&
-                          server_state != SERVER_HASH;
+    cookie_request_valid = (client_state == CLIENT_HASH || server_state == SERVER_HASH ||
+                            action_state == ACTION_HASH) && !cookie_outstanding;
+    cookie_grant_client = client_state == CLIENT_HASH && cookie_ready && !cookie_outstanding;
+    cookie_grant_server = server_state == SERVER_HASH && cookie_ready && !cookie_outstanding &&
+                          client_state != CLIENT_HASH;
+    cookie_grant_action = action_state == ACTION_HASH && cookie_ready && !cookie_outstanding &&
+                          client_state != CLIENT_HASH && server_state != SERVER_HASH;
 
     if (client_state == CLIENT_HASH) begin
       cookie_request_op = client_is_syn ? COOKIE_ISSUE : COOKIE_VALIDATE;
@@ -728,6 +735,10 @@ module link_controller
     if (cookie_grant_client) cookie_owner <= COOKIE_OWNER_CLIENT;
     else if (cookie_grant_server) cookie_owner <= COOKIE_OWNER_SERVER;
     else if (cookie_grant_action) cookie_owner <= COOKIE_OWNER_ACTION;
+
+    if (reset) cookie_outstanding <= 1'b0;
+    else if (cookie_grant_client || cookie_grant_server || cookie_grant_action) cookie_outstanding <= 1'b1;
+    else if (cookie_result_valid) cookie_outstanding <= 1'b0;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */

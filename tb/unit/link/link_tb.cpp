@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <deque>
 #include <functional>
+#include <map>
 #include <random>
 #include <string>
 #include <vector>
@@ -1044,6 +1045,54 @@ void test_rst_meets_insert() {
                 {LC_SERVER_SYNACK, 2}, {LC_CLIENT_RST, 1}, {LC_SERVER_RST, 1}, {LC_INSERT_REFUSED, 1}});
 }
 
+// Valid ACKs back to back, each taking a handshake two ticks old, with both ports always ready:
+// the link controller's own rate of takeovers, each an RST to the old client and a SYN
+void test_takeover_flood() {
+  bench.reset();
+  bench.slot_counter = 80;
+  const size_t indices = 200;
+  std::map<int, std::vector<Peer>> by_index;
+  std::vector<int> chosen;
+  for (uint32_t seed = 20000; chosen.size() < indices; seed++) {
+    Peer peer = make_peer(seed, seed % 4 == 0);
+    std::vector<Peer> &list = by_index[peer.index()];
+    if (!list.empty() && list[0].hash() == peer.hash()) continue;
+    list.push_back(peer);
+    if (list.size() == 2) chosen.push_back(peer.index());
+  }
+  auto ack_of = [](Peer &peer) {
+    peer.cookie = reference::cookie(bench.key_current, bench.key_id, peer.flow, peer.client_isn,
+                                    bench.slot_counter, peer.mss_index(bench.mss_table));
+    return client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1, peer.cookie + 1);
+  };
+  for (int index : chosen) bench.client_queue.push_back(ack_of(by_index[index][0]));
+  check(wait_server_frames(indices, 200000), "%zu SYNs for the first flows", bench.server_frames.size());
+  advance_ticks(2);
+
+  size_t accepted = bench.client_accept_cycles.size();
+  size_t client_before = bench.client_frames.size(), server_before = bench.server_frames.size();
+  for (int index : chosen) bench.client_queue.push_back(ack_of(by_index[index][1]));
+  bool done = bench.run_until([&] {
+    return bench.client_frames.size() >= client_before + indices && bench.server_frames.size() >= server_before + indices;
+  }, 400000);
+  check(done, "%zu RSTs and %zu SYNs for %zu takeovers", bench.client_frames.size() - client_before,
+        bench.server_frames.size() - server_before, indices);
+  if (done && bench.client_accept_cycles.size() > accepted) {
+    uint64_t first = bench.client_accept_cycles[accepted];
+    uint64_t last = std::max(bench.client_frames.back().cycle, bench.server_frames.back().cycle);
+    double per_takeover = double(last - first) / double(indices);
+    printf("  %zu takeovers in %" PRIu64 " cycles, %.1f cycles each (a port's line rate is one 64-byte frame in 60.5)\n",
+           indices, last - first, per_takeover);
+    for (size_t i = 0; i < 3; i++)
+      check_frame(bench.client_frames[client_before + i].bytes, expected_rst_to_client(by_index[chosen[i]][0]),
+                  "RST to a taken client");
+  }
+  bench.run(200);
+  check(bench.event_counts[LC_CONTEXT_TAKEN] == indices && bench.event_counts[LC_CONTEXT_OPENED] == 2 * indices &&
+            bench.event_counts[LC_CONTEXT_BUSY] == 0,
+        "taken %" PRIu64 ", opened %" PRIu64 ", busy %" PRIu64, bench.event_counts[LC_CONTEXT_TAKEN],
+        bench.event_counts[LC_CONTEXT_OPENED], bench.event_counts[LC_CONTEXT_BUSY]);
+}
 // Sum of 16-bit words without folding
 uint32_t raw_sum(const std::vector<uint8_t> &bytes, size_t first, size_t last) {
   uint32_t sum = 0;
@@ -1424,6 +1473,7 @@ int main(int argc, char **argv) {
       {"hazard_open_then_server_rst", test_hazard_open_then_server_rst},
       {"context_takeover", test_context_takeover},
       {"takeover_tick_wrap", test_takeover_tick_wrap},
+      {"takeover_flood", test_takeover_flood},
       {"rst_meets_insert", test_rst_meets_insert},
   };
 

@@ -85,3 +85,6 @@ plant takeover_without_unit_age link_controller.sv \
 plant no_delete_after_freed_insert link_controller.sv \
   "    insert_done_orphaned = is_insert_done && !establishing && !operand.refused;" \
   "    insert_done_orphaned = 1'b0;"
+plant cookie_grant_in_result_cycle link_controller.sv \
+  "    else if (cookie_grant_client || cookie_grant_server || cookie_grant_action) cookie_outstanding <= 1'b1;" \
+  "    else if (1'b0) cookie_outstanding <= 1'b1;"

@@ -192,8 +192,9 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    the requirement that such a handshake completes is met only for the handshakes that get
    their context (R19). A handshake that has its context is never taken before its second
    tick. A flow can only live at its own hashed index, so no rule on these contexts admits more
-   than 58 %. The link controller's own rate under that flood, with two frames built for every
-   takeover, is not measured, and no top-level case covers the takeover yet. A SYN flood of
+   than 58 %. A takeover costs the link controller 66.1 core cycles (link unit test
+   `takeover_flood`), more than the 60.5 in which a minimum frame arrives, and its mean rate
+   under the mixed flood is not measured. No top-level case covers the takeover yet. A SYN flood of
    VLAN-tagged frames at line rate loses 2.3 % of its SYN-ACKs.
 8. Under dense FIN or RST traffic the close updates of cut-through segments are dropped and
    counted (R20), and an entry that misses its close bit waits for the idle timeout (3.4 to
