@@ -420,7 +420,10 @@ of 4, 40 ticks gave 10 sweeps. Three sweeps of 256 buckets under random requests
 requesters deleted nothing and left the table as the scoreboard expected, while the engine's
 assertions checked that no write reached a bucket that a visit or a request held. With every
 header filled by the backdoor, three flows went to the stash, and the two that were closed were
-deleted in the fifth sweep and not within three, while the open one stayed. A sweep of the whole
+deleted in the fifth sweep and not within three, while the open one stayed. Eight ``sram``
+resets, half in the cycle after a visit's write and half while the next visit ran, left the
+engine ready, the sweep finishing its pass and the table as the scoreboard expected, with the
+buckets of logged writes cleared. A sweep of the whole
 IPv4 table filled to 80 %, at the default SWEEP_TICKS with a tick of 4,000 cycles and every class
 stepping, took exactly 2,000 ticks and stepped each of the 524,288 ways once
 (``--only fullsweep``, which the default run leaves out for its 8 M cycles).

@@ -148,7 +148,14 @@ void Bench::tick() {
 
   // State after the edge
   if (respond) sram.pop_response();
-  if (sram_accept) sram.accept(captured);
+  if (sram_accept) {
+    if (captured.write) {
+      last_write = captured;
+      last_write_replaced = load(captured.address);
+      last_write_cycle = cycle;
+    }
+    sram.accept(captured);
+  }
   if (sram_in_reset) sram.reset();
   else sram.step(cycle, rng);
   for (int r = 0; r < kRequesters; ++r)

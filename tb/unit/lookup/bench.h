@@ -96,6 +96,10 @@ class Bench {
   bool sram_in_reset = false;
   bool aging_tick = false;
   Slot slots[kRequesters];
+  // The last write the SRAM took, with the word it replaced
+  SramModel::Request last_write;
+  uint64_t last_write_replaced = 0;
+  uint64_t last_write_cycle = 0;
   uint64_t events[kEvents]{};
   uint64_t answers = 0;
 

@@ -110,7 +110,7 @@ struct Scoreboard {
 
     if (flow.unknown) {
       flow.unknown = false;
-      if (lookup_kind) {
+      if (slot.op == kLookup || slot.op == kLookupFin || slot.op == kLookupRst) {
         flow.present = answer.status == kHit;
         flow.offset = answer.offset;
         flow.close = answer.close;
@@ -1201,6 +1201,86 @@ void phase_aging_stash(Bench& bench) {
   std::printf("  %llu closed stash entries aged out, the open one kept\n", (unsigned long long)aged);
 }
 
+// sram resets while the sweep writes: a visit whose write is cut leaves its bucket to the clear
+// after the reset, like any other write, and the sweep goes on. Two sweeps at most, and the
+// leftover visits of a third, so nothing ages out and the scoreboard holds.
+void phase_aging_reset(Bench& bench) {
+  std::printf("sram resets during aging visits\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  FlowSet set;
+  constexpr uint32_t kSwept = 512;
+  for (int i = 0; i < 1500; ++i) set.add(bench.rng, uint32_t(bench.rng() % kSwept), uint8_t(bench.rng() & 0x7F), true);
+  AgingConfig aging;
+  aging.sweep_ticks = 1;
+  aging.sweep_buckets = kSwept;
+  aging.step_closed = aging.step_server = aging.step_open = 1;
+  bench.set_aging(aging);
+
+  Scoreboard board(bench, set);
+  settle(bench);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  bench.on_answer = [&](int r, const Slot& slot, const Answer& answer) { board.answer(r, slot, answer); };
+  std::unordered_set<uint32_t> invalidated;
+  bool cleaning = false;
+  // Flows of a bucket cleared after a reset are lost, and the scoreboard learns their state again.
+  bench.sram.on_write = [&](const SramModel::Request& request) {
+    if (!cleaning || request.address % kWordsPerBucket != 0 || request.data[0] != 0 || request.check[0] != 0) return;
+    const uint32_t bucket = request.address / kWordsPerBucket;
+    invalidated.insert(bucket);
+    for (Flow& flow : set.flows)
+      if (flow.bucket == bucket || alternate(flow.bucket, flow.tag) == bucket) flow.unknown = true;
+  };
+  // A header write of the last cycle that changed only age bits, upward, is taken to be a visit's.
+  auto visit_write_just_taken = [&] {
+    const SramModel::Request& request = bench.last_write;
+    if (bench.last_write_cycle + 1 != bench.cycle || request.pair || request.address % kWordsPerBucket != 0)
+      return false;
+    const uint64_t ages = 0x000C00C00C00C00Cull;
+    const uint64_t before_write = bench.last_write_replaced;
+    return (before_write & ~ages) == (request.data[0] & ~ages) && (request.data[0] & ages) > (before_write & ages);
+  };
+  Traffic traffic;
+  traffic.rate = 0.3;
+  TickSource ticks{bench, 200};
+  int cut_visits = 0;
+  for (int round = 0; round < 8; ++round) {
+    run_traffic(bench, set, traffic, 1000 + bench.rng() % 2000, ticks);
+    for (int wait = 0; wait < 20000 && !visit_write_just_taken(); ++wait) run_traffic(bench, set, traffic, 1, ticks);
+    if (visit_write_just_taken()) ++cut_visits;
+    // Half the resets come with the write in the log, the others while the next visit runs.
+    if (round % 2) run_traffic(bench, set, traffic, 1 + bench.rng() % 40, ticks);
+    bench.sram_in_reset = true;
+    for (int r = 0; r < kRequesters; ++r)
+      if (bench.slots[r].valid && bench.slots[r].accepted) board.retired.insert(r);
+    run_traffic(bench, set, traffic, 20 + bench.rng() % 200, ticks);
+    bench.sram_in_reset = false;
+    const uint64_t fall = bench.cycle;
+    cleaning = true;
+    while (bench.top->request_ready == 0 && bench.cycle < fall + 2000) run_traffic(bench, set, traffic, 1, ticks);
+    cleaning = false;
+    bench.check(bench.top->request_ready != 0, "aging reset round %d: engine not ready after the sram reset", round);
+  }
+  // The sweep goes on after the resets and finishes its pass.
+  for (int wait = 0; wait < 100 && bench.events[kSweeps] == before[kSweeps]; ++wait)
+    run_traffic(bench, set, traffic, 1000, ticks);
+  const uint64_t sweeps = bench.events[kSweeps] - before[kSweeps];
+  const uint64_t deleted = bench.events[kAgedClosed] + bench.events[kAgedIdle] - before[kAgedClosed] - before[kAgedIdle];
+  bench.aging_tick = false;
+  bench.set_aging(AgingConfig{});
+  bench.check(bench.drain(100000), "aging reset phase did not drain");
+  check_events(bench, board, before, "aging reset phase");
+  bench.check(sweeps >= 1 && sweeps <= 2 && deleted == 0, "aging reset phase: %llu sweeps, %llu ways deleted",
+              (unsigned long long)sweeps, (unsigned long long)deleted);
+  bench.check(cut_visits >= 4, "aging reset phase: only %d of 8 resets followed a visit's write", cut_visits);
+  std::printf("  %d of 8 resets came 1 to 41 cycles after a visit's write, %zu buckets invalidated, %llu sweeps\n", cut_visits,
+              invalidated.size(), (unsigned long long)sweeps);
+  bench.on_answer = nullptr;
+  bench.sram.on_write = nullptr;
+  audit(bench, set, invalidated, "aging reset phase");
+}
+
 // One sweep of the whole IPv4 table at the default SWEEP_TICKS, on a table filled to 80 %, with
 // every class stepping once a sweep. Ticks come every 4,000 cycles instead of 90,000, which still
 // leaves room for the 66 visits of a tick. Run with --only fullsweep; it is not part of the
@@ -1287,6 +1367,7 @@ int main(int argc, char** argv) {
     phase_aging_race(bench);
     phase_aging(bench);
     phase_aging_stash(bench);
+    phase_aging_reset(bench);
   }
   if (only == "fullsweep") phase_full_sweep(bench);
   if (want("rate")) {

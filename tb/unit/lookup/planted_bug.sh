@@ -55,4 +55,10 @@ plant visit-ignored-at-admission core/splice_lookup.sv \
 plant stash-aging-one-visit-early core/splice_stash.sv \
   "age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd3;" \
   "age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd2;" aging || status=1
+# An sram reset does not drop the aging visit in progress.
+plant visit-kept-over-sram-reset core/splice_lookup.sv \
+  "    if (reset || sram_in_reset) begin
+      visit_state <= VISIT_IDLE;" \
+  "    if (reset) begin
+      visit_state <= VISIT_IDLE;" aging || status=1
 exit $status
