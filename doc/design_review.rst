@@ -472,11 +472,11 @@ Findings of the protocol models
        resets still leaves the table and a live entry that a stale RST marked survives pauses
        below 96 s (specification, section "Aging"). The Murphi models check neither the rule
        nor the class.
-     - fixed, test planned
+     - fixed and tested
      - lookup unit test, phase ``aging`` (a server RST answers the server bit alone, and its
        entry is deleted after the server close time); Murphi demonstration
-       ``flow_server_reset_closes_both``; top-level case pending (its case file on the
-       testbench)
+       ``flow_server_reset_closes_both`` and its case file, which the testbench runs and passes;
+       top-level case of the server close time pending
    * - M4
      - A data segment with a valid cookie reopens a closed entry. The client's retransmitted
        first data segment, arriving after both FINs, deletes the lingering entry, and the server,

@@ -83,10 +83,10 @@ ports come back under the bring-up rule, also when the twin's own cable went mea
 (`partner_loss_twin_down`). All eight ports at line rate, with back-to-back spliced 64-byte and
 then 1,518-byte frames for half a millisecond each over a splice table of 512K flows, lose no
 frame, every lookup hits, and the worst frame gains 2.29 µs (`line_rate_all_ports`, seeds 1 to 3).
-The protocol models' traces of level top are replayed as cases. Two run and pass
-(`flow_reopen_on_data` and the hand-written `flow_ack_before_insert_pure_ack`); four need the
-hold-buffer manager and two describe rules where the built design differs, and these six are
-reported as not run with their reasons (`tb/top/README.md`), as are the five cases of the hold
+The protocol models' traces of level top are replayed as cases. Three run and pass
+(`flow_reopen_on_data`, `flow_server_reset_closes_both` and the hand-written
+`flow_ack_before_insert_pure_ack`); four need the hold-buffer manager and one describes a rule
+where the built design differs, and these five are reported as not run with their reasons (`tb/top/README.md`), as are the five cases of the hold
 buffer. The flow model's 61 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except

@@ -98,7 +98,8 @@ harness's own TX tallies count from the same point.
 | `line_rate_all_ports` | back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports for half a millisecond each, over a splice table of 512K flows |
 | `flow_reopen_on_data` | protocol-model trace: a retransmitted first data segment after both FINs is spliced, not taken as a reopen |
 | `flow_ack_before_insert_pure_ack` | protocol-model trace: after a pure cookie ACK, server data sent on the proxy's ACK reaches the client shifted to K+1 |
-| `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded`, `flow_server_reset_closes_both` | protocol-model traces, skipped (below) |
+| `flow_server_reset_closes_both` | protocol-model trace: a stale server RST sets only the server close bit, so a late handshake ACK is spliced instead of reopening the live entry (M3) |
+| `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded` | protocol-model traces, skipped (below) |
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
 corruption is caught.
@@ -242,7 +243,7 @@ and cells) a range of one segment each way for every such segment.
 | `flow_replay_unshifted` | skipped | needs the hold-buffer manager |
 | `flow_splice_during_replay` | skipped | needs the hold-buffer manager |
 | `flow_synack_hit_forwarded` | skipped | differs: a server SYN-ACK that hits the splice table is spliced and forwarded to the client |
-| `flow_server_reset_closes_both` | skipped | differs: a server RST that hits sets both close bits |
+| `flow_server_reset_closes_both` | passes | skipped until the server RST set only the server bit |
 
 The skipped traces were also run with `RUN_SKIPPED=1` at commit 2cfdc1d (seed 1), one
 `make -C tb/top run CASE=<trace> RUN_SKIPPED=1` each. Each failed at the step its reason predicts,
@@ -255,7 +256,7 @@ and the flow model agreed with the RTL on every frame checked before the stop.
 | `flow_replay_unshifted` | line 16, no replayed DATA on port 4 within 200 µs |
 | `flow_splice_during_replay` | line 18, no replayed DATA on port 4 within 200 µs |
 | `flow_synack_hit_forwarded` | line 21, no ACK on port 4; line 20, the second SYN-ACK reached the client with seq S2 − S1 + K |
-| `flow_server_reset_closes_both` | line 26, port 4 sent a SYN (the entry was reopened) where the ACK was due |
+| `flow_server_reset_closes_both` | line 26, port 4 sent a SYN (the entry was reopened) where the ACK was due; it passes since the server RST sets only the server bit |
 
 `flow_ack_before_insert_pure_ack` is `flow_ack_before_insert` with a pure cookie ACK in place of
 the opening data segment, so it runs without the hold-buffer manager. The server's data is queued
