@@ -382,9 +382,10 @@ class Replay {
     return true;
   }
 
-  // Client data sent after the server's SYN-ACK of a flow that held data may meet the replay
-  // and join the chain, or find it drained and be spliced. The flow model replays at once and
-  // always splices it, so the counters that tell the two apart get a range for each such segment.
+  // Client data sent after the server's SYN-ACK of a flow that held data may meet the insert or
+  // the replay and join the chain, or find it drained and be spliced. The flow model answers the
+  // insert and replays at once, so it always finds the entry and splices the data; the counters
+  // that tell the two apart get a range for each such segment.
   void allow_either_class() {
     bool held = false, answered = false;
     uint64_t either = 0;
@@ -404,6 +405,7 @@ class Replay {
     };
     const uint64_t segments = 12 * either;  // a held frame of up to 1,532 bytes is at most 12 chunks
     allow(counter::port(l, counter::SPLICED), either, 0);
+    allow(counter::lookup(counter::HITS), either, 0);
     allow(counter::port(l, counter::CONSUMED), 0, either);
     allow(counter::port(l + LINKS, counter::LOCAL_SENT), 0, segments);
     allow(counter::link(l, counter::DATA_HELD), 0, either);

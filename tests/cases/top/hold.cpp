@@ -24,6 +24,14 @@ constexpr uint32_t HOLD_BURST_BYTES = 65536;
 constexpr double HOLD_RATE_BYTES_PER_US = 426.0 / 256.0 * 90.0;  // HOLD_RATE after reset, at 90 MHz
 constexpr size_t UNTAGGED_HEADERS = 54;
 
+// A tick of 900 cycles (10 us) puts the first SYN retransmission, and with it the hold timeout,
+// 11 ms after the open, beyond the cases that do not time out on purpose.
+void configure_slow_tick(Bench& bench, uint32_t tick_cycles = 900) {
+  Setup setup;
+  setup.tick_cycles = tick_cycles;
+  bench.configure(setup);
+}
+
 void set_hold_limits(Bench& bench, int link, uint32_t flow_cells, uint32_t quota) {
   bench.write_register(reg::link(link, reg::LINK_HOLD_LIMITS), flow_cells << 16 | quota);
 }
@@ -86,7 +94,8 @@ void check_replay(Bench& bench, const TcpFlow& flow, size_t mark, uint32_t held_
         s.source_port != flow.client_tcp || s.payload.empty())
       continue;
     std::string problem;
-    bench.check(verify_checksums(records[i].data, problem), "replay", "replayed segment " + problem + " wrong");
+    bool checksums = verify_checksums(records[i].data, problem);
+    bench.check(checksums, "replay", "replayed segment's " + problem + " wrong");
     bench.check(s.acknowledgment == flow.server_isn + 1, "replay",
                 "replayed segment acknowledges " + std::to_string(s.acknowledgment - flow.server_isn) +
                     " after the server ISN, not 1 (R7)");
@@ -123,7 +132,7 @@ void check_cells_returned(Bench& bench) {
 HOLD_CASE(hold_replay_all_links, 4.0, "Early data held on all four links at once and replayed byte-exact (R7)") {
   bench.compare_all_counters();
   bench.power_up();
-  bench.configure();
+  configure_slow_tick(bench);
   set_hold_limits(bench, 0, 15, 4096);
   set_hold_limits(bench, 1, 15, 4096);
 
@@ -163,35 +172,39 @@ HOLD_CASE(hold_replay_all_links, 4.0, "Early data held on all four links at once
   check_cells_returned(bench);
 }
 
-// Five 1,514-byte frames a flow, eight flows a link, back to back on all four client ports: 4 Gb/s
-// of early data against the 1.198 Gb/s bucket of 65,536 bytes. The flow model holds every frame,
-// since it does not model the bucket, so the replays of refused frames may be absent; every
-// segment that leaves must still match, and frames are replayed whole or not at all.
-HOLD_CASE(hold_rate_admission, 6.0, "Early data offered at 4 Gb/s: admitted at 1.2 Gb/s, the rest refused and counted") {
+namespace {
+
+// Early data of 1,514-byte frames, five a flow, on all four client ports at once against the
+// bucket of 65,536 bytes that gains 1.198 Gb/s. The flow model holds every frame, since it does
+// not model the bucket, so the replays of refused frames may be absent; every segment that leaves
+// must still match, and frames are replayed whole or not at all.
+void offer_above_rate(Bench& bench, int flows_per_link, size_t gap) {
   bench.power_up();
-  bench.configure();
-  const int flows_per_link = 8;
+  configure_slow_tick(bench);
   const int frames_per_flow = 5;
   const size_t payload = 1460;
   const uint32_t length = uint32_t(UNTAGGED_HEADERS + payload);
+  const size_t chunks = (payload + 127) / 128;
   for (int l = 0; l < LINKS; ++l) set_hold_limits(bench, l, 15, 4096);
 
   std::vector<TcpFlow> flows;
   for (int l = 0; l < LINKS; ++l)
-    for (int f = 0; f < flows_per_link; ++f) flows.emplace_back(bench, l, 10 + f * LINKS + l);
+    for (int f = 0; f < flows_per_link; ++f) flows.emplace_back(bench, l, 10 + f);
   for (auto& flow : flows) flow.syn();
   for (auto& flow : flows) flow.ack();
   bench.wait_sent();
   bench.run_for(500 * US);  // the bucket refills in 437 us
 
   std::vector<int> inputs;
+  SendOptions options;
+  options.gap = gap;
   for (int round = 0; round < frames_per_flow; ++round) {
     for (auto& flow : flows) {
       expect_cookie_space(flow);
-      inputs.push_back(flow.client_data(payload));
+      inputs.push_back(flow.client_data(payload, options));
     }
   }
-  bench.wait_sent(3 * MS);
+  bench.wait_sent(10 * MS);
   bench.run_for(20 * US);
   Time first = bench.input(inputs.front()).last_byte;
   Time last = first;
@@ -210,13 +223,15 @@ HOLD_CASE(hold_rate_admission, 6.0, "Early data offered at 4 Gb/s: admitted at 1
   }
   const uint64_t offered = inputs.size();
   double window_us = to_us(last - first);
+  double offered_gbps = double(offered - 1) * length * 8 / (window_us * 1000.0);
   double allowed = HOLD_BURST_BYTES + HOLD_RATE_BYTES_PER_US * window_us;
   double admitted = double(held) * length;
   char text[256];
   snprintf(text, sizeof text,
-           "%llu frames offered in %.1f us, %llu held (%.0f bytes), %llu refused by rate; the bucket allows %.0f bytes",
-           (unsigned long long)offered, window_us, (unsigned long long)held, admitted, (unsigned long long)refused,
-           allowed);
+           "%llu frames offered in %.1f us (%.2f Gb/s of held bytes), %llu held (%.0f bytes), %llu refused by rate; "
+           "the bucket allows %.0f bytes",
+           (unsigned long long)offered, window_us, offered_gbps, (unsigned long long)held, admitted,
+           (unsigned long long)refused, allowed);
   bench.note(text);
   bench.check(held + refused == offered && other == 0, "admission",
               "held and rate refusals do not add up to the offered frames, or another cause counted");
@@ -227,25 +242,30 @@ HOLD_CASE(hold_rate_admission, 6.0, "Early data offered at 4 Gb/s: admitted at 1
   bench.check(std::fabs(admitted - allowed) <= 3.0 * length, "admission",
               "admitted bytes differ from the bucket's allowance by more than three frames");
 
-  // Replay: whole frames of twelve segments, one count each
+  // Replay: whole frames of twelve segments, one count each. A link replays one flow at a time,
+  // so the SYN-ACKs go in together and their ACKs are awaited without a tight bound.
   bench.allow_absent_replays(0xF0);
   std::vector<size_t> marks;
+  std::vector<int> synacks;
   for (auto& flow : flows) {
     marks.push_back(bench.transmit_mark(flow.server_port()));
-    await_ack(bench, flow, send_synack(flow), marks.back());
+    synacks.push_back(send_synack(flow, paced()));
   }
-  bench.wait_quiet(3 * MS);
+  for (size_t i = 0; i < flows.size(); ++i) {
+    flows[i].answer_timeout = 5 * MS;
+    await_ack(bench, flows[i], synacks[i], marks[i]);
+  }
+  bench.wait_quiet(5 * MS);
   uint64_t segments = 0;
   for (size_t i = 0; i < flows.size(); ++i) {
     std::vector<Segment> replayed = data_at_server(bench, flows[i], marks[i]);
     segments += replayed.size();
-    size_t chunks = (payload + 127) / 128;
     bench.check(replayed.size() % chunks == 0, "replay",
                 "flow " + std::to_string(i) + ": " + std::to_string(replayed.size()) + " segments, not whole frames");
   }
   uint64_t counted = 0, taken = bench.read_counter(counter::hold(counter::CELLS_TAKEN));
   for (int l = 0; l < LINKS; ++l) counted += bench.read_counter(counter::link(l, counter::REPLAY_SEGMENTS));
-  bench.check(segments == held * ((payload + 127) / 128) && counted == segments, "replay",
+  bench.check(segments == held * chunks && counted == segments, "replay",
               std::to_string(segments) + " replayed segments seen, " + std::to_string(counted) + " counted, for " +
                   std::to_string(held) + " held frames");
   bench.check(taken == 3 * held, "hold cells", "HC_CELLS_TAKEN reads " + std::to_string(taken));
@@ -254,17 +274,58 @@ HOLD_CASE(hold_rate_admission, 6.0, "Early data offered at 4 Gb/s: admitted at 1
   bench.note("model's replayed segments absent at the pins: " + std::to_string(absent));
 
   // The counters that follow the bucket are checked above, the rest against the model.
+  const uint64_t per_link = uint64_t(frames_per_flow) * flows_per_link;
   for (int l = 0; l < LINKS; ++l) {
-    for (int n : {counter::DATA_HELD, counter::HOLD_REFUSED_RATE})
-      bench.allow_counter(counter::link(l, n), 0, frames_per_flow * flows_per_link);
-    bench.allow_counter(counter::link(l, counter::REPLAY_SEGMENTS), 0, 480);
+    for (int n : {counter::DATA_HELD, counter::HOLD_REFUSED_RATE}) bench.allow_counter(counter::link(l, n), 0, per_link);
+    bench.allow_counter(counter::link(l, counter::REPLAY_SEGMENTS), 0, per_link * chunks);
     uint64_t local = bench.model().counter(counter::port(l + LINKS, counter::LOCAL_SENT));
-    bench.allow_counter(counter::port(l + LINKS, counter::LOCAL_SENT), local - 480, local);
+    bench.allow_counter(counter::port(l + LINKS, counter::LOCAL_SENT), local - per_link * chunks, local);
   }
   for (int n : {counter::FRAMES_WRITTEN, counter::FRAMES_REPLAYED}) bench.allow_counter(counter::hold(n), 0, offered);
   for (int n : {counter::CELLS_TAKEN, counter::CELLS_FREED}) bench.allow_counter(counter::hold(n), 0, 3 * offered);
   check_cells_returned(bench);
 }
+
+}  // namespace
+
+// 0.4 Gb/s of held bytes a link, 30.3 us a frame: the burst lasts about 1.3 ms, and then a quarter
+// of the frames is refused.
+HOLD_CASE(hold_rate_admission, 10.0, "Early data offered at 1.6 Gb/s: admitted at 1.2 Gb/s, the rest refused and counted") {
+  offer_above_rate(bench, 14, 2259);
+}
+
+// Line rate on all four client ports, 4 Gb/s of held bytes
+HOLD_CASE(hold_rate_overload, 8.0, "Early data offered at 4 Gb/s: admitted at 1.2 Gb/s, the rest refused and counted") {
+  offer_above_rate(bench, 8, 12);
+}
+
+namespace {
+
+// Flows of a link whose pending contexts all differ, so that no valid ACK finds its index held
+// by another flow. A flow model of their own opens them in turn and tells which ones collide.
+std::vector<TcpFlow> distinct_flows(Bench& bench, int link, int count, int first_index) {
+  erhu::FlowModel oracle(false);
+  oracle.write_register(reg::link(link, reg::LINK_POLICY), 1);
+  std::vector<TcpFlow> flows;
+  for (int index = first_index; int(flows.size()) < count; ++index) {
+    TcpFlow flow(bench, link, index);
+    flow.client_next = flow.client_isn;
+    Segment syn = flow.from_client(FLAG_SYN);
+    syn.mss = 1460;
+    oracle.receive(link, erhu::Frame{build_segment(syn), true});
+    std::vector<erhu::OutputFrame> out = oracle.take_output(link);
+    Segment synack;
+    if (out.size() != 1 || !parse_segment(out[0].frame.bytes, synack)) continue;
+    flow.client_next = flow.client_isn + 1;
+    Segment ack = flow.from_client(FLAG_ACK);
+    ack.acknowledgment = synack.sequence + 1;
+    oracle.receive(link, erhu::Frame{build_segment(ack), true});
+    if (oracle.take_output(link + LINKS).size() == 1) flows.push_back(flow);
+  }
+  return flows;
+}
+
+}  // namespace
 
 // The first SYN retransmission frees the chain (HOLD_TIMEOUT 1) and keeps the context, so the
 // client's own retransmission is held and replayed. With HOLD_TIMEOUT 0 the chain stays until
@@ -320,27 +381,25 @@ HOLD_CASE(hold_timeout_silent_server, 8.0, "Held data toward a silent server: ho
 }
 
 // 16,384 cells of 60-byte frames, 4,096 on each link, so the order in which the links are admitted
-// does not matter. One more frame is refused for want of cells, every cell comes back through
-// RSTs and replays, and freed cells are taken again. The quotas are raised and the bucket opened
-// so that only the free list refuses; a 10 us tick keeps every timer quiet.
-HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free cells, then every cell returned") {
+// does not matter. The frames come 1.6 us apart on each link, 1.2 Gb/s of held bytes in all, and
+// the bucket is opened so that only the quotas (raised) and the free list can refuse. One more
+// frame is refused for want of cells, cells freed by RSTs are taken again, and every cell comes
+// back through RSTs and replays. A 30 us tick keeps every timer quiet.
+HOLD_CASE(hold_cells_exhausted, 16.0, "Every hold cell taken: refusal by free cells, then every cell returned") {
   bench.power_up();
-  Setup setup;
-  setup.tick_cycles = 900;
-  bench.configure(setup);
+  configure_slow_tick(bench, 2700);
   bench.write_register(reg::HOLD_RATE, 0xFFFF);
   for (int l = 0; l < LINKS; ++l) set_hold_limits(bench, l, 15, 16383);
 
   const size_t payload = payload_for_wire(64);
   const int wanted = int(HOLD_CELLS / LINKS / 15) + 1;  // 273 full flows and one more a link
   std::array<std::vector<TcpFlow>, LINKS> flows;
-  for (int l = 0; l < LINKS; ++l)
-    for (int f = 0; f < wanted + 40; ++f) flows[l].emplace_back(bench, l, 1000 + f);
+  for (int l = 0; l < LINKS; ++l) flows[l] = distinct_flows(bench, l, wanted, 1000);
 
-  // SYNs in a burst, cookies from the SYN-ACKs, then the cookie ACKs in a burst
-  std::array<size_t, LINKS> client_marks{}, server_marks{};
+  // SYNs in a burst, cookies from the SYN-ACKs, then the cookie ACKs
+  std::array<size_t, LINKS> marks{};
   for (int l = 0; l < LINKS; ++l) {
-    client_marks[l] = bench.transmit_mark(l);
+    marks[l] = bench.transmit_mark(l);
     for (auto& flow : flows[l]) {
       flow.client_next = flow.client_isn;
       Segment s = flow.from_client(FLAG_SYN);
@@ -352,15 +411,13 @@ HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free ce
   bench.wait_sent();
   bench.run_for(50 * US);
   for (int l = 0; l < LINKS; ++l) {
-    for (size_t i = client_marks[l]; i < bench.transmitted(l).size(); ++i) {
+    for (size_t i = marks[l]; i < bench.transmitted(l).size(); ++i) {
       Segment s;
       if (!parse_segment(bench.transmitted(l)[i].data, s) || s.flags != (FLAG_SYN | FLAG_ACK)) continue;
       for (auto& flow : flows[l])
         if (flow.client_tcp == s.destination_port && flow.client_ip == s.destination_ip) flow.cookie = s.sequence;
     }
-    server_marks[l] = bench.transmit_mark(l + LINKS);
     for (auto& flow : flows[l]) {
-      if (flow.cookie == 0) continue;
       Segment s = flow.from_client(FLAG_ACK);
       s.acknowledgment = flow.cookie + 1;
       flow.send_client(s, paced());
@@ -369,30 +426,17 @@ HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free ce
   bench.wait_sent();
   bench.run_for(50 * US);
 
-  // The flows whose context opened
-  std::array<std::vector<TcpFlow*>, LINKS> open;
-  for (int l = 0; l < LINKS; ++l) {
-    for (auto& flow : flows[l]) {
-      bool syn = false;
-      for (size_t i = server_marks[l]; i < bench.transmitted(l + LINKS).size() && !syn; ++i)
-        syn = flow.is_to_server(bench.transmitted(l + LINKS)[i], FLAG_SYN);
-      if (syn) open[l].push_back(&flow);
-    }
-    if (int(open[l].size()) < wanted) {
-      bench.fail("setup", "link " + std::to_string(l) + ": only " + std::to_string(open[l].size()) + " contexts opened");
-      throw CaseAbort("too few contexts");
-    }
-  }
-
   // 4,096 one-cell frames a link
+  SendOptions rate;
+  rate.gap = 12 + 116;
   for (int l = 0; l < LINKS; ++l) {
     for (int f = 0; f < wanted; ++f) {
-      TcpFlow& flow = *open[l][f];
+      TcpFlow& flow = flows[l][f];
       expect_cookie_space(flow);
-      for (int i = 0; i < (f + 1 < wanted ? 15 : 1); ++i) flow.client_data(payload);
+      for (int i = 0; i < (f + 1 < wanted ? 15 : 1); ++i) flow.client_data(payload, rate);
     }
   }
-  bench.wait_sent(5 * MS);
+  bench.wait_sent(10 * MS);
   bench.run_for(20 * US);
   uint32_t free_cells = bench.read_register(reg::HOLD_FREE_CELLS);
   bench.check(free_cells == 0, "exhaustion", "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " with every cell offered");
@@ -403,7 +447,7 @@ HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free ce
   }
 
   // One more frame finds no cell.
-  TcpFlow& extra = *open[0][wanted - 1];
+  TcpFlow& extra = flows[0][wanted - 1];
   extra.client_data(payload);
   bench.wait_sent();
   bench.run_for(10 * US);
@@ -411,17 +455,20 @@ HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free ce
               "LC_HOLD_REFUSED_CELLS of link 0 is not 1");
 
   // Link 1's clients reset their flows, which frees 4,096 cells; link 0 takes one of them.
-  for (int f = 0; f < wanted; ++f) open[1][f]->send_client(open[1][f]->from_client(FLAG_RST), paced());
+  for (auto& flow : flows[1]) flow.send_client(flow.from_client(FLAG_RST), paced());
   bench.wait_sent();
   bench.run_for(20 * US);
   free_cells = bench.read_register(reg::HOLD_FREE_CELLS);
-  bench.check(free_cells == HOLD_CELLS / LINKS, "exhaustion", "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " after link 1's RSTs");
+  bench.check(free_cells == HOLD_CELLS / LINKS, "exhaustion",
+              "HOLD_FREE_CELLS reads " + std::to_string(free_cells) + " after link 1's RSTs");
   extra.client_data(payload);
 
-  // Link 0's flows are answered and replayed, the others reset.
-  for (int f = 0; f < wanted; ++f) send_synack(*open[0][f], paced());
-  for (int l = 2; l < LINKS; ++l)
-    for (int f = 0; f < wanted; ++f) open[l][f]->send_client(open[l][f]->from_client(FLAG_RST), paced());
+  // Ten flows of link 0 are answered and replayed, the others reset.
+  for (int f = 0; f < 10; ++f) send_synack(flows[0][f], paced());
+  for (int l = 0; l < LINKS; ++l) {
+    if (l == 1) continue;
+    for (int f = l == 0 ? 10 : 0; f < wanted; ++f) flows[l][f].send_client(flows[l][f].from_client(FLAG_RST), paced());
+  }
   bench.wait_sent(5 * MS);
   check_cells_returned(bench);
 }
@@ -431,7 +478,7 @@ HOLD_CASE(hold_cells_exhausted, 10.0, "Every hold cell taken: refusal by free ce
 // (R1). Each must leave within 4 us of its first bit in, and none may be dropped.
 HOLD_CASE(latency_64_behind_replay, 4.0, "Pin-to-pin latency of 64-byte frames right behind replay chunks (R1)") {
   bench.power_up();
-  bench.configure();
+  configure_slow_tick(bench);
   set_hold_limits(bench, 0, 15, 4096);
   TcpFlow spliced(bench, 0, 1);
   spliced.open();

@@ -90,9 +90,10 @@ harness's own TX tallies count from the same point.
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
 | `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
 | `hold_replay_all_links` | early data held on all four links at once (12-chunk frames, a tagged frame, small frames up to the flow limit and one refused past it), all four SYN-ACKs together, replay byte for byte with the acknowledgment in server space and valid checksums (R7), spliced data after the drain |
-| `hold_rate_admission` | 160 frames of 1,514 bytes offered at 4 Gb/s on all four links; held bytes against the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, rate refusals counted, replays whole frames only |
+| `hold_rate_admission` | 280 frames of 1,514 bytes offered at 1.6 Gb/s of held bytes on all four links for 2.1 ms; held bytes within three frames of the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, every other frame refused by rate and counted, replays whole frames only |
+| `hold_rate_overload` | the same with 160 frames back to back on all four client ports, 4 Gb/s |
 | `hold_timeout_silent_server` | chain freed at the first SYN retransmission, the client's data sent again held and replayed; with HOLD_TIMEOUT 0 the chain kept until the give-up's RST |
-| `hold_cells_exhausted` | 4,096 one-cell frames a link take all 16,384 cells, one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
+| `hold_cells_exhausted` | 4,096 one-cell frames a link, 1.6 µs apart (1.2 Gb/s of held bytes in all), take all 16,384 cells on flows whose contexts all differ; one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
 | `latency_64_behind_replay` | 64-byte spliced frames decided right behind replay chunks on the same server port, each within 4 µs and none dropped (R1) |
 | `partner_loss_twin_down` | cable pulls reported through the PHY's interrupt under the 1 ms tick, twin held within 10 ms, bring-up after the partner returns, the twin's own cable pulled while it is held, links 0, 2 and 3 forwarding throughout (R11) |
 | `line_rate_all_ports` | back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports for half a millisecond each, over a splice table of 512K flows |
@@ -105,12 +106,14 @@ harness's own TX tallies count from the same point.
 corruption is caught.
 
 Every case that holds data reads HOLD_FREE_CELLS at its end and must find 16,384, with no link's
-HOLD_CELLS showing a cell in use. The five `hold_*` and `latency_64_behind_replay` cases are
+HOLD_CELLS showing a cell in use. The five `hold_*` cases and `latency_64_behind_replay` are
 registered with a not-run reason while `HOLD_BUFFER_BUILT` in `bench.h` is false, and the flow
 model then refuses early data as the design without a hold manager does. The flow model does not
-model the token bucket, so `hold_rate_admission` lets the model's replayed segments be absent at
-the pins (`allow_absent_replays`) and checks the admitted bytes, the refusals and the whole-frame
-replays from the design's counters and the pins itself.
+model the token bucket, so the two rate cases let the model's replayed segments be absent at the
+pins (`allow_absent_replays`) and check the admitted bytes, the refusals and the whole-frame
+replays from the design's counters and the pins themselves. The cases that do not time out on
+purpose run with a tick of 900 or 2,700 core cycles, so that no SYN retransmission or hold
+timeout falls inside them.
 
 ## Core reset
 
