@@ -423,7 +423,9 @@ header filled by the backdoor, three flows went to the stash, and the two that w
 deleted in the fifth sweep and not within three, while the open one stayed. Eight ``sram``
 resets, half in the cycle after a visit's write and half while the next visit ran, left the
 engine ready, the sweep finishing its pass and the table as the scoreboard expected, with the
-buckets of logged writes cleared. A sweep of the whole
+buckets of logged writes cleared. A visit left a header with a double-bit error as it was and
+counted it in ``KC_ERRORS``, and wrote one with a single-bit error back corrected with its age
+stepped. A sweep of the whole
 IPv4 table filled to 80 %, at the default SWEEP_TICKS with a tick of 4,000 cycles and every class
 stepping, took exactly 2,000 ticks and stepped each of the 524,288 ways once
 (``--only fullsweep``, which the default run leaves out for its 8 M cycles).

@@ -1281,6 +1281,58 @@ void phase_aging_reset(Bench& bench) {
   audit(bench, set, invalidated, "aging reset phase");
 }
 
+// Check-bit errors met by aging visits: an uncorrectable header is left as it is and counted as an
+// error, and a corrected one is written back corrected, with its ages stepped.
+void phase_aging_ecc(Bench& bench) {
+  std::printf("aging visits over check-bit errors\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  FlowSet set;
+  const uint32_t buckets[2] = {10, 30};
+  for (int i = 0; i < 2; ++i) {
+    set.add(bench.rng, buckets[i], uint8_t(0x11 + i));
+    bench.check(request_now(bench, 8, kInsert, set, i, 500 + i, false).status == kHit, "insert %d not placed", i);
+  }
+  const uint32_t broken = bench.header_address(buckets[0]);
+  const uint32_t flipped = bench.header_address(buckets[1]);
+  bench.sram.store(broken, bench.sram.data(broken) ^ 0x0000000000000201ull, bench.sram.check(broken));
+  bench.sram.store(flipped, bench.sram.data(flipped) ^ 0x0000000000000100ull, bench.sram.check(flipped));
+  const uint64_t broken_word = bench.sram.data(broken);
+  settle(bench);
+
+  AgingConfig aging;
+  aging.sweep_ticks = 1;
+  aging.sweep_buckets = 64;
+  aging.step_closed = aging.step_server = aging.step_open = 1;
+  bench.set_aging(aging);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  TickSource ticks{bench, 200};
+  for (uint64_t start = bench.cycle; bench.events[kSweeps] == before[kSweeps] && bench.cycle - start < 200000;) {
+    ticks();
+    bench.tick();
+  }
+  AgingConfig held = aging;
+  held.sweep_ticks = 65535;
+  bench.set_aging(held);
+  bench.aging_tick = false;
+  for (int i = 0; i < 200; ++i) bench.tick();
+  settle(bench);
+  bench.check(bench.events[kErrors] - before[kErrors] == 1, "aging ecc phase: KC_ERRORS rose by %llu, expected 1",
+              (unsigned long long)(bench.events[kErrors] - before[kErrors]));
+  bench.check(bench.events[kEccCorrected] - before[kEccCorrected] == 1,
+              "aging ecc phase: KC_ECC_CORRECTED rose by %llu, expected 1",
+              (unsigned long long)(bench.events[kEccCorrected] - before[kEccCorrected]));
+  bench.check(bench.sram.data(broken) == broken_word, "aging ecc phase: the uncorrectable header was written");
+  uint64_t corrected = bench.sram.data(flipped);
+  const bool clean = bench.ecc.decode(corrected, bench.sram.check(flipped)) == Secded::Result::Clean;
+  bench.check(clean, "aging ecc phase: the corrected header was not written back clean");
+  bench.check(age_of(bench, set.flows[1]) == 1, "aging ecc phase: the corrected header's way has age %d, expected 1",
+              age_of(bench, set.flows[1]));
+  bench.set_aging(AgingConfig{});
+  std::printf("  uncorrectable header left and counted, corrected header written back with age 1\n");
+}
+
 // One sweep of the whole IPv4 table at the default SWEEP_TICKS, on a table filled to 80 %, with
 // every class stepping once a sweep. Ticks come every 4,000 cycles instead of 90,000, which still
 // leaves room for the 66 visits of a tick. Run with --only fullsweep; it is not part of the
@@ -1368,6 +1420,7 @@ int main(int argc, char** argv) {
     phase_aging(bench);
     phase_aging_stash(bench);
     phase_aging_reset(bench);
+    phase_aging_ecc(bench);
   }
   if (only == "fullsweep") phase_full_sweep(bench);
   if (want("rate")) {

@@ -61,4 +61,8 @@ plant visit-kept-over-sram-reset core/splice_lookup.sv \
       visit_state <= VISIT_IDLE;" \
   "    if (reset) begin
       visit_state <= VISIT_IDLE;" aging || status=1
+# An aging visit writes back a header with an uncorrectable error.
+plant visit-writes-uncorrectable core/splice_lookup.sv \
+  "          if (visit_uncorrectable) begin" \
+  "          if (1'b0) begin" aging || status=1
 exit $status
