@@ -38,6 +38,7 @@ Bytes udp_frame(int link, bool from_client, int sequence, size_t payload) {
 class Background {
  public:
   Background(Bench& bench, std::vector<TcpFlow*> flows) : bench_(bench), flows_(std::move(flows)) {}
+  void set_flows(std::vector<TcpFlow*> flows) { flows_ = std::move(flows); }
 
   void round() {
     static const size_t sizes[] = {64, 512, 1518, 64, 200, 1024};
@@ -99,12 +100,14 @@ std::string interval(Time from, Time to) {
 
 }  // namespace
 
-// Link 1 loses its client-side partner twice. The first time the partner returns and the twin
-// comes back through its bring-up time. The second time the twin's own cable is pulled while it is
-// held, so once the partner returns and the twin's bring-up time has run out, the twin becomes the
-// cause and holds port 1 until its cable is back. Links 0, 2 and 3 carry traffic throughout.
-// RXC keeps running while a cable is out, so the PHY's interrupt is the only report of the loss,
-// and the loss is detected under the 1 ms tick, where the 100-tick status poll would come too late.
+// Link 1 loses its client-side partner twice, and link 2 its server-side partner once, together
+// with the first loss of link 1, so both MDIO buses serve an interrupt at once. The first time the
+// partners return and the twins come back through their bring-up time. The second time the twin's
+// own cable is pulled while it is held, so once the partner returns and the twin's bring-up time
+// has run out, the twin becomes the cause and holds port 1 until its cable is back. Links 0 and 3
+// carry traffic throughout, and link 2 again once it is up. RXC keeps running while a cable is out,
+// so the PHY's interrupt is the only report of a loss, and losses are detected under the 1 ms tick,
+// where the 100-tick status poll would come too late.
 TB_CASE(partner_loss_twin_down, 24.0,
         "Cable pulls reported by the PHY interrupt: twin held within 10 ms, bring-up rule, twin's own cable gone (R11)") {
   bench.compare_all_counters();
@@ -113,6 +116,9 @@ TB_CASE(partner_loss_twin_down, 24.0,
   const uint32_t short_tick = Setup{}.tick_cycles;
   const Time bring_up = Time(double(BRING_UP_TICKS * short_tick) / CORE_MHZ * double(US));
   const int port = 1, twin = 5;
+  struct Pair {
+    int cause, twin;
+  };
 
   std::vector<TcpFlow> flows;
   for (int link = 0; link < LINKS; ++link) flows.emplace_back(bench, link, 1 + link);
@@ -122,83 +128,111 @@ TB_CASE(partner_loss_twin_down, 24.0,
   bench.wait_sent();
   bench.run_for(30 * US);
   const Time start = bench.now();
-  Background traffic(bench, {&flows[0], &flows[2], &flows[3]});
+  Background traffic(bench, {&flows[0], &flows[3]});
   char text[320];
+  auto mask = [](const std::vector<Pair>& pairs, bool causes) {
+    uint8_t bits = 0;
+    for (const Pair& pair : pairs) bits = uint8_t(bits | 1u << (causes ? pair.cause : pair.twin));
+    return bits;
+  };
+  auto all_held = [&](const std::vector<Pair>& pairs, bool held_state) {
+    for (const Pair& pair : pairs)
+      if (held(bench, pair.twin) != held_state) return false;
+    return true;
+  };
 
-  // Cable of port 1 pulled: the twin must be held within 10 ms, through the PHY's interrupt
-  auto lose_partner = [&](const char* label) {
+  // Cables of the causes pulled: each twin must be held within 10 ms, through the PHY's interrupt
+  auto lose_partner = [&](const char* label, const std::vector<Pair>& pairs) {
     bench.write_register(reg::TICK_CYCLES, REAL_TICK);
-    bench.allow_phy_resets(uint8_t(1u << twin));
+    bench.allow_phy_resets(mask(pairs, false));
     Time pulled = bench.now();
-    bench.set_cable(port, false);
-    bool done = traffic.run_until([&] { return held(bench, twin); }, TWIN_DOWN_LIMIT + 100 * US,
-                                  std::string(label) + ": port 5 not held after port 1's cable was pulled");
-    Time down = first_event(bench, port, PhyEvent::LinkDown, pulled);
-    Time interrupt = first_event(bench, port, PhyEvent::InterruptAsserted, pulled);
-    Time read = first_event(bench, port, PhyEvent::InterruptRead, interrupt == NEVER ? pulled : interrupt);
-    Time held_at = first_event(bench, twin, PhyEvent::ResetAsserted, pulled);
-    snprintf(text, sizeof text,
-             "%s: cable pulled at %.3f us; PHY 1 reported link down after %s, its interrupt status was read "
-             "after %s more, and port 5 was held %s after the pull",
-             label, to_us(pulled), interval(pulled, down).c_str(), interval(interrupt, read).c_str(),
-             interval(pulled, held_at).c_str());
-    bench.note(text);
+    for (const Pair& pair : pairs) bench.set_cable(pair.cause, false);
+    bool done = traffic.run_until([&] { return all_held(pairs, true); }, TWIN_DOWN_LIMIT + 100 * US,
+                                  std::string(label) + ": a twin not held after its partner's cable was pulled");
+    for (const Pair& pair : pairs) {
+      Time down = first_event(bench, pair.cause, PhyEvent::LinkDown, pulled);
+      Time interrupt = first_event(bench, pair.cause, PhyEvent::InterruptAsserted, pulled);
+      Time read = first_event(bench, pair.cause, PhyEvent::InterruptRead, interrupt == NEVER ? pulled : interrupt);
+      Time held_at = first_event(bench, pair.twin, PhyEvent::ResetAsserted, pulled);
+      snprintf(text, sizeof text,
+               "%s: cable of port %d pulled at %.3f us; PHY %d reported link down after %s, its interrupt status "
+               "was read after %s more, and port %d was held %s after the pull",
+               label, pair.cause, to_us(pulled), pair.cause, interval(pulled, down).c_str(),
+               interval(interrupt, read).c_str(), pair.twin, interval(pulled, held_at).c_str());
+      bench.note(text);
+      if (!done) continue;
+      std::string twin_name = "port " + std::to_string(pair.twin);
+      bench.check(held_at - pulled <= TWIN_DOWN_LIMIT, "link monitor", twin_name + " held later than 10 ms after the pull");
+      bench.check(down != NEVER && held_at >= down, "link monitor", twin_name + " held before its partner's loss was reported");
+      bench.check(interrupt != NEVER && interrupt == down, "PHY model", "no interrupt with the link change");
+      bench.check(!held(bench, pair.cause), "link monitor", "port " + std::to_string(pair.cause) + " held as well as its twin");
+    }
     if (!done) throw CaseAbort("twin not held");
-    bench.check(held_at - pulled <= TWIN_DOWN_LIMIT, "link monitor", "port 5 held later than 10 ms after the pull");
-    bench.check(down != NEVER && held_at >= down, "link monitor", "port 5 held before PHY 1 reported the loss");
-    bench.check(interrupt != NEVER && interrupt == down, "PHY model", "no interrupt with the link change");
-    bench.check(!held(bench, port), "link monitor", "port 1 held as well as its twin");
     bench.write_register(reg::TICK_CYCLES, short_tick);
     traffic.run_for(100 * US);
-    bench.check(held(bench, twin), "link monitor", "port 5 released while port 1 had no partner");
+    bench.check(all_held(pairs, true), "link monitor", std::string(label) + ": a twin released while its partner was gone");
     return pulled;
   };
 
-  // Both ports up, with their RX clock checks good, before link 1 carries traffic again
-  auto wait_link_up = [&](const char* label, Time since) {
+  // Both ports of each link up, with their RX clock checks good, before the link carries traffic again
+  auto wait_links_up = [&](const char* label, const std::vector<Pair>& pairs, Time since) {
+    uint8_t ports = uint8_t(mask(pairs, true) | mask(pairs, false));
     traffic.run_until(
-        [&] { return !held(bench, port) && !held(bench, twin) && (bench.read_register(reg::STATUS) >> 8 & 0xFF) == 0xFF; },
-        2 * MS, std::string(label) + ": ports 1 and 5 not both up");
-    snprintf(text, sizeof text, "%s: ports 1 and 5 up %.3f us after the last cable was plugged in", label,
+        [&] {
+          return (bench.phy_reset_n() & ports) == ports && (bench.read_register(reg::STATUS) >> 8 & ports) == ports;
+        },
+        2 * MS, std::string(label) + ": the ports of a link not both up");
+    snprintf(text, sizeof text, "%s: ports up %.3f us after the last cable was plugged in", label,
              to_us(bench.now() - since));
     bench.note(text);
-    for (int i = 0; i < 3; ++i) {
-      flows[1].client_data(payload_for_wire(i == 1 ? 1518 : 64));
-      flows[1].server_data(payload_for_wire(i == 2 ? 1518 : 64));
+    for (const Pair& pair : pairs) {
+      TcpFlow& flow = flows[size_t(pair.cause % LINKS)];
+      for (int i = 0; i < 3; ++i) {
+        flow.client_data(payload_for_wire(i == 1 ? 1518 : 64));
+        flow.server_data(payload_for_wire(i == 2 ? 1518 : 64));
+      }
     }
     traffic.run_for(60 * US);
   };
 
-  // First loss: the partner returns and the twin comes back through its bring-up time
-  bench.set_link_up_time(port, CABLE_LINK_UP);
-  bench.set_link_up_time(twin, RESET_LINK_UP);
-  const Time first_pull = lose_partner("partner lost");
+  // First loss: the partners return and the twins come back through their bring-up time
+  const std::vector<Pair> first{{port, twin}, {6, 2}};
+  for (const Pair& pair : first) {
+    bench.set_link_up_time(pair.cause, CABLE_LINK_UP);
+    bench.set_link_up_time(pair.twin, RESET_LINK_UP);
+  }
+  const Time first_pull = lose_partner("partner lost", first);
   Time plugged = bench.now();
-  bench.set_cable(port, true);
-  traffic.run_until([&] { return !held(bench, twin); }, 2 * MS, "partner back: port 5 not released");
-  Time port_up = first_event(bench, port, PhyEvent::LinkUp, plugged);
-  Time released = first_event(bench, twin, PhyEvent::ResetReleased, plugged);
-  bench.check(port_up != NEVER && released >= port_up, "link monitor", "port 5 released before port 1 linked");
+  for (const Pair& pair : first) bench.set_cable(pair.cause, true);
+  traffic.run_until([&] { return all_held(first, false); }, 2 * MS, "partner back: a twin not released");
 
-  // The twin reports no link for its link-up time after the release, inside its bring-up time,
-  // so port 1 must not be held meanwhile.
-  traffic.run_until([&] { return bench.link_reported(twin); }, RESET_LINK_UP + 100 * US,
-                    "partner back: PHY 5 never linked after its release");
-  Time twin_up = first_event(bench, twin, PhyEvent::LinkUp, released);
+  // A twin reports no link for its link-up time after the release, inside its bring-up time, so
+  // its partner must not be held meanwhile.
+  traffic.run_until([&] { return bench.link_reported(twin) && bench.link_reported(2); }, RESET_LINK_UP + 100 * US,
+                    "partner back: a twin never linked after its release");
   traffic.run_for(100 * US);
-  bench.check(first_event(bench, port, PhyEvent::ResetAsserted, first_pull) == NEVER, "link monitor",
-              "port 1 held while port 5 was inside its bring-up time");
-  snprintf(text, sizeof text,
-           "partner back: PHY 1 linked %s after the plug, port 5 was released %s after that, and PHY 5 "
-           "linked %s after its release (bring-up time %.1f us)",
-           interval(plugged, port_up).c_str(), interval(port_up, released).c_str(), interval(released, twin_up).c_str(),
-           to_us(bring_up));
-  bench.note(text);
-  wait_link_up("partner back", plugged);
+  for (const Pair& pair : first) {
+    Time cause_up = first_event(bench, pair.cause, PhyEvent::LinkUp, plugged);
+    Time released = first_event(bench, pair.twin, PhyEvent::ResetReleased, plugged);
+    Time twin_up = first_event(bench, pair.twin, PhyEvent::LinkUp, released);
+    bench.check(cause_up != NEVER && released >= cause_up, "link monitor",
+                "port " + std::to_string(pair.twin) + " released before its partner linked");
+    bench.check(first_event(bench, pair.cause, PhyEvent::ResetAsserted, first_pull) == NEVER, "link monitor",
+                "port " + std::to_string(pair.cause) + " held while its twin was inside its bring-up time");
+    snprintf(text, sizeof text,
+             "partner back: PHY %d linked %s after the plug, port %d was released %s after that, and PHY %d "
+             "linked %s after its release (bring-up time %.1f us)",
+             pair.cause, interval(plugged, cause_up).c_str(), pair.twin, interval(cause_up, released).c_str(),
+             pair.twin, interval(released, twin_up).c_str(), to_us(bring_up));
+    bench.note(text);
+  }
+  wait_links_up("partner back", first, plugged);
   const Time first_restored = bench.now();
+  traffic.set_flows({&flows[0], &flows[2], &flows[3]});
 
   // Second loss: the twin's own cable goes while it is held
-  const Time second_pull = lose_partner("partner lost again");
+  const std::vector<Pair> second{{port, twin}};
+  const Time second_pull = lose_partner("partner lost again", second);
   bench.set_cable(twin, false);
   bench.allow_phy_resets(uint8_t(1u << twin | 1u << port));
   traffic.run_for(100 * US);
@@ -207,7 +241,7 @@ TB_CASE(partner_loss_twin_down, 24.0,
   bench.set_link_up_time(twin, CABLE_LINK_UP);
   bench.set_link_up_time(port, RESET_LINK_UP);
   traffic.run_until([&] { return !held(bench, twin); }, 2 * MS, "twin's cable gone: port 5 not released");
-  released = first_event(bench, twin, PhyEvent::ResetReleased, plugged);
+  Time released = first_event(bench, twin, PhyEvent::ResetReleased, plugged);
   bool port_held = traffic.run_until([&] { return held(bench, port); }, bring_up + TWIN_DOWN_LIMIT,
                                      "twin's cable gone: port 1 not held after port 5's bring-up time");
   Time port_held_at = first_event(bench, port, PhyEvent::ResetAsserted, released);
@@ -238,7 +272,7 @@ TB_CASE(partner_loss_twin_down, 24.0,
   snprintf(text, sizeof text, "twin's cable back: PHY 5 linked %s after the plug, and port 1 was released %s after that",
            interval(plugged, twin_linked).c_str(), interval(twin_linked, port_released).c_str());
   bench.note(text);
-  wait_link_up("twin's cable back", plugged);
+  wait_links_up("twin's cable back", second, plugged);
   const Time second_restored = bench.now();
 
   // Never both ports of a link held, and the other links forwarded throughout
@@ -251,14 +285,20 @@ TB_CASE(partner_loss_twin_down, 24.0,
     for (int l = 0; l < LINKS; ++l) both += in_reset[size_t(l)] && in_reset[size_t(l + 4)];
   }
   bench.check(both == 0, "link monitor", "both ports of a link held at once");
-  for (auto [from, to] : {std::pair<Time, Time>{first_pull, first_restored}, {second_pull, second_restored}}) {
+  struct Outage {
+    Time from, to;
+    std::vector<int> ports;
+    const char* links;
+  };
+  for (const Outage& outage : {Outage{first_pull, first_restored, {0, 3, 4, 7}, "0 and 3"},
+                               Outage{second_pull, second_restored, {0, 2, 3, 4, 6, 7}, "0, 2 and 3"}}) {
     int forwarded = 0;
-    for (int p : {0, 2, 3, 4, 6, 7})
+    for (int p : outage.ports)
       for (auto& record : bench.transmitted(p))
-        if (record.first_bit >= from && record.first_bit < to && !record.local) ++forwarded;
-    snprintf(text, sizeof text, "%d frames forwarded on links 0, 2 and 3 between %.1f and %.1f us", forwarded,
-             to_us(from), to_us(to));
+        if (record.first_bit >= outage.from && record.first_bit < outage.to && !record.local) ++forwarded;
+    snprintf(text, sizeof text, "%d frames forwarded on links %s between %.1f and %.1f us", forwarded, outage.links,
+             to_us(outage.from), to_us(outage.to));
     bench.note(text);
-    bench.check(forwarded > 0, "forwarding", "links 0, 2 and 3 forwarded nothing while link 1 was down");
+    bench.check(forwarded > 0, "forwarding", std::string("links ") + outage.links + " forwarded nothing meanwhile");
   }
 }
