@@ -108,6 +108,12 @@ TB_CASE(line_rate_all_ports, 10.0,
   bench.check(table.flows() == TABLE_FLOWS, "harness", "the model's table does not hold every flow");
   bench.load_splice_image();
 
+  // Splice SRAM reads of the aging sweep alone, which runs at its full pace at the short tick
+  const Time idle = 100 * US;
+  uint64_t sweep_reads = bench.sram(0).reads;
+  bench.run_for(idle);
+  sweep_reads = bench.sram(0).reads - sweep_reads;
+
   // Back-to-back frames on every port
   const size_t short_frames = size_t(PHASE / frame_time(SHORT_WIRE)) + 1;
   const size_t long_frames = size_t(PHASE / frame_time(LONG_WIRE)) + 1;
@@ -128,6 +134,15 @@ TB_CASE(line_rate_all_ports, 10.0,
   const Time traffic_start = bench.now();
   const uint64_t reads_before = bench.sram(0).reads, writes_before = bench.sram(0).writes;
   started = std::chrono::steady_clock::now();
+  bench.run_until(
+      [&] {
+        for (int p = 0; p < PORTS; ++p)
+          if (!bench.input(ids[size_t(p)][short_frames - 1]).sent) return false;
+        return true;
+      },
+      2 * MS, "the 64-byte frames sent");
+  const Time short_time = bench.now() - traffic_start;
+  const uint64_t short_accesses = bench.sram(0).reads + bench.sram(0).writes - reads_before - writes_before;
   bench.wait_sent(3 * MS);
   bench.wait_quiet(1 * MS);
   const Time traffic_end = bench.now();
@@ -176,12 +191,13 @@ TB_CASE(line_rate_all_ports, 10.0,
            (unsigned long long)lookup_errors, (unsigned long long)egress_drops, (unsigned long long)total);
   bench.note(text);
   bench.check(lookups == total && hits == total, "lookup", "not every frame was looked up and hit");
-  double words = double(reads + writes) / double(total);
+  double rate_short = double(short_accesses) / to_us(short_time);
   snprintf(text, sizeof text,
-           "splice SRAM: %llu reads and %llu writes for %llu lookups, %.3f words a lookup, %.1f %% of the bank's "
-           "133.33 M accesses a second at 11.905 M lookups a second",
-           (unsigned long long)reads, (unsigned long long)writes, (unsigned long long)total, words,
-           words * 11.905 / 133.333 * 100);
+           "splice SRAM: %llu reads and %llu writes while the frames ran, %.3f a frame with the aging sweep's; "
+           "%.1f M accesses a second until the last 64-byte frame, %.1f %% of the bank's 133.33 M; the sweep alone "
+           "read %.1f M words a second before the frames",
+           (unsigned long long)reads, (unsigned long long)writes, double(reads + writes) / double(total), rate_short, rate_short / 133.333 * 100,
+           double(sweep_reads) / to_us(idle));
   bench.note(text);
   bench.check(spliced == total, "lookup", "not every frame was spliced");
   bench.check(errors == 0 && corrected == 0 && lookup_errors == 0, "lookup", "lookup errors or corrected words");
