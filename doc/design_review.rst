@@ -93,8 +93,8 @@ Review of the plan
        request (R22).
      - fixed and tested
      - run record *Splice SRAM accesses at line rate*; lookup unit test, phase ``rate``;
-       testbench case ``line_rate_all_ports`` (3.63 splice SRAM reads a frame at 11.9 M
-       lookups a second over 512K flows, the aging sweep's reads included, 32.4 % of the bank);
+       testbench case ``line_rate_all_ports`` (40.5 M splice SRAM accesses a second at 11.9 M
+       lookups a second over 512K flows, 30.4 % of the bank, with the aging sweep's 2.8 M);
        planned: SRAM access count in the full-length run
    * - R6
      - In the three-stage pending-table pipeline a bypass from the write stage alone misses one
@@ -166,10 +166,10 @@ Review of the plan
      - link monitor unit test (twin held 2.04 to 2.11 ms after a cable pull with a 1.95 ms fast
        link-down, 0.1 µs after an RX clock loss); testbench case ``reset_rx_domain`` (twin held
        within 320 µs of a stopped RX clock, both ports up 1.02 ms after it returned); ``rgmii_port`` unit test, phases ``clock loss`` and
-       ``frequency``; testbench case ``partner_loss_twin_down`` (twin held 2.04 ms after a
-       cable pull reported through the PHY's interrupt under the 1 ms tick, the twin brought up
-       after the partner returns, and the partner held once the twin's bring-up time ran out
-       with its own cable gone)
+       ``frequency``; testbench case ``partner_loss_twin_down`` (twins held 2.04 ms after cable
+       pulls on a client and a server port reported through the PHY's interrupt under the 1 ms
+       tick, the twins brought up after the partners return, and the partner held once the
+       twin's bring-up time ran out with its own cable gone)
    * - R12
      - A reset of ``sram`` alone leaves the ``core`` side of its FIFOs with stale pointers and the
        in-flight table with entries that never clear, so the lookup engine and every lane

@@ -72,22 +72,23 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). It closes with 29 passed, 0 failed and 11
-skipped. The cases cover handshakes and spliced data on all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of the `rx`, `tx`, `sram` and
-`core` domains alone in mid-traffic, and latency at the pins: a 64-byte frame right behind a
-1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with SYN-ACKs in the
-stream at most 3.18 µs, against 4 µs. A cable pull reported through the PHY's interrupt, with an
-assumed fast link-down of 1.95 ms, holds the twin 2.04 ms after the pull, against 10 ms, and both
-ports come back under the bring-up rule, also when the twin's own cable went meanwhile
-(`partner_loss_twin_down`). All eight ports at line rate, with back-to-back spliced 64-byte and
-then 1,518-byte frames for half a millisecond each over a splice table of 512K flows, lose no
-frame, every lookup hits, and the worst frame gains 2.29 µs (`line_rate_all_ports`, seeds 1 to 3).
-The protocol models' traces of level top are replayed as cases. Three run and pass
-(`flow_reopen_on_data`, `flow_server_reset_closes_both` and the hand-written
-`flow_ack_before_insert_pure_ack`); four need the hold-buffer manager and one describes a rule
-where the built design differs, and these five are reported as not run with their reasons
-(`tb/top/README.md`), as are the six cases of the hold buffer. The flow model's 61 unit tests
-pass.
+the TX pins with the bit-exact flow model (`model/`). At commit e36918c it closes with
+29 passed, 0 failed and 11 skipped. The cases cover handshakes and spliced data on
+all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
+the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
+frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
+SYN-ACKs in the stream at most 3.18 µs, against 4 µs. Cable pulls on a client and a server port,
+reported through the PHYs' interrupts with an assumed fast link-down of 1.95 ms, hold their twins
+2.04 ms after the pull, against 10 ms, and the ports come back under the bring-up rule, also when a
+twin's own cable went meanwhile (`partner_loss_twin_down`). All eight ports at line rate, with
+back-to-back spliced 64-byte and then 1,518-byte frames for half a millisecond each over a splice
+table of 512K flows, lose no frame, every lookup hits, and the worst frame gains 2.44 µs
+(`line_rate_all_ports`, seeds 1 to 3). The protocol models' traces of level top are replayed as
+cases. Three run and pass (`flow_reopen_on_data`, `flow_server_reset_closes_both` and the
+hand-written `flow_ack_before_insert_pure_ack`); four need the hold-buffer manager and one
+describes a rule where the built design differs, and these five are reported as not run with their
+reasons (`tb/top/README.md`), as are the six cases of the hold buffer. The flow model's 61 unit
+tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
 one of the SRAM controller's (known issue 16).

@@ -13,12 +13,12 @@ advanced in ticks with the RTL's tick counter.
     make -C tb/top run              # every case, then "N passed, N failed, N skipped"
     make -C tb/top run CASE=syn_flood
     make -C tb/top run JOBS=3       # cases side by side
-    make -C tb/top run CASE=flow_synack_hit_forwarded RUN_SKIPPED=1
+    make -C tb/top run CASE=flow_synack_hit_forwarded 11=1
 
 Output goes to `BUILD` (default `build/testbench`); each case writes `logs/<case>.log`. A case runs
 in its own process, and a crash, a time-out or a missing result line counts as a failure. A skipped
 case is a protocol-model trace that the built design cannot carry; it is listed with its reason on
-every run and does not fail the run. `RUN_SKIPPED=1` runs such traces anyway. The binary
+every run and does not fail the run. `11=1` runs such traces anyway. The binary
 `obj/Vsynproxy_top` also takes `--case NAME`, `--seed N`, `--plant` (flips one byte of the first
 checked frame in the harness's copy, to show the checker failing), `--trace-sram`,
 `--sram-timing-ps TCO HOLD`, `--sram-board-ps OUT IN`, `--traces DIR` (registers the traces of a
@@ -95,7 +95,7 @@ harness's own TX tallies count from the same point.
 | `hold_timeout_silent_server` | chain freed at the first SYN retransmission, the client's data sent again held and replayed; with HOLD_TIMEOUT 0 the chain kept until the give-up's RST |
 | `hold_cells_exhausted` | 4,096 one-cell frames a link, 1.6 µs apart (1.2 Gb/s of held bytes in all), take all 16,384 cells on flows whose contexts all differ; one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
 | `latency_64_behind_replay` | 64-byte spliced frames decided right behind replay chunks on the same server port, each within 4 µs and none dropped (R1) |
-| `partner_loss_twin_down` | cable pulls reported through the PHY's interrupt under the 1 ms tick, twin held within 10 ms, bring-up after the partner returns, the twin's own cable pulled while it is held, links 0, 2 and 3 forwarding throughout (R11) |
+| `partner_loss_twin_down` | cable pulls on a client and a server port reported through the PHY's interrupt under the 1 ms tick, twins held within 10 ms, bring-up after the partner returns, the twin's own cable pulled while it is held, the other links forwarding throughout (R11) |
 | `line_rate_all_ports` | back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports for half a millisecond each, over a splice table of 512K flows |
 | `flow_reopen_on_data` | protocol-model trace: a retransmitted first data segment after both FINs is spliced, not taken as a reopen |
 | `flow_ack_before_insert_pure_ack` | protocol-model trace: after a pure cookie ACK, server data sent on the proxy's ACK reaches the client shifted to K+1 |
@@ -142,33 +142,36 @@ that the reset clears.
 
 ## Partner loss
 
-`partner_loss_twin_down` pulls the cable of client port 1 twice while links 0, 2 and 3 carry
-spliced and bridged frames both ways, a few every 25 µs, each compared with the model. The loss
-is detected with TICK_CYCLES at 90,000 (a 1 ms tick), so the link monitor's status poll comes only
-every 100 ms and only the PHY's interrupt can report the loss within 10 ms. RXC keeps running, so
-the RX clock check sees nothing either. The short tick returns for the bring-up, whose 5,000 ticks
-are then 1,777.8 µs. The PHY model takes 200 µs to link after a cable is plugged in and 1 ms after
-a release from reset, which stays inside the bring-up time as auto-negotiation does in the field.
+`partner_loss_twin_down` pulls the cable of client port 1 twice, and that of server port 6 once
+together with the first, so both MDIO buses serve a link-change interrupt at once. Links 0 and 3
+carry spliced and bridged frames both ways throughout, a few every 25 µs, each compared with the
+model, and link 2 joins them once it is up again. Each loss is detected with TICK_CYCLES at 90,000
+(a 1 ms tick), so the link monitor's status poll comes only every 100 ms and only the PHY's
+interrupt can report the loss within 10 ms. RXC keeps running, so the RX clock check sees nothing
+either. The short tick returns for the bring-up, whose 5,000 ticks are then 1,777.8 µs. The PHY
+model takes 200 µs to link after a cable is plugged in and 1 ms after a release from reset, which
+stays inside the bring-up time as auto-negotiation does in the field.
 
-The first time, port 5 must be held within 10 ms of the pull and not before PHY 1 reports the loss,
-port 1 must never be held, and port 5 must stay held until port 1 links again. Port 5 is then
-released and must not hold port 1 while it has no link in its bring-up time. The second time, port
-5's own cable is pulled while it is held. After port 1 links, port 5 is released, and port 1 must be
-held once port 5's bring-up time has run out, not before, and released only after port 5's cable is
-back and it has linked. Link 1 then carries spliced data both ways again, the two ports of a link
-are never held at once, and every counter is compared with the model at the end.
+The first time, ports 5 and 2 must each be held within 10 ms of the pull and not before their
+partner's PHY reports the loss, ports 1 and 6 must never be held, and each twin must stay held until
+its partner links again. The twins are then released and must not hold their partners while they
+have no link in their bring-up time. The second time, port 5's own cable is pulled while it is held.
+After port 1 links, port 5 is released, and port 1 must be held once port 5's bring-up time has run
+out, not before, and released only after port 5's cable is back and it has linked. Links 1 and 2
+then carry spliced data both ways again, the two ports of a link are never held at once, and every
+counter is compared with the model at the end.
 
-In the `make testbench TESTBENCH_JOBS=3` run at commit 894859b (seed 1), PHY 1 reported each loss
-1,950 µs after the pull, its interrupt status was read 20.95 µs later, and port 5 was held 2,036.2
-µs after the pull. After the first return, port 5 was released 110.7 µs after PHY 1 linked and
-linked itself 1,000 µs later, with port 1 left running. After the second, port 1 was held 1,777.7 µs
-after port 5's release and released 48.5 µs after port 5 linked. Links 0, 2 and 3 forwarded 1,098
-and 1,794 frames during the two outages, 2,918 frames were checked in all and the 224 counters
-matched.
+In the `make testbench TESTBENCH_JOBS=3` run at commit e36918c (seed 1), each PHY reported its
+loss 1,950 µs after the pull, its interrupt status was read 20.95 µs later, and its twin was held
+2,036.2 µs after the pull, on both buses alike. After the first return, ports 5 and 2 were released
+24.6 µs after their partners linked and linked themselves 1,000 µs later, with ports 1 and 6 left
+running. After the second, port 1 was held 1,777.7 µs after port 5's release and released 41.8 µs
+after port 5 linked. Links 0 and 3 forwarded 712 frames during the first outage, and links 0, 2 and
+3 forwarded 1,785 during the second. In all 2,538 frames were checked and the 224 counters matched.
 
 The case was seen to fail on bad input, in a scratch run of seed 1 before the rebase onto commit
-6fb839e. With the harness's interrupt pins held high, port 5 was still not held 10.1 ms after the
-pull, and the case stopped there.
+6fb839e, when it pulled port 1's cable alone. With the harness's interrupt pins held high, port 5
+was still not held 10.1 ms after the pull, and the case stopped there.
 
 ## Line rate
 
@@ -182,21 +185,22 @@ lookups a second. Every frame must leave its twin spliced as the model gives it,
 KC_LOOKUPS and KC_HITS must equal the frames sent, and KC_ERRORS, KC_ECC_CORRECTED,
 PC_LOOKUP_ERRORS, PC_RX_OVERFLOWS and PC_EGRESS_DROPS must read zero.
 
-| Seed | Worst latency, 64-byte | Worst latency, 1,518-byte | Splice SRAM reads a frame | Wall time |
+| Seed | Worst latency, 64-byte | Worst latency, 1,518-byte | Splice SRAM accesses, 64-byte phase | Wall time |
 |---|---|---|---|---|
-| 1 | 2.285 µs | 2.277 µs | 3.624 | 65.3 s |
-| 2 | 2.235 µs | 2.219 µs | 3.628 | 69.2 s |
-| 3 | 2.268 µs | 2.260 µs | 3.627 | 54.6 s |
+| 1 | 2.162 µs | 2.154 µs | 40.5 M/s (30.3 %) | 47.1 s |
+| 2 | 2.440 µs | 2.432 µs | 40.5 M/s (30.4 %) | 44.6 s |
+| 3 | 2.217 µs | 2.209 µs | 40.5 M/s (30.4 %) | 44.1 s |
 
-Seed 1 is from the `make testbench TESTBENCH_JOBS=3` run at commit 894859b, and seeds 2 and 3 are
-single runs of the same build, made while the machine was busy. All 6,288 frames of each run left
-spliced. The splice SRAM reads, counted by the harness while the frames ran, include the aging
-sweep's header reads, which at the 32-cycle tick run at the sweep's full pace beside the lookups;
-the case logs them as words a lookup. No splice SRAM word was written meanwhile, since a hit on an
-entry of age zero writes nothing and the sweep steps the age of an established flow only once in
-2,048 sweeps. The case runs in CI, since it takes about a minute. It covers one millisecond of
-established flows only, without inserts, closes or churn, and with the RX clocks at their random
-±100 ppm.
+Seed 1 is from the `make testbench TESTBENCH_JOBS=3` run at commit e36918c, and seeds 2 and 3 are
+single runs of the same build. All 6,288 frames of each run left spliced. The splice SRAM accesses
+are counted by the harness from the first 64-byte frame to the last, and the percentage is of the
+bank's 133.33 M accesses a second. They include the aging sweep's header reads, which at the
+32-cycle tick run at the sweep's full pace beside the lookups: 2.8 M words a second in the 100 µs
+before the frames. Without them a lookup took about 3.17 words, if the sweep kept that pace. No
+splice SRAM word was written while the frames ran, since a hit on an entry of age zero writes
+nothing and the sweep steps the age of an established flow only once in 2,048 sweeps. The case runs
+in CI, since it takes about a minute. It covers one millisecond of established flows only, without
+inserts, closes or churn, and with the RX clocks at their random ±100 ppm.
 
 The case was seen to fail on bad input, in runs of seed 1 before the rebase onto commit 6fb839e, the
 last two with a scratch copy of the harness. With `--plant` it failed on the first frame checked, at
@@ -248,8 +252,8 @@ and cells) a range of one segment each way for every such segment.
 | `flow_synack_hit_forwarded` | skipped | differs: a server SYN-ACK that hits the splice table is spliced and forwarded to the client |
 | `flow_server_reset_closes_both` | passes | skipped until the server RST set only the server bit |
 
-The skipped traces were also run with `RUN_SKIPPED=1` at commit 2cfdc1d (seed 1), one
-`make -C tb/top run CASE=<trace> RUN_SKIPPED=1` each. Each failed at the step its reason predicts,
+The skipped traces were also run with `11=1` at commit 2cfdc1d (seed 1), one
+`make -C tb/top run CASE=<trace> 11=1` each. Each failed at the step its reason predicts,
 and the flow model agreed with the RTL on every frame checked before the stop.
 
 | Trace | First miss |
@@ -310,7 +314,7 @@ with "24 passed, 0 failed, 6 skipped" (the harness self-test counts as one of th
 `flow_reopen_on_data` 1,839 µs in 20.7 s. The longest cases were `silent_server` (50.0 s) and
 `drift_600ppm` (49.1 s).
 
-In the `make testbench TESTBENCH_JOBS=3` run at commit 894859b, on a machine shared with other
-runs, the whole run took 331 s and closed with "28 passed, 0 failed, 11 skipped". The longest cases
-were `partner_loss_twin_down` (12,719 µs simulated in 136.3 s) and `line_rate_all_ports` (4,506 µs
-in 65.3 s), so both run in CI.
+In the `make testbench TESTBENCH_JOBS=3` run at commit e36918c, on a machine shared with other
+runs, the whole run took 272 s and closed with "29 passed, 0 failed, 11 skipped". The longest cases were
+`partner_loss_twin_down` (12,628 µs simulated in 117.9 s) and `line_rate_all_ports` (4,607 µs in
+47.1 s), so both run in CI.
