@@ -984,8 +984,12 @@ void Bench::on_transmit(const TransmitFrame& frame) {
       for (size_t i = 1; i < q->size(); ++i) {
         std::string reason;
         if (matches((*q)[i], record.data, record.good, reason)) {
-          for (size_t k = 0; k < i; ++k)
-            fail("missing", "port " + std::to_string(p) + ": frame skipped on the wire: " + describe((*q)[k].frame.bytes));
+          for (size_t k = 0; k < i; ++k) {
+            if ((*q)[k].optional)
+              ++absent_replays_[p];
+            else
+              fail("missing", "port " + std::to_string(p) + ": frame skipped on the wire: " + describe((*q)[k].frame.bytes));
+          }
           q->erase(q->begin(), q->begin() + long(i) + 1);
           transmitted_[p].push_back(record);
           return;

@@ -516,3 +516,49 @@ HOLD_CASE(latency_64_behind_replay, 4.0, "Pin-to-pin latency of 64-byte frames r
   bench.check(behind > 0, "latency", "no 64-byte frame left right behind a replay chunk");
   check_cells_returned(bench);
 }
+
+// A client RST that arrives while its flow's four held frames are replayed is spliced and
+// forwarded at once and ends the replay after the frame being replayed; the rest of the chain
+// is freed. The flow model has replayed the whole chain before the RST comes, so the replays it
+// has beyond the design's may be absent, and the design counts the RST on its context.
+HOLD_CASE(hold_client_rst_during_replay, 6.0, "Client RST during a replay: forwarded at once, the replay ends, every cell returns") {
+  bench.power_up();
+  configure_slow_tick(bench);
+  set_hold_limits(bench, 0, 15, 4096);
+  TcpFlow flow(bench, 0, 1);
+  open_with_data(bench, flow, 1460);
+  for (int i = 0; i < 3; ++i) flow.client_data(1460);
+  bench.wait_sent();
+  bench.run_for(10 * US);
+
+  bench.allow_absent_replays(1u << flow.server_port());
+  size_t mark = bench.transmit_mark(flow.server_port());
+  await_ack(bench, flow, send_synack(flow), mark);
+  bench.wait_transmit(flow.server_port(), mark,
+                      [&](const TransmitRecord& r) {
+                        Segment s;
+                        return parse_segment(r.data, s) && s.source_port == flow.client_tcp && !s.payload.empty();
+                      },
+                      200 * US, "first replayed segment");
+  int rst = flow.send_client(flow.from_client(FLAG_RST | FLAG_ACK));
+  bench.wait_quiet(1 * MS);
+
+  std::vector<Segment> replayed = data_at_server(bench, flow, mark);
+  bench.check(!replayed.empty() && replayed.size() < 48 && replayed.size() % 12 == 0, "replay",
+              std::to_string(replayed.size()) + " segments replayed; whole frames and fewer than the four held");
+  bool forwarded = false;
+  for (auto& record : bench.transmitted(flow.server_port())) forwarded = forwarded || record.origin == rst;
+  bench.check(forwarded, "replay", "the client's RST did not reach the server");
+  uint64_t replayed_segments = bench.read_counter(counter::link(0, counter::REPLAY_SEGMENTS));
+  bench.check(replayed_segments == replayed.size(), "replay",
+              "LC_REPLAY_SEGMENTS reads " + std::to_string(replayed_segments));
+  bench.note(std::to_string(replayed.size()) + " of 48 segments replayed before the RST ended the replay");
+
+  const int client_rst = counter::link(0, counter::CLIENT_RST);
+  bench.allow_counter(client_rst, bench.model().counter(client_rst) + 1, bench.model().counter(client_rst) + 1);
+  bench.allow_counter(counter::link(0, counter::REPLAY_SEGMENTS), 0, 48);
+  uint64_t local = bench.model().counter(counter::port(flow.server_port(), counter::LOCAL_SENT));
+  bench.allow_counter(counter::port(flow.server_port(), counter::LOCAL_SENT), local - 48, local);
+  bench.allow_counter(counter::hold(counter::FRAMES_REPLAYED), 0, 4);
+  check_cells_returned(bench);
+}

@@ -72,8 +72,8 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). At commit e36918c it closes with
-29 passed, 0 failed and 11 skipped. The cases cover handshakes and spliced data on
+the TX pins with the bit-exact flow model (`model/`). It closes with 29 passed, 0 failed
+and 12 skipped. The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -87,7 +87,7 @@ table of 512K flows, lose no frame, every lookup hits, and the worst frame gains
 cases. Three run and pass (`flow_reopen_on_data`, `flow_server_reset_closes_both` and the
 hand-written `flow_ack_before_insert_pure_ack`); four need the hold-buffer manager and one
 describes a rule where the built design differs, and these five are reported as not run with their
-reasons (`tb/top/README.md`), as are the six cases of the hold buffer. The flow model's 61 unit
+reasons (`tb/top/README.md`), as are the seven cases of the hold buffer. The flow model's 61 unit
 tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
@@ -168,8 +168,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 3. The hold-buffer manager and replay are not built, so client data that arrives before the
    server's SYN-ACK is refused and counted (design review R7, R13). The flow model carries the
    hold buffer's rules, and the top-level cases `hold_replay_all_links`, `hold_rate_admission`,
-   `hold_rate_overload`, `hold_timeout_silent_server`, `hold_cells_exhausted` and
-   `latency_64_behind_replay` are
+   `hold_rate_overload`, `hold_timeout_silent_server`, `hold_cells_exhausted`,
+   `hold_client_rst_during_replay` and `latency_64_behind_replay` are
    written against it, but they and the four protocol-model traces that need the hold manager
    are reported as not run until its RTL is built. The flow model does not model the token
    bucket, so the rate case judges admission from the design's counters. The ICMP rewrite (R9)

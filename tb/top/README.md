@@ -94,6 +94,7 @@ harness's own TX tallies count from the same point.
 | `hold_rate_overload` | the same with 160 frames back to back on all four client ports, 4 Gb/s |
 | `hold_timeout_silent_server` | chain freed at the first SYN retransmission, the client's data sent again held and replayed; with HOLD_TIMEOUT 0 the chain kept until the give-up's RST |
 | `hold_cells_exhausted` | 4,096 one-cell frames a link, 1.6 µs apart (1.2 Gb/s of held bytes in all), take all 16,384 cells on flows whose contexts all differ; one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
+| `hold_client_rst_during_replay` | a client RST while four held frames are replayed: forwarded at once, the replay ends after whole frames, the RST counted on the context, every cell returned |
 | `latency_64_behind_replay` | 64-byte spliced frames decided right behind replay chunks on the same server port, each within 4 µs and none dropped (R1) |
 | `partner_loss_twin_down` | cable pulls on a client and a server port reported through the PHY's interrupt under the 1 ms tick, twins held within 10 ms, bring-up after the partner returns, the twin's own cable pulled while it is held, the other links forwarding throughout (R11) |
 | `line_rate_all_ports` | back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports for half a millisecond each, over a splice table of 512K flows |
@@ -106,7 +107,7 @@ harness's own TX tallies count from the same point.
 corruption is caught.
 
 Every case that holds data reads HOLD_FREE_CELLS at its end and must find 16,384, with no link's
-HOLD_CELLS showing a cell in use. The five `hold_*` cases and `latency_64_behind_replay` are
+HOLD_CELLS showing a cell in use. The `hold_*` cases and `latency_64_behind_replay` are
 registered with a not-run reason while `HOLD_BUFFER_BUILT` in `bench.h` is false, and the flow
 model then refuses early data as the design without a hold manager does. The flow model does not
 model the token bucket, so the two rate cases let the model's replayed segments be absent at the
