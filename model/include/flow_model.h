@@ -25,6 +25,13 @@ struct OutputFrame {
 // the specification gives for the design as built.
 struct ModelRules {
   bool hold_buffer = true;  // else client data for a waiting context is refused (LC_DATA_REFUSED)
+  bool server_rst_sets_server_bit = true;  // else a server RST sets both close bits
+  bool aging_sweep = true;                 // else no aging, and the aging registers read 0
+  bool context_takeover = true;            // else a valid ACK on a taken index is context busy
+  bool repeated_synack = true;             // else a server SYN-ACK that hits is spliced
+  bool icmp_rewrite = true;                // else every ICMP error is bridged
+  bool unchecked_tcp = true;               // else client TCP the parser cannot check is bridged,
+                                           // and POLICY bit 1 reads 0
 };
 
 class FlowModel {
@@ -38,6 +45,11 @@ class FlowModel {
   uint32_t read_register(uint16_t address);
   void advance_ticks(uint64_t ticks);
   uint64_t time_ticks() const;
+
+  // The aging sweep starts at bucket 0 with zero credit and counts once the splice table's
+  // clearing after a core reset has ended. A model starts its sweep when it is made, and a
+  // bench that sees the design's clearing end later restarts the model's sweep then.
+  void restart_aging_sweep();
   void receive(int port, const Frame& frame);
   std::vector<OutputFrame> take_output(int port);
   uint64_t counter(int index) const;

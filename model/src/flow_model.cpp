@@ -48,6 +48,7 @@ constexpr int PC_CONSUMED = 8;
 constexpr int PC_BAD_FORWARDED = 9;
 constexpr int PC_LOCAL_SENT = 13;
 constexpr int PC_RUNT_DROPS = 14;
+constexpr int PC_UNCHECKED_TCP = 15;
 
 // Link counters
 constexpr int LC_SYN_RECEIVED = 0;
@@ -78,6 +79,9 @@ constexpr int HC_FRAMES_WRITTEN = 0;
 constexpr int HC_FRAMES_REPLAYED = 1;
 constexpr int HC_CELLS_TAKEN = 2;
 constexpr int HC_CELLS_FREED = 3;
+constexpr int LC_CONTEXT_TAKEN = 16;
+constexpr int LC_SYNACK_REPEATED = 17;
+constexpr int LC_ICMP_REWRITTEN = 18;
 
 // Lookup engine counters
 constexpr int KC_LOOKUPS = 0;
@@ -86,6 +90,8 @@ constexpr int KC_INSERTS = 2;
 constexpr int KC_INSERT_REFUSED = 3;
 constexpr int KC_RELOCATIONS = 4;
 constexpr int KC_STASH_INSERTS = 5;
+constexpr int KC_AGED_IDLE = 8;
+constexpr int KC_AGED_CLOSED = 9;
 
 // Registers
 constexpr uint16_t REG_ID = 0x0000;
@@ -101,6 +107,11 @@ constexpr uint16_t REG_KEY_COMMIT = 0x0014;
 constexpr uint16_t REG_KEY_STATUS = 0x0015;
 constexpr uint16_t REG_TIME_TICKS = 0x0016;
 constexpr uint16_t REG_SLOT_COUNTER = 0x0017;
+constexpr uint16_t REG_SWEEP_TICKS = 0x0020;
+constexpr uint16_t REG_SWEEP_BUCKETS = 0x0021;
+constexpr uint16_t REG_AGE_STEP_CLOSED = 0x0022;
+constexpr uint16_t REG_AGE_STEP_SERVER = 0x0023;
+constexpr uint16_t REG_AGE_STEP_OPEN = 0x0024;
 constexpr uint16_t REG_HOLD_RATE = 0x0028;
 constexpr uint16_t REG_HOLD_BURST = 0x0029;
 constexpr uint16_t REG_HOLD_TIMEOUT = 0x002A;
@@ -134,6 +145,7 @@ struct LinkConfig {
   uint16_t synack_window = 16384;
   uint16_t syn_window = 65535;
   bool proxy_enable = false;
+  bool pass_unchecked = false;
   uint16_t cell_quota = 4096;
   uint8_t flow_cell_limit = 3;
 };
@@ -146,7 +158,8 @@ struct Neighbour {
 };
 
 // Pending context in SYN-SENT, with its held chain. The model answers every insert at once and
-// replays the chain with it, so no context is seen in ESTABLISHING or REPLAY.
+// replays the chain with it, so no context is seen in ESTABLISHING or REPLAY. A freed context
+// keeps its flow, client ISN and cookie fields until another flow opens it, for a repeated SYN-ACK.
 struct Context {
   bool valid = false;
   Tuple tuple;
@@ -156,6 +169,7 @@ struct Context {
   int retries = 0;
   uint64_t deadline = 0;  // timer units since reset
   HoldChain chain;
+  uint64_t opened = 0;    // ticks since reset at the opening; the low eight bits are kept
 };
 
 // Parsed TCP segment with the positions the rewrite needs
@@ -282,6 +296,106 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
   return true;
 }
 
+// ICMP error that quotes a TCP segment, with the positions its rewrite needs
+struct IcmpError {
+  Tuple tuple;
+  uint32_t hash = 0;
+  size_t field = 0;     // quoted sequence number (client port) or acknowledgment number (server port)
+  size_t checksum = 0;  // quoted TCP checksum when it is quoted, else the ICMP checksum
+};
+
+// Type 3 or 11 in an unfragmented IPv4 datagram behind at most one 802.1Q tag, quoting an IPv4
+// header of protocol 6 at offset zero and as much of its TCP header as the rewrite needs. A byte
+// counts only when its whole lane word lies inside the frame and the outer total length.
+bool parse_icmp_error(const std::vector<uint8_t>& bytes, bool from_server, IcmpError& error) {
+  const size_t size = bytes.size();
+  if (size < 14) return false;
+  size_t ip = 14;
+  uint16_t ether_type = load16(&bytes[12]);
+  if (ether_type == kEtherTypeVlan) {
+    if (size < 18) return false;
+    ether_type = load16(&bytes[16]);
+    ip = 18;
+  }
+  if (ether_type != kEtherTypeIpv4 || ip + 20 > size || bytes[ip] >> 4 != 4) return false;
+  const size_t header_length = size_t(bytes[ip] & 0x0F) * 4;
+  if (header_length < 20 || (load16(&bytes[ip + 6]) & 0x3FFF) != 0 || bytes[ip + 9] != 1) return false;
+  const size_t limit = std::min(size, ip + load16(&bytes[ip + 2]));
+  auto counts = [&](size_t k) { return (k | 1) < limit; };
+
+  const size_t icmp = ip + header_length;
+  const size_t quoted = icmp + 8;
+  if (!counts(quoted + 19)) return false;
+  if (bytes[icmp] != 3 && bytes[icmp] != 11) return false;
+  if (bytes[quoted] >> 4 != 4 || bytes[quoted + 9] != 6 || (load16(&bytes[quoted + 6]) & 0x1FFF) != 0) return false;
+  const size_t quoted_length = size_t(bytes[quoted] & 0x0F) * 4;
+  if (quoted_length < 20) return false;
+  const size_t tcp = quoted + quoted_length;
+  if (!counts(from_server ? tcp + 13 : tcp + 7)) return false;
+  if (from_server && !(bytes[tcp + 13] & kTcpAck)) return false;
+
+  // Canonical tuple from the quoted direction
+  Tuple& tuple = error.tuple;
+  IpAddress source{};
+  IpAddress destination{};
+  std::copy(&bytes[quoted + 12], &bytes[quoted + 16], &source[12]);
+  std::copy(&bytes[quoted + 16], &bytes[quoted + 20], &destination[12]);
+  tuple.client_address = from_server ? source : destination;
+  tuple.server_address = from_server ? destination : source;
+  tuple.client_port = load16(&bytes[from_server ? tcp : tcp + 2]);
+  tuple.server_port = load16(&bytes[from_server ? tcp + 2 : tcp]);
+  error.hash = detail::tuple_hash(tuple);
+  error.field = from_server ? tcp + 8 : tcp + 4;
+  error.checksum = counts(tcp + 17) ? tcp + 16 : icmp + 2;
+  return true;
+}
+
+// IPv6 next headers that are TCP or can stand in front of it
+bool tcp_next_header(uint8_t next) {
+  switch (next) {
+    case 6: case 0: case 43: case 44: case 60: case 135: case 139: case 140: case 253: case 254:
+      return true;
+    default:
+      return false;
+  }
+}
+
+// Client TCP that the parser does not check: IPv4 fragments of protocol 6, stacked tags over TCP
+// or a third tag, and in the IPv4 variant IPv6 that may carry TCP.
+bool unchecked_tcp(const std::vector<uint8_t>& bytes, bool dual_stack) {
+  const size_t size = bytes.size();
+  auto is_tag = [](uint16_t type) { return type == kEtherTypeVlan || type == 0x88A8; };
+  uint16_t ether_type = load16(&bytes[12]);
+  size_t offset = 14;
+  bool stacked = false;
+  if (is_tag(ether_type)) {
+    if (size < 18) return false;
+    stacked = ether_type == 0x88A8;
+    ether_type = load16(&bytes[16]);
+    offset = 18;
+    if (is_tag(ether_type)) {
+      if (size < 22) return false;
+      stacked = true;
+      ether_type = load16(&bytes[20]);
+      offset = 22;
+    }
+  }
+  if (stacked) {
+    if (is_tag(ether_type)) return true;
+    if (ether_type == kEtherTypeIpv4) return offset + 10 <= size && bytes[offset + 9] == 6;
+    if (ether_type == kEtherTypeIpv6) return offset + 7 <= size && tcp_next_header(bytes[offset + 6]);
+    return false;
+  }
+  if (ether_type == kEtherTypeIpv4) {
+    if (offset + 20 > size || bytes[offset] >> 4 != 4 || (bytes[offset] & 0x0F) < 5) return false;
+    return bytes[offset + 9] == 6 && (load16(&bytes[offset + 6]) & 0x3FFF) != 0;
+  }
+  if (ether_type == kEtherTypeIpv6 && !dual_stack) {
+    return offset + 7 <= size && bytes[offset] >> 4 == 6 && tcp_next_header(bytes[offset + 6]);
+  }
+  return false;
+}
+
 uint16_t neighbour_index(const Segment& segment) {
   uint8_t bytes[14];
   std::copy(segment.destination_mac.begin(), segment.destination_mac.end(), bytes);
@@ -293,11 +407,14 @@ uint16_t neighbour_index(const Segment& segment) {
 }  // namespace
 
 struct FlowModel::State {
-  explicit State(bool dual) : dual_stack(dual), table(dual) {
+  State(bool dual, const ModelRules& model_rules)
+      : dual_stack(dual), rules(model_rules), table(dual), aging(table.buckets()) {
     for (auto& link_contexts : contexts) link_contexts.resize(dual ? 512 : 2048);
+    table.server_rst_sets_server_bit = rules.server_rst_sets_server_bit;
   }
 
   bool dual_stack;
+  ModelRules rules;
 
   // Host registers
   uint32_t tick_cycles = 90000;
@@ -321,6 +438,7 @@ struct FlowModel::State {
   uint32_t slot_ticks = 0;
 
   SpliceTable table;
+  detail::AgingSweep aging;
   std::array<std::vector<Context>, kLinks> contexts;
   std::array<std::array<Neighbour, kNeighbours>, kLinks> neighbours{};
   size_t open_contexts = 0;
@@ -367,6 +485,9 @@ struct FlowModel::State {
   void client_miss(int link, const Segment& segment, bool reopen = false);
   bool client_reopen(int link, const Segment& segment);
   void server_synack(int link, const Segment& segment);
+  void server_synack_hit(int link, const Segment& segment, uint32_t hit_offset);
+  void commit_synack(int link, Context& context, const Segment& segment);
+  bool can_take(const Context& context) const;
   void server_rst(int link, const Segment& segment);
   void open_context(int link, const Segment& segment);
   void hold_candidate(int link, Context& context, const Segment& segment);
@@ -411,6 +532,10 @@ uint64_t FlowModel::State::lookup_counter(int index) const {
       return statistics.relocations & kCounterMask;
     case KC_STASH_INSERTS:
       return statistics.stash_inserts & kCounterMask;
+    case KC_AGED_IDLE:
+      return statistics.aged_idle & kCounterMask;
+    case KC_AGED_CLOSED:
+      return statistics.aged_closed & kCounterMask;
     default:
       return 0;
   }
@@ -456,8 +581,45 @@ void FlowModel::State::receive(int port, const Frame& frame) {
     emit_forward(twin, frame);
   };
 
+  if (!links[link].proxy_enable) {
+    forward_unchanged();
+    return;
+  }
+
+  // Unchecked TCP from a client, dropped or passed by the link's policy
+  if (!from_server && rules.unchecked_tcp && unchecked_tcp(frame.bytes, dual_stack)) {
+    port_count(port, PC_UNCHECKED_TCP);
+    if (links[link].pass_unchecked) forward_unchanged();
+    return;
+  }
+
+  // ICMP error quoting a spliced segment, rewritten into the space of the end it goes to
+  IcmpError error;
+  if (rules.icmp_rewrite && parse_icmp_error(frame.bytes, from_server, error)) {
+    const detail::SpliceResponse response =
+        table.request(SpliceOp::Lookup, from_server, detail::first_bucket(error.hash, dual_stack),
+                      detail::bucket_tag(error.hash, dual_stack), error.tuple, 0);
+    if (response.status != SpliceStatus::Hit) {
+      forward_unchanged();
+      return;
+    }
+    Frame rewritten = frame;
+    if (response.offset != 0) {
+      uint8_t* bytes = rewritten.bytes.data();
+      const uint32_t old_value = load32(bytes + error.field);
+      const uint32_t new_value = from_server ? old_value - response.offset : old_value + response.offset;
+      store32(bytes + error.field, new_value);
+      store16(bytes + error.checksum, detail::update_checksum(load16(bytes + error.checksum), old_value, new_value));
+    }
+    port_count(port, PC_SPLICED);
+    if (!frame.good) port_count(port, PC_BAD_FORWARDED);
+    link_count(link, LC_ICMP_REWRITTEN);
+    emit_forward(twin, std::move(rewritten));
+    return;
+  }
+
   Segment segment;
-  if (!links[link].proxy_enable || !parse_segment(frame.bytes, dual_stack, from_server, segment)) {
+  if (!parse_segment(frame.bytes, dual_stack, from_server, segment)) {
     forward_unchanged();
     return;
   }
@@ -518,8 +680,12 @@ void FlowModel::State::receive(int port, const Frame& frame) {
     forward_unchanged();
     return;
   }
+  const bool synack = (flags & (kTcpSyn | kTcpAck | kTcpFin | kTcpRst)) == (kTcpSyn | kTcpAck);
   const detail::SpliceResponse response = splice_request(op, true, segment, 0);
-  if (response.status == SpliceStatus::Hit) {
+  if (response.status == SpliceStatus::Hit && synack && rules.repeated_synack) {
+    consume();
+    if (state_ok && link_takes(link, segment)) server_synack_hit(link, segment, response.offset);
+  } else if (response.status == SpliceStatus::Hit) {
     forward_spliced(response.offset);
   } else if ((flags & kTcpSyn) && (flags & kTcpAck)) {
     consume();
@@ -598,11 +764,28 @@ void FlowModel::State::client_miss(int link, const Segment& segment, bool reopen
   link_count(link, LC_ACK_INVALID);
 }
 
+// A handshake in SYN-SENT can be taken by another flow's valid ACK once it has retransmitted, or
+// its timer units have advanced by 2 since its open, or its eight-bit tick stamp is 2 or more
+// behind. The unit term covers the ages at which the eight bits wrap.
+bool FlowModel::State::can_take(const Context& context) const {
+  if (!context.valid) return false;
+  if (context.retries > 0) return true;
+  const uint64_t open_unit = context.deadline - kFirstDeadlineUnits;
+  return ((units() - open_unit) & 0xFFF) >= 2 || ((elapsed - context.opened) & 0xFF) >= 2;
+}
+
 void FlowModel::State::open_context(int link, const Segment& segment) {
   Context& context = context_of(link, segment);
-  if (context.valid) {
+  if (context.valid && !(rules.context_takeover && can_take(context))) {
     link_count(link, LC_CONTEXT_BUSY);
     return;
+  }
+
+  // Takeover: the old handshake ends as a give-up does, without an RST to its server.
+  if (context.valid) {
+    emit_local(link, build_rst_to_client(link, context));
+    link_count(link, LC_CONTEXT_TAKEN);
+    free_context(link, context);
   }
   context.valid = true;
   context.tuple = segment.tuple;
@@ -611,6 +794,7 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
   context.neighbour = neighbour_index(segment);
   context.retries = 0;
   context.deadline = units() + kFirstDeadlineUnits;
+  context.opened = elapsed;
   ++open_contexts;
 
   Neighbour& neighbour = neighbours[link][context.neighbour];
@@ -699,12 +883,15 @@ void FlowModel::State::server_synack(int link, const Segment& segment) {
     return;
   }
   link_count(link, LC_SERVER_SYNACK);
+  commit_synack(link, context, segment);
+}
+
+// The insert is answered before the next frame is taken, so no segment of the flow can find it
+// outstanding. The ACK goes out only once the insert has succeeded.
+void FlowModel::State::commit_synack(int link, Context& context, const Segment& segment) {
   const uint32_t cookie =
       detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
   const uint32_t offset = segment.sequence_number - cookie;
-
-  // The insert is answered before the next frame is taken, so no segment of the flow
-  // can find it outstanding. The ACK goes out only once the insert has succeeded.
   const detail::SpliceResponse response = splice_request(SpliceOp::Insert, false, segment, offset);
   if (response.status == SpliceStatus::Refused) {
     link_count(link, LC_INSERT_REFUSED);
@@ -714,7 +901,31 @@ void FlowModel::State::server_synack(int link, const Segment& segment) {
     emit_local(link + kLinks, build_ack(link, context, segment.sequence_number));
     replay(link, context, offset);
   }
-  free_context(link, context);
+  if (context.valid) free_context(link, context);
+}
+
+// A server SYN-ACK that hits: a pending handshake of the tuple takes it as a first SYN-ACK, and
+// the free context that the flow's insert left answers it as a repeat, overwriting the entry's
+// offset only when it changed.
+void FlowModel::State::server_synack_hit(int link, const Segment& segment, uint32_t hit_offset) {
+  Context& context = context_of(link, segment);
+  if (context.tuple != segment.tuple || segment.acknowledgment_number != context.client_isn + 1) {
+    link_count(link, LC_SEGMENT_DROPS);
+    return;
+  }
+  if (context.valid) {
+    link_count(link, LC_SERVER_SYNACK);
+    commit_synack(link, context, segment);
+    return;
+  }
+  link_count(link, LC_SYNACK_REPEATED);
+  const uint32_t cookie =
+      detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  if (segment.sequence_number - cookie == hit_offset) {
+    emit_local(link + kLinks, build_ack(link, context, segment.sequence_number));
+    return;
+  }
+  commit_synack(link, context, segment);
 }
 
 void FlowModel::State::server_rst(int link, const Segment& segment) {
@@ -830,6 +1041,7 @@ Frame FlowModel::State::build_rst_to_client(int link, const Context& context) co
 
 void FlowModel::State::tick() {
   ++elapsed;
+  if (rules.aging_sweep) aging.tick(table);
   ++time;
   if (ticks_since_commit < kKeyHoldOffTicks) ++ticks_since_commit;
   if (++slot_ticks == kSlotTicks) {
@@ -855,7 +1067,8 @@ void FlowModel::State::commit_key() {
 
 // Public interface
 
-FlowModel::FlowModel(bool ipv6_enable, const ModelRules& rules) : state_(std::make_unique<State>(ipv6_enable)) {
+FlowModel::FlowModel(bool ipv6_enable, const ModelRules& rules)
+    : state_(std::make_unique<State>(ipv6_enable, rules)) {
   state_->hold_enabled = rules.hold_buffer;
 }
 
@@ -880,6 +1093,7 @@ void FlowModel::write_register(uint16_t address, uint32_t value) {
         break;
       case 0x3:
         config.proxy_enable = value & 1;
+        config.pass_unchecked = s.rules.unchecked_tcp && (value & 2);
         break;
       case 0x4:
         config.cell_quota = uint16_t(value & 0x3FFF);
@@ -928,6 +1142,20 @@ void FlowModel::write_register(uint16_t address, uint32_t value) {
     case REG_HOLD_TIMEOUT:
       s.hold_timeout = value & 3;
       break;
+    case REG_SWEEP_TICKS:
+      if (!s.rules.aging_sweep) break;
+      s.aging.write_sweep_ticks(value);
+      break;
+    case REG_SWEEP_BUCKETS:
+      if (!s.rules.aging_sweep) break;
+      s.aging.write_sweep_buckets(value);
+      break;
+    case REG_AGE_STEP_CLOSED:
+    case REG_AGE_STEP_SERVER:
+    case REG_AGE_STEP_OPEN:
+      if (!s.rules.aging_sweep) break;
+      s.aging.write_step_interval(address - REG_AGE_STEP_CLOSED, value);
+      break;
     default:
       break;
   }
@@ -953,7 +1181,7 @@ uint32_t FlowModel::read_register(uint16_t address) {
       case 0x2:
         return uint32_t(config.syn_window) << 16 | config.synack_window;
       case 0x3:
-        return config.proxy_enable;
+        return uint32_t(config.proxy_enable) | uint32_t(config.pass_unchecked) << 1;
       case 0x4:
         return uint32_t(config.flow_cell_limit) << 16 | config.cell_quota;
       case 0x5: {
@@ -1002,6 +1230,14 @@ uint32_t FlowModel::read_register(uint16_t address) {
     case REG_HOLD_TOKENS:
       // The bucket is not modelled; it reads full, as it does once admissions pause.
       return s.hold_enabled ? s.hold_burst : 0;
+    case REG_SWEEP_TICKS:
+      return s.rules.aging_sweep ? s.aging.sweep_ticks : 0;
+    case REG_SWEEP_BUCKETS:
+      return s.rules.aging_sweep ? s.aging.sweep_buckets : 0;
+    case REG_AGE_STEP_CLOSED:
+    case REG_AGE_STEP_SERVER:
+    case REG_AGE_STEP_OPEN:
+      return s.rules.aging_sweep ? s.aging.step_interval[address - REG_AGE_STEP_CLOSED] : 0;
     case REG_CONTROL:
     default:
       return 0;
@@ -1019,6 +1255,8 @@ void FlowModel::advance_ticks(uint64_t ticks) {
         s.time += uint32_t(step);
         s.slot_ticks += uint32_t(step);
         s.ticks_since_commit = std::min<uint64_t>(s.ticks_since_commit + step, kKeyHoldOffTicks);
+        if (s.rules.aging_sweep)
+          for (uint64_t i = 0; i < step; ++i) s.aging.tick(s.table);
         ticks -= step;
         continue;
       }
@@ -1029,6 +1267,8 @@ void FlowModel::advance_ticks(uint64_t ticks) {
 }
 
 uint64_t FlowModel::time_ticks() const { return state_->time; }
+
+void FlowModel::restart_aging_sweep() { state_->aging.restart(); }
 
 void FlowModel::receive(int port, const Frame& frame) {
   if (port < 0 || port >= kPorts) return;

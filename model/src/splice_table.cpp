@@ -1,6 +1,8 @@
 // Splice table
 #include "splice_table.h"
 
+#include <algorithm>
+
 #include "checksum.h"
 
 namespace erhu::detail {
@@ -219,8 +221,11 @@ SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucke
   const bool close_update = op != SpliceOp::Lookup;
   if (close_update) ++statistics_.close_updates;
   SpliceResponse response;
-  const uint8_t close_set = op == SpliceOp::LookupRst   ? (from_server ? kCloseServer : uint8_t(kCloseClient | kCloseServer))
-                            : op == SpliceOp::LookupFin ? (from_server ? kCloseServer : kCloseClient)
+  // A server RST sets only the server bit, so a stale one never opens a live entry to a reopen.
+  const uint8_t sender = from_server ? kCloseServer : kCloseClient;
+  const uint8_t rst_set = from_server && server_rst_sets_server_bit ? kCloseServer : kCloseClient | kCloseServer;
+  const uint8_t close_set = op == SpliceOp::LookupRst   ? rst_set
+                            : op == SpliceOp::LookupFin ? sender
                                                         : uint8_t(0);
 
   // Stash, searched alongside the first header read
@@ -229,6 +234,7 @@ SpliceResponse SpliceTable::lookup(SpliceOp op, bool from_server, uint32_t bucke
     read_header(bucket);
     StashEntry& stashed = stash_[entry];
     stashed.close |= close_set;
+    stashed.age = 0;
     ++statistics_.hits;
     if (close_update) ++statistics_.close_update_hits;
     response.status = SpliceStatus::Hit;
@@ -296,6 +302,7 @@ SpliceResponse SpliceTable::insert(uint32_t bucket, uint8_t tag, const Tuple& tu
     } else {
       stash_[stashed].offset = offset;
       stash_[stashed].close = 0;
+      stash_[stashed].age = 0;
     }
     ++statistics_.inserts;
     ++statistics_.overwrites;
@@ -364,7 +371,7 @@ SpliceResponse SpliceTable::insert(uint32_t bucket, uint8_t tag, const Tuple& tu
   // Rule 5: the stash
   for (int i = 0; i < kStashEntries; ++i) {
     if (stash_[i].valid) continue;
-    stash_[i] = StashEntry{true, tuple, offset, 0};
+    stash_[i] = StashEntry{true, tuple, offset, 0, bucket, 0};
     ++flows_;
     ++statistics_.inserts;
     ++statistics_.stash_inserts;
@@ -441,6 +448,114 @@ SpliceResponse SpliceTable::erase(uint32_t bucket, uint8_t tag, const Tuple& tup
   }
   ++statistics_.delete_misses;
   return response;
+}
+
+// Aging
+
+uint8_t SpliceTable::class_of(uint8_t close) {
+  if (close == (kCloseClient | kCloseServer)) return kStepClosed;
+  return close == kCloseServer ? kStepServer : kStepOpen;
+}
+
+// Steps one way or stash entry; true when it is to be deleted.
+bool SpliceTable::age_step(uint8_t& age, uint8_t close, uint8_t step_classes) {
+  const uint8_t age_class = class_of(close);
+  if (!(step_classes & age_class)) return false;
+  if (age < 3) {
+    ++age;
+    return false;
+  }
+  if (age_class == kStepOpen) {
+    ++statistics_.aged_idle;
+  } else {
+    ++statistics_.aged_closed;
+  }
+  --flows_;
+  return true;
+}
+
+void SpliceTable::age_visit(uint32_t bucket, uint8_t step_classes) {
+  ++statistics_.aging_visits;
+  ++accesses_.aging_reads;
+  note_read();
+  const uint64_t header = words_[header_address(bucket)];
+  uint64_t next = header;
+  for (int way = 0; way < kWays; ++way) {
+    Way field = way_of(header, way);
+    if (!field.valid) continue;
+    next = age_step(field.age, field.close, step_classes) ? with_way(next, way, Way{false, 0, 0, 0})
+                                                          : with_way(next, way, field);
+  }
+  if (next != header) {
+    ++accesses_.aging_writes;
+    note_writes(1);
+    words_[header_address(bucket)] = next;
+  }
+  for (StashEntry& entry : stash_) {
+    if (!entry.valid || entry.first_bucket != bucket) continue;
+    if (age_step(entry.age, entry.close, step_classes)) entry.valid = false;
+  }
+}
+
+int SpliceTable::age_of(uint32_t bucket, uint8_t tag, const Tuple& tuple) const {
+  const SpliceLocation location = locate(bucket, tag, tuple);
+  if (location.place == SpliceLocation::Place::Stash) return stash_[location.way].age;
+  if (location.place == SpliceLocation::Place::Bucket)
+    return way_of(words_[header_address(location.bucket)], location.way).age;
+  return -1;
+}
+
+// Aging sweep
+
+void AgingSweep::write_sweep_ticks(uint32_t value) { sweep_ticks = std::max<uint32_t>(value & 0xFFFF, 1); }
+
+void AgingSweep::write_sweep_buckets(uint32_t value) {
+  value &= 0x1FFFF;
+  sweep_buckets = value == 0 || value > table_buckets_ ? table_buckets_ : value;
+}
+
+void AgingSweep::write_step_interval(int age_class, uint32_t value) {
+  step_interval[age_class] = std::max<uint32_t>(value & 0xFFFF, 1);
+}
+
+void AgingSweep::restart() {
+  credit_ = 0;
+  next_ = 0;
+  since_ = {};
+  stepping_ = 0;
+  sweeps_ = 0;
+}
+
+// Credit at or above one visit's price is cut before the new credit is added, so a late sweep
+// never catches up in a burst.
+void AgingSweep::tick(SpliceTable& table) {
+  if (credit_ >= sweep_ticks) credit_ = sweep_ticks - 1;
+  credit_ += sweep_buckets;
+  while (credit_ >= sweep_ticks) {
+    credit_ -= sweep_ticks;
+    visit(table);
+  }
+}
+
+void AgingSweep::visit(SpliceTable& table) {
+  if (next_ == 0) {
+    stepping_ = 0;
+    for (int age_class = 0; age_class < 3; ++age_class) {
+      if (since_[age_class] + 1 >= step_interval[age_class]) {
+        stepping_ |= uint8_t(1 << age_class);
+        since_[age_class] = 0;
+      } else {
+        ++since_[age_class];
+      }
+    }
+  }
+  table.age_visit(next_, stepping_);
+  if (next_ + 1 >= sweep_buckets) {
+    next_ = 0;
+    ++sweeps_;
+  } else {
+    ++next_;
+  }
 }
 
 }  // namespace erhu::detail

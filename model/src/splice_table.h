@@ -50,7 +50,11 @@ struct SpliceAccesses {
   uint64_t header_writes = 0;
   uint64_t entry_reads = 0;
   uint64_t entry_writes = 0;
-  uint64_t total() const { return header_reads + header_writes + entry_reads + entry_writes; }
+  uint64_t aging_reads = 0;   // header words of aging visits
+  uint64_t aging_writes = 0;
+  uint64_t total() const {
+    return header_reads + header_writes + entry_reads + entry_writes + aging_reads + aging_writes;
+  }
   // Turnaround cycles, which carry no word: the controller leaves one idle cycle between a write
   // and a read. write_requests counts writes as the controller takes them (a pair is one), and
   // bounds the turnarounds however requests interleave; turnarounds counts reads that follow a
@@ -75,7 +79,15 @@ struct SpliceStatistics {
   uint64_t false_tag_matches = 0;    // entries read whose tuple differed
   uint64_t second_header_reads = 0;  // second bucket headers read by lookups
   std::array<uint64_t, 6> placed_by_rule{};  // insert rules 1 to 6, refusal last
+  uint64_t aged_closed = 0;          // close linger and server close (KC_AGED_CLOSED)
+  uint64_t aged_idle = 0;            // idle timeout (KC_AGED_IDLE)
+  uint64_t aging_visits = 0;
 };
+
+// Aging classes by close bits, as a mask of the classes a visit steps
+constexpr uint8_t kStepClosed = 1;  // both close bits: close linger
+constexpr uint8_t kStepServer = 2;  // server bit alone: server close
+constexpr uint8_t kStepOpen = 4;    // client bit alone or none: idle timeout
 
 struct SpliceLocation {
   enum class Place { None, Bucket, Stash } place = Place::None;
@@ -103,6 +115,9 @@ class SpliceTable {
   // earlier rule without the second step.
   int relocation_depth = 2;
 
+  // A server RST sets only the server close bit; cleared, it sets both, as the RTL did before.
+  bool server_rst_sets_server_bit = true;
+
   bool dual_stack() const { return dual_stack_; }
   uint32_t buckets() const { return dual_stack_ ? (1u << 16) : (1u << 17); }
   uint32_t words_per_bucket() const { return dual_stack_ ? 32 : 16; }
@@ -117,13 +132,25 @@ class SpliceTable {
   // Where the tuple is, searching both buckets and the stash without counting accesses.
   SpliceLocation locate(uint32_t bucket, uint8_t tag, const Tuple& tuple) const;
 
+  // One aging visit: steps the ways of the bucket, and the stash entries whose first bucket
+  // it is, in the classes of the mask, and deletes those it finds at age 3.
+  void age_visit(uint32_t bucket, uint8_t step_classes);
+
+  // Age of a flow's way or stash entry, or -1 when it is not present
+  int age_of(uint32_t bucket, uint8_t tag, const Tuple& tuple) const;
+
  private:
   struct StashEntry {
     bool valid = false;
     Tuple tuple;
     uint32_t offset = 0;
     uint8_t close = 0;
+    uint32_t first_bucket = 0;
+    uint8_t age = 0;
   };
+
+  static uint8_t class_of(uint8_t close);
+  bool age_step(uint8_t& age, uint8_t close, uint8_t step_classes);
 
   struct Way {
     bool valid;
@@ -163,6 +190,41 @@ class SpliceTable {
   SpliceAccesses accesses_;
   bool last_access_write_ = false;
   SpliceStatistics statistics_;
+};
+
+// Aging sweep: visits paced by tick pulses, and the classes each sweep steps. The
+// register fields are kept as written, after the rules of the aging registers.
+class AgingSweep {
+ public:
+  explicit AgingSweep(uint32_t table_buckets) : sweep_buckets(table_buckets), table_buckets_(table_buckets) {}
+
+  uint32_t sweep_ticks = 2000;
+  uint32_t sweep_buckets;
+  std::array<uint32_t, 3> step_interval{1, 16, 2048};  // closed, server, open
+
+  void write_sweep_ticks(uint32_t value);
+  void write_sweep_buckets(uint32_t value);
+  void write_step_interval(int age_class, uint32_t value);
+
+  // Bucket 0, zero credit and zero counts, as after the clearing that follows a core reset
+  void restart();
+
+  // One tick pulse: credit, then every visit it allows, each at once
+  void tick(SpliceTable& table);
+
+  uint32_t next_bucket() const { return next_; }
+  uint64_t sweeps() const { return sweeps_; }
+  uint8_t stepping() const { return stepping_; }
+
+ private:
+  void visit(SpliceTable& table);
+
+  uint32_t table_buckets_;
+  uint64_t credit_ = 0;
+  uint32_t next_ = 0;
+  std::array<uint32_t, 3> since_{};
+  uint8_t stepping_ = 0;
+  uint64_t sweeps_ = 0;
 };
 
 }  // namespace erhu::detail

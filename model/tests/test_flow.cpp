@@ -45,6 +45,8 @@ constexpr int LC_CLIENT_RST = 12;
 constexpr int LC_DATA_REFUSED = 13;
 constexpr int LC_SEGMENT_DROPS = 14;
 constexpr int LC_REOPENED = 15;
+constexpr int LC_CONTEXT_TAKEN = 16;
+constexpr int LC_SYNACK_REPEATED = 17;
 constexpr int KC_INSERTS = 2;
 constexpr int KC_INSERT_REFUSED = 3;
 
@@ -543,11 +545,12 @@ TEST_CASE(bridging_and_bad_frames) {
       SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0);
   CHECK_EQ(state.close, 0);
 
-  // IPv6 is bridged by the IPv4 variant, and so is a second VLAN tag
+  // A client IPv6 SYN in the IPv4 variant, and a SYN behind a second VLAN tag, are unchecked TCP
+  // and dropped under the default policy; from the server they are bridged.
   Harness v6(true);
   Frame ipv6_syn = v6.client(kTcpSyn, 1, 0);
   h.model.receive(kClientPort, ipv6_syn);
-  CHECK(same(h.model.take_output(kServerPort), 0, ipv6_syn, FrameClass::Forwarded));
+  CHECK(h.model.take_output(kServerPort).empty());
   h.vlan_valid = true;
   h.vlan_tci = 7;
   Frame stacked = h.client(kTcpSyn, 1, 0);
@@ -555,7 +558,10 @@ TEST_CASE(bridging_and_bad_frames) {
   const uint8_t inner[4] = {0x81, 0x00, 0x00, 0x05};
   stacked.bytes.insert(stacked.bytes.begin() + 16, inner, inner + 4);
   h.model.receive(kClientPort, stacked);
-  CHECK(same(h.model.take_output(kServerPort), 0, stacked, FrameClass::Forwarded));
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, 15)), 2u);
+  h.model.receive(kServerPort, stacked);
+  CHECK(same(h.model.take_output(kClientPort), 0, stacked, FrameClass::Forwarded));
 
   // Proxy disabled: a SYN is bridged
   h.model.write_register(0x0103, 0);
@@ -748,8 +754,8 @@ TEST_CASE(refused_insert_resets_both_ends) {
 }
 
 // The model answers the insert before it takes the next frame, so an RST that follows the
-// server's SYN-ACK always hits the new entry: it is spliced and sets both close bits, and
-// the proxy builds no RST of its own.
+// server's SYN-ACK always hits the new entry: it is spliced and sets the server close bit
+// alone, and the proxy builds no RST of its own.
 TEST_CASE(rst_after_insert_is_spliced) {
   Harness h;
   const uint32_t client_isn = 0x4444;
@@ -771,6 +777,45 @@ TEST_CASE(rst_after_insert_is_spliced) {
   const SpliceResponse state = FlowModelAccess::splice_table(h.model).request(
       SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0);
   CHECK_EQ(state.close, kCloseServer);
+}
+
+// A stale server RST lands on a live entry and sets only the server bit, so a late handshake
+// ACK with a valid cookie is spliced to the server instead of reopening the entry, and the
+// server's data still reaches the client in cookie space.
+TEST_CASE(server_rst_never_opens_a_reopen) {
+  Harness h;
+  const uint32_t client_isn = 0x7100;
+  const uint32_t server_isn = 0x3000000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.take_output(kServerPort);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  h.model.take_output(kServerPort);
+
+  h.model.receive(kServerPort, h.server(kTcpRst, 0x12345678, 0));
+  std::vector<OutputFrame> out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(!out.empty() && out[0].cls == FrameClass::Forwarded);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.sequence_number, 0x12345678u - (server_isn - cookie));
+
+  h.model.receive(kClientPort, h.client(kTcpAck, client_isn + 1, cookie + 1));
+  out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(!out.empty() && out[0].cls == FrameClass::Forwarded);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.acknowledgment_number, server_isn + 1);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_REOPENED)), 0u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_VALID)), 1u);
+
+  h.model.receive(kServerPort, h.server(kTcpAck | kTcpPsh, server_isn + 1, client_isn + 1, std::vector<uint8_t>(60, 1)));
+  out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.sequence_number, cookie + 1);
+
+  // A client RST then sets the client bit as well, and the entry is closed.
+  h.model.receive(kClientPort, h.client(kTcpRst, client_isn + 1, 0));
+  const uint32_t hash = tuple_hash(h.tuple);
+  const SpliceResponse state = FlowModelAccess::splice_table(h.model).request(
+      SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0);
+  CHECK_EQ(state.close, kCloseClient | kCloseServer);
 }
 
 // Deadlines in units of 125 ticks: nine units after the unit of the opening ACK, then the
@@ -910,4 +955,542 @@ TEST_CASE(ipv6_segments_dropped_by_link_controller) {
   h.model.receive(kClientPort, h.client(kTcpSyn, 0x100, 0, {}, 1460));
   CHECK_EQ(h.model.take_output(kClientPort).size(), 1u);
   CHECK_EQ(h.model.counter(link_counter(0, LC_SYN_RECEIVED)), 1u);
+}
+
+// Aging registers at their reset values and their write rules
+TEST_CASE(aging_registers) {
+  Harness h;
+  CHECK_EQ(h.model.read_register(0x0020), 2000u);
+  CHECK_EQ(h.model.read_register(0x0021), 131072u);
+  CHECK_EQ(h.model.read_register(0x0022), 1u);
+  CHECK_EQ(h.model.read_register(0x0023), 16u);
+  CHECK_EQ(h.model.read_register(0x0024), 2048u);
+  CHECK_EQ(h.model.read_register(0x0025), 0u);
+  h.model.write_register(0x0020, 0);
+  h.model.write_register(0x0021, 0);
+  h.model.write_register(0x0024, 0);
+  CHECK_EQ(h.model.read_register(0x0020), 1u);
+  CHECK_EQ(h.model.read_register(0x0021), 131072u);
+  CHECK_EQ(h.model.read_register(0x0024), 1u);
+  h.model.write_register(0x0021, 12);
+  CHECK_EQ(h.model.read_register(0x0021), 12u);
+  Harness dual(true);
+  CHECK_EQ(dual.model.read_register(0x0021), 65536u);
+}
+
+// A closed flow keeps being spliced through the close linger, its last ACK restarts it, and the
+// sweep then deletes it; the tuple opens again with a new handshake.
+TEST_CASE(aging_close_linger_end_to_end) {
+  Harness h;
+  h.tuple = *test::tuple_with_hash(0x1FFFF, 1, 77);
+  h.model.write_register(0x0021, 4);  // one visit a tick, bucket 1 at ticks 2, 6, 10, ...
+  h.model.write_register(0x0020, 4);
+  const uint32_t client_isn = 0x9000;
+  const uint32_t server_isn = 0x44440000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  h.model.take_output(kServerPort);
+  h.model.receive(kClientPort, h.client(kTcpFin | kTcpAck, client_isn + 1, cookie + 1));
+  h.model.receive(kServerPort, h.server(kTcpFin | kTcpAck, server_isn + 1, client_isn + 2));
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+  CHECK_EQ(h.model.take_output(kClientPort).size(), 1u);
+
+  // Three visits, then the last ACK is still spliced and clears the age.
+  h.model.advance_ticks(12);
+  const Frame last_ack = h.client(kTcpAck, client_isn + 2, cookie + 2);
+  h.model.receive(kClientPort, last_ack);
+  std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.acknowledgment_number, server_isn + 2);
+
+  // Deleted at the fourth visit after it: present at tick 25, gone at tick 26.
+  h.model.advance_ticks(13);
+  const uint32_t hash = tuple_hash(h.tuple);
+  SpliceTable& table = FlowModelAccess::splice_table(h.model);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), 3);
+  h.model.advance_ticks(1);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), -1);
+  CHECK_EQ(h.model.counter(lookup_counter(9)), 1u);
+  CHECK_EQ(h.model.counter(lookup_counter(8)), 0u);
+  CHECK_EQ(h.model.counter(lookup_counter(10)), 0u);
+
+  // A retransmitted last ACK now misses and is taken as an invalid cookie.
+  h.model.receive(kClientPort, last_ack);
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_INVALID)), 1u);
+
+  // A new connection on the tuple
+  const uint32_t again = h.open(0x123456);
+  CHECK(again != 0);
+  out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(same(out, 0, h.expected_syn(0x123456, 1460), FrameClass::Local));
+}
+
+// With the idle interval at one sweep an open flow goes after four sweeps without a hit, counted
+// as aged idle, and the sweep restart puts the sweep back at bucket 0.
+TEST_CASE(aging_idle_timeout_end_to_end) {
+  Harness h;
+  h.tuple = *test::tuple_with_hash(0x1FFFF, 0, 78);
+  h.model.write_register(0x0021, 2);
+  h.model.write_register(0x0020, 2);
+  h.model.advance_ticks(1);
+  h.model.restart_aging_sweep();  // bucket 0 at the next tick
+  h.model.write_register(0x0024, 1);
+  const uint32_t client_isn = 0x777;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x1000, client_isn + 1));
+  h.model.take_output(kServerPort);
+  const uint32_t hash = tuple_hash(h.tuple);
+  SpliceTable& table = FlowModelAccess::splice_table(h.model);
+  h.model.advance_ticks(1);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), 1);
+  h.model.advance_ticks(4);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), 3);
+  h.model.receive(kClientPort, h.client(kTcpAck | kTcpPsh, client_isn + 1, cookie + 1, {1, 2, 3}));
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), 0);
+  h.model.advance_ticks(6);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), 3);
+  h.model.advance_ticks(2);
+  CHECK_EQ(table.age_of(first_bucket(hash, false), bucket_tag(hash, false), h.tuple), -1);
+  CHECK_EQ(h.model.counter(lookup_counter(8)), 1u);
+  CHECK_EQ(h.model.counter(lookup_counter(9)), 0u);
+}
+
+// Context takeover (R19): a valid ACK of another flow at the same index is refused while the
+// handshake there is protected, and takes it once the tick count has moved on by 2.
+TEST_CASE(takeover_after_two_ticks) {
+  Harness h;
+  h.model.advance_ticks(10);
+  const Tuple first = h.tuple;
+  const uint32_t hash = tuple_hash(first);
+  const std::optional<Tuple> second = test::tuple_with_hash(0xFFE00000, hash & 0xFFE00000, 91);
+  CHECK(bool(second));
+  if (!second) return;
+  const uint32_t first_isn = 0x1111;
+  const uint32_t first_cookie = h.open(first_isn);
+  CHECK_EQ(h.model.take_output(kServerPort).size(), 1u);
+
+  // Second flow's SYN and ACK one tick later: busy, nothing sent
+  h.model.advance_ticks(1);
+  h.tuple = *second;
+  const uint32_t second_isn = 0x2222;
+  const uint32_t second_cookie = h.open(second_isn);
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_CONTEXT_BUSY)), 1u);
+
+  // A tick later the same ACK takes the context: RST to the first client, SYN to the second server.
+  h.model.advance_ticks(1);
+  h.model.receive(kClientPort, h.client(kTcpAck, second_isn + 1, second_cookie + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_syn(second_isn, 1460), FrameClass::Local));
+  h.tuple = first;
+  std::vector<OutputFrame> out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(same(out, 0, h.expected_rst_to_client(first_cookie, first_isn), FrameClass::Local));
+  CHECK_EQ(h.model.counter(link_counter(0, LC_CONTEXT_TAKEN)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_CONTEXT_OPENED)), 2u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_VALID)), 3u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_GIVE_UPS)), 0u);
+  CHECK_EQ(FlowModelAccess::open_contexts(h.model, 0), 1u);
+
+  // The first server's late SYN-ACK finds the second flow there and is dropped.
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x5000, first_isn + 1));
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 1u);
+
+  // The second server's SYN-ACK completes its handshake.
+  h.tuple = *second;
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x6000, second_isn + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(second_isn, 0x6000), FrameClass::Local));
+}
+
+// The opening stamp keeps the low eight bits of the tick count, which wrap every 256 ticks; the
+// age in timer units decides beyond two units, so a handshake 256 or 257 ticks old can be taken,
+// and one a tick old cannot.
+TEST_CASE(takeover_stamp_wraps) {
+  for (const uint64_t age : {uint64_t(256), uint64_t(257), uint64_t(1)}) {
+    Harness h;
+    const Tuple first = h.tuple;
+    const Tuple second = *test::tuple_with_hash(0xFFE00000, tuple_hash(first) & 0xFFE00000, 92);
+    h.model.advance_ticks(10);
+    h.open(0x10);
+    h.tuple = second;
+    const uint32_t cookie = h.open(0x20);
+    h.model.take_output(kServerPort);
+    h.model.advance_ticks(age);
+    h.model.receive(kClientPort, h.client(kTcpAck, 0x21, cookie + 1));
+    const bool taken = !h.model.take_output(kServerPort).empty();
+    CHECK_EQ(taken, age != 1);
+    CHECK_EQ(h.model.counter(link_counter(0, LC_CONTEXT_TAKEN)), age != 1 ? 1u : 0u);
+  }
+
+}
+
+// Without the takeover rule, as the RTL was before it, the ACK stays refused as busy.
+TEST_CASE(takeover_rule_off) {
+  ModelRules rules;
+  rules.context_takeover = false;
+  Harness h;
+  FlowModel model(false, rules);
+  model.write_register(0x0103, 1);
+  for (uint16_t i = 0; i < 4; ++i) model.write_register(uint16_t(0x0010 + i), kKey[i]);
+  model.write_register(0x0014, 1);
+  const Tuple first = h.tuple;
+  const Tuple second = *test::tuple_with_hash(0xFFE00000, tuple_hash(first) & 0xFFE00000, 93);
+  for (const Tuple& tuple : {first, second}) {
+    h.tuple = tuple;
+    model.receive(kClientPort, h.client(kTcpSyn, 0x30, 0, {}, 1460));
+    const uint32_t cookie = parse_tcp_frame(model.take_output(kClientPort)[0].frame)->fields.sequence_number;
+    model.advance_ticks(5);
+    model.receive(kClientPort, h.client(kTcpAck, 0x31, cookie + 1));
+  }
+  CHECK_EQ(model.take_output(kServerPort).size(), 1u);
+  CHECK_EQ(model.counter(link_counter(0, LC_CONTEXT_BUSY)), 1u);
+  CHECK_EQ(model.counter(link_counter(0, 16)), 0u);
+}
+
+// Repeated SYN-ACK (M2): with the first ISN the ACK is sent again and the entry kept; with a new
+// ISN the offset is overwritten before the ACK; a wrong ack is dropped. None reaches the client.
+TEST_CASE(repeated_synack_answered) {
+  Harness h;
+  const uint32_t client_isn = 0xABC0;
+  const uint32_t first_isn = 0x70000000;
+  const uint32_t second_isn = 0x12340000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.take_output(kServerPort);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, first_isn, client_isn + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, first_isn), FrameClass::Local));
+  const uint64_t inserts = h.model.counter(lookup_counter(KC_INSERTS));
+
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, first_isn, client_isn + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, first_isn), FrameClass::Local));
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(lookup_counter(KC_INSERTS)), inserts);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYNACK_REPEATED)), 1u);
+
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, second_isn, client_isn + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, second_isn), FrameClass::Local));
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(lookup_counter(KC_INSERTS)), inserts + 1);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYNACK_REPEATED)), 2u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SERVER_SYNACK)), 1u);
+
+  // Server data in the new ISN's space reaches the client in cookie space.
+  h.model.receive(kServerPort, h.server(kTcpAck | kTcpPsh, second_isn + 1, client_isn + 1, {7, 7}));
+  std::vector<OutputFrame> out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.sequence_number, cookie + 1);
+
+  // Another ack, and a SYN-ACK with FIN set, which is not a SYN-ACK here and is spliced
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, second_isn, client_isn + 2));
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 1u);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck | kTcpFin, second_isn, client_isn + 1));
+  out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  CHECK(!out.empty() && out[0].cls == FrameClass::Forwarded);
+}
+
+// Once another flow has opened the context at the index, a repeated SYN-ACK is dropped; with the
+// rule off it is spliced to the client as the RTL did before.
+TEST_CASE(repeated_synack_after_context_reuse_and_rule_off) {
+  Harness h;
+  const uint32_t client_isn = 0x55;
+  h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x900, client_isn + 1));
+  h.model.take_output(kServerPort);
+  const Tuple first = h.tuple;
+  h.tuple = *test::tuple_with_hash(0xFFE00000, tuple_hash(first) & 0xFFE00000, 94);
+  h.open(0x66);
+  h.model.take_output(kServerPort);
+  h.tuple = first;
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x900, client_isn + 1));
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 1u);
+
+  ModelRules rules;
+  rules.repeated_synack = false;
+  rules.server_rst_sets_server_bit = false;
+  FlowModel model(false, rules);
+  model.write_register(0x0103, 1);
+  SpliceTable& table = FlowModelAccess::splice_table(model);
+  const uint32_t hash = tuple_hash(first);
+  table.request(SpliceOp::Insert, false, first_bucket(hash, false), bucket_tag(hash, false), first, 0x100);
+  model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x900, client_isn + 1));
+  std::vector<OutputFrame> out = model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.sequence_number, 0x900u - 0x100u);
+  model.receive(kServerPort, h.server(kTcpRst, 0x901, 0));
+  CHECK_EQ(table.request(SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), first, 0).close,
+           kCloseClient | kCloseServer);
+}
+
+// A SYN-ACK that hits while a handshake of its tuple is pending is committed as a first SYN-ACK,
+// and its insert overwrites the entry's offset.
+TEST_CASE(synack_hit_on_pending_handshake) {
+  Harness h;
+  const uint32_t client_isn = 0x4321;
+  const uint32_t server_isn = 0x8000000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.take_output(kServerPort);
+  SpliceTable& table = FlowModelAccess::splice_table(h.model);
+  const uint32_t hash = tuple_hash(h.tuple);
+  table.request(SpliceOp::Insert, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0x100);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, server_isn), FrameClass::Local));
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SERVER_SYNACK)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYNACK_REPEATED)), 0u);
+  CHECK_EQ(FlowModelAccess::open_contexts(h.model, 0), 0u);
+  CHECK_EQ(table.request(SpliceOp::Lookup, false, first_bucket(hash, false), bucket_tag(hash, false), h.tuple, 0).offset,
+           server_isn - cookie);
+}
+
+namespace {
+
+constexpr int PC_UNCHECKED_TCP = 15;
+constexpr int LC_ICMP_REWRITTEN = 18;
+constexpr int KC_LOOKUPS = 0;
+
+uint16_t ones_complement(const std::vector<uint8_t>& bytes, size_t from, size_t length) {
+  return uint16_t(~fold(add_words(0, &bytes[from], length)));
+}
+
+// IPv4 header of protocol `protocol` with a correct header checksum
+std::vector<uint8_t> ipv4_header(const IpAddress& source, const IpAddress& destination, uint8_t protocol,
+                                 uint16_t total_length, uint16_t fragment = 0x4000) {
+  std::vector<uint8_t> header(20, 0);
+  header[0] = 0x45;
+  store16(&header[2], total_length);
+  store16(&header[6], fragment);
+  header[8] = 64;
+  header[9] = protocol;
+  std::copy(&source[12], &source[16], &header[12]);
+  std::copy(&destination[12], &destination[16], &header[16]);
+  store16(&header[10], ones_complement(header, 0, 20));
+  return header;
+}
+
+// ICMP error of the type quoting the first `quote` bytes of a segment's TCP header. Its outer
+// total length ends with the quote, and `trim` takes bytes off it (to cut a lane word in half).
+Frame icmp_error(uint8_t type, const Frame& quoted_segment, size_t quote, size_t trim = 0) {
+  const size_t ip = 14;
+  const std::vector<uint8_t>& segment = quoted_segment.bytes;
+  std::vector<uint8_t> icmp = {type, uint8_t(type == 3 ? 4 : 0), 0, 0, 0, 0, 0x05, 0x78};  // next-hop MTU 1,400
+  icmp.insert(icmp.end(), segment.begin() + ip, segment.begin() + ip + 20 + quote);
+  std::vector<uint8_t> padded = icmp;
+  if (padded.size() & 1) padded.push_back(0);
+  store16(&icmp[2], ones_complement(padded, 0, padded.size()));
+  const IpAddress router = ipv4_address(0xC0000AFE);
+  std::vector<uint8_t> payload =
+      ipv4_header(router, ipv4_address(load32(&segment[ip + 12])), 1, uint16_t(20 + icmp.size() - trim), 0);
+  payload.insert(payload.end(), icmp.begin(), icmp.end());
+  return build_ethernet_frame(kServerSideMac, kClientSideMac, false, 0, kEtherTypeIpv4, payload);
+}
+
+bool icmp_checksum_ok(const Frame& frame) {
+  const size_t icmp = 14 + 20;
+  const size_t length = load16(&frame.bytes[14 + 2]) - 20;
+  std::vector<uint8_t> message(frame.bytes.begin() + icmp, frame.bytes.begin() + icmp + length);
+  if (message.size() & 1) message.push_back(0);
+  return fold(add_words(0, message.data(), message.size())) == 0xFFFF;
+}
+
+}  // namespace
+
+// ICMP errors (R9): a client-port error quoting a server segment gets + offset in its quoted
+// sequence number and is forwarded to the server; a server-port error quoting a client segment
+// with ACK gets - offset in its quoted acknowledgment number. Exactly one checksum word changes:
+// the quoted TCP checksum when it is quoted, else the ICMP checksum.
+TEST_CASE(icmp_errors_rewritten_both_ways) {
+  Harness h;
+  const uint32_t client_isn = 0x1000;
+  const uint32_t server_isn = 0x90000000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  h.model.take_output(kServerPort);
+
+  // The server's segment as the client saw it, quoted 8 bytes deep by a client-side router
+  const Frame seen_by_client = h.server(kTcpAck | kTcpPsh, cookie + 1, client_isn + 1, std::vector<uint8_t>(40, 3));
+  const Frame sent_by_server = h.server(kTcpAck | kTcpPsh, server_isn + 1, client_isn + 1, std::vector<uint8_t>(40, 3));
+  const uint64_t lookups = h.model.counter(lookup_counter(KC_LOOKUPS));
+  Frame error = icmp_error(3, seen_by_client, 8);
+  CHECK(icmp_checksum_ok(error));
+  h.model.receive(kClientPort, error);
+  std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  const size_t quoted_tcp = 14 + 20 + 8 + 20;
+  CHECK_EQ(load32(&out[0].frame.bytes[quoted_tcp + 4]), server_isn + 1);
+  CHECK(icmp_checksum_ok(out[0].frame));
+  CHECK(out[0].cls == FrameClass::Forwarded);
+  CHECK_EQ(out[0].frame.bytes.size(), error.bytes.size());
+  for (size_t i = 0; i < error.bytes.size(); ++i) {
+    const bool changed_field = i >= quoted_tcp + 4 && i < quoted_tcp + 8;
+    const bool changed_checksum = i == 14 + 20 + 2 || i == 14 + 20 + 3;
+    if (!changed_field && !changed_checksum) CHECK_EQ(out[0].frame.bytes[i], error.bytes[i]);
+  }
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_SPLICED)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ICMP_REWRITTEN)), 1u);
+  CHECK_EQ(h.model.counter(lookup_counter(KC_LOOKUPS)), lookups + 1);
+
+  // Quoted 20 bytes deep: the quoted TCP checksum is restored to the server's, the ICMP
+  // checksum is left as it was.
+  error = icmp_error(3, seen_by_client, 20);
+  h.model.receive(kClientPort, error);
+  out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  CHECK_EQ(load32(&out[0].frame.bytes[quoted_tcp + 4]), server_isn + 1);
+  CHECK_EQ(load16(&out[0].frame.bytes[quoted_tcp + 16]), load16(&sent_by_server.bytes[14 + 20 + 16]));
+  CHECK_EQ(load16(&out[0].frame.bytes[14 + 20 + 2]), load16(&error.bytes[14 + 20 + 2]));
+  CHECK(icmp_checksum_ok(out[0].frame));
+
+  // 17 bytes of TCP header, the outer datagram ending inside the checksum's lane word: the
+  // quoted checksum does not count, so the ICMP checksum takes the update.
+  error = icmp_error(11, seen_by_client, 18, 1);
+  h.model.receive(kClientPort, error);
+  out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  CHECK_EQ(load16(&out[0].frame.bytes[quoted_tcp + 16]), load16(&error.bytes[quoted_tcp + 16]));
+  CHECK(load16(&out[0].frame.bytes[14 + 20 + 2]) != load16(&error.bytes[14 + 20 + 2]));
+
+  // A server-side router quotes the client's segment with its acknowledgment in server space.
+  const Frame client_segment = h.client(kTcpAck | kTcpPsh, client_isn + 1, server_isn + 41, std::vector<uint8_t>(8, 9));
+  error = icmp_error(11, client_segment, 14);
+  h.model.receive(kServerPort, error);
+  out = h.model.take_output(kClientPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  CHECK_EQ(load32(&out[0].frame.bytes[quoted_tcp + 8]), cookie + 41);
+  CHECK_EQ(load32(&out[0].frame.bytes[quoted_tcp + 4]), client_isn + 1);
+  CHECK(icmp_checksum_ok(out[0].frame));
+  CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_SPLICED)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ICMP_REWRITTEN)), 4u);
+}
+
+// Bridged unchanged without a lookup: a quote cut short before the field, a server-port quote of
+// a segment without ACK, another ICMP type, an error inside a fragment; bridged after a lookup
+// that misses: an error for a flow that is not spliced.
+TEST_CASE(icmp_errors_bridged) {
+  Harness h;
+  const uint32_t cookie = h.open(0x500);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x7000, 0x501));
+  h.model.take_output(kServerPort);
+  const Frame server_segment = h.server(kTcpAck, cookie + 1, 0x501);
+  const Frame client_segment = h.client(kTcpAck, 0x501, 0x7001);
+  const uint64_t lookups = h.model.counter(lookup_counter(KC_LOOKUPS));
+  const uint64_t bridged = h.model.counter(port_counter(kClientPort, PC_BRIDGED));
+
+  std::vector<Frame> unchanged_client = {icmp_error(3, server_segment, 6), icmp_error(3, server_segment, 8, 1),
+                                         icmp_error(5, server_segment, 8), icmp_error(12, server_segment, 20)};
+  Frame fragment = icmp_error(3, server_segment, 8);
+  store16(&fragment.bytes[14 + 6], 0x2000);
+  unchanged_client.push_back(fragment);
+  for (const Frame& frame : unchanged_client) {
+    h.model.receive(kClientPort, frame);
+    CHECK(same(h.model.take_output(kServerPort), 0, frame, FrameClass::Forwarded));
+  }
+  const Frame no_ack = icmp_error(3, h.client(kTcpSyn, 0x500, 0), 20);
+  const Frame short_quote = icmp_error(3, client_segment, 14, 2);
+  for (const Frame& frame : {no_ack, short_quote}) {
+    h.model.receive(kServerPort, frame);
+    CHECK(same(h.model.take_output(kClientPort), 0, frame, FrameClass::Forwarded));
+  }
+  CHECK_EQ(h.model.counter(lookup_counter(KC_LOOKUPS)), lookups);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), bridged + 5);
+
+  // Lookup that misses
+  Harness other;
+  other.tuple.client_port = 1234;
+  const Frame stranger = icmp_error(3, other.server(kTcpAck, 5, 6), 8);
+  h.model.receive(kClientPort, stranger);
+  CHECK(same(h.model.take_output(kServerPort), 0, stranger, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(lookup_counter(KC_LOOKUPS)), lookups + 1);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ICMP_REWRITTEN)), 0u);
+
+  // With the rule off, as the RTL was before it, a quoting error is bridged.
+  ModelRules rules;
+  rules.icmp_rewrite = false;
+  FlowModel model(false, rules);
+  model.write_register(0x0103, 1);
+  const Frame quoting = icmp_error(3, server_segment, 8);
+  model.receive(kClientPort, quoting);
+  CHECK(same(model.take_output(kServerPort), 0, quoting, FrameClass::Forwarded));
+}
+
+// Unchecked TCP toward the servers: IPv4 fragments of protocol 6, stacked tags over TCP or a third
+// tag, and IPv6 that may carry TCP in the IPv4 variant are dropped from a client port and counted,
+// or passed unchanged with POLICY bit 1; server ports bridge them.
+TEST_CASE(unchecked_tcp_policy) {
+  Harness h;
+  const Frame syn = h.client(kTcpSyn, 1, 0, {}, 1460);
+  Frame first_fragment = syn;
+  store16(&first_fragment.bytes[14 + 6], 0x2000);
+  Frame later_fragment = syn;
+  store16(&later_fragment.bytes[14 + 6], 0x0010);
+  Frame service_tag = syn;
+  const uint8_t s_tag[4] = {0x88, 0xA8, 0x00, 0x09};
+  service_tag.bytes.insert(service_tag.bytes.begin() + 12, s_tag, s_tag + 4);
+  Frame three_tags = service_tag;
+  const uint8_t c_tag[4] = {0x81, 0x00, 0x00, 0x01};
+  three_tags.bytes.insert(three_tags.bytes.begin() + 16, c_tag, c_tag + 4);
+  three_tags.bytes.insert(three_tags.bytes.begin() + 16, c_tag, c_tag + 4);
+  Harness v6(true);
+  Frame hop_by_hop = v6.client(kTcpSyn, 1, 0);
+  hop_by_hop.bytes[14 + 6] = 0;
+  const std::vector<Frame> unchecked = {first_fragment, later_fragment, service_tag, three_tags, hop_by_hop};
+
+  // Not TCP in those forms: UDP behind stacked tags, IPv6 UDP, an ICMP fragment
+  Frame udp_stacked = service_tag;
+  udp_stacked.bytes[18 + 9] = 17;
+  Frame ipv6_udp = hop_by_hop;
+  ipv6_udp.bytes[14 + 6] = 17;
+  Frame icmp_fragment = later_fragment;
+  icmp_fragment.bytes[14 + 9] = 1;
+  const std::vector<Frame> checked = {udp_stacked, ipv6_udp, icmp_fragment};
+
+  for (const Frame& frame : unchecked) {
+    h.model.receive(kClientPort, frame);
+    CHECK(h.model.take_output(kServerPort).empty());
+  }
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_UNCHECKED_TCP)), 5u);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), 0u);
+  for (const Frame& frame : checked) {
+    h.model.receive(kClientPort, frame);
+    CHECK(same(h.model.take_output(kServerPort), 0, frame, FrameClass::Forwarded));
+  }
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), 3u);
+  for (const Frame& frame : unchecked) {
+    h.model.receive(kServerPort, frame);
+    CHECK(same(h.model.take_output(kClientPort), 0, frame, FrameClass::Forwarded));
+  }
+  CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_UNCHECKED_TCP)), 0u);
+
+  // Policy bit 1 passes them unchanged, counted as unchecked and bridged.
+  h.model.write_register(0x0103, 3);
+  CHECK_EQ(h.model.read_register(0x0103), 3u);
+  for (const Frame& frame : unchecked) {
+    h.model.receive(kClientPort, frame);
+    CHECK(same(h.model.take_output(kServerPort), 0, frame, FrameClass::Forwarded));
+  }
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_UNCHECKED_TCP)), 10u);
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_BRIDGED)), 8u);
+
+  // Proxy off: bridged and not counted; rule off: bridged and bit 1 reads 0
+  h.model.write_register(0x0103, 2);
+  h.model.receive(kClientPort, first_fragment);
+  CHECK(same(h.model.take_output(kServerPort), 0, first_fragment, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_UNCHECKED_TCP)), 10u);
+  ModelRules rules;
+  rules.unchecked_tcp = false;
+  FlowModel model(false, rules);
+  model.write_register(0x0103, 3);
+  CHECK_EQ(model.read_register(0x0103), 1u);
+  model.receive(kClientPort, first_fragment);
+  CHECK(same(model.take_output(kServerPort), 0, first_fragment, FrameClass::Forwarded));
 }

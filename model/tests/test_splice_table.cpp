@@ -168,6 +168,12 @@ TEST_CASE(splice_close_bits_and_overwrite) {
   CHECK_EQ(response.close, 0);
   CHECK_EQ(table.flows(), 2u);
   CHECK_EQ(table.statistics().overwrites, 1u);
+
+  // A server RST sets the server bit alone.
+  const Flow third = flow_in(0x10002);
+  insert(table, third, 7);
+  CHECK_EQ(lookup(table, third, SpliceOp::LookupRst, true).close, kCloseServer);
+  CHECK_EQ(lookup(table, third, SpliceOp::LookupRst, false).close, kCloseClient | kCloseServer);
 }
 
 // A flow in its second bucket behind a same-tag resident of its first bucket is found,
