@@ -11,6 +11,7 @@ CASE ?=
 SEED ?= 1
 TRACES ?= $(REPO)/tests/cases/murphi
 RUN_SKIPPED ?=
+ALL_RULES ?=
 
 RTL := $(RTL_ROOT)/common/synproxy_pkg.sv \
        $(filter-out $(RTL_ROOT)/common/synproxy_pkg.sv,$(wildcard $(RTL_ROOT)/common/*.sv)) \
@@ -53,7 +54,7 @@ $(BINARY): $(RTL) $(MODELS) $(HARNESS) $(HEADERS) synproxy_tb.vlt $(MODEL_LIB)
 run: $(BINARY) $(SELFTEST)
 	python3 $(REPO)/tb/top/run_cases.py --binary $(BINARY) --selftest $(SELFTEST) --log-dir $(BUILD)/logs \
 	  --traces $(TRACES) --jobs $(JOBS) --seed $(SEED) $(if $(CASE),--case $(CASE)) \
-	  $(if $(RUN_SKIPPED),--run-skipped)
+	  $(if $(RUN_SKIPPED),--run-skipped) $(if $(ALL_RULES),--all-rules)
 
 list: $(BINARY)
 	$(BINARY) --traces $(TRACES) --list

@@ -1,5 +1,6 @@
 // Top-level testbench: clocks, pin models, host, flow model and checker around synproxy_top
 #include "bench.h"
+#include "built_rules.h"
 
 #include <algorithm>
 #include <cmath>
@@ -30,9 +31,10 @@ constexpr uint64_t CORE_RESET_BRIDGE = 3;
 
 uint8_t bit_of(uint32_t value, int index) { return uint8_t((value >> index) & 1); }
 
-// The flow model follows the rules that the design has built.
-erhu::ModelRules model_rules() {
-  erhu::ModelRules rules;
+// The flow model follows the rules that the design has built (built_rules.h), or every rule.
+erhu::ModelRules model_rules(bool all_rules) {
+  if (all_rules) return erhu::ModelRules{};
+  erhu::ModelRules rules = built_rules();
   rules.hold_buffer = HOLD_BUFFER_BUILT;
   return rules;
 }
@@ -105,7 +107,7 @@ Bench::Bench(const Options& options) : options_(options) {
   context_->randReset(0);
   context_->debug(0);
   top_ = std::make_unique<Vsynproxy_top>(context_.get());
-  model_ = std::make_unique<erhu::FlowModel>(false, model_rules());
+  model_ = std::make_unique<erhu::FlowModel>(false, model_rules(options_.all_rules));
 
   std::uniform_real_distribution<double> drift(-100.0, 100.0);
   for (int p = 0; p < PORTS; ++p) rx_ppm_[p] = drift(random_);
@@ -547,6 +549,11 @@ void Bench::wait_table_clear() {
     note("splice table clearing not seen: " + std::to_string(seen) + " header writes after 3 ms");
   else
     note("splice table cleared at " + std::to_string(to_us(now_)) + " us");
+
+  // The aging sweep starts once the clearing has ended, within the 10 us of this wait.
+  sync_model();
+  collect_model_output(-1);
+  model_->restart_aging_sweep();
   run_for(2 * US);
 }
 
@@ -659,9 +666,25 @@ void Bench::deliver(int id) {
   last_activity_ = now_;
   sync_model();
   collect_model_output(-1);
+  if (in.model_held) return;
   erhu::Frame frame;
   frame.bytes = in.frame;
   frame.good = in.good;
+  in.modelled = true;
+  model_->receive(in.port, frame);
+  collect_model_output(id);
+}
+
+void Bench::release_to_model(int id) {
+  Input& in = inputs_[id];
+  if (!in.sent || in.modelled) throw std::logic_error("release_to_model of a frame not held or not sent");
+  in.model_held = false;
+  sync_model();
+  collect_model_output(-1);
+  erhu::Frame frame;
+  frame.bytes = in.frame;
+  frame.good = in.good;
+  in.modelled = true;
   model_->receive(in.port, frame);
   collect_model_output(id);
 }
@@ -674,6 +697,7 @@ int Bench::send(int port, const Bytes& frame, const SendOptions& options) {
   in.port = port;
   in.frame = frame;
   in.good = options.good_fcs && options.error_byte < 0;
+  in.model_held = options.model_held;
   inputs_.push_back(in);
   int id = int(inputs_.size()) - 1;
   WireFrame wire;
@@ -825,7 +849,7 @@ void Bench::tolerate(uint8_t ports, bool on, const std::string& reason) {
 void Bench::restart_model(const std::string& reason) {
   sync_model();
   collect_model_output(-1);
-  model_ = std::make_unique<erhu::FlowModel>(false, model_rules());
+  model_ = std::make_unique<erhu::FlowModel>(false, model_rules(options_.all_rules));
   for (int p = 0; p < PORTS; ++p) {
     sent_before_restart_[p] = transmitters_[p]->frames - cut_frames_[p];
     short_gaps_before_restart_[p] = transmitters_[p]->short_gaps;
@@ -1083,7 +1107,8 @@ void Bench::check_counters() {
     if (!((ports_used_ >> l | ports_used_ >> (l + 4)) & 1)) continue;
     lookups = true;
     if ((ever_tolerant_ >> l | ever_tolerant_ >> (l + 4)) & 1) continue;
-    for (int n = 0; n < 16; ++n) expected.push_back({counter::link(l, n), model_->counter(counter::link(l, n))});
+    for (int n = 0; n <= counter::ICMP_REWRITTEN; ++n)
+      expected.push_back({counter::link(l, n), model_->counter(counter::link(l, n))});
     for (int n = counter::DATA_HELD; n <= counter::HOLD_TIMEOUTS; ++n)
       expected.push_back({counter::link(l, n), model_->counter(counter::link(l, n))});
   }
@@ -1091,7 +1116,7 @@ void Bench::check_counters() {
     note("counters of ports and links that went through a reset window are not compared with the model, "
          "because the model does not know which frames the reset took");
   if (lookups && !ever_tolerant_) {
-    for (int n = 0; n < 8; ++n) {
+    for (int n = 0; n <= counter::AGED_CLOSED; ++n) {
       int index = counter::lookup(n);
       expected.push_back({index, n == counter::ECC_CORRECTED ? 0 : model_->counter(index)});
     }

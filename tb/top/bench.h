@@ -106,6 +106,7 @@ struct Options {
   bool verbose = false;
   bool without_host = false;
   bool trace_sram = false;    // print every SRAM access
+  bool all_rules = false;     // the flow model follows every rule of the specification, built or not
   Time sram_clock_to_output = 0;  // SRAM output timing, the model's defaults when zero
   Time sram_output_hold = 0;
   bool sram_board_set = false;    // board and I/O delays, the model's assumed figures unless set
@@ -119,6 +120,7 @@ struct SendOptions {
   long error_byte = -1;      // byte of the frame (from the destination MAC) sent with RX_ER
   Time not_before = 0;
   bool front = false;        // ahead of the frames already queued on the port
+  bool model_held = false;   // kept from the flow model until release_to_model
 };
 
 // A frame seen at a TX port, after checking
@@ -141,6 +143,8 @@ struct Input {
   Time last_byte = 0;
   bool sent = false;
   bool truncated = false;
+  bool model_held = false;
+  bool modelled = false;
 };
 
 struct Expected {
@@ -211,6 +215,11 @@ class Bench {
   // Traffic
   int send(int port, const Bytes& frame, const SendOptions& options = SendOptions{});
   const Input& input(int id) const { return inputs_[id]; }
+
+  // The flow model answers every insert before it takes the next frame. A case that makes the
+  // design meet an outstanding insert holds the frame that started it back from the model and
+  // releases it once the frame that met it has been given to the model.
+  void release_to_model(int id);
   bool all_sent() const;
   void wait_sent(Time timeout = 2 * MS);
   size_t transmit_mark(int port) const { return transmitted_[port].size(); }

@@ -38,6 +38,8 @@ int main(int argc, char** argv) {
       options.sram_board_set = true;
       options.sram_output_delay = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
       options.sram_input_delay = std::strtoull(argv[++i], nullptr, 0) * tb::PS;
+    } else if (argument == "--all-rules") {
+      options.all_rules = true;
     } else if (argument == "--trace-sram") {
       options.trace_sram = true;
     } else if (argument == "--verbose") {
@@ -50,7 +52,7 @@ int main(int argc, char** argv) {
       run_skipped = true;
     } else {
       fprintf(stderr, "usage: %s [--traces DIR] --list | --case NAME | --trace-file FILE [--seed N] [--plant] "
-              "[--run-skipped]\n", argv[0]);
+              "[--run-skipped] [--all-rules]\n", argv[0]);
       return 2;
     }
   }
@@ -63,7 +65,8 @@ int main(int argc, char** argv) {
     options.case_name = from_file.name;
   }
   if (list) {
-    for (auto& info : registry) printf("%s\t%s\n", info.name.c_str(), info.summary.c_str());
+    for (auto& info : registry)
+      printf("%s\t%s\t%s\n", info.name.c_str(), info.summary.c_str(), info.known_miss.c_str());
     return 0;
   }
   const tb::CaseInfo* chosen = trace_file.empty() ? nullptr : &from_file;

@@ -49,14 +49,19 @@ def main():
     parser.add_argument("--plant", action="store_true")
     parser.add_argument("--selftest", help="the harness's pin-model checks, run first and counted as a case")
     parser.add_argument("--traces", help="directory of protocol-model traces, each trace of level top a case")
-    parser.add_argument("--run-skipped", action="store_true", help="run the traces that are marked as not run")
+    parser.add_argument("--run-skipped", action="store_true", help="run the cases that are marked as not run")
+    parser.add_argument("--all-rules", action="store_true",
+                        help="the flow model follows every rule of the specification, built or not")
     arguments = parser.parse_args()
     extra = (["--traces", arguments.traces] if arguments.traces else []) + \
-            (["--run-skipped"] if arguments.run_skipped else [])
+            (["--run-skipped"] if arguments.run_skipped else []) + \
+            (["--all-rules"] if arguments.all_rules else [])
 
     listing = subprocess.run([arguments.binary, "--list"] + extra, capture_output=True, text=True,
                              check=True).stdout
     names = [line.split("\t")[0] for line in listing.splitlines() if line.strip()]
+    known_misses = {line.split("\t")[0]: line.split("\t")[2] for line in listing.splitlines()
+                    if len(line.split("\t")) > 2 and line.split("\t")[2]}
     if arguments.case:
         unknown = [c for c in arguments.case if c not in names]
         if unknown:
@@ -82,6 +87,13 @@ def main():
                                arguments.plant, extra) for n in names]
         for future in futures:
             name, verdict, reason, wall, simulated = future.result()
+            if name in known_misses:
+                # A listed miss that fails is reported with its reason; one that passes fails the
+                # run until its mark is removed.
+                if verdict == "FAIL":
+                    verdict, reason = "MISS", f"known miss ({known_misses[name]}): {reason}"
+                elif verdict == "PASS":
+                    verdict, reason = "FAIL", "listed as a known miss but passed; remove the mark"
             results.append((name, verdict))
             if verdict == "SKIP":
                 print(f"{verdict} {name:32s} {reason}", flush=True)
@@ -90,9 +102,10 @@ def main():
                   (f"  {reason}" if reason else ""), flush=True)
     passed = sum(1 for _, v in results if v == "PASS")
     skipped = sum(1 for _, v in results if v == "SKIP")
-    failed = len(results) - passed - skipped
-    print(f"{passed} passed, {failed} failed, {skipped} skipped ({time.monotonic() - start:.0f} s; "
-          f"logs in {arguments.log_dir})")
+    missed = sum(1 for _, v in results if v == "MISS")
+    failed = len(results) - passed - skipped - missed
+    print(f"{passed} passed, {failed} failed, {skipped} skipped, {missed} known misses "
+          f"({time.monotonic() - start:.0f} s; logs in {arguments.log_dir})")
     sys.exit(1 if failed else 0)
 
 

@@ -109,17 +109,22 @@ TB_CASE(retransmissions, 4.0, "Retransmitted SYNs, ACKs, SYN-ACKs and data") {
   bench.run_for(10 * US);
   flow.server_synack();
 
-  // The server's SYN-ACK again, now spliced toward the client
+  // The server's SYN-ACK again: answered with the handshake's ACK (M2), or, before that rule is
+  // built, spliced toward the client
   uint32_t saved = flow.server_next;
   flow.server_next = flow.server_isn;
   Segment synack = flow.from_server(FLAG_SYN | FLAG_ACK);
   synack.mss = 1460;
   flow.server_next = saved;
-  size_t mark = bench.transmit_mark(flow.client_port());
+  const bool answered = built_rules().repeated_synack;
+  const int port = answered ? flow.server_port() : flow.client_port();
+  size_t mark = bench.transmit_mark(port);
   flow.send_server(synack);
-  bench.wait_transmit(flow.client_port(), mark,
-                      [&](const TransmitRecord& r) { return flow.is_to_client(r, FLAG_SYN | FLAG_ACK); }, 50 * US,
-                      "retransmitted SYN-ACK toward the client");
+  bench.wait_transmit(port, mark,
+                      [&](const TransmitRecord& r) {
+                        return answered ? flow.is_to_server(r, FLAG_ACK) : flow.is_to_client(r, FLAG_SYN | FLAG_ACK);
+                      },
+                      50 * US, answered ? "ACK to the retransmitted SYN-ACK" : "retransmitted SYN-ACK toward the client");
 
   // Client data sent twice, server data sent twice
   uint32_t start = flow.client_next;
