@@ -15,8 +15,8 @@ struct BuiltRules : erhu::ModelRules {
 // its RTL.
 inline BuiltRules built_rules() {
   BuiltRules rules;
-  rules.server_rst_sets_server_bit = false;  // lookup engine (M3)
-  rules.aging_sweep = false;                 // lookup engine
+  rules.server_rst_sets_server_bit = true;   // lookup engine (M3)
+  rules.aging_sweep = true;                  // lookup engine
   rules.context_takeover = true;             // link controller (R19)
   rules.repeated_synack = false;             // link controller (M2)
   rules.icmp_rewrite = false;                // port parser (R9)
