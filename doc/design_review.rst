@@ -141,19 +141,23 @@ Review of the plan
        settles the types, the quoted tuple, short quotes, quoted options and the VLAN tag. ICMPv6
        follows the same rule in the dual-stack variant.
      - not built yet (ICMPv6 with the IPv6 walk)
-     - planned: datapath unit test of the rewrite; top-level case pending
+     - flow model unit tests ``icmp_errors_rewritten_both_ways`` and ``icmp_errors_bridged``;
+       testbench case ``icmp_errors_spliced`` (both directions, quotes of 8 and 20 bytes, short
+       quotes and other flows bridged), skipped until the parser carries the rule; planned:
+       datapath unit test of the rewrite
    * - R10
      - Deleting an entry at the second FIN strands the client's last ACK and the server's
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.
      - medium
      - A closed entry lingers until the aging sweep deletes it, 6 to 8 s after its last hit
        (specification, section "Aging"), and a hit during the linger starts it again.
-     - fixed, test planned
+     - fixed and tested
      - lookup unit test, phase ``aging`` (entries with both close bits deleted in the sweeps the
-       rule gives, and not before); testbench case ``reopen_closed_tuple`` (last ACK spliced);
-       Murphi flow model (closed entry lingers until aging); top-level case pending (the last ACK
-       after both FINs spliced during the linger and the entry gone after it), and planned:
-       testbench case ``fin_close_retransmitted``
+       rule gives, and not before); aging unit test (the whole table against the flow model);
+       testbench case ``reopen_closed_tuple`` (last ACK spliced); Murphi flow model (closed entry
+       lingers until aging); testbench case ``fin_close_retransmitted`` (the last ACK and a
+       retransmitted FIN spliced during the linger, each starting it again, and the entry gone
+       after it)
    * - R11
      - A standard PHY reports a pulled cable only after about 750 ms. A PHY held in reset stops
        its RXC, so the rule latches both ports of a link down.
@@ -338,7 +342,10 @@ Findings of our own studies and tests
        (specification, *Context takeover (R19)*).
      - fixed, test planned
      - link unit tests ``context_takeover`` and ``takeover_tick_wrap``; run record *SYN floods
-       and valid-ACK floods on one link*; top-level case pending
+       and valid-ACK floods on one link*; flow model unit tests ``takeover_after_two_ticks`` and
+       ``takeover_stamp_wraps``; testbench cases ``context_takeover_pairs`` (three takeovers one
+       at a time) and ``valid_ack_flood_takeover`` (a legitimate handshake completing beside a
+       back-to-back flood that takes and is refused contexts)
    * - R20
      - A spliced segment with FIN or RST is held until its good end before it is forwarded, so
        that a bad frame never moves a close bit. A 64-byte frame right behind a 1,518-byte FIN
@@ -412,8 +419,9 @@ Findings of our own studies and tests
        (``PC_UNCHECKED_TCP``) unless LINK_POLICY bit 1 passes them, counted as well. The
        dual-stack form covers IPv6 fragments and extension headers beyond the parser's walk.
      - not built yet
-     - planned: datapath unit test of each form with the policy bit clear and set; top-level
-       case pending
+     - flow model unit test ``unchecked_tcp_policy`` (fragments, stacked and third tags, IPv6 in
+       the IPv4 variant, policy bit clear and set); testbench case ``tcp_fragments_to_server``,
+       skipped until the parser carries the rule; planned: datapath unit test of each form
    * - R26
      - The link controller granted its cookie engine in the cycle in which the core became ready,
        one cycle before the previous result left the engine. The owner moved with the grant, so
@@ -460,8 +468,10 @@ Findings of the protocol models
        overwrites the entry when Δ has changed and answers the server with an ACK. The RTL
        still forwards it spliced.
      - open
-     - Murphi demonstration ``flow_synack_hit_forwarded`` and its case file; planned: the case
-       file run on the top-level testbench
+     - Murphi demonstration ``flow_synack_hit_forwarded`` and its case file; flow model unit
+       tests ``repeated_synack_answered``, ``repeated_synack_after_context_reuse_and_rule_off``
+       and ``synack_hit_on_pending_handshake``; testbench case ``repeated_synack``; the case file
+       and the case are skipped until the rule is built
    * - M3
      - A stale server RST for an aborted connection arrives after the new entry is inserted and
        sets both close bits. A client with a handshake ACK still in flight then reopens the live
@@ -476,7 +486,9 @@ Findings of the protocol models
      - lookup unit test, phase ``aging`` (a server RST answers the server bit alone, and its
        entry is deleted after the server close time); Murphi demonstration
        ``flow_server_reset_closes_both`` and its case file, which the testbench runs and passes;
-       top-level case of the server close time pending
+       flow model unit test ``server_rst_never_opens_a_reopen``; testbench case
+       ``server_rst_sets_server_bit`` (a late cookie ACK spliced, the entry gone after the server
+       close time)
    * - M4
      - A data segment with a valid cookie reopens a closed entry. The client's retransmitted
        first data segment, arriving after both FINs, deletes the lingering entry, and the server,
@@ -513,7 +525,10 @@ Findings of the protocol models
      - fixed, test planned (first case); open (second case)
      - link unit test ``rst_meets_insert``; Murphi flow model open point, found by an
        exploratory run of an earlier model revision and left out of the committed model;
-       top-level case pending
+       testbench case ``client_rst_meets_insert`` (a client RST meets an insert that waits behind
+       another link's relocating insert, and the tuple's next handshake opens a context), which
+       fails on the link controller of commit 6fb839e with that handshake's ACK spliced with the
+       old Δ
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The

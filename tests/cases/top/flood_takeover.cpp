@@ -383,6 +383,3 @@ TB_CASE_NEEDS(context_takeover_pairs, 6.0,
   const uint64_t taken = bench.read_counter(counter::link(0, counter::CONTEXT_TAKEN));
   bench.check(taken == 3, "R19", "LC_CONTEXT_TAKEN reads " + std::to_string(taken) + ", three takeovers were made");
 }
-
-TB_KNOWN_MISS(valid_ack_flood_takeover,
-              "README known issue 7: the link controller stops building frames under a valid-ACK flood with takeovers");

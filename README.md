@@ -62,7 +62,7 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | RGMII MAC with FIFOs and counters, clocks and resets | built | `tb/unit/shell` |
 | ZBT SRAM controller, SPI host interface, counters, keys, link monitor | built | `tb/unit/memhost` |
 | Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds | built | `tb/unit/lookup` against the flow model |
-| Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; top-level case pending |
+| Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; `tb/unit/aging`, the whole table against the flow model; top-level cases |
 | Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover | built | `tb/unit/link` |
@@ -72,8 +72,8 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). It closes with 29 passed, 0 failed
-and 12 skipped. The cases cover handshakes and spliced data on
+the TX pins with the bit-exact flow model (`model/`). With the cases below it closes with
+35 passed, 0 failed and 15 skipped (seed 1). The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -87,8 +87,16 @@ table of 512K flows, lose no frame, every lookup hits, and the worst frame gains
 cases. Three run and pass (`flow_reopen_on_data`, `flow_server_reset_closes_both` and the
 hand-written `flow_ack_before_insert_pure_ack`); four need the hold-buffer manager and one
 describes a rule where the built design differs, and these five are reported as not run with their
-reasons (`tb/top/README.md`), as are the seven cases of the hold buffer. The flow model's 61 unit
-tests pass.
+reasons (`tb/top/README.md`), as are the seven cases of the hold buffer. The aging sweep, M3, M6
+and the context takeover have their cases: the last ACK and a retransmitted FIN spliced in the
+close linger and the entry gone after it (`fin_close_retransmitted`), an idle flow aged out and its
+tuple opened again (`aging_idle_flow_reopened`), a late cookie ACK spliced after a server RST
+(`server_rst_sets_server_bit`), a client RST that meets an outstanding insert
+(`client_rst_meets_insert`), takeovers one at a time (`context_takeover_pairs`) and a legitimate
+handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`). Three cases of rules
+that the RTL does not carry yet (M2, the ICMP error rewrite and unchecked TCP) are skipped until
+their RTL lands, and the bench's flow model follows the rules as built meanwhile
+(`tb/top/built_rules.h`). The flow model's 80 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
 one of the SRAM controller's (known issue 16).
@@ -196,8 +204,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    tick. A flow can only live at its own hashed index, so no rule on these contexts admits more
    than 58 %. A takeover costs the link controller 66.1 core cycles (link unit test
    `takeover_flood`), more than the 60.5 in which a minimum frame arrives, and its mean rate
-   under the mixed flood is not measured. No top-level case covers the takeover yet. A SYN flood of
-   VLAN-tagged frames at line rate loses 2.3 % of its SYN-ACKs.
+   under the mixed flood is not measured. The top-level case `valid_ack_flood_takeover` keeps
+   the flood's takeovers to one in four frames, within that rate, and no top-level case drives
+   a flood in which most ACKs take a context. A SYN flood of VLAN-tagged frames at line rate
+   loses 2.3 % of its SYN-ACKs.
 8. Under dense FIN or RST traffic the close updates of cut-through segments are dropped and
    counted (R20), and an entry that misses its close bit waits for the idle timeout (3.4 to
    4.6 h) or the server close time (96 to 128 s) instead of the close linger. The egress drop
@@ -240,11 +250,12 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
     and the connection stalls (specification, section "Aging").
-19. The aging sweep is checked only by the lookup unit test against its own scoreboard, on
-    sweeps of up to 512 buckets, and by one sweep of the full table that CI leaves out
-    (`--only fullsweep`). The aging test over a full table against the flow model and the
-    top-level cases (an idle flow aged out and opened again, the last ACK after both FINs during
-    the linger, the server RST rule) are pending.
+19. The aging unit test (`tb/unit/aging`) compares the engine's sweep with the flow model's over
+    the whole table only with no request running, and it was seen to fail only on a planted
+    fault in the model's class schedule, not on one in the RTL. The flow model makes every visit
+    of a tick at the tick, and the design about 46 core cycles apart, so with a short
+    TICK_CYCLES (the bench's default of 32) the design's sweep falls behind the model's; the
+    top-level cases that depend on aging run at 900 cycles a tick with 16 visits a tick.
 20. The top-level cases of partner loss and line rate rest on assumed figures and short runs. The
     PHY model's fast link-down of 1.95 ms is the specification's assumed figure, and its link-up
     times (200 µs after a plug, 1 ms after a reset) stand in for about 3 s of auto-negotiation,

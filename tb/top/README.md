@@ -10,20 +10,52 @@ advanced in ticks with the RTL's tick counter.
 ## Running
 
     make -C tb/top build            # Verilator model, harness and flow model library
-    make -C tb/top run              # every case, then "N passed, N failed, N skipped"
+    make -C tb/top run              # every case, then "N passed, N failed, N skipped, N known misses"
     make -C tb/top run CASE=syn_flood
     make -C tb/top run JOBS=3       # cases side by side
-    make -C tb/top run CASE=flow_synack_hit_forwarded 11=1
+    make -C tb/top run CASE=flow_synack_hit_forwarded RUN_SKIPPED=1
 
 Output goes to `BUILD` (default `build/testbench`); each case writes `logs/<case>.log`. A case runs
 in its own process, and a crash, a time-out or a missing result line counts as a failure. A skipped
-case is a protocol-model trace that the built design cannot carry; it is listed with its reason on
-every run and does not fail the run. `11=1` runs such traces anyway. The binary
+case is a protocol-model trace that the built design cannot carry, or a case that needs a rule of
+the specification that the RTL does not carry yet; it is listed with its reason on every run and
+does not fail the run. `RUN_SKIPPED=1` runs such cases anyway, and `ALL_RULES=1` (`--all-rules`)
+makes the flow model follow every rule of the specification, built or not. A case marked as a
+known miss (`TB_KNOWN_MISS`) runs as always; its failure is reported as `MISS` with the known
+issue it stands for and does not fail the run, and a pass fails the run until the mark is
+removed. The binary
 `obj/Vsynproxy_top` also takes `--case NAME`, `--seed N`, `--plant` (flips one byte of the first
 checked frame in the harness's copy, to show the checker failing), `--trace-sram`,
 `--sram-timing-ps TCO HOLD`, `--sram-board-ps OUT IN`, `--traces DIR` (registers the traces of a
 directory as cases, as `make run` does with `tests/cases/murphi`), `--trace-file FILE` (replays one
 trace file) and `--run-skipped`.
+
+## Rules as built
+
+The flow model implements the specification's rules, and the design carries them as their RTL
+lands. `built_rules.h` lists the rules that the model can switch off, and whether the RTL carries
+each: the server RST that sets only the server close bit (M3) and the aging sweep of the lookup
+engine, built; the context takeover (R19) of the link controller, built, and its repeated SYN-ACK
+(M2), not yet; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, not yet. It also
+lists the delete after the insert of a freed context (M6), built, which only the design shows.
+The bench's model follows the rules as built, so that every other case keeps checking the design
+byte for byte, and a case that needs a rule (`TB_CASE_NEEDS`) is skipped with its reason until it
+is switched on. A rule is switched on in `built_rules.h` in the commit that lands its RTL, and the
+specification's section "Not built, and where the RTL differs" gives the behaviour that the model
+follows until then. The hold buffer has its own switch, `HOLD_BUFFER_BUILT` (below).
+
+The flow model answers every insert before it takes the next frame, so it cannot show a segment
+that meets an outstanding insert. A case can send a frame with `SendOptions::model_held`, which
+keeps it from the model, and give it to the model with `release_to_model` once the frame that
+met the insert has been given, so that the model sees the two in the design's order.
+
+The aging sweep starts once the splice table's clearing has ended. The bench restarts the model's
+sweep when it sees the clearing end, within the 10 µs step of its wait. The model makes every
+visit of a tick at the tick, and the design makes them at about 46 core cycles a visit, so a case
+that depends on aging sets TICK_CYCLES long enough for the design to keep that pace. With the
+bench's default of 32 cycles a tick the design's sweep falls behind the model's, and a case that
+left a closed entry for more than about 2 ms would see it deleted in the model and not in the
+design; no case does.
 
 The model is built with `--timing`, because the EHXPLLL model in `tb/models` makes its output
 clocks with delays from its divider and phase settings, as the device does. The harness takes the
@@ -102,6 +134,56 @@ harness's own TX tallies count from the same point.
 | `flow_ack_before_insert_pure_ack` | protocol-model trace: after a pure cookie ACK, server data sent on the proxy's ACK reaches the client shifted to K+1 |
 | `flow_server_reset_closes_both` | protocol-model trace: a stale server RST sets only the server close bit, so a late handshake ACK is spliced instead of reopening the live entry (M3) |
 | `flow_ack_before_insert`, `flow_drain_at_dequeue`, `flow_replay_unshifted`, `flow_splice_during_replay`, `flow_synack_hit_forwarded` | protocol-model traces, skipped (below) |
+| `fin_close_retransmitted` | both FINs, the last ACK and a retransmitted server FIN spliced during the close linger, each restarting it, and the entry gone four sweeps after the last hit: the client's ACK is then taken as an invalid cookie and the server's FIN passes unshifted (R10) |
+| `aging_idle_flow_reopened` | an open flow kept by a hit and then aged out by the idle timeout at one sweep a step, its server data passing unshifted, and its tuple opened again by a new handshake |
+| `server_rst_sets_server_bit` | a server RST on a spliced flow, then the client's late handshake ACK spliced to the server instead of reopening the entry, and the entry gone after the server close time at one sweep a step (M3) |
+| `repeated_synack` | a server repeats its SYN-ACK with its first ISN and then with a new one: each answered with the handshake's ACK and never forwarded, the new ISN's data spliced with the new offset, a SYN-ACK with a wrong ack dropped (M2); needs M2 |
+| `context_takeover_pairs` | three pairs of flows at shared context indices, at a tick of 10 µs: the second flow's valid ACK is refused while the first handshake is protected and takes it three ticks later, with an RST to the first client, and its handshake completes (R19) |
+| `client_rst_meets_insert` | a flow's client RST, a 1,518-byte frame whose lookup misses before the SYN-ACK's commit, reaches the link controller while the flow's insert waits behind another link's insert that reads 72 headers through both relocation rules; the SYN-ACK is held from the model until the RST has been given to it, and the tuple's next handshake must open a context, which needs the delete that follows the insert (M6) |
+| `icmp_errors_spliced` | ICMP errors for a spliced flow: fragmentation needed from a client-side router quoting 8 and 20 bytes of the server's segment (quoted sequence number back in server space, the ICMP or the quoted TCP checksum patched) and time exceeded from a server-side router quoting the client's segment (quoted acknowledgment number back in cookie space); a quote cut short and an error for another flow bridged unchanged (R9); needs the parser's ICMP rule |
+| `tcp_fragments_to_server` | a client SYN in a first IPv4 fragment and a later fragment of protocol 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a server fragment bridged; needs the parser's unchecked TCP rule |
+| `valid_ack_flood_takeover` | valid cookie ACKs of new tuples back to back on client port 0 toward a silent server fill all 2,048 contexts, take the oldest handshakes and are refused at protected ones, while a legitimate ACK takes the flood's handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server answers 900 µs after its SYN (R19) |
+
+The aging cases run with TICK_CYCLES 900 (10 µs a tick), a sweep of buckets 0 to 255 in 16 ticks
+(160 µs, 16 visits a tick, which the lookup engine finishes in under 800 of the tick's 900 cycles)
+and their flows placed in those buckets by their client port. The idle and server close intervals
+are kept at 65,535 sweeps except where a case sets one of them to 1, so the design's and the
+model's counts of sweeps since a class last stepped, which differ by the sweeps made before the
+registers were written, never decide anything. Every frame that a case sends near a deletion is at
+least one sweep away from it. Run on the RTL before the aging sweep, each failed at its first
+deletion (the counter read 0, and the entry's next segment was still spliced).
+
+`client_rst_meets_insert` lets the design meet an outstanding insert, which the model cannot
+show. Its flows are placed by server SYNs on port 5 whose tuples are solved for their bucket and
+tag, so that the other link's insert reads its two full buckets, the ten full buckets of their
+residents' alternates and, five times each, the ten full buckets of those buckets' alternates,
+about 25 µs of header reads at the update cap's pace, before the stash takes it. Three counters
+differ by the order that the model could not see and are given their design values (the
+commit's `LC_SERVER_SYNACK` and the insert's `KC_INSERTS` in the design, the dropped SYN-ACK's
+`LC_SEGMENT_DROPS` in the model), after the case has checked that the design committed the
+SYN-ACK before the RST came. On the link controller of commit 6fb839e, without the delete, the
+new handshake's ACK was spliced to the server with the old offset where the model expected a SYN.
+
+`valid_ack_flood_takeover` runs at the default tick of 1 ms. The harness computes each flood
+ACK's cookie from the specification (slot, key id, MSS index and SipHash-2-4 over the tuple, the
+client ISN, the slot counter and the fields) and checks it against the SYN-ACK of the legitimate
+SYN before the flood starts. Flood tuples are chosen by their context index, H[31:21]. The flood
+fills every context in index order, then every fourth ACK takes the oldest flood handshake once it
+is more than 3.5 ticks old, every other ACK of the rest is refused at an index opened in the same
+tick, and the remainder repeat an ACK of a handshake that the flood holds, which changes nothing.
+An ACK that opens, takes or is refused is planned at least 8 µs from a tick edge, so the design's
+pipeline, which sees it about 1 µs after its last byte, and the model, which sees it at its last
+byte, count the same ticks. The pattern keeps the builder within its rate, one RST and one SYN in
+every four frame times: a flood in which every ACK took a context would need two built frames
+a frame time, and the segments that the link controller cannot take would be dropped at the
+parser where the model cannot follow them (specification, section "Context takeover (R19)").
+Before the legitimate ACK the case checks that the takeovers' RSTs have left the pins. On the
+link controller before commit 0c410e1 that check failed: one takeover's RST and SYN left, the
+design counted ten takeovers and then built no frame again, dropped 2,513 segments at the client
+parser by 6.8 ms and was still silent 500 µs after the flood stopped. With that commit's cookie
+engine fix the case passes (seed 1): 9,205 flood ACKs, 981 takeovers and 1,910 refusals planned
+and matched frame for frame, the legitimate ACK answered with its SYN at 6,772.5 µs, and all 70
+counters equal to the model's.
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
 corruption is caught.
