@@ -72,8 +72,8 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). With the cases below it closes with
-35 passed, 0 failed and 15 skipped (seed 1). The cases cover handshakes and spliced data on
+the TX pins with the bit-exact flow model (`model/`). At commit 655bbd5 (seed 1) it closed with
+35 passed, 0 failed and 14 skipped, and the hold case added since is skipped as well. The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with

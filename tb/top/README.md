@@ -335,8 +335,8 @@ and cells) a range of one segment each way for every such segment.
 | `flow_synack_hit_forwarded` | skipped | differs: a server SYN-ACK that hits the splice table is spliced and forwarded to the client |
 | `flow_server_reset_closes_both` | passes | skipped until the server RST set only the server bit |
 
-The skipped traces were also run with `11=1` at commit 2cfdc1d (seed 1), one
-`make -C tb/top run CASE=<trace> 11=1` each. Each failed at the step its reason predicts,
+The skipped traces were also run with `RUN_SKIPPED=1` at commit 2cfdc1d (seed 1), one
+`make -C tb/top run CASE=<trace> RUN_SKIPPED=1` each. Each failed at the step its reason predicts,
 and the flow model agreed with the RTL on every frame checked before the stop.
 
 | Trace | First miss |
