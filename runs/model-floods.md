@@ -72,6 +72,18 @@ hold 0.744 M/s × 1 ms ≈ 750 flows and a third of the valid ACKs find their in
 | valid ACK, server replies in 1 ms | 74 % | 0 | 0.381 M/s |
 | half SYN, half valid ACK, 1 ms | 59 % | 0 | 0.303 M/s |
 
+At the pins, the top-level case `valid_ack_flood_takeover` runs a back-to-back flood of valid
+cookie ACKs on client port 0 at the 1 ms tick: all 2,048 contexts filled, then one ACK in four
+taking the oldest flood handshake, one in three of the rest refused at a handshake opened in the
+same tick, and the others repeating an ACK of a held handshake. A legitimate ACK takes the flood's
+handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server's
+SYN-ACK 900 µs after the SYN completes the handshake, its data spliced both ways. In the seed 1 run
+at commit 655bbd5 the flood sent 9,205 ACKs with 981 takeovers and 1,910 refusals, every frame
+at the pins matched the flow model and every counter read the model's value. On the link
+controller before commit 0c410e1 the same case stopped after ten takeovers, which that commit's
+cookie engine fix removed. The case keeps takeovers to one frame in four, so it does not show the
+rate at which the link controller falls behind.
+
 Three consequences reach beyond this study. Four links each inserting 0.744 M flows a second
 would need about 32 M splice SRAM words a second (10.75 an IPv4 flow), six times the update cap.
 A valid-ACK flood towards unanswering addresses denied every new connection on its link before
