@@ -244,13 +244,15 @@ out, not before, and released only after port 5's cable is back and it has linke
 then carry spliced data both ways again, the two ports of a link are never held at once, and every
 counter is compared with the model at the end.
 
-In the `make testbench TESTBENCH_JOBS=3` run at commit e36918c (seed 1), each PHY reported its
-loss 1,950 µs after the pull, its interrupt status was read 20.95 µs later, and its twin was held
-2,036.2 µs after the pull, on both buses alike. After the first return, ports 5 and 2 were released
-24.6 µs after their partners linked and linked themselves 1,000 µs later, with ports 1 and 6 left
-running. After the second, port 1 was held 1,777.7 µs after port 5's release and released 41.8 µs
-after port 5 linked. Links 0 and 3 forwarded 712 frames during the first outage, and links 0, 2 and
-3 forwarded 1,785 during the second. In all 2,538 frames were checked and the 224 counters matched.
+In the `make testbench TESTBENCH_JOBS=3` run at commit e36918c (seed 1), each PHY reported its loss
+1,950 µs after the pull, its interrupt status was read 20.95 µs later, and its twin was held 2,036.2
+µs after the pull, on both buses alike. After the first return, ports 5 and 2 were released 24.6 µs
+after their partners linked and linked themselves 1,000 µs later, with ports 1 and 6 left running.
+After the second, port 1 was held 1,777.7 µs after port 5's release and released 41.8 µs after port
+5 linked. Links 0 and 3 forwarded 712 frames during the first outage, and links 0, 2 and 3 forwarded
+1,785 during the second. In all 2,538 frames were checked and the 224 counters matched. Seeds 2 to
+4, single runs of the same build, pass as well, with port 1 held 1,777.69 to 1,777.81 µs after port
+5's release.
 
 The case was seen to fail on bad input, in a scratch run of seed 1 before the rebase onto commit
 6fb839e, when it pulled port 1's cable alone. With the harness's interrupt pins held high, port 5
@@ -275,15 +277,16 @@ PC_LOOKUP_ERRORS, PC_RX_OVERFLOWS and PC_EGRESS_DROPS must read zero.
 | 3 | 2.217 µs | 2.209 µs | 40.5 M/s (30.4 %) | 44.1 s |
 
 Seed 1 is from the `make testbench TESTBENCH_JOBS=3` run at commit e36918c, and seeds 2 and 3 are
-single runs of the same build. All 6,288 frames of each run left spliced. The splice SRAM accesses
-are counted by the harness from the first 64-byte frame to the last, and the percentage is of the
-bank's 133.33 M accesses a second. They include the aging sweep's header reads, which at the
-32-cycle tick run at the sweep's full pace beside the lookups: 2.8 M words a second in the 100 µs
-before the frames. Without them a lookup took about 3.17 words, if the sweep kept that pace. No
-splice SRAM word was written while the frames ran, since a hit on an entry of age zero writes
-nothing and the sweep steps the age of an established flow only once in 2,048 sweeps. The case runs
-in CI, since it takes about a minute. It covers one millisecond of established flows only, without
-inserts, closes or churn, and with the RX clocks at their random ±100 ppm.
+single runs of a build with the same RTL and line-rate case, made just before the rebase onto commit
+8c5ff62. All 6,288 frames of each run left spliced. The splice SRAM accesses are counted by the
+harness from the first 64-byte frame to the last, and the percentage is of the bank's 133.33 M
+accesses a second. They include the aging sweep's header reads, which at the 32-cycle tick run at
+the sweep's full pace beside the lookups: 2.8 M words a second in the 100 µs before the frames.
+Without them a lookup took about 3.17 words, if the sweep kept that pace. No splice SRAM word was
+written while the frames ran, since a hit on an entry of age zero writes nothing and the sweep steps
+the age of an established flow only once in 2,048 sweeps. The case runs in CI, since it takes about
+a minute. It covers one millisecond of established flows only, without inserts, closes or churn, and
+with the RX clocks at their random ±100 ppm.
 
 The case was seen to fail on bad input, in runs of seed 1 before the rebase onto commit 6fb839e, the
 last two with a scratch copy of the harness. With `--plant` it failed on the first frame checked, at
@@ -397,7 +400,7 @@ with "24 passed, 0 failed, 6 skipped" (the harness self-test counts as one of th
 `flow_reopen_on_data` 1,839 µs in 20.7 s. The longest cases were `silent_server` (50.0 s) and
 `drift_600ppm` (49.1 s).
 
-In the `make testbench TESTBENCH_JOBS=3` run at commit e36918c, on a machine shared with other
-runs, the whole run took 272 s and closed with "29 passed, 0 failed, 11 skipped". The longest cases were
+In the `make testbench TESTBENCH_JOBS=3` run at commit e36918c, on a machine shared with other runs,
+the whole run took 272 s and closed with "29 passed, 0 failed, 11 skipped". The longest cases were
 `partner_loss_twin_down` (12,628 µs simulated in 117.9 s) and `line_rate_all_ports` (4,607 µs in
 47.1 s), so both run in CI.
