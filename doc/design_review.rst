@@ -340,7 +340,7 @@ Findings of our own studies and tests
        client port a legitimate ACK still finds its index protected 52 % of the time and is
        refused as busy, and the target holds only for the handshakes that get their context
        (specification, *Context takeover (R19)*).
-     - fixed, test planned
+     - fixed and tested
      - link unit tests ``context_takeover`` and ``takeover_tick_wrap``; run record *SYN floods
        and valid-ACK floods on one link*; flow model unit tests ``takeover_after_two_ticks`` and
        ``takeover_stamp_wraps``; testbench cases ``context_takeover_pairs`` (three takeovers one
@@ -464,14 +464,17 @@ Findings of the protocol models
        SYN-ACK hits the entry inserted with the old Δ and is forwarded spliced, so the client
        gets a garbled SYN-ACK and every later server segment is shifted by the wrong Δ.
      - high
-     - A server SYN-ACK that hits is consumed by the link controller, which derives Δ from it,
-       overwrites the entry when Δ has changed and answers the server with an ACK. The RTL
-       still forwards it spliced.
-     - open
-     - Murphi demonstration ``flow_synack_hit_forwarded`` and its case file; flow model unit
-       tests ``repeated_synack_answered``, ``repeated_synack_after_context_reuse_and_rule_off``
-       and ``synack_hit_on_pending_handshake``; testbench case ``repeated_synack``; the case file
-       and the case are skipped until the rule is built
+     - A server SYN-ACK that hits is consumed and handed to the link controller with the hit's Δ.
+       A successful insert leaves its context free with the flow, client ISN and cookie fields,
+       and a hit whose ack acknowledges that client ISN is answered with the first handshake's
+       ACK. Δ is recomputed from the cookie, and the entry is overwritten first when Δ has
+       changed. Any other hit is dropped and counted. Once another flow has opened the context,
+       a repeated SYN-ACK is dropped, so a server with a new ISN then keeps the old Δ.
+     - fixed and tested
+     - testbench case ``repeated_synack`` and the case file of the Murphi demonstration
+       ``flow_synack_hit_forwarded``; link unit tests ``synack_repeated`` and
+       ``hazard_insert_done_then_repeat``; flow model unit tests ``repeated_synack_answered``,
+       ``repeated_synack_after_context_reuse_and_rule_off`` and ``synack_hit_on_pending_handshake``
    * - M3
      - A stale server RST for an aborted connection arrives after the new entry is inserted and
        sets both close bits. A client with a handshake ACK still in flight then reopens the live
@@ -522,7 +525,7 @@ Findings of the protocol models
        it takes the next insert, which closes the first case. The second, an entry that outlives
        both ends, stands until aging's idle timeout deletes it, 3.4 to 4.6 h after its last
        segment.
-     - fixed, test planned (first case); open (second case)
+     - fixed and tested (first case); open (second case)
      - link unit test ``rst_meets_insert``; Murphi flow model open point, found by an
        exploratory run of an earlier model revision and left out of the committed model;
        testbench case ``client_rst_meets_insert`` (a client RST meets an insert that waits behind

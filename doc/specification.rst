@@ -956,8 +956,8 @@ Context at the index                                    Action
 ======================================================  ========================================
 SYN-SENT, holds the tuple, ack = client ISN + 1         committed and inserted as a SYN-ACK that
                                                         missed (above), ``LC_SERVER_SYNACK``
-free, holds the tuple, ack = client ISN + 1, new Δ      ACK to the server at once, entry and
-equal to the hit's                                      context unchanged,
+free, holds the tuple, ack = client ISN + 1, new Δ      ACK to the server without an insert,
+equal to the hit's                                      entry unchanged,
                                                         ``LC_SYNACK_REPEATED``
 free, holds the tuple, ack = client ISN + 1, new Δ      Δ committed and the entry overwritten
 different from the hit's                                (``OP_INSERT``), then the ACK to the
@@ -971,10 +971,12 @@ qualifies only with its flow, client ISN and cookie fields as the successful ins
 so the ack must acknowledge the client ISN of the handshake that made the entry, and an ACK with
 another ack, or one to a SYN-ACK whose context was opened since by another flow, is never sent.
 The ACK is the one of the first handshake: sequence number client ISN + 1, acknowledgment
-number the SYN-ACK's sequence number + 1, built from the neighbour entry. When Δ is unchanged the
-ACK is sent at once and the entry, its close bits and its age are not touched. When Δ has changed
-the context goes to ESTABLISHING, the insert overwrites Δ and clears the close bits, and the ACK
-follows the insert's answer as for a first SYN-ACK, or a refusal resets both ends. The table's
+number the SYN-ACK's sequence number + 1, built from the neighbour entry. Either way the context
+is committed like a first SYN-ACK's and goes to ESTABLISHING. When Δ is unchanged, the insert
+tracker skips the insert and ends at once, so the ACK is sent and the context freed again within
+a few cycles, and the entry, its close bits and its age are not touched. When Δ has changed, the
+insert overwrites Δ and clears the close bits, and the ACK follows the insert's answer as for a
+first SYN-ACK, or a refusal resets both ends. The table's
 first row is a SYN-ACK that answers a pending handshake while an entry of the tuple is still in
 the table, and overwrites it.
 
@@ -1958,8 +1960,6 @@ parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 fra
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
-* the repeated SYN-ACK (M2) is specified above and not built yet. Until it is, a server SYN-ACK
-  that hits is spliced and forwarded to the client;
 * a repeated SYN-ACK can be answered only while its context still holds the flow. Once another
   flow has opened that context, the SYN-ACK is dropped and counted, and a server with a new ISN
   keeps its half-open connection while the client's segments reach it shifted by the old Δ;

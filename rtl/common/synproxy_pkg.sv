@@ -131,7 +131,8 @@ package synproxy_pkg;
     SEGMENT_CLIENT_MISS    = 3'd1,  // any other client segment that missed the splice table
     SEGMENT_SERVER_SYNACK  = 3'd2,  // SYN+ACK from the server that missed
     SEGMENT_SERVER_RST     = 3'd3,  // RST from the server that missed
-    SEGMENT_CLIENT_REOPEN  = 3'd4   // client ACK that hit a closed entry
+    SEGMENT_CLIENT_REOPEN  = 3'd4,  // client ACK that hit a closed entry
+    SEGMENT_SERVER_SYNACK_HIT = 3'd5   // SYN+ACK from the server that hit, with the hit's offset
   } segment_kind_t;
 
   typedef struct packed {
@@ -152,6 +153,7 @@ package synproxy_pkg;
     logic [BUCKET_W-1:0] bucket;    // first bucket and tag of the tuple
     logic [TAG_W-1:0]    tag;
     logic [31:0]   tuple_hash;      // full CRC-32C of the canonical tuple
+    logic [31:0]   offset;          // Δ of the hit, SEGMENT_SERVER_SYNACK_HIT only
   } segment_t;
 
   localparam logic [7:0] TCP_FIN = 8'h01;

@@ -359,6 +359,8 @@ module link_controller
   logic [4:0] server_fields;
   logic [31:0] server_cookie;
   logic [31:0] server_delta;
+  logic [31:0] server_cookie_kept;
+  logic server_delta_changed;
   logic tracker_idle;
 
   assign server_segment_ready = server_state == SERVER_IDLE && !clearing && !reset;
@@ -378,10 +380,11 @@ module link_controller
 
         SERVER_DISPATCH: begin
           server_client_isn <= server.acknowledgment_number - 32'd1;
+          server_cookie_kept <= server.sequence_number - server.offset;
           if (server.ipv6) begin
             server_events[LC_SEGMENT_DROPS] <= 1'b1;
             server_state <= SERVER_IDLE;
-          end else if (server.kind == SEGMENT_SERVER_SYNACK) begin
+          end else if (server.kind == SEGMENT_SERVER_SYNACK || server.kind == SEGMENT_SERVER_SYNACK_HIT) begin
             server_state <= SERVER_CHECK;
           end else if (server.kind == SEGMENT_SERVER_RST) begin
             server_state <= SERVER_RST;
@@ -405,6 +408,7 @@ module link_controller
         SERVER_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_SERVER) begin
             server_cookie <= cookie_result;
+            server_delta_changed <= cookie_result != server_cookie_kept;
             server_delta <= server.sequence_number - cookie_result;
             server_state <= SERVER_COMMIT;
           end
@@ -426,7 +430,8 @@ module link_controller
     end
   end
 
-  // Insert tracker: the one flow whose insert is outstanding, in state ESTABLISHING
+  // Insert tracker: the one flow whose insert is outstanding, in state ESTABLISHING, and the
+  // delete that follows when an RST freed its context meanwhile
   typedef enum logic [2:0] {
     TRACKER_IDLE,
     TRACKER_INSERT,
@@ -447,7 +452,7 @@ module link_controller
   logic [31:0] tracker_cookie;
   logic [31:0] tracker_server_isn;
   logic tracker_refused;
-  logic tracker_load, tracker_release, tracker_orphaned;
+  logic tracker_load, tracker_skip, tracker_release, tracker_orphaned;
 
   assign tracker_idle = tracker_state == TRACKER_IDLE;
 
@@ -456,7 +461,7 @@ module link_controller
       tracker_state <= TRACKER_IDLE;
     end else begin
       case (tracker_state)
-        TRACKER_IDLE: if (tracker_load) tracker_state <= TRACKER_INSERT;
+        TRACKER_IDLE: if (tracker_load) tracker_state <= tracker_skip ? TRACKER_DONE : TRACKER_INSERT;
         TRACKER_INSERT: if (splice_load_tracker) tracker_state <= TRACKER_WAIT;
         TRACKER_DELETE: if (splice_load_tracker) tracker_state <= TRACKER_DELETE_WAIT;
         TRACKER_DELETE_WAIT: if (splice_response_valid && !splice_owner_client) tracker_state <= TRACKER_IDLE;
@@ -475,6 +480,7 @@ module link_controller
     end
 
     if (tracker_load) begin
+      tracker_refused <= 1'b0;
       tracker_index <= server.tuple_hash[31 -: INDEX_W];
       tracker_flow <= flow_of(server.tuple);
       tracker_bucket <= server.bucket;
@@ -841,6 +847,7 @@ module link_controller
     logic                   cookie_valid;
     logic                   reopen;
     logic                   refused;
+    logic                   hit;
     logic [NEIGHBOUR_W-1:0] neighbour;
   } operand_t;
 
@@ -857,7 +864,8 @@ module link_controller
                      cookie_fields: cookie_fields_of(client.acknowledgment_number), delta: server_delta,
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
-                     reopen: client_reopen, refused: tracker_refused, neighbour: client_neighbour};
+                     reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
+                     neighbour: client_neighbour};
 
   // Ops of the tracker and the sweep compare nothing, so the op entering C takes the client's or
   // the server's fields.
@@ -872,13 +880,14 @@ module link_controller
   end
 
   // Flow and ISN are compared in C, a cycle early. Against the value of the op ahead, which the
-  // write stage holds in U, the fields are that op's own when it opened a context and otherwise
-  // the ones it read. A commit writes Δ over the ISN, but it also leaves the context out of
-  // SYN-SENT, the only state in which the ISN is compared. Against the value read in C, the
-  // uncorrected RAM fields are good enough, since a corrected value only gets written back.
-  logic write_opened;
+  // write stage holds in U, the fields are that op's own when it opened a context, the tracker's
+  // client ISN when it ended a successful insert, and otherwise the ones it read. A commit
+  // writes Δ over the ISN, but it also leaves the context in ESTABLISHING, where the ISN is not
+  // compared. Against the value read in C, the uncorrected RAM fields are good enough, since a
+  // corrected value only gets written back.
+  logic write_opened, write_retained;
   logic flow_as_opened, flow_as_read, flow_as_candidate;
-  logic isn_as_opened, isn_as_read, isn_as_candidate;
+  logic isn_as_opened, isn_as_read, isn_as_retained, isn_as_candidate;
 
   always_ff @(posedge clk) begin
     flow_as_opened <= correct_flow == operand.flow;
@@ -886,6 +895,7 @@ module link_controller
     flow_as_candidate <= correct_flow == correct_candidate.flow;
     isn_as_opened <= correct_isn == operand.isn;
     isn_as_read <= correct_isn == update_context.isn;
+    isn_as_retained <= correct_isn == tracker_isn;
     isn_as_candidate <= correct_isn == correct_candidate.isn;
   end
 
@@ -897,7 +907,8 @@ module link_controller
   logic client_close, client_data, client_open, client_busy, client_invalid;
   logic takeable, client_take;
   logic recent_unit, recent_tick;
-  logic commit_ok, server_rst_hit, insert_done_own, insert_done_orphaned;
+  logic commit_ok, server_rst_hit, insert_done_own, insert_done_orphaned, insert_done_retained;
+  logic synack_pending, synack_repeated, repeat_ok, commit_any;
   logic [11:0] retry_deadline;
   logic update_action_valid;
   action_t update_action;
@@ -926,7 +937,7 @@ module link_controller
     fired = !(now - update_side.deadline >= 12'd2048);
     if (update_from_write) begin
       flow_equal = write_opened ? flow_as_opened : flow_as_read;
-      isn_equal = write_opened ? isn_as_opened : isn_as_read;
+      isn_equal = write_opened ? isn_as_opened : write_retained ? isn_as_retained : isn_as_read;
     end else begin
       flow_equal = flow_as_candidate;
       isn_equal = isn_as_candidate;
@@ -952,12 +963,21 @@ module link_controller
     client_take = is_client && !match && operand.cookie_valid && takeable;
     client_busy = is_client && !match && live && operand.cookie_valid && !takeable;
     client_invalid = is_client && !match && !operand.cookie_valid;
-    commit_ok = is_commit && match && syn_sent && isn_equal;
+    // A SYN-ACK that hit may also repeat the handshake of a free context, which a successful
+    // insert left with its flow, client ISN and cookie fields. It is committed like a first one,
+    // and the tracker skips the insert when Δ is unchanged, so its ACK comes from the end of the
+    // insert as usual and no action is decided on the compares of this stage.
+    synack_pending = match && syn_sent && isn_equal;
+    synack_repeated = operand.hit && !live && flow_equal && isn_equal;
+    commit_ok = is_commit && synack_pending;
+    repeat_ok = is_commit && synack_repeated;
+    commit_any = is_commit && flow_equal && isn_equal && (syn_sent || (operand.hit && !live));
     server_rst_hit = is_server_rst && match && (syn_sent || establishing);
     // The one context in ESTABLISHING is the tracker's (asserted below), so no flow is compared.
     // When an RST has freed it, an entry that the insert placed is deleted.
     insert_done_own = is_insert_done && establishing;
     insert_done_orphaned = is_insert_done && !establishing && !operand.refused;
+    insert_done_retained = insert_done_own && !operand.refused;
 
     // Each later deadline follows the previous deadline, not the sweep that found it due.
     case (update_side.retries)
@@ -979,10 +999,11 @@ module link_controller
       next_side.deadline = retry_deadline;
       next_side.retries = update_side.retries + 2'd1;
     end
-    if (commit_ok) begin
+    if (commit_any) begin
       next_context.isn = operand.delta;
       next_context.state = CONTEXT_ESTABLISHING;
     end
+    if (insert_done_retained) next_context.isn = tracker_isn;
     if (timer_give_up || client_take || client_close || server_rst_hit || insert_done_own)
       next_context.state = CONTEXT_FREE;
     if (is_clear) begin
@@ -1000,11 +1021,15 @@ module link_controller
     // The server's ACK waits for the insert, and a refused insert resets both ends instead.
     update_action_valid = timer_due || client_take || client_close || client_open || server_rst_hit ||
                           insert_done_own;
-    // An action's flow, fields and neighbour are those written back, an open's own included.
-    // A commit, the only op that writes the ISN, pushes no action, and a SYN ignores other.
-    update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0, flow: next_context.flow,
-                      isn: establishing ? tracker_isn : next_context.isn, other: tracker_cookie,
-                      cookie_fields: next_context.cookie_fields, neighbour: next_side.neighbour};
+    // An action's flow, fields and neighbour are an open's own or else the ones read, which every
+    // op that pushes an action leaves as they are. They are not taken from the next value, whose
+    // ISN depends on the commit's compares. A SYN ignores other.
+    update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0,
+                      flow: client_open ? operand.flow : update_context.flow,
+                      isn: establishing ? tracker_isn : client_open ? operand.isn : update_context.isn,
+                      other: tracker_cookie,
+                      cookie_fields: client_open ? operand.cookie_fields : update_context.cookie_fields,
+                      neighbour: client_open ? operand.neighbour : update_side.neighbour};
     if (timer_retry || client_open) update_action.kind = ACTION_SYN;
     if (timer_give_up || client_take || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
     if (client_close) update_action.kind = ACTION_RST_SERVER;
@@ -1014,7 +1039,8 @@ module link_controller
       update_action.other = tracker_server_isn;
     end
     update_neighbour_write = client_open;
-    tracker_load = commit_ok;
+    tracker_load = commit_any;
+    tracker_skip = repeat_ok && !server_delta_changed;
     tracker_release = is_insert_done;
     tracker_orphaned = insert_done_orphaned;
     hold_offer_valid = client_data || (client_open && operand.data);
@@ -1031,18 +1057,21 @@ module link_controller
     update_event_bits[LC_SERVER_SYNACK] = commit_ok;
     update_event_bits[LC_SERVER_RST] = server_rst_hit;
     update_event_bits[LC_INSERT_REFUSED] = is_insert_done && operand.refused;
-    update_event_bits[LC_SEGMENT_DROPS] = (is_check && !(match && syn_sent && isn_equal)) ||
-                                          (is_commit && !commit_ok) || (is_server_rst && !server_rst_hit);
+    update_event_bits[LC_SYNACK_REPEATED] = repeat_ok;
+    update_event_bits[LC_SEGMENT_DROPS] = (is_check && !(synack_pending || synack_repeated)) ||
+                                          (is_commit && !(synack_pending || synack_repeated)) ||
+                                          (is_server_rst && !server_rst_hit);
     update_event_bits[LC_DATA_REFUSED] = hold_offer_valid && !hold_offer_accepted;
   end
 
   always_ff @(posedge clk) begin
     write_opened <= client_open;
+    write_retained <= insert_done_retained;
     action_push_valid <= update_action_valid && !reset;
     action_push <= update_action;
     result_valid <= update_valid && !reset;
     result_op <= update_op;
-    result_ok <= match && syn_sent && isn_equal;
+    result_ok <= synack_pending || synack_repeated;
     result_retry <= update_scrub || client_take;
     result_fields <= update_context.cookie_fields;
     neighbour_write_valid <= update_neighbour_write && !reset;

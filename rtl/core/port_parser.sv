@@ -134,6 +134,7 @@ module port_parser
   logic [15:0]       back_tcp_checksum;
   logic [15:0]       back_payload_length;
   logic              back_pure_ack;
+  logic              back_synack;
   logic [16:0]       payload_length;
   logic              back_flags_known;
   logic              back_malformed;
@@ -395,6 +396,7 @@ module port_parser
               back_payload_length <= payload_length[15:0];
               back_pure_ack <= payload_length[15:0] == 16'd0
                                && (rx_word.data[7:0] & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == TCP_ACK;
+              back_synack <= (rx_word.data[7:0] & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == (TCP_SYN | TCP_ACK);
               back_malformed <= rx_word.data[15:12] < 4'd5 || tcp_length[16] || payload_length[16];
               if ((rx_word.data[7:0] & (TCP_SYN | TCP_ACK)) == TCP_SYN)
                 back_class <= SERVER ? CLASS_SERVER_SYN : CLASS_CLIENT_SYN;
@@ -498,6 +500,7 @@ module port_parser
   logic           end_known;
   logic           segment_good;
   logic           reopen_candidate;
+  logic           synack;
   logic           deferred_good;
   logic           issue_lookup;
   splice_op_t     issue_op;
@@ -535,6 +538,7 @@ module port_parser
   assign end_known = back_ended && back_checksum_done;
   assign segment_good = back_good && back_checksum_ok;
   assign reopen_candidate = !SERVER && back_pure_ack;
+  assign synack = SERVER && back_synack;
   assign deferred_good = end_known && segment_good;
   assign segment_free = !segment_valid || segment_ready;
   assign send_summary = want_summary && segment_free;
@@ -649,6 +653,13 @@ module port_parser
                   decide_splice = 1'b1;
                   count_spliced = 1'b1;
                 end
+              end
+            end else if (synack) begin
+              if (end_known) begin
+                decide = 1'b1;
+                count_consumed = 1'b1;
+                want_summary = segment_good;
+                summary_kind = SEGMENT_SERVER_SYNACK_HIT;
               end
             end else begin
               decide = 1'b1;
@@ -866,6 +877,7 @@ module port_parser
       segment.bucket <= tuple_bucket;
       segment.tag <= tuple_tag;
       segment.tuple_hash <= tuple_hash;
+      segment.offset <= back_offset;
     end
     if (reset) segment_valid <= 1'b0;
   end

@@ -18,7 +18,7 @@ inline BuiltRules built_rules() {
   rules.server_rst_sets_server_bit = true;   // lookup engine (M3)
   rules.aging_sweep = true;                  // lookup engine
   rules.context_takeover = true;             // link controller (R19)
-  rules.repeated_synack = false;             // link controller (M2)
+  rules.repeated_synack = true;              // link controller (M2)
   rules.icmp_rewrite = false;                // port parser (R9)
   rules.unchecked_tcp = false;               // port parser
   rules.delete_after_freed_insert = true;    // link controller (M6)

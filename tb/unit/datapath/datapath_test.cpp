@@ -305,6 +305,7 @@ struct ParserBench {
     s.bucket = m->segment_bucket;
     s.tag = m->segment_tag;
     s.hash = m->segment_hash;
+    s.offset = m->segment_offset;
     if (m->segment_ipv6 || !m->segment_address_high_zero) error("%s: segment IPv6 fields set", name.c_str());
     segments.push_back(s);
     if (s.kind == SEGMENT_CLIENT_REOPEN) {

@@ -19,7 +19,7 @@ enum { OP_LOOKUP = 0, OP_LOOKUP_FIN = 1, OP_LOOKUP_RST = 2, OP_INSERT = 3, OP_DE
 enum { STATUS_MISS = 0, STATUS_HIT = 1, STATUS_REFUSED = 2, STATUS_ERROR = 3 };
 enum {
   SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2, SEGMENT_SERVER_RST = 3,
-  SEGMENT_CLIENT_REOPEN = 4
+  SEGMENT_CLIENT_REOPEN = 4, SEGMENT_SERVER_SYNACK_HIT = 5
 };
 enum { EVENT_BRIDGED, EVENT_SPLICED, EVENT_CONSUMED, EVENT_BAD_FORWARDED, EVENT_SEGMENT_DROPS, EVENT_LOOKUP_ERRORS,
        EVENT_RUNT_DROPS, EVENT_COUNT };
@@ -231,6 +231,7 @@ struct Segment {
   uint16_t mss = 0;
   uint16_t payload_length = 0;
   uint32_t bucket = 0, tag = 0, hash = 0;
+  uint32_t offset = 0;  // Δ of the hit, server SYN-ACK hits only
 
   std::string diff(const Segment& o) const {
     std::string s;
@@ -260,6 +261,7 @@ struct Segment {
     check("bucket", bucket, o.bucket);
     check("tag", tag, o.tag);
     check("hash", hash, o.hash);
+    if (kind == SEGMENT_SERVER_SYNACK_HIT) check("offset", offset, o.offset);
     return s;
   }
 };
@@ -462,6 +464,13 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
       bool verdict = it != verdicts.end() && it->second;
       if (verdict) forward(splice(f.bytes, p, server, offset), EVENT_SPLICED);
       else o.events[EVENT_CONSUMED]++;
+      return o;
+    }
+    // A server SYN-ACK that hits goes to the link controller with the hit's Δ, never to the client.
+    if (server && (p.flags & (TCP_SYN | TCP_ACK | TCP_RST | TCP_FIN)) == (TCP_SYN | TCP_ACK)) {
+      summary(SEGMENT_SERVER_SYNACK_HIT);
+      o.segment.offset = offset;
+      o.events[EVENT_CONSUMED]++;
       return o;
     }
     forward(splice(f.bytes, p, server, offset), EVENT_SPLICED);

@@ -61,6 +61,7 @@ module parser_flat
   output logic [16:0] segment_bucket,
   output logic [6:0]  segment_tag,
   output logic [31:0] segment_hash,
+  output logic [31:0] segment_offset,
   input  logic        verdict_valid,
   input  logic        verdict_forward,
   output logic [7:0]  events
@@ -117,4 +118,5 @@ module parser_flat
   assign segment_bucket = segment.bucket;
   assign segment_tag = segment.tag;
   assign segment_hash = segment.tuple_hash;
+  assign segment_offset = segment.offset;
 endmodule

@@ -52,6 +52,10 @@ plant rewind core/parser_egress.sv \
 plant close-bad-end core/port_parser.sv \
   "(close_decided || close_armed) && end_known && segment_good;" \
   "(close_decided || close_armed) && end_known;" || status=1
+# A server SYN-ACK that hits is spliced toward the client again.
+plant synack-hit-spliced core/port_parser.sv \
+  "assign synack = SERVER && back_synack;" \
+  "assign synack = 1'b0;" || status=1
 # Local frames wait behind nine forwarded frames.
 plant local-share core/egress_arbiter.sv \
   "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1

@@ -23,7 +23,7 @@ namespace {
 
 // Encodings of the shared package
 constexpr int SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2,
-              SEGMENT_SERVER_RST = 3, SEGMENT_CLIENT_REOPEN = 4;
+              SEGMENT_SERVER_RST = 3, SEGMENT_CLIENT_REOPEN = 4, SEGMENT_SERVER_SYNACK_HIT = 5;
 constexpr int OP_INSERT = 3, OP_DELETE = 4;
 constexpr int STATUS_HIT = 1, STATUS_REFUSED = 2;
 constexpr uint8_t TCP_FIN = 0x01, TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08, TCP_ACK = 0x10;
@@ -38,7 +38,8 @@ const char *EVENT_NAMES[EVENTS] = {"SYN_RECEIVED", "SYNACK_SENT", "SYNACK_DROPS"
                                "GIVE_UPS", "INSERT_REFUSED", "CLIENT_RST", "DATA_REFUSED", "SEGMENT_DROPS",
                                "REOPENED", "CONTEXT_TAKEN", "SYNACK_REPEATED"};
 // Pending table ops as the update-stage probe shows them
-constexpr int TABLE_TIMER = 1, TABLE_CLIENT = 2, TABLE_SYNACK_COMMIT = 4, TABLE_SERVER_RST = 5;
+constexpr int TABLE_TIMER = 1, TABLE_CLIENT = 2, TABLE_SYNACK_CHECK = 3, TABLE_SYNACK_COMMIT = 4, TABLE_SERVER_RST = 5,
+              TABLE_INSERT_DONE = 6;
 constexpr int TIMER_UNIT = 125;
 
 struct ClientSegment {
@@ -62,6 +63,7 @@ struct ServerSegment {
   uint32_t sequence = 0, acknowledgment = 0;
   uint8_t flags = 0;
   uint32_t hash = 0;
+  uint32_t offset = 0;
 };
 
 struct Frame {
@@ -186,6 +188,7 @@ class Bench {
       top->server_acknowledgment = s.acknowledgment;
       top->server_flags = s.flags;
       top->server_tuple_hash = s.hash;
+      top->server_offset = s.offset;
     }
 
     top->splice_request_ready = 1;
@@ -1093,6 +1096,115 @@ void test_takeover_flood() {
         "taken %" PRIu64 ", opened %" PRIu64 ", busy %" PRIu64, bench.event_counts[LC_CONTEXT_TAKEN],
         bench.event_counts[LC_CONTEXT_OPENED], bench.event_counts[LC_CONTEXT_BUSY]);
 }
+ServerSegment repeated_synack(const Peer &peer, uint32_t server_isn, uint32_t acknowledgment, uint32_t offset) {
+  ServerSegment s = server_segment(peer, SEGMENT_SERVER_SYNACK_HIT, TCP_SYN | TCP_ACK, server_isn, acknowledgment);
+  s.offset = offset;
+  return s;
+}
+
+// A server SYN-ACK that hits: answered with the first handshake's ACK, Δ overwritten only when it
+// changed, and dropped when its ack or its context does not match
+void test_synack_repeated() {
+  bench.reset();
+  bench.slot_counter = 70;
+  Peer peer = make_peer(34, true);
+  check(open_flow(peer), "flow opened");
+  const uint32_t first_isn = 0x40000000, second_isn = 0x9000aaaa;
+  check(do_server_synack(peer, first_isn), "first server handshake");
+  uint32_t delta = first_isn - peer.cookie;
+
+  // Same ISN: the ACK again, no insert
+  size_t frames = bench.server_frames.size();
+  bench.server_queue.push_back(repeated_synack(peer, first_isn, peer.client_isn + 1, delta));
+  check(wait_server_frames(frames + 1), "ACK to a repeated SYN-ACK");
+  if (bench.server_frames.size() > frames)
+    check_frame(bench.server_frames[frames].bytes,
+                expected_to_server(peer, TCP_ACK, peer.client_isn + 1, first_isn + 1, bench.syn_window, -1),
+                "ACK to a repeated SYN-ACK");
+  bench.run(200);
+  check(bench.splice_requests.size() == 1, "no insert for an unchanged offset");
+
+  // New ISN: Δ overwritten, the ACK after the insert's answer
+  frames = bench.server_frames.size();
+  bench.splice_latency = 300;
+  bench.server_queue.push_back(repeated_synack(peer, second_isn, peer.client_isn + 1, delta));
+  bench.run_until([] { return bench.splice_requests.size() >= 2; }, 400);
+  check(bench.splice_requests.size() == 2, "insert for a new server ISN");
+  if (bench.splice_requests.size() >= 2) {
+    const SpliceRequest &r = bench.splice_requests[1];
+    check(r.op == OP_INSERT && r.offset == second_isn - peer.cookie, "overwrite op %d offset %08x, expected %08x",
+          r.op, r.offset, second_isn - peer.cookie);
+  }
+  bench.run(200);
+  check(bench.server_frames.size() == frames, "ACK before the overwrite was answered");
+  check(wait_server_frames(frames + 1, 400), "ACK after the overwrite");
+  if (bench.server_frames.size() > frames)
+    check_frame(bench.server_frames[frames].bytes,
+                expected_to_server(peer, TCP_ACK, peer.client_isn + 1, second_isn + 1, bench.syn_window, -1),
+                "ACK after the overwrite");
+  bench.splice_latency = 24;
+
+  // The overwrite kept the client ISN too: the new ISN again needs no insert
+  frames = bench.server_frames.size();
+  bench.server_queue.push_back(repeated_synack(peer, second_isn, peer.client_isn + 1, second_isn - peer.cookie));
+  check(wait_server_frames(frames + 1), "ACK to the second ISN repeated");
+  bench.run(200);
+  check(bench.splice_requests.size() == 2, "no insert for the second ISN repeated");
+
+  // Another ack, or a context opened since by another flow: dropped
+  frames = bench.server_frames.size();
+  bench.server_queue.push_back(repeated_synack(peer, second_isn, peer.client_isn + 2, second_isn - peer.cookie));
+  bench.run(300);
+  Peer other = colliding_peer(peer, 5000);
+  check(open_flow(other), "another flow on the index");
+  frames = bench.server_frames.size();
+  bench.server_queue.push_back(repeated_synack(peer, second_isn, peer.client_isn + 1, second_isn - peer.cookie));
+  bench.run(300);
+  check(bench.server_frames.size() == frames, "no ACK once another flow holds the context");
+  check(bench.splice_requests.size() == 2, "no insert for a dropped SYN-ACK");
+  check_events({{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 1}, {LC_SYNACK_REPEATED, 3}, {LC_SEGMENT_DROPS, 2}});
+}
+
+// A repeated SYN-ACK that reaches the pipeline right behind the end of the first insert sees the
+// client ISN that the end wrote back; one ahead of it finds the context establishing
+void test_hazard_insert_done_then_repeat() {
+  int behind = 0, adjacent = 0;
+  for (int lead = -6; lead <= 10; lead++) {
+    bench.reset();
+    bench.slot_counter = 71;
+    Peer peer = make_peer(35, false);
+    if (!open_flow(peer)) return;
+    const uint32_t server_isn = 0x1234abcd;
+    bench.splice_latency = 80;
+    bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_SYNACK, TCP_SYN | TCP_ACK, server_isn,
+                                                peer.client_isn + 1));
+    bench.run_until([] { return !bench.splice_requests.empty(); }, 400);
+    uint64_t answer = bench.splice_responses.empty() ? bench.cycle : bench.splice_responses.back().first;
+    bench.run_until([&] { return int64_t(bench.cycle) >= int64_t(answer) + lead; }, 1000);
+    bench.server_queue.push_back(repeated_synack(peer, server_isn, peer.client_isn + 1, server_isn - peer.cookie));
+    bench.run(600);
+    uint64_t done = 0, checked = 0;
+    for (auto &u : bench.updates) {
+      if (u.op == TABLE_INSERT_DONE && !done) done = u.cycle;
+      if (u.op == TABLE_SYNACK_CHECK && u.cycle > 0) checked = u.cycle;
+    }
+    bool after = checked > done;
+    behind += after;
+    adjacent += checked == done + 1;
+    size_t expected_frames = after ? 3 : 2;
+    check(bench.server_frames.size() == expected_frames, "lead %d: check %s the insert's end by %lld cycles, %zu server frames, expected %zu",
+          lead, after ? "behind" : "ahead of", (long long)checked - (long long)done, bench.server_frames.size(),
+          expected_frames);
+    check(bench.event_counts[LC_SYNACK_REPEATED] == (after ? 1u : 0u) &&
+              bench.event_counts[LC_SEGMENT_DROPS] == (after ? 0u : 1u),
+          "lead %d: repeated %" PRIu64 ", drops %" PRIu64, lead, bench.event_counts[LC_SYNACK_REPEATED],
+          bench.event_counts[LC_SEGMENT_DROPS]);
+  }
+  printf("  %d timings behind the insert's end, %d of them adjacent\n", behind, adjacent);
+  check(adjacent > 0, "no timing put the check right behind the insert's end");
+}
+
 // Sum of 16-bit words without folding
 uint32_t raw_sum(const std::vector<uint8_t> &bytes, size_t first, size_t last) {
   uint32_t sum = 0;
@@ -1475,6 +1587,8 @@ int main(int argc, char **argv) {
       {"takeover_tick_wrap", test_takeover_tick_wrap},
       {"takeover_flood", test_takeover_flood},
       {"rst_meets_insert", test_rst_meets_insert},
+      {"synack_repeated", test_synack_repeated},
+      {"hazard_insert_done_then_repeat", test_hazard_insert_done_then_repeat},
   };
 
   int passed = 0, failed = 0;

@@ -71,6 +71,7 @@ module link_unit_top
   input  logic [31:0]  server_acknowledgment,
   input  logic [7:0]   server_flags,
   input  logic [31:0]  server_tuple_hash,
+  input  logic [31:0]  server_offset,
 
   output logic         verdict_valid,
   output logic         verdict_forward,
@@ -181,6 +182,7 @@ module link_unit_top
     server_segment.bucket = server_tuple_hash[16:0];
     server_segment.tag = server_tuple_hash[23:17];
     server_segment.tuple_hash = server_tuple_hash;
+    server_segment.offset = server_offset;
   end
 
   link_controller #(.LINK(1), .IPV6_ENABLE(1'b0)) control (

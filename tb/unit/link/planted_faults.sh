@@ -88,3 +88,9 @@ plant no_delete_after_freed_insert link_controller.sv \
 plant cookie_grant_in_result_cycle link_controller.sv \
   "    else if (cookie_grant_client || cookie_grant_server || cookie_grant_action) cookie_outstanding <= 1'b1;" \
   "    else if (1'b0) cookie_outstanding <= 1'b1;"
+plant repeat_without_retained_bypass link_controller.sv \
+  "      isn_equal = write_opened ? isn_as_opened : write_retained ? isn_as_retained : isn_as_read;" \
+  "      isn_equal = write_opened ? isn_as_opened : isn_as_read;"
+plant repeat_never_overwrites link_controller.sv \
+  "    tracker_skip = repeat_ok && !server_delta_changed;" \
+  "    tracker_skip = repeat_ok;"

@@ -65,15 +65,16 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; `tb/unit/aging`, the whole table against the flow model; top-level cases |
 | Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
-| Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover | built | `tb/unit/link` |
+| Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
 | Hold-buffer manager and replay | not built | early client data is refused and counted; the flow model holds and replays it |
 | ICMP error rewrite | not built | |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). At commit 655bbd5 (seed 1) it closed with
-35 passed, 0 failed and 14 skipped, and the hold case added since is skipped as well. The cases cover handshakes and spliced data on
+the TX pins with the bit-exact flow model (`model/`). With the repeated SYN-ACK built (seed 1,
+the commit that switched it on in `tb/top/built_rules.h`) it closes with 37 passed, 0 failed and
+13 skipped. The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -84,17 +85,18 @@ twin's own cable went meanwhile (`partner_loss_twin_down`). All eight ports at l
 back-to-back spliced 64-byte and then 1,518-byte frames for half a millisecond each over a splice
 table of 512K flows, lose no frame, every lookup hits, and the worst frame gains 2.44 µs
 (`line_rate_all_ports`, seeds 1 to 3). The protocol models' traces of level top are replayed as
-cases. Three run and pass (`flow_reopen_on_data`, `flow_server_reset_closes_both` and the
-hand-written `flow_ack_before_insert_pure_ack`); four need the hold-buffer manager and one
-describes a rule where the built design differs, and these five are reported as not run with their
-reasons (`tb/top/README.md`), as are the seven cases of the hold buffer. The aging sweep, M3, M6
-and the context takeover have their cases: the last ACK and a retransmitted FIN spliced in the
+cases. Four run and pass (`flow_reopen_on_data`, `flow_server_reset_closes_both`,
+`flow_synack_hit_forwarded` and the hand-written `flow_ack_before_insert_pure_ack`); four need
+the hold-buffer manager and are reported as not run with their reasons (`tb/top/README.md`), as
+are the seven cases of the hold buffer. The aging sweep, M3, M6,
+the context takeover and the repeated SYN-ACK have their cases: the last ACK and a retransmitted FIN spliced in the
 close linger and the entry gone after it (`fin_close_retransmitted`), an idle flow aged out and its
 tuple opened again (`aging_idle_flow_reopened`), a late cookie ACK spliced after a server RST
 (`server_rst_sets_server_bit`), a client RST that meets an outstanding insert
 (`client_rst_meets_insert`), takeovers one at a time (`context_takeover_pairs`) and a legitimate
-handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`). Three cases of rules
-that the RTL does not carry yet (M2, the ICMP error rewrite and unchecked TCP) are skipped until
+handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`), and a server that
+repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`). Two cases of rules
+that the RTL does not carry yet (the ICMP error rewrite and unchecked TCP) are skipped until
 their RTL lands, and the bench's flow model follows the rules as built meanwhile
 (`tb/top/built_rules.h`). The flow model's 80 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
@@ -213,12 +215,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    4.6 h) or the server close time (96 to 128 s) instead of the close linger. The egress drop
    level holds a forwarded frame to the latency budget only for frames of at least 60 bytes from
    the wire, and a planned replay chunk would exceed it by itself.
-9. The protocol models disagree with the RTL in one rule: a server SYN-ACK that hits the
-   splice table is forwarded instead of answered. An entry placed by the insert of a context
-   that an RST freed is now deleted (M6), but an entry that outlives both ends still takes the
-   tuple's next connection until the idle timeout deletes it, 3.4 to 4.6 h after its last
-   segment. The pending-table model checks the three-stage pipeline of the plan, not the
-   five-stage one that is built.
+9. A server SYN-ACK that hits the splice table is now answered (M2), but only while the context
+   of its flow still holds the client ISN; once another flow has opened that context, a server
+   that answers with a new ISN keeps the old Δ. An entry placed by the insert of a context that
+   an RST freed is now deleted (M6), but an entry that outlives both ends still takes the tuple's
+   next connection until the idle timeout deletes it, 3.4 to 4.6 h after its last segment. The
+   pending-table model checks the three-stage pipeline of the plan, not the five-stage one that
+   is built.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, which rests on assumed SRAM and board figures. The idle cycle between a write and a
     read leaves 4.75 ns between the two drivers with the same assumed figures, and 0.75 ns

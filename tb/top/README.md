@@ -35,8 +35,8 @@ trace file) and `--run-skipped`.
 The flow model implements the specification's rules, and the design carries them as their RTL
 lands. `built_rules.h` lists the rules that the model can switch off, and whether the RTL carries
 each: the server RST that sets only the server close bit (M3) and the aging sweep of the lookup
-engine, built; the context takeover (R19) of the link controller, built, and its repeated SYN-ACK
-(M2), not yet; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, not yet. It also
+engine, built; the context takeover (R19) and the repeated SYN-ACK (M2) of the link controller,
+built; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, not yet. It also
 lists the delete after the insert of a freed context (M6), built, which only the design shows.
 The bench's model follows the rules as built, so that every other case keeps checking the design
 byte for byte, and a case that needs a rule (`TB_CASE_NEEDS`) is skipped with its reason until it
@@ -335,7 +335,7 @@ and cells) a range of one segment each way for every such segment.
 | `flow_drain_at_dequeue` | skipped | needs the hold-buffer manager |
 | `flow_replay_unshifted` | skipped | needs the hold-buffer manager |
 | `flow_splice_during_replay` | skipped | needs the hold-buffer manager |
-| `flow_synack_hit_forwarded` | skipped | differs: a server SYN-ACK that hits the splice table is spliced and forwarded to the client |
+| `flow_synack_hit_forwarded` | passes | skipped until the link controller answered a server SYN-ACK that hits |
 | `flow_server_reset_closes_both` | passes | skipped until the server RST set only the server bit |
 
 The skipped traces were also run with `RUN_SKIPPED=1` at commit 2cfdc1d (seed 1), one
