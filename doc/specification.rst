@@ -213,6 +213,18 @@ Bits [63:60] are zero. IPv4 entry words are {client address, server address} and
 address bits [127:64], [63:0], server address bits [127:64], [63:0], and {client port,
 server port, Δ}. Δ is always the last 32 bits of the last entry word.
 
+The engine reads and writes at most two words a request, so an IPv4 entry is one pair request.
+A search reads a dual-stack entry in three requests that leave the engine back to back, with no
+other request between them: word 0 alone, words 1 and 2, and words 3 and 4. Their answers
+therefore also arrive together and in that order. The last one carries the server address bits
+[63:0], the ports and Δ in the same places as an IPv4 entry pair does, and the tuple is compared
+part by part as the answers arrive. The entry holds the tuple only when all three parts match,
+and a single-bit error in any of its five words is corrected before the compare that decides.
+An insert reads and writes the entry of a resident that it moves, and writes a new entry, as
+words 0 and 1, words 2 and 3, and word 4. Every word counts as one access of the update cap
+(below), so an insert's or a delete's search pays five words for each dual-stack entry that it
+reads.
+
 A word with a single-bit error is corrected and counted (``KC_ECC_CORRECTED``), and the corrected
 value is not written back. A word with an uncorrectable error ends the request with
 ``STATUS_ERROR``.
