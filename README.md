@@ -123,7 +123,7 @@ break one rule and fail as expected (`doc/protocol_models.rst`).
 ### Timing
 
 Out of context, each core unit closes a third above its clock: the lookup engine at 124.3 and
-125.8 MHz with the aging sweep, seeds 1 and 2 (`runs/ooc-lookup-aging.md`), the link controller at 122.9 to 126.2 MHz over three seeds, its cookie
+125.8 MHz with the aging sweep, seeds 1 and 2 (`runs/ooc-lookup-aging.md`), the link controller at 123.9 to 131.0 MHz over three seeds with the takeover and the repeated SYN-ACK (`runs/ooc-link-controller-rules.md`), its cookie
 engine at 192.5 MHz, the port parser at 141.4 to 156.3 MHz over three seeds and the host
 interface at 139 to 146 MHz, against 120 MHz. These figures come from the units' own runs,
 recorded in the commits that landed them, and for the parser in
