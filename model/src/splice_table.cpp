@@ -510,7 +510,7 @@ int SpliceTable::age_of(uint32_t bucket, uint8_t tag, const Tuple& tuple) const 
 void AgingSweep::write_sweep_ticks(uint32_t value) { sweep_ticks = std::max<uint32_t>(value & 0xFFFF, 1); }
 
 void AgingSweep::write_sweep_buckets(uint32_t value) {
-  value &= 0x1FFFF;
+  value &= 0x3FFFF;
   sweep_buckets = value == 0 || value > table_buckets_ ? table_buckets_ : value;
 }
 

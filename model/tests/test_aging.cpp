@@ -89,6 +89,12 @@ TEST_CASE(aging_register_fields) {
   CHECK_EQ(sweep.sweep_buckets, 131072u);
   sweep.write_sweep_buckets(7);
   CHECK_EQ(sweep.sweep_buckets, 7u);
+  sweep.write_sweep_buckets(0x20000);
+  CHECK_EQ(sweep.sweep_buckets, 131072u);
+  sweep.write_sweep_buckets(0x30000);
+  CHECK_EQ(sweep.sweep_buckets, 131072u);
+  sweep.write_sweep_buckets(0x40005);
+  CHECK_EQ(sweep.sweep_buckets, 5u);
   sweep.write_step_interval(2, 0);
   CHECK_EQ(sweep.step_interval[2], 1u);
 
