@@ -138,6 +138,7 @@ constexpr uint64_t kKeyHoldOffTicks = 150000;
 // since the TX MAC pads every frame to 60 bytes.
 constexpr size_t kMinimumFrame = 14;
 constexpr size_t kBuiltFrameLength = 0;
+constexpr size_t kUndecidedBytes = 1920;  // 960 lane words
 constexpr int kNeighbours = 512;
 
 struct LinkConfig {
@@ -639,8 +640,24 @@ void FlowModel::State::receive(int port, const Frame& frame) {
                       : (flags & kTcpFin)  ? SpliceOp::LookupFin
                                            : SpliceOp::Lookup;
 
+  // A segment that waits for its end and is still undecided after 960 lane words is forwarded
+  // unchanged without its state change, or on a client port is unchecked TCP.
+  const bool undecided = frame.bytes.size() > kUndecidedBytes;
+  auto forward_undecided = [&]() {
+    if (from_server || !rules.unchecked_tcp) {
+      forward_unchanged();
+      return;
+    }
+    port_count(port, PC_UNCHECKED_TCP);
+    if (links[link].pass_unchecked) forward_unchanged();
+  };
+
   if (!from_server) {
     // Client port
+    if (syn_only && undecided) {
+      forward_undecided();
+      return;
+    }
     if (syn_only) {
       consume();
       if (state_ok && link_takes(link, segment)) client_syn(link, segment);
@@ -650,6 +667,13 @@ void FlowModel::State::receive(int port, const Frame& frame) {
     if (response.status == SpliceStatus::Hit) {
       const bool pure_ack = (flags & (kTcpAck | kTcpSyn | kTcpFin | kTcpRst)) == kTcpAck && segment.payload_length == 0;
       const bool reopen_candidate = pure_ack && response.close == (detail::kCloseClient | detail::kCloseServer);
+      Context& context = context_of(link, segment);
+      const bool waiting = state_ok && !reopen_candidate && context.valid && context.tuple == segment.tuple &&
+                           context.chain.count > 0;
+      if (undecided && (reopen_candidate || waiting)) {
+        forward_undecided();
+        return;
+      }
       if (state_ok && reopen_candidate && link_takes(link, segment)) {
         if (!client_reopen(link, segment)) {
           port_count(port, PC_CONSUMED);
@@ -659,14 +683,16 @@ void FlowModel::State::receive(int port, const Frame& frame) {
 
       // While the link holds data, a hit of a waiting context that holds cells follows the
       // waiting context's rules.
-      Context& context = context_of(link, segment);
-      if (state_ok && !reopen_candidate && context.valid && context.tuple == segment.tuple &&
-          context.chain.count > 0) {
+      if (waiting) {
         consume();
         client_waiting(link, context, segment);
         return;
       }
       forward_spliced(response.offset);
+      return;
+    }
+    if (undecided) {
+      forward_undecided();
       return;
     }
     consume();
@@ -676,12 +702,19 @@ void FlowModel::State::receive(int port, const Frame& frame) {
 
   // Server port
   if (syn_only) {
-    if (state_ok) splice_request(SpliceOp::Insert, true, segment, 0);
+    if (state_ok && !undecided) splice_request(SpliceOp::Insert, true, segment, 0);
     forward_unchanged();
     return;
   }
   const bool synack = (flags & (kTcpSyn | kTcpAck | kTcpFin | kTcpRst)) == (kTcpSyn | kTcpAck);
   const detail::SpliceResponse response = splice_request(op, true, segment, 0);
+  const bool consumed = response.status == SpliceStatus::Hit
+                            ? synack && rules.repeated_synack
+                            : ((flags & kTcpSyn) && (flags & kTcpAck)) || (flags & kTcpRst);
+  if (undecided && consumed) {
+    forward_undecided();
+    return;
+  }
   if (response.status == SpliceStatus::Hit && synack && rules.repeated_synack) {
     consume();
     if (state_ok && link_takes(link, segment)) server_synack_hit(link, segment, response.offset);

@@ -1494,3 +1494,63 @@ TEST_CASE(unchecked_tcp_policy) {
   model.receive(kClientPort, first_fragment);
   CHECK(same(model.take_output(kServerPort), 0, first_fragment, FrameClass::Forwarded));
 }
+
+// A segment that would wait for its end and is longer than 960 lane words (1,920 bytes) is
+// forwarded unchanged without its state change; from a client it is unchecked TCP instead. A
+// spliced segment is decided at its lookup and spliced as always.
+TEST_CASE(undecided_after_960_words) {
+  Harness h;
+  const std::vector<uint8_t> long_payload(1920 - 54 + 1 - 4, 0x42);  // 1,921 bytes with the MSS option
+  const Frame long_syn = h.client(kTcpSyn, 0x100, 0, long_payload, 1460);
+  CHECK_EQ(long_syn.bytes.size(), 1921u);
+  h.model.receive(kClientPort, long_syn);
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_UNCHECKED_TCP)), 1u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SYN_RECEIVED)), 0u);
+
+  // 1,920 bytes is decided at its end as usual.
+  const Frame syn_1920 = h.client(kTcpSyn, 0x100, 0, std::vector<uint8_t>(1920 - 54 - 4, 0x42), 1460);
+  CHECK_EQ(syn_1920.bytes.size(), 1920u);
+  h.model.receive(kClientPort, syn_1920);
+  CHECK_EQ(h.model.take_output(kClientPort).size(), 1u);
+
+  // A long client segment that misses, with the policy passing it
+  h.model.write_register(0x0103, 3);
+  const Frame long_data = h.client(kTcpAck | kTcpPsh, 0x101, 0x5, std::vector<uint8_t>(1900, 1));
+  h.model.receive(kClientPort, long_data);
+  CHECK(same(h.model.take_output(kServerPort), 0, long_data, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(port_counter(kClientPort, PC_UNCHECKED_TCP)), 2u);
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ACK_INVALID)), 0u);
+  h.model.write_register(0x0103, 1);
+
+  // A long spliced segment is spliced.
+  const uint32_t cookie = h.open(0x2000);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x700000, 0x2001));
+  h.model.take_output(kServerPort);
+  h.model.receive(kClientPort, h.client(kTcpAck | kTcpPsh, 0x2001, cookie + 1, std::vector<uint8_t>(1900, 2)));
+  std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.acknowledgment_number, 0x700001u);
+
+  // From the server: a long SYN passes without its insert, a long RST that misses passes.
+  Harness other;
+  other.tuple.client_port = 999;
+  const uint64_t inserts = h.model.counter(lookup_counter(KC_INSERTS));
+  const Frame long_server_syn = other.server(kTcpSyn, 0x10, 0, std::vector<uint8_t>(1900, 3));
+  h.model.receive(kServerPort, long_server_syn);
+  CHECK(same(h.model.take_output(kClientPort), 0, long_server_syn, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(lookup_counter(KC_INSERTS)), inserts);
+  const Frame long_rst = other.server(kTcpRst, 0x11, 0, std::vector<uint8_t>(1900, 4));
+  h.model.receive(kServerPort, long_rst);
+  CHECK(same(h.model.take_output(kClientPort), 0, long_rst, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 0u);
+
+  // Without the unchecked TCP rule, as the RTL was before it, a long client SYN passes unchanged.
+  ModelRules rules;
+  rules.unchecked_tcp = false;
+  FlowModel model(false, rules);
+  model.write_register(0x0103, 1);
+  model.receive(kClientPort, long_syn);
+  CHECK(same(model.take_output(kServerPort), 0, long_syn, FrameClass::Forwarded));
+}
