@@ -267,3 +267,11 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     busy, so only `partner_loss_twin_down`, which detects the loss under the 1 ms tick, shows the
     interrupt path. `line_rate_all_ports` runs one millisecond of lookups of established flows,
     placed by the flow model's insert rules, without inserts, closes or churn.
+21. The flow model implements the ICMP error rewrite for IPv4 only and the unchecked TCP rule in
+    the IPv4 variant's form; the ICMPv6 rule and the dual-stack parser walk are not modelled.
+    The top-level cases of the ICMP rewrite and of client TCP in fragments are written from the
+    specification and seen to fail on the present RTL, which does not carry either rule, so
+    they have not yet been seen to pass against any design. The case of a client RST that meets
+    an outstanding insert depends on another link's relocating insert lasting longer than the
+    RST's 12 µs on the wire; it checks that the design committed the SYN-ACK before the RST came
+    and fails as a setup miss when that timing no longer holds.
