@@ -992,6 +992,10 @@ first SYN-ACK, or a refusal resets both ends. The table's
 first row is a SYN-ACK that answers a pending handshake while an entry of the tuple is still in
 the table, and overwrites it.
 
+A server SYN-ACK that hits the zero-offset entry of a server-initiated flow, which happens only
+in a simultaneous open, finds no context of its flow and is dropped and counted, where it was
+forwarded unchanged before this rule.
+
 Both repeated rows wait, like a commit, for the link's one insert to be free. A free context that
 a give-up or an RST freed also keeps the tuple and the client ISN, so a SYN-ACK that acknowledges
 a handshake given up meanwhile would qualify when an entry of the tuple is in the table. A given-up
