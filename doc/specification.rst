@@ -927,9 +927,11 @@ valid ACKs back to back that each take a context and both ports always ready, ag
 60.5 cycles in which a minimum frame arrives. ACKs that all took contexts would therefore
 outrun the link controller by 8.5 %, and the segments that it cannot take are dropped at the
 parser as segment drops (``PC_SEGMENT_DROPS``), a legitimate ACK among them. In the flood above
-about half of the ACKs are refused as busy, which costs no frame, so the mean cost per ACK is
-lower. It has not been measured, and the flood study does not model the link controller's
-action queue and frame builder.
+about half of the ACKs are refused as busy, which costs no frame. The same test then sends 200
+ACKs of which every second takes a context and every other finds a protected one, and measures
+48.8 cycles an ACK, inside the 60.5 cycles of the port. A flood in which well over half of the
+ACKs take contexts is faster than the link controller. The flood study does not model the link
+controller's action queue and frame builder.
 
 Server segments
 ~~~~~~~~~~~~~~~
@@ -1984,7 +1986,8 @@ these places:
   contexts of the dual-stack variant), so the target that a legitimate handshake completes
   holds only for handshakes that get their context (section *Context takeover (R19)*). A
   takeover costs the link controller 66.1 cycles, more than the 60.5 in which a minimum frame
-  arrives, and its mean rate under the mixed flood has not been measured;
+  arrives, so a flood in which well over half of the ACKs take contexts outruns it (48.8 cycles
+  an ACK were measured with half of them taking);
 * the flow protocol model checks neither the aging sweep nor the server close class. A live
   entry that a stale server RST has marked is deleted when its flow is silent for the server
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;

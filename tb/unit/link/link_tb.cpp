@@ -1,6 +1,7 @@
 // Link controller unit tests: SipHash core, cookie engine, handshakes, timers and pipeline hazards
 #include <verilated.h>
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdarg>
 #include <cstdio>
@@ -1095,6 +1096,55 @@ void test_takeover_flood() {
             bench.event_counts[LC_CONTEXT_BUSY] == 0,
         "taken %" PRIu64 ", opened %" PRIu64 ", busy %" PRIu64, bench.event_counts[LC_CONTEXT_TAKEN],
         bench.event_counts[LC_CONTEXT_OPENED], bench.event_counts[LC_CONTEXT_BUSY]);
+
+  // Half the ACKs take a context two ticks old and half find a fresh one and are refused, as in a
+  // flood whose indices are protected half the time
+  const size_t pairs = 100;
+  std::vector<int> fresh;
+  for (uint32_t seed = 60000; fresh.size() < pairs; seed++) {
+    Peer peer = make_peer(seed, false);
+    std::vector<Peer> &list = by_index[peer.index()];
+    bool known = false;
+    for (const Peer &other : list) known |= other.hash() == peer.hash();
+    if (known) continue;
+    list.push_back(peer);
+    bool chosen_index = std::find(chosen.begin(), chosen.end(), peer.index()) != chosen.end();
+    if (!chosen_index && list.size() == 2) fresh.push_back(peer.index());
+  }
+  std::vector<Peer> third;
+  for (uint32_t seed = 90000; third.size() < pairs; seed++) {
+    Peer peer = make_peer(seed, false);
+    if (peer.index() != chosen[third.size()]) continue;
+    bool known = false;
+    for (const Peer &other : by_index[peer.index()]) known |= other.hash() == peer.hash();
+    if (!known) third.push_back(peer);
+  }
+  advance_ticks(2);
+  for (int index : fresh) bench.client_queue.push_back(ack_of(by_index[index][0]));
+  check(wait_server_frames(server_before + indices + pairs, 100000), "SYNs for the fresh flows");
+  uint64_t taken_before = bench.event_counts[LC_CONTEXT_TAKEN], busy_before = bench.event_counts[LC_CONTEXT_BUSY];
+  accepted = bench.client_accept_cycles.size();
+  size_t client_mixed = bench.client_frames.size(), server_mixed = bench.server_frames.size();
+  for (size_t i = 0; i < pairs; i++) {
+    bench.client_queue.push_back(ack_of(third[i]));
+    bench.client_queue.push_back(ack_of(by_index[fresh[i]][1]));
+  }
+  done = bench.run_until([&] {
+    return bench.client_accept_cycles.size() >= accepted + 2 * pairs && bench.client_frames.size() >= client_mixed + pairs &&
+           bench.server_frames.size() >= server_mixed + pairs;
+  }, 400000);
+  check(done, "mixed flood not finished");
+  if (done) {
+    uint64_t first = bench.client_accept_cycles[accepted];
+    uint64_t last = std::max(bench.client_frames.back().cycle, bench.server_frames.back().cycle);
+    printf("  %zu ACKs, half taking and half refused, in %" PRIu64 " cycles, %.1f cycles each\n", 2 * pairs,
+           last - first, double(last - first) / double(2 * pairs));
+  }
+  bench.run(200);
+  check(bench.event_counts[LC_CONTEXT_TAKEN] - taken_before == pairs &&
+            bench.event_counts[LC_CONTEXT_BUSY] - busy_before == pairs,
+        "mixed flood: taken %" PRIu64 ", busy %" PRIu64, bench.event_counts[LC_CONTEXT_TAKEN] - taken_before,
+        bench.event_counts[LC_CONTEXT_BUSY] - busy_before);
 }
 ServerSegment repeated_synack(const Peer &peer, uint32_t server_isn, uint32_t acknowledgment, uint32_t offset) {
   ServerSegment s = server_segment(peer, SEGMENT_SERVER_SYNACK_HIT, TCP_SYN | TCP_ACK, server_isn, acknowledgment);

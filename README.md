@@ -205,8 +205,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    their context (R19). A handshake that has its context is never taken before its second
    tick. A flow can only live at its own hashed index, so no rule on these contexts admits more
    than 58 %. A takeover costs the link controller 66.1 core cycles (link unit test
-   `takeover_flood`), more than the 60.5 in which a minimum frame arrives, and its mean rate
-   under the mixed flood is not measured. The top-level case `valid_ack_flood_takeover` keeps
+   `takeover_flood`), more than the 60.5 in which a minimum frame arrives; with half of the
+   ACKs taking and half refused it takes 48.8 cycles an ACK. The top-level case `valid_ack_flood_takeover` keeps
    the flood's takeovers to one in four frames, within that rate, and no top-level case drives
    a flood in which most ACKs take a context. A SYN flood of VLAN-tagged frames at line rate
    loses 2.3 % of its SYN-ACKs.
