@@ -186,7 +186,8 @@ and matched frame for frame, the legitimate ACK answered with its SYN at 6,772.5
 counters equal to the model's.
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
-corruption is caught.
+corruption is caught and that the PHY model reports a pulled cable after its fast or slow link-down
+time with its interrupt. A copy of the PHY model that ignored its fast link-down control failed it.
 
 Every case that holds data reads HOLD_FREE_CELLS at its end and must find 16,384, with no link's
 HOLD_CELLS showing a cell in use. The `hold_*` cases and `latency_64_behind_replay` are
@@ -292,7 +293,9 @@ The case was seen to fail on bad input, in runs of seed 1 before the rebase onto
 last two with a scratch copy of the harness. With `--plant` it failed on the first frame checked, at
 byte 20. With the image written without its check bits, 6,078 lookups ended in errors and 3,939
 words were corrected, so most frames left unspliced and failed their comparison. With no image
-loaded, no lookup hit and every frame left unspliced.
+loaded, no lookup hit and every frame left unspliced. A scratch copy of the case at commit d7a0090
+that went on inserting flows into the model's table until one reached its stash, which lives on chip
+and cannot be loaded, stopped at the load with "the splice table image has 1 flows in the stash".
 
 ## Protocol-model traces
 
