@@ -418,10 +418,12 @@ Findings of our own studies and tests
      - Such client frames are unchecked TCP. They are dropped and counted
        (``PC_UNCHECKED_TCP``) unless LINK_POLICY bit 1 passes them, counted as well. The
        dual-stack form covers IPv6 fragments and extension headers beyond the parser's walk.
-     - not built yet
-     - flow model unit test ``unchecked_tcp_policy`` (fragments, stacked and third tags, IPv6 in
-       the IPv4 variant, policy bit clear and set); testbench case ``tcp_fragments_to_server``,
-       skipped until the parser carries the rule; planned: datapath unit test of each form
+     - fixed and tested (the dual-stack walk form not built yet; the dual-stack RTL applies the
+       IPv4 variant's IPv6 rule)
+     - datapath unit test, unchecked TCP phases: every form with the policy bit clear and set,
+       with the proxy disabled, on a server port, and 40 fragments at line rate between spliced
+       segments, with planted faults ``fragment-checked`` and ``policy-ignored`` caught; flow
+       model unit test ``unchecked_tcp_policy``; testbench case ``tcp_fragments_to_server``
    * - R26
      - The link controller granted its cookie engine in the cycle in which the core became ready,
        one cycle before the previous result left the engine. The owner moved with the grant, so

@@ -125,10 +125,13 @@ the segment is TCP and its TCP checksum fails. The payload length is the IPv4 to
 both header lengths. Bytes after the IPv4 total length (Ethernet padding) are forwarded unchanged
 and are not part of the segment.
 
-In the IPv4 variant an IPv6 frame is bridged unchanged. In the dual-stack variant an IPv6 frame
-(EtherType 0x86DD, version 6) is a TCP segment only when its next header is 6. A frame with any
-extension header is bridged unchanged. The dual-stack parser's IPv6 header walk is not built yet,
-so the dual-stack RTL bridges every IPv6 frame today.
+In the IPv4 variant an IPv6 frame is bridged unchanged, unless it is unchecked TCP on a client
+port (below). In the dual-stack variant an IPv6 frame (EtherType 0x86DD, version 6) is a TCP
+segment when the next header of its IPv6 header, or of the last extension header that the
+parser's walk follows (*Unchecked TCP toward the servers*), is 6 and no fragment header comes
+before it. The dual-stack parser's IPv6 header walk is not built yet,
+so the dual-stack RTL handles IPv6 as the IPv4 variant does: a client IPv6 frame that may carry TCP
+is unchecked TCP (below), and every other IPv6 frame is bridged.
 
 A segment whose IP datagram is fragmented is never spliced. Server-to-client fragments are
 bridged, and client-to-server fragments are unchecked TCP, dropped unless the link's policy
@@ -709,8 +712,9 @@ whose link has the proxy enabled, these frames are unchecked TCP:
   is recognised by protocol 6 with a non-zero offset alone;
 * a frame with stacked tags, which the parser does not parse: a first tag with TPID 0x88A8 (an
   802.1ad service tag), or a second tag with TPID 0x8100 or 0x88A8. It is unchecked TCP when the
-  EtherType behind its first two tags is IPv4 with protocol 6, IPv6 with one of the next headers
-  named in the next item, or a third tag;
+  EtherType behind its tags (one or two) is IPv4 with version 4, IHL at least 5 and protocol 6,
+  fragmented or not, or IPv6 with one of the next headers named in the next item, or when a third
+  tag follows the second;
 * in the IPv4 variant, an IPv6 frame whose next header is 6 (TCP) or an IPv6 extension header
   that can stand in front of TCP: hop-by-hop options (0), routing (43), fragment (44), destination
   options (60), mobility (135), HIP (139), shim6 (140) and the experimental values 253 and 254;
@@ -723,6 +727,10 @@ after reset, drops the frame. Set forwards it unchanged to the server port. Eith
 counts ``PC_UNCHECKED_TCP`` on its client port. A passed frame also counts ``PC_BRIDGED``, and a
 dropped frame counts nothing else. A drop does not wait for a good end, because it changes no
 state. Like the proxy enable bit, the policy bit is taken at the start of each frame.
+
+A dropped frame is read out of the frame buffer at the core rate as if it were forwarded, because
+a frame over the oversize limit may be longer than the buffer, and its words are discarded. So a
+frame behind it waits as it would behind a forwarded frame of the same length.
 
 Only the client side is checked. Server ports bridge fragments, IPv6 and frames with stacked tags
 as before, toward the client. A client-to-server fragment of a spliced flow could not be spliced
@@ -1972,8 +1980,7 @@ Not built, and where the RTL differs
 ------------------------------------
 
 These parts are not built: the hold-buffer manager and replay (the hold buffer section gives
-the design), the ICMP error rewrite and the unchecked TCP rule of the
-classification section, the ICMPv6 rule, the IPv6
+the design), the ICMP error rewrite of the classification section, the ICMPv6 rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:

@@ -226,7 +226,7 @@ package synproxy_pkg;
   localparam logic [3:0] LINK_MSS_01        = 4'h0;  // MSS table entries 0 and 1, entry 0 in [15:0]
   localparam logic [3:0] LINK_MSS_23        = 4'h1;
   localparam logic [3:0] LINK_WINDOW        = 4'h2;  // [15:0] SYN-ACK window, [31:16] server SYN window
-  localparam logic [3:0] LINK_POLICY        = 4'h3;  // [0] proxy enable
+  localparam logic [3:0] LINK_POLICY        = 4'h3;  // [0] proxy enable, [1] pass unchecked TCP
   localparam logic [3:0] LINK_HOLD_LIMITS   = 4'h4;  // [13:0] link cell quota, [19:16] flow cell limit
   localparam logic [3:0] LINK_HOLD_CELLS    = 4'h5;  // [14:0] cells in use, [16] the link holds data
 
@@ -238,6 +238,7 @@ package synproxy_pkg;
     logic [15:0]      synack_window;
     logic [15:0]      syn_window;
     logic             proxy_enable;
+    logic             pass_unchecked_tcp;
     logic [13:0]      cell_quota;
     logic [3:0]       flow_cell_limit;
   } link_config_t;

@@ -1,7 +1,9 @@
 // Egress side of the port parser: frame buffer reader, splice rewrite and output queue
 //
 // Frames leave in buffer order. A descriptor either skips a whole frame (consumed, runt) or
-// streams it to its eof flag, cut through behind the ingress write pointer. The eof flag is seen
+// streams it to its eof flag, cut through behind the ingress write pointer. A sink descriptor
+// streams the frame the same way and drops its words, for a frame whose end may lie beyond the
+// buffer. The eof flag is seen
 // two cycles after its read was issued, so one read beyond it may be in flight; that read is
 // discarded and the read pointer is wound back to the word after the eof.
 module parser_egress
@@ -12,6 +14,7 @@ module parser_egress
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
   input  logic        descriptor_discard,
+  input  logic        descriptor_sink,
   input  logic [10:0] descriptor_end_pointer,
   input  logic        descriptor_rewrite,
   input  logic        descriptor_subtract,
@@ -33,6 +36,7 @@ module parser_egress
   localparam int QUEUE_DEPTH = 4;
 
   logic        streaming;
+  logic        sinking;
   logic        first_word;
   logic        read_valid;
   logic [10:0] read_address_held;
@@ -64,6 +68,7 @@ module parser_egress
     if (descriptor_valid && descriptor_ready) begin
       if (descriptor_discard) read_pointer <= descriptor_end_pointer;
       else streaming <= 1'b1;
+      sinking <= descriptor_sink;
     end
     if (buffer_read_enable) read_pointer <= read_pointer + 11'd1;
     if (frame_end) begin
@@ -121,13 +126,13 @@ module parser_egress
   end
 
   always_ff @(posedge clk) begin
-    if (rewrite_out_valid) begin
+    if (rewrite_out_valid && !sinking) begin
       queue[queue_tail] <= queue_in;
       queue_tail <= queue_tail + 2'd1;
     end
     if (queue_pop) queue_head <= queue_head + 2'd1;
-    queue_count <= queue_count + 3'(rewrite_out_valid) - 3'(queue_pop);
-    bad_forwarded <= frame_end && !rewrite_out_word.good;
+    queue_count <= queue_count + 3'(rewrite_out_valid && !sinking) - 3'(queue_pop);
+    bad_forwarded <= frame_end && !rewrite_out_word.good && !sinking;
     if (reset) begin
       queue_head <= 2'd0;
       queue_tail <= 2'd0;

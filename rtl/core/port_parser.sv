@@ -19,6 +19,7 @@ module port_parser
   input  logic             egress_reset,
   input  logic             ready_reset,
   input  logic             proxy_enable,
+  input  logic             pass_unchecked,
   input  logic             rx_valid,
   output logic             rx_ready,
   /* verilator lint_off UNUSEDSIGNAL */  // sof is not needed: a frame starts on the word after an eof
@@ -37,7 +38,7 @@ module port_parser
   output segment_t         segment,
   input  logic             verdict_valid,
   input  logic             verdict_forward,
-  output logic [7:0]       events
+  output logic [8:0]       events
 );
   localparam bit SERVER = PORT >= LINKS;
   localparam int TUPLE_WORDS = 6;
@@ -51,10 +52,12 @@ module port_parser
   // that same cycle.
   localparam logic [10:0] BUFFER_SLACK = 11'd3;
 
-  typedef enum logic [1:0] {KIND_BRIDGE, KIND_TCP, KIND_RUNT} frame_kind_t;
+  // Unchecked frames carry TCP in a form that the parser does not check (IPv4 fragments, stacked
+  // tags, IPv6). They occur on client ports only.
+  typedef enum logic [1:0] {KIND_BRIDGE, KIND_TCP, KIND_RUNT, KIND_UNCHECKED} frame_kind_t;
 
-  typedef enum logic [2:0] {
-    PARSE_ETHERNET, PARSE_VLAN, PARSE_IPV4, PARSE_TCP, PARSE_OPTIONS, PARSE_REST
+  typedef enum logic [3:0] {
+    PARSE_ETHERNET, PARSE_VLAN, PARSE_IPV4, PARSE_IPV6, PARSE_TCP, PARSE_OPTIONS, PARSE_REST
   } parse_state_t;
 
   // Segment classes: client SYN (no lookup), server SYN (insert after a good end), FIN or RST
@@ -110,6 +113,9 @@ module port_parser
   logic              front_ended;
   logic [10:0]       front_end_pointer;
   logic              front_proxy_enable;
+  logic              front_pass_unchecked;
+  logic              front_stacked;
+  logic              front_fragment;
   logic [47:0]       front_destination_mac, front_source_mac;
   logic              front_vlan_valid;
   logic [15:0]       front_vlan_tci;
@@ -121,6 +127,7 @@ module port_parser
   // Back record: the frame being decided
   logic              back_valid;
   frame_kind_t       back_kind;
+  logic              back_pass_unchecked;
   logic [47:0]       back_destination_mac, back_source_mac;
   logic              back_vlan_valid;
   logic [15:0]       back_vlan_tci;
@@ -209,6 +216,31 @@ module port_parser
     end
   end
 
+  // Unchecked TCP: the taken word shows a client frame to carry TCP that the parser does not check.
+  // IPv6 counts in both variants while the dual-stack header walk is not built.
+  function automatic logic ipv6_may_carry_tcp(input logic [7:0] next_header);
+    unique case (next_header)
+      8'd0, 8'd6, 8'd43, 8'd44, 8'd60, 8'd135, 8'd139, 8'd140, 8'd253, 8'd254: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  logic unchecked_word;
+
+  always_comb begin
+    unchecked_word = 1'b0;
+    if (!SERVER) begin
+      unique case (parse_state)
+        PARSE_VLAN: unchecked_word = word_index == 11'd10
+                                     && (rx_word.data == 16'h8100 || rx_word.data == 16'h88A8);
+        PARSE_IPV4: unchecked_word = header_word == 5'd4 && rx_word.data[7:0] == 8'd6
+                                     && (front_fragment || front_stacked);
+        PARSE_IPV6: unchecked_word = header_word == 5'd3 && ipv6_may_carry_tcp(rx_word.data[15:8]);
+        default: ;
+      endcase
+    end
+  end
+
   // Ingress parse
   always_ff @(posedge clk) begin
     if (handoff) begin
@@ -225,6 +257,9 @@ module port_parser
         in_ip <= 1'b0;
         in_segment <= 1'b0;
         front_proxy_enable <= proxy_enable;
+        front_pass_unchecked <= pass_unchecked;
+        front_stacked <= 1'b0;
+        front_fragment <= 1'b0;
         front_ended <= 1'b0;
         front_vlan_valid <= 1'b0;
       end
@@ -234,23 +269,49 @@ module port_parser
         PARSE_ETHERNET: begin
           if (word_index == 11'd6) begin
             header_word <= 5'd0;
-            if (!front_proxy_enable) parse_state <= PARSE_REST;
-            else if (rx_word.data == 16'h8100) parse_state <= PARSE_VLAN;
-            else if (rx_word.data == 16'h0800) parse_state <= PARSE_IPV4;
-            else parse_state <= PARSE_REST;
-            if (!front_proxy_enable || (rx_word.data != 16'h8100 && rx_word.data != 16'h0800))
-              front_ready <= 1'b1;
+            parse_state <= PARSE_REST;
+            front_ready <= 1'b1;
+            if (front_proxy_enable) begin
+              if (rx_word.data == 16'h8100 || (!SERVER && rx_word.data == 16'h88A8)) begin
+                parse_state <= PARSE_VLAN;
+                front_ready <= 1'b0;
+                front_stacked <= rx_word.data == 16'h88A8;
+              end else if (rx_word.data == 16'h0800) begin
+                parse_state <= PARSE_IPV4;
+                front_ready <= 1'b0;
+              end else if (!SERVER && rx_word.data == 16'h86DD) begin
+                parse_state <= PARSE_IPV6;
+                front_ready <= 1'b0;
+              end
+            end
           end
         end
 
+        // One tag with TPID 0x8100 is parsed. A client frame with stacked tags is followed as far
+        // as the EtherType behind its second tag, to find unchecked TCP; a server port bridges it.
         PARSE_VLAN: begin
           if (word_index == 11'd7) begin
             front_vlan_valid <= 1'b1;
-          end else begin
-            // A second tag, IPv6 while its header walk is not built, and every other EtherType
-            // are bridged.
-            parse_state <= rx_word.data == 16'h0800 ? PARSE_IPV4 : PARSE_REST;
-            if (rx_word.data != 16'h0800) front_ready <= 1'b1;
+          end else if (word_index == 11'd8 && !SERVER && (rx_word.data == 16'h8100 || rx_word.data == 16'h88A8)) begin
+            front_stacked <= 1'b1;
+          end else if (word_index != 11'd9) begin
+            parse_state <= PARSE_REST;
+            front_ready <= 1'b1;
+            if (rx_word.data == 16'h0800) begin
+              parse_state <= PARSE_IPV4;
+              front_ready <= 1'b0;
+            end else if (!SERVER && rx_word.data == 16'h86DD) begin
+              parse_state <= PARSE_IPV6;
+              front_ready <= 1'b0;
+            end
+          end
+        end
+
+        PARSE_IPV6: begin
+          header_word <= header_word + 5'd1;
+          if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || header_word == 5'd3) begin
+            parse_state <= PARSE_REST;
+            front_ready <= 1'b1;
           end
         end
 
@@ -267,14 +328,9 @@ module port_parser
               in_ip <= 1'b1;
               ip_remaining <= rx_word.data > 16'd4 ? rx_word.data - 16'd4 : 16'd0;
             end
-            5'd3: begin
-              if (rx_word.data[13] || rx_word.data[12:0] != 13'd0) begin
-                parse_state <= PARSE_REST;
-                front_ready <= 1'b1;
-              end
-            end
+            5'd3: front_fragment <= rx_word.data[13] || rx_word.data[12:0] != 13'd0;
             5'd4: begin
-              if (rx_word.data[7:0] != 8'd6) begin
+              if (rx_word.data[7:0] != 8'd6 || front_fragment || front_stacked) begin
                 parse_state <= PARSE_REST;
                 front_ready <= 1'b1;
               end
@@ -320,6 +376,7 @@ module port_parser
     // Kind of the front frame, settled by the word that ends its span
     if (take && !word_in_back) begin
       if (short_end) front_kind <= KIND_RUNT;
+      else if (unchecked_word) front_kind <= KIND_UNCHECKED;
       else if (parse_state == PARSE_TCP && header_word == 5'd1 && !rx_word.eof) front_kind <= KIND_TCP;
       else front_kind <= KIND_BRIDGE;
     end
@@ -507,12 +564,13 @@ module port_parser
   logic           decide;
   logic           decide_forward;
   logic           decide_splice;
+  logic           decide_sink;
   logic           want_summary;
   logic           send_summary;
   logic           segment_free;
   logic           await_verdict;
   segment_kind_t  summary_kind;
-  logic           count_bridged, count_spliced, count_consumed, count_error, count_runt;
+  logic           count_bridged, count_spliced, count_consumed, count_error, count_runt, count_unchecked;
   logic           descriptor_valid, descriptor_ready;
   logic [5:0]     tcp_start;
   logic           bad_forwarded;
@@ -583,6 +641,7 @@ module port_parser
     decide = 1'b0;
     decide_forward = 1'b0;
     decide_splice = 1'b0;
+    decide_sink = 1'b0;
     want_summary = 1'b0;
     await_verdict = 1'b0;
     summary_kind = SEGMENT_CLIENT_MISS;
@@ -591,11 +650,20 @@ module port_parser
     count_consumed = 1'b0;
     count_error = 1'b0;
     count_runt = 1'b0;
+    count_unchecked = 1'b0;
 
     if (back_valid && !descriptor_valid && !lookup_pending) begin
       if (back_kind == KIND_RUNT) begin
         decide = 1'b1;
         count_runt = 1'b1;
+      end else if (back_kind == KIND_UNCHECKED || (!SERVER && back_kind == KIND_TCP && back_oversize)) begin
+        // Dropped unchecked TCP is read out of the buffer as it arrives and thrown away, since
+        // a frame over the oversize limit may be longer than the buffer.
+        decide = 1'b1;
+        decide_forward = back_pass_unchecked;
+        decide_sink = !back_pass_unchecked;
+        count_bridged = back_pass_unchecked;
+        count_unchecked = 1'b1;
       end else if (back_kind == KIND_BRIDGE || back_oversize) begin
         decide = 1'b1;
         decide_forward = 1'b1;
@@ -700,6 +768,7 @@ module port_parser
     if (handoff) begin
       back_valid <= 1'b1;
       back_kind <= front_kind;
+      back_pass_unchecked <= front_pass_unchecked;
       back_destination_mac <= front_destination_mac;
       back_source_mac <= front_source_mac;
       back_vlan_valid <= front_vlan_valid;
@@ -884,6 +953,7 @@ module port_parser
 
   // Egress descriptor
   logic        descriptor_discard;
+  logic        descriptor_sink;
   logic [10:0] descriptor_end_pointer;
   logic        descriptor_rewrite;
   logic [31:0] descriptor_offset;
@@ -896,7 +966,8 @@ module port_parser
     if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
     if (decide) begin
       descriptor_valid <= 1'b1;
-      descriptor_discard <= !decide_forward;
+      descriptor_discard <= !decide_forward && !decide_sink;
+      descriptor_sink <= decide_sink;
       descriptor_end_pointer <= back_end_pointer;
       descriptor_rewrite <= decide_splice && (SERVER || (back_flags & TCP_ACK) != 8'd0);
       descriptor_offset <= back_offset;
@@ -911,7 +982,7 @@ module port_parser
   parser_egress egress (
     .clk, .reset(egress_reset),
     .descriptor_valid, .descriptor_ready,
-    .descriptor_discard, .descriptor_end_pointer,
+    .descriptor_discard, .descriptor_sink, .descriptor_end_pointer,
     .descriptor_rewrite, .descriptor_subtract(SERVER), .descriptor_offset,
     .descriptor_field, .descriptor_checksum,
     .descriptor_field_word, .descriptor_checksum_word,
@@ -922,11 +993,11 @@ module port_parser
   );
 
   // Counter events
-  logic [5:0] decision_events;
+  logic [6:0] decision_events;
 
   // A close update error that meets a decision's error in one cycle is counted a cycle later.
   always_ff @(posedge clk) begin
-    decision_events <= {decide && count_runt,
+    decision_events <= {decide && count_unchecked, decide && count_runt,
                         (decide && count_error) || close_error || close_error_late,
                         (want_summary && !segment_free) || close_drop,
                         decide && count_consumed, decide && count_spliced, decide && count_bridged};
@@ -937,5 +1008,5 @@ module port_parser
     end
   end
 
-  assign events = {1'b0, decision_events[5:3], bad_forwarded, decision_events[2:0]};
+  assign events = {1'b0, decision_events[6:3], bad_forwarded, decision_events[2:0]};
 endmodule

@@ -194,6 +194,7 @@ module host_interface
         link_config[l].synack_window <= 16'd16384;
         link_config[l].syn_window <= 16'd65535;
         link_config[l].proxy_enable <= 1'b0;
+        link_config[l].pass_unchecked_tcp <= 1'b0;
         link_config[l].cell_quota <= 14'd4096;
         link_config[l].flow_cell_limit <= 4'd3;
       end else if (write_valid && link_hit && link == 2'(l)) begin
@@ -201,7 +202,7 @@ module host_interface
           LINK_MSS_01: link_config[l].mss_table[1:0] <= write_data;
           LINK_MSS_23: link_config[l].mss_table[3:2] <= write_data;
           LINK_WINDOW: {link_config[l].syn_window, link_config[l].synack_window} <= write_data;
-          LINK_POLICY: link_config[l].proxy_enable <= write_data[0];
+          LINK_POLICY: {link_config[l].pass_unchecked_tcp, link_config[l].proxy_enable} <= write_data[1:0];
           LINK_HOLD_LIMITS: begin
             link_config[l].cell_quota <= write_data[13:0];
             link_config[l].flow_cell_limit <= write_data[19:16];
@@ -217,7 +218,7 @@ module host_interface
       LINK_MSS_01:      return config_word.mss_table[1:0];
       LINK_MSS_23:      return config_word.mss_table[3:2];
       LINK_WINDOW:      return {config_word.syn_window, config_word.synack_window};
-      LINK_POLICY:      return {31'd0, config_word.proxy_enable};
+      LINK_POLICY:      return {30'd0, config_word.pass_unchecked_tcp, config_word.proxy_enable};
       LINK_HOLD_LIMITS: return {12'd0, config_word.flow_cell_limit, 2'd0, config_word.cell_quota};
       default:          return '0;
     endcase

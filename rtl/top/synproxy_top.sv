@@ -216,7 +216,7 @@ module synproxy_top
   lane_t [PORTS-1:0] local_word;
   logic [PORTS-1:0] link_local_valid, link_local_ready;
   lane_t [PORTS-1:0] link_local_word;
-  logic [PORTS-1:0][7:0] parser_events;
+  logic [PORTS-1:0][8:0] parser_events;
   logic [PORTS-1:0][1:0] egress_events;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_path
@@ -248,6 +248,7 @@ module synproxy_top
     port_parser #(.PORT(p), .IPV6_ENABLE(IPV6_ENABLE)) parser (
       .clk(core_clk), .reset(parser_reset[0]), .egress_reset(parser_reset[1]), .ready_reset(parser_reset[2]),
       .proxy_enable(link_config[p % LINKS].proxy_enable),
+      .pass_unchecked(link_config[p % LINKS].pass_unchecked_tcp),
       .rx_valid(parser_rx_valid), .rx_ready(parser_rx_ready), .rx_word(parser_rx_word),
       .forward_valid(parser_forward_valid), .forward_ready(parser_forward_ready),
       .forward_word(parser_forward_word),
@@ -339,6 +340,7 @@ module synproxy_top
       counter_events[p * PORT_COUNTERS + PC_RX_FRAMES +: 6] = mac_events[p];
       counter_events[p * PORT_COUNTERS + PC_BRIDGED +: 6] = parser_events[p][5:0];
       counter_events[p * PORT_COUNTERS + PC_RUNT_DROPS] = parser_events[p][6];
+      counter_events[p * PORT_COUNTERS + PC_UNCHECKED_TCP] = parser_events[p][7];
       counter_events[p * PORT_COUNTERS + PC_EGRESS_DROPS +: 2] = egress_events[p];
     end
   end

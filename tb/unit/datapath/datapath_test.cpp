@@ -56,7 +56,7 @@ struct ParserBench {
   uint64_t cycle = 0;
 
   // Settings
-  bool proxy = true;
+  bool proxy = true, pass_unchecked = false;
   double rx_probability = 1.0, forward_probability = 1.0, segment_probability = 1.0, request_probability = 1.0;
   int latency_min = 2, latency_max = 12;
   int verdict_delay_min = 2, verdict_delay_max = 40;
@@ -89,7 +89,7 @@ struct ParserBench {
   std::vector<Frame> forwarded;
   Frame current;
   bool in_frame = false;
-  uint64_t events[8] = {};
+  uint64_t events[EVENT_COUNT] = {};
   uint64_t last_output_cycle = 0;
   std::deque<uint64_t> frame_starts;
   uint64_t cut_through_max = 0;
@@ -103,7 +103,7 @@ struct ParserBench {
   std::vector<Request> expected_closes;
   // Per frame: first and last word in, first word out
   std::vector<uint64_t> in_start, in_end, out_start;
-  uint64_t expected_events[8] = {};
+  uint64_t expected_events[EVENT_COUNT] = {};
   std::vector<std::string> errors;
   size_t closes_sent = 0, closes_dropped = 0;
 
@@ -184,7 +184,7 @@ struct ParserBench {
 
   // Queue a frame with its expected outcome; at_line_rate spaces it on the wire
   void send(const Frame& f, bool at_line_rate = false) {
-    Outcome o = classify(f, server, proxy, dual, reference_table, verdicts);
+    Outcome o = classify(f, server, proxy, dual, reference_table, verdicts, pass_unchecked);
     if (o.forwarded) expected_frames.push_back(o.out);
     if (o.summary) expected_segments.push_back(o.segment);
     if (o.op >= 0) expected_requests.push_back(Request{o.op, o.key, o.optional_op, frames_sent});
@@ -204,6 +204,7 @@ struct ParserBench {
 
   void tick() {
     m->proxy_enable = proxy;
+    m->pass_unchecked = pass_unchecked;
     if (!rx.empty() && rx.front().available <= cycle && !rx_holding && uniform() < rx_probability) rx_holding = true;
     m->rx_valid = rx_holding;
     if (!rx.empty()) {
@@ -235,7 +236,7 @@ struct ParserBench {
     bool forward_take = m->forward_valid && m->forward_ready;
     bool request_take = m->request_valid && m->request_ready;
     bool segment_take = m->segment_valid && m->segment_ready;
-    for (int i = 0; i < 8; i++) events[i] += (m->events >> i) & 1;
+    for (int i = 0; i < EVENT_COUNT; i++) events[i] += (m->events >> i) & 1;
 
     if (request_take) take_request();
     if (segment_take) take_segment();
@@ -437,13 +438,12 @@ struct ParserBench {
     expected_events[EVENT_SEGMENT_DROPS] += closes_dropped;
     if (!quiet_counts) {
       static const char* labels[] = {"bridged", "spliced", "consumed", "bad forwarded", "segment drops",
-                                     "lookup errors", "runt drops"};
+                                     "lookup errors", "runt drops", "unchecked TCP", "ICMP rewritten"};
       for (int i = 0; i < EVENT_COUNT; i++)
         if (events[i] != expected_events[i])
           error("%s: %s counted %llu, expected %llu", name.c_str(), labels[i], (unsigned long long)events[i],
                 (unsigned long long)expected_events[i]);
     }
-    if (events[7]) error("%s: event bit 7 pulsed", name.c_str());
     bool pass = errors.empty();
     printf("%-4s %s\n", pass ? "PASS" : "FAIL", test);
     for (auto& e : errors) printf("       %s\n", e.c_str());
@@ -530,7 +530,8 @@ static void directed(B& b, Results& r, const char* port, std::mt19937_64& rng) {
     b.send(frame_of(v));
   }
   b.run();
-  r.add(b.check(title("ARP, IPv6, UDP, fragments and a second VLAN tag are bridged")));
+  r.add(b.check(title(server ? "ARP, IPv6, UDP, fragments and a second VLAN tag are bridged"
+                              : "ARP and UDP bridged; TCP fragments, IPv6 TCP and two tags unchecked")));
 
   // Splice hits, plain, VLAN and IPv4 options
   b.reset();
@@ -1005,6 +1006,99 @@ static void reset_cases(B& b, Results& r, const char* port) {
   r.add(b.check(label));
 }
 
+// Unchecked TCP: every form of the specification with the policy bit clear and set, the forms that
+// stay bridged, and the same frames on a server port, which bridges them all
+template <class B>
+static void unchecked_cases(B& b, Results& r, const char* port) {
+  char label[200];
+  auto title = [&](const char* what) {
+    snprintf(label, sizeof label, "%s: %s", port, what);
+    return label;
+  };
+  // A dropped frame leaves no output, so the run would end while the egress still reads an
+  // oversize frame out of the buffer.
+  auto drain = [&]() {
+    b.run();
+    for (int i = 0; i < 3000; i++) b.tick();
+    b.run();
+  };
+  auto send_all = [&]() {
+    TcpFrame first = segment_of(flow(90), false, TCP_SYN, 200);
+    first.fragment = 0x2000;  // MF, offset 0
+    b.send(frame_of(first));
+    TcpFrame later = segment_of(flow(90), false, TCP_ACK, 300);
+    later.fragment = 0x0019;  // offset 200 bytes, no TCP header in the payload
+    b.send(frame_of(later));
+    later.fragment = 0x4019;  // DF with an offset
+    b.send(frame_of(later, false));
+    TcpFrame udp_fragment = segment_of(flow(90), false, TCP_ACK, 50);
+    udp_fragment.protocol = 17;
+    udp_fragment.fragment = 0x2000;
+    b.send(frame_of(udp_fragment));
+    TcpFrame service = segment_of(flow(91), false, TCP_SYN, 0);
+    service.vlan = true;
+    service.tpid = 0x88A8;
+    b.send(frame_of(service));
+    TcpFrame double_tag = segment_of(flow(91), false, TCP_SYN, 0);
+    double_tag.vlan = double_tag.second_vlan = true;
+    b.send(frame_of(double_tag));
+    double_tag.second_tpid = 0x88A8;
+    double_tag.protocol = 17;
+    b.send(frame_of(double_tag));
+    double_tag.protocol = 6;
+    double_tag.third_vlan = true;
+    b.send(frame_of(double_tag));
+    for (uint8_t next_header : {6, 60, 0, 44, 58, 17, 50})
+      b.send(Frame{ipv6_frame(next_header, 40), true});
+    b.send(Frame{ipv6_frame(6, 40, 0x8100), true});
+    TcpFrame big = segment_of(flow(92), false, TCP_SYN, 2400);
+    b.send(frame_of(big));
+    TcpFrame big_miss = segment_of(flow(93), false, TCP_ACK | TCP_PSH, 2400);
+    b.send(frame_of(big_miss));
+    b.send(frame_of(segment_of(flow(94), false, TCP_SYN, 0)));
+    b.send(frame_of(segment_of(flow(95), false, TCP_ACK, 20)));
+  };
+
+  b.reset();
+  b.add_flow(flow(95), 0x00C0FFEEu);
+  send_all();
+  drain();
+  r.add(b.check(title(b.server ? "fragments, stacked tags, IPv6 and oversize frames bridged"
+                               : "unchecked TCP dropped and counted, other protocols bridged")));
+
+  b.reset();
+  b.pass_unchecked = true;
+  b.add_flow(flow(95), 0x00C0FFEEu);
+  send_all();
+  drain();
+  b.pass_unchecked = false;
+  r.add(b.check(title("policy bit set passes unchecked TCP, counted")));
+
+  b.reset();
+  b.proxy = false;
+  send_all();
+  drain();
+  b.proxy = true;
+  r.add(b.check(title("proxy disabled bridges unchecked TCP uncounted")));
+
+  // Back-to-back 1,518-byte fragments at line rate with spliced segments between them
+  b.reset();
+  b.add_flow(flow(96), 0x01020304u);
+  for (int i = 0; i < 40; i++) {
+    TcpFrame f = segment_of(flow(96), false, TCP_ACK, 1460);
+    f.fragment = i % 2 ? 0x2000 : 0x00B9;
+    b.send(frame_of(f), true);
+    b.send(frame_of(segment_of(flow(96), false, TCP_ACK, 6)), true);
+  }
+  b.run();
+  size_t backlog = b.rx_backlog_max;
+  r.add(b.check(title("40 fragments at line rate between spliced segments")));
+  bool kept_up = backlog <= 48;
+  printf("%-4s %s: receive backlog at most %zu words behind dropped fragments (bound 48)\n", kept_up ? "PASS" : "FAIL",
+         port, backlog);
+  r.add(kept_up);
+}
+
 // Egress arbiter
 struct ArbiterBench {
   Varbiter* m;
@@ -1242,6 +1336,8 @@ int main(int argc, char** argv) {
   drain_rate(server, r, "server", TCP_SYN, false, "server SYNs inserted");
   reset_cases(client, r, "client");
   reset_cases(server, r, "server");
+  unchecked_cases(client, r, "client");
+  unchecked_cases(server, r, "server");
   random_mix(client, r, "client", 11, 3000);
   random_mix(server, r, "server", 12, 3000);
 
@@ -1251,7 +1347,7 @@ int main(int argc, char** argv) {
   dual.send(frame_of(segment_of(flow(81), false, TCP_ACK, 10)));
   dual.send(Frame{ipv6_tcp_frame(), true});
   dual.run();
-  r.add(dual.check("dual-stack client: IPv4 hashing with the dual-stack bucket and tag, IPv6 bridged"));
+  r.add(dual.check("dual-stack client: IPv4 hashing with the dual-stack bucket and tag, IPv6 TCP unchecked"));
 
   arbiter_cases(r);
 

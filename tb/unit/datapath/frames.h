@@ -22,7 +22,10 @@ enum {
   SEGMENT_CLIENT_REOPEN = 4, SEGMENT_SERVER_SYNACK_HIT = 5
 };
 enum { EVENT_BRIDGED, EVENT_SPLICED, EVENT_CONSUMED, EVENT_BAD_FORWARDED, EVENT_SEGMENT_DROPS, EVENT_LOOKUP_ERRORS,
-       EVENT_RUNT_DROPS, EVENT_COUNT };
+       EVENT_RUNT_DROPS, EVENT_UNCHECKED, EVENT_ICMP_REWRITTEN, EVENT_COUNT };
+
+// Frames longer than this are still undecided at the 960th lane word when they wait for their end
+constexpr size_t OVERSIZE_BYTES = 1922;
 
 inline uint32_t crc32c(const uint8_t* data, size_t length) {
   uint32_t crc = 0xFFFFFFFFu;
@@ -61,7 +64,8 @@ inline uint16_t tcp_sum(const Bytes& b, size_t l3, size_t tcp, size_t end) {
 
 struct TcpFrame {
   uint64_t destination_mac = 0x02AA00000002ull, source_mac = 0x02AA00000001ull;
-  bool vlan = false, second_vlan = false;
+  bool vlan = false, second_vlan = false, third_vlan = false;
+  uint16_t tpid = 0x8100, second_tpid = 0x8100;
   uint16_t tci = 0x0123;
   uint32_t source_address = 0, destination_address = 0;
   uint16_t source_port = 0, destination_port = 0;
@@ -82,8 +86,9 @@ struct TcpFrame {
     Bytes b;
     push48(b, destination_mac);
     push48(b, source_mac);
-    if (vlan) { push16(b, 0x8100); push16(b, tci); }
-    if (second_vlan) { push16(b, 0x8100); push16(b, 0x0456); }
+    if (vlan) { push16(b, tpid); push16(b, tci); }
+    if (second_vlan) { push16(b, second_tpid); push16(b, 0x0456); }
+    if (third_vlan) { push16(b, 0x8100); push16(b, 0x0789); }
     push16(b, 0x0800);
     size_t l3 = b.size();
     size_t ihl = 5 + ip_options.size() / 4;
@@ -146,6 +151,23 @@ inline Bytes ipv6_tcp_frame() {
   for (int i = 0; i < 32; i++) b.push_back(uint8_t(0x20 + i));
   push16(b, 40000); push16(b, 80); push32(b, 1000); push32(b, 2000);
   b.push_back(0x50); b.push_back(TCP_ACK); push16(b, 1024); push16(b, 0xBEEF); push16(b, 0);
+  return b;
+}
+
+// IPv6 frame with the given next header and payload bytes, optionally behind one tag
+inline Bytes ipv6_frame(uint8_t next_header, size_t payload, uint16_t tpid = 0) {
+  Bytes b;
+  push48(b, 0x02AA00000002ull);
+  push48(b, 0x02AA00000001ull);
+  if (tpid) { push16(b, tpid); push16(b, 0x0042); }
+  push16(b, 0x86DD);
+  push32(b, 0x60000000);
+  push16(b, uint16_t(payload));
+  b.push_back(next_header);
+  b.push_back(64);
+  for (int i = 0; i < 32; i++) b.push_back(uint8_t(0x40 + i));
+  for (size_t i = 0; i < payload; i++) b.push_back(uint8_t(i * 7 + 3));
+  while (b.size() < 60) b.push_back(0);
   return b;
 }
 
@@ -268,7 +290,7 @@ struct Segment {
 
 // Header fields as the specification's parsing section defines them
 struct Parsed {
-  bool runt = false, tcp = false, partial = false;
+  bool runt = false, tcp = false, partial = false, unchecked = false;
   size_t l3 = 0, tcp_offset = 0;
   unsigned ihl = 0, data_offset = 0;
   uint16_t total_length = 0;
@@ -294,14 +316,38 @@ inline Parsed parse(const Frame& f, bool server, bool proxy) {
   for (int i = 6; i < 12; i++) p.source_mac = p.source_mac << 8 | b[i];
   uint16_t type = get16(b, 12);
   p.l3 = 14;
-  if (type == 0x8100) {
+  // Unchecked TCP (client ports only): stacked tags, IPv4 fragments with protocol 6, and IPv6 with
+  // a next header that is TCP or an extension header that can precede it
+  bool stacked = false;
+  auto is_tag = [](uint16_t t) { return t == 0x8100 || t == 0x88A8; };
+  if (type == 0x8100 || (!server && type == 0x88A8)) {
     if (b.size() < 18) return p;
+    stacked = type == 0x88A8;
     p.vlan = true;
     p.tci = get16(b, 14);
     type = get16(b, 16);
     p.l3 = 18;
+    if (!server && is_tag(type)) {
+      if (b.size() < 22) return p;
+      stacked = true;
+      type = get16(b, 20);
+      p.l3 = 22;
+      if (is_tag(type)) { p.unchecked = true; return p; }
+    }
   }
-  if (type != 0x0800 || b.size() < p.l3 + 20) return p;
+  if (!server && type == 0x86DD) {
+    size_t l3 = p.l3;
+    static const std::set<int> may_carry_tcp{0, 6, 43, 44, 60, 135, 139, 140, 253, 254};
+    p.unchecked = b.size() >= l3 + 7 && (b[l3] >> 4) == 6 && may_carry_tcp.count(b[l3 + 6]);
+    return p;
+  }
+  if (type != 0x0800) return p;
+  if (!server && b.size() >= p.l3 + 10 && (b[p.l3] >> 4) == 4 && (b[p.l3] & 15) >= 5 && b[p.l3 + 9] == 6 &&
+      (stacked || (get16(b, p.l3 + 6) & 0x3FFF) != 0)) {
+    p.unchecked = true;
+    return p;
+  }
+  if (stacked || b.size() < p.l3 + 20) return p;
   size_t l3 = p.l3;
   if ((b[l3] >> 4) != 4 || (b[l3] & 15) < 5) return p;
   p.ihl = b[l3] & 15;
@@ -384,7 +430,7 @@ struct Outcome {
 
 // Classification tables of the specification, applied to one frame
 inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Table& table,
-                        const std::map<Key, bool>& verdicts) {
+                        const std::map<Key, bool>& verdicts, bool pass_unchecked = false) {
   Outcome o;
   Parsed p = parse(f, server, proxy);
   auto forward = [&](const Bytes& b, int event) {
@@ -415,6 +461,15 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
     s.tag = dual ? ((s.hash >> 16) & 0x7F) : ((s.hash >> 17) & 0x7F);
   };
   if (p.runt) { o.events[EVENT_RUNT_DROPS]++; return o; }
+  auto unchecked = [&]() {
+    o.events[EVENT_UNCHECKED]++;
+    if (pass_unchecked) forward(f.bytes, EVENT_BRIDGED);
+  };
+  if (p.unchecked) {
+    unchecked();
+    return o;
+  }
+  bool oversize = f.bytes.size() > OVERSIZE_BYTES;
   if (!p.tcp) {
     if (p.partial) {
       o.op = OP_LOOKUP;
@@ -427,6 +482,10 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
   o.key = p.key;
   bool syn_only = (p.flags & (TCP_SYN | TCP_ACK)) == TCP_SYN;
   if (syn_only && !server) {
+    if (oversize) {
+      unchecked();
+      return o;
+    }
     summary(SEGMENT_CLIENT_SYN);
     o.events[EVENT_CONSUMED]++;
     return o;
@@ -435,7 +494,7 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
   uint8_t close;
   int status;
   if (syn_only) {
-    if (p.checksum_ok) {
+    if (p.checksum_ok && !oversize) {
       o.op = OP_INSERT;
       status = table.apply(OP_INSERT, p.key, server, offset, close);
       if (status == STATUS_ERROR) o.events[EVENT_LOOKUP_ERRORS]++;
@@ -458,6 +517,10 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
   }
   if (status == STATUS_HIT) {
     bool pure_ack = (p.flags & (TCP_SYN | TCP_FIN | TCP_RST | TCP_ACK)) == TCP_ACK && p.payload_length == 0;
+    if (!server && pure_ack && close == 3 && oversize) {
+      unchecked();
+      return o;
+    }
     if (!server && pure_ack && close == 3 && p.checksum_ok) {
       summary(SEGMENT_CLIENT_REOPEN);
       auto it = verdicts.find(p.key);
@@ -477,6 +540,10 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
     return o;
   }
   if (!server) {
+    if (oversize) {
+      unchecked();
+      return o;
+    }
     summary(SEGMENT_CLIENT_MISS);
     o.events[EVENT_CONSUMED]++;
     return o;

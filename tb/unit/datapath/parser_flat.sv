@@ -8,6 +8,7 @@ module parser_flat
   input  logic        clk,
   input  logic        reset,
   input  logic        proxy_enable,
+  input  logic        pass_unchecked,
   input  logic        rx_valid,
   output logic        rx_ready,
   input  logic        rx_sof,
@@ -64,7 +65,7 @@ module parser_flat
   output logic [31:0] segment_offset,
   input  logic        verdict_valid,
   input  logic        verdict_forward,
-  output logic [7:0]  events
+  output logic [8:0]  events
 );
   lane_t            rx_word, forward_word;
   splice_request_t  request;
@@ -76,7 +77,7 @@ module parser_flat
   assign response = '{status: splice_status_t'(response_status), offset: response_offset, close: response_close};
 
   port_parser #(.PORT(PORT), .IPV6_ENABLE(IPV6_ENABLE)) parser (
-    .clk, .reset, .egress_reset(reset), .ready_reset(reset), .proxy_enable,
+    .clk, .reset, .egress_reset(reset), .ready_reset(reset), .proxy_enable, .pass_unchecked,
     .rx_valid, .rx_ready, .rx_word,
     .forward_valid, .forward_ready, .forward_word,
     .splice_request_valid(request_valid), .splice_request_ready(request_ready), .splice_request(request),

@@ -56,6 +56,13 @@ plant close-bad-end core/port_parser.sv \
 plant synack-hit-spliced core/port_parser.sv \
   "assign synack = SERVER && back_synack;" \
   "assign synack = 1'b0;" || status=1
+# TCP in IPv4 fragments is parsed as a segment instead of being unchecked.
+plant fragment-checked core/port_parser.sv \
+  "if (rx_word.data[7:0] != 8'd6 || front_fragment || front_stacked) begin" \
+  "if (rx_word.data[7:0] != 8'd6 || front_stacked) begin" || status=1
+# The policy bit is ignored, so unchecked TCP is always dropped.
+plant policy-ignored core/port_parser.sv \
+  "decide_forward = back_pass_unchecked;" "decide_forward = 1'b0;" || status=1
 # Local frames wait behind nine forwarded frames.
 plant local-share core/egress_arbiter.sv \
   "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1

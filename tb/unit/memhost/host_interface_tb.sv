@@ -223,7 +223,7 @@ module host_interface_tb;
     if (aging_config != {16'd2000, 18'd131072, 16'd1, 16'd16, 16'd2048})
       fail({when, ": aging configuration is not at its reset value"});
     foreach (link_config[l])
-      if (link_config[l] != {{16'd1460, 16'd1440, 16'd1220, 16'd536}, 16'd16384, 16'd65535, 1'b0, 14'd4096, 4'd3})
+      if (link_config[l] != {{16'd1460, 16'd1440, 16'd1220, 16'd536}, 16'd16384, 16'd65535, 1'b0, 1'b0, 14'd4096, 4'd3})
         fail($sformatf("%s: link %0d configuration is not at its reset value", when, l));
   endtask
 
@@ -299,11 +299,12 @@ module host_interface_tb;
       expect_read(base + 16'(LINK_MSS_01), mss_01, {when, " MSS_01"});
       expect_read(base + 16'(LINK_MSS_23), mss_23, {when, " MSS_23"});
       expect_read(base + 16'(LINK_WINDOW), window, {when, " WINDOW"});
-      expect_read(base + 16'(LINK_POLICY), {31'd0, policy[0]}, {when, " POLICY"});
+      expect_read(base + 16'(LINK_POLICY), {30'd0, policy[1:0]}, {when, " POLICY"});
       expect_read(base + 16'(LINK_HOLD_LIMITS), limits & 32'h000F_3FFF, {when, " HOLD_LIMITS"});
       expect_read(base + 16'd5, 32'd0, {when, " link offset 5"});
       if (link_config[l].mss_table != {mss_23, mss_01} || link_config[l].synack_window != window[15:0]
           || link_config[l].syn_window != window[31:16] || link_config[l].proxy_enable != policy[0]
+          || link_config[l].pass_unchecked_tcp != policy[1]
           || link_config[l].cell_quota != limits[13:0] || link_config[l].flow_cell_limit != limits[19:16])
         fail($sformatf("%s: link %0d configuration output does not follow its registers", when, l));
     end

@@ -245,10 +245,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     read after a `core` reset. Sixteen `core` resets instead of four and seeds 2 to 4 did not
     catch it either. Whether the flush is now redundant or the bench no longer reaches the case
     is not known, and the fault stays listed as one to be caught.
-17. Client TCP that the parser does not check (IPv4 fragments, stacked VLAN tags, IPv6 in the
-    IPv4 variant, frames over 1,920 bytes) is still bridged to the server, so a SYN flood sent
-    that way reaches the servers (R25). The drop rule and its policy bit are specified and not
-    built yet.
+17. Client TCP that the parser does not check (IPv4 fragments, stacked VLAN tags, IPv6,
+    frames over 1,920 bytes) is dropped and counted unless LINK_POLICY bit 1 passes it (R25).
+    A link that passes it is open to a SYN flood sent that way. TCP inside tunnels (IP in IP,
+    GRE) and behind ESP or AH is bridged unchecked. Until the dual-stack IPv6 walk is built,
+    both variants drop client IPv6 TCP by default, and with it IPv6 multicast listener queries,
+    which carry a hop-by-hop header. A frame behind a dropped oversize frame waits as behind a
+    forwarded one. No top-level case covers the rule yet.
 18. A live splice entry that a stale server RST has marked, and a flow that the server has
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
