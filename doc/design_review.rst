@@ -140,11 +140,14 @@ Review of the plan
        RFC 1624 update when it is quoted, and the ICMP checksum otherwise. The specification
        settles the types, the quoted tuple, short quotes, quoted options and the VLAN tag. ICMPv6
        follows the same rule in the dual-stack variant.
-     - not built yet (ICMPv6 with the IPv6 walk)
-     - flow model unit tests ``icmp_errors_rewritten_both_ways`` and ``icmp_errors_bridged``;
-       testbench case ``icmp_errors_spliced`` (both directions, quotes of 8 and 20 bytes, short
-       quotes and other flows bridged), skipped until the parser carries the rule; planned:
-       datapath unit test of the rewrite
+     - fixed and tested for ICMP; ICMPv6 not built yet (it needs the IPv6 walk)
+     - datapath unit test, ICMP phases on both ports: 8-, 14-, 18-byte and whole quotes, a VLAN
+       tag, outer and quoted IPv4 options, a bad FCS, zero Δ, a miss, a lookup error, other
+       types, quotes cut by the total length or the frame, and the whole quoted segment checked
+       for the sender's field and a valid TCP and ICMP checksum, with planted faults
+       ``icmp-direction`` and ``icmp-checksum`` caught; flow model unit tests
+       ``icmp_errors_rewritten_both_ways`` and ``icmp_errors_bridged``; testbench case
+       ``icmp_errors_spliced``
    * - R10
      - Deleting an entry at the second FIN strands the client's last ACK and the server's
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.

@@ -673,7 +673,9 @@ rewritten and forwarded, and counts ``PC_SPLICED`` on the port and ``LC_ICMP_REW
 link. A miss is forwarded unchanged and counts ``PC_BRIDGED``, and a lookup error counts
 ``PC_BRIDGED`` and ``PC_LOOKUP_ERRORS``. The close bits of the entry have no effect, and an ICMP
 error never changes the splice table or a context, so it is cut through like a spliced segment and
-does not wait for its good end. With a bad end it leaves with its FCS complemented.
+does not wait for its good end. With a bad end it leaves with its FCS complemented. The parser
+issues the lookup once the quote has arrived as far as the quoted TCP checksum, or has ended, and
+the tuple hash is done.
 
 Every checksum that covers the rewritten field is kept correct. When the quoted TCP checksum is
 quoted (18 bytes of the TCP header), it gets the RFC 1624 update of the field, which restores the
@@ -1980,7 +1982,7 @@ Not built, and where the RTL differs
 ------------------------------------
 
 These parts are not built: the hold-buffer manager and replay (the hold buffer section gives
-the design), the ICMP error rewrite of the classification section, the ICMPv6 rule, the IPv6
+the design), the ICMPv6 rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:

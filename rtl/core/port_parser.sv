@@ -7,7 +7,8 @@
 // front record takes the next frame's headers while the back record waits for its lookup, so a
 // lookup overlaps the previous frame's forwarding. A FIN or RST segment is looked up and forwarded
 // like any other, and its close update (OP_LOOKUP_FIN, OP_LOOKUP_RST) is a second request that the
-// close record sends after the segment's good end and TCP checksum.
+// close record sends after the segment's good end and TCP checksum. An ICMP error is parsed into
+// the same records from the segment it quotes, and a hit rewrites the quoted field.
 module port_parser
   import synproxy_pkg::*;
 #(
@@ -54,10 +55,11 @@ module port_parser
 
   // Unchecked frames carry TCP in a form that the parser does not check (IPv4 fragments, stacked
   // tags, IPv6). They occur on client ports only.
-  typedef enum logic [1:0] {KIND_BRIDGE, KIND_TCP, KIND_RUNT, KIND_UNCHECKED} frame_kind_t;
+  typedef enum logic [2:0] {KIND_BRIDGE, KIND_TCP, KIND_RUNT, KIND_UNCHECKED, KIND_ICMP} frame_kind_t;
 
   typedef enum logic [3:0] {
-    PARSE_ETHERNET, PARSE_VLAN, PARSE_IPV4, PARSE_IPV6, PARSE_TCP, PARSE_OPTIONS, PARSE_REST
+    PARSE_ETHERNET, PARSE_VLAN, PARSE_IPV4, PARSE_IPV6, PARSE_ICMP, PARSE_QUOTE, PARSE_TCP,
+    PARSE_OPTIONS, PARSE_REST
   } parse_state_t;
 
   // Segment classes: client SYN (no lookup), server SYN (insert after a good end), FIN or RST
@@ -116,6 +118,9 @@ module port_parser
   logic              front_pass_unchecked;
   logic              front_stacked;
   logic              front_fragment;
+  logic              front_icmp;
+  logic [3:0]        front_quote_ihl;
+  logic [15:0]       front_icmp_checksum;
   logic [47:0]       front_destination_mac, front_source_mac;
   logic              front_vlan_valid;
   logic [15:0]       front_vlan_tci;
@@ -128,6 +133,12 @@ module port_parser
   logic              back_valid;
   frame_kind_t       back_kind;
   logic              back_pass_unchecked;
+  logic [3:0]        back_quote_ihl;
+  logic [15:0]       back_icmp_checksum;
+  logic              back_quote_done;
+  logic              back_sequence_quoted;
+  logic              back_flags_quoted;
+  logic              back_checksum_quoted;
   logic [47:0]       back_destination_mac, back_source_mac;
   logic              back_vlan_valid;
   logic [15:0]       back_vlan_tci;
@@ -190,6 +201,9 @@ module port_parser
   // Word positions
   logic       frame_start;
   logic       short_end;
+  logic       parse_quote;
+  logic       source_is_server;
+  logic       word_quoted;
   logic [7:0] eof_bytes;
   logic [15:0] segment_word;
   logic        segment_word_used;
@@ -197,6 +211,11 @@ module port_parser
   assign frame_start = word_index == 11'd0;
   assign short_end = rx_word.eof && (word_index < 11'd6 || (word_index == 11'd6 && rx_word.odd));
   assign eof_bytes = rx_word.odd ? 8'd1 : 8'd2;
+
+  // In an ICMP error the quoted segment runs the other way, and a quoted word counts only when it
+  // lies wholly inside the outer total length and the frame.
+  assign source_is_server = SERVER != parse_quote;
+  assign word_quoted = in_ip && ip_remaining >= 16'd2 && !(rx_word.eof && rx_word.odd);
 
   // Checksum contribution: the pseudo-header (protocol 6 preloaded, the TCP length added during the
   // fragment word, which adds nothing itself), then the segment up to the IPv4 total length
@@ -260,6 +279,8 @@ module port_parser
         front_pass_unchecked <= pass_unchecked;
         front_stacked <= 1'b0;
         front_fragment <= 1'b0;
+        front_icmp <= 1'b0;
+        parse_quote <= 1'b0;
         front_ended <= 1'b0;
         front_vlan_valid <= 1'b0;
       end
@@ -330,7 +351,8 @@ module port_parser
             end
             5'd3: front_fragment <= rx_word.data[13] || rx_word.data[12:0] != 13'd0;
             5'd4: begin
-              if (rx_word.data[7:0] != 8'd6 || front_fragment || front_stacked) begin
+              if (rx_word.data[7:0] == 8'd1 && !front_fragment && !front_stacked) front_icmp <= 1'b1;
+              else if (rx_word.data[7:0] != 8'd6 || front_fragment || front_stacked) begin
                 parse_state <= PARSE_REST;
                 front_ready <= 1'b1;
               end
@@ -338,8 +360,36 @@ module port_parser
             default: ;
           endcase
           if (header_word == 5'({front_ihl, 1'b0} - 5'd1) && header_word != 5'd0) begin
+            parse_state <= front_icmp ? PARSE_ICMP : PARSE_TCP;
+            header_word <= 5'd0;
+          end
+        end
+
+        // ICMP destination unreachable (3) and time exceeded (11) go on to the quoted header.
+        PARSE_ICMP: begin
+          header_word <= header_word + 5'd1;
+          if (header_word == 5'd0 && rx_word.data[15:8] != 8'd3 && rx_word.data[15:8] != 8'd11) begin
+            parse_state <= PARSE_REST;
+            front_ready <= 1'b1;
+          end
+          if (header_word == 5'd3) begin
+            parse_state <= PARSE_QUOTE;
+            header_word <= 5'd0;
+          end
+        end
+
+        // Quoted IPv4 header: TCP, not a later fragment
+        PARSE_QUOTE: begin
+          header_word <= header_word + 5'd1;
+          if ((header_word == 5'd0 && (rx_word.data[15:12] != 4'd4 || rx_word.data[11:8] < 4'd5))
+              || (header_word == 5'd3 && rx_word.data[12:0] != 13'd0)
+              || (header_word == 5'd4 && rx_word.data[7:0] != 8'd6)) begin
+            parse_state <= PARSE_REST;
+            front_ready <= 1'b1;
+          end else if (header_word == 5'({front_quote_ihl, 1'b0} - 5'd1) && header_word != 5'd0) begin
             parse_state <= PARSE_TCP;
             header_word <= 5'd0;
+            parse_quote <= 1'b1;
           end
         end
 
@@ -348,7 +398,7 @@ module port_parser
           case (header_word)
             5'd0: in_segment <= 1'b1;
             5'd1: front_ready <= 1'b1;
-            5'd9: parse_state <= back_data_offset > 4'd5 ? PARSE_OPTIONS : PARSE_REST;
+            5'd9: parse_state <= !parse_quote && back_data_offset > 4'd5 ? PARSE_OPTIONS : PARSE_REST;
             default: ;
           endcase
         end
@@ -377,7 +427,8 @@ module port_parser
     if (take && !word_in_back) begin
       if (short_end) front_kind <= KIND_RUNT;
       else if (unchecked_word) front_kind <= KIND_UNCHECKED;
-      else if (parse_state == PARSE_TCP && header_word == 5'd1 && !rx_word.eof) front_kind <= KIND_TCP;
+      else if (parse_state == PARSE_TCP && header_word == 5'd1 && !rx_word.eof)
+        front_kind <= !parse_quote ? KIND_TCP : word_quoted ? KIND_ICMP : KIND_BRIDGE;
       else front_kind <= KIND_BRIDGE;
     end
 
@@ -387,6 +438,7 @@ module port_parser
       parse_state <= PARSE_ETHERNET;
       in_back <= 1'b0;
       front_ready <= 1'b0;
+      parse_quote <= 1'b0;
     end
   end
 
@@ -431,14 +483,31 @@ module port_parser
         endcase
       end
 
+      PARSE_ICMP: if (header_word == 5'd1) front_icmp_checksum <= rx_word.data;
+
+      PARSE_QUOTE: begin
+        case (header_word)
+          5'd0: front_quote_ihl <= rx_word.data[11:8];
+          5'd6: if (!SERVER) front_server_address[31:16] <= rx_word.data;
+                else front_client_address[31:16] <= rx_word.data;
+          5'd7: if (!SERVER) front_server_address[15:0] <= rx_word.data;
+                else front_client_address[15:0] <= rx_word.data;
+          5'd8: if (!SERVER) front_client_address[31:16] <= rx_word.data;
+                else front_server_address[31:16] <= rx_word.data;
+          5'd9: if (!SERVER) front_client_address[15:0] <= rx_word.data;
+                else front_server_address[15:0] <= rx_word.data;
+          default: ;
+        endcase
+      end
+
       PARSE_TCP: begin
         if (!word_in_back) begin
           if (header_word == 5'd0) begin
-            if (SERVER) front_server_port <= rx_word.data;
+            if (source_is_server) front_server_port <= rx_word.data;
             else front_client_port <= rx_word.data;
           end
           if (header_word == 5'd1) begin
-            if (SERVER) front_client_port <= rx_word.data;
+            if (source_is_server) front_client_port <= rx_word.data;
             else front_server_port <= rx_word.data;
           end
         end else begin
@@ -475,7 +544,8 @@ module port_parser
   // The tuple loads by position, so a segment's front record must be handed over only once the
   // position has left the front fields.
   always_ff @(posedge clk) begin
-    if (!reset && handoff && front_kind == KIND_TCP && !(parse_state == PARSE_TCP && header_word >= 5'd2))
+    if (!reset && handoff && (front_kind == KIND_TCP || front_kind == KIND_ICMP)
+        && !(parse_state == PARSE_TCP && header_word >= 5'd2))
       $error("port_parser: segment handed over while its front fields still load");
   end
 `endif
@@ -571,8 +641,15 @@ module port_parser
   logic           await_verdict;
   segment_kind_t  summary_kind;
   logic           count_bridged, count_spliced, count_consumed, count_error, count_runt, count_unchecked;
+  logic           count_icmp;
   logic           descriptor_valid, descriptor_ready;
-  logic [5:0]     tcp_start;
+  logic [6:0]     tcp_start;
+  logic [6:0]     quote_start;
+  logic [6:0]     rewrite_field_word;
+  logic [6:0]     rewrite_checksum_word;
+  logic           icmp_decidable;
+  logic           icmp_rewritable;
+  logic           back_is_icmp;
   logic           bad_forwarded;
 
   // Close record: the close update of one FIN or RST hit, from its decision to its response
@@ -600,7 +677,44 @@ module port_parser
   assign deferred_good = end_known && segment_good;
   assign segment_free = !segment_valid || segment_ready;
   assign send_summary = want_summary && segment_free;
-  assign tcp_start = (back_vlan_valid ? 6'd9 : 6'd7) + {1'b0, back_ihl, 1'b0};
+  // An ICMP error's header sits where a segment's TCP header would, and the quoted TCP header
+  // follows its 8 bytes and the quoted IPv4 header. A client port rewrites the quoted sequence
+  // number, a server port the quoted acknowledgment number of a segment with ACK set.
+  assign back_is_icmp = back_kind == KIND_ICMP;
+
+  // Rewrite positions, registered in two steps from the back record's fields. They are read only
+  // for a rewrite, which waits for the lookup, and the lookup waits for the eight-cycle hash that
+  // starts at the handoff.
+  always_ff @(posedge clk) begin
+    tcp_start <= (back_vlan_valid ? 7'd9 : 7'd7) + {2'b00, back_ihl, 1'b0};
+    quote_start <= (back_vlan_valid ? 7'd13 : 7'd11) + {2'b00, back_ihl, 1'b0} + {2'b00, back_quote_ihl, 1'b0};
+    rewrite_field_word <= back_is_icmp ? quote_start + (SERVER ? 7'd4 : 7'd2) : tcp_start + (SERVER ? 7'd2 : 7'd4);
+    rewrite_checksum_word <= !back_is_icmp ? tcp_start + 7'd8 : back_checksum_quoted ? quote_start + 7'd8 : tcp_start + 7'd1;
+  end
+
+`ifndef SYNTHESIS
+  // The registered rewrite positions must have settled by the time a rewrite is decided.
+  logic [6:0] segment_start_now, quoted_start_now, field_word_now, checksum_word_now;
+
+  always_comb begin
+    segment_start_now = 7'd7 + 7'(back_vlan_valid) * 7'd2 + 7'(back_ihl) * 7'd2;
+    quoted_start_now = segment_start_now + 7'd4 + 7'(back_quote_ihl) * 7'd2;
+    if (back_kind != KIND_ICMP) begin
+      field_word_now = segment_start_now + (SERVER ? 7'd2 : 7'd4);
+      checksum_word_now = segment_start_now + 7'd8;
+    end else begin
+      field_word_now = quoted_start_now + (SERVER ? 7'd4 : 7'd2);
+      checksum_word_now = back_checksum_quoted ? quoted_start_now + 7'd8 : segment_start_now + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && decide && decide_splice && (rewrite_field_word != field_word_now || rewrite_checksum_word != checksum_word_now))
+      $error("port_parser: rewrite decided before its positions settled");
+  end
+`endif
+  assign icmp_decidable = back_quote_done || back_ended;
+  assign icmp_rewritable = SERVER ? back_flags_quoted && (back_flags & TCP_ACK) != 8'd0 : back_sequence_quoted;
 
   // A waiting close update gives way to the lookups of later frames, so it costs them no lookup
   // time while the port has a backlog. It goes first only when no frame waits for a lookup, or
@@ -613,14 +727,15 @@ module port_parser
 
   // A FIN or RST hit wants its close update once its end is good. Only one close update waits,
   // so one wanted while another waits or is outstanding is lost and counted as a segment drop.
-  assign close_decided = decide && decide_splice && back_class == CLASS_CLOSE;
+  assign close_decided = decide && decide_splice && back_kind == KIND_TCP && back_class == CLASS_CLOSE;
   assign close_wanted = (close_decided || close_armed) && end_known && segment_good;
   assign close_drop = close_wanted && (close_pending || close_outstanding);
   assign close_error = splice_response_valid && close_outstanding && splice_response.status == STATUS_ERROR;
 
   // Lookup issue
   always_comb begin
-    issue_lookup = 1'b0;
+    issue_lookup = back_valid && back_kind == KIND_ICMP && icmp_decidable && icmp_rewritable && back_hash_done
+                   && !back_lookup_issued && !back_oversize && !close_first && !close_outstanding;
     issue_op = OP_LOOKUP;
     if (back_valid && back_kind == KIND_TCP && back_flags_known && !back_malformed && back_hash_done
         && !back_lookup_issued && !back_oversize && !(back_ended && !back_header_complete)
@@ -651,6 +766,7 @@ module port_parser
     count_error = 1'b0;
     count_runt = 1'b0;
     count_unchecked = 1'b0;
+    count_icmp = 1'b0;
 
     if (back_valid && !descriptor_valid && !lookup_pending) begin
       if (back_kind == KIND_RUNT) begin
@@ -664,6 +780,20 @@ module port_parser
         decide_sink = !back_pass_unchecked;
         count_bridged = back_pass_unchecked;
         count_unchecked = 1'b1;
+      end else if (back_kind == KIND_ICMP && !back_oversize) begin
+        if (icmp_decidable && !icmp_rewritable) begin
+          decide = 1'b1;
+          decide_forward = 1'b1;
+          count_bridged = 1'b1;
+        end else if (icmp_decidable && back_lookup_done) begin
+          decide = 1'b1;
+          decide_forward = 1'b1;
+          decide_splice = back_status == STATUS_HIT;
+          count_spliced = back_status == STATUS_HIT;
+          count_icmp = back_status == STATUS_HIT;
+          count_bridged = back_status != STATUS_HIT;
+          count_error = back_status == STATUS_ERROR;
+        end
       end else if (back_kind == KIND_BRIDGE || back_oversize) begin
         decide = 1'b1;
         decide_forward = 1'b1;
@@ -769,6 +899,12 @@ module port_parser
       back_valid <= 1'b1;
       back_kind <= front_kind;
       back_pass_unchecked <= front_pass_unchecked;
+      back_quote_ihl <= front_quote_ihl;
+      back_icmp_checksum <= front_icmp_checksum;
+      back_quote_done <= 1'b0;
+      back_sequence_quoted <= 1'b0;
+      back_flags_quoted <= 1'b0;
+      back_checksum_quoted <= 1'b0;
       back_destination_mac <= front_destination_mac;
       back_source_mac <= front_source_mac;
       back_vlan_valid <= front_vlan_valid;
@@ -815,7 +951,15 @@ module port_parser
     // Fields after the tuple, written while the frame streams in
     if (take && word_in_back) begin
       if (parse_state == PARSE_TCP) begin
-        if (header_word == 5'd6) back_flags_known <= 1'b1;
+        if (header_word == 5'd3) back_sequence_quoted <= word_quoted;
+        if (header_word == 5'd6) begin
+          back_flags_known <= 1'b1;
+          back_flags_quoted <= word_quoted;
+        end
+        if (header_word == 5'd8) begin
+          back_checksum_quoted <= word_quoted;
+          back_quote_done <= 1'b1;
+        end
         if (header_word == 5'd9) back_header_complete <= back_data_offset == 4'd5 && !(rx_word.eof && rx_word.odd);
       end
       if (parse_state == PARSE_OPTIONS && header_word == 5'({back_data_offset, 1'b0} - 5'd1))
@@ -959,8 +1103,8 @@ module port_parser
   logic [31:0] descriptor_offset;
   logic [31:0] descriptor_field;
   logic [15:0] descriptor_checksum;
-  logic [5:0]  descriptor_field_word;
-  logic [5:0]  descriptor_checksum_word;
+  logic [6:0]  descriptor_field_word;
+  logic [6:0]  descriptor_checksum_word;
 
   always_ff @(posedge clk) begin
     if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
@@ -969,12 +1113,12 @@ module port_parser
       descriptor_discard <= !decide_forward && !decide_sink;
       descriptor_sink <= decide_sink;
       descriptor_end_pointer <= back_end_pointer;
-      descriptor_rewrite <= decide_splice && (SERVER || (back_flags & TCP_ACK) != 8'd0);
+      descriptor_rewrite <= decide_splice && (back_is_icmp || SERVER || (back_flags & TCP_ACK) != 8'd0);
       descriptor_offset <= back_offset;
-      descriptor_field <= SERVER ? back_sequence : back_acknowledgment;
-      descriptor_checksum <= back_tcp_checksum;
-      descriptor_field_word <= tcp_start + (SERVER ? 6'd2 : 6'd4);
-      descriptor_checksum_word <= tcp_start + 6'd8;
+      descriptor_field <= SERVER == back_is_icmp ? back_acknowledgment : back_sequence;
+      descriptor_checksum <= back_is_icmp && !back_checksum_quoted ? back_icmp_checksum : back_tcp_checksum;
+      descriptor_field_word <= rewrite_field_word;
+      descriptor_checksum_word <= rewrite_checksum_word;
     end
     if (reset) descriptor_valid <= 1'b0;
   end
@@ -993,11 +1137,11 @@ module port_parser
   );
 
   // Counter events
-  logic [6:0] decision_events;
+  logic [7:0] decision_events;
 
   // A close update error that meets a decision's error in one cycle is counted a cycle later.
   always_ff @(posedge clk) begin
-    decision_events <= {decide && count_unchecked, decide && count_runt,
+    decision_events <= {decide && count_icmp, decide && count_unchecked, decide && count_runt,
                         (decide && count_error) || close_error || close_error_late,
                         (want_summary && !segment_free) || close_drop,
                         decide && count_consumed, decide && count_spliced, decide && count_bridged};
@@ -1008,5 +1152,5 @@ module port_parser
     end
   end
 
-  assign events = {1'b0, decision_events[6:3], bad_forwarded, decision_events[2:0]};
+  assign events = {decision_events[7:3], bad_forwarded, decision_events[2:0]};
 endmodule

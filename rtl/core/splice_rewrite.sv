@@ -1,9 +1,10 @@
-// Splice rewrite of one forwarded frame: sequence or acknowledgment field and TCP checksum
+// Splice rewrite of one forwarded frame: sequence or acknowledgment field and one checksum
 //
 // The new field and the RFC 1624 checksum update are computed from the values the parser
-// captured, in the few cycles after load, and substituted as the frame streams through. Both
-// fields sit at least 19 words into the frame, well after the five-cycle computation. A zero
-// offset leaves the frame untouched.
+// captured, in the few cycles after load, and substituted as the frame streams through. The field
+// is a segment's own or the one an ICMP error quotes, and the checksum the TCP checksum or the
+// ICMP checksum. Both sit at least 18 words into the frame, well after the five-cycle computation.
+// A zero offset leaves the frame untouched.
 module splice_rewrite
   import synproxy_pkg::*;
 (
@@ -15,8 +16,8 @@ module splice_rewrite
   input  logic [31:0] offset,
   input  logic [31:0] field_old,
   input  logic [15:0] checksum_old,
-  input  logic [5:0]  field_word,
-  input  logic [5:0]  checksum_word,
+  input  logic [6:0]  field_word,
+  input  logic [6:0]  checksum_word,
   input  logic        in_valid,
   input  lane_t       in_word,
   output logic        out_valid,
@@ -27,8 +28,8 @@ module splice_rewrite
   logic [31:0] field_offset;
   logic [31:0] field_before;
   logic [15:0] checksum_before;
-  logic [5:0]  field_position;
-  logic [5:0]  checksum_position;
+  logic [6:0]  field_position;
+  logic [6:0]  checksum_position;
   logic [31:0] field_after;
   logic [17:0] high_sum;
   logic [16:0] low_sum;
@@ -37,7 +38,7 @@ module splice_rewrite
   logic        fold_valid;
   logic [15:0] folded;
   logic [2:0]  stage;
-  logic [5:0]  word_index;
+  logic [6:0]  word_index;
 
   // Parameters of the frame
   always_ff @(posedge clk) begin
@@ -100,13 +101,13 @@ module splice_rewrite
   always_comb begin
     select = PASS;
     if (active && word_index == field_position) select = FIELD_HIGH;
-    if (active && word_index == field_position + 6'd1) select = FIELD_LOW;
+    if (active && word_index == field_position + 7'd1) select = FIELD_LOW;
     if (active && word_index == checksum_position) select = CHECKSUM;
   end
 
   always_ff @(posedge clk) begin
-    if (load) word_index <= 6'd0;
-    else if (in_valid && word_index != 6'd63) word_index <= word_index + 6'd1;
+    if (load) word_index <= 7'd0;
+    else if (in_valid && word_index != 7'd127) word_index <= word_index + 7'd1;
 
     out_valid <= in_valid;
     if (in_valid) begin

@@ -345,8 +345,29 @@ module synproxy_top
     end
   end
 
+  // Both parsers of a link raise LC_ICMP_REWRITTEN, so a pulse that meets the other waits a cycle.
   for (genvar l = 0; l < LINKS; l++) begin : g_link_events
-    assign counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS +: LINK_COUNTERS] = link_events[l];
+    logic [1:0] icmp_pending;
+    logic       icmp_event;
+
+    assign icmp_event = icmp_pending != 2'd0 || parser_events[l][8] || parser_events[l + 4][8];
+
+    always_ff @(posedge core_clk) begin
+      icmp_pending <= icmp_pending + 2'(parser_events[l][8]) + 2'(parser_events[l + 4][8]) - 2'(icmp_event);
+      if (host_reset) icmp_pending <= 2'd0;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+      if (!host_reset && icmp_pending == 2'd3 && (parser_events[l][8] || parser_events[l + 4][8]))
+        $error("synproxy_top: ICMP rewrite pulses of link %0d overflow their count", l);
+    end
+`endif
+
+    always_comb begin
+      counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS +: LINK_COUNTERS] = link_events[l];
+      counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS + LC_ICMP_REWRITTEN] = icmp_event;
+    end
   end
 
   assign counter_events[LOOKUP_COUNTER_BASE +: LOOKUP_COUNTERS] = lookup_events;

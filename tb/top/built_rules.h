@@ -19,7 +19,7 @@ inline BuiltRules built_rules() {
   rules.aging_sweep = true;                  // lookup engine
   rules.context_takeover = true;             // link controller (R19)
   rules.repeated_synack = true;              // link controller (M2)
-  rules.icmp_rewrite = false;                // port parser (R9)
+  rules.icmp_rewrite = true;                 // port parser (R9)
   rules.unchecked_tcp = true;                // port parser
   rules.delete_after_freed_insert = true;    // link controller (M6)
   return rules;

@@ -1099,6 +1099,142 @@ static void unchecked_cases(B& b, Results& r, const char* port) {
   r.add(kept_up);
 }
 
+// ICMP errors quoting spliced segments, in both directions
+template <class B>
+static void icmp_cases(B& b, Results& r, const char* port) {
+  char label[200];
+  auto title = [&](const char* what) {
+    snprintf(label, sizeof label, "%s: %s", port, what);
+    return label;
+  };
+  bool server = b.server;
+  b.latency_min = 2;
+  b.latency_max = 40;
+  // The quoted datagram was sent toward this port's side: server to client on a client port,
+  // client to server on a server port.
+  auto offending = [&](const Key& key, uint8_t flags, size_t payload, Bytes ip_options = {}) {
+    TcpFrame t = segment_of(key, !server, flags, payload);
+    t.ip_options = ip_options;
+    Bytes frame = t.build();
+    size_t l3 = 14;
+    size_t total = get16(frame, l3 + 2);
+    return Bytes(frame.begin() + l3, frame.begin() + l3 + total);
+  };
+  auto error_of = [&](const Key& key, size_t quote, uint8_t flags = TCP_ACK | TCP_PSH, size_t payload = 100) {
+    IcmpFrame e;
+    e.destination_address = server ? key.client_address : key.server_address;
+    Bytes datagram = offending(key, flags, payload);
+    e.quoted.assign(datagram.begin(), datagram.begin() + std::min(quote, datagram.size()));
+    return e;
+  };
+  uint32_t delta = 0x12345678u;
+
+  b.reset();
+  for (int i = 0; i < 6; i++) b.add_flow(flow(110 + i), delta + uint32_t(i));
+  b.add_flow(flow(116), 0);
+  b.add_error(flow(117));
+  std::vector<Frame> checked;
+  auto send = [&](const IcmpFrame& e, bool good = true) {
+    Frame f{e.build(), good};
+    b.send(f);
+  };
+  send(error_of(flow(110), 28));                  // 8 bytes of TCP: ICMP checksum patched
+  send(error_of(flow(110), 20 + 14));             // through the flags
+  send(error_of(flow(111), 20 + 18));             // TCP checksum quoted and patched
+  send(error_of(flow(111), 20 + 20 + 100));       // the whole segment
+  {
+    IcmpFrame e = error_of(flow(112), 20 + 20 + 100);
+    e.type = 11;
+    e.code = 0;
+    e.vlan = true;
+    e.ip_options = {0x94, 0x04, 0x00, 0x00};
+    send(e);
+    IcmpFrame q;
+    q.destination_address = e.destination_address;
+    Bytes datagram = offending(flow(113), TCP_ACK, 40, {0x01, 0x01, 0x01, 0x00, 0x94, 0x04, 0x00, 0x00});
+    q.quoted.assign(datagram.begin(), datagram.begin() + 28 + 20);
+    send(q);                                       // quoted IPv4 options
+  }
+  send(error_of(flow(114), 20 + 20 + 100), false);  // bad FCS, rewritten and cut through
+  send(error_of(flow(116), 48));                  // zero offset: unchanged
+  send(error_of(flow(117), 48));                  // lookup error
+  send(error_of(flow(118), 48));                  // miss
+  {
+    IcmpFrame e = error_of(flow(110), 48);
+    e.type = 0;                                    // echo reply: bridged
+    send(e);
+    e = error_of(flow(110), 48);
+    e.type = 12;                                   // parameter problem: bridged
+    send(e);
+    e = error_of(flow(110), 48);
+    e.fragment = 0x2000;                           // ICMP in a fragment: bridged
+    send(e);
+    e = error_of(flow(110), 26);                   // 6 bytes of TCP: too short
+    send(e);
+    e = error_of(flow(110), 48);
+    e.quoted[6] = 0x00;
+    e.quoted[7] = 0x10;                            // quoted later fragment
+    send(e);
+    e = error_of(flow(110), 48);
+    e.quoted[9] = 17;                              // quoted UDP
+    send(e);
+    e = error_of(flow(110), 48);
+    e.total_length_adjust = -22;                   // the total length ends inside the sequence number
+    send(e);
+    e = error_of(flow(110), 48);
+    e.total_length_adjust = -16;                   // acknowledgment quoted, flags beyond the length
+    send(e);
+    e = error_of(flow(110), 48);
+    e.total_length_adjust = -12;                   // quoted TCP checksum beyond the total length
+    send(e);
+    Bytes cut = error_of(flow(111), 20 + 20 + 100).build();
+    cut.resize(14 + 20 + 8 + 20 + 16);             // frame ends before the quoted TCP checksum
+    b.send(Frame{cut, true});
+    e = error_of(flow(115), 48, TCP_RST);          // ACK clear: bridged on a server port
+    send(e);
+    e = error_of(flow(115), 20 + 12);              // acknowledgment quoted, flags not
+    send(e);
+  }
+  b.send(frame_of(segment_of(flow(110), server, TCP_ACK, 8)));
+  b.run();
+  r.add(b.check(title("ICMP errors quoting spliced segments rewritten, others bridged")));
+  int valid = 0, total = 0;
+  for (const Frame& f : b.forwarded) {
+    if (f.bytes.size() < 24 || get16(f.bytes, 12) == 0x86DD) continue;
+    size_t l3 = get16(f.bytes, 12) == 0x8100 ? 18 : 14;
+    if (f.bytes[l3 + 9] != 1 || (get16(f.bytes, l3 + 6) & 0x3FFF) || l3 + get16(f.bytes, l3 + 2) > f.bytes.size()) continue;
+    total++;
+    valid += icmp_checksum_ok(f.bytes);
+  }
+  bool checksums = valid == total && total > 10;
+  printf("%-4s %s: ICMP checksum of every forwarded error verifies (%d of %d)\n", checksums ? "PASS" : "FAIL", port,
+         valid, total);
+  r.add(checksums);
+
+  // The whole quoted segment after the rewrite: the quoted TCP checksum verifies and the field is
+  // the one the original sender used
+  b.reset();
+  b.add_flow(flow(119), 0xFEDCBA98u);
+  {
+    IcmpFrame e = error_of(flow(119), 20 + 20 + 100);
+    b.send(Frame{e.build(), true});
+  }
+  b.run();
+  bool restored = false;
+  if (b.forwarded.size() == 1) {
+    const Bytes& out = b.forwarded[0].bytes;
+    size_t inner = 14 + 20 + 8, tcp = inner + 20;
+    TcpFrame original = segment_of(flow(119), !server, TCP_ACK | TCP_PSH, 100);
+    uint32_t field = get32(out, tcp + (server ? 8 : 4));
+    uint32_t sent = server ? original.acknowledgment - 0xFEDCBA98u : original.sequence + 0xFEDCBA98u;
+    restored = field == sent && tcp_sum(out, inner, tcp, tcp + 120) == 0xFFFF && icmp_checksum_ok(out);
+  }
+  r.add(b.check(title("whole quoted segment")));
+  printf("%-4s %s: quoted field restored to the sender's value and the quoted TCP checksum verifies\n",
+         restored ? "PASS" : "FAIL", port);
+  r.add(restored);
+}
+
 // Egress arbiter
 struct ArbiterBench {
   Varbiter* m;
@@ -1338,6 +1474,8 @@ int main(int argc, char** argv) {
   reset_cases(server, r, "server");
   unchecked_cases(client, r, "client");
   unchecked_cases(server, r, "server");
+  icmp_cases(client, r, "client");
+  icmp_cases(server, r, "server");
   random_mix(client, r, "client", 11, 3000);
   random_mix(server, r, "server", 12, 3000);
 

@@ -416,6 +416,121 @@ inline Bytes splice(const Bytes& in, const Parsed& p, bool server, uint32_t offs
   return b;
 }
 
+// ICMP error rule of the specification: an error whose quote allows the rewrite, its canonical
+// quoted tuple, and the byte offsets of the field and of the one checksum word that change
+struct IcmpQuote {
+  bool candidate = false;
+  Key key;
+  size_t field_at = 0, checksum_at = 0;
+};
+
+inline IcmpQuote icmp_quote(const Bytes& b, bool server) {
+  IcmpQuote q;
+  size_t l3 = 14;
+  if (b.size() < 14) return q;
+  uint16_t type = get16(b, 12);
+  if (type == 0x8100) {
+    if (b.size() < 18) return q;
+    type = get16(b, 16);
+    l3 = 18;
+  }
+  if (type != 0x0800 || b.size() < l3 + 20) return q;
+  if ((b[l3] >> 4) != 4 || (b[l3] & 15) < 5) return q;
+  if ((get16(b, l3 + 6) & 0x3FFF) != 0 || b[l3 + 9] != 1) return q;
+  // A quoted word counts when it lies wholly inside the total length and the frame.
+  size_t end = std::min(b.size(), l3 + get16(b, l3 + 2));
+  auto quoted = [&](size_t at, size_t bytes) { return at + bytes <= end; };
+  size_t icmp = l3 + 4 * (b[l3] & 15);
+  if (!quoted(icmp, 8) || (b[icmp] != 3 && b[icmp] != 11)) return q;
+  size_t inner = icmp + 8;
+  if (!quoted(inner, 20)) return q;
+  if ((b[inner] >> 4) != 4 || (b[inner] & 15) < 5) return q;
+  if ((get16(b, inner + 6) & 0x1FFF) != 0 || b[inner + 9] != 6) return q;
+  size_t tcp = inner + 4 * (b[inner] & 15);
+  if (!quoted(tcp, 4)) return q;
+  uint32_t source = get32(b, inner + 12), destination = get32(b, inner + 16);
+  uint16_t source_port = get16(b, tcp), destination_port = get16(b, tcp + 2);
+  // A client port quotes a server-to-client segment, a server port a client-to-server one.
+  q.key = server ? Key{source, destination, source_port, destination_port}
+                 : Key{destination, source, destination_port, source_port};
+  if (server) {
+    if (!quoted(tcp, 14) || !(b[tcp + 13] & TCP_ACK)) return q;
+    q.field_at = tcp + 8;
+  } else {
+    if (!quoted(tcp, 8)) return q;
+    q.field_at = tcp + 4;
+  }
+  q.checksum_at = quoted(tcp, 18) ? tcp + 16 : icmp + 2;
+  q.candidate = true;
+  return q;
+}
+
+inline Bytes icmp_rewrite(const Bytes& in, const IcmpQuote& q, bool server, uint32_t offset) {
+  Bytes b = in;
+  if (offset == 0) return b;
+  uint32_t before = get32(b, q.field_at);
+  uint32_t after = server ? before - offset : before + offset;
+  put32(b, q.field_at, after);
+  put16(b, q.checksum_at, checksum_update(get16(b, q.checksum_at), before, after));
+  return b;
+}
+
+// ICMP error quoting the first quote_bytes bytes of an IP datagram, with the ICMP checksum over
+// the whole message; options and tag are those of the outer header
+struct IcmpFrame {
+  uint64_t destination_mac = 0x02EE00000002ull, source_mac = 0x02EE00000001ull;
+  bool vlan = false;
+  uint16_t tci = 0x0321;
+  uint32_t source_address = 0xAC100001u, destination_address = 0;
+  uint8_t type = 3, code = 4;
+  uint16_t fragment = 0x0000;
+  uint32_t rest = 0x000005DCu;  // next-hop MTU 1,500
+  Bytes ip_options;
+  Bytes quoted;
+  int total_length_adjust = 0;
+
+  Bytes build() const {
+    Bytes b;
+    push48(b, destination_mac);
+    push48(b, source_mac);
+    if (vlan) { push16(b, 0x8100); push16(b, tci); }
+    push16(b, 0x0800);
+    size_t l3 = b.size();
+    size_t ihl = 5 + ip_options.size() / 4;
+    size_t total = ihl * 4 + 8 + quoted.size();
+    b.push_back(uint8_t(0x40 | ihl));
+    b.push_back(0xC0);
+    push16(b, uint16_t(int(total) + total_length_adjust));
+    push16(b, 0x7777);
+    push16(b, fragment);
+    b.push_back(255);
+    b.push_back(1);
+    push16(b, 0);
+    push32(b, source_address);
+    push32(b, destination_address);
+    b.insert(b.end(), ip_options.begin(), ip_options.end());
+    put16(b, l3 + 10, uint16_t(~fold16(sum16(&b[l3], ihl * 4))));
+    size_t icmp = b.size();
+    b.push_back(type);
+    b.push_back(code);
+    push16(b, 0);
+    push32(b, rest);
+    b.insert(b.end(), quoted.begin(), quoted.end());
+    size_t end = std::min(b.size(), l3 + size_t(int(total) + total_length_adjust));
+    put16(b, icmp + 2, uint16_t(~fold16(sum16(&b[icmp], end - icmp))));
+    while (b.size() < 60) b.push_back(0);
+    return b;
+  }
+};
+
+// Ones-complement check of the ICMP message of a frame built by IcmpFrame (whole message present)
+inline bool icmp_checksum_ok(const Bytes& b) {
+  size_t l3 = get16(b, 12) == 0x8100 ? 18 : 14;
+  size_t icmp = l3 + 4 * (b[l3] & 15);
+  size_t end = l3 + get16(b, l3 + 2);
+  return end <= b.size() && fold16(sum16(&b[icmp], end - icmp)) == 0xFFFF;
+}
+
 struct Outcome {
   bool forwarded = false;
   Frame out;
@@ -468,6 +583,24 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
   if (p.unchecked) {
     unchecked();
     return o;
+  }
+  if (proxy) {
+    IcmpQuote q = icmp_quote(f.bytes, server);
+    if (q.candidate) {
+      o.op = OP_LOOKUP;
+      o.key = q.key;
+      uint32_t offset;
+      uint8_t close;
+      int status = table.apply(OP_LOOKUP, q.key, server, offset, close);
+      if (status == STATUS_HIT) {
+        forward(icmp_rewrite(f.bytes, q, server, offset), EVENT_SPLICED);
+        o.events[EVENT_ICMP_REWRITTEN]++;
+      } else {
+        if (status == STATUS_ERROR) o.events[EVENT_LOOKUP_ERRORS]++;
+        forward(f.bytes, EVENT_BRIDGED);
+      }
+      return o;
+    }
   }
   bool oversize = f.bytes.size() > OVERSIZE_BYTES;
   if (!p.tcp) {

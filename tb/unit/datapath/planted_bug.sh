@@ -63,6 +63,12 @@ plant fragment-checked core/port_parser.sv \
 # The policy bit is ignored, so unchecked TCP is always dropped.
 plant policy-ignored core/port_parser.sv \
   "decide_forward = back_pass_unchecked;" "decide_forward = 1'b0;" || status=1
+# An ICMP error's quoted tuple is read in the port's own direction.
+plant icmp-direction core/port_parser.sv \
+  "assign source_is_server = SERVER != parse_quote;" "assign source_is_server = SERVER;" || status=1
+# The ICMP checksum is patched even when the quoted TCP checksum is quoted.
+plant icmp-checksum core/port_parser.sv \
+  ": back_checksum_quoted ? quote_start + 7'd8 : tcp_start + 7'd1;" ": tcp_start + 7'd1;" || status=1
 # Local frames wait behind nine forwarded frames.
 plant local-share core/egress_arbiter.sv \
   "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1

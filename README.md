@@ -63,18 +63,18 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | ZBT SRAM controller, SPI host interface, counters, keys, link monitor | built | `tb/unit/memhost` |
 | Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds | built | `tb/unit/lookup` against the flow model |
 | Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; `tb/unit/aging`, the whole table against the flow model; top-level cases |
-| Port parser, splice rewrite, egress arbiter | built | `tb/unit/datapath` |
+| Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
 | Hold-buffer manager and replay | not built | early client data is refused and counted; the flow model holds and replays it |
-| ICMP error rewrite | not built | |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
 the TX pins with the bit-exact flow model (`model/`). With the repeated SYN-ACK built (seed 1,
-the commit that switched it on in `tb/top/built_rules.h`) it closes with 37 passed, 0 failed and
-13 skipped. The cases cover handshakes and spliced data on
+the commit that switched it on in `tb/top/built_rules.h`) it closed with 37 passed, 0 failed and
+13 skipped, and with the port parser's ICMP error rewrite and unchecked TCP rule switched on as
+well (seed 1) with 39 passed, 0 failed and 11 skipped. The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -94,10 +94,10 @@ close linger and the entry gone after it (`fin_close_retransmitted`), an idle fl
 tuple opened again (`aging_idle_flow_reopened`), a late cookie ACK spliced after a server RST
 (`server_rst_sets_server_bit`), a client RST that meets an outstanding insert
 (`client_rst_meets_insert`), takeovers one at a time (`context_takeover_pairs`) and a legitimate
-handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`), and a server that
-repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`). Two cases of rules
-that the RTL does not carry yet (the ICMP error rewrite and unchecked TCP) are skipped until
-their RTL lands, and the bench's flow model follows the rules as built meanwhile
+handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`), a server that
+repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`), and the port
+parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
+`tcp_fragments_to_server`). The bench's flow model follows the rules as built
 (`tb/top/built_rules.h`). The flow model's 80 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
@@ -124,7 +124,7 @@ break one rule and fail as expected (`doc/protocol_models.rst`).
 
 Out of context, each core unit closes a third above its clock: the lookup engine at 124.3 and
 125.8 MHz with the aging sweep, seeds 1 and 2 (`runs/ooc-lookup-aging.md`), the link controller at 123.9 to 131.0 MHz over three seeds with the takeover and the repeated SYN-ACK (`runs/ooc-link-controller-rules.md`), its cookie
-engine at 192.5 MHz, the port parser at 141.4 to 156.3 MHz over three seeds and the host
+engine at 192.5 MHz, the port parser at 141.1 to 148.9 MHz over three seeds and the host
 interface at 139 to 146 MHz, against 120 MHz. These figures come from the units' own runs,
 recorded in the commits that landed them, and for the parser in
 `runs/ooc-parser-long-paths.md`. The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and
@@ -182,8 +182,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    `hold_client_rst_during_replay` and `latency_64_behind_replay` are
    written against it, but they and the four protocol-model traces that need the hold manager
    are reported as not run until its RTL is built. The flow model does not model the token
-   bucket, so the rate case judges admission from the design's counters. The ICMP rewrite (R9)
-   is not built either.
+   bucket, so the rate case judges admission from the design's counters.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
 5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
@@ -251,7 +250,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     GRE) and behind ESP or AH is bridged unchecked. Until the dual-stack IPv6 walk is built,
     both variants drop client IPv6 TCP by default, and with it IPv6 multicast listener queries,
     which carry a hop-by-hop header. A frame behind a dropped oversize frame waits as behind a
-    forwarded one. No top-level case covers the rule yet.
+    forwarded one. The top-level case `tcp_fragments_to_server` covers IPv4 fragments only; the
+    other forms are covered by the datapath unit test alone.
 18. A live splice entry that a stale server RST has marked, and a flow that the server has
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
@@ -273,8 +273,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 21. The flow model implements the ICMP error rewrite for IPv4 only and the unchecked TCP rule in
     the IPv4 variant's form; the ICMPv6 rule and the dual-stack parser walk are not modelled.
     The top-level cases of the ICMP rewrite and of client TCP in fragments are written from the
-    specification and seen to fail on the present RTL, which does not carry either rule, so
-    they have not yet been seen to pass against any design. The case of a client RST that meets
+    specification; they were seen to fail on the RTL before the port parser carried the rules,
+    and they pass with it (seed 1). The case of a client RST that meets
     an outstanding insert depends on another link's relocating insert lasting longer than the
     RST's 12 µs on the wire; it checks that the design committed the SYN-ACK before the RST came
     and fails as a setup miss when that timing no longer holds.

@@ -60,6 +60,29 @@ Synthesis: LUT4 1,111 to 1,110, flip-flops 1,795 to 1,824, carry cells 200 to 19
 The datapath unit test passes 63 checks before and after. A 64-byte frame still takes 82 cycles
 from parser in to out, and a close update still leaves 6 cycles after its segment's end.
 
+## With the ICMP rewrite and the unchecked TCP rule
+
+The ICMP error rewrite and the unchecked TCP rule, added after this fix, grew the parser to
+1,350 LUT4 and 1,891 flip-flops and brought it down to 143.31, 134.30 and 132.49 MHz on seeds 1
+to 3. The worst path on seeds 2 and 3 was the chain of three adders from the VLAN flag and the
+two header lengths to the quoted field's word position. The positions are now registered from
+the back record in two steps, which is safe because a rewrite waits for its lookup and the lookup
+for the eight-cycle hash (a simulation assertion compares them at every rewrite decision, and
+fired on a scratch copy with a wrong quoted-header offset). Then:
+
+| Seed | MHz |
+|---|---|
+| 1 | 155.26 |
+| 2 | 149.12 |
+| 3 | 152.74 |
+
+Synthesis: 1,369 LUT4, 1,919 flip-flops, 209 carry cells, one EBR.
+
+Rebased onto commit 612a628, whose repeated SYN-ACK rule adds a 32-bit offset to the parser's
+segment summary, the parser synthesizes to 1,372 LUT4, 1,951 flip-flops and 215 carry cells and
+reaches 148.90, 148.24 and 141.08 MHz on seeds 1 to 3, still above the figures before the fix on
+every seed.
+
 ## Not checked
 
 Out of context the reset and `rx_valid` are free inputs, so the run cannot show the path from the

@@ -36,7 +36,7 @@ The flow model implements the specification's rules, and the design carries them
 lands. `built_rules.h` lists the rules that the model can switch off, and whether the RTL carries
 each: the server RST that sets only the server close bit (M3) and the aging sweep of the lookup
 engine, built; the context takeover (R19) and the repeated SYN-ACK (M2) of the link controller,
-built; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, not yet. It also
+built; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, built. It also
 lists the delete after the insert of a freed context (M6), built, which only the design shows.
 The bench's model follows the rules as built, so that every other case keeps checking the design
 byte for byte, and a case that needs a rule (`TB_CASE_NEEDS`) is skipped with its reason until it
