@@ -1554,3 +1554,31 @@ TEST_CASE(undecided_after_960_words) {
   model.receive(kClientPort, long_syn);
   CHECK(same(model.take_output(kServerPort), 0, long_syn, FrameClass::Forwarded));
 }
+
+// An ICMP error behind one 802.1Q tag is rewritten the same way; behind two tags it is bridged.
+TEST_CASE(icmp_error_tagged) {
+  Harness h;
+  const uint32_t client_isn = 0x3000;
+  const uint32_t server_isn = 0x40000000;
+  const uint32_t cookie = h.open(client_isn);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+  h.model.take_output(kServerPort);
+  const Frame seen = h.server(kTcpAck, cookie + 1, client_isn + 1, std::vector<uint8_t>(10, 5));
+  Frame tagged = icmp_error(3, seen, 8);
+  const uint8_t tag[4] = {0x81, 0x00, 0x00, 0x2A};
+  tagged.bytes.insert(tagged.bytes.begin() + 12, tag, tag + 4);
+  h.model.receive(kClientPort, tagged);
+  std::vector<OutputFrame> out = h.model.take_output(kServerPort);
+  CHECK_EQ(out.size(), 1u);
+  if (out.empty()) return;
+  const size_t quoted_tcp = 18 + 20 + 8 + 20;
+  CHECK_EQ(load32(&out[0].frame.bytes[quoted_tcp + 4]), server_isn + 1);
+  std::vector<uint8_t> message(out[0].frame.bytes.begin() + 18 + 20, out[0].frame.bytes.end());
+  CHECK_EQ(fold(add_words(0, message.data(), message.size())), 0xFFFF);
+
+  Frame stacked = tagged;
+  stacked.bytes.insert(stacked.bytes.begin() + 16, tag, tag + 4);
+  h.model.receive(kClientPort, stacked);
+  CHECK(same(h.model.take_output(kServerPort), 0, stacked, FrameClass::Forwarded));
+  CHECK_EQ(h.model.counter(link_counter(0, LC_ICMP_REWRITTEN)), 1u);
+}
