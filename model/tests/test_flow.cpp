@@ -1582,3 +1582,16 @@ TEST_CASE(icmp_error_tagged) {
   CHECK(same(h.model.take_output(kServerPort), 0, stacked, FrameClass::Forwarded));
   CHECK_EQ(h.model.counter(link_counter(0, LC_ICMP_REWRITTEN)), 1u);
 }
+
+// A server SYN-ACK that hits a server-initiated flow's zero-offset entry (a simultaneous open)
+// finds no context of its flow and is dropped and counted.
+TEST_CASE(synack_hit_on_server_initiated_entry) {
+  Harness h;
+  h.model.receive(kServerPort, h.server(kTcpSyn, 0x9000, 0));
+  CHECK_EQ(h.model.take_output(kClientPort).size(), 1u);
+  h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, 0x9000, 0x1235));
+  CHECK(h.model.take_output(kClientPort).empty());
+  CHECK(h.model.take_output(kServerPort).empty());
+  CHECK_EQ(h.model.counter(link_counter(0, LC_SEGMENT_DROPS)), 1u);
+  CHECK_EQ(h.model.counter(port_counter(kServerPort, PC_CONSUMED)), 1u);
+}
