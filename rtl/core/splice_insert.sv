@@ -125,9 +125,7 @@ module splice_insert
 
   function automatic logic [BUCKET_BITS-1:0] alternate(input logic [BUCKET_BITS-1:0] bucket,
                                                        input logic [TAG_W-1:0] way_tag);
-    logic [BUCKET_W-1:0] wide;
-    wide = alternate_bucket(BUCKET_W'(bucket), way_tag);
-    return wide[BUCKET_BITS-1:0];
+    return BUCKET_BITS'(alternate_bucket(BUCKET_W'(bucket), way_tag));
   endfunction
 
   function automatic logic [2:0] lowest_free(input logic [63:0] word);

@@ -38,10 +38,10 @@ module splice_lookup
   localparam int CONTEXTS = REQUESTERS;
   localparam int CONTEXT_W = REQUESTER_W;
 
-  // The search below reads and compares an entry in one pair read.
-  if (ENTRY_WORDS != 2) begin : g_entry_words
-    $error("splice_lookup: the %0d-word entries of the dual-stack table are not built yet", ENTRY_WORDS);
-  end
+  // Entry compare: the last answer of an entry carries the low 96 key bits, and a dual-stack
+  // entry's first two answers carry the 192 bits above them.
+  localparam int LAST_KEY_W = 96;
+  localparam int TOKEN_W = IPV6_ENABLE ? 16 : 13;
 
   // Read sources besides the contexts
   localparam logic [CONTEXT_W-1:0] SOURCE_INSERT = 4'd12;
@@ -62,6 +62,7 @@ module splice_lookup
   typedef struct packed {
     logic [CONTEXT_W-1:0] source;
     logic                 entry;      // entry pair, else a header
+    logic                 burst;      // dual-stack entry of a search, three answers
     logic                 second;     // second bucket
     logic                 update;     // insert or delete, charged to the update cap
     logic                 plain;      // OP_LOOKUP, answered by the fast path
@@ -146,9 +147,7 @@ module splice_lookup
 
   // Helpers
   function automatic bucket_t alternate(input bucket_t bucket, input logic [TAG_W-1:0] tag);
-    logic [BUCKET_W-1:0] wide;
-    wide = alternate_bucket(BUCKET_W'(bucket), tag);
-    return wide[BUCKET_BITS-1:0];
+    return BUCKET_BITS'(alternate_bucket(BUCKET_W'(bucket), tag));
   endfunction
 
   function automatic address_t header_address(input bucket_t bucket);
@@ -615,18 +614,21 @@ module splice_lookup
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Update cap: a token bucket in core cycles, charged for every access of an insert or delete
+  // Update cap: a token bucket in core cycles, charged for every access of an insert or delete.
+  // A charge of 3 stands for the five words of a dual-stack entry.
 
-  logic signed [12:0] token_balance;
+  logic signed [TOKEN_W-1:0] token_balance;
   logic [1:0] token_charge_words;
 
-  assign token_negative = token_balance[12];
+  assign token_negative = token_balance[TOKEN_W-1];
 
   always_ff @(posedge clk) begin
-    if (reset) token_balance <= 13'(UPDATE_CAP);
-    else if (token_charge_words == 2'd2) token_balance <= token_balance - 13'sd35;
-    else if (token_charge_words == 2'd1) token_balance <= token_balance - 13'sd17;
-    else if (token_balance != 13'(UPDATE_CAP)) token_balance <= token_balance + 13'sd1;
+    if (reset) token_balance <= TOKEN_W'(UPDATE_CAP);
+    else if (IPV6_ENABLE && token_charge_words == 2'd3)
+      token_balance <= token_balance - TOKEN_W'(5 * UPDATE_CYCLES_PER_ACCESS - 1);
+    else if (token_charge_words == 2'd2) token_balance <= token_balance - TOKEN_W'(2 * UPDATE_CYCLES_PER_ACCESS - 1);
+    else if (token_charge_words == 2'd1) token_balance <= token_balance - TOKEN_W'(UPDATE_CYCLES_PER_ACCESS - 1);
+    else if (token_balance != TOKEN_W'(UPDATE_CAP)) token_balance <= token_balance + TOKEN_W'(1);
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -635,6 +637,8 @@ module splice_lookup
 
   logic head_refresh;
   logic tag_pop;
+  logic [1:0] response_beat;
+  logic head_final, beat_arrives;
   read_tag_t tag_head;
   logic [KEY_W+31:0] key_selected;
   logic stash_key_request, unit_key_request;
@@ -667,7 +671,7 @@ module splice_lookup
     head_or_port_b <= port_b_pending_next ? port_b_onehot_next : head_source_next;
   end
 
-  assign head_refresh = sram_response_valid || !port_b_pending;
+  assign head_refresh = (sram_response_valid && head_final) || !port_b_pending;
   assign key_grant_unit = !head_refresh && port_b_unit && unit_key_request;
   assign key_grant_stash = !head_refresh && !port_b_unit && stash_key_request;
   assign key_onehot = tag_pop ? behind_source_onehot : head_or_port_b;
@@ -1120,6 +1124,7 @@ module splice_lookup
   always_ff @(posedge clk) begin
     if (s0_advance) begin
       i1_tag <= '{source: s0_index, entry: s0_kind == DESCRIPTOR_READ_ENTRY,
+                  burst: IPV6_ENABLE && s0_kind == DESCRIPTOR_READ_ENTRY,
                   second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
                   tag: s0_tag, mask: s0_mask, way: s0_way};
       i1_zero <= s0_onehot[CONTEXTS+1];
@@ -1132,6 +1137,7 @@ module splice_lookup
         i1_address <= header_address(s0_allocate_bucket);
         i1_tag.source <= SOURCE_VISIT;
         i1_tag.entry <= 1'b0;
+        i1_tag.burst <= 1'b0;
       end else if (s0_onehot[CONTEXTS+1]) begin
         i1_source <= SOURCE_MAINTAIN;
         i1_write <= s0_maintain_write;
@@ -1141,6 +1147,7 @@ module splice_lookup
         i1_address <= header_address(s0_maintain_bucket);
         i1_tag.source <= SOURCE_MAINTAIN;
         i1_tag.entry <= 1'b0;
+        i1_tag.burst <= 1'b0;
       end else if (s0_onehot[CONTEXTS]) begin
         i1_source <= SOURCE_INSERT;
         i1_write <= s0_unit_write;
@@ -1150,6 +1157,7 @@ module splice_lookup
         i1_address <= s0_unit_address;
         i1_tag.source <= SOURCE_INSERT;
         i1_tag.entry <= s0_unit_pair;
+        i1_tag.burst <= 1'b0;
       end else begin
         i1_source <= s0_index;
         i1_write <= s0_kind == DESCRIPTOR_WRITE_HEADER;
@@ -1181,8 +1189,16 @@ module splice_lookup
   sram_request_t slow_request_word;
   read_tag_t spec_read_tag;
 
+  // A dual-stack entry read leaves as word 0, words 1 and 2, then words 3 and 4, with nothing
+  // between them, so its three answers arrive together under one tag.
+  logic [1:0] burst_left;   // requests of the entry still to follow the one in the register
+  logic burst_more, load_burst;
+
+  assign burst_more = IPV6_ENABLE && burst_left != 2'd0;
+  assign load_burst = IPV6_ENABLE && (p1_load ? p1_pair : (p3_load && i1_tag.burst));
+
   // Priority: the next read of a search, the slow stage, then a new request's header read
-  assign out_free = !out_valid || sram_request_ready;
+  assign out_free = !out_valid || (sram_request_ready && !burst_more);
   assign p1_load = p1_want && out_free;
   assign p3_load = i1_valid && out_free && !p1_possible && !sram_in_reset;
   assign p2_load = pick_new && out_free && !p1_possible && !i1_valid && !sram_in_reset;
@@ -1195,25 +1211,32 @@ module splice_lookup
                                           data: {encoded_word1, encoded_word0}}
                                       : '{write: 1'b0, pair: 1'b0, address: header_address(spec_bucket),
                                           data: {encoded_word1, encoded_word0}};
-  assign spec_read_tag = '{source: spec_source, entry: 1'b0, second: 1'b0, update: spec_update, plain: spec_plain,
-                           bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
+  assign spec_read_tag = '{source: spec_source, entry: 1'b0, burst: 1'b0, second: 1'b0, update: spec_update,
+                           plain: spec_plain, bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
 
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
       out_valid <= 1'b0;
+      burst_left <= '0;
     end else if (p1_load || p3_load || p2_load) begin
       out_valid <= 1'b1;
+      burst_left <= load_burst ? 2'd2 : 2'd0;
     end else if (sram_request_ready) begin
-      out_valid <= 1'b0;
+      if (burst_more) burst_left <= burst_left - 2'd1;
+      else out_valid <= 1'b0;
     end
     if (p1_load) begin
       out_request.write <= 1'b0;
-      out_request.pair <= p1_pair;
+      out_request.pair <= p1_pair && !IPV6_ENABLE;
       out_request.address <= p1_address;
     end else if (p3_load || p2_load) begin
       out_request.write <= slow_request_word.write;
-      out_request.pair <= slow_request_word.pair;
+      out_request.pair <= slow_request_word.pair && !(p3_load && i1_tag.burst);
       out_request.address <= slow_request_word.address;
+    end else if (sram_request_ready && burst_more) begin
+      out_request.pair <= 1'b1;
+      out_request.address[WORD_BITS-1:0] <= out_request.address[WORD_BITS-1:0] +
+                                            (burst_left == 2'd2 ? WORD_BITS'(1) : WORD_BITS'(2));
     end
     if (p3_load || p2_load) out_request.data <= slow_request_word.data;
   end
@@ -1224,8 +1247,9 @@ module splice_lookup
   logic push_fast_q, loaded_q;
   read_tag_t p1_tag_q, slow_tag_q;
 
-  assign p1_charge = !p1_tag.update ? 2'd0 : p1_pair ? 2'd2 : 2'd1;
-  assign slow_charge = i1_valid ? (!i1_update ? 2'd0 : i1_pair ? 2'd2 : 2'd1) : {1'b0, spec_update};
+  assign p1_charge = !p1_tag.update ? 2'd0 : IPV6_ENABLE && p1_pair ? 2'd3 : p1_pair ? 2'd2 : 2'd1;
+  assign slow_charge = i1_valid ? (!i1_update ? 2'd0 : i1_tag.burst ? 2'd3 : i1_pair ? 2'd2 : 2'd1)
+                                : {1'b0, spec_update};
   assign push_read = p1_load || (p3_load && !i1_write) || p2_load;
 
   always_ff @(posedge clk) begin
@@ -1253,7 +1277,16 @@ module splice_lookup
   logic [CONTEXT_W-1:0] source_at_plus1, source_at_plus2;
   logic [KEY_W-1:0] head_key;
 
-  assign tag_pop = sram_response_valid && !sram_in_reset;
+  // The first two answers of a dual-stack entry leave the tag at the head.
+  assign head_final = !IPV6_ENABLE || !tag_head.burst || response_beat == 2'd2;
+  assign tag_pop = sram_response_valid && head_final && !sram_in_reset;
+  assign beat_arrives = sram_response_valid && !head_final && !sram_in_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset || sram_in_reset || !IPV6_ENABLE) response_beat <= '0;
+    else if (tag_pop) response_beat <= '0;
+    else if (beat_arrives) response_beat <= response_beat + 2'd1;
+  end
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) head_source_next[k] = tag_memory[tag_next_read].source == CONTEXT_W'(k);
@@ -1311,6 +1344,7 @@ module splice_lookup
   logic response_context, response_drop, response_live;
   logic [63:0] response_header;
   logic clean0, clean1, response_clean;
+  logic prefix_equal, prefix_clean;   // first two answers of a dual-stack entry, raw
   logic [63:0] corrected0, corrected1;
   logic corrected_flag0, corrected_flag1, uncorrectable0, uncorrectable1;
   (* keep *) logic fast_answer;
@@ -1354,16 +1388,17 @@ module splice_lookup
     .decode_corrected(corrected_flag1), .decode_uncorrectable(uncorrectable1)
   );
 
-  assign response_clean = clean0 && (clean1 || !tag_head.entry) && !sram_response.error;
+  assign response_clean = clean0 && (clean1 || !tag_head.entry) && !sram_response.error &&
+                          (prefix_clean || !tag_head.burst);
 
   // Fast-path decisions. The compares and the decision's parts are kept as separate nets, which
   // holds LUT mapping to a balanced tree instead of one long chain.
   (* keep *) logic [WAYS-1:0] head_match;
-  (* keep *) logic [KEY_W/2-1:0] entry_equal_pair;
-  (* keep *) logic [KEY_W/8-1:0] entry_equal_part;
+  (* keep *) logic [LAST_KEY_W/2-1:0] entry_equal_pair;
+  (* keep *) logic [LAST_KEY_W/8-1:0] entry_equal_part;
   logic head_any_match;
   (* keep *) logic entry_equal;
-  logic [KEY_W-1:0] entry_key;
+  logic [LAST_KEY_W-1:0] entry_key;
   logic [3:0] entry_field;   // age and close bits of the way read
   bucket_t head_alternate;
 
@@ -1373,14 +1408,32 @@ module splice_lookup
   end
 
   assign head_any_match = head_match != '0;
-  assign entry_key = KEY_W'({sram_response.data[63:0], sram_response.data[135:104]});
+  assign entry_key = {sram_response.data[63:0], sram_response.data[135:104]};
 
   always_comb begin
-    for (int i = 0; i < KEY_W / 2; i++) entry_equal_pair[i] = entry_key[2 * i +: 2] == head_key[2 * i +: 2];
-    for (int i = 0; i < KEY_W / 8; i++) entry_equal_part[i] = &entry_equal_pair[4 * i +: 4];
+    for (int i = 0; i < LAST_KEY_W / 2; i++) entry_equal_pair[i] = entry_key[2 * i +: 2] == head_key[2 * i +: 2];
+    for (int i = 0; i < LAST_KEY_W / 8; i++) entry_equal_part[i] = &entry_equal_pair[4 * i +: 4];
   end
 
-  assign entry_equal = &entry_equal_part;
+  assign entry_equal = &entry_equal_part && (prefix_equal || !tag_head.burst);
+
+  // Dual-stack prefix: client address bits [127:64] in word 0, then client address bits [63:0]
+  // and server address bits [127:64] in words 1 and 2
+  if (IPV6_ENABLE) begin : g_prefix
+    always_ff @(posedge clk) begin
+      if (beat_arrives && response_beat == 2'd0) begin
+        prefix_equal <= sram_response.data[63:0] == head_key[KEY_W-1 -: 64];
+        prefix_clean <= clean0 && !sram_response.error;
+      end else if (beat_arrives) begin
+        prefix_equal <= prefix_equal && sram_response.data[63:0] == head_key[KEY_W-65 -: 64] &&
+                        sram_response.data[135:72] == head_key[KEY_W-129 -: 64];
+        prefix_clean <= prefix_clean && clean0 && clean1 && !sram_response.error;
+      end
+    end
+  end else begin : g_no_prefix
+    assign prefix_equal = 1'b1;
+    assign prefix_clean = 1'b1;
+  end
   assign entry_field = field_of(response_header, tag_head.way)[3:0];
   assign head_alternate = alternate(tag_head.bucket, tag_head.tag);
 
@@ -1391,7 +1444,8 @@ module splice_lookup
   assign p1_address = head_any_match ? entry_address(tag_head.bucket, lowest_way(head_match))
                                      : header_address(head_alternate);
   assign p1_pair = head_any_match;
-  assign p1_tag = '{source: tag_head.source, entry: head_any_match, second: head_any_match ? tag_head.second : 1'b1,
+  assign p1_tag = '{source: tag_head.source, entry: head_any_match, burst: IPV6_ENABLE && head_any_match,
+                    second: head_any_match ? tag_head.second : 1'b1,
                     update: tag_head.update, plain: tag_head.plain,
                     bucket: head_any_match ? tag_head.bucket : head_alternate, tag: tag_head.tag,
                     mask: head_match & ~lowest_bit(head_match), way: lowest_way(head_match)};
@@ -1408,12 +1462,13 @@ module splice_lookup
                            tag_head.mask == '0 && tag_head.second;
   assign fast_header_ready = !head_drop && head_searching && tag_head.plain && !tag_head.entry && tag_head.second;
   assign fast_found = (entry_equal ? fast_hit_ready : fast_miss_ready) || (fast_header_ready && !head_any_match);
-  assign clean_first = clean0;
+  assign clean_first = clean0 && (prefix_clean || !tag_head.burst);
   assign clean_second = clean1 || !tag_head.entry;
   assign fast_answer = fast_found && clean_first && clean_second && tag_pop && !sram_response.error;
 
   // R1: correction, registered into R2
   logic r1_valid, r1_context, r1_unit, r1_maintain, r1_visit, r1_clean, r1_p1_loaded, r1_error;
+  logic r1_beat, r1_beat_second;
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1422,6 +1477,8 @@ module splice_lookup
 
   always_ff @(posedge clk) begin
     r1_valid <= tag_pop && !response_drop;
+    r1_beat <= beat_arrives && !response_drop;
+    r1_beat_second <= response_beat == 2'd1;
     r1_context <= response_live;
     r1_unit <= tag_pop && tag_head.source == SOURCE_INSERT;
     r1_maintain <= tag_pop && tag_head.source == SOURCE_MAINTAIN;
@@ -1439,10 +1496,28 @@ module splice_lookup
   /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t r2_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [KEY_W-1:0] r2_key;
+  logic [LAST_KEY_W-1:0] r2_key;
   logic [63:0] r2_header, r2_word0, r2_word1;
   logic [1:0] r2_corrected_words;
   logic [CONTEXTS-1:0] drop_set_r1;
+  logic slow_prefix_equal, slow_prefix_uncorrectable, r2_prefix_equal;
+
+  // Dual-stack prefix again, on the corrected words
+  if (IPV6_ENABLE) begin : g_slow_prefix
+    always_ff @(posedge clk) begin
+      if (r1_beat && !r1_beat_second) begin
+        slow_prefix_equal <= corrected0 == r1_key[KEY_W-1 -: 64];
+        slow_prefix_uncorrectable <= r1_error || uncorrectable0;
+      end else if (r1_beat) begin
+        slow_prefix_equal <= slow_prefix_equal && corrected0 == r1_key[KEY_W-65 -: 64] &&
+                             corrected1 == r1_key[KEY_W-129 -: 64];
+        slow_prefix_uncorrectable <= slow_prefix_uncorrectable || r1_error || uncorrectable0 || uncorrectable1;
+      end
+    end
+  end else begin : g_no_slow_prefix
+    assign slow_prefix_equal = 1'b1;
+    assign slow_prefix_uncorrectable = 1'b0;
+  end
 
   always_comb begin
     drop_set_r1 = '0;
@@ -1454,11 +1529,14 @@ module splice_lookup
     r2_unit <= r1_unit && !sram_in_reset;
     r2_visit <= r1_visit && !sram_in_reset;
     r2_post_wanted <= r1_context && !(r1_clean && (r1_fast || r1_p1_loaded)) && !sram_in_reset;
-    r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1);
-    r2_corrected_words <= r1_valid && !r1_maintain ?
-                          2'(corrected_flag0) + 2'(r1_tag.entry && corrected_flag1) : 2'd0;
+    r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1) ||
+                        (r1_tag.burst && slow_prefix_uncorrectable);
+    r2_prefix_equal <= slow_prefix_equal || !r1_tag.burst;
+    r2_corrected_words <= (r1_valid && !r1_maintain) || r1_beat ?
+                          2'(corrected_flag0) + 2'(r1_tag.entry && (r1_beat_second || !r1_beat) && corrected_flag1) :
+                          2'd0;
     r2_tag <= r1_tag;
-    r2_key <= r1_key;
+    r2_key <= r1_key[LAST_KEY_W-1:0];
     r2_header <= r1_header;
     r2_word0 <= corrected0;
     r2_word1 <= corrected1;
@@ -1503,7 +1581,7 @@ module splice_lookup
     r3_from_server <= from_server[r2_tag.source];
     for (int w = 0; w < WAYS; w++)
       r3_match[w] <= r2_word0[12 * w + 11] && r2_word0[12 * w + 4 +: TAG_W] == r2_tag.tag;
-    r3_equal <= KEY_W'({r2_word0, r2_word1[63:32]}) == r2_key;
+    r3_equal <= r2_prefix_equal && {r2_word0, r2_word1[63:32]} == r2_key;
     r3_header <= r2_header;
     r3_offset <= r2_word1[31:0];
   end

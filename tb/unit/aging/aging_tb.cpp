@@ -1,4 +1,4 @@
-// Aging sweep of the lookup engine over a whole IPv4 table, against the flow model's sweep
+// Aging sweep of the lookup engine over a whole table of either variant, against the flow model's sweep
 #include <cstdio>
 #include <cstring>
 #include <string>
@@ -19,9 +19,11 @@ constexpr int kRunSweeps = 4;
 
 Tuple model_tuple(const Flow& flow) {
   Tuple tuple;
-  for (int i = 0; i < 4; ++i) {
-    tuple.client_address[12 + i] = uint8_t(flow.client >> (24 - 8 * i));
-    tuple.server_address[12 + i] = uint8_t(flow.server >> (24 - 8 * i));
+  for (int i = 0; i < 8; ++i) {
+    tuple.client_address[i] = uint8_t(flow.client_high >> (56 - 8 * i));
+    tuple.client_address[8 + i] = uint8_t(flow.client_low >> (56 - 8 * i));
+    tuple.server_address[i] = uint8_t(flow.server_high >> (56 - 8 * i));
+    tuple.server_address[8 + i] = uint8_t(flow.server_low >> (56 - 8 * i));
   }
   tuple.client_port = flow.client_port;
   tuple.server_port = flow.server_port;
@@ -91,7 +93,7 @@ int main(int argc, char** argv) {
   bench.check(bench.wait_ready(400000), "engine not ready after reset");
 
   FlowSet set;
-  SpliceTable model(false);
+  SpliceTable model(kDualStack);
   fill(bench, set, model);
   size_t classes[4] = {};
   for (uint32_t bucket = 0; bucket < kBuckets; ++bucket) {
@@ -103,6 +105,7 @@ int main(int argc, char** argv) {
               classes[0], classes[1], classes[2], classes[3]);
 
   // The engine's sweep and the model's, from bucket 0 with zero credit, 8,192 visits a tick
+  // (4,096 in the dual-stack variant)
   AgingConfig aging;
   aging.sweep_ticks = kSweepTicks;
   aging.step_closed = 1;
@@ -158,6 +161,7 @@ int main(int argc, char** argv) {
     std::printf("%d assertion errors in the RTL\n", assertion_errors);
     bench.failed += uint64_t(assertion_errors);
   }
-  std::printf("%llu passed, %llu failed\n", (unsigned long long)bench.passed, (unsigned long long)bench.failed);
+  std::printf("%s variant: %llu passed, %llu failed\n", kDualStack ? "dual-stack" : "IPv4",
+              (unsigned long long)bench.passed, (unsigned long long)bench.failed);
   return bench.failed ? 1 : 0;
 }

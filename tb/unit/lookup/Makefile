@@ -11,13 +11,23 @@ RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/secded_72_64.sv \
 SOURCES := lookup_tb.cpp bench.cpp
 MODEL_LIBRARY := $(BUILD)/model/libflowmodel.a
 BINARY := $(BUILD)/obj/Vsplice_lookup
+BINARY_DUAL := $(BUILD)/obj-dual/Vsplice_lookup
+VERILATE = verilator --cc --exe --build -j 3 -O3 --assert -DASSERTIONS -Wno-fatal --top-module splice_lookup
 
-.PHONY: test build planted clean model
+.PHONY: test test-ipv4 test-dual build build-ipv4 build-dual planted clean model
 
-test: $(BINARY)
+# Both variants of the engine, each against the flow model's table of its own layout
+test: test-ipv4 test-dual
+
+test-ipv4: $(BINARY)
 	$(BINARY) --seed $(SEED)
 
-build: $(BINARY)
+test-dual: $(BINARY_DUAL)
+	$(BINARY_DUAL) --seed $(SEED)
+
+build: build-ipv4 build-dual
+build-ipv4: $(BINARY)
+build-dual: $(BINARY_DUAL)
 
 # The model's own make decides whether the library is up to date.
 $(MODEL_LIBRARY): model
@@ -25,8 +35,12 @@ model:
 	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
 
 $(BINARY): $(RTL) $(SOURCES) bench.h sram_model.h $(MODEL_LIBRARY)
-	verilator --cc --exe --build -j 3 -O3 --assert -DASSERTIONS -Wno-fatal --top-module splice_lookup \
-	  -Mdir $(BUILD)/obj -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/src" \
+	$(VERILATE) -Mdir $(BUILD)/obj -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/src" \
+	  -LDFLAGS "$(MODEL_LIBRARY)" $(RTL) $(abspath $(SOURCES))
+
+$(BINARY_DUAL): $(RTL) $(SOURCES) bench.h sram_model.h $(MODEL_LIBRARY)
+	$(VERILATE) -GIPV6_ENABLE=1 -Mdir $(BUILD)/obj-dual \
+	  -CFLAGS "-O2 -std=c++17 -DDUAL_STACK -I$(ROOT)/model/include -I$(ROOT)/model/src" \
 	  -LDFLAGS "$(MODEL_LIBRARY)" $(RTL) $(abspath $(SOURCES))
 
 # The same test on a copy of the RTL with a planted bug; it must fail.

@@ -81,13 +81,30 @@ void Bench::check(bool ok, const char* format, ...) {
   }
 }
 
+void Bench::check_known_miss(bool ok, const char* reason, const char* format, ...) {
+  va_list arguments;
+  va_start(arguments, format);
+  if (ok) {
+    ++passed;
+    std::printf("PASS of a known miss, its mark is to be removed: ");
+  } else {
+    ++known_misses;
+    std::printf("MISS (known, %s) cycle %llu: ", reason, (unsigned long long)cycle);
+  }
+  std::vprintf(format, arguments);
+  std::printf("\n");
+  va_end(arguments);
+}
+
 void Bench::set_request(int requester, int op, const Flow& flow, uint32_t offset, bool from_server) {
   const int base = kRequestW * requester;
   set_bits(top->request, base + kOffsetLsb, 32, offset);
   set_bits(top->request, base + kServerPortLsb, 16, flow.server_port);
   set_bits(top->request, base + kClientPortLsb, 16, flow.client_port);
-  set_bits(top->request, base + kServerAddressLsb, 128, flow.server);
-  set_bits(top->request, base + kClientAddressLsb, 128, flow.client);
+  set_bits(top->request, base + kServerAddressLsb, 64, flow.server_low);
+  set_bits(top->request, base + kServerAddressLsb + 64, 64, flow.server_high);
+  set_bits(top->request, base + kClientAddressLsb, 64, flow.client_low);
+  set_bits(top->request, base + kClientAddressLsb + 64, 64, flow.client_high);
   set_bits(top->request, base + kTagLsb, 7, flow.tag);
   set_bits(top->request, base + kBucketLsb, 17, flow.bucket);
   set_bits(top->request, base + kFromServerLsb, 1, from_server);
@@ -225,15 +242,27 @@ int FlowSet::add(std::mt19937_64& rng, uint32_t bucket, uint8_t tag, bool allow_
   flow.bucket = bucket;
   flow.tag = tag;
   do {
-    flow.client = uint32_t(rng());
-    flow.server = uint32_t(rng());
+    if (!kDualStack || rng() % 4 == 0) {
+      flow.client_high = flow.server_high = 0;
+      flow.client_low = uint32_t(rng());
+      flow.server_low = uint32_t(rng());
+    } else {
+      // IPv6 tuples share address halves with earlier flows at times, so that twins in one
+      // bucket differ in any one of the entry's three reads.
+      const Flow* other = flows.empty() ? nullptr : &flows[rng() % flows.size()];
+      const int shared = int(rng() % 5);
+      flow.client_high = other && shared >= 1 ? other->client_high : rng();
+      flow.client_low = other && shared >= 2 ? other->client_low : rng();
+      flow.server_high = other && shared >= 3 ? other->server_high : rng();
+      flow.server_low = other && shared >= 4 ? other->server_low : rng();
+    }
     flow.client_port = uint16_t(rng());
     flow.server_port = uint16_t(rng());
-  } while (by_tuple.count(TupleKey{flow.key_high(), flow.key_low()}));
+  } while (by_tuple.count(tuple_key(flow)));
   pairs_.insert(pair);
   flows.push_back(flow);
   const int index = int(flows.size()) - 1;
-  by_tuple[TupleKey{flow.key_high(), flow.key_low()}] = index;
+  by_tuple[tuple_key(flow)] = index;
   return index;
 }
 

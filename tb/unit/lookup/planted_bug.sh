@@ -6,7 +6,9 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
 plant() {
-  local name=$1 file=$2 before=$3 after=$4 phase=${5:-race}
+  local name=$1 file=$2 before=$3 after=$4 phase=${5:-race} variant=${6:-ipv4}
+  local binary=obj/Vsplice_lookup
+  [ "$variant" = dual ] && binary=obj-dual/Vsplice_lookup
   local copy=$out/$name
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
@@ -21,8 +23,8 @@ path, before, after = sys.argv[1:4]
 text = open(path).read()
 open(path, "w").write(text.replace(before, after, 1))
 EOF
-  if make -C "$here" build BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1 &&
-     "$copy/build/obj/Vsplice_lookup" --only "$phase" > "$copy/test.log" 2>&1; then
+  if make -C "$here" "build-$variant" BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1 &&
+     "$copy/build/$binary" --only "$phase" > "$copy/test.log" 2>&1; then
     echo "planted bug $name: not caught"
     return 1
   fi
@@ -65,4 +67,18 @@ plant visit-kept-over-sram-reset core/splice_lookup.sv \
 plant visit-writes-uncorrectable core/splice_lookup.sv \
   "          if (visit_uncorrectable) begin" \
   "          if (1'b0) begin" aging || status=1
+# Dual-stack entries: the server address bits [127:64] are left out of the fast compare.
+plant prefix-skips-server-high core/splice_lookup.sv \
+  "        prefix_equal <= prefix_equal && sram_response.data[63:0] == head_key[KEY_W-65 -: 64] &&
+                        sram_response.data[135:72] == head_key[KEY_W-129 -: 64];" \
+  "        prefix_equal <= prefix_equal && sram_response.data[63:0] == head_key[KEY_W-65 -: 64];" \
+  model dual || status=1
+# The last request of a dual-stack entry reads words 2 and 3 instead of 3 and 4.
+plant burst-last-read-one-early core/splice_lookup.sv \
+  "(burst_left == 2'd2 ? WORD_BITS'(1) : WORD_BITS'(2));" \
+  "WORD_BITS'(1);" model dual || status=1
+# An uncorrectable first word of a dual-stack entry is not seen by the slow path.
+plant prefix-error-dropped core/splice_lookup.sv \
+  "        slow_prefix_uncorrectable <= r1_error || uncorrectable0;" \
+  "        slow_prefix_uncorrectable <= r1_error;" ecc dual || status=1
 exit $status
