@@ -177,9 +177,6 @@ byte, count the same ticks. The pattern keeps the builder within its rate, one R
 every four frame times: a flood in which every ACK took a context would need two built frames
 a frame time, and the segments that the link controller cannot take would be dropped at the
 parser where the model cannot follow them (specification, section "Context takeover (R19)").
-The nine cases above, from `fin_close_retransmitted` to `valid_ack_flood_takeover`, also passed
-with seeds 2 and 3 at commit 0a1c36a, each run on its own.
-
 Before the legitimate ACK the case checks that the takeovers' RSTs have left the pins. On the
 link controller before commit 0c410e1 that check failed: one takeover's RST and SYN left, the
 design counted ten takeovers and then built no frame again, dropped 2,513 segments at the client
@@ -187,6 +184,9 @@ parser by 6.8 ms and was still silent 500 µs after the flood stopped. With that
 engine fix the case passes (seed 1): 9,205 flood ACKs, 981 takeovers and 1,910 refusals planned
 and matched frame for frame, the legitimate ACK answered with its SYN at 6,772.5 µs, and all 70
 counters equal to the model's.
+
+The nine cases above, from `fin_close_retransmitted` to `valid_ack_flood_takeover`, also passed
+with seeds 2 and 3 at commit 0a1c36a, each run on its own.
 
 `harness_selftest` checks the pin models on their own before the cases, including that a planted
 corruption is caught and that the PHY model reports a pulled cable after its fast or slow link-down
