@@ -30,7 +30,8 @@ PY
     return 1
   fi
   echo "planted bug $name: caught, $(tail -1 "$copy/test.log")"
-  grep -m 2 -A1 '^FAIL' "$copy/test.log"
+  # A fault caught by an assertion stops the bench without a FAIL line.
+  grep -m 2 -A1 -e '^FAIL' -e '%Error' "$copy/test.log" || true
 }
 
 status=0
