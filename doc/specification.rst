@@ -671,9 +671,9 @@ server port the client is the quoted source. The tuple is looked up with a plain
 which counts in ``KC_LOOKUPS`` and clears the entry's age on a hit like any other lookup. A hit is
 rewritten and forwarded, and counts ``PC_SPLICED`` on the port and ``LC_ICMP_REWRITTEN`` on its
 link. A miss is forwarded unchanged and counts ``PC_BRIDGED``, and a lookup error counts
-``PC_BRIDGED`` and ``PC_LOOKUP_ERRORS``. The close bits of the entry have no effect, and an ICMP
-error never changes the splice table or a context, so it is cut through like a spliced segment and
-does not wait for its good end. With a bad end it leaves with its FCS complemented. The parser
+``PC_BRIDGED`` and ``PC_LOOKUP_ERRORS``. The close bits of the entry have no effect and do not
+change, and an ICMP error changes no context, so it is cut through like a spliced segment and does
+not wait for its good end. With a bad end it leaves with its FCS complemented. The parser
 issues the lookup once the quote has arrived as far as the quoted TCP checksum, or has ended, and
 the tuple hash is done.
 
@@ -699,7 +699,7 @@ payload length. The ICMPv6 checksum covers a pseudo-header, which the rewrite do
 so the same single-word update applies. An ICMPv6 error quotes as much of the offending packet as
 fits in 1,280 bytes, so its TCP header is normally quoted whole. The ICMPv6 rule is specified
 only, since the dual-stack parser walk is not built, and the dual-stack variant bridges every
-ICMPv6 message today.
+ICMPv6 message that follows its IPv6 header directly today.
 
 Unchecked TCP toward the servers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
