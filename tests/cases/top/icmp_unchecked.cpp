@@ -180,3 +180,68 @@ TB_CASE_NEEDS(tcp_fragments_to_server, 4.0,
   bench.run_for(20 * US);
   expect_counter(bench, counter::port(flow.server_port(), counter::UNCHECKED_TCP), 0);
 }
+
+TB_CASE_NEEDS(unchecked_tcp_forms, 4.0,
+              "Client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 (hop-by-hop and "
+              "plain TCP): dropped and counted with the link's policy bit clear, passed unchanged with it set; "
+              "UDP behind two tags bridged",
+              built_rules().unchecked_tcp, NEEDS_UNCHECKED) {
+  bench.compare_all_counters();
+  bench.power_up();
+  bench.configure();
+  TcpFlow flow(bench, 3, 1);
+  flow.client_next = flow.client_isn;
+  Segment syn = flow.from_client(FLAG_SYN);
+  syn.mss = 1460;
+  const Bytes plain = build_segment(syn);
+
+  // Stacked tags, inserted after the source MAC address
+  auto with_tags = [](const Bytes& frame, const std::vector<uint16_t>& tpids) {
+    Bytes tagged(frame.begin(), frame.begin() + 12);
+    uint16_t tci = 5;
+    for (uint16_t tpid : tpids) {
+      tagged.push_back(uint8_t(tpid >> 8));
+      tagged.push_back(uint8_t(tpid));
+      tagged.push_back(uint8_t(tci >> 8));
+      tagged.push_back(uint8_t(tci++));
+    }
+    tagged.insert(tagged.end(), frame.begin() + 12, frame.end());
+    return tagged;
+  };
+  const Bytes service_tag = with_tags(plain, {0x88A8});
+  const Bytes two_tags = with_tags(plain, {0x8100, 0x8100});
+  Segment v6 = syn;
+  v6.ipv6 = true;
+  v6.source_ip = ipv6(0x2001, 0x10);
+  v6.destination_ip = ipv6(0x2001, 0x20);
+  const Bytes ipv6_syn = build_segment(v6);
+  Bytes hop_by_hop = ipv6_syn;
+  hop_by_hop[14 + 6] = 0;
+  Segment udp = syn;
+  udp.protocol = 17;
+  const Bytes udp_two_tags = with_tags(build_segment(udp), {0x8100, 0x8100});
+  const std::vector<Bytes> unchecked = {service_tag, two_tags, ipv6_syn, hop_by_hop};
+
+  // Policy bit clear: dropped; UDP behind the same tags bridged
+  size_t server_mark = bench.transmit_mark(flow.server_port());
+  for (const Bytes& frame : unchecked) bench.send(flow.client_port(), frame);
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  bench.check(bench.transmit_mark(flow.server_port()) == server_mark, "unchecked TCP",
+              "an unchecked client frame reached the server with the policy bit clear");
+  bench.check(bench.transmit_mark(flow.client_port()) == 0, "unchecked TCP", "an unchecked client SYN was answered");
+  bench.send(flow.client_port(), udp_two_tags);
+  bench.wait_transmit(flow.server_port(), server_mark, [&](const TransmitRecord& r) { return r.data == udp_two_tags; },
+                      50 * US, "UDP behind two tags bridged");
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 4);
+
+  // Policy bit set: each passes unchanged.
+  bench.write_register(reg::link(3, reg::LINK_POLICY), 3);
+  for (const Bytes& frame : unchecked) {
+    server_mark = bench.transmit_mark(flow.server_port());
+    bench.send(flow.client_port(), frame);
+    bench.wait_transmit(flow.server_port(), server_mark, [&](const TransmitRecord& r) { return r.data == frame; },
+                        50 * US, "an unchecked frame passed with the policy bit set");
+  }
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 8);
+}

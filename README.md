@@ -250,8 +250,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     GRE) and behind ESP or AH is bridged unchecked. Until the dual-stack IPv6 walk is built,
     both variants drop client IPv6 TCP by default, and with it IPv6 multicast listener queries,
     which carry a hop-by-hop header. A frame behind a dropped oversize frame waits as behind a
-    forwarded one. The top-level case `tcp_fragments_to_server` covers IPv4 fragments only; the
-    other forms are covered by the datapath unit test alone.
+    forwarded one. The top-level cases `tcp_fragments_to_server` (IPv4 fragments) and
+    `unchecked_tcp_forms` (a service tag, two customer tags, IPv6 with and without a hop-by-hop
+    header) cover the forms at the pins; frames over 1,920 bytes and a third tag only the
+    datapath unit test and the flow model's unit tests.
 18. A live splice entry that a stale server RST has marked, and a flow that the server has
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,

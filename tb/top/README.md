@@ -142,6 +142,7 @@ harness's own TX tallies count from the same point.
 | `client_rst_meets_insert` | a flow's client RST, a 1,518-byte frame whose lookup misses before the SYN-ACK's commit, reaches the link controller while the flow's insert waits behind another link's insert that reads 72 headers through both relocation rules; the SYN-ACK is held from the model until the RST has been given to it, and the tuple's next handshake must open a context, which needs the delete that follows the insert (M6) |
 | `icmp_errors_spliced` | ICMP errors for a spliced flow: fragmentation needed from a client-side router quoting 8 and 20 bytes of the server's segment (quoted sequence number back in server space, the ICMP or the quoted TCP checksum patched) and time exceeded from a server-side router quoting the client's segment (quoted acknowledgment number back in cookie space); a quote cut short and an error for another flow bridged unchanged (R9) |
 | `tcp_fragments_to_server` | a client SYN in a first IPv4 fragment and a later fragment of protocol 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a server fragment bridged |
+| `unchecked_tcp_forms` | client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 with and without a hop-by-hop header: dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two tags bridged. On the parser of commit a1fa4ae, before the rule, every one reached the server |
 | `valid_ack_flood_takeover` | valid cookie ACKs of new tuples back to back on client port 0 toward a silent server fill all 2,048 contexts, take the oldest handshakes and are refused at protected ones, while a legitimate ACK takes the flood's handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server answers 900 µs after its SYN (R19) |
 
 The aging cases run with TICK_CYCLES 900 (10 µs a tick), a sweep of buckets 0 to 255 in 16 ticks
