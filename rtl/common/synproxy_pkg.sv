@@ -123,6 +123,61 @@ package synproxy_pkg;
     logic [143:0] data;
   } sram_response_t;
 
+  // Hold buffer
+  // 16K cells of 128 words of the hold SRAM. A link controller asks the hold manager to admit a
+  // frame, which takes its cells, and then hands it chain operations in the order of its
+  // pending-table pipeline.
+  localparam int CELL_W = 14;
+  localparam int HOLD_CELLS = 1 << CELL_W;
+  localparam int HOLD_FRAME_MAX = 1532;    // longest stored frame, three cells
+
+  typedef logic [CELL_W-1:0] cell_t;
+
+  typedef struct packed {
+    logic [1:0]  cells;    // 1 to 3
+    logic [10:0] length;   // stored bytes
+  } hold_admit_t;
+
+  typedef enum logic [1:0] {
+    HOLD_ADMITTED      = 2'd0,
+    HOLD_REFUSED_RATE  = 2'd1,
+    HOLD_REFUSED_QUOTA = 2'd2,
+    HOLD_REFUSED_CELLS = 2'd3
+  } hold_admission_t;
+
+  typedef struct packed {
+    hold_admission_t  result;
+    logic [2:0][CELL_W-1:0] cell_list;  // cell k in [k], taken in chain order
+  } hold_grant_t;
+
+  typedef enum logic [2:0] {
+    CHAIN_APPEND = 3'd0,  // link the taken cells behind the tail and write the frame
+    CHAIN_RETURN = 3'd1,  // give back cells whose append found no context
+    CHAIN_FREE   = 3'd2,  // the whole chain joins the free list
+    CHAIN_REPLAY = 3'd3,  // replay the head frame of the chain
+    CHAIN_POP    = 3'd4   // the replayed head frame leaves the chain
+  } chain_kind_t;
+
+  typedef struct packed {
+    chain_kind_t            kind;
+    logic [10:0]            context_index;
+    cell_t                  tail;
+    logic [4:0]             count;           // cells of the chain before the operation
+    logic [1:0]             cells;           // cells taken, appended or returned
+    logic [2:0][CELL_W-1:0] cell_list;
+    logic [10:0]            length;          // append: stored bytes
+    logic [7:0]             payload_offset;  // append: bytes before the TCP payload
+    logic [6:0]             tcp_offset;      // append: bytes before the TCP header
+    logic [31:0]            offset;          // replay: Δ
+  } chain_op_t;
+
+  // Cells a stored frame of this many bytes takes: its header word and the frame, 128 words a cell
+  function automatic logic [1:0] hold_cells_of(input logic [10:0] length);
+    logic [9:0] words;
+    words = 10'd1 + 10'((length + 11'd3) >> 2);
+    return words <= 10'd128 ? 2'd1 : words <= 10'd256 ? 2'd2 : 2'd3;
+  endfunction
+
   // Segment summary
   // A TCP segment that the port parser hands to its link controller instead of
   // forwarding it. MAC addresses and the VLAN tag are as received.
@@ -132,7 +187,8 @@ package synproxy_pkg;
     SEGMENT_SERVER_SYNACK  = 3'd2,  // SYN+ACK from the server that missed
     SEGMENT_SERVER_RST     = 3'd3,  // RST from the server that missed
     SEGMENT_CLIENT_REOPEN  = 3'd4,  // client ACK that hit a closed entry
-    SEGMENT_SERVER_SYNACK_HIT = 3'd5   // SYN+ACK from the server that hit, with the hit's offset
+    SEGMENT_SERVER_SYNACK_HIT = 3'd5,  // SYN+ACK from the server that hit, with the hit's offset
+    SEGMENT_CLIENT_HIT     = 3'd6   // client segment that hit while the link holds data
   } segment_kind_t;
 
   typedef struct packed {
@@ -150,6 +206,8 @@ package synproxy_pkg;
     logic          mss_valid;
     logic [15:0]   mss;
     logic [15:0]   payload_length;
+    logic [7:0]    payload_offset;  // bytes from the destination MAC to the TCP payload
+    logic [6:0]    tcp_offset;      // bytes from the destination MAC to the TCP header
     logic [BUCKET_W-1:0] bucket;    // first bucket and tag of the tuple
     logic [TAG_W-1:0]    tag;
     logic [31:0]   tuple_hash;      // full CRC-32C of the canonical tuple
@@ -161,6 +219,14 @@ package synproxy_pkg;
   localparam logic [7:0] TCP_RST = 8'h04;
   localparam logic [7:0] TCP_PSH = 8'h08;
   localparam logic [7:0] TCP_ACK = 8'h10;
+
+  // A client segment waits in its parser for the link controller's verdict when it is a reopen
+  // candidate, when it hit while the link holds data, or when it missed and may be held.
+  function automatic logic segment_wants_verdict(input segment_kind_t kind, input logic [7:0] flags,
+                                                 input logic [15:0] payload_length);
+    return kind == SEGMENT_CLIENT_REOPEN || kind == SEGMENT_CLIENT_HIT ||
+           (kind == SEGMENT_CLIENT_MISS && payload_length != 16'd0 && (flags & (TCP_SYN | TCP_FIN | TCP_RST)) == 8'd0);
+  endfunction
 
   // Cookie layout
   // ISN = {slot[1:0], key_id, mss_index[1:0], hash[26:0]}

@@ -1,0 +1,1408 @@
+// Hold-buffer manager: held client frames in the hold SRAM, their chains and their replay
+//
+// The link engine owns the link RAM, in which free cells form one linear list and each flow's
+// cells a circular chain whose tail the flow's context keeps. It admits frames (token bucket,
+// link quota, free cells) and takes their cells, and it carries out each link's chain operations
+// one at a time in the order the link controller issued them. The write engine streams an
+// appended frame from its client parser into its cells and confirms it with a read. The replay
+// engine reads the head frame of a replaying chain and builds one segment a payload chunk in a
+// buffer, which then goes whole to the link's server port.
+module hold_manager
+  import synproxy_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic [15:0]                   hold_rate,
+  input  logic [16:0]                   hold_burst,
+  input  logic [LINKS-1:0][13:0]        cell_quota,
+  input  logic [LINKS-1:0]              admit_valid,
+  output logic [LINKS-1:0]              admit_ready,
+  input  hold_admit_t [LINKS-1:0]       admit,
+  output logic [LINKS-1:0]              grant_valid,
+  output hold_grant_t                   grant,
+  input  logic [LINKS-1:0]              chain_valid,
+  output logic [LINKS-1:0]              chain_ready,
+  input  chain_op_t [LINKS-1:0]         chain_op,
+  output logic [LINKS-1:0]              frame_done,
+  output logic [1:0]                    frame_done_cells,
+  output logic [LINKS-1:0]              lost_valid,
+  input  logic [LINKS-1:0]              lost_ready,
+  output logic [10:0]                   lost_index,
+  input  logic [LINKS-1:0]              hold_valid,
+  output logic [LINKS-1:0]              hold_ready,
+  input  lane_t [LINKS-1:0]             hold_word,
+  output logic [LINKS-1:0]              replay_valid,
+  input  logic [LINKS-1:0]              replay_ready,
+  output lane_t                         replay_word,
+  input  logic [LINKS-1:0]              replay_taken,
+  output logic [LINKS-1:0]              replay_busy,
+  output logic [LINKS-1:0][14:0]        link_cells,
+  output logic [14:0]                   free_cells,
+  output logic [16:0]                   tokens,
+  output logic                          request_valid,
+  input  logic                          request_ready,
+  output sram_request_t                 request,
+  input  logic                          response_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  sram_response_t                response,   // an sram reset is seen on sram_in_reset
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                          sram_in_reset,
+  output logic [HOLD_COUNTERS-1:0]      events
+);
+  localparam int LINK_W = $clog2(LINKS);
+  localparam int EARLY_WORDS = 50;      // frame words 0 to 49 are written after the frame's end
+  localparam int TAG_DEPTH_LOG2 = 5;
+  localparam int READS_MAX = 14;        // reads outstanding, below the response queue's depth
+
+  typedef logic [LINK_W-1:0] link_t;
+
+  function automatic logic [20:0] word_address(input cell_t cell_number, input logic [6:0] word);
+    return {cell_number, word};
+  endfunction
+
+  // One's-complement fold of a wide sum to 16 bits
+  function automatic logic [15:0] fold(input logic [23:0] sum);
+    logic [16:0] once;
+    once = 17'(sum[15:0]) + 17'(sum[23:16]);
+    return once[15:0] + 16'(once[16]);
+  endfunction
+
+  // Token bucket, in 1/256 byte
+  logic [24:0] bucket;
+  logic [24:0] bucket_limit;
+  logic        bucket_take;
+  logic [10:0] bucket_take_bytes;
+  logic [25:0] bucket_filled;
+
+  assign bucket_limit = {hold_burst, 8'd0};
+  assign bucket_filled = 26'(bucket) + 26'(hold_rate);
+  assign tokens = bucket[24:8];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bucket <= 25'(65536) << 8;
+    end else begin
+      automatic logic [25:0] level = bucket_filled > 26'(bucket_limit) ? 26'(bucket_limit) : bucket_filled;
+      if (bucket_take) level = level - {7'd0, bucket_take_bytes, 8'd0};
+      bucket <= level[24:0];
+    end
+  end
+
+  // Link RAM
+  // The engine never reads and writes one entry in the same cycle, so no bypass is needed.
+  (* no_rw_check *) cell_t link_memory [HOLD_CELLS];
+  logic  link_read, link_write;
+  cell_t link_read_address, link_write_address, link_write_data, link_data;
+
+  always_ff @(posedge clk) begin
+    if (link_write) link_memory[link_write_address] <= link_write_data;
+    if (link_read) link_data <= link_memory[link_read_address];
+  end
+
+  // Free list
+  cell_t       free_head, free_tail;
+  logic [14:0] free_count;
+
+  assign free_cells = free_count;
+
+  // Write jobs, pushed at an append and taken by the write engine in order
+  typedef struct packed {
+    link_t                  link;
+    logic [10:0]            context_index;
+    logic [2:0][CELL_W-1:0] cell_list;
+    logic [10:0]            length;
+    logic [7:0]             payload_offset;
+    logic [6:0]             tcp_offset;
+  } write_job_t;
+
+  localparam int JOB_DEPTH = 4;
+  write_job_t job_queue [JOB_DEPTH];
+  logic [1:0] job_write_pointer, job_read_pointer;
+  logic [2:0] job_count;
+  logic       job_push, job_pop;
+  write_job_t job_in;
+  logic [7:0] jobs_pushed, jobs_settled;
+
+  always_ff @(posedge clk) begin
+    if (job_push) job_queue[job_write_pointer] <= job_in;
+    if (reset) begin
+      job_write_pointer <= '0;
+      job_read_pointer <= '0;
+      job_count <= '0;
+      jobs_pushed <= '0;
+    end else begin
+      if (job_push) begin
+        job_write_pointer <= job_write_pointer + 1'b1;
+        jobs_pushed <= jobs_pushed + 1'b1;
+      end
+      if (job_pop) job_read_pointer <= job_read_pointer + 1'b1;
+      job_count <= job_count + 3'(job_push) - 3'(job_pop);
+    end
+  end
+
+  // Replay jobs, one a link, set by a replay operation and cleared when the frame is done
+  typedef struct packed {
+    logic [2:0][CELL_W-1:0] cell_list;
+    logic [10:0]            context_index;
+    logic [31:0]            offset;
+    logic [7:0]             barrier;   // write jobs that must settle first
+  } replay_job_t;
+
+  logic [LINKS-1:0] replay_job_valid;
+  replay_job_t [LINKS-1:0] replay_job;
+
+  // Cells of the frame each link last replayed, for its pop
+  logic [LINKS-1:0][2:0][CELL_W-1:0] popped_cell;
+  logic [LINKS-1:0][1:0] popped_count;
+
+  // Frames lost to an sram reset whose chain the link controller has not freed yet. A replay of
+  // such a chain is answered at once as done with no cell, so its lost frame is never read.
+  logic [LINKS-1:0][1:0]       poison_valid;
+  logic [LINKS-1:0][1:0][10:0] poison_index;
+
+  function automatic logic poisoned(input logic [1:0] valid, input logic [1:0][10:0] index,
+                                    input logic [10:0] context_index);
+    return (valid[0] && index[0] == context_index) || (valid[1] && index[1] == context_index);
+  endfunction
+
+  // Cells events: cells taken and freed are counted one a cycle from pending totals.
+  logic [4:0] cells_taken_pending, cells_freed_pending;
+  logic [1:0] cells_taken_now;
+  logic [4:0] cells_freed_now;
+
+  // Link engine
+  typedef enum logic [4:0] {
+    LINK_INIT,
+    LINK_IDLE,
+    LINK_ADMIT,
+    LINK_TAKE_READ,
+    LINK_TAKE_WAIT,
+    LINK_APPEND_READ,
+    LINK_APPEND_WAIT,
+    LINK_APPEND_LAST,
+    LINK_APPEND_TAIL,
+    LINK_FREE_READ,
+    LINK_FREE_WAIT,
+    LINK_REPLAY_READ,
+    LINK_REPLAY_WAIT,
+    LINK_POP_READ,
+    LINK_POP_WAIT,
+    LINK_POP_TAIL,
+    LINK_JOIN
+  } link_state_t;
+
+  link_state_t link_state;
+  link_t       op_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  chain_op_t   op;                  // held whole, its kind is decoded at dispatch
+  /* verilator lint_on UNUSEDSIGNAL */
+  hold_admit_t admission;
+  logic [1:0]  step;
+  cell_t       walk;
+  logic [2:0][CELL_W-1:0] walk_cells;
+  cell_t       join_head, join_tail;
+  logic [4:0]  join_count;
+  logic        join_return;         // the cells come back from the link's use
+  link_t       chain_turn, admit_turn;
+  logic        chain_pick_valid, admit_pick_valid;
+  link_t       chain_pick, admit_pick;
+  logic [7:0]  replay_barrier_next;
+
+  always_comb begin
+    chain_pick_valid = 1'b0;
+    chain_pick = chain_turn;
+    for (int i = LINKS - 1; i >= 0; i--) begin
+      automatic link_t candidate = chain_turn + link_t'(i);
+      if (chain_valid[candidate]) begin
+        chain_pick_valid = 1'b1;
+        chain_pick = candidate;
+      end
+    end
+    admit_pick_valid = 1'b0;
+    admit_pick = admit_turn;
+    for (int i = LINKS - 1; i >= 0; i--) begin
+      automatic link_t candidate = admit_turn + link_t'(i);
+      if (admit_valid[candidate]) begin
+        admit_pick_valid = 1'b1;
+        admit_pick = candidate;
+      end
+    end
+  end
+
+  // An append waits for room in the write job queue, and a replay for its link's job slot.
+  logic chain_take, admit_take;
+  assign chain_take = link_state == LINK_IDLE && chain_pick_valid && !reset &&
+                      !(chain_op[chain_pick].kind == CHAIN_APPEND && job_count == 3'(JOB_DEPTH)) &&
+                      !(chain_op[chain_pick].kind == CHAIN_REPLAY && replay_job_valid[chain_pick]);
+  assign admit_take = link_state == LINK_IDLE && !chain_pick_valid && admit_pick_valid && !reset && !sram_in_reset;
+
+  always_comb begin
+    chain_ready = '0;
+    admit_ready = '0;
+    if (chain_take) chain_ready[chain_pick] = 1'b1;
+    if (admit_take) admit_ready[admit_pick] = 1'b1;
+  end
+
+  assign replay_barrier_next = jobs_pushed;
+
+  always_comb begin
+    link_read = 1'b0;
+    link_write = 1'b0;
+    link_read_address = walk;
+    link_write_address = walk;
+    link_write_data = walk + 1'b1;
+    unique case (link_state)
+      LINK_INIT: link_write = 1'b1;
+      LINK_TAKE_READ, LINK_REPLAY_READ, LINK_FREE_READ, LINK_APPEND_READ, LINK_POP_READ: link_read = 1'b1;
+      LINK_APPEND_LAST: begin
+        // The last taken cell names the head, or the first taken cell in a new chain.
+        link_write = 1'b1;
+        link_write_address = op.cell_list[op.cells - 2'd1];
+        link_write_data = op.count == 5'd0 ? op.cell_list[0] : link_data;
+      end
+      LINK_APPEND_TAIL: begin
+        link_write = 1'b1;
+        link_write_address = op.tail;
+        link_write_data = op.cell_list[0];
+      end
+      LINK_POP_TAIL: begin
+        link_write = 1'b1;
+        link_write_address = op.tail;
+        link_write_data = link_data;
+      end
+      LINK_JOIN: begin
+        link_write = free_count != 15'd0;
+        link_write_address = free_tail;
+        link_write_data = join_head;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    grant_valid <= '0;
+    bucket_take <= 1'b0;
+    cells_taken_now <= 2'd0;
+    cells_freed_now <= 5'd0;
+    job_push <= 1'b0;
+    if (reset) begin
+      link_state <= LINK_INIT;
+      walk <= '0;
+      chain_turn <= '0;
+      admit_turn <= '0;
+      free_head <= '0;
+      free_tail <= '0;
+      free_count <= '0;
+      link_cells <= '0;
+    end else begin
+      unique case (link_state)
+        LINK_INIT: begin
+          walk <= walk + 1'b1;
+          if (walk == cell_t'(HOLD_CELLS - 1)) begin
+            free_head <= '0;
+            free_tail <= cell_t'(HOLD_CELLS - 1);
+            free_count <= 15'(HOLD_CELLS);
+            link_state <= LINK_IDLE;
+          end
+        end
+
+        LINK_IDLE: begin
+          if (chain_take) begin
+            op <= chain_op[chain_pick];
+            op_link <= chain_pick;
+            chain_turn <= chain_pick + 1'b1;
+            walk <= chain_op[chain_pick].tail;
+            unique case (chain_op[chain_pick].kind)
+              CHAIN_APPEND: link_state <= chain_op[chain_pick].count == 5'd0 ? LINK_APPEND_LAST : LINK_APPEND_READ;
+              CHAIN_RETURN: begin
+                join_head <= chain_op[chain_pick].cell_list[0];
+                join_tail <= chain_op[chain_pick].cell_list[chain_op[chain_pick].cells - 2'd1];
+                join_count <= 5'(chain_op[chain_pick].cells);
+                join_return <= 1'b1;
+                link_state <= LINK_JOIN;
+              end
+              CHAIN_FREE: link_state <= LINK_FREE_READ;
+              CHAIN_REPLAY: begin
+                step <= 2'd0;
+                link_state <= LINK_REPLAY_READ;
+              end
+              default: begin
+                // Pop: the frame's cells are those the link replayed last.
+                walk <= popped_cell[chain_pick][popped_count[chain_pick] - 2'd1];
+                link_state <= chain_op[chain_pick].count == 5'(popped_count[chain_pick]) ? LINK_JOIN : LINK_POP_READ;
+                join_head <= popped_cell[chain_pick][0];
+                join_tail <= popped_cell[chain_pick][popped_count[chain_pick] - 2'd1];
+                join_count <= 5'(popped_count[chain_pick]);
+                join_return <= 1'b1;
+              end
+            endcase
+          end else if (admit_take) begin
+            admission <= admit[admit_pick];
+            op_link <= admit_pick;
+            admit_turn <= admit_pick + 1'b1;
+            link_state <= LINK_ADMIT;
+          end
+        end
+
+        // Checks in the specification's order after the flow limit: rate, quota, free cells
+        LINK_ADMIT: begin
+          walk <= free_head;
+          step <= 2'd0;
+          if (tokens < 17'(admission.length)) begin
+            grant_valid[op_link] <= 1'b1;
+            grant.result <= HOLD_REFUSED_RATE;
+            link_state <= LINK_IDLE;
+          end else if (16'(link_cells[op_link]) + 16'(admission.cells) > 16'(cell_quota[op_link])) begin
+            grant_valid[op_link] <= 1'b1;
+            grant.result <= HOLD_REFUSED_QUOTA;
+            link_state <= LINK_IDLE;
+          end else if (free_count < 15'(admission.cells)) begin
+            grant_valid[op_link] <= 1'b1;
+            grant.result <= HOLD_REFUSED_CELLS;
+            link_state <= LINK_IDLE;
+          end else begin
+            link_state <= LINK_TAKE_READ;
+          end
+        end
+
+        LINK_TAKE_READ: begin
+          walk_cells[step] <= walk;
+          link_state <= LINK_TAKE_WAIT;
+        end
+
+        LINK_TAKE_WAIT: begin
+          walk <= link_data;
+          if (step + 2'd1 == admission.cells) begin
+            free_head <= link_data;
+            free_count <= free_count - 15'(admission.cells);
+            link_cells[op_link] <= link_cells[op_link] + 15'(admission.cells);
+            bucket_take <= 1'b1;
+            bucket_take_bytes <= admission.length;
+            cells_taken_now <= admission.cells;
+            grant_valid[op_link] <= 1'b1;
+            grant.result <= HOLD_ADMITTED;
+            grant.cell_list <= walk_cells;
+            link_state <= LINK_IDLE;
+          end else begin
+            step <= step + 2'd1;
+            link_state <= LINK_TAKE_READ;
+          end
+        end
+
+        LINK_APPEND_READ: link_state <= LINK_APPEND_WAIT;
+        LINK_APPEND_WAIT: link_state <= LINK_APPEND_LAST;
+        LINK_APPEND_LAST: begin
+          job_push <= 1'b1;
+          link_state <= op.count == 5'd0 ? LINK_IDLE : LINK_APPEND_TAIL;
+        end
+        LINK_APPEND_TAIL: link_state <= LINK_IDLE;
+
+        LINK_FREE_READ: link_state <= LINK_FREE_WAIT;
+        LINK_FREE_WAIT: begin
+          join_head <= link_data;
+          join_tail <= op.tail;
+          join_count <= op.count;
+          join_return <= 1'b1;
+          link_state <= LINK_JOIN;
+        end
+
+        // Head and the two cells after it; cells beyond the frame are never used.
+        LINK_REPLAY_READ: link_state <= LINK_REPLAY_WAIT;
+        LINK_REPLAY_WAIT: begin
+          walk_cells[step] <= link_data;
+          walk <= link_data;
+          if (step == 2'd2) begin
+            link_state <= LINK_IDLE;
+          end else begin
+            step <= step + 2'd1;
+            link_state <= LINK_REPLAY_READ;
+          end
+        end
+
+        LINK_POP_READ: link_state <= LINK_POP_WAIT;
+        LINK_POP_WAIT: link_state <= LINK_POP_TAIL;
+        LINK_POP_TAIL: link_state <= LINK_JOIN;
+
+        // The cells join the free list's tail, or become the free list when it is empty.
+        default: begin
+          if (free_count == 15'd0) free_head <= join_head;
+          free_tail <= join_tail;
+          free_count <= free_count + 15'(join_count);
+          if (join_return) link_cells[op_link] <= link_cells[op_link] - 15'(join_count);
+          cells_freed_now <= join_count;
+          link_state <= LINK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A replay job is ready once the head and the cells after it are known.
+  logic replay_job_set;
+  assign replay_job_set = link_state == LINK_REPLAY_WAIT && step == 2'd2;
+
+  always_comb begin
+    job_in = '{link: op_link, context_index: op.context_index, cell_list: op.cell_list, length: op.length,
+               payload_offset: op.payload_offset, tcp_offset: op.tcp_offset};
+  end
+
+  // Write engine
+  typedef enum logic [2:0] {
+    WRITE_IDLE,
+    WRITE_START,
+    WRITE_STREAM,
+    WRITE_LAST_PAIR,
+    WRITE_FOLD,
+    WRITE_FLUSH,
+    WRITE_FENCE,
+    WRITE_DISCARD
+  } write_state_t;
+
+  write_state_t write_state;
+  write_job_t   job;
+  logic [9:0]   lane_index;          // lane word of the frame
+  logic [8:0]   last_word;           // frame word of the last stored byte
+  logic [15:0]  high_half;
+  logic [31:0]  pair_low;            // even frame word of the pair being gathered
+  logic [8:0]   pair_word;
+  logic         pair_pending;
+  sram_request_t pair_request;
+  logic [31:0]  early_memory [EARLY_WORDS];
+  logic [5:0]   flush_word;
+  logic [3:0]   chunk_count;
+  logic [11:0][15:0] chunk_sum;
+  logic [21:0]  chunk_accumulator;
+  logic [3:0]   chunk_current;
+  logic         chunk_open;
+  logic         fold_valid;
+  logic [3:0]   fold_chunk;
+  logic [21:0]  fold_accumulator;
+  logic [1:0]   fold_wait;
+  logic         write_lost;          // an sram reset met the frame
+  logic         write_request_valid;
+  sram_request_t write_request;
+  logic         write_request_taken;
+  link_t        fence_link;
+  logic [10:0]  fence_index;
+  logic         read_credit;
+  logic         lost_push_ready;
+  logic         settle_lost;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_t       stream_word;          // the frame's length, not its end flags, bounds it
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        stream_take;
+  logic [10:0] stream_byte;          // frame byte of the lane word's first byte
+  logic [15:0] stream_data;
+  logic [8:0]  stream_frame_word;
+  logic        stream_in_payload;
+  logic [10:0] stream_payload_byte;
+  logic        stream_word_complete; // the lane word ends a frame word
+  logic [31:0] stream_full_word;
+  logic        stream_in_pairs;      // the frame word is written as it streams
+  logic        stream_makes_request;
+
+  // The job in hand is a register copy of the queue's head, taken when it starts.
+  assign stream_word = hold_word[job.link];
+  assign stream_byte = {lane_index, 1'b0};
+  assign stream_frame_word = 9'd1 + 9'(stream_byte >> 2);
+  assign stream_payload_byte = stream_byte - 11'(job.payload_offset);
+  assign stream_in_payload = stream_byte >= 11'(job.payload_offset) && stream_byte < job.length;
+  assign stream_word_complete = lane_index[0] || stream_word.eof;
+  assign stream_full_word = lane_index[0] ? {high_half, stream_data} : {stream_data, 16'd0};
+  assign stream_in_pairs = stream_frame_word >= 9'(EARLY_WORDS) && stream_frame_word <= last_word;
+  assign stream_makes_request = stream_word_complete && stream_in_pairs &&
+                                (stream_frame_word[0] || stream_frame_word == last_word);
+
+  // Bytes past the stored length are written as zero.
+  always_comb begin
+    stream_data = stream_word.data;
+    if (stream_byte >= job.length) stream_data = 16'd0;
+    else if (stream_byte + 11'd1 >= job.length) stream_data[7:0] = 8'd0;
+  end
+
+  // The stream stops while a gathered pair still waits for the request port.
+  always_comb begin
+    hold_ready = '0;
+    stream_take = 1'b0;
+    if (write_state == WRITE_DISCARD || (write_state == WRITE_STREAM && !(pair_pending && stream_makes_request))) begin
+      hold_ready[job.link] = 1'b1;
+      stream_take = hold_valid[job.link];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_take && write_state == WRITE_STREAM && stream_frame_word < 9'(EARLY_WORDS) && stream_word_complete)
+      early_memory[stream_frame_word[5:0]] <= stream_full_word;
+  end
+
+  logic [31:0] early_even, early_odd;
+  assign early_even = early_memory[{flush_word[5:1], 1'b0}];
+  assign early_odd = early_memory[{flush_word[5:1], 1'b1}];
+
+  // Spare nibble of frame word w: bits [15 - 4((w - 1) mod 4) -: 4] of chunk (w - 1) / 4's sum
+  function automatic logic [3:0] spare_of(input logic [5:0] word, input logic [11:0][15:0] sums,
+                                          input logic [3:0] chunks);
+    logic [5:0] position;
+    logic [3:0] chunk;
+    if (word == 6'd0) return 4'd0;
+    position = word - 6'd1;
+    chunk = position[5:2];
+    if (chunk >= chunks) return 4'd0;
+    return sums[chunk][15 - 4 * position[1:0] -: 4];
+  endfunction
+
+  logic [31:0] header_word;
+  assign header_word = {2'd0, job.tcp_offset, chunk_count, job.payload_offset, job.length};
+
+  function automatic sram_request_t pair_write(input cell_t cell_number, input logic [6:0] word,
+                                               input logic [35:0] low, input logic [35:0] high);
+    return '{write: 1'b1, pair: 1'b1, address: word_address(cell_number, word), data: {36'd0, high, 36'd0, low}};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    job_pop <= 1'b0;
+    settle_lost <= 1'b0;
+    if (write_request_taken) write_request_valid <= 1'b0;
+
+    // Chunk sums: a chunk's fold is stored a cycle after its last word has passed
+    fold_valid <= 1'b0;
+    if (fold_valid) chunk_sum[fold_chunk] <= fold({2'd0, fold_accumulator});
+
+    if (reset) begin
+      write_state <= WRITE_IDLE;
+      write_request_valid <= 1'b0;
+      pair_pending <= 1'b0;
+    end else begin
+      unique case (write_state)
+        WRITE_IDLE: begin
+          lane_index <= '0;
+          pair_pending <= 1'b0;
+          chunk_open <= 1'b0;
+          write_lost <= 1'b0;
+          chunk_sum <= '0;
+          job <= job_queue[job_read_pointer];
+          if (job_count != 3'd0 && !job_pop) write_state <= WRITE_START;
+        end
+
+        WRITE_START: begin
+          last_word <= 9'd1 + 9'((job.length - 11'd1) >> 2);
+          chunk_count <= 4'((11'(job.length - 11'(job.payload_offset)) + 11'd127) >> 7);
+          write_state <= sram_in_reset ? WRITE_DISCARD : WRITE_STREAM;
+          write_lost <= sram_in_reset;
+        end
+
+        WRITE_STREAM, WRITE_DISCARD: begin
+          if (sram_in_reset) begin
+            write_lost <= 1'b1;
+            write_state <= WRITE_DISCARD;
+          end
+          if (stream_take) begin
+            lane_index <= lane_index + 10'd1;
+            if (!lane_index[0]) high_half <= stream_data;
+
+            // Payload chunk sums
+            if (stream_in_payload) begin
+              if (stream_payload_byte[6:0] == 7'd0) begin
+                if (chunk_open) begin
+                  fold_valid <= 1'b1;
+                  fold_chunk <= chunk_current;
+                  fold_accumulator <= chunk_accumulator;
+                end
+                chunk_accumulator <= 22'(stream_data);
+                chunk_current <= 4'(stream_payload_byte >> 7);
+                chunk_open <= 1'b1;
+              end else begin
+                chunk_accumulator <= chunk_accumulator + 22'(stream_data);
+              end
+            end
+
+            // Frame words from 50 on are written in pairs as they complete, the last pair
+            // with a zero odd word when the frame ends on an even word.
+            if (stream_word_complete && stream_in_pairs) begin
+              if (!stream_frame_word[0]) begin
+                pair_low <= stream_full_word;
+                pair_word <= stream_frame_word;
+              end
+              if (stream_makes_request) begin
+                pair_pending <= 1'b1;
+                pair_request <= stream_frame_word[0]
+                  ? pair_write(job.cell_list[pair_word[8:7]], pair_word[6:0], {4'd0, pair_low}, {4'd0, stream_full_word})
+                  : pair_write(job.cell_list[stream_frame_word[8:7]], stream_frame_word[6:0], {4'd0, stream_full_word}, 36'd0);
+              end
+            end
+
+            if (stream_word.eof) write_state <= write_state == WRITE_DISCARD || sram_in_reset ? WRITE_FENCE : WRITE_LAST_PAIR;
+          end
+          if (pair_pending && !write_request_valid && !sram_in_reset) begin
+            write_request_valid <= 1'b1;
+            write_request <= pair_request;
+            pair_pending <= 1'b0;
+          end
+        end
+
+        WRITE_LAST_PAIR: begin
+          if (sram_in_reset) begin
+            write_lost <= 1'b1;
+            write_state <= WRITE_FENCE;
+          end else if (pair_pending) begin
+            if (!write_request_valid) begin
+              write_request_valid <= 1'b1;
+              write_request <= pair_request;
+              pair_pending <= 1'b0;
+            end
+          end else begin
+            if (chunk_open) begin
+              fold_valid <= 1'b1;
+              fold_chunk <= chunk_current;
+              fold_accumulator <= chunk_accumulator;
+            end
+            fold_wait <= 2'd0;
+            flush_word <= 6'd0;
+            write_state <= WRITE_FOLD;
+          end
+        end
+
+        WRITE_FOLD: begin
+          fold_wait <= fold_wait + 2'd1;
+          if (fold_wait == 2'd2) write_state <= WRITE_FLUSH;
+        end
+
+        // Words 0 to 49 in pairs, with the chunk sums in their spare bits
+        WRITE_FLUSH: begin
+          if (sram_in_reset) begin
+            write_lost <= 1'b1;
+            write_state <= WRITE_FENCE;
+          end else if (!write_request_valid) begin
+            write_request_valid <= 1'b1;
+            write_request <= pair_write(job.cell_list[0], {1'b0, flush_word},
+                                        {spare_of(flush_word, chunk_sum, chunk_count),
+                                         flush_word == 6'd0 ? header_word : early_even},
+                                        {spare_of(flush_word + 6'd1, chunk_sum, chunk_count), early_odd});
+            flush_word <= flush_word + 6'd2;
+            if (9'(flush_word) + 9'd2 > last_word || flush_word == 6'(EARLY_WORDS - 2)) write_state <= WRITE_FENCE;
+          end
+        end
+
+        // A read of word 0 behind the writes confirms the frame, and a lost frame is reported.
+        default: begin
+          if (write_lost || sram_in_reset) begin
+            if (lost_push_ready) begin
+              settle_lost <= 1'b1;
+              job_pop <= 1'b1;
+              write_state <= WRITE_IDLE;
+            end
+          end else if (!write_request_valid && read_credit) begin
+            write_request_valid <= 1'b1;
+            write_request <= '{write: 1'b0, pair: 1'b0, address: word_address(job.cell_list[0], 7'd0), data: '0};
+            fence_link <= job.link;
+            fence_index <= job.context_index;
+            job_pop <= 1'b1;
+            write_state <= WRITE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Read tags, in request order, and the responses they match
+  typedef enum logic [1:0] {TAG_FENCE, TAG_REPLAY} tag_kind_t;
+
+  typedef struct packed {
+    tag_kind_t   kind;
+    link_t       link;
+    logic [10:0] context_index;
+  } tag_t;
+
+  localparam int TAG_DEPTH = 1 << TAG_DEPTH_LOG2;
+  tag_t tag_memory [TAG_DEPTH];
+  logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer;
+  logic [TAG_DEPTH_LOG2:0] tag_count;
+  logic tag_push, tag_pop;
+  tag_t tag_in, tag_head;
+
+  logic [71:0] answer_memory [TAG_DEPTH];
+  logic [TAG_DEPTH_LOG2-1:0] answer_write_pointer;
+  logic [TAG_DEPTH_LOG2:0] answer_count;
+  logic answer_valid;
+  logic [71:0] answer_data;
+
+  assign read_credit = tag_count < (TAG_DEPTH_LOG2 + 1)'(READS_MAX);
+  assign tag_head = tag_memory[tag_read_pointer];
+  assign answer_valid = answer_count != '0;
+  assign answer_data = answer_memory[tag_read_pointer];
+
+  // Retirement after an sram reset: every tag without its answer is an error, one a cycle.
+  logic retiring;
+  assign retiring = sram_in_reset && tag_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (tag_push) tag_memory[tag_write_pointer] <= tag_in;
+    if (response_valid) answer_memory[answer_write_pointer] <= {response.data[72 +: 36], response.data[0 +: 36]};
+    if (reset) begin
+      tag_write_pointer <= '0;
+      tag_read_pointer <= '0;
+      tag_count <= '0;
+      answer_write_pointer <= '0;
+      answer_count <= '0;
+    end else begin
+      if (tag_push) tag_write_pointer <= tag_write_pointer + 1'b1;
+      if (tag_pop) tag_read_pointer <= tag_read_pointer + 1'b1;
+      tag_count <= tag_count + (TAG_DEPTH_LOG2 + 1)'(tag_push) - (TAG_DEPTH_LOG2 + 1)'(tag_pop);
+      if (sram_in_reset) begin
+        answer_write_pointer <= tag_read_pointer + TAG_DEPTH_LOG2'(tag_pop);
+        answer_count <= '0;
+      end else begin
+        if (response_valid) answer_write_pointer <= answer_write_pointer + 1'b1;
+        answer_count <= answer_count + (TAG_DEPTH_LOG2 + 1)'(response_valid) - (TAG_DEPTH_LOG2 + 1)'(tag_pop);
+      end
+    end
+  end
+
+  // Lost frames for the link controllers, one queue for all links
+  typedef struct packed {
+    link_t       link;
+    logic [10:0] context_index;
+  } lost_t;
+
+  localparam int LOST_DEPTH = 8;
+  lost_t lost_memory [LOST_DEPTH];
+  logic [2:0] lost_write_pointer, lost_read_pointer;
+  logic [3:0] lost_count;
+  logic lost_push, lost_pop;
+  lost_t lost_in, lost_head;
+
+  // The write engine's own lost frame and a retired fence never come in one cycle, because the
+  // write engine reports only while no retirement is pending.
+  assign lost_push_ready = lost_count < 4'(LOST_DEPTH) && !retiring;
+  assign lost_head = lost_memory[lost_read_pointer];
+  assign lost_index = lost_head.context_index;
+
+  always_comb begin
+    lost_valid = '0;
+    if (lost_count != '0) lost_valid[lost_head.link] = 1'b1;
+    lost_pop = lost_count != '0 && lost_ready[lost_head.link];
+    lost_push = 1'b0;
+    lost_in = '{link: job.link, context_index: job.context_index};
+    if (retiring && tag_head.kind == TAG_FENCE) begin
+      lost_push = 1'b1;
+      lost_in = '{link: tag_head.link, context_index: tag_head.context_index};
+    end else if (write_state == WRITE_FENCE && (write_lost || sram_in_reset) && lost_push_ready) begin
+      lost_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lost_push) lost_memory[lost_write_pointer] <= lost_in;
+    if (reset) begin
+      lost_write_pointer <= '0;
+      lost_read_pointer <= '0;
+      lost_count <= '0;
+    end else begin
+      if (lost_push) lost_write_pointer <= lost_write_pointer + 1'b1;
+      if (lost_pop) lost_read_pointer <= lost_read_pointer + 1'b1;
+      lost_count <= lost_count + 4'(lost_push) - 4'(lost_pop);
+    end
+  end
+
+  // Poisoned chains: set by a lost frame, cleared by the free of its chain
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      poison_valid <= '0;
+    end else begin
+      if (lost_push) begin
+        if (!poisoned(poison_valid[lost_in.link], poison_index[lost_in.link], lost_in.context_index)) begin
+          if (!poison_valid[lost_in.link][0]) begin
+            poison_valid[lost_in.link][0] <= 1'b1;
+            poison_index[lost_in.link][0] <= lost_in.context_index;
+          end else begin
+            poison_valid[lost_in.link][1] <= 1'b1;
+            poison_index[lost_in.link][1] <= lost_in.context_index;
+          end
+        end
+      end
+      if (link_state == LINK_FREE_WAIT) begin
+        for (int i = 0; i < 2; i++)
+          if (poison_index[op_link][i] == op.context_index) poison_valid[op_link][i] <= 1'b0;
+      end
+    end
+  end
+
+  // Replay engine
+  typedef enum logic [3:0] {
+    REPLAY_IDLE,
+    REPLAY_HEAD,
+    REPLAY_HEAD_WAIT,
+    REPLAY_HEADER,
+    REPLAY_SUM,
+    REPLAY_CHUNK,
+    REPLAY_CALCULATE,
+    REPLAY_EMIT,
+    REPLAY_PAYLOAD,
+    REPLAY_DONE
+  } replay_state_t;
+
+  replay_state_t replay_state;
+  link_t         replay_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  replay_job_t   replay;           // index and barrier are used before the job is taken
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]    replay_cells;
+  logic          replay_error;
+  link_t         replay_turn;
+  logic          replay_pick_valid;
+  link_t         replay_pick;
+
+  // Frame fields from the header word and the header
+  logic [10:0]  frame_length;
+  logic [7:0]   frame_payload_offset;
+  logic [6:0]   frame_tcp_offset;
+  logic [3:0]   frame_chunks;
+  logic [5:0]   header_issue;         // next even frame word to read
+  logic [5:0]   header_received;      // frame words received so far, from word 2
+  logic [31:0]  header_memory [EARLY_WORDS];
+  logic [11:0][15:0] replay_sum;
+  logic [6:0]   sum_index;            // lane word of the header in the sum pass
+  logic [15:0]  header_lane;
+  logic [6:0]   ip_lane;              // lane word where the IPv4 header starts
+  logic [23:0]  ip_base, tcp_base;
+  logic [15:0]  ip_identification;
+  logic [31:0]  tcp_sequence, tcp_acknowledgment;
+  logic [15:0]  tcp_control;          // data offset and flags word
+  logic [3:0]   chunk;
+  logic [7:0]   chunk_length;
+  logic         chunk_last;
+  logic [15:0]  ip_length_field, ip_id_field, ip_checksum_field;
+  logic [31:0]  sequence_field, acknowledgment_field;
+  logic [15:0]  control_field, tcp_checksum_field;
+  logic [2:0]   calculate_step;
+  logic [23:0]  calculate_sum_ip, calculate_sum_tcp;
+  logic [19:0]  partial_header, partial_fields, partial_length;
+
+  // A job may start once the writes ahead of it have settled; both tests are registered.
+  logic [LINKS-1:0] replay_eligible, replay_poisoned;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINKS; l++) begin
+      replay_eligible[l] <= replay_job_valid[l] && !replay_job_set && !(replay_state == REPLAY_IDLE && replay_pick_valid) &&
+                            8'(jobs_settled - replay_job[l].barrier) < 8'd128;
+      replay_poisoned[l] <= poisoned(poison_valid[l], poison_index[l], replay_job[l].context_index);
+    end
+    if (reset) replay_eligible <= '0;
+  end
+
+  always_comb begin
+    replay_pick_valid = 1'b0;
+    replay_pick = replay_turn;
+    for (int i = LINKS - 1; i >= 0; i--) begin
+      automatic link_t candidate = replay_turn + link_t'(i);
+      if (replay_eligible[candidate]) begin
+        replay_pick_valid = 1'b1;
+        replay_pick = candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_job_valid <= '0;
+    end else begin
+      if (replay_job_set) begin
+        replay_job_valid[op_link] <= 1'b1;
+        replay_job[op_link] <= '{cell_list: {link_data, walk_cells[1:0]}, context_index: op.context_index,
+                                 offset: op.offset, barrier: replay_barrier_next};
+      end
+      if (replay_state == REPLAY_IDLE && replay_pick_valid && !sram_in_reset)
+        replay_job_valid[replay_pick] <= 1'b0;
+    end
+  end
+
+  // Segment buffer: two slots of 256 lane words, each with its length and link
+  logic [17:0] segment_memory [512];
+  logic        segment_write;
+  logic [8:0]  segment_write_address;
+  logic [17:0] segment_write_data;
+  logic        slot_build;             // slot being built
+  logic [1:0]  slot_ready;
+  logic [1:0][7:0] slot_words;
+  logic [1:0][LINK_W-1:0] slot_link;
+  logic [7:0]  build_index;
+
+  always_ff @(posedge clk)
+    if (segment_write) segment_memory[segment_write_address] <= segment_write_data;
+
+  // Replay reads: header pairs, then the payload pairs of each chunk
+  logic        replay_request_valid;
+  sram_request_t replay_request;
+  logic        replay_request_taken;
+  logic [8:0]  payload_issue;          // next frame word to read
+  logic [8:0]  payload_last;           // last frame word of the chunk
+  logic [10:0] payload_first_byte;     // frame byte of the chunk's first byte
+  logic [10:0] payload_end_byte;       // frame byte after the chunk
+  logic [8:0]  payload_received;       // frame word of the next answer
+  logic [1:0]  answer_lane;            // lane word of the answer being written
+  logic        answer_for_replay;
+
+  assign answer_for_replay = answer_valid && tag_head.kind == TAG_REPLAY && !sram_in_reset;
+
+  // The lane word of an answer: words 0 and 1 of the pair, high half first
+  logic [15:0] answer_lane_data;
+  logic [8:0]  answer_frame_word;
+  logic [10:0] answer_byte;
+
+  assign answer_frame_word = payload_received + 9'(answer_lane[1]);
+  assign answer_byte = {answer_frame_word - 9'd1, 2'b00} + {9'd0, answer_lane[0], 1'b0};
+  always_comb begin
+    unique case (answer_lane)
+      2'd0: answer_lane_data = answer_data[31:16];
+      2'd1: answer_lane_data = answer_data[15:0];
+      2'd2: answer_lane_data = answer_data[67:52];
+      default: answer_lane_data = answer_data[51:36];
+    endcase
+  end
+
+  logic [31:0] header_sum_word, header_emit_word;
+  logic [15:0] header_emit_lane;
+
+  // Lane word i of the header is in frame word 1 + i / 2, high half first.
+  assign header_sum_word = header_memory[6'd1 + 6'(sum_index[6:1])];
+  assign header_lane = sum_index[0] ? header_sum_word[15:0] : header_sum_word[31:16];
+  assign header_emit_word = header_memory[6'd1 + 6'(build_index[6:1])];
+  assign header_emit_lane = build_index[0] ? header_emit_word[15:0] : header_emit_word[31:16];
+
+  // Lane positions of the fields each segment changes, set once a frame
+  logic [6:0] position_ip_length, position_ip_id, position_ip_checksum, position_sequence,
+              position_acknowledgment, position_control, position_tcp_checksum;
+  logic [15:0] emit_lane;
+
+  always_comb begin
+    emit_lane = header_emit_lane;
+    if (build_index[6:0] == position_ip_length) emit_lane = ip_length_field;
+    if (build_index[6:0] == position_ip_id) emit_lane = ip_id_field;
+    if (build_index[6:0] == position_ip_checksum) emit_lane = ip_checksum_field;
+    if (build_index[6:0] == position_sequence) emit_lane = sequence_field[31:16];
+    if (build_index[6:0] == position_sequence + 7'd1) emit_lane = sequence_field[15:0];
+    if (build_index[6:0] == position_acknowledgment) emit_lane = acknowledgment_field[31:16];
+    if (build_index[6:0] == position_acknowledgment + 7'd1) emit_lane = acknowledgment_field[15:0];
+    if (build_index[6:0] == position_control) emit_lane = control_field;
+    if (build_index[6:0] == position_tcp_checksum) emit_lane = tcp_checksum_field;
+  end
+
+  logic [6:0] tcp_lane;
+  assign tcp_lane = 7'(frame_tcp_offset[6:1]);
+
+  logic [5:0] header_needed;
+  logic frame_fields_ok;
+
+  // Last frame word to read for the header and the chunk sums, at least word 1
+  function automatic logic [5:0] needed_of(input logic [7:0] payload_offset, input logic [3:0] chunks);
+    logic [5:0] for_header, for_sums;
+    for_header = 6'd1 + 6'((payload_offset - 8'd1) >> 2);
+    for_sums = {chunks, 2'b00};
+    if (for_sums > for_header) for_header = for_sums;
+    return for_header > 6'd49 ? 6'd49 : for_header;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    frame_fields_ok <= frame_length <= 11'(HOLD_FRAME_MAX) && frame_payload_offset[0] == 1'b0 &&
+                         frame_tcp_offset[0] == 1'b0 && 8'(frame_tcp_offset) + 8'd20 <= frame_payload_offset &&
+                         11'(frame_payload_offset) < frame_length && frame_chunks != 4'd0 && frame_chunks <= 4'd12 &&
+                         8'(frame_tcp_offset) >= 8'd34;
+  end
+
+  always_ff @(posedge clk) begin
+    frame_done <= '0;
+    segment_write <= 1'b0;
+    if (replay_request_taken) replay_request_valid <= 1'b0;
+    if (reset) begin
+      replay_state <= REPLAY_IDLE;
+      replay_turn <= '0;
+      replay_request_valid <= 1'b0;
+      slot_build <= 1'b0;
+    end else begin
+      unique case (replay_state)
+        REPLAY_IDLE: begin
+          replay_error <= 1'b0;
+          if (replay_pick_valid && !sram_in_reset) begin
+            replay_link <= replay_pick;
+            replay <= replay_job[replay_pick];
+            replay_turn <= replay_pick + 1'b1;
+            replay_state <= replay_poisoned[replay_pick] ? REPLAY_DONE : REPLAY_HEAD;
+            replay_cells <= 2'd0;
+          end
+        end
+
+        REPLAY_HEAD: begin
+          if (!replay_request_valid && read_credit && !write_request_valid) begin
+            replay_request_valid <= 1'b1;
+            replay_request <= '{write: 1'b0, pair: 1'b1, address: word_address(replay.cell_list[0], 7'd0), data: '0};
+            replay_state <= REPLAY_HEAD_WAIT;
+          end
+        end
+
+        REPLAY_HEAD_WAIT: begin
+          if (answer_for_replay) begin
+            frame_length <= answer_data[10:0];
+            frame_payload_offset <= answer_data[18:11];
+            frame_chunks <= answer_data[22:19];
+            frame_tcp_offset <= answer_data[29:23];
+            replay_cells <= hold_cells_of(answer_data[10:0]);
+            header_memory[1] <= answer_data[67:36];
+            header_issue <= 6'd2;
+            header_received <= 6'd2;
+            header_needed <= needed_of(answer_data[18:11], answer_data[22:19]);
+            replay_state <= REPLAY_HEADER;
+          end
+        end
+
+        // Header words and sums, words 2 to the larger of the header's end and 4 × chunks
+        REPLAY_HEADER: begin
+          begin
+            if (!replay_request_valid && read_credit && !write_request_valid && header_issue <= header_needed) begin
+              replay_request_valid <= 1'b1;
+              replay_request <= '{write: 1'b0, pair: 1'b1, address: word_address(replay.cell_list[0], {1'b0, header_issue}),
+                                  data: '0};
+              header_issue <= header_issue + 6'd2;
+            end
+            if (answer_for_replay) begin
+              header_memory[header_received] <= answer_data[31:0];
+              header_memory[header_received + 6'd1] <= answer_data[67:36];
+              header_received <= header_received + 6'd2;
+            end
+            // A header word that makes no sense is never replayed; the frame's cells are popped.
+            if (header_received > header_needed && !answer_for_replay) begin
+              sum_index <= '0;
+              ip_base <= '0;
+              tcp_base <= 24'd6;
+              ip_lane <= 7'd7;
+              replay_error <= !frame_fields_ok;
+              replay_state <= frame_fields_ok ? REPLAY_SUM : REPLAY_DONE;
+            end
+          end
+        end
+
+        // One pass over the header lane words: base sums and the fields each segment changes
+        REPLAY_SUM: begin
+          automatic logic [6:0] ip_relative = sum_index - ip_lane;
+          automatic logic [6:0] tcp_relative = sum_index - tcp_lane;
+          if (sum_index == 7'd6 && header_lane == 16'h8100) ip_lane <= 7'd9;
+          if (sum_index >= ip_lane && sum_index < tcp_lane) begin
+            if (ip_relative == 7'd2) ip_identification <= header_lane;
+            if (ip_relative != 7'd1 && ip_relative != 7'd2 && ip_relative != 7'd5) ip_base <= ip_base + 24'(header_lane);
+            if (ip_relative >= 7'd6 && ip_relative <= 7'd9) tcp_base <= tcp_base + 24'(header_lane);
+          end
+          if (sum_index >= tcp_lane) begin
+            unique case (tcp_relative)
+              7'd2: tcp_sequence[31:16] <= header_lane;
+              7'd3: tcp_sequence[15:0] <= header_lane;
+              7'd4: tcp_acknowledgment[31:16] <= header_lane;
+              7'd5: tcp_acknowledgment[15:0] <= header_lane;
+              7'd6: tcp_control <= header_lane;
+              7'd8: ;
+              default: tcp_base <= tcp_base + 24'(header_lane);
+            endcase
+          end
+          sum_index <= sum_index + 7'd1;
+          position_ip_length <= ip_lane + 7'd1;
+          position_ip_id <= ip_lane + 7'd2;
+          position_ip_checksum <= ip_lane + 7'd5;
+          position_sequence <= tcp_lane + 7'd2;
+          position_acknowledgment <= tcp_lane + 7'd4;
+          position_control <= tcp_lane + 7'd6;
+          position_tcp_checksum <= tcp_lane + 7'd8;
+          if (sum_index == 7'(frame_payload_offset[7:1] - 7'd1)) begin
+            chunk <= 4'd0;
+            replay_state <= REPLAY_CHUNK;
+          end
+        end
+
+        REPLAY_CHUNK: begin
+          automatic logic [10:0] remaining = frame_length - 11'(frame_payload_offset) - {chunk, 7'd0};
+          chunk_length <= remaining > 11'd128 ? 8'd128 : 8'(remaining);
+          chunk_last <= chunk + 4'd1 == frame_chunks;
+          calculate_step <= 3'd0;
+          replay_state <= REPLAY_CALCULATE;
+        end
+
+        // Fields of segment k, then both checksums over four cycles
+        REPLAY_CALCULATE: begin
+          calculate_step <= calculate_step + 3'd1;
+          unique case (calculate_step)
+            3'd0: begin
+              ip_length_field <= 16'(frame_payload_offset) - 16'(ip_lane) * 16'd2 + 16'(chunk_length);
+              ip_id_field <= ip_identification + 16'(chunk);
+              sequence_field <= tcp_sequence + {21'd0, chunk, 7'd0};
+              acknowledgment_field <= tcp_control[4] ? tcp_acknowledgment + replay.offset : tcp_acknowledgment;
+              control_field <= chunk_last ? tcp_control : tcp_control & ~16'(TCP_PSH);
+            end
+            3'd1: begin
+              calculate_sum_ip <= ip_base + 24'(ip_length_field) + 24'(ip_id_field);
+              partial_header <= 20'(sequence_field[31:16]) + 20'(sequence_field[15:0]) + 20'(control_field);
+              partial_fields <= 20'(acknowledgment_field[31:16]) + 20'(acknowledgment_field[15:0]);
+              partial_length <= 20'(16'(frame_payload_offset) - 16'(frame_tcp_offset)) + 20'(chunk_length) +
+                                20'(replay_sum[chunk]);
+            end
+            3'd2: begin
+              ip_checksum_field <= ~fold(calculate_sum_ip);
+              calculate_sum_tcp <= tcp_base + 24'(partial_header) + 24'(partial_fields) + 24'(partial_length);
+            end
+            3'd3: tcp_checksum_field <= ~fold(calculate_sum_tcp);
+            default: begin
+              if (!slot_ready[slot_build]) begin
+                build_index <= '0;
+                replay_state <= REPLAY_EMIT;
+              end
+            end
+          endcase
+        end
+
+        REPLAY_EMIT: begin
+          segment_write <= 1'b1;
+          segment_write_address <= {slot_build, build_index};
+          segment_write_data <= {2'b00, emit_lane};
+          build_index <= build_index + 8'd1;
+          if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
+            payload_first_byte <= 11'(frame_payload_offset) + {chunk, 7'd0};
+            payload_end_byte <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length);
+            payload_issue <= (9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2)) & ~9'd1;
+            payload_received <= (9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2)) & ~9'd1;
+            payload_last <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1) >> 2);
+            answer_lane <= 2'd0;
+            replay_state <= REPLAY_PAYLOAD;
+          end
+        end
+
+        // Payload pairs are read ahead while the answers are written a lane word a cycle.
+        REPLAY_PAYLOAD: begin
+          if (!replay_request_valid && read_credit && !write_request_valid && payload_issue <= payload_last) begin
+            replay_request_valid <= 1'b1;
+            replay_request <= '{write: 1'b0, pair: 1'b1,
+                                address: word_address(replay.cell_list[payload_issue[8:7]], payload_issue[6:0]), data: '0};
+            payload_issue <= payload_issue + 9'd2;
+          end
+          if (answer_for_replay) begin
+            answer_lane <= answer_lane + 2'd1;
+            if (answer_lane == 2'd3) payload_received <= payload_received + 9'd2;
+            if (answer_byte >= payload_first_byte && answer_byte < payload_end_byte) begin
+              segment_write <= 1'b1;
+              segment_write_address <= {slot_build, build_index};
+              segment_write_data <= {answer_byte + 11'd2 >= payload_end_byte,
+                                     answer_byte + 11'd1 == payload_end_byte,
+                                     answer_byte + 11'd1 == payload_end_byte ? {answer_lane_data[15:8], 8'd0}
+                                                                             : answer_lane_data};
+              build_index <= build_index + 8'd1;
+              if (answer_byte + 11'd2 >= payload_end_byte) begin
+                slot_words[slot_build] <= build_index + 8'd1;
+                slot_link[slot_build] <= replay_link;
+                slot_build <= !slot_build;
+                if (chunk_last) replay_state <= REPLAY_DONE;
+                else begin
+                  chunk <= chunk + 4'd1;
+                  replay_state <= REPLAY_CHUNK;
+                end
+              end
+            end
+          end
+        end
+
+        default: begin
+          // Done: report the frame's cells, none when it must be replayed again or is lost.
+          if (!answer_for_replay && !replay_request_valid) begin
+            frame_done[replay_link] <= 1'b1;
+            frame_done_cells <= replay_error ? 2'd0 : replay_cells;
+            popped_cell[replay_link] <= replay.cell_list;
+            popped_count[replay_link] <= replay_error ? 2'd0 : replay_cells;
+            replay_state <= REPLAY_IDLE;
+          end
+        end
+      endcase
+
+      // An sram reset ends the frame; it is replayed again from its head.
+      if (sram_in_reset && replay_state != REPLAY_IDLE && replay_state != REPLAY_DONE) begin
+        replay_error <= 1'b1;
+        replay_request_valid <= 1'b0;
+        replay_state <= REPLAY_DONE;
+      end
+    end
+
+    // Chunk sums from the spare nibbles of header words 1 to 48
+    if (replay_state == REPLAY_HEAD_WAIT && answer_for_replay) replay_sum <= '0;
+    if (replay_state == REPLAY_HEAD_WAIT && answer_for_replay)
+      replay_sum[0][15:12] <= answer_data[71:68];
+    if (replay_state == REPLAY_HEADER && answer_for_replay) begin
+      for (int half = 0; half < 2; half++) begin
+        automatic logic [5:0] word = header_received + 6'(half);
+        automatic logic [5:0] position = word - 6'd1;
+        if (word >= 6'd1 && word <= 6'd48)
+          replay_sum[position[5:2]][15 - 4 * position[1:0] -: 4] <= half == 0 ? answer_data[35:32] : answer_data[71:68];
+      end
+    end
+  end
+
+  // Output of finished slots, in the order they were built, through a three-word queue
+  typedef struct packed {
+    link_t link;
+    lane_t word;
+  } out_t;
+
+  logic        slot_send;              // slot being sent
+  logic [7:0]  send_index;
+  logic        send_read, send_read_valid, send_read_first, send_read_last, send_issued_last;
+  logic [17:0] send_data;
+  out_t        out_queue [3];
+  logic [1:0]  out_head, out_tail, out_count;
+  logic        out_pop;
+  out_t        out_word;
+
+  always_ff @(posedge clk) send_data <= segment_memory[{slot_send, send_index}];
+
+  assign send_read = slot_ready[slot_send] && !send_issued_last && 3'(out_count) + 3'(send_read_valid) < 3'd3;
+
+  always_ff @(posedge clk) begin
+    send_read_valid <= send_read;
+    send_read_first <= send_read && send_index == 8'd0;
+    send_read_last <= send_read && send_index + 8'd1 == slot_words[slot_send];
+    if (send_read) send_index <= send_index + 8'd1;
+    if (send_read && send_index + 8'd1 == slot_words[slot_send]) send_issued_last <= 1'b1;
+    if (send_read_valid && send_read_last) begin
+      slot_send <= !slot_send;
+      send_index <= '0;
+      send_issued_last <= 1'b0;
+    end
+    if (reset) begin
+      slot_send <= 1'b0;
+      send_index <= '0;
+      send_read_valid <= 1'b0;
+      send_issued_last <= 1'b0;
+    end
+  end
+
+  // A slot is ready from its last payload word to the read of its last word.
+  logic build_finish;
+  assign build_finish = replay_state == REPLAY_PAYLOAD && answer_for_replay && answer_byte >= payload_first_byte &&
+                        answer_byte < payload_end_byte && answer_byte + 11'd2 >= payload_end_byte;
+
+  always_ff @(posedge clk) begin
+    if (build_finish) slot_ready[slot_build] <= 1'b1;
+    if (send_read_valid && send_read_last) slot_ready[slot_send] <= 1'b0;
+    if (reset) slot_ready <= '0;
+  end
+
+  assign out_word = out_queue[out_head];
+  assign replay_word = out_word.word;
+  assign out_pop = out_count != 2'd0 && replay_ready[out_word.link];
+
+  always_comb begin
+    replay_valid = '0;
+    if (out_count != 2'd0) replay_valid[out_word.link] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_read_valid) begin
+      out_queue[out_tail] <= '{link: slot_link[slot_send],
+                               word: '{sof: send_read_first, eof: send_data[17], odd: send_data[16], good: 1'b1,
+                                       data: send_data[15:0]}};
+      out_tail <= out_tail == 2'd2 ? 2'd0 : out_tail + 2'd1;
+    end
+    if (out_pop) out_head <= out_head == 2'd2 ? 2'd0 : out_head + 2'd1;
+    out_count <= out_count + 2'(send_read_valid) - 2'(out_pop);
+    if (reset) begin
+      out_head <= '0;
+      out_tail <= '0;
+      out_count <= '0;
+    end
+  end
+
+  // Segments of each link that have left and are not yet taken by its egress
+  logic [LINKS-1:0][3:0] segments_out;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINKS; l++) begin
+      automatic logic sent = out_pop && out_word.word.eof && out_word.link == link_t'(l);
+      segments_out[l] <= segments_out[l] + 4'(sent) - 4'(replay_taken[l]);
+    end
+    if (reset) segments_out <= '0;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      replay_busy[l] = replay_job_valid[l] || segments_out[l] != 4'd0 ||
+                       (replay_state != REPLAY_IDLE && replay_link == link_t'(l)) ||
+                       (slot_ready[0] && slot_link[0] == link_t'(l)) || (slot_ready[1] && slot_link[1] == link_t'(l)) ||
+                       (out_count != 2'd0 && out_word.link == link_t'(l)) ||
+                       (out_count == 2'd2 && out_queue[out_head == 2'd2 ? 2'd0 : out_head + 2'd1].link == link_t'(l)) ||
+                       (out_count == 2'd3 && (out_queue[0].link == link_t'(l) || out_queue[1].link == link_t'(l) ||
+                                              out_queue[2].link == link_t'(l)));
+    end
+  end
+
+  // SRAM requests: the write engine first
+  assign write_request_taken = write_request_valid && request_ready && !sram_in_reset;
+  assign replay_request_taken = !write_request_valid && replay_request_valid && request_ready && !sram_in_reset;
+
+  // A replay answer is used whole in the header states and a lane word a cycle in the payload
+  // state, where what is left of a chunk's last answer is dropped once the next chunk begins.
+  logic answer_used;
+
+  always_comb begin
+    request_valid = (write_request_valid || replay_request_valid) && !sram_in_reset;
+    request = write_request_valid ? write_request : replay_request;
+    tag_push = (write_request_taken && !write_request.write) || replay_request_taken;
+    tag_in = '{kind: write_request_valid ? TAG_FENCE : TAG_REPLAY, link: fence_link, context_index: fence_index};
+    answer_used = answer_valid && !sram_in_reset &&
+                  (tag_head.kind == TAG_FENCE || replay_state != REPLAY_PAYLOAD || answer_lane == 2'd3);
+    tag_pop = retiring || answer_used;
+  end
+
+  // Write jobs settle in order: confirmed by their read, or lost.
+  logic fence_confirmed, fence_retired;
+  assign fence_confirmed = answer_used && tag_head.kind == TAG_FENCE;
+  assign fence_retired = retiring && tag_head.kind == TAG_FENCE;
+
+  always_ff @(posedge clk) begin
+    if (reset) jobs_settled <= '0;
+    else jobs_settled <= jobs_settled + 8'(fence_confirmed || fence_retired || settle_lost);
+  end
+
+  // Counter events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cells_taken_pending <= '0;
+      cells_freed_pending <= '0;
+      events <= '0;
+    end else begin
+      automatic logic [4:0] taken = cells_taken_pending + 5'(cells_taken_now);
+      automatic logic [4:0] freed = cells_freed_pending + cells_freed_now;
+      events <= '0;
+      events[HC_FRAMES_WRITTEN] <= fence_confirmed;
+      events[HC_FRAMES_REPLAYED] <= link_state == LINK_IDLE && chain_take && chain_op[chain_pick].kind == CHAIN_POP;
+      events[HC_CELLS_TAKEN] <= taken != 5'd0;
+      events[HC_CELLS_FREED] <= freed != 5'd0;
+      events[HC_SRAM_ERRORS] <= retiring || (write_state == WRITE_FENCE && settle_lost == 1'b0 &&
+                                             (write_lost || sram_in_reset) && lost_push_ready);
+      events[HC_CHAINS_LOST] <= lost_push;
+      cells_taken_pending <= taken == 5'd0 ? 5'd0 : taken - 5'd1;
+      cells_freed_pending <= freed == 5'd0 ? 5'd0 : freed - 5'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Free count and link use stay consistent with the cells taken and returned.
+  always_ff @(posedge clk) begin
+    if (!reset && link_state != LINK_INIT) begin
+      automatic logic [16:0] in_use = 0;
+      for (int l = 0; l < LINKS; l++) in_use += 17'(link_cells[l]);
+      assert (17'(free_count) + in_use == 17'(HOLD_CELLS))
+        else $error("hold_manager: %0d free and %0d in use do not make 16,384 cells", free_count, in_use);
+    end
+  end
+
+  // An sram reset must last long enough to retire every tag.
+  logic in_reset_before;
+  always_ff @(posedge clk) begin
+    in_reset_before <= sram_in_reset;
+    if (!reset && in_reset_before && !sram_in_reset)
+      assert (tag_count == '0) else $error("hold_manager: sram reset ended with reads still to retire");
+  end
+`endif
+
+endmodule
