@@ -12,7 +12,8 @@ package cookie_common_pkg;
   typedef enum logic [1:0] {
     CONTEXT_FREE         = 2'd0,
     CONTEXT_SYN_SENT     = 2'd1,
-    CONTEXT_ESTABLISHING = 2'd2   // Δ written, insert outstanding
+    CONTEXT_ESTABLISHING = 2'd2,  // Δ written, insert outstanding
+    CONTEXT_REPLAY       = 2'd3   // insert answered, held data being replayed
   } context_state_t;
 
   // Frames built by the link controller

@@ -29,6 +29,24 @@ module link_controller
   input  segment_t                 server_segment,
   output logic                     verdict_valid,
   output logic                     verdict_forward,
+  output logic                     verdict_hold,
+  output logic                     link_holds_data,
+  input  logic [1:0]               hold_timeout,
+  output logic                     admit_valid,
+  input  logic                     admit_ready,
+  output hold_admit_t              admit,
+  input  logic                     grant_valid,
+  input  hold_grant_t              grant,
+  output logic                     chain_valid,
+  input  logic                     chain_ready,
+  output chain_op_t                chain_op,
+  input  logic                     frame_done,
+  input  logic [1:0]               frame_done_cells,
+  input  logic                     lost_valid,
+  output logic                     lost_ready,
+  input  logic [10:0]              lost_index,
+  input  logic                     replay_busy,
+  input  logic [14:0]              link_cells,
   output logic                     splice_request_valid,
   input  logic                     splice_request_ready,
   output splice_request_t          splice_request,
@@ -79,14 +97,17 @@ module link_controller
     logic [NEIGHBOUR_W-1:0] neighbour;
   } side_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     TABLE_CLEAR,
     TABLE_TIMER,
     TABLE_CLIENT,
     TABLE_SYNACK_CHECK,
     TABLE_SYNACK_COMMIT,
     TABLE_SERVER_RST,
-    TABLE_INSERT_DONE
+    TABLE_INSERT_DONE,
+    TABLE_APPEND,
+    TABLE_REPLAY,
+    TABLE_LOST
   } table_op_t;
 
   typedef enum logic [2:0] {
@@ -199,7 +220,7 @@ module link_controller
   localparam logic [1:0] COOKIE_OWNER_ACTION = 2'd2;
   logic cookie_grant_client, cookie_grant_server, cookie_grant_action;
 
-  logic issue_valid, issue_allowed;
+  logic issue_valid, issue_allowed, grant_append;
   logic [INDEX_W-1:0] issue_index;
   table_op_t issue_op;
   logic grant_tracker, grant_server, grant_client, grant_sweep;
@@ -227,7 +248,11 @@ module link_controller
     CLIENT_DELETE,
     CLIENT_DELETE_WAIT,
     CLIENT_TABLE,
-    CLIENT_TABLE_WAIT
+    CLIENT_TABLE_WAIT,
+    CLIENT_ADMIT,
+    CLIENT_ADMIT_WAIT,
+    CLIENT_APPEND,
+    CLIENT_APPEND_WAIT
   } client_state_t;
 
   client_state_t client_state;
@@ -240,11 +265,21 @@ module link_controller
   logic [31:0] client_cookie;
   logic client_cookie_valid;
   logic client_reopen;
-  logic client_is_syn, client_wants_cookie;
+  logic client_is_syn, client_wants_cookie, client_is_hit, client_table_verdict;
+  logic [10:0] client_length;
+  logic [1:0] client_cells;
+  logic [2:0][CELL_W-1:0] client_cell_list;
+  logic result_admit, result_forward;
 
   assign client_segment_ready = client_state == CLIENT_IDLE && !clearing && !reset;
   assign client_is_syn = client.kind == SEGMENT_CLIENT_SYN;
-  assign client_wants_cookie = (client.flags & (TCP_ACK | TCP_SYN | TCP_RST)) == TCP_ACK;
+  assign client_is_hit = client.kind == SEGMENT_CLIENT_HIT;
+  assign client_wants_cookie = !client_is_hit && (client.flags & (TCP_ACK | TCP_SYN | TCP_RST)) == TCP_ACK;
+  // The parser waits for a verdict on a hit and on a miss that may be held; a reopen has its own.
+  assign client_table_verdict = client.kind != SEGMENT_CLIENT_REOPEN &&
+                                segment_wants_verdict(client.kind, client.flags, client.payload_length);
+  assign admit_valid = client_state == CLIENT_ADMIT;
+  assign admit = '{cells: client_cells, length: client_length};
 
   always_ff @(posedge clk) begin
     client_events <= '0;
@@ -252,6 +287,7 @@ module link_controller
     if (reset) begin
       client_state <= CLIENT_IDLE;
       verdict_forward <= 1'b0;
+      verdict_hold <= 1'b0;
     end else begin
       case (client_state)
         CLIENT_IDLE: begin
@@ -270,10 +306,18 @@ module link_controller
             if (client.mss_valid && client.mss >= link_config.mss_table[i]) client_mss_index <= 2'(i);
           client_reopen <= client.kind == SEGMENT_CLIENT_REOPEN;
           client_cookie_valid <= 1'b0;
+          client_length <= 11'(16'(client.payload_offset) + client.payload_length);
+          client_cells <= hold_cells_of(11'(16'(client.payload_offset) + client.payload_length));
 
           if (client.ipv6) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
             client_state <= CLIENT_IDLE;
+            // An IPv6 segment that waits for a verdict is dropped, or forwarded when it hit.
+            if (client_table_verdict) begin
+              verdict_valid <= 1'b1;
+              verdict_forward <= client_is_hit;
+              verdict_hold <= 1'b0;
+            end
           end else begin
             case (client.kind)
               SEGMENT_CLIENT_SYN: begin
@@ -282,6 +326,7 @@ module link_controller
               end
               SEGMENT_CLIENT_MISS: client_state <= client_wants_cookie ? CLIENT_HASH : CLIENT_TABLE;
               SEGMENT_CLIENT_REOPEN: client_state <= CLIENT_HASH;
+              SEGMENT_CLIENT_HIT: client_state <= CLIENT_TABLE;
               default: begin
                 client_events[LC_SEGMENT_DROPS] <= 1'b1;
                 client_state <= CLIENT_IDLE;
@@ -301,6 +346,7 @@ module link_controller
               SEGMENT_CLIENT_REOPEN: begin
                 verdict_valid <= 1'b1;
                 verdict_forward <= !cookie_result_match;
+                verdict_hold <= 1'b0;
                 if (cookie_result_match) begin
                   client_events[LC_ACK_VALID] <= 1'b1;
                   client_events[LC_REOPENED] <= 1'b1;
@@ -330,8 +376,58 @@ module link_controller
 
         CLIENT_TABLE: if (grant_client) client_state <= CLIENT_TABLE_WAIT;
 
+        // Data that passed the flow limit asks the hold manager for its cells; any other segment
+        // that waits for a verdict gets it here.
+        CLIENT_TABLE_WAIT: begin
+          if (result_valid && result_op == TABLE_CLIENT) begin
+            if (result_retry) begin
+              client_state <= CLIENT_TABLE;
+            end else if (result_admit) begin
+              client_state <= CLIENT_ADMIT;
+            end else begin
+              client_state <= CLIENT_IDLE;
+              if (client_table_verdict) begin
+                verdict_valid <= 1'b1;
+                verdict_forward <= result_forward;
+                verdict_hold <= 1'b0;
+              end
+            end
+          end
+        end
+
+        CLIENT_ADMIT: if (admit_ready) client_state <= CLIENT_ADMIT_WAIT;
+
+        CLIENT_ADMIT_WAIT: begin
+          if (grant_valid) begin
+            client_cell_list <= grant.cell_list;
+            if (grant.result == HOLD_ADMITTED) begin
+              client_state <= CLIENT_APPEND;
+            end else begin
+              client_events[LC_HOLD_REFUSED_RATE] <= grant.result == HOLD_REFUSED_RATE;
+              client_events[LC_HOLD_REFUSED_QUOTA] <= grant.result == HOLD_REFUSED_QUOTA;
+              client_events[LC_HOLD_REFUSED_CELLS] <= grant.result == HOLD_REFUSED_CELLS;
+              verdict_valid <= client_table_verdict;
+              verdict_forward <= 1'b0;
+              verdict_hold <= 1'b0;
+              client_state <= CLIENT_IDLE;
+            end
+          end
+        end
+
+        CLIENT_APPEND: if (grant_append) client_state <= CLIENT_APPEND_WAIT;
+
+        // The frame is held, or its cells went back because its context is gone meanwhile.
         default: begin
-          if (result_valid && result_op == TABLE_CLIENT) client_state <= result_retry ? CLIENT_TABLE : CLIENT_IDLE;
+          if (result_valid && result_op == TABLE_APPEND) begin
+            if (result_retry) begin
+              client_state <= CLIENT_APPEND;
+            end else begin
+              verdict_valid <= client_table_verdict;
+              verdict_forward <= !result_ok && client_is_hit;
+              verdict_hold <= result_ok;
+              client_state <= CLIENT_IDLE;
+            end
+          end
         end
       endcase
     end
@@ -757,15 +853,163 @@ module link_controller
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Hold chains: the chain operations that the update stage issues, in its order
+  localparam int CHAIN_DEPTH_LOG2 = 4;
+  localparam int CHAIN_DEPTH = 1 << CHAIN_DEPTH_LOG2;
+
+  chain_op_t chain_memory [CHAIN_DEPTH];
+  logic [CHAIN_DEPTH_LOG2-1:0] chain_write_pointer, chain_read_pointer;
+  logic [CHAIN_DEPTH_LOG2:0] chain_count;
+  logic chain_push_valid;
+  chain_op_t chain_push;
+
+  assign chain_valid = chain_count != '0;
+  assign chain_op = chain_memory[chain_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (chain_push_valid) chain_memory[chain_write_pointer] <= chain_push;
+    if (reset) begin
+      chain_write_pointer <= '0;
+      chain_read_pointer <= '0;
+      chain_count <= '0;
+    end else begin
+      if (chain_push_valid) chain_write_pointer <= chain_write_pointer + 1'b1;
+      if (chain_valid && chain_ready) chain_read_pointer <= chain_read_pointer + 1'b1;
+      chain_count <= chain_count + (CHAIN_DEPTH_LOG2 + 1)'(chain_push_valid) - (CHAIN_DEPTH_LOG2 + 1)'(chain_valid && chain_ready);
+    end
+  end
+
+  // Replays: flows whose insert was answered while they held data, one replayed at a time
+  typedef struct packed {
+    logic [INDEX_W-1:0] index;
+    logic [31:0]        delta;
+    logic [7:0]         ack;     // ACKs pushed up to this flow's own
+  } replay_entry_t;
+
+  localparam int REPLAY_DEPTH = 8;
+  replay_entry_t replay_memory [REPLAY_DEPTH];
+  logic [2:0] replay_write_pointer, replay_read_pointer;
+  logic [3:0] replay_count;
+  logic replay_push_valid, replay_pop;
+  replay_entry_t replay_push, replay;
+  logic [7:0] acks_pushed, acks_sent;
+
+  typedef enum logic [2:0] {
+    REPLAY_IDLE,
+    REPLAY_ACK,
+    REPLAY_STEP,
+    REPLAY_STEP_WAIT,
+    REPLAY_FRAME,
+    REPLAY_DRAIN
+  } replay_state_t;
+
+  typedef enum logic [1:0] {STEP_AGAIN, STEP_FRAME, STEP_WAIT, STEP_DONE} step_t;
+
+  replay_state_t replay_state;
+  logic [1:0] replay_pop_cells;
+  logic grant_replay, grant_lost;
+  step_t result_step;
+
+  always_ff @(posedge clk) begin
+    if (replay_push_valid) replay_memory[replay_write_pointer] <= replay_push;
+    if (reset) begin
+      replay_write_pointer <= '0;
+      replay_read_pointer <= '0;
+      replay_count <= '0;
+    end else begin
+      if (replay_push_valid) replay_write_pointer <= replay_write_pointer + 1'b1;
+      if (replay_pop) replay_read_pointer <= replay_read_pointer + 1'b1;
+      replay_count <= replay_count + 4'(replay_push_valid) - 4'(replay_pop);
+    end
+  end
+
+  assign replay_pop = replay_state == REPLAY_IDLE && replay_count != '0;
+
+  // A flow's replay starts once its ACK has left the builder, so the ACK reaches the server first.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_state <= REPLAY_IDLE;
+    end else begin
+      case (replay_state)
+        REPLAY_IDLE: begin
+          replay_pop_cells <= 2'd0;
+          if (replay_pop) begin
+            replay <= replay_memory[replay_read_pointer];
+            replay_state <= REPLAY_ACK;
+          end
+        end
+        REPLAY_ACK: if (8'(acks_sent - replay.ack) < 8'd128) replay_state <= REPLAY_STEP;
+        REPLAY_STEP: if (grant_replay) replay_state <= REPLAY_STEP_WAIT;
+        REPLAY_STEP_WAIT: begin
+          if (result_valid && result_op == TABLE_REPLAY) begin
+            replay_pop_cells <= 2'd0;
+            if (result_retry) replay_state <= REPLAY_STEP;
+            else begin
+              case (result_step)
+                STEP_AGAIN: replay_state <= REPLAY_STEP;
+                STEP_FRAME: replay_state <= REPLAY_FRAME;
+                STEP_WAIT: replay_state <= REPLAY_DRAIN;
+                default: replay_state <= REPLAY_IDLE;
+              endcase
+            end
+          end
+        end
+        REPLAY_FRAME: begin
+          if (frame_done) begin
+            replay_pop_cells <= frame_done_cells;
+            replay_state <= REPLAY_STEP;
+          end
+        end
+        default: if (!replay_busy) replay_state <= REPLAY_STEP;
+      endcase
+    end
+  end
+
+  // Lost frames: their chains are freed by an operation of their context.
+  typedef enum logic [1:0] {LOST_IDLE, LOST_ISSUE, LOST_WAIT} lost_state_t;
+  lost_state_t lost_state;
+  logic [INDEX_W-1:0] lost_context;
+
+  assign lost_ready = lost_state == LOST_IDLE && !reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost_state <= LOST_IDLE;
+    end else begin
+      case (lost_state)
+        LOST_IDLE: begin
+          if (lost_valid) begin
+            lost_context <= INDEX_W'(lost_index);
+            lost_state <= LOST_ISSUE;
+          end
+        end
+        LOST_ISSUE: if (grant_lost) lost_state <= LOST_WAIT;
+        default: begin
+          if (result_valid && result_op == TABLE_LOST) lost_state <= result_retry ? LOST_ISSUE : LOST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The client port learns that the link holds data from the cells in use and the replays.
+  always_ff @(posedge clk) begin
+    link_holds_data <= !reset && (link_cells != '0 || replay_count != '0 || replay_state != REPLAY_IDLE);
+  end
+
   // Pending table issue: clear after reset, then insert responses, server, client, and the sweep
   logic [INDEX_W-1:0] sweep_index;
   logic [2:0] table_occupancy;
 
   always_comb begin
-    issue_allowed = 32'(action_count) + 32'(table_occupancy) < ACTION_DEPTH;
+    issue_allowed = 32'(action_count) + 32'(table_occupancy) < ACTION_DEPTH &&
+                    32'(chain_count) + 32'(table_occupancy) < CHAIN_DEPTH &&
+                    32'(replay_count) + 32'(table_occupancy) < REPLAY_DEPTH;
     grant_tracker = 1'b0;
     grant_server = 1'b0;
     grant_client = 1'b0;
+    grant_append = 1'b0;
+    grant_replay = 1'b0;
+    grant_lost = 1'b0;
     grant_sweep = 1'b0;
     issue_valid = 1'b0;
     issue_op = TABLE_CLEAR;
@@ -790,6 +1034,18 @@ module link_controller
         grant_client = 1'b1;
         issue_op = TABLE_CLIENT;
         issue_index = client.tuple_hash[31 -: INDEX_W];
+      end else if (client_state == CLIENT_APPEND) begin
+        grant_append = 1'b1;
+        issue_op = TABLE_APPEND;
+        issue_index = client.tuple_hash[31 -: INDEX_W];
+      end else if (replay_state == REPLAY_STEP) begin
+        grant_replay = 1'b1;
+        issue_op = TABLE_REPLAY;
+        issue_index = replay.index;
+      end else if (lost_state == LOST_ISSUE) begin
+        grant_lost = 1'b1;
+        issue_op = TABLE_LOST;
+        issue_index = lost_context;
       end else begin
         grant_sweep = 1'b1;
         issue_op = TABLE_TIMER;
@@ -814,7 +1070,7 @@ module link_controller
 
   logic update_valid, update_from_write, correct_valid;
   logic [INDEX_W-1:0] update_index;
-  logic [2:0] update_tag, read_tag, correct_tag;
+  logic [3:0] update_tag, read_tag, correct_tag;
   context_t update_context, next_context;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t correct_candidate;  // compared by flow and ISN only
@@ -823,7 +1079,7 @@ module link_controller
   side_t update_side, next_side;
 
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W($bits(context_t)), .SIDE_W($bits(side_t)), .TAG_W(3)
+    .INDEX_W(INDEX_W), .CONTEXT_W($bits(context_t)), .SIDE_W($bits(side_t)), .TAG_W(4)
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag(issue_op),
@@ -849,6 +1105,13 @@ module link_controller
     logic                   refused;
     logic                   hit;
     logic [NEIGHBOUR_W-1:0] neighbour;
+    logic                   client_hit;
+    logic [10:0]            length;
+    logic [1:0]             cells;
+    logic [2:0][CELL_W-1:0] cell_list;
+    logic [7:0]             payload_offset;
+    logic [6:0]             tcp_offset;
+    logic [1:0]             pop_cells;
   } operand_t;
 
   operand_t operand;
@@ -865,12 +1128,15 @@ module link_controller
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
                      reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
-                     neighbour: client_neighbour};
+                     neighbour: client_neighbour,
+                     client_hit: client_is_hit, length: client_length, cells: client_cells,
+                     cell_list: client_cell_list, payload_offset: client.payload_offset,
+                     tcp_offset: client.tcp_offset, pop_cells: replay_pop_cells};
 
   // Ops of the tracker and the sweep compare nothing, so the op entering C takes the client's or
   // the server's fields.
   always_ff @(posedge clk) begin
-    if (read_op == TABLE_CLIENT) begin
+    if (read_op == TABLE_CLIENT || read_op == TABLE_APPEND) begin
       correct_flow <= operand.flow;
       correct_isn <= client_isn;
     end else begin
@@ -904,7 +1170,7 @@ module link_controller
   logic flow_equal, isn_equal, match;
   logic is_clear, is_timer, is_client, is_check, is_commit, is_server_rst, is_insert_done;
   logic timer_due, timer_retry, timer_give_up;
-  logic client_close, client_data, client_open, client_busy, client_invalid;
+  logic client_close, client_open, client_busy, client_invalid;
   logic takeable, client_take;
   logic recent_unit, recent_tick;
   logic commit_ok, server_rst_hit, insert_done_own, insert_done_orphaned, insert_done_retained;
@@ -914,12 +1180,21 @@ module link_controller
   action_t update_action;
   logic update_neighbour_write;
   logic [LINK_COUNTERS-1:0] update_event_bits;
-  logic hold_offer_valid, hold_offer_accepted;
+  logic is_append, is_replay, is_lost;
+  logic replaying, waiting, holds, abort, held_rules;
+  logic client_fin_refused, client_candidate, candidate_too_long, candidate_over_limit, client_admit;
+  logic client_forward, client_replay_close, append_ok;
+  logic chain_free, hold_timeout_hit, replay_start;
+  logic [4:0] held_count, count_after_pop;
+  chain_op_t update_chain;
+  logic update_chain_valid;
+  step_t update_step;
 
-  // The hold manager is not built yet, so every offer of held data is refused and counted.
-  assign hold_offer_accepted = 1'b0;
+  logic [9:0] update_kinds;
+  logic replay_busy_seen;
 
-  logic [6:0] update_kinds;
+  // The drain test reads a registered copy; nothing of the link can be replayed while it waits.
+  always_ff @(posedge clk) replay_busy_seen <= replay_busy;
 
   always_ff @(posedge clk) begin
     update_kinds <= '0;
@@ -928,12 +1203,18 @@ module link_controller
 
   // A scrubbing op only writes its corrected value back, and its owner issues it again.
   always_comb begin
-    {is_insert_done, is_server_rst, is_commit, is_check, is_client, is_timer, is_clear} =
-      update_kinds & ~{{6{update_scrub}}, 1'b0};
+    {is_lost, is_replay, is_append, is_insert_done, is_server_rst, is_commit, is_check, is_client, is_timer,
+     is_clear} = update_kinds & ~{{9{update_scrub}}, 1'b0};
 
     live = update_context.state != CONTEXT_FREE;
     syn_sent = update_context.state == CONTEXT_SYN_SENT;
     establishing = update_context.state == CONTEXT_ESTABLISHING;
+    replaying = update_context.state == CONTEXT_REPLAY;
+    waiting = syn_sent || establishing;
+    held_count = update_side.hold_count;
+    holds = held_count != 5'd0;
+    // In REPLAY the retries field has no use, and its low bit marks a replay to end early.
+    abort = update_side.retries[0];
     fired = !(now - update_side.deadline >= 12'd2048);
     if (update_from_write) begin
       flow_equal = write_opened ? flow_as_opened : flow_as_read;
@@ -948,8 +1229,6 @@ module link_controller
     timer_due = is_timer && syn_sent && fired;
     timer_retry = timer_due && update_side.retries != 2'd3;
     timer_give_up = timer_due && update_side.retries == 2'd3;
-    client_close = is_client && match && operand.rst;
-    client_data = is_client && match && !operand.rst && (operand.data || operand.fin);
     // A handshake of another flow is taken once it has waited two ticks or retransmitted its SYN.
     // The tick bits wrap at 256, so a context opened before the last two timer units (its first
     // deadline not one of the last two) is taken by its unit age, and the eight bits decide only
@@ -959,10 +1238,31 @@ module link_controller
     recent_unit = update_side.deadline == open_deadline || update_side.deadline == open_deadline_previous;
     recent_tick = update_side.opened == tick_count || update_side.opened == tick_count_previous;
     takeable = syn_sent && (update_side.retries != 2'd0 || !recent_unit || !recent_tick);
-    client_open = is_client && !live && operand.cookie_valid;
-    client_take = is_client && !match && operand.cookie_valid && takeable;
-    client_busy = is_client && !match && live && operand.cookie_valid && !takeable;
-    client_invalid = is_client && !match && !operand.cookie_valid;
+
+    // A segment that hit follows the hold rules only for a replaying context or a waiting one
+    // that holds data, and is otherwise forwarded spliced, changing nothing.
+    held_rules = match && (replaying || (waiting && (!operand.client_hit || holds)));
+    client_close = is_client && held_rules && waiting && operand.rst;
+    client_replay_close = is_client && held_rules && replaying && operand.rst;
+    client_fin_refused = is_client && held_rules && !operand.rst && operand.fin;
+    client_open = is_client && !operand.client_hit && !live && operand.cookie_valid;
+    client_take = is_client && !operand.client_hit && !match && operand.cookie_valid && takeable;
+    client_busy = is_client && !operand.client_hit && !match && live && operand.cookie_valid && !takeable;
+    client_invalid = is_client && !operand.client_hit && !match && !operand.cookie_valid;
+    client_forward = is_client && operand.client_hit && (!held_rules || (replaying && !operand.fin && !operand.data));
+
+    // Data: held by the opening segment or a context that follows the hold rules
+    client_candidate = is_client && !operand.rst && !operand.fin && operand.data &&
+                       (held_rules || client_open);
+    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX);
+    candidate_over_limit = 6'(client_open ? 5'd0 : held_count) + 6'(operand.cells) > 6'(link_config.flow_cell_limit);
+    client_admit = client_candidate && !candidate_too_long && !candidate_over_limit;
+
+    // The append finds the context still holding the flow, waiting or replaying.
+    append_ok = is_append && match && (waiting || replaying);
+
+    // Chain ways out: timers, RSTs, a takeover, a refused insert, a lost frame
+    hold_timeout_hit = timer_retry && holds && hold_timeout != 2'd0 && update_side.retries + 2'd1 == hold_timeout;
     // A SYN-ACK that hit may also repeat the handshake of a free context, which a successful
     // insert left with its flow, client ISN and cookie fields. It is committed like a first one,
     // and the tracker skips the insert when Δ is unchanged, so its ACK comes from the end of the
@@ -978,6 +1278,19 @@ module link_controller
     insert_done_own = is_insert_done && establishing;
     insert_done_orphaned = is_insert_done && !establishing && !operand.refused;
     insert_done_retained = insert_done_own && !operand.refused;
+    replay_start = insert_done_own && !operand.refused && holds;
+    chain_free = holds && (timer_give_up || client_take || client_close || server_rst_hit || hold_timeout_hit ||
+                           (insert_done_own && operand.refused) || (is_lost && waiting));
+
+    // Replay steps: pop the frame just replayed, free what an early end leaves, replay the next
+    // frame, or free the context once the chain is empty and its segments have left.
+    count_after_pop = held_count - 5'(operand.pop_cells);
+    update_step = STEP_DONE;
+    if (is_replay) begin
+      if (operand.pop_cells != 2'd0 || (abort && holds)) update_step = STEP_AGAIN;
+      else if (holds) update_step = STEP_FRAME;
+      else if (replay_busy_seen) update_step = STEP_WAIT;
+    end
 
     // Each later deadline follows the previous deadline, not the sweep that found it due.
     case (update_side.retries)
@@ -1004,18 +1317,43 @@ module link_controller
       next_context.state = CONTEXT_ESTABLISHING;
     end
     if (insert_done_retained) next_context.isn = tracker_isn;
-    if (timer_give_up || client_take || client_close || server_rst_hit || insert_done_own)
+    if (timer_give_up || client_take || client_close || server_rst_hit || (insert_done_own && !replay_start))
       next_context.state = CONTEXT_FREE;
+    if (replay_start) begin
+      next_context.state = CONTEXT_REPLAY;
+      next_side.retries = 2'd0;
+    end
+    if (client_replay_close || (is_lost && replaying && holds)) next_side.retries[0] = 1'b1;
+    if (append_ok) begin
+      next_side.hold_tail = operand.cell_list[operand.cells - 2'd1];
+      next_side.hold_count = held_count + 5'(operand.cells);
+    end
+    if (chain_free) next_side.hold_count = 5'd0;
+    if (is_replay) begin
+      if (operand.pop_cells != 2'd0) next_side.hold_count = count_after_pop;
+      else if (abort && holds) next_side.hold_count = 5'd0;
+      else if (!holds && !replay_busy_seen) next_context.state = CONTEXT_FREE;
+    end
     if (is_clear) begin
       next_context = '0;
       next_side = '0;
     end
 
-    // The hold manager and the release 2 options are not built, so their fields are written as
-    // zero. A side word cannot hold anything else, since a parity error reads as all zero.
-    next_side.hold_tail = '0;
-    next_side.hold_count = '0;
+    // The release 2 options are not built, so their field is written as zero.
     next_side.options = '0;
+
+    // Chain operation, one at most an op
+    update_chain_valid = chain_free || is_append || (is_replay && update_step != STEP_DONE && update_step != STEP_WAIT);
+    update_chain = '{kind: CHAIN_FREE, context_index: 11'(update_index), tail: update_side.hold_tail,
+                     count: held_count, cells: operand.cells, cell_list: operand.cell_list,
+                     length: operand.length, payload_offset: operand.payload_offset,
+                     tcp_offset: operand.tcp_offset, offset: replay.delta};
+    if (is_append) update_chain.kind = append_ok ? CHAIN_APPEND : CHAIN_RETURN;
+    if (is_replay) begin
+      if (operand.pop_cells != 2'd0) update_chain.kind = CHAIN_POP;
+      else if (abort && holds) update_chain.kind = CHAIN_FREE;
+      else update_chain.kind = CHAIN_REPLAY;
+    end
 
     // Actions
     // The server's ACK waits for the insert, and a refused insert resets both ends instead.
@@ -1043,7 +1381,6 @@ module link_controller
     tracker_skip = repeat_ok && !server_delta_changed;
     tracker_release = is_insert_done;
     tracker_orphaned = insert_done_orphaned;
-    hold_offer_valid = client_data || (client_open && operand.data);
 
     update_event_bits = '0;
     update_event_bits[LC_SYN_RETRIES] = timer_retry;
@@ -1061,7 +1398,23 @@ module link_controller
     update_event_bits[LC_SEGMENT_DROPS] = (is_check && !(synack_pending || synack_repeated)) ||
                                           (is_commit && !(synack_pending || synack_repeated)) ||
                                           (is_server_rst && !server_rst_hit);
-    update_event_bits[LC_DATA_REFUSED] = hold_offer_valid && !hold_offer_accepted;
+    update_event_bits[LC_DATA_REFUSED] = client_fin_refused || (client_open && operand.fin && operand.data) ||
+                                         (client_candidate && candidate_too_long) ||
+                                         (is_append && !append_ok && !operand.client_hit);
+    update_event_bits[LC_HOLD_REFUSED_FLOW] = client_candidate && !candidate_too_long && candidate_over_limit;
+    update_event_bits[LC_DATA_HELD] = append_ok;
+    update_event_bits[LC_HOLD_TIMEOUTS] = hold_timeout_hit;
+  end
+
+  // ACKs pushed and ACKs that have left the builder, so a replay can wait for its flow's ACK
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acks_pushed <= '0;
+      acks_sent <= '0;
+    end else begin
+      if (update_action_valid && update_action.kind == ACTION_ACK) acks_pushed <= acks_pushed + 1'b1;
+      if (frame_sent[1] && frame_sent_kind[1] == FRAME_ACK) acks_sent <= acks_sent + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1071,8 +1424,15 @@ module link_controller
     action_push <= update_action;
     result_valid <= update_valid && !reset;
     result_op <= update_op;
-    result_ok <= synack_pending || synack_repeated;
+    result_ok <= is_append ? append_ok : synack_pending || synack_repeated;
     result_retry <= update_scrub || client_take;
+    result_admit <= client_admit;
+    result_forward <= client_forward || (is_append && !append_ok && operand.client_hit);
+    result_step <= update_step;
+    chain_push_valid <= update_chain_valid && !reset;
+    chain_push <= update_chain;
+    replay_push_valid <= replay_start && !reset;
+    replay_push <= '{index: update_index, delta: tracker_delta, ack: acks_pushed + 8'd1};
     result_fields <= update_context.cookie_fields;
     neighbour_write_valid <= update_neighbour_write && !reset;
     neighbour_write_index <= operand.neighbour;

@@ -17,6 +17,7 @@ module parser_egress
   input  logic        descriptor_sink,
   input  logic [10:0] descriptor_end_pointer,
   input  logic        descriptor_rewrite,
+  input  logic        descriptor_hold,
   input  logic        descriptor_subtract,
   input  logic [31:0] descriptor_offset,
   input  logic [31:0] descriptor_field,
@@ -31,6 +32,9 @@ module parser_egress
   output logic        forward_valid,
   input  logic        forward_ready,
   output lane_t       forward_word,
+  output logic        hold_valid,
+  input  logic        hold_ready,
+  output lane_t       hold_word,
   output logic        bad_forwarded
 );
   localparam int QUEUE_DEPTH = 4;
@@ -50,6 +54,8 @@ module parser_egress
   logic [2:0]  queue_count;
   logic [1:0]  queue_head, queue_tail;
   lane_t       queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_held;   // word of a frame streamed to the hold manager
+  logic        frame_held;
   logic        queue_pop;
 
   // A descriptor loaded during reset is cleared with everything it sets, so reset stays out of the
@@ -80,6 +86,7 @@ module parser_egress
     read_address_held <= read_pointer;
     if (rewrite_in_valid) rewrite_address <= read_address_held;
 
+    if (load) frame_held <= descriptor_hold;
     if (load) first_word <= 1'b1;
     else if (rewrite_in_valid) first_word <= 1'b0;
 
@@ -113,9 +120,11 @@ module parser_egress
   );
 
   // Output queue
-  assign forward_valid = queue_count != 3'd0;
+  assign forward_valid = queue_count != 3'd0 && !queue_held[queue_head];
   assign forward_word = queue[queue_head];
-  assign queue_pop = forward_valid && forward_ready;
+  assign hold_valid = queue_count != 3'd0 && queue_held[queue_head];
+  assign hold_word = queue[queue_head];
+  assign queue_pop = (forward_valid && forward_ready) || (hold_valid && hold_ready);
 
   // The invalid low byte of an odd last word still holds the good bit, so it is cleared here.
   lane_t queue_in;
@@ -128,11 +137,12 @@ module parser_egress
   always_ff @(posedge clk) begin
     if (rewrite_out_valid && !sinking) begin
       queue[queue_tail] <= queue_in;
+      queue_held[queue_tail] <= frame_held;
       queue_tail <= queue_tail + 2'd1;
     end
     if (queue_pop) queue_head <= queue_head + 2'd1;
     queue_count <= queue_count + 3'(rewrite_out_valid && !sinking) - 3'(queue_pop);
-    bad_forwarded <= frame_end && !rewrite_out_word.good && !sinking;
+    bad_forwarded <= frame_end && !rewrite_out_word.good && !sinking && !frame_held;
     if (reset) begin
       queue_head <= 2'd0;
       queue_tail <= 2'd0;

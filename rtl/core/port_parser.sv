@@ -39,6 +39,11 @@ module port_parser
   output segment_t         segment,
   input  logic             verdict_valid,
   input  logic             verdict_forward,
+  input  logic             verdict_hold,
+  input  logic             link_holds_data,
+  output logic             hold_valid,
+  input  logic             hold_ready,
+  output lane_t            hold_word,
   output logic [8:0]       events
 );
   localparam bit SERVER = PORT >= LINKS;
@@ -178,6 +183,7 @@ module port_parser
   logic              back_waiting_verdict;
   logic              back_verdict_received;
   logic              back_verdict_forward;
+  logic              back_verdict_hold;
   logic              mss_valid;
   logic [15:0]       mss;
 
@@ -635,6 +641,7 @@ module port_parser
   logic           decide_forward;
   logic           decide_splice;
   logic           decide_sink;
+  logic           decide_hold;
   logic           want_summary;
   logic           send_summary;
   logic           segment_free;
@@ -757,6 +764,7 @@ module port_parser
     decide_forward = 1'b0;
     decide_splice = 1'b0;
     decide_sink = 1'b0;
+    decide_hold = 1'b0;
     want_summary = 1'b0;
     await_verdict = 1'b0;
     summary_kind = SEGMENT_CLIENT_MISS;
@@ -801,8 +809,9 @@ module port_parser
       end else if (back_waiting_verdict) begin
         if (back_verdict_received) begin
           decide = 1'b1;
-          decide_forward = back_verdict_forward;
+          decide_forward = back_verdict_forward || back_verdict_hold;
           decide_splice = back_verdict_forward;
+          decide_hold = back_verdict_hold;
           count_spliced = back_verdict_forward;
           count_consumed = !back_verdict_forward;
         end
@@ -859,6 +868,20 @@ module port_parser
                 want_summary = segment_good;
                 summary_kind = SEGMENT_SERVER_SYNACK_HIT;
               end
+            end else if (!SERVER && link_holds_data) begin
+              // While the link holds data, a good hit goes to the link controller for its verdict.
+              if (end_known) begin
+                summary_kind = SEGMENT_CLIENT_HIT;
+                if (segment_good) begin
+                  want_summary = segment_free;
+                  await_verdict = segment_free;
+                end else begin
+                  decide = 1'b1;
+                  decide_forward = 1'b1;
+                  decide_splice = 1'b1;
+                  count_spliced = 1'b1;
+                end
+              end
             end else begin
               decide = 1'b1;
               decide_forward = 1'b1;
@@ -866,11 +889,17 @@ module port_parser
               count_spliced = 1'b1;
             end
           end else if (!SERVER) begin
+            // A miss that may be held waits for room in the segment channel and then its verdict.
             if (end_known) begin
-              decide = 1'b1;
-              count_consumed = 1'b1;
-              want_summary = segment_good;
               summary_kind = SEGMENT_CLIENT_MISS;
+              if (segment_good && segment_wants_verdict(SEGMENT_CLIENT_MISS, back_flags, back_payload_length)) begin
+                want_summary = segment_free;
+                await_verdict = segment_free;
+              end else begin
+                decide = 1'b1;
+                count_consumed = 1'b1;
+                want_summary = segment_good;
+              end
             end
           end else if ((back_flags & (TCP_SYN | TCP_ACK)) == (TCP_SYN | TCP_ACK)
                        || (back_flags & TCP_RST) != 8'd0) begin
@@ -992,6 +1021,7 @@ module port_parser
     if (verdict_valid && back_waiting_verdict && !back_verdict_received) begin
       back_verdict_received <= 1'b1;
       back_verdict_forward <= verdict_forward;
+      back_verdict_hold <= verdict_hold;
     end
 
     if (decide) back_valid <= 1'b0;
@@ -1087,6 +1117,8 @@ module port_parser
       segment.mss_valid <= mss_valid && (back_flags & TCP_SYN) != 8'd0;
       segment.mss <= mss;
       segment.payload_length <= back_payload_length;
+      segment.tcp_offset <= 7'({tcp_start, 1'b0});
+      segment.payload_offset <= 8'({tcp_start, 1'b0}) + {2'd0, back_data_offset, 2'd0};
       segment.bucket <= tuple_bucket;
       segment.tag <= tuple_tag;
       segment.tuple_hash <= tuple_hash;
@@ -1100,6 +1132,7 @@ module port_parser
   logic        descriptor_sink;
   logic [10:0] descriptor_end_pointer;
   logic        descriptor_rewrite;
+  logic        descriptor_hold;
   logic [31:0] descriptor_offset;
   logic [31:0] descriptor_field;
   logic [15:0] descriptor_checksum;
@@ -1114,6 +1147,7 @@ module port_parser
       descriptor_sink <= decide_sink;
       descriptor_end_pointer <= back_end_pointer;
       descriptor_rewrite <= decide_splice && (back_is_icmp || SERVER || (back_flags & TCP_ACK) != 8'd0);
+      descriptor_hold <= decide_hold;
       descriptor_offset <= back_offset;
       descriptor_field <= SERVER == back_is_icmp ? back_acknowledgment : back_sequence;
       descriptor_checksum <= back_is_icmp && !back_checksum_quoted ? back_icmp_checksum : back_tcp_checksum;
@@ -1127,12 +1161,13 @@ module port_parser
     .clk, .reset(egress_reset),
     .descriptor_valid, .descriptor_ready,
     .descriptor_discard, .descriptor_sink, .descriptor_end_pointer,
-    .descriptor_rewrite, .descriptor_subtract(SERVER), .descriptor_offset,
+    .descriptor_rewrite, .descriptor_hold, .descriptor_subtract(SERVER), .descriptor_offset,
     .descriptor_field, .descriptor_checksum,
     .descriptor_field_word, .descriptor_checksum_word,
     .write_pointer, .read_pointer,
     .buffer_read_enable, .buffer_read_address, .buffer_read_data,
     .forward_valid, .forward_ready, .forward_word,
+    .hold_valid, .hold_ready, .hold_word,
     .bad_forwarded
   );
 

@@ -31,7 +31,13 @@ module host_interface
   output logic [127:0]             key_previous,
   output logic                     key_id_current,
   input  logic [COUNTERS-1:0]      counter_events,
-  input  logic [31:0]              status
+  input  logic [31:0]              status,
+  output logic [15:0]              hold_rate,
+  output logic [16:0]              hold_burst,
+  output logic [1:0]               hold_timeout,
+  input  logic [14:0]              hold_free_cells,
+  input  logic [16:0]              hold_tokens,
+  input  logic [LINKS-1:0][16:0]   hold_link_status
 );
 
   localparam int COUNTER_INDEX_W = $clog2(COUNTERS);
@@ -80,6 +86,9 @@ module host_interface
       scratch <= '0;
       tick_cycles <= 32'(DEFAULT_TICK_CYCLES);
       irq_enable <= '0;
+      hold_rate <= 16'd426;
+      hold_burst <= 17'd65536;
+      hold_timeout <= 2'd1;
       time_load <= 1'b0;
       slot_load <= 1'b0;
     end else begin
@@ -89,6 +98,12 @@ module host_interface
         tick_cycles <= write_data < 32'(MINIMUM_TICK_CYCLES) ? 32'(MINIMUM_TICK_CYCLES) : write_data;
       if (writes(REG_IRQ_ENABLE))
         irq_enable <= write_data[IRQ_BITS-1:0];
+      if (writes(REG_HOLD_RATE))
+        hold_rate <= write_data[15:0];
+      if (writes(REG_HOLD_BURST))
+        hold_burst <= write_data[16:0];
+      if (writes(REG_HOLD_TIMEOUT))
+        hold_timeout <= write_data[1:0];
       time_load <= writes(REG_TIME_TICKS);
       slot_load <= writes(REG_SLOT_COUNTER);
     end
@@ -277,6 +292,8 @@ module host_interface
       read_data <= snapshot[31:0];
     else if (counter_hit)
       read_data <= {16'd0, snapshot_high};
+    else if (link_hit && link_offset == LINK_HOLD_CELLS)
+      read_data <= 32'(hold_link_status[link]);
     else if (link_hit)
       read_data <= link_register(link_config[link], link_offset);
     else begin
@@ -300,6 +317,11 @@ module host_interface
         REG_AGE_STEP_CLOSED: read_data <= 32'(aging_config.step_closed);
         REG_AGE_STEP_SERVER: read_data <= 32'(aging_config.step_server);
         REG_AGE_STEP_OPEN: read_data <= 32'(aging_config.step_open);
+        REG_HOLD_RATE:    read_data <= 32'(hold_rate);
+        REG_HOLD_BURST:   read_data <= 32'(hold_burst);
+        REG_HOLD_TIMEOUT: read_data <= 32'(hold_timeout);
+        REG_HOLD_FREE_CELLS: read_data <= 32'(hold_free_cells);
+        REG_HOLD_TOKENS:  read_data <= 32'(hold_tokens);
         default:          read_data <= '0;
       endcase
     end

@@ -138,14 +138,10 @@ module synproxy_top
   );
 
   // Hold SRAM
-  // The hold manager is not built yet, so the hold bank stays idle.
-  logic            hold_request_valid;
+  logic            hold_request_valid, hold_request_ready;
   sram_request_t   hold_request;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic            hold_request_ready;
   logic            hold_response_valid;
   sram_response_t  hold_response;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic            hold_sram_in_reset;
 
   zbt_controller #(.DATA_W(36)) hold_memory (
@@ -158,9 +154,6 @@ module synproxy_top
     .sram_bw_n(hold_sram_bw_n), .sram_ce_n(hold_sram_ce_n), .sram_we_n(hold_sram_we_n),
     .sram_oe_n(hold_sram_oe_n), .sram_adv_ld(hold_sram_adv_ld), .sram_clk_out(hold_sram_clk)
   );
-
-  assign hold_request_valid = 1'b0;
-  assign hold_request = '0;
 
   // Splice table requesters
   // The lookup channels cross the device like the lanes. Each request passes a half-rate register
@@ -211,7 +204,12 @@ module synproxy_top
   lane_t [PORTS-1:0] forward_word;
   logic [PORTS-1:0] segment_valid, segment_ready;
   segment_t [PORTS-1:0] segment;
-  logic [PORTS-1:0] verdict_valid, verdict_forward;
+  logic [PORTS-1:0] verdict_valid, verdict_forward, verdict_hold;
+  logic [LINKS-1:0] link_holds_data;
+  logic [LINKS-1:0] held_valid, held_ready;
+  lane_t [LINKS-1:0] held_word;
+  logic [LINKS-1:0] replay_valid, replay_ready, replay_taken;
+  lane_t [LINKS-1:0] replay_word;
   logic [PORTS-1:0] local_valid, local_ready;
   lane_t [PORTS-1:0] local_word;
   logic [PORTS-1:0] link_local_valid, link_local_ready;
@@ -229,6 +227,10 @@ module synproxy_top
     segment_t parser_segment;
     logic arbiter_tx_valid, arbiter_tx_ready;
     lane_t arbiter_tx_word;
+    logic parser_hold_valid, parser_hold_ready;
+    lane_t parser_hold_word;
+    logic merged_valid, merged_ready;
+    lane_t merged_word;
 
     // The parser has a bridge of its own, so that it can be placed with the parser. The path
     // bridge also serves the slices and the arbiter, and one placement put it 76 tiles from the
@@ -258,8 +260,26 @@ module synproxy_top
       .segment_valid(parser_segment_valid), .segment_ready(parser_segment_ready),
       .segment(parser_segment),
       .verdict_valid(verdict_valid[p]), .verdict_forward(verdict_forward[p]),
+      .verdict_hold(verdict_hold[p]), .link_holds_data(p < LINKS ? link_holds_data[p % LINKS] : 1'b0),
+      .hold_valid(parser_hold_valid), .hold_ready(parser_hold_ready), .hold_word(parser_hold_word),
       .events(parser_events[p])
     );
+
+    // Held frames of a client port go to the hold manager; a server port holds none.
+    if (p < LINKS) begin : g_held
+      register_slice #(.WIDTH($bits(lane_t))) held_slice (
+        .clk(core_clk), .reset(path_reset),
+        .in_valid(parser_hold_valid), .in_ready(parser_hold_ready), .in_data(parser_hold_word),
+        .out_valid(held_valid[p]), .out_ready(held_ready[p]), .out_data(held_word[p])
+      );
+    end else begin : g_no_held
+      // A server port never holds a frame.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_hold;
+      assign unused_hold = ^{parser_hold_valid, parser_hold_word};
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign parser_hold_ready = 1'b1;
+    end
 
     register_slice #(.WIDTH($bits(lane_t))) forward_slice (
       .clk(core_clk), .reset(path_reset),
@@ -281,11 +301,35 @@ module synproxy_top
       .out_valid(local_valid[p]), .out_ready(local_ready[p]), .out_data(local_word[p])
     );
 
+    // A server port's built frames and the link's replayed segments share its local input.
+    if (p >= LINKS) begin : g_merge
+      logic segment_valid_in, segment_ready_in;
+      lane_t segment_word_in;
+
+      register_slice #(.WIDTH($bits(lane_t))) replay_slice (
+        .clk(core_clk), .reset(path_reset),
+        .in_valid(replay_valid[p % LINKS]), .in_ready(replay_ready[p % LINKS]), .in_data(replay_word[p % LINKS]),
+        .out_valid(segment_valid_in), .out_ready(segment_ready_in), .out_data(segment_word_in)
+      );
+
+      local_merge merge (
+        .clk(core_clk), .reset(path_reset),
+        .built_valid(local_valid[p]), .built_ready(local_ready[p]), .built_word(local_word[p]),
+        .replay_valid(segment_valid_in), .replay_ready(segment_ready_in), .replay_word(segment_word_in),
+        .out_valid(merged_valid), .out_ready(merged_ready), .out_word(merged_word),
+        .replay_taken(replay_taken[p % LINKS])
+      );
+    end else begin : g_no_merge
+      assign merged_valid = local_valid[p];
+      assign local_ready[p] = merged_ready;
+      assign merged_word = local_word[p];
+    end
+
     egress_arbiter arbiter (
       .clk(core_clk), .reset(path_reset),
       .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
       .forward_word(forward_word[p ^ 4]),
-      .local_valid(local_valid[p]), .local_ready(local_ready[p]), .local_word(local_word[p]),
+      .local_valid(merged_valid), .local_ready(merged_ready), .local_word(merged_word),
       .tx_valid(arbiter_tx_valid), .tx_ready(arbiter_tx_ready), .tx_word(arbiter_tx_word),
       .tx_backlog_high(tx_backlog_high[p]),
       .events(egress_events[p])
@@ -298,8 +342,26 @@ module synproxy_top
     );
   end
 
-  // Link controllers
+  // Link controllers and the hold manager
   logic [LINKS-1:0][LINK_COUNTERS-1:0] link_events;
+  logic [LINKS-1:0] admit_valid, admit_ready, grant_valid;
+  hold_admit_t [LINKS-1:0] admit;
+  hold_grant_t grant;
+  logic [LINKS-1:0] chain_valid, chain_ready;
+  chain_op_t [LINKS-1:0] chain_op;
+  logic [LINKS-1:0] frame_done;
+  logic [1:0] frame_done_cells;
+  logic [LINKS-1:0] lost_valid, lost_ready;
+  logic [10:0] lost_index;
+  logic [LINKS-1:0] replay_busy;
+  logic [LINKS-1:0][14:0] link_cells;
+  logic [14:0] hold_free_cells;
+  logic [16:0] hold_tokens;
+  logic [15:0] hold_rate;
+  logic [16:0] hold_burst;
+  logic [1:0] hold_timeout;
+  logic [LINKS-1:0][16:0] hold_link_status;
+  logic [HOLD_COUNTERS-1:0] hold_events;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
     logic link_reset;
@@ -325,13 +387,45 @@ module synproxy_top
       .client_local_word(link_local_word[l]),
       .server_local_valid(link_local_valid[l + 4]), .server_local_ready(link_local_ready[l + 4]),
       .server_local_word(link_local_word[l + 4]),
+      .verdict_hold(verdict_hold[l]), .link_holds_data(link_holds_data[l]), .hold_timeout,
+      .admit_valid(admit_valid[l]), .admit_ready(admit_ready[l]), .admit(admit[l]),
+      .grant_valid(grant_valid[l]), .grant,
+      .chain_valid(chain_valid[l]), .chain_ready(chain_ready[l]), .chain_op(chain_op[l]),
+      .frame_done(frame_done[l]), .frame_done_cells,
+      .lost_valid(lost_valid[l]), .lost_ready(lost_ready[l]), .lost_index,
+      .replay_busy(replay_busy[l]), .link_cells(link_cells[l]),
       .events(link_events[l])
     );
+
+    assign hold_link_status[l] = {link_holds_data[l], 1'b0, link_cells[l]};
 
     // Server ports take no verdicts.
     assign verdict_valid[l + 4] = 1'b0;
     assign verdict_forward[l + 4] = 1'b0;
+    assign verdict_hold[l + 4] = 1'b0;
   end
+
+  logic hold_reset;
+  lane_t replay_word_shared;
+  reset_sync hold_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(hold_reset));
+
+  hold_manager hold (
+    .clk(core_clk), .reset(hold_reset),
+    .hold_rate, .hold_burst,
+    .cell_quota({link_config[3].cell_quota, link_config[2].cell_quota, link_config[1].cell_quota,
+                 link_config[0].cell_quota}),
+    .admit_valid, .admit_ready, .admit, .grant_valid, .grant,
+    .chain_valid, .chain_ready, .chain_op, .frame_done, .frame_done_cells,
+    .lost_valid, .lost_ready, .lost_index,
+    .hold_valid(held_valid), .hold_ready(held_ready), .hold_word(held_word),
+    .replay_valid, .replay_ready, .replay_word(replay_word_shared), .replay_taken, .replay_busy,
+    .link_cells, .free_cells(hold_free_cells), .tokens(hold_tokens),
+    .request_valid(hold_request_valid), .request_ready(hold_request_ready), .request(hold_request),
+    .response_valid(hold_response_valid), .response(hold_response), .sram_in_reset(hold_sram_in_reset),
+    .events(hold_events)
+  );
+
+  assign replay_word = {LINKS{replay_word_shared}};
 
   // Counter events
   for (genvar p = 0; p < PORTS; p++) begin : g_port_events
@@ -345,7 +439,8 @@ module synproxy_top
     end
   end
 
-  // Both parsers of a link raise LC_ICMP_REWRITTEN, so a pulse that meets the other waits a cycle.
+  // Both parsers of a link raise LC_ICMP_REWRITTEN, so a pulse that meets the other waits a cycle. A
+  // replayed segment is counted on its link when the server port's egress takes its last word.
   for (genvar l = 0; l < LINKS; l++) begin : g_link_events
     logic [1:0] icmp_pending;
     logic       icmp_event;
@@ -367,11 +462,12 @@ module synproxy_top
     always_comb begin
       counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS +: LINK_COUNTERS] = link_events[l];
       counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS + LC_ICMP_REWRITTEN] = icmp_event;
+      counter_events[LINK_COUNTER_BASE + l * LINK_COUNTERS + LC_REPLAY_SEGMENTS] = replay_taken[l];
     end
   end
 
   assign counter_events[LOOKUP_COUNTER_BASE +: LOOKUP_COUNTERS] = lookup_events;
-  assign counter_events[HOLD_COUNTER_BASE +: HOLD_COUNTERS] = '0;
+  assign counter_events[HOLD_COUNTER_BASE +: HOLD_COUNTERS] = hold_events;
 
   // Host interface
   assign status = {13'd0, hold_sram_in_reset, splice_sram_in_reset, 1'b0, rx_clock_ok, 5'd0, pll_locked};
@@ -383,7 +479,8 @@ module synproxy_top
     .link_config, .aging_config, .tick_cycles,
     .time_load, .time_load_value, .slot_load, .slot_load_value,
     .key_current, .key_previous, .key_id_current,
-    .counter_events, .status
+    .counter_events, .status,
+    .hold_rate, .hold_burst, .hold_timeout, .hold_free_cells, .hold_tokens, .hold_link_status
   );
 
   // PHY management

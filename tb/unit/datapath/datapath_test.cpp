@@ -309,9 +309,12 @@ struct ParserBench {
     s.offset = m->segment_offset;
     if (m->segment_ipv6 || !m->segment_address_high_zero) error("%s: segment IPv6 fields set", name.c_str());
     segments.push_back(s);
-    if (s.kind == SEGMENT_CLIENT_REOPEN) {
+    // A miss that may be held waits for its verdict too, which is drop here: nothing is held.
+    bool may_hold = s.kind == SEGMENT_CLIENT_MISS && s.payload_length != 0 &&
+                    (s.flags & (TCP_SYN | TCP_FIN | TCP_RST)) == 0;
+    if (s.kind == SEGMENT_CLIENT_REOPEN || may_hold) {
       auto it = verdicts.find(s.tuple);
-      bool verdict = it != verdicts.end() && it->second;
+      bool verdict = s.kind == SEGMENT_CLIENT_REOPEN && it != verdicts.end() && it->second;
       uint64_t at = cycle + uint64_t(between(verdict_delay_min, verdict_delay_max));
       if (!verdict_queue.empty()) at = std::max(at, verdict_queue.back().first + 1);
       verdict_queue.push_back({at, verdict});

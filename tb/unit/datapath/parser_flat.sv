@@ -83,7 +83,8 @@ module parser_flat
     .splice_request_valid(request_valid), .splice_request_ready(request_ready), .splice_request(request),
     .splice_response_valid(response_valid), .splice_response(response),
     .segment_valid, .segment_ready, .segment,
-    .verdict_valid, .verdict_forward,
+    .verdict_valid, .verdict_forward, .verdict_hold(1'b0), .link_holds_data(1'b0),
+    .hold_valid(), .hold_ready(1'b0), .hold_word(),
     .events
   );
 

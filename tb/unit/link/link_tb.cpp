@@ -809,7 +809,9 @@ void test_context_busy_and_data() {
                                               other.cookie + 1));
   bench.run(200);
   check(bench.server_frames.size() == frames, "no SYN for a busy index");
-  // Data for the pending flow is refused; a pure duplicate ACK is dropped silently
+  // Data for the pending flow is refused by the flow cell limit, which is 0 here, and counted in
+  // LC_HOLD_REFUSED_FLOW beyond this bench's 16 counters; its FIN is refused as data; a pure
+  // duplicate ACK is dropped silently
   bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_PSH, peer.client_isn + 1,
                                               peer.cookie + 1, 100));
   bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
@@ -818,7 +820,7 @@ void test_context_busy_and_data() {
                                               peer.cookie + 1));
   bench.run(300);
   check(bench.server_frames.size() == frames, "no frame for a pending flow's segments");
-  // An opening ACK that carries data opens the context and refuses the data
+  // An opening ACK that carries data opens the context, and its data meets the same limit
   Peer loaded = make_peer(10, false);
   check(do_syn(loaded), "third SYN-ACK");
   bench.client_queue.push_back(client_segment(loaded, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_PSH,
@@ -828,7 +830,7 @@ void test_context_busy_and_data() {
     check_frame(bench.server_frames.back().bytes, expected_syn(loaded), "SYN for the flow with data");
   bench.run(100);
   check_events({{LC_SYN_RECEIVED, 3}, {LC_SYNACK_SENT, 3}, {LC_ACK_VALID, 3}, {LC_CONTEXT_OPENED, 2},
-                {LC_CONTEXT_BUSY, 1}, {LC_DATA_REFUSED, 3}});
+                {LC_CONTEXT_BUSY, 1}, {LC_DATA_REFUSED, 1}});
 }
 
 void test_invalid_acks() {

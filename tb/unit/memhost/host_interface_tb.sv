@@ -29,6 +29,13 @@ module host_interface_tb;
   logic [COUNTERS-1:0] counter_events = '0;
   logic [31:0] status = 32'h0000_0007;
 
+  logic [15:0] hold_rate;
+  logic [16:0] hold_burst;
+  logic [1:0] hold_timeout;
+  logic [14:0] hold_free_cells = '0;
+  logic [16:0] hold_tokens = '0;
+  logic [LINKS-1:0][16:0] hold_link_status = '0;
+
   host_interface #(.IPV6_ENABLE(1'b0)) dut (.*);
 
   // MISO reaches the host through the output pad and the board.
