@@ -72,19 +72,24 @@ module hold_manager
   logic [24:0] bucket_limit;
   logic        bucket_take;
   logic [10:0] bucket_take_bytes;
-  logic [25:0] bucket_filled;
 
   assign bucket_limit = {hold_burst, 8'd0};
-  assign bucket_filled = 26'(bucket) + 26'(hold_rate);
   assign tokens = bucket[24:8];
 
+  // A take is applied a cycle after it is granted, as a negative gain, so each cycle has one add
+  // and one compare. The link engine needs at least four cycles between two admissions.
+  logic signed [26:0] bucket_gain;
+  logic signed [26:0] bucket_next;
+
+  assign bucket_next = 27'(bucket) + bucket_gain;
+
   always_ff @(posedge clk) begin
+    bucket_gain <= bucket_take ? 27'(hold_rate) - 27'({bucket_take_bytes, 8'd0}) : 27'(hold_rate);
     if (reset) begin
       bucket <= 25'(65536) << 8;
+      bucket_gain <= '0;
     end else begin
-      automatic logic [25:0] level = bucket_filled > 26'(bucket_limit) ? 26'(bucket_limit) : bucket_filled;
-      if (bucket_take) level = level - {7'd0, bucket_take_bytes, 8'd0};
-      bucket <= level[24:0];
+      bucket <= bucket_next > $signed({2'b00, bucket_limit}) ? bucket_limit : bucket_next[26] ? '0 : bucket_next[24:0];
     end
   end
 
@@ -832,6 +837,7 @@ module hold_manager
     REPLAY_IDLE,
     REPLAY_HEAD,
     REPLAY_HEAD_WAIT,
+    REPLAY_FIELDS,
     REPLAY_HEADER,
     REPLAY_SUM,
     REPLAY_CHUNK,
@@ -969,22 +975,20 @@ module hold_manager
   assign header_emit_word = header_memory[6'd1 + 6'(build_index[6:1])];
   assign header_emit_lane = build_index[0] ? header_emit_word[15:0] : header_emit_word[31:16];
 
-  // Lane positions of the fields each segment changes, set once a frame
-  logic [6:0] position_ip_length, position_ip_id, position_ip_checksum, position_sequence,
-              position_acknowledgment, position_control, position_tcp_checksum;
+  // Lane positions of the fields each segment changes, set once a frame. The position matches
+  // are registered a word ahead, so the emitted word passes a one-hot select only.
+  localparam int FIELDS = 9;
+  logic [FIELDS-1:0][6:0] field_position;
+  logic [FIELDS-1:0]      field_here;
+  logic [FIELDS-1:0][15:0] field_value;
   logic [15:0] emit_lane;
 
   always_comb begin
-    emit_lane = header_emit_lane;
-    if (build_index[6:0] == position_ip_length) emit_lane = ip_length_field;
-    if (build_index[6:0] == position_ip_id) emit_lane = ip_id_field;
-    if (build_index[6:0] == position_ip_checksum) emit_lane = ip_checksum_field;
-    if (build_index[6:0] == position_sequence) emit_lane = sequence_field[31:16];
-    if (build_index[6:0] == position_sequence + 7'd1) emit_lane = sequence_field[15:0];
-    if (build_index[6:0] == position_acknowledgment) emit_lane = acknowledgment_field[31:16];
-    if (build_index[6:0] == position_acknowledgment + 7'd1) emit_lane = acknowledgment_field[15:0];
-    if (build_index[6:0] == position_control) emit_lane = control_field;
-    if (build_index[6:0] == position_tcp_checksum) emit_lane = tcp_checksum_field;
+    field_value = {tcp_checksum_field, control_field, acknowledgment_field[15:0], acknowledgment_field[31:16],
+                   sequence_field[15:0], sequence_field[31:16], ip_checksum_field, ip_id_field, ip_length_field};
+    emit_lane = field_here == '0 ? header_emit_lane : '0;
+    for (int f = 0; f < FIELDS; f++)
+      if (field_here[f]) emit_lane = emit_lane | field_value[f];
   end
 
   logic [6:0] tcp_lane;
@@ -1045,13 +1049,17 @@ module hold_manager
             frame_payload_offset <= answer_data[18:11];
             frame_chunks <= answer_data[22:19];
             frame_tcp_offset <= answer_data[29:23];
-            replay_cells <= hold_cells_of(answer_data[10:0]);
             header_memory[1] <= answer_data[67:36];
             header_issue <= 6'd2;
             header_received <= 6'd2;
-            header_needed <= needed_of(answer_data[18:11], answer_data[22:19]);
-            replay_state <= REPLAY_HEADER;
+            replay_state <= REPLAY_FIELDS;
           end
+        end
+
+        REPLAY_FIELDS: begin
+          replay_cells <= hold_cells_of(frame_length);
+          header_needed <= needed_of(frame_payload_offset, frame_chunks);
+          replay_state <= REPLAY_HEADER;
         end
 
         // Header words and sums, words 2 to the larger of the header's end and 4 × chunks
@@ -1102,13 +1110,8 @@ module hold_manager
             endcase
           end
           sum_index <= sum_index + 7'd1;
-          position_ip_length <= ip_lane + 7'd1;
-          position_ip_id <= ip_lane + 7'd2;
-          position_ip_checksum <= ip_lane + 7'd5;
-          position_sequence <= tcp_lane + 7'd2;
-          position_acknowledgment <= tcp_lane + 7'd4;
-          position_control <= tcp_lane + 7'd6;
-          position_tcp_checksum <= tcp_lane + 7'd8;
+          field_position <= {tcp_lane + 7'd8, tcp_lane + 7'd6, tcp_lane + 7'd5, tcp_lane + 7'd4, tcp_lane + 7'd3,
+                             tcp_lane + 7'd2, ip_lane + 7'd5, ip_lane + 7'd2, ip_lane + 7'd1};
           if (sum_index == 7'(frame_payload_offset[7:1] - 7'd1)) begin
             chunk <= 4'd0;
             replay_state <= REPLAY_CHUNK;
@@ -1149,6 +1152,7 @@ module hold_manager
             default: begin
               if (!slot_ready[slot_build]) begin
                 build_index <= '0;
+                for (int f = 0; f < FIELDS; f++) field_here[f] <= field_position[f] == 7'd0;
                 replay_state <= REPLAY_EMIT;
               end
             end
@@ -1160,6 +1164,7 @@ module hold_manager
           segment_write_address <= {slot_build, build_index};
           segment_write_data <= {2'b00, emit_lane};
           build_index <= build_index + 8'd1;
+          for (int f = 0; f < FIELDS; f++) field_here[f] <= field_position[f] == build_index[6:0] + 7'd1;
           if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
             payload_first_byte <= 11'(frame_payload_offset) + {chunk, 7'd0};
             payload_end_byte <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length);
