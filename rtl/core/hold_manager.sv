@@ -840,6 +840,7 @@ module hold_manager
     REPLAY_FIELDS,
     REPLAY_HEADER,
     REPLAY_SUM,
+    REPLAY_SUM_LAST,
     REPLAY_CHUNK,
     REPLAY_CALCULATE,
     REPLAY_EMIT,
@@ -865,7 +866,8 @@ module hold_manager
   logic [3:0]   frame_chunks;
   logic [5:0]   header_issue;         // next even frame word to read
   logic [5:0]   header_received;      // frame words received so far, from word 2
-  logic [31:0]  header_memory [EARLY_WORDS];
+  logic [31:0]  header_even [EARLY_WORDS / 2];   // frame words 0, 2, 4 and on
+  logic [31:0]  header_odd [EARLY_WORDS / 2];    // frame words 1, 3, 5 and on
   logic [11:0][15:0] replay_sum;
   logic [6:0]   sum_index;            // lane word of the header in the sum pass
   logic [15:0]  header_lane;
@@ -966,14 +968,6 @@ module hold_manager
     endcase
   end
 
-  logic [31:0] header_sum_word, header_emit_word;
-  logic [15:0] header_emit_lane;
-
-  // Lane word i of the header is in frame word 1 + i / 2, high half first.
-  assign header_sum_word = header_memory[6'd1 + 6'(sum_index[6:1])];
-  assign header_lane = sum_index[0] ? header_sum_word[15:0] : header_sum_word[31:16];
-  assign header_emit_word = header_memory[6'd1 + 6'(build_index[6:1])];
-  assign header_emit_lane = build_index[0] ? header_emit_word[15:0] : header_emit_word[31:16];
 
   // Lane positions of the fields each segment changes, set once a frame. The position matches
   // are registered a word ahead, so the emitted word passes a one-hot select only.
@@ -983,12 +977,44 @@ module hold_manager
   logic [FIELDS-1:0][15:0] field_value;
   logic [15:0] emit_lane;
 
+
+  // Lane word i of the header is in frame word 1 + i / 2, high half first. The sum pass and the
+  // header's emission read it in turn, through one registered stage each.
+  logic [6:0]  header_read_index;
+  logic [5:0]  header_read_half_word;
+  logic [4:0]  header_read_address;
+  logic [31:0] header_read_word;
+  logic [15:0] header_read_lane;
+  logic        header_read_valid, header_lane_valid;
+  logic [6:0]  header_lane_index;
+  logic [15:0] header_emit_lane;
+  logic [FIELDS-1:0] header_lane_fields;
+
+  assign header_read_index = replay_state == REPLAY_SUM ? sum_index : build_index[6:0];
+  assign header_read_half_word = 6'(header_read_index[6:1]);
+  assign header_read_address = 5'((header_read_half_word + 6'd1) >> 1);
+  assign header_read_word = header_read_half_word[0] ? header_even[header_read_address] : header_odd[header_read_address];
+  assign header_read_lane = header_read_index[0] ? header_read_word[15:0] : header_read_word[31:16];
+  assign header_read_valid = replay_state == REPLAY_SUM || replay_state == REPLAY_EMIT;
+
+  logic sum_lane;
+
+  always_ff @(posedge clk) begin
+    sum_lane <= replay_state == REPLAY_SUM;
+    header_lane_valid <= header_read_valid && !reset;
+    header_lane_index <= header_read_index;
+    header_lane <= header_read_lane;
+    header_lane_fields <= field_here;
+  end
+
+  assign header_emit_lane = header_lane;
+
   always_comb begin
     field_value = {tcp_checksum_field, control_field, acknowledgment_field[15:0], acknowledgment_field[31:16],
                    sequence_field[15:0], sequence_field[31:16], ip_checksum_field, ip_id_field, ip_length_field};
-    emit_lane = field_here == '0 ? header_emit_lane : '0;
+    emit_lane = header_lane_fields == '0 ? header_emit_lane : '0;
     for (int f = 0; f < FIELDS; f++)
-      if (field_here[f]) emit_lane = emit_lane | field_value[f];
+      if (header_lane_fields[f]) emit_lane = emit_lane | field_value[f];
   end
 
   logic [6:0] tcp_lane;
@@ -1049,7 +1075,7 @@ module hold_manager
             frame_payload_offset <= answer_data[18:11];
             frame_chunks <= answer_data[22:19];
             frame_tcp_offset <= answer_data[29:23];
-            header_memory[1] <= answer_data[67:36];
+            header_odd[0] <= answer_data[67:36];
             header_issue <= 6'd2;
             header_received <= 6'd2;
             replay_state <= REPLAY_FIELDS;
@@ -1072,8 +1098,8 @@ module hold_manager
               header_issue <= header_issue + 6'd2;
             end
             if (answer_for_replay) begin
-              header_memory[header_received] <= answer_data[31:0];
-              header_memory[header_received + 6'd1] <= answer_data[67:36];
+              header_even[header_received[5:1]] <= answer_data[31:0];
+              header_odd[header_received[5:1]] <= answer_data[67:36];
               header_received <= header_received + 6'd2;
             end
             // A header word that makes no sense is never replayed; the frame's cells are popped.
@@ -1088,34 +1114,18 @@ module hold_manager
           end
         end
 
-        // One pass over the header lane words: base sums and the fields each segment changes
+        // One pass over the header lane words: base sums and the fields each segment changes. The
+        // lanes are classified a cycle after their read, below.
         REPLAY_SUM: begin
-          automatic logic [6:0] ip_relative = sum_index - ip_lane;
-          automatic logic [6:0] tcp_relative = sum_index - tcp_lane;
-          if (sum_index == 7'd6 && header_lane == 16'h8100) ip_lane <= 7'd9;
-          if (sum_index >= ip_lane && sum_index < tcp_lane) begin
-            if (ip_relative == 7'd2) ip_identification <= header_lane;
-            if (ip_relative != 7'd1 && ip_relative != 7'd2 && ip_relative != 7'd5) ip_base <= ip_base + 24'(header_lane);
-            if (ip_relative >= 7'd6 && ip_relative <= 7'd9) tcp_base <= tcp_base + 24'(header_lane);
-          end
-          if (sum_index >= tcp_lane) begin
-            unique case (tcp_relative)
-              7'd2: tcp_sequence[31:16] <= header_lane;
-              7'd3: tcp_sequence[15:0] <= header_lane;
-              7'd4: tcp_acknowledgment[31:16] <= header_lane;
-              7'd5: tcp_acknowledgment[15:0] <= header_lane;
-              7'd6: tcp_control <= header_lane;
-              7'd8: ;
-              default: tcp_base <= tcp_base + 24'(header_lane);
-            endcase
-          end
           sum_index <= sum_index + 7'd1;
+          if (sum_index == 7'(frame_payload_offset[7:1] - 7'd1)) replay_state <= REPLAY_SUM_LAST;
+        end
+
+        REPLAY_SUM_LAST: begin
           field_position <= {tcp_lane + 7'd8, tcp_lane + 7'd6, tcp_lane + 7'd5, tcp_lane + 7'd4, tcp_lane + 7'd3,
                              tcp_lane + 7'd2, ip_lane + 7'd5, ip_lane + 7'd2, ip_lane + 7'd1};
-          if (sum_index == 7'(frame_payload_offset[7:1] - 7'd1)) begin
-            chunk <= 4'd0;
-            replay_state <= REPLAY_CHUNK;
-          end
+          chunk <= 4'd0;
+          replay_state <= REPLAY_CHUNK;
         end
 
         REPLAY_CHUNK: begin
@@ -1160,9 +1170,6 @@ module hold_manager
         end
 
         REPLAY_EMIT: begin
-          segment_write <= 1'b1;
-          segment_write_address <= {slot_build, build_index};
-          segment_write_data <= {2'b00, emit_lane};
           build_index <= build_index + 8'd1;
           for (int f = 0; f < FIELDS; f++) field_here[f] <= field_position[f] == build_index[6:0] + 7'd1;
           if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
@@ -1220,6 +1227,34 @@ module hold_manager
           end
         end
       endcase
+
+      // Header lanes read a cycle ago: classified in the sum pass, written in the emission
+      if (header_lane_valid && sum_lane) begin
+        automatic logic [6:0] ip_relative = header_lane_index - ip_lane;
+        automatic logic [6:0] tcp_relative = header_lane_index - tcp_lane;
+        if (header_lane_index == 7'd6 && header_lane == 16'h8100) ip_lane <= 7'd9;
+        if (header_lane_index >= ip_lane && header_lane_index < tcp_lane) begin
+          if (ip_relative == 7'd2) ip_identification <= header_lane;
+          if (ip_relative != 7'd1 && ip_relative != 7'd2 && ip_relative != 7'd5) ip_base <= ip_base + 24'(header_lane);
+          if (ip_relative >= 7'd6 && ip_relative <= 7'd9) tcp_base <= tcp_base + 24'(header_lane);
+        end
+        if (header_lane_index >= tcp_lane) begin
+          unique case (tcp_relative)
+            7'd2: tcp_sequence[31:16] <= header_lane;
+            7'd3: tcp_sequence[15:0] <= header_lane;
+            7'd4: tcp_acknowledgment[31:16] <= header_lane;
+            7'd5: tcp_acknowledgment[15:0] <= header_lane;
+            7'd6: tcp_control <= header_lane;
+            7'd8: ;
+            default: tcp_base <= tcp_base + 24'(header_lane);
+          endcase
+        end
+      end
+      if (header_lane_valid && !sum_lane) begin
+        segment_write <= 1'b1;
+        segment_write_address <= {slot_build, 1'b0, header_lane_index};
+        segment_write_data <= {2'b00, emit_lane};
+      end
 
       // An sram reset ends the frame; it is replayed again from its head.
       if (sram_in_reset && replay_state != REPLAY_IDLE && replay_state != REPLAY_DONE) begin
