@@ -738,7 +738,8 @@ module hold_manager
 
   // Retirement after an sram reset: every tag without its answer is an error, one a cycle.
   logic retiring;
-  assign retiring = sram_in_reset && tag_count != '0;
+  logic lost_room;
+  assign retiring = sram_in_reset && tag_count != '0 && (tag_head.kind != TAG_FENCE || lost_room);
 
   always_ff @(posedge clk) begin
     if (tag_push) tag_memory[tag_write_pointer] <= tag_in;
@@ -778,7 +779,13 @@ module hold_manager
 
   // The write engine's own lost frame and a retired fence never come in one cycle, because the
   // write engine reports only while no retirement is pending.
-  assign lost_push_ready = lost_count < 4'(LOST_DEPTH) && !retiring;
+  // A lost frame is queued a cycle after it is found, and its chain poisoned in the same cycle, so
+  // the room counts a push still registered.
+  logic  lost_push_held;
+  lost_t lost_in_held;
+
+  assign lost_room = lost_count + 4'(lost_push_held) < 4'(LOST_DEPTH);
+  assign lost_push_ready = lost_room && !retiring;
   assign lost_head = lost_memory[lost_read_pointer];
   assign lost_index = lost_head.context_index;
 
@@ -797,15 +804,17 @@ module hold_manager
   end
 
   always_ff @(posedge clk) begin
-    if (lost_push) lost_memory[lost_write_pointer] <= lost_in;
+    lost_push_held <= lost_push && !reset;
+    lost_in_held <= lost_in;
+    if (lost_push_held) lost_memory[lost_write_pointer] <= lost_in_held;
     if (reset) begin
       lost_write_pointer <= '0;
       lost_read_pointer <= '0;
       lost_count <= '0;
     end else begin
-      if (lost_push) lost_write_pointer <= lost_write_pointer + 1'b1;
+      if (lost_push_held) lost_write_pointer <= lost_write_pointer + 1'b1;
       if (lost_pop) lost_read_pointer <= lost_read_pointer + 1'b1;
-      lost_count <= lost_count + 4'(lost_push) - 4'(lost_pop);
+      lost_count <= lost_count + 4'(lost_push_held) - 4'(lost_pop);
     end
   end
 
@@ -814,14 +823,14 @@ module hold_manager
     if (reset) begin
       poison_valid <= '0;
     end else begin
-      if (lost_push) begin
-        if (!poisoned(poison_valid[lost_in.link], poison_index[lost_in.link], lost_in.context_index)) begin
-          if (!poison_valid[lost_in.link][0]) begin
-            poison_valid[lost_in.link][0] <= 1'b1;
-            poison_index[lost_in.link][0] <= lost_in.context_index;
+      if (lost_push_held) begin
+        if (!poisoned(poison_valid[lost_in_held.link], poison_index[lost_in_held.link], lost_in_held.context_index)) begin
+          if (!poison_valid[lost_in_held.link][0]) begin
+            poison_valid[lost_in_held.link][0] <= 1'b1;
+            poison_index[lost_in_held.link][0] <= lost_in_held.context_index;
           end else begin
-            poison_valid[lost_in.link][1] <= 1'b1;
-            poison_index[lost_in.link][1] <= lost_in.context_index;
+            poison_valid[lost_in_held.link][1] <= 1'b1;
+            poison_index[lost_in_held.link][1] <= lost_in_held.context_index;
           end
         end
       end
@@ -1394,13 +1403,15 @@ module hold_manager
   end
 
   // Write jobs settle in order: confirmed by their read, or lost.
-  logic fence_confirmed, fence_retired;
+  logic fence_confirmed, fence_retired, settle_held;
+
+  always_ff @(posedge clk) settle_held <= (fence_confirmed || fence_retired || settle_lost) && !reset;
   assign fence_confirmed = answer_used && tag_head.kind == TAG_FENCE;
   assign fence_retired = retiring && tag_head.kind == TAG_FENCE;
 
   always_ff @(posedge clk) begin
     if (reset) jobs_settled <= '0;
-    else jobs_settled <= jobs_settled + 8'(fence_confirmed || fence_retired || settle_lost);
+    else jobs_settled <= jobs_settled + 8'(settle_held);
   end
 
   // Counter events
