@@ -54,7 +54,7 @@ given in the clock and reset plan.
      - 1
      - ``core``
      - LUT RAM only
-   * - Hold-buffer manager (not built)
+   * - Hold-buffer manager
      - 1
      - ``core``
      - cell link RAM, 16K × 14, and a segment buffer
@@ -798,8 +798,8 @@ Bits     Field        Meaning
 51:44    opened       low eight bits of the link's tick count when the context opened
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
 31:30    retries      SYNs retransmitted so far
-29:16    hold tail    last cell of the held chain (zero until the hold manager is built)
-15:11    hold count   cells held, 0 for no chain (zero until the hold manager is built)
+29:16    hold tail    last cell of the held chain
+15:11    hold count   cells held, 0 for no chain
 10:9     options      release 2 option bits (zero)
 8:0      neighbour    index into the link's neighbour table
 =======  ===========  ===========================================================
@@ -849,8 +849,7 @@ no match, otherwise                             dropped, counted as invalid ACK
 ==============================================  ============================================
 
 A context that holds the tuple is one in SYN-SENT or ESTABLISHING here. A context in REPLAY
-follows the rules of the hold buffer section. Until the hold manager is built, payload that would
-be held is refused and counted (``LC_DATA_REFUSED``).
+follows the rules of the hold buffer section.
 
 A reopen candidate whose cookie is valid deletes the old entry (``OP_DELETE``), counts one
 ``LC_ACK_VALID`` and one ``LC_REOPENED``, and then proceeds as a miss with a valid cookie (S2), so
@@ -1080,13 +1079,14 @@ server-bound frames wait for a slot. ``LC_SYNACK_SENT`` counts a SYN-ACK when it
 the builder. The neighbour entry is read when each frame is built, so a later flow that overwrites
 the entry changes the MAC addresses of frames built after it.
 
-Hold buffer (not built)
------------------------
+Hold buffer
+-----------
 
 Client data that reaches a context before the server's SYN-ACK is held in the hold SRAM and
-replayed to the server once the flow is in the splice table. The rules below are the design of
-the hold-buffer manager. Until it is built, such data is refused and counted
-(``LC_DATA_REFUSED``).
+replayed to the server once the flow is in the splice table. One hold-buffer manager serves the
+four links. Its link engine admits frames and carries out each link's chain operations one at a
+time in the order the link controller issued them, its write engine takes held frames from the
+client parsers, and its replay engine replays one head frame at a time for the links in turn.
 
 Cells and chains
 ~~~~~~~~~~~~~~~~
@@ -1476,7 +1476,7 @@ Second SYN retransmission               2,000 ticks        built
 Third SYN retransmission                4,000 ticks        built
 Give-up after the third retransmission  8,000 ticks        built, 15 s in all
 Timer unit                              125 ticks          built
-Hold timeout                            at the SYN         not built; HOLD_TIMEOUT names the
+Hold timeout                            at the SYN         built; HOLD_TIMEOUT names the
                                         retransmission     retransmission, the first (1,001 to
                                         HOLD_TIMEOUT       1,125 ticks after the open) by default
 Aging sweep of all buckets              2,000 ticks        built, SWEEP_TICKS
@@ -1521,9 +1521,8 @@ registers document. The rules that decide them are these:
   ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame above 1,532 bytes
   that would be held, and a frame whose append found its context gone. Every other candidate for
   holding counts exactly one of ``LC_DATA_HELD``, ``LC_HOLD_REFUSED_FLOW``,
-  ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``. Until the hold
-  manager is built, ``LC_DATA_REFUSED`` counts every candidate. ``LC_SERVER_RST`` and
-  ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
+  ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``.
+  ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
   handshakes ended by a takeover, which count neither ``LC_GIVE_UPS`` nor ``LC_CONTEXT_BUSY``, and
   the ACK that took the context counts ``LC_ACK_VALID`` and ``LC_CONTEXT_OPENED`` once each.
   ``LC_SYNACK_REPEATED`` counts server SYN-ACKs that hit and matched a free context as repeated,
@@ -1655,7 +1654,7 @@ which it happens, at most about 184 µs later):
   bridges), tick and slot counters, pending contexts (cleared in 2,048 cycles) and the stash;
 * the splice table is cleared by writing every bucket header, about 1.5 ms, so every spliced flow
   breaks. The aging sweep then starts again at bucket 0;
-* every held frame is lost with its context. The hold manager (not built) rebuilds the free list
+* every held frame is lost with its context. The hold manager rebuilds the free list
   in 16,384 cycles (182 µs), and HOLD_FREE_CELLS then reads 16,384;
 * every RX FIFO, TX FIFO and SRAM FIFO is reset on both sides. The RX domains are held in reset
   until their clock check has passed two windows again, 364 µs, so no frame is taken before then.
@@ -1685,7 +1684,7 @@ which it happens, at most about 184 µs later):
   levels of commit 64c1073) four frames were lost after the PLL locked again, a 60-byte frame on
   port 4 after 7 µs, and on port 1 a 1,518-byte frame after 18 µs and two 60-byte frames after 23
   and 24 µs. This is a weakness that the design review lists;
-* the hold manager (not built) takes no admission and issues no hold SRAM request meanwhile. It
+* the hold manager takes no admission and issues no hold SRAM request meanwhile. It
   retires every hold SRAM request that has not been answered as an error, counted
   (``HC_SRAM_ERRORS``). A frame counts as written only when a read issued after its last word
   has been answered, so every frame still being written, or written without that answer, is
@@ -1867,22 +1866,23 @@ Link controller                        4      26          26           contexts 
                                                                        buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
                                                                        RAM and flip-flops
-Hold-buffer manager                    1      16          planned 15   cell link RAM 16K × 14 in
-                                                                       14, segment buffer 1
+Hold-buffer manager                    1      16          17           cell link RAM 16K × 14 in
+                                                                       14, segment buffer 1, a
+                                                                       frame's first 50 words 2
 SRAM controller                        2      4           0            FIFOs in LUT RAM
 Host interface and counters            1      2           6            two banks, each a counter
                                                                        RAM 2 and an LFSR position
                                                                        table 1
-Total                                         178         166
+Total                                         178         167
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM keeps no hold or option bits,
 which are written as zero until the hold manager is built, and takes 4, one more than before the
-takeover's eight tick bits (R19) joined its live fields. The built total counts the hold-buffer
-manager at its planned figure. Built, the side RAM's live hold fields, 2,048 × 53 in six EBR of
-the 2,048 × 9 mode in each link controller, are planned to make 174. The requirements estimated 146. In the dual-stack variant a context is
+takeover's eight tick bits (R19) joined its live fields. With the live hold fields the side RAM is
+2,048 × 53, six EBR of the 2,048 × 9 mode, which would make the total 175; the link controller has
+not been synthesized alone since those fields went live. The requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
 RAM 2, neighbour table 4 and frame buffers 2 (measured before the side RAM lost its hold bits). The lookup engine charges its update cap by
@@ -1981,12 +1981,27 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the hold-buffer manager and replay (the hold buffer section gives
-the design), the ICMPv6 rule, the IPv6
+These parts are not built: the ICMPv6 rule, the IPv6
 parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
 hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
 these places:
 
+* the hold manager's replay engine builds one segment at a time, a lane word a cycle, and reads
+  its payload only after writing its header. In the manager's bring-up bench, with an SRAM that
+  answers eight cycles after a read, a held frame of 1,400 payload bytes took 1,347 cycles from
+  its replay operation to its last read, about 0.75 Gb/s of payload for the four links
+  together, below the 1.2 Gb/s admitted. Under sustained admission at the full rate the cells
+  stay held longer and the quota or free-cell refusals come sooner than the figures above;
+* the hold manager synthesizes to 4,618 LUT4, 552 carry cells, 101 LUT RAM blocks, 3,022
+  flip-flops and 17 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
+  reaches 105.8 MHz out of context against the 120 MHz that the core units are held to (seed 1,
+  ``--placer static``);
+* a lost frame is reported by its context index, and the operation that frees its chain
+  compares no flow. A context freed and opened again by another flow between the ``sram``
+  reset and that operation would lose the new flow's held data. The manager keeps two lost
+  contexts a link from being replayed; a third before the first is freed is not kept;
+* a held frame leaves the client parser after its verdict at one lane word a cycle, and the
+  frames behind it wait (section *Latency at the pins*);
 * a repeated SYN-ACK can be answered only while its context still holds the flow. Once another
   flow has opened that context, the SYN-ACK is dropped and counted, and a server with a new ISN
   keeps its half-open connection while the client's segments reach it shifted by the old Δ;

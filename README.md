@@ -66,7 +66,7 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
-| Hold-buffer manager and replay | not built | early client data is refused and counted; the flow model holds and replays it |
+| Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | no unit test in the tree yet; top-level cases of the hold buffer below |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
@@ -175,14 +175,17 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    slices have not been placed.
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
    bitstream were checked on the routed run only, whose netlist predates the present tree.
-3. The hold-buffer manager and replay are not built, so client data that arrives before the
-   server's SYN-ACK is refused and counted (design review R7, R13). The flow model carries the
-   hold buffer's rules, and the top-level cases `hold_replay_all_links`, `hold_rate_admission`,
-   `hold_rate_overload`, `hold_timeout_silent_server`, `hold_cells_exhausted`,
-   `hold_client_rst_during_replay` and `latency_64_behind_replay` are
-   written against it, but they and the four protocol-model traces that need the hold manager
-   are reported as not run until its RTL is built. The flow model does not model the token
-   bucket, so the rate case judges admission from the design's counters.
+3. The hold-buffer manager and replay are built, but the top-level cases of the hold buffer and
+   the four protocol-model traces that need it are still reported as not run, and there is no
+   unit test of the manager. A bring-up bench outside the tree held, replayed byte for byte,
+   popped and freed frames of one to eleven segments, refused by quota and by rate and lost a
+   frame to an `sram` reset. Out of context the manager reaches 105.8 MHz against 120 (seed 1)
+   and takes 4,618 LUT4, 552 carry cells and 17 EBR against the 2,400 LUTs estimated. Its replay
+   engine moved about 0.75 Gb/s of payload in that bench, below the 1.2 Gb/s admitted, and a
+   frame behind a held frame on its client port waits while the held frame streams to the
+   manager, up to 8.4 µs behind 1,518 bytes. A lost frame's chain is freed by its context index
+   alone. The flow model does not model the token bucket, so the rate case judges admission from
+   the design's counters. The ICMP rewrite (R9) is not built.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
 5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
