@@ -263,15 +263,17 @@ module zbt_controller
   // take no reset of their own: the cleared access pipeline turns them off one cycle later, which
   // only lets the data cycle of a write already in the SRAM finish, and keeps the pipeline reset
   // off the pins. OE# of the hold device goes low a cycle ahead of read data so that its output
-  // enable time is hidden behind the clock-to-output time; a ZBT device keeps DQ off in a write
-  // data cycle whatever OE#.
+  // enable time is hidden behind the clock-to-output time, and stays low a cycle after the data
+  // edge, because the capture comes a quarter cycle and the board's delays after that edge; a ZBT
+  // device keeps DQ off in a write data cycle whatever OE#.
   logic [DATA_W-1:0] dq_output, dq_output_enable;
 
   always_ff @(posedge sram_clk) begin
     if (pipeline_reset)
       sram_oe_n <= 1'b1;
     else
-      sram_oe_n <= !((issue_valid && issue_read_cycle) || (stage_valid[1] && stage_read[1]));
+      sram_oe_n <= !((issue_valid && issue_read_cycle) || (stage_valid[1] && stage_read[1]) ||
+                     (stage_valid[2] && stage_read[2]));
     dq_output_enable <= {DATA_W{stage_valid[1] && !stage_read[1]}};
     dq_output <= stage_data;
   end
