@@ -725,11 +725,11 @@ module hold_manager
   logic tag_push, tag_pop;
   tag_t tag_in, tag_head;
 
-  logic [71:0] answer_memory [TAG_DEPTH];
+  logic [35:0] answer_memory [TAG_DEPTH];
   logic [TAG_DEPTH_LOG2-1:0] answer_write_pointer;
   logic [TAG_DEPTH_LOG2:0] answer_count;
   logic answer_valid;
-  logic [71:0] answer_data;
+  logic [35:0] answer_data;
 
   assign read_credit = tag_count < (TAG_DEPTH_LOG2 + 1)'(READS_MAX);
   assign tag_head = tag_memory[tag_read_pointer];
@@ -743,7 +743,7 @@ module hold_manager
 
   always_ff @(posedge clk) begin
     if (tag_push) tag_memory[tag_write_pointer] <= tag_in;
-    if (response_valid) answer_memory[answer_write_pointer] <= {response.data[72 +: 36], response.data[0 +: 36]};
+    if (response_valid) answer_memory[answer_write_pointer] <= response.data[0 +: 36];
     if (reset) begin
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
@@ -956,7 +956,7 @@ module hold_manager
   logic [10:0] payload_first_byte;     // frame byte of the chunk's first byte
   logic [10:0] payload_end_byte;       // frame byte after the chunk
   logic [8:0]  payload_received;       // frame word of the next answer
-  logic [1:0]  answer_lane;            // lane word of the answer being written
+  logic        answer_lane;            // lane word of the answer being written
   logic        answer_for_replay;
 
   assign answer_for_replay = answer_valid && tag_head.kind == TAG_REPLAY && !sram_in_reset;
@@ -966,16 +966,9 @@ module hold_manager
   logic [8:0]  answer_frame_word;
   logic [10:0] answer_byte;
 
-  assign answer_frame_word = payload_received + 9'(answer_lane[1]);
-  assign answer_byte = {answer_frame_word - 9'd1, 2'b00} + {9'd0, answer_lane[0], 1'b0};
-  always_comb begin
-    unique case (answer_lane)
-      2'd0: answer_lane_data = answer_data[31:16];
-      2'd1: answer_lane_data = answer_data[15:0];
-      2'd2: answer_lane_data = answer_data[67:52];
-      default: answer_lane_data = answer_data[51:36];
-    endcase
-  end
+  assign answer_frame_word = payload_received;
+  assign answer_byte = {answer_frame_word - 9'd1, 2'b00} + {9'd0, answer_lane, 1'b0};
+  assign answer_lane_data = answer_lane ? answer_data[15:0] : answer_data[31:16];
 
 
   // Lane positions of the fields each segment changes, set once a frame. The position matches
@@ -1073,7 +1066,7 @@ module hold_manager
         REPLAY_HEAD: begin
           if (!replay_request_valid && read_credit && !write_request_valid) begin
             replay_request_valid <= 1'b1;
-            replay_request <= '{write: 1'b0, pair: 1'b1, address: word_address(replay.cell_list[0], 7'd0), data: '0};
+            replay_request <= '{write: 1'b0, pair: 1'b0, address: word_address(replay.cell_list[0], 7'd0), data: '0};
             replay_state <= REPLAY_HEAD_WAIT;
           end
         end
@@ -1084,9 +1077,8 @@ module hold_manager
             frame_payload_offset <= answer_data[18:11];
             frame_chunks <= answer_data[22:19];
             frame_tcp_offset <= answer_data[29:23];
-            header_odd[0] <= answer_data[67:36];
-            header_issue <= 6'd2;
-            header_received <= 6'd2;
+            header_issue <= 6'd1;
+            header_received <= 6'd1;
             replay_state <= REPLAY_FIELDS;
           end
         end
@@ -1102,14 +1094,14 @@ module hold_manager
           begin
             if (!replay_request_valid && read_credit && !write_request_valid && header_issue <= header_needed) begin
               replay_request_valid <= 1'b1;
-              replay_request <= '{write: 1'b0, pair: 1'b1, address: word_address(replay.cell_list[0], {1'b0, header_issue}),
+              replay_request <= '{write: 1'b0, pair: 1'b0, address: word_address(replay.cell_list[0], {1'b0, header_issue}),
                                   data: '0};
-              header_issue <= header_issue + 6'd2;
+              header_issue <= header_issue + 6'd1;
             end
             if (answer_for_replay) begin
-              header_even[header_received[5:1]] <= answer_data[31:0];
-              header_odd[header_received[5:1]] <= answer_data[67:36];
-              header_received <= header_received + 6'd2;
+              if (header_received[0]) header_odd[header_received[5:1]] <= answer_data[31:0];
+              else header_even[header_received[5:1]] <= answer_data[31:0];
+              header_received <= header_received + 6'd1;
             end
             // A header word that makes no sense is never replayed; the frame's cells are popped.
             if (header_received > header_needed && !answer_for_replay) begin
@@ -1184,10 +1176,10 @@ module hold_manager
           if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
             payload_first_byte <= 11'(frame_payload_offset) + {chunk, 7'd0};
             payload_end_byte <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length);
-            payload_issue <= (9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2)) & ~9'd1;
-            payload_received <= (9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2)) & ~9'd1;
+            payload_issue <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2);
+            payload_received <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2);
             payload_last <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1) >> 2);
-            answer_lane <= 2'd0;
+            answer_lane <= 1'b0;
             replay_state <= REPLAY_PAYLOAD;
           end
         end
@@ -1196,13 +1188,13 @@ module hold_manager
         REPLAY_PAYLOAD: begin
           if (!replay_request_valid && read_credit && !write_request_valid && payload_issue <= payload_last) begin
             replay_request_valid <= 1'b1;
-            replay_request <= '{write: 1'b0, pair: 1'b1,
+            replay_request <= '{write: 1'b0, pair: 1'b0,
                                 address: word_address(replay.cell_list[payload_issue[8:7]], payload_issue[6:0]), data: '0};
-            payload_issue <= payload_issue + 9'd2;
+            payload_issue <= payload_issue + 9'd1;
           end
           if (answer_for_replay) begin
-            answer_lane <= answer_lane + 2'd1;
-            if (answer_lane == 2'd3) payload_received <= payload_received + 9'd2;
+            answer_lane <= !answer_lane;
+            if (answer_lane) payload_received <= payload_received + 9'd1;
             if (answer_byte >= payload_first_byte && answer_byte < payload_end_byte) begin
               segment_write <= 1'b1;
               segment_write_address <= {slot_build, build_index};
@@ -1275,15 +1267,9 @@ module hold_manager
 
     // Chunk sums from the spare nibbles of header words 1 to 48
     if (replay_state == REPLAY_HEAD_WAIT && answer_for_replay) replay_sum <= '0;
-    if (replay_state == REPLAY_HEAD_WAIT && answer_for_replay)
-      replay_sum[0][15:12] <= answer_data[71:68];
-    if (replay_state == REPLAY_HEADER && answer_for_replay) begin
-      for (int half = 0; half < 2; half++) begin
-        automatic logic [5:0] word = header_received + 6'(half);
-        automatic logic [5:0] position = word - 6'd1;
-        if (word >= 6'd1 && word <= 6'd48)
-          replay_sum[position[5:2]][15 - 4 * position[1:0] -: 4] <= half == 0 ? answer_data[35:32] : answer_data[71:68];
-      end
+    if (replay_state == REPLAY_HEADER && answer_for_replay && header_received <= 6'd48 && header_received != 6'd0) begin
+      automatic logic [5:0] position = header_received - 6'd1;
+      replay_sum[position[5:2]][15 - 4 * position[1:0] -: 4] <= answer_data[35:32];
     end
   end
 
@@ -1398,7 +1384,7 @@ module hold_manager
     tag_push = (write_request_taken && !write_request.write) || replay_request_taken;
     tag_in = '{kind: write_request_valid ? TAG_FENCE : TAG_REPLAY, link: fence_link, context_index: fence_index};
     answer_used = answer_valid && !sram_in_reset &&
-                  (tag_head.kind == TAG_FENCE || replay_state != REPLAY_PAYLOAD || answer_lane == 2'd3);
+                  (tag_head.kind == TAG_FENCE || replay_state != REPLAY_PAYLOAD || answer_lane);
     tag_pop = retiring || answer_used;
   end
 
