@@ -28,9 +28,9 @@ namespace tb {
 constexpr int PORTS = 8;
 constexpr int LINKS = 4;
 
-// The hold-buffer manager and replay are not built yet. Until they are, the flow model refuses
-// early client data as the design does, and the cases that need them are reported as not run.
-constexpr bool HOLD_BUFFER_BUILT = false;
+// The hold-buffer manager and replay are built, so the flow model holds and replays early client
+// data as the design does and the cases of the hold buffer run.
+constexpr bool HOLD_BUFFER_BUILT = true;
 constexpr uint32_t HOLD_CELLS = 16384;
 
 // Register map of the specification
