@@ -1406,7 +1406,8 @@ device takes it. Read data is registered on the ``sram`` capture clock, which la
 quarter cycle (1.875 ns), moved to ``sram`` at the next edge and returned to ``core`` through a
 second FIFO, both words of a pair in one beat. The ``core`` side takes every response at once, so
 a read is issued only while the response FIFO has room for it and for every read already in
-flight (12 of 16 entries). The hold device's OE# goes low one cycle ahead of its read data. The
+flight (12 of 16 entries). The hold device's OE# goes low one cycle ahead of its read data and rises one cycle after the
+edge that ends the data cycle, since the capture comes after that edge. The
 forwarded clock leaves inverted through an output DDR register, the same I/O path as the other
 outputs, so its rising edge reaches the device half a cycle after address, control and write
 data change.
@@ -2001,7 +2002,14 @@ these places:
   reset and that operation would lose the new flow's held data. The manager keeps two lost
   contexts a link from being replayed; a third before the first is freed is not kept;
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
-  frames behind it wait (section *Latency at the pins*);
+  frames behind it wait (section *Latency at the pins*). The manager writes one held frame at a
+  time, so held data offered at line rate on all four client ports backs up into their RX FIFOs,
+  which overflow and cut frames (top-level case ``hold_rate_admission``, reported as not run);
+* in the top-level case ``hold_cells_exhausted``, which takes every cell, 192 cells stay in use
+  after the case and every link still reports data held. The cause is not found, and the case
+  is reported as not run;
+* a held frame whose header word reads back corrupted is reported done with no cell, so its
+  replay is tried again without end. The hold SRAM has no check code;
 * a repeated SYN-ACK can be answered only while its context still holds the flow. Once another
   flow has opened that context, the SYN-ACK is dropped and counted, and a server with a new ISN
   keeps its half-open connection while the client's segments reach it shifted by the old Δ;

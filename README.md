@@ -175,17 +175,26 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    slices have not been placed.
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
    bitstream were checked on the routed run only, whose netlist predates the present tree.
-3. The hold-buffer manager and replay are built, but the top-level cases of the hold buffer and
-   the four protocol-model traces that need it are still reported as not run, and there is no
-   unit test of the manager. A bring-up bench outside the tree held, replayed byte for byte,
-   popped and freed frames of one to eleven segments, refused by quota and by rate and lost a
-   frame to an `sram` reset. Out of context the manager reaches 105.8 MHz against 120 (seed 1)
-   and takes 4,618 LUT4, 552 carry cells and 17 EBR against the 2,400 LUTs estimated. Its replay
-   engine moved about 0.75 Gb/s of payload in that bench, below the 1.2 Gb/s admitted, and a
-   frame behind a held frame on its client port waits while the held frame streams to the
-   manager, up to 8.4 µs behind 1,518 bytes. A lost frame's chain is freed by its context index
-   alone. The flow model does not model the token bucket, so the rate case judges admission from
-   the design's counters. The ICMP rewrite (R9) is not built.
+3. The hold-buffer manager fails three top-level cases, which are kept and reported as not run
+   with their causes. `hold_rate_admission`: the manager writes one held frame at a time, a lane
+   word a cycle, so held data offered at line rate on all four client ports backs up into their
+   RX FIFOs, which overflow (about 25 cut frames a port), and no frame is refused by rate.
+   `hold_cells_exhausted`: once every cell has been taken, 192 cells stay in use at the end and
+   every link still reports data held; the cause is not found. `latency_64_behind_replay`: a
+   forwarded frame decided right behind a replayed segment finds the TX FIFO above its drop level
+   and is dropped, 40 in the case, as the specification's latency section predicts (R1). Besides:
+   there is no unit test of the manager (a bring-up bench outside the tree held, replayed byte
+   for byte, popped and freed frames of one to eleven segments, refused by quota and by rate and
+   lost a frame to an `sram` reset); out of context it reaches 105.8 MHz against 120 (seed 1) and
+   takes 4,618 LUT4, 552 carry cells and 17 EBR against the 2,400 LUTs estimated; its replay moved
+   about 0.75 Gb/s of payload in that bench, below the 1.2 Gb/s admitted; a frame behind a held
+   frame on its client port waits while the held frame streams to the manager, up to 8.4 µs
+   behind 1,518 bytes; a lost frame's chain is freed by its context index alone; and a held
+   frame whose header word reads back corrupted is retried without end. The flow model does not
+   model the token bucket. The hold device's OE# was found released one cycle too early for the
+   last read of a burst, in the testbench's device model, and now stays low a cycle longer; only
+   the memhost unit test and the top-level testbench have checked that. The ICMP rewrite (R9) is
+   not built.
 4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
    written, and it has not been placed.
 5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
