@@ -1774,8 +1774,8 @@ links are untouched.
 
 A held frame of *L* bytes costs 1 + ⌈*L* / 4⌉ word writes and one read that confirms them, and
 its replay reads about as many words again, the header words once a frame and not once a
-segment. The manager issues word pairs, two words in a core cycle at most, so its requests are
-never the limit of the 133.33 MHz device.
+segment. The manager writes word pairs and reads single words, at most one request a core cycle,
+so its requests are never the limit of the 133.33 MHz device.
 
 A held frame leaves the parser's frame buffer for the hold manager at one lane word a cycle, after
 its verdict. The frames behind it on the same client port wait meanwhile, up to 757 cycles
@@ -2004,10 +2004,9 @@ these places:
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
   frames behind it wait (section *Latency at the pins*). The manager writes one held frame at a
   time, so held data offered at line rate on all four client ports backs up into their RX FIFOs,
-  which overflow and cut frames (top-level case ``hold_rate_admission``, reported as not run);
-* in the top-level case ``hold_cells_exhausted``, which takes every cell, 192 cells stay in use
-  after the case and every link still reports data held. The cause is not found, and the case
-  is reported as not run;
+  which overflow and cut frames before the token bucket or the cells run out (top-level cases
+  ``hold_rate_admission``, ``hold_rate_overload`` and ``hold_cells_exhausted``, known misses). A
+  writer for each client port would be needed;
 * a held frame whose header word reads back corrupted is reported done with no cell, so its
   replay is tried again without end. The hold SRAM has no check code;
 * a repeated SYN-ACK can be answered only while its context still holds the flow. Once another

@@ -999,11 +999,14 @@ module link_controller
   // Pending table issue: clear after reset, then insert responses, server, client, and the sweep
   logic [INDEX_W-1:0] sweep_index;
   logic [2:0] table_occupancy;
+  logic replay_room;
 
   always_comb begin
+    // Only the end of an insert can start a replay, so only it waits for room in the replay queue;
+    // the replay steps that empty that queue must never wait for it.
     issue_allowed = 32'(action_count) + 32'(table_occupancy) < ACTION_DEPTH &&
-                    32'(chain_count) + 32'(table_occupancy) < CHAIN_DEPTH &&
-                    32'(replay_count) + 32'(table_occupancy) < REPLAY_DEPTH;
+                    32'(chain_count) + 32'(table_occupancy) < CHAIN_DEPTH;
+    replay_room = 32'(replay_count) + 32'(table_occupancy) < REPLAY_DEPTH;
     grant_tracker = 1'b0;
     grant_server = 1'b0;
     grant_client = 1'b0;
@@ -1020,7 +1023,7 @@ module link_controller
       issue_valid = 1'b1;
     end else if (issue_allowed) begin
       issue_valid = 1'b1;
-      if (tracker_state == TRACKER_DONE) begin
+      if (tracker_state == TRACKER_DONE && replay_room) begin
         grant_tracker = 1'b1;
         issue_op = TABLE_INSERT_DONE;
         issue_index = tracker_index;
@@ -1385,7 +1388,7 @@ module link_controller
     update_event_bits = '0;
     update_event_bits[LC_SYN_RETRIES] = timer_retry;
     update_event_bits[LC_GIVE_UPS] = timer_give_up;
-    update_event_bits[LC_CLIENT_RST] = client_close;
+    update_event_bits[LC_CLIENT_RST] = client_close || client_replay_close;
     update_event_bits[LC_ACK_VALID] = (client_open || client_busy) && !operand.reopen;
     update_event_bits[LC_CONTEXT_OPENED] = client_open;
     update_event_bits[LC_CONTEXT_BUSY] = client_busy;
