@@ -1989,14 +1989,15 @@ these places:
 
 * the hold manager's replay engine builds one segment at a time, a lane word a cycle, and reads
   its payload only after writing its header. In the manager's bring-up bench, with an SRAM that
-  answers eight cycles after a read, a held frame of 1,400 payload bytes took 1,347 cycles from
+  answers eight cycles after a read, a held frame of 1,400 payload bytes took 1,369 cycles from
   its replay operation to its last read, about 0.75 Gb/s of payload for the four links
   together, below the 1.2 Gb/s admitted. Under sustained admission at the full rate the cells
   stay held longer and the quota or free-cell refusals come sooner than the figures above;
-* the hold manager synthesizes to 4,618 LUT4, 552 carry cells, 101 LUT RAM blocks, 3,022
+* the hold manager synthesizes to 4,565 LUT4, 554 carry cells, 83 LUT RAM blocks, 3,026
   flip-flops and 17 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
-  reaches 105.8 MHz out of context against the 120 MHz that the core units are held to (seed 1,
-  ``--placer static``);
+  reaches 100.3 MHz out of context against the 120 MHz that the core units are held to (seed 1,
+  ``--placer static``; its worst path runs from the write engine's lane count through the frame
+  word of the stream);
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
   reset and that operation would lose the new flow's held data. The manager keeps two lost
