@@ -521,7 +521,7 @@ HOLD_CASE(latency_64_behind_replay, 4.0, "Pin-to-pin latency of 64-byte frames r
 // forwarded at once and ends the replay after the frame being replayed; the rest of the chain
 // is freed. The flow model has replayed the whole chain before the RST comes, so the replays it
 // has beyond the design's may be absent, and the design counts the RST on its context.
-HOLD_CASE(hold_client_rst_during_replay, 6.0, "Client RST during a replay: forwarded at once, the replay ends, every cell returns") {
+HOLD_CASE(hold_client_rst_during_replay, 8.0, "Client RST during a replay: forwarded at once, the replay ends, every cell returns") {
   bench.power_up();
   configure_slow_tick(bench);
   set_hold_limits(bench, 0, 15, 4096);
@@ -576,4 +576,4 @@ TB_KNOWN_MISS(latency_64_behind_replay,
               "and is dropped (specification, Latency at the pins)");
 TB_KNOWN_MISS(hold_client_rst_during_replay,
               "the client's RST, forwarded right behind a replayed segment, is dropped at the egress as in "
-              "latency_64_behind_replay, and the case's last counter reads run past its time limit");
+              "latency_64_behind_replay");

@@ -66,7 +66,7 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 | Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
-| Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | no unit test in the tree yet; top-level cases of the hold buffer below |
+| Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, two listed misses; top-level cases of the hold buffer below |
 | IPv6 parsing and the dual-stack core | not built | |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
@@ -295,3 +295,12 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     an outstanding insert depends on another link's relocating insert lasting longer than the
     RST's 12 µs on the wire; it checks that the design committed the SYN-ACK before the RST came
     and fails as a setup miss when that timing no longer holds.
+22. The hold manager's unit test (`tb/unit/hold`) drives the manager's ports as the link
+    controllers and client parsers would and answers its SRAM requests, and compares the granted
+    cells, every word of each held frame in the SRAM, the replayed segments, the free and link
+    cell counts and the counter events with the flow model's hold buffer. Three of its five
+    cases pass (seeds 1 and 2); two are listed misses. With returns back to back,
+    `HC_CELLS_FREED` counted 349 of 413 returned cells (`back_to_back_returns`), and the token
+    bucket is cut to a lowered HOLD_BURST at once, where the ports and registers document says
+    that it keeps its bytes until they are spent (`token_bucket`). Both planted faults of
+    `make unit-planted` for the hold manager are caught.
