@@ -45,11 +45,12 @@ Review of the plan
      - Forwarded frames are cut through, with the FCS complemented on a bad end. State changes
        wait for a good end. Built frames are at most 226 bytes on the wire, and replay goes in
        chunks of 128 payload bytes.
-     - fixed and tested for cut-through; replay not built yet
+     - fixed and tested for cut-through; open behind a replay chunk
      - testbench cases ``latency_64_behind_1518`` (1.40 to 1.45 µs behind a 1,518-byte frame,
        2.07 µs behind a SYN-ACK, seeds 1 and 2) and ``fcs_error_cut_through``; datapath unit test, 82 cycles
-       parser in to out for a spliced 64-byte frame; testbench case ``latency_64_behind_replay``
-       written and reported as not run until the hold manager is built
+       parser in to out for a spliced 64-byte frame; testbench case ``latency_64_behind_replay``,
+       a known miss in the run at commit 6105a5d (seed 1): a 64-byte frame decided right behind a
+       replayed segment finds the TX FIFO above its drop level and is dropped
    * - R2
      - A line-rate download leaves no free frame boundary on the client port, so every cookie
        SYN-ACK is dropped while it lasts. An upload starves the SYNs to the server the same way.
@@ -116,12 +117,12 @@ Review of the plan
      - high
      - Δ is written over the client ISN at the SYN-ACK, and replay passes through the splice
        rewrite. A replayed frame starts only when it is whole in the TX FIFO.
-     - not built yet (Δ in the context is built, hold and replay are not)
+     - fixed and tested
      - Murphi flow model, demonstration ``flow_replay_unshifted``; flow model unit tests
        ``held_data_replayed_after_ack``, ``replay_in_chunks_of_128_bytes`` and
-       ``replay_with_ip_options_and_without_ack``; testbench cases ``hold_replay_all_links``,
-       ``flow_replay_unshifted`` and ``flow_ack_before_insert`` written and reported as not run
-       until the hold manager is built
+       ``replay_with_ip_options_and_without_ack``; hold manager unit test ``hold_and_replay``;
+       testbench cases ``hold_replay_all_links``, ``flow_replay_unshifted`` and
+       ``flow_ack_before_insert``, which pass in the run at commit 6105a5d (seed 1)
    * - R8
      - A retransmitted SYN at 1 s, or the timeout RST to the client, has no MAC addresses or VLAN
        tag to be built from.
@@ -197,11 +198,12 @@ Review of the plan
      - Per-link cell quotas. The specification states the hold time for which 1.2 Gb/s holds,
        and refusals are counted by cause. The quota confines the case to one link, where it
        still stands: 91 silent flows a second keep that link's quota exhausted.
-     - not built yet (the quota register is built, the hold manager is not)
+     - fixed and tested at the unit level; open at the pins
      - run record *Hold cells with silent servers and small segments*; flow model unit tests
-       ``admission_link_quota`` and ``admission_free_cells_exhausted``; testbench cases
-       ``hold_cells_exhausted`` and ``hold_timeout_silent_server`` written and reported as not
-       run until the hold manager is built
+       ``admission_link_quota`` and ``admission_free_cells_exhausted``; hold manager unit test
+       ``exhaustion``; testbench case ``hold_timeout_silent_server``, which passes in the run at
+       commit 6105a5d (seed 1), and ``hold_cells_exhausted``, a known miss there: 60-byte frames
+       at 1.2 Gb/s on four links overflow the RX FIFOs of links 2 and 3 before every cell is taken
    * - R14
      - A 2,048 × 36 side RAM needs 4 EBR, not 2, so the plan's block RAM count was low.
      - medium
@@ -515,11 +517,12 @@ Findings of the protocol models
      - A replay has drained only when its chain is empty and its last chunk has left the
        built-frame queue. Until then every client segment of the flow goes to the link
        controller even when it hits.
-     - not built yet (hold and replay)
-     - Murphi demonstrations ``flow_drain_at_dequeue`` and ``flow_splice_during_replay``; their
-       case files on the top-level testbench, reported as not run until the hold manager is
-       built. The flow model replays at once, so it shows the drain only as data spliced after
-       the replay (unit test ``held_data_replayed_after_ack``)
+     - fixed and tested
+     - Murphi demonstrations ``flow_drain_at_dequeue`` and ``flow_splice_during_replay``; the
+       case file ``flow_drain_at_dequeue`` passes in the run at commit 6105a5d (seed 1), and
+       ``flow_splice_during_replay`` is not run, since the pins cannot set its order of segment
+       and insert. The flow model replays at once, so it shows the drain only as data spliced
+       after the replay (unit test ``held_data_replayed_after_ack``)
    * - M6
      - A client or server RST that meets an outstanding insert frees the context, and the entry
        that the insert places stays open. An open entry that outlives both ends takes the
