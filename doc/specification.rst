@@ -1993,11 +1993,11 @@ these places:
   its replay operation to its last read, about 0.75 Gb/s of payload for the four links
   together, below the 1.2 Gb/s admitted. Under sustained admission at the full rate the cells
   stay held longer and the quota or free-cell refusals come sooner than the figures above;
-* the hold manager synthesizes to 4,565 LUT4, 554 carry cells, 83 LUT RAM blocks, 3,026
+* the hold manager synthesizes to 4,592 LUT4, 549 carry cells, 83 LUT RAM blocks, 3,057
   flip-flops and 17 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
-  reaches 100.3 MHz out of context against the 120 MHz that the core units are held to (seed 1,
-  ``--placer static``; its worst path runs from the write engine's lane count through the frame
-  word of the stream);
+  reaches 107.7 MHz out of context against the 120 MHz that the core units are held to (seed 1,
+  ``--placer static``). Its worst path runs from the link engine's round-robin choice of a chain
+  operation to the engine's state, the allocator path that the plan names as a closure risk;
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
   reset and that operation would lose the new flow's held data. The manager keeps two lost

@@ -465,6 +465,7 @@ module hold_manager
   write_state_t write_state;
   write_job_t   job;
   logic [9:0]   lane_index;          // lane word of the frame
+  logic [8:0]   frame_word;          // frame word of that lane word, 1 + lane_index / 2
   logic [8:0]   last_word;           // frame word of the last stored byte
   logic [15:0]  high_half;
   logic [31:0]  pair_low;            // even frame word of the pair being gathered
@@ -509,7 +510,7 @@ module hold_manager
   // The job in hand is a register copy of the queue's head, taken when it starts.
   assign stream_word = hold_word[job.link];
   assign stream_byte = {lane_index, 1'b0};
-  assign stream_frame_word = 9'd1 + 9'(stream_byte >> 2);
+  assign stream_frame_word = frame_word;
   assign stream_payload_byte = stream_byte - 11'(job.payload_offset);
   assign stream_in_payload = stream_byte >= 11'(job.payload_offset) && stream_byte < job.length;
   assign stream_word_complete = lane_index[0] || stream_word.eof;
@@ -525,11 +526,12 @@ module hold_manager
     else if (stream_byte + 11'd1 >= job.length) stream_data[7:0] = 8'd0;
   end
 
-  // The stream stops while a gathered pair still waits for the request port.
+  // The stream stops while a gathered pair still waits for the request port, at most a few cycles
+  // a pair, since the pair is taken at the next free cycle of the port.
   always_comb begin
     hold_ready = '0;
     stream_take = 1'b0;
-    if (write_state == WRITE_DISCARD || (write_state == WRITE_STREAM && !(pair_pending && stream_makes_request))) begin
+    if (write_state == WRITE_DISCARD || (write_state == WRITE_STREAM && !pair_pending)) begin
       hold_ready[job.link] = 1'b1;
       stream_take = hold_valid[job.link];
     end
@@ -581,6 +583,7 @@ module hold_manager
       unique case (write_state)
         WRITE_IDLE: begin
           lane_index <= '0;
+          frame_word <= 9'd1;
           pair_pending <= 1'b0;
           chunk_open <= 1'b0;
           write_lost <= 1'b0;
@@ -603,6 +606,7 @@ module hold_manager
           end
           if (stream_take) begin
             lane_index <= lane_index + 10'd1;
+            if (lane_index[0]) frame_word <= frame_word + 9'd1;
             if (!lane_index[0]) high_half <= stream_data;
 
             // Payload chunk sums
@@ -955,7 +959,6 @@ module hold_manager
   logic [8:0]  payload_last;           // last frame word of the chunk
   logic [10:0] payload_first_byte;     // frame byte of the chunk's first byte
   logic [10:0] payload_end_byte;       // frame byte after the chunk
-  logic [8:0]  payload_received;       // frame word of the next answer
   logic        answer_lane;            // lane word of the answer being written
   logic        answer_for_replay;
 
@@ -963,11 +966,9 @@ module hold_manager
 
   // The lane word of an answer: words 0 and 1 of the pair, high half first
   logic [15:0] answer_lane_data;
-  logic [8:0]  answer_frame_word;
-  logic [10:0] answer_byte;
+  logic [10:0] answer_byte;            // frame byte of the answer lane's first byte
+  logic [10:0] payload_end_less_one, payload_end_less_two;
 
-  assign answer_frame_word = payload_received;
-  assign answer_byte = {answer_frame_word - 9'd1, 2'b00} + {9'd0, answer_lane, 1'b0};
   assign answer_lane_data = answer_lane ? answer_data[15:0] : answer_data[31:16];
 
 
@@ -1176,8 +1177,10 @@ module hold_manager
           if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
             payload_first_byte <= 11'(frame_payload_offset) + {chunk, 7'd0};
             payload_end_byte <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length);
+            payload_end_less_one <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1;
+            payload_end_less_two <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd2;
+            answer_byte <= (11'(frame_payload_offset) + {chunk, 7'd0}) & ~11'd3;
             payload_issue <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2);
-            payload_received <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2);
             payload_last <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1) >> 2);
             answer_lane <= 1'b0;
             replay_state <= REPLAY_PAYLOAD;
@@ -1194,16 +1197,16 @@ module hold_manager
           end
           if (answer_for_replay) begin
             answer_lane <= !answer_lane;
-            if (answer_lane) payload_received <= payload_received + 9'd1;
+            answer_byte <= answer_byte + 11'd2;
             if (answer_byte >= payload_first_byte && answer_byte < payload_end_byte) begin
               segment_write <= 1'b1;
               segment_write_address <= {slot_build, build_index};
-              segment_write_data <= {answer_byte + 11'd2 >= payload_end_byte,
-                                     answer_byte + 11'd1 == payload_end_byte,
-                                     answer_byte + 11'd1 == payload_end_byte ? {answer_lane_data[15:8], 8'd0}
+              segment_write_data <= {answer_byte >= payload_end_less_two,
+                                     answer_byte == payload_end_less_one,
+                                     answer_byte == payload_end_less_one ? {answer_lane_data[15:8], 8'd0}
                                                                              : answer_lane_data};
               build_index <= build_index + 8'd1;
-              if (answer_byte + 11'd2 >= payload_end_byte) begin
+              if (answer_byte >= payload_end_less_two) begin
                 slot_words[slot_build] <= build_index + 8'd1;
                 slot_link[slot_build] <= replay_link;
                 slot_build <= !slot_build;
@@ -1314,7 +1317,7 @@ module hold_manager
   // A slot is ready from its last payload word to the read of its last word.
   logic build_finish;
   assign build_finish = replay_state == REPLAY_PAYLOAD && answer_for_replay && answer_byte >= payload_first_byte &&
-                        answer_byte < payload_end_byte && answer_byte + 11'd2 >= payload_end_byte;
+                        answer_byte < payload_end_byte && answer_byte >= payload_end_less_two;
 
   always_ff @(posedge clk) begin
     if (build_finish) slot_ready[slot_build] <= 1'b1;

@@ -189,8 +189,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    pass, and so do three protocol-model traces of the hold buffer. Besides: there is no unit test
    of the manager (a bring-up bench outside the tree held, replayed byte for byte, popped and
    freed frames of one to eleven segments, refused by quota and by rate and lost a frame to an
-   `sram` reset); out of context it reaches 100.3 MHz against 120 (seed 1) and takes 4,565 LUT4,
-   554 carry cells and 17 EBR against the 2,400 LUTs estimated; its replay moved about 0.75 Gb/s
+   `sram` reset); out of context it reaches 107.7 MHz against 120 (seed 1) and takes 4,592 LUT4,
+   549 carry cells and 17 EBR against the 2,400 LUTs estimated; its replay moved about 0.75 Gb/s
    of payload in that bench, below the 1.2 Gb/s admitted; a frame behind a held frame on its
    client port waits while the held frame streams to the manager, up to 8.4 µs behind 1,518
    bytes; a lost frame's chain is freed by its context index alone; and a held frame whose header
