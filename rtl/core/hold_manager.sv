@@ -89,7 +89,8 @@ module hold_manager
       bucket <= 25'(65536) << 8;
       bucket_gain <= '0;
     end else begin
-      bucket <= bucket_next > $signed({2'b00, bucket_limit}) ? bucket_limit : bucket_next[26] ? '0 : bucket_next[24:0];
+      if (bucket >= bucket_limit) bucket <= bucket_next > $signed({2'b00, bucket}) ? bucket : bucket_next[24:0];
+      else bucket <= bucket_next > $signed({2'b00, bucket_limit}) ? bucket_limit : bucket_next[26] ? '0 : bucket_next[24:0];
     end
   end
 
@@ -171,7 +172,7 @@ module hold_manager
   endfunction
 
   // Cells events: cells taken and freed are counted one a cycle from pending totals.
-  logic [4:0] cells_taken_pending, cells_freed_pending;
+  logic [15:0] cells_taken_pending, cells_freed_pending;
   logic [1:0] cells_taken_now;
   logic [4:0] cells_freed_now;
 
@@ -1410,18 +1411,18 @@ module hold_manager
       cells_freed_pending <= '0;
       events <= '0;
     end else begin
-      automatic logic [4:0] taken = cells_taken_pending + 5'(cells_taken_now);
-      automatic logic [4:0] freed = cells_freed_pending + cells_freed_now;
+      automatic logic [15:0] taken = cells_taken_pending + 16'(cells_taken_now);
+      automatic logic [15:0] freed = cells_freed_pending + 16'(cells_freed_now);
       events <= '0;
       events[HC_FRAMES_WRITTEN] <= fence_confirmed;
       events[HC_FRAMES_REPLAYED] <= link_state == LINK_IDLE && chain_take && chain_op[chain_pick].kind == CHAIN_POP;
-      events[HC_CELLS_TAKEN] <= taken != 5'd0;
-      events[HC_CELLS_FREED] <= freed != 5'd0;
+      events[HC_CELLS_TAKEN] <= taken != 16'd0;
+      events[HC_CELLS_FREED] <= freed != 16'd0;
       events[HC_SRAM_ERRORS] <= retiring || (write_state == WRITE_FENCE && settle_lost == 1'b0 &&
                                              (write_lost || sram_in_reset) && lost_push_ready);
       events[HC_CHAINS_LOST] <= lost_push;
-      cells_taken_pending <= taken == 5'd0 ? 5'd0 : taken - 5'd1;
-      cells_freed_pending <= freed == 5'd0 ? 5'd0 : freed - 5'd1;
+      cells_taken_pending <= taken == 16'd0 ? 16'd0 : taken - 16'd1;
+      cells_freed_pending <= freed == 16'd0 ? 16'd0 : freed - 16'd1;
     end
   end
 

@@ -34,10 +34,7 @@ constexpr int LANE_BITS = 20;
 constexpr int REQUEST_ADDRESS = 144, REQUEST_PAIR = 165, REQUEST_WRITE = 166;
 constexpr int ADMITTED = 0, REFUSED_RATE = 1, REFUSED_QUOTA = 2, REFUSED_CELLS = 3;
 // Cases that the built manager fails, with their causes, as the README's known issues list them
-const std::map<std::string, std::string> LISTED_MISSES = {
-    {"back_to_back_returns", "HC_CELLS_FREED misses cells when returns follow each other without a gap"},
-    {"token_bucket", "the bucket is cut to a lowered HOLD_BURST at once instead of keeping its bytes until spent"},
-};
+const std::map<std::string, std::string> LISTED_MISSES = {};
 
 constexpr int HC_FRAMES_WRITTEN = 0, HC_FRAMES_REPLAYED = 1, HC_CELLS_TAKEN = 2, HC_CELLS_FREED = 3;
 

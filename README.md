@@ -298,9 +298,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 22. The hold manager's unit test (`tb/unit/hold`) drives the manager's ports as the link
     controllers and client parsers would and answers its SRAM requests, and compares the granted
     cells, every word of each held frame in the SRAM, the replayed segments, the free and link
-    cell counts and the counter events with the flow model's hold buffer. Three of its five
-    cases pass (seeds 1 and 2); two are listed misses. With returns back to back,
-    `HC_CELLS_FREED` counted 349 of 413 returned cells (`back_to_back_returns`), and the token
-    bucket is cut to a lowered HOLD_BURST at once, where the ports and registers document says
-    that it keeps its bytes until they are spent (`token_bucket`). Both planted faults of
-    `make unit-planted` for the hold manager are caught.
+    cell counts and the counter events with the flow model's hold buffer. All five cases pass
+    (seed 1). The two it found, `HC_CELLS_FREED` counting 349 of 413 returned cells with returns
+    back to back (its pending count was five bits) and the token bucket cut to a lowered
+    HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
+    manager are caught (not rerun since the fix).
