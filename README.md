@@ -302,4 +302,4 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     (seed 1). The two it found, `HC_CELLS_FREED` counting 349 of 413 returned cells with returns
     back to back (its pending count was five bits) and the token bucket cut to a lowered
     HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
-    manager are caught (not rerun since the fix).
+    manager are caught on the fixed manager.
