@@ -63,8 +63,9 @@ engine were tried next, placement only:
 | static | links in bands that cross EBR rows | 547 cells left to the strict legaliser after 30 min |
 
 Two causes were found. The packer's carry and LUT RAM cells carry no hierarchical name, so a
-carry chain was split between a region and the open die. `flow/regions.py` now gives each such
-cell the region of a named cell on one of its nets. And carry chains cannot cross the EBR rows
+carry chain was split between a region and the open die. A region script must give each such
+cell the region of a named cell on one of its nets, which the attempts of the next record do
+(*Regions for the parsers and link controllers*). And carry chains cannot cross the EBR rows
 (rows 22, 46, 70 and 82), so a band of a link controller that an EBR row cuts into pieces of 6
 and 8 rows has no room for its longer chains. Regions must therefore keep a run of PLC rows at
 least as tall as the longest chain of their unit, and each link controller region must reach 26
