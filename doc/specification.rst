@@ -1669,7 +1669,8 @@ which it happens, at most about 184 µs later):
   word. Their request and response FIFOs are emptied on both sides, and ``sram_in_reset`` is high
   in ``core`` from the reset until both FIFOs are released;
 * the lookup engine takes no request meanwhile and answers every request it holds with
-  ``STATUS_ERROR``, counted. A parser forwards an errored frame unchanged and counts it. A link
+  ``STATUS_ERROR``, counted. Only the answer that leaves in the first cycle of the reset keeps
+  the status decided before it. A parser forwards an errored frame unchanged and counts it. A link
   controller treats an errored insert as refused and resets both ends. New lookups wait, so TCP
   frames on proxied links back up into the RX FIFOs, and the frames behind them on those ports
   wait too;

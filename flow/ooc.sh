@@ -2,11 +2,17 @@
 # Out-of-context timing of one unit: it must close a third faster than its clock.
 # Usage: ooc.sh UNIT MHZ, or ooc.sh UNIT CLOCK_PORT=MHZ... for a unit with several clocks.
 # OOC_IO=standins reads fabric stand-ins for the I/O registers instead of the ECP5 cells, and turns
-# tristate pins into plain outputs, for a unit that has pins of its own.
+# tristate pins into plain outputs, for a unit that has pins of its own. OOC_VARIANT=dual builds the
+# unit with IPV6_ENABLE set.
 set -eu
 unit=$1
 shift
+parameters=""
 out=${BUILD:-build}/ooc/$unit
+if [ "${OOC_VARIANT:-ipv4}" = dual ]; then
+  parameters="-G IPV6_ENABLE=1"
+  out=$out-dual
+fi
 mkdir -p "$out"
 rtl="rtl/common/synproxy_pkg.sv $(ls rtl/common/*.sv | grep -v synproxy_pkg | tr "\n" " ") $(ls rtl/shell/*.sv rtl/core/*.sv | tr "\n" " ")"
 
@@ -33,7 +39,7 @@ if [ "${OOC_IO:-}" = standins ]; then
 fi
 
 # Reset bridges kept apart as in the full synthesis
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $rtl --top $unit; \
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $rtl --top $unit $parameters; \
   hierarchy -check -top $unit; proc; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies %u %ci1; \
   $tristate synth_ecp5 -nowidelut -top $unit; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
 

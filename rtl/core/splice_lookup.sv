@@ -62,7 +62,6 @@ module splice_lookup
   typedef struct packed {
     logic [CONTEXT_W-1:0] source;
     logic                 entry;      // entry pair, else a header
-    logic                 burst;      // dual-stack entry of a search, three answers
     logic                 second;     // second bucket
     logic                 update;     // insert or delete, charged to the update cap
     logic                 plain;      // OP_LOOKUP, answered by the fast path
@@ -201,6 +200,12 @@ module splice_lookup
     return KEY_W'({tuple.client_addr[31:0], tuple.server_addr[31:0], tuple.client_port, tuple.server_port});
   endfunction
 
+  // A search's entry read in the dual-stack variant takes three answers; the insert unit reads an
+  // entry a request at a time.
+  function automatic logic burst(input logic entry, input logic [CONTEXT_W-1:0] source);
+    return IPV6_ENABLE && entry && source != SOURCE_INSERT;
+  endfunction
+
   // A server RST sets the server bit alone, so a stale one cannot make an entry reopenable.
   function automatic logic [1:0] close_bits(input splice_op_t op, input logic server);
     if (op == OP_LOOKUP_RST) return server ? 2'b10 : 2'b11;
@@ -270,9 +275,16 @@ module splice_lookup
   assign request_ready = !sram_in_reset && !reset ? ready_mask | (r1_fast ? fast_ready : '0) : '0;
   assign accept = request_valid & request_ready;
 
+  // In the dual-stack variant a free context takes its request lines in every cycle, so the accept
+  // strobe does not reach the 320-bit tuple registers; once the context is busy they keep what the
+  // accepting edge took.
+  logic [CONTEXTS-1:0] capture;
+
+  assign capture = IPV6_ENABLE ? free | fast_answered : accept;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (accept[k]) begin
+      if (capture[k]) begin
         context_op[k] <= request[k].op;
         from_server[k] <= request[k].from_server;
         first_bucket[k] <= request[k].bucket[BUCKET_BITS-1:0];
@@ -637,8 +649,8 @@ module splice_lookup
 
   logic head_refresh;
   logic tag_pop;
-  logic [1:0] response_beat;
-  logic head_final, beat_arrives;
+  logic [1:0] response_beat, beat_next;
+  logic head_final, head_final_q, beat_arrives;
   read_tag_t tag_head;
   logic [KEY_W+31:0] key_selected;
   logic stash_key_request, unit_key_request;
@@ -985,7 +997,11 @@ module splice_lookup
     else visit_request_q <= visit_issue_valid && !visit_taken;
   end
 
-  assign slow_requests = {visit_request_q, maintain_request_q, unit_request_q, slow_request};
+  logic s0_unit_held;
+
+  assign s0_unit_held = s0_valid && s0_onehot[CONTEXTS];
+  assign slow_requests = {visit_request_q, maintain_request_q, unit_request_q && !(IPV6_ENABLE && s0_unit_held),
+                          slow_request};
   assign slow_candidates = slow_requests & ~(slow_grant & {1'b1, !sweeping, {(CONTEXTS + 1){1'b1}}});
   splice_pointer_pick #(.N(CONTEXTS + 3)) slow_search (.request(slow_candidates), .above(slow_pointer), .grant(slow_next));
   assign s0_load = (!s0_valid || s0_advance) && slow_grant_valid && !sram_in_reset;
@@ -1044,6 +1060,19 @@ module splice_lookup
       s0_index <= grant_index;
       s0_allocate_bucket <= grant_bucket;
       s0_first <= grant_write;
+      s0_maintain_write <= maintain_request_write;
+      s0_maintain_bucket <= maintain_request_bucket;
+      s0_visit_write <= visit_issue_write;
+      s0_visit_header <= visit_write_header;
+    end
+  end
+
+  // In the dual-stack variant the insert unit's fields follow the unit while S0 holds none of its
+  // requests, so their enable is a register and not the load. The unit keeps a request until it is
+  // taken, and is not granted while S0 holds its previous one, so they hold the granted request
+  // when S0 takes it.
+  always_ff @(posedge clk) begin
+    if (IPV6_ENABLE ? !s0_unit_held : s0_load) begin
       s0_unit_buckets <= unit_issue_buckets;
       s0_unit_bucket_1 <= unit_issue_bucket_1;
       s0_unit_bucket_2 <= unit_issue_bucket_2;
@@ -1052,10 +1081,6 @@ module splice_lookup
       s0_unit_last <= unit_issue_last;
       s0_unit_address <= unit_issue_address;
       s0_unit_data <= unit_issue_data;
-      s0_maintain_write <= maintain_request_write;
-      s0_maintain_bucket <= maintain_request_bucket;
-      s0_visit_write <= visit_issue_write;
-      s0_visit_header <= visit_write_header;
     end
   end
 
@@ -1124,7 +1149,6 @@ module splice_lookup
   always_ff @(posedge clk) begin
     if (s0_advance) begin
       i1_tag <= '{source: s0_index, entry: s0_kind == DESCRIPTOR_READ_ENTRY,
-                  burst: IPV6_ENABLE && s0_kind == DESCRIPTOR_READ_ENTRY,
                   second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
                   tag: s0_tag, mask: s0_mask, way: s0_way};
       i1_zero <= s0_onehot[CONTEXTS+1];
@@ -1137,7 +1161,6 @@ module splice_lookup
         i1_address <= header_address(s0_allocate_bucket);
         i1_tag.source <= SOURCE_VISIT;
         i1_tag.entry <= 1'b0;
-        i1_tag.burst <= 1'b0;
       end else if (s0_onehot[CONTEXTS+1]) begin
         i1_source <= SOURCE_MAINTAIN;
         i1_write <= s0_maintain_write;
@@ -1147,7 +1170,6 @@ module splice_lookup
         i1_address <= header_address(s0_maintain_bucket);
         i1_tag.source <= SOURCE_MAINTAIN;
         i1_tag.entry <= 1'b0;
-        i1_tag.burst <= 1'b0;
       end else if (s0_onehot[CONTEXTS]) begin
         i1_source <= SOURCE_INSERT;
         i1_write <= s0_unit_write;
@@ -1157,7 +1179,6 @@ module splice_lookup
         i1_address <= s0_unit_address;
         i1_tag.source <= SOURCE_INSERT;
         i1_tag.entry <= s0_unit_pair;
-        i1_tag.burst <= 1'b0;
       end else begin
         i1_source <= s0_index;
         i1_write <= s0_kind == DESCRIPTOR_WRITE_HEADER;
@@ -1195,7 +1216,7 @@ module splice_lookup
   logic burst_more, load_burst;
 
   assign burst_more = IPV6_ENABLE && burst_left != 2'd0;
-  assign load_burst = IPV6_ENABLE && (p1_load ? p1_pair : (p3_load && i1_tag.burst));
+  assign load_burst = IPV6_ENABLE && (p1_load ? p1_pair : (p3_load && burst(i1_tag.entry, i1_tag.source)));
 
   // Priority: the next read of a search, the slow stage, then a new request's header read
   assign out_free = !out_valid || (sram_request_ready && !burst_more);
@@ -1211,8 +1232,8 @@ module splice_lookup
                                           data: {encoded_word1, encoded_word0}}
                                       : '{write: 1'b0, pair: 1'b0, address: header_address(spec_bucket),
                                           data: {encoded_word1, encoded_word0}};
-  assign spec_read_tag = '{source: spec_source, entry: 1'b0, burst: 1'b0, second: 1'b0, update: spec_update,
-                           plain: spec_plain, bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
+  assign spec_read_tag = '{source: spec_source, entry: 1'b0, second: 1'b0, update: spec_update, plain: spec_plain,
+                           bucket: spec_bucket, tag: spec_tag, mask: '0, way: '0};
 
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
@@ -1231,7 +1252,7 @@ module splice_lookup
       out_request.address <= p1_address;
     end else if (p3_load || p2_load) begin
       out_request.write <= slow_request_word.write;
-      out_request.pair <= slow_request_word.pair && !(p3_load && i1_tag.burst);
+      out_request.pair <= slow_request_word.pair && !(p3_load && burst(i1_tag.entry, i1_tag.source));
       out_request.address <= slow_request_word.address;
     end else if (sram_request_ready && burst_more) begin
       out_request.pair <= 1'b1;
@@ -1248,7 +1269,7 @@ module splice_lookup
   read_tag_t p1_tag_q, slow_tag_q;
 
   assign p1_charge = !p1_tag.update ? 2'd0 : IPV6_ENABLE && p1_pair ? 2'd3 : p1_pair ? 2'd2 : 2'd1;
-  assign slow_charge = i1_valid ? (!i1_update ? 2'd0 : i1_tag.burst ? 2'd3 : i1_pair ? 2'd2 : 2'd1)
+  assign slow_charge = i1_valid ? (!i1_update ? 2'd0 : burst(i1_tag.entry, i1_tag.source) ? 2'd3 : i1_pair ? 2'd2 : 2'd1)
                                 : {1'b0, spec_update};
   assign push_read = p1_load || (p3_load && !i1_write) || p2_load;
 
@@ -1277,15 +1298,18 @@ module splice_lookup
   logic [CONTEXT_W-1:0] source_at_plus1, source_at_plus2;
   logic [KEY_W-1:0] head_key;
 
-  // The first two answers of a dual-stack entry leave the tag at the head.
-  assign head_final = !IPV6_ENABLE || !tag_head.burst || response_beat == 2'd2;
+  // The first two answers of a dual-stack entry leave the tag at the head. Whether the next
+  // answer is the head's last is a register, set up with the head, so that the pop is as short a
+  // path as in the IPv4 variant.
+  assign head_final = !IPV6_ENABLE || head_final_q;
   assign tag_pop = sram_response_valid && head_final && !sram_in_reset;
   assign beat_arrives = sram_response_valid && !head_final && !sram_in_reset;
+  assign beat_next = reset || sram_in_reset || !IPV6_ENABLE || tag_pop ? 2'd0 :
+                     beat_arrives ? response_beat + 2'd1 : response_beat;
 
   always_ff @(posedge clk) begin
-    if (reset || sram_in_reset || !IPV6_ENABLE) response_beat <= '0;
-    else if (tag_pop) response_beat <= '0;
-    else if (beat_arrives) response_beat <= response_beat + 2'd1;
+    response_beat <= beat_next;
+    head_final_q <= !burst(tag_memory[tag_next_read].entry, tag_memory[tag_next_read].source) || beat_next == 2'd2;
   end
 
   always_comb begin
@@ -1389,7 +1413,7 @@ module splice_lookup
   );
 
   assign response_clean = clean0 && (clean1 || !tag_head.entry) && !sram_response.error &&
-                          (prefix_clean || !tag_head.burst);
+                          (prefix_clean || !burst(tag_head.entry, tag_head.source));
 
   // Fast-path decisions. The compares and the decision's parts are kept as separate nets, which
   // holds LUT mapping to a balanced tree instead of one long chain.
@@ -1415,7 +1439,7 @@ module splice_lookup
     for (int i = 0; i < LAST_KEY_W / 8; i++) entry_equal_part[i] = &entry_equal_pair[4 * i +: 4];
   end
 
-  assign entry_equal = &entry_equal_part && (prefix_equal || !tag_head.burst);
+  assign entry_equal = &entry_equal_part && (prefix_equal || !burst(tag_head.entry, tag_head.source));
 
   // Dual-stack prefix: client address bits [127:64] in word 0, then client address bits [63:0]
   // and server address bits [127:64] in words 1 and 2
@@ -1439,13 +1463,16 @@ module splice_lookup
 
   // The next read leaves from a header before its check bits are known; it is dropped when they
   // were not clean.
-  assign p1_possible = tag_pop && !tag_head.entry && response_context;
-  assign p1_want = response_live && !tag_head.entry && (head_any_match || !tag_head.second);
+  // A header's answer is always its tag's last, so these take the answer strobe without the pop.
+  logic header_arrives;
+
+  assign header_arrives = sram_response_valid && !sram_in_reset && !tag_head.entry;
+  assign p1_possible = header_arrives && response_context;
+  assign p1_want = header_arrives && !head_drop && head_searching && (head_any_match || !tag_head.second);
   assign p1_address = head_any_match ? entry_address(tag_head.bucket, lowest_way(head_match))
                                      : header_address(head_alternate);
   assign p1_pair = head_any_match;
-  assign p1_tag = '{source: tag_head.source, entry: head_any_match, burst: IPV6_ENABLE && head_any_match,
-                    second: head_any_match ? tag_head.second : 1'b1,
+  assign p1_tag = '{source: tag_head.source, entry: head_any_match, second: head_any_match ? tag_head.second : 1'b1,
                     update: tag_head.update, plain: tag_head.plain,
                     bucket: head_any_match ? tag_head.bucket : head_alternate, tag: tag_head.tag,
                     mask: head_match & ~lowest_bit(head_match), way: lowest_way(head_match)};
@@ -1462,7 +1489,7 @@ module splice_lookup
                            tag_head.mask == '0 && tag_head.second;
   assign fast_header_ready = !head_drop && head_searching && tag_head.plain && !tag_head.entry && tag_head.second;
   assign fast_found = (entry_equal ? fast_hit_ready : fast_miss_ready) || (fast_header_ready && !head_any_match);
-  assign clean_first = clean0 && (prefix_clean || !tag_head.burst);
+  assign clean_first = clean0 && (prefix_clean || !burst(tag_head.entry, tag_head.source));
   assign clean_second = clean1 || !tag_head.entry;
   assign fast_answer = fast_found && clean_first && clean_second && tag_pop && !sram_response.error;
 
@@ -1530,8 +1557,8 @@ module splice_lookup
     r2_visit <= r1_visit && !sram_in_reset;
     r2_post_wanted <= r1_context && !(r1_clean && (r1_fast || r1_p1_loaded)) && !sram_in_reset;
     r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1) ||
-                        (r1_tag.burst && slow_prefix_uncorrectable);
-    r2_prefix_equal <= slow_prefix_equal || !r1_tag.burst;
+                        (burst(r1_tag.entry, r1_tag.source) && slow_prefix_uncorrectable);
+    r2_prefix_equal <= slow_prefix_equal || !burst(r1_tag.entry, r1_tag.source);
     r2_corrected_words <= (r1_valid && !r1_maintain) || r1_beat ?
                           2'(corrected_flag0) + 2'(r1_tag.entry && (r1_beat_second || !r1_beat) && corrected_flag1) :
                           2'd0;
@@ -2458,6 +2485,9 @@ module splice_lookup
               else $error("splice_lookup: writer %0d admitted while context %0d holds its bucket", k, j);
 
       assert (slow_grant_valid == (slow_grant != '0)) else $error("splice_lookup: grant flag out of step");
+      assert ((accept & ~capture) == '0) else $error("splice_lookup: request accepted by a context not taking it");
+      assert (!IPV6_ENABLE || !(s0_load && slow_grant[CONTEXTS] && s0_unit_held))
+        else $error("splice_lookup: insert unit granted while S0 holds its previous request");
 
       // Two writers never share a bucket.
       for (int j = 0; j < CONTEXTS; j++)

@@ -247,14 +247,19 @@ int FlowSet::add(std::mt19937_64& rng, uint32_t bucket, uint8_t tag, bool allow_
       flow.client_low = uint32_t(rng());
       flow.server_low = uint32_t(rng());
     } else {
-      // IPv6 tuples share address halves with earlier flows at times, so that twins in one
-      // bucket differ in any one of the entry's three reads.
-      const Flow* other = flows.empty() ? nullptr : &flows[rng() % flows.size()];
-      const int shared = int(rng() % 5);
-      flow.client_high = other && shared >= 1 ? other->client_high : rng();
-      flow.client_low = other && shared >= 2 ? other->client_low : rng();
-      flow.server_high = other && shared >= 3 ? other->server_high : rng();
-      flow.server_low = other && shared >= 4 ? other->server_low : rng();
+      // IPv6 tuples are often an earlier flow's tuple with one address half or the ports drawn
+      // anew, so that twins in one bucket differ in any one of the entry's three reads.
+      const Flow* other = flows.empty() || rng() % 4 == 0 ? nullptr : &flows[rng() % flows.size()];
+      const int changed = other ? int(rng() % 5) : -1;
+      flow.client_high = other && changed != 0 ? other->client_high : rng();
+      flow.client_low = other && changed != 1 ? other->client_low : rng();
+      flow.server_high = other && changed != 2 ? other->server_high : rng();
+      flow.server_low = other && changed != 3 ? other->server_low : rng();
+      if (other && changed != 4) {
+        flow.client_port = other->client_port;
+        flow.server_port = other->server_port;
+        continue;
+      }
     }
     flow.client_port = uint16_t(rng());
     flow.server_port = uint16_t(rng());

@@ -88,10 +88,21 @@ struct Scoreboard {
   std::set<int> retired;
   uint64_t lookups = 0, hits = 0, inserts = 0, refused = 0, errors = 0, misses_present = 0;
 
+  uint64_t reset_cycle = ~uint64_t(0);
+
   Scoreboard(Bench& b, FlowSet& s) : bench(b), set(s) {}
+
+  // At the first cycle of an sram reset every accepted request is retired, except the one whose
+  // answer leaves in that cycle, which keeps the status decided before the reset.
+  void retire_all() {
+    reset_cycle = bench.cycle;
+    for (int r = 0; r < kRequesters; ++r)
+      if (bench.slots[r].valid && bench.slots[r].accepted) retired.insert(r);
+  }
 
   void answer(int requester, const Slot& slot, const Answer& answer) {
     Flow& flow = set.flows[slot.flow];
+    if (bench.cycle == reset_cycle) retired.erase(requester);
     flow.busy = false;
     // KC_LOOKUPS and KC_HITS count plain lookups; a close update follows one in the parser.
     const bool lookup_kind = slot.op == kLookup;
@@ -577,8 +588,7 @@ void phase_sram_reset(Bench& bench, FlowSet& set) {
     for (int wait = 0; wait < 20000 && !bench.sram.write_queued(); ++wait) run_traffic(bench, set, traffic, 1);
     const bool write_queued = bench.sram.write_queued();
     bench.sram_in_reset = true;
-    for (int r = 0; r < kRequesters; ++r)
-      if (bench.slots[r].valid && bench.slots[r].accepted) board.retired.insert(r);
+    board.retire_all();
     const uint64_t hold = 20 + bench.rng() % 400;
     Traffic held = traffic;
     held.mask = 0x7FF;   // requester 11 stays free for the first cycle after the reset
@@ -1260,8 +1270,7 @@ void phase_aging_reset(Bench& bench) {
     // Half the resets come with the write in the log, the others while the next visit runs.
     if (round % 2) run_traffic(bench, set, traffic, 1 + bench.rng() % 40, ticks);
     bench.sram_in_reset = true;
-    for (int r = 0; r < kRequesters; ++r)
-      if (bench.slots[r].valid && bench.slots[r].accepted) board.retired.insert(r);
+    board.retire_all();
     run_traffic(bench, set, traffic, 20 + bench.rng() % 200, ticks);
     bench.sram_in_reset = false;
     const uint64_t fall = bench.cycle;
