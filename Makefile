@@ -20,16 +20,20 @@ SYNTH_DIR := $(BUILD)/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/synproxy.json
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-seed$(SEED)
 
-.PHONY: ci lint test model-test unit-test unit-planted testbench pins-test mutation synth pack pnr pnr-seeds ooc area model clean
+.PHONY: ci lint test model-test unit-test unit-planted testbench pins-test mutation synth pack synth-dual pack-dual pnr pnr-seeds ooc area model clean
 
-# Everything CI runs
-ci: lint model-test pins-test unit-test testbench synth pack mutation
+# Everything CI runs: both variants are linted, synthesized and packed.
+ci: lint model-test pins-test unit-test testbench synth pack synth-dual pack-dual mutation
 
-# Lint
+# Lint of both variants
+LINT_VERILATOR := verilator --lint-only --timing --timescale 1ps/1fs -Wall -Wno-MULTITOP -Irtl/common flow/lint.vlt \
+                  --top-module synproxy_top
 lint:
 	mkdir -p $(BUILD)/lint
-	verilator --lint-only --timing --timescale 1ps/1fs -Wall -Wno-MULTITOP -Irtl/common flow/lint.vlt --top-module synproxy_top $(RTL) $(wildcard tb/models/*.sv)
-	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL) --top synproxy_top -G IPV6_ENABLE=$(IPV6_ENABLE); hierarchy -check -top synproxy_top; write_json $(BUILD)/lint/ports.json"
+	$(LINT_VERILATOR) -GIPV6_ENABLE=0 $(RTL) $(wildcard tb/models/*.sv)
+	$(LINT_VERILATOR) -GIPV6_ENABLE=1 $(RTL) $(wildcard tb/models/*.sv)
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL) --top synproxy_top -G IPV6_ENABLE=0; hierarchy -check -top synproxy_top; write_json $(BUILD)/lint/ports.json"
+	yosys -q -l $(BUILD)/lint/slang-dual.log -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL) --top synproxy_top -G IPV6_ENABLE=1; hierarchy -check -top synproxy_top"
 
 # Flow model unit tests
 model-test:
@@ -62,12 +66,20 @@ $(NETLIST): $(RTL)
 	flow/stage.py synth-$(VARIANT) --inputs $(RTL) flow/synth.tcl $(ECP5_CELLS) --outputs $(NETLIST) -- \
 	  env RTL="$(RTL)" IPV6_ENABLE=$(IPV6_ENABLE) OUT=$(SYNTH_DIR) flow/retry_on_crash.sh yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
+# The dual-stack variant, which CI synthesizes and packs beside the IPv4 one
+synth-dual:
+	$(MAKE) synth VARIANT=dual
+
+# Its logic cells are over the device's count, a known issue that the pack check reports as a miss.
+pack-dual: synth-dual
+	$(MAKE) pack VARIANT=dual PACK_CHECK_OPTIONS="--over-capacity 'dual-stack logic over the device, README known issues'"
+
 # Packing only, with the pin plan
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack-$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
 	  --pack-only --log $(BUILD)/pack-$(VARIANT)/pack.log
-	python3 flow/check_pack.py $(BUILD)/pack-$(VARIANT)/pack.log
+	python3 flow/check_pack.py $(BUILD)/pack-$(VARIANT)/pack.log $(PACK_CHECK_OPTIONS)
 
 # Full place and route, outside CI
 pnr: $(NETLIST)
@@ -97,7 +109,8 @@ area:
 
 # Unit timing out of context
 ooc:
-	flow/ooc.sh splice_lookup 90 && flow/ooc.sh link_controller 90 && flow/ooc.sh port_parser 90
+	flow/ooc.sh splice_lookup 90 && OOC_VARIANT=dual flow/ooc.sh splice_lookup 90
+	flow/ooc.sh link_controller 90 && flow/ooc.sh port_parser 90
 	OOC_IO=standins flow/ooc.sh rgmii_port rgmii_rxc=125 tx_clk=125 tx_clk_90=125 core_clk=90
 	OOC_IO=standins flow/ooc.sh zbt_controller sram_clk=133.33 sram_capture_clk=133.33 core_clk=90
 

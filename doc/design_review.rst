@@ -92,8 +92,11 @@ Review of the plan
        replaced by R17's rule at 0.6 M accesses a second more. The model counts 61.5 % of the
        bank in the dual-stack variant, and 64.2 % with a turnaround cycle after every write
        request (R22).
-     - fixed and tested
-     - run record *Splice SRAM accesses at line rate*; lookup unit test, phase ``rate``;
+     - fixed and tested; the dual-stack lookup rate falls short
+     - run record *Splice SRAM accesses at line rate*; lookup unit test, phase ``rate``, built for
+       each variant (12.09 M lookups a second for IPv4, 10.31 M for dual-stack against 11.9 M, a
+       known miss, because each requester keeps one lookup at a time and a five-word entry
+       lengthens it from 59.6 to 69.8 cycles);
        testbench case ``line_rate_all_ports`` (40.5 M splice SRAM accesses a second at 11.9 M
        lookups a second over 512K flows, 30.4 % of the bank, with the aging sweep's 2.8 M);
        planned: SRAM access count in the full-length run

@@ -267,6 +267,19 @@ relocation steps, the run record *Splice SRAM accesses at line rate* counts 43.6
 second (IPv4) and 82.04 M (dual-stack), against 43.40 M and 81.43 M under the earlier rule, about
 0.6 M/s more.
 
+A lookup takes two reads of the SRAM in most cases, a header and an entry, and each requester
+keeps one request at a time, so the lookup rate rests on the read latency. The lookup unit test
+drives eight requesters with back-to-back lookups of established flows, in a table filled to
+80 % by the flow model, through an SRAM model that answers after 15 to 30 cycles and serves at
+most 80 words in 81 core cycles (the two thirds of the bank that the access budget allows). The
+IPv4 engine answers 12.09 M lookups a second there, 59.6 cycles a lookup, and the dual-stack
+engine 10.31 M, 69.8 cycles a lookup with the modelled bank 71 % busy (seed 1), against the 11.9 M
+of minimum frames on eight ports. The three further words of a dual-stack entry take the
+difference: they hold the bank longer for each lookup and lengthen its queue. A probe on a scratch copy of
+the bench, whose SRAM model gave requests loaded in consecutive cycles one latency instead of
+one each, reached 10.97 M (65.6 cycles), so the model's independent latencies, of which an
+entry waits for the longest of three, account for less than half of the shortfall.
+
 Insert and delete
 ~~~~~~~~~~~~~~~~~
 
@@ -1918,9 +1931,44 @@ Timebase, clocks and top-level reset bridges  1                     66          
 Total                                                46,200         47,649  +3 %       4,117  499      52,281      150  146
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
 
-The dual-stack design does not synthesize yet. Its elaboration stops in the lookup engine, whose
-five-word entries are not built, so ``make area`` reports that variant as failed and its table is
-missing.
+``make area`` also synthesizes the dual-stack variant and sets each unit beside its IPv4 figure.
+The table below comes from one synthesis of each variant of the tree of afe5418, which carries the
+hold-buffer manager and the parser rules that landed after f4541f4, so its IPv4 column differs from
+the table above.
+
+============================================  =========  ==========  =========  ============  ===========
+Unit                                          IPv4 LUT4  Dual LUT4   Added      Added         Added EBR
+                                                                     LUT4       flip-flops
+============================================  =========  ==========  =========  ============  ===========
+RGMII MAC with FIFOs and counters             4,713      4,626       −87        0             0
+Header parser, checksum and rewrite           10,416     9,885       −531       −8            0
+Cookie engine                                 4,175      4,379       +204       +4            0
+Pending-flow table and server handshake       18,333     25,176      +6,843     +4,464        −40
+Splice-table lookup, insert and aging         12,236     12,608      +372       +474          0
+Splice engine                                 627        632         +5         0             0
+Hold-buffer manager                           3,935      3,867       −68        −10           0
+Synchronous SRAM controller                   567        547         −20        0             0
+Host register bus and key rotation            2,476      3,048       +572       0             0
+Link monitor and MDIO                         402        407         +5         0             0
+Timebase, clocks and top-level reset bridges  60         41          −19        0             0
+Total                                         57,940     65,216      +7,276     +4,924        −40
+============================================  =========  ==========  =========  ============  ===========
+
+The dual-stack variant adds 7,276 LUT4 and 4,924 flip-flops, against the requirements' estimate of
+about 8,800 LUTs, and its 65,216 LUT4 and 5,194 carry cells pack into 84,276 logic cells, more
+than the device's 83,640. Most of the growth is in the link controllers, 1,711 LUT4 a link, which
+hold 512 contexts of 327 bits and carry 128-bit addresses; how it splits inside the controller was
+not measured. The lookup engine grows by only 372 LUT4 here, probably because the parsers do not
+walk IPv6 yet and drive zero into bits [127:32] of every address, which lets synthesis remove
+those bits of the eight parser requesters' tuples; the netlist was not examined for it. Out of
+context, with all 288 tuple bits live, the
+dual-stack engine takes 2,486 LUT4 and 3,782 flip-flops more than the IPv4 one (run record *Lookup
+engine out of context with five-word entries*). The parts that are not built will add that
+difference back, the IPv6 header walk of eight parsers, the IPv6 frames of four frame builders,
+and a second SipHash core in each of the four cookie engines (the built cookie engines take about
+1,050 LUT4 each with one core), none of which has been estimated in detail. The dual-stack variant
+will therefore stand well above both its estimate of 55,000 LUTs and the device until leaner
+structures are found.
 
 Three units are more than a quarter over their rows:
 
@@ -1984,8 +2032,10 @@ Not built, and where the RTL differs
 ------------------------------------
 
 These parts are not built: the ICMPv6 rule, the IPv6
-parser walk, the dual-stack five-word entries in the lookup engine, the IPv6 frames and second
-hash core of the dual-stack link controller, and everything marked for release 2. The RTL falls short of the plan or of the protocol models in
+parser walk, the IPv6 frames and second
+hash core of the dual-stack link controller, and everything marked for release 2. The dual-stack
+variant is built around them, with its five-word splice entries, so its RTL bridges every IPv6
+frame. The RTL falls short of the plan or of the protocol models in
 these places:
 
 * the hold manager's replay engine builds one segment at a time, a lane word a cycle, and reads
@@ -2025,4 +2075,15 @@ these places:
   entry that a stale server RST has marked is deleted when its flow is silent for the server
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;
 * an open entry that outlives both ends (the client's RST lost, the server's half-open
-  connection dropped) takes the tuple's next connection until the idle timeout deletes it.
+  connection dropped) takes the tuple's next connection until the idle timeout deletes it;
+* the dual-stack lookup engine reaches 113.9 and 110.2 MHz out of context (seeds 1 and 2, run
+  record *Lookup engine out of context with five-word entries*), not the 120 MHz, a third above
+  ``core``, that every core unit must reach;
+* the dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test, below
+  the 11.9 M of minimum frames on eight ports (section *Lookup*), so in the dual-stack variant
+  minimum frames on all ports would back up behind their lookups;
+* in the lookup unit test's phase ``nearfull``, an insert into a table filled to 96 % under
+  twelve busy requesters can stay longer than the 20,000 cycles that the engine's assertion
+  allows a request (seed 3 in the IPv4 variant, seed 2 in the dual-stack one). Its answer then
+  comes and the table is as the scoreboard expects, and the same happens on seed 3 before the
+  dual-stack entries were built. Why the insert waits that long has not been found.

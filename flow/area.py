@@ -3,8 +3,9 @@
 
 Reads the JSON netlists that synthesis writes for both variants, gives every cell to the unit that
 its own name or the name of a net it drives places it in, and prints one table a variant with the
-requirements' estimate beside each unit. Fails on a netlist that is missing, holds no cells, or
-leaves cells that no rule places."""
+requirements' estimate beside each unit, then the dual-stack variant's growth over the IPv4 one
+against the requirements' estimate of that growth. Fails on a netlist that is missing, holds no
+cells, or leaves cells that no rule places."""
 import argparse
 import json
 import re
@@ -12,7 +13,7 @@ import sys
 
 # Requirements' estimate rows: unit, count, LUTs, block RAMs, and the hierarchy that carries the
 # unit as built. The splice engine is built as the rewrite stage of every port, inside the
-# parser, and the hold-buffer manager is not built.
+# parser.
 ROWS = [
     ("RGMII MAC with FIFOs and counters", 8, 16000, 32, [r"g_port\[\d\]\.mac\."]),
     ("Header parser, checksum and rewrite", 8, 7200, 8,
@@ -22,7 +23,7 @@ ROWS = [
     ("Splice-table lookup, insert and aging", 1, 2600, 8,
      [r"lookup\.", r"g_lookup_channel\[\d+\]\.", r"lookup_"]),
     ("Splice engine", 4, 3200, 4, [r"g_path\[\d\]\.parser\.egress\.rewrite\."]),
-    ("Hold-buffer manager", 1, 2400, 16, []),
+    ("Hold-buffer manager", 1, 2400, 16, [r"hold\."]),
     ("Synchronous SRAM controller", 2, 2600, 8, [r"splice_memory\.", r"hold_memory\."]),
     ("Host register bus and key rotation", 1, 1400, 2, [r"host\."]),
     # Units that the requirements give no row
@@ -54,6 +55,12 @@ KINDS = {
 UNCOUNTED = {"EHXPLLL", "ODDRX1F", "IDDRX1F", "DELAYG", "DCCA", "TRELLIS_IO", "BB", "$scopeinfo", "$_TBUF_"}
 
 OUTPUT_PORTS = {"Q", "Z", "F", "S0", "S1", "COUT", "DO0", "DO1", "DO2", "DO3"}
+
+# Requirements' totals: the IPv4 rows' sum, and the LUTs that the dual-stack variant adds. The
+# requirements give no split of that growth by unit.
+IPV4_ESTIMATE = 46200
+DUAL_GROWTH_ESTIMATE = 8800
+ESTIMATE = {"ipv4": IPV4_ESTIMATE, "dual": IPV4_ESTIMATE + DUAL_GROWTH_ESTIMATE}
 
 
 def unit_of(names, rules):
@@ -124,6 +131,7 @@ def main():
     arguments = parser.parse_args()
 
     failed = False
+    results = {}
     for item in arguments.netlists:
         variant, _, path = item.partition("=")
         placed = place_cells(path)
@@ -135,6 +143,9 @@ def main():
             print()
             continue
         totals, instances, unplaced, other_types = placed
+        results[variant] = totals
+        # Unit rows of the requirements are IPv4 figures, so the dual-stack table compares its total only.
+        unit_estimates = variant != "dual"
         # The estimate is compared with LUT4 alone, as the requirements count LUTs; a carry cell
         # holds two more LUT4 and is given in its own column.
         header = ("| Unit | Count | Estimate LUTs | LUT4 | Over estimate | Carry cells | LUT RAM | "
@@ -148,14 +159,17 @@ def main():
                 sums[kind] += figures[kind]
             shown_count = str(len(built)) if label in BUILT else str(count)
             over = ""
+            if not unit_estimates:
+                luts = ebr = None
             if luts:
                 over = f"{100.0 * (logic - luts) / luts:+.0f} %" if logic else "not built"
             print(f"| {label} | {shown_count} | {luts if luts is not None else ''} | {figures['LUT4']} | {over} | "
                   f"{figures['carry']} | {figures['LUT RAM']} | {figures['FF']} | {figures['EBR']} | "
                   f"{ebr if ebr is not None else ''} |")
         logic = sums["LUT4"]
-        print(f"| Total | | 46200 | {logic} | {100.0 * (logic - 46200) / 46200:+.0f} % | {sums['carry']} | "
-              f"{sums['LUT RAM']} | {sums['FF']} | {sums['EBR']} | 146 |")
+        estimate = ESTIMATE.get(variant, IPV4_ESTIMATE)
+        print(f"| Total | | {estimate} | {logic} | {100.0 * (logic - estimate) / estimate:+.0f} % | {sums['carry']} | "
+              f"{sums['LUT RAM']} | {sums['FF']} | {sums['EBR']} | {146 if unit_estimates else ''} |")
         print()
         if unplaced:
             failed = True
@@ -163,6 +177,26 @@ def main():
         if other_types:
             failed = True
             print(f"area: cell types the table does not count: {other_types}")
+        print()
+    if "ipv4" in results and "dual" in results:
+        print("Dual-stack against IPv4")
+        print()
+        header = "| Unit | IPv4 LUT4 | Dual-stack LUT4 | Added LUT4 | Added carry cells | Added flip-flops | Added EBR |"
+        print(header)
+        print("|---" * (header.count("|") - 1) + "|")
+        added = dict.fromkeys(KINDS.values(), 0)
+        for (label, *_), ipv4, dual in zip(ROWS, results["ipv4"], results["dual"]):
+            for kind in added:
+                added[kind] += dual[kind] - ipv4[kind]
+            print(f"| {label} | {ipv4['LUT4']} | {dual['LUT4']} | {dual['LUT4'] - ipv4['LUT4']:+d} | "
+                  f"{dual['carry'] - ipv4['carry']:+d} | {dual['FF'] - ipv4['FF']:+d} | {dual['EBR'] - ipv4['EBR']:+d} |")
+        ipv4_logic = sum(figures["LUT4"] for figures in results["ipv4"])
+        dual_logic = sum(figures["LUT4"] for figures in results["dual"])
+        print(f"| Total | {ipv4_logic} | {dual_logic} | {added['LUT4']:+d} | {added['carry']:+d} | {added['FF']:+d} | "
+              f"{added['EBR']:+d} |")
+        print()
+        print(f"The dual-stack variant adds {added['LUT4']} LUT4 against the requirements' estimate of about "
+              f"{DUAL_GROWTH_ESTIMATE}.")
         print()
     print(f"area: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)

@@ -14,11 +14,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL with Verilator and Yosys (read_slang), runs the flow model's unit tests, the pin
-plan check with its planted faults, the unit testbenches, the top-level testbench against the flow
-model, synthesizes the IPv4 design with `synth_ecp5 -nowidelut`, packs it for the LFE5U-85F in
-CABGA756 with the pin plan, and plants faults in copies of the design and flow to show the checks
-catch them. Tools used: Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
+It lints the RTL of both variants with Verilator and Yosys (read_slang), runs the flow model's unit
+tests, the pin plan check with its planted faults, the unit testbenches, the top-level testbench
+against the flow model, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
+LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to show
+the checks catch them. The dual-stack variant's lint, synthesis and packing joined CI with its
+five-word splice entries. They add a second Verilator and read_slang lint of about 15 s, a
+synthesis that took 9 to 15 minutes on one core here beside other runs (the IPv4 one took 6),
+which `make ci -j` runs beside the IPv4 synthesis and the testbenches, and a pack of about 15 s.
+The lookup and aging unit tests now build and run the engine for both variants, about 30 s and
+1 minute more. Tools used: Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
 
@@ -26,8 +31,8 @@ Targets run outside CI:
 |---|---|
 | `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, about three hours |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
-| `make area` | both variants synthesized, and each unit's LUT4, carry cells, LUT RAM, flip-flops and EBR against the requirements' estimate (fails while the dual-stack variant does not synthesize) |
-| `make ooc` | out-of-context timing of the lookup engine, link controller, parser, MAC and SRAM controller |
+| `make area` | both variants synthesized, and each unit's LUT4, carry cells, LUT RAM, flip-flops and EBR against the requirements' estimate, with the dual-stack variant's growth over the IPv4 one |
+| `make ooc` | out-of-context timing of the lookup engine (both variants), link controller, parser, MAC and SRAM controller |
 | `make io-timing` | two RGMII ports placed on their pins, with their routed pad delays and budget |
 | `make unit-planted` | the unit testbenches' planted faults |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
@@ -52,8 +57,9 @@ Targets run outside CI:
 ## Status
 
 The figures below come from the tree of commit 4907c2b unless a run record names another. The
-IPv4 variant is built; the dual-stack variant elaborates with its wider buckets and contexts, but
-its IPv6 parsing, IPv6 frames and second hash core are not written.
+IPv4 variant is built. The dual-stack variant lints, synthesizes and packs, with its wider buckets,
+five-word splice entries and 512 contexts a link, but its IPv6 parser walk, IPv6 frames and second
+hash core are not written, so the dual-stack RTL bridges every IPv6 frame.
 
 ### Built and tested
 
@@ -61,13 +67,13 @@ its IPv6 parsing, IPv6 frames and second hash core are not written.
 |---|---|---|
 | RGMII MAC with FIFOs and counters, clocks and resets | built | `tb/unit/shell` |
 | ZBT SRAM controller, SPI host interface, counters, keys, link monitor | built | `tb/unit/memhost` |
-| Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds | built | `tb/unit/lookup` against the flow model |
-| Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; `tb/unit/aging`, the whole table against the flow model; top-level cases |
+| Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds, two-word (IPv4) and five-word (dual-stack) entries | built | `tb/unit/lookup` against the flow model, in both variants |
+| Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; `tb/unit/aging`, the whole table of each variant against the flow model; top-level cases |
 | Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, two listed misses; top-level cases of the hold buffer below |
-| IPv6 parsing and the dual-stack core | not built | |
+| IPv6 parser walk, IPv6 frames and the second hash core of the dual-stack variant | not built | the dual-stack RTL bridges every IPv6 frame |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
@@ -124,8 +130,9 @@ break one rule and fail as expected (`doc/protocol_models.rst`).
 
 ### Timing
 
-Out of context, each core unit closes a third above its clock: the lookup engine at 124.3 and
-125.8 MHz with the aging sweep, seeds 1 and 2 (`runs/ooc-lookup-aging.md`), the link controller at 123.9 to 131.0 MHz over three seeds with the takeover and the repeated SYN-ACK (`runs/ooc-link-controller-rules.md`), its cookie
+Out of context, each core unit of the IPv4 variant closes a third above its clock: the lookup
+engine at 127.7 MHz with the aging sweep and the dual-stack entries in the source, seed 1
+(`runs/ooc-lookup-dual.md`; 124.3 and 125.8 MHz before them, `runs/ooc-lookup-aging.md`), the link controller at 123.9 to 131.0 MHz over three seeds with the takeover and the repeated SYN-ACK (`runs/ooc-link-controller-rules.md`), its cookie
 engine at 192.5 MHz, the port parser at 141.1 to 148.9 MHz over three seeds and the host
 interface at 139 to 146 MHz, against 120 MHz. These figures come from the units' own runs,
 recorded in the commits that landed them, and for the parser in
@@ -198,15 +205,25 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    bucket. The hold device's OE# was found released one cycle too early for the last read of a
    burst, in the testbench's device model, and now stays low a cycle longer; only the memhost
    unit test and the top-level testbench have checked that. The ICMP rewrite (R9) is not built.
-4. The dual-stack variant elaborates, but its IPv6 parsing, frames and second hash core are not
-   written, and it has not been placed.
+4. The dual-stack variant lints, synthesizes and packs, but its IPv6 parser walk, IPv6 frames
+   and second hash core are not written, so its RTL bridges every IPv6 frame. It has not been
+   placed, and the top-level testbench runs the IPv4 variant only; the dual-stack lookup engine
+   is checked by the lookup and aging unit tests alone. With the hold-buffer manager in the
+   tree it does not fit the device: it synthesizes to 65,216 LUT4 and 5,194 carry cells and packs
+   into 84,276 logic cells (TRELLIS_COMB) against the device's 83,640, before the IPv6 parser
+   walk, the IPv6 frames and the second hash cores are added. `make pack-dual` reports that as a
+   known miss of the pack check, which fails on any resource over the device's count otherwise.
+   Before the hold-buffer manager landed it packed into 73,435 (87 %).
 5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
    against 46,200 LUTs in `make area` on commit f4541f4, mainly because each link controller
    takes about 5,000 LUT4 against about 2,700 estimated and the lookup engine 11,252 against
    2,600. The specification's section "Logic by unit" gives every unit against its row and the
-   cause for each one more than a quarter over. The dual-stack variant does not synthesize yet
-   (the lookup engine's five-word entries are not built), so its area table is missing and
-   `make area` fails.
+   cause for each one more than a quarter over. On the tree of afe5418, with the hold-buffer
+   manager, `make area` gives 57,940 LUT4 for the IPv4 variant and 65,216 for the dual-stack one
+   against about 55,000, so the dual-stack variant adds 7,276 LUT4 against the estimated 8,800
+   before its IPv6 parser walk, IPv6 frames and second hash cores are built, and its lookup
+   engine's upper address bits are probably trimmed away while the parsers drive them zero
+   (specification, section "Logic by unit").
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
@@ -303,3 +320,21 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     back to back (its pending count was five bits) and the token bucket cut to a lowered
     HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
     manager are caught on the fixed manager.
+23. The dual-stack lookup engine reaches 113.9 and 110.2 MHz out of context (seeds 1 and 2,
+    `runs/ooc-lookup-dual.md`) against 120 MHz, after three rounds of fixes raised it from
+    106.9 MHz. Its worst paths are the IPv4 engine's own, stretched by routing across an engine
+    2,486 LUT4 and 3,782 flip-flops larger for its 288-bit tuples. The other dual-stack units
+    have not been timed out of context.
+24. The dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test (phase
+    `rate`, seed 1, reported there as a known miss), against the 11.9 M of minimum frames on
+    eight ports; the IPv4 engine answers 12.09 M. Each requester keeps one lookup at a time, and
+    the three further words and two further requests of a dual-stack entry lengthen a lookup from
+    59.6 to 69.8 cycles, against the 60.5 cycles in which a minimum frame arrives. The
+    specification's section "Lookup" gives the arithmetic. Meeting the rate needs a shorter SRAM
+    path or more than one lookup in flight a port; neither was tried.
+25. The lookup unit test fails on seed 3 in the IPv4 variant and on seed 2 in the dual-stack one
+    (seed 1 runs in CI and passes): in phase `nearfull` an insert stays more than the 20,000
+    cycles that the engine's assertion allows a request, and the assertion fires on every cycle
+    beyond (278 and 505 of them). The insert is answered in the end and the table matches the
+    scoreboard. Seed 3 of the IPv4 variant fails the same way on the tree before the dual-stack
+    entries; the cause has not been found.
