@@ -158,9 +158,10 @@ commit b4966f2 with `--placer static`, router1 and no placement regions, in 3 ho
 Each failing path runs between cells of one unit that the placer spread across the die. The
 regions are now set after packing, which the packer had defeated for LUT RAM and carry cells,
 the design has been cut by 5,700 LUT4 and 5,000 flip-flops since that netlist, and the lookup
-engine's request and response channels now pass register slices. The present tree synthesizes
-to 46,875 LUT4, 4,036 carry cells, 499 LUT-RAM blocks, 50,991 flip-flops, 143 of 208 EBR and
-three PLLs, and packs into 60,501 logic cells (72 %). It has not routed yet.
+engine's request and response channels now pass register slices. The tree of afe5418, with the
+hold-buffer manager, synthesizes to 57,940 LUT4, 5,199 carry cells, 807 LUT-RAM blocks, 61,349
+flip-flops, 175 of 208 EBR and three PLLs, and packs into 76,694 logic cells (92 %), up from
+60,501 (72 %) before the manager and the parser rules landed. It has not routed yet.
 The routed configuration of the first run packs into a bitstream with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
