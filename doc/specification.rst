@@ -614,6 +614,8 @@ needed while another waits or is outstanding is dropped and counted (``PC_SEGMEN
 one answered with ``STATUS_ERROR`` counts ``PC_LOOKUP_ERRORS``. A waiting close update gives way
 to the lookups of later frames. It goes first only when no frame waits for a lookup, or when the
 next lookup has the same bucket and tag, so a later segment of the same flow sees the close bits.
+Whether a waiting close update may go is registered, so it leaves one cycle after the port's own
+lookups allow it.
 A FIN or RST that misses is handled by the tables below. The cut-through costs a second header
 access a close. In the datapath unit test a 64-byte frame behind a 1,518-byte FIN segment leaves
 the parser 82 cycles after it arrives, as behind any frame.

@@ -730,7 +730,19 @@ module port_parser
   assign frame_waiting = front_ready || (back_valid && !back_lookup_issued);
   assign close_first = close_pending && back_valid && back_hash_done && !back_lookup_issued
                        && tuple_bucket == close_bucket && tuple_tag == close_tag;
-  assign close_issue = close_pending && !close_outstanding && !lookup_pending && (!frame_waiting || close_first);
+
+  // The issue condition is registered so that close_pending is cleared from flip-flops alone, which
+  // costs a waiting update one cycle. It stays exclusive with a lookup issue: a lookup one cycle
+  // after the condition held needs a frame that was already waiting, which the condition only
+  // allows with close_first, and close_first still blocks that lookup (simulation assertion below).
+  logic close_clear;
+
+  always_ff @(posedge clk) begin
+    close_clear <= !close_outstanding && !lookup_pending && (!frame_waiting || close_first);
+    if (reset) close_clear <= 1'b0;
+  end
+
+  assign close_issue = close_pending && close_clear;
 
   // A FIN or RST hit wants its close update once its end is good. Only one close update waits,
   // so one wanted while another waits or is outstanding is lost and counted as a segment drop.
@@ -1069,6 +1081,13 @@ module port_parser
       close_outstanding <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && close_issue && (issue_lookup || close_outstanding || lookup_pending))
+      $error("port_parser: close update issued with a lookup or another update");
+  end
+`endif
 
   // Splice request, its fields held in the back or close record until the response
   splice_op_t request_op;
