@@ -93,7 +93,7 @@ is now a register, and `close_issue` is `close_pending` and that register. A loo
 cycle after the condition held needs a frame that already waited, which the condition allows
 only with `close_first`, and `close_first` still blocks that lookup. A simulation assertion
 checks that no close update is issued with a lookup, a pending lookup or another outstanding
-update. Both runs are `flow/ooc.sh port_parser 90`, seed 1, the before column on the tree of
+update (seen to fire in a scratch copy whose issue left `close_pending` set). Both runs are `flow/ooc.sh port_parser 90`, seed 1, the before column on the tree of
 commit b39c1a5. LUT levels were counted in the synthesized netlist of each run.
 
 | | before | after |
@@ -112,7 +112,8 @@ The worst path after the change is the back frame's decision into the summary re
 close update, and lies within the spread that seeds 1 to 3 showed earlier; only seed 1 was run.
 The set of `close_pending` still comes from the decision (`close_wanted`) through eight LUT
 levels into its enable, so the close record still has a long path from the decision, now into
-the enable instead of the clear. The datapath unit test passes 81 checks.
+the enable instead of the clear. The datapath unit test passes 81 checks, its eleven planted faults are caught, and the top-level
+testbench gives 45 passed, 0 failed, 1 skipped and 5 known misses, as before the change.
 
 ## Not checked
 
