@@ -20,8 +20,9 @@ machine shared with other jobs.
 | `core` | 90.00 | 55.81 | 78.08 | 59.20 |
 
 `flow/timing_report.py` found every clock crossing of the report in the clock and reset plan and
-inside its bound (the largest, `core` to `tx`, 2.56 ns against 8.0 ns). nextpnr-ecp5 reports no
-hold analysis, so hold was not checked.
+inside its bound (the largest, `core` to `tx`, 2.56 ns against 8.0 ns), and ecppack packed the
+routed configuration into a bitstream of 1.66 MB. nextpnr-ecp5 reports no hold analysis, so
+hold was not checked.
 
 With the MACs and SRAM controllers held in their regions, `tx` and `sram` now close with margin,
 so the packer's split cells were what had spread them. The `core` clock still misses, and its
