@@ -29,7 +29,7 @@ Targets run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, about three hours |
+| `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, one to two hours |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make area` | both variants synthesized, and each unit's LUT4, carry cells, LUT RAM, flip-flops and EBR against the requirements' estimate, with the dual-stack variant's growth over the IPv4 one |
 | `make ooc` | out-of-context timing of the lookup engine (both variants), link controller, parser, MAC and SRAM controller |
@@ -56,10 +56,11 @@ Targets run outside CI:
 
 ## Status
 
-The figures below come from the tree of commit 4907c2b unless a run record names another. The
-IPv4 variant is built. The dual-stack variant lints, synthesizes and packs, with its wider buckets,
-five-word splice entries and 512 contexts a link, but its IPv6 parser walk, IPv6 frames and second
-hash core are not written, so the dual-stack RTL bridges every IPv6 frame.
+The testbench and unit-test figures below come from the tree of commit f8fe474, and the others
+from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
+lints, synthesizes and packs, with its wider buckets, five-word splice entries and 512 contexts a
+link, but its IPv6 parser walk, IPv6 frames and second hash core are not written, so the
+dual-stack RTL bridges every IPv6 frame, and it does not fit the device (known issue 4).
 
 ### Built and tested
 
@@ -72,13 +73,13 @@ hash core are not written, so the dual-stack RTL bridges every IPv6 frame.
 | Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
-| Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, two listed misses; top-level cases of the hold buffer below |
+| Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
 | IPv6 parser walk, IPv6 frames and the second hash core of the dual-stack variant | not built | the dual-stack RTL bridges every IPv6 frame |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
 the TX pins with the bit-exact flow model (`model/`). With the hold manager built (seed 1) it
-closes with 44 passed, 0 failed, 1 skipped and 5 known misses. The cases cover handshakes and spliced data on
+closes with 45 passed, 0 failed, 1 skipped and 5 known misses. The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -130,11 +131,13 @@ break one rule and fail as expected (`doc/protocol_models.rst`).
 
 ### Timing
 
-Out of context, each core unit of the IPv4 variant closes a third above its clock: the lookup
-engine at 127.7 MHz with the aging sweep and the dual-stack entries in the source, seed 1
+Out of context, each core unit of the IPv4 variant but the hold-buffer manager closes a third
+above its clock: the lookup engine at 127.7 MHz with the aging sweep and the dual-stack entries in the source, seed 1
 (`runs/ooc-lookup-dual.md`; 124.3 and 125.8 MHz before them, `runs/ooc-lookup-aging.md`), the link controller at 123.9 to 131.0 MHz over three seeds with the takeover and the repeated SYN-ACK (`runs/ooc-link-controller-rules.md`), its cookie
-engine at 192.5 MHz, the port parser at 141.1 to 148.9 MHz over three seeds and the host
-interface at 139 to 146 MHz, against 120 MHz. These figures come from the units' own runs,
+engine at 192.5 MHz, the port parser at 141.1 to 148.9 MHz over three seeds (135.2 MHz at
+seed 1 once its close-update issue was registered, commit 941bf3a) and the host interface at
+139 to 146 MHz, against 120 MHz. The hold-buffer manager reaches 107.7 MHz (seed 1, known
+issue 3). These figures come from the units' own runs,
 recorded in the commits that landed them, and for the parser in
 `runs/ooc-parser-long-paths.md`. The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and
 `core` 128.1 MHz, and the SRAM controller `sram` 195.7 and `core` 195.5 MHz, against 166.7,
@@ -144,25 +147,32 @@ reset bridges repeat their last flip-flop for each group of registers, and the T
 LUT RAM reads straight into registers, so the shell paths that the placements showed no longer
 depend on one register reaching a whole unit.
 
-The full IPv4 top level has routed once (`runs/pnr-04-first-route.md`), from the netlist of
-commit b4966f2 with `--placer static`, router1 and no placement regions, in 3 hours. All eight
-`rx` clocks meet 125 MHz and every clock crossing is inside its bound, but three clocks miss:
+The committed flow (`make pnr`: regions for the MACs and SRAM controllers set after packing,
+`--placer static`, router1) has routed the full IPv4 top level of commit 338208c at seed 1 in
+1 hour 43 minutes (`runs/pnr-05-committed-flow.md`). All eight `rx` clocks, `tx` and `sram`
+meet their targets and every clock crossing is inside its bound, and `core` misses:
 
-| Clock | Target MHz | Routed MHz |
-|---|---|---|
-| `rx0` to `rx7` | 125.00 | 139.6 to 199.0 |
-| `tx` | 125.00 | 120.22 |
-| `sram` | 133.33 | 132.00 |
-| `core` | 90.00 | 59.20 |
+| Clock | Target MHz | First route, b4966f2, no regions | 338208c, committed flow |
+|---|---|---|---|
+| `rx0` to `rx7` | 125.00 | 139.6 to 199.0 | 196.6 to 223.5 |
+| `tx` | 125.00 | 120.22 | 156.20 |
+| `sram` | 133.33 | 132.00 | 145.82 |
+| `core` | 90.00 | 59.20 | 78.08 |
 
-Each failing path runs between cells of one unit that the placer spread across the die. The
-regions are now set after packing, which the packer had defeated for LUT RAM and carry cells,
-the design has been cut by 5,700 LUT4 and 5,000 flip-flops since that netlist, and the lookup
-engine's request and response channels now pass register slices. The tree of afe5418, with the
-hold-buffer manager, synthesizes to 57,940 LUT4, 5,199 carry cells, 807 LUT-RAM blocks, 61,349
-flip-flops, 175 of 208 EBR and three PLLs, and packs into 76,694 logic cells (92 %), up from
-60,501 (72 %) before the manager and the parser rules landed. It has not routed yet.
-The routed configuration of the first run packs into a bitstream with ecppack.
+The worst `core` path runs inside the parser of port 4, which the placer spread over the left
+half of the die. Regions for the parsers and the link controllers were tried on the netlist of
+commit 16b5c46 and did not place: the static placer's strict legaliser did not finish in an hour
+and the heap placer found no legal site for single cells (`runs/pnr-06-core-regions.md`).
+The netlist of commit 16b5c46, with the parsers' and the shell's long-path changes and the aging
+sweep, routed at seed 2 in 1 hour 14 minutes with the same result: `rx0` to `rx7` 183.4 to
+219.8 MHz, `tx` 162.73, `sram` 142.01, every crossing inside its bound, and `core` 72.85 MHz,
+its worst path a parser's close update of nine LUT levels across the die. Seed 1 of that netlist
+was still routing, congested, after 1 hour 50 minutes and has no figures.
+The tree of afe5418, with the hold-buffer manager, synthesizes to 57,940 LUT4, 5,199 carry
+cells, 807 LUT-RAM blocks, 61,349 flip-flops, 175 of 208 EBR and three PLLs, and packs into
+76,694 of 83,640 logic cells (92 %), up from 62,901 (75 %) on 16b5c46 before the manager and the
+parser rules landed. It has not been placed.
+The routed configuration of 338208c packs into a bitstream of 1.66 MB with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
 delays (clock and reset plan, section "RGMII timing"). With the 40-step input delay on the
@@ -174,17 +184,19 @@ receive data it gives 195 ps of setup and 1,303 ps of hold slack from modelled d
 Each item has its reason. The specification's section "Not built, and where the RTL differs"
 gives the detail, and `doc/design_review.rst` the status of every review finding.
 
-1. Timing is not closed. The one routed run (`runs/pnr-04-first-route.md`, no regions) reaches
-   `tx` 120.22 MHz against 125, `sram` 132.00 against 133.33 and `core` 59.20 against 90,
-   because the placer spread single units across the die. The regions are now set after
-   packing, but no design placed that way has routed, the parsers and core units have no
-   regions yet (a parser region stalled the legaliser), and the placement paths also show the
-   units' reset bridges driving their ready logic. The parsers no longer have reset in their
-   ready and take logic, and their `take` enable reaches 61 flip-flop enables instead of 356
-   (`runs/ooc-parser-long-paths.md`), but that change and the lookup channels' new register
-   slices have not been placed.
-2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings and the
-   bitstream were checked on the routed run only, whose netlist predates the present tree.
+1. Timing is not closed. The committed flow meets every `rx` clock, `tx` and `sram` on the
+   netlists of commits 338208c and 16b5c46, but `core` reaches 78.08 and 72.85 MHz against 90
+   (`runs/pnr-05-committed-flow.md`, `runs/pnr-06-core-regions.md`), because the placer spreads
+   a parser, a link controller or the lookup engine over half the die and a long decision inside
+   the unit crosses it, worst the parser's close update of nine LUT levels. Its clear now comes
+   from two flip-flops (commit 941bf3a), but its set still takes eight LUT levels out of
+   context and neither change has been placed. Regions for those units did not place with
+   either placer here. The tree with the hold-buffer manager packs into
+   92 % of the logic cells and has not been placed, and the dual-stack variant does not fit the
+   device (item 4), so area now limits closure as much as placement does. Only seeds 1 and 2
+   were run.
+2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
+   on the routed runs, whose netlists predate the present tree.
 3. The hold-buffer manager fails five of the seven top-level cases of the hold buffer, which run
    and are reported as known misses. The manager writes one held frame at a time, a lane word a
    cycle, so when all four client ports carry held data at once their frames back up into the RX
@@ -194,18 +206,16 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    finds the TX FIFO above its drop level and is dropped, as the specification's latency section
    predicts (`latency_64_behind_replay`, R1, and the client's RST in
    `hold_client_rst_during_replay`). `hold_replay_all_links` and `hold_timeout_silent_server`
-   pass, and so do three protocol-model traces of the hold buffer. Besides: there is no unit test
-   of the manager (a bring-up bench outside the tree held, replayed byte for byte, popped and
-   freed frames of one to eleven segments, refused by quota and by rate and lost a frame to an
-   `sram` reset); out of context it reaches 107.7 MHz against 120 (seed 1) and takes 4,592 LUT4,
-   549 carry cells and 17 EBR against the 2,400 LUTs estimated; its replay moved about 0.75 Gb/s
-   of payload in that bench, below the 1.2 Gb/s admitted; a frame behind a held frame on its
+   pass, and so do three protocol-model traces of the hold buffer. Besides: out of context the
+   manager reaches 107.7 MHz against 120 (seed 1) and takes 4,592 LUT4, 549 carry cells and
+   17 EBR against the 2,400 LUTs estimated; its replay moved about 0.75 Gb/s of payload in a
+   bring-up bench that was not kept in the tree, below the 1.2 Gb/s admitted; a frame behind a held frame on its
    client port waits while the held frame streams to the manager, up to 8.4 µs behind 1,518
    bytes; a lost frame's chain is freed by its context index alone; and a held frame whose header
    word reads back corrupted is retried without end. The flow model does not model the token
    bucket. The hold device's OE# was found released one cycle too early for the last read of a
    burst, in the testbench's device model, and now stays low a cycle longer; only the memhost
-   unit test and the top-level testbench have checked that. The ICMP rewrite (R9) is not built.
+   unit test and the top-level testbench have checked that.
 4. The dual-stack variant lints, synthesizes and packs, but its IPv6 parser walk, IPv6 frames
    and second hash core are not written, so its RTL bridges every IPv6 frame. It has not been
    placed, and the top-level testbench runs the IPv4 variant only; the dual-stack lookup engine
