@@ -56,6 +56,15 @@ module hold_manager
 
   typedef logic [LINK_W-1:0] link_t;
 
+  // First requesting link at or after the turn
+  function automatic link_t round_robin_pick(input logic [LINKS-1:0] wanted, input link_t turn);
+    link_t pick;
+    pick = turn;
+    for (int i = LINKS - 1; i >= 0; i--)
+      if (wanted[turn + link_t'(i)]) pick = turn + link_t'(i);
+    return pick;
+  endfunction
+
   function automatic logic [20:0] word_address(input cell_t cell_number, input logic [6:0] word);
     return {cell_number, word};
   endfunction
@@ -214,26 +223,10 @@ module hold_manager
   link_t       chain_pick, admit_pick;
   logic [7:0]  replay_barrier_next;
 
-  always_comb begin
-    chain_pick_valid = 1'b0;
-    chain_pick = chain_turn;
-    for (int i = LINKS - 1; i >= 0; i--) begin
-      automatic link_t candidate = chain_turn + link_t'(i);
-      if (chain_valid[candidate]) begin
-        chain_pick_valid = 1'b1;
-        chain_pick = candidate;
-      end
-    end
-    admit_pick_valid = 1'b0;
-    admit_pick = admit_turn;
-    for (int i = LINKS - 1; i >= 0; i--) begin
-      automatic link_t candidate = admit_turn + link_t'(i);
-      if (admit_valid[candidate]) begin
-        admit_pick_valid = 1'b1;
-        admit_pick = candidate;
-      end
-    end
-  end
+  assign chain_pick_valid = chain_valid != '0;
+  assign chain_pick = round_robin_pick(chain_valid, chain_turn);
+  assign admit_pick_valid = admit_valid != '0;
+  assign admit_pick = round_robin_pick(admit_valid, admit_turn);
 
   // An append waits for room in the write job queue, and a replay for its link's job slot.
   logic chain_take, admit_take;
@@ -912,17 +905,8 @@ module hold_manager
     if (reset) replay_eligible <= '0;
   end
 
-  always_comb begin
-    replay_pick_valid = 1'b0;
-    replay_pick = replay_turn;
-    for (int i = LINKS - 1; i >= 0; i--) begin
-      automatic link_t candidate = replay_turn + link_t'(i);
-      if (replay_eligible[candidate]) begin
-        replay_pick_valid = 1'b1;
-        replay_pick = candidate;
-      end
-    end
-  end
+  assign replay_pick_valid = replay_eligible != '0;
+  assign replay_pick = round_robin_pick(replay_eligible, replay_turn);
 
   always_ff @(posedge clk) begin
     if (reset) begin
