@@ -32,6 +32,8 @@ struct ModelRules {
   bool icmp_rewrite = true;                // else every ICMP error is bridged
   bool unchecked_tcp = true;               // else client TCP the parser cannot check is bridged,
                                            // and POLICY bit 1 reads 0
+  bool ipv6_walk = true;                   // else the dual-stack parser takes IPv6 as the IPv4
+                                           // variant does: unchecked on a client port, else bridged
 };
 
 class FlowModel {

@@ -416,6 +416,7 @@ struct FlowModel::State {
 
   bool dual_stack;
   ModelRules rules;
+  bool ipv6_parsed() const { return dual_stack && rules.ipv6_walk; }
 
   // Host registers
   uint32_t tick_cycles = 90000;
@@ -588,7 +589,7 @@ void FlowModel::State::receive(int port, const Frame& frame) {
   }
 
   // Unchecked TCP from a client, dropped or passed by the link's policy
-  if (!from_server && rules.unchecked_tcp && unchecked_tcp(frame.bytes, dual_stack)) {
+  if (!from_server && rules.unchecked_tcp && unchecked_tcp(frame.bytes, ipv6_parsed())) {
     port_count(port, PC_UNCHECKED_TCP);
     if (links[link].pass_unchecked) forward_unchanged();
     return;
@@ -620,7 +621,7 @@ void FlowModel::State::receive(int port, const Frame& frame) {
   }
 
   Segment segment;
-  if (!parse_segment(frame.bytes, dual_stack, from_server, segment)) {
+  if (!parse_segment(frame.bytes, ipv6_parsed(), from_server, segment)) {
     forward_unchanged();
     return;
   }
