@@ -7,6 +7,7 @@ module zbt_controller_tb;
   parameter int DATA_W = 72;
   parameter int SEED = 1;
   parameter int REQUESTS_PER_PHASE = 3000;
+  parameter int SHORT_CORE_RESETS = 64;
 
   // Clocks and board
   // The capture clock lags sram_clk by a quarter cycle. An output takes 4.0 ns through its I/O
@@ -456,6 +457,20 @@ module zbt_controller_tb;
       run_requests(20);
     end
     run_requests(500);
+    drain();
+
+    // A core reset of one cycle holds the sram side of the response FIFO for about six sram
+    // cycles, one less than a read pair takes from its address to its second word's response. A
+    // pair issued just before the hold must not answer into the emptied FIFO, where the engine,
+    // which forgot its reads at the reset, would take it for the answer to a later read.
+    $display("zbt_controller_tb: shortest core resets under back-to-back read pairs");
+    valid_percent = 100; write_percent = 0; pair_percent = 100;
+    for (int i = 0; i < SHORT_CORE_RESETS; i++) begin
+      run_requests($urandom_range(4, 24));
+      core_reset_pulse(1);
+      run_requests(8);
+    end
+    run_requests(100);
     drain();
 
     errors += model_errors;

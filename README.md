@@ -110,8 +110,7 @@ parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 `tcp_fragments_to_server`). The bench's flow model follows the rules as built
 (`tb/top/built_rules.h`). The flow model's 80 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
-four, and the unit benches catch their own planted faults outside CI (`make unit-planted`), except
-one of the SRAM controller's (known issue 16).
+four, and the unit benches catch their own planted faults outside CI (`make unit-planted`).
 
 ### Load studies (flow model)
 
@@ -282,12 +281,14 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     of the whole top level (only the RGMII port has one).
 15. Yosys 0.69 now and then dies in opt_clean on this design; the synthesis step is run once
     more when it dies on a signal, and an ordinary failure is not retried.
-16. The SRAM controller's planted fault `flush_on_sram_reset_only` (no pipeline flush while the
-    response FIFO is held by a `core` reset exchange) is no longer caught since the bus
-    turnaround was added; on the controller before it, the same bench catches it with a wrong
-    read after a `core` reset. Sixteen `core` resets instead of four and seeds 2 to 4 did not
-    catch it either. Whether the flush is now redundant or the bench no longer reaches the case
-    is not known, and the fault stays listed as one to be caught.
+16. The SRAM controller's flush of its access pipeline while a `core` reset holds the response
+    FIFO is needed by a margin of about one `sram` cycle: with the unit test's clocks a `core`
+    reset of one cycle holds the FIFO's `sram` side for six cycles, and a read pair issued in the
+    cycle before the hold writes its response when the hold has just ended. The test's four random
+    `core` resets did not reach that case, so the planted fault `flush_on_sram_reset_only` went
+    uncaught. A directed phase of 64 one-cycle `core` resets under back-to-back read pairs now
+    catches it at both widths and seeds 1 to 3, and the controller passes it. Whether the
+    top-level testbench's `core` reset case reaches it was not checked.
 17. Client TCP that the parser does not check (IPv4 fragments, stacked VLAN tags, IPv6,
     frames over 1,920 bytes) is dropped and counted unless LINK_POLICY bit 1 passes it (R25).
     A link that passes it is open to a SYN flood sent that way. TCP inside tunnels (IP in IP,
