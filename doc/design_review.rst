@@ -44,13 +44,16 @@ Review of the plan
      - high
      - Forwarded frames are cut through, with the FCS complemented on a bad end. State changes
        wait for a good end. Built frames are at most 226 bytes on the wire, and replay goes in
-       chunks of 128 payload bytes.
-     - fixed and tested for cut-through; open behind a replay chunk
+       chunks of 128 payload bytes. A replayed segment, up to 290 bytes on the wire with a tag
+       and options, starts only after the TX FIFO has been empty for 80 core cycles, and a
+       forwarded frame right behind it waits for the drop level instead of being dropped
+       (specification, *Latency at the pins*).
+     - fixed and tested
      - testbench cases ``latency_64_behind_1518`` (1.40 to 1.45 µs behind a 1,518-byte frame,
        2.07 µs behind a SYN-ACK, seeds 1 and 2) and ``fcs_error_cut_through``; datapath unit test, 82 cycles
-       parser in to out for a spliced 64-byte frame; testbench case ``latency_64_behind_replay``,
-       a known miss in the run at commit 6105a5d (seed 1): a 64-byte frame decided right behind a
-       replayed segment finds the TX FIFO above its drop level and is dropped
+       parser in to out for a spliced 64-byte frame; testbench cases ``latency_64_behind_replay``
+       (30 frames right behind a replayed segment, worst 2.96 µs, none dropped, seed 1) and
+       ``hold_client_rst_during_replay``, which were dropped at the egress before the rule
    * - R2
      - A line-rate download leaves no free frame boundary on the client port, so every cookie
        SYN-ACK is dropped while it lasts. An upload starves the SYNs to the server the same way.

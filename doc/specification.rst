@@ -1396,6 +1396,13 @@ more than its drop level (a registered level, one cycle old) is read from the pa
 rate and dropped whole, and counted (``PC_EGRESS_DROPS``). A dropped frame counts among the eight
 that a waiting built frame lets go first. Built frames are never dropped there.
 
+On a server port the built frames and the link's replayed segments share the built input, and a
+waiting built frame goes ahead of a segment. A replayed segment is taken only once the TX FIFO has
+read empty for 80 consecutive core cycles with nothing written, or when eight forwarded frames have
+started ahead of it. A forwarded frame chosen while the TX FIFO holds only a segment that started
+on the empty FIFO is never dropped. It waits at the boundary until the TX FIFO holds no more than
+its drop level and is then forwarded. Both rules are derived under *Latency at the pins*.
+
 The TX MAC gathers 32 lane words (64 bytes) of a frame, or its end, before it starts the frame,
 so a frame never underruns on a TX FIFO that is being filled at the core rate. It follows every
 frame with a gap of 12 bytes, or 11 while the TX FIFO holds more than its gap level, which lies
@@ -1816,10 +1823,11 @@ before the register slices between the units were added, which add three core cy
 a forwarded frame's path, one on its RX lane, one between parser and arbiter and one into the TX
 FIFO, and two more (22 ns) to the lookup of a spliced frame. Two waits can come on top:
 
-* built frames ahead of it in the TX FIFO. The largest built frame of release 1 is a
-  tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). The largest planned one is a
-  replayed chunk of 128 payload bytes: 226 bytes on the wire untagged in IPv6 (14 + 40 + 20 + 128
-  + 4 FCS + 8 preamble + 12 gap), 1.81 µs, or 230 bytes (1.84 µs) with a VLAN tag;
+* built frames ahead of it in the TX FIFO. The largest built frame of release 1 other than a
+  replayed segment is a tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). A
+  replayed segment of 128 payload bytes is 206 bytes on the wire untagged without options
+  (182 + 4 FCS + 8 preamble + 12 gap, 1.65 µs) and up to 290 bytes (2.32 µs) with a tag and the
+  largest options;
 * a backlog of forwarded frames in the TX FIFO, which clock drift builds up, or a burst of
   frames that waited for their lookups.
 
@@ -1835,9 +1843,24 @@ cycle), the drop level is 58 lane words. The gap level is 28 lane words, one min
 lane rate, and the gaps must shorten before a decision sees the drop level.
 
 Frames shorter than 60 bytes from the wire, which no compliant sender makes, cost up to 96 ns a
-word (7 words padded to 84 bytes), and a backlog of them is not held to the budget. A replayed
-chunk is 101 words by itself, so once replay is built a forwarded frame decided right behind one
-will be dropped.
+word (7 words padded to 84 bytes), and a backlog of them is not held to the budget.
+
+A replayed segment is 91 to 133 lane words, more than the drop level by itself, although its wire
+time fits in the slack, because the drop level prices every word as a word of a minimum frame.
+Without a rule of its own, every forwarded frame decided right behind a segment would be dropped.
+So the egress arbiter starts a replayed segment only once the TX FIFO has read empty for 80
+consecutive core cycles (889 ns) with nothing written into it, unless the share of R2 forces the
+segment. A forwarded frame decided while the TX FIFO holds only a segment started that way is not
+dropped above the drop level but waits at the boundary until the level falls to it. When the FIFO
+first reads empty, at most the 33 words in the TX MAC and the 3 uncounted words are still to be
+sent, at most 36 × 24.9 ns + 176 ns = 1,072 ns on the wire. Every frame among them is whole, so the
+TX MAC sends them without a pause, and at most 183 ns of them remain when the segment starts. A
+forwarded frame right behind the segment then has at most 0.18 + 2.32 = 2.50 µs ahead of it, within
+the 2.52 µs, for the largest segment. Waiting at the boundary does not lengthen that, because the
+TX FIFO drains at the wire's rate meanwhile. The price is replay rate: the port's wire idles for up
+to about 0.5 µs before each segment (the 889 ns less what the TX MAC still held), so a server
+port replays an untagged segment without options about every 2.2 µs, about 0.47 Gb/s of payload,
+which is derived and was not measured.
 
 A segment with FIN or RST ahead of the frame is cut through and costs no more than any frame of
 its length.
@@ -1849,6 +1872,8 @@ Frame                             Budget       Worst case as built
 64-byte spliced frame             4 µs         1.48 µs + at most 2.52 µs ahead = 4.0 µs;
                                                2.3 µs behind one built frame of release 1 in
                                                an otherwise empty TX FIFO
+64-byte spliced frame right       4 µs         1.48 µs + at most 2.50 µs ahead = 3.98 µs
+behind a replayed segment
 ================================  ===========  ===============================================
 
 Both worst cases are derived. The testbench case ``latency_64_with_drift_backlog`` (seed 1, with

@@ -16,6 +16,7 @@ module local_merge
   output logic  out_valid,
   input  logic  out_ready,
   output lane_t out_word,
+  output logic  out_replay,      // the offered frame is a replayed segment
   output logic  replay_taken     // last word of a replayed segment taken
 );
   typedef enum logic [1:0] {SOURCE_NONE, SOURCE_BUILT, SOURCE_REPLAY} source_t;
@@ -33,6 +34,7 @@ module local_merge
   // Valid and ready in separate blocks, since the egress's ready depends on this valid.
   assign out_valid = !reset && ((active == SOURCE_BUILT && built_valid) || (active == SOURCE_REPLAY && replay_valid));
   assign out_word = active == SOURCE_REPLAY ? replay_word : built_word;
+  assign out_replay = active == SOURCE_REPLAY;
   assign built_ready = !reset && active == SOURCE_BUILT && out_ready;
   assign replay_ready = !reset && active == SOURCE_REPLAY && out_ready;
 

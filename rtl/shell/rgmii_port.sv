@@ -40,6 +40,7 @@ module rgmii_port
   output logic       tx_ready,
   input  lane_t      tx_word,
   output logic       tx_backlog_high,
+  output logic       tx_backlog_empty,
   output logic       rx_clock_ok,
   output logic [5:0] events
 );
@@ -174,8 +175,8 @@ module rgmii_port
 
   // Backlog levels
   // The gap level sits below the drop level, so drift is worked off by shortened gaps before a
-  // frame is dropped. Only the gap level crosses into tx, and the egress arbiter reads the drop
-  // level in core.
+  // frame is dropped. Only the gap level crosses into tx. The egress arbiter reads the drop level
+  // and the empty flag in core, and starts a replayed segment only on an empty FIFO.
   if (GAP_LEVEL >= DROP_LEVEL || DROP_LEVEL >= 2 ** FIFO_DEPTH_LOG2) begin : g_level_order
     $error("rgmii_port: GAP_LEVEL %0d must lie below DROP_LEVEL %0d, and both inside the TX FIFO",
            GAP_LEVEL, DROP_LEVEL);
@@ -187,9 +188,11 @@ module rgmii_port
     if (core_tx_fifo_reset) begin
       gap_backlog_high <= 1'b0;
       tx_backlog_high <= 1'b0;
+      tx_backlog_empty <= 1'b0;
     end else begin
       gap_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(GAP_LEVEL);
       tx_backlog_high <= tx_level > (FIFO_DEPTH_LOG2 + 1)'(DROP_LEVEL);
+      tx_backlog_empty <= tx_level == '0;
     end
   end
 

@@ -99,7 +99,7 @@ module synproxy_top
   lane_t [PORTS-1:0] rx_word;
   logic [PORTS-1:0] tx_valid, tx_ready;
   lane_t [PORTS-1:0] tx_word;
-  logic [PORTS-1:0] tx_backlog_high;
+  logic [PORTS-1:0] tx_backlog_high, tx_backlog_empty;
   logic [PORTS-1:0] rx_clock_ok;
   logic [PORTS-1:0][5:0] mac_events;
 
@@ -111,7 +111,7 @@ module synproxy_top
       .core_clk, .core_reset,
       .rx_valid(rx_valid[p]), .rx_ready(rx_ready[p]), .rx_word(rx_word[p]),
       .tx_valid(tx_valid[p]), .tx_ready(tx_ready[p]), .tx_word(tx_word[p]),
-      .tx_backlog_high(tx_backlog_high[p]),
+      .tx_backlog_high(tx_backlog_high[p]), .tx_backlog_empty(tx_backlog_empty[p]),
       .rx_clock_ok(rx_clock_ok[p]),
       .events(mac_events[p])
     );
@@ -229,7 +229,7 @@ module synproxy_top
     lane_t arbiter_tx_word;
     logic parser_hold_valid, parser_hold_ready;
     lane_t parser_hold_word;
-    logic merged_valid, merged_ready;
+    logic merged_valid, merged_ready, merged_replay;
     lane_t merged_word;
 
     // The parser has a bridge of its own, so that it can be placed with the parser. The path
@@ -317,12 +317,13 @@ module synproxy_top
         .built_valid(local_valid[p]), .built_ready(local_ready[p]), .built_word(local_word[p]),
         .replay_valid(segment_valid_in), .replay_ready(segment_ready_in), .replay_word(segment_word_in),
         .out_valid(merged_valid), .out_ready(merged_ready), .out_word(merged_word),
-        .replay_taken(replay_taken[p % LINKS])
+        .out_replay(merged_replay), .replay_taken(replay_taken[p % LINKS])
       );
     end else begin : g_no_merge
       assign merged_valid = local_valid[p];
       assign local_ready[p] = merged_ready;
       assign merged_word = local_word[p];
+      assign merged_replay = 1'b0;
     end
 
     egress_arbiter arbiter (
@@ -330,8 +331,9 @@ module synproxy_top
       .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
       .forward_word(forward_word[p ^ 4]),
       .local_valid(merged_valid), .local_ready(merged_ready), .local_word(merged_word),
+      .local_replay(merged_replay),
       .tx_valid(arbiter_tx_valid), .tx_ready(arbiter_tx_ready), .tx_word(arbiter_tx_word),
-      .tx_backlog_high(tx_backlog_high[p]),
+      .tx_backlog_high(tx_backlog_high[p]), .tx_backlog_empty(tx_backlog_empty[p]),
       .events(egress_events[p])
     );
 

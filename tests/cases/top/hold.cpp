@@ -571,9 +571,3 @@ TB_KNOWN_MISS(hold_rate_overload, "the single held-frame write path as in hold_r
 TB_KNOWN_MISS(hold_cells_exhausted,
               "the single held-frame write path as in hold_rate_admission: frames are cut in the RX FIFOs before "
               "every cell is taken");
-TB_KNOWN_MISS(latency_64_behind_replay,
-              "a forwarded frame decided right behind a replayed segment finds the TX FIFO above its drop level "
-              "and is dropped (specification, Latency at the pins)");
-TB_KNOWN_MISS(hold_client_rst_during_replay,
-              "the client's RST, forwarded right behind a replayed segment, is dropped at the egress as in "
-              "latency_64_behind_replay");

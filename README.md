@@ -197,16 +197,19 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    were run.
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
-3. The hold-buffer manager fails five of the seven top-level cases of the hold buffer, which run
+3. The hold-buffer manager fails three of the seven top-level cases of the hold buffer, which run
    and are reported as known misses. The manager writes one held frame at a time, a lane word a
    cycle, so when all four client ports carry held data at once their frames back up into the RX
    FIFOs, which overflow and cut frames before the token bucket or the cells run out
    (`hold_rate_admission`, `hold_rate_overload`, `hold_cells_exhausted`); a held-frame writer for
    each client port would be needed. A forwarded frame decided right behind a replayed segment
-   finds the TX FIFO above its drop level and is dropped, as the specification's latency section
-   predicts (`latency_64_behind_replay`, R1, and the client's RST in
-   `hold_client_rst_during_replay`). `hold_replay_all_links` and `hold_timeout_silent_server`
-   pass, and so do three protocol-model traces of the hold buffer. Besides: out of context the
+   is no longer dropped: a replayed segment starts only on a TX FIFO that has been empty for 80
+   core cycles, and a forwarded frame right behind it waits for the drop level
+   (`latency_64_behind_replay`, worst 2.96 µs with none dropped, and
+   `hold_client_rst_during_replay` pass, seed 1). The wait costs replay rate, about 0.47 Gb/s of
+   payload a server port by the specification's arithmetic, not measured.
+   `hold_replay_all_links` and `hold_timeout_silent_server` pass, and so do three protocol-model
+   traces of the hold buffer. Besides: out of context the
    manager reaches 107.7 MHz against 120 (seed 1) and takes 4,592 LUT4, 549 carry cells and
    17 EBR against the 2,400 LUTs estimated; its replay moved about 0.75 Gb/s of payload in a
    bring-up bench that was not kept in the tree, below the 1.2 Gb/s admitted; a frame behind a held frame on its
@@ -256,7 +259,9 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    counted (R20), and an entry that misses its close bit waits for the idle timeout (3.4 to
    4.6 h) or the server close time (96 to 128 s) instead of the close linger. The egress drop
    level holds a forwarded frame to the latency budget only for frames of at least 60 bytes from
-   the wire, and a planned replay chunk would exceed it by itself.
+   the wire. A replayed segment that the share of eight forwarded frames forces onto a TX FIFO
+   that is not empty makes the next forwarded frame face the plain drop level, and it is
+   dropped when the segment takes the FIFO above it.
 9. A server SYN-ACK that hits the splice table is now answered (M2), but only while the context
    of its flow still holds the client ISN; once another flow has opened that context, a server
    that answers with a new ISN keeps the old Δ. An entry placed by the insert of a context that

@@ -206,6 +206,15 @@ replays from the design's counters and the pins themselves. The cases that do no
 purpose run with a tick of 900 or 2,700 core cycles, so that no SYN retransmission or hold
 timeout falls inside them.
 
+`latency_64_behind_replay` sends 60 spliced 64-byte frames, about 2 µs apart, to server port 4
+while four held 1,514-byte frames of another flow of the link are replayed there, 48 segments of
+182 bytes. On the egress arbiter before replayed segments had their own start rule, 40 of the
+frames were dropped at the egress (seed 1), and the client's RST of
+`hold_client_rst_during_replay` was dropped the same way. With a segment started only on an empty
+TX FIFO, 43 frames left right behind a segment, the worst 3.63 µs pin to pin; with the TX FIFO
+also empty for 80 core cycles before the segment, as built, 30 frames did, the worst 2.96 µs, and
+none was dropped (seed 1).
+
 ## Core reset
 
 `reset_core_domain` holds the core PLL unlocked for 10 µs while a 1,400 to 1,518-byte frame is on
