@@ -32,8 +32,13 @@ struct ModelRules {
   bool icmp_rewrite = true;                // else every ICMP error is bridged
   bool unchecked_tcp = true;               // else client TCP the parser cannot check is bridged,
                                            // and POLICY bit 1 reads 0
-  bool ipv6_walk = true;                   // else the dual-stack parser takes IPv6 as the IPv4
-                                           // variant does: unchecked on a client port, else bridged
+
+  // Dual-stack rules, which the IPv4 variant never applies
+  bool ipv6_walk = true;       // else IPv6 is parsed as in the IPv4 variant: client IPv6 that may carry
+                               // TCP is unchecked TCP, and every other IPv6 frame is bridged
+  bool icmpv6_rewrite = true;  // else every ICMPv6 error is bridged
+  bool ipv6_handshake = true;  // else the link controller drops IPv6 segments (LC_SEGMENT_DROPS)
+  bool ipv6_hold = true;       // else IPv6 data for a waiting context is refused (LC_DATA_REFUSED)
 };
 
 class FlowModel {

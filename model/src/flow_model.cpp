@@ -198,7 +198,61 @@ struct Segment {
   uint32_t hash = 0;
 };
 
-bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from_server, Segment& segment) {
+// IPv6 next headers that are TCP or can stand in front of it
+bool tcp_next_header(uint8_t next) {
+  switch (next) {
+    case 6: case 0: case 43: case 44: case 60: case 135: case 139: case 140: case 253: case 254:
+      return true;
+    default:
+      return false;
+  }
+}
+
+enum class Ipv6Chain { Tcp, Unchecked, Other };
+
+struct Ipv6Walk {
+  Ipv6Chain chain = Ipv6Chain::Other;
+  size_t tcp_start = 0;
+};
+
+// Dual-stack header walk from the IPv6 header at ip. Hop-by-hop, routing and destination options
+// headers are followed while each header starts within the first 128 bytes of the IPv6 payload.
+// A header the walk reaches must have its first four bytes inside the frame and the payload
+// length. A fragment header ends the walk, and so does a routing header with segments left,
+// whose final destination is not the IPv6 destination that the tuple and the pseudo-header take.
+Ipv6Walk walk_ipv6(const std::vector<uint8_t>& bytes, size_t ip) {
+  const size_t end = std::min(bytes.size(), ip + 40 + load16(&bytes[ip + 4]));
+  constexpr size_t kWalkLimit = 128;
+  Ipv6Walk walk;
+  uint8_t next = bytes[ip + 6];
+  size_t offset = 0;
+  for (;;) {
+    const size_t start = ip + 40 + offset;
+    const bool extension = next == 0 || next == 43 || next == 44 || next == 60;
+    if (next != 6 && !extension) {
+      walk.chain = tcp_next_header(next) ? Ipv6Chain::Unchecked : Ipv6Chain::Other;
+      return walk;
+    }
+    if (offset >= kWalkLimit) {
+      walk.chain = Ipv6Chain::Unchecked;
+      return walk;
+    }
+    if (next == 6) {
+      walk.chain = Ipv6Chain::Tcp;
+      walk.tcp_start = start;
+      return walk;
+    }
+    if (start + 4 > end) return walk;
+    if (next == 44 || (next == 43 && bytes[start + 3] != 0)) {
+      walk.chain = next == 43 || tcp_next_header(bytes[start]) ? Ipv6Chain::Unchecked : Ipv6Chain::Other;
+      return walk;
+    }
+    next = bytes[start];
+    offset += (size_t(bytes[start + 1]) + 1) * 8;
+  }
+}
+
+bool parse_segment(const std::vector<uint8_t>& bytes, bool ipv6_walk, bool from_server, Segment& segment) {
   const size_t size = bytes.size();
   if (size < 14) return false;
   std::copy(bytes.begin(), bytes.begin() + 6, segment.destination_mac.begin());
@@ -217,7 +271,6 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
 
   // IP header
   size_t datagram_end;
-  uint64_t pseudo_sum = 0;
   if (ether_type == kEtherTypeIpv4) {
     if (offset + 20 > size || bytes[offset] >> 4 != 4) return false;
     const size_t header_length = size_t(bytes[offset] & 0x0F) * 4;
@@ -230,16 +283,15 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
     std::copy(&bytes[offset + 16], &bytes[offset + 20], &segment.destination_address[12]);
     segment.tcp_start = offset + header_length;
     datagram_end = offset + total_length;
-    pseudo_sum = detail::add_words(0, &bytes[offset + 12], 8) + 6 + (datagram_end - segment.tcp_start);
-  } else if (ether_type == kEtherTypeIpv6 && dual_stack) {
-    if (offset + 40 > size || bytes[offset] >> 4 != 6 || bytes[offset + 6] != 6) return false;
+  } else if (ether_type == kEtherTypeIpv6 && ipv6_walk) {
+    if (offset + 40 > size || bytes[offset] >> 4 != 6) return false;
+    const Ipv6Walk walk = walk_ipv6(bytes, offset);
+    if (walk.chain != Ipv6Chain::Tcp) return false;
     segment.ipv6 = true;
     std::copy(&bytes[offset + 8], &bytes[offset + 24], segment.source_address.begin());
     std::copy(&bytes[offset + 24], &bytes[offset + 40], segment.destination_address.begin());
-    segment.tcp_start = offset + 40;
-    datagram_end = segment.tcp_start + load16(&bytes[offset + 4]);
-    const size_t tcp_length = datagram_end - segment.tcp_start;
-    pseudo_sum = detail::add_words(0, &bytes[offset + 8], 32) + 6 + (tcp_length >> 16) + (tcp_length & 0xFFFF);
+    segment.tcp_start = walk.tcp_start;
+    datagram_end = offset + 40 + load16(&bytes[offset + 4]);
   } else {
     return false;
   }
@@ -252,6 +304,10 @@ bool parse_segment(const std::vector<uint8_t>& bytes, bool dual_stack, bool from
   if (tcp_header_length < 20 || tcp + tcp_header_length > size || tcp + tcp_header_length > datagram_end) {
     return false;
   }
+  const size_t tcp_length = datagram_end - tcp;
+  const uint64_t pseudo_sum =
+      segment.ipv6 ? detail::add_words(0, &bytes[offset + 8], 32) + 6 + (tcp_length >> 16) + (tcp_length & 0xFFFF)
+                   : detail::add_words(0, &bytes[offset + 12], 8) + 6 + tcp_length;
   segment.source_port = load16(&bytes[tcp]);
   segment.destination_port = load16(&bytes[tcp + 2]);
   segment.sequence_number = load32(&bytes[tcp + 4]);
@@ -351,19 +407,53 @@ bool parse_icmp_error(const std::vector<uint8_t>& bytes, bool from_server, IcmpE
   return true;
 }
 
-// IPv6 next headers that are TCP or can stand in front of it
-bool tcp_next_header(uint8_t next) {
-  switch (next) {
-    case 6: case 0: case 43: case 44: case 60: case 135: case 139: case 140: case 253: case 254:
-      return true;
-    default:
-      return false;
+// ICMPv6 type 1, 2 or 3 right behind an IPv6 header with at most one 802.1Q tag in front, quoting
+// an IPv6 header whole whose next header is 6, and as much of its TCP header as the rewrite needs.
+// A byte counts only when its whole lane word lies inside the frame and the outer payload length.
+bool parse_icmpv6_error(const std::vector<uint8_t>& bytes, bool from_server, IcmpError& error) {
+  const size_t size = bytes.size();
+  if (size < 14) return false;
+  size_t ip = 14;
+  uint16_t ether_type = load16(&bytes[12]);
+  if (ether_type == kEtherTypeVlan) {
+    if (size < 18) return false;
+    ether_type = load16(&bytes[16]);
+    ip = 18;
   }
+  if (ether_type != kEtherTypeIpv6 || ip + 40 > size || bytes[ip] >> 4 != 6 || bytes[ip + 6] != 58) return false;
+  const size_t limit = std::min(size, ip + 40 + load16(&bytes[ip + 4]));
+  auto counts = [&](size_t k) { return (k | 1) < limit; };
+
+  const size_t icmp = ip + 40;
+  const size_t quoted = icmp + 8;
+  if (!counts(quoted + 39)) return false;
+  if (bytes[icmp] < 1 || bytes[icmp] > 3) return false;
+  if (bytes[quoted] >> 4 != 6 || bytes[quoted + 6] != 6) return false;
+  const size_t tcp = quoted + 40;
+  if (!counts(from_server ? tcp + 13 : tcp + 7)) return false;
+  if (from_server && !(bytes[tcp + 13] & kTcpAck)) return false;
+
+  // Canonical tuple from the quoted direction
+  Tuple& tuple = error.tuple;
+  tuple.ipv6 = true;
+  IpAddress source{};
+  IpAddress destination{};
+  std::copy(&bytes[quoted + 8], &bytes[quoted + 24], source.begin());
+  std::copy(&bytes[quoted + 24], &bytes[quoted + 40], destination.begin());
+  tuple.client_address = from_server ? source : destination;
+  tuple.server_address = from_server ? destination : source;
+  tuple.client_port = load16(&bytes[from_server ? tcp : tcp + 2]);
+  tuple.server_port = load16(&bytes[from_server ? tcp + 2 : tcp]);
+  error.hash = detail::tuple_hash(tuple);
+  error.field = from_server ? tcp + 8 : tcp + 4;
+  error.checksum = counts(tcp + 17) ? tcp + 16 : icmp + 2;
+  return true;
 }
 
 // Client TCP that the parser does not check: IPv4 fragments of protocol 6, stacked tags over TCP
-// or a third tag, and in the IPv4 variant IPv6 that may carry TCP.
-bool unchecked_tcp(const std::vector<uint8_t>& bytes, bool dual_stack) {
+// or a third tag, and IPv6 that may carry TCP, all of it without the walk, or with the walk the
+// chains that it cannot follow to TCP.
+bool unchecked_tcp(const std::vector<uint8_t>& bytes, bool ipv6_walk) {
   const size_t size = bytes.size();
   auto is_tag = [](uint16_t type) { return type == kEtherTypeVlan || type == 0x88A8; };
   uint16_t ether_type = load16(&bytes[12]);
@@ -391,7 +481,10 @@ bool unchecked_tcp(const std::vector<uint8_t>& bytes, bool dual_stack) {
     if (offset + 20 > size || bytes[offset] >> 4 != 4 || (bytes[offset] & 0x0F) < 5) return false;
     return bytes[offset + 9] == 6 && (load16(&bytes[offset + 6]) & 0x3FFF) != 0;
   }
-  if (ether_type == kEtherTypeIpv6 && !dual_stack) {
+  if (ether_type == kEtherTypeIpv6 && ipv6_walk) {
+    return offset + 40 <= size && bytes[offset] >> 4 == 6 && walk_ipv6(bytes, offset).chain == Ipv6Chain::Unchecked;
+  }
+  if (ether_type == kEtherTypeIpv6) {
     return offset + 7 <= size && bytes[offset] >> 4 == 6 && tcp_next_header(bytes[offset + 6]);
   }
   return false;
@@ -454,10 +547,6 @@ struct FlowModel::State {
   uint32_t hold_rate = 426;
   uint32_t hold_burst = 65536;
   uint32_t hold_timeout = 1;
-
-  // The dual-stack link controller builds no IPv6 frames yet, so it drops every IPv6
-  // segment handed to it and counts it. Tests switch the planned IPv6 handshake on.
-  bool ipv6_handshake = false;
 
   // Counters
   void count(int index) { counters[index] = (counters[index] + 1) & kCounterMask; }
@@ -597,7 +686,8 @@ void FlowModel::State::receive(int port, const Frame& frame) {
 
   // ICMP error quoting a spliced segment, rewritten into the space of the end it goes to
   IcmpError error;
-  if (rules.icmp_rewrite && parse_icmp_error(frame.bytes, from_server, error)) {
+  if ((rules.icmp_rewrite && parse_icmp_error(frame.bytes, from_server, error)) ||
+      (dual_stack && rules.icmpv6_rewrite && parse_icmpv6_error(frame.bytes, from_server, error))) {
     const detail::SpliceResponse response =
         table.request(SpliceOp::Lookup, from_server, detail::first_bucket(error.hash, dual_stack),
                       detail::bucket_tag(error.hash, dual_stack), error.tuple, 0);
@@ -737,7 +827,7 @@ void FlowModel::State::receive(int port, const Frame& frame) {
 // An IPv6 reopen candidate that is dropped here gets no cookie check, so the parser
 // splices and forwards it as it does one with an invalid cookie.
 bool FlowModel::State::link_takes(int link, const Segment& segment) {
-  if (!segment.ipv6 || ipv6_handshake) return true;
+  if (!segment.ipv6 || rules.ipv6_handshake) return true;
   link_count(link, LC_SEGMENT_DROPS);
   return false;
 }
@@ -864,7 +954,7 @@ void FlowModel::State::client_waiting(int link, Context& context, const Segment&
 }
 
 void FlowModel::State::hold_candidate(int link, Context& context, const Segment& segment) {
-  if (!hold_enabled || segment.ipv6) {
+  if (!hold_enabled || (segment.ipv6 && !rules.ipv6_hold)) {
     link_count(link, LC_DATA_REFUSED);
     return;
   }
@@ -1337,7 +1427,7 @@ uint64_t FlowModel::counter(int index) const {
 
 detail::SpliceTable& FlowModelAccess::splice_table(FlowModel& model) { return model.state_->table; }
 
-void FlowModelAccess::set_ipv6_handshake(FlowModel& model, bool enable) { model.state_->ipv6_handshake = enable; }
+void FlowModelAccess::set_ipv6_handshake(FlowModel& model, bool enable) { model.state_->rules.ipv6_handshake = enable; }
 
 const detail::HoldStore& FlowModelAccess::hold_store(const FlowModel& model) { return model.state_->hold; }
 

@@ -39,7 +39,8 @@ std::vector<uint64_t> hold_words(const HeldFrame& frame) {
 std::vector<std::vector<uint8_t>> replay_segments(const HeldFrame& frame, uint32_t offset) {
   const std::vector<uint8_t>& held = frame.bytes;
   const size_t ip = load16(&held[12]) == kEtherTypeVlan ? 18 : 14;
-  const size_t ip_header = size_t(held[ip] & 0x0F) * 4;
+  const bool ipv6 = load16(&held[ip - 2]) == kEtherTypeIpv6;
+  const size_t ip_header = ipv6 ? 40 : size_t(held[ip] & 0x0F) * 4;
   const size_t tcp = frame.tcp_offset;
   const size_t tcp_header = frame.payload_offset - tcp;
   const size_t payload = frame.payload_length();
@@ -53,18 +54,24 @@ std::vector<std::vector<uint8_t>> replay_segments(const HeldFrame& frame, uint32
     segment.insert(segment.end(), held.begin() + long(frame.payload_offset + first),
                    held.begin() + long(frame.payload_offset + first + chunk));
 
-    // IPv4 header
-    store16(&segment[ip + 2], uint16_t(ip_header + tcp_header + chunk));
-    store16(&segment[ip + 4], uint16_t(load16(&held[ip + 4]) + k));
-    store16(&segment[ip + 10], 0);
-    store16(&segment[ip + 10], uint16_t(~fold(add_words(0, &segment[ip], ip_header))));
+    // IP header. An IPv6 payload length covers the extension headers kept ahead of the TCP header.
+    uint64_t sum;
+    if (ipv6) {
+      store16(&segment[ip + 4], uint16_t(tcp - ip - ip_header + tcp_header + chunk));
+      sum = add_words(0, &segment[ip + 8], 32) + 6 + (tcp_header + chunk);
+    } else {
+      store16(&segment[ip + 2], uint16_t(ip_header + tcp_header + chunk));
+      store16(&segment[ip + 4], uint16_t(load16(&held[ip + 4]) + k));
+      store16(&segment[ip + 10], 0);
+      store16(&segment[ip + 10], uint16_t(~fold(add_words(0, &segment[ip], ip_header))));
+      sum = add_words(0, &segment[ip + 12], 8) + 6 + (tcp_header + chunk);
+    }
 
     // TCP header
     store32(&segment[tcp + 4], load32(&held[tcp + 4]) + uint32_t(first));
     if (held[tcp + 13] & kTcpAck) store32(&segment[tcp + 8], load32(&held[tcp + 8]) + offset);
     if (k + 1 < chunks) segment[tcp + 13] &= uint8_t(~kTcpPsh);
     store16(&segment[tcp + 16], 0);
-    uint64_t sum = add_words(0, &segment[ip + 12], 8) + 6 + (tcp_header + chunk);
     sum = add_words(sum, &segment[tcp], tcp_header);
     sum += chunk_sum(frame, k);
     store16(&segment[tcp + 16], uint16_t(~fold(sum)));
@@ -110,7 +117,7 @@ void HoldStore::give_back(int link, uint16_t first, uint16_t last, uint32_t cell
 
 Admission HoldStore::admit(int link, HoldChain& chain, HeldFrame frame, uint32_t flow_limit, uint32_t quota,
                            bool rate_ok) {
-  if (frame.length() > kHoldLengthLimit) return Admission::RefusedLength;
+  if (frame.length() > kHoldLengthLimit || frame.tcp_offset > kHoldTcpOffsetLimit) return Admission::RefusedLength;
   const uint32_t cells = hold_cells_for(frame.length());
   if (chain.count + cells > flow_limit) return Admission::RefusedFlow;
   if (!rate_ok) return Admission::RefusedRate;

@@ -12,10 +12,12 @@ namespace erhu::detail {
 constexpr uint32_t kHoldCells = 16384;
 constexpr uint32_t kCellWords = 128;
 constexpr size_t kHoldLengthLimit = 1532;
+constexpr uint32_t kHoldTcpOffsetLimit = 127;  // the header word's seven-bit TCP offset
 constexpr size_t kChunkBytes = 128;
 constexpr int kHoldLinks = 4;
 
-// A frame as it is held: destination MAC to the last byte inside the IPv4 total length
+// A frame as it is held: destination MAC to the last byte inside the IPv4 total length or the
+// IPv6 payload length
 struct HeldFrame {
   std::vector<uint8_t> bytes;
   uint32_t tcp_offset = 0;

@@ -919,10 +919,12 @@ TEST_CASE(reopen_counts_once) {
   CHECK_EQ(other.model.counter(link_counter(0, LC_CONTEXT_BUSY)), 1u);
 }
 
-// The dual-stack link controller drops every IPv6 segment handed to it and counts it. The
-// parser still consumes them, inserts for a server SYN and splices hits.
+// Without the IPv6 handshake rule the dual-stack link controller drops every IPv6 segment handed
+// to it and counts it. The parser still consumes them, inserts for a server SYN and splices hits.
 TEST_CASE(ipv6_segments_dropped_by_link_controller) {
-  Harness h(true);
+  ModelRules rules;
+  rules.ipv6_handshake = false;
+  Harness h(true, rules);
   h.model.receive(kClientPort, h.client(kTcpSyn, 0x100, 0, {}, 1460));
   CHECK(h.model.take_output(kClientPort).empty());
   h.model.receive(kClientPort, h.client(kTcpAck, 0x101, 0x12345678));
