@@ -129,7 +129,10 @@ In the IPv4 variant an IPv6 frame is bridged unchanged, unless it is unchecked T
 port (below). In the dual-stack variant an IPv6 frame (EtherType 0x86DD, version 6) is a TCP
 segment when the next header of its IPv6 header, or of the last extension header that the
 parser's walk follows (*Unchecked TCP toward the servers*), is 6 and no fragment header comes
-before it. The dual-stack parser's IPv6 header walk is not built yet,
+before it. Its TCP header must lie wholly inside the frame and inside the IPv6 payload length, the
+payload length of the segment is the IPv6 payload length minus the extension headers and the TCP
+header, and the TCP checksum takes the pseudo-header of RFC 8200 with the IPv6 header's two
+addresses. The dual-stack parser's IPv6 header walk is not built yet,
 so the dual-stack RTL handles IPv6 as the IPv4 variant does: a client IPv6 frame that may carry TCP
 is unchecked TCP (below), and every other IPv6 frame is bridged.
 
@@ -184,6 +187,12 @@ alternate of a resident's bucket, taken with the resident's tag, is the resident
 
 The neighbour index of a client frame is bits [8:0] of the CRC-32C over 14 bytes: destination
 MAC, source MAC, and the VLAN TCI (zero without a tag), each in network order.
+
+The dual-stack variant keeps IPv4 and IPv6 flows in one splice table and one set of contexts, and
+neither records which kind a flow is. An IPv4 address is held as a 128-bit address with bits
+[127:32] zero, so an IPv4 tuple equals the IPv6 tuple of the same IPv4-compatible addresses
+(::/96, deprecated by RFC 4291). The two hash over 12 and 36 bytes, so they meet only when their
+first buckets and tags, or their context indices, agree by chance.
 
 Splice table
 ------------
@@ -712,9 +721,12 @@ that quotes an IPv6 header whose next header is 6. A frame with an extension hea
 the ICMPv6 header or of the quoted TCP header is bridged. The quote is bounded by the outer
 payload length. The ICMPv6 checksum covers a pseudo-header, which the rewrite does not change,
 so the same single-word update applies. An ICMPv6 error quotes as much of the offending packet as
-fits in 1,280 bytes, so its TCP header is normally quoted whole. The ICMPv6 rule is specified
-only, since the dual-stack parser walk is not built, and the dual-stack variant bridges every
-ICMPv6 message that follows its IPv6 header directly today.
+fits in 1,280 bytes, so its TCP header is normally quoted whole. The quoted IPv6 header must be
+quoted whole, 40 bytes behind the 8-byte ICMPv6 header, as the quoted IPv4 header must, and a
+quoted byte counts only when its lane word lies inside the frame and the outer payload length.
+The quoted TCP header then starts 48 bytes into the ICMPv6 message, its sequence number at
+bytes 52 to 55 and its checksum at bytes 64 and 65. The dual-stack RTL does not carry the ICMPv6
+rule yet and bridges every ICMPv6 message.
 
 Unchecked TCP toward the servers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,8 +747,10 @@ whose link has the proxy enabled, these frames are unchecked TCP:
 * in the IPv4 variant, an IPv6 frame whose next header is 6 (TCP) or an IPv6 extension header
   that can stand in front of TCP: hop-by-hop options (0), routing (43), fragment (44), destination
   options (60), mobility (135), HIP (139), shim6 (140) and the experimental values 253 and 254;
-* in the dual-stack variant, an IPv6 frame with a fragment header whose next header is 6, at any
-  fragment offset, and an IPv6 frame whose extension headers run past the parser's walk (below);
+* in the dual-stack variant, an IPv6 frame with a fragment header whose next header is 6 or one
+  of the extension headers named in the previous item, at any fragment offset, an IPv6 frame with
+  a routing header whose segments left is not zero, and an IPv6 frame whose extension headers run
+  past the parser's walk (below);
 * a TCP segment still undecided after 960 lane words.
 
 LINK_POLICY bit 1 ("pass unchecked TCP") decides what happens to them. Clear, which is its value
@@ -765,6 +779,21 @@ without a fragment header is a TCP segment. A chain that still has an extension 
 follow at that limit, or that meets one of the other extension headers named above, may carry
 TCP and is unchecked TCP. The dual-stack RTL does not walk IPv6 yet, so it applies the IPv4
 variant's rule to IPv6 frames until the walk is built.
+
+The limit holds for every header that the walk reaches, the TCP header included, so a TCP header
+or an extension header to follow that starts at byte 128 of the IPv6 payload or later makes the
+frame unchecked TCP. The walk reads the first four bytes of each extension header it follows (next
+header, length and, in a routing header, segments left), and a frame in which these bytes do not
+lie inside the frame and the IPv6 payload length is bridged as malformed. The walk ends at a
+fragment header, whose next header decides as above. It also ends at a routing header whose
+segments left is not zero, and the frame is unchecked TCP, because its TCP checksum and its flow
+are those of the final destination inside the routing header, not of the IPv6 destination address
+that the parser reads. Every other byte of an extension header is ignored.
+
+Example. A client SYN behind a hop-by-hop header of 8 bytes and a destination options header of
+112 bytes has its TCP header at byte 120 of the IPv6 payload and is answered with a SYN-ACK. With
+a destination options header of 120 bytes, the TCP header starts at byte 128, and the SYN is
+unchecked TCP.
 
 The IPv4 variant, and the dual-stack variant until its walk is built, therefore drop IPv6 TCP
 from the client side by default. A link whose servers take IPv6 through the IPv4 variant must set
@@ -1073,7 +1102,9 @@ Frames built by the proxy
 Every built IPv4 frame has IPv4 header 0x45, TOS 0, identification 0, flags DF (0x4000), TTL 64,
 protocol 6 and a correct header checksum, a TCP urgent pointer of 0 and a correct TCP checksum.
 Every built IPv6 frame has version 6, traffic class 0, flow label 0, next header 6 and hop limit
-64. Built frames leave unpadded, and the TX MAC pads them.
+64, and no extension header, whatever the frame it answers carried. Its payload length is the TCP
+header and options, 24 bytes with the MSS option and 20 without. Built frames leave unpadded, and
+the TX MAC pads them.
 
 =============  ===========  ===================  ===============  ==========  ========  ================================
 Frame          Sent on      MAC dst, src; VLAN   IP src, dst      seq         ack       Flags, window, options
@@ -1112,7 +1143,7 @@ word carries four frame bytes in bits [31:0], the earliest in [31:24], and one s
 lane in bits [35:32]. The controller writes all four byte lanes of every word.
 
 A held frame is stored whole, from the destination MAC to the last byte inside the IPv4 total
-length, in one to three cells, because the parser has verified its end and checksum before the
+length or the IPv6 payload length, in one to three cells, because the parser has verified its end and checksum before the
 frame is written. Ethernet padding is not stored. The stored length *L* is the payload offset
 plus the payload length. Word 0 of the first cell is the frame's header word:
 
@@ -1188,7 +1219,8 @@ fails refuses it and counts its cause on the link:
 ===  ======================================================  ==========================
 #    Check                                                   Refusal counted in
 ===  ======================================================  ==========================
-1    *L* is at most 1,532 bytes                              ``LC_DATA_REFUSED``
+1    *L* is at most 1,532 bytes, and the TCP header starts   ``LC_DATA_REFUSED``
+     at most 127 bytes into the frame
 2    the flow's hold count plus *n* is at most the flow      ``LC_HOLD_REFUSED_FLOW``
      cell limit (HOLD_LIMITS [19:16])
 3    the token bucket holds at least *L* bytes               ``LC_HOLD_REFUSED_RATE``
@@ -1196,6 +1228,9 @@ fails refuses it and counts its cause on the link:
      cell quota (HOLD_LIMITS [13:0])
 5    the free list holds at least *n* cells                  ``LC_HOLD_REFUSED_CELLS``
 ===  ======================================================  ==========================
+
+The TCP header's position matters only for IPv6 segments with extension headers, because the
+header word's TCP offset has seven bits and an IPv4 TCP header starts by byte 78.
 
 An admitted frame takes *L* bytes from the bucket and *n* cells from the free list, is appended
 to the flow's chain and counts ``LC_DATA_HELD``. A refused segment is dropped. It still counts
@@ -1266,8 +1301,9 @@ of the link.
 
 Replayed segment *k* of a held frame with payload length *P* carries payload bytes 128k to
 min(128k + 128, *P*) − 1. Its bytes are the held frame's bytes up to the payload offset, that is
-the MAC addresses, the VLAN tag, the IPv4 header with its options and the TCP header with its
-options, followed by the chunk's payload, with these fields changed:
+the MAC addresses, the VLAN tag, the IPv4 header with its options (or the IPv6 header with its
+extension headers) and the TCP header with its options, followed by the chunk's payload, with
+these fields changed:
 
 ==========================  ====================================================================
 Field                       Value in segment *k*
@@ -1275,21 +1311,26 @@ Field                       Value in segment *k*
 IPv4 total length           IHL × 4 + TCP data offset × 4 + the chunk's payload length
 IPv4 identification         the held frame's identification + *k*, modulo 2\ :sup:`16`
 IPv4 header checksum        computed afresh over the segment's IPv4 header, options included
+IPv6 payload length         the extension headers' length + TCP data offset × 4 + the chunk's
+                            payload length
 TCP sequence number         the held frame's sequence number + 128k, modulo 2\ :sup:`32`
 TCP acknowledgment number   the held acknowledgment number + Δ, when ACK is set (the splice
                             rewrite's rule); unchanged when it is clear
 TCP flags                   the held flags, with PSH cleared in every segment but the last
 TCP checksum                computed afresh: the one's complement of the one's-complement sum
                             of the pseudo-header (source and destination address, zero,
-                            protocol 6, TCP length), the TCP header with the fields above and
-                            the checksum field taken as zero, and the chunk's partial sum
+                            protocol 6, TCP length, in the IPv4 or the IPv6 form), the TCP
+                            header with the fields above and the checksum field taken as zero,
+                            and the chunk's partial sum
 ==========================  ====================================================================
 
 Every other byte is copied, the window and urgent pointer included. The segment leaves unpadded,
 and the TX MAC pads it to 60 bytes. The manager builds each segment whole in a buffer before the
 egress takes it, so it enters the TX FIFO at one lane word a cycle and cannot underrun. The
 largest replayed segment is 266 bytes (138 bytes of headers with a tag and the largest options,
-and 128 of payload), and an untagged segment without options is 182 bytes. ``LC_REPLAY_SEGMENTS``
+and 128 of payload), and an untagged segment without options is 182 bytes. An IPv6 segment
+is 202 bytes untagged without extension headers or options, and at most 315 bytes (a 60-byte TCP
+header starting at byte 127, and 128 bytes of payload). ``LC_REPLAY_SEGMENTS``
 counts a replayed segment when its last word is taken by the server port's egress arbiter, and
 ``PC_LOCAL_SENT`` counts it with the built frames.
 
@@ -1361,9 +1402,11 @@ and third retransmission (about 3 s and 7 s), and 0 keeps it until the give-up.
 IPv6 segments
 ~~~~~~~~~~~~~
 
-The link controller drops IPv6 segments before its pending table and counts them
-(``LC_SEGMENT_DROPS``), so no IPv6 frame is held in either variant. The header word has room for
-the longer IPv6 headers (offsets up to 255 bytes), but the replay builds IPv4 segments only.
+In the dual-stack variant, IPv6 segments are held and replayed under the rules above, with the
+IPv6 rows of the replay table and the position check of admission. The dual-stack link
+controller does not take IPv6 segments yet: it drops them before its pending table and counts
+them (``LC_SEGMENT_DROPS``), so no IPv6 frame is held in either variant as built, and the hold
+manager's replay builds IPv4 segments only.
 
 Protocol rules
 ~~~~~~~~~~~~~~
@@ -1538,11 +1581,13 @@ registers document. The rules that decide them are these:
   that is not a valid cookie ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs
   without a context, with a wrong ack or whose context changed between check and commit, server
   SYN-ACKs that hit and do not qualify as repeated, server RSTs without a context, and IPv6
-  segments, which the link controller does not handle yet. It
+  segments while the link controller does not handle them (*Not built, and where the RTL
+  differs*). It
   would also count a summary of a kind that its port never sends, which the parser does not
   produce. A segment without payload or FIN that matches a context counts nothing.
   ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame above 1,532 bytes
-  that would be held, and a frame whose append found its context gone. Every other candidate for
+  or with its TCP header beyond byte 127 that would be held, and a frame whose append found its
+  context gone. Every other candidate for
   holding counts exactly one of ``LC_DATA_HELD``, ``LC_HOLD_REFUSED_FLOW``,
   ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``.
   ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
@@ -2060,10 +2105,29 @@ Not built, and where the RTL differs
 
 These parts are not built: the ICMPv6 rule, the IPv6
 parser walk, the IPv6 frames and second
-hash core of the dual-stack link controller, and everything marked for release 2. The dual-stack
-variant is built around them, with its five-word splice entries, so its RTL bridges every IPv6
-frame. The RTL falls short of the plan or of the protocol models in
-these places:
+hash core of the dual-stack link controller, the hold and replay of IPv6 data, and everything
+marked for release 2. The dual-stack variant is built around them, with its five-word splice
+entries, so its RTL drops client IPv6 that may carry TCP as unchecked TCP and bridges every other
+IPv6 frame.
+
+The flow model carries the dual-stack rules of this document, each behind a switch of its rule
+set. Its unit tests run with every switch on, and a bench of the dual-stack RTL as built turns
+the four off, so that the model then does what the RTL does:
+
+==================  ======================================  ===========================================
+Switch              Rule                                    With the switch off
+==================  ======================================  ===========================================
+``ipv6_walk``       IPv6 header walk and IPv6 segments      IPv6 parsed as in the IPv4 variant
+                    (*Parsing*, *Unchecked TCP toward the
+                    servers*)
+``icmpv6_rewrite``  ICMPv6 errors (*ICMP errors (R9)*)      every ICMPv6 message bridged
+``ipv6_handshake``  IPv6 SYN-ACK, SYN, ACK and RSTs of the  IPv6 segments dropped by the link
+                    link controller                         controller (``LC_SEGMENT_DROPS``)
+``ipv6_hold``       held and replayed IPv6 data (*IPv6      IPv6 data of a waiting context refused
+                    segments*)                              (``LC_DATA_REFUSED``)
+==================  ======================================  ===========================================
+
+The RTL falls short of the plan or of the protocol models in these places:
 
 * the hold manager's replay engine builds one segment at a time, a lane word a cycle, and reads
   its payload only after writing its header. In the manager's bring-up bench, with an SRAM that

@@ -322,14 +322,25 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     busy, so only `partner_loss_twin_down`, which detects the loss under the 1 ms tick, shows the
     interrupt path. `line_rate_all_ports` runs one millisecond of lookups of established flows,
     placed by the flow model's insert rules, without inserts, closes or churn.
-21. The flow model implements the ICMP error rewrite for IPv4 only and the unchecked TCP rule in
-    the IPv4 variant's form; the ICMPv6 rule and the dual-stack parser walk are not modelled.
-    The top-level cases of the ICMP rewrite and of client TCP in fragments are written from the
-    specification; they were seen to fail on the RTL before the port parser carried the rules,
-    and they pass with it (seed 1). The case of a client RST that meets
-    an outstanding insert depends on another link's relocating insert lasting longer than the
-    RST's 12 µs on the wire; it checks that the design committed the SYN-ACK before the RST came
-    and fails as a setup miss when that timing no longer holds.
+21. The flow model carries the dual-stack rules that the RTL does not: the IPv6 header walk, the
+    ICMPv6 error rewrite, the IPv6 SYN-ACK, SYN, ACK and RST frames, and held IPv6 data with its
+    replay, each behind a switch that the top-level bench's rules as built
+    (`tb/top/built_rules.h`) turn off. Their unit tests (`model/tests/test_ipv6.cpp`, 12 cases)
+    take their expected bytes from the specification's formats and their own arithmetic, and
+    catch each of nine faults planted in the model by hand. Where the specification left the
+    IPv6 rules open they were settled there: the walk's 128-byte limit holds for the TCP header
+    too, a fragment header whose next header can stand in front of TCP and a routing header with
+    segments left are unchecked TCP, and IPv6 data whose TCP header starts beyond byte 127 is
+    refused. No design has been compared with these rules, because the dual-stack RTL does not
+    carry them and no dual-stack top-level bench runs. An IPv4 tuple and the IPv6 tuple of the
+    same IPv4-compatible addresses are equal in the dual-stack table and contexts
+    (specification, section "Canonical tuple and hashes"). The IPv4 variant's top-level cases of
+    the ICMP rewrite and of client TCP in fragments are written from the specification; they
+    were seen to fail on the RTL before the port parser carried the rules, and they pass with it
+    (seed 1). The case of a client RST that meets an outstanding insert depends on another
+    link's relocating insert lasting longer than the RST's 12 µs on the wire; it checks that the
+    design committed the SYN-ACK before the RST came and fails as a setup miss when that timing
+    no longer holds.
 22. The hold manager's unit test (`tb/unit/hold`) drives the manager's ports as the link
     controllers and client parsers would and answers its SRAM requests, and compares the granted
     cells, every word of each held frame in the SRAM, the replayed segments, the free and link
