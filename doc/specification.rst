@@ -1102,7 +1102,7 @@ Frames built by the proxy
 Every built IPv4 frame has IPv4 header 0x45, TOS 0, identification 0, flags DF (0x4000), TTL 64,
 protocol 6 and a correct header checksum, a TCP urgent pointer of 0 and a correct TCP checksum.
 Every built IPv6 frame has version 6, traffic class 0, flow label 0, next header 6 and hop limit
-64, and no extension header, whatever the frame it answers carried. Its payload length is the TCP
+64, and no extension header, whatever the frames that led to it carried. Its payload length is the TCP
 header and options, 24 bytes with the MSS option and 20 without. Built frames leave unpadded, and
 the TX MAC pads them.
 
@@ -1143,8 +1143,8 @@ word carries four frame bytes in bits [31:0], the earliest in [31:24], and one s
 lane in bits [35:32]. The controller writes all four byte lanes of every word.
 
 A held frame is stored whole, from the destination MAC to the last byte inside the IPv4 total
-length or the IPv6 payload length, in one to three cells, because the parser has verified its end and checksum before the
-frame is written. Ethernet padding is not stored. The stored length *L* is the payload offset
+length or the IPv6 payload length, in one to three cells, because the parser has verified its end
+and checksum before the frame is written. Ethernet padding is not stored. The stored length *L* is the payload offset
 plus the payload length. Word 0 of the first cell is the frame's header word:
 
 =======  ===================  ============================================================
@@ -2111,8 +2111,9 @@ entries, so its RTL drops client IPv6 that may carry TCP as unchecked TCP and br
 IPv6 frame.
 
 The flow model carries the dual-stack rules of this document, each behind a switch of its rule
-set. Its unit tests run with every switch on, and a bench of the dual-stack RTL as built turns
-the four off, so that the model then does what the RTL does:
+set. Its unit tests check each rule with its switch on and the behaviour with it off, and a
+bench of the dual-stack RTL as built turns the four off, so that the model then does what the RTL
+does:
 
 ==================  ======================================  ===========================================
 Switch              Rule                                    With the switch off
