@@ -47,7 +47,6 @@ module port_parser
   output logic [8:0]       events
 );
   localparam bit SERVER = PORT >= LINKS;
-  localparam int TUPLE_WORDS = 6;
 
   // A frame still undecided at this many words is forwarded unchanged, so a frame that waits for
   // its own end can never fill the buffer and stall the port.
@@ -70,6 +69,16 @@ module port_parser
   // Segment classes: client SYN (no lookup), server SYN (insert after a good end), FIN or RST
   // (plain lookup as soon as the flags are known, close update after a good end), and all others
   typedef enum logic [1:0] {CLASS_LOOKUP, CLASS_CLOSE, CLASS_CLIENT_SYN, CLASS_SERVER_SYN} segment_class_t;
+
+  // What a TCP segment's lookup answer calls for, one-hot, classified as it arrives
+  typedef struct packed {
+    logic bridge;
+    logic error;
+    logic splice;
+    logic reopen;
+    logic synack;
+    logic consume;
+  } answer_t;
 
   logic take;
   assign take = rx_valid && rx_ready;
@@ -103,13 +112,16 @@ module port_parser
 
   // Ingress position
   logic [10:0]  word_index;
+  logic [10:0]  word_at;
+  logic         word_at_held_max;
   parse_state_t parse_state;
   logic [4:0]   header_word;
+  logic [4:0]   ipv4_last_word, quote_last_word, options_last_word;  // header lengths in words, less one
   logic         in_back;
-  logic         word_in_back;
   logic         in_ip;
   logic         in_segment;
   logic [15:0]  ip_remaining;
+  logic [3:1]   ip_remaining_at_least;
   logic [16:0]  tcp_length;
   logic [25:0]  checksum_sum;
   logic         checksum_pending;
@@ -171,15 +183,15 @@ module port_parser
   logic              back_checksum_ok;
   logic              back_oversize;
   logic [31:0]       back_crc;
-  logic [2:0]        back_crc_word;
-  logic [15:0]       back_crc_data;
+  logic [31:0]       back_crc_data;
   logic              back_crc_data_valid;
   logic              back_hash_done;
+  logic              back_hash_ready;
   logic              back_lookup_issued;
   logic              back_lookup_done;
   splice_status_t    back_status;
   logic [31:0]       back_offset;
-  logic [1:0]        back_close;
+  answer_t           back_answer;
   logic              back_waiting_verdict;
   logic              back_verdict_received;
   logic              back_verdict_forward;
@@ -196,13 +208,11 @@ module port_parser
   assign back_free = !back_valid && !close_armed;
   assign handoff = front_ready && back_free;
 
-  // The word taken in a handoff cycle already belongs to the back record, unless it starts a frame.
-  assign word_in_back = in_back || (handoff && !front_ended);
-
-  // The port stops at the end of a front record's span until the back record is free. Reset
-  // reaches the ready only through buffer_room, which a copy of the reset of its own clears
-  // asynchronously, so no reset net sits in the path from the ready to the take enable.
-  assign rx_ready = buffer_room && (!front_ready || back_free);
+  // The port stops at the end of a front record's span until the cycle after its handoff, so the
+  // words of the back record are known from the in_back register alone. Reset reaches the ready
+  // only through buffer_room, which a copy of the reset of its own clears asynchronously, so no
+  // reset net sits in the path from the ready to the take enable.
+  assign rx_ready = buffer_room && !front_ready;
 
   // Word positions
   logic       frame_start;
@@ -210,18 +220,16 @@ module port_parser
   logic       parse_quote;
   logic       source_is_server;
   logic       word_quoted;
-  logic [7:0] eof_bytes;
   logic [15:0] segment_word;
   logic        segment_word_used;
 
-  assign frame_start = word_index == 11'd0;
-  assign short_end = rx_word.eof && (word_index < 11'd6 || (word_index == 11'd6 && rx_word.odd));
-  assign eof_bytes = rx_word.odd ? 8'd1 : 8'd2;
+  assign frame_start = word_at[0];
+  assign short_end = rx_word.eof && (word_at[5:0] != 6'd0 || (word_at[6] && rx_word.odd));
 
   // In an ICMP error the quoted segment runs the other way, and a quoted word counts only when it
   // lies wholly inside the outer total length and the frame.
   assign source_is_server = SERVER != parse_quote;
-  assign word_quoted = in_ip && ip_remaining >= 16'd2 && !(rx_word.eof && rx_word.odd);
+  assign word_quoted = in_ip && ip_remaining_at_least[2] && !(rx_word.eof && rx_word.odd);
 
   // Checksum contribution: the pseudo-header (protocol 6 preloaded, the TCP length added during the
   // fragment word, which adds nothing itself), then the segment up to the IPv4 total length
@@ -235,9 +243,9 @@ module port_parser
       segment_word = rx_word.data;
       segment_word_used = 1'b1;
     end else if (in_segment || parse_state == PARSE_TCP) begin
-      segment_word_used = ip_remaining != 16'd0;
-      if (ip_remaining >= 16'd2) segment_word = rx_word.data;
-      else if (ip_remaining == 16'd1) segment_word = {rx_word.data[15:8], 8'h00};
+      segment_word_used = ip_remaining_at_least[1];
+      if (ip_remaining_at_least[2]) segment_word = rx_word.data;
+      else if (ip_remaining_at_least[1]) segment_word = {rx_word.data[15:8], 8'h00};
     end
   end
 
@@ -256,7 +264,7 @@ module port_parser
     unchecked_word = 1'b0;
     if (!SERVER) begin
       unique case (parse_state)
-        PARSE_VLAN: unchecked_word = word_index == 11'd10
+        PARSE_VLAN: unchecked_word = word_at[10]
                                      && (rx_word.data == 16'h8100 || rx_word.data == 16'h88A8);
         PARSE_IPV4: unchecked_word = header_word == 5'd4 && rx_word.data[7:0] == 8'd6
                                      && (front_fragment || front_stacked);
@@ -278,6 +286,11 @@ module port_parser
       if (rx_word.eof) word_index <= 11'd0;
       else if (word_index != 11'h7FF) word_index <= word_index + 11'd1;
 
+      // The first eleven word positions one-hot, and the oversize position, so that no word is
+      // decoded through an 11-bit compare
+      word_at <= rx_word.eof ? 11'd1 : word_at << 1;
+      word_at_held_max <= !rx_word.eof && word_index == HELD_WORDS_MAX - 11'd1;
+
       if (frame_start) begin
         in_ip <= 1'b0;
         in_segment <= 1'b0;
@@ -290,11 +303,16 @@ module port_parser
         front_ended <= 1'b0;
         front_vlan_valid <= 1'b0;
       end
-      if (in_ip) ip_remaining <= ip_remaining > 16'd2 ? ip_remaining - 16'd2 : 16'd0;
+      // Bytes left in the datagram, with flags for one, two and three left, which are set from the
+      // count before the step so that no word's decoding waits for the subtraction.
+      if (in_ip) begin
+        ip_remaining <= ip_remaining > 16'd2 ? ip_remaining - 16'd2 : 16'd0;
+        ip_remaining_at_least <= {ip_remaining >= 16'd5, ip_remaining >= 16'd4, ip_remaining >= 16'd3};
+      end
 
       unique case (parse_state)
         PARSE_ETHERNET: begin
-          if (word_index == 11'd6) begin
+          if (word_at[6]) begin
             header_word <= 5'd0;
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
@@ -317,11 +335,11 @@ module port_parser
         // One tag with TPID 0x8100 is parsed. A client frame with stacked tags is followed as far
         // as the EtherType behind its second tag, to find unchecked TCP; a server port bridges it.
         PARSE_VLAN: begin
-          if (word_index == 11'd7) begin
+          if (word_at[7]) begin
             front_vlan_valid <= 1'b1;
-          end else if (word_index == 11'd8 && !SERVER && (rx_word.data == 16'h8100 || rx_word.data == 16'h88A8)) begin
+          end else if (word_at[8] && !SERVER && (rx_word.data == 16'h8100 || rx_word.data == 16'h88A8)) begin
             front_stacked <= 1'b1;
-          end else if (word_index != 11'd9) begin
+          end else if (!word_at[9]) begin
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
             if (rx_word.data == 16'h0800) begin
@@ -354,6 +372,7 @@ module port_parser
             5'd1: begin
               in_ip <= 1'b1;
               ip_remaining <= rx_word.data > 16'd4 ? rx_word.data - 16'd4 : 16'd0;
+              ip_remaining_at_least <= {rx_word.data >= 16'd7, rx_word.data >= 16'd6, rx_word.data >= 16'd5};
             end
             5'd3: front_fragment <= rx_word.data[13] || rx_word.data[12:0] != 13'd0;
             5'd4: begin
@@ -365,7 +384,7 @@ module port_parser
             end
             default: ;
           endcase
-          if (header_word == 5'({front_ihl, 1'b0} - 5'd1) && header_word != 5'd0) begin
+          if (header_word == ipv4_last_word && header_word != 5'd0) begin
             parse_state <= front_icmp ? PARSE_ICMP : PARSE_TCP;
             header_word <= 5'd0;
           end
@@ -392,7 +411,7 @@ module port_parser
               || (header_word == 5'd4 && rx_word.data[7:0] != 8'd6)) begin
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
-          end else if (header_word == 5'({front_quote_ihl, 1'b0} - 5'd1) && header_word != 5'd0) begin
+          end else if (header_word == quote_last_word && header_word != 5'd0) begin
             parse_state <= PARSE_TCP;
             header_word <= 5'd0;
             parse_quote <= 1'b1;
@@ -411,7 +430,7 @@ module port_parser
 
         PARSE_OPTIONS: begin
           header_word <= header_word + 5'd1;
-          if (header_word == 5'({back_data_offset, 1'b0} - 5'd1)) parse_state <= PARSE_REST;
+          if (header_word == options_last_word) parse_state <= PARSE_REST;
         end
 
         default: ;
@@ -421,7 +440,7 @@ module port_parser
       if (rx_word.eof) begin
         parse_state <= PARSE_ETHERNET;
         in_back <= 1'b0;
-        if (!word_in_back) begin
+        if (!in_back) begin
           front_ready <= 1'b1;
           front_ended <= 1'b1;
           front_end_pointer <= write_pointer + 11'd1;
@@ -430,7 +449,7 @@ module port_parser
     end
 
     // Kind of the front frame, settled by the word that ends its span
-    if (take && !word_in_back) begin
+    if (take && !in_back) begin
       if (short_end) front_kind <= KIND_RUNT;
       else if (unchecked_word) front_kind <= KIND_UNCHECKED;
       else if (parse_state == PARSE_TCP && header_word == 5'd1 && !rx_word.eof)
@@ -441,6 +460,8 @@ module port_parser
     if (reset) begin
       write_pointer <= 11'd0;
       word_index <= 11'd0;
+      word_at <= 11'd1;
+      word_at_held_max <= 1'b0;
       parse_state <= PARSE_ETHERNET;
       in_back <= 1'b0;
       front_ready <= 1'b0;
@@ -456,25 +477,25 @@ module port_parser
   always_ff @(posedge clk) begin
     unique case (parse_state)
       PARSE_ETHERNET: begin
-        case (word_index)
-          11'd0: begin
-            front_destination_mac[47:32] <= rx_word.data;
-            front_vlan_tci <= 16'd0;
-          end
-          11'd1: front_destination_mac[31:16] <= rx_word.data;
-          11'd2: front_destination_mac[15:0] <= rx_word.data;
-          11'd3: front_source_mac[47:32] <= rx_word.data;
-          11'd4: front_source_mac[31:16] <= rx_word.data;
-          11'd5: front_source_mac[15:0] <= rx_word.data;
-          default: ;
-        endcase
+        if (word_at[0]) begin
+          front_destination_mac[47:32] <= rx_word.data;
+          front_vlan_tci <= 16'd0;
+        end
+        if (word_at[1]) front_destination_mac[31:16] <= rx_word.data;
+        if (word_at[2]) front_destination_mac[15:0] <= rx_word.data;
+        if (word_at[3]) front_source_mac[47:32] <= rx_word.data;
+        if (word_at[4]) front_source_mac[31:16] <= rx_word.data;
+        if (word_at[5]) front_source_mac[15:0] <= rx_word.data;
       end
 
-      PARSE_VLAN: if (word_index == 11'd7) front_vlan_tci <= rx_word.data;
+      PARSE_VLAN: if (word_at[7]) front_vlan_tci <= rx_word.data;
 
       PARSE_IPV4: begin
         case (header_word)
-          5'd0: front_ihl <= rx_word.data[11:8];
+          5'd0: begin
+            front_ihl <= rx_word.data[11:8];
+            ipv4_last_word <= 5'({rx_word.data[11:8], 1'b0} - 5'd1);
+          end
           5'd1: front_total_length <= rx_word.data;
           5'd2: tcp_length <= {1'b0, front_total_length} - {11'd0, front_ihl, 2'd0};
           5'd6: if (SERVER) front_server_address[31:16] <= rx_word.data;
@@ -493,7 +514,10 @@ module port_parser
 
       PARSE_QUOTE: begin
         case (header_word)
-          5'd0: front_quote_ihl <= rx_word.data[11:8];
+          5'd0: begin
+            front_quote_ihl <= rx_word.data[11:8];
+            quote_last_word <= 5'({rx_word.data[11:8], 1'b0} - 5'd1);
+          end
           5'd6: if (!SERVER) front_server_address[31:16] <= rx_word.data;
                 else front_client_address[31:16] <= rx_word.data;
           5'd7: if (!SERVER) front_server_address[15:0] <= rx_word.data;
@@ -507,7 +531,7 @@ module port_parser
       end
 
       PARSE_TCP: begin
-        if (!word_in_back) begin
+        if (!in_back) begin
           if (header_word == 5'd0) begin
             if (source_is_server) front_server_port <= rx_word.data;
             else front_client_port <= rx_word.data;
@@ -524,6 +548,7 @@ module port_parser
             5'd5: back_acknowledgment[15:0] <= rx_word.data;
             5'd6: begin
               back_data_offset <= rx_word.data[15:12];
+              options_last_word <= 5'({rx_word.data[15:12], 1'b0} - 5'd1);
               back_flags <= rx_word.data[7:0];
               back_payload_length <= payload_length[15:0];
               back_pure_ack <= payload_length[15:0] == 16'd0
@@ -547,6 +572,14 @@ module port_parser
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && (word_at != (word_index <= 11'd10 ? 11'd1 << word_index : 11'd0)
+                   || word_at_held_max != (word_index == HELD_WORDS_MAX)))
+      $error("port_parser: word position flags differ from the word index");
+    if (!reset && in_ip && ip_remaining_at_least != {ip_remaining >= 16'd3, ip_remaining >= 16'd2, ip_remaining >= 16'd1})
+      $error("port_parser: datagram byte flags differ from the count");
+  end
+
   // The tuple loads by position, so a segment's front record must be handed over only once the
   // position has left the front fields.
   always_ff @(posedge clk) begin
@@ -569,7 +602,7 @@ module port_parser
     checksum_clear <= take && frame_start;
     checksum_add <= take && !frame_start && segment_word_used;
     checksum_word <= segment_word;
-    checksum_pending <= take && rx_word.eof && word_in_back;
+    checksum_pending <= take && rx_word.eof && in_back;
 
     if (checksum_clear) checksum_sum <= 26'd6;
     else if (checksum_add) checksum_sum <= checksum_total;
@@ -612,12 +645,26 @@ module port_parser
   );
 
   // Tuple hash, a word a cycle over the canonical tuple
-  logic [31:0] crc_next;
+  logic [15:0] crc_word;
+  logic [5:1]  crc_select;
+  logic [31:0] crc_word_term, crc_shifted;
   logic [31:0] tuple_hash;
   logic [BUCKET_W-1:0] tuple_bucket;
   logic [TAG_W-1:0]    tuple_tag;
 
-  crc32c_update #(.DATA_W(16)) tuple_crc (.crc(back_crc), .data(back_crc_data), .crc_next);
+  // The first word's term is taken in the handoff, from the front record, and the others by a
+  // one-hot select, which keeps the term's parity trees three LUTs behind the select.
+  always_comb begin
+    crc_word = handoff ? front_client_address[31:16] : 16'd0;
+    if (crc_select[1]) crc_word = crc_word | back_client_address[15:0];
+    if (crc_select[2]) crc_word = crc_word | back_server_address[31:16];
+    if (crc_select[3]) crc_word = crc_word | back_server_address[15:0];
+    if (crc_select[4]) crc_word = crc_word | back_client_port;
+    if (crc_select[5]) crc_word = crc_word | back_server_port;
+  end
+
+  crc32c_update #(.DATA_W(16)) tuple_crc_word (.crc(32'd0), .data(crc_word), .crc_next(crc_word_term));
+  crc32c_update #(.DATA_W(16)) tuple_crc_step (.crc(back_crc), .data(16'd0), .crc_next(crc_shifted));
 
   assign tuple_hash = ~back_crc;
   if (IPV6_ENABLE) begin : g_dual_stack_hash
@@ -638,6 +685,22 @@ module port_parser
   logic           issue_lookup;
   splice_op_t     issue_op;
   logic           decide;
+  logic           reopen_verdict;
+  logic           decide_ready;
+  logic           back_tcp_ready;
+  logic           planned;
+  logic           decision, decision_forward, decision_splice, decision_sink, decision_hold;
+  logic           decision_rewrite;
+  logic           decision_close;
+  logic           summary_wanted, summary_awaited, summary_reopen;
+  segment_kind_t  decision_summary_kind;
+  logic [6:0]     decision_counts;
+  logic           carried;
+  logic           verdict_awaited;
+  logic           summary_drop;
+  logic           back_miss_wants_verdict;
+  logic           back_server_reply;
+  logic           back_server_synack;
   logic           decide_forward;
   logic           decide_splice;
   logic           decide_sink;
@@ -683,7 +746,6 @@ module port_parser
   assign synack = SERVER && back_synack;
   assign deferred_good = end_known && segment_good;
   assign segment_free = !segment_valid || segment_ready;
-  assign send_summary = want_summary && segment_free;
   // An ICMP error's header sits where a segment's TCP header would, and the quoted TCP header
   // follows its 8 bytes and the quoted IPv4 header. A client port rewrites the quoted sequence
   // number, a server port the quoted acknowledgment number of a segment with ACK set.
@@ -716,7 +778,7 @@ module port_parser
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && decide && decide_splice && (rewrite_field_word != field_word_now || rewrite_checksum_word != checksum_word_now))
+    if (!reset && carried && decision_splice && (rewrite_field_word != field_word_now || rewrite_checksum_word != checksum_word_now))
       $error("port_parser: rewrite decided before its positions settled");
   end
 `endif
@@ -727,9 +789,31 @@ module port_parser
   // time while the port has a backlog. It goes first only when no frame waits for a lookup, or
   // when the next lookup has the same bucket and tag, so a later segment of the same flow sees
   // the close bits of the update that waits.
+  //
+  // The bucket and tag compare is registered. It is used only from the cycle after the hash is
+  // done (back_hash_ready), and only while a close update waits, whose bucket and tag are fixed,
+  // so it always compares the settled values (simulation assertion below).
+  logic close_match;
+
+  always_ff @(posedge clk) begin
+    close_match <= close_pending && tuple_bucket == close_bucket && tuple_tag == close_tag;
+  end
+
   assign frame_waiting = front_ready || (back_valid && !back_lookup_issued);
-  assign close_first = close_pending && back_valid && back_hash_done && !back_lookup_issued
-                       && tuple_bucket == close_bucket && tuple_tag == close_tag;
+  assign close_first = close_pending && close_match && back_valid && back_hash_ready && !back_lookup_issued;
+
+  // A lookup waits for the registered compare only while a close update waits.
+  logic lookup_hash_ok;
+
+  assign lookup_hash_ok = back_hash_ready || (back_hash_done && !close_pending);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && close_pending && back_valid && back_hash_ready
+        && close_match != (tuple_bucket == close_bucket && tuple_tag == close_tag))
+      $error("port_parser: close update compared with an unsettled bucket or tag");
+  end
+`endif
 
   // The issue condition is registered so that close_pending is cleared from flip-flops alone, which
   // costs a waiting update one cycle. It stays exclusive with a lookup issue: a lookup one cycle
@@ -746,17 +830,18 @@ module port_parser
 
   // A FIN or RST hit wants its close update once its end is good. Only one close update waits,
   // so one wanted while another waits or is outstanding is lost and counted as a segment drop.
-  assign close_decided = decide && decide_splice && back_kind == KIND_TCP && back_class == CLASS_CLOSE;
+  // The only decision carried out without `decision` is a reopen candidate's, a pure ACK.
+  assign close_decided = decision && decision_close;
   assign close_wanted = (close_decided || close_armed) && end_known && segment_good;
   assign close_drop = close_wanted && (close_pending || close_outstanding);
   assign close_error = splice_response_valid && close_outstanding && splice_response.status == STATUS_ERROR;
 
   // Lookup issue
   always_comb begin
-    issue_lookup = back_valid && back_kind == KIND_ICMP && icmp_decidable && icmp_rewritable && back_hash_done
+    issue_lookup = back_valid && back_kind == KIND_ICMP && icmp_decidable && icmp_rewritable && lookup_hash_ok
                    && !back_lookup_issued && !back_oversize && !close_first && !close_outstanding;
     issue_op = OP_LOOKUP;
-    if (back_valid && back_kind == KIND_TCP && back_flags_known && !back_malformed && back_hash_done
+    if (back_valid && back_kind == KIND_TCP && back_flags_known && !back_malformed && lookup_hash_ok
         && !back_lookup_issued && !back_oversize && !(back_ended && !back_header_complete)
         && !close_first && !close_outstanding) begin
       unique case (back_class)
@@ -770,166 +855,167 @@ module port_parser
     end
   end
 
-  // Action of the back frame, per the classification tables
-  always_comb begin
-    decide = 1'b0;
-    decide_forward = 1'b0;
-    decide_splice = 1'b0;
-    decide_sink = 1'b0;
-    decide_hold = 1'b0;
-    want_summary = 1'b0;
-    await_verdict = 1'b0;
-    summary_kind = SEGMENT_CLIENT_MISS;
-    count_bridged = 1'b0;
-    count_spliced = 1'b0;
-    count_consumed = 1'b0;
-    count_error = 1'b0;
-    count_runt = 1'b0;
-    count_unchecked = 1'b0;
-    count_icmp = 1'b0;
+  // Lookup answer of a TCP segment. A server SYN's insert answer is bridged whatever it is.
+  answer_t answer;
 
-    if (back_valid && !descriptor_valid && !lookup_pending) begin
-      if (back_kind == KIND_RUNT) begin
-        decide = 1'b1;
-        count_runt = 1'b1;
-      end else if (back_kind == KIND_UNCHECKED || (!SERVER && back_kind == KIND_TCP && back_oversize)) begin
-        // Dropped unchecked TCP is read out of the buffer as it arrives and thrown away, since
-        // a frame over the oversize limit may be longer than the buffer.
-        decide = 1'b1;
-        decide_forward = back_pass_unchecked;
-        decide_sink = !back_pass_unchecked;
-        count_bridged = back_pass_unchecked;
-        count_unchecked = 1'b1;
-      end else if (back_kind == KIND_ICMP && !back_oversize) begin
-        if (icmp_decidable && !icmp_rewritable) begin
-          decide = 1'b1;
-          decide_forward = 1'b1;
-          count_bridged = 1'b1;
-        end else if (icmp_decidable && back_lookup_done) begin
-          decide = 1'b1;
-          decide_forward = 1'b1;
-          decide_splice = back_status == STATUS_HIT;
-          count_spliced = back_status == STATUS_HIT;
-          count_icmp = back_status == STATUS_HIT;
-          count_bridged = back_status != STATUS_HIT;
-          count_error = back_status == STATUS_ERROR;
-        end
-      end else if (back_kind == KIND_BRIDGE || back_oversize) begin
-        decide = 1'b1;
-        decide_forward = 1'b1;
-        count_bridged = 1'b1;
-      end else if (back_waiting_verdict) begin
-        if (back_verdict_received) begin
-          decide = 1'b1;
-          decide_forward = back_verdict_forward || back_verdict_hold;
-          decide_splice = back_verdict_forward;
-          decide_hold = back_verdict_hold;
-          count_spliced = back_verdict_forward;
-          count_consumed = !back_verdict_forward;
-        end
-      end else if (!back_flags_known) begin
-        if (back_ended) begin
-          decide = 1'b1;
-          decide_forward = 1'b1;
-          count_bridged = 1'b1;
-        end
-      end else if (back_malformed || (back_ended && !back_header_complete)) begin
-        decide = 1'b1;
-        decide_forward = 1'b1;
-        count_bridged = 1'b1;
-      end else if (back_header_complete && back_hash_done) begin
-        if (back_class == CLASS_CLIENT_SYN) begin
-          if (end_known) begin
-            decide = 1'b1;
-            count_consumed = 1'b1;
-            want_summary = segment_good;
-            summary_kind = SEGMENT_CLIENT_SYN;
-          end
-        end else if (back_class == CLASS_SERVER_SYN && end_known && !segment_good) begin
-          decide = 1'b1;
-          decide_forward = 1'b1;
-          count_bridged = 1'b1;
-        end else if (back_lookup_done) begin
-          if (back_status == STATUS_ERROR) begin
-            decide = 1'b1;
-            decide_forward = 1'b1;
-            count_bridged = 1'b1;
-            count_error = 1'b1;
-          end else if (back_class == CLASS_SERVER_SYN) begin
-            decide = 1'b1;
-            decide_forward = 1'b1;
-            count_bridged = 1'b1;
-          end else if (back_status == STATUS_HIT) begin
-            if (reopen_candidate && back_close == 2'b11) begin
-              if (end_known) begin
-                summary_kind = SEGMENT_CLIENT_REOPEN;
-                want_summary = segment_good;
-                if (segment_good && segment_free) begin
-                  await_verdict = 1'b1;
-                end else begin
-                  decide = 1'b1;
-                  decide_forward = 1'b1;
-                  decide_splice = 1'b1;
-                  count_spliced = 1'b1;
-                end
-              end
-            end else if (synack) begin
-              if (end_known) begin
-                decide = 1'b1;
-                count_consumed = 1'b1;
-                want_summary = segment_good;
-                summary_kind = SEGMENT_SERVER_SYNACK_HIT;
-              end
-            end else if (!SERVER && link_holds_data) begin
-              // While the link holds data, a good hit goes to the link controller for its verdict.
-              if (end_known) begin
-                summary_kind = SEGMENT_CLIENT_HIT;
-                if (segment_good) begin
-                  want_summary = segment_free;
-                  await_verdict = segment_free;
-                end else begin
-                  decide = 1'b1;
-                  decide_forward = 1'b1;
-                  decide_splice = 1'b1;
-                  count_spliced = 1'b1;
-                end
-              end
-            end else begin
-              decide = 1'b1;
-              decide_forward = 1'b1;
-              decide_splice = 1'b1;
-              count_spliced = 1'b1;
-            end
-          end else if (!SERVER) begin
-            // A miss that may be held waits for room in the segment channel and then its verdict.
-            if (end_known) begin
-              summary_kind = SEGMENT_CLIENT_MISS;
-              if (segment_good && segment_wants_verdict(SEGMENT_CLIENT_MISS, back_flags, back_payload_length)) begin
-                want_summary = segment_free;
-                await_verdict = segment_free;
-              end else begin
-                decide = 1'b1;
-                count_consumed = 1'b1;
-                want_summary = segment_good;
-              end
-            end
-          end else if ((back_flags & (TCP_SYN | TCP_ACK)) == (TCP_SYN | TCP_ACK)
-                       || (back_flags & TCP_RST) != 8'd0) begin
-            if (end_known) begin
-              decide = 1'b1;
-              count_consumed = 1'b1;
-              want_summary = segment_good;
-              summary_kind = (back_flags & TCP_SYN) != 8'd0 ? SEGMENT_SERVER_SYNACK : SEGMENT_SERVER_RST;
-            end
-          end else begin
-            decide = 1'b1;
-            decide_forward = 1'b1;
-            count_bridged = 1'b1;
-          end
-        end
-      end
+  always_comb begin
+    answer = '0;
+    if (splice_response.status == STATUS_ERROR || back_class == CLASS_SERVER_SYN) begin
+      answer.bridge = 1'b1;
+      answer.error = splice_response.status == STATUS_ERROR;
+    end else if (splice_response.status == STATUS_HIT) begin
+      if (reopen_candidate && splice_response.close == 2'b11) answer.reopen = 1'b1;
+      else if (synack) answer.synack = 1'b1;
+      else answer.splice = 1'b1;
+    end else if (!SERVER || back_server_reply) begin
+      answer.consume = 1'b1;
+    end else begin
+      answer.bridge = 1'b1;
     end
   end
+
+  // Flag classes of a miss, registered behind the flags. They are read only once the lookup is
+  // answered, at least three cycles after the flags are in.
+  always_ff @(posedge clk) begin
+    back_miss_wants_verdict <= segment_wants_verdict(SEGMENT_CLIENT_MISS, back_flags, back_payload_length);
+    back_server_reply <= (back_flags & (TCP_SYN | TCP_ACK)) == (TCP_SYN | TCP_ACK) || (back_flags & TCP_RST) != 8'd0;
+    back_server_synack <= (back_flags & TCP_SYN) != 8'd0;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && back_valid && back_tcp_ready
+        && !(back_kind == KIND_TCP && back_flags_known && !back_malformed && back_header_complete && back_hash_done))
+      $error("port_parser: TCP segment taken as ready before its header and hash");
+    if (!reset && back_valid && back_lookup_done
+        && (back_miss_wants_verdict != segment_wants_verdict(SEGMENT_CLIENT_MISS, back_flags, back_payload_length)
+            || back_server_reply != ((back_flags & (TCP_SYN | TCP_ACK)) == (TCP_SYN | TCP_ACK) || (back_flags & TCP_RST) != 8'd0)))
+      $error("port_parser: flag classes read before they settled");
+  end
+`endif
+
+  // Action of the back frame, per the classification tables. The cases are exclusive, so each
+  // output is a plain sum of them. Whether the summary channel has room is left to the cycle that
+  // carries the decision out (below): a summary that waits for a verdict is sent then if there is
+  // room and tried again otherwise, and a reopen candidate without room is spliced instead.
+  logic case_runt, case_unchecked, case_icmp_bridge, case_icmp_answered, case_bridge, case_verdict;
+  logic case_no_flags, case_malformed, case_client_syn, case_server_syn_bad;
+  logic tcp_open, tcp_answered;
+  logic case_answer_bridge, case_answer_splice, case_answer_reopen, case_answer_synack, case_answer_consume;
+  logic hit_held, splice_now, icmp_hit;
+
+  always_comb begin
+    case_runt = back_kind == KIND_RUNT;
+    case_unchecked = back_kind == KIND_UNCHECKED || (!SERVER && back_kind == KIND_TCP && back_oversize);
+    case_icmp_bridge = back_kind == KIND_ICMP && !back_oversize && icmp_decidable && !icmp_rewritable;
+    case_icmp_answered = back_kind == KIND_ICMP && !back_oversize && icmp_decidable && icmp_rewritable && back_lookup_done;
+    case_bridge = back_kind == KIND_BRIDGE || (back_oversize && (back_kind == KIND_ICMP || (SERVER && back_kind == KIND_TCP)));
+    case_verdict = back_kind == KIND_TCP && !back_oversize && back_waiting_verdict && back_verdict_received;
+    case_no_flags = back_kind == KIND_TCP && !back_oversize && !back_waiting_verdict && !back_flags_known && back_ended;
+    case_malformed = back_kind == KIND_TCP && !back_oversize && !back_waiting_verdict && back_flags_known
+                     && (back_malformed || (back_ended && !back_header_complete));
+
+    tcp_open = back_tcp_ready && !back_oversize && !back_waiting_verdict;
+    case_client_syn = tcp_open && back_class == CLASS_CLIENT_SYN && end_known;
+    case_server_syn_bad = tcp_open && back_class == CLASS_SERVER_SYN && end_known && !segment_good;
+
+    // A server SYN is looked up only with a good end, and a client SYN never.
+    tcp_answered = tcp_open && back_lookup_done;
+    case_answer_bridge = tcp_answered && back_answer.bridge;
+    case_answer_splice = tcp_answered && back_answer.splice;
+    case_answer_reopen = tcp_answered && back_answer.reopen && end_known;
+    case_answer_synack = tcp_answered && back_answer.synack && end_known;
+    case_answer_consume = tcp_answered && back_answer.consume && end_known;
+
+    // While the link holds data, a good hit goes to the link controller for its verdict.
+    hit_held = !SERVER && link_holds_data;
+    splice_now = (case_answer_splice && (!hit_held || (end_known && !segment_good)))
+                 || (case_answer_reopen && !segment_good);
+    icmp_hit = back_status == STATUS_HIT;
+  end
+
+  assign decide_ready = back_valid && !descriptor_valid && !lookup_pending && !planned;
+
+  always_comb begin
+    decide = decide_ready && (case_runt || case_unchecked || case_icmp_bridge || case_icmp_answered || case_bridge
+                              || case_verdict || case_no_flags || case_malformed || case_client_syn
+                              || case_server_syn_bad || case_answer_bridge || splice_now || case_answer_synack
+                              || (case_answer_consume && !(segment_good && back_miss_wants_verdict && !SERVER)));
+    await_verdict = decide_ready && ((case_answer_splice && hit_held && end_known && segment_good)
+                                     || (!SERVER && case_answer_consume && segment_good && back_miss_wants_verdict));
+    reopen_verdict = decide_ready && case_answer_reopen && segment_good;
+    want_summary = decide_ready && segment_good && (case_client_syn || case_answer_synack
+                                                    || (case_answer_consume && !(back_miss_wants_verdict && !SERVER)));
+
+    // Dropped unchecked TCP is read out of the buffer as it arrives and thrown away, since a frame
+    // over the oversize limit may be longer than the buffer.
+    decide_forward = (case_unchecked && back_pass_unchecked) || case_icmp_bridge || case_icmp_answered || case_bridge
+                     || (case_verdict && (back_verdict_forward || back_verdict_hold)) || case_no_flags || case_malformed
+                     || case_server_syn_bad || case_answer_bridge || splice_now || case_answer_reopen;
+    decide_splice = (case_icmp_answered && icmp_hit) || (case_verdict && back_verdict_forward) || splice_now
+                    || case_answer_reopen;
+    decide_sink = case_unchecked && !back_pass_unchecked;
+    decide_hold = case_verdict && back_verdict_hold;
+
+    count_runt = case_runt;
+    count_unchecked = case_unchecked;
+    count_icmp = case_icmp_answered && icmp_hit;
+    count_error = (case_icmp_answered && back_status == STATUS_ERROR) || (case_answer_bridge && back_answer.error);
+    count_bridged = (case_unchecked && back_pass_unchecked) || case_icmp_bridge || (case_icmp_answered && !icmp_hit)
+                    || case_bridge || case_no_flags || case_malformed || case_server_syn_bad || case_answer_bridge;
+    count_spliced = decide_splice;
+    count_consumed = (case_verdict && !back_verdict_forward) || case_client_syn || case_answer_synack
+                     || case_answer_consume;
+
+    summary_kind = SEGMENT_CLIENT_MISS;
+    if (case_client_syn) summary_kind = SEGMENT_CLIENT_SYN;
+    if (case_answer_synack) summary_kind = SEGMENT_SERVER_SYNACK_HIT;
+    if (case_answer_splice) summary_kind = SEGMENT_CLIENT_HIT;
+    if (case_answer_reopen) summary_kind = SEGMENT_CLIENT_REOPEN;
+    if (SERVER && case_answer_consume) summary_kind = back_server_synack ? SEGMENT_SERVER_SYNACK : SEGMENT_SERVER_RST;
+  end
+
+  // The decision is taken from registers into registers and carried out in the next cycle, where
+  // only the room in the summary channel is added, so the wide enables of the descriptor, the
+  // summary and the back record hang on a few flip-flops. The back record stays valid, and
+  // nothing that the decision read can change, until it is carried out: no decision is taken
+  // while one is carried out, the descriptor and the summary register are filled only by it, and
+  // a frame decided without its lookup can no longer issue one (simulation assertion below).
+  always_ff @(posedge clk) begin
+    planned <= decide || await_verdict || reopen_verdict;
+    decision <= decide;
+    decision_forward <= decide_forward;
+    decision_splice <= decide_splice;
+    decision_sink <= decide_sink;
+    decision_hold <= decide_hold;
+    decision_rewrite <= decide_splice && (back_is_icmp || SERVER || (back_flags & TCP_ACK) != 8'd0);
+    decision_close <= decide_splice && back_kind == KIND_TCP && back_class == CLASS_CLOSE;
+    summary_wanted <= want_summary;
+    summary_awaited <= await_verdict;
+    summary_reopen <= reopen_verdict;
+    decision_summary_kind <= summary_kind;
+    decision_counts <= {count_icmp, count_unchecked, count_runt, count_error, count_consumed, count_spliced,
+                        count_bridged};
+    if (reset) begin
+      planned <= 1'b0;
+      decision <= 1'b0;
+      summary_wanted <= 1'b0;
+      summary_awaited <= 1'b0;
+      summary_reopen <= 1'b0;
+    end
+  end
+
+  assign carried = decision || (summary_reopen && !segment_free);
+  assign verdict_awaited = (summary_awaited || summary_reopen) && segment_free;
+  assign send_summary = (summary_wanted || summary_awaited || summary_reopen) && segment_free;
+  assign summary_drop = (summary_wanted || summary_reopen) && !segment_free;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && planned && (!back_valid || descriptor_valid || lookup_pending || issue_lookup))
+      $error("port_parser: decided frame changed before its decision was carried out");
+  end
+`endif
 
   // The borrows of the two length subtractions flag a total length shorter than the headers.
   assign payload_length = {1'b0, tcp_length[15:0]} - {11'd0, rx_word.data[15:12], 2'd0};
@@ -964,8 +1050,9 @@ module port_parser
       back_checksum_done <= 1'b0;
       back_oversize <= 1'b0;
       back_crc <= 32'hFFFF_FFFF;
-      back_crc_word <= 3'd0;
-      back_crc_data_valid <= 1'b0;
+      crc_select <= 5'b00001;
+      back_crc_data <= crc_word_term;
+      back_crc_data_valid <= 1'b1;
       back_hash_done <= 1'b0;
       back_lookup_issued <= 1'b0;
       back_lookup_done <= 1'b0;
@@ -973,24 +1060,19 @@ module port_parser
       back_verdict_received <= 1'b0;
     end
 
-    // Hash: word mux, then the CRC step
+    // Hash: word mux and the word's own CRC term, then the step. The CRC is linear, so the
+    // word's term is added to the step of the CRC over a zero word.
     if (back_valid && !back_hash_done) begin
-      if (back_crc_word != 3'(TUPLE_WORDS)) back_crc_word <= back_crc_word + 3'd1;
-      back_crc_data_valid <= back_crc_word != 3'(TUPLE_WORDS);
-      unique case (back_crc_word)
-        3'd0: back_crc_data <= back_client_address[31:16];
-        3'd1: back_crc_data <= back_client_address[15:0];
-        3'd2: back_crc_data <= back_server_address[31:16];
-        3'd3: back_crc_data <= back_server_address[15:0];
-        3'd4: back_crc_data <= back_client_port;
-        default: back_crc_data <= back_server_port;
-      endcase
-      if (back_crc_data_valid) back_crc <= crc_next;
-      if (back_crc_word == 3'(TUPLE_WORDS) && back_crc_data_valid) back_hash_done <= 1'b1;
+      crc_select <= crc_select << 1;
+      back_crc_data_valid <= crc_select != 5'd0;
+      back_crc_data <= crc_word_term;
+      if (back_crc_data_valid) back_crc <= crc_shifted ^ back_crc_data;
+      if (crc_select == 5'd0 && back_crc_data_valid) back_hash_done <= 1'b1;
     end
+    back_hash_ready <= back_valid && back_hash_done && !handoff;
 
     // Fields after the tuple, written while the frame streams in
-    if (take && word_in_back) begin
+    if (take && in_back) begin
       if (parse_state == PARSE_TCP) begin
         if (header_word == 5'd3) back_sequence_quoted <= word_quoted;
         if (header_word == 5'd6) begin
@@ -1003,15 +1085,15 @@ module port_parser
         end
         if (header_word == 5'd9) back_header_complete <= back_data_offset == 4'd5 && !(rx_word.eof && rx_word.odd);
       end
-      if (parse_state == PARSE_OPTIONS && header_word == 5'({back_data_offset, 1'b0} - 5'd1))
+      if (parse_state == PARSE_OPTIONS && header_word == options_last_word)
         back_header_complete <= !(rx_word.eof && rx_word.odd);
       if (rx_word.eof) begin
         back_ended <= 1'b1;
         back_good <= rx_word.good;
         back_end_pointer <= write_pointer + 11'd1;
-        back_ip_complete <= (in_segment || parse_state == PARSE_TCP) && ip_remaining <= 16'(eof_bytes);
+        back_ip_complete <= (in_segment || parse_state == PARSE_TCP) && (rx_word.odd ? !ip_remaining_at_least[2] : !ip_remaining_at_least[3]);
       end
-      if (back_valid && word_index == HELD_WORDS_MAX && !rx_word.eof) back_oversize <= 1'b1;
+      if (back_valid && word_at_held_max && !rx_word.eof) back_oversize <= 1'b1;
     end
 
     if (checksum_fold_valid) begin
@@ -1025,22 +1107,30 @@ module port_parser
       back_lookup_done <= 1'b1;
       back_status <= splice_response.status;
       back_offset <= splice_response.offset;
-      back_close <= splice_response.close;
+      back_answer <= answer;
     end
+    back_tcp_ready <= back_valid && !handoff && back_kind == KIND_TCP && back_flags_known && !back_malformed
+                      && back_header_complete && back_hash_done;
 
     // Verdict on a reopen
-    if (await_verdict) back_waiting_verdict <= 1'b1;
+    if (verdict_awaited) back_waiting_verdict <= 1'b1;
     if (verdict_valid && back_waiting_verdict && !back_verdict_received) begin
       back_verdict_received <= 1'b1;
       back_verdict_forward <= verdict_forward;
       back_verdict_hold <= verdict_hold;
     end
 
-    if (decide) back_valid <= 1'b0;
+    if (carried) begin
+      back_valid <= 1'b0;
+      crc_select <= 5'd0;
+    end
 
     if (reset) begin
       back_valid <= 1'b0;
       back_hash_done <= 1'b0;
+      back_hash_ready <= 1'b0;
+      back_tcp_ready <= 1'b0;
+      crc_select <= 5'd0;
       back_lookup_issued <= 1'b0;
       back_lookup_done <= 1'b0;
       back_waiting_verdict <= 1'b0;
@@ -1121,7 +1211,7 @@ module port_parser
     if (segment_valid && segment_ready) segment_valid <= 1'b0;
     if (send_summary) begin
       segment_valid <= 1'b1;
-      segment.kind <= summary_kind;
+      segment.kind <= decision_summary_kind;
       segment.destination_mac <= back_destination_mac;
       segment.source_mac <= back_source_mac;
       segment.vlan_valid <= back_vlan_valid;
@@ -1160,13 +1250,13 @@ module port_parser
 
   always_ff @(posedge clk) begin
     if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
-    if (decide) begin
+    if (carried) begin
       descriptor_valid <= 1'b1;
-      descriptor_discard <= !decide_forward && !decide_sink;
-      descriptor_sink <= decide_sink;
+      descriptor_discard <= !decision_forward && !decision_sink;
+      descriptor_sink <= decision_sink;
       descriptor_end_pointer <= back_end_pointer;
-      descriptor_rewrite <= decide_splice && (back_is_icmp || SERVER || (back_flags & TCP_ACK) != 8'd0);
-      descriptor_hold <= decide_hold;
+      descriptor_rewrite <= decision_rewrite;
+      descriptor_hold <= decision_hold;
       descriptor_offset <= back_offset;
       descriptor_field <= SERVER == back_is_icmp ? back_acknowledgment : back_sequence;
       descriptor_checksum <= back_is_icmp && !back_checksum_quoted ? back_icmp_checksum : back_tcp_checksum;
@@ -1195,11 +1285,11 @@ module port_parser
 
   // A close update error that meets a decision's error in one cycle is counted a cycle later.
   always_ff @(posedge clk) begin
-    decision_events <= {decide && count_icmp, decide && count_unchecked, decide && count_runt,
-                        (decide && count_error) || close_error || close_error_late,
-                        (want_summary && !segment_free) || close_drop,
-                        decide && count_consumed, decide && count_spliced, decide && count_bridged};
-    close_error_late <= close_error && decide && count_error;
+    decision_events <= {carried && decision_counts[6], carried && decision_counts[5], carried && decision_counts[4],
+                        (carried && decision_counts[3]) || close_error || close_error_late,
+                        summary_drop || close_drop,
+                        carried && decision_counts[2], carried && decision_counts[1], carried && decision_counts[0]};
+    close_error_late <= close_error && carried && decision_counts[3];
     if (reset) begin
       decision_events <= '0;
       close_error_late <= 1'b0;

@@ -94,30 +94,50 @@ module splice_rewrite
     if (reset) checksum_ready <= 1'b0;
   end
 
-  // Substitution, one 4:1 select so the frame word goes through a single mux level
-  typedef enum logic [1:0] {PASS, FIELD_HIGH, FIELD_LOW, CHECKSUM} select_t;
-  select_t select;
+  // Substitution. The word to substitute and its value are registered for the word that comes
+  // next, so a frame word read from the block RAM passes a single 2:1 select. They are worked out
+  // both for the index after the word being taken and for the index of the next word, the second
+  // used while no word is taken, so a checksum that settles meanwhile is picked up.
+  logic [6:0] field_low_position;
 
-  always_comb begin
-    select = PASS;
-    if (active && word_index == field_position) select = FIELD_HIGH;
-    if (active && word_index == field_position + 7'd1) select = FIELD_LOW;
-    if (active && word_index == checksum_position) select = CHECKSUM;
-  end
+  typedef struct packed {
+    logic        substitute;
+    logic [15:0] value;
+  } substitution_t;
+
+  function automatic substitution_t substitution_at(input logic [6:0] index);
+    substitution_at = '{substitute: 1'b0, value: ~folded};
+    if (index == field_position) substitution_at = '{substitute: 1'b1, value: field_after[31:16]};
+    if (index == field_low_position) substitution_at = '{substitute: 1'b1, value: field_after[15:0]};
+    if (index == checksum_position) substitution_at = '{substitute: 1'b1, value: ~folded};
+    substitution_at.substitute = substitution_at.substitute && active;
+  endfunction
+
+  logic [6:0]    next_index;
+  substitution_t after_taken, after_idle;
+  logic          substitute;
+  logic [15:0]   substitute_value;
+
+  assign after_taken = substitution_at(next_index);
+  assign after_idle = substitution_at(word_index);
 
   always_ff @(posedge clk) begin
-    if (load) word_index <= 7'd0;
-    else if (in_valid && word_index != 7'd127) word_index <= word_index + 7'd1;
+    if (load) begin
+      word_index <= 7'd0;
+      next_index <= 7'd1;
+      field_low_position <= field_word + 7'd1;
+    end else if (in_valid && word_index != 7'd127) begin
+      word_index <= next_index;
+      if (next_index != 7'd127) next_index <= next_index + 7'd1;
+    end
+
+    {substitute, substitute_value} <= in_valid ? after_taken : after_idle;
+    if (load) substitute <= 1'b0;
 
     out_valid <= in_valid;
     if (in_valid) begin
       out_word <= in_word;
-      unique case (select)
-        FIELD_HIGH: out_word.data <= field_after[31:16];
-        FIELD_LOW: out_word.data <= field_after[15:0];
-        CHECKSUM: out_word.data <= ~folded;
-        default: ;
-      endcase
+      if (substitute) out_word.data <= substitute_value;
     end
     if (reset) out_valid <= 1'b0;
   end
@@ -128,6 +148,12 @@ module splice_rewrite
       $error("splice_rewrite: field word reached before the new field was computed");
     if (!reset && in_valid && active && word_index == checksum_position && !checksum_ready)
       $error("splice_rewrite: checksum word reached before the update was computed");
+    if (!reset && in_valid && (substitute != (active && (word_index == field_position || word_index == field_position + 7'd1
+                                                         || word_index == checksum_position))
+                               || (substitute && substitute_value != (word_index == checksum_position ? ~folded
+                                                                      : word_index == field_position + 7'd1 ? field_after[15:0]
+                                                                      : field_after[31:16]))))
+      $error("splice_rewrite: substituted word or value differs from its position");
   end
 `endif
 endmodule

@@ -44,8 +44,8 @@ plant checksum-protocol core/port_parser.sv \
   "checksum_sum <= 26'd6;" "checksum_sum <= 26'd0;" || status=1
 # A reopen is taken on the client close bit alone.
 plant reopen-close core/port_parser.sv \
-  "if (reopen_candidate && back_close == 2'b11) begin" \
-  "if (reopen_candidate && back_close[0]) begin" || status=1
+  "if (reopen_candidate && splice_response.close == 2'b11) answer.reopen" \
+  "if (reopen_candidate && splice_response.close[0]) answer.reopen" || status=1
 # The read pointer is wound back one word too far after an eof.
 plant rewind core/parser_egress.sv \
   "read_pointer <= rewrite_address + 11'd1;" "read_pointer <= rewrite_address;" || status=1
@@ -63,7 +63,7 @@ plant fragment-checked core/port_parser.sv \
   "if (rx_word.data[7:0] != 8'd6 || front_stacked) begin" || status=1
 # The policy bit is ignored, so unchecked TCP is always dropped.
 plant policy-ignored core/port_parser.sv \
-  "decide_forward = back_pass_unchecked;" "decide_forward = 1'b0;" || status=1
+  "decide_forward = (case_unchecked && back_pass_unchecked)" "decide_forward = (case_unchecked && 1'b0)" || status=1
 # An ICMP error's quoted tuple is read in the port's own direction.
 plant icmp-direction core/port_parser.sv \
   "assign source_is_server = SERVER != parse_quote;" "assign source_is_server = SERVER;" || status=1
