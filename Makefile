@@ -20,10 +20,10 @@ SYNTH_DIR := $(BUILD)/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/synproxy.json
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-seed$(SEED)
 
-.PHONY: ci lint test model-test unit-test unit-planted testbench pins-test mutation synth pack synth-dual pack-dual pnr pnr-seeds ooc area model clean
+.PHONY: ci lint test model-test unit-test unit-planted testbench testbench-dual testbench-dual-full pins-test mutation synth pack synth-dual pack-dual pnr pnr-seeds ooc area model clean
 
 # Everything CI runs: both variants are linted, synthesized and packed.
-ci: lint model-test pins-test unit-test testbench synth pack synth-dual pack-dual mutation
+ci: lint model-test pins-test unit-test testbench testbench-dual synth pack synth-dual pack-dual mutation
 
 # Lint of both variants
 LINT_VERILATOR := verilator --lint-only --timing --timescale 1ps/1fs -Wall -Wno-MULTITOP -Irtl/common flow/lint.vlt \
@@ -50,6 +50,18 @@ unit-planted:
 TESTBENCH_JOBS ?= 4
 testbench:
 	$(MAKE) -C tb/top run BUILD=$(abspath $(BUILD))/testbench JOBS=$(TESTBENCH_JOBS)
+
+# The dual-stack variant's top-level testbench: in CI the cases whose sizes or IPv6 handling differ
+# from the IPv4 variant's, and every case outside CI
+TESTBENCH_DUAL_CASES := host_registers handshake_all_links splice_data_64_1518 cookie_replay_slots \
+  ipv6_bridged_as_built unchecked_tcp_forms context_takeover_pairs client_rst_meets_insert \
+  fin_close_retransmitted line_rate_all_ports reset_sram_domain hold_replay_all_links
+testbench-dual:
+	$(MAKE) -C tb/top run VARIANT=dual BUILD=$(abspath $(BUILD))/testbench-dual JOBS=$(TESTBENCH_JOBS) \
+	  CASES="$(TESTBENCH_DUAL_CASES)"
+
+testbench-dual-full:
+	$(MAKE) -C tb/top run VARIANT=dual BUILD=$(abspath $(BUILD))/testbench-dual JOBS=$(TESTBENCH_JOBS)
 
 # Pin plan check, with its planted faults
 pins-test: lint

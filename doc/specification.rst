@@ -243,7 +243,10 @@ value is not written back. A word with an uncorrectable error ends the request w
 
 The on-chip stash holds up to 16 flows that found no way in either bucket. Each entry keeps the
 tuple, Δ, the close bits, and the flow's first bucket and tag, which serve as its signature. A
-flow is never moved from the stash back into a bucket.
+flow is never moved from the stash back into a bucket. A request is sent to the stash when an
+entry's tag and the low five bits of its first bucket match the request's, and the stash then
+compares the tuple of every entry in turn, one a cycle. A match of the short signature alone
+costs that walk, after which the request searches its buckets as usual.
 
 Lookup
 ~~~~~~
@@ -404,7 +407,10 @@ sweep steps the close linger class only, the 16th sweep the server close class a
 sweep.
 
 The stash is aged with the buckets. A visit of bucket *b* also steps and deletes, by the same
-rule, every stash entry whose first bucket is *b*, and a stash hit clears its entry's age.
+rule, every stash entry whose first bucket is *b*, and a stash hit clears its entry's age. The
+stash finds those entries by comparing the first bucket of one entry a cycle from the cycle the
+visit is granted its bucket, 16 cycles that the visit's header read outlasts, and the step waits
+for the walk if it is asked for sooner.
 
 Pacing
 ^^^^^^

@@ -214,32 +214,81 @@ module splice_insert
   assign candidate_way = candidate < 4'd5 ? candidate[2:0] : 3'(candidate - 4'd5);
 
   // Entry beats: a beat carries words 2b and 2b + 1, most significant word first
-  logic [ENTRY_W-1:0] beat_source;
-  logic [63:0] beat_word0, beat_word1;
+  function automatic logic [127:0] beat_of(input logic [ENTRY_W-1:0] entry, input int b);
+    logic [127:0] words = '0;
+    words[63:0] = entry[ENTRY_W - 128 * b - 1 -: 64];
+    if (2 * b + 1 < ENTRY_WORDS) words[127:64] = entry[ENTRY_W - 128 * b - 65 -: 64];
+    return words;
+  endfunction
+
   logic beat_pair;
   logic last_beat;
 
   always_comb begin
-    unique case (state)
-      INSERT_MOVE_ONWARD_ENTRY: beat_source = onward_entry;
-      INSERT_MOVE_RESIDENT_ENTRY: beat_source = resident_entry;
-      default: beat_source = new_entry;
-    endcase
-    beat_word0 = '0;
-    beat_word1 = '0;
     beat_pair = 1'b0;
-    for (int b = 0; b < ENTRY_BEATS; b++) begin
-      if (int'(beat) == b) begin
-        beat_word0 = beat_source[ENTRY_W - 128 * b - 1 -: 64];
-        if (2 * b + 1 < ENTRY_WORDS) begin
-          beat_word1 = beat_source[ENTRY_W - 128 * b - 65 -: 64];
-          beat_pair = 1'b1;
-        end
-      end
-    end
+    for (int b = 0; b < ENTRY_BEATS; b++)
+      if (int'(beat) == b && 2 * b + 1 < ENTRY_WORDS) beat_pair = 1'b1;
   end
 
   assign last_beat = int'(beat) == ENTRY_BEATS - 1;
+
+  // Write data is an OR of the sources that the state selects. The selects are registered a cycle
+  // behind the state and beat, which keeps each data bit a short tree over its own sources. The
+  // engine registers a request and then its grant, so a request is taken two cycles after its
+  // state or beat begins at the earliest, when the selects have settled; an assertion checks it.
+  logic [ENTRY_BEATS-1:0] take_new, take_resident, take_onward;
+  logic take_overwrite;
+  logic [3:0] take_header;          // base: first, second, middle or destination header
+  logic [WAYS-1:0] take_field;      // way whose field the header write replaces
+  logic [1:0] take_write_field;     // field of the moved onward resident, or of resident r
+  logic [ENTRY_BEATS-1:0] select_new, select_resident, select_onward;
+  logic select_overwrite;
+  logic [3:0] select_header;
+  logic [WAYS-1:0] select_field;
+  logic [1:0] select_write_field;
+  logic [11:0] write_field;
+  logic [63:0] write_header;
+  logic [127:0] write_entry;
+
+  always_comb begin
+    logic target_write, onward_write, resident_write;
+    logic [2:0] write_way;
+    target_write = state == INSERT_OVERWRITE_HEADER || state == INSERT_PLACE_HEADER;
+    onward_write = state == INSERT_MOVE_ONWARD_HEADER;
+    resident_write = state == INSERT_MOVE_RESIDENT_HEADER;
+    for (int b = 0; b < ENTRY_BEATS; b++) begin
+      select_new[b] = state == INSERT_PLACE_ENTRY && int'(beat) == b;
+      select_resident[b] = state == INSERT_MOVE_RESIDENT_ENTRY && int'(beat) == b;
+      select_onward[b] = state == INSERT_MOVE_ONWARD_ENTRY && int'(beat) == b;
+    end
+    select_overwrite = state == INSERT_OVERWRITE;
+    select_header = {onward_write, resident_write, target_write && target_second, target_write && !target_second};
+    select_write_field = {resident_write, onward_write};
+    write_way = onward_write ? destination_way : resident_write ? (deep ? onward : middle_way) : target_way;
+    for (int w = 0; w < WAYS; w++) select_field[w] = (target_write || onward_write || resident_write) && write_way == 3'(w);
+  end
+
+  always_ff @(posedge clk) begin
+    take_new <= select_new;
+    take_resident <= select_resident;
+    take_onward <= select_onward;
+    take_overwrite <= select_overwrite;
+    take_header <= select_header;
+    take_field <= select_field;
+    take_write_field <= select_write_field;
+  end
+
+  always_comb begin
+    write_field = take_write_field[0] ? onward_field : take_write_field[1] ? resident_field : {1'b1, new_tag, 4'd0};
+    write_header = (take_header[0] ? first_header : '0) | (take_header[1] ? second_header : '0) |
+                   (take_header[2] ? middle_header : '0) | (take_header[3] ? destination_header : '0);
+    for (int w = 0; w < WAYS; w++)
+      if (take_field[w]) write_header[12 * w +: 12] = write_field;
+    write_entry = take_overwrite ? {64'd0, new_entry[63:0]} : '0;
+    for (int b = 0; b < ENTRY_BEATS; b++)
+      write_entry |= (take_new[b] ? beat_of(new_entry, b) : '0) | (take_resident[b] ? beat_of(resident_entry, b) : '0) |
+                     (take_onward[b] ? beat_of(onward_entry, b) : '0);
+  end
 
   // Requests
   always_comb begin
@@ -247,7 +296,7 @@ module splice_insert
     issue_write = 1'b1;
     issue_pair = beat_pair;
     issue_address = '0;
-    issue_data = {beat_word1, beat_word0};
+    issue_data = write_entry | {64'd0, write_header};
     issue_first = 1'b0;
     issue_last = 1'b0;
     issue_buckets = 3'b001;
@@ -263,14 +312,12 @@ module splice_insert
       INSERT_OVERWRITE: begin
         issue_pair = 1'b0;
         issue_address = entry_address(target_bucket, target_way, ENTRY_WORDS - 1);
-        issue_data = {64'd0, new_entry[63:0]};
         issue_first = 1'b1;
         issue_last = resident_field[3:0] == 4'd0;
       end
       INSERT_OVERWRITE_HEADER: begin
         issue_pair = 1'b0;
         issue_address = header_address(target_bucket);
-        issue_data = {64'd0, with_field(target_header, target_way, {1'b1, new_tag, 4'd0})};
         issue_last = 1'b1;
       end
       INSERT_MIDDLE_HEADER: begin
@@ -299,7 +346,6 @@ module splice_insert
       INSERT_MOVE_ONWARD_HEADER: begin
         issue_pair = 1'b0;
         issue_address = header_address(destination);
-        issue_data = {64'd0, with_field(destination_header, destination_way, onward_field)};
       end
       INSERT_MOVE_RESIDENT_ENTRY: begin
         issue_address = entry_address(middle, deep ? onward : middle_way, 2 * int'(beat));
@@ -309,7 +355,6 @@ module splice_insert
       INSERT_MOVE_RESIDENT_HEADER: begin
         issue_pair = 1'b0;
         issue_address = header_address(middle);
-        issue_data = {64'd0, with_field(middle_header, deep ? onward : middle_way, resident_field)};
       end
       INSERT_PLACE_ENTRY: begin
         issue_address = entry_address(target_bucket, target_way, 2 * int'(beat));
@@ -318,7 +363,6 @@ module splice_insert
       INSERT_PLACE_HEADER: begin
         issue_pair = 1'b0;
         issue_address = header_address(target_bucket);
-        issue_data = {64'd0, with_field(target_header, target_way, {1'b1, new_tag, 4'd0})};
         issue_last = 1'b1;
       end
       default: issue_valid = 1'b0;
@@ -652,5 +696,16 @@ module splice_insert
       endcase
     end
   end
+
+`ifdef ASSERTIONS
+  // The registered selects belong to the request being taken.
+  always_ff @(posedge clk) begin
+    if (!reset && !flush && issue_valid && issue_taken)
+      assert (take_new == select_new && take_resident == select_resident && take_onward == select_onward &&
+              take_overwrite == select_overwrite && take_header == select_header && take_field == select_field &&
+              take_write_field == select_write_field)
+        else $error("splice_insert: write data selects of state %0d not settled when taken", state);
+  end
+`endif
 
 endmodule

@@ -223,7 +223,8 @@ module splice_lookup
   bucket_t second_bucket [CONTEXTS];
   logic [TAG_W-1:0] context_tag [CONTEXTS];
   logic [KEY_W+31:0] context_entry [CONTEXTS];   // {tuple key, offset of the request}
-  descriptor_t descriptor [CONTEXTS];
+  descriptor_t descriptor [CONTEXTS];     // way, mask and field are read from the descriptor memory
+  logic [CONTEXTS-1:0] descriptor_fresh;    // fields are the first header read, not the memory's
   splice_status_t answer_status [CONTEXTS];
   logic [1:0] answer_close [CONTEXTS];
   logic [CONTEXTS-1:0] answer_zero;
@@ -236,7 +237,9 @@ module splice_lookup
   logic [CONTEXTS-1:0] idle, waiting, is_writer_op, is_insert_op, is_update_op, accept;
   logic [CONTEXTS-1:0] fast_answered;      // answered by the fast path in the previous cycle
   logic r1_fast;                           // the fast path answered in the previous cycle
+  (* keep *) logic r1_fast_capture;        // its copy for the tuple enables
   logic [CONTEXTS-1:0] head_source_onehot; // source of the tag queue's head
+  logic [CONTEXTS-1:0] fast_onehot_q;      // requester that the fast path may answer
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -277,10 +280,11 @@ module splice_lookup
 
   // In the dual-stack variant a free context takes its request lines in every cycle, so the accept
   // strobe does not reach the 320-bit tuple registers; once the context is busy they keep what the
-  // accepting edge took.
+  // accepting edge took. The fast answer reaches these enables through a copy of its flip-flop,
+  // which keeps the enables' wide fan-out apart from the free and ready logic.
   logic [CONTEXTS-1:0] capture;
 
-  assign capture = IPV6_ENABLE ? free | fast_answered : accept;
+  assign capture = IPV6_ENABLE ? free | (r1_fast_capture ? fast_onehot_q : '0) : accept;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -388,7 +392,7 @@ module splice_lookup
 
   bucket_t pick_first, pick_second, spec_bucket;
   logic [TAG_W-1:0] pick_tag, spec_tag;
-  logic pick_writer, pick_insert, pick_update, pick_upgrade;
+  logic pick_writer, pick_insert, pick_update, pick_upgrade, pick_plain;
   logic spec_update, spec_plain;
   logic [CONTEXT_W-1:0] pick_source, spec_source;
 
@@ -469,6 +473,7 @@ module splice_lookup
     pick_insert = 1'b0;
     pick_update = 1'b0;
     pick_upgrade = 1'b0;
+    pick_plain = 1'b0;
     pick_source = (pick_other_held[CONTEXTS] ? SOURCE_INSERT : '0) |
                   (pick_other_held[CONTEXTS+1] ? SOURCE_VISIT : '0);
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -479,27 +484,26 @@ module splice_lookup
       pick_insert |= pick_onehot[k] && is_insert_op[k];
       pick_update |= pick_onehot[k] && is_update_op[k];
       pick_upgrade |= pick_onehot[k] && in_state(state[k], CONTEXT_UPGRADE);
+      pick_plain |= pick_onehot[k] && context_op[k] == OP_LOOKUP;
       pick_source |= pick_onehot[k] ? CONTEXT_W'(k) : '0;
     end
   end
 
   // The header read of a new request leaves before its admission is decided, and its response
   // is dropped if the admission refuses it. A context never has two dropped reads outstanding,
-  // since it is not picked as new while one is out.
+  // since it is not picked as new while one is out. It leaves only in a cycle that picks a new
+  // request, where the pick's selection holds nothing but that request, so its fields are the
+  // pick's. The bucket has its own selection from the new pick alone, which keeps the other
+  // candidates' gating off the path into the output register.
   always_comb begin
     spec_bucket = '0;
-    spec_tag = '0;
-    spec_update = 1'b0;
-    spec_plain = 1'b0;
-    spec_source = '0;
-    for (int k = 0; k < CONTEXTS; k++) begin
-      spec_bucket |= pick_new_q[k] ? first_bucket[k] : '0;
-      spec_tag |= pick_new_q[k] ? context_tag[k] : '0;
-      spec_update |= pick_new_q[k] && is_update_op[k];
-      spec_plain |= pick_new_q[k] && context_op[k] == OP_LOOKUP;
-      spec_source |= pick_new_q[k] ? CONTEXT_W'(k) : '0;
-    end
+    for (int k = 0; k < CONTEXTS; k++) spec_bucket |= pick_new_q[k] ? first_bucket[k] : '0;
   end
+
+  assign spec_tag = pick_tag;
+  assign spec_update = pick_update;
+  assign spec_plain = pick_plain;
+  assign spec_source = pick_source;
 
   always_ff @(posedge clk) begin
     if (reset || sram_in_reset) begin
@@ -709,8 +713,6 @@ module splice_lookup
   logic [KEY_W-1:0] stash_probe_key;
   splice_op_t stash_probe_op;
   logic stash_probe_from_server;
-  bucket_t stash_probe_bucket;
-  logic [TAG_W-1:0] stash_probe_tag;
   logic [31:0] stash_probe_offset;
   logic stash_any_waiting;
 
@@ -755,8 +757,6 @@ module splice_lookup
       stash_probe_offset <= key_selected[31:0];
       stash_probe_op <= context_op[stash_context];
       stash_probe_from_server <= from_server[stash_context];
-      stash_probe_bucket <= first_bucket[stash_context];
-      stash_probe_tag <= context_tag[stash_context];
     end else if (stash_probe_done) begin
       stash_result_valid <= 1'b1;
       stash_result_hit <= stash_probe_hit;
@@ -777,14 +777,14 @@ module splice_lookup
     .clk, .reset, .flush(sram_in_reset),
     .query_bucket(a2_first), .query_tag(a2_tag), .query_match(stash_query_match),
     .probe_start(stash_probe_start), .probe_op(stash_probe_op), .probe_from_server(stash_probe_from_server),
-    .probe_bucket(stash_probe_bucket), .probe_tag(stash_probe_tag), .probe_key(stash_probe_key),
+    .probe_key(stash_probe_key),
     .probe_offset(stash_probe_offset),
     .probe_done(stash_probe_done), .probe_hit(stash_probe_hit),
     .probe_answer_offset(stash_answer_offset), .probe_answer_close(stash_answer_close),
     .insert_valid(unit_stash_valid), .insert_bucket(unit_stash_bucket), .insert_tag(unit_stash_tag),
     .insert_key(unit_stash_key), .insert_offset(unit_stash_offset),
     .insert_done(unit_stash_done), .insert_placed(unit_stash_placed),
-    .age_valid(stash_age_valid), .age_bucket(visit_bucket), .age_step(visit_step),
+    .age_start(visit_granted), .age_bucket(visit_bucket), .age_valid(stash_age_valid), .age_step(visit_step),
     .aged_valid(stash_aged_valid), .aged_closed(stash_aged_closed), .aged_idle(stash_aged_idle)
   );
 
@@ -1102,7 +1102,14 @@ module splice_lookup
   assign s0_header = header_copy_b[s0_index];
 
   // Build the request of the context granted in S0 from its registers, which hold still until
-  // the request has been issued.
+  // the request has been issued. Its bucket is the one registered with the grant for the log,
+  // and its descriptor comes from the descriptor memory unless the context's is the first header
+  // read, which admission sets without a post.
+  descriptor_t descriptor_memory [16];
+  /* verilator lint_off UNUSEDSIGNAL */
+  descriptor_t s0_descriptor;   // the valid bit is the context's own
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic s0_descriptor_zero;
   descriptor_kind_t s0_kind;
   logic s0_second;
   logic [2:0] s0_way;
@@ -1112,23 +1119,21 @@ module splice_lookup
   logic [TAG_W-1:0] s0_tag;
   logic s0_full, s0_plain;
 
+  assign s0_bucket = s0_allocate_bucket;
+
+  assign s0_descriptor = descriptor_memory[s0_index];
+  assign s0_descriptor_zero = (s0_onehot[CONTEXTS-1:0] & ~descriptor_fresh) == '0;
+  assign s0_kind = s0_descriptor_zero ? DESCRIPTOR_READ_HEADER : s0_descriptor.kind;
+  assign s0_second = !s0_descriptor_zero && s0_descriptor.second;
+  assign s0_way = s0_descriptor_zero ? '0 : s0_descriptor.way;
+  assign s0_mask = s0_descriptor_zero ? '0 : s0_descriptor.mask;
+  assign s0_field = s0_descriptor_zero ? '0 : s0_descriptor.field;
+
   always_comb begin
-    s0_kind = DESCRIPTOR_READ_HEADER;
-    s0_second = 1'b0;
-    s0_way = '0;
-    s0_mask = '0;
-    s0_field = '0;
-    s0_bucket = '0;
     s0_tag = '0;
     s0_full = 1'b0;
     s0_plain = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      s0_kind = descriptor_kind_t'(s0_kind | (s0_onehot[k] ? descriptor[k].kind : DESCRIPTOR_READ_HEADER));
-      s0_second |= s0_onehot[k] && descriptor[k].second;
-      s0_way |= s0_onehot[k] ? descriptor[k].way : '0;
-      s0_mask |= s0_onehot[k] ? descriptor[k].mask : '0;
-      s0_field |= s0_onehot[k] ? descriptor[k].field : '0;
-      s0_bucket |= s0_onehot[k] ? (descriptor[k].second ? second_bucket[k] : first_bucket[k]) : '0;
       s0_tag |= s0_onehot[k] ? context_tag[k] : '0;
       s0_full |= s0_onehot[k] && is_update_op[k];
       s0_plain |= s0_onehot[k] && context_op[k] == OP_LOOKUP;
@@ -1294,8 +1299,9 @@ module splice_lookup
   read_tag_t tag_memory [2 ** TAG_DEPTH_LOG2];
   logic [CONTEXT_W-1:0] source_memory [2 ** TAG_DEPTH_LOG2];   // sources again, for the entry behind the head
   logic [CONTEXT_W-1:0] source_memory_ahead [2 ** TAG_DEPTH_LOG2];
+  logic [CONTEXT_W-1:0] source_memory_head [2 ** TAG_DEPTH_LOG2];
   logic [TAG_DEPTH_LOG2-1:0] tag_write_pointer, tag_read_pointer, tag_read_plus1, tag_read_plus2, tag_next_read;
-  logic [CONTEXT_W-1:0] source_at_plus1, source_at_plus2;
+  logic [CONTEXT_W-1:0] source_at_head, source_at_plus1, source_at_plus2;
   logic [KEY_W-1:0] head_key;
 
   // The first two answers of a dual-stack entry leave the tag at the head. Whether the next
@@ -1312,18 +1318,29 @@ module splice_lookup
     head_final_q <= !burst(tag_memory[tag_next_read].entry, tag_memory[tag_next_read].source) || beat_next == 2'd2;
   end
 
-  always_comb begin
-    for (int k = 0; k < CONTEXTS; k++) head_source_next[k] = tag_memory[tag_next_read].source == CONTEXT_W'(k);
-  end
+  // The source of the next head is decoded at both candidate pointers, and the pop only chooses.
+  logic [CONTEXTS-1:0] source_staying, source_popped;
+
   assign tag_next_read = tag_pop ? tag_read_plus1 : tag_read_pointer;
+  assign source_at_head = source_memory_head[tag_read_pointer];
   assign source_at_plus1 = source_memory[tag_read_plus1];
   assign source_at_plus2 = source_memory_ahead[tag_read_plus2];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      source_staying[k] = source_at_head == CONTEXT_W'(k);
+      source_popped[k] = source_at_plus1 == CONTEXT_W'(k);
+    end
+  end
+
+  assign head_source_next = tag_pop ? source_popped : source_staying;
 
   always_ff @(posedge clk) begin
     if (push_q) begin
       tag_memory[tag_write_pointer] <= push_tag_q;
       source_memory[tag_write_pointer] <= push_tag_q.source;
       source_memory_ahead[tag_write_pointer] <= push_tag_q.source;
+      source_memory_head[tag_write_pointer] <= push_tag_q.source;
     end
   end
 
@@ -1513,6 +1530,7 @@ module splice_lookup
     r1_tag <= tag_head;
     r1_clean <= response_clean;
     r1_fast <= fast_answer && !reset;
+    r1_fast_capture <= fast_answer;   // no accept in reset, so the copy needs no reset term
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
@@ -1527,18 +1545,27 @@ module splice_lookup
   logic [63:0] r2_header, r2_word0, r2_word1;
   logic [1:0] r2_corrected_words;
   logic [CONTEXTS-1:0] drop_set_r1;
-  logic slow_prefix_equal, slow_prefix_uncorrectable, r2_prefix_equal;
+  logic slow_prefix_equal, slow_prefix_uncorrectable;
 
-  // Dual-stack prefix again, on the corrected words
+  // Dual-stack prefix again, on the corrected words. Their compare is made on the words registered
+  // for R2, a cycle after the correction, with the head's key of that cycle, which is still the
+  // entry's since its last answer comes later. The last answer's R3 compare then finds it ready.
   if (IPV6_ENABLE) begin : g_slow_prefix
+    logic r2_beat, r2_beat_second;
+
     always_ff @(posedge clk) begin
+      r2_beat <= r1_beat;
+      r2_beat_second <= r1_beat_second;
       if (r1_beat && !r1_beat_second) begin
-        slow_prefix_equal <= corrected0 == r1_key[KEY_W-1 -: 64];
         slow_prefix_uncorrectable <= r1_error || uncorrectable0;
       end else if (r1_beat) begin
-        slow_prefix_equal <= slow_prefix_equal && corrected0 == r1_key[KEY_W-65 -: 64] &&
-                             corrected1 == r1_key[KEY_W-129 -: 64];
         slow_prefix_uncorrectable <= slow_prefix_uncorrectable || r1_error || uncorrectable0 || uncorrectable1;
+      end
+      if (r2_beat && !r2_beat_second) begin
+        slow_prefix_equal <= r2_word0 == r1_key[KEY_W-1 -: 64];
+      end else if (r2_beat) begin
+        slow_prefix_equal <= slow_prefix_equal && r2_word0 == r1_key[KEY_W-65 -: 64] &&
+                             r2_word1 == r1_key[KEY_W-129 -: 64];
       end
     end
   end else begin : g_no_slow_prefix
@@ -1558,7 +1585,6 @@ module splice_lookup
     r2_post_wanted <= r1_context && !(r1_clean && (r1_fast || r1_p1_loaded)) && !sram_in_reset;
     r2_uncorrectable <= r1_error || uncorrectable0 || (r1_tag.entry && uncorrectable1) ||
                         (burst(r1_tag.entry, r1_tag.source) && slow_prefix_uncorrectable);
-    r2_prefix_equal <= slow_prefix_equal || !burst(r1_tag.entry, r1_tag.source);
     r2_corrected_words <= (r1_valid && !r1_maintain) || r1_beat ?
                           2'(corrected_flag0) + 2'(r1_tag.entry && (r1_beat_second || !r1_beat) && corrected_flag1) :
                           2'd0;
@@ -1608,7 +1634,7 @@ module splice_lookup
     r3_from_server <= from_server[r2_tag.source];
     for (int w = 0; w < WAYS; w++)
       r3_match[w] <= r2_word0[12 * w + 11] && r2_word0[12 * w + 4 +: TAG_W] == r2_tag.tag;
-    r3_equal <= r2_prefix_equal && {r2_word0, r2_word1[63:32]} == r2_key;
+    r3_equal <= (slow_prefix_equal || !burst(r2_tag.entry, r2_tag.source)) && {r2_word0, r2_word1[63:32]} == r2_key;
     r3_header <= r2_header;
     r3_offset <= r2_word1[31:0];
   end
@@ -1683,6 +1709,7 @@ module splice_lookup
   } action_t;
 
   action_t post_action, action;
+  logic [CONTEXT_W-1:0] action_index;
   logic action_valid;
   logic post_valid;
   logic [CONTEXT_W-1:0] post_index;
@@ -1793,10 +1820,16 @@ module splice_lookup
   always_ff @(posedge clk) begin
     action_valid <= post_valid && !reset && !sram_in_reset;
     action <= post_action;
+    action_index <= post_index;
     unit_start_q <= unit_start && !reset && !sram_in_reset;
     unit_start_found_q <= unit_start_found;
     unit_start_second_q <= unit_start_second;
     unit_start_way_q <= unit_start_way;
+  end
+
+  // Descriptor fields, written by the posts
+  always_ff @(posedge clk) begin
+    if (action_valid && action.set_descriptor && !sram_in_reset) descriptor_memory[action_index] <= action.descriptor;
   end
 
   // Answer offsets, written by the posts
@@ -1825,13 +1858,17 @@ module splice_lookup
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     context_state_t state_q;
-    descriptor_t descriptor_q;
+    logic descriptor_valid_q, descriptor_fresh_q;
+    descriptor_kind_t descriptor_kind_q;
+    logic descriptor_second_q;
     splice_status_t answer_status_q;
     logic [1:0] answer_close_q;
     logic answer_zero_q, admitted_q, writer_q, checking_q, drop_q;
 
     assign state[k] = state_q;
-    assign descriptor[k] = descriptor_q;
+    assign descriptor[k] = '{valid: descriptor_valid_q, kind: descriptor_kind_q, second: descriptor_second_q,
+                             default: '0};
+    assign descriptor_fresh[k] = descriptor_fresh_q;
     assign answer_status[k] = answer_status_q;
     assign answer_close[k] = answer_close_q;
     assign answer_zero[k] = answer_zero_q;
@@ -1851,7 +1888,7 @@ module splice_lookup
         admitted_q <= 1'b0;
         writer_q <= 1'b0;
         checking_q <= 1'b0;
-        descriptor_q <= '0;
+        descriptor_valid_q <= 1'b0;
         answer_status_q <= STATUS_MISS;
         answer_close_q <= 2'b00;
         answer_zero_q <= 1'b1;
@@ -1868,9 +1905,9 @@ module splice_lookup
         admitted_q <= 1'b0;
         writer_q <= 1'b0;
         checking_q <= 1'b0;
-        descriptor_q.valid <= 1'b0;
+        descriptor_valid_q <= 1'b0;
       end else begin
-        if (slow_take_context[k]) descriptor_q.valid <= 1'b0;
+        if (slow_take_context[k]) descriptor_valid_q <= 1'b0;
 
         if (action_here) begin
           state_q <= action.state;
@@ -1878,7 +1915,7 @@ module splice_lookup
             admitted_q <= 1'b0;
             writer_q <= 1'b0;
           end
-          if (action.set_descriptor) descriptor_q <= action.descriptor;
+          if (action.set_descriptor) descriptor_valid_q <= action.descriptor.valid;
           if (action.set_answer) begin
             answer_status_q <= action.status;
             answer_close_q <= action.close;
@@ -1905,7 +1942,7 @@ module splice_lookup
                     state_q <= CONTEXT_STASH;
                   end else begin
                     state_q <= CONTEXT_SEARCH;
-                    if (!a4_spec) descriptor_q <= '{valid: 1'b1, kind: DESCRIPTOR_READ_HEADER, default: '0};
+                    if (!a4_spec) descriptor_valid_q <= 1'b1;
                   end
                 end
               end
@@ -1928,7 +1965,7 @@ module splice_lookup
                 end else begin
                   state_q <= CONTEXT_WRITE;
                   writer_q <= 1'b1;
-                  descriptor_q.valid <= 1'b1;
+                  descriptor_valid_q <= 1'b1;
                 end
               end
             end
@@ -1948,6 +1985,27 @@ module splice_lookup
             default: ;
           endcase
         end
+      end
+    end
+
+    // Descriptor: an admission that leaves the first header read to the context marks it fresh,
+    // and a post loads it from the shared action, the fields into the descriptor memory. Kind and
+    // bucket choice stay in flip-flops for the slow issue arbiter.
+    logic descriptor_clear, descriptor_load;
+
+    assign descriptor_clear = !sram_in_reset && !action_here && in_state(state_q, CONTEXT_CHECK) && a4_here &&
+                              !a4_blocked && !a4_stash && !a4_spec;
+    assign descriptor_load = !sram_in_reset && action_here && action.set_descriptor;
+
+    always_ff @(posedge clk) begin
+      if (reset || descriptor_clear) begin
+        descriptor_fresh_q <= 1'b1;
+        descriptor_kind_q <= DESCRIPTOR_READ_HEADER;
+        descriptor_second_q <= 1'b0;
+      end else if (descriptor_load) begin
+        descriptor_fresh_q <= 1'b0;
+        descriptor_kind_q <= action.descriptor.kind;
+        descriptor_second_q <= action.descriptor.second;
       end
     end
 
@@ -2026,7 +2084,7 @@ module splice_lookup
   // The response strobes are built from registers: the fast path's decision is one flip-flop,
   // and the requester it answers is the head's, registered beside it. A fast answer and a slow
   // one never leave in the same cycle.
-  logic [CONTEXTS-1:0] fast_onehot_q, slow_onehot_q;
+  logic [CONTEXTS-1:0] slow_onehot_q;
 
   always_ff @(posedge clk) begin
     fast_onehot_q <= head_source_onehot;

@@ -1,11 +1,13 @@
 // On-chip stash of the splice table: sixteen flows that found no way in either bucket
 //
-// Each entry keeps the first bucket and tag that the flow's requests carry as a signature, so the
-// admission stage can tell in one cycle whether a request may be stashed. A probe then walks the
-// sixteen entries comparing signature and tuple, and applies the request's operation to the entry
-// that holds the tuple. Entries are only changed by an operation that holds both of the flow's
-// buckets, or by the aging visit of their first bucket, so a probe, the bucket search and the
-// aging of the same flow never race.
+// Each entry keeps the flow's tag and the low bits of its first bucket in flip-flops as a short
+// signature, so the admission stage can tell in one cycle whether a request may be stashed; a
+// signature that matches by chance only costs a walk. A probe walks the sixteen entries in LUT
+// RAM, comparing tuples, and applies the request's operation to the entry that holds the tuple.
+// An aging visit walks the entries' first buckets in LUT RAM from the cycle it is granted its
+// bucket and steps the entries of that bucket when the visit asks. Entries are only changed by an
+// operation that holds both of the flow's buckets, or by the aging visit of their first bucket,
+// so a probe, the bucket search and the aging of the same flow never race.
 module splice_stash
   import synproxy_pkg::*;
 #(
@@ -16,8 +18,10 @@ module splice_stash
   input  logic                    reset,
   input  logic                    flush,
 
-  // Signature query
+  // Signature query, on the low bits of the bucket
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BUCKET_BITS-1:0]  query_bucket,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TAG_W-1:0]        query_tag,
   output logic [STASH_ENTRIES-1:0] query_match,
 
@@ -25,8 +29,6 @@ module splice_stash
   input  logic                    probe_start,
   input  splice_op_t              probe_op,
   input  logic                    probe_from_server,
-  input  logic [BUCKET_BITS-1:0]  probe_bucket,
-  input  logic [TAG_W-1:0]        probe_tag,
   input  logic [KEY_W-1:0]        probe_key,
   input  logic [31:0]             probe_offset,
   output logic                    probe_done,
@@ -43,49 +45,52 @@ module splice_stash
   output logic                    insert_done,
   output logic                    insert_placed,
 
-  // Aging visit of one bucket: the classes that step are {open, server close, close linger}
-  input  logic                    age_valid,
+  // Aging visit of one bucket: the walk starts when the visit holds the bucket, and the classes
+  // that step are {open, server close, close linger}
+  input  logic                    age_start,
   input  logic [BUCKET_BITS-1:0]  age_bucket,
+  input  logic                    age_valid,
   input  logic [2:0]              age_step,
   output logic                    aged_valid,
   output logic [4:0]              aged_closed,
   output logic [4:0]              aged_idle
 );
 
+  // Signature bits kept in flip-flops
+  localparam int QUERY_BUCKET_BITS = 5;
+
   logic [STASH_ENTRIES-1:0] valid;
-  logic [BUCKET_BITS-1:0] signature_bucket [STASH_ENTRIES];
+  logic [QUERY_BUCKET_BITS-1:0] signature_bucket [STASH_ENTRIES];
   logic [TAG_W-1:0] signature_tag [STASH_ENTRIES];
   logic [1:0] close [STASH_ENTRIES];
   logic [1:0] age [STASH_ENTRIES];
   logic [31:0] offset [STASH_ENTRIES];
   logic [KEY_W-1:0] key [STASH_ENTRIES];
-  logic [BUCKET_BITS+TAG_W-1:0] probe_signature [STASH_ENTRIES];   // copy of the signature for the probe
+  logic [BUCKET_BITS-1:0] first_bucket [STASH_ENTRIES];
 
   // Signature query
   logic [STASH_ENTRIES-1:0] signature_match;
 
   always_comb begin
     for (int e = 0; e < STASH_ENTRIES; e++)
-      signature_match[e] = valid[e] && signature_bucket[e] == query_bucket && signature_tag[e] == query_tag;
+      signature_match[e] = valid[e] && signature_bucket[e] == query_bucket[QUERY_BUCKET_BITS-1:0] &&
+                           signature_tag[e] == query_tag;
   end
 
   assign query_match = signature_match;
 
   // Probe walk: read one entry a cycle, compare it in the next, and act on a registered match in
-  // the cycle after
+  // the cycle after. The tuple alone decides, since a flow's first bucket and tag follow from it.
   logic probing;
   logic [3:0] index;
   logic index_done;
   splice_op_t op;
   logic from_server;
-  logic [BUCKET_BITS-1:0] bucket;
-  logic [TAG_W-1:0] tag;
   logic [KEY_W-1:0] probe_key_q;
   logic [31:0] new_offset;
   logic read_valid, read_last, read_entry_valid;
   logic [3:0] read_index;
   logic [KEY_W-1:0] read_key;
-  logic [BUCKET_BITS+TAG_W-1:0] read_signature;
   logic entry_hit;
   logic matched;
   logic [3:0] matched_index;
@@ -102,7 +107,7 @@ module splice_stash
     for (int i = 0; i < KEY_W / 8; i++) key_equal_part[i] = read_key[8 * i +: 8] == probe_key_q[8 * i +: 8];
   end
 
-  assign entry_hit = read_valid && read_entry_valid && read_signature == {bucket, tag} && &key_equal_part;
+  assign entry_hit = read_valid && read_entry_valid && &key_equal_part;
   assign close_set = op == OP_LOOKUP_RST ? (from_server ? 2'b10 : 2'b11) :
                      op == OP_LOOKUP_FIN ? (from_server ? 2'b10 : 2'b01) : 2'b00;
   assign key_close = matched_close | close_set;
@@ -138,30 +143,58 @@ module splice_stash
     if (offset_write) offset[offset_index] <= offset_data;
   end
 
-  // Aging: match the visited bucket, then step or delete the matching entries
+  // Aging walk: the first bucket of one entry a cycle against the visited bucket. Entries of that
+  // bucket cannot be added or removed while the visit holds it, so the walk's matches stand until
+  // the visit asks for its step, which waits for the walk if it comes first.
+  logic age_walking, age_walked, age_pending;
+  logic [3:0] age_index;
   logic age_apply;
   logic [2:0] age_step_q;
   logic [STASH_ENTRIES-1:0] age_match, age_delete, age_advance, age_delete_closed;
 
   always_ff @(posedge clk) begin
-    age_apply <= age_valid && !reset && !flush;
-    age_step_q <= age_step;
-    for (int e = 0; e < STASH_ENTRIES; e++)
-      age_match[e] <= valid[e] && signature_bucket[e] == age_bucket;
+    if (reset || flush) begin
+      age_walking <= 1'b0;
+      age_walked <= 1'b0;
+      age_pending <= 1'b0;
+      age_apply <= 1'b0;
+    end else begin
+      if (age_start) begin
+        age_walking <= 1'b1;
+        age_walked <= 1'b0;
+        age_index <= '0;
+      end else if (age_walking) begin
+        age_match[age_index] <= first_bucket[age_index] == age_bucket;
+        age_index <= age_index + 4'd1;
+        if (age_index == 4'(STASH_ENTRIES - 1)) begin
+          age_walking <= 1'b0;
+          age_walked <= 1'b1;
+        end
+      end
+      if (age_valid) begin
+        age_pending <= 1'b1;
+        age_step_q <= age_step;
+      end
+      age_apply <= (age_valid || age_pending) && age_walked && !age_apply;
+      if (age_apply) begin
+        age_pending <= 1'b0;
+        age_walked <= 1'b0;
+      end
+    end
   end
 
   always_comb begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
       logic stepping;
       stepping = close[e] == 2'b11 ? age_step_q[0] : close[e] == 2'b10 ? age_step_q[1] : age_step_q[2];
-      age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd3;
-      age_advance[e] = age_apply && age_match[e] && stepping && age[e] != 2'd3;
+      age_delete[e] = age_apply && valid[e] && age_match[e] && stepping && age[e] == 2'd3;
+      age_advance[e] = age_apply && valid[e] && age_match[e] && stepping && age[e] != 2'd3;
       age_delete_closed[e] = age_delete[e] && close[e][1];
     end
   end
 
   always_ff @(posedge clk) begin
-    aged_valid <= age_apply;
+    aged_valid <= age_apply && !reset && !flush;
     aged_closed <= 5'($countones(age_delete_closed));
     aged_idle <= 5'($countones(age_delete & ~age_delete_closed));
   end
@@ -189,8 +222,6 @@ module splice_stash
         walked <= 1'b0;
         op <= probe_op;
         from_server <= probe_from_server;
-        bucket <= probe_bucket;
-        tag <= probe_tag;
         probe_key_q <= probe_key;
         new_offset <= probe_offset;
       end else if (probing) begin
@@ -199,7 +230,6 @@ module splice_stash
         read_index <= index;
         read_entry_valid <= valid[index];
         read_key <= key[index];
-        read_signature <= probe_signature[index];
         if (index == 4'(STASH_ENTRIES - 1)) index_done <= 1'b1;
         else index <= index + 4'd1;
         matched <= entry_hit;
@@ -245,12 +275,12 @@ module splice_stash
         insert_placed <= free_found;
         if (free_found) begin
           valid[free_index] <= 1'b1;
-          signature_bucket[free_index] <= insert_bucket;
+          signature_bucket[free_index] <= insert_bucket[QUERY_BUCKET_BITS-1:0];
           signature_tag[free_index] <= insert_tag;
           close[free_index] <= 2'b00;
           age[free_index] <= 2'd0;
           key[free_index] <= insert_key;
-          probe_signature[free_index] <= {insert_bucket, insert_tag};
+          first_bucket[free_index] <= insert_bucket;
         end
       end
 

@@ -1,13 +1,24 @@
 # Top-level testbench: Verilator model of synproxy_top with the C++ harness and the flow model
 REPO := $(abspath ../..)
+VARIANT ?= ipv4
+ifeq ($(VARIANT),ipv4)
+IPV6_ENABLE := 0
 BUILD ?= $(REPO)/build/testbench
+else ifeq ($(VARIANT),dual)
+IPV6_ENABLE := 1
+BUILD ?= $(REPO)/build/testbench-dual
+else
+$(error VARIANT must be ipv4 or dual)
+endif
 RTL_ROOT ?= $(REPO)/rtl
 MODEL ?= $(REPO)/model
 MODEL_BUILD ?= $(BUILD)/model
 MODEL_LIB ?= $(MODEL_BUILD)/libflowmodel.a
 MODEL_INCLUDE ?= $(MODEL)/include
 JOBS ?= 1
+VERILATOR_JOBS ?= 3
 CASE ?=
+CASES ?=
 SEED ?= 1
 TRACES ?= $(REPO)/tests/cases/murphi
 RUN_SKIPPED ?=
@@ -26,9 +37,10 @@ PIN_MODELS := $(addprefix $(REPO)/tb/top/,packet.cpp rgmii.cpp zbt_sram.cpp mdio
 
 # The PLL model makes its clocks with delays, so the model is built with timing support.
 VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1fs --pins-inout-enables \
-  --top-module synproxy_top -GIPV6_ENABLE=0 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --top-module synproxy_top -GIPV6_ENABLE=$(IPV6_ENABLE) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   -I$(RTL_ROOT)/common -O3 --x-assign fast --x-initial fast \
-  -CFLAGS "-O2 -std=c++17 -I$(REPO)/tb/top -I$(MODEL_INCLUDE) -I$(MODEL)/src" -LDFLAGS "$(MODEL_LIB)" \
+  -CFLAGS "-O2 -std=c++17 -DTB_IPV6_ENABLE=$(IPV6_ENABLE) -I$(REPO)/tb/top -I$(MODEL_INCLUDE) -I$(MODEL)/src" \
+  -LDFLAGS "$(MODEL_LIB)" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 .PHONY: build run list clean
@@ -45,15 +57,16 @@ $(MODEL_LIB): FORCE
 
 $(BINARY): $(RTL) $(MODELS) $(HARNESS) $(HEADERS) synproxy_tb.vlt $(MODEL_LIB)
 	mkdir -p $(BUILD)/obj
-	verilator $(VERILATOR_FLAGS) -j 3 --Mdir $(BUILD)/obj -o Vsynproxy_top \
+	verilator $(VERILATOR_FLAGS) -j $(VERILATOR_JOBS) --Mdir $(BUILD)/obj -o Vsynproxy_top \
 	  synproxy_tb.vlt $(RTL) $(MODELS) $(HARNESS) > $(BUILD)/verilator.log 2>&1 || \
 	  { tail -40 $(BUILD)/verilator.log; exit 1; }
 
-# All cases, or one with CASE=name; the run fails on any failing or unfinished case. A trace
-# marked as not run is reported as skipped, or run anyway with RUN_SKIPPED=1.
+# All cases, or one with CASE=name or a list with CASES="a b"; the run fails on any failing or
+# unfinished case. A trace marked as not run is reported as skipped, or run anyway with RUN_SKIPPED=1.
+# VARIANT=dual builds and runs the dual-stack variant in its own folder.
 run: $(BINARY) $(SELFTEST)
 	python3 $(REPO)/tb/top/run_cases.py --binary $(BINARY) --selftest $(SELFTEST) --log-dir $(BUILD)/logs \
-	  --traces $(TRACES) --jobs $(JOBS) --seed $(SEED) $(if $(CASE),--case $(CASE)) \
+	  --traces $(TRACES) --jobs $(JOBS) --seed $(SEED) $(if $(CASE),--case $(CASE)) $(foreach c,$(CASES),--case $(c)) \
 	  $(if $(RUN_SKIPPED),--run-skipped) $(if $(ALL_RULES),--all-rules)
 
 list: $(BINARY)

@@ -28,6 +28,10 @@ constexpr Time FRAGMENT_GRACE = 20 * US;
 constexpr uint64_t TX_RESET_SETTLE = 8;
 // Core edges after core_reset falls during which every core unit's own reset bridge still holds it
 constexpr uint64_t CORE_RESET_BRIDGE = 3;
+// The design's own DQ drive reaches its capture registers after the FPGA clock to output pad and
+// the input buffer, 4.0 and 1.0 ns in the specification's assumed SRAM interface figures, so a
+// write issued right after a read does not overwrite the read word before its capture.
+constexpr Time OWN_DRIVE_DELAY = 5000 * PS;
 
 uint8_t bit_of(uint32_t value, int index) { return uint8_t((value >> index) & 1); }
 
@@ -107,7 +111,7 @@ Bench::Bench(const Options& options) : options_(options) {
   context_->randReset(0);
   context_->debug(0);
   top_ = std::make_unique<Vsynproxy_top>(context_.get());
-  model_ = std::make_unique<erhu::FlowModel>(false, model_rules(options_.all_rules));
+  model_ = std::make_unique<erhu::FlowModel>(DUAL_STACK, model_rules(options_.all_rules));
 
   std::uniform_real_distribution<double> drift(-100.0, 100.0);
   for (int p = 0; p < PORTS; ++p) rx_ppm_[p] = drift(random_);
@@ -142,6 +146,7 @@ Bench::Bench(const Options& options) : options_(options) {
   for (auto& bank : sram_) {
     bank->on_error = [this](const std::string& text) { fail("SRAM pins", text); };
     bank->trace = options.trace_sram;
+    bank->trace_writes_after = SPLICE_BUCKETS;
     ZbtSram::Timing timing;
     if (options.sram_clock_to_output) timing.clock_to_output = options.sram_clock_to_output;
     if (options.sram_output_hold) timing.output_hold = options.sram_output_hold;
@@ -203,6 +208,8 @@ void Bench::advance_to(Time stop) {
     for (auto& bus : mdio_) t = std::min(t, bus->next_time());
     for (auto& bank : sram_) t = std::min(t, bank->next_time());
     for (Time release : phy_release_) t = std::min(t, release);
+    for (auto& own : own_drive_)
+      if (!own.changes.empty()) t = std::min(t, own.changes.front().first);
     if (top_->eventsPending()) t = std::min(t, Time(top_->nextTimeSlot()));
     if (t > stop) {
       now_ = stop;
@@ -225,6 +232,13 @@ void Bench::advance_to(Time stop) {
     update_phy_interrupts();
     for (auto& bank : sram_)
       if (bank->next_time() == t) bank->fire(t);
+    for (auto& own : own_drive_) {
+      while (!own.changes.empty() && own.changes.front().first <= t) {
+        own.out = own.changes.front().second.first;
+        own.en = own.changes.front().second.second;
+        own.changes.pop_front();
+      }
+    }
     for (int p = 0; p < PORTS; ++p) {
       if (phy_release_[p] == t) {
         phy_release_[p] = NEVER;
@@ -252,10 +266,12 @@ void Bench::evaluate() {
       changed = true;
     }
 
-    Word design_out{uint64_t(top_->splice_sram_dq__out[0]) | uint64_t(top_->splice_sram_dq__out[1]) << 32,
-                    uint64_t(top_->splice_sram_dq__out[2] & 0xFF)};
-    Word design_en{uint64_t(top_->splice_sram_dq__en[0]) | uint64_t(top_->splice_sram_dq__en[1]) << 32,
-                   uint64_t(top_->splice_sram_dq__en[2] & 0xFF)};
+    track_own_drive(0, Word{uint64_t(top_->splice_sram_dq__out[0]) | uint64_t(top_->splice_sram_dq__out[1]) << 32,
+                            uint64_t(top_->splice_sram_dq__out[2] & 0xFF)},
+                    Word{uint64_t(top_->splice_sram_dq__en[0]) | uint64_t(top_->splice_sram_dq__en[1]) << 32,
+                         uint64_t(top_->splice_sram_dq__en[2] & 0xFF)});
+    const Word& design_out = own_drive_[0].out;
+    const Word& design_en = own_drive_[0].en;
     Word device = sram_[0]->driving() ? sram_[0]->drive() : sram_[0]->floating();
     Word level{(design_out.low & design_en.low) | (device.low & ~design_en.low),
                (design_out.high & design_en.high) | (device.high & ~design_en.high)};
@@ -268,8 +284,9 @@ void Bench::evaluate() {
     }
 
     uint64_t hold_mask = (1ull << 36) - 1;
-    uint64_t hold_out = top_->hold_sram_dq__out & hold_mask;
-    uint64_t hold_en = top_->hold_sram_dq__en & hold_mask;
+    track_own_drive(1, Word{top_->hold_sram_dq__out & hold_mask, 0}, Word{top_->hold_sram_dq__en & hold_mask, 0});
+    uint64_t hold_out = own_drive_[1].out.low;
+    uint64_t hold_en = own_drive_[1].en.low;
     uint64_t hold_device = (sram_[1]->driving() ? sram_[1]->drive() : sram_[1]->floating()).low;
     uint64_t hold_level = (hold_out & hold_en) | (hold_device & ~hold_en & hold_mask);
     if (top_->hold_sram_dq != hold_level) {
@@ -281,6 +298,14 @@ void Bench::evaluate() {
     top_->eval();
   }
   after_evaluate();
+}
+
+void Bench::track_own_drive(int bank, const Word& out, const Word& en) {
+  OwnDrive& own = own_drive_[size_t(bank)];
+  if (out == own.latest_out && en == own.latest_en) return;
+  own.latest_out = out;
+  own.latest_en = en;
+  own.changes.push_back({now_ + OWN_DRIVE_DELAY, {out, en}});
 }
 
 void Bench::read_pins_sram(int bank, SramPins& pins) const {
@@ -492,7 +517,9 @@ void Bench::power_up() {
     throw CaseAbort("no host interface");
   }
   uint32_t version = read_register(reg::VERSION);
-  check(version == 1, "host interface", "VERSION reads " + std::to_string(version) + " in the IPv4 variant");
+  const uint32_t version_expected = (DUAL_STACK ? 1u << 16 : 0u) | 1u;
+  check(version == version_expected, "host interface",
+        "VERSION reads " + std::to_string(version) + " in the " + VARIANT_NAME + " variant");
 
   // The link monitor holds the PHYs in reset for some ticks after a core reset, so the short
   // simulation tick goes in before the RX clocks are awaited.
@@ -538,10 +565,11 @@ void Bench::configure(const Setup& setup) {
         "KEY_STATUS reads " + std::to_string(key_status) + ", the model has " + std::to_string(expected));
 }
 
-// After a core reset the lookup engine writes a zero header into each of the 128K buckets
-// before it takes a lookup, about 1.5 ms, so TCP traffic waits for the last of those writes.
+// After a core reset the lookup engine writes a zero header into each of the 128K buckets (64K in
+// the dual-stack variant) before it takes a lookup, about 1.5 ms, so TCP traffic waits for the last
+// of those writes.
 void Bench::wait_table_clear() {
-  const uint64_t buckets = 1u << 17;
+  const uint64_t buckets = SPLICE_BUCKETS;
   Time limit = now_ + 3 * MS;
   while (sram_[0]->writes - splice_writes_at_reset_ < buckets && now_ < limit) run_for(10 * US);
   uint64_t seen = sram_[0]->writes - splice_writes_at_reset_;
@@ -849,7 +877,7 @@ void Bench::tolerate(uint8_t ports, bool on, const std::string& reason) {
 void Bench::restart_model(const std::string& reason) {
   sync_model();
   collect_model_output(-1);
-  model_ = std::make_unique<erhu::FlowModel>(false, model_rules(options_.all_rules));
+  model_ = std::make_unique<erhu::FlowModel>(DUAL_STACK, model_rules(options_.all_rules));
   for (int p = 0; p < PORTS; ++p) {
     sent_before_restart_[p] = transmitters_[p]->frames - cut_frames_[p];
     short_gaps_before_restart_[p] = transmitters_[p]->short_gaps;

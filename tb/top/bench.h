@@ -28,6 +28,24 @@ namespace tb {
 constexpr int PORTS = 8;
 constexpr int LINKS = 4;
 
+// Variant under test, set by the build (IPV6_ENABLE), with the sizes that differ between variants
+#ifndef TB_IPV6_ENABLE
+#define TB_IPV6_ENABLE 0
+#endif
+constexpr bool DUAL_STACK = TB_IPV6_ENABLE != 0;
+constexpr const char* VARIANT_NAME = DUAL_STACK ? "dual-stack" : "IPv4";
+constexpr uint32_t LINK_CONTEXTS = DUAL_STACK ? 512 : 2048;
+constexpr int BUCKET_BITS = DUAL_STACK ? 16 : 17;
+constexpr uint32_t SPLICE_BUCKETS = 1u << BUCKET_BITS;
+constexpr uint32_t SPLICE_FLOWS = DUAL_STACK ? 256 * 1024 : 512 * 1024;
+inline uint32_t context_index(uint32_t hash) { return hash >> (DUAL_STACK ? 23 : 21); }
+inline uint32_t first_bucket(uint32_t hash) { return hash & (SPLICE_BUCKETS - 1); }
+inline uint8_t bucket_tag(uint32_t hash) { return uint8_t(hash >> BUCKET_BITS & 0x7F); }
+inline uint32_t alternate_bucket(uint32_t bucket, uint8_t tag) {
+  const uint32_t mix = uint32_t(tag) << 10 | uint32_t(~tag & 0x7F) << 3 | uint32_t(tag >> 4);
+  return (bucket ^ mix) & (SPLICE_BUCKETS - 1);
+}
+
 // The hold-buffer manager and replay are built, so the flow model holds and replays early client
 // data as the design does and the cases of the hold buffer run.
 constexpr bool HOLD_BUFFER_BUILT = true;
@@ -327,6 +345,15 @@ class Bench {
   std::array<std::unique_ptr<MdioBus>, 2> mdio_;
   std::array<std::unique_ptr<ZbtSram>, 2> sram_;
   std::array<SramPins, 2> sram_before_;
+  // The design's own drive of each bank's DQ as its capture registers see it, after its clock to
+  // pad and input buffer delays, with the changes still on their way
+  struct OwnDrive {
+    Word out, en;
+    Word latest_out, latest_en;
+    std::deque<std::pair<Time, std::pair<Word, Word>>> changes;
+  };
+  std::array<OwnDrive, 2> own_drive_;
+  void track_own_drive(int bank, const Word& out, const Word& en);
   bool splice_clocks_differ_ = false;
   std::array<bool, 2> mdc_before_{};
   std::array<bool, 2> mdio_level_{};

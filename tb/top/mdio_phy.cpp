@@ -36,6 +36,19 @@ void MdioBus::reset_phy(int phy) {
   in_reset_[phy] = true;
   interrupt_status_[phy] = 0;
   link_change_at_[phy] = NEVER;
+
+  // A PHY in reset abandons a frame addressed to it and releases MDIO at once, and with every PHY
+  // of the bus in reset no frame is being decoded.
+  bool addressed = (state_ == State::Turnaround || state_ == State::ReadData || state_ == State::WriteData) &&
+                   (phy_address_ & 3) == phy;
+  bool all = std::all_of(in_reset_.begin(), in_reset_.end(), [](bool held) { return held; });
+  if (addressed || all) {
+    state_ = State::Preamble;
+    ones_ = 0;
+    driving_ = false;
+    level_ = true;
+    next_change_ = NEVER;
+  }
 }
 
 void MdioBus::release_phy(int phy, Time now) {

@@ -215,6 +215,18 @@ void mdio_bus() {
   bus.release_phy(3, now);
   run_to(released + 300 * US);
   expect(bus.link_reported(3) && !bus.interrupt(3), "MDIO: link after release, or an interrupt not enabled");
+
+  // A read cut short by its PHY's reset releases MDIO, and the next frame is decoded afresh
+  for (int i = 0; i < 32; ++i) clock_bit(1);
+  const uint32_t header = 0x1u << 12 | 2u << 10 | 0u << 5 | 3u;
+  for (int i = 13; i >= 0; --i) clock_bit(header >> i & 1);
+  for (int i = 0; i < 6; ++i) clock_bit(-1);
+  bus.reset_phy(0);
+  run_to(now + 1 * US);
+  expect(!bus.driving(), "MDIO: a PHY put in reset in the middle of a read still drives");
+  bus.release_phy(0, now);
+  uint16_t identifier = frame(2, 0, 3, 0);
+  expect(identifier == 0x0010, "MDIO: the read after a reset in mid-frame reads " + std::to_string(identifier));
 }
 
 }  // namespace

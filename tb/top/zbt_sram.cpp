@@ -60,7 +60,7 @@ void ZbtSram::observe(Time now, const SramPins& pins, const SramPins& before) {
     }
     memory_[data_slot.address] = value;
     ++writes;
-    if (trace && writes > 131072)
+    if (trace && writes > trace_writes_after)
       printf("[%10.3f us] %s write %06x = %02llx%016llx\n", to_us(now), name_.c_str(), data_slot.address,
              (unsigned long long)value.high, (unsigned long long)value.low);
   } else if (data_slot.operation == Operation::Read) {

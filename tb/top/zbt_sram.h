@@ -61,6 +61,7 @@ class ZbtSram {
 
   std::function<void(const std::string&)> on_error;
   bool trace = false;  // print every access
+  uint64_t trace_writes_after = 0;  // writes left out of the trace, the clearing after reset
   bool in_reset_window = false;  // controller reset: protocol errors are counted, not failed
 
   uint64_t reads = 0;

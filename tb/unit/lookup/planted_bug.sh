@@ -55,8 +55,12 @@ plant visit-ignored-at-admission core/splice_lookup.sv \
   "(a3_kind != CHECK_RESERVE && a3_reserve_share) ||" aging || status=1
 # Stash entries are deleted at their third stepping visit.
 plant stash-aging-one-visit-early core/splice_stash.sv \
-  "age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd3;" \
-  "age_delete[e] = age_apply && age_match[e] && stepping && age[e] == 2'd2;" aging || status=1
+  "age_delete[e] = age_apply && valid[e] && age_match[e] && stepping && age[e] == 2'd3;" \
+  "age_delete[e] = age_apply && valid[e] && age_match[e] && stepping && age[e] == 2'd2;" aging || status=1
+# The stash's aging walk compares each entry with its neighbour's first bucket.
+plant stash-walk-off-by-one core/splice_stash.sv \
+  "age_match[age_index] <= first_bucket[age_index] == age_bucket;" \
+  "age_match[age_index] <= first_bucket[4'(age_index + 4'd1)] == age_bucket;" aging || status=1
 # An sram reset does not drop the aging visit in progress.
 plant visit-kept-over-sram-reset core/splice_lookup.sv \
   "    if (reset || sram_in_reset) begin

@@ -36,11 +36,12 @@ uint32_t tuple_hash(const TcpFlow& flow) {
   return erhu::crc32c(bytes, 12);
 }
 
-// Picks the lowest client port whose first bucket, H[16:0], lies in the swept buckets.
+// Picks the lowest client port whose first bucket, H[16:0] (H[15:0] in the dual-stack variant), lies
+// in the swept buckets.
 void place_in_swept_buckets(TcpFlow& flow) {
   for (uint32_t port = 1024; port < 65536; ++port) {
     flow.client_tcp = uint16_t(port);
-    if ((tuple_hash(flow) & 0x1FFFF) < SWEPT_BUCKETS) return;
+    if (first_bucket(tuple_hash(flow)) < SWEPT_BUCKETS) return;
   }
   throw std::runtime_error("no client port puts the flow in the swept buckets");
 }

@@ -13,7 +13,7 @@ const char* const NEEDS_TAKEOVER =
     "needs the context takeover rule (R19) of the link controller, which is not built: a valid ACK whose index is "
     "held is refused as context busy for the 15 s of the give-up";
 
-constexpr int CONTEXTS = 2048;
+constexpr int CONTEXTS = int(LINK_CONTEXTS);
 constexpr Time TICK = 1 * MS;           // TICK_CYCLES at its default of 90,000
 constexpr Time FRAME = 672 * NS;        // a 64-byte frame with preamble and gap at 1 Gb/s
 constexpr Time KEEP_OUT = 8 * US;       // no flood decision this close to a tick edge
@@ -77,10 +77,10 @@ class Flood {
       flow.client_port = uint16_t(20000 + n % 30011);
       flow.isn = uint32_t(n * 2654435761u);
       flow.mss_index = int(n % 4);
-      pool_[tuple_hash(flow.client, server_, flow.client_port, SILENT_PORT) >> 21].push_back(flow);
+      pool_[context_index(tuple_hash(flow.client, server_, flow.client_port, SILENT_PORT))].push_back(flow);
     }
-    legitimate_index_ = int(tuple_hash(legitimate.client_ip, legitimate.server_ip, legitimate.client_tcp,
-                                       legitimate.server_tcp) >> 21);
+    legitimate_index_ = int(context_index(tuple_hash(legitimate.client_ip, legitimate.server_ip,
+                                                     legitimate.client_tcp, legitimate.server_tcp)));
     held_.resize(CONTEXTS);
     opened_.assign(CONTEXTS, -1);
   }
@@ -352,8 +352,9 @@ TB_CASE_NEEDS(context_takeover_pairs, 6.0,
   for (int pair = 0; pair < 3; ++pair) {
     TcpFlow first(bench, 0, 10 + pair);
     TcpFlow second(bench, 0, 20 + pair);
-    const uint32_t index = tuple_hash(first.client_ip, first.server_ip, first.client_tcp, first.server_tcp) >> 21;
-    while ((tuple_hash(second.client_ip, second.server_ip, second.client_tcp, second.server_tcp) >> 21) != index)
+    const uint32_t index =
+        context_index(tuple_hash(first.client_ip, first.server_ip, first.client_tcp, first.server_tcp));
+    while (context_index(tuple_hash(second.client_ip, second.server_ip, second.client_tcp, second.server_tcp)) != index)
       ++second.client_tcp;
     first.syn();
     first.ack();

@@ -304,7 +304,7 @@ namespace {
 // Flows of a link whose pending contexts all differ, so that no valid ACK finds its index held
 // by another flow. A flow model of their own opens them in turn and tells which ones collide.
 std::vector<TcpFlow> distinct_flows(Bench& bench, int link, int count, int first_index) {
-  erhu::FlowModel oracle(false);
+  erhu::FlowModel oracle(DUAL_STACK);
   oracle.write_register(reg::link(link, reg::LINK_POLICY), 1);
   std::vector<TcpFlow> flows;
   for (int index = first_index; int(flows.size()) < count; ++index) {

@@ -30,19 +30,12 @@ uint32_t tuple_hash(const TupleBytes& t) {
   return erhu::crc32c(bytes, 12);
 }
 
-uint32_t first_bucket(uint32_t hash) { return hash & 0x1FFFF; }
-uint8_t bucket_tag(uint32_t hash) { return uint8_t(hash >> 17 & 0x7F); }
-
-uint32_t alternate_bucket(uint32_t bucket, uint8_t tag) {
-  const uint32_t mix = uint32_t(tag) << 10 | uint32_t(~tag & 0x7F) << 3 | uint32_t(tag >> 4);
-  return (bucket ^ mix) & 0x1FFFF;
-}
-
-// The CRC is affine in the client address, so the 24 bits of bucket and tag are solved for over
-// GF(2) from the hashes of the 32 unit addresses.
+// The CRC is affine in the client address, so the 24 bits of bucket and tag (23 in the dual-stack
+// variant) are solved for over GF(2) from the hashes of the 32 unit addresses.
 std::optional<IpAddress> client_for(TupleBytes t, uint32_t bucket, uint8_t tag) {
-  const uint32_t mask = 0xFFFFFF;
-  const uint32_t value = bucket | uint32_t(tag) << 17;
+  const int bits = BUCKET_BITS + 7;
+  const uint32_t mask = (1u << bits) - 1;
+  const uint32_t value = bucket | uint32_t(tag) << BUCKET_BITS;
   auto set_client = [&](uint32_t bits) {
     for (int i = 0; i < 4; ++i) t.client[i] = uint8_t(bits >> (24 - 8 * i));
   };
@@ -54,7 +47,7 @@ std::optional<IpAddress> client_for(TupleBytes t, uint32_t bucket, uint8_t tag) 
     column[i] = tuple_hash(t) ^ constant;
   }
   std::vector<std::pair<uint32_t, int>> rows;
-  for (int bit = 0; bit < 24; ++bit) {
+  for (int bit = 0; bit < bits; ++bit) {
     uint32_t coefficients = 0;
     for (int i = 0; i < 32; ++i) coefficients |= ((column[i] >> bit) & 1u) << i;
     rows.push_back({coefficients, int(((value ^ constant) >> bit) & 1)});
@@ -86,7 +79,11 @@ std::optional<IpAddress> client_for(TupleBytes t, uint32_t bucket, uint8_t tag) 
 }
 
 // Flows placed by server SYNs: each SYN inserts its tuple with a zero offset into its first
-// bucket and is forwarded unchanged.
+// bucket and is forwarded unchanged. The fifth flow of one tag in a bucket reads the entries of the
+// four before it, so its insert takes 13 words at the update cap, 2.6 us, or 28 with the five-word
+// entries of the dual-stack variant, 5.6 us, and the SYNs are spaced to let each insert end first.
+constexpr Time SPACING = DUAL_STACK ? 7 * US : 3 * US;
+
 class Resident {
  public:
   Resident(Bench& bench, int link) : bench_(bench), link_(link) {}
@@ -111,7 +108,7 @@ class Resident {
       s.window = 65535;
       s.mss = 1460;
       SendOptions paced;
-      paced.not_before = bench_.now() + Time(placed_) * 3 * US;
+      paced.not_before = bench_.now() + Time(placed_) * SPACING;
       bench_.send(link_ + 4, build_segment(s), paced);
       ++placed_;
       return;

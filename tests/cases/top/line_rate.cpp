@@ -1,4 +1,4 @@
-// All eight ports at line rate with spliced frames over a splice table of 512K flows
+// All eight ports at line rate with spliced frames over a full splice table (512K flows, 256K dual-stack)
 #include <algorithm>
 #include <chrono>
 
@@ -9,7 +9,7 @@ using namespace tb;
 
 namespace {
 
-constexpr uint32_t TABLE_FLOWS = 512 * 1024;
+constexpr uint32_t TABLE_FLOWS = SPLICE_FLOWS;
 constexpr Time PHASE = 500 * US;
 constexpr size_t SHORT_WIRE = 64;
 constexpr size_t LONG_WIRE = 1518;
@@ -77,7 +77,8 @@ double seconds_since(std::chrono::steady_clock::time_point start) {
 // frames for another. Every frame is compared with the model, none may be lost or dropped, every
 // lookup must hit, and the pin-to-pin latency of each is checked against 4 us and 20 us.
 TB_CASE(line_rate_all_ports, 10.0,
-        "Back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports over 512K flows") {
+        "Back-to-back spliced 64-byte and then 1,518-byte frames on all eight ports over a full splice table "
+        "(512K flows, 256K in the dual-stack variant)") {
   bench.compare_all_counters();
   bench.power_up();
   bench.configure();
@@ -94,8 +95,8 @@ TB_CASE(line_rate_all_ports, 10.0,
     flows.push_back(flow_of(i, offset));
     erhu::detail::Tuple tuple = model_tuple(flows.back());
     uint32_t hash = erhu::detail::tuple_hash(tuple);
-    auto response = table.request(erhu::detail::SpliceOp::Insert, false, erhu::detail::first_bucket(hash, false),
-                                  erhu::detail::bucket_tag(hash, false), tuple, offset);
+    auto response = table.request(erhu::detail::SpliceOp::Insert, false, erhu::detail::first_bucket(hash, DUAL_STACK),
+                                  erhu::detail::bucket_tag(hash, DUAL_STACK), tuple, offset);
     if (response.status != erhu::detail::SpliceStatus::Hit || table.flows() != i + 1) {
       bench.fail("harness", "model insert of flow " + std::to_string(i) + " not placed as a new flow");
       throw CaseAbort("table fill");
