@@ -821,8 +821,8 @@ A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 conte
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(337,327) in the dual-stack variant. The
 side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
-with an uncorrectable error, or a side word with a parity error, reads as all zero, a free
-context.
+with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
+free context, and its operation is issued again, so it finds the context free.
 
 =========  =============  ==============  ===================================================
 IPv4 bits  Dual bits      Field           Meaning
@@ -860,21 +860,33 @@ built. So a retransmitted SYN or a timeout RST can be built long after the frame
 flow (R8). Two flows whose MAC pairs hash to one index share the entry, and the later writer wins.
 
 The pending table is read, updated and written back in a five-stage pipeline that takes one
-operation a cycle: address, RAM output, correction, update and write. The RAM read of an
-operation misses the writes of the four operations ahead of it, so a write to the same index is
-forwarded at every hazard distance from 1 to 4. The update stage takes the value of the operation
-in the write stage when that has the same index (distance 1). Otherwise it takes the newest of
-the write stage and the two writes before it that has the same index (distances 2 to 4), captured
-in the correction stage, and otherwise the RAM value. Every operation writes its next value back,
-changed or not (R6). Simulation assertions check that every one of these bypasses is taken
-whenever its hazard occurs. The operations are, in order of priority at issue: the clear after
-reset, the end of an insert, a server SYN-ACK or RST, a client segment, and the timer sweep. A
-context is matched by its tuple (addresses and ports) only.
+operation a cycle: address, RAM output, correction, update and write. Every operation writes its
+next value back, changed or not (R6). The RAM read of an operation misses the writes of the four
+operations ahead of it, so no value is forwarded. Instead an operation that finds one of those
+four with its own index, and that one will write, is cancelled in the address stage. It passes
+the later stages without deciding or writing anything, and its owner issues it again once its
+result comes back, five cycles after the issue. A cancelled visit of the timer sweep sends the
+sweep back to that index. Two operations of one index that are not cancelled therefore reach the
+update stage at least five cycles apart, and each reads the value that the other wrote. Simulation
+assertions check that every operation that is not cancelled uses the last value written to its
+index, and that none of the same index is left uncancelled behind it. The operations are, in order
+of priority at issue: the clear after reset, the end of an insert, a server SYN-ACK or RST, a
+client segment, and the timer sweep. A context is matched by its tuple (addresses and ports) only.
+
+No owner issues a second operation before the result of its first, so only operations of different
+owners on one index are cancelled: a server segment and a client segment of the same flow, an end
+of insert and a repeated SYN-ACK, or any of them and the sweep. That costs the later one about six
+cycles. The plan forwarded from both later stages instead (R6). Forwarding in the five stages took
+1,108 LUT4 a link in the IPv4 variant and 2,473 in the dual-stack variant, for multiplexers as
+wide as a context and its side word, three more flow compares and two more copies of the last
+writes (the link controller synthesized out of context with ``synth_ecp5 -nowidelut``, 5,521 and
+8,397 LUT4 with forwarding against 4,413 and 5,924 with cancellation).
 
 The Murphi model of the pending table checks the plan's three-stage form with forwarding from
 both later stages. Its result carries over as a condition that the five stages meet: every write
-to an index that has not reached the RAM when a later operation of that index reads it is
-forwarded to that operation, the newest one winning.
+to an index that has not reached the RAM when a later operation of that index reads it is seen by
+that operation. Here that operation is cancelled and reads again after the write, which the model
+does not check.
 
 Client segments
 ~~~~~~~~~~~~~~~

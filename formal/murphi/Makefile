@@ -19,6 +19,8 @@ design:
 	@status=0; \
 	$(RUN) flow_protocol flow_protocol pass || status=1; \
 	$(RUN) pending_pipeline pending_pipeline pass || status=1; \
+	$(RUN) pending_pipeline pipeline_forwarding pass \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_UPDATE=true BYPASS_WRITE=true || status=1; \
 	exit $$status
 
 # one design rule broken each: must report the named error (one thread, so the
@@ -40,13 +42,17 @@ demonstrations:
 	$(RUN_ONE) flow_protocol flow_reopen_on_data "client received a sequence number outside the cookie space" \
 	  REOPEN_ANY_SEGMENT=true || status=1; \
 	$(RUN_ONE) pending_pipeline pipeline_write_bypass_only 'invariant "no cell is lost" failed' \
-	  BYPASS_UPDATE=false || status=1; \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_WRITE=true || status=1; \
 	$(RUN_ONE) pending_pipeline pipeline_timeout_then_synack 'invariant "no cell has two owners" failed' \
-	  BYPASS_UPDATE=false ADJACENT_PAIR=1 || status=1; \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_WRITE=true ADJACENT_PAIR=1 || status=1; \
 	$(RUN_ONE) pending_pipeline pipeline_append_then_synack 'invariant "no cell is lost" failed' \
-	  BYPASS_UPDATE=false ADJACENT_PAIR=2 || status=1; \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_WRITE=true ADJACENT_PAIR=2 || status=1; \
 	$(RUN_ONE) pending_pipeline pipeline_append_then_synack_order "replay delivered a frame out of order" \
-	  BYPASS_UPDATE=false ADJACENT_PAIR=2 CHECK_OWNERSHIP=false || status=1; \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_WRITE=true ADJACENT_PAIR=2 CHECK_OWNERSHIP=false || status=1; \
 	$(RUN_ONE) pending_pipeline pipeline_update_bypass_only 'invariant "no cell is lost" failed' \
-	  BYPASS_WRITE=false || status=1; \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_UPDATE=true || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_cancel_write_only 'invariant "no cell is lost" failed' \
+	  CANCEL_UPDATE=false || status=1; \
+	$(RUN_ONE) pending_pipeline pipeline_cancel_update_only 'invariant "no cell is lost" failed' \
+	  CANCEL_WRITE=false || status=1; \
 	exit $$status

@@ -6,9 +6,13 @@ const
   CELLS: 3;
   FLOW_LIMIT: 2;
 
-  -- forwarding into the read stage (both in the design)
-  BYPASS_UPDATE: true;
-  BYPASS_WRITE: true;
+  -- An op read while the update or write stage holds its index is cancelled, and its
+  -- owner issues it again, which a later free issue of the same event stands for (both in
+  -- the design). The plan's forwarding into the read stage is kept as a configuration.
+  CANCEL_UPDATE: true;
+  CANCEL_WRITE: true;
+  BYPASS_UPDATE: false;
+  BYPASS_WRITE: false;
 
   -- Events for one index in consecutive cycles: 0 any pair, 1 only a timeout then a
   -- SYN-ACK, 2 only an append then a SYN-ACK. Pairs 1 and 2 isolate one hazard each.
@@ -272,8 +276,8 @@ begin
   table[i] := write_stage.after;
 end;
 
--- Read stage: the context word for the next update, forwarded from both later stages,
--- the newer value winning
+-- Read stage: the context word for the next update, in the forwarding configuration
+-- forwarded from both later stages, the newer value winning
 
 function Forward(ram: Context; next_write: WriteStage): Context;
 begin
@@ -315,7 +319,9 @@ begin
 
   undefine next_update;
   next_update.valid := false;
-  if read_stage.valid then
+  if read_stage.valid
+     & !(CANCEL_UPDATE & next_write.valid & next_write.index = read_stage.index)
+     & !(CANCEL_WRITE & write_stage.valid & write_stage.index = read_stage.index) then
     next_update.valid := true;
     next_update.kind := read_stage.kind;
     next_update.index := read_stage.index;

@@ -1061,24 +1061,24 @@ module link_controller
     if (reset) begin
       clearing <= 1'b1;
       clear_index <= '0;
-      sweep_index <= '0;
     end else begin
       if (clearing) begin
         clear_index <= clear_index + 1'b1;
         if (clear_index == INDEX_W'(CONTEXTS - 1)) clearing <= 1'b0;
       end
-      if (grant_sweep) sweep_index <= sweep_index + 1'b1;
     end
   end
 
-  logic update_valid, update_from_write, correct_valid;
+  logic update_valid, update_retry, update_discard, correct_valid;
   logic [INDEX_W-1:0] update_index;
   logic [3:0] update_tag, read_tag, correct_tag;
   context_t update_context, next_context;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t correct_candidate;  // compared by flow and ISN only
   /* verilator lint_on UNUSEDSIGNAL */
-  logic update_scrub;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic update_scrub;  // watched by the unit test only
+  /* verilator lint_on UNUSEDSIGNAL */
   side_t update_side, next_side;
 
   pending_table #(
@@ -1088,7 +1088,7 @@ module link_controller
     .issue_valid, .issue_index, .issue_tag(issue_op),
     .read_tag, .correct_valid, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context, .update_side,
-    .update_from_write, .update_scrub, .correct_candidate,
+    .update_retry, .update_scrub, .update_discard, .correct_candidate,
     .next_context, .next_side,
     .occupancy(table_occupancy)
   );
@@ -1126,6 +1126,13 @@ module link_controller
   assign correct_op = table_op_t'(correct_tag);
   assign update_op = table_op_t'(update_tag);
 
+  // A visit that is to be issued again sends the sweep back to its index.
+  always_ff @(posedge clk) begin
+    if (reset) sweep_index <= '0;
+    else if (update_valid && update_retry && update_op == TABLE_TIMER) sweep_index <= update_index;
+    else if (grant_sweep) sweep_index <= sweep_index + 1'b1;
+  end
+
   assign operand = '{flow: flow_of(client.tuple), isn: client_isn,
                      cookie_fields: cookie_fields_of(client.acknowledgment_number), delta: server_delta,
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
@@ -1148,29 +1155,18 @@ module link_controller
     end
   end
 
-  // Flow and ISN are compared in C, a cycle early. Against the value of the op ahead, which the
-  // write stage holds in U, the fields are that op's own when it opened a context, the tracker's
-  // client ISN when it ended a successful insert, and otherwise the ones it read. A commit
-  // writes Δ over the ISN, but it also leaves the context in ESTABLISHING, where the ISN is not
-  // compared. Against the value read in C, the uncorrected RAM fields are good enough, since a
-  // corrected value only gets written back.
-  logic write_opened, write_retained;
-  logic flow_as_opened, flow_as_read, flow_as_candidate;
-  logic isn_as_opened, isn_as_read, isn_as_retained, isn_as_candidate;
+  // Flow and ISN are compared in C, a cycle early, with the uncorrected RAM fields. A corrected
+  // value is only written back and its op issued again, so no compare decides on a flipped bit.
+  logic flow_equal, isn_equal;
 
   always_ff @(posedge clk) begin
-    flow_as_opened <= correct_flow == operand.flow;
-    flow_as_read <= correct_flow == update_context.flow;
-    flow_as_candidate <= correct_flow == correct_candidate.flow;
-    isn_as_opened <= correct_isn == operand.isn;
-    isn_as_read <= correct_isn == update_context.isn;
-    isn_as_retained <= correct_isn == tracker_isn;
-    isn_as_candidate <= correct_isn == correct_candidate.isn;
+    flow_equal <= correct_flow == correct_candidate.flow;
+    isn_equal <= correct_isn == correct_candidate.isn;
   end
 
   // Update stage
   logic live, syn_sent, establishing, fired;
-  logic flow_equal, isn_equal, match;
+  logic match;
   logic is_clear, is_timer, is_client, is_check, is_commit, is_server_rst, is_insert_done;
   logic timer_due, timer_retry, timer_give_up;
   logic client_close, client_open, client_busy, client_invalid;
@@ -1204,10 +1200,11 @@ module link_controller
     if (!reset) update_kinds[correct_op] <= correct_valid;
   end
 
-  // A scrubbing op only writes its corrected value back, and its owner issues it again.
+  // An op to be issued again decides nothing. A scrubbing one writes its corrected value back and a
+  // discarded one writes a free context.
   always_comb begin
     {is_lost, is_replay, is_append, is_insert_done, is_server_rst, is_commit, is_check, is_client, is_timer,
-     is_clear} = update_kinds & ~{{9{update_scrub}}, 1'b0};
+     is_clear} = update_kinds & ~{{9{update_retry}}, 1'b0};
 
     live = update_context.state != CONTEXT_FREE;
     syn_sent = update_context.state == CONTEXT_SYN_SENT;
@@ -1219,13 +1216,6 @@ module link_controller
     // In REPLAY the retries field has no use, and its low bit marks a replay to end early.
     abort = update_side.retries[0];
     fired = !(now - update_side.deadline >= 12'd2048);
-    if (update_from_write) begin
-      flow_equal = write_opened ? flow_as_opened : flow_as_read;
-      isn_equal = write_opened ? isn_as_opened : write_retained ? isn_as_retained : isn_as_read;
-    end else begin
-      flow_equal = flow_as_candidate;
-      isn_equal = isn_as_candidate;
-    end
     match = live && flow_equal;
 
     // Decisions
@@ -1337,7 +1327,7 @@ module link_controller
       else if (abort && holds) next_side.hold_count = 5'd0;
       else if (!holds && !replay_busy_seen) next_context.state = CONTEXT_FREE;
     end
-    if (is_clear) begin
+    if (is_clear || update_discard) begin
       next_context = '0;
       next_side = '0;
     end
@@ -1421,14 +1411,12 @@ module link_controller
   end
 
   always_ff @(posedge clk) begin
-    write_opened <= client_open;
-    write_retained <= insert_done_retained;
     action_push_valid <= update_action_valid && !reset;
     action_push <= update_action;
     result_valid <= update_valid && !reset;
     result_op <= update_op;
     result_ok <= is_append ? append_ok : synack_pending || synack_repeated;
-    result_retry <= update_scrub || client_take;
+    result_retry <= update_retry || client_take;
     result_admit <= client_admit;
     result_forward <= client_forward || (is_append && !append_ok && operand.client_hit);
     result_step <= update_step;
@@ -1479,7 +1467,7 @@ module link_controller
 
   // The one context in ESTABLISHING belongs to the insert tracker.
   always_ff @(posedge clk) begin
-    if (!reset && update_valid && update_context.state == CONTEXT_ESTABLISHING)
+    if (!reset && update_valid && !update_retry && update_context.state == CONTEXT_ESTABLISHING)
       assert (!tracker_idle && tracker_index == update_index && update_context.flow == tracker_flow)
         else $error("link_controller: context %0d establishing without its insert", update_index);
   end

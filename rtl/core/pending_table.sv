@@ -1,14 +1,14 @@
-// Pending context table: read, update and write back with forwarding
+// Pending context table: read, update and write back, one op a cycle
 //
 // An op passes five stages: address (A), RAM output (R), correction (C), update (U) and write
-// (W). In U the owner sees the newest value of the op's index and drives the next value, which
-// W writes to both RAMs. Contexts are stored under SECDED and side words under even parity, and a
-// value that fails its check is read as all zero, a free context. The RAM read of an op misses
-// the writes of the four ops ahead of it, so the newest of them with the same index is
-// forwarded: the op in W at U, otherwise the newest of the op in W and the two previous writes,
-// captured in C. Every op writes its next value back, unchanged or not. An op that reads a
-// corrected RAM value is marked for scrubbing: its owner writes the value back and issues the op
-// again, which lets the owner compare fields with the uncorrected value in C.
+// (W). In U the owner sees the value of the op's index and drives the next value, which W writes
+// to both RAMs. Every op writes its next value back, unchanged or not. The RAM read of an op
+// misses the writes of the four ops ahead of it, so an op that finds one of its index among them
+// in A is cancelled: it passes the later stages without a write, and its owner issues it again.
+// No value is ever forwarded. Contexts are stored under SECDED and side words under even parity.
+// An op that reads a corrected value only writes it back, one that reads a value failing its
+// check only writes zero (a free context), and the owner issues either again, so no owner ever
+// decides on a flipped bit and its compares in C can use the uncorrected value.
 module pending_table #(
   parameter int INDEX_W = 11,
   parameter int CONTEXT_W = 135,
@@ -28,9 +28,10 @@ module pending_table #(
   output logic [TAG_W-1:0]     update_tag,
   output logic [CONTEXT_W-1:0] update_context,
   output logic [SIDE_W-1:0]    update_side,
-  output logic                 update_from_write,  // update value is the write stage's
-  output logic                 update_scrub,       // a corrected RAM value, to be written back only
-  output logic [CONTEXT_W-1:0] correct_candidate,  // the value C forwards, or the uncorrected RAM value
+  output logic                 update_retry,       // scrubbed, discarded or cancelled, to be issued again
+  output logic                 update_scrub,       // a corrected RAM value, written back
+  output logic                 update_discard,     // a value that failed its check, zero written back
+  output logic [CONTEXT_W-1:0] correct_candidate,  // the uncorrected RAM value in C
   input  logic [CONTEXT_W-1:0] next_context,
   input  logic [SIDE_W-1:0]    next_side,
   output logic [2:0]           occupancy         // ops in stages A to W
@@ -53,6 +54,7 @@ module pending_table #(
 
   typedef struct packed {
     logic               valid;
+    logic               cancel;
     logic [INDEX_W-1:0] index;
     logic [TAG_W-1:0]   tag;
   } op_t;
@@ -65,12 +67,12 @@ module pending_table #(
   } write_t;
 
   op_t a_op, r_op, c_op, u_op;
-  write_t w_write, h1_write, h2_write;
+  write_t w_write;
 
   // Memories
-  // A read of the index being written in the same cycle is one of the four missed writes, so the
-  // forwarded value replaces it. The RAM's collision output is never used, and no_rw_check keeps
-  // synthesis from adding a bypass for it.
+  // A read of the index being written in the same cycle is one of the four missed writes, which
+  // cancel the op. The RAM's collision output is never used, and no_rw_check keeps synthesis from
+  // adding a bypass for it.
   (* no_rw_check *) logic [CODE_W-1:0] context_memory [ENTRIES];
   (* no_rw_check *) logic [SIDE_W:0]   side_memory [ENTRIES];
   logic [CODE_W-1:0] context_read;
@@ -94,9 +96,18 @@ module pending_table #(
   logic [SIDE_W:0]   c_side_raw;
   logic [CHECK_W-1:0][GROUPS-1:0] r_partial, c_partial;
 
+  // Writes that the read in A misses: ops in R, C and U that will write, and the write in W
+  logic a_missed_write;
+
+  assign a_missed_write = (r_op.valid && !r_op.cancel && r_op.index == a_op.index) ||
+                          (c_op.valid && !c_op.cancel && c_op.index == a_op.index) ||
+                          (u_op.valid && !u_op.cancel && u_op.index == a_op.index) ||
+                          (w_write.valid && w_write.index == a_op.index);
+
   always_ff @(posedge clk) begin
-    a_op <= '{valid: issue_valid, index: issue_index, tag: issue_tag};
+    a_op <= '{valid: issue_valid, cancel: 1'b0, index: issue_index, tag: issue_tag};
     r_op <= a_op;
+    r_op.cancel <= a_missed_write;
     c_op <= r_op;
     u_op <= c_op;
     c_context_raw <= context_read;
@@ -124,63 +135,42 @@ module pending_table #(
 
   assign c_parity_error = ^c_side_raw;
 
-  // Forwarding into C: the newest of the last three writes with the op's index. The index
-  // comparisons are made in R against the ops that will hold those writes one cycle later.
-  logic c_match_write, c_match_first, c_match_second;
-  logic c_forward_valid;
-  write_t c_forward;
-
-  always_ff @(posedge clk) begin
-    c_match_write <= u_op.valid && u_op.index == r_op.index;
-    c_match_first <= w_write.valid && w_write.index == r_op.index;
-    c_match_second <= h1_write.valid && h1_write.index == r_op.index;
-  end
-
-  always_comb begin
-    c_forward_valid = c_match_write || c_match_first || c_match_second;
-    c_forward = c_match_write ? w_write : c_match_first ? h1_write : h2_write;
-  end
-
   // U stage inputs
-  logic                 u_from_write;     // the op now in W has the same index
   logic [CONTEXT_W-1:0] u_context;
   logic [SIDE_W-1:0]    u_side;
   logic                 c_discard;
   logic                 u_discarded;
   logic                 u_scrub;
+  logic                 u_retry;
 
   assign c_discard = c_uncorrectable || c_parity_error;
 
   always_ff @(posedge clk) begin
-    u_from_write <= u_op.valid && u_op.index == c_op.index;
-    u_context <= c_forward_valid ? c_forward.context_value : c_discard ? '0 : c_context;
-    u_side <= c_forward_valid ? c_forward.side_value : c_discard ? '0 : c_side_raw[SIDE_W-1:0];
-    u_discarded <= !c_forward_valid && c_discard;
-    u_scrub <= !c_forward_valid && c_corrected;
+    u_context <= c_context;
+    u_side <= c_side_raw[SIDE_W-1:0];
+    u_discarded <= c_discard && !c_op.cancel;
+    u_scrub <= c_corrected && !c_discard && !c_op.cancel;
+    u_retry <= c_corrected || c_discard || c_op.cancel;
   end
 
-  assign correct_candidate = c_forward_valid ? c_forward.context_value : c_context_raw[CONTEXT_W-1:0];
+  assign correct_candidate = c_context_raw[CONTEXT_W-1:0];
 
   always_comb begin
     update_valid = u_op.valid;
     update_index = u_op.index;
     update_tag = u_op.tag;
-    update_from_write = u_from_write;
-    update_scrub = u_scrub && !u_from_write;
-    update_context = u_from_write ? w_write.context_value : u_context;
-    update_side = u_from_write ? w_write.side_value : u_side;
+    update_retry = u_retry;
+    update_scrub = u_scrub;
+    update_discard = u_discarded;
+    update_context = u_context;
+    update_side = u_side;
   end
 
-  // Write stage and history
+  // Write stage
   always_ff @(posedge clk) begin
-    w_write <= '{valid: u_op.valid, index: u_op.index, context_value: next_context, side_value: next_side};
-    h1_write <= w_write;
-    h2_write <= h1_write;
-    if (reset) begin
-      w_write.valid <= 1'b0;
-      h1_write.valid <= 1'b0;
-      h2_write.valid <= 1'b0;
-    end
+    w_write <= '{valid: u_op.valid && !u_op.cancel, index: u_op.index, context_value: next_context,
+                 side_value: next_side};
+    if (reset) w_write.valid <= 1'b0;
   end
 
   assign read_tag = r_op.tag;
@@ -189,8 +179,8 @@ module pending_table #(
   assign occupancy = 3'(a_op.valid) + 3'(r_op.valid) + 3'(c_op.valid) + 3'(u_op.valid) + 3'(w_write.valid);
 
 `ifndef SYNTHESIS
-  // Bypass checks: whenever a write that the RAM read missed has the op's index, the newest such
-  // value is used, and the value used always equals the last one committed to the index.
+  // Hazard checks: every op that is not cancelled uses the last value committed to its index, and
+  // no op between the read and the write of another one of its index writes.
   logic [CONTEXT_W-1:0] shadow_context [ENTRIES];
   logic [SIDE_W-1:0]    shadow_side [ENTRIES];
   logic [ENTRIES-1:0]   shadow_known;
@@ -206,22 +196,14 @@ module pending_table #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && c_op.valid) begin
-      if (w_write.valid && w_write.index == c_op.index)
-        assert (c_forward_valid && c_forward == w_write) else $error("pending_table: write stage bypass not taken");
-      else if (h1_write.valid && h1_write.index == c_op.index)
-        assert (c_forward_valid && c_forward == h1_write) else $error("pending_table: first history bypass not taken");
-      else if (h2_write.valid && h2_write.index == c_op.index)
-        assert (c_forward_valid && c_forward == h2_write) else $error("pending_table: second history bypass not taken");
-    end
-    if (!reset && u_op.valid) begin
-      if (w_write.valid && w_write.index == u_op.index)
-        assert (update_context == w_write.context_value && update_side == w_write.side_value)
-          else $error("pending_table: update stage bypass not taken for index %0d", u_op.index);
-      else if (shadow_known[u_op.index] && !u_discarded)
-        assert (update_context == shadow_context[u_op.index] && update_side == shadow_side[u_op.index])
-          else $error("pending_table: stale value used for index %0d", u_op.index);
-    end
+    if (!reset && u_op.valid && !u_op.cancel)
+      assert (!(c_op.valid && !c_op.cancel && c_op.index == u_op.index) &&
+              !(r_op.valid && !r_op.cancel && r_op.index == u_op.index) &&
+              !(a_op.valid && !a_missed_write && a_op.index == u_op.index))
+        else $error("pending_table: two ops of index %0d between one's read and its write", u_op.index);
+    if (!reset && u_op.valid && !u_retry && shadow_known[u_op.index])
+      assert (update_context == shadow_context[u_op.index] && update_side == shadow_side[u_op.index])
+        else $error("pending_table: stale value used for index %0d", u_op.index);
   end
 `endif
 

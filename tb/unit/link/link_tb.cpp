@@ -127,6 +127,7 @@ class Bench {
   std::vector<UpdateRecord> updates;
   std::vector<int> neighbour_writes;
   std::vector<int> scrubbed_ops;
+  std::vector<UpdateRecord> cancelled;  // ops cancelled in the pipeline, left out of updates
   uint64_t client_wait = 0, client_wait_max = 0;
   std::vector<uint64_t> client_accept_cycles, server_accept_cycles;
   bool record_updates = true;
@@ -236,7 +237,8 @@ class Bench {
       if ((top->events >> i) & 1) event_counts[i]++;
     if (top->verdict_valid) verdicts.push_back(top->verdict_forward);
     if (top->probe_update_valid && record_updates)
-      updates.push_back({cycle, int(top->probe_update_op), int(top->probe_update_index), units()});
+      (top->probe_cancel ? cancelled : updates)
+          .push_back({cycle, int(top->probe_update_op), int(top->probe_update_index), units()});
     if (top->probe_scrub) scrubbed_ops.push_back(int(top->probe_update_op));
     if (top->probe_neighbour_write) neighbour_writes.push_back(int(top->probe_neighbour_index));
     if (splice_take) {
@@ -302,6 +304,7 @@ class Bench {
     splice_responses.clear();
     verdicts.clear();
     updates.clear();
+    cancelled.clear();
     neighbour_writes.clear();
     scrubbed_ops.clear();
     client_accept_cycles.clear();
@@ -319,6 +322,7 @@ class Bench {
     run_until([] { return !top->probe_clearing; }, 10000);
     for (auto &count : event_counts) count = 0;
     updates.clear();
+    cancelled.clear();
   }
 };
 
@@ -1218,10 +1222,35 @@ void test_synack_repeated() {
                 {LC_SERVER_SYNACK, 1}, {LC_SYNACK_REPEATED, 3}, {LC_SEGMENT_DROPS, 2}});
 }
 
-// A repeated SYN-ACK that reaches the pipeline right behind the end of the first insert sees the
-// client ISN that the end wrote back; one ahead of it finds the context establishing
+// An op that reads its index while an op ahead of it has still to write that index is cancelled
+// and issued again, so two ops of one index that are not cancelled reach the update stage at least
+// five cycles apart. A scan that moves one op a cycle at a time across the other must find no
+// distance of 1 to 4 cycles in either order, and must see each of the two ops cancelled behind the
+// other at least once.
+int cancelled_ops(int op, int index) {
+  int count = 0;
+  for (auto &u : bench.cancelled) count += u.op == op && u.index == index;
+  return count;
+}
+
+void check_hazard_distances(const std::vector<int> &covered, int first_cancelled, int second_cancelled) {
+  std::string list;
+  for (int d = -8; d <= 8; d++) {
+    int count = 0;
+    for (int c : covered) count += c == d && d != 0;
+    if (count) list += " " + std::to_string(d) + (count > 1 ? "(x" + std::to_string(count) + ")" : "");
+  }
+  printf("  distances (later minus earlier op, cycles):%s; cancelled %d and %d times\n", list.c_str(),
+         first_cancelled, second_cancelled);
+  for (int c : covered) check(c == 0 || c >= 5 || c <= -5, "two ops of one index %d cycles apart", c);
+  check(first_cancelled > 0 && second_cancelled > 0, "the scan did not cancel each op behind the other");
+}
+
+// A repeated SYN-ACK that reaches the pipeline right behind the end of the first insert is
+// cancelled until that end has written the client ISN back, and then sees it; one ahead of it
+// finds the context establishing
 void test_hazard_insert_done_then_repeat() {
-  int behind = 0, adjacent = 0;
+  int behind = 0, checks_cancelled = 0;
   for (int lead = -6; lead <= 10; lead++) {
     bench.reset();
     bench.slot_counter = 71;
@@ -1243,7 +1272,9 @@ void test_hazard_insert_done_then_repeat() {
     }
     bool after = checked > done;
     behind += after;
-    adjacent += checked == done + 1;
+    checks_cancelled += cancelled_ops(TABLE_SYNACK_CHECK, peer.index());
+    check(!(checked > done && checked < done + 5), "lead %d: check %lld cycles behind the insert's end", lead,
+          (long long)checked - (long long)done);
     size_t expected_frames = after ? 3 : 2;
     check(bench.server_frames.size() == expected_frames, "lead %d: check %s the insert's end by %lld cycles, %zu server frames, expected %zu",
           lead, after ? "behind" : "ahead of", (long long)checked - (long long)done, bench.server_frames.size(),
@@ -1253,8 +1284,8 @@ void test_hazard_insert_done_then_repeat() {
           "lead %d: repeated %" PRIu64 ", drops %" PRIu64, lead, bench.event_counts[LC_SYNACK_REPEATED],
           bench.event_counts[LC_SEGMENT_DROPS]);
   }
-  printf("  %d timings behind the insert's end, %d of them adjacent\n", behind, adjacent);
-  check(adjacent > 0, "no timing put the check right behind the insert's end");
+  printf("  %d timings behind the insert's end, the check cancelled %d times\n", behind, checks_cancelled);
+  check(checks_cancelled > 0, "no timing cancelled the check behind the insert's end");
 }
 
 // Sum of 16-bit words without folding
@@ -1361,6 +1392,11 @@ void test_context_bit_errors() {
     } else {
       check(bench.server_frames.size() == 1, "two flipped bits: the context reads as free, no ACK");
       check(bench.event_counts[LC_SEGMENT_DROPS] == 1, "two flipped bits: SYN-ACK dropped");
+      // The context was written back free, so its timer never retransmits the SYN.
+      bench.advance_to_units(10);
+      bench.run(3000);
+      check(bench.server_frames.size() == 1, "two flipped bits: %zu frames to the server after the first deadline",
+            bench.server_frames.size());
     }
   }
 }
@@ -1431,6 +1467,7 @@ int commit_latency() {
 
 void run_hazard_scan(bool give_up) {
   std::vector<int> covered;
+  int timers_cancelled = 0, commits_cancelled = 0;
   int latency = commit_latency();
   printf("  SYN-ACK arrival to commit: %d cycles\n", latency);
   for (int offset = -12; offset <= 12; offset++) {
@@ -1480,6 +1517,15 @@ void run_hazard_scan(bool give_up) {
     int distance = commit_at ? int(int64_t(commit_at) - int64_t(timer_at)) : 0;
     if (!timer_at) check(false, "offset %d: no timer op found", offset);
     covered.push_back(distance);
+    timers_cancelled += cancelled_ops(TABLE_TIMER, index);
+    // A cancelled visit is made again at once: the sweep goes back to its index.
+    for (auto &c : bench.cancelled) {
+      if (c.op != TABLE_TIMER || c.index != index) continue;
+      bool again = false;
+      for (auto &u : bench.updates) again |= u.op == TABLE_TIMER && u.index == index && u.cycle > c.cycle && u.cycle <= c.cycle + 16;
+      check(again, "offset %d: cancelled visit of context %d not made again within 16 cycles", offset, index);
+    }
+    commits_cancelled += cancelled_ops(TABLE_SYNACK_COMMIT, index);
 
     std::vector<Frame> to_server(bench.server_frames.begin() + long(server_before), bench.server_frames.end());
     std::vector<Frame> to_client(bench.client_frames.begin() + long(client_before), bench.client_frames.end());
@@ -1520,18 +1566,7 @@ void run_hazard_scan(bool give_up) {
             offset);
     }
   }
-  std::string list;
-  for (int d = -6; d <= 6; d++) {
-    bool seen = false;
-    for (int c : covered) seen |= c == d && d != 0;
-    if (seen) list += " " + std::to_string(d);
-  }
-  printf("  distances covered (commit minus timer, cycles):%s\n", list.c_str());
-  for (int d : {-4, -3, -2, -1, 1, 2, 3, 4}) {
-    bool seen = false;
-    for (int c : covered) seen |= c == d;
-    check(seen, "distance %d not covered by the scan", d);
-  }
+  check_hazard_distances(covered, timers_cancelled, commits_cancelled);
 }
 
 // A client ACK that opens a context and a server RST for the same flow a few cycles apart: the
@@ -1560,6 +1595,7 @@ void test_hazard_open_then_server_rst() {
   printf("  ACK to update stage %d cycles, server RST %d cycles\n", client_latency, rst_latency);
 
   std::vector<int> covered;
+  int opens_cancelled = 0, resets_cancelled = 0;
   for (int offset = -8; offset <= 8; offset++) {
     bench.reset();
     bench.slot_counter = 30;
@@ -1577,6 +1613,8 @@ void test_hazard_open_then_server_rst() {
     uint64_t rst_at = update_cycle(start, TABLE_SERVER_RST, peer.index());
     int distance = int(int64_t(rst_at) - int64_t(open_at));
     covered.push_back(distance);
+    opens_cancelled += cancelled_ops(TABLE_CLIENT, peer.index());
+    resets_cancelled += cancelled_ops(TABLE_SERVER_RST, peer.index());
     check(bench.server_frames.size() == server_before + 1, "offset %d: SYN to the server", offset);
     if (distance > 0) {
       check(bench.client_frames.size() == client_before + 1, "offset %d (distance %d): RST to the client", offset,
@@ -1591,11 +1629,7 @@ void test_hazard_open_then_server_rst() {
             distance);
     }
   }
-  for (int d : {-4, -3, -2, -1, 1, 2, 3, 4}) {
-    bool seen = false;
-    for (int c : covered) seen |= c == d;
-    check(seen, "distance %d not covered by the scan", d);
-  }
+  check_hazard_distances(covered, opens_cancelled, resets_cancelled);
 }
 
 void test_hazard_give_up_then_synack() { run_hazard_scan(true); }

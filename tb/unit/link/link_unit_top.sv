@@ -106,6 +106,7 @@ module link_unit_top
   output logic         probe_neighbour_write,
   output logic [8:0]   probe_neighbour_index,
   output logic         probe_scrub,
+  output logic         probe_cancel,
 
   // Bit errors planted in the context RAM
   input  logic         inject_valid,
@@ -239,6 +240,7 @@ module link_unit_top
   assign probe_clearing = control.clearing;
   assign probe_neighbour_write = control.neighbour_write_valid;
   assign probe_scrub = control.update_valid && control.update_scrub;
+  assign probe_cancel = control.update_valid && control.table_pipeline.u_op.cancel;
   assign probe_neighbour_index = control.neighbour_write_index;
 
 endmodule

@@ -48,12 +48,13 @@ PLANT
 
 RTL_FILES="$*"
 
-plant update_bypass pending_table.sv \
-  "    u_from_write <= u_op.valid && u_op.index == c_op.index;" \
-  "    u_from_write <= 1'b0;"
-plant history_bypass pending_table.sv \
-  "    c_match_second <= h1_write.valid && h1_write.index == r_op.index;" \
-  "    c_match_second <= 1'b0;"
+plant cancel_misses_write_stage pending_table.sv \
+  " ||
+                          (w_write.valid && w_write.index == a_op.index);" \
+  ";"
+plant cancel_misses_update_stage pending_table.sv \
+  "                          (u_op.valid && !u_op.cancel && u_op.index == a_op.index) ||" \
+  ""
 plant slot_counter_low_bits cookie_engine.sv \
   "    counter = slot_counter - 32'(slot_distance);" \
   "    counter = 32'(slot_bits);"
@@ -63,9 +64,9 @@ plant checksum_carry frame_builder.sv \
 plant retry_delay link_controller.sv \
   "      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd4;" \
   "      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd2;"
-plant opened_flow_forward link_controller.sv \
-  "      flow_equal = write_opened ? flow_as_opened : flow_as_read;" \
-  "      flow_equal = flow_as_read;"
+plant cancelled_op_acts pending_table.sv \
+  "    u_retry <= c_corrected || c_discard || c_op.cancel;" \
+  "    u_retry <= c_corrected || c_discard;"
 plant ecc_double_detect context_ecc.sv \
   "    decode_uncorrectable = syndrome != '0 && !(^syndrome);" \
   "    decode_uncorrectable = 1'b0;"
@@ -88,9 +89,15 @@ plant no_delete_after_freed_insert link_controller.sv \
 plant cookie_grant_in_result_cycle link_controller.sv \
   "    else if (cookie_grant_client || cookie_grant_server || cookie_grant_action) cookie_outstanding <= 1'b1;" \
   "    else if (1'b0) cookie_outstanding <= 1'b1;"
-plant repeat_without_retained_bypass link_controller.sv \
-  "      isn_equal = write_opened ? isn_as_opened : write_retained ? isn_as_retained : isn_as_read;" \
-  "      isn_equal = write_opened ? isn_as_opened : isn_as_read;"
+plant discard_keeps_value link_controller.sv \
+  "    if (is_clear || update_discard) begin" \
+  "    if (is_clear) begin"
+plant sweep_skips_cancelled_visit link_controller.sv \
+  "    else if (update_valid && update_retry && update_op == TABLE_TIMER) sweep_index <= update_index;" \
+  ""
+plant cancelled_op_writes pending_table.sv \
+  "    w_write <= '{valid: u_op.valid && !u_op.cancel," \
+  "    w_write <= '{valid: u_op.valid,"
 plant repeat_never_overwrites link_controller.sv \
   "    tracker_skip = repeat_ok && !server_delta_changed;" \
   "    tracker_skip = repeat_ok;"
