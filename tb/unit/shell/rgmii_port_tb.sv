@@ -23,7 +23,7 @@ module rgmii_port_tb;
   lane_t      rx_word;
   logic       tx_valid = 1'b0, tx_ready;
   lane_t      tx_word = '0;
-  logic       tx_backlog_high, rx_clock_ok;
+  logic       tx_backlog_high, tx_backlog_empty, rx_clock_ok;
   logic [5:0] events;
 
   // A shorter clock check window keeps the run short; the limits scale with it.
