@@ -56,7 +56,8 @@ Targets run outside CI:
 
 ## Status
 
-The testbench and unit-test figures below come from the tree of commit f8fe474, and the others
+The top-level testbench of the IPv4 variant gives 48 passed, 0 failed, 1 skipped and 3 known
+misses (seed 1) on the tree of this commit's parent in a clean CI run, and the other figures come
 from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
 lints, synthesizes and packs, with its wider buckets, five-word splice entries and 512 contexts a
 link, but its IPv6 parser walk, IPv6 frames and second hash core are not written, so the
@@ -192,7 +193,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    from two flip-flops (commit 941bf3a), but its set still takes eight LUT levels out of
    context and neither change has been placed. Regions for those units did not place with
    either placer here. The tree with the hold-buffer manager packs into
-   92 % of the logic cells and has not been placed, and the dual-stack variant does not fit the
+   92 % of the logic cells and did not place: the static placer's strict legaliser did not
+   finish in an hour on two seeds, nor in 2 h 30 min with `--parallel-refine`, and the heap placer
+   found no legal site for a MAC cell (`runs/pnr-07-legaliser-at-92-percent.md`). The lookup
+   engine's area change (`runs/area-lookup.md`) takes the packed netlist to 75,207 logic cells,
+   and the pending table's cancel in place of forwarding saves about 1,100 LUT4 a link in the
+   IPv4 variant and 2,500 in the dual-stack one out of context; the whole design with both has
+   not been synthesized or placed, and the dual-stack variant does not fit the
    device (item 4), so area now limits closure as much as placement does. Only seeds 1 and 2
    were run.
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
@@ -268,7 +275,12 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    an RST freed is now deleted (M6), but an entry that outlives both ends still takes the tuple's
    next connection until the idle timeout deletes it, 3.4 to 4.6 h after its last segment. The
    pending-table model checks the three-stage pipeline of the plan, not the five-stage one that
-   is built.
+   is built. Since the pending table cancels and reissues an operation that meets another on its
+   context instead of forwarding the newer value, `make model` fails: the pipeline model's
+   design run no longer hits its cover of the update and write-back stages holding the same
+   index, and its two new demonstrations of the cancel fail as expected. The model, the
+   design review's R6 row and the specification's figures for this change are not yet brought
+   into line, and the change was not timed out of context.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, which rests on assumed SRAM and board figures. The idle cycle between a write and a
     read leaves 4.75 ns between the two drivers with the same assumed figures, and 0.75 ns

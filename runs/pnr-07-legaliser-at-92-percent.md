@@ -28,9 +28,21 @@ have few legal sites of their own. Area reduction of the largest units over thei
 link controllers, the lookup engine, the parsers and the hold-buffer manager) is therefore the
 prerequisite for placement and routing of this tree, and it is the next step.
 
+## Second netlist, other placer settings
+
+The netlist of commit 4eab699 (57,898 LUT4, 5,194 carry cells, 807 LUT RAM blocks, packed into
+76,638 logic cells) was placed at seed 1 twice more, side by side, with the committed regions.
+
+| Run | Placer settings | Result |
+|---|---|---|
+| A | heap, `--placer-heap-beta 0.97` | no legal site for a TX FIFO reset flip-flop of port 7 after 10,001 attempts |
+| B | static, `--parallel-refine` | analytic phase done with COMB 10.0 % overlapping, strict legaliser on 94,508 cells unfinished after 2 h 30 min, stopped |
+
+    ERROR: Unable to find legal placement for cell 'g_port[7].mac.tx_fifo.write_side_reset.again_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts
+    Info: overlap: COMB=10.0%, FF=3.5%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 94508 cells...
+
 ## Not tried
 
-`--parallel-refine`, the heap placer's cell placement timeout and a lower target density were
-not tried on this netlist. The heap placer found no legal site for single MAC or arbiter cells
-on every earlier netlist (run record *Regions for the parsers and link controllers*), so it was
-not run again.
+The heap placer with no limit on its placement attempts was not tried, and no netlist after the
+lookup engine's and link controllers' area changes has been placed.
