@@ -379,3 +379,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     beyond (278 and 505 of them). The insert is answered in the end and the table matches the
     scoreboard. Seed 3 of the IPv4 variant fails the same way on the tree before the dual-stack
     entries; the cause has not been found.
+26. The stash's aging walk is exercised weakly by the lookup unit test, which ages few stash
+    entries. A planted fault that compares each entry with its neighbour's first bucket
+    (`stash-walk-off-by-one`) is not caught, so `make unit-planted` fails on it; it is kept in the
+    list until the test ages a full stash.
