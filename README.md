@@ -365,7 +365,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     `runs/ooc-lookup-dual.md`) against 120 MHz, after three rounds of fixes raised it from
     106.9 MHz. Its worst paths are the IPv4 engine's own, stretched by routing across an engine
     2,486 LUT4 and 3,782 flip-flops larger for its 288-bit tuples. The other dual-stack units
-    have not been timed out of context.
+    have not been timed out of context. After the engine's area change it reaches 119.72 MHz at
+    seed 1 (`runs/area-lookup.md`), still short of 120 MHz, and the IPv4 engine 125.09 MHz.
 24. The dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test (phase
     `rate`, seed 1, reported there as a known miss), against the 11.9 M of minimum frames on
     eight ports; the IPv4 engine answers 12.09 M. Each requester keeps one lookup at a time, and
