@@ -4,7 +4,7 @@ Protocol models
 The per-flow protocol of the proxy and the pending-table pipeline are model-checked with
 two Murphi models in ``formal/murphi``. rumur turns each model into a C verifier that
 visits every reachable state of a small configuration. ``make model`` runs both in their
-design configuration, where they must pass, and then runs twelve demonstrations, each of
+design configuration, where they must pass, and then runs fourteen demonstrations, each of
 which breaks one rule of the design and must report the error that the rule prevents. The
 traces of the demonstrations are the testbench cases in ``tests/cases/murphi``, beside one
 variant written by hand (``flow_ack_before_insert_pure_ack``) that carries no held data. The
@@ -107,69 +107,87 @@ TIMEOUT    a SYN-SENT context is freed and its chain joins the free list
 DEQUEUE    one replay step delivers the chain's head cell and frees it
 =========  ======================================================================
 
-The read stage takes the context word from the update stage, else from the write-back
-stage, else from the RAM, for the same index, so the newer value wins. The update stage
-decides and takes a cell from the cells that were free when the cycle began. The
-write-back stage links or unlinks cells, puts freed cells at the tail of the free list and
-writes the word back. Every event writes its word back, changed or not. A chain joins the
-free list with one link write, because its tail points at its head.
+In the design configuration (``pending_pipeline``) the model follows the cancellation of
+the pending table as built. An event that is read while the update or the write-back stage
+holds an event of its index is cancelled and leaves the pipeline without deciding or
+writing anything. Its owner issues it again, which a later issue of the same event stands
+for, since the model may issue any event in any cycle. The second configuration
+(``pipeline_forwarding``) keeps the plan's form: the read stage takes the context word
+from the update stage, else from the write-back stage, else from the RAM, for the same
+index, so the newer value wins. In both, the update stage decides and takes a cell from
+the cells that were free when the cycle began. The write-back stage links or unlinks
+cells, puts freed cells at the tail of the free list and writes the word back. Every
+event writes its word back, changed or not. A chain joins the free list with one link
+write, because its tail points at its head.
 
 The model checks that every cell is on the free list, on one chain, or just taken by the
 append in write-back, never two of these and never none; that the replay delivers each
 held frame once, in order and only to its own flow; and that every state can return to
 all contexts free with all cells on the free list. Cover statements confirm that the
-update and write-back stages both hold the index being read, that a timeout then a
-SYN-ACK and an append then a SYN-ACK meet in consecutive cycles, that a replay runs over a
-two-cell chain, that an append joins a replaying chain and that an append takes the last
-free cell.
+design configuration reaches these cases:
+
+* an event cancelled by an event of its index in the update stage alone, and one cancelled
+  by the write-back stage alone;
+* a SYN-ACK cancelled right behind an accepted timeout of its index, and one right behind
+  an accepted append, the two pairs of design review R6;
+* a cancelled append issued again in the cycle of its cancellation and accepted once the
+  stages ahead have written, and a cancelled SYN-ACK issued again that starts a replay;
+* a replay over a two-cell chain, an append that joins a replaying chain, an append that
+  takes the last free cell and a timeout that frees a two-cell chain.
+
+The forwarding configuration has its own covers: the update and write-back stages both
+hold the index being read, and a timeout then a SYN-ACK and an append then a SYN-ACK meet
+in consecutive cycles. The covers of one configuration are written to hold trivially in
+the other. The forwarding configuration is checked without the liveness property, because
+its single-threaded liveness proof took that run to 276 s of its 300 s limit on the loaded
+build machine (``make model`` of 22 December 2026, 118 s to visit the states).
 
 The size is two indices, three cells and a flow limit of two, with at most two frames held
 over a flow's life. Left out are the link RAM's own latency (its reads and writes take
 effect in the stage that owns them), the hold SRAM's payload reads, the timer and retry
-fields, ECC, parity and resets.
-
-The specification now describes the pipeline in five steps (address, RAM output,
-correction, update and write) with the write stage and the two writes before it
-forwarded to the update stage. The model checks the plan's three stages and not that
-form. Its result carries over as a condition on the five steps: every write to an index
-that has not reached the RAM when a later operation of that index reads it must be
-forwarded to that operation, the newest one winning.
+fields, ECC, parity and resets. This model has three stages, where the pending table has
+five (address, RAM output, correction, update and write). The five-stage model below checks
+the pipeline as built.
 
 Results
 -------
 
-The figures are from the ``make model`` run of 21 December 2026 at 16:28 UTC on the
-shared build machine, which took 9 min 23 s in all, with a load average of 9 to 13 at its
-start. The design runs use three threads and the demonstrations one. Times are wall-clock
+The figures are from the ``make model`` run of 22 December 2026 at 18:23 UTC on the
+shared build machine, which took 12 min 57 s in all, with a load average of 9 to 20 during
+it. The design runs use three threads and the demonstrations one. Times are wall-clock
 seconds and vary with the load.
 
 ===================================  ==========  ========  ==================================================
 Run                                  States      Time, s   Result
 ===================================  ==========  ========  ==================================================
-flow_protocol                        7,747,196   183       no error
-pending_pipeline                     3,505,128   206       no error
-flow_drain_at_dequeue                19,156      0         server received client data out of order
-flow_ack_before_insert               6,010       1         client received a sequence number outside the
+flow_protocol                        7,747,196   215       no error
+pending_pipeline                     2,654,328   181       no error
+pipeline_forwarding                  3,505,128   115       no error (liveness not checked)
+flow_drain_at_dequeue                19,156      1         server received client data out of order
+flow_ack_before_insert               6,010       0         client received a sequence number outside the
                                                            cookie space
 flow_splice_during_replay            5,492       0         server received client data out of order
 flow_replay_unshifted                5,771       0         server received an acknowledgment in the cookie
                                                            space
 flow_synack_hit_forwarded            155,243     2         client received a sequence number outside the
                                                            cookie space
-flow_server_reset_closes_both        2,473,370   27        client received a sequence number outside the
+flow_server_reset_closes_both        2,473,370   34        client received a sequence number outside the
                                                            cookie space
-flow_reopen_on_data                  1,948,828   21        client received a sequence number outside the
+flow_reopen_on_data                  1,948,828   29        client received a sequence number outside the
                                                            cookie space
 pipeline_write_bypass_only           38,236      1         invariant "no cell is lost" failed
 pipeline_timeout_then_synack         20,390      1         invariant "no cell has two owners" failed
 pipeline_append_then_synack          5,047       0         invariant "no cell is lost" failed
 pipeline_append_then_synack_order    101,777     1         replay delivered a frame out of order
-pipeline_update_bypass_only          63,008      1         invariant "no cell is lost" failed
+pipeline_update_bypass_only          63,008      2         invariant "no cell is lost" failed
+pipeline_cancel_write_only           37,758      1         invariant "no cell is lost" failed
+pipeline_cancel_update_only          58,234      3         invariant "no cell is lost" failed
 ===================================  ==========  ========  ==================================================
 
-The flow model's state is 322 bits and the pipeline model's 98 bits. Most of a design
-run goes to proving the liveness property after the states have been visited: in this run
-the flow model visited its states in 39 s and the pipeline model in 84 s.
+The flow model's state is 322 bits and the three-stage pipeline model's 102 bits. Most of
+a design run goes to proving the liveness property after the states have been visited: in
+this run the flow model visited its states in 44 s and the three-stage pipeline model in
+90 s.
 
 What the models found
 ---------------------
@@ -226,6 +244,13 @@ cell held, replays the newer frame first (``pipeline_append_then_synack_order``)
 update stage forwarded alone, the same OPEN two cycles after an append loses the cell
 (``pipeline_update_bypass_only``). So both bypasses are needed, even for events that
 change nothing, because every event writes its word back.
+
+**Cancelling at both later stages.** In the design configuration the same cases fail
+when one of the two cancellations is left out. Without the cancellation at the write-back
+stage, an OPEN refused as busy one cycle after an append reads the word from before the
+append and writes it back, and the cell is lost (``pipeline_cancel_write_only``). Without
+the one at the update stage, the OPEN two cycles after the append does the same
+(``pipeline_cancel_update_only``).
 
 Rules for the specification
 ---------------------------

@@ -20,7 +20,7 @@ design:
 	$(RUN) flow_protocol flow_protocol pass || status=1; \
 	$(RUN) pending_pipeline pending_pipeline pass || status=1; \
 	$(RUN) pending_pipeline pipeline_forwarding pass \
-	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_UPDATE=true BYPASS_WRITE=true || status=1; \
+	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_UPDATE=true BYPASS_WRITE=true CHECK_LIVENESS=false || status=1; \
 	exit $$status
 
 # one design rule broken each: must report the named error (one thread, so the

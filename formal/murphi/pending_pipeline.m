@@ -18,6 +18,10 @@ const
   -- SYN-ACK, 2 only an append then a SYN-ACK. Pairs 1 and 2 isolate one hazard each.
   ADJACENT_PAIR: 0;
   CHECK_OWNERSHIP: true;
+  CHECK_LIVENESS: true;
+
+  -- The covers of each configuration hold trivially in the other.
+  CANCELLING: CANCEL_UPDATE | CANCEL_WRITE;
 
 type
   Index: 0..INDICES-1;
@@ -46,6 +50,7 @@ type
     valid: boolean;
     kind: EventKind;
     index: Index;
+    reissued: boolean;   -- ghost: issued in the cycle its earlier copy was cancelled
   end;
 
   UpdateStage: record
@@ -53,6 +58,7 @@ type
     kind: EventKind;
     index: Index;
     operand: Context;
+    reissued: boolean;
   end;
 
   WriteStage: record
@@ -174,6 +180,8 @@ begin
     end;
 
   case APPEND:
+    cover "an append cancelled and issued again is accepted"
+      !CANCELLING | (update_stage.reissued & (before.state = SYN_SENT | before.state = REPLAY));
     if (before.state = SYN_SENT | before.state = REPLAY) & before.held < FLOW_LIMIT
        & free_at_start > 0 & appended[update_stage.index] < FLOW_LIMIT then
       w.accepted := true;
@@ -190,6 +198,8 @@ begin
     end;
 
   case SYN_ACK:
+    cover "a SYN-ACK cancelled and issued again starts a replay"
+      !CANCELLING | (update_stage.reissued & before.state = SYN_SENT & before.held > 0);
     if before.state = SYN_SENT then
       w.accepted := true;
       if before.held > 0 then
@@ -297,6 +307,9 @@ var ram: Context;
     free_at_start: FreeCount;
     next_write: WriteStage;
     next_update: UpdateStage;
+    cancel_update: boolean;
+    cancel_write: boolean;
+    old_read: ReadStage;
 begin
   -- the read issued this cycle returns the word as it was before this cycle's write
   if read_stage.valid then
@@ -317,34 +330,49 @@ begin
     Update(next_write, free_at_start);
   end;
 
+  -- The op read is cancelled when the update or write-back stage holds its index and will
+  -- write it. A cancelled op stands for its owner's next issue of the same event.
+  cancel_update := CANCEL_UPDATE & read_stage.valid & next_write.valid & next_write.index = read_stage.index;
+  cancel_write := CANCEL_WRITE & read_stage.valid & write_stage.valid & write_stage.index = read_stage.index;
+
+  cover "an op cancelled by the op of its index in the update stage"
+    !CANCELLING | (cancel_update & !(write_stage.valid & write_stage.index = read_stage.index));
+  cover "an op cancelled by the op of its index in the write-back stage"
+    !CANCELLING | (cancel_write & !(next_write.valid & next_write.index = read_stage.index));
+  cover "a SYN-ACK cancelled behind an accepted timeout of its index"
+    !CANCELLING | (cancel_update & read_stage.kind = SYN_ACK & next_write.kind = TIMEOUT & next_write.accepted);
+  cover "a SYN-ACK cancelled behind an accepted append of its index"
+    !CANCELLING | (cancel_update & read_stage.kind = SYN_ACK & next_write.kind = APPEND & next_write.accepted);
+
   undefine next_update;
   next_update.valid := false;
-  if read_stage.valid
-     & !(CANCEL_UPDATE & next_write.valid & next_write.index = read_stage.index)
-     & !(CANCEL_WRITE & write_stage.valid & write_stage.index = read_stage.index) then
+  if read_stage.valid & !cancel_update & !cancel_write then
     next_update.valid := true;
     next_update.kind := read_stage.kind;
     next_update.index := read_stage.index;
     next_update.operand := Forward(ram, next_write);
+    next_update.reissued := read_stage.reissued;
 
     cover "update and write-back stages both hold the index read"
-      next_write.valid & next_write.index = read_stage.index
-      & write_stage.valid & write_stage.index = read_stage.index;
+      CANCELLING | (next_write.valid & next_write.index = read_stage.index
+                    & write_stage.valid & write_stage.index = read_stage.index);
     cover "timeout then SYN-ACK at one index in consecutive cycles"
-      next_write.valid & next_write.index = read_stage.index
-      & next_write.kind = TIMEOUT & next_write.accepted & read_stage.kind = SYN_ACK;
+      CANCELLING | (next_write.valid & next_write.index = read_stage.index
+                    & next_write.kind = TIMEOUT & next_write.accepted & read_stage.kind = SYN_ACK);
     cover "append then SYN-ACK at one index in consecutive cycles"
-      next_write.valid & next_write.index = read_stage.index
-      & next_write.kind = APPEND & next_write.accepted & read_stage.kind = SYN_ACK;
+      CANCELLING | (next_write.valid & next_write.index = read_stage.index
+                    & next_write.kind = APPEND & next_write.accepted & read_stage.kind = SYN_ACK);
   end;
 
   write_stage := next_write;
   update_stage := next_update;
+  old_read := read_stage;
   undefine read_stage;
   read_stage.valid := issue;
   if issue then
     read_stage.kind := kind;
     read_stage.index := index;
+    read_stage.reissued := (cancel_update | cancel_write) & kind = old_read.kind & index = old_read.index;
   end;
 end;
 
@@ -464,6 +492,7 @@ invariant "a free context holds no cells"
   forall i: Index do table[i].state = FREE -> table[i].held = 0 end;
 
 liveness "every flow and cell can be released"
-  free_count = CELLS
-  & (forall i: Index do table[i].state = FREE end)
-  & !read_stage.valid & !update_stage.valid & !write_stage.valid;
+  !CHECK_LIVENESS
+  | (free_count = CELLS
+     & (forall i: Index do table[i].state = FREE end)
+     & !read_stage.valid & !update_stage.valid & !write_stage.valid);
