@@ -463,7 +463,13 @@ of 4, 40 ticks gave 10 sweeps. Three sweeps of 256 buckets under random requests
 requesters deleted nothing and left the table as the scoreboard expected, while the engine's
 assertions checked that no write reached a bucket that a visit or a request held. With every
 header filled by the backdoor, three flows went to the stash, and the two that were closed were
-deleted in the fifth sweep and not within three, while the open one stayed. Eight ``sram``
+deleted in the fifth sweep and not within three, while the open one stayed. A full stash was
+aged out entry by entry: sixteen flows whose first buckets lie in a sweep of 32 buckets, in
+random order, were stashed behind twins that filled both their buckets, a seventeenth was
+refused, and with the twins deleted the sweep made one visit a tick. The close linger, server
+close and idle timeout entries, two of them hit again after two sweeps, were each deleted at the
+visit of their own first bucket in the sweep that the rule gives, and the deletions of every
+visit matched the flow model's. Eight ``sram``
 resets, half in the cycle after a visit's write and half while the next visit ran, left the
 engine ready, the sweep finishing its pass and the table as the scoreboard expected, with the
 buckets of logged writes cleared. A visit left a header with a double-bit error as it was and

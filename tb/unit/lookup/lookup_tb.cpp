@@ -18,6 +18,7 @@
 #include "splice_table.h"
 
 using namespace lookup_tb;
+using erhu::detail::AgingSweep;
 using erhu::detail::SpliceOp;
 using erhu::detail::SpliceResponse;
 using erhu::detail::SpliceTable;
@@ -1219,6 +1220,194 @@ void phase_aging_stash(Bench& bench) {
   std::printf("  %llu closed stash entries aged out, the open one kept\n", (unsigned long long)aged);
 }
 
+// A full stash aged out entry by entry. Sixteen flows in distinct first buckets of a 32-bucket
+// sweep go to the stash in random bucket order, behind ten twins that fill both their buckets, and
+// a seventeenth is refused. With the twins gone again, one visit a tick steps the stash alone, so
+// the engine's deletions are compared with the flow model's after every visit.
+void phase_aging_stash_full(Bench& bench) {
+  std::printf("aging of a full stash, one visit a tick\n");
+  bench.reset_engine();
+  bench.check(bench.wait_ready(400000), "engine not ready after reset");
+  constexpr uint32_t kSwept = 32;
+  constexpr int kStashed = 16;
+  FlowSet set;
+  SpliceTable model(kDualStack);
+
+  // Stash flows first, then the twins of each
+  std::vector<uint32_t> buckets(kSwept);
+  for (uint32_t i = 0; i < kSwept; ++i) buckets[i] = i;
+  std::shuffle(buckets.begin(), buckets.end(), bench.rng);
+  std::vector<int> stashed;
+  while (int(stashed.size()) <= kStashed) {
+    const int index = set.add(bench.rng, buckets[stashed.size()], uint8_t(bench.rng() & 0x7F));
+    if (index >= 0) stashed.push_back(index);
+  }
+  std::vector<uint32_t> filled;
+  for (int index : stashed) {
+    const Flow flow = set.flows[index];
+    filled.push_back(flow.bucket);
+    filled.push_back(alternate(flow.bucket, flow.tag));
+    for (int i = 0; i < 2 * kWays; ++i) {
+      const int twin = set.add(bench.rng, flow.bucket, flow.tag, true);
+      const Flow& added = set.flows[twin];
+      const bool placed = model.request(SpliceOp::Insert, false, added.bucket, added.tag, model_tuple(added),
+                                        uint32_t(bench.rng())).status == erhu::detail::SpliceStatus::Hit;
+      bench.check(placed && model.stash_used() == 0, "stash aging setup: twin %d of flow %d not placed in a bucket",
+                  i, index);
+    }
+  }
+  for (uint32_t bucket : filled)
+    for (uint32_t word = 0; word < kWordsPerBucket; ++word)
+      bench.store(bench.header_address(bucket) + word, model.word(bench.header_address(bucket) + word));
+
+  // Every twin's alternate is the other bucket of the pair, so nothing can move and the stash fills.
+  settle(bench);
+  uint64_t before[kEvents];
+  std::memcpy(before, bench.events, sizeof(before));
+  auto same_request = [&](int op, int index, uint32_t offset, bool from_server, const char* what) {
+    const Flow& flow = set.flows[index];
+    const SpliceResponse expected =
+        model.request(model_op(op), from_server, flow.bucket, flow.tag, model_tuple(flow), offset);
+    const Answer answer = request_now(bench, int(bench.rng() % kRequesters), op, set, index, offset, from_server);
+    bench.check(answer.status == int(expected.status) && answer.offset == expected.offset &&
+                    answer.close == expected.close,
+                "stash aging %s: %s of flow %d answered %d %08x %d, model %d %08x %d", what, op_name(op), index,
+                answer.status, answer.offset, answer.close, int(expected.status), expected.offset, expected.close);
+    return answer;
+  };
+  for (int i = 0; i <= kStashed; ++i) {
+    const Answer answer = same_request(kInsert, stashed[i], 0x57A50000u + uint32_t(i), false, "insert");
+    const Flow& flow = set.flows[stashed[i]];
+    const auto location = model.locate(flow.bucket, flow.tag, model_tuple(flow));
+    if (i < kStashed)
+      bench.check(answer.status == kHit && location.place == erhu::detail::SpliceLocation::Place::Stash &&
+                      location.way == i,
+                  "stash aging insert %d: not in stash entry %d", i, i);
+    else
+      bench.check(answer.status == kRefused, "insert into a full stash answered %d", answer.status);
+  }
+  settle(bench);
+  bench.check(bench.events[kStashInserts] - before[kStashInserts] == kStashed &&
+                  bench.events[kInsertRefused] - before[kInsertRefused] == 1,
+              "stash aging: KC_STASH_INSERTS %llu and KC_INSERT_REFUSED %llu, expected 16 and 1",
+              (unsigned long long)(bench.events[kStashInserts] - before[kStashInserts]),
+              (unsigned long long)(bench.events[kInsertRefused] - before[kInsertRefused]));
+
+  // The twins go from the model and, by their headers, from the table.
+  for (size_t index = 0; index < set.flows.size(); ++index) {
+    if (std::find(stashed.begin(), stashed.end(), int(index)) != stashed.end()) continue;
+    const Flow& flow = set.flows[index];
+    model.request(SpliceOp::Delete, false, flow.bucket, flow.tag, model_tuple(flow), 0);
+  }
+  for (uint32_t bucket : filled) bench.store(bench.header_address(bucket), 0);
+  compare_image(bench, model, "stash aging");
+
+  // Close linger (both FINs or a client RST), server close (a server RST or FIN) and idle timeout
+  // (open or a client FIN), shuffled over the entries
+  std::vector<int> kinds = {0, 0, 0, 1, 1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 5};
+  std::shuffle(kinds.begin(), kinds.end(), bench.rng);
+  const char* class_names[] = {"close linger", "server close", "idle timeout"};
+  auto class_of = [&](int entry) { return kinds[entry] < 2 ? 0 : kinds[entry] < 4 ? 1 : 2; };
+  for (int i = 0; i < kStashed; ++i) {
+    switch (kinds[i]) {
+      case 0:
+        same_request(kLookupFin, stashed[i], 0, false, "close");
+        same_request(kLookupFin, stashed[i], 0, true, "close");
+        break;
+      case 1: same_request(kLookupRst, stashed[i], 0, false, "close"); break;
+      case 2: same_request(kLookupRst, stashed[i], 0, true, "close"); break;
+      case 3: same_request(kLookupFin, stashed[i], 0, true, "close"); break;
+      case 4: same_request(kLookupFin, stashed[i], 0, false, "close"); break;
+      default: break;
+    }
+  }
+
+  // One visit a tick: each tick earns as much credit as a visit costs.
+  AgingConfig aging;
+  aging.sweep_ticks = kSwept;
+  aging.sweep_buckets = kSwept;
+  aging.step_closed = 1;
+  aging.step_server = 3;
+  aging.step_open = 2;
+  bench.set_aging(aging);
+  AgingSweep sweep(model.buckets());
+  sweep.write_sweep_ticks(aging.sweep_ticks);
+  sweep.write_sweep_buckets(aging.sweep_buckets);
+  sweep.write_step_interval(0, aging.step_closed);
+  sweep.write_step_interval(1, aging.step_server);
+  sweep.write_step_interval(2, aging.step_open);
+  settle(bench);
+  std::memcpy(before, bench.events, sizeof(before));
+  const uint64_t model_closed = model.statistics().aged_closed, model_idle = model.statistics().aged_idle;
+
+  // A hit after two sweeps restarts one close linger entry and one idle entry.
+  std::vector<int> restarted;
+  for (int wanted : {0, 2})
+    for (int i = 0; i < kStashed; ++i)
+      if (class_of(i) == wanted) {
+        restarted.push_back(i);
+        break;
+      }
+  std::vector<int> deleted_at(kStashed, -1);
+  int visits = 0, wrong_visits = 0;
+  while (model.stash_used() > 0 && visits < 24 * int(kSwept)) {
+    if (visits == 2 * int(kSwept))
+      for (int i : restarted) same_request(kLookup, stashed[i], 0, false, "restart");
+    const uint32_t visited = sweep.next_bucket();
+    const uint64_t closed_before = bench.events[kAgedClosed], idle_before = bench.events[kAgedIdle];
+    const uint64_t model_closed_before = model.statistics().aged_closed;
+    const uint64_t model_idle_before = model.statistics().aged_idle;
+    bench.aging_tick = true;
+    bench.tick();
+    bench.aging_tick = false;
+    sweep.tick(model);
+    for (int i = 0; i < 150; ++i) bench.tick();
+    const uint64_t closed = bench.events[kAgedClosed] - closed_before, idle = bench.events[kAgedIdle] - idle_before;
+    const uint64_t expected_closed = model.statistics().aged_closed - model_closed_before;
+    const uint64_t expected_idle = model.statistics().aged_idle - model_idle_before;
+    if (closed != expected_closed || idle != expected_idle) {
+      ++wrong_visits;
+      bench.check(false, "stash aging: visit %d, of bucket %u, aged %llu closed and %llu idle entries, the model "
+                  "%llu and %llu", visits, visited, (unsigned long long)closed, (unsigned long long)idle, (unsigned long long)expected_closed,
+                  (unsigned long long)expected_idle);
+    }
+    for (int i = 0; i < kStashed; ++i) {
+      const Flow& flow = set.flows[stashed[i]];
+      if (deleted_at[i] < 0 && model.age_of(flow.bucket, flow.tag, model_tuple(flow)) < 0) deleted_at[i] = visits;
+    }
+    ++visits;
+  }
+  bench.check(wrong_visits == 0, "stash aging: %d of %d visits aged other entries than the model", wrong_visits,
+              visits);
+  bench.check(model.stash_used() == 0, "stash aging: %zu entries left in the model after %d visits",
+              model.stash_used(), visits);
+  bench.set_aging(AgingConfig{});
+  settle(bench);
+  bench.check(bench.events[kSweeps] - before[kSweeps] == sweep.sweeps(), "stash aging: KC_SWEEPS %llu, model %llu",
+              (unsigned long long)(bench.events[kSweeps] - before[kSweeps]), (unsigned long long)sweep.sweeps());
+  bench.check(bench.events[kAgedClosed] - before[kAgedClosed] == model.statistics().aged_closed - model_closed &&
+                  bench.events[kAgedIdle] - before[kAgedIdle] == model.statistics().aged_idle - model_idle,
+              "stash aging: KC_AGED_CLOSED %llu and KC_AGED_IDLE %llu, model %llu and %llu",
+              (unsigned long long)(bench.events[kAgedClosed] - before[kAgedClosed]),
+              (unsigned long long)(bench.events[kAgedIdle] - before[kAgedIdle]),
+              (unsigned long long)(model.statistics().aged_closed - model_closed),
+              (unsigned long long)(model.statistics().aged_idle - model_idle));
+
+  // Each entry is gone at the visit of its first bucket in the sweep its class gives.
+  for (int i = 0; i < kStashed; ++i) {
+    const Flow& flow = set.flows[stashed[i]];
+    const bool hit_again = std::find(restarted.begin(), restarted.end(), i) != restarted.end();
+    const int interval = class_of(i) == 0 ? 1 : class_of(i) == 1 ? 3 : 2;
+    const int sweeps = 4 * interval + (hit_again ? 2 : 0);
+    const int expected = (sweeps - 1) * int(kSwept) + int(flow.bucket);
+    bench.check(deleted_at[i] == expected, "stash aging: %s entry %d of bucket %u deleted at visit %d, expected %d",
+                class_names[class_of(i)], i, flow.bucket, deleted_at[i], expected);
+    same_request(kLookup, stashed[i], 0, false, "after aging");
+  }
+  std::printf("  16 stash entries and one refused, %d visits in %llu sweeps, each entry aged out at its visit\n",
+              visits, (unsigned long long)sweep.sweeps());
+}
+
 // sram resets while the sweep writes: a visit whose write is cut leaves its bucket to the clear
 // after the reset, like any other write, and the sweep goes on. Two sweeps at most, and the
 // leftover visits of a third, so nothing ages out and the scoreboard holds.
@@ -1438,6 +1627,7 @@ int main(int argc, char** argv) {
     phase_aging_stash(bench);
     phase_aging_reset(bench);
     phase_aging_ecc(bench);
+    phase_aging_stash_full(bench);
   }
   if (only == "fullsweep") phase_full_sweep(bench);
   if (want("rate")) {

@@ -61,6 +61,9 @@ plant stash-aging-one-visit-early core/splice_stash.sv \
 plant stash-walk-off-by-one core/splice_stash.sv \
   "age_match[age_index] <= first_bucket[age_index] == age_bucket;" \
   "age_match[age_index] <= first_bucket[4'(age_index + 4'd1)] == age_bucket;" aging || status=1
+plant stash-walk-off-by-one-dual core/splice_stash.sv \
+  "age_match[age_index] <= first_bucket[age_index] == age_bucket;" \
+  "age_match[age_index] <= first_bucket[4'(age_index + 4'd1)] == age_bucket;" aging dual || status=1
 # An sram reset does not drop the aging visit in progress.
 plant visit-kept-over-sram-reset core/splice_lookup.sv \
   "    if (reset || sram_in_reset) begin
