@@ -1972,7 +1972,7 @@ Unit                                   Count  Each, plan  Each, built  Contents
 =====================================  =====  ==========  ===========  =================================
 RGMII MAC with FIFOs                   8      4           4            RX FIFO 2, TX FIFO 2
 Port parser                            8      1           1            frame buffer 1,024 × 18
-Link controller                        4      26          26           contexts 16, side RAM 4,
+Link controller                        4      26          28           contexts 16, side RAM 6,
                                                                        neighbour table 4, frame
                                                                        buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
@@ -1984,26 +1984,28 @@ SRAM controller                        2      4           0            FIFOs in 
 Host interface and counters            1      2           6            two banks, each a counter
                                                                        RAM 2 and an LFSR position
                                                                        table 1
-Total                                         178         167
+Total                                         178         175
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
-RAM 5, neighbour table 3 and splice engine 1. The built side RAM keeps no hold or option bits,
-which are written as zero until the hold manager is built, and takes 4, one more than before the
-takeover's eight tick bits (R19) joined its live fields. With the live hold fields the side RAM is
-2,048 × 53, six EBR of the 2,048 × 9 mode, which would make the total 175; the link controller has
-not been synthesized alone since those fields went live. The requirements estimated 146. In the dual-stack variant a context is
+RAM 5, neighbour table 3 and splice engine 1. The built side RAM holds the hold chain's tail and
+count and the takeover's eight tick bits (R19) but no option bits, which are written as zero. At
+2,048 × 53 it takes six EBR of the 2,048 × 9 mode, so the link controller synthesized alone takes
+28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The
+requirements estimated 146. In the dual-stack variant a context is
 327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
-16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR: contexts 10, side
-RAM 2, neighbour table 4 and frame buffers 2 (measured before the side RAM lost its hold bits). The lookup engine charges its update cap by
+16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR on the same tree:
+contexts 10, side RAM 2, neighbour table 4 and frame buffers 2. The lookup engine charges its update cap by
 constants and maps to no MULT18X18D block, as the requirements expect.
 
 Logic by unit
 ~~~~~~~~~~~~~
 
-The table splits one synthesis of the whole IPv4 design (``make area``: ``synth_ecp5
--nowidelut`` of the tree of f4541f4) by unit, beside the requirements' estimate rows.
+The table splits one synthesis of the whole IPv4 design by unit, beside the requirements'
+estimate rows. It is ``make area`` (``synth_ecp5 -nowidelut``) on the tree of commit 1c82deb,
+main as it stood while the IPv6 parser walk, the IPv6 link controller and changes to the hold
+manager and the lookup timing were in progress, so those are not in it.
 ``flow/area.py`` gives every cell to the unit that its own name or a net that it drives places it
 in, so a cell that joins two units can fall on either side. The requirements count LUTs, which
 are compared with LUT4 alone. A carry cell (CCU2C) holds two more LUT4, and a LUT RAM block
@@ -2013,77 +2015,86 @@ and the rest, and the splice engine is built as the rewrite stage of each port's
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
 Unit                                          Count  Estimate LUTs  LUT4    Over       Carry  LUT RAM  Flip-flops  EBR  Estimate EBR
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
-RGMII MAC with FIFOs and counters             8      16,000         4,648   -71 %      744    80       5,656       32   32
-Header parser, checksum and rewrite           8      7,200          7,796   +8 %       990    40       14,008      8    8
-Cookie engine                                 4      6,000          4,501   -25 %      336    0        2,100       0    4
-Pending-flow table and server handshake       4      4,800          15,623  +225 %     936    200      13,788      104  64
-Splice-table lookup, insert and aging         1      2,600          11,252  +333 %     108    101      8,655       0    8
-Splice engine                                 8      3,200          564     -82 %      536    0        1,892       0    4
-Hold-buffer manager                           1      2,400          0       not built  0      0        0           0    16
-Synchronous SRAM controller                   2      2,600          739     -72 %      41     78       1,707       0    8
-Host register bus and key rotation            1      1,400          2,041   +46 %      173    0        4,012       6    2
-Link monitor and MDIO                         1                     419                212    0        327         0
-Timebase, clocks and top-level reset bridges  1                     66                 41     0        136         0
-Total                                                46,200         47,649  +3 %       4,117  499      52,281      150  146
+RGMII MAC with FIFOs and counters             8      16,000         4,635   −71 %      744    80       5,660       32   32
+Header parser, checksum and rewrite           8      7,200          9,990   +39 %      1,331  40       16,256      8    8
+Cookie engine                                 4      6,000          4,167   −31 %      320    0        2,100       0    4
+Pending-flow table and server handshake       4      4,800          13,908  +190 %     1,207  392      14,844      112  64
+Splice-table lookup, insert and aging         1      2,600          10,749  +313 %     216    108      8,637       0    8
+Splice engine                                 8      3,200          1,801   −44 %      552    0        2,184       0    4
+Hold-buffer manager                           1      2,400          3,992   +66 %      571    83       3,071       17   16
+Synchronous SRAM controller                   2      2,600          549     −79 %      76     111      2,425       0    8
+Host register bus and key rotation            1      1,400          2,515   +80 %      180    0        4,560       6    2
+Link monitor and MDIO                         1                     412                212    0        327         0
+Timebase, clocks and top-level reset bridges  1                     525                41     0        146         0
+Total                                                46,200         53,243  +15 %      5,450  814      60,210      175  146
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
 
-``make area`` also synthesizes the dual-stack variant and sets each unit beside its IPv4 figure.
-The table below comes from one synthesis of each variant of the tree of afe5418, which carries the
-hold-buffer manager and the parser rules that landed after f4541f4, so its IPv4 column differs from
-the table above.
+The same run synthesizes the dual-stack variant and sets each unit beside its IPv4 figure.
 
 ============================================  =========  ==========  =========  ============  ===========
 Unit                                          IPv4 LUT4  Dual LUT4   Added      Added         Added EBR
                                                                      LUT4       flip-flops
 ============================================  =========  ==========  =========  ============  ===========
-RGMII MAC with FIFOs and counters             4,713      4,626       −87        0             0
-Header parser, checksum and rewrite           10,416     9,885       −531       −8            0
-Cookie engine                                 4,175      4,379       +204       +4            0
-Pending-flow table and server handshake       18,333     25,176      +6,843     +4,464        −40
-Splice-table lookup, insert and aging         12,236     12,608      +372       +474          0
-Splice engine                                 627        632         +5         0             0
-Hold-buffer manager                           3,935      3,867       −68        −10           0
-Synchronous SRAM controller                   567        547         −20        0             0
-Host register bus and key rotation            2,476      3,048       +572       0             0
-Link monitor and MDIO                         402        407         +5         0             0
-Timebase, clocks and top-level reset bridges  60         41          −19        0             0
-Total                                         57,940     65,216      +7,276     +4,924        −40
+RGMII MAC with FIFOs and counters             4,635      5,119       +484       0             0
+Header parser, checksum and rewrite           9,990      9,990       0          −8            0
+Cookie engine                                 4,167      4,378       +211       +4            0
+Pending-flow table and server handshake       13,908     17,224      +3,316     +2,936        −40
+Splice-table lookup, insert and aging         10,749     10,968      +219       +500          0
+Splice engine                                 1,801      1,831       +30        0             0
+Hold-buffer manager                           3,992      3,875       −117       −10           0
+Synchronous SRAM controller                   549        549         0          0             0
+Host register bus and key rotation            2,515      2,424       −91        0             0
+Link monitor and MDIO                         412        395         −17        0             0
+Timebase, clocks and top-level reset bridges  525        54          −471       0             0
+Total                                         53,243     56,807      +3,564     +3,422        −40
 ============================================  =========  ==========  =========  ============  ===========
 
-The dual-stack variant adds 7,276 LUT4 and 4,924 flip-flops, against the requirements' estimate of
-about 8,800 LUTs, and its 65,216 LUT4 and 5,194 carry cells pack into 84,276 logic cells, more
-than the device's 83,640. Most of the growth is in the link controllers, 1,711 LUT4 a link, which
-hold 512 contexts of 327 bits and carry 128-bit addresses; how it splits inside the controller was
-not measured. The lookup engine grows by only 372 LUT4 here, probably because the parsers do not
-walk IPv6 yet and drive zero into bits [127:32] of every address, which lets synthesis remove
-those bits of the eight parser requesters' tuples; the netlist was not examined for it. Out of
-context, with all 288 tuple bits live, the
-dual-stack engine takes 2,486 LUT4 and 3,782 flip-flops more than the IPv4 one (run record *Lookup
-engine out of context with five-word entries*). The parts that are not built will add that
-difference back, the IPv6 header walk of eight parsers, the IPv6 frames of four frame builders,
-and a second SipHash core in each of the four cookie engines (the built cookie engines take about
-1,050 LUT4 each with one core), none of which has been estimated in detail. The dual-stack variant
-will therefore stand well above both its estimate of 55,000 LUTs and the device until leaner
-structures are found.
+The dual-stack variant adds 3,564 LUT4 and 3,422 flip-flops, against the requirements' estimate of
+about 8,800 LUTs, and has 56,807 LUT4 and 5,474 carry cells. Most of the growth is in the link
+controllers, 829 LUT4 a link, which hold 512 contexts of 327 bits and carry 128-bit addresses.
+Before the pending table cancelled instead of forwarding, the same row grew by 6,843 LUT4 (tree of
+afe5418). The MAC row's 484 LUT4 and the timebase row's −471 nearly cancel and are probably the
+same glue cells given to a different unit by the names of the nets they drive; the netlists were
+not examined for it. The lookup engine grows by only 219 LUT4 here, probably because the parsers
+do not walk IPv6 yet and drive zero into bits [127:32] of every address, which lets synthesis
+remove those bits of the eight parser requesters' tuples. Out of context, with all 288 tuple bits
+live, the dual-stack engine takes 2,421 LUT4 more than the IPv4 one (run record *Lookup engine
+area*). The parts that are not built will add that difference back, the IPv6 header walk of
+eight parsers, the IPv6 frames of four frame builders, and a second SipHash core in each of the
+four cookie engines (the built cookie engines take about 1,040 LUT4 each with one core), none of
+which has been estimated in detail.
 
-Three units are more than a quarter over their rows:
+Five units are more than a quarter over their rows:
 
 * Pending-flow table and server handshake. The row holds the whole link controller apart from
-  its cookie engine, about 3,900 LUT4 a link against 1,200. It carries the frame builder, which
-  builds every SYN, ACK and RST with its checksums and which no estimate row names, the
-  five-stage pending-table pipeline with forwarding from both later stages (R6) and SECDED over
-  144-bit contexts, and the controller's own sequencing, timers and splice-table requests, which
-  hold about 3,400 flip-flops a link. Leaner structures, not tried: operands of the requests in
-  flight kept in LUT RAM instead of flip-flops, and frame headers taken from a template in block
-  RAM instead of built in registers. Each link controller takes about 5,000 LUT4 with its cookie
-  engine, against 2,700 in the two rows together.
+  its cookie engine, about 3,480 LUT4 and 3,710 flip-flops a link against 1,200 LUTs. It carries
+  the frame builder, which builds every SYN, ACK and RST with its checksums and which no estimate
+  row names, the five-stage pending-table pipeline with SECDED over 144-bit contexts, the
+  controller's own sequencing, timers and splice-table requests, and since the hold buffer was
+  built the hold rules, chain operations and replay steps. Its action, chain-operation and replay
+  queues take 92 of its 98 LUT RAM blocks a link. The cancellation that replaced forwarding (R6) took about 1,100
+  LUT4 a link off this row. Leaner structures, not tried: operands of the requests in flight kept
+  in LUT RAM instead of flip-flops, and frame headers taken from a template in block RAM instead
+  of built in registers. Each link controller takes about 4,520 LUT4 with its cookie engine,
+  against 2,700 in the two rows together.
 * Splice-table lookup, insert and aging. The twelve request contexts, the 16-entry stash with
-  whole-tuple compares and the insert unit with two relocation steps are all built in flip-flops
-  and LUTs, where the plan kept the request queues in 8 EBR. Leaner structure, not tried: the
-  queues and the stash tuples in block RAM, with the stash searched by tag first.
+  whole-tuple compares and the insert unit with two relocation steps are built in flip-flops and
+  LUTs, where the plan kept the request queues in 8 EBR. The stash's aging match now walks its
+  entries in LUT RAM, which took the engine from 11,525 to 10,013 LUT4 out of context (run record
+  *Lookup engine area*). Leaner structure, not tried: the queues and the stash tuples in block
+  RAM.
 * Host register bus and key rotation. All 288 counters, with an 8-bit LFSR in flip-flops for
   each, sit in the host interface, while the requirements count the port counters in the MAC
   row. The MAC and host interface together are far under their two rows.
+* Hold-buffer manager. The manager sums each held frame's chunks as it is written and computes
+  each replayed segment's header fields and checksums afresh, beside the free list and chains, the token
+  bucket, the link quotas and the lost-frame handling. How its 3,992 LUT4 split among these was
+  not measured, and no leaner structure was tried.
+* Header parser, checksum and rewrite. The eight parsers take 1,249 LUT4 each against 900, and
+  1,496 out of context (run record *Port parser out of context with a registered decision*).
+  Since the tree of f4541f4, when they stood 8 % over, they gained the ICMP error rewrite, the
+  unchecked TCP rule, the verdict wait and held-frame stream of the hold buffer and the registered
+  decision, 2,194 LUT4 for the eight; the split among these was not measured.
 
 The shell units (MACs, SRAM controllers, link monitor) are all under their rows, so no leaner
 structure was put in this time. The link monitor has no row of its own. Its 212 carry cells are
