@@ -154,7 +154,10 @@ Review of the plan
        for the sender's field and a valid TCP and ICMP checksum, with planted faults
        ``icmp-direction`` and ``icmp-checksum`` caught; flow model unit tests
        ``icmp_errors_rewritten_both_ways`` and ``icmp_errors_bridged``; testbench case
-       ``icmp_errors_spliced``
+       ``icmp_errors_spliced``. ICMPv6: testbench case ``icmpv6_errors_spliced`` of the
+       dual-stack variant (types 1, 2 and 3 from both sides, quotes of 8, 14 and 20 TCP bytes and
+       whole, a quoted IPv6 header cut short, extension headers and other types bridged), written
+       and reported as not run until the walk, the ICMPv6 rewrite and the IPv6 handshake are built
    * - R10
      - Deleting an entry at the second FIN strands the client's last ACK and the server's
        retransmitted FIN, and the server socket stays in LAST-ACK for its whole retry series.
@@ -434,7 +437,11 @@ Findings of our own studies and tests
      - datapath unit test, unchecked TCP phases: every form with the policy bit clear and set,
        with the proxy disabled, on a server port, and 40 fragments at line rate between spliced
        segments, with planted faults ``fragment-checked`` and ``policy-ignored`` caught; flow
-       model unit test ``unchecked_tcp_policy``; testbench case ``tcp_fragments_to_server``
+       model unit test ``unchecked_tcp_policy``; testbench case ``tcp_fragments_to_server``.
+       Dual-stack walk form: testbench case ``ipv6_unchecked_forms`` (IPv6 fragment headers at
+       any offset, routing headers with segments left, headers at byte 128 and the other
+       extension headers, with the policy bit clear and set, and from the server port), written
+       and reported as not run until the walk is built
    * - R26
      - The link controller granted its cookie engine in the cycle in which the core became ready,
        one cycle before the previous result left the engine. The owner moved with the grant, so

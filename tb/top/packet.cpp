@@ -136,11 +136,12 @@ Bytes build_segment(const Segment& s) {
   put_ethernet(frame, s.destination, s.source, s.vlan, s.tci, s.ipv6 ? ETHERTYPE_IPV6 : ETHERTYPE_IPV4);
   if (s.ipv6) {
     put32(frame, 0x60000000u | uint32_t(s.tos) << 20);
-    put16(frame, uint16_t(transport.size()));
-    frame.push_back(s.protocol);
+    put16(frame, uint16_t(s.extensions.size() + transport.size()));
+    frame.push_back(s.extensions.empty() ? s.protocol : s.extension_type);
     frame.push_back(s.ttl);
     frame.insert(frame.end(), s.source_ip.begin(), s.source_ip.end());
     frame.insert(frame.end(), s.destination_ip.begin(), s.destination_ip.end());
+    frame.insert(frame.end(), s.extensions.begin(), s.extensions.end());
   } else {
     size_t start = frame.size();
     frame.push_back(0x45);
@@ -160,6 +161,16 @@ Bytes build_segment(const Segment& s) {
   frame.insert(frame.end(), transport.begin(), transport.end());
   pad(frame);
   return frame;
+}
+
+size_t skip_ipv6_options(const Bytes& frame, size_t ip, uint8_t& next_header) {
+  next_header = frame[ip + 6];
+  size_t at = ip + 40;
+  while ((next_header == 0 || next_header == 43 || next_header == 60) && at + 2 <= frame.size()) {
+    next_header = frame[at];
+    at += (size_t(frame[at + 1]) + 1) * 8;
+  }
+  return at;
 }
 
 bool parse_segment(const Bytes& f, Segment& s) {
@@ -196,16 +207,21 @@ bool parse_segment(const Bytes& f, Segment& s) {
     if (f.size() < at + 40) return false;
     s.ipv6 = true;
     s.ip_total = size_t(get16(f, at + 4)) + 40;
-    s.protocol = f[at + 6];
     s.ttl = f[at + 7];
     std::copy(f.begin() + at + 8, f.begin() + at + 24, s.source_ip.begin());
     std::copy(f.begin() + at + 24, f.begin() + at + 40, s.destination_ip.begin());
     if (f.size() < at + s.ip_total) return false;
-    transport_at = at + 40;
-    transport_length = s.ip_total - 40;
+    transport_at = skip_ipv6_options(f, at, s.protocol);
+    if (transport_at > at + s.ip_total) return false;
+    if (transport_at > at + 40) {
+      s.extension_type = f[at + 6];
+      s.extensions.assign(f.begin() + long(at + 40), f.begin() + long(transport_at));
+    }
+    transport_length = at + s.ip_total - transport_at;
   } else {
     return false;
   }
+  s.transport_start = transport_at;
   if (s.protocol == 6) {
     if (transport_length < 20) return false;
     s.source_port = get16(f, transport_at);
@@ -307,10 +323,10 @@ bool verify_checksums(const Bytes& f, std::string& problem) {
     pseudo += uint32_t(transport_length);
   } else if (type == ETHERTYPE_IPV6) {
     if (f.size() < at + 40) return true;
-    protocol = f[at + 6];
-    transport_at = at + 40;
-    transport_length = get16(f, at + 4);
-    if (f.size() < transport_at + transport_length) return true;
+    const size_t end = at + 40 + get16(f, at + 4);
+    transport_at = skip_ipv6_options(f, at, protocol);
+    if (f.size() < end || transport_at > end) return true;
+    transport_length = end - transport_at;
     pseudo = add_words(0, f.data() + at + 8, 32);
     pseudo += uint32_t(transport_length >> 16) + uint32_t(transport_length & 0xFFFF);
     pseudo += protocol;

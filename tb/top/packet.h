@@ -36,6 +36,10 @@ struct Segment {
   bool vlan = false;
   uint16_t tci = 0;
   bool ipv6 = false;
+  // IPv6 extension headers between the IPv6 header and TCP or UDP, each with its own next header
+  // filled in; the IPv6 header's next header is then extension_type
+  Bytes extensions;
+  uint8_t extension_type = 0;
   IpAddress source_ip{};
   IpAddress destination_ip{};
   uint8_t protocol = 6;
@@ -56,10 +60,14 @@ struct Segment {
   // Filled in by parse
   size_t header_bytes = 0;       // Ethernet, VLAN, IP and TCP/UDP headers
   size_t ip_total = 0;           // IPv4 total length or IPv6 payload length plus 40
+  size_t transport_start = 0;    // TCP or UDP header in the frame
   bool checksums_good = false;
 };
 
 Bytes build_segment(const Segment& segment);  // padded with zeros to 60 bytes, no FCS
+// Hop-by-hop, routing and destination options headers at ip + 40 are followed while they lie in
+// the frame; returns the start of what follows them and its next header
+size_t skip_ipv6_options(const Bytes& frame, size_t ip, uint8_t& next_header);
 bool parse_segment(const Bytes& frame, Segment& segment);
 Bytes build_arp(const Mac& source, const IpAddress& sender, const IpAddress& target, bool reply, bool vlan = false,
                 uint16_t tci = 0);

@@ -3,7 +3,9 @@
 
 namespace tb {
 
-size_t payload_for_wire(size_t wire_bytes, bool vlan) { return wire_bytes - 4 - 54 - (vlan ? 4 : 0); }
+size_t payload_for_wire(size_t wire_bytes, bool vlan, bool ipv6) {
+  return wire_bytes - 4 - 54 - (vlan ? 4 : 0) - (ipv6 ? 20 : 0);
+}
 
 TcpFlow::TcpFlow(Bench& bench, int link, int index, bool vlan_tag, uint16_t tag)
     : vlan(vlan_tag), tci(tag), bench_(bench), link_(link), index_(index) {
@@ -18,8 +20,17 @@ TcpFlow::TcpFlow(Bench& bench, int link, int index, bool vlan_tag, uint16_t tag)
   server_isn = uint32_t(random());
 }
 
+void TcpFlow::use_ipv6() {
+  ipv6 = true;
+  client_ip = IpAddress{0x20, 0x01, 0x0D, 0xB8, 0x0C, uint8_t(link_), 0x5A, uint8_t(index_ >> 8), 0x3C, 0x00, 0x00,
+                        0xA5, 0x71, 0x00, uint8_t(index_ >> 8), uint8_t(index_)};
+  server_ip = IpAddress{0x20, 0x01, 0x0D, 0xB8, 0x0E, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x01,
+                        uint8_t(0x10 + link_)};
+}
+
 Segment TcpFlow::from_client(uint8_t flags, size_t payload) const {
   Segment s;
+  s.ipv6 = ipv6;
   s.destination = server_mac;
   s.source = client_mac;
   s.vlan = vlan;
@@ -34,11 +45,14 @@ Segment TcpFlow::from_client(uint8_t flags, size_t payload) const {
   s.window = 29200;
   s.identification = uint16_t(index_ * 7 + client_next);
   for (size_t i = 0; i < payload; ++i) s.payload.push_back(uint8_t(client_next + i * 13 + index_));
+  s.extensions = extensions;
+  s.extension_type = extension_type;
   return s;
 }
 
 Segment TcpFlow::from_server(uint8_t flags, size_t payload) const {
   Segment s;
+  s.ipv6 = ipv6;
   s.destination = client_mac;
   s.source = server_mac;
   s.vlan = vlan;
@@ -53,6 +67,8 @@ Segment TcpFlow::from_server(uint8_t flags, size_t payload) const {
   s.window = 65160;
   s.identification = uint16_t(index_ * 11 + server_next);
   for (size_t i = 0; i < payload; ++i) s.payload.push_back(uint8_t(server_next + i * 7 + index_));
+  s.extensions = extensions;
+  s.extension_type = extension_type;
   return s;
 }
 

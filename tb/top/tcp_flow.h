@@ -34,6 +34,10 @@ class TcpFlow {
   int client_flags(uint8_t flags);  // FIN or RST, sequence advanced as TCP does
   int server_flags(uint8_t flags);
 
+  // IPv6 addresses from here on, unique to the link and index as the IPv4 ones are. The flow's
+  // segments carry the extension headers in `extensions`, when it is set.
+  void use_ipv6();
+
   bool is_to_client(const TransmitRecord& record, uint8_t flags) const;
   bool is_to_server(const TransmitRecord& record, uint8_t flags) const;
 
@@ -42,6 +46,9 @@ class TcpFlow {
   uint16_t client_tcp, server_tcp;
   bool vlan;
   uint16_t tci;
+  bool ipv6 = false;
+  Bytes extensions;
+  uint8_t extension_type = 0;
   int mss = 1460;
   uint32_t client_isn, server_isn, cookie = 0;
   uint32_t client_next = 0;  // next client sequence number
@@ -55,6 +62,6 @@ class TcpFlow {
 };
 
 // TCP payload that makes a frame of this many bytes on the wire, FCS included
-size_t payload_for_wire(size_t wire_bytes, bool vlan = false);
+size_t payload_for_wire(size_t wire_bytes, bool vlan = false, bool ipv6 = false);
 
 }  // namespace tb

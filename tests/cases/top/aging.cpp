@@ -1,4 +1,5 @@
 // Splice table aging: close linger, idle timeout, server close and the server RST rule (M3)
+#include <algorithm>
 #include <stdexcept>
 
 #include "cases.h"
@@ -26,14 +27,16 @@ const char* const NEEDS_AGING = "needs the aging sweep of the lookup engine, whi
 const char* const NEEDS_AGING_M3 =
     "needs the aging sweep and the server RST rule (M3) of the lookup engine, which are not built";
 
+// CRC-32C over the canonical tuple, 12 bytes for IPv4 and 36 for IPv6
 uint32_t tuple_hash(const TcpFlow& flow) {
-  uint8_t bytes[12];
-  for (int i = 0; i < 4; ++i) bytes[i] = flow.client_ip[i], bytes[4 + i] = flow.server_ip[i];
-  bytes[8] = uint8_t(flow.client_tcp >> 8);
-  bytes[9] = uint8_t(flow.client_tcp);
-  bytes[10] = uint8_t(flow.server_tcp >> 8);
-  bytes[11] = uint8_t(flow.server_tcp);
-  return erhu::crc32c(bytes, 12);
+  const size_t address = flow.ipv6 ? 16 : 4;
+  uint8_t bytes[36];
+  for (size_t i = 0; i < address; ++i) bytes[i] = flow.client_ip[i], bytes[address + i] = flow.server_ip[i];
+  bytes[2 * address] = uint8_t(flow.client_tcp >> 8);
+  bytes[2 * address + 1] = uint8_t(flow.client_tcp);
+  bytes[2 * address + 2] = uint8_t(flow.server_tcp >> 8);
+  bytes[2 * address + 3] = uint8_t(flow.server_tcp);
+  return erhu::crc32c(bytes, 2 * address + 4);
 }
 
 // Picks the lowest client port whose first bucket, H[16:0] (H[15:0] in the dual-stack variant), lies
@@ -154,22 +157,28 @@ TB_CASE_NEEDS(fin_close_retransmitted, 8.0,
   expect_counter(bench, counter::link(1, counter::ACK_INVALID), 1);
 }
 
-TB_CASE_NEEDS(aging_idle_flow_reopened, 8.0,
-                "An idle flow aged out by the idle timeout, then its tuple opened again by a new handshake",
-                built_rules().aging_sweep, NEEDS_AGING) {
+namespace {
+
+// The smallest IPv6 data frame is 79 bytes on the wire.
+size_t payload_bytes(const TcpFlow& flow, size_t wire) {
+  return flow.ipv6 ? payload_for_wire(std::max<size_t>(wire, 79), false, true) : payload_for_wire(wire);
+}
+
+void idle_flow_reopened(Bench& bench, bool ipv6) {
   start(bench);
   TcpFlow flow(bench, 2, 1);
+  if (ipv6) flow.use_ipv6();
   place_in_swept_buckets(flow);
   flow.open();
-  flow.client_data(payload_for_wire(64));
-  flow.server_data(payload_for_wire(64));
+  flow.client_data(payload_bytes(flow, 64));
+  flow.server_data(payload_bytes(flow, 64));
   settle(bench);
 
   // The idle timeout at one sweep a step from the next sweep on; a hit two sweeps later keeps the
   // flow, and four stepping visits after it the entry goes.
   bench.write_register(AGE_STEP_OPEN, 1);
   run_sweeps(bench, 2);
-  flow.client_data(payload_for_wire(64));
+  flow.client_data(payload_bytes(flow, 64));
   settle(bench);
   expect_counter(bench, counter::lookup(counter::AGED_IDLE), 0);
   run_sweeps(bench, 6);
@@ -178,22 +187,37 @@ TB_CASE_NEEDS(aging_idle_flow_reopened, 8.0,
 
   // The server's data now misses and passes unchanged.
   size_t mark = bench.transmit_mark(flow.client_port());
-  flow.server_data(payload_for_wire(64));
+  flow.server_data(payload_bytes(flow, 64));
   const TransmitRecord& data = bench.wait_transmit(
       flow.client_port(), mark, [&](const TransmitRecord& r) { return flow.is_to_client(r, FLAG_ACK | FLAG_PSH); },
       50 * US, "server data after the idle timeout");
   Segment seen;
   parse_segment(data.data, seen);
-  bench.check(seen.sequence == flow.server_next - payload_for_wire(64), "aging",
+  bench.check(seen.sequence == flow.server_next - payload_bytes(flow, 64), "aging",
               "server data after the idle timeout was shifted, so the entry is still there");
 
   // A new connection on the same tuple opens and splices with its own offset.
   TcpFlow again(bench, 2, 1);
+  if (ipv6) again.use_ipv6();
   place_in_swept_buckets(again);
   bench.check(again.client_tcp == flow.client_tcp, "harness", "the new connection has another tuple");
   again.open();
-  again.client_data(payload_for_wire(64));
-  again.server_data(payload_for_wire(1518));
+  again.client_data(payload_bytes(again, 64));
+  again.server_data(payload_bytes(again, 1518));
+}
+
+}  // namespace
+
+TB_CASE_NEEDS(aging_idle_flow_reopened, 8.0,
+                "An idle flow aged out by the idle timeout, then its tuple opened again by a new handshake",
+                built_rules().aging_sweep, NEEDS_AGING) {
+  idle_flow_reopened(bench, false);
+}
+
+TB_DUAL_CASE(ipv6_aging_idle_flow_reopened, 8.0, IPV6_WALK | IPV6_HANDSHAKE,
+             "An idle IPv6 flow aged out by the idle timeout, its server data then unshifted, and its tuple opened "
+             "again by a new handshake") {
+  idle_flow_reopened(bench, true);
 }
 
 TB_CASE_NEEDS(server_rst_sets_server_bit, 8.0,

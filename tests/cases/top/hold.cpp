@@ -172,6 +172,82 @@ HOLD_CASE(hold_replay_all_links, 4.0, "Early data held on all four links at once
   check_cells_returned(bench);
 }
 
+// The IPv6 form of the case above: held IPv6 frames, tagged, and behind extension headers, are
+// replayed with their extension headers and the IPv6 payload length of each chunk. A frame whose TCP
+// header starts past byte 127 is refused, and its flow's data sent again after the SYN-ACK is spliced.
+TB_DUAL_CASE(ipv6_hold_replay, 4.0, IPV6_WALK | IPV6_HANDSHAKE | IPV6_HOLD,
+             "Early IPv6 data held on all four links, tagged on one and behind a 64-byte destination options "
+             "header on another, replayed byte-exact with its extension headers (R7); data whose TCP header "
+             "starts at byte 134 refused, and sent again after the SYN-ACK spliced") {
+  bench.compare_all_counters();
+  bench.power_up();
+  configure_slow_tick(bench);
+  set_hold_limits(bench, 0, 15, 4096);
+
+  std::vector<TcpFlow> flows;
+  for (int link = 0; link < LINKS; ++link) {
+    flows.emplace_back(bench, link, 1 + link, link == 1, 0x0123);
+    flows.back().use_ipv6();
+  }
+  auto options_header = [](size_t length) {
+    Bytes header(length, 0);
+    header[0] = 6;
+    header[1] = uint8_t(length / 8 - 1);
+    header[2] = 1;
+    header[3] = uint8_t(length - 4);
+    return header;
+  };
+  flows[2].extensions = options_header(64);
+  flows[2].extension_type = 60;
+  flows[3].extensions = options_header(80);
+  flows[3].extension_type = 60;
+  const std::vector<std::vector<size_t>> early = {{100, 1440, 1440}, {1, 1436}, {200, 300}, {300}};
+  const uint32_t held_bytes[LINKS] = {100 + 1440 + 1440, 1 + 1436, 200 + 300, 0};
+  for (int link = 0; link < LINKS; ++link) open_with_data(bench, flows[link], early[link][0]);
+  for (int link = 0; link < LINKS; ++link)
+    for (size_t i = 1; i < early[link].size(); ++i) flows[link].client_data(early[link][i]);
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  for (int link = 0; link < LINKS; ++link) {
+    uint32_t cells = bench.read_register(reg::link(link, reg::LINK_HOLD_CELLS));
+    uint32_t expected = bench.model_register(reg::link(link, reg::LINK_HOLD_CELLS));
+    bench.check(cells == expected, "hold cells",
+                "link " + std::to_string(link) + " HOLD_CELLS reads " + std::to_string(cells) + ", the model has " +
+                    std::to_string(expected));
+  }
+  bench.check(bench.read_counter(counter::link(3, counter::DATA_REFUSED)) == 1, "hold",
+              "the IPv6 frame with its TCP header at byte 134 was not refused");
+
+  std::array<size_t, LINKS> marks{};
+  std::array<int, LINKS> synacks{};
+  for (int link = 0; link < LINKS; ++link) {
+    marks[link] = bench.transmit_mark(flows[link].server_port());
+    synacks[link] = send_synack(flows[link]);
+  }
+  for (int link = 0; link < LINKS; ++link) await_ack(bench, flows[link], synacks[link], marks[link]);
+  bench.wait_quiet(1 * MS);
+  for (int link = 0; link < 3; ++link) check_replay(bench, flows[link], marks[link], held_bytes[link]);
+  for (int link = 0; link < LINKS; ++link) {
+    for (const Segment& s : data_at_server(bench, flows[link], marks[link])) {
+      bench.check(s.extensions == flows[link].extensions, "replay",
+                  "link " + std::to_string(link) + ": a replayed IPv6 segment lost its extension headers");
+      bench.check(s.ip_total == 40 + flows[link].extensions.size() + 20 + s.payload.size(), "replay",
+                  "link " + std::to_string(link) + ": a replayed IPv6 segment's payload length is " +
+                      std::to_string(s.ip_total - 40));
+    }
+  }
+  bench.check(data_at_server(bench, flows[3], marks[3]).empty(), "hold", "refused IPv6 data was replayed");
+
+  // Drained: data both ways is spliced again, and the refused data sent again is spliced.
+  for (int link = 0; link < LINKS; ++link) {
+    TcpFlow& flow = flows[size_t(link)];
+    flow.client_next = flow.client_isn + 1 + held_bytes[link];
+    flow.client_data(link == 3 ? 300 : payload_for_wire(100, flow.vlan, true));
+    flow.server_data(payload_for_wire(1518, flow.vlan, true) - flow.extensions.size());
+  }
+  check_cells_returned(bench);
+}
+
 namespace {
 
 // Early data of 1,514-byte frames, five a flow, on all four client ports at once against the

@@ -183,8 +183,9 @@ TB_CASE_NEEDS(tcp_fragments_to_server, 4.0,
 
 TB_CASE_NEEDS(unchecked_tcp_forms, 4.0,
               "Client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 (hop-by-hop and "
-              "plain TCP): dropped and counted with the link's policy bit clear, passed unchanged with it set; "
-              "UDP behind two tags bridged",
+              "plain TCP, or with the dual-stack walk a fragment header and a routing header with segments left): "
+              "dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two "
+              "tags bridged",
               built_rules().unchecked_tcp, NEEDS_UNCHECKED) {
   bench.compare_all_counters();
   bench.power_up();
@@ -214,9 +215,22 @@ TB_CASE_NEEDS(unchecked_tcp_forms, 4.0,
   v6.ipv6 = true;
   v6.source_ip = ipv6(0x2001, 0x10);
   v6.destination_ip = ipv6(0x2001, 0x20);
-  const Bytes ipv6_syn = build_segment(v6);
+  Bytes ipv6_syn = build_segment(v6);
   Bytes hop_by_hop = ipv6_syn;
   hop_by_hop[14 + 6] = 0;
+  if (DUAL_STACK && built_rules().ipv6_walk) {
+    // The dual-stack walk reads IPv6 TCP, so its unchecked forms stand in: a fragment header over
+    // TCP, and a routing header with segments left behind a hop-by-hop header.
+    Segment fragmented = v6;
+    fragmented.extensions = {6, 0, 0, 0, 0x12, 0x34, 0x56, 0x78};
+    fragmented.extension_type = 44;
+    ipv6_syn = build_segment(fragmented);
+    Segment routed = v6;
+    routed.extensions = {43, 0, 1, 4, 0, 0, 0, 0, 6, 2, 4, 1, 0, 0, 0, 0};
+    for (int i = 0; i < 16; ++i) routed.extensions.push_back(uint8_t(0x40 + i));
+    routed.extension_type = 0;
+    hop_by_hop = build_segment(routed);
+  }
   Segment udp = syn;
   udp.protocol = 17;
   const Bytes udp_two_tags = with_tags(build_segment(udp), {0x8100, 0x8100});

@@ -210,20 +210,28 @@ TB_CASE(reset_sram_domain, 6.0, "sram PLL loses lock in mid-traffic: bridging go
   background(bench, 1, sequence);
 }
 
-TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core state restarts, the ports stay quiet "
-        "meanwhile, and handshakes and bridging work after") {
+namespace {
+
+// The smallest IPv6 data frame is 79 bytes on the wire.
+size_t payload_bytes(const TcpFlow& flow, size_t wire) {
+  return flow.ipv6 ? payload_for_wire(std::max<size_t>(wire, 79), false, true) : payload_for_wire(wire);
+}
+
+void core_reset(Bench& bench, bool ipv6) {
   bench.compare_all_counters();
   bench.power_up();
   bench.configure();
   TcpFlow first(bench, 0, 1), second(bench, 1, 2), pending(bench, 2, 3);
+  if (ipv6)
+    for (TcpFlow* flow : {&first, &second, &pending}) flow->use_ipv6();
   first.open();
   second.open();
   pending.syn();
   pending.ack();
   int sequence = 1;
   background(bench, 2, sequence);
-  first.client_data(payload_for_wire(64));
-  second.server_data(payload_for_wire(1518));
+  first.client_data(payload_bytes(first, 64));
+  second.server_data(payload_bytes(second, 1518));
   bench.wait_sent();
   bench.run_for(20 * US);
   uint32_t received = bench.read_register(uint16_t(reg::COUNTER_BASE + 2 * counter::port(0, counter::RX_FRAMES)));
@@ -235,8 +243,8 @@ TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core 
   bench.allow_phy_resets(0xFF);
   std::vector<int> cut;
   for (int p = 0; p < PORTS; ++p) {
-    if (p == first.server_port()) cut.push_back(first.server_data(payload_for_wire(1518)));
-    else if (p == second.client_port()) cut.push_back(second.client_data(payload_for_wire(1518)));
+    if (p == first.server_port()) cut.push_back(first.server_data(payload_bytes(first, 1518)));
+    else if (p == second.client_port()) cut.push_back(second.client_data(payload_bytes(second, 1518)));
     else cut.push_back(bench.send(p, udp_frame(p % 4, p < 4, sequence++, 1400)));
   }
   bench.run_until([&] { return std::all_of(cut.begin(), cut.end(), [&](int id) { return bench.input(id).first_bit; }); },
@@ -358,9 +366,9 @@ TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core 
     if (padded.size() < MINIMUM_FRAME) padded.resize(MINIMUM_FRAME, 0);
     bench.check(record.data == padded, "reset", what + " was changed on its way: " + describe(record.data));
   };
-  crossed_unchanged(first.server_data(payload_for_wire(64)), first.client_port(), "server data of a flow spliced "
+  crossed_unchanged(first.server_data(payload_bytes(first, 64)), first.client_port(), "server data of a flow spliced "
                     "before the reset, with the proxy disabled");
-  crossed_unchanged(second.client_data(payload_for_wire(64)), second.server_port(), "client data of a flow spliced "
+  crossed_unchanged(second.client_data(payload_bytes(second, 64)), second.server_port(), "client data of a flow spliced "
                     "before the reset, with the proxy disabled");
   background(bench, 1, sequence);
 
@@ -370,8 +378,8 @@ TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core 
   bench.configure();
   size_t server_mark = bench.transmit_mark(first.server_port());
   size_t pending_mark = bench.transmit_mark(pending.server_port());
-  first.client_data(payload_for_wire(64));
-  crossed_unchanged(first.server_data(payload_for_wire(64)), first.client_port(), "server data of a flow spliced "
+  first.client_data(payload_bytes(first, 64));
+  crossed_unchanged(first.server_data(payload_bytes(first, 64)), first.client_port(), "server data of a flow spliced "
                     "before the reset, with the proxy enabled");
   pending.server_next = pending.server_isn;
   Segment synack = pending.from_server(FLAG_SYN | FLAG_ACK);
@@ -388,12 +396,14 @@ TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core 
 
   // New handshakes, one on the old flow's tuple, and spliced data right after
   TcpFlow again(bench, 0, 1), fresh(bench, 3, 4);
+  if (ipv6)
+    for (TcpFlow* flow : {&again, &fresh}) flow->use_ipv6();
   again.open();
   fresh.open();
-  again.client_data(payload_for_wire(64));
-  again.server_data(payload_for_wire(1518));
-  fresh.client_data(payload_for_wire(1518));
-  fresh.server_data(payload_for_wire(64));
+  again.client_data(payload_bytes(again, 64));
+  again.server_data(payload_bytes(again, 1518));
+  fresh.client_data(payload_bytes(fresh, 1518));
+  fresh.server_data(payload_bytes(fresh, 64));
   background(bench, 1, sequence);
 
   // The model took the frames that port 3 refused in its RX reset, so its counts are that much high.
@@ -403,4 +413,17 @@ TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core 
     uint64_t expected = bench.model().counter(index) - refused;
     bench.allow_counter(index, expected, expected);
   }
+}
+
+}  // namespace
+
+TB_CASE(reset_core_domain, 9.0, "core PLL loses lock in mid-traffic: every core state restarts, the ports stay quiet "
+        "meanwhile, and handshakes and bridging work after") {
+  core_reset(bench, false);
+}
+
+TB_DUAL_CASE(ipv6_reset_core_domain, 9.0, IPV6_WALK | IPV6_HANDSHAKE,
+             "core PLL loses lock in mid-traffic with two spliced IPv6 flows and a pending IPv6 handshake: every "
+             "core state restarts, the old IPv6 flows pass unspliced, and new IPv6 handshakes open after") {
+  core_reset(bench, true);
 }

@@ -144,7 +144,7 @@ harness's own TX tallies count from the same point.
 | `client_rst_meets_insert` | a flow's client RST, a 1,518-byte frame whose lookup misses before the SYN-ACK's commit, reaches the link controller while the flow's insert waits behind another link's insert that reads 72 headers through both relocation rules; the SYN-ACK is held from the model until the RST has been given to it, and the tuple's next handshake must open a context, which needs the delete that follows the insert (M6) |
 | `icmp_errors_spliced` | ICMP errors for a spliced flow: fragmentation needed from a client-side router quoting 8 and 20 bytes of the server's segment (quoted sequence number back in server space, the ICMP or the quoted TCP checksum patched) and time exceeded from a server-side router quoting the client's segment (quoted acknowledgment number back in cookie space); a quote cut short and an error for another flow bridged unchanged (R9) |
 | `tcp_fragments_to_server` | a client SYN in a first IPv4 fragment and a later fragment of protocol 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a server fragment bridged |
-| `unchecked_tcp_forms` | client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 with and without a hop-by-hop header: dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two tags bridged. On the parser of commit a1fa4ae, before the rule, every one reached the server |
+| `unchecked_tcp_forms` | client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 with and without a hop-by-hop header: dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two tags bridged. On the parser of commit a1fa4ae, before the rule, every one reached the server. Once the dual-stack walk is built, an IPv6 SYN behind a fragment header and one behind a hop-by-hop and a routing header with segments left take the place of the two IPv6 SYNs, which the walk reads as TCP |
 | `valid_ack_flood_takeover` | valid cookie ACKs of new tuples back to back on client port 0 toward a silent server fill all 2,048 contexts, take the oldest handshakes and are refused at protected ones, while a legitimate ACK takes the flood's handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server answers 900 µs after its SYN (R19) |
 
 The aging cases run with TICK_CYCLES 900 (10 µs a tick), a sweep of buckets 0 to 255 in 16 ticks
@@ -216,6 +216,42 @@ frames were dropped at the egress (seed 1), and the client's RST of
 TX FIFO, 43 frames left right behind a segment, the worst 3.63 µs pin to pin; with the TX FIFO
 also empty for 80 core cycles before the segment, as built, 30 frames did, the worst 2.96 µs, and
 none was dropped (seed 1).
+
+## IPv6 cases
+
+The cases below check the dual-stack variant's IPv6 rules. They are registered in the dual-stack
+build only (`TB_DUAL_CASE`), and each names the dual-stack rules of `built_rules.h` that it needs.
+While one of them is off, the case is reported as not run with the rules that are missing. Their
+flows are `TcpFlow`s turned to IPv6 by `use_ipv6`, whose segments can carry extension headers. The
+harness's frame writer puts a segment's extension headers between the IPv6 header and TCP, and its
+parser and checksum check follow hop-by-hop, routing and destination options headers, so every
+IPv6 frame at the pins has its TCP checksum checked as an IPv4 frame has. Built IPv6 frames are
+checked field by field against the specification's table of frames built by the proxy, apart
+from the model: MAC addresses, VLAN tag, version, traffic class and flow label, payload length,
+next header 6, hop limit 64, addresses, ports, sequence and acknowledgment numbers, data offset,
+flags, window, urgent pointer and the MSS option.
+
+| Case | Rules | Covers |
+|---|---|---|
+| `ipv6_handshake_all_links` | walk, handshake | IPv6 handshakes on all four links, one tagged, client MSS options giving indices 3, 1, 0 and 3; SYN-ACK, SYN and ACK built as specified; data both ways at 78 to 1,518 bytes and both FINs |
+| `ipv6_splice_data_78_1518` | walk, handshake | spliced IPv6 data both ways in minimum frames (78 bytes without payload, 79 with one byte) and 1,518-byte frames, tagged and untagged, each server segment's sequence number shifted by the flow's offset |
+| `ipv6_syn_flood` | walk, handshake | 256 IPv6 SYNs back to back on client port 0, each counted and answered or its SYN-ACK dropped and counted, while an IPv6 handshake opens on link 2, then a handshake on link 0 |
+| `ipv6_client_rst` | walk, handshake | a client RST during the server handshake (RST to the server built as specified, the late SYN-ACK dropped, the cookie ACK opening a new handshake) and on a spliced flow (spliced with its acknowledgment in server space, then the tuple reopened by a new cookie ACK) |
+| `ipv6_server_rst` | walk, handshake | a server RST to the proxy's SYN (RST to the client built as specified, then a new handshake) and on a spliced flow (spliced with its sequence number in cookie space, later segments still spliced) |
+| `icmpv6_errors_spliced` | walk, handshake, ICMPv6 rewrite | ICMPv6 types 1, 2 and 3 quoting a spliced flow's segments from both sides, quoting 8, 14 and 20 TCP bytes and the whole segment, one tagged: the quoted number moved into the receiver's space, the quoted TCP checksum restored or the ICMPv6 checksum patched; a quoted IPv6 header cut short (39 bytes), TCP quotes cut short, a quote that runs past the outer payload length, extension headers in front of the ICMPv6 header and of the quoted TCP header, a quoted segment without ACK, types 4 and 129 bridged unchanged without a lookup, and an error for another flow looked up and bridged (R9) |
+| `ipv6_extension_headers` | walk, handshake | flows whose every segment carries hop-by-hop, routing (segments left 0) and destination options headers, one with its TCP header at byte 120: answered with built frames without extension headers, and spliced both ways with the headers kept; a server segment with its TCP header at byte 128 bridged unshifted |
+| `ipv6_unchecked_forms` | walk | client IPv6 SYNs behind fragment headers (offset 0 and 200, M set, behind hop-by-hop, tagged), routing headers with segments left, a TCP header or an extension header at byte 128, mobility, HIP, shim6, 253 and 254: dropped and counted with LINK_POLICY bit 1 clear, passed unchanged and counted with it set; chains ending in UDP, ESP or no next header and a chain whose next header runs past the payload length bridged; two SYNs that the walk reaches (TCP at byte 120, routing with segments left 0) consumed, and answered once the IPv6 frames are built; the same unchecked forms from the server port bridged; no lookup |
+| `ipv4_ipv6_mixed_all_links` | walk, handshake | an IPv4 and an IPv6 flow on every link, tagged on link 1, opened and spliced side by side, and an IPv6 flow on the IPv4-compatible addresses of link 3's IPv4 flow, spliced with its own offset |
+| `ipv6_aging_idle_flow_reopened` | walk, handshake | `aging_idle_flow_reopened` with an IPv6 flow, placed in the swept buckets by its 36-byte tuple hash |
+| `ipv6_reset_core_domain` | walk, handshake | `reset_core_domain` with IPv6 flows: two spliced and one pending when the core PLL unlocks, and the new handshakes after the reset |
+| `ipv6_hold_replay` | walk, handshake, hold | early IPv6 data held on all four links, tagged on link 1 and behind a 64-byte destination options header on link 2 (TCP header at byte 118), replayed with the extension headers and each chunk's payload length; data on link 3 with its TCP header at byte 134 refused (`LC_DATA_REFUSED`), sent again after the SYN-ACK and spliced |
+
+Every case was run with the four dual-stack rules forced on in a scratch copy of `built_rules.h`
+against the dual-stack RTL that bridges IPv6 or drops it as unchecked TCP (seed 1), and each
+failed. Eleven stopped at their first handshake with no SYN-ACK within 100 µs, and
+`ipv6_unchecked_forms` failed its bridged frames (dropped as unchecked TCP) and its count of
+unchecked frames (23 where the walk gives 15), while the model's counts matched the case's own
+expectation. None of them has yet run on RTL that carries its rules, so none has passed.
 
 ## Core reset
 
