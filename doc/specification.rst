@@ -347,6 +347,30 @@ an insert moves while the lookup is between its two buckets, and no header chang
 read and its write. Only one insert runs at a time. All accesses leave through one output
 register in admission order, and the SRAM answers reads in order.
 
+Inserts are admitted one at a time in arrival order, so a request can wait for an insert of every
+other requester before its own answer, and the longest time a request stays in the engine is set
+by the longest insert. An insert makes its reads one after another: the search of both buckets
+(two headers and at most ten entries), at most ten headers for rule 3 and sixty for rule 4, and
+the two entries that a relocation moves, 84 reads in all. Its writes follow the last read without
+waiting for answers. Each read waits for the one before it, and a relocation header also waits
+for its reservation, which is picked only in a cycle without a new request. In the lookup unit
+test (SRAM latency 15 to 30 cycles, twelve busy requesters) such a step took 46 cycles on average
+and 69 at most, so an insert takes at most 84 × 70 = 5,880 cycles, and a request stays at most
+12 × 5,880 = 70,560 cycles. The engine's assertion holds every request to that bound. The update
+cap is not counted separately. An insert's own accesses cost 18 cycles each, fewer than the
+46 cycles that a read step takes on average, and the unit test saw at most 165 cycles between
+one insert's answer and the next insert's admission, well inside the 84 × 24 cycles that taking
+the longest step for every read leaves over the average.
+
+The bound is reached only when every requester inserts into a table so full that relocations
+fail. In the lookup unit test's phase ``nearfull`` (96 % of the ways filled, a full stash that is
+never emptied, twelve requesters issuing mostly inserts) a full search of 70 relocation headers
+took 2,750 to 3,350 cycles, and an insert that found ten older inserts ahead of it, six of them
+such searches, stayed 20,278 cycles. The insert unit served the contexts in arrival order
+throughout, with no insert overtaken, no relocation repeated and the cap negative for under
+2,500 cycles. A bound of 20,000 cycles, which the assertion had before, fired there. In the
+appliance the link controllers insert, and so do the server-side parsers for server SYNs.
+
 Update cap
 ~~~~~~~~~~
 
@@ -2209,8 +2233,7 @@ The RTL falls short of the plan or of the protocol models in these places:
 * the dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test, below
   the 11.9 M of minimum frames on eight ports (section *Lookup*), so in the dual-stack variant
   minimum frames on all ports would back up behind their lookups;
-* in the lookup unit test's phase ``nearfull``, an insert into a table filled to 96 % under
-  twelve busy requesters can stay longer than the 20,000 cycles that the engine's assertion
-  allows a request (seed 3 in the IPv4 variant, seed 2 in the dual-stack one). Its answer then
-  comes and the table is as the scoreboard expects, and the same happens on seed 3 before the
-  dual-stack entries were built. Why the insert waits that long has not been found.
+* a relocation's reservation is picked only in a cycle without a new request, so a stream of
+  new requests that filled every pick would hold an insert back without bound. The bound on a
+  request's time (section *Ordering of requests*) takes the longest reservation wait that the
+  lookup unit test saw, 27 cycles;

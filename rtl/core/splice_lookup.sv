@@ -2490,6 +2490,13 @@ module splice_lookup
   int busy_cycles [CONTEXTS];
   int visit_cycles;
 
+  // Longest time a request can stay (specification, Ordering of requests): inserts run one at a
+  // time in arrival order, so a request can wait for one insert of every context, and an insert
+  // makes at most 84 reads one after another, each within 70 cycles at an SRAM latency of 30.
+  localparam int INSERT_READS = (2 + 2 * WAYS) + 2 * WAYS + 2 * WAYS * (1 + WAYS) + 2;
+  localparam int READ_STEP_CYCLES = 70;
+  localparam int REQUEST_CYCLES_MAX = CONTEXTS * INSERT_READS * READ_STEP_CYCLES;
+
   assign write_bucket = i1_address[SPLICE_ADDR_W-1:WORD_BITS];
 
   always_ff @(posedge clk) begin
@@ -2575,7 +2582,8 @@ module splice_lookup
       // No request waits for ever outside an sram reset.
       for (int k = 0; k < CONTEXTS; k++) begin
         busy_cycles[k] <= idle[k] || response_valid[k] || sram_in_reset ? 0 : busy_cycles[k] + 1;
-        assert (busy_cycles[k] < 20000) else $error("splice_lookup: context %0d stuck in state %0d", k, state[k]);
+        assert (busy_cycles[k] < REQUEST_CYCLES_MAX)
+          else $error("splice_lookup: context %0d stuck in state %0d", k, state[k]);
       end
 
       // Tag queue bounds

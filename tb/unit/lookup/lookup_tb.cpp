@@ -90,6 +90,7 @@ struct Scoreboard {
   uint64_t lookups = 0, hits = 0, inserts = 0, refused = 0, errors = 0, misses_present = 0;
 
   uint64_t reset_cycle = ~uint64_t(0);
+  uint64_t longest = 0;
 
   Scoreboard(Bench& b, FlowSet& s) : bench(b), set(s) {}
 
@@ -103,6 +104,7 @@ struct Scoreboard {
 
   void answer(int requester, const Slot& slot, const Answer& answer) {
     Flow& flow = set.flows[slot.flow];
+    longest = std::max(longest, bench.cycle - slot.issued);
     if (bench.cycle == reset_cycle) retired.erase(requester);
     flow.busy = false;
     // KC_LOOKUPS and KC_HITS count plain lookups; a close update follows one in the parser.
@@ -578,8 +580,12 @@ void phase_sram_reset(Bench& bench, FlowSet& set) {
   std::unordered_set<uint32_t> invalidated;
   bool cleaning = false;
   bench.sram.on_write = [&](const SramModel::Request& request) {
-    if (cleaning && request.address % kWordsPerBucket == 0 && request.data[0] == 0 && request.check[0] == 0)
-      invalidated.insert(request.address / kWordsPerBucket);
+    if (!cleaning || request.address % kWordsPerBucket != 0 || request.data[0] != 0 || request.check[0] != 0) return;
+    // Flows of a cleared bucket are lost, and the scoreboard learns their state again.
+    const uint32_t bucket = request.address / kWordsPerBucket;
+    invalidated.insert(bucket);
+    for (Flow& flow : set.flows)
+      if (flow.bucket == bucket || alternate(flow.bucket, flow.tag) == bucket) flow.unknown = true;
   };
   Traffic traffic;
   traffic.rate = 0.4;
@@ -887,9 +893,9 @@ void phase_near_full(Bench& bench) {
   bench.check(relocations > 0 && stashed > 0, "near-full phase: %llu relocations, %llu stash inserts",
               (unsigned long long)relocations, (unsigned long long)stashed);
   bench.check(board.misses_present == 0, "%llu lookups missed a present flow", (unsigned long long)board.misses_present);
-  std::printf("  %llu inserts, %llu relocations, %llu stash inserts, %llu refused\n",
+  std::printf("  %llu inserts, %llu relocations, %llu stash inserts, %llu refused, longest request %llu cycles\n",
               (unsigned long long)board.inserts, (unsigned long long)relocations, (unsigned long long)stashed,
-              (unsigned long long)board.refused);
+              (unsigned long long)board.refused, (unsigned long long)board.longest);
   bench.on_answer = nullptr;
   audit(bench, set, {}, "near-full phase");
 }
