@@ -3,10 +3,10 @@
 // The link engine owns the link RAM, in which free cells form one linear list and each flow's
 // cells a circular chain whose tail the flow's context keeps. It admits frames (token bucket,
 // link quota, free cells) and takes their cells, and it carries out each link's chain operations
-// one at a time in the order the link controller issued them. The write engine streams an
-// appended frame from its client parser into its cells and confirms it with a read. The replay
-// engine reads the head frame of a replaying chain and builds one segment a payload chunk in a
-// buffer, which then goes whole to the link's server port.
+// one at a time in the order the link controller issued them. Each client port has a writer,
+// which streams the port's appended frames into their cells and confirms each with a read. The
+// replay engine reads the head frame of a replaying chain and builds one segment a payload chunk
+// in a buffer, which then goes whole to the link's server port.
 module hold_manager
   import synproxy_pkg::*;
 (
@@ -52,7 +52,7 @@ module hold_manager
   localparam int LINK_W = $clog2(LINKS);
   localparam int EARLY_WORDS = 50;      // frame words 0 to 49 are written after the frame's end
   localparam int TAG_DEPTH_LOG2 = 5;
-  localparam int READS_MAX = 14;        // reads outstanding, below the response queue's depth
+  localparam int READS_MAX = 14;        // a read registered by each writer and the replay engine may join, 18 of 32 tags
 
   typedef logic [LINK_W-1:0] link_t;
 
@@ -86,7 +86,8 @@ module hold_manager
   assign tokens = bucket[24:8];
 
   // A take is applied a cycle after it is granted, as a negative gain, so each cycle has one add
-  // and one compare. The link engine needs at least four cycles between two admissions.
+  // and one compare. The bucket shows a take two cycles after the grant, so no admission is taken
+  // in the cycle after a grant, or its check would miss the take.
   logic signed [26:0] bucket_gain;
   logic signed [26:0] bucket_next;
 
@@ -120,9 +121,8 @@ module hold_manager
 
   assign free_cells = free_count;
 
-  // Write jobs, pushed at an append and taken by the write engine in order
+  // Write jobs, pushed at an append into its link's queue and taken by the link's writer in order
   typedef struct packed {
-    link_t                  link;
     logic [10:0]            context_index;
     logic [2:0][CELL_W-1:0] cell_list;
     logic [10:0]            length;
@@ -131,29 +131,10 @@ module hold_manager
   } write_job_t;
 
   localparam int JOB_DEPTH = 4;
-  write_job_t job_queue [JOB_DEPTH];
-  logic [1:0] job_write_pointer, job_read_pointer;
-  logic [2:0] job_count;
-  logic       job_push, job_pop;
-  write_job_t job_in;
-  logic [7:0] jobs_pushed, jobs_settled;
-
-  always_ff @(posedge clk) begin
-    if (job_push) job_queue[job_write_pointer] <= job_in;
-    if (reset) begin
-      job_write_pointer <= '0;
-      job_read_pointer <= '0;
-      job_count <= '0;
-      jobs_pushed <= '0;
-    end else begin
-      if (job_push) begin
-        job_write_pointer <= job_write_pointer + 1'b1;
-        jobs_pushed <= jobs_pushed + 1'b1;
-      end
-      if (job_pop) job_read_pointer <= job_read_pointer + 1'b1;
-      job_count <= job_count + 3'(job_push) - 3'(job_pop);
-    end
-  end
+  logic             job_push;
+  write_job_t       job_in;
+  logic [LINKS-1:0] job_full;
+  logic [LINKS-1:0][7:0] jobs_pushed, jobs_settled;
 
   // Replay jobs, one a link, set by a replay operation and cleared when the frame is done
   typedef struct packed {
@@ -223,17 +204,24 @@ module hold_manager
   link_t       chain_pick, admit_pick;
   logic [7:0]  replay_barrier_next;
 
-  assign chain_pick_valid = chain_valid != '0;
-  assign chain_pick = round_robin_pick(chain_valid, chain_turn);
+  // An append waits for room in its link's write job queue, and a replay for its link's job slot,
+  // without holding up the other links.
+  logic [LINKS-1:0] chain_wanted;
+
+  always_comb
+    for (int l = 0; l < LINKS; l++)
+      chain_wanted[l] = chain_valid[l] && !(chain_op[l].kind == CHAIN_APPEND && job_full[l]) &&
+                        !(chain_op[l].kind == CHAIN_REPLAY && replay_job_valid[l]);
+
+  assign chain_pick_valid = chain_wanted != '0;
+  assign chain_pick = round_robin_pick(chain_wanted, chain_turn);
   assign admit_pick_valid = admit_valid != '0;
   assign admit_pick = round_robin_pick(admit_valid, admit_turn);
 
-  // An append waits for room in the write job queue, and a replay for its link's job slot.
   logic chain_take, admit_take;
-  assign chain_take = link_state == LINK_IDLE && chain_pick_valid && !reset &&
-                      !(chain_op[chain_pick].kind == CHAIN_APPEND && job_count == 3'(JOB_DEPTH)) &&
-                      !(chain_op[chain_pick].kind == CHAIN_REPLAY && replay_job_valid[chain_pick]);
-  assign admit_take = link_state == LINK_IDLE && !chain_pick_valid && admit_pick_valid && !reset && !sram_in_reset;
+  assign chain_take = link_state == LINK_IDLE && chain_pick_valid && !reset;
+  assign admit_take = link_state == LINK_IDLE && !chain_pick_valid && admit_pick_valid && !bucket_take && !reset &&
+                      !sram_in_reset;
 
   always_comb begin
     chain_ready = '0;
@@ -242,7 +230,7 @@ module hold_manager
     if (admit_take) admit_ready[admit_pick] = 1'b1;
   end
 
-  assign replay_barrier_next = jobs_pushed;
+  assign replay_barrier_next = jobs_pushed[op_link];
 
   always_comb begin
     link_read = 1'b0;
@@ -440,105 +428,9 @@ module hold_manager
   assign replay_job_set = link_state == LINK_REPLAY_WAIT && step == 2'd2;
 
   always_comb begin
-    job_in = '{link: op_link, context_index: op.context_index, cell_list: op.cell_list, length: op.length,
+    job_in = '{context_index: op.context_index, cell_list: op.cell_list, length: op.length,
                payload_offset: op.payload_offset, tcp_offset: op.tcp_offset};
   end
-
-  // Write engine
-  typedef enum logic [2:0] {
-    WRITE_IDLE,
-    WRITE_START,
-    WRITE_STREAM,
-    WRITE_LAST_PAIR,
-    WRITE_FOLD,
-    WRITE_FLUSH,
-    WRITE_FENCE,
-    WRITE_DISCARD
-  } write_state_t;
-
-  write_state_t write_state;
-  write_job_t   job;
-  logic [9:0]   lane_index;          // lane word of the frame
-  logic [8:0]   frame_word;          // frame word of that lane word, 1 + lane_index / 2
-  logic [8:0]   last_word;           // frame word of the last stored byte
-  logic [15:0]  high_half;
-  logic [31:0]  pair_low;            // even frame word of the pair being gathered
-  logic [8:0]   pair_word;
-  logic         pair_pending;
-  sram_request_t pair_request;
-  logic [31:0]  early_memory [EARLY_WORDS];
-  logic [5:0]   flush_word;
-  logic [3:0]   chunk_count;
-  logic [11:0][15:0] chunk_sum;
-  logic [21:0]  chunk_accumulator;
-  logic [3:0]   chunk_current;
-  logic         chunk_open;
-  logic         fold_valid;
-  logic [3:0]   fold_chunk;
-  logic [21:0]  fold_accumulator;
-  logic [1:0]   fold_wait;
-  logic         write_lost;          // an sram reset met the frame
-  logic         write_request_valid;
-  sram_request_t write_request;
-  logic         write_request_taken;
-  link_t        fence_link;
-  logic [10:0]  fence_index;
-  logic         read_credit;
-  logic         lost_push_ready;
-  logic         settle_lost;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  lane_t       stream_word;          // the frame's length, not its end flags, bounds it
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        stream_take;
-  logic [10:0] stream_byte;          // frame byte of the lane word's first byte
-  logic [15:0] stream_data;
-  logic [8:0]  stream_frame_word;
-  logic        stream_in_payload;
-  logic [10:0] stream_payload_byte;
-  logic        stream_word_complete; // the lane word ends a frame word
-  logic [31:0] stream_full_word;
-  logic        stream_in_pairs;      // the frame word is written as it streams
-  logic        stream_makes_request;
-
-  // The job in hand is a register copy of the queue's head, taken when it starts.
-  assign stream_word = hold_word[job.link];
-  assign stream_byte = {lane_index, 1'b0};
-  assign stream_frame_word = frame_word;
-  assign stream_payload_byte = stream_byte - 11'(job.payload_offset);
-  assign stream_in_payload = stream_byte >= 11'(job.payload_offset) && stream_byte < job.length;
-  assign stream_word_complete = lane_index[0] || stream_word.eof;
-  assign stream_full_word = lane_index[0] ? {high_half, stream_data} : {stream_data, 16'd0};
-  assign stream_in_pairs = stream_frame_word >= 9'(EARLY_WORDS) && stream_frame_word <= last_word;
-  assign stream_makes_request = stream_word_complete && stream_in_pairs &&
-                                (stream_frame_word[0] || stream_frame_word == last_word);
-
-  // Bytes past the stored length are written as zero.
-  always_comb begin
-    stream_data = stream_word.data;
-    if (stream_byte >= job.length) stream_data = 16'd0;
-    else if (stream_byte + 11'd1 >= job.length) stream_data[7:0] = 8'd0;
-  end
-
-  // The stream stops while a gathered pair still waits for the request port, at most a few cycles
-  // a pair, since the pair is taken at the next free cycle of the port.
-  always_comb begin
-    hold_ready = '0;
-    stream_take = 1'b0;
-    if (write_state == WRITE_DISCARD || (write_state == WRITE_STREAM && !pair_pending)) begin
-      hold_ready[job.link] = 1'b1;
-      stream_take = hold_valid[job.link];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stream_take && write_state == WRITE_STREAM && stream_frame_word < 9'(EARLY_WORDS) && stream_word_complete)
-      early_memory[stream_frame_word[5:0]] <= stream_full_word;
-  end
-
-  logic [31:0] early_even, early_odd;
-  assign early_even = early_memory[{flush_word[5:1], 1'b0}];
-  assign early_odd = early_memory[{flush_word[5:1], 1'b1}];
 
   // Spare nibble of frame word w: bits [15 - 4((w - 1) mod 4) -: 4] of chunk (w - 1) / 4's sum
   function automatic logic [3:0] spare_of(input logic [5:0] word, input logic [11:0][15:0] sums,
@@ -552,159 +444,290 @@ module hold_manager
     return sums[chunk][15 - 4 * position[1:0] -: 4];
   endfunction
 
-  logic [31:0] header_word;
-  assign header_word = {2'd0, job.tcp_offset, chunk_count, job.payload_offset, job.length};
-
   function automatic sram_request_t pair_write(input cell_t cell_number, input logic [6:0] word,
                                                input logic [35:0] low, input logic [35:0] high);
     return '{write: 1'b1, pair: 1'b1, address: word_address(cell_number, word), data: {36'd0, high, 36'd0, low}};
   endfunction
 
-  always_ff @(posedge clk) begin
-    job_pop <= 1'b0;
-    settle_lost <= 1'b0;
-    if (write_request_taken) write_request_valid <= 1'b0;
+  // Writers, one a client port, so that held frames of all four ports stream in at once
+  typedef enum logic [2:0] {
+    WRITE_IDLE,
+    WRITE_START,
+    WRITE_STREAM,
+    WRITE_LAST_PAIR,
+    WRITE_FOLD,
+    WRITE_FLUSH,
+    WRITE_FENCE,
+    WRITE_DISCARD
+  } write_state_t;
 
-    // Chunk sums: a chunk's fold is stored a cycle after its last word has passed
-    fold_valid <= 1'b0;
-    if (fold_valid) chunk_sum[fold_chunk] <= fold({2'd0, fold_accumulator});
+  logic                        read_credit;
+  logic                        lost_push_ready;
+  logic [LINKS-1:0]            write_request_valid;
+  sram_request_t [LINKS-1:0]   write_request;
+  logic [LINKS-1:0]            write_request_taken;
+  logic [LINKS-1:0][10:0]      fence_index;
+  logic [LINKS-1:0]            lost_wanted, lost_granted;
+  logic [LINKS-1:0][10:0]      writer_context;
+  logic [LINKS-1:0]            settle_lost;
 
-    if (reset) begin
-      write_state <= WRITE_IDLE;
-      write_request_valid <= 1'b0;
-      pair_pending <= 1'b0;
-    end else begin
-      unique case (write_state)
-        WRITE_IDLE: begin
-          lane_index <= '0;
-          frame_word <= 9'd1;
-          pair_pending <= 1'b0;
-          chunk_open <= 1'b0;
-          write_lost <= 1'b0;
-          chunk_sum <= '0;
-          job <= job_queue[job_read_pointer];
-          if (job_count != 3'd0 && !job_pop) write_state <= WRITE_START;
+  for (genvar l = 0; l < LINKS; l++) begin : g_writer
+    write_job_t   job_queue [JOB_DEPTH];
+    logic [1:0]   job_write_pointer, job_read_pointer;
+    logic [2:0]   job_count;
+    logic         job_push_here, job_pop;
+
+    assign job_push_here = job_push && op_link == link_t'(l);
+
+    // A push still registered counts, because the link engine may take the next append meanwhile.
+    assign job_full[l] = job_count == 3'(JOB_DEPTH) || (job_count == 3'(JOB_DEPTH - 1) && job_push_here);
+
+    always_ff @(posedge clk) begin
+      if (job_push_here) job_queue[job_write_pointer] <= job_in;
+      if (reset) begin
+        job_write_pointer <= '0;
+        job_read_pointer <= '0;
+        job_count <= '0;
+        jobs_pushed[l] <= '0;
+      end else begin
+        if (job_push_here) begin
+          job_write_pointer <= job_write_pointer + 1'b1;
+          jobs_pushed[l] <= jobs_pushed[l] + 1'b1;
         end
+        if (job_pop) job_read_pointer <= job_read_pointer + 1'b1;
+        job_count <= job_count + 3'(job_push_here) - 3'(job_pop);
+      end
+    end
 
-        WRITE_START: begin
-          last_word <= 9'd1 + 9'((job.length - 11'd1) >> 2);
-          chunk_count <= 4'((11'(job.length - 11'(job.payload_offset)) + 11'd127) >> 7);
-          write_state <= sram_in_reset ? WRITE_DISCARD : WRITE_STREAM;
-          write_lost <= sram_in_reset;
-        end
+    write_state_t write_state;
+    write_job_t   job;
+    logic [9:0]   lane_index;          // lane word of the frame
+    logic [8:0]   frame_word;          // frame word of that lane word, 1 + lane_index / 2
+    logic [8:0]   last_word;           // frame word of the last stored byte
+    logic [15:0]  high_half;
+    logic [31:0]  pair_low;            // even frame word of the pair being gathered
+    logic [8:0]   pair_word;
+    logic         pair_pending;
+    sram_request_t pair_request;
+    logic [31:0]  early_even_memory [EARLY_WORDS / 2];
+    logic [31:0]  early_odd_memory [EARLY_WORDS / 2];
+    logic [5:0]   flush_word;
+    logic [3:0]   chunk_count;
+    logic [11:0][15:0] chunk_sum;
+    logic [21:0]  chunk_accumulator;
+    logic [3:0]   chunk_current;
+    logic         chunk_open;
+    logic         fold_valid;
+    logic [3:0]   fold_chunk;
+    logic [21:0]  fold_accumulator;
+    logic [1:0]   fold_wait;
+    logic         write_lost;          // an sram reset met the frame
 
-        WRITE_STREAM, WRITE_DISCARD: begin
-          if (sram_in_reset) begin
-            write_lost <= 1'b1;
-            write_state <= WRITE_DISCARD;
-          end
-          if (stream_take) begin
-            lane_index <= lane_index + 10'd1;
-            if (lane_index[0]) frame_word <= frame_word + 9'd1;
-            if (!lane_index[0]) high_half <= stream_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    lane_t       stream_word;          // the frame's length, not its end flags, bounds it
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        stream_take;
+    logic [10:0] stream_byte;          // frame byte of the lane word's first byte
+    logic [15:0] stream_data;
+    logic        stream_in_payload;
+    logic [10:0] stream_payload_byte;
+    logic        stream_word_complete; // the lane word ends a frame word
+    logic [31:0] stream_full_word;
+    logic        stream_in_pairs;      // the frame word is written as it streams
+    logic        stream_makes_request;
 
-            // Payload chunk sums
-            if (stream_in_payload) begin
-              if (stream_payload_byte[6:0] == 7'd0) begin
-                if (chunk_open) begin
-                  fold_valid <= 1'b1;
-                  fold_chunk <= chunk_current;
-                  fold_accumulator <= chunk_accumulator;
-                end
-                chunk_accumulator <= 22'(stream_data);
-                chunk_current <= 4'(stream_payload_byte >> 7);
-                chunk_open <= 1'b1;
-              end else begin
-                chunk_accumulator <= chunk_accumulator + 22'(stream_data);
-              end
-            end
+    // The job in hand is a register copy of the queue's head, taken when it starts.
+    assign stream_word = hold_word[l];
+    assign stream_byte = {lane_index, 1'b0};
+    assign stream_payload_byte = stream_byte - 11'(job.payload_offset);
+    assign stream_in_payload = stream_byte >= 11'(job.payload_offset) && stream_byte < job.length;
+    assign stream_word_complete = lane_index[0] || stream_word.eof;
+    assign stream_full_word = lane_index[0] ? {high_half, stream_data} : {stream_data, 16'd0};
+    assign stream_in_pairs = frame_word >= 9'(EARLY_WORDS) && frame_word <= last_word;
+    assign stream_makes_request = stream_word_complete && stream_in_pairs && (frame_word[0] || frame_word == last_word);
 
-            // Frame words from 50 on are written in pairs as they complete, the last pair
-            // with a zero odd word when the frame ends on an even word.
-            if (stream_word_complete && stream_in_pairs) begin
-              if (!stream_frame_word[0]) begin
-                pair_low <= stream_full_word;
-                pair_word <= stream_frame_word;
-              end
-              if (stream_makes_request) begin
-                pair_pending <= 1'b1;
-                pair_request <= stream_frame_word[0]
-                  ? pair_write(job.cell_list[pair_word[8:7]], pair_word[6:0], {4'd0, pair_low}, {4'd0, stream_full_word})
-                  : pair_write(job.cell_list[stream_frame_word[8:7]], stream_frame_word[6:0], {4'd0, stream_full_word}, 36'd0);
-              end
-            end
+    // Bytes past the stored length are written as zero.
+    always_comb begin
+      stream_data = stream_word.data;
+      if (stream_byte >= job.length) stream_data = 16'd0;
+      else if (stream_byte + 11'd1 >= job.length) stream_data[7:0] = 8'd0;
+    end
 
-            if (stream_word.eof) write_state <= write_state == WRITE_DISCARD || sram_in_reset ? WRITE_FENCE : WRITE_LAST_PAIR;
-          end
-          if (pair_pending && !write_request_valid && !sram_in_reset) begin
-            write_request_valid <= 1'b1;
-            write_request <= pair_request;
+    // The stream stops while a gathered pair still waits for the request port, at most a few
+    // cycles a pair.
+    assign hold_ready[l] = write_state == WRITE_DISCARD || (write_state == WRITE_STREAM && !pair_pending);
+    assign stream_take = hold_ready[l] && hold_valid[l];
+
+    // Frame words 0 to 49, even and odd apart so that the flush reads a pair at once
+    always_ff @(posedge clk) begin
+      if (stream_take && write_state == WRITE_STREAM && frame_word < 9'(EARLY_WORDS) && stream_word_complete) begin
+        if (frame_word[0]) early_odd_memory[frame_word[5:1]] <= stream_full_word;
+        else early_even_memory[frame_word[5:1]] <= stream_full_word;
+      end
+    end
+
+    logic [31:0] early_even, early_odd;
+    assign early_even = early_even_memory[flush_word[5:1]];
+    assign early_odd = early_odd_memory[flush_word[5:1]];
+
+    logic [31:0] header_word;
+    assign header_word = {2'd0, job.tcp_offset, chunk_count, job.payload_offset, job.length};
+
+    assign lost_wanted[l] = write_state == WRITE_FENCE && (write_lost || sram_in_reset);
+    assign writer_context[l] = job.context_index;
+
+    always_ff @(posedge clk) begin
+      job_pop <= 1'b0;
+      settle_lost[l] <= 1'b0;
+      if (write_request_taken[l]) write_request_valid[l] <= 1'b0;
+
+      // Chunk sums: a chunk's fold is stored a cycle after its last word has passed
+      fold_valid <= 1'b0;
+      if (fold_valid) chunk_sum[fold_chunk] <= fold({2'd0, fold_accumulator});
+
+      if (reset) begin
+        write_state <= WRITE_IDLE;
+        write_request_valid[l] <= 1'b0;
+        pair_pending <= 1'b0;
+      end else begin
+        unique case (write_state)
+          WRITE_IDLE: begin
+            lane_index <= '0;
+            frame_word <= 9'd1;
             pair_pending <= 1'b0;
+            chunk_open <= 1'b0;
+            write_lost <= 1'b0;
+            chunk_sum <= '0;
+            job <= job_queue[job_read_pointer];
+            if (job_count != 3'd0 && !job_pop) write_state <= WRITE_START;
           end
-        end
 
-        WRITE_LAST_PAIR: begin
-          if (sram_in_reset) begin
-            write_lost <= 1'b1;
-            write_state <= WRITE_FENCE;
-          end else if (pair_pending) begin
-            if (!write_request_valid) begin
-              write_request_valid <= 1'b1;
-              write_request <= pair_request;
+          WRITE_START: begin
+            last_word <= 9'd1 + 9'((job.length - 11'd1) >> 2);
+            chunk_count <= 4'((11'(job.length - 11'(job.payload_offset)) + 11'd127) >> 7);
+            write_state <= sram_in_reset ? WRITE_DISCARD : WRITE_STREAM;
+            write_lost <= sram_in_reset;
+          end
+
+          WRITE_STREAM, WRITE_DISCARD: begin
+            if (sram_in_reset) begin
+              write_lost <= 1'b1;
+              write_state <= WRITE_DISCARD;
+            end
+            if (stream_take) begin
+              lane_index <= lane_index + 10'd1;
+              if (lane_index[0]) frame_word <= frame_word + 9'd1;
+              if (!lane_index[0]) high_half <= stream_data;
+
+              // Payload chunk sums
+              if (stream_in_payload) begin
+                if (stream_payload_byte[6:0] == 7'd0) begin
+                  if (chunk_open) begin
+                    fold_valid <= 1'b1;
+                    fold_chunk <= chunk_current;
+                    fold_accumulator <= chunk_accumulator;
+                  end
+                  chunk_accumulator <= 22'(stream_data);
+                  chunk_current <= 4'(stream_payload_byte >> 7);
+                  chunk_open <= 1'b1;
+                end else begin
+                  chunk_accumulator <= chunk_accumulator + 22'(stream_data);
+                end
+              end
+
+              // Frame words from 50 on are written in pairs as they complete, the last pair
+              // with a zero odd word when the frame ends on an even word.
+              if (stream_word_complete && stream_in_pairs) begin
+                if (!frame_word[0]) begin
+                  pair_low <= stream_full_word;
+                  pair_word <= frame_word;
+                end
+                if (stream_makes_request) begin
+                  pair_pending <= 1'b1;
+                  pair_request <= frame_word[0]
+                    ? pair_write(job.cell_list[pair_word[8:7]], pair_word[6:0], {4'd0, pair_low}, {4'd0, stream_full_word})
+                    : pair_write(job.cell_list[frame_word[8:7]], frame_word[6:0], {4'd0, stream_full_word}, 36'd0);
+                end
+              end
+
+              if (stream_word.eof) write_state <= write_state == WRITE_DISCARD || sram_in_reset ? WRITE_FENCE : WRITE_LAST_PAIR;
+            end
+            if (pair_pending && !write_request_valid[l] && !sram_in_reset) begin
+              write_request_valid[l] <= 1'b1;
+              write_request[l] <= pair_request;
               pair_pending <= 1'b0;
             end
-          end else begin
-            if (chunk_open) begin
-              fold_valid <= 1'b1;
-              fold_chunk <= chunk_current;
-              fold_accumulator <= chunk_accumulator;
+          end
+
+          WRITE_LAST_PAIR: begin
+            if (sram_in_reset) begin
+              write_lost <= 1'b1;
+              write_state <= WRITE_FENCE;
+            end else if (pair_pending) begin
+              if (!write_request_valid[l]) begin
+                write_request_valid[l] <= 1'b1;
+                write_request[l] <= pair_request;
+                pair_pending <= 1'b0;
+              end
+            end else begin
+              if (chunk_open) begin
+                fold_valid <= 1'b1;
+                fold_chunk <= chunk_current;
+                fold_accumulator <= chunk_accumulator;
+              end
+              fold_wait <= 2'd0;
+              flush_word <= 6'd0;
+              write_state <= WRITE_FOLD;
             end
-            fold_wait <= 2'd0;
-            flush_word <= 6'd0;
-            write_state <= WRITE_FOLD;
           end
-        end
 
-        WRITE_FOLD: begin
-          fold_wait <= fold_wait + 2'd1;
-          if (fold_wait == 2'd2) write_state <= WRITE_FLUSH;
-        end
-
-        // Words 0 to 49 in pairs, with the chunk sums in their spare bits
-        WRITE_FLUSH: begin
-          if (sram_in_reset) begin
-            write_lost <= 1'b1;
-            write_state <= WRITE_FENCE;
-          end else if (!write_request_valid) begin
-            write_request_valid <= 1'b1;
-            write_request <= pair_write(job.cell_list[0], {1'b0, flush_word},
-                                        {spare_of(flush_word, chunk_sum, chunk_count),
-                                         flush_word == 6'd0 ? header_word : early_even},
-                                        {spare_of(flush_word + 6'd1, chunk_sum, chunk_count), early_odd});
-            flush_word <= flush_word + 6'd2;
-            if (9'(flush_word) + 9'd2 > last_word || flush_word == 6'(EARLY_WORDS - 2)) write_state <= WRITE_FENCE;
+          WRITE_FOLD: begin
+            fold_wait <= fold_wait + 2'd1;
+            if (fold_wait == 2'd2) write_state <= WRITE_FLUSH;
           end
-        end
 
-        // A read of word 0 behind the writes confirms the frame, and a lost frame is reported.
-        default: begin
-          if (write_lost || sram_in_reset) begin
-            if (lost_push_ready) begin
-              settle_lost <= 1'b1;
+          // Words 0 to 49 in pairs, with the chunk sums in their spare bits
+          WRITE_FLUSH: begin
+            if (sram_in_reset) begin
+              write_lost <= 1'b1;
+              write_state <= WRITE_FENCE;
+            end else if (!write_request_valid[l]) begin
+              write_request_valid[l] <= 1'b1;
+              write_request[l] <= pair_write(job.cell_list[0], {1'b0, flush_word},
+                                             {spare_of(flush_word, chunk_sum, chunk_count),
+                                              flush_word == 6'd0 ? header_word : early_even},
+                                             {spare_of(flush_word + 6'd1, chunk_sum, chunk_count), early_odd});
+              flush_word <= flush_word + 6'd2;
+              if (9'(flush_word) + 9'd2 > last_word || flush_word == 6'(EARLY_WORDS - 2)) write_state <= WRITE_FENCE;
+            end
+          end
+
+          // A read of word 0 behind the writes confirms the frame, and a lost frame is reported.
+          default: begin
+            if (write_lost || sram_in_reset) begin
+              if (lost_granted[l]) begin
+                settle_lost[l] <= 1'b1;
+                job_pop <= 1'b1;
+                write_state <= WRITE_IDLE;
+              end
+            end else if (!write_request_valid[l] && read_credit) begin
+              write_request_valid[l] <= 1'b1;
+              write_request[l] <= '{write: 1'b0, pair: 1'b0, address: word_address(job.cell_list[0], 7'd0), data: '0};
+              fence_index[l] <= job.context_index;
               job_pop <= 1'b1;
               write_state <= WRITE_IDLE;
             end
-          end else if (!write_request_valid && read_credit) begin
-            write_request_valid <= 1'b1;
-            write_request <= '{write: 1'b0, pair: 1'b0, address: word_address(job.cell_list[0], 7'd0), data: '0};
-            fence_link <= job.link;
-            fence_index <= job.context_index;
-            job_pop <= 1'b1;
-            write_state <= WRITE_IDLE;
           end
-        end
-      endcase
+        endcase
+      end
     end
+  end
+
+  // One lost frame a cycle is taken from the writers, the lowest link first.
+  always_comb begin
+    lost_granted = '0;
+    for (int l = LINKS - 1; l >= 0; l--)
+      if (lost_wanted[l] && lost_push_ready) lost_granted = LINKS'(1) << l;
   end
 
   // Read tags, in request order, and the responses they match
@@ -775,8 +798,8 @@ module hold_manager
   logic lost_push, lost_pop;
   lost_t lost_in, lost_head;
 
-  // The write engine's own lost frame and a retired fence never come in one cycle, because the
-  // write engine reports only while no retirement is pending.
+  // A writer's own lost frame and a retired fence never come in one cycle, because a writer
+  // reports only while no retirement is pending.
   // A lost frame is queued a cycle after it is found, and its chain poisoned in the same cycle, so
   // the room counts a push still registered.
   logic  lost_push_held;
@@ -792,12 +815,15 @@ module hold_manager
     if (lost_count != '0) lost_valid[lost_head.link] = 1'b1;
     lost_pop = lost_count != '0 && lost_ready[lost_head.link];
     lost_push = 1'b0;
-    lost_in = '{link: job.link, context_index: job.context_index};
+    lost_in = '{link: tag_head.link, context_index: tag_head.context_index};
     if (retiring && tag_head.kind == TAG_FENCE) begin
       lost_push = 1'b1;
-      lost_in = '{link: tag_head.link, context_index: tag_head.context_index};
-    end else if (write_state == WRITE_FENCE && (write_lost || sram_in_reset) && lost_push_ready) begin
-      lost_push = 1'b1;
+    end else begin
+      for (int l = 0; l < LINKS; l++)
+        if (lost_granted[l]) begin
+          lost_push = 1'b1;
+          lost_in = '{link: link_t'(l), context_index: writer_context[l]};
+        end
     end
   end
 
@@ -899,7 +925,7 @@ module hold_manager
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
       replay_eligible[l] <= replay_job_valid[l] && !replay_job_set && !(replay_state == REPLAY_IDLE && replay_pick_valid) &&
-                            8'(jobs_settled - replay_job[l].barrier) < 8'd128;
+                            8'(jobs_settled[l] - replay_job[l].barrier) < 8'd128;
       replay_poisoned[l] <= poisoned(poison_valid[l], poison_index[l], replay_job[l].context_index);
     end
     if (reset) replay_eligible <= '0;
@@ -1050,7 +1076,7 @@ module hold_manager
         end
 
         REPLAY_HEAD: begin
-          if (!replay_request_valid && read_credit && !write_request_valid) begin
+          if (!replay_request_valid && read_credit) begin
             replay_request_valid <= 1'b1;
             replay_request <= '{write: 1'b0, pair: 1'b0, address: word_address(replay.cell_list[0], 7'd0), data: '0};
             replay_state <= REPLAY_HEAD_WAIT;
@@ -1078,7 +1104,7 @@ module hold_manager
         // Header words and sums, words 2 to the larger of the header's end and 4 × chunks
         REPLAY_HEADER: begin
           begin
-            if (!replay_request_valid && read_credit && !write_request_valid && header_issue <= header_needed) begin
+            if (!replay_request_valid && read_credit && header_issue <= header_needed) begin
               replay_request_valid <= 1'b1;
               replay_request <= '{write: 1'b0, pair: 1'b0, address: word_address(replay.cell_list[0], {1'b0, header_issue}),
                                   data: '0};
@@ -1174,7 +1200,7 @@ module hold_manager
 
         // Payload pairs are read ahead while the answers are written a lane word a cycle.
         REPLAY_PAYLOAD: begin
-          if (!replay_request_valid && read_credit && !write_request_valid && payload_issue <= payload_last) begin
+          if (!replay_request_valid && read_credit && payload_issue <= payload_last) begin
             replay_request_valid <= 1'b1;
             replay_request <= '{write: 1'b0, pair: 1'b0,
                                 address: word_address(replay.cell_list[payload_issue[8:7]], payload_issue[6:0]), data: '0};
@@ -1358,34 +1384,62 @@ module hold_manager
     end
   end
 
-  // SRAM requests: the write engine first
-  assign write_request_taken = write_request_valid && request_ready && !sram_in_reset;
-  assign replay_request_taken = !write_request_valid && replay_request_valid && request_ready && !sram_in_reset;
+  // SRAM requests: the writers in turn, and the replay engine every other request while a writer
+  // also waits
+  link_t write_turn;
+  link_t write_pick;
+  logic  write_any, replay_first, replay_chosen, request_taken;
+
+  assign write_any = write_request_valid != '0;
+  assign write_pick = round_robin_pick(write_request_valid, write_turn);
+  assign replay_chosen = replay_request_valid && (!write_any || replay_first);
+  assign request_taken = request_valid && request_ready;
+  assign replay_request_taken = request_taken && replay_chosen;
+
+  always_comb begin
+    write_request_taken = '0;
+    if (request_taken && !replay_chosen) write_request_taken[write_pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_taken && !replay_chosen) write_turn <= write_pick + 1'b1;
+    if (request_taken) replay_first <= !replay_chosen && replay_request_valid;
+    if (reset) begin
+      write_turn <= '0;
+      replay_first <= 1'b0;
+    end
+  end
 
   // A replay answer is used whole in the header states and a lane word a cycle in the payload
   // state, where what is left of a chunk's last answer is dropped once the next chunk begins.
   logic answer_used;
 
   always_comb begin
-    request_valid = (write_request_valid || replay_request_valid) && !sram_in_reset;
-    request = write_request_valid ? write_request : replay_request;
-    tag_push = (write_request_taken && !write_request.write) || replay_request_taken;
-    tag_in = '{kind: write_request_valid ? TAG_FENCE : TAG_REPLAY, link: fence_link, context_index: fence_index};
+    request_valid = (write_any || replay_request_valid) && !sram_in_reset;
+    request = replay_chosen ? replay_request : write_request[write_pick];
+    tag_push = request_taken && (replay_chosen || !write_request[write_pick].write);
+    tag_in = '{kind: replay_chosen ? TAG_REPLAY : TAG_FENCE, link: write_pick, context_index: fence_index[write_pick]};
     answer_used = answer_valid && !sram_in_reset &&
                   (tag_head.kind == TAG_FENCE || replay_state != REPLAY_PAYLOAD || answer_lane);
     tag_pop = retiring || answer_used;
   end
 
-  // Write jobs settle in order: confirmed by their read, or lost.
-  logic fence_confirmed, fence_retired, settle_held;
+  // A link's write jobs settle in order: confirmed by their read, or lost.
+  logic fence_confirmed, fence_retired;
+  logic [LINKS-1:0][1:0] settle_held;
 
-  always_ff @(posedge clk) settle_held <= (fence_confirmed || fence_retired || settle_lost) && !reset;
   assign fence_confirmed = answer_used && tag_head.kind == TAG_FENCE;
   assign fence_retired = retiring && tag_head.kind == TAG_FENCE;
 
   always_ff @(posedge clk) begin
-    if (reset) jobs_settled <= '0;
-    else jobs_settled <= jobs_settled + 8'(settle_held);
+    for (int l = 0; l < LINKS; l++) begin
+      settle_held[l] <= 2'((fence_confirmed || fence_retired) && tag_head.link == link_t'(l)) + 2'(settle_lost[l]);
+      jobs_settled[l] <= jobs_settled[l] + 8'(settle_held[l]);
+    end
+    if (reset) begin
+      settle_held <= '0;
+      jobs_settled <= '0;
+    end
   end
 
   // Counter events
@@ -1402,8 +1456,7 @@ module hold_manager
       events[HC_FRAMES_REPLAYED] <= link_state == LINK_IDLE && chain_take && chain_op[chain_pick].kind == CHAIN_POP;
       events[HC_CELLS_TAKEN] <= taken != 16'd0;
       events[HC_CELLS_FREED] <= freed != 16'd0;
-      events[HC_SRAM_ERRORS] <= retiring || (write_state == WRITE_FENCE && settle_lost == 1'b0 &&
-                                             (write_lost || sram_in_reset) && lost_push_ready);
+      events[HC_SRAM_ERRORS] <= retiring || lost_granted != '0;
       events[HC_CHAINS_LOST] <= lost_push;
       cells_taken_pending <= taken == 16'd0 ? 16'd0 : taken - 16'd1;
       cells_freed_pending <= freed == 16'd0 ? 16'd0 : freed - 16'd1;
