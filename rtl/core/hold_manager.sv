@@ -479,8 +479,9 @@ module hold_manager
 
     assign job_push_here = job_push && op_link == link_t'(l);
 
-    // A push still registered counts, because the link engine may take the next append meanwhile.
-    assign job_full[l] = job_count == 3'(JOB_DEPTH) || (job_count == 3'(JOB_DEPTH - 1) && job_push_here);
+    // The queue counts as full one job early: an append's push lands two cycles after its take,
+    // so one more append of the link can be taken before the count shows it.
+    assign job_full[l] = job_count >= 3'(JOB_DEPTH - 1);
 
     always_ff @(posedge clk) begin
       if (job_push_here) job_queue[job_write_pointer] <= job_in;
