@@ -1179,8 +1179,9 @@ Hold buffer
 Client data that reaches a context before the server's SYN-ACK is held in the hold SRAM and
 replayed to the server once the flow is in the splice table. One hold-buffer manager serves the
 four links. Its link engine admits frames and carries out each link's chain operations one at a
-time in the order the link controller issued them, its write engine takes held frames from the
-client parsers, and its replay engine replays one head frame at a time for the links in turn.
+time in the order the link controller issued them, a writer for each client port takes the
+port's held frames from its parser, and its replay engine replays one head frame at a time for
+the links in turn.
 
 Cells and chains
 ~~~~~~~~~~~~~~~~
@@ -1323,7 +1324,10 @@ appends them to the chain if the context still holds the flow. If a timer, an RS
 has freed it meanwhile, the cells are returned, and the segment is dropped and counted
 (``LC_DATA_REFUSED``), or forwarded spliced if it hit the splice table. After the append the
 verdict hold is given, and the parser streams the frame to the manager at one lane word a cycle,
-ahead of the frames behind it. The manager writes frames in the order of their appends.
+ahead of the frames behind it. Each client port's writer writes the port's frames in the order
+of their appends, and the four writers work at once, so held data of all four ports can arrive
+at line rate. A replay of a link waits only until the link's own appended frames ahead of it
+have been written and confirmed.
 
 The segment that opens a context keeps its payload: the context is opened and the SYN sent first,
 and the payload is then a candidate against the new context. So an opening ACK with data counts
@@ -1890,8 +1894,12 @@ links are untouched.
 
 A held frame of *L* bytes costs 1 + ⌈*L* / 4⌉ word writes and one read that confirms them, and
 its replay reads about as many words again, the header words once a frame and not once a
-segment. The manager writes word pairs and reads single words, at most one request a core cycle,
-so its requests are never the limit of the 133.33 MHz device.
+segment. The manager writes word pairs and reads single words, at most one request a core cycle.
+Its writers take turns at the request port, and the replay engine gets every other request while
+a writer also waits. While the token bucket's burst lasts, four client ports of 1,514-byte frames
+at line rate bring 492 MB/s of held frames, about 123 M word writes a second, 92 % of the
+device's 133.3 M accesses, so the writes then come close to its limit. Once the bucket is empty
+only 1.2 Gb/s is admitted.
 
 A held frame leaves the parser's frame buffer for the hold manager at one lane word a cycle, after
 its verdict. The frames behind it on the same client port wait meanwhile, up to 757 cycles
@@ -2001,14 +2009,13 @@ Link controller                        4      26          28           contexts 
                                                                        buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
                                                                        RAM and flip-flops
-Hold-buffer manager                    1      16          17           cell link RAM 16K × 14 in
-                                                                       14, segment buffer 1, a
-                                                                       frame's first 50 words 2
+Hold-buffer manager                    1      16          15           cell link RAM 16K × 14 in
+                                                                       14, segment buffer 1
 SRAM controller                        2      4           0            FIFOs in LUT RAM
 Host interface and counters            1      2           6            two banks, each a counter
                                                                        RAM 2 and an LFSR position
                                                                        table 1
-Total                                         178         175
+Total                                         178         173
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
@@ -2195,21 +2202,20 @@ The RTL falls short of the plan or of the protocol models in these places:
   its replay operation to its last read, about 0.75 Gb/s of payload for the four links
   together, below the 1.2 Gb/s admitted. Under sustained admission at the full rate the cells
   stay held longer and the quota or free-cell refusals come sooner than the figures above;
-* the hold manager synthesizes to 4,592 LUT4, 549 carry cells, 83 LUT RAM blocks, 3,057
-  flip-flops and 17 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
-  reaches 107.7 MHz out of context against the 120 MHz that the core units are held to (seed 1,
-  ``--placer static``). Its worst path runs from the link engine's round-robin choice of a chain
-  operation to the engine's state, the allocator path that the plan names as a closure risk;
+* the hold manager synthesizes to 7,539 LUT4, 838 carry cells, 270 LUT RAM blocks, 5,003
+  flip-flops and 15 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
+  reaches 103.12 MHz out of context against the 120 MHz that the core units are held to (seed 1,
+  ``--placer static``). With one writer, before the writers of each client port, it took 4,600
+  LUT4, 577 carry cells, 83 LUT RAM blocks, 3,079 flip-flops and 17 EBR and reached 103.46 MHz on
+  the same flow. Each writer keeps a frame's first 50 words in LUT RAM, its chunk sums and its
+  requests. The worst path runs from the link engine's round-robin choice of a chain operation to
+  the engine's state, the allocator path that the plan names as a closure risk;
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
   reset and that operation would lose the new flow's held data. The manager keeps two lost
   contexts a link from being replayed; a third before the first is freed is not kept;
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
-  frames behind it wait (section *Latency at the pins*). The manager writes one held frame at a
-  time, so held data offered at line rate on all four client ports backs up into their RX FIFOs,
-  which overflow and cut frames before the token bucket or the cells run out (top-level cases
-  ``hold_rate_admission``, ``hold_rate_overload`` and ``hold_cells_exhausted``, known misses). A
-  writer for each client port would be needed;
+  frames behind it wait (section *Latency at the pins*);
 * a held frame whose header word reads back corrupted is reported done with no cell, so its
   replay is tried again without end. The hold SRAM has no check code;
 * a repeated SYN-ACK can be answered only while its context still holds the flow. Once another
