@@ -33,12 +33,35 @@ Datapath unit test: 81 passed, 0 failed. A backlog of 2,000 minimum frames takes
 frame on a client port (53.7 before) and 59.1 on a server port (57.1 before), against 60.5 for
 line rate, and a 64-byte frame takes 83 cycles from parser in to out (82 before). Under
 back-to-back FIN segments 515 of 2,000 close updates were sent (559 before), the rest dropped and
-counted. make lint passes on both variants. make testbench (seed 1, three jobs): 47 passed,
-0 failed, 1 skipped, 3 known misses.
+counted. make lint passes on both variants. make testbench (seed 1, three jobs) gave 47 passed,
+0 failed, 1 skipped, 3 known misses on the tree of db5cb90, which lacked the case
+`ipv6_bridged_as_built` until 512986c restored it. On main at 1c82deb, which carries this change,
+make testbench (seed 1, one job) gives 48 passed, 0 failed, 1 skipped, 3 known misses.
+
+The datapath planted-fault script (`make -C tb/unit/datapath planted`, which `TARGET=planted
+flow/run_unit_tests.sh` runs) was run on 1c82deb after the change had landed. The unchanged
+bench passes there with 81 passed, 0 failed, and each of the eleven faults is caught:
+
+| Fault | Result |
+|---|---|
+| rewrite-sign | 61 passed, 20 failed |
+| checksum-protocol | 55 passed, 26 failed |
+| reopen-close | 79 passed, 2 failed |
+| rewind | client bench timed out after 2,000,000 cycles |
+| close-bad-end | 74 passed, 7 failed |
+| synack-hit-spliced | 79 passed, 2 failed |
+| fragment-checked | 71 passed, 10 failed |
+| policy-ignored | client bench timed out after 2,000,000 cycles |
+| icmp-direction | 75 passed, 6 failed |
+| icmp-checksum | stopped by the assertion that the rewrite is decided after its positions settle |
+| local-share | 80 passed, 1 failed |
+
+The fault icmp-checksum is caught by that assertion, not by a compare of the rewritten ICMP
+checksum, so whether the bench's own check of that checksum would catch it was not seen.
 
 ## Not checked
 
-The datapath planted-fault script was not run after its two patterns were moved to the new
-decision lines. The top-level testbench was not rerun on main for its baseline. Only seed 1 was
-timed, the full design was neither synthesized for `make area` nor placed and routed, and the
-server port's backlog margin of 1.4 cycles a frame is the smallest in the unit test.
+The datapath planted-fault script was run only after the change had landed, as above. Only
+seed 1 was timed, the full design was not placed and routed (`make area` on 1c82deb gives the
+eight parsers 9,990 LUT4), and the server port's backlog margin of 1.4 cycles a frame is the
+smallest in the unit test.
