@@ -49,6 +49,12 @@ bool left_unchanged(Bench& bench, int port, size_t mark, const Bytes& frame, boo
                      [&](const TransmitRecord& r) { return r.data == padded && r.good == good; });
 }
 
+// TCP payload of an IPv6 segment of the flow that is this long on the wire untagged, FCS
+// included, or tagged as long unless it is a minimum frame (78 and 79 bytes), which a tag lengthens
+size_t ipv6_payload(const TcpFlow& flow, size_t wire) {
+  return payload_for_wire(wire, flow.vlan && wire > 79, true);
+}
+
 TcpFlow ipv6_flow(Bench& bench, int link, int index, bool vlan = false, uint16_t tci = 0) {
   TcpFlow flow(bench, link, index, vlan, tci);
   flow.use_ipv6();
@@ -182,11 +188,10 @@ const TransmitRecord* find_frame(Bench& bench, int port, size_t mark,
   return nullptr;
 }
 
-// Sequence number of the flow's first data segment toward the client after the mark
-uint32_t sequence_at_client(Bench& bench, const TcpFlow& flow, size_t mark, const std::string& what) {
+// Sequence number of a server segment of the flow as it left the client port
+uint32_t sequence_at_client(Bench& bench, const TcpFlow& flow, int input, const std::string& what) {
   const TransmitRecord& record = bench.wait_transmit(
-      flow.client_port(), mark, [&](const TransmitRecord& r) { return flow.is_to_client(r, FLAG_ACK | FLAG_PSH); },
-      50 * US, what);
+      flow.client_port(), 0, [&](const TransmitRecord& r) { return r.origin == input; }, 50 * US, what);
   Segment s;
   parse_segment(record.data, s);
   return s.sequence;
@@ -212,10 +217,10 @@ TB_DUAL_CASE(ipv6_handshake_all_links, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
   for (auto& flow : flows) check_built(bench, flow.ack(), flow, Built::Syn);
   for (auto& flow : flows) check_built(bench, flow.server_synack(), flow, Built::Ack);
   for (auto& flow : flows) {
-    flow.client_data(payload_for_wire(78, flow.vlan, true));
-    flow.server_data(payload_for_wire(1518, flow.vlan, true));
-    flow.client_data(payload_for_wire(1518, flow.vlan, true));
-    flow.server_data(payload_for_wire(79, flow.vlan, true));
+    flow.client_data(ipv6_payload(flow, 78));
+    flow.server_data(ipv6_payload(flow, 1518));
+    flow.client_data(ipv6_payload(flow, 1518));
+    flow.server_data(ipv6_payload(flow, 79));
   }
   bench.wait_sent();
   for (auto& flow : flows) {
@@ -241,13 +246,11 @@ TB_DUAL_CASE(ipv6_splice_data_78_1518, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
   tagged.open();
   for (auto* flow : {&plain, &tagged}) {
     for (size_t bytes : {78, 1518, 79, 1518, 1518, 78, 79}) {
-      const size_t payload = payload_for_wire(bytes, flow->vlan, true);
-      size_t mark = bench.transmit_mark(flow->client_port());
+      const size_t payload = ipv6_payload(*flow, bytes);
       const uint32_t sequence = flow->server_next;
       flow->client_data(payload);
-      flow->server_data(payload);
-      if (payload == 0) continue;
-      bench.check(sequence_at_client(bench, *flow, mark, "spliced IPv6 server data") == sequence - flow->delta(),
+      const int id = flow->server_data(payload);
+      bench.check(sequence_at_client(bench, *flow, id, "spliced IPv6 server data") == sequence - flow->delta(),
                   "splice", "IPv6 server data not shifted by the flow's offset");
     }
   }
@@ -287,7 +290,7 @@ TB_DUAL_CASE(ipv6_syn_flood, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
   }
   TcpFlow other = ipv6_flow(bench, 2, 1);
   other.open();
-  other.client_data(payload_for_wire(78, false, true) + 10);
+  other.client_data(ipv6_payload(other, 88));
   bench.wait_sent();
   TcpFlow after = ipv6_flow(bench, 0, 300);
   after.open();
@@ -336,7 +339,7 @@ TB_DUAL_CASE(ipv6_client_rst, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
   // The cookie is still valid, so the client's ACK opens the handshake again.
   pending.ack();
   pending.server_synack();
-  pending.client_data(payload_for_wire(200, true, true));
+  pending.client_data(ipv6_payload(pending, 200));
 
   // On a spliced flow the RST is spliced and closes the entry from both sides.
   TcpFlow open = ipv6_flow(bench, 1, 2);
@@ -387,11 +390,11 @@ TB_DUAL_CASE(ipv6_server_rst, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
               refused, Built::RstToClient);
   refused.ack();
   refused.server_synack();
-  refused.client_data(payload_for_wire(78, true, true) + 1);
+  refused.client_data(ipv6_payload(refused, 79));
 
   TcpFlow open = ipv6_flow(bench, 3, 2);
   open.open();
-  open.client_data(payload_for_wire(78, false, true) + 1);
+  open.client_data(ipv6_payload(open, 79));
   bench.wait_sent();
   bench.run_for(10 * US);
   mark = bench.transmit_mark(open.client_port());
@@ -406,8 +409,8 @@ TB_DUAL_CASE(ipv6_server_rst, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
               "the server RST reached the client with its sequence number not in cookie space");
   bench.wait_sent();
   bench.run_for(10 * US);
-  open.client_data(payload_for_wire(78, false, true) + 1);
-  open.server_data(payload_for_wire(78, false, true) + 1);
+  open.client_data(ipv6_payload(open, 79));
+  open.server_data(ipv6_payload(open, 79));
   bench.wait_quiet();
   expect_counter(bench, counter::link(2, counter::SERVER_RST), 1);
 }
@@ -474,8 +477,8 @@ TB_DUAL_CASE(icmpv6_errors_spliced, 4.0, IPV6_WALK | IPV6_HANDSHAKE | ICMPV6_REW
   TcpFlow tagged = ipv6_flow(bench, 2, 2, true, 0x0321);
   for (auto* f : {&flow, &tagged}) {
     f->open();
-    f->client_data(payload_for_wire(100, f->vlan, true));
-    f->server_data(payload_for_wire(1518, f->vlan, true));
+    f->client_data(ipv6_payload(*f, 100));
+    f->server_data(ipv6_payload(*f, 1518));
   }
   bench.wait_sent();
   bench.run_for(20 * US);
@@ -628,7 +631,7 @@ TB_DUAL_CASE(ipv6_extension_headers, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
   for (auto& flow : flows) {
     const size_t headers = flow.extensions.size();
     for (size_t bytes : {size_t(79), size_t(1518)}) {
-      const size_t bare = payload_for_wire(bytes, flow.vlan, true);
+      const size_t bare = ipv6_payload(flow, bytes);
       const size_t payload = bare > headers ? bare - headers : 1;
       size_t server_mark = bench.transmit_mark(flow.server_port());
       const uint32_t acknowledgment = flow.server_next;
@@ -641,10 +644,9 @@ TB_DUAL_CASE(ipv6_extension_headers, 4.0, IPV6_WALK | IPV6_HANDSHAKE,
       parse_segment(up.data, s);
       bench.check(s.acknowledgment == acknowledgment && s.extensions == flow.extensions, "walk",
                   "client data behind extension headers not spliced in place: " + describe(up.data));
-      size_t client_mark = bench.transmit_mark(flow.client_port());
       const uint32_t sequence = flow.server_next;
-      flow.server_data(payload);
-      bench.check(sequence_at_client(bench, flow, client_mark, "server data behind extension headers") ==
+      const int id = flow.server_data(payload);
+      bench.check(sequence_at_client(bench, flow, id, "server data behind extension headers") ==
                       sequence - flow.delta(),
                   "walk", "server data behind extension headers not shifted by the flow's offset");
     }
@@ -828,17 +830,21 @@ TB_DUAL_CASE(ipv4_ipv6_mixed_all_links, 5.0, IPV6_WALK | IPV6_HANDSHAKE,
   bench.wait_sent();
   bench.run_for(20 * US);
   for (auto& flow : flows) {
-    size_t mark = bench.transmit_mark(flow.client_port());
     const uint32_t sequence = flow.server_next;
-    flow.server_data(payload_for_wire(200, flow.vlan, flow.ipv6));
-    bench.check(sequence_at_client(bench, flow, mark, "server data of a mixed link") == sequence - flow.delta(),
+    const int id = flow.server_data(payload_for_wire(200, flow.vlan, flow.ipv6));
+    bench.check(sequence_at_client(bench, flow, id, "server data of a mixed link") == sequence - flow.delta(),
                 "splice",
                 std::string(flow.ipv6 ? "IPv6" : "IPv4") + " flow " + std::to_string(flow.client_tcp) +
                     " on link " + std::to_string(flow.client_port()) + " not shifted by its own offset");
   }
   bench.check(flows.back().delta() != flows[6].delta(), "harness", "the two flows of one tuple have one offset");
+
+  // One FIN a port at a time, since a port keeps one close update waiting and drops and counts a
+  // second that comes meanwhile, which the model does not show.
   for (auto& flow : flows) {
     flow.client_flags(FLAG_FIN | FLAG_ACK);
     flow.server_flags(FLAG_FIN | FLAG_ACK);
+    bench.wait_sent();
+    bench.run_for(10 * US);
   }
 }

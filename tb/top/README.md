@@ -234,7 +234,7 @@ flags, window, urgent pointer and the MSS option.
 | Case | Rules | Covers |
 |---|---|---|
 | `ipv6_handshake_all_links` | walk, handshake | IPv6 handshakes on all four links, one tagged, client MSS options giving indices 3, 1, 0 and 3; SYN-ACK, SYN and ACK built as specified; data both ways at 78 to 1,518 bytes and both FINs |
-| `ipv6_splice_data_78_1518` | walk, handshake | spliced IPv6 data both ways in minimum frames (78 bytes without payload, 79 with one byte) and 1,518-byte frames, tagged and untagged, each server segment's sequence number shifted by the flow's offset |
+| `ipv6_splice_data_78_1518` | walk, handshake | spliced IPv6 data both ways in minimum frames (78 bytes without payload and 79 with one byte, 4 more when tagged) and 1,518-byte frames, tagged and untagged, each server segment's sequence number shifted by the flow's offset |
 | `ipv6_syn_flood` | walk, handshake | 256 IPv6 SYNs back to back on client port 0, each counted and answered or its SYN-ACK dropped and counted, while an IPv6 handshake opens on link 2, then a handshake on link 0 |
 | `ipv6_client_rst` | walk, handshake | a client RST during the server handshake (RST to the server built as specified, the late SYN-ACK dropped, the cookie ACK opening a new handshake) and on a spliced flow (spliced with its acknowledgment in server space, then the tuple reopened by a new cookie ACK) |
 | `ipv6_server_rst` | walk, handshake | a server RST to the proxy's SYN (RST to the client built as specified, then a new handshake) and on a spliced flow (spliced with its sequence number in cookie space, later segments still spliced) |
@@ -251,7 +251,15 @@ against the dual-stack RTL that bridges IPv6 or drops it as unchecked TCP (seed 
 failed. Eleven stopped at their first handshake with no SYN-ACK within 100 µs, and
 `ipv6_unchecked_forms` failed its bridged frames (dropped as unchecked TCP) and its count of
 unchecked frames (23 where the walk gives 15), while the model's counts matched the case's own
-expectation. None of them has yet run on RTL that carries its rules, so none has passed.
+expectation. None of them has yet run on RTL in the tree that carries its rules, so none has passed here.
+
+`make testbench-dual` runs nine of them in CI, and `ipv6_syn_flood`, `ipv6_aging_idle_flow_reopened`
+and `ipv6_reset_core_domain` run in `make testbench-dual-full` only, as their IPv4 forms do. The
+run time of the CI subset with the nine running has not been measured on RTL in the tree. Taken
+at the time of the nearest IPv4 case (`handshake_all_links` for the extension header and mixed
+cases, `server_rst` for the client RST), they come to about 530 s of work in the `make testbench
+TESTBENCH_JOBS=3` run on the tree of commit cd53d6a (seed 1), which at 4 jobs adds about 130 s
+to the subset's 319 s at 3 jobs.
 
 ## Core reset
 
