@@ -8,7 +8,7 @@ covers it. R1 to R16 come from that review. S1 to S6 come from a second reading 
 R17 to R19 come from the flow model's load studies, R20 and R21 from the latency derivation in
 the specification, R22 to R24 from the SRAM controller's unit test and the top-level testbench,
 R25 from a reading of the parser's bridging rules, R26 from the link controller's unit test, and
-M1 to M6 from the Murphi models of the document *Protocol models*.
+M1 to M8 from the Murphi models of the document *Protocol models*.
 
 The status is one of four:
 
@@ -108,13 +108,22 @@ Review of the plan
        hazard distance. A timeout free followed one cycle later by a SYN-ACK frees the chain
        twice, and an append followed by a SYN-ACK loses a cell and reorders the replay.
      - high
-     - Forward from both later stages, the newer value winning. The five-stage RTL forwards at
-       every hazard distance from 1 to 4, with a simulation assertion on each bypass.
+     - Forward from both later stages, the newer value winning, as the plan has it. The
+       five-stage RTL forwards nothing: an operation that finds one of its index ahead of it in
+       R, C or U that will write, or a write in W, is cancelled and issued again by its owner,
+       and a retried sweep visit sends the sweep back to its index (specification, *Pending
+       contexts*). A simulation assertion checks that no operation decides on a stale value.
      - fixed and tested
-     - Murphi pending-table model and its demonstrations ``pipeline_write_bypass_only``,
+     - Murphi model of the pending table as built (``pending_table``, 14,545,098 states, and
+       ``pending_table_liveness``) and its demonstrations ``table_cancel_left_out``,
+       ``table_stale_value``, ``table_cancel_without_r``, ``table_cancel_without_c``,
+       ``table_cancel_without_u``, ``table_cancel_without_w``, ``table_reissue_left_out`` and
+       ``table_rewind_left_out``; three-stage model in both forms (``pending_pipeline``,
+       ``pipeline_forwarding``) and its demonstrations ``pipeline_write_bypass_only``,
        ``pipeline_update_bypass_only``, ``pipeline_timeout_then_synack``,
-       ``pipeline_append_then_synack`` and ``pipeline_append_then_synack_order``; link unit
-       tests ``hazard_give_up_then_synack``, ``hazard_retransmit_then_synack`` and
+       ``pipeline_append_then_synack``, ``pipeline_append_then_synack_order``,
+       ``pipeline_cancel_write_only`` and ``pipeline_cancel_update_only``; link unit tests
+       ``hazard_give_up_then_synack``, ``hazard_retransmit_then_synack`` and
        ``hazard_open_then_server_rst``; planned: the demonstrations' case files run on the RTL
    * - R7
      - Held and appended frames carry the ACK in cookie space and the replay skips the splice
@@ -554,7 +563,34 @@ Findings of the protocol models
        fails on the link controller of commit 6fb839e with that handshake's ACK spliced with the
        old Δ
 
+   * - M7
+     - Two sweep visits of neighbouring contexts are both retried, and another owner takes the
+       pipeline in the cycle between their results. The second rewind overrides the first
+       before the sweep has issued again, so the first context's visit waits for the next pass
+       of the sweep and its timer fires a pass late.
+     - low
+     - None in the RTL yet. A rewind allowed only to a visit issued since the last rewind (one
+       bit that each rewind flips) makes every retried visit again within its pass in the
+       model. The specification's bound of one pass holds only without this case.
+     - open
+     - Murphi finding ``table_sweep_skip`` and the run ``pending_table_rewind_epoch`` of the
+       proposed rule; link unit test ``sweep_rewind_overridden``, a known miss
+   * - M8
+     - A value that fails its check on a replaying context is written back free. A client ACK
+       opens the context for a new flow before the replay's next step, and that step acts on
+       the new flow's context as on its own: it frees the new handshake, or replays the new
+       flow's held data to the server ahead of its handshake. A failed check on any context
+       that holds a chain leaves the chain's cells off the free list until a ``core`` reset.
+     - low (needs an uncorrectable error)
+     - None yet. A replay step that checks for its own flow in REPLAY, and a failed check that
+       frees the chain it read, would close both.
+     - open
+     - Murphi finding ``table_discard_replay``; the design run counts a left chain's cells as
+       lost by the error; planned: a link unit test with a double-bit error on a replaying
+       context
+
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The
-pending-table model checks the plan's three-stage pipeline, and its result carries over to the
-five-stage RTL only as the condition the specification states.
+model of the pending table as built checks one context with held data, and two contexts only
+for the sweep's rewind, without held data or deadlines, because runs with two contexts and held
+data passed 22 million states in 300 s without finishing.

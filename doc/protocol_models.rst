@@ -1,12 +1,15 @@
 Protocol models
 ===============
 
-The per-flow protocol of the proxy and the pending-table pipeline are model-checked with
-two Murphi models in ``formal/murphi``. rumur turns each model into a C verifier that
-visits every reachable state of a small configuration. ``make model`` runs both in their
-design configuration, where they must pass, and then runs fourteen demonstrations, each of
-which breaks one rule of the design and must report the error that the rule prevents. The
-traces of the demonstrations are the testbench cases in ``tests/cases/murphi``, beside one
+The per-flow protocol of the proxy and the pending table are model-checked with three
+Murphi models in ``formal/murphi``: the flow protocol, the plan's three-stage pipeline and
+the five-stage pending table as built. rumur turns each model into a C verifier that visits
+every reachable state of a small configuration. ``make model`` runs the design
+configurations, where they must pass, then two findings, in which the pending table as
+built breaks a rule that it should keep and must report that error, and then twenty-two
+demonstrations, each of which breaks one rule of the design and must report the error that
+the rule prevents. The traces of the flow and three-stage demonstrations are the testbench
+cases in ``tests/cases/murphi``, beside one
 variant written by hand (``flow_ack_before_insert_pure_ack``) that carries no held data. The
 rules that the models had to decide are listed at the end, in a form for the
 specification.
@@ -149,21 +152,120 @@ fields, ECC, parity and resets. This model has three stages, where the pending t
 five (address, RAM output, correction, update and write). The five-stage model below checks
 the pipeline as built.
 
+Pending table as built
+----------------------
+
+The third model (``pending_table.m``) follows the pending table of one link as the RTL
+builds it, from the pending table module and the link controller's use of it, cycle by
+cycle. An operation passes the five stages address (A), RAM output (R), correction (C),
+update (U) and write (W). The RAM read of an operation takes place at the end of A and
+misses the write in W of that cycle, so it misses the writes of the four operations ahead
+of it. An operation in A is cancelled when an operation of its index in R, C or U will
+write, or W writes. A cancelled operation passes the later stages without a write. Every
+operation that is not cancelled writes its value back in W, changed or not.
+
+The owners are modelled with their one operation at a time and their priority at issue:
+the insert tracker, then the server side, then the client side, then the replay, and the
+sweep in every cycle that no other owner takes. An owner learns of a retry when its
+operation leaves U, sees it in its result register a cycle later, and asks again in the
+cycle after, so a reissued operation enters A six cycles after the first. A sweep visit
+that is retried sets the sweep's index back to its own in the cycle it leaves U, so it
+enters A again five cycles after the first. The sweep's later visits already issued are
+then made a second time, after the first ones have written.
+
+==============  ===========  ===============================================================
+Operation       Owner        Effect when the context allows it
+==============  ===========  ===============================================================
+OPEN            client       a valid cookie ACK opens a free context (SYN-SENT); otherwise
+                             busy, and the value is written back unchanged
+APPEND          client       the cell that admission took joins the chain of a context that
+                             is not free, within the flow limit; otherwise it is returned
+COMMIT          server       a SYN-ACK moves a SYN-SENT context to ESTABLISHING and loads
+                             the insert tracker
+INSERT_DONE     tracker      an ESTABLISHING context moves to REPLAY when it holds cells,
+                             else it is freed
+STEP            replay       one replay step: the head frame is delivered and its cell
+                             popped; an empty chain frees the context, whatever its state
+TIMER           sweep        a SYN-SENT context whose deadline has passed fires: the first
+                             deadline frees held data and is re-armed, the second gives up
+==============  ===========  ===============================================================
+
+A value read may fail its check or be corrected, at most once in a run. A corrected value
+is written back unchanged and its operation is retried. A value that fails its check is
+written back as a free context and its operation is retried; the chain that the context
+held is left behind, and the model counts those cells as lost by the error.
+
+The model checks:
+
+* every operation that decides uses the last value written to its index (the same
+  condition as the RTL's simulation assertion);
+* every cell is on the free list, on the chain of one context, taken by admission for an
+  append, or left behind by a failed check, never two of these and never none;
+* the replay delivers a flow's held frames in order and only its own, and a replay step
+  finds its own flow replaying (or a free context);
+* a deadline fires once, so a visit that reads a deadline re-armed by the visit before it
+  changes nothing;
+* a retried sweep visit is made again within its pass: until a visit of its index is
+  issued again, that index stays among the next four positions of the sweep;
+* no state is stuck, and (in ``pending_table_liveness``) every state can return to all
+  contexts free, every owner idle and no insert or replay outstanding.
+
+Cover statements confirm that the design run cancels an operation for a write in each of
+R, C, U and W alone, that a cancelled append, SYN-ACK and insert answer are issued again and
+take effect, that a visit after a firing reads the re-armed deadline, that a cancelled visit
+sends the sweep back, that a corrected value is written back and its operation retried, and
+that a failed value is written back free, once with a chain left behind. They also confirm a
+replay over a two-cell chain, an append that joins a replaying chain and a timer that frees
+a two-cell chain.
+
+The size is one context, two cells and a flow limit of two, with eight sweep positions, of
+which the positions without a context stand for the contexts left out and are visited
+without effect. One context is the smallest size at which every pair of owners collides,
+and eight positions the smallest number at which a visit left for the next pass can be told
+from one made again in its own pass. Runs with two contexts and held data did not finish while the
+model was written (52 million states in 600 s, and 22 million in 300 s once requests
+arrived with the clock edges), so the sweep's rewind over two contexts is checked without
+held data and without deadlines (``pending_table_rewind_epoch`` and
+``table_sweep_skip``). The design run checks no liveness, because its liveness proof would pass the time limit.
+``pending_table_liveness`` checks it without check errors and without the sweep's ghost
+state.
+
+Left out are the SYN-ACK check that precedes the commit, the server RST, the context
+takeover, lost frames, a refused insert, the repeated SYN-ACK, the abort bit of a replay and
+the wait for the drain, the neighbour table, the actions and frames an operation pushes and
+the queues that carry them (their back-pressure only as an edge without an issue, which
+the design run leaves out as well), the clear after reset and resets. The chain operations
+take effect in U, in the order the update stage issues them, which is the order in which
+the hold manager carries them out; admission takes its cell when the append is requested.
+A replay step delivers and pops a frame in one operation, where the RTL uses two. The flow
+limit is checked at the append, where the RTL checks it at the client's first operation;
+between the two only the same client could add cells. Time passes as deadlines that are
+reached, and a deadline is reached only after the one before it has fired, since
+deadlines are at least 16 timer units apart and a pass of the sweep takes far less. The
+model does not bound how long the other owners can keep the sweep from the pipeline.
+
 Results
 -------
 
-The figures are from the ``make model`` run of 22 December 2026 at 18:23 UTC on the
-shared build machine, which took 12 min 57 s in all, with a load average of 9 to 20 during
-it. The design runs use three threads and the demonstrations one. Times are wall-clock
-seconds and vary with the load.
+The figures are from the ``make model`` run of 22 December 2026 at 20:10 UTC on the
+shared build machine, which took 21 min 31 s in all, with a load average of about 20 during
+it. The design runs use three threads, the findings and demonstrations one. Times are
+wall-clock seconds and vary with the load.
 
 ===================================  ==========  ========  ==================================================
 Run                                  States      Time, s   Result
 ===================================  ==========  ========  ==================================================
-flow_protocol                        7,747,196   215       no error
-pending_pipeline                     2,654,328   181       no error
-pipeline_forwarding                  3,505,128   115       no error (liveness not checked)
-flow_drain_at_dequeue                19,156      1         server received client data out of order
+flow_protocol                        7,747,196   224       no error
+pending_pipeline                     2,654,328   186       no error
+pipeline_forwarding                  3,505,128   126       no error (liveness not checked)
+pending_table                        14,545,098  179       no error (liveness not checked)
+pending_table_liveness               1,750,382   99        no error
+pending_table_rewind_epoch           1,368,156   26        no error (liveness not checked)
+table_sweep_skip                     10,966      0         finding: invariant "a retried visit of the sweep
+                                                           is made again within its pass" failed
+table_discard_replay                 1,503,086   33        finding: a replay step found another flow at its
+                                                           index
+flow_drain_at_dequeue                19,156      0         server received client data out of order
 flow_ack_before_insert               6,010       0         client received a sequence number outside the
                                                            cookie space
 flow_splice_during_replay            5,492       0         server received client data out of order
@@ -171,23 +273,35 @@ flow_replay_unshifted                5,771       0         server received an ac
                                                            space
 flow_synack_hit_forwarded            155,243     2         client received a sequence number outside the
                                                            cookie space
-flow_server_reset_closes_both        2,473,370   34        client received a sequence number outside the
+flow_server_reset_closes_both        2,473,370   33        client received a sequence number outside the
                                                            cookie space
-flow_reopen_on_data                  1,948,828   29        client received a sequence number outside the
+flow_reopen_on_data                  1,948,828   28        client received a sequence number outside the
                                                            cookie space
-pipeline_write_bypass_only           38,236      1         invariant "no cell is lost" failed
+pipeline_write_bypass_only           38,236      2         invariant "no cell is lost" failed
 pipeline_timeout_then_synack         20,390      1         invariant "no cell has two owners" failed
 pipeline_append_then_synack          5,047       0         invariant "no cell is lost" failed
 pipeline_append_then_synack_order    101,777     1         replay delivered a frame out of order
 pipeline_update_bypass_only          63,008      2         invariant "no cell is lost" failed
 pipeline_cancel_write_only           37,758      1         invariant "no cell is lost" failed
-pipeline_cancel_update_only          58,234      3         invariant "no cell is lost" failed
+pipeline_cancel_update_only          58,234      2         invariant "no cell is lost" failed
+table_cancel_left_out                9,183       0         invariant "no cell is lost" failed
+table_stale_value                    769         0         an op decided on a value older than its index's
+                                                           last write
+table_cancel_without_r               8,959       1         invariant "no cell is lost" failed
+table_cancel_without_c               16,600      0         invariant "no cell is lost" failed
+table_cancel_without_u               28,492      1         invariant "no cell is lost" failed
+table_cancel_without_w               40,435      0         invariant "no cell is lost" failed
+table_reissue_left_out               379         0         invariant "no cell is lost" failed
+table_rewind_left_out                164         0         invariant "a retried visit of the sweep is made
+                                                           again within its pass" failed
 ===================================  ==========  ========  ==================================================
 
-The flow model's state is 322 bits and the three-stage pipeline model's 102 bits. Most of
-a design run goes to proving the liveness property after the states have been visited: in
-this run the flow model visited its states in 44 s and the three-stage pipeline model in
-90 s.
+The flow model's state is 322 bits, the three-stage pipeline model's 102 bits and the model
+of the pending table as built 241 bits. Most of a design run with liveness goes to proving
+it after the states have been visited, on one thread: in this run the flow model visited
+its states in 54 s and the three-stage pipeline model in 94 s. The design run of the
+pending table as built visited its 14.5 million states in 175 s without liveness, and
+``pending_table_liveness`` its states in 19 s.
 
 What the models found
 ---------------------
@@ -252,11 +366,54 @@ append and writes it back, and the cell is lost (``pipeline_cancel_write_only``)
 the one at the update stage, the OPEN two cycles after the append does the same
 (``pipeline_cancel_update_only``).
 
+**Cancelling at every hazard distance.** In the five-stage model the append and the
+SYN-ACK of one context meet as in the plan. With no cancellation, a SYN-ACK commit that
+enters A one cycle behind an append of its context writes back the word from before the
+append, and the appended cell is lost (``table_cancel_left_out``); the same run with the
+value check on stops one step earlier, at the commit's stale read (``table_stale_value``).
+Each of the four compares is needed alone: without the one at W, the commit four cycles
+behind the append loses the cell (``table_cancel_without_w``), and the same holds for R, C
+and U (``table_cancel_without_r``, ``table_cancel_without_c``, ``table_cancel_without_u``).
+
+**The owner must issue a retried operation again.** An append that a sweep visit of its
+context cancels, and that its owner drops, leaves the cell that admission took with no
+owner (``table_reissue_left_out``).
+
+**A retried visit must send the sweep back.** Without the rewind a cancelled visit is not
+made again until the sweep's next pass (``table_rewind_left_out``), so a due context can
+wait two passes instead of one.
+
+**The rewind of a later visit overrides an earlier one** (finding, as built). Two sweep
+visits of neighbouring contexts are both cancelled, the first behind the client's open of
+its context and the second behind the server's commit of its own, and in the cycle between
+their results the client issues its next operation, which takes the pipeline from the
+sweep. The first result sets the sweep's index
+back to the first context, the second sets it to the second before the sweep has issued
+again, and the first context's visit is left to the next pass (``table_sweep_skip``). The
+effect is a timer that fires one pass late, about 23 µs at 2,048 contexts, and a context
+that kept meeting the same pattern would wait longer. A sweep that remembers a bit that
+each rewind flips, and that lets only a visit issued since the last rewind rewind again,
+makes every retried visit again within its pass (``pending_table_rewind_epoch``, two
+contexts without held data or deadlines). The RTL has not been changed.
+
+**A failed check on a replaying context can reach the next flow** (finding, as built). A
+value that fails its check is written back as a free context. When that context was
+replaying, the link's replay still holds its index, and a client ACK may open the free
+context for a new flow before the replay's next step. That step acts on the new flow's
+context as on its own: with no cells held it frees the new handshake, and with cells
+held it would replay the new flow's data to the server ahead of its handshake
+(``table_discard_replay``: the replaying context's value fails its check, and a client
+open that had been cancelled is issued again and opens the freed context). The
+design run allows a failed check on every context but one in REPLAY. Any failed check on a
+context that holds a chain also leaves the chain's cells off the free list until a ``core``
+reset, which the model counts as lost by the error rather than as an error.
+
 Rules for the specification
 ---------------------------
 
 These are the rules the models check, written for the specification. Rules 1 to 10 come
-from the flow model and 11 to 14 from the pipeline model.
+from the flow model, 11 to 14 from the three-stage pipeline model and 15 to 17 from the
+pending table as built.
 
 1. The ACK to the server is sent only when the insert has been answered, so any server
    segment that follows it hits the splice table.
@@ -285,10 +442,11 @@ from the flow model and 11 to 14 from the pipeline model.
     the ACK sent when the insert is answered draws a fresh reset from a server that has
     gone. The specification frees the context and resets the client instead, and does
     not say what the insert's answer then does. Either rule has to state that.
-11. The pending pipeline forwards to the read of an operation every earlier write of the
-    same index that has not reached the RAM, the newest winning. In the three-stage form
-    that is the update stage, then the write-back stage (R6). Every operation writes its
-    word back, changed or not.
+11. Every operation of the pending table sees every earlier write of its index. In the
+    three-stage form of the plan that is a bypass from the update stage, then the write-back
+    stage (R6). As built, an operation that finds an operation of its index ahead of it in
+    R, C or U that will write, or a write in W, is cancelled and its owner issues it again.
+    Every operation writes its value back, changed or not.
 12. An operation allocates a cell in the update stage, from the cells that were free when
     the cycle began. A cell freed in the write-back stage goes to the tail of the free
     list and can be taken from the next cycle on.
@@ -297,6 +455,14 @@ from the flow model and 11 to 14 from the pipeline model.
     list's tail.
 14. A replayed cell is freed only after its payload has been read from the hold SRAM. The
     model assumes this and does not check it.
+15. An owner issues a retried operation again, whether it was cancelled, corrected or
+    failed its check, and the sweep goes back to a retried visit's index.
+16. A sweep visit retried is made again within its pass. As built this fails when a later
+    visit's rewind comes before the sweep has issued the earlier one again; a rewind
+    allowed only to visits issued since the last rewind keeps it.
+17. A replay step acts only on a context of its own flow in REPLAY. As built it acts on
+    whatever its index holds, which matters only after a failed check has freed the
+    replaying context.
 
 Open points
 -----------
@@ -320,5 +486,5 @@ Open points
   model with ``SLOW_TIMERS=false`` and one fault (``flow_fast_timers``, 21 December 2026,
   three threads) visited 132.9 million states without an error and stopped at its 600 s
   limit with 13.7 million states still queued.
-* The pipeline model checks the plan's three-stage pipeline, not the specification's
-  five-step form.
+* The three-stage model checks the plan's pipeline. The five-stage pending table is checked
+  by its own model at one context, and over two contexts only for the sweep's rewind.

@@ -912,11 +912,23 @@ wide as a context and its side word, three more flow compares and two more copie
 writes (the link controller synthesized out of context with ``synth_ecp5 -nowidelut``, 5,521 and
 8,397 LUT4 with forwarding against 4,413 and 5,924 with cancellation).
 
-The Murphi model of the pending table checks the plan's three-stage form with forwarding from
-both later stages. Its result carries over as a condition that the five stages meet: every write
-to an index that has not reached the RAM when a later operation of that index reads it is seen by
-that operation. Here that operation is cancelled and reads again after the write, which the model
-does not check.
+A retried sweep visit, cancelled or corrected, is made again five cycles after the first at the
+earliest, and the visits that the sweep issued behind it are made a second time, each after its
+first has written. A second visit of a context that the first fired reads the re-armed deadline and
+changes nothing, since deadlines are at least 16 timer units apart. As built, a visit can still be
+left for the next pass: when two visits of neighbouring contexts are retried and another owner
+takes the pipeline in the cycle between their results, the second rewind overrides the first before
+the sweep has issued again, and the first context's timer fires one pass late (design review M7).
+Allowing a rewind only to a visit issued since the last rewind would keep every retried visit in
+its pass.
+
+A context whose value fails its check is written back free, and the chain it held stays off the
+free list until a ``core`` reset. When that context was replaying, the link's replay still holds
+its index and acts on whatever flow opens the context next (design review M8).
+
+The Murphi model of the pending table as built (document *Protocol models*) checks the five
+stages, the cancellation, the owners' reissue and the sweep's rewind at one context, and the
+rewind alone at two.
 
 Client segments
 ~~~~~~~~~~~~~~~

@@ -6,11 +6,12 @@ export MURPHI_BUILD := $(BUILD)
 RUN := ./run_model.sh
 RUN_ONE := MURPHI_THREADS=1 ./run_model.sh
 
-.PHONY: model design demonstrations
+.PHONY: model design findings demonstrations
 
 model:
 	@status=0; \
 	$(MAKE) --no-print-directory design || status=1; \
+	$(MAKE) --no-print-directory findings || status=1; \
 	$(MAKE) --no-print-directory demonstrations || status=1; \
 	exit $$status
 
@@ -21,6 +22,21 @@ design:
 	$(RUN) pending_pipeline pending_pipeline pass || status=1; \
 	$(RUN) pending_pipeline pipeline_forwarding pass \
 	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_UPDATE=true BYPASS_WRITE=true CHECK_LIVENESS=false || status=1; \
+	$(RUN) pending_table pending_table pass CHECK_LIVENESS=false || status=1; \
+	$(RUN) pending_table pending_table_liveness pass FAULTS=0 CHECK_SWEEP=false || status=1; \
+	$(RUN) pending_table pending_table_rewind_epoch pass \
+	  INDICES=2 HOLD=false DEADLINES=false FAULTS=0 REWIND_EPOCH=true CHECK_LIVENESS=false || status=1; \
+	exit $$status
+
+# the pending table as built, where it breaks a rule that it should keep: must report the
+# named error until the design is changed
+findings:
+	@status=0; \
+	$(RUN_ONE) pending_table table_sweep_skip \
+	  'invariant "a retried visit of the sweep is made again within its pass" failed' \
+	  INDICES=2 HOLD=false DEADLINES=false FAULTS=0 || status=1; \
+	$(RUN_ONE) pending_table table_discard_replay "a replay step found another flow at its index" \
+	  DISCARD_REPLAY=true || status=1; \
 	exit $$status
 
 # one design rule broken each: must report the named error (one thread, so the
@@ -55,4 +71,21 @@ demonstrations:
 	  CANCEL_UPDATE=false || status=1; \
 	$(RUN_ONE) pending_pipeline pipeline_cancel_update_only 'invariant "no cell is lost" failed' \
 	  CANCEL_WRITE=false || status=1; \
+	$(RUN_ONE) pending_table table_cancel_left_out 'invariant "no cell is lost" failed' \
+	  CANCEL_R=false CANCEL_C=false CANCEL_U=false CANCEL_W=false CHECK_VALUE=false || status=1; \
+	$(RUN_ONE) pending_table table_stale_value "an op decided on a value older than its index's last write" \
+	  CANCEL_R=false CANCEL_C=false CANCEL_U=false CANCEL_W=false || status=1; \
+	$(RUN_ONE) pending_table table_cancel_without_r 'invariant "no cell is lost" failed' \
+	  CANCEL_R=false CHECK_VALUE=false || status=1; \
+	$(RUN_ONE) pending_table table_cancel_without_c 'invariant "no cell is lost" failed' \
+	  CANCEL_C=false CHECK_VALUE=false || status=1; \
+	$(RUN_ONE) pending_table table_cancel_without_u 'invariant "no cell is lost" failed' \
+	  CANCEL_U=false CHECK_VALUE=false || status=1; \
+	$(RUN_ONE) pending_table table_cancel_without_w 'invariant "no cell is lost" failed' \
+	  CANCEL_W=false CHECK_VALUE=false || status=1; \
+	$(RUN_ONE) pending_table table_reissue_left_out 'invariant "no cell is lost" failed' \
+	  REISSUE=false || status=1; \
+	$(RUN_ONE) pending_table table_rewind_left_out \
+	  'invariant "a retried visit of the sweep is made again within its pass" failed' \
+	  REWIND=false || status=1; \
 	exit $$status

@@ -24,7 +24,8 @@ namespace {
 
 // Encodings of the shared package
 constexpr int SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2,
-              SEGMENT_SERVER_RST = 3, SEGMENT_CLIENT_REOPEN = 4, SEGMENT_SERVER_SYNACK_HIT = 5;
+              SEGMENT_SERVER_RST = 3, SEGMENT_CLIENT_REOPEN = 4, SEGMENT_SERVER_SYNACK_HIT = 5,
+              SEGMENT_CLIENT_HIT = 6;
 constexpr int OP_INSERT = 3, OP_DELETE = 4;
 constexpr int STATUS_HIT = 1, STATUS_REFUSED = 2;
 constexpr uint8_t TCP_FIN = 0x01, TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08, TCP_ACK = 0x10;
@@ -1632,6 +1633,78 @@ void test_hazard_open_then_server_rst() {
   check_hazard_distances(covered, opens_cancelled, resets_cancelled);
 }
 
+// Two sweep visits of neighbouring contexts both retried (a flipped bit in each), with a client
+// op taking the pipeline in the cycle between their results: the second visit's rewind overrides
+// the first's before the sweep has issued again, so the first context waits for the next pass
+// (design review M7, found by the Murphi model of the pending table). Each retried visit must be
+// made again within 16 cycles; the overriding offset is a known miss until the rewind changes.
+int timer_visits(int index, uint64_t from, uint64_t to) {
+  int count = 0;
+  for (auto &u : bench.updates) count += u.op == TABLE_TIMER && u.index == index && u.cycle >= from && u.cycle <= to;
+  return count;
+}
+
+void test_sweep_rewind_overridden() {
+  Peer peer = make_peer(77, false);
+  int first = (peer.index() + 1000) & 2047;
+  if (first == 2047) first = 1000;
+  int second = first + 1;
+
+  // Cycles from a hit's arrival to its op in the update stage, with nothing in the way
+  bench.reset();
+  uint64_t start = bench.cycle;
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_HIT, TCP_ACK, peer.client_isn + 1, 1));
+  bench.run(100);
+  int latency = int(update_cycle(start, TABLE_CLIENT, peer.index()) - start);
+  printf("  hit arrival to update stage: %d cycles\n", latency);
+
+  int overridden = 0;
+  for (int offset = -6; offset <= 6; offset++) {
+    bench.reset();
+    uint32_t mask[5];
+    for (int index : {first, second}) {
+      set_wide(mask, 5, std::vector<int>{20});
+      for (int i = 0; i < 5; i++) top->inject_mask[i] = mask[i];
+      top->inject_index = index;
+      top->inject_valid = 1;
+      bench.step();
+      top->inject_valid = 0;
+    }
+    bench.run_until([&] { return int(top->probe_sweep_index) == first - 16; }, 5000);
+    uint64_t from = bench.cycle;
+
+    // The first visit is granted when the sweep's index reaches it and is in the update stage four
+    // cycles later; its redo would be granted in the cycle after, the cycle the hit must take.
+    uint64_t first_update = bench.cycle + 16 + 4;
+    int64_t inject = int64_t(first_update) + 1 + 4 - latency + offset;
+    bench.run_until([&] { return int64_t(bench.cycle) >= inject; }, 1000);
+    bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_HIT, TCP_ACK, peer.client_isn + 1, 1));
+    bench.run(300);
+
+    uint64_t first_at = 0, second_at = 0;
+    for (auto &u : bench.updates) {
+      if (u.op != TABLE_TIMER || u.cycle < from) continue;
+      if (u.index == first && !first_at) first_at = u.cycle;
+      if (u.index == second && !second_at) second_at = u.cycle;
+    }
+    uint64_t hit_at = update_cycle(from, TABLE_CLIENT, peer.index());
+    bool first_again = first_at && timer_visits(first, first_at + 1, first_at + 16) > 0;
+    bool second_again = second_at && timer_visits(second, second_at + 1, second_at + 16) > 0;
+    bool pattern = first_at && second_at == first_at + 1 && hit_at == first_at + 5;
+    check(first_at && second_at, "offset %d: the sweep did not visit contexts %d and %d", offset, first, second);
+    check(second_again, "offset %d: retried visit of context %d not made again within 16 cycles", offset, second);
+    if (!first_again && pattern) {
+      overridden++;
+    } else {
+      check(first_again, "offset %d: retried visit of context %d not made again within 16 cycles", offset, first);
+    }
+  }
+  if (overridden)
+    printf("MISS (known, design review M7): a retried visit left for the next pass at %d offset(s)\n", overridden);
+  else
+    printf("PASS of a known miss, its mark is to be removed: no retried visit left for the next pass\n");
+}
+
 void test_hazard_give_up_then_synack() { run_hazard_scan(true); }
 void test_hazard_retransmit_then_synack() { run_hazard_scan(false); }
 
@@ -1675,6 +1748,7 @@ int main(int argc, char **argv) {
       {"rst_meets_insert", test_rst_meets_insert},
       {"synack_repeated", test_synack_repeated},
       {"hazard_insert_done_then_repeat", test_hazard_insert_done_then_repeat},
+      {"sweep_rewind_overridden", test_sweep_rewind_overridden},
   };
 
   int passed = 0, failed = 0;
