@@ -114,8 +114,9 @@ Review of the plan
        and a retried sweep visit sends the sweep back to its index (specification, *Pending
        contexts*). A simulation assertion checks that no operation decides on a stale value.
      - fixed and tested
-     - Murphi model of the pending table as built (``pending_table``, 14,545,098 states, and
-       ``pending_table_liveness``) and its demonstrations ``table_cancel_left_out``,
+     - Murphi model of the pending table as built (``make model`` of 22 December 2026 at
+       20:10 UTC: ``pending_table`` 14,545,098 states in 179 s, ``pending_table_liveness``
+       1,750,382 states in 99 s) and its demonstrations ``table_cancel_left_out``,
        ``table_stale_value``, ``table_cancel_without_r``, ``table_cancel_without_c``,
        ``table_cancel_without_u``, ``table_cancel_without_w``, ``table_reissue_left_out`` and
        ``table_rewind_left_out``; three-stage model in both forms (``pending_pipeline``,
@@ -574,7 +575,8 @@ Findings of the protocol models
        model. The specification's bound of one pass holds only without this case.
      - open
      - Murphi finding ``table_sweep_skip`` and the run ``pending_table_rewind_epoch`` of the
-       proposed rule; link unit test ``sweep_rewind_overridden``, a known miss
+       proposed rule (1,368,156 states, no error); link unit test ``sweep_rewind_overridden``,
+       a known miss at one of its 13 offsets of the client's operation
    * - M8
      - A value that fails its check on a replaying context is written back free. A client ACK
        opens the context for a new flow before the replay's next step, and that step acts on
@@ -586,8 +588,9 @@ Findings of the protocol models
        frees the chain it read, would close both.
      - open
      - Murphi finding ``table_discard_replay``; the design run counts a left chain's cells as
-       lost by the error; planned: a link unit test with a double-bit error on a replaying
-       context
+       lost by the error; planned: a test with a double-bit error on a replaying context, which
+       needs a bench that joins the link controller to the hold manager (the link unit test
+       leaves the hold ports unconnected)
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The
