@@ -183,6 +183,7 @@ TB_DUAL_CASE(ipv6_hold_replay, 4.0, IPV6_WALK | IPV6_HANDSHAKE | IPV6_HOLD,
   bench.power_up();
   configure_slow_tick(bench);
   set_hold_limits(bench, 0, 15, 4096);
+  set_hold_limits(bench, 1, 15, 4096);
 
   std::vector<TcpFlow> flows;
   for (int link = 0; link < LINKS; ++link) {
