@@ -132,9 +132,8 @@ parser's walk follows (*Unchecked TCP toward the servers*), is 6 and no fragment
 before it. Its TCP header must lie wholly inside the frame and inside the IPv6 payload length, the
 payload length of the segment is the IPv6 payload length minus the extension headers and the TCP
 header, and the TCP checksum takes the pseudo-header of RFC 8200 with the IPv6 header's two
-addresses. The dual-stack parser's IPv6 header walk is not built yet,
-so the dual-stack RTL handles IPv6 as the IPv4 variant does: a client IPv6 frame that may carry TCP
-is unchecked TCP (below), and every other IPv6 frame is bridged.
+addresses. The walk takes IPv6 behind at most one 802.1Q tag. Behind stacked tags the dual-stack
+variant applies the IPv4 variant's rule for unchecked TCP.
 
 A segment whose IP datagram is fragmented is never spliced. Server-to-client fragments are
 bridged, and client-to-server fragments are unchecked TCP, dropped unless the link's policy
@@ -171,7 +170,11 @@ The tuple hash *H* is CRC-32C (Castagnoli, reflected, initial value 0xFFFFFFFF, 
 0xFFFFFFFF) over the tuple bytes in network order: client address, server address, client port,
 server port. For IPv4 that is 12 bytes and for IPv6 36 bytes. The CRC-32C of the nine ASCII bytes
 "123456789" is 0xE3069283. The parser computes it one 16-bit word a cycle once the ports are
-known, eight cycles for IPv4.
+known, eight cycles for IPv4. An IPv6 tuple's addresses are hashed one word a cycle as they
+arrive, and only the ports are left once they are known, so its hash is done before the TCP flags
+are in. On a server port the client address comes second on the wire. The server
+address is then hashed from a zero CRC and the client address from the initial value, and the
+client part is advanced over 16 zero bytes and added to the server part, since the CRC is linear.
 
 ======================  ===========================  =========================
 Use                     IPv4                         Dual-stack
@@ -638,8 +641,8 @@ other, splice miss                         forwarded unchanged
 
 A segment with RST set uses ``OP_LOOKUP_RST``, one with FIN set ``OP_LOOKUP_FIN``, and every
 other segment ``OP_LOOKUP``. The parser issues the lookup once the TCP flags are in and the tuple
-hash is done, eight cycles after the header's hand-over, because the operation depends on the
-flags. A lookup and its decision need only the header up to the TCP flags, so a hit is forwarded
+hash is done, eight cycles after the header's hand-over for IPv4 and with the flags for IPv6,
+because the operation depends on the flags. A lookup and its decision need only the header up to the TCP flags, so a hit is forwarded
 while the frame is still arriving. A server SYN issues its insert only after a good end and a good
 TCP checksum, so a bad frame never inserts a flow. A server SYN, a reopen candidate and every
 segment that may be consumed therefore wait for their end before they leave the parser.
@@ -808,13 +811,12 @@ IPv6 in IPv4) is bridged as another protocol and is not checked. A TCP header th
 or cut short (data offset below 5, a header that ends beyond the frame or the IPv4 total length,
 an IHL below 5) is bridged, because the receiving host discards it.
 
-In the dual-stack variant, once its IPv6 header walk is built, the parser follows the
-hop-by-hop options, routing, destination options and fragment headers as long as the next header
+In the dual-stack variant the parser follows the hop-by-hop options, routing, destination
+options and fragment headers as long as the next header
 starts within the first 128 bytes after the IPv6 header. A chain that ends in next header 6
 without a fragment header is a TCP segment. A chain that still has an extension header to
 follow at that limit, or that meets one of the other extension headers named above, may carry
-TCP and is unchecked TCP. The dual-stack RTL does not walk IPv6 yet, so it applies the IPv4
-variant's rule to IPv6 frames until the walk is built.
+TCP and is unchecked TCP.
 
 The limit holds for every header that the walk reaches, the TCP header included, so a TCP header
 or an extension header to follow that starts at byte 128 of the IPv6 payload or later makes the
@@ -831,10 +833,11 @@ Example. A client SYN behind a hop-by-hop header of 8 bytes and a destination op
 a destination options header of 120 bytes, the TCP header starts at byte 128, and the SYN is
 unchecked TCP.
 
-The IPv4 variant, and the dual-stack variant until its walk is built, therefore drop IPv6 TCP
-from the client side by default. A link whose servers take IPv6 through the IPv4 variant must set
-the policy bit, and its IPv6 connections then pass unchecked. Multicast listener queries carry a
-hop-by-hop header and are dropped by default in the same way.
+The IPv4 variant therefore drops IPv6 TCP from the client side by default. A link whose servers
+take IPv6 through the IPv4 variant must set the policy bit, and its IPv6 connections then pass
+unchecked. Multicast listener queries carry a hop-by-hop header and are dropped by default in the
+same way by the IPv4 variant. The dual-stack walk follows their hop-by-hop header to ICMPv6 and
+bridges them.
 
 Link controller
 ---------------
@@ -2105,7 +2108,10 @@ live, the dual-stack engine takes 2,421 LUT4 more than the IPv4 one (run record 
 area*). The parts that are not built will add that difference back, the IPv6 header walk of
 eight parsers, the IPv6 frames of four frame builders, and a second SipHash core in each of the
 four cookie engines (the built cookie engines take about 1,040 LUT4 each with one core), none of
-which has been estimated in detail.
+which has been estimated in detail. The IPv6 header walk has since been built. Out of context it
+takes a dual-stack parser from 1,479 to 2,528 LUT4 and from 2,072 to 3,026 flip-flops, about 8,400
+LUT4 for the eight parsers (run record *Port parser out of context with the IPv6 header walk*),
+and the whole variant has not been synthesized with it.
 
 Five units are more than a quarter over their rows:
 
@@ -2181,17 +2187,16 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the ICMPv6 rule, the IPv6
-parser walk, the IPv6 frames and second
-hash core of the dual-stack link controller, the hold and replay of IPv6 data, and everything
-marked for release 2. The dual-stack variant is built around them, with its five-word splice
-entries, so its RTL drops client IPv6 that may carry TCP as unchecked TCP and bridges every other
-IPv6 frame.
+These parts are not built: the ICMPv6 rule, the IPv6 frames and second hash core of the
+dual-stack link controller, the hold and replay of IPv6 data, and everything marked for release
+2. The dual-stack variant is built around them, with its five-word splice entries. Its parsers
+walk IPv6 and splice IPv6 segments that hit, and its link controllers drop the IPv6 segments
+handed to them and count them, so no IPv6 connection opens through the proxy yet.
 
 The flow model carries the dual-stack rules of this document, each behind a switch of its rule
 set. Its unit tests check each rule with its switch on and the behaviour with it off, and a
-bench of the dual-stack RTL as built turns the four off, so that the model then does what the RTL
-does:
+bench of the dual-stack RTL as built turns off the switches of the rules not built, so that the
+model then does what the RTL does:
 
 ==================  ======================================  ===========================================
 Switch              Rule                                    With the switch off

@@ -208,6 +208,7 @@ package synproxy_pkg;
     logic [15:0]   payload_length;
     logic [7:0]    payload_offset;  // bytes from the destination MAC to the TCP payload
     logic [6:0]    tcp_offset;      // bytes from the destination MAC to the TCP header
+    logic          tcp_offset_overflow;  // the TCP header starts at byte 128 or later
     logic [BUCKET_W-1:0] bucket;    // first bucket and tag of the tuple
     logic [TAG_W-1:0]    tag;
     logic [31:0]   tuple_hash;      // full CRC-32C of the canonical tuple

@@ -63,7 +63,7 @@ module port_parser
 
   typedef enum logic [3:0] {
     PARSE_ETHERNET, PARSE_VLAN, PARSE_IPV4, PARSE_IPV6, PARSE_ICMP, PARSE_QUOTE, PARSE_TCP,
-    PARSE_OPTIONS, PARSE_REST
+    PARSE_OPTIONS, PARSE_REST, PARSE_EXTENSION
   } parse_state_t;
 
   // Segment classes: client SYN (no lookup), server SYN (insert after a good end), FIN or RST
@@ -126,6 +126,15 @@ module port_parser
   logic [25:0]  checksum_sum;
   logic         checksum_pending;
 
+  // IPv6 header walk of the dual-stack variant: the extension header being read, its word, and
+  // its start and the next header's in 8-byte units of the IPv6 payload
+  logic [5:0]   extension_word, extension_last_word;
+  logic [7:0]   extension_type, extension_next;
+  logic [3:0]   extension_units;
+  logic [3:0]   extension_next_units;
+  logic         extension_may_carry_tcp;
+  logic         extension_stops;
+
   // Front record: the current frame up to its tuple
   logic              front_ready;
   frame_kind_t       front_kind;
@@ -145,6 +154,9 @@ module port_parser
   logic [15:0]       front_total_length;
   logic [31:0]       front_client_address, front_server_address;
   logic [15:0]       front_client_port, front_server_port;
+  logic              front_ipv6_parsed;
+  logic              front_ipv6;
+  logic [7:0]        front_next_header;
 
   // Back record: the frame being decided
   logic              back_valid;
@@ -162,6 +174,9 @@ module port_parser
   logic [3:0]        back_ihl;
   logic [31:0]       back_client_address, back_server_address;
   logic [15:0]       back_client_port, back_server_port;
+  logic              back_ipv6_parsed;
+  logic              back_ipv6;
+  logic [3:0]        back_extension_units;
   logic [31:0]       back_sequence, back_acknowledgment;
   logic [3:0]        back_data_offset;
   logic [7:0]        back_flags;
@@ -199,6 +214,11 @@ module port_parser
   logic              mss_valid;
   logic [15:0]       mss;
 
+  // Upper 96 bits of the tuple's addresses, zero for IPv4, and the CRC of an IPv6 tuple's addresses
+  logic [95:0] back_client_upper, back_server_upper;
+  logic [95:0] close_client_upper, close_server_upper;
+  logic [31:0] address_hash;
+
   // A segment that may want a close update keeps the back record until its end and checksum are
   // known, about four cycles after its last word. A short frame behind it would otherwise take
   // over the back record, and with it the segment's flags and tuple, before the checksum is in.
@@ -222,8 +242,10 @@ module port_parser
   logic       word_quoted;
   logic [15:0] segment_word;
   logic        segment_word_used;
+  logic [8:0]  extension_header_units;
 
   assign frame_start = word_at[0];
+  assign extension_header_units = {1'b0, rx_word.data[7:0]} + 9'd1;
   assign short_end = rx_word.eof && (word_at[5:0] != 6'd0 || (word_at[6] && rx_word.odd));
 
   // In an ICMP error the quoted segment runs the other way, and a quoted word counts only when it
@@ -232,7 +254,9 @@ module port_parser
   assign word_quoted = in_ip && ip_remaining_at_least[2] && !(rx_word.eof && rx_word.odd);
 
   // Checksum contribution: the pseudo-header (protocol 6 preloaded, the TCP length added during the
-  // fragment word, which adds nothing itself), then the segment up to the IPv4 total length
+  // fragment word, which adds nothing itself), then the segment up to the IPv4 total length. An
+  // IPv6 segment's TCP length is its payload length, added with the header's own word, less the
+  // length of each extension header, added as its ones' complement in the header's first word.
   always_comb begin
     segment_word = 16'd0;
     segment_word_used = 1'b0;
@@ -242,6 +266,12 @@ module port_parser
     end else if (parse_state == PARSE_IPV4 && header_word >= 5'd6 && header_word <= 5'd9) begin
       segment_word = rx_word.data;
       segment_word_used = 1'b1;
+    end else if (IPV6_ENABLE && parse_state == PARSE_IPV6 && (header_word == 5'd2 || header_word >= 5'd4)) begin
+      segment_word = rx_word.data;
+      segment_word_used = 1'b1;
+    end else if (IPV6_ENABLE && parse_state == PARSE_EXTENSION && extension_word == 6'd0) begin
+      segment_word = ~{4'd0, extension_header_units, 3'd0};
+      segment_word_used = 1'b1;
     end else if (in_segment || parse_state == PARSE_TCP) begin
       segment_word_used = ip_remaining_at_least[1];
       if (ip_remaining_at_least[2]) segment_word = rx_word.data;
@@ -250,7 +280,10 @@ module port_parser
   end
 
   // Unchecked TCP: the taken word shows a client frame to carry TCP that the parser does not check.
-  // IPv6 counts in both variants while the dual-stack header walk is not built.
+  // The IPv4 variant takes every IPv6 frame whose first next header may carry TCP, and so does the
+  // dual-stack variant behind stacked tags. The dual-stack walk otherwise decides at the end of the
+  // IPv6 header or at the second word of an extension header, once its first four bytes are known
+  // to lie inside the frame and the payload length.
   function automatic logic ipv6_may_carry_tcp(input logic [7:0] next_header);
     unique case (next_header)
       8'd0, 8'd6, 8'd43, 8'd44, 8'd60, 8'd135, 8'd139, 8'd140, 8'd253, 8'd254: return 1'b1;
@@ -258,7 +291,20 @@ module port_parser
     endcase
   endfunction
 
+  // Headers that the walk follows, and TCP
+  function automatic logic ipv6_walk_continues(input logic [7:0] next_header);
+    unique case (next_header)
+      8'd0, 8'd6, 8'd43, 8'd44, 8'd60: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  logic ipv6_walked;
+  logic routing_segments_left;
   logic unchecked_word;
+
+  assign ipv6_walked = IPV6_ENABLE && !front_stacked;
+  assign routing_segments_left = extension_type == 8'd43 && rx_word.data[7:0] != 8'd0;
 
   always_comb begin
     unchecked_word = 1'b0;
@@ -268,7 +314,15 @@ module port_parser
                                      && (rx_word.data == 16'h8100 || rx_word.data == 16'h88A8);
         PARSE_IPV4: unchecked_word = header_word == 5'd4 && rx_word.data[7:0] == 8'd6
                                      && (front_fragment || front_stacked);
-        PARSE_IPV6: unchecked_word = header_word == 5'd3 && ipv6_may_carry_tcp(rx_word.data[15:8]);
+        PARSE_IPV6: begin
+          if (ipv6_walked)
+            unchecked_word = header_word == 5'd19 && !(rx_word.eof && rx_word.odd)
+                             && ipv6_may_carry_tcp(front_next_header) && !ipv6_walk_continues(front_next_header);
+          else
+            unchecked_word = header_word == 5'd3 && ipv6_may_carry_tcp(rx_word.data[15:8]);
+        end
+        PARSE_EXTENSION: unchecked_word = IPV6_ENABLE && extension_word == 6'd1 && word_quoted
+                                          && (routing_segments_left || (extension_may_carry_tcp && extension_stops));
         default: ;
       endcase
     end
@@ -299,6 +353,7 @@ module port_parser
         front_stacked <= 1'b0;
         front_fragment <= 1'b0;
         front_icmp <= 1'b0;
+        front_ipv6_parsed <= 1'b0;
         parse_quote <= 1'b0;
         front_ended <= 1'b0;
         front_vlan_valid <= 1'b0;
@@ -324,7 +379,7 @@ module port_parser
               end else if (rx_word.data == 16'h0800) begin
                 parse_state <= PARSE_IPV4;
                 front_ready <= 1'b0;
-              end else if (!SERVER && rx_word.data == 16'h86DD) begin
+              end else if ((IPV6_ENABLE || !SERVER) && rx_word.data == 16'h86DD) begin
                 parse_state <= PARSE_IPV6;
                 front_ready <= 1'b0;
               end
@@ -345,18 +400,62 @@ module port_parser
             if (rx_word.data == 16'h0800) begin
               parse_state <= PARSE_IPV4;
               front_ready <= 1'b0;
-            end else if (!SERVER && rx_word.data == 16'h86DD) begin
+            end else if ((IPV6_ENABLE || !SERVER) && rx_word.data == 16'h86DD) begin
               parse_state <= PARSE_IPV6;
               front_ready <= 1'b0;
             end
           end
         end
 
+        // The dual-stack walk counts the IPv6 payload from the end of the fixed header and goes on
+        // to TCP or the first extension header.
         PARSE_IPV6: begin
           header_word <= header_word + 5'd1;
-          if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || header_word == 5'd3) begin
+          if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || (!ipv6_walked && header_word == 5'd3)) begin
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
+          end
+          if (ipv6_walked && header_word == 5'd19) begin
+            in_ip <= 1'b1;
+            ip_remaining <= front_total_length;
+            ip_remaining_at_least <= {front_total_length >= 16'd3, front_total_length >= 16'd2, front_total_length >= 16'd1};
+            front_ipv6_parsed <= 1'b1;
+            extension_units <= 4'd0;
+            extension_word <= 6'd0;
+            extension_type <= front_next_header;
+            header_word <= 5'd0;
+            if (front_next_header == 8'd6) begin
+              parse_state <= PARSE_TCP;
+            end else if (ipv6_walk_continues(front_next_header)) begin
+              parse_state <= PARSE_EXTENSION;
+            end else begin
+              parse_state <= PARSE_REST;
+              front_ready <= 1'b1;
+            end
+          end
+        end
+
+        // Extension header: its first word gives the next header and the length, and the second
+        // ends the walk at a fragment header, a routing header with segments left, a next header
+        // that starts at byte 128 or later, or one that the walk does not follow.
+        PARSE_EXTENSION: begin
+          extension_word <= extension_word + 6'd1;
+          if (extension_word == 6'd0) begin
+            extension_next <= rx_word.data[15:8];
+            extension_last_word <= {rx_word.data[3:0], 2'b11};
+            extension_next_units <= 4'(9'(extension_units) + extension_header_units);
+            extension_may_carry_tcp <= ipv6_may_carry_tcp(rx_word.data[15:8]);
+            extension_stops <= extension_type == 8'd44 || 9'(extension_units) + extension_header_units >= 9'd16
+                               || !ipv6_walk_continues(rx_word.data[15:8]);
+          end
+          if (extension_word == 6'd1 && (!word_quoted || routing_segments_left || extension_stops)) begin
+            parse_state <= PARSE_REST;
+            front_ready <= 1'b1;
+          end else if (extension_word != 6'd0 && extension_word == extension_last_word) begin
+            extension_units <= extension_next_units;
+            extension_word <= 6'd0;
+            extension_type <= extension_next;
+            if (extension_next == 8'd6) parse_state <= PARSE_TCP;
           end
         end
 
@@ -510,6 +609,26 @@ module port_parser
         endcase
       end
 
+      // IPv6 payload length, next header and the low words of the addresses; the upper words load
+      // in the dual-stack block below
+      PARSE_IPV6: begin
+        if (IPV6_ENABLE) begin
+          case (header_word)
+            5'd2: front_total_length <= rx_word.data;
+            5'd3: front_next_header <= rx_word.data[15:8];
+            5'd10: if (source_is_server) front_server_address[31:16] <= rx_word.data;
+                   else front_client_address[31:16] <= rx_word.data;
+            5'd11: if (source_is_server) front_server_address[15:0] <= rx_word.data;
+                   else front_client_address[15:0] <= rx_word.data;
+            5'd18: if (source_is_server) front_client_address[31:16] <= rx_word.data;
+                   else front_server_address[31:16] <= rx_word.data;
+            5'd19: if (source_is_server) front_client_address[15:0] <= rx_word.data;
+                   else front_server_address[15:0] <= rx_word.data;
+            default: ;
+          endcase
+        end
+      end
+
       PARSE_ICMP: if (header_word == 5'd1) front_icmp_checksum <= rx_word.data;
 
       PARSE_QUOTE: begin
@@ -535,6 +654,7 @@ module port_parser
           if (header_word == 5'd0) begin
             if (source_is_server) front_server_port <= rx_word.data;
             else front_client_port <= rx_word.data;
+            if (IPV6_ENABLE && front_ipv6_parsed) tcp_length <= {1'b0, ip_remaining};
           end
           if (header_word == 5'd1) begin
             if (source_is_server) front_client_port <= rx_word.data;
@@ -653,9 +773,10 @@ module port_parser
   logic [TAG_W-1:0]    tuple_tag;
 
   // The first word's term is taken in the handoff, from the front record, and the others by a
-  // one-hot select, which keeps the term's parity trees three LUTs behind the select.
+  // one-hot select, which keeps the term's parity trees three LUTs behind the select. An IPv6
+  // tuple's addresses were hashed as they arrived, so only its ports are left.
   always_comb begin
-    crc_word = handoff ? front_client_address[31:16] : 16'd0;
+    crc_word = !handoff ? 16'd0 : front_ipv6 ? front_client_port : front_client_address[31:16];
     if (crc_select[1]) crc_word = crc_word | back_client_address[15:0];
     if (crc_select[2]) crc_word = crc_word | back_server_address[31:16];
     if (crc_select[3]) crc_word = crc_word | back_server_address[15:0];
@@ -674,6 +795,7 @@ module port_parser
     assign tuple_bucket = tuple_hash[16:0];
     assign tuple_tag = tuple_hash[23:17];
   end
+
 
   // Decision
   logic           lookup_pending;
@@ -739,6 +861,8 @@ module port_parser
   logic [31:0]         close_client_address, close_server_address;
   logic [15:0]         close_client_port, close_server_port;
 
+  assign front_ipv6 = IPV6_ENABLE && front_ipv6_parsed;
+  assign back_ipv6 = IPV6_ENABLE && back_ipv6_parsed;
   assign lookup_pending = back_lookup_issued && !back_lookup_done;
   assign end_known = back_ended && back_checksum_done;
   assign segment_good = back_good && back_checksum_ok;
@@ -755,7 +879,7 @@ module port_parser
   // for a rewrite, which waits for the lookup, and the lookup waits for the eight-cycle hash that
   // starts at the handoff.
   always_ff @(posedge clk) begin
-    tcp_start <= (back_vlan_valid ? 7'd9 : 7'd7) + {2'b00, back_ihl, 1'b0};
+    tcp_start <= (back_vlan_valid ? 7'd9 : 7'd7) + (back_ipv6 ? 7'd20 + {1'b0, back_extension_units, 2'b00} : {2'b00, back_ihl, 1'b0});
     quote_start <= (back_vlan_valid ? 7'd13 : 7'd11) + {2'b00, back_ihl, 1'b0} + {2'b00, back_quote_ihl, 1'b0};
     rewrite_field_word <= back_is_icmp ? quote_start + (SERVER ? 7'd4 : 7'd2) : tcp_start + (SERVER ? 7'd2 : 7'd4);
     rewrite_checksum_word <= !back_is_icmp ? tcp_start + 7'd8 : back_checksum_quoted ? quote_start + 7'd8 : tcp_start + 7'd1;
@@ -766,7 +890,8 @@ module port_parser
   logic [6:0] segment_start_now, quoted_start_now, field_word_now, checksum_word_now;
 
   always_comb begin
-    segment_start_now = 7'd7 + 7'(back_vlan_valid) * 7'd2 + 7'(back_ihl) * 7'd2;
+    segment_start_now = 7'd7 + 7'(back_vlan_valid) * 7'd2
+                        + (back_ipv6 ? 7'd20 + 7'(back_extension_units) * 7'd4 : 7'(back_ihl) * 7'd2);
     quoted_start_now = segment_start_now + 7'd4 + 7'(back_quote_ihl) * 7'd2;
     if (back_kind != KIND_ICMP) begin
       field_word_now = segment_start_now + (SERVER ? 7'd2 : 7'd4);
@@ -1041,6 +1166,8 @@ module port_parser
       back_server_address <= front_server_address;
       back_client_port <= front_client_port;
       back_server_port <= front_server_port;
+      back_ipv6_parsed <= front_ipv6_parsed;
+      back_extension_units <= extension_units;
       back_ended <= front_ended;
       back_good <= 1'b0;
       back_ip_complete <= 1'b0;
@@ -1049,8 +1176,8 @@ module port_parser
       back_header_complete <= 1'b0;
       back_checksum_done <= 1'b0;
       back_oversize <= 1'b0;
-      back_crc <= 32'hFFFF_FFFF;
-      crc_select <= 5'b00001;
+      back_crc <= front_ipv6 ? address_hash : 32'hFFFF_FFFF;
+      crc_select <= front_ipv6 ? 5'b10000 : 5'b00001;
       back_crc_data <= crc_word_term;
       back_crc_data_valid <= 1'b1;
       back_hash_done <= 1'b0;
@@ -1179,6 +1306,91 @@ module port_parser
   end
 `endif
 
+  // Dual-stack tuple
+  if (IPV6_ENABLE) begin : g_ipv6_tuple
+    logic [95:0] front_client_upper, front_server_upper;
+
+    // Loaded by word position, as the lower words are
+    always_ff @(posedge clk) begin
+      if (parse_state == PARSE_ETHERNET && word_at[0]) begin
+        front_client_upper <= '0;
+        front_server_upper <= '0;
+      end
+      if (parse_state == PARSE_IPV6 && !front_stacked) begin
+        for (int i = 0; i < 6; i++) begin
+          if (header_word == 5'(4 + i)) begin
+            if (source_is_server) front_server_upper[80 - 16 * i +: 16] <= rx_word.data;
+            else front_client_upper[80 - 16 * i +: 16] <= rx_word.data;
+          end
+          if (header_word == 5'(12 + i)) begin
+            if (source_is_server) front_client_upper[80 - 16 * i +: 16] <= rx_word.data;
+            else front_server_upper[80 - 16 * i +: 16] <= rx_word.data;
+          end
+        end
+      end
+
+      if (handoff) begin
+        back_client_upper <= front_client_upper;
+        back_server_upper <= front_server_upper;
+      end
+      if (!close_pending && !close_outstanding) begin
+        close_client_upper <= back_client_upper;
+        close_server_upper <= back_server_upper;
+      end
+    end
+
+    // The addresses are hashed one word a cycle behind the take, each word's term first and then
+    // the step. When the client address comes second on the wire, the server address is hashed
+    // from a zero CRC and the client address from the initial value, and the tuple's CRC is the
+    // client part advanced over 16 zero bytes plus the server part, since the CRC is linear.
+    logic [31:0] address_term, address_term_next, address_crc, address_first;
+    logic [31:0] address_stepped, address_skipped, initial_stepped;
+    logic        address_term_valid, address_busy, address_start, address_second, address_natural;
+
+    crc32c_update #(.DATA_W(16)) address_word (.crc(32'd0), .data(rx_word.data), .crc_next(address_term_next));
+    crc32c_update #(.DATA_W(16)) address_step (.crc(address_crc), .data(16'd0), .crc_next(address_stepped));
+    crc32c_update #(.DATA_W(16)) initial_step (.crc(32'hFFFF_FFFF), .data(16'd0), .crc_next(initial_stepped));
+    crc32c_update #(.DATA_W(128)) address_skip (.crc(address_crc), .data(128'd0), .crc_next(address_skipped));
+
+    always_ff @(posedge clk) begin
+      address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && header_word >= 5'd4;
+      address_busy <= address_term_valid;
+      address_term <= address_term_next;
+      address_start <= header_word == 5'd4;
+      address_second <= header_word == 5'd12;
+      address_natural <= !source_is_server;
+
+      if (address_term_valid) begin
+        if (address_start) begin
+          address_crc <= (address_natural ? initial_stepped : 32'd0) ^ address_term;
+        end else if (address_second && !address_natural) begin
+          address_first <= address_crc;
+          address_crc <= initial_stepped ^ address_term;
+        end else begin
+          address_crc <= address_stepped ^ address_term;
+        end
+      end
+      address_hash <= address_natural ? address_crc : address_skipped ^ address_first;
+      if (reset) begin
+        address_term_valid <= 1'b0;
+        address_busy <= 1'b0;
+      end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!reset && handoff && front_ipv6 && front_kind == KIND_TCP && (address_term_valid || address_busy))
+        $error("port_parser: IPv6 segment handed over before its address hash settled");
+    end
+`endif
+  end else begin : g_ipv4_tuple
+    assign back_client_upper = '0;
+    assign back_server_upper = '0;
+    assign close_client_upper = '0;
+    assign close_server_upper = '0;
+    assign address_hash = '0;
+  end
+
   // Splice request, its fields held in the back or close record until the response
   splice_op_t request_op;
   logic       request_close;
@@ -1195,13 +1407,15 @@ module port_parser
 
   always_comb begin
     splice_request = '{op: request_op, from_server: SERVER, bucket: tuple_bucket, tag: tuple_tag,
-                       tuple: '{client_addr: 128'(back_client_address), server_addr: 128'(back_server_address),
+                       tuple: '{client_addr: {back_client_upper, back_client_address},
+                                server_addr: {back_server_upper, back_server_address},
                                 client_port: back_client_port, server_port: back_server_port},
                        offset: 32'd0};
     if (request_close) begin
       splice_request.bucket = close_bucket;
       splice_request.tag = close_tag;
-      splice_request.tuple = '{client_addr: 128'(close_client_address), server_addr: 128'(close_server_address),
+      splice_request.tuple = '{client_addr: {close_client_upper, close_client_address},
+                               server_addr: {close_server_upper, close_server_address},
                                client_port: close_client_port, server_port: close_server_port};
     end
   end
@@ -1216,8 +1430,9 @@ module port_parser
       segment.source_mac <= back_source_mac;
       segment.vlan_valid <= back_vlan_valid;
       segment.vlan_tci <= back_vlan_tci;
-      segment.ipv6 <= 1'b0;
-      segment.tuple <= '{client_addr: 128'(back_client_address), server_addr: 128'(back_server_address),
+      segment.ipv6 <= back_ipv6;
+      segment.tuple <= '{client_addr: {back_client_upper, back_client_address},
+                         server_addr: {back_server_upper, back_server_address},
                          client_port: back_client_port, server_port: back_server_port};
       segment.sequence_number <= back_sequence;
       segment.acknowledgment_number <= back_acknowledgment;
@@ -1227,6 +1442,7 @@ module port_parser
       segment.mss <= mss;
       segment.payload_length <= back_payload_length;
       segment.tcp_offset <= 7'({tcp_start, 1'b0});
+      segment.tcp_offset_overflow <= IPV6_ENABLE && tcp_start[6];
       segment.payload_offset <= 8'({tcp_start, 1'b0}) + {2'd0, back_data_offset, 2'd0};
       segment.bucket <= tuple_bucket;
       segment.tag <= tuple_tag;

@@ -29,15 +29,21 @@ $(OUT)/dual/Vdual__ALL.a: $(RTL) parser_flat.sv
 	verilator $(FLAGS) --prefix Vdual --top-module parser_flat -GPORT=1 -GIPV6_ENABLE=1 \
 	  -Mdir $(OUT)/dual $(RTL) $(HERE)/parser_flat.sv
 
+$(OUT)/dualserver/Vdualserver__ALL.a: $(RTL) parser_flat.sv
+	mkdir -p $(OUT)
+	verilator $(FLAGS) --prefix Vdualserver --top-module parser_flat -GPORT=5 -GIPV6_ENABLE=1 \
+	  -Mdir $(OUT)/dualserver $(RTL) $(HERE)/parser_flat.sv
+
 $(OUT)/arbiter/Varbiter__ALL.a: $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/core/egress_arbiter.sv
 	mkdir -p $(OUT)
 	verilator $(FLAGS) --prefix Varbiter --top-module egress_arbiter -Mdir $(OUT)/arbiter $^
 
 $(BINARY): $(RTL) parser_flat.sv datapath_test.cpp frames.h \
-           $(OUT)/server/Vserver__ALL.a $(OUT)/dual/Vdual__ALL.a $(OUT)/arbiter/Varbiter__ALL.a
+           $(OUT)/server/Vserver__ALL.a $(OUT)/dual/Vdual__ALL.a $(OUT)/dualserver/Vdualserver__ALL.a \
+           $(OUT)/arbiter/Varbiter__ALL.a
 	verilator $(FLAGS) --exe --prefix Vclient --top-module parser_flat -GPORT=0 -GIPV6_ENABLE=0 \
-	  -CFLAGS "-I$(OUT)/server -I$(OUT)/dual -I$(OUT)/arbiter -I$(HERE)" \
-	  -LDFLAGS "$(OUT)/server/Vserver__ALL.a $(OUT)/dual/Vdual__ALL.a $(OUT)/arbiter/Varbiter__ALL.a" \
+	  -CFLAGS "-I$(OUT)/server -I$(OUT)/dual -I$(OUT)/dualserver -I$(OUT)/arbiter -I$(HERE)" \
+	  -LDFLAGS "$(OUT)/server/Vserver__ALL.a $(OUT)/dual/Vdual__ALL.a $(OUT)/dualserver/Vdualserver__ALL.a $(OUT)/arbiter/Varbiter__ALL.a" \
 	  -Mdir $(OUT)/client $(RTL) $(HERE)/parser_flat.sv $(HERE)/datapath_test.cpp
 
 # Bugs planted in copies of the RTL; each must be caught

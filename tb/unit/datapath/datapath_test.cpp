@@ -14,6 +14,7 @@
 #include "Varbiter.h"
 #include "Vclient.h"
 #include "Vdual.h"
+#include "Vdualserver.h"
 #include "Vserver.h"
 #include "frames.h"
 
@@ -75,7 +76,14 @@ struct ParserBench {
   int response_status = 0;
   uint32_t response_offset = 0;
   uint8_t response_close = 0;
-  struct Request { int op; Key key; bool optional = false; int frame = -1; uint64_t at = 0; };
+  struct Request {
+    int op;
+    Key key;
+    bool optional = false;
+    int frame = -1;
+    uint64_t at = 0;
+    uint32_t bucket = 0, tag = 0;
+  };
   static bool is_close(int op) { return op == OP_LOOKUP_FIN || op == OP_LOOKUP_RST; }
   int frames_sent = 0;
   int debug_from = getenv("DATAPATH_DEBUG") ? atoi(getenv("DATAPATH_DEBUG")) : 0;
@@ -266,18 +274,18 @@ struct ParserBench {
   void take_request() {
     Key key{m->request_client_address, m->request_server_address, uint16_t(m->request_client_port),
             uint16_t(m->request_server_port)};
+    for (int i = 0; i < 3; i++) {
+      key.client_upper[i] = m->request_client_upper[2 - i];
+      key.server_upper[i] = m->request_server_upper[2 - i];
+    }
     int op = m->request_op;
     if (response_at >= int64_t(cycle)) error("%s: second lookup while one is outstanding", name.c_str());
     if (m->request_from_server != server) error("%s: from_server %d", name.c_str(), m->request_from_server);
-    if (!m->request_address_high_zero) error("%s: request address upper bits not zero", name.c_str());
+    if (!dual && !m->request_address_high_zero) error("%s: request address upper bits not zero", name.c_str());
     if (m->request_offset != 0) error("%s: request offset %08x", name.c_str(), m->request_offset);
-    uint32_t hash = key.hash();
-    uint32_t bucket = dual ? (hash & 0xFFFF) : (hash & 0x1FFFF);
-    uint32_t tag = dual ? ((hash >> 16) & 0x7F) : ((hash >> 17) & 0x7F);
-    if (m->request_bucket != bucket || m->request_tag != tag)
-      error("%s: bucket/tag %05x/%02x, expected %05x/%02x for %s", name.c_str(), m->request_bucket,
-            m->request_tag, bucket, tag, key.text().c_str());
-    requests.push_back(Request{op, key, false, -1, cycle});
+    // The bucket and tag are checked against the expected request's tuple, whose kind gives the
+    // length of the hashed tuple.
+    requests.push_back(Request{op, key, false, -1, cycle, m->request_bucket, m->request_tag});
     uint32_t offset;
     uint8_t close;
     response_status = table.apply(op, key, server, offset, close);
@@ -303,11 +311,18 @@ struct ParserBench {
     s.mss_valid = m->segment_mss_valid;
     s.mss = m->segment_mss;
     s.payload_length = m->segment_payload_length;
+    s.tcp_offset = m->segment_tcp_offset;
+    s.tuple.ipv6 = m->segment_ipv6;
+    for (int i = 0; i < 3; i++) {
+      s.tuple.client_upper[i] = m->segment_client_upper[2 - i];
+      s.tuple.server_upper[i] = m->segment_server_upper[2 - i];
+    }
     s.bucket = m->segment_bucket;
     s.tag = m->segment_tag;
     s.hash = m->segment_hash;
     s.offset = m->segment_offset;
-    if (m->segment_ipv6 || !m->segment_address_high_zero) error("%s: segment IPv6 fields set", name.c_str());
+    if (!dual && (m->segment_ipv6 || !m->segment_address_high_zero))
+      error("%s: segment IPv6 fields set", name.c_str());
     segments.push_back(s);
     // A miss that may be held waits for its verdict too, which is drop here: nothing is held.
     bool may_hold = s.kind == SEGMENT_CLIENT_MISS && s.payload_length != 0 &&
@@ -418,7 +433,10 @@ struct ParserBench {
           furthest = std::max(furthest, j);
           if (i == expected_count) continue;
           const Request& want = expected[i];
-          if (j < actual_count && actual[j].op == want.op && actual[j].key == want.key) reach[i + 1][j + 1] = 1;
+          uint32_t hash = want.key.hash();
+          if (j < actual_count && actual[j].op == want.op && actual[j].key == want.key &&
+              actual[j].bucket == bucket_of(hash, dual) && actual[j].tag == tag_of(hash, dual))
+            reach[i + 1][j + 1] = 1;
           if (want.optional) reach[i + 1][j] = 1;
         }
       if (!reach[expected_count][actual_count]) {
@@ -426,11 +444,12 @@ struct ParserBench {
               expected_count);
         if (getenv("DATAPATH_DEBUG")) {
           for (size_t j = furthest > 4 ? furthest - 4 : 0; j < std::min(actual_count, furthest + 4); j++)
-            printf("  actual %zu op %d %s at %llu\n", j, actual[j].op, actual[j].key.text().c_str(),
-                   (unsigned long long)actual[j].at);
+            printf("  actual %zu op %d %s bucket %05x tag %02x at %llu\n", j, actual[j].op,
+                   actual[j].key.text().c_str(), actual[j].bucket, actual[j].tag, (unsigned long long)actual[j].at);
           for (size_t i = furthest > 4 ? furthest - 4 : 0; i < std::min(expected_count, furthest + 8); i++)
-            printf("  expected %zu op %d %s frame %d%s\n", i, expected[i].op, expected[i].key.text().c_str(),
-                   expected[i].frame, expected[i].optional ? " optional" : "");
+            printf("  expected %zu op %d %s bucket %05x tag %02x frame %d%s\n", i, expected[i].op,
+                   expected[i].key.text().c_str(), bucket_of(expected[i].key.hash(), dual),
+                   tag_of(expected[i].key.hash(), dual), expected[i].frame, expected[i].optional ? " optional" : "");
         }
       }
     };
@@ -494,14 +513,365 @@ template <class B>
 static bool checksums_valid(B& bench, const char* test) {
   int bad = 0;
   for (const Frame& f : bench.forwarded) {
-    Parsed p = parse(f, bench.server, true);
+    Parsed p = parse(f, bench.server, true, bench.dual);
     if (p.tcp && f.good && get16(f.bytes, p.tcp_offset + 16) != 0xFFFF) {
-      size_t end = p.l3 + p.total_length;
-      if (end <= f.bytes.size() && tcp_sum(f.bytes, p.l3, p.tcp_offset, end) != 0xFFFF) bad++;
+      size_t end = p.datagram_end;
+      uint16_t sum = end > f.bytes.size() ? 0xFFFF
+                     : p.ipv6 ? tcp_sum6(f.bytes, p.l3, p.tcp_offset, end) : tcp_sum(f.bytes, p.l3, p.tcp_offset, end);
+      if (sum != 0xFFFF) bad++;
     }
   }
   printf("%-4s %s (%zu frames)\n", bad ? "FAIL" : "PASS", test, bench.forwarded.size());
   return bad == 0;
+}
+
+// Dual-stack flows: IPv6 tuples whose lower address words and ports are those of the IPv4 flows
+static Key flow6(int i) {
+  Key k = flow(i);
+  k.ipv6 = true;
+  k.client_upper = {0x20010DB8u, 0x00000100u + uint32_t(i), 0x00000001u};
+  k.server_upper = {0x20010DB8u, 0xFFFF0000u + uint32_t(i), 0x00000002u};
+  return k;
+}
+
+// IPv6 extension header in front of TCP; a routing header carries its segments left
+struct Extension {
+  uint8_t type;
+  size_t length;
+  uint8_t segments_left = 0;
+};
+
+struct Tcp6Frame {
+  uint64_t destination_mac = 0x02AA00000002ull, source_mac = 0x02AA00000001ull;
+  bool vlan = false, second_vlan = false;
+  uint16_t tpid = 0x8100, tci = 0x0321;
+  std::array<uint32_t, 3> source_upper{}, destination_upper{};
+  uint32_t source_address = 0, destination_address = 0;
+  uint16_t source_port = 0, destination_port = 0;
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = TCP_ACK;
+  uint16_t window = 8192;
+  uint8_t version = 6;
+  std::vector<Extension> extensions;
+  uint8_t last_next = 6;  // next header of the last extension header, or of the IPv6 header
+  Bytes tcp_options, payload;
+  int payload_length_adjust = 0;
+  bool bad_checksum = false;
+  uint8_t pad_byte = 0;
+
+  Bytes build() const {
+    Bytes b;
+    push48(b, destination_mac);
+    push48(b, source_mac);
+    if (vlan) { push16(b, tpid); push16(b, tci); }
+    if (second_vlan) { push16(b, 0x8100); push16(b, 0x0456); }
+    push16(b, 0x86DD);
+    size_t l3 = b.size();
+    push32(b, uint32_t(version) << 28 | 0x00012345u);
+    push16(b, 0);
+    b.push_back(extensions.empty() ? last_next : extensions[0].type);
+    b.push_back(64);
+    for (uint32_t w : source_upper) push32(b, w);
+    push32(b, source_address);
+    for (uint32_t w : destination_upper) push32(b, w);
+    push32(b, destination_address);
+    for (size_t k = 0; k < extensions.size(); k++) {
+      const Extension& e = extensions[k];
+      size_t at = b.size();
+      b.push_back(k + 1 < extensions.size() ? extensions[k + 1].type : last_next);
+      b.push_back(uint8_t(e.length / 8 - 1));
+      for (size_t i = 2; i < e.length; i++) b.push_back(uint8_t(0x40 + i * 3));
+      if (e.type == 43) { b[at + 2] = 4; b[at + 3] = e.segments_left; }
+      if (e.type == 44) { b[at + 2] = 0; b[at + 3] = 1; }
+    }
+    size_t tcp = b.size();
+    push16(b, source_port);
+    push16(b, destination_port);
+    push32(b, sequence);
+    push32(b, acknowledgment);
+    b.push_back(uint8_t((20 + tcp_options.size()) / 4 << 4));
+    b.push_back(flags);
+    push16(b, window);
+    push16(b, 0);
+    push16(b, 0);
+    b.insert(b.end(), tcp_options.begin(), tcp_options.end());
+    b.insert(b.end(), payload.begin(), payload.end());
+    put16(b, l3 + 4, uint16_t(int(b.size() - l3 - 40) + payload_length_adjust));
+    uint16_t checksum = uint16_t(~tcp_sum6(b, l3, tcp, b.size()));
+    if (bad_checksum) checksum ^= 0x0100;
+    put16(b, tcp + 16, checksum);
+    while (b.size() < 60) b.push_back(pad_byte);
+    return b;
+  }
+};
+
+static Tcp6Frame segment6_of(const Key& key, bool from_server, uint8_t flags, size_t payload = 0) {
+  Tcp6Frame t;
+  if (from_server) {
+    t.source_upper = key.server_upper;
+    t.source_address = key.server_address;
+    t.destination_upper = key.client_upper;
+    t.destination_address = key.client_address;
+    t.source_port = key.server_port;
+    t.destination_port = key.client_port;
+    t.destination_mac = 0x02CC00000001ull;
+    t.source_mac = 0x02DD00000001ull;
+  } else {
+    t.source_upper = key.client_upper;
+    t.source_address = key.client_address;
+    t.destination_upper = key.server_upper;
+    t.destination_address = key.server_address;
+    t.source_port = key.client_port;
+    t.destination_port = key.server_port;
+  }
+  t.sequence = 0x20000000u + key.client_port * 991u;
+  t.acknowledgment = 0x6FFFFF00u + key.server_address;
+  t.flags = flags;
+  for (size_t i = 0; i < payload; i++) t.payload.push_back(uint8_t(i * 11 + 7));
+  return t;
+}
+
+static Frame frame_of(const Tcp6Frame& t, bool good = true) { return Frame{t.build(), good}; }
+
+// Dual-stack parser: IPv6 segments walked, hashed, classified and spliced
+template <class B>
+static void ipv6_cases(B& b, Results& r, const char* port) {
+  bool server = b.server;
+  char label[200];
+  auto title = [&](const char* what) {
+    snprintf(label, sizeof label, "%s: %s", port, what);
+    return label;
+  };
+  auto with = [](Tcp6Frame t, std::vector<Extension> extensions) {
+    t.extensions = std::move(extensions);
+    return t;
+  };
+
+  // Splice hits through the extension headers that the walk follows
+  b.reset();
+  b.latency_min = 2;
+  b.latency_max = 40;
+  b.add_flow(flow6(1), 0x89ABCDEFu);
+  b.add_flow(flow6(2), 0x00000001u);
+  b.add_flow(flow(3), 0x12345678u);
+  {
+    Tcp6Frame t = segment6_of(flow6(1), server, TCP_ACK);
+    b.send(frame_of(t));
+    t = segment6_of(flow6(1), server, TCP_ACK | TCP_PSH, 333);
+    b.send(frame_of(t));
+    b.send(frame_of(segment_of(flow(3), server, TCP_ACK | TCP_PSH, 40)));
+    t.vlan = true;
+    b.send(frame_of(t));
+    b.send(frame_of(with(t, {{0, 8}})));
+    b.send(frame_of(with(t, {{0, 8}, {60, 112}})));
+    b.send(frame_of(with(t, {{0, 16}, {43, 24, 0}, {60, 8}})));
+    Tcp6Frame u = segment6_of(flow6(2), server, TCP_ACK, 7);
+    u.tcp_options = {0x01, 0x01, 0x08, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8};
+    b.send(frame_of(with(u, {{60, 40}})));
+    b.send(frame_of(with(u, {{60, 40}}), false));
+    b.send(frame_of(segment_of(flow(3), server, TCP_ACK, 0)));
+  }
+  b.run();
+  r.add(b.check(title("IPv6 hits spliced through hop-by-hop, routing and destination options headers")));
+  r.add(checksums_valid(b, title("IPv6 TCP checksum valid after the rewrite")));
+
+  // Misses and the flag classes, summaries with the IPv6 tuple; a FIN hit's close update
+  b.reset();
+  b.add_flow(flow6(5), 0x01020304u);
+  b.add_flow(flow6(6), 0x0000FFFFu, 3);
+  b.verdicts[flow6(6)] = true;
+  {
+    Tcp6Frame syn = segment6_of(flow6(4), server, TCP_SYN);
+    syn.tcp_options = {0x02, 0x04, 0x05, 0x8C};
+    b.send(frame_of(syn));
+    b.send(frame_of(with(syn, {{0, 8}, {60, 64}})));
+    Tcp6Frame synack = segment6_of(flow6(4), server, TCP_SYN | TCP_ACK);
+    synack.tcp_options = {0x01, 0x01, 0x02, 0x04, 0x05, 0xB4, 0x00, 0x00};
+    b.send(frame_of(synack));
+    b.send(frame_of(segment6_of(flow6(4), server, TCP_ACK, 0)));
+    b.send(frame_of(segment6_of(flow6(4), server, TCP_ACK | TCP_PSH, 100)));
+    b.send(frame_of(segment6_of(flow6(4), server, TCP_RST)));
+    b.send(frame_of(segment6_of(flow6(5), server, TCP_SYN | TCP_ACK)));
+    b.send(frame_of(segment6_of(flow6(5), server, TCP_FIN | TCP_ACK, 20)));
+    b.send(frame_of(segment6_of(flow6(5), server, TCP_RST | TCP_ACK)));
+    b.send(frame_of(segment6_of(flow6(6), server, TCP_ACK)));
+    b.send(frame_of(segment6_of(flow6(4), server, TCP_ACK, 0), false));
+    // TCP header at byte 130 of a tagged frame, beyond the summary's seven-bit offset
+    Tcp6Frame far = segment6_of(flow6(7), server, TCP_ACK | TCP_PSH, 30);
+    far.vlan = true;
+    b.send(frame_of(with(far, {{0, 40}, {60, 32}})));
+    b.send(frame_of(segment6_of(flow6(7), server, TCP_SYN | TCP_ACK)));
+  }
+  b.run();
+  r.add(b.check(title("IPv6 SYN, SYN-ACK, ACK, RST and FIN by the classification tables, summaries with the "
+                      "IPv6 tuple")));
+
+  // Where the walk stops: unchecked TCP on a client port, bridged on a server port
+  auto walk_forms = [&]() {
+    Tcp6Frame t = segment6_of(flow6(8), server, TCP_SYN);
+    b.send(frame_of(with(t, {{0, 8}, {60, 112}})));                   // TCP at byte 120
+    b.send(frame_of(with(t, {{0, 8}, {60, 120}})));                   // TCP at byte 128
+    Tcp6Frame chain = with(t, {{0, 8}, {60, 120}, {60, 8}});          // extension header at byte 128
+    b.send(frame_of(chain));
+    b.send(frame_of(with(t, {{44, 8}})));                             // fragment, then TCP
+    Tcp6Frame udp_fragment = with(t, {{44, 8}});
+    udp_fragment.last_next = 17;
+    b.send(frame_of(udp_fragment));
+    b.send(frame_of(with(t, {{0, 8}, {44, 8}, {60, 8}})));            // fragment, then options
+    b.send(frame_of(with(t, {{43, 24, 1}})));                         // routing, segments left
+    b.send(frame_of(with(t, {{43, 24, 0}})));                         // routing, none left
+    Tcp6Frame mobility = t;
+    mobility.last_next = 135;
+    b.send(frame_of(mobility));
+    b.send(frame_of(with(mobility, {{0, 8}})));
+    Tcp6Frame udp = with(t, {{0, 8}});
+    udp.last_next = 17;
+    b.send(frame_of(udp));
+    Tcp6Frame icmp = with(t, {{0, 8}});
+    icmp.last_next = 58;
+    b.send(frame_of(icmp));
+    Tcp6Frame short_payload = with(t, {{0, 8}});
+    short_payload.payload_length_adjust = -(int(20 + 8) - 4);         // the options header's first four bytes only
+    b.send(frame_of(short_payload));
+    short_payload.payload_length_adjust = -(int(20 + 8) - 2);         // not even those
+    b.send(frame_of(short_payload));
+    Tcp6Frame long_payload = segment6_of(flow6(8), server, TCP_ACK, 10);
+    long_payload.payload_length_adjust = 40;                          // runs past the frame
+    b.send(frame_of(long_payload));
+    Tcp6Frame cut_header = segment6_of(flow6(8), server, TCP_ACK, 10);
+    cut_header.payload_length_adjust = -20;                           // ends inside the TCP header
+    b.send(frame_of(cut_header));
+    Tcp6Frame version = t;
+    version.version = 4;
+    b.send(frame_of(version));
+    Bytes cut = frame_of(with(t, {{0, 16}, {60, 8}})).bytes;           // ends in the second header's first word
+    cut.resize(14 + 40 + 16 + 1);
+    b.send(Frame{cut, true});
+    cut.resize(14 + 40 + 16 + 3);                                      // odd end in its second word
+    b.send(Frame{cut, true});
+    cut.resize(14 + 40 + 16 + 4);                                      // its first four bytes, then the end
+    b.send(Frame{cut, true});
+    Bytes header_only = frame_of(mobility).bytes;
+    header_only.resize(14 + 39);
+    b.send(Frame{header_only, true});
+    Tcp6Frame stacked = t;
+    stacked.vlan = stacked.second_vlan = true;
+    b.send(frame_of(stacked));
+    Tcp6Frame service = with(t, {{0, 8}});
+    service.vlan = true;
+    service.tpid = 0x88A8;
+    service.last_next = 17;
+    b.send(frame_of(service));
+  };
+  b.reset();
+  walk_forms();
+  b.run();
+  for (int i = 0; i < 3000; i++) b.tick();
+  r.add(b.check(title(server ? "IPv6 walk: chains it does not follow bridged, TCP within 128 bytes answered"
+                             : "IPv6 walk: fragment, routing with segments left, headers at byte 128 and mobility "
+                               "unchecked; other chains bridged")));
+  b.reset();
+  b.pass_unchecked = true;
+  walk_forms();
+  b.run();
+  for (int i = 0; i < 3000; i++) b.tick();
+  b.pass_unchecked = false;
+  r.add(b.check(title("IPv6 walk with the policy bit set")));
+}
+
+// Random IPv6 and IPv4 segments with random extension chains against the classification tables
+template <class B>
+static void random_mix6(B& b, Results& r, const char* port, uint64_t seed, int count) {
+  std::mt19937_64 rng(seed);
+  b.reset();
+  b.closes_may_drop = true;
+  b.rng.seed(seed + 1);
+  b.rx_probability = 0.8;
+  b.forward_probability = 0.7;
+  b.request_probability = 0.6;
+  b.segment_probability = 0.9;
+  b.latency_min = 1;
+  b.latency_max = 45;
+  for (int i = 0; i < 24; i++) {
+    int roll = int(rng() % 8);
+    Key k = i % 3 ? flow6(300 + i) : flow(300 + i);
+    if (roll < 4) b.add_flow(k, roll == 0 ? 0 : uint32_t(rng()), uint8_t(rng() % 4));
+    else if (roll == 4) b.add_error(k);
+    b.verdicts[k] = rng() % 2;
+  }
+  static const uint8_t types[] = {0, 60, 60, 43, 44, 0};
+  for (int i = 0; i < count; i++) {
+    int index = 300 + int(rng() % 30);
+    bool good = rng() % 12 != 0;
+    static const uint8_t flag_set[] = {TCP_ACK, TCP_ACK, TCP_ACK | TCP_PSH, TCP_SYN, TCP_SYN | TCP_ACK,
+                                       TCP_FIN | TCP_ACK, TCP_RST, TCP_RST | TCP_ACK, 0};
+    uint8_t flags = flag_set[rng() % sizeof flag_set];
+    size_t payload = rng() % 3 == 0 ? 0 : (rng() % 6 == 0 ? rng() % 1400 : rng() % 90);
+    if (flags & TCP_SYN) payload = 0;
+    if (index % 3 == 0) {
+      TcpFrame t = segment_of(flow(index), b.server, flags, payload);
+      t.sequence = uint32_t(rng());
+      t.acknowledgment = uint32_t(rng());
+      t.vlan = rng() % 5 == 0;
+      b.send(Frame{t.build(), good});
+      continue;
+    }
+    Tcp6Frame t = segment6_of(flow6(index), b.server, flags, payload);
+    t.sequence = uint32_t(rng());
+    t.acknowledgment = uint32_t(rng());
+    t.window = uint16_t(rng());
+    t.vlan = rng() % 5 == 0;
+    t.tci = uint16_t(rng());
+    t.pad_byte = uint8_t(rng());
+    int chain = rng() % 3 == 0 ? int(rng() % 4) : 0;
+    for (int k = 0; k < chain; k++) {
+      uint8_t type = types[rng() % sizeof types];
+      t.extensions.push_back(Extension{type, type == 44 ? size_t(8) : size_t(8 * (1 + rng() % 6)),
+                                       uint8_t(type == 43 && rng() % 3 == 0 ? 1 : 0)});
+    }
+    if (rng() % 20 == 0) t.last_next = uint8_t(rng() % 4 == 0 ? 135 : 17);
+    if (rng() % 4 == 0) {
+      static const Bytes choices[] = {{0x02, 0x04, 0x05, 0xB4}, {0x01, 0x01, 0x04, 0x02},
+                                      {0x08, 0x0A, 1, 2, 3, 4, 5, 6, 7, 8, 0x00, 0x00},
+                                      {0x01, 0x03, 0x03, 0x07, 0x02, 0x04, 0x02, 0x18}};
+      t.tcp_options = choices[rng() % 4];
+    }
+    if (rng() % 15 == 0) t.bad_checksum = true;
+    if (rng() % 30 == 0) t.payload_length_adjust = int(rng() % 41) - 20;
+    Bytes bytes = t.build();
+    if (rng() % 40 == 0) bytes.resize(14 + rng() % (bytes.size() - 14));
+    b.send(Frame{bytes, good});
+  }
+  b.run();
+  for (int i = 0; i < 3000; i++) b.tick();
+  b.run();
+  char label[200];
+  snprintf(label, sizeof label, "%s: %d random IPv6 and IPv4 frames against the classification tables (%zu forwarded, "
+           "%zu summaries)", port, count, b.forwarded.size(), b.segments.size());
+  r.add(b.check(label));
+  b.closes_may_drop = false;
+  b.rx_probability = b.forward_probability = b.request_probability = b.segment_probability = 1.0;
+}
+
+// Back-to-back minimum IPv6 segments that hit, at line rate with the slowest lookups
+template <class B>
+static void line_rate6(B& b, Results& r, const char* port, int count = 1000) {
+  b.reset();
+  b.latency_min = b.latency_max = 40;
+  for (int i = 0; i < 16; i++) b.add_flow(flow6(120 + i), 0x01000000u * uint32_t(i + 1));
+  for (int i = 0; i < count; i++) b.send(frame_of(segment6_of(flow6(120 + i % 16), b.server, TCP_ACK, 0)), true);
+  uint64_t start = b.cycle;
+  b.run();
+  char label[200];
+  snprintf(label, sizeof label, "%s: %d back-to-back 74-byte IPv6 segments at line rate, lookup latency 40", port,
+           count);
+  bool pass = b.check(label);
+  bool bounded = b.rx_backlog_max <= 48;
+  printf("%-4s %s: receive backlog at most %zu words (bound 48), %llu cycles for %d frames, first word in to first "
+         "word out at most %llu cycles\n", bounded ? "PASS" : "FAIL", port, b.rx_backlog_max,
+         (unsigned long long)(b.cycle - start), count, (unsigned long long)b.cut_through_max);
+  r.add(pass);
+  r.add(bounded);
 }
 
 // Directed parser tests on one port
@@ -1444,9 +1814,11 @@ int main(int argc, char** argv) {
   auto client_model = std::make_unique<Vclient>();
   auto server_model = std::make_unique<Vserver>();
   auto dual_model = std::make_unique<Vdual>();
+  auto dual_server_model = std::make_unique<Vdualserver>();
   ParserBench<Vclient> client(client_model.get(), false, false, "client");
   ParserBench<Vserver> server(server_model.get(), true, false, "server");
   ParserBench<Vdual> dual(dual_model.get(), false, true, "dual-stack client");
+  ParserBench<Vdualserver> dual_server(dual_server_model.get(), true, true, "dual-stack server");
 
   if (const char* only = getenv("DATAPATH_SEED")) {
     uint64_t seed = strtoull(only, nullptr, 10);
@@ -1488,7 +1860,21 @@ int main(int argc, char** argv) {
   dual.send(frame_of(segment_of(flow(81), false, TCP_ACK, 10)));
   dual.send(Frame{ipv6_tcp_frame(), true});
   dual.run();
-  r.add(dual.check("dual-stack client: IPv4 hashing with the dual-stack bucket and tag, IPv6 TCP unchecked"));
+  r.add(dual.check("dual-stack client: IPv4 hashing with the dual-stack bucket and tag, IPv6 TCP walked"));
+
+  // Dual-stack variant on both ports: the IPv6 walk, then the IPv4 cases again
+  ipv6_cases(dual, r, "dual-stack client");
+  ipv6_cases(dual_server, r, "dual-stack server");
+  line_rate6(dual, r, "dual-stack client");
+  line_rate6(dual_server, r, "dual-stack server");
+  random_mix6(dual, r, "dual-stack client", 21, 3000);
+  random_mix6(dual_server, r, "dual-stack server", 22, 3000);
+  directed(dual, r, "dual-stack client", rng);
+  directed(dual_server, r, "dual-stack server", rng);
+  unchecked_cases(dual, r, "dual-stack client");
+  unchecked_cases(dual_server, r, "dual-stack server");
+  icmp_cases(dual, r, "dual-stack client");
+  icmp_cases(dual_server, r, "dual-stack server");
 
   arbiter_cases(r);
 

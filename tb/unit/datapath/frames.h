@@ -1,5 +1,7 @@
 // Frame building, checksums and the reference classification for the datapath unit tests
 #pragma once
+#include <algorithm>
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <map>
@@ -189,11 +191,17 @@ inline Bytes udp_frame(uint32_t source, uint32_t destination, size_t payload) {
   return b;
 }
 
-// Canonical tuple
+// Canonical tuple. An IPv6 tuple has the upper 96 bits of each address, most significant word
+// first, and is hashed over 36 bytes; an IPv4 tuple has them zero and is hashed over 12. The two
+// are equal when their addresses and ports are (IPv4-compatible addresses).
 struct Key {
   uint32_t client_address = 0, server_address = 0;
   uint16_t client_port = 0, server_port = 0;
+  std::array<uint32_t, 3> client_upper{}, server_upper{};
+  bool ipv6 = false;
   bool operator<(const Key& o) const {
+    if (client_upper != o.client_upper) return client_upper < o.client_upper;
+    if (server_upper != o.server_upper) return server_upper < o.server_upper;
     if (client_address != o.client_address) return client_address < o.client_address;
     if (server_address != o.server_address) return server_address < o.server_address;
     if (client_port != o.client_port) return client_port < o.client_port;
@@ -202,15 +210,26 @@ struct Key {
   bool operator==(const Key& o) const { return !(*this < o) && !(o < *this); }
   uint32_t hash() const {
     Bytes b;
-    push32(b, client_address); push32(b, server_address); push16(b, client_port); push16(b, server_port);
+    if (ipv6) for (uint32_t w : client_upper) push32(b, w);
+    push32(b, client_address);
+    if (ipv6) for (uint32_t w : server_upper) push32(b, w);
+    push32(b, server_address); push16(b, client_port); push16(b, server_port);
     return crc32c(b.data(), b.size());
   }
   std::string text() const {
-    char s[96];
-    snprintf(s, sizeof s, "%08x:%u-%08x:%u", client_address, client_port, server_address, server_port);
+    char s[160];
+    if (ipv6)
+      snprintf(s, sizeof s, "[%08x%08x%08x%08x]:%u-[%08x%08x%08x%08x]:%u", client_upper[0], client_upper[1],
+               client_upper[2], client_address, client_port, server_upper[0], server_upper[1], server_upper[2],
+               server_address, server_port);
+    else
+      snprintf(s, sizeof s, "%08x:%u-%08x:%u", client_address, client_port, server_address, server_port);
     return s;
   }
 };
+
+inline uint32_t bucket_of(uint32_t hash, bool dual) { return dual ? (hash & 0xFFFF) : (hash & 0x1FFFF); }
+inline uint32_t tag_of(uint32_t hash, bool dual) { return dual ? ((hash >> 16) & 0x7F) : ((hash >> 17) & 0x7F); }
 
 struct Entry {
   uint32_t offset = 0;
@@ -252,6 +271,7 @@ struct Segment {
   bool mss_valid = false;
   uint16_t mss = 0;
   uint16_t payload_length = 0;
+  uint32_t tcp_offset = 0;  // bytes before the TCP header, 128 and more shown by the overflow bit
   uint32_t bucket = 0, tag = 0, hash = 0;
   uint32_t offset = 0;  // Δ of the hit, server SYN-ACK hits only
 
@@ -269,6 +289,11 @@ struct Segment {
     check("smac", source_mac, o.source_mac);
     check("vlan", vlan_valid, o.vlan_valid);
     check("tci", vlan_tci, o.vlan_tci);
+    check("ipv6", tuple.ipv6, o.tuple.ipv6);
+    for (int i = 0; i < 3; i++) {
+      check("caddr_upper", tuple.client_upper[i], o.tuple.client_upper[i]);
+      check("saddr_upper", tuple.server_upper[i], o.tuple.server_upper[i]);
+    }
     check("caddr", tuple.client_address, o.tuple.client_address);
     check("saddr", tuple.server_address, o.tuple.server_address);
     check("cport", tuple.client_port, o.tuple.client_port);
@@ -280,6 +305,7 @@ struct Segment {
     check("mss_valid", mss_valid, o.mss_valid);
     if (mss_valid) check("mss", mss, o.mss);
     check("payload", payload_length, o.payload_length);
+    check("tcp_offset", tcp_offset, o.tcp_offset);
     check("bucket", bucket, o.bucket);
     check("tag", tag, o.tag);
     check("hash", hash, o.hash);
@@ -290,8 +316,8 @@ struct Segment {
 
 // Header fields as the specification's parsing section defines them
 struct Parsed {
-  bool runt = false, tcp = false, partial = false, unchecked = false;
-  size_t l3 = 0, tcp_offset = 0;
+  bool runt = false, tcp = false, partial = false, unchecked = false, ipv6 = false;
+  size_t l3 = 0, tcp_offset = 0, datagram_end = 0;
   unsigned ihl = 0, data_offset = 0;
   uint16_t total_length = 0;
   uint64_t destination_mac = 0, source_mac = 0;
@@ -307,7 +333,90 @@ struct Parsed {
   bool checksum_ok = false;
 };
 
-inline Parsed parse(const Frame& f, bool server, bool proxy) {
+// IPv4 header and TCP header; false when the frame is not a whole TCP header
+inline bool parse_ipv4(const Bytes& b, bool server, bool stacked, Parsed& p) {
+  if (!server && b.size() >= p.l3 + 10 && (b[p.l3] >> 4) == 4 && (b[p.l3] & 15) >= 5 && b[p.l3 + 9] == 6 &&
+      (stacked || (get16(b, p.l3 + 6) & 0x3FFF) != 0)) {
+    p.unchecked = true;
+    return false;
+  }
+  if (stacked || b.size() < p.l3 + 20) return false;
+  size_t l3 = p.l3;
+  if ((b[l3] >> 4) != 4 || (b[l3] & 15) < 5) return false;
+  p.ihl = b[l3] & 15;
+  p.total_length = get16(b, l3 + 2);
+  if ((get16(b, l3 + 6) & 0x3FFF) != 0 || b[l3 + 9] != 6) return false;
+  p.tcp_offset = l3 + 4 * p.ihl;
+  size_t t = p.tcp_offset;
+  if (b.size() < t + 14) return false;
+  p.data_offset = b[t + 12] >> 4;
+  if (p.data_offset < 5 || p.total_length < 4 * (p.ihl + p.data_offset)) return false;
+  uint32_t source = get32(b, l3 + 12), destination = get32(b, l3 + 16);
+  uint16_t source_port = get16(b, t), destination_port = get16(b, t + 2);
+  p.key = server ? Key{destination, source, destination_port, source_port}
+                 : Key{source, destination, source_port, destination_port};
+  p.flags = b[t + 13];
+  if (b.size() < t + 4 * p.data_offset) {
+    // The flags are known before the header turns out short, so a plain lookup may already be out.
+    p.partial = (p.flags & (TCP_SYN | TCP_ACK)) != TCP_SYN;
+    return false;
+  }
+  p.tcp = true;
+  p.sequence = get32(b, t + 4);
+  p.acknowledgment = get32(b, t + 8);
+  p.flags = b[t + 13];
+  p.window = get16(b, t + 14);
+  p.payload_length = uint16_t(p.total_length - 4 * (p.ihl + p.data_offset));
+  size_t end = l3 + p.total_length;
+  p.datagram_end = end;
+  p.checksum_ok = p.checksum_ok && end <= b.size() && tcp_sum(b, l3, t, end) == 0xFFFF;
+  return true;
+}
+
+// Ones-complement sum of the IPv6 pseudo-header and the TCP segment [tcp, end)
+inline uint16_t tcp_sum6(const Bytes& b, size_t l3, size_t tcp, size_t end) {
+  uint32_t sum = sum16(&b[l3 + 8], 32);
+  sum += 6 + uint32_t(end - tcp);
+  sum = sum16(&b[tcp], end - tcp, sum);
+  return fold16(sum);
+}
+
+// Address words of an IPv6 header: the upper three and the lowest
+inline void ipv6_address(const Bytes& b, size_t at, std::array<uint32_t, 3>& upper, uint32_t& lower) {
+  for (int i = 0; i < 3; i++) upper[i] = get32(b, at + 4 * size_t(i));
+  lower = get32(b, at + 12);
+}
+
+// Dual-stack IPv6 header walk of the specification (Unchecked TCP toward the servers): hop-by-hop,
+// routing and destination options headers are followed while the next header starts within the
+// first 128 bytes of the IPv6 payload, each with its first four bytes inside the frame and the
+// payload length; a fragment header, a routing header with segments left, a header past the limit
+// and a next header that is not followed end it.
+enum class Walk { Tcp, Unchecked, Bridged };
+
+inline Walk ipv6_walk(const Bytes& b, size_t l3, size_t& tcp) {
+  static const std::set<int> may_carry_tcp{0, 6, 43, 44, 60, 135, 139, 140, 253, 254};
+  static const std::set<int> followed{0, 43, 44, 60};
+  size_t end = std::min(b.size(), l3 + 40 + get16(b, l3 + 4));
+  uint8_t next = b[l3 + 6];
+  size_t offset = 0;
+  for (;;) {
+    size_t start = l3 + 40 + offset;
+    if (next != 6 && !followed.count(next)) return may_carry_tcp.count(next) ? Walk::Unchecked : Walk::Bridged;
+    if (offset >= 128) return Walk::Unchecked;
+    if (next == 6) {
+      tcp = start;
+      return Walk::Tcp;
+    }
+    if (start + 4 > end) return Walk::Bridged;
+    if (next == 44) return may_carry_tcp.count(b[start]) ? Walk::Unchecked : Walk::Bridged;
+    if (next == 43 && b[start + 3] != 0) return Walk::Unchecked;
+    next = b[start];
+    offset += (size_t(b[start + 1]) + 1) * 8;
+  }
+}
+
+inline Parsed parse(const Frame& f, bool server, bool proxy, bool dual = false) {
   Parsed p;
   const Bytes& b = f.bytes;
   if (b.size() < 14) { p.runt = true; return p; }
@@ -335,48 +444,59 @@ inline Parsed parse(const Frame& f, bool server, bool proxy) {
       if (is_tag(type)) { p.unchecked = true; return p; }
     }
   }
-  if (!server && type == 0x86DD) {
+  if (dual && !stacked && type == 0x86DD) {
+    size_t l3 = p.l3;
+    if (b.size() < l3 + 40 || (b[l3] >> 4) != 6) return p;
+    size_t t = 0;
+    Walk walk = ipv6_walk(b, l3, t);
+    if (walk == Walk::Unchecked) p.unchecked = !server;
+    if (walk != Walk::Tcp) return p;
+    p.ipv6 = true;
+    p.tcp_offset = t;
+    p.datagram_end = l3 + 40 + get16(b, l3 + 4);
+    if (b.size() < t + 14) return p;
+    p.data_offset = b[t + 12] >> 4;
+    if (p.data_offset < 5 || p.datagram_end < t + 4 * p.data_offset) return p;
+    Key& k = p.key;
+    k.ipv6 = true;
+    uint32_t source = 0, destination = 0;
+    std::array<uint32_t, 3> source_upper{}, destination_upper{};
+    ipv6_address(b, l3 + 8, source_upper, source);
+    ipv6_address(b, l3 + 24, destination_upper, destination);
+    uint16_t source_port = get16(b, t), destination_port = get16(b, t + 2);
+    k.client_address = server ? destination : source;
+    k.server_address = server ? source : destination;
+    k.client_upper = server ? destination_upper : source_upper;
+    k.server_upper = server ? source_upper : destination_upper;
+    k.client_port = server ? destination_port : source_port;
+    k.server_port = server ? source_port : destination_port;
+    p.flags = b[t + 13];
+    if (b.size() < t + 4 * p.data_offset) {
+      p.partial = (p.flags & (TCP_SYN | TCP_ACK)) != TCP_SYN;
+      return p;
+    }
+    p.tcp = true;
+    p.sequence = get32(b, t + 4);
+    p.acknowledgment = get32(b, t + 8);
+    p.window = get16(b, t + 14);
+    p.payload_length = uint16_t(p.datagram_end - t - 4 * p.data_offset);
+    p.checksum_ok = f.good && p.datagram_end <= b.size() && tcp_sum6(b, l3, t, p.datagram_end) == 0xFFFF;
+  } else if (!server && type == 0x86DD) {
     size_t l3 = p.l3;
     static const std::set<int> may_carry_tcp{0, 6, 43, 44, 60, 135, 139, 140, 253, 254};
     p.unchecked = b.size() >= l3 + 7 && (b[l3] >> 4) == 6 && may_carry_tcp.count(b[l3 + 6]);
     return p;
   }
-  if (type != 0x0800) return p;
-  if (!server && b.size() >= p.l3 + 10 && (b[p.l3] >> 4) == 4 && (b[p.l3] & 15) >= 5 && b[p.l3 + 9] == 6 &&
-      (stacked || (get16(b, p.l3 + 6) & 0x3FFF) != 0)) {
-    p.unchecked = true;
-    return p;
+  if (!p.ipv6) {
+    if (type != 0x0800) return p;
+    p.checksum_ok = f.good;
+    if (!parse_ipv4(b, server, stacked, p)) {
+      p.checksum_ok = false;
+      return p;
+    }
   }
-  if (stacked || b.size() < p.l3 + 20) return p;
-  size_t l3 = p.l3;
-  if ((b[l3] >> 4) != 4 || (b[l3] & 15) < 5) return p;
-  p.ihl = b[l3] & 15;
-  p.total_length = get16(b, l3 + 2);
-  if ((get16(b, l3 + 6) & 0x3FFF) != 0 || b[l3 + 9] != 6) return p;
-  p.tcp_offset = l3 + 4 * p.ihl;
-  size_t t = p.tcp_offset;
-  if (b.size() < t + 14) return p;
-  p.data_offset = b[t + 12] >> 4;
-  if (p.data_offset < 5 || p.total_length < 4 * (p.ihl + p.data_offset)) return p;
-  uint32_t source = get32(b, l3 + 12), destination = get32(b, l3 + 16);
-  uint16_t source_port = get16(b, t), destination_port = get16(b, t + 2);
-  p.key = server ? Key{destination, source, destination_port, source_port}
-                 : Key{source, destination, source_port, destination_port};
-  p.flags = b[t + 13];
-  if (b.size() < t + 4 * p.data_offset) {
-    // The flags are known before the header turns out short, so a plain lookup may already be out.
-    p.partial = (p.flags & (TCP_SYN | TCP_ACK)) != TCP_SYN;
-    return p;
-  }
-  p.tcp = true;
-  p.sequence = get32(b, t + 4);
-  p.acknowledgment = get32(b, t + 8);
-  p.flags = b[t + 13];
-  p.window = get16(b, t + 14);
-  p.payload_length = uint16_t(p.total_length - 4 * (p.ihl + p.data_offset));
-  size_t end = l3 + p.total_length;
-  p.checksum_ok = f.good && end <= b.size() && tcp_sum(b, l3, t, end) == 0xFFFF;
   // MSS option, the first of kind 2 and length 4
+  size_t t = p.tcp_offset;
   size_t i = t + 20, options_end = t + 4 * p.data_offset;
   while (i < options_end) {
     uint8_t kind = b[i];
@@ -396,6 +516,7 @@ inline Parsed parse(const Frame& f, bool server, bool proxy) {
   if (!(p.flags & TCP_SYN)) p.mss_valid = false;
   return p;
 }
+
 
 // RFC 1624 equation 3 over both halves of a 32-bit field
 inline uint16_t checksum_update(uint16_t checksum, uint32_t before, uint32_t after) {
@@ -547,7 +668,7 @@ struct Outcome {
 inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Table& table,
                         const std::map<Key, bool>& verdicts, bool pass_unchecked = false) {
   Outcome o;
-  Parsed p = parse(f, server, proxy);
+  Parsed p = parse(f, server, proxy, dual);
   auto forward = [&](const Bytes& b, int event) {
     o.forwarded = true;
     o.out = Frame{b, f.good};
@@ -571,9 +692,10 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
     s.mss_valid = p.mss_valid;
     s.mss = p.mss;
     s.payload_length = p.payload_length;
+    s.tcp_offset = uint32_t(p.tcp_offset);
     s.hash = p.key.hash();
-    s.bucket = dual ? (s.hash & 0xFFFF) : (s.hash & 0x1FFFF);
-    s.tag = dual ? ((s.hash >> 16) & 0x7F) : ((s.hash >> 17) & 0x7F);
+    s.bucket = bucket_of(s.hash, dual);
+    s.tag = tag_of(s.hash, dual);
   };
   if (p.runt) { o.events[EVENT_RUNT_DROPS]++; return o; }
   auto unchecked = [&]() {

@@ -32,6 +32,8 @@ module parser_flat
   output logic [31:0] request_client_address,
   output logic [31:0] request_server_address,
   output logic        request_address_high_zero,
+  output logic [95:0] request_client_upper,
+  output logic [95:0] request_server_upper,
   output logic [15:0] request_client_port,
   output logic [15:0] request_server_port,
   output logic [31:0] request_offset,
@@ -50,6 +52,10 @@ module parser_flat
   output logic [31:0] segment_client_address,
   output logic [31:0] segment_server_address,
   output logic        segment_address_high_zero,
+  output logic [95:0] segment_client_upper,
+  output logic [95:0] segment_server_upper,
+  output logic [7:0]  segment_tcp_offset,
+  output logic [7:0]  segment_payload_offset,
   output logic [15:0] segment_client_port,
   output logic [15:0] segment_server_port,
   output logic [31:0] segment_sequence,
@@ -95,6 +101,8 @@ module parser_flat
   assign request_client_address = request.tuple.client_addr[31:0];
   assign request_server_address = request.tuple.server_addr[31:0];
   assign request_address_high_zero = request.tuple.client_addr[127:32] == '0 && request.tuple.server_addr[127:32] == '0;
+  assign request_client_upper = request.tuple.client_addr[127:32];
+  assign request_server_upper = request.tuple.server_addr[127:32];
   assign request_client_port = request.tuple.client_port;
   assign request_server_port = request.tuple.server_port;
   assign request_offset = request.offset;
@@ -108,6 +116,10 @@ module parser_flat
   assign segment_client_address = segment.tuple.client_addr[31:0];
   assign segment_server_address = segment.tuple.server_addr[31:0];
   assign segment_address_high_zero = segment.tuple.client_addr[127:32] == '0 && segment.tuple.server_addr[127:32] == '0;
+  assign segment_client_upper = segment.tuple.client_addr[127:32];
+  assign segment_server_upper = segment.tuple.server_addr[127:32];
+  assign segment_tcp_offset = {segment.tcp_offset_overflow, segment.tcp_offset};
+  assign segment_payload_offset = segment.payload_offset;
   assign segment_client_port = segment.tuple.client_port;
   assign segment_server_port = segment.tuple.server_port;
   assign segment_sequence = segment.sequence_number;

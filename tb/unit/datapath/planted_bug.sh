@@ -73,4 +73,19 @@ plant icmp-checksum core/port_parser.sv \
 # Local frames wait behind nine forwarded frames.
 plant local-share core/egress_arbiter.sv \
   "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1
+# The dual-stack walk follows a header that starts at byte 128.
+plant walk-limit core/port_parser.sv \
+  "9'(extension_units) + extension_header_units >= 9'd16" "9'(extension_units) + extension_header_units >= 9'd17" \
+  || status=1
+# A routing header's segments left are read from its routing type.
+plant routing-segments core/port_parser.sv \
+  "extension_type == 8'd43 && rx_word.data[7:0] != 8'd0;" "extension_type == 8'd43 && rx_word.data[15:8] != 8'd0;" \
+  || status=1
+# The extension headers' length is taken off the IPv6 pseudo-header in 4-byte units.
+plant extension-length core/port_parser.sv \
+  "segment_word = ~{4'd0, extension_header_units, 3'd0};" "segment_word = ~{5'd0, extension_header_units, 2'd0};" \
+  || status=1
+# An IPv6 tuple whose client address comes second on the wire is hashed in wire order.
+plant address-order core/port_parser.sv \
+  "address_natural ? address_crc : address_skipped ^ address_first;" "address_crc;" || status=1
 exit $status
