@@ -126,9 +126,14 @@ four, and the unit benches catch their own planted faults outside CI (`make unit
 
 ### Protocol models
 
-`make model` runs the Murphi models of the per-flow protocol (7.7 M states, 183 s) and of the
-pending-table pipeline (3.5 M states, 206 s); both pass, and their twelve demonstration runs each
-break one rule and fail as expected (`doc/protocol_models.rst`).
+`make model` runs the Murphi models of the per-flow protocol (7.7 M states, 224 s), of the plan's
+three-stage pending pipeline (2.7 M states, 186 s, and its forwarding form, 3.5 M states, 126 s,
+without liveness) and of the pending table as built, with its five stages, cancellation, reissue
+and the sweep's rewind (14.5 M states, 179 s, and 1.75 M states, 99 s, with liveness). All pass.
+Their 22 demonstrations each break one rule and fail as expected, and two findings runs show the
+pending table as built breaking a rule it should keep (design review M7 and M8). These figures
+come from the run of `make model` on the tree of commit 8380c31, 21 min 31 s on a loaded machine
+(`doc/protocol_models.rst`).
 
 ### Timing
 
@@ -195,13 +200,17 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    either placer here. The tree with the hold-buffer manager packs into
    92 % of the logic cells and did not place: the static placer's strict legaliser did not
    finish in an hour on two seeds, nor in 2 h 30 min with `--parallel-refine`, and the heap placer
-   found no legal site for a MAC cell (`runs/pnr-07-legaliser-at-92-percent.md`). The lookup
-   engine's area change (`runs/area-lookup.md`) takes the packed netlist to 75,207 logic cells,
-   and the pending table's cancel in place of forwarding saves about 1,100 LUT4 a link in the
-   IPv4 variant and 2,500 in the dual-stack one out of context; the whole design with both has
-   not been synthesized or placed, and the dual-stack variant does not fit the
-   device (item 4), so area now limits closure as much as placement does. Only seeds 1 and 2
-   were run.
+   found no legal site for a MAC cell (`runs/pnr-07-legaliser-at-92-percent.md`). After the lookup
+   engine's and the pending table's area changes the tree of 1c82deb packs into 72,655 logic cells
+   (86.9 %), and it did not place either: the static placer's strict legaliser was stopped
+   unfinished after 2 h 15 min and 2 h with the regions (seeds 1 and 2) and 1 h 17 min without
+   them, and the heap placer did not finish its first iteration in 55 minutes
+   (`runs/pnr-08-legaliser-at-87-percent.md`). Its 60,210 flip-flops fall into 2,754 control sets
+   and need 74 % of the slices. The hold manager's writer for each client port then took the
+   packed netlist to 77,483 logic cells (92.6 %, commit aff096b), so about 15,000 logic cells must
+   go before this tree can be placed; area now limits closure more than placement does. The units
+   furthest over their rows are the link controllers, the lookup engine, the hold-buffer manager
+   and the parsers (item 5).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
 3. The hold-buffer manager fails three of the seven top-level cases of the hold buffer, which run
@@ -235,16 +244,15 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    walk, the IPv6 frames and the second hash cores are added. `make pack-dual` reports that as a
    known miss of the pack check, which fails on any resource over the device's count otherwise.
    Before the hold-buffer manager landed it packed into 73,435 (87 %).
-5. The design is larger than the requirements' estimate: 47,649 LUT4 and 4,117 carry cells
-   against 46,200 LUTs in `make area` on commit f4541f4, mainly because each link controller
-   takes about 5,000 LUT4 against about 2,700 estimated and the lookup engine 11,252 against
-   2,600. The specification's section "Logic by unit" gives every unit against its row and the
-   cause for each one more than a quarter over. On the tree of afe5418, with the hold-buffer
-   manager, `make area` gives 57,940 LUT4 for the IPv4 variant and 65,216 for the dual-stack one
-   against about 55,000, so the dual-stack variant adds 7,276 LUT4 against the estimated 8,800
-   before its IPv6 parser walk, IPv6 frames and second hash cores are built, and its lookup
-   engine's upper address bits are probably trimmed away while the parsers drive them zero
-   (specification, section "Logic by unit").
+5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of
+   commit 1c82deb gives 53,243 LUT4 and 5,450 carry cells for the IPv4 variant against 46,200
+   LUTs, and 56,807 LUT4 for the dual-stack one against about 55,000. The link controllers take
+   13,908 LUT4 against 4,800, the lookup engine 10,749 against 2,600, the parsers 9,990 against
+   7,200 and the hold-buffer manager 3,992 against 2,400. The hold manager's writer for each
+   client port took the manager to 7,127 LUT4 and the IPv4 variant to 56,221 (commit aff096b,
+   same script). The specification's section "Logic by unit" gives every unit against its row and
+   the cause for each one more than a quarter over. The dual-stack variant adds only 3,564 LUT4
+   so far, because its IPv6 parser walk, IPv6 frames and second hash core are not all built.
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
@@ -274,13 +282,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    that answers with a new ISN keeps the old Δ. An entry placed by the insert of a context that
    an RST freed is now deleted (M6), but an entry that outlives both ends still takes the tuple's
    next connection until the idle timeout deletes it, 3.4 to 4.6 h after its last segment. The
-   pending-table model checks the three-stage pipeline of the plan, not the five-stage one that
-   is built. Since the pending table cancels and reissues an operation that meets another on its
-   context instead of forwarding the newer value, `make model` fails: the pipeline model's
-   design run no longer hits its cover of the update and write-back stages holding the same
-   index, and its two new demonstrations of the cancel fail as expected. The model, the
-   design review's R6 row and the specification's figures for this change are not yet brought
-   into line, and the change was not timed out of context.
+   Murphi model of the pending table as built checks one context with held data, and two
+   contexts only for the sweep's rewind. It found two weaknesses, both open. A cancelled sweep
+   visit whose rewind is overridden by the next one waits a whole pass, about 23 µs, which the
+   link unit test's phase `sweep_rewind_overridden` shows as a known miss (M7); a fix is checked
+   in the model but not built. A context that fails its ECC check while replaying leaks its chain,
+   and the replay then acts on the next flow opened at that index (M8, no unit test yet, because
+   the link unit bench does not connect the hold manager's ports).
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, which rests on assumed SRAM and board figures. The idle cycle between a write and a
     read leaves 4.75 ns between the two drivers with the same assumed figures, and 0.75 ns
