@@ -251,7 +251,10 @@ against the dual-stack RTL that bridges IPv6 or drops it as unchecked TCP (seed 
 failed. Eleven stopped at their first handshake with no SYN-ACK within 100 µs, and
 `ipv6_unchecked_forms` failed its bridged frames (dropped as unchecked TCP) and its count of
 unchecked frames (23 where the walk gives 15), while the model's counts matched the case's own
-expectation. None of them has yet run on RTL in the tree that carries its rules, so none has passed here.
+expectation. With the IPv6 header walk built (commit 73dde75), `ipv6_unchecked_forms` runs and passes: in the
+`make testbench-dual TESTBENCH_JOBS=4` run of commit 81f7822 (seed 1) the subset closed with
+12 passed, 0 failed and 9 skipped in 252 s. The other eleven need the IPv6 handshake and have not
+yet run on RTL in the tree that carries their rules.
 
 `make testbench-dual` runs nine of them in CI, and `ipv6_syn_flood`, `ipv6_aging_idle_flow_reopened`
 and `ipv6_reset_core_domain` run in `make testbench-dual-full` only, as their IPv4 forms do. The
