@@ -764,8 +764,9 @@ fits in 1,280 bytes, so its TCP header is normally quoted whole. The quoted IPv6
 quoted whole, 40 bytes behind the 8-byte ICMPv6 header, as the quoted IPv4 header must, and a
 quoted byte counts only when its lane word lies inside the frame and the outer payload length.
 The quoted TCP header then starts 48 bytes into the ICMPv6 message, its sequence number at
-bytes 52 to 55 and its checksum at bytes 64 and 65. The dual-stack RTL does not carry the ICMPv6
-rule yet and bridges every ICMPv6 message.
+bytes 52 to 55 and its checksum at bytes 64 and 65. The quoted addresses are hashed as they arrive,
+as an IPv6 segment's are, with the client address first or second on the wire by the quoted
+direction.
 
 Unchecked TCP toward the servers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2187,10 +2188,10 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the ICMPv6 rule, the IPv6 frames and second hash core of the
-dual-stack link controller, the hold and replay of IPv6 data, and everything marked for release
-2. The dual-stack variant is built around them, with its five-word splice entries. Its parsers
-walk IPv6 and splice IPv6 segments that hit, and its link controllers drop the IPv6 segments
+These parts are not built: the IPv6 frames and second hash core of the dual-stack link
+controller, the hold and replay of IPv6 data, and everything marked for release 2. The dual-stack
+variant is built around them, with its five-word splice entries. Its parsers walk IPv6, splice
+IPv6 segments that hit and rewrite ICMPv6 errors, and its link controllers drop the IPv6 segments
 handed to them and count them, so no IPv6 connection opens through the proxy yet.
 
 The flow model carries the dual-stack rules of this document, each behind a switch of its rule

@@ -316,7 +316,7 @@ module port_parser
                                      && (front_fragment || front_stacked);
         PARSE_IPV6: begin
           if (ipv6_walked)
-            unchecked_word = header_word == 5'd19 && !(rx_word.eof && rx_word.odd)
+            unchecked_word = header_word == 5'd19 && !parse_quote && !(rx_word.eof && rx_word.odd)
                              && ipv6_may_carry_tcp(front_next_header) && !ipv6_walk_continues(front_next_header);
           else
             unchecked_word = header_word == 5'd3 && ipv6_may_carry_tcp(rx_word.data[15:8]);
@@ -408,14 +408,20 @@ module port_parser
         end
 
         // The dual-stack walk counts the IPv6 payload from the end of the fixed header and goes on
-        // to TCP or the first extension header.
+        // to TCP, the first extension header or ICMPv6. The IPv6 header that an ICMPv6 error
+        // quotes must be followed by TCP.
         PARSE_IPV6: begin
           header_word <= header_word + 5'd1;
-          if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || (!ipv6_walked && header_word == 5'd3)) begin
+          if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || (!ipv6_walked && header_word == 5'd3)
+              || (parse_quote && header_word == 5'd3 && rx_word.data[15:8] != 8'd6)) begin
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
           end
-          if (ipv6_walked && header_word == 5'd19) begin
+          if (parse_quote && header_word == 5'd19) begin
+            parse_state <= PARSE_TCP;
+            header_word <= 5'd0;
+          end
+          if (ipv6_walked && !parse_quote && header_word == 5'd19) begin
             in_ip <= 1'b1;
             ip_remaining <= front_total_length;
             ip_remaining_at_least <= {front_total_length >= 16'd3, front_total_length >= 16'd2, front_total_length >= 16'd1};
@@ -428,6 +434,8 @@ module port_parser
               parse_state <= PARSE_TCP;
             end else if (ipv6_walk_continues(front_next_header)) begin
               parse_state <= PARSE_EXTENSION;
+            end else if (front_next_header == 8'd58) begin
+              parse_state <= PARSE_ICMP;
             end else begin
               parse_state <= PARSE_REST;
               front_ready <= 1'b1;
@@ -489,16 +497,19 @@ module port_parser
           end
         end
 
-        // ICMP destination unreachable (3) and time exceeded (11) go on to the quoted header.
+        // ICMP destination unreachable (3) and time exceeded (11), and ICMPv6 destination
+        // unreachable (1), packet too big (2) and time exceeded (3), go on to the quoted header.
         PARSE_ICMP: begin
           header_word <= header_word + 5'd1;
-          if (header_word == 5'd0 && rx_word.data[15:8] != 8'd3 && rx_word.data[15:8] != 8'd11) begin
+          if (header_word == 5'd0 && (front_ipv6 ? rx_word.data[15:8] == 8'd0 || rx_word.data[15:8] > 8'd3
+                                                  : rx_word.data[15:8] != 8'd3 && rx_word.data[15:8] != 8'd11)) begin
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
           end
           if (header_word == 5'd3) begin
-            parse_state <= PARSE_QUOTE;
+            parse_state <= front_ipv6 ? PARSE_IPV6 : PARSE_QUOTE;
             header_word <= 5'd0;
+            if (front_ipv6) parse_quote <= 1'b1;
           end
         end
 
@@ -614,8 +625,8 @@ module port_parser
       PARSE_IPV6: begin
         if (IPV6_ENABLE) begin
           case (header_word)
-            5'd2: front_total_length <= rx_word.data;
-            5'd3: front_next_header <= rx_word.data[15:8];
+            5'd2: if (!parse_quote) front_total_length <= rx_word.data;
+            5'd3: if (!parse_quote) front_next_header <= rx_word.data[15:8];
             5'd10: if (source_is_server) front_server_address[31:16] <= rx_word.data;
                    else front_client_address[31:16] <= rx_word.data;
             5'd11: if (source_is_server) front_server_address[15:0] <= rx_word.data;
@@ -880,7 +891,7 @@ module port_parser
   // starts at the handoff.
   always_ff @(posedge clk) begin
     tcp_start <= (back_vlan_valid ? 7'd9 : 7'd7) + (back_ipv6 ? 7'd20 + {1'b0, back_extension_units, 2'b00} : {2'b00, back_ihl, 1'b0});
-    quote_start <= (back_vlan_valid ? 7'd13 : 7'd11) + {2'b00, back_ihl, 1'b0} + {2'b00, back_quote_ihl, 1'b0};
+    quote_start <= (back_vlan_valid ? 7'd13 : 7'd11) + (back_ipv6 ? 7'd40 : {2'b00, back_ihl, 1'b0} + {2'b00, back_quote_ihl, 1'b0});
     rewrite_field_word <= back_is_icmp ? quote_start + (SERVER ? 7'd4 : 7'd2) : tcp_start + (SERVER ? 7'd2 : 7'd4);
     rewrite_checksum_word <= !back_is_icmp ? tcp_start + 7'd8 : back_checksum_quoted ? quote_start + 7'd8 : tcp_start + 7'd1;
   end
@@ -892,7 +903,7 @@ module port_parser
   always_comb begin
     segment_start_now = 7'd7 + 7'(back_vlan_valid) * 7'd2
                         + (back_ipv6 ? 7'd20 + 7'(back_extension_units) * 7'd4 : 7'(back_ihl) * 7'd2);
-    quoted_start_now = segment_start_now + 7'd4 + 7'(back_quote_ihl) * 7'd2;
+    quoted_start_now = segment_start_now + 7'd4 + (back_ipv6 ? 7'd20 : 7'(back_quote_ihl) * 7'd2);
     if (back_kind != KIND_ICMP) begin
       field_word_now = segment_start_now + (SERVER ? 7'd2 : 7'd4);
       checksum_word_now = segment_start_now + 7'd8;
@@ -1379,7 +1390,8 @@ module port_parser
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!reset && handoff && front_ipv6 && front_kind == KIND_TCP && (address_term_valid || address_busy))
+      if (!reset && handoff && front_ipv6 && (front_kind == KIND_TCP || front_kind == KIND_ICMP)
+          && (address_term_valid || address_busy))
         $error("port_parser: IPv6 segment handed over before its address hash settled");
     end
 `endif

@@ -1717,6 +1717,137 @@ struct ArbiterBench {
   }
 };
 
+// ICMPv6 errors quoting spliced IPv6 segments, in both directions
+template <class B>
+static void icmpv6_cases(B& b, Results& r, const char* port) {
+  char label[200];
+  auto title = [&](const char* what) {
+    snprintf(label, sizeof label, "%s: %s", port, what);
+    return label;
+  };
+  bool server = b.server;
+  b.latency_min = 2;
+  b.latency_max = 40;
+  // The quoted packet was sent toward this port's side.
+  auto offending = [&](const Key& key, uint8_t flags, size_t payload) {
+    Bytes frame = frame_of(segment6_of(key, !server, flags, payload)).bytes;
+    return Bytes(frame.begin() + 14, frame.begin() + 14 + 40 + get16(frame, 18));
+  };
+  auto error_of = [&](const Key& key, size_t quote, uint8_t flags = TCP_ACK | TCP_PSH, size_t payload = 100) {
+    Icmp6Frame e;
+    e.destination_upper = server ? key.client_upper : key.server_upper;
+    e.destination_address = server ? key.client_address : key.server_address;
+    Bytes packet = offending(key, flags, payload);
+    e.quoted.assign(packet.begin(), packet.begin() + long(std::min(quote, packet.size())));
+    return e;
+  };
+  auto send = [&](const Icmp6Frame& e, bool good = true) { b.send(Frame{e.build(), good}); };
+  uint32_t delta = 0x12345678u;
+
+  b.reset();
+  for (int i = 0; i < 6; i++) b.add_flow(flow6(140 + i), delta + uint32_t(i));
+  b.add_flow(flow6(146), 0);
+  b.add_error(flow6(147));
+  b.add_flow(flow(148), 0x0BADF00Du);
+  send(error_of(flow6(140), 48));                  // 8 bytes of TCP: ICMPv6 checksum patched
+  send(error_of(flow6(140), 40 + 14));             // through the flags
+  send(error_of(flow6(141), 40 + 18));             // TCP checksum quoted and patched
+  send(error_of(flow6(141), 40 + 20 + 100));       // the whole packet
+  {
+    Icmp6Frame e = error_of(flow6(142), 40 + 20 + 100);
+    e.type = 3;
+    e.vlan = true;
+    send(e);
+    e.type = 1;
+    e.code = 4;
+    e.vlan = false;
+    send(e);
+  }
+  send(error_of(flow6(143), 40 + 20 + 100), false);  // bad FCS, rewritten and cut through
+  send(error_of(flow6(146), 60));                  // zero offset: unchanged
+  send(error_of(flow6(147), 60));                  // lookup error
+  send(error_of(flow6(149), 60));                  // miss
+  {
+    // The IPv4 flow's addresses as IPv4-compatible IPv6 addresses: the same tuple
+    Key compatible = flow(148);
+    compatible.ipv6 = true;
+    send(error_of(compatible, 60));
+    Icmp6Frame e = error_of(flow6(140), 60);
+    e.type = 4;                                    // parameter problem: bridged
+    send(e);
+    e.type = 128;                                  // echo request: bridged
+    send(e);
+    e = error_of(flow6(140), 60);
+    e.hop_by_hop = true;                           // an extension header in front of ICMPv6: bridged
+    send(e);
+    e = error_of(flow6(140), 60);
+    e.quoted[6] = 0;                               // quoted hop-by-hop header: bridged
+    send(e);
+    e.quoted[6] = 17;                              // quoted UDP: bridged
+    send(e);
+    e = error_of(flow6(140), 60);
+    e.quoted[0] = 0x45;                            // quoted version 4: bridged
+    send(e);
+    e = error_of(flow6(140), 40 + 6);              // 6 bytes of TCP: too short
+    send(e);
+    e = error_of(flow6(140), 38);                  // quoted header cut short
+    send(e);
+    e = error_of(flow6(140), 60);
+    e.payload_length_adjust = -14;                 // the payload length ends inside the sequence number
+    send(e);
+    e = error_of(flow6(140), 60);
+    e.payload_length_adjust = -8;                  // acknowledgment quoted, flags beyond the length
+    send(e);
+    e = error_of(flow6(140), 60);
+    e.payload_length_adjust = -4;                  // quoted TCP checksum beyond the payload length
+    send(e);
+    Bytes cut = error_of(flow6(141), 40 + 20 + 100).build();
+    cut.resize(14 + 40 + 8 + 40 + 16);             // frame ends before the quoted TCP checksum
+    b.send(Frame{cut, true});
+    cut.resize(14 + 40 + 8 + 40 + 5);              // odd end inside the sequence number
+    b.send(Frame{cut, true});
+    e = error_of(flow6(145), 60, TCP_RST);         // ACK clear: bridged on a server port
+    send(e);
+    e = error_of(flow6(145), 40 + 12);             // acknowledgment quoted, flags not
+    send(e);
+  }
+  b.send(frame_of(segment6_of(flow6(140), server, TCP_ACK, 8)));
+  b.run();
+  r.add(b.check(title("ICMPv6 errors quoting spliced IPv6 segments rewritten, others bridged")));
+  int valid = 0, total = 0;
+  for (const Frame& f : b.forwarded) {
+    size_t l3 = get16(f.bytes, 12) == 0x8100 ? 18 : 14;
+    if (get16(f.bytes, l3 - 2) != 0x86DD || f.bytes[l3 + 6] != 58 || l3 + 40 + get16(f.bytes, l3 + 4) > f.bytes.size())
+      continue;
+    total++;
+    valid += icmp6_checksum_ok(f.bytes);
+  }
+  bool checksums = valid == total && total > 10;
+  printf("%-4s %s: ICMPv6 checksum of every forwarded error verifies (%d of %d)\n", checksums ? "PASS" : "FAIL", port,
+         valid, total);
+  r.add(checksums);
+
+  // The whole quoted packet after the rewrite: the quoted TCP checksum verifies and the field is
+  // the one the original sender used
+  b.reset();
+  b.add_flow(flow6(150), 0xFEDCBA98u);
+  send(error_of(flow6(150), 40 + 20 + 100));
+  b.run();
+  bool restored = false;
+  if (b.forwarded.size() == 1) {
+    const Bytes& out = b.forwarded[0].bytes;
+    size_t inner = 14 + 40 + 8, tcp = inner + 40;
+    Tcp6Frame original = segment6_of(flow6(150), !server, TCP_ACK | TCP_PSH, 100);
+    uint32_t field = get32(out, tcp + (server ? 8 : 4));
+    uint32_t sent = server ? original.acknowledgment - 0xFEDCBA98u : original.sequence + 0xFEDCBA98u;
+    restored = field == sent && tcp_sum6(out, inner, tcp, tcp + 120) == 0xFFFF && icmp6_checksum_ok(out);
+  }
+  r.add(b.check(title("whole quoted IPv6 packet")));
+  printf("%-4s %s: quoted field restored to the sender's value and the quoted TCP checksum verifies\n",
+         restored ? "PASS" : "FAIL", port);
+  r.add(restored);
+}
+
 static std::vector<Word> lane_frame(int length, int id, int tag = 0) {
   Frame f;
   for (int i = 0; i < length; i++) f.bytes.push_back(uint8_t(i == 0 ? id : i == 1 ? tag : (id * 31 + i)));
@@ -1875,6 +2006,8 @@ int main(int argc, char** argv) {
   unchecked_cases(dual_server, r, "dual-stack server");
   icmp_cases(dual, r, "dual-stack client");
   icmp_cases(dual_server, r, "dual-stack server");
+  icmpv6_cases(dual, r, "dual-stack client");
+  icmpv6_cases(dual_server, r, "dual-stack server");
 
   arbiter_cases(r);
 

@@ -586,6 +586,112 @@ inline IcmpQuote icmp_quote(const Bytes& b, bool server) {
   return q;
 }
 
+// ICMPv6 error rule of the specification: types 1 to 3 right behind an IPv6 header with at most one
+// 802.1Q tag, quoting a whole IPv6 header whose next header is 6 and as much of its TCP header as
+// the rewrite needs, a quoted word counting when it lies inside the frame and the payload length
+inline IcmpQuote icmpv6_quote(const Bytes& b, bool server) {
+  IcmpQuote q;
+  size_t l3 = 14;
+  if (b.size() < 14) return q;
+  uint16_t type = get16(b, 12);
+  if (type == 0x8100) {
+    if (b.size() < 18) return q;
+    type = get16(b, 16);
+    l3 = 18;
+  }
+  if (type != 0x86DD || b.size() < l3 + 40 || (b[l3] >> 4) != 6 || b[l3 + 6] != 58) return q;
+  size_t end = std::min(b.size(), l3 + 40 + get16(b, l3 + 4));
+  auto quoted = [&](size_t at, size_t bytes) { return at + bytes <= end; };
+  size_t icmp = l3 + 40;
+  size_t inner = icmp + 8;
+  if (!quoted(inner, 40) || b[icmp] < 1 || b[icmp] > 3) return q;
+  if ((b[inner] >> 4) != 6 || b[inner + 6] != 6) return q;
+  size_t tcp = inner + 40;
+  Key source_key, destination_key;
+  std::array<uint32_t, 3> source_upper{}, destination_upper{};
+  uint32_t source = 0, destination = 0;
+  ipv6_address(b, inner + 8, source_upper, source);
+  ipv6_address(b, inner + 24, destination_upper, destination);
+  if (server) {
+    if (!quoted(tcp, 14) || !(b[tcp + 13] & TCP_ACK)) return q;
+    q.field_at = tcp + 8;
+  } else {
+    if (!quoted(tcp, 8)) return q;
+    q.field_at = tcp + 4;
+  }
+  uint16_t source_port = get16(b, tcp), destination_port = get16(b, tcp + 2);
+  q.key.ipv6 = true;
+  q.key.client_address = server ? source : destination;
+  q.key.server_address = server ? destination : source;
+  q.key.client_upper = server ? source_upper : destination_upper;
+  q.key.server_upper = server ? destination_upper : source_upper;
+  q.key.client_port = server ? source_port : destination_port;
+  q.key.server_port = server ? destination_port : source_port;
+  q.checksum_at = quoted(tcp, 18) ? tcp + 16 : icmp + 2;
+  q.candidate = true;
+  return q;
+}
+
+// ICMPv6 error quoting the first bytes of an IPv6 packet, its checksum over the pseudo-header and
+// the whole message; optionally behind a hop-by-hop header
+struct Icmp6Frame {
+  uint64_t destination_mac = 0x02EE00000002ull, source_mac = 0x02EE00000001ull;
+  bool vlan = false;
+  uint16_t tci = 0x0321;
+  std::array<uint32_t, 3> source_upper{0x20010DB8u, 0xEEEE0000u, 0}, destination_upper{};
+  uint32_t source_address = 0x000000FEu, destination_address = 0;
+  uint8_t type = 2, code = 0;
+  uint32_t rest = 1280;
+  bool hop_by_hop = false;
+  Bytes quoted;
+  int payload_length_adjust = 0;
+
+  Bytes build() const {
+    Bytes b;
+    push48(b, destination_mac);
+    push48(b, source_mac);
+    if (vlan) { push16(b, 0x8100); push16(b, tci); }
+    push16(b, 0x86DD);
+    size_t l3 = b.size();
+    push32(b, 0x60000000u);
+    push16(b, 0);
+    b.push_back(hop_by_hop ? 0 : 58);
+    b.push_back(255);
+    for (uint32_t w : source_upper) push32(b, w);
+    push32(b, source_address);
+    for (uint32_t w : destination_upper) push32(b, w);
+    push32(b, destination_address);
+    if (hop_by_hop) {
+      b.push_back(58);
+      b.push_back(0);
+      push16(b, 0x0102);
+      push32(b, 0);
+    }
+    size_t icmp = b.size();
+    b.push_back(type);
+    b.push_back(code);
+    push16(b, 0);
+    push32(b, rest);
+    b.insert(b.end(), quoted.begin(), quoted.end());
+    put16(b, l3 + 4, uint16_t(int(b.size() - l3 - 40) + payload_length_adjust));
+    size_t message = std::min(b.size(), l3 + 40 + get16(b, l3 + 4)) - icmp;
+    uint32_t sum = sum16(&b[l3 + 8], 32) + 58 + uint32_t(message);
+    put16(b, icmp + 2, uint16_t(~fold16(sum16(&b[icmp], message, sum))));
+    while (b.size() < 60) b.push_back(0);
+    return b;
+  }
+};
+
+// ICMPv6 checksum of a frame built by Icmp6Frame without a hop-by-hop header
+inline bool icmp6_checksum_ok(const Bytes& b) {
+  size_t l3 = get16(b, 12) == 0x8100 ? 18 : 14;
+  size_t icmp = l3 + 40;
+  size_t end = l3 + 40 + get16(b, l3 + 4);
+  if (end > b.size()) return false;
+  uint32_t sum = sum16(&b[l3 + 8], 32) + 58 + uint32_t(end - icmp);
+  return fold16(sum16(&b[icmp], end - icmp, sum)) == 0xFFFF;
+}
+
 inline Bytes icmp_rewrite(const Bytes& in, const IcmpQuote& q, bool server, uint32_t offset) {
   Bytes b = in;
   if (offset == 0) return b;
@@ -708,6 +814,7 @@ inline Outcome classify(const Frame& f, bool server, bool proxy, bool dual, Tabl
   }
   if (proxy) {
     IcmpQuote q = icmp_quote(f.bytes, server);
+    if (dual && !q.candidate) q = icmpv6_quote(f.bytes, server);
     if (q.candidate) {
       o.op = OP_LOOKUP;
       o.key = q.key;

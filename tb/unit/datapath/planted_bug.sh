@@ -88,4 +88,11 @@ plant extension-length core/port_parser.sv \
 # An IPv6 tuple whose client address comes second on the wire is hashed in wire order.
 plant address-order core/port_parser.sv \
   "address_natural ? address_crc : address_skipped ^ address_first;" "address_crc;" || status=1
+# ICMPv6 parameter problem (type 4) is taken as an error that quotes a segment.
+plant icmpv6-type core/port_parser.sv \
+  "rx_word.data[15:8] == 8'd0 || rx_word.data[15:8] > 8'd3" "rx_word.data[15:8] == 8'd0 || rx_word.data[15:8] > 8'd4" \
+  || status=1
+# An ICMPv6 error's quoted IPv6 header is not checked for TCP.
+plant icmpv6-quoted-next core/port_parser.sv \
+  "|| (parse_quote && header_word == 5'd3 && rx_word.data[15:8] != 8'd6)) begin" ") begin" || status=1
 exit $status

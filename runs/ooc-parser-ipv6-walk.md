@@ -40,3 +40,23 @@ from the back or close record, which moves the choice but does not remove it.
 Only seed 1 was timed, and only the client port's parser; the server port's parser, which takes
 the advance for every IPv6 segment, differs only in constants. Neither variant was synthesized
 whole for `make area`, placed or routed with the walk.
+
+## With the ICMPv6 error rewrite
+
+The ICMPv6 rule reuses the walk's states: an IPv6 header with next header 58 goes on to the ICMP
+header, and a quoted IPv6 header is parsed as an outer one with the quote's direction, its
+addresses hashed as they arrive. Same command, dual-stack variant, seed 1; the worst path is still
+the frame buffer's output into the rewrite:
+
+| | walk | walk and ICMPv6 |
+|---|---|---|
+| MHz, seed 1 | 164.58 | 153.70 |
+| LUT4 | 2,528 | 2,544 |
+| carry cells | 275 | 280 |
+| flip-flops | 3,026 | 3,021 |
+
+The IPv4 variant, whose new logic is all generated with `IPV6_ENABLE`, gives 1,494 LUT4, 241
+carry cells, 2,073 flip-flops and 151.63 MHz on the same command, against 1,484, 239, 2,073 and
+161.86 with the walk alone and 1,496, 241, 2,073 and 159.26 before it. The netlists were not
+compared, so whether these few cells and the 10 MHz are more than synthesis and placement noise
+is not known.

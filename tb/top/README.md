@@ -39,7 +39,7 @@ engine, built; the context takeover (R19) and the repeated SYN-ACK (M2) of the l
 built; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, built. It also
 lists the delete after the insert of a freed context (M6), built, which only the design shows,
 and the four dual-stack rules, which the IPv4 variant never applies: the port parser's IPv6 header
-walk, built, and the ICMPv6 rewrite, IPv6 handshake frames and IPv6 hold, not built.
+walk and ICMPv6 rewrite, built, and the IPv6 handshake frames and IPv6 hold, not built.
 The bench's model follows the rules as built, so that every other case keeps checking the design
 byte for byte, and a case that needs a rule (`TB_CASE_NEEDS`) is skipped with its reason until it
 is switched on. A rule is switched on in `built_rules.h` in the commit that lands its RTL, and the
