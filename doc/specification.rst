@@ -2251,9 +2251,10 @@ The RTL falls short of the plan or of the protocol models in these places:
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;
 * an open entry that outlives both ends (the client's RST lost, the server's half-open
   connection dropped) takes the tuple's next connection until the idle timeout deletes it;
-* the dual-stack lookup engine reaches 113.9 and 110.2 MHz out of context (seeds 1 and 2, run
-  record *Lookup engine out of context with five-word entries*), not the 120 MHz, a third above
-  ``core``, that every core unit must reach;
+* the dual-stack lookup engine reaches 122.22, 118.61 and 126.89 MHz out of context (seeds 1 to
+  3, run record *Lookup engine out of context: visit counts, tuple select copies and stash
+  counts*), so on seed 2 it misses the 120 MHz, a third above ``core``, that every core unit
+  must reach;
 * the dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test, below
   the 11.9 M of minimum frames on eight ports (section *Lookup*), so in the dual-stack variant
   minimum frames on all ports would back up behind their lookups;

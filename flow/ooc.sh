@@ -38,9 +38,9 @@ if [ "${OOC_IO:-}" = standins ]; then
   tristate="tribuf -formal;"
 fi
 
-# Reset bridges kept apart as in the full synthesis
+# Reset bridges and register copies kept apart as in the full synthesis
 yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $rtl --top $unit $parameters; \
-  hierarchy -check -top $unit; proc; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies %u %ci1; \
+  hierarchy -check -top $unit; proc; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies */w:*_select_copies %u %u %ci1; \
   $tristate synth_ecp5 -nowidelut -top $unit; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/$unit.json" --out-of-context \

@@ -384,7 +384,8 @@ module splice_lookup
   logic [2:0] visit_step;               // {open, server close, close linger}
   logic [63:0] visit_header, visit_header_next;
   logic visit_uncorrectable, visit_changed;
-  logic [2:0] way_deleted_closed, way_deleted_idle;
+  logic [WAYS-1:0] way_stepped, way_deleted_closed, way_deleted_idle;
+  logic [WAYS-1:0] visit_closed_ways, visit_idle_ways;
   logic [2:0] visit_deleted_closed, visit_deleted_idle;
   logic visit_error, visit_sweep_done;
   logic stash_age_valid, stash_aged_valid;
@@ -670,7 +671,7 @@ module splice_lookup
   // the select is one level behind the response strobe. (During an sram reset the choice may
   // name port B in a cycle with a response; the queue is being emptied then, and nothing is
   // granted.)
-  logic [CONTEXTS-1:0] behind_source_onehot, key_onehot, head_or_port_b;
+  logic [CONTEXTS-1:0] behind_source_onehot;
   logic port_b_pending_next;
   logic [CONTEXTS-1:0] port_b_onehot_next, head_source_next;
 
@@ -681,21 +682,34 @@ module splice_lookup
       port_b_onehot_next[k] = (unit_key_request ? insert_context : stash_context) == CONTEXT_W'(k);
   end
 
+  // Each quarter of the tuple bits has its own copy of the select registers, which the flow
+  // keeps apart by their name. One select bit would otherwise drive 320 LUTs in the dual-stack
+  // engine over a net that crossed the engine.
+  localparam int KEY_GROUPS = 4;
+  localparam int KEY_GROUP_W = (KEY_W + 32) / KEY_GROUPS;
+
+  logic [KEY_GROUPS-1:0][CONTEXTS-1:0] behind_select_copies, head_select_copies;
+  logic [CONTEXTS-1:0] behind_next;
+  logic [CONTEXTS-1:0] key_onehot [KEY_GROUPS];
+
   always_ff @(posedge clk) begin
     port_b_pending <= port_b_pending_next;
     port_b_unit <= unit_key_request;
-    head_or_port_b <= port_b_pending_next ? port_b_onehot_next : head_source_next;
+    behind_select_copies <= {KEY_GROUPS{behind_next}};
+    head_select_copies <= {KEY_GROUPS{port_b_pending_next ? port_b_onehot_next : head_source_next}};
   end
 
   assign head_refresh = (sram_response_valid && head_final) || !port_b_pending;
   assign key_grant_unit = !head_refresh && port_b_unit && unit_key_request;
   assign key_grant_stash = !head_refresh && !port_b_unit && stash_key_request;
-  assign key_onehot = tag_pop ? behind_source_onehot : head_or_port_b;
-
   always_comb begin
     key_selected = '0;
-    for (int k = 0; k < CONTEXTS; k++)
-      key_selected |= key_onehot[k] ? context_entry[k] : '0;
+    for (int g = 0; g < KEY_GROUPS; g++) begin
+      key_onehot[g] = tag_pop ? behind_select_copies[g] : head_select_copies[g];
+      for (int k = 0; k < CONTEXTS; k++)
+        key_selected[KEY_GROUP_W * g +: KEY_GROUP_W] |=
+          key_onehot[g][k] ? context_entry[k][KEY_GROUP_W * g +: KEY_GROUP_W] : '0;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1335,6 +1349,11 @@ module splice_lookup
 
   assign head_source_next = tag_pop ? source_popped : source_staying;
 
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++)
+      behind_next[k] = (tag_pop ? source_at_plus2 : source_at_plus1) == CONTEXT_W'(k);
+  end
+
   always_ff @(posedge clk) begin
     if (push_q) begin
       tag_memory[tag_write_pointer] <= push_tag_q;
@@ -1368,9 +1387,7 @@ module splice_lookup
     end
     tag_head <= tag_memory[tag_next_read];
     head_source_onehot <= head_source_next;
-    for (int k = 0; k < CONTEXTS; k++) begin
-      behind_source_onehot[k] <= (tag_pop ? source_at_plus2 : source_at_plus1) == CONTEXT_W'(k);
-    end
+    behind_source_onehot <= behind_next;
     if (head_refresh) head_key <= key_selected[KEY_W+31:32];
   end
 
@@ -2361,33 +2378,36 @@ module splice_lookup
     end
   end
 
-  // Ways of the header after the visit
+  // Ways of the header after the visit. Every valid way that steps changes the header. The
+  // deleted ways are registered as flags and counted a cycle later, which keeps the class
+  // decode and the count out of one path.
   always_comb begin
     visit_header_next = visit_header;
-    way_deleted_closed = '0;
-    way_deleted_idle = '0;
     for (int w = 0; w < WAYS; w++) begin
       logic valid, stepping;
       logic [1:0] age, close;
       {valid, age, close} = {visit_header[12 * w + 11], visit_header[12 * w +: 4]};
       stepping = close == 2'b11 ? visit_step[0] : close == 2'b10 ? visit_step[1] : visit_step[2];
+      way_stepped[w] = valid && stepping;
+      way_deleted_closed[w] = valid && stepping && age == 2'd3 && close[1];
+      way_deleted_idle[w] = valid && stepping && age == 2'd3 && !close[1];
       if (valid && stepping) begin
-        if (age == 2'd3) begin
-          visit_header_next[12 * w +: 12] = '0;
-          if (close[1]) way_deleted_closed = way_deleted_closed + 3'd1;
-          else way_deleted_idle = way_deleted_idle + 3'd1;
-        end else begin
-          visit_header_next[12 * w + 2 +: 2] = age + 2'd1;
-        end
+        if (age == 2'd3) visit_header_next[12 * w +: 12] = '0;
+        else visit_header_next[12 * w + 2 +: 2] = age + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    visit_deleted_closed <= 3'($countones(visit_closed_ways));
+    visit_deleted_idle <= 3'($countones(visit_idle_ways));
+  end
+
+  always_ff @(posedge clk) begin
     stash_age_valid <= 1'b0;
     visit_error <= 1'b0;
-    visit_deleted_closed <= '0;
-    visit_deleted_idle <= '0;
+    visit_closed_ways <= '0;
+    visit_idle_ways <= '0;
     if (reset || sram_in_reset) begin
       visit_state <= VISIT_IDLE;
     end else begin
@@ -2410,13 +2430,13 @@ module splice_lookup
         end
         VISIT_DECIDE: begin
           // An uncorrectable header is left alone, and so are the stash entries of its bucket.
-          visit_changed <= visit_header_next != visit_header;
+          visit_changed <= way_stepped != '0;
           if (visit_uncorrectable) begin
             visit_error <= 1'b1;
             visit_state <= VISIT_IDLE;
           end else begin
-            visit_deleted_closed <= way_deleted_closed;
-            visit_deleted_idle <= way_deleted_idle;
+            visit_closed_ways <= way_deleted_closed;
+            visit_idle_ways <= way_deleted_idle;
             stash_age_valid <= 1'b1;
             visit_state <= VISIT_STASH;
           end

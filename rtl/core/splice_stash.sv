@@ -193,10 +193,18 @@ module splice_stash
     end
   end
 
+  // The deleted entries are registered as flags and counted a cycle later, which keeps the
+  // count's carry chain away from the class decode.
+  logic aged_flagged;
+  logic [STASH_ENTRIES-1:0] aged_closed_flags, aged_idle_flags;
+
   always_ff @(posedge clk) begin
-    aged_valid <= age_apply && !reset && !flush;
-    aged_closed <= 5'($countones(age_delete_closed));
-    aged_idle <= 5'($countones(age_delete & ~age_delete_closed));
+    aged_flagged <= age_apply && !reset && !flush;
+    aged_closed_flags <= age_delete_closed;
+    aged_idle_flags <= age_delete & ~age_delete_closed;
+    aged_valid <= aged_flagged && !reset && !flush;
+    aged_closed <= 5'($countones(aged_closed_flags));
+    aged_idle <= 5'($countones(aged_idle_flags));
   end
 
   always_ff @(posedge clk) begin
