@@ -1192,6 +1192,16 @@ module link_controller
   logic [9:0] update_kinds;
   logic replay_busy_seen;
 
+  // The flow limit is compared with the client's cells a cycle early, as they are held from the
+  // op's issue, so the open's decision no longer feeds an adder in the update stage.
+  logic cells_over_limit;
+  logic [4:0] held_room;
+
+  always_ff @(posedge clk) begin
+    cells_over_limit <= 5'(client_cells) > 5'(link_config.flow_cell_limit);
+    held_room <= 5'(link_config.flow_cell_limit) - 5'(client_cells);
+  end
+
   // The drain test reads a registered copy; nothing of the link can be replayed while it waits.
   always_ff @(posedge clk) replay_busy_seen <= replay_busy;
 
@@ -1248,7 +1258,7 @@ module link_controller
     client_candidate = is_client && !operand.rst && !operand.fin && operand.data &&
                        (held_rules || client_open);
     candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX);
-    candidate_over_limit = 6'(client_open ? 5'd0 : held_count) + 6'(operand.cells) > 6'(link_config.flow_cell_limit);
+    candidate_over_limit = cells_over_limit || (!client_open && held_count > held_room);
     client_admit = client_candidate && !candidate_too_long && !candidate_over_limit;
 
     // The append finds the context still holding the flow, waiting or replaying.
@@ -1463,6 +1473,15 @@ module link_controller
       if (!reset && !MERGED_EVENTS[counter])
         assert (raised <= 1) else $error("link_controller: event %0d raised twice in a cycle", counter);
     end
+  end
+
+  // The flow limit decided from registered copies agrees with the op's own cells and limit. A limit
+  // that the host writes reaches the decision a cycle later, so that cycle is not checked.
+  always_ff @(posedge clk) begin
+    if (!reset && is_client && $stable(link_config.flow_cell_limit))
+      assert (candidate_over_limit ==
+              (6'(client_open ? 5'd0 : held_count) + 6'(operand.cells) > 6'(link_config.flow_cell_limit)))
+        else $error("link_controller: flow limit of context %0d decided on stale cells", update_index);
   end
 
   // The one context in ESTABLISHING belongs to the insert tracker.

@@ -78,10 +78,33 @@ module pending_table #(
   logic [CODE_W-1:0] context_read;
   logic [SIDE_W:0]   side_read;
   logic [CODE_W-1:0] context_encoded;
+  logic [CHECK_W-1:0] write_check;
+
+  // Check bits of the write
+  // Each is one parity tree over its data bits, because the code's own encoder folds the columns
+  // into a chain that took seven LUT levels into the RAM of the dual-stack context. The columns
+  // are the code's, and the encoder is kept to check them in simulation.
+  function automatic logic [CHECK_W-1:0][CONTEXT_W-1:0] check_masks();
+    logic [CHECK_W-1:0][CONTEXT_W-1:0] masks = '0;
+    int column = 0;
+    for (int value = 0; value < (1 << CHECK_W) && column < CONTEXT_W; value++) begin
+      if ($countones(value) >= 3 && $countones(value) % 2 == 1) begin
+        for (int k = 0; k < CHECK_W; k++) masks[k][column] = 1'((value >> k) & 1);
+        column++;
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [CHECK_W-1:0][CONTEXT_W-1:0] CHECK_MASKS = check_masks();
+
+  always_comb begin
+    for (int k = 0; k < CHECK_W; k++) write_check[k] = ^(w_write.context_value & CHECK_MASKS[k]);
+  end
 
   always_ff @(posedge clk) begin
     if (w_write.valid) begin
-      context_memory[w_write.index] <= context_encoded;
+      context_memory[w_write.index] <= {write_check, w_write.context_value};
       side_memory[w_write.index] <= {^w_write.side_value, w_write.side_value};
     end
   end
@@ -176,7 +199,13 @@ module pending_table #(
   assign read_tag = r_op.tag;
   assign correct_valid = c_op.valid;
   assign correct_tag = c_op.tag;
-  assign occupancy = 3'(a_op.valid) + 3'(r_op.valid) + 3'(c_op.valid) + 3'(u_op.valid) + 3'(w_write.valid);
+
+  // Occupancy is counted as the stages are loaded, so the owners' issue test starts from a register.
+  always_ff @(posedge clk) begin
+    occupancy <= 3'(issue_valid) + 3'(a_op.valid) + 3'(r_op.valid) + 3'(c_op.valid) +
+                 3'(u_op.valid && !u_op.cancel);
+    if (reset) occupancy <= '0;
+  end
 
 `ifndef SYNTHESIS
   // Hazard checks: every op that is not cancelled uses the last value committed to its index, and
@@ -196,6 +225,13 @@ module pending_table #(
   end
 
   always_ff @(posedge clk) begin
+    if (w_write.valid)
+      assert ({write_check, w_write.context_value} == context_encoded)
+        else $error("pending_table: check bits of index %0d differ from the code's", w_write.index);
+    if (!reset)
+      assert (occupancy == 3'(a_op.valid) + 3'(r_op.valid) + 3'(c_op.valid) + 3'(u_op.valid) +
+                           3'(w_write.valid))
+        else $error("pending_table: occupancy %0d differs from the stages", occupancy);
     if (!reset && u_op.valid && !u_op.cancel)
       assert (!(c_op.valid && !c_op.cancel && c_op.index == u_op.index) &&
               !(r_op.valid && !r_op.cancel && r_op.index == u_op.index) &&
