@@ -369,12 +369,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     back to back (its pending count was five bits) and the token bucket cut to a lowered
     HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
     manager are caught on the fixed manager.
-23. The dual-stack lookup engine reaches 113.9 and 110.2 MHz out of context (seeds 1 and 2,
-    `runs/ooc-lookup-dual.md`) against 120 MHz, after three rounds of fixes raised it from
-    106.9 MHz. Its worst paths are the IPv4 engine's own, stretched by routing across an engine
-    2,486 LUT4 and 3,782 flip-flops larger for its 288-bit tuples. The other dual-stack units
-    have not been timed out of context. After the engine's area change it reaches 119.72 MHz at
-    seed 1 (`runs/area-lookup.md`), still short of 120 MHz, and the IPv4 engine 125.09 MHz.
+23. The dual-stack lookup engine reaches 122.22, 118.61 and 126.89 MHz out of context (seeds 1
+    to 3, commit 4d60393, `runs/ooc-lookup-select-copies.md`) against 120 MHz, so seed 2 misses;
+    it reached 119.72, 121.92 and 124.86 MHz before. The IPv4 engine reaches 124.75, 130.51 and
+    126.01 MHz. The aging visit's and the stash's deletion counts and the tuple selection's select
+    were taken off the worst paths, and each fix let the next path show within 1 to 2 MHz as the
+    placement moved. The worst path is now the output register's handshake into the insert unit's
+    beat counter; registering it would cost a cycle an insert access and was not tried.
 24. The dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test (phase
     `rate`, seed 1, reported there as a known miss), against the 11.9 M of minimum frames on
     eight ports; the IPv4 engine answers 12.09 M. Each requester keeps one lookup at a time, and
@@ -382,13 +383,18 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     59.6 to 69.8 cycles, against the 60.5 cycles in which a minimum frame arrives. The
     specification's section "Lookup" gives the arithmetic. Meeting the rate needs a shorter SRAM
     path or more than one lookup in flight a port; neither was tried.
-25. The lookup unit test fails on seed 3 in the IPv4 variant and on seed 2 in the dual-stack one
-    (seed 1 runs in CI and passes): in phase `nearfull` an insert stays more than the 20,000
-    cycles that the engine's assertion allows a request, and the assertion fires on every cycle
-    beyond (278 and 505 of them). The insert is answered in the end and the table matches the
-    scoreboard. Seed 3 of the IPv4 variant fails the same way on the tree before the dual-stack
-    entries; the cause has not been found.
-26. The stash's aging walk is exercised weakly by the lookup unit test, which ages few stash
-    entries. A planted fault that compares each entry with its neighbour's first bucket
-    (`stash-walk-off-by-one`) is not caught, so `make unit-planted` fails on it; it is kept in the
-    list until the test ages a full stash.
+25. The insert that outstayed the lookup engine's assertion in the unit test's phase `nearfull`
+    (seed 3) waited, in arrival order, for ten older inserts, six of which read 70 relocation
+    headers each in a table 96 % full with a full stash, so the 20,000-cycle bound was short and
+    no design fault was found. The assertion now allows 70,560 cycles (specification, section
+    "Ordering of requests"), and seeds 1 to 5 pass in both variants, the longest request taking
+    20,032 cycles (commit b99cdd0). The read time in that bound is the longest measured, not
+    derived from the SRAM path, and the bound is checked only by the unit tests, because the
+    top-level testbench is built without assertions. A relocation's reservation is taken only in
+    a cycle without a new request, so a continuous stream of requests could hold it back.
+26. The planted fault `visit-kept-over-sram-reset` of the lookup unit test is caught only while
+    the test's random timing reaches it: it went uncaught while a new phase shifted that timing,
+    and it is caught again with that phase at the end of its group. The stash's aging walk is now
+    covered by a phase that fills the stash, refuses a 17th insert and ages every entry out
+    against the flow model (commit 198162d), and `make -C tb/unit/lookup planted` catches all 13
+    faults in both variants.
