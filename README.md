@@ -138,14 +138,16 @@ come from the run of `make model` on the tree of commit 8380c31, 21 min 31 s on 
 ### Timing
 
 Out of context, each core unit of the IPv4 variant but the hold-buffer manager closes a third
-above its clock: the lookup engine at 127.7 MHz with the aging sweep and the dual-stack entries in the source, seed 1
-(`runs/ooc-lookup-dual.md`; 124.3 and 125.8 MHz before them, `runs/ooc-lookup-aging.md`), the link controller at 123.9 to 131.0 MHz over three seeds with the takeover and the repeated SYN-ACK (`runs/ooc-link-controller-rules.md`), its cookie
-engine at 192.5 MHz, the port parser at 141.1 to 148.9 MHz over three seeds (135.2 MHz at
-seed 1 once its close-update issue was registered, commit 941bf3a) and the host interface at
-139 to 146 MHz, against 120 MHz. The hold-buffer manager reaches 107.7 MHz (seed 1, known
-issue 3). These figures come from the units' own runs,
-recorded in the commits that landed them, and for the parser in
-`runs/ooc-parser-long-paths.md`. The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and
+above its clock, 120 MHz, at every seed that was run. The lookup engine reaches 124.75 to 130.51 MHz over
+seeds 1 to 3 (`runs/ooc-lookup-select-copies.md`). The link controller reaches 125.3 to
+134.1 MHz over seeds 1 to 3 with the cancelling pending table and the timing change of commit
+875cfe9, and its dual-stack form 120.8 to 135.9 MHz (`runs/area-link-controller.md`; 119.3 to
+123.4 and 110.4 to 119.9 MHz on 1c82deb before the change). Its cookie engine reaches
+192.5 MHz, and the host interface 139 to 146 MHz. The port parser reaches 151.63 MHz in the
+IPv4 variant and 153.70 MHz in the dual-stack one, with the IPv6 header walk and the ICMPv6
+rewrite, at seed 1 (`runs/ooc-parser-ipv6-walk.md`). The hold-buffer manager with its writer
+for each client port reaches 103.12 MHz (seed 1, commit 6c3bdda, known issue 3). The
+dual-stack lookup engine misses at one seed of three (known issue 23). The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and
 `core` 128.1 MHz, and the SRAM controller `sram` 195.7 and `core` 195.5 MHz, against 166.7,
 166.7, 120 and 177.8 MHz, with fabric registers standing in for their I/O registers
 (`runs/shell-long-paths.md`, seed 1). Their
@@ -174,10 +176,10 @@ sweep, routed at seed 2 in 1 hour 14 minutes with the same result: `rx0` to `rx7
 219.8 MHz, `tx` 162.73, `sram` 142.01, every crossing inside its bound, and `core` 72.85 MHz,
 its worst path a parser's close update of nine LUT levels across the die. Seed 1 of that netlist
 was still routing, congested, after 1 hour 50 minutes and has no figures.
-The tree of afe5418, with the hold-buffer manager, synthesizes to 57,940 LUT4, 5,199 carry
-cells, 807 LUT-RAM blocks, 61,349 flip-flops, 175 of 208 EBR and three PLLs, and packs into
-76,694 of 83,640 logic cells (92 %), up from 62,901 (75 %) on 16b5c46 before the manager and the
-parser rules landed. It has not been placed.
+The tree of 1c82deb, after the area changes of the lookup engine and the pending table, packs
+into 72,655 of 83,640 logic cells (86.9 %) and did not place in 2 h 15 min
+(`runs/pnr-08-legaliser-at-87-percent.md`). The tree of aff096b, with the hold manager's writer
+for each client port, packs into 77,483 (92.6 %) and has not been placed.
 The routed configuration of 338208c packs into a bitstream of 1.66 MB with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
