@@ -886,10 +886,11 @@ module link_controller
     logic [7:0]         ack;     // ACKs pushed up to this flow's own
   } replay_entry_t;
 
-  localparam int REPLAY_DEPTH = 8;
+  localparam int REPLAY_DEPTH_LOG2 = 4;
+  localparam int REPLAY_DEPTH = 1 << REPLAY_DEPTH_LOG2;
   replay_entry_t replay_memory [REPLAY_DEPTH];
-  logic [2:0] replay_write_pointer, replay_read_pointer;
-  logic [3:0] replay_count;
+  logic [REPLAY_DEPTH_LOG2-1:0] replay_write_pointer, replay_read_pointer;
+  logic [REPLAY_DEPTH_LOG2:0] replay_count;
   logic replay_push_valid, replay_pop;
   replay_entry_t replay_push, replay;
   logic [7:0] acks_pushed, acks_sent;
@@ -919,7 +920,7 @@ module link_controller
     end else begin
       if (replay_push_valid) replay_write_pointer <= replay_write_pointer + 1'b1;
       if (replay_pop) replay_read_pointer <= replay_read_pointer + 1'b1;
-      replay_count <= replay_count + 4'(replay_push_valid) - 4'(replay_pop);
+      replay_count <= replay_count + (REPLAY_DEPTH_LOG2 + 1)'(replay_push_valid) - (REPLAY_DEPTH_LOG2 + 1)'(replay_pop);
     end
   end
 
@@ -1003,10 +1004,12 @@ module link_controller
 
   always_comb begin
     // Only the end of an insert can start a replay, so only it waits for room in the replay queue;
-    // the replay steps that empty that queue must never wait for it.
+    // the replay steps that empty that queue must never wait for it. The tracker has one end of an
+    // insert in the pipeline at a time, and its push has landed before the tracker's next one is
+    // issued, so the queue's own count is the whole test.
     issue_allowed = 32'(action_count) + 32'(table_occupancy) < ACTION_DEPTH &&
                     32'(chain_count) + 32'(table_occupancy) < CHAIN_DEPTH;
-    replay_room = 32'(replay_count) + 32'(table_occupancy) < REPLAY_DEPTH;
+    replay_room = 32'(replay_count) < REPLAY_DEPTH;
     grant_tracker = 1'b0;
     grant_server = 1'b0;
     grant_client = 1'b0;
@@ -1501,6 +1504,9 @@ module link_controller
     if (!reset && server_commit_held)
       assert (server_state == SERVER_COMMIT_WAIT)
         else $error("link_controller: commit wait left without the commit's result");
+    if (!reset && replay_push_valid)
+      assert (replay_count < (REPLAY_DEPTH_LOG2 + 1)'(REPLAY_DEPTH) || replay_pop)
+        else $error("link_controller: replay queue overflow");
   end
 `endif
 
