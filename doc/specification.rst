@@ -2214,12 +2214,21 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
-* the hold manager's replay engine builds one segment at a time, a lane word a cycle, and reads
-  its payload only after writing its header. In the manager's bring-up bench, with an SRAM that
-  answers eight cycles after a read, a held frame of 1,400 payload bytes took 1,369 cycles from
-  its replay operation to its last read, about 0.75 Gb/s of payload for the four links
-  together, below the 1.2 Gb/s admitted. Under sustained admission at the full rate the cells
-  stay held longer and the quota or free-cell refusals come sooner than the figures above;
+* the hold manager's replay engine replays one head frame at a time, and every segment of that
+  frame waits for its server port's egress rule (section *Egress*), so the segments of all four
+  links leave one at a time, about 2.2 µs apart. In the top-level case ``hold_rate_overload``
+  (seed 1) 960 segments left in 2,107 µs, about 0.50 Gb/s of payload for the four links
+  together, below the 1.2 Gb/s admitted, and with all four links replaying a link's 1,514-byte
+  frame took about 104 µs. Under sustained admission at the full rate the cells stay held longer
+  and the quota or free-cell refusals come sooner than the figures above. Building the segments
+  of the four server ports side by side, with a queue of built segments for each port, would be
+  needed;
+* a link inserts one flow at a time, and the next SYN-ACK's commit waits for the insert. With
+  four links inserting at once, an insert took 1.9 to 5.9 µs in ``hold_rate_overload`` (the
+  update cap of section *Splice SRAM accesses*), so SYN-ACKs that come about 2 µs apart on all
+  four server ports fill the summary channel and one SYN-ACK of each link was dropped at its
+  server parser (``PC_SEGMENT_DROPS``). Its flow then waits for the server to send the SYN-ACK
+  again, and with the default HOLD_TIMEOUT its held data is freed at the first SYN retransmission;
 * the hold manager synthesizes to 7,539 LUT4, 838 carry cells, 270 LUT RAM blocks, 5,003
   flip-flops and 15 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
   reaches 103.12 MHz out of context against the 120 MHz that the core units are held to (seed 1,

@@ -640,11 +640,12 @@ HOLD_CASE(hold_client_rst_during_replay, 8.0, "Client RST during a replay: forwa
   check_cells_returned(bench);
 }
 
-// Cases that the built hold manager fails, each in the README's known issues
+// Cases that the built design fails in their replay phase, each in the README's known issues
 TB_KNOWN_MISS(hold_rate_admission,
-              "the hold manager writes one held frame at a time, a lane word a cycle, so the held data of all four "
-              "client ports backs up into their RX FIFOs, which overflow, and the bucket is never reached");
-TB_KNOWN_MISS(hold_rate_overload, "the single held-frame write path as in hold_rate_admission, at 4 Gb/s offered");
+              "admission passes; in the replay phase SYN-ACKs come faster than the links insert, so some are dropped at "
+              "the server parsers and their ACKs never leave, and the ACKs of later flows leave before earlier flows' "
+              "replayed segments, which the bench expects right behind their own ACK");
+TB_KNOWN_MISS(hold_rate_overload, "the replay phase as in hold_rate_admission, at 4 Gb/s offered");
 TB_KNOWN_MISS(hold_cells_exhausted,
-              "the single held-frame write path as in hold_rate_admission: frames are cut in the RX FIFOs before "
-              "every cell is taken");
+              "every cell is taken and returned; the RSTs of other flows and the ACKs of later flows leave before "
+              "earlier flows' replayed segments, which the bench expects right behind their own ACK");

@@ -208,6 +208,16 @@ replays from the design's counters and the pins themselves. The cases that do no
 purpose run with a tick of 900 or 2,700 core cycles, so that no SYN retransmission or hold
 timeout falls inside them.
 
+The three cases that are known misses pass their admission phases with one writer a client port
+(seed 1) and fail in their replay phase for reasons of the bench as much as of the design. The
+local queue of a server port is matched in the model's order, in which each flow's replayed
+segments follow its own ACK at once, but the specification lets them leave after built frames of
+other flows. With several flows held on a link, the design sends the ACKs of later flows, and in
+`hold_cells_exhausted` the RSTs of other flows, before an earlier flow's replay is done, and the
+bench then reports that flow's segments as mismatches. In the two rate cases the SYN-ACKs come
+about 2 µs apart on all four server ports, faster than the links' inserts at the update cap, so
+some are dropped at the server parsers (`PC_SEGMENT_DROPS`) and their ACKs never leave.
+
 `latency_64_behind_replay` sends 60 spliced 64-byte frames, about 2 µs apart, to server port 4
 while four held 1,514-byte frames of another flow of the link are replayed there, 48 segments of
 182 bytes. On the egress arbiter before replayed segments had their own start rule, 40 of the
