@@ -24,7 +24,8 @@ because its test added the pending-table ops in flight, which the sweep keeps at
 insert answer then held the insert tracker for a whole replay, and the SYN-ACKs behind it were
 dropped at the server parser's summary channel. The queue now holds 16 flows and waits only on its
 own count; one end of an insert is in the pipeline at a time, and an assertion checks for
-overflow. In the rate cases one to five SYN-ACKs a link are still dropped with it, because they
+overflow. In a scratch copy with a queue of two flows and no room test, the assertion stopped
+`hold_cells_exhausted` at 9,482.8 µs (seed 1). In the rate cases one to five SYN-ACKs a link are still dropped with it, because they
 come about 2 µs apart on all four server ports and an insert took 1.9 to 5.9 µs with four links
 inserting. The bench also matches each server port's built frames and replayed segments in the
 model's order, so the ACKs of later flows, which leave before an earlier flow's replay is done as
@@ -58,7 +59,7 @@ choice reached 84.40 MHz; the queue now counts as full one job early instead.
 ## Not checked
 
 All three cases remain known misses. The replay engine's rate, the SYN-ACK pacing of the two rate
-cases and the bench's order of replayed segments were not changed. The queue's overflow assertion
-was not seen to fail on a planted fault. Only seed 1 was run and timed, and the whole design was
-neither synthesized nor packed with the writers, which add about 2,900 LUT4 and 1,900 flip-flops
-to a design that already does not place.
+cases and the bench's order of replayed segments were not changed. Only seed 1 was run and
+timed, the link controller was not timed out of context after its change, and the whole design
+was neither synthesized nor packed with the writers, which add about 2,900 LUT4 and 1,900
+flip-flops to a design that already does not place.
