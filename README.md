@@ -215,28 +215,34 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    and the parsers (item 5).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
-3. The hold-buffer manager fails three of the seven top-level cases of the hold buffer, which run
-   and are reported as known misses. The manager writes one held frame at a time, a lane word a
-   cycle, so when all four client ports carry held data at once their frames back up into the RX
-   FIFOs, which overflow and cut frames before the token bucket or the cells run out
-   (`hold_rate_admission`, `hold_rate_overload`, `hold_cells_exhausted`); a held-frame writer for
-   each client port would be needed. A forwarded frame decided right behind a replayed segment
-   is no longer dropped: a replayed segment starts only on a TX FIFO that has been empty for 80
-   core cycles, and a forwarded frame right behind it waits for the drop level
-   (`latency_64_behind_replay`, worst 2.96 µs with none dropped, and
-   `hold_client_rst_during_replay` pass, seed 1). The wait costs replay rate, about 0.47 Gb/s of
-   payload a server port by the specification's arithmetic, not measured.
-   `hold_replay_all_links` and `hold_timeout_silent_server` pass, and so do three protocol-model
-   traces of the hold buffer. Besides: out of context the
-   manager reaches 107.7 MHz against 120 (seed 1) and takes 4,592 LUT4, 549 carry cells and
-   17 EBR against the 2,400 LUTs estimated; its replay moved about 0.75 Gb/s of payload in a
-   bring-up bench that was not kept in the tree, below the 1.2 Gb/s admitted; a frame behind a held frame on its
-   client port waits while the held frame streams to the manager, up to 8.4 µs behind 1,518
-   bytes; a lost frame's chain is freed by its context index alone; and a held frame whose header
-   word reads back corrupted is retried without end. The flow model does not model the token
-   bucket. The hold device's OE# was found released one cycle too early for the last read of a
-   burst, in the testbench's device model, and now stays low a cycle longer; only the memhost
-   unit test and the top-level testbench have checked that.
+3. The hold-buffer manager fails the replay phase of three of the seven top-level cases of the
+   hold buffer (`hold_rate_admission`, `hold_rate_overload`, `hold_cells_exhausted`), which run
+   and are reported as known misses. Their admission phases pass since each client port has its
+   own writer (commit 67786ab, seed 1): 249 frames are held and 31 refused by rate (376,986 bytes
+   against the bucket's 378,468), 90 held and 70 refused (136,260 against 137,408), and all
+   16,384 cells are taken, one frame refused and every cell returned. In replay, the engine
+   replays one head frame at a time and each segment waits for its server port's rule that the
+   TX FIFO be empty for 80 core cycles, so with four links replaying the segments leave about
+   2.2 µs apart, 0.50 Gb/s of payload against the 1.2 Gb/s admitted. In the rate cases SYN-ACKs
+   come about 2 µs apart on all four server ports, faster than the links insert (1.9 to 5.9 µs an
+   insert), so some are dropped at the server parsers and their ACKs never leave. The bench
+   matches a flow's replayed segments right behind its own ACK, while the specification lets
+   later flows' ACKs and other built frames go first (`runs/hold-writers-replay-phase.md`). The
+   link controller's replay queue, which left room for only three flows, now holds 16 (commit
+   d049edc). A replay rate that meets the admitted rate needs the segments of the four server
+   ports built side by side. A forwarded frame decided right behind a replayed segment is not
+   dropped (`latency_64_behind_replay`, worst 2.97 µs with none dropped, and
+   `hold_client_rst_during_replay` pass, seed 1). `hold_replay_all_links` and
+   `hold_timeout_silent_server` pass, and so do three protocol-model traces of the hold buffer.
+   Besides: out of context the manager reaches 103.12 MHz against 120 (seed 1; 103.46 before the
+   writers) and takes 7,539 LUT4, 838 carry cells, 270 LUT RAM blocks, 5,003 flip-flops and
+   15 EBR against the 2,400 LUTs estimated; a frame behind a held frame on its client port waits
+   while the held frame streams to the manager, up to 8.4 µs behind 1,518 bytes; a lost frame's
+   chain is freed by its context index alone; and a held frame whose header word reads back
+   corrupted is retried without end. The flow model does not model the token bucket. The hold
+   device's OE# was found released one cycle too early for the last read of a burst, in the
+   testbench's device model, and now stays low a cycle longer; only the memhost unit test and
+   the top-level testbench have checked that.
 4. The dual-stack variant lints, synthesizes and packs, but its IPv6 parser walk, IPv6 frames
    and second hash core are not written, so its RTL bridges every IPv6 frame. It has not been
    placed, and the top-level testbench runs the IPv4 variant only; the dual-stack lookup engine
