@@ -322,16 +322,20 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     uncaught. A directed phase of 64 one-cycle `core` resets under back-to-back read pairs now
     catches it at both widths and seeds 1 to 3, and the controller passes it. Whether the
     top-level testbench's `core` reset case reaches it was not checked.
-17. Client TCP that the parser does not check (IPv4 fragments, stacked VLAN tags, IPv6,
-    frames over 1,920 bytes) is dropped and counted unless LINK_POLICY bit 1 passes it (R25).
-    A link that passes it is open to a SYN flood sent that way. TCP inside tunnels (IP in IP,
-    GRE) and behind ESP or AH is bridged unchecked. Until the dual-stack IPv6 walk is built,
-    both variants drop client IPv6 TCP by default, and with it IPv6 multicast listener queries,
-    which carry a hop-by-hop header. A frame behind a dropped oversize frame waits as behind a
-    forwarded one. The top-level cases `tcp_fragments_to_server` (IPv4 fragments) and
-    `unchecked_tcp_forms` (a service tag, two customer tags, IPv6 with and without a hop-by-hop
-    header) cover the forms at the pins; frames over 1,920 bytes and a third tag only the
-    datapath unit test and the flow model's unit tests.
+17. Client TCP that the parser does not check is dropped and counted unless LINK_POLICY bit 1
+    passes it (R25): IPv4 fragments, stacked VLAN tags and frames over 1,920 bytes in both
+    variants, all IPv6 TCP in the IPv4 variant, and in the dual-stack variant IPv6 that the walk
+    cannot follow to TCP (a fragment header, a routing header with segments left, a header at
+    byte 128 or later, mobility, HIP, shim6, 253 and 254). A link that passes it is open to a SYN
+    flood sent that way. TCP inside tunnels (IP in IP, GRE) and behind ESP or AH is bridged
+    unchecked. The IPv4 variant drops IPv6 multicast listener queries by default, and the
+    dual-stack walk follows their hop-by-hop header to ICMPv6 and bridges them. Behind stacked
+    tags both variants apply the first-next-header rule, and the parser bridges an IPv6 frame
+    whose version is not 6 where the flow model takes it as unchecked, which was found by reading
+    the code and is not tested. A frame behind a dropped oversize frame waits as behind a
+    forwarded one. The top-level cases `tcp_fragments_to_server`, `unchecked_tcp_forms` and, in
+    the dual-stack variant, `ipv6_unchecked_forms` cover the forms at the pins; frames over 1,920
+    bytes and a third tag only the datapath unit test and the flow model's unit tests.
 18. A live splice entry that a stale server RST has marked, and a flow that the server has
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
@@ -350,17 +354,18 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     busy, so only `partner_loss_twin_down`, which detects the loss under the 1 ms tick, shows the
     interrupt path. `line_rate_all_ports` runs one millisecond of lookups of established flows,
     placed by the flow model's insert rules, without inserts, closes or churn.
-21. The flow model carries the dual-stack rules that the RTL does not: the IPv6 header walk, the
-    ICMPv6 error rewrite, the IPv6 SYN-ACK, SYN, ACK and RST frames, and held IPv6 data with its
-    replay, each behind a switch that the top-level bench's rules as built
-    (`tb/top/built_rules.h`) turn off. Their unit tests (`model/tests/test_ipv6.cpp`, 12 cases)
+21. The IPv6 header walk and the ICMPv6 error rewrite are built in the dual-stack port parser
+    and switched on in the top-level bench's rules as built (`tb/top/built_rules.h`, commits
+    73dde75 and c6ab272). The walk is checked at the pins by `unchecked_tcp_forms` and
+    `ipv6_unchecked_forms`, and both rules by the datapath unit test's IPv6 and ICMPv6 phases on
+    both ports (145 passed, six planted faults caught), whose reference was written with the RTL.
+    The flow model's unit tests of the dual-stack rules (`model/tests/test_ipv6.cpp`, 12 cases)
     take their expected bytes from the specification's formats and their own arithmetic, and
     catch each of nine faults planted in the model by hand. Where the specification left the
     IPv6 rules open they were settled there: the walk's 128-byte limit holds for the TCP header
     too, a fragment header whose next header can stand in front of TCP and a routing header with
     segments left are unchecked TCP, and IPv6 data whose TCP header starts beyond byte 127 is
-    refused. No design has been compared with these rules, because the dual-stack RTL does not
-    carry them and no dual-stack top-level bench runs. An IPv4 tuple and the IPv6 tuple of the
+    refused. An IPv4 tuple and the IPv6 tuple of the
     same IPv4-compatible addresses are equal in the dual-stack table and contexts
     (specification, section "Canonical tuple and hashes"). The IPv4 variant's top-level cases of
     the ICMP rewrite and of client TCP in fragments are written from the specification; they
