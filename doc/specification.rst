@@ -191,11 +191,12 @@ alternate of a resident's bucket, taken with the resident's tag, is the resident
 The neighbour index of a client frame is bits [8:0] of the CRC-32C over 14 bytes: destination
 MAC, source MAC, and the VLAN TCI (zero without a tag), each in network order.
 
-The dual-stack variant keeps IPv4 and IPv6 flows in one splice table and one set of contexts, and
-neither records which kind a flow is. An IPv4 address is held as a 128-bit address with bits
-[127:32] zero, so an IPv4 tuple equals the IPv6 tuple of the same IPv4-compatible addresses
-(::/96, deprecated by RFC 4291). The two hash over 12 and 36 bytes, so they meet only when their
-first buckets and tags, or their context indices, agree by chance.
+The dual-stack variant keeps IPv4 and IPv6 flows in one splice table and one set of contexts. The
+splice table does not record which kind a flow is, and a context records it only to build its
+frames and recompute its cookie (*Pending contexts*). An IPv4 address is held as a 128-bit address
+with bits [127:32] zero, so an IPv4 tuple equals the IPv6 tuple of the same IPv4-compatible
+addresses (::/96, deprecated by RFC 4291). The two hash over 12 and 36 bytes, so they meet only
+when their first buckets and tags, or their context indices, agree by chance.
 
 Splice table
 ------------
@@ -569,11 +570,17 @@ option. A SYN without the option, or with an MSS below entry 1, gets index 0. Th
 ascending, and its default is 536, 1,220, 1,440 and 1,460.
 
 The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit
-or a slot step later in the hash cannot change a hash in flight. A hash takes 25 cycles of the
-engine (24 half SipRounds and the start), and its result is ready 26 cycles after acceptance.
-The link controller's three users of the engine (client segments, server SYN-ACKs and actions)
-take turns, and the next hash is accepted only once the previous result has left the engine,
-27 cycles after the previous acceptance, so every result reaches the user that asked for it.
+or a slot step later in the hash cannot change a hash in flight. In the IPv4 variant a hash takes
+25 cycles of the engine (24 half SipRounds and the start), and its result is ready 26 cycles after
+acceptance. The dual-stack engine computes a whole SipRound a cycle, so an IPv4 message takes 13
+cycles (12 rounds and the start) and an IPv6 message 19 (18 rounds and the start), with the result
+ready 14 and 20 cycles after acceptance (section *Hashing*). The link controller's three users of
+the engine (client segments, server SYN-ACKs and actions) take turns, and the next hash is accepted
+only once the previous result has left the engine, one cycle after it is ready (27 cycles after
+the previous acceptance in the IPv4 variant, 15 or 21 in the dual-stack one), so every result
+reaches the user that asked for it. Each user hashes the message of its flow's kind: a client
+segment the kind of its own frame, and a server SYN-ACK or an action the kind that its context
+keeps.
 
 Keys and rotation
 ~~~~~~~~~~~~~~~~~
@@ -852,7 +859,7 @@ Pending contexts
 ~~~~~~~~~~~~~~~~
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
-SECDED(144,135) in the IPv4 variant and 512 of SECDED(337,327) in the dual-stack variant. The
+SECDED(144,135) in the IPv4 variant and 512 of SECDED(338,328) in the dual-stack variant. The
 side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
@@ -861,6 +868,7 @@ free context, and its operation is issued again, so it finds the context free.
 =========  =============  ==============  ===================================================
 IPv4 bits  Dual bits      Field           Meaning
 =========  =============  ==============  ===================================================
+           327            IPv6            the flow's frames and cookie message are IPv6
 134:103    326:199        client address
 102:71     198:71         server address
 70:55      70:55          client port
@@ -870,8 +878,14 @@ IPv4 bits  Dual bits      Field           Meaning
 6:5        6:5            state           0 free, 1 SYN-SENT, 2 ESTABLISHING (insert
                                           outstanding), 3 REPLAY (held data being replayed)
 4:0        4:0            cookie fields   {slot, key id, MSS index} of the cookie
-143:135    336:327        check bits
+143:135    337:328        check bits
 =========  =============  ==============  ===================================================
+
+The IPv6 bit is taken from the segment that opens the context, and every frame and cookie
+recomputation of the context follows it. It is not part of the flow, so a context is still matched
+by addresses and ports alone. An IPv6 flow whose addresses are both IPv4-compatible (::/96)
+therefore keeps its IPv6 frames, although its addresses equal those of an IPv4 flow. The 512 × 338
+contexts fill the same 10 EBR as 512 × 337 did.
 
 Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
 
@@ -1471,10 +1485,12 @@ IPv6 segments
 ~~~~~~~~~~~~~
 
 In the dual-stack variant, IPv6 segments are held and replayed under the rules above, with the
-IPv6 rows of the replay table and the position check of admission. The dual-stack link
-controller does not take IPv6 segments yet: it drops them before its pending table and counts
-them (``LC_SEGMENT_DROPS``), so no IPv6 frame is held in either variant as built, and the hold
-manager's replay builds IPv4 segments only.
+IPv6 rows of the replay table and the position check of admission. As built, the hold manager's
+replay builds IPv4 segments only, so the dual-stack link controller refuses IPv6 data that would
+be held before any other check of admission: the segment is dropped and counts
+``LC_DATA_REFUSED``, and the context and its handshake are unchanged. An opening ACK with IPv6
+data opens its context and sends the SYN, and its data is refused. No IPv6 frame is held in either
+variant as built. The flow model does the same with its ``ipv6_hold`` switch off.
 
 Protocol rules
 ~~~~~~~~~~~~~~
@@ -1648,14 +1664,12 @@ registers document. The rules that decide them are these:
   reopens, and a reopen counts it once. ``LC_ACK_INVALID`` counts every unmatched client segment
   that is not a valid cookie ACK, RSTs included. ``LC_SEGMENT_DROPS`` counts server SYN-ACKs
   without a context, with a wrong ack or whose context changed between check and commit, server
-  SYN-ACKs that hit and do not qualify as repeated, server RSTs without a context, and IPv6
-  segments while the link controller does not handle them (*Not built, and where the RTL
-  differs*). It
-  would also count a summary of a kind that its port never sends, which the parser does not
+  SYN-ACKs that hit and do not qualify as repeated, server RSTs without a context, and, in
+  the IPv4 variant only, a segment marked IPv6, which its parser never hands over. It would also count a summary of a kind that its port never sends, which the parser does not
   produce. A segment without payload or FIN that matches a context counts nothing.
   ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame above 1,532 bytes
-  or with its TCP header beyond byte 127 that would be held, and a frame whose append found its
-  context gone. Every other candidate for
+  or with its TCP header beyond byte 127 that would be held, IPv6 data that would be held (*IPv6
+  segments*), and a frame whose append found its context gone. Every other candidate for
   holding counts exactly one of ``LC_DATA_HELD``, ``LC_HOLD_REFUSED_FLOW``,
   ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``.
   ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
@@ -1857,10 +1871,22 @@ takeover. A SYN flood at line rate uses 45 % of it, or 49.6 % at the plan's 30 c
 which the run record *SYN floods and valid-ACK floods on one link* assumes. A flood of valid ACKs
 that each take a context needs two hashes an ACK, and the link unit test ``takeover_flood``
 measures 66.1 cycles a takeover with both ports always ready, against the 60.5 cycles in which
-a minimum frame arrives (section *Context takeover (R19)*). In the dual-stack variant the 48-byte message takes seven blocks, 37 cycles a hash,
-and minimum IPv6 frames (78 bytes, 784 ns) give 2.55 M hashes a second, 94.4 M cycles, more than
-one engine has. The dual-stack link controller therefore needs two hash cores, which are not
-built.
+a minimum frame arrives (section *Context takeover (R19)*). In the dual-stack variant the 48-byte message takes seven blocks, and minimum IPv6 frames (78
+bytes, 784 ns, 70.6 cycles) on both ports give 2.55 M hashes a second. At a half SipRound a cycle
+a hash would take 37 cycles and the next could start 39 cycles after it, 99.5 M cycles a second,
+more than one engine has. No core that adds at most one 64-bit word to another in a cycle can
+keep up either, because a hash of seven blocks chains 36 such additions and 2.55 M × 36 is 91.8 M.
+So either two hash cores or one core that chains two additions a cycle was needed. Two cores would
+add a second state, message store and pair of adders to each link, about the 1,200 LUT4 that one
+dual-stack engine takes (``synth_ecp5 -nowidelut`` of the engine alone), where the variant is
+already above the device. The dual-stack engine therefore computes a whole SipRound a cycle with
+four adders, two in a row. An IPv6 hash then starts every 21 cycles and an IPv4 hash every 15, so
+2.55 M IPv6 hashes take 53.6 M cycles, 60 % of the engine, and 2.98 M IPv4 hashes 44.6 M, 50 %. An
+IPv6 SYN flood at line rate takes 30 % and an IPv4 one 25 %. A whole round alone, timed out of
+context, reached 133.7 MHz (seed 1, ``--placer static``), and the timing of the dual-stack link
+controller with it is given in the run record *Link controller out of context with the IPv6
+handshake*. The link unit test's ``ipv6_syn_flood`` answers 400 IPv6 SYNs at 70.6 cycles each
+without a drop or a wait.
 
 Splice SRAM accesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -2041,9 +2067,10 @@ count and the takeover's eight tick bits (R19) but no option bits, which are wri
 2,048 × 53 it takes six EBR of the 2,048 × 9 mode, so the link controller synthesized alone takes
 28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The
 requirements estimated 146. In the dual-stack variant a context is
-327 data bits, and 512 of them under SECDED(337,327) take 10 EBR in the 512 × 36 mode, inside the
-16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR on the same tree:
-contexts 10, side RAM 2, neighbour table 4 and frame buffers 2. The lookup engine charges its update cap by
+328 data bits with its IPv6 bit, and 512 of them under SECDED(338,328) take 10 EBR in the 512 × 36
+mode, inside the 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR:
+contexts 10, side RAM 2, neighbour table 4 and frame buffers 2, one each of 512 × 16 for the eight
+64-word slots of a port. The lookup engine charges its update cap by
 constants and maps to no MULT18X18D block, as the requirements expect.
 
 Logic by unit
@@ -2188,11 +2215,11 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the IPv6 frames and second hash core of the dual-stack link
-controller, the hold and replay of IPv6 data, and everything marked for release 2. The dual-stack
-variant is built around them, with its five-word splice entries. Its parsers walk IPv6, splice
-IPv6 segments that hit and rewrite ICMPv6 errors, and its link controllers drop the IPv6 segments
-handed to them and count them, so no IPv6 connection opens through the proxy yet.
+These parts are not built: the hold and replay of IPv6 data, and everything marked for release 2.
+The dual-stack variant is built around them, with its five-word splice entries. Its parsers walk
+IPv6, splice IPv6 segments that hit and rewrite ICMPv6 errors, and its link controllers take IPv6
+segments with their IPv6 frames and whole-round hash cores and refuse IPv6 data that would be held
+(*IPv6 segments*).
 
 The flow model carries the dual-stack rules of this document, each behind a switch of its rule
 set. Its unit tests check each rule with its switch on and the behaviour with it off, and a

@@ -26,20 +26,22 @@ package cookie_common_pkg;
   } frame_kind_t;
 
   // Fields in the order of the frame on the wire, as sent to the server. A frame to the client
-  // (SYN-ACK, RST to the client) gives them the same way, and the builder swaps each pair.
+  // (SYN-ACK, RST to the client) gives them the same way, and the builder swaps each pair. An
+  // IPv4 address sits in the low 32 bits, and only a dual-stack builder reads ipv6.
   typedef struct packed {
-    frame_kind_t kind;
-    logic [47:0] destination_mac;
-    logic [47:0] source_mac;
-    logic        vlan_valid;
-    logic [15:0] vlan_tci;
-    logic [31:0] source_addr;
-    logic [31:0] destination_addr;
-    logic [15:0] source_port;
-    logic [15:0] destination_port;
-    logic [31:0] sequence_number;
-    logic [31:0] acknowledgment_number;
-    logic [1:0]  mss_index;
+    frame_kind_t  kind;
+    logic [47:0]  destination_mac;
+    logic [47:0]  source_mac;
+    logic         vlan_valid;
+    logic [15:0]  vlan_tci;
+    logic         ipv6;
+    logic [127:0] source_addr;
+    logic [127:0] destination_addr;
+    logic [15:0]  source_port;
+    logic [15:0]  destination_port;
+    logic [31:0]  sequence_number;
+    logic [31:0]  acknowledgment_number;
+    logic [1:0]   mss_index;
   } frame_request_t;
 
   // Neighbour table entry

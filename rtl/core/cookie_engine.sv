@@ -2,7 +2,9 @@
 //
 // An accepted request picks the slot counter and key, assembles the message and starts the hash
 // core in the same cycle, so a later key commit or slot step cannot change a hash in flight. The
-// result comes 26 cycles later for an IPv4 message. The cookie fields travel in bits [31:27] of
+// result comes 26 cycles later for an IPv4 message. The dual-stack engine hashes a whole SipRound
+// a cycle, so its 48-byte IPv6 message fits the budget of one hash core (result after 20 cycles,
+// 14 for an IPv4 message). The cookie fields travel in bits [31:27] of
 // request_cookie: the whole cookie for a validation, {slot, key id, MSS index} for a
 // recomputation and the MSS index in [28:27] for an issue.
 module cookie_engine
@@ -107,7 +109,7 @@ module cookie_engine
   assign start = request_valid && core_ready;
   assign request_ready = core_ready;
 
-  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS)) core (
+  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS), .WHOLE_ROUNDS(IPV6_ENABLE)) core (
     .clk, .reset, .start, .key, .blocks, .block_count,
     .ready(core_ready), .done(core_done), .result(core_result)
   );

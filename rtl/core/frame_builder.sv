@@ -1,15 +1,17 @@
-// Frame builder of one link: IPv4 TCP frames built into slots of the two ports and sent whole
+// Frame builder of one link: TCP frames built into slots of the two ports and sent whole
 //
 // One build engine serves both ports of the link. A request is expanded one lane word a cycle into
 // a free slot of the port that its kind names, while the IPv4 header and TCP checksums are summed,
 // and the two checksum words are written last. Only then is the slot queued, so a frame is whole
 // in its port's buffer before that port's valid rises. Each port has its own slots, buffer and
 // emitter, so a port that stalls holds up only its own frames. Frames leave unpadded, since the
-// TX MAC pads them to 60 bytes.
+// TX MAC pads them to 60 bytes. The dual-stack builder also lays out IPv6 frames, which have no
+// header checksum, in slots of 64 words.
 module frame_builder
   import synproxy_pkg::*, cookie_common_pkg::*;
 #(
-  parameter int SLOTS_LOG2 = 3
+  parameter int SLOTS_LOG2 = 3,
+  parameter bit IPV6_ENABLE = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -27,7 +29,8 @@ module frame_builder
   output frame_kind_t [1:0]      frame_sent_kind
 );
   localparam int SLOTS = 1 << SLOTS_LOG2;
-  localparam int WORD_W = 5;
+  localparam int WORD_W = IPV6_ENABLE ? 6 : 5;
+  localparam int ADDR_W = IPV6_ENABLE ? 128 : 32;
   localparam int ADDRESS_W = SLOTS_LOG2 + WORD_W;
 
   // Frames to the client port are given in the server port's direction and swapped here.
@@ -41,7 +44,8 @@ module frame_builder
   logic [47:0] destination_mac, source_mac;
   logic        vlan_valid;
   logic [15:0] vlan_tci;
-  logic [31:0] source_addr, destination_addr;
+  logic        ipv6;
+  logic [ADDR_W-1:0] source_addr, destination_addr;
   logic [15:0] source_port, destination_port;
   logic [31:0] sequence_number, acknowledgment_number;
   logic [7:0]  flags;
@@ -90,47 +94,95 @@ module frame_builder
     return chosen;
   endfunction
 
-  logic [4:0]  position, field, next_position;
-  logic [15:0] word;
-  logic        in_ip_header, in_tcp_sum;
+  // IPv6 header positions: version 6 (7 to 10), addresses (11 to 26), ports (27, 28), and the
+  // TCP header from 29 with the checksum at 35, and the MSS option at 37 and 38
+  function automatic logic [5:0] field_ipv6_of(input logic [5:0] at, input logic swap);
+    logic [5:0] chosen = at;
+    if (swap) begin
+      if (at <= 6'd2) chosen = at + 6'd3;
+      else if (at <= 6'd5) chosen = at - 6'd3;
+      else if (at >= 6'd11 && at <= 6'd18) chosen = at + 6'd8;
+      else if (at >= 6'd19 && at <= 6'd26) chosen = at - 6'd8;
+      else if (at == 6'd27) chosen = 6'd28;
+      else if (at == 6'd28) chosen = 6'd27;
+    end
+    return chosen;
+  endfunction
 
-  assign next_position = vlan_valid && word_index == 5'd7 ? 5'd6 : position + 5'd1;
+  logic [WORD_W-1:0] position, field, next_position;
+  logic [15:0] word;
+  logic        in_ip_header, in_tcp_sum, in_tag;
+  logic [15:0][15:0] address_words;  // source address first, most significant word first
+
+  assign next_position = vlan_valid && word_index == WORD_W'(7) ? WORD_W'(6) : position + 1'b1;
+  assign address_words = {128'(source_addr), 128'(destination_addr)};
 
   always_comb begin
     word = 16'h0000;
-    case (field)
-      5'd0:  word = destination_mac[47:32];
-      5'd1:  word = destination_mac[31:16];
-      5'd2:  word = destination_mac[15:0];
-      5'd3:  word = source_mac[47:32];
-      5'd4:  word = source_mac[31:16];
-      5'd5:  word = source_mac[15:0];
-      5'd6:  word = 16'h0800;
-      5'd7:  word = 16'h4500;
-      5'd8:  word = with_mss ? 16'd44 : 16'd40;
-      5'd10: word = 16'h4000;
-      5'd11: word = 16'h4006;
-      5'd13: word = source_addr[31:16];
-      5'd14: word = source_addr[15:0];
-      5'd15: word = destination_addr[31:16];
-      5'd16: word = destination_addr[15:0];
-      5'd17: word = source_port;
-      5'd18: word = destination_port;
-      5'd19: word = sequence_number[31:16];
-      5'd20: word = sequence_number[15:0];
-      5'd21: word = acknowledgment_number[31:16];
-      5'd22: word = acknowledgment_number[15:0];
-      5'd23: word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
-      5'd24: word = window;
-      5'd27: word = 16'h0204;
-      5'd28: word = mss;
-      default: word = 16'h0000;
-    endcase
-    if (vlan_valid && word_index == 5'd6) word = 16'h8100;
-    if (vlan_valid && word_index == 5'd7) word = vlan_tci;
+    if (IPV6_ENABLE && ipv6) begin
+      case (6'(field))
+        6'd0:  word = destination_mac[47:32];
+        6'd1:  word = destination_mac[31:16];
+        6'd2:  word = destination_mac[15:0];
+        6'd3:  word = source_mac[47:32];
+        6'd4:  word = source_mac[31:16];
+        6'd5:  word = source_mac[15:0];
+        6'd6:  word = 16'h86dd;
+        6'd7:  word = 16'h6000;
+        6'd9:  word = with_mss ? 16'd24 : 16'd20;
+        6'd10: word = 16'h0640;
+        6'd27: word = source_port;
+        6'd28: word = destination_port;
+        6'd29: word = sequence_number[31:16];
+        6'd30: word = sequence_number[15:0];
+        6'd31: word = acknowledgment_number[31:16];
+        6'd32: word = acknowledgment_number[15:0];
+        6'd33: word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
+        6'd34: word = window;
+        6'd37: word = 16'h0204;
+        6'd38: word = mss;
+        default: word = 16'h0000;
+      endcase
+      if (6'(field) >= 6'd11 && 6'(field) <= 6'd26) word = address_words[4'(6'd26 - 6'(field))];
+    end else begin
+      case (field[4:0])
+        5'd0:  word = destination_mac[47:32];
+        5'd1:  word = destination_mac[31:16];
+        5'd2:  word = destination_mac[15:0];
+        5'd3:  word = source_mac[47:32];
+        5'd4:  word = source_mac[31:16];
+        5'd5:  word = source_mac[15:0];
+        5'd6:  word = 16'h0800;
+        5'd7:  word = 16'h4500;
+        5'd8:  word = with_mss ? 16'd44 : 16'd40;
+        5'd10: word = 16'h4000;
+        5'd11: word = 16'h4006;
+        5'd13: word = source_addr[31:16];
+        5'd14: word = source_addr[15:0];
+        5'd15: word = destination_addr[31:16];
+        5'd16: word = destination_addr[15:0];
+        5'd17: word = source_port;
+        5'd18: word = destination_port;
+        5'd19: word = sequence_number[31:16];
+        5'd20: word = sequence_number[15:0];
+        5'd21: word = acknowledgment_number[31:16];
+        5'd22: word = acknowledgment_number[15:0];
+        5'd23: word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
+        5'd24: word = window;
+        5'd27: word = 16'h0204;
+        5'd28: word = mss;
+        default: word = 16'h0000;
+      endcase
+    end
+    in_tag = vlan_valid && (word_index == WORD_W'(6) || word_index == WORD_W'(7));
+    if (vlan_valid && word_index == WORD_W'(6)) word = 16'h8100;
+    if (vlan_valid && word_index == WORD_W'(7)) word = vlan_tci;
 
-    in_ip_header = position >= 5'd7 && position <= 5'd16 && !(vlan_valid && (word_index == 5'd6 || word_index == 5'd7));
-    in_tcp_sum = position >= 5'd13 && !(vlan_valid && (word_index == 5'd6 || word_index == 5'd7));
+    // The IPv6 pseudo-header sums the addresses, the TCP length and the next header as the IPv4
+    // one does, so both sums start at the TCP length plus 6 and take every word from the source
+    // address on.
+    in_ip_header = position >= WORD_W'(7) && position <= WORD_W'(16) && !in_tag;
+    in_tcp_sum = position >= (IPV6_ENABLE && ipv6 ? WORD_W'(11) : WORD_W'(13)) && !in_tag;
   end
 
   function automatic logic [15:0] fold(input logic [19:0] sum);
@@ -153,13 +205,14 @@ module frame_builder
     write_word = generated_word;
     case (build_state)
       BUILD_IP_CHECKSUM: begin
-        write_enable = 1'b1;
-        write_address[WORD_W-1:0] = vlan_valid ? 5'd14 : 5'd12;
+        write_enable = !(IPV6_ENABLE && ipv6);
+        write_address[WORD_W-1:0] = vlan_valid ? WORD_W'(14) : WORD_W'(12);
         write_word = ~fold(ip_sum);
       end
       BUILD_TCP_CHECKSUM: begin
         write_enable = 1'b1;
-        write_address[WORD_W-1:0] = vlan_valid ? 5'd27 : 5'd25;
+        write_address[WORD_W-1:0] = IPV6_ENABLE && ipv6 ? (vlan_valid ? WORD_W'(37) : WORD_W'(35)) :
+                                    (vlan_valid ? WORD_W'(27) : WORD_W'(25));
         write_word = ~fold(ip_sum);
       end
       default: ;
@@ -199,8 +252,9 @@ module frame_builder
       source_mac <= request.source_mac;
       vlan_valid <= request.vlan_valid;
       vlan_tci <= request.vlan_tci;
-      source_addr <= request.source_addr;
-      destination_addr <= request.destination_addr;
+      ipv6 <= IPV6_ENABLE && request.ipv6;
+      source_addr <= request.source_addr[ADDR_W-1:0];
+      destination_addr <= request.destination_addr[ADDR_W-1:0];
       source_port <= request.source_port;
       destination_port <= request.destination_port;
       sequence_number <= request.sequence_number;
@@ -216,15 +270,18 @@ module frame_builder
       mss <= link_config.mss_table[request.mss_index];
       word_index <= '0;
       position <= '0;
-      field <= field_of(5'd0, !request_port);
-      last_index <= 5'd26 + (mss_option ? 5'd2 : 5'd0) + (request.vlan_valid ? 5'd2 : 5'd0);
+      field <= IPV6_ENABLE && request.ipv6 ? WORD_W'(field_ipv6_of(6'd0, !request_port)) :
+                                             WORD_W'(field_of(5'd0, !request_port));
+      last_index <= (IPV6_ENABLE && request.ipv6 ? WORD_W'(36) : WORD_W'(26)) + (mss_option ? WORD_W'(2) : '0) +
+                    (request.vlan_valid ? WORD_W'(2) : '0);
       ip_sum <= '0;
       tcp_sum <= mss_option ? 20'd30 : 20'd26;
     end else begin
       if (build_state == BUILD_WORDS) begin
         word_index <= word_index + 1'b1;
         position <= next_position;
-        field <= field_of(next_position, build_client);
+        field <= IPV6_ENABLE && ipv6 ? WORD_W'(field_ipv6_of(6'(next_position), build_client)) :
+                                       WORD_W'(field_of(next_position[4:0], build_client));
       end
       if (generated_valid && generated_ip) ip_sum <= ip_sum + 20'(generated_word);
       if (generated_valid && generated_tcp) tcp_sum <= tcp_sum + 20'(generated_word);

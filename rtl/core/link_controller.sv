@@ -80,12 +80,16 @@ module link_controller
     logic [15:0]       server_port;
   } flow_t;
 
+  // The kind bit is stored only in the dual-stack variant; the IPv4 contexts leave it out.
   typedef struct packed {
+    logic           ipv6;           // the flow's frames are IPv6
     flow_t          flow;
     logic [31:0]    isn;            // client ISN, or Δ once the server has answered
     context_state_t state;
     logic [4:0]     cookie_fields;  // slot, key id, MSS index
   } context_t;
+
+  localparam int STORED_W = $bits(context_t) - (IPV6_ENABLE ? 0 : 1);
 
   typedef struct packed {
     logic [7:0]             opened;     // tick count at the open, for the takeover
@@ -121,6 +125,7 @@ module link_controller
   typedef struct packed {
     action_kind_t           kind;
     logic                   need_hash;      // client RST: recompute the cookie from the fields
+    logic                   ipv6;
     flow_t                  flow;
     logic [31:0]            isn;            // client ISN
     logic [31:0]            other;          // server ISN for an ACK, cookie ISN for a client RST
@@ -228,6 +233,7 @@ module link_controller
   logic result_valid, result_ok, result_retry;
   table_op_t result_op;
   logic [4:0] result_fields;
+  logic result_ipv6;
 
   logic splice_owner_client, splice_outstanding;
   logic splice_load_tracker, splice_load_client;
@@ -309,7 +315,7 @@ module link_controller
           client_length <= 11'(16'(client.payload_offset) + client.payload_length);
           client_cells <= hold_cells_of(11'(16'(client.payload_offset) + client.payload_length));
 
-          if (client.ipv6) begin
+          if (client.ipv6 && !IPV6_ENABLE) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
             client_state <= CLIENT_IDLE;
             // An IPv6 segment that waits for a verdict is dropped, or forwarded when it hit.
@@ -453,6 +459,7 @@ module link_controller
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] server_client_isn;
   logic [4:0] server_fields;
+  logic server_ipv6;
   logic [31:0] server_cookie;
   logic [31:0] server_delta;
   logic [31:0] server_cookie_kept;
@@ -477,7 +484,7 @@ module link_controller
         SERVER_DISPATCH: begin
           server_client_isn <= server.acknowledgment_number - 32'd1;
           server_cookie_kept <= server.sequence_number - server.offset;
-          if (server.ipv6) begin
+          if (server.ipv6 && !IPV6_ENABLE) begin
             server_events[LC_SEGMENT_DROPS] <= 1'b1;
             server_state <= SERVER_IDLE;
           end else if (server.kind == SEGMENT_SERVER_SYNACK || server.kind == SEGMENT_SERVER_SYNACK_HIT) begin
@@ -495,6 +502,7 @@ module link_controller
         SERVER_CHECK_WAIT: begin
           if (result_valid && result_op == TABLE_SYNACK_CHECK) begin
             server_fields <= result_fields;
+            server_ipv6 <= result_ipv6;
             server_state <= result_retry ? SERVER_CHECK : result_ok ? SERVER_HASH : SERVER_IDLE;
           end
         end
@@ -738,16 +746,17 @@ module link_controller
     if (client_fsm_frame) begin
       frame = '{kind: FRAME_SYNACK,
                 destination_mac: client.destination_mac, source_mac: client.source_mac,
-                vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci,
-                source_addr: client.tuple.client_addr[31:0], destination_addr: client.tuple.server_addr[31:0],
+                vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci, ipv6: IPV6_ENABLE && client.ipv6,
+                source_addr: 128'(client.tuple.client_addr[ADDR_W-1:0]),
+                destination_addr: 128'(client.tuple.server_addr[ADDR_W-1:0]),
                 source_port: client.tuple.client_port, destination_port: client.tuple.server_port,
                 sequence_number: client_cookie, acknowledgment_number: client.sequence_number + 32'd1,
                 mss_index: client_mss_index};
     end else begin
       frame = '{kind: FRAME_RST_SERVER,
                 destination_mac: action_neighbour.destination_mac, source_mac: action_neighbour.source_mac,
-                vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci,
-                source_addr: action.flow.client_addr[31:0], destination_addr: action.flow.server_addr[31:0],
+                vlan_valid: action_neighbour.vlan_valid, vlan_tci: action_neighbour.vlan_tci, ipv6: action.ipv6,
+                source_addr: 128'(action.flow.client_addr), destination_addr: 128'(action.flow.server_addr),
                 source_port: action.flow.client_port, destination_port: action.flow.server_port,
                 sequence_number: isn_next, acknowledgment_number: 32'd0,
                 mss_index: action.cookie_fields[1:0]};
@@ -778,7 +787,7 @@ module link_controller
   logic [1:0] local_valid, local_ready;
   lane_t [1:0] local_word;
 
-  frame_builder builder (
+  frame_builder #(.IPV6_ENABLE(IPV6_ENABLE)) builder (
     .clk, .reset, .link_config,
     .request_valid(frame_valid), .request_ready(builder_ready), .slot_free(builder_slot_free),
     .request(frame),
@@ -799,6 +808,7 @@ module link_controller
   logic cookie_request_valid;
   cookie_op_t cookie_request_op;
   tuple_t cookie_request_tuple;
+  logic cookie_request_ipv6;
   logic [31:0] cookie_request_isn, cookie_request_cookie;
 
   // The core is ready again one cycle before its result leaves the engine, so a new hash waits
@@ -817,16 +827,19 @@ module link_controller
 
     if (client_state == CLIENT_HASH) begin
       cookie_request_op = client_is_syn ? COOKIE_ISSUE : COOKIE_VALIDATE;
+      cookie_request_ipv6 = IPV6_ENABLE && client.ipv6;
       cookie_request_tuple = client.tuple;
       cookie_request_isn = client_isn;
       cookie_request_cookie = client_is_syn ? {3'd0, client_mss_index, 27'd0} : client.acknowledgment_number - 32'd1;
     end else if (server_state == SERVER_HASH) begin
       cookie_request_op = COOKIE_RECOMPUTE;
+      cookie_request_ipv6 = server_ipv6;
       cookie_request_tuple = server.tuple;
       cookie_request_isn = server_client_isn;
       cookie_request_cookie = {server_fields, 27'd0};
     end else begin
       cookie_request_op = COOKIE_RECOMPUTE;
+      cookie_request_ipv6 = action.ipv6;
       cookie_request_tuple = tuple_of(action.flow);
       cookie_request_isn = action.isn;
       cookie_request_cookie = {action.cookie_fields, 27'd0};
@@ -847,7 +860,7 @@ module link_controller
   cookie_engine #(.IPV6_ENABLE(IPV6_ENABLE)) cookies (
     .clk, .reset, .slot_counter, .key_current, .key_previous, .key_id_current,
     .request_valid(cookie_request_valid), .request_ready(cookie_ready),
-    .request_op(cookie_request_op), .request_ipv6(1'b0), .request_tuple(cookie_request_tuple),
+    .request_op(cookie_request_op), .request_ipv6(cookie_request_ipv6), .request_tuple(cookie_request_tuple),
     .request_isn(cookie_request_isn), .request_cookie(cookie_request_cookie),
     .result_valid(cookie_result_valid), .result_cookie(cookie_result), .result_match(cookie_result_match)
   );
@@ -1075,7 +1088,11 @@ module link_controller
   logic update_valid, update_retry, update_discard, correct_valid;
   logic [INDEX_W-1:0] update_index;
   logic [3:0] update_tag, read_tag, correct_tag;
-  context_t update_context, next_context;
+  context_t update_context;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t next_context;  // the IPv4 variant stores it without its kind bit
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [STORED_W-1:0] stored_update, stored_next, stored_candidate;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t correct_candidate;  // compared by flow and ISN only
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1085,20 +1102,26 @@ module link_controller
   side_t update_side, next_side;
 
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W($bits(context_t)), .SIDE_W($bits(side_t)), .TAG_W(4)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(4)
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag(issue_op),
     .read_tag, .correct_valid, .correct_tag,
-    .update_valid, .update_index, .update_tag, .update_context, .update_side,
-    .update_retry, .update_scrub, .update_discard, .correct_candidate,
-    .next_context, .next_side,
+    .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
+    .update_retry, .update_scrub, .update_discard, .correct_candidate(stored_candidate),
+    .next_context(stored_next), .next_side,
     .occupancy(table_occupancy)
   );
+
+  // An IPv4 context is stored without its kind bit, which is always zero there.
+  assign update_context = context_t'(stored_update);
+  assign correct_candidate = context_t'(stored_candidate);
+  assign stored_next = next_context[STORED_W-1:0];
 
   // Operands of the ops in C and U. Every owner holds its fields from issue until the result, and
   // each field below is used only by ops of the owner it is read from.
   typedef struct packed {
+    logic                   ipv6;
     flow_t                  flow;
     logic [31:0]            isn;
     logic [4:0]             cookie_fields;
@@ -1136,7 +1159,7 @@ module link_controller
     else if (grant_sweep) sweep_index <= sweep_index + 1'b1;
   end
 
-  assign operand = '{flow: flow_of(client.tuple), isn: client_isn,
+  assign operand = '{ipv6: IPV6_ENABLE && client.ipv6, flow: flow_of(client.tuple), isn: client_isn,
                      cookie_fields: cookie_fields_of(client.acknowledgment_number), delta: server_delta,
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
@@ -1184,7 +1207,8 @@ module link_controller
   logic [LINK_COUNTERS-1:0] update_event_bits;
   logic is_append, is_replay, is_lost;
   logic replaying, waiting, holds, abort, held_rules;
-  logic client_fin_refused, client_candidate, candidate_too_long, candidate_over_limit, client_admit;
+  logic client_fin_refused, client_candidate, candidate_too_long, candidate_over_limit, candidate_refused;
+  logic client_admit;
   logic client_forward, client_replay_close, append_ok;
   logic chain_free, hold_timeout_hit, replay_start;
   logic [4:0] held_count, count_after_pop;
@@ -1262,7 +1286,9 @@ module link_controller
                        (held_rules || client_open);
     candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX);
     candidate_over_limit = cells_over_limit || (!client_open && held_count > held_room);
-    client_admit = client_candidate && !candidate_too_long && !candidate_over_limit;
+    // The hold manager replays IPv4 frames only, so IPv6 data is refused ahead of the other checks.
+    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);
+    client_admit = client_candidate && !candidate_refused && !candidate_over_limit;
 
     // The append finds the context still holding the flow, waiting or replaying.
     append_ok = is_append && match && (waiting || replaying);
@@ -1309,7 +1335,7 @@ module link_controller
     next_context = update_context;
     next_side = update_side;
     if (client_open) begin
-      next_context = '{flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
+      next_context = '{ipv6: operand.ipv6, flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
                        cookie_fields: operand.cookie_fields};
       next_side = '{opened: tick_count, deadline: open_deadline, retries: 2'd0,
                     hold_tail: '0, hold_count: '0, options: '0, neighbour: operand.neighbour};
@@ -1369,6 +1395,7 @@ module link_controller
     // op that pushes an action leaves as they are. They are not taken from the next value, whose
     // ISN depends on the commit's compares. A SYN ignores other.
     update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0,
+                      ipv6: client_open ? operand.ipv6 : update_context.ipv6,
                       flow: client_open ? operand.flow : update_context.flow,
                       isn: establishing ? tracker_isn : client_open ? operand.isn : update_context.isn,
                       other: tracker_cookie,
@@ -1405,9 +1432,9 @@ module link_controller
                                           (is_commit && !(synack_pending || synack_repeated)) ||
                                           (is_server_rst && !server_rst_hit);
     update_event_bits[LC_DATA_REFUSED] = client_fin_refused || (client_open && operand.fin && operand.data) ||
-                                         (client_candidate && candidate_too_long) ||
+                                         candidate_refused ||
                                          (is_append && !append_ok && !operand.client_hit);
-    update_event_bits[LC_HOLD_REFUSED_FLOW] = client_candidate && !candidate_too_long && candidate_over_limit;
+    update_event_bits[LC_HOLD_REFUSED_FLOW] = client_candidate && !candidate_refused && candidate_over_limit;
     update_event_bits[LC_DATA_HELD] = append_ok;
     update_event_bits[LC_HOLD_TIMEOUTS] = hold_timeout_hit;
   end
@@ -1438,6 +1465,7 @@ module link_controller
     replay_push_valid <= replay_start && !reset;
     replay_push <= '{index: update_index, delta: tracker_delta, ack: acks_pushed + 8'd1};
     result_fields <= update_context.cookie_fields;
+    result_ipv6 <= update_context.ipv6;
     neighbour_write_valid <= update_neighbour_write && !reset;
     neighbour_write_index <= operand.neighbour;
     update_events <= update_event_bits;

@@ -24,7 +24,7 @@ inline BuiltRules built_rules() {
   rules.delete_after_freed_insert = true;    // link controller (M6)
   rules.ipv6_walk = true;                    // port parser, dual-stack
   rules.icmpv6_rewrite = true;               // port parser, dual-stack
-  rules.ipv6_handshake = false;              // link controller, dual-stack
+  rules.ipv6_handshake = true;               // link controller, dual-stack
   rules.ipv6_hold = false;                   // link controller and hold manager, dual-stack
   return rules;
 }

@@ -22,6 +22,36 @@ using reference::Key;
 
 namespace {
 
+// Variant: the dual-stack build defines DUAL_STACK and takes the dual-stack sizes
+#ifdef DUAL_STACK
+constexpr bool kDual = true;
+#else
+constexpr bool kDual = false;
+#endif
+constexpr int CONTEXTS = kDual ? 512 : 2048;
+constexpr int INDEX_SHIFT = kDual ? 23 : 21;
+
+uint32_t bucket_of(uint32_t hash) { return kDual ? hash & 0xffff : hash & 0x1ffff; }
+uint32_t tag_of(uint32_t hash) { return (hash >> (kDual ? 16 : 17)) & 0x7f; }
+
+// 128-bit ports: word 0 holds address bits [31:0], and word 3 the upper array's first word
+void set_address(uint32_t *port, const uint32_t upper[3], uint32_t low) {
+  port[0] = low;
+  for (int i = 0; i < 3; i++) port[3 - i] = upper[i];
+}
+
+void get_address(const uint32_t *port, uint32_t upper[3], uint32_t &low) {
+  low = port[0];
+  for (int i = 0; i < 3; i++) upper[i] = port[3 - i];
+}
+
+bool same_flow(const Flow &a, const Flow &b) {
+  for (int i = 0; i < 3; i++)
+    if (a.client_upper[i] != b.client_upper[i] || a.server_upper[i] != b.server_upper[i]) return false;
+  return a.client_addr == b.client_addr && a.server_addr == b.server_addr && a.client_port == b.client_port &&
+         a.server_port == b.server_port;
+}
+
 // Encodings of the shared package
 constexpr int SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2,
               SEGMENT_SERVER_RST = 3, SEGMENT_CLIENT_REOPEN = 4, SEGMENT_SERVER_SYNACK_HIT = 5,
@@ -165,8 +195,8 @@ class Bench {
       top->client_vlan_valid = s.vlan_valid;
       top->client_vlan_tci = s.vlan_tci;
       top->client_ipv6 = s.ipv6;
-      top->client_client_addr = s.flow.client_addr;
-      top->client_server_addr = s.flow.server_addr;
+      set_address(top->client_client_addr.data(), s.flow.client_upper, s.flow.client_addr);
+      set_address(top->client_server_addr.data(), s.flow.server_upper, s.flow.server_addr);
       top->client_client_port = s.flow.client_port;
       top->client_server_port = s.flow.server_port;
       top->client_sequence = s.sequence;
@@ -183,8 +213,9 @@ class Bench {
     if (!server_queue.empty()) {
       const ServerSegment &s = server_queue.front();
       top->server_kind = s.kind;
-      top->server_client_addr = s.flow.client_addr;
-      top->server_server_addr = s.flow.server_addr;
+      top->server_ipv6 = s.flow.ipv6;
+      set_address(top->server_client_addr.data(), s.flow.client_upper, s.flow.client_addr);
+      set_address(top->server_server_addr.data(), s.flow.server_upper, s.flow.server_addr);
       top->server_client_port = s.flow.client_port;
       top->server_server_port = s.flow.server_port;
       top->server_sequence = s.sequence;
@@ -243,10 +274,12 @@ class Bench {
     if (top->probe_scrub) scrubbed_ops.push_back(int(top->probe_update_op));
     if (top->probe_neighbour_write) neighbour_writes.push_back(int(top->probe_neighbour_index));
     if (splice_take) {
-      splice_requests.push_back({int(top->splice_op), top->splice_bucket, top->splice_tag,
-                                 {top->splice_client_addr, top->splice_server_addr,
-                                  uint16_t(top->splice_client_port), uint16_t(top->splice_server_port)},
-                                 top->splice_offset});
+      SpliceRequest request{int(top->splice_op), top->splice_bucket, top->splice_tag, {}, top->splice_offset};
+      get_address(top->splice_client_addr.data(), request.flow.client_upper, request.flow.client_addr);
+      get_address(top->splice_server_addr.data(), request.flow.server_upper, request.flow.server_addr);
+      request.flow.client_port = uint16_t(top->splice_client_port);
+      request.flow.server_port = uint16_t(top->splice_server_port);
+      splice_requests.push_back(request);
       splice_responses.push_back({cycle + splice_latency, splice_status});
     }
     if (!client_queue.empty() && !client_take) {
@@ -370,7 +403,7 @@ struct Peer {
   uint32_t cookie = 0;
 
   uint32_t hash() const { return reference::tuple_hash(flow); }
-  int index() const { return int(hash() >> 21); }
+  int index() const { return int(hash() >> INDEX_SHIFT); }
   int mss_index(const uint16_t table[4]) const {
     int index = 0;
     for (int i = 1; i < 4; i++)
@@ -400,6 +433,7 @@ ClientSegment client_segment(const Peer &peer, int kind, uint8_t flags, uint32_t
   s.source_mac = peer.source_mac;
   s.vlan_valid = peer.vlan_valid;
   s.vlan_tci = peer.vlan_tci;
+  s.ipv6 = peer.flow.ipv6;
   s.flow = peer.flow;
   s.sequence = sequence;
   s.acknowledgment = acknowledgment;
@@ -422,18 +456,30 @@ ServerSegment server_segment(const Peer &peer, int kind, uint8_t flags, uint32_t
   return s;
 }
 
+// A frame toward the client swaps the addresses and ports of the flow; IPv6 flows take the IPv6 form
+std::vector<uint8_t> flow_frame(const Peer &peer, bool to_client, uint64_t destination_mac, uint64_t source_mac,
+                                uint32_t sequence, uint32_t acknowledgment, uint8_t flags, uint16_t window, int mss) {
+  const Flow &f = peer.flow;
+  FrameFields fields{destination_mac, source_mac, peer.vlan_valid, peer.vlan_tci,
+                     to_client ? f.server_addr : f.client_addr, to_client ? f.client_addr : f.server_addr,
+                     to_client ? f.server_port : f.client_port, to_client ? f.client_port : f.server_port,
+                     sequence, acknowledgment, flags, window, mss};
+  fields.ipv6 = f.ipv6;
+  for (int i = 0; i < 3; i++) {
+    fields.source_upper[i] = to_client ? f.server_upper[i] : f.client_upper[i];
+    fields.destination_upper[i] = to_client ? f.client_upper[i] : f.server_upper[i];
+  }
+  return reference::frame(fields);
+}
+
 std::vector<uint8_t> expected_synack(const Peer &peer, uint32_t cookie) {
-  return reference::frame({peer.source_mac, peer.destination_mac, peer.vlan_valid, peer.vlan_tci,
-                           peer.flow.server_addr, peer.flow.client_addr, peer.flow.server_port,
-                           peer.flow.client_port, cookie, peer.client_isn + 1, TCP_SYN | TCP_ACK,
-                           bench.synack_window, bench.mss_table[peer.mss_index(bench.mss_table)]});
+  return flow_frame(peer, true, peer.source_mac, peer.destination_mac, cookie, peer.client_isn + 1,
+                    TCP_SYN | TCP_ACK, bench.synack_window, bench.mss_table[peer.mss_index(bench.mss_table)]);
 }
 
 std::vector<uint8_t> expected_to_server(const Peer &peer, uint8_t flags, uint32_t sequence, uint32_t acknowledgment,
                                         uint16_t window, int mss) {
-  return reference::frame({peer.destination_mac, peer.source_mac, peer.vlan_valid, peer.vlan_tci,
-                           peer.flow.client_addr, peer.flow.server_addr, peer.flow.client_port,
-                           peer.flow.server_port, sequence, acknowledgment, flags, window, mss});
+  return flow_frame(peer, false, peer.destination_mac, peer.source_mac, sequence, acknowledgment, flags, window, mss);
 }
 
 std::vector<uint8_t> expected_syn(const Peer &peer) {
@@ -442,9 +488,8 @@ std::vector<uint8_t> expected_syn(const Peer &peer) {
 }
 
 std::vector<uint8_t> expected_rst_to_client(const Peer &peer) {
-  return reference::frame({peer.source_mac, peer.destination_mac, peer.vlan_valid, peer.vlan_tci,
-                           peer.flow.server_addr, peer.flow.client_addr, peer.flow.server_port,
-                           peer.flow.client_port, peer.cookie + 1, peer.client_isn + 1, TCP_RST | TCP_ACK, 0, -1});
+  return flow_frame(peer, true, peer.source_mac, peer.destination_mac, peer.cookie + 1, peer.client_isn + 1,
+                    TCP_RST | TCP_ACK, 0, -1);
 }
 
 std::vector<uint8_t> expected_rst_to_server(const Peer &peer) {
@@ -507,10 +552,8 @@ bool do_server_synack(const Peer &peer, uint32_t server_isn) {
   uint32_t hash = peer.hash();
   check(r.op == OP_INSERT, "splice op %d, expected OP_INSERT", r.op);
   check(r.offset == server_isn - peer.cookie, "insert offset %08x, expected %08x", r.offset, server_isn - peer.cookie);
-  check(r.bucket == (hash & 0x1ffff) && r.tag == ((hash >> 17) & 0x7f), "insert bucket or tag");
-  check(r.flow.client_addr == peer.flow.client_addr && r.flow.server_addr == peer.flow.server_addr &&
-            r.flow.client_port == peer.flow.client_port && r.flow.server_port == peer.flow.server_port,
-        "insert tuple");
+  check(r.bucket == bucket_of(hash) && r.tag == tag_of(hash), "insert bucket or tag");
+  check(same_flow(r.flow, peer.flow), "insert tuple");
   if (bench.splice_status != STATUS_HIT) return true;
 
   // Hold the check until the answer is due, so that an ACK built at the commit has had time to leave.
@@ -541,7 +584,7 @@ void test_siphash_published_vector() {
     top->hash_key[i] = uint32_t(key[4 * i]) | uint32_t(key[4 * i + 1]) << 8 | uint32_t(key[4 * i + 2]) << 16 |
                        uint32_t(key[4 * i + 3]) << 24;
   uint64_t blocks[4] = {reference::load_le64(message), 0x0f0e0d0c0b0a0908ULL, 0, 0};
-  for (int i = 0; i < 8; i++) top->hash_blocks[i] = uint32_t(blocks[i / 2] >> (32 * (i % 2)));
+  for (int i = 0; i < 14; i++) top->hash_blocks[i] = i < 8 ? uint32_t(blocks[i / 2] >> (32 * (i % 2))) : 0;
   top->hash_block_count = 2;
   top->hash_start = 1;
   bench.step();
@@ -550,20 +593,24 @@ void test_siphash_published_vector() {
   bool done = bench.run_until([] { return top->hash_done != 0; }, 100);
   check(done, "SipHash core never finished");
   check(top->hash_result == 0xa129ca6149be45e5ULL, "SipHash core gives %016" PRIx64, uint64_t(top->hash_result));
-  check(bench.cycle - start == 4 * 2 + 8, "two words took %" PRIu64 " cycles after the start",
-        bench.cycle - start);
+  // Four half rounds a word and eight to finish, or two whole rounds a word and four to finish
+  uint64_t expected_cycles = kDual ? 2 * 2 + 4 : 4 * 2 + 8;
+  check(bench.cycle - start == expected_cycles, "two words took %" PRIu64 " cycles after the start, expected %" PRIu64,
+        bench.cycle - start, expected_cycles);
 }
 
 void test_siphash_random_messages() {
   bench.reset();
   std::mt19937_64 random(12345);
   for (int trial = 0; trial < 40; trial++) {
-    uint8_t key[16], message[31];
+    // Up to the engine's longest message: four words, or seven in the dual-stack variant
+    const size_t longest = kDual ? 56 : 32;
+    uint8_t key[16], message[55];
     for (auto &b : key) b = uint8_t(random());
-    size_t length = trial % 2 ? 24 : random() % 32;
+    size_t length = trial % 2 ? (kDual && trial % 4 == 1 ? 48 : 24) : random() % longest;
     for (size_t i = 0; i < length; i++) message[i] = uint8_t(random());
     size_t words = length / 8 + 1;
-    uint64_t blocks[4] = {};
+    uint64_t blocks[7] = {};
     for (size_t w = 0; w < words; w++) {
       for (size_t b = 0; b < 8; b++) {
         size_t position = 8 * w + b;
@@ -574,7 +621,7 @@ void test_siphash_random_messages() {
     for (int i = 0; i < 4; i++)
       top->hash_key[i] = uint32_t(key[4 * i]) | uint32_t(key[4 * i + 1]) << 8 | uint32_t(key[4 * i + 2]) << 16 |
                          uint32_t(key[4 * i + 3]) << 24;
-    for (int i = 0; i < 8; i++) top->hash_blocks[i] = uint32_t(blocks[i / 2] >> (32 * (i % 2)));
+    for (int i = 0; i < 14; i++) top->hash_blocks[i] = uint32_t(blocks[i / 2] >> (32 * (i % 2)));
     top->hash_block_count = uint8_t(words);
     bench.run_until([] { return top->hash_ready != 0; }, 100);
     top->hash_start = 1;
@@ -595,8 +642,9 @@ struct CookieResult {
 
 CookieResult cookie_operation(int op, const Flow &flow, uint32_t isn, uint32_t cookie_in) {
   top->cookie_request_op = op;
-  top->cookie_client_addr = flow.client_addr;
-  top->cookie_server_addr = flow.server_addr;
+  top->cookie_request_ipv6 = flow.ipv6;
+  set_address(top->cookie_client_addr.data(), flow.client_upper, flow.client_addr);
+  set_address(top->cookie_server_addr.data(), flow.server_upper, flow.server_addr);
   top->cookie_client_port = flow.client_port;
   top->cookie_server_port = flow.server_port;
   top->cookie_request_isn = isn;
@@ -739,7 +787,7 @@ void test_retransmit_and_give_up() {
   check(done, "no RST to the client");
   bench.tick_period = 0;
   check(bench.server_frames.size() == 4, "%zu SYNs to the server, expected 4", bench.server_frames.size());
-  uint64_t sweep_ticks = 2048 / 16 + 1;
+  uint64_t sweep_ticks = CONTEXTS / 16 + 1;
   uint64_t deadline = (uint64_t(opened_units) + 9) * TIMER_UNIT;
   const uint64_t delays[4] = {0, 2000, 4000, 8000};
   std::vector<uint64_t> times;
@@ -843,7 +891,9 @@ void test_invalid_acks() {
   bench.slot_counter = 50;
   Peer peer = make_peer(11, false);
   check(do_syn(peer), "SYN-ACK");
-  // Wrong cookie, old slot, plain data without a cookie, SYN-ACK from the client side, IPv6
+  // Wrong cookie, old slot, plain data without a cookie, SYN-ACK from the client side, and the
+  // ACK marked IPv6: dropped by the IPv4 variant, and checked against the IPv6 message, which it
+  // fails, by the dual-stack one
   bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK, peer.client_isn + 1,
                                               peer.cookie + 2));
   bench.slot_counter = 52;
@@ -857,7 +907,10 @@ void test_invalid_acks() {
   bench.client_queue.push_back(ipv6);
   bench.run(600);
   check(bench.server_frames.empty(), "no SYN to the server");
-  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_INVALID, 4}, {LC_SEGMENT_DROPS, 1}});
+  if (kDual)
+    check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_INVALID, 5}});
+  else
+    check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_INVALID, 4}, {LC_SEGMENT_DROPS, 1}});
 }
 
 void test_reopen() {
@@ -874,7 +927,7 @@ void test_reopen() {
   check(bench.splice_requests.size() == 1 && bench.splice_requests[0].op == OP_DELETE, "one OP_DELETE");
   if (!bench.splice_requests.empty()) {
     const SpliceRequest &r = bench.splice_requests[0];
-    check(r.bucket == (peer.hash() & 0x1ffff) && r.flow.client_port == peer.flow.client_port, "delete tuple");
+    check(r.bucket == bucket_of(peer.hash()) && same_flow(r.flow, peer.flow), "delete tuple");
   }
   if (!bench.server_frames.empty()) check_frame(bench.server_frames[0].bytes, expected_syn(peer), "SYN after reopen");
   // An invalid cookie: forwarded
@@ -1031,9 +1084,7 @@ void test_rst_meets_insert() {
   if (bench.splice_requests.size() >= 2) {
     const SpliceRequest &r = bench.splice_requests[1];
     check(r.op == OP_DELETE, "second request op %d, expected OP_DELETE", r.op);
-    check(r.bucket == (peer.hash() & 0x1ffff) && r.tag == ((peer.hash() >> 17) & 0x7f) &&
-              r.flow.client_addr == peer.flow.client_addr && r.flow.client_port == peer.flow.client_port &&
-              r.flow.server_addr == peer.flow.server_addr && r.flow.server_port == peer.flow.server_port,
+    check(r.bucket == bucket_of(peer.hash()) && r.tag == tag_of(peer.hash()) && same_flow(r.flow, peer.flow),
           "delete tuple");
   }
   bench.run(800);
@@ -1374,9 +1425,9 @@ void test_context_bit_errors() {
     Peer peer = make_peer(60 + flips, false);
     if (!open_flow(peer)) return;
     std::vector<int> bits = flips == 1 ? std::vector<int>{100} : std::vector<int>{100, 7};
-    uint32_t mask[5];
-    set_wide(mask, 5, bits);
-    for (int i = 0; i < 5; i++) top->inject_mask[i] = mask[i];
+    uint32_t mask[12];
+    set_wide(mask, 12, bits);
+    for (int i = 0; i < 12; i++) top->inject_mask[i] = mask[i];
     top->inject_index = peer.index();
     top->inject_valid = 1;
     bench.step();
@@ -1493,11 +1544,11 @@ void run_hazard_scan(bool give_up) {
       }
     }
     bench.advance_to_units(deadline - 1);
-    bench.run_until([&] { return int(top->probe_sweep_index) == ((index + 1) & 2047); }, 5000);
+    bench.run_until([&] { return int(top->probe_sweep_index) == ((index + 1) & (CONTEXTS - 1)); }, 5000);
     bench.advance_to_units(deadline);
 
     // Predicted update-stage cycle of the sweep's op on this index
-    uint64_t sweep_gap = uint64_t((index - int(top->probe_sweep_index)) & 2047);
+    uint64_t sweep_gap = uint64_t((index - int(top->probe_sweep_index)) & (CONTEXTS - 1));
     uint64_t timer_cycle = bench.cycle + sweep_gap + 4;
     int64_t inject = int64_t(timer_cycle) - latency + offset;
     bench.run_until([&] { return int64_t(bench.cycle) >= inject; }, 5000);
@@ -1646,8 +1697,9 @@ int timer_visits(int index, uint64_t from, uint64_t to) {
 
 void test_sweep_rewind_overridden() {
   Peer peer = make_peer(77, false);
-  int first = (peer.index() + 1000) & 2047;
-  if (first == 2047) first = 1000;
+  const int away = kDual ? 250 : 1000;
+  int first = (peer.index() + away) & (CONTEXTS - 1);
+  if (first == CONTEXTS - 1) first = away;
   int second = first + 1;
 
   // Cycles from a hit's arrival to its op in the update stage, with nothing in the way
@@ -1661,10 +1713,10 @@ void test_sweep_rewind_overridden() {
   int overridden = 0;
   for (int offset = -6; offset <= 6; offset++) {
     bench.reset();
-    uint32_t mask[5];
+    uint32_t mask[12];
     for (int index : {first, second}) {
-      set_wide(mask, 5, std::vector<int>{20});
-      for (int i = 0; i < 5; i++) top->inject_mask[i] = mask[i];
+      set_wide(mask, 12, std::vector<int>{20});
+      for (int i = 0; i < 12; i++) top->inject_mask[i] = mask[i];
       top->inject_index = index;
       top->inject_valid = 1;
       bench.step();
@@ -1708,6 +1760,193 @@ void test_sweep_rewind_overridden() {
 void test_hazard_give_up_then_synack() { run_hazard_scan(true); }
 void test_hazard_retransmit_then_synack() { run_hazard_scan(false); }
 
+
+// IPv6 flows of the dual-stack variant. The first flow and its values are those of the flow
+// model's IPv6 unit tests: client 2001:db8::10 port 49152, server 2001:db8:0:1::20 port 80, tuple
+// hash 0xbdbe189d, and with key 00 01 .. 0f, key id 1, slot counter 0, MSS index 3 and client ISN
+// 0xcafef00d the cookie 0x39090043, whose hash bits come from the OpenSSL SIPHASH MAC there.
+Flow ipv6_flow(uint32_t client_low = 0x10) {
+  Flow flow{client_low, 0x20, 49152, 80};
+  flow.client_upper[0] = 0x20010db8;
+  flow.server_upper[0] = 0x20010db8;
+  flow.server_upper[1] = 0x00000001;
+  flow.ipv6 = true;
+  return flow;
+}
+
+const Key MODEL_TEST_KEY{{0x03020100, 0x07060504, 0x0b0a0908, 0x0f0e0d0c}};  // bytes 00 01 .. 0f
+
+Peer make_peer6(uint32_t seed, bool vlan = false) {
+  Peer peer = make_peer(seed, vlan);
+  peer.flow = ipv6_flow(0x10 + seed);
+  peer.flow.client_port = uint16_t(49152 + seed % 1000);
+  return peer;
+}
+
+void test_ipv6_cookie_vector() {
+  bench.reset();
+  Flow flow = ipv6_flow();
+  check(reference::tuple_hash(flow) == 0xbdbe189du, "reference tuple hash %08x", reference::tuple_hash(flow));
+  check((reference::tuple_hash(flow) >> INDEX_SHIFT) == 379, "context index");
+  bench.key_current = MODEL_TEST_KEY;
+  bench.key_id = 1;
+  bench.slot_counter = 0;
+  check(reference::cookie(bench.key_current, 1, flow, 0xcafef00d, 0, 3) == 0x39090043u, "reference cookie");
+  CookieResult issued = cookie_operation(COOKIE_ISSUE, flow, 0xcafef00d, 3u << 27);
+  check(issued.cookie == 0x39090043u, "issued IPv6 cookie %08x, expected 39090043", issued.cookie);
+  check(issued.latency == 20, "IPv6 cookie took %" PRIu64 " cycles, expected 20", issued.latency);
+  printf("  IPv6 cookie engine latency %" PRIu64 " cycles\n", issued.latency);
+
+  // The model's 48-byte message with slot counter 5, key id 1 and MSS index 2
+  bench.slot_counter = 5;
+  CookieResult second = cookie_operation(COOKIE_ISSUE, ipv6_flow(), 0x12345678, 2u << 27);
+  check(second.cookie == 0x716ca23bu, "issued %08x, expected 716ca23b", second.cookie);
+  check(cookie_operation(COOKIE_VALIDATE, flow, 0x12345678, second.cookie).match, "valid in its own slot");
+  bench.slot_counter = 6;
+  check(cookie_operation(COOKIE_VALIDATE, flow, 0x12345678, second.cookie).match, "valid in the next slot");
+  check(cookie_operation(COOKIE_RECOMPUTE, flow, 0x12345678, second.cookie & 0xf8000000u).cookie == second.cookie,
+        "recomputed in the next slot");
+  bench.slot_counter = 7;
+  check(!cookie_operation(COOKIE_VALIDATE, flow, 0x12345678, second.cookie).match, "invalid two slots later");
+  bench.slot_counter = 5;
+  Flow other = flow;
+  other.client_upper[1] ^= 0x00010000;
+  check(!cookie_operation(COOKIE_VALIDATE, other, 0x12345678, second.cookie).match, "upper address bits hashed");
+  Flow short_form = flow;
+  short_form.ipv6 = false;
+  check(!cookie_operation(COOKIE_VALIDATE, short_form, 0x12345678, second.cookie).match,
+        "the IPv4 message of the same tuple differs");
+  CookieResult ipv4 = cookie_operation(COOKIE_ISSUE, make_peer(1).flow, 77, 0);
+  check(ipv4.latency == 14, "IPv4 cookie in the dual-stack engine took %" PRIu64 " cycles, expected 14", ipv4.latency);
+  bench.key_id = 0;
+}
+
+// SYN-ACK, SYN and ACK of an untagged IPv6 flow: 78, 78 and 74 bytes
+void test_ipv6_handshake() {
+  bench.reset();
+  bench.key_current = MODEL_TEST_KEY;
+  bench.key_id = 1;
+  bench.slot_counter = 0;
+  Peer peer = make_peer(70, false);
+  peer.flow = ipv6_flow();
+  peer.client_isn = 0xcafef00d;
+  check(do_syn(peer), "SYN-ACK");
+  check(peer.cookie == 0x39090043u, "cookie %08x", peer.cookie);
+  check(!bench.client_frames.empty() && bench.client_frames.back().bytes.size() == 78, "SYN-ACK of 78 bytes");
+  check(do_ack(peer), "SYN to the server");
+  check(!bench.server_frames.empty() && bench.server_frames.back().bytes.size() == 78, "SYN of 78 bytes");
+  bench.splice_latency = 300;
+  check(do_server_synack(peer, 0x80000000), "server handshake");
+  check(bench.server_frames.size() == 2 && bench.server_frames.back().bytes.size() == 74, "ACK of 74 bytes");
+  check(bench.splice_requests.size() == 1 && bench.splice_requests[0].offset == 0x80000000u - 0x39090043u,
+        "insert with the offset");
+  bench.run(100);
+  check_events({{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}});
+  bench.key_id = 0;
+}
+
+// A tagged IPv6 flow: server RST, client RST, data and FIN refused while waiting, and a refused
+// insert, each with its frames built from the neighbour entry in the IPv6 form
+void test_ipv6_rsts_and_data() {
+  bench.reset();
+  bench.slot_counter = 100;
+  Peer peer = make_peer6(71, true);
+  check(open_flow(peer), "first handshake");
+  bench.slot_counter = 101;
+  bench.server_queue.push_back(server_segment(peer, SEGMENT_SERVER_RST, TCP_RST | TCP_ACK, 0, peer.client_isn + 1));
+  check(wait_client_frames(2), "RST to the client");
+  if (bench.client_frames.size() >= 2)
+    check_frame(bench.client_frames[1].bytes, expected_rst_to_client(peer), "RST to the client");
+
+  // Second handshake: data and a FIN are refused and dropped, and the client's RST resets the server
+  check(open_flow(peer), "second handshake");
+  size_t verdicts = bench.verdicts.size();
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_PSH, peer.client_isn + 1,
+                                              peer.cookie + 1, 100));
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_FIN, peer.client_isn + 1,
+                                              peer.cookie + 1));
+  bench.run(300);
+  check(bench.verdicts.size() == verdicts + 1 && !bench.verdicts.back(), "data dropped by its verdict");
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_RST, peer.client_isn + 1, 0));
+  check(wait_server_frames(3), "RST to the server");
+  if (bench.server_frames.size() >= 3)
+    check_frame(bench.server_frames[2].bytes, expected_rst_to_server(peer), "RST to the server");
+
+  // Third handshake, opened by an ACK with data, and its insert refused
+  check(do_syn(peer), "third SYN-ACK");
+  bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_MISS, TCP_ACK | TCP_PSH, peer.client_isn + 1,
+                                              peer.cookie + 1, 40));
+  check(wait_server_frames(4), "SYN for the ACK with data");
+  if (bench.server_frames.size() >= 4) check_frame(bench.server_frames[3].bytes, expected_syn(peer), "SYN");
+  bench.splice_status = STATUS_REFUSED;
+  check(do_server_synack(peer, 0x5555aaaa), "server SYN-ACK");
+  check(wait_server_frames(5) && wait_client_frames(5), "RSTs of the refusal");
+  if (bench.server_frames.size() >= 5)
+    check_frame(bench.server_frames[4].bytes, expected_rst_to_server(peer), "RST to the server after the refusal");
+  if (bench.client_frames.size() >= 5)
+    check_frame(bench.client_frames[4].bytes, expected_rst_to_client(peer), "RST to the client after the refusal");
+  bench.run(200);
+  check_events({{LC_SYN_RECEIVED, 3}, {LC_SYNACK_SENT, 3}, {LC_ACK_VALID, 3}, {LC_CONTEXT_OPENED, 3},
+                {LC_SERVER_RST, 1}, {LC_CLIENT_RST, 1}, {LC_DATA_REFUSED, 3}, {LC_SERVER_SYNACK, 1},
+                {LC_INSERT_REFUSED, 1}});
+}
+
+// An IPv6 flow of IPv4-compatible addresses beside the IPv4 flow of the same addresses: the
+// context keeps each flow's kind, so the retransmitted SYNs and the give-up RSTs keep their form
+void test_ipv6_compatible_beside_ipv4() {
+  bench.reset();
+  bench.slot_counter = 9;
+  Peer ipv4 = make_peer(72, false);
+  Peer compatible = ipv4;
+  compatible.flow.ipv6 = true;
+  compatible.source_mac ^= 1;
+  check(ipv4.index() != compatible.index(), "the two tuples share a context index");
+  bench.tick_period = 16;
+  check(open_flow(ipv4), "IPv4 flow");
+  check(open_flow(compatible), "IPv6 flow of the same addresses");
+  check(bench.client_frames.size() == 2 && bench.client_frames[0].bytes.size() == 58 &&
+            bench.client_frames[1].bytes.size() == 78, "SYN-ACKs of 58 and 78 bytes");
+  bool done = wait_client_frames(4, 16ull * 17000);
+  bench.tick_period = 0;
+  check(done, "%zu frames to the clients", bench.client_frames.size());
+  check(bench.server_frames.size() == 8, "%zu SYNs to the servers, expected 8", bench.server_frames.size());
+  for (const Frame &frame : bench.server_frames) {
+    bool six = frame.bytes.size() == 78;
+    check_frame(frame.bytes, expected_syn(six ? compatible : ipv4), six ? "IPv6 SYN" : "IPv4 SYN");
+  }
+  for (size_t i = 2; i < bench.client_frames.size(); i++) {
+    bool six = bench.client_frames[i].bytes.size() == 74;
+    check_frame(bench.client_frames[i].bytes, expected_rst_to_client(six ? compatible : ipv4), "give-up RST");
+  }
+  bench.run(3000);
+  check_events({{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SYN_RETRIES, 6}, {LC_GIVE_UPS, 2}});
+}
+
+// IPv6 SYNs at the minimum-frame rate of one port: 98 bytes on the wire, 784 ns, 70.6 core cycles
+void test_ipv6_syn_flood() {
+  bench.reset();
+  const int floods = 400;
+  double next = double(bench.cycle);
+  for (int i = 0; i < floods; i++) {
+    Peer peer = make_peer6(200 + i, i % 3 == 0);
+    while (double(bench.cycle) < next) bench.step();
+    bench.client_queue.push_back(client_segment(peer, SEGMENT_CLIENT_SYN, TCP_SYN, peer.client_isn, 0));
+    next += 70.56;
+  }
+  bench.run(400);
+  printf("  longest wait of an IPv6 SYN %" PRIu64 " cycles\n", bench.client_wait_max);
+  check(bench.client_frames.size() == size_t(floods), "%zu SYN-ACKs for %d SYNs", bench.client_frames.size(), floods);
+  check(bench.client_wait_max <= 2, "a SYN waited %" PRIu64 " cycles", bench.client_wait_max);
+  check(bench.event_counts[LC_SYNACK_DROPS] == 0, "no SYN-ACK dropped");
+  for (int i = 0; i < 3 && i < int(bench.client_frames.size()); i++) {
+    Peer peer = make_peer6(200 + i, i % 3 == 0);
+    peer.cookie = reference::cookie(bench.key_current, bench.key_id, peer.flow, peer.client_isn, bench.slot_counter,
+                                    peer.mss_index(bench.mss_table));
+    check_frame(bench.client_frames[i].bytes, expected_synack(peer, peer.cookie), "SYN-ACK in the flood");
+  }
+}
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -1719,6 +1958,7 @@ int main(int argc, char **argv) {
   struct Test {
     const char *name;
     void (*function)();
+    bool dual_only = false;
   };
   const Test tests[] = {
       {"siphash_published_vector", test_siphash_published_vector},
@@ -1749,12 +1989,21 @@ int main(int argc, char **argv) {
       {"synack_repeated", test_synack_repeated},
       {"hazard_insert_done_then_repeat", test_hazard_insert_done_then_repeat},
       {"sweep_rewind_overridden", test_sweep_rewind_overridden},
+      {"ipv6_cookie_vector", test_ipv6_cookie_vector, true},
+      {"ipv6_handshake", test_ipv6_handshake, true},
+      {"ipv6_rsts_and_data", test_ipv6_rsts_and_data, true},
+      {"ipv6_compatible_beside_ipv4", test_ipv6_compatible_beside_ipv4, true},
+      {"ipv6_syn_flood", test_ipv6_syn_flood, true},
   };
 
   int passed = 0, failed = 0;
   const char *only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : nullptr;
   for (const Test &test : tests) {
     if (only && std::string(only) != test.name) continue;
+    if (test.dual_only && !kDual) {
+      printf("skip %s (dual-stack variant only)\n", test.name);
+      continue;
+    }
     checks_failed_in_test = 0;
     int errors_before = context->errorCount();
     printf("test %s\n", test.name);

@@ -1,14 +1,19 @@
-// Unit test top: SipHash core, cookie engine and one IPv4 link controller with flat ports
+// Unit test top: SipHash core, cookie engine and one link controller with flat ports
 module link_unit_top
   import synproxy_pkg::*, cookie_common_pkg::*;
-(
+#(
+  parameter bit IPV6_ENABLE = 1'b0,
+  localparam int MAX_BLOCKS = IPV6_ENABLE ? 7 : 4,
+  localparam int CODE_W = IPV6_ENABLE ? 338 : 144,
+  localparam int INDEX_W = IPV6_ENABLE ? 9 : 11
+) (
   input  logic         clk,
   input  logic         reset,
 
   // SipHash core
   input  logic         hash_start,
   input  logic [127:0] hash_key,
-  input  logic [255:0] hash_blocks,
+  input  logic [447:0] hash_blocks,
   input  logic [2:0]   hash_block_count,
   output logic         hash_ready,
   output logic         hash_done,
@@ -22,8 +27,9 @@ module link_unit_top
   input  logic         cookie_request_valid,
   output logic         cookie_request_ready,
   input  logic [1:0]   cookie_request_op,
-  input  logic [31:0]  cookie_client_addr,
-  input  logic [31:0]  cookie_server_addr,
+  input  logic         cookie_request_ipv6,
+  input  logic [127:0] cookie_client_addr,
+  input  logic [127:0] cookie_server_addr,
   input  logic [15:0]  cookie_client_port,
   input  logic [15:0]  cookie_server_port,
   input  logic [31:0]  cookie_request_isn,
@@ -47,8 +53,8 @@ module link_unit_top
   input  logic         client_vlan_valid,
   input  logic [15:0]  client_vlan_tci,
   input  logic         client_ipv6,
-  input  logic [31:0]  client_client_addr,
-  input  logic [31:0]  client_server_addr,
+  input  logic [127:0] client_client_addr,
+  input  logic [127:0] client_server_addr,
   input  logic [15:0]  client_client_port,
   input  logic [15:0]  client_server_port,
   input  logic [31:0]  client_sequence,
@@ -63,8 +69,9 @@ module link_unit_top
   input  logic         server_valid,
   output logic         server_ready,
   input  logic [2:0]   server_kind,
-  input  logic [31:0]  server_client_addr,
-  input  logic [31:0]  server_server_addr,
+  input  logic         server_ipv6,
+  input  logic [127:0] server_client_addr,
+  input  logic [127:0] server_server_addr,
   input  logic [15:0]  server_client_port,
   input  logic [15:0]  server_server_port,
   input  logic [31:0]  server_sequence,
@@ -81,8 +88,8 @@ module link_unit_top
   output logic [2:0]   splice_op,
   output logic [16:0]  splice_bucket,
   output logic [6:0]   splice_tag,
-  output logic [31:0]  splice_client_addr,
-  output logic [31:0]  splice_server_addr,
+  output logic [127:0] splice_client_addr,
+  output logic [127:0] splice_server_addr,
   output logic [15:0]  splice_client_port,
   output logic [15:0]  splice_server_port,
   output logic [31:0]  splice_offset,
@@ -111,7 +118,7 @@ module link_unit_top
   // Bit errors planted in the context RAM
   input  logic         inject_valid,
   input  logic [10:0]  inject_index,
-  input  logic [143:0] inject_mask,
+  input  logic [383:0] inject_mask,
 
   // Context ECC on its own
   input  logic [134:0] ecc_data,
@@ -122,16 +129,16 @@ module link_unit_top
   output logic         ecc_uncorrectable
 );
 
-  siphash_core #(.MAX_BLOCKS(4)) hash (
-    .clk, .reset, .start(hash_start), .key(hash_key), .blocks(hash_blocks),
+  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS), .WHOLE_ROUNDS(IPV6_ENABLE)) hash (
+    .clk, .reset, .start(hash_start), .key(hash_key), .blocks(hash_blocks[64 * MAX_BLOCKS - 1:0]),
     .block_count(hash_block_count), .ready(hash_ready), .done(hash_done), .result(hash_result)
   );
 
-  cookie_engine cookies (
+  cookie_engine #(.IPV6_ENABLE(IPV6_ENABLE)) cookies (
     .clk, .reset, .slot_counter, .key_current, .key_previous, .key_id_current,
     .request_valid(cookie_request_valid), .request_ready(cookie_request_ready),
-    .request_op(cookie_op_t'(cookie_request_op)), .request_ipv6(1'b0),
-    .request_tuple('{client_addr: 128'(cookie_client_addr), server_addr: 128'(cookie_server_addr),
+    .request_op(cookie_op_t'(cookie_request_op)), .request_ipv6(cookie_request_ipv6),
+    .request_tuple('{client_addr: cookie_client_addr, server_addr: cookie_server_addr,
                      client_port: cookie_client_port, server_port: cookie_server_port}),
     .request_isn(cookie_request_isn), .request_cookie(cookie_request_cookie),
     .result_valid(cookie_result_valid), .result_cookie(cookie_result), .result_match(cookie_result_match)
@@ -156,7 +163,7 @@ module link_unit_top
     client_segment.vlan_valid = client_vlan_valid;
     client_segment.vlan_tci = client_vlan_tci;
     client_segment.ipv6 = client_ipv6;
-    client_segment.tuple = '{client_addr: 128'(client_client_addr), server_addr: 128'(client_server_addr),
+    client_segment.tuple = '{client_addr: client_client_addr, server_addr: client_server_addr,
                              client_port: client_client_port, server_port: client_server_port};
     client_segment.sequence_number = client_sequence;
     client_segment.acknowledgment_number = client_acknowledgment;
@@ -165,8 +172,8 @@ module link_unit_top
     client_segment.mss_valid = client_mss_valid;
     client_segment.mss = client_mss;
     client_segment.payload_length = client_payload_length;
-    client_segment.bucket = client_tuple_hash[16:0];
-    client_segment.tag = client_tuple_hash[23:17];
+    client_segment.bucket = IPV6_ENABLE ? {1'b0, client_tuple_hash[15:0]} : client_tuple_hash[16:0];
+    client_segment.tag = IPV6_ENABLE ? client_tuple_hash[22:16] : client_tuple_hash[23:17];
     client_segment.tuple_hash = client_tuple_hash;
 
     // Server segments arrive with the server's MAC addresses, which the controller ignores.
@@ -174,19 +181,20 @@ module link_unit_top
     server_segment.kind = segment_kind_t'(server_kind);
     server_segment.destination_mac = 48'h02_00_00_00_00_aa;
     server_segment.source_mac = 48'h02_00_00_00_00_bb;
-    server_segment.tuple = '{client_addr: 128'(server_client_addr), server_addr: 128'(server_server_addr),
+    server_segment.ipv6 = server_ipv6;
+    server_segment.tuple = '{client_addr: server_client_addr, server_addr: server_server_addr,
                              client_port: server_client_port, server_port: server_server_port};
     server_segment.sequence_number = server_sequence;
     server_segment.acknowledgment_number = server_acknowledgment;
     server_segment.flags = server_flags;
     server_segment.window = 16'd29200;
-    server_segment.bucket = server_tuple_hash[16:0];
-    server_segment.tag = server_tuple_hash[23:17];
+    server_segment.bucket = IPV6_ENABLE ? {1'b0, server_tuple_hash[15:0]} : server_tuple_hash[16:0];
+    server_segment.tag = IPV6_ENABLE ? server_tuple_hash[22:16] : server_tuple_hash[23:17];
     server_segment.tuple_hash = server_tuple_hash;
     server_segment.offset = server_offset;
   end
 
-  link_controller #(.LINK(1), .IPV6_ENABLE(1'b0)) control (
+  link_controller #(.LINK(1), .IPV6_ENABLE(IPV6_ENABLE)) control (
     .clk, .reset, .link_config, .tick, .time_ticks, .slot_counter,
     .key_current, .key_previous, .key_id_current,
     .client_segment_valid(client_valid), .client_segment_ready(client_ready), .client_segment,
@@ -203,8 +211,8 @@ module link_unit_top
   assign splice_op = splice_request.op;
   assign splice_bucket = splice_request.bucket;
   assign splice_tag = splice_request.tag;
-  assign splice_client_addr = splice_request.tuple.client_addr[31:0];
-  assign splice_server_addr = splice_request.tuple.server_addr[31:0];
+  assign splice_client_addr = splice_request.tuple.client_addr;
+  assign splice_server_addr = splice_request.tuple.server_addr;
   assign splice_client_port = splice_request.tuple.client_port;
   assign splice_server_port = splice_request.tuple.server_port;
   assign splice_offset = splice_request.offset;
@@ -213,7 +221,8 @@ module link_unit_top
 
   always_ff @(posedge clk) begin
     if (inject_valid)
-      control.table_pipeline.context_memory[inject_index] <= control.table_pipeline.context_memory[inject_index] ^ inject_mask;
+      control.table_pipeline.context_memory[inject_index[INDEX_W-1:0]] <=
+        control.table_pipeline.context_memory[inject_index[INDEX_W-1:0]] ^ inject_mask[CODE_W-1:0];
   end
 
   logic [143:0] ecc_read_word, ecc_decode_word;
@@ -235,8 +244,8 @@ module link_unit_top
 
   assign probe_update_valid = control.update_valid;
   assign probe_update_op = control.update_tag;
-  assign probe_update_index = control.update_index;
-  assign probe_sweep_index = control.sweep_index;
+  assign probe_update_index = 11'(control.update_index);
+  assign probe_sweep_index = 11'(control.sweep_index);
   assign probe_clearing = control.clearing;
   assign probe_neighbour_write = control.neighbour_write_valid;
   assign probe_scrub = control.update_valid && control.update_scrub;

@@ -6,7 +6,19 @@ shift
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$build"
 
-# plant NAME FILE ORIGINAL REPLACEMENT [ORIGINAL REPLACEMENT]...
+# plant NAME FILE ORIGINAL REPLACEMENT [ORIGINAL REPLACEMENT]..., in the IPv4 variant, or in the
+# dual-stack one after plant_dual
+variant_options=""
+cflags="-O1 -I$here"
+
+plant_dual() {
+  variant_options="-GIPV6_ENABLE=1"
+  cflags="-O1 -I$here -DDUAL_STACK"
+  plant "$@"
+  variant_options=""
+  cflags="-O1 -I$here"
+}
+
 plant() {
   name=$1
   file=$2
@@ -36,7 +48,7 @@ PLANT
     sources="$sources $target"
   done
   [ "$found" -eq 1 ] || { echo "FAIL fault $name: no file $file"; exit 1; }
-  verilator --cc --exe --build --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "-O1 -I$here" \
+  verilator --cc --exe --build --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "$cflags" $variant_options \
     --top-module link_unit_top -Mdir "$copy/obj" -o link_tb $sources "$here/link_unit_top.sv" "$here/link_tb.cpp" \
     > "$copy/build.log" 2>&1 || { echo "FAIL fault $name: build failed"; exit 1; }
   if "$copy/obj/link_tb" > "$copy/run.log" 2>&1; then
@@ -101,3 +113,23 @@ plant cancelled_op_writes pending_table.sv \
 plant repeat_never_overwrites link_controller.sv \
   "    tracker_skip = repeat_ok && !server_delta_changed;" \
   "    tracker_skip = repeat_ok;"
+
+# IPv6 handshake of the dual-stack variant
+plant_dual whole_round_block_boundary siphash_core.sv \
+  "      block_end_next = !round[0] && round + ROUND_W'(2) <= final_round;" \
+  "      block_end_next = round[0] && round + ROUND_W'(2) <= final_round;"
+plant_dual ipv6_payload_length frame_builder.sv \
+  "        6'd9:  word = with_mss ? 16'd24 : 16'd20;" \
+  "        6'd9:  word = 16'd24;"
+plant_dual ipv6_pseudo_header_addresses frame_builder.sv \
+  "    in_tcp_sum = position >= (IPV6_ENABLE && ipv6 ? WORD_W'(11) : WORD_W'(13)) && !in_tag;" \
+  "    in_tcp_sum = position >= WORD_W'(13) && !in_tag;"
+plant_dual action_kind_of_last_segment link_controller.sv \
+  "                      ipv6: client_open ? operand.ipv6 : update_context.ipv6," \
+  "                      ipv6: operand.ipv6,"
+plant_dual server_recompute_as_ipv4 link_controller.sv \
+  "      cookie_request_ipv6 = server_ipv6;" \
+  "      cookie_request_ipv6 = 1'b0;"
+plant_dual ipv6_data_to_hold link_controller.sv \
+  "    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);" \
+  "    candidate_refused = client_candidate && candidate_too_long;"

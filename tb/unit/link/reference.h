@@ -64,16 +64,27 @@ inline void put48(std::vector<uint8_t> &out, uint64_t value) {
   for (int shift = 40; shift >= 0; shift -= 8) out.push_back(uint8_t(value >> shift));
 }
 
+// An IPv4 flow has its addresses in the low 32 bits. An IPv6 flow (dual-stack variant) adds bits
+// [127:32], most significant word first, and hashes and builds its frames in the IPv6 forms.
 struct Flow {
   uint32_t client_addr, server_addr;
   uint16_t client_port, server_port;
+  uint32_t client_upper[3] = {0, 0, 0};
+  uint32_t server_upper[3] = {0, 0, 0};
+  bool ipv6 = false;
 };
 
-// Tuple hash H over client address, server address, client port, server port
+inline void put_address(std::vector<uint8_t> &out, const uint32_t upper[3], uint32_t low, bool ipv6) {
+  if (ipv6)
+    for (int i = 0; i < 3; i++) put32(out, upper[i]);
+  put32(out, low);
+}
+
+// Tuple hash H over client address, server address, client port, server port: 12 or 36 bytes
 inline uint32_t tuple_hash(const Flow &flow) {
   std::vector<uint8_t> bytes;
-  put32(bytes, flow.client_addr);
-  put32(bytes, flow.server_addr);
+  put_address(bytes, flow.client_upper, flow.client_addr, flow.ipv6);
+  put_address(bytes, flow.server_upper, flow.server_addr, flow.ipv6);
   put16(bytes, flow.client_port);
   put16(bytes, flow.server_port);
   return crc32c(bytes.data(), bytes.size());
@@ -98,8 +109,8 @@ struct Key {
 inline uint32_t cookie(const Key &key, int key_id, const Flow &flow, uint32_t client_isn, uint32_t counter,
                        int mss_index) {
   std::vector<uint8_t> message;
-  put32(message, flow.client_addr);
-  put32(message, flow.server_addr);
+  put_address(message, flow.client_upper, flow.client_addr, flow.ipv6);
+  put_address(message, flow.server_upper, flow.server_addr, flow.ipv6);
   put16(message, flow.client_port);
   put16(message, flow.server_port);
   put32(message, client_isn);
@@ -136,9 +147,13 @@ struct FrameFields {
   uint8_t flags;
   uint16_t window;
   int mss;  // -1 without the option
+  bool ipv6 = false;
+  uint32_t source_upper[3] = {0, 0, 0};
+  uint32_t destination_upper[3] = {0, 0, 0};
 };
 
-// IPv4 TCP frame from the destination MAC to the last TCP byte, unpadded, without FCS
+// IPv4 or IPv6 TCP frame from the destination MAC to the last TCP byte, unpadded, without FCS.
+// The IPv6 header has traffic class and flow label 0, next header 6 and hop limit 64.
 inline std::vector<uint8_t> frame(const FrameFields &f) {
   std::vector<uint8_t> tcp;
   put16(tcp, f.source_port);
@@ -158,30 +173,44 @@ inline std::vector<uint8_t> frame(const FrameFields &f) {
   }
 
   std::vector<uint8_t> pseudo;
-  put32(pseudo, f.source_addr);
-  put32(pseudo, f.destination_addr);
-  pseudo.push_back(0);
-  pseudo.push_back(6);
-  put16(pseudo, uint32_t(tcp.size()));
+  put_address(pseudo, f.source_upper, f.source_addr, f.ipv6);
+  put_address(pseudo, f.destination_upper, f.destination_addr, f.ipv6);
+  if (f.ipv6) {
+    put32(pseudo, uint32_t(tcp.size()));
+    put32(pseudo, 6);
+  } else {
+    pseudo.push_back(0);
+    pseudo.push_back(6);
+    put16(pseudo, uint32_t(tcp.size()));
+  }
   pseudo.insert(pseudo.end(), tcp.begin(), tcp.end());
   uint16_t tcp_checksum = internet_checksum(pseudo);
   tcp[16] = uint8_t(tcp_checksum >> 8);
   tcp[17] = uint8_t(tcp_checksum);
 
   std::vector<uint8_t> ip;
-  ip.push_back(0x45);
-  ip.push_back(0x00);
-  put16(ip, uint32_t(20 + tcp.size()));
-  put16(ip, 0);
-  put16(ip, 0x4000);
-  ip.push_back(64);
-  ip.push_back(6);
-  put16(ip, 0);
-  put32(ip, f.source_addr);
-  put32(ip, f.destination_addr);
-  uint16_t ip_checksum = internet_checksum(ip);
-  ip[10] = uint8_t(ip_checksum >> 8);
-  ip[11] = uint8_t(ip_checksum);
+  if (f.ipv6) {
+    put32(ip, 0x60000000u);
+    put16(ip, uint32_t(tcp.size()));
+    ip.push_back(6);
+    ip.push_back(64);
+    put_address(ip, f.source_upper, f.source_addr, true);
+    put_address(ip, f.destination_upper, f.destination_addr, true);
+  } else {
+    ip.push_back(0x45);
+    ip.push_back(0x00);
+    put16(ip, uint32_t(20 + tcp.size()));
+    put16(ip, 0);
+    put16(ip, 0x4000);
+    ip.push_back(64);
+    ip.push_back(6);
+    put16(ip, 0);
+    put32(ip, f.source_addr);
+    put32(ip, f.destination_addr);
+    uint16_t ip_checksum = internet_checksum(ip);
+    ip[10] = uint8_t(ip_checksum >> 8);
+    ip[11] = uint8_t(ip_checksum);
+  }
 
   std::vector<uint8_t> out;
   put48(out, f.destination_mac);
@@ -190,7 +219,7 @@ inline std::vector<uint8_t> frame(const FrameFields &f) {
     put16(out, 0x8100);
     put16(out, f.vlan_tci);
   }
-  put16(out, 0x0800);
+  put16(out, f.ipv6 ? 0x86dd : 0x0800);
   out.insert(out.end(), ip.begin(), ip.end());
   out.insert(out.end(), tcp.begin(), tcp.end());
   return out;
