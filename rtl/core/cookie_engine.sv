@@ -39,6 +39,7 @@ module cookie_engine
   logic [1:0]   mss_index;
   logic [1:0]   slot_distance;
   logic [31:0]  counter;
+  logic [3:0][31:0] counters_back;  // the counter less 0 to 3, from the counter alone
   logic         slot_ok;
   logic [127:0] key;
 
@@ -54,7 +55,11 @@ module cookie_engine
 
     // Most recent counter value not above the current one with these low bits
     slot_distance = slot_counter[1:0] - slot_bits;
-    counter = slot_counter - 32'(slot_distance);
+    for (int back = 0; back < 4; back++) counters_back[back] = slot_counter - 32'(back);
+    // The dual-stack engine selects a value formed ahead, which keeps the subtraction off the path
+    // from the request's op to the message.
+    if (IPV6_ENABLE) counter = counters_back[slot_distance];
+    else counter = slot_counter - 32'(slot_distance);
     slot_ok = slot_distance == 2'd0 || (slot_distance == 2'd1 && slot_counter != 32'd0);
 
     key = key_id == key_id_current ? key_current : key_previous;

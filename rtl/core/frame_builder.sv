@@ -95,16 +95,38 @@ module frame_builder
   endfunction
 
   // IPv6 header positions: version 6 (7 to 10), addresses (11 to 26), ports (27, 28), and the
-  // TCP header from 29 with the checksum at 35, and the MSS option at 37 and 38
+  // TCP header from 29 with the checksum at 35, and the MSS option at 37 and 38. The swap is a
+  // table, since range compares put carry chains into the field's next value.
   function automatic logic [5:0] field_ipv6_of(input logic [5:0] at, input logic swap);
     logic [5:0] chosen = at;
     if (swap) begin
-      if (at <= 6'd2) chosen = at + 6'd3;
-      else if (at <= 6'd5) chosen = at - 6'd3;
-      else if (at >= 6'd11 && at <= 6'd18) chosen = at + 6'd8;
-      else if (at >= 6'd19 && at <= 6'd26) chosen = at - 6'd8;
-      else if (at == 6'd27) chosen = 6'd28;
-      else if (at == 6'd28) chosen = 6'd27;
+      case (at)
+        6'd0:  chosen = 6'd3;
+        6'd1:  chosen = 6'd4;
+        6'd2:  chosen = 6'd5;
+        6'd3:  chosen = 6'd0;
+        6'd4:  chosen = 6'd1;
+        6'd5:  chosen = 6'd2;
+        6'd11: chosen = 6'd19;
+        6'd12: chosen = 6'd20;
+        6'd13: chosen = 6'd21;
+        6'd14: chosen = 6'd22;
+        6'd15: chosen = 6'd23;
+        6'd16: chosen = 6'd24;
+        6'd17: chosen = 6'd25;
+        6'd18: chosen = 6'd26;
+        6'd19: chosen = 6'd11;
+        6'd20: chosen = 6'd12;
+        6'd21: chosen = 6'd13;
+        6'd22: chosen = 6'd14;
+        6'd23: chosen = 6'd15;
+        6'd24: chosen = 6'd16;
+        6'd25: chosen = 6'd17;
+        6'd26: chosen = 6'd18;
+        6'd27: chosen = 6'd28;
+        6'd28: chosen = 6'd27;
+        default: ;
+      endcase
     end
     return chosen;
   endfunction
@@ -131,6 +153,22 @@ module frame_builder
         6'd7:  word = 16'h6000;
         6'd9:  word = with_mss ? 16'd24 : 16'd20;
         6'd10: word = 16'h0640;
+        6'd11: word = address_words[15];
+        6'd12: word = address_words[14];
+        6'd13: word = address_words[13];
+        6'd14: word = address_words[12];
+        6'd15: word = address_words[11];
+        6'd16: word = address_words[10];
+        6'd17: word = address_words[9];
+        6'd18: word = address_words[8];
+        6'd19: word = address_words[7];
+        6'd20: word = address_words[6];
+        6'd21: word = address_words[5];
+        6'd22: word = address_words[4];
+        6'd23: word = address_words[3];
+        6'd24: word = address_words[2];
+        6'd25: word = address_words[1];
+        6'd26: word = address_words[0];
         6'd27: word = source_port;
         6'd28: word = destination_port;
         6'd29: word = sequence_number[31:16];
@@ -143,7 +181,6 @@ module frame_builder
         6'd38: word = mss;
         default: word = 16'h0000;
       endcase
-      if (6'(field) >= 6'd11 && 6'(field) <= 6'd26) word = address_words[4'(6'd26 - 6'(field))];
     end else begin
       case (field[4:0])
         5'd0:  word = destination_mac[47:32];

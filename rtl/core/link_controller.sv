@@ -180,11 +180,6 @@ module link_controller
     return index;
   endfunction
 
-  // Cookie fields of a client ACK, whose acknowledgment number is the cookie plus one
-  function automatic logic [4:0] cookie_fields_of(input logic [31:0] acknowledgment);
-    return 5'((acknowledgment - 32'd1) >> 27);
-  endfunction
-
   // Coarse time for the handshake timers, and the tick count for the takeover
   logic [6:0]  unit_ticks;
   logic [11:0] now;
@@ -269,6 +264,7 @@ module link_controller
   logic [1:0] client_mss_index;
   logic [NEIGHBOUR_W-1:0] client_neighbour;
   logic [31:0] client_cookie;
+  logic [31:0] client_claimed;  // acknowledgment number - 1, the cookie that an ACK claims
   logic client_cookie_valid;
   logic client_reopen;
   logic client_is_syn, client_wants_cookie, client_is_hit, client_table_verdict;
@@ -305,6 +301,7 @@ module link_controller
 
         CLIENT_DERIVE: begin
           client_isn <= client_is_syn ? client.sequence_number : client.sequence_number - 32'd1;
+          client_claimed <= client.acknowledgment_number - 32'd1;
           client_neighbour <= neighbour_index_of({client.destination_mac, client.source_mac,
                                                   client.vlan_valid ? client.vlan_tci : 16'd0});
           client_mss_index <= 2'd0;
@@ -830,7 +827,7 @@ module link_controller
       cookie_request_ipv6 = IPV6_ENABLE && client.ipv6;
       cookie_request_tuple = client.tuple;
       cookie_request_isn = client_isn;
-      cookie_request_cookie = client_is_syn ? {3'd0, client_mss_index, 27'd0} : client.acknowledgment_number - 32'd1;
+      cookie_request_cookie = client_is_syn ? {3'd0, client_mss_index, 27'd0} : client_claimed;
     end else if (server_state == SERVER_HASH) begin
       cookie_request_op = COOKIE_RECOMPUTE;
       cookie_request_ipv6 = server_ipv6;
@@ -1160,7 +1157,7 @@ module link_controller
   end
 
   assign operand = '{ipv6: IPV6_ENABLE && client.ipv6, flow: flow_of(client.tuple), isn: client_isn,
-                     cookie_fields: cookie_fields_of(client.acknowledgment_number), delta: server_delta,
+                     cookie_fields: client_claimed[31:27], delta: server_delta,
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
                      reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
