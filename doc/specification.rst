@@ -569,16 +569,18 @@ The MSS index is the largest *i* for which MSS table entry *i* is not above the 
 option. A SYN without the option, or with an MSS below entry 1, gets index 0. The table is
 ascending, and its default is 536, 1,220, 1,440 and 1,460.
 
-The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit
-or a slot step later in the hash cannot change a hash in flight. In the IPv4 variant a hash takes
-25 cycles of the engine (24 half SipRounds and the start), and its result is ready 26 cycles after
-acceptance. The dual-stack engine computes a whole SipRound a cycle, so an IPv4 message takes 13
-cycles (12 rounds and the start) and an IPv6 message 19 (18 rounds and the start), with the result
-ready 14 and 20 cycles after acceptance (section *Hashing*). The link controller's three users of
-the engine (client segments, server SYN-ACKs and actions) take turns, and the next hash is accepted
-only once the previous result has left the engine, one cycle after it is ready (27 cycles after
-the previous acceptance in the IPv4 variant, 15 or 21 in the dual-stack one), so every result
-reaches the user that asked for it. Each user hashes the message of its flow's kind: a client
+The engine picks the slot counter and the key in the cycle it accepts a message, or in the
+dual-stack variant in the next cycle, so a key commit or a slot step later in the hash cannot
+change a hash in flight. In the IPv4 variant a hash takes 25 cycles of the engine (24 half
+SipRounds and the start), and its result is ready 26 cycles after acceptance. The dual-stack engine
+registers the request, which keeps the requesters' multiplexers off the message paths, and
+computes a whole SipRound a cycle, so an IPv4 message takes 13 cycles (12 rounds and the start)
+and an IPv6 message 19 (18 rounds and the start), with the result ready 15 and 21 cycles after
+acceptance (section *Hashing*). The link controller's three users of the engine (client segments,
+server SYN-ACKs and actions) take turns, and the next hash is accepted only once the previous
+result has left the engine, one cycle after it is ready (27 cycles after the previous acceptance
+in the IPv4 variant, 16 or 22 in the dual-stack one), so every result reaches the user that asked
+for it. Each user hashes the message of its flow's kind: a client
 segment the kind of its own frame, and a server SYN-ACK or an action the kind that its context
 keeps.
 
@@ -1880,9 +1882,9 @@ So either two hash cores or one core that chains two additions a cycle was neede
 add a second state, message store and pair of adders to each link, about the 1,200 LUT4 that one
 dual-stack engine takes (``synth_ecp5 -nowidelut`` of the engine alone), where the variant is
 already above the device. The dual-stack engine therefore computes a whole SipRound a cycle with
-four adders, two in a row. An IPv6 hash then starts every 21 cycles and an IPv4 hash every 15, so
-2.55 M IPv6 hashes take 53.6 M cycles, 60 % of the engine, and 2.98 M IPv4 hashes 44.6 M, 50 %. An
-IPv6 SYN flood at line rate takes 30 % and an IPv4 one 25 %. A whole round alone, timed out of
+four adders, two in a row. With its registered request, an IPv6 hash then starts every 22 cycles
+and an IPv4 hash every 16, so 2.55 M IPv6 hashes take 56.1 M cycles, 62 % of the engine, and
+2.98 M IPv4 hashes 47.7 M, 53 %. An IPv6 SYN flood at line rate takes 31 % and an IPv4 one 26 %. A whole round alone, timed out of
 context, reached 133.7 MHz (seed 1, ``--placer static``), and the timing of the dual-stack link
 controller with it is given in the run record *Link controller out of context with the IPv6
 handshake*. The link unit test's ``ipv6_syn_flood`` answers 400 IPv6 SYNs at 70.6 cycles each
@@ -2133,13 +2135,13 @@ not examined for it. The lookup engine grows by only 219 LUT4 here, probably bec
 do not walk IPv6 yet and drive zero into bits [127:32] of every address, which lets synthesis
 remove those bits of the eight parser requesters' tuples. Out of context, with all 288 tuple bits
 live, the dual-stack engine takes 2,421 LUT4 more than the IPv4 one (run record *Lookup engine
-area*). The parts that are not built will add that difference back, the IPv6 header walk of
-eight parsers, the IPv6 frames of four frame builders, and a second SipHash core in each of the
-four cookie engines (the built cookie engines take about 1,040 LUT4 each with one core), none of
-which has been estimated in detail. The IPv6 header walk has since been built. Out of context it
-takes a dual-stack parser from 1,479 to 2,528 LUT4 and from 2,072 to 3,026 flip-flops, about 8,400
-LUT4 for the eight parsers (run record *Port parser out of context with the IPv6 header walk*),
-and the whole variant has not been synthesized with it.
+area*). The parts that were not built add that difference back. The IPv6 header walk takes a
+dual-stack parser from 1,479 to 2,528 LUT4 and from 2,072 to 3,026 flip-flops out of context, about
+8,400 LUT4 for the eight parsers (run record *Port parser out of context with the IPv6 header
+walk*). The IPv6 handshake of the link controllers adds about 1,250 LUT4 and 1,160 flip-flops a
+link out of context, about 5,000 LUT4 for the four (run record *Link controller out of context with
+the IPv6 handshake*), with one whole-round SipHash core in each cookie engine in place of the second
+core first planned (section *Hashing*). The whole variant has not been synthesized with either.
 
 Five units are more than a quarter over their rows:
 
@@ -2241,6 +2243,11 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
+* the dual-stack link controller reaches 108.4 MHz out of context against the 120 MHz that the core
+  units are held to (seed 1, run record *Link controller out of context with the IPv6 handshake*),
+  as it reached 110.4 MHz before it took IPv6 segments. Its worst path runs through the frame
+  builder's word multiplexer, and it grows by about 1,250 LUT4 and 1,160 flip-flops a link with
+  the IPv6 handshake, about 5,000 LUT4 for the four links;
 * the hold manager's replay engine replays one head frame at a time, and every segment of that
   frame waits for its server port's egress rule (section *Egress*), so the segments of all four
   links leave one at a time, about 2.2 µs apart. In the top-level case ``hold_rate_overload``

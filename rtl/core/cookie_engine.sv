@@ -2,9 +2,9 @@
 //
 // An accepted request picks the slot counter and key, assembles the message and starts the hash
 // core in the same cycle, so a later key commit or slot step cannot change a hash in flight. The
-// result comes 26 cycles later for an IPv4 message. The dual-stack engine hashes a whole SipRound
-// a cycle, so its 48-byte IPv6 message fits the budget of one hash core (result after 20 cycles,
-// 14 for an IPv4 message). The cookie fields travel in bits [31:27] of
+// result comes 26 cycles later for an IPv4 message. The dual-stack engine registers the request
+// first and does all this a cycle later, and hashes a whole SipRound a cycle, so its 48-byte IPv6
+// message fits the budget of one hash core (result after 21 cycles, 15 for an IPv4 message). The cookie fields travel in bits [31:27] of
 // request_cookie: the whole cookie for a validation, {slot, key id, MSS index} for a
 // recomputation and the MSS index in [28:27] for an issue.
 module cookie_engine
@@ -21,7 +21,9 @@ module cookie_engine
   input  logic          request_valid,
   output logic          request_ready,
   input  cookie_op_t    request_op,
-  input  logic          request_ipv6,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          request_ipv6,  // read by the dual-stack engine only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  tuple_t        request_tuple,
   input  logic [31:0]   request_isn,
   input  logic [31:0]   request_cookie,
@@ -33,33 +35,65 @@ module cookie_engine
   localparam int COUNT_W = $clog2(MAX_BLOCKS + 1);
   localparam int MESSAGE_W = MAX_BLOCKS * 64;
 
+  // Request as the message sees it: the ports themselves, or in the dual-stack engine a copy taken
+  // at acceptance, which keeps the requesters' multiplexers off the wide message paths
+  cookie_op_t  op;
+  logic        ipv6;
+  tuple_t      tuple;
+  logic [31:0] isn, claimed;
+  logic        accept, start, core_ready;
+
+  if (IPV6_ENABLE) begin : g_staged
+    logic staged;
+
+    always_ff @(posedge clk) begin
+      if (reset) staged <= 1'b0;
+      else staged <= accept;
+      if (accept) begin
+        op <= request_op;
+        ipv6 <= request_ipv6;
+        tuple <= request_tuple;
+        isn <= request_isn;
+        claimed <= request_cookie;
+      end
+    end
+
+    assign request_ready = core_ready && !staged;
+    assign start = staged;
+  end else begin : g_direct
+    assign op = request_op;
+    assign ipv6 = 1'b0;
+    assign tuple = request_tuple;
+    assign isn = request_isn;
+    assign claimed = request_cookie;
+    assign request_ready = core_ready;
+    assign start = accept;
+  end
+
+  assign accept = request_valid && request_ready;
+
   // Counter and key for the request
   logic [1:0]   slot_bits;
   logic         key_id;
   logic [1:0]   mss_index;
   logic [1:0]   slot_distance;
   logic [31:0]  counter;
-  logic [3:0][31:0] counters_back;  // the counter less 0 to 3, from the counter alone
   logic         slot_ok;
   logic [127:0] key;
 
   always_comb begin
-    if (request_op == COOKIE_ISSUE) begin
+    if (op == COOKIE_ISSUE) begin
       slot_bits = slot_counter[1:0];
       key_id = key_id_current;
     end else begin
-      slot_bits = request_cookie[31:30];
-      key_id = request_cookie[29];
+      slot_bits = claimed[31:30];
+      key_id = claimed[29];
     end
-    mss_index = request_cookie[28:27];
+    mss_index = claimed[28:27];
 
     // Most recent counter value not above the current one with these low bits
     slot_distance = slot_counter[1:0] - slot_bits;
-    for (int back = 0; back < 4; back++) counters_back[back] = slot_counter - 32'(back);
-    // The dual-stack engine selects a value formed ahead, which keeps the subtraction off the path
-    // from the request's op to the message.
-    if (IPV6_ENABLE) counter = counters_back[slot_distance];
-    else counter = slot_counter - 32'(slot_distance);
+    counter = slot_counter - 32'(slot_distance);
     slot_ok = slot_distance == 2'd0 || (slot_distance == 2'd1 && slot_counter != 32'd0);
 
     key = key_id == key_id_current ? key_current : key_previous;
@@ -89,30 +123,26 @@ module cookie_engine
 
   always_comb begin
     fields = {5'd0, key_id, mss_index};
-    if (IPV6_ENABLE && request_ipv6) begin
-      message = {request_tuple.client_addr, request_tuple.server_addr,
-                 request_tuple.client_port, request_tuple.server_port,
-                 request_isn, counter, fields, 24'd0, 64'd0};
+    if (IPV6_ENABLE && ipv6) begin
+      message = {tuple.client_addr, tuple.server_addr,
+                 tuple.client_port, tuple.server_port,
+                 isn, counter, fields, 24'd0, 64'd0};
       blocks = to_words(message[447 -: MESSAGE_W], 48);
       block_count = COUNT_W'(7);
     end else begin
-      message = {request_tuple.client_addr[31:0], request_tuple.server_addr[31:0],
-                 request_tuple.client_port, request_tuple.server_port,
-                 request_isn, counter, fields, 24'd0, 256'd0};
+      message = {tuple.client_addr[31:0], tuple.server_addr[31:0],
+                 tuple.client_port, tuple.server_port,
+                 isn, counter, fields, 24'd0, 256'd0};
       blocks = to_words(message[447 -: MESSAGE_W], 24);
       block_count = COUNT_W'(4);
     end
   end
 
   // Hash core
-  logic core_ready, core_done;
+  logic core_done;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] core_result;  // a cookie keeps hash bits [26:0]
   /* verilator lint_on UNUSEDSIGNAL */
-  logic start;
-
-  assign start = request_valid && core_ready;
-  assign request_ready = core_ready;
 
   siphash_core #(.MAX_BLOCKS(MAX_BLOCKS), .WHOLE_ROUNDS(IPV6_ENABLE)) core (
     .clk, .reset, .start, .key, .blocks, .block_count,
@@ -128,9 +158,9 @@ module cookie_engine
   always_ff @(posedge clk) begin
     if (start) begin
       held_fields <= {slot_bits, key_id, mss_index};
-      held_hash <= request_cookie[26:0];
+      held_hash <= claimed[26:0];
       held_slot_ok <= slot_ok;
-      held_validate <= request_op == COOKIE_VALIDATE;
+      held_validate <= op == COOKIE_VALIDATE;
     end
   end
 

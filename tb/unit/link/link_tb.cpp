@@ -1794,7 +1794,7 @@ void test_ipv6_cookie_vector() {
   check(reference::cookie(bench.key_current, 1, flow, 0xcafef00d, 0, 3) == 0x39090043u, "reference cookie");
   CookieResult issued = cookie_operation(COOKIE_ISSUE, flow, 0xcafef00d, 3u << 27);
   check(issued.cookie == 0x39090043u, "issued IPv6 cookie %08x, expected 39090043", issued.cookie);
-  check(issued.latency == 20, "IPv6 cookie took %" PRIu64 " cycles, expected 20", issued.latency);
+  check(issued.latency == 21, "IPv6 cookie took %" PRIu64 " cycles, expected 21", issued.latency);
   printf("  IPv6 cookie engine latency %" PRIu64 " cycles\n", issued.latency);
 
   // The model's 48-byte message with slot counter 5, key id 1 and MSS index 2
@@ -1817,7 +1817,7 @@ void test_ipv6_cookie_vector() {
   check(!cookie_operation(COOKIE_VALIDATE, short_form, 0x12345678, second.cookie).match,
         "the IPv4 message of the same tuple differs");
   CookieResult ipv4 = cookie_operation(COOKIE_ISSUE, make_peer(1).flow, 77, 0);
-  check(ipv4.latency == 14, "IPv4 cookie in the dual-stack engine took %" PRIu64 " cycles, expected 14", ipv4.latency);
+  check(ipv4.latency == 15, "IPv4 cookie in the dual-stack engine took %" PRIu64 " cycles, expected 15", ipv4.latency);
   bench.key_id = 0;
 }
 

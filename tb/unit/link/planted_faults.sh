@@ -68,8 +68,8 @@ plant cancel_misses_update_stage pending_table.sv \
   "                          (u_op.valid && !u_op.cancel && u_op.index == a_op.index) ||" \
   ""
 plant slot_counter_low_bits cookie_engine.sv \
-  "    else counter = slot_counter - 32'(slot_distance);" \
-  "    else counter = 32'(slot_bits);"
+  "    counter = slot_counter - 32'(slot_distance);" \
+  "    counter = 32'(slot_bits);"
 plant checksum_carry frame_builder.sv \
   "    return partial[15:0] + 16'(partial[16]);" \
   "    return partial[15:0];"
@@ -127,9 +127,9 @@ plant_dual ipv6_pseudo_header_addresses frame_builder.sv \
 plant_dual action_kind_of_last_segment link_controller.sv \
   "                      ipv6: client_open ? operand.ipv6 : update_context.ipv6," \
   "                      ipv6: operand.ipv6,"
-plant_dual slot_counter_low_bits_dual cookie_engine.sv \
-  "    if (IPV6_ENABLE) counter = counters_back[slot_distance];" \
-  "    if (IPV6_ENABLE) counter = 32'(slot_bits);"
+plant_dual request_not_staged cookie_engine.sv \
+  "        claimed <= request_cookie;" \
+  ""
 plant_dual server_recompute_as_ipv4 link_controller.sv \
   "      cookie_request_ipv6 = server_ipv6;" \
   "      cookie_request_ipv6 = 1'b0;"

@@ -27,8 +27,18 @@ cookie that an ACK claims (acknowledgment number less one) was registered at the
 step, and the flow-limit sums were formed ahead of the open's decision, which removed the path of
 the tree before this work (109.21 MHz). The worst path then ran from the client segment's kind
 through the slot counter's subtraction and the message into the hash core's block registers.
-Selecting the counter from four values formed ahead did not help (99.11 MHz, on the landed tree
-68f7e4c), since the path is mostly routing across a controller that grew by a fifth.
+Selecting the counter from four values formed ahead did not help (99.11 MHz, on the tree of
+68f7e4c), since the path is mostly routing across a controller that grew by a fifth. The
+dual-stack cookie engine now registers its request and assembles the message in the next cycle,
+which takes the requesters' three-way tuple multiplexer and the op decode off the message paths at
+the cost of 356 flip-flops and one cycle a hash (108.39 MHz). Its worst path is the frame
+builder's word multiplexer, eight LUT levels from the field register into the generated word:
+
+    Info:      setup  0.00  9.23 Source builder.generated_word_TRELLIS_FF_Q_2.DI
+    ERROR: Max frequency for clock 'clk': 108.39 MHz (FAIL at 120.00 MHz)
+
+Selecting the address word a cycle ahead, or a shift register for the addresses, would shorten
+it; neither was tried.
 
 ## Results
 
@@ -43,10 +53,11 @@ Selecting the counter from four values formed ahead did not help (99.11 MHz, on 
 | claimed cookie registered | dual-stack | 109.00 | 7,131 | 455 | 146 | 6,747 | 18 |
 | flow-limit sums ahead | dual-stack | 109.21 | 7,177 | 453 | 146 | 6,747 | 18 |
 | counter selected, 68f7e4c | dual-stack | 99.11 | 7,239 | 485 | 146 | 6,747 | 18 |
+| request registered in the cookie engine | dual-stack | 108.39 | 7,172 | 452 | 146 | 7,103 | 18 |
 
 The IPv4 variant keeps its size within synthesis noise; the 32 flip-flops are the registered
-claimed cookie. The dual-stack controller grows by 1,200 to 1,300 LUT4 and 808 flip-flops a link,
-about 5,000 LUT4 for the four links. Of that, the whole-round core adds two 64-bit adders (about
+claimed cookie. The dual-stack controller grows by 1,248 LUT4 and 1,164 flip-flops a link, about
+5,000 LUT4 and 4,700 flip-flops for the four links. Of that, the whole-round core adds two 64-bit adders (about
 90 carry cells), and the rest is the upper address bits that are now live: the IPv6 message and
 its block registers in the cookie engine, the three-way tuple multiplexer in front of it, the
 action queue in LUT RAM (46 more blocks), the action register, and the frame request and builder
@@ -56,4 +67,6 @@ each port in one block.
 ## Not checked
 
 Only seed 1 was run, and the dual-stack link controller misses 120 MHz in every run here, as it
-did before this work. No run of the full design was made for `make area` or placement.
+did before this work; its best figure with the IPv6 handshake is 110.24 MHz and the final tree's
+108.39 MHz, against 110.40 MHz before. The IPv4 controller was last timed before the flow-limit
+change, which does not alter its logic's function. No run of the full design was made for `make area` or placement.
