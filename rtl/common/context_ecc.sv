@@ -48,27 +48,15 @@ module context_ecc #(
 
   localparam logic [DATA_W*CHECK_W-1:0] COLUMNS = column_table();
 
-  // Encoder: each check bit is the parity of the data bits in its row of the code, written as one
-  // reduction so that synthesis builds a balanced tree; a chain of column XORs came out eleven LUT
-  // levels deep for 328 data bits.
-  typedef logic [CHECK_W-1:0][DATA_W-1:0] row_masks_t;
-
-  function automatic row_masks_t row_masks();
-    row_masks_t rows = '0;
+  function automatic logic [CHECK_W-1:0] check_bits(input logic [DATA_W-1:0] data);
+    logic [CHECK_W-1:0] check = '0;
     for (int i = 0; i < DATA_W; i++)
-      for (int k = 0; k < CHECK_W; k++) rows[k][i] = COLUMNS[CHECK_W * i + k];
-    return rows;
+      if (data[i]) check ^= COLUMNS[CHECK_W * i +: CHECK_W];
+    return check;
   endfunction
 
-  localparam row_masks_t ROW_MASKS = row_masks();
-
-  logic [CHECK_W-1:0] encode_check;
-
-  always_comb begin
-    for (int k = 0; k < CHECK_W; k++) encode_check[k] = ^(encode_data & ROW_MASKS[k]);
-  end
-
-  assign encode_word = {encode_check, encode_data};
+  // Encoder
+  assign encode_word = {check_bits(encode_data), encode_data};
 
   // Syndrome groups: for each check bit, the code word bits it covers, four to a group
   typedef logic [CHECK_W-1:0][GROUPS-1:0][CODE_W-1:0] group_masks_t;
