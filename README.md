@@ -15,15 +15,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It lints the RTL of both variants with Verilator and Yosys (read_slang), runs the flow model's unit
-tests, the pin plan check with its planted faults, the unit testbenches, the top-level testbench
-against the flow model, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
-LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to show
-the checks catch them. The dual-stack variant's lint, synthesis and packing joined CI with its
-five-word splice entries. They add a second Verilator and read_slang lint of about 15 s, a
-synthesis that took 9 to 15 minutes on one core here beside other runs (the IPv4 one took 6),
-which `make ci -j` runs beside the IPv4 synthesis and the testbenches, and a pack of about 15 s.
-The lookup and aging unit tests now build and run the engine for both variants, about 30 s and
-1 minute more. Tools used: Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
+tests, the pin plan check with its planted faults and the unit testbenches, runs the top-level
+testbench against the flow model with every case of the IPv4 variant and a subset of 21 cases of
+the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
+LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
+show the checks catch them. A dry run of CI from a clean clone of commit 7eb91a1, with an empty
+HOME, took 27 minutes on this machine beside other jobs; the IPv4 testbench took 12 minutes with
+4 jobs, the dual-stack subset 6, and each synthesis runs beside them on one core. Tools used:
+Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
 
@@ -59,9 +58,10 @@ Targets run outside CI:
 The top-level testbench of the IPv4 variant gives 48 passed, 0 failed, 1 skipped and 3 known
 misses (seed 1) on the tree of this commit's parent in a clean CI run, and the other figures come
 from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
-lints, synthesizes and packs, with its wider buckets, five-word splice entries and 512 contexts a
-link, but its IPv6 parser walk, IPv6 frames and second hash core are not written, so the
-dual-stack RTL bridges every IPv6 frame, and it does not fit the device (known issue 4).
+carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
+controller, with its wider buckets, five-word splice entries and 512 contexts a link. IPv6 hold
+and replay are not built, so early IPv6 data is refused and counted, and the variant does not fit
+the device (known issue 4).
 
 ### Built and tested
 
@@ -72,16 +72,17 @@ dual-stack RTL bridges every IPv6 frame, and it does not fit the device (known i
 | Splice-table lookup engine: cuckoo buckets, two relocation steps, stash, bucket holds, two-word (IPv4) and five-word (dual-stack) entries | built | `tb/unit/lookup` against the flow model, in both variants |
 | Splice-table aging sweep: close linger, server close time, idle timeout | built | `tb/unit/lookup`, phase `aging`, against its own scoreboard; `tb/unit/aging`, the whole table of each variant against the flow model; top-level cases |
 | Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
+| IPv6 header walk and ICMPv6 error rewrite of the dual-stack port parser | built | `tb/unit/datapath`, dual-stack phases; top-level cases `ipv6_unchecked_forms`, `ipv6_extension_headers`, `unchecked_tcp_forms` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Synchronous FIFO in LUT RAM with its head word shown ahead of the read | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
-| Link controller: SipHash cookies, pending table, neighbour table, server handshake, frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` |
+| Link controller: SipHash cookies (a whole SipRound a cycle in the dual-stack variant), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
-| IPv6 parser walk, IPv6 frames and the second hash core of the dual-stack variant | not built | the dual-stack RTL bridges every IPv6 frame |
+| IPv6 hold and replay of the dual-stack variant | not built | early IPv6 data is refused and counted (`LC_DATA_REFUSED`); `ipv6_hold_replay` reports itself not run |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). With the hold manager built (seed 1) it
-closes with 45 passed, 0 failed, 1 skipped and 5 known misses. The cases cover handshakes and spliced data on
+the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 48
+passed, 0 failed, 1 skipped and 3 known misses (seed 1). The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -98,7 +99,7 @@ the hold buffer, `flow_ack_before_insert`, `flow_drain_at_dequeue` and `flow_rep
 `flow_splice_during_replay` differs from the model only in the lookup engine's hit count and is
 reported as not run with its reason (`tb/top/README.md`). Early data held on all four links is
 replayed byte for byte (`hold_replay_all_links`), and the hold timeout frees a chain toward a
-silent server (`hold_timeout_silent_server`); the other five cases of the hold buffer are known
+silent server (`hold_timeout_silent_server`); three other cases of the hold buffer are known
 misses (known issue 3). The aging sweep, M3, M6,
 the context takeover and the repeated SYN-ACK have their cases: the last ACK and a retransmitted FIN spliced in the
 close linger and the entry gone after it (`fin_close_retransmitted`), an idle flow aged out and its
@@ -109,7 +110,14 @@ handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`), a 
 repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`), and the port
 parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 `tcp_fragments_to_server`). The bench's flow model follows the rules as built
-(`tb/top/built_rules.h`). The flow model's 80 unit tests pass.
+(`tb/top/built_rules.h`). The dual-stack variant runs the same bench with twelve IPv6 cases
+written from the specification: handshakes on all four links, spliced IPv6 data, a SYN flood,
+client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
+flows mixed on every link, aging, a `core` reset and held IPv6 data. In the CI dry run of commit
+7eb91a1 its CI subset gave 19 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
+IPv6 hold, and `ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6
+SYN flood, aging and `core` reset cases run in `make testbench-dual-full` only and were last run
+on a tree before the final rebase. The flow model's 95 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`).
 
@@ -243,15 +251,23 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    device's OE# was found released one cycle too early for the last read of a burst, in the
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
    the top-level testbench have checked that.
-4. The dual-stack variant lints, synthesizes and packs, but its IPv6 parser walk, IPv6 frames
-   and second hash core are not written, so its RTL bridges every IPv6 frame. It has not been
-   placed, and the top-level testbench runs the IPv4 variant only; the dual-stack lookup engine
-   is checked by the lookup and aging unit tests alone. With the hold-buffer manager in the
-   tree it does not fit the device: it synthesizes to 65,216 LUT4 and 5,194 carry cells and packs
-   into 84,276 logic cells (TRELLIS_COMB) against the device's 83,640, before the IPv6 parser
-   walk, the IPv6 frames and the second hash cores are added. `make pack-dual` reports that as a
-   known miss of the pack check, which fails on any resource over the device's count otherwise.
-   Before the hold-buffer manager landed it packed into 73,435 (87 %).
+4. The dual-stack variant does not fit the device. With the IPv6 header walk, the ICMPv6 rewrite,
+   the IPv6 handshake and the hold manager's writers it packs into 102,401 logic cells and 88,943
+   flip-flops against 83,640 (CI dry run of commit 7eb91a1), and `make pack-dual` reports the
+   overrun as a known miss of the pack check. Before the IPv6 handshake, on the tree of 73dde75,
+   `flow/area.py` gave 73,062 LUT4 against about 55,000, 16,841 more than the IPv4 variant against
+   the 8,800 estimated: the parsers add 6,730 LUT4 and 9,160 flip-flops, the link controllers
+   5,955 and the lookup engine 3,898, because the parsers now drive the upper 96 address bits and
+   the 288-bit tuple logic behind them is no longer trimmed away. The IPv6 handshake adds about
+   1,250 LUT4 a link more. One cookie core that makes a whole SipRound a cycle serves both tuple
+   lengths in place of a second core. Out of context the dual-stack link controller with the IPv6
+   handshake reaches 113.31 MHz against 120 at seed 1 on commit 7eb91a1 (7,127 LUT4, 7,115
+   flip-flops, 18 EBR; `flow/ooc.sh link_controller 90` with `OOC_VARIANT=dual`), its worst path
+   through the frame builder's word multiplexer (run record *Link controller out of context with
+   the IPv6 handshake*); the IPv4 controller reaches 132.17 MHz on the same tree. IPv6 data that
+   reaches a waiting context is refused and counted in `LC_DATA_REFUSED`, because IPv6 hold and
+   replay are not built, and `ipv6_hold_replay` reports itself not run. The dual-stack variant
+   has not been placed.
 5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of
    commit 1c82deb gives 53,243 LUT4 and 5,450 carry cells for the IPv4 variant against 46,200
    LUTs, and 56,807 LUT4 for the dual-stack one against about 55,000. The link controllers take
@@ -259,8 +275,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    7,200 and the hold-buffer manager 3,992 against 2,400. The hold manager's writer for each
    client port took the manager to 7,127 LUT4 and the IPv4 variant to 56,221 (commit aff096b,
    same script). The specification's section "Logic by unit" gives every unit against its row and
-   the cause for each one more than a quarter over. The dual-stack variant adds only 3,564 LUT4
-   so far, because its IPv6 parser walk, IPv6 frames and second hash core are not all built.
+   the cause for each one more than a quarter over. The dual-stack variant's growth is in item 4.
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
