@@ -56,8 +56,8 @@ Targets run outside CI:
 ## Status
 
 The top-level testbench of the IPv4 variant gives 48 passed, 0 failed, 1 skipped and 3 known
-misses (seed 1) on the tree of this commit's parent in a clean CI run, and the other figures come
-from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
+misses (seed 1) in a CI dry run from a clean clone of commit 7eb91a1, whose design and tests this
+commit carries unchanged, and the other figures come from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
 carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
 controller, with its wider buckets, five-word splice entries and 512 contexts a link. IPv6 hold
 and replay are not built, so early IPv6 data is refused and counted, and the variant does not fit
