@@ -426,3 +426,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     covered by a phase that fills the stash, refuses a 17th insert and ages every entry out
     against the flow model (commit 198162d), and `make -C tb/unit/lookup planted` catches all 13
     faults in both variants.
+27. The top-level testbench gives each case 600 s of wall-clock time. In a CI dry run on a machine
+    loaded to about 25 jobs on 15 cores, `fin_close_retransmitted` reached that limit and failed,
+    while it passes in about 5 minutes with the machine less loaded. A case is therefore judged
+    partly by the machine's load, not only by simulated time.
