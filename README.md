@@ -428,5 +428,5 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     faults in both variants.
 27. The top-level testbench gives each case 600 s of wall-clock time. In a CI dry run on a machine
     loaded to about 25 jobs on 15 cores, `fin_close_retransmitted` reached that limit and failed,
-    while it passes in about 5 minutes with the machine less loaded. A case is therefore judged
+    while it passes in 91 s (IPv4) and 100 s (dual-stack) in the final dry run. A case is judged
     partly by the machine's load, not only by simulated time.
