@@ -9,6 +9,13 @@ yosys proc
 # *_select_copies are copies of one register for separate groups of loads, kept apart in the same way.
 yosys setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies */w:*_select_copies %u %u %ci1
 
-yosys synth_ecp5 -nowidelut -top synproxy_top
+# A clock enable or sync reset that drives one flip-flop alone takes a control set of its own and
+# leaves the other flip-flop of its slice unused. Such enables and resets are moved into the LUT in
+# front of the flip-flop, which cost 56 LUT4 on the whole design.
+yosys synth_ecp5 -nowidelut -top synproxy_top -run begin:map_ffs
+yosys opt_clean
+yosys dfflegalize -minsrst 2 -mince 2 -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_SDFF_?P?_} r \
+  -cell {$_DFFE_??_} 01 -cell {$_DFFE_?P??_} r -cell {$_SDFFE_?P??_} r -cell {$_DLATCH_?_} x
+yosys synth_ecp5 -nowidelut -top synproxy_top -run map_ffs:
 yosys tee -q -o $::env(OUT)/utilization.txt stat
 yosys write_json $::env(OUT)/synproxy.json
