@@ -3,12 +3,12 @@
 The netlists that stalled in the static placer's strict legaliser (run record *Placement after
 the area changes: strict legaliser unfinished at 87 %*) had their flip-flops in about 2,800
 control sets of clock, LSR and clock enable, 918 of which held a single flip-flop in the netlist
-of main at ebbf7ce. Each such flip-flop leaves the other flip-flop site of its slice unusable. Two
-syntheses of that tree were made with `dfflegalize -minsrst N -mince N` between the
-`synth_ecp5` steps `map_ffs` and the rest, beside one of the committed script, which moves an enable or sync reset driving fewer than
-N flip-flops into the LUT in front of them. Each of the three was packed with `nextpnr-ecp5 --pack-only`, and
-the control sets were counted from the netlist by a short script over the TRELLIS_FF cells'
-CLK, LSR and CE nets.
+of main at ebbf7ce. Each such flip-flop leaves the other flip-flop site of its slice unusable.
+That tree was synthesized three times, once with the committed script and twice with
+`dfflegalize -minsrst N -mince N` between the `synth_ecp5` step `map_ffs` and the steps before
+it, which moves an enable or sync reset driving fewer than N flip-flops into the LUT in front of
+them. Each netlist was packed with `nextpnr-ecp5 --pack-only`, and the control sets were counted
+by a short script over the TRELLIS_FF cells' CLK, LSR and CE nets.
 
 ## Results
 
@@ -23,8 +23,8 @@ CLK, LSR and CE nets.
 
 The first setting removes 793 control sets for 56 LUT4, because an enable or reset of one
 flip-flop nearly always fits in the LUT that already feeds it. The second removes 641 more for
-another 757 logic cells, which the design cannot spare at 92 %. `flow/synth.tcl` and `flow/ooc.sh` now
-apply the first setting.
+another 757 logic cells, which the design cannot spare at 92 %. `flow/synth.tcl` and
+`flow/ooc.sh` now apply the first setting.
 
 ## Not checked
 
