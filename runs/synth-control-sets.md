@@ -8,7 +8,7 @@ That tree was synthesized three times, once with the committed script and twice 
 `dfflegalize -minsrst N -mince N` between the `synth_ecp5` step `map_ffs` and the steps before
 it, which moves an enable or sync reset driving fewer than N flip-flops into the LUT in front of
 them. Each netlist was packed with `nextpnr-ecp5 --pack-only`, and the control sets were counted
-by a short script over the TRELLIS_FF cells' CLK, LSR and CE nets.
+by `flow/control_sets.py`, which groups the TRELLIS_FF cells by their CLK, LSR and CE nets.
 
 ## Results
 
@@ -26,8 +26,16 @@ flip-flop nearly always fits in the LUT that already feeds it. The second remove
 another 757 logic cells, which the design cannot spare at 92 %. `flow/synth.tcl` and
 `flow/ooc.sh` now apply the first setting.
 
+`flow/control_sets.py build/synth-ipv4/synproxy.json` on the first setting:
+
+| Group | Nets | Flip-flops | Of at most 1 | Of at most 2 | Of at most 4 | Of at most 8 | Of at most 16 | Of at most 64 | Larger |
+|---|---|---|---|---|---|---|---|---|---|
+| LSR | 561 | 62425 | 16 | 177 | 108 | 51 | 52 | 128 | 29 |
+| CE | 1550 | 62425 | 0 | 174 | 138 | 421 | 271 | 382 | 164 |
+| control set | 2038 | 62425 | 78 | 288 | 235 | 447 | 320 | 502 | 168 |
+
 ## Not checked
 
-Neither netlist was placed, since both are above the density at which every placement of this
+None of the three netlists was placed, since all are above the density at which every placement of this
 design has stalled. The out-of-context timing of the units was not rerun with the setting; a
 unit's figure changes only where a single-flip-flop enable or reset lies on its worst path.
