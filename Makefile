@@ -124,7 +124,7 @@ area:
 
 # Unit timing out of context
 ooc:
-	flow/ooc.sh splice_lookup 90 && OOC_VARIANT=dual flow/ooc.sh splice_lookup 90
+	flow/ooc.sh splice_lookup_channels 90 && OOC_VARIANT=dual flow/ooc.sh splice_lookup_channels 90
 	flow/ooc.sh link_controller 90 && flow/ooc.sh port_parser 90
 	OOC_IO=standins flow/ooc.sh rgmii_port rgmii_rxc=125 tx_clk=125 tx_clk_90=125 core_clk=90
 	OOC_IO=standins flow/ooc.sh zbt_controller sram_clk=133.33 sram_capture_clk=133.33 core_clk=90

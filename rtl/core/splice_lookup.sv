@@ -223,6 +223,19 @@ module splice_lookup
   bucket_t second_bucket [CONTEXTS];
   logic [TAG_W-1:0] context_tag [CONTEXTS];
   logic [KEY_W+31:0] context_entry [CONTEXTS];   // {tuple key, offset of the request}
+
+  // A requester's request lines hold from the edge that accepts the request until its response
+  // leaves (the request slices in front of the engine keep them), so a context reads its request
+  // from them and keeps no copy. Only the second bucket is registered, for the admission compares.
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      context_op[k] = request[k].op;
+      from_server[k] = request[k].from_server;
+      first_bucket[k] = request[k].bucket[BUCKET_BITS-1:0];
+      context_tag[k] = request[k].tag;
+      context_entry[k] = {request_key(request[k].tuple), request[k].offset};
+    end
+  end
   descriptor_t descriptor [CONTEXTS];     // way, mask and field are read from the descriptor memory
   logic [CONTEXTS-1:0] descriptor_fresh;    // fields are the first header read, not the memory's
   splice_status_t answer_status [CONTEXTS];
@@ -278,25 +291,17 @@ module splice_lookup
   assign request_ready = !sram_in_reset && !reset ? ready_mask | (r1_fast ? fast_ready : '0) : '0;
   assign accept = request_valid & request_ready;
 
-  // In the dual-stack variant a free context takes its request lines in every cycle, so the accept
-  // strobe does not reach the 320-bit tuple registers; once the context is busy they keep what the
-  // accepting edge took. The fast answer reaches these enables through a copy of its flip-flop,
-  // which keeps the enables' wide fan-out apart from the free and ready logic.
+  // In the dual-stack variant a free context takes its second bucket in every cycle, so the accept
+  // strobe does not reach its registers; once the context is busy they keep what the accepting
+  // edge took. The fast answer reaches these enables through a copy of its flip-flop, which keeps
+  // the enables apart from the free and ready logic.
   logic [CONTEXTS-1:0] capture;
 
   assign capture = IPV6_ENABLE ? free | (r1_fast_capture ? fast_onehot_q : '0) : accept;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < CONTEXTS; k++) begin
-      if (capture[k]) begin
-        context_op[k] <= request[k].op;
-        from_server[k] <= request[k].from_server;
-        first_bucket[k] <= request[k].bucket[BUCKET_BITS-1:0];
-        second_bucket[k] <= alternate(request[k].bucket[BUCKET_BITS-1:0], request[k].tag);
-        context_tag[k] <= request[k].tag;
-        context_entry[k] <= {request_key(request[k].tuple), request[k].offset};
-      end
-    end
+    for (int k = 0; k < CONTEXTS; k++)
+      if (capture[k]) second_bucket[k] <= alternate(request[k].bucket[BUCKET_BITS-1:0], request[k].tag);
   end
 
   // Arrival order, for fairness between conflicting requests
@@ -391,7 +396,7 @@ module splice_lookup
   logic stash_age_valid, stash_aged_valid;
   logic [4:0] stash_aged_closed, stash_aged_idle;
 
-  bucket_t pick_first, pick_second, spec_bucket;
+  bucket_t pick_first, spec_bucket;
   logic [TAG_W-1:0] pick_tag, spec_tag;
   logic pick_writer, pick_insert, pick_update, pick_upgrade, pick_plain;
   logic spec_update, spec_plain;
@@ -464,11 +469,16 @@ module splice_lookup
     end
   end
 
-  // One-hot selections are written as an OR of masked terms, which maps to a balanced tree.
+  // One-hot selections are written as an OR of masked terms, which maps to a balanced tree. A
+  // relocation target or a visit names one bucket, and a context's second bucket follows from
+  // its first and its tag.
+  logic pick_writer_held;
+
+  assign pick_writer_held = pick_other_held[CONTEXTS] || pick_other_held[CONTEXTS+1];
+
   always_comb begin
     pick_first = (pick_other_held[CONTEXTS] ? unit_reserve_bucket : '0) |
                  (pick_other_held[CONTEXTS+1] ? visit_bucket : '0);
-    pick_second = pick_first;
     pick_tag = '0;
     pick_writer = pick_other_held[CONTEXTS] || pick_other_held[CONTEXTS+1];
     pick_insert = 1'b0;
@@ -479,7 +489,6 @@ module splice_lookup
                   (pick_other_held[CONTEXTS+1] ? SOURCE_VISIT : '0);
     for (int k = 0; k < CONTEXTS; k++) begin
       pick_first |= pick_onehot[k] ? first_bucket[k] : '0;
-      pick_second |= pick_onehot[k] ? second_bucket[k] : '0;
       pick_tag |= pick_onehot[k] ? context_tag[k] : '0;
       pick_writer |= pick_onehot[k] && (is_writer_op[k] || in_state(state[k], CONTEXT_UPGRADE));
       pick_insert |= pick_onehot[k] && is_insert_op[k];
@@ -524,7 +533,7 @@ module splice_lookup
     a2_kind <= pick_other_held[CONTEXTS] ? CHECK_RESERVE : pick_other_held[CONTEXTS+1] ? CHECK_VISIT :
                pick_upgrade ? CHECK_UPGRADE : CHECK_ADMIT;
     a2_first <= pick_first;
-    a2_second <= pick_second;
+    a2_second <= pick_writer_held ? pick_first : alternate(pick_first, pick_tag);
     a2_tag <= pick_tag;
     a2_writer <= pick_writer;
     a2_insert <= pick_insert;
@@ -724,10 +733,6 @@ module splice_lookup
   logic [1:0] stash_result_close;
   logic stash_result_taken;
   logic [CONTEXT_W-1:0] stash_next;
-  logic [KEY_W-1:0] stash_probe_key;
-  splice_op_t stash_probe_op;
-  logic stash_probe_from_server;
-  logic [31:0] stash_probe_offset;
   logic stash_any_waiting;
 
   logic unit_stash_valid, unit_stash_done, unit_stash_placed;
@@ -750,9 +755,10 @@ module splice_lookup
   assign stash_key_request = stash_active && !stash_probe_sent;
 
   // One probe at a time: fetch the tuple, walk the stash, hold the result until its context
-  // has taken it.
+  // has taken it. The stash registers the tuple as port B selects it.
+  assign stash_probe_start = key_grant_stash && !reset && !sram_in_reset;
+
   always_ff @(posedge clk) begin
-    stash_probe_start <= 1'b0;
     if (reset || sram_in_reset) begin
       stash_active <= 1'b0;
       stash_probe_sent <= 1'b0;
@@ -765,16 +771,11 @@ module splice_lookup
         stash_probe_sent <= 1'b0;
       end
     end else if (key_grant_stash) begin
-      stash_probe_start <= 1'b1;
       stash_probe_sent <= 1'b1;
-      stash_probe_key <= key_selected[KEY_W+31:32];
-      stash_probe_offset <= key_selected[31:0];
-      stash_probe_op <= context_op[stash_context];
-      stash_probe_from_server <= from_server[stash_context];
     end else if (stash_probe_done) begin
       stash_result_valid <= 1'b1;
       stash_result_hit <= stash_probe_hit;
-      stash_result_zero <= stash_probe_op == OP_DELETE;
+      stash_result_zero <= context_op[stash_context] == OP_DELETE;
       stash_result_offset <= stash_answer_offset;
       stash_result_close <= stash_answer_close;
     end else if (stash_result_taken) begin
@@ -790,9 +791,10 @@ module splice_lookup
   splice_stash #(.BUCKET_BITS(BUCKET_BITS), .KEY_W(KEY_W)) stash (
     .clk, .reset, .flush(sram_in_reset),
     .query_bucket(a2_first), .query_tag(a2_tag), .query_match(stash_query_match),
-    .probe_start(stash_probe_start), .probe_op(stash_probe_op), .probe_from_server(stash_probe_from_server),
-    .probe_key(stash_probe_key),
-    .probe_offset(stash_probe_offset),
+    .probe_start(stash_probe_start), .probe_op(context_op[stash_context]),
+    .probe_from_server(from_server[stash_context]),
+    .probe_key(key_selected[KEY_W+31:32]),
+    .probe_offset(key_selected[31:0]),
     .probe_done(stash_probe_done), .probe_hit(stash_probe_hit),
     .probe_answer_offset(stash_answer_offset), .probe_answer_close(stash_answer_close),
     .insert_valid(unit_stash_valid), .insert_bucket(unit_stash_bucket), .insert_tag(unit_stash_tag),
@@ -1044,7 +1046,7 @@ module splice_lookup
   logic [CONTEXT_W-1:0] grant_index;
   logic [CONTEXT_W-1:0] s0_index;
 
-  bucket_t grant_bucket, s0_allocate_bucket;
+  bucket_t grant_bucket, s0_other_bucket;
 
   always_comb begin
     grant_write = 1'b0;
@@ -1054,7 +1056,6 @@ module splice_lookup
     for (int k = 0; k < CONTEXTS; k++) begin
       grant_write |= slow_grant[k] && descriptor[k].kind == DESCRIPTOR_WRITE_HEADER;
       grant_index |= slow_grant[k] ? CONTEXT_W'(k) : '0;
-      grant_bucket |= slow_grant[k] ? (descriptor[k].second ? second_bucket[k] : first_bucket[k]) : '0;
     end
     grant_write |= slow_grant[CONTEXTS] && unit_issue_first;
     grant_write |= slow_grant[CONTEXTS+2] && visit_issue_write;
@@ -1072,7 +1073,7 @@ module splice_lookup
     if (s0_load) begin
       s0_onehot <= slow_grant;
       s0_index <= grant_index;
-      s0_allocate_bucket <= grant_bucket;
+      s0_other_bucket <= grant_bucket;
       s0_first <= grant_write;
       s0_maintain_write <= maintain_request_write;
       s0_maintain_bucket <= maintain_request_bucket;
@@ -1133,7 +1134,19 @@ module splice_lookup
   logic [TAG_W-1:0] s0_tag;
   logic s0_full, s0_plain;
 
-  assign s0_bucket = s0_allocate_bucket;
+  // The first bucket and tag of an admitted request, written as A4 decides its admission and read
+  // by the slow issue stage, whose grants come later.
+  logic [BUCKET_BITS+TAG_W-1:0] admitted_memory [16];
+  bucket_t s0_admitted_first;
+  logic [TAG_W-1:0] s0_admitted_tag;
+
+  always_ff @(posedge clk) begin
+    if (a4_valid && a4_kind == CHECK_ADMIT) admitted_memory[a4_source] <= {a4_first, a4_tag};
+  end
+
+  assign {s0_admitted_first, s0_admitted_tag} = admitted_memory[s0_index];
+  assign s0_bucket = s0_onehot[CONTEXTS-1:0] == '0 ? s0_other_bucket :
+                     s0_second ? alternate(s0_admitted_first, s0_admitted_tag) : s0_admitted_first;
 
   assign s0_descriptor = descriptor_memory[s0_index];
   assign s0_descriptor_zero = (s0_onehot[CONTEXTS-1:0] & ~descriptor_fresh) == '0;
@@ -1144,11 +1157,10 @@ module splice_lookup
   assign s0_field = s0_descriptor_zero ? '0 : s0_descriptor.field;
 
   always_comb begin
-    s0_tag = '0;
+    s0_tag = s0_onehot[CONTEXTS-1:0] != '0 ? s0_admitted_tag : '0;
     s0_full = 1'b0;
     s0_plain = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      s0_tag |= s0_onehot[k] ? context_tag[k] : '0;
       s0_full |= s0_onehot[k] && is_update_op[k];
       s0_plain |= s0_onehot[k] && context_op[k] == OP_LOOKUP;
     end
@@ -1177,7 +1189,7 @@ module splice_lookup
         i1_pair <= 1'b0;
         i1_last <= 1'b1;
         i1_update <= 1'b1;
-        i1_address <= header_address(s0_allocate_bucket);
+        i1_address <= header_address(s0_other_bucket);
         i1_tag.source <= SOURCE_VISIT;
         i1_tag.entry <= 1'b0;
       end else if (s0_onehot[CONTEXTS+1]) begin
@@ -2256,7 +2268,7 @@ module splice_lookup
   always_comb begin
     log_allocate = s0_fresh && s0_first;
     log_allocate_mask = s0_onehot[CONTEXTS] ? s0_unit_buckets : 3'b001;
-    log_allocate_bucket[0] = s0_allocate_bucket;
+    log_allocate_bucket[0] = s0_bucket;
     log_allocate_bucket[1] = s0_unit_bucket_1;
     log_allocate_bucket[2] = s0_unit_bucket_2;
     log_allocate_owner = s0_onehot[CONTEXTS] ? SOURCE_INSERT : s0_onehot[CONTEXTS+2] ? SOURCE_VISIT : s0_index;
@@ -2507,6 +2519,12 @@ module splice_lookup
 
   bucket_t write_bucket;
   logic [CONTEXTS-1:0] outstanding;
+  splice_request_t held_request [CONTEXTS];
+  logic [CONTEXTS-1:0] holding;
+
+  // A context answered by the fast path may already show its requester's next request, and its
+  // own request has finished, so it holds no bucket in that cycle.
+  assign holding = admitted & ~fast_answered;
   int busy_cycles [CONTEXTS];
   int visit_cycles;
 
@@ -2546,7 +2564,7 @@ module splice_lookup
         end
         for (int j = 0; j < CONTEXTS; j++) begin
           if (CONTEXT_W'(j) != i1_source && !(i1_source == SOURCE_INSERT && CONTEXT_W'(j) == insert_context))
-            assert (!(admitted[j] && holds(CONTEXT_W'(j), write_bucket)))
+            assert (!(holding[j] && holds(CONTEXT_W'(j), write_bucket)))
               else $error("splice_lookup: bucket %h written while context %0d holds it", write_bucket, j);
         end
       end
@@ -2565,7 +2583,7 @@ module splice_lookup
       for (int k = 0; k < CONTEXTS; k++)
         if ((a4_entering[k] && is_writer_op[k]) || a4_upgrading[k])
           for (int j = 0; j < CONTEXTS; j++)
-            assert (j == k || !(admitted[j] && (holds(CONTEXT_W'(j), first_bucket[k]) ||
+            assert (j == k || !(holding[j] && (holds(CONTEXT_W'(j), first_bucket[k]) ||
                                                 holds(CONTEXT_W'(j), second_bucket[k]))))
               else $error("splice_lookup: writer %0d admitted while context %0d holds its bucket", k, j);
 
@@ -2591,10 +2609,17 @@ module splice_lookup
       end
       outstanding <= (outstanding & ~response_valid) | accept;
 
+      // The request lines hold until the response, since the contexts keep no copy.
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (accept[k]) held_request[k] <= request[k];
+        assert (!(outstanding[k] && !response_valid[k] && request[k] != held_request[k]))
+          else $error("splice_lookup: request lines of requester %0d changed before its response", k);
+      end
+
       // An aging visit holds its bucket alone and ends in bounded time.
       if (visit_holding_seen)
         for (int j = 0; j < CONTEXTS; j++)
-          assert (!(admitted[j] && holds(CONTEXT_W'(j), visit_bucket)))
+          assert (!(holding[j] && holds(CONTEXT_W'(j), visit_bucket)))
             else $error("splice_lookup: aging visit of bucket %h while context %0d holds it", visit_bucket, j);
       visit_cycles <= visit_state == VISIT_IDLE || sram_in_reset ? 0 : visit_cycles + 1;
       assert (visit_cycles < 20000) else $error("splice_lookup: aging visit stuck in state %0d", visit_state);

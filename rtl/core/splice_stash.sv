@@ -65,7 +65,7 @@ module splice_stash
   logic [1:0] close [STASH_ENTRIES];
   logic [1:0] age [STASH_ENTRIES];
   logic [31:0] offset [STASH_ENTRIES];
-  logic [KEY_W-1:0] key [STASH_ENTRIES];
+  (* ram_style = "block", no_rw_check *) logic [KEY_W-1:0] key [STASH_ENTRIES];
   logic [BUCKET_BITS-1:0] first_bucket [STASH_ENTRIES];
 
   // Signature query
@@ -79,8 +79,10 @@ module splice_stash
 
   assign query_match = signature_match;
 
-  // Probe walk: read one entry a cycle, compare it in the next, and act on a registered match in
-  // the cycle after. The tuple alone decides, since a flow's first bucket and tag follow from it.
+  // Probe walk: read one entry a cycle from the tuple block RAM, register its output, compare it
+  // in the next cycle, and act on a registered match in the cycle after. The block RAM's output is
+  // slow, so it only feeds flip-flops. The tuple alone decides, since a flow's first bucket and tag
+  // follow from it.
   logic probing;
   logic [3:0] index;
   logic index_done;
@@ -88,6 +90,9 @@ module splice_stash
   logic from_server;
   logic [KEY_W-1:0] probe_key_q;
   logic [31:0] new_offset;
+  logic fetch_valid, fetch_last, fetch_entry_valid;
+  logic [3:0] fetch_index;
+  logic [KEY_W-1:0] fetch_key;
   logic read_valid, read_last, read_entry_valid;
   logic [3:0] read_index;
   logic [KEY_W-1:0] read_key;
@@ -207,6 +212,17 @@ module splice_stash
     aged_idle <= 5'($countones(aged_idle_flags));
   end
 
+  // Tuples in block RAM, written by a new entry and read by the walk in every cycle
+  logic key_write;
+
+  assign key_write = !reset && insert_valid && !insert_done && free_found;
+
+  always_ff @(posedge clk) begin
+    if (key_write) key[free_index] <= insert_key;
+    fetch_key <= key[index];
+    read_key <= fetch_key;
+  end
+
   always_ff @(posedge clk) begin
     probe_done <= 1'b0;
     insert_done <= 1'b0;
@@ -225,6 +241,7 @@ module splice_stash
         probing <= 1'b1;
         index <= '0;
         index_done <= 1'b0;
+        fetch_valid <= 1'b0;
         read_valid <= 1'b0;
         matched <= 1'b0;
         walked <= 1'b0;
@@ -233,11 +250,14 @@ module splice_stash
         probe_key_q <= probe_key;
         new_offset <= probe_offset;
       end else if (probing) begin
-        read_valid <= !index_done;
-        read_last <= index == 4'(STASH_ENTRIES - 1);
-        read_index <= index;
-        read_entry_valid <= valid[index];
-        read_key <= key[index];
+        fetch_valid <= !index_done;
+        fetch_last <= index == 4'(STASH_ENTRIES - 1);
+        fetch_index <= index;
+        fetch_entry_valid <= valid[index];
+        read_valid <= fetch_valid;
+        read_last <= fetch_last;
+        read_index <= fetch_index;
+        read_entry_valid <= fetch_entry_valid;
         if (index == 4'(STASH_ENTRIES - 1)) index_done <= 1'b1;
         else index <= index + 4'd1;
         matched <= entry_hit;
@@ -287,7 +307,6 @@ module splice_stash
           signature_tag[free_index] <= insert_tag;
           close[free_index] <= 2'b00;
           age[free_index] <= 2'd0;
-          key[free_index] <= insert_key;
           first_bucket[free_index] <= insert_bucket;
         end
       end

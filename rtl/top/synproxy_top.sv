@@ -157,26 +157,17 @@ module synproxy_top
 
   // Splice table requesters
   // The lookup channels cross the device like the lanes. Each request passes a half-rate register
-  // slice in its requester's reset bridge, which is enough because a requester holds one request
-  // until it is answered. The shared response is registered once at the engine's output.
+  // slice in its requester's reset bridge, inside the lookup engine's wrapper, which is enough
+  // because a requester holds one request until it is answered. The shared response is registered
+  // once at the engine's output.
   logic [REQUESTERS-1:0] lookup_request_valid, lookup_request_ready;
   splice_request_t [REQUESTERS-1:0] lookup_request;
   logic [REQUESTERS-1:0] lookup_response_valid;
   splice_response_t lookup_response;
-  logic [REQUESTERS-1:0] engine_request_valid, engine_request_ready;
-  splice_request_t [REQUESTERS-1:0] engine_request;
   logic [REQUESTERS-1:0] engine_response_valid;
   splice_response_t engine_response;
   logic [REQUESTERS-1:0] requester_reset;
   logic [LOOKUP_COUNTERS-1:0] lookup_events;
-
-  for (genvar r = 0; r < REQUESTERS; r++) begin : g_lookup_channel
-    register_slice #(.WIDTH($bits(splice_request_t)), .FULL_RATE(1'b0)) request_slice (
-      .clk(core_clk), .reset(requester_reset[r]),
-      .in_valid(lookup_request_valid[r]), .in_ready(lookup_request_ready[r]), .in_data(lookup_request[r]),
-      .out_valid(engine_request_valid[r]), .out_ready(engine_request_ready[r]), .out_data(engine_request[r])
-    );
-  end
 
   always_ff @(posedge core_clk) begin
     if (lookup_reset) lookup_response_valid <= '0;
@@ -184,9 +175,9 @@ module synproxy_top
     lookup_response <= engine_response;
   end
 
-  splice_lookup #(.IPV6_ENABLE(IPV6_ENABLE)) lookup (
-    .clk(core_clk), .reset(lookup_reset),
-    .request_valid(engine_request_valid), .request_ready(engine_request_ready), .request(engine_request),
+  splice_lookup_channels #(.IPV6_ENABLE(IPV6_ENABLE)) lookup (
+    .clk(core_clk), .reset(lookup_reset), .requester_reset,
+    .request_valid(lookup_request_valid), .request_ready(lookup_request_ready), .request(lookup_request),
     .response_valid(engine_response_valid), .response(engine_response),
     .sram_request_valid(splice_request_valid), .sram_request_ready(splice_request_ready),
     .sram_request(splice_request),
