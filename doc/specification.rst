@@ -57,7 +57,8 @@ given in the clock and reset plan.
    * - Hold-buffer manager
      - 1
      - ``core``
-     - cell link RAM, 16K × 14, and a segment buffer
+     - cell link RAM, 16K × 14, a segment buffer, a buffer of a frame's first 50 words for each
+       writer and one of the replayed frame's header words
    * - SRAM controller
      - 2
      - ``sram``, ``core``
@@ -2053,13 +2054,14 @@ Link controller                        4      26          28           contexts 
                                                                        buffers 2
 Splice lookup engine                   1      8           0            queues, stash and logs in LUT
                                                                        RAM and flip-flops
-Hold-buffer manager                    1      16          15           cell link RAM 16K × 14 in
-                                                                       14, segment buffer 1
+Hold-buffer manager                    1      16          20           cell link RAM 16K × 14 in
+                                                                       14, segment buffer 1, first
+                                                                       words 4, header words 1
 SRAM controller                        2      4           0            FIFOs in LUT RAM
 Host interface and counters            1      2           6            two banks, each a counter
                                                                        RAM 2 and an LFSR position
                                                                        table 1
-Total                                         178         173
+Total                                         178         178
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
@@ -2167,8 +2169,13 @@ Five units are more than a quarter over their rows:
   row. The MAC and host interface together are far under their two rows.
 * Hold-buffer manager. The manager sums each held frame's chunks as it is written and computes
   each replayed segment's header fields and checksums afresh, beside the free list and chains, the token
-  bucket, the link quotas and the lost-frame handling. How its 3,992 LUT4 split among these was
-  not measured, and no leaner structure was tried.
+  bucket, the link quotas and the lost-frame handling. The writer of each client port, added after
+  this run, took it to 7,539 LUT4, 838 carry cells and 270 LUT RAM blocks out of context, mostly in
+  each writer's first 50 frame words and write jobs in LUT RAM, its chunk sums and requests in
+  flip-flops and their multiplexers. The first words and the replay's header words now sit in five
+  EBR, the chunk sums and write jobs in LUT RAM and the pairs in one register set a writer, which
+  brought it to about 5,150 LUT4, 850 carry cells and 70 LUT RAM blocks (run record *Area of the
+  host interface and the hold manager*).
 * Header parser, checksum and rewrite. The eight parsers take 1,249 LUT4 each against 900, and
   1,496 out of context (run record *Port parser out of context with a registered decision*).
   Since the tree of f4541f4, when they stood 8 % over, they gained the ICMP error rewrite, the

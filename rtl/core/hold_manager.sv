@@ -170,6 +170,7 @@ module hold_manager
   typedef enum logic [4:0] {
     LINK_INIT,
     LINK_IDLE,
+    LINK_DISPATCH,
     LINK_ADMIT,
     LINK_TAKE_READ,
     LINK_TAKE_WAIT,
@@ -193,6 +194,8 @@ module hold_manager
   chain_op_t   op;                  // held whole, its kind is decoded at dispatch
   /* verilator lint_on UNUSEDSIGNAL */
   hold_admit_t admission;
+  logic [14:0] admission_link_cells;  // the link's cells in use and quota, taken with the admission
+  logic [13:0] admission_quota;
   logic [1:0]  step;
   cell_t       walk;
   logic [2:0][CELL_W-1:0] walk_cells;
@@ -202,6 +205,7 @@ module hold_manager
   link_t       chain_turn, admit_turn;
   logic        chain_pick_valid, admit_pick_valid;
   link_t       chain_pick, admit_pick;
+  logic        chain_choice_valid;
   logic [7:0]  replay_barrier_next;
 
   // An append waits for room in its link's write job queue, and a replay for its link's job slot,
@@ -214,12 +218,18 @@ module hold_manager
                         !(chain_op[l].kind == CHAIN_REPLAY && replay_job_valid[l]);
 
   assign chain_pick_valid = chain_wanted != '0;
-  assign chain_pick = round_robin_pick(chain_wanted, chain_turn);
+
+  // The round-robin choice is registered, and the engine takes the chosen operation a cycle later
+  // if it is still wanted.
+  always_ff @(posedge clk) begin
+    chain_pick <= round_robin_pick(chain_wanted, chain_turn);
+    chain_choice_valid <= chain_pick_valid && !reset;
+  end
   assign admit_pick_valid = admit_valid != '0;
   assign admit_pick = round_robin_pick(admit_valid, admit_turn);
 
   logic chain_take, admit_take;
-  assign chain_take = link_state == LINK_IDLE && chain_pick_valid && !reset;
+  assign chain_take = link_state == LINK_IDLE && chain_choice_valid && chain_wanted[chain_pick] && !reset;
   assign admit_take = link_state == LINK_IDLE && !chain_pick_valid && admit_pick_valid && !bucket_take && !reset &&
                       !sram_in_reset;
 
@@ -298,37 +308,44 @@ module hold_manager
             op <= chain_op[chain_pick];
             op_link <= chain_pick;
             chain_turn <= chain_pick + 1'b1;
-            walk <= chain_op[chain_pick].tail;
-            unique case (chain_op[chain_pick].kind)
-              CHAIN_APPEND: link_state <= chain_op[chain_pick].count == 5'd0 ? LINK_APPEND_LAST : LINK_APPEND_READ;
-              CHAIN_RETURN: begin
-                join_head <= chain_op[chain_pick].cell_list[0];
-                join_tail <= chain_op[chain_pick].cell_list[chain_op[chain_pick].cells - 2'd1];
-                join_count <= 5'(chain_op[chain_pick].cells);
-                join_return <= 1'b1;
-                link_state <= LINK_JOIN;
-              end
-              CHAIN_FREE: link_state <= LINK_FREE_READ;
-              CHAIN_REPLAY: begin
-                step <= 2'd0;
-                link_state <= LINK_REPLAY_READ;
-              end
-              default: begin
-                // Pop: the frame's cells are those the link replayed last.
-                walk <= popped_cell[chain_pick][popped_count[chain_pick] - 2'd1];
-                link_state <= chain_op[chain_pick].count == 5'(popped_count[chain_pick]) ? LINK_JOIN : LINK_POP_READ;
-                join_head <= popped_cell[chain_pick][0];
-                join_tail <= popped_cell[chain_pick][popped_count[chain_pick] - 2'd1];
-                join_count <= 5'(popped_count[chain_pick]);
-                join_return <= 1'b1;
-              end
-            endcase
+            link_state <= LINK_DISPATCH;
           end else if (admit_take) begin
             admission <= admit[admit_pick];
+            admission_link_cells <= link_cells[admit_pick];
+            admission_quota <= cell_quota[admit_pick];
             op_link <= admit_pick;
             admit_turn <= admit_pick + 1'b1;
             link_state <= LINK_ADMIT;
           end
+        end
+
+        // The operation taken in the cycle before, decoded from its register
+        LINK_DISPATCH: begin
+          walk <= op.tail;
+          unique case (op.kind)
+            CHAIN_APPEND: link_state <= op.count == 5'd0 ? LINK_APPEND_LAST : LINK_APPEND_READ;
+            CHAIN_RETURN: begin
+              join_head <= op.cell_list[0];
+              join_tail <= op.cell_list[op.cells - 2'd1];
+              join_count <= 5'(op.cells);
+              join_return <= 1'b1;
+              link_state <= LINK_JOIN;
+            end
+            CHAIN_FREE: link_state <= LINK_FREE_READ;
+            CHAIN_REPLAY: begin
+              step <= 2'd0;
+              link_state <= LINK_REPLAY_READ;
+            end
+            default: begin
+              // Pop: the frame's cells are those the link replayed last.
+              walk <= popped_cell[op_link][popped_count[op_link] - 2'd1];
+              link_state <= op.count == 5'(popped_count[op_link]) ? LINK_JOIN : LINK_POP_READ;
+              join_head <= popped_cell[op_link][0];
+              join_tail <= popped_cell[op_link][popped_count[op_link] - 2'd1];
+              join_count <= 5'(popped_count[op_link]);
+              join_return <= 1'b1;
+            end
+          endcase
         end
 
         // Checks in the specification's order after the flow limit: rate, quota, free cells
@@ -339,7 +356,7 @@ module hold_manager
             grant_valid[op_link] <= 1'b1;
             grant.result <= HOLD_REFUSED_RATE;
             link_state <= LINK_IDLE;
-          end else if (16'(link_cells[op_link]) + 16'(admission.cells) > 16'(cell_quota[op_link])) begin
+          end else if (16'(admission_link_cells) + 16'(admission.cells) > 16'(admission_quota)) begin
             grant_valid[op_link] <= 1'b1;
             grant.result <= HOLD_REFUSED_QUOTA;
             link_state <= LINK_IDLE;
@@ -432,18 +449,6 @@ module hold_manager
                payload_offset: op.payload_offset, tcp_offset: op.tcp_offset};
   end
 
-  // Spare nibble of frame word w: bits [15 - 4((w - 1) mod 4) -: 4] of chunk (w - 1) / 4's sum
-  function automatic logic [3:0] spare_of(input logic [5:0] word, input logic [11:0][15:0] sums,
-                                          input logic [3:0] chunks);
-    logic [5:0] position;
-    logic [3:0] chunk;
-    if (word == 6'd0) return 4'd0;
-    position = word - 6'd1;
-    chunk = position[5:2];
-    if (chunk >= chunks) return 4'd0;
-    return sums[chunk][15 - 4 * position[1:0] -: 4];
-  endfunction
-
   function automatic sram_request_t pair_write(input cell_t cell_number, input logic [6:0] word,
                                                input logic [35:0] low, input logic [35:0] high);
     return '{write: 1'b1, pair: 1'b1, address: word_address(cell_number, word), data: {36'd0, high, 36'd0, low}};
@@ -471,32 +476,58 @@ module hold_manager
   logic [LINKS-1:0][10:0]      writer_context;
   logic [LINKS-1:0]            settle_lost;
 
+  // Write job queues
+  // The queues of all links share one LUT RAM, four jobs a link. An idle writer with a job asks for
+  // its head, one writer is granted a cycle, the lowest link first, and it copies the head job into
+  // registers in the cycle after the grant.
+  write_job_t            job_memory [LINKS * JOB_DEPTH];
+  logic [LINKS-1:0][1:0] job_write_pointer, job_read_pointer;
+  logic [LINKS-1:0]      job_wanted, job_grant;
+  link_t                 job_grant_link;
+  write_job_t            job_head;
+
+  always_ff @(posedge clk)
+    if (job_push) job_memory[{op_link, job_write_pointer[op_link]}] <= job_in;
+
+  always_ff @(posedge clk) begin
+    job_grant <= '0;
+    for (int l = LINKS - 1; l >= 0; l--)
+      if (job_wanted[l]) begin
+        job_grant <= LINKS'(1) << l;
+        job_grant_link <= link_t'(l);
+      end
+    if (reset) job_grant <= '0;
+  end
+
+  assign job_head = job_memory[{job_grant_link, job_read_pointer[job_grant_link]}];
+
   for (genvar l = 0; l < LINKS; l++) begin : g_writer
-    write_job_t   job_queue [JOB_DEPTH];
-    logic [1:0]   job_write_pointer, job_read_pointer;
-    logic [2:0]   job_count;
     logic         job_push_here, job_pop;
+    logic [2:0]   job_count;
 
     assign job_push_here = job_push && op_link == link_t'(l);
 
-    // The queue counts as full one job early: an append's push lands two cycles after its take,
-    // so one more append of the link can be taken before the count shows it.
-    assign job_full[l] = job_count >= 3'(JOB_DEPTH - 1);
+    // The queue counts as full one job early: an append's push lands after its take, so one more
+    // append of the link can be taken before the count shows it. The flag is registered with the
+    // count.
+    logic [2:0] job_count_next;
+    assign job_count_next = job_count + 3'(job_push_here) - 3'(job_pop);
 
     always_ff @(posedge clk) begin
-      if (job_push_here) job_queue[job_write_pointer] <= job_in;
       if (reset) begin
-        job_write_pointer <= '0;
-        job_read_pointer <= '0;
+        job_write_pointer[l] <= '0;
+        job_read_pointer[l] <= '0;
         job_count <= '0;
+        job_full[l] <= 1'b0;
         jobs_pushed[l] <= '0;
       end else begin
         if (job_push_here) begin
-          job_write_pointer <= job_write_pointer + 1'b1;
+          job_write_pointer[l] <= job_write_pointer[l] + 1'b1;
           jobs_pushed[l] <= jobs_pushed[l] + 1'b1;
         end
-        if (job_pop) job_read_pointer <= job_read_pointer + 1'b1;
-        job_count <= job_count + 3'(job_push_here) - 3'(job_pop);
+        if (job_pop) job_read_pointer[l] <= job_read_pointer[l] + 1'b1;
+        job_count <= job_count_next;
+        job_full[l] <= job_count_next >= 3'(JOB_DEPTH - 1);
       end
     end
 
@@ -507,14 +538,16 @@ module hold_manager
     logic [8:0]   last_word;           // frame word of the last stored byte
     logic [15:0]  high_half;
     logic [31:0]  pair_low;            // even frame word of the pair being gathered
+    logic [31:0]  pair_high;
+    logic [3:0]   pair_spare_low, pair_spare_high;
     logic [8:0]   pair_word;
-    logic         pair_pending;
-    sram_request_t pair_request;
-    logic [31:0]  early_even_memory [EARLY_WORDS / 2];
-    logic [31:0]  early_odd_memory [EARLY_WORDS / 2];
+    logic         pair_pending;        // the pair is whole and waits for the request port
+    logic         pair_moving;         // it goes to the request port in this cycle
     logic [5:0]   flush_word;
+    logic [1:0]   flush_phase;
     logic [3:0]   chunk_count;
-    logic [11:0][15:0] chunk_sum;
+    logic [15:0]  chunk_sum_memory [16];
+    logic [15:0]  chunk_written;
     logic [21:0]  chunk_accumulator;
     logic [3:0]   chunk_current;
     logic         chunk_open;
@@ -523,6 +556,11 @@ module hold_manager
     logic [21:0]  fold_accumulator;
     logic [1:0]   fold_wait;
     logic         write_lost;          // an sram reset met the frame
+
+    assign job_wanted[l] = write_state == WRITE_IDLE && job_count != 3'd0 && !job_pop && !job_grant[l];
+    assign pair_moving = pair_pending && !write_request_valid[l] && !sram_in_reset &&
+                         (write_state == WRITE_STREAM || write_state == WRITE_DISCARD || write_state == WRITE_LAST_PAIR ||
+                          write_state == WRITE_FLUSH || (write_state == WRITE_FENCE && !write_lost));
 
     /* verilator lint_off UNUSEDSIGNAL */
     lane_t       stream_word;          // the frame's length, not its end flags, bounds it
@@ -559,17 +597,42 @@ module hold_manager
     assign hold_ready[l] = write_state == WRITE_DISCARD || (write_state == WRITE_STREAM && !pair_pending);
     assign stream_take = hold_ready[l] && hold_valid[l];
 
-    // Frame words 0 to 49, even and odd apart so that the flush reads a pair at once
+    // Frame words 0 to 49 in block RAM
+    // The flush reads one word a cycle, so it takes two cycles a pair: the even word, then the
+    // odd word, with the next even word read as the pair is handed on.
+    (* ram_style = "block" *) logic [31:0] early_memory [64];
+    logic        early_write, early_read, flush_last;
+    logic [5:0]  early_read_address;
+    logic [31:0] early_word;
+
+    assign early_write = stream_take && write_state == WRITE_STREAM && frame_word < 9'(EARLY_WORDS) && stream_word_complete;
+    assign flush_last = 9'(flush_word) + 9'd2 > last_word || flush_word == 6'(EARLY_WORDS - 2);
+    assign early_read = write_state == WRITE_FLUSH && !sram_in_reset &&
+                        (flush_phase == 2'd0 || (flush_phase == 2'd1 && (!pair_pending || pair_moving)) ||
+                         (flush_phase == 2'd2 && !pair_pending && !flush_last));
+    assign early_read_address = flush_word + 6'(flush_phase);
+
     always_ff @(posedge clk) begin
-      if (stream_take && write_state == WRITE_STREAM && frame_word < 9'(EARLY_WORDS) && stream_word_complete) begin
-        if (frame_word[0]) early_odd_memory[frame_word[5:1]] <= stream_full_word;
-        else early_even_memory[frame_word[5:1]] <= stream_full_word;
-      end
+      if (early_write) early_memory[frame_word[5:0]] <= stream_full_word;
+      if (early_read) early_word <= early_memory[early_read_address];
     end
 
-    logic [31:0] early_even, early_odd;
-    assign early_even = early_even_memory[flush_word[5:1]];
-    assign early_odd = early_odd_memory[flush_word[5:1]];
+    // Chunk sums in LUT RAM; the spare nibble of frame word w is bits [15 - 4((w - 1) mod 4) -: 4]
+    // of chunk (w - 1) / 4's sum, or zero where no chunk sum is kept.
+    logic [5:0]  spare_word, spare_position;
+    logic [3:0]  spare_chunk;
+    logic [15:0] spare_sum;
+    logic [3:0]  spare_nibble;
+
+    assign spare_word = flush_phase == 2'd1 ? flush_word : flush_word + 6'd1;
+    assign spare_position = spare_word - 6'd1;
+    assign spare_chunk = spare_position[5:2];
+    assign spare_sum = chunk_sum_memory[spare_chunk];
+    assign spare_nibble = spare_word == 6'd0 || spare_chunk >= chunk_count || !chunk_written[spare_chunk] ? 4'd0
+                          : spare_sum[15 - 4 * spare_position[1:0] -: 4];
+
+    always_ff @(posedge clk)
+      if (fold_valid) chunk_sum_memory[fold_chunk] <= fold({2'd0, fold_accumulator});
 
     logic [31:0] header_word;
     assign header_word = {2'd0, job.tcp_offset, chunk_count, job.payload_offset, job.length};
@@ -584,7 +647,7 @@ module hold_manager
 
       // Chunk sums: a chunk's fold is stored a cycle after its last word has passed
       fold_valid <= 1'b0;
-      if (fold_valid) chunk_sum[fold_chunk] <= fold({2'd0, fold_accumulator});
+      if (fold_valid) chunk_written[fold_chunk] <= 1'b1;
 
       if (reset) begin
         write_state <= WRITE_IDLE;
@@ -596,11 +659,15 @@ module hold_manager
             lane_index <= '0;
             frame_word <= 9'd1;
             pair_pending <= 1'b0;
+            pair_spare_low <= 4'd0;
+            pair_spare_high <= 4'd0;
             chunk_open <= 1'b0;
             write_lost <= 1'b0;
-            chunk_sum <= '0;
-            job <= job_queue[job_read_pointer];
-            if (job_count != 3'd0 && !job_pop) write_state <= WRITE_START;
+            chunk_written <= '0;
+            if (job_grant[l]) begin
+              job <= job_head;
+              write_state <= WRITE_START;
+            end
           end
 
           WRITE_START: begin
@@ -643,20 +710,11 @@ module hold_manager
                   pair_low <= stream_full_word;
                   pair_word <= frame_word;
                 end
-                if (stream_makes_request) begin
-                  pair_pending <= 1'b1;
-                  pair_request <= frame_word[0]
-                    ? pair_write(job.cell_list[pair_word[8:7]], pair_word[6:0], {4'd0, pair_low}, {4'd0, stream_full_word})
-                    : pair_write(job.cell_list[frame_word[8:7]], frame_word[6:0], {4'd0, stream_full_word}, 36'd0);
-                end
+                pair_high <= frame_word[0] ? stream_full_word : 32'd0;
+                if (stream_makes_request) pair_pending <= 1'b1;
               end
 
               if (stream_word.eof) write_state <= write_state == WRITE_DISCARD || sram_in_reset ? WRITE_FENCE : WRITE_LAST_PAIR;
-            end
-            if (pair_pending && !write_request_valid[l] && !sram_in_reset) begin
-              write_request_valid[l] <= 1'b1;
-              write_request[l] <= pair_request;
-              pair_pending <= 1'b0;
             end
           end
 
@@ -664,13 +722,7 @@ module hold_manager
             if (sram_in_reset) begin
               write_lost <= 1'b1;
               write_state <= WRITE_FENCE;
-            end else if (pair_pending) begin
-              if (!write_request_valid[l]) begin
-                write_request_valid[l] <= 1'b1;
-                write_request[l] <= pair_request;
-                pair_pending <= 1'b0;
-              end
-            end else begin
+            end else if (!pair_pending) begin
               if (chunk_open) begin
                 fold_valid <= 1'b1;
                 fold_chunk <= chunk_current;
@@ -678,6 +730,7 @@ module hold_manager
               end
               fold_wait <= 2'd0;
               flush_word <= 6'd0;
+              flush_phase <= 2'd0;
               write_state <= WRITE_FOLD;
             end
           end
@@ -692,14 +745,28 @@ module hold_manager
             if (sram_in_reset) begin
               write_lost <= 1'b1;
               write_state <= WRITE_FENCE;
-            end else if (!write_request_valid[l]) begin
-              write_request_valid[l] <= 1'b1;
-              write_request[l] <= pair_write(job.cell_list[0], {1'b0, flush_word},
-                                             {spare_of(flush_word, chunk_sum, chunk_count),
-                                              flush_word == 6'd0 ? header_word : early_even},
-                                             {spare_of(flush_word + 6'd1, chunk_sum, chunk_count), early_odd});
-              flush_word <= flush_word + 6'd2;
-              if (9'(flush_word) + 9'd2 > last_word || flush_word == 6'(EARLY_WORDS - 2)) write_state <= WRITE_FENCE;
+            end else begin
+              unique case (flush_phase)
+                2'd0: flush_phase <= 2'd1;
+                2'd1: begin
+                  if (!pair_pending || pair_moving) begin
+                    pair_low <= flush_word == 6'd0 ? header_word : early_word;
+                    pair_spare_low <= spare_nibble;
+                    pair_word <= 9'(flush_word);
+                    flush_phase <= 2'd2;
+                  end
+                end
+                default: begin
+                  if (!pair_pending) begin
+                    pair_pending <= 1'b1;
+                    pair_high <= early_word;
+                    pair_spare_high <= spare_nibble;
+                    flush_word <= flush_word + 6'd2;
+                    flush_phase <= 2'd1;
+                    if (flush_last) write_state <= WRITE_FENCE;
+                  end
+                end
+              endcase
             end
           end
 
@@ -711,15 +778,24 @@ module hold_manager
                 job_pop <= 1'b1;
                 write_state <= WRITE_IDLE;
               end
-            end else if (!write_request_valid[l] && read_credit) begin
+            end else if (!pair_pending && !write_request_valid[l] && read_credit) begin
               write_request_valid[l] <= 1'b1;
-              write_request[l] <= '{write: 1'b0, pair: 1'b0, address: word_address(job.cell_list[0], 7'd0), data: '0};
+              write_request[l] <= '{write: 1'b0, pair: 1'b0, address: word_address(job.cell_list[0], 7'd0),
+                                    data: write_request[l].data};
               fence_index[l] <= job.context_index;
               job_pop <= 1'b1;
               write_state <= WRITE_IDLE;
             end
           end
         endcase
+
+        // A gathered pair goes to the request port when it is free.
+        if (pair_moving) begin
+          write_request_valid[l] <= 1'b1;
+          write_request[l] <= pair_write(job.cell_list[pair_word[8:7]], pair_word[6:0], {pair_spare_low, pair_low},
+                                         {pair_spare_high, pair_high});
+          pair_pending <= 1'b0;
+        end
       end
     end
   end
@@ -753,7 +829,8 @@ module hold_manager
   logic answer_valid;
   logic [35:0] answer_data;
 
-  assign read_credit = tag_count < (TAG_DEPTH_LOG2 + 1)'(READS_MAX);
+  // The read credit is registered from the count a cycle before, one read short, because the
+  // count grows by at most one a cycle.
   assign tag_head = tag_memory[tag_read_pointer];
   assign answer_valid = answer_count != '0;
   assign answer_data = answer_memory[tag_read_pointer];
@@ -770,12 +847,14 @@ module hold_manager
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
       tag_count <= '0;
+      read_credit <= 1'b1;
       answer_write_pointer <= '0;
       answer_count <= '0;
     end else begin
       if (tag_push) tag_write_pointer <= tag_write_pointer + 1'b1;
       if (tag_pop) tag_read_pointer <= tag_read_pointer + 1'b1;
       tag_count <= tag_count + (TAG_DEPTH_LOG2 + 1)'(tag_push) - (TAG_DEPTH_LOG2 + 1)'(tag_pop);
+      read_credit <= tag_count < (TAG_DEPTH_LOG2 + 1)'(READS_MAX - 1);
       if (sram_in_reset) begin
         answer_write_pointer <= tag_read_pointer + TAG_DEPTH_LOG2'(tag_pop);
         answer_count <= '0;
@@ -872,6 +951,7 @@ module hold_manager
     REPLAY_HEAD,
     REPLAY_HEAD_WAIT,
     REPLAY_FIELDS,
+    REPLAY_NEEDED,
     REPLAY_HEADER,
     REPLAY_SUM,
     REPLAY_SUM_LAST,
@@ -900,9 +980,7 @@ module hold_manager
   logic [3:0]   frame_chunks;
   logic [5:0]   header_issue;         // next even frame word to read
   logic [5:0]   header_received;      // frame words received so far, from word 2
-  logic [31:0]  header_even [EARLY_WORDS / 2];   // frame words 0, 2, 4 and on
-  logic [31:0]  header_odd [EARLY_WORDS / 2];    // frame words 1, 3, 5 and on
-  logic [11:0][15:0] replay_sum;
+  logic [15:0]  replay_sum;           // sum of the chunk in hand
   logic [6:0]   sum_index;            // lane word of the header in the sum pass
   logic [15:0]  header_lane;
   logic [6:0]   ip_lane;              // lane word where the IPv4 header starts
@@ -969,8 +1047,8 @@ module hold_manager
   logic        replay_request_taken;
   logic [8:0]  payload_issue;          // next frame word to read
   logic [8:0]  payload_last;           // last frame word of the chunk
-  logic [10:0] payload_first_byte;     // frame byte of the chunk's first byte
-  logic [10:0] payload_end_byte;       // frame byte after the chunk
+  logic        payload_skip;           // the next answer lane lies before the chunk
+  logic [7:0]  payload_left;           // bytes of the chunk still to be written
   logic        answer_lane;            // lane word of the answer being written
   logic        answer_for_replay;
 
@@ -978,8 +1056,6 @@ module hold_manager
 
   // The lane word of an answer: words 0 and 1 of the pair, high half first
   logic [15:0] answer_lane_data;
-  logic [10:0] answer_byte;            // frame byte of the answer lane's first byte
-  logic [10:0] payload_end_less_one, payload_end_less_two;
 
   assign answer_lane_data = answer_lane ? answer_data[15:0] : answer_data[31:16];
 
@@ -996,30 +1072,38 @@ module hold_manager
   // Lane word i of the header is in frame word 1 + i / 2, high half first. The sum pass and the
   // header's emission read it in turn, through one registered stage each.
   logic [6:0]  header_read_index;
-  logic [5:0]  header_read_half_word;
-  logic [4:0]  header_read_address;
-  logic [31:0] header_read_word;
-  logic [15:0] header_read_lane;
   logic        header_read_valid, header_lane_valid;
   logic [6:0]  header_lane_index;
   logic [15:0] header_emit_lane;
   logic [FIELDS-1:0] header_lane_fields;
 
   assign header_read_index = replay_state == REPLAY_SUM ? sum_index : build_index[6:0];
-  assign header_read_half_word = 6'(header_read_index[6:1]);
-  assign header_read_address = 5'((header_read_half_word + 6'd1) >> 1);
-  assign header_read_word = header_read_half_word[0] ? header_even[header_read_address] : header_odd[header_read_address];
-  assign header_read_lane = header_read_index[0] ? header_read_word[15:0] : header_read_word[31:16];
   assign header_read_valid = replay_state == REPLAY_SUM || replay_state == REPLAY_EMIT;
 
-  logic sum_lane;
+  // Header words in block RAM, at their frame word. A word read is registered by the RAM and its
+  // lane a cycle later, so a lane is classified or written two cycles after its read.
+  (* ram_style = "block" *) logic [31:0] header_memory [64];
+  logic [31:0]       header_memory_word;
+  logic              header_word_valid, header_word_sum;
+  logic [6:0]        header_word_index;
+  logic [FIELDS-1:0] header_word_fields;
+  logic              sum_lane;
 
   always_ff @(posedge clk) begin
-    sum_lane <= replay_state == REPLAY_SUM;
-    header_lane_valid <= header_read_valid && !reset;
-    header_lane_index <= header_read_index;
-    header_lane <= header_read_lane;
-    header_lane_fields <= field_here;
+    if (replay_state == REPLAY_HEADER && answer_for_replay) header_memory[header_received] <= answer_data[31:0];
+    if (header_read_valid) header_memory_word <= header_memory[6'(header_read_index[6:1]) + 6'd1];
+  end
+
+  always_ff @(posedge clk) begin
+    header_word_valid <= header_read_valid && !reset;
+    header_word_sum <= replay_state == REPLAY_SUM;
+    header_word_index <= header_read_index;
+    header_word_fields <= field_here;
+    sum_lane <= header_word_sum;
+    header_lane_valid <= header_word_valid && !reset;
+    header_lane_index <= header_word_index;
+    header_lane <= header_word_index[0] ? header_memory_word[15:0] : header_memory_word[31:16];
+    header_lane_fields <= header_word_fields;
   end
 
   assign header_emit_lane = header_lane;
@@ -1035,13 +1119,46 @@ module hold_manager
   logic [6:0] tcp_lane;
   assign tcp_lane = 7'(frame_tcp_offset[6:1]);
 
+  // Classes of the lane in the sum pass, formed from its index a cycle ahead: its place in the IPv4
+  // header for either start of the header (7 untagged, 9 tagged) and its place in the TCP header
+  typedef struct packed {
+    logic identification;
+    logic ip_sum;                     // summed into the IPv4 header checksum
+    logic pseudo;                     // an address word of the pseudo-header
+  } ip_class_t;
+
+  function automatic ip_class_t ip_class_of(input logic [6:0] index, input logic [6:0] ip_start,
+                                            input logic [6:0] tcp_start);
+    logic [6:0] relative;
+    logic       in_header;
+    relative = index - ip_start;
+    in_header = index >= ip_start && index < tcp_start;
+    return '{identification: in_header && relative == 7'd2,
+             ip_sum: in_header && relative != 7'd1 && relative != 7'd2 && relative != 7'd5,
+             pseudo: in_header && relative >= 7'd6 && relative <= 7'd9};
+  endfunction
+
+  ip_class_t  lane_class_untagged, lane_class_tagged;
+  logic       lane_at_tag, lane_in_tcp;
+  logic [6:0] lane_tcp_relative;
+
+  always_ff @(posedge clk) begin
+    lane_class_untagged <= ip_class_of(header_word_index, 7'd7, tcp_lane);
+    lane_class_tagged <= ip_class_of(header_word_index, 7'd9, tcp_lane);
+    lane_at_tag <= header_word_index == 7'd6;
+    lane_in_tcp <= header_word_index >= tcp_lane;
+    lane_tcp_relative <= header_word_index - tcp_lane;
+  end
+
   logic [5:0] header_needed;
   logic frame_fields_ok;
 
   // Last frame word to read for the header and the chunk sums, at least word 1
-  function automatic logic [5:0] needed_of(input logic [7:0] payload_offset, input logic [3:0] chunks);
+  logic [5:0] header_words;
+
+  function automatic logic [5:0] needed_of(input logic [5:0] header_end, input logic [3:0] chunks);
     logic [5:0] for_header, for_sums;
-    for_header = 6'd1 + 6'((payload_offset - 8'd1) >> 2);
+    for_header = header_end;
     for_sums = {chunks, 2'b00};
     if (for_sums > for_header) for_header = for_sums;
     return for_header > 6'd49 ? 6'd49 : for_header;
@@ -1098,7 +1215,12 @@ module hold_manager
 
         REPLAY_FIELDS: begin
           replay_cells <= hold_cells_of(frame_length);
-          header_needed <= needed_of(frame_payload_offset, frame_chunks);
+          header_words <= 6'd1 + 6'((frame_payload_offset - 8'd1) >> 2);
+          replay_state <= REPLAY_NEEDED;
+        end
+
+        REPLAY_NEEDED: begin
+          header_needed <= needed_of(header_words, frame_chunks);
           replay_state <= REPLAY_HEADER;
         end
 
@@ -1111,11 +1233,7 @@ module hold_manager
                                   data: '0};
               header_issue <= header_issue + 6'd1;
             end
-            if (answer_for_replay) begin
-              if (header_received[0]) header_odd[header_received[5:1]] <= answer_data[31:0];
-              else header_even[header_received[5:1]] <= answer_data[31:0];
-              header_received <= header_received + 6'd1;
-            end
+            if (answer_for_replay) header_received <= header_received + 6'd1;
             // A header word that makes no sense is never replayed; the frame's cells are popped.
             if (header_received > header_needed && !answer_for_replay) begin
               sum_index <= '0;
@@ -1166,7 +1284,7 @@ module hold_manager
               partial_header <= 20'(sequence_field[31:16]) + 20'(sequence_field[15:0]) + 20'(control_field);
               partial_fields <= 20'(acknowledgment_field[31:16]) + 20'(acknowledgment_field[15:0]);
               partial_length <= 20'(16'(frame_payload_offset) - 16'(frame_tcp_offset)) + 20'(chunk_length) +
-                                20'(replay_sum[chunk]);
+                                20'(replay_sum);
             end
             3'd2: begin
               ip_checksum_field <= ~fold(calculate_sum_ip);
@@ -1187,11 +1305,10 @@ module hold_manager
           build_index <= build_index + 8'd1;
           for (int f = 0; f < FIELDS; f++) field_here[f] <= field_position[f] == build_index[6:0] + 7'd1;
           if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
-            payload_first_byte <= 11'(frame_payload_offset) + {chunk, 7'd0};
-            payload_end_byte <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length);
-            payload_end_less_one <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1;
-            payload_end_less_two <= 11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd2;
-            answer_byte <= (11'(frame_payload_offset) + {chunk, 7'd0}) & ~11'd3;
+            // The first word of the chunk starts a lane early when the payload offset is not a
+            // multiple of four, since the offset is even.
+            payload_skip <= frame_payload_offset[1];
+            payload_left <= chunk_length;
             payload_issue <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2);
             payload_last <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1) >> 2);
             answer_lane <= 1'b0;
@@ -1209,16 +1326,15 @@ module hold_manager
           end
           if (answer_for_replay) begin
             answer_lane <= !answer_lane;
-            answer_byte <= answer_byte + 11'd2;
-            if (answer_byte >= payload_first_byte && answer_byte < payload_end_byte) begin
+            payload_skip <= 1'b0;
+            if (!payload_skip) begin
+              payload_left <= payload_left - 8'd2;
               segment_write <= 1'b1;
               segment_write_address <= {slot_build, build_index};
-              segment_write_data <= {answer_byte >= payload_end_less_two,
-                                     answer_byte == payload_end_less_one,
-                                     answer_byte == payload_end_less_one ? {answer_lane_data[15:8], 8'd0}
-                                                                             : answer_lane_data};
+              segment_write_data <= {payload_left <= 8'd2, payload_left == 8'd1,
+                                     payload_left == 8'd1 ? {answer_lane_data[15:8], 8'd0} : answer_lane_data};
               build_index <= build_index + 8'd1;
-              if (answer_byte >= payload_end_less_two) begin
+              if (payload_left <= 8'd2) begin
                 slot_words[slot_build] <= build_index + 8'd1;
                 slot_link[slot_build] <= replay_link;
                 slot_build <= !slot_build;
@@ -1246,16 +1362,13 @@ module hold_manager
 
       // Header lanes read a cycle ago: classified in the sum pass, written in the emission
       if (header_lane_valid && sum_lane) begin
-        automatic logic [6:0] ip_relative = header_lane_index - ip_lane;
-        automatic logic [6:0] tcp_relative = header_lane_index - tcp_lane;
-        if (header_lane_index == 7'd6 && header_lane == 16'h8100) ip_lane <= 7'd9;
-        if (header_lane_index >= ip_lane && header_lane_index < tcp_lane) begin
-          if (ip_relative == 7'd2) ip_identification <= header_lane;
-          if (ip_relative != 7'd1 && ip_relative != 7'd2 && ip_relative != 7'd5) ip_base <= ip_base + 24'(header_lane);
-          if (ip_relative >= 7'd6 && ip_relative <= 7'd9) tcp_base <= tcp_base + 24'(header_lane);
-        end
-        if (header_lane_index >= tcp_lane) begin
-          unique case (tcp_relative)
+        automatic ip_class_t ip_class = ip_lane == 7'd9 ? lane_class_tagged : lane_class_untagged;
+        if (lane_at_tag && header_lane == 16'h8100) ip_lane <= 7'd9;
+        if (ip_class.identification) ip_identification <= header_lane;
+        if (ip_class.ip_sum) ip_base <= ip_base + 24'(header_lane);
+        if (ip_class.pseudo) tcp_base <= tcp_base + 24'(header_lane);
+        if (lane_in_tcp) begin
+          unique case (lane_tcp_relative)
             7'd2: tcp_sequence[31:16] <= header_lane;
             7'd3: tcp_sequence[15:0] <= header_lane;
             7'd4: tcp_acknowledgment[31:16] <= header_lane;
@@ -1280,12 +1393,25 @@ module hold_manager
       end
     end
 
-    // Chunk sums from the spare nibbles of header words 1 to 48
-    if (replay_state == REPLAY_HEAD_WAIT && answer_for_replay) replay_sum <= '0;
-    if (replay_state == REPLAY_HEADER && answer_for_replay && header_received <= 6'd48 && header_received != 6'd0) begin
-      automatic logic [5:0] position = header_received - 6'd1;
-      replay_sum[position[5:2]][15 - 4 * position[1:0] -: 4] <= answer_data[35:32];
-    end
+  end
+
+  // Chunk sums from the spare nibbles of header words 1 to 48, one LUT RAM a nibble. Every nibble of
+  // the frame's chunks is written before the sum pass, so nothing is cleared between frames.
+  logic       replay_sum_write;
+  logic [5:0] replay_sum_position;
+
+  assign replay_sum_write = replay_state == REPLAY_HEADER && answer_for_replay && header_received <= 6'd48 &&
+                            header_received != 6'd0;
+  assign replay_sum_position = header_received - 6'd1;
+
+  for (genvar n = 0; n < 4; n++) begin : g_replay_sum
+    logic [3:0] nibble_memory [16];
+
+    always_ff @(posedge clk)
+      if (replay_sum_write && replay_sum_position[1:0] == 2'(n))
+        nibble_memory[replay_sum_position[5:2]] <= answer_data[35:32];
+
+    assign replay_sum[15 - 4 * n -: 4] = nibble_memory[chunk];
   end
 
   // Output of finished slots, in the order they were built, through a three-word queue
@@ -1328,8 +1454,7 @@ module hold_manager
 
   // A slot is ready from its last payload word to the read of its last word.
   logic build_finish;
-  assign build_finish = replay_state == REPLAY_PAYLOAD && answer_for_replay && answer_byte >= payload_first_byte &&
-                        answer_byte < payload_end_byte && answer_byte >= payload_end_less_two;
+  assign build_finish = replay_state == REPLAY_PAYLOAD && answer_for_replay && !payload_skip && payload_left <= 8'd2;
 
   always_ff @(posedge clk) begin
     if (build_finish) slot_ready[slot_build] <= 1'b1;

@@ -46,4 +46,12 @@ plant empty-free-list "granted cell" \
 plant replayed-at-free "HC_FRAMES_REPLAYED" \
   "chain_op[chain_pick].kind == CHAIN_POP;" \
   "chain_op[chain_pick].kind == CHAIN_FREE;" || status=1
+# The flush takes the odd word's spare nibble from the even word's chunk sum.
+plant flush-spare-nibble "the specification gives" \
+  "pair_spare_high <= spare_nibble;" \
+  "pair_spare_high <= pair_spare_low;" || status=1
+# An early frame word is kept one place below its own in the block RAM.
+plant early-word-shifted "the specification gives" \
+  "if (early_write) early_memory[frame_word[5:0]] <= stream_full_word;" \
+  "if (early_write) early_memory[frame_word[5:0] - 6'd1] <= stream_full_word;" || status=1
 exit $status
