@@ -209,7 +209,11 @@ module synproxy_top
   logic [PORTS-1:0][1:0] egress_events;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_path
-    logic path_reset;
+    // Copies of the path reset by load
+    localparam int RESET_REQUESTER = 0, RESET_RX = 1, RESET_HELD = 2, RESET_FORWARD = 3,
+                   RESET_SEGMENT = 4, RESET_LOCAL = 5, RESET_REPLAY = 6, RESET_MERGE = 7,
+                   RESET_ARBITER = 8, RESET_TX = 9, RESET_COPIES = 10;
+    logic [RESET_COPIES-1:0] path_reset;
     logic parser_rx_valid, parser_rx_ready;
     lane_t parser_rx_word;
     logic parser_forward_valid, parser_forward_ready;
@@ -223,17 +227,20 @@ module synproxy_top
     logic merged_valid, merged_ready, merged_replay;
     lane_t merged_word;
 
-    // The parser has a bridge of its own, so that it can be placed with the parser. The path
-    // bridge also serves the slices and the arbiter, and one placement put it 76 tiles from the
-    // parser. Its three copies reset the parse and decision logic, the egress, and the ready.
+    // The parser has a bridge of its own, so that it can be placed with the parser. Its three
+    // copies reset the parse and decision logic, the egress, and the ready. The path bridge gives
+    // each slice and the arbiter a copy of its own, since a slice's ready is gated by its reset
+    // and a single copy was placed up to 60 tiles from the slices on the other side of the die.
     logic [2:0] parser_reset;
 
-    reset_sync path_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(path_reset));
+    reset_tree #(.COPIES(RESET_COPIES)) path_reset_bridge (
+      .clk(core_clk), .async_reset(core_reset), .reset(path_reset)
+    );
     reset_tree #(.COPIES(3)) parser_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(parser_reset));
-    assign requester_reset[p] = path_reset;
+    assign requester_reset[p] = path_reset[RESET_REQUESTER];
 
     register_slice #(.WIDTH($bits(lane_t))) rx_slice (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(path_reset[RESET_RX]),
       .in_valid(rx_valid[p]), .in_ready(rx_ready[p]), .in_data(rx_word[p]),
       .out_valid(parser_rx_valid), .out_ready(parser_rx_ready), .out_data(parser_rx_word)
     );
@@ -259,7 +266,7 @@ module synproxy_top
     // Held frames of a client port go to the hold manager; a server port holds none.
     if (p < LINKS) begin : g_held
       register_slice #(.WIDTH($bits(lane_t))) held_slice (
-        .clk(core_clk), .reset(path_reset),
+        .clk(core_clk), .reset(path_reset[RESET_HELD]),
         .in_valid(parser_hold_valid), .in_ready(parser_hold_ready), .in_data(parser_hold_word),
         .out_valid(held_valid[p]), .out_ready(held_ready[p]), .out_data(held_word[p])
       );
@@ -273,7 +280,7 @@ module synproxy_top
     end
 
     register_slice #(.WIDTH($bits(lane_t))) forward_slice (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(path_reset[RESET_FORWARD]),
       .in_valid(parser_forward_valid), .in_ready(parser_forward_ready), .in_data(parser_forward_word),
       .out_valid(forward_valid[p]), .out_ready(forward_ready[p]), .out_data(forward_word[p])
     );
@@ -281,13 +288,13 @@ module synproxy_top
     // Segments come at most one a frame, so their slice runs at half rate and saves the spare
     // register and its multiplexer on every bit.
     register_slice #(.WIDTH($bits(segment_t)), .FULL_RATE(1'b0)) segment_slice (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(path_reset[RESET_SEGMENT]),
       .in_valid(parser_segment_valid), .in_ready(parser_segment_ready), .in_data(parser_segment),
       .out_valid(segment_valid[p]), .out_ready(segment_ready[p]), .out_data(segment[p])
     );
 
     register_slice #(.WIDTH($bits(lane_t))) local_slice (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(path_reset[RESET_LOCAL]),
       .in_valid(link_local_valid[p]), .in_ready(link_local_ready[p]), .in_data(link_local_word[p]),
       .out_valid(local_valid[p]), .out_ready(local_ready[p]), .out_data(local_word[p])
     );
@@ -298,13 +305,13 @@ module synproxy_top
       lane_t segment_word_in;
 
       register_slice #(.WIDTH($bits(lane_t))) replay_slice (
-        .clk(core_clk), .reset(path_reset),
+        .clk(core_clk), .reset(path_reset[RESET_REPLAY]),
         .in_valid(replay_valid[p % LINKS]), .in_ready(replay_ready[p % LINKS]), .in_data(replay_word[p % LINKS]),
         .out_valid(segment_valid_in), .out_ready(segment_ready_in), .out_data(segment_word_in)
       );
 
       local_merge merge (
-        .clk(core_clk), .reset(path_reset),
+        .clk(core_clk), .reset(path_reset[RESET_MERGE]),
         .built_valid(local_valid[p]), .built_ready(local_ready[p]), .built_word(local_word[p]),
         .replay_valid(segment_valid_in), .replay_ready(segment_ready_in), .replay_word(segment_word_in),
         .out_valid(merged_valid), .out_ready(merged_ready), .out_word(merged_word),
@@ -318,7 +325,7 @@ module synproxy_top
     end
 
     egress_arbiter arbiter (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(path_reset[RESET_ARBITER]),
       .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
       .forward_word(forward_word[p ^ 4]),
       .local_valid(merged_valid), .local_ready(merged_ready), .local_word(merged_word),
@@ -329,7 +336,7 @@ module synproxy_top
     );
 
     register_slice #(.WIDTH($bits(lane_t))) tx_slice (
-      .clk(core_clk), .reset(path_reset),
+      .clk(core_clk), .reset(path_reset[RESET_TX]),
       .in_valid(arbiter_tx_valid), .in_ready(arbiter_tx_ready), .in_data(arbiter_tx_word),
       .out_valid(tx_valid[p]), .out_ready(tx_ready[p]), .out_data(tx_word[p])
     );
