@@ -66,7 +66,8 @@ given in the clock and reset plan.
    * - Host interface and counters
      - 1
      - ``core``
-     - two counter RAMs, 144 × 56, each with an LFSR position table
+     - two counter RAMs, 144 × 56, each with an LFSR position table, and a read-back copy of the
+       written registers, 128 × 32
    * - Link monitor with two MDIO masters
      - 1
      - ``core``
@@ -2058,10 +2059,11 @@ Hold-buffer manager                    1      16          20           cell link
                                                                        14, segment buffer 1, first
                                                                        words 4, header words 1
 SRAM controller                        2      4           0            FIFOs in LUT RAM
-Host interface and counters            1      2           6            two banks, each a counter
+Host interface and counters            1      2           7            two banks, each a counter
                                                                        RAM 2 and an LFSR position
-                                                                       table 1
-Total                                         178         178
+                                                                       table 1; read-back copy of
+                                                                       the written registers 1
+Total                                         178         179
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
@@ -2166,7 +2168,14 @@ Five units are more than a quarter over their rows:
   RAM.
 * Host register bus and key rotation. All 288 counters, with an 8-bit LFSR in flip-flops for
   each, sit in the host interface, while the requirements count the port counters in the MAC
-  row. The MAC and host interface together are far under their two rows.
+  row. The MAC and host interface together are far under their two rows. The LFSRs stay, because
+  a counter that is raised every cycle gains up to 144 events between two visits of its bank's
+  scan, and each event must be kept (section *Host interface*), so a counter needs eight bits of its
+  own however the visits are arranged. The registers that the host writes are now read back from
+  a copy in block RAM instead of a multiplexer over the flip-flops, the count is read from the
+  counter RAM two stages later, so that it is not carried along the LFSR's stages, and the LFSRs
+  of a group are selected by a one-hot mask (run record *Area of the host interface and the hold
+  manager*).
 * Hold-buffer manager. The manager sums each held frame's chunks as it is written and computes
   each replayed segment's header fields and checksums afresh, beside the free list and chains, the token
   bucket, the link quotas and the lost-frame handling. The writer of each client port, added after

@@ -21,7 +21,7 @@ module counter_bank #(
 
   localparam int STATE_W = 8;
   localparam int PERIOD = 2 ** STATE_W - 1;
-  localparam int GROUP_W = 4;
+  localparam int GROUP_W = 5;
   localparam int GROUPS = (COUNT + 2 ** GROUP_W - 1) / 2 ** GROUP_W;
   localparam int WORD_W = WIDTH + STATE_W;
 
@@ -66,6 +66,7 @@ module counter_bank #(
   // never read and written at one address in one cycle. The first pass after reset starts every
   // count from zero instead of from the RAM, and host reads wait for its end.
   logic [INDEX_W-1:0] scan_index, host_index, visit_index;
+  logic [2 ** GROUP_W - 1:0] visit_member;   // the visited counter's place in its group, one-hot
   logic               first_pass, host_pending, host_go, host_near, visit_valid, visit_host, visit_zero;
   int                 host_distance;
 
@@ -98,15 +99,17 @@ module counter_bank #(
       visit_host <= host_go;
     end
     visit_index <= host_go ? host_index : scan_index;
+    visit_member <= (2 ** GROUP_W)'(1) << (host_go ? host_index[GROUP_W-1:0] : scan_index[GROUP_W-1:0]);
     visit_zero <= first_pass;
     if (read_valid)
       host_index <= read_index;
   end
 
   // Visit pipeline
-  // Stage 1 reads the RAM and the LFSRs of the visited group, stage 2 picks the LFSR, stage 3
-  // looks up its position and stage 4 registers it, stage 5 counts the steps since the last
-  // visit and stage 6 adds them. The RAM is written at the end of stage 6.
+  // Stage 1 reads the LFSRs of the visited group, stage 2 picks the LFSR, stage 3 looks up its
+  // position and reads the RAM, stage 4 registers both, stage 5 counts the steps since the last
+  // visit and stage 6 adds them. The RAM is read at the end of stage 2 and written at the end of
+  // stage 6, so the count needs no copies along the LFSR's stages.
   localparam int STAGES = 6;
 
   (* ram_style = "block" *) logic [WORD_W-1:0] counts [COUNT];
@@ -115,39 +118,39 @@ module counter_bank #(
   logic [STATE_W-1:0] group_state [GROUPS];
   logic [INDEX_W-1:0] stage_index [1:STAGES];
   logic [STAGES:1]    stage_valid, stage_host;
-  logic               zero_1;
-  logic [STATE_W-1:0] state_2, position_3, position_4, position_5, position_6, last_2, last_3, last_4;
-  logic [WIDTH-1:0]   count_2, count_3, count_4, count_5, total_6;
+  logic               zero_1, zero_2, zero_3;
+  logic [STATE_W-1:0] state_2, position_3, position_4, position_5, position_6, last_4;
+  logic [WIDTH-1:0]   count_4, count_5, total_6;
   logic [STATE_W:0]   steps_raw;
   logic [STATE_W-1:0] steps_5;
 
+  // The group's LFSRs are masked by the one-hot place and ORed.
   always_ff @(posedge clk) begin
-    count_word <= counts[visit_index];
     for (int g = 0; g < GROUPS; g++) begin
-      group_state[g] <= '0;
+      automatic logic [STATE_W-1:0] selected = '0;
       for (int m = 0; m < 2 ** GROUP_W; m++)
-        if (g * 2 ** GROUP_W + m < COUNT && visit_index[GROUP_W-1:0] == GROUP_W'(m))
-          group_state[g] <= event_state[g * 2 ** GROUP_W + m];
+        if (g * 2 ** GROUP_W + m < COUNT)
+          selected |= event_state[g * 2 ** GROUP_W + m] & {STATE_W{visit_member[m]}};
+      group_state[g] <= selected;
     end
     zero_1 <= visit_zero;
   end
 
   always_ff @(posedge clk) begin
     state_2 <= group_state[stage_index[1][INDEX_W-1:GROUP_W]];
-    count_2 <= zero_1 ? '0 : count_word[WIDTH-1:0];
-    last_2 <= zero_1 ? '0 : count_word[WORD_W-1:WIDTH];
+    zero_2 <= zero_1;
   end
 
   always_ff @(posedge clk) begin
     position_3 <= position_table[state_2];
-    count_3 <= count_2;
-    last_3 <= last_2;
+    count_word <= counts[stage_index[2]];
+    zero_3 <= zero_2;
   end
 
   always_ff @(posedge clk) begin
     position_4 <= position_3;
-    count_4 <= count_3;
-    last_4 <= last_3;
+    count_4 <= zero_3 ? '0 : count_word[WIDTH-1:0];
+    last_4 <= zero_3 ? '0 : count_word[WORD_W-1:WIDTH];
   end
 
   assign steps_raw = {1'b0, position_4} - {1'b0, last_4};
@@ -195,8 +198,8 @@ module counter_bank #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset && visit_valid && stage_valid[STAGES])
-      assert (visit_index != stage_index[STAGES]) else $error("counter_bank: RAM read and write at one address");
+    if (!reset && stage_valid[2] && stage_valid[STAGES])
+      assert (stage_index[2] != stage_index[STAGES]) else $error("counter_bank: RAM read and write at one address");
     if (!reset && read_valid)
       assert (!host_pending && stage_host == '0) else $error("counter_bank: host read while one is in flight");
   end

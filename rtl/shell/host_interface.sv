@@ -1,10 +1,10 @@
 // Host registers, counters and key rotation behind the SPI slave
 //
 // The SPI slave turns each transaction into one register write or read. Plain registers answer
-// a read in the next cycle; the low word of a counter is answered when the counter bank has taken
-// its snapshot, a few cycles later and well within the dummy byte. A key commit is refused within
-// the hold-off after the previous commit, counted in ticks, so that cookies of both keys stay
-// checkable for their whole life.
+// a read two cycles later, the registers that the host writes from a copy in block RAM; the low
+// word of a counter is answered when the counter bank has taken its snapshot, a few cycles later
+// and well within the dummy byte. A key commit is refused within the hold-off after the previous
+// commit, counted in ticks, so that cookies of both keys stay checkable for their whole life.
 module host_interface
   import synproxy_pkg::*;
 #(
@@ -76,14 +76,21 @@ module host_interface
     return write_valid && address == register;
   endfunction
 
+  // Stored forms of the written values that are clamped
+  function automatic logic [31:0] tick_cycles_of(input logic [31:0] value);
+    return value < 32'(MINIMUM_TICK_CYCLES) ? 32'(MINIMUM_TICK_CYCLES) : value;
+  endfunction
+
+  function automatic logic [17:0] sweep_buckets_of(input logic [31:0] value);
+    return value == '0 || value > 32'(TABLE_BUCKETS) ? TABLE_BUCKETS : value[17:0];
+  endfunction
+
   // General registers
-  logic [31:0]         scratch;
   logic [IRQ_BITS-1:0] irq_status, irq_enable, irq_set;
   logic [2:0]          pll_locked_previous;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      scratch <= '0;
       tick_cycles <= 32'(DEFAULT_TICK_CYCLES);
       irq_enable <= '0;
       hold_rate <= 16'd426;
@@ -92,10 +99,8 @@ module host_interface
       time_load <= 1'b0;
       slot_load <= 1'b0;
     end else begin
-      if (writes(REG_SCRATCH))
-        scratch <= write_data;
       if (writes(REG_TICK_CYCLES))
-        tick_cycles <= write_data < 32'(MINIMUM_TICK_CYCLES) ? 32'(MINIMUM_TICK_CYCLES) : write_data;
+        tick_cycles <= tick_cycles_of(write_data);
       if (writes(REG_IRQ_ENABLE))
         irq_enable <= write_data[IRQ_BITS-1:0];
       if (writes(REG_HOLD_RATE))
@@ -190,8 +195,7 @@ module host_interface
       if (writes(REG_SWEEP_TICKS))
         aging_config.sweep_ticks <= at_least_one(write_data[15:0]);
       if (writes(REG_SWEEP_BUCKETS))
-        aging_config.sweep_buckets <= write_data == '0 || write_data > 32'(TABLE_BUCKETS) ?
-                                      TABLE_BUCKETS : write_data[17:0];
+        aging_config.sweep_buckets <= sweep_buckets_of(write_data);
       if (writes(REG_AGE_STEP_CLOSED))
         aging_config.step_closed <= at_least_one(write_data[15:0]);
       if (writes(REG_AGE_STEP_SERVER))
@@ -227,17 +231,6 @@ module host_interface
       end
     end
   end
-
-  function automatic logic [31:0] link_register(input link_config_t config_word, input logic [3:0] offset);
-    case (offset)
-      LINK_MSS_01:      return config_word.mss_table[1:0];
-      LINK_MSS_23:      return config_word.mss_table[3:2];
-      LINK_WINDOW:      return {config_word.syn_window, config_word.synack_window};
-      LINK_POLICY:      return {30'd0, config_word.pass_unchecked_tcp, config_word.proxy_enable};
-      LINK_HOLD_LIMITS: return {12'd0, config_word.flow_cell_limit, 2'd0, config_word.cell_quota};
-      default:          return '0;
-    endcase
-  endfunction
 
   // Counters
   // The high word returns the upper bits of the last snapshot, whichever counter it came from.
@@ -281,50 +274,147 @@ module host_interface
       snapshot_high <= snapshot[47:32];
   end
 
+  // Read-back copy of the written registers
+  // Each register that the host writes is written a second time into block RAM, in the form it
+  // reads back, so that a read chooses among a few live values and one RAM word. The copy is at
+  // {0, address[5:0]} for the general registers and {1, link, offset} for the link registers.
+  // After a core reset the RAM is loaded with the reset values, 128 cycles, which end long before
+  // an SPI read can be issued.
+  logic       copy_hit;
+  logic [6:0] copy_index;
+
+  assign copy_index = link_hit ? {1'b1, link, link_offset} : {1'b0, address[5:0]};
+
+  always_comb begin
+    copy_hit = 1'b0;
+    if (link_hit)
+      copy_hit = link_offset <= LINK_HOLD_LIMITS;
+    else if (address[15:6] == '0)
+      case (address)
+        REG_TICK_CYCLES, REG_SCRATCH, REG_IRQ_ENABLE, REG_KEY_0, REG_KEY_0 + 16'd1, REG_KEY_0 + 16'd2,
+        REG_KEY_0 + 16'd3, REG_SWEEP_TICKS, REG_SWEEP_BUCKETS, REG_AGE_STEP_CLOSED, REG_AGE_STEP_SERVER,
+        REG_AGE_STEP_OPEN, REG_HOLD_RATE, REG_HOLD_BURST, REG_HOLD_TIMEOUT: copy_hit = 1'b1;
+        default: ;
+      endcase
+  end
+
+  function automatic logic [31:0] stored_of(input logic [6:0] index, input logic [31:0] value);
+    if (index[6]) begin
+      case (index[3:0])
+        LINK_POLICY:      return {30'd0, value[1:0]};
+        LINK_HOLD_LIMITS: return {12'd0, value[19:16], 2'd0, value[13:0]};
+        default:          return value;
+      endcase
+    end
+    case (16'(index[5:0]))
+      REG_TICK_CYCLES:     return tick_cycles_of(value);
+      REG_IRQ_ENABLE:      return 32'(value[IRQ_BITS-1:0]);
+      REG_SWEEP_TICKS, REG_AGE_STEP_CLOSED, REG_AGE_STEP_SERVER, REG_AGE_STEP_OPEN:
+                           return 32'(at_least_one(value[15:0]));
+      REG_SWEEP_BUCKETS:   return 32'(sweep_buckets_of(value));
+      REG_HOLD_RATE:       return 32'(value[15:0]);
+      REG_HOLD_BURST:      return 32'(value[16:0]);
+      REG_HOLD_TIMEOUT:    return 32'(value[1:0]);
+      default:             return value;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value_of(input logic [6:0] index);
+    if (index[6]) begin
+      case (index[3:0])
+        LINK_MSS_01:      return {16'd1220, 16'd536};
+        LINK_MSS_23:      return {16'd1460, 16'd1440};
+        LINK_WINDOW:      return {16'd65535, 16'd16384};
+        LINK_HOLD_LIMITS: return {12'd0, 4'd3, 2'd0, 14'd4096};
+        default:          return '0;
+      endcase
+    end
+    case (16'(index[5:0]))
+      REG_TICK_CYCLES:     return 32'(DEFAULT_TICK_CYCLES);
+      REG_SWEEP_TICKS:     return 32'(SWEEP_TICKS_DEFAULT);
+      REG_SWEEP_BUCKETS:   return 32'(TABLE_BUCKETS);
+      REG_AGE_STEP_CLOSED: return 32'(AGE_STEP_CLOSED_DEFAULT);
+      REG_AGE_STEP_SERVER: return 32'(AGE_STEP_SERVER_DEFAULT);
+      REG_AGE_STEP_OPEN:   return 32'(AGE_STEP_OPEN_DEFAULT);
+      REG_HOLD_RATE:       return 32'd426;
+      REG_HOLD_BURST:      return 32'd65536;
+      REG_HOLD_TIMEOUT:    return 32'd1;
+      default:             return '0;
+    endcase
+  endfunction
+
+  (* ram_style = "block" *) logic [31:0] copy_memory [128];
+  logic        copy_loading, copy_write;
+  logic [6:0]  copy_load_index, copy_write_index;
+  logic [31:0] copy_write_data, copy_word;
+
+  assign copy_write = copy_loading || (write_valid && copy_hit);
+  assign copy_write_index = copy_loading ? copy_load_index : copy_index;
+  assign copy_write_data = copy_loading ? reset_value_of(copy_load_index) : stored_of(copy_index, write_data);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_loading <= 1'b1;
+      copy_load_index <= '0;
+    end else if (copy_loading) begin
+      copy_load_index <= copy_load_index + 1'b1;
+      if (copy_load_index == '1) copy_loading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_write) copy_memory[copy_write_index] <= copy_write_data;
+    copy_word <= copy_memory[copy_index];
+  end
+
   // Read data
+  // The address is held from the read's issue, so the RAM word read in the issue cycle is the
+  // register's, and the read is answered a cycle later than the word.
+  logic plain_read, plain_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      plain_read <= 1'b0;
+    else
+      plain_read <= read_valid && !(counter_hit && !address[0]);
+    plain_copy <= copy_hit;
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       read_done <= 1'b0;
     else
-      read_done <= (read_valid && !(counter_hit && !address[0])) || snapshot_valid;
+      read_done <= plain_read || snapshot_valid;
 
     if (snapshot_valid)
       read_data <= snapshot[31:0];
     else if (counter_hit)
       read_data <= {16'd0, snapshot_high};
+    else if (plain_copy)
+      read_data <= copy_word;
     else if (link_hit && link_offset == LINK_HOLD_CELLS)
       read_data <= 32'(hold_link_status[link]);
-    else if (link_hit)
-      read_data <= link_register(link_config[link], link_offset);
     else begin
       case (address)
         REG_ID:           read_data <= ID_VALUE;
         REG_VERSION:      read_data <= {15'd0, IPV6_ENABLE, 16'd1};
         REG_STATUS:       read_data <= status;
-        REG_TICK_CYCLES:  read_data <= tick_cycles;
-        REG_SCRATCH:      read_data <= scratch;
         REG_IRQ_STATUS:   read_data <= 32'(irq_status);
-        REG_IRQ_ENABLE:   read_data <= 32'(irq_enable);
-        REG_KEY_0:        read_data <= key_staged[0];
-        REG_KEY_0 + 16'd1: read_data <= key_staged[1];
-        REG_KEY_0 + 16'd2: read_data <= key_staged[2];
-        REG_KEY_0 + 16'd3: read_data <= key_staged[3];
         REG_KEY_STATUS:   read_data <= {29'd0, commit_allowed, last_commit_refused, key_id_current};
         REG_TIME_TICKS:   read_data <= time_ticks;
         REG_SLOT_COUNTER: read_data <= slot_counter;
-        REG_SWEEP_TICKS:  read_data <= 32'(aging_config.sweep_ticks);
-        REG_SWEEP_BUCKETS: read_data <= 32'(aging_config.sweep_buckets);
-        REG_AGE_STEP_CLOSED: read_data <= 32'(aging_config.step_closed);
-        REG_AGE_STEP_SERVER: read_data <= 32'(aging_config.step_server);
-        REG_AGE_STEP_OPEN: read_data <= 32'(aging_config.step_open);
-        REG_HOLD_RATE:    read_data <= 32'(hold_rate);
-        REG_HOLD_BURST:   read_data <= 32'(hold_burst);
-        REG_HOLD_TIMEOUT: read_data <= 32'(hold_timeout);
         REG_HOLD_FREE_CELLS: read_data <= 32'(hold_free_cells);
         REG_HOLD_TOKENS:  read_data <= 32'(hold_tokens);
         default:          read_data <= '0;
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && copy_loading && (read_valid || write_valid))
+      $error("host_interface: register access while the read-back copy is loaded after reset");
+  end
+`endif
 
 endmodule
