@@ -2279,14 +2279,14 @@ The RTL falls short of the plan or of the protocol models in these places:
   four server ports fill the summary channel and one SYN-ACK of each link was dropped at its
   server parser (``PC_SEGMENT_DROPS``). Its flow then waits for the server to send the SYN-ACK
   again, and with the default HOLD_TIMEOUT its held data is freed at the first SYN retransmission;
-* the hold manager synthesizes to 7,539 LUT4, 838 carry cells, 270 LUT RAM blocks, 5,003
-  flip-flops and 15 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
-  reaches 103.12 MHz out of context against the 120 MHz that the core units are held to (seed 1,
-  ``--placer static``). With one writer, before the writers of each client port, it took 4,600
-  LUT4, 577 carry cells, 83 LUT RAM blocks, 3,079 flip-flops and 17 EBR and reached 103.46 MHz on
-  the same flow. Each writer keeps a frame's first 50 words in LUT RAM, its chunk sums and its
-  requests. The worst path runs from the link engine's round-robin choice of a chain operation to
-  the engine's state, the allocator path that the plan names as a closure risk;
+* the hold manager synthesizes to 5,180 LUT4, 845 carry cells, 70 LUT RAM blocks, 3,961
+  flip-flops and 20 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
+  reaches 123.08, 127.86 and 122.29 MHz at seeds 1 to 3 against the 120 MHz that the core units are
+  held to (``--placer static``, commit a132fbc). Before that change, with the writer of each client
+  port, it took 7,552 LUT4, 838 carry cells, 270 LUT RAM blocks and 5,003 flip-flops and reached
+  94.67, 96.30 and 90.81 MHz on the same flow, its worst path from the link engine's round-robin
+  choice of a chain operation to the engine's state (run record *Area of the host interface and the
+  hold manager*);
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
   reset and that operation would lose the new flow's held data. The manager keeps two lost
