@@ -220,18 +220,21 @@ module splice_lookup
   splice_op_t context_op [CONTEXTS];
   logic [CONTEXTS-1:0] from_server;
   bucket_t first_bucket [CONTEXTS];
-  bucket_t second_bucket [CONTEXTS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  bucket_t second_bucket [CONTEXTS];   // for the checks only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [TAG_W-1:0] context_tag [CONTEXTS];
   logic [KEY_W+31:0] context_entry [CONTEXTS];   // {tuple key, offset of the request}
 
   // A requester's request lines hold from the edge that accepts the request until its response
   // leaves (the request slices in front of the engine keep them), so a context reads its request
-  // from them and keeps no copy. Only the second bucket is registered, for the admission compares.
+  // from them and keeps no copy.
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
       context_op[k] = request[k].op;
       from_server[k] = request[k].from_server;
       first_bucket[k] = request[k].bucket[BUCKET_BITS-1:0];
+      second_bucket[k] = alternate(first_bucket[k], request[k].tag);
       context_tag[k] = request[k].tag;
       context_entry[k] = {request_key(request[k].tuple), request[k].offset};
     end
@@ -250,7 +253,6 @@ module splice_lookup
   logic [CONTEXTS-1:0] idle, waiting, is_writer_op, is_insert_op, is_update_op, accept;
   logic [CONTEXTS-1:0] fast_answered;      // answered by the fast path in the previous cycle
   logic r1_fast;                           // the fast path answered in the previous cycle
-  (* keep *) logic r1_fast_capture;        // its copy for the tuple enables
   logic [CONTEXTS-1:0] head_source_onehot; // source of the tag queue's head
   logic [CONTEXTS-1:0] fast_onehot_q;      // requester that the fast path may answer
 
@@ -290,19 +292,6 @@ module splice_lookup
 
   assign request_ready = !sram_in_reset && !reset ? ready_mask | (r1_fast ? fast_ready : '0) : '0;
   assign accept = request_valid & request_ready;
-
-  // In the dual-stack variant a free context takes its second bucket in every cycle, so the accept
-  // strobe does not reach its registers; once the context is busy they keep what the accepting
-  // edge took. The fast answer reaches these enables through a copy of its flip-flop, which keeps
-  // the enables apart from the free and ready logic.
-  logic [CONTEXTS-1:0] capture;
-
-  assign capture = IPV6_ENABLE ? free | (r1_fast_capture ? fast_onehot_q : '0) : accept;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CONTEXTS; k++)
-      if (capture[k]) second_bucket[k] <= alternate(request[k].bucket[BUCKET_BITS-1:0], request[k].tag);
-  end
 
   // Arrival order, for fairness between conflicting requests
   always_ff @(posedge clk) begin
@@ -541,14 +530,45 @@ module splice_lookup
     a2_source <= pick_source;
   end
 
-  // A2: shared buckets with every context, the relocation target and the stash. The compares are
-  // kept apart, which holds each to a balanced tree.
-  (* keep *) logic [3:0] bucket_equal [CONTEXTS];
+  // A2: shared buckets with every context, the relocation target and the stash.
+  //
+  // A context's buckets are compared through its first bucket and tag. With D the XOR of the two
+  // first buckets, two requests share a bucket when D is zero, the mix of either tag, or the mix
+  // of the XOR of both tags without its inversions. Each bit of the mix is a tag bit, bits 3 to 9
+  // inverted, so D is one of these exactly when every other bit equals the bit 3 to 9 of its tag
+  // bit (zero or the tags' XOR there) or differs from it (either tag inverted there). A
+  // relocation target or a visit names a single bucket and leaves out its own tag.
+  logic [BUCKET_BITS-1:0] a2_group;    // bits 3 to 9 of A2's first bucket, at each bit's tag bit
+  logic [TAG_W-1:0] a2_middle, a2_middle_tagged;
+  logic a2_single;
+  logic [CONTEXTS-1:0] bucket_share;
+
+  function automatic int group_of(input int i);
+    return i < 3 ? 7 + i : i < 10 ? i : i - 7;
+  endfunction
+
+  assign a2_single = a2_kind == CHECK_RESERVE || a2_kind == CHECK_VISIT;
+  assign a2_middle = a2_first[9:3];
+  assign a2_middle_tagged = a2_first[9:3] ^ a2_tag;
 
   always_comb begin
-    for (int j = 0; j < CONTEXTS; j++)
-      bucket_equal[j] = {a2_first == first_bucket[j], a2_first == second_bucket[j],
-                         a2_second == first_bucket[j], a2_second == second_bucket[j]};
+    for (int i = 0; i < BUCKET_BITS; i++) a2_group[i] = a2_first[i] ^ a2_first[group_of(i)];
+    for (int j = 0; j < CONTEXTS; j++) begin
+      logic same, inverse;
+      logic [TAG_W-1:0] middle, middle_tagged;
+      same = 1'b1;
+      inverse = 1'b1;
+      for (int i = 0; i < BUCKET_BITS; i++) begin
+        if (i < 3 || i >= 10) begin
+          same &= a2_group[i] == (first_bucket[j][i] ^ first_bucket[j][group_of(i)]);
+          inverse &= a2_group[i] != (first_bucket[j][i] ^ first_bucket[j][group_of(i)]);
+        end
+      end
+      middle = first_bucket[j][9:3];
+      middle_tagged = first_bucket[j][9:3] ^ context_tag[j];
+      bucket_share[j] = (same && (middle == a2_middle || (!a2_single && middle_tagged == a2_middle_tagged))) ||
+                        (inverse && (middle_tagged == ~a2_middle || (!a2_single && middle == ~a2_middle_tagged)));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -560,7 +580,7 @@ module splice_lookup
     a3_onehot <= a2_onehot;
     a3_kind <= a2_kind;
     for (int j = 0; j < CONTEXTS; j++) begin
-      a3_share[j] <= bucket_equal[j] != '0;
+      a3_share[j] <= bucket_share[j];
       a3_condition[j] <= holds_against[j];
       a3_insert_conflict[j] <= a2_kind == CHECK_ADMIT && a2_insert && is_insert_op[j] && contends[j];
     end
@@ -898,7 +918,8 @@ module splice_lookup
 
   logic [LOG_ENTRIES-1:0] log_valid, log_pinned, log_cleaned;
   logic [CONTEXT_W-1:0] log_owner [LOG_ENTRIES];
-  bucket_t log_bucket [LOG_ENTRIES];
+  logic [1:0] log_lane [LOG_ENTRIES];      // which of the three bucket memories holds its bucket
+  bucket_t log_lane_bucket [3];
   logic [6:0] log_sequence [LOG_ENTRIES];
   logic [LOG_ENTRIES-1:0] log_confirmed;
   logic [6:0] reads_issued, reads_returned;
@@ -1149,7 +1170,11 @@ module splice_lookup
                      s0_second ? alternate(s0_admitted_first, s0_admitted_tag) : s0_admitted_first;
 
   assign s0_descriptor = descriptor_memory[s0_index];
-  assign s0_descriptor_zero = (s0_onehot[CONTEXTS-1:0] & ~descriptor_fresh) == '0;
+  // Whether the descriptor is the memory's is registered with the grant. The context's fresh flag
+  // cannot change while S0 holds its request, since only its admission and its posts change it.
+  always_ff @(posedge clk) begin
+    if (s0_load) s0_descriptor_zero <= (slow_grant[CONTEXTS-1:0] & ~descriptor_fresh) == '0;
+  end
   assign s0_kind = s0_descriptor_zero ? DESCRIPTOR_READ_HEADER : s0_descriptor.kind;
   assign s0_second = !s0_descriptor_zero && s0_descriptor.second;
   assign s0_way = s0_descriptor_zero ? '0 : s0_descriptor.way;
@@ -1559,7 +1584,6 @@ module splice_lookup
     r1_tag <= tag_head;
     r1_clean <= response_clean;
     r1_fast <= fast_answer && !reset;
-    r1_fast_capture <= fast_answer;   // no accept in reset, so the copy needs no reset term
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
@@ -2204,7 +2228,7 @@ module splice_lookup
       MAINTAIN_LOG: begin
         maintain_request_valid = clean_pending && !sram_in_reset;
         maintain_request_write = 1'b1;
-        maintain_request_bucket = log_bucket[clean_index];
+        maintain_request_bucket = log_lane_bucket[log_lane[clean_index]];
       end
       MAINTAIN_FENCE: begin
         maintain_request_valid = !sram_in_reset;
@@ -2274,6 +2298,30 @@ module splice_lookup
     log_allocate_owner = s0_onehot[CONTEXTS] ? SOURCE_INSERT : s0_onehot[CONTEXTS+2] ? SOURCE_VISIT : s0_index;
   end
 
+  // The logged buckets are read only to clean them after an sram reset, so they are kept in LUT
+  // RAM, one memory for each of the three buckets that a first write can log, written at the entry
+  // that the allocation takes.
+  logic log_writing;
+
+  assign log_writing = log_allocate && !reset && !sram_in_reset && maintain_state != MAINTAIN_LOG &&
+                       maintain_state != MAINTAIN_FENCE && maintain_state != MAINTAIN_FENCE_WAIT;
+
+  for (genvar i = 0; i < 3; i++) begin : g_log_lane
+    bucket_t lane_memory [LOG_ENTRIES];
+    logic [2:0] lane_entry;
+
+    always_comb begin
+      lane_entry = '0;
+      for (int e = 0; e < LOG_ENTRIES; e++) lane_entry |= log_free[i][e] ? 3'(e) : 3'd0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (log_writing && log_allocate_mask[i] && log_free[i] != '0) lane_memory[lane_entry] <= log_allocate_bucket[i];
+    end
+
+    assign log_lane_bucket[i] = lane_memory[clean_index];
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < LOG_ENTRIES; e++) begin
       log_confirmed[e] <= log_valid[e] && !log_pinned[e] && reads_returned != log_sequence[e] &&
@@ -2311,7 +2359,7 @@ module splice_lookup
               log_valid[e] <= 1'b1;
               log_pinned[e] <= 1'b1;
               log_owner[e] <= log_allocate_owner;
-              log_bucket[e] <= log_allocate_bucket[i];
+              log_lane[e] <= 2'(i);
             end
           end
         end
@@ -2588,7 +2636,15 @@ module splice_lookup
               else $error("splice_lookup: writer %0d admitted while context %0d holds its bucket", k, j);
 
       assert (slow_grant_valid == (slow_grant != '0)) else $error("splice_lookup: grant flag out of step");
-      assert ((accept & ~capture) == '0) else $error("splice_lookup: request accepted by a context not taking it");
+      assert (!s0_valid || s0_descriptor_zero == ((s0_onehot[CONTEXTS-1:0] & ~descriptor_fresh) == '0))
+        else $error("splice_lookup: fresh descriptor flag of S0 out of step");
+
+      // The compares through first buckets and tags agree with plain bucket compares.
+      if (a2_valid)
+        for (int j = 0; j < CONTEXTS; j++)
+          assert (bucket_share[j] == (a2_first == first_bucket[j] || a2_first == second_bucket[j] ||
+                                      a2_second == first_bucket[j] || a2_second == second_bucket[j]))
+            else $error("splice_lookup: bucket share of context %0d is %0d against the buckets", j, bucket_share[j]);
       assert (!IPV6_ENABLE || !(s0_load && slow_grant[CONTEXTS] && s0_unit_held))
         else $error("splice_lookup: insert unit granted while S0 holds its previous request");
 
