@@ -95,6 +95,7 @@ module splice_insert
     INSERT_OVERWRITE_HEADER,
     INSERT_SECOND_HEADER,
     INSERT_SECOND_WAIT,
+    INSERT_SECOND_TAKE,
     INSERT_DECIDE,
     INSERT_CANDIDATE,
     INSERT_CANDIDATE_CHECK,
@@ -194,7 +195,9 @@ module splice_insert
   logic [BUCKET_BITS-1:0] middle, destination;
   logic [63:0] middle_header, destination_header;
   logic [2:0] middle_way, onward, destination_way;
-  logic [ENTRY_W-1:0] resident_entry, onward_entry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ENTRY_W-1:0] resident_entry, onward_entry;   // IPv4 variant; dual-stack in LUT RAM below
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [$clog2(ENTRY_BEATS + 1)-1:0] beat;
   logic relocated_pending;
 
@@ -236,7 +239,10 @@ module splice_insert
   // behind the state and beat, which keeps each data bit a short tree over its own sources. The
   // engine registers a request and then its grant, so a request is taken two cycles after its
   // state or beat begins at the earliest, when the selects have settled; an assertion checks it.
-  logic [ENTRY_BEATS-1:0] take_new, take_resident, take_onward;
+  logic [ENTRY_BEATS-1:0] take_new;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ENTRY_BEATS-1:0] take_resident, take_onward;   // read by the checks alone in the dual-stack variant
+  /* verilator lint_on UNUSEDSIGNAL */
   logic take_overwrite;
   logic [3:0] take_header;          // base: first, second, middle or destination header
   logic [WAYS-1:0] take_field;      // way whose field the header write replaces
@@ -278,16 +284,42 @@ module splice_insert
     take_write_field <= select_write_field;
   end
 
+  // Entries that move. A dual-stack entry is 320 bits, so in that variant r and q are kept in LUT
+  // RAM, one row for each beat as it was read, and a write of a moved entry reads the row of its
+  // beat. The last beat's row keeps the read's unused upper word, which its single-word write
+  // leaves out.
+  logic [127:0] moved_beat;
+
+  if (ENTRY_BEATS > 1) begin : g_moved_memory
+    logic [127:0] moved_memory [8];
+    logic moved_write;
+    logic [2:0] moved_write_row, take_moved_row;
+    logic take_moved;
+
+    assign moved_write = !reset && !flush && response_valid &&
+                         (state == INSERT_ONWARD_READ_WAIT || state == INSERT_RESIDENT_READ_WAIT);
+    assign moved_write_row = {state == INSERT_ONWARD_READ_WAIT, 2'(beat)};
+
+    always_ff @(posedge clk) begin
+      if (moved_write) moved_memory[moved_write_row] <= response_data;
+      take_moved <= select_resident != '0 || select_onward != '0;
+      take_moved_row <= {select_onward != '0, 2'(beat)};
+    end
+
+    assign moved_beat = take_moved ? moved_memory[take_moved_row] : '0;
+  end else begin : g_moved_registers
+    assign moved_beat = (take_resident[0] ? beat_of(resident_entry, 0) : '0) |
+                        (take_onward[0] ? beat_of(onward_entry, 0) : '0);
+  end
+
   always_comb begin
     write_field = take_write_field[0] ? onward_field : take_write_field[1] ? resident_field : {1'b1, new_tag, 4'd0};
     write_header = (take_header[0] ? first_header : '0) | (take_header[1] ? second_header : '0) |
                    (take_header[2] ? middle_header : '0) | (take_header[3] ? destination_header : '0);
     for (int w = 0; w < WAYS; w++)
       if (take_field[w]) write_header[12 * w +: 12] = write_field;
-    write_entry = take_overwrite ? {64'd0, new_entry[63:0]} : '0;
-    for (int b = 0; b < ENTRY_BEATS; b++)
-      write_entry |= (take_new[b] ? beat_of(new_entry, b) : '0) | (take_resident[b] ? beat_of(resident_entry, b) : '0) |
-                     (take_onward[b] ? beat_of(onward_entry, b) : '0);
+    write_entry = (take_overwrite ? {64'd0, new_entry[63:0]} : '0) | moved_beat;
+    for (int b = 0; b < ENTRY_BEATS; b++) write_entry |= take_new[b] ? beat_of(new_entry, b) : '0;
   end
 
   // Requests
@@ -445,17 +477,23 @@ module splice_insert
           if (issue_taken) state <= INSERT_SECOND_WAIT;
         end
 
+        // The header port carries every corrected header a cycle after the response, so the
+        // second header is taken from there, as the search's headers are.
         INSERT_SECOND_WAIT: begin
           if (response_valid) begin
-            second_header <= response_data[63:0];
-            second_header_valid <= 1'b1;
             if (response_uncorrectable) begin
               done_status <= STATUS_ERROR;
               state <= INSERT_FINISH;
             end else begin
-              state <= INSERT_DECIDE;
+              state <= INSERT_SECOND_TAKE;
             end
           end
+        end
+
+        INSERT_SECOND_TAKE: begin
+          second_header <= header;
+          second_header_valid <= 1'b1;
+          state <= INSERT_DECIDE;
         end
 
         // Rules 1 and 2

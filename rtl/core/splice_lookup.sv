@@ -1244,8 +1244,10 @@ module splice_lookup
         i1_address <= s0_kind == DESCRIPTOR_READ_ENTRY ? entry_address(s0_bucket, s0_way)
                                                       : header_address(s0_bucket);
       end
-      i1_data <= s0_onehot[CONTEXTS] ? s0_unit_data :
-                 s0_onehot[CONTEXTS+2] ? {64'd0, s0_visit_header} : {64'd0, with_field(s0_header, s0_way, s0_field)};
+      // Only the insert unit writes word pairs, so the second word is its own in every request.
+      i1_data[127:64] <= s0_unit_data[127:64];
+      i1_data[63:0] <= s0_onehot[CONTEXTS] ? s0_unit_data[63:0] :
+                       s0_onehot[CONTEXTS+2] ? s0_visit_header : with_field(s0_header, s0_way, s0_field);
     end
   end
 
@@ -1656,6 +1658,7 @@ module splice_lookup
   assign unit_response_data = {r2_word1, r2_word0};
   assign unit_response_uncorrectable = r2_uncorrectable;
   // Headers of the insert's search, one cycle behind R2; the insert unit starts two cycles later.
+  // Every R2 word passes here, and the unit takes its own second header read from it as well.
   always_ff @(posedge clk) begin
     unit_header_valid <= r2_context && !r2_tag.entry && insert_active && r2_tag.source == insert_context;
     unit_header_second <= r2_tag.second;
