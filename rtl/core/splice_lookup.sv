@@ -749,8 +749,6 @@ module splice_lookup
   logic [31:0] stash_answer_offset;
   logic [1:0] stash_answer_close;
   logic stash_result_valid, stash_result_hit, stash_result_zero;
-  logic [31:0] stash_result_offset;
-  logic [1:0] stash_result_close;
   logic stash_result_taken;
   logic [CONTEXT_W-1:0] stash_next;
   logic stash_any_waiting;
@@ -796,8 +794,6 @@ module splice_lookup
       stash_result_valid <= 1'b1;
       stash_result_hit <= stash_probe_hit;
       stash_result_zero <= context_op[stash_context] == OP_DELETE;
-      stash_result_offset <= stash_answer_offset;
-      stash_result_close <= stash_answer_close;
     end else if (stash_result_taken) begin
       stash_result_valid <= 1'b0;
       stash_finishing <= 1'b1;
@@ -849,7 +845,7 @@ module splice_lookup
   logic reserve_granted;
   logic unit_result_valid, unit_result_taken;
   splice_status_t unit_result_status;
-  logic [31:0] unit_done_offset, unit_result_offset;
+  logic [31:0] unit_done_offset;
 
   always_ff @(posedge clk) begin
     insert_active <= (admitted & is_insert_op) != '0;
@@ -878,7 +874,6 @@ module splice_lookup
     end else if (unit_done) begin
       unit_result_valid <= 1'b1;
       unit_result_status <= unit_done_status;
-      unit_result_offset <= unit_done_offset;
     end else if (unit_result_taken) begin
       unit_result_valid <= 1'b0;
     end
@@ -988,7 +983,7 @@ module splice_lookup
   logic [CONTEXTS+2:0] slow_grant;
   logic [CONTEXTS-1:0] slow_take_context;
   logic visit_issue_valid, visit_issue_write, visit_taken, s0_visit_write;
-  logic [63:0] visit_write_header, s0_visit_header;
+  logic [63:0] visit_write_header;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++)
@@ -1099,7 +1094,6 @@ module splice_lookup
       s0_maintain_write <= maintain_request_write;
       s0_maintain_bucket <= maintain_request_bucket;
       s0_visit_write <= visit_issue_write;
-      s0_visit_header <= visit_write_header;
     end
   end
 
@@ -1245,9 +1239,10 @@ module splice_lookup
                                                       : header_address(s0_bucket);
       end
       // Only the insert unit writes word pairs, so the second word is its own in every request.
+      // The aging visit's header holds until its write has left, so it is taken without a copy.
       i1_data[127:64] <= s0_unit_data[127:64];
       i1_data[63:0] <= s0_onehot[CONTEXTS] ? s0_unit_data[63:0] :
-                       s0_onehot[CONTEXTS+2] ? s0_visit_header : with_field(s0_header, s0_way, s0_field);
+                       s0_onehot[CONTEXTS+2] ? visit_write_header : with_field(s0_header, s0_way, s0_field);
     end
   end
 
@@ -1496,7 +1491,8 @@ module splice_lookup
   logic head_any_match;
   (* keep *) logic entry_equal;
   logic [LAST_KEY_W-1:0] entry_key;
-  logic [3:0] entry_field;   // age and close bits of the way read
+  logic [11:0] response_field;   // the way's field in the context's last header
+  logic [3:0] entry_field;       // its age and close bits
   bucket_t head_alternate;
 
   always_comb begin
@@ -1531,7 +1527,8 @@ module splice_lookup
     assign prefix_equal = 1'b1;
     assign prefix_clean = 1'b1;
   end
-  assign entry_field = field_of(response_header, tag_head.way)[3:0];
+  assign response_field = field_of(response_header, tag_head.way);
+  assign entry_field = response_field[3:0];
   assign head_alternate = alternate(tag_head.bucket, tag_head.tag);
 
   // The next read leaves from a header before its check bits are known; it is dropped when they
@@ -1573,7 +1570,7 @@ module splice_lookup
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
   logic [KEY_W-1:0] r1_key;
-  logic [63:0] r1_header;
+  logic [11:0] r1_field;
 
   always_ff @(posedge clk) begin
     r1_valid <= tag_pop && !response_drop;
@@ -1589,7 +1586,7 @@ module splice_lookup
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
-    r1_header <= response_header;
+    r1_field <= response_field;
   end
 
   logic r2_context, r2_unit, r2_visit, r2_post_wanted, r2_uncorrectable;
@@ -1597,7 +1594,8 @@ module splice_lookup
   read_tag_t r2_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LAST_KEY_W-1:0] r2_key;
-  logic [63:0] r2_header, r2_word0, r2_word1;
+  logic [11:0] r2_field;
+  logic [63:0] r2_word0, r2_word1;
   logic [1:0] r2_corrected_words;
   logic [CONTEXTS-1:0] drop_set_r1;
   logic slow_prefix_equal, slow_prefix_uncorrectable;
@@ -1645,7 +1643,7 @@ module splice_lookup
                           2'd0;
     r2_tag <= r1_tag;
     r2_key <= r1_key[LAST_KEY_W-1:0];
-    r2_header <= r1_header;
+    r2_field <= r1_field;
     r2_word0 <= corrected0;
     r2_word1 <= corrected1;
   end
@@ -1677,7 +1675,7 @@ module splice_lookup
   logic r3_from_server;
   logic [WAYS-1:0] r3_match;
   logic r3_equal;
-  logic [63:0] r3_header;
+  logic [11:0] r3_field;
   logic [31:0] r3_offset;
 
   always_ff @(posedge clk) begin
@@ -1691,7 +1689,7 @@ module splice_lookup
     for (int w = 0; w < WAYS; w++)
       r3_match[w] <= r2_word0[12 * w + 11] && r2_word0[12 * w + 4 +: TAG_W] == r2_tag.tag;
     r3_equal <= (slow_prefix_equal || !burst(r2_tag.entry, r2_tag.source)) && {r2_word0, r2_word1[63:32]} == r2_key;
-    r3_header <= r2_header;
+    r3_field <= r2_field;
     r3_offset <= r2_word1[31:0];
   end
 
@@ -1707,7 +1705,7 @@ module splice_lookup
     r3_decided = '0;
     r3_decided.second = r3_tag.second;
     r3_decided.way = r3_tag.way;
-    r3_decided.field = field_of(r3_header, r3_tag.way);
+    r3_decided.field = r3_field;
     r3_decided.offset = r3_offset;
     if (!r3_tag.entry) begin
       if (r3_match != '0) begin
@@ -1846,7 +1844,7 @@ module splice_lookup
       post_valid = 1'b1;
       unit_result_taken = 1'b1;
       post_index = insert_context;
-      post_offset = unit_result_offset;
+      post_offset = unit_done_offset;   // the unit holds it until its next insert's tuple
       for (int k = 0; k < CONTEXTS; k++) post_action.onehot[k] = insert_context == CONTEXT_W'(k);
       post_action.state = CONTEXT_ANSWER;
       post_action.release_buckets = 1'b1;
@@ -1857,14 +1855,14 @@ module splice_lookup
       post_valid = 1'b1;
       stash_result_taken = 1'b1;
       post_index = stash_context;
-      post_offset = stash_result_offset;
+      post_offset = stash_answer_offset;   // the stash holds its answer until the next probe
       for (int k = 0; k < CONTEXTS; k++) post_action.onehot[k] = stash_context == CONTEXT_W'(k);
       if (stash_result_hit) begin
         post_action.state = CONTEXT_ANSWER;
         post_action.release_buckets = 1'b1;
         post_action.set_answer = 1'b1;
         post_action.status = STATUS_HIT;
-        post_action.close = stash_result_close;
+        post_action.close = stash_answer_close;
         post_action.zero = stash_result_zero;
       end else begin
         post_action.set_descriptor = 1'b1;
