@@ -713,11 +713,13 @@ module splice_lookup
 
   // Each quarter of the tuple bits has its own copy of the select registers, which the flow
   // keeps apart by their name. One select bit would otherwise drive 320 LUTs in the dual-stack
-  // engine over a net that crossed the engine.
+  // engine over a net that crossed the engine. The dual-stack head's last-answer flag, which
+  // decides a pop, is copied likewise, so each quarter forms its own pop.
   localparam int KEY_GROUPS = 4;
   localparam int KEY_GROUP_W = (KEY_W + 32) / KEY_GROUPS;
 
   logic [KEY_GROUPS-1:0][CONTEXTS-1:0] behind_select_copies, head_select_copies;
+  logic [KEY_GROUPS-1:0] final_select_copies;   // copies of head_final_q, for each group's pop
   logic [CONTEXTS-1:0] behind_next;
   logic [CONTEXTS-1:0] key_onehot [KEY_GROUPS];
 
@@ -734,7 +736,8 @@ module splice_lookup
   always_comb begin
     key_selected = '0;
     for (int g = 0; g < KEY_GROUPS; g++) begin
-      key_onehot[g] = tag_pop ? behind_select_copies[g] : head_select_copies[g];
+      key_onehot[g] = sram_response_valid && (!IPV6_ENABLE || final_select_copies[g]) && !sram_in_reset ?
+                      behind_select_copies[g] : head_select_copies[g];
       for (int k = 0; k < CONTEXTS; k++)
         key_selected[KEY_GROUP_W * g +: KEY_GROUP_W] |=
           key_onehot[g][k] ? context_entry[k][KEY_GROUP_W * g +: KEY_GROUP_W] : '0;
@@ -1364,6 +1367,8 @@ module splice_lookup
   always_ff @(posedge clk) begin
     response_beat <= beat_next;
     head_final_q <= !burst(tag_memory[tag_next_read].entry, tag_memory[tag_next_read].source) || beat_next == 2'd2;
+    final_select_copies <= {KEY_GROUPS{!burst(tag_memory[tag_next_read].entry, tag_memory[tag_next_read].source) ||
+                                       beat_next == 2'd2}};
   end
 
   // The source of the next head is decoded at both candidate pointers, and the pop only chooses.
@@ -2637,6 +2642,8 @@ module splice_lookup
               else $error("splice_lookup: writer %0d admitted while context %0d holds its bucket", k, j);
 
       assert (slow_grant_valid == (slow_grant != '0)) else $error("splice_lookup: grant flag out of step");
+      assert (!IPV6_ENABLE || final_select_copies == {KEY_GROUPS{head_final_q}})
+        else $error("splice_lookup: copies of the head's last-answer flag differ");
       assert (!s0_valid || s0_descriptor_zero == ((s0_onehot[CONTEXTS-1:0] & ~descriptor_fresh) == '0))
         else $error("splice_lookup: fresh descriptor flag of S0 out of step");
 
