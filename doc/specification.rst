@@ -100,10 +100,13 @@ ready comes from a flip-flop, because these channels cross the device (a parser 
 twin's arbiter on the far side, and all twelve requesters reach the one lookup engine). A lane
 slice has two registers and moves one word a cycle. A segment carries one summary a frame, so its
 slice has one register and moves one summary every second cycle. A requester holds one lookup
-request until it is answered, so its request slice has one register as well. The lookup response
-has no ready and is registered once at the engine's output, valid bits reset with the engine.
-Each slice and the response register add one cycle of latency, so a lookup takes two cycles more
-than the engine alone.
+request until it is answered, so its request slice has one register as well. The request slices
+belong to the lookup engine's wrapper, and a slice takes no new request while the engine holds the
+one it passed on, so its register keeps the request steady until the answer leaves. The engine
+reads each request's operation, buckets, tag and tuple from these registers and keeps no copy of
+its own. The lookup response has no ready and is registered once at the engine's output, valid
+bits reset with the engine. Each slice and the response register add one cycle of latency, so a
+lookup takes two cycles more than the engine alone.
 
 Parsing
 -------
@@ -252,7 +255,9 @@ tuple, Δ, the close bits, and the flow's first bucket and tag, which serve as i
 flow is never moved from the stash back into a bucket. A request is sent to the stash when an
 entry's tag and the low five bits of its first bucket match the request's, and the stash then
 compares the tuple of every entry in turn, one a cycle. A match of the short signature alone
-costs that walk, after which the request searches its buckets as usual.
+costs that walk, after which the request searches its buckets as usual. The stash's tuples are
+kept in block RAM (3 EBR in the IPv4 variant, 8 in the dual-stack one), and the rest of each entry
+in LUT RAM and flip-flops.
 
 Lookup
 ~~~~~~
@@ -2053,8 +2058,8 @@ Port parser                            8      1           1            frame buf
 Link controller                        4      26          28           contexts 16, side RAM 6,
                                                                        neighbour table 4, frame
                                                                        buffers 2
-Splice lookup engine                   1      8           0            queues, stash and logs in LUT
-                                                                       RAM and flip-flops
+Splice lookup engine                   1      8           3            stash tuples 3, queues and
+                                                                       logs in LUT RAM and flip-flops
 Hold-buffer manager                    1      16          20           cell link RAM 16K × 14 in
                                                                        14, segment buffer 1, first
                                                                        words 4, header words 1
@@ -2063,7 +2068,7 @@ Host interface and counters            1      2           7            two banks
                                                                        RAM 2 and an LFSR position
                                                                        table 1; read-back copy of
                                                                        the written registers 1
-Total                                         178         179
+Total                                         178         182
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
@@ -2071,7 +2076,9 @@ The plan counted three EBR for the neighbour table, but its 113-bit entry needs 
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM holds the hold chain's tail and
 count and the takeover's eight tick bits (R19) but no option bits, which are written as zero. At
 2,048 × 53 it takes six EBR of the 2,048 × 9 mode, so the link controller synthesized alone takes
-28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The
+28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The lookup
+engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
+tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
 requirements estimated 146. In the dual-stack variant a context is
 328 data bits with its IPv6 bit, and 512 of them under SECDED(338,328) take 10 EBR in the 512 × 36
 mode, inside the 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR:
@@ -2164,8 +2171,15 @@ Five units are more than a quarter over their rows:
   whole-tuple compares and the insert unit with two relocation steps are built in flip-flops and
   LUTs, where the plan kept the request queues in 8 EBR. The stash's aging match now walks its
   entries in LUT RAM, which took the engine from 11,525 to 10,013 LUT4 out of context (run record
-  *Lookup engine area*). Leaner structure, not tried: the queues and the stash tuples in block
-  RAM.
+  *Lookup engine area*). Since then the contexts read their requests from the request slices
+  instead of keeping copies, admission compares buckets through first buckets and tags, and the
+  stash's tuples are in block RAM. Out of context with its slices the engine went from 11,279 to
+  9,959 logic cells and from 9,266 to 6,666 flip-flops in the IPv4 variant, and from 14,078 to
+  12,559 logic cells and 15,366 to 9,660 flip-flops in the dual-stack one (run record *Lookup
+  engine area cut*). The largest remaining part is the twelve-way selection of a requester's tuple,
+  about 1,100 LUT4 (IPv4) and 2,900 (dual-stack), which stays as long as each requester holds its
+  tuple in registers of its own. Leaner structure, not tried: requesters that write their
+  requests into a shared queue in block RAM.
 * Host register bus and key rotation. All 288 counters, with an 8-bit LFSR in flip-flops for
   each, sit in the host interface, while the requirements count the port counters in the MAC
   row. The MAC and host interface together are far under their two rows. The LFSRs stay, because

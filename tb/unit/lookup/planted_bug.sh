@@ -47,8 +47,8 @@ plant server-reset-closes-both core/splice_lookup.sv \
   "if (op == OP_LOOKUP_RST) return 2'b11;" aging || status=1
 # Aging deletes a way at its third stepping visit.
 plant aging-one-visit-early core/splice_lookup.sv \
-  "        if (age == 2'd3) begin" \
-  "        if (age == 2'd2) begin" aging || status=1
+  "        if (age == 2'd3) visit_header_next[12 * w +: 12] = '0;" \
+  "        if (age == 2'd2) visit_header_next[12 * w +: 12] = '0;" aging || status=1
 # An aging visit does not keep requests off its bucket.
 plant visit-ignored-at-admission core/splice_lookup.sv \
   "(a3_kind != CHECK_RESERVE && a3_reserve_share) || a3_visit_share ||" \
@@ -88,4 +88,20 @@ plant burst-last-read-one-early core/splice_lookup.sv \
 plant prefix-error-dropped core/splice_lookup.sv \
   "        slow_prefix_uncorrectable <= r1_error || uncorrectable0;" \
   "        slow_prefix_uncorrectable <= r1_error;" ecc dual || status=1
+# Admission misses a context whose second bucket is the picked request's second bucket.
+plant share-misses-second-buckets core/splice_lookup.sv \
+  "(same && (middle == a2_middle || (!a2_single && middle_tagged == a2_middle_tagged)))" \
+  "(same && (middle == a2_middle))" || status=1
+# S0 takes the fresh-descriptor flag a cycle after its grant.
+plant fresh-flag-late core/splice_lookup.sv \
+  "if (s0_load) s0_descriptor_zero <=" \
+  "if (s0_fresh) s0_descriptor_zero <=" || status=1
+# The stash's walk acts on the entry after the one whose tuple matched.
+plant stash-match-index-ahead core/splice_stash.sv \
+  "        read_index <= fetch_index;" \
+  "        read_index <= index;" model || status=1
+# A dual-stack relocation writes the resident's entry where the onward resident's belongs.
+plant moved-entry-row-mixed core/splice_insert.sv \
+  "take_moved_row <= {select_onward != '0, 2'(beat)};" \
+  "take_moved_row <= {1'b0, 2'(beat)};" model dual || status=1
 exit $status
