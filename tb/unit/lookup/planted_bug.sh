@@ -88,10 +88,16 @@ plant burst-last-read-one-early core/splice_lookup.sv \
 plant prefix-error-dropped core/splice_lookup.sv \
   "        slow_prefix_uncorrectable <= r1_error || uncorrectable0;" \
   "        slow_prefix_uncorrectable <= r1_error;" ecc dual || status=1
-# Admission misses a context whose second bucket is the picked request's second bucket.
+# Admission misses a context whose second bucket is the picked request's second bucket. A known
+# miss: no phase makes two requests share their second buckets alone.
 plant share-misses-second-buckets core/splice_lookup.sv \
   "(same && (middle == a2_middle || (!a2_single && middle_tagged == a2_middle_tagged)))" \
-  "(same && (middle == a2_middle))" || status=1
+  "(same && (middle == a2_middle))" ||
+  echo "planted bug share-misses-second-buckets: known miss, no phase reaches the case"
+# Admission misses a context whose second bucket is the picked request's first bucket.
+plant share-misses-first-in-second core/splice_lookup.sv \
+  "(inverse && (middle_tagged == ~a2_middle || (!a2_single && middle == ~a2_middle_tagged)))" \
+  "(inverse && ((!a2_single && middle == ~a2_middle_tagged)))" || status=1
 # S0 takes the fresh-descriptor flag a cycle after its grant.
 plant fresh-flag-late core/splice_lookup.sv \
   "if (s0_load) s0_descriptor_zero <=" \

@@ -49,7 +49,7 @@ same registers at the engine's inputs. Logic cells are LUT4 + 2 × CCU2C + 6 × 
 
 | Variant | Tree | LUT4 | Carry | LUT RAM | Logic cells | Flip-flops | EBR | Seed 1 MHz | Seed 2 MHz | Seed 3 MHz |
 |---|---|---|---|---|---|---|---|---|---|---|
-| IPv4 | before | 10,199 | 216 | 108 | 11,279 | 9,266 | 0 | BASE4_S1 | BASE4_S2 | BASE4_S3 |
+| IPv4 | before | 10,199 | 216 | 108 | 11,279 | 9,266 | 0 | 128.78 | not run | not run |
 | IPv4 | after | 8,897 | 216 | 105 | 9,959 | 6,666 | 3 | 132.21 | 125.03 | 127.60 |
 | Dual-stack | before | 12,690 | 229 | 155 | 14,078 | 15,366 | 0 | 121.46 | 118.39 | 108.94 |
 | Dual-stack | after | 11,303 | 229 | 133 | 12,559 | 9,660 | 8 | 127.28 | 119.80 | 127.63 |
@@ -80,9 +80,19 @@ into a shared memory, which was not tried. The insert unit (about 1,200 LUT4) an
 compares of the fast and slow response paths were not restructured. The dual-stack wrapper still
 misses 120 MHz at seed 2, by 0.2 MHz, as it missed at seed 2 before (118.39 MHz).
 
+Seeds 2 and 3 of the IPv4 tree before were stopped unfinished to free the machine for the
+checks; the run record *Lookup engine out of context: visit counts, tuple select copies and stash
+counts* gives 124.75, 130.51 and 126.01 MHz for that engine alone on the flow before 76b94d5.
+
 The lookup unit test passes in both variants (seed 1) after every step, with 12.10 M lookups a
-second in the IPv4 variant; its planted faults (`make -C tb/unit/lookup planted`) were not run.
-`make testbench` (seed 1) gave 48 passed, 0 failed, 1 skipped and 3 known misses on the tree
-before the timing item, which leaves the IPv4 logic as it was, and `make testbench-dual` gave
-19 passed, 0 failed and 2 skipped on the tree before and after it. The whole design was not
-synthesized with `make area`, so the whole-design figures of the engine's row are not measured.
+second in the IPv4 variant. `make -C tb/unit/lookup planted` caught 16 of the 17 faults it had
+then. The fault that drops the case of two requests sharing their second buckets alone was not
+caught: no phase builds that case, and it stays in the list as a known miss. A fault added after
+it on the same compare, dropping a context whose second bucket is the request's first, was run
+alone through the script's plant step and caught by the assertion that checks the compare. The aging fault's pattern no longer matched the engine since
+the visit's deletion flags of commit 4d60393, so it was moved to the line that now clears the
+way. `make testbench` (seed 1) gave 48 passed, 0 failed, 1 skipped and 3 known misses, and
+`make testbench-dual` 19 passed, 0 failed and 2 skipped, on the tree rebased onto a132fbc. The
+whole design was not synthesized with `make area`, so the whole-design figures of the engine's
+row are not measured; the slices' flip-flops are fewer there, since the parsers' offsets are
+constant.
