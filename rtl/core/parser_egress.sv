@@ -43,8 +43,9 @@ module parser_egress
   logic        sinking;
   logic        first_word;
   logic        read_valid;
-  logic [10:0] read_address_held;
-  logic [10:0] rewrite_address;
+  logic [10:0] read_pointer_next;
+  logic [10:0] read_address_next_held;
+  logic [10:0] rewrite_address_next;
   logic        rewrite_in_valid;
   lane_t       rewrite_in_word;
   logic        rewrite_out_valid;
@@ -69,6 +70,7 @@ module parser_egress
   assign buffer_read_enable = streaming && !frame_end && read_pointer != write_pointer
                               && 3'(queue_count) + 3'(read_valid) + 3'(rewrite_out_valid) < 3'(QUEUE_DEPTH);
   assign buffer_read_address = read_pointer[9:0];
+  assign read_pointer_next = read_pointer + 11'd1;
 
   always_ff @(posedge clk) begin
     if (descriptor_valid && descriptor_ready) begin
@@ -76,15 +78,16 @@ module parser_egress
       else streaming <= 1'b1;
       sinking <= descriptor_sink;
     end
-    if (buffer_read_enable) read_pointer <= read_pointer + 11'd1;
+    if (buffer_read_enable) read_pointer <= read_pointer_next;
     if (frame_end) begin
       streaming <= 1'b0;
-      read_pointer <= rewrite_address + 11'd1;
+      read_pointer <= rewrite_address_next;
     end
 
+    // The address after each word is carried along, so the rewind needs no adder of its own.
     read_valid <= buffer_read_enable;
-    read_address_held <= read_pointer;
-    if (rewrite_in_valid) rewrite_address <= read_address_held;
+    read_address_next_held <= read_pointer_next;
+    if (rewrite_in_valid) rewrite_address_next <= read_address_next_held;
 
     if (load) frame_held <= descriptor_hold;
     if (load) first_word <= 1'b1;

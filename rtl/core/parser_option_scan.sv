@@ -25,6 +25,13 @@ module parser_option_scan (
   assign first = word[15:8];
   assign second = word[7:0];
 
+  // Option length outside 2 to 40, as a table of the low six bits rather than two carry chains
+  function automatic logic length_bad(input logic [7:0] length);
+    logic [63:0] bad_table;
+    for (int i = 0; i < 64; i++) bad_table[i] = i < 2 || i > 40;
+    return length[7:6] != 2'd0 || bad_table[length[5:0]];
+  endfunction
+
   // Second byte taken as a kind byte
   typedef struct packed {
     scan_mode_t mode;
@@ -52,7 +59,7 @@ module parser_option_scan (
         if (skip == 6'd0) begin
           if (first == 8'd0) mode_next = SCAN_END;
           else if (first == 8'd1) second_is_kind = 1'b1;
-          else if (second < 8'd2 || second > 8'd40) mode_next = SCAN_END;
+          else if (length_bad(second)) mode_next = SCAN_END;
           else if (first == 8'd2 && second == 8'd4) mode_next = SCAN_MSS_WORD;
           else skip_next = second[5:0] - 6'd2;
         end else if (skip == 6'd1) begin
@@ -62,7 +69,7 @@ module parser_option_scan (
         end
       end
       SCAN_LENGTH: begin
-        if (first < 8'd2 || first > 8'd40) mode_next = SCAN_END;
+        if (length_bad(first)) mode_next = SCAN_END;
         else if (kind_mss && first == 8'd4) begin
           capture_high = 1'b1;
           mode_next = SCAN_MSS_LOW;

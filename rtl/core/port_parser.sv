@@ -85,15 +85,23 @@ module port_parser
 
   // Frame buffer
   logic [10:0] write_pointer, read_pointer;
+  logic [10:0] write_pointer_next;
   logic [17:0] write_data;
   logic        buffer_read_enable;
   logic [9:0]  buffer_read_address;
   logic [17:0] buffer_read_data;
   logic        buffer_room;
 
+  // Room while the fill is below 1,024 less the slack, tested on the fill's bits after the
+  // subtraction rather than by a second carry chain
+  logic [10:0] buffer_fill;
+
+  assign write_pointer_next = write_pointer + 11'd1;
+  assign buffer_fill = write_pointer - read_pointer;
+
   always_ff @(posedge clk or posedge ready_reset) begin
     if (ready_reset) buffer_room <= 1'b0;
-    else buffer_room <= 11'(write_pointer - read_pointer) < 11'(11'd1024 - BUFFER_SLACK);
+    else buffer_room <= !buffer_fill[10] && !(buffer_fill[9:2] == 8'hFF && buffer_fill[1:0] >= 2'(4 - BUFFER_SLACK));
   end
 
   always_comb begin
@@ -123,7 +131,7 @@ module port_parser
   logic [15:0]  ip_remaining;
   logic [3:1]   ip_remaining_at_least;
   logic [16:0]  tcp_length;
-  logic [25:0]  checksum_sum;
+  logic [16:0]  checksum_sum;
   logic         checksum_pending;
 
   // IPv6 header walk of the dual-stack variant: the extension header being read, its word, and
@@ -146,12 +154,8 @@ module port_parser
   logic              front_fragment;
   logic              front_icmp;
   logic [3:0]        front_quote_ihl;
-  logic [15:0]       front_icmp_checksum;
-  logic [47:0]       front_destination_mac, front_source_mac;
   logic              front_vlan_valid;
-  logic [15:0]       front_vlan_tci;
   logic [3:0]        front_ihl;
-  logic [15:0]       front_total_length;
   logic [31:0]       front_client_address, front_server_address;
   logic [15:0]       front_client_port, front_server_port;
   logic              front_ipv6_parsed;
@@ -163,14 +167,11 @@ module port_parser
   frame_kind_t       back_kind;
   logic              back_pass_unchecked;
   logic [3:0]        back_quote_ihl;
-  logic [15:0]       back_icmp_checksum;
   logic              back_quote_done;
   logic              back_sequence_quoted;
   logic              back_flags_quoted;
   logic              back_checksum_quoted;
-  logic [47:0]       back_destination_mac, back_source_mac;
   logic              back_vlan_valid;
-  logic [15:0]       back_vlan_tci;
   logic [3:0]        back_ihl;
   logic [31:0]       back_client_address, back_server_address;
   logic [15:0]       back_client_port, back_server_port;
@@ -180,7 +181,6 @@ module port_parser
   logic [31:0]       back_sequence, back_acknowledgment;
   logic [3:0]        back_data_offset;
   logic [7:0]        back_flags;
-  logic [15:0]       back_window;
   logic [15:0]       back_tcp_checksum;
   logic [15:0]       back_payload_length;
   logic              back_pure_ack;
@@ -240,7 +240,6 @@ module port_parser
   logic       parse_quote;
   logic       source_is_server;
   logic       word_quoted;
-  logic [15:0] segment_word;
   logic        segment_word_used;
   logic [8:0]  extension_header_units;
 
@@ -257,27 +256,37 @@ module port_parser
   // fragment word, which adds nothing itself), then the segment up to the IPv4 total length. An
   // IPv6 segment's TCP length is its payload length, added with the header's own word, less the
   // length of each extension header, added as its ones' complement in the header's first word.
+  // The term is formed a cycle later from the taken word, so only its kind is decoded here.
+  typedef enum logic [1:0] {SUM_DATA, SUM_HIGH, SUM_LENGTH, SUM_EXTENSION} sum_term_t;
+
+  sum_term_t segment_term;
+
   always_comb begin
-    segment_word = 16'd0;
+    segment_term = SUM_DATA;
     segment_word_used = 1'b0;
     if (parse_state == PARSE_IPV4 && header_word == 5'd3) begin
-      segment_word = tcp_length[15:0];
+      segment_term = SUM_LENGTH;
       segment_word_used = 1'b1;
     end else if (parse_state == PARSE_IPV4 && header_word >= 5'd6 && header_word <= 5'd9) begin
-      segment_word = rx_word.data;
       segment_word_used = 1'b1;
     end else if (IPV6_ENABLE && parse_state == PARSE_IPV6 && (header_word == 5'd2 || header_word >= 5'd4)) begin
-      segment_word = rx_word.data;
       segment_word_used = 1'b1;
     end else if (IPV6_ENABLE && parse_state == PARSE_EXTENSION && extension_word == 6'd0) begin
-      segment_word = ~{4'd0, extension_header_units, 3'd0};
+      segment_term = SUM_EXTENSION;
       segment_word_used = 1'b1;
     end else if (in_segment || parse_state == PARSE_TCP) begin
       segment_word_used = ip_remaining_at_least[1];
-      if (ip_remaining_at_least[2]) segment_word = rx_word.data;
-      else if (ip_remaining_at_least[1]) segment_word = {rx_word.data[15:8], 8'h00};
+      if (!ip_remaining_at_least[2]) segment_term = SUM_HIGH;
     end
   end
+
+  // A byte count of at least a small bound, as a zero test of the upper bits and a table of the low
+  // three, which keeps these compares off the carry chains
+  function automatic logic at_least(input logic [15:0] count, input logic [2:0] bound);
+    logic [7:0] low_table;
+    for (int i = 0; i < 8; i++) low_table[i] = 3'(i) >= bound;
+    return count[15:3] != 13'd0 || low_table[count[2:0]];
+  endfunction
 
   // Unchecked TCP: the taken word shows a client frame to carry TCP that the parser does not check.
   // The IPv4 variant takes every IPv6 frame whose first next header may carry TCP, and so does the
@@ -336,7 +345,7 @@ module port_parser
     end
 
     if (take) begin
-      write_pointer <= write_pointer + 11'd1;
+      write_pointer <= write_pointer_next;
       if (rx_word.eof) word_index <= 11'd0;
       else if (word_index != 11'h7FF) word_index <= word_index + 11'd1;
 
@@ -361,8 +370,8 @@ module port_parser
       // Bytes left in the datagram, with flags for one, two and three left, which are set from the
       // count before the step so that no word's decoding waits for the subtraction.
       if (in_ip) begin
-        ip_remaining <= ip_remaining > 16'd2 ? ip_remaining - 16'd2 : 16'd0;
-        ip_remaining_at_least <= {ip_remaining >= 16'd5, ip_remaining >= 16'd4, ip_remaining >= 16'd3};
+        ip_remaining <= at_least(ip_remaining, 3'd3) ? ip_remaining - 16'd2 : 16'd0;
+        ip_remaining_at_least <= {at_least(ip_remaining, 3'd5), at_least(ip_remaining, 3'd4), at_least(ip_remaining, 3'd3)};
       end
 
       unique case (parse_state)
@@ -412,6 +421,7 @@ module port_parser
         // quotes must be followed by TCP.
         PARSE_IPV6: begin
           header_word <= header_word + 5'd1;
+          if (IPV6_ENABLE && header_word == 5'd2 && !parse_quote) ip_remaining <= rx_word.data;
           if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || (!ipv6_walked && header_word == 5'd3)
               || (parse_quote && header_word == 5'd3 && rx_word.data[15:8] != 8'd6)) begin
             parse_state <= PARSE_REST;
@@ -423,8 +433,7 @@ module port_parser
           end
           if (ipv6_walked && !parse_quote && header_word == 5'd19) begin
             in_ip <= 1'b1;
-            ip_remaining <= front_total_length;
-            ip_remaining_at_least <= {front_total_length >= 16'd3, front_total_length >= 16'd2, front_total_length >= 16'd1};
+            ip_remaining_at_least <= {at_least(ip_remaining, 3'd3), at_least(ip_remaining, 3'd2), at_least(ip_remaining, 3'd1)};
             front_ipv6_parsed <= 1'b1;
             extension_units <= 4'd0;
             extension_word <= 6'd0;
@@ -478,8 +487,8 @@ module port_parser
             end
             5'd1: begin
               in_ip <= 1'b1;
-              ip_remaining <= rx_word.data > 16'd4 ? rx_word.data - 16'd4 : 16'd0;
-              ip_remaining_at_least <= {rx_word.data >= 16'd7, rx_word.data >= 16'd6, rx_word.data >= 16'd5};
+              ip_remaining <= at_least(rx_word.data, 3'd5) ? rx_word.data - 16'd4 : 16'd0;
+              ip_remaining_at_least <= {at_least(rx_word.data, 3'd7), at_least(rx_word.data, 3'd6), at_least(rx_word.data, 3'd5)};
             end
             5'd3: front_fragment <= rx_word.data[13] || rx_word.data[12:0] != 13'd0;
             5'd4: begin
@@ -553,7 +562,7 @@ module port_parser
         if (!in_back) begin
           front_ready <= 1'b1;
           front_ended <= 1'b1;
-          front_end_pointer <= write_pointer + 11'd1;
+          front_end_pointer <= write_pointer_next;
         end
       end
     end
@@ -586,28 +595,13 @@ module port_parser
   // frame's, and the back record only while the words belong to it.
   always_ff @(posedge clk) begin
     unique case (parse_state)
-      PARSE_ETHERNET: begin
-        if (word_at[0]) begin
-          front_destination_mac[47:32] <= rx_word.data;
-          front_vlan_tci <= 16'd0;
-        end
-        if (word_at[1]) front_destination_mac[31:16] <= rx_word.data;
-        if (word_at[2]) front_destination_mac[15:0] <= rx_word.data;
-        if (word_at[3]) front_source_mac[47:32] <= rx_word.data;
-        if (word_at[4]) front_source_mac[31:16] <= rx_word.data;
-        if (word_at[5]) front_source_mac[15:0] <= rx_word.data;
-      end
-
-      PARSE_VLAN: if (word_at[7]) front_vlan_tci <= rx_word.data;
-
       PARSE_IPV4: begin
         case (header_word)
           5'd0: begin
             front_ihl <= rx_word.data[11:8];
             ipv4_last_word <= 5'({rx_word.data[11:8], 1'b0} - 5'd1);
           end
-          5'd1: front_total_length <= rx_word.data;
-          5'd2: tcp_length <= {1'b0, front_total_length} - {11'd0, front_ihl, 2'd0};
+          5'd1: tcp_length <= {1'b0, rx_word.data} - {11'd0, front_ihl, 2'd0};
           5'd6: if (SERVER) front_server_address[31:16] <= rx_word.data;
                 else front_client_address[31:16] <= rx_word.data;
           5'd7: if (SERVER) front_server_address[15:0] <= rx_word.data;
@@ -625,7 +619,6 @@ module port_parser
       PARSE_IPV6: begin
         if (IPV6_ENABLE) begin
           case (header_word)
-            5'd2: if (!parse_quote) front_total_length <= rx_word.data;
             5'd3: if (!parse_quote) front_next_header <= rx_word.data[15:8];
             5'd10: if (source_is_server) front_server_address[31:16] <= rx_word.data;
                    else front_client_address[31:16] <= rx_word.data;
@@ -639,8 +632,6 @@ module port_parser
           endcase
         end
       end
-
-      PARSE_ICMP: if (header_word == 5'd1) front_icmp_checksum <= rx_word.data;
 
       PARSE_QUOTE: begin
         case (header_word)
@@ -691,7 +682,6 @@ module port_parser
               else if ((rx_word.data[7:0] & (TCP_FIN | TCP_RST)) != 8'd0) back_class <= CLASS_CLOSE;
               else back_class <= CLASS_LOOKUP;
             end
-            5'd7: back_window <= rx_word.data;
             5'd8: back_tcp_checksum <= rx_word.data;
             default: ;
           endcase
@@ -701,6 +691,60 @@ module port_parser
       default: ;
     endcase
   end
+
+  // Summary words in LUT RAM: both MAC addresses, the VLAN tag, and the window of a segment or the
+  // checksum of an ICMP error, words 0 to 7 of a slot. The front frame writes its slot and the
+  // back frame the other, and the slots change over at each handoff. Only the summary and the
+  // descriptor of an ICMP error read them, so they need no flip-flops of their own.
+  logic        front_slot;
+  logic [15:0] summary_words [16];
+  logic        summary_write;
+  logic [3:0]  summary_write_address;
+  logic [3:0]  summary_read_address;
+  logic [15:0] summary_read_data;
+  logic        summary_filling;
+  logic        fill_slot;
+  logic [2:0]  fill_word;
+
+  always_comb begin
+    summary_write = 1'b0;
+    summary_write_address = {front_slot, word_index[2:0]};
+    unique case (parse_state)
+      PARSE_ETHERNET: summary_write = word_at[5:0] != 6'd0;
+      PARSE_VLAN: begin
+        summary_write = word_at[7];
+        summary_write_address = {front_slot, 3'd6};
+      end
+      PARSE_ICMP: begin
+        summary_write = header_word == 5'd1;
+        summary_write_address = {front_slot, 3'd7};
+      end
+      PARSE_TCP: begin
+        summary_write = in_back && !parse_quote && header_word == 5'd7;
+        summary_write_address = {!front_slot, 3'd7};
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && summary_write) summary_words[summary_write_address] <= rx_word.data;
+    if (handoff) front_slot <= !front_slot;
+    if (reset) front_slot <= 1'b0;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && summary_filling && take && summary_write && summary_write_address[3] == fill_slot
+        && summary_write_address[2:0] > fill_word)
+      $error("port_parser: summary word overwritten before the summary took it");
+    if (!reset && summary_filling && carried)
+      $error("port_parser: frame decided while its summary words are read");
+  end
+`endif
+
+  assign summary_read_address = summary_filling ? {fill_slot, fill_word} : {!front_slot, 3'd7};
+  assign summary_read_data = summary_words[summary_read_address];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -720,22 +764,40 @@ module port_parser
   end
 `endif
 
-  // Checksum sum, one cycle behind the take, so that its 26-bit adder and enable do not hang on
-  // the take. The fold takes the sum with the last word added, so it still starts one cycle after
-  // the end of a frame held in the back record.
+  // Checksum sum, one cycle behind the take, so that its adder and enable do not hang on the
+  // take. The sum is 17 bits, its carry added back with the next word as the end-around carry.
+  // The fold takes the sum with the last word added, so it still starts one cycle after the end
+  // of a frame held in the back record.
   logic        checksum_clear, checksum_add;
+  sum_term_t   checksum_term;
+  logic [15:0] taken_word;
   logic [15:0] checksum_word;
-  logic [25:0] checksum_total;
+  /* verilator lint_off UNUSEDSIGNAL */  // bit 0 only carries the end-around carry in
+  logic [17:0] checksum_carry_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] checksum_total;
 
-  assign checksum_total = checksum_sum + 26'(checksum_add ? checksum_word : 16'd0);
+  always_comb begin
+    unique case (checksum_term)
+      SUM_DATA: checksum_word = taken_word;
+      SUM_HIGH: checksum_word = {taken_word[15:8], 8'h00};
+      SUM_LENGTH: checksum_word = tcp_length[15:0];
+      SUM_EXTENSION: checksum_word = ~{4'd0, 9'({1'b0, taken_word[7:0]} + 9'd1), 3'd0};
+    endcase
+  end
+
+  assign checksum_carry_sum = {1'b0, checksum_sum[15:0], 1'b1}
+                              + {1'b0, checksum_add ? checksum_word : 16'd0, checksum_sum[16]};
+  assign checksum_total = checksum_carry_sum[17:1];
 
   always_ff @(posedge clk) begin
     checksum_clear <= take && frame_start;
     checksum_add <= take && !frame_start && segment_word_used;
-    checksum_word <= segment_word;
+    checksum_term <= segment_term;
+    taken_word <= rx_word.data;
     checksum_pending <= take && rx_word.eof && in_back;
 
-    if (checksum_clear) checksum_sum <= 26'd6;
+    if (checksum_clear) checksum_sum <= 17'd6;
     else if (checksum_add) checksum_sum <= checksum_total;
 
     if (reset) begin
@@ -749,7 +811,7 @@ module port_parser
   logic        checksum_fold_valid;
   logic [15:0] checksum_folded;
 
-  checksum_fold #(.SUM_W(26)) checksum_check (
+  checksum_fold #(.SUM_W(17)) checksum_check (
     .clk, .reset,
     .in_valid(checksum_pending), .in_sum(checksum_total),
     .out_valid(checksum_fold_valid), .out_sum(checksum_folded)
@@ -757,12 +819,10 @@ module port_parser
 
   // MSS option of the back frame, one cycle behind the take like the checksum
   logic        option_start, option_word_valid;
-  logic [15:0] option_word;
 
   always_ff @(posedge clk) begin
     option_start <= take && parse_state == PARSE_TCP && header_word == 5'd9;
     option_word_valid <= take && parse_state == PARSE_OPTIONS;
-    option_word <= rx_word.data;
     if (reset) begin
       option_start <= 1'b0;
       option_word_valid <= 1'b0;
@@ -771,7 +831,7 @@ module port_parser
 
   parser_option_scan options (
     .clk, .reset,
-    .start(option_start), .word_valid(option_word_valid), .word(option_word),
+    .start(option_start), .word_valid(option_word_valid), .word(taken_word),
     .mss_valid, .mss
   );
 
@@ -880,7 +940,7 @@ module port_parser
   assign reopen_candidate = !SERVER && back_pure_ack;
   assign synack = SERVER && back_synack;
   assign deferred_good = end_known && segment_good;
-  assign segment_free = !segment_valid || segment_ready;
+  assign segment_free = !summary_filling && (!segment_valid || segment_ready);
   // An ICMP error's header sits where a segment's TCP header would, and the quoted TCP header
   // follows its 8 bytes and the quoted IPv4 header. A client port rewrites the quoted sequence
   // number, a server port the quoted acknowledgment number of a segment with ACK set.
@@ -1070,7 +1130,7 @@ module port_parser
     icmp_hit = back_status == STATUS_HIT;
   end
 
-  assign decide_ready = back_valid && !descriptor_valid && !lookup_pending && !planned;
+  assign decide_ready = back_valid && !descriptor_valid && !lookup_pending && !planned && !summary_filling;
 
   always_comb begin
     decide = decide_ready && (case_runt || case_unchecked || case_icmp_bridge || case_icmp_answered || case_bridge
@@ -1163,15 +1223,11 @@ module port_parser
       back_kind <= front_kind;
       back_pass_unchecked <= front_pass_unchecked;
       back_quote_ihl <= front_quote_ihl;
-      back_icmp_checksum <= front_icmp_checksum;
       back_quote_done <= 1'b0;
       back_sequence_quoted <= 1'b0;
       back_flags_quoted <= 1'b0;
       back_checksum_quoted <= 1'b0;
-      back_destination_mac <= front_destination_mac;
-      back_source_mac <= front_source_mac;
       back_vlan_valid <= front_vlan_valid;
-      back_vlan_tci <= front_vlan_tci;
       back_ihl <= front_ihl;
       back_client_address <= front_client_address;
       back_server_address <= front_server_address;
@@ -1228,7 +1284,7 @@ module port_parser
       if (rx_word.eof) begin
         back_ended <= 1'b1;
         back_good <= rx_word.good;
-        back_end_pointer <= write_pointer + 11'd1;
+        back_end_pointer <= write_pointer_next;
         back_ip_complete <= (in_segment || parse_state == PARSE_TCP) && (rx_word.odd ? !ip_remaining_at_least[2] : !ip_remaining_at_least[3]);
       end
       if (back_valid && word_at_held_max && !rx_word.eof) back_oversize <= 1'b1;
@@ -1321,13 +1377,13 @@ module port_parser
   if (IPV6_ENABLE) begin : g_ipv6_tuple
     logic [95:0] front_client_upper, front_server_upper;
 
-    // Loaded by word position, as the lower words are
+    // Loaded by word position, as the lower words are. The clear takes precedence, so it maps to
+    // the flip-flops' own synchronous reset instead of a select on every bit.
     always_ff @(posedge clk) begin
       if (parse_state == PARSE_ETHERNET && word_at[0]) begin
         front_client_upper <= '0;
         front_server_upper <= '0;
-      end
-      if (parse_state == PARSE_IPV6 && !front_stacked) begin
+      end else if (parse_state == PARSE_IPV6 && !front_stacked) begin
         for (int i = 0; i < 6; i++) begin
           if (header_word == 5'(4 + i)) begin
             if (source_is_server) front_server_upper[80 - 16 * i +: 16] <= rx_word.data;
@@ -1432,16 +1488,16 @@ module port_parser
     end
   end
 
-  // Segment summary
+  // Segment summary. The words kept in LUT RAM follow one a cycle from the back frame's slot, which
+  // stays unwritten until the next frame's own words arrive, at least two cycles behind the fill.
   always_ff @(posedge clk) begin
     if (segment_valid && segment_ready) segment_valid <= 1'b0;
     if (send_summary) begin
-      segment_valid <= 1'b1;
+      summary_filling <= 1'b1;
+      fill_slot <= !front_slot;
+      fill_word <= 3'd0;
       segment.kind <= decision_summary_kind;
-      segment.destination_mac <= back_destination_mac;
-      segment.source_mac <= back_source_mac;
       segment.vlan_valid <= back_vlan_valid;
-      segment.vlan_tci <= back_vlan_tci;
       segment.ipv6 <= back_ipv6;
       segment.tuple <= '{client_addr: {back_client_upper, back_client_address},
                          server_addr: {back_server_upper, back_server_address},
@@ -1449,7 +1505,6 @@ module port_parser
       segment.sequence_number <= back_sequence;
       segment.acknowledgment_number <= back_acknowledgment;
       segment.flags <= back_flags;
-      segment.window <= back_window;
       segment.mss_valid <= mss_valid && (back_flags & TCP_SYN) != 8'd0;
       segment.mss <= mss;
       segment.payload_length <= back_payload_length;
@@ -1461,7 +1516,29 @@ module port_parser
       segment.tuple_hash <= tuple_hash;
       segment.offset <= back_offset;
     end
-    if (reset) segment_valid <= 1'b0;
+
+    if (summary_filling) begin
+      fill_word <= fill_word + 3'd1;
+      unique case (fill_word)
+        3'd0: segment.destination_mac[47:32] <= summary_read_data;
+        3'd1: segment.destination_mac[31:16] <= summary_read_data;
+        3'd2: segment.destination_mac[15:0] <= summary_read_data;
+        3'd3: segment.source_mac[47:32] <= summary_read_data;
+        3'd4: segment.source_mac[31:16] <= summary_read_data;
+        3'd5: segment.source_mac[15:0] <= summary_read_data;
+        3'd6: segment.vlan_tci <= segment.vlan_valid ? summary_read_data : 16'd0;
+        3'd7: begin
+          segment.window <= summary_read_data;
+          summary_filling <= 1'b0;
+          segment_valid <= 1'b1;
+        end
+      endcase
+    end
+
+    if (reset) begin
+      segment_valid <= 1'b0;
+      summary_filling <= 1'b0;
+    end
   end
 
   // Egress descriptor
@@ -1487,12 +1564,23 @@ module port_parser
       descriptor_hold <= decision_hold;
       descriptor_offset <= back_offset;
       descriptor_field <= SERVER == back_is_icmp ? back_acknowledgment : back_sequence;
-      descriptor_checksum <= back_is_icmp && !back_checksum_quoted ? back_icmp_checksum : back_tcp_checksum;
+      descriptor_checksum <= back_is_icmp && !back_checksum_quoted ? summary_read_data : back_tcp_checksum;
       descriptor_field_word <= rewrite_field_word;
       descriptor_checksum_word <= rewrite_checksum_word;
     end
     if (reset) descriptor_valid <= 1'b0;
   end
+
+`ifndef SYNTHESIS
+  // The rewrite reads the offset, old field and old checksum in its load cycle and the next one.
+  logic descriptor_taken;
+
+  always_ff @(posedge clk) begin
+    descriptor_taken <= descriptor_valid && descriptor_ready && !reset;
+    if (!reset && carried && ((descriptor_valid && descriptor_ready) || descriptor_taken))
+      $error("port_parser: descriptor filled again while the rewrite reads it");
+  end
+`endif
 
   parser_egress egress (
     .clk, .reset(egress_reset),

@@ -37,18 +37,18 @@ PY
 status=0
 # The acknowledgment is shifted the wrong way.
 plant rewrite-sign core/splice_rewrite.sv \
-  "field_subtract ? field_before - field_offset : field_before + field_offset" \
-  "field_subtract ? field_before - field_offset : field_before - field_offset" || status=1
+  "field_after <= subtract ? field_old - offset : field_old + offset;" \
+  "field_after <= subtract ? field_old - offset : field_old - offset;" || status=1
 # The pseudo-header protocol is left out of the TCP checksum check.
 plant checksum-protocol core/port_parser.sv \
-  "checksum_sum <= 26'd6;" "checksum_sum <= 26'd0;" || status=1
+  "checksum_sum <= 17'd6;" "checksum_sum <= 17'd0;" || status=1
 # A reopen is taken on the client close bit alone.
 plant reopen-close core/port_parser.sv \
   "if (reopen_candidate && splice_response.close == 2'b11) answer.reopen" \
   "if (reopen_candidate && splice_response.close[0]) answer.reopen" || status=1
 # The read pointer is wound back one word too far after an eof.
 plant rewind core/parser_egress.sv \
-  "read_pointer <= rewrite_address + 11'd1;" "read_pointer <= rewrite_address;" || status=1
+  "read_pointer <= rewrite_address_next;" "read_pointer <= rewrite_address_next - 11'd1;" || status=1
 # A FIN or RST hit sends its close update after a bad end or checksum too.
 plant close-bad-end core/port_parser.sv \
   "(close_decided || close_armed) && end_known && segment_good;" \
@@ -83,7 +83,8 @@ plant routing-segments core/port_parser.sv \
   || status=1
 # The extension headers' length is taken off the IPv6 pseudo-header in 4-byte units.
 plant extension-length core/port_parser.sv \
-  "segment_word = ~{4'd0, extension_header_units, 3'd0};" "segment_word = ~{5'd0, extension_header_units, 2'd0};" \
+  "SUM_EXTENSION: checksum_word = ~{4'd0, 9'({1'b0, taken_word[7:0]} + 9'd1), 3'd0};" \
+  "SUM_EXTENSION: checksum_word = ~{5'd0, 9'({1'b0, taken_word[7:0]} + 9'd1), 2'd0};" \
   || status=1
 # An IPv6 tuple whose client address comes second on the wire is hashed in wire order.
 plant address-order core/port_parser.sv \
