@@ -156,8 +156,6 @@ module port_parser
   logic [3:0]        front_quote_ihl;
   logic              front_vlan_valid;
   logic [3:0]        front_ihl;
-  logic [31:0]       front_client_address, front_server_address;
-  logic [15:0]       front_client_port, front_server_port;
   logic              front_ipv6_parsed;
   logic              front_ipv6;
   logic [7:0]        front_next_header;
@@ -200,6 +198,9 @@ module port_parser
   logic [31:0]       back_crc;
   logic [31:0]       back_crc_data;
   logic              back_crc_data_valid;
+  logic              back_crc_last;
+  logic              back_tuple_loaded;
+  logic              back_hash_complete;
   logic              back_hash_done;
   logic              back_hash_ready;
   logic              back_lookup_issued;
@@ -602,32 +603,15 @@ module port_parser
             ipv4_last_word <= 5'({rx_word.data[11:8], 1'b0} - 5'd1);
           end
           5'd1: tcp_length <= {1'b0, rx_word.data} - {11'd0, front_ihl, 2'd0};
-          5'd6: if (SERVER) front_server_address[31:16] <= rx_word.data;
-                else front_client_address[31:16] <= rx_word.data;
-          5'd7: if (SERVER) front_server_address[15:0] <= rx_word.data;
-                else front_client_address[15:0] <= rx_word.data;
-          5'd8: if (SERVER) front_client_address[31:16] <= rx_word.data;
-                else front_server_address[31:16] <= rx_word.data;
-          5'd9: if (SERVER) front_client_address[15:0] <= rx_word.data;
-                else front_server_address[15:0] <= rx_word.data;
           default: ;
         endcase
       end
 
-      // IPv6 payload length, next header and the low words of the addresses; the upper words load
-      // in the dual-stack block below
+      // IPv6 next header
       PARSE_IPV6: begin
         if (IPV6_ENABLE) begin
           case (header_word)
             5'd3: if (!parse_quote) front_next_header <= rx_word.data[15:8];
-            5'd10: if (source_is_server) front_server_address[31:16] <= rx_word.data;
-                   else front_client_address[31:16] <= rx_word.data;
-            5'd11: if (source_is_server) front_server_address[15:0] <= rx_word.data;
-                   else front_client_address[15:0] <= rx_word.data;
-            5'd18: if (source_is_server) front_client_address[31:16] <= rx_word.data;
-                   else front_server_address[31:16] <= rx_word.data;
-            5'd19: if (source_is_server) front_client_address[15:0] <= rx_word.data;
-                   else front_server_address[15:0] <= rx_word.data;
             default: ;
           endcase
         end
@@ -639,29 +623,13 @@ module port_parser
             front_quote_ihl <= rx_word.data[11:8];
             quote_last_word <= 5'({rx_word.data[11:8], 1'b0} - 5'd1);
           end
-          5'd6: if (!SERVER) front_server_address[31:16] <= rx_word.data;
-                else front_client_address[31:16] <= rx_word.data;
-          5'd7: if (!SERVER) front_server_address[15:0] <= rx_word.data;
-                else front_client_address[15:0] <= rx_word.data;
-          5'd8: if (!SERVER) front_client_address[31:16] <= rx_word.data;
-                else front_server_address[31:16] <= rx_word.data;
-          5'd9: if (!SERVER) front_client_address[15:0] <= rx_word.data;
-                else front_server_address[15:0] <= rx_word.data;
           default: ;
         endcase
       end
 
       PARSE_TCP: begin
         if (!in_back) begin
-          if (header_word == 5'd0) begin
-            if (source_is_server) front_server_port <= rx_word.data;
-            else front_client_port <= rx_word.data;
-            if (IPV6_ENABLE && front_ipv6_parsed) tcp_length <= {1'b0, ip_remaining};
-          end
-          if (header_word == 5'd1) begin
-            if (source_is_server) front_client_port <= rx_word.data;
-            else front_server_port <= rx_word.data;
-          end
+          if (header_word == 5'd0 && IPV6_ENABLE && front_ipv6_parsed) tcp_length <= {1'b0, ip_remaining};
         end else begin
           case (header_word)
             5'd2: back_sequence[31:16] <= rx_word.data;
@@ -745,6 +713,63 @@ module port_parser
 
   assign summary_read_address = summary_filling ? {fill_slot, fill_word} : {!front_slot, 3'd7};
   assign summary_read_data = summary_words[summary_read_address];
+
+  // Tuple words in LUT RAM, in the same slots: the low 32 bits of the client and server addresses
+  // and the two ports, words 0 to 5 in the order of the canonical tuple. The back record takes
+  // them one a cycle from its handoff, and the hash takes the same words as they pass.
+  logic [15:0] tuple_words [16];
+  logic        tuple_write;
+  logic [2:0]  tuple_write_index;
+  logic        tuple_load;
+  logic        tuple_load_ipv6;
+  logic        tuple_load_slot;
+  logic [2:0]  tuple_load_index;
+  logic [2:0]  back_load_index;
+  logic        back_loading;
+  logic [15:0] tuple_load_data;
+
+  // Word of the canonical tuple for an address word (its high or low half) or a port, from the
+  // source or the destination of a header whose source may be the server
+  function automatic logic [2:0] tuple_word_of(input logic port, input logic source, input logic low,
+                                               input logic source_server);
+    logic client;
+    client = source != source_server;
+    return port ? {2'b10, !client} : {1'b0, !client, low};
+  endfunction
+
+  always_comb begin
+    tuple_write = 1'b0;
+    tuple_write_index = 3'd0;
+    unique case (parse_state)
+      PARSE_IPV4, PARSE_QUOTE: begin
+        tuple_write = header_word >= 5'd6 && header_word <= 5'd9;
+        tuple_write_index = tuple_word_of(1'b0, !header_word[3], header_word[0],
+                                          parse_state == PARSE_IPV4 ? SERVER : !SERVER);
+      end
+      PARSE_IPV6: begin
+        tuple_write = IPV6_ENABLE && (header_word == 5'd10 || header_word == 5'd11
+                                      || header_word == 5'd18 || header_word == 5'd19);
+        tuple_write_index = tuple_word_of(1'b0, !header_word[4], header_word[0], source_is_server);
+      end
+      PARSE_TCP: begin
+        tuple_write = !in_back && header_word <= 5'd1;
+        tuple_write_index = tuple_word_of(1'b1, !header_word[0], 1'b0, source_is_server);
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && tuple_write) tuple_words[{front_slot, tuple_write_index}] <= rx_word.data;
+  end
+
+  // Load order: an IPv4 tuple from word 0, an IPv6 tuple from its ports, word 4, since its
+  // addresses were hashed as they arrived. The slot is the front frame's in the handoff cycle.
+  assign tuple_load = handoff || back_loading;
+  assign tuple_load_ipv6 = handoff ? front_ipv6 : back_ipv6;
+  assign tuple_load_slot = handoff ? front_slot : !front_slot;
+  assign tuple_load_index = handoff ? (front_ipv6 ? 3'd4 : 3'd0) : back_load_index;
+  assign tuple_load_data = tuple_words[{tuple_load_slot, tuple_load_index}];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -835,27 +860,15 @@ module port_parser
     .mss_valid, .mss
   );
 
-  // Tuple hash, a word a cycle over the canonical tuple
-  logic [15:0] crc_word;
-  logic [5:1]  crc_select;
+  assign back_hash_complete = back_hash_done && back_tuple_loaded;
+
+  // Tuple hash, a word a cycle over the canonical tuple as it loads
   logic [31:0] crc_word_term, crc_shifted;
   logic [31:0] tuple_hash;
   logic [BUCKET_W-1:0] tuple_bucket;
   logic [TAG_W-1:0]    tuple_tag;
 
-  // The first word's term is taken in the handoff, from the front record, and the others by a
-  // one-hot select, which keeps the term's parity trees three LUTs behind the select. An IPv6
-  // tuple's addresses were hashed as they arrived, so only its ports are left.
-  always_comb begin
-    crc_word = !handoff ? 16'd0 : front_ipv6 ? front_client_port : front_client_address[31:16];
-    if (crc_select[1]) crc_word = crc_word | back_client_address[15:0];
-    if (crc_select[2]) crc_word = crc_word | back_server_address[31:16];
-    if (crc_select[3]) crc_word = crc_word | back_server_address[15:0];
-    if (crc_select[4]) crc_word = crc_word | back_client_port;
-    if (crc_select[5]) crc_word = crc_word | back_server_port;
-  end
-
-  crc32c_update #(.DATA_W(16)) tuple_crc_word (.crc(32'd0), .data(crc_word), .crc_next(crc_word_term));
+  crc32c_update #(.DATA_W(16)) tuple_crc_word (.crc(32'd0), .data(tuple_load_data), .crc_next(crc_word_term));
   crc32c_update #(.DATA_W(16)) tuple_crc_step (.crc(back_crc), .data(16'd0), .crc_next(crc_shifted));
 
   assign tuple_hash = ~back_crc;
@@ -1001,7 +1014,7 @@ module port_parser
   // A lookup waits for the registered compare only while a close update waits.
   logic lookup_hash_ok;
 
-  assign lookup_hash_ok = back_hash_ready || (back_hash_done && !close_pending);
+  assign lookup_hash_ok = back_tuple_loaded && (back_hash_ready || (back_hash_done && !close_pending));
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -1081,7 +1094,7 @@ module port_parser
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!reset && back_valid && back_tcp_ready
-        && !(back_kind == KIND_TCP && back_flags_known && !back_malformed && back_header_complete && back_hash_done))
+        && !(back_kind == KIND_TCP && back_flags_known && !back_malformed && back_header_complete && back_hash_complete))
       $error("port_parser: TCP segment taken as ready before its header and hash");
     if (!reset && back_valid && back_lookup_done
         && (back_miss_wants_verdict != segment_wants_verdict(SEGMENT_CLIENT_MISS, back_flags, back_payload_length)
@@ -1229,10 +1242,6 @@ module port_parser
       back_checksum_quoted <= 1'b0;
       back_vlan_valid <= front_vlan_valid;
       back_ihl <= front_ihl;
-      back_client_address <= front_client_address;
-      back_server_address <= front_server_address;
-      back_client_port <= front_client_port;
-      back_server_port <= front_server_port;
       back_ipv6_parsed <= front_ipv6_parsed;
       back_extension_units <= extension_units;
       back_ended <= front_ended;
@@ -1244,24 +1253,38 @@ module port_parser
       back_checksum_done <= 1'b0;
       back_oversize <= 1'b0;
       back_crc <= front_ipv6 ? address_hash : 32'hFFFF_FFFF;
-      crc_select <= front_ipv6 ? 5'b10000 : 5'b00001;
-      back_crc_data <= crc_word_term;
-      back_crc_data_valid <= 1'b1;
       back_hash_done <= 1'b0;
+      back_tuple_loaded <= 1'b0;
       back_lookup_issued <= 1'b0;
       back_lookup_done <= 1'b0;
       back_waiting_verdict <= 1'b0;
       back_verdict_received <= 1'b0;
     end
 
-    // Hash: word mux and the word's own CRC term, then the step. The CRC is linear, so the
-    // word's term is added to the step of the CRC over a zero word.
-    if (back_valid && !back_hash_done) begin
-      crc_select <= crc_select << 1;
-      back_crc_data_valid <= crc_select != 5'd0;
+    // Tuple load, six words, and the hash: the word's own CRC term, then the step. The CRC is
+    // linear, so the word's term is added to the step of the CRC over a zero word. Both tuple
+    // forms end the hash with the server port, word 5.
+    back_crc_data_valid <= 1'b0;
+    if (tuple_load) begin
+      unique case (tuple_load_index)
+        3'd0: back_client_address[31:16] <= tuple_load_data;
+        3'd1: back_client_address[15:0] <= tuple_load_data;
+        3'd2: back_server_address[31:16] <= tuple_load_data;
+        3'd3: back_server_address[15:0] <= tuple_load_data;
+        3'd4: back_client_port <= tuple_load_data;
+        3'd5: back_server_port <= tuple_load_data;
+        default: ;
+      endcase
       back_crc_data <= crc_word_term;
-      if (back_crc_data_valid) back_crc <= crc_shifted ^ back_crc_data;
-      if (crc_select == 5'd0 && back_crc_data_valid) back_hash_done <= 1'b1;
+      back_crc_data_valid <= !tuple_load_ipv6 || tuple_load_index[2];
+      back_crc_last <= tuple_load_index == 3'd5;
+      back_load_index <= tuple_load_index == 3'd5 ? 3'd0 : tuple_load_index + 3'd1;
+      back_loading <= tuple_load_index != (tuple_load_ipv6 ? 3'd3 : 3'd5);
+      if (tuple_load_index == (tuple_load_ipv6 ? 3'd3 : 3'd5)) back_tuple_loaded <= 1'b1;
+    end
+    if (back_valid && back_crc_data_valid) begin
+      back_crc <= crc_shifted ^ back_crc_data;
+      if (back_crc_last) back_hash_done <= 1'b1;
     end
     back_hash_ready <= back_valid && back_hash_done && !handoff;
 
@@ -1304,7 +1327,7 @@ module port_parser
       back_answer <= answer;
     end
     back_tcp_ready <= back_valid && !handoff && back_kind == KIND_TCP && back_flags_known && !back_malformed
-                      && back_header_complete && back_hash_done;
+                      && back_header_complete && back_hash_complete;
 
     // Verdict on a reopen
     if (verdict_awaited) back_waiting_verdict <= 1'b1;
@@ -1314,17 +1337,15 @@ module port_parser
       back_verdict_hold <= verdict_hold;
     end
 
-    if (carried) begin
-      back_valid <= 1'b0;
-      crc_select <= 5'd0;
-    end
+    if (carried) back_valid <= 1'b0;
 
     if (reset) begin
       back_valid <= 1'b0;
       back_hash_done <= 1'b0;
       back_hash_ready <= 1'b0;
       back_tcp_ready <= 1'b0;
-      crc_select <= 5'd0;
+      back_loading <= 1'b0;
+      back_crc_data_valid <= 1'b0;
       back_lookup_issued <= 1'b0;
       back_lookup_done <= 1'b0;
       back_waiting_verdict <= 1'b0;
@@ -1375,30 +1396,41 @@ module port_parser
 
   // Dual-stack tuple
   if (IPV6_ENABLE) begin : g_ipv6_tuple
-    logic [95:0] front_client_upper, front_server_upper;
+    // Upper words of both addresses, six each, in LUT RAM slots like the low words, and loaded
+    // into the back record with them. An IPv4 tuple loads zeros.
+    logic [15:0] client_upper_words [16], server_upper_words [16];
+    logic        upper_write, upper_client;
+    logic [2:0]  upper_index;
+    logic [15:0] client_upper_data, server_upper_data;
 
-    // Loaded by word position, as the lower words are. The clear takes precedence, so it maps to
-    // the flip-flops' own synchronous reset instead of a select on every bit.
+    always_comb begin
+      upper_write = parse_state == PARSE_IPV6 && !front_stacked
+                    && ((header_word >= 5'd4 && header_word <= 5'd9) || (header_word >= 5'd12 && header_word <= 5'd17));
+      upper_client = (header_word <= 5'd9) != source_is_server;
+      upper_index = 3'(header_word <= 5'd9 ? header_word - 5'd4 : header_word - 5'd12);
+    end
+
     always_ff @(posedge clk) begin
-      if (parse_state == PARSE_ETHERNET && word_at[0]) begin
-        front_client_upper <= '0;
-        front_server_upper <= '0;
-      end else if (parse_state == PARSE_IPV6 && !front_stacked) begin
+      if (take && upper_write && upper_client) client_upper_words[{front_slot, upper_index}] <= rx_word.data;
+      if (take && upper_write && !upper_client) server_upper_words[{front_slot, upper_index}] <= rx_word.data;
+    end
+
+    assign client_upper_data = client_upper_words[{tuple_load_slot, tuple_load_index}];
+    assign server_upper_data = server_upper_words[{tuple_load_slot, tuple_load_index}];
+
+    always_ff @(posedge clk) begin
+      if (tuple_load) begin
         for (int i = 0; i < 6; i++) begin
-          if (header_word == 5'(4 + i)) begin
-            if (source_is_server) front_server_upper[80 - 16 * i +: 16] <= rx_word.data;
-            else front_client_upper[80 - 16 * i +: 16] <= rx_word.data;
-          end
-          if (header_word == 5'(12 + i)) begin
-            if (source_is_server) front_client_upper[80 - 16 * i +: 16] <= rx_word.data;
-            else front_server_upper[80 - 16 * i +: 16] <= rx_word.data;
+          if (tuple_load_index == 3'(i)) begin
+            if (!tuple_load_ipv6) begin
+              back_client_upper[80 - 16 * i +: 16] <= '0;
+              back_server_upper[80 - 16 * i +: 16] <= '0;
+            end else begin
+              back_client_upper[80 - 16 * i +: 16] <= client_upper_data;
+              back_server_upper[80 - 16 * i +: 16] <= server_upper_data;
+            end
           end
         end
-      end
-
-      if (handoff) begin
-        back_client_upper <= front_client_upper;
-        back_server_upper <= front_server_upper;
       end
       if (!close_pending && !close_outstanding) begin
         close_client_upper <= back_client_upper;
