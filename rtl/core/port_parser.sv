@@ -196,8 +196,8 @@ module port_parser
   logic              back_checksum_ok;
   logic              back_oversize;
   logic [31:0]       back_crc;
-  logic [31:0]       back_crc_data;
-  logic              back_crc_data_valid;
+  logic [15:0]       back_crc_word;
+  logic              back_crc_word_valid;
   logic              back_crc_last;
   logic              back_tuple_loaded;
   logic              back_hash_complete;
@@ -832,15 +832,17 @@ module port_parser
     end
   end
 
-  // TCP checksum check
-  logic        checksum_fold_valid;
-  logic [15:0] checksum_folded;
+  // TCP checksum check. The sum is never zero, since it starts at 6, and stays below 0x20000, so
+  // it folds to 0xFFFF exactly when it is 0xFFFF or 0x1FFFE. The result is taken two cycles
+  // after the sum, where a fold would have left it.
+  logic       checksum_check_ok;
+  logic [1:0] checksum_check_valid;
 
-  checksum_fold #(.SUM_W(17)) checksum_check (
-    .clk, .reset,
-    .in_valid(checksum_pending), .in_sum(checksum_total),
-    .out_valid(checksum_fold_valid), .out_sum(checksum_folded)
-  );
+  always_ff @(posedge clk) begin
+    checksum_check_valid <= {checksum_check_valid[0], checksum_pending};
+    if (checksum_pending) checksum_check_ok <= checksum_total == 17'h0_FFFF || checksum_total == 17'h1_FFFE;
+    if (reset) checksum_check_valid <= 2'b00;
+  end
 
   // MSS option of the back frame, one cycle behind the take like the checksum
   logic        option_start, option_word_valid;
@@ -868,7 +870,7 @@ module port_parser
   logic [BUCKET_W-1:0] tuple_bucket;
   logic [TAG_W-1:0]    tuple_tag;
 
-  crc32c_update #(.DATA_W(16)) tuple_crc_word (.crc(32'd0), .data(tuple_load_data), .crc_next(crc_word_term));
+  crc32c_update #(.DATA_W(16)) tuple_crc_word (.crc(32'd0), .data(back_crc_word), .crc_next(crc_word_term));
   crc32c_update #(.DATA_W(16)) tuple_crc_step (.crc(back_crc), .data(16'd0), .crc_next(crc_shifted));
 
   assign tuple_hash = ~back_crc;
@@ -1261,10 +1263,10 @@ module port_parser
       back_verdict_received <= 1'b0;
     end
 
-    // Tuple load, six words, and the hash: the word's own CRC term, then the step. The CRC is
-    // linear, so the word's term is added to the step of the CRC over a zero word. Both tuple
-    // forms end the hash with the server port, word 5.
-    back_crc_data_valid <= 1'b0;
+    // Tuple load, six words, and the hash a cycle behind it: the step of the CRC over a zero word
+    // plus the word's own term, since the CRC is linear. Both tuple forms end the hash with the
+    // server port, word 5.
+    back_crc_word_valid <= 1'b0;
     if (tuple_load) begin
       unique case (tuple_load_index)
         3'd0: back_client_address[31:16] <= tuple_load_data;
@@ -1275,15 +1277,15 @@ module port_parser
         3'd5: back_server_port <= tuple_load_data;
         default: ;
       endcase
-      back_crc_data <= crc_word_term;
-      back_crc_data_valid <= !tuple_load_ipv6 || tuple_load_index[2];
+      back_crc_word <= tuple_load_data;
+      back_crc_word_valid <= !tuple_load_ipv6 || tuple_load_index[2];
       back_crc_last <= tuple_load_index == 3'd5;
       back_load_index <= tuple_load_index == 3'd5 ? 3'd0 : tuple_load_index + 3'd1;
       back_loading <= tuple_load_index != (tuple_load_ipv6 ? 3'd3 : 3'd5);
       if (tuple_load_index == (tuple_load_ipv6 ? 3'd3 : 3'd5)) back_tuple_loaded <= 1'b1;
     end
-    if (back_valid && back_crc_data_valid) begin
-      back_crc <= crc_shifted ^ back_crc_data;
+    if (back_valid && back_crc_word_valid) begin
+      back_crc <= crc_shifted ^ crc_word_term;
       if (back_crc_last) back_hash_done <= 1'b1;
     end
     back_hash_ready <= back_valid && back_hash_done && !handoff;
@@ -1313,9 +1315,9 @@ module port_parser
       if (back_valid && word_at_held_max && !rx_word.eof) back_oversize <= 1'b1;
     end
 
-    if (checksum_fold_valid) begin
+    if (checksum_check_valid[1]) begin
       back_checksum_done <= 1'b1;
-      back_checksum_ok <= checksum_folded == 16'hFFFF && back_ip_complete;
+      back_checksum_ok <= checksum_check_ok && back_ip_complete;
     end
 
     // Lookup
@@ -1345,7 +1347,7 @@ module port_parser
       back_hash_ready <= 1'b0;
       back_tcp_ready <= 1'b0;
       back_loading <= 1'b0;
-      back_crc_data_valid <= 1'b0;
+      back_crc_word_valid <= 1'b0;
       back_lookup_issued <= 1'b0;
       back_lookup_done <= 1'b0;
       back_waiting_verdict <= 1'b0;
@@ -1438,43 +1440,51 @@ module port_parser
       end
     end
 
-    // The addresses are hashed one word a cycle behind the take, each word's term first and then
-    // the step. When the client address comes second on the wire, the server address is hashed
-    // from a zero CRC and the client address from the initial value, and the tuple's CRC is the
-    // client part advanced over 16 zero bytes plus the server part, since the CRC is linear.
-    logic [31:0] address_term, address_term_next, address_crc, address_first;
-    logic [31:0] address_stepped, address_skipped, initial_stepped;
+    // The addresses are hashed one word a cycle behind the take, from the taken word's register.
+    // When the client address comes second on the wire, the server address is hashed from a zero
+    // CRC and set aside, and the client address from the initial value advanced over 16 zero
+    // bytes, each of its words' terms advanced the same way. The tuple's CRC is then the sum of
+    // the two parts, since the CRC is linear, and no part is advanced after the last word.
+    logic [31:0] address_crc, address_first, address_term, address_term_advanced, address_stepped;
+    logic [31:0] initial_stepped, initial_advanced;
     logic        address_term_valid, address_busy, address_start, address_second, address_natural;
+    logic        address_advancing;
 
-    crc32c_update #(.DATA_W(16)) address_word (.crc(32'd0), .data(rx_word.data), .crc_next(address_term_next));
+    crc32c_update #(.DATA_W(16)) address_word (.crc(32'd0), .data(taken_word), .crc_next(address_term));
+    crc32c_update #(.DATA_W(144)) address_word_advanced (
+      .crc(32'd0), .data({taken_word, 128'd0}), .crc_next(address_term_advanced)
+    );
     crc32c_update #(.DATA_W(16)) address_step (.crc(address_crc), .data(16'd0), .crc_next(address_stepped));
     crc32c_update #(.DATA_W(16)) initial_step (.crc(32'hFFFF_FFFF), .data(16'd0), .crc_next(initial_stepped));
-    crc32c_update #(.DATA_W(128)) address_skip (.crc(address_crc), .data(128'd0), .crc_next(address_skipped));
+    crc32c_update #(.DATA_W(144)) initial_advance (.crc(32'hFFFF_FFFF), .data(144'd0), .crc_next(initial_advanced));
 
     always_ff @(posedge clk) begin
       address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && header_word >= 5'd4;
       address_busy <= address_term_valid;
-      address_term <= address_term_next;
       address_start <= header_word == 5'd4;
       address_second <= header_word == 5'd12;
       address_natural <= !source_is_server;
 
       if (address_term_valid) begin
         if (address_start) begin
+          address_first <= '0;
+          address_advancing <= 1'b0;
           address_crc <= (address_natural ? initial_stepped : 32'd0) ^ address_term;
         end else if (address_second && !address_natural) begin
           address_first <= address_crc;
-          address_crc <= initial_stepped ^ address_term;
+          address_advancing <= 1'b1;
+          address_crc <= initial_advanced ^ address_term_advanced;
         end else begin
-          address_crc <= address_stepped ^ address_term;
+          address_crc <= address_stepped ^ (address_advancing ? address_term_advanced : address_term);
         end
       end
-      address_hash <= address_natural ? address_crc : address_skipped ^ address_first;
       if (reset) begin
         address_term_valid <= 1'b0;
         address_busy <= 1'b0;
       end
     end
+
+    assign address_hash = address_crc ^ address_first;
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@ RTL_DIR ?= $(ROOT)/rtl
 HERE := $(abspath .)
 OUT := $(abspath $(BUILD))
 
-RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/crc32c_update.sv $(RTL_DIR)/common/checksum_fold.sv \
+RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/crc32c_update.sv \
        $(RTL_DIR)/core/parser_frame_buffer.sv $(RTL_DIR)/core/parser_option_scan.sv \
        $(RTL_DIR)/core/splice_rewrite.sv $(RTL_DIR)/core/parser_egress.sv $(RTL_DIR)/core/port_parser.sv
 FLAGS := --cc --build -O2 -Wno-fatal --assert -CFLAGS "-O1" -j 3
