@@ -671,6 +671,10 @@ module port_parser
   logic [3:0]  summary_read_address;
   logic [15:0] summary_read_data;
   logic        summary_filling;
+  logic        fill_active;
+  logic        fill_sent;
+  logic        fill_start;
+  logic        prefilled;
   logic        fill_slot;
   logic [2:0]  fill_word;
 
@@ -703,7 +707,7 @@ module port_parser
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset && summary_filling && take && summary_write && summary_write_address[3] == fill_slot
+    if (!reset && fill_active && take && summary_write && summary_write_address[3] == fill_slot
         && summary_write_address[2:0] > fill_word)
       $error("port_parser: summary word overwritten before the summary took it");
     if (!reset && summary_filling && carried)
@@ -711,7 +715,7 @@ module port_parser
   end
 `endif
 
-  assign summary_read_address = summary_filling ? {fill_slot, fill_word} : {!front_slot, 3'd7};
+  assign summary_read_address = fill_active ? {fill_slot, fill_word} : {!front_slot, 3'd7};
   assign summary_read_data = summary_words[summary_read_address];
 
   // Tuple words in LUT RAM, in the same slots: the low 32 bits of the client and server addresses
@@ -1530,14 +1534,35 @@ module port_parser
     end
   end
 
-  // Segment summary. The words kept in LUT RAM follow one a cycle from the back frame's slot, which
-  // stays unwritten until the next frame's own words arrive, at least two cycles behind the fill.
+  // Segment summary. The words kept in LUT RAM are copied one a cycle from the back frame's slot.
+  // The copy starts ahead, once a segment's window is in and the summary register is free, so a
+  // summary usually leaves in the cycle it is sent. Otherwise the copy follows the send, and the
+  // slot stays unwritten until the next frame's own words arrive, at least two cycles behind it.
+  assign summary_filling = fill_active && fill_sent;
+  assign fill_start = back_valid && back_kind == KIND_TCP && back_quote_done && !prefilled && !fill_active
+                      && !segment_valid && !send_summary;
+
   always_ff @(posedge clk) begin
     if (segment_valid && segment_ready) segment_valid <= 1'b0;
-    if (send_summary) begin
-      summary_filling <= 1'b1;
+
+    if (fill_start) begin
+      fill_active <= 1'b1;
+      fill_sent <= 1'b0;
       fill_slot <= !front_slot;
       fill_word <= 3'd0;
+    end
+
+    if (send_summary) begin
+      if (prefilled) begin
+        segment_valid <= 1'b1;
+      end else if (fill_active) begin
+        fill_sent <= 1'b1;
+      end else begin
+        fill_active <= 1'b1;
+        fill_sent <= 1'b1;
+        fill_slot <= !front_slot;
+        fill_word <= 3'd0;
+      end
       segment.kind <= decision_summary_kind;
       segment.vlan_valid <= back_vlan_valid;
       segment.ipv6 <= back_ipv6;
@@ -1559,7 +1584,7 @@ module port_parser
       segment.offset <= back_offset;
     end
 
-    if (summary_filling) begin
+    if (fill_active) begin
       fill_word <= fill_word + 3'd1;
       unique case (fill_word)
         3'd0: segment.destination_mac[47:32] <= summary_read_data;
@@ -1568,18 +1593,26 @@ module port_parser
         3'd3: segment.source_mac[47:32] <= summary_read_data;
         3'd4: segment.source_mac[31:16] <= summary_read_data;
         3'd5: segment.source_mac[15:0] <= summary_read_data;
-        3'd6: segment.vlan_tci <= segment.vlan_valid ? summary_read_data : 16'd0;
+        3'd6: segment.vlan_tci <= (fill_sent ? segment.vlan_valid : back_vlan_valid) ? summary_read_data : 16'd0;
         3'd7: begin
           segment.window <= summary_read_data;
-          summary_filling <= 1'b0;
-          segment_valid <= 1'b1;
+          fill_active <= 1'b0;
+          if (fill_sent || send_summary) segment_valid <= 1'b1;
+          else prefilled <= 1'b1;
         end
       endcase
     end
 
+    // A copy ahead for a frame that leaves without its summary is dropped with the frame.
+    if (handoff) begin
+      prefilled <= 1'b0;
+      if (!fill_sent) fill_active <= 1'b0;
+    end
+
     if (reset) begin
       segment_valid <= 1'b0;
-      summary_filling <= 1'b0;
+      fill_active <= 1'b0;
+      prefilled <= 1'b0;
     end
   end
 
