@@ -96,4 +96,14 @@ plant icmpv6-type core/port_parser.sv \
 # An ICMPv6 error's quoted IPv6 header is not checked for TCP.
 plant icmpv6-quoted-next core/port_parser.sv \
   "|| (parse_quote && header_word == 5'd3 && rx_word.data[15:8] != 8'd6)) begin" ") begin" || status=1
+# A frame is decided while the rewrite still reads the descriptor of the one before.
+plant descriptor-early core/port_parser.sv \
+  "assign decide_ready = back_valid && !descriptor_valid &&" \
+  "assign decide_ready = back_valid && (!descriptor_valid || descriptor_ready) &&" || status=1
+# The low word of the rewritten field carries the high word.
+plant substitute-swapped core/splice_rewrite.sv \
+  "if (word_index == field_position) substitute <= SUBSTITUTE_LOW;" \
+  "if (word_index == field_position) substitute <= SUBSTITUTE_HIGH;" || status=1
+# The summary's words are copied before the segment's window is written.
+plant copy-before-window core/port_parser.sv "back_quote_done && !prefilled" "!prefilled" || status=1
 exit $status
