@@ -690,7 +690,11 @@ in ``PC_LOOKUP_ERRORS``.
 The parser hands a consumed segment to its link controller as a ``segment_t`` summary. The
 channel holds two summaries: the parser's output register and the register of the slice
 between the units. A consumed segment whose summary finds the parser's output
-register still full is dropped, counted as consumed and in ``PC_SEGMENT_DROPS``. A reopen
+register still full is dropped, counted as consumed and in ``PC_SEGMENT_DROPS``. The summary's MAC
+addresses, VLAN tag and window are kept in LUT RAM with the frame's other header words and are
+copied into the output register one word a cycle, ahead of the send once the segment's window is in
+and the register is free. A summary sent while the copy has not been made leaves eight cycles after
+it is sent, and the port takes no decision until then. A reopen
 candidate that finds the channel full in the same way is spliced and forwarded, and also counts
 ``PC_SEGMENT_DROPS``. The parser waits for a verdict without a time limit.
 
@@ -2201,6 +2205,11 @@ Five units are more than a quarter over their rows:
   host interface and the hold manager*).
 * Header parser, checksum and rewrite. The eight parsers take 1,249 LUT4 each against 900, and
   1,496 out of context (run record *Port parser out of context with a registered decision*).
+  The front record's tuple and the summary's MAC addresses, VLAN tag and window have since moved
+  into LUT RAM, and the rewrite sums its checksum update through one adder. Out of context a
+  parser now takes 1,298 LUT4 and 1,456 flip-flops in the IPv4 variant and 2,034 LUT4 and 2,153
+  flip-flops in the dual-stack one, against 1,494 and 2,073, and 2,544 and 3,021, before (run
+  record *Port parser area cut*).
   Since the tree of f4541f4, when they stood 8 % over, they gained the ICMP error rewrite, the
   unchecked TCP rule, the verdict wait and held-frame stream of the hold buffer and the registered
   decision, 2,194 LUT4 for the eight; the split among these was not measured.
