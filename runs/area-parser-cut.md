@@ -46,8 +46,10 @@ copy ahead of the send restored it.
 ## Results
 
 All runs are `flow/ooc.sh port_parser 90` (120 MHz constraint, `synth_ecp5 -nowidelut`, client
-port 0), with `OOC_VARIANT=dual` for the dual-stack rows. Before is the tree of ebbf7ce, after the
-tree of f326e21. Logic cells are LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
+port 0), with `OOC_VARIANT=dual` for the dual-stack rows, and the `flow/ooc.sh` of ebbf7ce. Before
+is the tree of ebbf7ce, after the parser of 3e9fc61, timed before that commit was rebased onto
+68a2bc8 and later main (68a2bc8 folds single flip-flop enables into logic in synthesis; the
+parser's files are the same). Logic cells are LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
 
 | | IPv4 before | IPv4 after | change | dual-stack before | dual-stack after | change |
 |---|---|---|---|---|---|---|
@@ -87,10 +89,25 @@ close updates are sent on each port, as before; in the random mixes 162 of 164 o
 
 ## Checks
 
-`make lint` passes. `make testbench TESTBENCH_JOBS=3` on d638482 (the first step, seed 1): 48
-passed, 0 failed, 1 skipped, 3 known misses, as on main. `make testbench-dual TESTBENCH_JOBS=3`
-on 15a02d1 and a run of the one case on d638482 failed `hold_replay_all_links` as above; on
-f326e21 the results are in the commit that lands it.
+`make lint` passes. The datapath unit test passes 145 of 145 at every step. Its planted faults
+(`make -C tb/unit/datapath planted`, three at a time) were run on the parser of 3e9fc61 with
+three new faults: a frame decided while the rewrite reads the previous descriptor, the rewritten field's low word
+carrying the high word, and the summary words copied before the window is written, each stopped
+by its simulation assertion. A fourth, deciding a frame while its summary words are copied after
+the send, went uncaught on its own, because the copy ahead leaves no such copy in the bench; with
+the copy ahead disabled as well, in a scratch copy, its assertion fired. All 20 planted faults
+were caught.
+
+`make testbench TESTBENCH_JOBS=3` (seed 1) gave 48 passed, 0 failed, 1 skipped and 3 known
+misses on the first step and on the last, before the rebase onto 68a2bc8, as on main. `make
+testbench-dual TESTBENCH_JOBS=3` (seed 1) gave 19 passed, 0 failed and 2 skipped on the last step
+before the rebase, and after it (`TESTBENCH_JOBS=2`), as on main; on the first two steps it
+failed `hold_replay_all_links` as above. After the rebase onto a132fbc, `make testbench-dual
+TESTBENCH_JOBS=2` gave 19 passed, 0 failed, 2 skipped. The IPv4 bench was not rerun after the
+rebases (onto 68a2bc8 it was still running when this landed, 34 of 52 cases passed), and
+neither bench was run after the last rebase onto d98d859, which changed the host interface and
+the top level's path resets; `make lint` passes there. Some of these runs were made beside each
+other, up to eight jobs at a time, to land before the deadline.
 
 ## Not checked
 
