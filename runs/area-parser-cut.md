@@ -47,7 +47,7 @@ copy ahead of the send restored it.
 
 All runs are `flow/ooc.sh port_parser 90` (120 MHz constraint, `synth_ecp5 -nowidelut`, client
 port 0), with `OOC_VARIANT=dual` for the dual-stack rows, and the `flow/ooc.sh` of ebbf7ce. Before
-is the tree of ebbf7ce, after the parser of 3e9fc61, timed before that commit was rebased onto
+is the tree of ebbf7ce, after the parser of 3451d82, timed before that commit was rebased onto
 68a2bc8 and later main (68a2bc8 folds single flip-flop enables into logic in synthesis; the
 parser's files are the same). Logic cells are LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
 
@@ -90,7 +90,7 @@ close updates are sent on each port, as before; in the random mixes 162 of 164 o
 ## Checks
 
 `make lint` passes. The datapath unit test passes 145 of 145 at every step. Its planted faults
-(`make -C tb/unit/datapath planted`, three at a time) were run on the parser of 3e9fc61 with
+(`make -C tb/unit/datapath planted`, three at a time) were run on the parser of 3451d82 with
 three new faults: a frame decided while the rewrite reads the previous descriptor, the rewritten field's low word
 carrying the high word, and the summary words copied before the window is written, each stopped
 by its simulation assertion. A fourth, deciding a frame while its summary words are copied after
@@ -105,8 +105,8 @@ before the rebase, and after it (`TESTBENCH_JOBS=2`), as on main; on the first t
 failed `hold_replay_all_links` as above. After the rebase onto a132fbc, `make testbench-dual
 TESTBENCH_JOBS=2` gave 19 passed, 0 failed, 2 skipped. The IPv4 bench was not rerun after the
 rebases (onto 68a2bc8 it was still running when this landed, 34 of 52 cases passed), and
-neither bench was run after the last rebase onto d98d859, which changed the host interface and
-the top level's path resets; `make lint` passes there. Some of these runs were made beside each
+neither bench was run after the last rebases onto d98d859 and 1f251a8, which changed the host
+interface, the top level's path resets and the lookup engine; `make lint` passes there. Some of these runs were made beside each
 other, up to eight jobs at a time, to land before the deadline.
 
 ## Not checked
