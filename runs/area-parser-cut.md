@@ -103,8 +103,9 @@ misses on the first step and on the last, before the rebase onto 68a2bc8, as on 
 testbench-dual TESTBENCH_JOBS=3` (seed 1) gave 19 passed, 0 failed and 2 skipped on the last step
 before the rebase, and after it (`TESTBENCH_JOBS=2`), as on main; on the first two steps it
 failed `hold_replay_all_links` as above. After the rebase onto a132fbc, `make testbench-dual
-TESTBENCH_JOBS=2` gave 19 passed, 0 failed, 2 skipped. The IPv4 bench was not rerun after the
-rebases (onto 68a2bc8 it was still running when this landed, 34 of 52 cases passed), and
+TESTBENCH_JOBS=2` gave 19 passed, 0 failed, 2 skipped. After the rebase onto 68a2bc8, `make
+testbench TESTBENCH_JOBS=2` gave 48 passed, 0 failed, 1 skipped and 3 known misses; it finished
+after the landing. The IPv4 bench was not run on a132fbc, and
 neither bench was run after the last rebases onto d98d859 and 1f251a8, which changed the host
 interface, the top level's path resets and the lookup engine; `make lint` passes there. Some of these runs were made beside each
 other, up to eight jobs at a time, to land before the deadline.
