@@ -75,63 +75,79 @@ module frame_builder
   assign request_ready = build_state == BUILD_IDLE && !reset;
   assign accept = request_valid && request_ready;
 
-  // Header position of the word, which skips the VLAN tag, and the field that fills it. A
+  // Header position of the word, which skips the VLAN tag, and the field that fills it. Both
+  // layouts share one field table: the IPv6 layout has the TCP header ten words later and its
+  // addresses in sixteen words, of which the IPv4 layout takes the low two of each address. A
   // client-port frame takes the MAC addresses, IP addresses and ports from the other half of the
-  // same field pair. Both are kept a word ahead in registers, to keep the word mux short.
-  function automatic logic [4:0] field_of(input logic [4:0] at, input logic swap);
-    logic [4:0] chosen = at;
-    if (swap) begin
-      case (at)
-        5'd0, 5'd1, 5'd2:    chosen = at + 5'd3;
-        5'd3, 5'd4, 5'd5:    chosen = at - 5'd3;
-        5'd13, 5'd14:        chosen = at + 5'd2;
-        5'd15, 5'd16:        chosen = at - 5'd2;
-        5'd17:               chosen = 5'd18;
-        5'd18:               chosen = 5'd17;
-        default: ;
-      endcase
+  // same field pair. The field is kept a word ahead in a register, to keep the word mux short.
+  localparam logic [5:0] FIELD_ETHER_IPV4 = 6'd6;      // MAC words before it, destination first
+  localparam logic [5:0] FIELD_ETHER_IPV6 = 6'd7;
+  localparam logic [5:0] FIELD_IPV4_FIRST = 6'd8;
+  localparam logic [5:0] FIELD_IPV4_LENGTH = 6'd9;
+  localparam logic [5:0] FIELD_IPV4_FRAGMENT = 6'd10;
+  localparam logic [5:0] FIELD_IPV4_PROTOCOL = 6'd11;
+  localparam logic [5:0] FIELD_IPV6_FIRST = 6'd12;
+  localparam logic [5:0] FIELD_IPV6_LENGTH = 6'd13;
+  localparam logic [5:0] FIELD_IPV6_NEXT = 6'd14;
+  localparam logic [5:0] FIELD_ZERO = 6'd15;
+  localparam logic [5:0] FIELD_ADDRESS = 6'd16;   // address word i of {source, destination}
+  localparam logic [5:0] FIELD_TCP = 6'd32;       // ports, sequence, acknowledgment, offset, window
+  localparam logic [5:0] FIELD_MSS_KIND = 6'd40;
+  localparam logic [5:0] FIELD_MSS = 6'd41;
+
+  function automatic logic [5:0] field_of(input logic [5:0] at, input logic layout_ipv6, input logic swap);
+    logic [5:0] chosen = FIELD_ZERO;
+    logic [5:0] tcp = layout_ipv6 ? at - 6'd10 : at;
+    logic [3:0] address_word;
+    logic [3:0] other_half = swap ? 4'd8 : 4'd0;
+    if (at <= 6'd5) begin
+      chosen = swap ? (at <= 6'd2 ? at + 6'd3 : at - 6'd3) : at;
+    end else if (at == 6'd6) begin
+      chosen = layout_ipv6 ? FIELD_ETHER_IPV6 : FIELD_ETHER_IPV4;
+    end else if (at == 6'd7) begin
+      chosen = layout_ipv6 ? FIELD_IPV6_FIRST : FIELD_IPV4_FIRST;
+    end else if (layout_ipv6 && at == 6'd9) begin
+      chosen = FIELD_IPV6_LENGTH;
+    end else if (layout_ipv6 && at == 6'd10) begin
+      chosen = FIELD_IPV6_NEXT;
+    end else if (layout_ipv6 && at >= 6'd11 && at <= 6'd26) begin
+      address_word = 4'd15 - 4'(at - 6'd11);
+      chosen = FIELD_ADDRESS + {2'd0, address_word ^ other_half};
+    end else if (!layout_ipv6 && at == 6'd8) begin
+      chosen = FIELD_IPV4_LENGTH;
+    end else if (!layout_ipv6 && at == 6'd10) begin
+      chosen = FIELD_IPV4_FRAGMENT;
+    end else if (!layout_ipv6 && at == 6'd11) begin
+      chosen = FIELD_IPV4_PROTOCOL;
+    end else if (!layout_ipv6 && at >= 6'd13 && at <= 6'd16) begin
+      address_word = {at >= 6'd15 ? 1'b0 : 1'b1, 2'd0, at[0]};
+      chosen = FIELD_ADDRESS + {2'd0, address_word ^ other_half};
+    end else if (tcp == 6'd17 || tcp == 6'd18) begin
+      chosen = FIELD_TCP + {5'd0, !(tcp[0] ^ swap)};
+    end else if (tcp >= 6'd19 && tcp <= 6'd24) begin
+      chosen = FIELD_TCP + tcp - 6'd17;
+    end else if (tcp == 6'd27) begin
+      chosen = FIELD_MSS_KIND;
+    end else if (tcp == 6'd28) begin
+      chosen = FIELD_MSS;
     end
     return chosen;
   endfunction
 
-  // IPv6 header positions: version 6 (7 to 10), addresses (11 to 26), ports (27, 28), and the
-  // TCP header from 29 with the checksum at 35, and the MSS option at 37 and 38. The swap is a
-  // table, since range compares put carry chains into the field's next value.
-  function automatic logic [5:0] field_ipv6_of(input logic [5:0] at, input logic swap);
-    logic [5:0] chosen = at;
-    if (swap) begin
-      case (at)
-        6'd0:  chosen = 6'd3;
-        6'd1:  chosen = 6'd4;
-        6'd2:  chosen = 6'd5;
-        6'd3:  chosen = 6'd0;
-        6'd4:  chosen = 6'd1;
-        6'd5:  chosen = 6'd2;
-        6'd11: chosen = 6'd19;
-        6'd12: chosen = 6'd20;
-        6'd13: chosen = 6'd21;
-        6'd14: chosen = 6'd22;
-        6'd15: chosen = 6'd23;
-        6'd16: chosen = 6'd24;
-        6'd17: chosen = 6'd25;
-        6'd18: chosen = 6'd26;
-        6'd19: chosen = 6'd11;
-        6'd20: chosen = 6'd12;
-        6'd21: chosen = 6'd13;
-        6'd22: chosen = 6'd14;
-        6'd23: chosen = 6'd15;
-        6'd24: chosen = 6'd16;
-        6'd25: chosen = 6'd17;
-        6'd26: chosen = 6'd18;
-        6'd27: chosen = 6'd28;
-        6'd28: chosen = 6'd27;
-        default: ;
-      endcase
-    end
-    return chosen;
+  // The field of every header position and layout, as a table
+  typedef logic [3:0][63:0][5:0] field_table_t;
+
+  function automatic field_table_t field_table();
+    field_table_t fields;
+    for (int layout = 0; layout < 4; layout++)
+      for (int at = 0; at < 64; at++) fields[layout][at] = field_of(6'(at), layout[1], layout[0]);
+    return fields;
   endfunction
 
-  logic [WORD_W-1:0] position, field, next_position;
+  localparam field_table_t FIELDS = field_table();
+
+  logic [WORD_W-1:0] position, next_position;
+  logic [5:0] field;
   logic [15:0] word;
   logic        in_ip_header, in_tcp_sum, in_tag;
   logic [15:0][15:0] address_words;  // source address first, most significant word first
@@ -141,74 +157,36 @@ module frame_builder
 
   always_comb begin
     word = 16'h0000;
-    if (IPV6_ENABLE && ipv6) begin
-      case (6'(field))
-        6'd0:  word = destination_mac[47:32];
-        6'd1:  word = destination_mac[31:16];
-        6'd2:  word = destination_mac[15:0];
-        6'd3:  word = source_mac[47:32];
-        6'd4:  word = source_mac[31:16];
-        6'd5:  word = source_mac[15:0];
-        6'd6:  word = 16'h86dd;
-        6'd7:  word = 16'h6000;
-        6'd9:  word = with_mss ? 16'd24 : 16'd20;
-        6'd10: word = 16'h0640;
-        6'd11: word = address_words[15];
-        6'd12: word = address_words[14];
-        6'd13: word = address_words[13];
-        6'd14: word = address_words[12];
-        6'd15: word = address_words[11];
-        6'd16: word = address_words[10];
-        6'd17: word = address_words[9];
-        6'd18: word = address_words[8];
-        6'd19: word = address_words[7];
-        6'd20: word = address_words[6];
-        6'd21: word = address_words[5];
-        6'd22: word = address_words[4];
-        6'd23: word = address_words[3];
-        6'd24: word = address_words[2];
-        6'd25: word = address_words[1];
-        6'd26: word = address_words[0];
-        6'd27: word = source_port;
-        6'd28: word = destination_port;
-        6'd29: word = sequence_number[31:16];
-        6'd30: word = sequence_number[15:0];
-        6'd31: word = acknowledgment_number[31:16];
-        6'd32: word = acknowledgment_number[15:0];
-        6'd33: word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
-        6'd34: word = window;
-        6'd37: word = 16'h0204;
-        6'd38: word = mss;
-        default: word = 16'h0000;
-      endcase
+    if (field >= FIELD_ADDRESS && field < FIELD_TCP) begin
+      word = address_words[field[3:0]];
     end else begin
-      case (field[4:0])
-        5'd0:  word = destination_mac[47:32];
-        5'd1:  word = destination_mac[31:16];
-        5'd2:  word = destination_mac[15:0];
-        5'd3:  word = source_mac[47:32];
-        5'd4:  word = source_mac[31:16];
-        5'd5:  word = source_mac[15:0];
-        5'd6:  word = 16'h0800;
-        5'd7:  word = 16'h4500;
-        5'd8:  word = with_mss ? 16'd44 : 16'd40;
-        5'd10: word = 16'h4000;
-        5'd11: word = 16'h4006;
-        5'd13: word = source_addr[31:16];
-        5'd14: word = source_addr[15:0];
-        5'd15: word = destination_addr[31:16];
-        5'd16: word = destination_addr[15:0];
-        5'd17: word = source_port;
-        5'd18: word = destination_port;
-        5'd19: word = sequence_number[31:16];
-        5'd20: word = sequence_number[15:0];
-        5'd21: word = acknowledgment_number[31:16];
-        5'd22: word = acknowledgment_number[15:0];
-        5'd23: word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
-        5'd24: word = window;
-        5'd27: word = 16'h0204;
-        5'd28: word = mss;
-        default: word = 16'h0000;
+      case (field)
+        6'd0:                word = destination_mac[47:32];
+        6'd1:                word = destination_mac[31:16];
+        6'd2:                word = destination_mac[15:0];
+        6'd3:                word = source_mac[47:32];
+        6'd4:                word = source_mac[31:16];
+        6'd5:                word = source_mac[15:0];
+        FIELD_ETHER_IPV4:    word = 16'h0800;
+        FIELD_ETHER_IPV6:    word = 16'h86dd;
+        FIELD_IPV4_FIRST:    word = 16'h4500;
+        FIELD_IPV4_LENGTH:   word = with_mss ? 16'd44 : 16'd40;
+        FIELD_IPV4_FRAGMENT: word = 16'h4000;
+        FIELD_IPV4_PROTOCOL: word = 16'h4006;
+        FIELD_IPV6_FIRST:    word = 16'h6000;
+        FIELD_IPV6_LENGTH:   word = with_mss ? 16'd24 : 16'd20;
+        FIELD_IPV6_NEXT:     word = 16'h0640;
+        FIELD_TCP:           word = source_port;
+        FIELD_TCP + 6'd1:    word = destination_port;
+        FIELD_TCP + 6'd2:    word = sequence_number[31:16];
+        FIELD_TCP + 6'd3:    word = sequence_number[15:0];
+        FIELD_TCP + 6'd4:    word = acknowledgment_number[31:16];
+        FIELD_TCP + 6'd5:    word = acknowledgment_number[15:0];
+        FIELD_TCP + 6'd6:    word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
+        FIELD_TCP + 6'd7:    word = window;
+        FIELD_MSS_KIND:      word = 16'h0204;
+        FIELD_MSS:           word = mss;
+        default:             word = 16'h0000;
       endcase
     end
     in_tag = vlan_valid && (word_index == WORD_W'(6) || word_index == WORD_W'(7));
@@ -216,10 +194,11 @@ module frame_builder
     if (vlan_valid && word_index == WORD_W'(7)) word = vlan_tci;
 
     // The IPv6 pseudo-header sums the addresses, the TCP length and the next header as the IPv4
-    // one does, so both sums start at the TCP length plus 6 and take every word from the source
-    // address on.
-    in_ip_header = position >= WORD_W'(7) && position <= WORD_W'(16) && !in_tag;
-    in_tcp_sum = position >= (IPV6_ENABLE && ipv6 ? WORD_W'(11) : WORD_W'(13)) && !in_tag;
+    // one does, so both sums start at the TCP length plus 6 and take the addresses and every TCP
+    // word. Words of the zero field add nothing to either sum, and an IPv6 frame's IP sum is not
+    // written, so the IP sum takes the IPv6 header words too.
+    in_ip_header = !in_tag && field >= FIELD_IPV4_FIRST && field < FIELD_TCP;
+    in_tcp_sum = !in_tag && field >= FIELD_ADDRESS;
   end
 
   function automatic logic [15:0] fold(input logic [19:0] sum);
@@ -307,8 +286,7 @@ module frame_builder
       mss <= link_config.mss_table[request.mss_index];
       word_index <= '0;
       position <= '0;
-      field <= IPV6_ENABLE && request.ipv6 ? WORD_W'(field_ipv6_of(6'd0, !request_port)) :
-                                             WORD_W'(field_of(5'd0, !request_port));
+      field <= FIELDS[{IPV6_ENABLE && request.ipv6, !request_port}][0];
       last_index <= (IPV6_ENABLE && request.ipv6 ? WORD_W'(36) : WORD_W'(26)) + (mss_option ? WORD_W'(2) : '0) +
                     (request.vlan_valid ? WORD_W'(2) : '0);
       ip_sum <= '0;
@@ -317,8 +295,7 @@ module frame_builder
       if (build_state == BUILD_WORDS) begin
         word_index <= word_index + 1'b1;
         position <= next_position;
-        field <= IPV6_ENABLE && ipv6 ? WORD_W'(field_ipv6_of(6'(next_position), build_client)) :
-                                       WORD_W'(field_of(next_position[4:0], build_client));
+        field <= FIELDS[{IPV6_ENABLE && ipv6, build_client}][6'(next_position)];
       end
       if (generated_valid && generated_ip) ip_sum <= ip_sum + 20'(generated_word);
       if (generated_valid && generated_tcp) tcp_sum <= tcp_sum + 20'(generated_word);

@@ -459,11 +459,14 @@ module link_controller
   logic server_ipv6;
   logic [31:0] server_cookie;
   logic [31:0] server_delta;
-  logic [31:0] server_cookie_kept;
   logic server_delta_changed;
   logic tracker_idle;
 
   assign server_segment_ready = server_state == SERVER_IDLE && !clearing && !reset;
+
+  // A repeated SYN-ACK keeps Δ when its cookie equals the ISN less the offset of its hit, that is
+  // when the new Δ equals that offset. Both hold from the hash to the commit's result.
+  assign server_delta_changed = server_delta != server.offset;
 
   always_ff @(posedge clk) begin
     server_events <= '0;
@@ -480,7 +483,6 @@ module link_controller
 
         SERVER_DISPATCH: begin
           server_client_isn <= server.acknowledgment_number - 32'd1;
-          server_cookie_kept <= server.sequence_number - server.offset;
           if (server.ipv6 && !IPV6_ENABLE) begin
             server_events[LC_SEGMENT_DROPS] <= 1'b1;
             server_state <= SERVER_IDLE;
@@ -509,7 +511,6 @@ module link_controller
         SERVER_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_SERVER) begin
             server_cookie <= cookie_result;
-            server_delta_changed <= cookie_result != server_cookie_kept;
             server_delta <= server.sequence_number - cookie_result;
             server_state <= SERVER_COMMIT;
           end
@@ -711,6 +712,12 @@ module link_controller
   logic neighbour_write_valid;
   logic [NEIGHBOUR_W-1:0] neighbour_write_index;
 
+  // The neighbour RAM reads an entry being written in the same cycle as undefined, so an action's
+  // frame is not offered in the cycle after such a read and takes the new entry a cycle later.
+  logic neighbour_collided;
+
+  always_ff @(posedge clk) neighbour_collided <= neighbour_write_valid && neighbour_write_index == action.neighbour;
+
   neighbour_table #(.INDEX_W(NEIGHBOUR_W)) neighbours (
     .clk,
     .write_valid(neighbour_write_valid),
@@ -736,9 +743,9 @@ module link_controller
   assign cookie_next = action_cookie + 32'd1;
 
   always_comb begin
-    action_sends_client = action_state == ACTION_SEND_CLIENT ||
-                          (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT);
-    server_frame_valid = action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT;
+    action_sends_client = !neighbour_collided && (action_state == ACTION_SEND_CLIENT ||
+                          (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT));
+    server_frame_valid = !neighbour_collided && action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT;
 
     if (client_fsm_frame) begin
       frame = '{kind: FRAME_SYNACK,
@@ -1141,8 +1148,7 @@ module link_controller
   } operand_t;
 
   operand_t operand;
-  flow_t correct_flow;
-  logic [31:0] correct_isn;
+  logic correct_from_client;
   table_op_t read_op, correct_op, update_op;
 
   assign read_op = table_op_t'(read_tag);
@@ -1166,25 +1172,17 @@ module link_controller
                      cell_list: client_cell_list, payload_offset: client.payload_offset,
                      tcp_offset: client.tcp_offset, pop_cells: replay_pop_cells};
 
-  // Ops of the tracker and the sweep compare nothing, so the op entering C takes the client's or
-  // the server's fields.
-  always_ff @(posedge clk) begin
-    if (read_op == TABLE_CLIENT || read_op == TABLE_APPEND) begin
-      correct_flow <= operand.flow;
-      correct_isn <= client_isn;
-    end else begin
-      correct_flow <= flow_of(server.tuple);
-      correct_isn <= server_client_isn;
-    end
-  end
+  // Ops of the tracker and the sweep compare nothing, so the op in C compares the client's or the
+  // server's fields, which their owners hold from issue to result.
+  always_ff @(posedge clk) correct_from_client <= read_op == TABLE_CLIENT || read_op == TABLE_APPEND;
 
   // Flow and ISN are compared in C, a cycle early, with the uncorrected RAM fields. A corrected
   // value is only written back and its op issued again, so no compare decides on a flipped bit.
   logic flow_equal, isn_equal;
 
   always_ff @(posedge clk) begin
-    flow_equal <= correct_flow == correct_candidate.flow;
-    isn_equal <= correct_isn == correct_candidate.isn;
+    flow_equal <= (correct_from_client ? operand.flow : flow_of(server.tuple)) == correct_candidate.flow;
+    isn_equal <= (correct_from_client ? client_isn : server_client_isn) == correct_candidate.isn;
   end
 
   // Update stage
@@ -1197,7 +1195,7 @@ module link_controller
   logic recent_unit, recent_tick;
   logic commit_ok, server_rst_hit, insert_done_own, insert_done_orphaned, insert_done_retained;
   logic synack_pending, synack_repeated, repeat_ok, commit_any;
-  logic [11:0] retry_deadline;
+  logic [11:0] retry_delay, retry_deadline;
   logic update_action_valid;
   action_t update_action;
   logic update_neighbour_write;
@@ -1323,10 +1321,11 @@ module link_controller
 
     // Each later deadline follows the previous deadline, not the sweep that found it due.
     case (update_side.retries)
-      2'd0: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd2;
-      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd4;
-      default: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd8;
+      2'd0: retry_delay = FIRST_RETRY_UNITS * 12'd2;
+      2'd1: retry_delay = FIRST_RETRY_UNITS * 12'd4;
+      default: retry_delay = FIRST_RETRY_UNITS * 12'd8;
     endcase
+    retry_deadline = update_side.deadline + retry_delay;
 
     // Next value
     next_context = update_context;
@@ -1389,15 +1388,16 @@ module link_controller
     update_action_valid = timer_due || client_take || client_close || client_open || server_rst_hit ||
                           insert_done_own;
     // An action's flow, fields and neighbour are an open's own or else the ones read, which every
-    // op that pushes an action leaves as they are. They are not taken from the next value, whose
-    // ISN depends on the commit's compares. A SYN ignores other.
+    // op that pushes an action leaves as they are, so they are the next value's and share its
+    // registers. Its ISN is not the next value's, which depends on the commit's compares. A SYN
+    // ignores other.
     update_action = '{kind: ACTION_RST_CLIENT, need_hash: 1'b0,
                       ipv6: client_open ? operand.ipv6 : update_context.ipv6,
-                      flow: client_open ? operand.flow : update_context.flow,
+                      flow: next_context.flow,
                       isn: establishing ? tracker_isn : client_open ? operand.isn : update_context.isn,
                       other: tracker_cookie,
-                      cookie_fields: client_open ? operand.cookie_fields : update_context.cookie_fields,
-                      neighbour: client_open ? operand.neighbour : update_side.neighbour};
+                      cookie_fields: next_context.cookie_fields,
+                      neighbour: next_side.neighbour};
     if (timer_retry || client_open) update_action.kind = ACTION_SYN;
     if (timer_give_up || client_take || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
     if (client_close) update_action.kind = ACTION_RST_SERVER;

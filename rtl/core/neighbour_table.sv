@@ -11,7 +11,8 @@ module neighbour_table
   input  logic [INDEX_W-1:0] read_index,
   output neighbour_t         read_entry      // one cycle after read_index
 );
-  neighbour_t entries [1 << INDEX_W];
+  // A read of the entry being written is undefined; the reader discards it.
+  (* no_rw_check *) neighbour_t entries [1 << INDEX_W];
 
   always_ff @(posedge clk) begin
     if (write_valid) entries[write_index] <= write_entry;
