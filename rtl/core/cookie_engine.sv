@@ -4,9 +4,11 @@
 // core in the same cycle, so a later key commit or slot step cannot change a hash in flight. The
 // result comes 26 cycles later for an IPv4 message. The dual-stack engine registers the request
 // first and does all this a cycle later, and hashes a whole SipRound a cycle, so its 48-byte IPv6
-// message fits the budget of one hash core (result after 21 cycles, 15 for an IPv4 message). The cookie fields travel in bits [31:27] of
-// request_cookie: the whole cookie for a validation, {slot, key id, MSS index} for a
-// recomputation and the MSS index in [28:27] for an issue.
+// message fits the budget of one hash core (result after 21 cycles, 15 for an IPv4 message). Its
+// core reads the message block by block, from the staged request and the counter and fields kept
+// at the start. The cookie fields travel in bits [31:27] of request_cookie: the whole cookie for a
+// validation, {slot, key id, MSS index} for a recomputation and the MSS index in [28:27] for an
+// issue.
 module cookie_engine
   import synproxy_pkg::*, cookie_common_pkg::*;
 #(
@@ -99,8 +101,15 @@ module cookie_engine
     key = key_id == key_id_current ? key_current : key_previous;
   end
 
-  // Message words, network byte order inside, little-endian words for the hash
+  // Message words, network byte order inside, little-endian words for the hash. The first block
+  // holds no counter or fields, so the dual-stack engine's later blocks take the copies kept at
+  // the start.
   logic [7:0] fields;
+  logic [31:0] message_counter;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] held_counter;  // read by the dual-stack engine only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]  held_fields;
   logic [MAX_BLOCKS-1:0][63:0] blocks;
   logic [COUNT_W-1:0] block_count;
 
@@ -122,17 +131,18 @@ module cookie_engine
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    fields = {5'd0, key_id, mss_index};
+    fields = IPV6_ENABLE ? {5'd0, held_fields[2:0]} : {5'd0, key_id, mss_index};
+    message_counter = IPV6_ENABLE ? held_counter : counter;
     if (IPV6_ENABLE && ipv6) begin
       message = {tuple.client_addr, tuple.server_addr,
                  tuple.client_port, tuple.server_port,
-                 isn, counter, fields, 24'd0, 64'd0};
+                 isn, message_counter, fields, 24'd0, 64'd0};
       blocks = to_words(message[447 -: MESSAGE_W], 48);
       block_count = COUNT_W'(7);
     end else begin
       message = {tuple.client_addr[31:0], tuple.server_addr[31:0],
                  tuple.client_port, tuple.server_port,
-                 isn, counter, fields, 24'd0, 256'd0};
+                 isn, message_counter, fields, 24'd0, 256'd0};
       blocks = to_words(message[447 -: MESSAGE_W], 24);
       block_count = COUNT_W'(4);
     end
@@ -149,8 +159,7 @@ module cookie_engine
     .ready(core_ready), .done(core_done), .result(core_result)
   );
 
-  // Request held for the result
-  logic [4:0]  held_fields;
+  // Request held for the message and the result
   logic [26:0] held_hash;
   logic        held_slot_ok;
   logic        held_validate;
@@ -158,6 +167,7 @@ module cookie_engine
   always_ff @(posedge clk) begin
     if (start) begin
       held_fields <= {slot_bits, key_id, mss_index};
+      held_counter <= counter;
       held_hash <= claimed[26:0];
       held_slot_ok <= slot_ok;
       held_validate <= op == COOKIE_VALIDATE;

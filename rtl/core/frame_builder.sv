@@ -146,52 +146,55 @@ module frame_builder
 
   localparam field_table_t FIELDS = field_table();
 
+  // The word is formed in two halves, the MAC and IP address words and the rest, each registered,
+  // and the write stage takes one of them. Each half is a shorter multiplexer than the whole.
   logic [WORD_W-1:0] position, next_position;
   logic [5:0] field;
-  logic [15:0] word;
-  logic        in_ip_header, in_tcp_sum, in_tag;
+  logic [15:0] address_word, other_word;
+  logic        from_address, in_ip_header, in_tcp_sum, in_tag;
   logic [15:0][15:0] address_words;  // source address first, most significant word first
 
   assign next_position = vlan_valid && word_index == WORD_W'(7) ? WORD_W'(6) : position + 1'b1;
   assign address_words = {128'(source_addr), 128'(destination_addr)};
 
   always_comb begin
-    word = 16'h0000;
-    if (field >= FIELD_ADDRESS && field < FIELD_TCP) begin
-      word = address_words[field[3:0]];
-    end else begin
-      case (field)
-        6'd0:                word = destination_mac[47:32];
-        6'd1:                word = destination_mac[31:16];
-        6'd2:                word = destination_mac[15:0];
-        6'd3:                word = source_mac[47:32];
-        6'd4:                word = source_mac[31:16];
-        6'd5:                word = source_mac[15:0];
-        FIELD_ETHER_IPV4:    word = 16'h0800;
-        FIELD_ETHER_IPV6:    word = 16'h86dd;
-        FIELD_IPV4_FIRST:    word = 16'h4500;
-        FIELD_IPV4_LENGTH:   word = with_mss ? 16'd44 : 16'd40;
-        FIELD_IPV4_FRAGMENT: word = 16'h4000;
-        FIELD_IPV4_PROTOCOL: word = 16'h4006;
-        FIELD_IPV6_FIRST:    word = 16'h6000;
-        FIELD_IPV6_LENGTH:   word = with_mss ? 16'd24 : 16'd20;
-        FIELD_IPV6_NEXT:     word = 16'h0640;
-        FIELD_TCP:           word = source_port;
-        FIELD_TCP + 6'd1:    word = destination_port;
-        FIELD_TCP + 6'd2:    word = sequence_number[31:16];
-        FIELD_TCP + 6'd3:    word = sequence_number[15:0];
-        FIELD_TCP + 6'd4:    word = acknowledgment_number[31:16];
-        FIELD_TCP + 6'd5:    word = acknowledgment_number[15:0];
-        FIELD_TCP + 6'd6:    word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
-        FIELD_TCP + 6'd7:    word = window;
-        FIELD_MSS_KIND:      word = 16'h0204;
-        FIELD_MSS:           word = mss;
-        default:             word = 16'h0000;
-      endcase
-    end
     in_tag = vlan_valid && (word_index == WORD_W'(6) || word_index == WORD_W'(7));
-    if (vlan_valid && word_index == WORD_W'(6)) word = 16'h8100;
-    if (vlan_valid && word_index == WORD_W'(7)) word = vlan_tci;
+    from_address = !in_tag && (field < FIELD_ETHER_IPV4 || (field >= FIELD_ADDRESS && field < FIELD_TCP));
+
+    case (field)
+      6'd0:    address_word = destination_mac[47:32];
+      6'd1:    address_word = destination_mac[31:16];
+      6'd2:    address_word = destination_mac[15:0];
+      6'd3:    address_word = source_mac[47:32];
+      6'd4:    address_word = source_mac[31:16];
+      6'd5:    address_word = source_mac[15:0];
+      default: address_word = address_words[field[3:0]];
+    endcase
+
+    case (field)
+      FIELD_ETHER_IPV4:    other_word = 16'h0800;
+      FIELD_ETHER_IPV6:    other_word = 16'h86dd;
+      FIELD_IPV4_FIRST:    other_word = 16'h4500;
+      FIELD_IPV4_LENGTH:   other_word = with_mss ? 16'd44 : 16'd40;
+      FIELD_IPV4_FRAGMENT: other_word = 16'h4000;
+      FIELD_IPV4_PROTOCOL: other_word = 16'h4006;
+      FIELD_IPV6_FIRST:    other_word = 16'h6000;
+      FIELD_IPV6_LENGTH:   other_word = with_mss ? 16'd24 : 16'd20;
+      FIELD_IPV6_NEXT:     other_word = 16'h0640;
+      FIELD_TCP:           other_word = source_port;
+      FIELD_TCP + 6'd1:    other_word = destination_port;
+      FIELD_TCP + 6'd2:    other_word = sequence_number[31:16];
+      FIELD_TCP + 6'd3:    other_word = sequence_number[15:0];
+      FIELD_TCP + 6'd4:    other_word = acknowledgment_number[31:16];
+      FIELD_TCP + 6'd5:    other_word = acknowledgment_number[15:0];
+      FIELD_TCP + 6'd6:    other_word = {with_mss ? 4'd6 : 4'd5, 4'd0, flags};
+      FIELD_TCP + 6'd7:    other_word = window;
+      FIELD_MSS_KIND:      other_word = 16'h0204;
+      FIELD_MSS:           other_word = mss;
+      default:             other_word = 16'h0000;
+    endcase
+    if (vlan_valid && word_index == WORD_W'(6)) other_word = 16'h8100;
+    if (vlan_valid && word_index == WORD_W'(7)) other_word = vlan_tci;
 
     // The IPv6 pseudo-header sums the addresses, the TCP length and the next header as the IPv4
     // one does, so both sums start at the TCP length plus 6 and take the addresses and every TCP
@@ -210,7 +213,10 @@ module frame_builder
   // Build: a word is formed in one cycle, and written and summed in the next
   logic generated_valid, generated_ip, generated_tcp;
   logic [WORD_W-1:0] generated_index;
-  logic [15:0] generated_word;
+  logic [15:0] generated_address_word, generated_other_word, generated_word;
+  logic generated_from_address;
+
+  assign generated_word = generated_from_address ? generated_address_word : generated_other_word;
   logic write_enable;
   logic [ADDRESS_W-1:0] write_address;
   logic [15:0] write_word;
@@ -240,7 +246,9 @@ module frame_builder
   always_ff @(posedge clk) begin
     generated_valid <= build_state == BUILD_WORDS && !reset;
     generated_index <= word_index;
-    generated_word <= word;
+    generated_address_word <= address_word;
+    generated_other_word <= other_word;
+    generated_from_address <= from_address;
     generated_ip <= in_ip_header;
     generated_tcp <= in_tcp_sum;
 

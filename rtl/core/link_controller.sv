@@ -180,6 +180,21 @@ module link_controller
     return index;
   endfunction
 
+  // The index is the constant and the sum of each nibble's share, which a table gives by the
+  // nibble's position and value: 28 nibbles of 16 values, held in one block RAM.
+  typedef logic [511:0][NEIGHBOUR_W-1:0] nibble_table_t;
+
+  function automatic nibble_table_t nibble_shares();
+    nibble_table_t shares = '0;
+    for (int position = 0; position < 28; position++)
+      for (int value = 0; value < 16; value++)
+        for (int b = 0; b < NEIGHBOUR_W; b++)
+          shares[16 * position + value][b] = ^(4'(value) & NEIGHBOUR_CRC.masks[b][4 * position +: 4]);
+    return shares;
+  endfunction
+
+  localparam nibble_table_t NIBBLE_SHARES = nibble_shares();
+
   // Coarse time for the handshake timers, and the tick count for the takeover
   logic [6:0]  unit_ticks;
   logic [11:0] now;
@@ -302,8 +317,6 @@ module link_controller
         CLIENT_DERIVE: begin
           client_isn <= client_is_syn ? client.sequence_number : client.sequence_number - 32'd1;
           client_claimed <= client.acknowledgment_number - 32'd1;
-          client_neighbour <= neighbour_index_of({client.destination_mac, client.source_mac,
-                                                  client.vlan_valid ? client.vlan_tci : 16'd0});
           client_mss_index <= 2'd0;
           for (int i = 1; i < 4; i++)
             if (client.mss_valid && client.mss >= link_config.mss_table[i]) client_mss_index <= 2'(i);
@@ -433,6 +446,46 @@ module link_controller
           end
         end
       endcase
+    end
+  end
+
+  // Neighbour index of the client segment, summed over its 14 bytes from the cycle after the
+  // derive step, two nibble shares a cycle. It is complete 16 cycles after the derive step, and
+  // only a validated ACK uses it, after its hash (asserted below).
+  (* rom_style = "block" *) logic [NEIGHBOUR_W-1:0] nibble_memory [512];
+  logic [111:0] neighbour_bytes;
+  logic [3:0] neighbour_step;
+  logic neighbour_summing, neighbour_adding, neighbour_done;
+  logic [7:0] neighbour_byte;
+  logic [NEIGHBOUR_W-1:0] share_low, share_high;
+
+  initial for (int i = 0; i < 512; i++) nibble_memory[i] = NIBBLE_SHARES[i];
+
+  assign neighbour_bytes = {client.destination_mac, client.source_mac, client.vlan_valid ? client.vlan_tci : 16'd0};
+  assign neighbour_byte = neighbour_bytes[8 * neighbour_step +: 8];
+
+  always_ff @(posedge clk) begin
+    share_low <= nibble_memory[{neighbour_step, 1'b0, neighbour_byte[3:0]}];
+    share_high <= nibble_memory[{neighbour_step, 1'b1, neighbour_byte[7:4]}];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      neighbour_summing <= 1'b0;
+      neighbour_adding <= 1'b0;
+      neighbour_done <= 1'b0;
+    end else if (client_state == CLIENT_DERIVE) begin
+      client_neighbour <= NEIGHBOUR_CRC.constant;
+      neighbour_step <= '0;
+      neighbour_summing <= 1'b1;
+      neighbour_adding <= 1'b0;
+      neighbour_done <= 1'b0;
+    end else begin
+      neighbour_adding <= neighbour_summing;
+      if (neighbour_summing) neighbour_step <= neighbour_step + 1'b1;
+      if (neighbour_summing && neighbour_step == 4'd13) neighbour_summing <= 1'b0;
+      if (neighbour_adding) client_neighbour <= client_neighbour ^ share_low ^ share_high;
+      if (neighbour_adding && !neighbour_summing) neighbour_done <= 1'b1;
     end
   end
 
@@ -736,10 +789,11 @@ module link_controller
   frame_request_t frame;
   logic [31:0] isn_next, cookie_next;
 
-  // An ACK action pushes no hash, so its action_cookie is the server ISN it carries.
+  // An ACK action pushes no hash, so its action_cookie is the server ISN it carries. A SYN's ISN is
+  // its sequence number, so the SYN-ACK and the action share one adder for the ISN plus one.
   assign client_builder_slot_free = builder_slot_free[0];
   assign client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
-  assign isn_next = action.isn + 32'd1;
+  assign isn_next = (client_fsm_frame ? client_isn : action.isn) + 32'd1;
   assign cookie_next = action_cookie + 32'd1;
 
   always_comb begin
@@ -754,7 +808,7 @@ module link_controller
                 source_addr: 128'(client.tuple.client_addr[ADDR_W-1:0]),
                 destination_addr: 128'(client.tuple.server_addr[ADDR_W-1:0]),
                 source_port: client.tuple.client_port, destination_port: client.tuple.server_port,
-                sequence_number: client_cookie, acknowledgment_number: client.sequence_number + 32'd1,
+                sequence_number: client_cookie, acknowledgment_number: isn_next,
                 mss_index: client_mss_index};
     end else begin
       frame = '{kind: FRAME_RST_SERVER,
@@ -1510,6 +1564,13 @@ module link_controller
       assert (candidate_over_limit ==
               (6'(client_open ? 5'd0 : held_count) + 6'(operand.cells) > 6'(link_config.flow_cell_limit)))
         else $error("link_controller: flow limit of context %0d decided on stale cells", update_index);
+  end
+
+  // An open takes the whole neighbour index of its client segment.
+  always_ff @(posedge clk) begin
+    if (!reset && client_open)
+      assert (neighbour_done && client_neighbour == neighbour_index_of(neighbour_bytes))
+        else $error("link_controller: context %0d opened before its neighbour index was summed", update_index);
   end
 
   // The one context in ESTABLISHING belongs to the insert tracker.

@@ -6,8 +6,10 @@
 // half, so one datapath with two adders serves both. The whole-round core (WHOLE_ROUNDS) chains
 // both halves with four adders and keeps (v0, v1, v2, v3). Message words enter, under one-bit
 // inject flags, as the state is stored after a block's last round. A start loads the state from
-// the key and latches the message; a message of n words takes 4n + 8 cycles, or 2n + 4 whole
-// rounds, and done pulses after the last round.
+// the key; a message of n words takes 4n + 8 cycles, or 2n + 4 whole rounds, and done pulses after
+// the last round. The half-round core latches the message at the start. The whole-round core does
+// not, to save its flip-flops: its blocks must hold from start until done, and it keeps only the
+// block that v0 takes next and picks the block for v3 by its index.
 module siphash_core #(
   parameter int MAX_BLOCKS = 4,
   parameter bit WHOLE_ROUNDS = 1'b0,
@@ -30,7 +32,6 @@ module siphash_core #(
 
   // v0 takes the finished block whenever v2 or v3 takes its word.
   assign inject_a = inject_c || inject_d;
-  logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
   logic [COUNT_W-1:0] block_total;
   logic [ROUND_W-1:0] round;
   logic busy;
@@ -41,6 +42,7 @@ module siphash_core #(
 
   if (!WHOLE_ROUNDS) begin : g_half
     // Half round
+    logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
     logic second_half;
     logic [63:0] sum_ab, sum_cd, mixed_b, mixed_d;
 
@@ -107,6 +109,8 @@ module siphash_core #(
 
   end else begin : g_whole
     // Whole round: the second half takes the first half's words, so four adders run in pairs.
+    logic [63:0] current_block, next_block;
+    logic [COUNT_W-1:0] next_index;
     logic [63:0] first_0, first_1, first_2, first_3;
     logic [63:0] second_0, second_1, second_2, second_3;
 
@@ -120,6 +124,8 @@ module siphash_core #(
       second_1 = rotate(first_1, 17) ^ second_2;
       second_3 = rotate(first_3, 21) ^ second_0;
     end
+
+    assign next_block = blocks[next_index];
 
     // Flags for the end of the next round, registered a round ahead: rounds 2k and 2k + 1
     // compress block k, and the finalization rounds follow round 2n - 1.
@@ -144,19 +150,23 @@ module siphash_core #(
         b <= key[127:64] ^ 64'h646f72616e646f6d;
         c <= key[63:0] ^ 64'h6c7967656e657261;
         d <= key[127:64] ^ 64'h7465646279746573 ^ blocks[0];
-        pending_blocks <= blocks;
+        current_block <= blocks[0];
+        next_index <= COUNT_W'(1);
         block_total <= block_count;
         round <= '0;
         inject_c <= 1'b0;
         inject_d <= 1'b0;
         busy <= 1'b1;
       end else if (busy) begin
-        a <= second_0 ^ (inject_a ? pending_blocks[0] : 64'd0);
+        a <= second_0 ^ (inject_a ? current_block : 64'd0);
         b <= second_1;
         c <= rotate(second_2, 32) ^ {56'd0, {8{inject_c}}};
-        d <= second_3 ^ (inject_d ? pending_blocks[1 % MAX_BLOCKS] : 64'd0);
+        d <= second_3 ^ (inject_d ? next_block : 64'd0);
         round <= round + ROUND_W'(1);
-        if (inject_a) pending_blocks <= pending_blocks >> 64;
+        if (inject_d) begin
+          current_block <= next_block;
+          next_index <= next_index + COUNT_W'(1);
+        end
         inject_c <= block_end_next && round + ROUND_W'(2) == final_round;
         inject_d <= block_end_next && round + ROUND_W'(2) != final_round;
 

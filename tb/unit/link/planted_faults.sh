@@ -119,8 +119,8 @@ plant_dual whole_round_block_boundary siphash_core.sv \
   "      block_end_next = !round[0] && round + ROUND_W'(2) <= final_round;" \
   "      block_end_next = round[0] && round + ROUND_W'(2) <= final_round;"
 plant_dual ipv6_payload_length frame_builder.sv \
-  "        FIELD_IPV6_LENGTH:   word = with_mss ? 16'd24 : 16'd20;" \
-  "        FIELD_IPV6_LENGTH:   word = 16'd24;"
+  "      FIELD_IPV6_LENGTH:   other_word = with_mss ? 16'd24 : 16'd20;" \
+  "      FIELD_IPV6_LENGTH:   other_word = 16'd24;"
 plant_dual ipv6_pseudo_header_addresses frame_builder.sv \
   "    in_tcp_sum = !in_tag && field >= FIELD_ADDRESS;" \
   "    in_tcp_sum = !in_tag && field >= (IPV6_ENABLE && ipv6 ? FIELD_ADDRESS + 6'd2 : FIELD_ADDRESS);"
