@@ -194,7 +194,10 @@ The second bucket is the first bucket XOR {tag, ~tag, tag[6:4]}, truncated to th
 alternate of a resident's bucket, taken with the resident's tag, is the resident's other bucket.
 
 The neighbour index of a client frame is bits [8:0] of the CRC-32C over 14 bytes: destination
-MAC, source MAC, and the VLAN TCI (zero without a tag), each in network order.
+MAC, source MAC, and the VLAN TCI (zero without a tag), each in network order. The link controller
+sums it as the constant and one share for each of the 28 nibbles, read two a cycle from a table of
+448 shares in one block RAM, so the index is complete 16 cycles after the segment's derive step.
+Only a validated ACK uses it, and its hash takes longer than that in both variants.
 
 The dual-stack variant keeps IPv4 and IPv6 flows in one splice table and one set of contexts. The
 splice table does not record which kind a flow is, and a context records it only to build its
@@ -2167,10 +2170,14 @@ Five units are more than a quarter over their rows:
   controller's own sequencing, timers and splice-table requests, and since the hold buffer was
   built the hold rules, chain operations and replay steps. Its action, chain-operation and replay
   queues take 92 of its 98 LUT RAM blocks a link. The cancellation that replaced forwarding (R6) took about 1,100
-  LUT4 a link off this row. Leaner structures, not tried: operands of the requests in flight kept
-  in LUT RAM instead of flip-flops, and frame headers taken from a template in block RAM instead
-  of built in registers. Each link controller takes about 4,520 LUT4 with its cookie engine,
-  against 2,700 in the two rows together.
+  LUT4 a link off this row. Each link controller takes about 4,520 LUT4 with its cookie engine,
+  against 2,700 in the two rows together. A later cut (run record *Link controller area cut*)
+  took the controller alone from 5,705 to 5,426 logic cells in the IPv4 variant and from 8,913 to
+  8,378 in the dual-stack one, and 482 and 1,125 flip-flops, for one more block RAM a link. It
+  is short of a cut of 1,300 and 2,500 logic cells a link. A copy of the header fields for each
+  source of frames, with the word multiplexer over both, saved 9 logic cells and cost 273
+  flip-flops, and was not kept; the requests' operands are held in flip-flops with an enable, which
+  cost no logic cells, and their multiplexers would stand in front of a LUT RAM as well.
 * Splice-table lookup, insert and aging. The twelve request contexts, the 16-entry stash with
   whole-tuple compares and the insert unit with two relocation steps are built in flip-flops and
   LUTs, where the plan kept the request queues in 8 EBR. The stash's aging match now walks its
@@ -2282,10 +2289,10 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
-* the dual-stack link controller reaches 108.4 MHz out of context against the 120 MHz that the core
-  units are held to (seed 1, run record *Link controller out of context with the IPv6 handshake*),
-  as it reached 110.4 MHz before it took IPv6 segments. Its worst path runs through the frame
-  builder's word multiplexer, and it grows by about 1,250 LUT4 and 1,160 flip-flops a link with
+* the dual-stack link controller reaches 112.0 to 114.4 MHz out of context over seeds 1 to 3
+  against the 120 MHz that the core units are held to (run record *Link controller area cut*),
+  and 113.3 to 116.9 MHz on the tree before that cut. Its worst paths run through the whole
+  SipRound's adders and the pending table's flow compare, and it grows by about 1,250 LUT4 and 1,160 flip-flops a link with
   the IPv6 handshake, about 5,000 LUT4 for the four links;
 * the hold manager's replay engine replays one head frame at a time, and every segment of that
   frame waits for its server port's egress rule (section *Egress*), so the segments of all four

@@ -113,6 +113,15 @@ plant cancelled_op_writes pending_table.sv \
 plant repeat_never_overwrites link_controller.sv \
   "    tracker_skip = repeat_ok && !server_delta_changed;" \
   "    tracker_skip = repeat_ok;"
+plant neighbour_share_high_nibble link_controller.sv \
+  "    share_high <= nibble_memory[{neighbour_step, 1'b1, neighbour_byte[7:4]}];" \
+  "    share_high <= nibble_memory[{neighbour_step, 1'b1, neighbour_byte[3:0]}];"
+plant shared_isn_adder link_controller.sv \
+  "  assign isn_next = (client_fsm_frame ? client_isn : action.isn) + 32'd1;" \
+  "  assign isn_next = action.isn + 32'd1;"
+plant address_half_selected frame_builder.sv \
+  "  assign generated_word = generated_from_address ? generated_address_word : generated_other_word;" \
+  "  assign generated_word = generated_from_address ? generated_other_word : generated_address_word;"
 
 # IPv6 handshake of the dual-stack variant
 plant_dual whole_round_block_boundary siphash_core.sv \
@@ -136,3 +145,6 @@ plant_dual server_recompute_as_ipv4 link_controller.sv \
 plant_dual ipv6_data_to_hold link_controller.sv \
   "    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);" \
   "    candidate_refused = client_candidate && candidate_too_long;"
+plant_dual next_block_not_advanced siphash_core.sv \
+  "          next_index <= next_index + COUNT_W'(1);" \
+  "          next_index <= next_index;"
