@@ -2097,80 +2097,76 @@ Logic by unit
 ~~~~~~~~~~~~~
 
 The table splits one synthesis of the whole IPv4 design by unit, beside the requirements'
-estimate rows. It is ``make area`` (``synth_ecp5 -nowidelut``) on the tree of commit 1c82deb,
-main as it stood while the IPv6 parser walk, the IPv6 link controller and changes to the hold
-manager and the lookup timing were in progress, so those are not in it.
-``flow/area.py`` gives every cell to the unit that its own name or a net that it drives places it
-in, so a cell that joins two units can fall on either side. The requirements count LUTs, which
-are compared with LUT4 alone. A carry cell (CCU2C) holds two more LUT4, and a LUT RAM block
-(TRELLIS_DPR16X4) holds 16 words of 4 bits. The link controller is split into its cookie engine
-and the rest, and the splice engine is built as the rewrite stage of each port's parser.
+estimate rows. It comes from ``make synth`` of both variants (``synth_ecp5 -nowidelut``, with
+the single-flip-flop enables and resets folded into logic) and ``flow/area.py`` on the tree of
+commit ebf6d38, after the area cuts of the link controller, the lookup engine, the parsers, the
+host interface and the hold manager. ``flow/area.py`` gives every cell to the unit that its own
+name or a net that it drives places it in, so a cell that joins two units can fall on either
+side. The requirements count LUTs, which are compared with LUT4 alone. A carry cell (CCU2C) holds
+two more LUT4, and a LUT RAM block (TRELLIS_DPR16X4) holds 16 words of 4 bits and takes six logic
+cells when packed. The link controller is split into its cookie engine and the rest, and the
+splice engine is built as the rewrite stage of each port's parser.
 
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
 Unit                                          Count  Estimate LUTs  LUT4    Over       Carry  LUT RAM  Flip-flops  EBR  Estimate EBR
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
-RGMII MAC with FIFOs and counters             8      16,000         4,635   −71 %      744    80       5,660       32   32
-Header parser, checksum and rewrite           8      7,200          9,990   +39 %      1,331  40       16,256      8    8
-Cookie engine                                 4      6,000          4,167   −31 %      320    0        2,100       0    4
-Pending-flow table and server handshake       4      4,800          13,908  +190 %     1,207  392      14,844      112  64
-Splice-table lookup, insert and aging         1      2,600          10,749  +313 %     216    108      8,637       0    8
-Splice engine                                 8      3,200          1,801   −44 %      552    0        2,184       0    4
-Hold-buffer manager                           1      2,400          3,992   +66 %      571    83       3,071       17   16
-Synchronous SRAM controller                   2      2,600          549     −79 %      76     111      2,425       0    8
-Host register bus and key rotation            1      1,400          2,515   +80 %      180    0        4,560       6    2
-Link monitor and MDIO                         1                     412                212    0        327         0
-Timebase, clocks and top-level reset bridges  1                     525                41     0        146         0
-Total                                                46,200         53,243  +15 %      5,450  814      60,210      175  146
+RGMII MAC with FIFOs and counters             8      16,000         4,607   −71 %      744    80       5,660       32   32
+Header parser, checksum and rewrite           8      7,200          9,589   +33 %      760    104      13,808      8    8
+Cookie engine                                 4      6,000          4,185   −30 %      320    0        2,100       0    4
+Pending-flow table and server handshake       4      4,800          12,825  +167 %     1,043  392      13,092      116  64
+Splice-table lookup, insert and aging         1      2,600          9,563   +268 %     216    105      6,424       3    8
+Splice engine                                 8      3,200          919     −71 %      232    0        776         0    4
+Hold-buffer manager                           1      2,400          4,630   +93 %      836    70       3,953       20   16
+Synchronous SRAM controller                   2      2,600          533     −80 %      76     111      2,425       0    8
+Host register bus and key rotation            1      1,400          2,691   +92 %      184    0        4,391       7    2
+Link monitor and MDIO                         1                     417                212    0        327         0
+Timebase, clocks and top-level reset bridges  1                     63                 41     0        146         0
+Total                                                46,200         50,022  +8 %       4,664  862      53,102      186  146
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
 
-The same run synthesizes the dual-stack variant and sets each unit beside its IPv4 figure.
+Packed by nextpnr, the IPv4 variant takes 67,856 of the device's 83,640 logic cells (81.1 %) and
+53,102 flip-flops (63 %), against 77,421 logic cells and 62,425 flip-flops on the tree of ebbf7ce
+before the cuts. The same run synthesizes the dual-stack variant and sets each unit beside its
+IPv4 figure.
 
 ============================================  =========  ==========  =========  ============  ===========
 Unit                                          IPv4 LUT4  Dual LUT4   Added      Added         Added EBR
                                                                      LUT4       flip-flops
 ============================================  =========  ==========  =========  ============  ===========
-RGMII MAC with FIFOs and counters             4,635      5,119       +484       0             0
-Header parser, checksum and rewrite           9,990      9,990       0          −8            0
-Cookie engine                                 4,167      4,378       +211       +4            0
-Pending-flow table and server handshake       13,908     17,224      +3,316     +2,936        −40
-Splice-table lookup, insert and aging         10,749     10,968      +219       +500          0
-Splice engine                                 1,801      1,831       +30        0             0
-Hold-buffer manager                           3,992      3,875       −117       −10           0
-Synchronous SRAM controller                   549        549         0          0             0
-Host register bus and key rotation            2,515      2,424       −91        0             0
-Link monitor and MDIO                         412        395         −17        0             0
-Timebase, clocks and top-level reset bridges  525        54          −471       0             0
-Total                                         53,243     56,807      +3,564     +3,422        −40
+RGMII MAC with FIFOs and counters             4,607      4,553       −54        0             0
+Header parser, checksum and rewrite           9,589      13,968      +4,379     +7,112        0
+Cookie engine                                 4,185      7,715       +3,530     +1,164        0
+Pending-flow table and server handshake       12,825     19,564      +6,739     +7,580        −40
+Splice-table lookup, insert and aging         9,563      13,445      +3,882     +2,994        +5
+Splice engine                                 919        916         −3         −8            0
+Hold-buffer manager                           4,630      4,659       +29        −10           0
+Synchronous SRAM controller                   533        548         +15        0             0
+Host register bus and key rotation            2,691      2,719       +28        0             0
+Link monitor and MDIO                         417        410         −7         0             0
+Timebase, clocks and top-level reset bridges  63         39          −24        0             0
+Total                                         50,022     68,536      +18,514    +18,832       −35
 ============================================  =========  ==========  =========  ============  ===========
 
-The dual-stack variant adds 3,564 LUT4 and 3,422 flip-flops, against the requirements' estimate of
-about 8,800 LUTs, and has 56,807 LUT4 and 5,474 carry cells. Most of the growth is in the link
-controllers, 829 LUT4 a link, which hold 512 contexts of 327 bits and carry 128-bit addresses.
-Before the pending table cancelled instead of forwarding, the same row grew by 6,843 LUT4 (tree of
-afe5418). The MAC row's 484 LUT4 and the timebase row's −471 nearly cancel and are probably the
-same glue cells given to a different unit by the names of the nets they drive; the netlists were
-not examined for it. The lookup engine grows by only 219 LUT4 here, probably because the parsers
-do not walk IPv6 yet and drive zero into bits [127:32] of every address, which lets synthesis
-remove those bits of the eight parser requesters' tuples. Out of context, with all 288 tuple bits
-live, the dual-stack engine takes 2,421 LUT4 more than the IPv4 one (run record *Lookup engine
-area*). The parts that were not built add that difference back. The IPv6 header walk takes a
-dual-stack parser from 1,479 to 2,528 LUT4 and from 2,072 to 3,026 flip-flops out of context, about
-8,400 LUT4 for the eight parsers (run record *Port parser out of context with the IPv6 header
-walk*). The IPv6 handshake of the link controllers adds about 1,250 LUT4 and 1,160 flip-flops a
-link out of context, about 5,000 LUT4 for the four (run record *Link controller out of context with
-the IPv6 handshake*), with one whole-round SipHash core in each cookie engine in place of the second
-core first planned (section *Hashing*). The whole variant has not been synthesized with either.
+The dual-stack variant adds 18,514 LUT4 and 18,832 flip-flops, against the requirements'
+estimate of about 8,800 LUTs, and packs into 89,238 logic cells (106.7 %) and 71,934 flip-flops
+(86 %), so it does not fit the device. The growth lies where the 288-bit tuple is carried. The
+parsers walk IPv6 headers and hold 128-bit addresses (+4,379 LUT4 and +7,112 flip-flops for the
+eight). Each cookie engine makes a whole SipRound a cycle to hash the longer tuple within the
+SYN-flood budget (+3,530 for the four, section *Hashing*). The link controllers hold 512 contexts
+of 327 bits and build IPv6 frames (+6,739 for the four), and the lookup engine selects and
+compares 288-bit tuples from twelve requesters and moves five-word entries (+3,882). IPv6 hold
+and replay, not yet built, would add to the hold manager.
 
 Five units are more than a quarter over their rows:
 
 * Pending-flow table and server handshake. The row holds the whole link controller apart from
-  its cookie engine, about 3,480 LUT4 and 3,710 flip-flops a link against 1,200 LUTs. It carries
+  its cookie engine, about 3,210 LUT4 and 3,270 flip-flops a link against 1,200 LUTs. It carries
   the frame builder, which builds every SYN, ACK and RST with its checksums and which no estimate
   row names, the five-stage pending-table pipeline with SECDED over 144-bit contexts, the
   controller's own sequencing, timers and splice-table requests, and since the hold buffer was
   built the hold rules, chain operations and replay steps. Its action, chain-operation and replay
   queues take 92 of its 98 LUT RAM blocks a link. The cancellation that replaced forwarding (R6) took about 1,100
-  LUT4 a link off this row. Each link controller takes about 4,520 LUT4 with its cookie engine,
+  LUT4 a link off this row. Each link controller takes about 4,250 LUT4 with its cookie engine,
   against 2,700 in the two rows together. A later cut (run record *Link controller area cut*)
   took the controller alone from 5,705 to 5,426 logic cells in the IPv4 variant and from 8,913 to
   8,378 in the dual-stack one, and 482 and 1,125 flip-flops, for one more block RAM a link. It
@@ -2201,17 +2197,18 @@ Five units are more than a quarter over their rows:
   counter RAM two stages later, so that it is not carried along the LFSR's stages, and the LFSRs
   of a group are selected by a one-hot mask (run record *Area of the host interface and the hold
   manager*).
-* Hold-buffer manager. The manager sums each held frame's chunks as it is written and computes
-  each replayed segment's header fields and checksums afresh, beside the free list and chains, the token
-  bucket, the link quotas and the lost-frame handling. The writer of each client port, added after
-  this run, took it to 7,539 LUT4, 838 carry cells and 270 LUT RAM blocks out of context, mostly in
-  each writer's first 50 frame words and write jobs in LUT RAM, its chunk sums and requests in
-  flip-flops and their multiplexers. The first words and the replay's header words now sit in five
-  EBR, the chunk sums and write jobs in LUT RAM and the pairs in one register set a writer, which
-  brought it to about 5,150 LUT4, 850 carry cells and 70 LUT RAM blocks (run record *Area of the
-  host interface and the hold manager*).
-* Header parser, checksum and rewrite. The eight parsers take 1,249 LUT4 each against 900, and
-  1,496 out of context (run record *Port parser out of context with a registered decision*).
+* Hold-buffer manager. The manager sums each held frame's chunks as it is written and computes each
+  replayed segment's header fields and checksums afresh, beside the free list and chains, the token
+  bucket, the link quotas and the lost-frame handling. The writer of each client port took it to
+  7,539 LUT4, 838 carry cells and 270 LUT RAM blocks out of context, mostly in each writer's first
+  50 frame words and write jobs in LUT RAM, its chunk sums and requests in flip-flops and their
+  multiplexers. The first words and the replay's header words now sit in five EBR, the chunk sums
+  and write jobs in LUT RAM and the pairs in one register set a writer, which brought it to about
+  5,150 LUT4, 850 carry cells and 70 LUT RAM blocks out of context and 4,630 LUT4 in the whole
+  design (run record *Area of the host interface and the hold manager*).
+* Header parser, checksum and rewrite. The eight parsers take 1,199 LUT4 each against 900 (1,249
+  on the tree of 1c82deb, and 1,496 out of context in the run record *Port parser out of context
+  with a registered decision*).
   The front record's tuple and the summary's MAC addresses, VLAN tag and window have since moved
   into LUT RAM, and the rewrite sums its checksum update through one adder. Out of context a
   parser now takes 1,298 LUT4 and 1,456 flip-flops in the IPv4 variant and 2,034 LUT4 and 2,153
