@@ -94,6 +94,7 @@ pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack-$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
 	  --pack-only --log $(BUILD)/pack-$(VARIANT)/pack.log
+	python3 flow/check_copies.py $(NETLIST)
 	python3 flow/check_pack.py $(BUILD)/pack-$(VARIANT)/pack.log $(PACK_CHECK_OPTIONS)
 
 # Full place and route, outside CI

@@ -40,7 +40,7 @@ fi
 
 # Reset bridges and register copies kept apart as in the full synthesis
 yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $rtl --top $unit $parameters; \
-  hierarchy -check -top $unit; proc; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies */w:*_select_copies %u %u %ci1; \
+  hierarchy -check -top $unit; proc; simplemap */w:*reset*.copies */w:*_select_copies %u %ci1; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies */w:*_select_copies %u %u %ci1; \
   $tristate synth_ecp5 -nowidelut -top $unit -run begin:map_ffs; opt_clean; \
   dfflegalize -minsrst 2 -mince 2 -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 \
     -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x; \

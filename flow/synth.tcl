@@ -7,6 +7,9 @@ yosys proc
 # last stage for each group of registers. The bridges and copies are alike and share their input,
 # so opt_merge would fold them into one register that drives the whole device. Registers named
 # *_select_copies are copies of one register for separate groups of loads, kept apart in the same way.
+# The copies are first split into single-bit flip-flops, because wreduce folds the equal bits of a
+# multi-bit register into one even when the register is marked keep.
+yosys simplemap */w:*reset*.copies */w:*_select_copies %u %ci1
 yosys setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies */w:*_select_copies %u %u %ci1
 
 # A clock enable or sync reset that drives one flip-flop alone takes a control set of its own and
