@@ -19,9 +19,9 @@ tests, the pin plan check with its planted faults and the unit testbenches, runs
 testbench against the flow model with every case of the IPv4 variant and a subset of 21 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit 7eb91a1, with an empty
-HOME, took 27 minutes on this machine beside other jobs; the IPv4 testbench took 12 minutes with
-4 jobs, the dual-stack subset 6, and each synthesis runs beside them on one core. Tools used:
+show the checks catch them. A dry run of CI from a clean clone of commit ebf6d38, with an empty
+HOME, took 26 minutes on this machine beside two syntheses; the IPv4 testbench took 19 minutes
+with 4 jobs, the dual-stack subset 8, and each synthesis runs beside them on one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
@@ -31,7 +31,7 @@ Targets run outside CI:
 | `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, one to two hours |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make area` | both variants synthesized, and each unit's LUT4, carry cells, LUT RAM, flip-flops and EBR against the requirements' estimate, with the dual-stack variant's growth over the IPv4 one |
-| `make ooc` | out-of-context timing of the lookup engine (both variants), link controller, parser, MAC and SRAM controller |
+| `make ooc` | out-of-context timing of the lookup engine with its request slices (both variants), link controller, parser, MAC and SRAM controller |
 | `make io-timing` | two RGMII ports placed on their pins, with their routed pad delays and budget |
 | `make unit-planted` | the unit testbenches' planted faults |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
@@ -56,7 +56,7 @@ Targets run outside CI:
 ## Status
 
 The top-level testbench of the IPv4 variant gives 48 passed, 0 failed, 1 skipped and 3 known
-misses (seed 1) in a CI dry run from a clean clone of commit 7eb91a1, whose design and tests this
+misses (seed 1) in a CI dry run from a clean clone of commit ebf6d38, whose design and tests this
 commit carries unchanged, and the other figures come from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
 carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
 controller, with its wider buckets, five-word splice entries and 512 contexts a link. IPv6 hold
@@ -114,7 +114,7 @@ parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 written from the specification: handshakes on all four links, spliced IPv6 data, a SYN flood,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
 flows mixed on every link, aging, a `core` reset and held IPv6 data. In the CI dry run of commit
-7eb91a1 its CI subset gave 19 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
+ebf6d38 its CI subset gave 19 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
 IPv6 hold, and `ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6
 SYN flood, aging and `core` reset cases run in `make testbench-dual-full` only and were last run
 on a tree before the final rebase. The flow model's 95 unit tests pass.
@@ -145,23 +145,31 @@ come from the run of `make model` on the tree of commit 8380c31, 21 min 31 s on 
 
 ### Timing
 
-Out of context, each core unit of the IPv4 variant but the hold-buffer manager closes a third
-above its clock, 120 MHz, at every seed that was run. The lookup engine reaches 124.75 to 130.51 MHz over
-seeds 1 to 3 (`runs/ooc-lookup-select-copies.md`). The link controller reaches 125.3 to
-134.1 MHz over seeds 1 to 3 with the cancelling pending table and the timing change of commit
-875cfe9, and its dual-stack form 120.8 to 135.9 MHz (`runs/area-link-controller.md`; 119.3 to
-123.4 and 110.4 to 119.9 MHz on 1c82deb before the change). Its cookie engine reaches
-192.5 MHz, and the host interface 139 to 146 MHz. The port parser reaches 151.63 MHz in the
-IPv4 variant and 153.70 MHz in the dual-stack one, with the IPv6 header walk and the ICMPv6
-rewrite, at seed 1 (`runs/ooc-parser-ipv6-walk.md`). The hold-buffer manager with its writer
-for each client port reaches 103.12 MHz (seed 1, commit 6c3bdda, known issue 3). The
-dual-stack lookup engine misses at one seed of three (known issue 23). The MAC (`rgmii_port`) reaches `tx` 167.6, `rx` 204.7 and
-`core` 128.1 MHz, and the SRAM controller `sram` 195.7 and `core` 195.5 MHz, against 166.7,
-166.7, 120 and 177.8 MHz, with fabric registers standing in for their I/O registers
-(`runs/shell-long-paths.md`, seed 1). Their
-reset bridges repeat their last flip-flop for each group of registers, and the TX start buffer's
-LUT RAM reads straight into registers, so the shell paths that the placements showed no longer
-depend on one register reaching a whole unit.
+Each core unit is timed alone with `flow/ooc.sh` against a third above its clock, 120 MHz for
+`core`. After the area cuts every core unit of the IPv4 variant closes at every seed that was
+run, and two units of the dual-stack variant miss:
+
+| Unit | Variant | MHz at seeds 1, 2, 3 | Record |
+|---|---|---|---|
+| Lookup engine with its request slices | IPv4 | 132.21, 125.03, 127.60 | `runs/area-lookup-cut.md` |
+| | dual-stack | 127.28, 119.80, 127.63 | `runs/area-lookup-cut.md` |
+| Link controller | IPv4 | 126.94, 124.07, not run | `runs/area-link-controller-cut.md` |
+| | dual-stack | 113.71, 114.43, 112.02 | `runs/area-link-controller-cut.md` |
+| Port parser, client port 0 | IPv4 | 154.92, 162.68, 162.73 | `runs/area-parser-cut.md` |
+| | dual-stack | 146.93, 152.46, 144.40 | `runs/area-parser-cut.md` |
+| Hold-buffer manager | both | 123.08, 127.86, 122.29 | `runs/area-host-hold-cut.md` |
+| Host interface | IPv4 | 130.92, 122.85, not run | `runs/area-host-hold-cut.md` |
+
+The parser and host interface figures come from the out-of-context flow as it stood before
+single-flip-flop enables and resets were folded into logic (`runs/synth-control-sets.md`), the
+others from the flow with it. The cookie engine reached 192.5 MHz before. The MAC (`rgmii_port`)
+reaches `tx` 167.6, `rx` 204.7 and `core` 128.1 MHz, and the SRAM controller `sram` 195.7 and
+`core` 195.5 MHz, against 166.7, 166.7, 120 and 177.8 MHz, with fabric registers standing in for
+their I/O registers (`runs/shell-long-paths.md`, seed 1). Their reset bridges repeat their last
+flip-flop for each group of registers, and the TX start buffer's LUT RAM reads straight into
+registers. Synthesis folded every bridge's copies into one register until the flow split them
+into single-bit flip-flops (known issue 1), so every placement so far had one reset register
+for each bridge.
 
 The committed flow (`make pnr`: regions for the MACs and SRAM controllers set after packing,
 `--placer static`, router1) has routed the full IPv4 top level of commit 338208c at seed 1 in
@@ -184,10 +192,12 @@ sweep, routed at seed 2 in 1 hour 14 minutes with the same result: `rx0` to `rx7
 219.8 MHz, `tx` 162.73, `sram` 142.01, every crossing inside its bound, and `core` 72.85 MHz,
 its worst path a parser's close update of nine LUT levels across the die. Seed 1 of that netlist
 was still routing, congested, after 1 hour 50 minutes and has no figures.
-The tree of 1c82deb, after the area changes of the lookup engine and the pending table, packs
-into 72,655 of 83,640 logic cells (86.9 %) and did not place in 2 h 15 min
-(`runs/pnr-08-legaliser-at-87-percent.md`). The tree of aff096b, with the hold manager's writer
-for each client port, packs into 77,483 (92.6 %) and has not been placed.
+The tree of 1c82deb packs into 72,655 of 83,640 logic cells (86.9 %) and did not place in
+2 h 15 min (`runs/pnr-08-legaliser-at-87-percent.md`), nor did the 92.6 % of aff096b. After the
+area cuts the tree of ebf6d38 packs into 67,856 logic cells (81.1 %) and places in about
+20 minutes at seeds 1 and 2 (`runs/pnr-09-placed-at-81-percent.md`). The placer estimates
+`core` at 61.19 and 56.93 MHz, `sram` at 110.49 and 100.19, `tx` at 136.97 and 133.42 and every
+`rx` clock at 128.50 MHz or more. Both runs were stopped while routing.
 The routed configuration of 338208c packs into a bitstream of 1.66 MB with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
@@ -204,36 +214,35 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    netlists of commits 338208c and 16b5c46, but `core` reaches 78.08 and 72.85 MHz against 90
    (`runs/pnr-05-committed-flow.md`, `runs/pnr-06-core-regions.md`), because the placer spreads
    a parser, a link controller or the lookup engine over half the die and a long decision inside
-   the unit crosses it, worst the parser's close update of nine LUT levels. Its clear now comes
-   from two flip-flops (commit 941bf3a), but its set still takes eight LUT levels out of
-   context and neither change has been placed. Regions for those units did not place with
-   either placer here. The tree with the hold-buffer manager packs into
-   92 % of the logic cells and did not place: the static placer's strict legaliser did not
-   finish in an hour on two seeds, nor in 2 h 30 min with `--parallel-refine`, and the heap placer
-   found no legal site for a MAC cell (`runs/pnr-07-legaliser-at-92-percent.md`). After the lookup
-   engine's and the pending table's area changes the tree of 1c82deb packs into 72,655 logic cells
-   (86.9 %), and it did not place either: the static placer's strict legaliser was stopped
-   unfinished after 2 h 15 min and 2 h with the regions (seeds 1 and 2) and 1 h 17 min without
-   them, and the heap placer did not finish its first iteration in 55 minutes
-   (`runs/pnr-08-legaliser-at-87-percent.md`). Its 60,210 flip-flops fall into 2,754 control sets
-   and need 74 % of the slices. The hold manager's writer for each client port then took the
-   packed netlist to 77,483 logic cells (92.6 %, commit aff096b), so about 15,000 logic cells must
-   go before this tree can be placed; area now limits closure more than placement does. The units
-   furthest over their rows are the link controllers, the lookup engine, the hold-buffer manager
-   and the parsers (item 5).
+   the unit crosses it. Regions for those units did not place with either placer here. Netlists
+   at 87 % and 92 % of the logic cells stalled in the static placer's strict legaliser for hours
+   (`runs/pnr-07-legaliser-at-92-percent.md`, `runs/pnr-08-legaliser-at-87-percent.md`). The
+   area cuts of the link controllers, the lookup engine, the parsers, the host interface and the
+   hold manager took the IPv4 variant from 77,421 to 67,856 logic cells (81.1 %, commit
+   ebf6d38), and it now places in about 20 minutes, with placer estimates of `core` 61.19 and
+   56.93 MHz and `sram` 110.49 and 100.19 MHz at seeds 1 and 2
+   (`runs/pnr-09-placed-at-81-percent.md`); it has not been routed. Its worst estimated `core`
+   paths run from a path's reset, placed up to 62 tiles from the parser whose segment slice it
+   gates, and across link controllers interleaved with the parsers. That placement showed that
+   synthesis had folded the copies of every reset bridge, and the lookup engine's
+   `final_select_copies`, into one register in every netlist so far (37 of 39 copy registers in
+   ebf6d38), because `wreduce` merges the equal bits of a register marked keep. The flow now
+   splits them into single-bit flip-flops first, and `make pack` checks that every copy stays
+   apart (`flow/check_copies.py`); no netlist with the copies kept apart has been placed. The
+   dual-stack variant does not fit the device (item 4).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
 3. The hold-buffer manager fails the replay phase of three of the seven top-level cases of the
    hold buffer (`hold_rate_admission`, `hold_rate_overload`, `hold_cells_exhausted`), which run
    and are reported as known misses. Their admission phases pass since each client port has its
-   own writer (commit 67786ab, seed 1): 249 frames are held and 31 refused by rate (376,986 bytes
-   against the bucket's 378,468), 90 held and 70 refused (136,260 against 137,408), and all
-   16,384 cells are taken, one frame refused and every cell returned. In replay, the engine
+   own writer (commit 67786ab, seed 1): 249 frames are held and 31 refused by rate (376,986
+   bytes against the bucket's 378,468), 90 held and 70 refused (136,260 against 137,408), and
+   all 16,384 cells are taken, one frame refused and every cell returned. In replay, the engine
    replays one head frame at a time and each segment waits for its server port's rule that the
    TX FIFO be empty for 80 core cycles, so with four links replaying the segments leave about
    2.2 µs apart, 0.50 Gb/s of payload against the 1.2 Gb/s admitted. In the rate cases SYN-ACKs
-   come about 2 µs apart on all four server ports, faster than the links insert (1.9 to 5.9 µs an
-   insert), so some are dropped at the server parsers and their ACKs never leave. The bench
+   come about 2 µs apart on all four server ports, faster than the links insert (1.9 to 5.9 µs
+   an insert), so some are dropped at the server parsers and their ACKs never leave. The bench
    matches a flow's replayed segments right behind its own ACK, while the specification lets
    later flows' ACKs and other built frames go first (`runs/hold-writers-replay-phase.md`). The
    link controller's replay queue, which left room for only three flows, now holds 16 (commit
@@ -242,40 +251,52 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    dropped (`latency_64_behind_replay`, worst 2.97 µs with none dropped, and
    `hold_client_rst_during_replay` pass, seed 1). `hold_replay_all_links` and
    `hold_timeout_silent_server` pass, and so do three protocol-model traces of the hold buffer.
-   Besides: out of context the manager reaches 103.12 MHz against 120 (seed 1; 103.46 before the
-   writers) and takes 7,539 LUT4, 838 carry cells, 270 LUT RAM blocks, 5,003 flip-flops and
-   15 EBR against the 2,400 LUTs estimated; a frame behind a held frame on its client port waits
+   Besides: out of context the manager takes 5,180 LUT4, 845 carry cells, 70 LUT RAM blocks,
+   3,961 flip-flops and 20 EBR against the 2,400 LUTs estimated and reaches 123.08, 127.86 and
+   122.29 MHz at seeds 1 to 3 (commit a132fbc, `runs/area-host-hold-cut.md`; 7,552 LUT4, 270 LUT
+   RAM blocks and 94.67 to 96.30 MHz before). Its area cut takes a chain operation a cycle after
+   it is chosen, allows 13 reads in flight instead of 14, flushes a pair in two cycles and
+   copies a job a cycle after its grant; a frame behind a held frame on its client port waits
    while the held frame streams to the manager, up to 8.4 µs behind 1,518 bytes; a lost frame's
    chain is freed by its context index alone; and a held frame whose header word reads back
    corrupted is retried without end. The flow model does not model the token bucket. The hold
    device's OE# was found released one cycle too early for the last read of a burst, in the
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
    the top-level testbench have checked that.
-4. The dual-stack variant does not fit the device. With the IPv6 header walk, the ICMPv6 rewrite,
-   the IPv6 handshake and the hold manager's writers it packs into 102,401 logic cells and 88,943
-   flip-flops against 83,640 (CI dry run of commit 7eb91a1), and `make pack-dual` reports the
-   overrun as a known miss of the pack check. Before the IPv6 handshake, on the tree of 73dde75,
-   `flow/area.py` gave 73,062 LUT4 against about 55,000, 16,841 more than the IPv4 variant against
-   the 8,800 estimated: the parsers add 6,730 LUT4 and 9,160 flip-flops, the link controllers
-   5,955 and the lookup engine 3,898, because the parsers now drive the upper 96 address bits and
-   the 288-bit tuple logic behind them is no longer trimmed away. The IPv6 handshake adds about
-   1,250 LUT4 a link more. One cookie core that makes a whole SipRound a cycle serves both tuple
-   lengths in place of a second core. Out of context the dual-stack link controller with the IPv6
-   handshake reaches 113.31 MHz against 120 at seed 1 on commit 7eb91a1 (7,127 LUT4, 7,115
-   flip-flops, 18 EBR; `flow/ooc.sh link_controller 90` with `OOC_VARIANT=dual`), its worst path
-   through the frame builder's word multiplexer (run record *Link controller out of context with
-   the IPv6 handshake*); the IPv4 controller reaches 132.17 MHz on the same tree. IPv6 data that
-   reaches a waiting context is refused and counted in `LC_DATA_REFUSED`, because IPv6 hold and
-   replay are not built, and `ipv6_hold_replay` reports itself not run. The dual-stack variant
-   has not been placed.
+4. The dual-stack variant does not fit the device. With the IPv6 header walk, the ICMPv6
+   rewrite, the IPv6 handshake and the hold manager's writers it packed into 102,401 logic cells
+   and 88,943 flip-flops against 83,640 (CI dry run of commit 7eb91a1). After the area cuts of
+   the link controllers, the lookup engine, the parsers and the hold manager it packs into
+   89,238 logic cells (106.7 %) and 71,934 flip-flops (commit ebf6d38), and `make pack-dual`
+   reports the overrun as a known miss of the pack check. `flow/area.py` on the same synthesis
+   gives 68,536 LUT4 against about 55,000, 18,514 more than the IPv4 variant against the 8,800
+   estimated, in the parsers (+4,379), the cookie engines' whole-round SipHash cores (+3,530),
+   the link controllers' wider contexts and IPv6 frames (+6,739) and the lookup engine's 288-bit
+   tuple selection and compares (+3,882) (specification, section "Logic by unit"). One cookie
+   core that makes a whole SipRound a cycle serves both tuple lengths in place of a second core.
+   Out of context the dual-stack link controller reaches 113.71, 114.43 and 112.02 MHz against
+   120 at seeds 1 to 3 after its area cut (113.31, 116.92 and 115.50 before), its worst paths in
+   the SipHash adders and the pending table's flow compare now that the frame builder's word is
+   formed in two registered halves (`runs/area-link-controller-cut.md`). IPv6 data that reaches
+   a waiting context is refused and counted in `LC_DATA_REFUSED`, because IPv6 hold and replay
+   are not built, and `ipv6_hold_replay` reports itself not run. The dual-stack variant has not
+   been placed.
 5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of
-   commit 1c82deb gives 53,243 LUT4 and 5,450 carry cells for the IPv4 variant against 46,200
-   LUTs, and 56,807 LUT4 for the dual-stack one against about 55,000. The link controllers take
-   13,908 LUT4 against 4,800, the lookup engine 10,749 against 2,600, the parsers 9,990 against
-   7,200 and the hold-buffer manager 3,992 against 2,400. The hold manager's writer for each
-   client port took the manager to 7,127 LUT4 and the IPv4 variant to 56,221 (commit aff096b,
-   same script). The specification's section "Logic by unit" gives every unit against its row and
-   the cause for each one more than a quarter over. The dual-stack variant's growth is in item 4.
+   commit ebf6d38 gives 50,022 LUT4 and 4,664 carry cells for the IPv4 variant against 46,200
+   LUTs (53,243 LUT4 and 5,450 carry cells on 1c82deb), and 68,536 LUT4 for the dual-stack one
+   against about 55,000. The link controllers take 12,825 LUT4 against 4,800, the lookup engine
+   9,563 against 2,600, the parsers 9,589 against 7,200, the hold-buffer manager 4,630 against
+   2,400 and the host interface 2,691 against 1,400. The area cuts of this tree reached less
+   than was sought: the link controller lost 279 logic cells a link in the IPv4 variant and 535
+   in the dual-stack one against 1,300 and 2,500, because its cost lies in the multiplexers in
+   front of its registers, the SipHash core and the contexts' SECDED code rather than in
+   storage; the lookup engine about 1,320 logic cells against 4,500, its twelve-way tuple
+   selection staying as long as every requester holds its tuple in registers of its own; and the
+   dual-stack parser 28.7 % of its flip-flops and 21.7 % of its logic cells against 35 % and
+   25 %, limited by the close record's own tuple copy and the summary register. The host interface
+   keeps its 2,304 LFSR flip-flops, which the rule that no counter event is lost needs at every
+   rate. The specification's section "Logic by unit" gives every unit against its row and the
+   run records `runs/area-*-cut.md` the steps.
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
@@ -397,13 +418,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     back to back (its pending count was five bits) and the token bucket cut to a lowered
     HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
     manager are caught on the fixed manager.
-23. The dual-stack lookup engine reaches 122.22, 118.61 and 126.89 MHz out of context (seeds 1
-    to 3, commit 4d60393, `runs/ooc-lookup-select-copies.md`) against 120 MHz, so seed 2 misses;
-    it reached 119.72, 121.92 and 124.86 MHz before. The IPv4 engine reaches 124.75, 130.51 and
-    126.01 MHz. The aging visit's and the stash's deletion counts and the tuple selection's select
-    were taken off the worst paths, and each fix let the next path show within 1 to 2 MHz as the
-    placement moved. The worst path is now the output register's handshake into the insert unit's
-    beat counter; registering it would cost a cycle an insert access and was not tried.
+23. The dual-stack lookup engine with its request slices reaches 127.28, 119.80 and 127.63 MHz
+    out of context (seeds 1 to 3, `flow/ooc.sh splice_lookup_channels 90`,
+    `runs/area-lookup-cut.md`) against 120 MHz, so seed 2 misses; before the area cut it reached
+    121.46, 118.39 and 108.94 MHz with the same slices. The IPv4 engine reaches 132.21, 125.03
+    and 127.60 MHz. The aging visit's and the stash's deletion counts, the tuple selection's
+    select and the pop flag were taken off the worst paths, and each fix let the next path show
+    within 1 to 2 MHz as the placement moved.
 24. The dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test (phase
     `rate`, seed 1, reported there as a known miss), against the 11.9 M of minimum frames on
     eight ports; the IPv4 engine answers 12.09 M. Each requester keeps one lookup at a time, and
@@ -422,11 +443,26 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     a cycle without a new request, so a continuous stream of requests could hold it back.
 26. The planted fault `visit-kept-over-sram-reset` of the lookup unit test is caught only while
     the test's random timing reaches it: it went uncaught while a new phase shifted that timing,
-    and it is caught again with that phase at the end of its group. The stash's aging walk is now
-    covered by a phase that fills the stash, refuses a 17th insert and ages every entry out
-    against the flow model (commit 198162d), and `make -C tb/unit/lookup planted` catches all 13
-    faults in both variants.
+    and it is caught again with that phase at the end of its group. The stash's aging walk is
+    now covered by a phase that fills the stash, refuses a 17th insert and ages every entry out
+    against the flow model (commit 198162d), and `make -C tb/unit/lookup planted` catches 16 of
+    its 17 faults. The miss, two requests that share only their second buckets, is a fault added
+    with the area cut whose case no phase builds, and it stays listed.
 27. The top-level testbench gives each case 600 s of wall-clock time. In a CI dry run on a machine
     loaded to about 25 jobs on 15 cores, `fin_close_retransmitted` reached that limit and failed,
     while it passes in 91 s (IPv4) and 100 s (dual-stack) in the final dry run. A case is judged
     partly by the machine's load, not only by simulated time.
+28. The area cuts rest on timing rules that simulation checks and no proof does. The link
+    controller's neighbour index, now summed from a table in block RAM, is complete 16 cycles
+    after the derive step and is needed no earlier than 21 cycles after it, which only the link
+    unit test's assertion checks, since the top-level testbench is built without assertions; an
+    action frame offered right after a write to the same neighbour entry now takes the new
+    entry. A planted fault that makes the dual-stack cookie message use the live slot counter in
+    place of its copy went uncaught, because no test steps the counter during a hash, and it is
+    not in the fault list. The lookup engine's request slices hold a request while the engine
+    uses it, a rule kept by the wrapper's held flag that only the top-level testbench exercises.
+    A parser summary whose words could not be copied ahead of its send leaves eight cycles late
+    and holds the port's next decision; no top-level case is known to take that path. An ICMPv6
+    error with a short quote waits up to two cycles longer for its tuple, and in the datapath
+    unit test's random mixes the close updates sent moved from 163 to 162 of 164 on the client
+    port and from 451 to 452 of 466 on the server port.
