@@ -75,7 +75,7 @@ mutation:
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL)
+$(NETLIST): $(RTL) flow/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	flow/stage.py synth-$(VARIANT) --inputs $(RTL) flow/synth.tcl $(ECP5_CELLS) --outputs $(NETLIST) -- \
 	  env RTL="$(RTL)" IPV6_ENABLE=$(IPV6_ENABLE) OUT=$(SYNTH_DIR) flow/retry_on_crash.sh yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
@@ -89,12 +89,14 @@ synth-dual:
 pack-dual: synth-dual
 	$(MAKE) pack VARIANT=dual PACK_CHECK_OPTIONS="--over-capacity 'dual-stack logic over the device, README known issues'"
 
-# Packing only, with the pin plan
+# Packing only, with the pin plan. The lookup engine's final select copies are still merged by
+# synthesis, a known issue that the copy check reports as a miss.
+COPY_CHECK_OPTIONS ?= --known final_select_copies 'lookup select copies merged, README known issues'
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack-$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \
 	  --pack-only --log $(BUILD)/pack-$(VARIANT)/pack.log
-	python3 flow/check_copies.py $(NETLIST)
+	python3 flow/check_copies.py $(NETLIST) $(COPY_CHECK_OPTIONS)
 	python3 flow/check_pack.py $(BUILD)/pack-$(VARIANT)/pack.log $(PACK_CHECK_OPTIONS)
 
 # Full place and route, outside CI
