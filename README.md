@@ -221,15 +221,18 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    hold manager took the IPv4 variant from 77,421 to 67,856 logic cells (81.1 %, commit
    ebf6d38), and it now places in about 20 minutes, with placer estimates of `core` 61.19 and
    56.93 MHz and `sram` 110.49 and 100.19 MHz at seeds 1 and 2
-   (`runs/pnr-09-placed-at-81-percent.md`); it has not been routed. Its worst estimated `core`
-   paths run from a path's reset, placed up to 62 tiles from the parser whose segment slice it
-   gates, and across link controllers interleaved with the parsers. That placement showed that
-   synthesis had folded the copies of every reset bridge, and the lookup engine's
-   `final_select_copies`, into one register in every netlist so far (37 of 39 copy registers in
-   ebf6d38), because `wreduce` merges the equal bits of a register marked keep. The flow now
-   splits them into single-bit flip-flops first, and `make pack` checks that every copy stays
-   apart (`flow/check_copies.py`); no netlist with the copies kept apart has been placed. The
-   dual-stack variant does not fit the device (item 4).
+   (`runs/pnr-09-placed-at-81-percent.md`). It has not been routed: both seeds were stopped
+   while routing, and a near copy of the netlist still had 36,450 arcs overused after 2 h 16 min
+   of router1. Its worst estimated `core` paths run from a path's reset, placed up to 62 tiles
+   from the parser whose segment slice it gates, and across link controllers interleaved with
+   the parsers. That placement showed that synthesis had folded the copies of every reset
+   bridge, and the lookup engine's `final_select_copies`, into one register in every netlist so
+   far (37 of 39 copy registers in ebf6d38), because `wreduce` merges the equal bits of a
+   register marked keep. The flow now splits them into single-bit flip-flops first, which keeps
+   38 of the 39 apart and adds 126 flip-flops, and `make pack` checks every copy
+   (`flow/check_copies.py`). The lookup engine's `final_select_copies` is still merged, by a
+   step that was not found, and the check reports it as a known miss. No netlist with the copies
+   kept apart has been placed. The dual-stack variant does not fit the device (item 4).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
 3. The hold-buffer manager fails the replay phase of three of the seven top-level cases of the

@@ -30,7 +30,9 @@ On the netlist of 338208c the placer's estimates of `sram` 109.73 and `core` 55.
 145.82 and 78.08 MHz (run record *Committed flow routed*), so `sram` is expected to close and
 `core` to miss by about a fifth. A merge of the same four units' branches as they stood an hour
 earlier, 67,841 logic cells, placed in the same time at both seeds (`core` 57.87 and 54.59 MHz
-estimated) and was routed at seed 1 for the figures below.
+estimated). Its seed 1 was routed for 2 h 16 min and stopped with 36,450 arcs still overused.
+
+    Info:     871000 |   283153     583712 |  480   520 |     36450|      14.41    8132.20|
 
 ![placement, seed 1](pnr-09-placement.png)
 
@@ -52,13 +54,17 @@ register into one even when it is marked keep, so every reset bridge's copies an
 engine's `final_select_copies` were a single register in this and every earlier netlist, and
 `flow/check_copies.py` finds 37 of 39 copy registers merged in it. `flow/synth.tcl` and
 `flow/ooc.sh` now split those registers into single-bit flip-flops before marking them keep, and
-`make pack` runs `flow/check_copies.py`, which fails on the netlist of ebf6d38. The second
+`make pack` runs `flow/check_copies.py`, which fails on the netlist of ebf6d38. With the split,
+38 of the 39 stay apart, and the netlist grows to 50,079 LUT4, 53,228 flip-flops and 67,925 logic
+cells. The lookup engine's `final_select_copies` is still merged, by a step not found, and the
+check reports it as a known miss. The second
 cause is known from earlier runs: the link controllers and parsers are interleaved over the
 core area (red and yellow in the picture), and one link controller's `server_local_valid` crosses
 from (106,79) to (29,83) and back.
 
 ## Not checked
 
-The routing of ebf6d38 at seeds 1 and 2 was stopped unfinished when the session ended, so there
-are no routed figures, no clock-crossing check and no bitstream for this netlist. nextpnr-ecp5
+The routing of ebf6d38 at seeds 1 and 2 was stopped after 42 and 39 minutes with 126,582 and
+95,307 arcs overused, so there are no routed figures, no clock-crossing check and no bitstream
+for this netlist. The netlist with the copies kept apart was not placed. nextpnr-ecp5
 reports no hold analysis. The dual-stack variant, at 106.7 % of the logic cells, was not placed.
