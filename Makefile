@@ -89,9 +89,11 @@ synth-dual:
 pack-dual: synth-dual
 	$(MAKE) pack VARIANT=dual PACK_CHECK_OPTIONS="--over-capacity 'dual-stack logic over the device, README known issues'"
 
-# Packing only, with the pin plan. The lookup engine's final select copies are still merged by
-# synthesis, a known issue that the copy check reports as a miss.
+# Packing only, with the pin plan. The IPv4 lookup engine's final select copies are still merged
+# by synthesis, a known issue that the copy check reports as a miss.
+ifeq ($(VARIANT),ipv4)
 COPY_CHECK_OPTIONS ?= --known final_select_copies 'lookup select copies merged, README known issues'
+endif
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack-$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \

@@ -56,8 +56,8 @@ engine's `final_select_copies` were a single register in this and every earlier 
 `flow/ooc.sh` now split those registers into single-bit flip-flops before marking them keep, and
 `make pack` runs `flow/check_copies.py`, which fails on the netlist of ebf6d38. With the split,
 38 of the 39 stay apart, and the netlist grows to 50,079 LUT4, 53,228 flip-flops and 67,925 logic
-cells. The lookup engine's `final_select_copies` is still merged, by a step not found, and the
-check reports it as a known miss. The second
+cells. The IPv4 lookup engine's `final_select_copies` is still merged, by a step not found, and
+the check reports it as a known miss. In the dual-stack netlist all 39 stay apart. The second
 cause is known from earlier runs: the link controllers and parsers are interleaved over the
 core area (red and yellow in the picture), and one link controller's `server_local_valid` crosses
 from (106,79) to (29,83) and back.
