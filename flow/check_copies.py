@@ -11,7 +11,7 @@ import json
 import re
 import sys
 
-COPY_NAME = re.compile(r"(reset[^.]*\.(g_copy\[\d+\]\.)?copies|_select_copies)$")
+COPY_NAME = re.compile(r"(reset[^.]*\.copies|_select_copies)$")
 
 
 def main():
