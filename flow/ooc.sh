@@ -32,19 +32,16 @@ else
 fi
 
 cells="-v $(yosys-config --datdir)/ecp5/cells_bb.v"
-tristate=""
+tristate=0
 if [ "${OOC_IO:-}" = standins ]; then
   cells=flow/ooc_io.sv
-  tristate="tribuf -formal;"
+  tristate=1
 fi
 
-# Reset bridges and register copies kept apart as in the full synthesis
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $cells $rtl --top $unit $parameters; \
-  hierarchy -check -top $unit; proc; simplemap */w:*reset*.copies */w:*_select_copies %u %ci1; setattr -set keep 1 */w:*reset*.chain */w:*reset*.copies */w:*_select_copies %u %u %ci1; \
-  $tristate synth_ecp5 -nowidelut -top $unit -run begin:map_ffs; opt_clean; \
-  dfflegalize -minsrst 2 -mince 2 -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 \
-    -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x; \
-  synth_ecp5 -nowidelut -top $unit -run map_ffs:; tee -q -o $out/utilization.txt stat; write_json $out/$unit.json"
+# The whole design's synthesis script, so that the unit's registers are kept and mapped alike
+env RTL="$rtl" OUT="$out" TOP="$unit" CELLS="$cells" PARAMETERS="$parameters" TRISTATE="$tristate" \
+  NETLIST="$out/$unit.json" ECP5_CELLS="$(yosys-config --datdir)/ecp5/cells_bb.v" IPV6_ENABLE=0 \
+  yosys -q -l "$out/synth.log" -c flow/synth.tcl
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/$unit.json" --out-of-context \
   --placer static --seed "${SEED:-1}" "${clock_options[@]}" --report "$out/report.json" --log "$out/pnr.log"
