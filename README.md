@@ -19,8 +19,8 @@ tests, the pin plan check with its planted faults and the unit testbenches, runs
 testbench against the flow model with every case of the IPv4 variant and a subset of 21 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit 1a1cffd, with an empty
-HOME, took 28 minutes on this machine; the IPv4 testbench took 19 minutes with 4 jobs, the
+show the checks catch them. A dry run of CI from a clean clone of commit 585ba0c, with an empty
+HOME, took 30 minutes on this machine; the IPv4 testbench took 21 minutes with 4 jobs, the
 dual-stack subset 8, and each synthesis runs beside them on one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
@@ -56,7 +56,7 @@ Targets run outside CI:
 ## Status
 
 The top-level testbench of the IPv4 variant gives 48 passed, 0 failed, 1 skipped and 3 known
-misses (seed 1) in a CI dry run from a clean clone of commit 1a1cffd, whose design, tests and flow
+misses (seed 1) in a CI dry run from a clean clone of commit 585ba0c, whose design, tests and flow
 this commit carries unchanged, and the other figures come from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
 carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
 controller, with its wider buckets, five-word splice entries and 512 contexts a link. IPv6 hold
@@ -114,7 +114,7 @@ parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 written from the specification: handshakes on all four links, spliced IPv6 data, a SYN flood,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
 flows mixed on every link, aging, a `core` reset and held IPv6 data. In the CI dry run of commit
-1a1cffd its CI subset gave 19 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
+585ba0c its CI subset gave 19 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
 IPv6 hold, and `ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6
 SYN flood, aging and `core` reset cases run in `make testbench-dual-full` only and were last run
 on a tree before the final rebase. The flow model's 95 unit tests pass.
@@ -272,7 +272,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    and 88,943 flip-flops against 83,640 (CI dry run of commit 7eb91a1). After the area cuts of
    the link controllers, the lookup engine, the parsers and the hold manager it packs into
    89,238 logic cells (106.7 %) and 71,934 flip-flops (commit ebf6d38; 89,045 and 72,063 with
-   the register copies kept apart, CI dry run of 1a1cffd), and `make pack-dual` reports the
+   the register copies kept apart, CI dry runs of 1a1cffd and 585ba0c), and `make pack-dual` reports the
    overrun as a known miss of the pack check. `flow/area.py` on the same synthesis gives 68,536
    LUT4 against about 55,000, 18,514 more than the IPv4 variant against the 8,800 estimated, in
    the parsers (+4,379), the cookie engines' whole-round SipHash cores (+3,530), the link
