@@ -272,16 +272,16 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    and 88,943 flip-flops against 83,640 (CI dry run of commit 7eb91a1). After the area cuts of
    the link controllers, the lookup engine, the parsers and the hold manager it packs into
    89,238 logic cells (106.7 %) and 71,934 flip-flops (commit ebf6d38; 89,045 and 72,063 with
-   the register copies kept apart, CI dry runs of 1a1cffd and 585ba0c), and `make pack-dual` reports the
-   overrun as a known miss of the pack check. `flow/area.py` on the same synthesis gives 68,536
-   LUT4 against about 55,000, 18,514 more than the IPv4 variant against the 8,800 estimated, in
-   the parsers (+4,379), the cookie engines' whole-round SipHash cores (+3,530), the link
-   controllers' wider contexts and IPv6 frames (+6,739) and the lookup engine's 288-bit tuple
-   selection and compares (+3,882) (specification, section "Logic by unit"). One cookie core
-   that makes a whole SipRound a cycle serves both tuple lengths in place of a second core. Out
-   of context the dual-stack link controller reaches 113.71, 114.43 and 112.02 MHz against 120
-   at seeds 1 to 3 after its area cut (113.31, 116.92 and 115.50 before), its worst paths in the
-   SipHash adders and the pending table's flow compare now that the frame builder's word is
+   the register copies kept apart, CI dry runs of 1a1cffd and 585ba0c), and `make pack-dual`
+   reports the overrun as a known miss of the pack check. `flow/area.py` on the same synthesis
+   gives 68,536 LUT4 against about 55,000, 18,514 more than the IPv4 variant against the 8,800
+   estimated, in the parsers (+4,379), the cookie engines' whole-round SipHash cores (+3,530),
+   the link controllers' wider contexts and IPv6 frames (+6,739) and the lookup engine's 288-bit
+   tuple selection and compares (+3,882) (specification, section "Logic by unit"). One cookie
+   core that makes a whole SipRound a cycle serves both tuple lengths in place of a second core.
+   Out of context the dual-stack link controller reaches 113.71, 114.43 and 112.02 MHz against
+   120 at seeds 1 to 3 after its area cut (113.31, 116.92 and 115.50 before), its worst paths in
+   the SipHash adders and the pending table's flow compare now that the frame builder's word is
    formed in two registered halves (`runs/area-link-controller-cut.md`). IPv6 data that reaches
    a waiting context is refused and counted in `LC_DATA_REFUSED`, because IPv6 hold and replay
    are not built, and `ipv6_hold_replay` reports itself not run. The dual-stack variant has not
