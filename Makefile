@@ -104,11 +104,12 @@ pack: $(NETLIST)
 # Full place and route, outside CI
 pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
-	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py flow/placement_paths.py --outputs $(PNR_DIR)/routed.config -- \
+	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py flow/placement_paths.py flow/placement_congestion.py --outputs $(PNR_DIR)/routed.config -- \
 	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png PLACEMENT_PATHS=$(PNR_DIR)/placement_paths.txt \
+	    PLACEMENT_CONGESTION=$(PNR_DIR)/placement_congestion.txt PLACEMENT_CONGESTION_PNG=$(PNR_DIR)/placement_congestion.png \
 	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	    --json $(NETLIST) --lpf $(LPF) --pre-place flow/regions.py \
-	    --pre-route flow/placement_map.py --pre-route flow/placement_paths.py \
+	    --pre-route flow/placement_map.py --pre-route flow/placement_paths.py --pre-route flow/placement_congestion.py \
 	    --placer static --router router1 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log
