@@ -89,11 +89,7 @@ synth-dual:
 pack-dual: synth-dual
 	$(MAKE) pack VARIANT=dual PACK_CHECK_OPTIONS="--over-capacity 'dual-stack logic over the device, README known issues'"
 
-# Packing only, with the pin plan. The IPv4 lookup engine's final select copies are still merged
-# by synthesis, a known issue that the copy check reports as a miss.
-ifeq ($(VARIANT),ipv4)
-COPY_CHECK_OPTIONS ?= --known final_select_copies 'lookup select copies merged, README known issues'
-endif
+# Packing only, with the pin plan
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack-$(VARIANT)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(NETLIST) --lpf $(LPF) \

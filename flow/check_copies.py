@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check that synthesis kept every register copy apart: each bit of a reset bridge's copies and of a
-*_select_copies register must be a net of its own.
+*_select_copies register must be a net of its own. A copy register whose bits are all constant is
+no register in that variant and is listed apart.
 
 Usage: check_copies.py NETLIST.json [TOP] [--known NAME REASON]...
 
@@ -29,11 +30,14 @@ def main():
     if top not in netlist["modules"]:
         sys.exit(f"check_copies: FAIL, no module {top} in {arguments[0]}")
 
-    checked, merged, known_seen = 0, [], set()
+    checked, merged, known_seen, constant = 0, [], set(), []
     for name, net in netlist["modules"][top]["netnames"].items():
         if not COPY_NAME.search(name):
             continue
         bits = [str(bit) for bit in net["bits"]]
+        if all(bit in ("0", "1", "x", "z") for bit in bits):
+            constant.append(f"{name}: {len(bits)} constant bits {''.join(bits)}")
+            continue
         checked += 1
         if len(bits) > 1 and len(set(bits)) < len(bits):
             line = f"{name}: {len(bits)} copies on {len(set(bits))} nets"
@@ -43,6 +47,8 @@ def main():
             else:
                 known_seen.add(waiver)
                 print(f"check_copies: MISS (known, {known[waiver]}): {line}")
+    for line in constant:
+        print(f"check_copies: constant, no register: {line}")
     if checked == 0:
         sys.exit("check_copies: FAIL, no register copies found")
     for line in merged:
@@ -53,7 +59,7 @@ def main():
     if merged or stale:
         sys.exit(f"check_copies: FAIL, {len(merged)} of {checked} copy registers merged, {len(stale)} stale known misses")
     print(f"check_copies: PASS, {checked - len(known_seen)} of {checked} copy registers kept apart, "
-          f"{len(known_seen)} known misses")
+          f"{len(known_seen)} known misses, {len(constant)} constant")
 
 
 if __name__ == "__main__":

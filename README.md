@@ -229,10 +229,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    bridge, and the lookup engine's `final_select_copies`, into one register in every netlist so
    far (37 of 39 copy registers in ebf6d38), because `wreduce` merges the equal bits of a
    register marked keep. The flow now splits them into single-bit flip-flops first, which keeps
-   38 of the 39 apart and adds 126 flip-flops, and `make pack` checks every copy
-   (`flow/check_copies.py`). In the IPv4 variant the lookup engine's `final_select_copies` is
-   still merged, by a step that was not found, and the check reports it as a known miss; in the
-   dual-stack variant all 39 stay apart. No netlist with the copies kept apart has been placed.
+   every copy apart and adds 126 flip-flops, and `make pack` checks every copy
+   (`flow/check_copies.py`). The lookup engine's `final_select_copies`, once listed as merged in
+   the IPv4 variant, is the constant 1 there, since an IPv4 entry is read in one beat, and the
+   check now lists it as constant.
    The dual-stack variant does not fit the device (item 4).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
