@@ -15,9 +15,12 @@
 #include "checksum.h"
 #include "frames.h"
 #include "hold_buffer.h"
+#include "hold_sram.h"
 
 using namespace erhu;
 using namespace erhu::detail;
+using hold_sram::get_bits;
+using hold_sram::set_bits;
 
 namespace {
 
@@ -31,26 +34,11 @@ constexpr int OP_OFFSET = 0, OP_TCP = 32, OP_PAYLOAD = 39, OP_LENGTH = 47, OP_CE
               OP_COUNT = 102, OP_TAIL = 107, OP_CONTEXT = 121, OP_KIND = 132;
 constexpr int CHAIN_APPEND = 0, CHAIN_RETURN = 1, CHAIN_FREE = 2, CHAIN_REPLAY = 3, CHAIN_POP = 4;
 constexpr int LANE_BITS = 20;
-constexpr int REQUEST_ADDRESS = 144, REQUEST_PAIR = 165, REQUEST_WRITE = 166;
 constexpr int ADMITTED = 0, REFUSED_RATE = 1, REFUSED_QUOTA = 2, REFUSED_CELLS = 3;
 // Cases that the built manager fails, with their causes, as the README's known issues list them
 const std::map<std::string, std::string> LISTED_MISSES = {};
 
 constexpr int HC_FRAMES_WRITTEN = 0, HC_FRAMES_REPLAYED = 1, HC_CELLS_TAKEN = 2, HC_CELLS_FREED = 3;
-
-void set_bits(uint32_t* words, int lsb, int width, uint64_t value) {
-  for (int i = 0; i < width; ++i) {
-    uint32_t& word = words[(lsb + i) / 32];
-    uint32_t mask = 1u << ((lsb + i) % 32);
-    word = (value >> i & 1) ? word | mask : word & ~mask;
-  }
-}
-
-uint64_t get_bits(const uint32_t* words, int lsb, int width) {
-  uint64_t value = 0;
-  for (int i = 0; i < width; ++i) value |= uint64_t(words[(lsb + i) / 32] >> ((lsb + i) % 32) & 1) << i;
-  return value;
-}
 
 int failures = 0;
 int checks = 0;
@@ -91,7 +79,7 @@ struct Flow {
 
 class Bench {
  public:
-  explicit Bench(uint64_t seed) : random_(seed) {}
+  explicit Bench(uint64_t seed) : random_(seed), sram_(SRAM_LATENCY) {}
 
   // Reset, then wait for the free list to be rebuilt. The bucket is full after a reset, at the
   // reset value of HOLD_BURST, and the case's burst applies once the free list is rebuilt.
@@ -106,8 +94,7 @@ class Bench {
     store_.rebuild();
     tokens_ = 65536;
     rate_ = rate;
-    memory_.clear();
-    responses_.clear();
+    sram_.clear();
     uint64_t start = cycles_;
     while (top_.free_cells != kHoldCells && cycles_ - start < WAIT_LIMIT) cycle();
     uint64_t rebuild = cycles_ - start;
@@ -207,8 +194,8 @@ class Bench {
       int wrong = 0;
       for (size_t w = 0; w < words.size(); ++w) {
         uint32_t address = uint32_t(frame.cells[w / kCellWords]) * kCellWords + uint32_t(w % kCellWords);
-        auto found = memory_.find(address);
-        uint64_t stored = found == memory_.end() ? ~uint64_t(0) : found->second;
+        auto found = sram_.memory().find(address);
+        uint64_t stored = found == sram_.memory().end() ? ~uint64_t(0) : found->second;
         if (stored != words[w] && ++wrong <= 3)
           fail("link %d: word %zu of a %zu-byte frame at %06x is %09llx, the specification gives %09llx", flow.link, w,
                frame.length(), address, (unsigned long long)stored, (unsigned long long)words[w]);
@@ -279,7 +266,7 @@ class Bench {
   }
 
   uint64_t cycles() const { return cycles_; }
-  void trace_sram(bool on) { trace_ = on; }  // print every SRAM request and answer
+  void trace_sram(bool on) { sram_.trace = on; }  // print every SRAM request and answer
   std::mt19937_64& random() { return random_; }
 
  private:
@@ -365,17 +352,7 @@ class Bench {
     }
 
     // SRAM answers in order after its latency
-    if (!responses_.empty() && responses_.front().first <= cycles_) {
-      top_.response_valid = 1;
-      if (trace_) std::printf("cycle %llu: answer %09llx\n", (unsigned long long)cycles_,
-                              (unsigned long long)responses_.front().second[0]);
-      for (int i = 0; i < 5; ++i) top_.response[i] = 0;
-      set_bits(&top_.response[0], 0, 36, responses_.front().second[0]);
-      set_bits(&top_.response[0], 72, 36, responses_.front().second[1]);
-      responses_.pop_front();
-    } else {
-      top_.response_valid = 0;
-    }
+    top_.response_valid = sram_.answer(cycles_, &top_.response[0]);
     top_.request_ready = random_() % 16 != 0;
 
     top_.clk = 0;
@@ -406,26 +383,7 @@ class Bench {
         taken_next_ |= 1u << l;
       }
     }
-    if (top_.request_valid && top_.request_ready) {
-      const uint32_t* request = &top_.request[0];
-      uint32_t address = uint32_t(get_bits(request, REQUEST_ADDRESS, 21));
-      bool pair = get_bits(request, REQUEST_PAIR, 1);
-      if (trace_) std::printf("cycle %llu: %s %06x%s\n", (unsigned long long)cycles_,
-                              get_bits(request, REQUEST_WRITE, 1) ? "write" : "read", address, pair ? " pair" : "");
-      if (get_bits(request, REQUEST_WRITE, 1)) {
-        memory_[address] = get_bits(request, 0, 36);
-        if (pair) memory_[address + 1] = get_bits(request, 72, 36);
-      } else {
-        std::array<uint64_t, 2> data{};
-        auto read = [&](uint32_t a) {
-          auto found = memory_.find(a);
-          return found == memory_.end() ? uint64_t(0) : found->second;
-        };
-        data[0] = read(address);
-        if (pair) data[1] = read(address + 1);
-        responses_.push_back({cycles_ + SRAM_LATENCY, data});
-      }
-    }
+    if (top_.request_valid && top_.request_ready) sram_.take(cycles_, &top_.request[0]);
     for (int k = 0; k < 16; ++k) events_[k] += top_.events >> k & 1;
 
     top_.clk = 1;
@@ -441,8 +399,7 @@ class Bench {
   uint32_t rate_ = 0;
   uint32_t quota_ = 4096;
   uint32_t previous_tail_ = 0;
-  std::unordered_map<uint32_t, uint64_t> memory_;
-  std::deque<std::pair<uint64_t, std::array<uint64_t, 2>>> responses_;
+  hold_sram::HoldSram sram_;
   std::array<std::deque<Lane>, LINKS> streams_;
   std::array<std::vector<uint8_t>, LINKS> building_;
   std::array<std::vector<std::vector<uint8_t>>, LINKS> segments_;
@@ -456,7 +413,6 @@ class Bench {
   uint64_t events_[16] = {};
   HoldStatistics statistics_base_{};
   uint64_t appended_ = 0;
-  bool trace_ = false;
 };
 
 // A client data segment of a flow, with the VLAN tag, TCP options and IPv4 options given

@@ -1,0 +1,815 @@
+// Link controller and hold manager together: held data, its replay, and a replaying context that
+// fails its check
+#include <verilated.h>
+
+#include <cinttypes>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <functional>
+#include <map>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "Vlinkhold_unit_top.h"
+#include "frames.h"
+#include "hold_buffer.h"
+#include "hold_sram.h"
+#include "reference.h"
+
+namespace {
+
+#ifdef DUAL_STACK
+constexpr bool kDual = true;
+#else
+constexpr bool kDual = false;
+#endif
+constexpr int INDEX_SHIFT = kDual ? 23 : 21;
+constexpr int CODE_W = kDual ? 338 : 144;
+constexpr uint32_t ALL_CELLS = 16384;
+constexpr uint64_t WAIT_LIMIT = 400000;
+
+// Encodings of the shared package
+constexpr int SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2, SEGMENT_CLIENT_HIT = 6;
+constexpr int OP_INSERT = 3;
+constexpr int STATUS_HIT = 1;
+constexpr uint8_t TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08, TCP_ACK = 0x10;
+constexpr int CHAIN_APPEND = 0, CHAIN_RETURN = 1, CHAIN_FREE = 2, CHAIN_REPLAY = 3, CHAIN_POP = 4;
+const char *CHAIN_NAMES[] = {"APPEND", "RETURN", "FREE", "REPLAY", "POP", "?", "?", "?"};
+
+enum LinkEvent {
+  LC_SYN_RECEIVED, LC_SYNACK_SENT, LC_SYNACK_DROPS, LC_ACK_VALID, LC_ACK_INVALID, LC_CONTEXT_OPENED,
+  LC_CONTEXT_BUSY, LC_SERVER_SYNACK, LC_SERVER_RST, LC_SYN_RETRIES, LC_GIVE_UPS, LC_INSERT_REFUSED,
+  LC_CLIENT_RST, LC_DATA_REFUSED, LC_SEGMENT_DROPS, LC_REOPENED, LC_CONTEXT_TAKEN, LC_SYNACK_REPEATED,
+  LC_ICMP_REWRITTEN, LC_DATA_HELD, LC_REPLAY_SEGMENTS, LC_HOLD_REFUSED_RATE, LC_HOLD_REFUSED_QUOTA,
+  LC_HOLD_REFUSED_FLOW, LC_HOLD_REFUSED_CELLS, LC_HOLD_TIMEOUTS, LINK_EVENTS = 32
+};
+const char *LINK_EVENT_NAMES[26] = {
+    "LC_SYN_RECEIVED", "LC_SYNACK_SENT", "LC_SYNACK_DROPS", "LC_ACK_VALID", "LC_ACK_INVALID",
+    "LC_CONTEXT_OPENED", "LC_CONTEXT_BUSY", "LC_SERVER_SYNACK", "LC_SERVER_RST", "LC_SYN_RETRIES",
+    "LC_GIVE_UPS", "LC_INSERT_REFUSED", "LC_CLIENT_RST", "LC_DATA_REFUSED", "LC_SEGMENT_DROPS",
+    "LC_REOPENED", "LC_CONTEXT_TAKEN", "LC_SYNACK_REPEATED", "LC_ICMP_REWRITTEN", "LC_DATA_HELD",
+    "LC_REPLAY_SEGMENTS", "LC_HOLD_REFUSED_RATE", "LC_HOLD_REFUSED_QUOTA", "LC_HOLD_REFUSED_FLOW",
+    "LC_HOLD_REFUSED_CELLS", "LC_HOLD_TIMEOUTS"};
+enum HoldEvent {
+  HC_FRAMES_WRITTEN, HC_FRAMES_REPLAYED, HC_CELLS_TAKEN, HC_CELLS_FREED, HC_SRAM_ERRORS, HC_CHAINS_LOST,
+  HOLD_EVENTS = 16
+};
+const char *HOLD_EVENT_NAMES[6] = {"HC_FRAMES_WRITTEN", "HC_FRAMES_REPLAYED", "HC_CELLS_TAKEN",
+                                   "HC_CELLS_FREED", "HC_SRAM_ERRORS", "HC_CHAINS_LOST"};
+
+// Test bookkeeping
+int failures = 0;
+
+void fail(const char *format, ...) __attribute__((format(printf, 1, 2)));
+void fail(const char *format, ...) {
+  ++failures;
+  va_list arguments;
+  va_start(arguments, format);
+  std::printf("  FAIL: ");
+  std::vprintf(format, arguments);
+  std::printf("\n");
+  va_end(arguments);
+}
+
+#define EXPECT(condition, ...)           \
+  do {                                   \
+    if (!(condition)) fail(__VA_ARGS__); \
+  } while (0)
+
+uint32_t load32(const std::vector<uint8_t> &bytes, size_t at) {
+  return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 | bytes[at + 3];
+}
+
+// One client of the test: its flow, handshake numbers and the frames it sends as early data
+struct Peer {
+  std::string name;
+  reference::Flow flow{};
+  uint64_t destination_mac = 0x02005e0000a1ULL, source_mac = 0;
+  uint32_t client_isn = 0, cookie = 0, server_isn = 0;
+  uint32_t sent = 0;  // payload bytes sent so far
+  std::vector<erhu::detail::HeldFrame> frames;  // data frames in the order sent
+
+  uint32_t hash() const { return reference::tuple_hash(flow); }
+  int index() const { return int(hash() >> INDEX_SHIFT); }
+  uint32_t delta() const { return server_isn - cookie; }
+};
+
+Peer make_peer(const std::string &name, uint32_t seed) {
+  Peer peer;
+  peer.name = name;
+  peer.flow = {0x0a000000u | (seed & 0xffff), 0xc0a80a05u, uint16_t(40000 + seed % 20000), 443};
+  peer.source_mac = 0x0200c1000000ULL | (seed & 0xff);
+  peer.client_isn = 0x1000 + seed * 7919u;
+  peer.server_isn = 0x70000000u + seed * 104729u;
+  return peer;
+}
+
+// A second client whose flow lands on the same context as the first
+Peer peer_at_index(const std::string &name, int index, uint32_t first_seed) {
+  for (uint32_t seed = first_seed;; ++seed) {
+    Peer peer = make_peer(name, seed);
+    if (peer.index() == index) return peer;
+  }
+}
+
+// Untagged IPv4 data frame of the peer, as the client sends it
+erhu::detail::HeldFrame data_frame(Peer &peer, size_t payload) {
+  erhu::TcpFields fields;
+  fields.destination_mac = erhu::mac_address(peer.destination_mac);
+  fields.source_mac = erhu::mac_address(peer.source_mac);
+  fields.source_address = erhu::ipv4_address(peer.flow.client_addr);
+  fields.destination_address = erhu::ipv4_address(peer.flow.server_addr);
+  fields.source_port = peer.flow.client_port;
+  fields.destination_port = peer.flow.server_port;
+  fields.sequence_number = peer.client_isn + 1 + peer.sent;
+  fields.acknowledgment_number = peer.cookie + 1;
+  fields.flags = erhu::kTcpAck | erhu::kTcpPsh;
+  fields.window = 64240;
+  fields.identification = uint16_t(0x4000 + peer.frames.size());
+  for (size_t i = 0; i < payload; ++i) fields.payload.push_back(uint8_t(peer.client_isn + 13 * peer.sent + 7 * i));
+  erhu::detail::HeldFrame frame;
+  frame.bytes = erhu::build_tcp_frame(fields).bytes;
+  frame.tcp_offset = 34;
+  frame.payload_offset = 54;
+  peer.sent += uint32_t(payload);
+  return frame;
+}
+
+struct ClientSegment {
+  int kind = SEGMENT_CLIENT_MISS;
+  const Peer *peer = nullptr;
+  uint32_t sequence = 0, acknowledgment = 0;
+  uint8_t flags = 0;
+  bool mss_valid = false;
+  uint16_t payload_length = 0;
+  uint8_t payload_offset = 0, tcp_offset = 0;
+  std::vector<uint8_t> wire;  // the frame as the parser would stream it when held
+
+  bool wants_verdict() const {
+    return kind == SEGMENT_CLIENT_HIT ||
+           (kind == SEGMENT_CLIENT_MISS && payload_length != 0 && (flags & 0x07) == 0);
+  }
+};
+
+struct ServerSegment {
+  const Peer *peer = nullptr;
+  uint32_t sequence = 0, acknowledgment = 0;
+};
+
+// A frame at a port, with the cycle of its last word
+struct PortFrame {
+  std::vector<uint8_t> bytes;
+  uint64_t cycle;
+  bool replay;
+};
+
+enum Verdict { VERDICT_DROP, VERDICT_FORWARD, VERDICT_HOLD };
+
+struct ChainRecord {
+  uint64_t cycle;
+  int kind;
+  uint32_t tail, count;
+};
+
+class Bench {
+ public:
+  Vlinkhold_unit_top top;
+  hold_sram::HoldSram sram{8};
+  uint64_t cycle = 0;
+  bool server_ready = true;
+  int flow_cell_limit = 9;
+
+  std::deque<ClientSegment> client_queue;
+  std::deque<ServerSegment> server_queue;
+  std::deque<ClientSegment> awaiting_verdict;
+  std::deque<uint32_t> held_lanes;
+  std::deque<std::pair<uint64_t, int>> splice_answers;
+  std::vector<PortFrame> client_frames, server_frames;
+  std::vector<uint8_t> client_partial, server_partial;
+  std::vector<int> verdicts;
+  std::vector<reference::Flow> inserts;
+  std::vector<ChainRecord> chains;
+  std::vector<int> discarded_indexes;
+  uint64_t link_counts[LINK_EVENTS] = {};
+  uint64_t hold_counts[HOLD_EVENTS] = {};
+  int assertions_seen = 0;
+
+  void reset() {
+    client_queue.clear();
+    server_queue.clear();
+    awaiting_verdict.clear();
+    held_lanes.clear();
+    splice_answers.clear();
+    sram.clear();
+    server_ready = true;
+    top.reset = 1;
+    for (int i = 0; i < 4; ++i) step();
+    top.reset = 0;
+    run_until([&] { return top.free_cells == ALL_CELLS; }, WAIT_LIMIT, "the free list after reset");
+    run(64);
+    client_frames.clear();
+    server_frames.clear();
+    verdicts.clear();
+    inserts.clear();
+    chains.clear();
+    discarded_indexes.clear();
+    for (auto &count : link_counts) count = 0;
+    for (auto &count : hold_counts) count = 0;
+  }
+
+  void step() {
+    apply_inputs();
+    top.clk = 0;
+    top.eval();
+
+    const bool client_take = top.client_valid && top.client_ready;
+    const bool server_take = top.server_valid && top.server_ready;
+    if (top.client_local_valid && top.client_local_ready)
+      collect(top.client_local_word, false, client_partial, client_frames);
+    if (top.server_out_valid && top.server_out_ready)
+      collect(top.server_out_word, top.server_out_replay, server_partial, server_frames);
+    if (top.held_valid && top.held_ready) held_lanes.pop_front();
+    if (top.splice_request_valid && top.splice_request_ready) {
+      if (top.splice_op == OP_INSERT)
+        inserts.push_back({top.splice_client_addr, top.splice_server_addr, uint16_t(top.splice_client_port),
+                           uint16_t(top.splice_server_port)});
+      splice_answers.push_back({cycle + 24, STATUS_HIT});
+    }
+    if (top.request_valid && top.request_ready) sram.take(cycle, &top.request[0]);
+    if (top.verdict_valid) verdict(top.verdict_forward ? VERDICT_FORWARD : top.verdict_hold ? VERDICT_HOLD
+                                                                                          : VERDICT_DROP);
+    for (int i = 0; i < LINK_EVENTS; ++i) link_counts[i] += top.link_events >> i & 1;
+    for (int i = 0; i < HOLD_EVENTS; ++i) hold_counts[i] += top.hold_events >> i & 1;
+    if (top.probe_discard) discarded_indexes.push_back(int(top.probe_update_index));
+    if (top.probe_chain_valid) chains.push_back({cycle, int(top.probe_chain_kind), top.probe_chain_tail,
+                                                 top.probe_chain_count});
+
+    top.clk = 1;
+    top.eval();
+
+    // A failed simulation assertion ends the case; the design's state is not to be trusted after it.
+    if (Verilated::threadContextp()->errorCount() != assertions_seen) {
+      assertions_seen = Verilated::threadContextp()->errorCount();
+      throw std::runtime_error("a simulation assertion failed");
+    }
+
+    if (client_take) {
+      if (client_queue.front().wants_verdict()) awaiting_verdict.push_back(client_queue.front());
+      client_queue.pop_front();
+    }
+    if (server_take) server_queue.pop_front();
+    if (!splice_answers.empty() && splice_answers.front().first == cycle) splice_answers.pop_front();
+    top.inject_valid = 0;
+    ++cycle;
+  }
+
+  void run(uint64_t cycles) {
+    for (uint64_t i = 0; i < cycles; ++i) step();
+  }
+
+  bool run_until(const std::function<bool()> &condition, uint64_t limit, const char *what) {
+    for (uint64_t i = 0; i < limit; ++i) {
+      if (condition()) return true;
+      step();
+    }
+    if (condition()) return true;
+    fail("timeout after %" PRIu64 " cycles waiting for %s", limit, what);
+    return false;
+  }
+
+  // Flips bits of the context word at an index, data bits 0 and up
+  void inject(int index, std::initializer_list<int> bits) {
+    for (int i = 0; i < 12; ++i) top.inject_mask[i] = 0;
+    for (int b : bits) top.inject_mask[b / 32] |= 1u << (b % 32);
+    top.inject_index = uint32_t(index);
+    top.inject_valid = 1;
+    step();
+  }
+
+  // The server port's frames of a flow: built frames by their addresses, replayed ones by theirs
+  static bool from_flow(const PortFrame &frame, const Peer &peer) {
+    return frame.bytes.size() >= 38 && load32(frame.bytes, 26) == peer.flow.client_addr &&
+           (uint32_t(frame.bytes[34]) << 8 | frame.bytes[35]) == peer.flow.client_port;
+  }
+
+ private:
+  void apply_inputs() {
+    top.flow_cell_limit = flow_cell_limit;
+    top.cell_quota = 4096;
+    top.hold_timeout = 0;
+    top.tick = 0;
+    top.time_ticks = 0;
+    top.slot_counter = 5;
+    top.key_id_current = 0;
+    const uint32_t key[4] = {0x03020100, 0x07060504, 0x0b0a0908, 0x0f0e0d0c};
+    for (int i = 0; i < 4; ++i) {
+      top.key_current[i] = key[i];
+      top.key_previous[i] = 0;
+    }
+
+    top.client_valid = !client_queue.empty();
+    if (!client_queue.empty()) {
+      const ClientSegment &s = client_queue.front();
+      top.client_kind = s.kind;
+      top.client_destination_mac = s.peer->destination_mac;
+      top.client_source_mac = s.peer->source_mac;
+      top.client_vlan_valid = 0;
+      top.client_vlan_tci = 0;
+      top.client_client_addr = s.peer->flow.client_addr;
+      top.client_server_addr = s.peer->flow.server_addr;
+      top.client_client_port = s.peer->flow.client_port;
+      top.client_server_port = s.peer->flow.server_port;
+      top.client_sequence = s.sequence;
+      top.client_acknowledgment = s.acknowledgment;
+      top.client_flags = s.flags;
+      top.client_mss_valid = s.mss_valid;
+      top.client_mss = 1460;
+      top.client_payload_length = s.payload_length;
+      top.client_payload_offset = s.payload_offset;
+      top.client_tcp_offset = s.tcp_offset;
+      top.client_tuple_hash = s.peer->hash();
+    }
+
+    top.server_valid = !server_queue.empty();
+    if (!server_queue.empty()) {
+      const ServerSegment &s = server_queue.front();
+      top.server_kind = SEGMENT_SERVER_SYNACK;
+      top.server_client_addr = s.peer->flow.client_addr;
+      top.server_server_addr = s.peer->flow.server_addr;
+      top.server_client_port = s.peer->flow.client_port;
+      top.server_server_port = s.peer->flow.server_port;
+      top.server_sequence = s.sequence;
+      top.server_acknowledgment = s.acknowledgment;
+      top.server_flags = TCP_SYN | TCP_ACK;
+      top.server_tuple_hash = s.peer->hash();
+      top.server_offset = 0;
+    }
+
+    top.held_valid = !held_lanes.empty();
+    if (!held_lanes.empty()) top.held_word = held_lanes.front();
+
+    top.splice_request_ready = 1;
+    top.splice_response_valid = !splice_answers.empty() && splice_answers.front().first == cycle;
+    top.splice_status = top.splice_response_valid ? splice_answers.front().second : 0;
+    top.client_local_ready = 1;
+    top.server_out_ready = server_ready;
+    top.request_ready = 1;
+    top.response_valid = sram.answer(cycle, &top.response[0]);
+  }
+
+  void verdict(Verdict given) {
+    verdicts.push_back(given);
+    if (awaiting_verdict.empty()) {
+      fail("a verdict with no segment waiting for one");
+      return;
+    }
+    const ClientSegment segment = awaiting_verdict.front();
+    awaiting_verdict.pop_front();
+    if (given != VERDICT_HOLD) return;
+    // The parser streams a held frame at one lane word a cycle: sof, eof, odd, good, data.
+    const std::vector<uint8_t> &bytes = segment.wire;
+    for (size_t i = 0; i < bytes.size(); i += 2) {
+      const bool eof = i + 2 >= bytes.size();
+      const bool odd = eof && bytes.size() % 2;
+      const uint32_t data = uint32_t(bytes[i]) << 8 | (i + 1 < bytes.size() ? bytes[i + 1] : 0);
+      held_lanes.push_back(uint32_t(i == 0) << 19 | uint32_t(eof) << 18 | uint32_t(odd) << 17 | 1u << 16 | data);
+    }
+  }
+
+  void collect(uint32_t word, bool replay, std::vector<uint8_t> &partial, std::vector<PortFrame> &frames) {
+    const bool sof = word >> 19 & 1, eof = word >> 18 & 1, odd = word >> 17 & 1;
+    if (sof) partial.clear();
+    partial.push_back(uint8_t(word >> 8));
+    if (!(eof && odd)) partial.push_back(uint8_t(word));
+    if (eof) {
+      frames.push_back({partial, cycle, replay});
+      partial.clear();
+    }
+  }
+};
+
+Bench *bench;
+
+// Handshake steps
+void send_syn(Peer &peer) {
+  ClientSegment s;
+  s.kind = SEGMENT_CLIENT_SYN;
+  s.peer = &peer;
+  s.sequence = peer.client_isn;
+  s.flags = TCP_SYN;
+  s.mss_valid = true;
+  const size_t before = bench->client_frames.size();
+  bench->client_queue.push_back(s);
+  if (!bench->run_until([&] { return bench->client_frames.size() > before; }, 2000, "the SYN-ACK")) return;
+  const std::vector<uint8_t> &synack = bench->client_frames.back().bytes;
+  peer.cookie = load32(synack, 38);
+  const uint32_t expected = reference::cookie({{0x03020100, 0x07060504, 0x0b0a0908, 0x0f0e0d0c}}, 0, peer.flow,
+                                              peer.client_isn, 5, 3);
+  EXPECT(peer.cookie == expected, "%s: SYN-ACK cookie %08x, the reference gives %08x", peer.name.c_str(), peer.cookie,
+         expected);
+}
+
+ClientSegment data_segment(Peer &peer, int kind, size_t payload) {
+  peer.frames.push_back(data_frame(peer, payload));
+  const erhu::detail::HeldFrame &frame = peer.frames.back();
+  ClientSegment s;
+  s.kind = kind;
+  s.peer = &peer;
+  s.sequence = load32(frame.bytes, 38);
+  s.acknowledgment = peer.cookie + 1;
+  s.flags = TCP_ACK | TCP_PSH;
+  s.payload_length = uint16_t(frame.payload_length());
+  s.payload_offset = uint8_t(frame.payload_offset);
+  s.tcp_offset = uint8_t(frame.tcp_offset);
+  s.wire = frame.bytes;
+  if (s.wire.size() < 60) s.wire.resize(60, 0);
+  return s;
+}
+
+// A client segment with payload, and its verdict
+int send_data(Peer &peer, int kind, size_t payload) {
+  const size_t before = bench->verdicts.size();
+  bench->client_queue.push_back(data_segment(peer, kind, payload));
+  if (!bench->run_until([&] { return bench->verdicts.size() > before; }, 4000, "a verdict")) return -1;
+  // The frame streams to the hold manager ahead of anything the bench sends next.
+  bench->run_until([&] { return bench->held_lanes.empty(); }, 4000, "the held frame's words");
+  return bench->verdicts.back();
+}
+
+// The opening ACK without payload
+void send_pure_ack(Peer &peer) {
+  ClientSegment s;
+  s.kind = SEGMENT_CLIENT_MISS;
+  s.peer = &peer;
+  s.sequence = peer.client_isn + 1;
+  s.acknowledgment = peer.cookie + 1;
+  s.flags = TCP_ACK;
+  const uint64_t opened = bench->link_counts[LC_CONTEXT_OPENED];
+  bench->client_queue.push_back(s);
+  bench->run_until([&] { return bench->link_counts[LC_CONTEXT_OPENED] > opened; }, 2000, "the context's opening");
+}
+
+void send_server_synack(Peer &peer) {
+  bench->server_queue.push_back({&peer, peer.server_isn, peer.client_isn + 1});
+}
+
+size_t server_frame_of(const Peer &peer, uint8_t flags, bool replay, size_t from = 0) {
+  for (size_t i = from; i < bench->server_frames.size(); ++i) {
+    const PortFrame &frame = bench->server_frames[i];
+    if (frame.replay == replay && Bench::from_flow(frame, peer) && (replay || frame.bytes[47] == flags)) return i;
+  }
+  return SIZE_MAX;
+}
+
+// Waits until the link holds nothing and every frame has left
+bool settle(uint64_t limit = WAIT_LIMIT) {
+  bool done = bench->run_until([] { return !bench->top.link_holds_data && bench->client_queue.empty() &&
+                                           bench->server_queue.empty(); }, limit, "the link to hold no data");
+  bench->run(3000);
+  return done;
+}
+
+// Replayed segments of a peer's frames, as the specification gives them with its Δ
+std::vector<std::vector<uint8_t>> expected_segments(const Peer &peer, size_t frame) {
+  return erhu::detail::replay_segments(peer.frames[frame], peer.delta());
+}
+
+// Where a replayed segment came from: peer, frame and segment, or nothing
+struct Origin {
+  const Peer *peer = nullptr;
+  size_t frame = 0, segment = 0;
+  bool shifted_by_other = false;
+};
+
+Origin origin_of(const std::vector<uint8_t> &bytes, const std::vector<const Peer *> &peers) {
+  for (const Peer *peer : peers)
+    for (size_t f = 0; f < peer->frames.size(); ++f) {
+      const auto segments = expected_segments(*peer, f);
+      for (size_t k = 0; k < segments.size(); ++k)
+        if (segments[k] == bytes) return {peer, f, k, false};
+      for (const Peer *other : peers) {
+        if (other == peer) continue;
+        const auto shifted = erhu::detail::replay_segments(peer->frames[f], other->delta());
+        for (size_t k = 0; k < shifted.size(); ++k)
+          if (shifted[k] == bytes) return {peer, f, k, true};
+      }
+    }
+  return {};
+}
+
+void check_counts(const char *where, const std::map<int, uint64_t> &link, const std::map<int, uint64_t> &hold) {
+  for (int i = 0; i < 26; ++i) {
+    auto wanted = link.find(i);
+    const uint64_t expected = wanted == link.end() ? 0 : wanted->second;
+    EXPECT(bench->link_counts[i] == expected, "%s: %s counted %" PRIu64 ", expected %" PRIu64, where,
+           LINK_EVENT_NAMES[i], bench->link_counts[i], expected);
+  }
+  for (int i = 0; i < 6; ++i) {
+    auto wanted = hold.find(i);
+    if (wanted == hold.end()) continue;
+    EXPECT(bench->hold_counts[i] == wanted->second, "%s: %s counted %" PRIu64 ", expected %" PRIu64, where,
+           HOLD_EVENT_NAMES[i], bench->hold_counts[i], wanted->second);
+  }
+}
+
+void check_all_free(const char *where) {
+  EXPECT(bench->top.free_cells == ALL_CELLS, "%s: free count %u, not 16,384", where, bench->top.free_cells);
+  EXPECT(bench->top.link_cells == 0, "%s: the link has %u cells in use", where, bench->top.link_cells);
+  EXPECT(bench->hold_counts[HC_CELLS_TAKEN] == bench->hold_counts[HC_CELLS_FREED],
+         "%s: %" PRIu64 " cells taken and %" PRIu64 " freed", where, bench->hold_counts[HC_CELLS_TAKEN],
+         bench->hold_counts[HC_CELLS_FREED]);
+}
+
+void print_chains() {
+  for (const ChainRecord &record : bench->chains)
+    std::printf("    chain %s at cycle %" PRIu64 ", tail %u, count %u\n", CHAIN_NAMES[record.kind & 7], record.cycle,
+                record.tail, record.count);
+}
+
+// The flow's ACK is held up behind a full set of the server port's frame slots, and its replay
+// must still wait for it: eight other handshakes send their SYNs while the server port stalls.
+void test_replay_waits_for_ack() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 300) == VERDICT_HOLD, "opening ACK's data not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 700) == VERDICT_HOLD, "second frame not held");
+  bench->run(500);
+
+  bench->server_ready = false;
+  std::deque<Peer> others;
+  for (uint32_t seed = 100; others.size() < 8; ++seed) {
+    Peer other = make_peer("other flow", seed);
+    if (other.index() == a.index()) continue;
+    others.push_back(other);
+    send_syn(others.back());
+    send_pure_ack(others.back());
+  }
+  send_server_synack(a);
+  bench->run(3000);
+  bench->server_ready = true;
+  settle();
+
+  const size_t ack = server_frame_of(a, TCP_ACK, false);
+  EXPECT(ack != SIZE_MAX, "no ACK of flow A at the server port");
+  size_t replayed = 0;
+  for (size_t i = 0; i < bench->server_frames.size(); ++i) {
+    if (!bench->server_frames[i].replay) continue;
+    EXPECT(i > ack, "replayed segment %zu left ahead of the flow's ACK", replayed);
+    ++replayed;
+  }
+  const size_t expected = expected_segments(a, 0).size() + expected_segments(a, 1).size();
+  EXPECT(replayed == expected, "%zu segments replayed, %zu expected", replayed, expected);
+  check_all_free("after the replay");
+}
+
+// Frame sizes of the first flow's early data: 3 one-cell frames
+const size_t FIRST_PAYLOADS[3] = {400, 260, 300};
+
+// A handshake whose early data, frames of one, two and three cells, is held and then replayed
+// after the flow's ACK, byte for byte
+void test_held_data_replayed() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  const size_t payloads[3] = {400, 900, 1460};
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, payloads[0]) == VERDICT_HOLD, "opening ACK's data not held");
+  for (int f = 1; f < 3; ++f)
+    EXPECT(send_data(a, SEGMENT_CLIENT_MISS, payloads[f]) == VERDICT_HOLD, "frame %d not held", f);
+  EXPECT(bench->top.link_cells == 6, "the link has %u cells in use, 6 held", bench->top.link_cells);
+  send_server_synack(a);
+  settle();
+
+  const size_t syn = server_frame_of(a, TCP_SYN, false), ack = server_frame_of(a, TCP_ACK, false);
+  EXPECT(syn != SIZE_MAX && ack != SIZE_MAX && syn < ack, "SYN and ACK of flow A at the server port (%zu, %zu)", syn,
+         ack);
+  std::vector<std::vector<uint8_t>> expected;
+  for (size_t f = 0; f < a.frames.size(); ++f)
+    for (auto &segment : expected_segments(a, f)) expected.push_back(segment);
+  std::vector<size_t> replayed;
+  for (size_t i = 0; i < bench->server_frames.size(); ++i)
+    if (bench->server_frames[i].replay) replayed.push_back(i);
+  EXPECT(replayed.size() == expected.size(), "%zu segments replayed, %zu expected", replayed.size(), expected.size());
+  for (size_t k = 0; k < replayed.size() && k < expected.size(); ++k) {
+    EXPECT(bench->server_frames[replayed[k]].bytes == expected[k], "replayed segment %zu differs", k);
+    EXPECT(replayed[k] > ack, "replayed segment %zu left ahead of the flow's ACK", k);
+  }
+  check_all_free("after the replay");
+  check_counts("after the replay",
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, expected.size()}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 3}, {HC_CELLS_TAKEN, 6}, {HC_CELLS_FREED, 6},
+                {HC_CHAINS_LOST, 0}});
+}
+
+// Flow A holds three frames and starts its replay. The server port stalls inside the first
+// replayed segment, a double-bit error is planted in A's context, and the timer sweep finds it.
+// Returns false when the case cannot go on.
+bool replay_until_error(Peer &a) {
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, FIRST_PAYLOADS[0]) == VERDICT_HOLD, "opening ACK's data not held");
+  for (int f = 1; f < 3; ++f)
+    EXPECT(send_data(a, SEGMENT_CLIENT_MISS, FIRST_PAYLOADS[f]) == VERDICT_HOLD, "frame %d not held", f);
+  send_server_synack(a);
+  if (!bench->run_until([] { return bench->top.server_out_valid && bench->top.server_out_replay; }, 20000,
+                        "the first replayed word"))
+    return false;
+  bench->server_ready = false;
+  bench->inject(a.index(), {3, 77});
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed check of flow A's context"))
+    return false;
+  EXPECT(bench->discarded_indexes.back() == a.index(), "the failed check was at index %d, flow A's is %d",
+         bench->discarded_indexes.back(), a.index());
+  return true;
+}
+
+// The replayed segments after the failed check: flow A's first frame may end, nothing else of A
+// leaves, and flow B's data, if any, leaves once after B's ACK, shifted by B's own Δ.
+size_t check_replayed(const Peer &a, const Peer *b) {
+  std::vector<const Peer *> peers = {&a};
+  if (b) peers.push_back(b);
+  const size_t b_ack = b ? server_frame_of(*b, TCP_ACK, false) : SIZE_MAX;
+  std::map<std::pair<size_t, size_t>, int> b_seen;
+  size_t a_segments = 0;
+  for (size_t i = 0; i < bench->server_frames.size(); ++i) {
+    const PortFrame &frame = bench->server_frames[i];
+    if (!frame.replay) continue;
+    const Origin origin = origin_of(frame.bytes, peers);
+    if (!origin.peer) {
+      fail("replayed segment %zu at cycle %" PRIu64 " is no segment of either flow", i, frame.cycle);
+    } else if (origin.shifted_by_other) {
+      fail("replayed segment %zu is %s's frame %zu, segment %zu, shifted by the other flow's delta", i,
+           origin.peer->name.c_str(), origin.frame, origin.segment);
+    } else if (origin.peer == &a) {
+      ++a_segments;
+      EXPECT(origin.frame == 0, "flow A's frame %zu, segment %zu, replayed after its context failed its check",
+             origin.frame, origin.segment);
+    } else {
+      EXPECT(b_ack != SIZE_MAX && i > b_ack, "flow B's frame %zu, segment %zu, replayed ahead of B's ACK",
+             origin.frame, origin.segment);
+      ++b_seen[{origin.frame, origin.segment}];
+    }
+  }
+  EXPECT(a_segments <= expected_segments(a, 0).size(), "flow A's first frame replayed %zu segments of %zu",
+         a_segments, expected_segments(a, 0).size());
+  if (!b) return a_segments;
+  for (size_t f = 0; f < b->frames.size(); ++f)
+    for (size_t k = 0; k < expected_segments(*b, f).size(); ++k) {
+      const int count = b_seen[{f, k}];
+      EXPECT(count == 1, "flow B's frame %zu, segment %zu, replayed %d times", f, k, count);
+    }
+  return a_segments;
+}
+
+size_t replayed_count() {
+  size_t count = 0;
+  for (const PortFrame &frame : bench->server_frames) count += frame.replay;
+  return count;
+}
+
+// The failed check alone: the chain's cells return and the link stops holding data.
+void test_replay_error_frees_chain() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  if (!replay_until_error(a)) return;
+  bench->server_ready = true;
+  settle();
+  const size_t a_segments = check_replayed(a, nullptr);
+  const bool first_frame_whole = a_segments == expected_segments(a, 0).size();
+  check_all_free("after the failed check");
+  check_counts("after the failed check",
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, uint64_t(first_frame_whole)}});
+}
+
+// Flow B opens at A's context while A's first frame is still being replayed, and holds data. B's
+// handshake goes on, and its data is replayed after its own ACK with its own Δ.
+void test_replay_error_new_flow_with_data() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  if (!replay_until_error(a)) return;
+  Peer b = peer_at_index("flow B", a.index(), 5000);
+  send_syn(b);
+  EXPECT(send_data(b, SEGMENT_CLIENT_MISS, 200) == VERDICT_HOLD, "flow B's opening data not held");
+  EXPECT(send_data(b, SEGMENT_CLIENT_MISS, 150) == VERDICT_HOLD, "flow B's second frame not held");
+  bench->server_ready = true;
+  if (!bench->run_until([&] { return server_frame_of(b, TCP_SYN, false) != SIZE_MAX; }, 20000, "flow B's SYN"))
+    return;
+  bench->run(2000);
+  send_server_synack(b);
+  settle();
+
+  const size_t b_ack = server_frame_of(b, TCP_ACK, false);
+  EXPECT(b_ack != SIZE_MAX, "flow B's handshake did not end with its ACK to the server");
+  const size_t a_segments = check_replayed(a, &b);
+  const bool first_frame_whole = a_segments == expected_segments(a, 0).size();
+  check_all_free("after flow B's replay");
+  check_counts("after flow B's replay",
+               {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 2}, {LC_DATA_HELD, 5}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+               {{HC_FRAMES_WRITTEN, 5}, {HC_FRAMES_REPLAYED, uint64_t(2 + first_frame_whole)}});
+}
+
+// As above, with no data from flow B: its handshake must not be freed by A's replay.
+void test_replay_error_new_flow_without_data() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  if (!replay_until_error(a)) return;
+  Peer b = peer_at_index("flow B", a.index(), 5000);
+  send_syn(b);
+  send_pure_ack(b);
+  bench->server_ready = true;
+  if (!bench->run_until([&] { return server_frame_of(b, TCP_SYN, false) != SIZE_MAX; }, 20000, "flow B's SYN"))
+    return;
+  bench->run(2000);
+  send_server_synack(b);
+  settle();
+
+  EXPECT(server_frame_of(b, TCP_ACK, false) != SIZE_MAX, "flow B's handshake did not end with its ACK to the server");
+  EXPECT(server_frame_of(b, TCP_RST, false) == SIZE_MAX, "an RST of flow B went to the server");
+  bool inserted = false;
+  for (const reference::Flow &flow : bench->inserts)
+    inserted |= flow.client_addr == b.flow.client_addr && flow.client_port == b.flow.client_port;
+  EXPECT(inserted, "no insert of flow B");
+  const size_t a_segments = check_replayed(a, &b);
+  const bool first_frame_whole = a_segments == expected_segments(a, 0).size();
+  check_all_free("after flow B's handshake");
+  check_counts("after flow B's handshake",
+               {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 2}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, uint64_t(first_frame_whole)}});
+}
+
+}  // namespace
+
+const char M8_REASON[] =
+    "a context that fails its check while replaying leaves its chain allocated, and the replay's next "
+    "step acts on whatever the context holds then (design review M8)";
+
+int main(int argc, char **argv) {
+  Verilated::commandArgs(argc, argv);
+  Verilated::threadContextp()->errorLimit(1 << 30);
+  bench = new Bench;
+  bool trace = false, verbose = false;
+  for (int i = 1; i < argc; ++i) {
+    if (std::string(argv[i]) == "--trace") trace = true;
+    if (std::string(argv[i]) == "--verbose") verbose = true;
+  }
+  bench->sram.trace = trace;
+
+  // Cases that the RTL as built fails, with their reason. They still run and print their
+  // failures, but do not fail the run; one that passes does, so that the list is kept exact.
+  const std::map<std::string, std::string> listed_misses = {
+      {"replay_error_frees_chain", M8_REASON},
+      {"replay_error_new_flow_with_data", M8_REASON},
+      {"replay_error_new_flow_without_data", M8_REASON},
+  };
+
+  struct Case {
+    const char *name;
+    void (*body)();
+  };
+  const Case cases[] = {
+      {"held_data_replayed", test_held_data_replayed},
+      {"replay_waits_for_ack", test_replay_waits_for_ack},
+      {"replay_error_frees_chain", test_replay_error_frees_chain},
+      {"replay_error_new_flow_with_data", test_replay_error_new_flow_with_data},
+      {"replay_error_new_flow_without_data", test_replay_error_new_flow_without_data},
+  };
+  int passed = 0, failed = 0, missed = 0;
+  for (const Case &c : cases) {
+    const int before = failures;
+    std::printf("%s\n", c.name);
+    try {
+      c.body();
+    } catch (const std::exception &error) {
+      fail("%s stopped at cycle %" PRIu64 ": %s", c.name, bench->cycle, error.what());
+    }
+    const bool clean = failures == before;
+    auto listed = listed_misses.find(c.name);
+    if (listed != listed_misses.end()) {
+      if (clean) {
+        fail("%s passes but is listed as a miss", c.name);
+        ++failed;
+      } else {
+        failures = before;
+        ++missed;
+        std::printf("MISS %s, listed: %s\n", c.name, listed->second.c_str());
+      }
+      continue;
+    }
+    if (!clean && verbose) print_chains();
+    std::printf("%s %s (cycle %" PRIu64 ")\n", clean ? "PASS" : "FAIL", c.name, bench->cycle);
+    clean ? ++passed : ++failed;
+  }
+  std::printf("%d listed misses\n", missed);
+  std::printf("%d passed, %d failed\n", passed, failed);
+  delete bench;
+  return failed == 0 ? 0 : 1;
+}
