@@ -1947,6 +1947,65 @@ void test_ipv6_syn_flood() {
     check_frame(bench.client_frames[i].bytes, expected_synack(peer, peer.cookie), "SYN-ACK in the flood");
   }
 }
+
+// The engine picks the slot counter and the key when it accepts a message, a cycle later in the
+// dual-stack engine, so a slot step and a key commit while the hash runs must leave the cookie as
+// the reference gives it for the values at the pick. Each cycle of the hash after the pick is
+// tried, with IPv4 messages and, in the dual-stack variant, IPv6 ones.
+void test_cookie_slot_step_during_hash() {
+  bench.reset();
+  const Key key_a{{0x11111111, 0x22222222, 0x33333333, 0x44444444}};
+  const Key key_b{{0x55555555, 0x66666666, 0x77777777, 0x88888888}};
+  const int first_after_pick = kDual ? 2 : 1;
+  for (int kind = 0; kind < (kDual ? 2 : 1); kind++) {
+    const Flow flow = kind ? ipv6_flow(0x77) : Flow{0x0a010203, 0xc0a80a05, 51515, 443};
+    const int latency = kDual ? (kind ? 21 : 15) : 26;
+    for (int change_at = first_after_pick; change_at < latency; change_at++) {
+      const uint32_t counter = 0x2340 + uint32_t(change_at);
+      const uint32_t isn = 0x5eed0000u + uint32_t(change_at);
+      const int mss_index = change_at % 4;
+      bench.key_current = key_a;
+      bench.key_previous = {{0, 0, 0, 0}};
+      bench.key_id = 0;
+      bench.slot_counter = counter;
+
+      top->cookie_request_op = COOKIE_ISSUE;
+      top->cookie_request_ipv6 = flow.ipv6;
+      set_address(top->cookie_client_addr.data(), flow.client_upper, flow.client_addr);
+      set_address(top->cookie_server_addr.data(), flow.server_upper, flow.server_addr);
+      top->cookie_client_port = flow.client_port;
+      top->cookie_server_port = flow.server_port;
+      top->cookie_request_isn = isn;
+      top->cookie_request_cookie = uint32_t(mss_index) << 27;
+      bench.run_until([] { return top->cookie_request_ready != 0; }, 100);
+      top->cookie_request_valid = 1;
+      bench.step();
+      top->cookie_request_valid = 0;
+
+      // A slot step and a key commit land before the step numbered change_at after the acceptance.
+      bool done = false;
+      for (int k = 1; k <= 100 && !done; k++) {
+        if (k == change_at) {
+          bench.slot_counter = counter + 1;
+          bench.key_previous = key_a;
+          bench.key_current = key_b;
+          bench.key_id = 1;
+        }
+        done = top->cookie_result_valid != 0;
+        if (!done) bench.step();
+      }
+      const uint32_t expected = reference::cookie(key_a, 0, flow, isn, counter, mss_index);
+      check(done, "%s message, change after %d cycles: no result", kind ? "IPv6" : "IPv4", change_at);
+      check(top->cookie_result == expected, "%s message, slot step and key commit %d cycles after acceptance: cookie %08x, "
+            "expected %08x", kind ? "IPv6" : "IPv4", change_at, uint32_t(top->cookie_result), expected);
+      bench.run(2);
+    }
+  }
+  bench.key_current = key_a;
+  bench.key_previous = {{0, 0, 0, 0}};
+  bench.key_id = 0;
+  bench.slot_counter = 0;
+}
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -1965,6 +2024,7 @@ int main(int argc, char **argv) {
       {"siphash_random_messages", test_siphash_random_messages},
       {"cookie_issue_and_validate", test_cookie_issue_and_validate},
       {"cookie_slot_wrap", test_cookie_slot_wrap},
+      {"cookie_slot_step_during_hash", test_cookie_slot_step_during_hash},
       {"full_handshake", test_full_handshake},
       {"mss_and_untagged", test_mss_and_untagged},
       {"retransmit_and_give_up", test_retransmit_and_give_up},

@@ -148,3 +148,11 @@ plant_dual ipv6_data_to_hold link_controller.sv \
 plant_dual next_block_not_advanced siphash_core.sv \
   "          next_index <= next_index + COUNT_W'(1);" \
   "          next_index <= next_index;"
+
+# Dual-stack cookie message: the counter and fields of later blocks are copies taken at the start
+plant_dual message_counter_live cookie_engine.sv \
+  "    message_counter = IPV6_ENABLE ? held_counter : counter;" \
+  "    message_counter = counter;"
+plant_dual message_fields_live cookie_engine.sv \
+  "    fields = IPV6_ENABLE ? {5'd0, held_fields[2:0]} : {5'd0, key_id, mss_index};" \
+  "    fields = {5'd0, key_id, mss_index};"
