@@ -628,8 +628,9 @@ bool replay_until_error(Peer &a) {
   return true;
 }
 
-// The replayed segments after the failed check: flow A's first frame may end, nothing else of A
-// leaves, and flow B's data, if any, leaves once after B's ACK, shifted by B's own Δ.
+// The replayed segments after the failed check: the frame of flow A that was being replayed ends
+// whole, nothing else of A leaves, and flow B's data, if any, leaves once after B's ACK, shifted
+// by B's own Δ.
 size_t check_replayed(const Peer &a, const Peer *b) {
   std::vector<const Peer *> peers = {&a};
   if (b) peers.push_back(b);
@@ -655,7 +656,7 @@ size_t check_replayed(const Peer &a, const Peer *b) {
       ++b_seen[{origin.frame, origin.segment}];
     }
   }
-  EXPECT(a_segments <= expected_segments(a, 0).size(), "flow A's first frame replayed %zu segments of %zu",
+  EXPECT(a_segments == expected_segments(a, 0).size(), "flow A's first frame replayed %zu segments of %zu",
          a_segments, expected_segments(a, 0).size());
   if (!b) return a_segments;
   for (size_t f = 0; f < b->frames.size(); ++f)
@@ -677,15 +678,99 @@ void test_replay_error_frees_chain() {
   bench->reset();
   Peer a = make_peer("flow A", 11);
   if (!replay_until_error(a)) return;
+  // No context holds the flow any more, so its next data segment, which hit the splice table, is
+  // forwarded spliced.
+  EXPECT(send_data(a, SEGMENT_CLIENT_HIT, 100) == VERDICT_FORWARD, "flow A's data after the failed check not forwarded");
   bench->server_ready = true;
   settle();
-  const size_t a_segments = check_replayed(a, nullptr);
-  const bool first_frame_whole = a_segments == expected_segments(a, 0).size();
+  check_replayed(a, nullptr);
   check_all_free("after the failed check");
   check_counts("after the failed check",
                {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
                 {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
-               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, uint64_t(first_frame_whole)}});
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}});
+}
+
+// A waiting context with held data fails its check: its chain is freed at once, and the server's
+// SYN-ACK then finds no context.
+void test_waiting_error_frees_chain() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400) == VERDICT_HOLD, "opening ACK's data not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 900) == VERDICT_HOLD, "second frame not held");
+  if (!bench->run_until([&] { return server_frame_of(a, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow A's SYN")) return;
+  bench->run(200);
+  bench->inject(a.index(), {0, 100});
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed check of flow A's context"))
+    return;
+  bench->run(200);
+  EXPECT(bench->top.free_cells == ALL_CELLS, "free count %u soon after the failed check, not 16,384",
+         bench->top.free_cells);
+  send_server_synack(a);
+  settle();
+  EXPECT(bench->inserts.empty(), "an insert for a context that failed its check");
+  EXPECT(server_frame_of(a, TCP_ACK, false) == SIZE_MAX, "an ACK for a context that failed its check");
+  EXPECT(replayed_count() == 0, "%zu segments replayed", replayed_count());
+  check_all_free("after the server's SYN-ACK");
+  check_counts("after the server's SYN-ACK",
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_DATA_HELD, 2}, {LC_SEGMENT_DROPS, 1}},
+               {{HC_FRAMES_WRITTEN, 2}, {HC_FRAMES_REPLAYED, 0}, {HC_CELLS_TAKEN, 3}, {HC_CELLS_FREED, 3}});
+}
+
+// Flow C's replay waits in the queue behind flow A's, which stalls at the server port, when C's
+// context fails its check. C's chain is freed at once, its replay later finds no context of its
+// own and ends, and A's replay goes on untouched.
+void test_queued_replay_error() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  Peer c = peer_at_index("flow C", (a.index() + 1) % (kDual ? 512 : 2048), 12);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400) == VERDICT_HOLD, "flow A's opening data not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 300) == VERDICT_HOLD, "flow A's second frame not held");
+  send_syn(c);
+  EXPECT(send_data(c, SEGMENT_CLIENT_MISS, 500) == VERDICT_HOLD, "flow C's opening data not held");
+  EXPECT(send_data(c, SEGMENT_CLIENT_MISS, 900) == VERDICT_HOLD, "flow C's second frame not held");
+  send_server_synack(a);
+  if (!bench->run_until([] { return bench->top.server_out_valid && bench->top.server_out_replay; }, 20000,
+                        "the first replayed word"))
+    return;
+  bench->server_ready = false;
+  const size_t inserts = bench->inserts.size();
+  send_server_synack(c);
+  if (!bench->run_until([&] { return bench->inserts.size() > inserts; }, 4000, "flow C's insert")) return;
+  bench->run(400);
+  bench->inject(c.index(), {5, 60});
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed check of flow C's context"))
+    return;
+  EXPECT(bench->discarded_indexes.back() == c.index(), "the failed check was at index %d, flow C's is %d",
+         bench->discarded_indexes.back(), c.index());
+  bench->run(200);
+  EXPECT(bench->top.free_cells == ALL_CELLS - 2, "free count %u with flow A's two cells held, not 16,382",
+         bench->top.free_cells);
+  bench->server_ready = true;
+  settle();
+
+  EXPECT(server_frame_of(c, TCP_ACK, false) != SIZE_MAX, "no ACK of flow C");
+  size_t a_segments = 0;
+  for (const PortFrame &frame : bench->server_frames) {
+    if (!frame.replay) continue;
+    const Origin origin = origin_of(frame.bytes, {&a, &c});
+    if (origin.peer == &a && !origin.shifted_by_other) ++a_segments;
+    else fail("a replayed segment of flow C or of neither flow left the server port");
+  }
+  const size_t a_expected = expected_segments(a, 0).size() + expected_segments(a, 1).size();
+  EXPECT(a_segments == a_expected, "flow A replayed %zu segments, %zu expected", a_segments, a_expected);
+  check_all_free("after flow A's replay");
+  check_counts("after flow A's replay",
+               {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 2}, {LC_DATA_HELD, 4}, {LC_REPLAY_SEGMENTS, a_expected}},
+               {{HC_FRAMES_WRITTEN, 4}, {HC_FRAMES_REPLAYED, 2}, {HC_CELLS_TAKEN, 6}, {HC_CELLS_FREED, 6}});
 }
 
 // Flow B opens at A's context while A's first frame is still being replayed, and holds data. B's
@@ -707,13 +792,12 @@ void test_replay_error_new_flow_with_data() {
 
   const size_t b_ack = server_frame_of(b, TCP_ACK, false);
   EXPECT(b_ack != SIZE_MAX, "flow B's handshake did not end with its ACK to the server");
-  const size_t a_segments = check_replayed(a, &b);
-  const bool first_frame_whole = a_segments == expected_segments(a, 0).size();
+  check_replayed(a, &b);
   check_all_free("after flow B's replay");
   check_counts("after flow B's replay",
                {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
                 {LC_SERVER_SYNACK, 2}, {LC_DATA_HELD, 5}, {LC_REPLAY_SEGMENTS, replayed_count()}},
-               {{HC_FRAMES_WRITTEN, 5}, {HC_FRAMES_REPLAYED, uint64_t(2 + first_frame_whole)}});
+               {{HC_FRAMES_WRITTEN, 5}, {HC_FRAMES_REPLAYED, 3}});
 }
 
 // As above, with no data from flow B: its handshake must not be freed by A's replay.
@@ -737,20 +821,19 @@ void test_replay_error_new_flow_without_data() {
   for (const reference::Flow &flow : bench->inserts)
     inserted |= flow.client_addr == b.flow.client_addr && flow.client_port == b.flow.client_port;
   EXPECT(inserted, "no insert of flow B");
-  const size_t a_segments = check_replayed(a, &b);
-  const bool first_frame_whole = a_segments == expected_segments(a, 0).size();
+  check_replayed(a, &b);
   check_all_free("after flow B's handshake");
   check_counts("after flow B's handshake",
                {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
                 {LC_SERVER_SYNACK, 2}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
-               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, uint64_t(first_frame_whole)}});
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}});
 }
 
 }  // namespace
 
 const char M8_REASON[] =
-    "a context that fails its check while replaying leaves its chain allocated, and the replay's next "
-    "step acts on whatever the context holds then (design review M8)";
+    "a context that fails its check leaves its held chain off the free list, and a replay's next step "
+    "acts on whatever its context holds then (design review M8)";
 
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
@@ -766,7 +849,9 @@ int main(int argc, char **argv) {
   // Cases that the RTL as built fails, with their reason. They still run and print their
   // failures, but do not fail the run; one that passes does, so that the list is kept exact.
   const std::map<std::string, std::string> listed_misses = {
+      {"waiting_error_frees_chain", M8_REASON},
       {"replay_error_frees_chain", M8_REASON},
+      {"queued_replay_error", M8_REASON},
       {"replay_error_new_flow_with_data", M8_REASON},
       {"replay_error_new_flow_without_data", M8_REASON},
   };
@@ -778,7 +863,9 @@ int main(int argc, char **argv) {
   const Case cases[] = {
       {"held_data_replayed", test_held_data_replayed},
       {"replay_waits_for_ack", test_replay_waits_for_ack},
+      {"waiting_error_frees_chain", test_waiting_error_frees_chain},
       {"replay_error_frees_chain", test_replay_error_frees_chain},
+      {"queued_replay_error", test_queued_replay_error},
       {"replay_error_new_flow_with_data", test_replay_error_new_flow_with_data},
       {"replay_error_new_flow_without_data", test_replay_error_new_flow_without_data},
   };
