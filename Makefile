@@ -102,7 +102,7 @@ pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
 	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py flow/placement_paths.py flow/placement_congestion.py --outputs $(PNR_DIR)/routed.config -- \
 	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png PLACEMENT_PATHS=$(PNR_DIR)/placement_paths.txt \
-	    PLACEMENT_CONGESTION=$(PNR_DIR)/placement_congestion.txt PLACEMENT_CONGESTION_PNG=$(PNR_DIR)/placement_congestion.png \
+	    PLACEMENT_CONGESTION=$(PNR_DIR)/placement_congestion.txt PLACEMENT_CONGESTION_PNG=$(PNR_DIR)/placement_congestion.png PLACEMENT_DUMP=$(PNR_DIR)/placement_sites.txt \
 	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	    --json $(NETLIST) --lpf $(LPF) --pre-place flow/regions.py \
 	    --pre-route flow/placement_map.py --pre-route flow/placement_paths.py --pre-route flow/placement_congestion.py \

@@ -36,6 +36,7 @@ for name, cell in ctx.cells:
     owners[(location.x // WINDOW, location.y // WINDOW)][unit(name)] += 1
 
 # Demand on a difference grid, one rectangle a net
+boxes = []
 grid = [[0.0] * (width + 1) for _ in range(height + 1)]
 skipped_clocks = 0
 nets = 0
@@ -58,6 +59,7 @@ for name, net in ctx.nets:
     x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
     box_width, box_height = x1 - x0 + 1, y1 - y0 + 1
     density = (box_width + box_height) / (box_width * box_height)
+    boxes.append((name, x0, x1, y0, y1, density))
     grid[y0][x0] += density
     grid[y0][x1 + 1] -= density
     grid[y1 + 1][x0] -= density
@@ -81,11 +83,24 @@ for y in range(height):
     for x in range(width):
         windows[(x // WINDOW, y // WINDOW)] += demand[y][x] / (WINDOW * WINDOW)
 
+# Nets through the hottest tile, grouped by the unit and register that name them
+hot_y, hot_x = max(((y, x) for y in range(height) for x in range(width)), key=lambda t: demand[t[0]][t[1]])
+through = collections.Counter()
+through_count = collections.Counter()
+for name, x0, x1, y0, y1, density in boxes:
+    if x0 <= hot_x <= x1 and y0 <= hot_y <= y1:
+        group = re.sub(r"\[\d+\]", "[n]", re.split(r"_TRELLIS|_LUT4|_CCU2C|_DP16KD|\$", name)[0])
+        through[group] += density
+        through_count[group] += 1
+
 with open(report_path, "w") as report:
     report.write("Routing demand of the placed design (RUDY estimate, wire tiles a tile)\n")
     report.write(f"nets {nets}, clock nets left out {skipped_clocks}\n")
     report.write(f"tile demand: median {median:.1f}, 90th percentile {values[int(len(values) * 0.9)]:.1f}, "
                  f"99th percentile {values[int(len(values) * 0.99)]:.1f}, peak {peak:.1f}\n")
+    report.write(f"\nnets through the hottest tile ({hot_x},{hot_y}), by name, demand and count:\n")
+    for group, total in through.most_common(15):
+        report.write(f"  {total:6.1f}  {through_count[group]:5d}  {group}\n")
     report.write(f"\nhottest {WINDOW}x{WINDOW} windows (mean demand, columns, rows, largest owners):\n")
     for (wx, wy), total in windows.most_common(HOT_WINDOWS):
         top = ", ".join(f"{name} {count}" for name, count in owners[(wx, wy)].most_common(3))
@@ -113,4 +128,11 @@ image = (b"\x89PNG\r\n\x1a\n"
          + chunk(b"IDAT", zlib.compress(b"".join(rows), 9)) + chunk(b"IEND", b""))
 with open(picture_path, "wb") as f:
     f.write(image)
+# Cell sites for later study
+dump_path = os.environ.get("PLACEMENT_DUMP")
+if dump_path:
+    with open(dump_path, "w") as dump:
+        for name, (x, y) in sorted(location_of.items()):
+            dump.write(f"{x} {y} {name}\n")
+
 print(f"placement_congestion: peak {peak:.1f}, median {median:.1f}, report in {report_path}")
