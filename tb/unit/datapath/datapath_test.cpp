@@ -1379,6 +1379,72 @@ static void reset_cases(B& b, Results& r, const char* port) {
   r.add(b.check(label));
 }
 
+// IPv6 behind stacked tags is unchecked TCP whatever its version field, when its next header may
+// carry TCP; behind one tag or none the version still decides, and a server port bridges them all.
+// Both policy settings.
+const char* const STACKED_IPV6_VERSION_MISS =
+    "the port parser bridges IPv6 behind stacked tags whose version is not 6, where the specification "
+    "takes it as unchecked TCP (README known issues)";
+
+template <class B>
+static void stacked_ipv6_version_cases(B& b, Results& r, const char* port) {
+  char label[200], listed[200];
+  auto title = [&](const char* what) {
+    snprintf(label, sizeof label, "%s: %s", port, what);
+    return label;
+  };
+  // Until the parser carries the rule the client checks are a listed miss: a failure is reported
+  // as the miss, and a pass fails the run until the listing is removed.
+  auto add = [&](bool pass, const char* what) {
+    if (b.server || !STACKED_IPV6_VERSION_MISS) {
+      r.add(pass);
+    } else if (pass) {
+      printf("FAIL %s passes but is listed as a miss\n", what);
+      r.add(false);
+    } else {
+      printf("MISS %s, listed: %s\n", what, STACKED_IPV6_VERSION_MISS);
+    }
+  };
+  auto frame = [](uint8_t version, uint8_t next_header, std::initializer_list<uint16_t> tpids) {
+    Bytes plain = ipv6_frame(next_header, 40);
+    plain[14] = uint8_t(version << 4 | (plain[14] & 0x0F));
+    Bytes tagged(plain.begin(), plain.begin() + 12);
+    for (uint16_t tpid : tpids) {
+      push16(tagged, tpid);
+      push16(tagged, 0x0042);
+    }
+    tagged.insert(tagged.end(), plain.begin() + 12, plain.end());
+    return Frame{tagged, true};
+  };
+  auto send_all = [&]() {
+    for (uint8_t version : {4, 0, 7, 15})
+      for (uint8_t next_header : {6, 0, 60})
+        b.send(frame(version, next_header, {0x88A8, 0x8100}));
+    b.send(frame(5, 6, {0x8100, 0x8100}));
+    b.send(frame(5, 44, {0x88A8}));
+    b.send(frame(6, 6, {0x8100, 0x88A8}));
+    b.send(frame(4, 17, {0x88A8, 0x8100}));  // UDP
+    b.send(frame(4, 6, {0x8100}));           // one tag
+    b.send(frame(4, 6, {}));
+    b.send(frame_of(segment_of(flow(97), false, TCP_ACK, 20)));
+  };
+
+  for (bool pass : {false, true}) {
+    b.reset();
+    b.pass_unchecked = pass;
+    b.add_flow(flow(97), 0x00BEEF00u);
+    send_all();
+    b.run();
+    for (int i = 0; i < 3000; i++) b.tick();
+    b.run();
+    b.pass_unchecked = false;
+    snprintf(listed, sizeof listed, "%s: stacked IPv6 versions, policy bit %s", port, pass ? "set" : "clear");
+    add(b.check(title(pass ? "IPv6 of any version behind stacked tags passed with the policy bit set, counted"
+                           : "IPv6 of any version behind stacked tags dropped and counted, one tag or none bridged")),
+        listed);
+  }
+}
+
 // Unchecked TCP: every form of the specification with the policy bit clear and set, the forms that
 // stay bridged, and the same frames on a server port, which bridges them all
 template <class B>
@@ -1980,6 +2046,8 @@ int main(int argc, char** argv) {
   reset_cases(server, r, "server");
   unchecked_cases(client, r, "client");
   unchecked_cases(server, r, "server");
+  stacked_ipv6_version_cases(client, r, "client");
+  stacked_ipv6_version_cases(server, r, "server");
   icmp_cases(client, r, "client");
   icmp_cases(server, r, "server");
   random_mix(client, r, "client", 11, 3000);
@@ -2004,6 +2072,8 @@ int main(int argc, char** argv) {
   directed(dual_server, r, "dual-stack server", rng);
   unchecked_cases(dual, r, "dual-stack client");
   unchecked_cases(dual_server, r, "dual-stack server");
+  stacked_ipv6_version_cases(dual, r, "dual-stack client");
+  stacked_ipv6_version_cases(dual_server, r, "dual-stack server");
   icmp_cases(dual, r, "dual-stack client");
   icmp_cases(dual_server, r, "dual-stack server");
   icmpv6_cases(dual, r, "dual-stack client");

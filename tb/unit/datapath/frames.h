@@ -484,7 +484,8 @@ inline Parsed parse(const Frame& f, bool server, bool proxy, bool dual = false) 
   } else if (!server && type == 0x86DD) {
     size_t l3 = p.l3;
     static const std::set<int> may_carry_tcp{0, 6, 43, 44, 60, 135, 139, 140, 253, 254};
-    p.unchecked = b.size() >= l3 + 7 && (b[l3] >> 4) == 6 && may_carry_tcp.count(b[l3 + 6]);
+    // Behind stacked tags the version field is not checked.
+    p.unchecked = b.size() >= l3 + 7 && (stacked || (b[l3] >> 4) == 6) && may_carry_tcp.count(b[l3 + 6]);
     return p;
   }
   if (!p.ipv6) {

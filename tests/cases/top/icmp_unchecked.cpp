@@ -27,6 +27,20 @@ uint32_t get32(const Bytes& bytes, size_t at) {
   return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 | bytes[at + 3];
 }
 
+// Stacked tags, inserted after the source MAC address
+Bytes with_tags(const Bytes& frame, const std::vector<uint16_t>& tpids) {
+  Bytes tagged(frame.begin(), frame.begin() + 12);
+  uint16_t tci = 5;
+  for (uint16_t tpid : tpids) {
+    tagged.push_back(uint8_t(tpid >> 8));
+    tagged.push_back(uint8_t(tpid));
+    tagged.push_back(uint8_t(tci >> 8));
+    tagged.push_back(uint8_t(tci++));
+  }
+  tagged.insert(tagged.end(), frame.begin() + 12, frame.end());
+  return tagged;
+}
+
 // An ICMP error from a router, quoting the IPv4 header and the first `quote` bytes of the TCP
 // header of an untagged segment frame, toward the quoted segment's source.
 Bytes icmp_error(const Mac& destination, const Mac& source, uint8_t type, uint8_t code, const Bytes& quoted,
@@ -196,19 +210,6 @@ TB_CASE_NEEDS(unchecked_tcp_forms, 4.0,
   syn.mss = 1460;
   const Bytes plain = build_segment(syn);
 
-  // Stacked tags, inserted after the source MAC address
-  auto with_tags = [](const Bytes& frame, const std::vector<uint16_t>& tpids) {
-    Bytes tagged(frame.begin(), frame.begin() + 12);
-    uint16_t tci = 5;
-    for (uint16_t tpid : tpids) {
-      tagged.push_back(uint8_t(tpid >> 8));
-      tagged.push_back(uint8_t(tpid));
-      tagged.push_back(uint8_t(tci >> 8));
-      tagged.push_back(uint8_t(tci++));
-    }
-    tagged.insert(tagged.end(), frame.begin() + 12, frame.end());
-    return tagged;
-  };
   const Bytes service_tag = with_tags(plain, {0x88A8});
   const Bytes two_tags = with_tags(plain, {0x8100, 0x8100});
   Segment v6 = syn;
@@ -259,3 +260,63 @@ TB_CASE_NEEDS(unchecked_tcp_forms, 4.0,
   }
   expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 8);
 }
+
+// The version field of IPv6 behind stacked tags is not checked, so a client SYN there with version 4
+// or 0 is unchecked TCP like one with version 6. Behind one tag the version still decides, and the
+// frame is bridged.
+TB_CASE_NEEDS(stacked_ipv6_version_unchecked, 4.0,
+              "Client IPv6 SYNs behind an 802.1ad service tag or two 802.1Q tags, with version fields 4, 0 and 6: "
+              "dropped and counted with the link's policy bit clear, passed unchanged with it set; the same SYN "
+              "with version 4 behind one tag bridged",
+              built_rules().unchecked_tcp, NEEDS_UNCHECKED) {
+  bench.compare_all_counters();
+  bench.power_up();
+  bench.configure();
+  TcpFlow flow(bench, 1, 4);
+  flow.client_next = flow.client_isn;
+  Segment syn = flow.from_client(FLAG_SYN);
+  syn.mss = 1460;
+  syn.ipv6 = true;
+  syn.source_ip = ipv6(0x2001, 0x31);
+  syn.destination_ip = ipv6(0x2001, 0x41);
+  const Bytes version_6 = build_segment(syn);
+  auto with_version = [&](uint8_t version) {
+    Bytes frame = version_6;
+    frame[14] = uint8_t(version << 4 | (frame[14] & 0x0F));
+    return frame;
+  };
+  Bytes hop_by_hop = with_version(4);
+  hop_by_hop[14 + 6] = 0;
+  const std::vector<Bytes> unchecked = {with_tags(with_version(4), {0x88A8}),
+                                        with_tags(with_version(0), {0x8100, 0x8100}),
+                                        with_tags(hop_by_hop, {0x88A8, 0x8100}),
+                                        with_tags(version_6, {0x8100, 0x88A8})};
+  const Bytes one_tag = with_tags(with_version(4), {0x8100});
+
+  // Policy bit clear: dropped; behind one tag bridged
+  size_t server_mark = bench.transmit_mark(flow.server_port());
+  for (const Bytes& frame : unchecked) bench.send(flow.client_port(), frame);
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  bench.check(bench.transmit_mark(flow.server_port()) == server_mark, "stacked IPv6 version",
+              "an IPv6 frame behind stacked tags reached the server with the policy bit clear");
+  bench.check(bench.transmit_mark(flow.client_port()) == 0, "stacked IPv6 version", "an unchecked client SYN was answered");
+  bench.send(flow.client_port(), one_tag);
+  bench.wait_transmit(flow.server_port(), server_mark, [&](const TransmitRecord& r) { return r.data == one_tag; },
+                      50 * US, "IPv6 of version 4 behind one tag bridged");
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 4);
+
+  // Policy bit set: each passes unchanged.
+  bench.write_register(reg::link(1, reg::LINK_POLICY), 3);
+  for (const Bytes& frame : unchecked) {
+    server_mark = bench.transmit_mark(flow.server_port());
+    bench.send(flow.client_port(), frame);
+    bench.wait_transmit(flow.server_port(), server_mark, [&](const TransmitRecord& r) { return r.data == frame; },
+                        50 * US, "an IPv6 frame behind stacked tags passed with the policy bit set");
+  }
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 8);
+}
+
+TB_KNOWN_MISS(stacked_ipv6_version_unchecked,
+              "the port parser bridges IPv6 behind stacked tags whose version is not 6, where the specification "
+              "takes it as unchecked TCP (README known issues)");
