@@ -61,6 +61,7 @@ struct ParserBench {
   double rx_probability = 1.0, forward_probability = 1.0, segment_probability = 1.0, request_probability = 1.0;
   int latency_min = 2, latency_max = 12;
   int verdict_delay_min = 2, verdict_delay_max = 40;
+  uint64_t segment_hold = 0;  // cycles the link controller stub stays busy after taking a summary
 
   // Receive side
   struct Timed { uint64_t available; Word word; };
@@ -92,6 +93,8 @@ struct ParserBench {
   // Link controller stub
   std::vector<Segment> segments;
   std::deque<std::pair<uint64_t, bool>> verdict_queue;
+  uint64_t segment_busy_until = 0;
+  uint64_t late_summaries = 0, late_summaries_total = 0, late_summaries_directed = 0;
 
   // Forwarded frames
   std::vector<Frame> forwarded;
@@ -139,6 +142,8 @@ struct ParserBench {
     requests.clear();
     segments.clear();
     verdict_queue.clear();
+    segment_busy_until = 0;
+    late_summaries = 0;
     forwarded.clear();
     frame_starts.clear();
     cut_through_max = 0;
@@ -229,7 +234,7 @@ struct ParserBench {
     m->response_status = response_status;
     m->response_offset = response_offset;
     m->response_close = response_close;
-    m->segment_ready = uniform() < segment_probability;
+    m->segment_ready = cycle >= segment_busy_until && uniform() < segment_probability;
     m->verdict_valid = 0;
     m->verdict_forward = 0;
     if (!verdict_queue.empty() && verdict_queue.front().first <= cycle) {
@@ -245,6 +250,8 @@ struct ParserBench {
     bool request_take = m->request_valid && m->request_ready;
     bool segment_take = m->segment_valid && m->segment_ready;
     for (int i = 0; i < EVENT_COUNT; i++) events[i] += (m->events >> i) & 1;
+    late_summaries += m->summary_late;
+    late_summaries_total += m->summary_late;
 
     if (request_take) take_request();
     if (segment_take) take_segment();
@@ -296,6 +303,7 @@ struct ParserBench {
 
   void take_segment() {
     last_output_cycle = cycle;
+    segment_busy_until = cycle + 1 + segment_hold;
     Segment s;
     s.kind = m->segment_kind;
     s.destination_mac = m->segment_destination_mac;
@@ -1379,6 +1387,42 @@ static void reset_cases(B& b, Results& r, const char* port) {
   r.add(b.check(label));
 }
 
+// Summaries whose words are copied after their send. A link controller that stays busy for 120
+// cycles after each summary leaves a SYN's summary in the summary register while the data segment
+// behind it, which waits for its verdict, is decided, so that segment's copy cannot start ahead
+// and it is sent in the cycle the register frees, its words following. Its frame and the ones
+// behind it differ in MAC addresses, VLAN tag and window, so a copy that read another frame's
+// words would show in the summaries.
+template <class B>
+static void late_summary_cases(B& b, Results& r, const char* port) {
+  char label[200];
+  snprintf(label, sizeof label, "%s: summaries copied after their send, behind a busy link controller", port);
+  b.reset();
+  b.segment_hold = 120;
+  for (int i = 0; i < 12; i++) {
+    for (int data = 0; data < 2; data++) {
+      const int n = 2 * i + data;
+      TcpFrame t = data ? segment_of(flow(140 + i), false, TCP_ACK | TCP_PSH, 6 + 40 * (i % 3))
+                        : segment_of(flow(120 + i), false, TCP_SYN, 0);
+      t.source_mac = 0x02BB00000000ull + 0x010101u * uint64_t(n);
+      t.destination_mac = 0x02CC00000000ull + 0x000100u * uint64_t(n);
+      t.vlan = n % 3 != 0;
+      t.tci = uint16_t(0x0100 + 17 * n);
+      t.window = uint16_t(1000 + 257 * n);
+      b.send(frame_of(t), true);
+    }
+  }
+  b.run();
+  b.segment_hold = 0;
+  const uint64_t late = b.late_summaries;
+  b.late_summaries_directed += late;
+  r.add(b.check(label));
+  const bool taken = late >= 6;
+  printf("%-4s %s: %llu of the 12 data summaries sent before any word was copied (at least 6 wanted)\n",
+         taken ? "PASS" : "FAIL", port, (unsigned long long)late);
+  r.add(taken);
+}
+
 // IPv6 behind stacked tags is unchecked TCP whatever its version field, when its next header may
 // carry TCP; behind one tag or none the version still decides, and a server port bridges them all.
 // Both policy settings.
@@ -2047,6 +2091,7 @@ int main(int argc, char** argv) {
   unchecked_cases(client, r, "client");
   unchecked_cases(server, r, "server");
   stacked_ipv6_version_cases(client, r, "client");
+  late_summary_cases(client, r, "client");
   stacked_ipv6_version_cases(server, r, "server");
   icmp_cases(client, r, "client");
   icmp_cases(server, r, "server");
@@ -2073,6 +2118,7 @@ int main(int argc, char** argv) {
   unchecked_cases(dual, r, "dual-stack client");
   unchecked_cases(dual_server, r, "dual-stack server");
   stacked_ipv6_version_cases(dual, r, "dual-stack client");
+  late_summary_cases(dual, r, "dual-stack client");
   stacked_ipv6_version_cases(dual_server, r, "dual-stack server");
   icmp_cases(dual, r, "dual-stack client");
   icmp_cases(dual_server, r, "dual-stack server");
@@ -2089,6 +2135,12 @@ int main(int argc, char** argv) {
     }
   }
 
+  printf("note client: %llu summaries sent before their copy in all phases, %llu outside the directed phase\n",
+         (unsigned long long)client.late_summaries_total,
+         (unsigned long long)(client.late_summaries_total - client.late_summaries_directed));
+  printf("note dual-stack client: %llu summaries sent before their copy in all phases, %llu outside the directed phase\n",
+         (unsigned long long)dual.late_summaries_total,
+         (unsigned long long)(dual.late_summaries_total - dual.late_summaries_directed));
   printf("%d passed, %d failed\n", r.passed, r.failed);
   return r.failed ? 1 : 0;
 }

@@ -71,7 +71,8 @@ module parser_flat
   output logic [31:0] segment_offset,
   input  logic        verdict_valid,
   input  logic        verdict_forward,
-  output logic [8:0]  events
+  output logic [8:0]  events,
+  output logic        summary_late     // a summary sent before any of its words were copied
 );
   lane_t            rx_word, forward_word;
   splice_request_t  request;
@@ -133,4 +134,5 @@ module parser_flat
   assign segment_tag = segment.tag;
   assign segment_hash = segment.tuple_hash;
   assign segment_offset = segment.offset;
+  assign summary_late = parser.send_summary && !parser.prefilled && !parser.fill_active;
 endmodule

@@ -106,4 +106,7 @@ plant substitute-swapped core/splice_rewrite.sv \
   "if (word_index == field_position) substitute <= SUBSTITUTE_HIGH;" || status=1
 # The summary's words are copied before the segment's window is written.
 plant copy-before-window core/port_parser.sv "back_quote_done && !prefilled" "!prefilled" || status=1
+# A summary whose words are copied after its send is never raised.
+plant late-summary-lost core/port_parser.sv \
+  "if (fill_sent || send_summary) segment_valid <= 1'b1;" "if (send_summary) segment_valid <= 1'b1;" || status=1
 exit $status
