@@ -34,6 +34,7 @@ constexpr uint64_t WAIT_LIMIT = 400000;
 // Encodings of the shared package
 constexpr int SEGMENT_CLIENT_SYN = 0, SEGMENT_CLIENT_MISS = 1, SEGMENT_SERVER_SYNACK = 2, SEGMENT_CLIENT_HIT = 6;
 constexpr int OP_INSERT = 3;
+constexpr int TABLE_REPLAY = 8;  // pending table op as the update-stage probe shows it
 constexpr int STATUS_HIT = 1;
 constexpr uint8_t TCP_SYN = 0x02, TCP_RST = 0x04, TCP_PSH = 0x08, TCP_ACK = 0x10;
 constexpr int CHAIN_APPEND = 0, CHAIN_RETURN = 1, CHAIN_FREE = 2, CHAIN_REPLAY = 3, CHAIN_POP = 4;
@@ -192,7 +193,8 @@ class Bench {
   std::vector<int> verdicts;
   std::vector<reference::Flow> inserts;
   std::vector<ChainRecord> chains;
-  std::vector<int> discarded_indexes;
+  std::vector<int> discarded_indexes, discarded_ops;
+  uint64_t frames_done = 0;
   uint64_t link_counts[LINK_EVENTS] = {};
   uint64_t hold_counts[HOLD_EVENTS] = {};
   int assertions_seen = 0;
@@ -216,6 +218,8 @@ class Bench {
     inserts.clear();
     chains.clear();
     discarded_indexes.clear();
+    discarded_ops.clear();
+    frames_done = 0;
     for (auto &count : link_counts) count = 0;
     for (auto &count : hold_counts) count = 0;
   }
@@ -243,7 +247,11 @@ class Bench {
                                                                                           : VERDICT_DROP);
     for (int i = 0; i < LINK_EVENTS; ++i) link_counts[i] += top.link_events >> i & 1;
     for (int i = 0; i < HOLD_EVENTS; ++i) hold_counts[i] += top.hold_events >> i & 1;
-    if (top.probe_discard) discarded_indexes.push_back(int(top.probe_update_index));
+    frames_done += top.probe_frame_done;
+    if (top.probe_discard) {
+      discarded_indexes.push_back(int(top.probe_update_index));
+      discarded_ops.push_back(int(top.probe_update_op));
+    }
     if (top.probe_chain_valid) chains.push_back({cycle, int(top.probe_chain_kind), top.probe_chain_tail,
                                                  top.probe_chain_count});
 
@@ -691,6 +699,34 @@ void test_replay_error_frees_chain() {
                {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}});
 }
 
+// The replay's own step finds the failed check: the error is planted when the hold manager reports
+// flow A's first frame done, so the step that pops that frame reads it. The frame is popped, the
+// rest of the chain freed and the replay ended.
+void test_replay_step_finds_error() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, FIRST_PAYLOADS[0]) == VERDICT_HOLD, "opening ACK's data not held");
+  for (int f = 1; f < 3; ++f)
+    EXPECT(send_data(a, SEGMENT_CLIENT_MISS, FIRST_PAYLOADS[f]) == VERDICT_HOLD, "frame %d not held", f);
+  send_server_synack(a);
+  if (!bench->run_until([&] { return bench->frames_done > 0; }, 20000, "flow A's first frame done")) return;
+  bench->inject(a.index(), {9, 90});
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed check of flow A's context"))
+    return;
+  EXPECT(bench->discarded_ops.back() == TABLE_REPLAY, "the failed check was found by operation %d, not the replay's",
+         bench->discarded_ops.back());
+  settle();
+  check_replayed(a, nullptr);
+  check_all_free("after the failed check");
+  check_counts("after the failed check",
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}});
+}
+
 // A waiting context with held data fails its check: its chain is freed at once, and the server's
 // SYN-ACK then finds no context.
 void test_waiting_error_frees_chain() {
@@ -851,6 +887,7 @@ int main(int argc, char **argv) {
   const std::map<std::string, std::string> listed_misses = {
       {"waiting_error_frees_chain", M8_REASON},
       {"replay_error_frees_chain", M8_REASON},
+      {"replay_step_finds_error", M8_REASON},
       {"queued_replay_error", M8_REASON},
       {"replay_error_new_flow_with_data", M8_REASON},
       {"replay_error_new_flow_without_data", M8_REASON},
@@ -865,6 +902,7 @@ int main(int argc, char **argv) {
       {"replay_waits_for_ack", test_replay_waits_for_ack},
       {"waiting_error_frees_chain", test_waiting_error_frees_chain},
       {"replay_error_frees_chain", test_replay_error_frees_chain},
+      {"replay_step_finds_error", test_replay_step_finds_error},
       {"queued_replay_error", test_queued_replay_error},
       {"replay_error_new_flow_with_data", test_replay_error_new_flow_with_data},
       {"replay_error_new_flow_without_data", test_replay_error_new_flow_without_data},

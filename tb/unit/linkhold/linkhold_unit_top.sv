@@ -107,6 +107,7 @@ module linkhold_unit_top
   output logic [2:0]   probe_chain_kind,
   output logic [13:0]  probe_chain_tail,
   output logic [4:0]   probe_chain_count,
+  output logic         probe_frame_done,
 
   // Bit errors planted in the context RAM
   input  logic         inject_valid,
@@ -268,13 +269,14 @@ module linkhold_unit_top
   assign splice_offset = splice_request.offset;
 
   assign probe_update_valid = control.update_valid;
-  assign probe_update_op = 4'(control.update_tag);
+  assign probe_update_op = 4'(control.update_op);
   assign probe_update_index = 11'(control.update_index);
   assign probe_discard = control.update_valid && control.update_discard;
   assign probe_chain_valid = chain_valid[LINK] && chain_ready[LINK];
   assign probe_chain_kind = chain_op[LINK].kind;
   assign probe_chain_tail = chain_op[LINK].tail;
   assign probe_chain_count = chain_op[LINK].count;
+  assign probe_frame_done = frame_done[LINK];
 
   always_ff @(posedge clk) begin
     if (inject_valid)
