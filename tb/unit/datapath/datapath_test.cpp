@@ -1487,6 +1487,22 @@ static void stacked_ipv6_version_cases(B& b, Results& r, const char* port) {
                            : "IPv6 of any version behind stacked tags dropped and counted, one tag or none bridged")),
         listed);
   }
+
+  // IPv4 behind stacked tags keeps its version and IHL check: version 5 or an IHL of 4 with
+  // protocol 6 is bridged, beside a checked SYN that is dropped.
+  b.reset();
+  for (uint8_t first_byte : {0x55, 0x44, 0x45}) {
+    TcpFrame t = segment_of(flow(98), false, TCP_SYN, 0);
+    t.vlan = t.second_vlan = true;
+    t.second_tpid = 0x88A8;
+    Bytes bytes = t.build();
+    bytes[22] = first_byte;
+    b.send(Frame{bytes, true});
+  }
+  b.run();
+  for (int i = 0; i < 3000; i++) b.tick();
+  b.run();
+  r.add(b.check(title("IPv4 behind stacked tags with version 5 or IHL 4 bridged, version 4 dropped")));
 }
 
 // Unchecked TCP: every form of the specification with the policy bit clear and set, the forms that
