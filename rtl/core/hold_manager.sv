@@ -5,8 +5,9 @@
 // link quota, free cells) and takes their cells, and it carries out each link's chain operations
 // one at a time in the order the link controller issued them. Each client port has a writer,
 // which streams the port's appended frames into their cells and confirms each with a read. The
-// replay engine reads the head frame of a replaying chain and builds one segment a payload chunk
-// in a buffer, which then goes whole to the link's server port.
+// replay engine copies the head frame of a replaying chain into its link's buffer, with the fields
+// that each payload chunk's segment changes, and the link's sender builds the segments from it, so
+// the four server ports replay side by side.
 module hold_manager
   import synproxy_pkg::*;
 (
@@ -33,7 +34,7 @@ module hold_manager
   input  lane_t [LINKS-1:0]             hold_word,
   output logic [LINKS-1:0]              replay_valid,
   input  logic [LINKS-1:0]              replay_ready,
-  output lane_t                         replay_word,
+  output lane_t [LINKS-1:0]             replay_word,
   input  logic [LINKS-1:0]              replay_taken,
   output logic [LINKS-1:0]              replay_busy,
   output logic [LINKS-1:0][14:0]        link_cells,
@@ -51,8 +52,8 @@ module hold_manager
 );
   localparam int LINK_W = $clog2(LINKS);
   localparam int EARLY_WORDS = 50;      // frame words 0 to 49 are written after the frame's end
-  localparam int TAG_DEPTH_LOG2 = 5;
-  localparam int READS_MAX = 14;        // a read registered by each writer and the replay engine may join, 18 of 32 tags
+  localparam int TAG_DEPTH_LOG2 = 4;
+  localparam int READS_MAX = 12;        // a read registered by each writer and the replay engine may join, 16 of 16 tags
 
   typedef logic [LINK_W-1:0] link_t;
 
@@ -823,11 +824,11 @@ module hold_manager
   logic tag_push, tag_pop;
   tag_t tag_in, tag_head;
 
-  logic [35:0] answer_memory [TAG_DEPTH];
+  logic [67:0] answer_memory [TAG_DEPTH];   // a pair's first word, and the data of its second
   logic [TAG_DEPTH_LOG2-1:0] answer_write_pointer;
   logic [TAG_DEPTH_LOG2:0] answer_count;
   logic answer_valid;
-  logic [35:0] answer_data;
+  logic [67:0] answer_data;
 
   // The read credit is registered from the count a cycle before, one read short, because the
   // count grows by at most one a cycle.
@@ -842,7 +843,7 @@ module hold_manager
 
   always_ff @(posedge clk) begin
     if (tag_push) tag_memory[tag_write_pointer] <= tag_in;
-    if (response_valid) answer_memory[answer_write_pointer] <= response.data[0 +: 36];
+    if (response_valid) answer_memory[answer_write_pointer] <= {response.data[72 +: 32], response.data[0 +: 36]};
     if (reset) begin
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
@@ -957,8 +958,7 @@ module hold_manager
     REPLAY_SUM_LAST,
     REPLAY_CHUNK,
     REPLAY_CALCULATE,
-    REPLAY_EMIT,
-    REPLAY_PAYLOAD,
+    REPLAY_COPY,
     REPLAY_DONE
   } replay_state_t;
 
@@ -969,6 +969,7 @@ module hold_manager
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]    replay_cells;
   logic          replay_error;
+  logic          frame_built;      // every word and chunk field of the frame is in its link buffer
   link_t         replay_turn;
   logic          replay_pick_valid;
   link_t         replay_pick;
@@ -978,8 +979,9 @@ module hold_manager
   logic [7:0]   frame_payload_offset;
   logic [6:0]   frame_tcp_offset;
   logic [3:0]   frame_chunks;
-  logic [5:0]   header_issue;         // next even frame word to read
-  logic [5:0]   header_received;      // frame words received so far, from word 2
+  logic [8:0]   frame_last_word;
+  logic [5:0]   header_issue;         // next frame word to read
+  logic [5:0]   header_received;      // frame words received so far, from word 1
   logic [15:0]  replay_sum;           // sum of the chunk in hand
   logic [6:0]   sum_index;            // lane word of the header in the sum pass
   logic [15:0]  header_lane;
@@ -991,19 +993,33 @@ module hold_manager
   logic [3:0]   chunk;
   logic [7:0]   chunk_length;
   logic         chunk_last;
+  logic [7:0]   segment_last_lane;    // lane word of the segment's last payload bytes
   logic [15:0]  ip_length_field, ip_id_field, ip_checksum_field;
   logic [31:0]  sequence_field, acknowledgment_field;
   logic [15:0]  control_field, tcp_checksum_field;
   logic [2:0]   calculate_step;
   logic [23:0]  calculate_sum_ip, calculate_sum_tcp;
   logic [19:0]  partial_header, partial_fields, partial_length;
+  logic [8:0]   copy_issue;           // even frame word of the next pair to read
+  logic [8:0]   copy_received;        // even frame word of the next pair answered
+  logic         copy_half;            // the answer's first word is written, its second is next
+  logic         replay_end;           // the engine leaves the frame in this cycle
 
-  // A job may start once the writes ahead of it have settled; both tests are registered.
+  // Senders, one a link
+  typedef enum logic [1:0] {SEND_IDLE, SEND_CHUNK, SEND_LENGTH, SEND_STREAM} send_state_t;
+  logic [LINKS-1:0]        send_idle;
+  logic [LINKS-1:0]        send_start;     // the frame in hand goes to its link's sender
+  logic [LINKS-1:0]        send_finish;    // a sender has read the last lane of its frame
+  logic [LINKS-1:0]        send_pending;   // the link's frame is done and not yet reported
+
+  // A job may start once the writes ahead of it have settled and its link's sender is idle; both
+  // tests are registered.
   logic [LINKS-1:0] replay_eligible, replay_poisoned;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
       replay_eligible[l] <= replay_job_valid[l] && !replay_job_set && !(replay_state == REPLAY_IDLE && replay_pick_valid) &&
+                            send_idle[l] && !send_start[l] &&
                             8'(jobs_settled[l] - replay_job[l].barrier) < 8'd128;
       replay_poisoned[l] <= poisoned(poison_valid[l], poison_index[l], replay_job[l].context_index);
     end
@@ -1027,93 +1043,42 @@ module hold_manager
     end
   end
 
-  // Segment buffer: two slots of 256 lane words, each with its length and link
-  logic [17:0] segment_memory [512];
-  logic        segment_write;
-  logic [8:0]  segment_write_address;
-  logic [17:0] segment_write_data;
-  logic        slot_build;             // slot being built
-  logic [1:0]  slot_ready;
-  logic [1:0][7:0] slot_words;
-  logic [1:0][LINK_W-1:0] slot_link;
-  logic [7:0]  build_index;
+  // Link buffer writes: header words, chunk fields and copied words, registered once for all four
+  // buffers
+  logic        buffer_write;
+  link_t       buffer_write_link;
+  logic [8:0]  buffer_write_address;
+  logic [31:0] buffer_write_data;
 
-  always_ff @(posedge clk)
-    if (segment_write) segment_memory[segment_write_address] <= segment_write_data;
-
-  // Replay reads: header pairs, then the payload pairs of each chunk
+  // Replay reads: header words, then the frame's word pairs from the end of the header on
   logic        replay_request_valid;
   sram_request_t replay_request;
   logic        replay_request_taken;
-  logic [8:0]  payload_issue;          // next frame word to read
-  logic [8:0]  payload_last;           // last frame word of the chunk
-  logic        payload_skip;           // the next answer lane lies before the chunk
-  logic [7:0]  payload_left;           // bytes of the chunk still to be written
-  logic        answer_lane;            // lane word of the answer being written
   logic        answer_for_replay;
+  logic        copy_reading;
 
   assign answer_for_replay = answer_valid && tag_head.kind == TAG_REPLAY && !sram_in_reset;
+  assign replay_end = replay_state == REPLAY_DONE && !answer_for_replay && !replay_request_valid;
+  assign copy_reading = replay_state == REPLAY_SUM || replay_state == REPLAY_SUM_LAST || replay_state == REPLAY_CHUNK ||
+                        replay_state == REPLAY_CALCULATE || replay_state == REPLAY_COPY;
 
-  // The lane word of an answer: words 0 and 1 of the pair, high half first
-  logic [15:0] answer_lane_data;
-
-  assign answer_lane_data = answer_lane ? answer_data[15:0] : answer_data[31:16];
-
-
-  // Lane positions of the fields each segment changes, set once a frame. The position matches
-  // are registered a word ahead, so the emitted word passes a one-hot select only.
-  localparam int FIELDS = 9;
-  logic [FIELDS-1:0][6:0] field_position;
-  logic [FIELDS-1:0]      field_here;
-  logic [FIELDS-1:0][15:0] field_value;
-  logic [15:0] emit_lane;
-
-
-  // Lane word i of the header is in frame word 1 + i / 2, high half first. The sum pass and the
-  // header's emission read it in turn, through one registered stage each.
-  logic [6:0]  header_read_index;
-  logic        header_read_valid, header_lane_valid;
-  logic [6:0]  header_lane_index;
-  logic [15:0] header_emit_lane;
-  logic [FIELDS-1:0] header_lane_fields;
-
-  assign header_read_index = replay_state == REPLAY_SUM ? sum_index : build_index[6:0];
-  assign header_read_valid = replay_state == REPLAY_SUM || replay_state == REPLAY_EMIT;
-
-  // Header words in block RAM, at their frame word. A word read is registered by the RAM and its
-  // lane a cycle later, so a lane is classified or written two cycles after its read.
+  // Header lane i is in frame word 1 + i / 2, high half first, and is read from the header words'
+  // block RAM a cycle before it is classified.
   (* ram_style = "block" *) logic [31:0] header_memory [64];
-  logic [31:0]       header_memory_word;
-  logic              header_word_valid, header_word_sum;
-  logic [6:0]        header_word_index;
-  logic [FIELDS-1:0] header_word_fields;
-  logic              sum_lane;
+  logic [31:0] header_memory_word;
+  logic        header_word_valid, header_lane_valid;
+  logic [6:0]  header_word_index;
 
   always_ff @(posedge clk) begin
     if (replay_state == REPLAY_HEADER && answer_for_replay) header_memory[header_received] <= answer_data[31:0];
-    if (header_read_valid) header_memory_word <= header_memory[6'(header_read_index[6:1]) + 6'd1];
+    if (replay_state == REPLAY_SUM) header_memory_word <= header_memory[6'(sum_index[6:1]) + 6'd1];
   end
 
   always_ff @(posedge clk) begin
-    header_word_valid <= header_read_valid && !reset;
-    header_word_sum <= replay_state == REPLAY_SUM;
-    header_word_index <= header_read_index;
-    header_word_fields <= field_here;
-    sum_lane <= header_word_sum;
+    header_word_valid <= replay_state == REPLAY_SUM && !reset;
+    header_word_index <= sum_index;
     header_lane_valid <= header_word_valid && !reset;
-    header_lane_index <= header_word_index;
     header_lane <= header_word_index[0] ? header_memory_word[15:0] : header_memory_word[31:16];
-    header_lane_fields <= header_word_fields;
-  end
-
-  assign header_emit_lane = header_lane;
-
-  always_comb begin
-    field_value = {tcp_checksum_field, control_field, acknowledgment_field[15:0], acknowledgment_field[31:16],
-                   sequence_field[15:0], sequence_field[31:16], ip_checksum_field, ip_id_field, ip_length_field};
-    emit_lane = header_lane_fields == '0 ? header_emit_lane : '0;
-    for (int f = 0; f < FIELDS; f++)
-      if (header_lane_fields[f]) emit_lane = emit_lane | field_value[f];
   end
 
   logic [6:0] tcp_lane;
@@ -1171,19 +1136,39 @@ module hold_manager
                          8'(frame_tcp_offset) >= 8'd34;
   end
 
+  // Chunk fields, two to a word of the link buffer: the IPv4 total length and identification, the
+  // IPv4 header checksum and sequence number, acknowledgment number and control word, and the TCP
+  // checksum with the segment's last lane word, whether that lane holds one byte, and whether the
+  // chunk is the frame's last
+  logic [31:0] field_word;
+
+  always_comb begin
+    unique case (calculate_step)
+      3'd1: field_word = {ip_length_field, ip_id_field};
+      3'd2: field_word = {sequence_field[15:0], acknowledgment_field[31:16]};
+      3'd3: field_word = {ip_checksum_field, sequence_field[31:16]};
+      3'd4: field_word = {acknowledgment_field[15:0], control_field};
+      default: field_word = {tcp_checksum_field, 6'd0, chunk_last, chunk_length[0], segment_last_lane};
+    endcase
+  end
+
+  logic [2:0] field_pair;
+  assign field_pair = calculate_step == 3'd1 ? 3'd0 : calculate_step == 3'd2 ? 3'd2 : calculate_step == 3'd3 ? 3'd1 :
+                      calculate_step == 3'd4 ? 3'd3 : 3'd4;
+
   always_ff @(posedge clk) begin
-    frame_done <= '0;
-    segment_write <= 1'b0;
+    buffer_write <= 1'b0;
+    send_start <= '0;
     if (replay_request_taken) replay_request_valid <= 1'b0;
     if (reset) begin
       replay_state <= REPLAY_IDLE;
       replay_turn <= '0;
       replay_request_valid <= 1'b0;
-      slot_build <= 1'b0;
     end else begin
       unique case (replay_state)
         REPLAY_IDLE: begin
           replay_error <= 1'b0;
+          frame_built <= 1'b0;
           if (replay_pick_valid && !sram_in_reset) begin
             replay_link <= replay_pick;
             replay <= replay_job[replay_pick];
@@ -1216,6 +1201,7 @@ module hold_manager
         REPLAY_FIELDS: begin
           replay_cells <= hold_cells_of(frame_length);
           header_words <= 6'd1 + 6'((frame_payload_offset - 8'd1) >> 2);
+          frame_last_word <= 9'd1 + 9'((frame_length - 11'd1) >> 2);
           replay_state <= REPLAY_NEEDED;
         end
 
@@ -1224,25 +1210,33 @@ module hold_manager
           replay_state <= REPLAY_HEADER;
         end
 
-        // Header words and sums, words 2 to the larger of the header's end and 4 × chunks
+        // Header words and sums, words 1 to the larger of the header's end and 4 × chunks, also
+        // written to the link buffer
         REPLAY_HEADER: begin
-          begin
-            if (!replay_request_valid && read_credit && header_issue <= header_needed) begin
-              replay_request_valid <= 1'b1;
-              replay_request <= '{write: 1'b0, pair: 1'b0, address: word_address(replay.cell_list[0], {1'b0, header_issue}),
-                                  data: '0};
-              header_issue <= header_issue + 6'd1;
-            end
-            if (answer_for_replay) header_received <= header_received + 6'd1;
-            // A header word that makes no sense is never replayed; the frame's cells are popped.
-            if (header_received > header_needed && !answer_for_replay) begin
-              sum_index <= '0;
-              ip_base <= '0;
-              tcp_base <= 24'd6;
-              ip_lane <= 7'd7;
-              replay_error <= !frame_fields_ok;
-              replay_state <= frame_fields_ok ? REPLAY_SUM : REPLAY_DONE;
-            end
+          if (!replay_request_valid && read_credit && header_issue <= header_needed) begin
+            replay_request_valid <= 1'b1;
+            replay_request <= '{write: 1'b0, pair: 1'b0, address: word_address(replay.cell_list[0], {1'b0, header_issue}),
+                                data: '0};
+            header_issue <= header_issue + 6'd1;
+          end
+          if (answer_for_replay) begin
+            header_received <= header_received + 6'd1;
+            buffer_write <= 1'b1;
+            buffer_write_link <= replay_link;
+            buffer_write_address <= 9'(header_received);
+            buffer_write_data <= answer_data[31:0];
+          end
+          // A header word that makes no sense is never replayed; the frame's cells are popped.
+          if (header_received > header_needed && !answer_for_replay) begin
+            sum_index <= '0;
+            ip_base <= '0;
+            tcp_base <= 24'd6;
+            ip_lane <= 7'd7;
+            copy_issue <= 9'({header_needed + 6'd1} & 6'h3E);
+            copy_received <= 9'({header_needed + 6'd1} & 6'h3E);
+            copy_half <= 1'b0;
+            replay_error <= !frame_fields_ok;
+            replay_state <= frame_fields_ok ? REPLAY_SUM : REPLAY_DONE;
           end
         end
 
@@ -1253,11 +1247,12 @@ module hold_manager
           if (sum_index == 7'(frame_payload_offset[7:1] - 7'd1)) replay_state <= REPLAY_SUM_LAST;
         end
 
+        // The last lanes are classified while the sum pass ends.
         REPLAY_SUM_LAST: begin
-          field_position <= {tcp_lane + 7'd8, tcp_lane + 7'd6, tcp_lane + 7'd5, tcp_lane + 7'd4, tcp_lane + 7'd3,
-                             tcp_lane + 7'd2, ip_lane + 7'd5, ip_lane + 7'd2, ip_lane + 7'd1};
-          chunk <= 4'd0;
-          replay_state <= REPLAY_CHUNK;
+          if (!header_word_valid && !header_lane_valid) begin
+            chunk <= 4'd0;
+            replay_state <= REPLAY_CHUNK;
+          end
         end
 
         REPLAY_CHUNK: begin
@@ -1268,9 +1263,16 @@ module hold_manager
           replay_state <= REPLAY_CALCULATE;
         end
 
-        // Fields of segment k, then both checksums over four cycles
+        // Fields of segment k, both checksums over four cycles, and the five field words written
+        // as their fields are ready
         REPLAY_CALCULATE: begin
           calculate_step <= calculate_step + 3'd1;
+          if (calculate_step != 3'd0) begin
+            buffer_write <= 1'b1;
+            buffer_write_link <= replay_link;
+            buffer_write_address <= {2'b11, chunk, field_pair};
+            buffer_write_data <= field_word;
+          end
           unique case (calculate_step)
             3'd0: begin
               ip_length_field <= 16'(frame_payload_offset) - 16'(ip_lane) * 16'd2 + 16'(chunk_length);
@@ -1278,6 +1280,7 @@ module hold_manager
               sequence_field <= tcp_sequence + {21'd0, chunk, 7'd0};
               acknowledgment_field <= tcp_control[4] ? tcp_acknowledgment + replay.offset : tcp_acknowledgment;
               control_field <= chunk_last ? tcp_control : tcp_control & ~16'(TCP_PSH);
+              segment_last_lane <= 8'(frame_payload_offset[7:1]) + 8'((9'(chunk_length) + 9'd1) >> 1) - 8'd1;
             end
             3'd1: begin
               calculate_sum_ip <= ip_base + 24'(ip_length_field) + 24'(ip_id_field);
@@ -1291,77 +1294,55 @@ module hold_manager
               calculate_sum_tcp <= tcp_base + 24'(partial_header) + 24'(partial_fields) + 24'(partial_length);
             end
             3'd3: tcp_checksum_field <= ~fold(calculate_sum_tcp);
+            3'd4: ;
             default: begin
-              if (!slot_ready[slot_build]) begin
-                build_index <= '0;
-                for (int f = 0; f < FIELDS; f++) field_here[f] <= field_position[f] == 7'd0;
-                replay_state <= REPLAY_EMIT;
+              if (chunk_last) begin
+                replay_state <= REPLAY_COPY;
+              end else begin
+                chunk <= chunk + 4'd1;
+                replay_state <= REPLAY_CHUNK;
               end
             end
           endcase
         end
 
-        REPLAY_EMIT: begin
-          build_index <= build_index + 8'd1;
-          for (int f = 0; f < FIELDS; f++) field_here[f] <= field_position[f] == build_index[6:0] + 7'd1;
-          if (build_index == 8'(frame_payload_offset[7:1] - 7'd1)) begin
-            // The first word of the chunk starts a lane early when the payload offset is not a
-            // multiple of four, since the offset is even.
-            payload_skip <= frame_payload_offset[1];
-            payload_left <= chunk_length;
-            payload_issue <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0}) >> 2);
-            payload_last <= 9'd1 + 9'((11'(frame_payload_offset) + {chunk, 7'd0} + 11'(chunk_length) - 11'd1) >> 2);
-            answer_lane <= 1'b0;
-            replay_state <= REPLAY_PAYLOAD;
-          end
-        end
-
-        // Payload pairs are read ahead while the answers are written a lane word a cycle.
-        REPLAY_PAYLOAD: begin
-          if (!replay_request_valid && read_credit && payload_issue <= payload_last) begin
-            replay_request_valid <= 1'b1;
-            replay_request <= '{write: 1'b0, pair: 1'b0,
-                                address: word_address(replay.cell_list[payload_issue[8:7]], payload_issue[6:0]), data: '0};
-            payload_issue <= payload_issue + 9'd1;
-          end
-          if (answer_for_replay) begin
-            answer_lane <= !answer_lane;
-            payload_skip <= 1'b0;
-            if (!payload_skip) begin
-              payload_left <= payload_left - 8'd2;
-              segment_write <= 1'b1;
-              segment_write_address <= {slot_build, build_index};
-              segment_write_data <= {payload_left <= 8'd2, payload_left == 8'd1,
-                                     payload_left == 8'd1 ? {answer_lane_data[15:8], 8'd0} : answer_lane_data};
-              build_index <= build_index + 8'd1;
-              if (payload_left <= 8'd2) begin
-                slot_words[slot_build] <= build_index + 8'd1;
-                slot_link[slot_build] <= replay_link;
-                slot_build <= !slot_build;
-                if (chunk_last) replay_state <= REPLAY_DONE;
-                else begin
-                  chunk <= chunk + 4'd1;
-                  replay_state <= REPLAY_CHUNK;
-                end
-              end
-            end
+        // The rest of the frame, a word pair an answer, a word written a cycle
+        REPLAY_COPY: begin
+          if (copy_received > frame_last_word) begin
+            frame_built <= 1'b1;
+            replay_state <= REPLAY_DONE;
+          end else if (answer_for_replay) begin
+            buffer_write <= 1'b1;
+            buffer_write_link <= replay_link;
+            buffer_write_address <= copy_received + 9'(copy_half);
+            buffer_write_data <= copy_half ? answer_data[67:36] : answer_data[31:0];
+            copy_half <= !copy_half;
+            if (copy_half) copy_received <= copy_received + 9'd2;
           end
         end
 
         default: begin
-          // Done: report the frame's cells, none when it must be replayed again or is lost.
-          if (!answer_for_replay && !replay_request_valid) begin
-            frame_done[replay_link] <= 1'b1;
-            frame_done_cells <= replay_error ? 2'd0 : replay_cells;
+          // Done: the frame goes to its sender, or is reported at once with no cell when it must
+          // be replayed again or is lost.
+          if (replay_end) begin
             popped_cell[replay_link] <= replay.cell_list;
-            popped_count[replay_link] <= replay_error ? 2'd0 : replay_cells;
+            popped_count[replay_link] <= replay_error || !frame_built ? 2'd0 : replay_cells;
+            send_start[replay_link] <= frame_built;
             replay_state <= REPLAY_IDLE;
           end
         end
       endcase
 
-      // Header lanes read a cycle ago: classified in the sum pass, written in the emission
-      if (header_lane_valid && sum_lane) begin
+      // Pairs of the frame are read ahead while the chunk fields are formed.
+      if (copy_reading && !replay_request_valid && read_credit && copy_issue <= frame_last_word) begin
+        replay_request_valid <= 1'b1;
+        replay_request <= '{write: 1'b0, pair: 1'b1, address: word_address(replay.cell_list[copy_issue[8:7]], copy_issue[6:0]),
+                            data: '0};
+        copy_issue <= copy_issue + 9'd2;
+      end
+
+      // Header lanes read a cycle ago, classified
+      if (header_lane_valid) begin
         automatic ip_class_t ip_class = ip_lane == 7'd9 ? lane_class_tagged : lane_class_untagged;
         if (lane_at_tag && header_lane == 16'h8100) ip_lane <= 7'd9;
         if (ip_class.identification) ip_identification <= header_lane;
@@ -1379,11 +1360,6 @@ module hold_manager
           endcase
         end
       end
-      if (header_lane_valid && !sum_lane) begin
-        segment_write <= 1'b1;
-        segment_write_address <= {slot_build, 1'b0, header_lane_index};
-        segment_write_data <= {2'b00, emit_lane};
-      end
 
       // An sram reset ends the frame; it is replayed again from its head.
       if (sram_in_reset && replay_state != REPLAY_IDLE && replay_state != REPLAY_DONE) begin
@@ -1392,7 +1368,6 @@ module hold_manager
         replay_state <= REPLAY_DONE;
       end
     end
-
   end
 
   // Chunk sums from the spare nibbles of header words 1 to 48, one LUT RAM a nibble. Every nibble of
@@ -1414,100 +1389,169 @@ module hold_manager
     assign replay_sum[15 - 4 * n -: 4] = nibble_memory[chunk];
   end
 
-  // Output of finished slots, in the order they were built, through a three-word queue
-  typedef struct packed {
-    link_t link;
-    lane_t word;
-  } out_t;
+  // Senders
+  // Each link's frame is copied whole into the link's own block RAM, frame word w at address w,
+  // and chunk k's changed fields at 384 + 8k to 388 + 8k. The link's sender then builds the
+  // segments one after another, a lane word a cycle, reading one word of the buffer for every
+  // lane, the frame's own or a changed field, so the four server ports replay side by side.
+  for (genvar l = 0; l < LINKS; l++) begin : g_sender
+    // The engine writes a link's buffer only while its sender is idle, so no read of a word being
+    // written is used.
+    (* ram_style = "block", no_rw_check *) logic [31:0] buffer_memory [512];
+    logic [8:0]  read_address;
+    logic [31:0] read_word;
 
-  logic        slot_send;              // slot being sent
-  logic [7:0]  send_index;
-  logic        send_read, send_read_valid, send_read_first, send_read_last, send_issued_last;
-  logic [17:0] send_data;
-  out_t        out_queue [3];
-  logic [1:0]  out_head, out_tail, out_count;
-  logic        out_pop;
-  out_t        out_word;
-
-  always_ff @(posedge clk) send_data <= segment_memory[{slot_send, send_index}];
-
-  assign send_read = slot_ready[slot_send] && !send_issued_last && 3'(out_count) + 3'(send_read_valid) < 3'd3;
-
-  always_ff @(posedge clk) begin
-    send_read_valid <= send_read;
-    send_read_first <= send_read && send_index == 8'd0;
-    send_read_last <= send_read && send_index + 8'd1 == slot_words[slot_send];
-    if (send_read) send_index <= send_index + 8'd1;
-    if (send_read && send_index + 8'd1 == slot_words[slot_send]) send_issued_last <= 1'b1;
-    if (send_read_valid && send_read_last) begin
-      slot_send <= !slot_send;
-      send_index <= '0;
-      send_issued_last <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (buffer_write && buffer_write_link == link_t'(l)) buffer_memory[buffer_write_address] <= buffer_write_data;
+      read_word <= buffer_memory[read_address];
     end
-    if (reset) begin
-      slot_send <= 1'b0;
-      send_index <= '0;
-      send_read_valid <= 1'b0;
-      send_issued_last <= 1'b0;
+
+    // Frame geometry, taken when the frame is handed over, and the segment's end, read with its
+    // fields
+    logic [6:0]  header_lanes;
+    logic [3:0]  send_chunk;
+    logic        frame_tagged;
+    logic [5:0]  send_tcp_lane;
+    logic [7:0]  lane, last_lane;
+    logic        last_odd, last_chunk;
+    send_state_t send_state;
+
+    assign send_idle[l] = send_state == SEND_IDLE;
+
+    // Lane words in flight from the buffer, and the link's output queue
+    logic        read_valid, read_low, read_first, read_last, read_odd;
+    logic [2:0]  queue_level;
+    logic        lane_read;
+    lane_t       queue_in, queue_out;
+    logic        queue_valid, queue_pop;
+
+    assign lane_read = send_state == SEND_STREAM && 4'(queue_level) + 4'(read_valid) < 4'd4;
+
+    // The lane's place: one of the nine changed fields, or the frame's own lane word i of the
+    // header or 64 × k + i of the payload
+    logic [7:0]  tcp_relative;
+    logic [3:0]  field;
+    logic        field_hit;
+    logic [8:0]  frame_word;
+
+    assign tcp_relative = lane - 8'(send_tcp_lane);
+    assign frame_word = 9'(lane[7:1]) + (lane >= 8'(header_lanes) ? {send_chunk, 5'd1} : 9'd1);
+
+    always_comb begin
+      field_hit = 1'b1;
+      field = 4'd0;
+      if (lane == (frame_tagged ? 8'd10 : 8'd8)) field = 4'd0;
+      else if (lane == (frame_tagged ? 8'd11 : 8'd9)) field = 4'd1;
+      else if (lane == (frame_tagged ? 8'd14 : 8'd12)) field = 4'd2;
+      else if (tcp_relative >= 8'd2 && tcp_relative <= 8'd6) field = 4'(tcp_relative + 8'd1);
+      else if (tcp_relative == 8'd8) field = 4'd8;
+      else field_hit = 1'b0;
     end
+
+    assign read_address = send_state == SEND_CHUNK ? {2'b11, send_chunk, 3'd4} :
+                          field_hit ? {2'b11, send_chunk, field[3:1]} : frame_word;
+
+    always_ff @(posedge clk) begin
+      send_finish[l] <= 1'b0;
+      read_valid <= lane_read;
+      read_low <= field_hit ? field[0] : lane[0];
+      read_first <= lane == 8'd0;
+      read_last <= lane == last_lane;
+      read_odd <= lane == last_lane && last_odd;
+      if (reset) begin
+        send_state <= SEND_IDLE;
+        read_valid <= 1'b0;
+      end else begin
+        unique case (send_state)
+          SEND_IDLE: begin
+            if (send_start[l]) begin
+              header_lanes <= frame_payload_offset[7:1];
+              frame_tagged <= ip_lane == 7'd9;
+              send_tcp_lane <= frame_tcp_offset[6:1];
+              send_chunk <= 4'd0;
+              send_state <= SEND_CHUNK;
+            end
+          end
+
+          SEND_CHUNK: send_state <= SEND_LENGTH;
+
+          SEND_LENGTH: begin
+            last_lane <= read_word[7:0];
+            last_odd <= read_word[8];
+            last_chunk <= read_word[9];
+            lane <= '0;
+            send_state <= SEND_STREAM;
+          end
+
+          default: begin
+            if (lane_read) begin
+              lane <= lane + 8'd1;
+              if (lane == last_lane) begin
+                send_chunk <= send_chunk + 4'd1;
+                send_state <= last_chunk ? SEND_IDLE : SEND_CHUNK;
+                send_finish[l] <= last_chunk;
+              end
+            end
+          end
+        endcase
+      end
+    end
+
+    assign queue_in = '{sof: read_first, eof: read_last, odd: read_odd, good: 1'b1,
+                        data: read_low ? read_word[15:0] : read_word[31:16]};
+
+    // Output queue of four lane words in LUT RAM
+    lane_t      queue_memory [4];
+    logic [1:0] queue_write_pointer, queue_read_pointer;
+
+    assign queue_valid = queue_level != 3'd0;
+    assign queue_out = queue_memory[queue_read_pointer];
+
+    always_ff @(posedge clk) begin
+      if (read_valid) queue_memory[queue_write_pointer] <= queue_in;
+      if (reset) begin
+        queue_write_pointer <= '0;
+        queue_read_pointer <= '0;
+        queue_level <= '0;
+      end else begin
+        if (read_valid) queue_write_pointer <= queue_write_pointer + 1'b1;
+        if (queue_pop) queue_read_pointer <= queue_read_pointer + 1'b1;
+        queue_level <= queue_level + 3'(read_valid) - 3'(queue_pop);
+      end
+    end
+
+    assign replay_valid[l] = queue_valid;
+    assign replay_word[l] = queue_out;
+    assign queue_pop = queue_valid && replay_ready[l];
+
+    // Segments that have left and are not yet taken by the egress
+    logic [3:0] segments_out;
+
+    always_ff @(posedge clk) begin
+      segments_out <= segments_out + 4'(queue_pop && queue_out.eof) - 4'(replay_taken[l]);
+      if (reset) segments_out <= '0;
+    end
+
+    assign replay_busy[l] = replay_job_valid[l] || (replay_state != REPLAY_IDLE && replay_link == link_t'(l)) ||
+                            send_start[l] || send_state != SEND_IDLE || read_valid || queue_level != 3'd0 ||
+                            segments_out != 4'd0;
   end
 
-  // A slot is ready from its last payload word to the read of its last word.
-  logic build_finish;
-  assign build_finish = replay_state == REPLAY_PAYLOAD && answer_for_replay && !payload_skip && payload_left <= 8'd2;
-
+  // Frames done, one reported a cycle: a frame once its sender has read its last lane, and a
+  // frame that must be replayed again or is lost as soon as the engine ends it
   always_ff @(posedge clk) begin
-    if (build_finish) slot_ready[slot_build] <= 1'b1;
-    if (send_read_valid && send_read_last) slot_ready[slot_send] <= 1'b0;
-    if (reset) slot_ready <= '0;
-  end
-
-  assign out_word = out_queue[out_head];
-  assign replay_word = out_word.word;
-  assign out_pop = out_count != 2'd0 && replay_ready[out_word.link];
-
-  always_comb begin
-    replay_valid = '0;
-    if (out_count != 2'd0) replay_valid[out_word.link] = 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (send_read_valid) begin
-      out_queue[out_tail] <= '{link: slot_link[slot_send],
-                               word: '{sof: send_read_first, eof: send_data[17], odd: send_data[16], good: 1'b1,
-                                       data: send_data[15:0]}};
-      out_tail <= out_tail == 2'd2 ? 2'd0 : out_tail + 2'd1;
-    end
-    if (out_pop) out_head <= out_head == 2'd2 ? 2'd0 : out_head + 2'd1;
-    out_count <= out_count + 2'(send_read_valid) - 2'(out_pop);
-    if (reset) begin
-      out_head <= '0;
-      out_tail <= '0;
-      out_count <= '0;
-    end
-  end
-
-  // Segments of each link that have left and are not yet taken by its egress
-  logic [LINKS-1:0][3:0] segments_out;
-
-  always_ff @(posedge clk) begin
+    automatic logic reported = 1'b0;
+    frame_done <= '0;
     for (int l = 0; l < LINKS; l++) begin
-      automatic logic sent = out_pop && out_word.word.eof && out_word.link == link_t'(l);
-      segments_out[l] <= segments_out[l] + 4'(sent) - 4'(replay_taken[l]);
+      if (send_pending[l] && !reported) begin
+        reported = 1'b1;
+        frame_done[l] <= 1'b1;
+        frame_done_cells <= popped_count[l];
+        send_pending[l] <= 1'b0;
+      end
+      if (send_finish[l] || (replay_end && !frame_built && replay_link == link_t'(l))) send_pending[l] <= 1'b1;
     end
-    if (reset) segments_out <= '0;
-  end
-
-  always_comb begin
-    for (int l = 0; l < LINKS; l++) begin
-      replay_busy[l] = replay_job_valid[l] || segments_out[l] != 4'd0 ||
-                       (replay_state != REPLAY_IDLE && replay_link == link_t'(l)) ||
-                       (slot_ready[0] && slot_link[0] == link_t'(l)) || (slot_ready[1] && slot_link[1] == link_t'(l)) ||
-                       (out_count != 2'd0 && out_word.link == link_t'(l)) ||
-                       (out_count == 2'd2 && out_queue[out_head == 2'd2 ? 2'd0 : out_head + 2'd1].link == link_t'(l)) ||
-                       (out_count == 2'd3 && (out_queue[0].link == link_t'(l) || out_queue[1].link == link_t'(l) ||
-                                              out_queue[2].link == link_t'(l)));
-    end
+    if (reset) send_pending <= '0;
   end
 
   // SRAM requests: the writers in turn, and the replay engine every other request while a writer
@@ -1536,8 +1580,8 @@ module hold_manager
     end
   end
 
-  // A replay answer is used whole in the header states and a lane word a cycle in the payload
-  // state, where what is left of a chunk's last answer is dropped once the next chunk begins.
+  // A replay answer is used whole in the header states. The pairs read ahead wait until the copy
+  // takes them, a word a cycle.
   logic answer_used;
 
   always_comb begin
@@ -1546,7 +1590,8 @@ module hold_manager
     tag_push = request_taken && (replay_chosen || !write_request[write_pick].write);
     tag_in = '{kind: replay_chosen ? TAG_REPLAY : TAG_FENCE, link: write_pick, context_index: fence_index[write_pick]};
     answer_used = answer_valid && !sram_in_reset &&
-                  (tag_head.kind == TAG_FENCE || replay_state != REPLAY_PAYLOAD || answer_lane);
+                  (tag_head.kind == TAG_FENCE || !copy_reading ||
+                   (replay_state == REPLAY_COPY && copy_half && copy_received <= frame_last_word));
     tag_pop = retiring || answer_used;
   end
 

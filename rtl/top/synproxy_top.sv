@@ -406,7 +406,6 @@ module synproxy_top
   end
 
   logic hold_reset;
-  lane_t replay_word_shared;
   reset_sync hold_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(hold_reset));
 
   hold_manager hold (
@@ -418,14 +417,12 @@ module synproxy_top
     .chain_valid, .chain_ready, .chain_op, .frame_done, .frame_done_cells,
     .lost_valid, .lost_ready, .lost_index,
     .hold_valid(held_valid), .hold_ready(held_ready), .hold_word(held_word),
-    .replay_valid, .replay_ready, .replay_word(replay_word_shared), .replay_taken, .replay_busy,
+    .replay_valid, .replay_ready, .replay_word, .replay_taken, .replay_busy,
     .link_cells, .free_cells(hold_free_cells), .tokens(hold_tokens),
     .request_valid(hold_request_valid), .request_ready(hold_request_ready), .request(hold_request),
     .response_valid(hold_response_valid), .response(hold_response), .sram_in_reset(hold_sram_in_reset),
     .events(hold_events)
   );
-
-  assign replay_word = {LINKS{replay_word_shared}};
 
   // Counter events
   for (genvar p = 0; p < PORTS; p++) begin : g_port_events

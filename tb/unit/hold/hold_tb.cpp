@@ -374,7 +374,7 @@ class Bench {
     }
     for (int l = 0; l < LINKS; ++l) {
       if (!((top_.replay_valid >> l & 1) && (top_.replay_ready >> l & 1))) continue;
-      uint32_t word = top_.replay_word;
+      uint32_t word = uint32_t(get_bits(&top_.replay_word[0], LANE_BITS * l, LANE_BITS));
       if (word >> 19 & 1) building_[l].clear();
       building_[l].push_back(uint8_t(word >> 8));
       if (!(word >> 17 & 1) || !(word >> 18 & 1)) building_[l].push_back(uint8_t(word));
