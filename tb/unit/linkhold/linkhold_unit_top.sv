@@ -175,7 +175,7 @@ module linkhold_unit_top
   hold_grant_t grant;
   logic [1:0] frame_done_cells;
   logic [10:0] lost_index;
-  lane_t replay_word;
+  lane_t [LINKS-1:0] replay_word;
   logic [LINKS-1:0][14:0] cells_of_link;
   logic [LINK_COUNTERS-1:0] control_events;
   logic built_valid, built_ready, segment_valid, segment_ready;
@@ -242,7 +242,7 @@ module linkhold_unit_top
 
   register_slice #(.WIDTH($bits(lane_t))) replay_slice (
     .clk, .reset,
-    .in_valid(replay_valid[LINK]), .in_ready(replay_ready[LINK]), .in_data(replay_word),
+    .in_valid(replay_valid[LINK]), .in_ready(replay_ready[LINK]), .in_data(replay_word[LINK]),
     .out_valid(segment_valid), .out_ready(segment_ready), .out_data(segment_word)
   );
 
