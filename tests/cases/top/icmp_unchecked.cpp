@@ -320,3 +320,38 @@ TB_CASE_NEEDS(stacked_ipv6_version_unchecked, 4.0,
 TB_KNOWN_MISS(stacked_ipv6_version_unchecked,
               "the port parser bridges IPv6 behind stacked tags whose version is not 6, where the specification "
               "takes it as unchecked TCP (README known issues)");
+
+// IPv4 behind stacked tags is unchecked TCP only with version 4 and an IHL of at least 5. A SYN
+// there with version 5, or with an IHL of 4, is bridged, beside one with version 4 that is dropped.
+TB_CASE_NEEDS(stacked_ipv4_version_bridged, 4.0,
+              "Client IPv4 SYNs behind two tags with version 5 or an IHL of 4 bridged to the server, and one with "
+              "version 4 dropped and counted, with the link's policy bit clear",
+              built_rules().unchecked_tcp, NEEDS_UNCHECKED) {
+  bench.compare_all_counters();
+  bench.power_up();
+  bench.configure();
+  TcpFlow flow(bench, 2, 5);
+  flow.client_next = flow.client_isn;
+  Segment syn = flow.from_client(FLAG_SYN);
+  syn.mss = 1460;
+  const Bytes two_tags = with_tags(build_segment(syn), {0x8100, 0x88A8});
+  Bytes version_5 = two_tags, short_header = two_tags;
+  version_5[22] = 0x55;
+  short_header[22] = 0x44;
+
+  size_t server_mark = bench.transmit_mark(flow.server_port());
+  bench.send(flow.client_port(), two_tags);
+  for (const Bytes& frame : {version_5, short_header}) {
+    bench.send(flow.client_port(), frame);
+    bench.wait_transmit(flow.server_port(), server_mark, [&](const TransmitRecord& r) { return r.data == frame; },
+                        50 * US, "an IPv4 frame behind stacked tags that is not checked TCP bridged");
+    server_mark = bench.transmit_mark(flow.server_port());
+  }
+  bench.wait_sent();
+  bench.run_for(20 * US);
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 1);
+}
+
+TB_KNOWN_MISS(stacked_ipv4_version_bridged,
+              "the flow model takes any frame with protocol 6 behind stacked tags as unchecked TCP, whatever its "
+              "IPv4 version and IHL, where the specification and the parser bridge it (README known issues)");
