@@ -98,7 +98,10 @@ frame without its end.
 Every lane, segment and lookup channel between two ``core`` units passes a register slice whose
 ready comes from a flip-flop, because these channels cross the device (a parser forwards to its
 twin's arbiter on the far side, and all twelve requesters reach the one lookup engine). A lane
-slice has two registers and moves one word a cycle. A segment carries one summary a frame, so its
+slice has two registers and moves one word a cycle. The forwarded lanes and the link controllers'
+built-frame lanes have a slice at each end, one by the sender and one by the egress arbiter, so
+that the wires across the device run from flip-flop to flip-flop in both directions; with a single
+slice, the arbiter's ready came back across the device into the slice's enables in one cycle. A segment carries one summary a frame, so its
 slice has one register and moves one summary every second cycle. A requester holds one lookup
 request until it is answered, so its request slice has one register as well. The request slices
 belong to the lookup engine's wrapper, and a slice takes no new request while the engine holds the
@@ -1978,8 +1981,8 @@ preamble) and its lookup. The plan estimated about 2 µs of pipeline for both. T
 1.45 µs for a 64-byte spliced frame right behind a 1,518-byte frame, at most 1.45 µs for the
 1,518-byte frames and at most 2.07 µs for a 64-byte frame behind a SYN-ACK. The datapath unit test measured 82 cycles (0.91 µs) from the
 first word of a spliced 64-byte frame into the parser to its first word out. Both were measured
-before the register slices between the units were added, which add three core cycles (33 ns) to
-a forwarded frame's path, one on its RX lane, one between parser and arbiter and one into the TX
+before the register slices between the units were added, which add four core cycles (44 ns) to
+a forwarded frame's path, one on its RX lane, two between parser and arbiter and one into the TX
 FIFO, and two more (22 ns) to the lookup of a spliced frame. Two waits can come on top:
 
 * built frames ahead of it in the TX FIFO. The largest built frame of release 1 other than a

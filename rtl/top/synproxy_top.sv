@@ -212,7 +212,8 @@ module synproxy_top
     // Copies of the path reset by load
     localparam int RESET_REQUESTER = 0, RESET_RX = 1, RESET_HELD = 2, RESET_FORWARD = 3,
                    RESET_SEGMENT = 4, RESET_LOCAL = 5, RESET_REPLAY = 6, RESET_MERGE = 7,
-                   RESET_ARBITER = 8, RESET_TX = 9, RESET_COPIES = 10;
+                   RESET_ARBITER = 8, RESET_TX = 9, RESET_FORWARD_ARRIVAL = 10,
+                   RESET_LOCAL_ARRIVAL = 11, RESET_COPIES = 12;
     logic [RESET_COPIES-1:0] path_reset;
     logic parser_rx_valid, parser_rx_ready;
     lane_t parser_rx_word;
@@ -226,6 +227,10 @@ module synproxy_top
     lane_t parser_hold_word;
     logic merged_valid, merged_ready, merged_replay;
     lane_t merged_word;
+    logic arrival_forward_valid, arrival_forward_ready;
+    lane_t arrival_forward_word;
+    logic link_arrival_valid, link_arrival_ready;
+    lane_t link_arrival_word;
 
     // The parser has a bridge of its own, so that it can be placed with the parser. Its three
     // copies reset the parse and decision logic, the egress, and the ready. The path bridge gives
@@ -293,10 +298,25 @@ module synproxy_top
       .out_valid(segment_valid[p]), .out_ready(segment_ready[p]), .out_data(segment[p])
     );
 
+    // A lane that crosses the device has a slice at each end, so that the long wires run from
+    // flip-flop to flip-flop in both directions. With one slice, the egress's ready came back
+    // across the die into the slice's enables in the same cycle.
     register_slice #(.WIDTH($bits(lane_t))) local_slice (
       .clk(core_clk), .reset(path_reset[RESET_LOCAL]),
       .in_valid(link_local_valid[p]), .in_ready(link_local_ready[p]), .in_data(link_local_word[p]),
+      .out_valid(link_arrival_valid), .out_ready(link_arrival_ready), .out_data(link_arrival_word)
+    );
+
+    register_slice #(.WIDTH($bits(lane_t))) local_arrival_slice (
+      .clk(core_clk), .reset(path_reset[RESET_LOCAL_ARRIVAL]),
+      .in_valid(link_arrival_valid), .in_ready(link_arrival_ready), .in_data(link_arrival_word),
       .out_valid(local_valid[p]), .out_ready(local_ready[p]), .out_data(local_word[p])
+    );
+
+    register_slice #(.WIDTH($bits(lane_t))) forward_arrival_slice (
+      .clk(core_clk), .reset(path_reset[RESET_FORWARD_ARRIVAL]),
+      .in_valid(forward_valid[p ^ 4]), .in_ready(forward_ready[p ^ 4]), .in_data(forward_word[p ^ 4]),
+      .out_valid(arrival_forward_valid), .out_ready(arrival_forward_ready), .out_data(arrival_forward_word)
     );
 
     // A server port's built frames and the link's replayed segments share its local input.
@@ -326,8 +346,8 @@ module synproxy_top
 
     egress_arbiter arbiter (
       .clk(core_clk), .reset(path_reset[RESET_ARBITER]),
-      .forward_valid(forward_valid[p ^ 4]), .forward_ready(forward_ready[p ^ 4]),
-      .forward_word(forward_word[p ^ 4]),
+      .forward_valid(arrival_forward_valid), .forward_ready(arrival_forward_ready),
+      .forward_word(arrival_forward_word),
       .local_valid(merged_valid), .local_ready(merged_ready), .local_word(merged_word),
       .local_replay(merged_replay),
       .tx_valid(arbiter_tx_valid), .tx_ready(arbiter_tx_ready), .tx_word(arbiter_tx_word),
