@@ -473,7 +473,10 @@ bool unchecked_tcp(const std::vector<uint8_t>& bytes, bool ipv6_walk) {
   }
   if (stacked) {
     if (is_tag(ether_type)) return true;
-    if (ether_type == kEtherTypeIpv4) return offset + 10 <= size && bytes[offset + 9] == 6;
+    if (ether_type == kEtherTypeIpv4) {
+      return offset + 10 <= size && bytes[offset] >> 4 == 4 && (bytes[offset] & 0x0F) >= 5 &&
+             bytes[offset + 9] == 6;
+    }
     if (ether_type == kEtherTypeIpv6) return offset + 7 <= size && tcp_next_header(bytes[offset + 6]);
     return false;
   }

@@ -352,6 +352,3 @@ TB_CASE_NEEDS(stacked_ipv4_version_bridged, 4.0,
   expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 1);
 }
 
-TB_KNOWN_MISS(stacked_ipv4_version_bridged,
-              "the flow model takes any frame with protocol 6 behind stacked tags as unchecked TCP, whatever its "
-              "IPv4 version and IHL, where the specification and the parser bridge it (README known issues)");

@@ -146,7 +146,7 @@ harness's own TX tallies count from the same point.
 | `tcp_fragments_to_server` | a client SYN in a first IPv4 fragment and a later fragment of protocol 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a server fragment bridged |
 | `unchecked_tcp_forms` | client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 with and without a hop-by-hop header: dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two tags bridged. On the parser of commit a1fa4ae, before the rule, every one reached the server. Once the dual-stack walk is built, an IPv6 SYN behind a fragment header and one behind a hop-by-hop and a routing header with segments left take the place of the two IPv6 SYNs, which the walk reads as TCP |
 | `stacked_ipv6_version_unchecked` | client IPv6 SYNs behind an 802.1ad service tag or two 802.1Q tags with version fields 4, 0 and 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a version-4 SYN behind one tag bridged. A known miss on the parser of commit 299fda0, which bridges the frames whose version is not 6 (both variants, seed 1) |
-| `stacked_ipv4_version_bridged` | client IPv4 SYNs behind two tags with version 5 or an IHL of 4 bridged, one with version 4 dropped and counted. A known miss: the parser bridges the two as the specification says, and the flow model drops them as unchecked TCP (seed 1) |
+| `stacked_ipv4_version_bridged` | client IPv4 SYNs behind two tags with version 5 or an IHL of 4 bridged, one with version 4 dropped and counted |
 | `valid_ack_flood_takeover` | valid cookie ACKs of new tuples back to back on client port 0 toward a silent server fill all 2,048 contexts, take the oldest handshakes and are refused at protected ones, while a legitimate ACK takes the flood's handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server answers 900 µs after its SYN (R19) |
 
 The aging cases run with TICK_CYCLES 900 (10 µs a tick), a sweep of buckets 0 to 255 in 16 ticks
