@@ -38,10 +38,22 @@ seed 2, 146 of them are that SRAM response path.
 The local slice sat by its link controller on the left, and its output's ready came from the
 server port's merge and arbiter on the right, back across the die into the slice's enables in one
 cycle. Commit 7933a4a gives the forwarded and built-frame lanes a second slice by the arbiter.
+Its netlist, which also carries the hold manager's four replay senders (commit 2e98b8d), packs into
+68,746 logic cells (82 %) and was placed at seeds 1 and 2. The local slices fell from 30 of the
+200 worst `core` endpoints to 3 at seed 1 and none at seed 2, and what is left is the link
+controllers (108 and 143) and the SRAM response into the lookup engine (57 and 29).
+
+| Clock | Target MHz | 7933a4a, seed 1 | 7933a4a, seed 2 |
+|---|---|---|---|
+| `tx` | 125.00 | 105.42 | 141.86 |
+| `sram` | 133.33 | 125.03 | 126.02 |
+| `core` | 90.00 | 58.98 | 59.86 |
+
+![placement of 7933a4a, seed 2](pnr-10-placement-7933a4a.png)
 
 ## Routing demand
 
-![routing demand, seed 1](pnr-10-congestion.png)
+![placement of 299fda0, seed 1](pnr-10-placement.png) ![routing demand, seed 1](pnr-10-congestion.png)
 
 The demand is highest in a band along the block RAM row at y = 46, from x = 20 to x = 110. The
 device has four EBR rows (y = 22, 46, 70 and 82, 52 sites each). The nets through the hottest
@@ -71,12 +83,13 @@ x = 69, across the die from its MAC.
 
 ## Routing
 
-Seed 1 was left routing. Router1 left 56,230 arcs after 5,619 s and 48,473 after 6,919 s, where
-the netlist of 338208c at 72 % had finished in 4,890 s. Seeds 2 and 3 were stopped after 5,746
+Seed 1 was left routing. Router1 left 56,230 arcs after 5,619 s, 48,473 after 6,919 s and 30,602
+after 13,036 s, where the netlist of 338208c at 72 % had finished in 4,890 s. Seeds 2 and 3 were stopped after 5,746
 and 4,636 s with 61,662 and 70,300 arcs left, for the next netlist.
 
     Info:     700000 |   212663     483741 |  441   546 |     56230|      11.23    5619.43|
     Info:     781000 |   250053     527184 |  468   532 |     48473|      13.17    6919.35|
+    Info:    1003000 |   355334     643344 |  523   477 |     30602|      78.43   13036.12|
 
 ## Link controller regions
 
