@@ -809,10 +809,13 @@ whose link has the proxy enabled, these frames are unchecked TCP:
   802.1ad service tag), or a second tag with TPID 0x8100 or 0x88A8. It is unchecked TCP when the
   EtherType behind its tags (one or two) is IPv4 with version 4, IHL at least 5 and protocol 6,
   fragmented or not, or IPv6 with one of the next headers named in the next item, or when a third
-  tag follows the second;
-* in the IPv4 variant, an IPv6 frame whose next header is 6 (TCP) or an IPv6 extension header
-  that can stand in front of TCP: hop-by-hop options (0), routing (43), fragment (44), destination
-  options (60), mobility (135), HIP (139), shim6 (140) and the experimental values 253 and 254;
+  tag follows the second. Behind stacked tags the IPv6 version field is not checked, so a frame
+  with EtherType 0x86DD, a version other than 6 and one of those next headers is unchecked TCP,
+  in both variants;
+* in the IPv4 variant, an IPv6 frame with version 6 whose next header is 6 (TCP) or an IPv6
+  extension header that can stand in front of TCP: hop-by-hop options (0), routing (43), fragment
+  (44), destination options (60), mobility (135), HIP (139), shim6 (140) and the experimental
+  values 253 and 254;
 * in the dual-stack variant, an IPv6 frame with a fragment header whose next header is 6 or one
   of the extension headers named in the previous item, at any fragment offset, an IPv6 frame with
   a routing header whose segments left is not zero, and an IPv6 frame whose extension headers run

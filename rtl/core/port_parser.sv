@@ -419,11 +419,12 @@ module port_parser
 
         // The dual-stack walk counts the IPv6 payload from the end of the fixed header and goes on
         // to TCP, the first extension header or ICMPv6. The IPv6 header that an ICMPv6 error
-        // quotes must be followed by TCP.
+        // quotes must be followed by TCP. Behind stacked tags the version is not checked, so a
+        // frame that may carry TCP is unchecked whatever its version nibble.
         PARSE_IPV6: begin
           header_word <= header_word + 5'd1;
           if (IPV6_ENABLE && header_word == 5'd2 && !parse_quote) ip_remaining <= rx_word.data;
-          if ((header_word == 5'd0 && rx_word.data[15:12] != 4'd6) || (!ipv6_walked && header_word == 5'd3)
+          if ((header_word == 5'd0 && !front_stacked && rx_word.data[15:12] != 4'd6) || (!ipv6_walked && header_word == 5'd3)
               || (parse_quote && header_word == 5'd3 && rx_word.data[15:8] != 8'd6)) begin
             parse_state <= PARSE_REST;
             front_ready <= 1'b1;
