@@ -177,6 +177,7 @@ module port_parser
   logic              back_ipv6;
   logic [3:0]        back_extension_units;
   logic [31:0]       back_sequence, back_acknowledgment;
+  logic [31:0]       back_field;  // the one that a rewrite changes
   logic [3:0]        back_data_offset;
   logic [7:0]        back_flags;
   logic [15:0]       back_tcp_checksum;
@@ -633,10 +634,22 @@ module port_parser
           if (header_word == 5'd0 && IPV6_ENABLE && front_ipv6_parsed) tcp_length <= {1'b0, ip_remaining};
         end else begin
           case (header_word)
-            5'd2: back_sequence[31:16] <= rx_word.data;
-            5'd3: back_sequence[15:0] <= rx_word.data;
-            5'd4: back_acknowledgment[31:16] <= rx_word.data;
-            5'd5: back_acknowledgment[15:0] <= rx_word.data;
+            5'd2: begin
+              back_sequence[31:16] <= rx_word.data;
+              if (SERVER != parse_quote) back_field[31:16] <= rx_word.data;
+            end
+            5'd3: begin
+              back_sequence[15:0] <= rx_word.data;
+              if (SERVER != parse_quote) back_field[15:0] <= rx_word.data;
+            end
+            5'd4: begin
+              back_acknowledgment[31:16] <= rx_word.data;
+              if (SERVER == parse_quote) back_field[31:16] <= rx_word.data;
+            end
+            5'd5: begin
+              back_acknowledgment[15:0] <= rx_word.data;
+              if (SERVER == parse_quote) back_field[15:0] <= rx_word.data;
+            end
             5'd6: begin
               back_data_offset <= rx_word.data[15:12];
               options_last_word <= 5'({rx_word.data[15:12], 1'b0} - 5'd1);
@@ -869,14 +882,24 @@ module port_parser
 
   assign back_hash_complete = back_hash_done && back_tuple_loaded;
 
-  // Tuple hash, a word a cycle over the canonical tuple as it loads
-  logic [31:0] crc_word_term, crc_shifted;
+  // Tuple hash, a word a cycle over the canonical tuple as it loads. The dual-stack address hash
+  // of the front frame shares the CRC step and word term. The two never meet: the back record's
+  // hash takes the six cycles after its handoff, and the next frame, which is taken no earlier
+  // than the cycle after, reaches its addresses eleven words after its start (simulation
+  // assertion in the dual-stack tuple below).
+  logic        hash_front;
+  logic [31:0] hash_crc, hash_stepped, hash_term;
+  logic [15:0] hash_word;
+  logic [31:0] front_crc;
   logic [31:0] tuple_hash;
   logic [BUCKET_W-1:0] tuple_bucket;
   logic [TAG_W-1:0]    tuple_tag;
 
-  crc32c_update #(.DATA_W(16)) tuple_crc_word (.crc(32'd0), .data(back_crc_word), .crc_next(crc_word_term));
-  crc32c_update #(.DATA_W(16)) tuple_crc_step (.crc(back_crc), .data(16'd0), .crc_next(crc_shifted));
+  assign hash_crc = hash_front ? front_crc : back_crc;
+  assign hash_word = hash_front ? taken_word : back_crc_word;
+
+  crc32c_update #(.DATA_W(16)) hash_word_term (.crc(32'd0), .data(hash_word), .crc_next(hash_term));
+  crc32c_update #(.DATA_W(16)) hash_step (.crc(hash_crc), .data(16'd0), .crc_next(hash_stepped));
 
   assign tuple_hash = ~back_crc;
   if (IPV6_ENABLE) begin : g_dual_stack_hash
@@ -1290,7 +1313,7 @@ module port_parser
       if (tuple_load_index == (tuple_load_ipv6 ? 3'd3 : 3'd5)) back_tuple_loaded <= 1'b1;
     end
     if (back_valid && back_crc_word_valid) begin
-      back_crc <= crc_shifted ^ crc_word_term;
+      back_crc <= hash_stepped ^ hash_term;
       if (back_crc_last) back_hash_done <= 1'b1;
     end
     back_hash_ready <= back_valid && back_hash_done && !handoff;
@@ -1404,7 +1427,7 @@ module port_parser
   // Dual-stack tuple
   if (IPV6_ENABLE) begin : g_ipv6_tuple
     // Upper words of both addresses, six each, in LUT RAM slots like the low words, and loaded
-    // into the back record with them. An IPv4 tuple loads zeros.
+    // into the back record with them
     logic [15:0] client_upper_words [16], server_upper_words [16];
     logic        upper_write, upper_client;
     logic [2:0]  upper_index;
@@ -1425,17 +1448,17 @@ module port_parser
     assign client_upper_data = client_upper_words[{tuple_load_slot, tuple_load_index}];
     assign server_upper_data = server_upper_words[{tuple_load_slot, tuple_load_index}];
 
+    // An IPv4 tuple's upper words are cleared at its handoff by the flip-flops' synchronous reset,
+    // so the words load straight from LUT RAM with no select in front of them.
     always_ff @(posedge clk) begin
-      if (tuple_load) begin
+      if (handoff && !front_ipv6) begin
+        back_client_upper <= '0;
+        back_server_upper <= '0;
+      end else if (tuple_load && tuple_load_ipv6) begin
         for (int i = 0; i < 6; i++) begin
           if (tuple_load_index == 3'(i)) begin
-            if (!tuple_load_ipv6) begin
-              back_client_upper[80 - 16 * i +: 16] <= '0;
-              back_server_upper[80 - 16 * i +: 16] <= '0;
-            end else begin
-              back_client_upper[80 - 16 * i +: 16] <= client_upper_data;
-              back_server_upper[80 - 16 * i +: 16] <= server_upper_data;
-            end
+            back_client_upper[80 - 16 * i +: 16] <= client_upper_data;
+            back_server_upper[80 - 16 * i +: 16] <= server_upper_data;
           end
         end
       end
@@ -1445,57 +1468,53 @@ module port_parser
       end
     end
 
-    // The addresses are hashed one word a cycle behind the take, from the taken word's register.
-    // When the client address comes second on the wire, the server address is hashed from a zero
-    // CRC and set aside, and the client address from the initial value advanced over 16 zero
-    // bytes, each of its words' terms advanced the same way. The tuple's CRC is then the sum of
-    // the two parts, since the CRC is linear, and no part is advanced after the last word.
-    logic [31:0] address_crc, address_first, address_term, address_term_advanced, address_stepped;
-    logic [31:0] initial_stepped, initial_advanced;
-    logic        address_term_valid, address_busy, address_start, address_second, address_natural;
-    logic        address_advancing;
+    // The addresses are hashed one word a cycle behind the take, from the taken word's register,
+    // and from a zero CRC, the initial value's share being added at the handoff as a constant.
+    // When the client address comes second on the wire, the server address is hashed first and
+    // set aside, and each word of the client address has its term advanced over 16 zero bytes.
+    // The tuple's CRC is then the sum of the two parts, since the CRC is linear. Both parts start
+    // from zero, so the CRC is cleared by its flip-flops' synchronous reset, before each IPv6
+    // header's addresses and after the server address.
+    logic [31:0] address_crc, address_first, address_term_advanced;
+    logic [31:0] initial_share;
+    logic        address_term_valid, address_busy, address_clear, address_server_last, address_advanced;
 
-    crc32c_update #(.DATA_W(16)) address_word (.crc(32'd0), .data(taken_word), .crc_next(address_term));
     crc32c_update #(.DATA_W(144)) address_word_advanced (
       .crc(32'd0), .data({taken_word, 128'd0}), .crc_next(address_term_advanced)
     );
-    crc32c_update #(.DATA_W(16)) address_step (.crc(address_crc), .data(16'd0), .crc_next(address_stepped));
-    crc32c_update #(.DATA_W(16)) initial_step (.crc(32'hFFFF_FFFF), .data(16'd0), .crc_next(initial_stepped));
-    crc32c_update #(.DATA_W(144)) initial_advance (.crc(32'hFFFF_FFFF), .data(144'd0), .crc_next(initial_advanced));
+    crc32c_update #(.DATA_W(256)) initial_advance (.crc(32'hFFFF_FFFF), .data(256'd0), .crc_next(initial_share));
+
+    assign hash_front = address_term_valid;
+    assign front_crc = address_crc;
 
     always_ff @(posedge clk) begin
       address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && header_word >= 5'd4;
       address_busy <= address_term_valid;
-      address_start <= header_word == 5'd4;
-      address_second <= header_word == 5'd12;
-      address_natural <= !source_is_server;
+      address_clear <= take && parse_state == PARSE_IPV6 && header_word == 5'd3;
+      address_server_last <= source_is_server && header_word == 5'd11;
+      address_advanced <= source_is_server && header_word >= 5'd12;
 
-      if (address_term_valid) begin
-        if (address_start) begin
-          address_first <= '0;
-          address_advancing <= 1'b0;
-          address_crc <= (address_natural ? initial_stepped : 32'd0) ^ address_term;
-        end else if (address_second && !address_natural) begin
-          address_first <= address_crc;
-          address_advancing <= 1'b1;
-          address_crc <= initial_advanced ^ address_term_advanced;
-        end else begin
-          address_crc <= address_stepped ^ (address_advancing ? address_term_advanced : address_term);
-        end
-      end
+      if (address_clear) address_first <= '0;
+      else if (address_term_valid && address_server_last) address_first <= hash_stepped ^ hash_term;
+
+      if (address_clear || (address_term_valid && address_server_last)) address_crc <= '0;
+      else if (address_term_valid) address_crc <= hash_stepped ^ (address_advanced ? address_term_advanced : hash_term);
+
       if (reset) begin
         address_term_valid <= 1'b0;
         address_busy <= 1'b0;
       end
     end
 
-    assign address_hash = address_crc ^ address_first;
+    assign address_hash = address_crc ^ address_first ^ initial_share;
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
       if (!reset && handoff && front_ipv6 && (front_kind == KIND_TCP || front_kind == KIND_ICMP)
           && (address_term_valid || address_busy))
         $error("port_parser: IPv6 segment handed over before its address hash settled");
+      if (!reset && address_term_valid && back_valid && back_crc_word_valid)
+        $error("port_parser: address hash and tuple hash met in the shared CRC step");
     end
 `endif
   end else begin : g_ipv4_tuple
@@ -1504,6 +1523,8 @@ module port_parser
     assign close_client_upper = '0;
     assign close_server_upper = '0;
     assign address_hash = '0;
+    assign hash_front = 1'b0;
+    assign front_crc = '0;
   end
 
   // Splice request, its fields held in the back or close record until the response
@@ -1639,7 +1660,7 @@ module port_parser
       descriptor_rewrite <= decision_rewrite;
       descriptor_hold <= decision_hold;
       descriptor_offset <= back_offset;
-      descriptor_field <= SERVER == back_is_icmp ? back_acknowledgment : back_sequence;
+      descriptor_field <= back_field;
       descriptor_checksum <= back_is_icmp && !back_checksum_quoted ? summary_read_data : back_tcp_checksum;
       descriptor_field_word <= rewrite_field_word;
       descriptor_checksum_word <= rewrite_checksum_word;
@@ -1655,6 +1676,8 @@ module port_parser
     descriptor_taken <= descriptor_valid && descriptor_ready && !reset;
     if (!reset && carried && ((descriptor_valid && descriptor_ready) || descriptor_taken))
       $error("port_parser: descriptor filled again while the rewrite reads it");
+    if (!reset && carried && decision_rewrite && back_field != (SERVER == back_is_icmp ? back_acknowledgment : back_sequence))
+      $error("port_parser: rewritten field taken from the wrong header word");
   end
 `endif
 
