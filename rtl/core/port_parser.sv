@@ -218,7 +218,7 @@ module port_parser
 
   // Upper 96 bits of the tuple's addresses, zero for IPv4, and the CRC of an IPv6 tuple's addresses
   logic [95:0] back_client_upper, back_server_upper;
-  logic [95:0] close_client_upper, close_server_upper;
+  logic [95:0] summary_client_upper, summary_server_upper;
   logic [31:0] address_hash;
 
   // A segment that may want a close update keeps the back record until its end and checksum are
@@ -227,8 +227,9 @@ module port_parser
   logic close_armed;
   logic back_free;
   logic handoff;
+  logic request_busy;
   assign back_free = !back_valid && !close_armed;
-  assign handoff = front_ready && back_free;
+  assign handoff = front_ready && back_free && !request_busy;
 
   // The port stops at the end of a front record's span until the cycle after its handoff, so the
   // words of the back record are known from the in_back register alone. Reset reaches the ready
@@ -732,19 +733,34 @@ module port_parser
   assign summary_read_address = fill_active ? {fill_slot, fill_word} : {!front_slot, 3'd7};
   assign summary_read_data = summary_words[summary_read_address];
 
-  // Tuple words in LUT RAM, in the same slots: the low 32 bits of the client and server addresses
-  // and the two ports, words 0 to 5 in the order of the canonical tuple. The back record takes
-  // them one a cycle from its handoff, and the hash takes the same words as they pass.
-  logic [15:0] tuple_words [16];
+  // Tuple words in LUT RAM: the low 32 bits of the client and server addresses and the two ports,
+  // words 0 to 5 in the order of the canonical tuple. They have three slots, the front frame's,
+  // the back frame's and one that a waiting close update keeps, so the addresses and the ports
+  // are in RAMs of their own, four and two words a slot. The request registers (back_client_address
+  // and the rest) load a tuple one word a cycle from a slot: the back frame's from its handoff, when
+  // the hash takes the same words as they pass, and the close update's before it goes. The
+  // request lines are these registers alone, with no select between a lookup and a close update.
+  logic [15:0] address_words [16];
+  logic [15:0] port_words [16];
   logic        tuple_write;
   logic [2:0]  tuple_write_index;
+  logic [1:0]  tuple_front_slot, tuple_back_slot, close_slot;
+  logic [2:0]  slot_ipv6;
   logic        tuple_load;
+  logic        tuple_load_hash;
   logic        tuple_load_ipv6;
-  logic        tuple_load_slot;
+  logic [1:0]  tuple_load_slot;
   logic [2:0]  tuple_load_index;
-  logic [2:0]  back_load_index;
-  logic        back_loading;
-  logic [15:0] tuple_load_data;
+  logic        tuple_load_last;
+  logic [15:0] address_load_data, port_load_data;
+  logic        request_loading, request_load_hash, request_load_ipv6;
+  logic [1:0]  request_load_slot;
+  logic [2:0]  request_load_index;
+  logic        request_tuple_valid;
+  logic [1:0]  request_tuple_slot;
+  logic        request_tuple_back, request_tuple_close;
+  logic        reload_start;
+  logic [1:0]  reload_slot;
 
   // Word of the canonical tuple for an address word (its high or low half) or a port, from the
   // source or the destination of a header whose source may be the server
@@ -778,16 +794,23 @@ module port_parser
   end
 
   always_ff @(posedge clk) begin
-    if (take && tuple_write) tuple_words[{front_slot, tuple_write_index}] <= rx_word.data;
+    if (take && tuple_write && !tuple_write_index[2])
+      address_words[{tuple_front_slot, tuple_write_index[1:0]}] <= rx_word.data;
+    if (take && tuple_write && tuple_write_index[2])
+      port_words[{1'b0, tuple_front_slot, tuple_write_index[0]}] <= rx_word.data;
   end
 
-  // Load order: an IPv4 tuple from word 0, an IPv6 tuple from its ports, word 4, since its
-  // addresses were hashed as they arrived. The slot is the front frame's in the handoff cycle.
-  assign tuple_load = handoff || back_loading;
-  assign tuple_load_ipv6 = handoff ? front_ipv6 : back_ipv6;
-  assign tuple_load_slot = handoff ? front_slot : !front_slot;
-  assign tuple_load_index = handoff ? (front_ipv6 ? 3'd4 : 3'd0) : back_load_index;
-  assign tuple_load_data = tuple_words[{tuple_load_slot, tuple_load_index}];
+  // Load order: the back frame's IPv4 tuple from word 0, its IPv6 tuple from its ports, word 4,
+  // since its addresses were hashed as they arrived, and a reload from word 0. The slot is the
+  // front frame's in the handoff cycle. A handoff starts its load at once, also over a reload.
+  assign tuple_load = handoff || request_loading;
+  assign tuple_load_hash = handoff || request_load_hash;
+  assign tuple_load_ipv6 = handoff ? front_ipv6 : request_load_ipv6;
+  assign tuple_load_slot = handoff ? tuple_front_slot : request_load_slot;
+  assign tuple_load_index = handoff ? (front_ipv6 ? 3'd4 : 3'd0) : request_load_index;
+  assign tuple_load_last = tuple_load_index == (tuple_load_ipv6 && tuple_load_hash ? 3'd3 : 3'd5);
+  assign address_load_data = address_words[{tuple_load_slot, tuple_load_index[1:0]}];
+  assign port_load_data = port_words[{1'b0, tuple_load_slot, tuple_load_index[0]}];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -972,8 +995,10 @@ module port_parser
   splice_op_t          close_op;
   logic [BUCKET_W-1:0] close_bucket;
   logic [TAG_W-1:0]    close_tag;
-  logic [31:0]         close_client_address, close_server_address;
-  logic [15:0]         close_client_port, close_server_port;
+  logic                close_held;
+  logic [31:0]         summary_client_address, summary_server_address;
+  logic [15:0]         summary_client_port, summary_server_port;
+  logic                summary_tuple_copy;
 
   assign front_ipv6 = IPV6_ENABLE && front_ipv6_parsed;
   assign back_ipv6 = IPV6_ENABLE && back_ipv6_parsed;
@@ -1044,7 +1069,7 @@ module port_parser
   // A lookup waits for the registered compare only while a close update waits.
   logic lookup_hash_ok;
 
-  assign lookup_hash_ok = back_tuple_loaded && (back_hash_ready || (back_hash_done && !close_pending));
+  assign lookup_hash_ok = back_tuple_loaded && request_tuple_back && (back_hash_ready || (back_hash_done && !close_pending));
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -1065,7 +1090,7 @@ module port_parser
     if (reset) close_clear <= 1'b0;
   end
 
-  assign close_issue = close_pending && close_clear;
+  assign close_issue = close_pending && close_clear && request_tuple_close;
 
   // A FIN or RST hit wants its close update once its end is good. Only one close update waits,
   // so one wanted while another waits or is outstanding is lost and counted as a segment drop.
@@ -1295,22 +1320,33 @@ module port_parser
     // plus the word's own term, since the CRC is linear. Both tuple forms end the hash with the
     // server port, word 5.
     back_crc_word_valid <= 1'b0;
+    summary_tuple_copy <= 1'b0;
     if (tuple_load) begin
       unique case (tuple_load_index)
-        3'd0: back_client_address[31:16] <= tuple_load_data;
-        3'd1: back_client_address[15:0] <= tuple_load_data;
-        3'd2: back_server_address[31:16] <= tuple_load_data;
-        3'd3: back_server_address[15:0] <= tuple_load_data;
-        3'd4: back_client_port <= tuple_load_data;
-        3'd5: back_server_port <= tuple_load_data;
+        3'd0: back_client_address[31:16] <= address_load_data;
+        3'd1: back_client_address[15:0] <= address_load_data;
+        3'd2: back_server_address[31:16] <= address_load_data;
+        3'd3: back_server_address[15:0] <= address_load_data;
+        3'd4: back_client_port <= port_load_data;
+        3'd5: back_server_port <= port_load_data;
         default: ;
       endcase
-      back_crc_word <= tuple_load_data;
-      back_crc_word_valid <= !tuple_load_ipv6 || tuple_load_index[2];
+      back_crc_word <= tuple_load_index[2] ? port_load_data : address_load_data;
+      back_crc_word_valid <= tuple_load_hash && (!tuple_load_ipv6 || tuple_load_index[2]);
       back_crc_last <= tuple_load_index == 3'd5;
-      back_load_index <= tuple_load_index == 3'd5 ? 3'd0 : tuple_load_index + 3'd1;
-      back_loading <= tuple_load_index != (tuple_load_ipv6 ? 3'd3 : 3'd5);
-      if (tuple_load_index == (tuple_load_ipv6 ? 3'd3 : 3'd5)) back_tuple_loaded <= 1'b1;
+      if (tuple_load_hash && tuple_load_last) begin
+        back_tuple_loaded <= 1'b1;
+        summary_tuple_copy <= 1'b1;
+      end
+    end
+
+    // The summary keeps the back frame's tuple, taken from the request registers as its load ends,
+    // since a close update may reload them before the summary is sent.
+    if (summary_tuple_copy) begin
+      summary_client_address <= back_client_address;
+      summary_server_address <= back_server_address;
+      summary_client_port <= back_client_port;
+      summary_server_port <= back_server_port;
     end
     if (back_valid && back_crc_word_valid) begin
       back_crc <= hash_stepped ^ hash_term;
@@ -1374,7 +1410,7 @@ module port_parser
       back_hash_done <= 1'b0;
       back_hash_ready <= 1'b0;
       back_tcp_ready <= 1'b0;
-      back_loading <= 1'b0;
+      summary_tuple_copy <= 1'b0;
       back_crc_word_valid <= 1'b0;
       back_lookup_issued <= 1'b0;
       back_lookup_done <= 1'b0;
@@ -1398,10 +1434,7 @@ module port_parser
       close_op <= (back_flags & TCP_RST) != 8'd0 ? OP_LOOKUP_RST : OP_LOOKUP_FIN;
       close_bucket <= tuple_bucket;
       close_tag <= tuple_tag;
-      close_client_address <= back_client_address;
-      close_server_address <= back_server_address;
-      close_client_port <= back_client_port;
-      close_server_port <= back_server_port;
+      close_slot <= tuple_back_slot;
     end
 
     if (close_issue) begin
@@ -1424,14 +1457,76 @@ module port_parser
   end
 `endif
 
+  // Request tuple. The back frame's load at its handoff leaves its tuple in the request registers
+  // for its lookup. A waiting close update reloads them from its slot once the back frame's
+  // lookup has been taken by the channel, or at once when it goes first, and the back frame's
+  // tuple is loaded again afterwards if its lookup is still to come. The registers change only
+  // while the channel holds no request from them, so a handoff waits for the channel too.
+  logic request_free, reload_close, reload_back;
+
+  assign close_held = close_pending || close_outstanding;
+  assign request_busy = close_issue || splice_request_valid;
+  assign request_tuple_back = request_tuple_valid && request_tuple_slot == tuple_back_slot;
+  assign request_tuple_close = request_tuple_valid && request_tuple_slot == close_slot;
+  assign request_free = !splice_request_valid && !request_loading && !handoff;
+  assign reload_close = close_pending && !request_tuple_close && (close_first || !back_valid || back_lookup_issued);
+  assign reload_back = back_valid && back_tuple_loaded && !back_lookup_issued && !request_tuple_back && !close_first;
+  assign reload_start = request_free && (reload_close || reload_back);
+  assign reload_slot = reload_close ? close_slot : tuple_back_slot;
+
+  always_ff @(posedge clk) begin
+    if (tuple_load) begin
+      request_loading <= !tuple_load_last;
+      request_load_hash <= tuple_load_hash;
+      request_load_ipv6 <= tuple_load_ipv6;
+      request_load_slot <= tuple_load_slot;
+      request_load_index <= tuple_load_index == 3'd5 ? 3'd0 : tuple_load_index + 3'd1;
+      request_tuple_valid <= tuple_load_last;
+      request_tuple_slot <= tuple_load_slot;
+    end else if (reload_start) begin
+      request_loading <= 1'b1;
+      request_load_hash <= 1'b0;
+      request_load_ipv6 <= slot_ipv6[reload_slot];
+      request_load_slot <= reload_slot;
+      request_load_index <= 3'd0;
+      request_tuple_valid <= 1'b0;
+    end
+
+    // Slots: the front frame's becomes the back frame's, and the front frame takes the slot that
+    // neither the back frame nor a waiting close update keeps.
+    if (handoff) begin
+      tuple_back_slot <= tuple_front_slot;
+      tuple_front_slot <= close_held && close_slot == tuple_back_slot ? 2'd3 - tuple_front_slot - tuple_back_slot
+                                                                       : tuple_back_slot;
+      slot_ipv6[tuple_front_slot] <= front_ipv6;
+    end
+
+    if (reset) begin
+      request_loading <= 1'b0;
+      request_tuple_valid <= 1'b0;
+      tuple_front_slot <= 2'd0;
+      tuple_back_slot <= 2'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && (tuple_front_slot == tuple_back_slot || tuple_front_slot == 2'd3 || tuple_back_slot == 2'd3
+                   || (close_held && (close_slot == tuple_front_slot || close_slot == 2'd3))))
+      $error("port_parser: tuple slots overlap");
+  end
+`endif
+
   // Dual-stack tuple
   if (IPV6_ENABLE) begin : g_ipv6_tuple
-    // Upper words of both addresses, six each, in LUT RAM slots like the low words, and loaded
-    // into the back record with them
-    logic [15:0] client_upper_words [16], server_upper_words [16];
+    // Upper words of both addresses, six each, in the slots of the low words and loaded into the
+    // request registers with them: words 0 to 3 of each address in a RAM of its own, and words 4
+    // and 5 of both in a third, read as the load's words 0 to 3.
+    logic [15:0] client_upper_words [16], server_upper_words [16], upper_tail_words [16];
     logic        upper_write, upper_client;
     logic [2:0]  upper_index;
-    logic [15:0] client_upper_data, server_upper_data;
+    logic [15:0] client_upper_data, server_upper_data, upper_tail_data;
+    logic        upper_clear;
 
     always_comb begin
       upper_write = parse_state == PARSE_IPV6 && !front_stacked
@@ -1441,30 +1536,43 @@ module port_parser
     end
 
     always_ff @(posedge clk) begin
-      if (take && upper_write && upper_client) client_upper_words[{front_slot, upper_index}] <= rx_word.data;
-      if (take && upper_write && !upper_client) server_upper_words[{front_slot, upper_index}] <= rx_word.data;
+      if (take && upper_write && upper_client && !upper_index[2])
+        client_upper_words[{tuple_front_slot, upper_index[1:0]}] <= rx_word.data;
+      if (take && upper_write && !upper_client && !upper_index[2])
+        server_upper_words[{tuple_front_slot, upper_index[1:0]}] <= rx_word.data;
+      if (take && upper_write && upper_index[2])
+        upper_tail_words[{tuple_front_slot, !upper_client, upper_index[0]}] <= rx_word.data;
     end
 
-    assign client_upper_data = client_upper_words[{tuple_load_slot, tuple_load_index}];
-    assign server_upper_data = server_upper_words[{tuple_load_slot, tuple_load_index}];
+    assign client_upper_data = client_upper_words[{tuple_load_slot, tuple_load_index[1:0]}];
+    assign server_upper_data = server_upper_words[{tuple_load_slot, tuple_load_index[1:0]}];
+    assign upper_tail_data = upper_tail_words[{tuple_load_slot, tuple_load_index[1:0]}];
 
-    // An IPv4 tuple's upper words are cleared at its handoff by the flip-flops' synchronous reset,
-    // so the words load straight from LUT RAM with no select in front of them.
+    // An IPv4 tuple's upper words are cleared as its load starts by the flip-flops' synchronous
+    // reset, so the words load straight from LUT RAM with no select in front of them.
+    assign upper_clear = (handoff && !front_ipv6) || (reload_start && !slot_ipv6[reload_slot]);
+
     always_ff @(posedge clk) begin
-      if (handoff && !front_ipv6) begin
+      if (upper_clear) begin
         back_client_upper <= '0;
         back_server_upper <= '0;
-      end else if (tuple_load && tuple_load_ipv6) begin
-        for (int i = 0; i < 6; i++) begin
-          if (tuple_load_index == 3'(i)) begin
+      end else if (tuple_load && tuple_load_ipv6 && !tuple_load_index[2]) begin
+        for (int i = 0; i < 4; i++) begin
+          if (tuple_load_index[1:0] == 2'(i)) begin
             back_client_upper[80 - 16 * i +: 16] <= client_upper_data;
             back_server_upper[80 - 16 * i +: 16] <= server_upper_data;
           end
         end
+        unique case (tuple_load_index[1:0])
+          2'd0: back_client_upper[16 +: 16] <= upper_tail_data;
+          2'd1: back_client_upper[0 +: 16] <= upper_tail_data;
+          2'd2: back_server_upper[16 +: 16] <= upper_tail_data;
+          2'd3: back_server_upper[0 +: 16] <= upper_tail_data;
+        endcase
       end
-      if (!close_pending && !close_outstanding) begin
-        close_client_upper <= back_client_upper;
-        close_server_upper <= back_server_upper;
+      if (summary_tuple_copy) begin
+        summary_client_upper <= back_client_upper;
+        summary_server_upper <= back_server_upper;
       end
     end
 
@@ -1478,6 +1586,7 @@ module port_parser
     logic [31:0] address_crc, address_first, address_term_advanced;
     logic [31:0] initial_share;
     logic        address_term_valid, address_busy, address_clear, address_server_last, address_advanced;
+    logic        address_natural;
 
     crc32c_update #(.DATA_W(144)) address_word_advanced (
       .crc(32'd0), .data({taken_word, 128'd0}), .crc_next(address_term_advanced)
@@ -1491,14 +1600,16 @@ module port_parser
       address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && header_word >= 5'd4;
       address_busy <= address_term_valid;
       address_clear <= take && parse_state == PARSE_IPV6 && header_word == 5'd3;
-      address_server_last <= source_is_server && header_word == 5'd11;
-      address_advanced <= source_is_server && header_word >= 5'd12;
+      address_natural <= !source_is_server;
+      address_server_last <= header_word == 5'd11;
+      address_advanced <= header_word >= 5'd12;
 
       if (address_clear) address_first <= '0;
-      else if (address_term_valid && address_server_last) address_first <= hash_stepped ^ hash_term;
+      else if (address_term_valid && address_server_last && !address_natural) address_first <= hash_stepped ^ hash_term;
 
-      if (address_clear || (address_term_valid && address_server_last)) address_crc <= '0;
-      else if (address_term_valid) address_crc <= hash_stepped ^ (address_advanced ? address_term_advanced : hash_term);
+      if (address_clear || (address_term_valid && address_server_last && !address_natural)) address_crc <= '0;
+      else if (address_term_valid)
+        address_crc <= hash_stepped ^ (address_advanced && !address_natural ? address_term_advanced : hash_term);
 
       if (reset) begin
         address_term_valid <= 1'b0;
@@ -1520,8 +1631,8 @@ module port_parser
   end else begin : g_ipv4_tuple
     assign back_client_upper = '0;
     assign back_server_upper = '0;
-    assign close_client_upper = '0;
-    assign close_server_upper = '0;
+    assign summary_client_upper = '0;
+    assign summary_server_upper = '0;
     assign address_hash = '0;
     assign hash_front = 1'b0;
     assign front_crc = '0;
@@ -1542,19 +1653,20 @@ module port_parser
   end
 
   always_comb begin
-    splice_request = '{op: request_op, from_server: SERVER, bucket: tuple_bucket, tag: tuple_tag,
+    splice_request = '{op: request_op, from_server: SERVER,
+                       bucket: request_close ? close_bucket : tuple_bucket, tag: request_close ? close_tag : tuple_tag,
                        tuple: '{client_addr: {back_client_upper, back_client_address},
                                 server_addr: {back_server_upper, back_server_address},
                                 client_port: back_client_port, server_port: back_server_port},
                        offset: 32'd0};
-    if (request_close) begin
-      splice_request.bucket = close_bucket;
-      splice_request.tag = close_tag;
-      splice_request.tuple = '{client_addr: {close_client_upper, close_client_address},
-                               server_addr: {close_server_upper, close_server_address},
-                               client_port: close_client_port, server_port: close_server_port};
-    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && splice_request_valid && (tuple_load || !request_tuple_valid || request_tuple_slot != (request_close ? close_slot : tuple_back_slot)))
+      $error("port_parser: request tuple changed while the channel holds its request");
+  end
+`endif
 
   // Segment summary. The words kept in LUT RAM are copied one a cycle from the back frame's slot.
   // The copy starts ahead, once a segment's window is in and the summary register is free, so a
@@ -1588,9 +1700,9 @@ module port_parser
       segment.kind <= decision_summary_kind;
       segment.vlan_valid <= back_vlan_valid;
       segment.ipv6 <= back_ipv6;
-      segment.tuple <= '{client_addr: {back_client_upper, back_client_address},
-                         server_addr: {back_server_upper, back_server_address},
-                         client_port: back_client_port, server_port: back_server_port};
+      segment.tuple <= '{client_addr: {summary_client_upper, summary_client_address},
+                         server_addr: {summary_server_upper, summary_server_address},
+                         client_port: summary_client_port, server_port: summary_server_port};
       segment.sequence_number <= back_sequence;
       segment.acknowledgment_number <= back_acknowledgment;
       segment.flags <= back_flags;
