@@ -179,10 +179,12 @@ The tuple hash *H* is CRC-32C (Castagnoli, reflected, initial value 0xFFFFFFFF, 
 server port. For IPv4 that is 12 bytes and for IPv6 36 bytes. The CRC-32C of the nine ASCII bytes
 "123456789" is 0xE3069283. The parser computes it one 16-bit word a cycle once the ports are
 known, eight cycles for IPv4. An IPv6 tuple's addresses are hashed one word a cycle as they
-arrive, and only the ports are left once they are known, so its hash is done before the TCP flags
-are in. On a server port the client address comes second on the wire. The server
-address is then hashed from a zero CRC and the client address from the initial value, and the
-client part is advanced over 16 zero bytes and added to the server part, since the CRC is linear.
+arrive, through the same CRC step, and only the ports are left once they are known, so its hash
+is done before the TCP flags are in. The addresses are hashed from a zero CRC, and the initial
+value's share, the CRC of 32 zero bytes from 0xFFFFFFFF, is added as a constant, since the CRC is
+linear. On a server port the client address comes second on the wire. The server address is then
+hashed first and set aside, and each word of the client address has its term advanced over 16
+zero bytes before it is added, so the client part needs no advance at its end.
 
 ======================  ===========================  =========================
 Use                     IPv4                         Dual-stack

@@ -874,14 +874,15 @@ module port_parser
   end
 
   // TCP checksum check. The sum is never zero, since it starts at 6, and stays below 0x20000, so
-  // it folds to 0xFFFF exactly when it is 0xFFFF or 0x1FFFE. The result is taken two cycles
-  // after the sum, where a fold would have left it.
+  // it folds to 0xFFFF exactly when it is 0xFFFF or 0x1FFFE. The registered sum is compared in
+  // the cycle after the last word's add, before a next frame's clear can reach it, so the adder
+  // stays off the compare, and the result is ready two cycles after the sum as before.
   logic       checksum_check_ok;
   logic [1:0] checksum_check_valid;
 
   always_ff @(posedge clk) begin
     checksum_check_valid <= {checksum_check_valid[0], checksum_pending};
-    if (checksum_pending) checksum_check_ok <= checksum_total == 17'h0_FFFF || checksum_total == 17'h1_FFFE;
+    if (checksum_check_valid[0]) checksum_check_ok <= checksum_sum == 17'h0_FFFF || checksum_sum == 17'h1_FFFE;
     if (reset) checksum_check_valid <= 2'b00;
   end
 
@@ -1461,11 +1462,12 @@ module port_parser
   // for its lookup. A waiting close update reloads them from its slot once the back frame's
   // lookup has been taken by the channel, or at once when it goes first, and the back frame's
   // tuple is loaded again afterwards if its lookup is still to come. The registers change only
-  // while the channel holds no request from them, so a handoff waits for the channel too.
+  // while the channel holds no request from them, so a handoff waits for the channel too, and
+  // for a close update that may go, from its registered condition alone.
   logic request_free, reload_close, reload_back;
 
   assign close_held = close_pending || close_outstanding;
-  assign request_busy = close_issue || splice_request_valid;
+  assign request_busy = (close_pending && close_clear) || splice_request_valid;
   assign request_tuple_back = request_tuple_valid && request_tuple_slot == tuple_back_slot;
   assign request_tuple_close = request_tuple_valid && request_tuple_slot == close_slot;
   assign request_free = !splice_request_valid && !request_loading && !handoff;
@@ -1548,22 +1550,26 @@ module port_parser
     assign server_upper_data = server_upper_words[{tuple_load_slot, tuple_load_index[1:0]}];
     assign upper_tail_data = upper_tail_words[{tuple_load_slot, tuple_load_index[1:0]}];
 
-    // An IPv4 tuple's upper words are cleared as its load starts by the flip-flops' synchronous
-    // reset, so the words load straight from LUT RAM with no select in front of them.
-    assign upper_clear = (handoff && !front_ipv6) || (reload_start && !slot_ipv6[reload_slot]);
+    // An IPv4 tuple's upper words are cleared by the flip-flops' synchronous reset, at the handoff
+    // or in a reload's first cycle, so the words load straight from LUT RAM with no select in front
+    // of them. Upper words load only in a load's later cycles, never in a handoff cycle, which
+    // keeps the handoff off their enables. A handoff that stops a reload may write one stray upper
+    // word, which its own load then clears or writes over.
+    assign upper_clear = (handoff && !front_ipv6)
+                         || (request_loading && !request_load_hash && !request_load_ipv6 && request_load_index == 3'd0);
 
     always_ff @(posedge clk) begin
       if (upper_clear) begin
         back_client_upper <= '0;
         back_server_upper <= '0;
-      end else if (tuple_load && tuple_load_ipv6 && !tuple_load_index[2]) begin
+      end else if (request_loading && request_load_ipv6 && !request_load_index[2]) begin
         for (int i = 0; i < 4; i++) begin
-          if (tuple_load_index[1:0] == 2'(i)) begin
+          if (request_load_index[1:0] == 2'(i)) begin
             back_client_upper[80 - 16 * i +: 16] <= client_upper_data;
             back_server_upper[80 - 16 * i +: 16] <= server_upper_data;
           end
         end
-        unique case (tuple_load_index[1:0])
+        unique case (request_load_index[1:0])
           2'd0: back_client_upper[16 +: 16] <= upper_tail_data;
           2'd1: back_client_upper[0 +: 16] <= upper_tail_data;
           2'd2: back_server_upper[16 +: 16] <= upper_tail_data;
