@@ -687,7 +687,14 @@ one answered with ``STATUS_ERROR`` counts ``PC_LOOKUP_ERRORS``. A waiting close 
 to the lookups of later frames. It goes first only when no frame waits for a lookup, or when the
 next lookup has the same bucket and tag, so a later segment of the same flow sees the close bits.
 Whether a waiting close update may go is registered, so it leaves one cycle after the port's own
-lookups allow it.
+lookups allow it, once its tuple is in the request registers. A parser has one set of request
+registers, loaded one word a cycle from the tuple words that the frame left in LUT RAM, and the
+words of a frame whose close update waits are kept until the update goes. The update's tuple is
+loaded again, in six cycles, as soon as the channel to the lookup engine has taken the later
+frame's lookup, so it is in place by the time that lookup is answered. An update that goes first,
+ahead of a lookup with the same bucket and tag, waits the six cycles, and the later frame's tuple
+is loaded again behind it. A frame is handed to the back record only while the channel holds no
+request from the registers and no close update may go.
 A FIN or RST that misses is handled by the tables below. The cut-through costs a second header
 access a close. In the datapath unit test a 64-byte frame behind a 1,518-byte FIN segment leaves
 the parser 82 cycles after it arrives, as behind any frame.

@@ -373,7 +373,7 @@ module port_parser
       // Bytes left in the datagram, with flags for one, two and three left, which are set from the
       // count before the step so that no word's decoding waits for the subtraction.
       if (in_ip) begin
-        ip_remaining <= at_least(ip_remaining, 3'd3) ? ip_remaining - 16'd2 : 16'd0;
+        ip_remaining <= ip_remaining_at_least[3] ? ip_remaining - 16'd2 : 16'd0;
         ip_remaining_at_least <= {at_least(ip_remaining, 3'd5), at_least(ip_remaining, 3'd4), at_least(ip_remaining, 3'd3)};
       end
 
@@ -1527,6 +1527,8 @@ module port_parser
     logic [15:0] client_upper_words [16], server_upper_words [16], upper_tail_words [16];
     logic        upper_write, upper_client;
     logic [2:0]  upper_index;
+    logic        client_upper_write, server_upper_write, upper_tail_write;
+    logic [2:0]  upper_write_index;
     logic [15:0] client_upper_data, server_upper_data, upper_tail_data;
     logic        upper_clear;
 
@@ -1537,13 +1539,25 @@ module port_parser
       upper_index = 3'(header_word <= 5'd9 ? header_word - 5'd4 : header_word - 5'd12);
     end
 
+    // The words are written a cycle after their take, from the taken word's register, which keeps
+    // the take off the RAMs' write enables. The last upper word is taken at least four words
+    // before the front record's span ends, so the write always lands in the front frame's slot.
     always_ff @(posedge clk) begin
-      if (take && upper_write && upper_client && !upper_index[2])
-        client_upper_words[{tuple_front_slot, upper_index[1:0]}] <= rx_word.data;
-      if (take && upper_write && !upper_client && !upper_index[2])
-        server_upper_words[{tuple_front_slot, upper_index[1:0]}] <= rx_word.data;
-      if (take && upper_write && upper_index[2])
-        upper_tail_words[{tuple_front_slot, !upper_client, upper_index[0]}] <= rx_word.data;
+      client_upper_write <= take && upper_write && upper_client && !upper_index[2];
+      server_upper_write <= take && upper_write && !upper_client && !upper_index[2];
+      upper_tail_write <= take && upper_write && upper_index[2];
+      upper_write_index <= {!upper_client, upper_index[1:0]};
+      if (reset) begin
+        client_upper_write <= 1'b0;
+        server_upper_write <= 1'b0;
+        upper_tail_write <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (client_upper_write) client_upper_words[{tuple_front_slot, upper_write_index[1:0]}] <= taken_word;
+      if (server_upper_write) server_upper_words[{tuple_front_slot, upper_write_index[1:0]}] <= taken_word;
+      if (upper_tail_write) upper_tail_words[{tuple_front_slot, upper_write_index[2], upper_write_index[0]}] <= taken_word;
     end
 
     assign client_upper_data = client_upper_words[{tuple_load_slot, tuple_load_index[1:0]}];
