@@ -133,6 +133,7 @@ module port_parser
   logic [16:0]  tcp_length;
   logic [16:0]  checksum_sum;
   logic         checksum_pending;
+  logic [15:0]  taken_word;    // the word of the previous cycle's take
 
   // IPv6 header walk of the dual-stack variant: the extension header being read, its word, and
   // its start and the next header's in 8-byte units of the IPv6 payload
@@ -776,7 +777,7 @@ module port_parser
     tuple_write_index = 3'd0;
     unique case (parse_state)
       PARSE_IPV4, PARSE_QUOTE: begin
-        tuple_write = header_word >= 5'd6 && header_word <= 5'd9;
+        tuple_write = header_word == 5'd6 || header_word == 5'd7 || header_word == 5'd8 || header_word == 5'd9;
         tuple_write_index = tuple_word_of(1'b0, !header_word[3], header_word[0],
                                           parse_state == PARSE_IPV4 ? SERVER : !SERVER);
       end
@@ -786,18 +787,31 @@ module port_parser
         tuple_write_index = tuple_word_of(1'b0, !header_word[4], header_word[0], source_is_server);
       end
       PARSE_TCP: begin
-        tuple_write = !in_back && header_word <= 5'd1;
+        tuple_write = !in_back && header_word[4:1] == 4'd0;
         tuple_write_index = tuple_word_of(1'b1, !header_word[0], 1'b0, source_is_server);
       end
       default: ;
     endcase
   end
 
+  // Address words are written a cycle after their take, from the taken word's register, which
+  // keeps the take off the RAM's write enable; the last of them is taken at least two words before
+  // the front record's span ends. The ports end the span, so they are written as they are taken.
+  logic       address_write;
+  logic [1:0] address_write_index;
+  logic       port_write;
+
+  assign port_write = parse_state == PARSE_TCP && !in_back && header_word[4:1] == 4'd0;
+
   always_ff @(posedge clk) begin
-    if (take && tuple_write && !tuple_write_index[2])
-      address_words[{tuple_front_slot, tuple_write_index[1:0]}] <= rx_word.data;
-    if (take && tuple_write && tuple_write_index[2])
-      port_words[{1'b0, tuple_front_slot, tuple_write_index[0]}] <= rx_word.data;
+    address_write <= take && tuple_write && !tuple_write_index[2];
+    address_write_index <= tuple_write_index[1:0];
+    if (reset) address_write <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_write) address_words[{tuple_front_slot, address_write_index}] <= taken_word;
+    if (take && port_write) port_words[{1'b0, tuple_front_slot, tuple_write_index[0]}] <= rx_word.data;
   end
 
   // Load order: the back frame's IPv4 tuple from word 0, its IPv6 tuple from its ports, word 4,
@@ -836,7 +850,6 @@ module port_parser
   // of a frame held in the back record.
   logic        checksum_clear, checksum_add;
   sum_term_t   checksum_term;
-  logic [15:0] taken_word;
   logic [15:0] checksum_word;
   /* verilator lint_off UNUSEDSIGNAL */  // bit 0 only carries the end-around carry in
   logic [17:0] checksum_carry_sum;
