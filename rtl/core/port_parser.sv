@@ -271,9 +271,9 @@ module port_parser
     if (parse_state == PARSE_IPV4 && header_word == 5'd3) begin
       segment_term = SUM_LENGTH;
       segment_word_used = 1'b1;
-    end else if (parse_state == PARSE_IPV4 && header_word >= 5'd6 && header_word <= 5'd9) begin
+    end else if (parse_state == PARSE_IPV4 && word_in(header_word, 6, 9)) begin
       segment_word_used = 1'b1;
-    end else if (IPV6_ENABLE && parse_state == PARSE_IPV6 && (header_word == 5'd2 || header_word >= 5'd4)) begin
+    end else if (IPV6_ENABLE && parse_state == PARSE_IPV6 && (header_word == 5'd2 || word_in(header_word, 4, 31))) begin
       segment_word_used = 1'b1;
     end else if (IPV6_ENABLE && parse_state == PARSE_EXTENSION && extension_word == 6'd0) begin
       segment_term = SUM_EXTENSION;
@@ -283,6 +283,14 @@ module port_parser
       if (!ip_remaining_at_least[2]) segment_term = SUM_HIGH;
     end
   end
+
+  // A header word position within a range, as a table of the 32 positions, which keeps these
+  // compares off the carry chains
+  function automatic logic word_in(input logic [4:0] word, input int low, input int high);
+    logic [31:0] positions;
+    for (int i = 0; i < 32; i++) positions[i] = i >= low && i <= high;
+    return positions[word];
+  endfunction
 
   // A byte count of at least a small bound, as a zero test of the upper bits and a table of the low
   // three, which keeps these compares off the carry chains
@@ -1547,9 +1555,9 @@ module port_parser
 
     always_comb begin
       upper_write = parse_state == PARSE_IPV6 && !front_stacked
-                    && ((header_word >= 5'd4 && header_word <= 5'd9) || (header_word >= 5'd12 && header_word <= 5'd17));
-      upper_client = (header_word <= 5'd9) != source_is_server;
-      upper_index = 3'(header_word <= 5'd9 ? header_word - 5'd4 : header_word - 5'd12);
+                    && (word_in(header_word, 4, 9) || word_in(header_word, 12, 17));
+      upper_client = word_in(header_word, 0, 9) != source_is_server;
+      upper_index = {!header_word[2], header_word[1:0]};  // less 4 or 12
     end
 
     // The words are written a cycle after their take, from the taken word's register, which keeps
@@ -1630,12 +1638,12 @@ module port_parser
     assign front_crc = address_crc;
 
     always_ff @(posedge clk) begin
-      address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && header_word >= 5'd4;
+      address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && word_in(header_word, 4, 31);
       address_busy <= address_term_valid;
       address_clear <= take && parse_state == PARSE_IPV6 && header_word == 5'd3;
       address_natural <= !source_is_server;
       address_server_last <= header_word == 5'd11;
-      address_advanced <= header_word >= 5'd12;
+      address_advanced <= word_in(header_word, 12, 31);
 
       if (address_clear) address_first <= '0;
       else if (address_term_valid && address_server_last && !address_natural) address_first <= hash_stepped ^ hash_term;
