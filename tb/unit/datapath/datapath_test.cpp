@@ -1426,9 +1426,7 @@ static void late_summary_cases(B& b, Results& r, const char* port) {
 // IPv6 behind stacked tags is unchecked TCP whatever its version field, when its next header may
 // carry TCP; behind one tag or none the version still decides, and a server port bridges them all.
 // Both policy settings.
-const char* const STACKED_IPV6_VERSION_MISS =
-    "the port parser bridges IPv6 behind stacked tags whose version is not 6, where the specification "
-    "takes it as unchecked TCP (README known issues)";
+const char* const STACKED_IPV6_VERSION_MISS = nullptr;
 
 template <class B>
 static void stacked_ipv6_version_cases(B& b, Results& r, const char* port) {

@@ -317,10 +317,6 @@ TB_CASE_NEEDS(stacked_ipv6_version_unchecked, 4.0,
   expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 8);
 }
 
-TB_KNOWN_MISS(stacked_ipv6_version_unchecked,
-              "the port parser bridges IPv6 behind stacked tags whose version is not 6, where the specification "
-              "takes it as unchecked TCP (README known issues)");
-
 // IPv4 behind stacked tags is unchecked TCP only with version 4 and an IHL of at least 5. A SYN
 // there with version 5, or with an IHL of 4, is bridged, beside one with version 4 that is dropped.
 TB_CASE_NEEDS(stacked_ipv4_version_bridged, 4.0,
