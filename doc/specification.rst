@@ -2172,6 +2172,14 @@ of 327 bits and build IPv6 frames (+6,739 for the four), and the lookup engine s
 compares 288-bit tuples from twelve requesters and moves five-word entries (+3,882). IPv6 hold
 and replay, not yet built, would add to the hold manager.
 
+A later cut of the parsers (run record *Dual-stack port parser area cut*) took the dual-stack
+variant to 86,201 logic cells (103.1 %) and 72,567 flip-flops, and the IPv4 variant to 67,333
+logic cells (80.5 %) and 53,652 flip-flops, on the tree of 88c2064, against 89,045 and 67,925 on
+the tree of 3ec9a27. The script gives a cell that joins two units to either side, and the select
+onto each parser's splice request lines, which the cut removed, had fallen to the lookup engine's
+row, which went from 13,280 to 11,005 LUT4 (dual-stack) and from 9,569 to 8,825 (IPv4) with no
+change to the engine.
+
 Five units are more than a quarter over their rows:
 
 * Pending-flow table and server handshake. The row holds the whole link controller apart from
@@ -2228,7 +2236,11 @@ Five units are more than a quarter over their rows:
   into LUT RAM, and the rewrite sums its checksum update through one adder. Out of context a
   parser now takes 1,298 LUT4 and 1,456 flip-flops in the IPv4 variant and 2,034 LUT4 and 2,153
   flip-flops in the dual-stack one, against 1,494 and 2,073, and 2,544 and 3,021, before (run
-  record *Port parser area cut*).
+  record *Port parser area cut*). A second cut gave the request lines one set of registers,
+  reloaded from LUT RAM for a waiting close update, shared the CRC step between the address
+  hash and the tuple hash, and took a parser to 1,250 LUT4 and 1,509 flip-flops (IPv4) and 1,645
+  LUT4 and 2,216 flip-flops (dual-stack), 1,600 and 2,105 logic cells against 1,644 and 2,457 (run
+  record *Dual-stack port parser area cut*).
   Since the tree of f4541f4, when they stood 8 % over, they gained the ICMP error rewrite, the
   unchecked TCP rule, the verdict wait and held-frame stream of the hold buffer and the registered
   decision, 2,194 LUT4 for the eight; the split among these was not measured.
