@@ -1070,6 +1070,7 @@ module link_controller
 
   // Pending table issue: clear after reset, then insert responses, server, client, and the sweep
   logic [INDEX_W-1:0] sweep_index;
+  logic sweep_epoch;
   logic [2:0] table_occupancy;
   logic replay_room;
 
@@ -1145,7 +1146,10 @@ module link_controller
 
   logic update_valid, update_retry, update_discard, correct_valid;
   logic [INDEX_W-1:0] update_index;
-  logic [3:0] update_tag, read_tag, correct_tag;
+  logic [4:0] update_tag;  // {sweep epoch, op}
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] read_tag, correct_tag;  // the epoch is used in U only
+  /* verilator lint_on UNUSEDSIGNAL */
   context_t update_context;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t next_context;  // the IPv4 variant stores it without its kind bit
@@ -1160,10 +1164,10 @@ module link_controller
   side_t update_side, next_side;
 
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(4)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
   ) table_pipeline (
     .clk, .reset,
-    .issue_valid, .issue_index, .issue_tag(issue_op),
+    .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
     .read_tag, .correct_valid, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
     .update_retry, .update_scrub, .update_discard, .correct_candidate(stored_candidate),
@@ -1205,15 +1209,28 @@ module link_controller
   logic correct_from_client;
   table_op_t read_op, correct_op, update_op;
 
-  assign read_op = table_op_t'(read_tag);
-  assign correct_op = table_op_t'(correct_tag);
-  assign update_op = table_op_t'(update_tag);
+  assign read_op = table_op_t'(read_tag[3:0]);
+  assign correct_op = table_op_t'(correct_tag[3:0]);
+  assign update_op = table_op_t'(update_tag[3:0]);
 
-  // A visit that is to be issued again sends the sweep back to its index.
+  // A visit that is to be issued again sends the sweep back to its index, but only a visit issued
+  // since the last rewind does. The visits behind an earlier rewind are made again as the sweep
+  // comes back over them, and letting one of them rewind too would skip the earlier visit's index
+  // for a whole pass. Each rewind flips the epoch that a visit carries in its tag.
+  logic sweep_rewind;
+
+  assign sweep_rewind = update_valid && update_retry && update_op == TABLE_TIMER && update_tag[4] == sweep_epoch;
+
   always_ff @(posedge clk) begin
-    if (reset) sweep_index <= '0;
-    else if (update_valid && update_retry && update_op == TABLE_TIMER) sweep_index <= update_index;
-    else if (grant_sweep) sweep_index <= sweep_index + 1'b1;
+    if (reset) begin
+      sweep_index <= '0;
+      sweep_epoch <= 1'b0;
+    end else if (sweep_rewind) begin
+      sweep_index <= update_index;
+      sweep_epoch <= !sweep_epoch;
+    end else if (grant_sweep) begin
+      sweep_index <= sweep_index + 1'b1;
+    end
   end
 
   assign operand = '{ipv6: IPV6_ENABLE && client.ipv6, flow: flow_of(client.tuple), isn: client_isn,

@@ -1688,7 +1688,7 @@ void test_hazard_open_then_server_rst() {
 // op taking the pipeline in the cycle between their results: the second visit's rewind overrides
 // the first's before the sweep has issued again, so the first context waits for the next pass
 // (design review M7, found by the Murphi model of the pending table). Each retried visit must be
-// made again within 16 cycles; the overriding offset is a known miss until the rewind changes.
+// made again within 16 cycles.
 int timer_visits(int index, uint64_t from, uint64_t to) {
   int count = 0;
   for (auto &u : bench.updates) count += u.op == TABLE_TIMER && u.index == index && u.cycle >= from && u.cycle <= to;
@@ -1710,7 +1710,7 @@ void test_sweep_rewind_overridden() {
   int latency = int(update_cycle(start, TABLE_CLIENT, peer.index()) - start);
   printf("  hit arrival to update stage: %d cycles\n", latency);
 
-  int overridden = 0;
+  int overriding = 0;
   for (int offset = -6; offset <= 6; offset++) {
     bench.reset();
     uint32_t mask[12];
@@ -1745,16 +1745,10 @@ void test_sweep_rewind_overridden() {
     bool pattern = first_at && second_at == first_at + 1 && hit_at == first_at + 5;
     check(first_at && second_at, "offset %d: the sweep did not visit contexts %d and %d", offset, first, second);
     check(second_again, "offset %d: retried visit of context %d not made again within 16 cycles", offset, second);
-    if (!first_again && pattern) {
-      overridden++;
-    } else {
-      check(first_again, "offset %d: retried visit of context %d not made again within 16 cycles", offset, first);
-    }
+    overriding += pattern;
+    check(first_again, "offset %d: retried visit of context %d not made again within 16 cycles", offset, first);
   }
-  if (overridden)
-    printf("MISS (known, design review M7): a retried visit left for the next pass at %d offset(s)\n", overridden);
-  else
-    printf("PASS of a known miss, its mark is to be removed: no retried visit left for the next pass\n");
+  printf("  offsets with the hit between the two results: %d\n", overriding);
 }
 
 void test_hazard_give_up_then_synack() { run_hazard_scan(true); }

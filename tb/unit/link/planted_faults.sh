@@ -105,8 +105,11 @@ plant discard_keeps_value link_controller.sv \
   "    if (is_clear || update_discard) begin" \
   "    if (is_clear) begin"
 plant sweep_skips_cancelled_visit link_controller.sv \
-  "    else if (update_valid && update_retry && update_op == TABLE_TIMER) sweep_index <= update_index;" \
-  ""
+  "  assign sweep_rewind = update_valid && update_retry && update_op == TABLE_TIMER && update_tag[4] == sweep_epoch;" \
+  "  assign sweep_rewind = 1'b0;"
+plant sweep_rewind_any_epoch link_controller.sv \
+  " && update_tag[4] == sweep_epoch;" \
+  ";"
 plant cancelled_op_writes pending_table.sv \
   "    w_write <= '{valid: u_op.valid && !u_op.cancel," \
   "    w_write <= '{valid: u_op.valid,"
