@@ -92,7 +92,7 @@ module link_controller
   localparam int STORED_W = $bits(context_t) - (IPV6_ENABLE ? 0 : 1);
 
   typedef struct packed {
-    logic [7:0]             opened;     // tick count at the open, for the takeover
+    logic [7:0]             opened;     // tick count at the open, for the takeover; in REPLAY the replay's number
     logic [11:0]            deadline;
     logic [1:0]             retries;
     logic [13:0]            hold_tail;
@@ -957,10 +957,12 @@ module link_controller
     logic [7:0]         ack;     // ACKs pushed up to this flow's own
   } replay_entry_t;
 
+  // An entry's number is its write position with one more bit, so the at most 17 replays that are
+  // queued or running at once all have different numbers.
   localparam int REPLAY_DEPTH_LOG2 = 4;
   localparam int REPLAY_DEPTH = 1 << REPLAY_DEPTH_LOG2;
   replay_entry_t replay_memory [REPLAY_DEPTH];
-  logic [REPLAY_DEPTH_LOG2-1:0] replay_write_pointer, replay_read_pointer;
+  logic [REPLAY_DEPTH_LOG2:0] replay_write_pointer, replay_read_pointer, replay_number;
   logic [REPLAY_DEPTH_LOG2:0] replay_count;
   logic replay_push_valid, replay_pop;
   replay_entry_t replay_push, replay;
@@ -983,7 +985,7 @@ module link_controller
   step_t result_step;
 
   always_ff @(posedge clk) begin
-    if (replay_push_valid) replay_memory[replay_write_pointer] <= replay_push;
+    if (replay_push_valid) replay_memory[replay_write_pointer[REPLAY_DEPTH_LOG2-1:0]] <= replay_push;
     if (reset) begin
       replay_write_pointer <= '0;
       replay_read_pointer <= '0;
@@ -1006,17 +1008,19 @@ module link_controller
         REPLAY_IDLE: begin
           replay_pop_cells <= 2'd0;
           if (replay_pop) begin
-            replay <= replay_memory[replay_read_pointer];
+            replay <= replay_memory[replay_read_pointer[REPLAY_DEPTH_LOG2-1:0]];
+            replay_number <= replay_read_pointer;
             replay_state <= REPLAY_ACK;
           end
         end
         REPLAY_ACK: if (8'(acks_sent - replay.ack) < 8'd128) replay_state <= REPLAY_STEP;
         REPLAY_STEP: if (grant_replay) replay_state <= REPLAY_STEP_WAIT;
+        // A retried step keeps the cells it has to pop.
         REPLAY_STEP_WAIT: begin
           if (result_valid && result_op == TABLE_REPLAY) begin
-            replay_pop_cells <= 2'd0;
             if (result_retry) replay_state <= REPLAY_STEP;
             else begin
+              replay_pop_cells <= 2'd0;
               case (result_step)
                 STEP_AGAIN: replay_state <= REPLAY_STEP;
                 STEP_FRAME: replay_state <= REPLAY_FRAME;
@@ -1144,7 +1148,7 @@ module link_controller
     end
   end
 
-  logic update_valid, update_retry, update_discard, correct_valid;
+  logic update_valid, update_retry, update_discard, update_side_failed, correct_valid;
   logic [INDEX_W-1:0] update_index;
   logic [4:0] update_tag;  // {sweep epoch, op}
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1162,6 +1166,9 @@ module link_controller
   logic update_scrub;  // watched by the unit test only
   /* verilator lint_on UNUSEDSIGNAL */
   side_t update_side, next_side;
+  /* verilator lint_off UNUSEDSIGNAL */
+  side_t correct_side;  // compared by the opened field only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   pending_table #(
     .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
@@ -1170,8 +1177,8 @@ module link_controller
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
     .read_tag, .correct_valid, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
-    .update_retry, .update_scrub, .update_discard, .correct_candidate(stored_candidate),
-    .next_context(stored_next), .next_side,
+    .update_retry, .update_scrub, .update_discard, .update_side_failed, .correct_candidate(stored_candidate),
+    .correct_side, .next_context(stored_next), .next_side,
     .occupancy(table_occupancy)
   );
 
@@ -1256,6 +1263,13 @@ module link_controller
     isn_equal <= (correct_from_client ? client_isn : server_client_isn) == correct_candidate.isn;
   end
 
+  // A replay's own context is the one in REPLAY that holds the replay's number, compared in C as
+  // the flow is.
+  logic replay_owned;
+
+  always_ff @(posedge clk)
+    replay_owned <= correct_candidate.state == CONTEXT_REPLAY && correct_side.opened == 8'(replay_number);
+
   // Update stage
   logic live, syn_sent, establishing, fired;
   logic match;
@@ -1277,7 +1291,12 @@ module link_controller
   logic client_admit;
   logic client_forward, client_replay_close, append_ok;
   logic chain_free, hold_timeout_hit, replay_start;
-  logic [4:0] held_count, count_after_pop;
+  logic discard_chain, chain_handoff;
+  logic step_own, step_orphan, step_holds, step_end_early;
+  logic [4:0] held_count, step_count, count_after_pop;
+  logic orphan_valid;
+  logic [13:0] orphan_tail;
+  logic [4:0] orphan_count;
   chain_op_t update_chain;
   logic update_chain_valid;
   step_t update_step;
@@ -1380,14 +1399,28 @@ module link_controller
     chain_free = holds && (timer_give_up || client_take || client_close || server_rst_hit || hold_timeout_hit ||
                            (insert_done_own && operand.refused) || (is_lost && waiting));
 
-    // Replay steps: pop the frame just replayed, free what an early end leaves, replay the next
-    // frame, or free the context once the chain is empty and its segments have left.
-    count_after_pop = held_count - 5'(operand.pop_cells);
+    // A value that failed its check frees the chain its side word names, except in the clear
+    // after reset, which reads the words left from before it. The running replay's index may have
+    // a frame in flight whose cells must not be reused while they are read, so its chain is
+    // handed to the replay, which frees it after that frame.
+    discard_chain = update_discard && !update_side_failed && holds && update_op != TABLE_CLEAR;
+    chain_handoff = discard_chain && replay_state != REPLAY_IDLE && update_index == replay.index && !orphan_valid;
+
+    // Replay steps act on the replay's own context, or else on a chain handed to the replay: pop
+    // the frame just replayed, free what an early end leaves, replay the next frame, or free the
+    // context once the chain is empty and its segments have left. A step that finds neither ends
+    // the replay and changes nothing.
+    step_own = is_replay && replay_owned;
+    step_orphan = is_replay && !replay_owned && orphan_valid;
+    step_count = replay_owned ? held_count : orphan_count;
+    step_holds = (replay_owned || orphan_valid) && step_count != 5'd0;
+    step_end_early = !replay_owned || abort;
+    count_after_pop = step_count - 5'(operand.pop_cells);
     update_step = STEP_DONE;
-    if (is_replay) begin
-      if (operand.pop_cells != 2'd0 || (abort && holds)) update_step = STEP_AGAIN;
-      else if (holds) update_step = STEP_FRAME;
-      else if (replay_busy_seen) update_step = STEP_WAIT;
+    if (step_own || step_orphan) begin
+      if (operand.pop_cells != 2'd0 || (step_end_early && step_holds)) update_step = STEP_AGAIN;
+      else if (step_holds) update_step = STEP_FRAME;
+      else if (step_own && replay_busy_seen) update_step = STEP_WAIT;
     end
 
     // Each later deadline follows the previous deadline, not the sweep that found it due.
@@ -1421,6 +1454,7 @@ module link_controller
     if (replay_start) begin
       next_context.state = CONTEXT_REPLAY;
       next_side.retries = 2'd0;
+      next_side.opened = 8'(replay_write_pointer);
     end
     if (client_replay_close || (is_lost && replaying && holds)) next_side.retries[0] = 1'b1;
     if (append_ok) begin
@@ -1428,7 +1462,7 @@ module link_controller
       next_side.hold_count = held_count + 5'(operand.cells);
     end
     if (chain_free) next_side.hold_count = 5'd0;
-    if (is_replay) begin
+    if (step_own) begin
       if (operand.pop_cells != 2'd0) next_side.hold_count = count_after_pop;
       else if (abort && holds) next_side.hold_count = 5'd0;
       else if (!holds && !replay_busy_seen) next_context.state = CONTEXT_FREE;
@@ -1442,15 +1476,18 @@ module link_controller
     next_side.options = '0;
 
     // Chain operation, one at most an op
-    update_chain_valid = chain_free || is_append || (is_replay && update_step != STEP_DONE && update_step != STEP_WAIT);
-    update_chain = '{kind: CHAIN_FREE, context_index: 11'(update_index), tail: update_side.hold_tail,
-                     count: held_count, cells: operand.cells, cell_list: operand.cell_list,
+    update_chain_valid = chain_free || (discard_chain && !chain_handoff) || is_append ||
+                         (is_replay && update_step != STEP_DONE && update_step != STEP_WAIT);
+    update_chain = '{kind: CHAIN_FREE, context_index: 11'(update_index),
+                     tail: step_orphan ? orphan_tail : update_side.hold_tail,
+                     count: step_orphan ? orphan_count : held_count, cells: operand.cells,
+                     cell_list: operand.cell_list,
                      length: operand.length, payload_offset: operand.payload_offset,
                      tcp_offset: operand.tcp_offset, offset: replay.delta};
     if (is_append) update_chain.kind = append_ok ? CHAIN_APPEND : CHAIN_RETURN;
     if (is_replay) begin
       if (operand.pop_cells != 2'd0) update_chain.kind = CHAIN_POP;
-      else if (abort && holds) update_chain.kind = CHAIN_FREE;
+      else if (step_end_early && step_holds) update_chain.kind = CHAIN_FREE;
       else update_chain.kind = CHAIN_REPLAY;
     end
 
@@ -1505,6 +1542,20 @@ module link_controller
     update_event_bits[LC_HOLD_REFUSED_FLOW] = client_candidate && !candidate_refused && candidate_over_limit;
     update_event_bits[LC_DATA_HELD] = append_ok;
     update_event_bits[LC_HOLD_TIMEOUTS] = hold_timeout_hit;
+  end
+
+  // Chain handed to the replay
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      orphan_valid <= 1'b0;
+    end else if (chain_handoff) begin
+      orphan_valid <= 1'b1;
+      orphan_tail <= update_side.hold_tail;
+      orphan_count <= held_count;
+    end else if (step_orphan) begin
+      orphan_count <= operand.pop_cells != 2'd0 ? count_after_pop : 5'd0;
+      if (update_step == STEP_DONE) orphan_valid <= 1'b0;
+    end
   end
 
   // ACKs pushed and ACKs that have left the builder, so a replay can wait for its flow's ACK
@@ -1610,6 +1661,17 @@ module link_controller
     if (!reset && replay_push_valid)
       assert (replay_count < (REPLAY_DEPTH_LOG2 + 1)'(REPLAY_DEPTH) || replay_pop)
         else $error("link_controller: replay queue overflow");
+  end
+
+  // A replay's number is the write position of its own push, and a chain handed to the replay is
+  // freed before the replay ends. A handed chain means that the replay's own context is gone.
+  always_ff @(posedge clk) begin
+    if (!reset && replay_start)
+      assert (!replay_push_valid) else $error("link_controller: replay of context %0d numbered behind a push", update_index);
+    if (!reset && orphan_valid)
+      assert (replay_state != REPLAY_IDLE) else $error("link_controller: chain handed to a replay that has ended");
+    if (!reset && is_replay && orphan_valid)
+      assert (!replay_owned) else $error("link_controller: replay of context %0d owns it with a chain handed over", update_index);
   end
 `endif
 

@@ -31,7 +31,9 @@ module pending_table #(
   output logic                 update_retry,       // scrubbed, discarded or cancelled, to be issued again
   output logic                 update_scrub,       // a corrected RAM value, written back
   output logic                 update_discard,     // a value that failed its check, zero written back
+  output logic                 update_side_failed, // of those, a side word that failed its parity
   output logic [CONTEXT_W-1:0] correct_candidate,  // the uncorrected RAM value in C
+  output logic [SIDE_W-1:0]    correct_side,       // the unchecked side word in C
   input  logic [CONTEXT_W-1:0] next_context,
   input  logic [SIDE_W-1:0]    next_side,
   output logic [2:0]           occupancy         // ops in stages A to W
@@ -163,6 +165,7 @@ module pending_table #(
   logic [SIDE_W-1:0]    u_side;
   logic                 c_discard;
   logic                 u_discarded;
+  logic                 u_side_failed;
   logic                 u_scrub;
   logic                 u_retry;
 
@@ -172,11 +175,13 @@ module pending_table #(
     u_context <= c_context;
     u_side <= c_side_raw[SIDE_W-1:0];
     u_discarded <= c_discard && !c_op.cancel;
+    u_side_failed <= c_parity_error && !c_op.cancel;
     u_scrub <= c_corrected && !c_discard && !c_op.cancel;
     u_retry <= c_corrected || c_discard || c_op.cancel;
   end
 
   assign correct_candidate = c_context_raw[CONTEXT_W-1:0];
+  assign correct_side = c_side_raw[SIDE_W-1:0];
 
   always_comb begin
     update_valid = u_op.valid;
@@ -185,6 +190,7 @@ module pending_table #(
     update_retry = u_retry;
     update_scrub = u_scrub;
     update_discard = u_discarded;
+    update_side_failed = u_side_failed;
     update_context = u_context;
     update_side = u_side;
   end
