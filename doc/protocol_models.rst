@@ -5,10 +5,8 @@ The per-flow protocol of the proxy and the pending table are model-checked with 
 Murphi models in ``formal/murphi``: the flow protocol, the plan's three-stage pipeline and
 the five-stage pending table as built. rumur turns each model into a C verifier that visits
 every reachable state of a small configuration. ``make model`` runs the design
-configurations, where they must pass, then two findings, in which the pending table as
-built breaks a rule that it should keep and must report that error, and then twenty-two
-demonstrations, each of which breaks one rule of the design and must report the error that
-the rule prevents. The traces of the flow and three-stage demonstrations are the testbench
+configurations, where they must pass, and then twenty-five demonstrations, each of which
+breaks one rule of the design and must report the error that the rule prevents. The traces of the flow and three-stage demonstrations are the testbench
 cases in ``tests/cases/murphi``, beside one
 variant written by hand (``flow_ack_before_insert_pure_ack``) that carries no held data. The
 rules that the models had to decide are listed at the end, in a form for the
@@ -171,7 +169,9 @@ operation leaves U, sees it in its result register a cycle later, and asks again
 cycle after, so a reissued operation enters A six cycles after the first. A sweep visit
 that is retried sets the sweep's index back to its own in the cycle it leaves U, so it
 enters A again five cycles after the first. The sweep's later visits already issued are
-then made a second time, after the first ones have written.
+then made a second time, after the first ones have written. Only a visit issued since the
+last rewind rewinds: each visit takes the sweep's epoch bit with it from its issue, and
+each rewind flips the bit.
 
 ==============  ===========  ===============================================================
 Operation       Owner        Effect when the context allows it
@@ -182,27 +182,34 @@ APPEND          client       the cell that admission took joins the chain of a c
                              is not free, within the flow limit; otherwise it is returned
 COMMIT          server       a SYN-ACK moves a SYN-SENT context to ESTABLISHING and loads
                              the insert tracker
-INSERT_DONE     tracker      an ESTABLISHING context moves to REPLAY when it holds cells,
-                             else it is freed
-STEP            replay       one replay step: the head frame is delivered and its cell
-                             popped; an empty chain frees the context, whatever its state
+INSERT_DONE     tracker      an ESTABLISHING context moves to REPLAY, with the number of
+                             its replay, when it holds cells, else it is freed
+STEP            replay       one replay step on its own context, in REPLAY with the
+                             replay's number: the head frame is delivered and its cell
+                             popped, and an empty chain frees the context. On any other
+                             context it changes nothing, frees a chain handed to the replay
+                             and ends the replay
 TIMER           sweep        a SYN-SENT context whose deadline has passed fires: the first
                              deadline frees held data and is re-armed, the second gives up
 ==============  ===========  ===============================================================
 
 A value read may fail its check or be corrected, at most once in a run. A corrected value
 is written back unchanged and its operation is retried. A value that fails its check is
-written back as a free context and its operation is retried; the chain that the context
-held is left behind, and the model counts those cells as lost by the error.
+written back as a free context and its operation is retried. The chain that the context
+held is freed at once, or, when the context's index is that of the replay at the head of
+the queue, handed to that replay, which frees it at its next step. A failed check here is
+an uncorrectable context word under a good side word.
 
 The model checks:
 
 * every operation that decides uses the last value written to its index (the same
   condition as the RTL's simulation assertion);
 * every cell is on the free list, on the chain of one context, taken by admission for an
-  append, or left behind by a failed check, never two of these and never none;
+  append, or on a chain handed to the replay, never two of these and never none;
 * the replay delivers a flow's held frames in order and only its own, and a replay step
-  finds its own flow replaying (or a free context);
+  acts on its own flow's context as long as that flow replays and on no other context (a
+  ghost bit of each replay records whether its context has failed a check since the
+  replay began);
 * a deadline fires once, so a visit that reads a deadline re-armed by the visit before it
   changes nothing;
 * a retried sweep visit is made again within its pass: until a visit of its index is
@@ -210,34 +217,51 @@ The model checks:
 * no state is stuck, and (in ``pending_table_liveness``) every state can return to all
   contexts free, every owner idle and no insert or replay outstanding.
 
-Cover statements confirm that the design run cancels an operation for a write in each of
+A run has one value with a check result at most, so the design configuration is checked in
+two runs: ``pending_table_corrected`` with a corrected value, and ``pending_table`` with a
+value that fails its check but without deadlines. A run that allowed either result, and one
+with a failed check and deadlines, passed the time limit (both at 31.6 million states after
+about 300 s with states still queued), so a failed check is not checked beside a timer that
+fires.
+
+Cover statements confirm that the design runs cancel an operation for a write in each of
 R, C, U and W alone, that a cancelled append, SYN-ACK and insert answer are issued again and
 take effect, that a visit after a firing reads the re-armed deadline, that a cancelled visit
-sends the sweep back, that a corrected value is written back and its operation retried, and
-that a failed value is written back free, once with a chain left behind. They also confirm a
-replay over a two-cell chain, an append that joins a replaying chain and a timer that frees
-a two-cell chain.
+sends the sweep back, that a corrected value is written back and its operation retried, that
+a failed value is written back free, once with a chain that it frees and once on a replaying
+context, and that a replay step finds another flow at its index and frees a chain handed to
+it. They also confirm a replay over a two-cell chain, an append that joins a replaying chain
+and a timer that frees a two-cell chain.
 
 The size is one context, two cells and a flow limit of two, with eight sweep positions, of
 which the positions without a context stand for the contexts left out and are visited
-without effect. One context is the smallest size at which every pair of owners collides,
+without effect, and a replay queue of two, which holds a replay whose context failed its
+check beside the replay of the next flow at its index. One context is the smallest size at which every pair of owners collides,
 and eight positions the smallest number at which a visit left for the next pass can be told
 from one made again in its own pass. Runs with two contexts and held data did not finish while the
 model was written (52 million states in 600 s, and 22 million in 300 s once requests
 arrived with the clock edges), so the sweep's rewind over two contexts is checked without
 held data and without deadlines (``pending_table_rewind_epoch`` and
-``table_sweep_skip``). The design run checks no liveness, because its liveness proof would pass the time limit.
-``pending_table_liveness`` checks it without check errors and without the sweep's ghost
-state.
+``table_sweep_skip``). The design runs check no liveness, because their liveness proof would
+pass the time limit.
+``pending_table_liveness`` checks it without check results, the sweep's ghost state and
+deadlines. With deadlines its liveness proof took it to 267 s of its 300 s limit (4,381,838
+states) on the loaded build machine.
 
 Left out are the SYN-ACK check that precedes the commit, the server RST, the context
 takeover, lost frames, a refused insert, the repeated SYN-ACK, the abort bit of a replay and
 the wait for the drain, the neighbour table, the actions and frames an operation pushes and
 the queues that carry them (their back-pressure only as an edge without an issue, which
-the design run leaves out as well), the clear after reset and resets. The chain operations
+the design runs leave out as well), a side word that fails its parity check (whose chain the
+RTL leaves off the free list), the clear after reset and resets. The RTL numbers a replay by
+its write position in the replay queue modulo 32, and the model by the number after that of
+the last queued replay, modulo the queue's size, which gives queued replays distinct numbers
+in the same way. The chain operations
 take effect in U, in the order the update stage issues them, which is the order in which
 the hold manager carries them out; admission takes its cell when the append is requested.
-A replay step delivers and pops a frame in one operation, where the RTL uses two. The flow
+A replay step delivers and pops a frame in one operation, where the RTL uses two, so the
+model has no frame in flight when a chain is handed to the replay, and it checks the
+hand-over for cell ownership only. The flow
 limit is checked at the append, where the RTL checks it at the client's first operation;
 between the two only the same client could add cells. Time passes as deadlines that are
 reached, and a deadline is reached only after the one before it has fired, since
@@ -247,24 +271,21 @@ model does not bound how long the other owners can keep the sweep from the pipel
 Results
 -------
 
-The figures are from the ``make model`` run of 22 December 2026 at 20:10 UTC on the
-shared build machine, which took 21 min 31 s in all, with a load average of about 20 during
-it. The design runs use three threads, the findings and demonstrations one. Times are
+The figures are from the ``make model`` run of 23 December 2026 at 09:24 UTC on the
+shared build machine, which took 26 min 33 s in all, with a load average of about 20 during
+it. The design runs use three threads, the demonstrations one. Times are
 wall-clock seconds and vary with the load.
 
 ===================================  ==========  ========  ==================================================
 Run                                  States      Time, s   Result
 ===================================  ==========  ========  ==================================================
-flow_protocol                        7,747,196   224       no error
-pending_pipeline                     2,654,328   186       no error
-pipeline_forwarding                  3,505,128   126       no error (liveness not checked)
-pending_table                        14,545,098  179       no error (liveness not checked)
-pending_table_liveness               1,750,382   99        no error
-pending_table_rewind_epoch           1,368,156   26        no error (liveness not checked)
-table_sweep_skip                     10,966      0         finding: invariant "a retried visit of the sweep
-                                                           is made again within its pass" failed
-table_discard_replay                 1,503,086   33        finding: a replay step found another flow at its
-                                                           index
+flow_protocol                        7,747,196   204       no error
+pending_pipeline                     2,654,328   168       no error
+pipeline_forwarding                  3,505,128   115       no error (liveness not checked)
+pending_table                        21,347,190  214       no error (liveness not checked)
+pending_table_corrected              23,016,086  220       no error (liveness not checked)
+pending_table_liveness               975,838     51        no error
+pending_table_rewind_epoch           1,368,156   17        no error (liveness not checked)
 flow_drain_at_dequeue                19,156      0         server received client data out of order
 flow_ack_before_insert               6,010       0         client received a sequence number outside the
                                                            cookie space
@@ -273,35 +294,39 @@ flow_replay_unshifted                5,771       0         server received an ac
                                                            space
 flow_synack_hit_forwarded            155,243     2         client received a sequence number outside the
                                                            cookie space
-flow_server_reset_closes_both        2,473,370   33        client received a sequence number outside the
+flow_server_reset_closes_both        2,473,370   41        client received a sequence number outside the
                                                            cookie space
-flow_reopen_on_data                  1,948,828   28        client received a sequence number outside the
+flow_reopen_on_data                  1,948,828   33        client received a sequence number outside the
                                                            cookie space
 pipeline_write_bypass_only           38,236      2         invariant "no cell is lost" failed
 pipeline_timeout_then_synack         20,390      1         invariant "no cell has two owners" failed
-pipeline_append_then_synack          5,047       0         invariant "no cell is lost" failed
-pipeline_append_then_synack_order    101,777     1         replay delivered a frame out of order
+pipeline_append_then_synack          5,047       1         invariant "no cell is lost" failed
+pipeline_append_then_synack_order    101,777     2         replay delivered a frame out of order
 pipeline_update_bypass_only          63,008      2         invariant "no cell is lost" failed
 pipeline_cancel_write_only           37,758      1         invariant "no cell is lost" failed
-pipeline_cancel_update_only          58,234      2         invariant "no cell is lost" failed
-table_cancel_left_out                9,183       0         invariant "no cell is lost" failed
+pipeline_cancel_update_only          58,234      3         invariant "no cell is lost" failed
+table_cancel_left_out                9,239       0         invariant "no cell is lost" failed
 table_stale_value                    769         0         an op decided on a value older than its index's
                                                            last write
-table_cancel_without_r               8,959       1         invariant "no cell is lost" failed
-table_cancel_without_c               16,600      0         invariant "no cell is lost" failed
-table_cancel_without_u               28,492      1         invariant "no cell is lost" failed
-table_cancel_without_w               40,435      0         invariant "no cell is lost" failed
+table_cancel_without_r               8,994       1         invariant "no cell is lost" failed
+table_cancel_without_c               17,066      1         invariant "no cell is lost" failed
+table_cancel_without_u               30,804      0         invariant "no cell is lost" failed
+table_cancel_without_w               44,440      1         invariant "no cell is lost" failed
 table_reissue_left_out               379         0         invariant "no cell is lost" failed
 table_rewind_left_out                164         0         invariant "a retried visit of the sweep is made
                                                            again within its pass" failed
+table_sweep_skip                     10,966      0         invariant "a retried visit of the sweep is made
+                                                           again within its pass" failed
+table_discard_replay                 2,286,437   64        a replay step acted on another flow's context
+table_discard_leak                   40,333      0         invariant "no cell is lost" failed
 ===================================  ==========  ========  ==================================================
 
 The flow model's state is 322 bits, the three-stage pipeline model's 102 bits and the model
-of the pending table as built 241 bits. Most of a design run with liveness goes to proving
-it after the states have been visited, on one thread: in this run the flow model visited
-its states in 54 s and the three-stage pipeline model in 94 s. The design run of the
-pending table as built visited its 14.5 million states in 175 s without liveness, and
-``pending_table_liveness`` its states in 19 s.
+of the pending table as built 266 bits (300 in its two-context run). Most of a design run
+with liveness goes to proving it after the states have been visited, on one thread: in this
+run the flow model visited its states in 46 s and the three-stage pipeline model in 74 s. The
+design runs of the pending table as built visited their 21.3 and 23.0 million states in
+about 210 s without liveness, and ``pending_table_liveness`` its states in 9 s.
 
 What the models found
 ---------------------
@@ -383,36 +408,40 @@ owner (``table_reissue_left_out``).
 made again until the sweep's next pass (``table_rewind_left_out``), so a due context can
 wait two passes instead of one.
 
-**The rewind of a later visit overrides an earlier one** (finding, as built). Two sweep
-visits of neighbouring contexts are both cancelled, the first behind the client's open of
-its context and the second behind the server's commit of its own, and in the cycle between
-their results the client issues its next operation, which takes the pipeline from the
-sweep. The first result sets the sweep's index
-back to the first context, the second sets it to the second before the sweep has issued
-again, and the first context's visit is left to the next pass (``table_sweep_skip``). The
-effect is a timer that fires one pass late, about 23 µs at 2,048 contexts, and a context
-that kept meeting the same pattern would wait longer. A sweep that remembers a bit that
-each rewind flips, and that lets only a visit issued since the last rewind rewind again,
+**Only a visit issued since the last rewind may rewind** (design review M7). This was
+found on the pending table as it was first built, where every retried visit rewound. Two
+sweep visits of neighbouring contexts are both cancelled, the first behind the client's open
+of its context and the second behind the server's commit of its own, and in the cycle
+between their results the client issues its next operation, which takes the pipeline from
+the sweep. The first result sets the sweep's index back to the first context, the second
+sets it to the second before the sweep has issued again, and the first context's visit is
+left to the next pass (``table_sweep_skip``, two contexts with the rule left out). The
+effect was a timer that fired one pass late, about 23 µs at 2,048 contexts, and a context
+that kept meeting the same pattern would have waited longer. The sweep now keeps a bit that
+each rewind flips and lets only a visit issued since the last rewind rewind again, which
 makes every retried visit again within its pass (``pending_table_rewind_epoch``, two
-contexts without held data or deadlines). The RTL has not been changed.
+contexts without held data or deadlines, and the design runs at one context).
 
-**A failed check on a replaying context can reach the next flow** (finding, as built). A
-value that fails its check is written back as a free context. When that context was
-replaying, the link's replay still holds its index, and a client ACK may open the free
-context for a new flow before the replay's next step. That step acts on the new flow's
-context as on its own: with no cells held it frees the new handshake, and with cells
-held it would replay the new flow's data to the server ahead of its handshake
-(``table_discard_replay``: the replaying context's value fails its check, and a client
-open that had been cancelled is issued again and opens the freed context). The
-design run allows a failed check on every context but one in REPLAY. Any failed check on a
-context that holds a chain also leaves the chain's cells off the free list until a ``core``
-reset, which the model counts as lost by the error rather than as an error.
+**A replay step must act on its own flow only** (design review M8). This was also found on
+the first build. A value that fails its check is written back as a free context. When that
+context was replaying, the link's replay still holds its index, and a client ACK may open
+the free context for a new flow before the replay's next step. A step that acts on whatever
+its index holds then treats the new flow's context as its own: with no cells held it frees
+the new handshake, and with cells held it replays the new flow's data to the server ahead of
+its handshake (``table_discard_replay``: the replaying context's value fails its check, and
+a client open that had been cancelled is issued again and opens the freed context). The
+replay now numbers its context and acts only on the context in REPLAY with its number.
+
+**A failed check must free the chain it read** (design review M8). When the value that
+fails its check is written back free and its chain is left, the chain's cells have no owner
+until a ``core`` reset (``table_discard_leak``). The chain is now freed at the failed
+check, or, on the index of the running replay, handed to the replay.
 
 Rules for the specification
 ---------------------------
 
 These are the rules the models check, written for the specification. Rules 1 to 10 come
-from the flow model, 11 to 14 from the three-stage pipeline model and 15 to 17 from the
+from the flow model, 11 to 14 from the three-stage pipeline model and 15 to 18 from the
 pending table as built.
 
 1. The ACK to the server is sent only when the insert has been answered, so any server
@@ -457,12 +486,15 @@ pending table as built.
     model assumes this and does not check it.
 15. An owner issues a retried operation again, whether it was cancelled, corrected or
     failed its check, and the sweep goes back to a retried visit's index.
-16. A sweep visit retried is made again within its pass. As built this fails when a later
-    visit's rewind comes before the sweep has issued the earlier one again; a rewind
-    allowed only to visits issued since the last rewind keeps it.
-17. A replay step acts only on a context of its own flow in REPLAY. As built it acts on
-    whatever its index holds, which matters only after a failed check has freed the
-    replaying context.
+16. A sweep visit retried is made again within its pass. A rewind is allowed only to a
+    visit issued since the last rewind, so a later visit's rewind never overrides an
+    earlier one before the sweep has issued it again.
+17. A replay step acts only on a context of its own flow in REPLAY, which the replay's
+    number in the context tells, and a step that finds another context ends the replay
+    without changing it.
+18. A value that fails its check frees the chain that its side word names. On the index of
+    the running replay the chain is handed to the replay, which frees it after the frame in
+    flight (rule 14).
 
 Open points
 -----------

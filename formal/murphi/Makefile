@@ -6,12 +6,11 @@ export MURPHI_BUILD := $(BUILD)
 RUN := ./run_model.sh
 RUN_ONE := MURPHI_THREADS=1 ./run_model.sh
 
-.PHONY: model design findings demonstrations
+.PHONY: model design demonstrations
 
 model:
 	@status=0; \
 	$(MAKE) --no-print-directory design || status=1; \
-	$(MAKE) --no-print-directory findings || status=1; \
 	$(MAKE) --no-print-directory demonstrations || status=1; \
 	exit $$status
 
@@ -22,21 +21,11 @@ design:
 	$(RUN) pending_pipeline pending_pipeline pass || status=1; \
 	$(RUN) pending_pipeline pipeline_forwarding pass \
 	  CANCEL_UPDATE=false CANCEL_WRITE=false BYPASS_UPDATE=true BYPASS_WRITE=true CHECK_LIVENESS=false || status=1; \
-	$(RUN) pending_table pending_table pass CHECK_LIVENESS=false || status=1; \
-	$(RUN) pending_table pending_table_liveness pass FAULTS=0 CHECK_SWEEP=false || status=1; \
+	$(RUN) pending_table pending_table pass CHECK_LIVENESS=false SCRUB=false DEADLINES=false || status=1; \
+	$(RUN) pending_table pending_table_corrected pass CHECK_LIVENESS=false DISCARD=false || status=1; \
+	$(RUN) pending_table pending_table_liveness pass FAULTS=0 CHECK_SWEEP=false DEADLINES=false || status=1; \
 	$(RUN) pending_table pending_table_rewind_epoch pass \
-	  INDICES=2 HOLD=false DEADLINES=false FAULTS=0 REWIND_EPOCH=true CHECK_LIVENESS=false || status=1; \
-	exit $$status
-
-# the pending table as built, where it breaks a rule that it should keep: must report the
-# named error until the design is changed
-findings:
-	@status=0; \
-	$(RUN_ONE) pending_table table_sweep_skip \
-	  'invariant "a retried visit of the sweep is made again within its pass" failed' \
-	  INDICES=2 HOLD=false DEADLINES=false FAULTS=0 || status=1; \
-	$(RUN_ONE) pending_table table_discard_replay "a replay step found another flow at its index" \
-	  DISCARD_REPLAY=true || status=1; \
+	  INDICES=2 HOLD=false DEADLINES=false FAULTS=0 CHECK_LIVENESS=false || status=1; \
 	exit $$status
 
 # one design rule broken each: must report the named error (one thread, so the
@@ -88,4 +77,11 @@ demonstrations:
 	$(RUN_ONE) pending_table table_rewind_left_out \
 	  'invariant "a retried visit of the sweep is made again within its pass" failed' \
 	  REWIND=false || status=1; \
+	$(RUN_ONE) pending_table table_sweep_skip \
+	  'invariant "a retried visit of the sweep is made again within its pass" failed' \
+	  INDICES=2 HOLD=false DEADLINES=false FAULTS=0 REWIND_EPOCH=false || status=1; \
+	$(RUN_ONE) pending_table table_discard_replay "a replay step acted on another flow's context" \
+	  STEP_OWN=false || status=1; \
+	$(RUN_ONE) pending_table table_discard_leak 'invariant "no cell is lost" failed' \
+	  DISCARD_FREES=false || status=1; \
 	exit $$status

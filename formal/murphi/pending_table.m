@@ -8,6 +8,7 @@ const
   CELLS: 2;
   FLOW_LIMIT: 2;     -- cells a flow holds, and frames appended over a flow's life
   FAULTS: 1;         -- values failing or corrected by their check in one run
+  REPLAYS: INDICES + FAULTS;  -- replays queued or running, a stale one a fault
 
   -- An op in A is cancelled when an op of its index in R, C or U will write, or W writes.
   CANCEL_R: true;
@@ -16,9 +17,10 @@ const
   CANCEL_W: true;
   REISSUE: true;         -- an owner issues a retried op again
   REWIND: true;          -- a retried visit sends the sweep back to its index
-  REWIND_EPOCH: false;   -- only a visit issued since the last rewind rewinds (not built)
+  REWIND_EPOCH: true;    -- only a visit issued since the last rewind rewinds
   DISCARD: true;         -- a value failing its check may be read
-  DISCARD_REPLAY: false; -- even the value of a replaying context
+  DISCARD_FREES: true;   -- a value failing its check frees the chain it read
+  STEP_OWN: true;        -- a replay step acts only on its own flow in REPLAY
   SCRUB: true;           -- a corrected value may be read
   STALLS: false;         -- edges without an issue, the action or chain queue full
   HOLD: true;            -- held data, its appends and replay
@@ -27,7 +29,7 @@ const
   -- checks
   CHECK_VALUE: true;       -- an op that decides uses the last value written to its index
   CHECK_SWEEP: true;       -- a retried visit is made again within its pass
-  CHECK_REPLAY: true;      -- a replay step finds its own flow replaying
+  CHECK_REPLAY: true;      -- a replay step acts on its own flow, and only on it
   CHECK_LIVENESS: true;
 
 type
@@ -38,6 +40,7 @@ type
   Held: 0..FLOW_LIMIT;
   FreeCount: 0..CELLS;
   Faults: 0..FAULTS;
+  Number: 0..REPLAYS-1;  -- a replay's number, distinct among those queued or running
 
   Kind: enum { OPEN, APPEND, COMMIT, INSERT_DONE, STEP, TIMER };
   -- in order of priority at issue
@@ -55,6 +58,7 @@ type
     tail: Cell;
     retries: 0..1;
     flow: boolean;
+    number: Number;      -- REPLAY only, the side word's opened field
   end;
 
   Op: record
@@ -93,6 +97,8 @@ type
   Replay: record
     index: Index;
     flow: boolean;
+    number: Number;
+    live: boolean;       -- ghost: its context has not failed a check since the replay began
   end;
 
 var
@@ -119,12 +125,14 @@ var
   inserting: boolean;                 -- the tracker holds an outstanding insert
   insert_index: Index;
   insert_flow: boolean;
-  replays: array [0..INDICES-1] of Replay;
-  replay_count: 0..INDICES;
+  replays: array [0..REPLAYS-1] of Replay;
+  replay_count: 0..REPLAYS;
+  orphan: boolean;                    -- a chain handed to the running replay by a failed check
+  orphan_tail: Cell;
+  orphan_held: Held;
 
   -- ghost
   frame: array [Cell] of Frame;
-  lost: array [Cell] of boolean;      -- left by a value that failed its check
   appended: array [Index] of Held;
   delivered: array [Index] of Held;
   reached: array [Index] of 0..2;     -- deadlines passed since the open
@@ -149,7 +157,7 @@ end;
 function Same(x: Context; y: Context): boolean;
 begin
   return x.state = y.state & x.held = y.held & x.retries = y.retries & x.flow = y.flow
-         & (x.held = 0 | x.tail = y.tail);
+         & (x.held = 0 | x.tail = y.tail) & (x.state != REPLAY | x.number = y.number);
 end;
 
 -- The value a new read would see: the write in W, else the RAM
@@ -236,9 +244,19 @@ begin
   x := tail;
   for k := 1 to held do
     x := link[x];
-    lost[x] := true;
     undefine frame[x];
   end;
+end;
+
+procedure EndReplay();
+begin
+  for k: 0..REPLAYS-1 do
+    if k + 1 < REPLAYS then
+      replays[k] := replays[k + 1];
+    end;
+  end;
+  undefine replays[REPLAYS - 1];
+  replay_count := replay_count - 1;
 end;
 
 -- Update stage: the decision of one op on the value it read
@@ -247,6 +265,7 @@ var before: Context;
     i: Index;
     head: Cell;
     x: Cell;
+    own: boolean;
 begin
   before := u.value;
   next := before;
@@ -297,8 +316,16 @@ begin
     if before.state = ESTABLISHING then
       if before.held > 0 then
         next.state := REPLAY;
+        -- the numbers of the queue run on from its last entry; any will do for an empty queue
+        if replay_count = 0 then
+          next.number := 0;
+        else
+          next.number := (replays[replay_count - 1].number + 1) % REPLAYS;
+        end;
         replays[replay_count].index := i;
         replays[replay_count].flow := insert_flow;
+        replays[replay_count].number := next.number;
+        replays[replay_count].live := true;
         replay_count := replay_count + 1;
       else
         next.state := FREE;
@@ -306,12 +333,25 @@ begin
     end;
     undefine insert_flow;
 
-  -- As built, a step acts on the chain and count it reads, whatever the state.
+  -- A step acts on its own context, the one in REPLAY with its number, or else frees a chain
+  -- handed to it and ends. Without STEP_OWN it acts on whatever it reads.
   case STEP:
-    if CHECK_REPLAY & before.state != FREE & (before.state != REPLAY | before.flow != replays[0].flow) then
-      error "a replay step found another flow at its index";
+    own := !STEP_OWN | before.state = REPLAY & before.number = replays[0].number;
+    if CHECK_REPLAY & own & !replays[0].live & before.state != FREE then
+      error "a replay step acted on another flow's context";
     end;
-    if before.held > 0 then
+    if CHECK_REPLAY & !own & replays[0].live then
+      error "a replay step passed over its own flow";
+    end;
+    if !own then
+      if orphan then
+        PushChain(orphan_tail, orphan_held);
+        orphan := false;
+        undefine orphan_tail;
+        undefine orphan_held;
+      end;
+      EndReplay();
+    elsif before.held > 0 then
       head := link[before.tail];
       if frame[head].index != i | frame[head].flow != replays[0].flow then
         error "replay delivered another flow's frame";
@@ -331,13 +371,8 @@ begin
       end;
     else
       next.state := FREE;
-      for k: 0..INDICES-1 do
-        if k + 1 < INDICES then
-          replays[k] := replays[k + 1];
-        end;
-      end;
-      undefine replays[INDICES - 1];
-      replay_count := replay_count - 1;
+      undefine next.number;
+      EndReplay();
     end;
 
   case TIMER:
@@ -514,9 +549,19 @@ begin
     | (Deciding() & u.kind = TIMER & u.value.state = SYN_SENT & u.value.retries = 0 & reached[u.index] = 1);
   cover "a value failing its check is written back free"
     FAULTS = 0 | !DISCARD | (u.valid & !u.cancel & u.index < INDICES & u.check = FAILED & u.value.state != FREE);
-  cover "a value failing its check leaves its chain"
+  cover "a value failing its check frees its chain"
     FAULTS = 0 | !DISCARD | !HOLD
     | (u.valid & !u.cancel & u.index < INDICES & u.check = FAILED & u.value.held > 0);
+  cover "a value failing its check on a replaying context"
+    FAULTS = 0 | !DISCARD | !HOLD
+    | (u.valid & !u.cancel & u.index < INDICES & u.check = FAILED & u.value.state = REPLAY);
+  cover "a replay step finds another flow at its index"
+    FAULTS = 0 | !DISCARD | !HOLD
+    | (Deciding() & u.kind = STEP & u.value.state != FREE
+       & !(u.value.state = REPLAY & u.value.number = replays[0].number));
+  cover "a replay step frees the chain handed to it"
+    FAULTS = 0 | !DISCARD | !HOLD
+    | (Deciding() & u.kind = STEP & orphan & !(u.value.state = REPLAY & u.value.number = replays[0].number));
   cover "a corrected value is written back and its op issued again"
     FAULTS = 0 | !SCRUB | (u.valid & !u.cancel & u.index < INDICES & u.check = CORRECTED);
   undefine new_w;
@@ -526,9 +571,23 @@ begin
     retry := u.cancel | u.check != CLEAN;
     if !u.cancel then
       if u.check = FAILED then
-        -- written back as a free context, and its chain is left behind
+        -- written back as a free context; its chain is freed, or handed to the running replay
+        -- of its index, which frees it after the frame in flight
+        for k: 0..REPLAYS-1 do
+          if k < replay_count & u.value.state = REPLAY & replays[k].index = i then
+            replays[k].live := false;
+          end;
+        end;
         if u.value.held > 0 then
-          LoseChain(u.value.tail, u.value.held);
+          if !DISCARD_FREES then
+            LoseChain(u.value.tail, u.value.held);
+          elsif replay_count > 0 & replays[0].index = i & !orphan then
+            orphan := true;
+            orphan_tail := u.value.tail;
+            orphan_held := u.value.held;
+          else
+            PushChain(u.value.tail, u.value.held);
+          end;
         end;
         next := Idle(u.value.flow);
       elsif u.check = CORRECTED then
@@ -613,7 +672,6 @@ begin
     visits[i] := false;
   end;
   undefine frame;
-  for x: Cell do lost[x] := false; end;
 
   undefine link;
   for x: Cell do
@@ -644,6 +702,9 @@ begin
   undefine insert_flow;
   undefine replays;
   replay_count := 0;
+  orphan := false;
+  undefine orphan_tail;
+  undefine orphan_held;
   faults := 0;
 end;
 
@@ -662,7 +723,7 @@ begin
   case SERVER_SYN_ACK:
     return server.phase = IDLE & !inserting;
   case INSERT_ANSWER:
-    return i = 0 & inserting & tracker.phase = IDLE;
+    return i = 0 & inserting & tracker.phase = IDLE & replay_count < REPLAYS;
   -- one flow at a time, the next frame once the last has left
   case REPLAY_STEP:
     return i = 0 & replay_count > 0 & replayer.phase = IDLE;
@@ -706,7 +767,7 @@ ruleset check: Check; stall: boolean; event: Event; i: Index do
     & (check = CLEAN
        | (c.valid & !c.cancel & c.index < INDICES & faults < FAULTS
           & (check = CORRECTED & SCRUB
-             | check = FAILED & DISCARD & (DISCARD_REPLAY | c.value.state != REPLAY))))
+             | check = FAILED & DISCARD)))
     & Allowed(event, i)
   ==>
   begin
@@ -717,16 +778,16 @@ end;
 
 -- Checks
 
--- Each cell is on the free list, on the chain of one context, taken for an append, or left
--- by a value that failed its check. 0 when that holds, 1 when a cell has no owner, 2 when
--- one has two (a broken link counts as two).
+-- Each cell is on the free list, on the chain of one context, taken for an append, or on a
+-- chain handed to the replay. 0 when that holds, 1 when a cell has no owner, 2 when one has
+-- two (a broken link counts as two).
 function Ownership(): 0..2;
-var owners: array [Cell] of 0..CELLS + INDICES + 2;
+var owners: array [Cell] of 0..CELLS + INDICES + 3;
     p: Cell;
     x: Context;
 begin
   for y: Cell do
-    owners[y] := lost[y] ? 1 : 0;
+    owners[y] := 0;
   end;
 
   if free_count > 0 then
@@ -751,6 +812,16 @@ begin
         if owners[p] > CELLS + INDICES then return 2; end;
         owners[p] := owners[p] + 1;
       end;
+    end;
+  end;
+
+  if orphan then
+    p := orphan_tail;
+    for k := 1 to orphan_held do
+      if isundefined(link[p]) then return 2; end;
+      p := link[p];
+      if owners[p] > CELLS + INDICES then return 2; end;
+      owners[p] := owners[p] + 1;
     end;
   end;
 
@@ -785,4 +856,4 @@ liveness "every flow and cell can be released"
   !CHECK_LIVENESS
   | ((forall i: Index do LatestState(i) = FREE end)
      & tracker.phase = IDLE & server.phase = IDLE & client.phase = IDLE & replayer.phase = IDLE
-     & !inserting & replay_count = 0);
+     & !inserting & replay_count = 0 & !orphan);
