@@ -570,13 +570,15 @@ Findings of the protocol models
        before the sweep has issued again, so the first context's visit waits for the next pass
        of the sweep and its timer fires a pass late.
      - low
-     - None in the RTL yet. A rewind allowed only to a visit issued since the last rewind (one
-       bit that each rewind flips) makes every retried visit again within its pass in the
-       model. The specification's bound of one pass holds only without this case.
-     - open
-     - Murphi finding ``table_sweep_skip`` and the run ``pending_table_rewind_epoch`` of the
-       proposed rule (1,368,156 states, no error); link unit test ``sweep_rewind_overridden``,
-       a known miss at one of its 13 offsets of the client's operation
+     - A rewind is allowed only to a visit issued since the last rewind: each visit carries an
+       epoch bit that each rewind flips. Every retried visit is made again within its pass, and
+       the specification's bound of one pass holds.
+     - fixed and tested
+     - link unit test ``sweep_rewind_overridden`` at 13 offsets of the client's operation, in
+       both variants, which failed at one of them before the fix and is caught by the planted
+       fault ``sweep_rewind_any_epoch``; Murphi runs ``pending_table`` and
+       ``pending_table_rewind_epoch`` with the rule, and the demonstration ``table_sweep_skip``
+       without it
    * - M8
      - A value that fails its check on a replaying context is written back free. A client ACK
        opens the context for a new flow before the replay's next step, and that step acts on
@@ -584,16 +586,20 @@ Findings of the protocol models
        flow's held data to the server ahead of its handshake. A failed check on any context
        that holds a chain leaves the chain's cells off the free list until a ``core`` reset.
      - low (needs an uncorrectable error)
-     - None yet. A replay step that checks for its own flow in REPLAY, and a failed check that
-       frees the chain it read, would close both.
-     - open
-     - Murphi finding ``table_discard_replay``; the design run counts a left chain's cells as
-       lost by the error; planned: a test with a double-bit error on a replaying context, which
-       needs a bench that joins the link controller to the hold manager (the link unit test
-       leaves the hold ports unconnected)
+     - A replay step acts only on the context in REPLAY that holds the replay's number, and a
+       failed check frees the chain that its side word names, through the running replay on
+       that replay's index (specification, section *Failed checks (M8)*). A side word that
+       fails its parity still leaves its chain off the free list.
+     - fixed, test planned
+     - Murphi run ``pending_table`` with a failed check on a replaying context, and the
+       demonstrations ``table_discard_replay`` and ``table_discard_leak`` without each half of
+       the fix; planned: a test with a double-bit error on a replaying context on a bench that
+       joins the link controller to the hold manager
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The
 model of the pending table as built checks one context with held data, and two contexts only
 for the sweep's rewind, without held data or deadlines, because runs with two contexts and held
-data passed 22 million states in 300 s without finishing.
+data passed 22 million states in 300 s without finishing. It checks a failed check only without
+timer deadlines, for the same reason, and it delivers and pops a replayed frame in one step, so
+it does not show the frame in flight that the hand-over of M8 protects.

@@ -894,7 +894,8 @@ SECDED(144,135) in the IPv4 variant and 512 of SECDED(338,328) in the dual-stack
 side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
-free context, and its operation is issued again, so it finds the context free.
+free context, and its operation is issued again, so it finds the context free. What then happens
+to the context's held chain and replay is given under *Failed checks (M8)* below.
 
 =========  =============  ==============  ===================================================
 IPv4 bits  Dual bits      Field           Meaning
@@ -924,7 +925,8 @@ Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
 Bits     Field        Meaning
 =======  ===========  ===========================================================
 52       parity       even parity over bits [51:0]
-51:44    opened       low eight bits of the link's tick count when the context opened
+51:44    opened       low eight bits of the link's tick count when the context opened;
+                      in REPLAY, the number of the context's replay (0 to 31)
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
 31:30    retries      SYNs retransmitted so far
 29:16    hold tail    last cell of the held chain
@@ -964,20 +966,61 @@ writes (the link controller synthesized out of context with ``synth_ecp5 -nowide
 A retried sweep visit, cancelled or corrected, is made again five cycles after the first at the
 earliest, and the visits that the sweep issued behind it are made a second time, each after its
 first has written. A second visit of a context that the first fired reads the re-armed deadline and
-changes nothing, since deadlines are at least 16 timer units apart. As built, a visit can still be
-left for the next pass: when two visits of neighbouring contexts are retried and another owner
-takes the pipeline in the cycle between their results, the second rewind overrides the first before
-the sweep has issued again, and the first context's timer fires one pass late (design review M7).
-Allowing a rewind only to a visit issued since the last rewind would keep every retried visit in
-its pass.
-
-A context whose value fails its check is written back free, and the chain it held stays off the
-free list until a ``core`` reset. When that context was replaying, the link's replay still holds
-its index and acts on whatever flow opens the context next (design review M8).
+changes nothing, since deadlines are at least 16 timer units apart. Only a visit issued since the
+last rewind sends the sweep back. The sweep keeps an epoch bit, which every rewind flips and every
+visit takes with it from its issue, and a retried visit whose epoch is no longer the sweep's was
+issued before the last rewind. The sweep, which has gone back to an earlier index, reaches that
+visit's index again on its way. Without this rule, two retried visits of neighbouring contexts
+with another owner's operation between their results both rewound the sweep, the second before the
+sweep had issued again, and the first context waited for the next pass (design review M7). So
+every retried visit is made again within its pass, and a due context fires within one pass of the
+sweep (below).
 
 The Murphi model of the pending table as built (document *Protocol models*) checks the five
-stages, the cancellation, the owners' reissue and the sweep's rewind at one context, and the
-rewind alone at two.
+stages, the cancellation, the owners' reissue, the sweep's rewind and the rules of the next section
+(without timer deadlines) at one context, and the rewind alone at two.
+
+Failed checks (M8)
+~~~~~~~~~~~~~~~~~~
+
+A context that fails its check has lost its flow, state and cookie fields, so the link controller
+frees it, as above, and gives its held data up. The failure is found by the first operation that
+reads the context, at the latest by the sweep's next visit, within one pass. The side word keeps
+its own parity, and when it passes, its hold tail and hold count still name the chain. The
+operation that reads the failed value, whichever owner issued it, acts on the chain as the first
+row below that matches says. The clear after reset is the exception, because it reads the words
+left from before the reset, whose cells the hold manager has already returned. The link's running
+replay is the one that the link has taken from its replay queue and not yet ended.
+
+====================================================  ==============================================
+Case                                                  Held chain
+====================================================  ==============================================
+side word fails its parity check                      left off the free list until a ``core`` reset,
+                                                      because nothing names it
+hold count zero                                       none
+context index is the index of the link's running      handed to the replay, which lets a frame
+replay                                                that it is replaying finish, pops that
+                                                      frame's cells, frees the rest of the chain
+                                                      and ends
+any other                                             freed at once (chain operation free)
+====================================================  ==============================================
+
+A freed chain returns every cell to the free list and to the link's quota, as every way out of the
+hold buffer does, and ``HC_CELLS_FREED`` counts them. No link counter counts a failed check. The
+held data is never replayed, and the flow's client sends it again after its retransmission timeout.
+When the flow's insert has been answered, those segments hit the splice table and are spliced and
+forwarded, since no context holds the flow any more.
+
+A replay acts only on its own flow's context. Each replay has a number from 0 to 31, the write
+position of its entry in the link's replay queue counted modulo 32, and no two of the at most 17
+replays that are queued or running at once share a number. When the end of an insert moves a
+context to REPLAY, it writes the replay's number in the side word's opened field. A replay step
+acts only on a context in REPLAY whose opened field holds the replay's own number. A step that
+finds anything else writes the context back unchanged, replays, pops and frees nothing of its
+chain, and ends the replay, after freeing a chain handed to the replay as in the table. So a flow
+that opens the freed context, and any later flow there, keeps its handshake and held data, is
+replayed by its own replay with its own Δ, and never receives the held data of the flow that
+failed its check.
 
 Client segments
 ~~~~~~~~~~~~~~~
@@ -1198,10 +1241,11 @@ and the give-up comes at about 15 s after the first SYN, 125 ticks later at most
 
 A context is due when the unit count has reached its deadline, compared modulo 4,096 (a deadline
 up to 2,047 units in the past is due). A sweep visits the link's contexts continuously, one a
-cycle whenever the pipeline has no other operation, and fires a due context at its first visit,
-within one pass of the sweep (2,048 cycles, 23 µs, longer while other operations take the
-pipeline). The frames of contexts due in the same unit therefore leave in the sweep's order from
-wherever it stands. The C++ flow model fires them at the unit boundary in index order. The order
+cycle whenever the pipeline has no other operation, and fires a due context at its first visit, or
+at that visit's repeat within the same pass when the visit is retried, so within one pass of the
+sweep (2,048 cycles or 23 µs in the IPv4 variant and 512 cycles in the dual-stack one, longer
+while other operations take the pipeline). The frames of contexts due in the same unit therefore
+leave in the sweep's order from wherever it stands. The C++ flow model fires them at the unit boundary in index order. The order
 is free, and the testbench does not depend on it. Timers keep running while the link's proxy is
 disabled.
 
@@ -1402,7 +1446,8 @@ When the insert of a flow has been answered with success, the link controller se
 the server as before. A context with an empty chain is then freed. A context that holds cells
 moves to a fourth state, REPLAY (state 3), in which it stays allocated until its replay has
 drained, and no timer fires and no takeover takes it. It keeps the flow, the client ISN and the
-cookie fields as a successful insert leaves them, and Δ is kept with the link's replay. A server
+cookie fields as a successful insert leaves them, and Δ is kept with the link's replay, whose
+number the context keeps in its side word (section *Failed checks (M8)*). A server
 SYN-ACK that hits while its context is in REPLAY finds no free context and is dropped
 (``LC_SEGMENT_DROPS``). The held frames are replayed to the server in chain order, each as
 one segment a payload chunk, chunk 0 first. The flow's ACK leaves the server port ahead of the
@@ -1500,6 +1545,9 @@ hold timeout                       the chain is freed at the SYN retransmission 
                                    HOLD_TIMEOUT names, and counts ``LC_HOLD_TIMEOUTS``; the
                                    context stays and later data may be held again
 insert refused or errored          RSTs to both ends, context and chain freed
+context fails its check            chain freed unless its side word fails its parity
+                                   check, after the frame being replayed when the context's
+                                   replay is running (section *Failed checks (M8)*)
 ``sram`` reset                     chains with a write in flight are freed (below)
 ``core`` reset                     every cell returns to the free list when it is rebuilt
 =================================  ==========================================================
