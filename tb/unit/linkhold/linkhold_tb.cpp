@@ -867,10 +867,6 @@ void test_replay_error_new_flow_without_data() {
 
 }  // namespace
 
-const char M8_REASON[] =
-    "a context that fails its check leaves its held chain off the free list, and a replay's next step "
-    "acts on whatever its context holds then (design review M8)";
-
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   Verilated::threadContextp()->errorLimit(1 << 30);
@@ -884,14 +880,7 @@ int main(int argc, char **argv) {
 
   // Cases that the RTL as built fails, with their reason. They still run and print their
   // failures, but do not fail the run; one that passes does, so that the list is kept exact.
-  const std::map<std::string, std::string> listed_misses = {
-      {"waiting_error_frees_chain", M8_REASON},
-      {"replay_error_frees_chain", M8_REASON},
-      {"replay_step_finds_error", M8_REASON},
-      {"queued_replay_error", M8_REASON},
-      {"replay_error_new_flow_with_data", M8_REASON},
-      {"replay_error_new_flow_without_data", M8_REASON},
-  };
+  const std::map<std::string, std::string> listed_misses = {};
 
   struct Case {
     const char *name;
