@@ -83,13 +83,16 @@ x = 69, across the die from its MAC.
 
 ## Routing
 
-Seed 1 was left routing. Router1 left 56,230 arcs after 5,619 s, 48,473 after 6,919 s and 30,602
-after 13,036 s, where the netlist of 338208c at 72 % had finished in 4,890 s. Seeds 2 and 3 were stopped after 5,746
+Seed 1 was left routing. Router1 left 56,230 arcs after 5,619 s, 48,473 after 6,919 s, 30,602
+after 13,036 s and 20,997 after 16,497 s, when it was stopped for the session's last checks. The
+netlist of 338208c at 72 % had finished in 4,890 s. Seed 2 of 7933a4a was stopped after 8,453 s
+with 65,847 arcs left. Seeds 2 and 3 were stopped after 5,746
 and 4,636 s with 61,662 and 70,300 arcs left, for the next netlist.
 
     Info:     700000 |   212663     483741 |  441   546 |     56230|      11.23    5619.43|
     Info:     781000 |   250053     527184 |  468   532 |     48473|      13.17    6919.35|
     Info:    1003000 |   355334     643344 |  523   477 |     30602|      78.43   13036.12|
+    Info:    1117000 |   411758     700892 |  569   431 |     20997|      27.58   16496.56|
 
 ## Link controller regions
 
