@@ -590,11 +590,14 @@ Findings of the protocol models
        failed check frees the chain that its side word names, through the running replay on
        that replay's index (specification, section *Failed checks (M8)*). A side word that
        fails its parity still leaves its chain off the free list.
-     - fixed, test planned
+     - fixed and tested
      - Murphi run ``pending_table`` with a failed check on a replaying context, and the
        demonstrations ``table_discard_replay`` and ``table_discard_leak`` without each half of
-       the fix; planned: a test with a double-bit error on a replaying context on a bench that
-       joins the link controller to the hold manager
+       the fix; unit bench ``tb/unit/linkhold``, which joins a link controller to the hold
+       manager, cases ``waiting_error_frees_chain``, ``replay_error_frees_chain``,
+       ``replay_step_finds_error``, ``queued_replay_error``, ``replay_error_new_flow_with_data``
+       and ``replay_error_new_flow_without_data``, all six failing on the link controller of
+       commit 299fda0 and passing with the fix, in both variants
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The
