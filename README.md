@@ -16,12 +16,12 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL of both variants with Verilator and Yosys (read_slang), runs the flow model's unit
 tests, the pin plan check with its planted faults and the unit testbenches, runs the top-level
-testbench against the flow model with every case of the IPv4 variant and a subset of 21 cases of
+testbench against the flow model with every case of the IPv4 variant and a subset of 22 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit 585ba0c, with an empty
-HOME, took 30 minutes on this machine; the IPv4 testbench took 21 minutes with 4 jobs, the
-dual-stack subset 8, and each synthesis runs beside them on one core. Tools used:
+show the checks catch them. A dry run of CI from a clean clone of commit 17594a5, with an empty
+HOME, took 28 minutes on this machine; the IPv4 testbench took 16 minutes with 4 jobs, the
+dual-stack subset 7, and each synthesis runs beside them on one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
@@ -55,8 +55,8 @@ Targets run outside CI:
 
 ## Status
 
-The top-level testbench of the IPv4 variant gives 48 passed, 0 failed, 1 skipped and 3 known
-misses (seed 1) in a CI dry run from a clean clone of commit 585ba0c, whose design, tests and flow
+The top-level testbench of the IPv4 variant gives 50 passed, 0 failed, 1 skipped and 3 known
+misses (seed 1) in a CI dry run from a clean clone of commit 17594a5, whose design, tests and flow
 this commit carries unchanged, and the other figures come from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
 carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
 controller, with its wider buckets, five-word splice entries and 512 contexts a link. IPv6 hold
@@ -77,11 +77,12 @@ the device (known issue 4).
 | Synchronous FIFO in LUT RAM with its head word shown ahead of the read | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
 | Link controller: SipHash cookies (a whole SipRound a cycle in the dual-stack variant), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
+| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8) | built | `tb/unit/linkhold` in both variants, eight cases |
 | IPv6 hold and replay of the dual-stack variant | not built | early IPv6 data is refused and counted (`LC_DATA_REFUSED`); `ipv6_hold_replay` reports itself not run |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 48
+the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 50
 passed, 0 failed, 1 skipped and 3 known misses (seed 1). The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
@@ -114,7 +115,7 @@ parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 written from the specification: handshakes on all four links, spliced IPv6 data, a SYN flood,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
 flows mixed on every link, aging, a `core` reset and held IPv6 data. In the CI dry run of commit
-585ba0c its CI subset gave 19 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
+17594a5 its CI subset of 22 cases gave 20 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
 IPv6 hold, and `ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6
 SYN flood, aging and `core` reset cases run in `make testbench-dual-full` only and were last run
 on a tree before the final rebase. The flow model's 95 unit tests pass.
@@ -232,7 +233,20 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    every copy apart and adds 126 flip-flops, and `make pack` checks every copy
    (`flow/check_copies.py`). The lookup engine's `final_select_copies`, once listed as merged in
    the IPv4 variant, is the constant 1 there, since an IPv4 entry is read in one beat, and the
-   check now lists it as constant.
+   check now lists it as constant. The first netlist with the copies apart (commit 299fda0, 81 %)
+   placed at seeds 1 to 3 with `core` estimated at 53.30, 61.66 and 54.38 MHz, and router1 had
+   20,997 arcs left after 16,497 s at seed 1 when it was stopped, where the 72 % netlist of
+   338208c routed in 4,890 s (`runs/pnr-10-routing-demand.md`). The routing demand is highest
+   along the block RAM row at y = 46, where the link controllers' cookie results and 144-bit
+   context reads run; each controller keeps 29 EBR, 16 of them for its 2,048 contexts, which span
+   about 40 columns of a row. The worst estimated `core` paths now lie inside the link controllers
+   and from the splice SRAM controller's response into the lookup engine, whose lookup time
+   leaves no cycle for a register there (item 24). The local slices' ready, which crossed the die
+   and back, is off those paths since the forwarded and built-frame lanes got a slice at each end
+   (commit 7933a4a; `core` 58.98 and 59.86 MHz estimated). Link controller regions, a fifth form
+   of region for the core units, did not place: the strict legaliser ran 26 minutes against 9
+   without them and was stopped. Routing at 81 % exceeds the three hours that a session allows, so
+   the area of the IPv4 variant, not only its paths, limits the next routed run.
    The dual-stack variant does not fit the device (item 4).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
@@ -250,8 +264,14 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    matches a flow's replayed segments right behind its own ACK, while the specification lets
    later flows' ACKs and other built frames go first (`runs/hold-writers-replay-phase.md`). The
    link controller's replay queue, which left room for only three flows, now holds 16 (commit
-   d049edc). A replay rate that meets the admitted rate needs the segments of the four server
-   ports built side by side. A forwarded frame decided right behind a replayed segment is not
+   d049edc). Since commit 2e98b8d the manager copies each link's head frame whole into a block RAM
+   of its own and a sender a link builds the segments from it, so the four server ports replay
+   side by side (hold unit test seeds 1 to 3, four planted faults caught; 124.25 MHz, 5,318 LUT4
+   and 23 EBR out of context at seed 1). The three cases still fail in their replay phase, as
+   listed above: SYN-ACKs dropped at the server parsers, and the bench's order of a flow's
+   replayed segments behind its own ACK, which the specification does not require. The bench's
+   matching rule was not changed in this tree, and the replay rate at the pins was not
+   measured. A forwarded frame decided right behind a replayed segment is not
    dropped (`latency_64_behind_replay`, worst 2.97 µs with none dropped, and
    `hold_client_rst_during_replay` pass, seed 1). `hold_replay_all_links` and
    `hold_timeout_silent_server` pass, and so do three protocol-model traces of the hold buffer.
@@ -272,7 +292,11 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    and 88,943 flip-flops against 83,640 (CI dry run of commit 7eb91a1). After the area cuts of
    the link controllers, the lookup engine, the parsers and the hold manager it packs into
    89,238 logic cells (106.7 %) and 71,934 flip-flops (commit ebf6d38; 89,045 and 72,063 with
-   the register copies kept apart, CI dry runs of 1a1cffd and 585ba0c), and `make pack-dual`
+   the register copies kept apart, CI dry runs of 1a1cffd and 585ba0c). The parser cut of the
+   close record's tuple copy and request select (`runs/area-parser-dual-cut.md`) takes it to
+   87,187 logic cells (104.2 %) and 73,447 flip-flops in the CI dry run of 17594a5, whose IPv4
+   variant packs into 68,550 logic cells (82.0 %) and 54,532 flip-flops with the hold manager's
+   replay senders and the lane slices, and `make pack-dual`
    reports the overrun as a known miss of the pack check. `flow/area.py` on the same synthesis
    gives 68,536 LUT4 against about 55,000, 18,514 more than the IPv4 variant against the 8,800
    estimated, in the parsers (+4,379), the cookie engines' whole-round SipHash cores (+3,530),
@@ -332,12 +356,17 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    an RST freed is now deleted (M6), but an entry that outlives both ends still takes the tuple's
    next connection until the idle timeout deletes it, 3.4 to 4.6 h after its last segment. The
    Murphi model of the pending table as built checks one context with held data, and two
-   contexts only for the sweep's rewind. It found two weaknesses, both open. A cancelled sweep
-   visit whose rewind is overridden by the next one waits a whole pass, about 23 µs, which the
-   link unit test's phase `sweep_rewind_overridden` shows as a known miss (M7); a fix is checked
-   in the model but not built. A context that fails its ECC check while replaying leaks its chain,
-   and the replay then acts on the next flow opened at that index (M8, no unit test yet, because
-   the link unit bench does not connect the hold manager's ports).
+   contexts only for the sweep's rewind. The two weaknesses it found are now fixed. A retried
+   sweep visit rewinds the sweep only when it was issued since the last rewind (one epoch bit a
+   rewind), so a later visit's rewind no longer makes an earlier one wait a pass, and the link
+   unit test's phase `sweep_rewind_overridden` passes in both variants (M7). A replay step acts
+   only on the context in REPLAY that holds its replay's number, and a context that fails its
+   check frees the chain its side word names (M8). The unit bench `tb/unit/linkhold`, which joins
+   a link controller to the hold manager, plants double-bit errors in waiting, replaying and
+   queued contexts and at the replay's own step; its six cases fail on the earlier link
+   controller and pass with the fix in both variants. A side word that fails its parity still
+   leaves its chain off the free list until a `core` reset. The Murphi model checks a failed
+   check only without timer deadlines.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
     9.6 ns, which rests on assumed SRAM and board figures. The idle cycle between a write and a
     read leaves 4.75 ns between the two drivers with the same assumed figures, and 0.75 ns
@@ -371,9 +400,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     flood sent that way. TCP inside tunnels (IP in IP, GRE) and behind ESP or AH is bridged
     unchecked. The IPv4 variant drops IPv6 multicast listener queries by default, and the
     dual-stack walk follows their hop-by-hop header to ICMPv6 and bridges them. Behind stacked
-    tags both variants apply the first-next-header rule, and the parser bridges an IPv6 frame
-    whose version is not 6 where the flow model takes it as unchecked, which was found by reading
-    the code and is not tested. A frame behind a dropped oversize frame waits as behind a
+    tags both variants apply the first-next-header rule, and IPv6 there is unchecked TCP whatever
+    its version field, while IPv4 there needs version 4 and an IHL of at least 5
+    (`stacked_ipv6_version_unchecked`, `stacked_ipv4_version_bridged` and the datapath unit
+    test's stacked-tag phases, both variants and both policy settings). A frame behind a dropped oversize frame waits as behind a
     forwarded one. The top-level cases `tcp_fragments_to_server`, `unchecked_tcp_forms` and, in
     the dual-stack variant, `ipv6_unchecked_forms` cover the forms at the pins; frames over 1,920
     bytes and a third tag only the datapath unit test and the flow model's unit tests.
@@ -462,12 +492,14 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     after the derive step and is needed no earlier than 21 cycles after it, which only the link
     unit test's assertion checks, since the top-level testbench is built without assertions; an
     action frame offered right after a write to the same neighbour entry now takes the new
-    entry. A planted fault that makes the dual-stack cookie message use the live slot counter in
-    place of its copy went uncaught, because no test steps the counter during a hash, and it is
-    not in the fault list. The lookup engine's request slices hold a request while the engine
+    entry. The link unit test's phase `cookie_slot_step_during_hash` steps the slot counter and
+    commits a key at every cycle of a hash, and it catches the planted faults that make the
+    dual-stack message take the live counter or the live key id. The lookup engine's request slices hold a request while the engine
     uses it, a rule kept by the wrapper's held flag that only the top-level testbench exercises.
     A parser summary whose words could not be copied ahead of its send leaves eight cycles late
-    and holds the port's next decision; no top-level case is known to take that path. An ICMPv6
+    and holds the port's next decision. A datapath phase takes that path 11 of 12 times (IPv4)
+    and 9 of 12 (dual-stack) and checks the summaries, but no top-level case is known to take it,
+    and a planted fault that lets the next decision go ahead during the copy was not caught. An ICMPv6
     error with a short quote waits up to two cycles longer for its tuple, and in the datapath
     unit test's random mixes the close updates sent moved from 163 to 162 of 164 on the client
     port and from 451 to 452 of 466 on the server port.
