@@ -1006,9 +1006,12 @@ module hold_manager
   logic         replay_end;           // the engine leaves the frame in this cycle
 
   // Senders, one a link
-  typedef enum logic [1:0] {SEND_IDLE, SEND_CHUNK, SEND_LENGTH, SEND_STREAM} send_state_t;
+  typedef enum logic [2:0] {SEND_IDLE, SEND_CHUNK, SEND_LENGTH, SEND_WAIT, SEND_STREAM} send_state_t;
   logic [LINKS-1:0]        send_idle;
   logic [LINKS-1:0]        send_start;     // the frame in hand goes to its link's sender
+  logic [LINKS-1:0]        send_abort;     // its copy failed, and the sender stops after its segment
+  logic [LINKS-1:0]        copy_pending;   // the link's frame is still being copied
+  logic [8:0]              copy_written;   // frame words below it are in the buffer being copied
   logic [LINKS-1:0]        send_finish;    // a sender has read the last lane of its frame
   logic [LINKS-1:0]        send_pending;   // the link's frame is done and not yet reported
 
@@ -1159,6 +1162,8 @@ module hold_manager
   always_ff @(posedge clk) begin
     buffer_write <= 1'b0;
     send_start <= '0;
+    send_abort <= '0;
+    copy_written <= copy_received;
     if (replay_request_taken) replay_request_valid <= 1'b0;
     if (reset) begin
       replay_state <= REPLAY_IDLE;
@@ -1297,6 +1302,7 @@ module hold_manager
             3'd4: ;
             default: begin
               if (chunk_last) begin
+                send_start[replay_link] <= 1'b1;
                 replay_state <= REPLAY_COPY;
               end else begin
                 chunk <= chunk + 4'd1;
@@ -1306,13 +1312,14 @@ module hold_manager
           endcase
         end
 
-        // The rest of the frame, a word pair an answer, a word written a cycle
+        // The rest of the frame, a word pair an answer, a word written a cycle. The header words
+        // are not written again, since the sender may already read them.
         REPLAY_COPY: begin
           if (copy_received > frame_last_word) begin
             frame_built <= 1'b1;
             replay_state <= REPLAY_DONE;
           end else if (answer_for_replay) begin
-            buffer_write <= 1'b1;
+            buffer_write <= copy_received + 9'(copy_half) > 9'(header_needed);
             buffer_write_link <= replay_link;
             buffer_write_address <= copy_received + 9'(copy_half);
             buffer_write_data <= copy_half ? answer_data[67:36] : answer_data[31:0];
@@ -1322,12 +1329,12 @@ module hold_manager
         end
 
         default: begin
-          // Done: the frame goes to its sender, or is reported at once with no cell when it must
-          // be replayed again or is lost.
+          // Done: the frame is reported by its sender, or at once with no cell when it must be
+          // replayed again or is lost.
           if (replay_end) begin
             popped_cell[replay_link] <= replay.cell_list;
             popped_count[replay_link] <= replay_error || !frame_built ? 2'd0 : replay_cells;
-            send_start[replay_link] <= frame_built;
+            send_abort[replay_link] <= !frame_built;
             replay_state <= REPLAY_IDLE;
           end
         end
@@ -1395,8 +1402,8 @@ module hold_manager
   // segments one after another, a lane word a cycle, reading one word of the buffer for every
   // lane, the frame's own or a changed field, so the four server ports replay side by side.
   for (genvar l = 0; l < LINKS; l++) begin : g_sender
-    // The engine writes a link's buffer only while its sender is idle, so no read of a word being
-    // written is used.
+    // The engine writes each word of a link's buffer before the link's sender may read it, and
+    // not again while the sender may read it, so no read of a word being written is used.
     (* ram_style = "block", no_rw_check *) logic [31:0] buffer_memory [512];
     logic [8:0]  read_address;
     logic [31:0] read_word;
@@ -1414,9 +1421,13 @@ module hold_manager
     logic [5:0]  send_tcp_lane;
     logic [7:0]  lane, last_lane;
     logic        last_odd, last_chunk;
+    logic [8:0]  chunk_end_word;      // frame word of the segment's last lane
+    logic        send_failed;
     send_state_t send_state;
 
     assign send_idle[l] = send_state == SEND_IDLE;
+    assign copy_pending[l] = replay_link == link_t'(l) &&
+                             (replay_state == REPLAY_COPY || (replay_state == REPLAY_DONE && !frame_built));
 
     // Lane words in flight from the buffer, and the link's output queue
     logic        read_valid, read_low, read_first, read_last, read_odd;
@@ -1464,6 +1475,7 @@ module hold_manager
       end else begin
         unique case (send_state)
           SEND_IDLE: begin
+            send_failed <= 1'b0;
             if (send_start[l]) begin
               header_lanes <= frame_payload_offset[7:1];
               frame_tagged <= ip_lane == 7'd9;
@@ -1473,29 +1485,45 @@ module hold_manager
             end
           end
 
-          SEND_CHUNK: send_state <= SEND_LENGTH;
+          SEND_CHUNK: send_state <= send_abort[l] ? SEND_IDLE : SEND_LENGTH;
 
           SEND_LENGTH: begin
             last_lane <= read_word[7:0];
             last_odd <= read_word[8];
             last_chunk <= read_word[9];
+            chunk_end_word <= 9'(read_word[7:1]) + {send_chunk, 5'd1};
             lane <= '0;
-            send_state <= SEND_STREAM;
+            send_state <= send_abort[l] ? SEND_IDLE : SEND_WAIT;
+          end
+
+          // A segment starts once the copy has written its last word.
+          SEND_WAIT: begin
+            if (send_abort[l]) send_state <= SEND_IDLE;
+            else if (!copy_pending[l] || copy_written > chunk_end_word) send_state <= SEND_STREAM;
           end
 
           default: begin
+            if (send_abort[l]) send_failed <= 1'b1;
             if (lane_read) begin
               lane <= lane + 8'd1;
               if (lane == last_lane) begin
                 send_chunk <= send_chunk + 4'd1;
-                send_state <= last_chunk ? SEND_IDLE : SEND_CHUNK;
-                send_finish[l] <= last_chunk;
+                send_state <= last_chunk || send_failed || send_abort[l] ? SEND_IDLE : SEND_CHUNK;
+                send_finish[l] <= last_chunk && !send_failed && !send_abort[l];
               end
             end
           end
         endcase
       end
     end
+
+`ifndef SYNTHESIS
+    // A word of the frame is read only once the copy has written it.
+    always_ff @(posedge clk)
+      if (!reset && lane_read && copy_pending[l] && !field_hit && read_address > 9'(header_needed) &&
+          read_address >= copy_written)
+        $error("hold_manager: link %0d reads frame word %0d before its copy", l, read_address);
+`endif
 
     assign queue_in = '{sof: read_first, eof: read_last, odd: read_odd, good: 1'b1,
                         data: read_low ? read_word[15:0] : read_word[31:16]};
