@@ -52,7 +52,9 @@ Review of the plan
      - testbench cases ``latency_64_behind_1518`` (1.40 to 1.45 µs behind a 1,518-byte frame,
        2.07 µs behind a SYN-ACK, seeds 1 and 2) and ``fcs_error_cut_through``; datapath unit test, 82 cycles
        parser in to out for a spliced 64-byte frame; testbench cases ``latency_64_behind_replay``
-       (30 frames right behind a replayed segment, worst 2.96 µs, none dropped, seed 1) and
+       (26 frames right behind a replayed segment with the four ports replaying side by side,
+       worst 2.68 µs, none dropped, seed 1, run record *Hold manager: the four server ports
+       replay side by side*) and
        ``hold_client_rst_during_replay``, which were dropped at the egress before the rule
    * - R2
      - A line-rate download leaves no free frame boundary on the client port, so every cookie
@@ -221,8 +223,10 @@ Review of the plan
      - run record *Hold cells with silent servers and small segments*; flow model unit tests
        ``admission_link_quota`` and ``admission_free_cells_exhausted``; hold manager unit test
        ``exhaustion``; testbench case ``hold_timeout_silent_server``, which passes in the run at
-       commit 6105a5d (seed 1), and ``hold_cells_exhausted``, a known miss there: 60-byte frames
-       at 1.2 Gb/s on four links overflow the RX FIFOs of links 2 and 3 before every cell is taken
+       commit 6105a5d (seed 1), and ``hold_cells_exhausted``, a known miss: every cell is taken,
+       one frame refused and every cell returned, and the case fails on the order in which it
+       expects the built frames and replayed segments of its server port (run record *Hold
+       manager: the four server ports replay side by side*)
    * - R14
      - A 2,048 × 36 side RAM needs 4 EBR, not 2, so the plan's block RAM count was low.
      - medium

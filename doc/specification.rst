@@ -1285,8 +1285,9 @@ Client data that reaches a context before the server's SYN-ACK is held in the ho
 replayed to the server once the flow is in the splice table. One hold-buffer manager serves the
 four links. Its link engine admits frames and carries out each link's chain operations one at a
 time in the order the link controller issued them, a writer for each client port takes the
-port's held frames from its parser, and its replay engine replays one head frame at a time for
-the links in turn.
+port's held frames from its parser, and its replay engine copies the head frame of a replaying
+link into that link's replay buffer, one frame at a time and the links in turn. Each link's sender
+then builds the frame's segments from its buffer, so the four server ports replay side by side.
 
 Cells and chains
 ~~~~~~~~~~~~~~~~
@@ -1483,9 +1484,9 @@ TCP checksum                computed afresh: the one's complement of the one's-c
 ==========================  ====================================================================
 
 Every other byte is copied, the window and urgent pointer included. The segment leaves unpadded,
-and the TX MAC pads it to 60 bytes. The manager builds each segment whole in a buffer before the
-egress takes it, so it enters the TX FIFO at one lane word a cycle and cannot underrun. The
-largest replayed segment is 266 bytes (138 bytes of headers with a tag and the largest options,
+and the TX MAC pads it to 60 bytes. Every word of a segment is in its link's replay buffer (below)
+before the segment is offered, so it enters the TX FIFO at one lane word a cycle and cannot
+underrun. The largest replayed segment is 266 bytes (138 bytes of headers with a tag and the largest options,
 and 128 of payload), and an untagged segment without options is 182 bytes. An IPv6 segment
 is 202 bytes untagged without extension headers or options, and at most 315 bytes (a 60-byte TCP
 header starting at byte 127, and 128 bytes of payload). ``LC_REPLAY_SEGMENTS``
@@ -1493,8 +1494,23 @@ counts a replayed segment when its last word is taken by the server port's egres
 ``PC_LOCAL_SENT`` counts it with the built frames.
 
 The replay of a held frame reads its word 0, its header words and the words of its chunk sums
-once, and then the payload words of each chunk. The frame's cells are popped from the chain only
-after all its words have been read, so no cell is reused while it is being read.
+once, and then the rest of the frame in word pairs. The frame's cells are popped from the chain
+only after its last segment has been read from the replay buffer, and so after all its words have
+been read from the hold SRAM, and no cell is reused while it is being read.
+
+Each link's replay buffer is one EBR of 512 words of 32 bits. Frame word *w* of the held frame is
+kept at address *w* (words 1 to 383), and the changed fields of chunk *k* at addresses 384 + 8k to
+388 + 8k, two 16-bit fields a word, high half first: the total length and identification, the
+IPv4 header checksum and the upper half of the sequence number, its lower half and the upper half
+of the acknowledgment number, its lower half and the data offset and flags word, and the TCP
+checksum with the segment's last lane word. The engine starts a link's frame only once the link's
+sender is idle, and hands the frame to the sender as soon as the header words and every chunk's
+fields are written, while it copies the rest. The sender makes the segments one after another, a
+lane word a cycle, reading one buffer word for every lane word, the held frame's own or a changed
+field, and starts a segment only once the copy has written the segment's last word. A frame waits
+in its buffer until the server port's egress has taken each segment (section *Egress*), while the
+engine copies the head frames of the other links. A copy that an ``sram`` reset ends stops the
+sender after the segment it is sending, and the frame is replayed again from its first segment.
 
 While a context is in REPLAY, every client segment of the flow goes to the link controller even
 when its lookup hits, and:
@@ -2015,7 +2031,8 @@ links are untouched.
 
 A held frame of *L* bytes costs 1 + ⌈*L* / 4⌉ word writes and one read that confirms them, and
 its replay reads about as many words again, the header words once a frame and not once a
-segment. The manager writes word pairs and reads single words, at most one request a core cycle.
+segment. The manager writes word pairs, reads word 0 and the header words singly and the rest of a
+replayed frame in pairs, and makes at most one request a core cycle.
 Its writers take turns at the request port, and the replay engine gets every other request while
 a writer also waits. While the token bucket's burst lasts, four client ports of 1,514-byte frames
 at line rate bring 492 MB/s of held frames, about 123 M word writes a second, 92 % of the
@@ -2081,8 +2098,12 @@ forwarded frame right behind the segment then has at most 0.18 + 2.32 = 2.50 µs
 the 2.52 µs, for the largest segment. Waiting at the boundary does not lengthen that, because the
 TX FIFO drains at the wire's rate meanwhile. The price is replay rate: the port's wire idles for up
 to about 0.5 µs before each segment (the 889 ns less what the TX MAC still held), so a server
-port replays an untagged segment without options about every 2.2 µs, about 0.47 Gb/s of payload,
-which is derived and was not measured.
+port replays an untagged segment without options about every 2.2 µs, about 0.47 Gb/s of payload.
+A link also waits between frames while the manager copies its next frame (section *Replay*), and
+in the run record *Hold manager: the four server ports replay side by side* (seed 1) a link
+replayed 1,514-byte frames at 0.357 Gb/s of payload, about 32.7 µs a frame. The four server ports
+replay side by side, so four links replaying together gave 1.26 Gb/s of payload (1.31 Gb/s of
+stored bytes), above the 1.2 Gb/s admitted. Data held on fewer links replays more slowly.
 
 A segment with FIN or RST ahead of the frame is cut through and costs no more than any frame of
 its length.
@@ -2130,15 +2151,15 @@ Link controller                        4      26          28           contexts 
                                                                        buffers 2
 Splice lookup engine                   1      8           3            stash tuples 3, queues and
                                                                        logs in LUT RAM and flip-flops
-Hold-buffer manager                    1      16          20           cell link RAM 16K × 14 in
-                                                                       14, segment buffer 1, first
+Hold-buffer manager                    1      16          23           cell link RAM 16K × 14 in
+                                                                       14, replay buffers 4, first
                                                                        words 4, header words 1
 SRAM controller                        2      4           0            FIFOs in LUT RAM
 Host interface and counters            1      2           7            two banks, each a counter
                                                                        RAM 2 and an LFSR position
                                                                        table 1; read-back copy of
                                                                        the written registers 1
-Total                                         178         182
+Total                                         178         185
 =====================================  =====  ==========  ===========  =================================
 
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
@@ -2186,6 +2207,10 @@ Link monitor and MDIO                         1                     417         
 Timebase, clocks and top-level reset bridges  1                     63                 41     0        146         0
 Total                                                46,200         50,022  +8 %       4,664  862      53,102      186  146
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
+
+The hold manager's replay buffers (commit b1caf79) added 171 LUT4, 80 carry cells, 15 LUT RAM
+blocks, 16 flip-flops and 3 EBR to the manager synthesized alone (run record *Hold manager: the
+four server ports replay side by side*). The whole-design split above was not run again.
 
 Packed by nextpnr, the IPv4 variant takes 67,856 of the device's 83,640 logic cells (81.1 %) and
 53,102 flip-flops (63 %), against 77,421 logic cells and 62,425 flip-flops on the tree of ebbf7ce
@@ -2366,25 +2391,28 @@ The RTL falls short of the plan or of the protocol models in these places:
   and 113.3 to 116.9 MHz on the tree before that cut. Its worst paths run through the whole
   SipRound's adders and the pending table's flow compare, and it grows by about 1,250 LUT4 and 1,160 flip-flops a link with
   the IPv6 handshake, about 5,000 LUT4 for the four links;
-* the hold manager's replay engine replays one head frame at a time, and every segment of that
-  frame waits for its server port's egress rule (section *Egress*), so the segments of all four
-  links leave one at a time, about 2.2 µs apart. In the top-level case ``hold_rate_overload``
-  (seed 1) 960 segments left in 2,107 µs, about 0.50 Gb/s of payload for the four links
-  together, below the 1.2 Gb/s admitted, and with all four links replaying a link's 1,514-byte
-  frame took about 104 µs. Under sustained admission at the full rate the cells stay held longer
-  and the quota or free-cell refusals come sooner than the figures above. Building the segments
-  of the four server ports side by side, with a queue of built segments for each port, would be
-  needed;
+* a link replays no faster than its server port's egress rule lets it (section *Latency at the
+  pins*), and waits between frames while the manager copies its next frame into its replay
+  buffer, about 0.36 Gb/s of payload a link for 1,514-byte frames. The four links replay side by
+  side, 1.26 Gb/s together when all four replay (run record *Hold manager: the four server ports
+  replay side by side*), but data held at the full rate on one or two links is replayed more
+  slowly than it was admitted, and under sustained admission there the cells stay held longer and
+  the quota or free-cell refusals come sooner than the figures above;
 * a link inserts one flow at a time, and the next SYN-ACK's commit waits for the insert. With
-  four links inserting at once, an insert took 1.9 to 5.9 µs in ``hold_rate_overload`` (the
-  update cap of section *Splice SRAM accesses*), so SYN-ACKs that come about 2 µs apart on all
-  four server ports fill the summary channel and one SYN-ACK of each link was dropped at its
-  server parser (``PC_SEGMENT_DROPS``). Its flow then waits for the server to send the SYN-ACK
-  again, and with the default HOLD_TIMEOUT its held data is freed at the first SYN retransmission;
-* the hold manager synthesizes to 5,180 LUT4, 845 carry cells, 70 LUT RAM blocks, 3,961
-  flip-flops and 20 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
-  reaches 123.08, 127.86 and 122.29 MHz at seeds 1 to 3 against the 120 MHz that the core units are
-  held to (``--placer static``, commit a132fbc). Before that change, with the writer of each client
+  four links inserting at once, an insert took 1.9 to 5.9 µs in ``hold_rate_overload``, as the
+  update cap of section *Splice SRAM accesses* allows (about 5.2 µs an insert a link when all
+  four insert), so SYN-ACKs that come about 2 µs apart on all four server ports fill the summary
+  channel and one SYN-ACK of each link was dropped at its server parser (``PC_SEGMENT_DROPS``),
+  as section *Classification* specifies for a full channel. Its flow then waits for the server
+  to send the SYN-ACK again, and with the default HOLD_TIMEOUT its held data is freed at the
+  first SYN retransmission;
+* the hold manager synthesizes to 5,351 LUT4, 925 carry cells, 85 LUT RAM blocks, 3,977
+  flip-flops and 23 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
+  reaches 123.75, 124.33 and 122.68 MHz at seeds 1 to 3 against the 120 MHz that the core units are
+  held to (``--placer static``, commit b1caf79, run record *Hold manager: the four server ports
+  replay side by side*). Before its replay buffers it took 5,180 LUT4, 845 carry cells, 70 LUT RAM
+  blocks, 3,961 flip-flops and 20 EBR and reached 123.08, 127.86 and 122.29 MHz (commit a132fbc).
+  Before that change, with the writer of each client
   port, it took 7,552 LUT4, 838 carry cells, 270 LUT RAM blocks and 5,003 flip-flops and reached
   94.67, 96.30 and 90.81 MHz on the same flow, its worst path from the link engine's round-robin
   choice of a chain operation to the engine's state (run record *Area of the host interface and the
