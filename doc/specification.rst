@@ -2208,7 +2208,7 @@ Timebase, clocks and top-level reset bridges  1                     63          
 Total                                                46,200         50,022  +8 %       4,664  862      53,102      186  146
 ============================================  =====  =============  ======  =========  =====  =======  ==========  ===  ============
 
-The hold manager's replay buffers (commit b1caf79) added 171 LUT4, 80 carry cells, 15 LUT RAM
+The hold manager's replay buffers (commit a7bed76) added 171 LUT4, 80 carry cells, 15 LUT RAM
 blocks, 16 flip-flops and 3 EBR to the manager synthesized alone (run record *Hold manager: the
 four server ports replay side by side*). The whole-design split above was not run again.
 
@@ -2409,7 +2409,7 @@ The RTL falls short of the plan or of the protocol models in these places:
 * the hold manager synthesizes to 5,351 LUT4, 925 carry cells, 85 LUT RAM blocks, 3,977
   flip-flops and 23 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
   reaches 123.75, 124.33 and 122.68 MHz at seeds 1 to 3 against the 120 MHz that the core units are
-  held to (``--placer static``, commit b1caf79, run record *Hold manager: the four server ports
+  held to (``--placer static``, commit a7bed76, run record *Hold manager: the four server ports
   replay side by side*). Before its replay buffers it took 5,180 LUT4, 845 carry cells, 70 LUT RAM
   blocks, 3,961 flip-flops and 20 EBR and reached 123.08, 127.86 and 122.29 MHz (commit a132fbc).
   Before that change, with the writer of each client

@@ -28,7 +28,7 @@ linkhold unit top take each link's own.
 ## Replay rate and the cases of the hold buffer
 
 The rate figures below come from the manager of 2e98b8d, before the copy overlapped the first
-segments, and the overlap of b1caf79 was not measured at the pins. The three known misses were
+segments, and the overlap of a7bed76 was not measured at the pins. The three known misses were
 run with the committed bench and with a scratch copy of the bench, not
 committed, that makes two changes (seed 1). On a server port it matches built frames and replayed
 segments each in its own order, and a frame may pass frames of the other class but not frames of
@@ -75,7 +75,9 @@ With the copy overlapping the first segments, `flow_drain_at_dequeue` failed: th
 segment left twice. The hold manager reported the frame done 14 cycles before the client's next
 segment reached the link's pending table, the table retried the replay step, and the link
 controller issued it again without its pop, so the step replayed the head frame a second time.
-The controller now keeps the pop of a retried step (6bab60c), and the case passes.
+The controller now keeps the pop of a retried step, and the case passes. That fix was made here
+as commit 6bab60c and dropped when the branch was rebased, because main carries the same fix
+(commit c36a40d). The runs below that name 6bab60c are of a7bed76's manager with that fix.
 
     before: FAIL trace: flow_drain_at_dequeue.txt line 19 'out  server 4  DATA     seq=C+101 ack=S+1 len=100': the design sent seq 6fc783d3, the trace gives 6fc78437
     after:  RESULT flow_drain_at_dequeue PASS simulated 1932.5 us
@@ -103,7 +105,7 @@ Out of context (`flow/ooc.sh hold_manager 90`, `--placer static`):
 |---|---|---|---|---|---|---|---|
 | 3ec9a27 | 5,180 | 845 | 70 | 7,290 | 3,961 | 20 | 123.08, 127.86, 122.29 |
 | 2e98b8d | 5,318 | 885 | 85 | 7,598 | 3,921 | 23 | 124.25, 123.50, 123.35 |
-| b1caf79 | 5,351 | 925 | 85 | 7,711 | 3,977 | 23 | 123.75, 124.33, 122.68 |
+| a7bed76 | 5,351 | 925 | 85 | 7,711 | 3,977 | 23 | 123.75, 124.33, 122.68 |
 
 Logic cells are LUT4 + 2 × carry + 6 × LUT RAM. The three EBR added are the four replay buffers
 less the segment buffer they replace. A first form that kept 32 read tags and read answers of 68
@@ -111,6 +113,9 @@ bits took 5,624 LUT4, 916 carry cells and 106 LUT RAM blocks (8,092 logic cells)
 122.43 MHz at seed 1.
 
 ## Not checked
+
+The tree of d6bc683, a7bed76 rebased onto main with its own replay-step changes, was
+linted and not simulated.
 
 The bench changes above were run only in a scratch copy and are not committed, so the three
 cases stay known misses. Only seed 1 of the top-level cases was run. The dual-stack testbench was
