@@ -601,7 +601,10 @@ Findings of the protocol models
        manager, cases ``waiting_error_frees_chain``, ``replay_error_frees_chain``,
        ``replay_step_finds_error``, ``queued_replay_error``, ``replay_error_new_flow_with_data``
        and ``replay_error_new_flow_without_data``, all six failing on the link controller of
-       commit 299fda0 and passing with the fix, in both variants
+       commit 299fda0 and passing with the fix, in both variants. The same change keeps the
+       cells of a replay step that the pending table retries, which case ``replay_step_retried``
+       checks, and case ``side_parity_keeps_chain`` checks the chain that a side word failing
+       its parity leaves in use
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The

@@ -2419,8 +2419,13 @@ The RTL falls short of the plan or of the protocol models in these places:
   hold manager*);
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
-  reset and that operation would lose the new flow's held data. The manager keeps two lost
-  contexts a link from being replayed; a third before the first is freed is not kept;
+  reset and that operation loses the new flow's held data. In the unit test of the link
+  controller joined to the hold manager (case ``lost_frame_new_flow``, a listed miss in both
+  variants), flow A's frame is cut by the reset, A's client resets the flow during it, and
+  flow B opens the same context with data. The report of A's frame was taken about 300 cycles
+  after the reset ended, after B's append, and freed B's chain whether the reset ended 0 or
+  200 cycles after B's ACK. The manager keeps two lost contexts a link from being replayed; a
+  third before the first is freed is not kept;
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
   frames behind it wait (section *Latency at the pins*);
 * a held frame whose header word reads back corrupted is reported done with no cell, so its

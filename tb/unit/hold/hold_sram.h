@@ -38,6 +38,9 @@ class HoldSram {
     answers_.clear();
   }
 
+  // An sram reset empties the response FIFO: reads not yet answered are never answered.
+  void drop_answers() { answers_.clear(); }
+
   // The answer due in this cycle, written into the response port (five 32-bit words)
   bool answer(uint64_t now, uint32_t* response) {
     if (answers_.empty() || answers_.front().first > now) return false;

@@ -194,6 +194,8 @@ class Bench {
   std::vector<reference::Flow> inserts;
   std::vector<ChainRecord> chains;
   std::vector<int> discarded_indexes, discarded_ops;
+  std::vector<int> retried_ops;  // ops cancelled or scrubbed at the update stage, issued again
+  bool sram_reset = false;
   uint64_t frames_done = 0;
   uint64_t link_counts[LINK_EVENTS] = {};
   uint64_t hold_counts[HOLD_EVENTS] = {};
@@ -207,6 +209,7 @@ class Bench {
     splice_answers.clear();
     sram.clear();
     server_ready = true;
+    sram_reset = false;
     top.reset = 1;
     for (int i = 0; i < 4; ++i) step();
     top.reset = 0;
@@ -219,6 +222,7 @@ class Bench {
     chains.clear();
     discarded_indexes.clear();
     discarded_ops.clear();
+    retried_ops.clear();
     frames_done = 0;
     for (auto &count : link_counts) count = 0;
     for (auto &count : hold_counts) count = 0;
@@ -248,6 +252,7 @@ class Bench {
     for (int i = 0; i < LINK_EVENTS; ++i) link_counts[i] += top.link_events >> i & 1;
     for (int i = 0; i < HOLD_EVENTS; ++i) hold_counts[i] += top.hold_events >> i & 1;
     frames_done += top.probe_frame_done;
+    if (top.probe_retry) retried_ops.push_back(int(top.probe_update_op));
     if (top.probe_discard) {
       discarded_indexes.push_back(int(top.probe_update_index));
       discarded_ops.push_back(int(top.probe_update_op));
@@ -288,13 +293,21 @@ class Bench {
     return false;
   }
 
-  // Flips bits of the context word at an index, data bits 0 and up
-  void inject(int index, std::initializer_list<int> bits) {
+  // Flips bits of the context word at an index, data bits 0 and up, or of its side word
+  void inject(int index, std::initializer_list<int> bits, bool side = false) {
     for (int i = 0; i < 12; ++i) top.inject_mask[i] = 0;
     for (int b : bits) top.inject_mask[b / 32] |= 1u << (b % 32);
     top.inject_index = uint32_t(index);
+    top.inject_side = side;
     top.inject_valid = 1;
     step();
+  }
+
+  // An sram reset: the controller's FIFOs are emptied, so reads in flight are never answered, and
+  // neither side takes a transfer until it ends.
+  void set_sram_reset(bool on) {
+    if (on) sram.drop_answers();
+    sram_reset = on;
   }
 
   // The server port's frames of a flow: built frames by their addresses, replayed ones by theirs
@@ -364,8 +377,9 @@ class Bench {
     top.splice_status = top.splice_response_valid ? splice_answers.front().second : 0;
     top.client_local_ready = 1;
     top.server_out_ready = server_ready;
-    top.request_ready = 1;
-    top.response_valid = sram.answer(cycle, &top.response[0]);
+    top.sram_in_reset = sram_reset;
+    top.request_ready = !sram_reset;
+    top.response_valid = !sram_reset && sram.answer(cycle, &top.response[0]);
   }
 
   void verdict(Verdict given) {
@@ -865,6 +879,234 @@ void test_replay_error_new_flow_without_data() {
                {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}});
 }
 
+// A client segment of the peer without payload, next in its flow's sequence
+void send_flags(Peer &peer, int kind, uint8_t flags) {
+  ClientSegment s;
+  s.kind = kind;
+  s.peer = &peer;
+  s.sequence = peer.client_isn + 1 + peer.sent;
+  s.acknowledgment = (flags & TCP_ACK) ? peer.cookie + 1 : 0;
+  s.flags = flags;
+  bench->client_queue.push_back(s);
+}
+
+// The replayed segments at the server port are those of the peer's held frames, in chain order,
+// byte for byte, each after the peer's ACK
+void check_replay_exact(const Peer &peer, const char *where) {
+  std::vector<std::vector<uint8_t>> expected;
+  for (size_t f = 0; f < peer.frames.size(); ++f)
+    for (auto &segment : expected_segments(peer, f)) expected.push_back(segment);
+  const size_t ack = server_frame_of(peer, TCP_ACK, false);
+  std::vector<size_t> replayed;
+  for (size_t i = 0; i < bench->server_frames.size(); ++i)
+    if (bench->server_frames[i].replay) replayed.push_back(i);
+  EXPECT(replayed.size() == expected.size(), "%s: %zu segments replayed, %zu expected", where, replayed.size(),
+         expected.size());
+  for (size_t k = 0; k < replayed.size() && k < expected.size(); ++k) {
+    EXPECT(bench->server_frames[replayed[k]].bytes == expected[k], "%s: replayed segment %zu differs", where, k);
+    EXPECT(ack != SIZE_MAX && replayed[k] > ack, "%s: replayed segment %zu left ahead of the flow's ACK", where, k);
+  }
+}
+
+// One run of the case below: flow A holds three frames of two cells, and a pure ACK of the flow is
+// offered at ack_at cycles after the reset, or never when negative. Returns the cycle, after the
+// reset, at which A's first frame was done, and whether the pending table retried a replay step.
+struct StepRun {
+  uint64_t done = 0;
+  bool step_retried = false;
+};
+
+StepRun replay_with_ack_at(int64_t ack_at) {
+  bench->reset();
+  const uint64_t start = bench->cycle;
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  for (size_t payload : {700u, 900u, 600u})
+    EXPECT(send_data(a, SEGMENT_CLIENT_MISS, payload) == VERDICT_HOLD, "flow A's %zu-byte frame not held", payload);
+  EXPECT(bench->top.link_cells == 6, "the link has %u cells in use, 6 held", bench->top.link_cells);
+  const size_t verdicts = bench->verdicts.size();
+  send_server_synack(a);
+
+  StepRun run;
+  bool offered = false;
+  bench->run_until(
+      [&] {
+        if (!run.done && bench->frames_done > 0) run.done = bench->cycle - start;
+        if (!offered && ack_at >= 0 && bench->cycle - start >= uint64_t(ack_at)) {
+          send_flags(a, SEGMENT_CLIENT_HIT, TCP_ACK);
+          offered = true;
+        }
+        return run.done && (ack_at < 0 || offered);
+      },
+      40000, "flow A's first frame done");
+  settle();
+
+  char where[64];
+  std::snprintf(where, sizeof where, "pure ACK at cycle %" PRId64, ack_at);
+  for (int op : bench->retried_ops) run.step_retried |= op == TABLE_REPLAY;
+  check_replay_exact(a, where);
+  if (ack_at >= 0)
+    EXPECT(bench->verdicts.size() == verdicts + 1 && bench->verdicts.back() == VERDICT_FORWARD,
+           "%s: the pure ACK was not forwarded", where);
+  check_all_free(where);
+  check_counts(where,
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 3}, {HC_CELLS_TAKEN, 6}, {HC_CELLS_FREED, 6}});
+  return run;
+}
+
+// A replay step that the pending table cancels, because another operation of its context is
+// ahead of it, is issued again and still pops the frame it replayed. The pure ACK of a replaying
+// flow is an operation of its context, so it is offered at each cycle around the end of the first
+// frame until the table has retried a replay step at least once.
+void test_replay_step_retried() {
+  const StepRun reference = replay_with_ack_at(-1);
+  int retried = 0, runs = 0;
+  for (int offset = -16; offset <= 8; ++offset) {
+    if (int64_t(reference.done) + offset < 0) continue;
+    ++runs;
+    retried += replay_with_ack_at(int64_t(reference.done) + offset).step_retried;
+  }
+  std::printf("  first frame done at cycle %" PRIu64 " after the reset; %d of %d runs retried a replay step\n",
+              reference.done, retried, runs);
+  EXPECT(retried > 0, "no run made the pending table retry a replay step, so the case missed its hazard");
+}
+
+// A side word that fails its parity frees its context, and its chain stays off the free list
+// until a core reset, because nothing names it any more. The link's cells in use include the
+// chain's, so the link goes on holding data. Flow B then opens the same context and is held and
+// replayed as usual.
+void test_side_parity_keeps_chain() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400) == VERDICT_HOLD, "flow A's opening data not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 900) == VERDICT_HOLD, "flow A's second frame not held");
+  if (!bench->run_until([&] { return server_frame_of(a, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow A's SYN")) return;
+  bench->run(200);
+  bench->inject(a.index(), {20}, true);
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed parity of flow A's side word"))
+    return;
+  EXPECT(bench->discarded_indexes.back() == a.index(), "the failed check was at index %d, flow A's is %d",
+         bench->discarded_indexes.back(), a.index());
+  bench->run(500);
+  EXPECT(bench->top.free_cells == ALL_CELLS - 3 && bench->top.link_cells == 3,
+         "free count %u and link cells %u after the failed parity, 16,381 and 3 expected", bench->top.free_cells,
+         bench->top.link_cells);
+  send_server_synack(a);
+  bench->run(5000);
+  EXPECT(bench->inserts.empty(), "an insert for a context whose side word failed its parity");
+  EXPECT(server_frame_of(a, TCP_ACK, false) == SIZE_MAX, "an ACK for a context whose side word failed its parity");
+
+  Peer b = peer_at_index("flow B", a.index(), 5000);
+  send_syn(b);
+  EXPECT(send_data(b, SEGMENT_CLIENT_MISS, 300) == VERDICT_HOLD, "flow B's opening data not held");
+  if (!bench->run_until([&] { return server_frame_of(b, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow B's SYN")) return;
+  send_server_synack(b);
+  const size_t segments = expected_segments(b, 0).size();
+  bench->run_until([&] { return replayed_count() >= segments; }, 40000, "flow B's replay");
+  bench->run(3000);
+  check_replay_exact(b, "flow B");
+  EXPECT(bench->top.free_cells == ALL_CELLS - 3 && bench->top.link_cells == 3,
+         "free count %u and link cells %u after flow B's replay, 16,381 and 3 expected", bench->top.free_cells,
+         bench->top.link_cells);
+  EXPECT(bench->top.link_holds_data, "the link holds flow A's three cells but reports no held data");
+  check_counts("after flow B's replay",
+               {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 1}, {LC_SEGMENT_DROPS, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, segments}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 1},
+                {HC_CHAINS_LOST, 0}});
+
+  // The core reset returns every cell: reset() waits for the free list to be rebuilt.
+  bench->reset();
+  EXPECT(bench->top.free_cells == ALL_CELLS && bench->top.link_cells == 0 && !bench->top.link_holds_data,
+         "after the core reset: free count %u, link cells %u", bench->top.free_cells, bench->top.link_cells);
+}
+
+// An sram reset cuts the write of flow A's second frame. That frame is lost, and the chain that
+// holds it is freed with the first frame, which was written and confirmed. The context stays, so
+// A's SYN-ACK completes its handshake with nothing to replay.
+void test_sram_reset_frees_chain() {
+  bench->reset();
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400) == VERDICT_HOLD, "flow A's opening data not held");
+  bench->run(500);
+  const size_t verdicts = bench->verdicts.size();
+  bench->client_queue.push_back(data_segment(a, SEGMENT_CLIENT_MISS, 1460));
+  if (!bench->run_until([&] { return bench->verdicts.size() > verdicts; }, 4000, "the second frame's verdict")) return;
+  EXPECT(bench->verdicts.back() == VERDICT_HOLD, "flow A's second frame not held");
+  bench->run(100);
+  bench->set_sram_reset(true);
+  bench->run(2000);
+  bench->set_sram_reset(false);
+  bench->run_until([&] { return bench->held_lanes.empty(); }, 4000, "the held frame's words");
+  bench->run(2000);
+  EXPECT(bench->top.free_cells == ALL_CELLS && bench->top.link_cells == 0,
+         "free count %u and link cells %u after the sram reset, every cell expected back", bench->top.free_cells,
+         bench->top.link_cells);
+  EXPECT(bench->hold_counts[HC_CHAINS_LOST] == 1, "HC_CHAINS_LOST counted %" PRIu64 ", one frame lost",
+         bench->hold_counts[HC_CHAINS_LOST]);
+
+  send_server_synack(a);
+  settle();
+  EXPECT(server_frame_of(a, TCP_ACK, false) != SIZE_MAX, "no ACK of flow A, whose context the sram reset keeps");
+  EXPECT(replayed_count() == 0, "%zu segments replayed from a freed chain", replayed_count());
+  check_all_free("after flow A's handshake");
+  check_counts("after flow A's handshake",
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 2}},
+               {{HC_FRAMES_WRITTEN, 1}, {HC_FRAMES_REPLAYED, 0}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 4},
+                {HC_CHAINS_LOST, 1}});
+}
+
+// The lost frame's chain, and only that chain, is freed. Flow A's frame is cut by an sram reset,
+// and A's client resets the flow during the sram reset, which frees A's context and chain. Flow B
+// opens the same context at once with data, whose admission waits for the sram reset to end at
+// one of several delays. B's frame is written after the reset, so it survives and is replayed
+// after B's ACK.
+void test_lost_frame_new_flow() {
+  for (int delay : {0, 1, 2, 4, 8, 16, 32, 64, 200}) {
+    bench->reset();
+    Peer a = make_peer("flow A", 11);
+    Peer b = peer_at_index("flow B", a.index(), 5000);
+    send_syn(a);
+    const size_t verdicts = bench->verdicts.size();
+    bench->client_queue.push_back(data_segment(a, SEGMENT_CLIENT_MISS, 1460));
+    if (!bench->run_until([&] { return bench->verdicts.size() > verdicts; }, 4000, "flow A's verdict")) return;
+    EXPECT(bench->verdicts.back() == VERDICT_HOLD, "flow A's frame not held");
+    bench->run(100);
+    bench->set_sram_reset(true);
+    send_flags(a, SEGMENT_CLIENT_MISS, TCP_RST);
+    if (!bench->run_until([&] { return server_frame_of(a, TCP_RST, false) != SIZE_MAX; }, 4000, "flow A's RST")) return;
+    send_syn(b);
+    bench->client_queue.push_back(data_segment(b, SEGMENT_CLIENT_MISS, 300));
+    bench->run_until([&] { return bench->client_queue.empty(); }, 4000, "flow B's opening ACK taken");
+    bench->run(uint64_t(delay));
+    bench->set_sram_reset(false);
+    if (!bench->run_until([&] { return bench->verdicts.size() > verdicts + 1; }, 4000, "flow B's verdict")) return;
+    EXPECT(bench->verdicts.back() == VERDICT_HOLD, "flow B's frame not held (reset ends %d cycles after its ACK)",
+           delay);
+    bench->run_until([&] { return bench->held_lanes.empty(); }, 4000, "flow B's frame words");
+    bench->run(2000);
+    send_server_synack(b);
+    settle();
+
+    char where[64];
+    std::snprintf(where, sizeof where, "sram reset ending %d cycles after flow B's ACK", delay);
+    check_replay_exact(b, where);
+    check_all_free(where);
+    EXPECT(bench->hold_counts[HC_CHAINS_LOST] <= 1, "%s: HC_CHAINS_LOST counted %" PRIu64 ", only A's frame lost",
+           where, bench->hold_counts[HC_CHAINS_LOST]);
+    EXPECT(bench->link_counts[LC_DATA_HELD] == 2 && bench->link_counts[LC_CLIENT_RST] == 1,
+           "%s: LC_DATA_HELD %" PRIu64 " and LC_CLIENT_RST %" PRIu64 ", 2 and 1 expected", where,
+           bench->link_counts[LC_DATA_HELD], bench->link_counts[LC_CLIENT_RST]);
+  }
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -880,7 +1122,11 @@ int main(int argc, char **argv) {
 
   // Cases that the RTL as built fails, with their reason. They still run and print their
   // failures, but do not fail the run; one that passes does, so that the list is kept exact.
-  const std::map<std::string, std::string> listed_misses = {};
+  const std::map<std::string, std::string> listed_misses = {
+      {"lost_frame_new_flow",
+       "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
+       "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
+       "reset, so B's held data is never replayed"}};
 
   struct Case {
     const char *name;
@@ -895,6 +1141,10 @@ int main(int argc, char **argv) {
       {"queued_replay_error", test_queued_replay_error},
       {"replay_error_new_flow_with_data", test_replay_error_new_flow_with_data},
       {"replay_error_new_flow_without_data", test_replay_error_new_flow_without_data},
+      {"replay_step_retried", test_replay_step_retried},
+      {"side_parity_keeps_chain", test_side_parity_keeps_chain},
+      {"sram_reset_frees_chain", test_sram_reset_frees_chain},
+      {"lost_frame_new_flow", test_lost_frame_new_flow},
   };
   int passed = 0, failed = 0, missed = 0;
   for (const Case &c : cases) {

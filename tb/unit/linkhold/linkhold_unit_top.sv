@@ -93,6 +93,7 @@ module linkhold_unit_top
   output sram_request_t request,
   input  logic         response_valid,
   input  sram_response_t response,
+  input  logic         sram_in_reset,
 
   // Cells, counters and probes
   output logic [14:0]  free_cells,
@@ -103,14 +104,16 @@ module linkhold_unit_top
   output logic [3:0]   probe_update_op,
   output logic [10:0]  probe_update_index,
   output logic         probe_discard,
+  output logic         probe_retry,
   output logic         probe_chain_valid,
   output logic [2:0]   probe_chain_kind,
   output logic [13:0]  probe_chain_tail,
   output logic [4:0]   probe_chain_count,
   output logic         probe_frame_done,
 
-  // Bit errors planted in the context RAM
+  // Bit errors planted in the context RAM, or in the side RAM
   input  logic         inject_valid,
+  input  logic         inject_side,
   input  logic [10:0]  inject_index,
   input  logic [383:0] inject_mask
 );
@@ -236,7 +239,7 @@ module linkhold_unit_top
     .replay_valid, .replay_ready, .replay_word, .replay_taken, .replay_busy,
     .link_cells(cells_of_link), .free_cells, .tokens(),
     .request_valid, .request_ready, .request,
-    .response_valid, .response, .sram_in_reset(1'b0),
+    .response_valid, .response, .sram_in_reset,
     .events(hold_events)
   );
 
@@ -272,6 +275,7 @@ module linkhold_unit_top
   assign probe_update_op = 4'(control.update_op);
   assign probe_update_index = 11'(control.update_index);
   assign probe_discard = control.update_valid && control.update_discard;
+  assign probe_retry = control.update_valid && control.update_retry && !control.update_discard;
   assign probe_chain_valid = chain_valid[LINK] && chain_ready[LINK];
   assign probe_chain_kind = chain_op[LINK].kind;
   assign probe_chain_tail = chain_op[LINK].tail;
@@ -279,9 +283,12 @@ module linkhold_unit_top
   assign probe_frame_done = frame_done[LINK];
 
   always_ff @(posedge clk) begin
-    if (inject_valid)
+    if (inject_valid && !inject_side)
       control.table_pipeline.context_memory[inject_index[INDEX_W-1:0]] <=
         control.table_pipeline.context_memory[inject_index[INDEX_W-1:0]] ^ inject_mask[CODE_W-1:0];
+    if (inject_valid && inject_side)
+      control.table_pipeline.side_memory[inject_index[INDEX_W-1:0]] <=
+        control.table_pipeline.side_memory[inject_index[INDEX_W-1:0]] ^ inject_mask[52:0];
   end
 
 endmodule

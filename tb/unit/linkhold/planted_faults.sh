@@ -49,4 +49,20 @@ plant replay-before-ack link_controller.sv "ahead of the flow's ACK" \
 plant pop-one-cell link_controller.sv "held_data_replayed" \
   "replay_pop_cells <= frame_done_cells;" \
   "replay_pop_cells <= 2'd1;" || status=1
+# A replay step that the pending table retries forgets the cells it has to pop.
+plant retry-drops-pop link_controller.sv "pure ACK at cycle" \
+  "            if (result_retry) replay_state <= REPLAY_STEP;
+            else begin
+              replay_pop_cells <= 2'd0;" \
+  "            replay_pop_cells <= 2'd0;
+            if (result_retry) replay_state <= REPLAY_STEP;
+            else begin" || status=1
+# A side word that fails its parity still has the chain it names freed.
+plant side-parity-frees link_controller.sv "after the failed parity" \
+  "discard_chain = update_discard && !update_side_failed && holds" \
+  "discard_chain = update_discard && holds" || status=1
+# A frame cut by an sram reset is never reported, so its chain is kept.
+plant lost-not-reported hold_manager.sv "after the sram reset" \
+  "if (lost_count != '0) lost_valid[lost_head.link] = 1'b1;" \
+  "" || status=1
 exit $status
