@@ -43,6 +43,16 @@ erhu::ModelRules model_rules(bool all_rules) {
   return rules;
 }
 
+// A frame's TCP flow, by its addresses and ports; false for a frame that is no TCP segment
+bool flow_of(const Bytes& frame, Segment& segment) {
+  return parse_segment(frame, segment) && segment.protocol == 6;
+}
+
+bool same_flow(const Segment& a, const Segment& b) {
+  return a.source_ip == b.source_ip && a.destination_ip == b.destination_ip && a.source_port == b.source_port &&
+         a.destination_port == b.destination_port;
+}
+
 // A built frame on a server port that carries payload is a replayed segment.
 bool is_replayed_segment(int port, const erhu::OutputFrame& output) {
   Segment s;
@@ -979,11 +989,30 @@ void Bench::on_transmit(const TransmitFrame& frame) {
     }
     return -1;
   };
+  // On a port whose local frames are ordered by flow, a frame is matched against the first
+  // entry of its own flow, and other flows' entries ahead of it stay in the queue.
+  const bool by_flow = flow_ordered_ports_ >> p & 1;
+  Segment sent;
+  const bool sent_is_tcp = by_flow && flow_of(record.data, sent);
+  auto search_own_flow = [&](std::deque<Expected>& queue) -> long {
+    for (size_t i = 0; i < queue.size(); ++i) {
+      Segment entry;
+      if (flow_of(queue[i].frame.bytes, entry) && !same_flow(entry, sent)) continue;
+      std::string reason;
+      if (matches(queue[i], record.data, record.good, reason)) {
+        why = reason;
+        return long(i);
+      }
+      if (!(queue[i].may_be_lost || queue[i].optional)) return -1;
+    }
+    return -1;
+  };
   long forwarded_at = search(forwarded_[p], allow_egress_drops_);
-  long local_at = search(local_[p], false);
+  long local_at = sent_is_tcp ? search_own_flow(local_[p]) : search(local_[p], false);
+  const bool local_direct = sent_is_tcp ? local_at >= 0 : local_at == 0;
   std::deque<Expected>* queue = nullptr;
   long at = -1;
-  if (forwarded_at == 0 || (forwarded_at > 0 && local_at != 0)) {
+  if (forwarded_at == 0 || (forwarded_at > 0 && !local_direct)) {
     queue = &forwarded_[p];
     at = forwarded_at;
   } else if (local_at >= 0) {
@@ -1063,18 +1092,35 @@ void Bench::on_transmit(const TransmitFrame& frame) {
     return;
   }
 
+  // Entries passed over: on a port ordered by flow only the frame's own flow's, and a replayed
+  // segment passed over that of an earlier flow's replay, which must have drained first.
+  const bool own_flow_only = queue == &local_[p] && sent_is_tcp;
+  const bool sent_is_replay = own_flow_only && sent.protocol == 6 && !sent.payload.empty();
+  std::vector<bool> passed(size_t(at) + 1, true);
   for (long i = 0; i < at; ++i) {
-    if ((*queue)[i].optional) {
+    const Expected& entry = (*queue)[size_t(i)];
+    if (own_flow_only) {
+      Segment other;
+      if (flow_of(entry.frame.bytes, other) && !same_flow(other, sent)) {
+        passed[size_t(i)] = false;
+        if (sent_is_replay && !other.payload.empty() && !entry.optional && !entry.may_be_lost)
+          fail("replay order", where + ": replayed segment " + describe(record.data) +
+                                   " left while an earlier flow's replay had not drained: " + describe(entry.frame.bytes));
+        continue;
+      }
+    }
+    if (entry.optional) {
       ++absent_replays_[p];
-    } else if ((*queue)[i].may_be_lost) {
+    } else if (entry.may_be_lost) {
       ++lost_in_reset_[p];
-      note("port " + std::to_string(p) + ": frame lost in a reset window: " + describe((*queue)[i].frame.bytes));
+      note("port " + std::to_string(p) + ": frame lost in a reset window: " + describe(entry.frame.bytes));
     } else {
       ++egress_skips_[p];
     }
   }
-  Expected expected = (*queue)[at];
-  queue->erase(queue->begin(), queue->begin() + at + 1);
+  Expected expected = (*queue)[size_t(at)];
+  for (long i = at; i >= 0; --i)
+    if (passed[size_t(i)]) queue->erase(queue->begin() + i);
   if (!why.empty()) fail("padding", where + ": " + why);
   record.local = expected.local;
   record.origin = expected.origin;

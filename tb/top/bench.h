@@ -260,6 +260,12 @@ class Bench {
   // segment that is sent must still match.
   void allow_absent_replays(uint8_t ports) { absent_replay_ports_ = ports; }
   uint64_t absent_replays(int port) const { return absent_replays_[port]; }
+  // The specification orders a flow's own built frames and replayed segments on a server port,
+  // and the link's replays one flow at a time, but lets a flow's frames leave before or after
+  // other flows' built frames. The flow model answers every insert at once, so its order of
+  // local frames across flows is not the design's. On these ports a local frame is matched in
+  // its own flow's order.
+  void order_local_by_flow(uint8_t ports) { flow_ordered_ports_ = ports; }
   void allow_phy_resets(uint8_t ports) { phy_reset_allowed_ = ports; }
   void allow_counter(int index, uint64_t lowest, uint64_t highest);
   void mark_ports_used(uint8_t ports) { ports_used_ |= ports; }
@@ -400,6 +406,7 @@ class Bench {
   std::array<uint64_t, PORTS> egress_skips_before_restart_{};
   bool allow_egress_drops_ = false;
   uint8_t absent_replay_ports_ = 0;
+  uint8_t flow_ordered_ports_ = 0;
   std::array<uint64_t, PORTS> absent_replays_{};
   uint8_t phy_reset_allowed_ = 0;
   uint8_t ports_used_ = 0;

@@ -87,6 +87,18 @@ watched for a transfer while the logic behind them is in reset. For the core dom
 the three core edges after `core_reset` falls, during which every core unit's own reset bridge
 still holds it.
 
+On a server port, the built frames of the link and its replayed segments share the local queue.
+The specification orders a flow's own frames there (its ACK ahead of its replayed segments, and
+the segments in chain order) and the link's replays one flow at a time in the order of their
+inserts' answers, but lets a flow's frames leave before or after the built frames of other flows.
+The flow model answers every insert at once, so the ACKs of later flows and the RSTs of other flows
+come after an earlier flow's whole replay in its queue, while the design sends them as soon as they
+are built. A case that holds data for several flows of a link therefore matches the local frames
+of its server ports in their own flow's order (`order_local_by_flow`): a local TCP frame is
+compared with the first queued entry of its own flow, other flows' entries ahead of it stay
+queued, and a replayed segment that passes a queued replayed segment of another flow fails the
+case, since that flow's replay had not drained.
+
 In a reset case, frames on the ports behind the reset may be lost, cut short or, where a lookup
 was retired, forwarded unchanged; everything else, and everything after the reset, is checked
 strictly. The counters of ports and links behind a reset are not compared with the model, which
@@ -124,10 +136,10 @@ harness's own TX tallies count from the same point.
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
 | `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
 | `hold_replay_all_links` | early data held on all four links at once (12-chunk frames, a tagged frame, small frames up to the flow limit and one refused past it), all four SYN-ACKs together, replay byte for byte with the acknowledgment in server space and valid checksums (R7), spliced data after the drain |
-| `hold_rate_admission` | 280 frames of 1,514 bytes offered at 1.6 Gb/s of held bytes on all four links for 2.1 ms; held bytes within three frames of the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, every other frame refused by rate and counted, replays whole frames only |
+| `hold_rate_admission` | 280 frames of 1,514 bytes offered at 1.6 Gb/s of held bytes on all four links for 2.1 ms; held bytes within three frames of the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, every other frame refused by rate and counted; the servers then answer one flow a link at a time, and every held frame is replayed whole, byte for byte against the model in its flow's order, and counted, and every cell returns |
 | `hold_rate_overload` | the same with 160 frames back to back on all four client ports, 4 Gb/s |
 | `hold_timeout_silent_server` | chain freed at the first SYN retransmission, the client's data sent again held and replayed; with HOLD_TIMEOUT 0 the chain kept until the give-up's RST |
-| `hold_cells_exhausted` | 4,096 one-cell frames a link, 1.6 µs apart (1.2 Gb/s of held bytes in all), take all 16,384 cells on flows whose contexts all differ; one more is refused for want of cells, cells freed by RSTs are taken again, every cell returns |
+| `hold_cells_exhausted` | 4,096 one-cell frames a link, 1.6 µs apart (1.2 Gb/s of held bytes in all), take all 16,384 cells on flows whose contexts all differ; one more is refused for want of cells, cells freed by RSTs are taken again, ten flows of link 0 are answered and replayed byte for byte in their flows' order while the other flows are reset, every cell returns |
 | `hold_client_rst_during_replay` | a client RST while four held frames are replayed: forwarded at once, the replay ends after whole frames, the RST counted on the context, every cell returned |
 | `latency_64_behind_replay` | 64-byte spliced frames decided right behind replay chunks on the same server port, each within 4 µs and none dropped (R1) |
 | `partner_loss_twin_down` | cable pulls on a client and a server port reported through the PHY's interrupt under the 1 ms tick, twins held within 10 ms, bring-up after the partner returns, the twin's own cable pulled while it is held, the other links forwarding throughout (R11) |
@@ -210,15 +222,28 @@ replays from the design's counters and the pins themselves. The cases that do no
 purpose run with a tick of 900 or 2,700 core cycles, so that no SYN retransmission or hold
 timeout falls inside them.
 
-The three cases that are known misses pass their admission phases with one writer a client port
-(seed 1) and fail in their replay phase for reasons of the bench as much as of the design. The
-local queue of a server port is matched in the model's order, in which each flow's replayed
-segments follow its own ACK at once, but the specification lets them leave after built frames of
-other flows. With several flows held on a link, the design sends the ACKs of later flows, and in
-`hold_cells_exhausted` the RSTs of other flows, before an earlier flow's replay is done, and the
-bench then reports that flow's segments as mismatches. In the two rate cases the SYN-ACKs come
-about 2 µs apart on all four server ports, faster than the links' inserts at the update cap, so
-some are dropped at the server parsers (`PC_SEGMENT_DROPS`) and their ACKs never leave.
+The cases `hold_rate_admission`, `hold_rate_overload` and `hold_cells_exhausted` check the
+hold buffer's limits: admission at the bucket's rate with the rest refused and counted, and every
+cell taken and then returned. Until commit 67786ab their admission phases failed, and after it
+they failed in their replay phase, for two reasons of the bench. Each server port's local frames
+were matched in the model's order, in which each flow's replayed segments follow its own ACK at
+once, while the design sends the ACKs of later flows and the RSTs of other flows before an earlier
+flow's replay is done, as the specification allows. And the rate cases sent all SYN-ACKs at once,
+about 2 µs apart on all four server ports. A link commits one SYN-ACK for each insert and its
+server parser's summary channel holds two, so SYN-ACKs that came faster than the links inserted
+were dropped there and counted (`PC_SEGMENT_DROPS`), as the specification says, and their flows'
+ACKs never left. The cases now match those ports' local frames in their flows' order, and the
+servers of the rate cases answer in rounds of one flow a link, each round's ACKs awaited, so
+no SYN-ACK is dropped (the case notes `PC_SEGMENT_DROPS` of the server ports). The case
+`hold_cells_exhausted` sends link 0's SYN-ACKs and the other flows' RSTs at the same time, as
+before. The SYN-ACK drops themselves remain a shortfall that the specification lists. With seed 1
+all three pass on the design of commit 83de101: `hold_rate_admission` held 249 frames and refused 31 by rate
+(376,986 bytes against the bucket's 378,468) and replayed 2,988 segments, `hold_rate_overload`
+held 90 and refused 70 (136,260 bytes against 137,408) and replayed 1,080, and
+`hold_cells_exhausted` took all 16,384 cells, and every case read 16,384 free cells at its end.
+The rate cases note the payload rate of their replay phases at the pins, from the first replayed
+segment to the last: 363,540 bytes in 2,310 µs (1.26 Gb/s) and 131,400 bytes in 1,312 µs
+(0.80 Gb/s). The phases include the servers' rounds, so these are not the replay engine's limit.
 
 `latency_64_behind_replay` sends 60 spliced 64-byte frames, about 2 µs apart, to server port 4
 while four held 1,514-byte frames of another flow of the link are replayed there, 48 segments of
