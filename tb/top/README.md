@@ -237,13 +237,14 @@ servers of the rate cases answer in rounds of one flow a link, each round's ACKs
 no SYN-ACK is dropped (the case notes `PC_SEGMENT_DROPS` of the server ports). The case
 `hold_cells_exhausted` sends link 0's SYN-ACKs and the other flows' RSTs at the same time, as
 before. The SYN-ACK drops themselves remain a shortfall that the specification lists. With seed 1
-all three pass on the design of commit 83de101: `hold_rate_admission` held 249 frames and refused 31 by rate
-(376,986 bytes against the bucket's 378,468) and replayed 2,988 segments, `hold_rate_overload`
-held 90 and refused 70 (136,260 bytes against 137,408) and replayed 1,080, and
-`hold_cells_exhausted` took all 16,384 cells, and every case read 16,384 free cells at its end.
-The rate cases note the payload rate of their replay phases at the pins, from the first replayed
-segment to the last: 363,540 bytes in 2,310 µs (1.26 Gb/s) and 131,400 bytes in 1,312 µs
-(0.80 Gb/s). The phases include the servers' rounds, so these are not the replay engine's limit.
+all three pass on the design of commit 3d81f1a (and of 83de101 before it):
+`hold_rate_admission` held 249 frames and refused 31 by rate (376,986 bytes against the bucket's
+378,468) and replayed 2,988 segments, `hold_rate_overload` held 90 and refused 70 (136,260 bytes
+against 137,408) and replayed 1,080, and `hold_cells_exhausted` took all 16,384 cells, and every
+case read 16,384 free cells at its end. The rate cases note the payload rate of their replay
+phases at the pins, from the first replayed segment to the last: 363,540 bytes in 2,056 µs
+(1.41 Gb/s) and 131,400 bytes in 1,169 µs (0.90 Gb/s) on 3d81f1a, against 1.26 and 0.80 Gb/s on
+83de101. The phases include the servers' rounds, so these are not the replay engine's limit.
 
 `latency_64_behind_replay` sends 60 spliced 64-byte frames, about 2 µs apart, to server port 4
 while four held 1,514-byte frames of another flow of the link are replayed there, 48 segments of
