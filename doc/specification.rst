@@ -2422,9 +2422,10 @@ The RTL falls short of the plan or of the protocol models in these places:
   reset and that operation loses the new flow's held data. In the unit test of the link
   controller joined to the hold manager (case ``lost_frame_new_flow``, a listed miss in both
   variants), flow A's frame is cut by the reset, A's client resets the flow during it, and
-  flow B opens the same context with data. The report of A's frame was taken about 300 cycles
-  after the reset ended, after B's append, and freed B's chain whether the reset ended 0 or
-  200 cycles after B's ACK. The manager keeps two lost contexts a link from being replayed; a
+  flow B opens the same context with data. B's data is never replayed, whether the reset ends 0
+  or 200 cycles after B's ACK, on the hold managers of commits 83de101 and 3d81f1a. On the
+  first, the report of A's frame was taken about 300 cycles after the reset ended, after B's
+  append, and freed B's chain. The manager keeps two lost contexts a link from being replayed; a
   third before the first is freed is not kept;
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
   frames behind it wait (section *Latency at the pins*);
