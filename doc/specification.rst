@@ -1587,6 +1587,15 @@ be held before any other check of admission: the segment is dropped and counts
 data opens its context and sends the SYN, and its data is refused. No IPv6 frame is held in either
 variant as built. The flow model does the same with its ``ipv6_hold`` switch off.
 
+Two unit test phases check the rules above and are listed misses until IPv6 hold is built. The
+hold manager's ``ipv6_hold_and_replay`` holds untagged and tagged IPv6 frames behind up to
+72 bytes of extension headers, one with its TCP header at byte 126 (the deepest that whole
+extension headers allow without a tag) and one of 1,532 bytes, and compares their stored words
+and replayed segments with the flow model and with field checks of the replay table. The joined
+link controller and hold manager's ``ipv6_held_and_replayed`` (dual-stack variant) holds two such
+frames of an IPv6 flow, replays them after its IPv6 ACK, and expects a frame whose TCP header
+starts at byte 134 and one of 1,533 bytes to be refused (``LC_DATA_REFUSED``).
+
 Protocol rules
 ~~~~~~~~~~~~~~
 

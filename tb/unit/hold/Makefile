@@ -21,7 +21,7 @@ $(MODEL_LIBRARY): model
 model:
 	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
 
-$(BINARY): $(RTL) hold_tb.cpp hold_sram.h $(MODEL_LIBRARY)
+$(BINARY): $(RTL) hold_tb.cpp hold_sram.h ipv6_segment_check.h $(MODEL_LIBRARY)
 	verilator --cc --exe --build -j 3 -O3 --assert -Wno-fatal --top-module hold_manager \
 	  -Mdir $(BUILD)/obj -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/src" \
 	  -LDFLAGS "$(MODEL_LIBRARY)" $(RTL) $(abspath hold_tb.cpp)

@@ -16,6 +16,7 @@
 #include "frames.h"
 #include "hold_buffer.h"
 #include "hold_sram.h"
+#include "ipv6_segment_check.h"
 
 using namespace erhu;
 using namespace erhu::detail;
@@ -36,7 +37,10 @@ constexpr int CHAIN_APPEND = 0, CHAIN_RETURN = 1, CHAIN_FREE = 2, CHAIN_REPLAY =
 constexpr int LANE_BITS = 20;
 constexpr int ADMITTED = 0, REFUSED_RATE = 1, REFUSED_QUOTA = 2, REFUSED_CELLS = 3;
 // Cases that the built manager fails, with their causes, as the README's known issues list them
-const std::map<std::string, std::string> LISTED_MISSES = {};
+const std::map<std::string, std::string> LISTED_MISSES = {
+    {"ipv6_hold_and_replay",
+     "IPv6 hold and replay are not built: the manager's replay builds the IPv4 segment fields only "
+     "(specification, section IPv6 segments)"}};
 
 constexpr int HC_FRAMES_WRITTEN = 0, HC_FRAMES_REPLAYED = 1, HC_CELLS_TAKEN = 2, HC_CELLS_FREED = 3;
 
@@ -224,6 +228,14 @@ class Bench {
         while (differ < got.size() && differ < expected[k].size() && got[differ] == expected[k][differ]) ++differ;
         EXPECT(got == expected[k], "link %d: replayed segment %zu of a %zu-byte frame differs at byte %zu of %zu/%zu",
                l, k, frame.length(), differ, got.size(), expected[k].size());
+      }
+      const size_t ip_type = load16(&frame.bytes[12]) == kEtherTypeVlan ? 16 : 12;
+      if (load16(&frame.bytes[ip_type]) == kEtherTypeIpv6) {
+        for (size_t k = 0; k < segments_[l].size(); ++k) {
+          const std::string problem = ipv6_segment_check::check(frame.bytes, frame.tcp_offset, frame.payload_offset, k,
+                                                                offset, segments_[l][k]);
+          EXPECT(problem.empty(), "link %d: IPv6 frame of %zu bytes: %s", l, frame.length(), problem.c_str());
+        }
       }
       EXPECT(done_cells_[l] == frame.cells.size(), "link %d: frame done with %u cells, it has %zu", l, done_cells_[l],
              frame.cells.size());
@@ -453,6 +465,53 @@ Held segment(int link, uint32_t index, size_t payload, bool vlan = false, size_t
   return held;
 }
 
+// An IPv6 client data segment. Extension headers of extension_bytes (a multiple of 8) lie between
+// the IPv6 header and TCP: a hop-by-hop header of 8 bytes, then destination options for the rest,
+// each padded with one PadN option.
+Held segment6(int link, uint32_t index, size_t payload, bool vlan, size_t extension_bytes, size_t tcp_options = 0) {
+  TcpFields fields;
+  fields.destination_mac = mac_address(0x020000002000 + uint64_t(link));
+  fields.source_mac = mac_address(0x020000001000 + index);
+  fields.vlan_valid = vlan;
+  fields.vlan_tci = 0x0456;
+  fields.ipv6 = true;
+  fields.source_address = ipv6_address({0x2001, 0x0db8, 0, 0, 0, 0, 0x00c6, uint16_t(index)});
+  fields.destination_address = ipv6_address({0x2001, 0x0db8, 1, 0, 0, 0, 0, uint16_t(0x20 + link)});
+  fields.source_port = uint16_t(41000 + index);
+  fields.destination_port = 443;
+  fields.sequence_number = 0x20000000u * uint32_t(link) + 7919 * index;
+  fields.acknowledgment_number = 0x13579BDFu + index;
+  fields.flags = kTcpAck | kTcpPsh;
+  fields.window = 28960;
+  for (size_t i = 0; i < tcp_options; i += 4) fields.extra_options.insert(fields.extra_options.end(), {1, 1, 1, 1});
+  for (size_t i = 0; i < payload; ++i) fields.payload.push_back(uint8_t(index * 17 + i * 5));
+  Frame frame = build_tcp_frame(fields);
+
+  const size_t ip = vlan ? 18 : 14;
+  if (extension_bytes) {
+    std::vector<uint8_t> headers(extension_bytes, 0);
+    headers[0] = extension_bytes > 8 ? 60 : 6;
+    headers[2] = 1;
+    headers[3] = 4;
+    if (extension_bytes > 8) {
+      headers[8] = 6;
+      headers[9] = uint8_t((extension_bytes - 8) / 8 - 1);
+      headers[10] = 1;
+      headers[11] = uint8_t(extension_bytes - 8 - 4);
+    }
+    frame.bytes.insert(frame.bytes.begin() + long(ip + 40), headers.begin(), headers.end());
+    frame.bytes[ip + 6] = 0;
+    store16(&frame.bytes[ip + 4], uint16_t(load16(&frame.bytes[ip + 4]) + extension_bytes));
+  }
+  Held held;
+  held.frame.tcp_offset = uint32_t(ip + 40 + extension_bytes);
+  held.frame.payload_offset = held.frame.tcp_offset + uint32_t(frame.bytes[held.frame.tcp_offset + 12] >> 4) * 4;
+  held.frame.bytes = frame.bytes;
+  held.wire = frame.bytes;
+  if (held.wire.size() < 60) held.wire.resize(60, 0);
+  return held;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -592,6 +651,58 @@ int main(int argc, char** argv) {
     bench.check_counts("after the bucket's refusal");
     for (auto& scratch : taken) bench.give_back(scratch);
     bench.check_all_free("token_bucket");
+  });
+
+  // The field checks of IPv6 replayed segments agree with the flow model's replay, and each fails
+  // on a segment with one field wrong. No RTL takes part.
+  run("ipv6_segment_checks", [&] {
+    const std::vector<Held> frames = {segment6(0, 1, 1440, false, 0), segment6(1, 3, 300, true, 24, 12),
+                                      segment6(2, 6, 1300, false, 72, 40), segment6(3, 7, 1390, true, 64)};
+    for (const Held& held : frames) {
+      const HeldFrame& frame = held.frame;
+      const std::vector<std::vector<uint8_t>> segments = replay_segments(frame, 0x01020304);
+      EXPECT(segments.size() == frame.chunks(), "%zu segments for %u chunks", segments.size(), frame.chunks());
+      for (size_t k = 0; k < segments.size(); ++k) {
+        const std::string problem =
+            ipv6_segment_check::check(frame.bytes, frame.tcp_offset, frame.payload_offset, k, 0x01020304, segments[k]);
+        EXPECT(problem.empty(), "the model's segment %zu of a %zu-byte IPv6 frame: %s", k, frame.length(),
+               problem.c_str());
+      }
+      const size_t ip = load16(&frame.bytes[12]) == kEtherTypeVlan ? 18 : 14;
+      const size_t last = segments.size() - 1;
+      const std::vector<std::pair<const char*, size_t>> faults = {
+          {"payload length", ip + 5}, {"header before TCP", frame.tcp_offset - 1},
+          {"acknowledgment", frame.tcp_offset + 11}, {"checksum", frame.tcp_offset + 17},
+          {"payload", frame.payload_offset}};
+      for (const auto& fault : faults) {
+        std::vector<uint8_t> wrong = segments[last];
+        wrong[fault.second] ^= 0x01;
+        EXPECT(!ipv6_segment_check::check(frame.bytes, frame.tcp_offset, frame.payload_offset, last, 0x01020304, wrong)
+                    .empty(),
+               "a segment with its %s changed passes the IPv6 field checks", fault.first);
+      }
+    }
+  });
+
+  // IPv6 frames of the dual-stack variant, untagged and tagged, behind extension headers, one with
+  // its TCP header at byte 126, the deepest that whole extension headers allow untagged, and one of
+  // 1,532 bytes: held with their chunk sums, and replayed with their extension headers and the IPv6
+  // payload length of each chunk.
+  run("ipv6_hold_and_replay", [&] {
+    bench.reset(0, 65536, 4096);
+    std::vector<Flow> flows(LINKS);
+    for (int l = 0; l < LINKS; ++l) flows[l] = Flow{l, uint32_t(300 + l), {}};
+    const std::vector<std::vector<Held>> frames = {
+        {segment6(0, 1, 1, false, 0), segment6(0, 2, 1440, false, 0)},
+        {segment6(1, 3, 300, true, 24, 12), segment6(1, 4, 129, true, 8)},
+        {segment6(2, 5, 128, false, 72, 40), segment6(2, 6, 1300, false, 72, 40)},
+        {segment6(3, 7, 1390, true, 64)}};
+    for (int l = 0; l < LINKS; ++l)
+      for (const Held& held : frames[l]) EXPECT(bench.hold(flows[l], held), "link %d: IPv6 frame not admitted", l);
+    bench.check_counts("after the IPv6 appends");
+    for (auto& flow : flows) bench.check_image(flow);
+    for (int l = 0; l < LINKS; ++l) bench.replay(flows[l], 0x00100000u * uint32_t(l + 1) + 0x6789);
+    bench.check_all_free("ipv6_hold_and_replay");
   });
 
   std::printf("%d checks, %d of %d cases passed, %d listed misses\n", checks, passed, cases, missed);

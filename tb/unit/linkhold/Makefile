@@ -6,7 +6,7 @@ RTL := $(RTL_DIR)/common/synproxy_pkg.sv $(RTL_DIR)/common/context_ecc.sv $(RTL_
        $(RTL_DIR)/core/cookie_common_pkg.sv $(RTL_DIR)/core/siphash_core.sv $(RTL_DIR)/core/cookie_engine.sv \
        $(RTL_DIR)/core/pending_table.sv $(RTL_DIR)/core/neighbour_table.sv $(RTL_DIR)/core/frame_builder.sv \
        $(RTL_DIR)/core/link_controller.sv $(RTL_DIR)/core/hold_manager.sv $(RTL_DIR)/core/local_merge.sv
-SOURCES := linkhold_unit_top.sv linkhold_tb.cpp ../link/reference.h ../hold/hold_sram.h
+SOURCES := linkhold_unit_top.sv linkhold_tb.cpp ../link/reference.h ../hold/hold_sram.h ../hold/ipv6_segment_check.h
 MODEL_LIBRARY := $(BUILD)/model/libflowmodel.a
 CFLAGS := -O1 -std=c++17 -I$(CURDIR) -I$(CURDIR)/../link -I$(CURDIR)/../hold -I$(ROOT)/model/include -I$(ROOT)/model/src
 VERILATOR := verilator --cc --exe --build --assert -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module linkhold_unit_top \

@@ -17,6 +17,7 @@
 #include "frames.h"
 #include "hold_buffer.h"
 #include "hold_sram.h"
+#include "ipv6_segment_check.h"
 #include "reference.h"
 
 namespace {
@@ -116,13 +117,49 @@ Peer peer_at_index(const std::string &name, int index, uint32_t first_seed) {
   }
 }
 
-// Untagged IPv4 data frame of the peer, as the client sends it
-erhu::detail::HeldFrame data_frame(Peer &peer, size_t payload) {
+// An IPv6 flow of the dual-stack variant: client 2001:db8::c6:<seed>, server 2001:db8:0:1::20
+Peer make_peer6(const std::string &name, uint32_t seed) {
+  Peer peer = make_peer(name, seed);
+  peer.flow.client_addr = 0x00c60000u | (seed & 0xffff);
+  peer.flow.server_addr = 0x20;
+  peer.flow.client_upper[0] = 0x20010db8;
+  peer.flow.server_upper[0] = 0x20010db8;
+  peer.flow.server_upper[1] = 0x00000001;
+  peer.flow.ipv6 = true;
+  return peer;
+}
+
+erhu::IpAddress address_of(const uint32_t upper[3], uint32_t low, bool ipv6) {
+  if (!ipv6) return erhu::ipv4_address(low);
+  erhu::IpAddress address{};
+  const uint32_t words[4] = {upper[0], upper[1], upper[2], low};
+  for (int i = 0; i < 16; ++i) address[size_t(i)] = uint8_t(words[i / 4] >> (24 - 8 * (i % 4)));
+  return address;
+}
+
+// A 128-bit port of the top, least significant word first
+template <class Wide>
+void put_address(Wide &wide, const uint32_t upper[3], uint32_t low) {
+  wide[0] = low;
+  wide[1] = upper[2];
+  wide[2] = upper[1];
+  wide[3] = upper[0];
+}
+
+// Offset of the TCP header in a frame that the link controller builds for the peer
+size_t built_tcp(const Peer &peer) { return peer.flow.ipv6 ? 54 : 34; }
+
+// Untagged data frame of the peer, as the client sends it. An IPv6 frame carries extension
+// headers of extension_bytes (a multiple of 8) between its IPv6 header and TCP: a hop-by-hop
+// header of 8 bytes, then destination options for the rest, each padded with one PadN option.
+erhu::detail::HeldFrame data_frame(Peer &peer, size_t payload, size_t extension_bytes = 0, size_t tcp_options = 0) {
   erhu::TcpFields fields;
   fields.destination_mac = erhu::mac_address(peer.destination_mac);
   fields.source_mac = erhu::mac_address(peer.source_mac);
-  fields.source_address = erhu::ipv4_address(peer.flow.client_addr);
-  fields.destination_address = erhu::ipv4_address(peer.flow.server_addr);
+  fields.ipv6 = peer.flow.ipv6;
+  fields.source_address = address_of(peer.flow.client_upper, peer.flow.client_addr, peer.flow.ipv6);
+  fields.destination_address = address_of(peer.flow.server_upper, peer.flow.server_addr, peer.flow.ipv6);
+  for (size_t i = 0; i < tcp_options; i += 4) fields.extra_options.insert(fields.extra_options.end(), {1, 1, 1, 1});
   fields.source_port = peer.flow.client_port;
   fields.destination_port = peer.flow.server_port;
   fields.sequence_number = peer.client_isn + 1 + peer.sent;
@@ -133,8 +170,26 @@ erhu::detail::HeldFrame data_frame(Peer &peer, size_t payload) {
   for (size_t i = 0; i < payload; ++i) fields.payload.push_back(uint8_t(peer.client_isn + 13 * peer.sent + 7 * i));
   erhu::detail::HeldFrame frame;
   frame.bytes = erhu::build_tcp_frame(fields).bytes;
-  frame.tcp_offset = 34;
-  frame.payload_offset = 54;
+  const size_t ip_header = peer.flow.ipv6 ? 40 : 20;
+  if (extension_bytes) {
+    std::vector<uint8_t> headers(extension_bytes, 0);
+    headers[0] = extension_bytes > 8 ? 60 : 6;
+    headers[2] = 1;
+    headers[3] = 4;
+    if (extension_bytes > 8) {
+      headers[8] = 6;
+      headers[9] = uint8_t((extension_bytes - 8) / 8 - 1);
+      headers[10] = 1;
+      headers[11] = uint8_t(extension_bytes - 8 - 4);
+    }
+    frame.bytes.insert(frame.bytes.begin() + 14 + 40, headers.begin(), headers.end());
+    frame.bytes[14 + 6] = 0;
+    const uint32_t length = (uint32_t(frame.bytes[18]) << 8 | frame.bytes[19]) + uint32_t(extension_bytes);
+    frame.bytes[18] = uint8_t(length >> 8);
+    frame.bytes[19] = uint8_t(length);
+  }
+  frame.tcp_offset = uint32_t(14 + ip_header + extension_bytes);
+  frame.payload_offset = frame.tcp_offset + uint32_t(frame.bytes[frame.tcp_offset + 12] >> 4) * 4;
   peer.sent += uint32_t(payload);
   return frame;
 }
@@ -147,6 +202,7 @@ struct ClientSegment {
   bool mss_valid = false;
   uint16_t payload_length = 0;
   uint8_t payload_offset = 0, tcp_offset = 0;
+  bool tcp_offset_overflow = false;  // the TCP header starts at byte 128 or later
   std::vector<uint8_t> wire;  // the frame as the parser would stream it when held
 
   bool wants_verdict() const {
@@ -312,6 +368,10 @@ class Bench {
 
   // The server port's frames of a flow: built frames by their addresses, replayed ones by theirs
   static bool from_flow(const PortFrame &frame, const Peer &peer) {
+    if (peer.flow.ipv6)
+      return frame.bytes.size() >= 58 && load32(frame.bytes, 34) == peer.flow.client_addr &&
+             load32(frame.bytes, 22) == peer.flow.client_upper[0] &&
+             (uint32_t(frame.bytes[54]) << 8 | frame.bytes[55]) == peer.flow.client_port;
     return frame.bytes.size() >= 38 && load32(frame.bytes, 26) == peer.flow.client_addr &&
            (uint32_t(frame.bytes[34]) << 8 | frame.bytes[35]) == peer.flow.client_port;
   }
@@ -339,8 +399,9 @@ class Bench {
       top.client_source_mac = s.peer->source_mac;
       top.client_vlan_valid = 0;
       top.client_vlan_tci = 0;
-      top.client_client_addr = s.peer->flow.client_addr;
-      top.client_server_addr = s.peer->flow.server_addr;
+      top.client_ipv6 = s.peer->flow.ipv6;
+      put_address(top.client_client_addr, s.peer->flow.client_upper, s.peer->flow.client_addr);
+      put_address(top.client_server_addr, s.peer->flow.server_upper, s.peer->flow.server_addr);
       top.client_client_port = s.peer->flow.client_port;
       top.client_server_port = s.peer->flow.server_port;
       top.client_sequence = s.sequence;
@@ -351,6 +412,7 @@ class Bench {
       top.client_payload_length = s.payload_length;
       top.client_payload_offset = s.payload_offset;
       top.client_tcp_offset = s.tcp_offset;
+      top.client_tcp_offset_overflow = s.tcp_offset_overflow;
       top.client_tuple_hash = s.peer->hash();
     }
 
@@ -358,8 +420,9 @@ class Bench {
     if (!server_queue.empty()) {
       const ServerSegment &s = server_queue.front();
       top.server_kind = SEGMENT_SERVER_SYNACK;
-      top.server_client_addr = s.peer->flow.client_addr;
-      top.server_server_addr = s.peer->flow.server_addr;
+      top.server_ipv6 = s.peer->flow.ipv6;
+      put_address(top.server_client_addr, s.peer->flow.client_upper, s.peer->flow.client_addr);
+      put_address(top.server_server_addr, s.peer->flow.server_upper, s.peer->flow.server_addr);
       top.server_client_port = s.peer->flow.client_port;
       top.server_server_port = s.peer->flow.server_port;
       top.server_sequence = s.sequence;
@@ -427,34 +490,35 @@ void send_syn(Peer &peer) {
   bench->client_queue.push_back(s);
   if (!bench->run_until([&] { return bench->client_frames.size() > before; }, 2000, "the SYN-ACK")) return;
   const std::vector<uint8_t> &synack = bench->client_frames.back().bytes;
-  peer.cookie = load32(synack, 38);
+  peer.cookie = load32(synack, built_tcp(peer) + 4);
   const uint32_t expected = reference::cookie({{0x03020100, 0x07060504, 0x0b0a0908, 0x0f0e0d0c}}, 0, peer.flow,
                                               peer.client_isn, 5, 3);
   EXPECT(peer.cookie == expected, "%s: SYN-ACK cookie %08x, the reference gives %08x", peer.name.c_str(), peer.cookie,
          expected);
 }
 
-ClientSegment data_segment(Peer &peer, int kind, size_t payload) {
-  peer.frames.push_back(data_frame(peer, payload));
+ClientSegment data_segment(Peer &peer, int kind, size_t payload, size_t extension_bytes = 0, size_t tcp_options = 0) {
+  peer.frames.push_back(data_frame(peer, payload, extension_bytes, tcp_options));
   const erhu::detail::HeldFrame &frame = peer.frames.back();
   ClientSegment s;
   s.kind = kind;
   s.peer = &peer;
-  s.sequence = load32(frame.bytes, 38);
+  s.sequence = load32(frame.bytes, frame.tcp_offset + 4);
   s.acknowledgment = peer.cookie + 1;
   s.flags = TCP_ACK | TCP_PSH;
   s.payload_length = uint16_t(frame.payload_length());
   s.payload_offset = uint8_t(frame.payload_offset);
-  s.tcp_offset = uint8_t(frame.tcp_offset);
+  s.tcp_offset = uint8_t(frame.tcp_offset & 0x7f);
+  s.tcp_offset_overflow = frame.tcp_offset >= 128;
   s.wire = frame.bytes;
   if (s.wire.size() < 60) s.wire.resize(60, 0);
   return s;
 }
 
 // A client segment with payload, and its verdict
-int send_data(Peer &peer, int kind, size_t payload) {
+int send_data(Peer &peer, int kind, size_t payload, size_t extension_bytes = 0, size_t tcp_options = 0) {
   const size_t before = bench->verdicts.size();
-  bench->client_queue.push_back(data_segment(peer, kind, payload));
+  bench->client_queue.push_back(data_segment(peer, kind, payload, extension_bytes, tcp_options));
   if (!bench->run_until([&] { return bench->verdicts.size() > before; }, 4000, "a verdict")) return -1;
   // The frame streams to the hold manager ahead of anything the bench sends next.
   bench->run_until([&] { return bench->held_lanes.empty(); }, 4000, "the held frame's words");
@@ -481,7 +545,7 @@ void send_server_synack(Peer &peer) {
 size_t server_frame_of(const Peer &peer, uint8_t flags, bool replay, size_t from = 0) {
   for (size_t i = from; i < bench->server_frames.size(); ++i) {
     const PortFrame &frame = bench->server_frames[i];
-    if (frame.replay == replay && Bench::from_flow(frame, peer) && (replay || frame.bytes[47] == flags)) return i;
+    if (frame.replay == replay && Bench::from_flow(frame, peer) && (replay || frame.bytes[built_tcp(peer) + 13] == flags)) return i;
   }
   return SIZE_MAX;
 }
@@ -1107,6 +1171,44 @@ void test_lost_frame_new_flow() {
   }
 }
 
+// IPv6 data of the dual-stack variant is held and replayed under the rules of IPv4 data. Two frames
+// behind extension headers, the second with its TCP header at byte 126, the deepest that whole
+// extension headers allow untagged, are held and replayed after the flow's IPv6 ACK with their
+// extension headers and each chunk's payload length. Admission's first check refuses a frame whose
+// TCP header starts at byte 134 and one of 1,533 bytes, and the context and held frames stay.
+void test_ipv6_held_and_replayed() {
+  bench->reset();
+  Peer a = make_peer6("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400, 24) == VERDICT_HOLD, "the opening IPv6 data not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1300, 72, 40) == VERDICT_HOLD,
+         "the IPv6 frame with its TCP header at byte 126 not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 300, 80) == VERDICT_DROP,
+         "the IPv6 frame with its TCP header at byte 134 not refused");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1395, 64) == VERDICT_DROP, "the 1,533-byte IPv6 frame not refused");
+  a.frames.resize(2);
+  EXPECT(bench->top.link_cells == 4, "the link has %u cells in use, 4 held", bench->top.link_cells);
+  send_server_synack(a);
+  settle();
+
+  EXPECT(server_frame_of(a, TCP_ACK, false) != SIZE_MAX, "no IPv6 ACK of flow A at the server port");
+  check_replay_exact(a, "IPv6");
+  size_t k = 0, f = 0;
+  for (const PortFrame &frame : bench->server_frames) {
+    if (!frame.replay || f >= a.frames.size()) continue;
+    const erhu::detail::HeldFrame &held = a.frames[f];
+    const std::string problem =
+        ipv6_segment_check::check(held.bytes, held.tcp_offset, held.payload_offset, k, a.delta(), frame.bytes);
+    EXPECT(problem.empty(), "IPv6 frame %zu: %s", f, problem.c_str());
+    if (++k == held.chunks()) k = 0, ++f;
+  }
+  check_all_free("after the IPv6 replay");
+  check_counts("after the IPv6 replay",
+               {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 2}, {LC_DATA_REFUSED, 2}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+               {{HC_FRAMES_WRITTEN, 2}, {HC_FRAMES_REPLAYED, 2}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 4}});
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -1126,7 +1228,10 @@ int main(int argc, char **argv) {
       {"lost_frame_new_flow",
        "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
        "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
-       "reset, so B's held data is never replayed"}};
+       "reset, so B's held data is never replayed"},
+      {"ipv6_held_and_replayed",
+       "IPv6 hold and replay are not built: the dual-stack link controller refuses IPv6 data that would be held "
+       "(specification, section IPv6 segments)"}};
 
   struct Case {
     const char *name;
@@ -1145,6 +1250,9 @@ int main(int argc, char **argv) {
       {"side_parity_keeps_chain", test_side_parity_keeps_chain},
       {"sram_reset_frees_chain", test_sram_reset_frees_chain},
       {"lost_frame_new_flow", test_lost_frame_new_flow},
+#ifdef DUAL_STACK
+      {"ipv6_held_and_replayed", test_ipv6_held_and_replayed},
+#endif
   };
   int passed = 0, failed = 0, missed = 0;
   for (const Case &c : cases) {

@@ -29,8 +29,9 @@ module linkhold_unit_top
   input  logic [47:0]  client_source_mac,
   input  logic         client_vlan_valid,
   input  logic [15:0]  client_vlan_tci,
-  input  logic [31:0]  client_client_addr,
-  input  logic [31:0]  client_server_addr,
+  input  logic         client_ipv6,
+  input  logic [127:0] client_client_addr,
+  input  logic [127:0] client_server_addr,
   input  logic [15:0]  client_client_port,
   input  logic [15:0]  client_server_port,
   input  logic [31:0]  client_sequence,
@@ -41,14 +42,16 @@ module linkhold_unit_top
   input  logic [15:0]  client_payload_length,
   input  logic [7:0]   client_payload_offset,
   input  logic [6:0]   client_tcp_offset,
+  input  logic         client_tcp_offset_overflow,
   input  logic [31:0]  client_tuple_hash,
 
   // Server segments
   input  logic         server_valid,
   output logic         server_ready,
   input  logic [2:0]   server_kind,
-  input  logic [31:0]  server_client_addr,
-  input  logic [31:0]  server_server_addr,
+  input  logic         server_ipv6,
+  input  logic [127:0] server_client_addr,
+  input  logic [127:0] server_server_addr,
   input  logic [15:0]  server_client_port,
   input  logic [15:0]  server_server_port,
   input  logic [31:0]  server_sequence,
@@ -137,7 +140,8 @@ module linkhold_unit_top
     client_segment.source_mac = client_source_mac;
     client_segment.vlan_valid = client_vlan_valid;
     client_segment.vlan_tci = client_vlan_tci;
-    client_segment.tuple = '{client_addr: 128'(client_client_addr), server_addr: 128'(client_server_addr),
+    client_segment.ipv6 = client_ipv6;
+    client_segment.tuple = '{client_addr: client_client_addr, server_addr: client_server_addr,
                              client_port: client_client_port, server_port: client_server_port};
     client_segment.sequence_number = client_sequence;
     client_segment.acknowledgment_number = client_acknowledgment;
@@ -148,6 +152,7 @@ module linkhold_unit_top
     client_segment.payload_length = client_payload_length;
     client_segment.payload_offset = client_payload_offset;
     client_segment.tcp_offset = client_tcp_offset;
+    client_segment.tcp_offset_overflow = client_tcp_offset_overflow;
     client_segment.bucket = IPV6_ENABLE ? {1'b0, client_tuple_hash[15:0]} : client_tuple_hash[16:0];
     client_segment.tag = IPV6_ENABLE ? client_tuple_hash[22:16] : client_tuple_hash[23:17];
     client_segment.tuple_hash = client_tuple_hash;
@@ -156,7 +161,8 @@ module linkhold_unit_top
     server_segment.kind = segment_kind_t'(server_kind);
     server_segment.destination_mac = 48'h02_00_00_00_00_aa;
     server_segment.source_mac = 48'h02_00_00_00_00_bb;
-    server_segment.tuple = '{client_addr: 128'(server_client_addr), server_addr: 128'(server_server_addr),
+    server_segment.ipv6 = server_ipv6;
+    server_segment.tuple = '{client_addr: server_client_addr, server_addr: server_server_addr,
                              client_port: server_client_port, server_port: server_server_port};
     server_segment.sequence_number = server_sequence;
     server_segment.acknowledgment_number = server_acknowledgment;
