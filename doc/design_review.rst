@@ -7,8 +7,8 @@ severity, the fix or the reason for none, its status in the design, and the test
 covers it. R1 to R16 come from that review. S1 to S6 come from a second reading of the plan.
 R17 to R19 come from the flow model's load studies, R20 and R21 from the latency derivation in
 the specification, R22 to R24 from the SRAM controller's unit test and the top-level testbench,
-R25 from a reading of the parser's bridging rules, R26 from the link controller's unit test, and
-M1 to M8 from the Murphi models of the document *Protocol models*.
+R25 from a reading of the parser's bridging rules, R26 from the link controller's unit test, R27
+from the latency derivation redone for replayed IPv6 segments, and M1 to M8 from the Murphi models of the document *Protocol models*.
 
 The status is one of four:
 
@@ -140,7 +140,8 @@ Review of the plan
        ``held_data_replayed_after_ack``, ``replay_in_chunks_of_128_bytes`` and
        ``replay_with_ip_options_and_without_ack``; hold manager unit test ``hold_and_replay``;
        testbench cases ``hold_replay_all_links``, ``flow_replay_unshifted`` and
-       ``flow_ack_before_insert``, which pass in the run at commit 6105a5d (seed 1)
+       ``flow_ack_before_insert``, which pass in the run at commit 6105a5d (seed 1); IPv6:
+       testbench case ``ipv6_hold_replay`` (seed 1)
    * - R8
      - A retransmitted SYN at 1 s, or the timeout RST to the client, has no MAC addresses or VLAN
        tag to be built from.
@@ -468,6 +469,22 @@ Findings of our own studies and tests
      - fixed and tested
      - link unit test ``takeover_flood`` (200 takeovers back to back, stuck after nine without
        the fix) and its planted fault
+   * - R27
+     - A replayed IPv6 segment keeps every extension header, so with its TCP header at byte 126
+       and 40 bytes of TCP options it is 314 bytes, 338 on the wire (2.70 µs). A 64-byte frame
+       decided right behind it has up to 0.18 + 2.70 = 2.88 µs ahead of it and gains
+       1.48 + 2.88 = 4.36 µs against 4 µs. Segments of at most 268 bytes, whose payload starts
+       by byte 140, keep the budget, and every IPv4 segment and every IPv6 segment without
+       extension headers does.
+     - low (needs extension headers and a TCP header of more than 86 bytes together, 82
+       tagged)
+     - None built. Refusing to hold IPv6 data whose payload starts after byte 140, a check that
+       no IPv4 frame can fail, would keep the budget. It is a rule of admission and the flow
+       model's, so it is left for a change of the specification.
+     - open
+     - derived in the specification, *Latency at the pins*; no testbench case sends a 64-byte
+       frame behind such a segment. ``ipv6_hold_replay`` replays 266-byte segments (payload at
+       byte 138) and checks their bytes, not the latency behind them
 
 Findings of the protocol models
 -------------------------------

@@ -1488,8 +1488,8 @@ and the TX MAC pads it to 60 bytes. Every word of a segment is in its link's rep
 before the segment is offered, so it enters the TX FIFO at one lane word a cycle and cannot
 underrun. The largest replayed segment is 266 bytes (138 bytes of headers with a tag and the largest options,
 and 128 of payload), and an untagged segment without options is 182 bytes. An IPv6 segment
-is 202 bytes untagged without extension headers or options, and at most 315 bytes (a 60-byte TCP
-header starting at byte 127, and 128 bytes of payload). ``LC_REPLAY_SEGMENTS``
+is 202 bytes untagged without extension headers or options, and at most 314 bytes (a 60-byte TCP
+header starting at byte 126, and 128 bytes of payload). ``LC_REPLAY_SEGMENTS``
 counts a replayed segment when its last word is taken by the server port's egress arbiter, and
 ``PC_LOCAL_SENT`` counts it with the built frames.
 
@@ -1503,7 +1503,8 @@ kept at address *w* (words 1 to 383), and the changed fields of chunk *k* at add
 388 + 8k, two 16-bit fields a word, high half first: the total length and identification, the
 IPv4 header checksum and the upper half of the sequence number, its lower half and the upper half
 of the acknowledgment number, its lower half and the data offset and flags word, and the TCP
-checksum with the segment's last lane word. The engine starts a link's frame only once the link's
+checksum with the segment's last lane word. The total length's field carries an IPv6 frame's
+payload length. The engine starts a link's frame only once the link's
 sender is idle, and hands the frame to the sender as soon as the header words and every chunk's
 fields are written, while it copies the rest. The sender makes the segments one after another, a
 lane word a cycle, reading one buffer word for every lane word, the held frame's own or a changed
@@ -1580,12 +1581,20 @@ IPv6 segments
 ~~~~~~~~~~~~~
 
 In the dual-stack variant, IPv6 segments are held and replayed under the rules above, with the
-IPv6 rows of the replay table and the position check of admission. As built, the hold manager's
-replay builds IPv4 segments only, so the dual-stack link controller refuses IPv6 data that would
-be held before any other check of admission: the segment is dropped and counts
-``LC_DATA_REFUSED``, and the context and its handshake are unchanged. An opening ACK with IPv6
-data opens its context and sends the SYN, and its data is refused. No IPv6 frame is held in either
-variant as built. The flow model does the same with its ``ipv6_hold`` switch off.
+IPv6 rows of the replay table and the position check of admission. The parser marks a segment
+whose TCP header starts at byte 128 or later, and the link controller refuses its data in the
+first check of admission (``LC_DATA_REFUSED``). The held frame is stored as an IPv4 frame is,
+extension headers included, and its header word gives the TCP offset that the replay needs.
+
+The replay engine tells an IPv6 frame by its EtherType, 0x86DD after the source MAC or after the
+VLAN tag. Each segment keeps the IPv6 header and every extension header byte for byte, except
+the payload length, which is written for the chunk. The TCP checksum's pseudo-header sums the
+32 bytes of the source and destination addresses, the TCP length and protocol 6, and no
+extension header. The chunk's IPv4 identification and header checksum are formed for an IPv6
+frame too, but never sent.
+
+The IPv4 variant builds the hold manager without the IPv6 replay, since its link controllers
+never hold an IPv6 frame.
 
 Two unit test phases check the rules above and are listed misses until IPv6 hold is built. The
 hold manager's ``ipv6_hold_and_replay`` holds untagged and tagged IPv6 frames behind up to
@@ -1772,8 +1781,8 @@ registers document. The rules that decide them are these:
   the IPv4 variant only, a segment marked IPv6, which its parser never hands over. It would also count a summary of a kind that its port never sends, which the parser does not
   produce. A segment without payload or FIN that matches a context counts nothing.
   ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame above 1,532 bytes
-  or with its TCP header beyond byte 127 that would be held, IPv6 data that would be held (*IPv6
-  segments*), and a frame whose append found its context gone. Every other candidate for
+  or with its TCP header beyond byte 127 that would be held, and a frame whose append found its
+  context gone. Every other candidate for
   holding counts exactly one of ``LC_DATA_HELD``, ``LC_HOLD_REFUSED_FLOW``,
   ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``.
   ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
@@ -2075,7 +2084,8 @@ FIFO, and two more (22 ns) to the lookup of a spliced frame. Two waits can come 
   replayed segment is a tagged IPv6 SYN-ACK with MSS, 106 bytes on the wire (0.85 µs). A
   replayed segment of 128 payload bytes is 206 bytes on the wire untagged without options
   (182 + 4 FCS + 8 preamble + 12 gap, 1.65 µs) and up to 290 bytes (2.32 µs) with a tag and the
-  largest options;
+  largest options. An IPv6 segment is 226 bytes on the wire (1.81 µs) untagged without
+  extension headers or options, and up to 338 bytes (2.70 µs) with its TCP header at byte 126;
 * a backlog of forwarded frames in the TX FIFO, which clock drift builds up, or a burst of
   frames that waited for their lookups.
 
@@ -2104,7 +2114,10 @@ first reads empty, at most the 33 words in the TX MAC and the 3 uncounted words 
 sent, at most 36 × 24.9 ns + 176 ns = 1,072 ns on the wire. Every frame among them is whole, so the
 TX MAC sends them without a pause, and at most 183 ns of them remain when the segment starts. A
 forwarded frame right behind the segment then has at most 0.18 + 2.32 = 2.50 µs ahead of it, within
-the 2.52 µs, for the largest segment. Waiting at the boundary does not lengthen that, because the
+the 2.52 µs, for the largest IPv4 segment. That holds for a segment of up to 268 bytes, so for
+every IPv6 segment whose payload starts by byte 140, which covers every IPv6 frame without
+extension headers. Behind the largest IPv6 segment a forwarded frame has up to 0.18 + 2.70 =
+2.88 µs ahead of it, over the slack (design review R27). Waiting at the boundary does not lengthen that, because the
 TX FIFO drains at the wire's rate meanwhile. The price is replay rate: the port's wire idles for up
 to about 0.5 µs before each segment (the 889 ns less what the TX MAC still held), so a server
 port replays an untagged segment without options about every 2.2 µs, about 0.47 Gb/s of payload.
@@ -2126,6 +2139,9 @@ Frame                             Budget       Worst case as built
                                                an otherwise empty TX FIFO
 64-byte spliced frame right       4 µs         1.48 µs + at most 2.50 µs ahead = 3.98 µs
 behind a replayed segment
+64-byte spliced frame right       4 µs         1.48 µs + at most 2.88 µs ahead = 4.36 µs, over
+behind an IPv6 segment of more                 the budget
+than 268 bytes
 ================================  ===========  ===============================================
 
 Both worst cases are derived. The testbench case ``latency_64_with_drift_backlog`` (seed 1, with
@@ -2369,16 +2385,15 @@ the server handshake can offer them. The rules below are marked for release 2 an
 Not built, and where the RTL differs
 ------------------------------------
 
-These parts are not built: the hold and replay of IPv6 data, and everything marked for release 2.
-The dual-stack variant is built around them, with its five-word splice entries. Its parsers walk
-IPv6, splice IPv6 segments that hit and rewrite ICMPv6 errors, and its link controllers take IPv6
-segments with their IPv6 frames and whole-round hash cores and refuse IPv6 data that would be held
-(*IPv6 segments*).
+Everything marked for release 2 is not built. The dual-stack variant is built with its
+five-word splice entries. Its parsers walk IPv6, splice IPv6 segments that hit and rewrite ICMPv6
+errors, its link controllers take IPv6 segments with their IPv6 frames and whole-round hash
+cores, and its hold manager holds and replays IPv6 data (*IPv6 segments*).
 
 The flow model carries the dual-stack rules of this document, each behind a switch of its rule
-set. Its unit tests check each rule with its switch on and the behaviour with it off, and a
-bench of the dual-stack RTL as built turns off the switches of the rules not built, so that the
-model then does what the RTL does:
+set. Its unit tests check each rule with its switch on and the behaviour with it off. A bench of
+the dual-stack RTL turns off the switch of any rule not built, so that the model then does what
+the RTL does, and with the IPv6 hold built all four are on:
 
 ==================  ======================================  ===========================================
 Switch              Rule                                    With the switch off
@@ -2426,6 +2441,9 @@ The RTL falls short of the plan or of the protocol models in these places:
   94.67, 96.30 and 90.81 MHz on the same flow, its worst path from the link engine's round-robin
   choice of a chain operation to the engine's state (run record *Area of the host interface and the
   hold manager*);
+* a 64-byte frame right behind a replayed IPv6 segment of more than 268 bytes, which needs
+  extension headers and a TCP header of more than 86 bytes together (82 tagged), can gain up to
+  4.36 µs against the 4 µs budget (section *Latency at the pins*, design review R27);
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
   reset and that operation loses the new flow's held data. In the unit test of the link

@@ -10,7 +10,11 @@
 // the four server ports replay side by side.
 module hold_manager
   import synproxy_pkg::*;
-(
+#(
+  // IPv6 frames are replayed unless the top level builds the IPv4 variant, whose link controllers
+  // never hold one.
+  parameter bit IPV6_ENABLE = 1'b1
+) (
   input  logic                          clk,
   input  logic                          reset,
   input  logic [15:0]                   hold_rate,
@@ -985,7 +989,9 @@ module hold_manager
   logic [15:0]  replay_sum;           // sum of the chunk in hand
   logic [6:0]   sum_index;            // lane word of the header in the sum pass
   logic [15:0]  header_lane;
-  logic [6:0]   ip_lane;              // lane word where the IPv4 header starts
+  logic [6:0]   ip_lane;              // lane word where the IP header starts
+  logic         frame_ipv6;
+  logic [7:0]   length_base;          // frame bytes ahead of those the IP length field counts
   logic [23:0]  ip_base, tcp_base;
   logic [15:0]  ip_identification;
   logic [31:0]  tcp_sequence, tcp_acknowledgment;
@@ -1087,12 +1093,16 @@ module hold_manager
   logic [6:0] tcp_lane;
   assign tcp_lane = 7'(frame_tcp_offset[6:1]);
 
-  // Classes of the lane in the sum pass, formed from its index a cycle ahead: its place in the IPv4
+  always_ff @(posedge clk) length_base <= 8'({ip_lane, 1'b0}) + (frame_ipv6 ? 8'd40 : 8'd0);
+
+  // Classes of the lane in the sum pass, formed from its index a cycle ahead: its place in the IP
   // header for either start of the header (7 untagged, 9 tagged) and its place in the TCP header
   typedef struct packed {
+    logic ethertype;
     logic identification;
     logic ip_sum;                     // summed into the IPv4 header checksum
-    logic pseudo;                     // an address word of the pseudo-header
+    logic pseudo;                     // an address word of the IPv4 pseudo-header
+    logic pseudo_ipv6;                // an address word of the IPv6 pseudo-header
   } ip_class_t;
 
   function automatic ip_class_t ip_class_of(input logic [6:0] index, input logic [6:0] ip_start,
@@ -1101,9 +1111,11 @@ module hold_manager
     logic       in_header;
     relative = index - ip_start;
     in_header = index >= ip_start && index < tcp_start;
-    return '{identification: in_header && relative == 7'd2,
+    return '{ethertype: index + 7'd1 == ip_start,
+             identification: in_header && relative == 7'd2,
              ip_sum: in_header && relative != 7'd1 && relative != 7'd2 && relative != 7'd5,
-             pseudo: in_header && relative >= 7'd6 && relative <= 7'd9};
+             pseudo: in_header && relative >= 7'd6 && relative <= 7'd9,
+             pseudo_ipv6: IPV6_ENABLE && in_header && relative >= 7'd4 && relative <= 7'd19};
   endfunction
 
   ip_class_t  lane_class_untagged, lane_class_tagged;
@@ -1139,7 +1151,7 @@ module hold_manager
                          8'(frame_tcp_offset) >= 8'd34;
   end
 
-  // Chunk fields, two to a word of the link buffer: the IPv4 total length and identification, the
+  // Chunk fields, two to a word of the link buffer: the IP length field and IPv4 identification, the
   // IPv4 header checksum and sequence number, acknowledgment number and control word, and the TCP
   // checksum with the segment's last lane word, whether that lane holds one byte, and whether the
   // chunk is the frame's last
@@ -1280,7 +1292,7 @@ module hold_manager
           end
           unique case (calculate_step)
             3'd0: begin
-              ip_length_field <= 16'(frame_payload_offset) - 16'(ip_lane) * 16'd2 + 16'(chunk_length);
+              ip_length_field <= 16'(frame_payload_offset) - 16'(length_base) + 16'(chunk_length);
               ip_id_field <= ip_identification + 16'(chunk);
               sequence_field <= tcp_sequence + {21'd0, chunk, 7'd0};
               acknowledgment_field <= tcp_control[4] ? tcp_acknowledgment + replay.offset : tcp_acknowledgment;
@@ -1352,9 +1364,10 @@ module hold_manager
       if (header_lane_valid) begin
         automatic ip_class_t ip_class = ip_lane == 7'd9 ? lane_class_tagged : lane_class_untagged;
         if (lane_at_tag && header_lane == 16'h8100) ip_lane <= 7'd9;
+        if (ip_class.ethertype) frame_ipv6 <= IPV6_ENABLE && header_lane == 16'h86DD;
         if (ip_class.identification) ip_identification <= header_lane;
         if (ip_class.ip_sum) ip_base <= ip_base + 24'(header_lane);
-        if (ip_class.pseudo) tcp_base <= tcp_base + 24'(header_lane);
+        if (frame_ipv6 ? ip_class.pseudo_ipv6 : ip_class.pseudo) tcp_base <= tcp_base + 24'(header_lane);
         if (lane_in_tcp) begin
           unique case (lane_tcp_relative)
             7'd2: tcp_sequence[31:16] <= header_lane;
@@ -1418,6 +1431,7 @@ module hold_manager
     logic [6:0]  header_lanes;
     logic [3:0]  send_chunk;
     logic        frame_tagged;
+    logic        send_ipv6;
     logic [5:0]  send_tcp_lane;
     logic [7:0]  lane, last_lane;
     logic        last_odd, last_chunk;
@@ -1439,7 +1453,8 @@ module hold_manager
     assign lane_read = send_state == SEND_STREAM && 4'(queue_level) + 4'(read_valid) < 4'd4;
 
     // The lane's place: one of the nine changed fields, or the frame's own lane word i of the
-    // header or 64 × k + i of the payload
+    // header or 64 × k + i of the payload. An IPv6 segment's payload length is the field of the
+    // IPv4 total length, taken at the lane of the IPv4 identification, and it has no other IP field.
     logic [7:0]  tcp_relative;
     logic [3:0]  field;
     logic        field_hit;
@@ -1451,9 +1466,9 @@ module hold_manager
     always_comb begin
       field_hit = 1'b1;
       field = 4'd0;
-      if (lane == (frame_tagged ? 8'd10 : 8'd8)) field = 4'd0;
-      else if (lane == (frame_tagged ? 8'd11 : 8'd9)) field = 4'd1;
-      else if (lane == (frame_tagged ? 8'd14 : 8'd12)) field = 4'd2;
+      if (lane == (frame_tagged ? 8'd10 : 8'd8) && !send_ipv6) field = 4'd0;
+      else if (lane == (frame_tagged ? 8'd11 : 8'd9)) field = {3'd0, !send_ipv6};
+      else if (lane == (frame_tagged ? 8'd14 : 8'd12) && !send_ipv6) field = 4'd2;
       else if (tcp_relative >= 8'd2 && tcp_relative <= 8'd6) field = 4'(tcp_relative + 8'd1);
       else if (tcp_relative == 8'd8) field = 4'd8;
       else field_hit = 1'b0;
@@ -1479,6 +1494,7 @@ module hold_manager
             if (send_start[l]) begin
               header_lanes <= frame_payload_offset[7:1];
               frame_tagged <= ip_lane == 7'd9;
+              send_ipv6 <= frame_ipv6;
               send_tcp_lane <= frame_tcp_offset[6:1];
               send_chunk <= 4'd0;
               send_state <= SEND_CHUNK;

@@ -1209,6 +1209,7 @@ module link_controller
     logic [2:0][CELL_W-1:0] cell_list;
     logic [7:0]             payload_offset;
     logic [6:0]             tcp_offset;
+    logic                   tcp_offset_overflow;
     logic [1:0]             pop_cells;
   } operand_t;
 
@@ -1248,7 +1249,8 @@ module link_controller
                      neighbour: client_neighbour,
                      client_hit: client_is_hit, length: client_length, cells: client_cells,
                      cell_list: client_cell_list, payload_offset: client.payload_offset,
-                     tcp_offset: client.tcp_offset, pop_cells: replay_pop_cells};
+                     tcp_offset: client.tcp_offset, tcp_offset_overflow: IPV6_ENABLE && client.tcp_offset_overflow,
+                     pop_cells: replay_pop_cells};
 
   // Ops of the tracker and the sweep compare nothing, so the op in C compares the client's or the
   // server's fields, which their owners hold from issue to result.
@@ -1369,10 +1371,10 @@ module link_controller
     // Data: held by the opening segment or a context that follows the hold rules
     client_candidate = is_client && !operand.rst && !operand.fin && operand.data &&
                        (held_rules || client_open);
-    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX);
+    // A held frame's header word has no room for a TCP header that starts past byte 127.
+    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX) || operand.tcp_offset_overflow;
     candidate_over_limit = cells_over_limit || (!client_open && held_count > held_room);
-    // The hold manager replays IPv4 frames only, so IPv6 data is refused ahead of the other checks.
-    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);
+    candidate_refused = client_candidate && candidate_too_long;
     client_admit = client_candidate && !candidate_refused && !candidate_over_limit;
 
     // The append finds the context still holding the flow, waiting or replaying.

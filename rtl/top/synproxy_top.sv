@@ -428,7 +428,7 @@ module synproxy_top
   logic hold_reset;
   reset_sync hold_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(hold_reset));
 
-  hold_manager hold (
+  hold_manager #(.IPV6_ENABLE(IPV6_ENABLE)) hold (
     .clk(core_clk), .reset(hold_reset),
     .hold_rate, .hold_burst,
     .cell_quota({link_config[3].cell_quota, link_config[2].cell_quota, link_config[1].cell_quota,

@@ -25,7 +25,7 @@ inline BuiltRules built_rules() {
   rules.ipv6_walk = true;                    // port parser, dual-stack
   rules.icmpv6_rewrite = true;               // port parser, dual-stack
   rules.ipv6_handshake = true;               // link controller, dual-stack
-  rules.ipv6_hold = false;                   // link controller and hold manager, dual-stack
+  rules.ipv6_hold = true;                    // link controller and hold manager, dual-stack
   return rules;
 }
 

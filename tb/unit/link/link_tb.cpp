@@ -1841,7 +1841,9 @@ void test_ipv6_handshake() {
 }
 
 // A tagged IPv6 flow: server RST, client RST, data and FIN refused while waiting, and a refused
-// insert, each with its frames built from the neighbour entry in the IPv6 form
+// insert, each with its frames built from the neighbour entry in the IPv6 form. IPv6 data meets
+// the flow cell limit as IPv4 data does, 0 here, and is counted in LC_HOLD_REFUSED_FLOW beyond this
+// bench's 16 counters.
 void test_ipv6_rsts_and_data() {
   bench.reset();
   bench.slot_counter = 100;
@@ -1882,7 +1884,7 @@ void test_ipv6_rsts_and_data() {
     check_frame(bench.client_frames[4].bytes, expected_rst_to_client(peer), "RST to the client after the refusal");
   bench.run(200);
   check_events({{LC_SYN_RECEIVED, 3}, {LC_SYNACK_SENT, 3}, {LC_ACK_VALID, 3}, {LC_CONTEXT_OPENED, 3},
-                {LC_SERVER_RST, 1}, {LC_CLIENT_RST, 1}, {LC_DATA_REFUSED, 3}, {LC_SERVER_SYNACK, 1},
+                {LC_SERVER_RST, 1}, {LC_CLIENT_RST, 1}, {LC_DATA_REFUSED, 1}, {LC_SERVER_SYNACK, 1},
                 {LC_INSERT_REFUSED, 1}});
 }
 

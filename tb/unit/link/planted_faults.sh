@@ -145,9 +145,9 @@ plant_dual request_not_staged cookie_engine.sv \
 plant_dual server_recompute_as_ipv4 link_controller.sv \
   "      cookie_request_ipv6 = server_ipv6;" \
   "      cookie_request_ipv6 = 1'b0;"
-plant_dual ipv6_data_to_hold link_controller.sv \
-  "    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);" \
-  "    candidate_refused = client_candidate && candidate_too_long;"
+plant_dual ipv6_data_refused link_controller.sv \
+  "    candidate_refused = client_candidate && candidate_too_long;" \
+  "    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);"
 plant_dual next_block_not_advanced siphash_core.sv \
   "          next_index <= next_index + COUNT_W'(1);" \
   "          next_index <= next_index;"
