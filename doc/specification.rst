@@ -1596,7 +1596,7 @@ frame too, but never sent.
 The IPv4 variant builds the hold manager without the IPv6 replay, since its link controllers
 never hold an IPv6 frame.
 
-Two unit test phases check the rules above and are listed misses until IPv6 hold is built. The
+Two unit test phases check the rules above, and both pass. The
 hold manager's ``ipv6_hold_and_replay`` holds untagged and tagged IPv6 frames behind up to
 72 bytes of extension headers, one with its TCP header at byte 126 (the deepest that whole
 extension headers allow without a tag) and one of 1,532 bytes, and compares their stored words

@@ -37,10 +37,7 @@ constexpr int CHAIN_APPEND = 0, CHAIN_RETURN = 1, CHAIN_FREE = 2, CHAIN_REPLAY =
 constexpr int LANE_BITS = 20;
 constexpr int ADMITTED = 0, REFUSED_RATE = 1, REFUSED_QUOTA = 2, REFUSED_CELLS = 3;
 // Cases that the built manager fails, with their causes, as the README's known issues list them
-const std::map<std::string, std::string> LISTED_MISSES = {
-    {"ipv6_hold_and_replay",
-     "IPv6 hold and replay are not built: the manager's replay builds the IPv4 segment fields only "
-     "(specification, section IPv6 segments)"}};
+const std::map<std::string, std::string> LISTED_MISSES = {};
 
 constexpr int HC_FRAMES_WRITTEN = 0, HC_FRAMES_REPLAYED = 1, HC_CELLS_TAKEN = 2, HC_CELLS_FREED = 3;
 

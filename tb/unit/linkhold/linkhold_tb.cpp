@@ -1228,10 +1228,7 @@ int main(int argc, char **argv) {
       {"lost_frame_new_flow",
        "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
        "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
-       "reset, so B's held data is never replayed"},
-      {"ipv6_held_and_replayed",
-       "IPv6 hold and replay are not built: the dual-stack link controller refuses IPv6 data that would be held "
-       "(specification, section IPv6 segments)"}};
+       "reset, so B's held data is never replayed"}};
 
   struct Case {
     const char *name;
