@@ -685,6 +685,7 @@ int main(int argc, char** argv) {
   // its TCP header at byte 126, the deepest that whole extension headers allow untagged, and one of
   // 1,532 bytes: held with their chunk sums, and replayed with their extension headers and the IPv6
   // payload length of each chunk.
+#ifndef IPV4_VARIANT
   run("ipv6_hold_and_replay", [&] {
     bench.reset(0, 65536, 4096);
     std::vector<Flow> flows(LINKS);
@@ -701,6 +702,7 @@ int main(int argc, char** argv) {
     for (int l = 0; l < LINKS; ++l) bench.replay(flows[l], 0x00100000u * uint32_t(l + 1) + 0x6789);
     bench.check_all_free("ipv6_hold_and_replay");
   });
+#endif
 
   std::printf("%d checks, %d of %d cases passed, %d listed misses\n", checks, passed, cases, missed);
   std::printf("%d passed, %d failed\n", passed, cases - passed - missed);

@@ -234,7 +234,7 @@ module linkhold_unit_top
     .out_valid(hold_valid[LINK]), .out_ready(hold_ready[LINK]), .out_data(hold_word[LINK])
   );
 
-  hold_manager hold (
+  hold_manager #(.IPV6_ENABLE(IPV6_ENABLE)) hold (
     .clk, .reset,
     .hold_rate(16'd426), .hold_burst(17'd65536),
     .cell_quota({LINKS{cell_quota}}),
