@@ -6,7 +6,9 @@
 // relocation step, two relocation steps, the stash, or refusal. Every further bucket that a
 // relocation reads (the middle bucket m, and the destination d of the second step) is reserved
 // through the engine's admission stage before its header is read, so it cannot change before it
-// is written.
+// is written. The engine keeps a copy of each of the unit's four headers, and a header write
+// names its copy, the way and the way's new field, which the engine merges as it does for a
+// context's header write.
 module splice_insert
   import synproxy_pkg::*;
 #(
@@ -27,6 +29,7 @@ module splice_insert
   input  logic                      start_found,
   input  logic                      start_second,
   input  logic [2:0]                start_way,
+  input  logic [3:0]                start_ages,       // age and close bits of the way found
   input  logic [BUCKET_BITS-1:0]    first_bucket,
   input  logic [BUCKET_BITS-1:0]    second_bucket,
   input  logic [TAG_W-1:0]          tag,
@@ -35,6 +38,11 @@ module splice_insert
   input  logic                      header_valid,
   input  logic                      header_second,
   input  logic [63:0]               header,
+
+  // A header read of the unit's own is answered: its copy in the engine (1 second, 2 middle,
+  // 3 destination)
+  output logic                      header_wanted,
+  output logic [1:0]                header_copy,
 
   // Tuple and offset of the request
   output logic                      key_request,
@@ -51,12 +59,17 @@ module splice_insert
   output logic                      reserve_b_active,
   output logic [BUCKET_BITS-1:0]    reserve_b_bucket,
 
-  // SRAM requests; a first write names every bucket the insert will write
+  // SRAM requests; a first write names every bucket the insert will write. A header write
+  // replaces one way's field of a header copy (0 first, 1 second, 2 middle, 3 destination).
   output logic                      issue_valid,
   output logic                      issue_write,
   output logic                      issue_pair,
   output logic [SPLICE_ADDR_W-1:0]  issue_address,
   output logic [127:0]              issue_data,
+  output logic                      issue_header,
+  output logic [1:0]                issue_header_copy,
+  output logic [2:0]                issue_way,
+  output logic [11:0]               issue_field,
   output logic                      issue_first,
   output logic                      issue_last,
   output logic [2:0]                issue_buckets,
@@ -193,7 +206,7 @@ module splice_insert
   logic [3:0] candidate;
   logic deep;
   logic [BUCKET_BITS-1:0] middle, destination;
-  logic [63:0] middle_header, destination_header;
+  logic [63:0] middle_header;
   logic [2:0] middle_way, onward, destination_way;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_W-1:0] resident_entry, onward_entry;   // IPv4 variant; dual-stack in LUT RAM below
@@ -202,19 +215,19 @@ module splice_insert
   logic relocated_pending;
 
   logic [BUCKET_BITS-1:0] target_bucket;
-  logic [63:0] target_header;
-  logic [11:0] resident_field, onward_field;
+  logic [11:0] resident_field;      // field of the way that the new flow takes, kept with it
+  logic [11:0] onward_field;
   logic [BUCKET_BITS-1:0] candidate_bucket;
   logic [63:0] candidate_header;
   logic [2:0] candidate_way;
+  logic [11:0] candidate_field;
 
   assign target_bucket = target_second ? second : first;
-  assign target_header = target_second ? second_header : first_header;
-  assign resident_field = field_of(target_header, target_way);
   assign onward_field = field_of(middle_header, onward);
   assign candidate_bucket = candidate < 4'd5 ? first : second;
   assign candidate_header = candidate < 4'd5 ? first_header : second_header;
   assign candidate_way = candidate < 4'd5 ? candidate[2:0] : 3'(candidate - 4'd5);
+  assign candidate_field = field_of(candidate_header, candidate_way);
 
   // Entry beats: a beat carries words 2b and 2b + 1, most significant word first
   function automatic logic [127:0] beat_of(input logic [ENTRY_W-1:0] entry, input int b);
@@ -235,43 +248,26 @@ module splice_insert
 
   assign last_beat = int'(beat) == ENTRY_BEATS - 1;
 
-  // Write data is an OR of the sources that the state selects. The selects are registered a cycle
-  // behind the state and beat, which keeps each data bit a short tree over its own sources. The
-  // engine registers a request and then its grant, so a request is taken two cycles after its
+  // Entry write data is an OR of the sources that the state selects. The selects are registered a
+  // cycle behind the state and beat, which keeps each data bit a short tree over its own sources.
+  // The engine registers a request and then its grant, so a request is taken two cycles after its
   // state or beat begins at the earliest, when the selects have settled; an assertion checks it.
   logic [ENTRY_BEATS-1:0] take_new;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_BEATS-1:0] take_resident, take_onward;   // read by the checks alone in the dual-stack variant
   /* verilator lint_on UNUSEDSIGNAL */
   logic take_overwrite;
-  logic [3:0] take_header;          // base: first, second, middle or destination header
-  logic [WAYS-1:0] take_field;      // way whose field the header write replaces
-  logic [1:0] take_write_field;     // field of the moved onward resident, or of resident r
   logic [ENTRY_BEATS-1:0] select_new, select_resident, select_onward;
   logic select_overwrite;
-  logic [3:0] select_header;
-  logic [WAYS-1:0] select_field;
-  logic [1:0] select_write_field;
-  logic [11:0] write_field;
-  logic [63:0] write_header;
   logic [127:0] write_entry;
 
   always_comb begin
-    logic target_write, onward_write, resident_write;
-    logic [2:0] write_way;
-    target_write = state == INSERT_OVERWRITE_HEADER || state == INSERT_PLACE_HEADER;
-    onward_write = state == INSERT_MOVE_ONWARD_HEADER;
-    resident_write = state == INSERT_MOVE_RESIDENT_HEADER;
     for (int b = 0; b < ENTRY_BEATS; b++) begin
       select_new[b] = state == INSERT_PLACE_ENTRY && int'(beat) == b;
       select_resident[b] = state == INSERT_MOVE_RESIDENT_ENTRY && int'(beat) == b;
       select_onward[b] = state == INSERT_MOVE_ONWARD_ENTRY && int'(beat) == b;
     end
     select_overwrite = state == INSERT_OVERWRITE;
-    select_header = {onward_write, resident_write, target_write && target_second, target_write && !target_second};
-    select_write_field = {resident_write, onward_write};
-    write_way = onward_write ? destination_way : resident_write ? (deep ? onward : middle_way) : target_way;
-    for (int w = 0; w < WAYS; w++) select_field[w] = (target_write || onward_write || resident_write) && write_way == 3'(w);
   end
 
   always_ff @(posedge clk) begin
@@ -279,10 +275,22 @@ module splice_insert
     take_resident <= select_resident;
     take_onward <= select_onward;
     take_overwrite <= select_overwrite;
-    take_header <= select_header;
-    take_field <= select_field;
-    take_write_field <= select_write_field;
   end
+
+  // Header writes: the new flow's field over the way it takes, resident r over the way of m that
+  // it moves to, and resident q over the way of d
+  always_comb begin
+    logic onward_write, resident_write;
+    onward_write = state == INSERT_MOVE_ONWARD_HEADER;
+    resident_write = state == INSERT_MOVE_RESIDENT_HEADER;
+    issue_header = state == INSERT_OVERWRITE_HEADER || state == INSERT_PLACE_HEADER || onward_write || resident_write;
+    issue_header_copy = onward_write ? 2'd3 : resident_write ? 2'd2 : {1'b0, target_second};
+    issue_way = onward_write ? destination_way : resident_write ? (deep ? onward : middle_way) : target_way;
+    issue_field = onward_write ? onward_field : resident_write ? resident_field : {1'b1, new_tag, 4'd0};
+  end
+
+  assign header_wanted = state == INSERT_SECOND_WAIT || state == INSERT_MIDDLE_WAIT || state == INSERT_DESTINATION_WAIT;
+  assign header_copy = state == INSERT_SECOND_WAIT ? 2'd1 : state == INSERT_MIDDLE_WAIT ? 2'd2 : 2'd3;
 
   // Entries that move. A dual-stack entry is 320 bits, so in that variant r and q are kept in LUT
   // RAM, one row for each beat as it was read, and a write of a moved entry reads the row of its
@@ -313,11 +321,6 @@ module splice_insert
   end
 
   always_comb begin
-    write_field = take_write_field[0] ? onward_field : take_write_field[1] ? resident_field : {1'b1, new_tag, 4'd0};
-    write_header = (take_header[0] ? first_header : '0) | (take_header[1] ? second_header : '0) |
-                   (take_header[2] ? middle_header : '0) | (take_header[3] ? destination_header : '0);
-    for (int w = 0; w < WAYS; w++)
-      if (take_field[w]) write_header[12 * w +: 12] = write_field;
     write_entry = (take_overwrite ? {64'd0, new_entry[63:0]} : '0) | moved_beat;
     for (int b = 0; b < ENTRY_BEATS; b++) write_entry |= take_new[b] ? beat_of(new_entry, b) : '0;
   end
@@ -328,7 +331,7 @@ module splice_insert
     issue_write = 1'b1;
     issue_pair = beat_pair;
     issue_address = '0;
-    issue_data = write_entry | {64'd0, write_header};
+    issue_data = write_entry;
     issue_first = 1'b0;
     issue_last = 1'b0;
     issue_buckets = 3'b001;
@@ -446,6 +449,7 @@ module splice_insert
             found <= start_found;
             found_second <= start_second;
             found_way <= start_way;
+            resident_field <= {8'd0, start_ages};
             relocated_pending <= 1'b0;
             beat <= '0;
           end
@@ -521,7 +525,8 @@ module splice_insert
             deep <= 1'b1;
             if (deep) state <= INSERT_STASH;
           end else begin
-            middle <= alternate(candidate_bucket, field_of(candidate_header, candidate_way)[10:4]);
+            middle <= alternate(candidate_bucket, candidate_field[10:4]);
+            resident_field <= candidate_field;
             target_second <= candidate >= 4'd5;
             target_way <= candidate_way;
             state <= INSERT_CANDIDATE_CHECK;
@@ -602,7 +607,6 @@ module splice_insert
 
         INSERT_DESTINATION_WAIT: begin
           if (response_valid) begin
-            destination_header <= response_data[63:0];
             destination_way <= lowest_free(response_data[63:0]);
             if (response_uncorrectable) begin
               done_status <= STATUS_ERROR;
@@ -740,8 +744,7 @@ module splice_insert
   always_ff @(posedge clk) begin
     if (!reset && !flush && issue_valid && issue_taken)
       assert (take_new == select_new && take_resident == select_resident && take_onward == select_onward &&
-              take_overwrite == select_overwrite && take_header == select_header && take_field == select_field &&
-              take_write_field == select_write_field)
+              take_overwrite == select_overwrite)
         else $error("splice_insert: write data selects of state %0d not settled when taken", state);
   end
 `endif

@@ -180,13 +180,6 @@ module splice_lookup
     return bit_mask;
   endfunction
 
-  function automatic logic [11:0] field_of(input logic [63:0] header, input logic [2:0] way);
-    logic [11:0] field = '0;
-    for (int w = 0; w < WAYS; w++)
-      field |= way == 3'(w) ? header[12 * w +: 12] : '0;
-    return field;
-  endfunction
-
   function automatic logic [63:0] with_field(input logic [63:0] header, input logic [2:0] way,
                                              input logic [11:0] field);
     logic [63:0] result = header;
@@ -833,6 +826,13 @@ module splice_lookup
   logic unit_start_q, unit_start_found_q, unit_start_second_q;
   logic [2:0] unit_start_way_q;
   logic [2:0] unit_start_way;
+  logic [3:0] unit_start_ages, unit_start_ages_q;
+  logic unit_header_wanted;
+  logic [1:0] unit_header_copy;
+  logic unit_issue_header;
+  logic [1:0] unit_issue_header_copy;
+  logic [2:0] unit_issue_way;
+  logic [11:0] unit_issue_field;
   logic unit_header_valid, unit_header_second;
   logic [63:0] unit_header;
   logic unit_response_valid, unit_response_uncorrectable;
@@ -887,9 +887,10 @@ module splice_lookup
   ) insert_unit (
     .clk, .reset, .flush(sram_in_reset),
     .claim(unit_claim_q), .start(unit_start_q), .start_found(unit_start_found_q),
-    .start_second(unit_start_second_q), .start_way(unit_start_way_q),
+    .start_second(unit_start_second_q), .start_way(unit_start_way_q), .start_ages(unit_start_ages_q),
     .first_bucket(insert_first), .second_bucket(insert_second), .tag(insert_tag),
     .header_valid(unit_header_valid), .header_second(unit_header_second), .header(unit_header),
+    .header_wanted(unit_header_wanted), .header_copy(unit_header_copy),
     .key_request(unit_key_request), .key_grant(key_grant_unit), .key(key_selected[KEY_W+31:32]),
     .offset(key_selected[31:0]),
     .reserve_request(unit_reserve_request), .reserve_bucket(unit_reserve_bucket),
@@ -897,7 +898,9 @@ module splice_lookup
     .reserve_a_active(reserve_a_active), .reserve_a_bucket(reserve_a_bucket),
     .reserve_b_active(reserve_b_active), .reserve_b_bucket(reserve_b_bucket),
     .issue_valid(unit_issue_valid), .issue_write(unit_issue_write), .issue_pair(unit_issue_pair),
-    .issue_address(unit_issue_address), .issue_data(unit_issue_data), .issue_first(unit_issue_first),
+    .issue_address(unit_issue_address), .issue_data(unit_issue_data),
+    .issue_header(unit_issue_header), .issue_header_copy(unit_issue_header_copy),
+    .issue_way(unit_issue_way), .issue_field(unit_issue_field), .issue_first(unit_issue_first),
     .issue_last(unit_issue_last), .issue_buckets(unit_issue_buckets),
     .issue_bucket_0(unit_issue_bucket_0), .issue_bucket_1(unit_issue_bucket_1),
     .issue_bucket_2(unit_issue_bucket_2),
@@ -968,6 +971,9 @@ module splice_lookup
   logic s0_fresh, s0_first;
   logic [2:0] s0_unit_buckets;
   bucket_t s0_unit_bucket_1, s0_unit_bucket_2;
+  logic s0_unit_header;
+  logic [2:0] s0_unit_way;
+  logic [11:0] s0_unit_field;
 
   logic i1_valid;
   logic i1_write, i1_pair, i1_last, i1_update, i1_zero;
@@ -1076,6 +1082,8 @@ module splice_lookup
       grant_write |= slow_grant[k] && descriptor[k].kind == DESCRIPTOR_WRITE_HEADER;
       grant_index |= slow_grant[k] ? CONTEXT_W'(k) : '0;
     end
+    // The insert unit's header writes read its copies, rows 12 to 15 of copy B.
+    grant_index |= slow_grant[CONTEXTS] ? {2'b11, unit_issue_header_copy} : '0;
     grant_write |= slow_grant[CONTEXTS] && unit_issue_first;
     grant_write |= slow_grant[CONTEXTS+2] && visit_issue_write;
   end
@@ -1114,25 +1122,35 @@ module splice_lookup
       s0_unit_last <= unit_issue_last;
       s0_unit_address <= unit_issue_address;
       s0_unit_data <= unit_issue_data;
+      s0_unit_header <= unit_issue_header;
+      s0_unit_way <= unit_issue_way;
+      s0_unit_field <= unit_issue_field;
     end
   end
 
-  // Header copies: A for the response path, B for the slow issue stage
-  logic [63:0] header_copy_a [16];
+  // Header copies: A for the response path, B for the slow issue stage. Copy A keeps only the
+  // age and close bits of each way, since an entry is read only for a valid way of its own tag.
+  // Copy B keeps the insert unit's four headers in rows 12 to 15, the first and second headers of
+  // its search in place of its context's row, which an insert never writes from.
+  logic [4*WAYS-1:0] header_copy_a [16];
+  logic [4*WAYS-1:0] header_write_ages;
   logic [63:0] header_copy_b [16];
-  logic header_write;
-  logic [CONTEXT_W-1:0] header_write_index;
+  logic header_write, copy_b_write;
+  logic [CONTEXT_W-1:0] header_write_index, copy_b_index;
   logic [63:0] header_write_data;
   logic [63:0] s0_header;
+  logic [2:0] s0_merge_way;
+  logic [11:0] s0_merge_field;
 
   always_ff @(posedge clk) begin
-    if (header_write) begin
-      header_copy_a[header_write_index] <= header_write_data;
-      header_copy_b[header_write_index] <= header_write_data;
-    end
+    if (header_write) header_copy_a[header_write_index] <= header_write_ages;
+    if (copy_b_write) header_copy_b[copy_b_index] <= header_write_data;
   end
 
   assign s0_header = header_copy_b[s0_index];
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) header_write_ages[4 * w +: 4] = header_write_data[12 * w +: 4];
+  end
 
   // Build the request of the context granted in S0 from its registers, which hold still until
   // the request has been issued. Its bucket is the one registered with the grant for the log,
@@ -1177,6 +1195,10 @@ module splice_lookup
   assign s0_way = s0_descriptor_zero ? '0 : s0_descriptor.way;
   assign s0_mask = s0_descriptor_zero ? '0 : s0_descriptor.mask;
   assign s0_field = s0_descriptor_zero ? '0 : s0_descriptor.field;
+
+  // A unit's request has no descriptor, so its way and field are merged into the empty ones.
+  assign s0_merge_way = s0_way | (s0_onehot[CONTEXTS] ? s0_unit_way : '0);
+  assign s0_merge_field = s0_field | (s0_onehot[CONTEXTS] ? s0_unit_field : '0);
 
   always_comb begin
     s0_tag = s0_onehot[CONTEXTS-1:0] != '0 ? s0_admitted_tag : '0;
@@ -1244,8 +1266,8 @@ module splice_lookup
       // Only the insert unit writes word pairs, so the second word is its own in every request.
       // The aging visit's header holds until its write has left, so it is taken without a copy.
       i1_data[127:64] <= s0_unit_data[127:64];
-      i1_data[63:0] <= s0_onehot[CONTEXTS] ? s0_unit_data[63:0] :
-                       s0_onehot[CONTEXTS+2] ? visit_write_header : with_field(s0_header, s0_way, s0_field);
+      i1_data[63:0] <= s0_onehot[CONTEXTS] && !s0_unit_header ? s0_unit_data[63:0] :
+                       s0_onehot[CONTEXTS+2] ? visit_write_header : with_field(s0_header, s0_merge_way, s0_merge_field);
     end
   end
 
@@ -1439,7 +1461,7 @@ module splice_lookup
   logic [CONTEXTS-1:0] head_onehot;
   logic [CONTEXTS-1:0] searching;
   logic response_context, response_drop, response_live;
-  logic [63:0] response_header;
+  logic [4*WAYS-1:0] response_ages;
   logic clean0, clean1, response_clean;
   logic prefix_equal, prefix_clean;   // first two answers of a dual-stack entry, raw
   logic [63:0] corrected0, corrected1;
@@ -1470,7 +1492,7 @@ module splice_lookup
   assign response_context = head_context;
   assign response_drop = head_drop;
   assign response_live = tag_pop && !head_drop && head_searching;
-  assign response_header = header_copy_a[tag_head.source];
+  assign response_ages = header_copy_a[tag_head.source];
 
   // Maintenance writes an empty header
   secded_72_64 #(.REGISTERED(1'b1)) code0 (
@@ -1496,8 +1518,7 @@ module splice_lookup
   logic head_any_match;
   (* keep *) logic entry_equal;
   logic [LAST_KEY_W-1:0] entry_key;
-  logic [11:0] response_field;   // the way's field in the context's last header
-  logic [3:0] entry_field;       // its age and close bits
+  logic [3:0] entry_field;       // age and close bits of the way in the context's last header
   bucket_t head_alternate;
 
   always_comb begin
@@ -1532,8 +1553,10 @@ module splice_lookup
     assign prefix_equal = 1'b1;
     assign prefix_clean = 1'b1;
   end
-  assign response_field = field_of(response_header, tag_head.way);
-  assign entry_field = response_field[3:0];
+  always_comb begin
+    entry_field = '0;
+    for (int w = 0; w < WAYS; w++) entry_field |= tag_head.way == 3'(w) ? response_ages[4 * w +: 4] : '0;
+  end
   assign head_alternate = alternate(tag_head.bucket, tag_head.tag);
 
   // The next read leaves from a header before its check bits are known; it is dropped when they
@@ -1575,7 +1598,7 @@ module splice_lookup
   read_tag_t r1_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
   logic [KEY_W-1:0] r1_key;
-  logic [11:0] r1_field;
+  logic [3:0] r1_field;
 
   always_ff @(posedge clk) begin
     r1_valid <= tag_pop && !response_drop;
@@ -1591,7 +1614,7 @@ module splice_lookup
     r1_p1_loaded <= p1_load;
     r1_error <= sram_response.error;
     r1_key <= head_key;
-    r1_field <= response_field;
+    r1_field <= entry_field;
   end
 
   logic r2_context, r2_unit, r2_visit, r2_post_wanted, r2_uncorrectable;
@@ -1599,7 +1622,7 @@ module splice_lookup
   read_tag_t r2_tag;  // the bucket is no longer needed after the fast path
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LAST_KEY_W-1:0] r2_key;
-  logic [11:0] r2_field;
+  logic [3:0] r2_field;
   logic [63:0] r2_word0, r2_word1;
   logic [1:0] r2_corrected_words;
   logic [CONTEXTS-1:0] drop_set_r1;
@@ -1657,6 +1680,15 @@ module splice_lookup
   assign header_write_index = r2_tag.source;
   assign header_write_data = r2_word0;
 
+  // Copy B: the insert search's headers go to rows 12 and 13, the unit's own to 13 to 15.
+  logic r2_insert_search, r2_unit_header;
+
+  assign r2_insert_search = insert_active && r2_tag.source == insert_context;
+  assign r2_unit_header = r2_unit && unit_header_wanted;
+  assign copy_b_write = header_write || r2_unit_header;
+  assign copy_b_index = r2_unit_header ? {2'b11, unit_header_copy} :
+                        r2_insert_search ? {3'b110, r2_tag.second} : r2_tag.source;
+
   assign unit_response_valid = r2_unit;
   assign unit_response_data = {r2_word1, r2_word0};
   assign unit_response_uncorrectable = r2_uncorrectable;
@@ -1680,7 +1712,7 @@ module splice_lookup
   logic r3_from_server;
   logic [WAYS-1:0] r3_match;
   logic r3_equal;
-  logic [11:0] r3_field;
+  logic [3:0] r3_field;
   logic [31:0] r3_offset;
 
   always_ff @(posedge clk) begin
@@ -1710,7 +1742,8 @@ module splice_lookup
     r3_decided = '0;
     r3_decided.second = r3_tag.second;
     r3_decided.way = r3_tag.way;
-    r3_decided.field = r3_field;
+    // The way of an entry read is valid and holds the request's tag.
+    r3_decided.field = {1'b1, r3_tag.tag, r3_field};
     r3_decided.offset = r3_offset;
     if (!r3_tag.entry) begin
       if (r3_match != '0) begin
@@ -1789,6 +1822,7 @@ module splice_lookup
     unit_start_found = r4_result.kind == RESULT_FOUND;
     unit_start_second = r4_result.second;
     unit_start_way = r4_result.way;
+    unit_start_ages = r4_result.field[3:0];
     post_action = '0;
     post_action.state = CONTEXT_SEARCH;
     if (r4_post) begin
@@ -1884,6 +1918,7 @@ module splice_lookup
     unit_start_found_q <= unit_start_found;
     unit_start_second_q <= unit_start_second;
     unit_start_way_q <= unit_start_way;
+    unit_start_ages_q <= unit_start_ages;
   end
 
   // Descriptor fields, written by the posts
