@@ -921,9 +921,9 @@ module splice_lookup
   logic [CONTEXT_W-1:0] log_owner [LOG_ENTRIES];
   logic [1:0] log_lane [LOG_ENTRIES];      // which of the three bucket memories holds its bucket
   bucket_t log_lane_bucket [3];
-  logic [6:0] log_sequence [LOG_ENTRIES];
-  logic [LOG_ENTRIES-1:0] log_confirmed;
-  logic [6:0] reads_issued, reads_returned;
+  logic [LOG_ENTRIES-1:0] log_waiting;     // written, and no read queued behind the write yet
+  logic [LOG_ENTRIES-1:0] log_unpinned;
+  logic [LOG_ENTRIES-1:0] confirm_head;     // entries that the head's read confirms when it returns
   logic [5:0] reads_in_flight;
   logic log_room;
   logic [LOG_ENTRIES-1:0] log_free [3];     // one-hot: the three lowest free entries
@@ -1430,19 +1430,13 @@ module splice_lookup
       tag_read_pointer <= '0;
       tag_read_plus1 <= TAG_DEPTH_LOG2'(1);
       tag_read_plus2 <= TAG_DEPTH_LOG2'(2);
-      reads_issued <= '0;
-      reads_returned <= '0;
       reads_in_flight <= '0;
     end else begin
-      if (push_q) begin
-        tag_write_pointer <= tag_write_pointer + 1'b1;
-        reads_issued <= reads_issued + 1'b1;
-      end
+      if (push_q) tag_write_pointer <= tag_write_pointer + 1'b1;
       if (tag_pop) begin
         tag_read_pointer <= tag_read_plus1;
         tag_read_plus1 <= tag_read_plus2;
         tag_read_plus2 <= tag_read_plus2 + 1'b1;
-        reads_returned <= reads_returned + 1'b1;
       end
       reads_in_flight <= reads_in_flight + 6'(push_q) - 6'(tag_pop);
     end
@@ -2363,11 +2357,19 @@ module splice_lookup
     assign log_lane_bucket[i] = lane_memory[clean_index];
   end
 
+  // A read queued after an entry's last write confirms the entry when it returns, since the SRAM
+  // keeps the order of its requests. Each read carries the entries that waited for it, in a
+  // memory beside the read tags.
+  logic [LOG_ENTRIES-1:0] confirm_memory [2 ** TAG_DEPTH_LOG2];
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < LOG_ENTRIES; e++) begin
-      log_confirmed[e] <= log_valid[e] && !log_pinned[e] && reads_returned != log_sequence[e] &&
-                          !(reads_returned - log_sequence[e] >= 7'd64);
-    end
+    if (push_q) confirm_memory[tag_write_pointer] <= log_waiting;
+    confirm_head <= confirm_memory[tag_next_read];
+  end
+
+  always_comb begin
+    for (int e = 0; e < LOG_ENTRIES; e++)
+      log_unpinned[e] = log_valid[e] && log_pinned[e] && p3_load && i1_write && i1_last && log_owner[e] == i1_source;
   end
 
   always_ff @(posedge clk) begin
@@ -2375,6 +2377,7 @@ module splice_lookup
       log_valid <= '0;
       log_pinned <= '0;
       log_cleaned <= '0;
+      log_waiting <= '0;
     end else if (sram_in_reset) begin
       log_cleaned <= '0;
     end else if (maintain_state == MAINTAIN_LOG || maintain_state == MAINTAIN_FENCE ||
@@ -2384,14 +2387,14 @@ module splice_lookup
         log_valid <= '0;
         log_pinned <= '0;
         log_cleaned <= '0;
+        log_waiting <= '0;
       end
     end else begin
+      // A read queued in the cycle of the last write was loaded before it and confirms nothing.
+      log_waiting <= (push_q ? '0 : log_waiting) | log_unpinned;
       for (int e = 0; e < LOG_ENTRIES; e++) begin
-        if (log_confirmed[e] && !log_pinned[e]) log_valid[e] <= 1'b0;
-        if (log_valid[e] && log_pinned[e] && p3_load && i1_write && i1_last && log_owner[e] == i1_source) begin
-          log_pinned[e] <= 1'b0;
-          log_sequence[e] <= reads_issued + 7'(push_q);
-        end
+        if (tag_pop && confirm_head[e]) log_valid[e] <= 1'b0;
+        if (log_unpinned[e]) log_pinned[e] <= 1'b0;
       end
       if (log_allocate) begin
         for (int i = 0; i < 3; i++) begin
