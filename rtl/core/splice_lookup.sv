@@ -544,23 +544,68 @@ module splice_lookup
   assign a2_middle = a2_first[9:3];
   assign a2_middle_tagged = a2_first[9:3] ^ a2_tag;
 
+  // The parts of each compare are kept as nets: every outer bit's difference from the pattern, the
+  // middle bits XOR the tag, and the four middle compares as pairs of bits. This holds LUT mapping
+  // to two bits a LUT where it can and to short trees.
+  localparam int OUTER_BITS = BUCKET_BITS - TAG_W;
+  localparam int MIDDLE_PAIRS = (TAG_W + 1) / 2;
+
+  function automatic int outer_bit(input int o);
+    return o < 3 ? o : o + TAG_W;
+  endfunction
+
+  (* keep *) logic [CONTEXTS*OUTER_BITS-1:0] share_outer;
+  (* keep *) logic [CONTEXTS*TAG_W-1:0] share_tagged;
+  (* keep *) logic [CONTEXTS*4*MIDDLE_PAIRS-1:0] share_pairs;
+
   always_comb begin
+    logic [2*MIDDLE_PAIRS-1:0] a2_middle_wide, a2_middle_tagged_wide;
     for (int i = 0; i < BUCKET_BITS; i++) a2_group[i] = a2_first[i] ^ a2_first[group_of(i)];
+    a2_middle_wide = (2 * MIDDLE_PAIRS)'(a2_middle);
+    a2_middle_tagged_wide = (2 * MIDDLE_PAIRS)'(a2_middle_tagged);
     for (int j = 0; j < CONTEXTS; j++) begin
       logic same, inverse;
-      logic [TAG_W-1:0] middle, middle_tagged;
-      same = 1'b1;
-      inverse = 1'b1;
-      for (int i = 0; i < BUCKET_BITS; i++) begin
-        if (i < 3 || i >= 10) begin
-          same &= a2_group[i] == (first_bucket[j][i] ^ first_bucket[j][group_of(i)]);
-          inverse &= a2_group[i] != (first_bucket[j][i] ^ first_bucket[j][group_of(i)]);
-        end
+      logic [2*MIDDLE_PAIRS-1:0] middle, middle_tagged;
+      logic [MIDDLE_PAIRS-1:0] middle_equal, tagged_equal, tagged_inverse, middle_inverse;
+      for (int o = 0; o < OUTER_BITS; o++)
+        share_outer[j * OUTER_BITS + o] = a2_group[outer_bit(o)] ^ first_bucket[j][outer_bit(o)] ^
+                                          first_bucket[j][group_of(outer_bit(o))];
+      same = share_outer[j * OUTER_BITS +: OUTER_BITS] == '0;
+      inverse = &share_outer[j * OUTER_BITS +: OUTER_BITS];
+      share_tagged[j * TAG_W +: TAG_W] = first_bucket[j][9:3] ^ context_tag[j];
+      // The pad bit above the seven middle bits is equal in both operands of each compare.
+      middle = (2 * MIDDLE_PAIRS)'(first_bucket[j][9:3]);
+      middle_tagged = (2 * MIDDLE_PAIRS)'(share_tagged[j * TAG_W +: TAG_W]);
+      for (int q = 0; q < MIDDLE_PAIRS; q++) begin
+        logic [1:0] pad;
+        pad = 2 * q + 1 < TAG_W ? 2'b00 : 2'b10;
+        share_pairs[(4 * j + 0) * MIDDLE_PAIRS + q] = middle[2 * q +: 2] == a2_middle_wide[2 * q +: 2];
+        share_pairs[(4 * j + 1) * MIDDLE_PAIRS + q] = middle_tagged[2 * q +: 2] == a2_middle_tagged_wide[2 * q +: 2];
+        share_pairs[(4 * j + 2) * MIDDLE_PAIRS + q] = middle_tagged[2 * q +: 2] == (~a2_middle_wide[2 * q +: 2] ^ pad);
+        share_pairs[(4 * j + 3) * MIDDLE_PAIRS + q] = middle[2 * q +: 2] == (~a2_middle_tagged_wide[2 * q +: 2] ^ pad);
       end
-      middle = first_bucket[j][9:3];
-      middle_tagged = first_bucket[j][9:3] ^ context_tag[j];
-      bucket_share[j] = (same && (middle == a2_middle || (!a2_single && middle_tagged == a2_middle_tagged))) ||
-                        (inverse && (middle_tagged == ~a2_middle || (!a2_single && middle == ~a2_middle_tagged)));
+      middle_equal = share_pairs[(4 * j + 0) * MIDDLE_PAIRS +: MIDDLE_PAIRS];
+      tagged_equal = share_pairs[(4 * j + 1) * MIDDLE_PAIRS +: MIDDLE_PAIRS];
+      tagged_inverse = share_pairs[(4 * j + 2) * MIDDLE_PAIRS +: MIDDLE_PAIRS];
+      middle_inverse = share_pairs[(4 * j + 3) * MIDDLE_PAIRS +: MIDDLE_PAIRS];
+      bucket_share[j] = (same && (&middle_equal || (!a2_single && &tagged_equal))) ||
+                        (inverse && (&tagged_inverse || (!a2_single && &middle_inverse)));
+    end
+  end
+
+  // Compares with the relocation targets and the visited bucket, kept as pairs of bits
+  localparam int BUCKET_PAIRS = (BUCKET_BITS + 1) / 2;
+
+  (* keep *) logic [6*BUCKET_PAIRS-1:0] single_pairs;
+
+  always_comb begin
+    bucket_t held_buckets [6];
+    held_buckets = '{reserve_a_bucket, reserve_a_bucket, reserve_b_bucket, reserve_b_bucket, visit_bucket, visit_bucket};
+    for (int c = 0; c < 6; c++) begin
+      logic [2*BUCKET_PAIRS-1:0] ours, theirs;
+      ours = (2 * BUCKET_PAIRS)'(c % 2 == 0 ? a2_first : a2_second);
+      theirs = (2 * BUCKET_PAIRS)'(held_buckets[c]);
+      for (int q = 0; q < BUCKET_PAIRS; q++) single_pairs[c * BUCKET_PAIRS + q] = ours[2 * q +: 2] == theirs[2 * q +: 2];
     end
   end
 
@@ -577,12 +622,13 @@ module splice_lookup
       a3_condition[j] <= holds_against[j];
       a3_insert_conflict[j] <= a2_kind == CHECK_ADMIT && a2_insert && is_insert_op[j] && contends[j];
     end
-    a3_reserve_share <= (reserve_a_active && (a2_first == reserve_a_bucket || a2_second == reserve_a_bucket)) ||
-                        (reserve_b_active && (a2_first == reserve_b_bucket || a2_second == reserve_b_bucket));
+    a3_reserve_share <= (reserve_a_active && (&single_pairs[0 +: BUCKET_PAIRS] || &single_pairs[BUCKET_PAIRS +: BUCKET_PAIRS])) ||
+                        (reserve_b_active && (&single_pairs[2 * BUCKET_PAIRS +: BUCKET_PAIRS] ||
+                                              &single_pairs[3 * BUCKET_PAIRS +: BUCKET_PAIRS]));
     // A waiting visit keeps new requests off its bucket, but yields to an insert's reservation
     // and to an age clear of a request that holds the bucket, which wait only for a visit that
     // holds it; so nothing waits for a visit that waits for it in turn.
-    a3_visit_share <= (a2_first == visit_bucket || a2_second == visit_bucket) &&
+    a3_visit_share <= (&single_pairs[4 * BUCKET_PAIRS +: BUCKET_PAIRS] || &single_pairs[5 * BUCKET_PAIRS +: BUCKET_PAIRS]) &&
                       (a2_kind == CHECK_ADMIT ? visit_active : a2_kind != CHECK_VISIT && visit_holding_seen);
     a3_stash_match <= stash_query_match;
     a3_spec <= a2_spec;
@@ -1533,13 +1579,29 @@ module splice_lookup
   // Dual-stack prefix: client address bits [127:64] in word 0, then client address bits [63:0]
   // and server address bits [127:64] in words 1 and 2
   if (IPV6_ENABLE) begin : g_prefix
+    // The three compares are kept as pairs of bits and parts of eight, as the last answer's is.
+    (* keep *) logic [31:0] client_high_pair, client_low_pair, server_high_pair;
+    (* keep *) logic [7:0] client_high_part, client_low_part, server_high_part;
+
+    always_comb begin
+      for (int i = 0; i < 32; i++) begin
+        client_high_pair[i] = sram_response.data[2 * i +: 2] == head_key[KEY_W - 64 + 2 * i +: 2];
+        client_low_pair[i] = sram_response.data[2 * i +: 2] == head_key[KEY_W - 128 + 2 * i +: 2];
+        server_high_pair[i] = sram_response.data[72 + 2 * i +: 2] == head_key[KEY_W - 192 + 2 * i +: 2];
+      end
+      for (int i = 0; i < 8; i++) begin
+        client_high_part[i] = &client_high_pair[4 * i +: 4];
+        client_low_part[i] = &client_low_pair[4 * i +: 4];
+        server_high_part[i] = &server_high_pair[4 * i +: 4];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (beat_arrives && response_beat == 2'd0) begin
-        prefix_equal <= sram_response.data[63:0] == head_key[KEY_W-1 -: 64];
+        prefix_equal <= &client_high_part;
         prefix_clean <= clean0 && !sram_response.error;
       end else if (beat_arrives) begin
-        prefix_equal <= prefix_equal && sram_response.data[63:0] == head_key[KEY_W-65 -: 64] &&
-                        sram_response.data[135:72] == head_key[KEY_W-129 -: 64];
+        prefix_equal <= prefix_equal && &client_low_part && &server_high_part;
         prefix_clean <= prefix_clean && clean0 && clean1 && !sram_response.error;
       end
     end
@@ -1627,6 +1689,21 @@ module splice_lookup
   // entry's since its last answer comes later. The last answer's R3 compare then finds it ready.
   if (IPV6_ENABLE) begin : g_slow_prefix
     logic r2_beat, r2_beat_second;
+    (* keep *) logic [31:0] client_high_pair, client_low_pair, server_high_pair;
+    (* keep *) logic [7:0] client_high_part, client_low_part, server_high_part;
+
+    always_comb begin
+      for (int i = 0; i < 32; i++) begin
+        client_high_pair[i] = r2_word0[2 * i +: 2] == r1_key[KEY_W - 64 + 2 * i +: 2];
+        client_low_pair[i] = r2_word0[2 * i +: 2] == r1_key[KEY_W - 128 + 2 * i +: 2];
+        server_high_pair[i] = r2_word1[2 * i +: 2] == r1_key[KEY_W - 192 + 2 * i +: 2];
+      end
+      for (int i = 0; i < 8; i++) begin
+        client_high_part[i] = &client_high_pair[4 * i +: 4];
+        client_low_part[i] = &client_low_pair[4 * i +: 4];
+        server_high_part[i] = &server_high_pair[4 * i +: 4];
+      end
+    end
 
     always_ff @(posedge clk) begin
       r2_beat <= r1_beat;
@@ -1637,10 +1714,9 @@ module splice_lookup
         slow_prefix_uncorrectable <= slow_prefix_uncorrectable || r1_error || uncorrectable0 || uncorrectable1;
       end
       if (r2_beat && !r2_beat_second) begin
-        slow_prefix_equal <= r2_word0 == r1_key[KEY_W-1 -: 64];
+        slow_prefix_equal <= &client_high_part;
       end else if (r2_beat) begin
-        slow_prefix_equal <= slow_prefix_equal && r2_word0 == r1_key[KEY_W-65 -: 64] &&
-                             r2_word1 == r1_key[KEY_W-129 -: 64];
+        slow_prefix_equal <= slow_prefix_equal && &client_low_part && &server_high_part;
       end
     end
   end else begin : g_no_slow_prefix
@@ -1706,6 +1782,15 @@ module splice_lookup
   logic r3_from_server;
   logic [WAYS-1:0] r3_match;
   logic r3_equal;
+  (* keep *) logic [LAST_KEY_W/2-1:0] slow_equal_pair;
+  (* keep *) logic [LAST_KEY_W/8-1:0] slow_equal_part;
+
+  always_comb begin
+    logic [LAST_KEY_W-1:0] slow_entry_key;
+    slow_entry_key = {r2_word0, r2_word1[63:32]};
+    for (int i = 0; i < LAST_KEY_W / 2; i++) slow_equal_pair[i] = slow_entry_key[2 * i +: 2] == r2_key[2 * i +: 2];
+    for (int i = 0; i < LAST_KEY_W / 8; i++) slow_equal_part[i] = &slow_equal_pair[4 * i +: 4];
+  end
   logic [3:0] r3_field;
   logic [31:0] r3_offset;
 
@@ -1719,7 +1804,7 @@ module splice_lookup
     r3_from_server <= from_server[r2_tag.source];
     for (int w = 0; w < WAYS; w++)
       r3_match[w] <= r2_word0[12 * w + 11] && r2_word0[12 * w + 4 +: TAG_W] == r2_tag.tag;
-    r3_equal <= (slow_prefix_equal || !burst(r2_tag.entry, r2_tag.source)) && {r2_word0, r2_word1[63:32]} == r2_key;
+    r3_equal <= (slow_prefix_equal || !burst(r2_tag.entry, r2_tag.source)) && &slow_equal_part;
     r3_field <= r2_field;
     r3_offset <= r2_word1[31:0];
   end

@@ -68,13 +68,22 @@ module splice_stash
   (* ram_style = "block", no_rw_check *) logic [KEY_W-1:0] key [STASH_ENTRIES];
   logic [BUCKET_BITS-1:0] first_bucket [STASH_ENTRIES];
 
-  // Signature query
+  // Signature query. Each entry's compare is kept as pairs of bits, which holds LUT mapping to
+  // two bits a LUT and a short tree.
+  localparam int SIGNATURE_W = TAG_W + QUERY_BUCKET_BITS;
+
   logic [STASH_ENTRIES-1:0] signature_match;
+  (* keep *) logic [STASH_ENTRIES*SIGNATURE_W/2-1:0] signature_pair_equal;
 
   always_comb begin
-    for (int e = 0; e < STASH_ENTRIES; e++)
-      signature_match[e] = valid[e] && signature_bucket[e] == query_bucket[QUERY_BUCKET_BITS-1:0] &&
-                           signature_tag[e] == query_tag;
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      logic [SIGNATURE_W-1:0] entry_signature, query_signature;
+      entry_signature = {signature_tag[e], signature_bucket[e]};
+      query_signature = {query_tag, query_bucket[QUERY_BUCKET_BITS-1:0]};
+      for (int i = 0; i < SIGNATURE_W / 2; i++)
+        signature_pair_equal[e * SIGNATURE_W / 2 + i] = entry_signature[2 * i +: 2] == query_signature[2 * i +: 2];
+      signature_match[e] = valid[e] && &signature_pair_equal[e * SIGNATURE_W / 2 +: SIGNATURE_W / 2];
+    end
   end
 
   assign query_match = signature_match;
@@ -105,11 +114,13 @@ module splice_stash
   logic [1:0] close_set;
   logic [1:0] key_close;
 
-  // The tuple compare is kept in parts, which holds it to a balanced tree.
+  // The tuple compare is kept as pairs of bits and parts of eight, which holds it to a balanced tree.
+  (* keep *) logic [KEY_W/2-1:0] key_equal_pair;
   (* keep *) logic [KEY_W/8-1:0] key_equal_part;
 
   always_comb begin
-    for (int i = 0; i < KEY_W / 8; i++) key_equal_part[i] = read_key[8 * i +: 8] == probe_key_q[8 * i +: 8];
+    for (int i = 0; i < KEY_W / 2; i++) key_equal_pair[i] = read_key[2 * i +: 2] == probe_key_q[2 * i +: 2];
+    for (int i = 0; i < KEY_W / 8; i++) key_equal_part[i] = &key_equal_pair[4 * i +: 4];
   end
 
   assign entry_hit = read_valid && read_entry_valid && &key_equal_part;

@@ -76,9 +76,8 @@ plant visit-writes-uncorrectable core/splice_lookup.sv \
   "          if (1'b0) begin" aging || status=1
 # Dual-stack entries: the server address bits [127:64] are left out of the fast compare.
 plant prefix-skips-server-high core/splice_lookup.sv \
-  "        prefix_equal <= prefix_equal && sram_response.data[63:0] == head_key[KEY_W-65 -: 64] &&
-                        sram_response.data[135:72] == head_key[KEY_W-129 -: 64];" \
-  "        prefix_equal <= prefix_equal && sram_response.data[63:0] == head_key[KEY_W-65 -: 64];" \
+  "        prefix_equal <= prefix_equal && &client_low_part && &server_high_part;" \
+  "        prefix_equal <= prefix_equal && &client_low_part;" \
   model dual || status=1
 # The last request of a dual-stack entry reads words 2 and 3 instead of 3 and 4.
 plant burst-last-read-one-early core/splice_lookup.sv \
@@ -91,13 +90,13 @@ plant prefix-error-dropped core/splice_lookup.sv \
 # Admission misses a context whose second bucket is the picked request's second bucket. A known
 # miss: no phase makes two requests share their second buckets alone.
 plant share-misses-second-buckets core/splice_lookup.sv \
-  "(same && (middle == a2_middle || (!a2_single && middle_tagged == a2_middle_tagged)))" \
-  "(same && (middle == a2_middle))" ||
+  "(same && (&middle_equal || (!a2_single && &tagged_equal)))" \
+  "(same && (&middle_equal))" ||
   echo "planted bug share-misses-second-buckets: known miss, no phase reaches the case"
 # Admission misses a context whose second bucket is the picked request's first bucket.
 plant share-misses-first-in-second core/splice_lookup.sv \
-  "(inverse && (middle_tagged == ~a2_middle || (!a2_single && middle == ~a2_middle_tagged)))" \
-  "(inverse && ((!a2_single && middle == ~a2_middle_tagged)))" || status=1
+  "(inverse && (&tagged_inverse || (!a2_single && &middle_inverse)))" \
+  "(inverse && ((!a2_single && &middle_inverse)))" || status=1
 # S0 takes the fresh-descriptor flag a cycle after its grant.
 plant fresh-flag-late core/splice_lookup.sv \
   "if (s0_load) s0_descriptor_zero <=" \
