@@ -76,7 +76,7 @@ module splice_insert
   output logic [BUCKET_BITS-1:0]    issue_bucket_0,
   output logic [BUCKET_BITS-1:0]    issue_bucket_1,
   output logic [BUCKET_BITS-1:0]    issue_bucket_2,
-  input  logic                      issue_taken,
+  input  logic                      issue_taken,      // in the cycle after the request was taken
   input  logic                      written,
 
   // SRAM read data, corrected

@@ -884,7 +884,7 @@ module splice_lookup
   logic unit_response_valid, unit_response_uncorrectable;
   logic [127:0] unit_response_data;
   logic unit_issue_valid, unit_issue_write, unit_issue_pair, unit_issue_first, unit_issue_last;
-  logic unit_issue_taken, unit_written;
+  logic unit_issue_taken, unit_taken_q, unit_written;
   logic [2:0] unit_issue_buckets;
   address_t unit_issue_address;
   logic [127:0] unit_issue_data;
@@ -950,7 +950,7 @@ module splice_lookup
     .issue_last(unit_issue_last), .issue_buckets(unit_issue_buckets),
     .issue_bucket_0(unit_issue_bucket_0), .issue_bucket_1(unit_issue_bucket_1),
     .issue_bucket_2(unit_issue_bucket_2),
-    .issue_taken(unit_issue_taken), .written(unit_written),
+    .issue_taken(unit_taken_q), .written(unit_written),
     .response_valid(unit_response_valid), .response_data(unit_response_data),
     .response_uncorrectable(unit_response_uncorrectable),
     .stash_valid(unit_stash_valid), .stash_bucket(unit_stash_bucket), .stash_tag(unit_stash_tag),
@@ -1022,7 +1022,7 @@ module splice_lookup
   logic [11:0] s0_unit_field;
 
   logic i1_valid;
-  logic i1_write, i1_pair, i1_last, i1_update, i1_zero;
+  logic i1_write, i1_pair, i1_last, i1_update;
   address_t i1_address;
   logic [127:0] i1_data;
   read_tag_t i1_tag;
@@ -1060,12 +1060,19 @@ module splice_lookup
   // it clears the table, where its request never changes.
   assign sweeping = maintain_state == MAINTAIN_SWEEP;
   // The insert unit's request is registered for the arbiter and dropped when it is taken; the
-  // unit holds a request until it is taken, so a grant made on the register is still good.
+  // unit holds a request until it is taken, so a grant made on the register is still good. The
+  // unit hears that its request was taken a cycle later, which keeps the S0 load off its state,
+  // and its request stays dropped in that cycle.
   logic unit_request_q;
 
   always_ff @(posedge clk) begin
-    if (reset || sram_in_reset) unit_request_q <= 1'b0;
-    else unit_request_q <= unit_issue_valid && (!unit_issue_first || log_room) && !unit_issue_taken;
+    if (reset || sram_in_reset) begin
+      unit_request_q <= 1'b0;
+      unit_taken_q <= 1'b0;
+    end else begin
+      unit_request_q <= unit_issue_valid && (!unit_issue_first || log_room) && !unit_issue_taken && !unit_taken_q;
+      unit_taken_q <= unit_issue_taken;
+    end
   end
 
   // Maintenance likewise, except while it clears the table, where its request stays.
@@ -1193,7 +1200,9 @@ module splice_lookup
     if (copy_b_write) header_copy_b[copy_b_index] <= header_write_data;
   end
 
-  assign s0_header = header_copy_b[s0_index];
+  // Maintenance writes an empty header: its header is cleared here, where the clear joins the
+  // field merge's LUTs, and its way and field are zero.
+  assign s0_header = s0_onehot[CONTEXTS+1] ? '0 : header_copy_b[s0_index];
   always_comb begin
     for (int w = 0; w < WAYS; w++) header_write_ages[4 * w +: 4] = header_write_data[12 * w +: 4];
   end
@@ -1272,7 +1281,6 @@ module splice_lookup
       i1_tag <= '{source: s0_index, entry: s0_kind == DESCRIPTOR_READ_ENTRY,
                   second: s0_second, update: s0_full, plain: s0_plain, bucket: s0_bucket,
                   tag: s0_tag, mask: s0_mask, way: s0_way};
-      i1_zero <= s0_onehot[CONTEXTS+1];
       if (s0_onehot[CONTEXTS+2]) begin
         i1_source <= SOURCE_VISIT;
         i1_write <= s0_visit_write;
@@ -1534,9 +1542,8 @@ module splice_lookup
   assign response_live = tag_pop && !head_drop && head_searching;
   assign response_ages = header_copy_a[tag_head.source];
 
-  // Maintenance writes an empty header
   secded_72_64 #(.REGISTERED(1'b1)) code0 (
-    .clk, .encode_data(i1_data[63:0] & {64{!i1_zero}}), .encode_word(encoded_word0),
+    .clk, .encode_data(i1_data[63:0]), .encode_word(encoded_word0),
     .decode_word(sram_response.data[71:0]), .decode_clean(clean0), .decode_data(corrected0),
     .decode_corrected(corrected_flag0), .decode_uncorrectable(uncorrectable0)
   );
