@@ -2304,10 +2304,15 @@ Five units are more than a quarter over their rows:
   stash's tuples are in block RAM. Out of context with its slices the engine went from 11,279 to
   9,959 logic cells and from 9,266 to 6,666 flip-flops in the IPv4 variant, and from 14,078 to
   12,559 logic cells and 15,366 to 9,660 flip-flops in the dual-stack one (run record *Lookup
-  engine area cut*). The largest remaining part is the twelve-way selection of a requester's tuple,
-  about 1,100 LUT4 (IPv4) and 2,900 (dual-stack), which stays as long as each requester holds its
-  tuple in registers of its own. Leaner structure, not tried: requesters that write their
-  requests into a shared queue in block RAM.
+  engine area cut*). A second cut sent the insert unit's header writes through the slow issue
+  stage's header copy and field merge, confirmed logged writes through a mask carried beside the
+  read tags, and kept the bucket, signature, entry and prefix compares as two-bit compares with
+  short trees, which took the engine with its slices from 9,923 to 9,231 logic cells (IPv4) and
+  from 12,387 to 11,408 (dual-stack) out of context on the flow of 83de101 (run record *Lookup
+  engine area, second cut*). The largest remaining part is the twelve-way selection of a
+  requester's tuple, about 1,100 LUT4 (IPv4) and 2,800 (dual-stack), which stays as long as each
+  requester holds its tuple in registers of its own. Leaner structure, not tried: requesters that
+  write their requests into a shared queue in block RAM.
 * Host register bus and key rotation. All 288 counters, with an 8-bit LFSR in flip-flops for
   each, sit in the host interface, while the requirements count the port counters in the MAC
   row. The MAC and host interface together are far under their two rows. The LFSRs stay, because
@@ -2473,10 +2478,9 @@ The RTL falls short of the plan or of the protocol models in these places:
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;
 * an open entry that outlives both ends (the client's RST lost, the server's half-open
   connection dropped) takes the tuple's next connection until the idle timeout deletes it;
-* the dual-stack lookup engine reaches 122.22, 118.61 and 126.89 MHz out of context (seeds 1 to
-  3, run record *Lookup engine out of context: visit counts, tuple select copies and stash
-  counts*), so on seed 2 it misses the 120 MHz, a third above ``core``, that every core unit
-  must reach;
+* the dual-stack lookup engine reaches 125.68, 129.25 and 114.22 MHz out of context (seeds 1 to
+  3, run record *Lookup engine area, second cut*), so on seed 3 it misses the 120 MHz, a third
+  above ``core``, that every core unit must reach;
 * the dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test, below
   the 11.9 M of minimum frames on eight ports (section *Lookup*), so in the dual-stack variant
   minimum frames on all ports would back up behind their lookups;

@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
 plant() {
-  local name=$1 file=$2 before=$3 after=$4 phase=${5:-race} variant=${6:-ipv4}
+  local name=$1 file=$2 before=$3 after=$4 phase=${5:-race} variant=${6:-ipv4} seeds=${7:-1}
   local binary=obj/Vsplice_lookup
   [ "$variant" = dual ] && binary=obj-dual/Vsplice_lookup
   local copy=$out/$name
@@ -23,8 +23,19 @@ path, before, after = sys.argv[1:4]
 text = open(path).read()
 open(path, "w").write(text.replace(before, after, 1))
 EOF
-  if make -C "$here" "build-$variant" BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1 &&
-     "$copy/build/$binary" --only "$phase" > "$copy/test.log" 2>&1; then
+  if ! make -C "$here" "build-$variant" BUILD="$copy/build" RTL_DIR="$copy/rtl" > "$copy/build.log" 2>&1; then
+    echo "planted bug $name: caught (the copy does not build)"
+    return 0
+  fi
+  # A fault is caught when the phase fails at any of the seeds given.
+  local seed caught=0
+  for seed in $seeds; do
+    if ! "$copy/build/$binary" --only "$phase" --seed "$seed" > "$copy/test.log" 2>&1; then
+      caught=1
+      break
+    fi
+  done
+  if [ "$caught" = 0 ]; then
     echo "planted bug $name: not caught"
     return 1
   fi
@@ -64,12 +75,14 @@ plant stash-walk-off-by-one core/splice_stash.sv \
 plant stash-walk-off-by-one-dual core/splice_stash.sv \
   "age_match[age_index] <= first_bucket[age_index] == age_bucket;" \
   "age_match[age_index] <= first_bucket[4'(age_index + 4'd1)] == age_bucket;" aging dual || status=1
-# An sram reset does not drop the aging visit in progress.
+# An sram reset does not drop the aging visit in progress. The phase's resets meet a visit that
+# waits for its header only by chance (at 7 of seeds 1 to 13 on the engine of 83de101, 3 of 13
+# on that of its second area cut), so this fault is run at four seeds.
 plant visit-kept-over-sram-reset core/splice_lookup.sv \
   "    if (reset || sram_in_reset) begin
       visit_state <= VISIT_IDLE;" \
   "    if (reset) begin
-      visit_state <= VISIT_IDLE;" aging || status=1
+      visit_state <= VISIT_IDLE;" aging ipv4 "1 2 3 4" || status=1
 # An aging visit writes back a header with an uncorrectable error.
 plant visit-writes-uncorrectable core/splice_lookup.sv \
   "          if (visit_uncorrectable) begin" \
