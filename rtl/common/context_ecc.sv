@@ -84,21 +84,28 @@ module context_ecc #(
       for (int g = 0; g < GROUPS; g++) read_partial[k][g] = ^(read_word & GROUP_MASKS[k][g]);
   end
 
-  // Decoder: the syndrome is split in two halves, each decoded once and shared by every column
-  localparam int LOW_W = CHECK_W / 2 + CHECK_W % 2;
-  localparam int HIGH_W = CHECK_W - LOW_W;
+  // Decoder: the syndrome is split in three parts, each decoded once and shared by every column,
+  // so a column's hit is one LUT over three decoded bits and the data bit
+  localparam int PART_W = (CHECK_W + 2) / 3;
+  localparam int MIDDLE_W = (CHECK_W - PART_W + 1) / 2;
+  localparam int HIGH_W = CHECK_W - PART_W - MIDDLE_W;
 
   logic [CHECK_W-1:0] syndrome;
-  logic [(1 << LOW_W)-1:0] low_hit;
+  logic [(1 << PART_W)-1:0] low_hit;
+  logic [(1 << MIDDLE_W)-1:0] middle_hit;
   logic [(1 << HIGH_W)-1:0] high_hit;
 
   always_comb begin
     for (int k = 0; k < CHECK_W; k++) syndrome[k] = ^decode_partial[k];
-    for (int value = 0; value < (1 << LOW_W); value++) low_hit[value] = syndrome[LOW_W-1:0] == LOW_W'(value);
-    for (int value = 0; value < (1 << HIGH_W); value++) high_hit[value] = syndrome[CHECK_W-1:LOW_W] == HIGH_W'(value);
+    for (int value = 0; value < (1 << PART_W); value++) low_hit[value] = syndrome[PART_W-1:0] == PART_W'(value);
+    for (int value = 0; value < (1 << MIDDLE_W); value++)
+      middle_hit[value] = syndrome[PART_W +: MIDDLE_W] == MIDDLE_W'(value);
+    for (int value = 0; value < (1 << HIGH_W); value++)
+      high_hit[value] = syndrome[CHECK_W-1 -: HIGH_W] == HIGH_W'(value);
     for (int i = 0; i < DATA_W; i++)
-      decode_data[i] = decode_word[i] ^ (low_hit[COLUMNS[CHECK_W * i +: LOW_W]] &&
-                                         high_hit[COLUMNS[CHECK_W * i + LOW_W +: HIGH_W]]);
+      decode_data[i] = decode_word[i] ^ (low_hit[COLUMNS[CHECK_W * i +: PART_W]] &&
+                                         middle_hit[COLUMNS[CHECK_W * i + PART_W +: MIDDLE_W]] &&
+                                         high_hit[COLUMNS[CHECK_W * i + PART_W + MIDDLE_W +: HIGH_W]]);
 
     // Every column has odd weight, so an even non-zero syndrome is a double error.
     decode_corrected = ^syndrome;

@@ -94,6 +94,8 @@ module frame_builder
   localparam logic [5:0] FIELD_TCP = 6'd32;       // ports, sequence, acknowledgment, offset, window
   localparam logic [5:0] FIELD_MSS_KIND = 6'd40;
   localparam logic [5:0] FIELD_MSS = 6'd41;
+  localparam logic [5:0] FIELD_VLAN_TYPE = 6'd42;   // tag words, chosen by word index, not position
+  localparam logic [5:0] FIELD_VLAN_TCI = 6'd43;
 
   function automatic logic [5:0] field_of(input logic [5:0] at, input logic layout_ipv6, input logic swap);
     logic [5:0] chosen = FIELD_ZERO;
@@ -151,15 +153,19 @@ module frame_builder
   logic [WORD_W-1:0] position, next_position;
   logic [5:0] field;
   logic [15:0] address_word, other_word;
-  logic        from_address, in_ip_header, in_tcp_sum, in_tag;
+  logic        from_address, in_ip_header, in_tcp_sum;
+  logic [5:0]  next_field;
   logic [15:0][15:0] address_words;  // source address first, most significant word first
 
   assign next_position = vlan_valid && word_index == WORD_W'(7) ? WORD_W'(6) : position + 1'b1;
   assign address_words = {128'(source_addr), 128'(destination_addr)};
 
   always_comb begin
-    in_tag = vlan_valid && (word_index == WORD_W'(6) || word_index == WORD_W'(7));
-    from_address = !in_tag && (field < FIELD_ETHER_IPV4 || (field >= FIELD_ADDRESS && field < FIELD_TCP));
+    if (vlan_valid && word_index == WORD_W'(5)) next_field = FIELD_VLAN_TYPE;
+    else if (vlan_valid && word_index == WORD_W'(6)) next_field = FIELD_VLAN_TCI;
+    else next_field = FIELDS[{IPV6_ENABLE && ipv6, build_client}][6'(next_position)];
+
+    from_address = field < FIELD_ETHER_IPV4 || (field >= FIELD_ADDRESS && field < FIELD_TCP);
 
     case (field)
       6'd0:    address_word = destination_mac[47:32];
@@ -191,17 +197,17 @@ module frame_builder
       FIELD_TCP + 6'd7:    other_word = window;
       FIELD_MSS_KIND:      other_word = 16'h0204;
       FIELD_MSS:           other_word = mss;
+      FIELD_VLAN_TYPE:     other_word = 16'h8100;
+      FIELD_VLAN_TCI:      other_word = vlan_tci;
       default:             other_word = 16'h0000;
     endcase
-    if (vlan_valid && word_index == WORD_W'(6)) other_word = 16'h8100;
-    if (vlan_valid && word_index == WORD_W'(7)) other_word = vlan_tci;
 
     // The IPv6 pseudo-header sums the addresses, the TCP length and the next header as the IPv4
     // one does, so both sums start at the TCP length plus 6 and take the addresses and every TCP
     // word. Words of the zero field add nothing to either sum, and an IPv6 frame's IP sum is not
     // written, so the IP sum takes the IPv6 header words too.
-    in_ip_header = !in_tag && field >= FIELD_IPV4_FIRST && field < FIELD_TCP;
-    in_tcp_sum = !in_tag && field >= FIELD_ADDRESS;
+    in_ip_header = field >= FIELD_IPV4_FIRST && field < FIELD_TCP;
+    in_tcp_sum = field >= FIELD_ADDRESS && field < FIELD_VLAN_TYPE;
   end
 
   function automatic logic [15:0] fold(input logic [19:0] sum);
@@ -295,15 +301,21 @@ module frame_builder
       word_index <= '0;
       position <= '0;
       field <= FIELDS[{IPV6_ENABLE && request.ipv6, !request_port}][0];
-      last_index <= (IPV6_ENABLE && request.ipv6 ? WORD_W'(36) : WORD_W'(26)) + (mss_option ? WORD_W'(2) : '0) +
-                    (request.vlan_valid ? WORD_W'(2) : '0);
+      case ({IPV6_ENABLE && request.ipv6, mss_option, request.vlan_valid})
+        3'b000:          last_index <= WORD_W'(26);
+        3'b001, 3'b010:  last_index <= WORD_W'(28);
+        3'b011:          last_index <= WORD_W'(30);
+        3'b100:          last_index <= WORD_W'(36);
+        3'b101, 3'b110:  last_index <= WORD_W'(38);
+        default:         last_index <= WORD_W'(40);
+      endcase
       ip_sum <= '0;
       tcp_sum <= mss_option ? 20'd30 : 20'd26;
     end else begin
       if (build_state == BUILD_WORDS) begin
         word_index <= word_index + 1'b1;
         position <= next_position;
-        field <= FIELDS[{IPV6_ENABLE && ipv6, build_client}][6'(next_position)];
+        field <= next_field;
       end
       if (generated_valid && generated_ip) ip_sum <= ip_sum + 20'(generated_word);
       if (generated_valid && generated_tcp) tcp_sum <= tcp_sum + 20'(generated_word);
@@ -324,7 +336,7 @@ module frame_builder
     (* no_rw_check *) logic [15:0] buffer [1 << ADDRESS_W];
     logic [WORD_W-1:0] slot_last [SLOTS];
     frame_kind_t slot_kind [SLOTS];
-    logic building, port_accept, port_commit;
+    logic building, port_accept, port_accepted, port_commit;
     logic [SLOTS_LOG2:0] slots_used, slots_ready;
 
     assign building = build_client == (p == 0);
@@ -344,11 +356,14 @@ module frame_builder
     end
 
     always_ff @(posedge clk) begin
+      // An accepted frame is counted a cycle later, while the engine is busy with it, so that the
+      // count stays off the path from the request; no request can be accepted in that cycle.
+      port_accepted <= port_accept && !reset;
       if (reset) begin
         slots_used <= '0;
         slots_ready <= '0;
       end else begin
-        slots_used <= slots_used + (SLOTS_LOG2 + 1)'(port_accept) - (SLOTS_LOG2 + 1)'(emit_done[p]);
+        slots_used <= slots_used + (SLOTS_LOG2 + 1)'(port_accepted) - (SLOTS_LOG2 + 1)'(emit_done[p]);
         slots_ready <= slots_ready + (SLOTS_LOG2 + 1)'(port_commit) - (SLOTS_LOG2 + 1)'(emit_done[p]);
       end
     end

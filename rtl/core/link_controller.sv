@@ -249,6 +249,7 @@ module link_controller
   logic splice_load_tracker, splice_load_client;
 
   logic builder_ready, client_builder_slot_free;
+  logic synack_turn;  // client_state is CLIENT_SYNACK
   logic client_frame_from_action;
   logic server_frame_valid;
 
@@ -303,6 +304,7 @@ module link_controller
     verdict_valid <= 1'b0;
     if (reset) begin
       client_state <= CLIENT_IDLE;
+      synack_turn <= 1'b0;
       verdict_forward <= 1'b0;
       verdict_hold <= 1'b0;
     end else begin
@@ -358,7 +360,10 @@ module link_controller
             client_cookie <= cookie_result;
             client_cookie_valid <= cookie_result_match;
             case (client.kind)
-              SEGMENT_CLIENT_SYN: client_state <= CLIENT_SYNACK;
+              SEGMENT_CLIENT_SYN: begin
+                client_state <= CLIENT_SYNACK;
+                synack_turn <= 1'b1;
+              end
               SEGMENT_CLIENT_REOPEN: begin
                 verdict_valid <= 1'b1;
                 verdict_forward <= !cookie_result_match;
@@ -381,8 +386,10 @@ module link_controller
           if (!client_builder_slot_free) begin
             client_events[LC_SYNACK_DROPS] <= 1'b1;
             client_state <= CLIENT_IDLE;
+            synack_turn <= 1'b0;
           end else if (builder_ready) begin
             client_state <= CLIENT_IDLE;
+            synack_turn <= 1'b0;
           end
         end
 
@@ -792,8 +799,11 @@ module link_controller
   // An ACK action pushes no hash, so its action_cookie is the server ISN it carries. A SYN's ISN is
   // its sequence number, so the SYN-ACK and the action share one adder for the ISN plus one.
   assign client_builder_slot_free = builder_slot_free[0];
-  assign client_fsm_frame = client_state == CLIENT_SYNACK && client_builder_slot_free;
-  assign isn_next = (client_fsm_frame ? client_isn : action.isn) + 32'd1;
+  // The request's fields follow a registered copy of the SYN-ACK's turn, so the port's free slot
+  // gates only the valid. An action's frame waits while a SYN-ACK has the turn, also in the cycle
+  // in which the SYN-ACK is dropped for want of a slot.
+  assign client_fsm_frame = synack_turn && client_builder_slot_free;
+  assign isn_next = (synack_turn ? client_isn : action.isn) + 32'd1;
   assign cookie_next = action_cookie + 32'd1;
 
   always_comb begin
@@ -801,7 +811,7 @@ module link_controller
                           (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT));
     server_frame_valid = !neighbour_collided && action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT;
 
-    if (client_fsm_frame) begin
+    if (synack_turn) begin
       frame = '{kind: FRAME_SYNACK,
                 destination_mac: client.destination_mac, source_mac: client.source_mac,
                 vlan_valid: client.vlan_valid, vlan_tci: client.vlan_tci, ipv6: IPV6_ENABLE && client.ipv6,
@@ -832,10 +842,11 @@ module link_controller
     end
 
     // A SYN-ACK goes first, and an action's frame waits for the builder and a free slot of its port.
-    frame_valid = client_fsm_frame || (action_sends_client && builder_slot_free[0]) ||
-                  (server_frame_valid && builder_slot_free[1]);
-    client_frame_from_action = !client_fsm_frame && action_sends_client && builder_slot_free[0] && builder_ready;
-    action_to_server_done = !client_fsm_frame && server_frame_valid && builder_slot_free[1] && builder_ready;
+    frame_valid = client_fsm_frame ||
+                  (!synack_turn && ((action_sends_client && builder_slot_free[0]) ||
+                                    (server_frame_valid && builder_slot_free[1])));
+    client_frame_from_action = !synack_turn && action_sends_client && builder_slot_free[0] && builder_ready;
+    action_to_server_done = !synack_turn && server_frame_valid && builder_slot_free[1] && builder_ready;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1634,6 +1645,13 @@ module link_controller
       assert (candidate_over_limit ==
               (6'(client_open ? 5'd0 : held_count) + 6'(operand.cells) > 6'(link_config.flow_cell_limit)))
         else $error("link_controller: flow limit of context %0d decided on stale cells", update_index);
+  end
+
+  // The SYN-ACK's turn is the client's state.
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (synack_turn == (client_state == CLIENT_SYNACK))
+        else $error("link_controller: SYN-ACK turn differs from the client's state");
   end
 
   // An open takes the whole neighbour index of its client segment.

@@ -120,8 +120,14 @@ plant neighbour_share_high_nibble link_controller.sv \
   "    share_high <= nibble_memory[{neighbour_step, 1'b1, neighbour_byte[7:4]}];" \
   "    share_high <= nibble_memory[{neighbour_step, 1'b1, neighbour_byte[3:0]}];"
 plant shared_isn_adder link_controller.sv \
-  "  assign isn_next = (client_fsm_frame ? client_isn : action.isn) + 32'd1;" \
+  "  assign isn_next = (synack_turn ? client_isn : action.isn) + 32'd1;" \
   "  assign isn_next = action.isn + 32'd1;"
+plant synack_turn_kept_after_drop link_controller.sv \
+  "            client_events[LC_SYNACK_DROPS] <= 1'b1;
+            client_state <= CLIENT_IDLE;
+            synack_turn <= 1'b0;" \
+  "            client_events[LC_SYNACK_DROPS] <= 1'b1;
+            client_state <= CLIENT_IDLE;"
 plant address_half_selected frame_builder.sv \
   "  assign generated_word = generated_from_address ? generated_address_word : generated_other_word;" \
   "  assign generated_word = generated_from_address ? generated_other_word : generated_address_word;"
@@ -134,8 +140,8 @@ plant_dual ipv6_payload_length frame_builder.sv \
   "      FIELD_IPV6_LENGTH:   other_word = with_mss ? 16'd24 : 16'd20;" \
   "      FIELD_IPV6_LENGTH:   other_word = 16'd24;"
 plant_dual ipv6_pseudo_header_addresses frame_builder.sv \
-  "    in_tcp_sum = !in_tag && field >= FIELD_ADDRESS;" \
-  "    in_tcp_sum = !in_tag && field >= (IPV6_ENABLE && ipv6 ? FIELD_ADDRESS + 6'd2 : FIELD_ADDRESS);"
+  "    in_tcp_sum = field >= FIELD_ADDRESS && field < FIELD_VLAN_TYPE;" \
+  "    in_tcp_sum = field >= (IPV6_ENABLE && ipv6 ? FIELD_ADDRESS + 6'd2 : FIELD_ADDRESS) && field < FIELD_VLAN_TYPE;"
 plant_dual action_kind_of_last_segment link_controller.sv \
   "                      ipv6: client_open ? operand.ipv6 : update_context.ipv6," \
   "                      ipv6: operand.ipv6,"
