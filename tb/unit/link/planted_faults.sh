@@ -74,8 +74,8 @@ plant checksum_carry frame_builder.sv \
   "    return partial[15:0] + 16'(partial[16]);" \
   "    return partial[15:0];"
 plant retry_delay link_controller.sv \
-  "      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd4;" \
-  "      2'd1: retry_deadline = update_side.deadline + FIRST_RETRY_UNITS * 12'd2;"
+  "      2'd1: retry_delay = FIRST_RETRY_UNITS * 12'd4;" \
+  "      2'd1: retry_delay = FIRST_RETRY_UNITS * 12'd2;"
 plant cancelled_op_acts pending_table.sv \
   "    u_retry <= c_corrected || c_discard || c_op.cancel;" \
   "    u_retry <= c_corrected || c_discard;"
