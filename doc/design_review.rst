@@ -8,7 +8,8 @@ covers it. R1 to R16 come from that review. S1 to S6 come from a second reading 
 R17 to R19 come from the flow model's load studies, R20 and R21 from the latency derivation in
 the specification, R22 to R24 from the SRAM controller's unit test and the top-level testbench,
 R25 from a reading of the parser's bridging rules, R26 from the link controller's unit test, R27
-from the latency derivation redone for replayed IPv6 segments, and M1 to M8 from the Murphi models of the document *Protocol models*.
+from the latency derivation redone for replayed IPv6 segments, R28 from a reading of the cookie
+rules, and M1 to M8 from the Murphi models of the document *Protocol models*.
 
 The status is one of four:
 
@@ -485,6 +486,18 @@ Findings of our own studies and tests
      - derived in the specification, *Latency at the pins*; no testbench case sends a 64-byte
        frame behind such a segment. ``ipv6_hold_replay`` replays 266-byte segments (payload at
        byte 138) and checks their bytes, not the latency behind them
+   * - R28
+     - A host write that moves the slot counter back, or more than three above the counter
+       value of a pending handshake's cookie, makes the cookie recomputed for its SYN-ACK
+       differ from the one the client holds. Δ then shifts the flow out of the client's
+       sequence space, and an RST to the client misses its window.
+     - medium
+     - The dual-stack contexts keep the whole cookie and never recompute it. The IPv4 contexts
+       keep the cookie fields only, so that 2,048 fit in 16 EBR, and the write stays a hazard
+       there.
+     - fixed and tested (dual-stack); open (IPv4)
+     - testbench case ``cookie_replay_slots`` (dual-stack); flow model unit test
+       ``context_cookie_after_slot_writes``
 
 Findings of the protocol models
 -------------------------------
@@ -518,14 +531,16 @@ Findings of the protocol models
      - A server SYN-ACK that hits is consumed and handed to the link controller with the hit's Δ.
        A successful insert leaves its context free with the flow, client ISN and cookie fields,
        and a hit whose ack acknowledges that client ISN is answered with the first handshake's
-       ACK. Δ is recomputed from the cookie, and the entry is overwritten first when Δ has
+       ACK. Δ is derived from the cookie, recomputed in the IPv4 variant and kept in the
+       context in the dual-stack one, and the entry is overwritten first when Δ has
        changed. Any other hit is dropped and counted. Once another flow has opened the context,
        a repeated SYN-ACK is dropped, so a server with a new ISN then keeps the old Δ.
      - fixed and tested
      - testbench case ``repeated_synack`` and the case file of the Murphi demonstration
        ``flow_synack_hit_forwarded``; link unit tests ``synack_repeated`` and
        ``hazard_insert_done_then_repeat``; flow model unit tests ``repeated_synack_answered``,
-       ``repeated_synack_after_context_reuse_and_rule_off`` and ``synack_hit_on_pending_handshake``
+       ``repeated_synack_after_context_reuse_and_rule_off``, ``synack_hit_on_pending_handshake``
+       and ``context_cookie_after_slot_writes``
    * - M3
      - A stale server RST for an aborted connection arrives after the new entry is inserted and
        sets both close bits. A client with a handshake ACK still in flight then reopens the live

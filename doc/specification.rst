@@ -206,7 +206,7 @@ Only a validated ACK uses it, and its hash takes longer than that in both varian
 
 The dual-stack variant keeps IPv4 and IPv6 flows in one splice table and one set of contexts. The
 splice table does not record which kind a flow is, and a context records it only to build its
-frames and recompute its cookie (*Pending contexts*). An IPv4 address is held as a 128-bit address
+frames (*Pending contexts*). An IPv4 address is held as a 128-bit address
 with bits [127:32] zero, so an IPv4 tuple equals the IPv6 tuple of the same IPv4-compatible
 addresses (::/96, deprecated by RFC 4291). The two hash over 12 and 36 bytes, so they meet only
 when their first buckets and tags, or their context indices, agree by chance.
@@ -575,29 +575,49 @@ cookie never becomes valid again when the two slot bits wrap (S4).
 
 A cookie is valid when its slot bits equal the low two bits of the current counter *S* or of
 S − 1 (for S ≥ 1), and its hash matches the one recomputed with that counter value, the key that
-its key id names, and client ISN = sequence number − 1. Wherever a cookie is recomputed later
-(for the server's SYN-ACK and for an RST to the client), the counter value is
+its key id names, and client ISN = sequence number − 1.
+
+The frames that follow a validated ACK need its cookie ISN again: the server's SYN-ACK and a
+repeated one derive Δ from it, which decides whether the ACK to the server of a repeated SYN-ACK
+goes with or without an insert, and an RST to the client carries it as its sequence number less
+one. The dual-stack variant keeps the cookie ISN of the validated ACK (its acknowledgment number
+− 1) in the context and takes it from there every time, so it never hashes for these frames. The
+IPv4 variant keeps only the cookie fields and recomputes the cookie with the counter value
 S − ((S − slot) mod 4), the most recent value not above *S* whose low two bits are the slot
-bits, and the key is the one that the key id names at that moment.
+bits, and the key that the key id names at that moment. The two give the same value while the
+counter steps only at its tick, because a context lives at most 15.125 s, less than one slot, and
+the key hold-off keeps the key that the id names (*Keys and rotation*).
+
+The host can write the slot counter at any time. A write between the client's SYN and the ACK
+decides only whether the ACK is valid, as above. A client SYN retransmitted after such a write
+is answered with a cookie made with the new counter, and whichever of its cookies the client
+acknowledges is checked and kept. A write after the ACK changes nothing in the dual-stack
+variant: the server's SYN-ACK, every repeat of it and every RST to the client take the stored
+cookie. In the IPv4 variant the recomputed value equals the client's cookie only while the
+current counter is not below the counter value that made it and at most three above it. A write
+that moves the counter back, or more than three above that value (three slots past the ACK when
+the ACK carried a cookie of the previous slot), gives another cookie from then on. A SYN-ACK then
+commits a Δ that shifts the flow's server segments out of the client's sequence space, a repeated
+SYN-ACK overwrites an entry that a SYN-ACK before the write made right, and an RST to the client
+carries another sequence number, which the client discards unless it falls in its window by
+chance. The IPv4 contexts keep the cookie fields only, so that 2,048 of them fit in 16 EBR.
 
 The MSS index is the largest *i* for which MSS table entry *i* is not above the client's MSS
 option. A SYN without the option, or with an MSS below entry 1, gets index 0. The table is
 ascending, and its default is 536, 1,220, 1,440 and 1,460.
 
-The engine picks the slot counter and the key in the cycle it accepts a message, or in the
-dual-stack variant in the next cycle, so a key commit or a slot step later in the hash cannot
-change a hash in flight. In the IPv4 variant a hash takes 25 cycles of the engine (24 half
-SipRounds and the start), and its result is ready 26 cycles after acceptance. The dual-stack engine
-registers the request, which keeps the requesters' multiplexers off the message paths, and
-computes a whole SipRound a cycle, so an IPv4 message takes 13 cycles (12 rounds and the start)
-and an IPv6 message 19 (18 rounds and the start), with the result ready 15 and 21 cycles after
-acceptance (section *Hashing*). The link controller's three users of the engine (client segments,
-server SYN-ACKs and actions) take turns, and the next hash is accepted only once the previous
-result has left the engine, one cycle after it is ready (27 cycles after the previous acceptance
-in the IPv4 variant, 16 or 22 in the dual-stack one), so every result reaches the user that asked
-for it. Each user hashes the message of its flow's kind: a client
-segment the kind of its own frame, and a server SYN-ACK or an action the kind that its context
-keeps.
+The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit
+or a slot step later in the hash cannot change a hash in flight. It computes a half SipRound a
+cycle in both variants. An IPv4 message takes 25 cycles of the engine (24 half SipRounds and the
+start) and its result is ready 26 cycles after acceptance, and the dual-stack engine's IPv6
+message takes 37 cycles (36 half SipRounds and the start) and is ready after 38 (section
+*Hashing*). In the IPv4 variant the link controller's three users of the engine (client segments,
+server SYN-ACKs and actions) take turns, and in the dual-stack variant only client segments hash.
+The next hash is accepted only once the previous result has left the engine, one cycle after it
+is ready (27 cycles after the previous acceptance for an IPv4 message, 39 for an IPv6 one), so
+every result reaches the user that asked for it. Each user hashes the message of its flow's kind:
+a client segment the kind of its own frame, and a server SYN-ACK or an action the kind that its
+context keeps.
 
 Keys and rotation
 ~~~~~~~~~~~~~~~~~
@@ -610,10 +630,12 @@ ticks of the previous accepted one is refused, which the key status register and
 show. The hold-off counts ticks since the last accepted commit and ignores writes to TIME_TICKS.
 
 The hold-off covers the longest life of a handshake. A cookie is accepted for up to two slots,
-128 s. The ACK then opens a context, which lives up to 15 s plus one timer unit, 15.125 s. The
-server's SYN-ACK or the give-up needs the cookie's key until then, 143.1 s after issue, and two
-commits within that time would make the key id name a different key. 150 s leaves 6.9 s of
-margin (R16).
+128 s. The ACK then opens a context, which lives up to 15 s plus one timer unit, 15.125 s. In the
+IPv4 variant the server's SYN-ACK or the give-up recomputes the cookie with the key that its id
+names until then, 143.1 s after issue, and two commits within that time would make the key id
+name a different key. 150 s leaves 6.9 s of margin (R16). The dual-stack contexts keep the
+cookie itself, so there the key is needed only for the ACK's check, up to 128 s after issue, and
+a key commit never changes a cookie that a context holds.
 
 Classification
 --------------
@@ -890,7 +912,7 @@ Pending contexts
 ~~~~~~~~~~~~~~~~
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
-SECDED(144,135) in the IPv4 variant and 512 of SECDED(338,328) in the dual-stack variant. The
+SECDED(144,135) in the IPv4 variant and 512 of SECDED(365,355) in the dual-stack variant. The
 side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
@@ -900,24 +922,29 @@ to the context's held chain and replay is given under *Failed checks (M8)* below
 =========  =============  ==============  ===================================================
 IPv4 bits  Dual bits      Field           Meaning
 =========  =============  ==============  ===================================================
-           327            IPv6            the flow's frames and cookie message are IPv6
-134:103    326:199        client address
-102:71     198:71         server address
-70:55      70:55          client port
-54:39      54:39          server port
-38:7       38:7           ISN or Δ        client ISN, replaced by Δ at the server's SYN-ACK
+           354            IPv6            the flow's frames are IPv6
+134:103    353:226        client address
+102:71     225:98         server address
+70:55      97:82          client port
+54:39      81:66          server port
+38:7       65:34          ISN or Δ        client ISN, replaced by Δ at the server's SYN-ACK
                                           and restored when the insert succeeds
-6:5        6:5            state           0 free, 1 SYN-SENT, 2 ESTABLISHING (insert
+6:5        33:32          state           0 free, 1 SYN-SENT, 2 ESTABLISHING (insert
                                           outstanding), 3 REPLAY (held data being replayed)
-4:0        4:0            cookie fields   {slot, key id, MSS index} of the cookie
-143:135    337:328        check bits
+4:0                       cookie fields   {slot, key id, MSS index} of the cookie
+           31:0           cookie          the cookie ISN, {slot, key id, MSS index} in its top
+                                          five bits
+143:135    364:355        check bits
 =========  =============  ==============  ===================================================
 
-The IPv6 bit is taken from the segment that opens the context, and every frame and cookie
-recomputation of the context follows it. It is not part of the flow, so a context is still matched
-by addresses and ports alone. An IPv6 flow whose addresses are both IPv4-compatible (::/96)
-therefore keeps its IPv6 frames, although its addresses equal those of an IPv4 flow. The 512 × 338
-contexts fill the same 10 EBR as 512 × 337 did.
+The IPv6 bit is taken from the segment that opens the context, and every frame of the context
+follows it. It is not part of the flow, so a context is still matched by addresses and ports
+alone. An IPv6 flow whose addresses are both IPv4-compatible (::/96) therefore keeps its IPv6
+frames, although its addresses equal those of an IPv4 flow. A dual-stack context keeps the whole
+cookie ISN of its validated ACK, where an IPv4 context keeps only the cookie's fields and the
+engine recomputes the rest, so that the dual-stack engine serves the client port alone (section
+*Hashing*). The 512 × 365 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
+contexts of cookie fields took.
 
 Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
 
@@ -1077,8 +1104,8 @@ is less than 250 ticks old, and (ticks − opened) modulo 256 ≥ 2 decides. A c
 ESTABLISHING is never taken.
 
 Taking a context costs two operations of the pipeline. The first ends the old handshake as a
-give-up does: its client is sent an RST built from the context (cookie recomputed, neighbour
-entry), no RST goes to the server, the context is freed and ``LC_CONTEXT_TAKEN`` counts it. The
+give-up does: its client is sent an RST built from the context (cookie recomputed, or taken
+from the context in the dual-stack variant, and neighbour entry), no RST goes to the server, the context is freed and ``LC_CONTEXT_TAKEN`` counts it. The
 ACK's operation is then issued again and opens the freed context as on a free one, with its SYN to
 the server, the neighbour learnt, ``LC_ACK_VALID`` and ``LC_CONTEXT_OPENED``. A reopen candidate
 with a valid cookie takes a context the same way after its delete.
@@ -1126,8 +1153,9 @@ at the parser. With the 512 contexts of the dual-stack variant, λ is 2,906 a se
 arithmetic gives 0.344 / (0.344 + 1.5) = 19 %, and the study 17.0 %.
 
 These figures assume that the link controller takes every ACK at the port's rate. A takeover
-recomputes a cookie and builds two frames, the RST to the old client and the SYN to the new
-server. The link unit test ``takeover_flood`` measures 66.1 core cycles a takeover, with 200
+recomputes a cookie (in the IPv4 variant) and builds two frames, the RST to the old client and the
+SYN to the new server. The link unit test ``takeover_flood`` measures 66.1 core cycles a takeover
+(65.3 in the dual-stack variant), with 200
 valid ACKs back to back that each take a context and both ports always ready, against the
 60.5 cycles in which a minimum frame arrives. ACKs that all took contexts would therefore
 outrun the link controller by 8.5 %, and the segments that it cannot take are dropped at the
@@ -1142,7 +1170,8 @@ Server segments
 ~~~~~~~~~~~~~~~
 
 A server SYN-ACK that matches a context in SYN-SENT with ack = client ISN + 1 is checked in the
-pipeline, the cookie is recomputed from the context, and the pipeline then commits
+pipeline, the cookie is recomputed from the context (read from it in the dual-stack variant), and
+the pipeline then commits
 Δ = server ISN − cookie ISN in place of the client ISN and moves the context to ESTABLISHING. The
 flow is inserted with Δ. Only when the insert is answered with success is an ACK sent to the
 server, so every server segment that follows the ACK hits the splice table. The context is then
@@ -1155,7 +1184,8 @@ of the flow are kept in the link's insert tracker, because the context holds Δ.
 another ack, without a context, or whose context changed between check and commit is dropped and
 counted. When the insert is answered with success, the context is freed with the client ISN
 written back over Δ from the insert tracker, so it keeps the flow, the client ISN and the cookie
-fields until another flow opens it. A repeated SYN-ACK uses them.
+fields, or the whole cookie in the dual-stack variant, until another flow opens it. A repeated
+SYN-ACK uses them.
 
 A server RST that matches a context in SYN-SENT or ESTABLISHING sends an RST to the client and
 frees the context. A server RST without a context is dropped and counted.
@@ -1185,7 +1215,9 @@ any other                                               dropped, ``LC_SEGMENT_DR
 ======================================================  ========================================
 
 The new Δ is the SYN-ACK's sequence number minus the cookie ISN, which is recomputed from the
-tuple, the client ISN and the context's cookie fields as for a first SYN-ACK. A free context
+tuple, the client ISN and the context's cookie fields, or read from the context in the dual-stack
+variant, as for a first SYN-ACK. A dual-stack SYN-ACK repeated with the first ISN therefore always
+finds Δ unchanged, also after a host write to the slot counter (section *Cookies*). A free context
 qualifies only with its flow, client ISN and cookie fields as the successful insert left them,
 so the ack must acknowledge the client ISN of the handshake that made the entry, and an ACK with
 another ack, or one to a SYN-ACK whose context was opened since by another flow, is never sent.
@@ -1984,21 +2016,21 @@ takeover. A SYN flood at line rate uses 45 % of it, or 49.6 % at the plan's 30 c
 which the run record *SYN floods and valid-ACK floods on one link* assumes. A flood of valid ACKs
 that each take a context needs two hashes an ACK, and the link unit test ``takeover_flood``
 measures 66.1 cycles a takeover with both ports always ready, against the 60.5 cycles in which
-a minimum frame arrives (section *Context takeover (R19)*). In the dual-stack variant the 48-byte message takes seven blocks, and minimum IPv6 frames (78
-bytes, 784 ns, 70.6 cycles) on both ports give 2.55 M hashes a second. At a half SipRound a cycle
-a hash would take 37 cycles and the next could start 39 cycles after it, 99.5 M cycles a second,
-more than one engine has. No core that adds at most one 64-bit word to another in a cycle can
-keep up either, because a hash of seven blocks chains 36 such additions and 2.55 M × 36 is 91.8 M.
-So either two hash cores or one core that chains two additions a cycle was needed. Two cores would
-add a second state, message store and pair of adders to each link, about the 1,200 LUT4 that one
-dual-stack engine takes (``synth_ecp5 -nowidelut`` of the engine alone), where the variant is
-already above the device. The dual-stack engine therefore computes a whole SipRound a cycle with
-four adders, two in a row. With its registered request, an IPv6 hash then starts every 22 cycles
-and an IPv4 hash every 16, so 2.55 M IPv6 hashes take 56.1 M cycles, 62 % of the engine, and
-2.98 M IPv4 hashes 47.7 M, 53 %. An IPv6 SYN flood at line rate takes 31 % and an IPv4 one 26 %. A whole round alone, timed out of
-context, reached 133.7 MHz (seed 1, ``--placer static``), and the timing of the dual-stack link
-controller with it is given in the run record *Link controller out of context with the IPv6
-handshake*. The link unit test's ``ipv6_syn_flood`` answers 400 IPv6 SYNs at 70.6 cycles each
+a minimum frame arrives (section *Context takeover (R19)*). In the dual-stack variant the 48-byte message takes seven blocks.
+Minimum IPv6 frames (78 bytes, 784 ns, 70.6 cycles) on both ports would give 2.55 M hashes a
+second. At a half SipRound a cycle a hash takes 37 cycles and the next can start 39 cycles after
+it, 99.5 M cycles a second, more than one engine has. No core that adds at most one 64-bit word to
+another in a cycle can keep up with one hash at a time either, because a hash of seven blocks
+chains 36 such additions and 2.55 M × 36 is 91.8 M. A core that chained two additions a cycle, a
+whole SipRound, met that rate but held the dual-stack link controller at 112 to 116 MHz out of
+context against 120, its worst paths in those two additions (run record *Dual-stack link
+controller timing and area*). The dual-stack context therefore keeps the whole cookie ISN
+(section *Pending contexts*), so a server SYN-ACK and an RST to the client need no hash, and only
+the client port's SYNs and missed ACKs do, at most 1.276 M IPv6 or 1.488 M IPv4 hashes a second.
+The engine computes a half SipRound a cycle as in the IPv4 variant. An IPv6 hash is accepted
+every 39 cycles against 70.6 cycles for a minimum IPv6 frame, 55 % of the engine, and an IPv4
+hash every 27 cycles against 60.5, 45 %, which is also what SYN floods of either kind at line
+rate take. The link unit test's ``ipv6_syn_flood`` answers 400 IPv6 SYNs at 70.6 cycles each
 without a drop or a wait.
 
 Splice SRAM accesses
@@ -2196,10 +2228,10 @@ count and the takeover's eight tick bits (R19) but no option bits, which are wri
 engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
 tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
 requirements estimated 146. In the dual-stack variant a context is
-328 data bits with its IPv6 bit, and 512 of them under SECDED(338,328) take 10 EBR in the 512 × 36
-mode, inside the 16 of the IPv4 contexts. The dual-stack link controller synthesizes to 18 EBR:
-contexts 10, side RAM 2, neighbour table 4 and frame buffers 2, one each of 512 × 16 for the eight
-64-word slots of a port. The lookup engine charges its update cap by
+355 data bits with its IPv6 bit and whole cookie, and 512 of them under SECDED(365,355) take 11 EBR
+in the 512 × 36 mode, inside the 16 of the IPv4 contexts. The dual-stack link controller
+synthesizes to 20 EBR: contexts 11, side RAM 2, neighbour table 4, frame buffers 2, one each of
+512 × 16 for the eight 64-word slots of a port, and the neighbour index's share table 1. The lookup engine charges its update cap by
 constants and maps to no MULT18X18D block, as the requirements expect.
 
 Logic by unit
@@ -2264,11 +2296,15 @@ The dual-stack variant adds 18,514 LUT4 and 18,832 flip-flops, against the requi
 estimate of about 8,800 LUTs, and packs into 89,238 logic cells (106.7 %) and 71,934 flip-flops
 (86 %), so it does not fit the device. The growth lies where the 288-bit tuple is carried. The
 parsers walk IPv6 headers and hold 128-bit addresses (+4,379 LUT4 and +7,112 flip-flops for the
-eight). Each cookie engine makes a whole SipRound a cycle to hash the longer tuple within the
+eight). Each cookie engine made a whole SipRound a cycle to hash the longer tuple within the
 SYN-flood budget (+3,530 for the four, section *Hashing*). The link controllers hold 512 contexts
 of 327 bits and build IPv6 frames (+6,739 for the four), and the lookup engine selects and
 compares 288-bit tuples from twelve requesters and moves five-word entries (+3,882). IPv6 hold
-and replay, not yet built, would add to the hold manager.
+and replay, not yet built, would add to the hold manager. Since this synthesis the dual-stack
+contexts keep the whole cookie, so the engine hashes client segments alone with the half-round
+core, and a dual-stack link controller synthesized alone takes 7,664 logic cells instead of 8,388,
+about 2,900 fewer for the four links (run record *Dual-stack link controller timing and area*).
+``make area`` was not run on that tree.
 
 A later cut of the parsers (run record *Dual-stack port parser area cut*) took the dual-stack
 variant to 86,201 logic cells (103.1 %) and 72,567 flip-flops, and the IPv4 variant to 67,333
@@ -2392,13 +2428,13 @@ Not built, and where the RTL differs
 
 Everything marked for release 2 is not built. The dual-stack variant is built with its
 five-word splice entries. Its parsers walk IPv6, splice IPv6 segments that hit and rewrite ICMPv6
-errors, its link controllers take IPv6 segments with their IPv6 frames and whole-round hash
-cores, and its hold manager holds and replays IPv6 data (*IPv6 segments*).
+errors, its link controllers take IPv6 segments with their IPv6 frames and keep the cookie in each
+context, and its hold manager holds and replays IPv6 data (*IPv6 segments*).
 
 The flow model carries the dual-stack rules of this document, each behind a switch of its rule
 set. Its unit tests check each rule with its switch on and the behaviour with it off. A bench of
 the dual-stack RTL turns off the switch of any rule not built, so that the model then does what
-the RTL does, and with the IPv6 hold built all four are on:
+the RTL does, and with the IPv6 hold built all five are on:
 
 ==================  ======================================  ===========================================
 Switch              Rule                                    With the switch off
@@ -2411,6 +2447,9 @@ Switch              Rule                                    With the switch off
                     link controller                         controller (``LC_SEGMENT_DROPS``)
 ``ipv6_hold``       held and replayed IPv6 data (*IPv6      IPv6 data of a waiting context refused
                     segments*)                              (``LC_DATA_REFUSED``)
+``stored_cookie``   the context's own cookie for the        the cookie recomputed as in the IPv4
+                    SYN-ACK, its repeats and the RSTs to    variant
+                    the client (*Cookies*)
 ==================  ======================================  ===========================================
 
 The RTL falls short of the plan or of the protocol models in these places:

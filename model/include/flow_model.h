@@ -39,6 +39,8 @@ struct ModelRules {
   bool icmpv6_rewrite = true;  // else every ICMPv6 error is bridged
   bool ipv6_handshake = true;  // else the link controller drops IPv6 segments (LC_SEGMENT_DROPS)
   bool ipv6_hold = true;       // else IPv6 data for a waiting context is refused (LC_DATA_REFUSED)
+  bool stored_cookie = true;   // else a context's cookie is recomputed from its fields and the slot
+                               // counter, as in the IPv4 variant
 };
 
 class FlowModel {

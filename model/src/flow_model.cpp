@@ -166,6 +166,7 @@ struct Context {
   Tuple tuple;
   uint32_t client_isn = 0;
   CookieFields fields;
+  uint32_t cookie = 0;    // the validated ACK's cookie ISN, kept by the dual-stack contexts
   uint16_t neighbour = 0;
   int retries = 0;
   uint64_t deadline = 0;  // timer units since reset
@@ -596,6 +597,14 @@ struct FlowModel::State {
   Frame build_rst_to_server(int link, const Context& context) const;
   Frame build_rst_to_client(int link, const Context& context) const;
   TcpFields server_bound(int link, const Context& context) const;
+
+  // A dual-stack context keeps the cookie ISN of its validated ACK, and an IPv4 one recomputes it
+  // with the slot counter as it is now, which gives another value once the host has moved the
+  // counter back, or four slots or more past the cookie's own.
+  uint32_t context_cookie(const Context& context) const {
+    if (dual_stack && rules.stored_cookie) return context.cookie;
+    return detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  }
   void free_context(int link, Context& context) {
     hold.free(link, context.chain);
     context.valid = false;
@@ -918,6 +927,7 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
   context.tuple = segment.tuple;
   context.client_isn = segment.sequence_number - 1;
   context.fields = detail::cookie_fields(segment.acknowledgment_number - 1);
+  context.cookie = segment.acknowledgment_number - 1;
   context.neighbour = neighbour_index(segment);
   context.retries = 0;
   context.deadline = units() + kFirstDeadlineUnits;
@@ -1016,8 +1026,7 @@ void FlowModel::State::server_synack(int link, const Segment& segment) {
 // The insert is answered before the next frame is taken, so no segment of the flow can find it
 // outstanding. The ACK goes out only once the insert has succeeded.
 void FlowModel::State::commit_synack(int link, Context& context, const Segment& segment) {
-  const uint32_t cookie =
-      detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  const uint32_t cookie = context_cookie(context);
   const uint32_t offset = segment.sequence_number - cookie;
   const detail::SpliceResponse response = splice_request(SpliceOp::Insert, false, segment, offset);
   if (response.status == SpliceStatus::Refused) {
@@ -1046,8 +1055,7 @@ void FlowModel::State::server_synack_hit(int link, const Segment& segment, uint3
     return;
   }
   link_count(link, LC_SYNACK_REPEATED);
-  const uint32_t cookie =
-      detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  const uint32_t cookie = context_cookie(context);
   if (segment.sequence_number - cookie == hit_offset) {
     emit_local(link + kLinks, build_ack(link, context, segment.sequence_number));
     return;
@@ -1145,8 +1153,7 @@ Frame FlowModel::State::build_rst_to_server(int link, const Context& context) co
 
 Frame FlowModel::State::build_rst_to_client(int link, const Context& context) const {
   const Neighbour& neighbour = neighbours[link][context.neighbour];
-  const uint32_t cookie =
-      detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+  const uint32_t cookie = context_cookie(context);
   TcpFields fields;
   fields.destination_mac = neighbour.source;
   fields.source_mac = neighbour.destination;

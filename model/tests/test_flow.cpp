@@ -1230,6 +1230,67 @@ TEST_CASE(repeated_synack_after_context_reuse_and_rule_off) {
            kCloseClient | kCloseServer);
 }
 
+// The host moves the slot counter from 10 to 13 and then 17 while a handshake is pending. A
+// dual-stack context keeps its cookie, so the SYN-ACK, its repeat and the RST to the client all
+// take the cookie that the client holds. The IPv4 variant, whatever the rule, and the dual-stack
+// one with the rule off, recompute it with counter 14 at slot counter 17, which changes Δ, overwrites the entry at
+// the repeat and sends an RST that the client would not take.
+TEST_CASE(context_cookie_after_slot_writes) {
+  struct Form {
+    bool dual;
+    bool ipv6;
+    bool rule;
+    bool stored;
+  };
+  for (const Form form : {Form{false, false, true, false}, Form{true, false, true, true},
+                          Form{true, true, true, true}, Form{true, true, false, false}}) {
+    ModelRules rules;
+    rules.stored_cookie = form.rule;
+    Harness h(form.dual, rules);
+    h.tuple = default_tuple(form.ipv6);
+    const uint32_t client_isn = 0x5000;
+    const uint32_t server_isn = 0x60000000;
+    h.model.write_register(0x0017, 10);
+    const uint32_t cookie = h.open(client_isn);
+    CHECK_EQ(cookie >> 30, 2u);
+    h.model.take_output(kServerPort);
+    const uint32_t recomputed = cookie_isn(kKey, h.tuple, client_isn, 14, true, (cookie >> 27) & 3);
+    CHECK(recomputed != cookie);
+    const uint32_t expected = form.stored ? cookie : recomputed;
+
+    // SYN-ACK three slots on: both forms still give the client's cookie.
+    h.model.write_register(0x0017, 13);
+    h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+    CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, server_isn), FrameClass::Local));
+    const uint64_t inserts = h.model.counter(lookup_counter(KC_INSERTS));
+
+    // Repeat seven slots on
+    h.model.write_register(0x0017, 17);
+    h.model.receive(kServerPort, h.server(kTcpSyn | kTcpAck, server_isn, client_isn + 1));
+    CHECK(same(h.model.take_output(kServerPort), 0, h.expected_ack(client_isn, server_isn), FrameClass::Local));
+    CHECK_EQ(h.model.counter(link_counter(0, LC_SYNACK_REPEATED)), 1u);
+    CHECK_EQ(h.model.counter(lookup_counter(KC_INSERTS)), inserts + (form.stored ? 0u : 1u));
+    h.model.receive(kServerPort, h.server(kTcpAck | kTcpPsh, server_isn + 1, client_isn + 1, {7, 7}));
+    std::vector<OutputFrame> out = h.model.take_output(kClientPort);
+    CHECK_EQ(out.size(), 1u);
+    if (!out.empty()) CHECK_EQ(parse_tcp_frame(out[0].frame)->fields.sequence_number, expected + 1);
+
+    // A second flow whose server resets while the counter stands seven slots on
+    Harness r(form.dual, rules);
+    r.tuple = default_tuple(form.ipv6);
+    r.model.write_register(0x0017, 10);
+    const uint32_t reset_cookie = r.open(client_isn);
+    r.model.take_output(kServerPort);
+    r.model.write_register(0x0017, 17);
+    r.model.receive(kServerPort, r.server(kTcpRst, 0, client_isn + 1));
+    const uint32_t reset_recomputed = cookie_isn(kKey, r.tuple, client_isn, 14, true, (reset_cookie >> 27) & 3);
+    out = r.model.take_output(kClientPort);
+    CHECK(same(out, 0, r.expected_rst_to_client(form.stored ? reset_cookie : reset_recomputed, client_isn),
+               FrameClass::Local));
+    CHECK_EQ(r.model.counter(link_counter(0, LC_SERVER_RST)), 1u);
+  }
+}
+
 // A SYN-ACK that hits while a handshake of its tuple is pending is committed as a first SYN-ACK,
 // and its insert overwrites the entry's offset.
 TEST_CASE(synack_hit_on_pending_handshake) {

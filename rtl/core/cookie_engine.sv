@@ -2,13 +2,10 @@
 //
 // An accepted request picks the slot counter and key, assembles the message and starts the hash
 // core in the same cycle, so a later key commit or slot step cannot change a hash in flight. The
-// result comes 26 cycles later for an IPv4 message. The dual-stack engine registers the request
-// first and does all this a cycle later, and hashes a whole SipRound a cycle, so its 48-byte IPv6
-// message fits the budget of one hash core (result after 21 cycles, 15 for an IPv4 message). Its
-// core reads the message block by block, from the staged request and the counter and fields kept
-// at the start. The cookie fields travel in bits [31:27] of request_cookie: the whole cookie for a
-// validation, {slot, key id, MSS index} for a recomputation and the MSS index in [28:27] for an
-// issue.
+// core computes a half SipRound a cycle, and the result comes 26 cycles after acceptance for an
+// IPv4 message and 38 cycles after it for the 48-byte IPv6 message of the dual-stack engine. The
+// cookie fields travel in bits [31:27] of request_cookie: the whole cookie for a validation, {slot,
+// key id, MSS index} for a recomputation and the MSS index in [28:27] for an issue.
 module cookie_engine
   import synproxy_pkg::*, cookie_common_pkg::*;
 #(
@@ -37,41 +34,9 @@ module cookie_engine
   localparam int COUNT_W = $clog2(MAX_BLOCKS + 1);
   localparam int MESSAGE_W = MAX_BLOCKS * 64;
 
-  // Request as the message sees it: the ports themselves, or in the dual-stack engine a copy taken
-  // at acceptance, which keeps the requesters' multiplexers off the wide message paths
-  cookie_op_t  op;
-  logic        ipv6;
-  tuple_t      tuple;
-  logic [31:0] isn, claimed;
-  logic        accept, start, core_ready;
+  logic accept, core_ready;
 
-  if (IPV6_ENABLE) begin : g_staged
-    logic staged;
-
-    always_ff @(posedge clk) begin
-      if (reset) staged <= 1'b0;
-      else staged <= accept;
-      if (accept) begin
-        op <= request_op;
-        ipv6 <= request_ipv6;
-        tuple <= request_tuple;
-        isn <= request_isn;
-        claimed <= request_cookie;
-      end
-    end
-
-    assign request_ready = core_ready && !staged;
-    assign start = staged;
-  end else begin : g_direct
-    assign op = request_op;
-    assign ipv6 = 1'b0;
-    assign tuple = request_tuple;
-    assign isn = request_isn;
-    assign claimed = request_cookie;
-    assign request_ready = core_ready;
-    assign start = accept;
-  end
-
+  assign request_ready = core_ready;
   assign accept = request_valid && request_ready;
 
   // Counter and key for the request
@@ -84,14 +49,14 @@ module cookie_engine
   logic [127:0] key;
 
   always_comb begin
-    if (op == COOKIE_ISSUE) begin
+    if (request_op == COOKIE_ISSUE) begin
       slot_bits = slot_counter[1:0];
       key_id = key_id_current;
     end else begin
-      slot_bits = claimed[31:30];
-      key_id = claimed[29];
+      slot_bits = request_cookie[31:30];
+      key_id = request_cookie[29];
     end
-    mss_index = claimed[28:27];
+    mss_index = request_cookie[28:27];
 
     // Most recent counter value not above the current one with these low bits
     slot_distance = slot_counter[1:0] - slot_bits;
@@ -101,15 +66,8 @@ module cookie_engine
     key = key_id == key_id_current ? key_current : key_previous;
   end
 
-  // Message words, network byte order inside, little-endian words for the hash. The first block
-  // holds no counter or fields, so the dual-stack engine's later blocks take the copies kept at
-  // the start.
+  // Message words, network byte order inside, little-endian words for the hash
   logic [7:0] fields;
-  logic [31:0] message_counter;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] held_counter;  // read by the dual-stack engine only
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]  held_fields;
   logic [MAX_BLOCKS-1:0][63:0] blocks;
   logic [COUNT_W-1:0] block_count;
 
@@ -131,18 +89,17 @@ module cookie_engine
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    fields = IPV6_ENABLE ? {5'd0, held_fields[2:0]} : {5'd0, key_id, mss_index};
-    message_counter = IPV6_ENABLE ? held_counter : counter;
-    if (IPV6_ENABLE && ipv6) begin
-      message = {tuple.client_addr, tuple.server_addr,
-                 tuple.client_port, tuple.server_port,
-                 isn, message_counter, fields, 24'd0, 64'd0};
+    fields = {5'd0, key_id, mss_index};
+    if (IPV6_ENABLE && request_ipv6) begin
+      message = {request_tuple.client_addr, request_tuple.server_addr,
+                 request_tuple.client_port, request_tuple.server_port,
+                 request_isn, counter, fields, 24'd0, 64'd0};
       blocks = to_words(message[447 -: MESSAGE_W], 48);
       block_count = COUNT_W'(7);
     end else begin
-      message = {tuple.client_addr[31:0], tuple.server_addr[31:0],
-                 tuple.client_port, tuple.server_port,
-                 isn, message_counter, fields, 24'd0, 256'd0};
+      message = {request_tuple.client_addr[31:0], request_tuple.server_addr[31:0],
+                 request_tuple.client_port, request_tuple.server_port,
+                 request_isn, counter, fields, 24'd0, 256'd0};
       blocks = to_words(message[447 -: MESSAGE_W], 24);
       block_count = COUNT_W'(4);
     end
@@ -154,23 +111,23 @@ module cookie_engine
   logic [63:0] core_result;  // a cookie keeps hash bits [26:0]
   /* verilator lint_on UNUSEDSIGNAL */
 
-  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS), .WHOLE_ROUNDS(IPV6_ENABLE)) core (
-    .clk, .reset, .start, .key, .blocks, .block_count,
+  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS)) core (
+    .clk, .reset, .start(accept), .key, .blocks, .block_count,
     .ready(core_ready), .done(core_done), .result(core_result)
   );
 
-  // Request held for the message and the result
+  // Request held for the result
+  logic [4:0]  held_fields;
   logic [26:0] held_hash;
   logic        held_slot_ok;
   logic        held_validate;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (accept) begin
       held_fields <= {slot_bits, key_id, mss_index};
-      held_counter <= counter;
-      held_hash <= claimed[26:0];
+      held_hash <= request_cookie[26:0];
       held_slot_ok <= slot_ok;
-      held_validate <= op == COOKIE_VALIDATE;
+      held_validate <= request_op == COOKIE_VALIDATE;
     end
   end
 

@@ -68,6 +68,7 @@ module link_controller
   localparam int NEIGHBOUR_W = 9;
   localparam int ACTION_DEPTH_LOG2 = 4;
   localparam int ACTION_DEPTH = 1 << ACTION_DEPTH_LOG2;
+  localparam int COOKIE_W = IPV6_ENABLE ? 32 : 5;
 
   // Timer units of 125 ticks
   localparam int TIMER_UNIT_TICKS = 125;
@@ -80,13 +81,15 @@ module link_controller
     logic [15:0]       server_port;
   } flow_t;
 
-  // The kind bit is stored only in the dual-stack variant; the IPv4 contexts leave it out.
+  // The kind bit is stored only in the dual-stack variant; the IPv4 contexts leave it out. A
+  // dual-stack context keeps the whole cookie, so its server SYN-ACK and its RSTs to the client
+  // take it from there instead of hashing again, and an IPv4 context keeps the cookie's fields.
   typedef struct packed {
-    logic           ipv6;           // the flow's frames are IPv6
-    flow_t          flow;
-    logic [31:0]    isn;            // client ISN, or Δ once the server has answered
-    context_state_t state;
-    logic [4:0]     cookie_fields;  // slot, key id, MSS index
+    logic                ipv6;    // the flow's frames are IPv6
+    flow_t               flow;
+    logic [31:0]         isn;     // client ISN, or Δ once the server has answered
+    context_state_t      state;
+    logic [COOKIE_W-1:0] cookie;  // the cookie ISN, or its top five bits: slot, key id, MSS index
   } context_t;
 
   localparam int STORED_W = $bits(context_t) - (IPV6_ENABLE ? 0 : 1);
@@ -242,7 +245,7 @@ module link_controller
 
   logic result_valid, result_ok, result_retry;
   table_op_t result_op;
-  logic [4:0] result_fields;
+  logic [COOKIE_W-1:0] result_cookie;
   logic result_ipv6;
 
   logic splice_owner_client, splice_outstanding;
@@ -560,9 +563,14 @@ module link_controller
 
         SERVER_CHECK_WAIT: begin
           if (result_valid && result_op == TABLE_SYNACK_CHECK) begin
-            server_fields <= result_fields;
+            server_fields <= result_cookie[COOKIE_W-1 -: 5];
             server_ipv6 <= result_ipv6;
-            server_state <= result_retry ? SERVER_CHECK : result_ok ? SERVER_HASH : SERVER_IDLE;
+            if (IPV6_ENABLE) begin
+              server_cookie <= 32'(result_cookie);
+              server_delta <= server.sequence_number - 32'(result_cookie);
+            end
+            server_state <= result_retry ? SERVER_CHECK : !result_ok ? SERVER_IDLE :
+                            IPV6_ENABLE ? SERVER_COMMIT : SERVER_HASH;
           end
         end
 
@@ -873,7 +881,8 @@ module link_controller
     builder_events[LC_SYNACK_SENT] = frame_sent[0] && frame_sent_kind[0] == FRAME_SYNACK;
   end
 
-  // Cookie engine, shared by the client segments, the server SYN-ACKs and the actions
+  // Cookie engine, shared by the client segments, the server SYN-ACKs and the actions. The
+  // dual-stack contexts keep their cookies, so only client segments hash there.
   logic cookie_request_valid;
   cookie_op_t cookie_request_op;
   tuple_t cookie_request_tuple;
@@ -886,15 +895,16 @@ module link_controller
   logic cookie_outstanding;
 
   always_comb begin
-    cookie_request_valid = (client_state == CLIENT_HASH || server_state == SERVER_HASH ||
-                            action_state == ACTION_HASH) && !cookie_outstanding;
+    cookie_request_valid = (client_state == CLIENT_HASH ||
+                            (!IPV6_ENABLE && (server_state == SERVER_HASH || action_state == ACTION_HASH))) &&
+                           !cookie_outstanding;
     cookie_grant_client = client_state == CLIENT_HASH && cookie_ready && !cookie_outstanding;
-    cookie_grant_server = server_state == SERVER_HASH && cookie_ready && !cookie_outstanding &&
+    cookie_grant_server = !IPV6_ENABLE && server_state == SERVER_HASH && cookie_ready && !cookie_outstanding &&
                           client_state != CLIENT_HASH;
-    cookie_grant_action = action_state == ACTION_HASH && cookie_ready && !cookie_outstanding &&
+    cookie_grant_action = !IPV6_ENABLE && action_state == ACTION_HASH && cookie_ready && !cookie_outstanding &&
                           client_state != CLIENT_HASH && server_state != SERVER_HASH;
 
-    if (client_state == CLIENT_HASH) begin
+    if (IPV6_ENABLE || client_state == CLIENT_HASH) begin
       cookie_request_op = client_is_syn ? COOKIE_ISSUE : COOKIE_VALIDATE;
       cookie_request_ipv6 = IPV6_ENABLE && client.ipv6;
       cookie_request_tuple = client.tuple;
@@ -1204,7 +1214,7 @@ module link_controller
     logic                   ipv6;
     flow_t                  flow;
     logic [31:0]            isn;
-    logic [4:0]             cookie_fields;
+    logic [COOKIE_W-1:0]    cookie;
     logic [31:0]            delta;
     logic                   rst;
     logic                   fin;
@@ -1253,7 +1263,7 @@ module link_controller
   end
 
   assign operand = '{ipv6: IPV6_ENABLE && client.ipv6, flow: flow_of(client.tuple), isn: client_isn,
-                     cookie_fields: client_claimed[31:27], delta: server_delta,
+                     cookie: client_claimed[31 -: COOKIE_W], delta: server_delta,
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
                      reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
@@ -1449,7 +1459,7 @@ module link_controller
     next_side = update_side;
     if (client_open) begin
       next_context = '{ipv6: operand.ipv6, flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
-                       cookie_fields: operand.cookie_fields};
+                       cookie: operand.cookie};
       next_side = '{opened: tick_count, deadline: open_deadline, retries: 2'd0,
                     hold_tail: '0, hold_count: '0, options: '0, neighbour: operand.neighbour};
     end
@@ -1517,10 +1527,13 @@ module link_controller
                       flow: next_context.flow,
                       isn: establishing ? tracker_isn : client_open ? operand.isn : update_context.isn,
                       other: tracker_cookie,
-                      cookie_fields: next_context.cookie_fields,
+                      cookie_fields: next_context.cookie[COOKIE_W-1 -: 5],
                       neighbour: next_side.neighbour};
     if (timer_retry || client_open) update_action.kind = ACTION_SYN;
-    if (timer_give_up || client_take || (server_rst_hit && syn_sent)) update_action.need_hash = 1'b1;
+    if (timer_give_up || client_take || (server_rst_hit && syn_sent)) begin
+      if (IPV6_ENABLE) update_action.other = 32'(update_context.cookie);
+      else update_action.need_hash = 1'b1;
+    end
     if (client_close) update_action.kind = ACTION_RST_SERVER;
     if (insert_done_own && operand.refused) update_action.kind = ACTION_RST_BOTH;
     if (insert_done_own && !operand.refused) begin
@@ -1596,7 +1609,7 @@ module link_controller
     chain_push <= update_chain;
     replay_push_valid <= replay_start && !reset;
     replay_push <= '{index: update_index, delta: tracker_delta, ack: acks_pushed + 8'd1};
-    result_fields <= update_context.cookie_fields;
+    result_cookie <= update_context.cookie;
     result_ipv6 <= update_context.ipv6;
     neighbour_write_valid <= update_neighbour_write && !reset;
     neighbour_write_index <= operand.neighbour;

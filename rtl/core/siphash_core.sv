@@ -1,18 +1,13 @@
-// SipHash-2-4, one half SipRound a cycle, or one whole SipRound a cycle
+// SipHash-2-4, one half SipRound a cycle
 //
 // Both halves of a SipRound add two pairs of words, rotate and mix, and differ only in which
-// words they take and in the rotation amounts. The half-round core therefore holds the state as
-// (a, b, c, d), which is (v0, v1, v2, v3) before a first half and (v2, v1, v0, v3) before a second
-// half, so one datapath with two adders serves both. The whole-round core (WHOLE_ROUNDS) chains
-// both halves with four adders and keeps (v0, v1, v2, v3). Message words enter, under one-bit
-// inject flags, as the state is stored after a block's last round. A start loads the state from
-// the key; a message of n words takes 4n + 8 cycles, or 2n + 4 whole rounds, and done pulses after
-// the last round. The half-round core latches the message at the start. The whole-round core does
-// not, to save its flip-flops: its blocks must hold from start until done, and it keeps only the
-// block that v0 takes next and picks the block for v3 by its index.
+// words they take and in the rotation amounts. The core therefore holds the state as (a, b, c, d),
+// which is (v0, v1, v2, v3) before a first half and (v2, v1, v0, v3) before a second half, so one
+// datapath with two adders serves both. Message words enter, under one-bit inject flags, as the
+// state is stored after a block's last round. A start loads the state from the key and latches the
+// message; a message of n words takes 4n + 8 cycles, and done pulses after the last half round.
 module siphash_core #(
   parameter int MAX_BLOCKS = 4,
-  parameter bit WHOLE_ROUNDS = 1'b0,
   localparam int COUNT_W = $clog2(MAX_BLOCKS + 1)
 ) (
   input  logic                         clk,
@@ -40,141 +35,67 @@ module siphash_core #(
     return (value << amount) | (value >> (64 - amount));
   endfunction
 
-  if (!WHOLE_ROUNDS) begin : g_half
-    // Half round
-    logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
-    logic second_half;
-    logic [63:0] sum_ab, sum_cd, mixed_b, mixed_d;
+  logic [MAX_BLOCKS-1:0][63:0] pending_blocks;
+  logic second_half;
+  logic [63:0] sum_ab, sum_cd, mixed_b, mixed_d;
 
-    always_comb begin
-      sum_ab = a + b;
-      sum_cd = c + d;
-      mixed_b = (second_half ? rotate(b, 17) : rotate(b, 13)) ^ sum_ab;
-      mixed_d = (second_half ? rotate(d, 21) : rotate(d, 16)) ^ sum_cd;
-    end
+  always_comb begin
+    sum_ab = a + b;
+    sum_cd = c + d;
+    mixed_b = (second_half ? rotate(b, 17) : rotate(b, 13)) ^ sum_ab;
+    mixed_d = (second_half ? rotate(d, 21) : rotate(d, 16)) ^ sum_cd;
+  end
 
-    // Injection after the round now in progress: the finished block into v0, the next block into
-    // v3, and 0xff into v2 ahead of the finalization rounds
-    logic [ROUND_W-1:0] next_round, final_round;
-    logic block_boundary, last_half;
+  // Injection after the round now in progress: the finished block into v0, the next block into
+  // v3, and 0xff into v2 ahead of the finalization rounds
+  logic [ROUND_W-1:0] next_round, final_round;
+  logic block_boundary, last_half;
 
-    always_comb begin
-      next_round = round + ROUND_W'(1);
-      final_round = ROUND_W'(2 * block_total);
-      block_boundary = !next_round[0] && next_round <= final_round;
-      last_half = second_half && next_round == final_round + ROUND_W'(4);
-    end
+  always_comb begin
+    next_round = round + ROUND_W'(1);
+    final_round = ROUND_W'(2 * block_total);
+    block_boundary = !next_round[0] && next_round <= final_round;
+    last_half = second_half && next_round == final_round + ROUND_W'(4);
+  end
 
-    always_ff @(posedge clk) begin
-      done <= 1'b0;
-      if (reset) begin
-        busy <= 1'b0;
-        second_half <= 1'b0;
-        round <= '0;
-        inject_c <= 1'b0;
-        inject_d <= 1'b0;
-      end else if (start && !busy) begin
-        a <= key[63:0] ^ 64'h736f6d6570736575;
-        b <= key[127:64] ^ 64'h646f72616e646f6d;
-        c <= key[63:0] ^ 64'h6c7967656e657261;
-        d <= key[127:64] ^ 64'h7465646279746573 ^ blocks[0];
-        pending_blocks <= blocks;
-        block_total <= block_count;
-        round <= '0;
-        second_half <= 1'b0;
-        busy <= 1'b1;
-      end else if (busy) begin
-        a <= sum_cd ^ (inject_a ? pending_blocks[0] : 64'd0);
-        b <= mixed_b;
-        c <= rotate(sum_ab, 32) ^ {56'd0, {8{inject_c}}};
-        d <= mixed_d ^ (inject_d ? pending_blocks[1 % MAX_BLOCKS] : 64'd0);
-        second_half <= !second_half;
+  always_ff @(posedge clk) begin
+    done <= 1'b0;
+    if (reset) begin
+      busy <= 1'b0;
+      second_half <= 1'b0;
+      round <= '0;
+      inject_c <= 1'b0;
+      inject_d <= 1'b0;
+    end else if (start && !busy) begin
+      a <= key[63:0] ^ 64'h736f6d6570736575;
+      b <= key[127:64] ^ 64'h646f72616e646f6d;
+      c <= key[63:0] ^ 64'h6c7967656e657261;
+      d <= key[127:64] ^ 64'h7465646279746573 ^ blocks[0];
+      pending_blocks <= blocks;
+      block_total <= block_count;
+      round <= '0;
+      second_half <= 1'b0;
+      busy <= 1'b1;
+    end else if (busy) begin
+      a <= sum_cd ^ (inject_a ? pending_blocks[0] : 64'd0);
+      b <= mixed_b;
+      c <= rotate(sum_ab, 32) ^ {56'd0, {8{inject_c}}};
+      d <= mixed_d ^ (inject_d ? pending_blocks[1 % MAX_BLOCKS] : 64'd0);
+      second_half <= !second_half;
 
-        // Flags are set during a first half and used as it ends its round. The blocks shift only
-        // at the end of that second half, so they still hold the words the flags name.
-        inject_c <= !second_half && block_boundary && next_round == final_round;
-        inject_d <= !second_half && block_boundary && next_round != final_round;
-        if (second_half) begin
-          round <= next_round;
-          if (block_boundary) pending_blocks <= pending_blocks >> 64;
-        end
-
-        if (last_half) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-          result <= sum_cd ^ mixed_b ^ rotate(sum_ab, 32) ^ mixed_d;
-        end
+      // Flags are set during a first half and used as it ends its round. The blocks shift only
+      // at the end of that second half, so they still hold the words the flags name.
+      inject_c <= !second_half && block_boundary && next_round == final_round;
+      inject_d <= !second_half && block_boundary && next_round != final_round;
+      if (second_half) begin
+        round <= next_round;
+        if (block_boundary) pending_blocks <= pending_blocks >> 64;
       end
-    end
 
-  end else begin : g_whole
-    // Whole round: the second half takes the first half's words, so four adders run in pairs.
-    logic [63:0] current_block, next_block;
-    logic [COUNT_W-1:0] next_index;
-    logic [63:0] first_0, first_1, first_2, first_3;
-    logic [63:0] second_0, second_1, second_2, second_3;
-
-    always_comb begin
-      first_0 = a + b;
-      first_2 = c + d;
-      first_1 = rotate(b, 13) ^ first_0;
-      first_3 = rotate(d, 16) ^ first_2;
-      second_2 = first_2 + first_1;
-      second_0 = rotate(first_0, 32) + first_3;
-      second_1 = rotate(first_1, 17) ^ second_2;
-      second_3 = rotate(first_3, 21) ^ second_0;
-    end
-
-    assign next_block = blocks[next_index];
-
-    // Flags for the end of the next round, registered a round ahead: rounds 2k and 2k + 1
-    // compress block k, and the finalization rounds follow round 2n - 1.
-    logic [ROUND_W-1:0] final_round;
-    logic block_end_next, last_round;
-
-    always_comb begin
-      final_round = ROUND_W'(2 * block_total);
-      block_end_next = !round[0] && round + ROUND_W'(2) <= final_round;
-      last_round = round == final_round + ROUND_W'(3);
-    end
-
-    always_ff @(posedge clk) begin
-      done <= 1'b0;
-      if (reset) begin
+      if (last_half) begin
         busy <= 1'b0;
-        round <= '0;
-        inject_c <= 1'b0;
-        inject_d <= 1'b0;
-      end else if (start && !busy) begin
-        a <= key[63:0] ^ 64'h736f6d6570736575;
-        b <= key[127:64] ^ 64'h646f72616e646f6d;
-        c <= key[63:0] ^ 64'h6c7967656e657261;
-        d <= key[127:64] ^ 64'h7465646279746573 ^ blocks[0];
-        current_block <= blocks[0];
-        next_index <= COUNT_W'(1);
-        block_total <= block_count;
-        round <= '0;
-        inject_c <= 1'b0;
-        inject_d <= 1'b0;
-        busy <= 1'b1;
-      end else if (busy) begin
-        a <= second_0 ^ (inject_a ? current_block : 64'd0);
-        b <= second_1;
-        c <= rotate(second_2, 32) ^ {56'd0, {8{inject_c}}};
-        d <= second_3 ^ (inject_d ? next_block : 64'd0);
-        round <= round + ROUND_W'(1);
-        if (inject_d) begin
-          current_block <= next_block;
-          next_index <= next_index + COUNT_W'(1);
-        end
-        inject_c <= block_end_next && round + ROUND_W'(2) == final_round;
-        inject_d <= block_end_next && round + ROUND_W'(2) != final_round;
-
-        if (last_round) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-          result <= second_0 ^ second_1 ^ rotate(second_2, 32) ^ second_3;
-        end
+        done <= 1'b1;
+        result <= sum_cd ^ mixed_b ^ rotate(sum_ab, 32) ^ mixed_d;
       end
     end
   end

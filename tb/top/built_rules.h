@@ -26,6 +26,7 @@ inline BuiltRules built_rules() {
   rules.icmpv6_rewrite = true;               // port parser, dual-stack
   rules.ipv6_handshake = true;               // link controller, dual-stack
   rules.ipv6_hold = true;                    // link controller and hold manager, dual-stack
+  rules.stored_cookie = true;                // link controller, dual-stack
   return rules;
 }
 

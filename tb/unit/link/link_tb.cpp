@@ -593,8 +593,8 @@ void test_siphash_published_vector() {
   bool done = bench.run_until([] { return top->hash_done != 0; }, 100);
   check(done, "SipHash core never finished");
   check(top->hash_result == 0xa129ca6149be45e5ULL, "SipHash core gives %016" PRIx64, uint64_t(top->hash_result));
-  // Four half rounds a word and eight to finish, or two whole rounds a word and four to finish
-  uint64_t expected_cycles = kDual ? 2 * 2 + 4 : 4 * 2 + 8;
+  // Four half rounds a word and eight to finish, in both variants
+  uint64_t expected_cycles = 4 * 2 + 8;
   check(bench.cycle - start == expected_cycles, "two words took %" PRIu64 " cycles after the start, expected %" PRIu64,
         bench.cycle - start, expected_cycles);
 }
@@ -1788,7 +1788,7 @@ void test_ipv6_cookie_vector() {
   check(reference::cookie(bench.key_current, 1, flow, 0xcafef00d, 0, 3) == 0x39090043u, "reference cookie");
   CookieResult issued = cookie_operation(COOKIE_ISSUE, flow, 0xcafef00d, 3u << 27);
   check(issued.cookie == 0x39090043u, "issued IPv6 cookie %08x, expected 39090043", issued.cookie);
-  check(issued.latency == 21, "IPv6 cookie took %" PRIu64 " cycles, expected 21", issued.latency);
+  check(issued.latency == 38, "IPv6 cookie took %" PRIu64 " cycles, expected 38", issued.latency);
   printf("  IPv6 cookie engine latency %" PRIu64 " cycles\n", issued.latency);
 
   // The model's 48-byte message with slot counter 5, key id 1 and MSS index 2
@@ -1811,7 +1811,7 @@ void test_ipv6_cookie_vector() {
   check(!cookie_operation(COOKIE_VALIDATE, short_form, 0x12345678, second.cookie).match,
         "the IPv4 message of the same tuple differs");
   CookieResult ipv4 = cookie_operation(COOKIE_ISSUE, make_peer(1).flow, 77, 0);
-  check(ipv4.latency == 15, "IPv4 cookie in the dual-stack engine took %" PRIu64 " cycles, expected 15", ipv4.latency);
+  check(ipv4.latency == 26, "IPv4 cookie in the dual-stack engine took %" PRIu64 " cycles, expected 26", ipv4.latency);
   bench.key_id = 0;
 }
 

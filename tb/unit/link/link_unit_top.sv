@@ -129,7 +129,7 @@ module link_unit_top
   output logic         ecc_uncorrectable
 );
 
-  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS), .WHOLE_ROUNDS(IPV6_ENABLE)) hash (
+  siphash_core #(.MAX_BLOCKS(MAX_BLOCKS)) hash (
     .clk, .reset, .start(hash_start), .key(hash_key), .blocks(hash_blocks[64 * MAX_BLOCKS - 1:0]),
     .block_count(hash_block_count), .ready(hash_ready), .done(hash_done), .result(hash_result)
   );

@@ -133,9 +133,6 @@ plant address_half_selected frame_builder.sv \
   "  assign generated_word = generated_from_address ? generated_other_word : generated_address_word;"
 
 # IPv6 handshake of the dual-stack variant
-plant_dual whole_round_block_boundary siphash_core.sv \
-  "      block_end_next = !round[0] && round + ROUND_W'(2) <= final_round;" \
-  "      block_end_next = round[0] && round + ROUND_W'(2) <= final_round;"
 plant_dual ipv6_payload_length frame_builder.sv \
   "      FIELD_IPV6_LENGTH:   other_word = with_mss ? 16'd24 : 16'd20;" \
   "      FIELD_IPV6_LENGTH:   other_word = 16'd24;"
@@ -145,23 +142,12 @@ plant_dual ipv6_pseudo_header_addresses frame_builder.sv \
 plant_dual action_kind_of_last_segment link_controller.sv \
   "                      ipv6: client_open ? operand.ipv6 : update_context.ipv6," \
   "                      ipv6: operand.ipv6,"
-plant_dual request_not_staged cookie_engine.sv \
-  "        claimed <= request_cookie;" \
-  ""
-plant_dual server_recompute_as_ipv4 link_controller.sv \
-  "      cookie_request_ipv6 = server_ipv6;" \
-  "      cookie_request_ipv6 = 1'b0;"
+plant_dual server_cookie_fields_only link_controller.sv \
+  "              server_delta <= server.sequence_number - 32'(result_cookie);" \
+  "              server_delta <= server.sequence_number - {result_cookie[31:27], 27'd0};"
+plant_dual client_rst_cookie_from_tracker link_controller.sv \
+  "      if (IPV6_ENABLE) update_action.other = 32'(update_context.cookie);" \
+  "      if (IPV6_ENABLE) update_action.other = tracker_cookie;"
 plant_dual ipv6_data_refused link_controller.sv \
   "    candidate_refused = client_candidate && candidate_too_long;" \
   "    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);"
-plant_dual next_block_not_advanced siphash_core.sv \
-  "          next_index <= next_index + COUNT_W'(1);" \
-  "          next_index <= next_index;"
-
-# Dual-stack cookie message: the counter and fields of later blocks are copies taken at the start
-plant_dual message_counter_live cookie_engine.sv \
-  "    message_counter = IPV6_ENABLE ? held_counter : counter;" \
-  "    message_counter = counter;"
-plant_dual message_fields_live cookie_engine.sv \
-  "    fields = IPV6_ENABLE ? {5'd0, held_fields[2:0]} : {5'd0, key_id, mss_index};" \
-  "    fields = {5'd0, key_id, mss_index};"
