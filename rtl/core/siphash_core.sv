@@ -84,12 +84,14 @@ module siphash_core #(
       second_half <= !second_half;
 
       // Flags are set during a first half and used as it ends its round. The blocks shift only
-      // at the end of that second half, so they still hold the words the flags name.
+      // at the end of that second half, so they still hold the words the flags name. The flags
+      // are the block boundary of that round, registered, so the shift takes them and not the
+      // round compare.
       inject_c <= !second_half && block_boundary && next_round == final_round;
       inject_d <= !second_half && block_boundary && next_round != final_round;
       if (second_half) begin
         round <= next_round;
-        if (block_boundary) pending_blocks <= pending_blocks >> 64;
+        if (inject_a) pending_blocks <= pending_blocks >> 64;
       end
 
       if (last_half) begin
@@ -101,5 +103,13 @@ module siphash_core #(
   end
 
   assign ready = !busy && !reset;
+
+`ifndef SYNTHESIS
+  // The blocks shift at the boundary of the round that the second half ends.
+  always_ff @(posedge clk) begin
+    if (!reset && busy && second_half)
+      assert (inject_a == block_boundary) else $error("siphash_core: inject flags differ from the block boundary");
+  end
+`endif
 
 endmodule
