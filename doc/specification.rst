@@ -2454,11 +2454,10 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
-* the dual-stack link controller reaches 112.0 to 114.4 MHz out of context over seeds 1 to 3
-  against the 120 MHz that the core units are held to (run record *Link controller area cut*),
-  and 113.3 to 116.9 MHz on the tree before that cut. Its worst paths run through the whole
-  SipRound's adders and the pending table's flow compare, and it grows by about 1,250 LUT4 and 1,160 flip-flops a link with
-  the IPv6 handshake, about 5,000 LUT4 for the four links;
+* the dual-stack link controller reaches 120.60, 118.69 and 123.26 MHz out of context at seeds 1
+  to 3 against the 120 MHz that the core units are held to, seed 2 ending in the frame builder's
+  field lookup (run record *Dual-stack link controller timing and area*). It grows by about 1,900
+  LUT4 and 1,800 flip-flops a link with the IPv6 handshake, about 7,700 LUT4 for the four links;
 * a link replays no faster than its server port's egress rule lets it (section *Latency at the
   pins*), and waits between frames while the manager copies its next frame into its replay
   buffer, about 0.36 Gb/s of payload a link for 1,514-byte frames. The four links replay side by

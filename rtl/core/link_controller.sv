@@ -742,11 +742,16 @@ module link_controller
 
   logic action_to_server_done, action_to_client_done;
 
+  // The port that the action's frame is due on, registered as the action enters its send states
+  logic action_client_turn, action_server_turn;
+
   assign action_to_client_done = client_frame_from_action;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       action_state <= ACTION_IDLE;
+      action_client_turn <= 1'b0;
+      action_server_turn <= 1'b0;
     end else begin
       case (action_state)
         ACTION_IDLE: begin
@@ -756,22 +761,38 @@ module link_controller
             action_state <= ACTION_READ;
           end
         end
-        ACTION_READ: action_state <= action.need_hash ? ACTION_HASH : ACTION_SEND;
+        ACTION_READ: begin
+          action_state <= action.need_hash ? ACTION_HASH : ACTION_SEND;
+          action_client_turn <= !action.need_hash && action.kind == ACTION_RST_CLIENT;
+          action_server_turn <= !action.need_hash && action.kind != ACTION_RST_CLIENT;
+        end
         ACTION_HASH: if (cookie_grant_action) action_state <= ACTION_HASH_WAIT;
         ACTION_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_ACTION) begin
             action_cookie <= cookie_result;
             action_state <= ACTION_SEND;
+            action_client_turn <= action.kind == ACTION_RST_CLIENT;
+            action_server_turn <= action.kind != ACTION_RST_CLIENT;
           end
         end
         ACTION_SEND: begin
           if (action.kind == ACTION_RST_CLIENT) begin
-            if (action_to_client_done) action_state <= ACTION_IDLE;
+            if (action_to_client_done) begin
+              action_state <= ACTION_IDLE;
+              action_client_turn <= 1'b0;
+            end
           end else if (action_to_server_done) begin
             action_state <= action.kind == ACTION_RST_BOTH ? ACTION_SEND_CLIENT : ACTION_IDLE;
+            action_client_turn <= action.kind == ACTION_RST_BOTH;
+            action_server_turn <= 1'b0;
           end
         end
-        default: if (action_to_client_done) action_state <= ACTION_IDLE;
+        default: begin
+          if (action_to_client_done) begin
+            action_state <= ACTION_IDLE;
+            action_client_turn <= 1'b0;
+          end
+        end
       endcase
     end
   end
@@ -815,9 +836,8 @@ module link_controller
   assign cookie_next = action_cookie + 32'd1;
 
   always_comb begin
-    action_sends_client = !neighbour_collided && (action_state == ACTION_SEND_CLIENT ||
-                          (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT));
-    server_frame_valid = !neighbour_collided && action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT;
+    action_sends_client = !neighbour_collided && action_client_turn;
+    server_frame_valid = !neighbour_collided && action_server_turn;
 
     if (synack_turn) begin
       frame = '{kind: FRAME_SYNACK,
@@ -1658,6 +1678,17 @@ module link_controller
       assert (candidate_over_limit ==
               (6'(client_open ? 5'd0 : held_count) + 6'(operand.cells) > 6'(link_config.flow_cell_limit)))
         else $error("link_controller: flow limit of context %0d decided on stale cells", update_index);
+  end
+
+  // The action's turns follow its state and kind.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (action_client_turn == (action_state == ACTION_SEND_CLIENT ||
+                                     (action_state == ACTION_SEND && action.kind == ACTION_RST_CLIENT)))
+        else $error("link_controller: action's client turn differs from its state");
+      assert (action_server_turn == (action_state == ACTION_SEND && action.kind != ACTION_RST_CLIENT))
+        else $error("link_controller: action's server turn differs from its state");
+    end
   end
 
   // The SYN-ACK's turn is the client's state.

@@ -4,8 +4,9 @@
 // words they take and in the rotation amounts. The core therefore holds the state as (a, b, c, d),
 // which is (v0, v1, v2, v3) before a first half and (v2, v1, v0, v3) before a second half, so one
 // datapath with two adders serves both. Message words enter, under one-bit inject flags, as the
-// state is stored after a block's last round. A start loads the state from the key and latches the
-// message; a message of n words takes 4n + 8 cycles, and done pulses after the last half round.
+// state is stored after a block's last round. A start loads the state from the key, and the
+// message store keeps the blocks of the start; a message of n words takes 4n + 8 cycles, and done
+// pulses after the last half round.
 module siphash_core #(
   parameter int MAX_BLOCKS = 4,
   localparam int COUNT_W = $clog2(MAX_BLOCKS + 1)
@@ -71,7 +72,6 @@ module siphash_core #(
       b <= key[127:64] ^ 64'h646f72616e646f6d;
       c <= key[63:0] ^ 64'h6c7967656e657261;
       d <= key[127:64] ^ 64'h7465646279746573 ^ blocks[0];
-      pending_blocks <= blocks;
       block_total <= block_count;
       round <= '0;
       second_half <= 1'b0;
@@ -83,16 +83,10 @@ module siphash_core #(
       d <= mixed_d ^ (inject_d ? pending_blocks[1 % MAX_BLOCKS] : 64'd0);
       second_half <= !second_half;
 
-      // Flags are set during a first half and used as it ends its round. The blocks shift only
-      // at the end of that second half, so they still hold the words the flags name. The flags
-      // are the block boundary of that round, registered, so the shift takes them and not the
-      // round compare.
+      // Flags are set during a first half and used as it ends its round.
       inject_c <= !second_half && block_boundary && next_round == final_round;
       inject_d <= !second_half && block_boundary && next_round != final_round;
-      if (second_half) begin
-        round <= next_round;
-        if (inject_a) pending_blocks <= pending_blocks >> 64;
-      end
+      if (second_half) round <= next_round;
 
       if (last_half) begin
         busy <= 1'b0;
@@ -100,6 +94,15 @@ module siphash_core #(
         result <= sum_cd ^ mixed_b ^ rotate(sum_ab, 32) ^ mixed_d;
       end
     end
+  end
+
+  // Message store. It follows the blocks while the core is idle, so it holds the start's message
+  // without taking the start into its enable. The blocks shift only at the end of a second half,
+  // so they still hold the words that the flags name, and the flags, registered, are the block
+  // boundary of that round.
+  always_ff @(posedge clk) begin
+    if (!busy) pending_blocks <= blocks;
+    else if (second_half && inject_a) pending_blocks <= pending_blocks >> 64;
   end
 
   assign ready = !busy && !reset;

@@ -128,6 +128,13 @@ plant synack_turn_kept_after_drop link_controller.sv \
             synack_turn <= 1'b0;" \
   "            client_events[LC_SYNACK_DROPS] <= 1'b1;
             client_state <= CLIENT_IDLE;"
+plant action_server_turn_kept link_controller.sv \
+  "            action_client_turn <= action.kind == ACTION_RST_BOTH;
+            action_server_turn <= 1'b0;" \
+  "            action_client_turn <= action.kind == ACTION_RST_BOTH;"
+plant siphash_shift_in_first_half siphash_core.sv \
+  "    else if (second_half && inject_a) pending_blocks <= pending_blocks >> 64;" \
+  "    else if (!second_half && inject_a) pending_blocks <= pending_blocks >> 64;"
 plant address_half_selected frame_builder.sv \
   "  assign generated_word = generated_from_address ? generated_address_word : generated_other_word;" \
   "  assign generated_word = generated_from_address ? generated_other_word : generated_address_word;"

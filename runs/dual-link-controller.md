@@ -43,7 +43,24 @@ copy, from which a seven-way block selection fed the core.
   IPv4 variant's half-round core with the seven-block message, at 39 cycles between IPv6 hashes
   against 70.6 cycles for a minimum IPv6 frame on the client port (specification, section
   *Hashing*). The stored cookie equals the recomputed one, because a context lives at most 15 s,
-  less than a slot, and the key hold-off keeps the key that its id names.
+  less than a slot, and the key hold-off keeps the key that its id names, unless the host writes
+  the slot counter while a handshake is pending; then the stored one is the client's and the
+  recomputed one is not (specification, section *Cookies*). The flow model follows the stored
+  cookie in its dual-stack rules (switch `stored_cookie`).
+* After the rebase onto the link controller of design review M7 and M8, seed 1 of the dual-stack
+  variant fell to 115.78 MHz, its worst path from the SipHash core's round counter through the
+  block-boundary compare into the shift of the 448-bit message store (8.64 ns, 6.41 ns of it
+  routing). The store now shifts on the registered inject flags, which are that boundary for the
+  round that the second half ends, and an assertion checks that they agree. The IPv4 variant then
+  ended at seed 3 at 115.65 MHz, from the core's busy flag through the cookie request's accept
+  into the load of the same store (7.07 ns of routing to 256 flip-flops). The store now follows
+  the blocks whenever the core is idle, so it holds the start's message with only its own busy
+  flag in its enable.
+* The action engine keeps its frame's port as two registered turns, set as it enters its send
+  states, in place of a decode of its state and kind in front of the builder's request (dual-stack
+  seed 3 path, 8.39 ns, from the action's kind through the request's valid and the builder's
+  accept into the enables of its field registers). An assertion checks the turns against the
+  state and kind.
 
 ## Results
 
@@ -59,14 +76,34 @@ copy, from which a seven-way block selection fed the core.
 | 3c2927d, cookie kept in the context | dual-stack | 7,664 | 6,094 | 347 | 146 | 6,004 | 20 | 120.93 | 124.47 | 120.03 |
 | 3c2927d, cookie kept in the context | IPv4 | 5,384 | 4,100 | 348 | 98 | 4,195 | 29 | 121.98 | not run | not run |
 
-The last tree saves 724 logic cells a link in the dual-stack variant, 2,896 for the four links,
-for one more EBR a link (the dual-stack variant uses 40 fewer than the IPv4 one in the link
-controllers).
+The cookie change was made on a tree before the link controller of design review M7 and M8
+(3c2927d) and then rebased onto it. The rows below it are that rebased tree: main at 83de101
+before the change, the cookie change with the shift on the inject flags, and the landed tree with
+the store loaded while idle and the action's registered turns.
 
-    before (3ec9a27, dual-stack, seed 1): Source cookies.core.d_TRELLIS_FF_Q_2.Q ... cookies.core.a
-    ERROR: Max frequency for clock 'clk': 111.79 MHz (FAIL at 120.00 MHz)
-    after (3c2927d, dual-stack, seed 1): Source client_TRELLIS_FF_Q_541.Q ... update_events
-    Info: Max frequency for clock 'clk': 120.93 MHz (PASS at 120.00 MHz)
+| Tree | Variant | Logic cells | LUT4 | Carry | LUT RAM | Flip-flops | EBR | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 83de101, before | IPv4 | 5,508 | 4,216 | 352 | 98 | 4,229 | 29 | 133.51 | 129.38 | 128.55 |
+| 83de101, before | dual-stack | 8,502 | 6,790 | 418 | 146 | 6,024 | 19 | 109.12 | 114.26 | 114.23 |
+| cookie change, shift on the inject flags | IPv4 | 5,491 | 4,199 | 352 | 98 | 4,229 | 29 | 121.88 | 135.12 | 115.65 |
+| cookie change, shift on the inject flags | dual-stack | 7,743 | 6,161 | 353 | 146 | 6,038 | 20 | 128.45 | 121.46 | 119.19 |
+| landed, store loaded while idle, action turns | IPv4 | 5,519 | 4,223 | 354 | 98 | 4,231 | 29 | 128.53 | 137.99 | 138.16 |
+| landed, store loaded while idle, action turns | dual-stack | 7,729 | 6,143 | 355 | 146 | 6,041 | 20 | 120.60 | 118.69 | 123.26 |
+
+On the rebased tree the change saves 773 logic cells a link in the dual-stack variant, 3,092 for
+the four links, for one more EBR a link (the dual-stack link controllers use 36 fewer than the
+IPv4 ones). The dual-stack variant gains 6 to 11 MHz at every seed and still misses 120 MHz at
+seed 2, by 1.31 MHz, in the frame builder's field lookup (word index through the next position's
+adder and the field table into the field register, 8.43 ns). The cookie change alone (rows
+three and four) had both variants below 120 at seed 3, the IPv4 one below main's 128.55, so it
+was not landed without the two timing changes after it.
+
+    before (83de101, dual-stack, seed 1): Source builder.field_TRELLIS_FF_Q.Q ... builder.generated_address_word
+    ERROR: Max frequency for clock 'clk': 109.12 MHz (FAIL at 120.00 MHz)
+    cookie change (dual-stack, seed 1): Source cookies.core.round_TRELLIS_FF_Q.Q ... cookies.core.pending_blocks
+    ERROR: Max frequency for clock 'clk': 115.78 MHz (FAIL at 120.00 MHz)
+    landed (dual-stack, seed 2): Source builder.word_index_TRELLIS_FF_Q_5.Q ... builder.field
+    ERROR: Max frequency for clock 'clk': 118.69 MHz (FAIL at 120.00 MHz)
 
 ## Tried and dropped
 
@@ -86,22 +123,25 @@ worst path to the block RAM's output (4.26 ns clock to out) through three LUT le
 
 ## Checks and what failed
 
-On 3c2927d: make lint passes; the link unit test gives 29 passed (IPv4) and 34 passed (dual-stack),
-0 failed, after three of its expected cycle counts were changed to the half-round core's figures
-(a two-word hash 16 cycles after the start, an IPv6 cookie 38 cycles and an IPv4 one 26 in the
-dual-stack engine); the link and hold bench gives 2 passed and its 6 listed misses in both
-variants. make testbench (seed 1, two jobs) gives 48 passed, 0 failed, 1 skipped, 5 known misses.
-make testbench-dual fails one case, cookie_replay_slots: the host writes the slot counter from 11
-to 17 while a handshake is pending, so the flow model's recomputed cookie (counter 14) differs
-from the cookie that the client holds and that the context kept, and the model's Δ differs from
-the design's. The stored cookie is the one that keeps the client's sequence numbers right, and
-the flow model's dual-stack rules would have to keep it too; that change was not made, so the case
-is a miss of this tree. The planted faults that follow changed lines were not run.
+On 3c2927d, before the rebase, make testbench-dual failed cookie_replay_slots: the host writes
+the slot counter from 11 to 17 while a handshake is pending, so the flow model's recomputed cookie
+(counter 14) differed from the one that the client holds and the context kept. The flow model's
+dual-stack rules now keep the validated ACK's cookie too (switch `stored_cookie`, model unit test
+`context_cookie_after_slot_writes`, which fails with the rule ignored), and the case passes.
+
+On the landed tree, rebased onto the IPv6 hold and replay of 735cb26: make lint passes; make
+model-test 96 passed; the link unit test 29 passed (IPv4) and 34 passed (dual-stack), 0 failed;
+the link and hold bench 11 passed (IPv4) and 12 passed (dual-stack), 0 failed, with its one listed miss, lost_frame_new_flow, in each, as on main; make testbench (seed 1, two jobs) 53 passed, 0 failed,
+1 skipped, 0 known misses, as on main; make testbench-dual (seed 1, the 22 CI cases, one job)
+21 passed, 0 failed, 1 skipped. The new assertion of the SipHash core fired with an inject flag
+that ignores the block boundary (2 passed, 27 failed in the link unit test). The unit benches'
+planted faults were not run on this tree.
 
 ## Not checked
 
-Only the seeds shown were run. nextpnr-ecp5 reports no hold analysis. No synthesis of the whole
-design (`make area`) or placement was run. The flood study (run record *SYN floods and valid-ACK
-floods on one link*) was not rerun: it models one engine of 30 cycles a hash that also recomputes
-the cookie for every RST to the client, where the dual-stack engine takes 27 cycles for the
-study's IPv4 frames and recomputes nothing, so its figures bound the dual-stack engine from above.
+Only the seeds shown were run, and the dual-stack variant misses 120 MHz at seed 2. nextpnr-ecp5
+reports no hold analysis. No placement of the whole design was run. The flood study (run record
+*SYN floods and valid-ACK floods on one link*) was not rerun: it models one engine of 30 cycles a
+hash that also recomputes the cookie for every RST to the client, where the dual-stack engine
+takes 27 cycles for the study's IPv4 frames and recomputes nothing, so its figures bound the
+dual-stack engine from above.
