@@ -155,6 +155,7 @@ module port_parser
   logic              front_fragment;
   logic              front_icmp;
   logic [3:0]        front_quote_ihl;
+  logic [6:0]        front_tcp_start;  // word index of the TCP header, or of an ICMP error's checksum
   logic              front_vlan_valid;
   logic [3:0]        front_ihl;
   logic              front_ipv6_parsed;
@@ -177,6 +178,9 @@ module port_parser
   logic              back_ipv6_parsed;
   logic              back_ipv6;
   logic [3:0]        back_extension_units;
+  logic [6:0]        tcp_start;
+  logic [6:0]        rewrite_field_word, rewrite_checksum_word;  // word indices of the rewritten words
+  logic [6:0]        checksum_word_at;  // word index of TCP header word 8
   logic [31:0]       back_sequence, back_acknowledgment;
   logic [31:0]       back_field;  // the one that a rewrite changes
   logic [3:0]        back_data_offset;
@@ -293,11 +297,11 @@ module port_parser
   endfunction
 
   // A byte count of at least a small bound, as a zero test of the upper bits and a table of the low
-  // three, which keeps these compares off the carry chains
-  function automatic logic at_least(input logic [15:0] count, input logic [2:0] bound);
-    logic [7:0] low_table;
-    for (int i = 0; i < 8; i++) low_table[i] = 3'(i) >= bound;
-    return count[15:3] != 13'd0 || low_table[count[2:0]];
+  // four, which keeps these compares off the carry chains
+  function automatic logic at_least(input logic [15:0] count, input logic [3:0] bound);
+    logic [15:0] low_table;
+    for (int i = 0; i < 16; i++) low_table[i] = 4'(i) >= bound;
+    return count[15:4] != 12'd0 || low_table[count[3:0]];
   endfunction
 
   // Unchecked TCP: the taken word shows a client frame to carry TCP that the parser does not check.
@@ -380,10 +384,15 @@ module port_parser
         front_vlan_valid <= 1'b0;
       end
       // Bytes left in the datagram, with flags for one, two and three left, which are set from the
-      // count before the step so that no word's decoding waits for the subtraction.
+      // count before the step so that no word's decoding waits for the subtraction. An IPv4 count
+      // is loaded with the total length itself and runs four bytes above the bytes left, which
+      // saves a subtraction at the load.
       if (in_ip) begin
         ip_remaining <= ip_remaining_at_least[3] ? ip_remaining - 16'd2 : 16'd0;
-        ip_remaining_at_least <= {at_least(ip_remaining, 3'd5), at_least(ip_remaining, 3'd4), at_least(ip_remaining, 3'd3)};
+        if (front_ipv6)
+          ip_remaining_at_least <= {at_least(ip_remaining, 4'd5), at_least(ip_remaining, 4'd4), at_least(ip_remaining, 4'd3)};
+        else
+          ip_remaining_at_least <= {at_least(ip_remaining, 4'd9), at_least(ip_remaining, 4'd8), at_least(ip_remaining, 4'd7)};
       end
 
       unique case (parse_state)
@@ -446,7 +455,7 @@ module port_parser
           end
           if (ipv6_walked && !parse_quote && header_word == 5'd19) begin
             in_ip <= 1'b1;
-            ip_remaining_at_least <= {at_least(ip_remaining, 3'd3), at_least(ip_remaining, 3'd2), at_least(ip_remaining, 3'd1)};
+            ip_remaining_at_least <= {at_least(ip_remaining, 4'd3), at_least(ip_remaining, 4'd2), at_least(ip_remaining, 4'd1)};
             front_ipv6_parsed <= 1'b1;
             extension_units <= 4'd0;
             extension_word <= 6'd0;
@@ -500,8 +509,8 @@ module port_parser
             end
             5'd1: begin
               in_ip <= 1'b1;
-              ip_remaining <= at_least(rx_word.data, 3'd5) ? rx_word.data - 16'd4 : 16'd0;
-              ip_remaining_at_least <= {at_least(rx_word.data, 3'd7), at_least(rx_word.data, 3'd6), at_least(rx_word.data, 3'd5)};
+              ip_remaining <= rx_word.data;
+              ip_remaining_at_least <= {at_least(rx_word.data, 4'd7), at_least(rx_word.data, 4'd6), at_least(rx_word.data, 4'd5)};
             end
             5'd3: front_fragment <= rx_word.data[13] || rx_word.data[12:0] != 13'd0;
             5'd4: begin
@@ -629,6 +638,8 @@ module port_parser
         end
       end
 
+      PARSE_ICMP: if (header_word == 5'd1) front_tcp_start <= word_index[6:0];
+
       PARSE_QUOTE: begin
         case (header_word)
           5'd0: begin
@@ -642,11 +653,15 @@ module port_parser
       PARSE_TCP: begin
         if (!in_back) begin
           if (header_word == 5'd0 && IPV6_ENABLE && front_ipv6_parsed) tcp_length <= {1'b0, ip_remaining};
+          if (header_word == 5'd0 && !parse_quote) front_tcp_start <= word_index[6:0];
         end else begin
           case (header_word)
             5'd2: begin
               back_sequence[31:16] <= rx_word.data;
-              if (SERVER != parse_quote) back_field[31:16] <= rx_word.data;
+              if (SERVER != parse_quote) begin
+                back_field[31:16] <= rx_word.data;
+                rewrite_field_word <= word_index[6:0];
+              end
             end
             5'd3: begin
               back_sequence[15:0] <= rx_word.data;
@@ -654,7 +669,10 @@ module port_parser
             end
             5'd4: begin
               back_acknowledgment[31:16] <= rx_word.data;
-              if (SERVER == parse_quote) back_field[31:16] <= rx_word.data;
+              if (SERVER == parse_quote) begin
+                back_field[31:16] <= rx_word.data;
+                rewrite_field_word <= word_index[6:0];
+              end
             end
             5'd5: begin
               back_acknowledgment[15:0] <= rx_word.data;
@@ -674,7 +692,10 @@ module port_parser
               else if ((rx_word.data[7:0] & (TCP_FIN | TCP_RST)) != 8'd0) back_class <= CLASS_CLOSE;
               else back_class <= CLASS_LOOKUP;
             end
-            5'd8: back_tcp_checksum <= rx_word.data;
+            5'd8: begin
+              back_tcp_checksum <= rx_word.data;
+              checksum_word_at <= word_index[6:0];
+            end
             default: ;
           endcase
         end
@@ -839,7 +860,8 @@ module port_parser
     if (!reset && (word_at != (word_index <= 11'd10 ? 11'd1 << word_index : 11'd0)
                    || word_at_held_max != (word_index == HELD_WORDS_MAX)))
       $error("port_parser: word position flags differ from the word index");
-    if (!reset && in_ip && ip_remaining_at_least != {ip_remaining >= 16'd3, ip_remaining >= 16'd2, ip_remaining >= 16'd1})
+    if (!reset && in_ip && ip_remaining_at_least != {ip_remaining >= (front_ipv6 ? 16'd3 : 16'd7), ip_remaining >= (front_ipv6 ? 16'd2 : 16'd6),
+                                                     ip_remaining >= (front_ipv6 ? 16'd1 : 16'd5)})
       $error("port_parser: datagram byte flags differ from the count");
   end
 
@@ -994,10 +1016,6 @@ module port_parser
   logic           count_bridged, count_spliced, count_consumed, count_error, count_runt, count_unchecked;
   logic           count_icmp;
   logic           descriptor_valid, descriptor_ready;
-  logic [6:0]     tcp_start;
-  logic [6:0]     quote_start;
-  logic [6:0]     rewrite_field_word;
-  logic [6:0]     rewrite_checksum_word;
   logic           icmp_decidable;
   logic           icmp_rewritable;
   logic           back_is_icmp;
@@ -1036,15 +1054,10 @@ module port_parser
   // number, a server port the quoted acknowledgment number of a segment with ACK set.
   assign back_is_icmp = back_kind == KIND_ICMP;
 
-  // Rewrite positions, registered in two steps from the back record's fields. They are read only
-  // for a rewrite, which waits for the lookup, and the lookup waits for the eight-cycle hash that
-  // starts at the handoff.
-  always_ff @(posedge clk) begin
-    tcp_start <= (back_vlan_valid ? 7'd9 : 7'd7) + (back_ipv6 ? 7'd20 + {1'b0, back_extension_units, 2'b00} : {2'b00, back_ihl, 1'b0});
-    quote_start <= (back_vlan_valid ? 7'd13 : 7'd11) + (back_ipv6 ? 7'd40 : {2'b00, back_ihl, 1'b0} + {2'b00, back_quote_ihl, 1'b0});
-    rewrite_field_word <= back_is_icmp ? quote_start + (SERVER ? 7'd4 : 7'd2) : tcp_start + (SERVER ? 7'd2 : 7'd4);
-    rewrite_checksum_word <= !back_is_icmp ? tcp_start + 7'd8 : back_checksum_quoted ? quote_start + 7'd8 : tcp_start + 7'd1;
-  end
+  // Rewrite positions are the word indices at which the parser meets the fields, taken as the
+  // words pass, so no position is added up from the header lengths. An ICMP error whose quote ends
+  // before the TCP checksum has its own checksum patched, at the position kept in tcp_start.
+  assign rewrite_checksum_word = !back_is_icmp || back_checksum_quoted ? checksum_word_at : tcp_start;
 
 `ifndef SYNTHESIS
   // The registered rewrite positions must have settled by the time a rewrite is decided.
@@ -1321,6 +1334,7 @@ module port_parser
       back_ihl <= front_ihl;
       back_ipv6_parsed <= front_ipv6_parsed;
       back_extension_units <= extension_units;
+      tcp_start <= front_tcp_start;
       back_ended <= front_ended;
       back_good <= 1'b0;
       back_ip_complete <= 1'b0;

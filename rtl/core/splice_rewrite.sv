@@ -29,7 +29,7 @@ module splice_rewrite
   logic [31:0] field_after;
   logic [16:0] sum;
   logic [2:0]  stage;
-  logic [6:0]  word_index;
+  logic [6:0]  next_index;  // index of the word after the one taken
 
   // Parameters of the frame. The offset, old field and old checksum are read from the descriptor
   // in the load cycle and the next one only, since the parser may fill the descriptor again two
@@ -86,17 +86,13 @@ module splice_rewrite
 
   // Substitution. Which word of the three is substituted in the word that comes next is registered,
   // and its value selected from the registered field and sum, so a frame word read from the block
-  // RAM passes a single 2:1 select. The index only moves with a taken word, so the choice is
-  // worked out for the index after it, and the value, not registered, picks up a checksum that
-  // settles meanwhile. The low field word follows the high one, so it is the word after the index
-  // that matches the field's position.
+  // RAM passes a single 2:1 select. The index only moves with a taken word, so it counts the word
+  // after the one taken, and the value, not registered, picks up a checksum that settles
+  // meanwhile. The low field word is the one after the high word.
   typedef enum logic [1:0] {SUBSTITUTE_NONE, SUBSTITUTE_HIGH, SUBSTITUTE_LOW, SUBSTITUTE_CHECKSUM} substitute_t;
 
-  logic [6:0]  next_index;
   substitute_t substitute;
   logic [15:0] substitute_value;
-
-  assign next_index = word_index + 7'd1;
 
   always_comb begin
     unique case (substitute)
@@ -108,14 +104,14 @@ module splice_rewrite
 
   always_ff @(posedge clk) begin
     if (load) begin
-      word_index <= 7'd0;
+      next_index <= 7'd1;
       substitute <= SUBSTITUTE_NONE;
-    end else if (in_valid && word_index != 7'd127) begin
-      word_index <= next_index;
+    end else if (in_valid && next_index != 7'd0) begin
+      next_index <= next_index + 7'd1;
       substitute <= SUBSTITUTE_NONE;
       if (active) begin
         if (next_index == field_position) substitute <= SUBSTITUTE_HIGH;
-        if (word_index == field_position) substitute <= SUBSTITUTE_LOW;
+        if (substitute == SUBSTITUTE_HIGH) substitute <= SUBSTITUTE_LOW;
         if (next_index == checksum_position) substitute <= SUBSTITUTE_CHECKSUM;
       end
     end
@@ -129,6 +125,10 @@ module splice_rewrite
   end
 
 `ifndef SYNTHESIS
+  logic [6:0] word_index;
+
+  assign word_index = next_index - 7'd1;
+
   always_ff @(posedge clk) begin
     if (!reset && in_valid && active && word_index == checksum_position && !checksum_ready)
       $error("splice_rewrite: checksum word reached before the update was computed");
