@@ -69,7 +69,7 @@ plant icmp-direction core/port_parser.sv \
   "assign source_is_server = SERVER != parse_quote;" "assign source_is_server = SERVER;" || status=1
 # The ICMP checksum is patched even when the quoted TCP checksum is quoted.
 plant icmp-checksum core/port_parser.sv \
-  ": back_checksum_quoted ? quote_start + 7'd8 : tcp_start + 7'd1;" ": tcp_start + 7'd1;" || status=1
+  "= !back_is_icmp || back_checksum_quoted ? checksum_word_at : tcp_start;" "= !back_is_icmp ? checksum_word_at : tcp_start;" || status=1
 # Local frames wait behind nine forwarded frames.
 plant local-share core/egress_arbiter.sv \
   "localparam logic [3:0] FORWARD_SHARE = 4'd8;" "localparam logic [3:0] FORWARD_SHARE = 4'd9;" || status=1
@@ -102,8 +102,8 @@ plant descriptor-early core/port_parser.sv \
   "assign decide_ready = back_valid && (!descriptor_valid || descriptor_ready) &&" || status=1
 # The low word of the rewritten field carries the high word.
 plant substitute-swapped core/splice_rewrite.sv \
-  "if (word_index == field_position) substitute <= SUBSTITUTE_LOW;" \
-  "if (word_index == field_position) substitute <= SUBSTITUTE_HIGH;" || status=1
+  "if (substitute == SUBSTITUTE_HIGH) substitute <= SUBSTITUTE_LOW;" \
+  "if (substitute == SUBSTITUTE_HIGH) substitute <= SUBSTITUTE_HIGH;" || status=1
 # The summary's words are copied before the segment's window is written.
 plant copy-before-window core/port_parser.sv "back_quote_done && !prefilled" "!prefilled" || status=1
 # A summary whose words are copied after its send is never raised.
