@@ -129,17 +129,9 @@ module parser_egress
   assign hold_word = queue[queue_head];
   assign queue_pop = (forward_valid && forward_ready) || (hold_valid && hold_ready);
 
-  // The invalid low byte of an odd last word still holds the good bit, so it is cleared here.
-  lane_t queue_in;
-
-  always_comb begin
-    queue_in = rewrite_out_word;
-    if (rewrite_out_word.odd) queue_in.data[7:0] = 8'h00;
-  end
-
   always_ff @(posedge clk) begin
     if (rewrite_out_valid && !sinking) begin
-      queue[queue_tail] <= queue_in;
+      queue[queue_tail] <= rewrite_out_word;
       queue_held[queue_tail] <= frame_held;
       queue_tail <= queue_tail + 2'd1;
     end

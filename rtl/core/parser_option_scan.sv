@@ -17,6 +17,8 @@ module parser_option_scan (
 
   scan_mode_t mode, mode_next;
   logic [5:0] skip, skip_next;
+  logic       skip_step;
+  logic [5:0] skip_stepped;
   logic       kind_mss, kind_mss_next;
   logic       capture_word, capture_high, capture_low;
   logic       second_is_kind;
@@ -46,9 +48,14 @@ module parser_option_scan (
     else if (second != 8'd1) second_kind.mode = SCAN_LENGTH;
   end
 
+  // The bytes to the next kind byte are a length less the bytes of it already passed, or the count
+  // less one word. The operand is selected first, so one subtraction serves all three.
+  assign skip_stepped = (mode == SCAN_LENGTH ? first[5:0] : skip == 6'd0 ? second[5:0] : skip)
+                        - (mode == SCAN_LENGTH ? 6'd3 : 6'd2);
+
   always_comb begin
     mode_next = SCAN_SKIP;
-    skip_next = 6'd0;
+    skip_step = 1'b0;
     kind_mss_next = kind_mss;
     capture_word = 1'b0;
     capture_high = 1'b0;
@@ -61,11 +68,11 @@ module parser_option_scan (
           else if (first == 8'd1) second_is_kind = 1'b1;
           else if (length_bad(second)) mode_next = SCAN_END;
           else if (first == 8'd2 && second == 8'd4) mode_next = SCAN_MSS_WORD;
-          else skip_next = second[5:0] - 6'd2;
+          else skip_step = 1'b1;
         end else if (skip == 6'd1) begin
           second_is_kind = 1'b1;
         end else begin
-          skip_next = skip - 6'd2;
+          skip_step = 1'b1;
         end
       end
       SCAN_LENGTH: begin
@@ -74,7 +81,7 @@ module parser_option_scan (
           capture_high = 1'b1;
           mode_next = SCAN_MSS_LOW;
         end else if (first == 8'd2) second_is_kind = 1'b1;
-        else skip_next = first[5:0] - 6'd3;
+        else skip_step = 1'b1;
       end
       SCAN_MSS_WORD: capture_word = 1'b1;
       SCAN_MSS_LOW: begin
@@ -87,6 +94,7 @@ module parser_option_scan (
       mode_next = second_kind.mode;
       kind_mss_next = second_kind.kind_mss;
     end
+    skip_next = skip_step ? skip_stepped : 6'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -221,10 +221,9 @@ module port_parser
   logic              mss_valid;
   logic [15:0]       mss;
 
-  // Upper 96 bits of the tuple's addresses, zero for IPv4, and the CRC of an IPv6 tuple's addresses
+  // Upper 96 bits of the tuple's addresses, zero for IPv4
   logic [95:0] back_client_upper, back_server_upper;
   logic [95:0] summary_client_upper, summary_server_upper;
-  logic [31:0] address_hash;
 
   // A segment that may want a close update keeps the back record until its end and checksum are
   // known, about four cycles after its last word. A short frame behind it would otherwise take
@@ -260,22 +259,23 @@ module port_parser
   assign source_is_server = SERVER != parse_quote;
   assign word_quoted = in_ip && ip_remaining_at_least[2] && !(rx_word.eof && rx_word.odd);
 
-  // Checksum contribution: the pseudo-header (protocol 6 preloaded, the TCP length added during the
-  // fragment word, which adds nothing itself), then the segment up to the IPv4 total length. An
-  // IPv6 segment's TCP length is its payload length, added with the header's own word, less the
-  // length of each extension header, added as its ones' complement in the header's first word.
-  // The term is formed a cycle later from the taken word, so only its kind is decoded here.
-  typedef enum logic [1:0] {SUM_DATA, SUM_HIGH, SUM_LENGTH, SUM_EXTENSION} sum_term_t;
+  // Checksum contribution: the pseudo-header (protocol 6 preloaded), then the segment up to the IPv4
+  // total length. The TCP length is added as the total length less the header length, the latter
+  // as its ones' complement in the header's first word. An IPv6 segment's TCP length is its
+  // payload length, added with the header's own word, less the length of each extension header,
+  // added the same way in the extension header's first word. The term is formed a cycle later
+  // from the taken word, so only its kind is decoded here.
+  typedef enum logic [1:0] {SUM_DATA, SUM_HIGH, SUM_HEADER_LENGTH, SUM_EXTENSION} sum_term_t;
 
   sum_term_t segment_term;
 
   always_comb begin
     segment_term = SUM_DATA;
     segment_word_used = 1'b0;
-    if (parse_state == PARSE_IPV4 && header_word == 5'd3) begin
-      segment_term = SUM_LENGTH;
+    if (parse_state == PARSE_IPV4 && header_word == 5'd0) begin
+      segment_term = SUM_HEADER_LENGTH;
       segment_word_used = 1'b1;
-    end else if (parse_state == PARSE_IPV4 && word_in(header_word, 6, 9)) begin
+    end else if (parse_state == PARSE_IPV4 && (header_word == 5'd1 || word_in(header_word, 6, 9))) begin
       segment_word_used = 1'b1;
     end else if (IPV6_ENABLE && parse_state == PARSE_IPV6 && (header_word == 5'd2 || word_in(header_word, 4, 31))) begin
       segment_word_used = 1'b1;
@@ -780,12 +780,12 @@ module port_parser
   logic        tuple_load_hash;
   logic        tuple_load_ipv6;
   logic [1:0]  tuple_load_slot;
-  logic [2:0]  tuple_load_index;
+  logic [4:0]  tuple_load_index;
   logic        tuple_load_last;
-  logic [15:0] address_load_data, port_load_data;
+  logic [15:0] address_load_data, port_load_data, hash_address_data;
   logic        request_loading, request_load_hash, request_load_ipv6;
   logic [1:0]  request_load_slot;
-  logic [2:0]  request_load_index;
+  logic [4:0]  request_load_index;
   logic        request_tuple_valid;
   logic [1:0]  request_tuple_slot;
   logic        request_tuple_back, request_tuple_close;
@@ -843,15 +843,18 @@ module port_parser
     if (take && port_write) port_words[{1'b0, tuple_front_slot, tuple_write_index[0]}] <= rx_word.data;
   end
 
-  // Load order: the back frame's IPv4 tuple from word 0, its IPv6 tuple from its ports, word 4,
-  // since its addresses were hashed as they arrived, and a reload from word 0. The slot is the
-  // front frame's in the handoff cycle. A handoff starts its load at once, also over a reload.
+  // Load steps: 0 to 15 for the address words, 16 and 17 for the ports. The address RAMs are read
+  // at bits [1:0] of the step, so a reload and an IPv4 load take steps 0 to 3, 16 and 17. The
+  // dual-stack hash reads the back frame's address words in the canonical order from a RAM of its
+  // own, words 0 to 15 of an IPv6 tuple and 4 to 7 of an IPv4 one, so its IPv4 load takes steps 4
+  // to 7 instead. The slot is the front frame's in the handoff cycle. A handoff starts its load at
+  // once, also over a reload.
   assign tuple_load = handoff || request_loading;
   assign tuple_load_hash = handoff || request_load_hash;
-  assign tuple_load_ipv6 = handoff ? front_ipv6 : request_load_ipv6;
+  assign tuple_load_ipv6 = IPV6_ENABLE && (handoff ? front_ipv6 : request_load_ipv6);
   assign tuple_load_slot = handoff ? tuple_front_slot : request_load_slot;
-  assign tuple_load_index = handoff ? (front_ipv6 ? 3'd4 : 3'd0) : request_load_index;
-  assign tuple_load_last = tuple_load_index == (tuple_load_ipv6 && tuple_load_hash ? 3'd3 : 3'd5);
+  assign tuple_load_index = handoff ? (IPV6_ENABLE && !front_ipv6 ? 5'd4 : 5'd0) : request_load_index;
+  assign tuple_load_last = tuple_load_index == 5'd17;
   assign address_load_data = address_words[{tuple_load_slot, tuple_load_index[1:0]}];
   assign port_load_data = port_words[{1'b0, tuple_load_slot, tuple_load_index[0]}];
 
@@ -890,7 +893,7 @@ module port_parser
     unique case (checksum_term)
       SUM_DATA: checksum_word = taken_word;
       SUM_HIGH: checksum_word = {taken_word[15:8], 8'h00};
-      SUM_LENGTH: checksum_word = tcp_length[15:0];
+      SUM_HEADER_LENGTH: checksum_word = ~{10'd0, taken_word[11:8], 2'd0};
       SUM_EXTENSION: checksum_word = ~{4'd0, 9'({1'b0, taken_word[7:0]} + 9'd1), 3'd0};
     endcase
   end
@@ -949,24 +952,14 @@ module port_parser
 
   assign back_hash_complete = back_hash_done && back_tuple_loaded;
 
-  // Tuple hash, a word a cycle over the canonical tuple as it loads. The dual-stack address hash
-  // of the front frame shares the CRC step and word term. The two never meet: the back record's
-  // hash takes the six cycles after its handoff, and the next frame, which is taken no earlier
-  // than the cycle after, reaches its addresses eleven words after its start (simulation
-  // assertion in the dual-stack tuple below).
-  logic        hash_front;
-  logic [31:0] hash_crc, hash_stepped, hash_term;
-  logic [15:0] hash_word;
-  logic [31:0] front_crc;
+  // Tuple hash, a word a cycle over the canonical tuple as it loads, six words for IPv4 and 18
+  // for IPv6
+  logic [31:0] hash_next;
   logic [31:0] tuple_hash;
   logic [BUCKET_W-1:0] tuple_bucket;
   logic [TAG_W-1:0]    tuple_tag;
 
-  assign hash_crc = hash_front ? front_crc : back_crc;
-  assign hash_word = hash_front ? taken_word : back_crc_word;
-
-  crc32c_update #(.DATA_W(16)) hash_word_term (.crc(32'd0), .data(hash_word), .crc_next(hash_term));
-  crc32c_update #(.DATA_W(16)) hash_step (.crc(hash_crc), .data(16'd0), .crc_next(hash_stepped));
+  crc32c_update #(.DATA_W(16)) hash_step (.crc(back_crc), .data(back_crc_word), .crc_next(hash_next));
 
   assign tuple_hash = ~back_crc;
   if (IPV6_ENABLE) begin : g_dual_stack_hash
@@ -1343,7 +1336,7 @@ module port_parser
       back_header_complete <= 1'b0;
       back_checksum_done <= 1'b0;
       back_oversize <= 1'b0;
-      back_crc <= front_ipv6 ? address_hash : 32'hFFFF_FFFF;
+      back_crc <= 32'hFFFF_FFFF;
       back_hash_done <= 1'b0;
       back_tuple_loaded <= 1'b0;
       back_lookup_issued <= 1'b0;
@@ -1352,24 +1345,26 @@ module port_parser
       back_verdict_received <= 1'b0;
     end
 
-    // Tuple load, six words, and the hash a cycle behind it: the step of the CRC over a zero word
-    // plus the word's own term, since the CRC is linear. Both tuple forms end the hash with the
-    // server port, word 5.
+    // Tuple load, and the hash a cycle behind it. An IPv6 load reads the address RAMs four times
+    // over and loads the same words again.
     back_crc_word_valid <= 1'b0;
     summary_tuple_copy <= 1'b0;
     if (tuple_load) begin
-      unique case (tuple_load_index)
-        3'd0: back_client_address[31:16] <= address_load_data;
-        3'd1: back_client_address[15:0] <= address_load_data;
-        3'd2: back_server_address[31:16] <= address_load_data;
-        3'd3: back_server_address[15:0] <= address_load_data;
-        3'd4: back_client_port <= port_load_data;
-        3'd5: back_server_port <= port_load_data;
-        default: ;
-      endcase
-      back_crc_word <= tuple_load_index[2] ? port_load_data : address_load_data;
-      back_crc_word_valid <= tuple_load_hash && (!tuple_load_ipv6 || tuple_load_index[2]);
-      back_crc_last <= tuple_load_index == 3'd5;
+      if (!tuple_load_index[4]) begin
+        unique case (tuple_load_index[1:0])
+          2'd0: back_client_address[31:16] <= address_load_data;
+          2'd1: back_client_address[15:0] <= address_load_data;
+          2'd2: back_server_address[31:16] <= address_load_data;
+          2'd3: back_server_address[15:0] <= address_load_data;
+        endcase
+      end else if (!tuple_load_index[0]) begin
+        back_client_port <= port_load_data;
+      end else begin
+        back_server_port <= port_load_data;
+      end
+      back_crc_word <= tuple_load_index[4] ? port_load_data : hash_address_data;
+      back_crc_word_valid <= tuple_load_hash;
+      back_crc_last <= tuple_load_last;
       if (tuple_load_hash && tuple_load_last) begin
         back_tuple_loaded <= 1'b1;
         summary_tuple_copy <= 1'b1;
@@ -1385,7 +1380,7 @@ module port_parser
       summary_server_port <= back_server_port;
     end
     if (back_valid && back_crc_word_valid) begin
-      back_crc <= hash_stepped ^ hash_term;
+      back_crc <= hash_next;
       if (back_crc_last) back_hash_done <= 1'b1;
     end
     back_hash_ready <= back_valid && back_hash_done && !handoff;
@@ -1517,7 +1512,8 @@ module port_parser
       request_load_hash <= tuple_load_hash;
       request_load_ipv6 <= tuple_load_ipv6;
       request_load_slot <= tuple_load_slot;
-      request_load_index <= tuple_load_index == 3'd5 ? 3'd0 : tuple_load_index + 3'd1;
+      request_load_index <= tuple_load_index[1:0] == 2'd3 && !tuple_load_index[4] && !(tuple_load_hash && tuple_load_ipv6)
+                            ? 5'd16 : tuple_load_index + 5'd1;
       request_tuple_valid <= tuple_load_last;
       request_tuple_slot <= tuple_load_slot;
     end else if (reload_start) begin
@@ -1525,7 +1521,7 @@ module port_parser
       request_load_hash <= 1'b0;
       request_load_ipv6 <= slot_ipv6[reload_slot];
       request_load_slot <= reload_slot;
-      request_load_index <= 3'd0;
+      request_load_index <= 5'd0;
       request_tuple_valid <= 1'b0;
     end
 
@@ -1605,13 +1601,13 @@ module port_parser
     // keeps the handoff off their enables. A handoff that stops a reload may write one stray upper
     // word, which its own load then clears or writes over.
     assign upper_clear = (handoff && !front_ipv6)
-                         || (request_loading && !request_load_hash && !request_load_ipv6 && request_load_index == 3'd0);
+                         || (request_loading && !request_load_hash && !request_load_ipv6 && request_load_index == 5'd0);
 
     always_ff @(posedge clk) begin
       if (upper_clear) begin
         back_client_upper <= '0;
         back_server_upper <= '0;
-      end else if (request_loading && request_load_ipv6 && !request_load_index[2]) begin
+      end else if (request_loading && request_load_ipv6 && !request_load_index[4]) begin
         for (int i = 0; i < 4; i++) begin
           if (request_load_index[1:0] == 2'(i)) begin
             back_client_upper[80 - 16 * i +: 16] <= client_upper_data;
@@ -1631,56 +1627,38 @@ module port_parser
       end
     end
 
-    // The addresses are hashed one word a cycle behind the take, from the taken word's register,
-    // and from a zero CRC, the initial value's share being added at the handoff as a constant.
-    // When the client address comes second on the wire, the server address is hashed first and
-    // set aside, and each word of the client address has its term advanced over 16 zero bytes.
-    // The tuple's CRC is then the sum of the two parts, since the CRC is linear. Both parts start
-    // from zero, so the CRC is cleared by its flip-flops' synchronous reset, before each IPv6
-    // header's addresses and after the server address.
-    logic [31:0] address_crc, address_first, address_term_advanced;
-    logic [31:0] initial_share;
-    logic        address_term_valid, address_busy, address_clear, address_server_last, address_advanced;
-    logic        address_natural;
-
-    crc32c_update #(.DATA_W(144)) address_word_advanced (
-      .crc(32'd0), .data({taken_word, 128'd0}), .crc_next(address_term_advanced)
-    );
-    crc32c_update #(.DATA_W(256)) initial_advance (.crc(32'hFFFF_FFFF), .data(256'd0), .crc_next(initial_share));
-
-    assign hash_front = address_term_valid;
-    assign front_crc = address_crc;
+    // Address words for the hash, 0 to 15 of an IPv6 tuple and 4 to 7 of an IPv4 one in the
+    // canonical order, for the front frame alone. They are written a cycle after their take, like
+    // the upper words. The back frame's hash reads word n in the nth cycle after its handoff, and the
+    // next frame, taken no earlier than the cycle after, writes its first address word twelve
+    // words after its start, so a segment's word is always read before it is written again
+    // (simulation assertion below). A frame decided before its hash ends no longer needs it.
+    logic [15:0] hash_address_words [16];
+    logic        hash_address_write;
+    logic [3:0]  hash_address_index;
 
     always_ff @(posedge clk) begin
-      address_term_valid <= take && parse_state == PARSE_IPV6 && !front_stacked && word_in(header_word, 4, 31);
-      address_busy <= address_term_valid;
-      address_clear <= take && parse_state == PARSE_IPV6 && header_word == 5'd3;
-      address_natural <= !source_is_server;
-      address_server_last <= header_word == 5'd11;
-      address_advanced <= word_in(header_word, 12, 31);
-
-      if (address_clear) address_first <= '0;
-      else if (address_term_valid && address_server_last && !address_natural) address_first <= hash_stepped ^ hash_term;
-
-      if (address_clear || (address_term_valid && address_server_last && !address_natural)) address_crc <= '0;
-      else if (address_term_valid)
-        address_crc <= hash_stepped ^ (address_advanced && !address_natural ? address_term_advanced : hash_term);
-
-      if (reset) begin
-        address_term_valid <= 1'b0;
-        address_busy <= 1'b0;
-      end
+      hash_address_write <= take && ((parse_state == PARSE_IPV6 && word_in(header_word, 4, 19))
+                                     || (tuple_write && !tuple_write_index[2]));
+      if (parse_state == PARSE_IPV6)
+        hash_address_index <= {word_in(header_word, 0, 11) == source_is_server, header_word[2:0] ^ 3'd4};
+      else
+        hash_address_index <= {2'b01, tuple_write_index[1:0]};
+      if (reset) hash_address_write <= 1'b0;
     end
 
-    assign address_hash = address_crc ^ address_first ^ initial_share;
+    always_ff @(posedge clk) begin
+      if (hash_address_write) hash_address_words[hash_address_index] <= taken_word;
+    end
+
+    assign hash_address_data = hash_address_words[tuple_load_index[3:0]];
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!reset && handoff && front_ipv6 && (front_kind == KIND_TCP || front_kind == KIND_ICMP)
-          && (address_term_valid || address_busy))
-        $error("port_parser: IPv6 segment handed over before its address hash settled");
-      if (!reset && address_term_valid && back_valid && back_crc_word_valid)
-        $error("port_parser: address hash and tuple hash met in the shared CRC step");
+      if (!reset && hash_address_write && tuple_load && tuple_load_hash && !tuple_load_index[4]
+          && back_valid && (back_kind == KIND_TCP || back_kind == KIND_ICMP)
+          && hash_address_index > tuple_load_index[3:0] && (tuple_load_ipv6 || hash_address_index[3:2] == 2'b01))
+        $error("port_parser: hash address word written before the back frame's hash read it");
     end
 `endif
   end else begin : g_ipv4_tuple
@@ -1688,9 +1666,7 @@ module port_parser
     assign back_server_upper = '0;
     assign summary_client_upper = '0;
     assign summary_server_upper = '0;
-    assign address_hash = '0;
-    assign hash_front = 1'b0;
-    assign front_crc = '0;
+    assign hash_address_data = address_load_data;
   end
 
   // Splice request, its fields held in the back or close record until the response

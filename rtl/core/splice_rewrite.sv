@@ -116,10 +116,12 @@ module splice_rewrite
       end
     end
 
+    // The invalid low byte of an odd last word still holds the good bit, so it is cleared.
     out_valid <= in_valid;
     if (in_valid) begin
       out_word <= in_word;
       if (substitute != SUBSTITUTE_NONE) out_word.data <= substitute_value;
+      if (in_word.odd) out_word.data[7:0] <= 8'h00;
     end
     if (reset) out_valid <= 1'b0;
   end
