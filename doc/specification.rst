@@ -178,13 +178,10 @@ The tuple hash *H* is CRC-32C (Castagnoli, reflected, initial value 0xFFFFFFFF, 
 0xFFFFFFFF) over the tuple bytes in network order: client address, server address, client port,
 server port. For IPv4 that is 12 bytes and for IPv6 36 bytes. The CRC-32C of the nine ASCII bytes
 "123456789" is 0xE3069283. The parser computes it one 16-bit word a cycle once the ports are
-known, eight cycles for IPv4. An IPv6 tuple's addresses are hashed one word a cycle as they
-arrive, through the same CRC step, and only the ports are left once they are known, so its hash
-is done before the TCP flags are in. The addresses are hashed from a zero CRC, and the initial
-value's share, the CRC of 32 zero bytes from 0xFFFFFFFF, is added as a constant, since the CRC is
-linear. On a server port the client address comes second on the wire. The server address is then
-hashed first and set aside, and each word of the client address has its term advanced over 16
-zero bytes before it is added, so the client part needs no advance at its end.
+known, from the handoff of the frame's header to the back record, eight cycles for IPv4 and 20
+for IPv6. The words are read from LUT RAM, where they were written in the canonical order as they
+arrived, so a server port, whose client address comes second on the wire, hashes in the same
+time.
 
 ======================  ===========================  =========================
 Use                     IPv4                         Dual-stack
@@ -687,8 +684,8 @@ other, splice miss                         forwarded unchanged
 
 A segment with RST set uses ``OP_LOOKUP_RST``, one with FIN set ``OP_LOOKUP_FIN``, and every
 other segment ``OP_LOOKUP``. The parser issues the lookup once the TCP flags are in and the tuple
-hash is done, eight cycles after the header's hand-over for IPv4 and with the flags for IPv6,
-because the operation depends on the flags. A lookup and its decision need only the header up to the TCP flags, so a hit is forwarded
+hash is done, eight cycles after the header's hand-over for IPv4 and 20 for IPv6, because the
+operation depends on the flags. A lookup and its decision need only the header up to the TCP flags, so a hit is forwarded
 while the frame is still arriving. A server SYN issues its insert only after a good end and a good
 TCP checksum, so a bad frame never inserts a flow. A server SYN, a reopen candidate and every
 segment that may be consumed therefore wait for their end before they leave the parser.
@@ -821,9 +818,8 @@ fits in 1,280 bytes, so its TCP header is normally quoted whole. The quoted IPv6
 quoted whole, 40 bytes behind the 8-byte ICMPv6 header, as the quoted IPv4 header must, and a
 quoted byte counts only when its lane word lies inside the frame and the outer payload length.
 The quoted TCP header then starts 48 bytes into the ICMPv6 message, its sequence number at
-bytes 52 to 55 and its checksum at bytes 64 and 65. The quoted addresses are hashed as they arrive,
-as an IPv6 segment's are, with the client address first or second on the wire by the quoted
-direction.
+bytes 52 to 55 and its checksum at bytes 64 and 65. The quoted tuple is hashed as an IPv6
+segment's is, with the client address first or second on the wire by the quoted direction.
 
 Unchecked TCP toward the servers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
