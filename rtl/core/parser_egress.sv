@@ -1,10 +1,9 @@
 // Egress side of the port parser: frame buffer reader, splice rewrite and output queue
 //
-// Frames leave in buffer order. A descriptor either skips a whole frame (consumed, runt) or
-// streams it to its eof flag, cut through behind the ingress write pointer. A sink descriptor
-// streams the frame the same way and drops its words, for a frame whose end may lie beyond the
-// buffer. The eof flag is seen
-// two cycles after its read was issued, so one read beyond it may be in flight; that read is
+// Frames leave in buffer order. A descriptor streams its frame to its eof flag, cut through behind
+// the ingress write pointer. A sink descriptor, for a frame that is not forwarded, streams the frame
+// the same way and drops its words, so no end pointer is kept for it. The eof flag is seen two
+// cycles after its read was issued, so one read beyond it may be in flight; that read is
 // discarded and the read pointer is wound back to the word after the eof.
 module parser_egress
   import synproxy_pkg::*;
@@ -13,9 +12,7 @@ module parser_egress
   input  logic        reset,
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
-  input  logic        descriptor_discard,
   input  logic        descriptor_sink,
-  input  logic [10:0] descriptor_end_pointer,
   input  logic        descriptor_rewrite,
   input  logic        descriptor_hold,
   input  logic        descriptor_subtract,
@@ -62,7 +59,7 @@ module parser_egress
   // A descriptor loaded during reset is cleared with everything it sets, so reset stays out of the
   // ready.
   assign descriptor_ready = !streaming;
-  assign load = descriptor_valid && descriptor_ready && !descriptor_discard;
+  assign load = descriptor_valid && descriptor_ready;
   assign frame_end = rewrite_out_valid && rewrite_out_word.eof;
 
   // Reads are issued while the frame has words in the buffer and the queue has room for them
@@ -73,9 +70,8 @@ module parser_egress
   assign read_pointer_next = read_pointer + 11'd1;
 
   always_ff @(posedge clk) begin
-    if (descriptor_valid && descriptor_ready) begin
-      if (descriptor_discard) read_pointer <= descriptor_end_pointer;
-      else streaming <= 1'b1;
+    if (load) begin
+      streaming <= 1'b1;
       sinking <= descriptor_sink;
     end
     if (buffer_read_enable) read_pointer <= read_pointer_next;

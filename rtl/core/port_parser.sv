@@ -148,7 +148,6 @@ module port_parser
   logic              front_ready;
   frame_kind_t       front_kind;
   logic              front_ended;
-  logic [10:0]       front_end_pointer;
   logic              front_proxy_enable;
   logic              front_pass_unchecked;
   logic              front_stacked;
@@ -197,7 +196,6 @@ module port_parser
   logic              back_ended;
   logic              back_good;
   logic              back_ip_complete;
-  logic [10:0]       back_end_pointer;
   logic              back_checksum_done;
   logic              back_checksum_ok;
   logic              back_oversize;
@@ -584,7 +582,6 @@ module port_parser
         if (!in_back) begin
           front_ready <= 1'b1;
           front_ended <= 1'b1;
-          front_end_pointer <= write_pointer_next;
         end
       end
     end
@@ -985,7 +982,7 @@ module port_parser
   logic           decide_ready;
   logic           back_tcp_ready;
   logic           planned;
-  logic           decision, decision_forward, decision_splice, decision_sink, decision_hold;
+  logic           decision, decision_forward, decision_splice, decision_hold;
   logic           decision_rewrite;
   logic           decision_close;
   logic           summary_wanted, summary_awaited, summary_reopen;
@@ -999,7 +996,6 @@ module port_parser
   logic           back_server_synack;
   logic           decide_forward;
   logic           decide_splice;
-  logic           decide_sink;
   logic           decide_hold;
   logic           want_summary;
   logic           send_summary;
@@ -1239,14 +1235,13 @@ module port_parser
     want_summary = decide_ready && segment_good && (case_client_syn || case_answer_synack
                                                     || (case_answer_consume && !(back_miss_wants_verdict && !SERVER)));
 
-    // Dropped unchecked TCP is read out of the buffer as it arrives and thrown away, since a frame
-    // over the oversize limit may be longer than the buffer.
+    // A frame that is not forwarded is read out of the buffer and thrown away, as it arrives if it
+    // is dropped unchecked TCP, since a frame over the oversize limit may be longer than the buffer.
     decide_forward = (case_unchecked && back_pass_unchecked) || case_icmp_bridge || case_icmp_answered || case_bridge
                      || (case_verdict && (back_verdict_forward || back_verdict_hold)) || case_no_flags || case_malformed
                      || case_server_syn_bad || case_answer_bridge || splice_now || case_answer_reopen;
     decide_splice = (case_icmp_answered && icmp_hit) || (case_verdict && back_verdict_forward) || splice_now
                     || case_answer_reopen;
-    decide_sink = case_unchecked && !back_pass_unchecked;
     decide_hold = case_verdict && back_verdict_hold;
 
     count_runt = case_runt;
@@ -1278,7 +1273,6 @@ module port_parser
     decision <= decide;
     decision_forward <= decide_forward;
     decision_splice <= decide_splice;
-    decision_sink <= decide_sink;
     decision_hold <= decide_hold;
     decision_rewrite <= decide_splice && (back_is_icmp || SERVER || (back_flags & TCP_ACK) != 8'd0);
     decision_close <= decide_splice && back_kind == KIND_TCP && back_class == CLASS_CLOSE;
@@ -1331,7 +1325,6 @@ module port_parser
       back_ended <= front_ended;
       back_good <= 1'b0;
       back_ip_complete <= 1'b0;
-      back_end_pointer <= front_end_pointer;
       back_flags_known <= 1'b0;
       back_header_complete <= 1'b0;
       back_checksum_done <= 1'b0;
@@ -1404,7 +1397,6 @@ module port_parser
       if (rx_word.eof) begin
         back_ended <= 1'b1;
         back_good <= rx_word.good;
-        back_end_pointer <= write_pointer_next;
         back_ip_complete <= (in_segment || parse_state == PARSE_TCP) && (rx_word.odd ? !ip_remaining_at_least[2] : !ip_remaining_at_least[3]);
       end
       if (back_valid && word_at_held_max && !rx_word.eof) back_oversize <= 1'b1;
@@ -1782,9 +1774,7 @@ module port_parser
   end
 
   // Egress descriptor
-  logic        descriptor_discard;
   logic        descriptor_sink;
-  logic [10:0] descriptor_end_pointer;
   logic        descriptor_rewrite;
   logic        descriptor_hold;
   logic [31:0] descriptor_offset;
@@ -1797,9 +1787,7 @@ module port_parser
     if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
     if (carried) begin
       descriptor_valid <= 1'b1;
-      descriptor_discard <= !decision_forward && !decision_sink;
-      descriptor_sink <= decision_sink;
-      descriptor_end_pointer <= back_end_pointer;
+      descriptor_sink <= !decision_forward;
       descriptor_rewrite <= decision_rewrite;
       descriptor_hold <= decision_hold;
       descriptor_offset <= back_offset;
@@ -1827,7 +1815,7 @@ module port_parser
   parser_egress egress (
     .clk, .reset(egress_reset),
     .descriptor_valid, .descriptor_ready,
-    .descriptor_discard, .descriptor_sink, .descriptor_end_pointer,
+    .descriptor_sink,
     .descriptor_rewrite, .descriptor_hold, .descriptor_subtract(SERVER), .descriptor_offset,
     .descriptor_field, .descriptor_checksum,
     .descriptor_field_word, .descriptor_checksum_word,
