@@ -88,7 +88,8 @@ plant extension-length core/port_parser.sv \
   || status=1
 # An IPv6 tuple whose client address comes second on the wire is hashed in wire order.
 plant address-order core/port_parser.sv \
-  "address_natural <= !source_is_server;" "address_natural <= 1'b1;" || status=1
+  "hash_address_index <= {word_in(header_word, 0, 11) == source_is_server," \
+  "hash_address_index <= {!word_in(header_word, 0, 11)," || status=1
 # ICMPv6 parameter problem (type 4) is taken as an error that quotes a segment.
 plant icmpv6-type core/port_parser.sv \
   "rx_word.data[15:8] == 8'd0 || rx_word.data[15:8] > 8'd3" "rx_word.data[15:8] == 8'd0 || rx_word.data[15:8] > 8'd4" \
