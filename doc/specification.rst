@@ -2375,7 +2375,12 @@ Five units are more than a quarter over their rows:
   reloaded from LUT RAM for a waiting close update, shared the CRC step between the address
   hash and the tuple hash, and took a parser to 1,250 LUT4 and 1,509 flip-flops (IPv4) and 1,645
   LUT4 and 2,216 flip-flops (dual-stack), 1,600 and 2,105 logic cells against 1,644 and 2,457 (run
-  record *Dual-stack port parser area cut*).
+  record *Dual-stack port parser area cut*). A third cut took the rewrite positions from the
+  word indices at which the fields pass, hashed the dual-stack tuple from LUT RAM after the
+  handoff and streamed frames that are not forwarded out of the buffer instead of skipping them,
+  which took a parser to 1,168 LUT4 and 1,463 flip-flops (IPv4) and 1,331 LUT4 and 2,114
+  flip-flops (dual-stack), 1,466 and 1,761 logic cells (run record *Port parser area cut of the
+  hash, the rewrite positions and the frame skip*).
   Since the tree of f4541f4, when they stood 8 % over, they gained the ICMP error rewrite, the
   unchecked TCP rule, the verdict wait and held-frame stream of the hold buffer and the registered
   decision, 2,194 LUT4 for the eight; the split among these was not measured.
