@@ -1531,8 +1531,9 @@ kept at address *w* (words 1 to 383), and the changed fields of chunk *k* at add
 388 + 8k, two 16-bit fields a word, high half first: the total length and identification, the
 IPv4 header checksum and the upper half of the sequence number, its lower half and the upper half
 of the acknowledgment number, its lower half and the data offset and flags word, and the TCP
-checksum with the segment's last lane word. The total length's field carries an IPv6 frame's
-payload length. The engine starts a link's frame only once the link's
+checksum with the segment's last lane word. The sender puts the three IPv4 fields at bytes 2, 4
+and 10 of the IP header whatever the frame, so for an IPv6 frame the identification's field
+carries the payload length, and the other two carry the frame's own bytes 2 and 3 and 10 and 11. The engine starts a link's frame only once the link's
 sender is idle, and hands the frame to the sender as soon as the header words and every chunk's
 fields are written, while it copies the rest. The sender makes the segments one after another, a
 lane word a cycle, reading one buffer word for every lane word, the held frame's own or a changed
@@ -1618,8 +1619,7 @@ The replay engine tells an IPv6 frame by its EtherType, 0x86DD after the source 
 VLAN tag. Each segment keeps the IPv6 header and every extension header byte for byte, except
 the payload length, which is written for the chunk. The TCP checksum's pseudo-header sums the
 32 bytes of the source and destination addresses, the TCP length and protocol 6, and no
-extension header. The chunk's IPv4 identification and header checksum are formed for an IPv6
-frame too, but never sent.
+extension header.
 
 The IPv4 variant builds the hold manager without the IPv6 replay, since its link controllers
 never hold an IPv6 frame.
@@ -2295,8 +2295,9 @@ parsers walk IPv6 headers and hold 128-bit addresses (+4,379 LUT4 and +7,112 fli
 eight). Each cookie engine made a whole SipRound a cycle to hash the longer tuple within the
 SYN-flood budget (+3,530 for the four, section *Hashing*). The link controllers hold 512 contexts
 of 327 bits and build IPv6 frames (+6,739 for the four), and the lookup engine selects and
-compares 288-bit tuples from twelve requesters and moves five-word entries (+3,882). IPv6 hold
-and replay, not yet built, would add to the hold manager. Since this synthesis the dual-stack
+compares 288-bit tuples from twelve requesters and moves five-word entries (+3,882). The IPv6
+hold and replay, built later, add 70 logic cells to the hold manager out of context (run record
+*Hold manager out of context with the IPv6 replay*). Since this synthesis the dual-stack
 contexts keep the whole cookie, so the engine hashes client segments alone with the half-round
 core, and a dual-stack link controller synthesized alone takes 7,664 logic cells instead of 8,388,
 about 2,900 fewer for the four links (run record *Dual-stack link controller timing and area*).
@@ -2474,11 +2475,14 @@ The RTL falls short of the plan or of the protocol models in these places:
   as section *Classification* specifies for a full channel. Its flow then waits for the server
   to send the SYN-ACK again, and with the default HOLD_TIMEOUT its held data is freed at the
   first SYN retransmission;
-* the hold manager synthesizes to 5,351 LUT4, 925 carry cells, 85 LUT RAM blocks, 3,977
-  flip-flops and 23 EBR out of context, against the 2,400 LUTs of the requirements' estimate, and
-  reaches 123.75, 124.33 and 122.68 MHz at seeds 1 to 3 against the 120 MHz that the core units are
-  held to (``--placer static``, commit a7bed76, run record *Hold manager: the four server ports
-  replay side by side*). Before its replay buffers it took 5,180 LUT4, 845 carry cells, 70 LUT RAM
+* the hold manager with its IPv6 replay synthesizes to 5,401 LUT4, 935 carry cells, 85 LUT RAM
+  blocks, 4,031 flip-flops and 23 EBR out of context, against the 2,400 LUTs of the requirements'
+  estimate, and reaches 125.44, 121.40 and 120.45 MHz at seeds 1 to 3 against the 120 MHz that the
+  core units are held to (``--placer static``, run record *Hold manager out of context with the
+  IPv6 replay*), below its 123.75, 124.33 and 122.68 MHz before the IPv6 replay at seeds 2 and 3.
+  Built for the IPv4 variant it takes 5,348 LUT4, 928 carry cells and 3,984 flip-flops. Before
+  the IPv6 replay it took 5,351 LUT4, 925 carry cells and 3,977 flip-flops (commit a7bed76, run
+  record *Hold manager: the four server ports replay side by side*). Before its replay buffers it took 5,180 LUT4, 845 carry cells, 70 LUT RAM
   blocks, 3,961 flip-flops and 20 EBR and reached 123.08, 127.86 and 122.29 MHz (commit a132fbc).
   Before that change, with the writer of each client
   port, it took 7,552 LUT4, 838 carry cells, 270 LUT RAM blocks and 5,003 flip-flops and reached

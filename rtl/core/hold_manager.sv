@@ -992,6 +992,7 @@ module hold_manager
   logic [6:0]   ip_lane;              // lane word where the IP header starts
   logic         frame_ipv6;
   logic [7:0]   length_base;          // frame bytes ahead of those the IP length field counts
+  logic [15:0]  ip_lane_one, ip_lane_five;   // IPv6 header lanes sent where IPv4 fields are changed
   logic [23:0]  ip_base, tcp_base;
   logic [15:0]  ip_identification;
   logic [31:0]  tcp_sequence, tcp_acknowledgment;
@@ -1093,12 +1094,18 @@ module hold_manager
   logic [6:0] tcp_lane;
   assign tcp_lane = 7'(frame_tcp_offset[6:1]);
 
+  // IP length field of the chunk's segment, the IPv4 total length or the IPv6 payload length
+  logic [15:0] ip_length;
+
   always_ff @(posedge clk) length_base <= 8'({ip_lane, 1'b0}) + (frame_ipv6 ? 8'd40 : 8'd0);
+  assign ip_length = 16'(frame_payload_offset) - 16'(length_base) + 16'(chunk_length);
 
   // Classes of the lane in the sum pass, formed from its index a cycle ahead: its place in the IP
   // header for either start of the header (7 untagged, 9 tagged) and its place in the TCP header
   typedef struct packed {
     logic ethertype;
+    logic lane_one;
+    logic lane_five;
     logic identification;
     logic ip_sum;                     // summed into the IPv4 header checksum
     logic pseudo;                     // an address word of the IPv4 pseudo-header
@@ -1112,6 +1119,8 @@ module hold_manager
     relative = index - ip_start;
     in_header = index >= ip_start && index < tcp_start;
     return '{ethertype: index + 7'd1 == ip_start,
+             lane_one: IPV6_ENABLE && in_header && relative == 7'd1,
+             lane_five: IPV6_ENABLE && in_header && relative == 7'd5,
              identification: in_header && relative == 7'd2,
              ip_sum: in_header && relative != 7'd1 && relative != 7'd2 && relative != 7'd5,
              pseudo: in_header && relative >= 7'd6 && relative <= 7'd9,
@@ -1151,10 +1160,12 @@ module hold_manager
                          8'(frame_tcp_offset) >= 8'd34;
   end
 
-  // Chunk fields, two to a word of the link buffer: the IP length field and IPv4 identification, the
+  // Chunk fields, two to a word of the link buffer: the IPv4 total length and identification, the
   // IPv4 header checksum and sequence number, acknowledgment number and control word, and the TCP
   // checksum with the segment's last lane word, whether that lane holds one byte, and whether the
-  // chunk is the frame's last
+  // chunk is the frame's last. The sender takes the three IPv4 fields at IP header lanes 1, 2 and 5
+  // whatever the frame, so an IPv6 frame's fields carry its own lanes 1 and 5 and, at lane 2, its
+  // payload length.
   logic [31:0] field_word;
 
   always_comb begin
@@ -1292,8 +1303,8 @@ module hold_manager
           end
           unique case (calculate_step)
             3'd0: begin
-              ip_length_field <= 16'(frame_payload_offset) - 16'(length_base) + 16'(chunk_length);
-              ip_id_field <= ip_identification + 16'(chunk);
+              ip_length_field <= frame_ipv6 ? ip_lane_one : ip_length;
+              ip_id_field <= frame_ipv6 ? ip_length : ip_identification + 16'(chunk);
               sequence_field <= tcp_sequence + {21'd0, chunk, 7'd0};
               acknowledgment_field <= tcp_control[4] ? tcp_acknowledgment + replay.offset : tcp_acknowledgment;
               control_field <= chunk_last ? tcp_control : tcp_control & ~16'(TCP_PSH);
@@ -1307,7 +1318,7 @@ module hold_manager
                                 20'(replay_sum);
             end
             3'd2: begin
-              ip_checksum_field <= ~fold(calculate_sum_ip);
+              ip_checksum_field <= frame_ipv6 ? ip_lane_five : ~fold(calculate_sum_ip);
               calculate_sum_tcp <= tcp_base + 24'(partial_header) + 24'(partial_fields) + 24'(partial_length);
             end
             3'd3: tcp_checksum_field <= ~fold(calculate_sum_tcp);
@@ -1365,6 +1376,8 @@ module hold_manager
         automatic ip_class_t ip_class = ip_lane == 7'd9 ? lane_class_tagged : lane_class_untagged;
         if (lane_at_tag && header_lane == 16'h8100) ip_lane <= 7'd9;
         if (ip_class.ethertype) frame_ipv6 <= IPV6_ENABLE && header_lane == 16'h86DD;
+        if (ip_class.lane_one) ip_lane_one <= header_lane;
+        if (ip_class.lane_five) ip_lane_five <= header_lane;
         if (ip_class.identification) ip_identification <= header_lane;
         if (ip_class.ip_sum) ip_base <= ip_base + 24'(header_lane);
         if (frame_ipv6 ? ip_class.pseudo_ipv6 : ip_class.pseudo) tcp_base <= tcp_base + 24'(header_lane);
@@ -1431,7 +1444,6 @@ module hold_manager
     logic [6:0]  header_lanes;
     logic [3:0]  send_chunk;
     logic        frame_tagged;
-    logic        send_ipv6;
     logic [5:0]  send_tcp_lane;
     logic [7:0]  lane, last_lane;
     logic        last_odd, last_chunk;
@@ -1453,8 +1465,7 @@ module hold_manager
     assign lane_read = send_state == SEND_STREAM && 4'(queue_level) + 4'(read_valid) < 4'd4;
 
     // The lane's place: one of the nine changed fields, or the frame's own lane word i of the
-    // header or 64 × k + i of the payload. An IPv6 segment's payload length is the field of the
-    // IPv4 total length, taken at the lane of the IPv4 identification, and it has no other IP field.
+    // header or 64 × k + i of the payload
     logic [7:0]  tcp_relative;
     logic [3:0]  field;
     logic        field_hit;
@@ -1466,9 +1477,9 @@ module hold_manager
     always_comb begin
       field_hit = 1'b1;
       field = 4'd0;
-      if (lane == (frame_tagged ? 8'd10 : 8'd8) && !send_ipv6) field = 4'd0;
-      else if (lane == (frame_tagged ? 8'd11 : 8'd9)) field = {3'd0, !send_ipv6};
-      else if (lane == (frame_tagged ? 8'd14 : 8'd12) && !send_ipv6) field = 4'd2;
+      if (lane == (frame_tagged ? 8'd10 : 8'd8)) field = 4'd0;
+      else if (lane == (frame_tagged ? 8'd11 : 8'd9)) field = 4'd1;
+      else if (lane == (frame_tagged ? 8'd14 : 8'd12)) field = 4'd2;
       else if (tcp_relative >= 8'd2 && tcp_relative <= 8'd6) field = 4'(tcp_relative + 8'd1);
       else if (tcp_relative == 8'd8) field = 4'd8;
       else field_hit = 1'b0;
@@ -1494,7 +1505,6 @@ module hold_manager
             if (send_start[l]) begin
               header_lanes <= frame_payload_offset[7:1];
               frame_tagged <= ip_lane == 7'd9;
-              send_ipv6 <= frame_ipv6;
               send_tcp_lane <= frame_tcp_offset[6:1];
               send_chunk <= 4'd0;
               send_state <= SEND_CHUNK;
