@@ -84,10 +84,8 @@ $(NETLIST): $(RTL) flow/synth.tcl
 synth-dual:
 	$(MAKE) synth VARIANT=dual
 
-# Its logic cells and flip-flops are over the device's count, a known issue that the pack check
-# reports as a miss.
 pack-dual: synth-dual
-	$(MAKE) pack VARIANT=dual PACK_CHECK_OPTIONS="--over-capacity 'dual-stack logic over the device, README known issues'"
+	$(MAKE) pack VARIANT=dual
 
 # Packing only, with the pin plan
 pack: $(NETLIST)
