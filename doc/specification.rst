@@ -2311,6 +2311,13 @@ onto each parser's splice request lines, which the cut removed, had fallen to th
 row, which went from 13,280 to 11,005 LUT4 (dual-stack) and from 9,569 to 8,825 (IPv4) with no
 change to the engine.
 
+With the stored cookie, the parsers' tuple hash from LUT RAM, the lookup engine's second cut and
+the IPv6 hold and replay, the CI dry run of commit 977774f packs the dual-stack variant into
+80,354 logic cells (96.1 %) and 72,673 flip-flops, inside the device, and the IPv4 variant into
+66,678 (79.7 %) and 54,091. ``flow/area.py`` on that synthesis gives 60,090 LUT4 for the
+dual-stack variant and 48,968 for the IPv4 one, 11,122 more against the 8,800 estimated. The
+dual-stack variant has not been placed, and 96 % leaves the placer little room.
+
 Five units are more than a quarter over their rows:
 
 * Pending-flow table and server handshake. The row holds the whole link controller apart from

@@ -19,16 +19,16 @@ tests, the pin plan check with its planted faults and the unit testbenches, runs
 testbench against the flow model with every case of the IPv4 variant and a subset of 22 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit 17594a5, with an empty
-HOME, took 28 minutes on this machine; the IPv4 testbench took 16 minutes with 4 jobs, the
-dual-stack subset 7, and each synthesis runs beside them on one core. Tools used:
+show the checks catch them. A dry run of CI from a clean clone of commit 977774f, with an empty
+HOME, took 25 minutes on this machine; the IPv4 testbench took 18 minutes with 4 jobs, the
+dual-stack subset 9, and each synthesis runs beside them on one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions, one to two hours |
+| `make pnr SEED=n` | full place and route of the IPv4 top level with the placement regions; placement takes about 20 minutes, and routing at 82 % of the logic cells has not finished in 4.5 hours (known issue 1) |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make area` | both variants synthesized, and each unit's LUT4, carry cells, LUT RAM, flip-flops and EBR against the requirements' estimate, with the dual-stack variant's growth over the IPv4 one |
 | `make ooc` | out-of-context timing of the lookup engine with its request slices (both variants), link controller, parser, MAC and SRAM controller |
@@ -55,13 +55,16 @@ Targets run outside CI:
 
 ## Status
 
-The top-level testbench of the IPv4 variant gives 50 passed, 0 failed, 1 skipped and 3 known
-misses (seed 1) in a CI dry run from a clean clone of commit 17594a5, whose design, tests and flow
-this commit carries unchanged, and the other figures come from the commit or run record that they name. The IPv4 variant is built. The dual-stack variant
+The top-level testbench of the IPv4 variant gives 53 passed, 0 failed, 1 skipped and no known
+misses (seed 1) in a CI dry run from a clean clone of commit 977774f, whose design and tests this
+commit carries unchanged (it drops only the pack check's allowance for the dual-stack variant,
+which that run packed inside the device), and the other figures come from the commit or run
+record that they name. The IPv4 variant packs into 66,678 logic cells of 83,640 (79.7 %) and
+54,091 flip-flops, and has not been routed since the area cuts (known issue 1). The IPv4 variant is built. The dual-stack variant
 carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
-controller, with its wider buckets, five-word splice entries and 512 contexts a link. IPv6 hold
-and replay are not built, so early IPv6 data is refused and counted, and the variant does not fit
-the device (known issue 4).
+controller, with its wider buckets, five-word splice entries and 512 contexts a link, and it
+holds and replays early IPv6 data, refusing data whose TCP header starts past byte 127. It packs
+just inside the device's logic cells, with no room left for the placer (known issue 4).
 
 ### Built and tested
 
@@ -75,15 +78,15 @@ the device (known issue 4).
 | IPv6 header walk and ICMPv6 error rewrite of the dual-stack port parser | built | `tb/unit/datapath`, dual-stack phases; top-level cases `ipv6_unchecked_forms`, `ipv6_extension_headers`, `unchecked_tcp_forms` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
 | Synchronous FIFO in LUT RAM with its head word shown ahead of the read | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
-| Link controller: SipHash cookies (a whole SipRound a cycle in the dual-stack variant), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
+| Link controller: SipHash cookies (half a SipRound a cycle in both variants; dual-stack contexts keep the whole cookie ISN, so only client segments hash), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
-| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8) | built | `tb/unit/linkhold` in both variants, eight cases |
-| IPv6 hold and replay of the dual-stack variant | not built | early IPv6 data is refused and counted (`LC_DATA_REFUSED`); `ipv6_hold_replay` reports itself not run |
+| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8), a retried replay step, lost frames and side-word parity | built | `tb/unit/linkhold`, twelve cases (IPv4) and thirteen (dual-stack), one listed miss in each (known issue 3) |
+| IPv6 hold and replay of the dual-stack variant | built | `tb/unit/hold` phase `ipv6_hold_and_replay`, `tb/unit/linkhold` case `ipv6_held_and_replayed`, top-level `ipv6_hold_replay` |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 50
-passed, 0 failed, 1 skipped and 3 known misses (seed 1). The cases cover handshakes and spliced data on
+the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 53
+passed, 0 failed, 1 skipped and no known misses (seed 1). The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
 frame right behind a 1,518-byte frame gains 1.47 to 1.51 µs, and behind a clock-drift backlog with
@@ -100,8 +103,8 @@ the hold buffer, `flow_ack_before_insert`, `flow_drain_at_dequeue` and `flow_rep
 `flow_splice_during_replay` differs from the model only in the lookup engine's hit count and is
 reported as not run with its reason (`tb/top/README.md`). Early data held on all four links is
 replayed byte for byte (`hold_replay_all_links`), and the hold timeout frees a chain toward a
-silent server (`hold_timeout_silent_server`); three other cases of the hold buffer are known
-misses (known issue 3). The aging sweep, M3, M6,
+silent server (`hold_timeout_silent_server`), and the rate cases and cell exhaustion pass
+(known issue 3). The aging sweep, M3, M6,
 the context takeover and the repeated SYN-ACK have their cases: the last ACK and a retransmitted FIN spliced in the
 close linger and the entry gone after it (`fin_close_retransmitted`), an idle flow aged out and its
 tuple opened again (`aging_idle_flow_reopened`), a late cookie ACK spliced after a server RST
@@ -115,10 +118,10 @@ parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 written from the specification: handshakes on all four links, spliced IPv6 data, a SYN flood,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
 flows mixed on every link, aging, a `core` reset and held IPv6 data. In the CI dry run of commit
-17594a5 its CI subset of 22 cases gave 20 passed, 0 failed and 2 skipped (`ipv6_hold_replay`, which needs
-IPv6 hold, and `ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6
-SYN flood, aging and `core` reset cases run in `make testbench-dual-full` only and were last run
-on a tree before the final rebase. The flow model's 95 unit tests pass.
+977774f its CI subset of 22 cases gave 21 passed, 0 failed and 1 skipped (`ipv6_bridged_as_built`,
+which describes the variant before the walk), and `ipv6_hold_replay` passes; the IPv6 SYN flood,
+aging and `core` reset cases run in `make testbench-dual-full` only and were not run on this
+tree. The flow model's 96 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`).
 
@@ -148,22 +151,23 @@ come from the run of `make model` on the tree of commit 8380c31, 21 min 31 s on 
 
 Each core unit is timed alone with `flow/ooc.sh` against a third above its clock, 120 MHz for
 `core`. After the area cuts every core unit of the IPv4 variant closes at every seed that was
-run, and two units of the dual-stack variant miss:
+run, and two units of the dual-stack variant miss at one seed each:
 
 | Unit | Variant | MHz at seeds 1, 2, 3 | Record |
 |---|---|---|---|
-| Lookup engine with its request slices | IPv4 | 132.21, 125.03, 127.60 | `runs/area-lookup-cut.md` |
-| | dual-stack | 127.28, 119.80, 127.63 | `runs/area-lookup-cut.md` |
-| Link controller | IPv4 | 126.94, 124.07, not run | `runs/area-link-controller-cut.md` |
-| | dual-stack | 113.71, 114.43, 112.02 | `runs/area-link-controller-cut.md` |
-| Port parser, client port 0 | IPv4 | 154.92, 162.68, 162.73 | `runs/area-parser-cut.md` |
-| | dual-stack | 146.93, 152.46, 144.40 | `runs/area-parser-cut.md` |
-| Hold-buffer manager | both | 123.08, 127.86, 122.29 | `runs/area-host-hold-cut.md` |
+| Lookup engine with its request slices | IPv4 | 135.30, 122.76, 125.27 | `runs/area-lookup-second-cut.md` |
+| | dual-stack | 125.68, 129.25, 114.22 | `runs/area-lookup-second-cut.md` |
+| Link controller | IPv4 | 128.53, 137.99, 138.16 | `runs/dual-link-controller.md` |
+| | dual-stack | 120.60, 118.69, 123.26 | `runs/dual-link-controller.md` |
+| Port parser, client port 0 | IPv4 | 142.78, 144.28, 146.50 | `runs/area-parser-hash-cut.md` |
+| | dual-stack | 142.39, 153.49, 143.76 | `runs/area-parser-hash-cut.md` |
+| Hold-buffer manager | dual-stack build | 125.44, 121.40, 120.45 | `runs/ooc-hold-ipv6.md` |
 | Host interface | IPv4 | 130.92, 122.85, not run | `runs/area-host-hold-cut.md` |
 
-The parser and host interface figures come from the out-of-context flow as it stood before
+The host interface figures come from the out-of-context flow as it stood before
 single-flip-flop enables and resets were folded into logic (`runs/synth-control-sets.md`), the
-others from the flow with it. The cookie engine reached 192.5 MHz before. The MAC (`rgmii_port`)
+others from the flow with it. The hold manager is timed in its dual-stack build, which carries the
+IPv6 replay; the IPv4 build was synthesized alone and not placed. The cookie engine reached 192.5 MHz before. The MAC (`rgmii_port`)
 reaches `tx` 167.6, `rx` 204.7 and `core` 128.1 MHz, and the SRAM controller `sram` 195.7 and
 `core` 195.5 MHz, against 166.7, 166.7, 120 and 177.8 MHz, with fabric registers standing in for
 their I/O registers (`runs/shell-long-paths.md`, seed 1). Their reset bridges repeat their last
@@ -245,40 +249,41 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    and back, is off those paths since the forwarded and built-frame lanes got a slice at each end
    (commit 7933a4a; `core` 58.98 and 59.86 MHz estimated). Link controller regions, a fifth form
    of region for the core units, did not place: the strict legaliser ran 26 minutes against 9
-   without them and was stopped. Routing at 81 % exceeds the three hours that a session allows, so
-   the area of the IPv4 variant, not only its paths, limits the next routed run.
-   The dual-stack variant does not fit the device (item 4).
+   without them and was stopped. Router2 on the 82 % placement of 7933a4a lowered its overuse for
+   six iterations and then raised it at every iteration until it was stopped at the twelfth, so
+   router1 stays in the flow. The placer puts every parser in the middle of the die, four of them
+   on the far side from their MACs. Regions that keep each path on its port's half of the die, a
+   sixth form, kept the static placer's strict legaliser busy for 73 minutes without and with a
+   band for the link controllers, and the heap placer found no legal site for a carry cell, or
+   with no attempt limit had not left its first iteration after an hour
+   (`runs/pnr-11-router2-path-regions.md`). Routing at 81 % exceeds the three hours that a session
+   allows, so the area of the IPv4 variant, not only its paths, limits the next routed run.
+   The dual-stack variant packs only just inside the device (item 4).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
-3. The hold-buffer manager fails the replay phase of three of the seven top-level cases of the
-   hold buffer (`hold_rate_admission`, `hold_rate_overload`, `hold_cells_exhausted`), which run
-   and are reported as known misses. Their admission phases pass since each client port has its
-   own writer (commit 67786ab, seed 1): 249 frames are held and 31 refused by rate (376,986
-   bytes against the bucket's 378,468), 90 held and 70 refused (136,260 against 137,408), and
-   all 16,384 cells are taken, one frame refused and every cell returned. In replay, the engine
-   replays one head frame at a time and each segment waits for its server port's rule that the
-   TX FIFO be empty for 80 core cycles, so with four links replaying the segments leave about
-   2.2 µs apart, 0.50 Gb/s of payload against the 1.2 Gb/s admitted. In the rate cases SYN-ACKs
-   come about 2 µs apart on all four server ports, faster than the links insert (1.9 to 5.9 µs
-   an insert), so some are dropped at the server parsers and their ACKs never leave. The bench
-   matches a flow's replayed segments right behind its own ACK, while the specification lets
-   later flows' ACKs and other built frames go first (`runs/hold-writers-replay-phase.md`). The
-   link controller's replay queue, which left room for only three flows, now holds 16 (commit
-   d049edc). Since commit 2e98b8d the manager copies each link's head frame whole into a block RAM
-   of its own and a sender a link builds the segments from it, so the four server ports replay
-   side by side (hold unit test seeds 1 to 3, four planted faults caught; 124.25 MHz, 5,318 LUT4
-   and 23 EBR out of context at seed 1). The three cases still fail in their replay phase, as
-   listed above: SYN-ACKs dropped at the server parsers, and the bench's order of a flow's
-   replayed segments behind its own ACK, which the specification does not require. The bench's
-   matching rule was not changed in this tree, and the replay rate at the pins was not
-   measured. A forwarded frame decided right behind a replayed segment is not
-   dropped (`latency_64_behind_replay`, worst 2.97 µs with none dropped, and
-   `hold_client_rst_during_replay` pass, seed 1). `hold_replay_all_links` and
-   `hold_timeout_silent_server` pass, and so do three protocol-model traces of the hold buffer.
-   Besides: out of context the manager takes 5,180 LUT4, 845 carry cells, 70 LUT RAM blocks,
-   3,961 flip-flops and 20 EBR against the 2,400 LUTs estimated and reaches 123.08, 127.86 and
-   122.29 MHz at seeds 1 to 3 (commit a132fbc, `runs/area-host-hold-cut.md`; 7,552 LUT4, 270 LUT
-   RAM blocks and 94.67 to 96.30 MHz before). Its area cut takes a chain operation a cycle after
+3. The top-level cases of the hold buffer pass (`make testbench`, seed 1, commit ef9530c: 53
+   passed, 0 failed, 1 skipped, 0 known misses). `hold_rate_admission` holds 249 frames and
+   refuses 31 by rate (376,986 bytes against the bucket's 378,468), `hold_rate_overload` 90 and 70
+   (136,260 against 137,408), and `hold_cells_exhausted` takes all 16,384 cells and returns every
+   one. They were known misses until the bench matched each server port's built frames and
+   replayed segments in their own flow's order, as the specification orders them, instead of a
+   flow's replayed segments right behind its own ACK; a replayed segment that overtakes another
+   flow's unfinished replay still fails a case. The rate cases' servers answer one flow a link at
+   a time, because SYN-ACKs that come faster than a link inserts are dropped at the server
+   parser's two-summary channel and counted (`PC_SEGMENT_DROPS`), as specified, and that shortfall
+   stays. The replay phases carry 1.41 and 0.90 Gb/s of payload at the pins (commit 3d81f1a),
+   including the servers' rounds. A single link replays 1,514-byte frames at about 0.36 Gb/s, so
+   data held at the full rate on one or two links drains slower than it was admitted; no case
+   covers that. A lost frame's report is matched by its context index alone: in the linkhold unit
+   test `lost_frame_new_flow`, a listed miss in both variants, a new flow that opens the context
+   and holds data after an `sram` reset loses that data. A side word that fails its parity leaves
+   its chain in use, and the link holding data, until a `core` reset (`side_parity_keeps_chain`).
+   A replay step cancelled and retried replays and pops each frame once (`replay_step_retried`).
+   Besides: out of context the manager's dual-stack build takes 5,401 LUT4, 935 carry cells, 85
+   LUT RAM blocks, 4,031 flip-flops and 23 EBR against the 2,400 LUTs estimated and reaches
+   125.44, 121.40 and 120.45 MHz at seeds 1 to 3 (`runs/ooc-hold-ipv6.md`; 123.75, 124.33 and
+   122.68 before the IPv6 replay, 94.67 to 96.30 MHz before the area cut of
+   `runs/area-host-hold-cut.md`). Its area cut takes a chain operation a cycle after
    it is chosen, allows 13 reads in flight instead of 14, flushes a pair in two cycles and
    copies a job a cycle after its grant; a frame behind a held frame on its client port waits
    while the held frame streams to the manager, up to 8.4 µs behind 1,518 bytes; a lost frame's
@@ -287,45 +292,36 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    device's OE# was found released one cycle too early for the last read of a burst, in the
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
    the top-level testbench have checked that.
-4. The dual-stack variant does not fit the device. With the IPv6 header walk, the ICMPv6
-   rewrite, the IPv6 handshake and the hold manager's writers it packed into 102,401 logic cells
-   and 88,943 flip-flops against 83,640 (CI dry run of commit 7eb91a1). After the area cuts of
-   the link controllers, the lookup engine, the parsers and the hold manager it packs into
-   89,238 logic cells (106.7 %) and 71,934 flip-flops (commit ebf6d38; 89,045 and 72,063 with
-   the register copies kept apart, CI dry runs of 1a1cffd and 585ba0c). The parser cut of the
-   close record's tuple copy and request select (`runs/area-parser-dual-cut.md`) takes it to
-   87,187 logic cells (104.2 %) and 73,447 flip-flops in the CI dry run of 17594a5, whose IPv4
-   variant packs into 68,550 logic cells (82.0 %) and 54,532 flip-flops with the hold manager's
-   replay senders and the lane slices, and `make pack-dual`
-   reports the overrun as a known miss of the pack check. `flow/area.py` on the same synthesis
-   gives 68,536 LUT4 against about 55,000, 18,514 more than the IPv4 variant against the 8,800
-   estimated, in the parsers (+4,379), the cookie engines' whole-round SipHash cores (+3,530),
-   the link controllers' wider contexts and IPv6 frames (+6,739) and the lookup engine's 288-bit
-   tuple selection and compares (+3,882) (specification, section "Logic by unit"). One cookie
-   core that makes a whole SipRound a cycle serves both tuple lengths in place of a second core.
-   Out of context the dual-stack link controller reaches 113.71, 114.43 and 112.02 MHz against
-   120 at seeds 1 to 3 after its area cut (113.31, 116.92 and 115.50 before), its worst paths in
-   the SipHash adders and the pending table's flow compare now that the frame builder's word is
-   formed in two registered halves (`runs/area-link-controller-cut.md`). IPv6 data that reaches
-   a waiting context is refused and counted in `LC_DATA_REFUSED`, because IPv6 hold and replay
-   are not built, and `ipv6_hold_replay` reports itself not run. The dual-stack variant has not
-   been placed.
-5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of
-   commit ebf6d38 gives 50,022 LUT4 and 4,664 carry cells for the IPv4 variant against 46,200
-   LUTs (53,243 LUT4 and 5,450 carry cells on 1c82deb), and 68,536 LUT4 for the dual-stack one
-   against about 55,000. The link controllers take 12,825 LUT4 against 4,800, the lookup engine
-   9,563 against 2,600, the parsers 9,589 against 7,200, the hold-buffer manager 4,630 against
-   2,400 and the host interface 2,691 against 1,400. The area cuts of this tree reached less
-   than was sought: the link controller lost 279 logic cells a link in the IPv4 variant and 535
-   in the dual-stack one against 1,300 and 2,500, because its cost lies in the multiplexers in
-   front of its registers, the SipHash core and the contexts' SECDED code rather than in
-   storage; the lookup engine about 1,320 logic cells against 4,500, its twelve-way tuple
-   selection staying as long as every requester holds its tuple in registers of its own; and the
-   dual-stack parser 28.7 % of its flip-flops and 21.7 % of its logic cells against 35 % and
-   25 %, limited by the close record's own tuple copy and the summary register. The host interface
-   keeps its 2,304 LFSR flip-flops, which the rule that no counter event is lost needs at every
-   rate. The specification's section "Logic by unit" gives every unit against its row and the
-   run records `runs/area-*-cut.md` the steps.
+4. The dual-stack variant packs only just inside the device: 80,354 logic cells of 83,640
+   (96.1 %) and 72,673 flip-flops in the CI dry run of commit 977774f, which leaves the placer no
+   room, and it has never been placed. It packed into 102,401 logic cells with the hold manager's
+   writers (commit 7eb91a1) and into 87,187 (104.2 %) on 17594a5. Since then the dual-stack
+   contexts keep the whole cookie ISN (SECDED(365,355), one more EBR a link), so the server's
+   SYN-ACK, its repeats and every RST to the client take it from the context, only client
+   segments hash, and the whole-round SipHash core is gone (773 logic cells a link,
+   `runs/dual-link-controller.md`); the parser's tuple hash reads the canonical tuple from LUT RAM
+   after the handoff (2,752 logic cells over eight parsers, `runs/area-parser-hash-cut.md`); and
+   the lookup engine lost 979 (`runs/area-lookup-second-cut.md`). The IPv6 hold and replay added
+   70 logic cells to the hold manager (`runs/ooc-hold-ipv6.md`). Out of context the dual-stack
+   link controller reaches 120.60, 118.69 and 123.26 MHz at seeds 1 to 3, seed 2 missing in the
+   frame builder's field lookup, and the dual-stack lookup engine 125.68, 129.25 and 114.22 MHz,
+   seed 3 missing on the output register's load decision (item 23).
+5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of the
+   CI dry run of commit 977774f gives 48,968 LUT4 and 4,533 carry cells for the IPv4 variant
+   against 46,200 LUTs (50,290 and 4,703 on 17594a5), and 60,090 LUT4 for the dual-stack one
+   against about 55,000 (65,901 on 17594a5), 11,122 more than the IPv4 variant against the 8,800
+   estimated. In the IPv4 variant the link controllers take 12,961 LUT4 against 4,800, the lookup
+   engine 8,154 against 2,600, the parsers 9,592 against 7,200, the hold-buffer manager 4,514
+   against 2,400 and the host interface 2,700 against 1,400. The area cuts reached less than was
+   sought: the link controller lost 279 logic cells a link in the IPv4 variant, because its cost
+   lies in the multiplexers in front of its registers, the SipHash core and the contexts' SECDED
+   code rather than in storage, and the IPv4 link controller was not cut again; the lookup engine
+   lost about 1,320 and then 692 logic cells against the 4,500 and 2,000 sought, its twelve-way
+   tuple selection and per-context admission logic staying as long as every requester holds its
+   tuple in registers of its own (`runs/area-lookup-second-cut.md`). The host interface keeps its
+   2,304 LFSR flip-flops, which the rule that no counter event is lost needs at every rate. The
+   specification's section "Logic by unit" gives every unit against its row and the run records
+   `runs/area-*.md` the steps.
 6. The TX MAC shortens the inter-frame gap to 11 bytes while its backlog is above the gap level,
    below the 12 bytes of IEEE 802.3 and above the 8 a receiver must accept (R3). Since the gap
    and drop levels were split (R21), 1,518-byte frames with 1,000 ppm of drift lose one frame in
@@ -453,13 +449,14 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     back to back (its pending count was five bits) and the token bucket cut to a lowered
     HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
     manager are caught on the fixed manager.
-23. The dual-stack lookup engine with its request slices reaches 127.28, 119.80 and 127.63 MHz
+23. The dual-stack lookup engine with its request slices reaches 125.68, 129.25 and 114.22 MHz
     out of context (seeds 1 to 3, `flow/ooc.sh splice_lookup_channels 90`,
-    `runs/area-lookup-cut.md`) against 120 MHz, so seed 2 misses; before the area cut it reached
-    121.46, 118.39 and 108.94 MHz with the same slices. The IPv4 engine reaches 132.21, 125.03
-    and 127.60 MHz. The aging visit's and the stash's deletion counts, the tuple selection's
-    select and the pop flag were taken off the worst paths, and each fix let the next path show
-    within 1 to 2 MHz as the placement moved.
+    `runs/area-lookup-second-cut.md`) against 120 MHz, so seed 3 misses, on the path from the tag
+    queue's head through the fast, slow or speculative load decision into the output register's
+    burst count, with 7.28 ns of its 8.76 ns in routing. Before the second area cut it reached
+    121.64, 123.93 and 118.44 MHz on the present flow, so the cut lowered seed 3. The IPv4 engine
+    reaches 135.30, 122.76 and 125.27 MHz. Each earlier fix of a worst path let the next path
+    show within 1 to 2 MHz as the placement moved.
 24. The dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test (phase
     `rate`, seed 1, reported there as a known miss), against the 11.9 M of minimum frames on
     eight ports; the IPv4 engine answers 12.09 M. Each requester keeps one lookup at a time, and
@@ -477,12 +474,15 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     top-level testbench is built without assertions. A relocation's reservation is taken only in
     a cycle without a new request, so a continuous stream of requests could hold it back.
 26. The planted fault `visit-kept-over-sram-reset` of the lookup unit test is caught only while
-    the test's random timing reaches it: it went uncaught while a new phase shifted that timing,
-    and it is caught again with that phase at the end of its group. The stash's aging walk is
-    now covered by a phase that fills the stash, refuses a 17th insert and ages every entry out
-    against the flow model (commit 198162d), and `make -C tb/unit/lookup planted` catches 16 of
-    its 17 faults. The miss, two requests that share only their second buckets, is a fault added
-    with the area cut whose case no phase builds, and it stays listed.
+    the test's random timing reaches it. The aging phase's resets land inside a visit's wait for
+    its header at 3 of seeds 1 to 13 on the present engine (7 of 13 before its second area cut),
+    so the planted-fault script now runs that fault at seeds 1 to 4 and it is caught at seed 2.
+    That makes the check depend on the seeds chosen rather than fixing it; a phase that resets
+    while a visit waits, on purpose, is the fix and is not written. The stash's aging walk is
+    covered by a phase that fills the stash, refuses a 17th insert and ages every entry out
+    against the flow model (commit 198162d), and `make -C tb/unit/lookup planted` catches 17 of
+    its 18 faults. The miss, two requests that share only their second buckets, is a fault added
+    with the first area cut whose case no phase builds, and it stays listed.
 27. The top-level testbench gives each case 600 s of wall-clock time. In a CI dry run on a machine
     loaded to about 25 jobs on 15 cores, `fin_close_retransmitted` reached that limit and failed,
     while it passes in 91 s (IPv4) and 100 s (dual-stack) in the final dry run. A case is judged
@@ -503,3 +503,24 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     error with a short quote waits up to two cycles longer for its tuple, and in the datapath
     unit test's random mixes the close updates sent moved from 163 to 162 of 164 on the client
     port and from 451 to 452 of 466 on the server port.
+29. A replayed IPv6 segment keeps its extension headers, so it can be up to 314 bytes long, and a
+    64-byte frame right behind one can gain up to 4.36 µs against the 4 µs of the latency budget
+    (design review R27, open). It needs more than 86 bytes of extension headers and TCP header
+    together (82 behind a tag). Refusing to hold IPv6 data whose payload starts after byte 140
+    would close it without refusing any IPv4 frame, but that changes an admission rule of the
+    specification and the flow model and was not done.
+30. In the IPv4 variant a host write that moves the cookie slot counter back, or more than three
+    slots past a pending handshake's cookie, makes the recomputed cookie differ from the one the
+    client holds, so that flow gets a wrong Δ and a wrong RST (design review R28, open, found by
+    reasoning). An IPv4 context keeps only the cookie's fields, so that 2,048 of them fit in 16
+    EBR; the dual-stack contexts keep the whole cookie and are not affected.
+31. The parser's area cut traded speed for area: out of context the parser fell from 159.16,
+    159.16 and 152.35 MHz to 142.78, 144.28 and 146.50 (IPv4) and its worst path at every seed
+    now starts at the frame buffer's block RAM output, whose clock-to-output delay is 4.26 ns
+    (`runs/area-parser-hash-cut.md`). An IPv6 tuple hash now ends 16 cycles later than before,
+    and at line rate an IPv6 segment's first word in to first word out rose from 97 to 109
+    cycles in the datapath unit test, its receive backlog staying at one word. A frame that is not
+    forwarded is now streamed out of the buffer and dropped, so it holds the egress for its own
+    length, and in the server port's random mix 441 of 466 close updates are sent against 450
+    before, the rest dropped and counted. The dual-stack parser still holds the tuple in
+    flip-flops three times, and the top level's segment slice a fourth.

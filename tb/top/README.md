@@ -39,7 +39,7 @@ engine, built; the context takeover (R19) and the repeated SYN-ACK (M2) of the l
 built; the port parser's ICMP error rewrite (R9) and unchecked TCP rule, built. It also
 lists the delete after the insert of a freed context (M6), built, which only the design shows,
 and the four dual-stack rules, which the IPv4 variant never applies: the port parser's IPv6 header
-walk and ICMPv6 rewrite, built, and the IPv6 handshake frames and IPv6 hold, not built.
+walk and ICMPv6 rewrite, the IPv6 handshake frames, the stored cookie and IPv6 hold, all built.
 The bench's model follows the rules as built, so that every other case keeps checking the design
 byte for byte, and a case that needs a rule (`TB_CASE_NEEDS`) is skipped with its reason until it
 is switched on. A rule is switched on in `built_rules.h` in the commit that lands its RTL, and the
@@ -487,9 +487,9 @@ unit test `insert_refused` ("no ACK to the server for a refused insert").
 
 The five traces of level `unit` (`pipeline_*`) are not replayed. They place OPEN, APPEND,
 SYN_ACK, TIMEOUT and DEQUEUE events at the read stage of one link's pending table in chosen
-core cycles, and check the cells of the held chains and the free list. APPEND and DEQUEUE need the
-hold-buffer manager, which is not built, the one-cycle spacing cannot be set from the pins through
-the parsers and the segment channel, and the cells are not visible at the pins. They belong to a
+core cycles, and check the cells of the held chains and the free list. The one-cycle spacing
+cannot be set from the pins through the parsers and the segment channel, and the cells are not
+visible at the pins. They belong to a
 testbench of the pending table.
 
 The replayer was seen to fail on bad input. A copy of `flow_reopen_on_data` whose line 23 expects
