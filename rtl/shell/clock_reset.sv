@@ -17,7 +17,7 @@ module clock_reset (
   output logic       core_reset,
   output logic       sram_clk,
   output logic       sram_capture_clk,
-  output logic       sram_reset,
+  output logic [1:0] sram_reset,
   output logic [2:0] pll_locked
 );
 
@@ -100,7 +100,7 @@ module clock_reset (
 
   // Domain resets
   logic tx_hold, core_hold, sram_hold;
-  logic [2:0] tx_release, core_release, sram_release;
+  logic [2:0] tx_release, core_release;
 
   assign tx_hold = !tx_locked || !system_reset_n;
   assign core_hold = !core_locked || !system_reset_n;
@@ -120,16 +120,11 @@ module clock_reset (
       core_release <= {core_release[1:0], 1'b0};
   end
 
-  always_ff @(posedge sram_clk or posedge sram_hold) begin
-    if (sram_hold)
-      sram_release <= '1;
-    else
-      sram_release <= {sram_release[1:0], 1'b0};
-  end
+  // The two SRAM controllers lie on opposite sides of the die, so each takes its own copy.
+  reset_tree #(.STAGES(3), .COPIES(2)) sram_reset_tree (.clk(sram_clk), .async_reset(sram_hold), .reset(sram_reset));
 
   assign tx_reset = tx_release[2];
   assign core_reset = core_release[2];
-  assign sram_reset = sram_release[2];
 
   // Lock status in core, bit order of the STATUS register
   sync_bit tx_locked_sync   (.clk(core_clk), .reset(core_reset), .d(tx_locked),   .q(pll_locked[0]));

@@ -54,7 +54,8 @@ module synproxy_top
   // Clocks and resets
   logic tx_clk, tx_clk_90, tx_reset;
   logic core_clk, core_reset;
-  logic sram_clk, sram_capture_clk, sram_reset;
+  logic sram_clk, sram_capture_clk;
+  logic [1:0] sram_reset;
   logic [2:0] pll_locked;
 
   clock_reset clocks (
@@ -127,7 +128,7 @@ module synproxy_top
   logic            splice_unused_oe_n;
 
   zbt_controller #(.DATA_W(72), .CLOCK_OUTPUTS(2)) splice_memory (
-    .sram_clk, .sram_capture_clk, .sram_reset,
+    .sram_clk, .sram_capture_clk, .sram_reset(sram_reset[0]),
     .core_clk, .core_reset,
     .request_valid(splice_request_valid), .request_ready(splice_request_ready), .request(splice_request),
     .response_valid(splice_response_valid), .response(splice_response),
@@ -145,7 +146,7 @@ module synproxy_top
   logic            hold_sram_in_reset;
 
   zbt_controller #(.DATA_W(36)) hold_memory (
-    .sram_clk, .sram_capture_clk, .sram_reset,
+    .sram_clk, .sram_capture_clk, .sram_reset(sram_reset[1]),
     .core_clk, .core_reset,
     .request_valid(hold_request_valid), .request_ready(hold_request_ready), .request(hold_request),
     .response_valid(hold_response_valid), .response(hold_response),

@@ -363,7 +363,7 @@ void Bench::after_evaluate() {
   for (int bank = 0; bank < 2; ++bank) {
     SramPins pins;
     read_pins_sram(bank, pins);
-    sram_[bank]->in_reset_window = root->synproxy_top__DOT__sram_reset;
+    sram_[bank]->in_reset_window = (root->synproxy_top__DOT__sram_reset >> bank) & 1;
     sram_[bank]->observe(now_, pins, sram_before_[bank]);
     sram_before_[bank] = pins;
   }

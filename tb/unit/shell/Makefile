@@ -10,7 +10,7 @@ OVERRIDE_WITH ?=
 sources = $(if $(OVERRIDE_FILE),$(patsubst $(OVERRIDE_FILE),$(OVERRIDE_WITH),$(1)),$(1))
 
 FIFO_SOURCES := $(ROOT)/rtl/common/async_fifo.sv
-CLOCK_SOURCES := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/shell/clock_reset.sv
+CLOCK_SOURCES := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/reset_tree.sv $(ROOT)/rtl/shell/clock_reset.sv
 PORT_SOURCES := $(ROOT)/rtl/common/synproxy_pkg.sv $(ROOT)/rtl/common/async_fifo.sv \
                 $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/pulse_sync.sv \
                 $(ROOT)/rtl/shell/mac_crc32.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_tree.sv \

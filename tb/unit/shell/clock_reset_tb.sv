@@ -7,11 +7,15 @@ module clock_reset_tb;
   logic left_run = 1'b1, right_run = 1'b1, top_run = 1'b1;
   logic system_reset_n = 1'b0;
   logic tx_clk, tx_clk_90, tx_reset, core_clk, core_reset;
-  logic sram_clk, sram_capture_clk, sram_reset;
+  logic sram_clk, sram_capture_clk;
+  logic [1:0] sram_reset;
+  logic sram_reset_first;
   logic [2:0] pll_locked;
   int   errors = 0;
 
   clock_reset dut (.*);
+
+  always @(sram_reset) sram_reset_first = sram_reset[0];
 
   // References, each slightly off 25 MHz
   always #20001 if (left_run) clk25_left = ~clk25_left;
@@ -53,7 +57,7 @@ module clock_reset_tb;
   endtask
 
   task automatic expect_resets(logic tx, logic core, logic sram, string when);
-    if ({tx_reset, core_reset, sram_reset} !== {tx, core, sram})
+    if ({tx_reset, core_reset, sram_reset} !== {tx, core, {2{sram}}})
       fail($sformatf("%s: resets tx %b core %b sram %b", when, tx_reset, core_reset, sram_reset));
   endtask
 
@@ -89,7 +93,7 @@ module clock_reset_tb;
     fork
       release_edges("tx", tx_clk, tx_reset, 2);
       release_edges("core", core_clk, core_reset, 2);
-      release_edges("sram", sram_clk, sram_reset, 2);
+      release_edges("sram", sram_clk, sram_reset_first, 2);
     join
     #100000;
     expect_resets(0, 0, 0, "running");
