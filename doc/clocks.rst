@@ -159,6 +159,12 @@ and its crossings from up to 30 tiles away (run record *Shell long paths*). The 
 registers named ``copies`` under a reset instance, which the synthesis script keeps apart as it
 does the bridges.
 
+The ``sram`` domain reset itself leaves ``clock_reset`` in two copies, one for each SRAM
+controller, since the two controllers sit on opposite sides of the die. nextpnr times the
+assertion into a bridge's set input as an ordinary ``sram`` path, and with one register the
+80 % placement of commit 977774f estimated it at 8.93 ns from the hold SRAM side to the splice
+SRAM controller (run record *Placement at 80 % after the area cuts*).
+
 =============================  =======================================  ==========
 Module (instances)             Bridges                                  Domain
 =============================  =======================================  ==========
