@@ -1402,8 +1402,8 @@ fails refuses it and counts its cause on the link:
 ===  ======================================================  ==========================
 #    Check                                                   Refusal counted in
 ===  ======================================================  ==========================
-1    *L* is at most 1,532 bytes, and the TCP header starts   ``LC_DATA_REFUSED``
-     at most 127 bytes into the frame
+1    *L* is at most 1,532 bytes, the TCP offset is at most   ``LC_DATA_REFUSED``
+     127 bytes, and the payload offset is at most 140 bytes
 2    the flow's hold count plus *n* is at most the flow      ``LC_HOLD_REFUSED_FLOW``
      cell limit (HOLD_LIMITS [19:16])
 3    the token bucket holds at least *L* bytes               ``LC_HOLD_REFUSED_RATE``
@@ -1412,8 +1412,17 @@ fails refuses it and counts its cause on the link:
 5    the free list holds at least *n* cells                  ``LC_HOLD_REFUSED_CELLS``
 ===  ======================================================  ==========================
 
-The TCP header's position matters only for IPv6 segments with extension headers, because the
-header word's TCP offset has seven bits and an IPv4 TCP header starts by byte 78.
+The TCP offset and the payload offset are the numbers of frame bytes ahead of the TCP header and
+ahead of the TCP payload, counted from the first byte of the destination MAC address, so a VLAN
+tag counts. They are the fields of the header word above. The TCP offset must fit the field's
+seven bits. The payload offset limit keeps every replayed segment within 268 bytes, which keeps the
+latency budget of a 64-byte frame sent right behind it (section *Latency at the pins*, design
+review R27). Both position checks apply in both variants, but only an IPv6 segment with extension
+headers can fail them. An IPv4 TCP header starts by byte 78, and an IPv4 payload starts by byte 138 even
+with a tag, 40 bytes of IPv4 options and a 60-byte TCP header. An IPv6 payload starts after byte
+140 when the extension headers and the TCP header together are longer than 86 bytes, or 82 bytes
+behind a tag. Its payload offset is 54 or 58 plus a multiple of four, so an IPv6 segment whose
+payload starts at byte 138 can be held, and one whose payload starts at byte 142 is refused.
 
 An admitted frame takes *L* bytes from the bucket and *n* cells from the free list, is appended
 to the flow's chain and counts ``LC_DATA_HELD``. A refused segment is dropped. It still counts
@@ -1516,8 +1525,9 @@ and the TX MAC pads it to 60 bytes. Every word of a segment is in its link's rep
 before the segment is offered, so it enters the TX FIFO at one lane word a cycle and cannot
 underrun. The largest replayed segment is 266 bytes (138 bytes of headers with a tag and the largest options,
 and 128 of payload), and an untagged segment without options is 182 bytes. An IPv6 segment
-is 202 bytes untagged without extension headers or options, and at most 314 bytes (a 60-byte TCP
-header starting at byte 126, and 128 bytes of payload). ``LC_REPLAY_SEGMENTS``
+is 202 bytes untagged without extension headers or options, and at most 266 bytes, as an IPv4
+one. Admission refuses data whose payload starts after byte 140, and an IPv6 payload offset is 54
+or 58 plus a multiple of four, so a held IPv6 payload starts by byte 138. ``LC_REPLAY_SEGMENTS``
 counts a replayed segment when its last word is taken by the server port's egress arbiter, and
 ``PC_LOCAL_SENT`` counts it with the built frames.
 
@@ -1612,7 +1622,8 @@ IPv6 segments
 In the dual-stack variant, IPv6 segments are held and replayed under the rules above, with the
 IPv6 rows of the replay table and the position check of admission. The parser marks a segment
 whose TCP header starts at byte 128 or later, and the link controller refuses its data in the
-first check of admission (``LC_DATA_REFUSED``). The held frame is stored as an IPv4 frame is,
+first check of admission (``LC_DATA_REFUSED``). The same check refuses data whose payload starts
+after byte 140. The held frame is stored as an IPv4 frame is,
 extension headers included, and its header word gives the TCP offset that the replay needs.
 
 The replay engine tells an IPv6 frame by its EtherType, 0x86DD after the source MAC or after the
@@ -1808,9 +1819,9 @@ registers document. The rules that decide them are these:
   SYN-ACKs that hit and do not qualify as repeated, server RSTs without a context, and, in
   the IPv4 variant only, a segment marked IPv6, which its parser never hands over. It would also count a summary of a kind that its port never sends, which the parser does not
   produce. A segment without payload or FIN that matches a context counts nothing.
-  ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame above 1,532 bytes
-  or with its TCP header beyond byte 127 that would be held, and a frame whose append found its
-  context gone. Every other candidate for
+  ``LC_DATA_REFUSED`` counts a FIN on a waiting or replaying context, a frame that would be held
+  and is above 1,532 bytes, has its TCP header beyond byte 127 or has its payload beyond byte 140,
+  and a frame whose append found its context gone. Every other candidate for
   holding counts exactly one of ``LC_DATA_HELD``, ``LC_HOLD_REFUSED_FLOW``,
   ``LC_HOLD_REFUSED_RATE``, ``LC_HOLD_REFUSED_QUOTA`` and ``LC_HOLD_REFUSED_CELLS``.
   ``LC_SERVER_RST`` and ``LC_CLIENT_RST`` count only segments that match a context. ``LC_CONTEXT_TAKEN`` counts the
@@ -2113,7 +2124,8 @@ FIFO, and two more (22 ns) to the lookup of a spliced frame. Two waits can come 
   replayed segment of 128 payload bytes is 206 bytes on the wire untagged without options
   (182 + 4 FCS + 8 preamble + 12 gap, 1.65 µs) and up to 290 bytes (2.32 µs) with a tag and the
   largest options. An IPv6 segment is 226 bytes on the wire (1.81 µs) untagged without
-  extension headers or options, and up to 338 bytes (2.70 µs) with its TCP header at byte 126;
+  extension headers or options, and at most 290 bytes (2.32 µs) as well, because data whose
+  payload starts after byte 140 is not held (section *Admission*);
 * a backlog of forwarded frames in the TX FIFO, which clock drift builds up, or a burst of
   frames that waited for their lookups.
 
@@ -2142,10 +2154,12 @@ first reads empty, at most the 33 words in the TX MAC and the 3 uncounted words 
 sent, at most 36 × 24.9 ns + 176 ns = 1,072 ns on the wire. Every frame among them is whole, so the
 TX MAC sends them without a pause, and at most 183 ns of them remain when the segment starts. A
 forwarded frame right behind the segment then has at most 0.18 + 2.32 = 2.50 µs ahead of it, within
-the 2.52 µs, for the largest IPv4 segment. That holds for a segment of up to 268 bytes, so for
-every IPv6 segment whose payload starts by byte 140, which covers every IPv6 frame without
-extension headers. Behind the largest IPv6 segment a forwarded frame has up to 0.18 + 2.70 =
-2.88 µs ahead of it, over the slack (design review R27). Waiting at the boundary does not lengthen that, because the
+the 2.52 µs, for the largest IPv4 segment. That holds for a segment of up to 268 bytes, whose
+payload starts by byte 140, and admission refuses data whose payload starts later. Without that
+check a replayed IPv6 segment, which keeps every extension header, could be 314 bytes with its
+TCP header at byte 126 and 40 bytes of TCP options, 338 bytes on the wire (2.70 µs). A forwarded
+frame right behind it would have up to 0.18 + 2.70 = 2.88 µs ahead of it, over the slack, and a
+64-byte frame would gain 4.36 µs (design review R27). Waiting at the boundary does not lengthen the wait, because the
 TX FIFO drains at the wire's rate meanwhile. The price is replay rate: the port's wire idles for up
 to about 0.5 µs before each segment (the 889 ns less what the TX MAC still held), so a server
 port replays an untagged segment without options about every 2.2 µs, about 0.47 Gb/s of payload.
@@ -2166,10 +2180,8 @@ Frame                             Budget       Worst case as built
                                                2.3 µs behind one built frame of release 1 in
                                                an otherwise empty TX FIFO
 64-byte spliced frame right       4 µs         1.48 µs + at most 2.50 µs ahead = 3.98 µs
-behind a replayed segment
-64-byte spliced frame right       4 µs         1.48 µs + at most 2.88 µs ahead = 4.36 µs, over
-behind an IPv6 segment of more                 the budget
-than 268 bytes
+behind a replayed segment,
+IPv4 or IPv6
 ================================  ===========  ===============================================
 
 Both worst cases are derived. The testbench case ``latency_64_with_drift_backlog`` (seed 1, with
@@ -2496,9 +2508,6 @@ The RTL falls short of the plan or of the protocol models in these places:
   94.67, 96.30 and 90.81 MHz on the same flow, its worst path from the link engine's round-robin
   choice of a chain operation to the engine's state (run record *Area of the host interface and the
   hold manager*);
-* a 64-byte frame right behind a replayed IPv6 segment of more than 268 bytes, which needs
-  extension headers and a TCP header of more than 86 bytes together (82 tagged), can gain up to
-  4.36 µs against the 4 µs budget (section *Latency at the pins*, design review R27);
 * a lost frame is reported by its context index, and the operation that frees its chain
   compares no flow. A context freed and opened again by another flow between the ``sram``
   reset and that operation loses the new flow's held data. In the unit test of the link
