@@ -32,6 +32,7 @@ struct ModelRules {
   bool icmp_rewrite = true;                // else every ICMP error is bridged
   bool unchecked_tcp = true;               // else client TCP the parser cannot check is bridged,
                                            // and POLICY bit 1 reads 0
+  bool hold_payload_limit = true;          // else data is held wherever its payload starts
 
   // Dual-stack rules, which the IPv4 variant never applies
   bool ipv6_walk = true;       // else IPv6 is parsed as in the IPv4 variant: client IPv6 that may carry

@@ -975,6 +975,12 @@ void FlowModel::State::hold_candidate(int link, Context& context, const Segment&
   frame.bytes.assign(segment.bytes->begin(), segment.bytes->begin() + long(segment.payload_start + segment.payload_length));
   frame.tcp_offset = uint32_t(segment.tcp_start);
   frame.payload_offset = uint32_t(segment.payload_start);
+  // Admission's first check, with the length in the store. The link controller decides the
+  // payload offset and the hold manager never sees it, so the store does not check it.
+  if (rules.hold_payload_limit && frame.payload_offset > detail::kHoldPayloadOffsetLimit) {
+    link_count(link, LC_DATA_REFUSED);
+    return;
+  }
   const LinkConfig& config = links[link];
   switch (hold.admit(link, context.chain, std::move(frame), config.flow_cell_limit, config.cell_quota, true)) {
     case Admission::Held: link_count(link, LC_DATA_HELD); break;

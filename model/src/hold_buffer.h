@@ -13,6 +13,7 @@ constexpr uint32_t kHoldCells = 16384;
 constexpr uint32_t kCellWords = 128;
 constexpr size_t kHoldLengthLimit = 1532;
 constexpr uint32_t kHoldTcpOffsetLimit = 127;  // the header word's seven-bit TCP offset
+constexpr uint32_t kHoldPayloadOffsetLimit = 140;  // replayed segments within the latency budget
 constexpr size_t kChunkBytes = 128;
 constexpr int kHoldLinks = 4;
 

@@ -130,6 +130,7 @@ package synproxy_pkg;
   localparam int CELL_W = 14;
   localparam int HOLD_CELLS = 1 << CELL_W;
   localparam int HOLD_FRAME_MAX = 1532;    // longest stored frame, three cells
+  localparam int HOLD_PAYLOAD_MAX = 140;   // latest payload offset of a held frame
 
   typedef logic [CELL_W-1:0] cell_t;
 

@@ -288,6 +288,7 @@ module link_controller
   logic client_reopen;
   logic client_is_syn, client_wants_cookie, client_is_hit, client_table_verdict;
   logic [10:0] client_length;
+  logic client_offset_refused;
   logic [1:0] client_cells;
   logic [2:0][CELL_W-1:0] client_cell_list;
   logic result_admit, result_forward;
@@ -329,6 +330,11 @@ module link_controller
           client_cookie_valid <= 1'b0;
           client_length <= 11'(16'(client.payload_offset) + client.payload_length);
           client_cells <= hold_cells_of(11'(16'(client.payload_offset) + client.payload_length));
+          // A held frame's header word has no room for a TCP header that starts past byte 127,
+          // and a payload that starts past byte 140 makes replayed segments too long for the
+          // latency budget of the frames behind them.
+          client_offset_refused <= (IPV6_ENABLE && client.tcp_offset_overflow) ||
+                                   client.payload_offset > 8'(HOLD_PAYLOAD_MAX);
 
           if (client.ipv6 && !IPV6_ENABLE) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
@@ -1250,7 +1256,7 @@ module link_controller
     logic [2:0][CELL_W-1:0] cell_list;
     logic [7:0]             payload_offset;
     logic [6:0]             tcp_offset;
-    logic                   tcp_offset_overflow;
+    logic                   offset_refused;
     logic [1:0]             pop_cells;
   } operand_t;
 
@@ -1290,7 +1296,7 @@ module link_controller
                      neighbour: client_neighbour,
                      client_hit: client_is_hit, length: client_length, cells: client_cells,
                      cell_list: client_cell_list, payload_offset: client.payload_offset,
-                     tcp_offset: client.tcp_offset, tcp_offset_overflow: IPV6_ENABLE && client.tcp_offset_overflow,
+                     tcp_offset: client.tcp_offset, offset_refused: client_offset_refused,
                      pop_cells: replay_pop_cells};
 
   // Ops of the tracker and the sweep compare nothing, so the op in C compares the client's or the
@@ -1412,8 +1418,7 @@ module link_controller
     // Data: held by the opening segment or a context that follows the hold rules
     client_candidate = is_client && !operand.rst && !operand.fin && operand.data &&
                        (held_rules || client_open);
-    // A held frame's header word has no room for a TCP header that starts past byte 127.
-    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX) || operand.tcp_offset_overflow;
+    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX) || operand.offset_refused;
     candidate_over_limit = cells_over_limit || (!client_open && held_count > held_room);
     candidate_refused = client_candidate && candidate_too_long;
     client_admit = client_candidate && !candidate_refused && !candidate_over_limit;

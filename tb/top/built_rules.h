@@ -21,6 +21,7 @@ inline BuiltRules built_rules() {
   rules.repeated_synack = true;              // link controller (M2)
   rules.icmp_rewrite = true;                 // port parser (R9)
   rules.unchecked_tcp = true;                // port parser
+  rules.hold_payload_limit = true;           // link controller (R27)
   rules.delete_after_freed_insert = true;    // link controller (M6)
   rules.ipv6_walk = true;                    // port parser, dual-stack
   rules.icmpv6_rewrite = true;               // port parser, dual-stack
