@@ -479,13 +479,16 @@ Findings of our own studies and tests
        extension headers does.
      - low (needs extension headers and a TCP header of more than 86 bytes together, 82
        tagged)
-     - None built. Refusing to hold IPv6 data whose payload starts after byte 140, a check that
-       no IPv4 frame can fail, would keep the budget. It is a rule of admission and the flow
-       model's, so it is left for a change of the specification.
-     - open
-     - derived in the specification, *Latency at the pins*; no testbench case sends a 64-byte
-       frame behind such a segment. ``ipv6_hold_replay`` replays 266-byte segments (payload at
-       byte 138) and checks their bytes, not the latency behind them
+     - Admission's first check refuses client data whose payload starts after byte 140 of the
+       frame (``LC_DATA_REFUSED``), so a replayed segment is at most 268 bytes in both variants.
+       No IPv4 frame can fail the check. The link controller decides it with the byte-127 check,
+       and the flow model carries it as its rule ``hold_payload_limit``.
+     - fixed, test planned
+     - planned: testbench case ``ipv6_hold_payload_after_140_refused`` (dual-stack). Derived in
+       the specification, *Admission* and *Latency at the pins*. ``ipv6_hold_replay`` replays
+       266-byte segments (payload at byte 138) and checks their bytes, not the latency behind
+       them. The linkhold unit test ``ipv6_held_and_replayed`` (dual-stack) still expects a frame
+       whose payload starts at byte 186 to be held, and fails since the fix
    * - R28
      - A host write that moves the slot counter back, or more than three above the counter
        value of a pending handshake's cookie, makes the cookie recomputed for its SYN-ACK

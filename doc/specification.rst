@@ -1635,14 +1635,19 @@ extension header.
 The IPv4 variant builds the hold manager without the IPv6 replay, since its link controllers
 never hold an IPv6 frame.
 
-Two unit test phases check the rules above, and both pass. The
+Two unit test phases check the rules above. The
 hold manager's ``ipv6_hold_and_replay`` holds untagged and tagged IPv6 frames behind up to
 72 bytes of extension headers, one with its TCP header at byte 126 (the deepest that whole
 extension headers allow without a tag) and one of 1,532 bytes, and compares their stored words
-and replayed segments with the flow model and with field checks of the replay table. The joined
+and replayed segments with the flow model and with field checks of the replay table. It drives
+the manager alone, which does not check positions, and it passes. The joined
 link controller and hold manager's ``ipv6_held_and_replayed`` (dual-stack variant) holds two such
 frames of an IPv6 flow, replays them after its IPv6 ACK, and expects a frame whose TCP header
-starts at byte 134 and one of 1,533 bytes to be refused (``LC_DATA_REFUSED``).
+starts at byte 134 and one of 1,533 bytes to be refused (``LC_DATA_REFUSED``). Its second frame
+has its TCP header at byte 126 and 40 bytes of TCP options, so its payload starts at byte 186,
+and the link controller refuses it under the payload offset limit. The phase expects that frame
+to be held and fails (run of commit de12c58: ``LC_DATA_REFUSED`` 3 against 2 expected, one frame
+held of two). Its expectations have not been changed to the limit yet.
 
 Protocol rules
 ~~~~~~~~~~~~~~
