@@ -293,6 +293,12 @@ module link_controller
   logic [2:0][CELL_W-1:0] client_cell_list;
   logic result_admit, result_forward;
 
+  // Payload offset above 140 (8'b1000_1100). It is written out bit by bit because synthesis maps a
+  // compare with a constant to a carry chain, five cells and a dozen LUTs more a link.
+  function automatic logic payload_late(input logic [7:0] offset);
+    return offset[7] && (offset[6:4] != 3'd0 || (offset[3:2] == 2'b11 && offset[1:0] != 2'd0));
+  endfunction
+
   assign client_segment_ready = client_state == CLIENT_IDLE && !clearing && !reset;
   assign client_is_syn = client.kind == SEGMENT_CLIENT_SYN;
   assign client_is_hit = client.kind == SEGMENT_CLIENT_HIT;
@@ -334,7 +340,7 @@ module link_controller
           // and a payload that starts past byte 140 makes replayed segments too long for the
           // latency budget of the frames behind them.
           client_offset_refused <= (IPV6_ENABLE && client.tcp_offset_overflow) ||
-                                   client.payload_offset > 8'(HOLD_PAYLOAD_MAX);
+                                   payload_late(client.payload_offset);
 
           if (client.ipv6 && !IPV6_ENABLE) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
@@ -1666,6 +1672,13 @@ module link_controller
   end
 
 `ifndef SYNTHESIS
+  // The written-out payload limit agrees with the package's for every offset.
+  initial begin
+    for (int offset = 0; offset < 256; offset++)
+      assert (payload_late(8'(offset)) == (offset > HOLD_PAYLOAD_MAX))
+        else $error("link_controller: payload limit written out wrong at offset %0d", offset);
+  end
+
   // Every other event has one source at most in a cycle.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < LINK_COUNTERS; counter++) begin
