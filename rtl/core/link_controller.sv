@@ -288,9 +288,16 @@ module link_controller
   logic client_reopen;
   logic client_is_syn, client_wants_cookie, client_is_hit, client_table_verdict;
   logic [10:0] client_length;
+  logic client_offset_refused;
   logic [1:0] client_cells;
   logic [2:0][CELL_W-1:0] client_cell_list;
   logic result_admit, result_forward;
+
+  // Payload offset above 140 (8'b1000_1100). It is written out bit by bit because synthesis maps a
+  // compare with a constant to a carry chain, five cells and a dozen LUTs more a link.
+  function automatic logic payload_late(input logic [7:0] offset);
+    return offset[7] && (offset[6:4] != 3'd0 || (offset[3:2] == 2'b11 && offset[1:0] != 2'd0));
+  endfunction
 
   assign client_segment_ready = client_state == CLIENT_IDLE && !clearing && !reset;
   assign client_is_syn = client.kind == SEGMENT_CLIENT_SYN;
@@ -329,6 +336,11 @@ module link_controller
           client_cookie_valid <= 1'b0;
           client_length <= 11'(16'(client.payload_offset) + client.payload_length);
           client_cells <= hold_cells_of(11'(16'(client.payload_offset) + client.payload_length));
+          // A held frame's header word has no room for a TCP header that starts past byte 127,
+          // and a payload that starts past byte 140 makes replayed segments too long for the
+          // latency budget of the frames behind them.
+          client_offset_refused <= (IPV6_ENABLE && client.tcp_offset_overflow) ||
+                                   payload_late(client.payload_offset);
 
           if (client.ipv6 && !IPV6_ENABLE) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
@@ -1250,7 +1262,7 @@ module link_controller
     logic [2:0][CELL_W-1:0] cell_list;
     logic [7:0]             payload_offset;
     logic [6:0]             tcp_offset;
-    logic                   tcp_offset_overflow;
+    logic                   offset_refused;
     logic [1:0]             pop_cells;
   } operand_t;
 
@@ -1290,7 +1302,7 @@ module link_controller
                      neighbour: client_neighbour,
                      client_hit: client_is_hit, length: client_length, cells: client_cells,
                      cell_list: client_cell_list, payload_offset: client.payload_offset,
-                     tcp_offset: client.tcp_offset, tcp_offset_overflow: IPV6_ENABLE && client.tcp_offset_overflow,
+                     tcp_offset: client.tcp_offset, offset_refused: client_offset_refused,
                      pop_cells: replay_pop_cells};
 
   // Ops of the tracker and the sweep compare nothing, so the op in C compares the client's or the
@@ -1412,8 +1424,7 @@ module link_controller
     // Data: held by the opening segment or a context that follows the hold rules
     client_candidate = is_client && !operand.rst && !operand.fin && operand.data &&
                        (held_rules || client_open);
-    // A held frame's header word has no room for a TCP header that starts past byte 127.
-    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX) || operand.tcp_offset_overflow;
+    candidate_too_long = operand.length > 11'(HOLD_FRAME_MAX) || operand.offset_refused;
     candidate_over_limit = cells_over_limit || (!client_open && held_count > held_room);
     candidate_refused = client_candidate && candidate_too_long;
     client_admit = client_candidate && !candidate_refused && !candidate_over_limit;
@@ -1661,6 +1672,13 @@ module link_controller
   end
 
 `ifndef SYNTHESIS
+  // The written-out payload limit agrees with the package's for every offset.
+  initial begin
+    for (int offset = 0; offset < 256; offset++)
+      assert (payload_late(8'(offset)) == (offset > HOLD_PAYLOAD_MAX))
+        else $error("link_controller: payload limit written out wrong at offset %0d", offset);
+  end
+
   // Every other event has one source at most in a cycle.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < LINK_COUNTERS; counter++) begin
