@@ -1172,17 +1172,22 @@ void test_lost_frame_new_flow() {
 }
 
 // IPv6 data of the dual-stack variant is held and replayed under the rules of IPv4 data. Two frames
-// behind extension headers, the second with its TCP header at byte 126, the deepest that whole
-// extension headers allow untagged, are held and replayed after the flow's IPv6 ACK with their
-// extension headers and each chunk's payload length. Admission's first check refuses a frame whose
-// TCP header starts at byte 134 and one of 1,533 bytes, and the context and held frames stay.
+// behind extension headers, the second with its payload at byte 138, the deepest that whole
+// extension headers allow untagged under the payload limit, are held and replayed after the flow's
+// IPv6 ACK with their extension headers and each chunk's payload length. Admission's first check
+// refuses a frame whose payload starts at byte 146 or 186, one whose TCP header starts at byte 134
+// and one of 1,533 bytes, and the context and held frames stay.
 void test_ipv6_held_and_replayed() {
   bench->reset();
   Peer a = make_peer6("flow A", 11);
   send_syn(a);
   EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400, 24) == VERDICT_HOLD, "the opening IPv6 data not held");
-  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1300, 72, 40) == VERDICT_HOLD,
-         "the IPv6 frame with its TCP header at byte 126 not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1300, 64) == VERDICT_HOLD,
+         "the IPv6 frame with its payload at byte 138 not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 200, 72) == VERDICT_DROP,
+         "the IPv6 frame with its payload at byte 146 not refused");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 200, 72, 40) == VERDICT_DROP,
+         "the IPv6 frame with its payload at byte 186 not refused");
   EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 300, 80) == VERDICT_DROP,
          "the IPv6 frame with its TCP header at byte 134 not refused");
   EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1395, 64) == VERDICT_DROP, "the 1,533-byte IPv6 frame not refused");
@@ -1205,7 +1210,7 @@ void test_ipv6_held_and_replayed() {
   check_all_free("after the IPv6 replay");
   check_counts("after the IPv6 replay",
                {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
-                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 2}, {LC_DATA_REFUSED, 2}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 2}, {LC_DATA_REFUSED, 4}, {LC_REPLAY_SEGMENTS, replayed_count()}},
                {{HC_FRAMES_WRITTEN, 2}, {HC_FRAMES_REPLAYED, 2}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 4}});
 }
 
