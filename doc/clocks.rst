@@ -179,8 +179,15 @@ Module (instances)             Bridges                                  Domain
 ``synproxy_top``               ``g_path[P].path_reset_bridge`` (8),     ``core``
                                ``g_path[P].parser_reset_bridge`` (8,
                                3 copies),
-                               ``g_link[L].link_reset_bridge`` (4)
+                               ``g_link[L].link_reset_bridge`` (4,
+                               5 copies)
 =============================  =======================================  ==========
+
+Each link controller's bridge gives five copies: one for the controller's own logic, one each
+for its frame builder, cookie engine and pending table, and one for the lookup engine's requester
+reset of that link. With a single register, the frame builder's reset was the launch of the worst
+``core`` path in two placements of the 80 % netlist, crossing 60 columns to the splice request
+registers (run record *Block RAM anchors at 80 %*).
 
 Each port parser has a bridge of its own, because the path bridge also serves the port's slices
 and arbiter, and the placement of commit a8e21e4 put it 76 tiles from the parser, at the head of

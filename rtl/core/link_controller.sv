@@ -13,7 +13,7 @@ module link_controller
   parameter bit IPV6_ENABLE = 1'b0
 ) (
   input  logic                     clk,
-  input  logic                     reset,
+  input  logic [3:0]               reset_copies,
   input  link_config_t             link_config,
   input  logic                     tick,
   input  logic [31:0]              time_ticks,
@@ -62,6 +62,12 @@ module link_controller
   output lane_t                    server_local_word,
   output logic [LINK_COUNTERS-1:0] events
 );
+  // The reset arrives as four copies of the bridge's last stage, one for the controller's own
+  // logic and one each for the frame builder, the cookie engine and the pending table, so that
+  // no single register has to reach the whole link in one cycle.
+  logic reset;
+  assign reset = reset_copies[0];
+
   localparam int ADDR_W = IPV6_ENABLE ? 128 : 32;
   localparam int INDEX_W = IPV6_ENABLE ? 9 : 11;
   localparam int CONTEXTS = 1 << INDEX_W;
@@ -897,7 +903,7 @@ module link_controller
   lane_t [1:0] local_word;
 
   frame_builder #(.IPV6_ENABLE(IPV6_ENABLE)) builder (
-    .clk, .reset, .link_config,
+    .clk, .reset(reset_copies[1]), .link_config,
     .request_valid(frame_valid), .request_ready(builder_ready), .slot_free(builder_slot_free),
     .request(frame),
     .frame_valid(local_valid), .frame_ready(local_ready), .frame_word(local_word),
@@ -969,7 +975,7 @@ module link_controller
 
   /* verilator lint_off PINCONNECTEMPTY */
   cookie_engine #(.IPV6_ENABLE(IPV6_ENABLE)) cookies (
-    .clk, .reset, .slot_counter, .key_current, .key_previous, .key_id_current,
+    .clk, .reset(reset_copies[2]), .slot_counter, .key_current, .key_previous, .key_id_current,
     .request_valid(cookie_request_valid), .request_ready(cookie_ready),
     .request_op(cookie_request_op), .request_ipv6(cookie_request_ipv6), .request_tuple(cookie_request_tuple),
     .request_isn(cookie_request_isn), .request_cookie(cookie_request_cookie),
@@ -1226,7 +1232,7 @@ module link_controller
   pending_table #(
     .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
   ) table_pipeline (
-    .clk, .reset,
+    .clk, .reset(reset_copies[3]),
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
     .read_tag, .correct_valid, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,

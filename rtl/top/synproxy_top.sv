@@ -385,13 +385,13 @@ module synproxy_top
   logic [HOLD_COUNTERS-1:0] hold_events;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
-    logic link_reset;
+    logic [4:0] link_reset;
 
-    reset_sync link_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(link_reset));
-    assign requester_reset[PORTS + l] = link_reset;
+    reset_tree #(.COPIES(5)) link_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(link_reset));
+    assign requester_reset[PORTS + l] = link_reset[4];
 
     link_controller #(.LINK(l), .IPV6_ENABLE(IPV6_ENABLE)) control (
-      .clk(core_clk), .reset(link_reset),
+      .clk(core_clk), .reset_copies(link_reset[3:0]),
       .link_config(link_config[l]),
       .tick, .time_ticks, .slot_counter,
       .key_current, .key_previous, .key_id_current,

@@ -195,7 +195,7 @@ module link_unit_top
   end
 
   link_controller #(.LINK(1), .IPV6_ENABLE(IPV6_ENABLE)) control (
-    .clk, .reset, .link_config, .tick, .time_ticks, .slot_counter,
+    .clk, .reset_copies({4{reset}}), .link_config, .tick, .time_ticks, .slot_counter,
     .key_current, .key_previous, .key_id_current,
     .client_segment_valid(client_valid), .client_segment_ready(client_ready), .client_segment,
     .server_segment_valid(server_valid), .server_segment_ready(server_ready), .server_segment,
