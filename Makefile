@@ -18,7 +18,9 @@ RTL := rtl/common/synproxy_pkg.sv $(filter-out rtl/common/synproxy_pkg.sv,$(wild
 LPF := constraints/synproxy_pins.lpf
 SYNTH_DIR := $(BUILD)/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/synproxy.json
-PNR_DIR := $(BUILD)/pnr-$(VARIANT)-seed$(SEED)
+PNR_TAG ?=
+PNR_DIR := $(BUILD)/pnr-$(VARIANT)$(PNR_TAG)-seed$(SEED)
+PRE_PLACE ?= flow/regions.py flow/anchors.py
 
 .PHONY: ci lint test model-test unit-test unit-planted testbench testbench-dual testbench-dual-full pins-test mutation synth pack synth-dual pack-dual pnr pnr-seeds ooc area model clean
 
@@ -98,11 +100,11 @@ pack: $(NETLIST)
 # Full place and route, outside CI
 pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
-	flow/stage.py pnr-$(VARIANT)-seed$(SEED) --inputs $(NETLIST) $(LPF) flow/regions.py flow/placement_map.py flow/placement_paths.py flow/placement_congestion.py --outputs $(PNR_DIR)/routed.config -- \
+	flow/stage.py pnr-$(VARIANT)$(PNR_TAG)-seed$(SEED) --inputs $(NETLIST) $(LPF) $(PRE_PLACE) flow/placement_map.py flow/placement_paths.py flow/placement_congestion.py --outputs $(PNR_DIR)/routed.config -- \
 	  env PLACEMENT_PNG=$(PNR_DIR)/placement.png PLACEMENT_PATHS=$(PNR_DIR)/placement_paths.txt \
 	    PLACEMENT_CONGESTION=$(PNR_DIR)/placement_congestion.txt PLACEMENT_CONGESTION_PNG=$(PNR_DIR)/placement_congestion.png PLACEMENT_DUMP=$(PNR_DIR)/placement_sites.txt \
 	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-	    --json $(NETLIST) --lpf $(LPF) --pre-place flow/regions.py \
+	    --json $(NETLIST) --lpf $(LPF) $(addprefix --pre-place ,$(PRE_PLACE)) \
 	    --pre-route flow/placement_map.py --pre-route flow/placement_paths.py --pre-route flow/placement_congestion.py \
 	    --placer static --router router1 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \

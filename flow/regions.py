@@ -8,8 +8,8 @@ import re
 
 # Device grid of the LFE5U-85F: columns 0 to 126, rows 0 to 95
 REGIONS = {
-    "client_macs": (2, 48, 40, 93),
-    "server_macs": (86, 48, 124, 93),
+    "client_macs": (2, 44, 40, 93),
+    "server_macs": (86, 44, 124, 93),
     "splice_controller": (2, 2, 30, 46),
     "hold_controller": (96, 2, 124, 46),
 }
