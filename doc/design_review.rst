@@ -493,11 +493,14 @@ Findings of our own studies and tests
        sequence space, and an RST to the client misses its window.
      - medium
      - The dual-stack contexts keep the whole cookie and never recompute it. The IPv4 contexts
-       keep the cookie fields only, so that 2,048 fit in 16 EBR, and the write stays a hazard
-       there.
-     - fixed and tested (dual-stack); open (IPv4)
+       keep the cookie fields only, so that 2,048 fit in 16 EBR. There the proxy keeps the
+       retired slot timeline beside the live one, each context records in a write epoch bit of
+       its side word (the spare bit of its six EBR) the timeline on which its ACK was checked,
+       and a write that would replace a timeline still in use within 128,000 ticks is refused and
+       counted (specification, *Slot counter writes*).
+     - fixed and tested (dual-stack); not built yet (IPv4)
      - testbench case ``cookie_replay_slots`` (dual-stack); flow model unit test
-       ``context_cookie_after_slot_writes``
+       ``context_cookie_after_slot_writes``; planned: top-level case ``cookie_slot_write_ipv4``
 
 Findings of the protocol models
 -------------------------------

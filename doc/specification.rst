@@ -579,32 +579,85 @@ repeated one derive Δ from it, which decides whether the ACK to the server of a
 goes with or without an insert, and an RST to the client carries it as its sequence number less
 one. The dual-stack variant keeps the cookie ISN of the validated ACK (its acknowledgment number
 − 1) in the context and takes it from there every time, so it never hashes for these frames. The
-IPv4 variant keeps only the cookie fields and recomputes the cookie with the counter value
-S − ((S − slot) mod 4), the most recent value not above *S* whose low two bits are the slot
-bits, and the key that the key id names at that moment. The two give the same value while the
-counter steps only at its tick, because a context lives at most 15.125 s, less than one slot, and
-the key hold-off keeps the key that the id names (*Keys and rotation*).
+IPv4 variant keeps only the cookie fields, so that 2,048 contexts fit in 16 EBR, and rebuilds the
+cookie with the counter value T − ((T − slot) mod 4), the most recent value not above *T* whose
+low two bits are the slot bits, and the key that the key id names at that moment. *T* is the
+counter of the context's own timeline, which is the slot counter *S* unless the host has written
+the counter since the context opened (below). The rebuilt value equals the client's cookie while
+*T* is not below the counter value that made the cookie and at most three above it. Without
+writes that holds for at least 128,000 ticks (two slots) after the ACK, because the ACK was valid
+only with that value or the next one. So it covers the whole life of a context, at most 15.125 s,
+and a server's repeated SYN-ACKs for two minutes after the handshake. The key hold-off keeps the
+key that the id names (*Keys and rotation*).
+
+Slot counter writes
+~~~~~~~~~~~~~~~~~~~
 
 The host can write the slot counter at any time. A write between the client's SYN and the ACK
 decides only whether the ACK is valid, as above. A client SYN retransmitted after such a write
 is answered with a cookie made with the new counter, and whichever of its cookies the client
-acknowledges is checked and kept. A write after the ACK changes nothing in the dual-stack
-variant: the server's SYN-ACK, every repeat of it and every RST to the client take the stored
-cookie. In the IPv4 variant the recomputed value equals the client's cookie only while the
-current counter is not below the counter value that made it and at most three above it. A write
-that moves the counter back, or more than three above that value (three slots past the ACK when
-the ACK carried a cookie of the previous slot), gives another cookie from then on. A SYN-ACK then
-commits a Δ that shifts the flow's server segments out of the client's sequence space, a repeated
-SYN-ACK overwrites an entry that a SYN-ACK before the write made right, and an RST to the client
-carries another sequence number, which the client discards unless it falls in its window by
-chance. The IPv4 contexts keep the cookie fields only, so that 2,048 of them fit in 16 EBR.
+acknowledges is checked and kept. In the dual-stack variant every write loads the counter at
+once and changes nothing after the ACK, since the server's SYN-ACK, every repeat of it and every
+RST to the client take the stored cookie.
+
+In the IPv4 variant a write moves the counter that rebuilds the cookies of the contexts already
+open, so the proxy keeps two timelines of the counter. The live timeline is the slot counter *S*
+itself. The retired timeline *R* is the value that *S* had when a write last replaced it, and *R*
+steps by one whenever *S* steps at its slot's end. A context belongs to the timeline that was
+live when its ACK was checked, and a write epoch bit in its side word records which one. The
+epoch register names the live timeline, and a context whose bit differs from it rebuilds its
+cookie with *R* in place of *S*. A write never changes the timeline of a context, so the host
+must not be allowed to replace a timeline that contexts still need.
+
+A timeline is in use for 128,000 ticks after the last context opened on it. The retired timeline
+is also in use for 128,000 ticks after the write that retired it, and the live one while any
+link handles a client segment other than a SYN (from its hash to its context), so that an ACK
+checked just before a write is counted on the right timeline. The in-use times count ticks and
+ignore writes to TIME_TICKS. A write to SLOT_COUNTER has one of three effects:
+
+===============================  ===========================================================
+Timelines in use at the write    Effect of the write
+===============================  ===========================================================
+live not in use                  *S* takes the written value and starts a new slot. *R* and
+                                 the epoch are unchanged.
+live in use, retired not         *R* takes the value of *S*, the epoch flips and is written
+                                 into the contexts opened from then on, and *S* takes the
+                                 written value and starts a new slot. The retired timeline is
+                                 in use from then on.
+both in use                      refused. *S*, *R* and the epoch are unchanged, and the
+                                 refusal is counted and shown in the slot status register and
+                                 IRQ_STATUS.
+===============================  ===========================================================
+
+So every IPv4 context rebuilds the client's cookie for at least 128,000 ticks after its ACK,
+whatever the host writes, as without writes. While no handshake has opened a context for two
+slots the host can write the counter as often as it likes, and under traffic one write is
+accepted in 128,000 ticks. A write of the value that *S* holds already is a write like any other.
+In the cycle of a write neither *S* nor *R* steps. After a core reset *S*, *R* and the epoch are
+zero and neither timeline is in use.
+
+Example. The counter stands at 10 when a client's SYN is answered, and the host writes 11 before
+the ACK, which is then valid in the previous slot and opens a context on the live timeline, with
+epoch 0. A write of 15 finds the live timeline in use and the retired one not, so *R* becomes 11,
+the epoch 1 and *S* 15. A write of 17 a little later finds no context opened on the live timeline
+(epoch 1) and only loads *S*. The server's SYN-ACK then finds epoch 0 in the context, and the
+cookie is rebuilt with 11 − ((11 − 2) mod 4) = 10, the counter value that made it. A third write
+before 128,000 ticks have passed since the write of 15 is refused when a context has opened since
+the write of 17, and only loads *S* otherwise.
+
+A rebuild more than 128,000 ticks after its ACK, which only a very late repeat of a server's
+SYN-ACK asks for, may give another cookie, with or without writes. That SYN-ACK then commits a Δ
+that shifts the flow's server segments out of the client's sequence space and overwrites the
+entry that the first SYN-ACK made right, which the dual-stack variant's stored cookie avoids.
 
 The MSS index is the largest *i* for which MSS table entry *i* is not above the client's MSS
 option. A SYN without the option, or with an MSS below entry 1, gets index 0. The table is
 ascending, and its default is 536, 1,220, 1,440 and 1,460.
 
-The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit
-or a slot step later in the hash cannot change a hash in flight. It computes a half SipRound a
+The engine picks the slot counter and the key in the cycle it accepts a message, so a key commit,
+a slot step or a write later in the hash cannot change a hash in flight. For an IPv4 rebuild it
+picks *S* or *R* by the epoch bit that the context keeps, and an ACK's check records the epoch of
+the cycle in which its message is accepted. It computes a half SipRound a
 cycle in both variants. An IPv4 message takes 25 cycles of the engine (24 half SipRounds and the
 start) and its result is ready 26 cycles after acceptance, and the dual-stack engine's IPv6
 message takes 37 cycles (36 half SipRounds and the start) and is ready after 38 (section
@@ -909,7 +962,7 @@ Pending contexts
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(365,355) in the dual-stack variant. The
-side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
+side RAM word has even parity over its 53 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
 free context, and its operation is issued again, so it finds the context free. What then happens
@@ -942,12 +995,14 @@ engine recomputes the rest, so that the dual-stack engine serves the client port
 *Hashing*). The 512 × 365 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
 contexts of cookie fields took.
 
-Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
+Side RAM word, 2,048 × 54 (IPv4) or 512 × 54:
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
-52       parity       even parity over bits [51:0]
+53       parity       even parity over bits [52:0]
+52       epoch        write epoch of the slot timeline on which the ACK was checked
+                      (section *Cookies*); written as zero in the dual-stack variant
 51:44    opened       low eight bits of the link's tick count when the context opened;
                       in REPLAY, the number of the context's replay (0 to 31)
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
@@ -1213,7 +1268,8 @@ any other                                               dropped, ``LC_SEGMENT_DR
 The new Δ is the SYN-ACK's sequence number minus the cookie ISN, which is recomputed from the
 tuple, the client ISN and the context's cookie fields, or read from the context in the dual-stack
 variant, as for a first SYN-ACK. A dual-stack SYN-ACK repeated with the first ISN therefore always
-finds Δ unchanged, also after a host write to the slot counter (section *Cookies*). A free context
+finds Δ unchanged, also after a host write to the slot counter (section *Cookies*). An IPv4 one
+does so for at least 128,000 ticks after the ACK (section *Slot counter writes*). A free context
 qualifies only with its flow, client ISN and cookie fields as the successful insert left them,
 so the ack must acknowledge the client ISN of the handshake that made the entry, and an ACK with
 another ack, or one to a SYN-ACK whose context was opened since by another flow, is never sent.
@@ -2218,8 +2274,9 @@ Total                                         178         185
 The plan counted three EBR for the neighbour table, but its 113-bit entry needs four in the
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM holds the hold chain's tail and
-count and the takeover's eight tick bits (R19) but no option bits, which are written as zero. At
-2,048 × 53 it takes six EBR of the 2,048 × 9 mode, so the link controller synthesized alone takes
+count, the takeover's eight tick bits (R19) and the write epoch bit (R28) but no option bits,
+which are written as zero. At 2,048 × 54 it takes six EBR of the 2,048 × 9 mode, as it did at
+2,048 × 53 before the epoch bit, so the link controller synthesized alone takes
 28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The lookup
 engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
 tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
