@@ -498,7 +498,7 @@ Findings of our own studies and tests
        its side word (the spare bit of its six EBR) the timeline on which its ACK was checked,
        and a write that would replace a timeline still in use within 128,000 ticks is refused and
        counted (specification, *Slot counter writes*).
-     - fixed and tested (dual-stack); not built yet (IPv4)
+     - fixed and tested (dual-stack); fixed, test planned (IPv4)
      - testbench case ``cookie_replay_slots`` (dual-stack); flow model unit test
        ``context_cookie_after_slot_writes``; planned: top-level case ``cookie_slot_write_ipv4``
 

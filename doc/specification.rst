@@ -633,8 +633,8 @@ So every IPv4 context rebuilds the client's cookie for at least 128,000 ticks af
 whatever the host writes, as without writes. While no handshake has opened a context for two
 slots the host can write the counter as often as it likes, and under traffic one write is
 accepted in 128,000 ticks. A write of the value that *S* holds already is a write like any other.
-In the cycle of a write neither *S* nor *R* steps. After a core reset *S*, *R* and the epoch are
-zero and neither timeline is in use.
+In the cycle of an accepted write neither *S* nor *R* steps. After a core reset *S*, *R* and the
+epoch are zero and neither timeline is in use.
 
 Example. The counter stands at 10 when a client's SYN is answered, and the host writes 11 before
 the ACK, which is then valid in the previous slot and opens a context on the live timeline, with
@@ -1818,6 +1818,8 @@ Timer                                   Value              Status
 Cookie slot                             64,000 ticks       built; a cookie is accepted for up to two
                                                            slots, 128 s
 Key commit hold-off                     150,000 ticks      built
+Slot timeline in use                    128,000 ticks      built (IPv4); after the last context opened
+                                                           on it, and after the write that retired it
 First SYN retransmission                1,000 ticks        built, deadline as above
 Second SYN retransmission               2,000 ticks        built
 Third SYN retransmission                4,000 ticks        built

@@ -41,6 +41,10 @@ struct ModelRules {
   bool ipv6_hold = true;       // else IPv6 data for a waiting context is refused (LC_DATA_REFUSED)
   bool stored_cookie = true;   // else a context's cookie is recomputed from its fields and the slot
                                // counter, as in the IPv4 variant
+
+  // IPv4 rules, which the dual-stack variant never applies
+  bool slot_timelines = true;  // else every slot counter write is taken, and an IPv4 context's cookie
+                               // is recomputed with the slot counter as it stands
 };
 
 class FlowModel {

@@ -107,6 +107,7 @@ constexpr uint16_t REG_KEY_COMMIT = 0x0014;
 constexpr uint16_t REG_KEY_STATUS = 0x0015;
 constexpr uint16_t REG_TIME_TICKS = 0x0016;
 constexpr uint16_t REG_SLOT_COUNTER = 0x0017;
+constexpr uint16_t REG_SLOT_STATUS = 0x0018;
 constexpr uint16_t REG_SWEEP_TICKS = 0x0020;
 constexpr uint16_t REG_SWEEP_BUCKETS = 0x0021;
 constexpr uint16_t REG_AGE_STEP_CLOSED = 0x0022;
@@ -123,7 +124,8 @@ constexpr uint16_t REG_COUNTER_BASE = 0x1000;
 constexpr uint32_t kIdValue = 0x45524855;
 constexpr uint32_t kStatusValue = 0x0000FF07;  // PLLs locked, RX clocks present, SRAMs running
 constexpr uint32_t kIrqCommitRefused = 2;
-constexpr uint32_t kIrqMask = 3;
+constexpr uint32_t kIrqSlotRefused = 4;
+constexpr uint32_t kIrqMask = 7;
 
 // Timer values. Handshake deadlines are kept in units of 125 ticks: the first is
 // nine units after the unit of the opening ACK, and each later one follows the
@@ -133,6 +135,7 @@ constexpr uint64_t kFirstDeadlineUnits = 1000 / kTimerUnitTicks + 1;
 constexpr uint64_t kRetryIntervalUnits[3] = {2000 / kTimerUnitTicks, 4000 / kTimerUnitTicks, 8000 / kTimerUnitTicks};
 constexpr uint32_t kSlotTicks = 64000;
 constexpr uint64_t kKeyHoldOffTicks = 150000;
+constexpr uint64_t kSlotInUseTicks = 2 * kSlotTicks;
 
 // A frame without a whole Ethernet header is a runt. Built frames leave unpadded,
 // since the TX MAC pads every frame to 60 bytes.
@@ -172,6 +175,7 @@ struct Context {
   uint64_t deadline = 0;  // timer units since reset
   HoldChain chain;
   uint64_t opened = 0;    // ticks since reset at the opening; the low eight bits are kept
+  bool epoch = false;     // slot timeline on which the ACK was checked (IPv4)
 };
 
 // Parsed TCP segment with the positions the rewrite needs
@@ -536,6 +540,17 @@ struct FlowModel::State {
   uint32_t slot_counter = 0;
   uint32_t slot_ticks = 0;
 
+  // Slot timelines of the IPv4 contexts: the retired counter, the live epoch and the ticks since
+  // each epoch's timeline was last used, which stop at kSlotInUseTicks (not in use).
+  uint32_t slot_retired = 0;
+  bool slot_epoch = false;
+  std::array<uint64_t, 2> slot_idle{kSlotInUseTicks, kSlotInUseTicks};
+  bool slot_refused = false;
+  uint32_t slot_refusals = 0;
+  bool slot_timelines() const { return !dual_stack && rules.slot_timelines; }
+  bool timeline_in_use(bool epoch) const { return slot_timelines() && slot_idle[epoch] < kSlotInUseTicks; }
+  void write_slot_counter(uint32_t value);
+
   SpliceTable table;
   detail::AgingSweep aging;
   std::array<std::vector<Context>, kLinks> contexts;
@@ -599,11 +614,13 @@ struct FlowModel::State {
   TcpFields server_bound(int link, const Context& context) const;
 
   // A dual-stack context keeps the cookie ISN of its validated ACK, and an IPv4 one recomputes it
-  // with the slot counter as it is now, which gives another value once the host has moved the
+  // with the counter of the slot timeline on which its ACK was checked. Without the timelines it
+  // takes the slot counter as it is now, which gives another value once the host has moved the
   // counter back, or four slots or more past the cookie's own.
   uint32_t context_cookie(const Context& context) const {
     if (dual_stack && rules.stored_cookie) return context.cookie;
-    return detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, slot_counter);
+    const uint32_t counter = slot_timelines() && context.epoch != slot_epoch ? slot_retired : slot_counter;
+    return detail::recompute_cookie(keys, context.tuple, context.client_isn, context.fields, counter);
   }
   void free_context(int link, Context& context) {
     hold.free(link, context.chain);
@@ -932,6 +949,8 @@ void FlowModel::State::open_context(int link, const Segment& segment) {
   context.retries = 0;
   context.deadline = units() + kFirstDeadlineUnits;
   context.opened = elapsed;
+  context.epoch = slot_timelines() && slot_epoch;
+  if (slot_timelines()) slot_idle[context.epoch] = 0;
   ++open_contexts;
 
   Neighbour& neighbour = neighbours[link][context.neighbour];
@@ -1178,11 +1197,34 @@ void FlowModel::State::tick() {
   if (rules.aging_sweep) aging.tick(table);
   ++time;
   if (ticks_since_commit < kKeyHoldOffTicks) ++ticks_since_commit;
+  for (uint64_t& idle : slot_idle)
+    if (idle < kSlotInUseTicks) ++idle;
   if (++slot_ticks == kSlotTicks) {
     slot_ticks = 0;
     ++slot_counter;
+    ++slot_retired;
   }
   if (open_contexts > 0 && elapsed % kTimerUnitTicks == 0) sweep();
+}
+
+// A write only loads the live counter while no context needs its timeline, retires the live
+// timeline while the retired one is free, and is refused while both are in use.
+void FlowModel::State::write_slot_counter(uint32_t value) {
+  const bool live_in_use = timeline_in_use(slot_epoch);
+  if (live_in_use && timeline_in_use(!slot_epoch)) {
+    slot_refused = true;
+    if (slot_refusals < 0xFFFF) ++slot_refusals;
+    irq_status |= kIrqSlotRefused;
+    return;
+  }
+  if (live_in_use) {
+    slot_retired = slot_counter;
+    slot_idle[slot_epoch] = 0;
+    slot_epoch = !slot_epoch;
+  }
+  slot_counter = value;
+  slot_ticks = 0;
+  slot_refused = false;
 }
 
 void FlowModel::State::commit_key() {
@@ -1264,8 +1306,7 @@ void FlowModel::write_register(uint16_t address, uint32_t value) {
       s.time = value;
       break;
     case REG_SLOT_COUNTER:
-      s.slot_counter = value;
-      s.slot_ticks = 0;
+      s.write_slot_counter(value);
       break;
     case REG_HOLD_RATE:
       s.hold_rate = value & 0xFFFF;
@@ -1353,6 +1394,12 @@ uint32_t FlowModel::read_register(uint16_t address) {
       return s.time;
     case REG_SLOT_COUNTER:
       return s.slot_counter;
+    case REG_SLOT_STATUS: {
+      const bool live = s.timeline_in_use(s.slot_epoch);
+      const bool retired = s.timeline_in_use(!s.slot_epoch);
+      return s.slot_refusals << 16 | uint32_t(s.slot_epoch) << 4 | uint32_t(retired) << 3 | uint32_t(live) << 2 |
+             uint32_t(!(live && retired)) << 1 | uint32_t(s.slot_refused);
+    }
     case REG_HOLD_RATE:
       return s.hold_enabled ? s.hold_rate : 0;
     case REG_HOLD_BURST:
@@ -1389,6 +1436,7 @@ void FlowModel::advance_ticks(uint64_t ticks) {
         s.time += uint32_t(step);
         s.slot_ticks += uint32_t(step);
         s.ticks_since_commit = std::min<uint64_t>(s.ticks_since_commit + step, kKeyHoldOffTicks);
+        for (uint64_t& idle : s.slot_idle) idle = std::min<uint64_t>(idle + step, kSlotInUseTicks);
         if (s.rules.aging_sweep)
           for (uint64_t i = 0; i < step; ++i) s.aging.tick(s.table);
         ticks -= step;

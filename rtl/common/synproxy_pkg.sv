@@ -245,6 +245,7 @@ package synproxy_pkg;
   localparam int SYN_GIVE_UP_TICKS  = 8000;
   localparam int COOKIE_SLOT_TICKS  = 64000;
   localparam int KEY_HOLD_OFF_TICKS = 150000;
+  localparam int SLOT_IN_USE_TICKS  = 2 * COOKIE_SLOT_TICKS;
   localparam int DEFAULT_TICK_CYCLES = 90000;
 
   // Aging of the splice table, after reset
@@ -252,6 +253,14 @@ package synproxy_pkg;
   localparam int AGE_STEP_CLOSED_DEFAULT = 1;
   localparam int AGE_STEP_SERVER_DEFAULT = 16;
   localparam int AGE_STEP_OPEN_DEFAULT   = 2048;
+
+  // Outcome of slot counter writes and the slot timelines, from the timebase to the host registers
+  typedef struct packed {
+    logic       refused;   // a write refused, one cycle
+    logic       accepted;  // a write accepted, one cycle
+    logic       epoch;     // epoch of the live timeline
+    logic [1:0] in_use;    // retired and live timeline in use
+  } slot_report_t;
 
   typedef struct packed {
     logic [15:0] sweep_ticks;     // at least 1
@@ -275,6 +284,7 @@ package synproxy_pkg;
   localparam logic [15:0] REG_KEY_STATUS    = 16'h0015;
   localparam logic [15:0] REG_TIME_TICKS    = 16'h0016;
   localparam logic [15:0] REG_SLOT_COUNTER  = 16'h0017;
+  localparam logic [15:0] REG_SLOT_STATUS   = 16'h0018;
   localparam logic [15:0] REG_SWEEP_TICKS   = 16'h0020;  // aging registers, 0x0020 to 0x0027
   localparam logic [15:0] REG_SWEEP_BUCKETS = 16'h0021;
   localparam logic [15:0] REG_AGE_STEP_CLOSED = 16'h0022;

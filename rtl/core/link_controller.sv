@@ -18,6 +18,11 @@ module link_controller
   input  logic                     tick,
   input  logic [31:0]              time_ticks,
   input  logic [31:0]              slot_counter,
+  input  logic [31:0]              slot_retired,
+  input  logic                     slot_epoch,
+  output logic                     slot_opened,
+  output logic                     slot_opened_epoch,
+  output logic                     slot_checking,
   input  logic [127:0]             key_current,
   input  logic [127:0]             key_previous,
   input  logic                     key_id_current,
@@ -94,7 +99,10 @@ module link_controller
 
   localparam int STORED_W = $bits(context_t) - (IPV6_ENABLE ? 0 : 1);
 
+  // The epoch names the slot timeline on which the ACK was checked; the dual-stack contexts keep
+  // their cookies and write it as zero.
   typedef struct packed {
+    logic                   epoch;
     logic [7:0]             opened;     // tick count at the open, for the takeover; in REPLAY the replay's number
     logic [11:0]            deadline;
     logic [1:0]             retries;
@@ -133,6 +141,7 @@ module link_controller
     logic [31:0]            isn;            // client ISN
     logic [31:0]            other;          // server ISN for an ACK, cookie ISN for a client RST
     logic [4:0]             cookie_fields;
+    logic                   epoch;
     logic [NEIGHBOUR_W-1:0] neighbour;
   } action_t;
 
@@ -246,6 +255,7 @@ module link_controller
   logic result_valid, result_ok, result_retry;
   table_op_t result_op;
   logic [COOKIE_W-1:0] result_cookie;
+  logic result_epoch;
   logic result_ipv6;
 
   logic splice_owner_client, splice_outstanding;
@@ -285,6 +295,7 @@ module link_controller
   logic [31:0] client_cookie;
   logic [31:0] client_claimed;  // acknowledgment number - 1, the cookie that an ACK claims
   logic client_cookie_valid;
+  logic client_epoch;  // slot epoch at the engine's acceptance of the ACK's check
   logic client_reopen;
   logic client_is_syn, client_wants_cookie, client_is_hit, client_table_verdict;
   logic [10:0] client_length;
@@ -293,6 +304,8 @@ module link_controller
   logic result_admit, result_forward;
 
   assign client_segment_ready = client_state == CLIENT_IDLE && !clearing && !reset;
+  // A write of the slot counter counts the live timeline in use while an ACK may be checked on it.
+  assign slot_checking = !IPV6_ENABLE && client_state != CLIENT_IDLE && !client_is_syn;
   assign client_is_syn = client.kind == SEGMENT_CLIENT_SYN;
   assign client_is_hit = client.kind == SEGMENT_CLIENT_HIT;
   assign client_wants_cookie = !client_is_hit && (client.flags & (TCP_ACK | TCP_SYN | TCP_RST)) == TCP_ACK;
@@ -356,7 +369,12 @@ module link_controller
           end
         end
 
-        CLIENT_HASH: if (cookie_grant_client) client_state <= CLIENT_HASH_WAIT;
+        CLIENT_HASH: begin
+          if (cookie_grant_client) begin
+            client_state <= CLIENT_HASH_WAIT;
+            client_epoch <= !IPV6_ENABLE && slot_epoch;
+          end
+        end
 
         CLIENT_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_CLIENT) begin
@@ -519,6 +537,7 @@ module link_controller
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] server_client_isn;
   logic [4:0] server_fields;
+  logic server_epoch;
   logic server_ipv6;
   logic [31:0] server_cookie;
   logic [31:0] server_delta;
@@ -564,6 +583,7 @@ module link_controller
         SERVER_CHECK_WAIT: begin
           if (result_valid && result_op == TABLE_SYNACK_CHECK) begin
             server_fields <= result_cookie[COOKIE_W-1 -: 5];
+            server_epoch <= result_epoch;
             server_ipv6 <= result_ipv6;
             if (IPV6_ENABLE) begin
               server_cookie <= 32'(result_cookie);
@@ -955,9 +975,17 @@ module link_controller
     else if (cookie_result_valid) cookie_outstanding <= 1'b0;
   end
 
+  // A rebuild of a context opened on the retired slot timeline hashes with that timeline's counter.
+  logic cookie_retired;
+  logic [31:0] cookie_slot_counter;
+
+  assign cookie_retired = !IPV6_ENABLE && client_state != CLIENT_HASH &&
+                          (server_state == SERVER_HASH ? server_epoch : action.epoch) != slot_epoch;
+  assign cookie_slot_counter = cookie_retired ? slot_retired : slot_counter;
+
   /* verilator lint_off PINCONNECTEMPTY */
   cookie_engine #(.IPV6_ENABLE(IPV6_ENABLE)) cookies (
-    .clk, .reset, .slot_counter, .key_current, .key_previous, .key_id_current,
+    .clk, .reset, .slot_counter(cookie_slot_counter), .key_current, .key_previous, .key_id_current,
     .request_valid(cookie_request_valid), .request_ready(cookie_ready),
     .request_op(cookie_request_op), .request_ipv6(cookie_request_ipv6), .request_tuple(cookie_request_tuple),
     .request_isn(cookie_request_isn), .request_cookie(cookie_request_cookie),
@@ -1240,6 +1268,7 @@ module link_controller
     logic                   fin;
     logic                   data;
     logic                   cookie_valid;
+    logic                   epoch;
     logic                   reopen;
     logic                   refused;
     logic                   hit;
@@ -1286,7 +1315,7 @@ module link_controller
                      cookie: client_claimed[31 -: COOKIE_W], delta: server_delta,
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
-                     reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
+                     epoch: client_epoch, reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
                      neighbour: client_neighbour,
                      client_hit: client_is_hit, length: client_length, cells: client_cells,
                      cell_list: client_cell_list, payload_offset: client.payload_offset,
@@ -1480,7 +1509,7 @@ module link_controller
     if (client_open) begin
       next_context = '{ipv6: operand.ipv6, flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
                        cookie: operand.cookie};
-      next_side = '{opened: tick_count, deadline: open_deadline, retries: 2'd0,
+      next_side = '{epoch: operand.epoch, opened: tick_count, deadline: open_deadline, retries: 2'd0,
                     hold_tail: '0, hold_count: '0, options: '0, neighbour: operand.neighbour};
     end
     if (timer_retry) begin
@@ -1548,7 +1577,7 @@ module link_controller
                       isn: establishing ? tracker_isn : client_open ? operand.isn : update_context.isn,
                       other: tracker_cookie,
                       cookie_fields: next_context.cookie[COOKIE_W-1 -: 5],
-                      neighbour: next_side.neighbour};
+                      epoch: next_side.epoch, neighbour: next_side.neighbour};
     if (timer_retry || client_open) update_action.kind = ACTION_SYN;
     if (timer_give_up || client_take || (server_rst_hit && syn_sent)) begin
       if (IPV6_ENABLE) update_action.other = 32'(update_context.cookie);
@@ -1630,8 +1659,11 @@ module link_controller
     replay_push_valid <= replay_start && !reset;
     replay_push <= '{index: update_index, delta: tracker_delta, ack: acks_pushed + 8'd1};
     result_cookie <= update_context.cookie;
+    result_epoch <= update_side.epoch;
     result_ipv6 <= update_context.ipv6;
     neighbour_write_valid <= update_neighbour_write && !reset;
+    slot_opened <= !IPV6_ENABLE && client_open && !reset;
+    slot_opened_epoch <= operand.epoch;
     neighbour_write_index <= operand.neighbour;
     update_events <= update_event_bits;
   end

@@ -4,7 +4,8 @@
 // a read two cycles later, the registers that the host writes from a copy in block RAM; the low
 // word of a counter is answered when the counter bank has taken its snapshot, a few cycles later
 // and well within the dummy byte. A key commit is refused within the hold-off after the previous
-// commit, counted in ticks, so that cookies of both keys stay checkable for their whole life.
+// commit, counted in ticks, so that cookies of both keys stay checkable for their whole life. The
+// timebase decides whether a slot counter write is taken, and its outcome is kept here.
 module host_interface
   import synproxy_pkg::*;
 #(
@@ -27,6 +28,7 @@ module host_interface
   output logic [31:0]              time_load_value,
   output logic                     slot_load,
   output logic [31:0]              slot_load_value,
+  input  slot_report_t             slot_report,
   output logic [127:0]             key_current,
   output logic [127:0]             key_previous,
   output logic                     key_id_current,
@@ -47,7 +49,8 @@ module host_interface
 
   localparam int IRQ_PLL_LOST = 0;
   localparam int IRQ_COMMIT_REFUSED = 1;
-  localparam int IRQ_BITS = 2;
+  localparam int IRQ_SLOT_REFUSED = 2;
+  localparam int IRQ_BITS = 3;
 
   // Register bus from SPI
   logic        write_valid, read_valid, read_done;
@@ -126,6 +129,7 @@ module host_interface
     irq_set = '0;
     irq_set[IRQ_PLL_LOST] = (pll_locked_previous & ~status[2:0]) != '0;
     irq_set[IRQ_COMMIT_REFUSED] = commit_refused;
+    irq_set[IRQ_SLOT_REFUSED] = slot_report.refused;
   end
 
   always_ff @(posedge clk) begin
@@ -175,6 +179,22 @@ module host_interface
           hold_off_ticks <= '0;
         end
       end
+    end
+  end
+
+  // Slot counter writes
+  logic        last_slot_refused;
+  logic [15:0] slot_refusals;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_slot_refused <= 1'b0;
+      slot_refusals <= '0;
+    end else if (slot_report.refused) begin
+      last_slot_refused <= 1'b1;
+      if (slot_refusals != '1) slot_refusals <= slot_refusals + 1'b1;
+    end else if (slot_report.accepted) begin
+      last_slot_refused <= 1'b0;
     end
   end
 
@@ -403,6 +423,8 @@ module host_interface
         REG_KEY_STATUS:   read_data <= {29'd0, commit_allowed, last_commit_refused, key_id_current};
         REG_TIME_TICKS:   read_data <= time_ticks;
         REG_SLOT_COUNTER: read_data <= slot_counter;
+        REG_SLOT_STATUS:  read_data <= {slot_refusals, 11'd0, slot_report.epoch, slot_report.in_use,
+                                        slot_report.in_use != 2'b11, last_slot_refused};
         REG_HOLD_FREE_CELLS: read_data <= 32'(hold_free_cells);
         REG_HOLD_TOKENS:  read_data <= 32'(hold_tokens);
         default:          read_data <= '0;

@@ -73,7 +73,10 @@ module synproxy_top
   logic         time_load, slot_load;
   logic [31:0]  time_load_value, slot_load_value;
   logic         tick;
-  logic [31:0]  time_ticks, slot_counter;
+  logic [31:0]  time_ticks, slot_counter, slot_retired;
+  logic         slot_epoch;
+  logic [LINKS-1:0] slot_opened, slot_opened_epoch, slot_checking;
+  slot_report_t slot_report;
   logic [127:0] key_current, key_previous;
   logic         key_id_current;
   logic [COUNTERS-1:0] counter_events;
@@ -89,10 +92,11 @@ module synproxy_top
   reset_sync host_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(host_reset));
   reset_sync monitor_reset_bridge (.clk(core_clk), .async_reset(core_reset), .reset(monitor_reset));
 
-  timebase time_source (
+  timebase #(.IPV6_ENABLE(IPV6_ENABLE)) time_source (
     .clk(core_clk), .reset(time_reset),
     .tick_cycles, .time_load, .time_load_value, .slot_load, .slot_load_value,
-    .tick, .time_ticks, .slot_counter
+    .slot_opened, .slot_opened_epoch, .slot_checking,
+    .tick, .time_ticks, .slot_counter, .slot_retired, .slot_epoch, .slot_report
   );
 
   // Ports
@@ -393,7 +397,8 @@ module synproxy_top
     link_controller #(.LINK(l), .IPV6_ENABLE(IPV6_ENABLE)) control (
       .clk(core_clk), .reset(link_reset),
       .link_config(link_config[l]),
-      .tick, .time_ticks, .slot_counter,
+      .tick, .time_ticks, .slot_counter, .slot_retired, .slot_epoch,
+      .slot_opened(slot_opened[l]), .slot_opened_epoch(slot_opened_epoch[l]), .slot_checking(slot_checking[l]),
       .key_current, .key_previous, .key_id_current,
       .client_segment_valid(segment_valid[l]), .client_segment_ready(segment_ready[l]),
       .client_segment(segment[l]),
@@ -495,7 +500,7 @@ module synproxy_top
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n(host_irq_n),
     .tick, .time_ticks, .slot_counter,
     .link_config, .aging_config, .tick_cycles,
-    .time_load, .time_load_value, .slot_load, .slot_load_value,
+    .time_load, .time_load_value, .slot_load, .slot_load_value, .slot_report,
     .key_current, .key_previous, .key_id_current,
     .counter_events, .status,
     .hold_rate, .hold_burst, .hold_timeout, .hold_free_cells, .hold_tokens, .hold_link_status

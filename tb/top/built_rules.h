@@ -27,6 +27,7 @@ inline BuiltRules built_rules() {
   rules.ipv6_handshake = true;               // link controller, dual-stack
   rules.ipv6_hold = true;                    // link controller and hold manager, dual-stack
   rules.stored_cookie = true;                // link controller, dual-stack
+  rules.slot_timelines = true;               // link controller and timebase, IPv4 (R28)
   return rules;
 }
 

@@ -24,6 +24,7 @@ module host_interface_tb;
   aging_config_t aging_config;
   logic [31:0] tick_cycles, time_load_value, slot_load_value;
   logic time_load, slot_load;
+  slot_report_t slot_report = '0;
   logic [127:0] key_current, key_previous;
   logic key_id_current;
   logic [COUNTERS-1:0] counter_events = '0;
