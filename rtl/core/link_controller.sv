@@ -263,6 +263,7 @@ module link_controller
 
   logic builder_ready, client_builder_slot_free;
   logic synack_turn;  // client_state is CLIENT_SYNACK
+  logic client_hash_turn, server_hash_turn;  // client_state is CLIENT_HASH, server_state SERVER_HASH
   logic client_frame_from_action;
   logic server_frame_valid;
 
@@ -321,6 +322,7 @@ module link_controller
     if (reset) begin
       client_state <= CLIENT_IDLE;
       synack_turn <= 1'b0;
+      client_hash_turn <= 1'b0;
       verdict_forward <= 1'b0;
       verdict_hold <= 1'b0;
     end else begin
@@ -342,6 +344,9 @@ module link_controller
           client_cookie_valid <= 1'b0;
           client_length <= 11'(16'(client.payload_offset) + client.payload_length);
           client_cells <= hold_cells_of(11'(16'(client.payload_offset) + client.payload_length));
+          client_hash_turn <= !(client.ipv6 && !IPV6_ENABLE) &&
+                              (client.kind == SEGMENT_CLIENT_SYN || client.kind == SEGMENT_CLIENT_REOPEN ||
+                               (client.kind == SEGMENT_CLIENT_MISS && client_wants_cookie));
 
           if (client.ipv6 && !IPV6_ENABLE) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
@@ -372,6 +377,7 @@ module link_controller
         CLIENT_HASH: begin
           if (cookie_grant_client) begin
             client_state <= CLIENT_HASH_WAIT;
+            client_hash_turn <= 1'b0;
             client_epoch <= !IPV6_ENABLE && slot_epoch;
           end
         end
@@ -554,6 +560,7 @@ module link_controller
     server_events <= '0;
     if (reset) begin
       server_state <= SERVER_IDLE;
+      server_hash_turn <= 1'b0;
     end else begin
       case (server_state)
         SERVER_IDLE: begin
@@ -591,10 +598,16 @@ module link_controller
             end
             server_state <= result_retry ? SERVER_CHECK : !result_ok ? SERVER_IDLE :
                             IPV6_ENABLE ? SERVER_COMMIT : SERVER_HASH;
+            server_hash_turn <= !IPV6_ENABLE && !result_retry && result_ok;
           end
         end
 
-        SERVER_HASH: if (cookie_grant_server) server_state <= SERVER_HASH_WAIT;
+        SERVER_HASH: begin
+          if (cookie_grant_server) begin
+            server_state <= SERVER_HASH_WAIT;
+            server_hash_turn <= 1'b0;
+          end
+        end
 
         SERVER_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_SERVER) begin
@@ -976,11 +989,13 @@ module link_controller
   end
 
   // A rebuild of a context opened on the retired slot timeline hashes with that timeline's counter.
+  // The counter is chosen by registered copies of the client's and the server's hash states, so
+  // that the choice stays out of the request's decode.
   logic cookie_retired;
   logic [31:0] cookie_slot_counter;
 
-  assign cookie_retired = !IPV6_ENABLE && client_state != CLIENT_HASH &&
-                          (server_state == SERVER_HASH ? server_epoch : action.epoch) != slot_epoch;
+  assign cookie_retired = !IPV6_ENABLE && !client_hash_turn &&
+                          (server_hash_turn ? server_epoch : action.epoch) != slot_epoch;
   assign cookie_slot_counter = cookie_retired ? slot_retired : slot_counter;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -1723,11 +1738,16 @@ module link_controller
     end
   end
 
-  // The SYN-ACK's turn is the client's state.
+  // The SYN-ACK's turn is the client's state, and so are the hash turns.
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset) begin
       assert (synack_turn == (client_state == CLIENT_SYNACK))
         else $error("link_controller: SYN-ACK turn differs from the client's state");
+      assert (client_hash_turn == (client_state == CLIENT_HASH))
+        else $error("link_controller: client hash turn differs from the client's state");
+      assert (server_hash_turn == (server_state == SERVER_HASH))
+        else $error("link_controller: server hash turn differs from the server's state");
+    end
   end
 
   // An open takes the whole neighbour index of its client segment.
