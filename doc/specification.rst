@@ -611,8 +611,8 @@ must not be allowed to replace a timeline that contexts still need.
 
 A timeline is in use for 128,000 ticks after the last context opened on it. The retired timeline
 is also in use for 128,000 ticks after the write that retired it, and the live one while any
-link handles a client segment other than a SYN (from its hash to its context), so that an ACK
-checked just before a write is counted on the right timeline. The in-use times count ticks and
+link controller is handling a client segment other than a SYN, so that an ACK checked just before
+a write opens its context on a timeline that is kept. The in-use times count ticks and
 ignore writes to TIME_TICKS. A write to SLOT_COUNTER has one of three effects:
 
 ===============================  ===========================================================
