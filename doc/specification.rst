@@ -2000,7 +2000,8 @@ which it happens, at most about 184 µs later):
 ``core`` alone (core PLL unlocked):
 
 * every core unit restarts: counters, keys, link configuration (proxy disabled, so every link
-  bridges), tick and slot counters, pending contexts (cleared in 2,048 cycles) and the stash;
+  bridges), tick and slot counters with the slot timelines, pending contexts (cleared in 2,048
+  cycles) and the stash;
 * the splice table is cleared by writing every bucket header, about 1.5 ms, so every spliced flow
   breaks. The aging sweep then starts again at bucket 0;
 * every held frame is lost with its context. The hold manager rebuilds the free list
