@@ -46,7 +46,9 @@ request into the SipHash core's start, as main's at seed 2 (server state into th
 On acba0ae: make lint passes; the link unit test 29 passed (IPv4) and 34 passed (dual-stack), 0
 failed; the host interface unit test passes; the top-level cases `cookie_replay_slots`,
 `host_registers` and `handshake_all_links` pass in the IPv4 variant and `cookie_replay_slots` and
-`host_registers` in the dual-stack one. With the rebuild held on the live counter in a copy of the
+`host_registers` in the dual-stack one. The whole IPv4 top-level testbench (seed 1, three jobs)
+passed 53, failed 0 and skipped 1 (`flow_splice_during_replay`, skipped on main too), with no
+known misses. With the rebuild held on the live counter in a copy of the
 RTL, `cookie_replay_slots` failed in the IPv4 variant: the client's data reached the server with
 ack badcd6dc where the flow model gave b6508773. make model-test passes 95 of 96 tests.
 `context_cookie_after_slot_writes` fails in its IPv4 form, because it expects the cookie rebuilt
