@@ -962,8 +962,9 @@ Pending contexts
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(365,355) in the dual-stack variant. The
-side RAM word has even parity over its 53 data bits. A context read with a single-bit error is
-corrected and written back, and its operation is issued again on the corrected value. A context
+side RAM word has even parity over its 53 data bits (52 in the dual-stack variant). A context
+read with a single-bit error is corrected and written back, and its operation is issued again on
+the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
 free context, and its operation is issued again, so it finds the context free. What then happens
 to the context's held chain and replay is given under *Failed checks (M8)* below.
@@ -995,14 +996,15 @@ engine recomputes the rest, so that the dual-stack engine serves the client port
 *Hashing*). The 512 × 365 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
 contexts of cookie fields took.
 
-Side RAM word, 2,048 × 54 (IPv4) or 512 × 54:
+Side RAM word, 2,048 × 54 (IPv4) or 512 × 53 (dual-stack, without the epoch bit, parity in
+bit 52):
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
 53       parity       even parity over bits [52:0]
 52       epoch        write epoch of the slot timeline on which the ACK was checked
-                      (section *Cookies*); written as zero in the dual-stack variant
+                      (section *Slot counter writes*), IPv4 only
 51:44    opened       low eight bits of the link's tick count when the context opened;
                       in REPLAY, the number of the context's replay (0 to 31)
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096

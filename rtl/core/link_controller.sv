@@ -99,8 +99,8 @@ module link_controller
 
   localparam int STORED_W = $bits(context_t) - (IPV6_ENABLE ? 0 : 1);
 
-  // The epoch names the slot timeline on which the ACK was checked; the dual-stack contexts keep
-  // their cookies and write it as zero.
+  // The epoch names the slot timeline on which the ACK was checked. The dual-stack contexts keep
+  // their cookies and store the side word without it.
   typedef struct packed {
     logic                   epoch;
     logic [7:0]             opened;     // tick count at the open, for the takeover; in REPLAY the replay's number
@@ -1249,27 +1249,35 @@ module link_controller
   /* verilator lint_off UNUSEDSIGNAL */
   logic update_scrub;  // watched by the unit test only
   /* verilator lint_on UNUSEDSIGNAL */
-  side_t update_side, next_side;
+  localparam int SIDE_STORED_W = $bits(side_t) - (IPV6_ENABLE ? 1 : 0);
+
+  side_t update_side;
   /* verilator lint_off UNUSEDSIGNAL */
+  side_t next_side;  // the dual-stack variant stores it without its epoch bit
   side_t correct_side;  // compared by the opened field only
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [SIDE_STORED_W-1:0] stored_update_side, stored_next_side, stored_correct_side;
 
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W(SIDE_STORED_W), .TAG_W(5)
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
     .read_tag, .correct_valid, .correct_tag,
-    .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
+    .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side(stored_update_side),
     .update_retry, .update_scrub, .update_discard, .update_side_failed, .correct_candidate(stored_candidate),
-    .correct_side, .next_context(stored_next), .next_side,
+    .correct_side(stored_correct_side), .next_context(stored_next), .next_side(stored_next_side),
     .occupancy(table_occupancy)
   );
 
-  // An IPv4 context is stored without its kind bit, which is always zero there.
+  // An IPv4 context is stored without its kind bit, which is always zero there, and a dual-stack
+  // side word without its epoch bit.
   assign update_context = context_t'(stored_update);
   assign correct_candidate = context_t'(stored_candidate);
   assign stored_next = next_context[STORED_W-1:0];
+  assign update_side = side_t'(stored_update_side);
+  assign correct_side = side_t'(stored_correct_side);
+  assign stored_next_side = next_side[SIDE_STORED_W-1:0];
 
   // Operands of the ops in C and U. Every owner holds its fields from issue until the result, and
   // each field below is used only by ops of the owner it is read from.
