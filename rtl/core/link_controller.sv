@@ -18,6 +18,11 @@ module link_controller
   input  logic                     tick,
   input  logic [31:0]              time_ticks,
   input  logic [31:0]              slot_counter,
+  input  logic [31:0]              slot_retired,
+  input  logic                     slot_epoch,
+  output logic                     slot_opened,
+  output logic                     slot_opened_epoch,
+  output logic                     slot_checking,
   input  logic [127:0]             key_current,
   input  logic [127:0]             key_previous,
   input  logic                     key_id_current,
@@ -100,7 +105,10 @@ module link_controller
 
   localparam int STORED_W = $bits(context_t) - (IPV6_ENABLE ? 0 : 1);
 
+  // The epoch names the slot timeline on which the ACK was checked. The dual-stack contexts keep
+  // their cookies and store the side word without it.
   typedef struct packed {
+    logic                   epoch;
     logic [7:0]             opened;     // tick count at the open, for the takeover; in REPLAY the replay's number
     logic [11:0]            deadline;
     logic [1:0]             retries;
@@ -139,6 +147,7 @@ module link_controller
     logic [31:0]            isn;            // client ISN
     logic [31:0]            other;          // server ISN for an ACK, cookie ISN for a client RST
     logic [4:0]             cookie_fields;
+    logic                   epoch;
     logic [NEIGHBOUR_W-1:0] neighbour;
   } action_t;
 
@@ -252,6 +261,7 @@ module link_controller
   logic result_valid, result_ok, result_retry;
   table_op_t result_op;
   logic [COOKIE_W-1:0] result_cookie;
+  logic result_epoch;
   logic result_ipv6;
 
   logic splice_owner_client, splice_outstanding;
@@ -259,6 +269,7 @@ module link_controller
 
   logic builder_ready, client_builder_slot_free;
   logic synack_turn;  // client_state is CLIENT_SYNACK
+  logic client_hash_turn, server_hash_turn;  // client_state is CLIENT_HASH, server_state SERVER_HASH
   logic client_frame_from_action;
   logic server_frame_valid;
 
@@ -291,6 +302,7 @@ module link_controller
   logic [31:0] client_cookie;
   logic [31:0] client_claimed;  // acknowledgment number - 1, the cookie that an ACK claims
   logic client_cookie_valid;
+  logic client_epoch;  // slot epoch at the engine's acceptance of the ACK's check
   logic client_reopen;
   logic client_is_syn, client_wants_cookie, client_is_hit, client_table_verdict;
   logic [10:0] client_length;
@@ -306,6 +318,8 @@ module link_controller
   endfunction
 
   assign client_segment_ready = client_state == CLIENT_IDLE && !clearing && !reset;
+  // A write of the slot counter counts the live timeline in use while an ACK may be checked on it.
+  assign slot_checking = !IPV6_ENABLE && client_state != CLIENT_IDLE && !client_is_syn;
   assign client_is_syn = client.kind == SEGMENT_CLIENT_SYN;
   assign client_is_hit = client.kind == SEGMENT_CLIENT_HIT;
   assign client_wants_cookie = !client_is_hit && (client.flags & (TCP_ACK | TCP_SYN | TCP_RST)) == TCP_ACK;
@@ -321,6 +335,7 @@ module link_controller
     if (reset) begin
       client_state <= CLIENT_IDLE;
       synack_turn <= 1'b0;
+      client_hash_turn <= 1'b0;
       verdict_forward <= 1'b0;
       verdict_hold <= 1'b0;
     end else begin
@@ -347,6 +362,9 @@ module link_controller
           // latency budget of the frames behind them.
           client_offset_refused <= (IPV6_ENABLE && client.tcp_offset_overflow) ||
                                    payload_late(client.payload_offset);
+          client_hash_turn <= !(client.ipv6 && !IPV6_ENABLE) &&
+                              (client.kind == SEGMENT_CLIENT_SYN || client.kind == SEGMENT_CLIENT_REOPEN ||
+                               (client.kind == SEGMENT_CLIENT_MISS && client_wants_cookie));
 
           if (client.ipv6 && !IPV6_ENABLE) begin
             client_events[LC_SEGMENT_DROPS] <= 1'b1;
@@ -374,7 +392,13 @@ module link_controller
           end
         end
 
-        CLIENT_HASH: if (cookie_grant_client) client_state <= CLIENT_HASH_WAIT;
+        CLIENT_HASH: begin
+          if (cookie_grant_client) begin
+            client_state <= CLIENT_HASH_WAIT;
+            client_hash_turn <= 1'b0;
+            client_epoch <= !IPV6_ENABLE && slot_epoch;
+          end
+        end
 
         CLIENT_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_CLIENT) begin
@@ -537,6 +561,7 @@ module link_controller
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] server_client_isn;
   logic [4:0] server_fields;
+  logic server_epoch;
   logic server_ipv6;
   logic [31:0] server_cookie;
   logic [31:0] server_delta;
@@ -553,6 +578,7 @@ module link_controller
     server_events <= '0;
     if (reset) begin
       server_state <= SERVER_IDLE;
+      server_hash_turn <= 1'b0;
     end else begin
       case (server_state)
         SERVER_IDLE: begin
@@ -582,6 +608,7 @@ module link_controller
         SERVER_CHECK_WAIT: begin
           if (result_valid && result_op == TABLE_SYNACK_CHECK) begin
             server_fields <= result_cookie[COOKIE_W-1 -: 5];
+            server_epoch <= result_epoch;
             server_ipv6 <= result_ipv6;
             if (IPV6_ENABLE) begin
               server_cookie <= 32'(result_cookie);
@@ -589,10 +616,16 @@ module link_controller
             end
             server_state <= result_retry ? SERVER_CHECK : !result_ok ? SERVER_IDLE :
                             IPV6_ENABLE ? SERVER_COMMIT : SERVER_HASH;
+            server_hash_turn <= !IPV6_ENABLE && !result_retry && result_ok;
           end
         end
 
-        SERVER_HASH: if (cookie_grant_server) server_state <= SERVER_HASH_WAIT;
+        SERVER_HASH: begin
+          if (cookie_grant_server) begin
+            server_state <= SERVER_HASH_WAIT;
+            server_hash_turn <= 1'b0;
+          end
+        end
 
         SERVER_HASH_WAIT: begin
           if (cookie_result_valid && cookie_owner == COOKIE_OWNER_SERVER) begin
@@ -973,9 +1006,19 @@ module link_controller
     else if (cookie_result_valid) cookie_outstanding <= 1'b0;
   end
 
+  // A rebuild of a context opened on the retired slot timeline hashes with that timeline's counter.
+  // The counter is chosen by registered copies of the client's and the server's hash states, so
+  // that the choice stays out of the request's decode.
+  logic cookie_retired;
+  logic [31:0] cookie_slot_counter;
+
+  assign cookie_retired = !IPV6_ENABLE && !client_hash_turn &&
+                          (server_hash_turn ? server_epoch : action.epoch) != slot_epoch;
+  assign cookie_slot_counter = cookie_retired ? slot_retired : slot_counter;
+
   /* verilator lint_off PINCONNECTEMPTY */
   cookie_engine #(.IPV6_ENABLE(IPV6_ENABLE)) cookies (
-    .clk, .reset(reset_copies[2]), .slot_counter, .key_current, .key_previous, .key_id_current,
+    .clk, .reset(reset_copies[2]), .slot_counter(cookie_slot_counter), .key_current, .key_previous, .key_id_current,
     .request_valid(cookie_request_valid), .request_ready(cookie_ready),
     .request_op(cookie_request_op), .request_ipv6(cookie_request_ipv6), .request_tuple(cookie_request_tuple),
     .request_isn(cookie_request_isn), .request_cookie(cookie_request_cookie),
@@ -1224,27 +1267,35 @@ module link_controller
   /* verilator lint_off UNUSEDSIGNAL */
   logic update_scrub;  // watched by the unit test only
   /* verilator lint_on UNUSEDSIGNAL */
-  side_t update_side, next_side;
+  localparam int SIDE_STORED_W = $bits(side_t) - (IPV6_ENABLE ? 1 : 0);
+
+  side_t update_side;
   /* verilator lint_off UNUSEDSIGNAL */
+  side_t next_side;  // the dual-stack variant stores it without its epoch bit
   side_t correct_side;  // compared by the opened field only
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [SIDE_STORED_W-1:0] stored_update_side, stored_next_side, stored_correct_side;
 
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W(SIDE_STORED_W), .TAG_W(5)
   ) table_pipeline (
     .clk, .reset(reset_copies[3]),
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
     .read_tag, .correct_valid, .correct_tag,
-    .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
+    .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side(stored_update_side),
     .update_retry, .update_scrub, .update_discard, .update_side_failed, .correct_candidate(stored_candidate),
-    .correct_side, .next_context(stored_next), .next_side,
+    .correct_side(stored_correct_side), .next_context(stored_next), .next_side(stored_next_side),
     .occupancy(table_occupancy)
   );
 
-  // An IPv4 context is stored without its kind bit, which is always zero there.
+  // An IPv4 context is stored without its kind bit, which is always zero there, and a dual-stack
+  // side word without its epoch bit.
   assign update_context = context_t'(stored_update);
   assign correct_candidate = context_t'(stored_candidate);
   assign stored_next = next_context[STORED_W-1:0];
+  assign update_side = side_t'(stored_update_side);
+  assign correct_side = side_t'(stored_correct_side);
+  assign stored_next_side = next_side[SIDE_STORED_W-1:0];
 
   // Operands of the ops in C and U. Every owner holds its fields from issue until the result, and
   // each field below is used only by ops of the owner it is read from.
@@ -1258,6 +1309,7 @@ module link_controller
     logic                   fin;
     logic                   data;
     logic                   cookie_valid;
+    logic                   epoch;
     logic                   reopen;
     logic                   refused;
     logic                   hit;
@@ -1305,7 +1357,7 @@ module link_controller
                      rst: (client.flags & TCP_RST) != 0, fin: (client.flags & TCP_FIN) != 0,
                      data: client.payload_length != 16'd0, cookie_valid: client_cookie_valid && client_wants_cookie,
                      reopen: client_reopen, refused: tracker_refused, hit: server.kind == SEGMENT_SERVER_SYNACK_HIT,
-                     neighbour: client_neighbour,
+                     epoch: client_epoch, neighbour: client_neighbour,
                      client_hit: client_is_hit, length: client_length, cells: client_cells,
                      cell_list: client_cell_list, payload_offset: client.payload_offset,
                      tcp_offset: client.tcp_offset, offset_refused: client_offset_refused,
@@ -1497,7 +1549,7 @@ module link_controller
     if (client_open) begin
       next_context = '{ipv6: operand.ipv6, flow: operand.flow, isn: operand.isn, state: CONTEXT_SYN_SENT,
                        cookie: operand.cookie};
-      next_side = '{opened: tick_count, deadline: open_deadline, retries: 2'd0,
+      next_side = '{epoch: operand.epoch, opened: tick_count, deadline: open_deadline, retries: 2'd0,
                     hold_tail: '0, hold_count: '0, options: '0, neighbour: operand.neighbour};
     end
     if (timer_retry) begin
@@ -1565,7 +1617,7 @@ module link_controller
                       isn: establishing ? tracker_isn : client_open ? operand.isn : update_context.isn,
                       other: tracker_cookie,
                       cookie_fields: next_context.cookie[COOKIE_W-1 -: 5],
-                      neighbour: next_side.neighbour};
+                      epoch: next_side.epoch, neighbour: next_side.neighbour};
     if (timer_retry || client_open) update_action.kind = ACTION_SYN;
     if (timer_give_up || client_take || (server_rst_hit && syn_sent)) begin
       if (IPV6_ENABLE) update_action.other = 32'(update_context.cookie);
@@ -1647,8 +1699,11 @@ module link_controller
     replay_push_valid <= replay_start && !reset;
     replay_push <= '{index: update_index, delta: tracker_delta, ack: acks_pushed + 8'd1};
     result_cookie <= update_context.cookie;
+    result_epoch <= update_side.epoch;
     result_ipv6 <= update_context.ipv6;
     neighbour_write_valid <= update_neighbour_write && !reset;
+    slot_opened <= !IPV6_ENABLE && client_open && !reset;
+    slot_opened_epoch <= operand.epoch;
     neighbour_write_index <= operand.neighbour;
     update_events <= update_event_bits;
   end
@@ -1715,11 +1770,16 @@ module link_controller
     end
   end
 
-  // The SYN-ACK's turn is the client's state.
+  // The SYN-ACK's turn is the client's state, and so are the hash turns.
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset) begin
       assert (synack_turn == (client_state == CLIENT_SYNACK))
         else $error("link_controller: SYN-ACK turn differs from the client's state");
+      assert (client_hash_turn == (client_state == CLIENT_HASH))
+        else $error("link_controller: client hash turn differs from the client's state");
+      assert (server_hash_turn == (server_state == SERVER_HASH))
+        else $error("link_controller: server hash turn differs from the server's state");
+    end
   end
 
   // An open takes the whole neighbour index of its client segment.
