@@ -283,6 +283,8 @@ flags, window, urgent pointer and the MSS option.
 | `ipv6_aging_idle_flow_reopened` | walk, handshake | `aging_idle_flow_reopened` with an IPv6 flow, placed in the swept buckets by its 36-byte tuple hash |
 | `ipv6_reset_core_domain` | walk, handshake | `reset_core_domain` with IPv6 flows: two spliced and one pending when the core PLL unlocks, and the new handshakes after the reset |
 | `ipv6_hold_replay` | walk, handshake, hold | early IPv6 data held on all four links, tagged on link 1 and behind a 64-byte destination options header on link 2 (TCP header at byte 118), replayed with the extension headers and each chunk's payload length; data on link 3 with its TCP header at byte 134 refused (`LC_DATA_REFUSED`), sent again after the SYN-ACK and spliced |
+| `ipv6_hold_payload_after_140_refused` | walk, handshake, hold | early IPv6 data behind extension headers with its payload at byte 138, untagged and tagged (the tagged frame with 12 bytes of TCP options), held and replayed byte for byte in segments of 266 bytes; payload at byte 142 tagged and untagged and at byte 186 (a 60-byte TCP header at byte 126) refused (`LC_DATA_REFUSED`) with no cell held, sent again after the SYN-ACK and spliced |
+| `latency_64_behind_ipv6_replay` | walk, handshake, hold | 100 spliced 64-byte IPv4 frames, 1.06 to 2.26 µs apart at random, to server port 4 while five held 1,514-byte IPv6 frames of another flow, payload at byte 138, are replayed there in 266-byte segments; each within 4 µs and none dropped (R1, R27) |
 
 Every case was run with the four dual-stack rules forced on in a scratch copy of `built_rules.h`
 against the dual-stack RTL that bridges IPv6 or drops it as unchecked TCP (seed 1), and each
@@ -301,6 +303,43 @@ at the time of the nearest IPv4 case (`handshake_all_links` for the extension he
 cases, `server_rst` for the client RST), they come to about 530 s of work in the `make testbench
 TESTBENCH_JOBS=3` run on the tree of commit cd53d6a (seed 1), which at 4 jobs adds about 130 s
 to the subset's 319 s at 3 jobs.
+
+## Payload position limit of held IPv6 data
+
+A payload offset is 54 or 58 plus a multiple of four, since extension headers come in 8-byte
+units and the TCP header in 4-byte units. So `ipv6_hold_payload_after_140_refused` holds data
+whose payload starts at byte 138, the largest offset within the specification's limit of 140,
+and refuses it at byte 142, the smallest beyond. The refused frames have their TCP headers at
+bytes 110 to 126, which the byte-127 check and the header walk both pass, so only the payload
+limit refuses them. The harness builds the TCP options of these frames itself (an experimental
+option of kind 254 and two NOPs), because its segments otherwise carry only the MSS option. On
+the tree of commit d00ac9c, before the limit, the case failed (seed 1): the three frames beyond
+byte 140 were held and replayed, and links 1 to 3 counted `LC_DATA_HELD` 2, 1 and 1 with
+`LC_DATA_REFUSED` 0.
+
+`latency_64_behind_ipv6_replay` takes the latency of the 64-byte frames that leave right behind a
+266-byte segment, the largest that admission lets through. A replayed segment starts only after
+889 ns without a frame written into the TX FIFO, so the frames are sent at random spacing, and
+some of them are decided just as a segment has started. Run on the tree of commit 620dded (the
+limit merged), single runs of each seed:
+
+| Seed | Frames right behind a 266-byte segment | Worst latency | Wall time |
+|---|---|---|---|
+| 1 | 30 | 3.956 µs | 57.3 s |
+| 2 | 29 | 3.939 µs | 55.3 s |
+| 3 | 27 | 3.926 µs | 60.3 s |
+
+The specification derives at most 3.98 µs. Seed 1 gave 3.956 µs on commit d00ac9c as well. A
+scratch copy of the case whose held frames put their payload at byte 186 (a 60-byte TCP header
+at byte 126), so that their segments were 314 bytes, failed on commit d00ac9c (seed 1), where
+admission still took such frames: a 64-byte frame took 4.328 µs pin to pin, against the 4.36 µs
+derived for such segments. An earlier form of the case, with the frames 1.87 µs apart, gave
+3.793 µs behind 266-byte segments and 3.776 µs behind 314-byte ones and could not tell the two
+apart.
+
+Both cases run in `make testbench-dual`. In the runs above, with two or three cases side by side,
+`ipv6_hold_payload_after_140_refused` took 95 to 105 s and `latency_64_behind_ipv6_replay` 55 to
+61 s.
 
 ## Core reset
 
