@@ -483,12 +483,14 @@ Findings of our own studies and tests
        frame (``LC_DATA_REFUSED``), so a replayed segment is at most 268 bytes in both variants.
        No IPv4 frame can fail the check. The link controller decides it with the byte-127 check,
        and the flow model carries it as its rule ``hold_payload_limit``.
-     - fixed, test planned
-     - planned: testbench case ``ipv6_hold_payload_after_140_refused`` (dual-stack). Derived in
-       the specification, *Admission* and *Latency at the pins*. ``ipv6_hold_replay`` replays
-       266-byte segments (payload at byte 138) and checks their bytes, not the latency behind
-       them. The linkhold unit test ``ipv6_held_and_replayed`` (dual-stack) still expects a frame
-       whose payload starts at byte 186 to be held, and fails since the fix
+     - fixed and tested
+     - testbench cases ``ipv6_hold_payload_after_140_refused`` (dual-stack: payload at byte 138
+       held, untagged and tagged, and at bytes 142 and 186 refused; it fails on the tree before
+       the fix) and ``latency_64_behind_ipv6_replay`` (64-byte frames right behind 266-byte
+       replayed segments, worst 3.926 to 3.956 µs at seeds 1 to 3; a scratch form with 314-byte
+       segments gave 4.328 µs before the fix). Derived in the specification, *Admission* and
+       *Latency at the pins*. The linkhold unit test ``ipv6_held_and_replayed`` (dual-stack)
+       still expects a frame whose payload starts at byte 186 to be held, and fails since the fix
    * - R28
      - A host write that moves the slot counter back, or more than three above the counter
        value of a pending handshake's cookie, makes the cookie recomputed for its SYN-ACK
