@@ -503,9 +503,11 @@ Findings of our own studies and tests
        its side word (the spare bit of its six EBR) the timeline on which its ACK was checked,
        and a write that would replace a timeline still in use within 128,000 ticks is refused and
        counted (specification, *Slot counter writes*).
-     - fixed and tested (dual-stack); fixed, test planned (IPv4)
-     - testbench case ``cookie_replay_slots`` (dual-stack); flow model unit test
-       ``context_cookie_after_slot_writes``; planned: top-level case ``cookie_slot_write_ipv4``
+     - fixed and tested
+     - testbench cases ``cookie_replay_slots`` (dual-stack) and ``cookie_slot_write_ipv4``
+       (IPv4: the writes of the specification's example, a refused write and the SYN-ACKs and
+       client RST of both timelines; it fails on the tree before the fix); flow model unit test
+       ``context_cookie_after_slot_writes``
 
 Findings of the protocol models
 -------------------------------

@@ -127,6 +127,7 @@ harness's own TX tallies count from the same point.
 | `reopen_closed_tuple` | last ACK of a closed flow, then a new cookie ACK reopening its tuple |
 | `cookie_replay_slots` | cookies one, two and four slots old |
 | `key_rotation` | commit mid-traffic, a handshake under the previous key, a refused second commit |
+| `cookie_slot_write_ipv4` | IPv4 only: slot counter writes during pending handshakes, a write that retires the live timeline, one that only loads the counter and one refused with both timelines in use, each with SLOT_STATUS against the rule and the model, the refusal's IRQ_STATUS bit and interrupt pin; the SYN-ACKs of both timelines and a client RST carrying the client's own cookie (R28) |
 | `latency_64_behind_1518` | pin-to-pin latency of a 64-byte frame behind a 1,518-byte frame (R1) |
 | `handshakes_during_download`, `handshakes_during_upload` | built frames on a port carrying back-to-back frames (R2) |
 | `drift_600ppm` | 1,000 ppm faster input than output and 600 ppm slower (R3) |
@@ -340,6 +341,24 @@ apart.
 Both cases run in `make testbench-dual`. In the runs above, with two or three cases side by side,
 `ipv6_hold_payload_after_140_refused` took 95 to 105 s and `latency_64_behind_ipv6_replay` 55 to
 61 s.
+
+## Slot counter writes
+
+`cookie_slot_write_ipv4` follows the example of the specification's section *Slot counter
+writes*. Flows on links 0 and 1 take cookies of slot 10, and the host writes 11 before their ACKs,
+15 once they have opened, which retires the live timeline, and 17, which only loads the counter.
+The server's SYN-ACK on link 0 must then give the Δ of the client's own cookie, so the server's
+first byte reaches the client at the cookie + 1. A flow on link 2 opens on the new live timeline,
+and a write of 20 is then refused. The server of link 1 resets the proxy's SYN, and the RST to
+the client must carry that client's cookie + 1. Client ports are quiet for 10 µs around each
+write, as the interface document asks of a test that compares the outcome. A tick of 10 µs keeps
+the timelines in use, and every timer, beyond the case, so the end of the 128,000 ticks of use
+is not reached. The case is registered in the IPv4 build only.
+
+On the tree of commit 8602b87, before the rule, the case failed (seed 1): SLOT_STATUS read 0,
+the write of 20 was taken, the server data of link 0 reached the client at another sequence
+number than the cookie + 1, and the RST to the client of link 1 carried another sequence number.
+On the tree of commit 6edafa5 (the rule merged) it passes (seed 1, 2,838 µs simulated in 60 s).
 
 ## Core reset
 
