@@ -489,8 +489,8 @@ Findings of our own studies and tests
        the fix) and ``latency_64_behind_ipv6_replay`` (64-byte frames right behind 266-byte
        replayed segments, worst 3.926 to 3.956 µs at seeds 1 to 3; a scratch form with 314-byte
        segments gave 4.328 µs before the fix). Derived in the specification, *Admission* and
-       *Latency at the pins*. The linkhold unit test ``ipv6_held_and_replayed`` (dual-stack)
-       still expects a frame whose payload starts at byte 186 to be held, and fails since the fix
+       *Latency at the pins*. Linkhold unit test ``ipv6_held_and_replayed`` (dual-stack: payload
+       at byte 138 held, at byte 186 refused)
    * - R28
      - A host write that moves the slot counter back, or more than three above the counter
        value of a pending handshake's cookie, makes the cookie recomputed for its SYN-ACK

@@ -1697,13 +1697,11 @@ hold manager's ``ipv6_hold_and_replay`` holds untagged and tagged IPv6 frames be
 extension headers allow without a tag) and one of 1,532 bytes, and compares their stored words
 and replayed segments with the flow model and with field checks of the replay table. It drives
 the manager alone, which does not check positions, and it passes. The joined
-link controller and hold manager's ``ipv6_held_and_replayed`` (dual-stack variant) holds two such
-frames of an IPv6 flow, replays them after its IPv6 ACK, and expects a frame whose TCP header
-starts at byte 134 and one of 1,533 bytes to be refused (``LC_DATA_REFUSED``). Its second frame
-has its TCP header at byte 126 and 40 bytes of TCP options, so its payload starts at byte 186,
-and the link controller refuses it under the payload offset limit. The phase expects that frame
-to be held and fails (run of commit de12c58: ``LC_DATA_REFUSED`` 3 against 2 expected, one frame
-held of two). Its expectations have not been changed to the limit yet.
+link controller and hold manager's ``ipv6_held_and_replayed`` (dual-stack variant) holds two
+frames of an IPv6 flow, the second with its payload at byte 138, replays them after its IPv6 ACK,
+and expects a frame whose payload starts at byte 186 (its TCP header at byte 126 with 40 bytes
+of TCP options), one whose TCP header starts at byte 134 and one of 1,533 bytes to be refused
+(``LC_DATA_REFUSED``). It passes with the payload offset limit and fails without it.
 
 Protocol rules
 ~~~~~~~~~~~~~~

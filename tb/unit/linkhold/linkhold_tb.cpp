@@ -1090,6 +1090,61 @@ void test_side_parity_keeps_chain() {
          "after the core reset: free count %u, link cells %u", bench->top.free_cells, bench->top.link_cells);
 }
 
+// A side word bit outside the hold tail and count fails the side word's check while its hold
+// parity passes, so the chain is freed at once as for any other failed check, and no cell stays
+// off the free list. One run flips a deadline bit, one a neighbour index bit, the two ranges of
+// the other parity. Flow B then opens the same context and is held and replayed as usual.
+void side_parity_frees_chain(int bit) {
+  bench->reset();
+  char where[64];
+  std::snprintf(where, sizeof where, "side word bit %d", bit);
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400) == VERDICT_HOLD, "%s: flow A's opening data not held", where);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 900) == VERDICT_HOLD, "%s: flow A's second frame not held", where);
+  if (!bench->run_until([&] { return server_frame_of(a, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow A's SYN")) return;
+  bench->run(200);
+  EXPECT(bench->top.free_cells == ALL_CELLS - 3 && bench->top.link_cells == 3,
+         "%s: free count %u and link cells %u with flow A's chain, 16,381 and 3 expected", where,
+         bench->top.free_cells, bench->top.link_cells);
+  bench->inject(a.index(), {bit}, true);
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed parity of flow A's side word"))
+    return;
+  EXPECT(bench->discarded_indexes.back() == a.index(), "%s: the failed check was at index %d, flow A's is %d", where,
+         bench->discarded_indexes.back(), a.index());
+  bench->run(500);
+  check_all_free(where);
+  EXPECT(!bench->top.link_holds_data, "%s: the link still holds data after flow A's chain was freed", where);
+  send_server_synack(a);
+  bench->run(5000);
+  EXPECT(bench->inserts.empty(), "%s: an insert for a context that failed its check", where);
+  EXPECT(server_frame_of(a, TCP_ACK, false) == SIZE_MAX, "%s: an ACK for a context that failed its check", where);
+
+  Peer b = peer_at_index("flow B", a.index(), 5000);
+  send_syn(b);
+  EXPECT(send_data(b, SEGMENT_CLIENT_MISS, 300) == VERDICT_HOLD, "%s: flow B's opening data not held", where);
+  if (!bench->run_until([&] { return server_frame_of(b, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow B's SYN")) return;
+  send_server_synack(b);
+  const size_t segments = expected_segments(b, 0).size();
+  bench->run_until([&] { return replayed_count() >= segments; }, 40000, "flow B's replay");
+  bench->run(3000);
+  check_replay_exact(b, where);
+  check_all_free(where);
+  EXPECT(!bench->top.link_holds_data, "%s: the link holds data after flow B's replay", where);
+  check_counts(where,
+               {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 1}, {LC_SEGMENT_DROPS, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, segments}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 4},
+                {HC_CHAINS_LOST, 0}});
+}
+
+void test_side_parity_frees_chain() {
+  side_parity_frees_chain(40);
+  side_parity_frees_chain(4);
+}
+
 // An sram reset cuts the write of flow A's second frame. That frame is lost, and the chain that
 // holds it is freed with the first frame, which was written and confirmed. The context stays, so
 // A's SYN-ACK completes its handshake with nothing to replay.
@@ -1172,17 +1227,20 @@ void test_lost_frame_new_flow() {
 }
 
 // IPv6 data of the dual-stack variant is held and replayed under the rules of IPv4 data. Two frames
-// behind extension headers, the second with its TCP header at byte 126, the deepest that whole
-// extension headers allow untagged, are held and replayed after the flow's IPv6 ACK with their
-// extension headers and each chunk's payload length. Admission's first check refuses a frame whose
-// TCP header starts at byte 134 and one of 1,533 bytes, and the context and held frames stay.
+// behind extension headers, the second with its payload at byte 138, the deepest that admission
+// takes, are held and replayed after the flow's IPv6 ACK with their extension headers and each
+// chunk's payload length. Admission's first check refuses a frame whose payload starts at byte 186
+// (its TCP header at byte 126 with 40 bytes of options), one whose TCP header starts at byte 134
+// and one of 1,533 bytes, and the context and held frames stay.
 void test_ipv6_held_and_replayed() {
   bench->reset();
   Peer a = make_peer6("flow A", 11);
   send_syn(a);
   EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400, 24) == VERDICT_HOLD, "the opening IPv6 data not held");
-  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1300, 72, 40) == VERDICT_HOLD,
-         "the IPv6 frame with its TCP header at byte 126 not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1300, 64) == VERDICT_HOLD,
+         "the IPv6 frame with its payload at byte 138 not held");
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1300, 72, 40) == VERDICT_DROP,
+         "the IPv6 frame with its TCP header at byte 126 and its payload at byte 186 not refused");
   EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 300, 80) == VERDICT_DROP,
          "the IPv6 frame with its TCP header at byte 134 not refused");
   EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 1395, 64) == VERDICT_DROP, "the 1,533-byte IPv6 frame not refused");
@@ -1205,7 +1263,7 @@ void test_ipv6_held_and_replayed() {
   check_all_free("after the IPv6 replay");
   check_counts("after the IPv6 replay",
                {{LC_SYN_RECEIVED, 1}, {LC_SYNACK_SENT, 1}, {LC_ACK_VALID, 1}, {LC_CONTEXT_OPENED, 1},
-                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 2}, {LC_DATA_REFUSED, 2}, {LC_REPLAY_SEGMENTS, replayed_count()}},
+                {LC_SERVER_SYNACK, 1}, {LC_DATA_HELD, 2}, {LC_DATA_REFUSED, 3}, {LC_REPLAY_SEGMENTS, replayed_count()}},
                {{HC_FRAMES_WRITTEN, 2}, {HC_FRAMES_REPLAYED, 2}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 4}});
 }
 
@@ -1228,7 +1286,10 @@ int main(int argc, char **argv) {
       {"lost_frame_new_flow",
        "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
        "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
-       "reset, so B's held data is never replayed"}};
+       "reset, so B's held data is never replayed"},
+      {"side_parity_frees_chain",
+       "the side word keeps one parity bit over all its data bits, not a hold parity of its own, so a side word "
+       "that fails outside the hold tail and count also leaves its chain off the free list until a core reset"}};
 
   struct Case {
     const char *name;
@@ -1245,6 +1306,7 @@ int main(int argc, char **argv) {
       {"replay_error_new_flow_without_data", test_replay_error_new_flow_without_data},
       {"replay_step_retried", test_replay_step_retried},
       {"side_parity_keeps_chain", test_side_parity_keeps_chain},
+      {"side_parity_frees_chain", test_side_parity_frees_chain},
       {"sram_reset_frees_chain", test_sram_reset_frees_chain},
       {"lost_frame_new_flow", test_lost_frame_new_flow},
 #ifdef DUAL_STACK

@@ -277,7 +277,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    covers that. A lost frame's report is matched by its context index alone: in the linkhold unit
    test `lost_frame_new_flow`, a listed miss in both variants, a new flow that opens the context
    and holds data after an `sram` reset loses that data. A side word that fails its parity leaves
-   its chain in use, and the link holding data, until a `core` reset (`side_parity_keeps_chain`).
+   its chain in use, and the link holding data, until a `core` reset (`side_parity_keeps_chain`),
+   even when the failed bit lies outside the hold tail and count. The linkhold case
+   `side_parity_frees_chain` expects such a chain to be freed at once, with a hold parity bit of
+   the side word's own, and is a listed miss in both variants.
    A replay step cancelled and retried replays and pops each frame once (`replay_step_retried`).
    Besides: out of context the manager's dual-stack build takes 5,401 LUT4, 935 carry cells, 85
    LUT RAM blocks, 4,031 flip-flops and 23 EBR against the 2,400 LUTs estimated and reaches
