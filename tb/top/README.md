@@ -336,7 +336,9 @@ at byte 126), so that their segments were 314 bytes, failed on commit d00ac9c (s
 admission still took such frames: a 64-byte frame took 4.328 µs pin to pin, against the 4.36 µs
 derived for such segments. An earlier form of the case, with the frames 1.87 µs apart, gave
 3.793 µs behind 266-byte segments and 3.776 µs behind 314-byte ones and could not tell the two
-apart.
+apart. A scratch copy of the egress arbiter that starts a replayed segment after 8 quiet core
+cycles in place of 80 failed the case on the tree of commit 429b5e3 (seed 1): forwarded frames
+were dropped at the egress, and two took 4.014 and 4.018 µs.
 
 Both cases run in `make testbench-dual`. In the runs above, with two or three cases side by side,
 `ipv6_hold_payload_after_140_refused` took 95 to 105 s and `latency_64_behind_ipv6_replay` 55 to
