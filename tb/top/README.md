@@ -342,7 +342,8 @@ were dropped at the egress, and two took 4.014 and 4.018 µs.
 
 Both cases run in `make testbench-dual`. In the runs above, with two or three cases side by side,
 `ipv6_hold_payload_after_140_refused` took 95 to 105 s and `latency_64_behind_ipv6_replay` 55 to
-61 s.
+61 s. The 24 cases of the subset, run with `JOBS=3` on the tree of commit 8cd8c7a (seed 1),
+closed with 23 passed, 0 failed and 1 skipped (`ipv6_bridged_as_built`) in 527 s.
 
 ## Slot counter writes
 
