@@ -330,7 +330,9 @@ limit merged), single runs of each seed:
 | 2 | 29 | 3.939 µs | 55.3 s |
 | 3 | 27 | 3.926 µs | 60.3 s |
 
-The specification derives at most 3.98 µs. Seed 1 gave 3.956 µs on commit d00ac9c as well. A
+The specification derives at most 3.98 µs. Seed 1 gave 3.956 µs on commit d00ac9c as well, and
+on commit c3a8a5c, whose link controller decides the limit bit by bit, where
+`ipv6_hold_payload_after_140_refused` passed too. A
 scratch copy of the case whose held frames put their payload at byte 186 (a 60-byte TCP header
 at byte 126), so that their segments were 314 bytes, failed on commit d00ac9c (seed 1), where
 admission still took such frames: a 64-byte frame took 4.328 µs pin to pin, against the 4.36 µs
