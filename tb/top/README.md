@@ -363,7 +363,9 @@ is not reached. The case is registered in the IPv4 build only.
 On the tree of commit 8602b87, before the rule, the case failed (seed 1): SLOT_STATUS read 0,
 the write of 20 was taken, the server data of link 0 reached the client at another sequence
 number than the cookie + 1, and the RST to the client of link 1 carried another sequence number.
-On the tree of commit 6edafa5 (the rule merged) it passes (seed 1, 2,838 µs simulated in 60 s).
+On the tree of commit 6edafa5 (the rule merged) it passes (seed 1, 2,838 µs simulated in 60 s),
+and so it does on a copy of the tree of commit da19284, a later form of the rule's RTL, with the
+case added.
 
 ## Core reset
 
