@@ -365,7 +365,8 @@ the write of 20 was taken, the server data of link 0 reached the client at anoth
 number than the cookie + 1, and the RST to the client of link 1 carried another sequence number.
 On the tree of commit 6edafa5 (the rule merged) it passes (seed 1, 2,838 µs simulated in 60 s),
 and so it does on a copy of the tree of commit da19284, a later form of the rule's RTL, with the
-case added.
+case added. The whole IPv4 bench with `JOBS=3` on the tree of commit 6a2cbc1 (seed 1) closed with
+54 passed, 0 failed and 1 skipped (`flow_splice_during_replay`) in 1,141 s, the case taking 47 s.
 
 ## Core reset
 
