@@ -1090,6 +1090,61 @@ void test_side_parity_keeps_chain() {
          "after the core reset: free count %u, link cells %u", bench->top.free_cells, bench->top.link_cells);
 }
 
+// A side word bit outside the hold tail and count fails the side word's check while its hold
+// parity passes, so the chain is freed at once as for any other failed check, and no cell stays
+// off the free list. One run flips a deadline bit, one a neighbour index bit, the two ranges of
+// the other parity. Flow B then opens the same context and is held and replayed as usual.
+void side_parity_frees_chain(int bit) {
+  bench->reset();
+  char where[64];
+  std::snprintf(where, sizeof where, "side word bit %d", bit);
+  Peer a = make_peer("flow A", 11);
+  send_syn(a);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 400) == VERDICT_HOLD, "%s: flow A's opening data not held", where);
+  EXPECT(send_data(a, SEGMENT_CLIENT_MISS, 900) == VERDICT_HOLD, "%s: flow A's second frame not held", where);
+  if (!bench->run_until([&] { return server_frame_of(a, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow A's SYN")) return;
+  bench->run(200);
+  EXPECT(bench->top.free_cells == ALL_CELLS - 3 && bench->top.link_cells == 3,
+         "%s: free count %u and link cells %u with flow A's chain, 16,381 and 3 expected", where,
+         bench->top.free_cells, bench->top.link_cells);
+  bench->inject(a.index(), {bit}, true);
+  const size_t discards = bench->discarded_indexes.size();
+  if (!bench->run_until([&] { return bench->discarded_indexes.size() > discards; }, 20000,
+                        "the failed parity of flow A's side word"))
+    return;
+  EXPECT(bench->discarded_indexes.back() == a.index(), "%s: the failed check was at index %d, flow A's is %d", where,
+         bench->discarded_indexes.back(), a.index());
+  bench->run(500);
+  check_all_free(where);
+  EXPECT(!bench->top.link_holds_data, "%s: the link still holds data after flow A's chain was freed", where);
+  send_server_synack(a);
+  bench->run(5000);
+  EXPECT(bench->inserts.empty(), "%s: an insert for a context that failed its check", where);
+  EXPECT(server_frame_of(a, TCP_ACK, false) == SIZE_MAX, "%s: an ACK for a context that failed its check", where);
+
+  Peer b = peer_at_index("flow B", a.index(), 5000);
+  send_syn(b);
+  EXPECT(send_data(b, SEGMENT_CLIENT_MISS, 300) == VERDICT_HOLD, "%s: flow B's opening data not held", where);
+  if (!bench->run_until([&] { return server_frame_of(b, TCP_SYN, false) != SIZE_MAX; }, 2000, "flow B's SYN")) return;
+  send_server_synack(b);
+  const size_t segments = expected_segments(b, 0).size();
+  bench->run_until([&] { return replayed_count() >= segments; }, 40000, "flow B's replay");
+  bench->run(3000);
+  check_replay_exact(b, where);
+  check_all_free(where);
+  EXPECT(!bench->top.link_holds_data, "%s: the link holds data after flow B's replay", where);
+  check_counts(where,
+               {{LC_SYN_RECEIVED, 2}, {LC_SYNACK_SENT, 2}, {LC_ACK_VALID, 2}, {LC_CONTEXT_OPENED, 2},
+                {LC_SERVER_SYNACK, 1}, {LC_SEGMENT_DROPS, 1}, {LC_DATA_HELD, 3}, {LC_REPLAY_SEGMENTS, segments}},
+               {{HC_FRAMES_WRITTEN, 3}, {HC_FRAMES_REPLAYED, 1}, {HC_CELLS_TAKEN, 4}, {HC_CELLS_FREED, 4},
+                {HC_CHAINS_LOST, 0}});
+}
+
+void test_side_parity_frees_chain() {
+  side_parity_frees_chain(40);
+  side_parity_frees_chain(4);
+}
+
 // An sram reset cuts the write of flow A's second frame. That frame is lost, and the chain that
 // holds it is freed with the first frame, which was written and confirmed. The context stays, so
 // A's SYN-ACK completes its handshake with nothing to replay.
@@ -1233,7 +1288,10 @@ int main(int argc, char **argv) {
       {"lost_frame_new_flow",
        "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
        "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
-       "reset, so B's held data is never replayed"}};
+       "reset, so B's held data is never replayed"},
+      {"side_parity_frees_chain",
+       "the side word keeps one parity bit over all its data bits, not a hold parity of its own, so a side word "
+       "that fails outside the hold tail and count also leaves its chain off the free list until a core reset"}};
 
   struct Case {
     const char *name;
@@ -1250,6 +1308,7 @@ int main(int argc, char **argv) {
       {"replay_error_new_flow_without_data", test_replay_error_new_flow_without_data},
       {"replay_step_retried", test_replay_step_retried},
       {"side_parity_keeps_chain", test_side_parity_keeps_chain},
+      {"side_parity_frees_chain", test_side_parity_frees_chain},
       {"sram_reset_frees_chain", test_sram_reset_frees_chain},
       {"lost_frame_new_flow", test_lost_frame_new_flow},
 #ifdef DUAL_STACK
