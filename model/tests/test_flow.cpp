@@ -1231,10 +1231,11 @@ TEST_CASE(repeated_synack_after_context_reuse_and_rule_off) {
 }
 
 // The host moves the slot counter from 10 to 13 and then 17 while a handshake is pending. A
-// dual-stack context keeps its cookie, so the SYN-ACK, its repeat and the RST to the client all
-// take the cookie that the client holds. The IPv4 variant, whatever the rule, and the dual-stack
-// one with the rule off, recompute it with counter 14 at slot counter 17, which changes Δ, overwrites the entry at
-// the repeat and sends an RST that the client would not take.
+// dual-stack context keeps its cookie, and an IPv4 context rebuilds it on the retired timeline that
+// the write to 13 started, which the write to 17 leaves alone, so the SYN-ACK, its repeat and the
+// RST to the client all take the cookie that the client holds. Without those rules a context
+// recomputes it with counter 14 at slot counter 17, which changes Δ, overwrites the entry at the
+// repeat and sends an RST that the client would not take.
 TEST_CASE(context_cookie_after_slot_writes) {
   struct Form {
     bool dual;
@@ -1242,10 +1243,12 @@ TEST_CASE(context_cookie_after_slot_writes) {
     bool rule;
     bool stored;
   };
-  for (const Form form : {Form{false, false, true, false}, Form{true, false, true, true},
-                          Form{true, true, true, true}, Form{true, true, false, false}}) {
+  for (const Form form : {Form{false, false, true, true}, Form{false, false, false, false},
+                          Form{true, false, true, true}, Form{true, true, true, true},
+                          Form{true, true, false, false}}) {
     ModelRules rules;
     rules.stored_cookie = form.rule;
+    rules.slot_timelines = form.rule;
     Harness h(form.dual, rules);
     h.tuple = default_tuple(form.ipv6);
     const uint32_t client_isn = 0x5000;
