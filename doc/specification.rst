@@ -909,10 +909,12 @@ Pending contexts
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(365,355) in the dual-stack variant. The
-side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
+side RAM word keeps two even parity bits, one over its hold tail and hold count and one over its
+other 33 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
-free context, and its operation is issued again, so it finds the context free. What then happens
+free context, and its operation is issued again, so it finds the context free. A side word fails
+its check when either parity bit fails. What then happens
 to the context's held chain and replay is given under *Failed checks (M8)* below.
 
 =========  =============  ==============  ===================================================
@@ -942,12 +944,13 @@ engine recomputes the rest, so that the dual-stack engine serves the client port
 *Hashing*). The 512 × 365 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
 contexts of cookie fields took.
 
-Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
+Side RAM word, 2,048 × 54 (IPv4) or 512 × 54:
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
-52       parity       even parity over bits [51:0]
+53       hold parity  even parity over bits [29:11], the hold tail and hold count
+52       parity       even parity over bits [51:30] and [10:0]
 51:44    opened       low eight bits of the link's tick count when the context opened;
                       in REPLAY, the number of the context's replay (0 to 31)
 43:32    deadline     next timer deadline in units of 125 ticks, modulo 4,096
@@ -1008,17 +1011,18 @@ Failed checks (M8)
 
 A context that fails its check has lost its flow, state and cookie fields, so the link controller
 frees it, as above, and gives its held data up. The failure is found by the first operation that
-reads the context, at the latest by the sweep's next visit, within one pass. The side word keeps
-its own parity, and when it passes, its hold tail and hold count still name the chain. The
-operation that reads the failed value, whichever owner issued it, acts on the chain as the first
-row below that matches says. The clear after reset is the exception, because it reads the words
+reads the context, at the latest by the sweep's next visit, within one pass. The side word's hold
+tail and hold count keep their own parity bit, and when it passes they still name the chain,
+whatever else of the context or side word failed, so a single flipped bit outside those 19 bits
+never strands a chain. The operation that reads the failed value, whichever owner issued it, acts
+on the chain as the first row below that matches says. The clear after reset is the exception, because it reads the words
 left from before the reset, whose cells the hold manager has already returned. The link's running
 replay is the one that the link has taken from its replay queue and not yet ended.
 
 ====================================================  ==============================================
 Case                                                  Held chain
 ====================================================  ==============================================
-side word fails its parity check                      left off the free list until a ``core`` reset,
+hold parity of the side word fails                    left off the free list until a ``core`` reset,
                                                       because nothing names it
 hold count zero                                       none
 context index is the index of the link's running      handed to the replay, which lets a frame
@@ -1591,8 +1595,8 @@ hold timeout                       the chain is freed at the SYN retransmission 
                                    HOLD_TIMEOUT names, and counts ``LC_HOLD_TIMEOUTS``; the
                                    context stays and later data may be held again
 insert refused or errored          RSTs to both ends, context and chain freed
-context fails its check            chain freed unless its side word fails its parity
-                                   check, after the frame being replayed when the context's
+context fails its check            chain freed unless the hold parity of its side word
+                                   fails, after the frame being replayed when the context's
                                    replay is running (section *Failed checks (M8)*)
 ``sram`` reset                     chains with a write in flight are freed (below)
 ``core`` reset                     every cell returns to the free list when it is rebuilt
@@ -2463,6 +2467,14 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
+* the side word keeps one parity bit over all its data bits, not the two of section *Pending
+  contexts*, so a side word that fails its parity anywhere leaves its chain off the free list
+  until a ``core`` reset (case ``side_parity_keeps_chain`` of the link controller joined to the
+  hold manager);
+* a chain whose side word fails its hold parity stays off the free list until a ``core`` reset.
+  A copy of every context's hold tail and count in the hold manager, under its own parity and
+  written by each chain operation, would let the manager free it, but it takes 8,192 × 19 bits,
+  about ten EBR in the IPv4 variant, and is not built;
 * the dual-stack link controller reaches 120.60, 118.69 and 123.26 MHz out of context at seeds 1
   to 3 against the 120 MHz that the core units are held to, seed 2 ending in the frame builder's
   field lookup (run record *Dual-stack link controller timing and area*). It grows by about 1,900
