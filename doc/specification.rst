@@ -1610,6 +1610,41 @@ silent flows a second at three cells a flow (4,096 / 3 cells / 1.125 s), against
 the cells stayed until the give-up at 15 s. HOLD_TIMEOUT 2 and 3 free the chain at the second
 and third retransmission (about 3 s and 7 s), and 0 keeps it until the give-up.
 
+Lost frames
+~~~~~~~~~~~
+
+A held frame is written after its append, so for a while its context names a chain whose last
+frame is not yet in the hold SRAM. An ``sram`` reset can cut that write (section *Resets*),
+and the frame is then lost. The chain that the frame was appended to must be freed,
+but by then the chain may already have left its context, and another chain, of a new flow or of
+the same flow, may have started there. So the link controller keeps a write slot for each
+appended frame, four a link, and the hold manager settles the writes of a link in the order of
+their appends, each confirmed by its read or lost. An append waits for a free slot. The slot of a
+frame is marked freed when an operation of its context ends the chain, by any way out of the hold
+buffer, by a failed check, or by the lost frame itself. A lost frame whose slot is not freed
+therefore belongs to the chain that its context still holds, and a lost frame whose slot is freed
+belongs to a chain that has gone.
+
+The slots are released in append order. A lost frame at the head whose slot is not freed is
+handled by an operation of its context, which acts as the first row below that matches says:
+
+==============================  ================================================================
+Context                         Chain
+==============================  ================================================================
+slot freed meanwhile            nothing, the chain has already gone
+waiting                         freed at once, and the context is kept
+in REPLAY                       the replay ends as for a client RST in REPLAY: the frame being
+                                replayed is still sent, and the rest of the chain and the context
+                                are freed
+==============================  ================================================================
+
+``HC_CHAINS_LOST`` counts every lost frame, whether its chain is freed by it or has gone. A
+replay step does not start the next frame of its chain while a slot of its context holds a frame
+that is not yet settled, or lost and not yet handled. It waits until a slot changes and is then
+issued again, so a lost frame is never read. As in every other way out, a chain that a later flow
+or the flow itself starts at the context after the chain of the lost frame has gone keeps its
+held data and is replayed as usual.
+
 IPv6 segments
 ~~~~~~~~~~~~~
 
@@ -1982,10 +2017,12 @@ which it happens, at most about 184 µs later):
   and 24 µs. This is a weakness that the design review lists;
 * the hold manager takes no admission and issues no hold SRAM request meanwhile. It
   retires every hold SRAM request that has not been answered as an error, counted
-  (``HC_SRAM_ERRORS``). A frame counts as written only when a read issued after its last word
-  has been answered, so every frame still being written, or written without that answer, is
-  lost, and the chain that holds it is freed and counted (``HC_CHAINS_LOST``) with its context
-  kept, or ends its replay as a client RST does in REPLAY. A frame whose replay meets the reset
+  (``HC_SRAM_ERRORS``), and drops every request that its writers have not yet handed over. A
+  frame counts as written only when a read issued after its last word has been answered, so
+  every frame still being written, or written without that answer, is lost and counted
+  (``HC_CHAINS_LOST``). A lost frame writes nothing more. Its chain is freed with its context
+  kept, or ends its replay as a client RST does in REPLAY, if the context still holds that
+  chain (section *Lost frames*). A frame whose replay meets the reset
   is replayed again from its first segment after it, so the server can receive some of its
   segments twice, which TCP discards as duplicates. Every other held frame survives, because
   the SRAM keeps its contents, and its replay goes on after the reset. Frames waiting for
@@ -2511,16 +2548,6 @@ The RTL falls short of the plan or of the protocol models in these places:
 * a 64-byte frame right behind a replayed IPv6 segment of more than 268 bytes, which needs
   extension headers and a TCP header of more than 86 bytes together (82 tagged), can gain up to
   4.36 µs against the 4 µs budget (section *Latency at the pins*, design review R27);
-* a lost frame is reported by its context index, and the operation that frees its chain
-  compares no flow. A context freed and opened again by another flow between the ``sram``
-  reset and that operation loses the new flow's held data. In the unit test of the link
-  controller joined to the hold manager (case ``lost_frame_new_flow``, a listed miss in both
-  variants), flow A's frame is cut by the reset, A's client resets the flow during it, and
-  flow B opens the same context with data. B's data is never replayed, whether the reset ends 0
-  or 200 cycles after B's ACK, on the hold managers of commits 83de101 and 3d81f1a. On the
-  first, the report of A's frame was taken about 300 cycles after the reset ended, after B's
-  append, and freed B's chain. The manager keeps two lost contexts a link from being replayed; a
-  third before the first is freed is not kept;
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
   frames behind it wait (section *Latency at the pins*);
 * a held frame whose header word reads back corrupted is reported done with no cell, so its

@@ -30,9 +30,8 @@ module hold_manager
   input  chain_op_t [LINKS-1:0]         chain_op,
   output logic [LINKS-1:0]              frame_done,
   output logic [1:0]                    frame_done_cells,
-  output logic [LINKS-1:0]              lost_valid,
-  input  logic [LINKS-1:0]              lost_ready,
-  output logic [10:0]                   lost_index,
+  output logic [LINKS-1:0]              write_settled,
+  output logic [LINKS-1:0]              write_lost,
   input  logic [LINKS-1:0]              hold_valid,
   output logic [LINKS-1:0]              hold_ready,
   input  lane_t [LINKS-1:0]             hold_word,
@@ -128,7 +127,6 @@ module hold_manager
 
   // Write jobs, pushed at an append into its link's queue and taken by the link's writer in order
   typedef struct packed {
-    logic [10:0]            context_index;
     logic [2:0][CELL_W-1:0] cell_list;
     logic [10:0]            length;
     logic [7:0]             payload_offset;
@@ -144,7 +142,6 @@ module hold_manager
   // Replay jobs, one a link, set by a replay operation and cleared when the frame is done
   typedef struct packed {
     logic [2:0][CELL_W-1:0] cell_list;
-    logic [10:0]            context_index;
     logic [31:0]            offset;
     logic [7:0]             barrier;   // write jobs that must settle first
   } replay_job_t;
@@ -155,16 +152,6 @@ module hold_manager
   // Cells of the frame each link last replayed, for its pop
   logic [LINKS-1:0][2:0][CELL_W-1:0] popped_cell;
   logic [LINKS-1:0][1:0] popped_count;
-
-  // Frames lost to an sram reset whose chain the link controller has not freed yet. A replay of
-  // such a chain is answered at once as done with no cell, so its lost frame is never read.
-  logic [LINKS-1:0][1:0]       poison_valid;
-  logic [LINKS-1:0][1:0][10:0] poison_index;
-
-  function automatic logic poisoned(input logic [1:0] valid, input logic [1:0][10:0] index,
-                                    input logic [10:0] context_index);
-    return (valid[0] && index[0] == context_index) || (valid[1] && index[1] == context_index);
-  endfunction
 
   // Cells events: cells taken and freed are counted one a cycle from pending totals.
   logic [15:0] cells_taken_pending, cells_freed_pending;
@@ -450,7 +437,7 @@ module hold_manager
   assign replay_job_set = link_state == LINK_REPLAY_WAIT && step == 2'd2;
 
   always_comb begin
-    job_in = '{context_index: op.context_index, cell_list: op.cell_list, length: op.length,
+    job_in = '{cell_list: op.cell_list, length: op.length,
                payload_offset: op.payload_offset, tcp_offset: op.tcp_offset};
   end
 
@@ -472,14 +459,11 @@ module hold_manager
   } write_state_t;
 
   logic                        read_credit;
-  logic                        lost_push_ready;
+  logic                        retiring;
   logic [LINKS-1:0]            write_request_valid;
   sram_request_t [LINKS-1:0]   write_request;
   logic [LINKS-1:0]            write_request_taken;
-  logic [LINKS-1:0][10:0]      fence_index;
   logic [LINKS-1:0]            lost_wanted, lost_granted;
-  logic [LINKS-1:0][10:0]      writer_context;
-  logic [LINKS-1:0]            settle_lost;
 
   // Write job queues
   // The queues of all links share one LUT RAM, four jobs a link. An idle writer with a job asks for
@@ -560,12 +544,15 @@ module hold_manager
     logic [3:0]   fold_chunk;
     logic [21:0]  fold_accumulator;
     logic [1:0]   fold_wait;
-    logic         write_lost;          // an sram reset met the frame
+    logic         frame_lost;          // an sram reset met the frame
+    logic         fence_dropped;       // an sram reset dropped the fence of the job before
 
     assign job_wanted[l] = write_state == WRITE_IDLE && job_count != 3'd0 && !job_pop && !job_grant[l];
+    // A frame that the reset has cut writes nothing more, so its cells are never written after its
+    // chain may have been freed.
     assign pair_moving = pair_pending && !write_request_valid[l] && !sram_in_reset &&
-                         (write_state == WRITE_STREAM || write_state == WRITE_DISCARD || write_state == WRITE_LAST_PAIR ||
-                          write_state == WRITE_FLUSH || (write_state == WRITE_FENCE && !write_lost));
+                         (write_state == WRITE_STREAM || write_state == WRITE_LAST_PAIR ||
+                          write_state == WRITE_FLUSH || (write_state == WRITE_FENCE && !frame_lost));
 
     /* verilator lint_off UNUSEDSIGNAL */
     lane_t       stream_word;          // the frame's length, not its end flags, bounds it
@@ -642,12 +629,11 @@ module hold_manager
     logic [31:0] header_word;
     assign header_word = {2'd0, job.tcp_offset, chunk_count, job.payload_offset, job.length};
 
-    assign lost_wanted[l] = write_state == WRITE_FENCE && (write_lost || sram_in_reset);
-    assign writer_context[l] = job.context_index;
+    // A fence dropped by the reset is reported ahead of the frame that the writer holds.
+    assign lost_wanted[l] = fence_dropped || (write_state == WRITE_FENCE && (frame_lost || sram_in_reset));
 
     always_ff @(posedge clk) begin
       job_pop <= 1'b0;
-      settle_lost[l] <= 1'b0;
       if (write_request_taken[l]) write_request_valid[l] <= 1'b0;
 
       // Chunk sums: a chunk's fold is stored a cycle after its last word has passed
@@ -658,6 +644,7 @@ module hold_manager
         write_state <= WRITE_IDLE;
         write_request_valid[l] <= 1'b0;
         pair_pending <= 1'b0;
+        fence_dropped <= 1'b0;
       end else begin
         unique case (write_state)
           WRITE_IDLE: begin
@@ -667,7 +654,7 @@ module hold_manager
             pair_spare_low <= 4'd0;
             pair_spare_high <= 4'd0;
             chunk_open <= 1'b0;
-            write_lost <= 1'b0;
+            frame_lost <= 1'b0;
             chunk_written <= '0;
             if (job_grant[l]) begin
               job <= job_head;
@@ -679,12 +666,12 @@ module hold_manager
             last_word <= 9'd1 + 9'((job.length - 11'd1) >> 2);
             chunk_count <= 4'((11'(job.length - 11'(job.payload_offset)) + 11'd127) >> 7);
             write_state <= sram_in_reset ? WRITE_DISCARD : WRITE_STREAM;
-            write_lost <= sram_in_reset;
+            frame_lost <= sram_in_reset;
           end
 
           WRITE_STREAM, WRITE_DISCARD: begin
             if (sram_in_reset) begin
-              write_lost <= 1'b1;
+              frame_lost <= 1'b1;
               write_state <= WRITE_DISCARD;
             end
             if (stream_take) begin
@@ -725,7 +712,7 @@ module hold_manager
 
           WRITE_LAST_PAIR: begin
             if (sram_in_reset) begin
-              write_lost <= 1'b1;
+              frame_lost <= 1'b1;
               write_state <= WRITE_FENCE;
             end else if (!pair_pending) begin
               if (chunk_open) begin
@@ -748,7 +735,7 @@ module hold_manager
           // Words 0 to 49 in pairs, with the chunk sums in their spare bits
           WRITE_FLUSH: begin
             if (sram_in_reset) begin
-              write_lost <= 1'b1;
+              frame_lost <= 1'b1;
               write_state <= WRITE_FENCE;
             end else begin
               unique case (flush_phase)
@@ -777,9 +764,8 @@ module hold_manager
 
           // A read of word 0 behind the writes confirms the frame, and a lost frame is reported.
           default: begin
-            if (write_lost || sram_in_reset) begin
-              if (lost_granted[l]) begin
-                settle_lost[l] <= 1'b1;
+            if (frame_lost || sram_in_reset) begin
+              if (lost_granted[l] && !fence_dropped) begin
                 job_pop <= 1'b1;
                 write_state <= WRITE_IDLE;
               end
@@ -787,7 +773,6 @@ module hold_manager
               write_request_valid[l] <= 1'b1;
               write_request[l] <= '{write: 1'b0, pair: 1'b0, address: word_address(job.cell_list[0], 7'd0),
                                     data: write_request[l].data};
-              fence_index[l] <= job.context_index;
               job_pop <= 1'b1;
               write_state <= WRITE_IDLE;
             end
@@ -801,15 +786,25 @@ module hold_manager
                                          {pair_spare_high, pair_high});
           pair_pending <= 1'b0;
         end
+
+        // A request that the reset finds still waiting is dropped, because the controller would
+        // take it after the reset. A dropped write belongs to a frame that is lost anyway, and a
+        // dropped fence loses the job it would have confirmed.
+        if (lost_granted[l] && fence_dropped) fence_dropped <= 1'b0;
+        if (sram_in_reset) begin
+          write_request_valid[l] <= 1'b0;
+          if (write_request_valid[l] && !write_request[l].write) fence_dropped <= 1'b1;
+        end
       end
     end
   end
 
-  // One lost frame a cycle is taken from the writers, the lowest link first.
+  // One lost frame a cycle is taken from the writers, the lowest link first, once every read
+  // issued ahead of it has been retired, so that a link's jobs settle in order.
   always_comb begin
     lost_granted = '0;
     for (int l = LINKS - 1; l >= 0; l--)
-      if (lost_wanted[l] && lost_push_ready) lost_granted = LINKS'(1) << l;
+      if (lost_wanted[l] && !retiring) lost_granted = LINKS'(1) << l;
   end
 
   // Read tags, in request order, and the responses they match
@@ -818,7 +813,6 @@ module hold_manager
   typedef struct packed {
     tag_kind_t   kind;
     link_t       link;
-    logic [10:0] context_index;
   } tag_t;
 
   localparam int TAG_DEPTH = 1 << TAG_DEPTH_LOG2;
@@ -841,9 +835,7 @@ module hold_manager
   assign answer_data = answer_memory[tag_read_pointer];
 
   // Retirement after an sram reset: every tag without its answer is an error, one a cycle.
-  logic retiring;
-  logic lost_room;
-  assign retiring = sram_in_reset && tag_count != '0 && (tag_head.kind != TAG_FENCE || lost_room);
+  assign retiring = sram_in_reset && tag_count != '0;
 
   always_ff @(posedge clk) begin
     if (tag_push) tag_memory[tag_write_pointer] <= tag_in;
@@ -866,86 +858,6 @@ module hold_manager
       end else begin
         if (response_valid) answer_write_pointer <= answer_write_pointer + 1'b1;
         answer_count <= answer_count + (TAG_DEPTH_LOG2 + 1)'(response_valid) - (TAG_DEPTH_LOG2 + 1)'(tag_pop);
-      end
-    end
-  end
-
-  // Lost frames for the link controllers, one queue for all links
-  typedef struct packed {
-    link_t       link;
-    logic [10:0] context_index;
-  } lost_t;
-
-  localparam int LOST_DEPTH = 8;
-  lost_t lost_memory [LOST_DEPTH];
-  logic [2:0] lost_write_pointer, lost_read_pointer;
-  logic [3:0] lost_count;
-  logic lost_push, lost_pop;
-  lost_t lost_in, lost_head;
-
-  // A writer's own lost frame and a retired fence never come in one cycle, because a writer
-  // reports only while no retirement is pending.
-  // A lost frame is queued a cycle after it is found, and its chain poisoned in the same cycle, so
-  // the room counts a push still registered.
-  logic  lost_push_held;
-  lost_t lost_in_held;
-
-  assign lost_room = lost_count + 4'(lost_push_held) < 4'(LOST_DEPTH);
-  assign lost_push_ready = lost_room && !retiring;
-  assign lost_head = lost_memory[lost_read_pointer];
-  assign lost_index = lost_head.context_index;
-
-  always_comb begin
-    lost_valid = '0;
-    if (lost_count != '0) lost_valid[lost_head.link] = 1'b1;
-    lost_pop = lost_count != '0 && lost_ready[lost_head.link];
-    lost_push = 1'b0;
-    lost_in = '{link: tag_head.link, context_index: tag_head.context_index};
-    if (retiring && tag_head.kind == TAG_FENCE) begin
-      lost_push = 1'b1;
-    end else begin
-      for (int l = 0; l < LINKS; l++)
-        if (lost_granted[l]) begin
-          lost_push = 1'b1;
-          lost_in = '{link: link_t'(l), context_index: writer_context[l]};
-        end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lost_push_held <= lost_push && !reset;
-    lost_in_held <= lost_in;
-    if (lost_push_held) lost_memory[lost_write_pointer] <= lost_in_held;
-    if (reset) begin
-      lost_write_pointer <= '0;
-      lost_read_pointer <= '0;
-      lost_count <= '0;
-    end else begin
-      if (lost_push_held) lost_write_pointer <= lost_write_pointer + 1'b1;
-      if (lost_pop) lost_read_pointer <= lost_read_pointer + 1'b1;
-      lost_count <= lost_count + 4'(lost_push_held) - 4'(lost_pop);
-    end
-  end
-
-  // Poisoned chains: set by a lost frame, cleared by the free of its chain
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      poison_valid <= '0;
-    end else begin
-      if (lost_push_held) begin
-        if (!poisoned(poison_valid[lost_in_held.link], poison_index[lost_in_held.link], lost_in_held.context_index)) begin
-          if (!poison_valid[lost_in_held.link][0]) begin
-            poison_valid[lost_in_held.link][0] <= 1'b1;
-            poison_index[lost_in_held.link][0] <= lost_in_held.context_index;
-          end else begin
-            poison_valid[lost_in_held.link][1] <= 1'b1;
-            poison_index[lost_in_held.link][1] <= lost_in_held.context_index;
-          end
-        end
-      end
-      if (link_state == LINK_FREE_WAIT) begin
-        for (int i = 0; i < 2; i++)
-          if (poison_index[op_link][i] == op.context_index) poison_valid[op_link][i] <= 1'b0;
       end
     end
   end
@@ -1024,14 +936,13 @@ module hold_manager
 
   // A job may start once the writes ahead of it have settled and its link's sender is idle; both
   // tests are registered.
-  logic [LINKS-1:0] replay_eligible, replay_poisoned;
+  logic [LINKS-1:0] replay_eligible;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
       replay_eligible[l] <= replay_job_valid[l] && !replay_job_set && !(replay_state == REPLAY_IDLE && replay_pick_valid) &&
                             send_idle[l] && !send_start[l] &&
                             8'(jobs_settled[l] - replay_job[l].barrier) < 8'd128;
-      replay_poisoned[l] <= poisoned(poison_valid[l], poison_index[l], replay_job[l].context_index);
     end
     if (reset) replay_eligible <= '0;
   end
@@ -1045,8 +956,8 @@ module hold_manager
     end else begin
       if (replay_job_set) begin
         replay_job_valid[op_link] <= 1'b1;
-        replay_job[op_link] <= '{cell_list: {link_data, walk_cells[1:0]}, context_index: op.context_index,
-                                 offset: op.offset, barrier: replay_barrier_next};
+        replay_job[op_link] <= '{cell_list: {link_data, walk_cells[1:0]}, offset: op.offset,
+                                 barrier: replay_barrier_next};
       end
       if (replay_state == REPLAY_IDLE && replay_pick_valid && !sram_in_reset)
         replay_job_valid[replay_pick] <= 1'b0;
@@ -1201,7 +1112,7 @@ module hold_manager
             replay_link <= replay_pick;
             replay <= replay_job[replay_pick];
             replay_turn <= replay_pick + 1'b1;
-            replay_state <= replay_poisoned[replay_pick] ? REPLAY_DONE : REPLAY_HEAD;
+            replay_state <= REPLAY_HEAD;
             replay_cells <= 2'd0;
           end
         end
@@ -1642,27 +1553,29 @@ module hold_manager
     request_valid = (write_any || replay_request_valid) && !sram_in_reset;
     request = replay_chosen ? replay_request : write_request[write_pick];
     tag_push = request_taken && (replay_chosen || !write_request[write_pick].write);
-    tag_in = '{kind: replay_chosen ? TAG_REPLAY : TAG_FENCE, link: write_pick, context_index: fence_index[write_pick]};
+    tag_in = '{kind: replay_chosen ? TAG_REPLAY : TAG_FENCE, link: write_pick};
     answer_used = answer_valid && !sram_in_reset &&
                   (tag_head.kind == TAG_FENCE || !copy_reading ||
                    (replay_state == REPLAY_COPY && copy_half && copy_received <= frame_last_word));
     tag_pop = retiring || answer_used;
   end
 
-  // A link's write jobs settle in order: confirmed by their read, or lost.
+  // A link's write jobs settle in order, one a cycle at most: confirmed by their read, or lost.
+  // A writer reports a lost frame only while no read is being retired, so it never meets a
+  // fence of the same cycle.
   logic fence_confirmed, fence_retired;
-  logic [LINKS-1:0][1:0] settle_held;
 
   assign fence_confirmed = answer_used && tag_head.kind == TAG_FENCE;
   assign fence_retired = retiring && tag_head.kind == TAG_FENCE;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
-      settle_held[l] <= 2'((fence_confirmed || fence_retired) && tag_head.link == link_t'(l)) + 2'(settle_lost[l]);
-      jobs_settled[l] <= jobs_settled[l] + 8'(settle_held[l]);
+      write_settled[l] <= ((fence_confirmed || fence_retired) && tag_head.link == link_t'(l)) || lost_granted[l];
+      write_lost[l] <= (fence_retired && tag_head.link == link_t'(l)) || lost_granted[l];
+      jobs_settled[l] <= jobs_settled[l] + 8'(write_settled[l]);
     end
     if (reset) begin
-      settle_held <= '0;
+      write_settled <= '0;
       jobs_settled <= '0;
     end
   end
@@ -1682,7 +1595,7 @@ module hold_manager
       events[HC_CELLS_TAKEN] <= taken != 16'd0;
       events[HC_CELLS_FREED] <= freed != 16'd0;
       events[HC_SRAM_ERRORS] <= retiring || lost_granted != '0;
-      events[HC_CHAINS_LOST] <= lost_push;
+      events[HC_CHAINS_LOST] <= fence_retired || lost_granted != '0;
       cells_taken_pending <= taken == 16'd0 ? 16'd0 : taken - 16'd1;
       cells_freed_pending <= freed == 16'd0 ? 16'd0 : freed - 16'd1;
     end

@@ -42,9 +42,8 @@ module link_controller
   output chain_op_t                chain_op,
   input  logic                     frame_done,
   input  logic [1:0]               frame_done_cells,
-  input  logic                     lost_valid,
-  output logic                     lost_ready,
-  input  logic [10:0]              lost_index,
+  input  logic                     write_settled,
+  input  logic                     write_lost,
   input  logic                     replay_busy,
   input  logic [14:0]              link_cells,
   output logic                     splice_request_valid,
@@ -1015,14 +1014,16 @@ module link_controller
     REPLAY_STEP,
     REPLAY_STEP_WAIT,
     REPLAY_FRAME,
-    REPLAY_DRAIN
+    REPLAY_DRAIN,
+    REPLAY_WRITES
   } replay_state_t;
 
-  typedef enum logic [1:0] {STEP_AGAIN, STEP_FRAME, STEP_WAIT, STEP_DONE} step_t;
+  typedef enum logic [2:0] {STEP_AGAIN, STEP_FRAME, STEP_WAIT, STEP_DONE, STEP_WRITES} step_t;
 
   replay_state_t replay_state;
   logic [1:0] replay_pop_cells;
   logic grant_replay, grant_lost;
+  logic writes_changed;  // a write slot has changed since the replay's last step was issued
   step_t result_step;
 
   always_ff @(posedge clk) begin
@@ -1066,6 +1067,7 @@ module link_controller
                 STEP_AGAIN: replay_state <= REPLAY_STEP;
                 STEP_FRAME: replay_state <= REPLAY_FRAME;
                 STEP_WAIT: replay_state <= REPLAY_DRAIN;
+                STEP_WRITES: replay_state <= REPLAY_WRITES;
                 default: replay_state <= REPLAY_IDLE;
               endcase
             end
@@ -1077,40 +1079,46 @@ module link_controller
             replay_state <= REPLAY_STEP;
           end
         end
+        REPLAY_WRITES: if (writes_changed) replay_state <= REPLAY_STEP;
         default: if (!replay_busy) replay_state <= REPLAY_STEP;
       endcase
     end
   end
 
-  // Lost frames: their chains are freed by an operation of their context.
+  // Appended frames, in the order of their appends, until the hold manager has settled their
+  // writes. A slot is freed once its chain has left the context, by any op of its index that
+  // ends the chain, so a lost frame frees its chain only while the context still holds it.
+  localparam int WRITE_SLOTS = 4;
+
+  logic [WRITE_SLOTS-1:0][INDEX_W-1:0] slot_index;
+  logic [WRITE_SLOTS-1:0] slot_busy, slot_settled, slot_lost, slot_freed;
+  logic [1:0] slot_push, slot_settle, slot_release;
+  logic slot_room, slot_head_lost, slot_head_done;
+  logic append_push, chain_ended, ended_valid, lost_resolved;
+  logic [INDEX_W-1:0] ended_index;
+
+  assign slot_room = !slot_busy[slot_push];
+  assign slot_head_lost = slot_busy[slot_release] && slot_settled[slot_release] && slot_lost[slot_release] &&
+                          !slot_freed[slot_release];
+  assign slot_head_done = slot_busy[slot_release] && slot_settled[slot_release] &&
+                          (!slot_lost[slot_release] || slot_freed[slot_release]);
+
+  // Lost frames, oldest first: the head slot's chain is freed by an op of its context.
   typedef enum logic [1:0] {LOST_IDLE, LOST_ISSUE, LOST_WAIT} lost_state_t;
   lost_state_t lost_state;
-  logic [INDEX_W-1:0] lost_context;
-
-  assign lost_ready = lost_state == LOST_IDLE && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lost_state <= LOST_IDLE;
     end else begin
       case (lost_state)
-        LOST_IDLE: begin
-          if (lost_valid) begin
-            lost_context <= INDEX_W'(lost_index);
-            lost_state <= LOST_ISSUE;
-          end
-        end
+        LOST_IDLE: if (slot_head_lost) lost_state <= LOST_ISSUE;
         LOST_ISSUE: if (grant_lost) lost_state <= LOST_WAIT;
         default: begin
           if (result_valid && result_op == TABLE_LOST) lost_state <= result_retry ? LOST_ISSUE : LOST_IDLE;
         end
       endcase
     end
-  end
-
-  // The client port learns that the link holds data from the cells in use and the replays.
-  always_ff @(posedge clk) begin
-    link_holds_data <= !reset && (link_cells != '0 || replay_count != '0 || replay_state != REPLAY_IDLE);
   end
 
   // Pending table issue: clear after reset, then insert responses, server, client, and the sweep
@@ -1157,7 +1165,7 @@ module link_controller
         grant_client = 1'b1;
         issue_op = TABLE_CLIENT;
         issue_index = client.tuple_hash[31 -: INDEX_W];
-      end else if (client_state == CLIENT_APPEND) begin
+      end else if (client_state == CLIENT_APPEND && slot_room) begin
         grant_append = 1'b1;
         issue_op = TABLE_APPEND;
         issue_index = client.tuple_hash[31 -: INDEX_W];
@@ -1168,7 +1176,7 @@ module link_controller
       end else if (lost_state == LOST_ISSUE) begin
         grant_lost = 1'b1;
         issue_op = TABLE_LOST;
-        issue_index = lost_context;
+        issue_index = slot_index[slot_release];
       end else begin
         grant_sweep = 1'b1;
         issue_op = TABLE_TIMER;
@@ -1190,7 +1198,7 @@ module link_controller
   end
 
   logic update_valid, update_retry, update_discard, update_side_failed, correct_valid;
-  logic [INDEX_W-1:0] update_index;
+  logic [INDEX_W-1:0] update_index, correct_index;
   logic [4:0] update_tag;  // {sweep epoch, op}
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0] read_tag, correct_tag;  // the epoch is used in U only
@@ -1216,7 +1224,7 @@ module link_controller
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
-    .read_tag, .correct_valid, .correct_tag,
+    .read_tag, .correct_valid, .correct_index, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
     .update_retry, .update_scrub, .update_discard, .update_side_failed, .correct_candidate(stored_candidate),
     .correct_side, .next_context(stored_next), .next_side,
@@ -1313,6 +1321,18 @@ module link_controller
   always_ff @(posedge clk)
     replay_owned <= correct_candidate.state == CONTEXT_REPLAY && correct_side.opened == 8'(replay_number);
 
+  // A chain with a frame not yet written, or lost and not yet freed, is not replayed. The slots
+  // are read in C: a slot can only stop blocking before U, so the test errs toward waiting.
+  logic writes_pending;
+
+  always_ff @(posedge clk) begin
+    automatic logic pending = 1'b0;
+    for (int s = 0; s < WRITE_SLOTS; s++)
+      if (slot_busy[s] && !slot_freed[s] && (!slot_settled[s] || slot_lost[s]) && slot_index[s] == correct_index)
+        pending = 1'b1;
+    writes_pending <= pending;
+  end
+
   // Update stage
   logic live, syn_sent, establishing, fired;
   logic match;
@@ -1335,7 +1355,8 @@ module link_controller
   logic client_forward, client_replay_close, append_ok;
   logic chain_free, hold_timeout_hit, replay_start;
   logic discard_chain, chain_handoff;
-  logic step_own, step_orphan, step_holds, step_end_early;
+  logic step_own, step_orphan, step_holds, step_end_early, step_waits, step_abort_free;
+  logic lost_live;
   logic [4:0] held_count, step_count, count_after_pop;
   logic orphan_valid;
   logic [13:0] orphan_tail;
@@ -1439,8 +1460,10 @@ module link_controller
     insert_done_orphaned = is_insert_done && !establishing && !operand.refused;
     insert_done_retained = insert_done_own && !operand.refused;
     replay_start = insert_done_own && !operand.refused && holds;
+    // A lost frame acts only while its slot shows that its chain is still the context's.
+    lost_live = is_lost && !slot_freed[slot_release];
     chain_free = holds && (timer_give_up || client_take || client_close || server_rst_hit || hold_timeout_hit ||
-                           (insert_done_own && operand.refused) || (is_lost && waiting));
+                           (insert_done_own && operand.refused) || (lost_live && waiting));
 
     // A value that failed its check frees the chain its side word names, except in the clear
     // after reset, which reads the words left from before it. The running replay's index may have
@@ -1459,9 +1482,12 @@ module link_controller
     step_holds = (replay_owned || orphan_valid) && step_count != 5'd0;
     step_end_early = !replay_owned || abort;
     count_after_pop = step_count - 5'(operand.pop_cells);
+    step_waits = step_own && !abort && holds && writes_pending;
+    step_abort_free = step_own && operand.pop_cells == 2'd0 && abort && holds;
     update_step = STEP_DONE;
     if (step_own || step_orphan) begin
       if (operand.pop_cells != 2'd0 || (step_end_early && step_holds)) update_step = STEP_AGAIN;
+      else if (step_waits) update_step = STEP_WRITES;
       else if (step_holds) update_step = STEP_FRAME;
       else if (step_own && replay_busy_seen) update_step = STEP_WAIT;
     end
@@ -1499,7 +1525,7 @@ module link_controller
       next_side.retries = 2'd0;
       next_side.opened = 8'(replay_write_pointer);
     end
-    if (client_replay_close || (is_lost && replaying && holds)) next_side.retries[0] = 1'b1;
+    if (client_replay_close || (lost_live && replaying && holds)) next_side.retries[0] = 1'b1;
     if (append_ok) begin
       next_side.hold_tail = operand.cell_list[operand.cells - 2'd1];
       next_side.hold_count = held_count + 5'(operand.cells);
@@ -1520,7 +1546,7 @@ module link_controller
 
     // Chain operation, one at most an op
     update_chain_valid = chain_free || (discard_chain && !chain_handoff) || is_append ||
-                         (is_replay && update_step != STEP_DONE && update_step != STEP_WAIT);
+                         (is_replay && (update_step == STEP_AGAIN || update_step == STEP_FRAME));
     update_chain = '{kind: CHAIN_FREE, context_index: 11'(update_index),
                      tail: step_orphan ? orphan_tail : update_side.hold_tail,
                      count: step_orphan ? orphan_count : held_count, cells: operand.cells,
@@ -1604,6 +1630,52 @@ module link_controller
     end
   end
 
+  // Write slots: pushed by an append, settled by the hold manager in the same order, freed by an
+  // op that ends the chain, and released in order
+  assign append_push = append_ok;
+  assign chain_ended = update_valid && (chain_free || update_discard || step_abort_free);
+  assign lost_resolved = is_lost;
+
+  // A chain's end marks the slots of its index a cycle late. No op of that index can miss the
+  // mark, because two of them reach U at least five cycles apart. The head stays while its lost
+  // op is in flight, so the op finds it at its update.
+  always_ff @(posedge clk) begin
+    ended_valid <= chain_ended && !reset;
+    ended_index <= update_index;
+    for (int s = 0; s < WRITE_SLOTS; s++)
+      if (ended_valid && slot_index[s] == ended_index) slot_freed[s] <= 1'b1;
+    if (lost_resolved) slot_freed[slot_release] <= 1'b1;
+    if (append_push) begin
+      slot_index[slot_push] <= update_index;
+      slot_busy[slot_push] <= 1'b1;
+      slot_settled[slot_push] <= 1'b0;
+      slot_freed[slot_push] <= 1'b0;
+      slot_push <= slot_push + 1'b1;
+    end
+    if (write_settled) begin
+      slot_settled[slot_settle] <= 1'b1;
+      slot_lost[slot_settle] <= write_lost;
+      slot_settle <= slot_settle + 1'b1;
+    end
+    if (slot_head_done && lost_state == LOST_IDLE) begin
+      slot_busy[slot_release] <= 1'b0;
+      slot_release <= slot_release + 1'b1;
+    end
+    writes_changed <= write_settled || ended_valid || lost_resolved || (writes_changed && !grant_replay);
+    if (reset) begin
+      slot_busy <= '0;
+      slot_push <= '0;
+      slot_settle <= '0;
+      slot_release <= '0;
+      ended_valid <= 1'b0;
+    end
+  end
+
+  // The client port learns that the link holds data from the cells in use and the replays.
+  always_ff @(posedge clk) begin
+    link_holds_data <= !reset && (link_cells != '0 || replay_count != '0 || replay_state != REPLAY_IDLE);
+  end
+
   // ACKs pushed and ACKs that have left the builder, so a replay can wait for its flow's ACK
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1661,6 +1733,18 @@ module link_controller
   end
 
 `ifndef SYNTHESIS
+  // Settles come in append order, and a slot not freed names its context's chain.
+  always_ff @(posedge clk) begin
+    if (!reset && write_settled)
+      assert (slot_busy[slot_settle] && !slot_settled[slot_settle])
+        else $error("link_controller: a write settled with no frame appended");
+    if (!reset && append_push)
+      assert (slot_room) else $error("link_controller: frame appended with no write slot");
+    if (!reset && lost_live)
+      assert (holds && (waiting || replaying))
+        else $error("link_controller: lost frame's slot names context %0d, which holds no chain", update_index);
+  end
+
   // Every other event has one source at most in a cycle.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < LINK_COUNTERS; counter++) begin

@@ -22,6 +22,7 @@ module pending_table #(
   input  logic [TAG_W-1:0]     issue_tag,
   output logic [TAG_W-1:0]     read_tag,         // op in R, which enters C in the next cycle
   output logic                 correct_valid,
+  output logic [INDEX_W-1:0]   correct_index,
   output logic [TAG_W-1:0]     correct_tag,      // op in C, which enters U in the next cycle
   output logic                 update_valid,
   output logic [INDEX_W-1:0]   update_index,
@@ -204,6 +205,7 @@ module pending_table #(
 
   assign read_tag = r_op.tag;
   assign correct_valid = c_op.valid;
+  assign correct_index = c_op.index;
   assign correct_tag = c_op.tag;
 
   // Occupancy is counted as the stages are loaded, so the owners' issue test starts from a register.

@@ -372,8 +372,7 @@ module synproxy_top
   chain_op_t [LINKS-1:0] chain_op;
   logic [LINKS-1:0] frame_done;
   logic [1:0] frame_done_cells;
-  logic [LINKS-1:0] lost_valid, lost_ready;
-  logic [10:0] lost_index;
+  logic [LINKS-1:0] write_settled, write_lost;
   logic [LINKS-1:0] replay_busy;
   logic [LINKS-1:0][14:0] link_cells;
   logic [14:0] hold_free_cells;
@@ -413,7 +412,7 @@ module synproxy_top
       .grant_valid(grant_valid[l]), .grant,
       .chain_valid(chain_valid[l]), .chain_ready(chain_ready[l]), .chain_op(chain_op[l]),
       .frame_done(frame_done[l]), .frame_done_cells,
-      .lost_valid(lost_valid[l]), .lost_ready(lost_ready[l]), .lost_index,
+      .write_settled(write_settled[l]), .write_lost(write_lost[l]),
       .replay_busy(replay_busy[l]), .link_cells(link_cells[l]),
       .events(link_events[l])
     );
@@ -436,7 +435,7 @@ module synproxy_top
                  link_config[0].cell_quota}),
     .admit_valid, .admit_ready, .admit, .grant_valid, .grant,
     .chain_valid, .chain_ready, .chain_op, .frame_done, .frame_done_cells,
-    .lost_valid, .lost_ready, .lost_index,
+    .write_settled, .write_lost,
     .hold_valid(held_valid), .hold_ready(held_ready), .hold_word(held_word),
     .replay_valid, .replay_ready, .replay_word, .replay_taken, .replay_busy,
     .link_cells, .free_cells(hold_free_cells), .tokens(hold_tokens),

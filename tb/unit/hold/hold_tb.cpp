@@ -336,7 +336,6 @@ class Bench {
     top_.hold_valid = 0;
     top_.replay_ready = 0;
     top_.replay_taken = 0;
-    top_.lost_ready = 0xF;
     top_.request_ready = 1;
     top_.response_valid = 0;
     top_.sram_in_reset = 0;

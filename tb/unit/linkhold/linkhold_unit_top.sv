@@ -176,14 +176,13 @@ module linkhold_unit_top
 
   // Hold manager ports of the four links; only this link's are driven
   logic [LINKS-1:0] admit_valid, admit_ready, grant_valid, chain_valid, chain_ready, frame_done;
-  logic [LINKS-1:0] lost_valid, lost_ready, hold_valid, hold_ready, replay_valid, replay_ready;
+  logic [LINKS-1:0] write_settled, write_lost, hold_valid, hold_ready, replay_valid, replay_ready;
   logic [LINKS-1:0] replay_taken, replay_busy;
   hold_admit_t [LINKS-1:0] admit;
   chain_op_t [LINKS-1:0] chain_op;
   lane_t [LINKS-1:0] hold_word;
   hold_grant_t grant;
   logic [1:0] frame_done_cells;
-  logic [10:0] lost_index;
   lane_t [LINKS-1:0] replay_word;
   logic [LINKS-1:0][14:0] cells_of_link;
   logic [LINK_COUNTERS-1:0] control_events;
@@ -197,7 +196,6 @@ module linkhold_unit_top
         admit[l] = '0;
         chain_valid[l] = 1'b0;
         chain_op[l] = '0;
-        lost_ready[l] = 1'b1;
         hold_valid[l] = 1'b0;
         hold_word[l] = '0;
         replay_ready[l] = 1'b0;
@@ -222,7 +220,7 @@ module linkhold_unit_top
     .grant_valid(grant_valid[LINK]), .grant,
     .chain_valid(chain_valid[LINK]), .chain_ready(chain_ready[LINK]), .chain_op(chain_op[LINK]),
     .frame_done(frame_done[LINK]), .frame_done_cells,
-    .lost_valid(lost_valid[LINK]), .lost_ready(lost_ready[LINK]), .lost_index,
+    .write_settled(write_settled[LINK]), .write_lost(write_lost[LINK]),
     .replay_busy(replay_busy[LINK]), .link_cells(cells_of_link[LINK]),
     .events(control_events)
   );
@@ -240,7 +238,7 @@ module linkhold_unit_top
     .cell_quota({LINKS{cell_quota}}),
     .admit_valid, .admit_ready, .admit, .grant_valid, .grant,
     .chain_valid, .chain_ready, .chain_op, .frame_done, .frame_done_cells,
-    .lost_valid, .lost_ready, .lost_index,
+    .write_settled, .write_lost,
     .hold_valid, .hold_ready, .hold_word,
     .replay_valid, .replay_ready, .replay_word, .replay_taken, .replay_busy,
     .link_cells(cells_of_link), .free_cells, .tokens(),

@@ -63,6 +63,6 @@ plant side-parity-frees link_controller.sv "after the failed parity" \
   "discard_chain = update_discard && holds" || status=1
 # A frame cut by an sram reset is never reported, so its chain is kept.
 plant lost-not-reported hold_manager.sv "after the sram reset" \
-  "if (lost_count != '0) lost_valid[lost_head.link] = 1'b1;" \
-  "" || status=1
+  "write_lost[l] <= (fence_retired && tag_head.link == link_t'(l)) || lost_granted[l];" \
+  "write_lost[l] <= 1'b0;" || status=1
 exit $status

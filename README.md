@@ -80,7 +80,7 @@ just inside the device's logic cells, with no room left for the placer (known is
 | Synchronous FIFO in LUT RAM with its head word shown ahead of the read | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
 | Link controller: SipHash cookies (half a SipRound a cycle in both variants; dual-stack contexts keep the whole cookie ISN, so only client segments hash), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
-| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8), a retried replay step, lost frames and side-word parity | built | `tb/unit/linkhold`, twelve cases (IPv4) and thirteen (dual-stack), one listed miss in each (known issue 3) |
+| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8), a retried replay step, lost frames and side-word parity | built | `tb/unit/linkhold`, twelve cases (IPv4) and thirteen (dual-stack), no listed miss (known issue 3) |
 | IPv6 hold and replay of the dual-stack variant | built | `tb/unit/hold` phase `ipv6_hold_and_replay`, `tb/unit/linkhold` case `ipv6_held_and_replayed`, top-level `ipv6_hold_replay` |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
@@ -274,10 +274,12 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    stays. The replay phases carry 1.41 and 0.90 Gb/s of payload at the pins (commit 3d81f1a),
    including the servers' rounds. A single link replays 1,514-byte frames at about 0.36 Gb/s, so
    data held at the full rate on one or two links drains slower than it was admitted; no case
-   covers that. A lost frame's report is matched by its context index alone: in the linkhold unit
-   test `lost_frame_new_flow`, a listed miss in both variants, a new flow that opens the context
-   and holds data after an `sram` reset loses that data. A side word that fails its parity leaves
-   its chain in use, and the link holding data, until a `core` reset (`side_parity_keeps_chain`).
+   covers that. The link controller keeps a write slot for each held frame until its write
+   settles, so a frame lost to an `sram` reset frees its chain only while its context still holds
+   that chain, and a new flow that opens the context and holds data after the reset keeps it
+   (linkhold unit test `lost_frame_new_flow`, which passes in both variants). A side word that
+   fails its parity leaves its chain in use, and the link holding data, until a `core` reset
+   (`side_parity_keeps_chain`).
    A replay step cancelled and retried replays and pops each frame once (`replay_step_retried`).
    Besides: out of context the manager's dual-stack build takes 5,401 LUT4, 935 carry cells, 85
    LUT RAM blocks, 4,031 flip-flops and 23 EBR against the 2,400 LUTs estimated and reaches
@@ -286,8 +288,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    `runs/area-host-hold-cut.md`). Its area cut takes a chain operation a cycle after
    it is chosen, allows 13 reads in flight instead of 14, flushes a pair in two cycles and
    copies a job a cycle after its grant; a frame behind a held frame on its client port waits
-   while the held frame streams to the manager, up to 8.4 µs behind 1,518 bytes; a lost frame's
-   chain is freed by its context index alone; and a held frame whose header word reads back
+   while the held frame streams to the manager, up to 8.4 µs behind 1,518 bytes; and a held frame
+   whose header word reads back
    corrupted is retried without end. The flow model does not model the token bucket. The hold
    device's OE# was found released one cycle too early for the last read of a burst, in the
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
