@@ -1224,11 +1224,7 @@ int main(int argc, char **argv) {
 
   // Cases that the RTL as built fails, with their reason. They still run and print their
   // failures, but do not fail the run; one that passes does, so that the list is kept exact.
-  const std::map<std::string, std::string> listed_misses = {
-      {"lost_frame_new_flow",
-       "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
-       "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
-       "reset, so B's held data is never replayed"}};
+  const std::map<std::string, std::string> listed_misses = {};
 
   struct Case {
     const char *name;
