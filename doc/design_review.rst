@@ -624,8 +624,9 @@ Findings of the protocol models
      - low (needs an uncorrectable error)
      - A replay step acts only on the context in REPLAY that holds the replay's number, and a
        failed check frees the chain that its side word names, through the running replay on
-       that replay's index (specification, section *Failed checks (M8)*). A side word that
-       fails its parity still leaves its chain off the free list.
+       that replay's index (specification, section *Failed checks (M8)*). The side word's hold
+       tail and count keep a parity bit of their own, and only a side word that fails that one
+       still leaves its chain off the free list.
      - fixed and tested
      - Murphi run ``pending_table`` with a failed check on a replaying context, and the
        demonstrations ``table_discard_replay`` and ``table_discard_leak`` without each half of
@@ -636,7 +637,7 @@ Findings of the protocol models
        commit 299fda0 and passing with the fix, in both variants. The same change keeps the
        cells of a replay step that the pending table retries, which case ``replay_step_retried``
        checks, and case ``side_parity_keeps_chain`` checks the chain that a side word failing
-       its parity leaves in use
+       its hold parity leaves in use
 
 The Murphi models leave some ground unchecked. The flow model fires retransmission timers only
 when nothing is in flight, because without that assumption it did not finish in 900 s. The

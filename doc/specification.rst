@@ -2260,7 +2260,8 @@ The plan counted three EBR for the neighbour table, but its 113-bit entry needs 
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM holds the hold chain's tail and
 count and the takeover's eight tick bits (R19) but no option bits, which are written as zero. At
-2,048 × 53 it takes six EBR of the 2,048 × 9 mode, so the link controller synthesized alone takes
+2,048 × 53 it took six EBR of the 2,048 × 9 mode, and the second parity bit fills the sixth EBR's
+last column (2,048 × 54), so the link controller synthesized alone takes
 28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The lookup
 engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
 tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
@@ -2504,10 +2505,6 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
-* the side word keeps one parity bit over all its data bits, not the two of section *Pending
-  contexts*, so a side word that fails its parity anywhere leaves its chain off the free list
-  until a ``core`` reset (case ``side_parity_keeps_chain`` of the link controller joined to the
-  hold manager);
 * a chain whose side word fails its hold parity stays off the free list until a ``core`` reset.
   A copy of every context's hold tail and count in the hold manager, under its own parity and
   written by each chain operation, would let the manager free it, but it takes 8,192 × 19 bits,

@@ -1197,7 +1197,7 @@ module link_controller
     end
   end
 
-  logic update_valid, update_retry, update_discard, update_side_failed, correct_valid;
+  logic update_valid, update_retry, update_discard, update_hold_failed, correct_valid;
   logic [INDEX_W-1:0] update_index, correct_index;
   logic [4:0] update_tag;  // {sweep epoch, op}
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1219,14 +1219,18 @@ module link_controller
   side_t correct_side;  // compared by the opened field only
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The hold tail and count keep a parity bit of their own, so a flipped bit elsewhere in the side
+  // word leaves the chain named.
+  localparam side_t HOLD_FIELDS = '{hold_tail: '1, hold_count: '1, default: '0};
+
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5), .HOLD_MASK(HOLD_FIELDS)
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
     .read_tag, .correct_valid, .correct_index, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side,
-    .update_retry, .update_scrub, .update_discard, .update_side_failed, .correct_candidate(stored_candidate),
+    .update_retry, .update_scrub, .update_discard, .update_hold_failed, .correct_candidate(stored_candidate),
     .correct_side, .next_context(stored_next), .next_side,
     .occupancy(table_occupancy)
   );
@@ -1465,11 +1469,12 @@ module link_controller
     chain_free = holds && (timer_give_up || client_take || client_close || server_rst_hit || hold_timeout_hit ||
                            (insert_done_own && operand.refused) || (lost_live && waiting));
 
-    // A value that failed its check frees the chain its side word names, except in the clear
-    // after reset, which reads the words left from before it. The running replay's index may have
+    // A value that failed its check frees the chain its side word names, unless the hold fields
+    // failed their own parity, and except in the clear after reset, which reads the words left
+    // from before it. The running replay's index may have
     // a frame in flight whose cells must not be reused while they are read, so its chain is
     // handed to the replay, which frees it after that frame.
-    discard_chain = update_discard && !update_side_failed && holds && update_op != TABLE_CLEAR;
+    discard_chain = update_discard && !update_hold_failed && holds && update_op != TABLE_CLEAR;
     chain_handoff = discard_chain && replay_state != REPLAY_IDLE && update_index == replay.index && !orphan_valid;
 
     // Replay steps act on the replay's own context, or else on a chain handed to the replay: pop

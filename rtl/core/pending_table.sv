@@ -5,15 +5,17 @@
 // to both RAMs. Every op writes its next value back, unchanged or not. The RAM read of an op
 // misses the writes of the four ops ahead of it, so an op that finds one of its index among them
 // in A is cancelled: it passes the later stages without a write, and its owner issues it again.
-// No value is ever forwarded. Contexts are stored under SECDED and side words under even parity.
-// An op that reads a corrected value only writes it back, one that reads a value failing its
-// check only writes zero (a free context), and the owner issues either again, so no owner ever
-// decides on a flipped bit and its compares in C can use the uncorrected value.
+// No value is ever forwarded. Contexts are stored under SECDED and side words under two even
+// parity bits, one over the side fields that HOLD_MASK names and one over the rest. An op that
+// reads a corrected value only writes it back, one that reads a value failing its check only
+// writes zero (a free context), and the owner issues either again, so no owner ever decides on a
+// flipped bit and its compares in C can use the uncorrected value.
 module pending_table #(
   parameter int INDEX_W = 11,
   parameter int CONTEXT_W = 135,
   parameter int SIDE_W = 44,
-  parameter int TAG_W = 3
+  parameter int TAG_W = 3,
+  parameter logic [SIDE_W-1:0] HOLD_MASK = '0
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -32,7 +34,7 @@ module pending_table #(
   output logic                 update_retry,       // scrubbed, discarded or cancelled, to be issued again
   output logic                 update_scrub,       // a corrected RAM value, written back
   output logic                 update_discard,     // a value that failed its check, zero written back
-  output logic                 update_side_failed, // of those, a side word that failed its parity
+  output logic                 update_hold_failed, // of those, a side word whose HOLD_MASK parity failed
   output logic [CONTEXT_W-1:0] correct_candidate,  // the uncorrected RAM value in C
   output logic [SIDE_W-1:0]    correct_side,       // the unchecked side word in C
   input  logic [CONTEXT_W-1:0] next_context,
@@ -77,9 +79,9 @@ module pending_table #(
   // cancel the op. The RAM's collision output is never used, and no_rw_check keeps synthesis from
   // adding a bypass for it.
   (* no_rw_check *) logic [CODE_W-1:0] context_memory [ENTRIES];
-  (* no_rw_check *) logic [SIDE_W:0]   side_memory [ENTRIES];
+  (* no_rw_check *) logic [SIDE_W+1:0] side_memory [ENTRIES];
   logic [CODE_W-1:0] context_read;
-  logic [SIDE_W:0]   side_read;
+  logic [SIDE_W+1:0] side_read;
   logic [CODE_W-1:0] context_encoded;
   logic [CHECK_W-1:0] write_check;
 
@@ -108,7 +110,8 @@ module pending_table #(
   always_ff @(posedge clk) begin
     if (w_write.valid) begin
       context_memory[w_write.index] <= {write_check, w_write.context_value};
-      side_memory[w_write.index] <= {^w_write.side_value, w_write.side_value};
+      side_memory[w_write.index] <= {^(w_write.side_value & HOLD_MASK), ^(w_write.side_value & ~HOLD_MASK),
+                                     w_write.side_value};
     end
   end
 
@@ -119,7 +122,7 @@ module pending_table #(
 
   // Stage registers
   logic [CODE_W-1:0] c_context_raw;
-  logic [SIDE_W:0]   c_side_raw;
+  logic [SIDE_W+1:0] c_side_raw;
   logic [CHECK_W-1:0][GROUPS-1:0] r_partial, c_partial;
 
   // Writes that the read in A misses: ops in R, C and U that will write, and the write in W
@@ -150,7 +153,7 @@ module pending_table #(
   // Correction
   logic [CONTEXT_W-1:0] c_context;
   logic c_corrected, c_uncorrectable;
-  logic c_parity_error;
+  logic c_parity_error, c_hold_error;
 
   context_ecc #(.DATA_W(CONTEXT_W), .CHECK_W(CHECK_W)) ecc (
     .encode_data(w_write.context_value), .encode_word(context_encoded),
@@ -159,14 +162,15 @@ module pending_table #(
     .decode_corrected(c_corrected), .decode_uncorrectable(c_uncorrectable)
   );
 
-  assign c_parity_error = ^c_side_raw;
+  assign c_hold_error = c_side_raw[SIDE_W+1] ^ ^(c_side_raw[SIDE_W-1:0] & HOLD_MASK);
+  assign c_parity_error = c_hold_error || (c_side_raw[SIDE_W] ^ ^(c_side_raw[SIDE_W-1:0] & ~HOLD_MASK));
 
   // U stage inputs
   logic [CONTEXT_W-1:0] u_context;
   logic [SIDE_W-1:0]    u_side;
   logic                 c_discard;
   logic                 u_discarded;
-  logic                 u_side_failed;
+  logic                 u_hold_failed;
   logic                 u_scrub;
   logic                 u_retry;
 
@@ -176,7 +180,7 @@ module pending_table #(
     u_context <= c_context;
     u_side <= c_side_raw[SIDE_W-1:0];
     u_discarded <= c_discard && !c_op.cancel;
-    u_side_failed <= c_parity_error && !c_op.cancel;
+    u_hold_failed <= c_hold_error && !c_op.cancel;
     u_scrub <= c_corrected && !c_discard && !c_op.cancel;
     u_retry <= c_corrected || c_discard || c_op.cancel;
   end
@@ -191,7 +195,7 @@ module pending_table #(
     update_retry = u_retry;
     update_scrub = u_scrub;
     update_discard = u_discarded;
-    update_side_failed = u_side_failed;
+    update_hold_failed = u_hold_failed;
     update_context = u_context;
     update_side = u_side;
   end

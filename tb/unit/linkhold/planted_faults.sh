@@ -57,9 +57,9 @@ plant retry-drops-pop link_controller.sv "pure ACK at cycle" \
   "            replay_pop_cells <= 2'd0;
             if (result_retry) replay_state <= REPLAY_STEP;
             else begin" || status=1
-# A side word that fails its parity still has the chain it names freed.
+# A side word whose hold fields fail their parity still has the chain it names freed.
 plant side-parity-frees link_controller.sv "after the failed parity" \
-  "discard_chain = update_discard && !update_side_failed && holds" \
+  "discard_chain = update_discard && !update_hold_failed && holds" \
   "discard_chain = update_discard && holds" || status=1
 # A frame cut by an sram reset is never reported, so its chain is kept.
 plant lost-not-reported hold_manager.sv "after the sram reset" \

@@ -277,9 +277,10 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    covers that. The link controller keeps a write slot for each held frame until its write
    settles, so a frame lost to an `sram` reset frees its chain only while its context still holds
    that chain, and a new flow that opens the context and holds data after the reset keeps it
-   (linkhold unit test `lost_frame_new_flow`, which passes in both variants). A side word that
-   fails its parity leaves its chain in use, and the link holding data, until a `core` reset
-   (`side_parity_keeps_chain`).
+   (linkhold unit test `lost_frame_new_flow`, which passes in both variants). The side word's hold
+   tail and count have a parity bit of their own, so a side word that fails only its other parity
+   has its chain freed; one that fails its hold parity leaves its chain in use, and the link
+   holding data, until a `core` reset (`side_parity_keeps_chain`).
    A replay step cancelled and retried replays and pops each frame once (`replay_step_retried`).
    Besides: out of context the manager's dual-stack build takes 5,401 LUT4, 935 carry cells, 85
    LUT RAM blocks, 4,031 flip-flops and 23 EBR against the 2,400 LUTs estimated and reaches
@@ -362,7 +363,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    check frees the chain its side word names (M8). The unit bench `tb/unit/linkhold`, which joins
    a link controller to the hold manager, plants double-bit errors in waiting, replaying and
    queued contexts and at the replay's own step; its six cases fail on the earlier link
-   controller and pass with the fix in both variants. A side word that fails its parity still
+   controller and pass with the fix in both variants. A side word that fails its hold parity still
    leaves its chain off the free list until a `core` reset. The Murphi model checks a failed
    check only without timer deadlines.
 10. The SRAM read path works only if the board and I/O delays add up to between about 4.1 and
