@@ -252,8 +252,9 @@ Left out are the SYN-ACK check that precedes the commit, the server RST, the con
 takeover, lost frames, a refused insert, the repeated SYN-ACK, the abort bit of a replay and
 the wait for the drain, the neighbour table, the actions and frames an operation pushes and
 the queues that carry them (their back-pressure only as an edge without an issue, which
-the design runs leave out as well), a side word that fails its parity check (whose chain the
-RTL leaves off the free list), the clear after reset and resets. The RTL numbers a replay by
+the design runs leave out as well), a side word that fails its hold parity (whose chain the
+RTL leaves off the free list), the write slots that decide whether a lost frame's chain is still
+its context's, the clear after reset and resets. The RTL numbers a replay by
 its write position in the replay queue modulo 32, and the model by the number after that of
 the last queued replay, modulo the queue's size, which gives queued replays distinct numbers
 in the same way. The chain operations

@@ -1598,7 +1598,8 @@ insert refused or errored          RSTs to both ends, context and chain freed
 context fails its check            chain freed unless the hold parity of its side word
                                    fails, after the frame being replayed when the context's
                                    replay is running (section *Failed checks (M8)*)
-``sram`` reset                     chains with a write in flight are freed (below)
+``sram`` reset                     a chain with a lost frame is freed, or its replay ended,
+                                   while its context still holds it (section *Lost frames*)
 ``core`` reset                     every cell returns to the free list when it is rebuilt
 =================================  ==========================================================
 
@@ -1614,16 +1615,16 @@ Lost frames
 ~~~~~~~~~~~
 
 A held frame is written after its append, so for a while its context names a chain whose last
-frame is not yet in the hold SRAM. An ``sram`` reset can cut that write (section *Resets*),
-and the frame is then lost. The chain that the frame was appended to must be freed,
-but by then the chain may already have left its context, and another chain, of a new flow or of
-the same flow, may have started there. So the link controller keeps a write slot for each
-appended frame, four a link, and the hold manager settles the writes of a link in the order of
-their appends, each confirmed by its read or lost. An append waits for a free slot. The slot of a
-frame is marked freed when an operation of its context ends the chain, by any way out of the hold
-buffer, by a failed check, or by the lost frame itself. A lost frame whose slot is not freed
-therefore belongs to the chain that its context still holds, and a lost frame whose slot is freed
-belongs to a chain that has gone.
+frame is not yet in the hold SRAM. An ``sram`` reset can cut that write (section *Resets*), and
+the frame is then lost. The chain that the frame was appended to must be freed, but by then the
+chain may already have left its context, and another chain, of a new flow or of the same flow,
+may have started there. So the link controller keeps a write slot for each appended frame, four
+a link, and the hold manager settles the writes of a link in the order of their appends, each
+confirmed by its read or lost. An append waits for a free slot. The slot of a frame is marked
+freed when an operation of its context ends the chain, by any way out of the hold buffer, by a
+failed check, or by the lost frame itself. A lost frame whose slot is not freed therefore
+belongs to the chain that its context still holds, and a lost frame whose slot is freed belongs
+to a chain that has gone.
 
 The slots are released in append order. A lost frame at the head whose slot is not freed is
 handled by an operation of its context, which acts as the first row below that matches says:
