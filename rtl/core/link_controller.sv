@@ -1094,8 +1094,8 @@ module link_controller
   logic [WRITE_SLOTS-1:0] slot_busy, slot_settled, slot_lost, slot_freed;
   logic [1:0] slot_push, slot_settle, slot_release;
   logic slot_room, slot_head_lost, slot_head_done;
-  logic append_push, chain_ended, ended_valid, lost_resolved;
-  logic [INDEX_W-1:0] ended_index;
+  logic append_push, chain_ended, lost_resolved;
+  logic [WRITE_SLOTS-1:0] slot_match;  // slots of the op in U
 
   assign slot_room = !slot_busy[slot_push];
   assign slot_head_lost = slot_busy[slot_release] && slot_settled[slot_release] && slot_lost[slot_release] &&
@@ -1325,15 +1325,20 @@ module link_controller
   always_ff @(posedge clk)
     replay_owned <= correct_candidate.state == CONTEXT_REPLAY && correct_side.opened == 8'(replay_number);
 
-  // A chain with a frame not yet written, or lost and not yet freed, is not replayed. The slots
-  // are read in C: a slot can only stop blocking before U, so the test errs toward waiting.
+  // The slots of the op's index are found in C, for the op's own marks in U and for the replay
+  // step's test. A chain with a frame not yet written, or lost and not yet freed, is not
+  // replayed. A slot can only stop blocking between C and U, so the test errs toward waiting. A
+  // slot pushed between them holds another index, because two ops of one index reach U at least
+  // five cycles apart, so its stale compare is dropped.
   logic writes_pending;
 
   always_ff @(posedge clk) begin
     automatic logic pending = 1'b0;
-    for (int s = 0; s < WRITE_SLOTS; s++)
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      slot_match[s] <= slot_index[s] == correct_index && !(append_push && slot_push == 2'(s));
       if (slot_busy[s] && !slot_freed[s] && (!slot_settled[s] || slot_lost[s]) && slot_index[s] == correct_index)
         pending = 1'b1;
+    end
     writes_pending <= pending;
   end
 
@@ -1641,14 +1646,10 @@ module link_controller
   assign chain_ended = update_valid && (chain_free || update_discard || step_abort_free);
   assign lost_resolved = is_lost;
 
-  // A chain's end marks the slots of its index a cycle late. No op of that index can miss the
-  // mark, because two of them reach U at least five cycles apart. The head stays while its lost
-  // op is in flight, so the op finds it at its update.
+  // The head stays while its lost op is in flight, so the op finds it at its update.
   always_ff @(posedge clk) begin
-    ended_valid <= chain_ended && !reset;
-    ended_index <= update_index;
     for (int s = 0; s < WRITE_SLOTS; s++)
-      if (ended_valid && slot_index[s] == ended_index) slot_freed[s] <= 1'b1;
+      if (chain_ended && slot_match[s]) slot_freed[s] <= 1'b1;
     if (lost_resolved) slot_freed[slot_release] <= 1'b1;
     if (append_push) begin
       slot_index[slot_push] <= update_index;
@@ -1666,13 +1667,12 @@ module link_controller
       slot_busy[slot_release] <= 1'b0;
       slot_release <= slot_release + 1'b1;
     end
-    writes_changed <= write_settled || ended_valid || lost_resolved || (writes_changed && !grant_replay);
+    writes_changed <= write_settled || chain_ended || lost_resolved || (writes_changed && !grant_replay);
     if (reset) begin
       slot_busy <= '0;
       slot_push <= '0;
       slot_settle <= '0;
       slot_release <= '0;
-      ended_valid <= 1'b0;
     end
   end
 
