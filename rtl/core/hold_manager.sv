@@ -729,7 +729,12 @@ module hold_manager
 
           WRITE_FOLD: begin
             fold_wait <= fold_wait + 2'd1;
-            if (fold_wait == 2'd2) write_state <= WRITE_FLUSH;
+            if (sram_in_reset) begin
+              frame_lost <= 1'b1;
+              write_state <= WRITE_FENCE;
+            end else if (fold_wait == 2'd2) begin
+              write_state <= WRITE_FLUSH;
+            end
           end
 
           // Words 0 to 49 in pairs, with the chunk sums in their spare bits
@@ -788,11 +793,12 @@ module hold_manager
         end
 
         // A request that the reset finds still waiting is dropped, because the controller would
-        // take it after the reset. A dropped write belongs to a frame that is lost anyway, and a
-        // dropped fence loses the job it would have confirmed.
+        // take it after the reset. A dropped write loses the frame in hand, and a dropped fence
+        // the job before it.
         if (lost_granted[l] && fence_dropped) fence_dropped <= 1'b0;
         if (sram_in_reset) begin
           write_request_valid[l] <= 1'b0;
+          if (write_request_valid[l] && write_request[l].write) frame_lost <= 1'b1;
           if (write_request_valid[l] && !write_request[l].write) fence_dropped <= 1'b1;
         end
       end

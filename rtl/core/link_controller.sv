@@ -1121,6 +1121,11 @@ module link_controller
     end
   end
 
+  // The client port learns that the link holds data from the cells in use and the replays.
+  always_ff @(posedge clk) begin
+    link_holds_data <= !reset && (link_cells != '0 || replay_count != '0 || replay_state != REPLAY_IDLE);
+  end
+
   // Pending table issue: clear after reset, then insert responses, server, client, and the sweep
   logic [INDEX_W-1:0] sweep_index;
   logic sweep_epoch;
@@ -1476,9 +1481,9 @@ module link_controller
 
     // A value that failed its check frees the chain its side word names, unless the hold fields
     // failed their own parity, and except in the clear after reset, which reads the words left
-    // from before it. The running replay's index may have
-    // a frame in flight whose cells must not be reused while they are read, so its chain is
-    // handed to the replay, which frees it after that frame.
+    // from before it. The running replay's index may have a frame in flight whose cells must not
+    // be reused while they are read, so its chain is handed to the replay, which frees it after
+    // that frame.
     discard_chain = update_discard && !update_hold_failed && holds && update_op != TABLE_CLEAR;
     chain_handoff = discard_chain && replay_state != REPLAY_IDLE && update_index == replay.index && !orphan_valid;
 
@@ -1674,11 +1679,6 @@ module link_controller
       slot_settle <= '0;
       slot_release <= '0;
     end
-  end
-
-  // The client port learns that the link holds data from the cells in use and the replays.
-  always_ff @(posedge clk) begin
-    link_holds_data <= !reset && (link_cells != '0 || replay_count != '0 || replay_state != REPLAY_IDLE);
   end
 
   // ACKs pushed and ACKs that have left the builder, so a replay can wait for its flow's ACK
