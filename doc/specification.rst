@@ -2513,7 +2513,12 @@ The RTL falls short of the plan or of the protocol models in these places:
 * the dual-stack link controller reaches 120.60, 118.69 and 123.26 MHz out of context at seeds 1
   to 3 against the 120 MHz that the core units are held to, seed 2 ending in the frame builder's
   field lookup (run record *Dual-stack link controller timing and area*). It grows by about 1,900
-  LUT4 and 1,800 flip-flops a link with the IPv6 handshake, about 7,700 LUT4 for the four links;
+  LUT4 and 1,800 flip-flops a link with the IPv6 handshake, about 7,700 LUT4 for the four links.
+  With the write slots of section *Lost frames* and the side word's hold parity it reaches
+  120.63 and 115.81 MHz at seeds 1 and 2, seed 2 ending in the context's SECDED correction, with
+  139 more LUT4 and 58 more flip-flops a link, and the IPv4 link controller reaches 134.93 and
+  129.99 MHz with 118 more LUT4 and 63 more flip-flops (run record *Lost frames and write
+  slots*);
 * a link replays no faster than its server port's egress rule lets it (section *Latency at the
   pins*), and waits between frames while the manager copies its next frame into its replay
   buffer, about 0.36 Gb/s of payload a link for 1,514-byte frames. The four links replay side by

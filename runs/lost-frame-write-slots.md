@@ -1,0 +1,57 @@
+# Lost frames and write slots
+
+A held frame lost to an `sram` reset was reported to its link controller by its context index,
+and the op that freed its chain compared nothing else. When the lost frame's own chain had
+already been freed (its client reset the flow during the reset) and a new flow had opened the
+context and held data, the report freed the new flow's chain. The linkhold unit case
+`lost_frame_new_flow` showed it at every delay it tries, in both variants. The hold manager's
+poisoned-context set, which kept a lost chain from being replayed, had the same weakness and held
+only two contexts a link.
+
+We now keep a write slot in the link controller for every appended frame, four a link, and the
+hold manager settles each link's writes in append order, confirmed or lost, on two signals a
+link. Every op that ends a chain marks the slots of its index freed, so a lost frame whose slot
+is not freed belongs to the chain that its context still holds, and only then frees it (or ends
+its replay). A replay step waits while its chain has a slot unsettled, or lost and not yet
+handled, which replaces the poisoned set. The manager loses its lost-frame queue, the poisoned
+set and the context index of its write jobs and read tags. To keep the settles in order, an
+`sram` reset drops the write requests that the writers have not yet handed over, and a dropped
+fence loses its frame. The slots' index compares are made once, in C, for both the marks and
+the replay test; a first form with a second set of compares against a registered index took 204
+more LUT4 than main in the IPv4 build.
+
+The side word's hold tail and count also got their own parity bit (bit 53), which fits in the
+last column of the sixth EBR of the IPv4 side RAM, so only a side word that fails that parity
+still strands its chain.
+
+    flow/ooc.sh link_controller 90, SEED=1 and 2, OOC_VARIANT=dual for the dual-stack variant
+    (synthesis with flow/synth.tcl, nextpnr-ecp5 --placer static, 120 MHz target)
+    IPv4        clk  134.93  120.00 met (seed 1)    129.99  120.00 met (seed 2)
+    dual-stack  clk  120.63  120.00 met (seed 1)    115.81  120.00 FAIL (seed 2)
+
+| Link controller, out of context | Main, IPv4 | Slots, IPv4 | Main, dual-stack | Slots, dual-stack |
+|---|---|---|---|---|
+| LUT4 | 4,223 | 4,341 | 6,143 | 6,282 |
+| Carry cells | 354 | 353 | 355 | 355 |
+| LUT RAM blocks | 98 | 98 | 146 | 146 |
+| Logic cells (LUT4 + 2 carry + 6 LUT RAM) | 5,519 | 5,635 | 7,729 | 7,868 |
+| Flip-flops | 4,231 | 4,294 | 6,041 | 6,099 |
+| EBR | 29 | 29 | 20 | 20 |
+| MHz, seed 1 | 128.53 | 134.93 | 120.60 | 120.63 |
+| MHz, seed 2 | 137.99 | 129.99 | 118.69 | 115.81 |
+
+The dual-stack build misses 120 MHz at seed 2, 115.81 MHz against main's 118.69, which missed
+too. Its worst path runs from the context's partial syndromes through the SECDED correction into
+the corrected context register (8.64 ns, 2.05 ns of it in the last net). The change does not
+touch that path, but the split side parity adds to the same stage's discard decision, and yosys
+named the path's LUTs after that cone.
+
+The main figures are those of run record *Dual-stack link controller timing and area*, on the
+link controller of f17c12f, which main at d00ac9c still carries. A run of the first form at
+seed 1 reached 120.09 MHz in the IPv4 build, its worst path in the neighbour index's nibble
+table address, which the change does not touch.
+
+The link controller joined to the hold manager (`tb/unit/linkhold`) passes all its cases in both
+variants, `lost_frame_new_flow` included, with no listed miss, and its six planted faults are
+caught. The link and hold manager unit tests pass in both variants. Seed 3 was not run. The
+write slots are not in the Murphi models, which leave lost frames out.
