@@ -2515,8 +2515,9 @@ The RTL falls short of the plan or of the protocol models in these places:
   field lookup (run record *Dual-stack link controller timing and area*). It grows by about 1,900
   LUT4 and 1,800 flip-flops a link with the IPv6 handshake, about 7,700 LUT4 for the four links.
   With the write slots of section *Lost frames* and the side word's hold parity it reaches
-  120.63 and 115.81 MHz at seeds 1 and 2, seed 2 ending in the context's SECDED correction, with
-  139 more LUT4 and 58 more flip-flops a link, and the IPv4 link controller reaches 134.93 and
+  120.63, 115.81 and 114.31 MHz at seeds 1 to 3, seed 2 ending in the context's SECDED
+  correction and seed 3 in the frame builder's field lookup, with 139 more LUT4 and 58 more
+  flip-flops a link, and the IPv4 link controller reaches 134.93 and
   129.99 MHz with 118 more LUT4 and 63 more flip-flops (run record *Lost frames and write
   slots*);
 * a link replays no faster than its server port's egress rule lets it (section *Latency at the
@@ -2547,7 +2548,10 @@ The RTL falls short of the plan or of the protocol models in these places:
   port, it took 7,552 LUT4, 838 carry cells, 270 LUT RAM blocks and 5,003 flip-flops and reached
   94.67, 96.30 and 90.81 MHz on the same flow, its worst path from the link engine's round-robin
   choice of a chain operation to the engine's state (run record *Area of the host interface and the
-  hold manager*);
+  hold manager*). Without its lost-frame queue and poisoned set (section *Lost frames*) it takes
+  4,988 LUT4, 75 LUT RAM blocks and 3,761 flip-flops and reaches only 113.31 and 118.92 MHz at
+  seeds 1 and 2, on the replay engine's pick and a writer's flush, paths that the change leaves
+  as they were (run record *Lost frames and write slots*);
 * a 64-byte frame right behind a replayed IPv6 segment of more than 268 bytes, which needs
   extension headers and a TCP header of more than 86 bytes together (82 tagged), can gain up to
   4.36 µs against the 4 µs budget (section *Latency at the pins*, design review R27);

@@ -28,6 +28,7 @@ still strands its chain.
     (synthesis with flow/synth.tcl, nextpnr-ecp5 --placer static, 120 MHz target)
     IPv4        clk  134.93  120.00 met (seed 1)    129.99  120.00 met (seed 2)
     dual-stack  clk  120.63  120.00 met (seed 1)    115.81  120.00 FAIL (seed 2)
+                114.31  120.00 FAIL (seed 3)
 
 | Link controller, out of context | Main, IPv4 | Slots, IPv4 | Main, dual-stack | Slots, dual-stack |
 |---|---|---|---|---|
@@ -39,12 +40,17 @@ still strands its chain.
 | EBR | 29 | 29 | 20 | 20 |
 | MHz, seed 1 | 128.53 | 134.93 | 120.60 | 120.63 |
 | MHz, seed 2 | 137.99 | 129.99 | 118.69 | 115.81 |
+| MHz, seed 3 | 138.16 | not run | 123.26 | 114.31 |
 
 The dual-stack build misses 120 MHz at seed 2, 115.81 MHz against main's 118.69, which missed
 too. Its worst path runs from the context's partial syndromes through the SECDED correction into
 the corrected context register (8.64 ns, 2.05 ns of it in the last net). The change does not
 touch that path, but the split side parity adds to the same stage's discard decision, and yosys
 named the path's LUTs after that cone.
+
+At seed 3 the dual-stack build ends in the frame builder's field lookup, from a port's used
+slots through the builder's accept and next position into the field register (8.75 ns, 7.09 ns
+of it routing), the path on which main missed at seed 2 and which the change does not touch.
 
 The main figures are those of run record *Dual-stack link controller timing and area*, on the
 link controller of f17c12f, which main at d00ac9c still carries. A run of the first form at
@@ -53,5 +59,38 @@ table address, which the change does not touch.
 
 The link controller joined to the hold manager (`tb/unit/linkhold`) passes all its cases in both
 variants, `lost_frame_new_flow` included, with no listed miss, and its six planted faults are
-caught. The link and hold manager unit tests pass in both variants. Seed 3 was not run. The
-write slots are not in the Murphi models, which leave lost frames out.
+caught. The link and hold manager unit tests pass in both variants, and the top-level cases
+`hold_replay_all_links`, `reset_sram_domain` and `hold_cells_exhausted` pass (IPv4, seed 1).
+The link controller's three new assertions were each seen to fail once, in the IPv4 joined
+bench, on a copy with a fault planted by hand: settles raised at the append (a write settled with
+no frame appended), appends let through with every slot busy and none released (frame appended
+with no write slot), and a lost frame acting whatever its slot's mark (lost frame's slot names a
+context that holds no chain). The same bench with the side word's bit 40 flipped in place of bit
+20 in `side_parity_keeps_chain` saw the chain freed at the failed check, as the hold parity rule
+says; that copy of the case is not committed. Seed 3 was not run for the IPv4 build, the whole
+design was not synthesized or packed with the change, and the rate cases of the top-level
+testbench were not run. The write slots are not in the Murphi models, which leave lost frames
+out.
+
+The hold manager loses its lost-frame queue, the poisoned set and the context indexes, and
+places worse. Both trees were run on this machine with the same flow, and main's figures match
+run record *Hold manager out of context with the IPv6 replay*.
+
+    flow/ooc.sh hold_manager 90, SEED=1 and 2 (default IPV6_ENABLE=1, --placer static)
+    main at d00ac9c  clk  125.44  120.00 met (seed 1)    121.40  120.00 met (seed 2)
+    write slots      clk  113.31  120.00 FAIL (seed 1)   118.92  120.00 FAIL (seed 2)
+
+| Hold manager, out of context | Main | Write slots |
+|---|---|---|
+| LUT4 | 5,401 | 4,988 |
+| Carry cells | 935 | 935 |
+| LUT RAM blocks | 85 | 75 |
+| Logic cells | 7,781 | 7,308 |
+| Flip-flops | 4,031 | 3,761 |
+| EBR | 23 | 23 |
+
+Its seed 1 path runs from the replay engine's turn through the round-robin pick and the job
+multiplexer into the replay register (8.82 ns, 7.17 ns of it routing), and its seed 2 path from
+a writer's early-word read address through the flush phase into the spare nibble, both paths
+that the change leaves as they were, if narrower. The misses are listed and not yet worked on.
+
