@@ -67,8 +67,12 @@ no frame appended), appends let through with every slot busy and none released (
 with no write slot), and a lost frame acting whatever its slot's mark (lost frame's slot names a
 context that holds no chain). The same bench with the side word's bit 40 flipped in place of bit
 20 in `side_parity_keeps_chain` saw the chain freed at the failed check, as the hold parity rule
-says; that copy of the case is not committed. Seed 3 was not run for the IPv4 build, the whole
-design was not synthesized or packed with the change, and the rate cases of the top-level
+says; that copy of the case is not committed. The whole design synthesized and packed with the
+change (`make pack` and `make pack-dual`, both passing their checks) takes 66,731 logic cells and
+54,096 flip-flops in the IPv4 variant and 80,378 logic cells and 72,642 flip-flops in the
+dual-stack variant, against 66,678 and 80,354 logic cells in the CI dry run of 977774f, which
+this tree was not compared with directly; the link controllers' growth and the hold manager's
+cut about cancel out. Seed 3 was not run for the IPv4 build, and the rate cases of the top-level
 testbench were not run. The write slots are not in the Murphi models, which leave lost frames
 out.
 
