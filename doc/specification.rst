@@ -962,11 +962,13 @@ Pending contexts
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
 SECDED(144,135) in the IPv4 variant and 512 of SECDED(365,355) in the dual-stack variant. The
-side RAM word has even parity over its 53 data bits (52 in the dual-stack variant). A context
-read with a single-bit error is corrected and written back, and its operation is issued again on
-the corrected value. A context
+side RAM word keeps two even parity bits, one over its hold tail and hold count and one over its
+other data bits, 34 in the IPv4 variant with the write epoch and 33 in the dual-stack variant. A
+context read with a single-bit error is corrected and written back, and its operation is issued
+again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
-free context, and its operation is issued again, so it finds the context free. What then happens
+free context, and its operation is issued again, so it finds the context free. A side word fails
+its check when either parity bit fails. What then happens
 to the context's held chain and replay is given under *Failed checks (M8)* below.
 
 =========  =============  ==============  ===================================================
@@ -996,13 +998,14 @@ engine recomputes the rest, so that the dual-stack engine serves the client port
 *Hashing*). The 512 × 365 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
 contexts of cookie fields took.
 
-Side RAM word, 2,048 × 54 (IPv4) or 512 × 53 (dual-stack, without the epoch bit, parity in
-bit 52):
+Side RAM word, 2,048 × 55 (IPv4) or 512 × 54 (dual-stack, without the epoch bit, its two parity
+bits in bits 53 and 52):
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
-53       parity       even parity over bits [52:0]
+54       hold parity  even parity over bits [29:11], the hold tail and hold count
+53       parity       even parity over bits [52:30] and [10:0]
 52       epoch        write epoch of the slot timeline on which the ACK was checked
                       (section *Slot counter writes*), IPv4 only
 51:44    opened       low eight bits of the link's tick count when the context opened;
@@ -1065,17 +1068,18 @@ Failed checks (M8)
 
 A context that fails its check has lost its flow, state and cookie fields, so the link controller
 frees it, as above, and gives its held data up. The failure is found by the first operation that
-reads the context, at the latest by the sweep's next visit, within one pass. The side word keeps
-its own parity, and when it passes, its hold tail and hold count still name the chain. The
-operation that reads the failed value, whichever owner issued it, acts on the chain as the first
-row below that matches says. The clear after reset is the exception, because it reads the words
+reads the context, at the latest by the sweep's next visit, within one pass. The side word's hold
+tail and hold count keep their own parity bit, and when it passes they still name the chain,
+whatever else of the context or side word failed, so a single flipped bit outside those 19 bits
+never strands a chain. The operation that reads the failed value, whichever owner issued it, acts
+on the chain as the first row below that matches says. The clear after reset is the exception, because it reads the words
 left from before the reset, whose cells the hold manager has already returned. The link's running
 replay is the one that the link has taken from its replay queue and not yet ended.
 
 ====================================================  ==============================================
 Case                                                  Held chain
 ====================================================  ==============================================
-side word fails its parity check                      left off the free list until a ``core`` reset,
+hold parity of the side word fails                    left off the free list until a ``core`` reset,
                                                       because nothing names it
 hold count zero                                       none
 context index is the index of the link's running      handed to the replay, which lets a frame
@@ -1659,10 +1663,11 @@ hold timeout                       the chain is freed at the SYN retransmission 
                                    HOLD_TIMEOUT names, and counts ``LC_HOLD_TIMEOUTS``; the
                                    context stays and later data may be held again
 insert refused or errored          RSTs to both ends, context and chain freed
-context fails its check            chain freed unless its side word fails its parity
-                                   check, after the frame being replayed when the context's
+context fails its check            chain freed unless the hold parity of its side word
+                                   fails, after the frame being replayed when the context's
                                    replay is running (section *Failed checks (M8)*)
-``sram`` reset                     chains with a write in flight are freed (below)
+``sram`` reset                     a chain with a lost frame is freed, or its replay ended,
+                                   while its context still holds it (section *Lost frames*)
 ``core`` reset                     every cell returns to the free list when it is rebuilt
 =================================  ==========================================================
 
@@ -1673,6 +1678,41 @@ flows. With the default HOLD_TIMEOUT of 1, a link's 4,096 cells hold the data of
 silent flows a second at three cells a flow (4,096 / 3 cells / 1.125 s), against 91 a second if
 the cells stayed until the give-up at 15 s. HOLD_TIMEOUT 2 and 3 free the chain at the second
 and third retransmission (about 3 s and 7 s), and 0 keeps it until the give-up.
+
+Lost frames
+~~~~~~~~~~~
+
+A held frame is written after its append, so for a while its context names a chain whose last
+frame is not yet in the hold SRAM. An ``sram`` reset can cut that write (section *Resets*), and
+the frame is then lost. The chain that the frame was appended to must be freed, but by then the
+chain may already have left its context, and another chain, of a new flow or of the same flow,
+may have started there. So the link controller keeps a write slot for each appended frame, four
+a link, and the hold manager settles the writes of a link in the order of their appends, each
+confirmed by its read or lost. An append waits for a free slot. The slot of a frame is marked
+freed when an operation of its context ends the chain, by any way out of the hold buffer, by a
+failed check, or by the lost frame itself. A lost frame whose slot is not freed therefore
+belongs to the chain that its context still holds, and a lost frame whose slot is freed belongs
+to a chain that has gone.
+
+The slots are released in append order. A lost frame at the head whose slot is not freed is
+handled by an operation of its context, which acts as the first row below that matches says:
+
+==============================  ================================================================
+Context                         Chain
+==============================  ================================================================
+slot freed meanwhile            nothing, the chain has already gone
+waiting                         freed at once, and the context is kept
+in REPLAY                       the replay ends as for a client RST in REPLAY: the frame being
+                                replayed is still sent, and the rest of the chain and the context
+                                are freed
+==============================  ================================================================
+
+``HC_CHAINS_LOST`` counts every lost frame, whether its chain is freed by it or has gone. A
+replay step does not start the next frame of its chain while a slot of its context holds a frame
+that is not yet settled, or lost and not yet handled. It waits until a slot changes and is then
+issued again, so a lost frame is never read. As in every other way out, a chain that a later flow
+or the flow itself starts at the context after the chain of the lost frame has gone keeps its
+held data and is replayed as usual.
 
 IPv6 segments
 ~~~~~~~~~~~~~
@@ -2053,10 +2093,12 @@ which it happens, at most about 184 µs later):
   and 24 µs. This is a weakness that the design review lists;
 * the hold manager takes no admission and issues no hold SRAM request meanwhile. It
   retires every hold SRAM request that has not been answered as an error, counted
-  (``HC_SRAM_ERRORS``). A frame counts as written only when a read issued after its last word
-  has been answered, so every frame still being written, or written without that answer, is
-  lost, and the chain that holds it is freed and counted (``HC_CHAINS_LOST``) with its context
-  kept, or ends its replay as a client RST does in REPLAY. A frame whose replay meets the reset
+  (``HC_SRAM_ERRORS``), and drops every request that its writers have not yet handed over. A
+  frame counts as written only when a read issued after its last word has been answered, so
+  every frame still being written, or written without that answer, is lost and counted
+  (``HC_CHAINS_LOST``). A lost frame writes nothing more. Its chain is freed with its context
+  kept, or ends its replay as a client RST does in REPLAY, if the context still holds that
+  chain (section *Lost frames*). A frame whose replay meets the reset
   is replayed again from its first segment after it, so the server can receive some of its
   segments twice, which TCP discards as duplicates. Every other held frame survives, because
   the SRAM keeps its contents, and its replay goes on after the reset. Frames waiting for
@@ -2295,8 +2337,9 @@ The plan counted three EBR for the neighbour table, but its 113-bit entry needs 
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM holds the hold chain's tail and
 count, the takeover's eight tick bits (R19) and the write epoch bit (R28) but no option bits,
-which are written as zero. At 2,048 × 54 it takes six EBR of the 2,048 × 9 mode, as it did at
-2,048 × 53 before the epoch bit, so the link controller synthesized alone takes
+which are written as zero. At 2,048 × 53 it took six EBR of the 2,048 × 9 mode, the epoch bit
+and the second parity bit take it to 2,048 × 55 and a seventh EBR, so the link controller
+synthesized alone takes 30 EBR in the IPv4 variant where it took
 28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The lookup
 engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
 tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
@@ -2540,10 +2583,20 @@ Switch              Rule                                    With the switch off
 
 The RTL falls short of the plan or of the protocol models in these places:
 
+* a chain whose side word fails its hold parity stays off the free list until a ``core`` reset.
+  A copy of every context's hold tail and count in the hold manager, under its own parity and
+  written by each chain operation, would let the manager free it, but it takes 8,192 × 19 bits,
+  about ten EBR in the IPv4 variant, and is not built;
 * the dual-stack link controller reaches 120.60, 118.69 and 123.26 MHz out of context at seeds 1
   to 3 against the 120 MHz that the core units are held to, seed 2 ending in the frame builder's
   field lookup (run record *Dual-stack link controller timing and area*). It grows by about 1,900
-  LUT4 and 1,800 flip-flops a link with the IPv6 handshake, about 7,700 LUT4 for the four links;
+  LUT4 and 1,800 flip-flops a link with the IPv6 handshake, about 7,700 LUT4 for the four links.
+  With the write slots of section *Lost frames* and the side word's hold parity it reaches
+  120.63, 115.81 and 114.31 MHz at seeds 1 to 3, seed 2 ending in the context's SECDED
+  correction and seed 3 in the frame builder's field lookup, with 139 more LUT4 and 58 more
+  flip-flops a link, and the IPv4 link controller reaches 134.93 and
+  129.99 MHz with 118 more LUT4 and 63 more flip-flops (run record *Lost frames and write
+  slots*);
 * a link replays no faster than its server port's egress rule lets it (section *Latency at the
   pins*), and waits between frames while the manager copies its next frame into its replay
   buffer, about 0.36 Gb/s of payload a link for 1,514-byte frames. The four links replay side by
@@ -2572,17 +2625,10 @@ The RTL falls short of the plan or of the protocol models in these places:
   port, it took 7,552 LUT4, 838 carry cells, 270 LUT RAM blocks and 5,003 flip-flops and reached
   94.67, 96.30 and 90.81 MHz on the same flow, its worst path from the link engine's round-robin
   choice of a chain operation to the engine's state (run record *Area of the host interface and the
-  hold manager*);
-* a lost frame is reported by its context index, and the operation that frees its chain
-  compares no flow. A context freed and opened again by another flow between the ``sram``
-  reset and that operation loses the new flow's held data. In the unit test of the link
-  controller joined to the hold manager (case ``lost_frame_new_flow``, a listed miss in both
-  variants), flow A's frame is cut by the reset, A's client resets the flow during it, and
-  flow B opens the same context with data. B's data is never replayed, whether the reset ends 0
-  or 200 cycles after B's ACK, on the hold managers of commits 83de101 and 3d81f1a. On the
-  first, the report of A's frame was taken about 300 cycles after the reset ended, after B's
-  append, and freed B's chain. The manager keeps two lost contexts a link from being replayed; a
-  third before the first is freed is not kept;
+  hold manager*). Without its lost-frame queue and poisoned set (section *Lost frames*) it takes
+  4,988 LUT4, 75 LUT RAM blocks and 3,761 flip-flops and reaches only 113.31 and 118.92 MHz at
+  seeds 1 and 2, on the replay engine's pick and a writer's flush, paths that the change leaves
+  as they were (run record *Lost frames and write slots*);
 * a held frame leaves the client parser after its verdict at one lane word a cycle, and the
   frames behind it wait (section *Latency at the pins*);
 * a held frame whose header word reads back corrupted is reported done with no cell, so its

@@ -47,9 +47,8 @@ module link_controller
   output chain_op_t                chain_op,
   input  logic                     frame_done,
   input  logic [1:0]               frame_done_cells,
-  input  logic                     lost_valid,
-  output logic                     lost_ready,
-  input  logic [10:0]              lost_index,
+  input  logic                     write_settled,
+  input  logic                     write_lost,
   input  logic                     replay_busy,
   input  logic [14:0]              link_cells,
   output logic                     splice_request_valid,
@@ -1076,14 +1075,16 @@ module link_controller
     REPLAY_STEP,
     REPLAY_STEP_WAIT,
     REPLAY_FRAME,
-    REPLAY_DRAIN
+    REPLAY_DRAIN,
+    REPLAY_WRITES
   } replay_state_t;
 
-  typedef enum logic [1:0] {STEP_AGAIN, STEP_FRAME, STEP_WAIT, STEP_DONE} step_t;
+  typedef enum logic [2:0] {STEP_AGAIN, STEP_FRAME, STEP_WAIT, STEP_DONE, STEP_WRITES} step_t;
 
   replay_state_t replay_state;
   logic [1:0] replay_pop_cells;
   logic grant_replay, grant_lost;
+  logic writes_changed;  // a write slot has changed since the replay's last step was issued
   step_t result_step;
 
   always_ff @(posedge clk) begin
@@ -1127,6 +1128,7 @@ module link_controller
                 STEP_AGAIN: replay_state <= REPLAY_STEP;
                 STEP_FRAME: replay_state <= REPLAY_FRAME;
                 STEP_WAIT: replay_state <= REPLAY_DRAIN;
+                STEP_WRITES: replay_state <= REPLAY_WRITES;
                 default: replay_state <= REPLAY_IDLE;
               endcase
             end
@@ -1138,29 +1140,40 @@ module link_controller
             replay_state <= REPLAY_STEP;
           end
         end
+        REPLAY_WRITES: if (writes_changed) replay_state <= REPLAY_STEP;
         default: if (!replay_busy) replay_state <= REPLAY_STEP;
       endcase
     end
   end
 
-  // Lost frames: their chains are freed by an operation of their context.
+  // Appended frames, in the order of their appends, until the hold manager has settled their
+  // writes. A slot is freed once its chain has left the context, by any op of its index that
+  // ends the chain, so a lost frame frees its chain only while the context still holds it.
+  localparam int WRITE_SLOTS = 4;
+
+  logic [WRITE_SLOTS-1:0][INDEX_W-1:0] slot_index;
+  logic [WRITE_SLOTS-1:0] slot_busy, slot_settled, slot_lost, slot_freed;
+  logic [1:0] slot_push, slot_settle, slot_release;
+  logic slot_room, slot_head_lost, slot_head_done;
+  logic append_push, chain_ended, lost_resolved;
+  logic [WRITE_SLOTS-1:0] slot_match;  // slots of the op in U
+
+  assign slot_room = !slot_busy[slot_push];
+  assign slot_head_lost = slot_busy[slot_release] && slot_settled[slot_release] && slot_lost[slot_release] &&
+                          !slot_freed[slot_release];
+  assign slot_head_done = slot_busy[slot_release] && slot_settled[slot_release] &&
+                          (!slot_lost[slot_release] || slot_freed[slot_release]);
+
+  // Lost frames, oldest first: the head slot's chain is freed by an op of its context.
   typedef enum logic [1:0] {LOST_IDLE, LOST_ISSUE, LOST_WAIT} lost_state_t;
   lost_state_t lost_state;
-  logic [INDEX_W-1:0] lost_context;
-
-  assign lost_ready = lost_state == LOST_IDLE && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lost_state <= LOST_IDLE;
     end else begin
       case (lost_state)
-        LOST_IDLE: begin
-          if (lost_valid) begin
-            lost_context <= INDEX_W'(lost_index);
-            lost_state <= LOST_ISSUE;
-          end
-        end
+        LOST_IDLE: if (slot_head_lost) lost_state <= LOST_ISSUE;
         LOST_ISSUE: if (grant_lost) lost_state <= LOST_WAIT;
         default: begin
           if (result_valid && result_op == TABLE_LOST) lost_state <= result_retry ? LOST_ISSUE : LOST_IDLE;
@@ -1218,7 +1231,7 @@ module link_controller
         grant_client = 1'b1;
         issue_op = TABLE_CLIENT;
         issue_index = client.tuple_hash[31 -: INDEX_W];
-      end else if (client_state == CLIENT_APPEND) begin
+      end else if (client_state == CLIENT_APPEND && slot_room) begin
         grant_append = 1'b1;
         issue_op = TABLE_APPEND;
         issue_index = client.tuple_hash[31 -: INDEX_W];
@@ -1229,7 +1242,7 @@ module link_controller
       end else if (lost_state == LOST_ISSUE) begin
         grant_lost = 1'b1;
         issue_op = TABLE_LOST;
-        issue_index = lost_context;
+        issue_index = slot_index[slot_release];
       end else begin
         grant_sweep = 1'b1;
         issue_op = TABLE_TIMER;
@@ -1250,8 +1263,8 @@ module link_controller
     end
   end
 
-  logic update_valid, update_retry, update_discard, update_side_failed, correct_valid;
-  logic [INDEX_W-1:0] update_index;
+  logic update_valid, update_retry, update_discard, update_hold_failed, correct_valid;
+  logic [INDEX_W-1:0] update_index, correct_index;
   logic [4:0] update_tag;  // {sweep epoch, op}
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0] read_tag, correct_tag;  // the epoch is used in U only
@@ -1276,14 +1289,19 @@ module link_controller
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SIDE_STORED_W-1:0] stored_update_side, stored_next_side, stored_correct_side;
 
+  // The hold tail and count keep a parity bit of their own, so a flipped bit elsewhere in the side
+  // word leaves the chain named.
+  localparam side_t HOLD_FIELDS = '{hold_tail: '1, hold_count: '1, default: '0};
+
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W(SIDE_STORED_W), .TAG_W(5)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W(SIDE_STORED_W), .TAG_W(5),
+    .HOLD_MASK(HOLD_FIELDS[SIDE_STORED_W-1:0])
   ) table_pipeline (
     .clk, .reset(reset_copies[3]),
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
-    .read_tag, .correct_valid, .correct_tag,
+    .read_tag, .correct_valid, .correct_index, .correct_tag,
     .update_valid, .update_index, .update_tag, .update_context(stored_update), .update_side(stored_update_side),
-    .update_retry, .update_scrub, .update_discard, .update_side_failed, .correct_candidate(stored_candidate),
+    .update_retry, .update_scrub, .update_discard, .update_hold_failed, .correct_candidate(stored_candidate),
     .correct_side(stored_correct_side), .next_context(stored_next), .next_side(stored_next_side),
     .occupancy(table_occupancy)
   );
@@ -1383,6 +1401,23 @@ module link_controller
   always_ff @(posedge clk)
     replay_owned <= correct_candidate.state == CONTEXT_REPLAY && correct_side.opened == 8'(replay_number);
 
+  // The slots of the op's index are found in C, for the op's own marks in U and for the replay
+  // step's test. A chain with a frame not yet written, or lost and not yet freed, is not
+  // replayed. A slot can only stop blocking between C and U, so the test errs toward waiting. A
+  // slot pushed between them holds another index, because two ops of one index reach U at least
+  // five cycles apart, so its stale compare is dropped.
+  logic writes_pending;
+
+  always_ff @(posedge clk) begin
+    automatic logic pending = 1'b0;
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      slot_match[s] <= slot_index[s] == correct_index && !(append_push && slot_push == 2'(s));
+      if (slot_busy[s] && !slot_freed[s] && (!slot_settled[s] || slot_lost[s]) && slot_index[s] == correct_index)
+        pending = 1'b1;
+    end
+    writes_pending <= pending;
+  end
+
   // Update stage
   logic live, syn_sent, establishing, fired;
   logic match;
@@ -1405,7 +1440,8 @@ module link_controller
   logic client_forward, client_replay_close, append_ok;
   logic chain_free, hold_timeout_hit, replay_start;
   logic discard_chain, chain_handoff;
-  logic step_own, step_orphan, step_holds, step_end_early;
+  logic step_own, step_orphan, step_holds, step_end_early, step_waits, step_abort_free;
+  logic lost_live;
   logic [4:0] held_count, step_count, count_after_pop;
   logic orphan_valid;
   logic [13:0] orphan_tail;
@@ -1508,14 +1544,17 @@ module link_controller
     insert_done_orphaned = is_insert_done && !establishing && !operand.refused;
     insert_done_retained = insert_done_own && !operand.refused;
     replay_start = insert_done_own && !operand.refused && holds;
+    // A lost frame acts only while its slot shows that its chain is still the context's.
+    lost_live = is_lost && !slot_freed[slot_release];
     chain_free = holds && (timer_give_up || client_take || client_close || server_rst_hit || hold_timeout_hit ||
-                           (insert_done_own && operand.refused) || (is_lost && waiting));
+                           (insert_done_own && operand.refused) || (lost_live && waiting));
 
-    // A value that failed its check frees the chain its side word names, except in the clear
-    // after reset, which reads the words left from before it. The running replay's index may have
-    // a frame in flight whose cells must not be reused while they are read, so its chain is
-    // handed to the replay, which frees it after that frame.
-    discard_chain = update_discard && !update_side_failed && holds && update_op != TABLE_CLEAR;
+    // A value that failed its check frees the chain its side word names, unless the hold fields
+    // failed their own parity, and except in the clear after reset, which reads the words left
+    // from before it. The running replay's index may have a frame in flight whose cells must not
+    // be reused while they are read, so its chain is handed to the replay, which frees it after
+    // that frame.
+    discard_chain = update_discard && !update_hold_failed && holds && update_op != TABLE_CLEAR;
     chain_handoff = discard_chain && replay_state != REPLAY_IDLE && update_index == replay.index && !orphan_valid;
 
     // Replay steps act on the replay's own context, or else on a chain handed to the replay: pop
@@ -1528,9 +1567,12 @@ module link_controller
     step_holds = (replay_owned || orphan_valid) && step_count != 5'd0;
     step_end_early = !replay_owned || abort;
     count_after_pop = step_count - 5'(operand.pop_cells);
+    step_waits = step_own && !abort && holds && writes_pending;
+    step_abort_free = step_own && operand.pop_cells == 2'd0 && abort && holds;
     update_step = STEP_DONE;
     if (step_own || step_orphan) begin
       if (operand.pop_cells != 2'd0 || (step_end_early && step_holds)) update_step = STEP_AGAIN;
+      else if (step_waits) update_step = STEP_WRITES;
       else if (step_holds) update_step = STEP_FRAME;
       else if (step_own && replay_busy_seen) update_step = STEP_WAIT;
     end
@@ -1568,7 +1610,7 @@ module link_controller
       next_side.retries = 2'd0;
       next_side.opened = 8'(replay_write_pointer);
     end
-    if (client_replay_close || (is_lost && replaying && holds)) next_side.retries[0] = 1'b1;
+    if (client_replay_close || (lost_live && replaying && holds)) next_side.retries[0] = 1'b1;
     if (append_ok) begin
       next_side.hold_tail = operand.cell_list[operand.cells - 2'd1];
       next_side.hold_count = held_count + 5'(operand.cells);
@@ -1589,7 +1631,7 @@ module link_controller
 
     // Chain operation, one at most an op
     update_chain_valid = chain_free || (discard_chain && !chain_handoff) || is_append ||
-                         (is_replay && update_step != STEP_DONE && update_step != STEP_WAIT);
+                         (is_replay && (update_step == STEP_AGAIN || update_step == STEP_FRAME));
     update_chain = '{kind: CHAIN_FREE, context_index: 11'(update_index),
                      tail: step_orphan ? orphan_tail : update_side.hold_tail,
                      count: step_orphan ? orphan_count : held_count, cells: operand.cells,
@@ -1673,6 +1715,42 @@ module link_controller
     end
   end
 
+  // Write slots: pushed by an append, settled by the hold manager in the same order, freed by an
+  // op that ends the chain, and released in order
+  assign append_push = append_ok;
+  assign chain_ended = update_valid && (chain_free || update_discard || step_abort_free);
+  assign lost_resolved = is_lost;
+
+  // The head stays while its lost op is in flight, so the op finds it at its update.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WRITE_SLOTS; s++)
+      if (chain_ended && slot_match[s]) slot_freed[s] <= 1'b1;
+    if (lost_resolved) slot_freed[slot_release] <= 1'b1;
+    if (append_push) begin
+      slot_index[slot_push] <= update_index;
+      slot_busy[slot_push] <= 1'b1;
+      slot_settled[slot_push] <= 1'b0;
+      slot_freed[slot_push] <= 1'b0;
+      slot_push <= slot_push + 1'b1;
+    end
+    if (write_settled) begin
+      slot_settled[slot_settle] <= 1'b1;
+      slot_lost[slot_settle] <= write_lost;
+      slot_settle <= slot_settle + 1'b1;
+    end
+    if (slot_head_done && lost_state == LOST_IDLE) begin
+      slot_busy[slot_release] <= 1'b0;
+      slot_release <= slot_release + 1'b1;
+    end
+    writes_changed <= write_settled || chain_ended || lost_resolved || (writes_changed && !grant_replay);
+    if (reset) begin
+      slot_busy <= '0;
+      slot_push <= '0;
+      slot_settle <= '0;
+      slot_release <= '0;
+    end
+  end
+
   // ACKs pushed and ACKs that have left the builder, so a replay can wait for its flow's ACK
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1738,6 +1816,18 @@ module link_controller
     for (int offset = 0; offset < 256; offset++)
       assert (payload_late(8'(offset)) == (offset > HOLD_PAYLOAD_MAX))
         else $error("link_controller: payload limit written out wrong at offset %0d", offset);
+  end
+
+  // Settles come in append order, and a slot not freed names its context's chain.
+  always_ff @(posedge clk) begin
+    if (!reset && write_settled)
+      assert (slot_busy[slot_settle] && !slot_settled[slot_settle])
+        else $error("link_controller: a write settled with no frame appended");
+    if (!reset && append_push)
+      assert (slot_room) else $error("link_controller: frame appended with no write slot");
+    if (!reset && lost_live)
+      assert (holds && (waiting || replaying))
+        else $error("link_controller: lost frame's slot names context %0d, which holds no chain", update_index);
   end
 
   // Every other event has one source at most in a cycle.

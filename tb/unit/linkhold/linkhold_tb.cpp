@@ -1284,14 +1284,7 @@ int main(int argc, char **argv) {
 
   // Cases that the RTL as built fails, with their reason. They still run and print their
   // failures, but do not fail the run; one that passes does, so that the list is kept exact.
-  const std::map<std::string, std::string> listed_misses = {
-      {"lost_frame_new_flow",
-       "a lost frame is reported by its context index, and the operation that frees its chain compares no flow: the "
-       "report of flow A's frame, cut by the sram reset, frees flow B's chain at the same context, appended after the "
-       "reset, so B's held data is never replayed"},
-      {"side_parity_frees_chain",
-       "the side word keeps one parity bit over all its data bits, not a hold parity of its own, so a side word "
-       "that fails outside the hold tail and count also leaves its chain off the free list until a core reset"}};
+  const std::map<std::string, std::string> listed_misses = {};
 
   struct Case {
     const char *name;
