@@ -63,7 +63,8 @@ record that they name. The IPv4 variant packs into 66,678 logic cells of 83,640 
 54,091 flip-flops, and has not been routed since the area cuts (known issue 1). The IPv4 variant is built. The dual-stack variant
 carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
 controller, with its wider buckets, five-word splice entries and 512 contexts a link, and it
-holds and replays early IPv6 data, refusing data whose TCP header starts past byte 127. It packs
+holds and replays early IPv6 data, refusing data whose TCP header starts past byte 127 or whose
+payload starts past byte 140. It packs
 just inside the device's logic cells, with no room left for the placer (known issue 4).
 
 ### Built and tested
@@ -80,7 +81,7 @@ just inside the device's logic cells, with no room left for the placer (known is
 | Synchronous FIFO in LUT RAM with its head word shown ahead of the read | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
 | Link controller: SipHash cookies (half a SipRound a cycle in both variants; dual-stack contexts keep the whole cookie ISN, so only client segments hash), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
-| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8), a retried replay step, lost frames and side-word parity | built | `tb/unit/linkhold`, twelve cases (IPv4) and thirteen (dual-stack), no listed miss (known issue 3) |
+| Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8), a retried replay step, lost frames and side-word parity | built | `tb/unit/linkhold`, thirteen cases (IPv4) and fourteen (dual-stack), no listed miss (known issue 3) |
 | IPv6 hold and replay of the dual-stack variant | built | `tb/unit/hold` phase `ipv6_hold_and_replay`, `tb/unit/linkhold` case `ipv6_held_and_replayed`, top-level `ipv6_hold_replay` |
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
@@ -436,7 +437,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     catch each of nine faults planted in the model by hand. Where the specification left the
     IPv6 rules open they were settled there: the walk's 128-byte limit holds for the TCP header
     too, a fragment header whose next header can stand in front of TCP and a routing header with
-    segments left are unchecked TCP, and IPv6 data whose TCP header starts beyond byte 127 is
+    segments left are unchecked TCP, and IPv6 data whose TCP header starts beyond byte 127, or whose
+    payload starts beyond byte 140, is
     refused. An IPv4 tuple and the IPv6 tuple of the
     same IPv4-compatible addresses are equal in the dual-stack table and contexts
     (specification, section "Canonical tuple and hashes"). The IPv4 variant's top-level cases of
@@ -508,17 +510,27 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     error with a short quote waits up to two cycles longer for its tuple, and in the datapath
     unit test's random mixes the close updates sent moved from 163 to 162 of 164 on the client
     port and from 451 to 452 of 466 on the server port.
-29. A replayed IPv6 segment keeps its extension headers, so it can be up to 314 bytes long, and a
-    64-byte frame right behind one can gain up to 4.36 µs against the 4 µs of the latency budget
-    (design review R27, open). It needs more than 86 bytes of extension headers and TCP header
-    together (82 behind a tag). Refusing to hold IPv6 data whose payload starts after byte 140
-    would close it without refusing any IPv4 frame, but that changes an admission rule of the
-    specification and the flow model and was not done.
-30. In the IPv4 variant a host write that moves the cookie slot counter back, or more than three
-    slots past a pending handshake's cookie, makes the recomputed cookie differ from the one the
-    client holds, so that flow gets a wrong Δ and a wrong RST (design review R28, open, found by
-    reasoning). An IPv4 context keeps only the cookie's fields, so that 2,048 of them fit in 16
-    EBR; the dual-stack contexts keep the whole cookie and are not affected.
+29. Held data whose payload starts after byte 140 of the frame is refused and counted
+    (`LC_DATA_REFUSED`), so a replayed segment is at most 268 bytes and a 64-byte frame behind it
+    keeps the latency budget (design review R27). No IPv4 frame can meet the limit, and an IPv6
+    frame meets it only with more than 86 bytes of extension headers and TCP header together (82
+    behind a tag). The top-level case `latency_64_behind_ipv6_replay` measured 3.956, 3.939 and
+    3.926 µs at seeds 1 to 3 behind the largest segment admitted, a margin of 44 to 74 ns, and
+    `ipv6_hold_payload_after_140_refused` holds data at byte 138 and refuses it at 142 and 186.
+    Payload offsets of 140 and 141 cannot be built, since every offset is 54 or 58 plus a multiple
+    of four. The limit is checked in both variants' link controllers, though only IPv6 can meet
+    it.
+30. In the IPv4 variant a host write of the slot counter retires the live slot timeline instead of
+    replacing it, and each context rebuilds its cookie on the timeline it opened on, marked by a
+    write epoch bit in its side word (specification, section *Slot counter writes*, design review
+    R28). A write while both timelines are in use is refused and shown in SLOT_STATUS and
+    IRQ_STATUS bit 2, so under traffic one write is taken in 128,000 ticks, and the refusal is
+    conservative, since a timeline stays in use for two slots after its last context opened even
+    when that handshake has finished. The top-level case `cookie_slot_write_ipv4` covers a retiring
+    write and a refused one; it does not reach the end of the in-use time nor write during a client
+    segment. The flow model handles a segment at once, so in the few microseconds in which a link
+    controller handles one, SLOT_STATUS bits 2 to 4 can differ from the model's. The rule costs
+    525 logic cells in the IPv4 pack (`runs/ooc-link-controller-slot-timelines.md`).
 31. The parser's area cut traded speed for area: out of context the parser fell from 159.16,
     159.16 and 152.35 MHz to 142.78, 144.28 and 146.50 (IPv4) and its worst path at every seed
     now starts at the frame buffer's block RAM output, whose clock-to-output delay is 4.26 ns
