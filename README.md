@@ -282,6 +282,11 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    tail and count have a parity bit of their own, so a side word that fails only its other parity
    has its chain freed (`side_parity_frees_chain`); one that fails its hold parity leaves its
    chain in use, and the link holding data, until a `core` reset (`side_parity_keeps_chain`).
+   A chain freed by an RST or a timeout while its last frame is still being written lets the
+   writer go on writing those cells, and with the free list nearly empty another link can take
+   them at once and have its held data overwritten. This was found by reading, predates the write
+   slots, and has no test. With four write slots a link, a fifth held frame waits while four of
+   its link's frames are being written and confirmed; the effect on the hold rate was not measured.
    A replay step cancelled and retried replays and pops each frame once (`replay_step_retried`).
    Besides: out of context the manager's dual-stack build takes 5,401 LUT4, 935 carry cells, 85
    LUT RAM blocks, 4,031 flip-flops and 23 EBR against the 2,400 LUTs estimated and reaches
