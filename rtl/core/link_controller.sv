@@ -708,7 +708,22 @@ module link_controller
     ACTION_SEND_CLIENT
   } action_state_t;
 
-  action_t action_memory [ACTION_DEPTH];
+  // The flow, the widest field, is queued in a memory of its own, which the dual-stack variant
+  // keeps in block RAM: 16 flows of 288 bits would take 72 LUT RAM blocks there.
+  typedef struct packed {
+    action_kind_t           kind;
+    logic                   need_hash;
+    logic                   ipv6;
+    logic [31:0]            isn;
+    logic [31:0]            other;
+    logic [4:0]             cookie_fields;
+    logic [NEIGHBOUR_W-1:0] neighbour;
+  } action_head_t;
+
+  localparam string ACTION_FLOW_STYLE = IPV6_ENABLE ? "block" : "distributed";
+
+  action_head_t action_head_memory [ACTION_DEPTH];
+  (* ram_style = ACTION_FLOW_STYLE, no_rw_check *) flow_t action_flow_memory [ACTION_DEPTH];
   logic [ACTION_DEPTH_LOG2-1:0] action_write_pointer, action_read_pointer;
   logic [ACTION_DEPTH_LOG2:0] action_count;
   logic action_push_valid;
@@ -716,14 +731,32 @@ module link_controller
   logic action_pop;
 
   action_state_t action_state;
+  action_head_t action_head;
+  flow_t action_flow;
   /* verilator lint_off UNUSEDSIGNAL */
   action_t action;  // its other field is kept in action_cookie
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] action_cookie;
   neighbour_t action_neighbour;
 
+  assign action = '{kind: action_head.kind, need_hash: action_head.need_hash, ipv6: action_head.ipv6,
+                    flow: action_flow, isn: action_head.isn, other: action_head.other,
+                    cookie_fields: action_head.cookie_fields, neighbour: action_head.neighbour};
+
   always_ff @(posedge clk) begin
-    if (action_push_valid) action_memory[action_write_pointer] <= action_push;
+    if (action_push_valid) begin
+      action_head_memory[action_write_pointer] <= '{kind: action_push.kind, need_hash: action_push.need_hash,
+                                                    ipv6: action_push.ipv6, isn: action_push.isn,
+                                                    other: action_push.other,
+                                                    cookie_fields: action_push.cookie_fields,
+                                                    neighbour: action_push.neighbour};
+      action_flow_memory[action_write_pointer] <= action_push.flow;
+    end
+  end
+
+  // A pop never reads the entry being pushed, since the queue is never full at a push.
+  always_ff @(posedge clk) begin
+    if (action_pop) action_flow <= action_flow_memory[action_read_pointer];
   end
 
   assign action_pop = action_state == ACTION_IDLE && action_count != '0;
@@ -756,8 +789,8 @@ module link_controller
       case (action_state)
         ACTION_IDLE: begin
           if (action_pop) begin
-            action <= action_memory[action_read_pointer];
-            action_cookie <= action_memory[action_read_pointer].other;
+            action_head <= action_head_memory[action_read_pointer];
+            action_cookie <= action_head_memory[action_read_pointer].other;
             action_state <= ACTION_READ;
           end
         end
