@@ -249,6 +249,19 @@ module frame_builder
 
   assign commit = build_state == BUILD_TCP_CHECKSUM;
 
+  // The last word follows from the registered layout flags, so the request's flags, which come
+  // from the neighbour RAM for an action's frame, reach no register beyond their own.
+  always_comb begin
+    case ({ipv6, with_mss, vlan_valid})
+      3'b000:          last_index = WORD_W'(26);
+      3'b001, 3'b010:  last_index = WORD_W'(28);
+      3'b011:          last_index = WORD_W'(30);
+      3'b100:          last_index = WORD_W'(36);
+      3'b101, 3'b110:  last_index = WORD_W'(38);
+      default:         last_index = WORD_W'(40);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     generated_valid <= build_state == BUILD_WORDS && !reset;
     generated_index <= word_index;
@@ -301,14 +314,6 @@ module frame_builder
       word_index <= '0;
       position <= '0;
       field <= FIELDS[{IPV6_ENABLE && request.ipv6, !request_port}][0];
-      case ({IPV6_ENABLE && request.ipv6, mss_option, request.vlan_valid})
-        3'b000:          last_index <= WORD_W'(26);
-        3'b001, 3'b010:  last_index <= WORD_W'(28);
-        3'b011:          last_index <= WORD_W'(30);
-        3'b100:          last_index <= WORD_W'(36);
-        3'b101, 3'b110:  last_index <= WORD_W'(38);
-        default:         last_index <= WORD_W'(40);
-      endcase
       ip_sum <= '0;
       tcp_sum <= mss_option ? 20'd30 : 20'd26;
     end else begin
