@@ -5,10 +5,13 @@
 // odd-weight syndrome of its column and is corrected, and two flipped bits give an even non-zero
 // syndrome, reported as uncorrectable. An all-zero word is a valid code word. The decoder takes
 // two cycles: the first level of the syndrome trees is formed on the word as it leaves the RAM,
-// in groups of four bits, and is registered with it.
+// in groups of four bits, and is registered with it. With WEIGHT_THREE set, only columns of
+// weight three are used, which costs check bits but shortens every tree, and a data bit is
+// corrected when the three syndrome bits of its column are set.
 module context_ecc #(
   parameter int DATA_W = 135,
   parameter int CHECK_W = 9,
+  parameter bit WEIGHT_THREE = 1'b0,
   localparam int CODE_W = DATA_W + CHECK_W,
   localparam int GROUPS = DATA_W / 4 + 2
 ) (
@@ -23,10 +26,14 @@ module context_ecc #(
   output logic                              decode_uncorrectable
 );
 
+  function automatic logic is_column(input int value);
+    return WEIGHT_THREE ? $countones(value) == 3 : $countones(value) >= 3 && $countones(value) % 2 == 1;
+  endfunction
+
   function automatic int column_count();
     int count = 0;
     for (int value = 0; value < (1 << CHECK_W); value++)
-      if ($countones(value) >= 3 && $countones(value) % 2 == 1) count++;
+      if (is_column(value)) count++;
     return count;
   endfunction
 
@@ -38,7 +45,7 @@ module context_ecc #(
     logic [DATA_W*CHECK_W-1:0] columns = '0;
     int count = 0;
     for (int value = 0; value < (1 << CHECK_W) && count < DATA_W; value++) begin
-      if ($countones(value) >= 3 && $countones(value) % 2 == 1) begin
+      if (is_column(value)) begin
         columns[CHECK_W * count +: CHECK_W] = CHECK_W'(value);
         count++;
       end
@@ -85,7 +92,9 @@ module context_ecc #(
   end
 
   // Decoder: the syndrome is split in three parts, each decoded once and shared by every column,
-  // so a column's hit is one LUT over three decoded bits and the data bit
+  // so a column's hit is one LUT over three decoded bits and the data bit. A weight-three column
+  // is hit when its three syndrome bits are set. Another column can be hit only by a syndrome of
+  // even weight, that is by a double error, whose value is discarded.
   localparam int PART_W = (CHECK_W + 2) / 3;
   localparam int MIDDLE_W = (CHECK_W - PART_W + 1) / 2;
   localparam int HIGH_W = CHECK_W - PART_W - MIDDLE_W;
@@ -103,9 +112,12 @@ module context_ecc #(
     for (int value = 0; value < (1 << HIGH_W); value++)
       high_hit[value] = syndrome[CHECK_W-1 -: HIGH_W] == HIGH_W'(value);
     for (int i = 0; i < DATA_W; i++)
-      decode_data[i] = decode_word[i] ^ (low_hit[COLUMNS[CHECK_W * i +: PART_W]] &&
-                                         middle_hit[COLUMNS[CHECK_W * i + PART_W +: MIDDLE_W]] &&
-                                         high_hit[COLUMNS[CHECK_W * i + PART_W + MIDDLE_W +: HIGH_W]]);
+      if (WEIGHT_THREE)
+        decode_data[i] = decode_word[i] ^ (&(syndrome | ~COLUMNS[CHECK_W * i +: CHECK_W]));
+      else
+        decode_data[i] = decode_word[i] ^ (low_hit[COLUMNS[CHECK_W * i +: PART_W]] &&
+                                           middle_hit[COLUMNS[CHECK_W * i + PART_W +: MIDDLE_W]] &&
+                                           high_hit[COLUMNS[CHECK_W * i + PART_W + MIDDLE_W +: HIGH_W]]);
 
     // Every column has odd weight, so an even non-zero syndrome is a double error.
     decode_corrected = ^syndrome;

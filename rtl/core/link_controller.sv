@@ -1244,8 +1244,11 @@ module link_controller
   side_t correct_side;  // compared by the opened field only
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // An IPv4 context and its nine check bits fill 16 block RAMs of nine bits. A dual-stack context
+  // leaves 31 bits of its 11 block RAMs of 36 bits free, so its code takes 14 check bits of weight
+  // three (SECDED(369,355)), whose trees and correction are smaller than those of ten.
   pending_table #(
-    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5)
+    .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W($bits(side_t)), .TAG_W(5), .WEIGHT_THREE(IPV6_ENABLE)
   ) table_pipeline (
     .clk, .reset,
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),

@@ -13,7 +13,8 @@ module pending_table #(
   parameter int INDEX_W = 11,
   parameter int CONTEXT_W = 135,
   parameter int SIDE_W = 44,
-  parameter int TAG_W = 3
+  parameter int TAG_W = 3,
+  parameter bit WEIGHT_THREE = 1'b0  // check columns of weight three only
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -40,11 +41,15 @@ module pending_table #(
 );
   localparam int ENTRIES = 1 << INDEX_W;
 
+  function automatic logic is_column(input int value);
+    return WEIGHT_THREE ? $countones(value) == 3 : $countones(value) >= 3 && $countones(value) % 2 == 1;
+  endfunction
+
   function automatic int check_width(input int data_width);
     for (int width = 4; width < 16; width++) begin
       int columns = 0;
       for (int value = 0; value < (1 << width); value++)
-        if ($countones(value) >= 3 && $countones(value) % 2 == 1) columns++;
+        if (is_column(value)) columns++;
       if (columns >= data_width) return width;
     end
     return 16;
@@ -90,7 +95,7 @@ module pending_table #(
     logic [CHECK_W-1:0][CONTEXT_W-1:0] masks = '0;
     int column = 0;
     for (int value = 0; value < (1 << CHECK_W) && column < CONTEXT_W; value++) begin
-      if ($countones(value) >= 3 && $countones(value) % 2 == 1) begin
+      if (is_column(value)) begin
         for (int k = 0; k < CHECK_W; k++) masks[k][column] = 1'((value >> k) & 1);
         column++;
       end
@@ -151,7 +156,7 @@ module pending_table #(
   logic c_corrected, c_uncorrectable;
   logic c_parity_error;
 
-  context_ecc #(.DATA_W(CONTEXT_W), .CHECK_W(CHECK_W)) ecc (
+  context_ecc #(.DATA_W(CONTEXT_W), .CHECK_W(CHECK_W), .WEIGHT_THREE(WEIGHT_THREE)) ecc (
     .encode_data(w_write.context_value), .encode_word(context_encoded),
     .read_word(context_read), .read_partial(r_partial),
     .decode_word(c_context_raw), .decode_partial(c_partial), .decode_data(c_context),
