@@ -1335,11 +1335,37 @@ module link_controller
 
   // Flow and ISN are compared in C, a cycle early, with the uncorrected RAM fields. A corrected
   // value is only written back and its op issued again, so no compare decides on a flipped bit.
+  // The client's and the server's fields are each compared as pairs of bits and parts of eight,
+  // kept as nets, and the op's owner then takes one result. That maps two bits to a LUT, where a
+  // select in front of the compare left one bit and the select in each.
+  localparam int COMPARE_W = $bits(flow_t) + 32;
+  localparam int COMPARE_PAIRS = COMPARE_W / 2;
+  localparam int COMPARE_PARTS = (COMPARE_PAIRS + 3) / 4;
+
   logic flow_equal, isn_equal;
+  logic [COMPARE_W-1:0] client_compared, server_compared, candidate_compared;
+  (* keep *) logic [COMPARE_PAIRS-1:0] client_pair, server_pair;
+  (* keep *) logic [COMPARE_PARTS-1:0] client_part, server_part;
+
+  always_comb begin
+    client_compared = {operand.flow, client_isn};
+    server_compared = {flow_of(server.tuple), server_client_isn};
+    candidate_compared = {correct_candidate.flow, correct_candidate.isn};
+    for (int i = 0; i < COMPARE_PAIRS; i++) begin
+      client_pair[i] = client_compared[2 * i +: 2] == candidate_compared[2 * i +: 2];
+      server_pair[i] = server_compared[2 * i +: 2] == candidate_compared[2 * i +: 2];
+    end
+    client_part = '1;
+    server_part = '1;
+    for (int i = 0; i < COMPARE_PAIRS; i++) begin
+      client_part[i / 4] = client_part[i / 4] && client_pair[i];
+      server_part[i / 4] = server_part[i / 4] && server_pair[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    flow_equal <= (correct_from_client ? operand.flow : flow_of(server.tuple)) == correct_candidate.flow;
-    isn_equal <= (correct_from_client ? client_isn : server_client_isn) == correct_candidate.isn;
+    flow_equal <= correct_from_client ? &client_part[COMPARE_PARTS-1:4] : &server_part[COMPARE_PARTS-1:4];
+    isn_equal <= correct_from_client ? &client_part[3:0] : &server_part[3:0];
   end
 
   // A replay's own context is the one in REPLAY that holds the replay's number, compared in C as
