@@ -138,6 +138,12 @@ plant siphash_shift_in_first_half siphash_core.sv \
 plant address_half_selected frame_builder.sv \
   "  assign generated_word = generated_from_address ? generated_address_word : generated_other_word;" \
   "  assign generated_word = generated_from_address ? generated_other_word : generated_address_word;"
+plant action_flow_read_without_pop link_controller.sv \
+  "    if (action_pop) action_flow <= action_flow_memory[action_read_pointer];" \
+  "    action_flow <= action_flow_memory[action_read_pointer];"
+plant last_word_without_vlan frame_builder.sv \
+  "    case ({ipv6, with_mss, vlan_valid})" \
+  "    case ({ipv6, with_mss, 1'b0})"
 
 # IPv6 handshake of the dual-stack variant
 plant_dual ipv6_payload_length frame_builder.sv \
@@ -158,3 +164,6 @@ plant_dual client_rst_cookie_from_tracker link_controller.sv \
 plant_dual ipv6_data_refused link_controller.sv \
   "    candidate_refused = client_candidate && candidate_too_long;" \
   "    candidate_refused = client_candidate && (operand.ipv6 || candidate_too_long);"
+plant_dual weight_three_correction_ignores_bit_zero context_ecc.sv \
+  "        decode_data[i] = decode_word[i] ^ (&(syndrome | ~COLUMNS[CHECK_W * i +: CHECK_W]));" \
+  "        decode_data[i] = decode_word[i] ^ (&(syndrome | ~COLUMNS[CHECK_W * i +: CHECK_W] | CHECK_W'(1)));"
