@@ -720,10 +720,8 @@ module link_controller
     logic [NEIGHBOUR_W-1:0] neighbour;
   } action_head_t;
 
-  localparam string ACTION_FLOW_STYLE = IPV6_ENABLE ? "block" : "distributed";
-
   action_head_t action_head_memory [ACTION_DEPTH];
-  (* ram_style = ACTION_FLOW_STYLE, no_rw_check *) flow_t action_flow_memory [ACTION_DEPTH];
+  (* ram_style = IPV6_ENABLE ? "block" : "distributed", no_rw_check *) flow_t action_flow_memory [ACTION_DEPTH];
   logic [ACTION_DEPTH_LOG2-1:0] action_write_pointer, action_read_pointer;
   logic [ACTION_DEPTH_LOG2:0] action_count;
   logic action_push_valid;

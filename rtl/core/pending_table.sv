@@ -41,7 +41,7 @@ module pending_table #(
 );
   localparam int ENTRIES = 1 << INDEX_W;
 
-  function automatic logic is_column(input int value);
+  function automatic logic code_column(input int value);
     return WEIGHT_THREE ? $countones(value) == 3 : $countones(value) >= 3 && $countones(value) % 2 == 1;
   endfunction
 
@@ -49,7 +49,7 @@ module pending_table #(
     for (int width = 4; width < 16; width++) begin
       int columns = 0;
       for (int value = 0; value < (1 << width); value++)
-        if (is_column(value)) columns++;
+        if (code_column(value)) columns++;
       if (columns >= data_width) return width;
     end
     return 16;
@@ -95,7 +95,7 @@ module pending_table #(
     logic [CHECK_W-1:0][CONTEXT_W-1:0] masks = '0;
     int column = 0;
     for (int value = 0; value < (1 << CHECK_W) && column < CONTEXT_W; value++) begin
-      if (is_column(value)) begin
+      if (code_column(value)) begin
         for (int k = 0; k < CHECK_W; k++) masks[k][column] = 1'((value >> k) & 1);
         column++;
       end
