@@ -908,7 +908,10 @@ Pending contexts
 ~~~~~~~~~~~~~~~~
 
 A context is stored under a Hsiao SECDED code as {check bits, data}, 2,048 contexts of
-SECDED(144,135) in the IPv4 variant and 512 of SECDED(365,355) in the dual-stack variant. The
+SECDED(144,135) in the IPv4 variant and 512 of SECDED(369,355) in the dual-stack variant. The
+dual-stack code has 14 check bits and gives every data bit a column of weight three, so a data
+bit is corrected when the three syndrome bits of its column are set; it fits the 11 block RAMs
+that ten check bits would take, and its check and syndrome trees are a third smaller. The
 side RAM word has even parity over its 52 data bits. A context read with a single-bit error is
 corrected and written back, and its operation is issued again on the corrected value. A context
 with an uncorrectable error, or a side word with a parity error, is written back as all zero, a
@@ -930,7 +933,7 @@ IPv4 bits  Dual bits      Field           Meaning
 4:0                       cookie fields   {slot, key id, MSS index} of the cookie
            31:0           cookie          the cookie ISN, {slot, key id, MSS index} in its top
                                           five bits
-143:135    364:355        check bits
+143:135    368:355        check bits
 =========  =============  ==============  ===================================================
 
 The IPv6 bit is taken from the segment that opens the context, and every frame of the context
@@ -939,7 +942,7 @@ alone. An IPv6 flow whose addresses are both IPv4-compatible (::/96) therefore k
 frames, although its addresses equal those of an IPv4 flow. A dual-stack context keeps the whole
 cookie ISN of its validated ACK, where an IPv4 context keeps only the cookie's fields and the
 engine recomputes the rest, so that the dual-stack engine serves the client port alone (section
-*Hashing*). The 512 × 365 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
+*Hashing*). The 512 × 369 contexts take 11 EBR of the 512 × 36 mode, one more than the 512 × 338
 contexts of cookie fields took.
 
 Side RAM word, 2,048 × 53 (IPv4) or 512 × 53:
@@ -2224,10 +2227,11 @@ count and the takeover's eight tick bits (R19) but no option bits, which are wri
 engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
 tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
 requirements estimated 146. In the dual-stack variant a context is
-355 data bits with its IPv6 bit and whole cookie, and 512 of them under SECDED(365,355) take 11 EBR
+355 data bits with its IPv6 bit and whole cookie, and 512 of them under SECDED(369,355) take 11 EBR
 in the 512 × 36 mode, inside the 16 of the IPv4 contexts. The dual-stack link controller
-synthesizes to 20 EBR: contexts 11, side RAM 2, neighbour table 4, frame buffers 2, one each of
-512 × 16 for the eight 64-word slots of a port, and the neighbour index's share table 1. The lookup engine charges its update cap by
+synthesizes to 28 EBR: contexts 11, side RAM 2, neighbour table 4, frame buffers 2, one each of
+512 × 16 for the eight 64-word slots of a port, the neighbour index's share table 1 and the
+action queue's 288-bit flows 8, which the IPv4 variant keeps in LUT RAM. The lookup engine charges its update cap by
 constants and maps to no MULT18X18D block, as the requirements expect.
 
 Logic by unit
@@ -2334,7 +2338,11 @@ Five units are more than a quarter over their rows:
   is short of a cut of 1,300 and 2,500 logic cells a link. A copy of the header fields for each
   source of frames, with the word multiplexer over both, saved 9 logic cells and cost 273
   flip-flops, and was not kept; the requests' operands are held in flip-flops with an enable, which
-  cost no logic cells, and their multiplexers would stand in front of a LUT RAM as well.
+  cost no logic cells, and their multiplexers would stand in front of a LUT RAM as well. A third
+  cut (run record *Link controller area, third cut*) took the dual-stack controller alone from
+  7,742 to 7,070 logic cells, with its action queue's flows in 8 EBR, its contexts under
+  SECDED(369,355) and the C stage's compares as pairs of bits, and left the IPv4 controller at
+  about 5,500, whose parts hold no structure that a leaner form cut.
 * Splice-table lookup, insert and aging. The twelve request contexts, the 16-entry stash with
   whole-tuple compares and the insert unit with two relocation steps are built in flip-flops and
   LUTs, where the plan kept the request queues in 8 EBR. The stash's aging match now walks its
