@@ -121,9 +121,10 @@ peaks. Giving the ISN adder a carry-in of one except for a SYN, so that a SYN's 
 no longer has a source of its own, takes 28 LUT4 off, about the synthesis noise.
 
 `make testbench-dual` (seed 1, the 22 CI cases, four jobs) on 0f1a976 gives 21 passed, 0 failed,
-1 skipped (`ipv6_bridged_as_built`), as on main. `make testbench` (seed 1, every IPv4 case, four jobs) gives 53 passed, 0
-failed, 1 skipped (`flow_splice_during_replay`), 0 known misses, as on main.
+1 skipped (`ipv6_bridged_as_built`), as on main. `make testbench` (seed 1, every IPv4 case, four
+jobs) gives 53 passed, 0 failed, 1 skipped (`flow_splice_during_replay`), 0 known misses, as on
+main.
 
-Not run: any placement or routing of the whole design, and `make area`. nextpnr-ecp5 reports no hold analysis. Only seeds 1 to 3 were run. The
-dual-stack contexts' code is now SECDED(369,355), where the README's known issue 4 still names
-SECDED(365,355).
+Not run: any placement or routing of the whole design, and `make area`. nextpnr-ecp5 reports no
+hold analysis. Only seeds 1 to 3 were run. The dual-stack contexts' code is now SECDED(369,355),
+where the README's known issue 4 still names SECDED(365,355).
