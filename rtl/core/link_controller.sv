@@ -758,7 +758,20 @@ module link_controller
     ACTION_SEND_CLIENT
   } action_state_t;
 
-  action_t action_memory [ACTION_DEPTH];
+  // The flow, the widest field, is queued in a memory of its own, which the dual-stack variant
+  // keeps in block RAM: 16 flows of 288 bits would take 72 LUT RAM blocks there.
+  typedef struct packed {
+    action_kind_t           kind;
+    logic                   need_hash;
+    logic                   ipv6;
+    logic [31:0]            isn;
+    logic [31:0]            other;
+    logic [4:0]             cookie_fields;
+    logic [NEIGHBOUR_W-1:0] neighbour;
+  } action_head_t;
+
+  action_head_t action_head_memory [ACTION_DEPTH];
+  (* ram_style = IPV6_ENABLE ? "block" : "distributed", no_rw_check *) flow_t action_flow_memory [ACTION_DEPTH];
   logic [ACTION_DEPTH_LOG2-1:0] action_write_pointer, action_read_pointer;
   logic [ACTION_DEPTH_LOG2:0] action_count;
   logic action_push_valid;
@@ -766,14 +779,32 @@ module link_controller
   logic action_pop;
 
   action_state_t action_state;
+  action_head_t action_head;
+  flow_t action_flow;
   /* verilator lint_off UNUSEDSIGNAL */
   action_t action;  // its other field is kept in action_cookie
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] action_cookie;
   neighbour_t action_neighbour;
 
+  assign action = '{kind: action_head.kind, need_hash: action_head.need_hash, ipv6: action_head.ipv6,
+                    flow: action_flow, isn: action_head.isn, other: action_head.other,
+                    cookie_fields: action_head.cookie_fields, neighbour: action_head.neighbour};
+
   always_ff @(posedge clk) begin
-    if (action_push_valid) action_memory[action_write_pointer] <= action_push;
+    if (action_push_valid) begin
+      action_head_memory[action_write_pointer] <= '{kind: action_push.kind, need_hash: action_push.need_hash,
+                                                    ipv6: action_push.ipv6, isn: action_push.isn,
+                                                    other: action_push.other,
+                                                    cookie_fields: action_push.cookie_fields,
+                                                    neighbour: action_push.neighbour};
+      action_flow_memory[action_write_pointer] <= action_push.flow;
+    end
+  end
+
+  // A pop never reads the entry being pushed, since the queue is never full at a push.
+  always_ff @(posedge clk) begin
+    if (action_pop) action_flow <= action_flow_memory[action_read_pointer];
   end
 
   assign action_pop = action_state == ACTION_IDLE && action_count != '0;
@@ -806,8 +837,8 @@ module link_controller
       case (action_state)
         ACTION_IDLE: begin
           if (action_pop) begin
-            action <= action_memory[action_read_pointer];
-            action_cookie <= action_memory[action_read_pointer].other;
+            action_head <= action_head_memory[action_read_pointer];
+            action_cookie <= action_head_memory[action_read_pointer].other;
             action_state <= ACTION_READ;
           end
         end
@@ -1293,9 +1324,12 @@ module link_controller
   // word leaves the chain named.
   localparam side_t HOLD_FIELDS = '{hold_tail: '1, hold_count: '1, default: '0};
 
+  // An IPv4 context and its nine check bits fill 16 block RAMs of nine bits. A dual-stack context
+  // leaves 31 bits of its 11 block RAMs of 36 bits free, so its code takes 14 check bits of weight
+  // three (SECDED(369,355)), whose trees and correction are smaller than those of ten.
   pending_table #(
     .INDEX_W(INDEX_W), .CONTEXT_W(STORED_W), .SIDE_W(SIDE_STORED_W), .TAG_W(5),
-    .HOLD_MASK(HOLD_FIELDS[SIDE_STORED_W-1:0])
+    .HOLD_MASK(HOLD_FIELDS[SIDE_STORED_W-1:0]), .WEIGHT_THREE(IPV6_ENABLE)
   ) table_pipeline (
     .clk, .reset(reset_copies[3]),
     .issue_valid, .issue_index, .issue_tag({sweep_epoch, issue_op}),
@@ -1387,11 +1421,37 @@ module link_controller
 
   // Flow and ISN are compared in C, a cycle early, with the uncorrected RAM fields. A corrected
   // value is only written back and its op issued again, so no compare decides on a flipped bit.
+  // The client's and the server's fields are each compared as pairs of bits and parts of eight,
+  // kept as nets, and the op's owner then takes one result. That maps two bits to a LUT, where a
+  // select in front of the compare left one bit and the select in each.
+  localparam int COMPARE_W = $bits(flow_t) + 32;
+  localparam int COMPARE_PAIRS = COMPARE_W / 2;
+  localparam int COMPARE_PARTS = (COMPARE_PAIRS + 3) / 4;
+
   logic flow_equal, isn_equal;
+  logic [COMPARE_W-1:0] client_compared, server_compared, candidate_compared;
+  (* keep *) logic [COMPARE_PAIRS-1:0] client_pair, server_pair;
+  (* keep *) logic [COMPARE_PARTS-1:0] client_part, server_part;
+
+  always_comb begin
+    client_compared = {operand.flow, client_isn};
+    server_compared = {flow_of(server.tuple), server_client_isn};
+    candidate_compared = {correct_candidate.flow, correct_candidate.isn};
+    for (int i = 0; i < COMPARE_PAIRS; i++) begin
+      client_pair[i] = client_compared[2 * i +: 2] == candidate_compared[2 * i +: 2];
+      server_pair[i] = server_compared[2 * i +: 2] == candidate_compared[2 * i +: 2];
+    end
+    client_part = '1;
+    server_part = '1;
+    for (int i = 0; i < COMPARE_PAIRS; i++) begin
+      client_part[i / 4] = client_part[i / 4] && client_pair[i];
+      server_part[i / 4] = server_part[i / 4] && server_pair[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    flow_equal <= (correct_from_client ? operand.flow : flow_of(server.tuple)) == correct_candidate.flow;
-    isn_equal <= (correct_from_client ? client_isn : server_client_isn) == correct_candidate.isn;
+    flow_equal <= correct_from_client ? &client_part[COMPARE_PARTS-1:4] : &server_part[COMPARE_PARTS-1:4];
+    isn_equal <= correct_from_client ? &client_part[3:0] : &server_part[3:0];
   end
 
   // A replay's own context is the one in REPLAY that holds the replay's number, compared in C as
