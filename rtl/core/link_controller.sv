@@ -767,6 +767,7 @@ module link_controller
     logic [31:0]            isn;
     logic [31:0]            other;
     logic [4:0]             cookie_fields;
+    logic                   epoch;
     logic [NEIGHBOUR_W-1:0] neighbour;
   } action_head_t;
 
@@ -789,7 +790,8 @@ module link_controller
 
   assign action = '{kind: action_head.kind, need_hash: action_head.need_hash, ipv6: action_head.ipv6,
                     flow: action_flow, isn: action_head.isn, other: action_head.other,
-                    cookie_fields: action_head.cookie_fields, neighbour: action_head.neighbour};
+                    cookie_fields: action_head.cookie_fields, epoch: action_head.epoch,
+                    neighbour: action_head.neighbour};
 
   always_ff @(posedge clk) begin
     if (action_push_valid) begin
@@ -797,7 +799,7 @@ module link_controller
                                                     ipv6: action_push.ipv6, isn: action_push.isn,
                                                     other: action_push.other,
                                                     cookie_fields: action_push.cookie_fields,
-                                                    neighbour: action_push.neighbour};
+                                                    epoch: action_push.epoch, neighbour: action_push.neighbour};
       action_flow_memory[action_write_pointer] <= action_push.flow;
     end
   end
