@@ -177,8 +177,8 @@ registers. Synthesis folded every bridge's copies into one register until the fl
 into single-bit flip-flops (known issue 1), so every placement so far had one reset register
 for each bridge.
 
-The committed flow (`make pnr`: regions for the MACs and SRAM controllers set after packing,
-`--placer static`, router1) has routed the full IPv4 top level of commit 338208c at seed 1 in
+The flow of `make pnr` as it stood then (regions for the MACs and SRAM controllers set after
+packing, `--placer static`, router1) routed the full IPv4 top level of commit 338208c at seed 1 in
 1 hour 43 minutes (`runs/pnr-05-committed-flow.md`). All eight `rx` clocks, `tx` and `sram`
 meet their targets and every clock crossing is inside its bound, and `core` misses:
 
@@ -204,6 +204,13 @@ area cuts the tree of ebf6d38 packs into 67,856 logic cells (81.1 %) and places 
 20 minutes at seeds 1 and 2 (`runs/pnr-09-placed-at-81-percent.md`). The placer estimates
 `core` at 61.19 and 56.93 MHz, `sram` at 110.49 and 100.19, `tx` at 136.97 and 133.42 and every
 `rx` clock at 128.50 MHz or more. Both runs were stopped while routing.
+The committed flow now also binds every block RAM to a site chosen for its unit before placement
+(`flow/anchors.py`), which puts the parsers by their MACs without regions on their logic. On the
+80 % netlist of commit d00ac9c at seed 1 it placed in 1,057 s against 1,058 s with regions alone,
+with `core` estimated at 56.71 MHz against 60.76 and two `rx` clocks estimated below 125 MHz
+because of the rows chosen for the MACs' FIFOs. Router1 was stopped on all three placements of
+that netlist with 120,937 to 145,224 of 311,707 arcs left after 4,768 to 6,948 s
+(`runs/pnr-13-block-ram-anchors.md`), so the present tree has no routed figures.
 The routed configuration of 338208c packs into a bitstream of 1.66 MB with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
@@ -259,7 +266,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    with no attempt limit had not left its first iteration after an hour
    (`runs/pnr-11-router2-path-regions.md`). Routing at 81 % exceeds the three hours that a session
    allows, so the area of the IPv4 variant, not only its paths, limits the next routed run.
-   The dual-stack variant packs only just inside the device (item 4).
+   Block RAM anchors, a seventh form, bind each unit's block RAMs to sites by its pins and leave
+   its logic free; they place the parsers by their MACs in the time that regions alone take, and
+   router1 routes them at the same pace, as far from finishing
+   (`runs/pnr-13-block-ram-anchors.md`). With them, the worst estimated `core` paths start at
+   each link controller's one reset register, now five copies (commit 99ec4d3), and at the splice
+   SRAM controller's response into the lookup engine (item 24). The dual-stack netlist at 96.1 %
+   stalled in the strict legaliser for two hours with the anchors (item 4).
 2. Hold is not checked: nextpnr-ecp5 reports no hold analysis. The clock crossings were checked
    on the routed runs, whose netlists predate the present tree.
 3. The top-level cases of the hold buffer pass (`make testbench`, seed 1, commit ef9530c: 53
