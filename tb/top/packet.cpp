@@ -21,7 +21,8 @@ uint16_t get16(const Bytes& in, size_t at) { return uint16_t(in[at] << 8 | in[at
 
 uint32_t get32(const Bytes& in, size_t at) { return uint32_t(get16(in, at)) << 16 | get16(in, at + 2); }
 
-// Ones' complement sum, not yet folded
+}  // namespace
+
 uint32_t add_words(uint32_t sum, const uint8_t* data, size_t length) {
   for (size_t i = 0; i + 1 < length; i += 2) sum += uint32_t(data[i] << 8 | data[i + 1]);
   if (length & 1) sum += uint32_t(data[length - 1] << 8);
@@ -32,6 +33,13 @@ uint16_t fold(uint32_t sum) {
   while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
   return uint16_t(sum);
 }
+
+void put16(Bytes& bytes, size_t at, uint16_t value) {
+  bytes[at] = uint8_t(value >> 8);
+  bytes[at + 1] = uint8_t(value);
+}
+
+namespace {
 
 void put_ethernet(Bytes& out, const Mac& destination, const Mac& source, bool vlan, uint16_t tci, uint16_t type) {
   out.insert(out.end(), destination.begin(), destination.end());

@@ -79,6 +79,13 @@ uint32_t ethernet_crc(const uint8_t* data, size_t length);
 // checked fields are correct
 bool verify_checksums(const Bytes& frame, std::string& problem);
 
+// Ones' complement sum, not yet folded, and its fold to 16 bits
+uint32_t add_words(uint32_t sum, const uint8_t* data, size_t length);
+uint16_t fold(uint32_t sum);
+
+// Big-endian store into a frame already sized
+void put16(Bytes& bytes, size_t at, uint16_t value);
+
 std::string describe(const Bytes& frame);
 std::string hex(const Bytes& frame, size_t from, size_t count);
 

@@ -18,11 +18,6 @@ uint16_t sum16(const Bytes& bytes, size_t from, size_t length) {
   return uint16_t(sum);
 }
 
-void put16(Bytes& bytes, size_t at, uint16_t value) {
-  bytes[at] = uint8_t(value >> 8);
-  bytes[at + 1] = uint8_t(value);
-}
-
 uint32_t get32(const Bytes& bytes, size_t at) {
   return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 | bytes[at + 3];
 }

@@ -16,21 +16,6 @@ uint16_t get16(const Bytes& bytes, size_t at) { return uint16_t(bytes[at] << 8 |
 
 uint32_t get32(const Bytes& bytes, size_t at) { return uint32_t(get16(bytes, at)) << 16 | get16(bytes, at + 2); }
 
-void put16(Bytes& bytes, size_t at, uint16_t value) {
-  bytes[at] = uint8_t(value >> 8);
-  bytes[at + 1] = uint8_t(value);
-}
-
-uint32_t add_words(uint32_t sum, const uint8_t* data, size_t length) {
-  for (size_t i = 0; i < length; i += 2) sum += uint32_t(data[i]) << 8 | (i + 1 < length ? data[i + 1] : 0);
-  return sum;
-}
-
-uint16_t fold(uint32_t sum) {
-  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
-  return uint16_t(sum);
-}
-
 size_t ip_start(const Bytes& frame) { return get16(frame, 12) == ETHERTYPE_VLAN ? 18 : 14; }
 
 void expect_counter(Bench& bench, int index, uint64_t expected) {

@@ -14,22 +14,7 @@ const char* const IPV6_WALK_BUILT =
 constexpr uint8_t HOP_BY_HOP = 0, ROUTING = 43, FRAGMENT = 44, ESP = 50, ICMPV6 = 58, NO_NEXT = 59,
                   DESTINATION = 60, MOBILITY = 135, HIP = 139, SHIM6 = 140;
 
-void put16(Bytes& bytes, size_t at, uint16_t value) {
-  bytes[at] = uint8_t(value >> 8);
-  bytes[at + 1] = uint8_t(value);
-}
-
 uint16_t get16(const Bytes& bytes, size_t at) { return uint16_t(bytes[at] << 8 | bytes[at + 1]); }
-
-uint32_t add_words(uint32_t sum, const uint8_t* data, size_t length) {
-  for (size_t i = 0; i < length; i += 2) sum += uint32_t(data[i]) << 8 | (i + 1 < length ? data[i + 1] : 0);
-  return sum;
-}
-
-uint16_t fold(uint32_t sum) {
-  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
-  return uint16_t(sum);
-}
 
 // The IPv4-mapped IPv6 address ::ffff:a.b.c.d of an IPv4 address
 IpAddress mapped(const IpAddress& v4) {

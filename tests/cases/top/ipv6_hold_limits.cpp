@@ -10,21 +10,6 @@ namespace {
 constexpr uint8_t HOP_BY_HOP = 0, TCP = 6, DESTINATION = 60;
 constexpr size_t LARGEST_ADMITTED_OFFSET = 140;
 
-void put16(Bytes& bytes, size_t at, uint16_t value) {
-  bytes[at] = uint8_t(value >> 8);
-  bytes[at + 1] = uint8_t(value);
-}
-
-uint32_t add_words(uint32_t sum, const uint8_t* data, size_t length) {
-  for (size_t i = 0; i < length; i += 2) sum += uint32_t(data[i]) << 8 | (i + 1 < length ? data[i + 1] : 0);
-  return sum;
-}
-
-uint16_t fold(uint32_t sum) {
-  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
-  return uint16_t(sum);
-}
-
 // Padding options of the given length, with the next header filled in by set_extensions
 Bytes extension(size_t length) {
   Bytes header(length, 0);
