@@ -2340,10 +2340,10 @@ The plan counted three EBR for the neighbour table, but its 113-bit entry needs 
 512 × 36 mode. The plan's link controller total of 26 is its cookie engine 1, contexts 16, side
 RAM 5, neighbour table 3 and splice engine 1. The built side RAM holds the hold chain's tail and
 count, the takeover's eight tick bits (R19) and the write epoch bit (R28) but no option bits,
-which are written as zero. At 2,048 × 53 it took six EBR of the 2,048 × 9 mode, the epoch bit
-and the second parity bit take it to 2,048 × 55 and a seventh EBR, so the link controller
-synthesized alone takes 30 EBR in the IPv4 variant where it took
-28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The lookup
+which are written as zero. With the epoch bit and the second parity bit the word is 2,048 × 55,
+and since synthesis leaves out the two option bits it still takes six EBR of the 2,048 × 9 mode,
+so the link controller synthesized alone takes 29 EBR in the IPv4 variant (out-of-context run of
+commit d7b605b), where it took 28 (commit 1c82deb), and ``make area`` on the same tree counts 175 in the whole design. The lookup
 engine's stash tuples have since moved into block RAM, 3 EBR of the 512 × 36 mode for 96-bit IPv4
 tuples and 8 for 288-bit dual-stack tuples (run record *Lookup engine area cut*). The
 requirements estimated 146. In the dual-stack variant a context is
