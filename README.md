@@ -151,18 +151,20 @@ come from the run of `make model` on the tree of commit 8380c31, 21 min 31 s on 
 ### Timing
 
 Each core unit is timed alone with `flow/ooc.sh` against a third above its clock, 120 MHz for
-`core`. After the area cuts every core unit of the IPv4 variant closes at every seed that was
-run, and two units of the dual-stack variant miss at one seed each:
+`core`. The link controller and the hold manager were timed again on commit d7b605b, which
+carries the payload limit, the slot timelines, the write slots and the link controller's third
+area cut (`runs/ooc-merged-link-hold.md`). The hold manager misses at seeds 1 and 2, and the
+dual-stack lookup engine at seed 3:
 
 | Unit | Variant | MHz at seeds 1, 2, 3 | Record |
 |---|---|---|---|
 | Lookup engine with its request slices | IPv4 | 135.30, 122.76, 125.27 | `runs/area-lookup-second-cut.md` |
 | | dual-stack | 125.68, 129.25, 114.22 | `runs/area-lookup-second-cut.md` |
-| Link controller | IPv4 | 128.53, 137.99, 138.16 | `runs/dual-link-controller.md` |
-| | dual-stack | 120.60, 118.69, 123.26 | `runs/dual-link-controller.md` |
+| Link controller | IPv4 | 126.41, 133.42, 126.68 | `runs/ooc-merged-link-hold.md` |
+| | dual-stack | 128.44, 120.61, 124.16 | `runs/ooc-merged-link-hold.md` |
 | Port parser, client port 0 | IPv4 | 142.78, 144.28, 146.50 | `runs/area-parser-hash-cut.md` |
 | | dual-stack | 142.39, 153.49, 143.76 | `runs/area-parser-hash-cut.md` |
-| Hold-buffer manager | dual-stack build | 125.44, 121.40, 120.45 | `runs/ooc-hold-ipv6.md` |
+| Hold-buffer manager | dual-stack build | 113.31, 118.92, 127.31 | `runs/ooc-merged-link-hold.md` |
 | Host interface | IPv4 | 130.92, 122.85, not run | `runs/area-host-hold-cut.md` |
 
 The host interface figures come from the out-of-context flow as it stood before
