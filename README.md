@@ -303,13 +303,13 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    slots, and has no test. With four write slots a link, a fifth held frame waits while four of
    its link's frames are being written and confirmed; the effect on the hold rate was not measured.
    A replay step cancelled and retried replays and pops each frame once (`replay_step_retried`).
-   Besides: out of context the manager's dual-stack build takes 5,401 LUT4, 935 carry cells, 85
-   LUT RAM blocks, 4,031 flip-flops and 23 EBR against the 2,400 LUTs estimated and reaches
-   125.44, 121.40 and 120.45 MHz at seeds 1 to 3 (`runs/ooc-hold-ipv6.md`; 123.75, 124.33 and
-   122.68 before the IPv6 replay, 94.67 to 96.30 MHz before the area cut of
-   `runs/area-host-hold-cut.md`). Without its lost-frame queue, since the write slots, it takes
-   4,988 LUT4 and reaches only 113.31 and 118.92 MHz at seeds 1 and 2, on paths the change leaves
-   as they were (`runs/lost-frame-write-slots.md`). Its area cut takes a chain operation a cycle after
+   Besides: out of context the manager's dual-stack build, without its lost-frame queue since the
+   write slots, takes 4,988 LUT4, 935 carry cells, 75 LUT RAM blocks, 3,761 flip-flops and 23 EBR
+   against the 2,400 LUTs estimated, and reaches 113.31, 118.92 and 127.31 MHz at seeds 1 to 3, so
+   it misses 120 MHz at two seeds on the replay engine's choice of cells, a path the write slots
+   left as it was (`runs/ooc-merged-link-hold.md`; 125.44, 121.40 and 120.45 MHz with the queue,
+   `runs/ooc-hold-ipv6.md`, and 94.67 to 96.30 MHz before the area cut of
+   `runs/area-host-hold-cut.md`). Its area cut takes a chain operation a cycle after
    it is chosen, allows 13 reads in flight instead of 14, flushes a pair in two cycles and
    copies a job a cycle after its grant; a frame behind a held frame on its client port waits
    while the held frame streams to the manager, up to 8.4 µs behind 1,518 bytes; and a held frame
