@@ -19,9 +19,9 @@ tests, the pin plan check with its planted faults and the unit testbenches, runs
 testbench against the flow model with every case of the IPv4 variant and a subset of 24 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit 977774f, with an empty
-HOME, took 25 minutes on this machine; the IPv4 testbench took 18 minutes with 4 jobs, the
-dual-stack subset 9, and each synthesis runs beside them on one core. Tools used:
+show the checks catch them. A dry run of CI from a clean clone of commit 416ee30, with an empty
+HOME, took 33 minutes on this machine while other runs loaded it; the IPv4 testbench took 14
+minutes with 4 jobs, the dual-stack subset 7, and each synthesis runs beside them on one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
@@ -55,17 +55,18 @@ Targets run outside CI:
 
 ## Status
 
-The top-level testbench of the IPv4 variant gives 53 passed, 0 failed, 1 skipped and no known
-misses (seed 1) in a CI dry run from a clean clone of commit 977774f, whose design and tests this
-commit carries unchanged (it drops only the pack check's allowance for the dual-stack variant,
-which that run packed inside the device), and the other figures come from the commit or run
-record that they name. The IPv4 variant packs into 66,678 logic cells of 83,640 (79.7 %) and
-54,091 flip-flops, and has not been routed since the area cuts (known issue 1). The IPv4 variant is built. The dual-stack variant
-carries the IPv6 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link
-controller, with its wider buckets, five-word splice entries and 512 contexts a link, and it
-holds and replays early IPv6 data, refusing data whose TCP header starts past byte 127 or whose
-payload starts past byte 140. It packs
-just inside the device's logic cells, with no room left for the placer (known issue 4).
+The figures of this section come from a CI dry run of commit 416ee30 from a clean clone with an
+empty HOME, whose design and tests this commit carries unchanged (later commits change only this
+README and the run records), or from the commit or run record that they name. The top-level
+testbench of the IPv4 variant gives 54 passed, 0 failed, 1 skipped and no known misses (seed 1),
+and the dual-stack CI subset 23 passed, 0 failed and 1 skipped of 24 cases. The IPv4 variant is
+built. It packs into 67,172 logic cells of 83,640 (80.3 %), 54,182 flip-flops and 189 EBR, and
+has not been routed since the area cuts (known issue 1). The dual-stack variant carries the IPv6
+header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link controller, with its
+wider buckets, five-word splice entries and 512 contexts a link, and it holds and replays early
+IPv6 data, refusing data whose TCP header starts past byte 127 or whose payload starts past byte
+140. It packs into 77,527 logic cells (92.7 %), 71,292 flip-flops and 190 EBR, and has never been
+placed (known issue 4).
 
 ### Built and tested
 
@@ -86,7 +87,7 @@ just inside the device's logic cells, with no room left for the placer (known is
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 53
+the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 54
 passed, 0 failed, 1 skipped and no known misses (seed 1). The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
@@ -112,15 +113,17 @@ tuple opened again (`aging_idle_flow_reopened`), a late cookie ACK spliced after
 (`server_rst_sets_server_bit`), a client RST that meets an outstanding insert
 (`client_rst_meets_insert`), takeovers one at a time (`context_takeover_pairs`) and a legitimate
 handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`), a server that
-repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`), and the port
+repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`), host writes of the
+slot counter during pending handshakes (`cookie_slot_write_ipv4`), and the port
 parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 `tcp_fragments_to_server`). The bench's flow model follows the rules as built
 (`tb/top/built_rules.h`). The dual-stack variant runs the same bench with twelve IPv6 cases
 written from the specification: handshakes on all four links, spliced IPv6 data, a SYN flood,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
-flows mixed on every link, aging, a `core` reset and held IPv6 data. In the CI dry run of commit
-977774f its CI subset of 22 cases gave 21 passed, 0 failed and 1 skipped (`ipv6_bridged_as_built`,
-which describes the variant before the walk), and `ipv6_hold_replay` passes; the IPv6 SYN flood,
+flows mixed on every link, aging, a `core` reset and held IPv6 data, and two more cases hold data
+at the payload limit of admission and measure the latency behind the longest replayed IPv6
+segment. In the CI dry run of commit 416ee30 its CI subset of 24 cases gave 23 passed, 0 failed
+and 1 skipped (`ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6 SYN flood,
 aging and `core` reset cases run in `make testbench-dual-full` only and were not run on this
 tree. The flow model's 96 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
@@ -318,20 +321,21 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    device's OE# was found released one cycle too early for the last read of a burst, in the
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
    the top-level testbench have checked that.
-4. The dual-stack variant packs only just inside the device: 80,354 logic cells of 83,640
-   (96.1 %) and 72,673 flip-flops in the CI dry run of commit 977774f, which leaves the placer no
-   room, and it has never been placed. It packed into 102,401 logic cells with the hold manager's
-   writers (commit 7eb91a1) and into 87,187 (104.2 %) on 17594a5. Since then the dual-stack
-   contexts keep the whole cookie ISN (SECDED(365,355), one more EBR a link), so the server's
-   SYN-ACK, its repeats and every RST to the client take it from the context, only client
-   segments hash, and the whole-round SipHash core is gone (773 logic cells a link,
-   `runs/dual-link-controller.md`); the parser's tuple hash reads the canonical tuple from LUT RAM
-   after the handoff (2,752 logic cells over eight parsers, `runs/area-parser-hash-cut.md`); and
-   the lookup engine lost 979 (`runs/area-lookup-second-cut.md`). The IPv6 hold and replay added
-   70 logic cells to the hold manager (`runs/ooc-hold-ipv6.md`). Out of context the dual-stack
-   link controller reaches 120.60, 118.69 and 123.26 MHz at seeds 1 to 3, seed 2 missing in the
-   frame builder's field lookup, and the dual-stack lookup engine 125.68, 129.25 and 114.22 MHz,
-   seed 3 missing on the output register's load decision (item 23).
+4. The dual-stack variant has never been placed. It packs into 77,527 logic cells of 83,640
+   (92.7 %), 71,292 flip-flops and 190 EBR in the CI dry run of commit 416ee30. At 96.1 %, on the
+   netlist of d00ac9c, the static placer with the block RAM anchors stayed in its strict
+   legaliser for two hours and was stopped (`runs/pnr-13-block-ram-anchors.md`), as netlists of
+   87 % and more had done before. The link controller's third area cut took 672 logic cells a
+   link from the dual-stack controller: the contexts' code is SECDED(369,355) with columns of
+   weight three in the same 11 EBR, and the action queue keeps its flows in block RAM (8 EBR a
+   link), which brings the variant to 190 of 208 EBR (`runs/area-link-controller-third-cut.md`).
+   It packed into 102,401 logic cells with the hold manager's writers (commit 7eb91a1), 87,187 on
+   17594a5 and 80,354 on 977774f, after the stored cookie, the parser's hash cut and the lookup
+   engine's second cut (`runs/dual-link-controller.md`, `runs/area-parser-hash-cut.md`,
+   `runs/area-lookup-second-cut.md`). Out of context the dual-stack link controller now meets
+   120 MHz at seeds 1 to 3 (`runs/ooc-merged-link-hold.md`), and the dual-stack lookup engine
+   reaches 125.68, 129.25 and 114.22 MHz, seed 3 missing on the output register's load decision
+   (item 23).
 5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of the
    CI dry run of commit 977774f gives 48,968 LUT4 and 4,533 carry cells for the IPv4 variant
    against 46,200 LUTs (50,290 and 4,703 on 17594a5), and 60,090 LUT4 for the dual-stack one
@@ -341,7 +345,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    against 2,400 and the host interface 2,700 against 1,400. The area cuts reached less than was
    sought: the link controller lost 279 logic cells a link in the IPv4 variant, because its cost
    lies in the multiplexers in front of its registers, the SipHash core and the contexts' SECDED
-   code rather than in storage, and the IPv4 link controller was not cut again; the lookup engine
+   code rather than in storage, and a third cut found no leaner structure for its SipHash core,
+   frame builder or pipeline sequencing (`runs/area-link-controller-third-cut.md`); the lookup engine
    lost about 1,320 and then 692 logic cells against the 4,500 and 2,000 sought, its twelve-way
    tuple selection and per-context admission logic staying as long as every requester holds its
    tuple in registers of its own (`runs/area-lookup-second-cut.md`). The host interface keeps its
