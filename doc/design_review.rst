@@ -500,7 +500,8 @@ Findings of our own studies and tests
      - The dual-stack contexts keep the whole cookie and never recompute it. The IPv4 contexts
        keep the cookie fields only, so that 2,048 fit in 16 EBR. There the proxy keeps the
        retired slot timeline beside the live one, each context records in a write epoch bit of
-       its side word (the spare bit of its six EBR) the timeline on which its ACK was checked,
+       its side word the timeline on which its ACK was checked (the word still fits six EBR,
+       since synthesis leaves out its two option bits, which are written as zero),
        and a write that would replace a timeline still in use within 128,000 ticks is refused and
        counted (specification, *Slot counter writes*).
      - fixed and tested
