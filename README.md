@@ -337,13 +337,15 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    reaches 125.68, 129.25 and 114.22 MHz, seed 3 missing on the output register's load decision
    (item 23).
 5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of the
-   CI dry run of commit 977774f gives 48,968 LUT4 and 4,533 carry cells for the IPv4 variant
-   against 46,200 LUTs (50,290 and 4,703 on 17594a5), and 60,090 LUT4 for the dual-stack one
-   against about 55,000 (65,901 on 17594a5), 11,122 more than the IPv4 variant against the 8,800
-   estimated. In the IPv4 variant the link controllers take 12,961 LUT4 against 4,800, the lookup
-   engine 8,154 against 2,600, the parsers 9,592 against 7,200, the hold-buffer manager 4,514
-   against 2,400 and the host interface 2,700 against 1,400. The area cuts reached less than was
-   sought: the link controller lost 279 logic cells a link in the IPv4 variant, because its cost
+   CI dry run of commit 416ee30 gives 49,462 LUT4 and 4,577 carry cells for the IPv4 variant
+   against 46,200 LUTs (48,968 and 4,533 on 977774f), and 59,073 LUT4 for the dual-stack one
+   against about 55,000 (60,090 on 977774f), 9,611 more than the IPv4 variant against the 8,800
+   estimated. In the IPv4 variant the pending-flow tables and server handshakes of the link
+   controllers take 14,532 LUT4 against 4,800 (12,961 on 977774f; out of context the IPv4 link
+   controller grew by 126 LUT4 in that time, and the rest of the difference was not traced), the
+   lookup engine 8,214 against 2,600, the parsers 9,540 against 7,200, the
+   hold-buffer manager 4,147 against 2,400 and the host interface 2,754 against 1,400. The area
+   cuts reached less than was sought: the link controller lost 279 logic cells a link in the IPv4 variant, because its cost
    lies in the multiplexers in front of its registers, the SipHash core and the contexts' SECDED
    code rather than in storage, and a third cut found no leaner structure for its SipHash core,
    frame builder or pipeline sequencing (`runs/area-link-controller-third-cut.md`); the lookup engine
