@@ -108,6 +108,30 @@ area, not the floorplan, still sets the routing time.
 | Link controller reset in five copies | 99ec4d3 | the frame builder's reset launched the worst `core` path in two of the three placements |
 | Block RAM anchors in `make pnr` | c642018 | the parsers sit by their MACs and the placement takes no longer; routing pace as with regions alone |
 
+## The tree of 416ee30
+
+The netlist of the CI dry run of commit 416ee30, which carries both reset changes, the payload
+limit, the slot timelines, the write slots and the link controller's third area cut (67,172
+logic cells, 80.3 %), was placed with the committed flow, anchors included, at seed 1 in 818 s.
+
+| Clock | Target MHz | 416ee30, seed 1 |
+|---|---|---|
+| `rx0` to `rx7` | 125.00 | 109.06 (`rx5`), 118.78 (`rx1`), 120.38 (`rx0`), others 126.10 and up |
+| `tx` | 125.00 | 116.88 |
+| `sram` | 133.33 | 162.95 |
+| `core` | 90.00 | 62.56 |
+
+    tile demand: median 80.2, 90th percentile 134.2, 99th percentile 185.9, peak 235.8
+       15.80 ns  3 nets  to g_path[3].parser.back_answer_TRELLIS_FF_Q_2.LSR
+          7.01  lookup_response_TRELLIS_FF_Q (23,32)
+          7.56  g_path[0].parser.answer_LUT4_Z (102,50)
+
+The link controller's reset is off the worst paths. The worst `core` path now runs from the lookup
+engine's response register through a decode that synthesis shares among the parsers, placed at
+x = 102, to the parser of port 3 at x = 25. A copy of the response register for each parser, or
+a decode kept inside each parser, is the fix for the next run and was not made. Router1 was
+started on this placement and stopped unfinished when the session's landing time came.
+
 ## Not checked
 
 No routed figures, crossings or bitstream, and only seed 1. The dual-stack netlist of the same
