@@ -215,7 +215,12 @@ The committed flow now also binds every block RAM to a site chosen for its unit 
 with `core` estimated at 56.71 MHz against 60.76 and two `rx` clocks estimated below 125 MHz
 because of the rows chosen for the MACs' FIFOs. Router1 was stopped on all three placements of
 that netlist with 120,937 to 145,224 of 311,707 arcs left after 4,768 to 6,948 s
-(`runs/pnr-13-block-ram-anchors.md`), so the present tree has no routed figures.
+(`runs/pnr-13-block-ram-anchors.md`), so the present tree has no routed figures. The netlist of
+commit 416ee30 placed with the committed flow at seed 1 in 818 s, with `core` estimated at
+62.56 MHz, `tx` 116.88, `sram` 162.95, and `rx5`, `rx1` and `rx0` at 109.06, 118.78 and
+120.38 MHz, below 125; its worst `core` path runs from the lookup engine's response register
+through a decode that synthesis shares among the parsers, placed across the die. It was not
+routed.
 The routed configuration of 338208c packs into a bitstream of 1.66 MB with ecppack.
 
 `make io-timing` places two RGMII ports on their pins and reads the routed pad, IDDR and ODDR
