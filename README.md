@@ -329,8 +329,9 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
 4. The dual-stack variant has never been placed. It packs into 77,527 logic cells of 83,640
    (92.7 %), 71,292 flip-flops and 190 EBR in the CI dry run of commit 416ee30. At 96.1 %, on the
    netlist of d00ac9c, the static placer with the block RAM anchors stayed in its strict
-   legaliser for two hours and was stopped (`runs/pnr-13-block-ram-anchors.md`), as netlists of
-   87 % and more had done before. The link controller's third area cut took 672 logic cells a
+   legaliser for two hours and was stopped, and at 92.7 %, on the netlist of 416ee30, it was
+   still there after about 35 minutes when it was stopped for the session's landing
+   (`runs/pnr-13-block-ram-anchors.md`), as netlists of 87 % and more had done before. The link controller's third area cut took 672 logic cells a
    link from the dual-stack controller: the contexts' code is SECDED(369,355) with columns of
    weight three in the same 11 EBR, and the action queue keeps its flows in block RAM (8 EBR a
    link), which brings the variant to 190 of 208 EBR (`runs/area-link-controller-third-cut.md`).

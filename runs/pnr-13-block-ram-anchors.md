@@ -132,6 +132,10 @@ x = 102, to the parser of port 3 at x = 25. A copy of the response register for 
 a decode kept inside each parser, is the fix for the next run and was not made. Router1 was
 started on this placement and stopped unfinished when the session's landing time came.
 
+The dual-stack netlist of the same dry run (77,527 logic cells, 92.7 %) was placed the same way.
+The static placer reached its strict legaliser, with 102,548 cells to legalise, about 20 minutes
+after its start and was still in it about 35 minutes later, when it was stopped.
+
 ## Not checked
 
 No routed figures, crossings or bitstream, and only seed 1. The dual-stack netlist of the same
