@@ -55,19 +55,17 @@ for name, cell in ctx.cells:
 memories.sort()
 
 # Sites are taken in the order of TARGETS, and by name within a unit.
-ordered = []
-for index, (pattern, target, box) in enumerate(TARGETS):
+ordered, taken = [], set()
+for pattern, target, box in TARGETS:
     for name in memories:
-        if name in {entry[1] for entry in ordered}:
-            continue
-        match = pattern.match(name)
+        match = None if name in taken else pattern.match(name)
         if match:
-            ordered.append((index, name, target(match), box(match) if box else None))
-unmatched = [name for name in memories if name not in {entry[1] for entry in ordered}]
+            taken.add(name)
+            ordered.append((name, target(match), box(match) if box else None))
+unmatched = [name for name in memories if name not in taken]
 
 free = set(range(len(sites)))
-bound = 0
-for index, name, (tx, ty), box in ordered:
+for name, (tx, ty), box in ordered:
     candidates = [i for i in free if box is None or
                   (box[0] <= sites[i][0] <= box[2] and box[1] <= sites[i][1] <= box[3])]
     if not candidates:
@@ -76,8 +74,7 @@ for index, name, (tx, ty), box in ordered:
                                           sites[i][1], sites[i][0]))
     free.remove(best)
     ctx.bindBel(sites[best][2], ctx.cells[name], STRENGTH_USER)
-    bound += 1
 
-print(f"anchors: {bound} block RAMs bound, {len(unmatched)} left to the placer")
+print(f"anchors: {len(ordered)} block RAMs bound, {len(unmatched)} left to the placer")
 for name in unmatched:
     print(f"anchors: unmatched {name}")
