@@ -91,7 +91,8 @@ The proxy's own frames leave their builders unpadded and are padded there too.
 The RX MAC passes every byte through a four-byte delay line, so the FCS never reaches the lane,
 and writes each word into the RX FIFO as it arrives (cut through). When the RX FIFO has no room
 for a word, the frame is ended with ``good`` clear as soon as there is room again, and the rest of
-it is discarded and counted as an RX overflow. When the RX domain is reset in the middle of a frame, the core side
+it is discarded and counted as an RX overflow. A frame that finds no room for its first word never
+reaches the lane and is dropped whole, counted as an RX overflow. When the RX domain is reset in the middle of a frame, the core side
 closes the frame with a word that has ``eof`` set and ``good`` clear, so a lane never shows a
 frame without its end.
 
@@ -456,7 +457,8 @@ Pacing
 ^^^^^^
 
 Visits are paced by ticks. At every tick the sweep earns credit equal to the number of buckets
-it covers, *N* (131,072 in the IPv4 variant and 65,536 in the dual-stack variant), and a visit
+it covers, *N*, the value of SWEEP_BUCKETS (131,072 in the IPv4 variant and 65,536 in the
+dual-stack variant after reset), and a visit
 may start while the credit is at least SWEEP_TICKS, which it takes from the credit. At each tick,
 credit that is already at SWEEP_TICKS or above is cut to SWEEP_TICKS − 1 before the new credit is
 added, so a sweep that falls behind becomes late and never catches up in a burst. *N* visits then
@@ -1540,7 +1542,8 @@ have been written and confirmed.
 The segment that opens a context keeps its payload: the context is opened and the SYN sent first,
 and the payload is then a candidate against the new context. So an opening ACK with data counts
 ``LC_CONTEXT_OPENED`` and then ``LC_DATA_HELD`` or one refusal. An opening ACK with FIN and data
-opens the context and counts ``LC_DATA_REFUSED``.
+opens the context and counts ``LC_DATA_REFUSED``. One with FIN and no data opens the context, and
+its FIN is dropped uncounted.
 
 Replay
 ~~~~~~
@@ -1868,7 +1871,8 @@ and read as runs of words.
 Timebase and timers
 -------------------
 
-A tick is TICK_CYCLES core cycles, 90,000 (1 ms) after reset. The tick counter and the slot
+A tick is TICK_CYCLES core cycles, 90,000 (1 ms) after reset. A new value applies at once, and a
+tick whose count has already reached it ends in the next cycle. The tick counter and the slot
 counter start at zero on a core reset. Every timer of the design counts ticks:
 
 ======================================  =================  ============================================
@@ -1911,8 +1915,9 @@ registers document. The rules that decide them are these:
 
 * every frame received with 14 bytes or more counts exactly one of ``PC_BRIDGED``,
   ``PC_SPLICED`` and ``PC_CONSUMED`` on its port, and ``PC_BAD_FORWARDED`` in addition when it is
-  forwarded with a bad end. The one exception is unchecked TCP dropped by the link's policy, which
-  counts ``PC_UNCHECKED_TCP`` alone. Unchecked TCP that the policy passes counts
+  forwarded with a bad end. The two exceptions are unchecked TCP dropped by the link's policy,
+  which counts ``PC_UNCHECKED_TCP`` alone, and a frame dropped whole at a full RX FIFO, which
+  counts ``PC_RX_OVERFLOWS`` alone. Unchecked TCP that the policy passes counts
   ``PC_UNCHECKED_TCP`` and ``PC_BRIDGED``. A reopen candidate counts ``PC_SPLICED`` or
   ``PC_CONSUMED`` by its verdict. A frame forwarded after a lookup error counts ``PC_BRIDGED``.
   A rewritten ICMP error counts ``PC_SPLICED`` on its port and ``LC_ICMP_REWRITTEN`` on its
@@ -1980,7 +1985,9 @@ that is not up is a cause, and its twin's PHY is held in reset (``phy_reset_n`` 
 the proxy holds in reset is never a cause. The twin is released once the causing port is up again
 and the twin's reset has lasted at least 10 ticks. Only one port of a link is ever held. When both
 ports of a link become causes in the same cycle, the client port counts as the cause and the
-server port is held.
+server port is held. When both RX clocks of a link stop together, either port may be held, because
+each port's clock check counts its windows from its own unit's reset and the units of one domain
+may leave reset a cycle apart.
 
 A released port is in bring-up. Its down state is ignored for 5,000 ticks, longer than
 1000BASE-T auto-negotiation with its master-slave training, which takes about 3 s. It runs as
@@ -2069,7 +2076,8 @@ which it happens, at most about 184 µs later):
   until their clock check has passed two windows again, 364 µs, so no frame is taken before then.
   A frame being sent underruns and leaves with a complemented FCS;
 * every PHY is held in reset while ``core`` is in reset and for 10 ticks after, and is then
-  brought up under the link monitor's bring-up rule, so every link partner sees its link drop.
+  brought up under the link monitor's bring-up rule, so every link partner sees its link drop;
+* an SPI transaction in progress is abandoned, and the host raises CS_N before the next.
 
 ``sram`` alone (sram PLL unlocked):
 

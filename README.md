@@ -79,7 +79,7 @@ placed (known issue 4).
 | Port parser, splice rewrite, egress arbiter, ICMP error rewrite, unchecked TCP rule | built | `tb/unit/datapath`; top-level cases `icmp_errors_spliced` and `tcp_fragments_to_server` |
 | IPv6 header walk and ICMPv6 error rewrite of the dual-stack port parser | built | `tb/unit/datapath`, dual-stack phases; top-level cases `ipv6_unchecked_forms`, `ipv6_extension_headers`, `unchecked_tcp_forms` |
 | Register slice at full and half rate | built | `tb/unit/slice` |
-| Synchronous FIFO in LUT RAM with its head word shown ahead of the read | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
+| Synchronous FIFO in LUT RAM with its head word shown ahead of the read. `reset` is synchronous and active high and empties it. `write_ready` is high while it holds fewer than 2^DEPTH_LOG2 words and `reset` is low, so a write at full is refused even when a read leaves in that cycle. `read_valid` is high while it holds a word and `reset` is low, with the head word on `read_data`. `level` is the number of words held | built | `tb/unit/fifo`, three widths and depths against a queue model with resets in mid-traffic; four planted faults caught |
 | Link controller: SipHash cookies (half a SipRound a cycle in both variants; dual-stack contexts keep the whole cookie ISN, so only client segments hash), pending table, neighbour table, server handshake, IPv4 and IPv6 frames, context takeover, repeated SYN-ACKs | built | `tb/unit/link` in both variants; top-level IPv6 cases (`tb/top/README.md`) |
 | Hold-buffer manager: cells and chains, admission, frame writes, replay through the server port's egress | built | `tb/unit/hold` against the flow model's hold buffer, all five cases pass; top-level cases of the hold buffer below |
 | Link controller joined to the hold manager: held data replayed after its ACK, failed context checks (M8), a retried replay step, lost frames and side-word parity | built | `tb/unit/linkhold`, thirteen cases (IPv4) and fourteen (dual-stack), no listed miss (known issue 3) |
