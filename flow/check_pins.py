@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Check an LPF against the Trellis I/O database and the top level's ports."""
+"""Check an LPF against the pin and bank plan, the Trellis I/O database and the top level's ports."""
 import argparse
 import json
 import re
 import sys
+
+from pinplan import BANK_STANDARD, CLOCK_FREQUENCY
 
 PACKAGE = "CABGA756"
 
@@ -14,7 +16,6 @@ INTERFACE_BANKS = [
     (r"^splice_sram_", {7, 0}), (r"^hold_sram_", {1, 2}),
     (r"^(spi_|host_irq_n|system_reset_n|led_n)", {4}),
 ]
-BANK_VCCIO = {"LVCMOS25": 2.5, "LVCMOS33": 3.3, "LVCMOS18": 1.8, "LVCMOS15": 1.5, "LVCMOS12": 1.2}
 CLOCK_FUNCTIONS = re.compile(r"^(PCLKT\d_\d|GR_PCLK\d_\d|[UL][LR]C_GPLL\dT_IN)$")
 CLOCK_PORTS = re.compile(r"^(clk25_\w+|rgmii_rxc\[\d+\])$")
 
@@ -62,7 +63,7 @@ def main():
     metadata = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
     package = database["packages"][PACKAGE]
 
-    sites, standards, errors = {}, {}, []
+    sites, standards, frequencies, errors = {}, {}, {}, []
     with open(arguments.lpf) as f:
         for number, line in enumerate(f, 1):
             text = line.split("#")[0].strip()
@@ -70,15 +71,16 @@ def main():
                 continue
             located = re.match(r'^LOCATE COMP "([^"]+)" SITE "([^"]+)";$', text)
             buffered = re.match(r'^IOBUF PORT "([^"]+)" IO_TYPE=(\w+);$', text)
-            frequency = re.match(r'^FREQUENCY (PORT|NET) "([^"]+)" [\d.]+ MHz;$', text)
+            frequency = re.match(r'^FREQUENCY PORT "([^"]+)" ([\d.]+) MHz;$', text)
             if located:
                 sites[located.group(1)] = located.group(2)
             elif buffered:
                 standards[buffered.group(1)] = buffered.group(2)
-            elif not frequency:
+            elif frequency:
+                frequencies[frequency.group(1)] = float(frequency.group(2))
+            else:
                 errors.append(f"line {number}: not understood: {text}")
 
-    bank_voltage = {}
     used = {}
     for name, site in sites.items():
         if site not in package:
@@ -98,13 +100,10 @@ def main():
         if CLOCK_PORTS.match(name) and not CLOCK_FUNCTIONS.match(function):
             errors.append(f"{name}: clock input on {site}, which is not a PCLK, GR_PCLK or PLL input pin")
         standard = standards.get(name)
-        if standard not in BANK_VCCIO:
-            errors.append(f"{name}: no known IO_TYPE ({standard})")
-            continue
-        voltage = BANK_VCCIO[standard]
-        if bank_voltage.setdefault(bank, (voltage, name))[0] != voltage:
-            errors.append(f"{name}: {standard} in bank {bank}, which {bank_voltage[bank][1]} sets to "
-                          f"{bank_voltage[bank][0]} V")
+        if bank not in BANK_STANDARD:
+            errors.append(f"{name}: bank {bank} has no I/O standard in the plan")
+        elif standard is not None and standard != BANK_STANDARD[bank]:
+            errors.append(f"{name}: {standard} in bank {bank}, which the plan sets to {BANK_STANDARD[bank]}")
 
     ports = top_ports(arguments.ports)
     for name in ports:
@@ -115,6 +114,21 @@ def main():
     for name in sites:
         if name not in ports:
             errors.append(f"{name}: LOCATE for a port the top level does not have")
+
+    # Clock inputs at their required frequencies
+    for name in ports:
+        if not CLOCK_PORTS.match(name) and name not in CLOCK_FREQUENCY:
+            continue
+        required, given = CLOCK_FREQUENCY.get(name), frequencies.get(name)
+        if required is None:
+            errors.append(f"{name}: clock input without a frequency in the plan")
+        elif given is None:
+            errors.append(f"{name}: clock input has no FREQUENCY")
+        elif given != required:
+            errors.append(f"{name}: FREQUENCY {given} MHz, the plan requires {required} MHz")
+    for name in frequencies:
+        if name not in CLOCK_FREQUENCY:
+            errors.append(f"{name}: FREQUENCY for a port that is not a clock input of the plan")
 
     for error in errors:
         print(f"check_pins: {error}")
