@@ -110,7 +110,7 @@ pnr: $(NETLIST)
 	    --placer static --router router1 --seed $(SEED) \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --textcfg $(PNR_DIR)/routed.config --log $(PNR_DIR)/pnr.log
-	python3 flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log --crossings doc/clocks.rst
+	python3 flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log --plan doc/clocks.rst
 	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/synproxy.bit
 
 pnr-seeds: $(NETLIST)

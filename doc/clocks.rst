@@ -62,18 +62,28 @@ Domain                      Frequency    Period     Source                     C
                             ±100 ppm                GR_PCLK pin                RX FIFO write side, RX clock divider
 ``tx``                      125 MHz      8.000 ns   ``tx`` PLL CLKOP           eight TX MACs, TX FIFO read sides, RGMII
                                                                                output registers (ODDRX1F)
-``tx`` 90° copy             125 MHz      8.000 ns   ``tx`` PLL CLKOS           TXC output registers only
+``tx90``                    125 MHz      8.000 ns   ``tx`` PLL CLKOS, 90°      TXC output registers only
+                                                    copy of ``tx``
 ``core``                    90 MHz       11.111 ns  ``core`` PLL CLKOP         parsers, egress arbiters, link
                                                                                controllers, lookup engine, host
                                                                                interface, link monitor, FIFO core sides
 ``sram``                    133.33 MHz   7.500 ns   ``sram`` PLL CLKOP         both SRAM controllers, their FIFO sides
-``sram`` capture copy       133.33 MHz   7.500 ns   ``sram`` PLL CLKOS         SRAM read data registers only
+``sram_capture``            133.33 MHz   7.500 ns   ``sram`` PLL CLKOS, 90°    SRAM read data registers only
+                                                    copy of ``sram``
 ==========================  ===========  =========  =========================  ==========================================
 
-The timing script names the domains ``rx0`` to ``rx7``, ``tx``, ``tx90``, ``core``, ``sram`` and
-``sram_capture`` after their clock nets. nextpnr takes no false-path or maximum-delay constraint,
-so it reports the worst path between each pair of domains with its routed delay, and
-``flow/timing_report.py`` judges that delay against the bound of its crossing below.
+The frequencies of this table are the required ones. ``flow/timing_report.py`` takes its targets
+from here and not from nextpnr's constraints, which come from the LPF. It maps each clock net of
+the report to its domain by name (``$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN`` is ``rx0``,
+``$glbnet$tx_clk_90`` is ``tx90``). A clock fails when it reaches less than its frequency, or less
+than a faster constraint of nextpnr's, and when nextpnr was constrained below its frequency. The
+run also fails on a domain of the table that the report does not time and on a clock in the
+report that the table does not have. ``tx90`` and ``sram_capture`` clock I/O registers only, so
+nextpnr finds no path inside them and names them only in its log. For these two the script
+checks the constraint that nextpnr logs for the PLL output, and the path from ``sram_capture``
+to ``sram`` is judged as a crossing. nextpnr takes no false-path or maximum-delay constraint, so
+it reports the worst path between each pair of domains with its routed delay, and the script
+judges that delay against the bound of its crossing below.
 
 Resets
 ------
@@ -314,8 +324,11 @@ SRAM controller, listed with the crossings above.
 What was checked
 ~~~~~~~~~~~~~~~~
 
-The crossing table above was read by ``crossing_bounds`` of ``flow/timing_report.py``, which
-returned exactly its seven rows. The crossing instances and the reset bridges were found by
+The domain table and the crossing table above were read by ``clock_targets`` and
+``crossing_bounds`` of ``flow/timing_report.py``, which returned the thirteen clocks and exactly
+the seven crossing rows. The script's names for nextpnr's clock nets were checked on a routed
+probe of the shell with all thirteen clocks on their pins (run record *Pin and timing checks held
+to the required figures*). The crossing instances and the reset bridges were found by
 searching the RTL for ``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``reset_sync`` instances
 and for registers clocked by ``sram_capture_clk``. The transfer from the capture registers to
 ``sram`` routed in 1.15 ns against its 5.6 ns bound in the SRAM controller's out-of-context run.

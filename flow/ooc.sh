@@ -22,7 +22,9 @@ report_options=()
 if [[ $1 == *=* ]]; then
   : > "$out/clocks.py"
   for clock in "$@"; do
-    echo "ctx.addClock(\"${clock%%=*}\", $(python3 -c "print(round(${clock#*=} * 4 / 3, 2))"))" >> "$out/clocks.py"
+    target_mhz=$(python3 -c "print(round(${clock#*=} * 4 / 3, 2))")
+    echo "ctx.addClock(\"${clock%%=*}\", $target_mhz)" >> "$out/clocks.py"
+    report_options+=(--clock "${clock%%=*}=$target_mhz")
   done
   clock_options=(--pre-pack "$out/clocks.py")
 else
