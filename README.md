@@ -229,6 +229,12 @@ delays (clock and reset plan, section "RGMII timing"). With the 40-step input de
 receive data it gives 195 ps of setup and 1,303 ps of hold slack from modelled delays, and
 800 ps a side on transmit, against assumed RGMII 2.0 figures.
 
+`make pnr` judges every clock against the required frequency of the clock and reset plan rather
+than nextpnr's constraint from the LPF, and fails a clock of the plan that the report does not
+time. The pin check holds the LPF's clock frequencies and I/O standards to the pin plan's own
+table. Both checks were seen to fail on slowed clocks and on a missing clock, and the pin check
+on banks 0, 6 and 7 at LVCMOS33 (`runs/checks-required-figures.md`).
+
 ### Known issues
 
 Each item has its reason. The specification's section "Not built, and where the RTL differs"
