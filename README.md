@@ -15,7 +15,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It lints the RTL of both variants with Verilator and Yosys (read_slang), runs the flow model's unit
-tests, the pin plan check with its planted faults and the unit testbenches, runs the top-level
+tests, the pin plan check (every port's site, bank and I/O standard, and every clock input at its
+required frequency) with its 10 planted faults and the unit testbenches, runs the top-level
 testbench against the flow model with every case of the IPv4 variant and a subset of 24 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
@@ -227,6 +228,12 @@ The routed configuration of 338208c packs into a bitstream of 1.66 MB with ecppa
 delays (clock and reset plan, section "RGMII timing"). With the 40-step input delay on the
 receive data it gives 195 ps of setup and 1,303 ps of hold slack from modelled delays, and
 800 ps a side on transmit, against assumed RGMII 2.0 figures.
+
+`make pnr` judges every clock against the required frequency of the clock and reset plan rather
+than nextpnr's constraint from the LPF, and fails a clock of the plan that the report does not
+time. The pin check holds the LPF's clock frequencies and I/O standards to the pin plan's own
+table. Both checks were seen to fail on slowed clocks and on a missing clock, and the pin check
+on banks 0, 6 and 7 at LVCMOS33 (`runs/checks-required-figures.md`).
 
 ### Known issues
 
