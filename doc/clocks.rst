@@ -332,10 +332,9 @@ to the required figures*). The crossing instances and the reset bridges were fou
 searching the RTL for ``async_fifo``, ``sync_bit``, ``pulse_sync`` and ``reset_sync`` instances
 and for registers clocked by ``sram_capture_clk``. The transfer from the capture registers to
 ``sram`` routed in 1.15 ns against its 5.6 ns bound in the SRAM controller's out-of-context run.
-None of the three full-design runs routed (run records *Full place and route, first attempt*,
-*Full place and route with local reset bridges, second attempt* and *Full place and route with
-the reset bridges kept apart, third attempt*), so no routed delay of the full design has been
-judged against this table yet.
+The full IPv4 top level of commits 338208c and 16b5c46 routed with every crossing inside its
+bound (run records *Committed flow routed: regions after packing, router1* and *Regions for the
+parsers and link controllers, and the tree of 16b5c46 routed*). No later tree has been routed.
 
 RGMII timing
 ------------
