@@ -3,6 +3,7 @@
 #include <array>
 
 #include "cases.h"
+#include "model_access.h"
 
 using namespace tb;
 
@@ -208,6 +209,114 @@ TB_CASE(reset_sram_domain, 6.0, "sram PLL loses lock in mid-traffic: bridging go
   fresh.open();
   fresh.client_data(payload_for_wire(64));
   background(bench, 1, sequence);
+}
+
+namespace {
+
+// Addresses of the splice SRAM words that hold a flow's way, its bucket header first, as the flow
+// model placed it
+std::vector<uint32_t> flow_words(Bench& bench, const TcpFlow& flow) {
+  auto& table = erhu::FlowModelAccess::splice_table(bench.model());
+  erhu::detail::Tuple tuple;
+  std::copy(flow.client_ip.begin(), flow.client_ip.begin() + 4, tuple.client_address.begin() + 12);
+  std::copy(flow.server_ip.begin(), flow.server_ip.begin() + 4, tuple.server_address.begin() + 12);
+  tuple.client_port = flow.client_tcp;
+  tuple.server_port = flow.server_tcp;
+  const uint32_t hash = erhu::detail::tuple_hash(tuple);
+  const auto location = table.locate(erhu::detail::first_bucket(hash, DUAL_STACK),
+                                     erhu::detail::bucket_tag(hash, DUAL_STACK), tuple);
+  if (location.place != erhu::detail::SpliceLocation::Place::Bucket) {
+    bench.fail("harness", "the flow model holds the flow in no bucket");
+    throw CaseAbort("flow not in a bucket");
+  }
+  const uint32_t base = location.bucket * table.words_per_bucket();
+  std::vector<uint32_t> words = {base};
+  for (uint32_t i = 0; i < table.entry_words(); ++i)
+    words.push_back(base + 1 + table.entry_words() * uint32_t(location.way) + i);
+  return words;
+}
+
+std::string word_text(const Word& word) {
+  char text[40];
+  snprintf(text, sizeof text, "%02llx_%016llx", (unsigned long long)word.high, (unsigned long long)word.low);
+  return text;
+}
+
+}  // namespace
+
+// Two flows of one link inserted long before an sram reset, so no write is in flight when it
+// comes: both must keep their entries and splice after it. The second flow's insert is the last
+// splice SRAM access before the reset, and the long tick keeps the aging sweep away.
+TB_CASE(sram_reset_keeps_idle_flows, 6.0,
+        "sram PLL unlocked 30 us after the last splice SRAM access, a flow's insert: both flows of the link keep "
+        "their entries unchanged in the SRAM and splice both ways after the reset") {
+  bench.power_up();
+  Setup setup;
+  setup.tick_cycles = 100000000;
+  bench.configure(setup);
+  TcpFlow first(bench, 2, 1), second(bench, 2, 2);
+  first.open();
+  first.server_data(payload_for_wire(64));
+  bench.wait_quiet();
+  second.open();
+
+  // Nothing reaches the splice SRAM after the second insert.
+  const uint64_t reads = bench.sram(0).reads, writes = bench.sram(0).writes;
+  bench.run_for(30 * US);
+  bench.check(bench.sram(0).reads == reads && bench.sram(0).writes == writes, "harness",
+              "the splice SRAM was accessed in the 30 us after the last insert");
+
+  // Both entries in the SRAM, as the model placed them
+  std::vector<uint32_t> addresses;
+  for (const TcpFlow* flow : {&first, &second})
+    for (uint32_t address : flow_words(bench, *flow)) addresses.push_back(address);
+  auto& table = erhu::FlowModelAccess::splice_table(bench.model());
+  std::vector<Word> before;
+  for (uint32_t address : addresses) {
+    before.push_back(bench.sram(0).peek(address));
+    bench.check(before.back().low == table.word(address), "splice table",
+                "word " + std::to_string(address) + " reads " + word_text(before.back()) +
+                    " before the reset, the model's table has " + word_text(Word{table.word(address), 0}));
+  }
+
+  // The sram domain in reset and out again
+  bench.hold_pll_unlocked("sram", 2 * US);
+  const Time lost = bench.now();
+  bool seen_in_reset = false;
+  while (bench.now() < lost + 100 * US) {
+    const bool in_reset = !(bench.led_pins() >> 5 & 1);
+    seen_in_reset = seen_in_reset || in_reset;
+    if (seen_in_reset && !in_reset && bench.pll_locked("sram")) break;
+    bench.run_for(10 * NS);
+  }
+  bench.check(seen_in_reset, "reset", "the splice SRAM reset LED never lit after the sram PLL lost lock");
+  Time limit = bench.now() + 200 * US;
+  uint32_t status = bench.read_register(reg::STATUS);
+  while ((status >> 17 & 1) && bench.now() < limit) status = bench.read_register(reg::STATUS);
+  bench.check(!(status >> 17 & 1), "reset", "STATUS still shows the splice SRAM in reset");
+  bench.note("splice SRAM out of reset " + std::to_string(to_us(bench.now() - lost)) +
+             " us after the sram PLL lost lock");
+  const uint32_t interrupts = bench.read_register(reg::IRQ_STATUS);
+  bench.check(interrupts & 1, "reset", "IRQ_STATUS does not show the lost PLL lock");
+  bench.write_register(reg::IRQ_STATUS, 1);
+
+  // No write was in flight, so both ways are left as they were.
+  for (size_t i = 0; i < addresses.size(); ++i) {
+    const Word after = bench.sram(0).peek(addresses[i]);
+    bench.check(after == before[i], "sram reset",
+                std::string(i < addresses.size() / 2 ? "first" : "second") + " flow's word " +
+                    std::to_string(addresses[i]) + " changed in the reset from " + word_text(before[i]) + " to " +
+                    word_text(after));
+  }
+
+  // Both flows splice both ways.
+  second.server_data(payload_for_wire(64));
+  second.client_data(payload_for_wire(64));
+  second.server_data(payload_for_wire(1518));
+  second.client_data(payload_for_wire(1518));
+  first.server_data(payload_for_wire(64));
+  first.client_data(payload_for_wire(64));
+  bench.wait_quiet();
 }
 
 namespace {
