@@ -343,3 +343,62 @@ TB_CASE_NEEDS(stacked_ipv4_version_bridged, 4.0,
   expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 1);
 }
 
+
+// A client segment that waits for its end, here one that misses the splice table, is still
+// undecided after 960 lane words when the frame is longer than 1,920 bytes. It then passes as
+// unchecked TCP, while one of exactly 960 words is decided at its end as usual.
+TB_CASE_NEEDS(client_tcp_over_960_words_unchecked, 4.0,
+              "Client TCP segments that miss the splice table, of 1,921 and 1,922 bytes (961 lane words): dropped "
+              "as unchecked TCP with the link's policy bit clear, forwarded unchanged and counted as unchecked and "
+              "bridged with it set; one of 1,920 bytes (960 words) consumed as an invalid ACK",
+              built_rules().unchecked_tcp, NEEDS_UNCHECKED) {
+  bench.compare_all_counters();
+  bench.power_up();
+  bench.configure();
+  const int link = 1;
+  TcpFlow flow(bench, link, 7);
+  flow.client_next = flow.client_isn + 1;
+  const size_t headers = 14 + 20 + 20;
+  auto segment = [&](size_t frame_bytes) {
+    Bytes frame = build_segment(flow.from_client(FLAG_ACK | FLAG_PSH, frame_bytes - headers));
+    flow.client_next += uint32_t(frame_bytes - headers);
+    return frame;
+  };
+  auto send_and_wait = [&](const Bytes& frame) {
+    const int id = bench.send(flow.client_port(), frame);
+    bench.run_until([&] { return bench.input(id).sent; }, 100 * US, "a long client segment sent");
+    bench.run_for(5 * US);
+  };
+
+  // Policy bit clear: both long segments dropped, nothing answered
+  std::vector<Bytes> long_segments = {segment(1921), segment(1922)};
+  size_t server_mark = bench.transmit_mark(flow.server_port());
+  for (const Bytes& frame : long_segments) send_and_wait(frame);
+  bench.run_for(20 * US);
+  bench.check(bench.transmit_mark(flow.server_port()) == server_mark, "oversize",
+              "a client segment of 961 lane words reached the server with the policy bit clear");
+  bench.check(bench.transmit_mark(flow.client_port()) == 0, "oversize", "a client segment of 961 lane words was answered");
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 2);
+
+  // Policy bit set: both forwarded unchanged
+  bench.write_register(reg::link(link, reg::LINK_POLICY), 3);
+  long_segments = {segment(1921), segment(1922)};
+  for (const Bytes& frame : long_segments) {
+    server_mark = bench.transmit_mark(flow.server_port());
+    send_and_wait(frame);
+    bench.wait_transmit(flow.server_port(), server_mark, [&](const TransmitRecord& r) { return r.data == frame; },
+                        50 * US, "a client segment of 961 lane words passed unchanged");
+  }
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 4);
+  expect_counter(bench, counter::port(flow.client_port(), counter::BRIDGED), 2);
+
+  // 960 lane words: decided at its end, a miss without a valid cookie
+  server_mark = bench.transmit_mark(flow.server_port());
+  send_and_wait(segment(1920));
+  bench.run_for(20 * US);
+  bench.check(bench.transmit_mark(flow.server_port()) == server_mark, "oversize",
+              "a client segment of 960 lane words that missed reached the server");
+  expect_counter(bench, counter::port(flow.client_port(), counter::UNCHECKED_TCP), 4);
+  expect_counter(bench, counter::port(flow.client_port(), counter::CONSUMED), 1);
+  expect_counter(bench, counter::link(link, counter::ACK_INVALID), 1);
+}
