@@ -1399,7 +1399,7 @@ module port_parser
         back_good <= rx_word.good;
         back_ip_complete <= (in_segment || parse_state == PARSE_TCP) && (rx_word.odd ? !ip_remaining_at_least[2] : !ip_remaining_at_least[3]);
       end
-      if (back_valid && word_at_held_max && !rx_word.eof) back_oversize <= 1'b1;
+      if (back_valid && word_at_held_max) back_oversize <= 1'b1;
     end
 
     if (checksum_check_valid[1]) begin
