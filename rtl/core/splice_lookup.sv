@@ -2335,11 +2335,12 @@ module splice_lookup
     end
   end
 
-  // A writer waiting for log room while no read is out would wait for ever, so a read is sent
-  // to prove the logged writes done.
+  // A fence read is sent whenever logged writes wait for a read behind them and no read is out.
+  // Without it a write stays logged until the next lookup, and an sram reset would clear its
+  // bucket long after the write had landed. It also frees log room for a waiting writer.
   always_ff @(posedge clk) begin
-    progress_fence <= maintain_state == MAINTAIN_READY && !log_room && reads_in_flight == '0 &&
-                      !fence_outstanding && !maintain_taken;
+    progress_fence <= maintain_state == MAINTAIN_READY && (!log_room || log_waiting != '0) &&
+                      reads_in_flight == '0 && !fence_outstanding && !maintain_taken;
   end
 
   always_comb begin
