@@ -2085,8 +2085,10 @@ which it happens, at most about 184 µs later):
 * after the reset the engine writes a zero header into every bucket that had a write in flight
   (at most eight, logged as they are issued), reads once to fence those writes, and then takes
   requests again. The flows of those buckets are lost, and every other flow survives, because the
-  SRAM keeps its contents. An aging visit in progress is dropped, and the sweep goes on with the
-  next bucket. An ``sram`` reset during the clearing after a core reset starts the
+  SRAM keeps its contents. A write leaves the log when a read issued after it returns, and while
+  logged writes wait and no read is out the engine issues such a read itself, so a write stays
+  logged for about one SRAM round trip. An aging visit in progress is dropped, and the sweep goes
+  on with the next bucket. An ``sram`` reset during the clearing after a core reset starts the
   clearing again;
 * when the lookups resume, the frames that waited behind them leave back to back, and the TX FIFO
   of a port can pass its drop level. Forwarded frames chosen meanwhile are dropped whole and
