@@ -57,7 +57,7 @@ testbench:
 # from the IPv4 variant's, and every case outside CI
 TESTBENCH_DUAL_CASES := host_registers handshake_all_links splice_data_64_1518 cookie_replay_slots \
   ipv6_bridged_as_built unchecked_tcp_forms context_takeover_pairs client_rst_meets_insert \
-  fin_close_retransmitted line_rate_all_ports reset_sram_domain hold_replay_all_links \
+  fin_close_retransmitted line_rate_all_ports reset_sram_domain sram_reset_keeps_idle_flows hold_replay_all_links \
   ipv6_handshake_all_links ipv6_splice_data_78_1518 ipv6_client_rst ipv6_server_rst icmpv6_errors_spliced \
   ipv6_extension_headers ipv6_unchecked_forms ipv4_ipv6_mixed_all_links ipv6_hold_replay stacked_ipv6_version_unchecked \
   ipv6_hold_payload_after_140_refused latency_64_behind_ipv6_replay

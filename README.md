@@ -16,7 +16,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL of both variants with Verilator and Yosys (read_slang), runs the flow model's unit
 tests, the pin plan check with its planted faults and the unit testbenches, runs the top-level
-testbench against the flow model with every case of the IPv4 variant and a subset of 24 cases of
+testbench against the flow model with every case of the IPv4 variant and a subset of 25 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
 show the checks catch them. A dry run of CI from a clean clone of commit 416ee30, with an empty

@@ -135,6 +135,7 @@ harness's own TX tallies count from the same point.
 | `reset_rx_domain` | RXC stopped in mid-frame, twin held down, traffic from the first byte times after (R11, R12) |
 | `reset_tx_domain` | tx PLL unlocked in mid-traffic, no TX_EN in reset |
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
+| `sram_reset_keeps_idle_flows` | sram PLL unlocked 30 µs after a flow's insert, the last splice SRAM access: both flows of the link keep their SRAM words and splice both ways after the reset |
 | `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
 | `hold_replay_all_links` | early data held on all four links at once (12-chunk frames, a tagged frame, small frames up to the flow limit and one refused past it), all four SYN-ACKs together, replay byte for byte with the acknowledgment in server space and valid checksums (R7), spliced data after the drain |
 | `hold_rate_admission` | 280 frames of 1,514 bytes offered at 1.6 Gb/s of held bytes on all four links for 2.1 ms; held bytes within three frames of the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, every other frame refused by rate and counted; the servers then answer one flow a link at a time, and every held frame is replayed whole, byte for byte against the model in its flow's order, and counted, and every cell returns |
@@ -160,6 +161,7 @@ harness's own TX tallies count from the same point.
 | `unchecked_tcp_forms` | client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 with and without a hop-by-hop header: dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two tags bridged. On the parser of commit a1fa4ae, before the rule, every one reached the server. Once the dual-stack walk is built, an IPv6 SYN behind a fragment header and one behind a hop-by-hop and a routing header with segments left take the place of the two IPv6 SYNs, which the walk reads as TCP |
 | `stacked_ipv6_version_unchecked` | client IPv6 SYNs behind an 802.1ad service tag or two 802.1Q tags with version fields 4, 0 and 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a version-4 SYN behind one tag bridged. A known miss on the parser of commit 299fda0, which bridges the frames whose version is not 6 (both variants, seed 1) |
 | `stacked_ipv4_version_bridged` | client IPv4 SYNs behind two tags with version 5 or an IHL of 4 bridged, one with version 4 dropped and counted |
+| `client_tcp_over_960_words_unchecked` | client segments of 1,921 and 1,922 bytes (961 lane words) that miss the splice table: dropped and counted as unchecked TCP with the link's policy bit clear, passed unchanged and counted as unchecked and bridged with it set; one of 1,920 bytes consumed as an invalid ACK |
 | `valid_ack_flood_takeover` | valid cookie ACKs of new tuples back to back on client port 0 toward a silent server fill all 2,048 contexts, take the oldest handshakes and are refused at protected ones, while a legitimate ACK takes the flood's handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server answers 900 µs after its SYN (R19) |
 
 The aging cases run with TICK_CYCLES 900 (10 µs a tick), a sweep of buckets 0 to 255 in 16 ticks
@@ -392,6 +394,50 @@ after its RX clock returned and lost none of the 54 frames after that, and all 1
 matched. In a run with the model restart taken out of the case (seed 1), it fails at its first register read after the
 reset (TICK_CYCLES reads 90,000, the old model has 32), which shows that the checks see the state
 that the reset clears.
+
+## Idle flows across an sram reset
+
+An `sram` reset clears only the buckets that had a write in flight, so a flow inserted long before
+the reset must survive it. In `sram_reset_keeps_idle_flows` two flows open on link 2, the first
+followed by one server segment, so that the second flow's insert is the last splice SRAM access.
+TICK_CYCLES is 100,000,000 from the configuration on, so the aging sweep earns no credit and makes
+no visit. The case checks that the splice SRAM is not accessed in the next 30 µs, then holds the
+sram PLL unlocked for 2 µs and waits until STATUS shows the splice SRAM out of reset. The header
+and entry words of both flows, found from the flow model's placement, must read as they did before
+the reset, and both flows must then splice data both ways, checked byte for byte against the model,
+whose splice table never loses a flow. Nothing is on the wire during the reset, so every port is
+checked strictly throughout.
+
+On the tree of commit 9df9d82 the case fails (seed 1, both variants). The second flow's bucket header
+is written to zero after the reset ("second flow's word 615024 changed in the reset from
+25_0000000000000c80 to 00_0000000000000000" in the IPv4 variant), its server data reaches the client
+unspliced and its client data is dropped as invalid ACKs. The first flow keeps its entry. With
+commits 817a9d5 and 2c00665 merged (commit bfde3af) it passes.
+
+## Client segments over 960 lane words
+
+`client_tcp_over_960_words_unchecked` sends client segments with ACK and PSH on link 1 whose tuple
+misses the splice table, so each waits for its end before it is decided. Segments of 1,921 and
+1,922 bytes (961 lane words) must be dropped and counted as unchecked TCP while LINK_POLICY bit 1 is
+clear, and with it set must reach server port 5 unchanged and count `PC_UNCHECKED_TCP` and
+`PC_BRIDGED`. A segment of 1,920 bytes (960 words) is decided at its end as a miss without a valid
+cookie, so it is consumed and counts `LC_ACK_INVALID`. Every counter is compared with the model.
+The frames need no option of the RX MAC or the harness. The forwarded 1,921-byte segment leaves
+16.1 µs after its first bit enters, against the harness's 20 µs limit for frames over 64 bytes.
+
+On the tree of commit 9df9d82 the case fails (seed 1, both variants): the segments of 961 words are
+consumed as misses, and `PC_UNCHECKED_TCP` reads 0 where the rule gives 2. With commits 817a9d5 and
+2c00665 merged (commit bfde3af) it passes.
+
+| Run (commit bfde3af) | `sram_reset_keeps_idle_flows` | `client_tcp_over_960_words_unchecked` |
+|---|---|---|
+| IPv4, seed 1, `JOBS=3` beside the other cases of their files | pass, 2,028 µs in 51.2 s | pass, 2,204 µs in 48.7 s |
+| IPv4, seed 2, `JOBS=2` | pass, 58.2 s | pass, 61.7 s |
+| IPv4, seed 3, `JOBS=2` | pass, 49.4 s | pass, 48.5 s |
+| dual-stack, seed 1, `JOBS=3` | pass, 1,298 µs in 53.2 s | pass, 1,474 µs in 69.7 s |
+| dual-stack, seeds 2 and 3, `JOBS=2` | pass, 65.7 and 40.9 s | pass, 56.2 and 48.6 s |
+
+With `--plant` (seed 1, IPv4) both fail at the first frame checked.
 
 ## Partner loss
 
