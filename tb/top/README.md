@@ -135,6 +135,7 @@ harness's own TX tallies count from the same point.
 | `reset_rx_domain` | RXC stopped in mid-frame, twin held down, traffic from the first byte times after (R11, R12) |
 | `reset_tx_domain` | tx PLL unlocked in mid-traffic, no TX_EN in reset |
 | `reset_sram_domain` | sram PLL unlocked in mid-traffic, the splice table survives |
+| `sram_reset_keeps_idle_flows` | sram PLL unlocked 30 µs after a flow's insert, the last splice SRAM access: both flows of the link keep their SRAM words and splice both ways after the reset |
 | `reset_core_domain` | core PLL unlocked in mid-traffic with two spliced flows and a pending handshake open; PHYs held and no frame started during the reset, a host access from the first core cycles after it, registers and counters at their reset values, RX taken only after two clock-check windows, every link bridging until configured, the old flows and the pending context gone, a new handshake on an old tuple (R12) |
 | `hold_replay_all_links` | early data held on all four links at once (12-chunk frames, a tagged frame, small frames up to the flow limit and one refused past it), all four SYN-ACKs together, replay byte for byte with the acknowledgment in server space and valid checksums (R7), spliced data after the drain |
 | `hold_rate_admission` | 280 frames of 1,514 bytes offered at 1.6 Gb/s of held bytes on all four links for 2.1 ms; held bytes within three frames of the bucket's 65,536 bytes plus 1.198 Gb/s over the offer, every other frame refused by rate and counted; the servers then answer one flow a link at a time, and every held frame is replayed whole, byte for byte against the model in its flow's order, and counted, and every cell returns |
@@ -160,6 +161,7 @@ harness's own TX tallies count from the same point.
 | `unchecked_tcp_forms` | client SYNs behind an 802.1ad service tag, behind two 802.1Q tags and in IPv6 with and without a hop-by-hop header: dropped and counted with the link's policy bit clear, passed unchanged with it set; UDP behind two tags bridged. On the parser of commit a1fa4ae, before the rule, every one reached the server. Once the dual-stack walk is built, an IPv6 SYN behind a fragment header and one behind a hop-by-hop and a routing header with segments left take the place of the two IPv6 SYNs, which the walk reads as TCP |
 | `stacked_ipv6_version_unchecked` | client IPv6 SYNs behind an 802.1ad service tag or two 802.1Q tags with version fields 4, 0 and 6: dropped and counted with the link's policy bit clear, passed unchanged with it set; a version-4 SYN behind one tag bridged. A known miss on the parser of commit 299fda0, which bridges the frames whose version is not 6 (both variants, seed 1) |
 | `stacked_ipv4_version_bridged` | client IPv4 SYNs behind two tags with version 5 or an IHL of 4 bridged, one with version 4 dropped and counted |
+| `client_tcp_over_960_words_unchecked` | client segments of 1,921 and 1,922 bytes (961 lane words) that miss the splice table: dropped and counted as unchecked TCP with the link's policy bit clear, passed unchanged and counted as unchecked and bridged with it set; one of 1,920 bytes consumed as an invalid ACK |
 | `valid_ack_flood_takeover` | valid cookie ACKs of new tuples back to back on client port 0 toward a silent server fill all 2,048 contexts, take the oldest handshakes and are refused at protected ones, while a legitimate ACK takes the flood's handshake at its index, two flood ACKs there 200 and 600 µs later are refused, and the server answers 900 µs after its SYN (R19) |
 
 The aging cases run with TICK_CYCLES 900 (10 µs a tick), a sweep of buckets 0 to 255 in 16 ticks
