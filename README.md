@@ -20,9 +20,10 @@ required frequency) with its 10 planted faults and the unit testbenches, runs th
 testbench against the flow model with every case of the IPv4 variant and a subset of 25 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit 416ee30, with an empty
-HOME, took 33 minutes on this machine while other runs loaded it; the IPv4 testbench took 14
-minutes with 4 jobs, the dual-stack subset 7, and each synthesis runs beside them on one core. Tools used:
+show the checks catch them. A dry run of CI from a clean clone of commit d95fadf, with an empty
+HOME, took 38 minutes on this machine while four out-of-context runs loaded it. The IPv4 testbench
+took 22 minutes with 4 jobs and the dual-stack subset 13, and each synthesis runs beside them on
+one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
@@ -56,17 +57,17 @@ Targets run outside CI:
 
 ## Status
 
-The figures of this section come from a CI dry run of commit 416ee30 from a clean clone with an
+The figures of this section come from a CI dry run of commit d95fadf from a clean clone with an
 empty HOME, whose design and tests this commit carries unchanged (later commits change only this
 README and the run records), or from the commit or run record that they name. The top-level
-testbench of the IPv4 variant gives 54 passed, 0 failed, 1 skipped and no known misses (seed 1),
-and the dual-stack CI subset 23 passed, 0 failed and 1 skipped of 24 cases. The IPv4 variant is
-built. It packs into 67,172 logic cells of 83,640 (80.3 %), 54,182 flip-flops and 189 EBR, and
+testbench of the IPv4 variant gives 56 passed, 0 failed, 1 skipped and no known misses (seed 1),
+and the dual-stack CI subset 24 passed, 0 failed and 1 skipped of 25 cases. The IPv4 variant is
+built. It packs into 67,043 logic cells of 83,640 (80.2 %), 54,182 flip-flops and 189 EBR, and
 has not been routed since the area cuts (known issue 1). The dual-stack variant carries the IPv6
 header walk, the ICMPv6 error rewrite and the IPv6 handshake of the link controller, with its
 wider buckets, five-word splice entries and 512 contexts a link, and it holds and replays early
 IPv6 data, refusing data whose TCP header starts past byte 127 or whose payload starts past byte
-140. It packs into 77,527 logic cells (92.7 %), 71,292 flip-flops and 190 EBR, and has never been
+140. It packs into 77,673 logic cells (92.9 %), 71,292 flip-flops and 190 EBR, and has never been
 placed (known issue 4).
 
 ### Built and tested
@@ -88,7 +89,7 @@ placed (known issue 4).
 
 The top-level testbench (`tb/top`) runs the whole IPv4 design in Verilator from its pins, with
 eight drifting RX clocks, both SRAMs, the PHYs' MDIO and an SPI host, and compares every frame at
-the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 54
+the TX pins with the bit-exact flow model (`model/`). In the IPv4 variant it closes with 56
 passed, 0 failed, 1 skipped and no known misses (seed 1). The cases cover handshakes and spliced data on
 all four links at full table sizes, a SYN flood, a silent server, key rotation, a reset of each of
 the `rx`, `tx`, `sram` and `core` domains alone in mid-traffic, and latency at the pins: a 64-byte
@@ -115,7 +116,8 @@ tuple opened again (`aging_idle_flow_reopened`), a late cookie ACK spliced after
 (`client_rst_meets_insert`), takeovers one at a time (`context_takeover_pairs`) and a legitimate
 handshake beside a back-to-back valid-ACK flood (`valid_ack_flood_takeover`), a server that
 repeats its SYN-ACK with its first ISN and with a new one (`repeated_synack`), host writes of the
-slot counter during pending handshakes (`cookie_slot_write_ipv4`), and the port
+slot counter during pending handshakes (`cookie_slot_write_ipv4`), two flows inserted long
+before an `sram` reset that keep their entries through it (`sram_reset_keeps_idle_flows`), and the port
 parser's ICMP error rewrite and unchecked TCP rule (`icmp_errors_spliced`,
 `tcp_fragments_to_server`). The bench's flow model follows the rules as built
 (`tb/top/built_rules.h`). The dual-stack variant runs the same bench with twelve IPv6 cases
@@ -123,7 +125,7 @@ written from the specification: handshakes on all four links, spliced IPv6 data,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
 flows mixed on every link, aging, a `core` reset and held IPv6 data, and two more cases hold data
 at the payload limit of admission and measure the latency behind the longest replayed IPv6
-segment. In the CI dry run of commit 416ee30 its CI subset of 24 cases gave 23 passed, 0 failed
+segment. In the CI dry run of commit d95fadf its CI subset of 25 cases gave 24 passed, 0 failed
 and 1 skipped (`ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6 SYN flood,
 aging and `core` reset cases run in `make testbench-dual-full` only and were not run on this
 tree. The flow model's 96 unit tests pass.
@@ -333,8 +335,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    device's OE# was found released one cycle too early for the last read of a burst, in the
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
    the top-level testbench have checked that.
-4. The dual-stack variant has never been placed. It packs into 77,527 logic cells of 83,640
-   (92.7 %), 71,292 flip-flops and 190 EBR in the CI dry run of commit 416ee30. At 96.1 %, on the
+4. The dual-stack variant has never been placed. It packs into 77,673 logic cells of 83,640
+   (92.9 %), 71,292 flip-flops and 190 EBR in the CI dry run of commit d95fadf. At 96.1 %, on the
    netlist of d00ac9c, the static placer with the block RAM anchors stayed in its strict
    legaliser for two hours and was stopped, and at 92.7 %, on the netlist of 416ee30, it was
    still there after about 35 minutes when it was stopped for the session's landing
@@ -447,8 +449,11 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     (`stacked_ipv6_version_unchecked`, `stacked_ipv4_version_bridged` and the datapath unit
     test's stacked-tag phases, both variants and both policy settings). A frame behind a dropped oversize frame waits as behind a
     forwarded one. The top-level cases `tcp_fragments_to_server`, `unchecked_tcp_forms` and, in
-    the dual-stack variant, `ipv6_unchecked_forms` cover the forms at the pins; frames over 1,920
-    bytes and a third tag only the datapath unit test and the flow model's unit tests.
+    the dual-stack variant, `ipv6_unchecked_forms` cover the forms at the pins, and
+    `client_tcp_over_960_words_unchecked` client segments of 1,921 and 1,922 bytes. A third tag
+    and server frames over 1,920 bytes are covered only by the datapath unit test and the flow
+    model's unit tests. A forwarded 1,921-byte segment leaves 16.1 µs after its first bit enters,
+    3.9 µs inside the testbench's limit (`runs/tb-oversize-961-words.md`).
 18. A live splice entry that a stale server RST has marked, and a flow that the server has
     half-closed while its client pauses, are deleted by the aging sweep after 96 to 128 s
     without a segment. The next segment then misses the table and is dropped as an invalid ACK,
