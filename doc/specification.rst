@@ -2666,8 +2666,8 @@ The RTL falls short of the plan or of the protocol models in these places:
   close time, 96 to 128 s, and a half-closed flow whose client pauses that long is lost with it;
 * an open entry that outlives both ends (the client's RST lost, the server's half-open
   connection dropped) takes the tuple's next connection until the idle timeout deletes it;
-* the dual-stack lookup engine reaches 125.68, 129.25 and 114.22 MHz out of context (seeds 1 to
-  3, run record *Lookup engine area, second cut*), so on seed 3 it misses the 120 MHz, a third
+* the dual-stack lookup engine reaches 120.80, 124.55 and 118.09 MHz out of context (seeds 1 to
+  3, run record *Idle flows across an sram reset*), so on seed 3 it misses the 120 MHz, a third
   above ``core``, that every core unit must reach;
 * the dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test, below
   the 11.9 M of minimum frames on eight ports (section *Lookup*), so in the dual-stack variant

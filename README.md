@@ -164,8 +164,8 @@ dual-stack lookup engine at seed 3:
 
 | Unit | Variant | MHz at seeds 1, 2, 3 | Record |
 |---|---|---|---|
-| Lookup engine with its request slices | IPv4 | 135.30, 122.76, 125.27 | `runs/area-lookup-second-cut.md` |
-| | dual-stack | 125.68, 129.25, 114.22 | `runs/area-lookup-second-cut.md` |
+| Lookup engine with its request slices | IPv4 | 129.52, 132.96, 130.09 | `runs/tb-sram-reset-idle-flows.md` |
+| | dual-stack | 120.80, 124.55, 118.09 | `runs/tb-sram-reset-idle-flows.md` |
 | Link controller | IPv4 | 126.41, 133.42, 126.68 | `runs/ooc-merged-link-hold.md` |
 | | dual-stack | 128.44, 120.61, 124.16 | `runs/ooc-merged-link-hold.md` |
 | Port parser, client port 0 | IPv4 | 142.78, 144.28, 146.50 | `runs/area-parser-hash-cut.md` |
@@ -349,8 +349,8 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    engine's second cut (`runs/dual-link-controller.md`, `runs/area-parser-hash-cut.md`,
    `runs/area-lookup-second-cut.md`). Out of context the dual-stack link controller now meets
    120 MHz at seeds 1 to 3 (`runs/ooc-merged-link-hold.md`), and the dual-stack lookup engine
-   reaches 125.68, 129.25 and 114.22 MHz, seed 3 missing on the output register's load decision
-   (item 23).
+   reaches 120.80, 124.55 and 118.09 MHz on commit 2c00665, seed 3 missing on the tag queue's
+   head (item 23).
 5. The design is larger than the requirements' estimate. `flow/area.py` on the synthesis of the
    CI dry run of commit 416ee30 gives 49,462 LUT4 and 4,577 carry cells for the IPv4 variant
    against 46,200 LUTs (48,968 and 4,533 on 977774f), and 59,073 LUT4 for the dual-stack one
@@ -501,13 +501,16 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
     back to back (its pending count was five bits) and the token bucket cut to a lowered
     HOLD_BURST at once, are fixed. Both planted faults of `make unit-planted` for the hold
     manager are caught on the fixed manager.
-23. The dual-stack lookup engine with its request slices reaches 125.68, 129.25 and 114.22 MHz
-    out of context (seeds 1 to 3, `flow/ooc.sh splice_lookup_channels 90`,
-    `runs/area-lookup-second-cut.md`) against 120 MHz, so seed 3 misses, on the path from the tag
-    queue's head through the fast, slow or speculative load decision into the output register's
-    burst count, with 7.28 ns of its 8.76 ns in routing. Before the second area cut it reached
-    121.64, 123.93 and 118.44 MHz on the present flow, so the cut lowered seed 3. The IPv4 engine
-    reaches 135.30, 122.76 and 125.27 MHz. Each earlier fix of a worst path let the next path
+23. The dual-stack lookup engine with its request slices reaches 120.80, 124.55 and 118.09 MHz
+    out of context on commit 2c00665 (seeds 1 to 3, `flow/ooc.sh splice_lookup_channels 90`,
+    `runs/tb-sram-reset-idle-flows.md`) against 120 MHz, so seed 3 misses, on the path from the
+    tag queue's head through the tag pop and the tag memory's read into the final selection's
+    copies, with 6.99 ns of its 8.47 ns in routing. Seeds 1 and 2 on commit 9df9d82, before the
+    write log's fence change, gave 125.68 and 129.25 MHz, the figures of the second area cut's
+    record, in which seed 3 missed at 114.22 on the load decision into the output register's
+    burst count (`runs/area-lookup-second-cut.md`); seed 3 was not run on 9df9d82.
+    Before the second area cut it reached 121.64, 123.93 and 118.44 MHz on the present flow, so
+    the cut lowered seed 3. The IPv4 engine reaches 129.52, 132.96 and 130.09 MHz. Each earlier fix of a worst path let the next path
     show within 1 to 2 MHz as the placement moved.
 24. The dual-stack lookup engine answers 10.31 M lookups a second in the lookup unit test (phase
     `rate`, seed 1, reported there as a known miss), against the 11.9 M of minimum frames on

@@ -28,17 +28,20 @@ must read as before the reset, and both flows must splice both ways against the 
 | IPv4, seeds 2 and 3 | not run | pass |
 | Dual-stack, seed 1 | fail, word 1230048 zeroed | pass |
 | Dual-stack, seeds 2 and 3 | not run | pass |
-| Lookup engine with its slices out of context, IPv4, seeds 1 and 2 | 135.30, 122.76 MHz | 129.52, 132.96 MHz |
+| Lookup engine with its slices out of context, IPv4, seeds 1 to 3 | 135.30, 122.76, not run | 129.52, 132.96, 130.09 MHz |
 | Its LUT4 and flip-flops, nextpnr's totals | 9,231 and 6,530 | 9,264 and 6,530 |
-| The same, dual-stack, seeds 1 and 2 | 125.68, 129.25 MHz | 120.80, 124.55 MHz |
+| The same, dual-stack, seeds 1 to 3 | 125.68, 129.25, not run | 120.80, 124.55, 118.09 MHz |
 | Its LUT4, nextpnr's total | 11,408 | 11,384 |
 
 The out-of-context runs used `flow/ooc.sh splice_lookup_channels 90` (target 120 MHz) on
 commits 9df9d82 and 2c00665, so the fence condition costs 33 LUT4 and meets the target at
-both seeds in both variants. The dual-stack engine at seed 1 keeps only 0.8 MHz of margin. Its
+seeds 1 and 2 in both variants. The dual-stack engine at seed 1 keeps only 0.8 MHz of margin. Its
 worst path runs from the grant index through the descriptor memory, the way selection and the
 header copy into the I1 write data (8.28 ns, 6.62 ns of it routing), which the change does not
-touch. Seed 3 was not run in either variant.
+touch. At seed 3, run only on the fixed tree, the dual-stack engine misses at 118.09 MHz, on the
+path from the tag queue's head through the tag pop and the tag memory's read into the final
+selection's copies (8.47 ns, 6.99 ns of it routing). The seed-3 miss is a known issue, at 114.22
+MHz on the tree of the second area cut, on another path from the same head.
 
 The lookup engine's unit testbench passes with the fix in both variants, including its phases of
 `sram` resets in mid-traffic and during aging visits, which clear the buckets of visits cut by the
