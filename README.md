@@ -126,9 +126,10 @@ client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, I
 flows mixed on every link, aging, a `core` reset and held IPv6 data, and two more cases hold data
 at the payload limit of admission and measure the latency behind the longest replayed IPv6
 segment. In the CI dry run of commit d95fadf its CI subset of 25 cases gave 24 passed, 0 failed
-and 1 skipped (`ipv6_bridged_as_built`, which describes the variant before the walk); the IPv6 SYN flood,
-aging and `core` reset cases run in `make testbench-dual-full` only and were not run on this
-tree. The flow model's 96 unit tests pass.
+and 1 skipped (`ipv6_bridged_as_built`, which describes the variant before the walk). The IPv6 SYN
+flood, aging and `core` reset cases run in `make testbench-dual-full` only, which on commit
+2b46d8a gave 68 passed, 0 failed, 2 skipped (`ipv6_bridged_as_built` and
+`flow_splice_during_replay`, as in the IPv4 variant) and no known misses, seed 1, 6 jobs. The flow model's 96 unit tests pass.
 CI plants four faults from `flow/mutations.tsv` in copies of the tree and the checks catch all
 four, and the unit benches catch their own planted faults outside CI (`make unit-planted`).
 
