@@ -122,6 +122,10 @@ class SpliceTable {
   uint32_t buckets() const { return dual_stack_ ? (1u << 16) : (1u << 17); }
   uint32_t words_per_bucket() const { return dual_stack_ ? 32 : 16; }
   uint32_t entry_words() const { return dual_stack_ ? 5 : 2; }
+  uint32_t header_address(uint32_t bucket) const { return bucket * words_per_bucket(); }
+  uint32_t entry_address(uint32_t bucket, int way) const {
+    return bucket * words_per_bucket() + 1 + uint32_t(way) * entry_words();
+  }
   uint64_t word(uint32_t address) const { return words_[address]; }
   size_t flows() const { return flows_; }
   size_t stash_used() const;
@@ -159,10 +163,6 @@ class SpliceTable {
     uint8_t close;
   };
 
-  uint32_t header_address(uint32_t bucket) const { return bucket * words_per_bucket(); }
-  uint32_t entry_address(uint32_t bucket, int way) const {
-    return bucket * words_per_bucket() + 1 + uint32_t(way) * entry_words();
-  }
   void note_read();
   void note_writes(uint64_t requests);
   uint64_t read_header(uint32_t bucket);

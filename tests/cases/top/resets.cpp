@@ -229,10 +229,9 @@ std::vector<uint32_t> flow_words(Bench& bench, const TcpFlow& flow) {
     bench.fail("harness", "the flow model holds the flow in no bucket");
     throw CaseAbort("flow not in a bucket");
   }
-  const uint32_t base = location.bucket * table.words_per_bucket();
-  std::vector<uint32_t> words = {base};
+  std::vector<uint32_t> words = {table.header_address(location.bucket)};
   for (uint32_t i = 0; i < table.entry_words(); ++i)
-    words.push_back(base + 1 + table.entry_words() * uint32_t(location.way) + i);
+    words.push_back(table.entry_address(location.bucket, location.way) + i);
   return words;
 }
 
