@@ -20,10 +20,9 @@ required frequency) with its 10 planted faults and the unit testbenches, runs th
 testbench against the flow model with every case of the IPv4 variant and a subset of 25 cases of
 the dual-stack one, synthesizes both variants with `synth_ecp5 -nowidelut`, packs each for the
 LFE5U-85F in CABGA756 with the pin plan, and plants faults in copies of the design and flow to
-show the checks catch them. A dry run of CI from a clean clone of commit d95fadf, with an empty
-HOME, took 38 minutes on this machine while four out-of-context runs loaded it. The IPv4 testbench
-took 22 minutes with 4 jobs and the dual-stack subset 13, and each synthesis runs beside them on
-one core. Tools used:
+show the checks catch them. A dry run of CI from a clean clone of commit 82da0cc, with an empty
+HOME, took 35 minutes on this machine. The IPv4 testbench took 19 minutes with 4 jobs and the
+dual-stack subset 11, and each synthesis runs beside them on one core. Tools used:
 Yosys with read_slang, nextpnr-ecp5, Verilator, g++ and Python 3.
 
 Targets run outside CI:
@@ -57,7 +56,7 @@ Targets run outside CI:
 
 ## Status
 
-The figures of this section come from a CI dry run of commit d95fadf from a clean clone with an
+The figures of this section come from a CI dry run of commit 82da0cc from a clean clone with an
 empty HOME, whose design and tests this commit carries unchanged (later commits change only this
 README and the run records), or from the commit or run record that they name. The top-level
 testbench of the IPv4 variant gives 56 passed, 0 failed, 1 skipped and no known misses (seed 1),
@@ -125,7 +124,7 @@ written from the specification: handshakes on all four links, spliced IPv6 data,
 client and server RSTs, ICMPv6 errors, extension headers, the unchecked forms, IPv4 and IPv6
 flows mixed on every link, aging, a `core` reset and held IPv6 data, and two more cases hold data
 at the payload limit of admission and measure the latency behind the longest replayed IPv6
-segment. In the CI dry run of commit d95fadf its CI subset of 25 cases gave 24 passed, 0 failed
+segment. In the CI dry run of commit 82da0cc its CI subset of 25 cases gave 24 passed, 0 failed
 and 1 skipped (`ipv6_bridged_as_built`, which describes the variant before the walk). The IPv6 SYN
 flood, aging and `core` reset cases run in `make testbench-dual-full` only, which on commit
 2b46d8a gave 68 passed, 0 failed, 2 skipped (`ipv6_bridged_as_built` and
@@ -337,7 +336,7 @@ gives the detail, and `doc/design_review.rst` the status of every review finding
    testbench's device model, and now stays low a cycle longer; only the memhost unit test and
    the top-level testbench have checked that.
 4. The dual-stack variant has never been placed. It packs into 77,673 logic cells of 83,640
-   (92.9 %), 71,292 flip-flops and 190 EBR in the CI dry run of commit d95fadf. At 96.1 %, on the
+   (92.9 %), 71,292 flip-flops and 190 EBR in the CI dry run of commit 82da0cc. At 96.1 %, on the
    netlist of d00ac9c, the static placer with the block RAM anchors stayed in its strict
    legaliser for two hours and was stopped, and at 92.7 %, on the netlist of 416ee30, it was
    still there after about 35 minutes when it was stopped for the session's landing
